@@ -163,8 +163,9 @@ endmodule
 
 // The model measures the CLKI period and derives the output periods from the
 // dividers, with the output named by FEEDBK_PATH aligned to CLKI. Another
-// output lags it by the difference of their CPHASE + FPHASE/8 settings in VCO
-// periods. LOCK rises after SIM_LOCK_CYCLES input periods within 1% of each
+// output lags it by the difference of their phases in VCO periods, where an
+// output's phase is CPHASE - (DIV - 1) + FPHASE/8 (zero phase at CPHASE =
+// DIV - 1). LOCK rises after SIM_LOCK_CYCLES input periods within 1% of each
 // other and falls, with every output held low, when CLKI stops for two
 // periods or RST is high. The outputs follow a changed input period but are
 // not re-aligned to CLKI until the next lock. CLKFB is not used because the
@@ -251,13 +252,14 @@ module EHXPLLL (CLKI, CLKFB, PHASESEL1, PHASESEL0, PHASEDIR, PHASESTEP, PHASELOA
         endcase
     endfunction
 
+    // Phase in VCO periods after the output's own zero phase, CPHASE = DIV - 1
     function real phase_of;
         input integer index;
         case (index)
-            0:       phase_of = CLKOP_CPHASE  + CLKOP_FPHASE  / 8.0;
-            1:       phase_of = CLKOS_CPHASE  + CLKOS_FPHASE  / 8.0;
-            2:       phase_of = CLKOS2_CPHASE + CLKOS2_FPHASE / 8.0;
-            default: phase_of = CLKOS3_CPHASE + CLKOS3_FPHASE / 8.0;
+            0:       phase_of = CLKOP_CPHASE  - (CLKOP_DIV  - 1) + CLKOP_FPHASE  / 8.0;
+            1:       phase_of = CLKOS_CPHASE  - (CLKOS_DIV  - 1) + CLKOS_FPHASE  / 8.0;
+            2:       phase_of = CLKOS2_CPHASE - (CLKOS2_DIV - 1) + CLKOS2_FPHASE / 8.0;
+            default: phase_of = CLKOS3_CPHASE - (CLKOS3_DIV - 1) + CLKOS3_FPHASE / 8.0;
         endcase
     endfunction
 

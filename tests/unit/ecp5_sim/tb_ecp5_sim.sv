@@ -123,7 +123,7 @@ module tb_ecp5_sim;
         .CLKOP_CPHASE (3),
         .CLKOS_ENABLE ("ENABLED"),
         .CLKOS_DIV    (5),
-        .CLKOS_CPHASE (3),
+        .CLKOS_CPHASE (4),
         .FEEDBK_PATH  ("CLKOP")
     ) pll_tx (
         .CLKI (reference), .CLKFB (tx_clk), .RST (1'b0), .STDBY (1'b0),
@@ -175,6 +175,17 @@ module tb_ecp5_sim;
         $display("%s period %0.4f ns", name, mean_period[index]);
     endtask
 
+    // Zero-phase tx and core edges coincide every 40 ns
+    realtime last_tx_edge = -1.0;
+    integer  coincident   = 0;
+
+    always @(posedge tx_clk) last_tx_edge = $realtime;
+    always @(posedge core_clk) begin
+        #0.001;
+        if ($realtime - last_tx_edge < 0.002)
+            coincident = coincident + 1;
+    end
+
     realtime lag;
 
     initial begin
@@ -187,6 +198,7 @@ module tb_ecp5_sim;
         check_period(1, "core",  10.0);
         check_period(2, "state", 100.0 / 9.0);
         check_period(3, "sram",  100.0 / 9.0);
+        check(coincident > 40, "tx and core edges coincide every 40 ns");
 
         @(posedge state_clk);
         lag = $realtime;
