@@ -1,0 +1,307 @@
+// ============================================================================
+// header_parser.v
+// Line-rate IPv4 and ARP header extraction and checks
+// ============================================================================
+
+`include "hcfw_defs.vh"
+
+module header_parser (
+    input  wire                  rx_clk,
+    input  wire                  rx_rst,
+
+    input  wire [7:0]            in_data,
+    input  wire                  in_valid,
+    input  wire                  in_start,
+    input  wire                  in_end,
+    input  wire [2:0]            in_status,
+    input  wire [10:0]           in_length,
+
+    output reg  [7:0]            frame_data,
+    output reg                   frame_valid,
+    output reg                   frame_start,
+    output reg                   frame_end,
+    output reg                   frame_good,
+    output reg  [2:0]            frame_status,
+    output reg  [10:0]           frame_length,
+    output wire [`HDR_WIDTH-1:0] header
+);
+
+    // ------------------------------------------------------------------------
+    // Constants
+    // ------------------------------------------------------------------------
+
+    localparam [15:0] ETHERTYPE_IPV4 = 16'h0800;
+    localparam [15:0] ETHERTYPE_ARP  = 16'h0806;
+
+    localparam [7:0]  PROTOCOL_ICMP  = 8'd1;
+    localparam [7:0]  PROTOCOL_TCP   = 8'd6;
+    localparam [7:0]  PROTOCOL_UDP   = 8'd17;
+
+    localparam [7:0]  ICMP_ECHO_REPLY   = 8'd0;
+    localparam [7:0]  ICMP_ECHO_REQUEST = 8'd8;
+
+    localparam [2:0]  STATUS_GOOD   = 3'd0;
+    localparam [2:0]  STATUS_HEADER = 3'd4;
+
+    // ------------------------------------------------------------------------
+    // Byte position
+    // ------------------------------------------------------------------------
+
+    // The MAC ends every frame by its 2,001st byte, so the position never
+    // wraps.
+    reg  [10:0] position;
+    wire [10:0] index = in_start ? 11'd0 : position;
+
+    always @(posedge rx_clk or posedge rx_rst)
+        if (rx_rst)
+            position <= 11'd0;
+        else if (in_valid)
+            position <= index + 11'd1;
+
+    wire at_byte_position = in_valid & (index < 11'd64);
+    wire [5:0] offset     = index[5:0];
+
+    // ------------------------------------------------------------------------
+    // Field capture
+    // ------------------------------------------------------------------------
+
+    reg         is_ipv4;
+    reg         is_arp;
+    reg  [7:0]  ethertype_high;
+    reg  [3:0]  version;
+    reg  [3:0]  ihl;
+    reg  [15:0] total_length;
+    reg  [4:0]  fragment_high;
+    reg         nonfirst;
+    reg  [7:0]  protocol;
+    reg  [31:0] src_addr;
+    reg  [31:0] dst_addr;
+    reg         arp_bad;
+
+    reg         in_ip_header;
+    reg  [5:0]  header_left;
+    reg  [20:0] checksum;
+    reg         in_l4;
+    reg  [3:0]  l4_offset;
+    reg  [15:0] src_port;
+    reg  [15:0] dst_port;
+    reg  [3:0]  tcp_flags;
+    reg         icmp_echo;
+
+    wire is_tcp  = (protocol == PROTOCOL_TCP);
+    wire is_udp  = (protocol == PROTOCOL_UDP);
+    wire is_icmp = (protocol == PROTOCOL_ICMP);
+    wire l4_used = is_ipv4 & ~nonfirst & (is_tcp | is_udp | is_icmp);
+
+    wire ip_src_byte  = is_ipv4 & (offset >= 6'd26) & (offset <= 6'd29);
+    wire ip_dst_byte  = is_ipv4 & (offset >= 6'd30) & (offset <= 6'd33);
+    wire arp_src_byte = is_arp  & (offset >= 6'd28) & (offset <= 6'd31);
+    wire arp_dst_byte = is_arp  & (offset >= 6'd38) & (offset <= 6'd41);
+
+    // ARP fixed fields: htype 1, ptype 0x0800, hlen 6, plen 4
+    reg [7:0] arp_expected;
+    always @(*)
+        case (offset)
+            6'd15:   arp_expected = 8'h01;
+            6'd16:   arp_expected = 8'h08;
+            6'd18:   arp_expected = 8'h06;
+            6'd19:   arp_expected = 8'h04;
+            default: arp_expected = 8'h00;
+        endcase
+
+    wire arp_fixed_byte = is_arp & (offset >= 6'd14) & (offset <= 6'd19);
+
+    always @(posedge rx_clk) begin
+        if (in_valid && in_start) begin
+            is_ipv4   <= 1'b0;
+            is_arp    <= 1'b0;
+            nonfirst  <= 1'b0;
+            protocol  <= 8'd0;
+            arp_bad   <= 1'b0;
+        end else if (at_byte_position) begin
+            case (offset)
+                6'd12: ethertype_high <= in_data;
+                6'd13: begin
+                    is_ipv4 <= ({ethertype_high, in_data} == ETHERTYPE_IPV4);
+                    is_arp  <= ({ethertype_high, in_data} == ETHERTYPE_ARP);
+                end
+                6'd14: begin
+                    version <= in_data[7:4];
+                    ihl     <= in_data[3:0];
+                end
+                6'd16: total_length[15:8] <= in_data;
+                6'd17: total_length[7:0]  <= in_data;
+                6'd20: fragment_high      <= in_data[4:0];
+                6'd21: nonfirst <= is_ipv4 & ({fragment_high, in_data} != 13'd0);
+                6'd23: if (is_ipv4) protocol <= in_data;
+                default: ;
+            endcase
+
+            if (ip_src_byte || arp_src_byte)
+                src_addr <= {src_addr[23:0], in_data};
+            if (ip_dst_byte || arp_dst_byte)
+                dst_addr <= {dst_addr[23:0], in_data};
+            if (arp_fixed_byte && in_data != arp_expected)
+                arp_bad <= 1'b1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // IPv4 header walk and checksum
+    // ------------------------------------------------------------------------
+
+    // The options are skipped by counting IHL * 4 header bytes from offset
+    // 14, so the L4 header starts wherever the IPv4 header ends.
+    wire ip_first_byte = in_valid & ~in_start & is_ipv4 & (index == 11'd14);
+    wire [15:0] checksum_term = index[0] ? {8'd0, in_data} : {in_data, 8'd0};
+
+    always @(posedge rx_clk) begin
+        if (in_valid && in_start) begin
+            in_ip_header <= 1'b0;
+            in_l4        <= 1'b0;
+            l4_offset    <= 4'd0;
+            src_port     <= 16'd0;
+            dst_port     <= 16'd0;
+            tcp_flags    <= 4'd0;
+            icmp_echo    <= 1'b0;
+        end else if (ip_first_byte) begin
+            in_ip_header <= 1'b1;
+            header_left  <= {in_data[3:0], 2'b00} - 6'd1;
+            checksum     <= {5'd0, in_data, 8'd0};
+        end else if (in_valid && in_ip_header) begin
+            checksum    <= checksum + {5'd0, checksum_term};
+            header_left <= header_left - 6'd1;
+            if (header_left == 6'd1) begin
+                in_ip_header <= 1'b0;
+                in_l4        <= 1'b1;
+            end
+        end else if (in_valid && in_l4) begin
+            if (l4_offset != 4'd15)
+                l4_offset <= l4_offset + 4'd1;
+
+            if (l4_used)
+                case (l4_offset)
+                    4'd0: begin
+                        src_port[15:8] <= in_data;
+                        if (is_icmp) begin
+                            dst_port[15:8] <= in_data;
+                            icmp_echo      <= (in_data == ICMP_ECHO_REQUEST) |
+                                              (in_data == ICMP_ECHO_REPLY);
+                        end
+                    end
+                    4'd1: begin
+                        src_port[7:0] <= in_data;
+                        if (is_icmp)
+                            dst_port[7:0] <= in_data;
+                    end
+                    4'd2: if (!is_icmp) dst_port[15:8] <= in_data;
+                    4'd3: if (!is_icmp) dst_port[7:0]  <= in_data;
+                    4'd4: if (icmp_echo) begin
+                        src_port[15:8] <= in_data;
+                        dst_port[15:8] <= in_data;
+                    end
+                    4'd5: if (icmp_echo) begin
+                        src_port[7:0] <= in_data;
+                        dst_port[7:0] <= in_data;
+                    end
+                    4'd13: if (is_tcp)
+                        tcp_flags <= {in_data[1], in_data[4], in_data[0], in_data[2]};
+                    default: ;
+                endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Registered checks
+    // ------------------------------------------------------------------------
+
+    // Each check settles a few cycles after its last field, well before the
+    // four FCS bytes of any frame whose lengths are consistent have passed.
+    wire [16:0] fold_once  = {1'b0, checksum[15:0]} + {12'd0, checksum[20:16]};
+    wire [15:0] fold_twice = fold_once[15:0] + {15'd0, fold_once[16]};
+
+    wire [15:0] header_bytes = {10'd0, ihl, 2'b00};
+    reg  [15:0] l4_needed;
+
+    always @(*)
+        if (is_tcp)
+            l4_needed = 16'd14;
+        else if (is_udp)
+            l4_needed = 16'd4;
+        else if (is_icmp)
+            l4_needed = icmp_echo ? 16'd6 : 16'd2;
+        else
+            l4_needed = 16'd0;
+
+    reg        checksum_ok;
+    reg        total_short;
+    reg        l4_short;
+    reg [16:0] total_bound;
+
+    always @(posedge rx_clk) begin
+        checksum_ok <= (fold_twice == 16'hFFFF);
+        total_short <= (total_length < header_bytes);
+        l4_short    <= (total_length < header_bytes + l4_needed);
+        total_bound <= {1'b0, total_length} + 17'd17;
+    end
+
+    // Bytes present = frame length - 18 = index of the last byte - 17
+    wire ip_bad = (version != 4'd4) | (ihl < 4'd5) | ~checksum_ok | total_short |
+                  (total_bound > {6'd0, index}) | (l4_used & l4_short);
+
+    wire parse_bad = is_ipv4 ? ip_bad :
+                     is_arp  ? arp_bad :
+                               1'b1;
+
+    // ------------------------------------------------------------------------
+    // Output stage
+    // ------------------------------------------------------------------------
+
+    reg l4_valid;
+    wire frame_last = in_valid & in_end;
+
+    always @(posedge rx_clk or posedge rx_rst)
+        if (rx_rst) begin
+            frame_valid  <= 1'b0;
+            frame_start  <= 1'b0;
+            frame_end    <= 1'b0;
+            frame_good   <= 1'b0;
+            frame_status <= STATUS_GOOD;
+            l4_valid     <= 1'b0;
+        end else begin
+            frame_valid <= in_valid;
+            frame_start <= in_valid & in_start;
+            frame_end   <= frame_last;
+            frame_good  <= frame_last & (in_status == STATUS_GOOD) & ~parse_bad;
+            if (frame_last) begin
+                frame_status <= (in_status != STATUS_GOOD) ? in_status :
+                                parse_bad                  ? STATUS_HEADER :
+                                                             STATUS_GOOD;
+                l4_valid     <= l4_used & ~l4_short;
+            end
+        end
+
+    always @(posedge rx_clk) begin
+        frame_data <= in_data;
+        if (frame_last)
+            frame_length <= in_length;
+    end
+
+    // ------------------------------------------------------------------------
+    // Header record
+    // ------------------------------------------------------------------------
+
+    assign header[`HDR_TAG]       = {`TAG_WIDTH{1'b0}};
+    assign header[`HDR_IS_ARP]    = is_arp;
+    assign header[`HDR_NONFIRST]  = nonfirst;
+    assign header[`HDR_L4_VALID]  = l4_valid;
+    assign header[`HDR_TCP_FLAGS] = tcp_flags;
+    assign header[`HDR_VLAN]      = 12'd0;
+    assign header[`HDR_PROTOCOL]  = protocol;
+    assign header[`HDR_SRC_ADDR]  = src_addr;
+    assign header[`HDR_DST_ADDR]  = dst_addr;
+    assign header[`HDR_SRC_PORT]  = src_port;
+    assign header[`HDR_DST_PORT]  = dst_port;
+    assign header[5:0]            = 6'd0;
+
+endmodule
