@@ -1,0 +1,491 @@
+# ============================================================================
+# product.py
+# Timeline model of the firewall: host, rules, table, ports
+# ============================================================================
+
+import copy
+import itertools
+from collections import Counter
+from dataclasses import dataclass, field
+
+from . import codes
+from .frames import parse
+from .hashing import secret_from_words
+from .image import check_image, image_crc, image_length, parse_image
+from .table import ConnectionTable, PlacementUndecided, next_state, opening_state
+from .verdict import classify, connection_key, egress_port
+
+# ----------------------------------------------------------------------------
+# Assumed latencies, nanoseconds
+# ----------------------------------------------------------------------------
+
+# The specification fixes outcomes, not these delays. They bound the windows
+# in which the model accepts either of two outcomes, so they are generous.
+SEARCH_EARLIEST   = 40
+SEARCH_LATEST     = 2500
+STATE_EARLIEST    = 80
+STATE_LATEST      = 4000
+HOST_EFFECT       = 2000
+RESET_SPAN        = 3000
+BUFFER_RESIDENCE  = 24000
+ORDER_WINDOW      = 3000
+SCENARIO_LIMIT    = 256
+
+
+class ModelError(Exception):
+    """The stimulus reaches a behaviour that the model does not decide."""
+
+
+# ----------------------------------------------------------------------------
+# Events and outcomes
+# ----------------------------------------------------------------------------
+
+
+@dataclass
+class FrameEvent:
+    ident:     int
+    port:      int
+    t_start:   float
+    t_end:     float
+    data:      bytes
+    rx_error:  bool = False
+    latency:   bool = False
+
+
+@dataclass
+class HostEvent:
+    time:      float
+    kind:      str
+    address:   int = 0
+    value:     int = 0
+    image:     bytes = b""
+    ident:     int = 0
+
+
+@dataclass
+class Outcome:
+    egress:    object
+    reason:    int
+    epoch:     int = 0
+    counters:  Counter = field(default_factory=Counter)
+    note:      str = ""
+
+    def as_dict(self):
+        return {"egress": self.egress, "reason": self.reason, "epoch": self.epoch,
+                "counters": {"%s:%s" % key: value for key, value in sorted(self.counters.items())},
+                "note": self.note}
+
+    def same_as(self, other):
+        return (self.egress, self.reason, self.epoch, self.counters) == \
+            (other.egress, other.reason, other.epoch, other.counters)
+
+
+# ----------------------------------------------------------------------------
+# Product state
+# ----------------------------------------------------------------------------
+
+
+class State:
+    def __init__(self, variant):
+        self.variant        = variant
+        self.rules          = None
+        self.commit_count   = 0
+        self.active_crc     = 0
+        self.shadow_image   = None
+        self.shadow_written = bytearray()
+        self.shadow_fresh   = False
+        self.registers      = dict(codes.REGISTER_DEFAULTS)
+        self.secret_words   = [0, 0, 0, 0]
+        self.table          = ConnectionTable(0)
+        self.scrub_end      = 0.0
+        self.commit_status  = (codes.COMMIT_IDLE, 0)
+        self.tokens         = None
+        self.windows        = []
+        self.host_counters  = Counter()
+
+    def signature(self):
+        return (self.commit_count, self.active_crc, self.table.signature(), self.scrub_end,
+                tuple(sorted(self.host_counters.items())))
+
+    def idle(self):
+        return {"tcp": self.registers[codes.REG_IDLE_TCP],
+                "embryonic": self.registers[codes.REG_IDLE_EMBRYONIC],
+                "other": self.registers[codes.REG_IDLE_OTHER],
+                "linger": self.registers[codes.REG_LINGER]}
+
+
+@dataclass
+class Window:
+    """A host event whose effect time is known only to lie in [start, end]."""
+    kind:      str
+    start:     float
+    end:       float
+    ports:     tuple = ()
+    old_rules: object = None
+    new_rules: object = None
+    old_epoch: int = 0
+    new_epoch: int = 0
+
+
+@dataclass
+class Context:
+    rules:     object
+    epoch:     int
+    dropped:   bool = False
+    scrubbing: bool = False
+    note:      str = ""
+
+
+# ----------------------------------------------------------------------------
+# Model
+# ----------------------------------------------------------------------------
+
+
+class Product:
+    """Runs a stimulus through the specified behaviour and records every outcome."""
+
+    def __init__(self, variant, scrub_ns=0.0, time_scale=1.0):
+        self.variant    = variant
+        self.scrub_ns   = scrub_ns
+        self.time_scale = time_scale
+        initial = State(variant)
+        initial.scrub_end = scrub_ns
+        self.scenarios  = [(initial, {})]
+        self.reads      = {}
+
+    # ------------------------------------------------------------------------
+    # Driver
+    # ------------------------------------------------------------------------
+
+    def run(self, frames, host_events):
+        items = [(event.time, 0, event) for event in host_events]
+        items += [(frame.t_end, 1, frame) for frame in frames]
+        items.sort(key=lambda item: (item[0], item[1]))
+        frame_items = [item[2] for item in items if item[1] == 1]
+        clusters = self.order_clusters(frame_items)
+        done = set()
+        for _, _, event in items:
+            if isinstance(event, HostEvent):
+                self.apply_host(event)
+            elif event.ident not in done:
+                cluster = clusters.get(event.ident, [event])
+                done.update(frame.ident for frame in cluster)
+                self.apply_frames(cluster)
+        return self.scenarios
+
+    # ------------------------------------------------------------------------
+    # Ordering of one connection's frames from two ports
+    # ------------------------------------------------------------------------
+
+    def order_clusters(self, frames):
+        keyed = []
+        for frame in frames:
+            result = parse(frame.data, frame.rx_error)
+            if result.status != "good" or result.header.is_arp:
+                continue
+            header = result.header
+            inside_first = (header.protocol, header.src_addr, header.dst_addr,
+                            header.src_port, header.dst_port)
+            outside_first = (header.protocol, header.dst_addr, header.src_addr,
+                             header.dst_port, header.src_port)
+            keyed.append((frame, {inside_first, outside_first},
+                          codes.group_of(self.variant, frame.port)))
+        clusters = {}
+        for index, (frame, keys, group) in enumerate(keyed):
+            for other, other_keys, other_group in keyed[index + 1:]:
+                if other.t_end - frame.t_end > ORDER_WINDOW:
+                    break
+                if other.port != frame.port and group == other_group and keys & other_keys:
+                    cluster = clusters.get(frame.ident, [frame])
+                    if other not in cluster:
+                        cluster.append(other)
+                    for member in cluster:
+                        clusters[member.ident] = cluster
+        for cluster in clusters.values():
+            if len(cluster) > 4:
+                raise ModelError("frames %s of one connection are too close to order" %
+                                 [frame.ident for frame in cluster])
+        return clusters
+
+    # ------------------------------------------------------------------------
+    # Frames
+    # ------------------------------------------------------------------------
+
+    def apply_frames(self, cluster):
+        orders = [list(order) for order in itertools.permutations(cluster)
+                  if all(order.index(a) < order.index(b) for a in cluster for b in cluster
+                         if a.port == b.port and a.t_end < b.t_end)]
+        next_scenarios = []
+        for state, history in self.scenarios:
+            for order in orders:
+                branches = [(copy.deepcopy(state) if len(orders) > 1 else state, {})]
+                for frame in order:
+                    expanded = []
+                    for branch_state, outcomes in branches:
+                        for new_state, outcome in self.frame_alternatives(branch_state, frame):
+                            expanded.append((new_state, {**outcomes, frame.ident: outcome}))
+                    branches = expanded
+                for branch_state, outcomes in branches:
+                    new_history = dict(history)
+                    for ident, outcome in outcomes.items():
+                        new_history[ident] = [outcome]
+                    next_scenarios.append((branch_state, new_history))
+        self.scenarios = merge(next_scenarios)
+
+    def frame_alternatives(self, state, frame):
+        """(state after, outcome) pairs for every context the timing allows."""
+        variant = self.variant
+        port = frame.port
+        result = parse(frame.data, frame.rx_error)
+        rx_counters = Counter()
+        if result.status == "good":
+            rx_counters[(port, "rx_frames")] += 1
+            rx_counters[(port, "rx_bytes")] += result.length
+        else:
+            rx_counters[(port, "rx_" + {"fcs": "fcs_errors", "symbol": "symbol_errors",
+                                        "length": "length_errors",
+                                        "not_ip": "not_ip"}[result.status])] += 1
+            return [(state, Outcome(None, codes.REASON_NONE, state.commit_count, rx_counters,
+                                    "rx " + result.status))]
+
+        contexts = self.contexts(state, frame)
+        alternatives = []
+        for context in contexts:
+            branch = copy.deepcopy(state) if len(contexts) > 1 else state
+            if context.dropped:
+                alternatives.append((branch, Outcome(None, codes.REASON_NONE, context.epoch,
+                                                     Counter(), "lost to " + context.note)))
+                continue
+            decision = classify(variant, port, result.header, context.rules)
+            outcome = self.decide(branch, frame, result.header, decision, context)
+            outcome.counters.update(rx_counters)
+            outcome.epoch = context.epoch
+            if outcome.egress is not None:
+                outcome.counters[(outcome.egress, "tx_frames")] += 1
+                outcome.counters[(outcome.egress, "tx_bytes")] += result.length
+            alternatives.append((branch, outcome))
+        return alternatives
+
+    def contexts(self, state, frame):
+        search = (frame.t_end + SEARCH_EARLIEST, frame.t_end + SEARCH_LATEST)
+        lookup = (frame.t_end + STATE_EARLIEST, frame.t_end + STATE_LATEST)
+        span = (frame.t_start, frame.t_end + BUFFER_RESIDENCE)
+        contexts = [Context(state.rules, state.commit_count,
+                            scrubbing=lookup[0] < state.scrub_end)]
+        for window in state.windows:
+            if window.kind == "commit" and overlaps(search, window):
+                if contexts[0].epoch == window.new_epoch:
+                    contexts.append(Context(window.old_rules, window.old_epoch,
+                                            scrubbing=contexts[0].scrubbing))
+                else:
+                    contexts.append(Context(window.new_rules, window.new_epoch,
+                                            scrubbing=contexts[0].scrubbing))
+            elif window.kind == "reset" and frame.port in window.ports and overlaps(span, window):
+                contexts.append(Context(state.rules, state.commit_count, dropped=True,
+                                        note="reset"))
+            elif window.kind == "scrub" and overlaps(lookup, window):
+                contexts.append(Context(state.rules, state.commit_count, scrubbing=True,
+                                        note="scrub"))
+            elif window.kind == "scrub_end" and overlaps(lookup, window):
+                for context in list(contexts):
+                    contexts.append(Context(context.rules, context.epoch,
+                                            scrubbing=not context.scrubbing,
+                                            dropped=context.dropped, note="scrub end"))
+        unique = []
+        for context in contexts:
+            if not any(vars(context) == vars(seen) for seen in unique):
+                unique.append(context)
+        return unique
+
+    def decide(self, state, frame, header, decision, context):
+        port = frame.port
+        counters = Counter()
+        egress = egress_port(self.variant, port, decision.egress)
+
+        def finish(passed, reason, note=""):
+            if passed:
+                counters[(port, "forwarded")] += 1
+                return Outcome(egress, codes.REASON_NONE, counters=counters, note=note)
+            counters[(port, codes.REASON_COUNTER[reason])] += 1
+            return Outcome(None, reason, counters=counters, note=note)
+
+        if decision.kind != codes.KIND_NONE:
+            counters[("global", "state_requests")] += 1
+        if decision.kind == codes.KIND_NONE:
+            if decision.egress == codes.EGRESS_DROP:
+                return finish(False, decision.reason)
+            return finish(True, codes.REASON_NONE)
+
+        if context.scrubbing:
+            if decision.kind == codes.KIND_INSIDE:
+                return finish(True, codes.REASON_NONE, "scrubbing")
+            return finish(False, codes.REASON_STATE_RESET, "scrubbing")
+
+        time = frame.t_end * 1e-9 * self.time_scale
+        table = state.table
+        table.expire(state.idle(), time)
+        key = connection_key(self.variant, port, header, decision.kind, decision.path)
+        entry = table.lookup(key)
+        inside = decision.kind == codes.KIND_INSIDE
+
+        if entry is None:
+            if not inside:
+                return finish(False, codes.REASON_NO_STATE)
+            if not decision.opener:
+                return finish(True, codes.REASON_NONE, "inside without entry")
+            if not self.take_token(state, time):
+                counters[("global", "refused_limiter")] += 1
+                return finish(False, codes.REASON_LIMITER)
+            try:
+                table.place(key, opening_state(header), time)
+            except PlacementUndecided as error:
+                raise ModelError(str(error))
+            counters[("global", "opens")] += 1
+            return finish(True, codes.REASON_NONE, "open")
+
+        new = next_state(entry.state, inside, header)
+        if new is None:
+            table.free(key)
+            counters[("global", "closed")] += 1
+            return finish(True, codes.REASON_NONE, "closed")
+        entry.state = new
+        table.refresh(key, time)
+        return finish(True, codes.REASON_NONE, "hit")
+
+    def take_token(self, state, time):
+        rate = state.registers[codes.REG_LIMIT_RATE]
+        if rate == 0:
+            return True
+        burst = state.registers[codes.REG_LIMIT_BURST]
+        if state.tokens is None:
+            state.tokens = (burst, time)
+        tokens, since = state.tokens
+        tokens = min(burst, tokens + rate * int((time - since) * 1000))
+        if tokens <= 0:
+            state.tokens = (0, time)
+            return False
+        state.tokens = (tokens - 1, time)
+        return True
+
+    # ------------------------------------------------------------------------
+    # Host
+    # ------------------------------------------------------------------------
+
+    def apply_host(self, event):
+        for state, history in self.scenarios:
+            state.windows = [window for window in state.windows
+                             if window.end + STATE_LATEST + BUFFER_RESIDENCE > event.time]
+            value = self.host_effect(state, event)
+            if event.kind == "read":
+                self.reads.setdefault(event.ident, []).append(value)
+        self.scenarios = merge(self.scenarios)
+
+    def host_effect(self, state, event):
+        time = event.time
+        if event.kind == "load":
+            state.shadow_image = bytes(event.image)
+            state.shadow_fresh = len(event.image) == image_length(self.variant) and \
+                not check_image(self.variant, event.image)
+            return None
+        if event.kind == "read":
+            return self.read_register(state, event.address, time)
+        if event.kind != "write":
+            raise ModelError("unknown host event %s" % event.kind)
+
+        address, value = event.address, event.value
+        if address in codes.REGISTER_DEFAULTS:
+            state.registers[address] = value
+        elif codes.REG_HASH_SECRET0 <= address < codes.REG_HASH_SECRET0 + 4:
+            state.secret_words[address - codes.REG_HASH_SECRET0] = value
+        elif address == codes.REG_COMMIT:
+            self.commit(state, value & 0xFFFF, time)
+        elif address == codes.REG_SCRUB and value & 1:
+            self.scrub(state, time)
+        elif address == codes.REG_RESET:
+            self.reset(state, value, time)
+        return None
+
+    def commit(self, state, expected, time):
+        problems = []
+        if expected != state.commit_count:
+            problems.append(codes.NACK_COUNT)
+        if state.shadow_image is None:
+            problems.append(codes.NACK_INCOMPLETE)
+        else:
+            problems += check_image(self.variant, state.shadow_image)
+            if not state.shadow_fresh:
+                problems.append(codes.NACK_INCOMPLETE)
+        if problems:
+            state.commit_status = (codes.COMMIT_NACK, min(problems), tuple(sorted(set(problems))))
+            return
+        old_rules, old_epoch = state.rules, state.commit_count
+        state.rules = parse_image(self.variant, state.shadow_image)
+        state.commit_count = (state.commit_count + 1) & 0xFFFF
+        state.active_crc = image_crc(state.shadow_image)
+        state.shadow_fresh = False
+        state.commit_status = (codes.COMMIT_ACK, 0, ())
+        state.windows.append(Window("commit", time, time + HOST_EFFECT, old_rules=old_rules,
+                                    new_rules=state.rules, old_epoch=old_epoch,
+                                    new_epoch=state.commit_count))
+
+    def scrub(self, state, time):
+        state.table.clear(secret_from_words(state.secret_words))
+        state.host_counters[("global", "scrubs")] += 1
+        state.windows.append(Window("scrub", time, time + HOST_EFFECT))
+        state.scrub_end = time + self.scrub_ns
+        state.windows.append(Window("scrub_end", state.scrub_end - HOST_EFFECT,
+                                    state.scrub_end + HOST_EFFECT))
+
+    def reset(self, state, mask, time):
+        ports = tuple(port for port in range(8) if mask >> port & 1)
+        if mask & (codes.RESET_TX | codes.RESET_CORE | codes.RESET_STATE):
+            ports = tuple(range(8))
+        if ports:
+            state.windows.append(Window("reset", time - STATE_LATEST, time + RESET_SPAN,
+                                        ports=ports))
+        if mask & codes.RESET_STATE:
+            self.scrub(state, time)
+
+    def read_register(self, state, address, time):
+        if address == codes.REG_ID:
+            return codes.ID_VALUE
+        if address == codes.REG_COMMIT_STATUS:
+            status = state.commit_status
+            return status[0] | (status[1] << 4) | (state.commit_count << 16)
+        if address == codes.REG_ACTIVE_CRC:
+            return state.active_crc
+        if address == codes.REG_TABLE_STATUS:
+            return state.table.live()
+        if address in state.registers:
+            return state.registers[address]
+        if codes.REG_HASH_SECRET0 <= address < codes.REG_HASH_SECRET0 + 4:
+            return state.secret_words[address - codes.REG_HASH_SECRET0]
+        return None
+
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+
+
+def overlaps(span, window):
+    return span[0] <= window.end and window.start <= span[1]
+
+
+def merge(scenarios):
+    """Joins scenarios that reached the same state, keeping every outcome either allowed."""
+    merged = {}
+    for state, history in scenarios:
+        signature = state.signature()
+        if signature not in merged:
+            merged[signature] = (state, {ident: list(outcomes) for ident, outcomes in history.items()})
+            continue
+        kept = merged[signature][1]
+        for ident, outcomes in history.items():
+            bucket = kept.setdefault(ident, [])
+            for outcome in outcomes:
+                if not any(outcome.same_as(seen) for seen in bucket):
+                    bucket.append(outcome)
+    if len(merged) > SCENARIO_LIMIT:
+        raise ModelError("more than %d distinct scenarios" % SCENARIO_LIMIT)
+    return list(merged.values())

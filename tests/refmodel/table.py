@@ -1,0 +1,159 @@
+# ============================================================================
+# table.py
+# Connection table, time base and TCP state rules
+# ============================================================================
+
+import copy
+from dataclasses import dataclass
+
+from . import codes
+from .hashing import buckets, BUCKETS
+
+PHASES_PER_SECOND = 131072
+SECOND_WRAP       = 1 << 15
+SLOTS_PER_BUCKET  = 2
+OVERFLOW_LIMIT    = 7
+
+
+class PlacementUndecided(Exception):
+    """Raised when an open needs a move, which this model does not predict."""
+
+
+# ----------------------------------------------------------------------------
+# Time base
+# ----------------------------------------------------------------------------
+
+
+def phase_and_second(time_seconds):
+    phases = int(time_seconds * PHASES_PER_SECOND)
+    return phases % PHASES_PER_SECOND, (phases // PHASES_PER_SECOND) % SECOND_WRAP
+
+
+def bucket_now(time_seconds, bucket):
+    """Bucket b's own second: S - (phi < b ? 1 : 0), modulo 2^15."""
+    phase, second = phase_and_second(time_seconds)
+    return (second - (1 if phase < bucket else 0)) % SECOND_WRAP
+
+
+# ----------------------------------------------------------------------------
+# Entry
+# ----------------------------------------------------------------------------
+
+
+@dataclass
+class Entry:
+    state:     int
+    last_seen: int
+    bucket:    int
+    secondary: bool
+
+    def idle_limit(self, idle):
+        if self.state == codes.TCP_OPEN:
+            return idle["other"]
+        if self.state == codes.TCP_SYN_SENT:
+            return idle["embryonic"]
+        if self.state == codes.TCP_CLOSING:
+            return idle["linger"]
+        return idle["tcp"]
+
+
+# ----------------------------------------------------------------------------
+# Table
+# ----------------------------------------------------------------------------
+
+
+class ConnectionTable:
+    def __init__(self, secret=0):
+        self.secret    = secret
+        self.entries   = {}
+        self.occupancy = {}
+        self.overflow  = {}
+
+    def clone(self):
+        return copy.deepcopy(self)
+
+    def signature(self):
+        return tuple(sorted((key, entry.state, entry.last_seen) for key, entry in self.entries.items()))
+
+    def clear(self, secret=None):
+        if secret is not None:
+            self.secret = secret
+        self.entries.clear()
+        self.occupancy.clear()
+        self.overflow.clear()
+
+    def live(self):
+        return len(self.entries)
+
+    def lookup(self, key):
+        return self.entries.get(key)
+
+    def place(self, key, state, time_seconds):
+        primary, secondary = buckets(key, self.secret)
+        if self.occupancy.get(primary, 0) < SLOTS_PER_BUCKET:
+            bucket, in_secondary = primary, False
+        elif (self.occupancy.get(secondary, 0) < SLOTS_PER_BUCKET and
+              self.overflow.get(primary, 0) < OVERFLOW_LIMIT):
+            bucket, in_secondary = secondary, True
+            self.overflow[primary] = self.overflow.get(primary, 0) + 1
+        else:
+            raise PlacementUndecided("open of %r needs a move" % (key,))
+        self.occupancy[bucket] = self.occupancy.get(bucket, 0) + 1
+        entry = Entry(state, bucket_now(time_seconds, bucket), bucket, in_secondary)
+        self.entries[key] = entry
+        return entry
+
+    def free(self, key):
+        entry = self.entries.pop(key)
+        self.occupancy[entry.bucket] -= 1
+        if entry.secondary:
+            primary, _ = buckets(key, self.secret)
+            self.overflow[primary] -= 1
+
+    def refresh(self, key, time_seconds):
+        entry = self.entries[key]
+        entry.last_seen = bucket_now(time_seconds, entry.bucket)
+
+    def expire(self, idle, time_seconds):
+        """Frees every entry whose idle time has run out by time_seconds."""
+        expired = []
+        for key, entry in list(self.entries.items()):
+            if self.expires_by(entry, idle, time_seconds):
+                expired.append((key, entry.state))
+                self.free(key)
+        return expired
+
+    def expires_by(self, entry, idle, time_seconds):
+        return (bucket_now(time_seconds, entry.bucket) - entry.last_seen) % SECOND_WRAP > \
+            entry.idle_limit(idle)
+
+
+# ----------------------------------------------------------------------------
+# TCP state rules
+# ----------------------------------------------------------------------------
+
+
+def next_state(state, inside, header):
+    """State after a passing frame of an existing entry; None frees the entry."""
+    if header.protocol != codes.PROTOCOL_TCP:
+        return state
+    if header.rst:
+        return None
+    if not inside and header.ack and state == codes.TCP_SYN_SENT:
+        state = codes.TCP_ESTABLISHED
+    if header.fin:
+        if inside:
+            if state == codes.TCP_ESTABLISHED:
+                state = codes.TCP_FIN_IN
+            elif state == codes.TCP_FIN_OUT:
+                state = codes.TCP_CLOSING
+        else:
+            if state == codes.TCP_ESTABLISHED:
+                state = codes.TCP_FIN_OUT
+            elif state == codes.TCP_FIN_IN:
+                state = codes.TCP_CLOSING
+    return state
+
+
+def opening_state(header):
+    return codes.TCP_SYN_SENT if header.protocol == codes.PROTOCOL_TCP else codes.TCP_OPEN

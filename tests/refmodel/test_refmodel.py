@@ -1,0 +1,367 @@
+# ============================================================================
+# test_refmodel.py
+# Known-answer tests of the reference model
+# ============================================================================
+
+import os
+import sys
+import unittest
+import zlib
+
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+
+from refmodel import codes, frames                                     # noqa: E402
+from refmodel.frames import TCP_ACK, TCP_FIN, TCP_RST, TCP_SYN        # noqa: E402
+from refmodel.hashing import Key, buckets, mix, rotl, SBOX            # noqa: E402
+from refmodel.image import Rule, RuleSet, build_image, check_image    # noqa: E402
+from refmodel.product import FrameEvent, HostEvent, Product           # noqa: E402
+from refmodel.table import bucket_now, next_state                     # noqa: E402
+from refmodel.verdict import classify                                 # noqa: E402
+
+T0, U0, P0, C0 = 0, 1, 2, 3
+INSIDE_HOST  = "10.0.0.1"
+OUTSIDE_HOST = "10.1.0.1"
+
+
+def udp_frame(source, destination, source_port, destination_port, tag=0):
+    packet = frames.ipv4(source, destination, codes.PROTOCOL_UDP,
+                         frames.udp(source_port, destination_port, tag.to_bytes(4, "big")))
+    return frames.ethernet(frames.mac(1), frames.mac(2), frames.ETHERTYPE_IPV4, packet)
+
+
+def tcp_frame(source, destination, source_port, destination_port, flags, tag=0):
+    packet = frames.ipv4(source, destination, codes.PROTOCOL_TCP,
+                         frames.tcp(source_port, destination_port, flags,
+                                    tag.to_bytes(4, "big")))
+    return frames.ethernet(frames.mac(1), frames.mac(2), frames.ETHERTYPE_IPV4, packet)
+
+
+def header_of(frame):
+    return frames.parse(frame).header
+
+
+# ----------------------------------------------------------------------------
+# Frames and parser
+# ----------------------------------------------------------------------------
+
+
+class FrameTests(unittest.TestCase):
+    def test_crc_check_value(self):
+        self.assertEqual(zlib.crc32(b"123456789"), 0xCBF43926)
+
+    def test_fcs_residue(self):
+        frame = udp_frame(INSIDE_HOST, OUTSIDE_HOST, 1000, 53)
+        self.assertEqual(len(frame), 64)
+        self.assertEqual(zlib.crc32(frame), 0x2144DF1C)
+
+    def test_parse_udp(self):
+        header = header_of(udp_frame(INSIDE_HOST, OUTSIDE_HOST, 1000, 53))
+        self.assertEqual((header.protocol, header.src_addr, header.dst_addr),
+                         (17, 0x0A000001, 0x0A010001))
+        self.assertEqual((header.src_port, header.dst_port, header.l4_valid), (1000, 53, True))
+
+    def test_parse_icmp_ports(self):
+        echo = frames.ipv4(INSIDE_HOST, OUTSIDE_HOST, 1, frames.icmp(8, 0, identifier=0x1234))
+        header = header_of(frames.ethernet(frames.mac(1), frames.mac(2), 0x0800, echo))
+        self.assertEqual((header.src_port, header.dst_port), (0x1234, 0x1234))
+        unreachable = frames.ipv4(INSIDE_HOST, OUTSIDE_HOST, 1, frames.icmp(3, 1))
+        header = header_of(frames.ethernet(frames.mac(1), frames.mac(2), 0x0800, unreachable))
+        self.assertEqual((header.src_port, header.dst_port), (0x0301, 0x0301))
+
+    def test_parse_rejects(self):
+        good = udp_frame(INSIDE_HOST, OUTSIDE_HOST, 1, 2)
+        bad_fcs = good[:-1] + bytes([good[-1] ^ 1])
+        self.assertEqual(frames.parse(bad_fcs).status, "fcs")
+        self.assertEqual(frames.parse(good, rx_error=True).status, "symbol")
+        runt = frames.ethernet(frames.mac(1), frames.mac(2), 0x0800, b"", pad=False)
+        self.assertEqual(frames.parse(runt).status, "length")
+        ipv6 = frames.ethernet(frames.mac(1), frames.mac(2), 0x86DD, bytes(46))
+        self.assertEqual(frames.parse(ipv6).status, "not_ip")
+        tagged = frames.ethernet(frames.mac(1), frames.mac(2), 0x8100, bytes(46))
+        self.assertEqual(frames.parse(tagged).status, "not_ip")
+        checksum = frames.ipv4(INSIDE_HOST, OUTSIDE_HOST, 17, frames.udp(1, 2), bad_checksum=True)
+        self.assertEqual(frames.parse(frames.ethernet(frames.mac(1), frames.mac(2), 0x0800,
+                                                      checksum)).status, "not_ip")
+
+    def test_nonfirst_fragment_has_no_ports(self):
+        packet = frames.ipv4(INSIDE_HOST, OUTSIDE_HOST, 17, bytes(40), fragment_offset=185)
+        header = header_of(frames.ethernet(frames.mac(1), frames.mac(2), 0x0800, packet))
+        self.assertTrue(header.nonfirst_frag)
+        self.assertFalse(header.l4_valid)
+        self.assertEqual((header.src_port, header.dst_port), (0, 0))
+
+
+# ----------------------------------------------------------------------------
+# Rule image
+# ----------------------------------------------------------------------------
+
+
+class ImageTests(unittest.TestCase):
+    def test_rule_record(self):
+        rule = Rule(action=codes.ACTION_BYPASS, roles=(0,), protocol=17,
+                    src_addr="10.0.0.0", src_length=8, dst_addr="192.168.1.1", dst_length=32,
+                    dst_ports=(53, 53))
+        expected = bytes.fromhex("53 01 11 08 20 0000 0A000000 C0A80101 0000 FFFF 0035 0035 00")
+        self.assertEqual(rule.encode(), expected)
+        self.assertEqual(Rule.decode(expected).encode(), expected)
+
+    def test_image_header_and_length(self):
+        image = build_image(RuleSet("A", [[], []], 0x0F))
+        self.assertEqual(len(image), 6164)
+        self.assertEqual(image[:16], bytes.fromhex("4846 01 0A 1814 80 02 0F 00000000000000"))
+        self.assertEqual(zlib.crc32(image[:-4]), int.from_bytes(image[-4:], "big"))
+        self.assertEqual(check_image("A", image), [])
+        self.assertEqual(len(build_image(RuleSet("B", [[], [], [], []], 0))), 12308)
+
+    def test_image_faults(self):
+        image = bytearray(build_image(RuleSet("A", [[Rule()], []], 0)))
+        self.assertEqual(check_image("B", bytes(image)), [codes.NACK_VARIANT, codes.NACK_LENGTH])
+        corrupted = bytearray(image)
+        corrupted[100] ^= 1
+        self.assertEqual(check_image("A", bytes(corrupted)), [codes.NACK_CRC])
+        self.assertEqual(check_image("A", bytes(image[:-8])), [codes.NACK_LENGTH])
+        wide = build_image(RuleSet("A", [[Rule(src_length=33)], []], 0))
+        self.assertEqual(check_image("A", wide), [codes.NACK_FORMAT])
+
+    def test_prefix_and_range_match(self):
+        rule = Rule(action=codes.ACTION_ACCEPT, roles=(2,), protocol=17,
+                    src_addr="10.1.0.0", src_length=16, dst_ports=(50, 60))
+        self.assertTrue(rule.matches(2, header_of(udp_frame("10.1.200.3", INSIDE_HOST, 9, 53))))
+        self.assertFalse(rule.matches(2, header_of(udp_frame("10.2.0.3", INSIDE_HOST, 9, 53))))
+        self.assertFalse(rule.matches(2, header_of(udp_frame("10.1.0.3", INSIDE_HOST, 9, 61))))
+        self.assertFalse(rule.matches(1, header_of(udp_frame("10.1.0.3", INSIDE_HOST, 9, 53))))
+
+
+# ----------------------------------------------------------------------------
+# Hash
+# ----------------------------------------------------------------------------
+
+
+def reference_mix(key_value, path, secret):
+    """Bit-level restatement of the keyed hash, independent of hashing.py."""
+    bits = [(secret >> i) & 1 for i in range(128)]
+    x = [((key_value >> i) & 1) if i < 118 else (path if i == 118 else 0) for i in range(128)]
+    x = [a ^ b for a, b in zip(x, bits)]
+    for round_index in range(4):
+        s = []
+        for nibble in range(32):
+            value = sum(x[4 * nibble + j] << j for j in range(4))
+            out = SBOX[value]
+            s += [(out >> j) & 1 for j in range(4)]
+        t = [s[i] ^ s[(i - 29) % 128] ^ s[(i - 71) % 128] for i in range(128)]
+        rotation = 32 * (round_index + 1)
+        constant = (round_index + 1) << 120
+        x = [t[i] ^ bits[(i - rotation) % 128] ^ ((constant >> i) & 1) for i in range(128)]
+    return sum(bit << i for i, bit in enumerate(x))
+
+
+class HashTests(unittest.TestCase):
+    def test_rotation(self):
+        self.assertEqual(rotl(1 << 127, 1), 1)
+        self.assertEqual(rotl(0x1, 32), 1 << 32)
+
+    def test_first_round_by_hand(self):
+        zero = Key(0, 0, 0, 0, 0, 0, 0)
+        self.assertEqual(mix(zero, 0, rounds=1), 0x32333333333333333333333333333333)
+
+    def test_against_bit_level_statement(self):
+        secret = 0x0123456789ABCDEF_FEDCBA9876543210
+        for key in (Key(0, 17, 0x0A000001, 0x0A010001, 1000, 53, 1),
+                    Key(1, 6, 0xC0A80001, 0x08080808, 40000, 443, 0),
+                    Key(3, 1, 0xFFFFFFFF, 0, 0xFFFF, 0, 1)):
+            self.assertEqual(mix(key, secret), reference_mix(key.value(), key.path, secret))
+
+    def test_secondary_differs(self):
+        for port in range(200):
+            primary, secondary = buckets(Key(0, 17, 1, 2, port, 3, 0), 0x55)
+            self.assertNotEqual(primary, secondary)
+
+
+# ----------------------------------------------------------------------------
+# Time base and TCP states
+# ----------------------------------------------------------------------------
+
+
+class TimeTests(unittest.TestCase):
+    def test_bucket_second(self):
+        self.assertEqual(bucket_now(0.5, 0), 0)
+        self.assertEqual(bucket_now(0.5, 65536), 0)
+        self.assertEqual(bucket_now(0.5, 65537), 32767)
+        self.assertEqual(bucket_now(1.25, 40000), 0)
+        self.assertEqual(bucket_now(1.25, 30000), 1)
+
+
+class TcpTests(unittest.TestCase):
+    def flags(self, value):
+        return header_of(tcp_frame(INSIDE_HOST, OUTSIDE_HOST, 1, 2, value))
+
+    def test_handshake_and_close(self):
+        state = codes.TCP_SYN_SENT
+        state = next_state(state, False, self.flags(TCP_SYN | TCP_ACK))
+        self.assertEqual(state, codes.TCP_ESTABLISHED)
+        self.assertEqual(next_state(state, True, self.flags(TCP_FIN | TCP_ACK)), codes.TCP_FIN_IN)
+        self.assertEqual(next_state(state, False, self.flags(TCP_FIN | TCP_ACK)), codes.TCP_FIN_OUT)
+        self.assertEqual(next_state(codes.TCP_FIN_IN, False, self.flags(TCP_FIN)), codes.TCP_CLOSING)
+        self.assertEqual(next_state(codes.TCP_FIN_OUT, True, self.flags(TCP_FIN)), codes.TCP_CLOSING)
+        self.assertIsNone(next_state(state, False, self.flags(TCP_RST)))
+        self.assertEqual(next_state(codes.TCP_SYN_SENT, True, self.flags(TCP_FIN)),
+                         codes.TCP_SYN_SENT)
+
+
+# ----------------------------------------------------------------------------
+# Verdicts per role
+# ----------------------------------------------------------------------------
+
+
+class VerdictTests(unittest.TestCase):
+    def decide(self, variant, port, action, frame, matching=True):
+        rules = [[], [], [], []]
+        if matching:
+            rules[codes.group_of(variant, port)] = [Rule(action=action, match_arp=True)]
+        decision = classify(variant, port, header_of(frame), RuleSet(variant, rules, 0))
+        return decision.kind, decision.egress, decision.reason, decision.path
+
+    def test_variant_a_table(self):
+        udp = udp_frame(INSIDE_HOST, OUTSIDE_HOST, 1000, 53)
+        cases = [
+            (T0, codes.ACTION_FORWARD, (1, 1, 0, 1)),
+            (T0, codes.ACTION_ACCEPT,  (1, 1, 0, 1)),
+            (T0, codes.ACTION_BYPASS,  (1, 2, 0, 0)),
+            (T0, codes.ACTION_DROP,    (0, 0, 1, 0)),
+            (U0, codes.ACTION_FORWARD, (0, 1, 0, 0)),
+            (U0, codes.ACTION_BYPASS,  (2, 2, 0, 0)),
+            (U0, codes.ACTION_ACCEPT,  (0, 2, 0, 0)),
+            (P0, codes.ACTION_FORWARD, (2, 1, 0, 1)),
+            (P0, codes.ACTION_ACCEPT,  (0, 1, 0, 0)),
+            (P0, codes.ACTION_BYPASS,  (0, 0, 8, 0)),
+            (C0, codes.ACTION_FORWARD, (0, 1, 0, 0)),
+            (C0, codes.ACTION_ACCEPT,  (0, 1, 0, 0)),
+            (C0, codes.ACTION_BYPASS,  (0, 0, 8, 0)),
+        ]
+        for port, action, expected in cases:
+            self.assertEqual(self.decide("A", port, action, udp), expected, (port, action))
+        self.assertEqual(self.decide("A", 4, 0, udp, matching=False), (0, 0, 2, 0))
+
+    def test_variant_b_table(self):
+        udp = udp_frame(INSIDE_HOST, OUTSIDE_HOST, 1000, 53)
+        self.assertEqual(self.decide("B", 0, codes.ACTION_FORWARD, udp), (1, 1, 0, 0))
+        self.assertEqual(self.decide("B", 0, codes.ACTION_BYPASS, udp), (0, 0, 8, 0))
+        self.assertEqual(self.decide("B", 1, codes.ACTION_FORWARD, udp), (2, 1, 0, 0))
+        self.assertEqual(self.decide("B", 1, codes.ACTION_ACCEPT, udp), (0, 1, 0, 0))
+
+    def test_configuration_defaults(self):
+        udp = udp_frame(INSIDE_HOST, OUTSIDE_HOST, 1000, 53)
+        self.assertEqual(classify("A", T0, header_of(udp), None).kind, codes.KIND_INSIDE)
+        self.assertEqual(classify("A", P0, header_of(udp), None).kind, codes.KIND_OUTSIDE)
+        self.assertEqual(classify("B", 0, header_of(udp), None).reason, codes.REASON_DEFAULT)
+        self.assertEqual(classify("B", 1, header_of(udp), None).kind, codes.KIND_OUTSIDE)
+
+    def test_fragments_and_arp(self):
+        fragment = frames.ethernet(frames.mac(1), frames.mac(2), 0x0800,
+                                   frames.ipv4(INSIDE_HOST, OUTSIDE_HOST, 17, bytes(40),
+                                               fragment_offset=100))
+        self.assertEqual(self.decide("A", T0, codes.ACTION_BYPASS, fragment), (0, 1, 0, 0))
+        self.assertEqual(self.decide("A", P0, codes.ACTION_FORWARD, fragment), (0, 0, 7, 0))
+        self.assertEqual(self.decide("A", U0, codes.ACTION_BYPASS, fragment), (0, 0, 7, 0))
+        request = frames.ethernet(frames.mac(1), b"\xff" * 6, 0x0806,
+                                  frames.arp(1, INSIDE_HOST, OUTSIDE_HOST))
+        self.assertEqual(self.decide("A", P0, codes.ACTION_FORWARD, request), (0, 0, 3, 0))
+        self.assertEqual(self.decide("A", P0, codes.ACTION_ACCEPT, request), (0, 1, 0, 0))
+        self.assertEqual(self.decide("A", T0, codes.ACTION_FORWARD, request), (0, 1, 0, 0))
+
+
+# ----------------------------------------------------------------------------
+# Product timeline
+# ----------------------------------------------------------------------------
+
+
+def event(ident, port, time_ns, frame):
+    return FrameEvent(ident, port, time_ns - 8 * (len(frame) + 8), time_ns, frame)
+
+
+def only(scenarios):
+    assert len(scenarios) == 1, len(scenarios)
+    return {ident: outcomes for ident, outcomes in scenarios[0][1].items()}
+
+
+class ProductTests(unittest.TestCase):
+    def test_open_and_reply(self):
+        stimulus = [
+            event(1, T0, 1000, udp_frame(INSIDE_HOST, OUTSIDE_HOST, 1000, 53, 1)),
+            event(2, P0, 20000, udp_frame(OUTSIDE_HOST, INSIDE_HOST, 53, 1000, 2)),
+            event(3, P0, 40000, udp_frame(OUTSIDE_HOST, INSIDE_HOST, 54, 1000, 3)),
+            event(4, U0, 41000, udp_frame(OUTSIDE_HOST, INSIDE_HOST, 53, 1000, 4)),
+            event(5, C0, 42000, udp_frame(OUTSIDE_HOST, INSIDE_HOST, 53, 1000, 5)),
+        ]
+        outcomes = only(Product("A").run(stimulus, []))
+        self.assertEqual([outcomes[i][0].egress for i in range(1, 6)], [P0, T0, None, C0, U0])
+        self.assertEqual(outcomes[3][0].reason, codes.REASON_NO_STATE)
+        self.assertEqual(outcomes[1][0].counters[("global", "opens")], 1)
+
+    def test_clear_path_is_separate(self):
+        rules = RuleSet("A", [[Rule(action=codes.ACTION_BYPASS, roles=(T0, U0), protocol=17,
+                                    dst_ports=(53, 53)),
+                               Rule(action=codes.ACTION_BYPASS, roles=(U0,), protocol=17,
+                                    src_ports=(53, 53))], []], 0xFF)
+        image = build_image(rules)
+        host = [HostEvent(100, "load", image=image), HostEvent(200, "write", codes.REG_COMMIT, 0)]
+        stimulus = [
+            event(1, T0, 10000, udp_frame(INSIDE_HOST, OUTSIDE_HOST, 1000, 53, 1)),
+            event(2, U0, 30000, udp_frame(OUTSIDE_HOST, INSIDE_HOST, 53, 1000, 2)),
+            event(3, P0, 50000, udp_frame(OUTSIDE_HOST, INSIDE_HOST, 53, 1000, 3)),
+        ]
+        outcomes = only(Product("A").run(stimulus, host))
+        self.assertEqual([outcomes[i][0].egress for i in range(1, 4)], [U0, T0, None])
+
+    def test_commit_handshake(self):
+        image = build_image(RuleSet("A", [[], []], 0x0F))
+        reads = [HostEvent(300 + 100 * i, "read", codes.REG_COMMIT_STATUS, ident=i) for i in range(3)]
+        host = [HostEvent(100, "load", image=image),
+                HostEvent(200, "write", codes.REG_COMMIT, 0), reads[0],
+                HostEvent(350, "write", codes.REG_COMMIT, 0), reads[1],
+                HostEvent(450, "write", codes.REG_COMMIT, 1), reads[2]]
+        model = Product("A")
+        model.run([], host)
+        self.assertEqual(model.reads[0], [0x00010002])
+        self.assertEqual(model.reads[1], [0x00010013])
+        self.assertEqual(model.reads[2], [0x00010053])
+
+    def test_close_order_forks(self):
+        stimulus = [
+            event(1, T0, 1000, tcp_frame(INSIDE_HOST, OUTSIDE_HOST, 4000, 80, TCP_SYN, 1)),
+            event(2, P0, 1500, tcp_frame(OUTSIDE_HOST, INSIDE_HOST, 80, 4000,
+                                         TCP_SYN | TCP_ACK, 2)),
+        ]
+        scenarios = Product("A").run(stimulus, [])
+        reply = sorted(str(scenario[1][2][0].egress) for scenario in scenarios)
+        self.assertEqual(reply, ["0", "None"])
+
+    def test_rst_frees_and_fin_closes(self):
+        stimulus = [
+            event(1, T0, 1000, tcp_frame(INSIDE_HOST, OUTSIDE_HOST, 4000, 80, TCP_SYN, 1)),
+            event(2, P0, 20000, tcp_frame(OUTSIDE_HOST, INSIDE_HOST, 80, 4000,
+                                          TCP_SYN | TCP_ACK, 2)),
+            event(3, T0, 40000, tcp_frame(INSIDE_HOST, OUTSIDE_HOST, 4000, 80, TCP_FIN | TCP_ACK, 3)),
+            event(4, P0, 60000, tcp_frame(OUTSIDE_HOST, INSIDE_HOST, 80, 4000, TCP_FIN | TCP_ACK, 4)),
+            event(5, T0, 80000, tcp_frame(INSIDE_HOST, OUTSIDE_HOST, 4000, 80, TCP_ACK, 5)),
+            event(6, P0, 100000, tcp_frame(OUTSIDE_HOST, INSIDE_HOST, 80, 4000, TCP_RST, 6)),
+            event(7, P0, 120000, tcp_frame(OUTSIDE_HOST, INSIDE_HOST, 80, 4000, TCP_ACK, 7)),
+        ]
+        outcomes = only(Product("A").run(stimulus, []))
+        self.assertEqual([outcomes[i][0].egress for i in range(1, 8)],
+                         [P0, T0, P0, T0, P0, T0, None])
+        self.assertEqual(outcomes[6][0].counters[("global", "closed")], 1)
+
+    def test_scrub_window(self):
+        stimulus = [
+            event(1, T0, 1000, udp_frame(INSIDE_HOST, OUTSIDE_HOST, 1000, 53, 1)),
+            event(2, P0, 20000, udp_frame(OUTSIDE_HOST, INSIDE_HOST, 53, 1000, 2)),
+        ]
+        outcomes = only(Product("A", scrub_ns=100000).run(stimulus, []))
+        self.assertEqual(outcomes[1][0].egress, P0)
+        self.assertEqual(outcomes[1][0].counters[("global", "opens")], 0)
+        self.assertEqual(outcomes[2][0].reason, codes.REASON_STATE_RESET)
+
+
+if __name__ == "__main__":
+    unittest.main()
