@@ -29,7 +29,8 @@ PLACEMENT_depth2-exp-nohits     := --depth 2 --order exp --hits 0 $(PLACEMENT_LI
 PLACEMENT_NAMES := depth0-exp depth1-exp depth2-exp depth0-fifo depth1-fifo \
                    depth2-fifo depth2-exp-seed2 depth2-exp-seed3 \
                    depth2-exp-short depth2-exp-structured depth2-exp-nohits
-PLACEMENT_REPORTS := $(PLACEMENT_NAMES:%=$(PLACEMENT_OUT)/%.txt)
+PLACEMENT_REPORTS := $(PLACEMENT_NAMES:%=$(PLACEMENT_OUT)/%.txt) \
+                     $(PLACEMENT_OUT)/latency.txt
 
 # ----------------------------------------------------------------------------
 # Build and run
@@ -44,6 +45,11 @@ $(PLACEMENT_BINARY): $(PLACEMENT_SOURCE)
 $(PLACEMENT_OUT)/%.txt: $(PLACEMENT_BINARY)
 	$(PLACEMENT_BINARY) $(PLACEMENT_$*) --opens $(PLACEMENT_OPENS) > $@.part \
 	    || { cat $@.part; exit 1; }
+	mv $@.part $@
+
+$(PLACEMENT_OUT)/latency.txt: model/placement/latency_bound.py
+	mkdir -p $(PLACEMENT_OUT)
+	python3 $< > $@.part || { cat $@.part; exit 1; }
 	mv $@.part $@
 
 model-placement: $(PLACEMENT_REPORTS)

@@ -249,7 +249,37 @@ Options `--depth 2 --order exp --hits 0 --max-refused 0.1 --opens 2000000`. Fill
 | open | 2,000,000 | 3.823 / 28 | 0.149 / 8 | 1.492 / 28 | 2.524 / 10 | 6.495 / 46 |
 | miss | 2,000,000 | 2.437 / 4 | 0.000 / 0 | 0.437 / 2 | 0.000 / 0 | 2.437 / 4 |
 
-## 5 Not modelled
+## 5 Latency schedule
+
+The same make target runs model/placement/latency_bound.py, which turns the
+worst-case word counts into a latency bound from last byte in to first byte
+out. Eight headers arrive together, and every lookup among them hits in its
+secondary bucket and moves its entry home into slot 1 (9 words). A sweep job
+of 10 words runs ahead of them. The schedule allocates the 4 in-flight slots
+and retires them in age order, gives each bank cycle to the oldest request
+that is ready and lets a dependent access issue 6 state cycles after the read
+it depends on. The stage latencies outside the state engine are the pipeline
+depths listed in the script. The output was:
+
+    slots 4, read gap 6 state cycles, sweep job 10 words, limit 2000 ns
+    variant  case                       state ns     total ns  result
+    A        secondary hits                 1391         1568  meets
+    A        one depth-1 move job           1702         1879  meets
+    A        one depth-2 move job           2168         2346  EXCEEDS
+    B        secondary hits                 1639         1817  meets
+    B        one depth-1 move job           2017         2194  EXCEEDS
+    B        one depth-2 move job           2495         2672  EXCEEDS
+
+The 2 µs limit holds for eight secondary hits with state changes. It fails in
+variant B when the oldest of the eight is an open with any move job, and in
+variant A with a depth-2 move job, because the move job takes the age of its
+open and its 31 or 59 words are served before every younger lookup. With 8
+slots instead of 4 (`--slots 8`) variant B still exceeds the limit with a
+depth-1 job (2,094 ns), so the limit is set by the bank words of the move job
+and not by the slot count. This failure stands until the state engine bounds
+the bank time a move job takes ahead of younger lookups.
+
+## 6 Not modelled
 
 The model is sequential. It has no in-flight table, no wait masks and no
 reservation, so a move never skips a candidate whose bucket another request
