@@ -48,18 +48,23 @@ module header_parser (
     // ------------------------------------------------------------------------
 
     // The MAC ends every frame by its 2,001st byte, so the position never
-    // wraps.
+    // wraps. On the first byte of a frame the position still holds the last
+    // frame's length, so every use below is gated by ~in_start.
     reg  [10:0] position;
-    wire [10:0] index = in_start ? 11'd0 : position;
+    reg         position_low;
 
     always @(posedge rx_clk or posedge rx_rst)
-        if (rx_rst)
-            position <= 11'd0;
-        else if (in_valid)
-            position <= index + 11'd1;
+        if (rx_rst) begin
+            position     <= 11'd0;
+            position_low <= 1'b1;
+        end else if (in_valid) begin
+            position     <= in_start ? 11'd1 : position + 11'd1;
+            position_low <= in_start | (position < 11'd63);
+        end
 
-    wire at_byte_position = in_valid & (index < 11'd64);
-    wire [5:0] offset     = index[5:0];
+    // Every fixed field lies in the first 64 bytes
+    wire       at_byte_position = in_valid & ~in_start & position_low;
+    wire [5:0] offset           = position[5:0];
 
     // ------------------------------------------------------------------------
     // Field capture
@@ -93,23 +98,58 @@ module header_parser (
     wire is_icmp = (protocol == PROTOCOL_ICMP);
     wire l4_used = is_ipv4 & ~nonfirst & (is_tcp | is_udp | is_icmp);
 
-    wire ip_src_byte  = is_ipv4 & (offset >= 6'd26) & (offset <= 6'd29);
-    wire ip_dst_byte  = is_ipv4 & (offset >= 6'd30) & (offset <= 6'd33);
-    wire arp_src_byte = is_arp  & (offset >= 6'd28) & (offset <= 6'd31);
-    wire arp_dst_byte = is_arp  & (offset >= 6'd38) & (offset <= 6'd41);
-
-    // ARP fixed fields: htype 1, ptype 0x0800, hlen 6, plen 4
+    // Address windows and ARP fixed fields (htype 1, ptype 0x0800, hlen 6,
+    // plen 4), decoded by equality so no carry chain sits on the enables
+    reg       ip_src_window;
+    reg       ip_dst_window;
+    reg       arp_src_window;
+    reg       arp_dst_window;
+    reg       arp_fixed_window;
     reg [7:0] arp_expected;
-    always @(*)
-        case (offset)
-            6'd15:   arp_expected = 8'h01;
-            6'd16:   arp_expected = 8'h08;
-            6'd18:   arp_expected = 8'h06;
-            6'd19:   arp_expected = 8'h04;
-            default: arp_expected = 8'h00;
-        endcase
 
-    wire arp_fixed_byte = is_arp & (offset >= 6'd14) & (offset <= 6'd19);
+    always @(*) begin
+        ip_src_window    = 1'b0;
+        ip_dst_window    = 1'b0;
+        arp_src_window   = 1'b0;
+        arp_dst_window   = 1'b0;
+        arp_fixed_window = 1'b0;
+        arp_expected     = 8'h00;
+        case (offset)
+            6'd14, 6'd17:        arp_fixed_window = 1'b1;
+            6'd15: begin
+                arp_fixed_window = 1'b1;
+                arp_expected     = 8'h01;
+            end
+            6'd16: begin
+                arp_fixed_window = 1'b1;
+                arp_expected     = 8'h08;
+            end
+            6'd18: begin
+                arp_fixed_window = 1'b1;
+                arp_expected     = 8'h06;
+            end
+            6'd19: begin
+                arp_fixed_window = 1'b1;
+                arp_expected     = 8'h04;
+            end
+            6'd26, 6'd27:        ip_src_window = 1'b1;
+            6'd28, 6'd29: begin
+                ip_src_window  = 1'b1;
+                arp_src_window = 1'b1;
+            end
+            6'd30, 6'd31: begin
+                ip_dst_window  = 1'b1;
+                arp_src_window = 1'b1;
+            end
+            6'd32, 6'd33:        ip_dst_window  = 1'b1;
+            6'd38, 6'd39, 6'd40, 6'd41:
+                                 arp_dst_window = 1'b1;
+            default: ;
+        endcase
+    end
+
+    wire src_byte = (is_ipv4 & ip_src_window) | (is_arp & arp_src_window);
+    wire dst_byte = (is_ipv4 & ip_dst_window) | (is_arp & arp_dst_window);
 
     always @(posedge rx_clk) begin
         if (in_valid && in_start) begin
@@ -137,11 +177,11 @@ module header_parser (
                 default: ;
             endcase
 
-            if (ip_src_byte || arp_src_byte)
+            if (src_byte)
                 src_addr <= {src_addr[23:0], in_data};
-            if (ip_dst_byte || arp_dst_byte)
+            if (dst_byte)
                 dst_addr <= {dst_addr[23:0], in_data};
-            if (arp_fixed_byte && in_data != arp_expected)
+            if (is_arp && arp_fixed_window && in_data != arp_expected)
                 arp_bad <= 1'b1;
         end
     end
@@ -152,8 +192,8 @@ module header_parser (
 
     // The options are skipped by counting IHL * 4 header bytes from offset
     // 14, so the L4 header starts wherever the IPv4 header ends.
-    wire ip_first_byte = in_valid & ~in_start & is_ipv4 & (index == 11'd14);
-    wire [15:0] checksum_term = index[0] ? {8'd0, in_data} : {in_data, 8'd0};
+    wire ip_first_byte = at_byte_position & is_ipv4 & (offset == 6'd14);
+    wire [15:0] checksum_term = position[0] ? {8'd0, in_data} : {in_data, 8'd0};
 
     always @(posedge rx_clk) begin
         if (in_valid && in_start) begin
@@ -217,7 +257,7 @@ module header_parser (
 
     // Each check settles a few cycles after its last field, well before the
     // four FCS bytes of any frame whose lengths are consistent have passed.
-    wire [16:0] fold_once  = {1'b0, checksum[15:0]} + {12'd0, checksum[20:16]};
+    reg  [16:0] fold_once;
     wire [15:0] fold_twice = fold_once[15:0] + {15'd0, fold_once[16]};
 
     wire [15:0] header_bytes = {10'd0, ihl, 2'b00};
@@ -235,19 +275,22 @@ module header_parser (
 
     reg        checksum_ok;
     reg        total_short;
+    reg [15:0] l4_limit;
     reg        l4_short;
     reg [16:0] total_bound;
 
     always @(posedge rx_clk) begin
+        fold_once   <= {1'b0, checksum[15:0]} + {12'd0, checksum[20:16]};
         checksum_ok <= (fold_twice == 16'hFFFF);
         total_short <= (total_length < header_bytes);
-        l4_short    <= (total_length < header_bytes + l4_needed);
+        l4_limit    <= header_bytes + l4_needed;
+        l4_short    <= (total_length < l4_limit);
         total_bound <= {1'b0, total_length} + 17'd17;
     end
 
     // Bytes present = frame length - 18 = index of the last byte - 17
     wire ip_bad = (version != 4'd4) | (ihl < 4'd5) | ~checksum_ok | total_short |
-                  (total_bound > {6'd0, index}) | (l4_used & l4_short);
+                  (total_bound > {6'd0, position}) | (l4_used & l4_short);
 
     wire parse_bad = is_ipv4 ? ip_bad :
                      is_arp  ? arp_bad :
