@@ -1,0 +1,1473 @@
+==========================
+hogchoker-fw Specification
+==========================
+
+1 Design
+========
+
+hogchoker-fw is a transparent stateful firewall for eight Gigabit Ethernet
+ports on one LFE5U-85F-8BG554 device with two 18-Mbit pipelined ZBT SRAMs.
+Two images are built from one Verilog source. Variant A serves two links of
+four ports, each link with a trusted port (T), an untrusted port (U) and both
+sides of an external IP encryptor, its plaintext side (P) and its ciphertext
+side (C). Variant B serves four segments of two ports, inside (I) and outside
+(O). Both variants are bridges. Frames are forwarded unmodified, no address is
+learned, and each port faces one point-to-point peer.
+
+The ports are numbered 0 to 7. Ports 0 to 3 use the left quad PHY and ports
+4 to 7 the right one. The role of each port is given in the following table.
+
+====  =====  ==============  ==============  =================  ==============
+Port  PHY    Variant A link  Variant A role  Variant B segment  Variant B role
+====  =====  ==============  ==============  =================  ==============
+0     left   0               T               0                  I
+1     left   0               U               0                  O
+2     left   0               P               1                  I
+3     left   0               C               1                  O
+4     right  1               T               2                  I
+5     right  1               U               2                  O
+6     right  1               P               3                  I
+7     right  1               C               3                  O
+====  =====  ==============  ==============  =================  ==============
+
+In variant A the link is port bit 2 and the role port bits 1 to 0. In variant
+B the segment is port bits 2 to 1 and the role port bit 0.
+
+The design is divided into a shell and a variant core. The shell holds the
+RGMII MACs, the header parsers, the ingress frame buffers, the egress ports,
+the SRAM controller, the clock and reset block and the host interface, and it
+keeps the same placement regions in both variants. The core holds the rule
+engines, the connection-state engine, the verdict sequencer, the counters and
+the drop log.
+
+A frame is received in its own RX clock domain and written into the ingress
+buffer of its port while the parser extracts its header. When the frame has
+ended with a good FCS and has been stored whole, its header record crosses
+into the core domain. The rule engine of the link or segment finds the first
+matching rule, and the connection-state engine checks or updates the
+connection table in the SRAM bank. The verdict returns to the transmit domain,
+where the read side of the ingress buffer pairs it with the stored frame and
+forwards or discards the frame. Frame data never leaves the 125 MHz domains.
+
+2 Forwarding
+============
+
+2.1 Verdicts of variant A
+-------------------------
+
+Every IPv4 or ARP frame gets one verdict from the action of the first
+matching rule, or from the default action of its ingress port when no rule
+matches. The actions are DROP, FORWARD, BYPASS and ACCEPT. The verdicts of
+variant A are given in the following table. A lookup of kind INSIDE opens or
+refreshes an entry and lets the frame pass whether or not the entry is found,
+except that a refused open drops the frame. A lookup of kind OUTSIDE lets the
+frame pass only when the entry is found.
+
+=======  =======  ======  =======================  ==================================
+Ingress  Action   Egress  Lookup                   Frame passes
+=======  =======  ======  =======================  ==================================
+T        FORWARD  P       INSIDE, encrypted path   always, unless the open is refused
+T        ACCEPT   P       INSIDE, encrypted path   always, unless the open is refused
+T        BYPASS   U       INSIDE, clear path       always, unless the open is refused
+T        DROP     none    none                     never (reason RULE)
+U        FORWARD  C       none                     always
+U        BYPASS   T       OUTSIDE, clear path      only on an entry (else NO_STATE)
+U        ACCEPT   T       none                     always
+U        DROP     none    none                     never (reason RULE)
+P        FORWARD  T       OUTSIDE, encrypted path  only on an entry (else NO_STATE)
+P        ACCEPT   T       none                     always
+P        BYPASS   none    none                     never (reason BAD_ACTION)
+P        DROP     none    none                     never (reason RULE)
+C        FORWARD  U       none                     always
+C        ACCEPT   U       none                     always
+C        BYPASS   none    none                     never (reason BAD_ACTION)
+C        DROP     none    none                     never (reason RULE)
+=======  =======  ======  =======================  ==================================
+
+The egress of T takes the default stream of P and the bypass stream of U.
+The egress of U takes the default stream of C and the bypass stream of T.
+The egress of P and C each have one source. A frame from T reaches U only on
+a BYPASS verdict of a committed rule bank.
+
+2.2 Verdicts of variant B
+-------------------------
+
+Each segment forwards between its inside port I and its outside port O. The
+verdicts of variant B are given in the following table.
+
+=======  =======  ======  =======  ==================================
+Ingress  Action   Egress  Lookup   Frame passes
+=======  =======  ======  =======  ==================================
+I        FORWARD  O       INSIDE   always, unless the open is refused
+I        ACCEPT   O       INSIDE   always, unless the open is refused
+I        BYPASS   none    none     never (reason BAD_ACTION)
+I        DROP     none    none     never (reason RULE)
+O        FORWARD  I       OUTSIDE  only on an entry (else NO_STATE)
+O        ACCEPT   I       none     always
+O        BYPASS   none    none     never (reason BAD_ACTION)
+O        DROP     none    none     never (reason RULE)
+=======  =======  ======  =======  ==================================
+
+Every variant B entry uses the clear path value 0.
+
+2.3 Default actions
+-------------------
+
+Each port has a default action bit in the committed rule image, 1 for
+FORWARD and 0 for DROP, which applies when no rule of the list matches. A
+default FORWARD has the meaning of a FORWARD rule on that port, so it is
+stateful on T, P, I and O. A default can never be BYPASS or ACCEPT.
+
+Until the first successful commit after configuration, no rule matches and
+the configuration defaults in the following table apply. They are also the
+fallback when the active bank fails its check after a core reset.
+
+=======  ====  =====================  ================================================
+Variant  Role  Configuration default  Effect
+=======  ====  =====================  ================================================
+A        T     FORWARD                T frames go to P and open encrypted-path entries
+A        U     FORWARD                U frames go to C
+A        P     FORWARD                P frames go to T only on an encrypted-path entry
+A        C     FORWARD                C frames go to U
+B        I     DROP                   nothing passes from I
+B        O     FORWARD                O frames pass only on an entry, so none pass
+=======  ====  =====================  ================================================
+
+2.4 Frames dropped by the parser
+--------------------------------
+
+The parser drops the following frames before any lookup and counts them in
+the port counters. No header record is released for them.
+
+- Frames with an FCS error or with RX_ER asserted during the frame.
+- Frames shorter than 64 bytes or longer than 2,000 bytes, counted from the
+  destination address through the FCS.
+- Frames whose Ethertype directly after the source address is neither
+  0x0800 (IPv4) nor 0x0806 (ARP). 802.1Q tagged frames are dropped in this
+  version.
+- IPv4 frames with a version other than 4, an IHL below 5, a bad header
+  checksum or a total length beyond the frame payload.
+
+2.5 ARP
+-------
+
+An ARP frame carries no connection and never causes a lookup. It passes on a
+FORWARD from T, I, U or C, on a BYPASS from T and on an ACCEPT rule from any
+role. On a FORWARD
+from P or O, which needs an entry, it is dropped with reason NO_STATE. ARP
+toward the trusted or inside side therefore needs an ACCEPT rule. Rules match
+ARP frames with the match-ARP flag, taking the sender protocol address as the
+source address, the target protocol address as the destination address,
+protocol 0 and ports 0.
+
+2.6 Fragments
+-------------
+
+A non-first fragment (fragment offset not zero) carries no ports. The parser
+reports its ports as 0, and it never causes a lookup. On an opening action
+(T or I) it passes with the verdict of its rule and opens nothing. On a
+checking action (U BYPASS, P FORWARD, O FORWARD) it is dropped with reason
+FRAGMENT, so toward the trusted or inside side it needs an ACCEPT rule. It
+never takes BYPASS. A non-first fragment from T that matches a BYPASS rule
+follows the default egress to P instead, so a fragmented bypass datagram is
+never delivered in clear. Its first fragment leaves on U and the rest on P.
+No fragment table is kept.
+
+3 Connection tracking
+=====================
+
+3.1 Connection key and path
+---------------------------
+
+The connection key is oriented. It holds the link or segment number, the
+protocol, the inside address and port and the outside address and port. For
+an INSIDE lookup the source is inside, and for an OUTSIDE lookup the
+destination is inside, so both directions of one connection give one key. The
+path bit is part of the hashed key. It is 1 for the encrypted path between T
+and P and 0 for the clear path between T and U and for all of variant B. A
+clear frame from U therefore never matches a connection that T opened through
+the encryptor. The VLAN ID field of the key is reserved and zero in this
+version.
+
+3.2 Openers and protocols
+-------------------------
+
+An INSIDE lookup opens an entry when the key is not found and the frame is an
+opener. The openers are a TCP SYN without ACK, any UDP frame and any ICMP
+frame, in each case only when the frame is not a non-first fragment. The key
+fields of each protocol are given in the following table.
+
+=====================  ==================================
+Protocol               Inside and outside ports
+=====================  ==================================
+TCP (6), UDP (17)      source and destination ports
+ICMP (1), type 8 or 0  identifier in both port fields
+ICMP, other types      {type, code} in both port fields
+other protocols        0 in both port fields, never opens
+=====================  ==================================
+
+An echo request from inside and its reply therefore share one entry. An ICMP
+error message from outside does not match the entry of the connection that
+caused it and needs an ACCEPT rule. A protocol other than TCP, UDP and ICMP
+passes from inside on its rule and is never admitted from outside without an
+ACCEPT rule.
+
+3.3 TCP states
+--------------
+
+A TCP entry follows the states in the following table. An INSIDE frame that
+is not found and is not an opener passes without opening an entry.
+
+===========  =========================================================  ==============
+State        Entered by                                                 Idle time
+===========  =========================================================  ==============
+SYN_SENT     SYN without ACK from inside, key not found                 IDLE_EMBRYONIC
+ESTABLISHED  outside frame with ACK in SYN_SENT                         IDLE_TCP
+FIN_IN       FIN from inside in ESTABLISHED                             IDLE_TCP
+FIN_OUT      FIN from outside in ESTABLISHED                            IDLE_TCP
+CLOSING      FIN from outside in FIN_IN, or FIN from inside in FIN_OUT  LINGER
+===========  =========================================================  ==============
+
+A repeated SYN from inside in SYN_SENT refreshes the entry. An RST in either
+direction frees the entry at once, and the RST frame itself passes. In
+CLOSING every frame of the connection passes in both directions, so the final
+ACK and any retransmitted FIN pass, until no frame has been seen for LINGER
+seconds (2 s after configuration). Every frame that passes on an entry sets
+its last-seen time to the current second of its bucket. The state word is
+written only when the TCP state or the last-seen second changes.
+
+UDP and ICMP entries have the single state OPEN, with the idle time
+IDLE_OTHER.
+
+3.4 Idle expiry
+---------------
+
+Time is counted on a one-second tick that is divided into 131,072 phases. The
+reference domain produces the phase pulses with a DDS accumulator that adds
+131,072 modulo 25,000,000 in each 25 MHz cycle, so the pulses are exact on
+average and at most one reference cycle early or late. The state domain
+counts the phase φ (17 bits) and the second S (15 bits), which advances when
+φ wraps to 0.
+
+Each bucket b has its own second, now(b) = S − 1 while φ < b and S otherwise,
+so the second boundary of bucket b falls at phase b. The age of an entry is
+(now(b) − last seen) modulo 2^15. The sweep visits bucket b shortly after φ
+passes b and frees every entry whose age exceeds its idle time. An entry
+whose last frame passed at time t is therefore freed between idle time and
+idle time + 1 s after t, plus the delay of the sweep job.
+
+The idle times are set in the registers IDLE_TCP (3,600 s), IDLE_EMBRYONIC
+(30 s), IDLE_OTHER (60 s) and LINGER (2 s). Each is limited to 16,383 s, half
+the age range, so an entry is always freed long before its age wraps.
+
+3.5 New-connection limiter
+--------------------------
+
+The limiter is a token bucket that receives LIMIT_RATE tokens each
+millisecond and holds at most LIMIT_BURST tokens. Every open takes one token,
+and an open without a token is refused with reason LIMITER. LIMIT_RATE = 0
+disables the limiter, which is the configuration default. One limiter serves
+all links or segments. Section 10.3 requires LIMIT_RATE to be set for the
+bank budget to hold.
+
+4 Data path
+===========
+
+4.1 Reception and header release
+--------------------------------
+
+Each RGMII receive interface is captured in its own RX clock domain by input
+delay cells and IDDRX1F cells, one byte per 125 MHz cycle. The MAC checks the
+preamble and SFD, RX_ER, the FCS and the length, and the parser extracts the
+header fields while the frame is written into the ingress buffer of its port.
+The header record is released to the header FIFO only when the frame has
+ended with a good FCS and consistent lengths, the buffer has taken the whole
+frame and the header FIFO has room. Otherwise the frame is discarded and
+counted. Every header record therefore has a stored frame, and a bad frame
+never reaches the rule or state engines.
+
+4.2 Tag and verdict pairing
+---------------------------
+
+Each header record carries a tag of the port number and a 12-bit sequence
+number. The sequence number of a port counts the released header records. It
+starts at 0 at configuration and is never cleared by any reset, so a verdict
+issued before a reset is always older than every frame stored after it. The
+verdict returns with the same tag. Verdicts of one port leave the core in the
+order of its frames, whether or not they needed a lookup.
+
+The read side of each ingress buffer compares the sequence number of each
+arriving verdict v with that of the oldest waiting frame f, as
+d = (v − f) modulo 4,096. The outcomes are given in the following table.
+
++---------------------+----------------------------------------------------------------------------+
+| Comparison          | Outcome                                                                    |
++=====================+============================================================================+
+| d = 0               | own verdict: the frame is forwarded or dropped by it                       |
++---------------------+----------------------------------------------------------------------------+
+| 1 ≤ d < 2,048       | newer verdict: the frame is dropped (NEWER_VERDICT), and the next frame is |
+|                     | compared                                                                   |
++---------------------+----------------------------------------------------------------------------+
+| d ≥ 2,048           | older verdict: the verdict is discarded                                    |
++---------------------+----------------------------------------------------------------------------+
+| no verdict in 20 µs | the frame is dropped (LATE_VERDICT)                                        |
++---------------------+----------------------------------------------------------------------------+
+
+A frame is forwarded only with its own verdict. The 20 µs are 2,500 tx
+cycles, counted from the time the frame becomes the oldest waiting frame of
+its buffer. At line rate a port stores at most 30 frames in 20 µs, far fewer
+than the 2,048 sequence numbers of the comparison window.
+
+4.3 Ingress buffer and bypass stream
+------------------------------------
+
+Each port has an 8,192-byte ingress buffer. It is written one byte per rx
+cycle and read four bytes per tx cycle, and the read port is shared by two
+streams, one for the default egress and one for BYPASS frames. Each stream
+keeps arrival order, and a frame for one destination never waits behind a
+frame for the other. Buffer space is freed in arrival order, so a frame that
+waits at the oldest position holds the space of every later frame, even of
+frames already sent.
+
+A congested U port must not make T lose frames bound for P. When the
+occupancy of a buffer exceeds the bypass fill level of 5,120 bytes, the
+oldest bypass frame that is not being read is dropped with reason
+BYPASS_FULL, and its space is freed when it reaches the oldest position. The
+default stream is never dropped at the fill level. Section 10.5 derives the
+level.
+
+4.4 Egress
+----------
+
+The egress of a merged port (T and U in variant A) alternates frames between
+its direct source and the bypass stream of the other port when both have a
+frame waiting, so a frame waits for at most one frame of the other source.
+Every other egress has one source. A frame starts on the wire only when it is
+complete in the buffer, so a frame never underruns.
+
+The TX MAC sends a 7-byte preamble, the SFD, the frame and a gap of 12 bytes.
+While its source has another frame waiting at the end of a frame, it shortens
+the gap to 11 bytes. A peer at +100 ppm then cannot fill a buffer that is
+drained by a board oscillator at −100 ppm (section 10.5). IEEE 802.3 requires
+a 1 Gb/s receiver to accept gaps shortened to 8 bytes. An egress port that is
+down or in reset discards the frames sent to it with reason EGRESS_DOWN.
+
+5 Connection table
+==================
+
+5.1 Bank organization
+---------------------
+
+The two 512K x 36 pipelined ZBT SRAMs form one bank of 524,288 words of 72
+bits. An entry takes two words, a state word and a key word. A bucket takes
+four words and holds two entries, so the 131,072 buckets hold 262,144 entries
+for the 131,072 connections of the requirement, a load of 50%. Word address
+{b, s, w} (19 bits) holds word w of slot s of bucket b. Word 0 of a slot is
+its state word and word 1 its key word.
+
+5.2 Entry bit map
+-----------------
+
+The fields of the state word are given in the following table.
+
++-------+-------------+----------------------------------------------------------------------------+
+| Bits  | Field       | Meaning                                                                    |
++=======+=============+============================================================================+
+| 71    | parity      | even parity over bits 70 to 0                                              |
++-------+-------------+----------------------------------------------------------------------------+
+| 70    | valid       | slot holds an entry                                                        |
++-------+-------------+----------------------------------------------------------------------------+
+| 69    | path        | 1 encrypted path, 0 clear path                                             |
++-------+-------------+----------------------------------------------------------------------------+
+| 68:66 | TCP state   | 0 unused, 1 OPEN, 2 SYN_SENT, 3 ESTABLISHED, 4 FIN_IN, 5 FIN_OUT, 6        |
+|       |             | CLOSING, 7 reserved                                                        |
++-------+-------------+----------------------------------------------------------------------------+
+| 65:51 | last seen   | second of the last passing frame, in the bucket's own seconds              |
++-------+-------------+----------------------------------------------------------------------------+
+| 50    | secondary   | entry lives in its secondary bucket                                        |
++-------+-------------+----------------------------------------------------------------------------+
+| 49:47 | overflow    | slot 0: overflow count of the bucket, 0 to 7. slot 1: reserved 0           |
++-------+-------------+----------------------------------------------------------------------------+
+| 46:0  | fingerprint | key bits 46 to 0 (outside address 14 to 0, inside port, outside port)      |
++-------+-------------+----------------------------------------------------------------------------+
+
+The fields of the key word are given in the following table.
+
+=====  ===============  ========================================================
+Bits   Field            Meaning
+=====  ===============  ========================================================
+71     parity           even parity over bits 70 to 0
+70:59  VLAN ID          key bits 117 to 106, reserved, written and compared as 0
+58:57  link             key bits 105 to 104, link or segment number
+56:49  protocol         key bits 103 to 96
+48:17  inside address   key bits 95 to 64
+16:0   outside address  key bits 63 to 47, outside address bits 31 to 15
+=====  ===============  ========================================================
+
+An all-zero word is a valid empty state word, so the scrub writes zeros. The
+overflow count of a bucket is the number of entries whose primary bucket it
+is and which live in their secondary bucket. It is kept in the state word of
+slot 0 whether or not slot 0 holds an entry. The VLAN ID bits are reserved in
+the key, in the key word and in the hash input, so adding the VLAN ID later
+changes neither the entry size nor the bucket layout.
+
+5.3 Keyed hash and secret
+-------------------------
+
+The two buckets of a key are computed in the state domain from a 128-bit
+secret by four rounds of a substitution and mixing network::
+
+    x0 = {9'b0, path, key[117:0]} XOR secret
+    for r = 0 to 3:
+        s = S(x), the PRESENT S-box {C,5,6,B,9,0,A,D,3,E,F,8,4,7,1,2} on each nibble
+        t = s XOR rotl(s, 29) XOR rotl(s, 71), 128-bit rotations
+        x = t XOR rotl(secret, 32(r + 1)) XOR ((r + 1) << 120)
+    primary   = x[16:0]
+    secondary = x[48:32], with bit 0 inverted when it equals the primary
+
+The primary and secondary buckets of a key always differ. The secret is
+written by the host into HASH_SECRET0 to HASH_SECRET3 and is cleared only by
+configuration, to zero. It takes effect only at the start of a scrub, which
+latches it and then clears the table. A new secret is therefore a documented
+table flush, and a reset never changes the hash of a live entry. With the
+zero secret of the configuration default the buckets of every key are known
+in advance, so the host must write a random secret and request a scrub before
+the firewall carries untrusted traffic.
+
+5.4 Placement
+-------------
+
+An open places the new entry in its primary bucket P when P has a free slot.
+Otherwise it places it in its secondary bucket S when S has a free slot and
+the overflow count of P is below 7, sets the secondary bit of the entry and
+increments the overflow count of P. When neither is possible, the open asks
+the maintenance unit for a move job (section 5.6) and decides again after it.
+A second failure refuses the open with reason TABLE_FULL.
+
+A lookup reads the two state words of P. A valid state word whose
+fingerprint and path match and whose secondary bit is 0 causes a read of its
+key word, and a full key match is a hit. Without a hit in P, and only when
+the overflow count of P is not zero, the lookup reads the two state words of
+S and matches the entries whose secondary bit is 1 in the same way. A key is
+never searched for in S while the count of P is zero, so the count must be
+exact at all times.
+
+On a hit the new state is computed and the state word is written if it
+changed. An RST frees the entry, and when the entry lived in S the overflow
+count of P is decremented. On a miss an opener takes a limiter token and is
+placed as above.
+
+5.5 Move home
+-------------
+
+When a lookup hits an entry in S and P has a free slot, the entry is moved
+home. Its key and state words are written into the free slot of P with the
+secondary bit cleared, its slot in S is written invalid, and the overflow
+count of P is decremented. The move costs three writes, or four when the free
+slot of P is slot 1, because the count lives in the state word of slot 0.
+Moves home keep the share of entries in secondary buckets near 15%, against
+27% without them (section 5.12).
+
+5.6 Move jobs
+-------------
+
+A move job frees one slot in P, or in S when the overflow count of P is below
+7. It searches breadth first up to depth 2 and executes the first path it
+finds.
+
+1. Level 1 takes each entry of P, and of S when the count of P is below 7. It
+   reads the key word of the entry, computes its hash and reads the state
+   words of its alternate bucket, which is the secondary bucket for an entry
+   in its primary and the primary bucket for an entry in its secondary. When
+   the alternate has a free slot, and the move does not raise an overflow
+   count above 7, the entry is moved there.
+2. Level 2 takes each entry of the alternate buckets of level 1 in the same
+   way. When its alternate has a free slot, that entry is moved first and the
+   level-1 entry is then moved into the slot it vacated.
+
+Each move writes the destination key and state words, writes the vacated
+state word invalid, sets or clears the secondary bit and adjusts the overflow
+count of the entry's primary bucket. A move into a secondary bucket
+increments the count, and a move home decrements it. A move job reads at most
+4 state words of P and S, 4 key words and 8 state words at level 1 and 8 key
+words and 16 state words at level 2, and writes at most 8 words.
+
+A move keeps the age of the entry. The last-seen second is counted in the
+seconds of the bucket that holds the entry, and the second boundaries of two
+buckets fall at different phases, so the move translates it::
+
+    last seen in B = now(B) − (now(A) − last seen in A), modulo 2^15
+
+Without the translation, an entry refreshed in bucket A just after A's
+boundary and moved into a bucket B whose boundary has not passed yet would
+have the age −1 in B, read as 32,767 s, and the sweep would free a live
+connection.
+
+5.7 Refresh
+-----------
+
+A frame that passes on an entry sets its last-seen second to now(b). The
+state word is written only when the TCP state or the last-seen second
+changes, so an entry costs at most one refresh write per second. The second
+boundary of each bucket falls at its own phase, so the refresh writes of a
+table full of active connections are spread evenly over the second instead
+of following the tick.
+
+5.8 Sweep
+---------
+
+The sweep visits bucket b once a second, shortly after φ passes b. A sweep
+job reads the two state words of the bucket and frees every entry whose age
+exceeds the idle time of its state by writing its state word invalid. For a
+freed entry with the secondary bit set it reads the key word, computes the
+primary bucket and decrements its overflow count with a read and a write of
+the state word of slot 0 of that bucket. A sweep job costs at most 10 words.
+When the primary bucket of such an entry is held by a request, the entry is
+left for the next pass. When bucket b itself is held by a request, the sweep
+job starts when the request releases it, and the maintenance unit holds no
+bucket while it waits.
+
+The sweep visits one bucket per 687 state cycles on average. Section 10.3
+counts its words.
+
+5.9 Scrub
+---------
+
+A scrub writes zeros into all 524,288 words, one per state cycle, which takes
+5.83 ms at 90 MHz. It starts after a state reset or on a write of 1 to
+SCRUB bit 0, and it latches the secret at its start. During the scrub every
+lookup answers a miss without a bank access. An INSIDE request passes without
+state and never opens, and an OUTSIDE request is dropped with reason
+STATE_RESET. STATUS bit 2 is set while the scrub runs, and IRQ_STATUS bit 4
+is set when it ends.
+
+5.10 State pipeline
+-------------------
+
+Requests from all rule engines are merged in the core domain into one request
+FIFO to the state domain. Each request passes the hash pipeline and is
+allocated a slot of the in-flight table in age order. The table has 4 slots.
+Slots retire in age order, and results leave in allocation order.
+
+At allocation a slot reserves its primary and secondary buckets. Its wait
+mask is the set of valid older slots, and the maintenance unit, whose
+reserved buckets intersect {P, S}. The slot issues no bank access until its
+wait mask is empty, and a holder leaves the mask when it releases. A slot
+releases its buckets two cycles after its last write address, because ZBT
+write data follows its address by two cycles, or at once when it writes
+nothing. No data is forwarded between slots. A waiting slot reads the bucket
+after the write-back, so back-to-back frames of one connection see each
+other's updates. Requests of kind NONE take a slot for ordering but never
+reserve a bucket or access the bank.
+
+Every wait points from a younger slot to an older holder or to the
+maintenance unit, and the maintenance unit never waits on a slot, so the
+waits form no cycle and every request completes in bounded time. This is the
+answer to the crossing-bucket case of the architecture review (R3). A request
+X that misses in P and needs S, while a younger request Y holds S, cannot
+occur, because X reserved S at its own allocation, before Y was allocated,
+and Y waits for X. No request is squashed or replayed, and no request ever
+reads a bucket that an older request has not finished writing. The cost is
+that a request waits for a bucket it may not need, which happens for about 8
+in 131,072 requests at 4 slots.
+
+The bank takes one read or one write every state cycle, with no turnaround
+cycle. Each cycle the oldest agent with a pending access wins. A move job has
+the age of the slot it serves, and a sweep job is younger than every slot.
+
+5.11 Maintenance unit
+---------------------
+
+The maintenance unit runs one job at a time: a move for a slot, the sweep of
+one bucket, or the scrub. It reserves every bucket it touches beyond the
+buckets of the slot it serves, skips a move candidate whose bucket is held by
+any slot, and never waits on a slot, so every job finishes in bounded time. A
+move request is served before the next sweep job, and a sweep job in progress
+finishes first. Move jobs are issued whenever the maintenance unit is free,
+whatever the lookups are doing.
+
+An open that needs a move while the next frame of the same connection waits
+cannot deadlock. The next frame reserved the same P and S after the open and
+waits for the open. The open waits for its move job, and the maintenance unit
+serves it after at most one sweep job or one other move job. The job acts on P
+and S under the reservation of the open, which no other slot can access
+before the open releases, and it skips alternates held by any slot. The open
+then reads P and S again, places the entry or is refused, writes and
+releases, and the next frame reads the result. Its wait is bounded by one
+move job of at most 59 bank words.
+
+5.12 Placement figures
+----------------------
+
+The placement model fills the table to 131,072 live connections and churns
+it with 2,000,000 opens, each matched by one expiry, with eight lookups of
+live connections and one lookup of an unknown key per open. The results of
+its runs in the following table come from make model-placement (runs
+depth0-exp, depth1-exp, depth2-exp, depth2-exp-short and depth2-exp-nohits of
+the run record of the placement model).
+
+===================================  =====  =======  =======  ===============  ==========
+Move depth                           0      1        2        2, 4 s lifetime  2, no hits
+===================================  =====  =======  =======  ===============  ==========
+Opens refused                        9.52%  0.29%    0.0010%  0.0062%          0.0003%
+Entries in secondary buckets         10.4%  14.4%    14.6%    18.2%            27.2%
+Moves per open                       0      0.094    0.100    0.150            0.091
+Moves home per open                  0.119  0.172    0.174    0.199            0
+Words per refresh, mean              4.25   4.35     4.35     4.57             -
+Secondary words per refresh, mean    0.31   0.43     0.44     0.62             -
+Words per open, mean                 4.67   6.46     6.50     7.55             6.50
+Words per open, 99.99th percentile   7      31       48       55               46
+Words per open, maximum              7      31       59       59               59
+Buckets with an overflow count of 7  0      0.0001%  0.0002%  0.0004%          0.0001%
+===================================  =====  =======  =======  ===============  ==========
+
+The move depth is 2. Depth 1 misses the target of at most 0.1% refused opens
+at 131,072 live connections, and depth 2 meets it with a factor of 100 to
+spare. A hit costs at most 5 words, a refresh at most 9 and a lookup of an
+unknown key at most 4. The overflow count reached 7 about once in 70,000
+opens, and an open refused while its secondary bucket had room happened 2 to
+7 times in 2,000,000 opens.
+
+6 Rule engines
+==============
+
+6.1 Lanes
+---------
+
+The 16 physical comparator lanes are the same in both variants and form four
+groups of four. Variant A joins two groups into each of its two engines of 8
+lanes, and variant B gives each of its four engines one group of 4 lanes.
+Rule r of list k goes to engine k, lane r mod L and word r / L, where L is the
+number of lanes of the engine. The mapping is given in the following table.
+
+=======  =======  ====================  ==============  ================  =================
+Variant  Engines  Lanes per engine (L)  Words per bank  Ports per engine  Cycles per header
+=======  =======  ====================  ==============  ================  =================
+A        2        8                     16              4 (T, U, P, C)    16
+B        4        4                     32              2 (I, O)          32
+=======  =======  ====================  ==============  ================  =================
+
+Each lane RAM holds 64 words of 180 bits, word {bank, word[4:0]}, in five
+EBR blocks of 36 bits. A rule word uses 171 bits, and the VLAN ID field and
+its any flag are reserved in it.
+
+6.2 Match
+---------
+
+A rule matches a header when all of the following hold:
+
+- the rule is valid and the bit of the ingress role is set in its port mask;
+- its class flag matches the frame (match IPv4 for an IPv4 frame, match ARP
+  for an ARP frame);
+- protocol_any is set or its protocol equals the header protocol;
+- the source and destination addresses match their prefixes (a prefix
+  length of 0 matches every address);
+- low ≤ port ≤ high for both the source and the destination port range.
+
+ARP frames and non-first fragments have ports 0, so only a range that
+includes 0 matches them.
+
+6.3 Search and match reduction
+------------------------------
+
+In cycle c of a search, lane l compares rule cL + l. The first match is the
+hit of the earliest cycle, lowest lane first. Each cycle a priority encoder
+reduces the L hit bits to a lane number, and a running first-hit register
+keeps the result of the earliest cycle with a hit, so the reduction never
+spans more than L bits in one cycle. A header takes 128/L cycles, and the
+next header starts in the cycle after the last word of the previous one. The
+pipeline has 6 stages (lane address, RAM, rule word, compare, hit, first
+match) after the issue cycle. The engine takes the header FIFOs of its ports
+in turn.
+
+The result of the search and the action table of section 2 give the lookup
+request. Its lookup kind, egress selector, reason, path, TCP flags and opener
+bit go with the oriented key to the state engine.
+
+6.4 Banks and commit
+--------------------
+
+Every lane RAM holds an active and a shadow bank. The host writes the shadow
+bank through the rule loader, and a commit flips the bank select of all
+engines in one core cycle. Each header is searched in the bank that was
+active in its issue cycle, so no header sees a mix of rules. After a flip,
+lane writes into the new shadow bank, which was active until then, wait for
+a guard time longer than the longest search with its pipeline (32 + 6 core
+cycles), so no running search reads a word that changes under it. A commit
+does not touch the connection table, so no established connection is lost.
+The default action bits are held per bank and flip with it.
+
+The committed rule state is the bank select, the valid bit of each bank, the
+default actions of both banks, the commit count and the CRC of the active
+image. It is cleared only by configuration.
+7 Clocks
+========
+
+7.1 Clock plan
+--------------
+
+One 25 MHz oscillator is the reference. No VCO between 400 and 800 MHz
+divides to both 100 and 90 MHz, so two PLLs are used. The clocks are given in
+the following table.
+
++----------+------------------+------------------------------+-------------------------------------+
+| Clock    | Frequency        | Source                       | Use                                 |
++==========+==================+==============================+=====================================+
+| ref      | 25 MHz           | oscillator, bank 2 PLL input | clock monitors, time base           |
++----------+------------------+------------------------------+-------------------------------------+
+| tx       | 125 MHz          | PLL0 CLKOP                   | TX MACs, buffer read sides, egress  |
++----------+------------------+------------------------------+-------------------------------------+
+| core     | 100 MHz          | PLL0 CLKOS                   | rule engines, host interface,       |
+|          |                  |                              | counters, drop log                  |
++----------+------------------+------------------------------+-------------------------------------+
+| state    | 90 MHz           | PLL1 CLKOP                   | state engine, SRAM controller       |
++----------+------------------+------------------------------+-------------------------------------+
+| sram_clk | 90 MHz           | PLL1 CLKOS, phase shifted    | forwarded to both SRAMs through     |
+|          |                  |                              | ODDRX1F                             |
++----------+------------------+------------------------------+-------------------------------------+
+| rx0..rx7 | 125 MHz ±100 ppm | RGMII RXC pins               | MAC receive, parser, buffer write   |
+|          |                  |                              | sides                               |
++----------+------------------+------------------------------+-------------------------------------+
+
+The PLL settings are given in the following table. Both PLLs take their
+feedback from CLKOP.
+
+====  ========  =========  ======  =========  =======  =======  =========  =======
+PLL   CLKI_DIV  CLKFB_DIV  PFD     CLKOP_DIV  VCO      CLKOP    CLKOS_DIV  CLKOS
+====  ========  =========  ======  =========  =======  =======  =========  =======
+PLL0  1         5          25 MHz  4          500 MHz  125 MHz  5          100 MHz
+PLL1  5         18         5 MHz   5          450 MHz  90 MHz   5          90 MHz
+====  ========  =========  ======  =========  =======  =======  =========  =======
+
+The phase of sram_clk is set by CLKOS_CPHASE and CLKOS_FPHASE of PLL1 in
+steps of 1/8 of a VCO period (278 ps). The interface specification gives its
+timing budget in its section on the SRAM bank.
+
+7.2 Clock crossings
+-------------------
+
+Every pair of clocks is asynchronous, tx and core included, although both
+come from PLL0, because their nearest edges are 2 ns apart. Every crossing
+uses a synchronizer or a gray-coded FIFO, as listed in the following table.
+
+=====  =====  ===================  ========================================================
+From   To     Crossing             Carries
+=====  =====  ===================  ========================================================
+rx_n   core   header FIFO n        header records
+rx_n   tx     ingress buffer n     frame data and frame descriptors, gray pointers
+core   state  request FIFO         lookup requests of all engines
+state  core   result FIFO          verdicts
+core   tx     verdict FIFO         verdicts, demultiplexed by port in tx
+ref    state  pulse synchronizer   phase pulse (131,072 per second), millisecond pulse
+ref    rx_n   reset synchronizer   clock monitor reset of port n
+rx_n   ref    level synchronizer   divided RX clock toggle for the clock monitor
+core   state  level synchronizers  idle times, limiter settings, hash secret (quasi-static)
+core   state  pulse synchronizer   scrub request
+state  core   level synchronizers  scrubbing, live entries
+core   each   pulse synchronizers  counter snapshot, host reset requests
+each   core   none (held static)   counter hold registers, read after the snapshot is done
+ref    core   level synchronizers  RX clock good, port up
+pins   core   level synchronizers  SPI SCK, CS_N and MOSI, MDIO in, PLL lock
+=====  =====  ===================  ========================================================
+
+A quasi-static value is written by the host while the logic that reads it
+may be running. The scrub latches the secret, and the idle times and limiter
+settings are sampled each time they are used, so a value that changes in the
+middle of a synchronizer is used at most once in a mixed form. The host
+interface drives the counter hold registers only after the snapshot is done
+(COUNTER_STATUS bit 0), 64 core cycles after the snapshot pulse.
+
+8 Resets
+========
+
+8.1 Reset domains
+-----------------
+
+Each clock domain has its own synchronized reset, asserted asynchronously and
+released synchronously. A crossing FIFO is flushed on both sides when either
+side is reset, and each side holds its own reset until it has seen the reset
+of the other side, so no port accepts a transfer while the logic behind it is
+in reset. The sources and effects of each reset alone are given in the
+following table.
+
++-------+--------------------------------------------+---------------------------------------------+
+| Reset | Sources                                    | Effect                                      |
++=======+============================================+=============================================+
+| rx_n  | RX clock lost, RESET bit n, host reset pin | The frame in reception is discarded. The    |
+|       |                                            | write side of buffer n and header FIFO n    |
+|       |                                            | are flushed. The read side finishes the     |
+|       |                                            | frame it is sending, then discards the      |
+|       |                                            | stored frames of port n and clears verdict  |
+|       |                                            | store n. The sequence number of port n      |
+|       |                                            | keeps counting.                             |
++-------+--------------------------------------------+---------------------------------------------+
+| tx    | PLL0 unlock, RESET bit 8, host reset pin   | All TX outputs go idle at once. Every       |
+|       |                                            | buffer read side, merge queue and verdict   |
+|       |                                            | store is cleared and the verdict FIFO is    |
+|       |                                            | flushed. The buffer write sides discard     |
+|       |                                            | their stored frames and the frame in        |
+|       |                                            | reception.                                  |
++-------+--------------------------------------------+---------------------------------------------+
+| core  | PLL0 unlock, RESET bit 9, host reset pin   | Header, request, result and verdict FIFOs   |
+|       |                                            | are flushed at their core sides. The rule   |
+|       |                                            | engines stop, the load progress, shadow-    |
+|       |                                            | complete flag and COMMIT_STATUS are         |
+|       |                                            | cleared, and the active bank is checked     |
+|       |                                            | against the active CRC before the engines   |
+|       |                                            | restart. The committed rule state and the   |
+|       |                                            | configuration registers are kept.           |
++-------+--------------------------------------------+---------------------------------------------+
+| state | PLL1 unlock, RESET bit 10, host reset pin  | In-flight requests are abandoned, the       |
+|       |                                            | request and result FIFOs are flushed, and   |
+|       |                                            | the table is scrubbed (5.83 ms). The live   |
+|       |                                            | entry count returns to 0. The latched       |
+|       |                                            | secret is kept.                             |
++-------+--------------------------------------------+---------------------------------------------+
+| ref   | configuration only                         | The clock monitors and the time base        |
+|       |                                            | restart.                                    |
++-------+--------------------------------------------+---------------------------------------------+
+
+A frame whose header or verdict is lost in a reset is dropped at the read side
+of its buffer, either with reason NEWER_VERDICT when a later verdict of its
+port arrives first or with reason LATE_VERDICT after 20 µs. A verdict issued
+before a reset for a frame that the reset discarded is older than every frame
+stored after the reset and is discarded. The tx reset is the only one that
+can stop a frame in the middle of transmission, because the tx clock itself
+is lost or restarted.
+
+8.2 Reset sources and the host reset pin
+----------------------------------------
+
+A PLL that loses lock holds the resets of its domains until it locks again.
+The host reset pin (host_reset_n, active low) asserts every domain reset
+except ref, and the RESET register pulses any set of them. A core reset
+written to RESET takes effect when CS_N rises at the end of the SPI
+transaction. After a core reset ends, the SPI port starts a transaction only
+at a CS_N falling edge, so a transaction cut by a reset is ignored to its end.
+
+The committed rule state (bank select, bank valid bits, default actions of
+both banks, commit count, active CRC) and the hash secret are cleared only by
+configuration. The configuration registers of the host interface (idle
+times, limiter settings, secret, interrupt enables) are also kept through a
+core reset, so a reset never changes the behaviour that the host set up. The
+rule lane RAMs are not reset.
+
+8.3 Check after a core reset
+----------------------------
+
+After a core reset the rule loader reads back the active bank of every lane
+and computes its CRC over the image bytes it represents. When the CRC equals
+the active CRC, the engines restart with the same rules. When it differs, the
+valid bit of the active bank is cleared, every port falls back to its
+configuration default with no rules, the bank select stays where it was, and
+IRQ_STATUS bit 1 is set. Headers wait in their FIFOs during the check, and a
+frame whose verdict is more than 20 µs late is dropped. A commit during the
+check is refused with NACK BUSY, and a load may start during it, because it
+writes only the shadow bank.
+
+9 Failure behaviour
+===================
+
+The design fails closed. A reset, a lost receive clock or a lost encryptor
+link never puts a frame from T on U, apart from the BYPASS classes of a
+committed rule bank. No path in the design steers a frame to a port after a
+failure. A frame reaches U from T only on a BYPASS verdict carrying the tag
+of that frame, and verdicts come only from a committed bank or the
+configuration defaults, which never bypass. During any reset the egress of
+the affected ports is idle or discards frames.
+
+The reference domain measures every RX clock. The RX clock divided by 16
+toggles a flag that is sampled in the ref domain, and its edges are counted
+over windows of 512 ref cycles (20.48 µs), 160 at 125 MHz. The thresholds are
+given in the following table.
+
++----------------+----------------------------------------+----------------------------------------+
+| Condition      | Threshold                              | Action                                 |
++================+========================================+========================================+
+| clock lost     | no toggle in one window, so within 41  | port n put in reset and marked down    |
+|                | µs of the last edge                    |                                        |
++----------------+----------------------------------------+----------------------------------------+
+| clock good     | 158 to 162 edges in a window (±1.25%)  | none                                   |
++----------------+----------------------------------------+----------------------------------------+
+| clock returned | 49 consecutive good windows (1.0 ms)   | reset of port n released, port marked  |
+|                |                                        | up                                     |
++----------------+----------------------------------------+----------------------------------------+
+
+A port therefore recovers by itself 1.0 to 1.05 ms after its clock returns,
+well inside the 10 ms of the requirement. A clock at 25 or 2.5 MHz, from a
+PHY that has linked at 100 or 10 Mb/s, is never good, so the port stays down.
+A lost encryptor link only stops the traffic through P or C. Frames for a
+port that is down are discarded with reason EGRESS_DOWN and counted. T frames
+keep going to P and are discarded there, and never turn toward U.
+
+10 Budgets
+==========
+
+10.1 Frame rate
+---------------
+
+A 64-byte frame with preamble, SFD and a 12-byte gap takes 84 bytes, so a
+port carries at most 1,488,095 frames per second. A peer at +100 ppm sends
+1,488,244, and the budgets below use that rate with every clock of the board
+at −100 ppm.
+
+10.2 Rule engines
+-----------------
+
+The cycles per header of each variant are derived in the following table.
+
+=======  ================  ==================  =====================  ===========  =====
+Variant  Ports per engine  Headers per second  Core cycles available  Cycles used  Load
+=======  ================  ==================  =====================  ===========  =====
+A        4                 5,952,976           16.80                  16           95.3%
+B        2                 2,976,488           33.59                  32           95.3%
+=======  ================  ==================  =====================  ===========  =====
+
+The header FIFOs absorb runs of frames with gaps shorter than 12 bytes.
+
+10.3 SRAM bank
+--------------
+
+The state engine receives a request for every header. Lookups come from T, U
+and P of each link in variant A (8,929,464 per second at most) and from all
+eight ports in variant B (11,905,952). That leaves 10.08 and 7.56 state
+cycles per lookup at 89.991 MHz.
+
+The bank is budgeted at the peak, short TCP connections at 64-byte line rate
+on every port. Every lookup is then taken to change state and write its state
+word. The words of such a lookup are the mean of the refresh class of the
+placement model run depth2-exp-short (4 s lifetime), 4.568 words, of which
+2.416 are state reads, 1.000 a key read, 0.624 secondary reads included in
+those, and 1.153 writes including moves home. Opens are limited by the
+new-connection limiter to LIMIT_RATE per millisecond, and each is taken at
+the maximum of 59 words with a depth-2 move job. An open refused by the
+limiter and a lookup of an unknown key read at most 4 words and are covered
+by the 4.568 of a lookup. The sweep adds its measured 274,880 reads and
+39,133 writes per second. The budget of variant B with LIMIT_RATE = 128 is
+given in the following table.
+
+=============================  ===============  ==========  ================
+Item                           Rate per second  Words each  Words per second
+=============================  ===============  ==========  ================
+lookups with a state write     11,777,952       4.5684      53,806,000
+opens with a depth-2 move job  128,000          59          7,552,000
+sweep, 131,072 buckets         131,072          2.396       314,000
+total                                                       61,672,000
+=============================  ===============  ==========  ================
+
+The bank does one access per state cycle, 89,991,000 per second, so the peak
+load is 68.5% of the raw bank. Variant A needs 48,075,000 words per second,
+53.4% of the raw bank.
+
+The customer's figures assume a bank efficiency of 70%, which leaves
+62,994,000 usable words per second. A peak of 67M words per second, 75% of
+the raw bank, would exceed that assumption. Keeping the external figure,
+the budget above is held to 70%: variant B needs 97.9% of the usable words
+and variant A 76.3%. The controller issues one access every state cycle with
+no turnaround cycle, and the rate run measures the achieved efficiency.
+
+The budget holds only with the limiter set. With LIMIT_RATE at most 128 it
+holds in both variants. With the configuration default LIMIT_RATE = 0, short
+connections at line rate fill the table within 0.1 s, and every later open
+runs a move job that fails after 48 reads. One open in six frames then
+needs 140.9M words per second in variant B, 157% of the raw bank, and an
+inside SYN flood on all four inside ports needs 313M. The state engine then
+falls behind, requests back up into the header FIFOs, and frames of every
+segment are dropped at reception or for late verdicts. This budget fails with
+the configuration default, and the host must set LIMIT_RATE.
+
+The budget also depends on a random secret. With the zero secret a peer can
+choose keys whose entries all live in secondary buckets behind full primary
+buckets, so every lookup reads 6 words and variant B needs 71.4M words per
+second.
+
+10.4 Latency
+------------
+
+The latency from the last byte in to the first byte out on an idle egress
+port is bounded from worst-case word counts. A frame is stored whole before
+its header is released and is read at 4 bytes per tx cycle, at least 2 bytes
+per cycle per stream, against the 1 byte per cycle of the TX MAC, so the
+bound does not depend on the frame length up to 2,000 bytes. The case is
+eight headers whose last bytes arrive together, every lookup among them a
+hit in its secondary bucket that changes state and moves the entry home into
+slot 1 (9 words), with a sweep job of 10 words running ahead of them. The
+stage latencies are given in the following table.
+
+=================================================  ================  ===
+Stage                                              Cycles            ns
+=================================================  ================  ===
+RX pins to header record in the header FIFO        6 rx              48
+header FIFO crossing                               1 rx + 4 core     48
+rule engine, variant A (3 headers ahead, 16 each)  48 + 16 + 8 core  720
+rule engine, variant B (1 header ahead, 32 each)   32 + 32 + 8 core  720
+request FIFO crossing                              1 core + 4 state  55
+hash and slot allocation                           4 state           44
+state engine, bank schedule                        see below
+result FIFO crossing                               1 state + 4 core  51
+verdict sequencer                                  2 core            20
+verdict FIFO crossing and port demultiplexer       1 core + 4 tx     42
+pairing, buffer read and preamble start            8 tx              64
+=================================================  ================  ===
+
+In variant A each link engine takes four headers, and its requests leave at
+16-cycle intervals. In variant B each segment engine takes two, at 32-cycle
+intervals. The bank schedule allocates the 4 slots and retires them in age
+order, gives each bank cycle to the oldest ready request, and lets a
+dependent access issue 6 state cycles after the read it depends on. The
+results of the latency schedule of make model-placement are given in the
+following table.
+
+=======  =========================================  =================  ==============  ==========
+Variant  Case                                       State engine done  First byte out  Limit 2 µs
+=======  =========================================  =================  ==============  ==========
+A        eight secondary hits                       1,391 ns           1,568 ns        met
+A        oldest lookup an open with a depth-1 move  1,702 ns           1,879 ns        met
+A        oldest lookup an open with a depth-2 move  2,168 ns           2,346 ns        exceeded
+B        eight secondary hits                       1,639 ns           1,817 ns        met
+B        oldest lookup an open with a depth-1 move  2,017 ns           2,194 ns        exceeded
+B        oldest lookup an open with a depth-2 move  2,495 ns           2,672 ns        exceeded
+=======  =========================================  =================  ==============  ==========
+
+The bound holds for eight lookups with secondary reads and state changes,
+with a margin of 0.43 µs in variant A and 0.18 µs in variant B. It is
+exceeded whenever a move job of an older open runs ahead of the frame in
+variant B, and a depth-2 move job in variant A. In the placement model 9.7%
+of opens at 131,072 live connections need a move job and 0.3% a depth-2 job,
+so the limit is missed for a small share of frames that arrive together with
+such an open. The 2 µs latency limit is therefore not met by the state
+engine as specified, and the bank time that a move job may take ahead of
+younger lookups must be bounded. Averages of bank load are not used for this
+bound, because at the average load of section 10.3 the bank is idle a third
+of the time and the bound would hide the queue of eight.
+
+10.5 Buffers and FIFOs
+----------------------
+
+The buffer and FIFO depths are derived in the following table. The rates
+assume a peer at +100 ppm and the board clocks at −100 ppm.
+
+=================  ===========  ===============================================
+Buffer             Depth        Worst use
+=================  ===========  ===============================================
+ingress buffer     8,192 bytes  7,140 bytes (see below)
+bypass fill level  5,120 bytes  between the default stream and the buffer
+header FIFO        16 records   2 records at line rate, 16 for 10.7 µs of stall
+request FIFO       32 requests  8 at once, plus 12 during a 59-word move job
+result FIFO        16 verdicts  8 at once, drained one per core cycle
+verdict FIFO       16 verdicts  8 at once, drained one per tx cycle
+drop log           256 records  host-paced, lost records counted
+=================  ===========  ===============================================
+
+The ingress buffer holds the frame in reception and the frames waiting for a
+verdict or for their egress. The occupancy counts every byte from the oldest
+frame not yet freed to the frame in reception. The default stream alone needs
+at most the frame being sent (2,000 bytes), the 2,020 bytes that arrive while
+it is sent and 250 bytes that arrive during a 2 µs verdict latency, 4,270
+bytes, which is below the fill level, so bypass frames are not dropped while
+U is merely busy. A bypass frame that waits behind a frame from C is dropped
+as soon as the occupancy exceeds the fill level. Once it has started on U it
+cannot be dropped and holds its space for the 16.2 µs of a 2,000-byte frame,
+during which at most 2,020 bytes arrive, so the worst use is 5,120 + 2,020 =
+7,140 bytes, 1,052 bytes below the buffer size. Without the fill level a U
+port congested by C would fill the buffer of T and drop frames bound for P.
+A verdict that is 20 µs late lets 2,500 bytes arrive, so during a state
+engine stall bypass frames are dropped at the fill level before any default
+frame is lost.
+
+A peer at +100 ppm sends 1,488,244 frames per second at 64 bytes, and a TX
+MAC at −100 ppm with 12-byte gaps sends at most 1,487,946. The excess of 298
+frames per second, 25,000 bytes per second, would fill an 8 KB buffer in
+0.33 s. With the gap shortened to 11 bytes while a frame waits, the TX MAC
+sends up to 1,505,873 frames per second, 1.18% more than the peer, so the
+buffer drains. About one gap in 60 is shortened at this offset.
+
+The header FIFO of a port fills when the rule engine stalls, which happens
+when the request FIFO is full during a move job or during the check after a
+core reset. At 16 records it takes 10.7 µs of line rate, half the verdict
+timeout.
+
+10.6 Logic and block RAM
+------------------------
+
+The sizes of the units are the customer's estimates and not targets. They
+are given in the following table for variant A. The rule engine figure uses
+five EBR per lane for the 180-bit lane word, which raises the customer's 64
+EBR to 80.
+
+========================================  =====  ======================  ================
+Unit                                      Count  LUTs (estimate)         EBR (estimate)
+========================================  =====  ======================  ================
+RGMII MAC with FCS and counters           8      16,000                  8
+header parser and checks                  8      8,000                   0
+ingress frame buffer, 8 KB                8      3,600                   32
+rule engines, 16 lanes with shadow banks  2      6,800                   80
+connection-state engine with aging        1      6,000                   8
+72-bit SRAM controller                    1      1,500                   2
+egress merge queue                        4      3,200                   24
+counters, drop log, limiter               1      2,500                   6
+host register bus and rule loader         1      1,500                   2
+total                                            49,100 of 83,640 (59%)  162 of 208 (78%)
+========================================  =====  ======================  ================
+
+Variant B regroups the same 16 lanes into four engines of four and uses the
+RAM of the merge queues as per-segment egress buffers. The synthesized sizes
+are reported by the implementation runs.
+
+11 Pins and banks
+=================
+
+11.1 Bank plan
+--------------
+
+The board is fixed for both variants. One quad PHY is on the left side and
+one on the right, both at 2.5 V, the SRAMs take the top side, and the host
+management port comes in at 3.3 V in its own bank on the left. The bank plan
+is given in the following table.
+
+====  ============  =====  ==================================================  ====  ===
+Bank  Position      VCCIO  Use                                                 Used  I/O
+====  ============  =====  ==================================================  ====  ===
+0     top left      2.5 V  SRAM data 31 to 0                                   32    32
+1     top right     2.5 V  SRAM data 71 to 32                                  40    40
+2     right upper   2.5 V  25 MHz reference, SRAM clocks, address and control  26    32
+3     right lower   2.5 V  RGMII ports 4 to 7                                  48    48
+4     bottom right  2.5 V  PHY management, PHY resets and interrupts           6     14
+6     left lower    2.5 V  RGMII ports 0 to 3                                  48    48
+7     left upper    3.3 V  SPI, host interrupt, host reset, status LEDs        10    32
+8     bottom left   3.3 V  configuration only                                  0     13
+all                                                                            210   259
+====  ============  =====  ==================================================  ====  ===
+
+The top side has 72 user I/O in banks 0 and 1, and the SRAM bank needs 97
+signals: 72 data, 19 address, 2 clocks, CE#, WE#, ADV/LD# and OE#, with byte
+writes, CKE# and ZZ strapped on the board. The package figure is external and
+kept, so the 72 data signals take the top side and the other 25 SRAM signals
+take bank 2, next to the top right corner. The design uses 210 of the 259
+pins, against the customer's estimate of about 215. The complement input of
+the reference clock pin in bank 2 is left unused.
+
+Every RX clock uses a PCLKT or GR_PCLK input of its PHY's bank, and the
+reference clock uses the PLL input of the upper right corner in bank 2.
+
+11.2 Pin table
+--------------
+
+The pin table is generated from the pin constraints by scripts/lpf_to_rst.py
+and is not edited by hand. Every output has drive 8 mA. RGMII and SRAM
+outputs use the fast slew rate and the host, LED and management outputs the
+slow one.
+
+.. pin-table-begin
+
+.. Generated by scripts/lpf_to_rst.py from the pin constraints; edit the
+.. constraints generator, not this table.
+
+The pins of the reference clock (ref, 25 MHz) are given in the following table.
+
+=======  ====  ====  =========  ============  =====  ====  ====  =============
+Signal   Ball  Bank  Direction  I/O standard  Drive  Slew  Pull  Pin function
+=======  ====  ====  =========  ============  =====  ====  ====  =============
+clk_ref  C25   2     input      LVCMOS25      -      -     -     URC_GPLL0T_IN
+=======  ====  ====  =========  ============  =====  ====  ====  =============
+
+The pins of the RGMII ports 0 to 3 (left PHY) are given in the following table.
+
+===============  ====  ====  =========  ============  =====  ====  ====  =============
+Signal           Ball  Bank  Direction  I/O standard  Drive  Slew  Pull  Pin function
+===============  ====  ====  =========  ============  =====  ====  ====  =============
+rgmii_rxc[0]     H3    6     input      LVCMOS25      -      -     -     PCLKT6_1
+rgmii_rx_ctl[0]  J3    6     input      LVCMOS25      -      -     -     PCLKC6_1
+rgmii_rxd[0]     H1    6     input      LVCMOS25      -      -     -     PCLKC6_0
+rgmii_rxd[1]     J1    6     input      LVCMOS25      -      -     -     -
+rgmii_rxd[2]     L3    6     input      LVCMOS25      -      -     -     -
+rgmii_rxd[3]     L2    6     input      LVCMOS25      -      -     -     -
+rgmii_txc[0]     M1    6     output     LVCMOS25      8 mA   fast  -     -
+rgmii_tx_ctl[0]  K1    6     output     LVCMOS25      8 mA   fast  -     -
+rgmii_txd[0]     L1    6     output     LVCMOS25      8 mA   fast  -     -
+rgmii_txd[1]     N1    6     output     LVCMOS25      8 mA   fast  -     -
+rgmii_txd[2]     N2    6     output     LVCMOS25      8 mA   fast  -     VREF1_6
+rgmii_txd[3]     N3    6     output     LVCMOS25      8 mA   fast  -     -
+rgmii_rxc[1]     H2    6     input      LVCMOS25      -      -     -     PCLKT6_0
+rgmii_rx_ctl[1]  M3    6     input      LVCMOS25      -      -     -     -
+rgmii_rxd[4]     P4    6     input      LVCMOS25      -      -     -     -
+rgmii_rxd[5]     P5    6     input      LVCMOS25      -      -     -     -
+rgmii_rxd[6]     P6    6     input      LVCMOS25      -      -     -     -
+rgmii_rxd[7]     N4    6     input      LVCMOS25      -      -     -     -
+rgmii_txc[1]     R4    6     output     LVCMOS25      8 mA   fast  -     -
+rgmii_tx_ctl[1]  T5    6     output     LVCMOS25      8 mA   fast  -     -
+rgmii_txd[4]     R6    6     output     LVCMOS25      8 mA   fast  -     -
+rgmii_txd[5]     T4    6     output     LVCMOS25      8 mA   fast  -     -
+rgmii_txd[6]     V4    6     output     LVCMOS25      8 mA   fast  -     -
+rgmii_txd[7]     U5    6     output     LVCMOS25      8 mA   fast  -     -
+rgmii_rxc[2]     K2    6     input      LVCMOS25      -      -     -     GR_PCLK6_0
+rgmii_rx_ctl[2]  U6    6     input      LVCMOS25      -      -     -     -
+rgmii_rxd[8]     U4    6     input      LVCMOS25      -      -     -     -
+rgmii_rxd[9]     W4    6     input      LVCMOS25      -      -     -     -
+rgmii_rxd[10]    V6    6     input      LVCMOS25      -      -     -     -
+rgmii_rxd[11]    W5    6     input      LVCMOS25      -      -     -     -
+rgmii_txc[2]     W6    6     output     LVCMOS25      8 mA   fast  -     -
+rgmii_tx_ctl[2]  T3    6     output     LVCMOS25      8 mA   fast  -     -
+rgmii_txd[8]     U3    6     output     LVCMOS25      8 mA   fast  -     -
+rgmii_txd[9]     R3    6     output     LVCMOS25      8 mA   fast  -     -
+rgmii_txd[10]    P3    6     output     LVCMOS25      8 mA   fast  -     -
+rgmii_txd[11]    P2    6     output     LVCMOS25      8 mA   fast  -     -
+rgmii_rxc[3]     K3    6     input      LVCMOS25      -      -     -     GR_PCLK6_1
+rgmii_rx_ctl[3]  P1    6     input      LVCMOS25      -      -     -     -
+rgmii_rxd[12]    T2    6     input      LVCMOS25      -      -     -     -
+rgmii_rxd[13]    R1    6     input      LVCMOS25      -      -     -     -
+rgmii_rxd[14]    V1    6     input      LVCMOS25      -      -     -     -
+rgmii_rxd[15]    U2    6     input      LVCMOS25      -      -     -     -
+rgmii_txc[3]     U1    6     output     LVCMOS25      8 mA   fast  -     -
+rgmii_tx_ctl[3]  T1    6     output     LVCMOS25      8 mA   fast  -     -
+rgmii_txd[12]    V3    6     output     LVCMOS25      8 mA   fast  -     -
+rgmii_txd[13]    W1    6     output     LVCMOS25      8 mA   fast  -     -
+rgmii_txd[14]    W2    6     output     LVCMOS25      8 mA   fast  -     LLC_GPLL0T_IN
+rgmii_txd[15]    W3    6     output     LVCMOS25      8 mA   fast  -     LLC_GPLL0C_IN
+===============  ====  ====  =========  ============  =====  ====  ====  =============
+
+The pins of the RGMII ports 4 to 7 (right PHY) are given in the following table.
+
+===============  ====  ====  =========  ============  =====  ====  ====  =============
+Signal           Ball  Bank  Direction  I/O standard  Drive  Slew  Pull  Pin function
+===============  ====  ====  =========  ============  =====  ====  ====  =============
+rgmii_rxc[4]     H24   3     input      LVCMOS25      -      -     -     PCLKT3_1
+rgmii_rx_ctl[4]  J24   3     input      LVCMOS25      -      -     -     PCLKC3_1
+rgmii_rxd[16]    H26   3     input      LVCMOS25      -      -     -     PCLKC3_0
+rgmii_rxd[17]    J26   3     input      LVCMOS25      -      -     -     -
+rgmii_rxd[18]    L24   3     input      LVCMOS25      -      -     -     -
+rgmii_rxd[19]    L25   3     input      LVCMOS25      -      -     -     -
+rgmii_txc[4]     M26   3     output     LVCMOS25      8 mA   fast  -     -
+rgmii_tx_ctl[4]  K26   3     output     LVCMOS25      8 mA   fast  -     -
+rgmii_txd[16]    L26   3     output     LVCMOS25      8 mA   fast  -     -
+rgmii_txd[17]    N26   3     output     LVCMOS25      8 mA   fast  -     -
+rgmii_txd[18]    N25   3     output     LVCMOS25      8 mA   fast  -     VREF1_3
+rgmii_txd[19]    N24   3     output     LVCMOS25      8 mA   fast  -     -
+rgmii_rxc[5]     H25   3     input      LVCMOS25      -      -     -     PCLKT3_0
+rgmii_rx_ctl[5]  M24   3     input      LVCMOS25      -      -     -     -
+rgmii_rxd[20]    P23   3     input      LVCMOS25      -      -     -     -
+rgmii_rxd[21]    P22   3     input      LVCMOS25      -      -     -     -
+rgmii_rxd[22]    P21   3     input      LVCMOS25      -      -     -     -
+rgmii_rxd[23]    N23   3     input      LVCMOS25      -      -     -     -
+rgmii_txc[5]     R23   3     output     LVCMOS25      8 mA   fast  -     -
+rgmii_tx_ctl[5]  T22   3     output     LVCMOS25      8 mA   fast  -     -
+rgmii_txd[20]    R21   3     output     LVCMOS25      8 mA   fast  -     -
+rgmii_txd[21]    T23   3     output     LVCMOS25      8 mA   fast  -     -
+rgmii_txd[22]    V23   3     output     LVCMOS25      8 mA   fast  -     -
+rgmii_txd[23]    U22   3     output     LVCMOS25      8 mA   fast  -     -
+rgmii_rxc[6]     K25   3     input      LVCMOS25      -      -     -     GR_PCLK3_0
+rgmii_rx_ctl[6]  U21   3     input      LVCMOS25      -      -     -     -
+rgmii_rxd[24]    U23   3     input      LVCMOS25      -      -     -     -
+rgmii_rxd[25]    W23   3     input      LVCMOS25      -      -     -     -
+rgmii_rxd[26]    V21   3     input      LVCMOS25      -      -     -     -
+rgmii_rxd[27]    W22   3     input      LVCMOS25      -      -     -     -
+rgmii_txc[6]     W21   3     output     LVCMOS25      8 mA   fast  -     -
+rgmii_tx_ctl[6]  T24   3     output     LVCMOS25      8 mA   fast  -     -
+rgmii_txd[24]    U24   3     output     LVCMOS25      8 mA   fast  -     -
+rgmii_txd[25]    R24   3     output     LVCMOS25      8 mA   fast  -     -
+rgmii_txd[26]    P24   3     output     LVCMOS25      8 mA   fast  -     -
+rgmii_txd[27]    P25   3     output     LVCMOS25      8 mA   fast  -     -
+rgmii_rxc[7]     K24   3     input      LVCMOS25      -      -     -     GR_PCLK3_1
+rgmii_rx_ctl[7]  P26   3     input      LVCMOS25      -      -     -     -
+rgmii_rxd[28]    T25   3     input      LVCMOS25      -      -     -     -
+rgmii_rxd[29]    R26   3     input      LVCMOS25      -      -     -     -
+rgmii_rxd[30]    V26   3     input      LVCMOS25      -      -     -     -
+rgmii_rxd[31]    U25   3     input      LVCMOS25      -      -     -     -
+rgmii_txc[7]     U26   3     output     LVCMOS25      8 mA   fast  -     -
+rgmii_tx_ctl[7]  T26   3     output     LVCMOS25      8 mA   fast  -     -
+rgmii_txd[28]    V24   3     output     LVCMOS25      8 mA   fast  -     -
+rgmii_txd[29]    W26   3     output     LVCMOS25      8 mA   fast  -     -
+rgmii_txd[30]    W25   3     output     LVCMOS25      8 mA   fast  -     LRC_GPLL0T_IN
+rgmii_txd[31]    W24   3     output     LVCMOS25      8 mA   fast  -     LRC_GPLL0C_IN
+===============  ====  ====  =========  ============  =====  ====  ====  =============
+
+The pins of the SRAM data (state clock) are given in the following table.
+
+===========  ====  ====  =========  ============  =====  ====  ====  =============
+Signal       Ball  Bank  Direction  I/O standard  Drive  Slew  Pull  Pin function
+===========  ====  ====  =========  ============  =====  ====  ====  =============
+sram_dq[0]   A2    0     inout      LVCMOS25      8 mA   fast  -     ULC_GPLL1T_IN
+sram_dq[1]   A3    0     inout      LVCMOS25      8 mA   fast  -     ULC_GPLL1C_IN
+sram_dq[2]   B4    0     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[3]   A4    0     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[4]   D5    0     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[5]   C5    0     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[6]   E6    0     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[7]   D6    0     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[8]   C6    0     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[9]   B6    0     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[10]  A5    0     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[11]  A6    0     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[12]  A8    0     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[13]  A9    0     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[14]  B8    0     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[15]  C8    0     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[16]  E8    0     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[17]  D8    0     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[18]  D9    0     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[19]  C9    0     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[20]  E10   0     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[21]  D10   0     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[22]  C10   0     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[23]  B10   0     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[24]  A10   0     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[25]  A11   0     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[26]  C11   0     inout      LVCMOS25      8 mA   fast  -     GR_PCLK0_1
+sram_dq[27]  B11   0     inout      LVCMOS25      8 mA   fast  -     GR_PCLK0_0
+sram_dq[28]  E11   0     inout      LVCMOS25      8 mA   fast  -     PCLKT0_1
+sram_dq[29]  D11   0     inout      LVCMOS25      8 mA   fast  -     PCLKC0_1
+sram_dq[30]  A12   0     inout      LVCMOS25      8 mA   fast  -     PCLKT0_0
+sram_dq[31]  A13   0     inout      LVCMOS25      8 mA   fast  -     PCLKC0_0
+sram_dq[32]  E13   1     inout      LVCMOS25      8 mA   fast  -     PCLKT1_1
+sram_dq[33]  E14   1     inout      LVCMOS25      8 mA   fast  -     PCLKC1_1
+sram_dq[34]  D13   1     inout      LVCMOS25      8 mA   fast  -     PCLKT1_0
+sram_dq[35]  D14   1     inout      LVCMOS25      8 mA   fast  -     PCLKC1_0
+sram_dq[36]  C13   1     inout      LVCMOS25      8 mA   fast  -     GR_PCLK1_0
+sram_dq[37]  C14   1     inout      LVCMOS25      8 mA   fast  -     GR_PCLK1_1
+sram_dq[38]  B13   1     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[39]  B14   1     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[40]  A14   1     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[41]  A15   1     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[42]  D16   1     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[43]  E16   1     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[44]  B16   1     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[45]  C16   1     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[46]  A16   1     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[47]  A17   1     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[48]  B17   1     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[49]  C17   1     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[50]  D17   1     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[51]  E17   1     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[52]  C18   1     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[53]  D18   1     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[54]  E19   1     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[55]  D19   1     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[56]  C19   1     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[57]  B19   1     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[58]  A18   1     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[59]  A19   1     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[60]  A21   1     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[61]  A22   1     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[62]  B21   1     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[63]  C21   1     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[64]  D21   1     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[65]  E21   1     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[66]  C22   1     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[67]  D22   1     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[68]  A23   1     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[69]  B23   1     inout      LVCMOS25      8 mA   fast  -     -
+sram_dq[70]  A24   1     inout      LVCMOS25      8 mA   fast  -     URC_GPLL1T_IN
+sram_dq[71]  A25   1     inout      LVCMOS25      8 mA   fast  -     URC_GPLL1C_IN
+===========  ====  ====  =========  ============  =====  ====  ====  =============
+
+The pins of the SRAM clocks, address and control (state clock) are given in the following table.
+
+=============  ====  ====  =========  ============  =====  ====  ====  ============
+Signal         Ball  Bank  Direction  I/O standard  Drive  Slew  Pull  Pin function
+=============  ====  ====  =========  ============  =====  ====  ====  ============
+sram_clk[0]    C23   2     output     LVCMOS25      8 mA   fast  -     -
+sram_clk[1]    C24   2     output     LVCMOS25      8 mA   fast  -     -
+sram_ce_n      D23   2     output     LVCMOS25      8 mA   fast  -     -
+sram_we_n      D24   2     output     LVCMOS25      8 mA   fast  -     -
+sram_adv_ld_n  B26   2     output     LVCMOS25      8 mA   fast  -     -
+sram_oe_n      B24   2     output     LVCMOS25      8 mA   fast  -     -
+sram_a[0]      D25   2     output     LVCMOS25      8 mA   fast  -     -
+sram_a[1]      E26   2     output     LVCMOS25      8 mA   fast  -     -
+sram_a[2]      E24   2     output     LVCMOS25      8 mA   fast  -     -
+sram_a[3]      D26   2     output     LVCMOS25      8 mA   fast  -     -
+sram_a[4]      F25   2     output     LVCMOS25      8 mA   fast  -     -
+sram_a[5]      F26   2     output     LVCMOS25      8 mA   fast  -     -
+sram_a[6]      E23   2     output     LVCMOS25      8 mA   fast  -     -
+sram_a[7]      F24   2     output     LVCMOS25      8 mA   fast  -     -
+sram_a[8]      F22   2     output     LVCMOS25      8 mA   fast  -     -
+sram_a[9]      F23   2     output     LVCMOS25      8 mA   fast  -     -
+sram_a[10]     H22   2     output     LVCMOS25      8 mA   fast  -     VREF1_2
+sram_a[11]     H21   2     output     LVCMOS25      8 mA   fast  -     -
+sram_a[12]     J21   2     output     LVCMOS25      8 mA   fast  -     -
+sram_a[13]     K21   2     output     LVCMOS25      8 mA   fast  -     -
+sram_a[14]     H23   2     output     LVCMOS25      8 mA   fast  -     -
+sram_a[15]     L22   2     output     LVCMOS25      8 mA   fast  -     -
+sram_a[16]     K22   2     output     LVCMOS25      8 mA   fast  -     GR_PCLK2_1
+sram_a[17]     J23   2     output     LVCMOS25      8 mA   fast  -     -
+sram_a[18]     M21   2     output     LVCMOS25      8 mA   fast  -     GR_PCLK2_0
+=============  ====  ====  =========  ============  =====  ====  ====  ============
+
+The pins of the host SPI, interrupt, reset and status (core clock) are given in the following table.
+
+=============  ====  ====  =========  ============  =====  ====  ====  =============
+Signal         Ball  Bank  Direction  I/O standard  Drive  Slew  Pull  Pin function
+=============  ====  ====  =========  ============  =====  ====  ====  =============
+spi_sck        C2    7     input      LVCMOS33      -      -     -     ULC_GPLL0T_IN
+spi_cs_n       C1    7     input      LVCMOS33      -      -     up    ULC_GPLL0C_IN
+spi_mosi       C4    7     input      LVCMOS33      -      -     -     -
+spi_miso       C3    7     output     LVCMOS33      8 mA   slow  -     -
+host_irq_n     D4    7     output     LVCMOS33      8 mA   slow  -     -
+host_reset_n   D3    7     input      LVCMOS33      -      -     up    -
+status_led[0]  B1    7     output     LVCMOS33      8 mA   slow  -     -
+status_led[1]  B3    7     output     LVCMOS33      8 mA   slow  -     -
+status_led[2]  D2    7     output     LVCMOS33      8 mA   slow  -     -
+status_led[3]  E1    7     output     LVCMOS33      8 mA   slow  -     -
+=============  ====  ====  =========  ============  =====  ====  ====  =============
+
+The pins of the PHY management (core clock) are given in the following table.
+
+==============  ====  ====  =========  ============  =====  ====  ====  ============
+Signal          Ball  Bank  Direction  I/O standard  Drive  Slew  Pull  Pin function
+==============  ====  ====  =========  ============  =====  ====  ====  ============
+mdc             AA22  4     output     LVCMOS25      8 mA   slow  -     -
+mdio            AA23  4     inout      LVCMOS25      8 mA   slow  up    -
+phy_reset_n[0]  AB24  4     output     LVCMOS25      8 mA   slow  -     -
+phy_reset_n[1]  AA24  4     output     LVCMOS25      8 mA   slow  -     -
+phy_irq_n[0]    AB25  4     input      LVCMOS25      -      -     up    -
+phy_irq_n[1]    AA25  4     input      LVCMOS25      -      -     up    -
+==============  ====  ====  =========  ============  =====  ====  ====  ============
+
+.. pin-table-end
+
+12 Floorplan
+============
+
+The shell regions are fixed rectangles shared by both variants, so the shell
+netlist and its placement do not depend on the variant. The regions are
+given in the following table.
+
++-------------+-----------------------------------------------+------------------------------------+
+| Region      | Contents                                      | Position                           |
++=============+===============================================+====================================+
+| left ports  | RGMII I/O, MACs, parsers and ingress buffers  | along the left edge beside bank 6  |
+|             | of ports 0 to 3                               |                                    |
++-------------+-----------------------------------------------+------------------------------------+
+| right ports | RGMII I/O, MACs, parsers and ingress buffers  | along the right edge beside bank 3 |
+|             | of ports 4 to 7                               |                                    |
++-------------+-----------------------------------------------+------------------------------------+
+| SRAM        | SRAM controller and its I/O registers         | along the top edge, banks 0 to 2   |
++-------------+-----------------------------------------------+------------------------------------+
+| host        | SPI interface, registers, rule loader, MDIO   | upper left, beside bank 7          |
+|             | master                                        |                                    |
++-------------+-----------------------------------------------+------------------------------------+
+| core        | rule engines, state engine, verdict           | the centre                         |
+|             | sequencer, counters, drop log, egress         |                                    |
++-------------+-----------------------------------------------+------------------------------------+
+
+The regions are set from hierarchy names by a pre-placement script of the
+placer. The later change that adds the VLAN ID to the rule key and the
+connection key uses the reserved fields of the lane word, the request and
+the entry, so it changes only the core and the parser and leaves the shell
+regions in place.
+
+13 Limitations
+==============
+
+The following limitations are part of the specification:
+
+- A fragmented datagram that matches a BYPASS rule sends its first fragment
+  to U and its other fragments to P, so it is never delivered in clear.
+- 802.1Q tagged frames are dropped in this version.
+- ICMP error messages are not related to the connection that caused them.
+- The link speed is 1 Gb/s only. The host must advertise only 1000BASE-T
+  full duplex through MDIO.
+- Frames longer than 2,000 bytes are dropped.
+- A state reset clears the connection table.
+- The latency limit of 2 µs is exceeded when a move job runs ahead of a frame
+  (section 10.4), and the bank budget needs LIMIT_RATE to be set and a random
+  secret (section 10.3).
