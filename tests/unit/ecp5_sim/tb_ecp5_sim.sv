@@ -8,6 +8,9 @@
 module tb_ecp5_sim;
 
     integer errors = 0;
+    bit     inject_error;
+
+    initial inject_error = $test$plusargs("inject_error");
 
     task automatic check(input bit condition, input string what);
         if (!condition) begin
@@ -89,6 +92,7 @@ module tb_ecp5_sim;
     wire delay_out;
     realtime delay_start;
     realtime delay_seen;
+    realtime delay_expected;
 
     DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(40)) delay (.A(delay_in), .Z(delay_out));
 
@@ -98,7 +102,9 @@ module tb_ecp5_sim;
         delay_start = $realtime;
         @(posedge delay_out);
         delay_seen  = $realtime - delay_start;
-        check(delay_seen > 0.999 && delay_seen < 1.001, "DELAYG 40 taps = 1.0 ns");
+        delay_expected = inject_error ? 1.1 : 1.0;
+        check(delay_seen > delay_expected - 0.001 && delay_seen < delay_expected + 0.001,
+              "DELAYG 40 taps = 1.0 ns");
     end
 
     // ------------------------------------------------------------------------
