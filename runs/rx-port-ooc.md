@@ -69,12 +69,38 @@ The final netlist holds 486 LUT4, 187 CCU2C and 777 flip-flops. The six
 counters with their hold registers take 384 of the flip-flops and 96 of the
 CCU2C. No DP16KD or multiplier is used.
 
-## 4 Not checked
+## 4 Placement on device pins
 
-- The IDDRX1F and DELAYG cells and the pin-to-register input timing were not
-  placed or timed. The input capture rests on DEL_VALUE = 56 (1.4 ns), which
-  compensates an assumed clock insertion delay and is checked only against
-  that assumption in the unit testbench.
+The I/O cells were checked in a second run. tests/unit/rx_port/rx_port_pins.v
+folds the rx_port outputs into four pins, and tests/unit/rx_port/rx_port_pins.lpf
+puts it on the port 0 sites of the pin plan (RXC on H3). The commands were:
+
+    yosys -p "read_verilog -Irtl/include rtl/common/crc32_byte.v \
+        rtl/shell/rgmii_rx.v rtl/shell/rx_mac.v rtl/shell/header_parser.v \
+        rtl/shell/rx_port.v tests/unit/rx_port/rx_port_pins.v; \
+        synth_ecp5 -top rx_port_pins -json build/rx/pins/rx_port_pins.json"
+    nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+        --json build/rx/pins/rx_port_pins.json \
+        --lpf tests/unit/rx_port/rx_port_pins.lpf --freq 125 --threads 1 \
+        --textcfg build/rx/pins/rx_port_pins.config
+    ecppack build/rx/pins/rx_port_pins.config build/rx/pins/rx_port_pins.bit
+
+All five DELAYG and IDDRX1F pairs were packed into IOLOGIC next to their
+pins, RXC was promoted to a global clock, and ecppack accepted the result. The
+configuration holds `IOLOGICB.MODE IDDRX1_ODDRX1` and
+`IOLOGICB.DELAY.DEL_VALUE 0111000` (56 taps). Lines from the report:
+
+    Info: IOLOGIC component port.rgmii.lane[4].input_delay connected to PIO Bel X0/Y47/PIOB
+    Info:     promoting clock net rxc$TRELLIS_IO_IN to global network
+    Info: 	             IOLOGIC:       5/    224     2%
+    Info: Max frequency for clock '$glbnet$rxc$TRELLIS_IO_IN': 189.90 MHz (PASS at 125.00 MHz)
+
+## 5 Not checked
+
+- The pin-to-IDDRX1F input timing was not analysed, because nextpnr does not
+  time the RGMII inputs against RXC. The capture rests on DEL_VALUE = 56
+  (1.4 ns), which compensates an assumed clock insertion delay and is checked
+  only against that assumption in the unit testbench.
 - Hold time was not analysed, and nextpnr reported no separate path for the
   half-cycle transfer from the falling-edge flip-flop of the stand-in.
 - The run used one seed and no placement constraint. The shell region of the
