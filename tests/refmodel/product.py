@@ -29,7 +29,10 @@ HOST_EFFECT       = 2000
 RESET_SPAN        = 3000
 BUFFER_RESIDENCE  = 24000
 ORDER_WINDOW      = 3000
+LOOKAHEAD         = BUFFER_RESIDENCE + STATE_LATEST
 SCENARIO_LIMIT    = 256
+
+ANNOUNCED = (codes.REG_COMMIT, codes.REG_SCRUB, codes.REG_RESET)
 
 
 class ModelError(Exception):
@@ -125,6 +128,7 @@ class Window:
     new_rules: object = None
     old_epoch: int = 0
     new_epoch: int = 0
+    old_table: object = None
 
 
 @dataclass
@@ -134,6 +138,7 @@ class Context:
     dropped:   bool = False
     scrubbing: bool = False
     note:      str = ""
+    table:     object = None
 
 
 # ----------------------------------------------------------------------------
@@ -144,12 +149,14 @@ class Context:
 class Product:
     """Runs a stimulus through the specified behaviour and records every outcome."""
 
-    def __init__(self, variant, scrub_ns=0.0, time_scale=1.0):
+    def __init__(self, variant, scrub_ns=(0.0, 0.0), time_scale=1.0):
         self.variant    = variant
         self.scrub_ns   = scrub_ns
         self.time_scale = time_scale
         initial = State(variant)
-        initial.scrub_end = scrub_ns
+        initial.scrub_end = scrub_ns[1]
+        if scrub_ns[1] > 0:
+            initial.windows.append(Window("scrub_end", scrub_ns[0], scrub_ns[1]))
         self.scenarios  = [(initial, {})]
         self.reads      = {}
 
@@ -158,14 +165,18 @@ class Product:
     # ------------------------------------------------------------------------
 
     def run(self, frames, host_events):
-        items = [(event.time, 0, event) for event in host_events]
-        items += [(frame.t_end, 1, frame) for frame in frames]
+        items = [(event.time, 1, event) for event in host_events]
+        items += [(event.time - LOOKAHEAD, 0, event) for event in host_events
+                  if event.kind == "write" and event.address in ANNOUNCED]
+        items += [(frame.t_end, 2, frame) for frame in frames]
         items.sort(key=lambda item: (item[0], item[1]))
-        frame_items = [item[2] for item in items if item[1] == 1]
+        frame_items = [item[2] for item in items if item[1] == 2]
         clusters = self.order_clusters(frame_items)
         done = set()
-        for _, _, event in items:
-            if isinstance(event, HostEvent):
+        for _, order, event in items:
+            if order == 0:
+                self.announce(event)
+            elif order == 1:
                 self.apply_host(event)
             elif event.ident not in done:
                 cluster = clusters.get(event.ident, [event])
@@ -270,22 +281,28 @@ class Product:
         search = (frame.t_end + SEARCH_EARLIEST, frame.t_end + SEARCH_LATEST)
         lookup = (frame.t_end + STATE_EARLIEST, frame.t_end + STATE_LATEST)
         span = (frame.t_start, frame.t_end + BUFFER_RESIDENCE)
-        contexts = [Context(state.rules, state.commit_count,
-                            scrubbing=lookup[0] < state.scrub_end)]
+
+        # Rules: the latest commit first, so an earlier window can still
+        # replace the rules of a frame that precedes a later commit.
+        rule_choices = [(state.rules, state.commit_count)]
+        for window in reversed([w for w in state.windows if w.kind == "commit"]):
+            if search[1] < window.start:
+                rule_choices = [(window.old_rules, window.old_epoch)]
+            elif overlaps(search, window):
+                rule_choices = [(window.old_rules, window.old_epoch),
+                                (window.new_rules, window.new_epoch)]
+
+        contexts = [Context(rules, epoch, scrubbing=lookup[0] < state.scrub_end)
+                    for rules, epoch in rule_choices]
         for window in state.windows:
-            if window.kind == "commit" and overlaps(search, window):
-                if contexts[0].epoch == window.new_epoch:
-                    contexts.append(Context(window.old_rules, window.old_epoch,
-                                            scrubbing=contexts[0].scrubbing))
-                else:
-                    contexts.append(Context(window.new_rules, window.new_epoch,
-                                            scrubbing=contexts[0].scrubbing))
-            elif window.kind == "reset" and frame.port in window.ports and overlaps(span, window):
+            if window.kind == "reset" and frame.port in window.ports and overlaps(span, window):
                 contexts.append(Context(state.rules, state.commit_count, dropped=True,
                                         note="reset"))
             elif window.kind == "scrub" and overlaps(lookup, window):
-                contexts.append(Context(state.rules, state.commit_count, scrubbing=True,
-                                        note="scrub"))
+                for context in list(contexts):
+                    contexts.append(Context(context.rules, context.epoch,
+                                            scrubbing=not context.scrubbing,
+                                            table=window.old_table, note="scrub start"))
             elif window.kind == "scrub_end" and overlaps(lookup, window):
                 for context in list(contexts):
                     contexts.append(Context(context.rules, context.epoch,
@@ -322,7 +339,7 @@ class Product:
             return finish(False, codes.REASON_STATE_RESET, "scrubbing")
 
         time = frame.t_end * 1e-9 * self.time_scale
-        table = state.table
+        table = state.table if context.table is None else copy.deepcopy(context.table)
         table.expire(state.idle(), time)
         key = connection_key(self.variant, port, header, decision.kind, decision.path)
         entry = table.lookup(key)
@@ -371,10 +388,37 @@ class Product:
     # Host
     # ------------------------------------------------------------------------
 
+    def announce(self, event):
+        """Opens the window of a host event before it, for frames that may see either side."""
+        for state, _ in self.scenarios:
+            if event.address == codes.REG_COMMIT:
+                trial = copy.deepcopy(state)
+                trial.windows = []
+                self.commit(trial, event.value & 0xFFFF, event.time)
+                if trial.commit_count != state.commit_count:
+                    state.windows.append(Window("commit", event.time, event.time + HOST_EFFECT,
+                                                old_rules=state.rules, new_rules=trial.rules,
+                                                old_epoch=state.commit_count,
+                                                new_epoch=trial.commit_count))
+            elif event.address == codes.REG_SCRUB and event.value & 1:
+                state.windows.append(Window("scrub", event.time, event.time + HOST_EFFECT))
+            elif event.address == codes.REG_RESET:
+                self.announce_reset(state, event.value, event.time)
+
+    def announce_reset(self, state, mask, time):
+        ports = tuple(port for port in range(8) if mask >> port & 1)
+        if mask & (codes.RESET_TX | codes.RESET_CORE | codes.RESET_STATE):
+            ports = tuple(range(8))
+        if ports:
+            state.windows.append(Window("reset", time - STATE_LATEST, time + RESET_SPAN,
+                                        ports=ports))
+        if mask & codes.RESET_STATE:
+            state.windows.append(Window("scrub", time, time + HOST_EFFECT))
+
     def apply_host(self, event):
         for state, history in self.scenarios:
             state.windows = [window for window in state.windows
-                             if window.end + STATE_LATEST + BUFFER_RESIDENCE > event.time]
+                             if window.end + LOOKAHEAD > event.time]
             value = self.host_effect(state, event)
             if event.kind == "read":
                 self.reads.setdefault(event.ident, []).append(value)
@@ -418,31 +462,23 @@ class Product:
         if problems:
             state.commit_status = (codes.COMMIT_NACK, min(problems), tuple(sorted(set(problems))))
             return
-        old_rules, old_epoch = state.rules, state.commit_count
         state.rules = parse_image(self.variant, state.shadow_image)
         state.commit_count = (state.commit_count + 1) & 0xFFFF
         state.active_crc = image_crc(state.shadow_image)
         state.shadow_fresh = False
         state.commit_status = (codes.COMMIT_ACK, 0, ())
-        state.windows.append(Window("commit", time, time + HOST_EFFECT, old_rules=old_rules,
-                                    new_rules=state.rules, old_epoch=old_epoch,
-                                    new_epoch=state.commit_count))
 
     def scrub(self, state, time):
+        for window in state.windows:
+            if window.kind == "scrub" and window.start == time:
+                window.old_table = state.table.clone()
         state.table.clear(secret_from_words(state.secret_words))
         state.host_counters[("global", "scrubs")] += 1
         state.windows.append(Window("scrub", time, time + HOST_EFFECT))
-        state.scrub_end = time + self.scrub_ns
-        state.windows.append(Window("scrub_end", state.scrub_end - HOST_EFFECT,
-                                    state.scrub_end + HOST_EFFECT))
+        state.scrub_end = time + self.scrub_ns[1]
+        state.windows.append(Window("scrub_end", time + self.scrub_ns[0], state.scrub_end))
 
     def reset(self, state, mask, time):
-        ports = tuple(port for port in range(8) if mask >> port & 1)
-        if mask & (codes.RESET_TX | codes.RESET_CORE | codes.RESET_STATE):
-            ports = tuple(range(8))
-        if ports:
-            state.windows.append(Window("reset", time - STATE_LATEST, time + RESET_SPAN,
-                                        ports=ports))
         if mask & codes.RESET_STATE:
             self.scrub(state, time)
 

@@ -352,12 +352,36 @@ class ProductTests(unittest.TestCase):
                          [P0, T0, P0, T0, P0, T0, None])
         self.assertEqual(outcomes[6][0].counters[("global", "closed")], 1)
 
+    def test_commit_window(self):
+        rules = RuleSet("A", [[Rule(action=codes.ACTION_DROP, roles=(U0,))], []], 0xFF)
+        host = [HostEvent(50000, "load", image=build_image(rules)),
+                HostEvent(100000, "write", codes.REG_COMMIT, 0)]
+        stimulus = [event(i, U0, time, udp_frame(OUTSIDE_HOST, INSIDE_HOST, 53, 1000, i))
+                    for i, time in ((1, 90000), (2, 99500), (3, 110000))]
+        outcomes = only(Product("A").run(stimulus, host))
+        self.assertEqual([outcome.egress for outcome in outcomes[1]], [C0])
+        self.assertEqual(sorted(str(outcome.egress) for outcome in outcomes[2]), ["3", "None"])
+        self.assertEqual(sorted(outcome.epoch for outcome in outcomes[2]), [0, 1])
+        self.assertEqual([outcome.egress for outcome in outcomes[3]], [None])
+
+    def test_state_reset_clears_table(self):
+        start = 6.0e6
+        host = [HostEvent(start + 50000, "write", codes.REG_RESET, codes.RESET_STATE)]
+        stimulus = [
+            event(1, T0, start + 1000, udp_frame(INSIDE_HOST, OUTSIDE_HOST, 1000, 53, 1)),
+            event(2, P0, start + 20000, udp_frame(OUTSIDE_HOST, INSIDE_HOST, 53, 1000, 2)),
+            event(3, P0, start + 100000, udp_frame(OUTSIDE_HOST, INSIDE_HOST, 53, 1000, 3)),
+        ]
+        outcomes = only(Product("A", scrub_ns=(5.83e6, 5.9e6)).run(stimulus, host))
+        self.assertEqual(outcomes[2][0].egress, T0)
+        self.assertEqual([outcome.reason for outcome in outcomes[3]], [codes.REASON_STATE_RESET])
+
     def test_scrub_window(self):
         stimulus = [
             event(1, T0, 1000, udp_frame(INSIDE_HOST, OUTSIDE_HOST, 1000, 53, 1)),
             event(2, P0, 20000, udp_frame(OUTSIDE_HOST, INSIDE_HOST, 53, 1000, 2)),
         ]
-        outcomes = only(Product("A", scrub_ns=100000).run(stimulus, []))
+        outcomes = only(Product("A", scrub_ns=(90000, 100000)).run(stimulus, []))
         self.assertEqual(outcomes[1][0].egress, P0)
         self.assertEqual(outcomes[1][0].counters[("global", "opens")], 0)
         self.assertEqual(outcomes[2][0].reason, codes.REASON_STATE_RESET)

@@ -68,7 +68,7 @@ def map_action(variant, role, action, header):
     none_other   = Decision(codes.KIND_NONE, codes.EGRESS_OTHER)
 
     def inside(egress, path):
-        if header.is_arp:
+        if header.is_arp or header.nonfirst_frag:
             return Decision(codes.KIND_NONE, egress)
         return Decision(codes.KIND_INSIDE, egress, path=path, opener=is_opener(header))
 

@@ -1,0 +1,176 @@
+// ============================================================================
+// hcfw_tb.sv
+// Top-level testbench of hcfw_top, variant A
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module hcfw_tb;
+
+    // ------------------------------------------------------------------------
+    // Reference oscillator
+    // ------------------------------------------------------------------------
+
+    real ref_ppm    = 30.0;
+    real limit_us   = 2000.0;
+    real drain_us   = 40.0;
+    real ref_next   = 0.0;
+    reg  clk_ref    = 1'b0;
+    string folder;
+
+    initial begin
+        void'($value$plusargs("ref_ppm=%f", ref_ppm));
+        void'($value$plusargs("limit_us=%f", limit_us));
+        void'($value$plusargs("drain_us=%f", drain_us));
+        if (!$value$plusargs("case=%s", folder))
+            folder = ".";
+        tb_pkg::marks_file = $fopen({folder, "/marks.log"}, "w");
+        forever begin
+            ref_next = ref_next + 20.0 / (1.0 + ref_ppm * 1.0e-6);
+            #(ref_next - $realtime);
+            clk_ref = ~clk_ref;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Device under test
+    // ------------------------------------------------------------------------
+
+    wire [7:0]  rgmii_rxc;
+    wire [31:0] rgmii_rxd;
+    wire [7:0]  rgmii_rx_ctl;
+    wire [7:0]  rgmii_txc;
+    wire [31:0] rgmii_txd;
+    wire [7:0]  rgmii_tx_ctl;
+
+    wire [18:0] sram_a;
+    wire [71:0] sram_dq;
+    wire        sram_we_n;
+    wire        sram_adv_ld_n;
+    wire        sram_ce_n;
+    wire        sram_oe_n;
+    wire [1:0]  sram_clk;
+
+    wire        spi_sck;
+    wire        spi_cs_n;
+    wire        spi_mosi;
+    wire        spi_miso;
+    wire        host_irq_n;
+    reg         host_reset_n = 1'b1;
+    wire [3:0]  status_led;
+    wire        mdc;
+    wire        mdio;
+    wire [1:0]  phy_reset_n;
+
+    pullup (mdio);
+    pullup (spi_miso);
+
+    hcfw_top #(
+        .VARIANT ("A")
+    ) dut (
+        .clk_ref       (clk_ref),
+        .rgmii_rxc     (rgmii_rxc),
+        .rgmii_rxd     (rgmii_rxd),
+        .rgmii_rx_ctl  (rgmii_rx_ctl),
+        .rgmii_txc     (rgmii_txc),
+        .rgmii_txd     (rgmii_txd),
+        .rgmii_tx_ctl  (rgmii_tx_ctl),
+        .sram_a        (sram_a),
+        .sram_dq       (sram_dq),
+        .sram_we_n     (sram_we_n),
+        .sram_adv_ld_n (sram_adv_ld_n),
+        .sram_ce_n     (sram_ce_n),
+        .sram_oe_n     (sram_oe_n),
+        .sram_clk      (sram_clk),
+        .spi_sck       (spi_sck),
+        .spi_cs_n      (spi_cs_n),
+        .spi_mosi      (spi_mosi),
+        .spi_miso      (spi_miso),
+        .host_irq_n    (host_irq_n),
+        .host_reset_n  (host_reset_n),
+        .status_led    (status_led),
+        .mdc           (mdc),
+        .mdio          (mdio),
+        .phy_reset_n   (phy_reset_n),
+        .phy_irq_n     (2'b11)
+    );
+
+    // ------------------------------------------------------------------------
+    // Link partners
+    // ------------------------------------------------------------------------
+
+    wire [7:0] peer_done;
+
+    genvar p;
+    generate
+        for (p = 0; p < 8; p = p + 1) begin : peer
+            rgmii_peer #(
+                .PORT (p)
+            ) link (
+                .rxc    (rgmii_rxc[p]),
+                .rxd    (rgmii_rxd[4*p +: 4]),
+                .rx_ctl (rgmii_rx_ctl[p]),
+                .txc    (rgmii_txc[p]),
+                .txd    (rgmii_txd[4*p +: 4]),
+                .tx_ctl (rgmii_tx_ctl[p])
+            );
+            assign peer_done[p] = link.done;
+
+            always @(negedge dut.rx_rst[p])
+                tb_pkg::fire_trigger($sformatf("rx%0d", p));
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // SRAM bank, host and PHY management
+    // ------------------------------------------------------------------------
+
+    zbt_sram sram (
+        .sram_clk      (sram_clk),
+        .sram_a        (sram_a),
+        .sram_dq       (sram_dq),
+        .sram_we_n     (sram_we_n),
+        .sram_adv_ld_n (sram_adv_ld_n),
+        .sram_ce_n     (sram_ce_n),
+        .sram_oe_n     (sram_oe_n)
+    );
+
+    spi_host host (
+        .sck  (spi_sck),
+        .cs_n (spi_cs_n),
+        .mosi (spi_mosi),
+        .miso (spi_miso)
+    );
+
+    mdio_phy phy (
+        .mdc  (mdc),
+        .mdio (mdio)
+    );
+
+    // ------------------------------------------------------------------------
+    // Reset release triggers
+    // ------------------------------------------------------------------------
+
+    always @(negedge dut.tx_rst)    tb_pkg::fire_trigger("tx");
+    always @(negedge dut.core_rst)  tb_pkg::fire_trigger("core");
+    always @(negedge dut.state_rst) tb_pkg::fire_trigger("state");
+
+    // ------------------------------------------------------------------------
+    // End of run
+    // ------------------------------------------------------------------------
+
+    initial begin
+        wait (host.finished && &peer_done);
+        #(drain_us * 1000.0);
+        $display("TB END %0.3f ns, SRAM words written %0d, %0d",
+                 $realtime, sram.device0.written_words, sram.device1.written_words);
+        $finish;
+    end
+
+    initial begin
+        #(limit_us * 1000.0);
+        $display("TB LIMIT %0.3f us reached", limit_us);
+        $fatal(1, "simulated time limit reached");
+    end
+
+endmodule
