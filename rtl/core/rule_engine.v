@@ -1,0 +1,331 @@
+// ============================================================================
+// rule_engine.v
+// First-match search of one rule list over its lanes
+// ============================================================================
+
+`include "hcfw_defs.vh"
+
+module rule_engine #(
+    parameter VARIANT     = "A",
+    parameter LANES       = 8,
+    parameter PORTS       = 4,
+    parameter FIRST_PORT  = 0,
+    parameter QUEUE_DEPTH = 4
+) (
+    input  wire                         clk,
+    input  wire                         rst,
+
+    input  wire [PORTS-1:0]             hdr_valid,
+    output wire [PORTS-1:0]             hdr_ready,
+    input  wire [PORTS*`HDR_WIDTH-1:0]  hdr_data,
+
+    input  wire [LANES-1:0]             lane_write_enable,
+    input  wire [5:0]                   lane_write_address,
+    input  wire [`RULE_WIDTH-1:0]       lane_write_data,
+    input  wire [5:0]                   lane_check_address,
+    output wire [LANES*`RULE_WIDTH-1:0] lane_check_words,
+
+    input  wire                         engines_enable,
+    input  wire                         bank_select,
+    input  wire                         rules_valid,
+    input  wire [PORTS-1:0]             default_forward_bank0,
+    input  wire [PORTS-1:0]             default_forward_bank1,
+
+    output wire                         req_valid,
+    input  wire                         req_ready,
+    output wire [`REQ_WIDTH-1:0]        req_data
+);
+
+    localparam IS_A        = (VARIANT == "A");
+    localparam WORDS       = `RULES_PER_LIST / LANES;
+    localparam LANE_BITS   = (LANES == 8) ? 3 : (LANES == 4) ? 2 : 1;
+    localparam PORT_BITS   = (PORTS == 4) ? 2 : 1;
+    localparam QUEUE_BITS  = (QUEUE_DEPTH == 4) ? 2 : 1;
+    localparam CREDIT_BITS = QUEUE_BITS + 1;
+
+    localparam [4:0] LAST_WORD = WORDS[4:0] - 5'd1;
+    localparam [2:0] BASE_PORT = FIRST_PORT[2:0];
+
+    // Pipeline stages: 0 issue, 1 lane address, 2 RAM, 3 rule word,
+    // 4 compare, 5 hit, 6 first-match
+    localparam STAGES = 6;
+
+    integer k;
+
+    // ------------------------------------------------------------------------
+    // Port arbitration
+    // ------------------------------------------------------------------------
+
+    // The grant is registered one cycle ahead of a start. Starts are at least
+    // WORDS cycles apart, so a stale grant after a pop is refreshed before the
+    // next start, and the live hdr_valid of the granted port still gates it in
+    // case its FIFO was flushed meanwhile.
+    reg  [PORT_BITS-1:0] round_robin;
+    reg  [PORT_BITS-1:0] grant;
+    reg                  grant_valid;
+    reg  [PORT_BITS-1:0] pick_index;
+    reg                  pick_valid;
+    reg  [PORT_BITS-1:0] pick_base;
+    reg  [PORT_BITS-1:0] candidate;
+
+    reg                  issue_valid;
+    reg  [4:0]           issue_word;
+    reg  [CREDIT_BITS-1:0] credits;
+
+    wire issue_last = (issue_word == LAST_WORD);
+    wire issue_free = ~issue_valid | issue_last;
+    wire start      = issue_free & engines_enable & grant_valid &
+                      hdr_valid[grant] & (credits != 0);
+
+    assign hdr_ready = start ? ({{(PORTS-1){1'b0}}, 1'b1} << grant) : {PORTS{1'b0}};
+
+    always @(*) begin
+        pick_base  = start ? grant + 1'b1 : round_robin;
+        pick_valid = 1'b0;
+        pick_index = {PORT_BITS{1'b0}};
+        for (k = PORTS - 1; k >= 0; k = k - 1) begin
+            candidate = pick_base + k[PORT_BITS-1:0];
+            if (hdr_valid[candidate]) begin
+                pick_valid = 1'b1;
+                pick_index = candidate;
+            end
+        end
+    end
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            round_robin <= {PORT_BITS{1'b0}};
+            grant       <= {PORT_BITS{1'b0}};
+            grant_valid <= 1'b0;
+        end else begin
+            if (start)
+                round_robin <= grant + 1'b1;
+            grant       <= pick_index;
+            grant_valid <= pick_valid;
+        end
+
+    // ------------------------------------------------------------------------
+    // Header capture
+    // ------------------------------------------------------------------------
+
+    // The tag port is set from the FIFO the header came from, and ports are
+    // forced to zero when the record carries no layer-4 fields.
+    wire [`HDR_WIDTH-1:0] granted      = hdr_data[grant*`HDR_WIDTH +: `HDR_WIDTH];
+    wire [2:0]            granted_port = BASE_PORT + {{(3-PORT_BITS){1'b0}}, grant};
+
+    reg  [`HDR_WIDTH-1:0] accepted;
+    always @(*) begin
+        accepted            = granted;
+        accepted[`HDR_PORT] = granted_port;
+        if (!granted[`HDR_L4_VALID]) begin
+            accepted[`HDR_SRC_PORT] = 16'd0;
+            accepted[`HDR_DST_PORT] = 16'd0;
+        end
+    end
+
+    wire bank_forward   = bank_select ? default_forward_bank1[grant]
+                                      : default_forward_bank0[grant];
+    wire config_forward = IS_A ? 1'b1 : granted_port[0];
+
+    reg  [`HDR_WIDTH-1:0] search_header;
+    reg                   search_forward;
+    reg  [3:0]            search_role;
+    reg                   issue_bank;
+    reg                   issue_rules_valid;
+
+    always @(posedge clk)
+        if (start) begin
+            search_header  <= accepted;
+            search_forward <= rules_valid ? bank_forward : config_forward;
+            search_role    <= IS_A ? 4'b0001 << granted_port[1:0]
+                                   : 4'b0001 << granted_port[0];
+        end
+
+    // ------------------------------------------------------------------------
+    // Word issue
+    // ------------------------------------------------------------------------
+
+    // The bank select and rules_valid are sampled once per header, at its
+    // start, and held for all of its words.
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            issue_valid       <= 1'b0;
+            issue_word        <= 5'd0;
+            issue_bank        <= 1'b0;
+            issue_rules_valid <= 1'b0;
+        end else if (start) begin
+            issue_valid       <= 1'b1;
+            issue_word        <= 5'd0;
+            issue_bank        <= bank_select;
+            issue_rules_valid <= rules_valid;
+        end else if (issue_valid) begin
+            issue_valid       <= ~issue_last;
+            issue_word        <= issue_word + 1'b1;
+        end
+
+    wire [5:0] read_address = issue_valid ? {issue_bank, issue_word}
+                                          : lane_check_address;
+
+    // ------------------------------------------------------------------------
+    // Stage control
+    // ------------------------------------------------------------------------
+
+    reg [STAGES-1:1] stage_valid;
+    reg [STAGES-1:1] stage_first;
+    reg [STAGES-1:1] stage_last;
+    reg [STAGES-1:1] stage_rules_valid;
+    reg [4:0]        stage_word [1:STAGES-1];
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            stage_valid <= {(STAGES-1){1'b0}};
+        end else begin
+            stage_valid <= {stage_valid[STAGES-2:1], issue_valid};
+        end
+
+    always @(posedge clk) begin
+        stage_first       <= {stage_first[STAGES-2:1], issue_word == 5'd0};
+        stage_last        <= {stage_last[STAGES-2:1], issue_last};
+        stage_rules_valid <= {stage_rules_valid[STAGES-2:1], issue_rules_valid};
+        stage_word[1]     <= issue_word;
+        for (k = 2; k < STAGES; k = k + 1)
+            stage_word[k] <= stage_word[k-1];
+    end
+
+    // ------------------------------------------------------------------------
+    // Header at the compare and result stages
+    // ------------------------------------------------------------------------
+
+    reg [`HDR_WIDTH-1:0] compare_header;
+    reg [3:0]            compare_role;
+    reg                  compare_forward;
+    reg [`HDR_WIDTH-1:0] result_header;
+    reg                  result_forward;
+
+    always @(posedge clk) begin
+        if (stage_valid[2] && stage_first[2]) begin
+            compare_header  <= search_header;
+            compare_role    <= search_role;
+            compare_forward <= search_forward;
+        end
+        if (stage_valid[3] && stage_last[3]) begin
+            result_header   <= compare_header;
+            result_forward  <= compare_forward;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Lanes
+    // ------------------------------------------------------------------------
+
+    wire [LANES-1:0]   lane_hit;
+    wire [2*LANES-1:0] lane_action;
+
+    genvar l;
+    generate
+        for (l = 0; l < LANES; l = l + 1) begin : lane
+            rule_lane comparator (
+                .clk            (clk),
+                .write_enable   (lane_write_enable[l]),
+                .write_address  (lane_write_address),
+                .write_data     (lane_write_data),
+                .read_address   (read_address),
+                .rule_word      (lane_check_words[l*`RULE_WIDTH +: `RULE_WIDTH]),
+                .match_role     (compare_role),
+                .match_arp      (compare_header[`HDR_IS_ARP]),
+                .match_protocol (compare_header[`HDR_PROTOCOL]),
+                .match_src_addr (compare_header[`HDR_SRC_ADDR]),
+                .match_dst_addr (compare_header[`HDR_DST_ADDR]),
+                .match_src_port (compare_header[`HDR_SRC_PORT]),
+                .match_dst_port (compare_header[`HDR_DST_PORT]),
+                .hit            (lane_hit[l]),
+                .action         (lane_action[2*l +: 2])
+            );
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Running first-match encoder
+    // ------------------------------------------------------------------------
+
+    wire [LANES-1:0] word_hits = lane_hit & {LANES{stage_rules_valid[5]}};
+
+    reg  [LANE_BITS-1:0] lowest_lane;
+    always @(*) begin
+        lowest_lane = {LANE_BITS{1'b0}};
+        for (k = LANES - 1; k >= 0; k = k - 1)
+            if (word_hits[k])
+                lowest_lane = k[LANE_BITS-1:0];
+    end
+
+    reg       match_found;
+    reg [6:0] match_index;
+    reg [1:0] match_action;
+    reg       result_valid;
+
+    always @(posedge clk)
+        if (stage_valid[5] && (stage_first[5] || !match_found)) begin
+            match_found  <= |word_hits;
+            match_index  <= {stage_word[5][6-LANE_BITS:0], lowest_lane};
+            match_action <= lane_action[2*lowest_lane +: 2];
+        end
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            result_valid <= 1'b0;
+        else
+            result_valid <= stage_valid[5] & stage_last[5];
+
+    // ------------------------------------------------------------------------
+    // Request
+    // ------------------------------------------------------------------------
+
+    wire [`REQ_WIDTH-1:0] request;
+
+    verdict_map #(
+        .VARIANT (VARIANT)
+    ) mapper (
+        .header          (result_header),
+        .hit             (match_found),
+        .rule_action     (match_action),
+        .rule_index      (match_index),
+        .default_forward (result_forward),
+        .request         (request)
+    );
+
+    // ------------------------------------------------------------------------
+    // Request queue and credits
+    // ------------------------------------------------------------------------
+
+    // A header starts only with a free queue entry reserved for its request,
+    // so back-pressure stops new searches and never stalls the pipeline.
+    reg [`REQ_WIDTH-1:0] queue [0:QUEUE_DEPTH-1];
+    reg [QUEUE_BITS-1:0] queue_write;
+    reg [QUEUE_BITS-1:0] queue_read;
+    reg [QUEUE_BITS:0]   queue_count;
+
+    wire queue_pop = req_valid & req_ready;
+
+    assign req_valid = (queue_count != 0);
+    assign req_data  = queue[queue_read];
+
+    always @(posedge clk)
+        if (result_valid)
+            queue[queue_write] <= request;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            queue_write <= {QUEUE_BITS{1'b0}};
+            queue_read  <= {QUEUE_BITS{1'b0}};
+            queue_count <= {(QUEUE_BITS+1){1'b0}};
+            credits     <= QUEUE_DEPTH[CREDIT_BITS-1:0];
+        end else begin
+            if (result_valid)
+                queue_write <= queue_write + 1'b1;
+            if (queue_pop)
+                queue_read  <= queue_read + 1'b1;
+            queue_count <= queue_count + result_valid - queue_pop;
+            credits     <= credits - start + queue_pop;
+        end
+
+endmodule
