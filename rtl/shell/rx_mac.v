@@ -61,15 +61,17 @@ module rx_mac (
         .crc_out (crc_next)
     );
 
-    wire sfd         = (rx_data == SFD_BYTE);
-    wire preamble    = (rx_data == PREAMBLE_BYTE);
-    wire too_long    = (byte_count == MAX_BYTES + 11'd1);
-    wire length_bad  = (byte_count < MIN_BYTES) | (byte_count > MAX_BYTES);
+    wire sfd        = (rx_data == SFD_BYTE);
+    wire preamble   = (rx_data == PREAMBLE_BYTE);
+    wire too_long   = (byte_count == MAX_BYTES + 11'd1);
+    wire length_bad = (byte_count < MIN_BYTES) | (byte_count > MAX_BYTES);
+    wire fcs_bad    = (crc != CRC_RESIDUE);
 
-    wire [2:0] end_status = symbol_error     ? STATUS_SYMBOL :
-                            length_bad       ? STATUS_LENGTH :
-                            crc != CRC_RESIDUE ? STATUS_FCS  :
-                                               STATUS_GOOD;
+    // One status per frame: RX_ER first, then length, then FCS
+    wire [2:0] end_status = symbol_error ? STATUS_SYMBOL :
+                            length_bad   ? STATUS_LENGTH :
+                            fcs_bad      ? STATUS_FCS    :
+                                           STATUS_GOOD;
 
     // ------------------------------------------------------------------------
     // Control

@@ -91,6 +91,12 @@ module rx_port #(
     // Counter events
     // ------------------------------------------------------------------------
 
+    localparam [2:0] STATUS_GOOD   = 3'd0;
+    localparam [2:0] STATUS_FCS    = 3'd1;
+    localparam [2:0] STATUS_SYMBOL = 3'd2;
+    localparam [2:0] STATUS_LENGTH = 3'd3;
+    localparam [2:0] STATUS_HEADER = 3'd4;
+
     // The events need no reset because the parser holds frame_end low during
     // rx_rst. Counting pauses in rx_rst, so no event sampled before the
     // parser came out of reset can reach a counter.
@@ -111,12 +117,12 @@ module rx_port #(
     end
 
     always @(posedge rx_clk) begin
-        event_good   <= frame_end & (frame_status == 3'd0);
-        event_bytes  <= (frame_end && frame_status == 3'd0) ? frame_length : 11'd0;
-        event_fcs    <= frame_end & (frame_status == 3'd1);
-        event_symbol <= frame_end & (frame_status == 3'd2);
-        event_length <= frame_end & (frame_status == 3'd3);
-        event_not_ip <= frame_end & (frame_status == 3'd4);
+        event_good   <= frame_end & (frame_status == STATUS_GOOD);
+        event_bytes  <= (frame_end && frame_status == STATUS_GOOD) ? frame_length : 11'd0;
+        event_fcs    <= frame_end & (frame_status == STATUS_FCS);
+        event_symbol <= frame_end & (frame_status == STATUS_SYMBOL);
+        event_length <= frame_end & (frame_status == STATUS_LENGTH);
+        event_not_ip <= frame_end & (frame_status == STATUS_HEADER);
     end
 
     wire [6*11-1:0] events = {

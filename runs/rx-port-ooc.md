@@ -57,13 +57,18 @@ following table.
 | `position_low` flag | checksum fold to `checksum_ok` | 180.1 | 1013 | 760 |
 | Fold registered | `frame_start` to address window to `dst_addr` enable | 179.6 | 1022 | 777 |
 | Windows decoded from position | protocol to `l4_limit` | 225.7 | 966 | 777 |
+| Status names only (committed) | byte count to MAC `end_status` | 203.6 | 966 | 777 |
 
-Lines from the final report (build/rx/ooc/pnr.log):
+The last step only named the status codes in rx_mac and rx_port. The cell
+counts stayed the same, yet Fmax moved from 225.7 to 203.6 MHz, so placement
+alone moves this result by about 10%. The committed design leaves 18% of the
+167 MHz period as slack (4.91 of 5.99 ns). Lines from the final report
+(build/rx/ooc/pnr.log):
 
     Info: 	          TRELLIS_FF:     777/  83640     0%
     Info: 	        TRELLIS_COMB:     966/  83640     1%
-    Info: 1.67 ns logic, 2.76 ns routing
-    Info: Max frequency for clock 'rx_clk': 225.73 MHz (PASS at 167.00 MHz)
+    Info: 1.73 ns logic, 3.18 ns routing
+    Info: Max frequency for clock 'rx_clk': 203.58 MHz (PASS at 167.00 MHz)
 
 The final netlist holds 486 LUT4, 187 CCU2C and 777 flip-flops. The six
 counters with their hold registers take 384 of the flip-flops and 96 of the
@@ -93,7 +98,7 @@ configuration holds `IOLOGICB.MODE IDDRX1_ODDRX1` and
     Info: IOLOGIC component port.rgmii.lane[4].input_delay connected to PIO Bel X0/Y47/PIOB
     Info:     promoting clock net rxc$TRELLIS_IO_IN to global network
     Info: 	             IOLOGIC:       5/    224     2%
-    Info: Max frequency for clock '$glbnet$rxc$TRELLIS_IO_IN': 189.90 MHz (PASS at 125.00 MHz)
+    Info: Max frequency for clock '$glbnet$rxc$TRELLIS_IO_IN': 195.43 MHz (PASS at 125.00 MHz)
 
 ## 5 Not checked
 
