@@ -1,0 +1,976 @@
+======================================
+hogchoker-fw Interface Specification
+======================================
+
+1 Interfaces
+============
+
+The device connects to two quad RGMII PHYs, two pipelined ZBT SRAMs, a 25 MHz
+oscillator, a host management port and the PHY management bus. The
+interfaces are given in the following table. The ball, bank, I/O standard and
+drive of every pin are given in the pin table of the specification.
+
++-----------------+----------------------------------------------+----------+----------------------+
+| Interface       | Signals                                      | Level    | Clock                |
++=================+==============================================+==========+======================+
+| RGMII, 8 ports  | RXC, RX_CTL, RXD[3:0], TXC, TX_CTL, TXD[3:0] | LVCMOS25 | RXC per port, tx     |
+|                 | per port                                     |          |                      |
++-----------------+----------------------------------------------+----------+----------------------+
+| SRAM bank       | sram_clk[1:0], sram_a[18:0], sram_dq[71:0],  | LVCMOS25 | state                |
+|                 | sram_ce_n, sram_we_n, sram_adv_ld_n,         |          |                      |
+|                 | sram_oe_n                                    |          |                      |
++-----------------+----------------------------------------------+----------+----------------------+
+| reference clock | clk_ref                                      | LVCMOS25 | 25 MHz               |
++-----------------+----------------------------------------------+----------+----------------------+
+| host SPI        | spi_sck, spi_cs_n, spi_mosi, spi_miso        | LVCMOS33 | SCK, sampled in core |
++-----------------+----------------------------------------------+----------+----------------------+
+| host control    | host_irq_n, host_reset_n, status_led[3:0]    | LVCMOS33 | core                 |
++-----------------+----------------------------------------------+----------+----------------------+
+| PHY management  | mdc, mdio, phy_reset_n[1:0], phy_irq_n[1:0]  | LVCMOS25 | core                 |
++-----------------+----------------------------------------------+----------+----------------------+
+
+2 Pins
+======
+
+2.1 RGMII
+---------
+
+Port n uses the signals in the following table. The receive bus of port n is
+rgmii_rxd[4n+3:4n] and the transmit bus rgmii_txd[4n+3:4n].
+
+==================  =========  ==============================================================
+Signal              Direction  Description
+==================  =========  ==============================================================
+rgmii_rxc[n]        input      receive clock from the PHY, 125 MHz ±100 ppm
+rgmii_rx_ctl[n]     input      RX_DV on the rising edge, RX_DV XOR RX_ER on the falling edge
+rgmii_rxd[4n+3:4n]  input      data bits 3:0 on the rising edge, bits 7:4 on the falling edge
+rgmii_txc[n]        output     transmit clock, 125 MHz from the tx clock
+rgmii_tx_ctl[n]     output     TX_EN on the rising edge, TX_EN XOR TX_ER on the falling edge
+rgmii_txd[4n+3:4n]  output     data bits 3:0 on the rising edge, bits 7:4 on the falling edge
+==================  =========  ==============================================================
+
+TX_ER is never asserted. Ports 0 to 3 connect to the left PHY and ports 4 to
+7 to the right PHY.
+
+2.2 SRAM bank
+-------------
+
+Both SRAMs share the address and control signals. SRAM 0 holds data bits 35
+to 0 and SRAM 1 bits 71 to 36. The signals are given in the following table.
+
+=============  =============  ===================================================
+Signal         Direction      Description
+=============  =============  ===================================================
+sram_clk[0]    output         clock of SRAM 0, 90 MHz
+sram_clk[1]    output         clock of SRAM 1, 90 MHz
+sram_a[18:0]   output         word address {bucket[16:0], slot, word}
+sram_dq[71:0]  bidirectional  data
+sram_ce_n      output         chip enable, active low
+sram_we_n      output         write enable, active low
+sram_adv_ld_n  output         load new address when low, burst advance never used
+sram_oe_n      output         output enable, active low
+=============  =============  ===================================================
+
+The board straps the byte write enables low, CKE# low, ZZ low and the burst
+mode pin to linear order, so every write writes all 72 bits and every rising
+clock edge is a command edge.
+
+2.3 Host and PHY management
+---------------------------
+
+The host and PHY management signals are given in the following table.
+
+==============  =============  =======================================================
+Signal          Direction      Description
+==============  =============  =======================================================
+spi_sck         input          SPI clock, up to 12.5 MHz, mode 0
+spi_cs_n        input          SPI chip select, active low, pulled up
+spi_mosi        input          SPI data from the host
+spi_miso        output         SPI data to the host, driven only while spi_cs_n is low
+host_irq_n      output         interrupt, active low, push-pull
+host_reset_n    input          reset of every domain except ref, active low, pulled up
+status_led[0]   output         high while both PLLs are locked
+status_led[1]   output         high while the rules come from a committed image
+status_led[2]   output         high while every port is up
+status_led[3]   output         heartbeat, toggles every 500 ms
+mdc             output         management clock, 2.5 MHz, only during a frame
+mdio            bidirectional  management data, pulled up
+phy_reset_n[0]  output         reset of the left PHY, active low
+phy_reset_n[1]  output         reset of the right PHY, active low
+phy_irq_n[0]    input          interrupt of the left PHY, active low, pulled up
+phy_irq_n[1]    input          interrupt of the right PHY, active low, pulled up
+==============  =============  =======================================================
+
+The PHY resets are held low for 10 ms after configuration and after the host
+reset pin rises, and no other reset drives them.
+
+3 RGMII timing
+==============
+
+The PHYs run in RGMII mode with internal delays on both receive and transmit
+(RGMII-ID). The receive timing at the device pins is given in the following
+table. Figures marked assumed are PHY and board figures of the budget that
+the board must meet.
+
+======================================  =========  =========  =====================
+Parameter                               Min        Max        Note
+======================================  =========  =========  =====================
+RXC period                              7.9992 ns  8.0008 ns  125 MHz ±100 ppm
+RXC high and low time                   3.6 ns     4.4 ns     45% to 55%, assumed
+RXD, RX_CTL setup to either RXC edge    1.0 ns                PHY delay on, assumed
+RXD, RX_CTL hold after either RXC edge  1.0 ns                PHY delay on, assumed
+======================================  =========  =========  =====================
+
+The device captures RXD and RX_CTL with IDDRX1F cells clocked by RXC through
+a PCLKT or GR_PCLK input, and delays the data with DELAYG cells by the clock
+insertion delay so that the capture window is centred on the valid window.
+The DELAYG value is set from the routed delays of the full-size runs.
+
+The transmit timing at the device pins is given in the following table. The
+device sends TXC edge-aligned with TXD and TX_CTL, all through ODDRX1F cells
+of the tx clock, and the PHY adds its internal delay of 1.5 to 2.0 ns.
+
+========================================  =========  =========  ==================
+Parameter                                 Min        Max        Note
+========================================  =========  =========  ==================
+TXC period                                7.9992 ns  8.0008 ns  125 MHz ±100 ppm
+TXC high and low time                     3.6 ns     4.4 ns
+skew of TXD and TX_CTL against TXC edges  −0.5 ns    0.5 ns     at the device pins
+========================================  =========  =========  ==================
+
+A transmitted frame has a 7-byte preamble of 0x55, the SFD 0xD5, the frame
+from the destination address through the FCS, and a gap of 12 bytes, or 11
+bytes while another frame of the same egress waits. The device never sends a
+frame shorter than 64 or longer than 2,000 bytes and never modifies a frame.
+
+4 SRAM bank timing
+==================
+
+4.1 Commands
+------------
+
+Each rising edge of sram_clk takes one command. The command encoding is given
+in the following table.
+
++---------+-----------+---------------+-----------+------------------------------------------------+
+| Command | sram_ce_n | sram_adv_ld_n | sram_we_n | Data                                           |
++=========+===========+===============+===========+================================================+
+| read    | 0         | 0             | 1         | driven by the SRAM, valid at the second rising |
+|         |           |               |           | edge after the command                         |
++---------+-----------+---------------+-----------+------------------------------------------------+
+| write   | 0         | 0             | 0         | driven by the device, sampled at the second    |
+|         |           |               |           | rising edge after the command                  |
++---------+-----------+---------------+-----------+------------------------------------------------+
+| idle    | 1         | 0             | 1         | none                                           |
++---------+-----------+---------------+-----------+------------------------------------------------+
+
+Reads and writes may follow each other in any order in consecutive cycles.
+sram_oe_n is held low during operation, because the SRAM turns its outputs
+off for write cycles itself. During a scrub and after reset the controller
+issues writes or idle cycles only.
+
+4.2 Timing budget
+-----------------
+
+The device figures of the budget are those of a 2.5 V pipelined ZBT SRAM and
+are assumed. They are given in the following table.
+
+=================================  ======  ==========
+Parameter                          Symbol  Value
+=================================  ======  ==========
+clock to output valid              tCO     3.2 ns max
+output hold after clock            tOH     1.0 ns min
+clock to output in low impedance   tCLZ    1.0 ns min
+clock to output in high impedance  tCHZ    3.0 ns max
+address, control and data setup    tS      1.5 ns min
+address, control and data hold     tH      0.5 ns min
+=================================  ======  ==========
+
+The period T is 11.11 ns. Address, control and write data leave the output
+registers of the device on the rising edge of the state clock, and sram_clk
+leaves its ODDRX1F cell with the same delay but shifted by the PLL phase φ.
+The phase must satisfy the following relations, where the skews of the board
+traces and of the output cells are added to the left side of each relation:
+
+- setup at the SRAM: φ ≥ tS, and hold at the SRAM: T − φ ≥ tH, for address,
+  control and write data alike;
+- bus hand-over from a read to a write in the next cycle: the SRAM releases
+  the bus tCHZ after the edge at which the device starts to drive it, which
+  needs T − φ ≥ tCHZ plus the output enable delay of the device;
+- bus hand-over from a write to a read in the next cycle: the device must
+  release the bus within tCLZ of the SRAM edge that samples its write data,
+  so the output enable of the data pins turns off on a clock later than the
+  state clock by no more than φ + tCLZ;
+- read capture: the read data of a command at state edge n is valid at the
+  device pins from φ + T + tCO to φ + 2T + tOH after that edge, plus the round
+  trip of the board and the output cell, and it is captured by the input
+  register on the state clock edge inside that window.
+
+The phase φ, the capture edge and the output-enable clock are chosen by the
+SRAM controller and checked with the routed delays and the SRAM model of the
+testbench, which flags bus contention and setup and hold violations.
+5 Host SPI port
+===============
+
+5.1 Transactions
+----------------
+
+The host port is an SPI slave in mode 0 (SCK idle low, data sampled on the
+rising edge), most significant bit first. All four pins are sampled by the
+core clock through two-stage synchronizers. A transaction starts at a falling
+edge of CS_N and ends at its rising edge. Its format is given in the
+following table.
+
+=========  ===============================  ==================================
+Bytes      Write transaction (opcode 0x02)  Read transaction (opcode 0x03)
+=========  ===============================  ==================================
+0          opcode 0x02                      opcode 0x03
+1, 2       register address, 16 bits        register address, 16 bits
+3          first data word, bits 31 to 24   turnaround byte, ignored, MISO low
+following  data words, 4 bytes each         data words on MISO, 4 bytes each
+=========  ===============================  ==================================
+
+The rules of a transaction are the following:
+
+- The address increments after each word, except at LOAD_DATA (0x0011) and
+  DROP_LOG_DATA (0x0031), where it stays.
+- A write takes effect when the 32nd bit of its word has been sampled. A word
+  cut short by CS_N rising is discarded.
+- A read word is fetched 8 SCK bits before its first bit leaves, and its side
+  effect (the pop of a drop log record) happens when the word is loaded for
+  shifting. A read word cut short by CS_N rising has still taken effect.
+- A transaction with any other opcode is ignored up to CS_N rising.
+- A read of an address without a register returns 0, and a write to it or to
+  a read-only register is ignored.
+- MISO is driven while CS_N is low, and is low during the command, address
+  and turnaround bytes.
+- After a core reset ends, the port starts a transaction only at a CS_N
+  falling edge, so a transaction cut by a core reset is ignored up to its
+  CS_N rise.
+
+5.2 Timing
+----------
+
+The timing requirements at the device pins are given in the following
+table. They follow from sampling at 100 MHz through two-stage synchronizers.
+
+=========================================  =====  =====
+Parameter                                  Min    Max
+=========================================  =====  =====
+SCK period                                 80 ns
+SCK high time, SCK low time                30 ns
+CS_N falling to the first SCK rising edge  30 ns
+last SCK rising edge to CS_N rising        30 ns
+CS_N high time between transactions        30 ns
+MOSI setup to SCK rising                   15 ns
+MOSI hold after SCK rising                 15 ns
+SCK rising to MISO change                  20 ns  50 ns
+CS_N falling to MISO driven                       15 ns
+CS_N rising to MISO released                      15 ns
+=========================================  =====  =====
+
+MISO changes after each SCK rising edge, once the host has sampled the
+previous bit, so at 12.5 MHz the host sees at least 30 ns of setup before the
+next rising edge. The first bit of a read word appears after the last rising
+edge of the turnaround byte or of the previous word.
+
+6 Registers
+===========
+
+6.1 Register map
+----------------
+
+Registers are 32 bits wide. Reset values are the values after configuration.
+Access is RO (read only), WO (write only, reads return 0), RW (read and
+write) or RW1C (read, and write 1 to clear). Bits not listed read as 0 and
+are ignored on write. The register map is given in the following table.
+
++------------------+-----------------+--------+------------+-------+-------------------------------+
+| Address          | Name            | Access | Reset      | Bits  | Field                         |
++==================+=================+========+============+=======+===============================+
+| 0x0000           | ID              | RO     | 0x48434657 | 31:0  | 'HCFW'                        |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+| 0x0001           | VERSION         | RO     | see field  | 7:0   | variant, 0x0A or 0x0B         |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+|                  |                 |        |            | 15:8  | image format, 0x01            |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+|                  |                 |        |            | 31:16 | design revision               |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+| 0x0002           | STATUS          | RO     | -          | 0     | PLL0 locked                   |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+|                  |                 |        |            | 1     | PLL1 locked                   |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+|                  |                 |        |            | 2     | scrub running                 |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+|                  |                 |        |            | 3     | active bank valid             |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+|                  |                 |        |            | 4     | rules from a committed image  |
+|                  |                 |        |            |       | and engines running (0:       |
+|                  |                 |        |            |       | configuration defaults or     |
+|                  |                 |        |            |       | check running)                |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+|                  |                 |        |            | 15:8  | RX clock good, bit 8 + n for  |
+|                  |                 |        |            |       | port n                        |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+|                  |                 |        |            | 23:16 | port up, bit 16 + n for port  |
+|                  |                 |        |            |       | n                             |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+| 0x0003           | RESET           | WO     | -          | 7:0   | 1 resets rx_n of port n       |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+|                  |                 |        |            | 8     | 1 resets tx                   |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+|                  |                 |        |            | 9     | 1 resets core, when CS_N      |
+|                  |                 |        |            |       | rises                         |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+|                  |                 |        |            | 10    | 1 resets state                |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+| 0x0004           | IRQ_STATUS      | RW1C   | 0          | 0     | commit answered (ACK or NACK) |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+|                  |                 |        |            | 1     | active bank failed its check  |
+|                  |                 |        |            |       | after a core reset            |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+|                  |                 |        |            | 2     | a port up bit changed         |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+|                  |                 |        |            | 3     | drop log not empty, a level   |
+|                  |                 |        |            |       | that writes do not clear      |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+|                  |                 |        |            | 4     | scrub ended                   |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+| 0x0005           | IRQ_ENABLE      | RW     | 0          | 4:0   | enables of the IRQ_STATUS     |
+|                  |                 |        |            |       | bits                          |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+| 0x0010           | LOAD_CONTROL    | WO     | -          | 0     | 1 starts a load: image        |
+|                  |                 |        |            |       | pointer, CRC and shadow-      |
+|                  |                 |        |            |       | complete flag cleared         |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+| 0x0011           | LOAD_DATA       | WO     | -          | 31:0  | next four image bytes, first  |
+|                  |                 |        |            |       | byte in 31:24                 |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+| 0x0012           | LOAD_STATUS     | RO     | 0          | 15:0  | image bytes received since    |
+|                  |                 |        |            |       | the load start                |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+|                  |                 |        |            | 16    | image length reached          |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+|                  |                 |        |            | 17    | CRC of the received image     |
+|                  |                 |        |            |       | correct                       |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+|                  |                 |        |            | 18    | every word of the shadow bank |
+|                  |                 |        |            |       | written since the last flip   |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+| 0x0013           | COMMIT          | WO     | -          | 15:0  | expected commit count, starts |
+|                  |                 |        |            |       | a commit                      |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+| 0x0014           | COMMIT_STATUS   | RO     | 0          | 1:0   | 0 idle, 1 busy, 2 ACK, 3 NACK |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+|                  |                 |        |            | 7:4   | NACK code                     |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+|                  |                 |        |            | 31:16 | commit count after the commit |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+| 0x0015           | ACTIVE_CRC      | RO     | 0          | 31:0  | CRC trailer of the active     |
+|                  |                 |        |            |       | image                         |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+| 0x0020           | IDLE_TCP        | RW     | 3600       | 14:0  | idle time of ESTABLISHED,     |
+|                  |                 |        |            |       | FIN_IN and FIN_OUT, s         |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+| 0x0021           | IDLE_EMBRYONIC  | RW     | 30         | 14:0  | idle time of SYN_SENT, s      |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+| 0x0022           | IDLE_OTHER      | RW     | 60         | 14:0  | idle time of UDP and ICMP     |
+|                  |                 |        |            |       | entries, s                    |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+| 0x0023           | LINGER          | RW     | 2          | 14:0  | idle time of CLOSING, s       |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+| 0x0024           | LIMIT_RATE      | RW     | 0          | 15:0  | limiter tokens per ms, 0      |
+|                  |                 |        |            |       | disables the limiter          |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+| 0x0025           | LIMIT_BURST     | RW     | 64         | 15:0  | limiter bucket size           |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+| 0x0026           | HASH_SECRET0    | RW     | 0          | 31:0  | secret bits 31:0              |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+| 0x0027           | HASH_SECRET1    | RW     | 0          | 31:0  | secret bits 63:32             |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+| 0x0028           | HASH_SECRET2    | RW     | 0          | 31:0  | secret bits 95:64             |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+| 0x0029           | HASH_SECRET3    | RW     | 0          | 31:0  | secret bits 127:96            |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+| 0x002A           | SCRUB           | WO     | -          | 0     | 1 latches the secret and      |
+|                  |                 |        |            |       | scrubs the table              |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+| 0x002B           | TABLE_STATUS    | RO     | 0          | 17:0  | live entries                  |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+| 0x0030           | DROP_LOG_STATUS | RO     | 0          | 8:0   | records waiting, 0 to 256     |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+|                  |                 |        |            | 31:16 | records lost because the log  |
+|                  |                 |        |            |       | was full                      |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+| 0x0031           | DROP_LOG_DATA   | RO     | -          | 31:0  | next word of the oldest       |
+|                  |                 |        |            |       | record, the fourth read pops  |
+|                  |                 |        |            |       | it                            |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+| 0x0040           | COUNTER_CONTROL | WO     | -          | 0     | 1 takes a snapshot            |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+|                  |                 |        |            | 1     | clear the live counters at    |
+|                  |                 |        |            |       | the snapshot                  |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+| 0x0041           | COUNTER_STATUS  | RO     | 0          | 0     | snapshot done                 |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+| 0x0100 + 16p + i | PORT_COUNTER    | RO     | 0          | 31:0  | held counter i of port p      |
+|                  |                 |        |            |       | (section 9)                   |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+| 0x0180 + i       | GLOBAL_COUNTER  | RO     | 0          | 31:0  | held global counter i         |
+|                  |                 |        |            |       | (section 9)                   |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+| 0x0190 + 2p      | LATE_COUNTER    | RO     | 0          | 31:0  | held count of LATE_VERDICT    |
+|                  |                 |        |            |       | drops of port p               |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+| 0x0191 + 2p      | NEWER_COUNTER   | RO     | 0          | 31:0  | held count of NEWER_VERDICT   |
+|                  |                 |        |            |       | drops of port p               |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+| 0x0200           | MDIO_COMMAND    | WO     | -          | 31:30 | operation, 01 write, 10 read  |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+|                  |                 |        |            | 29:25 | PHY address                   |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+|                  |                 |        |            | 24:20 | register address              |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+|                  |                 |        |            | 15:0  | write data                    |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+| 0x0201           | MDIO_STATUS     | RO     | 0          | 31    | busy                          |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+|                  |                 |        |            | 15:0  | read data of the last read    |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+
+A write of a value above 16,383 to IDLE_TCP, IDLE_EMBRYONIC, IDLE_OTHER or
+LINGER stores 16,383. The configuration registers (0x0005, 0x0020 to 0x0029)
+keep their values through a core reset and through the host reset pin. The
+secret takes effect only at the next scrub. host_irq_n is low while any bit
+of IRQ_STATUS AND IRQ_ENABLE is set.
+
+7 Rule image
+============
+
+7.1 Layout
+----------
+
+The host loads one fixed-length image per commit. Multi-byte fields are big
+endian. The image is 6,164 bytes in variant A (16 + 2 x 128 x 24 + 4) and
+12,308 bytes in variant B (16 + 4 x 128 x 24 + 4). Both are whole numbers of
+32-bit words. The header is given in the following table.
+
+=====  ================================================================
+Bytes  Field
+=====  ================================================================
+0, 1   magic 0x48 0x46 ('HF')
+2      format version 0x01
+3      variant, 0x0A or 0x0B
+4, 5   total length in bytes including the CRC, 6,164 or 12,308
+6      rules per list, 128
+7      number of lists, 2 in variant A and 4 in variant B
+8      default action of each port, bit p for port p, 1 FORWARD, 0 DROP
+9-15   reserved, 0
+=====  ================================================================
+
+The header is followed by the rule lists, list k for link k (variant A) or
+segment k (variant B), each with rules 0 to 127 in priority order, 24 bytes
+per rule. The rule bytes are given in the following table.
+
++--------+-----------------------------------------------------------------------------------------+
+| Bytes  | Field                                                                                   |
++========+=========================================================================================+
+| 0      | flags: bit 0 valid, 1 match IPv4, 2 match ARP, 3 protocol_any, 4 vlan_any, 6:5 action,  |
+|        | 7 reserved 0                                                                            |
++--------+-----------------------------------------------------------------------------------------+
+| 1      | port mask, bits 3:0 by role (A: T, U, P, C; B: I, O in bits 1:0), bits 7:4 reserved 0   |
++--------+-----------------------------------------------------------------------------------------+
+| 2      | protocol                                                                                |
++--------+-----------------------------------------------------------------------------------------+
+| 3      | source prefix length, 0 to 32                                                           |
++--------+-----------------------------------------------------------------------------------------+
+| 4      | destination prefix length, 0 to 32                                                      |
++--------+-----------------------------------------------------------------------------------------+
+| 5, 6   | VLAN ID, bits 15:12 reserved 0                                                          |
++--------+-----------------------------------------------------------------------------------------+
+| 7-10   | source address                                                                          |
++--------+-----------------------------------------------------------------------------------------+
+| 11-14  | destination address                                                                     |
++--------+-----------------------------------------------------------------------------------------+
+| 15, 16 | source port low                                                                         |
++--------+-----------------------------------------------------------------------------------------+
+| 17, 18 | source port high                                                                        |
++--------+-----------------------------------------------------------------------------------------+
+| 19, 20 | destination port low                                                                    |
++--------+-----------------------------------------------------------------------------------------+
+| 21, 22 | destination port high                                                                   |
++--------+-----------------------------------------------------------------------------------------+
+| 23     | reserved, 0                                                                             |
++--------+-----------------------------------------------------------------------------------------+
+
+The action codes are 0 DROP, 1 FORWARD, 2 BYPASS and 3 ACCEPT. A valid rule
+must have vlan_any set in this version. The image ends with a CRC-32 of every
+preceding byte, most significant byte first. The CRC is that of IEEE 802.3:
+polynomial 0x04C11DB7, reflected input and output, initial value 0xFFFFFFFF
+and final XOR 0xFFFFFFFF (the CRC of the ASCII string "123456789" is
+0xCBF43926).
+
+7.2 Lane words
+--------------
+
+Rule r of list k is written into lane kL + (r mod L), word r / L of the shadow
+bank, with L = 8 in variant A and 4 in variant B. The lane word is given in
+the following table.
+
+==============  =========================  ====================
+Lane word bits  Field                      Image source
+==============  =========================  ====================
+0               valid                      flags bit 0
+4:1             port mask                  byte 1 bits 3:0
+5               match IPv4                 flags bit 1
+6               match ARP                  flags bit 2
+7               protocol_any               flags bit 3
+15:8            protocol                   byte 2
+47:16           source address             bytes 7-10
+53:48           source prefix length       byte 3
+85:54           destination address        bytes 11-14
+91:86           destination prefix length  byte 4
+107:92          source port low            bytes 15, 16
+123:108         source port high           bytes 17, 18
+139:124         destination port low       bytes 19, 20
+155:140         destination port high      bytes 21, 22
+157:156         action                     flags bits 6:5
+169:158         VLAN ID, reserved          bytes 5, 6 bits 11:0
+170             vlan_any                   flags bit 4
+179:171         unused, 0                  none
+==============  =========================  ====================
+
+8 Load and commit
+=================
+
+8.1 Handshake
+-------------
+
+A load writes the shadow bank, and a commit makes it active. The host does
+the following:
+
+1. Write 1 to LOAD_CONTROL. The image pointer, the CRC and the
+   shadow-complete flag are cleared.
+2. Write the image to LOAD_DATA, four bytes per word, first byte in bits 31
+   to 24, in one transaction or several. Words written without a load start
+   since the last core reset are dropped.
+3. Read LOAD_STATUS until bits 16, 17 and 18 are set.
+4. Read the commit count c from COMMIT_STATUS bits 31 to 16, and write c to
+   COMMIT.
+5. Read COMMIT_STATUS, or wait for IRQ_STATUS bit 0. The answer is ACK with
+   the count c + 1, or NACK with a code and the count unchanged.
+
+An ACK means that the bank select of every engine has flipped. Every header
+whose search starts after the flip cycle uses the new image, and the default
+action bits flip with it. The answer is given 2 core cycles after the last
+bit of the COMMIT word, so it is always ready when the host reads
+COMMIT_STATUS in a later transaction. The commit count is 16 bits and wraps.
+
+8.2 NACK codes
+--------------
+
+A NACK leaves the active bank, the shadow bank and the commit count
+unchanged. The checks are made in the order of the following table, and the
+first failing one gives the code.
+
++-------+------+------------+----------------------------------+-----------------------------------+
+| Order | Code | Name       | Cause                            | Host action                       |
++=======+======+============+==================================+===================================+
+| 1     | 1    | COUNT      | expected count differs from the  | read the count: if it moved, the  |
+|       |      |            | current count                    | earlier commit took effect        |
++-------+------+------------+----------------------------------+-----------------------------------+
+| 2     | 6    | BUSY       | the check after a core reset     | commit again later                |
+|       |      |            | runs, or image bytes or lane     |                                   |
+|       |      |            | writes are pending               |                                   |
++-------+------+------------+----------------------------------+-----------------------------------+
+| 3     | 5    | INCOMPLETE | the shadow bank has not been     | load the image again              |
+|       |      |            | written completely since the     |                                   |
+|       |      |            | last flip, or fewer bytes than   |                                   |
+|       |      |            | the length                       |                                   |
++-------+------+------------+----------------------------------+-----------------------------------+
+| 4     | 7    | FORMAT     | magic or format version wrong    | fix the image                     |
++-------+------+------------+----------------------------------+-----------------------------------+
+| 5     | 2    | VARIANT    | variant byte differs from the    | load the image of this variant    |
+|       |      |            | image variant                    |                                   |
++-------+------+------------+----------------------------------+-----------------------------------+
+| 6     | 3    | LENGTH     | length field wrong, or more      | load the image again              |
+|       |      |            | bytes than the length were       |                                   |
+|       |      |            | written                          |                                   |
++-------+------+------------+----------------------------------+-----------------------------------+
+| 7     | 7    | FORMAT     | rules per list or list count     | fix the image                     |
+|       |      |            | wrong, a reserved bit or byte    |                                   |
+|       |      |            | not 0, a prefix length above 32, |                                   |
+|       |      |            | a valid rule without vlan_any    |                                   |
++-------+------+------------+----------------------------------+-----------------------------------+
+| 8     | 4    | CRC        | CRC of the received bytes does   | load the image again              |
+|       |      |            | not match the trailer            |                                   |
++-------+------+------------+----------------------------------+-----------------------------------+
+
+A repeated commit after a lost answer gets NACK COUNT with the new count when
+the first commit took effect, so a repeated commit can never restore an
+older image. A flip makes the former active bank the shadow bank, and lane
+writes into it wait 64 core cycles after the flip, longer than a search with
+its pipeline.
+
+9 Counters
+==========
+
+Every counter is 32 bits, wraps, and is kept in the clock domain of its
+events. COUNTER_CONTROL bit 0 copies every live counter into its hold
+register, and with bit 1 set the live counters restart from zero at the same
+instant. An event in the cycle of the snapshot is counted in the new
+interval, so none is lost or counted twice. COUNTER_STATUS bit 0 is set 64
+core cycles after the snapshot, and the held values read from then on are
+consistent. Reads return the held values and never the live ones.
+
+The port counters i of port p at 0x0100 + 16p + i are given in the following
+table.
+
+==  ================  ======  ================================================================
+i   Name              Domain  Counts
+==  ================  ======  ================================================================
+0   rx_frames         rx_n    frames received with a good FCS
+1   rx_bytes          rx_n    bytes of those frames, destination address through FCS
+2   rx_fcs_errors     rx_n    frames with an FCS error
+3   rx_symbol_errors  rx_n    frames with RX_ER asserted
+4   rx_length_errors  rx_n    frames shorter than 64 or longer than 2,000 bytes
+5   rx_not_ip         rx_n    frames dropped by the Ethertype or IPv4 header checks
+6   rx_buffer_full    rx_n    good frames discarded because the buffer or header FIFO was full
+7   tx_frames         tx      frames sent
+8   tx_bytes          tx      bytes sent, destination address through FCS
+9   drop_rule         core    verdicts with reason RULE, DEFAULT or BAD_ACTION
+10  drop_no_state     core    verdicts with reason NO_STATE or FRAGMENT
+11  drop_refused      core    verdicts with reason TABLE_FULL or LIMITER
+12  drop_late         tx      frames dropped with reason LATE_VERDICT or NEWER_VERDICT
+13  drop_bypass_full  tx      frames dropped with reason BYPASS_FULL
+14  drop_reset        tx      frames dropped with reason STATE_RESET or EGRESS_DOWN
+15  forwarded         core    verdicts that forward the frame
+==  ================  ======  ================================================================
+
+Port counters count by ingress port, except tx_frames and tx_bytes, which
+count by egress port. The global counters at 0x0180 + i are given in the
+following table.
+
+=  ===============  ============================================================
+i  Name             Counts
+=  ===============  ============================================================
+0  opens            entries opened
+1  refused_full     opens refused with reason TABLE_FULL
+2  refused_limiter  opens refused with reason LIMITER
+3  moves            entries moved by move jobs, moves home included
+4  expired          entries freed by the sweep
+5  closed           entries freed by RST, and CLOSING entries freed by the sweep
+6  scrubs           scrubs completed
+7  state_requests   requests received by the state engine
+=  ===============  ============================================================
+
+Counters start at zero at configuration, and no domain reset clears them.
+
+10 Drop log
+===========
+
+The drop log keeps the oldest 256 records of frames dropped with a reason
+decided in the core or state domain (reasons 1 to 8). A record that arrives
+while the log is full is lost and counted in DROP_LOG_STATUS bits 31 to 16.
+Each record is four words, read from DROP_LOG_DATA, and the fourth read pops
+the record. A read of an empty log returns 0 and pops nothing. The record is
+given in the following table.
+
+====  =====  ================================
+Word  Bits   Field
+====  =====  ================================
+0     31:28  reason
+0     27     0
+0     26:24  ingress port
+0     23:12  sequence number of the frame
+0     11:8   0
+0     7:0    protocol
+1     31:0   source address of the frame
+2     31:0   destination address of the frame
+3     31:16  source port of the frame
+3     15:0   destination port of the frame
+====  =====  ================================
+
+Frames dropped in the tx domain (reasons 9 to 12) are counted but not
+logged.
+
+11 MDIO
+=======
+
+The MDIO master sends IEEE 802.3 clause 22 frames on the shared mdc and mdio
+pins at 2.5 MHz: 32 preamble bits of 1, start 01, the operation, the PHY and
+register addresses, the turnaround and 16 data bits. mdio changes after the
+falling edge of mdc, and read data is sampled just before the rising edge. A
+write to MDIO_COMMAND starts a frame when MDIO_STATUS bit 31 is clear and the
+operation is 01 or 10, and is ignored otherwise. A frame takes 64 mdc cycles,
+25.6 µs. MDIO_STATUS bits 15 to 0 hold the data of the last read when bit 31
+is clear.
+
+12 Status and interrupt
+=======================
+
+host_irq_n is driven low while any enabled bit of IRQ_STATUS is set. Bits 0,
+1, 2 and 4 are events, set by their event and cleared by writing 1. An event
+in the cycle of the clearing write sets the bit again. Bit 3 is a level that
+follows the drop log and ignores writes. The status LEDs are given in
+section 2.3.
+13 Internal records
+===================
+
+13.1 Tag
+--------
+
+The tag is 15 bits, {port[2:0], sequence[11:0]}. The sequence number of a
+port is incremented in its rx domain for every released header record,
+starts at 0 at configuration and is never cleared by a reset. The read side
+of the buffer compares sequence numbers modulo 4,096 as given in the
+specification.
+
+13.2 Header record
+------------------
+
+The header record (144 bits) goes from each rx_n domain through its header
+FIFO to the rule engine. Its fields are given in the following table.
+
+=======  =============  ====================================================================
+Bits     Field          Meaning
+=======  =============  ====================================================================
+143:141  port           ingress port
+140:129  sequence       sequence number
+128      is_arp         1 ARP, 0 IPv4
+127      nonfirst_frag  IPv4 fragment offset not 0
+126      l4_valid       TCP, UDP or ICMP header present (not a non-first fragment)
+125:122  tcp_flags      SYN, ACK, FIN, RST
+121:110  vlan_id        reserved, 0
+109:102  protocol       IPv4 protocol, 0 for ARP
+101:70   src_addr       IPv4 source, ARP sender protocol address
+69:38    dst_addr       IPv4 destination, ARP target protocol address
+37:22    src_port       TCP or UDP source port, ICMP identifier or {type, code}, else 0
+21:6     dst_port       TCP or UDP destination port, ICMP identifier or {type, code}, else 0
+5:0      reserved       0
+=======  =============  ====================================================================
+
+13.3 Lookup request
+-------------------
+
+The lookup request (176 bits) goes from the rule engines through the request
+FIFO to the state engine, one per header. Its fields are given in the
+following table.
+
+=======  ==========  ===================================================================
+Bits     Field       Meaning
+=======  ==========  ===================================================================
+175:161  tag         tag of the header
+160:159  kind        0 NONE, 1 INSIDE, 2 OUTSIDE
+158:157  egress      egress if passed: 0 DROP, 1 DEFAULT, 2 OTHER
+156:153  reason      final reason for kind NONE, 0 otherwise
+152      path        1 encrypted, 0 clear
+151:148  tcp_flags   SYN, ACK, FIN, RST
+147      opener      INSIDE only: SYN without ACK, UDP or ICMP, not a non-first fragment
+146:140  rule index  index of the matching rule, for the drop log
+139      rule hit    a rule matched
+138:118  reserved    0
+117:0    key         oriented connection key, below
+=======  ==========  ===================================================================
+
+The key fields are given in the following table.
+
+========  ===================
+Key bits  Field
+========  ===================
+117:106   VLAN ID, reserved 0
+105:104   link or segment
+103:96    protocol
+95:64     inside address
+63:32     outside address
+31:16     inside port
+15:0      outside port
+========  ===================
+
+For kind INSIDE, and for kind NONE from an inside role, the source of the
+frame is inside. For kind OUTSIDE, and for kind NONE from U, P or O, the
+destination is inside.
+
+13.4 Result and verdict
+-----------------------
+
+The state engine returns one result (128 bits) per request, in request order,
+through the result FIFO to the verdict sequencer. Bits 127 to 24 copy key
+bits 103 to 0 of the request for the drop log, and bits 23 to 0 are the
+verdict. The verdict (24 bits) goes on through the verdict FIFO to the tx
+domain. Its fields are given in the following table.
+
+====  ========  ======================================================
+Bits  Field     Meaning
+====  ========  ======================================================
+23:9  tag       tag of the frame
+8:7   egress    0 DROP, 1 DEFAULT, 2 OTHER, 3 reserved (taken as DROP)
+6:3   reason    drop reason, 0 when forwarded
+2:0   reserved  0
+====  ========  ======================================================
+
+The drop reasons are given in the following table.
+
+=====  =============  ===========  ===========================================================
+Code   Name           Decided in   Cause
+=====  =============  ===========  ===========================================================
+0      NONE           -            forwarded
+1      RULE           core         a DROP rule matched
+2      DEFAULT        core         no rule matched and the default action is DROP
+3      NO_STATE       core, state  outside frame without an entry, or ARP on a checking action
+4      TABLE_FULL     state        open refused, both buckets full after the move job
+5      LIMITER        state        open refused by the limiter
+6      STATE_RESET    state        OUTSIDE request answered during a scrub
+7      FRAGMENT       core         non-first fragment on a checking action
+8      BAD_ACTION     core         BYPASS on a role that does not allow it
+9      LATE_VERDICT   tx           no verdict 20 µs after the frame became oldest
+10     NEWER_VERDICT  tx           a newer verdict of the port arrived first
+11     BYPASS_FULL    tx           oldest bypass frame dropped at the fill level
+12     EGRESS_DOWN    tx           egress port down or in reset
+13-15  reserved       -            never issued
+=====  =============  ===========  ===========================================================
+
+13.5 Rule word
+--------------
+
+The rule word of a lane RAM is 180 bits, of which 171 are used. It is given
+in section 7.2.
+
+13.6 Connection entry
+---------------------
+
+An entry is a state word at address {bucket, slot, 0} and a key word at
+{bucket, slot, 1}. The fields of the state word are given in the following
+table.
+
+=====  ===========  ===========================================================================
+Bits   Field        Meaning
+=====  ===========  ===========================================================================
+71     parity       even parity over bits 70 to 0
+70     valid        slot holds an entry
+69     path         1 encrypted, 0 clear
+68:66  TCP state    0 unused, 1 OPEN, 2 SYN_SENT, 3 ESTABLISHED, 4 FIN_IN, 5 FIN_OUT, 6 CLOSING
+65:51  last seen    second of the last passing frame, in the seconds of the bucket
+50     secondary    entry lives in its secondary bucket
+49:47  overflow     slot 0: overflow count of the bucket. slot 1: 0
+46:0   fingerprint  key bits 46 to 0
+=====  ===========  ===========================================================================
+
+The key word holds even parity over its bits 70 to 0 in bit 71 and key bits
+117 to 47 in bits 70 to 0. An all-zero word is an empty state word.
+
+14 Concurrent requests
+======================
+
+Where requests can meet on one address or resource, the outcome is given in
+the following table. Where it says that the order is free, either order can
+occur and both outcomes are correct.
+
++------------------------------------------------+-------------------------------------------------+
+| Meeting                                        | Outcome                                         |
++================================================+=================================================+
+| two frames of one connection from two ports (T | Their requests reserve the same buckets, and    |
+| and P, I and O) at once                        | the younger waits for the write-back of the     |
+|                                                | older, then reads its result. Which is older is |
+|                                                | the order of the request FIFO, which is free    |
+|                                                | between ports. An outside reply allocated       |
+|                                                | before the opening frame finds no entry and is  |
+|                                                | dropped with NO_STATE.                          |
++------------------------------------------------+-------------------------------------------------+
+| two frames of one connection from one port     | Allocated in arrival order. The second reads    |
+|                                                | the entry written by the first, so a repeated   |
+|                                                | SYN refreshes the entry and never opens a       |
+|                                                | second one.                                     |
++------------------------------------------------+-------------------------------------------------+
+| lookup and move job on one bucket              | A move job skips a candidate whose bucket any   |
+|                                                | slot holds, and a slot allocated while the move |
+|                                                | job holds a bucket waits for it.                |
++------------------------------------------------+-------------------------------------------------+
+| lookup and sweep on one bucket                 | Whichever reserves the bucket first goes first, |
+|                                                | and the order is free. A frame that passes      |
+|                                                | before the sweep keeps its entry alive. After   |
+|                                                | the sweep it finds no entry, so an opener opens |
+|                                                | a new one and an outside frame is dropped with  |
+|                                                | NO_STATE.                                       |
++------------------------------------------------+-------------------------------------------------+
+| open that needs a move and the next frame of   | The next frame waits for the open, the open     |
+| its connection                                 | waits for its move job, and the maintenance     |
+|                                                | unit never waits on a slot, so both complete.   |
+|                                                | The wait is at most one move job.               |
++------------------------------------------------+-------------------------------------------------+
+| scrub request and lookups in flight            | Requests allocated before the scrub starts      |
+|                                                | complete against the old table, and the scrub   |
+|                                                | starts when they have retired. Later requests   |
+|                                                | are answered as a miss without a bank access    |
+|                                                | until the scrub ends.                           |
++------------------------------------------------+-------------------------------------------------+
+| SCRUB write during a scrub                     | Ignored. The secret latched at the start of the |
+|                                                | running scrub stays.                            |
++------------------------------------------------+-------------------------------------------------+
+| HASH_SECRET write and the hash                 | The secret takes effect only at the next scrub  |
+|                                                | start, so lookups never see a mixed secret.     |
++------------------------------------------------+-------------------------------------------------+
+| state reset and lookups in flight              | In-flight requests are abandoned and their      |
+|                                                | frames are dropped at the read side             |
+|                                                | (NEWER_VERDICT or LATE_VERDICT).                |
++------------------------------------------------+-------------------------------------------------+
+| two opens and one limiter token                | Tokens are taken in allocation order, and the   |
+|                                                | later open is refused with LIMITER.             |
++------------------------------------------------+-------------------------------------------------+
+| commit and a rule search                       | A header searches the bank that was active in   |
+|                                                | its issue cycle for all its words. A header     |
+|                                                | issued in the cycle after the flip uses the new |
+|                                                | bank. Which bank a header arriving with the     |
+|                                                | commit sees is free.                            |
++------------------------------------------------+-------------------------------------------------+
+| lane write and engine read                     | The host writes only the shadow bank, and       |
+|                                                | writes wait 64 core cycles after a flip, so no  |
+|                                                | engine ever reads a word being written.         |
++------------------------------------------------+-------------------------------------------------+
+| commit and load start in one transaction or    | The commit answer is ready 2 core cycles after  |
+| two                                            | its word. A load start that follows it applies  |
+|                                                | after the answer. A commit during a load gets   |
+|                                                | NACK BUSY or NACK INCOMPLETE.                   |
++------------------------------------------------+-------------------------------------------------+
+| commit and core reset                          | A commit answered before the reset keeps its    |
+|                                                | flip. The reset clears COMMIT_STATUS, so the    |
+|                                                | host may repeat the commit and then gets NACK   |
+|                                                | COUNT with the new count. A commit during the   |
+|                                                | check after the reset gets NACK BUSY.           |
++------------------------------------------------+-------------------------------------------------+
+| counter read and counter increment             | Reads return the held values, static after the  |
+|                                                | snapshot is done. An event in the snapshot      |
+|                                                | cycle is counted in the next interval.          |
++------------------------------------------------+-------------------------------------------------+
+| snapshot during a snapshot                     | The later write restarts the settling and the   |
+|                                                | 64-cycle count, and COUNTER_STATUS bit 0 reads  |
+|                                                | 0 until then.                                   |
++------------------------------------------------+-------------------------------------------------+
+| IRQ_STATUS clearing write and a new event      | The event wins and the bit stays set.           |
++------------------------------------------------+-------------------------------------------------+
+| drop log push and pop in one cycle             | Both take effect. A full log loses the new      |
+|                                                | record and counts it.                           |
++------------------------------------------------+-------------------------------------------------+
+| RESET write during a transaction               | rx_n, tx and state resets start when their word |
+|                                                | is complete, and the transaction goes on. A     |
+|                                                | core reset starts when CS_N rises, after the    |
+|                                                | words that follow it in the same transaction    |
+|                                                | are written.                                    |
++------------------------------------------------+-------------------------------------------------+
+| core reset during a transaction                | The transaction is ignored from the reset to    |
+|                                                | its CS_N rise, and words already written stay   |
+|                                                | written.                                        |
++------------------------------------------------+-------------------------------------------------+
+| MDIO_COMMAND write while busy                  | Ignored.                                        |
++------------------------------------------------+-------------------------------------------------+
+| rx_n reset and verdicts of port n in the core  | The verdicts arrive after the buffer was        |
+|                                                | cleared and are older than every new frame, so  |
+|                                                | they are discarded.                             |
++------------------------------------------------+-------------------------------------------------+
+| tx reset and a frame in transmission           | The frame is cut and the TX outputs go idle at  |
+|                                                | once. The peer sees a frame with a bad FCS or   |
+|                                                | an early end, which it discards.                |
++------------------------------------------------+-------------------------------------------------+
+| verdict and frame of a port whose egress is    | The frame is discarded with EGRESS_DOWN.        |
+| down                                           |                                                 |
++------------------------------------------------+-------------------------------------------------+
