@@ -1,0 +1,505 @@
+// ============================================================================
+// ingress_read.v
+// Ingress buffer read side: pairing, two streams, freeing
+// ============================================================================
+
+`include "hcfw_defs.vh"
+
+module ingress_read #(
+    parameter PORT       = 0,
+    parameter BYPASS     = 1,
+    parameter FILL_WORDS = 960
+) (
+    input  wire                  clk,
+    input  wire                  rst,
+
+    input  wire                  flush_request,
+    output reg                   flush_ack,
+    output reg                   crossing_reset,
+
+    input  wire                  desc_valid,
+    output wire                  desc_ready,
+    input  wire [11:0]           desc_start,
+    input  wire [10:0]           desc_length,
+    input  wire [11:0]           desc_seq,
+
+    output wire                  free_valid,
+    input  wire                  free_ready,
+    output wire [11:0]           free_word,
+
+    // The reason field is counted in the core and not needed here.
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire                  verdict_valid,
+    input  wire [`VER_WIDTH-1:0] verdict,
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    output wire                  ram_read_enable,
+    output wire [10:0]           ram_read_address,
+    input  wire [31:0]           ram_read_data,
+
+    output wire                  default_valid,
+    input  wire                  default_ready,
+    output wire [31:0]           default_data,
+    output wire                  default_first,
+    output wire                  default_last,
+    output wire [2:0]            default_bytes,
+
+    output wire                  other_valid,
+    input  wire                  other_ready,
+    output wire [31:0]           other_data,
+    output wire                  other_first,
+    output wire                  other_last,
+    output wire [2:0]            other_bytes,
+
+    output wire                  late_event,
+    output wire                  newer_event,
+    output wire                  bypass_drop_event,
+    output wire [7:0]            flush_count
+);
+
+    localparam [2:0]  PORT_ID = PORT;
+    localparam [11:0] TIMEOUT = `VERDICT_TIMEOUT_TX;
+    localparam [11:0] FILL    = FILL_WORDS;
+
+    // ------------------------------------------------------------------------
+    // Flush sequence
+    // ------------------------------------------------------------------------
+
+    localparam RUN   = 2'd0;
+    localparam DRAIN = 2'd1;
+    localparam CLEAR = 2'd2;
+    localparam ACK   = 2'd3;
+
+    reg  [1:0] state;
+    reg  [1:0] state_next;
+    wire       default_sending;
+    wire       other_sending;
+
+    always @(*) begin
+        state_next = state;
+        case (state)
+            RUN:     if (flush_request) state_next = DRAIN;
+            DRAIN:   if (!default_sending && !other_sending) state_next = CLEAR;
+            CLEAR:   state_next = ACK;
+            default: if (!flush_request) state_next = RUN;
+        endcase
+    end
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            state          <= CLEAR;
+            flush_ack      <= 1'b0;
+            crossing_reset <= 1'b1;
+        end else begin
+            state          <= state_next;
+            flush_ack      <= (state_next == ACK);
+            crossing_reset <= (state_next != RUN);
+        end
+
+    wire running = (state == RUN);
+    wire clear   = (state == CLEAR);
+
+    // ------------------------------------------------------------------------
+    // Frame table
+    // ------------------------------------------------------------------------
+
+    // Entries are indexed by arrival order. tail: next free entry, pair: oldest
+    // frame without a verdict, free: oldest frame whose space is held. Each
+    // index has a wrap bit; the table holds at most 128 frames, which is the
+    // buffer's capacity in 64-byte frames.
+    reg [7:0]  tail_index;
+    reg [7:0]  pair_index;
+    reg [7:0]  free_index;
+    reg [11:0] tail_end;
+    reg [11:0] free_target;
+    reg [11:0] now;
+
+    reg [33:0] table_memory [0:127];
+
+    wire table_full = (tail_index[7] != free_index[7]) && (tail_index[6:0] == free_index[6:0]);
+    wire take_desc  = desc_valid & desc_ready;
+
+    assign desc_ready = running & ~table_full;
+
+    always @(posedge clk)
+        if (take_desc)
+            table_memory[tail_index[6:0]] <= {desc_start[10:0], desc_length, now};
+
+    wire [9:0] desc_words = {1'b0, desc_length[10:2]} + {9'd0, |desc_length[1:0]};
+
+    // ------------------------------------------------------------------------
+    // Table fetch
+    // ------------------------------------------------------------------------
+
+    // One table read per cycle, rotating over four clients. Each client keeps
+    // the entry of its current index; a result is used only if it was fetched
+    // for that index while the entry was valid.
+    localparam CLIENT_PAIR    = 2'd0;
+    localparam CLIENT_DEFAULT = 2'd1;
+    localparam CLIENT_FREE    = 2'd2;
+    localparam CLIENT_OTHER   = 2'd3;
+
+    wire [6:0] default_head;
+    wire [6:0] other_head;
+    wire       default_empty;
+    wire       other_empty;
+
+    reg [1:0]  fetch_phase;
+    reg [1:0]  fetch_client;
+    reg [6:0]  fetch_index;
+    reg        fetch_ok;
+    reg [33:0] fetch_data;
+
+    reg [6:0]  issue_index;
+    reg        issue_ok;
+
+    always @(*)
+        case (fetch_phase)
+            CLIENT_PAIR:    begin issue_index = pair_index[6:0]; issue_ok = (pair_index != tail_index); end
+            CLIENT_DEFAULT: begin issue_index = default_head;    issue_ok = ~default_empty;            end
+            CLIENT_FREE:    begin issue_index = free_index[6:0]; issue_ok = (free_index != tail_index); end
+            CLIENT_OTHER:   begin issue_index = other_head;      issue_ok = ~other_empty;              end
+            default:        begin issue_index = 7'd0;            issue_ok = 1'b0;                      end
+        endcase
+
+    always @(posedge clk)
+        fetch_data <= table_memory[issue_index];
+
+    reg [6:0]  pair_fetched;
+    reg        pair_ok;
+    reg [11:0] pair_stamp;
+    reg [6:0]  default_fetched;
+    reg        default_ok;
+    reg [21:0] default_entry;
+    reg [6:0]  free_fetched;
+    reg        free_ok;
+    reg [10:0] free_length;
+    reg [6:0]  other_fetched;
+    reg        other_ok;
+    reg [21:0] other_entry;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            fetch_phase     <= 2'd0;
+            fetch_client    <= 2'd0;
+            fetch_index     <= 7'd0;
+            fetch_ok        <= 1'b0;
+            pair_fetched    <= 7'd0;
+            pair_ok         <= 1'b0;
+            pair_stamp      <= 12'd0;
+            default_fetched <= 7'd0;
+            default_ok      <= 1'b0;
+            default_entry   <= 22'd0;
+            free_fetched    <= 7'd0;
+            free_ok         <= 1'b0;
+            free_length     <= 11'd0;
+            other_fetched   <= 7'd0;
+            other_ok        <= 1'b0;
+            other_entry     <= 22'd0;
+        end else if (clear) begin
+            fetch_ok   <= 1'b0;
+            pair_ok    <= 1'b0;
+            default_ok <= 1'b0;
+            free_ok    <= 1'b0;
+            other_ok   <= 1'b0;
+        end else begin
+            fetch_phase  <= fetch_phase + 2'd1;
+            fetch_client <= fetch_phase;
+            fetch_index  <= issue_index;
+            fetch_ok     <= issue_ok;
+
+            case (fetch_client)
+                CLIENT_PAIR: begin
+                    pair_fetched <= fetch_index;
+                    pair_ok      <= fetch_ok;
+                    pair_stamp   <= fetch_data[11:0];
+                end
+                CLIENT_DEFAULT: begin
+                    default_fetched <= fetch_index;
+                    default_ok      <= fetch_ok;
+                    default_entry   <= fetch_data[33:12];
+                end
+                CLIENT_FREE: begin
+                    free_fetched <= fetch_index;
+                    free_ok      <= fetch_ok;
+                    free_length  <= fetch_data[22:12];
+                end
+                default: begin
+                    other_fetched <= fetch_index;
+                    other_ok      <= fetch_ok;
+                    other_entry   <= fetch_data[33:12];
+                end
+            endcase
+        end
+
+    wire pair_known    = pair_ok & (pair_fetched == pair_index[6:0]);
+    wire default_known = ~default_empty & default_ok & (default_fetched == default_head);
+    wire free_known    = free_ok & (free_fetched == free_index[6:0]);
+    wire other_known   = ~other_empty & other_ok & (other_fetched == other_head);
+
+    // ------------------------------------------------------------------------
+    // Verdict store
+    // ------------------------------------------------------------------------
+
+    // A verdict arriving at a full store evicts the oldest one, which is the
+    // one most likely left over from frames lost in a flush.
+    wire        verdict_take = running & verdict_valid & (verdict[`VER_PORT] == PORT_ID);
+    wire [13:0] verdict_head;
+    wire        verdict_empty;
+    wire        verdict_full;
+    wire        verdict_used;
+    wire        verdict_pop = verdict_used | (verdict_take & verdict_full);
+
+    ingress_queue #(
+        .WIDTH      (14),
+        .DEPTH_LOG2 (4)
+    ) verdict_store (
+        .clk       (clk),
+        .rst       (rst),
+        .flush     (~running),
+        .push      (verdict_take),
+        .push_data ({verdict[`VER_SEQ], verdict[`VER_EGRESS]}),
+        .pop       (verdict_pop),
+        .head      (verdict_head),
+        .empty     (verdict_empty),
+        .full      (verdict_full)
+    );
+
+    // ------------------------------------------------------------------------
+    // Pairing by age of tag
+    // ------------------------------------------------------------------------
+
+    // Frames of one flush interval carry consecutive seq values, so the seq of
+    // the pairing head is counted rather than stored.
+    reg  [11:0] pair_seq;
+    reg         seq_known;
+
+    wire        pending    = running & (pair_index != tail_index) & seq_known;
+    wire        have       = ~verdict_empty;
+    wire [11:0] distance   = verdict_head[13:2] - pair_seq;
+    wire [1:0]  egress     = verdict_head[1:0];
+    wire [11:0] age        = now - pair_stamp;
+
+    wire        pair_own   = pending & have & (distance == 12'd0);
+    wire        pair_newer = pending & have & (distance != 12'd0) & ~distance[11];
+    wire        pair_older = pending & have & distance[11];
+    wire        pair_late  = pending & ~have & pair_known & (age >= TIMEOUT);
+
+    wire        to_default = pair_own & (egress == `EGRESS_DEFAULT);
+    wire        to_other   = pair_own & (egress == `EGRESS_OTHER) & (BYPASS != 0);
+    wire        pair_step  = pair_own | pair_newer | pair_late;
+    wire        pair_drop  = pair_step & ~to_default & ~to_other;
+
+    assign verdict_used = pair_own | pair_older;
+    assign late_event   = pair_late;
+    assign newer_event  = pair_newer;
+
+    // ------------------------------------------------------------------------
+    // Streams
+    // ------------------------------------------------------------------------
+
+    wire default_complete;
+    wire other_complete;
+    wire bypass_drop;
+
+    // The stream queues need no full flag: the table bounds them at 128.
+    /* verilator lint_off PINCONNECTEMPTY */
+    ingress_queue #(
+        .WIDTH      (7),
+        .DEPTH_LOG2 (7)
+    ) default_queue (
+        .clk       (clk),
+        .rst       (rst),
+        .flush     (clear),
+        .push      (to_default),
+        .push_data (pair_index[6:0]),
+        .pop       (default_complete),
+        .head      (default_head),
+        .empty     (default_empty),
+        .full      ()
+    );
+
+    ingress_queue #(
+        .WIDTH      (7),
+        .DEPTH_LOG2 (7)
+    ) other_queue (
+        .clk       (clk),
+        .rst       (rst),
+        .flush     (clear),
+        .push      (to_other),
+        .push_data (pair_index[6:0]),
+        .pop       (other_complete | bypass_drop),
+        .head      (other_head),
+        .empty     (other_empty),
+        .full      ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    wire        default_request;
+    wire        other_request;
+    wire [10:0] default_address;
+    wire [10:0] other_address;
+    reg         default_priority;
+
+    wire grant_default = default_request & (~other_request | default_priority);
+    wire grant_other   = other_request & (~default_request | ~default_priority);
+
+    assign ram_read_enable  = grant_default | grant_other;
+    assign ram_read_address = grant_default ? default_address : other_address;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            default_priority <= 1'b1;
+        else if (grant_default)
+            default_priority <= 1'b0;
+        else if (grant_other)
+            default_priority <= 1'b1;
+
+    ingress_stream default_stream (
+        .clk          (clk),
+        .rst          (rst),
+        .clear        (clear),
+        .head_valid   (default_known),
+        .head_start   (default_entry[21:11]),
+        .head_length  (default_entry[10:0]),
+        .allow_start  (running),
+        .drop         (1'b0),
+        .read_request (default_request),
+        .read_grant   (grant_default),
+        .read_address (default_address),
+        .read_data    (ram_read_data),
+        .out_valid    (default_valid),
+        .out_ready    (default_ready),
+        .out_data     (default_data),
+        .out_first    (default_first),
+        .out_last     (default_last),
+        .out_bytes    (default_bytes),
+        .complete     (default_complete),
+        .sending      (default_sending)
+    );
+
+    ingress_stream other_stream (
+        .clk          (clk),
+        .rst          (rst),
+        .clear        (clear),
+        .head_valid   (other_known),
+        .head_start   (other_entry[21:11]),
+        .head_length  (other_entry[10:0]),
+        .allow_start  (running),
+        .drop         (bypass_drop),
+        .read_request (other_request),
+        .read_grant   (grant_other),
+        .read_address (other_address),
+        .read_data    (ram_read_data),
+        .out_valid    (other_valid),
+        .out_ready    (other_ready),
+        .out_data     (other_data),
+        .out_first    (other_first),
+        .out_last     (other_last),
+        .out_bytes    (other_bytes),
+        .complete     (other_complete),
+        .sending      (other_sending)
+    );
+
+    // ------------------------------------------------------------------------
+    // Freeing in arrival order
+    // ------------------------------------------------------------------------
+
+    // The oldest frame is done once it has a verdict and neither stream still
+    // holds it at its head.
+    wire in_default = ~default_empty & (default_head == free_index[6:0]);
+    wire in_other   = ~other_empty & (other_head == free_index[6:0]);
+    wire free_step  = running & (free_index != pair_index) & free_known & ~in_default & ~in_other;
+
+    wire [9:0]  free_words = {1'b0, free_length[10:2]} + {9'd0, |free_length[1:0]};
+    wire [11:0] occupancy  = tail_end - free_target;
+
+    reg [11:0] free_sent;
+
+    assign free_valid = running & (free_sent != free_target);
+    assign free_word  = free_target;
+
+    // ------------------------------------------------------------------------
+    // Bypass fill level
+    // ------------------------------------------------------------------------
+
+    // Above the fill level the oldest bypass frame is dropped while it waits
+    // and holds the oldest space in the buffer, so the space is freed at once.
+    assign bypass_drop       = running & (occupancy > FILL) & in_other & ~other_sending;
+    assign bypass_drop_event = bypass_drop;
+
+    // ------------------------------------------------------------------------
+    // Pointers
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            tail_index  <= 8'd0;
+            pair_index  <= 8'd0;
+            free_index  <= 8'd0;
+            tail_end    <= 12'd0;
+            free_target <= 12'd0;
+            free_sent   <= 12'd0;
+            pair_seq    <= 12'd0;
+            seq_known   <= 1'b0;
+            now         <= 12'd0;
+        end else begin
+            now <= now + 12'd1;
+
+            if (clear) begin
+                tail_index  <= 8'd0;
+                pair_index  <= 8'd0;
+                free_index  <= 8'd0;
+                tail_end    <= 12'd0;
+                free_target <= 12'd0;
+                free_sent   <= 12'd0;
+                seq_known   <= 1'b0;
+            end else begin
+                if (take_desc) begin
+                    tail_index <= tail_index + 8'd1;
+                    tail_end   <= desc_start + {2'd0, desc_words};
+                    if (!seq_known) begin
+                        pair_seq  <= desc_seq;
+                        seq_known <= 1'b1;
+                    end
+                end
+
+                if (pair_step) begin
+                    pair_index <= pair_index + 8'd1;
+                    pair_seq   <= pair_seq + 12'd1;
+                end
+
+                if (free_step) begin
+                    free_index  <= free_index + 8'd1;
+                    free_target <= free_target + {2'd0, free_words};
+                end
+
+                if (free_valid && free_ready)
+                    free_sent <= free_target;
+            end
+        end
+
+    // ------------------------------------------------------------------------
+    // Frames held for the flush count
+    // ------------------------------------------------------------------------
+
+    // Not reset, so frames lost by a tx reset are still counted when the read
+    // side comes out of reset through CLEAR.
+    reg [7:0] held;
+
+    initial held = 8'd0;
+
+    wire [1:0] released = {1'b0, pair_drop} + {1'b0, default_complete}
+                        + {1'b0, other_complete | bypass_drop};
+
+    always @(posedge clk)
+        if (!rst) begin
+            if (clear)
+                held <= 8'd0;
+            else
+                held <= held + {7'd0, take_desc} - {6'd0, released};
+        end
+
+    assign flush_count = clear ? held : 8'd0;
+
+endmodule

@@ -1,0 +1,172 @@
+// ============================================================================
+// ingress_write.v
+// Ingress buffer write side: store, commit or rewind frames
+// ============================================================================
+
+`include "hcfw_defs.vh"
+
+module ingress_write #(
+    parameter PORT = 0
+) (
+    input  wire                  clk,
+    input  wire                  rst,
+
+    input  wire [7:0]            frame_data,
+    input  wire                  frame_valid,
+    input  wire                  frame_start,
+    input  wire                  frame_end,
+    input  wire                  frame_good,
+    input  wire [`HDR_WIDTH-1:0] header,
+
+    output wire                  hdr_valid,
+    input  wire                  hdr_ready,
+    output wire [`HDR_WIDTH-1:0] hdr_data,
+
+    output reg                   flush_request,
+    input  wire                  flush_ack,
+    output reg                   crossing_reset,
+
+    output wire                  desc_valid,
+    input  wire                  desc_ready,
+    output wire [11:0]           desc_start,
+    output wire [10:0]           desc_length,
+    output wire [11:0]           desc_seq,
+
+    input  wire                  free_valid,
+    input  wire [11:0]           free_word,
+
+    output wire                  ram_write_enable,
+    output wire [12:0]           ram_write_address,
+    output wire [7:0]            ram_write_data,
+
+    output wire                  buffer_full_event
+);
+
+    // ------------------------------------------------------------------------
+    // Flush handshake
+    // ------------------------------------------------------------------------
+
+    localparam REQUEST = 2'd0;
+    localparam RELEASE = 2'd1;
+    localparam RUN     = 2'd2;
+
+    reg [1:0] state;
+    reg [1:0] state_next;
+
+    always @(*) begin
+        state_next = state;
+        case (state)
+            REQUEST: if (flush_ack)  state_next = RELEASE;
+            RELEASE: if (!flush_ack) state_next = RUN;
+            default: state_next = RUN;
+        endcase
+    end
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            state          <= REQUEST;
+            flush_request  <= 1'b1;
+            crossing_reset <= 1'b1;
+        end else begin
+            state          <= state_next;
+            flush_request  <= (state_next == REQUEST);
+            crossing_reset <= (state_next != RUN);
+        end
+
+    wire running = (state == RUN);
+
+    // ------------------------------------------------------------------------
+    // Space
+    // ------------------------------------------------------------------------
+
+    // Pointers are word addresses with a wrap bit. The free pointer comes
+    // from the read side and only ever moves forward while running.
+    reg  [11:0] base_word;
+    reg  [11:0] free_at_write;
+    reg  [10:0] byte_count;
+    reg         in_frame;
+    reg         overflow;
+
+    wire        take_byte   = running & frame_valid & (frame_start | in_frame);
+    wire [10:0] byte_offset = frame_start ? 11'd0 : byte_count;
+    wire [11:0] word        = base_word + {3'd0, byte_offset[10:2]};
+    wire [11:0] used        = word - free_at_write;
+    wire        fits        = (used < 12'h800) & (byte_offset != 11'h7FF);
+    wire        overflow_now = (frame_start ? 1'b0 : overflow) | ~fits;
+
+    assign ram_write_enable  = take_byte & ~overflow_now;
+    assign ram_write_address = {base_word[10:0], 2'b00} + {2'b00, byte_offset};
+    assign ram_write_data    = frame_data;
+
+    // ------------------------------------------------------------------------
+    // Commit decision
+    // ------------------------------------------------------------------------
+
+    // seq is never reset, so a verdict issued before a reset is always older
+    // than every frame stored after it.
+    reg [11:0] seq;
+
+    initial seq = 12'd0;
+
+    wire        closing   = take_byte & frame_end;
+    wire [10:0] length    = byte_offset + 11'd1;
+    wire        candidate = closing & frame_good & ~overflow_now;
+    wire        commit    = candidate & hdr_ready & desc_ready;
+    wire [9:0]  words     = {1'b0, length[10:2]} + {9'd0, |length[1:0]};
+
+    assign hdr_valid   = candidate & desc_ready;
+    assign desc_valid  = candidate & hdr_ready;
+    assign desc_start  = base_word;
+    assign desc_length = length;
+    assign desc_seq    = seq;
+
+    localparam [2:0] PORT_ID = PORT;
+
+    reg [`HDR_WIDTH-1:0] record;
+
+    always @(*) begin
+        record            = header;
+        record[`HDR_PORT] = PORT_ID;
+        record[`HDR_SEQ]  = seq;
+    end
+
+    assign hdr_data = record;
+
+    assign buffer_full_event = closing & frame_good & ~commit;
+
+    always @(posedge clk)
+        if (commit)
+            seq <= seq + 12'd1;
+
+    // ------------------------------------------------------------------------
+    // Frame state
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            base_word     <= 12'd0;
+            free_at_write <= 12'd0;
+            byte_count    <= 11'd0;
+            in_frame      <= 1'b0;
+            overflow      <= 1'b0;
+        end else if (!running) begin
+            base_word     <= 12'd0;
+            free_at_write <= 12'd0;
+            byte_count    <= 11'd0;
+            in_frame      <= 1'b0;
+            overflow      <= 1'b0;
+        end else begin
+            if (free_valid)
+                free_at_write <= free_word;
+
+            if (take_byte) begin
+                byte_count <= length;
+                overflow   <= overflow_now;
+                in_frame   <= ~frame_end;
+            end
+
+            if (commit)
+                base_word <= base_word + {2'd0, words};
+        end
+
+endmodule
