@@ -188,27 +188,48 @@ address, control and data hold     tH      0.5 ns min
 
 The period T is 11.11 ns. Address, control and write data leave the output
 registers of the device on the rising edge of the state clock, and sram_clk
-leaves its ODDRX1F cell with the same delay but shifted by the PLL phase φ.
-The phase must satisfy the following relations, where the skews of the board
-traces and of the output cells are added to the left side of each relation:
+leaves its ODDRX1F cell with the same delay, lagging by the PLL phase φ =
+2.778 ns (90°). The budget also assumes an output delay of the device of 1.0
+to 2.5 ns, equal for sram_clk and the other outputs, an input register setup
+of 0.5 ns and hold of 0.6 ns at the pad, 0.5 ns of skew between clocks and
+outputs, and 0.5 ns of board flight each way with the clock traces matched to
+address and data. These figures are assumed until the SRAM datasheet and the
+routed delays replace them. The relations and their margins are given in the
+following table.
 
-- setup at the SRAM: φ ≥ tS, and hold at the SRAM: T − φ ≥ tH, for address,
-  control and write data alike;
-- bus hand-over from a read to a write in the next cycle: the SRAM releases
-  the bus tCHZ after the edge at which the device starts to drive it, which
-  needs T − φ ≥ tCHZ plus the output enable delay of the device;
-- bus hand-over from a write to a read in the next cycle: the device must
-  release the bus within tCLZ of the SRAM edge that samples its write data,
-  so the output enable of the data pins turns off on a clock later than the
-  state clock by no more than φ + tCLZ;
-- read capture: the read data of a command at state edge n is valid at the
-  device pins from φ + T + tCO to φ + 2T + tOH after that edge, plus the round
-  trip of the board and the output cell, and it is captured by the input
-  register on the state clock edge inside that window.
++------------------------------+-------------------------------+--------------+--------------------+
+| Relation                     | Requirement                   | Range of φ   | Margin at 2.778 ns |
++==============================+===============================+==============+====================+
+| setup at the SRAM            | φ − 0.5 ≥ tS                  | φ ≥ 2.0 ns   | 0.78 ns            |
++------------------------------+-------------------------------+--------------+--------------------+
+| hold at the SRAM             | T − φ − 0.5 ≥ tH              | φ ≤ 10.1 ns  | 7.3 ns             |
++------------------------------+-------------------------------+--------------+--------------------+
+| read capture on the next     | φ + 2.5 + 0.5 + tCO + 0.5 +   | φ ≤ 3.41 ns  | 0.63 ns            |
+| state edge                   | 0.5 + 0.5 ≤ T                 |              |                    |
++------------------------------+-------------------------------+--------------+--------------------+
+| read hold                    | T + φ + 1.0 + 0.5 + tOH + 0.5 | any φ ≥ 0    | 4.7 ns             |
+|                              | ≥ T + 0.6 + 0.5               |              |                    |
++------------------------------+-------------------------------+--------------+--------------------+
+| read followed by a write     | the SRAM is off tCHZ after    | T − φ ≥ tCHZ | 5.3 ns             |
+|                              | its edge before the device    |              |                    |
+|                              | drives                        |              |                    |
++------------------------------+-------------------------------+--------------+--------------------+
+| write followed by a read     | the device is off within tCLZ | see below    | see below          |
+|                              | after the SRAM edge that      |              |                    |
+|                              | samples its data              |              |                    |
++------------------------------+-------------------------------+--------------+--------------------+
 
-The phase φ, the capture edge and the output-enable clock are chosen by the
-SRAM controller and checked with the routed delays and the SRAM model of the
-testbench, which flags bus contention and setup and hold violations.
+Read data of a command at SRAM edge n is driven after edge n + 1 and captured
+by the input register on the first state clock edge after SRAM edge n + 1, so
+a read delivers its data to the state engine at a fixed cycle after its
+command. The write-to-read hand-over cannot be met by an output enable of the
+data pins switched on the state clock, which would release the bus T − φ =
+8.3 ns after the SRAM edge while the SRAM starts to drive 1.0 ns after it.
+The data pins must release the bus within tCLZ of the SRAM edge that samples
+the write data, on a clock aligned with sram_clk, or a write must never be
+followed at once by a read. The SRAM controller makes this choice, and the
+SRAM model of the testbench flags bus contention and setup and hold
+violations.
 5 Host SPI port
 ===============
 
