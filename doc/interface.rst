@@ -844,7 +844,7 @@ Code   Name           Decided in   Cause
 6      STATE_RESET    state        OUTSIDE request answered during a scrub
 7      FRAGMENT       core         non-first fragment on a checking action
 8      BAD_ACTION     core         BYPASS on a role that does not allow it
-9      LATE_VERDICT   tx           no verdict 20 µs after the frame became oldest
+9      LATE_VERDICT   tx           no verdict 20 µs after the frame was stored
 10     NEWER_VERDICT  tx           a newer verdict of the port arrived first
 11     BYPASS_FULL    tx           oldest bypass frame dropped at the fill level
 12     EGRESS_DOWN    tx           egress port down or in reset

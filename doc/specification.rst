@@ -314,7 +314,7 @@ d = (v − f) modulo 4,096. The outcomes are given in the following table.
 +---------------------+----------------------------------------------------------------------------+
 
 A frame is forwarded only with its own verdict. The 20 µs are 2,500 tx
-cycles, counted from the time the frame becomes the oldest waiting frame of
+cycles, counted from the time the frame's descriptor reaches the read side of
 its buffer. At line rate a port stores at most 30 frames in 20 µs, far fewer
 than the 2,048 sequence numbers of the comparison window.
 
@@ -535,7 +535,10 @@ counts its words.
 
 A scrub writes zeros into all 524,288 words, one per state cycle, which takes
 5.83 ms at 90 MHz. It starts after a state reset or on a write of 1 to
-SCRUB bit 0, and it latches the secret at its start. During the scrub every
+SCRUB bit 0, and it latches the secret at its start. A scrub requested by the
+host starts when the requests allocated before it have retired, so no request
+writes into the table after the scrub has cleared it. A write to SCRUB while
+a scrub runs is ignored. During the scrub every
 lookup answers a miss without a bank access. An INSIDE request passes without
 state and never opens, and an OUTSIDE request is dropped with reason
 STATE_RESET. STATUS bit 2 is set while the scrub runs, and IRQ_STATUS bit 4
@@ -740,8 +743,9 @@ PLL1  5         18         5 MHz   5          450 MHz  90 MHz   5          90 MH
 ====  ========  =========  ======  =========  =======  =======  =========  =======
 
 The phase of sram_clk is set by CLKOS_CPHASE and CLKOS_FPHASE of PLL1 in
-steps of 1/8 of a VCO period (278 ps). The interface specification gives its
-timing budget in its section on the SRAM bank.
+steps of 1/8 of a VCO period (278 ps). CLKOS lags CLKOP by 1 2/8 VCO periods
+(CPHASE 5 against 4, FPHASE 2), 2.778 ns or 90°. The interface specification
+gives its timing budget in its section on the SRAM bank.
 
 7.2 Clock crossings
 -------------------
@@ -823,8 +827,9 @@ following table.
 |       |                                            | entry count returns to 0. The latched       |
 |       |                                            | secret is kept.                             |
 +-------+--------------------------------------------+---------------------------------------------+
-| ref   | configuration only                         | The clock monitors and the time base        |
-|       |                                            | restart.                                    |
+| ref   | configuration, host reset pin              | The clock monitors, the time base and the   |
+|       |                                            | reset holds restart, and every other domain |
+|       |                                            | is reset with it.                           |
 +-------+--------------------------------------------+---------------------------------------------+
 
 A frame whose header or verdict is lost in a reset is dropped at the read side
@@ -838,9 +843,11 @@ is lost or restarted.
 8.2 Reset sources and the host reset pin
 ----------------------------------------
 
-A PLL that loses lock holds the resets of its domains until it locks again.
-The host reset pin (host_reset_n, active low) asserts every domain reset
-except ref, and the RESET register pulses any set of them. A core reset
+A PLL that loses lock resets its domains at once and holds them until it has
+been locked for 1,024 ref cycles (41 µs). The host reset pin (host_reset_n,
+active low) resets every domain, ref included, and holds both PHYs in reset
+for 10 ms, as configuration does. The RESET register resets any set of the
+rx_n, tx, core and state domains for 16 ref cycles each. A core reset
 written to RESET takes effect when CS_N rises at the end of the SPI
 transaction. After a core reset ends, the SPI port starts a transaction only
 at a CS_N falling edge, so a transaction cut by a reset is ignored to its end.
@@ -876,26 +883,28 @@ of that frame, and verdicts come only from a committed bank or the
 configuration defaults, which never bypass. During any reset the egress of
 the affected ports is idle or discards frames.
 
-The reference domain measures every RX clock. The RX clock divided by 16
-toggles a flag that is sampled in the ref domain, and its edges are counted
-over windows of 512 ref cycles (20.48 µs), 160 at 125 MHz. The thresholds are
-given in the following table.
+The reference domain measures every RX clock. Each RX clock drives a
+divider whose bit 4 changes every 16 RX cycles, and every change is seen in
+the ref domain through a two-stage synchronizer. The thresholds are given in
+the following table.
 
-+----------------+----------------------------------------+----------------------------------------+
-| Condition      | Threshold                              | Action                                 |
-+================+========================================+========================================+
-| clock lost     | no toggle in one window, so within 41  | port n put in reset and marked down    |
-|                | µs of the last edge                    |                                        |
-+----------------+----------------------------------------+----------------------------------------+
-| clock good     | 158 to 162 edges in a window (±1.25%)  | none                                   |
-+----------------+----------------------------------------+----------------------------------------+
-| clock returned | 49 consecutive good windows (1.0 ms)   | reset of port n released, port marked  |
-|                |                                        | up                                     |
-+----------------+----------------------------------------+----------------------------------------+
++-----------------+---------------------------------------+----------------------------------------+
+| Condition       | Threshold                             | Action                                 |
++=================+=======================================+========================================+
+| clock absent    | no change for 500 ref cycles (20 µs)  | port n put in reset and marked down    |
++-----------------+---------------------------------------+----------------------------------------+
+| wrong frequency | outside 320 to 960 changes in a       | port n put in reset and marked down    |
+|                 | window of 2,048 ref cycles (81.92     |                                        |
+|                 | µs), 62.5 to 187.5 MHz                |                                        |
++-----------------+---------------------------------------+----------------------------------------+
+| clock returned  | 25,000 ref cycles (1 ms) with neither | reset of port n released, port marked  |
+|                 | fault                                 | up                                     |
++-----------------+---------------------------------------+----------------------------------------+
 
-A port therefore recovers by itself 1.0 to 1.05 ms after its clock returns,
-well inside the 10 ms of the requirement. A clock at 25 or 2.5 MHz, from a
-PHY that has linked at 100 or 10 Mb/s, is never good, so the port stays down.
+A port therefore recovers by itself 1 ms after its clock returns, plus the
+reset release of a few RX cycles, well inside the 10 ms of the requirement.
+The frequency window rejects the 25 and 2.5 MHz clocks of a PHY linked at 100
+or 10 Mb/s, so such a port stays down.
 A lost encryptor link only stops the traffic through P or C. Frames for a
 port that is down are discarded with reason EGRESS_DOWN and counted. T frames
 keep going to P and are discarded there, and never turn toward U.
