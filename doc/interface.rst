@@ -888,7 +888,7 @@ the following table. Where it says that the order is free, either order can
 occur and both outcomes are correct.
 
 +------------------------------------------------+-------------------------------------------------+
-| Meeting                                        | Outcome                                         |
+| Requests that meet                             | Outcome                                         |
 +================================================+=================================================+
 | two frames of one connection from two ports (T | Their requests reserve the same buckets, and    |
 | and P, I and O) at once                        | the younger waits for the write-back of the     |

@@ -39,7 +39,12 @@ table:
 The hash was checked against an independent Python version of the same
 definition on ten vectors from `--hash-vectors` (five with a random secret and
 uniform keys, five with a zero secret and structured keys). All ten primary
-and secondary buckets and 128-bit hash values agreed.
+and secondary buckets and 128-bit hash values agreed. The same comparison
+against the hash of the reference model (tests/refmodel/hashing.py) on 400
+vectors, 200 with a random secret and uniform keys (`--hash-vectors 200
+--seed 11`) and 200 with the zero secret and structured keys
+(`--hash-vectors 200 --seed 12 --zero-secret --keys structured`), agreed on
+every vector.
 
 ## 2 Traffic and accounting
 
