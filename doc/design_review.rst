@@ -65,7 +65,8 @@ The findings are given in the following table.
 |     |          | stops, and every verdict | allocated and Y waits    | forced hash values: not   |
 |     |          | stops.                   | for X. The maintenance   | written yet.              |
 |     |          |                          | unit never waits on a    |                           |
-|     |          |                          | request. Waits form no   |                           |
+|     |          |                          | request while it holds a |                           |
+|     |          |                          | bucket. Waits form no    |                           |
 |     |          |                          | cycle, and no request is |                           |
 |     |          |                          | squashed or replayed.    |                           |
 +-----+----------+--------------------------+--------------------------+---------------------------+
@@ -155,10 +156,11 @@ The findings are given in the following table.
 |     |          | waits for P. With moves  | open, skips alternate    | written yet.              |
 |     |          | issued only when no      | buckets held by any      |                           |
 |     |          | lookup waits, the move   | request and never waits  |                           |
-|     |          | never starts, the open   | on a request, so the     |                           |
-|     |          | never writes back, and   | open completes and the   |                           |
-|     |          | the state engine         | waiting frame reads its  |                           |
-|     |          | deadlocks.               | result after at most one |                           |
+|     |          | never starts, the open   | on a request while it    |                           |
+|     |          | never writes back, and   | holds a bucket, so the   |                           |
+|     |          | the state engine         | open completes and the   |                           |
+|     |          | deadlocks.               | waiting frame reads its  |                           |
+|     |          |                          | result after at most one |                           |
 |     |          |                          | move job.                |                           |
 +-----+----------+--------------------------+--------------------------+---------------------------+
 | R13 | high     | A peer at +100 ppm sends | The TX MAC shortens the  | Top-level testbench with  |

@@ -916,8 +916,9 @@ occur and both outcomes are correct.
 +------------------------------------------------+-------------------------------------------------+
 | open that needs a move and the next frame of   | The next frame waits for the open, the open     |
 | its connection                                 | waits for its move job, and the maintenance     |
-|                                                | unit never waits on a slot, so both complete.   |
-|                                                | The wait is at most one move job.               |
+|                                                | unit never waits on a slot while it holds a     |
+|                                                | bucket, so both complete. The wait is at most   |
+|                                                | one move job.                                   |
 +------------------------------------------------+-------------------------------------------------+
 | scrub request and lookups in flight            | Requests allocated before the scrub starts      |
 |                                                | complete against the old table, and the scrub   |

@@ -564,15 +564,17 @@ other's updates. Requests of kind NONE take a slot for ordering but never
 reserve a bucket or access the bank.
 
 Every wait points from a younger slot to an older holder or to the
-maintenance unit, and the maintenance unit never waits on a slot, so the
-waits form no cycle and every request completes in bounded time. This is the
+maintenance unit, and the maintenance unit never waits on a slot while it
+holds a bucket, so the waits form no cycle and every request completes in
+bounded time. This is the
 answer to the crossing-bucket case of the architecture review (R3). A request
 X that misses in P and needs S, while a younger request Y holds S, cannot
 occur, because X reserved S at its own allocation, before Y was allocated,
 and Y waits for X. No request is squashed or replayed, and no request ever
 reads a bucket that an older request has not finished writing. The cost is
-that a request waits for a bucket it may not need, which happens for about 8
-in 131,072 requests at 4 slots.
+that a request waits for a bucket it may not need. Three older slots hold at
+most six buckets, so an unrelated request waits in about 12 of 131,072
+cases.
 
 The bank takes one read or one write every state cycle, with no turnaround
 cycle. Each cycle the oldest agent with a pending access wins. A move job has
@@ -584,7 +586,8 @@ the age of the slot it serves, and a sweep job is younger than every slot.
 The maintenance unit runs one job at a time: a move for a slot, the sweep of
 one bucket, or the scrub. It reserves every bucket it touches beyond the
 buckets of the slot it serves, skips a move candidate whose bucket is held by
-any slot, and never waits on a slot, so every job finishes in bounded time. A
+any slot, and never waits on a slot while it holds a bucket, so every job
+finishes in bounded time once started. A
 move request is served before the next sweep job, and a sweep job in progress
 finishes first. Move jobs are issued whenever the maintenance unit is free,
 whatever the lookups are doing.
@@ -596,8 +599,8 @@ serves it after at most one sweep job or one other move job. The job acts on P
 and S under the reservation of the open, which no other slot can access
 before the open releases, and it skips alternates held by any slot. The open
 then reads P and S again, places the entry or is refused, writes and
-releases, and the next frame reads the result. Its wait is bounded by one
-move job of at most 59 bank words.
+releases, and the next frame reads the result. Its wait is bounded by the
+open with its move job, at most 59 bank words.
 
 5.12 Placement figures
 ----------------------
@@ -905,6 +908,7 @@ A port therefore recovers by itself 1 ms after its clock returns, plus the
 reset release of a few RX cycles, well inside the 10 ms of the requirement.
 The frequency window rejects the 25 and 2.5 MHz clocks of a PHY linked at 100
 or 10 Mb/s, so such a port stays down.
+
 A lost encryptor link only stops the traffic through P or C. Frames for a
 port that is down are discarded with reason EGRESS_DOWN and counted. T frames
 keep going to P and are discarded there, and never turn toward U.
@@ -1030,10 +1034,10 @@ following table.
 =======  =========================================  =================  ==============  ==========
 Variant  Case                                       State engine done  First byte out  Limit 2 µs
 =======  =========================================  =================  ==============  ==========
-A        eight secondary hits                       1,391 ns           1,568 ns        met
+A        every lookup a secondary hit               1,391 ns           1,568 ns        met
 A        oldest lookup an open with a depth-1 move  1,702 ns           1,879 ns        met
 A        oldest lookup an open with a depth-2 move  2,168 ns           2,346 ns        exceeded
-B        eight secondary hits                       1,639 ns           1,817 ns        met
+B        every lookup a secondary hit               1,639 ns           1,817 ns        met
 B        oldest lookup an open with a depth-1 move  2,017 ns           2,194 ns        exceeded
 B        oldest lookup an open with a depth-2 move  2,495 ns           2,672 ns        exceeded
 =======  =========================================  =================  ==============  ==========
@@ -1047,8 +1051,8 @@ so the limit is missed for a small share of frames that arrive together with
 such an open. The 2 µs latency limit is therefore not met by the state
 engine as specified, and the bank time that a move job may take ahead of
 younger lookups must be bounded. Averages of bank load are not used for this
-bound, because at the average load of section 10.3 the bank is idle a third
-of the time and the bound would hide the queue of eight.
+bound, because at the average load of section 10.3 the bank is idle nearly a
+third of the time and the bound would hide the queue of eight.
 
 10.5 Buffers and FIFOs
 ----------------------
