@@ -870,8 +870,9 @@ and computes its CRC over the image bytes it represents. When the CRC equals
 the active CRC, the engines restart with the same rules. When it differs, the
 valid bit of the active bank is cleared, every port falls back to its
 configuration default with no rules, the bank select stays where it was, and
-IRQ_STATUS bit 1 is set. The check reads one image byte per core cycle, so it
-takes about 62 µs in variant A and 123 µs in variant B. Headers wait in their
+IRQ_STATUS bit 1 is set. The check rebuilds one image byte per core cycle and
+reads the lane word of each rule first, so it takes about 75 µs in variant A
+and 150 µs in variant B. Headers wait in their
 FIFOs during the check, so frames are dropped for late verdicts or at
 reception until it ends, and no frame passes without a verdict. A commit during the
 check is refused with NACK BUSY, and a load may start during it, because it
