@@ -36,6 +36,12 @@ table:
     $ echo $?
     3
 
+The model checks itself while it runs. At each of the 31 samples it counts
+the table entries against its running count, and at the end it recounts the
+overflow count of every bucket from the entries that live in their secondary
+buckets. A mismatch, an overflow count outside 0 to 7 or a live connection
+that a lookup cannot find stops it with exit status 2. No run stopped.
+
 The hash was checked against an independent Python version of the same
 definition on ten vectors from `--hash-vectors` (five with a random secret and
 uniform keys, five with a zero secret and structured keys). All ten primary
