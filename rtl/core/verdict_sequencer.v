@@ -128,7 +128,7 @@ module verdict_sequencer #(
         if (rst) begin
             live          <= {8*4*32{1'b0}};
             counters_held <= {8*4*32{1'b0}};
-        end else begin
+        end else if (take || snapshot) begin
             for (i = 0; i < 32; i = i + 1) begin
                 if (snapshot) begin
                     counters_held[i*32 +: 32] <= live[i*32 +: 32];

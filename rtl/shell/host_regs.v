@@ -359,46 +359,47 @@ module host_regs #(
                 read_address <= bus_address;
         end
 
-    always @(posedge clk) begin
-        for (p = 0; p < 8; p = p + 1)
-            port_word[p] <= port_counter(read_address[3:0], p[2:0]);
+    always @(posedge clk)
+        if (read_stage[0]) begin
+            for (p = 0; p < 8; p = p + 1)
+                port_word[p] <= port_counter(read_address[3:0], p[2:0]);
 
-        global_word <= (read_address[3] == 1'b0)
-                     ? global_counters[read_address[2:0] * 32 +: 32] : 32'd0;
+            global_word <= (read_address[3] == 1'b0)
+                         ? global_counters[read_address[2:0] * 32 +: 32] : 32'd0;
 
-        split_word  <= tx_port_counters[(read_address[3:1] * 7 + 5 + read_address[0]) * 32 +: 32];
+            split_word  <= tx_port_counters[(read_address[3:1] * 7 + 5 + read_address[0]) * 32 +: 32];
 
-        case (read_address)
-            ADDRESS_ID:              register_word <= 32'h48434657;
-            ADDRESS_VERSION:         register_word <= {DESIGN_REVISION, 8'h01, VARIANT_CODE};
-            ADDRESS_STATUS:          register_word <= {8'd0, port_up, rx_clock_good, 3'd0,
-                                                       rules_valid & engines_enable, rules_valid,
-                                                       scrubbing, pll_lock};
-            ADDRESS_IRQ_STATUS:      register_word <= {27'd0, irq_status};
-            ADDRESS_IRQ_ENABLE:      register_word <= {27'd0, irq_enable};
-            ADDRESS_LOAD_STATUS:     register_word <= {13'd0, shadow_complete, crc_ok,
-                                                       length_reached, bytes_received};
-            ADDRESS_COMMIT_STATUS:   register_word <= {commit_count, 8'd0, nack_code, 2'd0,
-                                                       commit_state};
-            ADDRESS_ACTIVE_CRC:      register_word <= active_crc;
-            ADDRESS_IDLE_TCP:        register_word <= {17'd0, idle_tcp};
-            ADDRESS_IDLE_EMBRYONIC:  register_word <= {17'd0, idle_embryonic};
-            ADDRESS_IDLE_OTHER:      register_word <= {17'd0, idle_other};
-            ADDRESS_LINGER:          register_word <= {17'd0, linger};
-            ADDRESS_LIMIT_RATE:      register_word <= {16'd0, limit_rate};
-            ADDRESS_LIMIT_BURST:     register_word <= {16'd0, limit_burst};
-            ADDRESS_HASH_SECRET0:    register_word <= hash_secret[31:0];
-            ADDRESS_HASH_SECRET1:    register_word <= hash_secret[63:32];
-            ADDRESS_HASH_SECRET2:    register_word <= hash_secret[95:64];
-            ADDRESS_HASH_SECRET3:    register_word <= hash_secret[127:96];
-            ADDRESS_TABLE_STATUS:    register_word <= {14'd0, live_entries};
-            ADDRESS_DROP_LOG_STATUS: register_word <= {drop_log_lost, 7'd0, drop_log_waiting};
-            ADDRESS_DROP_LOG_DATA:   register_word <= drop_log_word;
-            ADDRESS_COUNTER_STATUS:  register_word <= {31'd0, snapshot_done};
-            ADDRESS_MDIO_STATUS:     register_word <= {mdio_busy, 15'd0, mdio_read_data};
-            default:                 register_word <= 32'd0;
-        endcase
-    end
+            case (read_address)
+                ADDRESS_ID:              register_word <= 32'h48434657;
+                ADDRESS_VERSION:         register_word <= {DESIGN_REVISION, 8'h01, VARIANT_CODE};
+                ADDRESS_STATUS:          register_word <= {8'd0, port_up, rx_clock_good, 3'd0,
+                                                           rules_valid & engines_enable, rules_valid,
+                                                           scrubbing, pll_lock};
+                ADDRESS_IRQ_STATUS:      register_word <= {27'd0, irq_status};
+                ADDRESS_IRQ_ENABLE:      register_word <= {27'd0, irq_enable};
+                ADDRESS_LOAD_STATUS:     register_word <= {13'd0, shadow_complete, crc_ok,
+                                                           length_reached, bytes_received};
+                ADDRESS_COMMIT_STATUS:   register_word <= {commit_count, 8'd0, nack_code, 2'd0,
+                                                           commit_state};
+                ADDRESS_ACTIVE_CRC:      register_word <= active_crc;
+                ADDRESS_IDLE_TCP:        register_word <= {17'd0, idle_tcp};
+                ADDRESS_IDLE_EMBRYONIC:  register_word <= {17'd0, idle_embryonic};
+                ADDRESS_IDLE_OTHER:      register_word <= {17'd0, idle_other};
+                ADDRESS_LINGER:          register_word <= {17'd0, linger};
+                ADDRESS_LIMIT_RATE:      register_word <= {16'd0, limit_rate};
+                ADDRESS_LIMIT_BURST:     register_word <= {16'd0, limit_burst};
+                ADDRESS_HASH_SECRET0:    register_word <= hash_secret[31:0];
+                ADDRESS_HASH_SECRET1:    register_word <= hash_secret[63:32];
+                ADDRESS_HASH_SECRET2:    register_word <= hash_secret[95:64];
+                ADDRESS_HASH_SECRET3:    register_word <= hash_secret[127:96];
+                ADDRESS_TABLE_STATUS:    register_word <= {14'd0, live_entries};
+                ADDRESS_DROP_LOG_STATUS: register_word <= {drop_log_lost, 7'd0, drop_log_waiting};
+                ADDRESS_DROP_LOG_DATA:   register_word <= drop_log_word;
+                ADDRESS_COUNTER_STATUS:  register_word <= {31'd0, snapshot_done};
+                ADDRESS_MDIO_STATUS:     register_word <= {mdio_busy, 15'd0, mdio_read_data};
+                default:                 register_word <= 32'd0;
+            endcase
+        end
 
     // Port counters at 0x0100 + 16p + i, global counters at 0x0180 + i, and
     // the late and newer verdict counts of port p at 0x0190 + 2p and

@@ -85,13 +85,13 @@ module host_spi (
     reg [30:0] shift_in;
     reg [7:0]  opcode;
     reg        increment;
+    reg        word_loaded;
 
     wire [4:0]  bit_next  = bit_count + 5'd1;
     wire [31:0] word_in   = {shift_in, mosi_sync};
     wire        bit_taken = active & sck_rise;
 
-    // Reads fetch each word eight bits before its first bit leaves, and the
-    // word is taken (with its side effects) when it is loaded for shifting.
+    // Reads fetch each word eight bits before its first bit leaves.
     wire header_done   = bit_taken & (stage == STAGE_HEADER) & (bit_next == 5'd24);
     wire write_done    = bit_taken & (stage == STAGE_WRITE)  & (bit_next == 5'd0);
     wire read_prefetch = bit_taken & (stage == STAGE_READ)   & (bit_next == 5'd24);
@@ -108,6 +108,7 @@ module host_spi (
             bus_read       <= 1'b0;
             bus_read_taken <= 1'b0;
             increment      <= 1'b0;
+            word_loaded    <= 1'b0;
             cs_rise        <= 1'b0;
         end else begin
             bus_write      <= 1'b0;
@@ -117,7 +118,8 @@ module host_spi (
             cs_rise        <= cs_rise_pin;
 
             if (cs_rise_pin) begin
-                active <= 1'b0;
+                active      <= 1'b0;
+                word_loaded <= 1'b0;
             end else if (cs_fall) begin
                 active    <= 1'b1;
                 stage     <= STAGE_HEADER;
@@ -149,7 +151,13 @@ module host_spi (
                 if (read_prefetch)
                     bus_read <= 1'b1;
 
+                // A word counts as read once the host clocks its first bit,
+                // so the word loaded at the last edge of a burst is not
+                // taken and a DROP_LOG_DATA record is not popped by it.
                 if (read_boundary) begin
+                    word_loaded <= 1'b1;
+                end else if (word_loaded) begin
+                    word_loaded    <= 1'b0;
                     bus_read_taken <= 1'b1;
                     increment      <= 1'b1;
                 end

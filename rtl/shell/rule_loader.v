@@ -516,6 +516,7 @@ module rule_loader #(
     localparam [2:0] CHECK_LAST   = 3'd4;
     localparam [2:0] CHECK_END    = 3'd5;
     localparam [2:0] CHECK_IDLE   = 3'd6;
+    localparam [2:0] CHECK_ENABLE = 3'd7;
 
     reg  [2:0]             check_state;
     reg  [4:0]             check_byte_count;
@@ -622,6 +623,12 @@ module rule_loader #(
                         check_fail  <= 1'b1;
                         crc_failure <= 1'b1;
                     end
+                    check_state <= CHECK_ENABLE;
+                end
+
+                // rules_valid falls in this cycle after a failure, so the
+                // engines never start a search on the failed bank.
+                CHECK_ENABLE: begin
                     check_state    <= CHECK_IDLE;
                     engines_enable <= 1'b1;
                 end
