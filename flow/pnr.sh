@@ -1,0 +1,118 @@
+#!/bin/bash
+# ============================================================================
+# pnr.sh
+# Pack, place and route one variant and write its bitstream
+# ============================================================================
+#
+# usage: flow/pnr.sh A|B pack|full [SEED]
+# pack stops after packing (CI); full places, routes, reports and packs the
+# bitstream. Each run is keyed on the content of its inputs.
+
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+variant=${1^^}
+mode=$2
+seed=${3:-${SEED:-1}}
+
+case "$variant" in
+    A|B) ;;
+    *) echo "pnr: variant must be A or B, not '$1'" >&2; exit 2 ;;
+esac
+case "$mode" in
+    pack|full) ;;
+    *) echo "pnr: mode must be pack or full, not '$mode'" >&2; exit 2 ;;
+esac
+
+for tool in nextpnr-ecp5 ecppack python3 sha256sum; do
+    command -v $tool >/dev/null || { echo "pnr: $tool not found" >&2; exit 1; }
+done
+
+cd "$root"
+json=build/synth-${variant,,}/hcfw_top.json
+[ -f "$json" ] || { echo "pnr: $json missing, run synth-${variant,,} first" >&2; exit 1; }
+
+if [ "$mode" = pack ]; then
+    out=build/pack-${variant,,}
+else
+    out=build/pnr-${variant,,}-seed$seed
+fi
+mkdir -p "$out"
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+device=(--85k --package CABGA554 --speed 8)
+constraints=(--lpf constraints/hcfw_cabga554.lpf --lpf constraints/hcfw_clocks.lpf)
+placement=(--placer static --seed "$seed" --pre-place flow/floorplan.py)
+
+# ----------------------------------------------------------------------------
+# Key: netlist, constraints, floorplan, settings and tool versions
+# ----------------------------------------------------------------------------
+
+key=$( { echo "$mode ${device[*]} ${constraints[*]} ${placement[*]}"
+         nextpnr-ecp5 --version 2>&1
+         ecppack --help 2>&1 | head -n 3
+         sha256sum "$json" constraints/hcfw_cabga554.lpf constraints/hcfw_clocks.lpf \
+                   flow/floorplan.py flow/pnr.sh; } | sha256sum | cut -c1-16)
+
+if [ -f "$out/key" ] && [ "$(cat "$out/key")" = "$key" ]; then
+    echo "$(basename "$out"): up to date (key $key)"
+    [ "$mode" = pack ] || cat "$out/excerpt.md"
+    exit 0
+fi
+rm -f "$out/key" "$out"/*.bit "$out"/*.config "$out/report.json"
+
+# ----------------------------------------------------------------------------
+# Pack only
+# ----------------------------------------------------------------------------
+
+if [ "$mode" = pack ]; then
+    if ! nextpnr-ecp5 "${device[@]}" --json "$json" "${constraints[@]}" --pack-only \
+            --report "$out/report.json" -l "$out/nextpnr.log" > /dev/null 2>&1; then
+        grep -E "ERROR" "$out/nextpnr.log" | head -20 >&2
+        echo "pack-${variant,,}: FAIL (log $out/nextpnr.log)" >&2
+        exit 1
+    fi
+    python3 scripts/flow_report.py --utilization "$out/report.json"
+    echo "$key" > "$out/key"
+    echo "pack-${variant,,}: done (key $key)"
+    exit 0
+fi
+
+# ----------------------------------------------------------------------------
+# Place and route
+# ----------------------------------------------------------------------------
+
+start=$(date +%s)
+status=0
+nextpnr-ecp5 "${device[@]}" --json "$json" "${constraints[@]}" "${placement[@]}" \
+    --report "$out/report.json" --placed-svg "$out/placed.svg" --routed-svg "$out/routed.svg" \
+    --textcfg "$out/hcfw_top.config" -l "$out/nextpnr.log" > "$out/nextpnr.out" 2>&1 || status=$?
+echo $(( $(date +%s) - start )) > "$out/elapsed_seconds"
+
+if [ -f "$out/placed.svg" ]; then
+    scripts/flow_svg_png.sh "$out/placed.svg" "$out/placed.png"
+fi
+if [ -f "$out/report.json" ]; then
+    python3 scripts/flow_report.py --report "$out/report.json" --log "$out/nextpnr.log" \
+        --elapsed "$(cat "$out/elapsed_seconds")" --title "Variant $variant, seed $seed" \
+        > "$out/excerpt.md" || status=1
+    cat "$out/excerpt.md"
+fi
+
+if [ $status -ne 0 ]; then
+    grep -E "ERROR" "$out/nextpnr.log" | head -20 >&2
+    echo "pnr-${variant,,}: FAIL (log $out/nextpnr.log)" >&2
+    exit 1
+fi
+
+# ----------------------------------------------------------------------------
+# Bitstream
+# ----------------------------------------------------------------------------
+
+ecppack --compress "$out/hcfw_top.config" --bit "$out/hcfw_top.bit"
+
+echo "$key" > "$out/key"
+echo "pnr-${variant,,}: done in $(cat "$out/elapsed_seconds") s, bitstream $out/hcfw_top.bit (key $key)"
