@@ -8,7 +8,7 @@
 
 SEED ?= 1
 
-.PHONY: lint synth-a synth-b pack-a pack-b pnr-a pnr-b pnr-seeds pinplan
+.PHONY: lint synth-a synth-b pack-a pack-b pnr-a pnr-b pnr-seeds pinplan pll-check
 
 # ----------------------------------------------------------------------------
 # Lint
@@ -23,6 +23,13 @@ lint:
 
 pinplan:
 	$(PYTHON) scripts/pinplan.py --check constraints/hcfw_cabga554.lpf --table
+
+# ----------------------------------------------------------------------------
+# PLL settings
+# ----------------------------------------------------------------------------
+
+pll-check:
+	$(PYTHON) scripts/flow_pll_check.py
 
 # ----------------------------------------------------------------------------
 # Synthesis
