@@ -23,6 +23,7 @@ module rule_engine #(
     input  wire [5:0]                   lane_write_address,
     input  wire [`RULE_WIDTH-1:0]       lane_write_data,
     input  wire [5:0]                   lane_check_address,
+    input  wire [LANES-1:0]             lane_check_select,
     output wire [LANES*`RULE_WIDTH-1:0] lane_check_words,
 
     input  wire                         engines_enable,
@@ -50,8 +51,6 @@ module rule_engine #(
     // 4 compare, 5 hit, 6 first-match
     localparam STAGES = 6;
 
-    integer k;
-
     // ------------------------------------------------------------------------
     // Port arbitration
     // ------------------------------------------------------------------------
@@ -65,7 +64,6 @@ module rule_engine #(
     reg                  grant_valid;
     reg  [PORT_BITS-1:0] pick_index;
     reg                  pick_valid;
-    reg  [PORT_BITS-1:0] pick_base;
     reg  [PORT_BITS-1:0] candidate;
 
     reg                  issue_valid;
@@ -79,12 +77,13 @@ module rule_engine #(
 
     assign hdr_ready = start ? ({{(PORTS-1){1'b0}}, 1'b1} << grant) : {PORTS{1'b0}};
 
+    integer offset;
+
     always @(*) begin
-        pick_base  = start ? grant + 1'b1 : round_robin;
         pick_valid = 1'b0;
         pick_index = {PORT_BITS{1'b0}};
-        for (k = PORTS - 1; k >= 0; k = k - 1) begin
-            candidate = pick_base + k[PORT_BITS-1:0];
+        for (offset = PORTS - 1; offset >= 0; offset = offset - 1) begin
+            candidate = round_robin + offset[PORT_BITS-1:0];
             if (hdr_valid[candidate]) begin
                 pick_valid = 1'b1;
                 pick_index = candidate;
@@ -183,13 +182,15 @@ module rule_engine #(
             stage_valid <= {stage_valid[STAGES-2:1], issue_valid};
         end
 
+    integer stage;
+
     always @(posedge clk) begin
         stage_first       <= {stage_first[STAGES-2:1], issue_word == 5'd0};
         stage_last        <= {stage_last[STAGES-2:1], issue_last};
         stage_rules_valid <= {stage_rules_valid[STAGES-2:1], issue_rules_valid};
         stage_word[1]     <= issue_word;
-        for (k = 2; k < STAGES; k = k + 1)
-            stage_word[k] <= stage_word[k-1];
+        for (stage = 2; stage < STAGES; stage = stage + 1)
+            stage_word[stage] <= stage_word[stage-1];
     end
 
     // ------------------------------------------------------------------------
@@ -230,6 +231,7 @@ module rule_engine #(
                 .write_address  (lane_write_address),
                 .write_data     (lane_write_data),
                 .read_address   (read_address),
+                .read_clear     (~stage_valid[2] & ~lane_check_select[l]),
                 .rule_word      (lane_check_words[l*`RULE_WIDTH +: `RULE_WIDTH]),
                 .match_role     (compare_role),
                 .match_arp      (compare_header[`HDR_IS_ARP]),
@@ -251,11 +253,13 @@ module rule_engine #(
     wire [LANES-1:0] word_hits = lane_hit & {LANES{stage_rules_valid[5]}};
 
     reg  [LANE_BITS-1:0] lowest_lane;
+    integer              lane_index;
+
     always @(*) begin
         lowest_lane = {LANE_BITS{1'b0}};
-        for (k = LANES - 1; k >= 0; k = k - 1)
-            if (word_hits[k])
-                lowest_lane = k[LANE_BITS-1:0];
+        for (lane_index = LANES - 1; lane_index >= 0; lane_index = lane_index - 1)
+            if (word_hits[lane_index])
+                lowest_lane = lane_index[LANE_BITS-1:0];
     end
 
     reg       match_found;

@@ -21,8 +21,8 @@ module rule_engines #(
 
     // Read-back returns the word of lane_check_lane at lane_check_address
     // four cycles after both are presented, one read per cycle. It is valid
-    // while engines_enable = 0 and no search runs, which holds from
-    // 128/L + 1 cycles after engines_enable falls.
+    // while engines_enable = 0 and no search runs, which holds from 128/L
+    // cycles after engines_enable falls.
     input  wire [3:0]                lane_check_lane,
     input  wire [5:0]                lane_check_address,
     output reg  [`RULE_WIDTH-1:0]    lane_check_data,
@@ -44,13 +44,12 @@ module rule_engines #(
     localparam PORTS       = 8 / ENGINES;
     localparam ENGINE_BITS = IS_A ? 1 : 2;
 
-    integer k;
-
     // ------------------------------------------------------------------------
     // Engines
     // ------------------------------------------------------------------------
 
     wire [`LANES_TOTAL*`RULE_WIDTH-1:0] lane_words;
+    reg  [`LANES_TOTAL-1:0]             check_select;
     wire [ENGINES-1:0]                  engine_valid;
     wire [ENGINES-1:0]                  engine_ready;
     wire [ENGINES*`REQ_WIDTH-1:0]       engine_data;
@@ -73,6 +72,7 @@ module rule_engines #(
                 .lane_write_address    (lane_write_address),
                 .lane_write_data       (lane_write_data),
                 .lane_check_address    (lane_check_address),
+                .lane_check_select     (check_select[e*LANES +: LANES]),
                 .lane_check_words      (lane_words[e*LANES*`RULE_WIDTH +: LANES*`RULE_WIDTH]),
                 .engines_enable        (engines_enable),
                 .bank_select           (bank_select),
@@ -90,15 +90,22 @@ module rule_engines #(
     // Read-back
     // ------------------------------------------------------------------------
 
-    // The lane number is delayed to meet its word, which leaves the lane three
-    // cycles after the address.
-    reg [3:0] check_lane_delay [1:3];
+    // The lane select reaches the lanes with the RAM word of its address, and
+    // every other idle lane then holds zero, so an OR tree replaces a mux.
+    reg [3:0]             check_lane_delay;
+    reg [`RULE_WIDTH-1:0] check_word;
+    integer               lane;
+
+    always @(*) begin
+        check_word = {`RULE_WIDTH{1'b0}};
+        for (lane = 0; lane < `LANES_TOTAL; lane = lane + 1)
+            check_word = check_word | lane_words[lane*`RULE_WIDTH +: `RULE_WIDTH];
+    end
 
     always @(posedge core_clk) begin
-        check_lane_delay[1] <= lane_check_lane;
-        check_lane_delay[2] <= check_lane_delay[1];
-        check_lane_delay[3] <= check_lane_delay[2];
-        lane_check_data     <= lane_words[check_lane_delay[3]*`RULE_WIDTH +: `RULE_WIDTH];
+        check_lane_delay <= lane_check_lane;
+        check_select     <= 16'd1 << check_lane_delay;
+        lane_check_data  <= check_word;
     end
 
     // ------------------------------------------------------------------------
@@ -107,41 +114,53 @@ module rule_engines #(
 
     // Each port is served by one engine, whose requests leave in header
     // order, so any order between engines keeps every port's order.
+    //
+    // The engine to serve is registered one cycle ahead because the engines
+    // lie far apart. A pick made in the cycle of a pop may name an engine that
+    // has just emptied, so the live valid of the picked engine gates the pop.
     reg  [ENGINE_BITS-1:0] merge_next;
     reg  [ENGINE_BITS-1:0] merge_pick;
-    reg  [ENGINE_BITS-1:0] merge_candidate;
-    reg                    merge_any;
+    reg                    merge_pick_valid;
+    reg  [ENGINE_BITS-1:0] pick_index;
+    reg                    pick_valid;
+    reg  [ENGINE_BITS-1:0] candidate;
+    integer                offset;
 
     wire merge_take = ~req_valid | req_ready;
+    wire merge_go   = merge_take & merge_pick_valid & engine_valid[merge_pick];
+
+    assign engine_ready = merge_go ? ({{(ENGINES-1){1'b0}}, 1'b1} << merge_pick)
+                                   : {ENGINES{1'b0}};
 
     always @(*) begin
-        merge_any  = 1'b0;
-        merge_pick = {ENGINE_BITS{1'b0}};
-        for (k = ENGINES - 1; k >= 0; k = k - 1) begin
-            merge_candidate = merge_next + k[ENGINE_BITS-1:0];
-            if (engine_valid[merge_candidate]) begin
-                merge_any  = 1'b1;
-                merge_pick = merge_candidate;
+        pick_valid = 1'b0;
+        pick_index = {ENGINE_BITS{1'b0}};
+        for (offset = ENGINES - 1; offset >= 0; offset = offset - 1) begin
+            candidate = merge_next + offset[ENGINE_BITS-1:0];
+            if (engine_valid[candidate]) begin
+                pick_valid = 1'b1;
+                pick_index = candidate;
             end
         end
     end
 
-    assign engine_ready = (merge_take & merge_any)
-                        ? ({{(ENGINES-1){1'b0}}, 1'b1} << merge_pick)
-                        : {ENGINES{1'b0}};
-
     always @(posedge core_clk or posedge core_rst)
         if (core_rst) begin
-            req_valid  <= 1'b0;
-            merge_next <= {ENGINE_BITS{1'b0}};
-        end else if (merge_take) begin
-            req_valid  <= merge_any;
-            if (merge_any)
-                merge_next <= merge_pick + 1'b1;
+            req_valid        <= 1'b0;
+            merge_next       <= {ENGINE_BITS{1'b0}};
+            merge_pick       <= {ENGINE_BITS{1'b0}};
+            merge_pick_valid <= 1'b0;
+        end else begin
+            if (merge_take)
+                req_valid    <= merge_go;
+            if (merge_go)
+                merge_next   <= merge_pick + 1'b1;
+            merge_pick       <= pick_index;
+            merge_pick_valid <= pick_valid;
         end
 
     always @(posedge core_clk)
-        if (merge_take && merge_any)
+        if (merge_go)
             req_data <= engine_data[merge_pick*`REQ_WIDTH +: `REQ_WIDTH];
 
 endmodule

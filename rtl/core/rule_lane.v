@@ -13,6 +13,7 @@ module rule_lane (
     input  wire [`RULE_WIDTH-1:0] write_data,
 
     input  wire [5:0]             read_address,
+    input  wire                   read_clear,
     output reg  [`RULE_WIDTH-1:0] rule_word,
 
     input  wire [3:0]             match_role,
@@ -50,8 +51,13 @@ module rule_lane (
     always @(posedge clk)
         ram_data <= memory[address_q];
 
+    // Read-back ORs the words of all lanes, so a lane not being read back
+    // clears its word when no search needs it.
     always @(posedge clk)
-        rule_word <= ram_data;
+        if (read_clear)
+            rule_word <= {`RULE_WIDTH{1'b0}};
+        else
+            rule_word <= ram_data;
 
     // ------------------------------------------------------------------------
     // Rule fields
