@@ -75,7 +75,7 @@ class Outcome:
 
     def as_dict(self):
         return {"egress": self.egress, "reason": self.reason, "epoch": self.epoch,
-                "counters": {"%s:%s" % key: value for key, value in sorted(self.counters.items())},
+                "counters": {"%s:%s" % key: value for key, value in self.counters.items()},
                 "note": self.note}
 
     def same_as(self, other):
@@ -189,7 +189,14 @@ class Product:
     # ------------------------------------------------------------------------
 
     def order_clusters(self, frames):
+        """Groups frames of one connection from two ports that may be taken in either order.
+
+        UDP and ICMP frames change nothing but the last-seen time once their
+        entry exists, so they are grouped only near the first frame of their
+        key. TCP frames can change the state at any time and are always grouped.
+        """
         keyed = []
+        first_seen = {}
         for frame in frames:
             result = parse(frame.data, frame.rx_error)
             if result.status != "good" or result.header.is_arp:
@@ -199,8 +206,12 @@ class Product:
                             header.src_port, header.dst_port)
             outside_first = (header.protocol, header.dst_addr, header.src_addr,
                              header.dst_port, header.src_port)
-            keyed.append((frame, {inside_first, outside_first},
-                          codes.group_of(self.variant, frame.port)))
+            group = codes.group_of(self.variant, frame.port)
+            seen = min(first_seen.setdefault((group, inside_first), frame.t_end),
+                       first_seen.setdefault((group, outside_first), frame.t_end))
+            if header.protocol != codes.PROTOCOL_TCP and frame.t_end - seen > 2 * ORDER_WINDOW:
+                continue
+            keyed.append((frame, {inside_first, outside_first}, group))
         clusters = {}
         for index, (frame, keys, group) in enumerate(keyed):
             for other, other_keys, other_group in keyed[index + 1:]:

@@ -73,7 +73,8 @@ class ConnectionTable:
         return copy.deepcopy(self)
 
     def signature(self):
-        return tuple(sorted((key, entry.state, entry.last_seen) for key, entry in self.entries.items()))
+        return tuple(sorted((key.path, key.value(), entry.state, entry.last_seen)
+                            for key, entry in self.entries.items()))
 
     def clear(self, secret=None):
         if secret is not None:

@@ -125,16 +125,15 @@ module rgmii_peer #(
         real    first_time;
         real    last_time;
         real    unused;
-        integer value;
+        string  hex_line;
         wait (active);
         while ($fscanf(stimulus_file, " F %d %s %f %d %d", ident, mark, offset_ns,
                        error_index, length) == 5) begin
+            if ($fscanf(stimulus_file, " %s", hex_line) != 1 || hex_line.len() != 2 * length)
+                $fatal(1, "port %0d: frame %0d short", PORT, ident);
             frame_bytes = new[length];
-            for (int i = 0; i < length; i++) begin
-                if ($fscanf(stimulus_file, "%2h", value) != 1)
-                    $fatal(1, "port %0d: frame %0d short", PORT, ident);
-                frame_bytes[i] = byte'(value);
-            end
+            for (int i = 0; i < length; i++)
+                frame_bytes[i] = byte'(hex_line.substr(2 * i, 2 * i + 1).atohex());
 
             tb_pkg::wait_mark(mark, offset_ns);
 

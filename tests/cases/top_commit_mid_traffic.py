@@ -1,0 +1,49 @@
+# ============================================================================
+# top_commit_mid_traffic.py
+# Rule load and commit while traffic runs
+# ============================================================================
+
+import zlib
+
+from casekit import SNMP, management_rules, udp
+from refmodel import codes
+from refmodel.image import Rule
+
+VARIANT = "A"
+SLOT_NS = 84 * 8.0
+
+
+def build(case):
+    tag = iter(range(1, 1 << 30))
+    blocked = Rule(codes.ACTION_DROP, roles=(codes.ROLE_U,), protocol=codes.PROTOCOL_UDP,
+                   dst_ports=(9000, 9099))
+    rules = management_rules(extra=[blocked])
+
+    case.start()
+    image = case.load("rules", rules)
+    case.ports_up()
+    case.wait_scrub()
+
+    # Line rate on T, U and C of both links, commit half way
+    for slot in range(300):
+        offset = 2000.0 + slot * SLOT_NS
+        for link in range(2):
+            base = 4 * link
+            if slot % 3 == 0:
+                frame = udp("10.%d.0.7" % link, "10.%d.0.7" % (100 + link), 30000 + slot, SNMP,
+                            next(tag))
+            else:
+                frame = udp("10.%d.0.8" % link, "10.%d.0.8" % (100 + link), 31000 + slot, 53,
+                            next(tag))
+            case.send(base + 0, frame, "ready", offset)
+            case.send(base + 1, udp("192.0.2.%d" % (1 + link), "198.51.100.1", 4000,
+                                    9000 + slot % 200, next(tag)), "ready", offset)
+            case.send(base + 3, udp("198.51.100.1", "192.0.2.%d" % (1 + link), 9000, 4000 + slot,
+                                    next(tag)), "ready", offset)
+
+    case.at("ready", 100000.0)
+    case.commit("commit", 0)
+    case.read("active_crc", codes.REG_ACTIVE_CRC, expect=[zlib.crc32(image[:-4])])
+    case.read("status_rules", codes.REG_STATUS, expect=[0x18], mask=0x18)
+    case.at("ready", 2000.0 + 300 * SLOT_NS + 50000.0)
+    case.counters("end")

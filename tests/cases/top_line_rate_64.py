@@ -1,0 +1,68 @@
+# ============================================================================
+# top_line_rate_64.py
+# 64-byte frames at line rate on all eight ports
+# ============================================================================
+
+from casekit import udp
+from refmodel import codes
+
+VARIANT = "A"
+SLOT_NS = 84 * 8.0
+FLOWS   = 32
+
+
+def inside(link, flow):
+    return "10.%d.0.%d" % (link, 1 + flow % 200)
+
+
+def outside(link, flow):
+    return "10.%d.0.%d" % (100 + link, 1 + flow % 200)
+
+
+def build(case):
+    tag = iter(range(1, 1 << 30))
+
+    case.start()
+
+    # PHY management during the port wait
+    case.write(codes.REG_MDIO_COMMAND, (0b01 << 30) | (3 << 25) | (4 << 20) | 0x01E1)
+    case.delay(20000.0)
+    case.write(codes.REG_MDIO_COMMAND, (0b10 << 30) | (3 << 25) | (4 << 20))
+    case.delay(20000.0)
+    case.read("mdio_readback", codes.REG_MDIO_STATUS, expect=[0x01E1], mask=0x8000FFFF)
+    case.write(codes.REG_MDIO_COMMAND, (0b10 << 30) | (5 << 25) | (2 << 20))
+    case.delay(20000.0)
+    case.read("mdio_reset_value", codes.REG_MDIO_STATUS, expect=[0xA000 | (5 << 5) | 2],
+              mask=0x8000FFFF)
+
+    case.ports_up()
+    case.wait_scrub()
+
+    # Flows opened from T, one burst per link
+    for link in range(2):
+        t_port = 4 * link
+        for flow in range(FLOWS):
+            case.send(t_port, udp(inside(link, flow), outside(link, flow), 10000 + flow, 53,
+                                  next(tag)), "ready", flow * SLOT_NS)
+
+    # All eight ports at line rate: new flows from T, replies on P, stateless U and C
+    start = (FLOWS + 8) * SLOT_NS
+    slots = 220
+    for slot in range(slots):
+        offset = start + slot * SLOT_NS
+        for link in range(2):
+            base = 4 * link
+            flow = FLOWS + slot
+            case.send(base + 0, udp(inside(link, flow), outside(link, flow), 10000 + flow, 53,
+                                    next(tag)), "ready", offset)
+            reply = slot % FLOWS
+            case.send(base + 2, udp(outside(link, reply), inside(link, reply), 53, 10000 + reply,
+                                    next(tag)), "ready", offset)
+            case.send(base + 1, udp("192.0.2.%d" % (1 + link), "198.51.100.1", 500, 500 + slot,
+                                    next(tag)), "ready", offset)
+            case.send(base + 3, udp("198.51.100.1", "192.0.2.%d" % (1 + link), 4500, 4500 + slot,
+                                    next(tag)), "ready", offset)
+
+    case.at("ready", start + slots * SLOT_NS + 50000.0)
+    case.read("live_entries", codes.REG_TABLE_STATUS, model=True, mask=0x3FFFF)
+    case.counters("end")

@@ -1,0 +1,31 @@
+# ============================================================================
+# top_reset_tx.py
+# Transmit domain reset in mid-traffic
+# ============================================================================
+
+from casekit import open_flows, steady_traffic, udp
+from refmodel import codes
+
+VARIANT = "A"
+
+
+def build(case):
+    tag = iter(range(1, 1 << 30))
+    case.start()
+    case.ports_up()
+    case.wait_scrub()
+    start = open_flows(case, "ready", 2000.0, tag)
+    steady_traffic(case, "ready", start, start + 120000.0, tag)
+
+    # Transmit reset, frames on every port from the first cycle after it
+    case.at("ready", start + 50000.0)
+    case.trigger("released", "tx")
+    case.reset(codes.RESET_TX)
+    for port in (1, 3, 5, 7):
+        for index in range(20):
+            case.send(port, udp("192.0.2.99", "198.51.100.%d" % port, 6200, 6200 + index,
+                                next(tag)), "released", index * 84 * 8.0)
+
+    case.at("ready", start + 170000.0)
+    case.read("status_after", codes.REG_STATUS, expect=[0x00FF0000], mask=0x00FF0000)
+    case.counters("end")

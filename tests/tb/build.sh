@@ -1,0 +1,44 @@
+#!/bin/bash
+# ============================================================================
+# build.sh
+# Verilator build of the top-level testbench
+# ============================================================================
+
+set -uo pipefail
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+out=${1:-$root/build/tb/obj}
+mkdir -p "$out"
+
+command -v verilator >/dev/null || { echo "FAIL: verilator not found"; exit 1; }
+
+sources=(
+    "$root/tests/sim/ecp5_sim.v"
+    "$root/tests/sim/zbt_sram.v"
+    "$root"/rtl/common/*.v
+    "$root"/rtl/shell/*.v
+    "$root"/rtl/core/*.v
+    "$root"/rtl/top/*.v
+    ${TB_EXTRA_SOURCES:-}
+    "$here/tb_pkg.sv"
+    "$here/rgmii_peer.sv"
+    "$here/spi_host.sv"
+    "$here/mdio_phy.sv"
+    "$here/hcfw_tb.sv"
+)
+
+# The SRAM model counts on --x-assign 0 to show contention in two-state
+# simulation. Warnings are left to the lint target.
+verilator --binary --timing -O3 -Wno-fatal -Wno-lint -Wno-style \
+    --x-assign 0 --x-initial 0 --timescale 1ns/1ps \
+    -I"$root/rtl/include" --top-module hcfw_tb -o Vhcfw_tb -Mdir "$out" \
+    -j "$(nproc)" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" \
+    "${sources[@]}" > "$out/build.log" 2>&1
+status=$?
+if [ $status -ne 0 ] || [ ! -x "$out/Vhcfw_tb" ]; then
+    grep -E "%Error" "$out/build.log" | head -20
+    echo "FAIL: testbench build"
+    exit 1
+fi
+echo "PASS"

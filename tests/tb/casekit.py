@@ -1,0 +1,422 @@
+# ============================================================================
+# casekit.py
+# Case builder: stimulus, SPI script and expected outcomes
+# ============================================================================
+
+import json
+import os
+import struct
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.dirname(HERE))
+
+from refmodel import codes, frames                                   # noqa: E402
+from refmodel.image import Rule, RuleSet, build_image                # noqa: E402
+from refmodel.product import FrameEvent, HostEvent, Product          # noqa: E402
+
+# ----------------------------------------------------------------------------
+# Testbench timing
+# ----------------------------------------------------------------------------
+
+SPI_BIT_NS       = 80.0
+SPI_TAIL_NS      = 40.0
+SPI_IDLE_NS      = 200.0
+BYTE_NS          = 8.0
+PREAMBLE_BYTES   = 8
+GAP_BYTES        = 12
+PORT_UP_NS       = 1.2e6
+SCRUB_NS         = (5.80e6, 6.10e6)
+SNAPSHOT_QUIET   = 40000.0
+LATENCY_LIMIT_NS = 2000.0
+
+# Counters whose definition the specification fixes are compared. The others
+# are logged only, for the reasons given in the testbench document.
+CHECKED_PORT_COUNTERS = ("rx_fcs_errors", "rx_symbol_errors", "rx_length_errors",
+                         "rx_not_ip", "tx_frames", "drop_rule", "drop_no_state",
+                         "drop_refused", "forwarded")
+CHECKED_GLOBAL_COUNTERS = ("opens", "refused_full", "refused_limiter")
+
+
+def transaction_ns(byte_count):
+    return byte_count * 8 * SPI_BIT_NS + SPI_TAIL_NS + SPI_IDLE_NS
+
+
+class CaseError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Case
+# ----------------------------------------------------------------------------
+
+
+class Case:
+    def __init__(self, name, variant="A"):
+        self.name        = name
+        self.variant     = variant
+        self.ppm         = [(-90.0 + 25.0 * port, 4.0 + port) for port in range(8)]
+        self.ref_ppm     = 30.0
+        self.script      = []
+        self.host_events = []
+        self.reads       = {}
+        self.snapshots   = {}
+        self.images      = {}
+        self.marks       = {"start": 1.0}
+        self.now         = 1.0
+        self.sends       = []
+        self.limit_us    = None
+        self.drain_us    = 40.0
+        self.pending_trigger = None
+        self.absent      = []
+        self.notes       = []
+
+    # ------------------------------------------------------------------------
+    # SPI script
+    # ------------------------------------------------------------------------
+
+    def write(self, address, value):
+        self.script.append("W %04x %08x" % (address, value & 0xFFFFFFFF))
+        effect = self.now + 7 * 8 * SPI_BIT_NS + SPI_TAIL_NS
+        self.host_events.append(HostEvent(effect, "write", address, value & 0xFFFFFFFF))
+        self.now += transaction_ns(7)
+
+    def read(self, tag, address, count=1, expect=None, mask=0xFFFFFFFF, model=False):
+        """Reads count words. expect gives fixed values, model asks the model for them."""
+        if tag in self.reads:
+            raise CaseError("read tag %s used twice" % tag)
+        self.script.append("R %s %04x %d" % (tag, address, count))
+        self.now += transaction_ns(4 + 4 * count)
+        entry = {"address": address, "count": count, "mask": mask,
+                 "expect": expect, "model": None}
+        if model:
+            ident = len(self.reads) + 1
+            self.host_events.append(HostEvent(self.now, "read", address, ident=ident))
+            entry["model"] = ident
+        self.reads[tag] = entry
+
+    def poll(self, tag, address, mask, value, timeout_ns, nominal_ns=None):
+        self.script.append("P %s %04x %08x %08x %.1f" % (tag, address, mask, value, timeout_ns))
+        self.now += transaction_ns(8)
+        if nominal_ns is not None:
+            self.now = max(self.now, nominal_ns)
+
+    def mark(self, name):
+        if name in self.marks:
+            raise CaseError("mark %s set twice" % name)
+        self.script.append("M %s" % name)
+        self.marks[name] = self.now
+
+    def at(self, mark, offset_ns):
+        self.script.append("A %s %.1f" % (mark, offset_ns))
+        self.now = max(self.now, self.marks[mark] + offset_ns)
+
+    def delay(self, nanoseconds):
+        self.script.append("D %.1f" % nanoseconds)
+        self.now += nanoseconds
+
+    def trigger(self, name, net, nominal_delay_ns=1000.0):
+        """The mark name is set when the reset of net (rx0..rx7, tx, core, state) next ends."""
+        self.script.append("T %s %s" % (name, net))
+        self.pending_trigger = (name, nominal_delay_ns)
+
+    def reset(self, mask):
+        self.write(codes.REG_RESET, mask)
+        pending = self.pending_trigger
+        if pending:
+            self.marks[pending[0]] = self.now + pending[1]
+            self.pending_trigger = None
+
+    def load(self, tag, rule_set=None, image=None):
+        image = build_image(rule_set) if image is None else image
+        self.images[tag] = image
+        self.script.append("L %s %s" % (tag, "{folder}/image_%s.hex" % tag))
+        self.now += transaction_ns(7) + transaction_ns(3 + len(image))
+        self.host_events.append(HostEvent(self.now, "load", image=image))
+        return image
+
+    def commit(self, tag, expected_count):
+        self.write(codes.REG_COMMIT, expected_count)
+        self.poll(tag + "_done", codes.REG_COMMIT_STATUS, 0x2, 0x2, 100000.0)
+        self.read(tag, codes.REG_COMMIT_STATUS, model=True)
+
+    def counters(self, tag):
+        self.write(codes.REG_COUNTER_CONTROL, 1)
+        self.poll(tag + "_snap", codes.REG_COUNTER_STATUS, 1, 1, 100000.0)
+        snapshot_time = self.now
+        for port in range(8):
+            self.read("%s_port%d" % (tag, port), codes.REG_PORT_COUNTER + 16 * port, 16)
+        self.read("%s_global" % tag, codes.REG_GLOBAL_COUNTER, 8)
+        self.snapshots[tag] = snapshot_time
+
+    def start(self):
+        """Waits until the register port answers after configuration."""
+        self.poll("id", codes.REG_ID, 0xFFFFFFFF, codes.ID_VALUE, 500000.0, 60000.0)
+        self.read("version", codes.REG_VERSION, expect=[0x0000010A], mask=0x0000FFFF)
+
+    def ports_up(self):
+        """Waits until every port has seen its clock for the release time."""
+        self.poll("ports_up", codes.REG_STATUS, 0x00FF0000, 0x00FF0000, 2.5e6, PORT_UP_NS)
+        self.mark("up")
+
+    def bring_up(self):
+        self.start()
+        self.ports_up()
+
+    def wait_scrub(self, mark="ready"):
+        self.poll(mark + "_scrub", codes.REG_STATUS, codes.STATUS_SCRUB_BUSY, 0, 7.0e6,
+                  self.scrub_end_nominal())
+        self.mark(mark)
+
+    def scrub_end_nominal(self):
+        latest = SCRUB_NS[1]
+        for event in self.host_events:
+            if event.kind == "write" and (
+                    (event.address == codes.REG_SCRUB and event.value & 1) or
+                    (event.address == codes.REG_RESET and event.value & codes.RESET_STATE)):
+                latest = max(latest, event.time + SCRUB_NS[1])
+        return latest + 10000.0
+
+    def end(self):
+        self.script.append("E")
+
+    # ------------------------------------------------------------------------
+    # Frames
+    # ------------------------------------------------------------------------
+
+    def send(self, port, frame, mark, offset_ns, rx_error_at=None, latency=False):
+        ident = len(self.sends) + 1
+        self.sends.append({"ident": ident, "port": port, "frame": bytes(frame), "mark": mark,
+                           "offset": float(offset_ns), "rx_error_at": rx_error_at,
+                           "latency": latency})
+        return ident
+
+    def never_on(self, port, source=None, idents=None, note=""):
+        """A case-level check that no frame of source, or of idents, leaves port."""
+        self.absent.append({"port": port, "source": source,
+                            "idents": None if idents is None else [str(i) for i in idents],
+                            "note": note})
+
+    # ------------------------------------------------------------------------
+    # Generation
+    # ------------------------------------------------------------------------
+
+    def schedule(self):
+        """Nominal times of every frame, as the peers will send them."""
+        events = []
+        free = {port: 0.0 for port in range(8)}
+        for send in sorted(self.sends, key=lambda item: (item["port"], self.marks[item["mark"]] +
+                                                           item["offset"], item["ident"])):
+            port = send["port"]
+            start = max(self.marks[send["mark"]] + send["offset"], free[port]) + BYTE_NS
+            end = start + (PREAMBLE_BYTES + len(send["frame"])) * BYTE_NS
+            free[port] = end + GAP_BYTES * BYTE_NS
+            send["t_start"], send["t_end"] = start, end
+            events.append(FrameEvent(send["ident"], port, start, end, send["frame"],
+                                     send["rx_error_at"] is not None, send["latency"]))
+        return events
+
+    def generate(self, folder):
+        os.makedirs(folder, exist_ok=True)
+        for name in os.listdir(folder):
+            if name.endswith((".stim", ".out", ".sent", ".log", ".hex", ".script", ".json")):
+                os.remove(os.path.join(folder, name))
+        if not self.script or self.script[-1] != "E":
+            self.end()
+
+        idents = {}
+        for send in self.sends:
+            key = send["frame"]
+            if key in idents:
+                raise CaseError("frames %d and %d are identical" % (idents[key], send["ident"]))
+            idents[key] = send["ident"]
+
+        frame_events = self.schedule()
+        model = Product(self.variant, scrub_ns=SCRUB_NS)
+        scenarios = model.run(frame_events, self.host_events)
+
+        for snapshot_tag, snapshot_time in self.snapshots.items():
+            for send in self.sends:
+                if snapshot_time - SNAPSHOT_QUIET < send["t_end"] < snapshot_time:
+                    raise CaseError("frame %d ends %.0f ns before snapshot %s" %
+                                    (send["ident"], snapshot_time - send["t_end"], snapshot_tag))
+
+        self.write_stimulus(folder)
+        self.write_script(folder)
+        self.write_expected(folder, scenarios, model)
+        return scenarios
+
+    def write_stimulus(self, folder):
+        for port in range(8):
+            with open(os.path.join(folder, "port%d.stim" % port), "w") as stream:
+                stream.write("P %.3f %.3f\n" % self.ppm[port])
+                for send in sorted((s for s in self.sends if s["port"] == port),
+                                   key=lambda item: item["t_start"]):
+                    error_index = -1 if send["rx_error_at"] is None else send["rx_error_at"]
+                    stream.write("F %d %s %.3f %d %d\n%s\n" % (
+                        send["ident"], send["mark"], send["offset"], error_index,
+                        len(send["frame"]), send["frame"].hex()))
+        for tag, image in self.images.items():
+            with open(os.path.join(folder, "image_%s.hex" % tag), "w") as stream:
+                padded = image + bytes(-len(image) % 4)
+                for index in range(0, len(padded), 4):
+                    stream.write("%08x\n" % struct.unpack("!I", padded[index:index + 4])[0])
+
+    def write_script(self, folder):
+        with open(os.path.join(folder, "spi.script"), "w") as stream:
+            for line in self.script:
+                stream.write(line.replace("{folder}", folder) + "\n")
+
+    def write_expected(self, folder, scenarios, model):
+        frames_out = {}
+        for send in self.sends:
+            frames_out[send["ident"]] = {
+                "port": send["port"], "hex": send["frame"].hex(), "t_start": send["t_start"],
+                "t_end": send["t_end"], "latency": send["latency"], "mark": send["mark"],
+                "offset": send["offset"]}
+        scenario_out = []
+        for state, history in scenarios:
+            scenario_out.append({
+                "frames": {str(ident): [outcome.as_dict() for outcome in outcomes]
+                           for ident, outcomes in history.items()},
+                "host_counters": {"%s:%s" % key: value
+                                  for key, value in state.host_counters.items()}})
+        reads = {}
+        for tag, entry in self.reads.items():
+            entry = dict(entry)
+            if entry["model"] is not None:
+                entry["expect"] = sorted(set(model.reads.get(entry["model"], [])))
+                entry["any_of"] = True
+            reads[tag] = entry
+        snapshots = {tag: {"time": time,
+                           "frames": [send["ident"] for send in self.sends if send["t_end"] < time]}
+                     for tag, time in self.snapshots.items()}
+        expected = {
+            "case": self.name, "variant": self.variant, "frames": frames_out,
+            "scenarios": scenario_out, "reads": reads, "snapshots": snapshots,
+            "marks": self.marks, "absent": self.absent, "latency_limit_ns": LATENCY_LIMIT_NS,
+            "checked_port_counters": CHECKED_PORT_COUNTERS,
+            "checked_global_counters": CHECKED_GLOBAL_COUNTERS,
+            "port_counters": codes.PORT_COUNTERS, "global_counters": codes.GLOBAL_COUNTERS,
+            "limit_us": self.limit_us or (self.now / 1000.0 + 1000.0),
+            "drain_us": self.drain_us, "ref_ppm": self.ref_ppm, "notes": self.notes,
+        }
+        with open(os.path.join(folder, "expected.json"), "w") as stream:
+            json.dump(expected, stream, indent=1, sort_keys=True)
+
+
+# ----------------------------------------------------------------------------
+# Frame helpers for cases
+# ----------------------------------------------------------------------------
+
+
+def udp(source, destination, source_port, destination_port, tag, length=64,
+        more_fragments=False, fragment_offset=0, identification=0):
+    header_bytes = 14 + 20 + 8 + 4
+    payload = tag.to_bytes(4, "big") + bytes((tag * 13 + i) & 0xFF
+                                             for i in range(max(0, length - header_bytes - 4)))
+    packet = frames.ipv4(source, destination, codes.PROTOCOL_UDP,
+                         frames.udp(source_port, destination_port, payload),
+                         identification=identification, more_fragments=more_fragments,
+                         fragment_offset=fragment_offset)
+    return frames.ethernet(frames.mac(2), frames.mac(1), frames.ETHERTYPE_IPV4, packet)
+
+
+def tcp(source, destination, source_port, destination_port, flags, tag, length=64):
+    header_bytes = 14 + 20 + 20 + 4
+    payload = tag.to_bytes(4, "big") + bytes((tag * 7 + i) & 0xFF
+                                             for i in range(max(0, length - header_bytes - 4)))
+    packet = frames.ipv4(source, destination, codes.PROTOCOL_TCP,
+                         frames.tcp(source_port, destination_port, flags, payload,
+                                    sequence=tag))
+    return frames.ethernet(frames.mac(2), frames.mac(1), frames.ETHERTYPE_IPV4, packet)
+
+
+def fragment(source, destination, tag, offset_units, more, identification, length=64):
+    header_bytes = 14 + 20 + 4
+    payload = tag.to_bytes(4, "big") + bytes((tag * 3 + i) & 0xFF
+                                             for i in range(max(0, length - header_bytes - 4)))
+    packet = frames.ipv4(source, destination, codes.PROTOCOL_UDP, payload,
+                         identification=identification, more_fragments=more,
+                         fragment_offset=offset_units)
+    return frames.ethernet(frames.mac(2), frames.mac(1), frames.ETHERTYPE_IPV4, packet)
+
+
+def arp(sender, target, tag):
+    body = frames.arp(1, sender, target)
+    return frames.ethernet(b"\xff" * 6, frames.mac(1), frames.ETHERTYPE_ARP,
+                           body + tag.to_bytes(4, "big") + bytes(14))
+
+
+def raw(ethertype, tag, length=64):
+    payload = tag.to_bytes(4, "big") + bytes(max(0, length - 14 - 4 - 4))
+    return frames.ethernet(frames.mac(2), frames.mac(1), ethertype, payload)
+
+
+def corrupt_fcs(frame):
+    return frame[:-1] + bytes([frame[-1] ^ 0x5A])
+
+
+# ----------------------------------------------------------------------------
+# Rule set of the cases
+# ----------------------------------------------------------------------------
+
+SSH  = 22
+SNMP = 161
+
+
+def management_rules(default_bits=0xFF, extra=()):
+    """Bypass of SSH and SNMP between T and U, ARP toward T accepted, on both links."""
+    T, U, P = codes.ROLE_T, codes.ROLE_U, codes.ROLE_P
+    rules = [
+        Rule(codes.ACTION_BYPASS, roles=(T,), protocol=codes.PROTOCOL_TCP, dst_ports=(SSH, SSH)),
+        Rule(codes.ACTION_BYPASS, roles=(U,), protocol=codes.PROTOCOL_TCP, src_ports=(SSH, SSH)),
+        Rule(codes.ACTION_BYPASS, roles=(T,), protocol=codes.PROTOCOL_UDP,
+             dst_ports=(SNMP, SNMP)),
+        Rule(codes.ACTION_BYPASS, roles=(U,), protocol=codes.PROTOCOL_UDP,
+             src_ports=(SNMP, SNMP)),
+        Rule(codes.ACTION_ACCEPT, roles=(U, P), match_ipv4=False, match_arp=True),
+        Rule(codes.ACTION_BYPASS, roles=(T,), match_ipv4=False, match_arp=True),
+    ] + list(extra)
+    return RuleSet("A", [list(rules), list(rules)], default_bits)
+
+
+# ----------------------------------------------------------------------------
+# Background traffic of the cases
+# ----------------------------------------------------------------------------
+
+SLOT_NS = 84 * BYTE_NS
+
+
+def open_flows(case, mark, start_ns, tag, flows=8):
+    """UDP flows from T of both links, one frame each, before steady traffic."""
+    for link in range(2):
+        for flow in range(flows):
+            case.send(4 * link, udp("10.%d.2.%d" % (link, flow + 1), "10.%d.2.1" % (100 + link),
+                                    3000 + flow, 53, next(tag)), mark,
+                      start_ns + flow * 2 * SLOT_NS + link * SLOT_NS)
+    return start_ns + flows * 2 * SLOT_NS + 10000.0
+
+
+def steady_traffic(case, mark, start_ns, end_ns, tag, flows=8, every=2, ports=range(8)):
+    """Traffic on every port at 1/every of line rate: T and P on the open flows, U and C free."""
+    slot = 0
+    offset = start_ns
+    while offset < end_ns:
+        flow = slot % flows
+        for link in range(2):
+            inside = "10.%d.2.%d" % (link, flow + 1)
+            outside = "10.%d.2.1" % (100 + link)
+            frames_of_link = {
+                0: udp(inside, outside, 3000 + flow, 53, next(tag)),
+                1: udp("192.0.2.%d" % (10 + link), "198.51.100.2", 6000, 6000 + slot % 1000,
+                       next(tag)),
+                2: udp(outside, inside, 53, 3000 + flow, next(tag)),
+                3: udp("198.51.100.2", "192.0.2.%d" % (10 + link), 6100, 6100 + slot % 1000,
+                       next(tag)),
+            }
+            for role, frame in frames_of_link.items():
+                if 4 * link + role in ports:
+                    case.send(4 * link + role, frame, mark, offset)
+        slot += 1
+        offset += every * SLOT_NS

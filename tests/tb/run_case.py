@@ -1,0 +1,81 @@
+#!/usr/bin/env python3
+# ============================================================================
+# run_case.py
+# Generates, simulates and checks one top-level case
+# ============================================================================
+
+import argparse
+import importlib.util
+import os
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(HERE))
+sys.path.insert(0, HERE)
+
+import casekit       # noqa: E402
+import check_case    # noqa: E402
+
+
+def load_case(name, directory=None):
+    path = os.path.join(directory or os.path.join(ROOT, "tests", "cases"), name + ".py")
+    spec = importlib.util.spec_from_file_location("case_" + name, path)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    case = casekit.Case(name, getattr(module, "VARIANT", "A"))
+    module.build(case)
+    return case
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("case")
+    parser.add_argument("--binary", default=os.path.join(ROOT, "build", "tb", "obj", "Vhcfw_tb"))
+    parser.add_argument("--folder", default=None)
+    parser.add_argument("--cases", default=None, help="folder of case files")
+    parser.add_argument("--generate-only", action="store_true")
+    parser.add_argument("--check-only", action="store_true")
+    arguments = parser.parse_args()
+
+    folder = arguments.folder or os.path.join(ROOT, "build", "tb", arguments.case)
+
+    # Stimulus and expected outcomes
+    if not arguments.check_only:
+        try:
+            case = load_case(arguments.case, arguments.cases)
+            scenarios = case.generate(folder)
+        except Exception as error:                  # a case that cannot be built fails
+            print("FAIL: case generation: %s: %s" % (type(error).__name__, error))
+            return 1
+        print("generated %d frames, %d model scenarios, script ends at %.1f us" %
+              (len(case.sends), len(scenarios), case.now / 1000.0))
+        if arguments.generate_only:
+            return 0
+
+        # Simulation
+        if not os.access(arguments.binary, os.X_OK):
+            print("FAIL: no testbench binary %s" % arguments.binary)
+            return 1
+        expected = check_case.json.load(open(os.path.join(folder, "expected.json")))
+        command = [arguments.binary, "+case=" + folder,
+                   "+limit_us=%.1f" % expected["limit_us"],
+                   "+drain_us=%.1f" % expected["drain_us"],
+                   "+ref_ppm=%.3f" % expected["ref_ppm"]]
+        with open(os.path.join(folder, "sim.log"), "w") as log:
+            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=folder)
+        if result.returncode != 0:
+            print("simulation exit status %d" % result.returncode)
+
+    # Comparison with the model
+    report = check_case.check(folder)
+    for line in report.lines:
+        print(line)
+    for error in report.errors:
+        print("ERROR: " + error)
+    print("PASS" if not report.errors else "FAIL")
+    return 0 if not report.errors else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
