@@ -271,16 +271,9 @@ module ingress_buffer #(
         .clk            (rx_clk),
         .snapshot       (rx_snapshot),
         .snapshot_clear (snapshot_clear),
-        .steps          (buffer_full_event & ~write_reset),
+        .steps          (buffer_full_event),
         .held           (rx_counters_held)
     );
-
-    // Events are masked in reset so that no unknown value reaches a counter
-    // before the first reset edge in simulation.
-    wire [7:0] flush_step = tx_rst ? 8'd0 : flush_count;
-    wire       late_step  = ~tx_rst & late_event;
-    wire       newer_step = ~tx_rst & newer_event;
-    wire       full_step  = ~tx_rst & bypass_drop_event;
 
     ingress_counter_bank #(
         .COUNT      (5),
@@ -289,11 +282,11 @@ module ingress_buffer #(
         .clk            (tx_clk),
         .snapshot       (tx_snapshot),
         .snapshot_clear (snapshot_clear),
-        .steps          ({7'd0, newer_step,
-                          7'd0, late_step,
-                          flush_step,
-                          7'd0, full_step,
-                          7'd0, late_step | newer_step}),
+        .steps          ({7'd0, newer_event,
+                          7'd0, late_event,
+                          flush_count,
+                          7'd0, bypass_drop_event,
+                          7'd0, late_event | newer_event}),
         .held           (tx_counters_held)
     );
 

@@ -4,7 +4,8 @@
 // ============================================================================
 
 // Counters keep their values through every domain reset and start at zero at
-// configuration. An event in the snapshot cycle lands in the new interval.
+// configuration. An event in the cycle before the snapshot lands in the new
+// interval.
 
 module ingress_counter_bank #(
     parameter COUNT      = 1,
@@ -20,14 +21,21 @@ module ingress_counter_bank #(
     genvar i;
     generate
         for (i = 0; i < COUNT; i = i + 1) begin : counter
-            reg  [31:0] live;
-            reg  [31:0] hold;
-            wire [31:0] step = {{(32-STEP_WIDTH){1'b0}}, steps[STEP_WIDTH*i +: STEP_WIDTH]};
+            reg  [31:0]           live;
+            reg  [31:0]           hold;
+            reg  [STEP_WIDTH-1:0] step_in;
+            wire [31:0]           step = {{(32-STEP_WIDTH){1'b0}}, step_in};
 
             initial begin
-                live = 32'd0;
-                hold = 32'd0;
+                live    = 32'd0;
+                hold    = 32'd0;
+                step_in = {STEP_WIDTH{1'b0}};
             end
+
+            // Steps are registered so that the event logic and the carry
+            // chain fall in separate cycles.
+            always @(posedge clk)
+                step_in <= steps[STEP_WIDTH*i +: STEP_WIDTH];
 
             always @(posedge clk)
                 if (snapshot) begin

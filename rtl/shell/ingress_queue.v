@@ -4,8 +4,9 @@
 // ============================================================================
 
 module ingress_queue #(
-    parameter WIDTH      = 8,
-    parameter DEPTH_LOG2 = 7
+    parameter WIDTH         = 8,
+    parameter DEPTH_LOG2    = 7,
+    parameter HEAD_REGISTER = 0
 ) (
     input  wire             clk,
     input  wire             rst,
@@ -16,6 +17,7 @@ module ingress_queue #(
     input  wire             pop,
 
     output wire [WIDTH-1:0] head,
+    output wire             head_ok,
     output wire             empty,
     output wire             full
 );
@@ -44,8 +46,36 @@ module ingress_queue #(
                 read_pointer <= read_pointer + 1'b1;
         end
 
-    assign head  = memory[read_pointer[DEPTH_LOG2-1:0]];
     assign empty = (write_pointer == read_pointer);
+
+    // ------------------------------------------------------------------------
+    // Head
+    // ------------------------------------------------------------------------
+
+    // With HEAD_REGISTER the head is read into a register and lags one cycle;
+    // head_ok is low in the cycle after a pop, a flush or a push into an
+    // empty queue, when the register still holds the old entry.
+    generate
+        if (HEAD_REGISTER != 0) begin : registered
+            reg [WIDTH-1:0] head_register;
+            reg             head_current;
+
+            always @(posedge clk)
+                head_register <= memory[read_pointer[DEPTH_LOG2-1:0]];
+
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    head_current <= 1'b0;
+                else
+                    head_current <= ~flush & ~pop & ~(push & empty);
+
+            assign head    = head_register;
+            assign head_ok = head_current;
+        end else begin : direct
+            assign head    = memory[read_pointer[DEPTH_LOG2-1:0]];
+            assign head_ok = 1'b1;
+        end
+    endgenerate
     assign full  = (write_pointer == {~read_pointer[DEPTH_LOG2], read_pointer[DEPTH_LOG2-1:0]});
 
 endmodule

@@ -58,7 +58,7 @@ module ingress_read #(
 );
 
     localparam [2:0]  PORT_ID = PORT;
-    localparam [11:0] TIMEOUT = `VERDICT_TIMEOUT_TX;
+    localparam [12:0] TIMEOUT = `VERDICT_TIMEOUT_TX;
     localparam [11:0] FILL    = FILL_WORDS;
 
     // ------------------------------------------------------------------------
@@ -73,6 +73,10 @@ module ingress_read #(
     reg  [1:0] state;
     reg  [1:0] state_next;
     wire       default_sending;
+
+    // The configuration value equals the reset value; it keeps the counter
+    // events known before the first reset edge in simulation.
+    initial state = CLEAR;
     wire       other_sending;
 
     always @(*) begin
@@ -112,18 +116,29 @@ module ingress_read #(
     reg [7:0]  free_index;
     reg [11:0] tail_end;
     reg [11:0] free_target;
-    reg [11:0] now;
+    reg [12:0] now;
 
-    reg [33:0] table_memory [0:127];
+    // An entry holds start word, length and the cycle at which the frame's
+    // verdict is late. now runs modulo 8192, so now - deadline is negative
+    // (bit 12 set) for the whole 2,500 cycles a frame may wait.
+    reg [34:0] table_memory [0:127];
 
-    wire table_full = (tail_index[7] != free_index[7]) && (tail_index[6:0] == free_index[6:0]);
+    // The room flag lags one cycle, so it leaves one entry for the descriptor
+    // that may be taken in that cycle.
+    reg  table_room;
     wire take_desc  = desc_valid & desc_ready;
 
-    assign desc_ready = running & ~table_full;
+    always @(posedge clk or posedge rst)
+        if (rst)
+            table_room <= 1'b0;
+        else
+            table_room <= (tail_index - free_index) < 8'd127;
+
+    assign desc_ready = running & table_room;
 
     always @(posedge clk)
         if (take_desc)
-            table_memory[tail_index[6:0]] <= {desc_start[10:0], desc_length, now};
+            table_memory[tail_index[6:0]] <= {desc_start[10:0], desc_length, now + TIMEOUT};
 
     wire [9:0] desc_words = {1'b0, desc_length[10:2]} + {9'd0, |desc_length[1:0]};
 
@@ -141,14 +156,22 @@ module ingress_read #(
 
     wire [6:0] default_head;
     wire [6:0] other_head;
+    wire       default_head_ok;
+    wire       other_head_ok;
     wire       default_empty;
     wire       other_empty;
+    wire       default_present = ~default_empty & default_head_ok;
+    wire       other_present   = ~other_empty & other_head_ok;
 
     reg [1:0]  fetch_phase;
+    reg [1:0]  issued_client;
+    reg [6:0]  issued_index;
+    reg        issued_ok;
     reg [1:0]  fetch_client;
     reg [6:0]  fetch_index;
     reg        fetch_ok;
-    reg [33:0] fetch_data;
+    reg [34:0] table_data;
+    reg [34:0] fetch_data;
 
     reg [6:0]  issue_index;
     reg        issue_ok;
@@ -156,18 +179,21 @@ module ingress_read #(
     always @(*)
         case (fetch_phase)
             CLIENT_PAIR:    begin issue_index = pair_index[6:0]; issue_ok = (pair_index != tail_index); end
-            CLIENT_DEFAULT: begin issue_index = default_head;    issue_ok = ~default_empty;            end
+            CLIENT_DEFAULT: begin issue_index = default_head;    issue_ok = default_present;           end
             CLIENT_FREE:    begin issue_index = free_index[6:0]; issue_ok = (free_index != tail_index); end
-            CLIENT_OTHER:   begin issue_index = other_head;      issue_ok = ~other_empty;              end
+            CLIENT_OTHER:   begin issue_index = other_head;      issue_ok = other_present;             end
             default:        begin issue_index = 7'd0;            issue_ok = 1'b0;                      end
         endcase
 
-    always @(posedge clk)
-        fetch_data <= table_memory[issue_index];
+    // The block RAM output register is used, so a read takes two cycles.
+    always @(posedge clk) begin
+        table_data <= table_memory[issue_index];
+        fetch_data <= table_data;
+    end
 
     reg [6:0]  pair_fetched;
     reg        pair_ok;
-    reg [11:0] pair_stamp;
+    reg [12:0] pair_deadline;
     reg [6:0]  default_fetched;
     reg        default_ok;
     reg [21:0] default_entry;
@@ -181,12 +207,15 @@ module ingress_read #(
     always @(posedge clk or posedge rst)
         if (rst) begin
             fetch_phase     <= 2'd0;
+            issued_client   <= 2'd0;
+            issued_index    <= 7'd0;
+            issued_ok       <= 1'b0;
             fetch_client    <= 2'd0;
             fetch_index     <= 7'd0;
             fetch_ok        <= 1'b0;
             pair_fetched    <= 7'd0;
             pair_ok         <= 1'b0;
-            pair_stamp      <= 12'd0;
+            pair_deadline   <= 13'd0;
             default_fetched <= 7'd0;
             default_ok      <= 1'b0;
             default_entry   <= 22'd0;
@@ -197,62 +226,72 @@ module ingress_read #(
             other_ok        <= 1'b0;
             other_entry     <= 22'd0;
         end else if (clear) begin
+            issued_ok  <= 1'b0;
             fetch_ok   <= 1'b0;
             pair_ok    <= 1'b0;
             default_ok <= 1'b0;
             free_ok    <= 1'b0;
             other_ok   <= 1'b0;
         end else begin
-            fetch_phase  <= fetch_phase + 2'd1;
-            fetch_client <= fetch_phase;
-            fetch_index  <= issue_index;
-            fetch_ok     <= issue_ok;
+            fetch_phase   <= fetch_phase + 2'd1;
+            issued_client <= fetch_phase;
+            issued_index  <= issue_index;
+            issued_ok     <= issue_ok;
+            fetch_client  <= issued_client;
+            fetch_index   <= issued_index;
+            fetch_ok      <= issued_ok;
 
             case (fetch_client)
                 CLIENT_PAIR: begin
                     pair_fetched <= fetch_index;
                     pair_ok      <= fetch_ok;
-                    pair_stamp   <= fetch_data[11:0];
+                    pair_deadline <= fetch_data[12:0];
                 end
                 CLIENT_DEFAULT: begin
                     default_fetched <= fetch_index;
                     default_ok      <= fetch_ok;
-                    default_entry   <= fetch_data[33:12];
+                    default_entry   <= fetch_data[34:13];
                 end
                 CLIENT_FREE: begin
                     free_fetched <= fetch_index;
                     free_ok      <= fetch_ok;
-                    free_length  <= fetch_data[22:12];
+                    free_length  <= fetch_data[23:13];
                 end
                 default: begin
                     other_fetched <= fetch_index;
                     other_ok      <= fetch_ok;
-                    other_entry   <= fetch_data[33:12];
+                    other_entry   <= fetch_data[34:13];
                 end
             endcase
         end
 
     wire pair_known    = pair_ok & (pair_fetched == pair_index[6:0]);
-    wire default_known = ~default_empty & default_ok & (default_fetched == default_head);
+    wire default_known = default_present & default_ok & (default_fetched == default_head);
     wire free_known    = free_ok & (free_fetched == free_index[6:0]);
-    wire other_known   = ~other_empty & other_ok & (other_fetched == other_head);
+    wire other_known   = other_present & other_ok & (other_fetched == other_head);
 
     // ------------------------------------------------------------------------
     // Verdict store
     // ------------------------------------------------------------------------
 
+    wire        evict;
+
     // A verdict arriving at a full store evicts the oldest one, which is the
     // one most likely left over from frames lost in a flush.
     wire        verdict_take = running & verdict_valid & (verdict[`VER_PORT] == PORT_ID);
     wire [13:0] verdict_head;
+    wire        verdict_head_ok;
     wire        verdict_empty;
     wire        verdict_full;
     wire        verdict_used;
-    wire        verdict_pop = verdict_used | (verdict_take & verdict_full);
+    wire        verdict_pop = verdict_used | evict;
+
+    assign evict = verdict_take & verdict_full & ~verdict_used;
 
     ingress_queue #(
-        .WIDTH      (14),
-        .DEPTH_LOG2 (4)
+        .WIDTH         (14),
+        .DEPTH_LOG2    (4),
+        .HEAD_REGISTER (1)
     ) verdict_store (
         .clk       (clk),
         .rst       (rst),
@@ -261,6 +300,7 @@ module ingress_read #(
         .push_data ({verdict[`VER_SEQ], verdict[`VER_EGRESS]}),
         .pop       (verdict_pop),
         .head      (verdict_head),
+        .head_ok   (verdict_head_ok),
         .empty     (verdict_empty),
         .full      (verdict_full)
     );
@@ -275,18 +315,45 @@ module ingress_read #(
     reg         seq_known;
 
     wire        pending    = running & (pair_index != tail_index) & seq_known;
-    wire        have       = ~verdict_empty;
-    wire [11:0] distance   = verdict_head[13:2] - pair_seq;
-    wire [1:0]  egress     = verdict_head[1:0];
-    wire [11:0] age        = now - pair_stamp;
+    wire        have       = ~verdict_empty & verdict_head_ok;
+    wire        same       = (verdict_head[13:2] == pair_seq);
+    wire        older      = (verdict_head[13:2] - pair_seq) >= 12'h800;
+    wire        overdue    = (now - pair_deadline) < 13'h1000;
 
-    wire        pair_own   = pending & have & (distance == 12'd0);
-    wire        pair_newer = pending & have & (distance != 12'd0) & ~distance[11];
-    wire        pair_older = pending & have & distance[11];
-    wire        pair_late  = pending & ~have & pair_known & (age >= TIMEOUT);
+    // The comparison is registered and acted on in the next cycle. A cycle
+    // that acts or evicts a verdict changes the inputs, so the result of that
+    // cycle is not used.
+    reg        compare_valid;
+    reg        compare_own;
+    reg        compare_newer;
+    reg        compare_older;
+    reg        compare_late;
+    reg [1:0]  compare_egress;
 
-    wire        to_default = pair_own & (egress == `EGRESS_DEFAULT);
-    wire        to_other   = pair_own & (egress == `EGRESS_OTHER) & (BYPASS != 0);
+    wire       pair_own   = running & compare_valid & compare_own;
+    wire       pair_newer = running & compare_valid & compare_newer;
+    wire       pair_older = running & compare_valid & compare_older;
+    wire       pair_late  = running & compare_valid & compare_late;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            compare_valid  <= 1'b0;
+            compare_own    <= 1'b0;
+            compare_newer  <= 1'b0;
+            compare_older  <= 1'b0;
+            compare_late   <= 1'b0;
+            compare_egress <= 2'd0;
+        end else begin
+            compare_valid  <= ~(pair_own | pair_newer | pair_older | pair_late) & ~evict;
+            compare_own    <= pending & have & same;
+            compare_newer  <= pending & have & ~same & ~older;
+            compare_older  <= pending & have & older;
+            compare_late   <= pending & ~have & pair_known & overdue;
+            compare_egress <= verdict_head[1:0];
+        end
+
+    wire        to_default = pair_own & (compare_egress == `EGRESS_DEFAULT);
+    wire        to_other   = pair_own & (compare_egress == `EGRESS_OTHER) & (BYPASS != 0);
     wire        pair_step  = pair_own | pair_newer | pair_late;
     wire        pair_drop  = pair_step & ~to_default & ~to_other;
 
@@ -301,12 +368,14 @@ module ingress_read #(
     wire default_complete;
     wire other_complete;
     wire bypass_drop;
+    reg  drop_candidate;
 
     // The stream queues need no full flag: the table bounds them at 128.
     /* verilator lint_off PINCONNECTEMPTY */
     ingress_queue #(
-        .WIDTH      (7),
-        .DEPTH_LOG2 (7)
+        .WIDTH         (7),
+        .DEPTH_LOG2    (7),
+        .HEAD_REGISTER (1)
     ) default_queue (
         .clk       (clk),
         .rst       (rst),
@@ -315,13 +384,15 @@ module ingress_read #(
         .push_data (pair_index[6:0]),
         .pop       (default_complete),
         .head      (default_head),
+        .head_ok   (default_head_ok),
         .empty     (default_empty),
         .full      ()
     );
 
     ingress_queue #(
-        .WIDTH      (7),
-        .DEPTH_LOG2 (7)
+        .WIDTH         (7),
+        .DEPTH_LOG2    (7),
+        .HEAD_REGISTER (1)
     ) other_queue (
         .clk       (clk),
         .rst       (rst),
@@ -330,6 +401,7 @@ module ingress_read #(
         .push_data (pair_index[6:0]),
         .pop       (other_complete | bypass_drop),
         .head      (other_head),
+        .head_ok   (other_head_ok),
         .empty     (other_empty),
         .full      ()
     );
@@ -363,6 +435,7 @@ module ingress_read #(
         .head_start   (default_entry[21:11]),
         .head_length  (default_entry[10:0]),
         .allow_start  (running),
+        .hold         (1'b0),
         .drop         (1'b0),
         .read_request (default_request),
         .read_grant   (grant_default),
@@ -386,6 +459,7 @@ module ingress_read #(
         .head_start   (other_entry[21:11]),
         .head_length  (other_entry[10:0]),
         .allow_start  (running),
+        .hold         (drop_candidate),
         .drop         (bypass_drop),
         .read_request (other_request),
         .read_grant   (grant_other),
@@ -406,10 +480,25 @@ module ingress_read #(
     // ------------------------------------------------------------------------
 
     // The oldest frame is done once it has a verdict and neither stream still
-    // holds it at its head.
-    wire in_default = ~default_empty & (default_head == free_index[6:0]);
-    wire in_other   = ~other_empty & (other_head == free_index[6:0]);
-    wire free_step  = running & (free_index != pair_index) & free_known & ~in_default & ~in_other;
+    // holds it at its head. A queue head that is not yet current may hold it.
+    wire in_default = ~default_empty & (~default_head_ok | (default_head == free_index[6:0]));
+    wire in_other   = ~other_empty & (~other_head_ok | (other_head == free_index[6:0]));
+    wire free_step;
+
+    // Registered and acted on in the next cycle. A frame can only leave the
+    // queues in between, never enter them, so the result stays true; the cycle
+    // after a step sees a new free index and waits for its refetch.
+    reg  free_due;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            free_due <= 1'b0;
+        else
+            free_due <= running & (free_index != pair_index) & free_known
+                        & ~in_default & ~in_other & ~free_step;
+
+    assign free_step = free_due & running;
+    wire other_at_free = other_present & (other_head == free_index[6:0]);
 
     wire [9:0]  free_words = {1'b0, free_length[10:2]} + {9'd0, |free_length[1:0]};
     wire [11:0] occupancy  = tail_end - free_target;
@@ -425,7 +514,22 @@ module ingress_read #(
 
     // Above the fill level the oldest bypass frame is dropped while it waits
     // and holds the oldest space in the buffer, so the space is freed at once.
-    assign bypass_drop       = running & (occupancy > FILL) & in_other & ~other_sending;
+    // The candidate is registered and withheld from the egress for a cycle,
+    // then dropped if it still waits.
+    reg over_fill;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            over_fill      <= 1'b0;
+            drop_candidate <= 1'b0;
+        end else begin
+            over_fill      <= running & (occupancy > FILL);
+            drop_candidate <= over_fill & running & other_at_free & ~other_sending & ~bypass_drop;
+        end
+
+    // An unchanged queue head and an idle stream keep the candidate valid;
+    // the free index cannot move while the candidate holds the oldest space.
+    assign bypass_drop       = drop_candidate & running & other_head_ok & ~other_sending;
     assign bypass_drop_event = bypass_drop;
 
     // ------------------------------------------------------------------------
@@ -442,9 +546,9 @@ module ingress_read #(
             free_sent   <= 12'd0;
             pair_seq    <= 12'd0;
             seq_known   <= 1'b0;
-            now         <= 12'd0;
+            now         <= 13'd0;
         end else begin
-            now <= now + 12'd1;
+            now <= now + 13'd1;
 
             if (clear) begin
                 tail_index  <= 8'd0;
@@ -484,21 +588,36 @@ module ingress_read #(
     // ------------------------------------------------------------------------
 
     // Not reset, so frames lost by a tx reset are still counted when the read
-    // side comes out of reset through CLEAR.
+    // side comes out of reset through CLEAR. Events are registered first; the
+    // cycle before CLEAR has none, so the count is complete there.
     reg [7:0] held;
+    reg       held_take;
+    reg       held_drop;
+    reg       held_default;
+    reg       held_other;
 
     initial held = 8'd0;
 
-    wire [1:0] released = {1'b0, pair_drop} + {1'b0, default_complete}
-                        + {1'b0, other_complete | bypass_drop};
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            held_take    <= 1'b0;
+            held_drop    <= 1'b0;
+            held_default <= 1'b0;
+            held_other   <= 1'b0;
+        end else begin
+            held_take    <= take_desc;
+            held_drop    <= pair_drop;
+            held_default <= default_complete;
+            held_other   <= other_complete | bypass_drop;
+        end
+
+    wire [1:0] held_release = {1'b0, held_drop} + {1'b0, held_default} + {1'b0, held_other};
 
     always @(posedge clk)
-        if (!rst) begin
-            if (clear)
-                held <= 8'd0;
-            else
-                held <= held + {7'd0, take_desc} - {6'd0, released};
-        end
+        if (clear)
+            held <= 8'd0;
+        else
+            held <= held + {7'd0, held_take} - {6'd0, held_release};
 
     assign flush_count = clear ? held : 8'd0;
 

@@ -12,6 +12,7 @@ module ingress_stream (
     input  wire [10:0] head_start,
     input  wire [10:0] head_length,
     input  wire        allow_start,
+    input  wire        hold,
     input  wire        drop,
 
     output wire        read_request,
@@ -47,55 +48,69 @@ module ingress_stream (
     // Output FIFO, two words
     // ------------------------------------------------------------------------
 
+    // Read data arrives two cycles after the grant. The words are written to
+    // the slot at the write index, so the RAM output feeds the slot registers
+    // without a multiplexer.
     reg [1:0]  count;
-    reg        inflight;
-    reg        inflight_first;
-    reg        inflight_last;
-    reg [2:0]  inflight_bytes;
+    reg        issued;
+    reg        arriving;
+    reg [4:0]  issued_tag;
+    reg [4:0]  arriving_tag;
+    reg        write_slot;
+    reg        read_slot;
 
-    reg [36:0] slot0;
-    reg [36:0] slot1;
+    initial count = 2'd0;
 
-    assign read_request = active & (words_left != 10'd0) & ({1'b0, inflight} + count < 2'd2) & ~drop;
+    reg [36:0] slot [0:1];
+
+    wire [1:0] pending = count + {1'b0, issued} + {1'b0, arriving};
+
+    assign read_request = active & (words_left != 10'd0) & (pending < 2'd2);
     assign read_address = next_word;
 
-    // A waiting frame is withdrawn in the cycle of a drop, so the egress never
+    // A waiting frame is withheld while a drop is pending, so the egress never
     // takes the first word of a frame that is being dropped.
-    assign out_valid = (count != 2'd0) & (sending | (allow_start & ~drop));
-    assign out_data  = slot0[36:5];
-    assign out_first = slot0[4];
-    assign out_last  = slot0[3];
-    assign out_bytes = slot0[2:0];
+    assign out_valid = (count != 2'd0) & (sending | (allow_start & ~hold));
+    assign out_data  = slot[read_slot][36:5];
+    assign out_first = slot[read_slot][4];
+    assign out_last  = slot[read_slot][3];
+    assign out_bytes = slot[read_slot][2:0];
 
-    wire        pop      = out_valid & out_ready;
-    wire        push     = inflight;
-    wire [36:0] incoming = {read_data, inflight_first, inflight_last, inflight_bytes};
+    wire pop  = out_valid & out_ready;
+    wire push = arriving;
 
     assign complete = pop & out_last;
 
-    wire       grant_last  = (words_left == 10'd1);
+    wire grant_last = (words_left == 10'd1);
+
+    always @(posedge clk)
+        if (push)
+            slot[write_slot] <= {read_data, arriving_tag};
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            active         <= 1'b0;
-            sending        <= 1'b0;
-            next_word      <= 11'd0;
-            words_left     <= 10'd0;
-            last_bytes     <= 3'd4;
-            first_pending  <= 1'b0;
-            count          <= 2'd0;
-            inflight       <= 1'b0;
-            inflight_first <= 1'b0;
-            inflight_last  <= 1'b0;
-            inflight_bytes <= 3'd4;
-            slot0          <= 37'd0;
-            slot1          <= 37'd0;
+            active        <= 1'b0;
+            sending       <= 1'b0;
+            next_word     <= 11'd0;
+            words_left    <= 10'd0;
+            last_bytes    <= 3'd4;
+            first_pending <= 1'b0;
+            count         <= 2'd0;
+            issued        <= 1'b0;
+            arriving      <= 1'b0;
+            issued_tag    <= 5'd0;
+            arriving_tag  <= 5'd0;
+            write_slot    <= 1'b0;
+            read_slot     <= 1'b0;
         end else if (clear || drop) begin
             active     <= 1'b0;
             sending    <= 1'b0;
             words_left <= 10'd0;
             count      <= 2'd0;
-            inflight   <= 1'b0;
+            issued     <= 1'b0;
+            arriving   <= 1'b0;
+            write_slot <= 1'b0;
+            read_slot  <= 1'b0;
         end else begin
 
             // Start of a frame
@@ -108,39 +123,22 @@ module ingress_stream (
             end
 
             // Buffer reads
-            inflight <= read_grant;
+            issued       <= read_grant;
+            arriving     <= issued;
+            arriving_tag <= issued_tag;
             if (read_grant) begin
-                next_word      <= next_word + 11'd1;
-                words_left     <= words_left - 10'd1;
-                first_pending  <= 1'b0;
-                inflight_first <= first_pending;
-                inflight_last  <= grant_last;
-                inflight_bytes <= grant_last ? last_bytes : 3'd4;
+                next_word     <= next_word + 11'd1;
+                words_left    <= words_left - 10'd1;
+                first_pending <= 1'b0;
+                issued_tag    <= {first_pending, grant_last, grant_last ? last_bytes : 3'd4};
             end
 
             // Output words
-            case ({push, pop})
-                2'b10: begin
-                    if (count == 2'd0)
-                        slot0 <= incoming;
-                    else
-                        slot1 <= incoming;
-                    count <= count + 2'd1;
-                end
-                2'b01: begin
-                    slot0 <= slot1;
-                    count <= count - 2'd1;
-                end
-                2'b11: begin
-                    if (count == 2'd1)
-                        slot0 <= incoming;
-                    else begin
-                        slot0 <= slot1;
-                        slot1 <= incoming;
-                    end
-                end
-                default: ;
-            endcase
+            if (push)
+                write_slot <= ~write_slot;
+            if (pop)
+                read_slot <= ~read_slot;
+            count <= count + {1'b0, push} - {1'b0, pop};
 
             // Frame boundaries
             if (pop && out_first && !out_last)

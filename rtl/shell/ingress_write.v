@@ -53,6 +53,10 @@ module ingress_write #(
     reg [1:0] state;
     reg [1:0] state_next;
 
+    // The configuration value equals the reset value; it keeps the counter
+    // event known before the first reset edge in simulation.
+    initial state = REQUEST;
+
     always @(*) begin
         state_next = state;
         case (state)
@@ -79,23 +83,26 @@ module ingress_write #(
     // Space
     // ------------------------------------------------------------------------
 
-    // Pointers are word addresses with a wrap bit. The free pointer comes
-    // from the read side and only ever moves forward while running.
+    // Pointers are word addresses with a wrap bit. The write word advances one
+    // word at a time and the free pointer only moves forward, so the buffer
+    // is full exactly when the write word reaches free + 2048, which is the
+    // free pointer with its wrap bit inverted.
     reg  [11:0] base_word;
+    reg  [11:0] next_word;
     reg  [11:0] free_at_write;
     reg  [10:0] byte_count;
     reg         in_frame;
     reg         overflow;
 
-    wire        take_byte   = running & frame_valid & (frame_start | in_frame);
-    wire [10:0] byte_offset = frame_start ? 11'd0 : byte_count;
-    wire [11:0] word        = base_word + {3'd0, byte_offset[10:2]};
-    wire [11:0] used        = word - free_at_write;
-    wire        fits        = (used < 12'h800) & (byte_offset != 11'h7FF);
+    wire        take_byte    = running & frame_valid & (frame_start | in_frame);
+    wire [10:0] byte_offset  = frame_start ? 11'd0 : byte_count;
+    wire [11:0] word         = frame_start ? base_word : next_word;
+    wire [11:0] limit        = {~free_at_write[11], free_at_write[10:0]};
+    wire        fits         = (word != limit) & (byte_offset != 11'h7FF);
     wire        overflow_now = (frame_start ? 1'b0 : overflow) | ~fits;
 
     assign ram_write_enable  = take_byte & ~overflow_now;
-    assign ram_write_address = {base_word[10:0], 2'b00} + {2'b00, byte_offset};
+    assign ram_write_address = {word[10:0], byte_offset[1:0]};
     assign ram_write_data    = frame_data;
 
     // ------------------------------------------------------------------------
@@ -112,7 +119,6 @@ module ingress_write #(
     wire [10:0] length    = byte_offset + 11'd1;
     wire        candidate = closing & frame_good & ~overflow_now;
     wire        commit    = candidate & hdr_ready & desc_ready;
-    wire [9:0]  words     = {1'b0, length[10:2]} + {9'd0, |length[1:0]};
 
     assign hdr_valid   = candidate & desc_ready;
     assign desc_valid  = candidate & hdr_ready;
@@ -145,12 +151,14 @@ module ingress_write #(
     always @(posedge clk or posedge rst)
         if (rst) begin
             base_word     <= 12'd0;
+            next_word     <= 12'd0;
             free_at_write <= 12'd0;
             byte_count    <= 11'd0;
             in_frame      <= 1'b0;
             overflow      <= 1'b0;
         end else if (!running) begin
             base_word     <= 12'd0;
+            next_word     <= 12'd0;
             free_at_write <= 12'd0;
             byte_count    <= 11'd0;
             in_frame      <= 1'b0;
@@ -163,10 +171,12 @@ module ingress_write #(
                 byte_count <= length;
                 overflow   <= overflow_now;
                 in_frame   <= ~frame_end;
+                next_word  <= word + {11'd0, byte_offset[1:0] == 2'd3};
             end
 
+            // Frames start on word boundaries, one word past the last byte.
             if (commit)
-                base_word <= base_word + {2'd0, words};
+                base_word <= word + 12'd1;
         end
 
 endmodule
