@@ -57,9 +57,9 @@ module ingress_read #(
     output wire [7:0]            flush_count
 );
 
-    localparam [2:0]  PORT_ID = PORT;
+    localparam [2:0]  PORT_ID = PORT[2:0];
     localparam [12:0] TIMEOUT = `VERDICT_TIMEOUT_TX;
-    localparam [11:0] FILL    = FILL_WORDS;
+    localparam [11:0] FILL    = FILL_WORDS[11:0];
 
     // ------------------------------------------------------------------------
     // Flush sequence

@@ -126,7 +126,7 @@ module ingress_write #(
     assign desc_length = length;
     assign desc_seq    = seq;
 
-    localparam [2:0] PORT_ID = PORT;
+    localparam [2:0] PORT_ID = PORT[2:0];
 
     reg [`HDR_WIDTH-1:0] record;
 

@@ -296,8 +296,17 @@ module tb_ingress_buffer;
 
     task automatic inject(input integer seq, input integer egress);
         begin
+            inject_port(0, seq, egress);
+        end
+    endtask
+
+    task automatic inject_port(input integer port, input integer seq, input integer egress);
+        reg [`VER_WIDTH-1:0] value;
+        begin
+            value = make_verdict(seq, egress);
+            value[`VER_PORT] = port[2:0];
             @(posedge tx_clk);
-            inject_verdict <= make_verdict(seq, egress);
+            inject_verdict <= value;
             inject_valid   <= 1'b1;
             @(posedge tx_clk);
             inject_valid   <= 1'b0;
@@ -737,6 +746,14 @@ module tb_ingress_buffer;
         rx_frame(11, 64, 1, 20);
         settle(400);
 
+        // A verdict of another port with the same seq is ignored.
+        expect_frame(12, EXPECT_DEFAULT, PLAN_DELAY, `EGRESS_DEFAULT);
+        plan_delay[12] = 400;
+        rx_frame(12, 70, 1, 20);
+        settle(50);
+        inject_port(3, committed_seq[12], `EGRESS_OTHER);
+        settle(600);
+
         if (late_gap_min < 2500 || late_gap_max > 2510) begin
             $display("ERROR late drop %0d..%0d tx cycles after the descriptor", late_gap_min, late_gap_max);
             errors = errors + 1;
@@ -745,7 +762,7 @@ module tb_ingress_buffer;
 
         if (wrong_expectation)
             frame_expect[6] = EXPECT_GONE;
-        check_outcomes(1, 11, "pairing");
+        check_outcomes(1, 12, "pairing");
         check_counters("pairing");
 
         // ---- Two streams ----------------------------------------------------
