@@ -24,7 +24,8 @@ def build(case):
     case.ports_up()
     case.wait_scrub()
 
-    # Line rate on T, U and C of both links, commit half way
+    # Line rate on T and U, half of it on C, so that U never carries more than
+    # its line rate once a third of T turns to bypass. Commit half way.
     for slot in range(300):
         offset = 2000.0 + slot * SLOT_NS
         for link in range(2):
@@ -38,8 +39,9 @@ def build(case):
             case.send(base + 0, frame, "ready", offset)
             case.send(base + 1, udp("192.0.2.%d" % (1 + link), "198.51.100.1", 4000,
                                     9000 + slot % 200, next(tag)), "ready", offset)
-            case.send(base + 3, udp("198.51.100.1", "192.0.2.%d" % (1 + link), 9000, 4000 + slot,
-                                    next(tag)), "ready", offset)
+            if slot % 2 == 0:
+                case.send(base + 3, udp("198.51.100.1", "192.0.2.%d" % (1 + link), 9000,
+                                        4000 + slot, next(tag)), "ready", offset)
 
     case.at("ready", 100000.0)
     case.commit("commit", 0)

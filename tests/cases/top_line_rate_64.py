@@ -26,12 +26,12 @@ def build(case):
 
     # PHY management during the port wait
     case.write(codes.REG_MDIO_COMMAND, (0b01 << 30) | (3 << 25) | (4 << 20) | 0x01E1)
-    case.delay(20000.0)
+    case.poll("mdio_write_done", codes.REG_MDIO_STATUS, 0x80000000, 0, 200000.0, 100000.0)
     case.write(codes.REG_MDIO_COMMAND, (0b10 << 30) | (3 << 25) | (4 << 20))
-    case.delay(20000.0)
+    case.poll("mdio_read_done", codes.REG_MDIO_STATUS, 0x80000000, 0, 200000.0, 140000.0)
     case.read("mdio_readback", codes.REG_MDIO_STATUS, expect=[0x01E1], mask=0x8000FFFF)
     case.write(codes.REG_MDIO_COMMAND, (0b10 << 30) | (5 << 25) | (2 << 20))
-    case.delay(20000.0)
+    case.poll("mdio_reset_done", codes.REG_MDIO_STATUS, 0x80000000, 0, 200000.0, 180000.0)
     case.read("mdio_reset_value", codes.REG_MDIO_STATUS, expect=[0xA000 | (5 << 5) | 2],
               mask=0x8000FFFF)
 
