@@ -95,15 +95,19 @@ module drop_log (
     // and pop nothing.
     wire pop = read_advance & ~empty & (read_index == 2'd3);
 
+    // The block RAM output is registered once more in the fabric, because
+    // its clock-to-output delay leaves too little of the core cycle.
     reg [31:0] read_data;
     reg        read_empty;
+    reg [31:0] read_word_q;
 
     always @(posedge clk) begin
-        read_data  <= memory[{head, read_index}];
-        read_empty <= empty;
+        read_data   <= memory[{head, read_index}];
+        read_empty  <= empty;
+        read_word_q <= read_empty ? 32'd0 : read_data;
     end
 
-    assign read_word = read_empty ? 32'd0 : read_data;
+    assign read_word = read_word_q;
 
     always @(posedge clk or posedge rst)
         if (rst) begin

@@ -121,21 +121,32 @@ module verdict_sequencer #(
             endcase
     end
 
+    // The counter to step is decoded into a registered one-hot word first,
+    // so the take decision does not fan out to every counter bit.
+    reg [31:0]       counter_event;
     reg [8*4*32-1:0] live;
     integer          i;
+    integer          k;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            counter_event <= 32'd0;
+        else
+            for (k = 0; k < 32; k = k + 1)
+                counter_event[k] <= take & (port == k[4:2]) & event_class[k % 4];
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             live          <= {8*4*32{1'b0}};
             counters_held <= {8*4*32{1'b0}};
-        end else if (take || snapshot) begin
+        end else if (snapshot || counter_event != 32'd0) begin
             for (i = 0; i < 32; i = i + 1) begin
                 if (snapshot) begin
                     counters_held[i*32 +: 32] <= live[i*32 +: 32];
                     if (snapshot_clear)
                         live[i*32 +: 32] <= 32'd0;
                 end
-                if (take && port == i[4:2] && event_class[i % 4])
+                if (counter_event[i])
                     live[i*32 +: 32] <= (snapshot && snapshot_clear) ? 32'd1
                                                                      : live[i*32 +: 32] + 32'd1;
             end

@@ -313,16 +313,31 @@ module host_regs #(
     // ------------------------------------------------------------------------
 
     // Reads are fetched eight SCK bits, at least 64 core cycles, before the
-    // word is shifted out, so the counter multiplexer is split over three
-    // register stages.
-    reg  [15:0] read_address;
-    reg  [1:0]  read_stage;
-    reg  [31:0] port_word [0:7];
+    // word is shifted out, so the address decode and the counter multiplexer
+    // are spread over five register stages. Each port has its own copy of the
+    // counter index, because one copy would fan out to every counter bit.
+    reg  [15:0]       read_address;
+    reg  [3:0]        read_stage;
+    (* keep *)
+    reg  [8*2-1:0]    index_copy;
+    reg  [8*4*32-1:0] quarter_words;
+    reg  [8*32-1:0]   port_words;
     reg  [31:0] global_word;
     reg  [31:0] split_word;
+    reg  [31:0] system_word;
+    reg  [31:0] loader_word;
+    reg  [31:0] config_word;
+    reg  [31:0] log_word;
+    reg  [31:0] status_word;
+    reg  [31:0] mdio_word;
+    reg  [5:0]  register_region;
+    reg  [2:0]  counter_region;
     reg  [31:0] register_word;
+    reg  [31:0] counter_word;
+    reg         counter_read;
 
     integer p;
+    integer q;
 
     function [31:0] port_counter;
         input [3:0] index;
@@ -352,69 +367,119 @@ module host_regs #(
     always @(posedge clk or posedge rst)
         if (rst) begin
             read_address <= 16'd0;
-            read_stage   <= 2'd0;
+            read_stage   <= 4'd0;
+            index_copy   <= 16'd0;
         end else begin
-            read_stage <= {read_stage[0], bus_read};
-            if (bus_read)
+            read_stage <= {read_stage[2:0], bus_read};
+            if (bus_read) begin
                 read_address <= bus_address;
+                index_copy   <= {8{bus_address[1:0]}};
+            end
         end
 
+    // Stage 1: words within each block of sixteen addresses, and one
+    // counter of each group of four per port
     always @(posedge clk)
         if (read_stage[0]) begin
-            for (p = 0; p < 8; p = p + 1)
-                port_word[p] <= port_counter(read_address[3:0], p[2:0]);
+            for (p = 0; p < 32; p = p + 1)
+                quarter_words[p*32 +: 32] <= port_counter({p[1:0], index_copy[(p/4)*2 +: 2]},
+                                                          p[4:2]);
 
             global_word <= (read_address[3] == 1'b0)
                          ? global_counters[read_address[2:0] * 32 +: 32] : 32'd0;
 
-            split_word  <= tx_port_counters[(read_address[3:1] * 7 + 5 + read_address[0]) * 32 +: 32];
+            for (p = 0; p < 8; p = p + 1)
+                if (read_address[3:1] == p[2:0])
+                    split_word <= read_address[0] ? tx_port_counters[(p * 7 + 6) * 32 +: 32]
+                                                  : tx_port_counters[(p * 7 + 5) * 32 +: 32];
 
-            case (read_address)
-                ADDRESS_ID:              register_word <= 32'h48434657;
-                ADDRESS_VERSION:         register_word <= {DESIGN_REVISION, 8'h01, VARIANT_CODE};
-                ADDRESS_STATUS:          register_word <= {8'd0, port_up, rx_clock_good, 3'd0,
-                                                           rules_valid & engines_enable, rules_valid,
-                                                           scrubbing, pll_lock};
-                ADDRESS_IRQ_STATUS:      register_word <= {27'd0, irq_status};
-                ADDRESS_IRQ_ENABLE:      register_word <= {27'd0, irq_enable};
-                ADDRESS_LOAD_STATUS:     register_word <= {13'd0, shadow_complete, crc_ok,
-                                                           length_reached, bytes_received};
-                ADDRESS_COMMIT_STATUS:   register_word <= {commit_count, 8'd0, nack_code, 2'd0,
-                                                           commit_state};
-                ADDRESS_ACTIVE_CRC:      register_word <= active_crc;
-                ADDRESS_IDLE_TCP:        register_word <= {17'd0, idle_tcp};
-                ADDRESS_IDLE_EMBRYONIC:  register_word <= {17'd0, idle_embryonic};
-                ADDRESS_IDLE_OTHER:      register_word <= {17'd0, idle_other};
-                ADDRESS_LINGER:          register_word <= {17'd0, linger};
-                ADDRESS_LIMIT_RATE:      register_word <= {16'd0, limit_rate};
-                ADDRESS_LIMIT_BURST:     register_word <= {16'd0, limit_burst};
-                ADDRESS_HASH_SECRET0:    register_word <= hash_secret[31:0];
-                ADDRESS_HASH_SECRET1:    register_word <= hash_secret[63:32];
-                ADDRESS_HASH_SECRET2:    register_word <= hash_secret[95:64];
-                ADDRESS_HASH_SECRET3:    register_word <= hash_secret[127:96];
-                ADDRESS_TABLE_STATUS:    register_word <= {14'd0, live_entries};
-                ADDRESS_DROP_LOG_STATUS: register_word <= {drop_log_lost, 7'd0, drop_log_waiting};
-                ADDRESS_DROP_LOG_DATA:   register_word <= drop_log_word;
-                ADDRESS_COUNTER_STATUS:  register_word <= {31'd0, snapshot_done};
-                ADDRESS_MDIO_STATUS:     register_word <= {mdio_busy, 15'd0, mdio_read_data};
-                default:                 register_word <= 32'd0;
+            case (read_address[3:0])
+                ADDRESS_ID[3:0]:         system_word <= 32'h48434657;
+                ADDRESS_VERSION[3:0]:    system_word <= {DESIGN_REVISION, 8'h01, VARIANT_CODE};
+                ADDRESS_STATUS[3:0]:     system_word <= {8'd0, port_up, rx_clock_good, 3'd0,
+                                                         rules_valid & engines_enable, rules_valid,
+                                                         scrubbing, pll_lock};
+                ADDRESS_IRQ_STATUS[3:0]: system_word <= {27'd0, irq_status};
+                ADDRESS_IRQ_ENABLE[3:0]: system_word <= {27'd0, irq_enable};
+                default:                 system_word <= 32'd0;
             endcase
+
+            case (read_address[3:0])
+                ADDRESS_LOAD_STATUS[3:0]:   loader_word <= {13'd0, shadow_complete, crc_ok,
+                                                            length_reached, bytes_received};
+                ADDRESS_COMMIT_STATUS[3:0]: loader_word <= {commit_count, 8'd0, nack_code, 2'd0,
+                                                            commit_state};
+                ADDRESS_ACTIVE_CRC[3:0]:    loader_word <= active_crc;
+                default:                    loader_word <= 32'd0;
+            endcase
+
+            case (read_address[3:0])
+                ADDRESS_IDLE_TCP[3:0]:       config_word <= {17'd0, idle_tcp};
+                ADDRESS_IDLE_EMBRYONIC[3:0]: config_word <= {17'd0, idle_embryonic};
+                ADDRESS_IDLE_OTHER[3:0]:     config_word <= {17'd0, idle_other};
+                ADDRESS_LINGER[3:0]:         config_word <= {17'd0, linger};
+                ADDRESS_LIMIT_RATE[3:0]:     config_word <= {16'd0, limit_rate};
+                ADDRESS_LIMIT_BURST[3:0]:    config_word <= {16'd0, limit_burst};
+                ADDRESS_HASH_SECRET0[3:0]:   config_word <= hash_secret[31:0];
+                ADDRESS_HASH_SECRET1[3:0]:   config_word <= hash_secret[63:32];
+                ADDRESS_HASH_SECRET2[3:0]:   config_word <= hash_secret[95:64];
+                ADDRESS_HASH_SECRET3[3:0]:   config_word <= hash_secret[127:96];
+                ADDRESS_TABLE_STATUS[3:0]:   config_word <= {14'd0, live_entries};
+                default:                     config_word <= 32'd0;
+            endcase
+
+            case (read_address[3:0])
+                ADDRESS_DROP_LOG_STATUS[3:0]: log_word <= {drop_log_lost, 7'd0, drop_log_waiting};
+                ADDRESS_DROP_LOG_DATA[3:0]:   log_word <= drop_log_word;
+                default:                      log_word <= 32'd0;
+            endcase
+
+            status_word <= (read_address[3:0] == ADDRESS_COUNTER_STATUS[3:0])
+                         ? {31'd0, snapshot_done} : 32'd0;
+            mdio_word   <= (read_address[3:0] == ADDRESS_MDIO_STATUS[3:0])
+                         ? {mdio_busy, 15'd0, mdio_read_data} : 32'd0;
+
+            // Port counters at 0x0100 + 16p + i, global counters at
+            // 0x0180 + i, and the late and newer verdict counts of port p at
+            // 0x0190 + 2p and 0x0191 + 2p.
+            register_region <= {read_address[15:4] == ADDRESS_MDIO_STATUS[15:4],
+                                read_address[15:4] == ADDRESS_COUNTER_STATUS[15:4],
+                                read_address[15:4] == ADDRESS_DROP_LOG_STATUS[15:4],
+                                read_address[15:4] == ADDRESS_IDLE_TCP[15:4],
+                                read_address[15:4] == ADDRESS_LOAD_STATUS[15:4],
+                                read_address[15:4] == ADDRESS_ID[15:4]};
+            counter_region  <= {read_address[15:4] == 12'h019,
+                                read_address[15:4] == 12'h018,
+                                read_address[15:8] == 8'h01 && read_address[7] == 1'b0};
         end
 
-    // Port counters at 0x0100 + 16p + i, global counters at 0x0180 + i, and
-    // the late and newer verdict counts of port p at 0x0190 + 2p and
-    // 0x0191 + 2p.
+    // Stage 2: counter of each port and register block
+    always @(posedge clk)
+        if (read_stage[1]) begin
+            for (q = 0; q < 8; q = q + 1)
+                port_words[q*32 +: 32] <= quarter_words[(q * 4 + {30'd0, read_address[3:2]}) * 32 +: 32];
+            register_word <= (system_word & {32{register_region[0]}}) |
+                             (loader_word & {32{register_region[1]}}) |
+                             (config_word & {32{register_region[2]}}) |
+                             (log_word    & {32{register_region[3]}}) |
+                             (status_word & {32{register_region[4]}}) |
+                             (mdio_word   & {32{register_region[5]}});
+        end
+
+    // Stage 3: counter selection
+    always @(posedge clk)
+        if (read_stage[2]) begin
+            counter_word <= (port_words[read_address[6:4] * 32 +: 32] & {32{counter_region[0]}}) |
+                            (global_word & {32{counter_region[1]}}) |
+                            (split_word  & {32{counter_region[2]}});
+            counter_read <= |counter_region;
+        end
+
+    // Stage 4
     always @(posedge clk or posedge rst)
         if (rst)
             bus_read_data <= 32'd0;
-        else if (read_stage[1])
-            if (read_address[15:8] == 8'h01 && read_address[7] == 1'b0)
-                bus_read_data <= port_word[read_address[6:4]];
-            else if (read_address[15:4] == 12'h018)
-                bus_read_data <= global_word;
-            else if (read_address[15:4] == 12'h019)
-                bus_read_data <= split_word;
-            else
-                bus_read_data <= register_word;
+        else if (read_stage[3])
+            bus_read_data <= counter_read ? counter_word : register_word;
 
 endmodule

@@ -710,17 +710,25 @@ module tb_host_interface;
         check(burst[0] == {16'd2, 16'd0}, $sformatf("COMMIT_STATUS after reset reads %h", burst[0]));
         check(burst[1] == crc_basic, $sformatf("ACTIVE_CRC after reset reads %h", burst[1]));
         check(!engines_enable, "engines enabled during the re-check");
+        reg_read(LOAD_STATUS, value);
+        check(value == 32'd0, $sformatf("LOAD_STATUS %h after a core reset", value));
+
+        // A load may start during the re-check, because it writes only the
+        // shadow bank.
+        open_image("full", 1);
+        reg_write(LOAD_CONTROL, 32'd1);
+        check(!engines_enable, "re-check finished before the load started");
+        send_words(0, IMAGE_WORDS - 1);
+        check(expect_index == RULES, "load started during the re-check is incomplete");
+        expect_lanes = 0;
         wait_recheck();
         check(bank_select == 1'b0 && rules_valid && default_forward_bank0 == default_basic,
               "committed rules lost by a core reset");
         reg_read(IRQ_STATUS, value);
         check(!value[1], "re-check of a good bank raised the CRC interrupt");
-        reg_read(LOAD_STATUS, value);
-        check(value == 32'd0, $sformatf("LOAD_STATUS %h after a core reset", value));
 
         // --------------------------------------------------------------------
         section("ACK lost in a core reset, commit repeated during the re-check (model counterexample 1)");
-        load_image("full", 1);
         auto_reset = 0;
         reg_write(COMMIT, 32'd2);
         pulse_core_reset();

@@ -90,19 +90,26 @@ table.
 
 ## 4 Directed test cases
 
-Each counterexample is replayed in the unit testbench of tests/unit/host as
-a directed case:
+Each counterexample is replayed in the unit testbench of tests/unit/host
+(tests/unit/host/run.sh), in the section named after it:
 
-1. Commit, core reset before COMMIT_STATUS is read, repeated commit with the
-   same count at once during the re-check, expecting NACK COUNT with the new
-   count.
-2. Commit followed at once by a new load, with a flip guard longer than the
-   load, checking that no lane write of the former active bank is issued
-   within the guard.
-3. Commit, ACK not read, repeated commit with the same count, expecting NACK
-   COUNT and an unchanged active bank.
-4. Load start, core reset in the middle of the load, the rest of the image,
-   commit, expecting NACK INCOMPLETE and an unchanged active bank.
+1. BUSY before COUNT: commit, core reset before COMMIT_STATUS is read,
+   repeated commit with the same count at once during the re-check,
+   expecting NACK COUNT with the new count, then a commit with the new count
+   during the re-check, expecting NACK BUSY.
+2. No guard: commit followed at once by a new load, checking that no lane
+   write to the former active bank is issued within the guard. The build
+   with a guard of 4,000 cycles shows the first write held to 40,010 ns after
+   the flip instead of 37,630 ns.
+3. No count check, and no completeness check without resets: commit, ACK not
+   read, repeated commit with the same count, expecting NACK COUNT with the
+   new count and an unchanged active bank.
+4. No completeness check with resets: load start, core reset in the middle of
+   the load, the rest of the image, commit, expecting NACK INCOMPLETE, zero
+   bytes in LOAD_STATUS and an unchanged active bank.
+
+The decision that a load may start during the re-check is exercised by the
+host core reset section, which loads a full image while the re-check runs.
 
 ## 5 Decisions
 
