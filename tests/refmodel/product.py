@@ -67,20 +67,30 @@ class HostEvent:
 
 @dataclass
 class Outcome:
-    egress:    object
-    reason:    int
-    epoch:     int = 0
-    counters:  Counter = field(default_factory=Counter)
-    note:      str = ""
+    """Where a frame goes, with the counter increments it causes.
+
+    A frame lost in a reset may have been counted before the reset took it,
+    so its increments range from counters to counters_max.
+    """
+    egress:       object
+    reason:       int
+    epoch:        int = 0
+    counters:     Counter = field(default_factory=Counter)
+    note:         str = ""
+    counters_max: Counter = None
 
     def as_dict(self):
-        return {"egress": self.egress, "reason": self.reason, "epoch": self.epoch,
-                "counters": {"%s:%s" % key: value for key, value in self.counters.items()},
-                "note": self.note}
+        result = {"egress": self.egress, "reason": self.reason, "epoch": self.epoch,
+                  "counters": {"%s:%s" % key: value for key, value in self.counters.items()},
+                  "note": self.note}
+        if self.counters_max is not None:
+            result["counters_max"] = {"%s:%s" % key: value
+                                      for key, value in self.counters_max.items()}
+        return result
 
     def same_as(self, other):
-        return (self.egress, self.reason, self.epoch, self.counters) == \
-            (other.egress, other.reason, other.epoch, other.counters)
+        return (self.egress, self.reason, self.epoch, self.counters, self.counters_max) == \
+            (other.egress, other.reason, other.epoch, other.counters, other.counters_max)
 
 
 # ----------------------------------------------------------------------------
@@ -275,8 +285,14 @@ class Product:
         for context in contexts:
             branch = copy.deepcopy(state) if len(contexts) > 1 else state
             if context.dropped:
+                trial = copy.deepcopy(state)
+                decision = classify(variant, port, result.header, context.rules)
+                most = self.decide(trial, frame, result.header, decision,
+                                   Context(context.rules, context.epoch)).counters
+                most.update(rx_counters)
                 alternatives.append((branch, Outcome(None, codes.REASON_NONE, context.epoch,
-                                                     Counter(), "lost to " + context.note)))
+                                                     Counter(), "lost to " + context.note,
+                                                     counters_max=most)))
                 continue
             decision = classify(variant, port, result.header, context.rules)
             outcome = self.decide(branch, frame, result.header, decision, context)

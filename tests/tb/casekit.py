@@ -68,6 +68,8 @@ class Case:
         self.limit_us    = None
         self.drain_us    = 40.0
         self.pending_trigger = None
+        self.truncations = []
+        self.resets      = []
         self.absent      = []
         self.notes       = []
 
@@ -121,11 +123,19 @@ class Case:
         self.pending_trigger = (name, nominal_delay_ns)
 
     def reset(self, mask):
+        self.resets.append({"mask": mask, "time": self.now})
         self.write(codes.REG_RESET, mask)
         pending = self.pending_trigger
         if pending:
             self.marks[pending[0]] = self.now + pending[1]
             self.pending_trigger = None
+            if mask & codes.RESET_TX:
+                # A transmit reset may cut the frame on the wire, so a short
+                # frame near its release mark is not an error
+                self.truncations.append({"mark": pending[0], "before": -20000.0,
+                                         "after": 2000.0})
+        elif mask & codes.RESET_TX:
+            raise CaseError("a transmit reset needs a trigger mark for its truncation window")
 
     def load(self, tag, rule_set=None, image=None):
         image = build_image(rule_set) if image is None else image
@@ -288,13 +298,20 @@ class Case:
                 entry["expect"] = sorted(set(model.reads.get(entry["model"], [])))
                 entry["any_of"] = True
             reads[tag] = entry
-        snapshots = {tag: {"time": time,
-                           "frames": [send["ident"] for send in self.sends if send["t_end"] < time]}
-                     for tag, time in self.snapshots.items()}
+        snapshots = {}
+        for tag, time in self.snapshots.items():
+            resets = [{"mask": reset["mask"],
+                       "before": [send["ident"] for send in self.sends
+                                  if send["t_end"] < reset["time"]]}
+                      for reset in self.resets if reset["time"] < time]
+            snapshots[tag] = {"time": time, "resets": resets,
+                              "frames": [send["ident"] for send in self.sends
+                                         if send["t_end"] < time]}
         expected = {
             "case": self.name, "variant": self.variant, "frames": frames_out,
             "scenarios": scenario_out, "reads": reads, "snapshots": snapshots,
-            "marks": self.marks, "absent": self.absent, "latency_limit_ns": LATENCY_LIMIT_NS,
+            "marks": self.marks, "absent": self.absent, "truncations": self.truncations,
+            "latency_limit_ns": LATENCY_LIMIT_NS,
             "checked_port_counters": CHECKED_PORT_COUNTERS,
             "checked_global_counters": CHECKED_GLOBAL_COUNTERS,
             "port_counters": codes.PORT_COUNTERS, "global_counters": codes.GLOBAL_COUNTERS,

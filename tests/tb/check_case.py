@@ -12,6 +12,20 @@ import zlib
 PREAMBLE = bytes([0x55] * 7 + [0xD5])
 BYTE_NS  = 8.0
 
+# Clock domain of each port counter, for counters that a domain reset may clear
+TX_COUNTERS   = ("tx_frames", "tx_bytes", "drop_late", "drop_bypass_full", "drop_reset")
+CORE_COUNTERS = ("drop_rule", "drop_no_state", "drop_refused", "forwarded")
+
+
+def counter_reset_bit(name, port):
+    if name.startswith("rx_"):
+        return 1 << port
+    if name in TX_COUNTERS:
+        return 1 << 8
+    if name in CORE_COUNTERS:
+        return 1 << 9
+    return 1 << 10
+
 
 class Report:
     def __init__(self):
@@ -79,10 +93,31 @@ def read_log(path, report):
 # ----------------------------------------------------------------------------
 
 
-def unwrap(port, index, entry, report):
+def read_marks(folder, report):
+    marks = {}
+    for parts in read_log(os.path.join(folder, "marks.log"), report):
+        if len(parts) == 3 and parts[0] == "M":
+            marks[parts[1]] = float(parts[2])
+    return marks
+
+
+def truncation_allowed(entry, expected, marks):
+    for window in expected.get("truncations", []):
+        if window["mark"] in marks:
+            start = marks[window["mark"]] + window["before"]
+            end = marks[window["mark"]] + window["after"]
+            if entry["first"] <= end and start <= entry["last"]:
+                return True
+    return False
+
+
+def unwrap(port, index, entry, report, allowed=False):
     """Frame bytes without preamble, or None when the frame on the wire is bad."""
     data = entry["data"]
     where = "port %d frame %d at %.1f ns" % (port, index, entry["first"])
+    if allowed and (data[:8] != PREAMBLE or zlib.crc32(data[8:]) != 0x2144DF1C):
+        report.info("%s: cut by the transmit reset, %d bytes" % (where, len(data)))
+        return None
     if entry["error"]:
         report.fail("%s: TX_ER asserted" % where)
         return None
@@ -154,10 +189,13 @@ def counter_ranges(expected, scenario, observed, frame_list, names):
         keys = set()
         for outcome in fits:
             keys.update(outcome["counters"])
+            keys.update(outcome.get("counters_max", {}))
         for key in keys:
-            values = [outcome["counters"].get(key, 0) for outcome in fits]
-            low[key] = low.get(key, 0) + min(values)
-            high[key] = high.get(key, 0) + max(values)
+            least = [outcome["counters"].get(key, 0) for outcome in fits]
+            most = [outcome.get("counters_max", outcome["counters"]).get(key, 0)
+                    for outcome in fits]
+            low[key] = low.get(key, 0) + min(least)
+            high[key] = high.get(key, 0) + max(most)
     for key, value in scenario["host_counters"].items():
         low[key] = low.get(key, 0) + value
         high[key] = high.get(key, 0) + value
@@ -194,10 +232,11 @@ def check(folder):
 
     # Frames received
     received = read_received(folder, report)
+    marks = read_marks(folder, report)
     observed, order = {}, {}
     for port in range(8):
         for index, entry in enumerate(received[port]):
-            frame = unwrap(port, index, entry, report)
+            frame = unwrap(port, index, entry, report, truncation_allowed(entry, expected, marks))
             if frame is None:
                 continue
             ident = by_bytes.get(frame)
@@ -270,29 +309,41 @@ def check(folder):
             report.fail("read %s: %s, expected %s" %
                         (tag, ["%08x" % v for v in values], ["%08x" % v for v in entry["expect"]]))
 
-    # Counters
+    # Counters. The specification does not say whether a domain reset clears
+    # the counters of its domain, so after such a reset a counter may hold
+    # either the count since configuration or the count since the reset.
     for tag, snapshot in expected["snapshots"].items():
         low, high = counter_ranges(expected, scenario, observed, snapshot["frames"], None)
+
+        def least(key, bit):
+            value = low.get(key, 0)
+            for reset in snapshot["resets"]:
+                if reset["mask"] & bit:
+                    before = set(reset["before"])
+                    after = [ident for ident in snapshot["frames"] if ident not in before]
+                    since, _ = counter_ranges(expected, scenario, observed, after, None)
+                    value = min(value, since.get(key, 0))
+            return value
+
+        def compare(label, key, value, bit):
+            bottom, top = least(key, bit), high.get(key, 0)
+            if value is None or not bottom <= value <= top:
+                report.fail("counter %s %s = %s, model %d..%d" % (tag, label, value, bottom, top))
+
         for port in range(8):
             values = reads.get("%s_port%d" % (tag, port))
             if values is None:
                 continue
             for index, name in enumerate(expected["port_counters"]):
-                key = "%d:%s" % (port, name)
-                value = values[index] if index < len(values) else None
                 if name in expected["checked_port_counters"]:
-                    if value is None or not low.get(key, 0) <= value <= high.get(key, 0):
-                        report.fail("counter %s port %d %s = %s, model %d..%d" % (
-                            tag, port, name, value, low.get(key, 0), high.get(key, 0)))
+                    value = values[index] if index < len(values) else None
+                    compare("port %d %s" % (port, name), "%d:%s" % (port, name), value,
+                            counter_reset_bit(name, port))
         values = reads.get("%s_global" % tag)
         if values is not None:
             for index, name in enumerate(expected["global_counters"]):
-                key = "global:%s" % name
                 if name in expected["checked_global_counters"]:
-                    value = values[index]
-                    if not low.get(key, 0) <= value <= high.get(key, 0):
-                        report.fail("counter %s %s = %d, model %d..%d" % (
-                            tag, name, value, low.get(key, 0), high.get(key, 0)))
+                    compare(name, "global:%s" % name, values[index], 1 << 10)
 
     return report
 
