@@ -371,7 +371,8 @@ module rule_loader #(
     // After each flip the writes wait FLIP_GUARD_CYCLES, so that a search
     // that began in the old active bank finishes before that bank, now the
     // shadow, is overwritten. A rule takes at least 1,536 core cycles to
-    // arrive, so one held write never meets the next.
+    // arrive at 12.5 MHz, so with a guard below that one held write never
+    // meets the next.
     reg [11:0] guard_count;
     reg        write_pending;
     reg        write_last;

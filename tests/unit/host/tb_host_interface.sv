@@ -794,6 +794,19 @@ module tb_host_interface;
         check(count == 1, $sformatf("rx, tx and state reset requests seen %0d times", count));
 
         // --------------------------------------------------------------------
+        section("core reset in the middle of an SPI write");
+        fork
+            reg_write(16'h0022, 32'd77);
+            begin
+                #2000;
+                pulse_core_reset();
+            end
+        join
+        reg_read(16'h0022, value);
+        check(value == 32'd60, $sformatf("IDLE_OTHER reads %0d after a write cut by a reset", value));
+        wait_recheck();
+
+        // --------------------------------------------------------------------
         section("MDIO write and read");
         mdio_access(2'b01, 5'd4, 16'hBEEF, status);
         check(mdio_frame == {32'hFFFFFFFF, 2'b01, 2'b01, PHY_ADDRESS, 5'd4, 2'b10, 16'hBEEF},
