@@ -113,6 +113,8 @@ module tb_host_interface;
     wire       core_reset_request;
     wire       state_reset_request;
 
+    reg  [7:0]            port_up   = 8'hFF;
+    reg                   scrubbing = 1'b0;
     wire                  snapshot_pulse;
     wire                  snapshot_clear;
     reg  [8*7*32-1:0]     rx_port_counters;
@@ -166,10 +168,10 @@ module tb_host_interface;
         .core_reset_request    (core_reset_request),
         .state_reset_request   (state_reset_request),
         .pll_lock              (2'b11),
-        .scrubbing             (1'b0),
+        .scrubbing             (scrubbing),
         .live_entries          (18'd1234),
         .rx_clock_good         (8'hFF),
-        .port_up               (8'hFF),
+        .port_up               (port_up),
         .snapshot_pulse        (snapshot_pulse),
         .snapshot_clear        (snapshot_clear),
         .rx_port_counters      (rx_port_counters),
@@ -805,6 +807,40 @@ module tb_host_interface;
         reg_read(16'h0022, value);
         check(value == 32'd60, $sformatf("IDLE_OTHER reads %0d after a write cut by a reset", value));
         wait_recheck();
+
+        // --------------------------------------------------------------------
+        section("configuration registers, scrub and status interrupts");
+        reg_write(HASH_SECRET0 + 3, 32'hCAFEF00D);
+        reg_read(HASH_SECRET0 + 3, value);
+        check(value == 32'hCAFEF00D && hash_secret[127:96] == 32'hCAFEF00D, "HASH_SECRET3");
+        fork
+            reg_write(16'h002A, 32'd1);
+            begin
+                count = 0;
+                repeat (8000) begin
+                    @(posedge clk);
+                    if (scrub_pulse)
+                        count++;
+                end
+            end
+        join
+        check(count == 1, $sformatf("scrub pulse seen %0d times", count));
+        reg_write(IRQ_STATUS, 32'h1F);
+        @(negedge clk);
+        port_up = 8'hFB;
+        scrubbing = 1'b1;
+        repeat (10) @(negedge clk);
+        scrubbing = 1'b0;
+        repeat (4) @(posedge clk);
+        check(!host_irq_n, "port down and scrub done do not drive the interrupt pin");
+        reg_read(IRQ_STATUS, value);
+        check(value[2] && value[4], $sformatf("IRQ_STATUS reads %h after port down and scrub", value));
+        reg_read(STATUS, value);
+        check(value[23:16] == 8'hFB, $sformatf("STATUS reads %h", value));
+        reg_write(IRQ_STATUS, 32'h14);
+        reg_read(IRQ_STATUS, value);
+        check(!value[2] && !value[4], "port down and scrub done not cleared");
+        port_up = 8'hFF;
 
         // --------------------------------------------------------------------
         section("MDIO write and read");
