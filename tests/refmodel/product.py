@@ -29,6 +29,7 @@ HOST_EFFECT       = 2000
 RESET_SPAN        = 3000
 BUFFER_RESIDENCE  = 24000
 ORDER_WINDOW      = 3000
+CORE_CHECK        = {"A": 62000, "B": 123000}
 LOOKAHEAD         = BUFFER_RESIDENCE + STATE_LATEST
 SCENARIO_LIMIT    = 256
 
@@ -436,9 +437,13 @@ class Product:
         ports = tuple(port for port in range(8) if mask >> port & 1)
         if mask & (codes.RESET_TX | codes.RESET_CORE | codes.RESET_STATE):
             ports = tuple(range(8))
+        span = RESET_SPAN
+        if mask & codes.RESET_CORE and state.rules is not None:
+            # Headers wait while the active bank is read back after a core
+            # reset, so frames are lost to late verdicts until the check ends.
+            span += CORE_CHECK[self.variant] + BUFFER_RESIDENCE
         if ports:
-            state.windows.append(Window("reset", time - STATE_LATEST, time + RESET_SPAN,
-                                        ports=ports))
+            state.windows.append(Window("reset", time - STATE_LATEST, time + span, ports=ports))
         if mask & codes.RESET_STATE:
             state.windows.append(Window("scrub", time, time + HOST_EFFECT))
 

@@ -28,6 +28,7 @@ GAP_BYTES        = 12
 PORT_UP_NS       = 1.2e6
 SCRUB_NS         = (5.80e6, 6.10e6)
 SNAPSHOT_QUIET   = 40000.0
+RESET_SETTLE     = 5000.0
 LATENCY_LIMIT_NS = 2000.0
 
 # Counters whose definition the specification fixes are compared. The others
@@ -302,7 +303,7 @@ class Case:
         for tag, time in self.snapshots.items():
             resets = [{"mask": reset["mask"],
                        "before": [send["ident"] for send in self.sends
-                                  if send["t_end"] < reset["time"]]}
+                                  if send["t_end"] < reset["time"] + RESET_SETTLE]}
                       for reset in self.resets if reset["time"] < time]
             snapshots[tag] = {"time": time, "resets": resets,
                               "frames": [send["ident"] for send in self.sends
