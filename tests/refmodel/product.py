@@ -9,7 +9,7 @@ from collections import Counter
 from dataclasses import dataclass, field
 
 from . import codes
-from .frames import parse
+from .frames import fcs_ok, parse
 from .hashing import secret_from_words
 from .image import check_image, image_crc, image_length, parse_image
 from .table import ConnectionTable, PlacementUndecided, next_state, opening_state
@@ -270,16 +270,10 @@ class Product:
         variant = self.variant
         port = frame.port
         result = parse(frame.data, frame.rx_error)
-        rx_counters = Counter()
-        if result.status == "good":
-            rx_counters[(port, "rx_frames")] += 1
-            rx_counters[(port, "rx_bytes")] += result.length
-        else:
-            rx_counters[(port, "rx_" + {"fcs": "fcs_errors", "symbol": "symbol_errors",
-                                        "length": "length_errors",
-                                        "not_ip": "not_ip"}[result.status])] += 1
+        rx_counters, rx_most = receive_counters(port, frame, result)
+        if result.status != "good":
             return [(state, Outcome(None, codes.REASON_NONE, state.commit_count, rx_counters,
-                                    "rx " + result.status))]
+                                    "rx " + result.status, counters_max=rx_most))]
 
         contexts = self.contexts(state, frame)
         alternatives = []
@@ -291,6 +285,8 @@ class Product:
                 most = self.decide(trial, frame, result.header, decision,
                                    Context(context.rules, context.epoch)).counters
                 most.update(rx_counters)
+                for name in ("rx_buffer_full", "drop_late", "drop_reset"):
+                    most[(port, name)] += 1
                 alternatives.append((branch, Outcome(None, codes.REASON_NONE, context.epoch,
                                                      Counter(), "lost to " + context.note,
                                                      counters_max=most)))
@@ -354,8 +350,7 @@ class Product:
             counters[(port, codes.REASON_COUNTER[reason])] += 1
             return Outcome(None, reason, counters=counters, note=note)
 
-        if decision.kind != codes.KIND_NONE:
-            counters[("global", "state_requests")] += 1
+        counters[("global", "state_requests")] += 1
         if decision.kind == codes.KIND_NONE:
             if decision.egress == codes.EGRESS_DROP:
                 return finish(False, decision.reason)
@@ -394,6 +389,8 @@ class Product:
             counters[("global", "closed")] += 1
             return finish(True, codes.REASON_NONE, "closed")
         entry.state = new
+        if table.move_home(key, time):
+            counters[("global", "moves")] += 1
         table.refresh(key, time)
         return finish(True, codes.REASON_NONE, "hit")
 
@@ -505,7 +502,6 @@ class Product:
             if window.kind == "scrub" and window.start == time:
                 window.old_table = state.table.clone()
         state.table.clear(secret_from_words(state.secret_words))
-        state.host_counters[("global", "scrubs")] += 1
         state.windows.append(Window("scrub", time, time + HOST_EFFECT))
         state.scrub_end = time + self.scrub_ns[1]
         state.windows.append(Window("scrub_end", time + self.scrub_ns[0], state.scrub_end))
@@ -534,6 +530,30 @@ class Product:
 # ----------------------------------------------------------------------------
 # Helpers
 # ----------------------------------------------------------------------------
+
+
+def receive_counters(port, frame, result):
+    """Least and greatest receive counter increments of one frame.
+
+    rx_frames counts frames with a good FCS, whatever the later checks say.
+    A frame with RX_ER may or may not have its good FCS counted, and a frame
+    over 2,000 bytes may be cut before its FCS is checked.
+    """
+    least, most = Counter(), Counter()
+    good_fcs = fcs_ok(frame.data)
+    name = {"good": None, "fcs": "rx_fcs_errors", "symbol": "rx_symbol_errors",
+            "length": "rx_length_errors", "not_ip": "rx_not_ip"}[result.status]
+    if name:
+        least[(port, name)] += 1
+        most[(port, name)] += 1
+    if good_fcs:
+        most[(port, "rx_frames")] += 1
+        most[(port, "rx_bytes")] += len(frame.data)
+        if result.status in ("good", "not_ip") or \
+                (result.status == "length" and len(frame.data) < codes.FRAME_MIN_BYTES):
+            least[(port, "rx_frames")] += 1
+            least[(port, "rx_bytes")] += len(frame.data)
+    return least, most
 
 
 def overlaps(span, window):

@@ -111,6 +111,20 @@ class ConnectionTable:
             primary, _ = buckets(key, self.secret)
             self.overflow[primary] -= 1
 
+    def move_home(self, key, time_seconds):
+        """Moves an entry found in its secondary bucket home when its primary has room."""
+        entry = self.entries[key]
+        primary, _ = buckets(key, self.secret)
+        if not entry.secondary or self.occupancy.get(primary, 0) >= SLOTS_PER_BUCKET:
+            return False
+        age = (bucket_now(time_seconds, entry.bucket) - entry.last_seen) % SECOND_WRAP
+        self.occupancy[entry.bucket] -= 1
+        self.occupancy[primary] = self.occupancy.get(primary, 0) + 1
+        self.overflow[primary] -= 1
+        entry.bucket, entry.secondary = primary, False
+        entry.last_seen = (bucket_now(time_seconds, primary) - age) % SECOND_WRAP
+        return True
+
     def refresh(self, key, time_seconds):
         entry = self.entries[key]
         entry.last_seen = bucket_now(time_seconds, entry.bucket)

@@ -7,6 +7,7 @@ import os
 import sys
 import unittest
 import zlib
+from collections import Counter
 
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
@@ -15,7 +16,8 @@ from refmodel.frames import TCP_ACK, TCP_FIN, TCP_RST, TCP_SYN        # noqa: E4
 from refmodel.hashing import Key, buckets, mix, rotl, SBOX            # noqa: E402
 from refmodel.image import Rule, RuleSet, build_image, check_image    # noqa: E402
 from refmodel.product import FrameEvent, HostEvent, Product           # noqa: E402
-from refmodel.table import bucket_now, next_state                     # noqa: E402
+from refmodel.product import receive_counters                         # noqa: E402
+from refmodel.table import ConnectionTable, bucket_now, next_state    # noqa: E402
 from refmodel.verdict import classify                                 # noqa: E402
 
 T0, U0, P0, C0 = 0, 1, 2, 3
@@ -189,6 +191,43 @@ class TimeTests(unittest.TestCase):
         self.assertEqual(bucket_now(0.5, 65537), 32767)
         self.assertEqual(bucket_now(1.25, 40000), 0)
         self.assertEqual(bucket_now(1.25, 30000), 1)
+
+
+class PlacementTests(unittest.TestCase):
+    def test_secondary_and_move_home(self):
+        table = ConnectionTable(0)
+        keys, wanted = [], None
+        for port in range(1, 400000):
+            key = Key(0, 17, 1, 2, port, 53, 1)
+            primary, _ = buckets(key, 0)
+            if wanted is None:
+                wanted = primary
+            if primary == wanted:
+                keys.append(key)
+            if len(keys) == 3:
+                break
+        for key in keys:
+            table.place(key, codes.TCP_OPEN, 0.25)
+        third = table.lookup(keys[2])
+        self.assertTrue(third.secondary)
+        self.assertEqual(table.overflow[wanted], 1)
+        self.assertFalse(table.move_home(keys[2], 0.5))
+        table.free(keys[0])
+        self.assertTrue(table.move_home(keys[2], 0.5))
+        self.assertEqual((third.bucket, third.secondary, table.overflow[wanted]),
+                         (wanted, False, 0))
+
+
+class ReceiveCounterTests(unittest.TestCase):
+    def test_ranges(self):
+        good = udp_frame(INSIDE_HOST, OUTSIDE_HOST, 1, 2)
+        least, most = receive_counters(5, FrameEvent(1, 5, 0, 0, good, rx_error=True),
+                                       frames.parse(good, rx_error=True))
+        self.assertEqual(least, Counter({(5, "rx_symbol_errors"): 1}))
+        self.assertEqual(most[(5, "rx_frames")], 1)
+        bad = good[:-1] + bytes([good[-1] ^ 1])
+        least, most = receive_counters(5, FrameEvent(2, 5, 0, 0, bad), frames.parse(bad))
+        self.assertEqual((least, most), (Counter({(5, "rx_fcs_errors"): 1}),) * 2)
 
 
 class TcpTests(unittest.TestCase):

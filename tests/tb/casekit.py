@@ -28,15 +28,10 @@ GAP_BYTES        = 12
 PORT_UP_NS       = 1.2e6
 SCRUB_NS         = (5.80e6, 6.10e6)
 SNAPSHOT_QUIET   = 40000.0
-RESET_SETTLE     = 5000.0
 LATENCY_LIMIT_NS = 2000.0
 
-# Counters whose definition the specification fixes are compared. The others
-# are logged only, for the reasons given in the testbench document.
-CHECKED_PORT_COUNTERS = ("rx_fcs_errors", "rx_symbol_errors", "rx_length_errors",
-                         "rx_not_ip", "tx_frames", "drop_rule", "drop_no_state",
-                         "drop_refused", "forwarded")
-CHECKED_GLOBAL_COUNTERS = ("opens", "refused_full", "refused_limiter")
+CHECKED_PORT_COUNTERS   = codes.PORT_COUNTERS
+CHECKED_GLOBAL_COUNTERS = codes.GLOBAL_COUNTERS
 
 
 def transaction_ns(byte_count):
@@ -70,7 +65,6 @@ class Case:
         self.drain_us    = 40.0
         self.pending_trigger = None
         self.truncations = []
-        self.resets      = []
         self.absent      = []
         self.notes       = []
 
@@ -124,7 +118,6 @@ class Case:
         self.pending_trigger = (name, nominal_delay_ns)
 
     def reset(self, mask):
-        self.resets.append({"mask": mask, "time": self.now})
         self.write(codes.REG_RESET, mask)
         pending = self.pending_trigger
         if pending:
@@ -187,6 +180,15 @@ class Case:
                     (event.address == codes.REG_RESET and event.value & codes.RESET_STATE)):
                 latest = max(latest, event.time + SCRUB_NS[1])
         return latest + 10000.0
+
+    def scrubs_done(self, time):
+        """Least and greatest number of completed scrubs at a nominal time."""
+        starts = [0.0] + [event.time for event in self.host_events if event.kind == "write" and (
+            (event.address == codes.REG_SCRUB and event.value & 1) or
+            (event.address == codes.REG_RESET and event.value & codes.RESET_STATE))]
+        least = sum(1 for start in starts if start + SCRUB_NS[1] <= time)
+        most = sum(1 for start in starts if start + SCRUB_NS[0] <= time)
+        return [least, most]
 
     def end(self):
         self.script.append("E")
@@ -301,13 +303,10 @@ class Case:
             reads[tag] = entry
         snapshots = {}
         for tag, time in self.snapshots.items():
-            resets = [{"mask": reset["mask"],
-                       "before": [send["ident"] for send in self.sends
-                                  if send["t_end"] < reset["time"] + RESET_SETTLE]}
-                      for reset in self.resets if reset["time"] < time]
-            snapshots[tag] = {"time": time, "resets": resets,
+            snapshots[tag] = {"time": time,
                               "frames": [send["ident"] for send in self.sends
-                                         if send["t_end"] < time]}
+                                         if send["t_end"] < time],
+                              "ranges": {"global:scrubs": self.scrubs_done(time)}}
         expected = {
             "case": self.name, "variant": self.variant, "frames": frames_out,
             "scenarios": scenario_out, "reads": reads, "snapshots": snapshots,

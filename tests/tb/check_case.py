@@ -12,21 +12,6 @@ import zlib
 PREAMBLE = bytes([0x55] * 7 + [0xD5])
 BYTE_NS  = 8.0
 
-# Clock domain of each port counter, for counters that a domain reset may clear
-TX_COUNTERS   = ("tx_frames", "tx_bytes", "drop_late", "drop_bypass_full", "drop_reset")
-CORE_COUNTERS = ("drop_rule", "drop_no_state", "drop_refused", "forwarded")
-
-
-def counter_reset_bit(name, port):
-    if name.startswith("rx_"):
-        return 1 << port
-    if name in TX_COUNTERS:
-        return 1 << 8
-    if name in CORE_COUNTERS:
-        return 1 << 9
-    return 1 << 10
-
-
 class Report:
     def __init__(self):
         self.errors = []
@@ -309,24 +294,14 @@ def check(folder):
             report.fail("read %s: %s, expected %s" %
                         (tag, ["%08x" % v for v in values], ["%08x" % v for v in entry["expect"]]))
 
-    # Counters. The specification does not say whether a domain reset clears
-    # the counters of its domain, so after such a reset a counter may hold
-    # either the count since configuration or the count since the reset.
+    # Counters, cumulative since configuration: no domain reset clears them
     for tag, snapshot in expected["snapshots"].items():
         low, high = counter_ranges(expected, scenario, observed, snapshot["frames"], None)
+        for key, (bottom, top) in snapshot.get("ranges", {}).items():
+            low[key], high[key] = bottom, top
 
-        def least(key, bit):
-            value = low.get(key, 0)
-            for reset in snapshot["resets"]:
-                if reset["mask"] & bit:
-                    before = set(reset["before"])
-                    after = [ident for ident in snapshot["frames"] if ident not in before]
-                    since, _ = counter_ranges(expected, scenario, observed, after, None)
-                    value = min(value, since.get(key, 0))
-            return value
-
-        def compare(label, key, value, bit):
-            bottom, top = least(key, bit), high.get(key, 0)
+        def compare(label, key, value):
+            bottom, top = low.get(key, 0), high.get(key, 0)
             if value is None or not bottom <= value <= top:
                 report.fail("counter %s %s = %s, model %d..%d" % (tag, label, value, bottom, top))
 
@@ -337,13 +312,12 @@ def check(folder):
             for index, name in enumerate(expected["port_counters"]):
                 if name in expected["checked_port_counters"]:
                     value = values[index] if index < len(values) else None
-                    compare("port %d %s" % (port, name), "%d:%s" % (port, name), value,
-                            counter_reset_bit(name, port))
+                    compare("port %d %s" % (port, name), "%d:%s" % (port, name), value)
         values = reads.get("%s_global" % tag)
         if values is not None:
             for index, name in enumerate(expected["global_counters"]):
                 if name in expected["checked_global_counters"]:
-                    compare(name, "global:%s" % name, values[index], 1 << 10)
+                    compare(name, "global:%s" % name, values[index])
 
     return report
 
