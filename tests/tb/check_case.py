@@ -164,13 +164,16 @@ def match_scenario(expected, scenario, observed, order):
 
 
 def counter_ranges(expected, scenario, observed, frame_list, names):
-    """Least and greatest value of every counter over the outcomes that fit."""
+    """Least and greatest value of every counter over the outcomes that fit.
+
+    A frame that fits no outcome is already reported, so it adds the range of
+    all its outcomes and no second error.
+    """
     low, high = {}, {}
     for ident in map(str, frame_list):
         seen_port = observed[ident][0][0] if observed.get(ident) else None
-        fits = [o for o in scenario["frames"].get(ident, []) if o["egress"] == seen_port]
-        if not fits:
-            continue
+        outcomes = scenario["frames"].get(ident, [])
+        fits = [o for o in outcomes if o["egress"] == seen_port] or outcomes
         keys = set()
         for outcome in fits:
             keys.update(outcome["counters"])
