@@ -105,7 +105,10 @@ def unit_tests(skipped):
         name = os.path.basename(folder)
         script = os.path.join(folder, "run.sh")
         if os.path.exists(script):
-            tests.append(Test("unit." + name, ["bash", script], UNIT_TIME_LIMIT))
+            # A unit script that honours BUILD_DIR then never shares its build
+            # folder with a run started by hand
+            tests.append(Test("unit." + name, ["bash", script], UNIT_TIME_LIMIT,
+                              env={"BUILD_DIR": os.path.join(BUILD, "tests", "unit", name)}))
         elif name in rtl:
             tests.append(Test("unit." + name, ["false"], 1))
             tests[-1].passed, tests[-1].reason = False, "RTL unit without run.sh"
