@@ -47,9 +47,11 @@ module rule_engine #(
     localparam [4:0] LAST_WORD = WORDS[4:0] - 5'd1;
     localparam [2:0] BASE_PORT = FIRST_PORT[2:0];
 
-    // Pipeline stages: 0 issue, 1 lane address, 2 RAM, 3 rule word,
-    // 4 compare, 5 hit, 6 first-match
-    localparam STAGES = 6;
+    // Pipeline stages: 0 issue, 1 lane address, 2 RAM, 3 RAM landing,
+    // 4 rule word, 5 compare, 6 hit, 7 first match
+    localparam STAGES     = 7;
+    localparam LOAD_STAGE = 3;
+    localparam HIT_STAGE  = 6;
 
     // ------------------------------------------------------------------------
     // Port arbitration
@@ -57,37 +59,31 @@ module rule_engine #(
 
     // The grant is registered one cycle ahead of a start. Starts are at least
     // WORDS cycles apart, so a stale grant after a pop is refreshed before the
-    // next start, and the live hdr_valid of the granted port still gates it in
-    // case its FIFO was flushed meanwhile.
-    reg  [PORT_BITS-1:0] round_robin;
-    reg  [PORT_BITS-1:0] grant;
-    reg                  grant_valid;
-    reg  [PORT_BITS-1:0] pick_index;
-    reg                  pick_valid;
-    reg  [PORT_BITS-1:0] candidate;
+    // next start, and the live hdr_valid of the granted port gates the start
+    // in case its FIFO was flushed meanwhile.
+    reg  [PORT_BITS-1:0]   round_robin;
+    reg  [PORT_BITS-1:0]   grant;
+    reg  [PORT_BITS-1:0]   pick_index;
+    reg  [PORT_BITS-1:0]   candidate;
 
-    reg                  issue_valid;
-    reg  [4:0]           issue_word;
+    reg                    issue_valid;
+    reg                    issue_free;
+    reg  [4:0]             issue_word;
     reg  [CREDIT_BITS-1:0] credits;
 
     wire issue_last = (issue_word == LAST_WORD);
-    wire issue_free = ~issue_valid | issue_last;
-    wire start      = issue_free & engines_enable & grant_valid &
-                      hdr_valid[grant] & (credits != 0);
+    wire start      = issue_free & engines_enable & (credits != 0) & hdr_valid[grant];
 
     assign hdr_ready = start ? ({{(PORTS-1){1'b0}}, 1'b1} << grant) : {PORTS{1'b0}};
 
     integer offset;
 
     always @(*) begin
-        pick_valid = 1'b0;
-        pick_index = {PORT_BITS{1'b0}};
+        pick_index = round_robin;
         for (offset = PORTS - 1; offset >= 0; offset = offset - 1) begin
             candidate = round_robin + offset[PORT_BITS-1:0];
-            if (hdr_valid[candidate]) begin
-                pick_valid = 1'b1;
+            if (hdr_valid[candidate])
                 pick_index = candidate;
-            end
         end
     end
 
@@ -95,12 +91,10 @@ module rule_engine #(
         if (rst) begin
             round_robin <= {PORT_BITS{1'b0}};
             grant       <= {PORT_BITS{1'b0}};
-            grant_valid <= 1'b0;
         end else begin
             if (start)
                 round_robin <= grant + 1'b1;
             grant       <= pick_index;
-            grant_valid <= pick_valid;
         end
 
     // ------------------------------------------------------------------------
@@ -132,8 +126,10 @@ module rule_engine #(
     reg                   issue_bank;
     reg                   issue_rules_valid;
 
+    // The capture registers follow the granted port while the engine is free,
+    // so they hold the accepted header after a start without depending on it.
     always @(posedge clk)
-        if (start) begin
+        if (issue_free) begin
             search_header  <= accepted;
             search_forward <= rules_valid ? bank_forward : config_forward;
             search_role    <= IS_A ? 4'b0001 << granted_port[1:0]
@@ -146,6 +142,18 @@ module rule_engine #(
 
     // The bank select and rules_valid are sampled once per header, at its
     // start, and held for all of its words.
+    // The engine becomes free in the first cycle after reset, so no header is
+    // taken while the reset is asserted.
+    always @(posedge clk or posedge rst)
+        if (rst)
+            issue_free <= 1'b0;
+        else if (start)
+            issue_free <= 1'b0;
+        else if (issue_valid && !issue_last)
+            issue_free <= (issue_word == LAST_WORD - 5'd1);
+        else
+            issue_free <= 1'b1;
+
     always @(posedge clk or posedge rst)
         if (rst) begin
             issue_valid       <= 1'b0;
@@ -204,12 +212,12 @@ module rule_engine #(
     reg                  result_forward;
 
     always @(posedge clk) begin
-        if (stage_valid[2] && stage_first[2]) begin
+        if (stage_valid[LOAD_STAGE] && stage_first[LOAD_STAGE]) begin
             compare_header  <= search_header;
             compare_role    <= search_role;
             compare_forward <= search_forward;
         end
-        if (stage_valid[3] && stage_last[3]) begin
+        if (stage_valid[LOAD_STAGE+1] && stage_last[LOAD_STAGE+1]) begin
             result_header   <= compare_header;
             result_forward  <= compare_forward;
         end
@@ -231,7 +239,7 @@ module rule_engine #(
                 .write_address  (lane_write_address),
                 .write_data     (lane_write_data),
                 .read_address   (read_address),
-                .read_clear     (~stage_valid[2] & ~lane_check_select[l]),
+                .read_clear     (~stage_valid[LOAD_STAGE] & ~lane_check_select[l]),
                 .rule_word      (lane_check_words[l*`RULE_WIDTH +: `RULE_WIDTH]),
                 .match_role     (compare_role),
                 .match_arp      (compare_header[`HDR_IS_ARP]),
@@ -250,7 +258,7 @@ module rule_engine #(
     // Running first-match encoder
     // ------------------------------------------------------------------------
 
-    wire [LANES-1:0] word_hits = lane_hit & {LANES{stage_rules_valid[5]}};
+    wire [LANES-1:0] word_hits = lane_hit & {LANES{stage_rules_valid[HIT_STAGE]}};
 
     reg  [LANE_BITS-1:0] lowest_lane;
     integer              lane_index;
@@ -268,9 +276,9 @@ module rule_engine #(
     reg       result_valid;
 
     always @(posedge clk)
-        if (stage_valid[5] && (stage_first[5] || !match_found)) begin
+        if (stage_valid[HIT_STAGE] && (stage_first[HIT_STAGE] || !match_found)) begin
             match_found  <= |word_hits;
-            match_index  <= {stage_word[5][6-LANE_BITS:0], lowest_lane};
+            match_index  <= {stage_word[HIT_STAGE][6-LANE_BITS:0], lowest_lane};
             match_action <= lane_action[2*lowest_lane +: 2];
         end
 
@@ -278,7 +286,7 @@ module rule_engine #(
         if (rst)
             result_valid <= 1'b0;
         else
-            result_valid <= stage_valid[5] & stage_last[5];
+            result_valid <= stage_valid[HIT_STAGE] & stage_last[HIT_STAGE];
 
     // ------------------------------------------------------------------------
     // Request
@@ -302,12 +310,15 @@ module rule_engine #(
     // ------------------------------------------------------------------------
 
     // A header starts only with a free queue entry reserved for its request,
-    // so back-pressure stops new searches and never stalls the pipeline.
+    // so back-pressure stops new searches and never stalls the pipeline. The
+    // credit is taken one cycle after the start, which the next start, at
+    // least WORDS cycles later, cannot overtake.
     reg [`REQ_WIDTH-1:0] queue [0:QUEUE_DEPTH-1];
     reg [QUEUE_BITS-1:0] queue_write;
     reg [QUEUE_BITS-1:0] queue_read;
     reg [QUEUE_BITS:0]   queue_count;
 
+    reg  start_delayed;
     wire queue_pop = req_valid & req_ready;
 
     assign req_valid = (queue_count != 0);
@@ -323,13 +334,15 @@ module rule_engine #(
             queue_read  <= {QUEUE_BITS{1'b0}};
             queue_count <= {(QUEUE_BITS+1){1'b0}};
             credits     <= QUEUE_DEPTH[CREDIT_BITS-1:0];
+            start_delayed <= 1'b0;
         end else begin
+            start_delayed <= start;
             if (result_valid)
                 queue_write <= queue_write + 1'b1;
             if (queue_pop)
                 queue_read  <= queue_read + 1'b1;
             queue_count <= queue_count + result_valid - queue_pop;
-            credits     <= credits - start + queue_pop;
+            credits     <= credits - start_delayed + queue_pop;
         end
 
 endmodule

@@ -20,7 +20,7 @@ module rule_engines #(
     input  wire [`RULE_WIDTH-1:0]    lane_write_data,
 
     // Read-back returns the word of lane_check_lane at lane_check_address
-    // four cycles after both are presented, one read per cycle. It is valid
+    // five cycles after both are presented, one read per cycle. It is valid
     // while engines_enable = 0 and no search runs, which holds from 128/L
     // cycles after engines_enable falls.
     input  wire [3:0]                lane_check_lane,
@@ -92,7 +92,8 @@ module rule_engines #(
 
     // The lane select reaches the lanes with the RAM word of its address, and
     // every other idle lane then holds zero, so an OR tree replaces a mux.
-    reg [3:0]             check_lane_delay;
+    reg [3:0]             check_lane_at_address;
+    reg [3:0]             check_lane_at_ram;
     reg [`RULE_WIDTH-1:0] check_word;
     integer               lane;
 
@@ -103,9 +104,10 @@ module rule_engines #(
     end
 
     always @(posedge core_clk) begin
-        check_lane_delay <= lane_check_lane;
-        check_select     <= 16'd1 << check_lane_delay;
-        lane_check_data  <= check_word;
+        check_lane_at_address <= lane_check_lane;
+        check_lane_at_ram     <= check_lane_at_address;
+        check_select          <= 16'd1 << check_lane_at_ram;
+        lane_check_data       <= check_word;
     end
 
     // ------------------------------------------------------------------------

@@ -40,6 +40,7 @@ module rule_lane (
 
     reg [5:0]             address_q;
     reg [`RULE_WIDTH-1:0] ram_data;
+    reg [`RULE_WIDTH-1:0] ram_landing;
 
     always @(posedge clk)
         address_q <= read_address;
@@ -51,13 +52,18 @@ module rule_lane (
     always @(posedge clk)
         ram_data <= memory[address_q];
 
+    // The block RAM output has a long clock-to-output time, so its word is
+    // registered once more, near the RAM, before it travels to the compare.
+    always @(posedge clk)
+        ram_landing <= ram_data;
+
     // Read-back ORs the words of all lanes, so a lane not being read back
     // clears its word when no search needs it.
     always @(posedge clk)
         if (read_clear)
             rule_word <= {`RULE_WIDTH{1'b0}};
         else
-            rule_word <= ram_data;
+            rule_word <= ram_landing;
 
     // ------------------------------------------------------------------------
     // Rule fields

@@ -17,8 +17,8 @@ module rule_engine_tb;
     localparam WORDS         = 128 / LANES;
     localparam PORTS         = 8 / ENGINES;
     localparam QUEUE_DEPTH   = 4;
-    localparam LATENCY       = WORDS + 9;
-    localparam CHECK_LATENCY = 4;
+    localparam LATENCY       = WORDS + 10;
+    localparam CHECK_LATENCY = 5;
     localparam RING          = 4096;
 
     // ------------------------------------------------------------------------
@@ -1053,8 +1053,9 @@ module rule_engine_tb;
             if (rnd(8) == 0)
                 rules_valid = ~rules_valid;
             // The shadow bank is left alone until every search of the old
-            // bank has read its last word.
-            repeat (WORDS + 4) @(negedge clk);
+            // bank has read its last word. The first write is sampled
+            // 128/L + 2 edges after the edge that flipped the bank.
+            repeat (WORDS) @(negedge clk);
         end
         rules_valid = 1'b1;
         drain(200000);
@@ -1093,13 +1094,19 @@ module rule_engine_tb;
         // --------------------------------------------------------------------
 
         $display("[8] disable under traffic");
-        queue_random(20, 8'hff);
-        repeat (3 * WORDS + rnd(WORDS)) @(negedge clk);
-        engines_enable = 1'b0;
-        repeat (WORDS) @(negedge clk);
-        check_read_back(1000);
-        engines_enable = 1'b1;
-        drain(200000);
+        // The enable falls in the cycle after a header was taken, the latest
+        // start possible, and the read-back begins 128/L cycles later.
+        for (n = 0; n < 4; n = n + 1) begin
+            queue_random(20, 8'hff);
+            repeat (3 * WORDS + rnd(WORDS)) @(negedge clk);
+            i = accepted_total;
+            while (accepted_total == i) @(negedge clk);
+            engines_enable = 1'b0;
+            repeat (WORDS - 1) @(negedge clk);
+            check_read_back(300);
+            engines_enable = 1'b1;
+            drain(200000);
+        end
 
         // --------------------------------------------------------------------
         // 9 Reset under traffic, then a header in the first cycle after it
