@@ -8,7 +8,7 @@ set -uo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-out=${RULE_ENGINE_BUILD:-$root/build/unit/rule_engine}
+out=${BUILD_DIR:-$root/build/unit/rule_engine}
 seed=${SEED:-1}
 mkdir -p "$out"
 
