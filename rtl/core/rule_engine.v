@@ -94,7 +94,7 @@ module rule_engine #(
         end else begin
             if (start)
                 round_robin <= grant + 1'b1;
-            grant       <= pick_index;
+            grant <= pick_index;
         end
 
     // ------------------------------------------------------------------------
@@ -140,8 +140,6 @@ module rule_engine #(
     // Word issue
     // ------------------------------------------------------------------------
 
-    // The bank select and rules_valid are sampled once per header, at its
-    // start, and held for all of its words.
     // The engine becomes free in the first cycle after reset, so no header is
     // taken while the reset is asserted.
     always @(posedge clk or posedge rst)
@@ -154,6 +152,8 @@ module rule_engine #(
         else
             issue_free <= 1'b1;
 
+    // The bank select and rules_valid are sampled once per header, at its
+    // start, and held for all of its words.
     always @(posedge clk or posedge rst)
         if (rst) begin
             issue_valid       <= 1'b0;
@@ -330,19 +330,19 @@ module rule_engine #(
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            queue_write <= {QUEUE_BITS{1'b0}};
-            queue_read  <= {QUEUE_BITS{1'b0}};
-            queue_count <= {(QUEUE_BITS+1){1'b0}};
-            credits     <= QUEUE_DEPTH[CREDIT_BITS-1:0];
+            queue_write   <= {QUEUE_BITS{1'b0}};
+            queue_read    <= {QUEUE_BITS{1'b0}};
+            queue_count   <= {(QUEUE_BITS+1){1'b0}};
+            credits       <= QUEUE_DEPTH[CREDIT_BITS-1:0];
             start_delayed <= 1'b0;
         end else begin
-            start_delayed <= start;
             if (result_valid)
                 queue_write <= queue_write + 1'b1;
             if (queue_pop)
                 queue_read  <= queue_read + 1'b1;
-            queue_count <= queue_count + result_valid - queue_pop;
-            credits     <= credits - start_delayed + queue_pop;
+            queue_count   <= queue_count + result_valid - queue_pop;
+            start_delayed <= start;
+            credits       <= credits - start_delayed + queue_pop;
         end
 
 endmodule

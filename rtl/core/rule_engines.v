@@ -15,6 +15,9 @@ module rule_engines #(
     output wire [7:0]                hdr_ready,
     input  wire [8*`HDR_WIDTH-1:0]   hdr_data,
 
+    // A search started before a flip reads the former active bank up to
+    // 128/L + 1 edges after the flip, so a lane write to that bank must be
+    // sampled 128/L + 2 or more edges after it.
     input  wire [15:0]               lane_write_enable,
     input  wire [5:0]                lane_write_address,
     input  wire [`RULE_WIDTH-1:0]    lane_write_data,

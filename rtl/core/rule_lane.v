@@ -32,9 +32,10 @@ module rule_lane (
     // Rule RAM, {bank, word} addressing
     // ------------------------------------------------------------------------
 
-    // Collisions cannot occur in use: the loader writes only the shadow bank
-    // while searches read the active one, so no read-during-write logic is
-    // wanted around the block RAM.
+    // A read never meets a write on one address. The loader writes only the
+    // shadow bank, and the bank left by a flip only from 128/L + 2 edges after
+    // the flip, when its last search has read it. No read-during-write logic
+    // is therefore wanted around the block RAM.
     (* ram_style = "block", no_rw_check *)
     reg [`RULE_WIDTH-1:0] memory [0:63];
 
