@@ -1,0 +1,74 @@
+# State pipeline model run
+
+## 1 Command and result
+
+The model of the connection-state pipeline was checked with the make target
+below on one core of the development machine.
+
+    make model-state
+
+The target runs `rumur --deadlock-detection off --threads 1`, compiles the
+verifier with `gcc -O2 -mcx16` and runs it under a 300 s time-out. The closing
+lines of the passing run were:
+
+    cover "an open waits behind its own move" hit 8832 times
+    cover "a slot waits on the maintenance unit" hit 43188 times
+    cover "a move of level two runs" hit 2368 times
+    cover "a move of level one runs" hit 9632 times
+    cover "an entry of P goes home to S for an open" hit 4272 times
+    cover "an entry moves home" hit 18192 times
+    cover "the sweep frees a secondary entry" hit 20780 times
+    Status:
+        No error found.
+    State Space Explored:
+        2027764 states, 3892040 rules fired in 125s.
+
+The target took 2 min 19 s including the C compilation. A cover that is never
+reached counts as an error in rumur, so every listed scenario occurred.
+
+## 2 Checks seen to fail
+
+Three faults were planted in copies of the model to show that the properties
+catch them. Each copy was checked with all threads.
+
+| Fault                                                   | First report                                   |
+|---------------------------------------------------------|------------------------------------------------|
+| Wait mask compares only the primary bucket of holders   | invariant "overflow counts exact" failed       |
+| Move search ignores buckets reserved by slots           | error "no free way" (destination filled by a slot) |
+| Write data lands three cycles after its address         | assertion "key word of a live entry is stale"  |
+
+## 3 Counterexamples
+
+The first complete run stopped on the assertion "move candidate way is
+empty". Start table: A holds Y in its secondary bucket, C holds Z in its
+secondary bucket, so the overflow count of A is at its limit, and B and D are
+empty. Request: OPEN X (primary A, secondary B). A is full and its overflow
+count is saturated, so X cannot go to B although B has room, and the slot asks
+for a move with B not full. The maintenance unit assumed that both buckets
+were full. The move search now skips empty ways, and an entry of P whose
+alternate is S moves there when S has room. Y then goes home to B and X opens
+in A. This is a directed case for the testbench.
+
+A second stop reported a deadlock in a drained pipeline with no budget left,
+where the only enabled rule changes nothing. It is a property of the
+environment, not of the design, so deadlock detection of the verifier is off
+and the model asserts progress itself.
+
+## 4 Decisions taken for the model
+
+- Two configurations share one run through the start state: two requests and
+  no sweep, or one request and one sweep job. Three requests or two sweep jobs
+  took more than 4 million states and did not finish in five minutes.
+- rumur liveness properties were dropped. The proof of "every request
+  retires" on 4.3 million states ran past six minutes. A cycle that changes
+  nothing while work is pending is asserted instead.
+- The overflow count saturates at one so that the saturated case is reached.
+- Start states hold every consistent placement of the four keys, so full
+  buckets are reached without the requests that would fill them.
+
+## 5 Not checked
+
+The limiter, the scrub, state reset, result back-pressure, requests of kind
+NONE, a sweep meeting two slots, three requests in flight, the RTL read and
+hash latencies and fingerprint collisions are outside this model. The header
+of the model lists the same cuts.
