@@ -1,0 +1,887 @@
+// ============================================================================
+// state_engine.v
+// Connection-state lookup pipeline over the SRAM bank
+// ============================================================================
+
+`include "hcfw_defs.vh"
+`include "hcfw_result.vh"
+
+// Four slots form a ring: a request takes the slot at the tail when it enters
+// the hash, and results leave from the head, so slot order is age order. A
+// slot reserves its primary P and secondary S when its hash arrives and waits
+// until every older holder of either bucket has released it. A holder
+// releases two cycles after its last write address, when the write data has
+// reached the bank. Cells 0..3 of a slot are ways 0 and 1 of P and of S.
+//
+// SRAM_LATENCY must equal READ_LATENCY of sram_ctrl.
+
+module state_engine #(
+    parameter SRAM_LATENCY  = 7,
+    parameter HASH_OVERRIDE = 0,
+    parameter SCRUB_WORDS   = 524288
+) (
+    input  wire                   state_clk,
+    input  wire                   state_rst,
+
+    input  wire                   req_valid,
+    output wire                   req_ready,
+    // The rule index and hit bits of a request are not needed here.
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [`REQ_WIDTH-1:0]  req_data,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output wire                   res_valid,
+    input  wire                   res_ready,
+    output wire [`RES_WIDTH-1:0]  res_data,
+
+    input  wire                   phase_pulse,
+    input  wire                   ms_pulse,
+    input  wire [14:0]            idle_tcp,
+    input  wire [14:0]            idle_embryonic,
+    input  wire [14:0]            idle_other,
+    input  wire [14:0]            linger,
+    input  wire [15:0]            limit_rate,
+    input  wire [15:0]            limit_burst,
+    input  wire [127:0]           hash_secret,
+    input  wire                   scrub_request,
+    output wire                   scrubbing,
+    output wire [17:0]            live_entries,
+
+    input  wire                   snapshot,
+    input  wire                   snapshot_clear,
+    output wire [8*32-1:0]        counters_held,
+
+    output reg                    sram_command_valid,
+    output reg                    sram_command_write,
+    output reg  [18:0]            sram_command_address,
+    output reg  [71:0]            sram_command_data,
+    input  wire                   sram_read_valid,
+    input  wire [71:0]            sram_read_data
+);
+
+    // ------------------------------------------------------------------------
+    // Slot phases
+    // ------------------------------------------------------------------------
+
+    localparam FREE      = 4'd0;
+    localparam HASHING   = 4'd1;
+    localparam READ_P    = 4'd2;
+    localparam KEY_P     = 4'd3;
+    localparam READ_S    = 4'd4;
+    localparam KEY_S     = 4'd5;
+    localparam DECIDE    = 4'd6;
+    localparam DECIDING  = 4'd7;
+    localparam MOVE_WAIT = 4'd8;
+    localparam WRITE     = 4'd9;
+    localparam RELEASE   = 4'd10;
+    localparam DONE      = 4'd11;
+
+    localparam MAINT     = 3'd4;
+
+    // ------------------------------------------------------------------------
+    // Slot registers
+    // ------------------------------------------------------------------------
+
+    reg [3:0]             phase       [0:3];
+    reg [`TAG_WIDTH-1:0]  tag         [0:3];
+    reg [1:0]             kind        [0:3];
+    reg [1:0]             egress      [0:3];
+    reg [3:0]             reason_in   [0:3];
+    reg [2:0]             flags       [0:3];
+    reg [`KEY_WIDTH-1:0]  key         [0:3];
+    reg [16:0]            primary     [0:3];
+    reg [16:0]            secondary   [0:3];
+    reg [3:0]             wait_mask   [0:3];
+    reg [2:0]             outstanding [0:3];
+    reg [3:0]             res_reason  [0:3];
+    reg [71:0]            word        [0:15];
+    reg [3:0]             path;
+    reg [3:0]             opener;
+    reg [3:0]             wait_maint;
+    reg [3:0]             read_s;
+    reg [3:0]             move_tried;
+    reg [3:0]             served;
+    reg [3:0]             res_pass;
+    reg [15:0]            fingerprint_match;
+    reg [15:0]            key_match;
+    reg [15:0]            read_state;
+    reg [15:0]            read_key;
+    reg [15:0]            write_state;
+    reg [15:0]            write_key;
+    reg [1:0]             head;
+    reg [1:0]             tail;
+
+    reg [16:0]            phi;
+    reg [14:0]            seconds;
+    reg [127:0]           secret;
+    reg                   scrub_pending;
+    reg [17:0]            live_count;
+
+    integer i, j, c;
+
+    function holds;
+        input [3:0] p;
+        holds = p >= READ_P && p <= WRITE;
+    endfunction
+
+    function good;
+        input [71:0] value;
+        good = ~^value;
+    endfunction
+
+    function [14:0] now_of;
+        input [16:0] b;
+        now_of = seconds - ((phi < b) ? 15'd1 : 15'd0);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Maintenance unit wiring
+    // ------------------------------------------------------------------------
+
+    wire                  maint_scrubbing;
+    wire                  maint_move_start;
+    wire                  maint_move_active;
+    wire [1:0]            maint_move_slot;
+    wire                  maint_move_done;
+    wire                  maint_hash_request;
+    wire                  maint_hash_path;
+    wire [`KEY_WIDTH-1:0] maint_hash_key;
+    wire [16:0]           check_bucket;
+    wire [2:0]            check_except;
+    wire [5*17-1:0]       maint_reserved;
+    wire [4:0]            maint_held;
+    wire                  maint_releasing;
+    wire                  maint_offer;
+    wire                  maint_offer_write;
+    wire [18:0]           maint_offer_address;
+    wire [71:0]           maint_offer_data;
+    wire [2:0]            maint_offer_cell;
+    wire                  maint_offer_is_key;
+    wire                  maint_moved;
+    wire                  maint_expired;
+    wire                  maint_live_decrement;
+
+    // ------------------------------------------------------------------------
+    // Request intake and hash
+    // ------------------------------------------------------------------------
+
+    wire accept = req_valid & req_ready;
+
+    assign req_ready = phase[tail] == FREE && !maint_hash_request;
+
+    wire                  hash_valid;
+    wire [16:0]           hash_primary;
+    wire [16:0]           hash_secondary;
+    wire [2:0]            hash_tag;
+
+    connection_hash #(
+        .TAG_WIDTH     (3),
+        .HASH_OVERRIDE (HASH_OVERRIDE)
+    ) hash (
+        .clk           (state_clk),
+        .rst           (state_rst),
+        .secret        (secret),
+        .in_valid      (accept | maint_hash_request),
+        .in_path       (maint_hash_request ? maint_hash_path : req_data[`REQ_PATH]),
+        .in_key        (maint_hash_request ? maint_hash_key  : req_data[`REQ_KEY]),
+        .in_tag        (maint_hash_request ? MAINT : {1'b0, tail}),
+        .out_valid     (hash_valid),
+        .out_primary   (hash_primary),
+        .out_secondary (hash_secondary),
+        .out_tag       (hash_tag)
+    );
+
+    reg        alloc_valid;
+    reg [1:0]  alloc_slot;
+    reg [16:0] alloc_primary;
+    reg [16:0] alloc_secondary;
+    reg        maint_hash_valid;
+    reg [16:0] maint_hash_primary;
+    reg [16:0] maint_hash_secondary;
+
+    always @(posedge state_clk) begin
+        alloc_slot           <= hash_tag[1:0];
+        alloc_primary        <= hash_primary;
+        alloc_secondary      <= hash_secondary;
+        maint_hash_primary   <= hash_primary;
+        maint_hash_secondary <= hash_secondary;
+        if (state_rst) begin
+            alloc_valid      <= 1'b0;
+            maint_hash_valid <= 1'b0;
+        end else begin
+            alloc_valid      <= hash_valid & ~hash_tag[2];
+            maint_hash_valid <= hash_valid &  hash_tag[2];
+        end
+    end
+
+    // Requests allocated while a scrub is pending or running, and requests of
+    // kind NONE, answer at once and never touch the bank.
+    wire alloc_bypass = scrub_pending || maint_scrubbing ||
+                        kind[alloc_slot] == `KIND_NONE;
+
+    // ------------------------------------------------------------------------
+    // Reservation checks
+    // ------------------------------------------------------------------------
+
+    reg [3:0] alloc_wait;
+    reg       alloc_wait_maint;
+    reg       check_reserved;
+    integer   r;
+
+    always @(*) begin
+        for (r = 0; r < 4; r = r + 1)
+            alloc_wait[r] = holds(phase[r]) &&
+                            (primary[r]   == alloc_primary || primary[r]   == alloc_secondary ||
+                             secondary[r] == alloc_primary || secondary[r] == alloc_secondary);
+        alloc_wait_maint = 1'b0;
+        for (r = 0; r < 5; r = r + 1)
+            if (maint_held[r] && (maint_reserved[17*r +: 17] == alloc_primary ||
+                                  maint_reserved[17*r +: 17] == alloc_secondary))
+                alloc_wait_maint = 1'b1;
+        if (maint_releasing)
+            alloc_wait_maint = 1'b0;
+
+        check_reserved = alloc_valid && !alloc_bypass &&
+                         (alloc_primary == check_bucket || alloc_secondary == check_bucket);
+        for (r = 0; r < 4; r = r + 1)
+            if (holds(phase[r]) && check_except != {1'b0, r[1:0]} &&
+                (primary[r] == check_bucket || secondary[r] == check_bucket))
+                check_reserved = 1'b1;
+    end
+
+    // ------------------------------------------------------------------------
+    // Bus offers and arbitration
+    // ------------------------------------------------------------------------
+
+    reg [3:0]  offer;
+    reg [1:0]  offer_cell  [0:3];
+    reg [3:0]  offer_key;
+    reg [3:0]  offer_write;
+    integer    o;
+    integer    oc;
+
+    always @(*) begin
+        oc = 0;
+        for (o = 0; o < 4; o = o + 1) begin
+            offer[o]       = 1'b0;
+            offer_cell[o]  = 2'd0;
+            offer_key[o]   = 1'b0;
+            offer_write[o] = 1'b0;
+            if (wait_mask[o] == 4'd0 && !wait_maint[o]) begin
+                if (phase[o] >= READ_P && phase[o] <= KEY_S) begin
+                    for (oc = 3; oc >= 0; oc = oc - 1)
+                        if (read_state[4*o+oc] || read_key[4*o+oc]) begin
+                            offer[o]      = 1'b1;
+                            offer_cell[o] = oc[1:0];
+                            offer_key[o]  = ~read_state[4*o+oc];
+                        end
+                end else if (phase[o] == WRITE) begin
+                    for (oc = 3; oc >= 0; oc = oc - 1)
+                        if (write_state[4*o+oc] || write_key[4*o+oc]) begin
+                            offer[o]       = 1'b1;
+                            offer_cell[o]  = oc[1:0];
+                            offer_key[o]   = write_key[4*o+oc];
+                            offer_write[o] = 1'b1;
+                        end
+                end
+            end
+        end
+    end
+
+    // Oldest offer wins. A move job stands at the age of its slot; a sweep or
+    // scrub job is younger than every slot.
+    reg [2:0] winner;
+    reg       found;
+    reg [1:0] arbitration_slot;
+    integer   a;
+
+    always @(*) begin
+        winner           = 3'd7;
+        found            = 1'b0;
+        arbitration_slot = 2'd0;
+        for (a = 0; a < 4; a = a + 1) begin
+            arbitration_slot = head + a[1:0];
+            if (!found && maint_offer && maint_move_active &&
+                maint_move_slot == arbitration_slot) begin
+                found  = 1'b1;
+                winner = MAINT;
+            end
+            if (!found && offer[arbitration_slot]) begin
+                found  = 1'b1;
+                winner = {1'b0, arbitration_slot};
+            end
+        end
+        if (!found && maint_offer)
+            winner = MAINT;
+    end
+
+    wire       grant_slot  = winner[2] == 1'b0 && winner != 3'd7;
+    wire       grant_maint = winner == MAINT;
+    wire [1:0] win         = winner[1:0];
+    wire [1:0] win_cell    = offer_cell[win];
+    wire [16:0] win_bucket = win_cell[1] ? secondary[win] : primary[win];
+    wire [70:0] win_key    = key[win][117:47];
+
+    wire [15:0] granted_bit     = grant_slot ? (16'd1 << {win, win_cell}) : 16'd0;
+    wire [3:0]  win_cell_bit    = 4'd1 << win_cell;
+    wire [3:0]  states_left     = write_state[4*win +: 4] & ~(offer_key[win] ? 4'd0 : win_cell_bit);
+    wire [3:0]  keys_left       = write_key[4*win +: 4]   &  (offer_key[win] ? ~win_cell_bit : 4'hF);
+    wire        slot_last_write = grant_slot && offer_write[win] && (states_left | keys_left) == 4'd0;
+
+    // ------------------------------------------------------------------------
+    // Bank command and read-return tags
+    // ------------------------------------------------------------------------
+
+    localparam TAGS = SRAM_LATENCY + 1;
+
+    reg [TAGS-1:0] tag_valid;
+    reg [2:0]      tag_agent [0:TAGS-1];
+    reg [2:0]      tag_cell  [0:TAGS-1];
+    reg [TAGS-1:0] tag_key;
+    integer        t;
+
+    always @(posedge state_clk) begin
+        sram_command_write   <= grant_slot ? offer_write[win] : maint_offer_write;
+        sram_command_address <= grant_slot ? {win_bucket, win_cell[0], offer_key[win]}
+                                           : maint_offer_address;
+        sram_command_data    <= grant_slot ? (offer_key[win] ? {^win_key, win_key}
+                                                             : word[{win, win_cell}])
+                                           : maint_offer_data;
+        tag_agent[0]         <= winner;
+        tag_cell[0]          <= grant_slot ? {1'b0, win_cell} : maint_offer_cell;
+        tag_key[0]           <= grant_slot ? offer_key[win] : maint_offer_is_key;
+        for (t = 1; t < TAGS; t = t + 1) begin
+            tag_agent[t] <= tag_agent[t-1];
+            tag_cell[t]  <= tag_cell[t-1];
+            tag_key[t]   <= tag_key[t-1];
+        end
+        if (state_rst) begin
+            sram_command_valid <= 1'b0;
+            tag_valid          <= {TAGS{1'b0}};
+        end else begin
+            sram_command_valid <= grant_slot | grant_maint;
+            tag_valid          <= {tag_valid[TAGS-2:0],
+                                   grant_slot  ? ~offer_write[win] :
+                                   grant_maint ? ~maint_offer_write : 1'b0};
+        end
+    end
+
+    wire        return_valid = tag_valid[TAGS-1] & sram_read_valid;
+    wire [2:0]  return_agent = tag_agent[TAGS-1];
+    wire [2:0]  return_cell  = tag_cell[TAGS-1];
+    wire        return_key   = tag_key[TAGS-1];
+    wire        return_slot  = return_valid && !return_agent[2];
+    wire [`KEY_WIDTH-1:0] return_request_key = key[return_agent[1:0]];
+
+    wire return_fingerprint = good(sram_read_data) && sram_read_data[`ENTRY_VALID] &&
+                              sram_read_data[`ENTRY_PATH] == path[return_agent[1:0]] &&
+                              sram_read_data[`ENTRY_FINGERPRINT] == return_request_key[46:0];
+    wire return_key_match   = good(sram_read_data) &&
+                              sram_read_data[70:0] == return_request_key[117:47];
+
+    // ------------------------------------------------------------------------
+    // Decision pipeline: select, classify, compose
+    // ------------------------------------------------------------------------
+
+    reg       select_found;
+    reg [1:0] select_slot;
+    reg [1:0] select_position;
+    integer   d;
+
+    always @(*) begin
+        select_found    = 1'b0;
+        select_slot     = 2'd0;
+        select_position = 2'd0;
+        for (d = 0; d < 4; d = d + 1) begin
+            select_position = head + d[1:0];
+            if (!select_found && phase[select_position] == DECIDE) begin
+                select_found = 1'b1;
+                select_slot  = select_position;
+            end
+        end
+    end
+
+    reg                   d1_valid;
+    reg [1:0]             d1_slot;
+    reg [4*72-1:0]        d1_words;
+    reg [3:0]             d1_fingerprint;
+    reg [3:0]             d1_key_match;
+    reg                   d1_read_s;
+    reg [16:0]            d1_primary;
+    reg [16:0]            d1_secondary;
+
+    reg                   d2_valid;
+    reg [1:0]             d2_slot;
+    reg [4*72-1:0]        d2_words;
+    reg                   d2_read_s;
+    reg [3:0]             d2_match;
+    reg [3:0]             d2_expired;
+    reg [3:0]             d2_free;
+    reg [14:0]            d2_now_p;
+    reg [14:0]            d2_now_s;
+
+    function [14:0] idle_of;
+        input [2:0] state;
+        case (state)
+            `TCP_OPEN:     idle_of = idle_other;
+            `TCP_SYN_SENT: idle_of = idle_embryonic;
+            `TCP_CLOSING:  idle_of = linger;
+            default:       idle_of = idle_tcp;
+        endcase
+    endfunction
+
+    reg [71:0] d1_word [0:3];
+    reg [14:0] d1_now  [0:3];
+
+    integer    dc;
+    integer    ec;
+
+    always @(*)
+        for (dc = 0; dc < 4; dc = dc + 1) begin
+            d1_word[dc] = d1_words[72*dc +: 72];
+            d1_now[dc]  = now_of(dc >= 2 ? d1_secondary : d1_primary);
+        end
+
+    always @(posedge state_clk) begin
+        d1_slot        <= select_slot;
+        d1_words       <= {word[{select_slot, 2'd3}], word[{select_slot, 2'd2}],
+                           word[{select_slot, 2'd1}], word[{select_slot, 2'd0}]};
+        d1_fingerprint <= fingerprint_match[4*select_slot +: 4];
+        d1_key_match   <= key_match[4*select_slot +: 4];
+        d1_read_s      <= read_s[select_slot];
+        d1_primary     <= primary[select_slot];
+        d1_secondary   <= secondary[select_slot];
+
+        d2_slot        <= d1_slot;
+        d2_words       <= d1_words;
+        d2_read_s      <= d1_read_s;
+        d2_now_p       <= d1_now[0];
+        d2_now_s       <= d1_now[2];
+        for (ec = 0; ec < 4; ec = ec + 1) begin
+            d2_match[ec]   <= d1_fingerprint[ec] && d1_key_match[ec] &&
+                              (ec < 2 ? !d1_word[ec][`ENTRY_SECONDARY]
+                                      : d1_read_s && d1_word[ec][`ENTRY_SECONDARY]);
+            d2_free[ec]    <= good(d1_word[ec]) && !d1_word[ec][`ENTRY_VALID];
+            d2_expired[ec] <= d1_word[ec][`ENTRY_TCP_STATE] == 3'd7 ||
+                              d1_now[ec] - d1_word[ec][`ENTRY_LAST_SEEN] >
+                              idle_of(d1_word[ec][`ENTRY_TCP_STATE]);
+        end
+
+        if (state_rst) begin
+            d1_valid <= 1'b0;
+            d2_valid <= 1'b0;
+        end else begin
+            d1_valid <= select_found;
+            d2_valid <= d1_valid;
+        end
+    end
+
+    wire                  token_ok;
+    wire [4*72-1:0]       decided_words;
+    wire [3:0]            decided_write_state;
+    wire [3:0]            decided_write_key;
+    wire                  decided_pass;
+    wire [3:0]            decided_reason;
+    wire                  decided_move;
+    wire                  event_open;
+    wire                  event_refused_full;
+    wire                  event_refused_limiter;
+    wire                  event_closed;
+    wire                  event_moved;
+    wire                  live_increment;
+    wire                  live_decrement;
+    wire                  token_take;
+
+    state_decide decide (
+        .kind                  (kind[d2_slot]),
+        .opener                (opener[d2_slot]),
+        .tcp_flags             (flags[d2_slot]),
+        .path                  (path[d2_slot]),
+        .protocol              (key[d2_slot][`KEY_PROTOCOL]),
+        .fingerprint           (key[d2_slot][46:0]),
+        .words                 (d2_words),
+        .read_s                (d2_read_s),
+        .move_tried            (move_tried[d2_slot]),
+        .match                 (d2_match),
+        .expired               (d2_expired),
+        .free                  (d2_free),
+        .now_p                 (d2_now_p),
+        .now_s                 (d2_now_s),
+        .token_ok              (token_ok),
+        .new_words             (decided_words),
+        .write_state           (decided_write_state),
+        .write_key             (decided_write_key),
+        .pass                  (decided_pass),
+        .reason                (decided_reason),
+        .move_request          (decided_move),
+        .event_open            (event_open),
+        .event_refused_full    (event_refused_full),
+        .event_refused_limiter (event_refused_limiter),
+        .event_closed          (event_closed),
+        .event_moved           (event_moved),
+        .live_increment        (live_increment),
+        .live_decrement        (live_decrement),
+        .token_take            (token_take)
+    );
+
+    state_limiter limiter (
+        .clk         (state_clk),
+        .rst         (state_rst),
+        .ms_pulse    (ms_pulse),
+        .limit_rate  (limit_rate),
+        .limit_burst (limit_burst),
+        .take        (d2_valid & token_take),
+        .token_ok    (token_ok)
+    );
+
+    // ------------------------------------------------------------------------
+    // Move requests
+    // ------------------------------------------------------------------------
+
+    reg       move_found;
+    reg [1:0] move_slot;
+    reg [1:0] move_position;
+    integer   m;
+
+    always @(*) begin
+        move_found    = 1'b0;
+        move_slot     = 2'd0;
+        move_position = 2'd0;
+        for (m = 0; m < 4; m = m + 1) begin
+            move_position = head + m[1:0];
+            if (!move_found && phase[move_position] == MOVE_WAIT && !served[move_position]) begin
+                move_found = 1'b1;
+                move_slot  = move_position;
+            end
+        end
+    end
+
+    wire scrub_go = scrub_pending &&
+                    !holds(phase[0]) && !holds(phase[1]) &&
+                    !holds(phase[2]) && !holds(phase[3]);
+
+    // ------------------------------------------------------------------------
+    // Slot state
+    // ------------------------------------------------------------------------
+
+    reg  [15:0] step_fingerprint;
+    reg  [15:0] step_hit;
+    reg  [3:0]  p_free;
+    reg  [3:0]  needs_s;
+    integer     s;
+
+    integer     sc;
+
+    always @(*)
+        for (s = 0; s < 4; s = s + 1) begin
+            for (sc = 0; sc < 4; sc = sc + 1) begin
+                step_fingerprint[4*s+sc] = fingerprint_match[4*s+sc] &&
+                                           word[4*s+sc][`ENTRY_SECONDARY] == sc[1];
+                step_hit[4*s+sc]         = step_fingerprint[4*s+sc] && key_match[4*s+sc];
+            end
+            p_free[s]  = (good(word[4*s]) && !word[4*s][`ENTRY_VALID]) ||
+                         (good(word[4*s+1]) && !word[4*s+1][`ENTRY_VALID]);
+            needs_s[s] = word[4*s][`ENTRY_OVERFLOW] != 3'd0 ||
+                         (kind[s] == `KIND_INSIDE && opener[s] && !p_free[s]);
+        end
+
+    always @(posedge state_clk) begin
+        if (state_rst) begin
+            for (i = 0; i < 4; i = i + 1) begin
+                phase[i]       <= FREE;
+                wait_mask[i]   <= 4'd0;
+                outstanding[i] <= 3'd0;
+            end
+            wait_maint  <= 4'd0;
+            read_state  <= 16'd0;
+            read_key    <= 16'd0;
+            write_state <= 16'd0;
+            write_key   <= 16'd0;
+            served      <= 4'd0;
+            head        <= 2'd0;
+            tail        <= 2'd0;
+        end else begin
+
+            // intake
+            if (accept) begin
+                phase[tail]     <= HASHING;
+                tag[tail]       <= req_data[`REQ_TAG];
+                kind[tail]      <= req_data[`REQ_KIND];
+                egress[tail]    <= req_data[`REQ_EGRESS];
+                reason_in[tail] <= req_data[`REQ_REASON];
+                flags[tail]     <= {req_data[`REQ_ACK], req_data[`REQ_FIN], req_data[`REQ_RST]};
+                path[tail]      <= req_data[`REQ_PATH];
+                opener[tail]    <= req_data[`REQ_OPENER];
+                key[tail]       <= req_data[`REQ_KEY];
+                tail            <= tail + 2'd1;
+            end
+
+            // bus grant
+            if (grant_slot) begin
+                read_state  <= read_state  & ~(offer_write[win] || offer_key[win] ? 16'd0 : granted_bit);
+                read_key    <= read_key    & ~(offer_write[win] || !offer_key[win] ? 16'd0 : granted_bit);
+                write_state <= write_state & ~(offer_write[win] && !offer_key[win] ? granted_bit : 16'd0);
+                write_key   <= write_key   & ~(offer_write[win] && offer_key[win] ? granted_bit : 16'd0);
+                if (slot_last_write)
+                    phase[win] <= RELEASE;
+            end
+
+            // outstanding reads
+            for (i = 0; i < 4; i = i + 1)
+                outstanding[i] <= outstanding[i]
+                    + ((grant_slot && win == i[1:0] && !offer_write[win]) ? 3'd1 : 3'd0)
+                    - ((return_slot && return_agent[1:0] == i[1:0]) ? 3'd1 : 3'd0);
+
+            // read return
+            if (return_slot) begin
+                if (return_key)
+                    key_match[{return_agent[1:0], return_cell[1:0]}] <= return_key_match;
+                else begin
+                    word[{return_agent[1:0], return_cell[1:0]}]              <= sram_read_data;
+                    fingerprint_match[{return_agent[1:0], return_cell[1:0]}] <= return_fingerprint;
+                end
+            end
+
+            // lookup steps after each read group
+            for (i = 0; i < 4; i = i + 1) begin
+                if (read_state[4*i +: 4] == 4'd0 && read_key[4*i +: 4] == 4'd0 &&
+                    outstanding[i] == 3'd0) begin
+                    case (phase[i])
+                        READ_P:
+                            if (step_fingerprint[4*i +: 2] != 2'd0) begin
+                                read_key[4*i]   <= step_fingerprint[4*i];
+                                read_key[4*i+1] <= step_fingerprint[4*i+1];
+                                phase[i]        <= KEY_P;
+                            end else if (needs_s[i]) begin
+                                read_state[4*i+2] <= 1'b1;
+                                read_state[4*i+3] <= 1'b1;
+                                read_s[i]         <= 1'b1;
+                                phase[i]          <= READ_S;
+                            end else
+                                phase[i] <= DECIDE;
+                        KEY_P:
+                            if (step_hit[4*i +: 2] != 2'd0)
+                                phase[i] <= DECIDE;
+                            else if (needs_s[i]) begin
+                                read_state[4*i+2] <= 1'b1;
+                                read_state[4*i+3] <= 1'b1;
+                                read_s[i]         <= 1'b1;
+                                phase[i]          <= READ_S;
+                            end else
+                                phase[i] <= DECIDE;
+                        READ_S:
+                            if (step_fingerprint[4*i+2 +: 2] != 2'd0) begin
+                                read_key[4*i+2] <= step_fingerprint[4*i+2];
+                                read_key[4*i+3] <= step_fingerprint[4*i+3];
+                                phase[i]        <= KEY_S;
+                            end else
+                                phase[i] <= DECIDE;
+                        KEY_S:
+                            phase[i] <= DECIDE;
+                        default: ;
+                    endcase
+                end
+            end
+
+            // decision
+            if (select_found)
+                phase[select_slot] <= DECIDING;
+            if (d2_valid) begin
+                for (c = 0; c < 4; c = c + 1)
+                    word[{d2_slot, c[1:0]}] <= decided_words[72*c +: 72];
+                write_state[4*d2_slot +: 4] <= decided_write_state;
+                write_key[4*d2_slot +: 4]   <= decided_write_key;
+                res_pass[d2_slot]           <= decided_pass;
+                res_reason[d2_slot]         <= decided_reason;
+                served[d2_slot]             <= 1'b0;
+                phase[d2_slot]              <= decided_move ? MOVE_WAIT :
+                                               (decided_write_state != 4'd0 ||
+                                                decided_write_key != 4'd0) ? WRITE : RELEASE;
+            end
+
+            // moves
+            if (maint_move_start)
+                served[move_slot] <= 1'b1;
+            if (maint_move_done) begin
+                phase[maint_move_slot]                       <= READ_P;
+                read_state[4*maint_move_slot +: 4]           <= 4'b0011;
+                fingerprint_match[4*maint_move_slot +: 4]    <= 4'd0;
+                key_match[4*maint_move_slot +: 4]            <= 4'd0;
+                read_s[maint_move_slot]                      <= 1'b0;
+                move_tried[maint_move_slot]                  <= 1'b1;
+            end
+
+            // releases
+            for (i = 0; i < 4; i = i + 1)
+                if (phase[i] == RELEASE) begin
+                    phase[i] <= DONE;
+                    for (j = 0; j < 4; j = j + 1)
+                        wait_mask[j][i] <= 1'b0;
+                end
+            if (maint_releasing)
+                wait_maint <= 4'd0;
+
+            // allocation
+            if (alloc_valid) begin
+                primary[alloc_slot]   <= alloc_primary;
+                secondary[alloc_slot] <= alloc_secondary;
+                if (alloc_bypass) begin
+                    phase[alloc_slot]      <= DONE;
+                    res_pass[alloc_slot]   <= kind[alloc_slot] == `KIND_NONE ?
+                                              reason_in[alloc_slot] == `REASON_NONE :
+                                              kind[alloc_slot] == `KIND_INSIDE;
+                    res_reason[alloc_slot] <= kind[alloc_slot] == `KIND_NONE ?
+                                              reason_in[alloc_slot] :
+                                              kind[alloc_slot] == `KIND_INSIDE ?
+                                              `REASON_NONE : `REASON_STATE_RESET;
+                end else begin
+                    phase[alloc_slot]                     <= READ_P;
+                    wait_mask[alloc_slot]                 <= alloc_wait;
+                    wait_maint[alloc_slot]                <= alloc_wait_maint;
+                    read_state[4*alloc_slot +: 4]         <= 4'b0011;
+                    read_key[4*alloc_slot +: 4]           <= 4'd0;
+                    write_state[4*alloc_slot +: 4]        <= 4'd0;
+                    write_key[4*alloc_slot +: 4]          <= 4'd0;
+                    fingerprint_match[4*alloc_slot +: 4]  <= 4'd0;
+                    key_match[4*alloc_slot +: 4]          <= 4'd0;
+                    read_s[alloc_slot]                    <= 1'b0;
+                    move_tried[alloc_slot]                <= 1'b0;
+                end
+            end
+
+            // retirement
+            if (phase[head] == DONE && res_ready) begin
+                phase[head] <= FREE;
+                head        <= head + 2'd1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Result
+    // ------------------------------------------------------------------------
+
+    wire [1:0] result_egress = res_pass[head] ? egress[head] : `EGRESS_DROP;
+
+    assign res_valid = phase[head] == DONE;
+    assign res_data  = {key[head][103:0], tag[head], result_egress, res_reason[head], 3'd0};
+
+    // ------------------------------------------------------------------------
+    // Time, scrub, live entries
+    // ------------------------------------------------------------------------
+
+    reg  scrubbing_before;
+
+    always @(posedge state_clk)
+        scrubbing_before <= maint_scrubbing & ~state_rst;
+
+    wire scrub_start = maint_scrubbing & ~scrubbing_before;
+
+    always @(posedge state_clk)
+        if (state_rst) begin
+            phi           <= 17'd0;
+            seconds       <= 15'd0;
+            scrub_pending <= 1'b1;
+            live_count    <= 18'd0;
+            secret        <= hash_secret;
+        end else begin
+            if (phase_pulse) begin
+                phi <= phi + 17'd1;
+                if (phi == 17'h1FFFF)
+                    seconds <= seconds + 15'd1;
+            end
+            if (scrub_request)
+                scrub_pending <= 1'b1;
+            else if (scrub_start)
+                scrub_pending <= 1'b0;
+            if (scrub_start) begin
+                secret     <= hash_secret;
+                live_count <= 18'd0;
+            end else begin
+                live_count <= live_count
+                              + ((d2_valid && live_increment) ? 18'd1 : 18'd0)
+                              - ((d2_valid && live_decrement) ? 18'd1 : 18'd0)
+                              - (maint_live_decrement ? 18'd1 : 18'd0);
+            end
+        end
+
+    assign scrubbing    = scrub_pending | maint_scrubbing;
+    assign live_entries = live_count;
+
+    // ------------------------------------------------------------------------
+    // Maintenance unit
+    // ------------------------------------------------------------------------
+
+    state_maintenance #(
+        .SCRUB_WORDS (SCRUB_WORDS)
+    ) maintenance (
+        .clk               (state_clk),
+        .rst               (state_rst),
+        .phi               (phi),
+        .seconds           (seconds),
+        .idle_tcp          (idle_tcp),
+        .idle_embryonic    (idle_embryonic),
+        .idle_other        (idle_other),
+        .linger            (linger),
+        .scrub_go          (scrub_go),
+        .scrubbing         (maint_scrubbing),
+        .sweep_enable      (!scrub_pending),
+        .move_valid        (move_found),
+        .move_slot_in      (move_slot),
+        .move_primary_in   (primary[move_slot]),
+        .move_secondary_in (secondary[move_slot]),
+        .move_start        (maint_move_start),
+        .move_active       (maint_move_active),
+        .move_slot         (maint_move_slot),
+        .move_done         (maint_move_done),
+        .hash_request      (maint_hash_request),
+        .hash_path         (maint_hash_path),
+        .hash_key          (maint_hash_key),
+        .hash_result_valid (maint_hash_valid),
+        .hash_primary      (maint_hash_primary),
+        .hash_secondary    (maint_hash_secondary),
+        .check_bucket      (check_bucket),
+        .check_except      (check_except),
+        .check_reserved    (check_reserved),
+        .reserved_bucket   (maint_reserved),
+        .reserved_valid    (maint_held),
+        .releasing         (maint_releasing),
+        .offer_valid       (maint_offer),
+        .offer_write       (maint_offer_write),
+        .offer_address     (maint_offer_address),
+        .offer_data        (maint_offer_data),
+        .offer_cell        (maint_offer_cell),
+        .offer_is_key      (maint_offer_is_key),
+        .grant             (grant_maint),
+        .return_valid      (return_valid & return_agent[2]),
+        .return_cell       (return_cell),
+        .return_is_key     (return_key),
+        .return_data       (sram_read_data),
+        .event_moved       (maint_moved),
+        .event_expired     (maint_expired),
+        .live_decrement    (maint_live_decrement)
+    );
+
+    // ------------------------------------------------------------------------
+    // Counters
+    // ------------------------------------------------------------------------
+
+    wire [1:0] count_open     = {1'b0, d2_valid & event_open};
+    wire [1:0] count_full     = {1'b0, d2_valid & event_refused_full};
+    wire [1:0] count_limiter  = {1'b0, d2_valid & event_refused_limiter};
+    wire [1:0] count_moves    = {1'b0, d2_valid & event_moved} + {1'b0, maint_moved};
+    wire [1:0] count_expired  = {1'b0, maint_expired};
+    wire [1:0] count_closed   = {1'b0, d2_valid & event_closed};
+    wire [1:0] count_scrubs   = {1'b0, scrub_start};
+    wire [1:0] count_requests = {1'b0, accept};
+
+    state_counters counters (
+        .clk            (state_clk),
+        .rst            (state_rst),
+        .events         ({count_requests, count_scrubs, count_closed, count_expired,
+                          count_moves, count_limiter, count_full, count_open}),
+        .snapshot       (snapshot),
+        .snapshot_clear (snapshot_clear),
+        .counters_held  (counters_held)
+    );
+
+endmodule
