@@ -4,8 +4,9 @@
 # ============================================================================
 #
 # Cell names keep the instance path of the flattened design (yosys autoname),
-# so every cell under a shell instance is bound to that instance's region.
-# Both variants share these regions; the core takes whatever is left.
+# so the cells under a shell instance are found by prefix. Both variants share
+# these regions; the core takes whatever is left. Run again by --pre-route,
+# the script reports how much of each shell instance landed in its region.
 
 # ----------------------------------------------------------------------------
 # Regions, in tile coordinates (x 0 to 126, y 0 to 95 on the LFE5U-85F)
@@ -13,10 +14,10 @@
 
 REGIONS = {
     #  name            x0   y0   x1   y1
-    "ports_left":   (   2,  38,  38,  93),
-    "ports_right":  (  88,  38, 124,  93),
-    "sram_top":     (  30,   2,  96,  12),
-    "host_upper":   (   2,   2,  28,  36),
+    "ports_left":   (   1,  30,  50,  94),
+    "ports_right":  (  76,  30, 125,  94),
+    "sram_top":     (  35,   1,  92,  12),
+    "host_upper":   (   1,   1,  34,  28),
 }
 
 # Instance path prefix and its region
@@ -27,25 +28,117 @@ BINDINGS = [("port[%d]." % p, "ports_left") for p in range(4)] + \
            [("sram_ctrl.", "sram_top"),
             ("host_interface.", "host_upper")]
 
-# ----------------------------------------------------------------------------
-# Constrain
-# ----------------------------------------------------------------------------
+# Flip-flops and hard blocks are bound and the logic between them follows by
+# wirelength. The static placer tests regions only in its final strict
+# legalisation, and with every logic cell of the port regions bound as well it
+# stayed there for over 20 minutes without an end.
+BOUND_TYPES = ("TRELLIS_FF", "DP16KD", "MULT18X18D")
 
-for name, (x0, y0, x1, y1) in REGIONS.items():
-    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+# The static placer never returns when a region cannot hold its cells, so the
+# fill of every region, logic included, is checked first.
+FILL_LIMIT = 0.60
 
-bound = dict((region, 0) for region in REGIONS)
-for name, cell in ctx.cells:
-    # I/O cells and their IOLOGIC follow the pin plan, not a region
-    if cell.type in ("TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "DELAYG", "EHXPLLL"):
-        continue
+
+def region_of(name):
     for prefix, region in BINDINGS:
         if name.startswith(prefix):
-            ctx.constrainCellToRegion(name, region)
-            bound[region] += 1
-            break
+            return region
+    return None
 
-for region in sorted(bound):
-    print("floorplan: %-12s %6d cells" % (region, bound[region]))
-if sum(bound.values()) == 0:
-    raise RuntimeError("floorplan: no cell matched a shell instance path")
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+def constrain():
+    # Sites per region
+    sites = dict((region, {}) for region in REGIONS)
+    for bel in ctx.getBels():
+        location = ctx.getBelLocation(bel)
+        for region, (x0, y0, x1, y1) in REGIONS.items():
+            if x0 <= location.x <= x1 and y0 <= location.y <= y1:
+                bel_type = ctx.getBelType(bel)
+                sites[region][bel_type] = sites[region].get(bel_type, 0) + 1
+
+    # Regions and bindings
+    for region, (x0, y0, x1, y1) in REGIONS.items():
+        ctx.createRectangularRegion(region, x0, y0, x1, y1)
+
+    bound  = dict((region, {}) for region in REGIONS)
+    follow = dict((region, {}) for region in REGIONS)
+    free   = dict((region, {}) for region in REGIONS)
+    for name, cell in ctx.cells:
+        region = region_of(name)
+        if region is None:
+            continue
+        if cell.type not in BOUND_TYPES:
+            follow[region][cell.type] = follow[region].get(cell.type, 0) + 1
+        elif sites[region].get(cell.type, 0) == 0:
+            free[region][cell.type] = free[region].get(cell.type, 0) + 1
+        else:
+            ctx.constrainCellToRegion(name, region)
+            bound[region][cell.type] = bound[region].get(cell.type, 0) + 1
+
+    # Fill check
+    errors = []
+    for region in sorted(REGIONS):
+        counts = dict(bound[region])
+        counts["TRELLIS_COMB"] = follow[region].get("TRELLIS_COMB", 0)
+        for cell_type, count in sorted(counts.items()):
+            available = sites[region].get(cell_type, 0)
+            if count == 0 or available == 0:
+                continue
+            how = "bound" if cell_type in BOUND_TYPES else "following"
+            print("floorplan: %-12s %-14s %6d of %6d sites (%3.0f%%) %s"
+                  % (region, cell_type, count, available, 100.0 * count / available, how))
+            if count > FILL_LIMIT * available:
+                errors.append("%s holds %d %s cells for %d sites, above %.0f%%"
+                              % (region, count, cell_type, available, 100 * FILL_LIMIT))
+        for cell_type, count in sorted(free[region].items()):
+            print("floorplan: %-12s %-14s %6d left free, no site in the region"
+                  % (region, cell_type, count))
+
+    if sum(sum(counts.values()) for counts in bound.values()) == 0:
+        errors.append("no cell matched a shell instance path")
+    if errors:
+        raise RuntimeError("floorplan: " + "; ".join(errors))
+
+
+# ----------------------------------------------------------------------------
+# Placement report
+# ----------------------------------------------------------------------------
+
+def inside(location, region):
+    x0, y0, x1, y1 = REGIONS[region]
+    return x0 <= location.x <= x1 and y0 <= location.y <= y1
+
+
+def report():
+    counts = {}
+    for name, cell in ctx.cells:
+        region = region_of(name)
+        if region is None or cell.bel is None:
+            continue
+        kind = "bound" if cell.type in BOUND_TYPES else "following"
+        total, hits = counts.get((region, kind), (0, 0))
+        counts[(region, kind)] = (total + 1, hits + inside(ctx.getBelLocation(cell.bel), region))
+    for (region, kind), (total, hits) in sorted(counts.items()):
+        print("floorplan: %-12s %-9s %6d of %6d cells inside (%5.1f%%)"
+              % (region, kind, hits, total, 100.0 * hits / total))
+        if kind == "bound" and hits != total:
+            raise RuntimeError("floorplan: %d bound cells of %s placed outside it"
+                               % (total - hits, region))
+
+
+# Placed flip-flops mean the script runs after placement
+flip_flops = 0
+placed = 0
+for name, cell in ctx.cells:
+    if cell.type == "TRELLIS_FF":
+        flip_flops += 1
+        placed += cell.bel is not None
+
+if flip_flops > 0 and placed == flip_flops:
+    report()
+else:
+    constrain()

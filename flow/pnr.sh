@@ -24,7 +24,7 @@ case "$mode" in
     *) echo "pnr: mode must be pack or full, not '$mode'" >&2; exit 2 ;;
 esac
 
-for tool in nextpnr-ecp5 ecppack python3 sha256sum; do
+for tool in nextpnr-ecp5 ecppack python3 sha256sum timeout; do
     command -v $tool >/dev/null || { echo "pnr: $tool not found" >&2; exit 1; }
 done
 
@@ -45,7 +45,7 @@ mkdir -p "$out"
 
 device=(--85k --package CABGA554 --speed 8)
 constraints=(--lpf constraints/hcfw_cabga554.lpf --lpf constraints/hcfw_clocks.lpf)
-placement=(--placer static --seed "$seed" --pre-place flow/floorplan.py)
+placement=(--placer static --seed "$seed" --pre-place flow/floorplan.py --pre-route flow/floorplan.py)
 
 # ----------------------------------------------------------------------------
 # Key: netlist, constraints, floorplan, settings and tool versions
@@ -85,9 +85,11 @@ fi
 # Place and route
 # ----------------------------------------------------------------------------
 
+# A placement that cannot converge must end as a failure, not hold the flow
+limit=${PNR_TIME_LIMIT:-10800}
 start=$(date +%s)
 status=0
-nextpnr-ecp5 "${device[@]}" --json "$json" "${constraints[@]}" "${placement[@]}" \
+timeout "$limit" nextpnr-ecp5 "${device[@]}" --json "$json" "${constraints[@]}" "${placement[@]}" \
     --report "$out/report.json" --placed-svg "$out/placed.svg" --routed-svg "$out/routed.svg" \
     --textcfg "$out/hcfw_top.config" -l "$out/nextpnr.log" > "$out/nextpnr.out" 2>&1 || status=$?
 echo $(( $(date +%s) - start )) > "$out/elapsed_seconds"
@@ -102,6 +104,10 @@ if [ -f "$out/report.json" ]; then
     cat "$out/excerpt.md"
 fi
 
+if [ $status -eq 124 ]; then
+    echo "pnr-${variant,,}: FAIL, nextpnr stopped after the $limit s limit (log $out/nextpnr.log)" >&2
+    exit 1
+fi
 if [ $status -ne 0 ]; then
     grep -E "ERROR" "$out/nextpnr.log" | head -20 >&2
     echo "pnr-${variant,,}: FAIL (log $out/nextpnr.log)" >&2
