@@ -88,7 +88,7 @@ module state_decide (
     wire [1:0]  hit_cell  = match[0] ? 2'd0 : match[1] ? 2'd1 : match[2] ? 2'd2 : 2'd3;
     wire        hit_in_s  = hit_cell[1];
     wire        live      = found & ~expired[hit_cell];
-    wire [71:0] entry     = word[hit_cell];
+    wire [70:0] entry     = word[hit_cell][70:0];
     wire [2:0]  state     = entry[`ENTRY_TCP_STATE];
     wire [14:0] now_hit   = hit_in_s ? now_s : now_p;
 
@@ -200,7 +200,8 @@ module state_decide (
                                                 refreshed[46:0]});
                 write_state[p_cell]   = 1'b1;
                 write_key[p_cell]     = 1'b1;
-            end else if (refreshed != entry) begin
+            end else if (next_state != state ||
+                         (refresh && now_hit != entry[`ENTRY_LAST_SEEN])) begin
                 updated[hit_cell]     = refreshed;
                 write_state[hit_cell] = 1'b1;
             end

@@ -224,7 +224,7 @@ module state_engine #(
 
     reg [3:0] alloc_wait;
     reg       alloc_wait_maint;
-    reg       check_reserved;
+    reg       check_now;
     integer   r;
 
     always @(*) begin
@@ -240,13 +240,32 @@ module state_engine #(
         if (maint_releasing)
             alloc_wait_maint = 1'b0;
 
-        check_reserved = alloc_valid && !alloc_bypass &&
-                         (alloc_primary == check_bucket || alloc_secondary == check_bucket);
+        check_now = (alloc_valid &&
+                     (alloc_primary == check_bucket || alloc_secondary == check_bucket)) ||
+                    (hash_valid && !hash_tag[2] &&
+                     (hash_primary == check_bucket || hash_secondary == check_bucket));
         for (r = 0; r < 4; r = r + 1)
             if (holds(phase[r]) && check_except != {1'b0, r[1:0]} &&
                 (primary[r] == check_bucket || secondary[r] == check_bucket))
-                check_reserved = 1'b1;
+                check_now = 1'b1;
     end
+
+    // The check is registered. It covers the slots holding now, the one
+    // allocated now and the one the hash hands over now, which are all the
+    // slots that can hold a bucket before a reservation made next cycle is
+    // seen by the allocation. A result is used only while the bucket asked
+    // for has not changed since.
+    reg        check_reserved;
+    reg [16:0] check_bucket_q;
+    reg [2:0]  check_except_q;
+
+    always @(posedge state_clk) begin
+        check_reserved <= check_now;
+        check_bucket_q <= check_bucket;
+        check_except_q <= check_except;
+    end
+
+    wire check_ready = check_bucket_q == check_bucket && check_except_q == check_except;
 
     // ------------------------------------------------------------------------
     // Bus offers and arbitration
@@ -318,18 +337,41 @@ module state_engine #(
     wire       grant_maint = winner == MAINT;
     wire [1:0] win         = winner[1:0];
     wire [1:0] win_cell    = offer_cell[win];
-    wire [16:0] win_bucket = win_cell[1] ? secondary[win] : primary[win];
-    wire [70:0] win_key    = key[win][117:47];
 
-    wire [15:0] granted_bit     = grant_slot ? (16'd1 << {win, win_cell}) : 16'd0;
-    wire [3:0]  win_cell_bit    = 4'd1 << win_cell;
-    wire [3:0]  states_left     = write_state[4*win +: 4] & ~(offer_key[win] ? 4'd0 : win_cell_bit);
-    wire [3:0]  keys_left       = write_key[4*win +: 4]   &  (offer_key[win] ? ~win_cell_bit : 4'hF);
-    wire        slot_last_write = grant_slot && offer_write[win] && (states_left | keys_left) == 4'd0;
+    wire [15:0] granted_bit = grant_slot ? (16'd1 << {win, win_cell}) : 16'd0;
 
     // ------------------------------------------------------------------------
     // Bank command and read-return tags
     // ------------------------------------------------------------------------
+
+    // The grant is registered first and the command a cycle later, so the
+    // arbitration and the data selection take one cycle each. Reads and
+    // writes pass the same stages, so the release distance is unchanged.
+    reg        grant_valid_q;
+    reg        grant_maint_q;
+    reg        grant_write_q;
+    reg        grant_key_q;
+    reg [1:0]  grant_slot_q;
+    reg [2:0]  grant_cell_q;
+    reg [18:0] maint_address_q;
+    reg [71:0] maint_data_q;
+
+    always @(posedge state_clk) begin
+        grant_maint_q   <= grant_maint;
+        grant_write_q   <= grant_slot ? offer_write[win] : maint_offer_write;
+        grant_key_q     <= grant_slot ? offer_key[win] : maint_offer_is_key;
+        grant_slot_q    <= win;
+        grant_cell_q    <= grant_slot ? {1'b0, win_cell} : maint_offer_cell;
+        maint_address_q <= maint_offer_address;
+        maint_data_q    <= maint_offer_data;
+        if (state_rst)
+            grant_valid_q <= 1'b0;
+        else
+            grant_valid_q <= grant_slot | grant_maint;
+    end
+
+    wire [16:0] command_bucket = grant_cell_q[1] ? secondary[grant_slot_q] : primary[grant_slot_q];
+    wire [70:0] command_key    = key[grant_slot_q][117:47];
 
     localparam TAGS = SRAM_LATENCY + 1;
 
@@ -340,15 +382,15 @@ module state_engine #(
     integer        t;
 
     always @(posedge state_clk) begin
-        sram_command_write   <= grant_slot ? offer_write[win] : maint_offer_write;
-        sram_command_address <= grant_slot ? {win_bucket, win_cell[0], offer_key[win]}
-                                           : maint_offer_address;
-        sram_command_data    <= grant_slot ? (offer_key[win] ? {^win_key, win_key}
-                                                             : word[{win, win_cell}])
-                                           : maint_offer_data;
-        tag_agent[0]         <= winner;
-        tag_cell[0]          <= grant_slot ? {1'b0, win_cell} : maint_offer_cell;
-        tag_key[0]           <= grant_slot ? offer_key[win] : maint_offer_is_key;
+        sram_command_write   <= grant_write_q;
+        sram_command_address <= grant_maint_q ? maint_address_q
+                                              : {command_bucket, grant_cell_q[0], grant_key_q};
+        sram_command_data    <= grant_maint_q ? maint_data_q :
+                                grant_key_q   ? {^command_key, command_key}
+                                              : word[{grant_slot_q, grant_cell_q[1:0]}];
+        tag_agent[0]         <= grant_maint_q ? MAINT : {1'b0, grant_slot_q};
+        tag_cell[0]          <= grant_cell_q;
+        tag_key[0]           <= grant_key_q;
         for (t = 1; t < TAGS; t = t + 1) begin
             tag_agent[t] <= tag_agent[t-1];
             tag_cell[t]  <= tag_cell[t-1];
@@ -358,10 +400,8 @@ module state_engine #(
             sram_command_valid <= 1'b0;
             tag_valid          <= {TAGS{1'b0}};
         end else begin
-            sram_command_valid <= grant_slot | grant_maint;
-            tag_valid          <= {tag_valid[TAGS-2:0],
-                                   grant_slot  ? ~offer_write[win] :
-                                   grant_maint ? ~maint_offer_write : 1'b0};
+            sram_command_valid <= grant_valid_q;
+            tag_valid          <= {tag_valid[TAGS-2:0], grant_valid_q & ~grant_write_q};
         end
     end
 
@@ -412,12 +452,21 @@ module state_engine #(
     reg                   d2_valid;
     reg [1:0]             d2_slot;
     reg [4*72-1:0]        d2_words;
+    reg [3:0]             d2_fingerprint;
+    reg [3:0]             d2_key_match;
     reg                   d2_read_s;
-    reg [3:0]             d2_match;
-    reg [3:0]             d2_expired;
-    reg [3:0]             d2_free;
     reg [14:0]            d2_now_p;
     reg [14:0]            d2_now_s;
+
+    reg                   d3_valid;
+    reg [1:0]             d3_slot;
+    reg [4*72-1:0]        d3_words;
+    reg                   d3_read_s;
+    reg [3:0]             d3_match;
+    reg [3:0]             d3_expired;
+    reg [3:0]             d3_free;
+    reg [14:0]            d3_now_p;
+    reg [14:0]            d3_now_s;
 
     function [14:0] idle_of;
         input [2:0] state;
@@ -429,18 +478,16 @@ module state_engine #(
         endcase
     endfunction
 
-    reg [71:0] d1_word [0:3];
-    reg [14:0] d1_now  [0:3];
-
+    reg [71:0] d2_word [0:3];
     integer    dc;
     integer    ec;
 
     always @(*)
-        for (dc = 0; dc < 4; dc = dc + 1) begin
-            d1_word[dc] = d1_words[72*dc +: 72];
-            d1_now[dc]  = now_of(dc >= 2 ? d1_secondary : d1_primary);
-        end
+        for (dc = 0; dc < 4; dc = dc + 1)
+            d2_word[dc] = d2_words[72*dc +: 72];
 
+    // Select, then bucket seconds, then classification, then composition:
+    // each step is one register stage.
     always @(posedge state_clk) begin
         d1_slot        <= select_slot;
         d1_words       <= {word[{select_slot, 2'd3}], word[{select_slot, 2'd2}],
@@ -453,25 +500,35 @@ module state_engine #(
 
         d2_slot        <= d1_slot;
         d2_words       <= d1_words;
+        d2_fingerprint <= d1_fingerprint;
+        d2_key_match   <= d1_key_match;
         d2_read_s      <= d1_read_s;
-        d2_now_p       <= d1_now[0];
-        d2_now_s       <= d1_now[2];
+        d2_now_p       <= now_of(d1_primary);
+        d2_now_s       <= now_of(d1_secondary);
+
+        d3_slot        <= d2_slot;
+        d3_words       <= d2_words;
+        d3_read_s      <= d2_read_s;
+        d3_now_p       <= d2_now_p;
+        d3_now_s       <= d2_now_s;
         for (ec = 0; ec < 4; ec = ec + 1) begin
-            d2_match[ec]   <= d1_fingerprint[ec] && d1_key_match[ec] &&
-                              (ec < 2 ? !d1_word[ec][`ENTRY_SECONDARY]
-                                      : d1_read_s && d1_word[ec][`ENTRY_SECONDARY]);
-            d2_free[ec]    <= good(d1_word[ec]) && !d1_word[ec][`ENTRY_VALID];
-            d2_expired[ec] <= d1_word[ec][`ENTRY_TCP_STATE] == 3'd7 ||
-                              d1_now[ec] - d1_word[ec][`ENTRY_LAST_SEEN] >
-                              idle_of(d1_word[ec][`ENTRY_TCP_STATE]);
+            d3_match[ec]   <= d2_fingerprint[ec] && d2_key_match[ec] &&
+                              (ec < 2 ? !d2_word[ec][`ENTRY_SECONDARY]
+                                      : d2_read_s && d2_word[ec][`ENTRY_SECONDARY]);
+            d3_free[ec]    <= good(d2_word[ec]) && !d2_word[ec][`ENTRY_VALID];
+            d3_expired[ec] <= d2_word[ec][`ENTRY_TCP_STATE] == 3'd7 ||
+                              (ec < 2 ? d2_now_p : d2_now_s) - d2_word[ec][`ENTRY_LAST_SEEN] >
+                              idle_of(d2_word[ec][`ENTRY_TCP_STATE]);
         end
 
         if (state_rst) begin
             d1_valid <= 1'b0;
             d2_valid <= 1'b0;
+            d3_valid <= 1'b0;
         end else begin
             d1_valid <= select_found;
             d2_valid <= d1_valid;
+            d3_valid <= d2_valid;
         end
     end
 
@@ -492,20 +549,20 @@ module state_engine #(
     wire                  token_take;
 
     state_decide decide (
-        .kind                  (kind[d2_slot]),
-        .opener                (opener[d2_slot]),
-        .tcp_flags             (flags[d2_slot]),
-        .path                  (path[d2_slot]),
-        .protocol              (key[d2_slot][`KEY_PROTOCOL]),
-        .fingerprint           (key[d2_slot][46:0]),
-        .words                 (d2_words),
-        .read_s                (d2_read_s),
-        .move_tried            (move_tried[d2_slot]),
-        .match                 (d2_match),
-        .expired               (d2_expired),
-        .free                  (d2_free),
-        .now_p                 (d2_now_p),
-        .now_s                 (d2_now_s),
+        .kind                  (kind[d3_slot]),
+        .opener                (opener[d3_slot]),
+        .tcp_flags             (flags[d3_slot]),
+        .path                  (path[d3_slot]),
+        .protocol              (key[d3_slot][`KEY_PROTOCOL]),
+        .fingerprint           (key[d3_slot][46:0]),
+        .words                 (d3_words),
+        .read_s                (d3_read_s),
+        .move_tried            (move_tried[d3_slot]),
+        .match                 (d3_match),
+        .expired               (d3_expired),
+        .free                  (d3_free),
+        .now_p                 (d3_now_p),
+        .now_s                 (d3_now_s),
         .token_ok              (token_ok),
         .new_words             (decided_words),
         .write_state           (decided_write_state),
@@ -523,13 +580,41 @@ module state_engine #(
         .token_take            (token_take)
     );
 
+    // Decision results are registered once more before they reach the slot.
+    reg                   d4_valid;
+    reg [1:0]             d4_slot;
+    reg [4*72-1:0]        d4_words;
+    reg [3:0]             d4_write_state;
+    reg [3:0]             d4_write_key;
+    reg                   d4_pass;
+    reg [3:0]             d4_reason;
+    reg                   d4_move;
+    reg [6:0]             d4_events;
+
+    always @(posedge state_clk) begin
+        d4_slot        <= d3_slot;
+        d4_words       <= decided_words;
+        d4_write_state <= decided_write_state;
+        d4_write_key   <= decided_write_key;
+        d4_pass        <= decided_pass;
+        d4_reason      <= decided_reason;
+        d4_move        <= decided_move;
+        d4_events      <= {live_increment, live_decrement, event_moved, event_closed,
+                           event_refused_limiter, event_refused_full, event_open}
+                          & {7{d3_valid}};
+        if (state_rst)
+            d4_valid <= 1'b0;
+        else
+            d4_valid <= d3_valid;
+    end
+
     state_limiter limiter (
         .clk         (state_clk),
         .rst         (state_rst),
         .ms_pulse    (ms_pulse),
         .limit_rate  (limit_rate),
         .limit_burst (limit_burst),
-        .take        (d2_valid & token_take),
+        .take        (d3_valid & token_take),
         .token_ok    (token_ok)
     );
 
@@ -621,8 +706,6 @@ module state_engine #(
                 read_key    <= read_key    & ~(offer_write[win] || !offer_key[win] ? 16'd0 : granted_bit);
                 write_state <= write_state & ~(offer_write[win] && !offer_key[win] ? granted_bit : 16'd0);
                 write_key   <= write_key   & ~(offer_write[win] && offer_key[win] ? granted_bit : 16'd0);
-                if (slot_last_write)
-                    phase[win] <= RELEASE;
             end
 
             // outstanding reads
@@ -680,22 +763,28 @@ module state_engine #(
                         default: ;
                     endcase
                 end
+                // A slot releases the cycle after its last write was granted,
+                // which leaves three cycles between that address and the
+                // first read address of a waiting slot.
+                if (phase[i] == WRITE && write_state[4*i +: 4] == 4'd0 &&
+                    write_key[4*i +: 4] == 4'd0)
+                    phase[i] <= RELEASE;
             end
 
             // decision
             if (select_found)
                 phase[select_slot] <= DECIDING;
-            if (d2_valid) begin
+            if (d4_valid) begin
                 for (c = 0; c < 4; c = c + 1)
-                    word[{d2_slot, c[1:0]}] <= decided_words[72*c +: 72];
-                write_state[4*d2_slot +: 4] <= decided_write_state;
-                write_key[4*d2_slot +: 4]   <= decided_write_key;
-                res_pass[d2_slot]           <= decided_pass;
-                res_reason[d2_slot]         <= decided_reason;
-                served[d2_slot]             <= 1'b0;
-                phase[d2_slot]              <= decided_move ? MOVE_WAIT :
-                                               (decided_write_state != 4'd0 ||
-                                                decided_write_key != 4'd0) ? WRITE : RELEASE;
+                    word[{d4_slot, c[1:0]}] <= d4_words[72*c +: 72];
+                write_state[4*d4_slot +: 4] <= d4_write_state;
+                write_key[4*d4_slot +: 4]   <= d4_write_key;
+                res_pass[d4_slot]           <= d4_pass;
+                res_reason[d4_slot]         <= d4_reason;
+                served[d4_slot]             <= 1'b0;
+                phase[d4_slot]              <= d4_move ? MOVE_WAIT :
+                                               (d4_write_state != 4'd0 ||
+                                                d4_write_key != 4'd0) ? WRITE : RELEASE;
             end
 
             // moves
@@ -798,8 +887,8 @@ module state_engine #(
                 live_count <= 18'd0;
             end else begin
                 live_count <= live_count
-                              + ((d2_valid && live_increment) ? 18'd1 : 18'd0)
-                              - ((d2_valid && live_decrement) ? 18'd1 : 18'd0)
+                              + (d4_events[6] ? 18'd1 : 18'd0)
+                              - (d4_events[5] ? 18'd1 : 18'd0)
                               - (maint_live_decrement ? 18'd1 : 18'd0);
             end
         end
@@ -842,6 +931,7 @@ module state_engine #(
         .check_bucket      (check_bucket),
         .check_except      (check_except),
         .check_reserved    (check_reserved),
+        .check_ready       (check_ready),
         .reserved_bucket   (maint_reserved),
         .reserved_valid    (maint_held),
         .releasing         (maint_releasing),
@@ -865,12 +955,12 @@ module state_engine #(
     // Counters
     // ------------------------------------------------------------------------
 
-    wire [1:0] count_open     = {1'b0, d2_valid & event_open};
-    wire [1:0] count_full     = {1'b0, d2_valid & event_refused_full};
-    wire [1:0] count_limiter  = {1'b0, d2_valid & event_refused_limiter};
-    wire [1:0] count_moves    = {1'b0, d2_valid & event_moved} + {1'b0, maint_moved};
+    wire [1:0] count_open     = {1'b0, d4_events[0]};
+    wire [1:0] count_full     = {1'b0, d4_events[1]};
+    wire [1:0] count_limiter  = {1'b0, d4_events[2]};
+    wire [1:0] count_moves    = {1'b0, d4_events[4]} + {1'b0, maint_moved};
     wire [1:0] count_expired  = {1'b0, maint_expired};
-    wire [1:0] count_closed   = {1'b0, d2_valid & event_closed};
+    wire [1:0] count_closed   = {1'b0, d4_events[3]};
     wire [1:0] count_scrubs   = {1'b0, scrub_start};
     wire [1:0] count_requests = {1'b0, accept};
 

@@ -51,6 +51,7 @@ module state_maintenance #(
     output wire [16:0]           check_bucket,
     output wire [2:0]            check_except,
     input  wire                  check_reserved,
+    input  wire                  check_ready,
 
     output wire [5*17-1:0]       reserved_bucket,
     output wire [4:0]            reserved_valid,
@@ -173,13 +174,28 @@ module state_maintenance #(
     function expired_in;
         input [2:0]  state;
         input [14:0] last_seen;
-        input [16:0] b;
+        input [14:0] now;
         reg   [14:0] age;
         begin
-            age        = now_of(b) - last_seen;
+            age        = now - last_seen;
             expired_in = state == 3'd7 || age > idle_of(state);
         end
     endfunction
+
+    // Bucket seconds and expiry are registered a cycle ahead of their use;
+    // the phase moves once every 686 cycles, so the lag is harmless.
+    reg [14:0] now_source;
+    reg [14:0] now_destination;
+    reg [1:0]  expired;
+
+    always @(posedge clk) begin
+        now_source      <= now_of(bucket[0]);
+        now_destination <= now_of(bucket[1]);
+        expired[0]      <= expired_in(word[0][`ENTRY_TCP_STATE], word[0][`ENTRY_LAST_SEEN],
+                                      now_source);
+        expired[1]      <= expired_in(word[1][`ENTRY_TCP_STATE], word[1][`ENTRY_LAST_SEEN],
+                                      now_source);
+    end
 
     wire        held_match = (held[0] && reserved[0] == alternate) ||
                              (held[1] && reserved[1] == alternate) ||
@@ -324,7 +340,7 @@ module state_maintenance #(
     wire   start_move  = job == JOB_IDLE && move_valid;
     wire   start_scrub = job == JOB_IDLE && !move_valid && scrub_go;
     wire   start_sweep = job == JOB_IDLE && !move_valid && !scrub_go && sweep_enable &&
-                         sweep_pointer != phi;
+                         sweep_pointer != phi && check_ready;
     assign move_start  = start_move;
 
     // ------------------------------------------------------------------------
@@ -338,8 +354,7 @@ module state_maintenance #(
     wire        dst_way     = ~dst_free0;
     wire [2:0]  src_ov      = word[0][`ENTRY_OVERFLOW] + (moving_home ? 3'd0 : 3'd1);
     wire [2:0]  dst_ov      = word[2][`ENTRY_OVERFLOW] - (moving_home ? 3'd1 : 3'd0);
-    wire [14:0] moved_seen  = now_of(bucket[1]) -
-                              (now_of(bucket[0]) - moving[`ENTRY_LAST_SEEN]);
+    wire [14:0] moved_seen  = now_destination - (now_source - moving[`ENTRY_LAST_SEEN]);
     wire [71:0] moved_word  = sealed({moving[70:66], moved_seen, ~moving_home,
                                       dst_way ? 3'd0 : dst_ov, moving[46:0]});
 
@@ -468,45 +483,47 @@ module state_maintenance #(
                     end
 
                 M_CHECK: begin
-                    if (alternate == primary || alternate == secondary) begin
-                        // an entry of P that lives in its secondary goes home to
-                        // S when S has room but the overflow count of P is full
-                        if ((alternate == secondary && ((good(word[2]) && !word[2][`ENTRY_VALID]) ||
-                                                        (good(word[3]) && !word[3][`ENTRY_VALID]))) ||
-                            (alternate == primary   && ((good(word[0]) && !word[0][`ENTRY_VALID]) ||
-                                                        (good(word[1]) && !word[1][`ENTRY_VALID])))) begin
-                            outer      <= 1'b0;
-                            exec_way   <= candidate[0];
-                            bucket[0]  <= candidate[1] ? secondary : primary;
-                            bucket[1]  <= alternate;
-                            read_state <= 6'b001111;
-                            read_key   <= {5'd0, 1'b1} << candidate[0];
-                            phase      <= E_READ;
-                        end else if (candidate_next == 3'd4) begin
-                            candidate <= 2'd0;
-                            way       <= 1'b0;
-                            phase     <= M_L2_READ;
+                    if (check_ready) begin
+                        if (alternate == primary || alternate == secondary) begin
+                            // an entry of P that lives in its secondary goes home to
+                            // S when S has room but the overflow count of P is full
+                            if ((alternate == secondary && ((good(word[2]) && !word[2][`ENTRY_VALID]) ||
+                                                            (good(word[3]) && !word[3][`ENTRY_VALID]))) ||
+                                (alternate == primary   && ((good(word[0]) && !word[0][`ENTRY_VALID]) ||
+                                                            (good(word[1]) && !word[1][`ENTRY_VALID])))) begin
+                                outer      <= 1'b0;
+                                exec_way   <= candidate[0];
+                                bucket[0]  <= candidate[1] ? secondary : primary;
+                                bucket[1]  <= alternate;
+                                read_state <= 6'b001111;
+                                read_key   <= {5'd0, 1'b1} << candidate[0];
+                                phase      <= E_READ;
+                            end else if (candidate_next == 3'd4) begin
+                                candidate <= 2'd0;
+                                way       <= 1'b0;
+                                phase     <= M_L2_READ;
+                            end else begin
+                                candidate <= candidate_next[1:0];
+                                read_key[candidate_next] <= 1'b1;
+                                phase     <= M_KEY;
+                            end
+                        end else if (held_match || check_reserved) begin
+                            if (candidate_next == 3'd4) begin
+                                candidate <= 2'd0;
+                                way       <= 1'b0;
+                                phase     <= M_L2_READ;
+                            end else begin
+                                candidate <= candidate_next[1:0];
+                                read_key[candidate_next] <= 1'b1;
+                                phase     <= M_KEY;
+                            end
                         end else begin
-                            candidate <= candidate_next[1:0];
-                            read_key[candidate_next] <= 1'b1;
-                            phase     <= M_KEY;
+                            reserved[{1'b0, candidate}] <= alternate;
+                            held[{1'b0, candidate}]     <= 1'b1;
+                            bucket[2]           <= alternate;
+                            read_state          <= 6'b110000;
+                            phase               <= M_ALT;
                         end
-                    end else if (held_match || check_reserved) begin
-                        if (candidate_next == 3'd4) begin
-                            candidate <= 2'd0;
-                            way       <= 1'b0;
-                            phase     <= M_L2_READ;
-                        end else begin
-                            candidate <= candidate_next[1:0];
-                            read_key[candidate_next] <= 1'b1;
-                            phase     <= M_KEY;
-                        end
-                    end else begin
-                        reserved[{1'b0, candidate}] <= alternate;
-                        held[{1'b0, candidate}]     <= 1'b1;
-                        bucket[2]           <= alternate;
-                        read_state          <= 6'b110000;
-                        phase               <= M_ALT;
                     end
                 end
 
@@ -562,20 +579,22 @@ module state_maintenance #(
                     end
 
                 M_L2_CHECK: begin
-                    if (!good(word[{2'b10, way}]) || !word[{2'b10, way}][`ENTRY_VALID] ||
-                        (!word[{2'b10, way}][`ENTRY_SECONDARY] &&
-                         word[4][`ENTRY_OVERFLOW] == 3'd7) ||
-                        alternate == primary || alternate == secondary ||
-                        held_match || check_reserved) begin
-                        candidate <= pair_next[2:1];
-                        way       <= pair_next[0];
-                        phase     <= (pair_next == 4'd8) ? RELEASE : M_L2_READ;
-                    end else begin
-                        reserved[4] <= alternate;
-                        held[4]     <= 1'b1;
-                        bucket[2]   <= alternate;
-                        read_state  <= 6'b110000;
-                        phase       <= M_L2_ALT;
+                    if (check_ready) begin
+                        if (!good(word[{2'b10, way}]) || !word[{2'b10, way}][`ENTRY_VALID] ||
+                            (!word[{2'b10, way}][`ENTRY_SECONDARY] &&
+                             word[4][`ENTRY_OVERFLOW] == 3'd7) ||
+                            alternate == primary || alternate == secondary ||
+                            held_match || check_reserved) begin
+                            candidate <= pair_next[2:1];
+                            way       <= pair_next[0];
+                            phase     <= (pair_next == 4'd8) ? RELEASE : M_L2_READ;
+                        end else begin
+                            reserved[4] <= alternate;
+                            held[4]     <= 1'b1;
+                            bucket[2]   <= alternate;
+                            read_state  <= 6'b110000;
+                            phase       <= M_L2_ALT;
+                        end
                     end
                 end
 
@@ -644,8 +663,7 @@ module state_maintenance #(
 
                 W_WAY: begin
                     if (good(word[{2'b00, way}]) && word[{2'b00, way}][`ENTRY_VALID] &&
-                        expired_in(word[{2'b00, way}][`ENTRY_TCP_STATE],
-                                   word[{2'b00, way}][`ENTRY_LAST_SEEN], bucket[0])) begin
+                        expired[way]) begin
                         if (word[{2'b00, way}][`ENTRY_SECONDARY]) begin
                             read_key[{2'b00, way}] <= 1'b1;
                             phase         <= W_KEY;
@@ -677,18 +695,20 @@ module state_maintenance #(
                     end
 
                 W_CHECK: begin
-                    if (check_reserved) begin
-                        if (way) phase <= RELEASE;
-                        else begin
-                            way   <= 1'b1;
-                            phase <= W_WAY;
+                    if (check_ready) begin
+                        if (check_reserved) begin
+                            if (way) phase <= RELEASE;
+                            else begin
+                                way   <= 1'b1;
+                                phase <= W_WAY;
+                            end
+                        end else begin
+                            reserved[{2'b00, way} + 3'd1] <= alternate;
+                            held[{2'b00, way} + 3'd1]     <= 1'b1;
+                            bucket[1]                     <= alternate;
+                            read_state                    <= 6'b000100;
+                            phase                         <= W_PRIMARY;
                         end
-                    end else begin
-                        reserved[{2'b00, way} + 3'd1] <= alternate;
-                        held[{2'b00, way} + 3'd1]     <= 1'b1;
-                        bucket[1]                     <= alternate;
-                        read_state                    <= 6'b000100;
-                        phase                         <= W_PRIMARY;
                     end
                 end
 

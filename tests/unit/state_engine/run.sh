@@ -34,5 +34,5 @@ verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEM
     --Mdir "$out/obj" -o tb_state_engine "${sources[@]}" > "$out/build.log" 2>&1 \
     || { tail -n 30 "$out/build.log"; echo "FAIL state_engine: build"; exit 1; }
 
-"$out/obj/tb_state_engine" "$@" | tee "$out/sim.log"
+"$out/obj/tb_state_engine" +verilator+quiet "$@" | grep -v "^- " | tee "$out/sim.log"
 tail -n 1 "$out/sim.log" | grep -qx "PASS"

@@ -362,7 +362,7 @@ module tb_state_engine;
             end
             if (scrubbing)
                 fail("scrub did not finish");
-            cycle(4);
+            cycle(16);
         end
     endtask
 
@@ -670,7 +670,7 @@ module tb_state_engine;
         $display("%0d results checked, %0d bank writes", results, bank.writes);
         if (failures == 0) begin
             $display("PASS");
-            $finish;
+            $finish(0);
         end else begin
             $display("FAIL (%0d errors)", failures);
             $fatal(1, "state engine unit test failed");
