@@ -608,6 +608,8 @@ begin
       endif;
     case KEY_S:
       if access_done(prev[i]) then s.phase := DECIDE; endif;
+    case WRITE:
+      if !writes_pending(prev[i]) then s.phase := RELEASE; endif;
   else
   endswitch;
   endalias;
@@ -1038,10 +1040,10 @@ begin
   winner := arbitrate();
   if winner <= SLOTS then
     issue(winner, last);
-    if last then
-      if winner < SLOTS then
-        agent[winner].phase := RELEASE;
-      elsif prev[MAINT].phase = M_EXEC_WRITE then
+    -- A slot notices its empty write list in the next cycle and releases
+    -- then, three cycles after its last write address.
+    if last & winner = MAINT then
+      if prev[MAINT].phase = M_EXEC_WRITE then
         if prev[MAINT].outer then agent[MAINT].phase := M_GAP;
         else agent[MAINT].phase := M_RELEASE; endif;
       elsif prev[MAINT].way + 1 < WAYS then

@@ -14,16 +14,16 @@ lines of the passing run were:
     cover "an open waits behind its own move" hit 8832 times
     cover "a slot waits on the maintenance unit" hit 43188 times
     cover "a move of level two runs" hit 2368 times
-    cover "a move of level one runs" hit 9632 times
+    cover "a move of level one runs" hit 9616 times
     cover "an entry of P goes home to S for an open" hit 4272 times
     cover "an entry moves home" hit 18192 times
-    cover "the sweep frees a secondary entry" hit 20780 times
+    cover "the sweep frees a secondary entry" hit 20716 times
     Status:
         No error found.
     State Space Explored:
-        2027764 states, 3892040 rules fired in 125s.
+        2097460 states, 4028142 rules fired in 145s.
 
-The target took 2 min 19 s including the C compilation. A cover that is never
+The target took 2 min 34 s including the C compilation. A cover that is never
 reached counts as an error in rumur, so every listed scenario occurred.
 
 ## 2 Checks seen to fail
@@ -55,6 +55,12 @@ environment, not of the design, so deadlock detection of the verifier is off
 and the model asserts progress itself.
 
 ## 4 Decisions taken for the model
+
+- A slot releases its buckets three cycles after its last write address,
+  because the RTL notices the empty write list a cycle after the last write
+  grant (a timing fix). The first passing run used the two-cycle rule of the
+  design notes and explored 2,027,764 states in 125 s; both rules pass. The
+  maintenance unit keeps the two-cycle rule.
 
 - Two configurations share one run through the start state: two requests and
   no sweep, or one request and one sweep job. Three requests or two sweep jobs
