@@ -23,7 +23,7 @@ lines of the passing run were:
     State Space Explored:
         2097460 states, 4028142 rules fired in 145s.
 
-The target took 2 min 34 s including the C compilation. A cover that is never
+The target took 2 min 43 s including the C compilation. A cover that is never
 reached counts as an error in rumur, so every listed scenario occurred.
 
 ## 2 Checks seen to fail
