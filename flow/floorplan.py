@@ -14,10 +14,10 @@
 
 REGIONS = {
     #  name            x0   y0   x1   y1
-    "ports_left":   (   1,  30,  50,  94),
-    "ports_right":  (  76,  30, 125,  94),
-    "sram_top":     (  35,   1,  92,  12),
-    "host_upper":   (   1,   1,  34,  28),
+    "ports_left":   (   1,  31,  50,  94),
+    "ports_right":  (  76,  31, 125,  94),
+    "sram_top":     (  52,   1, 110,  12),
+    "host_upper":   (   1,   1,  50,  29),
 }
 
 # Instance path prefix and its region
@@ -34,8 +34,9 @@ BINDINGS = [("port[%d]." % p, "ports_left") for p in range(4)] + \
 # stayed there for over 20 minutes without an end.
 BOUND_TYPES = ("TRELLIS_FF", "DP16KD", "MULT18X18D")
 
-# The static placer never returns when a region cannot hold its cells, so the
-# fill of every region, logic included, is checked first.
+# The static placer never returns when a region cannot hold its bound cells,
+# so their fill is checked first. The logic that follows is only reported, as
+# it may spill over the edge of its region.
 FILL_LIMIT = 0.60
 
 
@@ -91,7 +92,7 @@ def constrain():
             how = "bound" if cell_type in BOUND_TYPES else "following"
             print("floorplan: %-12s %-14s %6d of %6d sites (%3.0f%%) %s"
                   % (region, cell_type, count, available, 100.0 * count / available, how))
-            if count > FILL_LIMIT * available:
+            if cell_type in BOUND_TYPES and count > FILL_LIMIT * available:
                 errors.append("%s holds %d %s cells for %d sites, above %.0f%%"
                               % (region, count, cell_type, available, 100 * FILL_LIMIT))
         for cell_type, count in sorted(free[region].items()):
