@@ -6,8 +6,10 @@
 `include "hcfw_defs.vh"
 `include "hcfw_result.vh"
 
-// Four slots form a ring: a request takes the slot at the tail when it enters
-// the hash, and results leave from the head, so slot order is age order. A
+// A request takes a free slot when it enters the hash. An age matrix keeps
+// the order of the slots; the bank, the decision stage and the move requests
+// serve the oldest slot first. A verdict leaves as soon as it is known and no
+// older slot of the same ingress port still waits for its own. A
 // slot reserves its primary P and secondary S when its hash arrives and waits
 // until every older holder of either bucket has released it. A holder
 // releases two cycles after its last write address, when the write data has
@@ -102,13 +104,16 @@ module state_engine #(
     reg [3:0]             served;
     reg [3:0]             res_pass;
     reg [15:0]            fingerprint_match;
+    reg [15:0]            intact;
     reg [15:0]            key_match;
     reg [15:0]            read_state;
     reg [15:0]            read_key;
     reg [15:0]            write_state;
     reg [15:0]            write_key;
-    reg [1:0]             head;
-    reg [1:0]             tail;
+    reg [15:0]            older;
+    reg [15:0]            older_same_port;
+    reg [3:0]             verdict;
+    reg [3:0]             answered;
 
     reg [16:0]            phi;
     reg [14:0]            seconds;
@@ -127,6 +132,30 @@ module state_engine #(
         input [71:0] value;
         good = ~^value;
     endfunction
+
+    // Bit 4i+j of the age matrix is set when slot i is older than slot j.
+    function [3:0] oldest;
+        input [3:0]  request;
+        input [15:0] age;
+        integer      x;
+        integer      y;
+        begin
+            for (x = 0; x < 4; x = x + 1) begin
+                oldest[x] = request[x];
+                for (y = 0; y < 4; y = y + 1)
+                    if (request[y] && age[4*y+x])
+                        oldest[x] = 1'b0;
+            end
+        end
+    endfunction
+
+    // Slot 0 is the index when no other bit is set.
+    /* verilator lint_off UNUSEDSIGNAL */
+    function [1:0] index_of;
+        input [3:0] one_hot;
+        index_of = {one_hot[3] | one_hot[2], one_hot[3] | one_hot[1]};
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
 
     function [14:0] now_of;
         input [16:0] b;
@@ -164,9 +193,19 @@ module state_engine #(
     // Request intake and hash
     // ------------------------------------------------------------------------
 
-    wire accept = req_valid & req_ready;
+    wire                  accept      = req_valid & req_ready;
 
-    assign req_ready = phase[tail] == FREE && !maint_hash_request;
+    // Only the port bits of the tag order the verdicts.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [`TAG_WIDTH-1:0] request_tag = req_data[`REQ_TAG];
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    wire [3:0] slot_free = {phase[3] == FREE, phase[2] == FREE,
+                            phase[1] == FREE, phase[0] == FREE};
+    wire [1:0] tail      = slot_free[0] ? 2'd0 : slot_free[1] ? 2'd1 :
+                           slot_free[2] ? 2'd2 : 2'd3;
+
+    assign req_ready = slot_free != 4'd0 && !maint_hash_request;
 
     wire                  hash_valid;
     wire [16:0]           hash_primary;
@@ -271,72 +310,109 @@ module state_engine #(
     // Bus offers and arbitration
     // ------------------------------------------------------------------------
 
-    reg [3:0]  offer;
-    reg [1:0]  offer_cell  [0:3];
-    reg [3:0]  offer_key;
-    reg [3:0]  offer_write;
+    reg [3:0]  offer_next;
+    reg [1:0]  offer_cell_next  [0:3];
+    reg [3:0]  offer_key_next;
+    reg [3:0]  offer_write_next;
     integer    o;
     integer    oc;
 
     always @(*) begin
         oc = 0;
         for (o = 0; o < 4; o = o + 1) begin
-            offer[o]       = 1'b0;
-            offer_cell[o]  = 2'd0;
-            offer_key[o]   = 1'b0;
-            offer_write[o] = 1'b0;
+            offer_next[o]       = 1'b0;
+            offer_cell_next[o]  = 2'd0;
+            offer_key_next[o]   = 1'b0;
+            offer_write_next[o] = 1'b0;
             if (wait_mask[o] == 4'd0 && !wait_maint[o]) begin
                 if (phase[o] >= READ_P && phase[o] <= KEY_S) begin
                     for (oc = 3; oc >= 0; oc = oc - 1)
                         if (read_state[4*o+oc] || read_key[4*o+oc]) begin
-                            offer[o]      = 1'b1;
-                            offer_cell[o] = oc[1:0];
-                            offer_key[o]  = ~read_state[4*o+oc];
+                            offer_next[o]      = 1'b1;
+                            offer_cell_next[o] = oc[1:0];
+                            offer_key_next[o]  = ~read_state[4*o+oc];
                         end
                 end else if (phase[o] == WRITE) begin
                     for (oc = 3; oc >= 0; oc = oc - 1)
                         if (write_state[4*o+oc] || write_key[4*o+oc]) begin
-                            offer[o]       = 1'b1;
-                            offer_cell[o]  = oc[1:0];
-                            offer_key[o]   = write_key[4*o+oc];
-                            offer_write[o] = 1'b1;
+                            offer_next[o]       = 1'b1;
+                            offer_cell_next[o]  = oc[1:0];
+                            offer_key_next[o]   = write_key[4*o+oc];
+                            offer_write_next[o] = 1'b1;
                         end
                 end
             end
         end
     end
 
-    // Oldest offer wins. A move job stands at the age of its slot; a sweep or
-    // scrub job is younger than every slot.
-    reg [2:0] winner;
-    reg       found;
-    reg [1:0] arbitration_slot;
-    integer   a;
+    // Offers are registered. A slot granted in one cycle offers nothing in
+    // the next, when its registered offer still shows the access granted.
+    reg [3:0]  offer;
+    reg [1:0]  offer_cell  [0:3];
+    reg [3:0]  offer_key;
+    reg [3:0]  offer_write;
+    wire [3:0] granted_slot;
 
-    always @(*) begin
-        winner           = 3'd7;
-        found            = 1'b0;
-        arbitration_slot = 2'd0;
-        for (a = 0; a < 4; a = a + 1) begin
-            arbitration_slot = head + a[1:0];
-            if (!found && maint_offer && maint_move_active &&
-                maint_move_slot == arbitration_slot) begin
-                found  = 1'b1;
-                winner = MAINT;
-            end
-            if (!found && offer[arbitration_slot]) begin
-                found  = 1'b1;
-                winner = {1'b0, arbitration_slot};
-            end
-        end
-        if (!found && maint_offer)
-            winner = MAINT;
+    integer    oq;
+
+    always @(posedge state_clk) begin
+        for (oq = 0; oq < 4; oq = oq + 1)
+            offer_cell[oq] <= offer_cell_next[oq];
+        offer_key   <= offer_key_next;
+        offer_write <= offer_write_next;
+        if (state_rst)
+            offer <= 4'd0;
+        else
+            offer <= offer_next & ~granted_slot;
     end
+
+    // A read never follows a write in the next cycle: the bank starts driving
+    // read data T_CLZ after the edge that samples the write data, before the
+    // port can release the bus.
+    reg        grant_valid_q;
+    reg        grant_write_q;
+    wire       turnaround = grant_valid_q & grant_write_q;
+    wire [3:0] eligible   = offer & (offer_write | {4{~turnaround}});
+    wire       maint_ready = maint_offer & (maint_offer_write | ~turnaround);
+
+    // Slots take every cycle they want, oldest first. The maintenance unit
+    // takes the cycles no slot wants. After fourteen cycles in which it
+    // offered and lost, the next cycle is its turn and no slot is granted;
+    // when a write before blocks its read, the turn ends in an idle cycle
+    // and the unit wins the one after, so it waits at most fifteen cycles.
+    reg [3:0] maint_lost;
+    reg       maint_turn;
+    wire [3:0] eligible_oldest = oldest(eligible, older);
+    reg  [2:0] winner;
+
+    always @(*)
+        if (maint_turn)
+            winner = maint_ready ? MAINT : 3'd7;
+        else if (eligible != 4'd0)
+            winner = {1'b0, index_of(eligible_oldest)};
+        else if (maint_ready)
+            winner = MAINT;
+        else
+            winner = 3'd7;
 
     wire       grant_slot  = winner[2] == 1'b0 && winner != 3'd7;
     wire       grant_maint = winner == MAINT;
     wire [1:0] win         = winner[1:0];
     wire [1:0] win_cell    = offer_cell[win];
+
+    assign granted_slot = grant_slot ? (4'd1 << win) : 4'd0;
+
+    always @(posedge state_clk)
+        if (state_rst) begin
+            maint_lost <= 4'd0;
+            maint_turn <= 1'b0;
+        end else if (grant_maint || !maint_offer) begin
+            maint_lost <= 4'd0;
+            maint_turn <= 1'b0;
+        end else begin
+            maint_lost <= maint_lost + (maint_turn ? 4'd0 : 4'd1);
+            maint_turn <= maint_turn | (maint_lost == 4'd13);
+        end
 
     wire [15:0] granted_bit = grant_slot ? (16'd1 << {win, win_cell}) : 16'd0;
 
@@ -347,9 +423,7 @@ module state_engine #(
     // The grant is registered first and the command a cycle later, so the
     // arbitration and the data selection take one cycle each. Reads and
     // writes pass the same stages, so the release distance is unchanged.
-    reg        grant_valid_q;
     reg        grant_maint_q;
-    reg        grant_write_q;
     reg        grant_key_q;
     reg [1:0]  grant_slot_q;
     reg [2:0]  grant_cell_q;
@@ -422,23 +496,18 @@ module state_engine #(
     // Decision pipeline: select, classify, compose
     // ------------------------------------------------------------------------
 
-    reg       select_found;
-    reg [1:0] select_slot;
-    reg [1:0] select_position;
+    // The set of deciding slots is registered; the slot selected in one
+    // cycle is left out of the set in the next.
+    reg [3:0] deciding;
     integer   d;
 
-    always @(*) begin
-        select_found    = 1'b0;
-        select_slot     = 2'd0;
-        select_position = 2'd0;
-        for (d = 0; d < 4; d = d + 1) begin
-            select_position = head + d[1:0];
-            if (!select_found && phase[select_position] == DECIDE) begin
-                select_found = 1'b1;
-                select_slot  = select_position;
-            end
-        end
-    end
+    always @(posedge state_clk)
+        for (d = 0; d < 4; d = d + 1)
+            deciding[d] <= !state_rst && phase[d] == DECIDE &&
+                           !(select_found && select_slot == d[1:0]);
+
+    wire       select_found = deciding != 4'd0;
+    wire [1:0] select_slot  = index_of(oldest(deciding, older));
 
     reg                   d1_valid;
     reg [1:0]             d1_slot;
@@ -467,6 +536,13 @@ module state_engine #(
     reg [3:0]             d3_free;
     reg [14:0]            d3_now_p;
     reg [14:0]            d3_now_s;
+    reg [1:0]             d3_kind;
+    reg                   d3_opener;
+    reg [2:0]             d3_flags;
+    reg                   d3_path;
+    reg [7:0]             d3_protocol;
+    reg [46:0]            d3_fingerprint;
+    reg                   d3_move_tried;
 
     function [14:0] idle_of;
         input [2:0] state;
@@ -511,6 +587,13 @@ module state_engine #(
         d3_read_s      <= d2_read_s;
         d3_now_p       <= d2_now_p;
         d3_now_s       <= d2_now_s;
+        d3_kind        <= kind[d2_slot];
+        d3_opener      <= opener[d2_slot];
+        d3_flags       <= flags[d2_slot];
+        d3_path        <= path[d2_slot];
+        d3_protocol    <= key[d2_slot][`KEY_PROTOCOL];
+        d3_fingerprint <= key[d2_slot][46:0];
+        d3_move_tried  <= move_tried[d2_slot];
         for (ec = 0; ec < 4; ec = ec + 1) begin
             d3_match[ec]   <= d2_fingerprint[ec] && d2_key_match[ec] &&
                               (ec < 2 ? !d2_word[ec][`ENTRY_SECONDARY]
@@ -532,6 +615,9 @@ module state_engine #(
         end
     end
 
+    // One move job at a time: a move requested, waiting or running makes
+    // the next opener that needs one a table-full refusal.
+    wire                  move_busy;
     wire                  token_ok;
     wire [4*72-1:0]       decided_words;
     wire [3:0]            decided_write_state;
@@ -548,21 +634,36 @@ module state_engine #(
     wire                  live_decrement;
     wire                  token_take;
 
+    // The decision unit registers its classification; its results belong to
+    // the slot of the classified stage.
+    reg                   classified_valid;
+    reg [1:0]             classified_slot;
+
+    always @(posedge state_clk) begin
+        classified_slot <= d3_slot;
+        if (state_rst)
+            classified_valid <= 1'b0;
+        else
+            classified_valid <= d3_valid;
+    end
+
     state_decide decide (
-        .kind                  (kind[d3_slot]),
-        .opener                (opener[d3_slot]),
-        .tcp_flags             (flags[d3_slot]),
-        .path                  (path[d3_slot]),
-        .protocol              (key[d3_slot][`KEY_PROTOCOL]),
-        .fingerprint           (key[d3_slot][46:0]),
-        .words                 (d3_words),
-        .read_s                (d3_read_s),
-        .move_tried            (move_tried[d3_slot]),
-        .match                 (d3_match),
-        .expired               (d3_expired),
-        .free                  (d3_free),
-        .now_p                 (d3_now_p),
-        .now_s                 (d3_now_s),
+        .clk                   (state_clk),
+        .in_kind               (d3_kind),
+        .in_opener             (d3_opener),
+        .in_tcp_flags          (d3_flags),
+        .in_path               (d3_path),
+        .in_protocol           (d3_protocol),
+        .in_fingerprint        (d3_fingerprint),
+        .in_words              (d3_words),
+        .in_read_s             (d3_read_s),
+        .in_move_tried         (d3_move_tried),
+        .in_match              (d3_match),
+        .in_expired            (d3_expired),
+        .in_free               (d3_free),
+        .in_now_p              (d3_now_p),
+        .in_now_s              (d3_now_s),
+        .move_busy             (move_busy),
         .token_ok              (token_ok),
         .new_words             (decided_words),
         .write_state           (decided_write_state),
@@ -590,9 +691,10 @@ module state_engine #(
     reg [3:0]             d4_reason;
     reg                   d4_move;
     reg [6:0]             d4_events;
+    reg                   d4_take;
 
     always @(posedge state_clk) begin
-        d4_slot        <= d3_slot;
+        d4_slot        <= classified_slot;
         d4_words       <= decided_words;
         d4_write_state <= decided_write_state;
         d4_write_key   <= decided_write_key;
@@ -601,12 +703,17 @@ module state_engine #(
         d4_move        <= decided_move;
         d4_events      <= {live_increment, live_decrement, event_moved, event_closed,
                            event_refused_limiter, event_refused_full, event_open}
-                          & {7{d3_valid}};
+                          & {7{classified_valid}};
+        d4_take        <= classified_valid & token_take;
         if (state_rst)
             d4_valid <= 1'b0;
         else
-            d4_valid <= d3_valid;
+            d4_valid <= classified_valid;
     end
+
+    assign move_busy = maint_move_active || (d4_valid && d4_move) ||
+                       phase[0] == MOVE_WAIT || phase[1] == MOVE_WAIT ||
+                       phase[2] == MOVE_WAIT || phase[3] == MOVE_WAIT;
 
     state_limiter limiter (
         .clk         (state_clk),
@@ -614,7 +721,7 @@ module state_engine #(
         .ms_pulse    (ms_pulse),
         .limit_rate  (limit_rate),
         .limit_burst (limit_burst),
-        .take        (d3_valid & token_take),
+        .take        (d4_take),
         .token_ok    (token_ok)
     );
 
@@ -622,23 +729,12 @@ module state_engine #(
     // Move requests
     // ------------------------------------------------------------------------
 
-    reg       move_found;
-    reg [1:0] move_slot;
-    reg [1:0] move_position;
-    integer   m;
-
-    always @(*) begin
-        move_found    = 1'b0;
-        move_slot     = 2'd0;
-        move_position = 2'd0;
-        for (m = 0; m < 4; m = m + 1) begin
-            move_position = head + m[1:0];
-            if (!move_found && phase[move_position] == MOVE_WAIT && !served[move_position]) begin
-                move_found = 1'b1;
-                move_slot  = move_position;
-            end
-        end
-    end
+    wire [3:0] move_waiting = {phase[3] == MOVE_WAIT && !served[3],
+                               phase[2] == MOVE_WAIT && !served[2],
+                               phase[1] == MOVE_WAIT && !served[1],
+                               phase[0] == MOVE_WAIT && !served[0]};
+    wire       move_found   = move_waiting != 4'd0;
+    wire [1:0] move_slot    = index_of(oldest(move_waiting, older));
 
     wire scrub_go = scrub_pending &&
                     !holds(phase[0]) && !holds(phase[1]) &&
@@ -663,8 +759,8 @@ module state_engine #(
                                            word[4*s+sc][`ENTRY_SECONDARY] == sc[1];
                 step_hit[4*s+sc]         = step_fingerprint[4*s+sc] && key_match[4*s+sc];
             end
-            p_free[s]  = (good(word[4*s]) && !word[4*s][`ENTRY_VALID]) ||
-                         (good(word[4*s+1]) && !word[4*s+1][`ENTRY_VALID]);
+            p_free[s]  = (intact[4*s] && !word[4*s][`ENTRY_VALID]) ||
+                         (intact[4*s+1] && !word[4*s+1][`ENTRY_VALID]);
             needs_s[s] = word[4*s][`ENTRY_OVERFLOW] != 3'd0 ||
                          (kind[s] == `KIND_INSIDE && opener[s] && !p_free[s]);
         end
@@ -682,8 +778,8 @@ module state_engine #(
             write_state <= 16'd0;
             write_key   <= 16'd0;
             served      <= 4'd0;
-            head        <= 2'd0;
-            tail        <= 2'd0;
+            verdict     <= 4'd0;
+            answered    <= 4'd0;
         end else begin
 
             // intake
@@ -697,7 +793,15 @@ module state_engine #(
                 path[tail]      <= req_data[`REQ_PATH];
                 opener[tail]    <= req_data[`REQ_OPENER];
                 key[tail]       <= req_data[`REQ_KEY];
-                tail            <= tail + 2'd1;
+                verdict[tail]   <= 1'b0;
+                answered[tail]  <= 1'b0;
+                for (i = 0; i < 4; i = i + 1) begin
+                    older[{i[1:0], tail}]           <= phase[i] != FREE && i[1:0] != tail;
+                    older[{tail, i[1:0]}]           <= 1'b0;
+                    older_same_port[{i[1:0], tail}] <= phase[i] != FREE && i[1:0] != tail &&
+                                                       tag[i][`TAG_PORT] == request_tag[`TAG_PORT];
+                    older_same_port[{tail, i[1:0]}] <= 1'b0;
+                end
             end
 
             // bus grant
@@ -720,6 +824,7 @@ module state_engine #(
                     key_match[{return_agent[1:0], return_cell[1:0]}] <= return_key_match;
                 else begin
                     word[{return_agent[1:0], return_cell[1:0]}]              <= sram_read_data;
+                    intact[{return_agent[1:0], return_cell[1:0]}]            <= good(sram_read_data);
                     fingerprint_match[{return_agent[1:0], return_cell[1:0]}] <= return_fingerprint;
                 end
             end
@@ -777,10 +882,14 @@ module state_engine #(
             if (d4_valid) begin
                 for (c = 0; c < 4; c = c + 1)
                     word[{d4_slot, c[1:0]}] <= d4_words[72*c +: 72];
+                intact[4*d4_slot +: 4]      <= intact[4*d4_slot +: 4] | d4_write_state;
                 write_state[4*d4_slot +: 4] <= d4_write_state;
                 write_key[4*d4_slot +: 4]   <= d4_write_key;
-                res_pass[d4_slot]           <= d4_pass;
-                res_reason[d4_slot]         <= d4_reason;
+                if (!verdict[d4_slot]) begin
+                    res_pass[d4_slot]       <= d4_pass;
+                    res_reason[d4_slot]     <= d4_reason;
+                    verdict[d4_slot]        <= 1'b1;
+                end
                 served[d4_slot]             <= 1'b0;
                 phase[d4_slot]              <= d4_move ? MOVE_WAIT :
                                                (d4_write_state != 4'd0 ||
@@ -815,6 +924,7 @@ module state_engine #(
                 secondary[alloc_slot] <= alloc_secondary;
                 if (alloc_bypass) begin
                     phase[alloc_slot]      <= DONE;
+                    verdict[alloc_slot]    <= 1'b1;
                     res_pass[alloc_slot]   <= kind[alloc_slot] == `KIND_NONE ?
                                               reason_in[alloc_slot] == `REASON_NONE :
                                               kind[alloc_slot] == `KIND_INSIDE;
@@ -838,10 +948,11 @@ module state_engine #(
             end
 
             // retirement
-            if (phase[head] == DONE && res_ready) begin
-                phase[head] <= FREE;
-                head        <= head + 2'd1;
-            end
+            if (result_found && res_ready)
+                answered[result_slot] <= 1'b1;
+            for (i = 0; i < 4; i = i + 1)
+                if (phase[i] == DONE && answered[i])
+                    phase[i] <= FREE;
         end
     end
 
@@ -849,10 +960,25 @@ module state_engine #(
     // Result
     // ------------------------------------------------------------------------
 
-    wire [1:0] result_egress = res_pass[head] ? egress[head] : `EGRESS_DROP;
+    // A verdict waits only for older slots of its own ingress port.
+    reg  [3:0] result_ready;
+    integer    rs;
 
-    assign res_valid = phase[head] == DONE;
-    assign res_data  = {key[head][103:0], tag[head], result_egress, res_reason[head], 3'd0};
+    always @(*)
+        for (rs = 0; rs < 4; rs = rs + 1)
+            result_ready[rs] = verdict[rs] && !answered[rs] && phase[rs] != FREE &&
+                               (older_same_port[4*0+rs] & phase[0] != FREE & !answered[0]) == 1'b0 &&
+                               (older_same_port[4*1+rs] & phase[1] != FREE & !answered[1]) == 1'b0 &&
+                               (older_same_port[4*2+rs] & phase[2] != FREE & !answered[2]) == 1'b0 &&
+                               (older_same_port[4*3+rs] & phase[3] != FREE & !answered[3]) == 1'b0;
+
+    wire       result_found  = result_ready != 4'd0;
+    wire [1:0] result_slot   = index_of(oldest(result_ready, older));
+    wire [1:0] result_egress = res_pass[result_slot] ? egress[result_slot] : `EGRESS_DROP;
+
+    assign res_valid = result_found;
+    assign res_data  = {key[result_slot][103:0], tag[result_slot], result_egress,
+                        res_reason[result_slot], 3'd0};
 
     // ------------------------------------------------------------------------
     // Time, scrub, live entries

@@ -28,6 +28,8 @@ module state_limiter (
         else
             tokens <= spent[15:0];
 
-    assign token_ok = limit_rate == 16'd0 || tokens != 16'd0;
+    // A token taken now is already spent for the decision in this cycle.
+    assign token_ok = limit_rate == 16'd0 ||
+                      (take ? tokens[15:1] != 15'd0 : tokens != 16'd0);
 
 endmodule

@@ -123,6 +123,7 @@ module state_maintenance #(
     reg [16:0] bucket      [0:2];
     reg [71:0] word        [0:5];
     reg [70:0] key_word    [0:5];
+    reg [5:0]  intact;
     reg [5:0]  read_state;
     reg [5:0]  read_key;
     reg [5:0]  write_state;
@@ -215,7 +216,7 @@ module state_maintenance #(
 
     always @(*)
         for (w = 0; w < 4; w = w + 1)
-            movable[w] = good(word[w]) && word[w][`ENTRY_VALID] &&
+            movable[w] = intact[w] && word[w][`ENTRY_VALID] &&
                          (word[w][`ENTRY_SECONDARY] || word[w & 2][`ENTRY_OVERFLOW] != 3'd7);
 
     function [2:0] next_candidate;
@@ -268,30 +269,48 @@ module state_maintenance #(
     // Bus offer
     // ------------------------------------------------------------------------
 
+    reg        next_found;
+    reg [2:0]  next_cell;
+    reg        next_key;
+    reg        next_write;
+    integer    n;
+
+    always @(*) begin
+        next_found = 1'b0;
+        next_cell  = 3'd0;
+        next_key   = 1'b0;
+        next_write = 1'b0;
+        for (n = 0; n < 6; n = n + 1)
+            if (!next_found && (read_state[n] || read_key[n])) begin
+                next_found = 1'b1;
+                next_cell  = n[2:0];
+                next_key   = ~read_state[n];
+            end
+        for (n = 0; n < 6; n = n + 1)
+            if (!next_found && (write_state[n] || write_key[n])) begin
+                next_found = 1'b1;
+                next_cell  = n[2:0];
+                next_key   = write_key[n];
+                next_write = 1'b1;
+            end
+    end
+
+    // The offer is registered. It stays empty in the cycle after a grant,
+    // when it still shows the access just granted, so the unit issues at
+    // most every other cycle.
     reg        offer_found;
     reg [2:0]  offer_cell_r;
     reg        offer_key_r;
     reg        offer_write_r;
-    integer    n;
 
-    always @(*) begin
-        offer_found   = 1'b0;
-        offer_cell_r  = 3'd0;
-        offer_key_r   = 1'b0;
-        offer_write_r = 1'b0;
-        for (n = 0; n < 6; n = n + 1)
-            if (!offer_found && (read_state[n] || read_key[n])) begin
-                offer_found  = 1'b1;
-                offer_cell_r = n[2:0];
-                offer_key_r  = ~read_state[n];
-            end
-        for (n = 0; n < 6; n = n + 1)
-            if (!offer_found && (write_state[n] || write_key[n])) begin
-                offer_found   = 1'b1;
-                offer_cell_r  = n[2:0];
-                offer_key_r   = write_key[n];
-                offer_write_r = 1'b1;
-            end
+    always @(posedge clk) begin
+        offer_cell_r  <= next_cell;
+        offer_key_r   <= next_key;
+        offer_write_r <= next_write;
+        if (rst)
+            offer_found <= 1'b0;
+        else
+            offer_found <= next_found && !(grant && offer_found);
     end
 
     wire        scrub_offer  = job == JOB_SCRUB && phase == S_WRITE;
@@ -347,10 +366,13 @@ module state_maintenance #(
     // Entry move composition: source copy 0, destination copy 1
     // ------------------------------------------------------------------------
 
-    wire [71:0] moving      = word[{2'b00, exec_way}];
+    // The overflow field of the moving entry is rebuilt for its destination.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [70:0] moving      = word[{2'b00, exec_way}][70:0];
+    /* verilator lint_on UNUSEDSIGNAL */
     wire        moving_home = moving[`ENTRY_SECONDARY];
-    wire        dst_free0   = good(word[2]) && !word[2][`ENTRY_VALID];
-    wire        dst_free1   = good(word[3]) && !word[3][`ENTRY_VALID];
+    wire        dst_free0   = intact[2] && !word[2][`ENTRY_VALID];
+    wire        dst_free1   = intact[3] && !word[3][`ENTRY_VALID];
     wire        dst_way     = ~dst_free0;
     wire [2:0]  src_ov      = word[0][`ENTRY_OVERFLOW] + (moving_home ? 3'd0 : 3'd1);
     wire [2:0]  dst_ov      = word[2][`ENTRY_OVERFLOW] - (moving_home ? 3'd1 : 3'd0);
@@ -405,8 +427,10 @@ module state_maintenance #(
             if (return_valid) begin
                 if (return_is_key)
                     key_word[return_cell] <= return_data[70:0];
-                else
+                else begin
                     word[return_cell]     <= return_data;
+                    intact[return_cell]   <= good(return_data);
+                end
             end
 
             case (job)
@@ -487,10 +511,10 @@ module state_maintenance #(
                         if (alternate == primary || alternate == secondary) begin
                             // an entry of P that lives in its secondary goes home to
                             // S when S has room but the overflow count of P is full
-                            if ((alternate == secondary && ((good(word[2]) && !word[2][`ENTRY_VALID]) ||
-                                                            (good(word[3]) && !word[3][`ENTRY_VALID]))) ||
-                                (alternate == primary   && ((good(word[0]) && !word[0][`ENTRY_VALID]) ||
-                                                            (good(word[1]) && !word[1][`ENTRY_VALID])))) begin
+                            if ((alternate == secondary && ((intact[2] && !word[2][`ENTRY_VALID]) ||
+                                                            (intact[3] && !word[3][`ENTRY_VALID]))) ||
+                                (alternate == primary   && ((intact[0] && !word[0][`ENTRY_VALID]) ||
+                                                            (intact[1] && !word[1][`ENTRY_VALID])))) begin
                                 outer      <= 1'b0;
                                 exec_way   <= candidate[0];
                                 bucket[0]  <= candidate[1] ? secondary : primary;
@@ -529,8 +553,8 @@ module state_maintenance #(
 
                 M_ALT:
                     if (reads_done) begin
-                        if ((good(word[4]) && !word[4][`ENTRY_VALID]) ||
-                            (good(word[5]) && !word[5][`ENTRY_VALID])) begin
+                        if ((intact[4] && !word[4][`ENTRY_VALID]) ||
+                            (intact[5] && !word[5][`ENTRY_VALID])) begin
                             outer      <= 1'b0;
                             exec_way   <= candidate[0];
                             bucket[0]  <= candidate[1] ? secondary : primary;
@@ -580,7 +604,7 @@ module state_maintenance #(
 
                 M_L2_CHECK: begin
                     if (check_ready) begin
-                        if (!good(word[{2'b10, way}]) || !word[{2'b10, way}][`ENTRY_VALID] ||
+                        if (!intact[{2'b10, way}] || !word[{2'b10, way}][`ENTRY_VALID] ||
                             (!word[{2'b10, way}][`ENTRY_SECONDARY] &&
                              word[4][`ENTRY_OVERFLOW] == 3'd7) ||
                             alternate == primary || alternate == secondary ||
@@ -600,8 +624,8 @@ module state_maintenance #(
 
                 M_L2_ALT:
                     if (reads_done) begin
-                        if ((good(word[4]) && !word[4][`ENTRY_VALID]) ||
-                            (good(word[5]) && !word[5][`ENTRY_VALID])) begin
+                        if ((intact[4] && !word[4][`ENTRY_VALID]) ||
+                            (intact[5] && !word[5][`ENTRY_VALID])) begin
                             outer      <= 1'b1;
                             exec_way   <= way;
                             bucket[0]  <= reserved[{1'b0, candidate}];
@@ -623,7 +647,7 @@ module state_maintenance #(
                         phase <= E_COMPOSE;
 
                 E_COMPOSE: begin
-                    if (!good(moving) || !moving[`ENTRY_VALID] ||
+                    if (!intact[{2'b00, exec_way}] || !moving[`ENTRY_VALID] ||
                         !(dst_free0 || dst_free1)) begin
                         phase <= RELEASE;
                     end else begin
@@ -631,10 +655,16 @@ module state_maintenance #(
                         word[{2'b01, dst_way}]     <= moved_word;
                         key_word[{2'b01, dst_way}] <= key_word[{2'b00, exec_way}];
                         word[{2'b00, exec_way}]    <= sealed({21'd0, exec_way ? 3'd0 : src_ov, 47'd0});
-                        if (exec_way)
-                            word[0] <= sealed({word[0][70:50], src_ov, word[0][46:0]});
-                        if (dst_way)
-                            word[2] <= sealed({word[2][70:50], dst_ov, word[2][46:0]});
+                        intact[{2'b01, dst_way}]   <= 1'b1;
+                        intact[{2'b00, exec_way}]  <= 1'b1;
+                        if (exec_way) begin
+                            word[0]   <= sealed({word[0][70:50], src_ov, word[0][46:0]});
+                            intact[0] <= 1'b1;
+                        end
+                        if (dst_way) begin
+                            word[2]   <= sealed({word[2][70:50], dst_ov, word[2][46:0]});
+                            intact[2] <= 1'b1;
+                        end
                         write_state <= {2'b00, dst_way, ~dst_way | (moving_home & dst_way),
                                         exec_way, ~exec_way | (~moving_home & exec_way)};
                         write_key   <= {2'b00, dst_way, ~dst_way, 2'b00};
@@ -662,7 +692,7 @@ module state_maintenance #(
                         phase <= W_WAY;
 
                 W_WAY: begin
-                    if (good(word[{2'b00, way}]) && word[{2'b00, way}][`ENTRY_VALID] &&
+                    if (intact[{2'b00, way}] && word[{2'b00, way}][`ENTRY_VALID] &&
                         expired[way]) begin
                         if (word[{2'b00, way}][`ENTRY_SECONDARY]) begin
                             read_key[{2'b00, way}] <= 1'b1;
@@ -671,6 +701,7 @@ module state_maintenance #(
                             event_expired     <= 1'b1;
                             live_decrement    <= 1'b1;
                             word[{2'b00, way}]         <= sealed({21'd0, way ? 3'd0 : word[0][`ENTRY_OVERFLOW], 47'd0});
+                            intact[{2'b00, way}]       <= 1'b1;
                             write_state[{2'b00, way}]  <= 1'b1;
                             phase             <= W_WRITE;
                         end
@@ -720,6 +751,7 @@ module state_maintenance #(
                                                     word[2][`ENTRY_OVERFLOW] - 3'd1,
                                                     word[2][46:0]});
                         word[{2'b00, way}]        <= sealed({21'd0, way ? 3'd0 : word[0][`ENTRY_OVERFLOW], 47'd0});
+                        intact           <= intact | (6'd1 << way) | 6'b000100;
                         write_state      <= (6'd1 << way) | 6'b000100;
                         phase            <= W_WRITE;
                     end

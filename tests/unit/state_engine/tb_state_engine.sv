@@ -9,8 +9,9 @@
 
 module tb_state_engine;
 
-    localparam integer PERIOD = 11100;
-    localparam integer LAG    = 5000;
+    // The bank clock lags by the phase of the state PLL, 90 degrees.
+    localparam integer PERIOD = 11111;
+    localparam integer LAG    = 2778;
 
     // ------------------------------------------------------------------------
     // Clocks and configuration
@@ -153,46 +154,90 @@ module tb_state_engine;
         end
     endtask
 
-    always @(*)
+    always @(bank_driving or ctrl.drive)
         if (bank_driving && (|ctrl.drive))
-            contention = contention + 1;
+            contention <= contention + 1;
 
     // ------------------------------------------------------------------------
-    // Expected results, in request order
+    // Expected results, in request order per ingress port
     // ------------------------------------------------------------------------
 
     reg [14:0] expected_tag    [0:255];
     reg [1:0]  expected_egress [0:255];
     reg [3:0]  expected_reason [0:255];
     reg        expected_either [0:255];
+    reg        expected_done   [0:255];
     integer    expected_head = 0;
     integer    expected_tail = 0;
     integer    results = 0;
     reg [14:0] next_tag = 15'd0;
+    reg [2:0]  next_port = 3'd0;
+    integer    arrival [0:32767];
+    time       arrival_time [0:32767];
+    time       move_done_time = 0;
+    integer    e;
+    integer    match;
 
     always @(posedge state_clk)
         if (!state_rst && res_valid && res_ready) begin
             results = results + 1;
-            if (trace) $display("result %0t tag %0d egress %0d reason %0d head %0d", $time, res_data[`VER_TAG], res_data[`VER_EGRESS], res_data[`VER_REASON], dut.head);
-            if (expected_head == expected_tail) begin
+            arrival[res_data[`VER_TAG]]      = results;
+            arrival_time[res_data[`VER_TAG]] = $time;
+            if (trace) $display("result %0t tag %0d egress %0d reason %0d", $time, res_data[`VER_TAG], res_data[`VER_EGRESS], res_data[`VER_REASON]);
+            match = -1;
+            for (e = expected_head; e < expected_tail; e = e + 1)
+                if (match < 0 && !expected_done[e % 256] &&
+                    expected_tag[e % 256][`TAG_PORT] == res_data[`VER_PORT])
+                    match = e;
+            if (match < 0) begin
                 fail("result without request");
             end else begin
-                if (res_data[`VER_TAG] != expected_tag[expected_head[7:0]])
-                    fail("result out of order");
-                else if (expected_either[expected_head[7:0]] ?
+                if (res_data[`VER_TAG] != expected_tag[match % 256])
+                    fail("result out of order within its port");
+                else if (expected_either[match % 256] ?
                          !(res_data[`VER_REASON] == `REASON_STATE_RESET ||
-                           (res_data[`VER_EGRESS] == expected_egress[expected_head[7:0]] &&
-                            res_data[`VER_REASON] == expected_reason[expected_head[7:0]])) :
-                         (res_data[`VER_EGRESS] != expected_egress[expected_head[7:0]] ||
-                          res_data[`VER_REASON] != expected_reason[expected_head[7:0]])) begin
+                           (res_data[`VER_EGRESS] == expected_egress[match % 256] &&
+                            res_data[`VER_REASON] == expected_reason[match % 256])) :
+                         (res_data[`VER_EGRESS] != expected_egress[match % 256] ||
+                          res_data[`VER_REASON] != expected_reason[match % 256])) begin
                     $display("       tag %0d egress %0d reason %0d, expected egress %0d reason %0d",
                              res_data[`VER_TAG], res_data[`VER_EGRESS], res_data[`VER_REASON],
-                             expected_egress[expected_head[7:0]],
-                             expected_reason[expected_head[7:0]]);
+                             expected_egress[match % 256], expected_reason[match % 256]);
                     fail("wrong verdict");
                 end
-                expected_head = expected_head + 1;
+                expected_done[match % 256] = 1'b1;
+                while (expected_head < expected_tail && expected_done[expected_head % 256])
+                    expected_head = expected_head + 1;
             end
+        end
+
+    // ------------------------------------------------------------------------
+    // Bank arbitration monitors
+    // ------------------------------------------------------------------------
+
+    always @(posedge state_clk)
+        if (dut.maint_move_done)
+            move_done_time = $time;
+
+    integer maint_waiting = 0;
+    reg     wrote_last    = 1'b0;
+
+    always @(posedge state_clk)
+        if (state_rst) begin
+            maint_waiting = 0;
+            wrote_last    = 1'b0;
+        end else begin
+            if (dut.maint_offer && !dut.grant_maint)
+                maint_waiting = maint_waiting + 1;
+            else
+                maint_waiting = 0;
+            if (maint_waiting > 15)
+                fail("maintenance unit waited more than 15 cycles for the bank");
+            if (dut.grant_maint && dut.eligible != 4'd0 && !dut.maint_turn)
+                fail("maintenance unit took a cycle a slot wanted");
+            if (command_valid && !command_write && wrote_last)
+                fail("read issued in the cycle after a write");
+            wrote_last = command_valid && command_write;
         end
 
     // ------------------------------------------------------------------------
@@ -223,13 +268,14 @@ module tb_state_engine;
         begin
             @(negedge state_clk);
             req_data                = {`REQ_WIDTH{1'b0}};
-            req_data[`REQ_TAG]       = next_tag;
+            req_data[`REQ_TAG]       = {next_port, next_tag[11:0]};
             req_data[`REQ_KIND]      = kind;
             req_data[`REQ_EGRESS]    = `EGRESS_DEFAULT;
             req_data[`REQ_TCP_FLAGS] = flags;
             req_data[`REQ_OPENER]    = opener;
             req_data[`REQ_KEY]       = key;
-            expected_tag[expected_tail[7:0]]    = next_tag;
+            expected_tag[expected_tail[7:0]]    = {next_port, next_tag[11:0]};
+            expected_done[expected_tail[7:0]]   = 1'b0;
             expected_egress[expected_tail[7:0]] = egress;
             expected_reason[expected_tail[7:0]] = reason;
             expected_either[expected_tail[7:0]] = either;
@@ -549,8 +595,48 @@ module tb_state_engine;
             open_key(key_of(17'd800, 17'd900, 32'd40 + n, UDP), 4'd0);
         drain;
         expect_overflow(17'd800, 3'd2);
-        open_refused(key_of(17'd800, 17'd900, 32'd44, UDP), `REASON_TABLE_FULL);
+        take_snapshot;
+        n = counter(1);
+        open_key(key_of(17'd800, 17'd900, 32'd44, UDP), 4'd0);
         drain;
+        expect_overflow(17'd800, 3'd2);
+        take_snapshot;
+        if (counter(1) != n + 1)
+            fail("table-full refusal not counted");
+
+        // ---- verdict before the move, one move job at a time, port order
+        $display("case verdict before the move, second move refused, port order");
+        for (n = 0; n < 2; n = n + 1) begin
+            open_key(key_of(17'd1100, 17'd1101 + n, 32'd100 + n, UDP), 4'd0);
+            open_key(key_of(17'd1200, 17'd1201 + n, 32'd102 + n, UDP), 4'd0);
+            open_key(key_of(17'd1300, 17'd1301 + n, 32'd104 + n, UDP), 4'd0);
+            open_key(key_of(17'd1400, 17'd1401 + n, 32'd106 + n, UDP), 4'd0);
+        end
+        drain;
+        take_snapshot;
+        n = counter(1);
+        x  = key_of(17'd1100, 17'd1200, 32'd110, UDP);
+        y1 = key_of(17'd1300, 17'd1400, 32'd111, UDP);
+        open_key(x, 4'd0);
+        open_key(y1, 4'd0);
+        next_port = 3'd1;
+        outside_pass(x, 4'd0);
+        next_port = 3'd2;
+        outside_drop(key_of(17'd1500, 17'd1501, 32'd112, UDP), `REASON_NO_STATE);
+        next_port = 3'd0;
+        drain;
+        if (arrival[expected_tag[(expected_tail - 1) % 256]] >
+            arrival[expected_tag[(expected_tail - 2) % 256]])
+            fail("verdict of another port waited for an older slot");
+        if (arrival_time[expected_tag[(expected_tail - 4) % 256]] > move_done_time)
+            fail("opener verdict waited for its move job");
+        expect_entry(17'd1100, 1'b0, x, 1'b0, `TCP_OPEN);
+        expect_overflow(17'd1100, 3'd1);
+        expect_overflow(17'd1300, 3'd0);
+        expect_overflow(17'd1400, 3'd0);
+        take_snapshot;
+        if (counter(1) != n + 1)
+            fail("refusal during a move job not counted once");
 
         // ---- crossing primary and secondary buckets
         $display("case crossing buckets");

@@ -5,14 +5,18 @@
 
 `timescale 1ps/1ps
 
-// A command is registered on a rising edge n. Read data is driven from T_CO
-// after edge n+1 until T_OH after edge n+2; write data is sampled at edge
-// n+2. The model counts an error for a read of a word whose write data has
-// not yet arrived, and for words read before any write.
+// A command is registered on a rising edge n. For a read the bank leaves
+// high impedance T_CLZ after edge n+1, drives valid data from T_CO after edge
+// n+1 until T_OH after edge n+2, and returns to high impedance T_CHZ after
+// edge n+2 unless the next read follows. Write data is sampled at edge n+2.
+// The model counts an error for a read of a word whose write data has not
+// yet arrived, and for words read before any write.
 
 module zbt_bank_model #(
-    parameter integer T_CO = 3200,
-    parameter integer T_OH = 1000
+    parameter integer T_CO  = 3200,
+    parameter integer T_OH  = 1000,
+    parameter integer T_CLZ = 1000,
+    parameter integer T_CHZ = 3000
 ) (
     input  wire        clk,
     input  wire [18:0] address,
@@ -36,6 +40,7 @@ module zbt_bank_model #(
 
     reg [71:0] out_data;
     reg        pending;
+    reg        was_pending;
     reg [71:0] pending_data;
 
     integer    hazards;
@@ -56,6 +61,7 @@ module zbt_bank_model #(
         stage2_address  = 19'd0;
         driving         = 1'b0;
         pending         = 1'b0;
+        was_pending     = 1'b0;
         out_data        = 72'd0;
         hazards         = 0;
         unwritten_reads = 0;
@@ -79,7 +85,8 @@ module zbt_bank_model #(
             hazards = hazards + 1;
 
         // read registered at the previous edge drives after this edge
-        pending = stage1_valid && !stage1_write;
+        was_pending = pending;
+        pending     = stage1_valid && !stage1_write;
         if (pending) begin
             if (!written[stage1_address] &&
                 !(stage2_valid && stage2_write && stage2_address == stage1_address))
@@ -95,16 +102,18 @@ module zbt_bank_model #(
         stage1_write   <= !we_n;
         stage1_address <= address;
 
+        // The value between T_CLZ and T_CO is not defined; the old word stands
+        // for it.
         fork
             begin
-                #(T_OH);
-                driving = 1'b0;
-            end
-            begin
                 if (pending) begin
-                    #(T_CO);
+                    #(T_CLZ);
+                    driving = 1'b1;
+                    #(T_CO - T_CLZ);
                     out_data = pending_data;
-                    driving  = 1'b1;
+                end else if (was_pending) begin
+                    #(T_CHZ);
+                    driving = 1'b0;
                 end
             end
         join_none
