@@ -385,8 +385,11 @@ module state_engine #(
     wire [3:0] eligible_oldest = oldest(eligible, older);
     reg  [2:0] winner;
 
+    // No slot uses the bank during a scrub, which writes in every cycle.
     always @(*)
-        if (maint_turn)
+        if (maint_scrubbing)
+            winner = maint_offer ? MAINT : 3'd7;
+        else if (maint_turn)
             winner = maint_ready ? MAINT : 3'd7;
         else if (eligible != 4'd0)
             winner = {1'b0, index_of(eligible_oldest)};

@@ -269,6 +269,20 @@ module state_maintenance #(
     // Bus offer
     // ------------------------------------------------------------------------
 
+    // A grant is taken over one cycle later, in the cycle where the offer
+    // is empty; the access granted is left out of the next offer at once.
+    reg        taken;
+    reg        offer_found;
+    reg [2:0]  offer_cell_r;
+    reg        offer_key_r;
+    reg        offer_write_r;
+
+    wire [5:0] taken_cell       = taken ? (6'd1 << offer_cell_r) : 6'd0;
+    wire [5:0] read_state_left  = read_state  & ~(offer_write_r || offer_key_r  ? 6'd0 : taken_cell);
+    wire [5:0] read_key_left    = read_key    & ~(offer_write_r || !offer_key_r ? 6'd0 : taken_cell);
+    wire [5:0] write_state_left = write_state & ~(offer_write_r && !offer_key_r ? taken_cell : 6'd0);
+    wire [5:0] write_key_left   = write_key   & ~(offer_write_r && offer_key_r  ? taken_cell : 6'd0);
+
     reg        next_found;
     reg [2:0]  next_cell;
     reg        next_key;
@@ -281,36 +295,33 @@ module state_maintenance #(
         next_key   = 1'b0;
         next_write = 1'b0;
         for (n = 0; n < 6; n = n + 1)
-            if (!next_found && (read_state[n] || read_key[n])) begin
+            if (!next_found && (read_state_left[n] || read_key_left[n])) begin
                 next_found = 1'b1;
                 next_cell  = n[2:0];
-                next_key   = ~read_state[n];
+                next_key   = ~read_state_left[n];
             end
         for (n = 0; n < 6; n = n + 1)
-            if (!next_found && (write_state[n] || write_key[n])) begin
+            if (!next_found && (write_state_left[n] || write_key_left[n])) begin
                 next_found = 1'b1;
                 next_cell  = n[2:0];
-                next_key   = write_key[n];
+                next_key   = write_key_left[n];
                 next_write = 1'b1;
             end
     end
 
-    // The offer is registered. It stays empty in the cycle after a grant,
-    // when it still shows the access just granted, so the unit issues at
-    // most every other cycle.
-    reg        offer_found;
-    reg [2:0]  offer_cell_r;
-    reg        offer_key_r;
-    reg        offer_write_r;
-
+    // The offer is registered and stays empty in the cycle after a grant, so
+    // the unit issues at most every other cycle.
     always @(posedge clk) begin
         offer_cell_r  <= next_cell;
         offer_key_r   <= next_key;
         offer_write_r <= next_write;
-        if (rst)
+        if (rst) begin
             offer_found <= 1'b0;
-        else
+            taken       <= 1'b0;
+        end else begin
             offer_found <= next_found && !(grant && offer_found);
+            taken       <= grant && offer_found;
+        end
     end
 
     wire        scrub_offer  = job == JOB_SCRUB && phase == S_WRITE;
@@ -409,7 +420,7 @@ module state_maintenance #(
             hash_request   <= 1'b0;
 
             // bus grant and read return
-            if (grant && offer_found) begin
+            if (taken) begin
                 if (offer_write_r) begin
                     if (offer_key_r)
                         write_key[offer_cell_r]   <= 1'b0;
@@ -422,7 +433,7 @@ module state_maintenance #(
                         read_state[offer_cell_r]  <= 1'b0;
                 end
             end
-            outstanding <= outstanding + ((grant && offer_found && !offer_write_r) ? 3'd1 : 3'd0)
+            outstanding <= outstanding + ((taken && !offer_write_r) ? 3'd1 : 3'd0)
                                        - (return_valid ? 3'd1 : 3'd0);
             if (return_valid) begin
                 if (return_is_key)
@@ -466,9 +477,9 @@ module state_maintenance #(
                 end
             end
 
-            // ---- scrub: one zero word per granted cycle
+            // ---- scrub: one zero word per cycle, always granted
             JOB_SCRUB: begin
-                if (phase == S_WRITE && grant) begin
+                if (phase == S_WRITE) begin
                     scrub_address <= scrub_address + 19'd1;
                     if (scrub_address == SCRUB_LAST)
                         phase <= RELEASE;
@@ -673,7 +684,7 @@ module state_maintenance #(
                 end
 
                 E_WRITE:
-                    if (grant && last_write)
+                    if (taken && last_write)
                         phase <= outer ? E_GAP : RELEASE;
 
                 E_GAP: begin
@@ -757,7 +768,7 @@ module state_maintenance #(
                     end
 
                 W_WRITE:
-                    if (grant && last_write)
+                    if (taken && last_write)
                         phase <= way ? RELEASE : W_GAP;
 
                 W_GAP: begin

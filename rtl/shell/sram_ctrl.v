@@ -15,9 +15,12 @@
 // the bank registers the data on its lagging clock. The enable is the
 // exclusive or of a rising-edge toggle and its falling-edge copy, one pair per
 // byte lane beside the pins, because the ECP5 I/O cell has no tristate
-// register outside the DQS groups. Ending the drive at the falling edge keeps
-// it clear of the read data that the bank starts driving one cycle later, so
-// a read may follow a write with no idle cycle.
+// register outside the DQS groups. A read in the cycle after a write would
+// find the bank leaving high impedance T_CLZ after the very edge that samples
+// the write data, while these pins still drive, so a read must not follow a
+// write in the next command cycle; the state engine leaves that cycle idle.
+// A write may follow a read at once: the bank is at high impedance T_CHZ
+// after the edge that ends the read data, before the write data is driven.
 
 module sram_ctrl #(
     parameter READ_LATENCY = 7
