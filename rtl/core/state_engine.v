@@ -200,12 +200,25 @@ module state_engine #(
     wire [`TAG_WIDTH-1:0] request_tag = req_data[`REQ_TAG];
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // The slot for the next request is chosen a cycle ahead, leaving out the
+    // slot taken in this cycle; a slot freed now is seen a cycle later.
     wire [3:0] slot_free = {phase[3] == FREE, phase[2] == FREE,
                             phase[1] == FREE, phase[0] == FREE};
-    wire [1:0] tail      = slot_free[0] ? 2'd0 : slot_free[1] ? 2'd1 :
-                           slot_free[2] ? 2'd2 : 2'd3;
+    wire [3:0] free_left = slot_free & ~(accept ? 4'd1 << tail : 4'd0);
+    reg  [1:0] tail;
+    reg        slot_ready;
 
-    assign req_ready = slot_free != 4'd0 && !maint_hash_request;
+    always @(posedge state_clk)
+        if (state_rst) begin
+            tail       <= 2'd0;
+            slot_ready <= 1'b1;
+        end else begin
+            tail       <= free_left[0] ? 2'd0 : free_left[1] ? 2'd1 :
+                          free_left[2] ? 2'd2 : 2'd3;
+            slot_ready <= free_left != 4'd0;
+        end
+
+    assign req_ready = slot_ready && !maint_hash_request;
 
     wire                  hash_valid;
     wire [16:0]           hash_primary;
@@ -295,16 +308,9 @@ module state_engine #(
     // seen by the allocation. A result is used only while the bucket asked
     // for has not changed since.
     reg        check_reserved;
-    reg [16:0] check_bucket_q;
-    reg [2:0]  check_except_q;
 
-    always @(posedge state_clk) begin
+    always @(posedge state_clk)
         check_reserved <= check_now;
-        check_bucket_q <= check_bucket;
-        check_except_q <= check_except;
-    end
-
-    wire check_ready = check_bucket_q == check_bucket && check_except_q == check_except;
 
     // ------------------------------------------------------------------------
     // Bus offers and arbitration
@@ -403,7 +409,7 @@ module state_engine #(
     wire [1:0] win         = winner[1:0];
     wire [1:0] win_cell    = offer_cell[win];
 
-    assign granted_slot = grant_slot ? (4'd1 << win) : 4'd0;
+    assign granted_slot = (maint_scrubbing || maint_turn) ? 4'd0 : eligible_oldest;
 
     always @(posedge state_clk)
         if (state_rst) begin
@@ -417,7 +423,6 @@ module state_engine #(
             maint_turn <= maint_turn | (maint_lost == 4'd13);
         end
 
-    wire [15:0] granted_bit = grant_slot ? (16'd1 << {win, win_cell}) : 16'd0;
 
     // ------------------------------------------------------------------------
     // Bank command and read-return tags
@@ -487,10 +492,18 @@ module state_engine #(
     wire [2:0]  return_cell  = tag_cell[TAGS-1];
     wire        return_key   = tag_key[TAGS-1];
     wire        return_slot  = return_valid && !return_agent[2];
-    wire [`KEY_WIDTH-1:0] return_request_key = key[return_agent[1:0]];
+    // The key and path of the returning slot are selected a cycle early.
+    reg  [`KEY_WIDTH-1:0] return_request_key;
+    reg                   return_path;
+
+    always @(posedge state_clk) begin
+        return_request_key <= key[tag_agent[TAGS-2][1:0]];
+        return_path        <= path[tag_agent[TAGS-2][1:0]];
+    end
+
 
     wire return_fingerprint = good(sram_read_data) && sram_read_data[`ENTRY_VALID] &&
-                              sram_read_data[`ENTRY_PATH] == path[return_agent[1:0]] &&
+                              sram_read_data[`ENTRY_PATH] == return_path &&
                               sram_read_data[`ENTRY_FINGERPRINT] == return_request_key[46:0];
     wire return_key_match   = good(sram_read_data) &&
                               sram_read_data[70:0] == return_request_key[117:47];
@@ -499,18 +512,24 @@ module state_engine #(
     // Decision pipeline: select, classify, compose
     // ------------------------------------------------------------------------
 
-    // The set of deciding slots is registered; the slot selected in one
-    // cycle is left out of the set in the next.
+    // The selection is registered; the slot selected in one cycle is left
+    // out of the next selection.
+    reg [3:0] selected;
     reg [3:0] deciding;
     integer   d;
 
-    always @(posedge state_clk)
+    always @(*)
         for (d = 0; d < 4; d = d + 1)
-            deciding[d] <= !state_rst && phase[d] == DECIDE &&
-                           !(select_found && select_slot == d[1:0]);
+            deciding[d] = phase[d] == DECIDE && !selected[d];
 
-    wire       select_found = deciding != 4'd0;
-    wire [1:0] select_slot  = index_of(oldest(deciding, older));
+    always @(posedge state_clk)
+        if (state_rst)
+            selected <= 4'd0;
+        else
+            selected <= oldest(deciding, older);
+
+    wire       select_found = selected != 4'd0;
+    wire [1:0] select_slot  = index_of(selected);
 
     reg                   d1_valid;
     reg [1:0]             d1_slot;
@@ -808,17 +827,22 @@ module state_engine #(
             end
 
             // bus grant
-            if (grant_slot) begin
-                read_state  <= read_state  & ~(offer_write[win] || offer_key[win] ? 16'd0 : granted_bit);
-                read_key    <= read_key    & ~(offer_write[win] || !offer_key[win] ? 16'd0 : granted_bit);
-                write_state <= write_state & ~(offer_write[win] && !offer_key[win] ? granted_bit : 16'd0);
-                write_key   <= write_key   & ~(offer_write[win] && offer_key[win] ? granted_bit : 16'd0);
-            end
+            for (i = 0; i < 4; i = i + 1)
+                if (granted_slot[i]) begin
+                    if (offer_write[i] && offer_key[i])
+                        write_key[{i[1:0], offer_cell[i]}]   <= 1'b0;
+                    else if (offer_write[i])
+                        write_state[{i[1:0], offer_cell[i]}] <= 1'b0;
+                    else if (offer_key[i])
+                        read_key[{i[1:0], offer_cell[i]}]    <= 1'b0;
+                    else
+                        read_state[{i[1:0], offer_cell[i]}]  <= 1'b0;
+                end
 
             // outstanding reads
             for (i = 0; i < 4; i = i + 1)
                 outstanding[i] <= outstanding[i]
-                    + ((grant_slot && win == i[1:0] && !offer_write[win]) ? 3'd1 : 3'd0)
+                    + ((granted_slot[i] && !offer_write[i]) ? 3'd1 : 3'd0)
                     - ((return_slot && return_agent[1:0] == i[1:0]) ? 3'd1 : 3'd0);
 
             // read return
@@ -1060,7 +1084,6 @@ module state_engine #(
         .check_bucket      (check_bucket),
         .check_except      (check_except),
         .check_reserved    (check_reserved),
-        .check_ready       (check_ready),
         .reserved_bucket   (maint_reserved),
         .reserved_valid    (maint_held),
         .releasing         (maint_releasing),

@@ -51,7 +51,6 @@ module state_maintenance #(
     output wire [16:0]           check_bucket,
     output wire [2:0]            check_except,
     input  wire                  check_reserved,
-    input  wire                  check_ready,
 
     output wire [5*17-1:0]       reserved_bucket,
     output wire [4:0]            reserved_valid,
@@ -141,6 +140,11 @@ module state_maintenance #(
     reg [16:0] sweep_pointer;
     reg [18:0] scrub_address;
 
+    // The registered reservation check answers for the bucket of the cycle
+    // before; it holds for the bucket of this cycle while the bucket, the job
+    // and its slot stay unchanged.
+    reg        check_fresh;
+
     wire       reads_done = read_state == 6'd0 && read_key == 6'd0 && outstanding == 3'd0;
 
     // ------------------------------------------------------------------------
@@ -198,11 +202,17 @@ module state_maintenance #(
                                       now_source);
     end
 
-    wire        held_match = (held[0] && reserved[0] == alternate) ||
-                             (held[1] && reserved[1] == alternate) ||
-                             (held[2] && reserved[2] == alternate) ||
-                             (held[3] && reserved[3] == alternate) ||
-                             (held[4] && reserved[4] == alternate);
+    // Registered like the reservation check: a check phase leaves in the
+    // cycle it changes a reservation, so the compare of the cycle before
+    // holds whenever the check is fresh.
+    reg         held_match;
+
+    always @(posedge clk)
+        held_match <= (held[0] && reserved[0] == alternate) ||
+                      (held[1] && reserved[1] == alternate) ||
+                      (held[2] && reserved[2] == alternate) ||
+                      (held[3] && reserved[3] == alternate) ||
+                      (held[4] && reserved[4] == alternate);
 
     // ------------------------------------------------------------------------
     // Candidate scan
@@ -283,31 +293,20 @@ module state_maintenance #(
     wire [5:0] write_state_left = write_state & ~(offer_write_r && !offer_key_r ? taken_cell : 6'd0);
     wire [5:0] write_key_left   = write_key   & ~(offer_write_r && offer_key_r  ? taken_cell : 6'd0);
 
-    reg        next_found;
-    reg [2:0]  next_cell;
-    reg        next_key;
-    reg        next_write;
-    integer    n;
+    // Reads first, then writes, lowest cell first in each.
+    wire [5:0] read_left  = read_state_left | read_key_left;
+    wire [5:0] write_left = write_state_left | write_key_left;
 
-    always @(*) begin
-        next_found = 1'b0;
-        next_cell  = 3'd0;
-        next_key   = 1'b0;
-        next_write = 1'b0;
-        for (n = 0; n < 6; n = n + 1)
-            if (!next_found && (read_state_left[n] || read_key_left[n])) begin
-                next_found = 1'b1;
-                next_cell  = n[2:0];
-                next_key   = ~read_state_left[n];
-            end
-        for (n = 0; n < 6; n = n + 1)
-            if (!next_found && (write_state_left[n] || write_key_left[n])) begin
-                next_found = 1'b1;
-                next_cell  = n[2:0];
-                next_key   = write_key_left[n];
-                next_write = 1'b1;
-            end
-    end
+    function [2:0] first_of;
+        input [5:0] pending;
+        first_of = pending[0] ? 3'd0 : pending[1] ? 3'd1 : pending[2] ? 3'd2 :
+                   pending[3] ? 3'd3 : pending[4] ? 3'd4 : pending[5] ? 3'd5 : 3'd0;
+    endfunction
+
+    wire       next_found = read_left != 6'd0 || write_left != 6'd0;
+    wire       next_write = read_left == 6'd0;
+    wire [2:0] next_cell  = next_write ? first_of(write_left) : first_of(read_left);
+    wire       next_key   = next_write ? write_key_left[next_cell] : ~read_state_left[next_cell];
 
     // The offer is registered and stays empty in the cycle after a grant, so
     // the unit issues at most every other cycle.
@@ -370,7 +369,7 @@ module state_maintenance #(
     wire   start_move  = job == JOB_IDLE && move_valid;
     wire   start_scrub = job == JOB_IDLE && !move_valid && scrub_go;
     wire   start_sweep = job == JOB_IDLE && !move_valid && !scrub_go && sweep_enable &&
-                         sweep_pointer != phi && check_ready;
+                         sweep_pointer != phi && check_fresh;
     assign move_start  = start_move;
 
     // ------------------------------------------------------------------------
@@ -399,6 +398,7 @@ module state_maintenance #(
         if (rst) begin
             job            <= JOB_IDLE;
             phase          <= RELEASE;
+            check_fresh    <= 1'b0;
             held           <= 5'd0;
             read_state     <= 6'd0;
             read_key       <= 6'd0;
@@ -418,6 +418,7 @@ module state_maintenance #(
             event_expired  <= 1'b0;
             live_decrement <= 1'b0;
             hash_request   <= 1'b0;
+            check_fresh    <= 1'b1;
 
             // bus grant and read return
             if (taken) begin
@@ -449,6 +450,7 @@ module state_maintenance #(
             // ---- idle: pick the next job
             JOB_IDLE: begin
                 if (start_move) begin
+                    check_fresh <= 1'b0;
                     job        <= JOB_MOVE;
                     phase      <= M_READ;
                     slot       <= move_slot_in;
@@ -459,11 +461,13 @@ module state_maintenance #(
                     read_state <= 6'b001111;
                     outer      <= 1'b0;
                 end else if (start_scrub) begin
+                    check_fresh   <= 1'b0;
                     job           <= JOB_SCRUB;
                     phase         <= S_WRITE;
                     scrub_address <= 19'd0;
                     sweep_pointer <= phi;
                 end else if (start_sweep) begin
+                    check_fresh   <= 1'b0;
                     sweep_pointer <= sweep_pointer + 17'd1;
                     if (!check_reserved) begin
                         job         <= JOB_SWEEP;
@@ -484,8 +488,10 @@ module state_maintenance #(
                     if (scrub_address == SCRUB_LAST)
                         phase <= RELEASE;
                 end
-                if (phase == RELEASE)
-                    job <= JOB_IDLE;
+                if (phase == RELEASE) begin
+                    check_fresh <= 1'b0;
+                    job         <= JOB_IDLE;
+                end
             end
 
             default: begin
@@ -512,13 +518,14 @@ module state_maintenance #(
 
                 M_HASH:
                     if (hash_result_valid) begin
+                        check_fresh <= 1'b0;
                         alternate <= word[{1'b0, candidate}][`ENTRY_SECONDARY] ? hash_primary
                                                                        : hash_secondary;
                         phase     <= M_CHECK;
                     end
 
                 M_CHECK: begin
-                    if (check_ready) begin
+                    if (check_fresh) begin
                         if (alternate == primary || alternate == secondary) begin
                             // an entry of P that lives in its secondary goes home to
                             // S when S has room but the overflow count of P is full
@@ -608,13 +615,14 @@ module state_maintenance #(
 
                 M_L2_HASH:
                     if (hash_result_valid) begin
+                        check_fresh <= 1'b0;
                         alternate <= word[{2'b10, way}][`ENTRY_SECONDARY] ? hash_primary
                                                                           : hash_secondary;
                         phase     <= M_L2_CHECK;
                     end
 
                 M_L2_CHECK: begin
-                    if (check_ready) begin
+                    if (check_fresh) begin
                         if (!intact[{2'b10, way}] || !word[{2'b10, way}][`ENTRY_VALID] ||
                             (!word[{2'b10, way}][`ENTRY_SECONDARY] &&
                              word[4][`ENTRY_OVERFLOW] == 3'd7) ||
@@ -732,12 +740,13 @@ module state_maintenance #(
 
                 W_HASH:
                     if (hash_result_valid) begin
+                        check_fresh <= 1'b0;
                         alternate <= hash_primary;
                         phase     <= W_CHECK;
                     end
 
                 W_CHECK: begin
-                    if (check_ready) begin
+                    if (check_fresh) begin
                         if (check_reserved) begin
                             if (way) phase <= RELEASE;
                             else begin
@@ -778,6 +787,7 @@ module state_maintenance #(
 
                 // ---- release: one cycle, then idle
                 RELEASE: begin
+                    check_fresh <= 1'b0;
                     held      <= 5'd0;
                     job       <= JOB_IDLE;
                     move_done <= job == JOB_MOVE;
