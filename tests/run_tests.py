@@ -150,6 +150,16 @@ def model_tests():
     ]
 
 
+def flow_tests():
+    """Lint of both variants, and synthesis and packing of each for the device."""
+    tests = [Test("flow.lint", ["bash", "-c", "flow/lint.sh && echo PASS"], UNIT_TIME_LIMIT)]
+    for variant in ("a", "b"):
+        tests.append(Test("flow.pack_" + variant,
+                          ["bash", "-c", "make --no-print-directory pack-%s && echo PASS" % variant],
+                          BUILD_TIME_LIMIT))
+    return tests
+
+
 def case_tests(cases_folder, binary):
     tests = []
     for path in sorted(glob.glob(os.path.join(cases_folder, "top_*.py"))):
@@ -200,6 +210,8 @@ def main():
     tests = []
     if arguments.suite in ("ci", "unit"):
         tests += unit_tests(skipped) + model_tests()
+    if arguments.suite == "ci":
+        tests += flow_tests()
     if arguments.suite in ("ci", "sim"):
         build = Test("tb.build", ["bash", os.path.join(TESTS, "tb", "build.sh"),
                                   os.path.dirname(binary)], BUILD_TIME_LIMIT)
