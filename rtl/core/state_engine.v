@@ -656,17 +656,23 @@ module state_engine #(
     wire                  live_decrement;
     wire                  token_take;
 
-    // The decision unit registers its classification; its results belong to
-    // the slot of the classified stage.
+    // The decision unit registers its classification and its decision; its
+    // results belong to the slot of the decided stage.
     reg                   classified_valid;
     reg [1:0]             classified_slot;
+    reg                   decided_valid;
+    reg [1:0]             decided_slot;
 
     always @(posedge state_clk) begin
         classified_slot <= d3_slot;
-        if (state_rst)
+        decided_slot    <= classified_slot;
+        if (state_rst) begin
             classified_valid <= 1'b0;
-        else
+            decided_valid    <= 1'b0;
+        end else begin
             classified_valid <= d3_valid;
+            decided_valid    <= classified_valid;
+        end
     end
 
     state_decide decide (
@@ -713,10 +719,9 @@ module state_engine #(
     reg [3:0]             d4_reason;
     reg                   d4_move;
     reg [6:0]             d4_events;
-    reg                   d4_take;
 
     always @(posedge state_clk) begin
-        d4_slot        <= classified_slot;
+        d4_slot        <= decided_slot;
         d4_words       <= decided_words;
         d4_write_state <= decided_write_state;
         d4_write_key   <= decided_write_key;
@@ -725,15 +730,15 @@ module state_engine #(
         d4_move        <= decided_move;
         d4_events      <= {live_increment, live_decrement, event_moved, event_closed,
                            event_refused_limiter, event_refused_full, event_open}
-                          & {7{classified_valid}};
-        d4_take        <= classified_valid & token_take;
+                          & {7{decided_valid}};
         if (state_rst)
             d4_valid <= 1'b0;
         else
-            d4_valid <= classified_valid;
+            d4_valid <= decided_valid;
     end
 
     assign move_busy = maint_move_active || (d4_valid && d4_move) ||
+                       (decided_valid && decided_move) ||
                        phase[0] == MOVE_WAIT || phase[1] == MOVE_WAIT ||
                        phase[2] == MOVE_WAIT || phase[3] == MOVE_WAIT;
 
@@ -743,7 +748,7 @@ module state_engine #(
         .ms_pulse    (ms_pulse),
         .limit_rate  (limit_rate),
         .limit_burst (limit_burst),
-        .take        (d4_take),
+        .take        (decided_valid & token_take),
         .token_ok    (token_ok)
     );
 
