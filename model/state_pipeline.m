@@ -12,7 +12,9 @@
 -- a start state, and the slot that allocates first is either slot.
 --
 -- Requests of both ports merge in one queue, so each arrival is drawn from
--- every key and kind, which covers any interleaving of two ports. Kind OPEN
+-- every key and kind, which covers any interleaving of two ports. Whether two
+-- slots serve different ports is chosen at each retirement, so the younger
+-- slot may retire first whenever it is done. Kind OPEN
 -- stands for an INSIDE opener, UPDATE for any frame that changes its entry on
 -- a hit, and CLOSE for RST.
 --
@@ -29,7 +31,14 @@
 -- of seven. The read latency is two cycles from address to use and the hash
 -- latency of the maintenance unit one cycle, both shorter than in the RTL.
 -- Fingerprints are whole keys, so no false fingerprint match occurs, and the
--- key word of a freed entry is cleared in the model only.
+-- key word of a freed entry is cleared in the model only. Verdicts are not
+-- modelled, so the verdict that an opener gets before its move job is not
+-- either. The maintenance unit gets its turn after TURN_AFTER lost cycles
+-- instead of fourteen. The registered bus offers (an agent issues at most
+-- every other cycle), the maintenance unit's grant taken over a cycle late,
+-- the extra decision stages and the idle bus cycle between a write and a
+-- following read are not modelled; each of them only delays an access or a
+-- release.
 --
 -- Deadlock is checked as a cycle that changes nothing while work is pending.
 -- Between arrivals the pipeline is deterministic, so such a cycle repeats
@@ -53,6 +62,7 @@ const
   COPIES         : 3;
   CELLS          : 3;      -- COPIES * WAYS
   CANDIDATES     : 2;      -- 2 * WAYS
+  TURN_AFTER     : 2;      -- lost cycles before the maintenance unit's turn
 
 type
   slot_t         : 0..SLOTS-1;
@@ -152,6 +162,8 @@ var
   sweep_valid    : boolean;
   live           : array [key_t] of boolean;
   version        : array [key_t] of version_t;
+  maint_lost     : 0..TURN_AFTER;
+  younger_left   : boolean;  -- the last cycle retired the younger slot
   budget         : 0..REQUESTS;
   sweeps_left    : 0..SWEEPS;
   start_ok       : boolean;
@@ -429,27 +441,33 @@ begin
   endswitch;
 end;
 
--- Oldest requester wins. A move job takes the age of its slot, and a sweep
--- job is younger than every slot.
+-- Slots win every cycle they want, oldest first. The maintenance unit wins
+-- the cycles no slot wants, and its turn after TURN_AFTER lost cycles.
 function arbitrate(): 0..SLOTS+1;
 var winner: 0..SLOTS+1; best: 0..SLOTS+1;
 begin
   winner := SLOTS + 1;
   best   := SLOTS + 1;
+  if agent_requests(MAINT) & maint_lost = TURN_AFTER then
+    return MAINT;
+  endif;
   for i: slot_t do
     if agent_requests(i) & age_of(i) < best then
       winner := i;
       best   := age_of(i);
     endif;
   endfor;
-  if agent_requests(MAINT) then
-    if prev[MAINT].job = MOVE then
-      if age_of(prev[MAINT].slot) < best then winner := MAINT; endif;
-    elsif best = SLOTS + 1 then
-      winner := MAINT;
-    endif;
+  if agent_requests(MAINT) & best = SLOTS + 1 then
+    winner := MAINT;
   endif;
   return winner;
+end;
+
+-- A move job requested, waiting or running.
+function move_busy(i: slot_t): boolean;
+begin
+  return prev[MAINT].job = MOVE
+         | exists j: slot_t do j != i & prev[j].phase = MOVE_WAIT endexists;
 end;
 
 -- Issue the first pending access of one agent. A read samples the bank in
@@ -704,7 +722,7 @@ begin
         set_overflow(s, 0, bucket_overflow(s, 0) + 1);
         version[k] := e.version;
         live[k] := true;
-      elsif !s.move_tried then
+      elsif !s.move_tried & !move_busy(i) then
         s.phase  := MOVE_WAIT;
         s.served := false;
       endif;
@@ -1024,7 +1042,7 @@ begin
   clear_copies(agent[MAINT]);
 end;
 
-procedure cycle(ready: boolean);
+procedure cycle(ready: boolean; younger_first: boolean);
 var winner: 0..SLOTS+1; last: boolean; oldest: 0..SLOTS; i: slot_t; k: key_t;
     waits: boolean; progress: boolean;
 begin
@@ -1035,9 +1053,16 @@ begin
   if sweep_valid then prev_sweep := sweep; endif;
   prev_sweep_valid := sweep_valid;
 
+  younger_left := false;
+
   -- bank
   commit_write();
   winner := arbitrate();
+  if agent_requests(MAINT) & winner != MAINT then
+    if maint_lost < TURN_AFTER then maint_lost := maint_lost + 1; endif;
+  else
+    maint_lost := 0;
+  endif;
   if winner <= SLOTS then
     issue(winner, last);
     -- A slot notices its empty write list in the next cycle and releases
@@ -1137,11 +1162,18 @@ begin
     count := count + 1;
   endif;
 
-  -- in-order retirement
+  -- Retirement in age order per port. The ports are not modelled, so the
+  -- younger slot may leave first whenever the environment says that the
+  -- older one serves another port.
   if prev_count > 0 & prev[prev_head].phase = DONE & ready then
     clear_agent(agent[prev_head]);
     head  := (prev_head + 1) % SLOTS;
     count := count - 1;
+  elsif younger_first & prev_count = SLOTS & ready
+        & prev[(prev_head + 1) % SLOTS].phase = DONE then
+    clear_agent(agent[(prev_head + 1) % SLOTS]);
+    count        := count - 1;
+    younger_left := true;
   endif;
 
   -- A cycle that changes nothing while work is pending repeats forever,
@@ -1172,9 +1204,11 @@ end;
 -- Rules
 -- ----------------------------------------------------------------------------
 
-rule "state cycle"
-begin
-  cycle(true);
+ruleset younger_first: boolean do
+  rule "state cycle"
+  begin
+    cycle(true, younger_first);
+  end;
 end;
 
 ruleset k: key_t; kind: kind_t do
@@ -1264,6 +1298,8 @@ begin
   idle_maint();
   head   := first;
   count  := 0;
+  maint_lost   := 0;
+  younger_left := false;
   if sweeping then
     budget      := 1;
     sweeps_left := SWEEPS;
@@ -1338,6 +1374,17 @@ cover "an entry moves home"
     agent[i].phase = WRITE & agent[i].write_key[cell(0, 0)]
     & agent[i].write_state[cell(1, 0)]
   endexists;
+
+cover "the maintenance unit lost its cycles to slots"
+  maint_lost = TURN_AFTER;
+
+cover "a younger slot retires before an older one"
+  younger_left & agent[head].phase != DONE;
+
+cover "an opener decides while another slot's move runs"
+  agent[MAINT].job = MOVE
+  & exists i: slot_t do agent[i].phase = DECIDE & agent[i].kind = OPEN
+                        & !agent[i].move_tried & i != agent[MAINT].slot endexists;
 
 cover "the sweep frees a secondary entry"
   agent[MAINT].job = SWEEP & agent[MAINT].phase = W_PRIMARY;

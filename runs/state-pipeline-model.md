@@ -78,3 +78,41 @@ The limiter, the scrub, state reset, result back-pressure, requests of kind
 NONE, a sweep meeting two slots, three requests in flight, the RTL read and
 hash latencies and fingerprint collisions are outside this model. The header
 of the model lists the same cuts.
+
+## 6 Bank priority, retirement per port and one move at a time
+
+The model was brought to the bank and retirement rules of the RTL and run
+again with the same target.
+
+    make model-state
+
+- Slots win every bank cycle they want, oldest first. The maintenance unit
+  wins the cycles no slot wants, and its turn after TURN_AFTER = 2 lost
+  cycles. The RTL turns after fourteen; the smaller value lets the turn
+  occur within two requests.
+- An opener that needs a move while a move job is requested, waiting or
+  running is refused without an entry.
+- The younger of the two slots may retire first whenever it is done, since
+  the ports of the two requests are not modelled.
+
+The verdict before the move job, the registered bus offers, the maintenance
+unit's grant taken over a cycle late, the extra decision stages and the idle
+bus cycle between a write and a following read are not modelled. Each of
+them only delays an access or a release, and the model header says so.
+
+The closing lines of the passing run were:
+
+    cover "the maintenance unit lost its cycles to slots" hit 4720 times
+    cover "a younger slot retires before an older one" hit 5964 times
+    cover "an opener decides while another slot's move runs" hit 648 times
+    cover "the sweep frees a secondary entry" hit 21796 times
+    Status:
+        No error found.
+        2152630 states, 6252910 rules fired in 211s.
+
+The target took 3 min 48 s including the C compilation, against 2 min 43 s
+before. The new covers show that each rule is reached. No fault was planted
+for the new rules: refusing a second move is a policy that no invariant of
+the table states, so the model shows only that the rule keeps the table
+consistent and the pipeline live, not that it is applied.
+
