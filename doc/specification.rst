@@ -60,15 +60,17 @@ matching rule, or from the default action of its ingress port when no rule
 matches. The actions are DROP, FORWARD, BYPASS and ACCEPT. The verdicts of
 variant A are given in the following table. A lookup of kind INSIDE opens or
 refreshes an entry and lets the frame pass whether or not the entry is found,
-except that a refused open drops the frame. A lookup of kind OUTSIDE lets the
-frame pass only when the entry is found.
+except that an open refused by the new-connection limiter drops the frame. An
+open refused because the table is full forwards the frame without an entry
+(section 5.4). A lookup of kind OUTSIDE lets the frame pass only when the
+entry is found.
 
 =======  =======  ======  =======================  ==================================
 Ingress  Action   Egress  Lookup                   Frame passes
 =======  =======  ======  =======================  ==================================
-T        FORWARD  P       INSIDE, encrypted path   always, unless the open is refused
-T        ACCEPT   P       INSIDE, encrypted path   always, unless the open is refused
-T        BYPASS   U       INSIDE, clear path       always, unless the open is refused
+T        FORWARD  P       INSIDE, encrypted path   always, unless the limiter refuses
+T        ACCEPT   P       INSIDE, encrypted path   always, unless the limiter refuses
+T        BYPASS   U       INSIDE, clear path       always, unless the limiter refuses
 T        DROP     none    none                     never (reason RULE)
 U        FORWARD  C       none                     always
 U        BYPASS   T       OUTSIDE, clear path      only on an entry (else NO_STATE)
@@ -98,8 +100,8 @@ verdicts of variant B are given in the following table.
 =======  =======  ======  =======  ==================================
 Ingress  Action   Egress  Lookup   Frame passes
 =======  =======  ======  =======  ==================================
-I        FORWARD  O       INSIDE   always, unless the open is refused
-I        ACCEPT   O       INSIDE   always, unless the open is refused
+I        FORWARD  O       INSIDE   always, unless the limiter refuses
+I        ACCEPT   O       INSIDE   always, unless the limiter refuses
 I        BYPASS   none    none     never (reason BAD_ACTION)
 I        DROP     none    none     never (reason RULE)
 O        FORWARD  I       OUTSIDE  only on an entry (else NO_STATE)
@@ -133,11 +135,11 @@ B        I     DROP                   nothing passes from I
 B        O     FORWARD                O frames pass only on an entry, so none pass
 =======  ====  =====================  ================================================
 
-2.4 Frames dropped by the parser
---------------------------------
+2.4 Frames dropped at reception
+-------------------------------
 
-The parser drops the following frames before any lookup and counts them in
-the port counters. No header record is released for them.
+The MAC and the parser drop the following frames before any lookup and count
+them in the port counters. No header record is released for them.
 
 - Frames with an FCS error or with RX_ER asserted during the frame.
 - Frames shorter than 64 bytes or longer than 2,000 bytes, counted from the
@@ -146,15 +148,42 @@ the port counters. No header record is released for them.
   0x0800 (IPv4) nor 0x0806 (ARP). 802.1Q tagged frames are dropped in this
   version.
 - IPv4 frames with a version other than 4, an IHL below 5, a bad header
-  checksum or a total length beyond the frame payload.
+  checksum, a total length beyond the frame payload or a total length below
+  the header length.
+- TCP, UDP and ICMP first fragments whose total length does not cover the
+  transport bytes the key needs: 14 for TCP (up to the flags), 4 for UDP, 6
+  for an ICMP echo and 2 for other ICMP types.
+- ARP frames whose hardware type, protocol type or address lengths are not
+  those of Ethernet and IPv4. No other ARP field is checked.
+
+Each frame ends with one status. When several checks fail, the status is
+the first of the following table that applies.
+
+========  ======  =================================================  ===============
+Priority  Status  Cause                                              Counter
+========  ======  =================================================  ===============
+1         2       RX_ER during the frame, or in the preamble         rx_symbol_errors
+                  before an SFD
+2         3       shorter than 64 or longer than 2,000 bytes         rx_length_errors
+3         1       FCS error                                          rx_fcs_errors
+4         4       Ethertype, IPv4 header or transport length check   rx_not_ip
+none      0       every check passed                                 rx_frames
+========  ======  =================================================  ===============
+
+A frame still running after 2,001 bytes is ended there with status 3. The
+preamble may have any number of 0x55 bytes, none included, before the SFD.
+Any other byte before the SFD ends the carrier event, and the MAC waits for
+RX_DV to fall. False carrier and carrier extension are ignored and not
+counted. An IPv4 protocol other than TCP, UDP and ICMP passes the checks and
+has ports 0.
 
 2.5 ARP
 -------
 
 An ARP frame carries no connection and never causes a lookup. It passes on a
-FORWARD from T, I, U or C, on a BYPASS from T and on an ACCEPT rule from any
-role. On a FORWARD
-from P or O, which needs an entry, it is dropped with reason NO_STATE. ARP
+FORWARD from T, I, U or C and on an ACCEPT rule from any role. On a BYPASS
+rule from T it goes to U as a request of kind NONE. On a FORWARD from P or O,
+which needs an entry, it is dropped with reason NO_STATE. ARP
 toward the trusted or inside side therefore needs an ACCEPT rule. Rules match
 ARP frames with the match-ARP flag, taking the sender protocol address as the
 source address, the target protocol address as the destination address,
@@ -228,13 +257,21 @@ FIN_OUT      FIN from outside in ESTABLISHED                            IDLE_TCP
 CLOSING      FIN from outside in FIN_IN, or FIN from inside in FIN_OUT  LINGER
 ===========  =========================================================  ==============
 
-A repeated SYN from inside in SYN_SENT refreshes the entry. An RST in either
-direction frees the entry at once, and the RST frame itself passes. In
-CLOSING every frame of the connection passes in both directions, so the final
-ACK and any retransmitted FIN pass, until no frame has been seen for LINGER
-seconds (2 s after configuration). Every frame that passes on an entry sets
-its last-seen time to the current second of its bucket. The state word is
+A repeated SYN from inside in SYN_SENT refreshes the entry. A frame takes at
+most one transition, so an outside frame with ACK and FIN in SYN_SENT enters
+ESTABLISHED and its FIN is not taken. An RST in either direction frees a TCP
+entry at once, and the RST frame itself passes. In CLOSING every frame of the
+connection passes in both directions, so the final ACK and any retransmitted
+FIN pass. A CLOSING entry keeps the last-seen second of the frame that
+completed the close, so the linger counts from the second FIN and later
+frames do not stretch it. Every other frame that passes on an entry sets its
+last-seen time to the current second of its bucket. The state word is
 written only when the TCP state or the last-seen second changes.
+
+An entry whose age already exceeds its idle time, but which the sweep has
+not freed yet, is treated as absent at lookup. An opener from inside opens
+it again in place, another INSIDE frame passes without state, an OUTSIDE
+frame is dropped with reason NO_STATE, and an RST changes nothing.
 
 UDP and ICMP entries have the single state OPEN, with the idle time
 IDLE_OTHER.
@@ -254,7 +291,9 @@ so the second boundary of bucket b falls at phase b. The age of an entry is
 (now(b) − last seen) modulo 2^15. The sweep visits bucket b shortly after φ
 passes b and frees every entry whose age exceeds its idle time. An entry
 whose last frame passed at time t is therefore freed between idle time and
-idle time + 1 s after t, plus the delay of the sweep job.
+idle time + 1 s after t, plus the delay of the sweep job, or one second
+later when a request held its bucket at the visit. Until then it is treated
+as absent at lookup (section 3.3).
 
 The idle times are set in the registers IDLE_TCP (3,600 s), IDLE_EMBRYONIC
 (30 s), IDLE_OTHER (60 s) and LINGER (2 s). Each is limited to 16,383 s, half
@@ -264,11 +303,14 @@ the age range, so an entry is always freed long before its age wraps.
 --------------------------
 
 The limiter is a token bucket that receives LIMIT_RATE tokens each
-millisecond and holds at most LIMIT_BURST tokens. Every open takes one token,
-and an open without a token is refused with reason LIMITER. LIMIT_RATE = 0
-disables the limiter, which is the configuration default. One limiter serves
-all links or segments. Section 10.3 requires LIMIT_RATE to be set for the
-bank budget to hold.
+millisecond and holds at most LIMIT_BURST tokens. It starts full after a
+state reset, and a lowered LIMIT_BURST caps it at once. The token is checked
+before placement and spent when the open succeeds or is answered ahead of
+its move job, and a token already promised to an older slot is not offered
+again. An open without a token is refused with reason LIMITER, the frame is
+dropped and the refusal is counted, even when the key matches an expired
+entry. LIMIT_RATE = 0 disables the limiter, which is the configuration
+default. One limiter serves all links or segments.
 
 4 Data path
 ===========
@@ -285,6 +327,12 @@ ended with a good FCS and consistent lengths, the buffer has taken the whole
 frame and the header FIFO has room. Otherwise the frame is discarded and
 counted. Every header record therefore has a stored frame, and a bad frame
 never reaches the rule or state engines.
+
+The MAC ends a frame about 5 rx cycles after the last FCS nibble at the
+pins, and the header record is stable 2 rx cycles later. The capture path is
+never reset. After an rx_n reset the MAC waits for RX_DV to fall before it
+takes a frame, and a frame in progress at the reset is dropped without a
+status. The MAC counters survive an rx_n reset.
 
 4.2 Tag and verdict pairing
 ---------------------------
@@ -330,11 +378,16 @@ waits at the oldest position holds the space of every later frame, even of
 frames already sent.
 
 A congested U port must not make T lose frames bound for P. When the
-occupancy of a buffer exceeds the bypass fill level of 5,120 bytes, the
-oldest bypass frame that is not being read is dropped with reason
-BYPASS_FULL, and its space is freed when it reaches the oldest position. The
+occupancy of a buffer exceeds the bypass fill level of 960 words (3,840
+bytes), a bypass frame that holds the oldest position and is not being read
+is dropped with reason BYPASS_FULL, and its space is freed at once. The
 default stream is never dropped at the fill level. Section 10.5 derives the
-level.
+worst use.
+
+The buffer keeps up to 128 frames in its frame table. Verdicts that arrive
+before their frame's descriptor wait in a verdict store of 16 entries, which
+drops its oldest entry when a seventeenth arrives. A verdict for a frame of
+another port is ignored.
 
 4.4 Egress
 ----------
@@ -346,11 +399,20 @@ Every other egress has one source. A frame starts on the wire only when it is
 complete in the buffer, so a frame never underruns.
 
 The TX MAC sends a 7-byte preamble, the SFD, the frame and a gap of 12 bytes.
-While its source has another frame waiting at the end of a frame, it shortens
-the gap to 11 bytes. A peer at +100 ppm then cannot fill a buffer that is
+When the next frame is already waiting at the end of the eleventh gap byte,
+the gap ends there. A peer at +100 ppm then cannot fill a buffer that is
 drained by a board oscillator at −100 ppm (section 10.5). IEEE 802.3 requires
-a 1 Gb/s receiver to accept gaps shortened to 8 bytes. An egress port that is
-down or in reset discards the frames sent to it with reason EGRESS_DOWN.
+a 1 Gb/s receiver to accept gaps shortened to 8 bytes. The gap is shortened
+whenever a frame waits, not only under a clock offset. After a tx reset the
+line stays idle for a full 12-byte gap.
+
+An egress port samples port down at the first word of each frame and
+discards a frame for a port that is down or in reset with reason
+EGRESS_DOWN. A verdict with egress 3, or with egress OTHER on a port without
+a bypass stream, drops its frame. The merge serves the bypass stream first
+after a reset. The first data word leaves the buffer 13 tx cycles after its
+verdict arrives, and the first frame byte after the SFD is on the pins about
+25 tx cycles after it.
 
 5 Connection table
 ==================
@@ -441,8 +503,14 @@ An open places the new entry in its primary bucket P when P has a free slot.
 Otherwise it places it in its secondary bucket S when S has a free slot and
 the overflow count of P is below 7, sets the secondary bit of the entry and
 increments the overflow count of P. When neither is possible, the open asks
-the maintenance unit for a move job (section 5.6) and decides again after it.
-A second failure refuses the open with reason TABLE_FULL.
+the maintenance unit for a move job (section 5.6). Its verdict leaves at
+once and the frame is forwarded, while its slot keeps P and S reserved until
+the job ends and then places the entry. When the job frees no slot, the open
+is refused with reason TABLE_FULL, counted, and no entry is made. An open
+that needs a move while the maintenance unit already runs a move job is
+refused in the same way at once. A table-full refusal therefore never drops
+its frame, and at most one slot waits for a move job at any time. A limiter
+refusal is decided before placement and drops the frame (section 3.5).
 
 A lookup reads the two state words of P. A valid state word whose
 fingerprint and path match and whose secondary bit is 0 causes a read of its
@@ -455,7 +523,8 @@ exact at all times.
 On a hit the new state is computed and the state word is written if it
 changed. An RST frees the entry, and when the entry lived in S the overflow
 count of P is decremented. On a miss an opener takes a limiter token and is
-placed as above.
+placed as above. A state word with bad parity never matches, and its slot
+counts as occupied until the next scrub.
 
 5.5 Move home
 -------------
@@ -523,9 +592,11 @@ freed entry with the secondary bit set it reads the key word, computes the
 primary bucket and decrements its overflow count with a read and a write of
 the state word of slot 0 of that bucket. A sweep job costs at most 10 words.
 When the primary bucket of such an entry is held by a request, the entry is
-left for the next pass. When bucket b itself is held by a request, the sweep
-job starts when the request releases it, and the maintenance unit holds no
-bucket while it waits.
+left for the next pass. When bucket b itself is held by a request at its
+visit, the sweep skips it for this pass, so its expired entries are freed
+one second later. An entry that expires is counted as expired, and a
+CLOSING entry freed by the sweep is counted as expired too (Interface
+Specification, section 9).
 
 The sweep visits one bucket per 687 state cycles on average. Section 10.3
 counts its words.
@@ -534,51 +605,85 @@ counts its words.
 ---------
 
 A scrub writes zeros into all 524,288 words, one per state cycle, which takes
-5.83 ms at 90 MHz. It starts after a state reset or on a write of 1 to
-SCRUB bit 0, and it latches the secret at its start. A scrub requested by the
-host starts when the requests allocated before it have retired, so no request
-writes into the table after the scrub has cleared it. A write to SCRUB while
-a scrub runs is ignored. During the scrub every
-lookup answers a miss without a bank access. An INSIDE request passes without
-state and never opens, and an OUTSIDE request is dropped with reason
-STATE_RESET. STATUS bit 2 is set while the scrub runs, and IRQ_STATUS bit 4
-is set when it ends.
+5.83 ms at 90 MHz. It is requested by a state reset or by a write of 1 to
+SCRUB bit 0. From the request until the scrub ends, every new request is
+answered without a bank access. An INSIDE request passes without state and
+never opens, and an OUTSIDE request is dropped with reason STATE_RESET. The
+sweep is suspended. The scrub starts when no slot holds a bucket, so no
+request writes into the table after the scrub has cleared it. At its start
+it latches the current secret, clears the live entry count and counts one
+scrub. A request made while a scrub runs is kept and starts a second full
+scrub after the first, with the secret of that moment. STATUS bit 2 is set
+from the request until the scrub ends, and IRQ_STATUS bit 4 is set when it
+ends.
 
 5.10 State pipeline
 -------------------
 
 Requests from all rule engines are merged in the core domain into one request
-FIFO to the state domain. Each request passes the hash pipeline and is
-allocated a slot of the in-flight table in age order. The table has 4 slots.
-Slots retire in age order, and results leave in allocation order.
+FIFO to the state domain. A request takes a free slot of the in-flight table
+when it enters the hash, and an age matrix keeps the order of the 4 slots.
+Requests of kind NONE take a slot for ordering but never reserve a bucket or
+access the bank. A result leaves as soon as its verdict is known and no
+older slot of the same ingress port still waits for its own, so verdicts of
+one port keep their order and a port never waits for another.
 
-At allocation a slot reserves its primary and secondary buckets. Its wait
-mask is the set of valid older slots, and the maintenance unit, whose
+When its hash arrives a slot reserves its primary and secondary buckets. Its
+wait mask is the set of valid older slots, and the maintenance unit, whose
 reserved buckets intersect {P, S}. The slot issues no bank access until its
 wait mask is empty, and a holder leaves the mask when it releases. A slot
-releases its buckets two cycles after its last write address, because ZBT
-write data follows its address by two cycles, or at once when it writes
+releases its buckets three cycles after the grant of its last write, one
+cycle after the write data has reached the bank, or at once when it writes
 nothing. No data is forwarded between slots. A waiting slot reads the bucket
 after the write-back, so back-to-back frames of one connection see each
-other's updates. Requests of kind NONE take a slot for ordering but never
-reserve a bucket or access the bank.
+other's updates.
 
 Every wait points from a younger slot to an older holder or to the
 maintenance unit, and the maintenance unit never waits on a slot while it
 holds a bucket, so the waits form no cycle and every request completes in
-bounded time. This is the
-answer to the crossing-bucket case of the architecture review (R3). A request
-X that misses in P and needs S, while a younger request Y holds S, cannot
-occur, because X reserved S at its own allocation, before Y was allocated,
-and Y waits for X. No request is squashed or replayed, and no request ever
-reads a bucket that an older request has not finished writing. The cost is
-that a request waits for a bucket it may not need. Three older slots hold at
-most six buckets, so an unrelated request waits in about 12 of 131,072
-cases.
+bounded time. This is the answer to the crossing-bucket case of the
+architecture review (R3). A request X that misses in P and needs S, while a
+younger request Y holds S, cannot occur, because X reserved S before Y was
+allocated, and Y waits for X. No request is squashed or replayed, and no
+request ever reads a bucket that an older request has not finished writing.
+The cost is that a request waits for a bucket it may not need. Three older
+slots hold at most six buckets, so an unrelated request waits in about 12 of
+131,072 cases.
 
-The bank takes one read or one write every state cycle, with no turnaround
-cycle. Each cycle the oldest agent with a pending access wins. A move job has
-the age of the slot it serves, and a sweep job is younger than every slot.
+The bank takes one read or one write per state cycle. Lookup slots take
+every cycle they want, oldest first. The maintenance unit takes the cycles
+that no slot wants, and after 14 cycles in which it offered and lost, the
+next usable cycle is its own, so it waits at most 15 cycles for a bank
+access. A read never follows a write in the next cycle (section 5.13), so a
+write followed by a read costs one idle cycle. During a scrub only the scrub
+uses the bank. The grant is registered one cycle before the command, and a
+read returns its data 7 state cycles after its command leaves the engine.
+The decision pipeline takes 4 cycles.
+
+The latency of a single request on an idle bank, from the request leaving
+the request FIFO to its result, is given in the following table. The figures
+were measured with the trace option of the state engine unit test
+(tests/unit/state_engine/run.sh) on the committed engine.
+
+==========================================================  ============  ======
+Request                                                     State cycles  ns
+==========================================================  ============  ======
+kind NONE, or any request during a scrub                    7.5           83
+open placed in P, or an OUTSIDE miss                        28.5          317
+hit in P, with or without a state write                     40.5          450
+opener that needs a move job (verdict ahead of the job)     42.5          472
+hit in S, with or without a move home                       54.5          605
+next frame of a connection whose open waits for a level-1   199.5         2,217
+move job
+next frame of a connection whose open waits for a level-2   373.5         4,150
+move job
+==========================================================  ============  ======
+
+The last two rows are the single cases of the unit test. A frame that shares
+a bucket with an open waiting for its move job waits for the whole job,
+because the open keeps its buckets until it places the entry. The move job
+takes only the bank cycles that no slot wants, so under load it can take
+longer than these figures (section 10.4).
 
 5.11 Maintenance unit
 ---------------------
@@ -587,20 +692,24 @@ The maintenance unit runs one job at a time: a move for a slot, the sweep of
 one bucket, or the scrub. It reserves every bucket it touches beyond the
 buckets of the slot it serves, skips a move candidate whose bucket is held by
 any slot, and never waits on a slot while it holds a bucket, so every job
-finishes in bounded time once started. A
-move request is served before the next sweep job, and a sweep job in progress
-finishes first. Move jobs are issued whenever the maintenance unit is free,
-whatever the lookups are doing.
+finishes in bounded time once started. A move request is served before the
+next sweep job, and a sweep job in progress finishes first. Only one move
+job exists at a time (section 5.4). A move search skips empty ways, and an
+entry of P whose alternate bucket is S moves there when S has room. The unit
+shares the hash with the slots and has priority for it.
+
+A sweep job whose own bucket is held by a slot skips that bucket for the
+current pass, and a swept entry whose primary bucket is held is left for the
+next pass. The scrub waits until no slot holds a bucket and then writes in
+every cycle.
 
 An open that needs a move while the next frame of the same connection waits
 cannot deadlock. The next frame reserved the same P and S after the open and
-waits for the open. The open waits for its move job, and the maintenance unit
-serves it after at most one sweep job or one other move job. The job acts on P
-and S under the reservation of the open, which no other slot can access
-before the open releases, and it skips alternates held by any slot. The open
-then reads P and S again, places the entry or is refused, writes and
-releases, and the next frame reads the result. Its wait is bounded by the
-open with its move job, at most 59 bank words.
+waits for the open. The open has its verdict already and waits for its move
+job, which acts on P and S under the reservation of the open and skips
+alternates held by any slot. The open then reads P and S again, places the
+entry or is refused, writes and releases, and the next frame reads the
+result.
 
 5.12 Placement figures
 ----------------------
@@ -633,6 +742,29 @@ spare. A hit costs at most 5 words, a refresh at most 9 and a lookup of an
 unknown key at most 4. The overflow count reached 7 about once in 70,000
 opens, and an open refused while its secondary bucket had room happened 2 to
 7 times in 2,000,000 opens.
+
+5.13 SRAM controller
+--------------------
+
+Every SRAM output passes an ODDRX1F cell. Address and control are
+registered once in the fabric and once in the output cells, and the two
+forwarded clocks are ODDRX1F cells with D0 = 1 and D1 = 0 on the phase-shifted
+clock of PLL1. Read data is captured by IDDRX1F cells on the state clock,
+and their rising-edge output is used. sram_oe_n and sram_adv_ld_n are held
+low. A command presented by the state engine in cycle t is on the pins from
+edge t + 3, and its read data reaches the engine in cycle t + 7, which holds
+while the bank clock lags the state clock by less than one period.
+
+The data pins drive only in the first half of the write data cycle, while
+the bank registers the data on its lagging clock. Their output enable is the
+exclusive OR of a rising-edge toggle and its falling-edge copy, one pair per
+byte lane in the fabric beside the pins, because the ECP5 I/O cell has no
+tristate register outside the DQS groups. The bank leaves high impedance
+tCLZ after the edge that samples the write data, while these pins still
+drive, so a read must not follow a write in the next command cycle, and the
+state engine leaves that cycle idle. A write may follow a read at once. The
+timing of these pins has not been checked against an SRAM part or the routed
+delays (Interface Specification, section 4).
 
 6 Rule engines
 ==============
@@ -681,14 +813,38 @@ hit of the earliest cycle, lowest lane first. Each cycle a priority encoder
 reduces the L hit bits to a lane number, and a running first-hit register
 keeps the result of the earliest cycle with a hit, so the reduction never
 spans more than L bits in one cycle. A header takes 128/L cycles, and the
-next header starts in the cycle after the last word of the previous one. The
-pipeline has 6 stages (lane address, RAM, rule word, compare, hit, first
-match) after the issue cycle. The engine takes the header FIFOs of its ports
-in turn.
+next header starts in the cycle after the last word of the previous one.
+Each engine takes the header FIFOs of its ports round robin, and a merge
+stage takes the requests of the engines round robin into the request FIFO,
+serving each engine at least 8 requests in 16 cycles. An engine holds at
+most 4 requests and its output register when the request FIFO is full.
+
+The pipeline stages are issue, lane address, RAM, RAM landing register, rule
+word, compare, hit, first-hit encoder and verdict map, followed by the
+engine's output queue and the registered merge. On idle engines the request
+leaves 128/L + 10 core cycles after the header is taken (26 in variant A,
+42 in variant B), plus up to 3 cycles of merge contention. With every port
+of an engine receiving a header at once, the last request leaves at most 77
+core cycles after the headers are taken, 3 × 16 + 26 + 3 in variant A and
+32 + 42 + 3 in variant B.
 
 The result of the search and the action table of section 2 give the lookup
 request. Its lookup kind, egress selector, reason, path, TCP flags and opener
-bit go with the oriented key to the state engine.
+bit go with the oriented key to the state engine. The following details
+hold as built:
+
+- Ports are taken as 0 when l4_valid is 0, and the TCP flags are used only
+  for TCP with l4_valid. The opener bit needs l4_valid.
+- A non-first fragment and an ARP frame with an opening action give a
+  request of kind NONE.
+- The rule index is 0 when no rule matches, and the path bit is 0 for kind
+  NONE. For kind NONE the key has the source inside for T, C and I, and the
+  destination inside for U, P and O.
+- A prefix length above 32 acts as 32, a port range with low above high
+  never matches, and a rule with vlan_any = 0 never matches.
+- rules_valid is sampled with the bank for each header. A core reset drops
+  the headers in flight, and the lane RAMs keep their contents.
+  engines_enable = 0 stops new searches only.
 
 6.4 Banks and commit
 --------------------
@@ -697,9 +853,12 @@ Every lane RAM holds an active and a shadow bank. The host writes the shadow
 bank through the rule loader, and a commit flips the bank select of all
 engines in one core cycle. Each header is searched in the bank that was
 active in its issue cycle, so no header sees a mix of rules. After a flip,
-lane writes into the new shadow bank, which was active until then, wait for
-a guard time longer than the longest search with its pipeline (32 + 6 core
-cycles), so no running search reads a word that changes under it. A commit
+lane writes into the new shadow bank, which was active until then, must wait
+128/L + 2 core clock edges at the engine ports (18 in variant A, 34 in
+variant B), so no running search reads a word that changes under it. The
+host interface waits 64 core cycles. The lane read-back used by the check
+after a core reset has a latency of 5 core cycles and is valid 128/L cycles
+after engines_enable falls. A commit
 does not touch the connection table, so no established connection is lost.
 The default action bits are held per bank and flip with it.
 
@@ -818,8 +977,9 @@ following table.
 | core  | PLL0 unlock, RESET bit 9, host reset pin   | Header, request, result and verdict FIFOs   |
 |       |                                            | are flushed at their core sides. The rule   |
 |       |                                            | engines stop, the load progress, shadow-    |
-|       |                                            | complete flag and COMMIT_STATUS are         |
-|       |                                            | cleared, and the active bank is checked     |
+|       |                                            | complete flag, COMMIT_STATUS, IRQ_STATUS    |
+|       |                                            | and the drop log are cleared, and the       |
+|       |                                            | active bank is checked                      |
 |       |                                            | against the active CRC before the engines   |
 |       |                                            | restart. The committed rule state and the   |
 |       |                                            | configuration registers are kept.           |
@@ -827,8 +987,9 @@ following table.
 | state | PLL1 unlock, RESET bit 10, host reset pin  | In-flight requests are abandoned, the       |
 |       |                                            | request and result FIFOs are flushed, and   |
 |       |                                            | the table is scrubbed (5.83 ms). The live   |
-|       |                                            | entry count returns to 0. The latched       |
-|       |                                            | secret is kept.                             |
+|       |                                            | entry count returns to 0, and the scrub     |
+|       |                                            | latches the secret held in HASH_SECRET0 to  |
+|       |                                            | HASH_SECRET3. The limiter starts full.      |
 +-------+--------------------------------------------+---------------------------------------------+
 | ref   | configuration, host reset pin              | The clock monitors, the time base and the   |
 |       |                                            | reset holds restart, and every other domain |
@@ -861,6 +1022,16 @@ configuration. The configuration registers of the host interface (idle
 times, limiter settings, secret, interrupt enables) are also kept through a
 core reset, so a reset never changes the behaviour that the host set up. The
 rule lane RAMs are not reset.
+
+Counters are never cleared by a domain reset. They start at zero at
+configuration and restart only through a snapshot with clear. As built, the
+state reset clears the global counters and their held values, which breaks
+this rule (Design Review, R27).
+
+A tx reset or an rx_n reset flushes the buffer and the verdict store after
+the frame being sent. A tx reset cuts the frame on the wire, which is counted
+as drop_reset, and TXC keeps running. The write side resumes through a
+request and acknowledge handshake within 1,378 rx cycles.
 
 8.3 Check after a core reset
 ----------------------------
@@ -968,140 +1139,195 @@ Item                           Rate per second  Words each  Words per second
 lookups with a state write     11,777,952       4.5684      53,806,000
 opens with a depth-2 move job  128,000          59          7,552,000
 sweep, 131,072 buckets         131,072          2.396       314,000
-total                                                       61,672,000
+idle cycles after writes       14,643,000       1           14,643,000
+total bank cycles                                           76,315,000
 =============================  ===============  ==========  ================
 
-The bank does one access per state cycle, 89,991,000 per second, so the peak
-load is 68.5% of the raw bank. Variant A needs 48,075,000 words per second,
-53.4% of the raw bank.
+A read never follows a write in the next cycle (section 5.13), and the
+writes of one slot are not granted in consecutive cycles, so every write can
+cost one idle cycle. The idle cycles are counted at that bound, one for each
+of the 1.153 writes of a lookup, the 8 writes of an open with a move job and
+the 39,133 sweep writes per second. The bank does one access per state
+cycle, 89,991,000 per second, so the peak of variant B takes 84.8% of the
+raw bank. Variant A needs 48,075,000 words and at most 11,211,000 idle
+cycles, 59,286,000 cycles per second or 65.9% of the raw bank.
 
-The customer's figures assume a bank efficiency of 70%, which leaves
-62,994,000 usable words per second. A peak of 67M words per second, 75% of
-the raw bank, would exceed that assumption. Keeping the external figure,
-the budget above is held to 70%: variant B needs 97.9% of the usable words
-and variant A 76.3%. The controller issues one access every state cycle with
-no turnaround cycle, and the rate run measures the achieved efficiency.
+The requirements assume a bank efficiency of 70%, which leaves 62,994,000
+usable cycles per second. Variant A needs 94.1% of them and meets the
+budget. Variant B needs 121.1% and fails it. Without the idle cycles
+variant B would need 97.9%, so the write-to-read turnaround of the SRAM
+controller is what breaks the budget. Even with a single idle cycle per
+lookup instead of one per write, variant B needs 73,617,000 cycles, 116.9%
+of the usable figure. No run has measured the achieved bank efficiency.
 
-The budget holds only with the limiter set. With LIMIT_RATE at most 128 it
-holds in both variants. With the configuration default LIMIT_RATE = 0, short
-connections at line rate fill the table within 0.1 s, and every later open
-runs a move job that fails after 48 reads. One open in six frames then
-needs 140.9M words per second in variant B, 157% of the raw bank, and an
-inside SYN flood on all four inside ports needs 313M. The state engine then
-falls behind, requests back up into the header FIFOs, and frames of every
-segment are dropped at reception or for late verdicts. This budget fails with
-the configuration default, and the host must set LIMIT_RATE.
+Move jobs can no longer overrun the bank. Slots take every bank cycle they
+want, the maintenance unit takes the rest and at most one cycle in 15 while
+slots wait, and only one move job exists at a time (sections 5.4 and 5.10).
+With the configuration default LIMIT_RATE = 0, short connections at line
+rate fill the table within 0.1 s. Every later open that needs a move while
+the move job runs is refused at once with reason TABLE_FULL, and its frame is
+forwarded without an entry, so the replies of such connections are dropped
+with reason NO_STATE. The limiter therefore no longer protects the bank. It
+limits the rate of refused opens and the share of replies that find no
+entry.
 
 The budget also depends on a random secret. With the zero secret a peer can
 choose keys whose entries all live in secondary buckets behind full primary
 buckets, so every lookup reads 6 words and variant B needs 71.4M words per
-second.
+second before idle cycles, 113% of the usable figure.
+
+The in-flight table limits the request rate independently of the bank. A
+slot is busy at least for the latency of its request (section 5.10), so 4
+slots serve at most 4 × 89.991M / latency requests per second. The rates
+are given in the following table.
+
+=================================  ==============  ======================
+Request                            Slot busy time  Requests per second
+=================================  ==============  ======================
+kind NONE                          7.5 cycles      47,995,000
+open placed in P, or a miss        28.5 cycles     12,630,000
+hit in P                           40.5 cycles     8,888,000
+hit in S                           54.5 cycles     6,605,000
+=================================  ==============  ======================
+
+Variant B needs 11,905,952 lookups per second at line rate, which would take
+5.4 slots even if every lookup were a hit in P. Variant A needs 8,929,464
+lookups and 2,976,488 requests of kind NONE from C, 384.0M slot cycles per
+second against 360.0M, 4.3 slots with every lookup a hit in P. The state
+engine as built therefore cannot keep up with 64-byte line rate on every
+port in either variant. Requests back up into the request FIFO, the rule
+engines and the header FIFOs, and frames are then dropped at reception or
+with reason LATE_VERDICT. This budget fails. It holds for frame rates up to
+74% of line rate in variant B and 93% in variant A with primary hits.
 
 10.4 Latency
 ------------
 
 The latency from the last byte in to the first byte out on an idle egress
-port is bounded from worst-case word counts. A frame is stored whole before
-its header is released and is read at 4 bytes per tx cycle, at least 2 bytes
-per cycle per stream, against the 1 byte per cycle of the TX MAC, so the
-bound does not depend on the frame length up to 2,000 bytes. The case is
-eight headers whose last bytes arrive together, every lookup among them a
-hit in its secondary bucket that changes state and moves the entry home into
-slot 1 (9 words), with a sweep job of 10 words running ahead of them. The
-stage latencies are given in the following table.
+port is derived from the stage latencies as built. A frame is stored whole
+before its header is released and is read at 4 bytes per tx cycle against
+the 1 byte per cycle of the TX MAC, so the latency does not depend on the
+frame length up to 2,000 bytes. The stages outside the state engine are
+given in the following table for the youngest of eight headers whose last
+bytes arrive together.
 
-=================================================  ================  ===
-Stage                                              Cycles            ns
-=================================================  ================  ===
-RX pins to header record in the header FIFO        6 rx              48
-header FIFO crossing                               1 rx + 4 core     48
-rule engine, variant A (3 headers ahead, 16 each)  48 + 16 + 8 core  720
-rule engine, variant B (1 header ahead, 32 each)   32 + 32 + 8 core  720
-request FIFO crossing                              1 core + 4 state  55
-hash and slot allocation                           4 state           44
-state engine, bank schedule                        see below
-result FIFO crossing                               1 state + 4 core  51
-verdict sequencer                                  2 core            20
-verdict FIFO crossing and port demultiplexer       1 core + 4 tx     42
-pairing, buffer read and preamble start            8 tx              64
-=================================================  ================  ===
+===============================================  ==============================  ======
+Stage                                            Cycles                          ns
+===============================================  ==============================  ======
+last FCS nibble to header record released        7 rx (section 4.1)              56
+header FIFO crossing                             1 rx + 4 core                   48
+rule engine, last of the headers of one engine   77 core (section 6.3)           770
+request FIFO crossing                            1 core + 4 state                54
+result FIFO crossing                             1 state + 4 core                51
+verdict sequencer                                2 core                          20
+verdict FIFO crossing                            1 core + 4 tx                   42
+verdict to the first byte after the SFD          25 tx (section 4.4)             200
+total outside the state engine                                                   1,241
+===============================================  ==============================  ======
 
-In variant A each link engine takes four headers, and its requests leave at
-16-cycle intervals. In variant B each segment engine takes two, at 32-cycle
-intervals. The bank schedule allocates the 4 slots and retires them in age
-order, gives each bank cycle to the oldest ready request, and lets a
-dependent access issue 6 state cycles after the read it depends on. The
-results of the latency schedule of make model-placement are given in the
-following table.
+The crossings are taken as a synchronizer of two stages with a register on
+each side. They have not been measured. The state engine has 759 ns, 68
+state cycles, left within the 2 µs limit. A single request on an idle bank
+takes the latency of section 5.10, so the youngest header alone leaves after
+1,692 ns with a hit in P and 1,847 ns with a hit in S, and the limit is met.
 
-=======  =========================================  =================  ==============  ==========
-Variant  Case                                       State engine done  First byte out  Limit 2 µs
-=======  =========================================  =================  ==============  ==========
-A        every lookup a secondary hit               1,391 ns           1,568 ns        met
-A        oldest lookup an open with a depth-1 move  1,702 ns           1,879 ns        met
-A        oldest lookup an open with a depth-2 move  2,168 ns           2,346 ns        exceeded
-B        every lookup a secondary hit               1,639 ns           1,817 ns        met
-B        oldest lookup an open with a depth-1 move  2,017 ns           2,194 ns        exceeded
-B        oldest lookup an open with a depth-2 move  2,495 ns           2,672 ns        exceeded
-=======  =========================================  =================  ==============  ==========
+When eight headers arrive together, the 4 slots serve them in turn. The
+results of a cycle schedule are given in the following table. It uses the
+rule engine issue times of section 6.3, slot-first bank priority, one idle
+cycle between a write and a read, per-port retirement and the single-request
+figures of section 5.10 (first bank access 8 cycles after the request, 12
+cycles from a read to its dependent read, 19.5 cycles from the last read to
+the result, release 3 cycles after the last write). A sweep job of 10 words
+is pending. The schedule is a derivation of this section, not a run of the
+RTL.
 
-The bound holds for eight lookups with secondary reads and state changes,
-with a margin of 0.43 µs in variant A and 0.18 µs in variant B. It is
-exceeded whenever a move job of an older open runs ahead of the frame in
-variant B, and a depth-2 move job in variant A. In the placement model 9.7%
-of opens at 131,072 live connections need a move job and 0.3% a depth-2 job,
-so the limit is missed for a small share of frames that arrive together with
-such an open. The 2 µs latency limit is therefore not met by the state
-engine as specified, and the bank time that a move job may take ahead of
-younger lookups must be bounded. Averages of bank load are not used for this
-bound, because at the average load of section 10.3 the bank is idle nearly a
-third of the time and the bound would hide the queue of eight.
+=======  ===================================================  ==============  ==========
+Variant  Case                                                 First byte out  Limit 2 µs
+=======  ===================================================  ==============  ==========
+A        every lookup a hit in P with a state write           1,923 ns        met
+A        every lookup a hit in S with a move home             2,256 ns        exceeded
+A        oldest lookup an open waiting for a move job         2,367 ns        exceeded
+B        every lookup a hit in P with a state write           1,916 ns        met
+B        every lookup a hit in S with a move home             2,305 ns        exceeded
+B        oldest lookup an open waiting for a level-1 job      2,683 ns        exceeded
+B        oldest lookup an open waiting for a level-2 job      2,850 ns        exceeded
+=======  ===================================================  ==============  ==========
+
+The limit of 2 µs is met for single frames and for eight frames that hit in
+their primary buckets. It is exceeded when eight frames arrive together and
+the lookups read their secondary buckets, or when one slot waits for a move
+job, because the 4 slots are each busy for 40 to 60 state cycles and the
+fifth request waits for a free slot. A frame that shares a bucket with an
+open waiting for its move job waits for the whole job, 3.5 µs for the
+level-1 case and 5.4 µs for the level-2 case of section 5.10, and longer
+under load, because the job gets only the bank cycles that no slot wants.
+The answer ahead of the move job (section 5.4) removed the move job from the
+latency of unrelated frames, and the limit is still not met by the state
+engine as built. Neither the eight-frame schedule nor the move-job wait has
+been measured in a top-level run.
 
 10.5 Buffers and FIFOs
 ----------------------
 
-The buffer and FIFO depths are derived in the following table. The rates
-assume a peer at +100 ppm and the board clocks at −100 ppm.
+The buffer and FIFO depths as built are given in the following table. The
+rates assume a peer at +100 ppm and the board clocks at −100 ppm.
 
-=================  ===========  ===============================================
-Buffer             Depth        Worst use
-=================  ===========  ===============================================
-ingress buffer     8,192 bytes  7,140 bytes (see below)
-bypass fill level  5,120 bytes  between the default stream and the buffer
-header FIFO        16 records   2 records at line rate, 16 for 10.7 µs of stall
-request FIFO       32 requests  8 at once, plus 12 during a 59-word move job
-result FIFO        16 verdicts  8 at once, drained one per core cycle
-verdict FIFO       16 verdicts  8 at once, drained one per tx cycle
-drop log           256 records  host-paced, lost records counted
-=================  ===========  ===============================================
+=========================  ===========  ==============================================
+Buffer                     Depth        Worst use
+=========================  ===========  ==============================================
+ingress buffer             2,048 words  2,008 words (see below)
+bypass fill level          960 words    between the default stream and the buffer
+ingress frame table        128 frames   128 frames of 64 bytes fill the buffer
+descriptor crossing        4            one descriptor per frame end, drained each
+                                        tx cycle
+free-pointer crossing      4            one pointer per freed frame
+verdict store, per port    16 verdicts  verdicts that overtake their descriptor
+tx stream output           2 words      none, back-pressured
+header FIFO                16 records   2 records at line rate, 16 for 10.7 µs of
+                                        stall
+request FIFO               16 requests  8 at once, full when the state engine falls
+                                        behind (section 10.3)
+result FIFO                16 results   8 at once, drained one per core cycle
+verdict FIFO               16 verdicts  8 at once, drained one per tx cycle
+drop log                   256 records  host-paced, lost records counted
+=========================  ===========  ==============================================
 
 The ingress buffer holds the frame in reception and the frames waiting for a
-verdict or for their egress. The occupancy counts every byte from the oldest
-frame not yet freed to the frame in reception. The default stream alone needs
-at most the frame being sent (2,000 bytes), the 2,020 bytes that arrive while
-it is sent and 250 bytes that arrive during a 2 µs verdict latency, 4,270
-bytes, which is below the fill level, so bypass frames are not dropped while
-U is merely busy. A bypass frame that waits behind a frame from C is dropped
-as soon as the occupancy exceeds the fill level. Once it has started on U it
-cannot be dropped and holds its space for the 16.2 µs of a 2,000-byte frame,
-during which at most 2,020 bytes arrive, so the worst use is 5,120 + 2,020 =
-7,140 bytes, 1,052 bytes below the buffer size. Without the fill level a U
-port congested by C would fill the buffer of T and drop frames bound for P.
-A verdict that is 20 µs late lets 2,500 bytes arrive, so during a state
-engine stall bypass frames are dropped at the fill level before any default
-frame is lost.
+verdict or for their egress. The occupancy counts every word from the oldest
+frame not yet freed to the frame in reception. A bypass frame can be dropped
+at the fill level only while it holds the oldest position and is not being
+read. In the worst case it waits behind an older default frame of 2,000
+bytes that is leaving on P, so it cannot be dropped, and it starts on U as
+soon as that frame is freed. It then holds the oldest position for two
+2,000-byte transmissions, during which 2 × 505 words arrive, so the use
+reaches 960 + 1,010 = 1,970 words. The ingress buffer design adds 38 words
+for the frame in reception and the detection delay and gives 2,008 of 2,048
+words, so no default frame is lost in this case. Without the fill level a U port
+congested by C would fill the buffer of T and drop frames bound for P.
+
+The fill level is below the 4,270 bytes, 1,068 words, that the default
+stream alone can hold: the frame being sent, the 2,020 bytes that arrive
+while it is sent and 250 bytes during a 2 µs verdict latency. A bypass frame
+at the oldest position is therefore dropped while U is merely busy. A
+2,000-byte bypass frame that waits for one 2,000-byte frame from C on U is
+dropped when T receives at line rate. A verdict that is 20 µs late lets
+2,500 bytes arrive, so during a state engine stall bypass frames are dropped
+at the fill level before any default frame is lost. A verdict stall of 20 µs
+together with a bypass transmission can still overflow the buffer and lose a
+frame bound for P, which has not been excluded by this derivation.
 
 A peer at +100 ppm sends 1,488,244 frames per second at 64 bytes, and a TX
 MAC at −100 ppm with 12-byte gaps sends at most 1,487,946. The excess of 298
 frames per second, 25,000 bytes per second, would fill an 8 KB buffer in
 0.33 s. With the gap shortened to 11 bytes while a frame waits, the TX MAC
 sends up to 1,505,873 frames per second, 1.18% more than the peer, so the
-buffer drains. About one gap in 60 is shortened at this offset.
+buffer drains. At a total offset of 200 ppm about one gap in 59.5 must be
+shortened.
 
 The header FIFO of a port fills when the rule engine stalls, which happens
-when the request FIFO is full during a move job or during the check after a
-core reset. At 16 records it takes 10.7 µs of line rate, half the verdict
-timeout.
+when the request FIFO is full because the state engine falls behind, or
+during the check after a core reset. At 16 records it takes 10.7 µs of line
+rate, half the verdict timeout.
 
 10.6 Logic and block RAM
 ------------------------
@@ -1127,8 +1353,26 @@ total                                            49,100 of 83,640 (59%)  162 of 
 ========================================  =====  ======================  ================
 
 Variant B regroups the same 16 lanes into four engines of four and uses the
-RAM of the merge queues as per-segment egress buffers. The synthesized sizes
-are reported by the implementation runs.
+RAM of the merge queues as per-segment egress buffers.
+
+The units synthesized and placed alone give the sizes in the following
+table. Each figure names its run record. No full-size implementation has
+been run.
+
+==============================  ====================================  ============================
+Unit                            Cells                                 Run record
+==============================  ====================================  ============================
+rule engines, variant A         4,998 LUT4, 7,598 FF, 80 DP16KD       rule engine out-of-context
+rule engines, variant B         5,344 LUT4, 8,602 FF, 80 DP16KD       rule engine out-of-context
+state engine, no sram_ctrl      14,127 TRELLIS_COMB, 6,115 FF         state engine out-of-context
+host interface and sequencer    7,659 LUT4, 5,560 FF, 2 DP16KD        host interface timed alone
+rx_port, one port               966 TRELLIS_COMB, 777 FF              rx_port out-of-context
+ingress buffer, one port        935 LUT4, 1,060 FF, 5 DP16KD          transmit path out-of-context
+==============================  ====================================  ============================
+
+The ingress buffers take 40 EBR in all against the estimate of 32, and the
+host register bank is larger than its estimate because its counter read
+multiplexer selects one of 152 words of 32 bits (5,368 LUT4).
 
 11 Pins and banks
 =================
@@ -1484,6 +1728,13 @@ The following limitations are part of the specification:
   full duplex through MDIO.
 - Frames longer than 2,000 bytes are dropped.
 - A state reset clears the connection table.
-- The latency limit of 2 µs is exceeded when a move job runs ahead of a frame
-  (section 10.4), and the bank budget needs LIMIT_RATE to be set and a random
-  secret (section 10.3).
+- The state engine as built serves fewer lookups per second than 64-byte
+  line rate needs, and the bank budget of variant B exceeds the assumed 70%
+  efficiency (section 10.3).
+- The latency limit of 2 µs is exceeded when eight frames that read their
+  secondary buckets arrive together, when a slot waits for a move job, and
+  for a frame that shares a bucket with an open waiting for its move job
+  (section 10.4).
+- The bank budget needs a random secret (section 10.3).
+- An open refused because the table is full forwards its frame without an
+  entry, so the replies of that connection are dropped.
