@@ -105,7 +105,8 @@ module verdict_sequencer #(
 
     // Counter j of port p sits at [(4p + j) * 32] in order drop_rule,
     // drop_no_state, drop_refused, forwarded. STATE_RESET drops are counted
-    // in tx as drop_reset, and other reasons are logged but not counted here.
+    // by the ingress buffer as drop_reset when the frame is dropped, and
+    // other reasons are logged but not counted here.
     reg [3:0] event_class;
 
     always @(*) begin
@@ -122,24 +123,26 @@ module verdict_sequencer #(
     end
 
     // The counter to step is decoded into a registered one-hot word first,
-    // so the take decision does not fan out to every counter bit.
+    // so the take decision does not fan out to every counter bit. Counters
+    // and their event word have no reset: a core reset never clears a count,
+    // and an event taken before the reset is still counted.
     reg [31:0]       counter_event;
     reg [8*4*32-1:0] live;
     integer          i;
     integer          k;
 
-    always @(posedge clk or posedge rst)
-        if (rst)
-            counter_event <= 32'd0;
-        else
-            for (k = 0; k < 32; k = k + 1)
-                counter_event[k] <= take & (port == k[4:2]) & event_class[k % 4];
+    initial begin
+        counter_event = 32'd0;
+        live          = {8*4*32{1'b0}};
+        counters_held = {8*4*32{1'b0}};
+    end
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
-            live          <= {8*4*32{1'b0}};
-            counters_held <= {8*4*32{1'b0}};
-        end else if (snapshot || counter_event != 32'd0) begin
+    always @(posedge clk)
+        for (k = 0; k < 32; k = k + 1)
+            counter_event[k] <= take & (port == k[4:2]) & event_class[k % 4];
+
+    always @(posedge clk)
+        if (snapshot || counter_event != 32'd0) begin
             for (i = 0; i < 32; i = i + 1) begin
                 if (snapshot) begin
                     counters_held[i*32 +: 32] <= live[i*32 +: 32];

@@ -7,7 +7,7 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=${BUILD:-$root/build}/unit/host
+out=${BUILD_DIR:-$root/build/unit/host}
 mkdir -p "$out"
 
 python3 "$root/tests/unit/host/make_vectors.py" "$out/vectors" || exit 1

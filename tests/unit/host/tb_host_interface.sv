@@ -942,6 +942,18 @@ module tb_host_interface;
               $sformatf("DROP_LOG_STATUS reads %h after overflow", value));
 
         // --------------------------------------------------------------------
+        section("counters through a core reset");
+        push_result(result(3'd0, 12'd9, `EGRESS_DEFAULT, `REASON_NONE));
+        push_result(result(3'd0, 12'd10, `EGRESS_DROP, `REASON_RULE));
+        pulse_core_reset();
+        repeat (10) @(posedge clk);
+        reg_write(COUNTER_CONTROL, 32'h1);
+        repeat (100) @(posedge clk);
+        reg_read_burst(16'h0100, 16);
+        check(burst[15] == 32'd1 && burst[9] == 32'd1,
+              $sformatf("forwarded %0d and drop_rule %0d after a core reset", burst[15], burst[9]));
+
+        // --------------------------------------------------------------------
         repeat (100) @(posedge clk);
         if (errors == 0)
             $display("PASS: %0d checks, variant %s, flip guard %0d", checks, VARIANT, FLIP_GUARD);
