@@ -6,8 +6,9 @@
 `include "hcfw_defs.vh"
 
 // tx_counters_held order: counter 12 drop_late (late and newer), counter 13
-// drop_bypass_full, counter 14 drop_reset (frames flushed in the tx domain),
-// then late alone and newer alone.
+// drop_bypass_full, counter 14 drop_reset (frames flushed in the tx domain
+// and frames dropped by a STATE_RESET verdict), then late alone and newer
+// alone.
 
 module ingress_buffer #(
     parameter PORT       = 0,
@@ -217,6 +218,7 @@ module ingress_buffer #(
     wire       late_event;
     wire       newer_event;
     wire       bypass_drop_event;
+    wire       state_reset_event;
     wire [7:0] flush_count;
 
     ingress_read #(
@@ -257,6 +259,7 @@ module ingress_buffer #(
         .late_event        (late_event),
         .newer_event       (newer_event),
         .bypass_drop_event (bypass_drop_event),
+        .state_reset_event (state_reset_event),
         .flush_count       (flush_count)
     );
 
@@ -284,7 +287,7 @@ module ingress_buffer #(
         .snapshot_clear (snapshot_clear),
         .steps          ({7'd0, newer_event,
                           7'd0, late_event,
-                          flush_count,
+                          flush_count + {7'd0, state_reset_event},
                           7'd0, bypass_drop_event,
                           7'd0, late_event | newer_event}),
         .held           (tx_counters_held)

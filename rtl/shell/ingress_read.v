@@ -27,7 +27,8 @@ module ingress_read #(
     input  wire                  free_ready,
     output wire [11:0]           free_word,
 
-    // The reason field is counted in the core and not needed here.
+    // Of the reason field only STATE_RESET is needed here; the core counts
+    // the other reasons.
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire                  verdict_valid,
     input  wire [`VER_WIDTH-1:0] verdict,
@@ -54,6 +55,7 @@ module ingress_read #(
     output wire                  late_event,
     output wire                  newer_event,
     output wire                  bypass_drop_event,
+    output wire                  state_reset_event,
     output wire [7:0]            flush_count
 );
 
@@ -279,7 +281,8 @@ module ingress_read #(
     // A verdict arriving at a full store evicts the oldest one, which is the
     // one most likely left over from frames lost in a flush.
     wire        verdict_take = running & verdict_valid & (verdict[`VER_PORT] == PORT_ID);
-    wire [13:0] verdict_head;
+    wire        state_reset  = (verdict[`VER_REASON] == `REASON_STATE_RESET);
+    wire [14:0] verdict_head;
     wire        verdict_head_ok;
     wire        verdict_empty;
     wire        verdict_full;
@@ -289,7 +292,7 @@ module ingress_read #(
     assign evict = verdict_take & verdict_full & ~verdict_used;
 
     ingress_queue #(
-        .WIDTH         (14),
+        .WIDTH         (15),
         .DEPTH_LOG2    (4),
         .HEAD_REGISTER (1)
     ) verdict_store (
@@ -297,7 +300,7 @@ module ingress_read #(
         .rst       (rst),
         .flush     (~running),
         .push      (verdict_take),
-        .push_data ({verdict[`VER_SEQ], verdict[`VER_EGRESS]}),
+        .push_data ({verdict[`VER_SEQ], verdict[`VER_EGRESS], state_reset}),
         .pop       (verdict_pop),
         .head      (verdict_head),
         .head_ok   (verdict_head_ok),
@@ -316,8 +319,8 @@ module ingress_read #(
 
     wire        pending    = running & (pair_index != tail_index) & seq_known;
     wire        have       = ~verdict_empty & verdict_head_ok;
-    wire        same       = (verdict_head[13:2] == pair_seq);
-    wire        older      = (verdict_head[13:2] - pair_seq) >= 12'h800;
+    wire        same       = (verdict_head[14:3] == pair_seq);
+    wire        older      = (verdict_head[14:3] - pair_seq) >= 12'h800;
     wire        overdue    = (now - pair_deadline) < 13'h1000;
 
     // The comparison is registered and acted on in the next cycle. A cycle
@@ -329,6 +332,7 @@ module ingress_read #(
     reg        compare_older;
     reg        compare_late;
     reg [1:0]  compare_egress;
+    reg        compare_reset;
 
     wire       pair_own   = running & compare_valid & compare_own;
     wire       pair_newer = running & compare_valid & compare_newer;
@@ -343,13 +347,15 @@ module ingress_read #(
             compare_older  <= 1'b0;
             compare_late   <= 1'b0;
             compare_egress <= 2'd0;
+            compare_reset  <= 1'b0;
         end else begin
             compare_valid  <= ~(pair_own | pair_newer | pair_older | pair_late) & ~evict;
             compare_own    <= pending & have & same;
             compare_newer  <= pending & have & ~same & ~older;
             compare_older  <= pending & have & older;
             compare_late   <= pending & ~have & pair_known & overdue;
-            compare_egress <= verdict_head[1:0];
+            compare_egress <= verdict_head[2:1];
+            compare_reset  <= verdict_head[0];
         end
 
     wire        to_default = pair_own & (compare_egress == `EGRESS_DEFAULT);
@@ -357,9 +363,10 @@ module ingress_read #(
     wire        pair_step  = pair_own | pair_newer | pair_late;
     wire        pair_drop  = pair_step & ~to_default & ~to_other;
 
-    assign verdict_used = pair_own | pair_older;
-    assign late_event   = pair_late;
-    assign newer_event  = pair_newer;
+    assign verdict_used      = pair_own | pair_older;
+    assign late_event        = pair_late;
+    assign newer_event       = pair_newer;
+    assign state_reset_event = pair_own & compare_reset;
 
     // ------------------------------------------------------------------------
     // Streams

@@ -301,10 +301,18 @@ module tb_ingress_buffer;
     endtask
 
     task automatic inject_port(input integer port, input integer seq, input integer egress);
+        begin
+            inject_full(port, seq, egress, `REASON_NONE);
+        end
+    endtask
+
+    task automatic inject_full(input integer port, input integer seq, input integer egress,
+                               input integer reason);
         reg [`VER_WIDTH-1:0] value;
         begin
             value = make_verdict(seq, egress);
-            value[`VER_PORT] = port[2:0];
+            value[`VER_PORT]   = port[2:0];
+            value[`VER_REASON] = reason[3:0];
             @(posedge tx_clk);
             inject_verdict <= value;
             inject_valid   <= 1'b1;
@@ -754,6 +762,17 @@ module tb_ingress_buffer;
         inject_port(3, committed_seq[12], `EGRESS_OTHER);
         settle(600);
 
+        // A STATE_RESET drop counts as drop_reset, a NO_STATE drop does not
+        expect_frame(13, EXPECT_GONE, PLAN_NONE, `EGRESS_DROP);
+        expect_frame(14, EXPECT_GONE, PLAN_NONE, `EGRESS_DROP);
+        rx_frame(13, 64, 1, 20);
+        rx_frame(14, 64, 1, 20);
+        settle(50);
+        inject_full(0, committed_seq[13], `EGRESS_DROP, `REASON_STATE_RESET);
+        inject_full(0, committed_seq[14], `EGRESS_DROP, `REASON_NO_STATE);
+        want_flush = want_flush + 1;
+        settle(400);
+
         if (late_gap_min < 2500 || late_gap_max > 2510) begin
             $display("ERROR late drop %0d..%0d tx cycles after the descriptor", late_gap_min, late_gap_max);
             errors = errors + 1;
@@ -762,7 +781,7 @@ module tb_ingress_buffer;
 
         if (wrong_expectation)
             frame_expect[6] = EXPECT_GONE;
-        check_outcomes(1, 12, "pairing");
+        check_outcomes(1, 14, "pairing");
         check_counters("pairing");
 
         // ---- Two streams ----------------------------------------------------
