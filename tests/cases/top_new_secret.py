@@ -31,8 +31,12 @@ def build(case):
     case.wait_scrub("rescrubbed")
     case.read("scrub_irq", codes.REG_IRQ_STATUS, expect=[0x10], mask=0x10)
     case.read("live_flushed", codes.REG_TABLE_STATUS, expect=[0], mask=0x3FFFF)
-    restart = open_flows(case, "rescrubbed", 2000.0, tag)
-    steady_traffic(case, "rescrubbed", restart, restart + 40000.0, tag)
-    case.at("rescrubbed", restart + 90000.0)
+
+    # New flows start after the empty table is read, so no open lands
+    # before that read.
+    case.mark("flushed")
+    restart = open_flows(case, "flushed", 2000.0, tag)
+    steady_traffic(case, "flushed", restart, restart + 40000.0, tag)
+    case.at("flushed", restart + 90000.0)
     case.read("live_after", codes.REG_TABLE_STATUS, model=True, mask=0x3FFFF)
     case.counters("end")

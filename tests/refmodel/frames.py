@@ -151,10 +151,10 @@ def parse(frame, rx_error=False):
     length = len(frame)
     if rx_error:
         return RxResult("symbol", length=length)
-    if not fcs_ok(frame):
-        return RxResult("fcs", length=length)
     if length < codes.FRAME_MIN_BYTES or length > codes.FRAME_MAX_BYTES:
         return RxResult("length", length=length)
+    if not fcs_ok(frame):
+        return RxResult("fcs", length=length)
 
     ethertype = struct.unpack("!H", frame[12:14])[0]
     payload = frame[14:-4]

@@ -9,7 +9,7 @@ from collections import Counter
 from dataclasses import dataclass, field
 
 from . import codes
-from .frames import fcs_ok, parse
+from .frames import parse
 from .hashing import secret_from_words
 from .image import check_image, image_crc, image_length, parse_image
 from .table import ConnectionTable, PlacementUndecided, next_state, opening_state
@@ -388,6 +388,8 @@ class Product:
             table.free(key)
             counters[("global", "closed")] += 1
             return finish(True, codes.REASON_NONE, "closed")
+        if new == codes.TCP_CLOSING and entry.state != codes.TCP_CLOSING:
+            counters[("global", "closed")] += 1
         entry.state = new
         if table.move_home(key, time):
             counters[("global", "moves")] += 1
@@ -535,25 +537,17 @@ class Product:
 def receive_counters(port, frame, result):
     """Least and greatest receive counter increments of one frame.
 
-    rx_frames counts frames with a good FCS, whatever the later checks say.
-    A frame with RX_ER may or may not have its good FCS counted, and a frame
-    over 2,000 bytes may be cut before its FCS is checked.
+    Each frame counts in exactly one of rx_frames, rx_fcs_errors,
+    rx_symbol_errors, rx_length_errors and rx_not_ip: rx_frames and rx_bytes
+    count only frames that pass every receive check. The two bounds are equal.
     """
-    least, most = Counter(), Counter()
-    good_fcs = fcs_ok(frame.data)
-    name = {"good": None, "fcs": "rx_fcs_errors", "symbol": "rx_symbol_errors",
+    counts = Counter()
+    name = {"good": "rx_frames", "fcs": "rx_fcs_errors", "symbol": "rx_symbol_errors",
             "length": "rx_length_errors", "not_ip": "rx_not_ip"}[result.status]
-    if name:
-        least[(port, name)] += 1
-        most[(port, name)] += 1
-    if good_fcs:
-        most[(port, "rx_frames")] += 1
-        most[(port, "rx_bytes")] += len(frame.data)
-        if result.status in ("good", "not_ip") or \
-                (result.status == "length" and len(frame.data) < codes.FRAME_MIN_BYTES):
-            least[(port, "rx_frames")] += 1
-            least[(port, "rx_bytes")] += len(frame.data)
-    return least, most
+    counts[(port, name)] += 1
+    if result.status == "good":
+        counts[(port, "rx_bytes")] += len(frame.data)
+    return counts, Counter(counts)
 
 
 def overlaps(span, window):

@@ -223,11 +223,25 @@ class ReceiveCounterTests(unittest.TestCase):
         good = udp_frame(INSIDE_HOST, OUTSIDE_HOST, 1, 2)
         least, most = receive_counters(5, FrameEvent(1, 5, 0, 0, good, rx_error=True),
                                        frames.parse(good, rx_error=True))
-        self.assertEqual(least, Counter({(5, "rx_symbol_errors"): 1}))
-        self.assertEqual(most[(5, "rx_frames")], 1)
+        self.assertEqual((least, most), (Counter({(5, "rx_symbol_errors"): 1}),) * 2)
         bad = good[:-1] + bytes([good[-1] ^ 1])
         least, most = receive_counters(5, FrameEvent(2, 5, 0, 0, bad), frames.parse(bad))
         self.assertEqual((least, most), (Counter({(5, "rx_fcs_errors"): 1}),) * 2)
+        least, most = receive_counters(5, FrameEvent(3, 5, 0, 0, good), frames.parse(good))
+        self.assertEqual((least, most),
+                         (Counter({(5, "rx_frames"): 1, (5, "rx_bytes"): len(good)}),) * 2)
+
+    def test_disjoint_receive_counters(self):
+        good = udp_frame(INSIDE_HOST, OUTSIDE_HOST, 1, 2)
+        runt = frames.ethernet(frames.mac(2), frames.mac(1), frames.ETHERTYPE_IPV4, bytes(20),
+                               pad=False)
+        not_ip = frames.ethernet(frames.mac(2), frames.mac(1), 0x88B5, bytes(46))
+        bad_runt = runt[:-1] + bytes([runt[-1] ^ 1])
+        for data, name in ((runt, "rx_length_errors"), (bad_runt, "rx_length_errors"),
+                           (not_ip, "rx_not_ip")):
+            least, most = receive_counters(2, FrameEvent(4, 2, 0, 0, data), frames.parse(data))
+            self.assertEqual((least, most), (Counter({(2, name): 1}),) * 2)
+        self.assertEqual(frames.parse(good).status, "good")
 
 
 class TcpTests(unittest.TestCase):
@@ -389,7 +403,8 @@ class ProductTests(unittest.TestCase):
         outcomes = only(Product("A").run(stimulus, []))
         self.assertEqual([outcomes[i][0].egress for i in range(1, 8)],
                          [P0, T0, P0, T0, P0, T0, None])
-        self.assertEqual(outcomes[6][0].counters[("global", "closed")], 1)
+        self.assertEqual([outcomes[i][0].counters[("global", "closed")] for i in range(1, 8)],
+                         [0, 0, 0, 1, 0, 1, 0])
 
     def test_commit_window(self):
         rules = RuleSet("A", [[Rule(action=codes.ACTION_DROP, roles=(U0,))], []], 0xFF)

@@ -14,6 +14,7 @@ sys.path.insert(0, os.path.dirname(HERE))
 from refmodel import codes, frames                                   # noqa: E402
 from refmodel.image import Rule, RuleSet, build_image                # noqa: E402
 from refmodel.product import FrameEvent, HostEvent, Product          # noqa: E402
+from refmodel.product import HOST_EFFECT, RESET_SPAN                 # noqa: E402
 
 # ----------------------------------------------------------------------------
 # Testbench timing
@@ -57,6 +58,7 @@ class Case:
         self.host_events = []
         self.reads       = {}
         self.snapshots   = {}
+        self.snapshot_writes = {}
         self.images      = {}
         self.marks       = {"start": 1.0}
         self.now         = 1.0
@@ -146,6 +148,7 @@ class Case:
 
     def counters(self, tag):
         self.write(codes.REG_COUNTER_CONTROL, 1)
+        self.snapshot_writes[tag] = self.host_events[-1].time
         self.poll(tag + "_snap", codes.REG_COUNTER_STATUS, 1, 1, 100000.0)
         snapshot_time = self.now
         for port in range(8):
@@ -181,13 +184,36 @@ class Case:
                 latest = max(latest, event.time + SCRUB_NS[1])
         return latest + 10000.0
 
-    def scrubs_done(self, time):
-        """Least and greatest number of completed scrubs at a nominal time."""
-        starts = [0.0] + [event.time for event in self.host_events if event.kind == "write" and (
-            (event.address == codes.REG_SCRUB and event.value & 1) or
-            (event.address == codes.REG_RESET and event.value & codes.RESET_STATE))]
-        least = sum(1 for start in starts if start + SCRUB_NS[1] <= time)
-        most = sum(1 for start in starts if start + SCRUB_NS[0] <= time)
+    def scrub_starts(self):
+        """Earliest and latest start of every scrub, the one after configuration first.
+
+        A request that arrives during a running scrub starts a second scrub
+        when the first ends. A request before a pending scrub has started
+        would join it, which no case is meant to reach.
+        """
+        requests = []
+        for event in self.host_events:
+            if event.kind != "write":
+                continue
+            if event.address == codes.REG_SCRUB and event.value & 1:
+                requests.append((event.time, event.time + HOST_EFFECT))
+            elif event.address == codes.REG_RESET and event.value & codes.RESET_STATE:
+                requests.append((event.time, event.time + RESET_SPAN + HOST_EFFECT))
+        starts = [(0.0, SCRUB_NS[1] - SCRUB_NS[0])]
+        for earliest, latest in sorted(requests):
+            last_earliest, last_latest = starts[-1]
+            if earliest < last_latest:
+                raise CaseError("scrub request at %.0f ns may join the scrub pending since "
+                                "%.0f ns" % (earliest, last_earliest))
+            starts.append((max(earliest, last_earliest + SCRUB_NS[0]),
+                           max(latest, last_latest + SCRUB_NS[1])))
+        return starts
+
+    def scrubs_started(self, earliest_snapshot, latest_snapshot):
+        """Least and greatest number of scrubs started by a snapshot."""
+        starts = self.scrub_starts()
+        least = sum(1 for _, latest in starts if latest < earliest_snapshot)
+        most = sum(1 for earliest, _ in starts if earliest <= latest_snapshot)
         return [least, most]
 
     def end(self):
@@ -306,7 +332,8 @@ class Case:
             snapshots[tag] = {"time": time,
                               "frames": [send["ident"] for send in self.sends
                                          if send["t_end"] < time],
-                              "ranges": {"global:scrubs": self.scrubs_done(time)}}
+                              "ranges": {"global:scrubs": self.scrubs_started(
+                                  self.snapshot_writes[tag], time)}}
         expected = {
             "case": self.name, "variant": self.variant, "frames": frames_out,
             "scenarios": scenario_out, "reads": reads, "snapshots": snapshots,
