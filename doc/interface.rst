@@ -164,10 +164,11 @@ in the following table.
 | idle    | 1         | 0             | 1         | none                                           |
 +---------+-----------+---------------+-----------+------------------------------------------------+
 
-Reads and writes may follow each other in any order in consecutive cycles.
-sram_oe_n is held low during operation, because the SRAM turns its outputs
-off for write cycles itself. During a scrub and after reset the controller
-issues writes or idle cycles only.
+A write may follow a read in the next cycle. A read never follows a write
+in the next cycle, and the state engine leaves that cycle idle. sram_oe_n
+and sram_adv_ld_n are held low during operation, because the SRAM turns its
+outputs off for write cycles itself. During a scrub and after reset the
+controller issues writes or idle cycles only.
 
 4.2 Timing budget
 -----------------
@@ -220,16 +221,24 @@ following table.
 +------------------------------+-------------------------------+--------------+--------------------+
 
 Read data of a command at SRAM edge n is driven after edge n + 1 and captured
-by the input register on the first state clock edge after SRAM edge n + 1, so
+by the IDDRX1F cells on the first state clock edge after SRAM edge n + 1, so
 a read delivers its data to the state engine at a fixed cycle after its
-command. The write-to-read hand-over cannot be met by an output enable of the
-data pins switched on the state clock, which would release the bus T − φ =
-8.3 ns after the SRAM edge while the SRAM starts to drive 1.0 ns after it.
-The data pins must release the bus within tCLZ of the SRAM edge that samples
-the write data, on a clock aligned with sram_clk, or a write must never be
-followed at once by a read. The SRAM controller makes this choice, and the
-SRAM model of the testbench flags bus contention and setup and hold
-violations.
+command (Specification, section 5.13). The write-to-read hand-over cannot be
+met by an output enable of the data pins switched on the state clock, which
+would release the bus T − φ = 8.3 ns after the SRAM edge while the SRAM
+starts to drive 1.0 ns after it. As built, the data pins drive only in the
+first half of the write data cycle, their enable being switched by both
+edges of the state clock in the fabric, and a read never follows a write in
+the next cycle. The unit bank model of the state engine test checks tCLZ and
+tCHZ against this schedule.
+
+The figures of this section are assumptions. No SRAM part has been chosen,
+the routed delays of the data pins and of their fabric enable have not been
+extracted, and the setup and hold figures differ between the SRAM model of
+the testbench (tS 1.5 ns, tH 0.5 ns) and the PLL phase derivation of the
+design (1.4 ns and 0.4 ns). The top-level runs recorded bus contention in a
+write followed by a read before the idle cycle was added, and no top-level
+run since has been recorded (Design Review, R21).
 5 Host SPI port
 ===============
 
@@ -257,9 +266,10 @@ The rules of a transaction are the following:
   DROP_LOG_DATA (0x0031), where it stays.
 - A write takes effect when the 32nd bit of its word has been sampled. A word
   cut short by CS_N rising is discarded.
-- A read word is fetched 8 SCK bits before its first bit leaves, and its side
-  effect (the pop of a drop log record) happens when the word is loaded for
-  shifting. A read word cut short by CS_N rising has still taken effect.
+- A read word is fetched 8 SCK bits before its first bit leaves. It counts
+  as read, and its side effect (the pop of a drop log record) happens, once
+  the host has clocked its first bit. A word fetched at the end of a burst
+  whose first bit is never clocked is not taken.
 - A transaction with any other opcode is ignored up to CS_N rising.
 - A read of an address without a register returns 0, and a write to it or to
   a read-only register is ignored.
@@ -285,15 +295,17 @@ last SCK rising edge to CS_N rising        30 ns
 CS_N high time between transactions        30 ns
 MOSI setup to SCK rising                   15 ns
 MOSI hold after SCK rising                 15 ns
-SCK rising to MISO change                  20 ns  50 ns
+SCK rising to MISO change                  20 ns  40 ns
 CS_N falling to MISO driven                       15 ns
 CS_N rising to MISO released                      15 ns
 =========================================  =====  =====
 
-MISO changes after each SCK rising edge, once the host has sampled the
-previous bit, so at 12.5 MHz the host sees at least 30 ns of setup before the
-next rising edge. The first bit of a read word appears after the last rising
-edge of the turnaround byte or of the previous word.
+MISO changes 2 to 3 core cycles after each SCK rising edge, once the host
+has sampled the previous bit. The maximum adds 10 ns of pad delay, which is
+assumed. At 12.5 MHz the host therefore sees at least 40 ns of setup before
+the next rising edge. The first bit of a read word appears after the last
+rising edge of the turnaround byte or of the previous word. The I/O timing of
+the SPI pins has not been checked by a timing run.
 
 6 Registers
 ===========
@@ -464,6 +476,12 @@ LINGER stores 16,383. The configuration registers (0x0005, 0x0020 to 0x0029)
 keep their values through a core reset and through the host reset pin. The
 secret takes effect only at the next scrub. host_irq_n is low while any bit
 of IRQ_STATUS AND IRQ_ENABLE is set.
+
+A core reset clears IRQ_STATUS bits 0, 1, 2 and 4, COMMIT_STATUS bits 7 to
+0, LOAD_STATUS, COUNTER_STATUS and the drop log with DROP_LOG_STATUS. It
+keeps the committed rule state (commit count, ACTIVE_CRC, STATUS bit 3), the
+configuration registers, IRQ_ENABLE and every counter. Only configuration
+clears the configuration registers and IRQ_ENABLE.
 
 7 Rule image
 ============
@@ -640,9 +658,11 @@ Every counter is 32 bits, wraps, and is kept in the clock domain of its
 events. COUNTER_CONTROL bit 0 copies every live counter into its hold
 register, and with bit 1 set the live counters restart from zero at the same
 instant. An event in the cycle of the snapshot is counted in the new
-interval, so none is lost or counted twice. COUNTER_STATUS bit 0 is set 64
-core cycles after the snapshot, and the held values read from then on are
-consistent. Reads return the held values and never the live ones.
+interval, so none is lost or counted twice. The snapshot pulse is issued 8
+core cycles after the COUNTER_CONTROL write, once the clear level has
+settled in every domain, and COUNTER_STATUS bit 0 is set 64 core cycles
+after the pulse. The held values read from then on are consistent. Reads
+return the held values and never the live ones.
 
 The port counters i of port p at 0x0100 + 16p + i are given in the following
 table.
@@ -650,42 +670,49 @@ table.
 ==  ================  ======  ================================================================
 i   Name              Domain  Counts
 ==  ================  ======  ================================================================
-0   rx_frames         rx_n    frames received with a good FCS
+0   rx_frames         rx_n    frames that passed every receive check (status 0)
 1   rx_bytes          rx_n    bytes of those frames, destination address through FCS
-2   rx_fcs_errors     rx_n    frames with an FCS error
-3   rx_symbol_errors  rx_n    frames with RX_ER asserted
-4   rx_length_errors  rx_n    frames shorter than 64 or longer than 2,000 bytes
-5   rx_not_ip         rx_n    frames dropped by the Ethertype or IPv4 header checks
+2   rx_fcs_errors     rx_n    frames ended with status 1 (FCS error)
+3   rx_symbol_errors  rx_n    frames ended with status 2 (RX_ER)
+4   rx_length_errors  rx_n    frames ended with status 3 (length)
+5   rx_not_ip         rx_n    frames ended with status 4 (Ethertype, IPv4 or transport length)
 6   rx_buffer_full    rx_n    good frames discarded because the buffer or header FIFO was full
 7   tx_frames         tx      frames sent
 8   tx_bytes          tx      bytes sent, destination address through FCS
 9   drop_rule         core    verdicts with reason RULE, DEFAULT or BAD_ACTION
 10  drop_no_state     core    verdicts with reason NO_STATE or FRAGMENT
-11  drop_refused      core    verdicts with reason TABLE_FULL or LIMITER
+11  drop_refused      core    verdicts with reason LIMITER (a TABLE_FULL refusal forwards)
 12  drop_late         tx      frames dropped with reason LATE_VERDICT or NEWER_VERDICT
 13  drop_bypass_full  tx      frames dropped with reason BYPASS_FULL
-14  drop_reset        tx      frames dropped with reason STATE_RESET or EGRESS_DOWN
+14  drop_reset        tx      frames flushed or cut by an rx_n or tx reset
 15  forwarded         core    verdicts that forward the frame
 ==  ================  ======  ================================================================
 
-Port counters count by ingress port, except tx_frames and tx_bytes, which
-count by egress port. The global counters at 0x0180 + i are given in the
+Counters 0, 2, 3, 4 and 5 are disjoint, each frame is counted in exactly one
+of them by the status of section 2.4 of the specification, and a frame of
+more than 2,001 bytes counts once in counter 4. Port counters count by
+ingress port, except tx_frames and tx_bytes, which count by egress port.
+Verdicts with reason STATE_RESET and frames discarded with reason
+EGRESS_DOWN are not counted in any port counter as built (Design Review,
+R28 and R29). The global counters at 0x0180 + i are given in the
 following table.
 
 =  ===============  ============================================================
 i  Name             Counts
 =  ===============  ============================================================
-0  opens            entries opened
-1  refused_full     opens refused with reason TABLE_FULL
-2  refused_limiter  opens refused with reason LIMITER
+0  opens            entries opened, expired entries opened again in place included
+1  refused_full     opens refused because the table is full (frame forwarded)
+2  refused_limiter  opens refused by the limiter (frame dropped)
 3  moves            entries moved by move jobs, moves home included
-4  expired          entries freed by the sweep
-5  closed           entries freed by RST, and CLOSING entries freed by the sweep
-6  scrubs           scrubs completed
-7  state_requests   requests received by the state engine
+4  expired          entries freed by the sweep, CLOSING entries included
+5  closed           each entry freed by RST and each entry entering CLOSING
+6  scrubs           scrubs started
+7  state_requests   requests received by the state engine, kind NONE included
 =  ===============  ============================================================
 
 Counters start at zero at configuration, and no domain reset clears them.
+As built, a state reset clears the global counters and their held values
+(Design Review, R27).
 
 10 Drop log
 ===========
@@ -815,11 +842,26 @@ destination is inside.
 13.4 Result and verdict
 -----------------------
 
-The state engine returns one result (128 bits) per request, in request order,
-through the result FIFO to the verdict sequencer. Bits 127 to 24 copy key
-bits 103 to 0 of the request for the drop log, and bits 23 to 0 are the
-verdict. The verdict (24 bits) goes on through the verdict FIFO to the tx
-domain. Its fields are given in the following table.
+The state engine returns one result (128 bits) per request through the
+result FIFO to the verdict sequencer. Results of one ingress port leave in
+the order of its requests, and results of different ports may pass each
+other. The fields of the result are given in the following table.
+
+=======  ================  ==============================================
+Bits     Field             Meaning
+=======  ================  ==============================================
+127:120  protocol          key bits 103 to 96
+119:88   inside address    key bits 95 to 64
+87:56    outside address   key bits 63 to 32
+55:40    inside port       key bits 31 to 16
+39:24    outside port      key bits 15 to 0
+23:0     verdict           below
+=======  ================  ==============================================
+
+The drop log turns the inside and outside fields back into source and
+destination from the role of the ingress port. The verdict (24 bits) goes on
+through the verdict FIFO to the tx domain. Its fields are given in the
+following table.
 
 ====  ========  ======================================================
 Bits  Field     Meaning
@@ -839,7 +881,7 @@ Code   Name           Decided in   Cause
 1      RULE           core         a DROP rule matched
 2      DEFAULT        core         no rule matched and the default action is DROP
 3      NO_STATE       core, state  outside frame without an entry, or ARP on a checking action
-4      TABLE_FULL     state        open refused, both buckets full after the move job
+4      TABLE_FULL     state        not issued, a table-full refusal forwards its frame
 5      LIMITER        state        open refused by the limiter
 6      STATE_RESET    state        OUTSIDE request answered during a scrub
 7      FRAGMENT       core         non-first fragment on a checking action
@@ -907,27 +949,31 @@ occur and both outcomes are correct.
 |                                                | slot holds, and a slot allocated while the move |
 |                                                | job holds a bucket waits for it.                |
 +------------------------------------------------+-------------------------------------------------+
-| lookup and sweep on one bucket                 | Whichever reserves the bucket first goes first, |
-|                                                | and the order is free. A frame that passes      |
-|                                                | before the sweep keeps its entry alive. After   |
-|                                                | the sweep it finds no entry, so an opener opens |
-|                                                | a new one and an outside frame is dropped with  |
-|                                                | NO_STATE.                                       |
+| lookup and sweep on one bucket                 | A sweep that finds its bucket held skips it for |
+|                                                | this pass. A sweep job that holds the bucket    |
+|                                                | goes first. An expired entry is treated as      |
+|                                                | absent either way, so an opener opens it again  |
+|                                                | and an outside frame is dropped with NO_STATE.  |
 +------------------------------------------------+-------------------------------------------------+
-| open that needs a move and the next frame of   | The next frame waits for the open, the open     |
-| its connection                                 | waits for its move job, and the maintenance     |
-|                                                | unit never waits on a slot while it holds a     |
-|                                                | bucket, so both complete. The wait is at most   |
-|                                                | one move job.                                   |
+| open that needs a move and the next frame of   | The open gets its verdict at once. The next     |
+| its connection                                 | frame waits for the open, which keeps its       |
+|                                                | buckets until its move job ends, and the        |
+|                                                | maintenance unit never waits on a slot while it |
+|                                                | holds a bucket, so both complete. The wait is   |
+|                                                | one whole move job.                             |
 +------------------------------------------------+-------------------------------------------------+
-| scrub request and lookups in flight            | Requests allocated before the scrub starts      |
-|                                                | complete against the old table, and the scrub   |
-|                                                | starts when they have retired. Later requests   |
-|                                                | are answered as a miss without a bank access    |
-|                                                | until the scrub ends.                           |
+| two opens that each need a move                | The older one gets the move job. The younger is |
+|                                                | refused at once with TABLE_FULL, counted, and   |
+|                                                | its frame is forwarded without an entry.        |
 +------------------------------------------------+-------------------------------------------------+
-| SCRUB write during a scrub                     | Ignored. The secret latched at the start of the |
-|                                                | running scrub stays.                            |
+| scrub request and lookups in flight            | Requests allocated before the request complete  |
+|                                                | against the old table, and the scrub starts     |
+|                                                | when no slot holds a bucket. Requests from the  |
+|                                                | scrub request on are answered as a miss without |
+|                                                | a bank access until the scrub ends.             |
++------------------------------------------------+-------------------------------------------------+
+| SCRUB write during a scrub                     | Kept. A second full scrub follows the running   |
+|                                                | one and latches the secret of its own start.    |
 +------------------------------------------------+-------------------------------------------------+
 | HASH_SECRET write and the hash                 | The secret takes effect only at the next scrub  |
 |                                                | start, so lookups never see a mixed secret.     |
@@ -936,8 +982,11 @@ occur and both outcomes are correct.
 |                                                | frames are dropped at the read side             |
 |                                                | (NEWER_VERDICT or LATE_VERDICT).                |
 +------------------------------------------------+-------------------------------------------------+
-| two opens and one limiter token                | Tokens are taken in allocation order, and the   |
-|                                                | later open is refused with LIMITER.             |
+| two opens and one limiter token                | Tokens are taken in decision order, and the     |
+|                                                | decision stage serves the oldest ready slot     |
+|                                                | first. A token promised to a slot is not        |
+|                                                | offered again, and the later open is refused    |
+|                                                | with LIMITER.                                   |
 +------------------------------------------------+-------------------------------------------------+
 | commit and a rule search                       | A header searches the bank that was active in   |
 |                                                | its issue cycle for all its words. A header     |
