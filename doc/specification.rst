@@ -658,7 +658,8 @@ access. A read never follows a write in the next cycle (section 5.13), so a
 write followed by a read costs one idle cycle. During a scrub only the scrub
 uses the bank. The grant is registered one cycle before the command, and a
 read returns its data 7 state cycles after its command leaves the engine.
-The decision pipeline takes 4 cycles.
+The decision pipeline takes 4 cycles, and the new words are composed a cycle
+after the decision.
 
 The latency of a single request on an idle bank, from the request leaving
 the request FIFO to its result, is given in the following table. The figures
@@ -669,13 +670,13 @@ were measured with the trace option of the state engine unit test
 Request                                                     State cycles  ns
 ==========================================================  ============  ======
 kind NONE, or any request during a scrub                    7.5           83
-open placed in P, or an OUTSIDE miss                        28.5          317
-hit in P, with or without a state write                     40.5          450
-opener that needs a move job (verdict ahead of the job)     42.5          472
-hit in S, with or without a move home                       54.5          605
-next frame of a connection whose open waits for a level-1   199.5         2,217
+open placed in P, or an OUTSIDE miss                        29.5          328
+hit in P, with or without a state write                     41.5          461
+opener that needs a move job (verdict ahead of the job)     43.5          483
+hit in S, with or without a move home                       55.5          617
+next frame of a connection whose open waits for a level-1   202.5         2,250
 move job
-next frame of a connection whose open waits for a level-2   373.5         4,150
+next frame of a connection whose open waits for a level-2   376.5         4,183
 move job
 ==========================================================  ============  ======
 
@@ -1185,20 +1186,20 @@ are given in the following table.
 Request                            Slot busy time  Requests per second
 =================================  ==============  ======================
 kind NONE                          7.5 cycles      47,995,000
-open placed in P, or a miss        28.5 cycles     12,630,000
-hit in P                           40.5 cycles     8,888,000
-hit in S                           54.5 cycles     6,605,000
+open placed in P, or a miss        29.5 cycles     12,202,000
+hit in P                           41.5 cycles     8,674,000
+hit in S                           55.5 cycles     6,486,000
 =================================  ==============  ======================
 
 Variant B needs 11,905,952 lookups per second at line rate, which would take
-5.4 slots even if every lookup were a hit in P. Variant A needs 8,929,464
-lookups and 2,976,488 requests of kind NONE from C, 384.0M slot cycles per
-second against 360.0M, 4.3 slots with every lookup a hit in P. The state
+5.5 slots even if every lookup were a hit in P. Variant A needs 8,929,464
+lookups and 2,976,488 requests of kind NONE from C, 392.9M slot cycles per
+second against 360.0M, 4.4 slots with every lookup a hit in P. The state
 engine as built therefore cannot keep up with 64-byte line rate on every
 port in either variant. Requests back up into the request FIFO, the rule
 engines and the header FIFOs, and frames are then dropped at reception or
 with reason LATE_VERDICT. This budget fails. It holds for frame rates up to
-74% of line rate in variant B and 93% in variant A with primary hits.
+73% of line rate in variant B and 92% in variant A with primary hits.
 
 10.4 Latency
 ------------
@@ -1229,14 +1230,14 @@ The crossings are taken as a synchronizer of two stages with a register on
 each side. They have not been measured. The state engine has 759 ns, 68
 state cycles, left within the 2 µs limit. A single request on an idle bank
 takes the latency of section 5.10, so the youngest header alone leaves after
-1,692 ns with a hit in P and 1,847 ns with a hit in S, and the limit is met.
+1,702 ns with a hit in P and 1,858 ns with a hit in S, and the limit is met.
 
 When eight headers arrive together, the 4 slots serve them in turn. The
 results of a cycle schedule are given in the following table. It uses the
 rule engine issue times of section 6.3, slot-first bank priority, one idle
 cycle between a write and a read, per-port retirement and the single-request
 figures of section 5.10 (first bank access 8 cycles after the request, 12
-cycles from a read to its dependent read, 19.5 cycles from the last read to
+cycles from a read to its dependent read, 20.5 cycles from the last read to
 the result, release 3 cycles after the last write). A sweep job of 10 words
 is pending. The schedule is a derivation of this section, not a run of the
 RTL.
@@ -1244,13 +1245,13 @@ RTL.
 =======  ===================================================  ==============  ==========
 Variant  Case                                                 First byte out  Limit 2 µs
 =======  ===================================================  ==============  ==========
-A        every lookup a hit in P with a state write           1,923 ns        met
-A        every lookup a hit in S with a move home             2,256 ns        exceeded
-A        oldest lookup an open waiting for a move job         2,367 ns        exceeded
-B        every lookup a hit in P with a state write           1,916 ns        met
-B        every lookup a hit in S with a move home             2,305 ns        exceeded
-B        oldest lookup an open waiting for a level-1 job      2,683 ns        exceeded
-B        oldest lookup an open waiting for a level-2 job      2,850 ns        exceeded
+A        every lookup a hit in P with a state write           1,945 ns        met
+A        every lookup a hit in S with a move home             2,278 ns        exceeded
+A        oldest lookup an open waiting for a move job         2,390 ns        exceeded
+B        every lookup a hit in P with a state write           1,938 ns        met
+B        every lookup a hit in S with a move home             2,327 ns        exceeded
+B        oldest lookup an open waiting for a level-1 job      2,572 ns        exceeded
+B        oldest lookup an open waiting for a level-2 job      2,883 ns        exceeded
 =======  ===================================================  ==============  ==========
 
 The limit of 2 µs is met for single frames and for eight frames that hit in
