@@ -684,7 +684,7 @@ i   Name              Domain  Counts
 11  drop_refused      core    verdicts with reason LIMITER (a TABLE_FULL refusal forwards)
 12  drop_late         tx      frames dropped with reason LATE_VERDICT or NEWER_VERDICT
 13  drop_bypass_full  tx      frames dropped with reason BYPASS_FULL
-14  drop_reset        tx      frames flushed or cut by an rx_n or tx reset
+14  drop_reset        tx      frames dropped by a STATE_RESET verdict, or flushed or cut by a reset
 15  forwarded         core    verdicts that forward the frame
 ==  ================  ======  ================================================================
 
@@ -692,9 +692,8 @@ Counters 0, 2, 3, 4 and 5 are disjoint, each frame is counted in exactly one
 of them by the status of section 2.4 of the specification, and a frame of
 more than 2,001 bytes counts once in counter 4. Port counters count by
 ingress port, except tx_frames and tx_bytes, which count by egress port.
-Verdicts with reason STATE_RESET and frames discarded with reason
-EGRESS_DOWN are not counted in any port counter as built (Design Review,
-R28 and R29). The global counters at 0x0180 + i are given in the
+Frames discarded with reason EGRESS_DOWN are not counted in any port
+counter as built (Design Review, R29). The global counters at 0x0180 + i are given in the
 following table.
 
 =  ===============  ============================================================
