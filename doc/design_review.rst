@@ -9,297 +9,410 @@ The architecture was reviewed against the requirements before design work.
 Each finding is a concrete case worked through the design step by step, with
 its rates, buffer depths, clock crossings, resources or pins, and each one
 shows a failure. Findings R1 to R11 come from that review of the
-architecture. Findings R12 onward were found while the specification was
-derived, by working the same kinds of case through the fixed interface
-definitions and by the placement model and latency schedule of make
-model-placement. No requirement was eased.
+architecture, and R12 to R16 from a second review of the architecture plan.
+Findings R17 to R22 were found while the specification was derived, by the
+placement model and the latency schedule of make model-placement. Findings
+R23 onward were found in the units as built, by their tests, their timing
+runs and by reasoning over the RTL and the budgets of the specification. No
+requirement was eased.
 
 The severity is high when the case breaks a requirement in normal operation
 or loses frames the requirement protects, medium when it needs a fault, an
-unusual host action or a rare traffic pattern, and low when it affects
-diagnostics only. A test named as not written yet does not exist at the time
-of this table.
+unusual host action or a rare traffic pattern, or when it exceeds a resource
+estimate, and low when it affects diagnostics only.
+
+The status of each finding is one of the following:
+
+- Fixed: the RTL contains the fix.
+- Handled by the design: the case cannot occur, or is a documented
+  limitation.
+- Not built yet: the fix is specified and not in the RTL.
+- Still open: no fix is decided or the fix does not meet the requirement.
+
+The covered-by column names the test, model or run record that exists. A
+test named as not written does not exist. Every top-level case except
+top_crossing_buckets, top_fragment_bypass and top_repeated_commit is listed
+as a known failure of the test runner. Twelve were stopped by SRAM bus
+contention in a write followed by a read. top_rx_errors failed because its
+checker followed an earlier definition of rx_frames, and the checker now
+follows the interface specification. No top-level run has been recorded
+since the idle cycle after a write was added. The unit tests of the state
+engine, rule engines, ingress buffer, egress port, rx_port and host
+interface pass at the committed RTL, and each catches its planted wrong
+expectation.
 
 2 Findings
 ==========
 
 The findings are given in the following table.
 
-+-----+----------+--------------------------+--------------------------+---------------------------+
-| No. | Severity | Failing case             | Fix, or the reason for   | Covered by                |
-|     |          |                          | none                     |                           |
-+=====+==========+==========================+==========================+===========================+
-| R1  | high     | Variant A, port T: a     | The ingress buffer is    | Top-level testbench case  |
-|     |          | 64-byte BYPASS frame     | read four bytes per      | with both orders (bypass  |
-|     |          | arrives behind a         | cycle by two streams,    | behind default, default   |
-|     |          | 2,000-byte frame for P.  | default and bypass, each | behind bypass) on T and   |
-|     |          | With one read stream it  | in arrival order, so a   | U, checking the 2 µs      |
-|     |          | leaves U about 17 µs     | frame never waits behind | latency on the idle port: |
-|     |          | after its last byte, on  | a frame for the other    | not written yet.          |
-|     |          | an idle U.               | destination.             |                           |
-+-----+----------+--------------------------+--------------------------+---------------------------+
-| R2  | high     | Variant B, 128K          | Each bucket has its own  | Placement model runs of   |
-|     |          | connections at 11.9      | second boundary, so      | make model-placement for  |
-|     |          | Mpps: after each tick    | refresh writes spread    | the word counts.          |
-|     |          | every connection writes  | over the second. The     | Verilator rate run of     |
-|     |          | its last-seen time, and  | mutable fields share one | variant B with 128K       |
-|     |          | short TCP connections    | word, so a state change  | connections across        |
-|     |          | write on nearly every    | writes one word. Moves   | several ticks and with    |
-|     |          | frame. Demand reaches 74 | home keep secondary      | short TCP connections at  |
-|     |          | to 100M words per second | reads low. The           | line rate, reporting bank |
-|     |          | against 63M usable for   | controller issues one    | load, drops and worst     |
-|     |          | about 10 ms each second, | access per cycle with no | latency: not written yet. |
-|     |          | and frames are dropped.  | turnaround cycle. The    |                           |
-|     |          |                          | peak is budgeted at      |                           |
-|     |          |                          | 61.7M words per second,  |                           |
-|     |          |                          | 97.9% of the usable 63M, |                           |
-|     |          |                          | with the limiter set     |                           |
-|     |          |                          | (see R18).               |                           |
-+-----+----------+--------------------------+--------------------------+---------------------------+
-| R3  | high     | Request X misses in its  | Each request reserves    | Murphi model of the state |
-|     |          | primary bucket and needs | both of its buckets at   | pipeline with crossing    |
-|     |          | its secondary S, which   | allocation and waits     | primary and secondary     |
-|     |          | younger request Y holds  | only for older holders   | buckets (make model-      |
-|     |          | while it waits behind X. | through its wait mask,   | state). Directed          |
-|     |          | The in-order pipeline    | so X holds S before Y is | testbench case with       |
-|     |          | stops, and every verdict | allocated and Y waits    | forced hash values: not   |
-|     |          | stops.                   | for X. The maintenance   | written yet.              |
-|     |          |                          | unit never waits on a    |                           |
-|     |          |                          | request while it holds a |                           |
-|     |          |                          | bucket. Waits form no    |                           |
-|     |          |                          | cycle, and no request is |                           |
-|     |          |                          | squashed or replayed.    |                           |
-+-----+----------+--------------------------+--------------------------+---------------------------+
-| R4  | high     | A tx or rx_n reset, or a | A header is released     | Each domain reset alone   |
-|     |          | full buffer, leaves      | only for a stored frame. | in mid-traffic, a full    |
-|     |          | verdicts without frames. | Frames and verdicts are  | buffer and a lost RX      |
-|     |          | Pairing by position then | paired by sequence       | clock, each followed by   |
-|     |          | drops or offsets every   | number with three        | traffic that must be      |
-|     |          | later frame, and the     | outcomes (own, newer,    | forwarded within 10 ms:   |
-|     |          | port never recovers.     | older), the sequence     | top-level testbench cases |
-|     |          |                          | number is never cleared  | not written yet.          |
-|     |          |                          | by a reset, and a        |                           |
-|     |          |                          | verdict more than 20 µs  |                           |
-|     |          |                          | late drops its frame.    |                           |
-+-----+----------+--------------------------+--------------------------+---------------------------+
-| R5  | high     | A core reset marked both | The committed rule state | Load and commit Murphi    |
-|     |          | rule banks invalid.      | is cleared only by       | model (make model-        |
-|     |          | Variant B then forwarded | configuration. After a   | commit). Core reset in    |
-|     |          | every inside frame with  | core reset the active    | mid-traffic with a        |
-|     |          | no rules, and variant A  | bank is checked against  | committed rule set, and a |
-|     |          | lost its bypass and ARP  | its CRC, and a failure   | corrupted-bank case:      |
-|     |          | rules until the host     | falls back to the        | testbench cases not       |
-|     |          | noticed.                 | configuration defaults   | written yet.              |
-|     |          |                          | and raises the host      |                           |
-|     |          |                          | interrupt.               |                           |
-+-----+----------+--------------------------+--------------------------+---------------------------+
-| R6  | medium   | The ACK of a commit is   | A commit carries the     | Load and commit Murphi    |
-|     |          | lost and the host        | expected count, which is | model (make model-commit) |
-|     |          | repeats the commit. The  | checked first, and a     | and its four directed     |
-|     |          | shadow bank still holds  | flip needs a complete    | cases in the host unit    |
-|     |          | the old image, which     | write of the shadow bank | testbench.                |
-|     |          | passes the checks, so    | since the last flip.     |                           |
-|     |          | the old rules return     |                          |                           |
-|     |          | silently.                |                          |                           |
-+-----+----------+--------------------------+--------------------------+---------------------------+
-| R7  | medium   | tx and core both come    | Every pair of clocks is  | Crossing list checked     |
-|     |          | from PLL0, and their     | asynchronous, and every  | against the netlist, with |
-|     |          | nearest edges are 2 ns   | crossing uses a          | the routed delay of each  |
-|     |          | apart. A direct path     | synchronizer or a gray-  | crossing from the full-   |
-|     |          | between them either      | coded FIFO and is listed | size run: not written     |
-|     |          | fails timing or is timed | in the specification.    | yet.                      |
-|     |          | wrongly.                 |                          |                           |
-+-----+----------+--------------------------+--------------------------+---------------------------+
-| R8  | medium   | A refusal of 0.03% came  | Moves breadth first up   | Placement model runs      |
-|     |          | from filling an empty    | to depth 2 and moves     | depth1-exp and depth2-exp |
-|     |          | table. With expiry and   | home on secondary hits.  | with their refusal limit  |
-|     |          | churn at 128K live       | The placement model      | (make model-placement).   |
-|     |          | connections, 0.22% of    | refuses 0.0010% of opens | Verilator run that fills  |
-|     |          | opens were refused with  | at depth 2 (0.29% at     | the table to 128K through |
-|     |          | one move level.          | depth 1) at 131,072 live | the RTL: not written yet. |
-|     |          |                          | connections in steady    |                           |
-|     |          |                          | state.                   |                           |
-+-----+----------+--------------------------+--------------------------+---------------------------+
-| R9  | medium   | Variant B: three inside  | The latency bound is     | Latency schedule of make  |
-|     |          | ports each open a        | derived from worst-case  | model-placement. Rate     |
-|     |          | connection that needs a  | word counts. The fix of  | runs with churn reporting |
-|     |          | move within 300 ns, and  | the architecture,        | the worst latency: not    |
-|     |          | an outside frame behind  | issuing moves only when  | written yet.              |
-|     |          | them waits 2.2 µs.       | no lookup waits, was     |                           |
-|     |          |                          | withdrawn because of     |                           |
-|     |          |                          | R12. The case is open as |                           |
-|     |          |                          | R17.                     |                           |
-+-----+----------+--------------------------+--------------------------+---------------------------+
-| R10 | medium   | The host writes a new    | The secret is latched in | Testbench case that       |
-|     |          | hash secret, or a core   | the state domain only at | changes the secret under  |
-|     |          | reset restores the old   | the start of a scrub,    | traffic and checks the    |
-|     |          | one, under a full table. | which clears the table,  | scrub, the counters and   |
-|     |          | Established entries      | and the secret register  | later opens: not written  |
-|     |          | become unreachable, and  | is cleared only by       | yet.                      |
-|     |          | moves corrupt unrelated  | configuration.           |                           |
-|     |          | overflow counts.         |                          |                           |
-+-----+----------+--------------------------+--------------------------+---------------------------+
-| R11 | low      | A fragmented bypass      | No fragment table. Non-  | Testbench case with a     |
-|     |          | datagram sends its first | first fragments never    | fragmented datagram       |
-|     |          | fragment to U and the    | take BYPASS, so a        | matching a BYPASS rule,   |
-|     |          | rest to P.               | fragmented bypass        | checking that no later    |
-|     |          |                          | datagram is never        | fragment reaches U: not   |
-|     |          |                          | delivered in clear. This | written yet. The          |
-|     |          |                          | is a documented          | reference model covers    |
-|     |          |                          | limitation.              | the verdict.              |
-+-----+----------+--------------------------+--------------------------+---------------------------+
-| R12 | high     | An open finds P and S    | Move jobs are issued     | Murphi model of the state |
-|     |          | full and asks for a      | whenever the maintenance | pipeline (make model-     |
-|     |          | move. The next frame of  | unit is free. The job    | state). Directed          |
-|     |          | the same connection,     | acts on P and S under    | testbench case with       |
-|     |          | allocated behind it,     | the reservation of the   | forced hash values: not   |
-|     |          | waits for P. With moves  | open, skips alternate    | written yet.              |
-|     |          | issued only when no      | buckets held by any      |                           |
-|     |          | lookup waits, the move   | request and never waits  |                           |
-|     |          | never starts, the open   | on a request while it    |                           |
-|     |          | never writes back, and   | holds a bucket, so the   |                           |
-|     |          | the state engine         | open completes and the   |                           |
-|     |          | deadlocks.               | waiting frame reads its  |                           |
-|     |          |                          | result after at most one |                           |
-|     |          |                          | move job.                |                           |
-+-----+----------+--------------------------+--------------------------+---------------------------+
-| R13 | high     | A peer at +100 ppm sends | The TX MAC shortens the  | Top-level testbench with  |
-|     |          | 64-byte frames at line   | gap from 12 to 11 bytes  | the peer at +100 ppm and  |
-|     |          | rate toward an egress    | while its source has     | the board clocks at −100  |
-|     |          | whose TX MAC runs from   | another frame waiting,   | ppm at line rate: not     |
-|     |          | the board oscillator at  | which raises its rate by | written yet. A 0.33 s     |
-|     |          | −100 ppm. 298 frames per | 1.18%, so the buffer     | fill needs a Verilator    |
-|     |          | second more arrive than  | drains. About one gap in | rate run or an            |
-|     |          | leave, and the 8 KB      | 60 is shortened at this  | exaggerated offset.       |
-|     |          | buffer fills in 0.33 s,  | offset.                  |                           |
-|     |          | after which frames are   |                          |                           |
-|     |          | dropped.                 |                          |                           |
-+-----+----------+--------------------------+--------------------------+---------------------------+
-| R14 | high     | Variant A: C sends to U  | When the occupancy       | Top-level testbench case  |
-|     |          | at line rate and T sends | exceeds the bypass fill  | with U congested by C and |
-|     |          | BYPASS frames to U at    | level of 5,120 bytes,    | T, checking that no frame |
-|     |          | line rate, so U is       | the oldest bypass frame  | bound for P is lost: not  |
-|     |          | congested. The bypass    | that is not being read   | written yet.              |
-|     |          | frames of T wait at the  | is dropped with reason   |                           |
-|     |          | oldest position of T's   | BYPASS_FULL. The worst   |                           |
-|     |          | buffer, whose space is   | use is then 7,140 of     |                           |
-|     |          | freed in arrival order,  | 8,192 bytes, and the     |                           |
-|     |          | so the buffer fills and  | default stream is never  |                           |
-|     |          | frames of T bound for P  | dropped at the level.    |                           |
-|     |          | are dropped.             |                          |                           |
-+-----+----------+--------------------------+--------------------------+---------------------------+
-| R15 | medium   | An entry refreshed in    | A move stores last seen  | Placement model (moves    |
-|     |          | bucket A just after A's  | in B = now(B) − (now(A)  | translate the last-seen   |
-|     |          | second boundary is moved | − last seen in A),       | second, not checked       |
-|     |          | into bucket B whose      | modulo 2^15, so the age  | against an expiry).       |
-|     |          | boundary has not passed  | is kept. Idle times are  | Directed state engine     |
-|     |          | yet. Without translation | limited to 16,383 s.     | case with forced hash     |
-|     |          | its age in B is −1, read |                          | values across a bucket    |
-|     |          | as 32,767 s with the     |                          | boundary: not written     |
-|     |          | 15-bit last-seen field,  |                          | yet.                      |
-|     |          | and the sweep frees a    |                          |                           |
-|     |          | live connection.         |                          |                           |
-+-----+----------+--------------------------+--------------------------+---------------------------+
-| R16 | medium   | Variant B: the latency   | The bound is derived     | Latency schedule of make  |
-|     |          | estimate of 1.70 µs used | from worst-case word     | model-placement.          |
-|     |          | the average bank load.   | counts by the latency    | Verilator rate run        |
-|     |          | Eight headers arriving   | schedule. It holds       | measuring the worst       |
-|     |          | together, every lookup a | without move jobs: 1.57  | latency: not written yet. |
-|     |          | secondary hit that       | µs in variant A and 1.82 |                           |
-|     |          | changes state (9 words), | µs in variant B.         |                           |
-|     |          | give 1.82 µs from worst- |                          |                           |
-|     |          | case word counts with 4  |                          |                           |
-|     |          | in-flight slots, close   |                          |                           |
-|     |          | to the 2 µs limit.       |                          |                           |
-+-----+----------+--------------------------+--------------------------+---------------------------+
-| R17 | high     | Variant B: the oldest of | Open. The state engine   | Latency schedule of make  |
-|     |          | eight headers arriving   | must bound the bank time | model-placement, which    |
-|     |          | together is an open that | that a move job can take | reports the case as       |
-|     |          | needs a depth-1 move job | ahead of younger         | exceeded. No RTL test     |
-|     |          | (31 words). Its job has  | lookups. Candidates are  | yet.                      |
-|     |          | the age of the open and  | a move job at the        |                           |
-|     |          | is served first, and the | youngest bus priority    |                           |
-|     |          | youngest frame leaves    | with a guaranteed share, |                           |
-|     |          | 2.19 µs after its last   | answering the open at    |                           |
-|     |          | byte. A depth-2 job (59  | once and placing it in   |                           |
-|     |          | words) gives 2.67 µs in  | the background, or a cap |                           |
-|     |          | variant B and 2.35 µs in | on move words within any |                           |
-|     |          | variant A. About 9.7% of | 2 µs window. Eight slots |                           |
-|     |          | opens at 128K live       | instead of four do not   |                           |
-|     |          | connections need a move  | help (2.09 µs with a     |                           |
-|     |          | job.                     | depth-1 job in variant   |                           |
-|     |          |                          | B).                      |                           |
-+-----+----------+--------------------------+--------------------------+---------------------------+
-| R18 | high     | Short TCP connections at | Open. The bank budget    | Bank budget of the        |
-|     |          | line rate on every port  | holds with LIMIT_RATE at | specification. Verilator  |
-|     |          | open 2M connections per  | most 128 opens per ms.   | rate run with an inside   |
-|     |          | second, and the table is | The configuration        | SYN flood against a full  |
-|     |          | full within 0.1 s. Every | default leaves the       | table: not written yet.   |
-|     |          | later open runs a        | limiter off, so either   |                           |
-|     |          | depth-2 move job that    | the host must set it, or |                           |
-|     |          | fails after 48 reads.    | its reset value changes, |                           |
-|     |          | With the configuration   | or the state engine caps |                           |
-|     |          | default LIMIT_RATE = 0   | move jobs per            |                           |
-|     |          | (limiter off), variant B | millisecond and refuses  |                           |
-|     |          | needs 141M words per     | opens beyond the cap.    |                           |
-|     |          | second (157% of the raw  | The limiter is shared by |                           |
-|     |          | bank), an inside SYN     | all segments, so a flood |                           |
-|     |          | flood 313M. The state    | in one segment also      |                           |
-|     |          | engine falls behind and  | refuses opens in the     |                           |
-|     |          | frames of every segment  | others.                  |                           |
-|     |          | are dropped.             |                          |                           |
-+-----+----------+--------------------------+--------------------------+---------------------------+
-| R19 | medium   | The hash secret is zero  | The host must write a    | Placement model run       |
-|     |          | after configuration, so  | random secret and        | depth2-exp-structured     |
-|     |          | the buckets of every key | request a scrub before   | shows normal placement of |
-|     |          | are known. A peer can    | the firewall carries     | correlated keys with the  |
-|     |          | choose keys whose        | untrusted traffic. The   | zero secret. The          |
-|     |          | entries all live in      | device has no random     | adversarial case is not   |
-|     |          | their secondary buckets  | source of its own.       | tested.                   |
-|     |          | behind full primaries:   |                          |                           |
-|     |          | every lookup reads 6     |                          |                           |
-|     |          | words, 71.4M words per   |                          |                           |
-|     |          | second in variant B      |                          |                           |
-|     |          | against 63M usable, and  |                          |                           |
-|     |          | overflow counts reach 7  |                          |                           |
-|     |          | and refuse opens.        |                          |                           |
-+-----+----------+--------------------------+--------------------------+---------------------------+
-| R20 | medium   | A sweep job holds bucket | The sweep skips such an  | Murphi model of the state |
-|     |          | b and needs the primary  | entry for this pass and  | pipeline (make model-     |
-|     |          | bucket of an expired     | frees it a second later. | state).                   |
-|     |          | secondary entry of b,    | A sweep job whose own    |                           |
-|     |          | which a request holds.   | bucket is held waits     |                           |
-|     |          | That request was         | without holding any      |                           |
-|     |          | allocated after the      | bucket.                  |                           |
-|     |          | sweep reserved b, holds  |                          |                           |
-|     |          | b in its own pair and    |                          |                           |
-|     |          | waits for the            |                          |                           |
-|     |          | maintenance unit. If the |                          |                           |
-|     |          | sweep waited, neither    |                          |                           |
-|     |          | would move.              |                          |                           |
-+-----+----------+--------------------------+--------------------------+---------------------------+
-| R21 | high     | The SRAM controller      | The data pins must       | SRAM model of the         |
-|     |          | writes in one cycle and  | release the bus within   | testbench, which flags    |
-|     |          | reads in the next. The   | tCLZ of the SRAM edge    | bus contention, in the    |
-|     |          | SRAM samples the write   | that samples the write   | controller's unit         |
-|     |          | data at its edge and     | data, so their output    | testbench: not written    |
-|     |          | starts driving read data | enable switches on a     | yet.                      |
-|     |          | 1.0 ns (tCLZ) later. An  | clock aligned with       |                           |
-|     |          | output enable of the     | sram_clk, or a write is  |                           |
-|     |          | data pins switched by    | never followed at once   |                           |
-|     |          | the state clock releases | by a read. The choice    |                           |
-|     |          | the bus only at the next | belongs to the SRAM      |                           |
-|     |          | state edge, T − φ = 8.3  | controller.              |                           |
-|     |          | ns after that SRAM edge  |                          |                           |
-|     |          | with φ = 2.778 ns, so    |                          |                           |
-|     |          | the bus is driven from   |                          |                           |
-|     |          | both sides for about 7   |                          |                           |
-|     |          | ns in every write-read   |                          |                           |
-|     |          | pair.                    |                          |                           |
-+-----+----------+--------------------------+--------------------------+---------------------------+
-| R22 | low      | The drop log keeps 256   | DROP_LOG_STATUS bits 8   | Drop log unit test        |
-|     |          | records, and an 8-bit    | to 0 hold the count, 0   | filling 256 records: not  |
-|     |          | records-waiting field    | to 256.                  | written yet.              |
-|     |          | cannot show 256, so a    |                          |                           |
-|     |          | full log reads as empty. |                          |                           |
-+-----+----------+--------------------------+--------------------------+---------------------------+
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| No. | Severity | Failing case                 | Status and fix                   | Covered by                               |
++=====+==========+==============================+==================================+==========================================+
+| R1  | high     | Variant A, port T: a 64-byte | Fixed. The ingress buffer is     | Ingress buffer unit test                 |
+|     |          | BYPASS frame arrives behind  | read four bytes per cycle by two | (tests/unit/ingress_buffer/run.sh), both |
+|     |          | a 2,000-byte frame for P.    | streams, default and bypass,     | stream orders: passes. Top-level case    |
+|     |          | With one read stream it      | each in arrival order, so a      | top_bypass_latency with the 2 µs check:  |
+|     |          | leaves U about 17 µs after   | frame never waits behind a frame | fails, stopped by SRAM bus contention.   |
+|     |          | its last byte, on an idle U. | for the other destination.       |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R2  | high     | Variant B, 128K connections  | Fixed for the refresh spike.     | Word counts from make model-placement    |
+|     |          | at 11.9 Mpps: after each     | Each bucket has its own second   | (placement model run record, runs        |
+|     |          | tick every connection writes | boundary, the mutable fields     | depth2-exp and depth2-exp-short). A rate |
+|     |          | its last-seen time, and      | share one word and moves home    | run of variant B with 128K connections:  |
+|     |          | short TCP connections write  | keep secondary reads low. The    | not written.                             |
+|     |          | on nearly every frame.       | peak budget of variant B is 121% |                                          |
+|     |          | Demand reaches 74 to 100M    | of the usable bank, which R25    |                                          |
+|     |          | words per second against 63M | covers.                          |                                          |
+|     |          | usable for about 10 ms each  |                                  |                                          |
+|     |          | second, and frames are       |                                  |                                          |
+|     |          | dropped.                     |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R3  | high     | Request X misses in its      | Fixed. Each request reserves     | make model-state on the committed model, |
+|     |          | primary bucket and needs its | both of its buckets when its     | which includes slot-first bank priority, |
+|     |          | secondary S, which younger   | hash arrives and waits only for  | per-port retirement and one move job at  |
+|     |          | request Y holds while it     | older holders, so X holds S      | a time: passes. State engine unit case   |
+|     |          | waits behind X. The in-order | before Y is allocated. The       | crossing buckets                         |
+|     |          | pipeline stops, and every    | maintenance unit never waits on  | (tests/unit/state_engine/run.sh):        |
+|     |          | verdict stops.               | a request while it holds a       | passes. Top-level case                   |
+|     |          |                              | bucket. No request is squashed   | top_crossing_buckets: passes.            |
+|     |          |                              | or replayed.                     |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R4  | high     | A tx or rx_n reset, or a     | Fixed. A header is released only | Ingress buffer unit test, pairing        |
+|     |          | full buffer, leaves verdicts | for a stored frame. Frames and   | outcomes, full buffer and rx and tx      |
+|     |          | without frames. Pairing by   | verdicts are paired by sequence  | reset in mid-frame: passes. RX clock     |
+|     |          | position then drops or       | number with three outcomes, the  | monitor unit test: passes. Top-level     |
+|     |          | offsets every later frame,   | sequence number is never cleared | cases top_reset_rx, top_reset_tx,        |
+|     |          | and the port never recovers. | by a reset, and a verdict more   | top_reset_state and top_reset_core:      |
+|     |          |                              | than 20 µs late drops its frame. | fail, stopped by SRAM bus contention.    |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R5  | high     | A core reset marked both     | Fixed. The committed rule state  | make model-commit (load and commit model |
+|     |          | rule banks invalid. Variant  | is cleared only by               | run record): passes. Host unit test      |
+|     |          | B then forwarded every       | configuration. After a core      | (tests/unit/host/run.sh), corrupted      |
+|     |          | inside frame with no rules,  | reset the active bank is checked | active bank: passes. Top-level case      |
+|     |          | and variant A lost its       | against its CRC, and a failure   | top_core_reset_rules: fails, stopped by  |
+|     |          | bypass and ARP rules until   | falls back to the configuration  | SRAM bus contention.                     |
+|     |          | the host noticed.            | defaults and raises the host     |                                          |
+|     |          |                              | interrupt.                       |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R6  | medium   | The ACK of a commit is lost  | Fixed. A commit carries the      | make model-commit and its four directed  |
+|     |          | and the host repeats the     | expected count, which is checked | cases in the host unit test: pass.       |
+|     |          | commit. The shadow bank      | first, and a flip needs a        | Top-level case top_repeated_commit:      |
+|     |          | still holds the old image,   | complete write of the shadow     | passes.                                  |
+|     |          | which passes the checks, so  | bank since the last flip.        |                                          |
+|     |          | the old rules return         |                                  |                                          |
+|     |          | silently.                    |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R7  | medium   | tx and core both come from   | Handled by the design. Every     | Crossing list checked against the        |
+|     |          | PLL0, and their nearest      | pair of clocks is asynchronous,  | netlist with routed delays from a        |
+|     |          | edges are 2 ns apart. A      | and every crossing uses a        | full-size run: not written. No full-size |
+|     |          | direct path between them     | synchronizer or a gray-coded     | run exists.                              |
+|     |          | either fails timing or is    | FIFO and is listed in the        |                                          |
+|     |          | timed wrongly.               | specification.                   |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R8  | medium   | A refusal of 0.03% came from | Fixed. Moves breadth first up to | make model-placement, runs depth1-exp    |
+|     |          | filling an empty table. With | depth 2 and moves home on        | and depth2-exp. State engine unit cases  |
+|     |          | expiry and churn at 128K     | secondary hits. The placement    | of level-one and level-two moves: pass.  |
+|     |          | live connections, 0.22% of   | model refuses 0.0010% of opens   | A run that fills the table to 128K       |
+|     |          | opens were refused with one  | at depth 2 at 131,072 live       | through the RTL: not written.            |
+|     |          | move level.                  | connections.                     |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R9  | medium   | Variant B: three inside      | Fixed for unrelated frames by    | State engine unit case verdict before    |
+|     |          | ports each open a connection | the amended rules: slots take    | the move: passes. Latency derivation of  |
+|     |          | that needs a move within 300 | the bank before move jobs and an | the specification, section 10.4. A       |
+|     |          | ns, and an outside frame     | open needing a move gets its     | top-level rate run reporting the worst   |
+|     |          | behind them waits 2.2 µs.    | verdict at once. A frame of the  | latency: not written.                    |
+|     |          |                              | same buckets still waits for the |                                          |
+|     |          |                              | job (R24).                       |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R10 | medium   | The host writes a new hash   | Fixed. The secret is latched in  | State engine unit case scrub in          |
+|     |          | secret, or a core reset      | the state domain only at the     | mid-traffic: passes. Top-level case      |
+|     |          | restores the old one, under  | start of a scrub, which clears   | top_new_secret: fails, stopped by SRAM   |
+|     |          | a full table. Established    | the table, and the secret        | bus contention.                          |
+|     |          | entries become unreachable,  | register is cleared only by      |                                          |
+|     |          | and moves corrupt unrelated  | configuration.                   |                                          |
+|     |          | overflow counts.             |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R11 | low      | A fragmented bypass datagram | Handled by the design as a       | Top-level case top_fragment_bypass,      |
+|     |          | sends its first fragment to  | documented limitation. Non-first | checking that no non-first fragment      |
+|     |          | U and the rest to P.         | fragments never take BYPASS, so  | reaches U: passes. The reference model   |
+|     |          |                              | a fragmented bypass datagram is  | covers the verdict.                      |
+|     |          |                              | never delivered in clear. No     |                                          |
+|     |          |                              | fragment table is kept.          |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R12 | high     | An open finds P and S full   | Fixed. Move jobs run whenever    | make model-state, cover an open waits    |
+|     |          | and asks for a move. The     | the maintenance unit is free,    | behind its own move: passes. State       |
+|     |          | next frame of the same       | act on P and S under the         | engine unit case move of level one with  |
+|     |          | connection, allocated behind | reservation of the open, skip    | the next frame waiting: passes.          |
+|     |          | it, waits for P. With moves  | buckets held by any slot and     |                                          |
+|     |          | issued only when no lookup   | never wait on a slot while       |                                          |
+|     |          | waits, the move never        | holding a bucket. The open now   |                                          |
+|     |          | starts, the open never       | has its verdict before the job.  |                                          |
+|     |          | writes back, and the state   |                                  |                                          |
+|     |          | engine deadlocks.            |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R13 | high     | A peer at +100 ppm sends     | Fixed. The TX MAC ends the gap   | Egress port unit test                    |
+|     |          | 64-byte frames at line rate  | after 11 bytes when the next     | (tests/unit/egress_port/run.sh), short   |
+|     |          | toward an egress whose TX    | frame waits, which raises its    | and normal gaps counted: passes.         |
+|     |          | MAC runs from the board      | rate by 1.18%, so the buffer     | Top-level case top_line_rate_64 with     |
+|     |          | oscillator at −100 ppm. 298  | drains.                          | drifting peer clocks: fails, stopped by  |
+|     |          | frames per second more       |                                  | SRAM bus contention. A 0.33 s fill is    |
+|     |          | arrive than leave, and the 8 |                                  | not simulated.                           |
+|     |          | KB buffer fills in 0.33 s,   |                                  |                                          |
+|     |          | after which frames are       |                                  |                                          |
+|     |          | dropped.                     |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R14 | high     | Variant A: C sends to U at   | Fixed, with a fill level of 960  | Ingress buffer unit test, fill-level     |
+|     |          | line rate and T sends BYPASS | words (3,840 bytes). A bypass    | traffic with a peak of 1,082 words:      |
+|     |          | frames to U at line rate, so | frame at the oldest position is  | passes. Top-level case with U congested  |
+|     |          | U is congested. The bypass   | dropped above the level with     | by C and T: not written.                 |
+|     |          | frames of T wait at the      | reason BYPASS_FULL. The worst    |                                          |
+|     |          | oldest position of T's       | use is 2,008 of 2,048 words. R33 |                                          |
+|     |          | buffer, whose space is freed | and R34 cover what the level     |                                          |
+|     |          | in arrival order, so the     | still allows.                    |                                          |
+|     |          | buffer fills and frames of T |                                  |                                          |
+|     |          | bound for P are dropped.     |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R15 | medium   | An entry refreshed in bucket | Fixed. A move stores last seen   | Placement model (translation only, no    |
+|     |          | A just after A's second      | in B = now(B) − (now(A) − last   | expiry). Directed state engine case      |
+|     |          | boundary is moved into       | seen in A), modulo 2^15, and     | across a bucket boundary: not written.   |
+|     |          | bucket B whose boundary has  | idle times are limited to 16,383 |                                          |
+|     |          | not passed yet. Without      | s.                               |                                          |
+|     |          | translation its age in B is  |                                  |                                          |
+|     |          | −1, read as 32,767 s with    |                                  |                                          |
+|     |          | the 15-bit last-seen field,  |                                  |                                          |
+|     |          | and the sweep frees a live   |                                  |                                          |
+|     |          | connection.                  |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R16 | medium   | Variant B: the latency       | Still open. With the as-built    | Latency derivation of the specification, |
+|     |          | estimate of 1.70 µs used the | request latencies eight frames   | section 10.4, from the unit test         |
+|     |          | average bank load. Eight     | that hit in their secondary      | latencies. Not measured in a top-level   |
+|     |          | headers arriving together,   | buckets leave after 2.28 µs in   | run.                                     |
+|     |          | every lookup a secondary hit | variant A and 2.33 µs in variant |                                          |
+|     |          | that changes state (9        | B, because each of the 4 slots   |                                          |
+|     |          | words), give 1.82 µs from    | is busy for up to 60 state       |                                          |
+|     |          | worst-case word counts with  | cycles. Eight primary hits leave |                                          |
+|     |          | 4 in-flight slots, close to  | after 1.95 µs.                   |                                          |
+|     |          | the 2 µs limit.              |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R17 | high     | Variant B: the oldest of     | Fixed for unrelated frames.      | State engine unit case verdict before    |
+|     |          | eight headers arriving       | Slots take every bank cycle they | the move, second move refused, port      |
+|     |          | together is an open that     | want, the maintenance unit takes | order, with the 15-cycle arbitration     |
+|     |          | needs a depth-1 move job (31 | the rest and at least one cycle  | check: passes. make model-state, covers  |
+|     |          | words). Its job has the age  | in 16, an open needing a move    | of the maintenance unit losing its       |
+|     |          | of the open and is served    | gets its verdict at once, and    | cycles to slots, a younger slot retiring |
+|     |          | first, and the youngest      | only one move job exists. A slot | first and an opener deciding while a     |
+|     |          | frame leaves 2.19 µs after   | waiting for a move job still     | move runs: passes.                       |
+|     |          | its last byte. A depth-2 job | holds one of the 4 slots, so the |                                          |
+|     |          | (59 words) gives 2.67 µs in  | eight-frame case exceeds 2 µs    |                                          |
+|     |          | variant B and 2.35 µs in     | (R16).                           |                                          |
+|     |          | variant A. About 9.7% of     |                                  |                                          |
+|     |          | opens at 128K live           |                                  |                                          |
+|     |          | connections need a move job. |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R18 | high     | Short TCP connections at     | Fixed by the amended rules. Move | State engine unit cases table full and   |
+|     |          | line rate on every port open | jobs take only spare bank cycles | limiter: pass. A rate run with an inside |
+|     |          | 2M connections per second,   | and one exists at a time, so a   | SYN flood against a full table: not      |
+|     |          | and the table is full within | full table refuses further opens | written.                                 |
+|     |          | 0.1 s. Every later open runs | at once with TABLE_FULL and      |                                          |
+|     |          | a depth-2 move job that      | forwards their frames. The       |                                          |
+|     |          | fails after 48 reads. With   | replies of such connections are  |                                          |
+|     |          | the configuration default    | dropped with NO_STATE.           |                                          |
+|     |          | LIMIT_RATE = 0 (limiter      |                                  |                                          |
+|     |          | off), variant B needs 141M   |                                  |                                          |
+|     |          | words per second (157% of    |                                  |                                          |
+|     |          | the raw bank), an inside SYN |                                  |                                          |
+|     |          | flood 313M. The state engine |                                  |                                          |
+|     |          | falls behind and frames of   |                                  |                                          |
+|     |          | every segment are dropped.   |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R19 | medium   | The hash secret is zero      | Still open. The host must write  | Placement model run                      |
+|     |          | after configuration, so the  | a random secret and request a    | depth2-exp-structured shows normal       |
+|     |          | buckets of every key are     | scrub before the firewall        | placement of correlated keys with the    |
+|     |          | known. A peer can choose     | carries untrusted traffic. The   | zero secret. The adversarial case is not |
+|     |          | keys whose entries all live  | device has no random source of   | tested.                                  |
+|     |          | in their secondary buckets   | its own.                         |                                          |
+|     |          | behind full primaries: every |                                  |                                          |
+|     |          | lookup reads 6 words, 71.4M  |                                  |                                          |
+|     |          | words per second in variant  |                                  |                                          |
+|     |          | B against 63M usable, and    |                                  |                                          |
+|     |          | overflow counts reach 7 and  |                                  |                                          |
+|     |          | refuse opens.                |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R20 | medium   | A sweep job holds bucket b   | Fixed. The sweep skips an entry  | make model-state, cover the sweep frees  |
+|     |          | and needs the primary bucket | whose primary bucket is held,    | a secondary entry: passes. The skip of a |
+|     |          | of an expired secondary      | and a sweep that finds its own   | held bucket is not a model case.         |
+|     |          | entry of b, which a request  | bucket held skips that bucket    |                                          |
+|     |          | holds. That request was      | for the pass. Both are freed a   |                                          |
+|     |          | allocated after the sweep    | second later.                    |                                          |
+|     |          | reserved b, holds b in its   |                                  |                                          |
+|     |          | own pair and waits for the   |                                  |                                          |
+|     |          | maintenance unit. If the     |                                  |                                          |
+|     |          | sweep waited, neither would  |                                  |                                          |
+|     |          | move.                        |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R21 | high     | The SRAM controller writes   | Fixed in the RTL. The data pins  | State engine unit test with tCLZ and     |
+|     |          | in one cycle and reads in    | drive only in the first half of  | tCHZ in its bank model: passes. The      |
+|     |          | the next. The SRAM samples   | the write data cycle, and a read | top-level cases listed as known failures |
+|     |          | the write data at its edge   | never follows a write in the     | were stopped by bus contention in their  |
+|     |          | and starts driving read data | next cycle. The idle cycle costs | last recorded run, and no top-level run  |
+|     |          | 1.0 ns (tCLZ) later. An      | bank time (R25).                 | with the idle cycle has been recorded.   |
+|     |          | output enable of the data    |                                  |                                          |
+|     |          | pins switched by the state   |                                  |                                          |
+|     |          | clock releases the bus only  |                                  |                                          |
+|     |          | at the next state edge, T −  |                                  |                                          |
+|     |          | φ = 8.3 ns after that SRAM   |                                  |                                          |
+|     |          | edge with φ = 2.778 ns, so   |                                  |                                          |
+|     |          | the bus is driven from both  |                                  |                                          |
+|     |          | sides for about 7 ns in      |                                  |                                          |
+|     |          | every write-read pair.       |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R22 | low      | The drop log keeps 256       | Fixed. DROP_LOG_STATUS bits 8 to | Host unit test, a full log with 256      |
+|     |          | records, and an 8-bit        | 0 hold the count, 0 to 256.      | records and 6 lost: passes.              |
+|     |          | records-waiting field cannot |                                  |                                          |
+|     |          | show 256, so a full log      |                                  |                                          |
+|     |          | reads as empty.              |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R23 | high     | Variant B, 64-byte frames at | Still open. The in-flight table  | Derivation of the specification, section |
+|     |          | line rate on every port:     | needs more slots, or the read    | 10.3, from the state engine unit test    |
+|     |          | 11.9M lookups per second     | round trip of a slot (registered | latencies. Top-level case                |
+|     |          | reach the state engine. Each | offer, grant and command,        | top_line_rate_64: fails, stopped by SRAM |
+|     |          | of its 4 slots is busy for   | 7-cycle read) must shrink.       | bus contention.                          |
+|     |          | the latency of its request,  |                                  |                                          |
+|     |          | 41.5 state cycles for a hit  |                                  |                                          |
+|     |          | in P, so the engine serves   |                                  |                                          |
+|     |          | at most 8.7M hits per        |                                  |                                          |
+|     |          | second. Variant A needs 4.4  |                                  |                                          |
+|     |          | slots. Requests back up and  |                                  |                                          |
+|     |          | frames are dropped at        |                                  |                                          |
+|     |          | reception or for late        |                                  |                                          |
+|     |          | verdicts.                    |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R24 | high     | An open that needs a move    | Still open. The job latency must | State engine unit cases of level-one and |
+|     |          | job keeps P and S until the  | be bounded, for example by       | level-two moves, measured with the trace |
+|     |          | job ends. The next frame of  | letting the slot release its     | option: pass functionally, latency not   |
+|     |          | its connection, or any frame | buckets at the verdict and       | checked.                                 |
+|     |          | of those buckets, waits for  | placing the entry as a           |                                          |
+|     |          | the whole job: 2.2 µs for    | maintenance write.               |                                          |
+|     |          | the level-1 case and 4.2 µs  |                                  |                                          |
+|     |          | for the level-2 case of the  |                                  |                                          |
+|     |          | unit test on an idle bank.   |                                  |                                          |
+|     |          | The job gets only spare bank |                                  |                                          |
+|     |          | cycles, so under load it     |                                  |                                          |
+|     |          | takes longer, up to about 15 |                                  |                                          |
+|     |          | cycles per job word.         |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R25 | high     | Variant B at the peak of the | Still open. Grouping the writes  | Bank budget of the specification,        |
+|     |          | bank budget: the             | of a slot into consecutive       | section 10.3. No run has measured the    |
+|     |          | write-to-read idle cycle     | cycles and ordering reads before | achieved bank efficiency.                |
+|     |          | adds up to 14.6M idle cycles | writes would bring it to about   |                                          |
+|     |          | per second, 76.3M bank       | 73.6M, still above the usable    |                                          |
+|     |          | cycles per second against    | figure.                          |                                          |
+|     |          | 63.0M usable at the assumed  |                                  |                                          |
+|     |          | 70% efficiency.              |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R26 | high     | The SRAM pin timing rests on | Still open. A part must be       | Not covered. The unit bank model and the |
+|     |          | assumed part figures. The    | chosen and the routed delays of  | testbench SRAM model check the schedule, |
+|     |          | fabric output enable of the  | the SRAM pins checked against    | not the pin delays.                      |
+|     |          | data pins and its half-cycle | it.                              |                                          |
+|     |          | drive have no constraint or  |                                  |                                          |
+|     |          | extracted delay, and the     |                                  |                                          |
+|     |          | setup and hold figures       |                                  |                                          |
+|     |          | differ between the testbench |                                  |                                          |
+|     |          | SRAM model and the PLL phase |                                  |                                          |
+|     |          | derivation.                  |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R27 | low      | A state reset clears the     | Still open in the RTL of the     | Top-level case top_reset_state reads the |
+|     |          | global counters and their    | state counters.                  | counters: fails, stopped by SRAM bus     |
+|     |          | held values, so opens, moves |                                  | contention.                              |
+|     |          | and scrubs counted before it |                                  |                                          |
+|     |          | are lost, against the rule   |                                  |                                          |
+|     |          | that no domain reset clears  |                                  |                                          |
+|     |          | a counter.                   |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R28 | low      | An OUTSIDE frame answered    | Fixed. The ingress buffer counts | Ingress buffer unit test, a STATE_RESET  |
+|     |          | with STATE_RESET during a    | a frame dropped by a STATE_RESET | and a NO_STATE drop: passes.             |
+|     |          | scrub was dropped, logged    | verdict as drop_reset.           |                                          |
+|     |          | and counted in no port       |                                  |                                          |
+|     |          | counter.                     |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R29 | low      | Frames discarded at a port   | Still open.                      | Not covered.                             |
+|     |          | that is down (EGRESS_DOWN)   |                                  |                                          |
+|     |          | are not counted, because the |                                  |                                          |
+|     |          | egress port has only its two |                                  |                                          |
+|     |          | counters. One descriptor can |                                  |                                          |
+|     |          | be lost uncounted when a     |                                  |                                          |
+|     |          | reset flushes the buffer.    |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R30 | high     | The RGMII receive capture    | Still open. The delay must be    | rx_port unit test with behavioural I/O   |
+|     |          | uses a DELAYG value of 56    | trimmed from a full-size run and | models: passes, which does not check the |
+|     |          | taps (1.4 ns) and takes the  | the edge assignment checked.     | window. rx_port timing on device pins    |
+|     |          | IDDRX1F Q0 output as the     |                                  | (rx_port out-of-context run record)      |
+|     |          | rising-edge data. Neither    |                                  | covers the fabric only.                  |
+|     |          | has been checked against     |                                  |                                          |
+|     |          | routed clock insertion       |                                  |                                          |
+|     |          | delays, so every port can    |                                  |                                          |
+|     |          | sample at the edge of the    |                                  |                                          |
+|     |          | data window.                 |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R31 | medium   | The host register bank reads | Still open. The held counters    | Host interface timed alone (run record), |
+|     |          | 152 held counter words of 32 | can be read through a block RAM  | 152.4 MHz in variant A and 147.6 MHz in  |
+|     |          | bits through one multiplexer | or a shift chain.                | variant B.                               |
+|     |          | of 5,368 LUT4, and the host  |                                  |                                          |
+|     |          | interface with the verdict   |                                  |                                          |
+|     |          | sequencer takes 7,659 LUT4   |                                  |                                          |
+|     |          | against an estimate of       |                                  |                                          |
+|     |          | 1,500.                       |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R32 | medium   | The state engine misses its  | Still open.                      | State engine out-of-context run record.  |
+|     |          | 120 MHz timing target. The   |                                  | No record of the later figures.          |
+|     |          | run record of its            |                                  |                                          |
+|     |          | out-of-context runs gives    |                                  |                                          |
+|     |          | 77.94 MHz at best, below the |                                  |                                          |
+|     |          | 90 MHz state clock. The      |                                  |                                          |
+|     |          | later commits state 91.3 to  |                                  |                                          |
+|     |          | 93.4 MHz on four seeds       |                                  |                                          |
+|     |          | without a run record.        |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R33 | medium   | Variant A: T receives at     | Still open. The fill level is    | Not covered. The ingress buffer unit     |
+|     |          | line rate while a 2,000-byte | below the 4,270 bytes the        | test drives the congested case only.     |
+|     |          | bypass frame at the oldest   | default stream can hold.         |                                          |
+|     |          | position waits for one       |                                  |                                          |
+|     |          | 2,000-byte frame from C on   |                                  |                                          |
+|     |          | U. 4,020 bytes exceed the    |                                  |                                          |
+|     |          | fill level of 3,840 bytes,   |                                  |                                          |
+|     |          | so the bypass frame is       |                                  |                                          |
+|     |          | dropped although U is only   |                                  |                                          |
+|     |          | busy.                        |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R34 | medium   | A verdict stall of 20 µs     | Still open.                      | Not covered.                             |
+|     |          | while a bypass frame is      |                                  |                                          |
+|     |          | being sent on U lets 2,500   |                                  |                                          |
+|     |          | bytes arrive behind the held |                                  |                                          |
+|     |          | space, which can overflow    |                                  |                                          |
+|     |          | the buffer of T and lose a   |                                  |                                          |
+|     |          | frame bound for P.           |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R35 | low      | A SCRUB write during a       | Documented in the specification, | Not covered.                             |
+|     |          | running scrub starts a       | section 5.9.                     |                                          |
+|     |          | second full scrub, so the    |                                  |                                          |
+|     |          | table answers without state  |                                  |                                          |
+|     |          | for 11.7 ms instead of 5.83  |                                  |                                          |
+|     |          | ms.                          |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R36 | low      | A VARIANT parameter other    | Still open.                      | Not covered.                             |
+|     |          | than A builds variant B      |                                  |                                          |
+|     |          | without a warning.           |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R37 | low      | The host waits a fixed 64    | Handled by the design while the  | Host unit test with its own lane model:  |
+|     |          | core cycles after a flip     | SPI limit holds.                 | passes. The lane model is not the rule   |
+|     |          | before lane writes. The      |                                  | engine.                                  |
+|     |          | engines need 18 or 34 edges, |                                  |                                          |
+|     |          | and the margin assumes SCK   |                                  |                                          |
+|     |          | at most 12.5 MHz.            |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R38 | low      | TABLE_STATUS read 7 right    | Still open. The cause is not     | Top-level case top_new_secret: fails,    |
+|     |          | after a host scrub in a      | confirmed.                       | stopped by SRAM bus contention.          |
+|     |          | top-level run, where 0 was   |                                  |                                          |
+|     |          | expected.                    |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
