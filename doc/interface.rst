@@ -720,7 +720,8 @@ The drop log keeps the oldest 256 records of frames dropped with a reason
 decided in the core or state domain (reasons 1 to 8). A record that arrives
 while the log is full is lost and counted in DROP_LOG_STATUS bits 31 to 16.
 Each record is four words, read from DROP_LOG_DATA, and the fourth read pops
-the record. A read of an empty log returns 0 and pops nothing. The record is
+the record. A read of an empty log returns 0 and pops nothing. A core reset
+empties the log and clears the lost count. The record is
 given in the following table.
 
 ====  =====  ================================
