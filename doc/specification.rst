@@ -362,8 +362,9 @@ d = (v − f) modulo 4,096. The outcomes are given in the following table.
 +---------------------+----------------------------------------------------------------------------+
 
 A frame is forwarded only with its own verdict. The 20 µs are 2,500 tx
-cycles, counted from the time the frame's descriptor reaches the read side of
-its buffer. At line rate a port stores at most 30 frames in 20 µs, far fewer
+cycles, counted from the time the frame's descriptor enters the frame table
+of the read side, and the drop takes effect in the cycle after (transmit
+path out-of-context run record). At line rate a port stores at most 30 frames in 20 µs, far fewer
 than the 2,048 sequence numbers of the comparison window.
 
 4.3 Ingress buffer and bypass stream
@@ -411,8 +412,9 @@ discards a frame for a port that is down or in reset with reason
 EGRESS_DOWN. A verdict with egress 3, or with egress OTHER on a port without
 a bypass stream, drops its frame. The merge serves the bypass stream first
 after a reset. The first data word leaves the buffer 13 tx cycles after its
-verdict arrives, and the first frame byte after the SFD is on the pins about
-25 tx cycles after it.
+verdict arrives on an idle stream (transmit path out-of-context run record).
+The first frame byte after the SFD is on the pins about 25 tx cycles after
+the verdict, a figure of the design that no run has measured.
 
 5 Connection table
 ==================
@@ -658,8 +660,6 @@ access. A read never follows a write in the next cycle (section 5.13), so a
 write followed by a read costs one idle cycle. During a scrub only the scrub
 uses the bank. The grant is registered one cycle before the command, and a
 read returns its data 7 state cycles after its command leaves the engine.
-The decision pipeline takes 4 cycles, and the new words are composed a cycle
-after the decision.
 
 The latency of a single request on an idle bank, from the request leaving
 the request FIFO to its result, is given in the following table. The figures
@@ -824,7 +824,8 @@ The pipeline stages are issue, lane address, RAM, RAM landing register, rule
 word, compare, hit, first-hit encoder and verdict map, followed by the
 engine's output queue and the registered merge. On idle engines the request
 leaves 128/L + 10 core cycles after the header is taken (26 in variant A,
-42 in variant B), plus up to 3 cycles of merge contention. With every port
+42 in variant B, measured in the run of the rule engine unit test), plus up
+to 3 cycles of merge contention. With every port
 of an engine receiving a header at once, the last request leaves at most 77
 core cycles after the headers are taken, 3 × 16 + 26 + 3 in variant A and
 32 + 42 + 3 in variant B.
@@ -859,7 +860,8 @@ lane writes into the new shadow bank, which was active until then, must wait
 variant B), so no running search reads a word that changes under it. The
 host interface waits 64 core cycles. The lane read-back used by the check
 after a core reset has a latency of 5 core cycles and is valid 128/L cycles
-after engines_enable falls. A commit
+after engines_enable falls. The run record of the rule engine unit test
+shows the guard and the read-back latency checked at these figures. A commit
 does not touch the connection table, so no established connection is lost.
 The default action bits are held per bank and flip with it.
 
@@ -1178,7 +1180,7 @@ buckets, so every lookup reads 6 words and variant B needs 71.4M words per
 second before idle cycles, 113% of the usable figure.
 
 The in-flight table limits the request rate independently of the bank. A
-slot is busy at least for the latency of its request (section 5.10), so 4
+slot is busy for about the latency of its request (section 5.10), so 4
 slots serve at most 4 × 89.991M / latency requests per second. The rates
 are given in the following table.
 
