@@ -206,16 +206,20 @@ module state_engine #(
                             phase[1] == FREE, phase[0] == FREE};
     wire [3:0] free_left = slot_free & ~(accept ? 4'd1 << tail : 4'd0);
     reg  [1:0] tail;
+    reg  [3:0] tail_one_hot;
     reg        slot_ready;
 
     always @(posedge state_clk)
         if (state_rst) begin
-            tail       <= 2'd0;
-            slot_ready <= 1'b1;
+            tail         <= 2'd0;
+            tail_one_hot <= 4'b0001;
+            slot_ready   <= 1'b1;
         end else begin
-            tail       <= free_left[0] ? 2'd0 : free_left[1] ? 2'd1 :
-                          free_left[2] ? 2'd2 : 2'd3;
-            slot_ready <= free_left != 4'd0;
+            tail         <= free_left[0] ? 2'd0 : free_left[1] ? 2'd1 :
+                            free_left[2] ? 2'd2 : 2'd3;
+            tail_one_hot <= free_left[0] ? 4'b0001 : free_left[1] ? 4'b0010 :
+                            free_left[2] ? 4'b0100 : 4'b1000;
+            slot_ready   <= free_left != 4'd0;
         end
 
     assign req_ready = slot_ready && !maint_hash_request;
@@ -244,6 +248,7 @@ module state_engine #(
 
     reg        alloc_valid;
     reg [1:0]  alloc_slot;
+    reg [3:0]  alloc_one_hot;
     reg [16:0] alloc_primary;
     reg [16:0] alloc_secondary;
     reg        maint_hash_valid;
@@ -252,6 +257,7 @@ module state_engine #(
 
     always @(posedge state_clk) begin
         alloc_slot           <= hash_tag[1:0];
+        alloc_one_hot        <= 4'd1 << hash_tag[1:0];
         alloc_primary        <= hash_primary;
         alloc_secondary      <= hash_secondary;
         maint_hash_primary   <= hash_primary;
@@ -389,27 +395,31 @@ module state_engine #(
     reg [3:0] maint_lost;
     reg       maint_turn;
     wire [3:0] eligible_oldest = oldest(eligible, older);
-    reg  [2:0] winner;
-
     // No slot uses the bank during a scrub, which writes in every cycle.
-    always @(*)
-        if (maint_scrubbing)
-            winner = maint_offer ? MAINT : 3'd7;
-        else if (maint_turn)
-            winner = maint_ready ? MAINT : 3'd7;
-        else if (eligible != 4'd0)
-            winner = {1'b0, index_of(eligible_oldest)};
-        else if (maint_ready)
-            winner = MAINT;
-        else
-            winner = 3'd7;
-
-    wire       grant_slot  = winner[2] == 1'b0 && winner != 3'd7;
-    wire       grant_maint = winner == MAINT;
-    wire [1:0] win         = winner[1:0];
-    wire [1:0] win_cell    = offer_cell[win];
+    wire       grant_maint = maint_scrubbing ? maint_offer :
+                             maint_turn      ? maint_ready :
+                                               maint_ready && eligible == 4'd0;
+    wire       grant_slot  = eligible != 4'd0 && !maint_scrubbing && !maint_turn;
+    wire [1:0] win         = index_of(eligible_oldest);
 
     assign granted_slot = (maint_scrubbing || maint_turn) ? 4'd0 : eligible_oldest;
+
+    // One-hot selection of the granted slot's offer
+    reg [1:0] win_cell;
+    reg       win_write;
+    reg       win_key;
+    integer   g;
+
+    always @(*) begin
+        win_cell  = 2'd0;
+        win_write = 1'b0;
+        win_key   = 1'b0;
+        for (g = 0; g < 4; g = g + 1) begin
+            win_cell  = win_cell  | (granted_slot[g] ? offer_cell[g] : 2'd0);
+            win_write = win_write | (granted_slot[g] & offer_write[g]);
+            win_key   = win_key   | (granted_slot[g] & offer_key[g]);
+        end
+    end
 
     always @(posedge state_clk)
         if (state_rst) begin
@@ -440,10 +450,10 @@ module state_engine #(
 
     always @(posedge state_clk) begin
         grant_maint_q   <= grant_maint;
-        grant_write_q   <= grant_slot ? offer_write[win] : maint_offer_write;
-        grant_key_q     <= grant_slot ? offer_key[win] : maint_offer_is_key;
+        grant_write_q   <= win_write | (grant_maint & maint_offer_write);
+        grant_key_q     <= win_key   | (grant_maint & maint_offer_is_key);
         grant_slot_q    <= win;
-        grant_cell_q    <= grant_slot ? {1'b0, win_cell} : maint_offer_cell;
+        grant_cell_q    <= grant_maint ? maint_offer_cell : {1'b0, win_cell};
         maint_address_q <= maint_offer_address;
         maint_data_q    <= maint_offer_data;
         if (state_rst)
@@ -718,10 +728,16 @@ module state_engine #(
     reg                   d4_pass;
     reg [3:0]             d4_reason;
     reg                   d4_move;
+    reg [3:0]             d4_one_hot;
+    reg [3:0]             d4_next_phase;
     reg [6:0]             d4_events;
 
     always @(posedge state_clk) begin
         d4_slot        <= decided_slot;
+        d4_one_hot     <= 4'd1 << decided_slot;
+        d4_next_phase  <= decided_move ? MOVE_WAIT :
+                          (decided_write_state != 4'd0 || decided_write_key != 4'd0) ?
+                          WRITE : RELEASE;
         d4_words       <= decided_words;
         d4_write_state <= decided_write_state;
         d4_write_key   <= decided_write_key;
@@ -760,8 +776,24 @@ module state_engine #(
                                phase[2] == MOVE_WAIT && !served[2],
                                phase[1] == MOVE_WAIT && !served[1],
                                phase[0] == MOVE_WAIT && !served[0]};
-    wire       move_found   = move_waiting != 4'd0;
-    wire [1:0] move_slot    = index_of(oldest(move_waiting, older));
+    // The move request is registered; the slot whose job starts now is left
+    // out of the next request.
+    wire [3:0] move_left    = move_waiting & ~(maint_move_start ? 4'd1 << move_slot : 4'd0);
+    wire [1:0] move_next    = index_of(oldest(move_left, older));
+    reg        move_found;
+    reg [1:0]  move_slot;
+    reg [16:0] move_primary;
+    reg [16:0] move_secondary;
+
+    always @(posedge state_clk) begin
+        move_slot      <= move_next;
+        move_primary   <= primary[move_next];
+        move_secondary <= secondary[move_next];
+        if (state_rst)
+            move_found <= 1'b0;
+        else
+            move_found <= move_left != 4'd0;
+    end
 
     wire scrub_go = scrub_pending &&
                     !holds(phase[0]) && !holds(phase[1]) &&
@@ -810,18 +842,21 @@ module state_engine #(
         end else begin
 
             // intake
+            for (i = 0; i < 4; i = i + 1)
+                if (accept && tail_one_hot[i]) begin
+                    phase[i]     <= HASHING;
+                    tag[i]       <= req_data[`REQ_TAG];
+                    kind[i]      <= req_data[`REQ_KIND];
+                    egress[i]    <= req_data[`REQ_EGRESS];
+                    reason_in[i] <= req_data[`REQ_REASON];
+                    flags[i]     <= {req_data[`REQ_ACK], req_data[`REQ_FIN], req_data[`REQ_RST]};
+                    path[i]      <= req_data[`REQ_PATH];
+                    opener[i]    <= req_data[`REQ_OPENER];
+                    key[i]       <= req_data[`REQ_KEY];
+                    verdict[i]   <= 1'b0;
+                    answered[i]  <= 1'b0;
+                end
             if (accept) begin
-                phase[tail]     <= HASHING;
-                tag[tail]       <= req_data[`REQ_TAG];
-                kind[tail]      <= req_data[`REQ_KIND];
-                egress[tail]    <= req_data[`REQ_EGRESS];
-                reason_in[tail] <= req_data[`REQ_REASON];
-                flags[tail]     <= {req_data[`REQ_ACK], req_data[`REQ_FIN], req_data[`REQ_RST]};
-                path[tail]      <= req_data[`REQ_PATH];
-                opener[tail]    <= req_data[`REQ_OPENER];
-                key[tail]       <= req_data[`REQ_KEY];
-                verdict[tail]   <= 1'b0;
-                answered[tail]  <= 1'b0;
                 for (i = 0; i < 4; i = i + 1) begin
                     older[{i[1:0], tail}]           <= phase[i] != FREE && i[1:0] != tail;
                     older[{tail, i[1:0]}]           <= 1'b0;
@@ -909,8 +944,9 @@ module state_engine #(
             end
 
             // decision
-            if (select_found)
-                phase[select_slot] <= DECIDING;
+            for (i = 0; i < 4; i = i + 1)
+                if (selected[i])
+                    phase[i] <= DECIDING;
             if (d4_valid) begin
                 for (c = 0; c < 4; c = c + 1)
                     word[{d4_slot, c[1:0]}] <= d4_words[72*c +: 72];
@@ -923,16 +959,18 @@ module state_engine #(
                     verdict[d4_slot]        <= 1'b1;
                 end
                 served[d4_slot]             <= 1'b0;
-                phase[d4_slot]              <= d4_move ? MOVE_WAIT :
-                                               (d4_write_state != 4'd0 ||
-                                                d4_write_key != 4'd0) ? WRITE : RELEASE;
+                for (i = 0; i < 4; i = i + 1)
+                    if (d4_one_hot[i])
+                        phase[i] <= d4_next_phase;
             end
 
             // moves
             if (maint_move_start)
                 served[move_slot] <= 1'b1;
             if (maint_move_done) begin
-                phase[maint_move_slot]                       <= READ_P;
+                for (i = 0; i < 4; i = i + 1)
+                    if (maint_move_slot == i[1:0])
+                        phase[i] <= READ_P;
                 read_state[4*maint_move_slot +: 4]           <= 4'b0011;
                 fingerprint_match[4*maint_move_slot +: 4]    <= 4'd0;
                 key_match[4*maint_move_slot +: 4]            <= 4'd0;
@@ -955,7 +993,9 @@ module state_engine #(
                 primary[alloc_slot]   <= alloc_primary;
                 secondary[alloc_slot] <= alloc_secondary;
                 if (alloc_bypass) begin
-                    phase[alloc_slot]      <= DONE;
+                    for (i = 0; i < 4; i = i + 1)
+                        if (alloc_one_hot[i])
+                            phase[i] <= DONE;
                     verdict[alloc_slot]    <= 1'b1;
                     res_pass[alloc_slot]   <= kind[alloc_slot] == `KIND_NONE ?
                                               reason_in[alloc_slot] == `REASON_NONE :
@@ -965,7 +1005,9 @@ module state_engine #(
                                               kind[alloc_slot] == `KIND_INSIDE ?
                                               `REASON_NONE : `REASON_STATE_RESET;
                 end else begin
-                    phase[alloc_slot]                     <= READ_P;
+                    for (i = 0; i < 4; i = i + 1)
+                        if (alloc_one_hot[i])
+                            phase[i] <= READ_P;
                     wait_mask[alloc_slot]                 <= alloc_wait;
                     wait_maint[alloc_slot]                <= alloc_wait_maint;
                     read_state[4*alloc_slot +: 4]         <= 4'b0011;
@@ -1074,8 +1116,8 @@ module state_engine #(
         .sweep_enable      (!scrub_pending),
         .move_valid        (move_found),
         .move_slot_in      (move_slot),
-        .move_primary_in   (primary[move_slot]),
-        .move_secondary_in (secondary[move_slot]),
+        .move_primary_in   (move_primary),
+        .move_secondary_in (move_secondary),
         .move_start        (maint_move_start),
         .move_active       (maint_move_active),
         .move_slot         (maint_move_slot),

@@ -206,13 +206,18 @@ module state_maintenance #(
     // cycle it changes a reservation, so the compare of the cycle before
     // holds whenever the check is fresh.
     reg         held_match;
+    reg         alternate_is_p;
+    reg         alternate_is_s;
 
-    always @(posedge clk)
+    always @(posedge clk) begin
+        alternate_is_p <= alternate == primary;
+        alternate_is_s <= alternate == secondary;
         held_match <= (held[0] && reserved[0] == alternate) ||
                       (held[1] && reserved[1] == alternate) ||
                       (held[2] && reserved[2] == alternate) ||
                       (held[3] && reserved[3] == alternate) ||
                       (held[4] && reserved[4] == alternate);
+    end
 
     // ------------------------------------------------------------------------
     // Candidate scan
@@ -390,6 +395,25 @@ module state_maintenance #(
     wire [71:0] moved_word  = sealed({moving[70:66], moved_seen, ~moving_home,
                                       dst_way ? 3'd0 : dst_ov, moving[46:0]});
 
+    // Registered a cycle ahead of the compose phase, which follows the last
+    // read return by at least one cycle.
+    reg         compose_ok;
+    reg         compose_dst_way;
+    reg         compose_home;
+    reg  [2:0]  compose_src_ov;
+    reg  [2:0]  compose_dst_ov;
+    reg  [71:0] compose_moved;
+
+    always @(posedge clk) begin
+        compose_ok      <= intact[{2'b00, exec_way}] && moving[`ENTRY_VALID] &&
+                           (dst_free0 || dst_free1);
+        compose_dst_way <= dst_way;
+        compose_home    <= moving_home;
+        compose_src_ov  <= src_ov;
+        compose_dst_ov  <= dst_ov;
+        compose_moved   <= moved_word;
+    end
+
     // ------------------------------------------------------------------------
     // Job state machine
     // ------------------------------------------------------------------------
@@ -526,12 +550,12 @@ module state_maintenance #(
 
                 M_CHECK: begin
                     if (check_fresh) begin
-                        if (alternate == primary || alternate == secondary) begin
+                        if (alternate_is_p || alternate_is_s) begin
                             // an entry of P that lives in its secondary goes home to
                             // S when S has room but the overflow count of P is full
-                            if ((alternate == secondary && ((intact[2] && !word[2][`ENTRY_VALID]) ||
+                            if ((alternate_is_s && ((intact[2] && !word[2][`ENTRY_VALID]) ||
                                                             (intact[3] && !word[3][`ENTRY_VALID]))) ||
-                                (alternate == primary   && ((intact[0] && !word[0][`ENTRY_VALID]) ||
+                                (alternate_is_p && ((intact[0] && !word[0][`ENTRY_VALID]) ||
                                                             (intact[1] && !word[1][`ENTRY_VALID])))) begin
                                 outer      <= 1'b0;
                                 exec_way   <= candidate[0];
@@ -626,7 +650,7 @@ module state_maintenance #(
                         if (!intact[{2'b10, way}] || !word[{2'b10, way}][`ENTRY_VALID] ||
                             (!word[{2'b10, way}][`ENTRY_SECONDARY] &&
                              word[4][`ENTRY_OVERFLOW] == 3'd7) ||
-                            alternate == primary || alternate == secondary ||
+                            alternate_is_p || alternate_is_s ||
                             held_match || check_reserved) begin
                             candidate <= pair_next[2:1];
                             way       <= pair_next[0];
@@ -666,27 +690,28 @@ module state_maintenance #(
                         phase <= E_COMPOSE;
 
                 E_COMPOSE: begin
-                    if (!intact[{2'b00, exec_way}] || !moving[`ENTRY_VALID] ||
-                        !(dst_free0 || dst_free1)) begin
+                    if (!compose_ok) begin
                         phase <= RELEASE;
                     end else begin
                         event_moved <= 1'b1;
-                        word[{2'b01, dst_way}]     <= moved_word;
-                        key_word[{2'b01, dst_way}] <= key_word[{2'b00, exec_way}];
-                        word[{2'b00, exec_way}]    <= sealed({21'd0, exec_way ? 3'd0 : src_ov, 47'd0});
-                        intact[{2'b01, dst_way}]   <= 1'b1;
-                        intact[{2'b00, exec_way}]  <= 1'b1;
+                        word[{2'b01, compose_dst_way}]     <= compose_moved;
+                        key_word[{2'b01, compose_dst_way}] <= key_word[{2'b00, exec_way}];
+                        word[{2'b00, exec_way}]            <= sealed({21'd0, exec_way ? 3'd0 : compose_src_ov,
+                                                                      47'd0});
+                        intact[{2'b01, compose_dst_way}]   <= 1'b1;
+                        intact[{2'b00, exec_way}]          <= 1'b1;
                         if (exec_way) begin
-                            word[0]   <= sealed({word[0][70:50], src_ov, word[0][46:0]});
+                            word[0]   <= sealed({word[0][70:50], compose_src_ov, word[0][46:0]});
                             intact[0] <= 1'b1;
                         end
-                        if (dst_way) begin
-                            word[2]   <= sealed({word[2][70:50], dst_ov, word[2][46:0]});
+                        if (compose_dst_way) begin
+                            word[2]   <= sealed({word[2][70:50], compose_dst_ov, word[2][46:0]});
                             intact[2] <= 1'b1;
                         end
-                        write_state <= {2'b00, dst_way, ~dst_way | (moving_home & dst_way),
-                                        exec_way, ~exec_way | (~moving_home & exec_way)};
-                        write_key   <= {2'b00, dst_way, ~dst_way, 2'b00};
+                        write_state <= {2'b00, compose_dst_way,
+                                        ~compose_dst_way | (compose_home & compose_dst_way),
+                                        exec_way, ~exec_way | (~compose_home & exec_way)};
+                        write_key   <= {2'b00, compose_dst_way, ~compose_dst_way, 2'b00};
                         phase       <= E_WRITE;
                     end
                 end
