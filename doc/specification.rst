@@ -1267,7 +1267,11 @@ under load, because the job gets only the bank cycles that no slot wants.
 The answer ahead of the move job (section 5.4) removed the move job from the
 latency of unrelated frames, and the limit is still not met by the state
 engine as built. Neither the eight-frame schedule nor the move-job wait has
-been measured in a top-level run.
+been measured in a top-level run. The top-level case top_bypass_latency, with
+bypass and default frames in both orders on idle egress ports, passes at the
+committed RTL with a worst checked latency of 1,087 ns from the last FCS
+nibble at the input pins to the first byte after the SFD at the output
+pins.
 
 10.5 Buffers and FIFOs
 ----------------------
