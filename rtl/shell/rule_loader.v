@@ -7,7 +7,7 @@
 
 module rule_loader #(
     parameter VARIANT            = "A",
-    parameter LANE_CHECK_LATENCY = 4,
+    parameter LANE_CHECK_LATENCY = 5,
     parameter FLIP_GUARD_CYCLES  = 64
 ) (
     input  wire                   clk,

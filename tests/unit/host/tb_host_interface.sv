@@ -16,7 +16,7 @@ module tb_host_interface;
     localparam IS_A          = (VARIANT == "A");
     localparam IMAGE_WORDS   = IS_A ? 1541 : 3077;
     localparam RULES         = IS_A ? 256 : 512;
-    localparam CHECK_LATENCY = 4;
+    localparam CHECK_LATENCY = 5;
     localparam SCK_HALF      = 40;
 
     // ------------------------------------------------------------------------
@@ -191,7 +191,7 @@ module tb_host_interface;
 
     reg [`RULE_WIDTH-1:0] lane_ram [0:1023];
     reg [9:0]             check_index;
-    reg [`RULE_WIDTH-1:0] check_stage [2:3];
+    reg [`RULE_WIDTH-1:0] check_stage [2:4];
     integer               ram_index;
     integer               write_lane;
 
@@ -206,7 +206,8 @@ module tb_host_interface;
         check_index     <= {lane_check_lane, lane_check_address};
         check_stage[2]  <= lane_ram[check_index];
         check_stage[3]  <= check_stage[2];
-        lane_check_data <= check_stage[3];
+        check_stage[4]  <= check_stage[3];
+        lane_check_data <= check_stage[4];
     end
 
     // ------------------------------------------------------------------------
