@@ -90,6 +90,7 @@ module state_engine #(
     reg [3:0]             reason_in   [0:3];
     reg [2:0]             flags       [0:3];
     reg [`KEY_WIDTH-1:0]  key         [0:3];
+    reg [3:0]             key_parity;
     reg [16:0]            primary     [0:3];
     reg [16:0]            secondary   [0:3];
     reg [3:0]             wait_mask   [0:3];
@@ -199,6 +200,12 @@ module state_engine #(
     /* verilator lint_off UNUSEDSIGNAL */
     wire [`TAG_WIDTH-1:0] request_tag = req_data[`REQ_TAG];
     /* verilator lint_on UNUSEDSIGNAL */
+
+    // Parity of the key word, kept per slot for its key writes
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [`KEY_WIDTH-1:0] request_key      = req_data[`REQ_KEY];
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [70:0]           request_key_word = request_key[117:47];
 
     // The slot for the next request is chosen a cycle ahead, leaving out the
     // slot taken in this cycle; a slot freed now is seen a cycle later.
@@ -464,6 +471,7 @@ module state_engine #(
 
     wire [16:0] command_bucket = grant_cell_q[1] ? secondary[grant_slot_q] : primary[grant_slot_q];
     wire [70:0] command_key    = key[grant_slot_q][117:47];
+    wire        command_parity = key_parity[grant_slot_q];
 
     localparam TAGS = SRAM_LATENCY + 1;
 
@@ -478,7 +486,7 @@ module state_engine #(
         sram_command_address <= grant_maint_q ? maint_address_q
                                               : {command_bucket, grant_cell_q[0], grant_key_q};
         sram_command_data    <= grant_maint_q ? maint_data_q :
-                                grant_key_q   ? {^command_key, command_key}
+                                grant_key_q   ? {command_parity, command_key}
                                               : word[{grant_slot_q, grant_cell_q[1:0]}];
         tag_agent[0]         <= grant_maint_q ? MAINT : {1'b0, grant_slot_q};
         tag_cell[0]          <= grant_cell_q;
@@ -853,6 +861,7 @@ module state_engine #(
                     path[i]      <= req_data[`REQ_PATH];
                     opener[i]    <= req_data[`REQ_OPENER];
                     key[i]       <= req_data[`REQ_KEY];
+                    key_parity[i] <= ^request_key_word;
                     verdict[i]   <= 1'b0;
                     answered[i]  <= 1'b0;
                 end
@@ -1022,8 +1031,9 @@ module state_engine #(
             end
 
             // retirement
-            if (result_found && res_ready)
-                answered[result_slot] <= 1'b1;
+            for (i = 0; i < 4; i = i + 1)
+                if (result_one_hot[i] && res_ready)
+                    answered[i] <= 1'b1;
             for (i = 0; i < 4; i = i + 1)
                 if (phase[i] == DONE && answered[i])
                     phase[i] <= FREE;
@@ -1046,8 +1056,9 @@ module state_engine #(
                                (older_same_port[4*2+rs] & phase[2] != FREE & !answered[2]) == 1'b0 &&
                                (older_same_port[4*3+rs] & phase[3] != FREE & !answered[3]) == 1'b0;
 
-    wire       result_found  = result_ready != 4'd0;
-    wire [1:0] result_slot   = index_of(oldest(result_ready, older));
+    wire [3:0] result_one_hot = oldest(result_ready, older);
+    wire       result_found   = result_ready != 4'd0;
+    wire [1:0] result_slot    = index_of(result_one_hot);
     wire [1:0] result_egress = res_pass[result_slot] ? egress[result_slot] : `EGRESS_DROP;
 
     assign res_valid = result_found;
