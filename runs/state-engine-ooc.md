@@ -221,6 +221,7 @@ in the read return would be the next steps.
 Only the out-of-context engine without sram_ctrl was placed. The I/O timing
 of sram_ctrl against the bank was not placed or analysed by the tools; its
 hand-over follows from the figures of the bank model. The LUT count fell by
-about 600 cells and the flip-flops rose by about 1,550, mostly the registered
-decision stages, bucket copies of the decision and the age matrix.
+about 600 cells and the flip-flops rose by about 1,550, mostly the word
+copies of the two decision stages, the registered return key and the
+registered offers.
 
