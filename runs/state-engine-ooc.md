@@ -208,9 +208,9 @@ through the move request into its bucket registers (9 to 10 logic levels,
 ## 9 Second pass: not met and not checked
 
 The 120 MHz target is not met. The best seed reaches 115.97 MHz (run 17) and
-the last netlist 104.90 to 110.99 MHz on four seeds; the default seed of the
-script gave 107.49 MHz on the netlist of run 18, and was not repeated on the
-netlist of run 19. The 90 MHz state clock is met by every seed since run 13
+the last netlist 104.90 to 110.99 MHz on four seeds. The default seed of the
+script gave 107.49 MHz on the netlist of run 18 and 107.10 MHz on that of
+run 19 (output directory build/state2/ooc_final). The 90 MHz state clock is met by every seed since run 13
 with at least 14 % of margin, which is less than the third that the full
 device takes back. The remaining paths are spread over the maintenance unit,
 the read return, the decision stage and the move request, each two or three
