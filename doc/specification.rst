@@ -674,9 +674,9 @@ open placed in P, or an OUTSIDE miss                        29.5          328
 hit in P, with or without a state write                     41.5          461
 opener that needs a move job (verdict ahead of the job)     43.5          483
 hit in S, with or without a move home                       55.5          617
-next frame of a connection whose open waits for a level-1   202.5         2,250
+next frame of a connection whose open waits for a level-1   203.5         2,261
 move job
-next frame of a connection whose open waits for a level-2   376.5         4,183
+next frame of a connection whose open waits for a level-2   377.5         4,194
 move job
 ==========================================================  ============  ======
 
@@ -1373,7 +1373,7 @@ Unit                            Cells                                 Run record
 ==============================  ====================================  ============================
 rule engines, variant A         4,998 LUT4, 7,598 FF, 80 DP16KD       rule engine out-of-context
 rule engines, variant B         5,344 LUT4, 8,602 FF, 80 DP16KD       rule engine out-of-context
-state engine, no sram_ctrl      14,127 TRELLIS_COMB, 6,115 FF         state engine out-of-context
+state engine, no sram_ctrl      13,533 LUT4 and carry, 7,670 FF       state engine out-of-context
 host interface and sequencer    7,659 LUT4, 5,560 FF, 2 DP16KD        host interface timed alone
 rx_port, one port               966 TRELLIS_COMB, 777 FF              rx_port out-of-context
 ingress buffer, one port        935 LUT4, 1,060 FF, 5 DP16KD          transmit path out-of-context
