@@ -1268,8 +1268,9 @@ The answer ahead of the move job (section 5.4) removed the move job from the
 latency of unrelated frames, and the limit is still not met by the state
 engine as built. Neither the eight-frame schedule nor the move-job wait has
 been measured in a top-level run. The top-level case top_bypass_latency, with
-bypass and default frames in both orders on idle egress ports, passes at the
-committed RTL with a worst checked latency of 1,087 ns from the last FCS
+bypass and default frames in both orders on idle egress ports, passes with
+the idle cycle after a write in place, with a worst checked latency of
+1,087 ns from the last FCS
 nibble at the input pins to the first byte after the SFD at the output
 pins.
 
