@@ -15,21 +15,28 @@ module state_counters (
     reg [31:0] live [0:7];
     reg [31:0] held [0:7];
 
+    // Counters start at zero at configuration and survive a state reset,
+    // which only stops counting while it lasts.
+    integer i;
+    initial
+        for (i = 0; i < 8; i = i + 1) begin
+            live[i] = 32'd0;
+            held[i] = 32'd0;
+        end
+
     genvar n;
     generate
         for (n = 0; n < 8; n = n + 1) begin : counter
-            always @(posedge clk)
-                if (rst)
-                    live[n] <= 32'd0;
-                else if (snapshot && snapshot_clear)
-                    live[n] <= {30'd0, events[2*n +: 2]};
-                else
-                    live[n] <= live[n] + {30'd0, events[2*n +: 2]};
+            wire [31:0] increment = rst ? 32'd0 : {30'd0, events[2*n +: 2]};
 
             always @(posedge clk)
-                if (rst)
-                    held[n] <= 32'd0;
-                else if (snapshot)
+                if (snapshot && snapshot_clear)
+                    live[n] <= increment;
+                else
+                    live[n] <= live[n] + increment;
+
+            always @(posedge clk)
+                if (snapshot)
                     held[n] <= live[n];
 
             assign counters_held[32*n +: 32] = held[n];
