@@ -32,11 +32,14 @@ The status of each finding is one of the following:
 The covered-by column names the test, model or run record that exists. A
 test named as not written does not exist. Every top-level case except
 top_crossing_buckets, top_fragment_bypass and top_repeated_commit is listed
-as a known failure of the test runner. Twelve were stopped by SRAM bus
-contention in a write followed by a read. top_rx_errors failed because its
-checker followed an earlier definition of rx_frames, and the checker now
-follows the interface specification. No top-level run has been recorded
-since the idle cycle after a write was added. The unit tests of the state
+as a known failure of the test runner from a run before the idle cycle
+after a write was added. Twelve were stopped there by SRAM bus contention
+in a write followed by a read, and top_rx_errors by a checker that followed
+an earlier definition of rx_frames. The top-level cases were run again
+for this table on the RTL with the idle cycle after a write and the
+registered decision stage, before the last timing passes of the state
+engine, and the covered-by column gives their results. top_mixed_sizes and
+top_rx_errors pass as well. The unit tests of the state
 engine, rule engines, ingress buffer, egress port, rx_port and host
 interface pass at the committed RTL, and each catches its planted wrong
 expectation.
@@ -53,7 +56,7 @@ The findings are given in the following table.
 |     |          | BYPASS frame arrives behind  | read four bytes per cycle by two | (tests/unit/ingress_buffer/run.sh), both |
 |     |          | a 2,000-byte frame for P.    | streams, default and bypass,     | stream orders: passes. Top-level case    |
 |     |          | With one read stream it      | each in arrival order, so a      | top_bypass_latency with the 2 µs check:  |
-|     |          | leaves U about 17 µs after   | frame never waits behind a frame | fails, stopped by SRAM bus contention.   |
+|     |          | leaves U about 17 µs after   | frame never waits behind a frame | passes, worst checked latency 1,087 ns.  |
 |     |          | its last byte, on an idle U. | for the other destination.       |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
 | R2  | high     | Variant B, 128K connections  | Fixed for the refresh spike.     | Word counts from make model-placement    |
@@ -74,31 +77,31 @@ The findings are given in the following table.
 |     |          | request Y holds while it     | older holders, so X holds S      | a time: passes. State engine unit case   |
 |     |          | waits behind X. The in-order | before Y is allocated. The       | crossing buckets                         |
 |     |          | pipeline stops, and every    | maintenance unit never waits on  | (tests/unit/state_engine/run.sh):        |
-|     |          | verdict stops.               | a request while it holds a       | passes. Top-level case                   |
-|     |          |                              | bucket. No request is squashed   | top_crossing_buckets: passes.            |
-|     |          |                              | or replayed.                     |                                          |
+|     |          | verdict stops.               | a request while it holds a       | passes. Top-level cases                  |
+|     |          |                              | bucket. No request is squashed   | top_crossing_buckets and                 |
+|     |          |                              | or replayed.                     | top_back_to_back: pass.                  |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
 | R4  | high     | A tx or rx_n reset, or a     | Fixed. A header is released only | Ingress buffer unit test, pairing        |
 |     |          | full buffer, leaves verdicts | for a stored frame. Frames and   | outcomes, full buffer and rx and tx      |
 |     |          | without frames. Pairing by   | verdicts are paired by sequence  | reset in mid-frame: passes. RX clock     |
 |     |          | position then drops or       | number with three outcomes, the  | monitor unit test: passes. Top-level     |
-|     |          | offsets every later frame,   | sequence number is never cleared | cases top_reset_rx, top_reset_tx,        |
-|     |          | and the port never recovers. | by a reset, and a verdict more   | top_reset_state and top_reset_core:      |
-|     |          |                              | than 20 µs late drops its frame. | fail, stopped by SRAM bus contention.    |
+|     |          | offsets every later frame,   | sequence number is never cleared | cases top_reset_rx, top_reset_tx and     |
+|     |          | and the port never recovers. | by a reset, and a verdict more   | top_reset_core: pass. top_reset_state:   |
+|     |          |                              | than 20 µs late drops its frame. | not finished in the run for this table.  |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
 | R5  | high     | A core reset marked both     | Fixed. The committed rule state  | make model-commit (load and commit model |
 |     |          | rule banks invalid. Variant  | is cleared only by               | run record): passes. Host unit test      |
 |     |          | B then forwarded every       | configuration. After a core      | (tests/unit/host/run.sh), corrupted      |
 |     |          | inside frame with no rules,  | reset the active bank is checked | active bank: passes. Top-level case      |
-|     |          | and variant A lost its       | against its CRC, and a failure   | top_core_reset_rules: fails, stopped by  |
-|     |          | bypass and ARP rules until   | falls back to the configuration  | SRAM bus contention.                     |
-|     |          | the host noticed.            | defaults and raises the host     |                                          |
+|     |          | and variant A lost its       | against its CRC, and a failure   | top_core_reset_rules: fails, the check   |
+|     |          | bypass and ARP rules until   | falls back to the configuration  | after the reset rejects an intact bank   |
+|     |          | the host noticed.            | defaults and raises the host     | (R38).                                   |
 |     |          |                              | interrupt.                       |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
 | R6  | medium   | The ACK of a commit is lost  | Fixed. A commit carries the      | make model-commit and its four directed  |
 |     |          | and the host repeats the     | expected count, which is checked | cases in the host unit test: pass.       |
-|     |          | commit. The shadow bank      | first, and a flip needs a        | Top-level case top_repeated_commit:      |
-|     |          | still holds the old image,   | complete write of the shadow     | passes.                                  |
+|     |          | commit. The shadow bank      | first, and a flip needs a        | Top-level cases top_repeated_commit and  |
+|     |          | still holds the old image,   | complete write of the shadow     | top_commit_mid_traffic: pass.            |
 |     |          | which passes the checks, so  | bank since the last flip.        |                                          |
 |     |          | the old rules return         |                                  |                                          |
 |     |          | silently.                    |                                  |                                          |
@@ -127,8 +130,8 @@ The findings are given in the following table.
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
 | R10 | medium   | The host writes a new hash   | Fixed. The secret is latched in  | State engine unit case scrub in          |
 |     |          | secret, or a core reset      | the state domain only at the     | mid-traffic: passes. Top-level case      |
-|     |          | restores the old one, under  | start of a scrub, which clears   | top_new_secret: fails, stopped by SRAM   |
-|     |          | a full table. Established    | the table, and the secret        | bus contention.                          |
+|     |          | restores the old one, under  | start of a scrub, which clears   | top_new_secret: passes.                  |
+|     |          | a full table. Established    | the table, and the secret        |                                          |
 |     |          | entries become unreachable,  | register is cleared only by      |                                          |
 |     |          | and moves corrupt unrelated  | configuration.                   |                                          |
 |     |          | overflow counts.             |                                  |                                          |
@@ -155,9 +158,9 @@ The findings are given in the following table.
 |     |          | 64-byte frames at line rate  | after 11 bytes when the next     | (tests/unit/egress_port/run.sh), short   |
 |     |          | toward an egress whose TX    | frame waits, which raises its    | and normal gaps counted: passes.         |
 |     |          | MAC runs from the board      | rate by 1.18%, so the buffer     | Top-level case top_line_rate_64 with     |
-|     |          | oscillator at −100 ppm. 298  | drains.                          | drifting peer clocks: fails, stopped by  |
-|     |          | frames per second more       |                                  | SRAM bus contention. A 0.33 s fill is    |
-|     |          | arrive than leave, and the 8 |                                  | not simulated.                           |
+|     |          | oscillator at −100 ppm. 298  | drains.                          | peer clocks between −90 and +85 ppm:     |
+|     |          | frames per second more       |                                  | passes. A 0.33 s fill is not simulated.  |
+|     |          | arrive than leave, and the 8 |                                  |                                          |
 |     |          | KB buffer fills in 0.33 s,   |                                  |                                          |
 |     |          | after which frames are       |                                  |                                          |
 |     |          | dropped.                     |                                  |                                          |
@@ -186,9 +189,9 @@ The findings are given in the following table.
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
 | R16 | medium   | Variant B: the latency       | Still open. With the as-built    | Latency derivation of the specification, |
 |     |          | estimate of 1.70 µs used the | request latencies eight frames   | section 10.4, from the unit test         |
-|     |          | average bank load. Eight     | that hit in their secondary      | latencies. Not measured in a top-level   |
-|     |          | headers arriving together,   | buckets leave after 2.28 µs in   | run.                                     |
-|     |          | every lookup a secondary hit | variant A and 2.33 µs in variant |                                          |
+|     |          | average bank load. Eight     | that hit in their secondary      | latencies. Top-level case                |
+|     |          | headers arriving together,   | buckets leave after 2.28 µs in   | top_bypass_latency measures single       |
+|     |          | every lookup a secondary hit | variant A and 2.33 µs in variant | frames only (1,087 ns at worst).         |
 |     |          | that changes state (9        | B, because each of the 4 slots   |                                          |
 |     |          | words), give 1.82 µs from    | is busy for up to 60 state       |                                          |
 |     |          | worst-case word counts with  | cycles. Eight primary hits leave |                                          |
@@ -253,11 +256,11 @@ The findings are given in the following table.
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
 | R21 | high     | The SRAM controller writes   | Fixed in the RTL. The data pins  | State engine unit test with tCLZ and     |
 |     |          | in one cycle and reads in    | drive only in the first half of  | tCHZ in its bank model: passes. The      |
-|     |          | the next. The SRAM samples   | the write data cycle, and a read | top-level cases listed as known failures |
-|     |          | the write data at its edge   | never follows a write in the     | were stopped by bus contention in their  |
-|     |          | and starts driving read data | next cycle. The idle cycle costs | last recorded run, and no top-level run  |
-|     |          | 1.0 ns (tCLZ) later. An      | bank time (R25).                 | with the idle cycle has been recorded.   |
-|     |          | output enable of the data    |                                  |                                          |
+|     |          | the next. The SRAM samples   | the write data cycle, and a read | top-level cases stopped by bus           |
+|     |          | the write data at its edge   | never follows a write in the     | contention before now pass, except       |
+|     |          | and starts driving read data | next cycle. The idle cycle costs | top_core_reset_rules (R38), and          |
+|     |          | 1.0 ns (tCLZ) later. An      | bank time (R25).                 | top_reset_state and top_tcp_paths did    |
+|     |          | output enable of the data    |                                  | not finish in the run for this table.    |
 |     |          | pins switched by the state   |                                  |                                          |
 |     |          | clock releases the bus only  |                                  |                                          |
 |     |          | at the next state edge, T −  |                                  |                                          |
@@ -276,9 +279,9 @@ The findings are given in the following table.
 | R23 | high     | Variant B, 64-byte frames at | Still open. The in-flight table  | Derivation of the specification, section |
 |     |          | line rate on every port:     | needs more slots, or the read    | 10.3, from the state engine unit test    |
 |     |          | 11.9M lookups per second     | round trip of a slot (registered | latencies. Top-level case                |
-|     |          | reach the state engine. Each | offer, grant and command,        | top_line_rate_64: fails, stopped by SRAM |
-|     |          | of its 4 slots is busy for   | 7-cycle read) must shrink.       | bus contention.                          |
-|     |          | the latency of its request,  |                                  |                                          |
+|     |          | reach the state engine. Each | offer, grant and command,        | top_line_rate_64 passes, and it sends    |
+|     |          | of its 4 slots is busy for   | 7-cycle read) must shrink.       | lookups only on T and P, 6.0M per        |
+|     |          | the latency of its request,  |                                  | second, within the derived rate.         |
 |     |          | 41.5 state cycles for a hit  |                                  |                                          |
 |     |          | in P, so the engine serves   |                                  |                                          |
 |     |          | at most 8.7M hits per        |                                  |                                          |
@@ -322,11 +325,11 @@ The findings are given in the following table.
 |     |          | SRAM model and the PLL phase |                                  |                                          |
 |     |          | derivation.                  |                                  |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
-| R27 | low      | A state reset clears the     | Still open in the RTL of the     | Top-level case top_reset_state reads the |
-|     |          | global counters and their    | state counters.                  | counters: fails, stopped by SRAM bus     |
-|     |          | held values, so opens, moves |                                  | contention.                              |
+| R27 | low      | A state reset cleared the    | Fixed. The state counters keep   | Top-level case top_reset_state reads the |
+|     |          | global counters and their    | their live and held values       | counters: not finished in the run for    |
+|     |          | held values, so opens, moves | through a state reset.           | this table.                              |
 |     |          | and scrubs counted before it |                                  |                                          |
-|     |          | are lost, against the rule   |                                  |                                          |
+|     |          | were lost, against the rule  |                                  |                                          |
 |     |          | that no domain reset clears  |                                  |                                          |
 |     |          | a counter.                   |                                  |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
@@ -364,15 +367,15 @@ The findings are given in the following table.
 |     |          | against an estimate of       |                                  |                                          |
 |     |          | 1,500.                       |                                  |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
-| R32 | medium   | The state engine misses its  | Still open.                      | State engine out-of-context run record.  |
-|     |          | 120 MHz timing target. The   |                                  | No record of the later figures.          |
-|     |          | run record of its            |                                  |                                          |
-|     |          | out-of-context runs gives    |                                  |                                          |
-|     |          | 77.94 MHz at best, below the |                                  |                                          |
-|     |          | 90 MHz state clock. The      |                                  |                                          |
-|     |          | later commits state 91.3 to  |                                  |                                          |
-|     |          | 93.4 MHz on four seeds       |                                  |                                          |
-|     |          | without a run record.        |                                  |                                          |
+| R32 | medium   | The state engine misses its  | Still open. The remaining paths  | State engine out-of-context run record,  |
+|     |          | out-of-context target of 120 | are two or three logic levels    | second pass, run 19. sram_ctrl is not    |
+|     |          | MHz, which leaves a third of | too deep in the maintenance      | part of these runs.                      |
+|     |          | margin over the 90 MHz state | unit, the read return, the       |                                          |
+|     |          | clock for the full device.   | decision stage and the move      |                                          |
+|     |          | Its last netlist reaches     | request.                         |                                          |
+|     |          | 104.90 to 110.99 MHz on four |                                  |                                          |
+|     |          | seeds, a margin of at least  |                                  |                                          |
+|     |          | 14%.                         |                                  |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
 | R33 | medium   | Variant A: T receives at     | Still open. The fill level is    | Not covered. The ingress buffer unit     |
 |     |          | line rate while a 2,000-byte | below the 4,270 bytes the        | test drives the congested case only.     |
@@ -393,9 +396,9 @@ The findings are given in the following table.
 |     |          | the buffer of T and lose a   |                                  |                                          |
 |     |          | frame bound for P.           |                                  |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
-| R35 | low      | A SCRUB write during a       | Documented in the specification, | Not covered.                             |
-|     |          | running scrub starts a       | section 5.9.                     |                                          |
-|     |          | second full scrub, so the    |                                  |                                          |
+| R35 | low      | A SCRUB write during a       | Handled by the design as         | Not covered.                             |
+|     |          | running scrub starts a       | documented behaviour             |                                          |
+|     |          | second full scrub, so the    | (Specification, section 5.9).    |                                          |
 |     |          | table answers without state  |                                  |                                          |
 |     |          | for 11.7 ms instead of 5.83  |                                  |                                          |
 |     |          | ms.                          |                                  |                                          |
@@ -411,8 +414,13 @@ The findings are given in the following table.
 |     |          | and the margin assumes SCK   |                                  |                                          |
 |     |          | at most 12.5 MHz.            |                                  |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
-| R38 | low      | TABLE_STATUS read 7 right    | Still open. The cause is not     | Top-level case top_new_secret: fails,    |
-|     |          | after a host scrub in a      | confirmed.                       | stopped by SRAM bus contention.          |
-|     |          | top-level run, where 0 was   |                                  |                                          |
-|     |          | expected.                    |                                  |                                          |
+| R38 | high     | A core reset under traffic   | Still open. The cause is not     | Top-level case top_core_reset_rules:     |
+|     |          | with a committed rule set:   | confirmed. The lane read-back    | fails. Host unit test with its own lane  |
+|     |          | the check after the reset    | latency is 5 cycles on both      | model, corrupted bank: passes.           |
+|     |          | clears STATUS bit 3 and sets | sides.                           |                                          |
+|     |          | IRQ_STATUS bit 1 although    |                                  |                                          |
+|     |          | the bank is intact, so every |                                  |                                          |
+|     |          | port falls back to its       |                                  |                                          |
+|     |          | configuration default until  |                                  |                                          |
+|     |          | the next commit.             |                                  |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
