@@ -1027,9 +1027,7 @@ core reset, so a reset never changes the behaviour that the host set up. The
 rule lane RAMs are not reset.
 
 Counters are never cleared by a domain reset. They start at zero at
-configuration and restart only through a snapshot with clear. As built, the
-state reset clears the global counters and their held values, which breaks
-this rule (Design Review, R27).
+configuration and restart only through a snapshot with clear.
 
 A tx reset or an rx_n reset flushes the buffer and the verdict store after
 the frame being sent. A tx reset cuts the frame on the wire, which is counted
