@@ -710,8 +710,6 @@ i  Name             Counts
 =  ===============  ============================================================
 
 Counters start at zero at configuration, and no domain reset clears them.
-As built, a state reset clears the global counters and their held values
-(Design Review, R27).
 
 10 Drop log
 ===========
