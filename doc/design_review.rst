@@ -39,7 +39,7 @@ an earlier definition of rx_frames. The top-level cases were run again
 for this table on the RTL with the idle cycle after a write and the
 registered decision stage, before the last timing passes of the state
 engine, and the covered-by column gives their results. top_mixed_sizes and
-top_rx_errors pass as well. The unit tests of the state
+top_rx_errors and top_tcp_paths pass as well. The unit tests of the state
 engine, rule engines, ingress buffer, egress port, rx_port and host
 interface pass at the committed RTL, and each catches its planted wrong
 expectation.
@@ -259,8 +259,8 @@ The findings are given in the following table.
 |     |          | the next. The SRAM samples   | the write data cycle, and a read | top-level cases stopped by bus           |
 |     |          | the write data at its edge   | never follows a write in the     | contention before now pass, except       |
 |     |          | and starts driving read data | next cycle. The idle cycle costs | top_core_reset_rules (R38), and          |
-|     |          | 1.0 ns (tCLZ) later. An      | bank time (R25).                 | top_reset_state and top_tcp_paths did    |
-|     |          | output enable of the data    |                                  | not finish in the run for this table.    |
+|     |          | 1.0 ns (tCLZ) later. An      | bank time (R25).                 | top_reset_state did not finish in the    |
+|     |          | output enable of the data    |                                  | run for this table.                      |
 |     |          | pins switched by the state   |                                  |                                          |
 |     |          | clock releases the bus only  |                                  |                                          |
 |     |          | at the next state edge, T −  |                                  |                                          |
