@@ -87,7 +87,8 @@ The findings are given in the following table.
 |     |          | position then drops or       | number with three outcomes, the  | monitor unit test: passes. Top-level     |
 |     |          | offsets every later frame,   | sequence number is never cleared | cases top_reset_rx, top_reset_tx and     |
 |     |          | and the port never recovers. | by a reset, and a verdict more   | top_reset_core: pass. top_reset_state:   |
-|     |          |                              | than 20 µs late drops its frame. | not finished in the run for this table.  |
+|     |          |                              | than 20 µs late drops its frame. | every frame as the model allows, and it  |
+|     |          |                              |                                  | fails on the global counters (R27).      |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
 | R5  | high     | A core reset marked both     | Fixed. The committed rule state  | make model-commit (load and commit model |
 |     |          | rule banks invalid. Variant  | is cleared only by               | run record): passes. Host unit test      |
@@ -258,9 +259,9 @@ The findings are given in the following table.
 |     |          | in one cycle and reads in    | drive only in the first half of  | tCHZ in its bank model: passes. The      |
 |     |          | the next. The SRAM samples   | the write data cycle, and a read | top-level cases stopped by bus           |
 |     |          | the write data at its edge   | never follows a write in the     | contention before now pass, except       |
-|     |          | and starts driving read data | next cycle. The idle cycle costs | top_core_reset_rules (R38), and          |
-|     |          | 1.0 ns (tCLZ) later. An      | bank time (R25).                 | top_reset_state did not finish in the    |
-|     |          | output enable of the data    |                                  | run for this table.                      |
+|     |          | and starts driving read data | next cycle. The idle cycle costs | top_core_reset_rules (R38) and           |
+|     |          | 1.0 ns (tCLZ) later. An      | bank time (R25).                 | top_reset_state (R27).                   |
+|     |          | output enable of the data    |                                  |                                          |
 |     |          | pins switched by the state   |                                  |                                          |
 |     |          | clock releases the bus only  |                                  |                                          |
 |     |          | at the next state edge, T −  |                                  |                                          |
@@ -325,11 +326,11 @@ The findings are given in the following table.
 |     |          | SRAM model and the PLL phase |                                  |                                          |
 |     |          | derivation.                  |                                  |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
-| R27 | low      | A state reset cleared the    | Fixed. The state counters keep   | Top-level case top_reset_state reads the |
-|     |          | global counters and their    | their live and held values       | counters: not finished in the run for    |
-|     |          | held values, so opens, moves | through a state reset.           | this table.                              |
-|     |          | and scrubs counted before it |                                  |                                          |
-|     |          | were lost, against the rule  |                                  |                                          |
+| R27 | low      | A state reset cleared the    | Fixed. The state counters keep   | Top-level case top_reset_state: fails on |
+|     |          | global counters and their    | their live and held values       | the global counters on the RTL before    |
+|     |          | held values, so opens, moves | through a state reset.           | the fix (opens 16 against 30 to 35,      |
+|     |          | and scrubs counted before it |                                  | scrubs 1 against 2), and has not been    |
+|     |          | were lost, against the rule  |                                  | run since.                               |
 |     |          | that no domain reset clears  |                                  |                                          |
 |     |          | a counter.                   |                                  |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
