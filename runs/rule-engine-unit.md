@@ -6,7 +6,7 @@ The unit testbench tests/unit/rule_engine/rule_engine_tb.sv drives
 rule_engines in both variants with Icarus Verilog 13 and checks every lookup
 request against a behavioural reference. The reference keeps the rules as
 plain fields per bank and list, finds the first match by scanning rules 0 to
-127 in order, and applies the role policy of the design notes to build the
+127 in order, and applies the role policy of the specification to build the
 expected request. It was run with:
 
     tests/unit/rule_engine/run.sh

@@ -59,7 +59,7 @@ and the model asserts progress itself.
 - A slot releases its buckets three cycles after its last write address,
   because the RTL notices the empty write list a cycle after the last write
   grant (a timing fix). The first passing run used the two-cycle rule of the
-  design notes and explored 2,027,764 states in 125 s; both rules pass. The
+  first definition of the pipeline and explored 2,027,764 states in 125 s; both rules pass. The
   maintenance unit keeps the two-cycle rule.
 
 - Two configurations share one run through the start state: two requests and
