@@ -90,12 +90,14 @@ limit=${PNR_TIME_LIMIT:-10800}
 start=$(date +%s)
 status=0
 timeout "$limit" nextpnr-ecp5 "${device[@]}" --json "$json" "${constraints[@]}" "${placement[@]}" \
-    --report "$out/report.json" --placed-svg "$out/placed.svg" --routed-svg "$out/routed.svg" \
+    --report "$out/report.json" --placed-svg "$out/placed.svg" \
     --textcfg "$out/hcfw_top.config" -l "$out/nextpnr.log" > "$out/nextpnr.out" 2>&1 || status=$?
 echo $(( $(date +%s) - start )) > "$out/elapsed_seconds"
 
+# The routed SVG of the whole design is over 700 MB, so only placement is drawn
 if [ -f "$out/placed.svg" ]; then
-    scripts/flow_svg_png.sh "$out/placed.svg" "$out/placed.png"
+    scripts/flow_svg_png.sh "$out/placed.svg" "$out/placed.png" || status=1
+    python3 scripts/flow_placement_png.py "$out/placed.svg" "$out/density.png" || status=1
 fi
 if [ -f "$out/report.json" ]; then
     python3 scripts/flow_report.py --report "$out/report.json" --log "$out/nextpnr.log" \
