@@ -73,8 +73,79 @@ unchanged is not run again.
 
 ## 4 Status
 
-STATUS
+The figures below come from commit 648b8af and the run records named in each
+row. What is met and what is open is summarized in the following table.
+
+| Item                                   | Target                         | Result                                              | Record                        |
+|----------------------------------------|--------------------------------|-----------------------------------------------------|-------------------------------|
+| Load and commit model                  | no error, under 5 min          | no error, 59,007 states                             | runs/load-commit-model.md     |
+| State pipeline model                   | no error, under 5 min          | no error, 2,152,630 states in 211 s                 | runs/state-pipeline-model.md  |
+| Refused opens at 128K live, with churn | at most 0.1%                   | 0.0010% with moves to depth 2                       | runs/placement-model.md       |
+| rx_port alone                          | 167 MHz (125 MHz clock)        | 203.6 MHz                                           | runs/rx-port-ooc.md           |
+| ingress_buffer alone                   | 167 MHz                        | tx 171.3 MHz, rx 189.8 MHz                          | runs/tx-path-ooc.md           |
+| egress_port alone                      | 167 MHz                        | 232.8 MHz                                           | runs/tx-path-ooc.md           |
+| rule_engines alone, A and B            | 133 MHz (100 MHz clock)        | 153.2 to 170.5 MHz on three seeds                   | runs/rule-engine-ooc.md       |
+| host_interface alone, A and B          | 133 MHz                        | 152.4 and 147.6 MHz                                 | runs/host-ooc.md              |
+| state_engine alone                     | 120 MHz (90 MHz clock)         | 107.1 MHz, not met                                  | runs/state-engine-ooc.md      |
+| Variant A on the device                | every clock met                | routed; core 96.8, state 69.1, tx 85.2, rx 87.9 to 103.5 MHz, not met | runs/pnr-a-first.md |
+| Variant B on the device                | every clock met                | synthesized and packed only                         | CI flow.pack_b                |
+| Test suite (make check)                | every test passes              | 35 passed, 0 failed on a clean clone of 648b8af in 24 min 43 s | CI log |
+| Rule engine cycles per header          | 16.8 (A), 33.6 (B) available   | 16 and 32 used                                      | specification, budgets        |
+| State engine lookup rate               | 8.9 (A), 11.9 (B) Mpps         | about 8.7M hits per second with four slots, not met | specification, budgets        |
+| Latency, idle egress port              | under 2 us                     | met for one frame, exceeded for eight aligned frames that read secondary buckets and behind move jobs | specification, budgets |
 
 ## 5 Known issues
 
-KNOWN
+1. Variant A does not meet timing on the device. The first place and route
+   (netlist of 86c0d56, no floorplan, seed 1) routed in 69 minutes with
+   core_clk at 96.8 MHz, state_clk 69.1 MHz, tx_clk 85.2 MHz and the RX
+   clocks 87.9 to 103.5 MHz against 100, 90 and 125 MHz (runs/pnr-a-first.md).
+   No later netlist has been placed, and no bitstream was packed.
+2. The state engine alone reaches 107.1 MHz against its 120 MHz target. It
+   meets the 90 MHz state clock with 14% margin, less than the full device
+   takes back. The remaining paths are the read-return fingerprint compare,
+   the sweep's word enables and the maintenance reservation checks.
+3. The state engine serves at most about 8.7M primary hits per second with
+   four in-flight slots, because each slot is held for the request's whole
+   latency of about 41 state cycles. Variant B needs 11.9M lookups per
+   second and variant A 8.9M, so line rate with every frame a lookup is not
+   reached in either variant. The top-level line-rate case sends about 6.0M
+   lookups per second and passes. More slots are the fix.
+4. The 2 us latency limit is exceeded for eight aligned frames that all hit
+   in secondary buckets (2.28 us in A, 2.33 us in B, derived), for frames
+   behind a slot that waits for a move job (up to 2.88 us), and for a frame
+   that shares buckets with an open waiting for a level-2 move (about 5.4 us).
+   The figures are derived in the specification, not measured in a run.
+5. The SRAM bank budget of variant B is 121% of the 70% efficiency figure,
+   because a read never follows a write directly (the bus hand-over of the
+   pipelined ZBT part). Variant A needs 94%.
+6. The design takes about 59,300 logic cells (70% of the device) against the
+   customer's estimate of 49,100 LUTs. The host interface uses about 9,000
+   LUTs, most of it the read multiplexer of the held counters, and the state
+   engine about 13,500.
+7. The shell floorplan binds flip-flops and block RAM only, because the
+   static placer did not finish legalisation with every cell bound
+   (runs/shell-floorplan.md). The heap placer fails with any region.
+8. The SRAM pin timing, the RGMII output timing and the RGMII input delay
+   (DELAYG value 56) are derived from assumed figures and are not checked by
+   nextpnr or against a part.
+9. The hash secret is zero at configuration. Until the host writes a secret
+   and a scrub, a peer that chooses its keys can place them in chosen buckets.
+10. Variant B has no top-level testbench case and has not been placed and
+    routed. It elaborates, synthesizes and packs in CI.
+11. A CI run took 24 min 43 s on a clean clone against the 20-minute aim,
+    because every top-level case simulates the 1 ms port release, the 5.83 ms
+    scrub and a 3.95 ms image load at full size.
+12. Not built yet: the planted-fault check of CI, line coverage, the gate-level
+    smoke test, the four-state Icarus run, the Verilator rate runs, the four-seed
+    runs of both variants and the routed delay of every clock crossing.
+13. The state pipeline model leaves out the limiter, scrub, reset, result
+    back-pressure, requests of kind NONE, fingerprint collisions, the early
+    verdict, the registered bus offers and the RTL's exact latencies
+    (runs/state-pipeline-model.md).
+14. No directed test checks the age of an entry after a move across a bucket
+    second boundary. The translation is in the RTL and in the placement model.
+15. No test failed in the last clean-clone run, so tests/known_failures.txt
+    lists none. Idle expiry, the limiter and a full table are checked by the
+    state engine unit test and the reference model's own tests only, not by a
+    top-level case.
