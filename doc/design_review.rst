@@ -87,16 +87,16 @@ The findings are given in the following table.
 |     |          | position then drops or       | number with three outcomes, the  | monitor unit test: passes. Top-level     |
 |     |          | offsets every later frame,   | sequence number is never cleared | cases top_reset_rx, top_reset_tx and     |
 |     |          | and the port never recovers. | by a reset, and a verdict more   | top_reset_core: pass. top_reset_state:   |
-|     |          |                              | than 20 µs late drops its frame. | every frame as the model allows, and it  |
-|     |          |                              |                                  | fails on the global counters (R27).      |
+|     |          |                              | than 20 µs late drops its frame. | passes since commit 648b8af (R27).       |
+|     |          |                              |                                  |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
 | R5  | high     | A core reset marked both     | Fixed. The committed rule state  | make model-commit (load and commit model |
 |     |          | rule banks invalid. Variant  | is cleared only by               | run record): passes. Host unit test      |
 |     |          | B then forwarded every       | configuration. After a core      | (tests/unit/host/run.sh), corrupted      |
 |     |          | inside frame with no rules,  | reset the active bank is checked | active bank: passes. Top-level case      |
-|     |          | and variant A lost its       | against its CRC, and a failure   | top_core_reset_rules: fails, the check   |
-|     |          | bypass and ARP rules until   | falls back to the configuration  | after the reset rejects an intact bank   |
-|     |          | the host noticed.            | defaults and raises the host     | (R38).                                   |
+|     |          | and variant A lost its       | against its CRC, and a failure   | top_core_reset_rules: passes since       |
+|     |          | bypass and ARP rules until   | falls back to the configuration  | commit e5be868 (R38).                    |
+|     |          | the host noticed.            | defaults and raises the host     |                                          |
 |     |          |                              | interrupt.                       |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
 | R6  | medium   | The ACK of a commit is lost  | Fixed. A commit carries the      | make model-commit and its four directed  |
@@ -258,9 +258,9 @@ The findings are given in the following table.
 | R21 | high     | The SRAM controller writes   | Fixed in the RTL. The data pins  | State engine unit test with tCLZ and     |
 |     |          | in one cycle and reads in    | drive only in the first half of  | tCHZ in its bank model: passes. The      |
 |     |          | the next. The SRAM samples   | the write data cycle, and a read | top-level cases stopped by bus           |
-|     |          | the write data at its edge   | never follows a write in the     | contention before now pass, except       |
-|     |          | and starts driving read data | next cycle. The idle cycle costs | top_core_reset_rules (R38) and           |
-|     |          | 1.0 ns (tCLZ) later. An      | bank time (R25).                 | top_reset_state (R27).                   |
+|     |          | the write data at its edge   | never follows a write in the     | contention before now pass on a clean    |
+|     |          | and starts driving read data | next cycle. The idle cycle costs | clone of commit 648b8af.                 |
+|     |          | 1.0 ns (tCLZ) later. An      | bank time (R25).                 |                                          |
 |     |          | output enable of the data    |                                  |                                          |
 |     |          | pins switched by the state   |                                  |                                          |
 |     |          | clock releases the bus only  |                                  |                                          |
@@ -326,11 +326,11 @@ The findings are given in the following table.
 |     |          | SRAM model and the PLL phase |                                  |                                          |
 |     |          | derivation.                  |                                  |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
-| R27 | low      | A state reset cleared the    | Fixed. The state counters keep   | Top-level case top_reset_state: fails on |
-|     |          | global counters and their    | their live and held values       | the global counters on the RTL before    |
-|     |          | held values, so opens, moves | through a state reset.           | the fix (opens 16 against 30 to 35,      |
-|     |          | and scrubs counted before it |                                  | scrubs 1 against 2), and has not been    |
-|     |          | were lost, against the rule  |                                  | run since.                               |
+| R27 | low      | A state reset cleared the    | Fixed. The state counters keep   | Top-level case top_reset_state: failed   |
+|     |          | global counters and their    | their live and held values       | on the global counters before the fix    |
+|     |          | held values, so opens, moves | through a state reset.           | (opens 16 against 30 to 35, scrubs 1     |
+|     |          | and scrubs counted before it |                                  | against 2). It passes on a clean clone   |
+|     |          | were lost, against the rule  |                                  | of commit 648b8af.                       |
 |     |          | that no domain reset clears  |                                  |                                          |
 |     |          | a counter.                   |                                  |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
@@ -415,11 +415,11 @@ The findings are given in the following table.
 |     |          | and the margin assumes SCK   |                                  |                                          |
 |     |          | at most 12.5 MHz.            |                                  |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
-| R38 | high     | A core reset under traffic   | Still open. The cause is not     | Top-level case top_core_reset_rules:     |
-|     |          | with a committed rule set:   | confirmed. The lane read-back    | fails. Host unit test with its own lane  |
-|     |          | the check after the reset    | latency is 5 cycles on both      | model, corrupted bank: passes.           |
-|     |          | clears STATUS bit 3 and sets | sides.                           |                                          |
-|     |          | IRQ_STATUS bit 1 although    |                                  |                                          |
+| R38 | high     | A core reset under traffic   | Fixed. The check read the lanes  | Top-level case top_core_reset_rules:     |
+|     |          | with a committed rule set:   | one cycle early for the 5-cycle  | passes on a clean clone of 648b8af.      |
+|     |          | the check after the reset    | read-back of the rule engines,   | Host unit test with a 5-cycle lane       |
+|     |          | clears STATUS bit 3 and sets | so the CRC failed. The loader    | model, corrupted bank: passes.           |
+|     |          | IRQ_STATUS bit 1 although    | now waits 5 cycles (e5be868).    |                                          |
 |     |          | the bank is intact, so every |                                  |                                          |
 |     |          | port falls back to its       |                                  |                                          |
 |     |          | configuration default until  |                                  |                                          |
