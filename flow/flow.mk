@@ -63,11 +63,13 @@ pnr-a: synth-a
 pnr-b: synth-b
 	flow/pnr.sh B full $(SEED)
 
-# The committed seed and three others, both variants
+# The committed seed and three others, both variants, side by side because
+# nextpnr places and routes on one core
 pnr-seeds: synth-a synth-b
 	status=0; \
 	for seed in 1 2 3 4; do \
-	    flow/pnr.sh A full $$seed || status=1; \
-	    flow/pnr.sh B full $$seed || status=1; \
+	    flow/pnr.sh A full $$seed > build/pnr-a-seed$$seed.out 2>&1 & \
+	    flow/pnr.sh B full $$seed > build/pnr-b-seed$$seed.out 2>&1 & \
 	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
 	exit $$status
