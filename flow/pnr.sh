@@ -85,8 +85,9 @@ fi
 # Place and route
 # ----------------------------------------------------------------------------
 
-# A placement that cannot converge must end as a failure, not hold the flow
-limit=${PNR_TIME_LIMIT:-10800}
+# A placement that cannot converge must end as a failure, not hold the flow.
+# The stand-in run of runs/shell-floorplan.md took 139 minutes in all.
+limit=${PNR_TIME_LIMIT:-21600}
 start=$(date +%s)
 status=0
 timeout "$limit" nextpnr-ecp5 "${device[@]}" --json "$json" "${constraints[@]}" "${placement[@]}" \

@@ -74,6 +74,14 @@ table, as cells inside their region over cells of the instance.
 | host_upper | 1,694 of 1,694 | 1,617 of 3,414 (47.4%) | 5,542 of 5,542 | 5,688 of 6,485 (87.7%) |
 | sram_top | none | none | 328 of 336 | not reported |
 
+The stand-in run with flip-flops bound went on through routing under
+`flow/pnr.sh A full 1` and took 139 minutes in all. It met neither tx, core
+nor any RX clock, which are the units' own paths at that snapshot (for example
+17.1 ns from `host_interface.regs.read_address` to `split_word` on core_clk,
+58.33 MHz against 100). nextpnr still wrote the textual configuration, and
+ecppack packed it into a 1,149,232-byte bitstream in 3 s; the flow itself
+writes no bitstream after a timing failure.
+
 ## 4 Not checked
 
 Why the refinement moves bound cells past a region edge was not traced in
