@@ -85,5 +85,8 @@ writes no bitstream after a timing failure.
 ## 4 Not checked
 
 Why the refinement moves bound cells past a region edge was not traced in
-nextpnr. No timing figure of a floorplanned run is recorded here, and no run compared
+nextpnr. The last `make pnr-a` run of the complete design placed (450 s of
+annealing refinement, 2 SRAM flip-flops 1 and 4 tiles outside) and was
+stopped by hand in routing after 46 minutes with 200,873 arcs left, so the
+complete design has no routed figure here. No timing figure of a floorplanned run is recorded here, and no run compared
 the two variants' shell placement.
