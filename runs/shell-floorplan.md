@@ -82,11 +82,24 @@ nor any RX clock, which are the units' own paths at that snapshot (for example
 ecppack packed it into a 1,149,232-byte bitstream in 3 s; the flow itself
 writes no bitstream after a timing failure.
 
+The same stand-in netlist placed and routed without regions gives the
+comparison in the following table (achieved MHz, seed 1, one run each).
+
+| Clock | Target | No regions | Flip-flops bound |
+|---|---|---|---|
+| clk_ref | 25 | 158.60 | 162.55 |
+| tx_clk | 125 | 69.85 | 72.97 |
+| core_clk | 100 | 66.09 | 58.33 |
+| state_clk | 90 | 319.59 | 354.74 |
+| rgmii_rxc[0] to [3] | 125 | 80.12 to 102.69 | 83.77 to 101.37 |
+| rgmii_rxc[4] to [7] | 125 | 82.32 to 95.89 | 93.08 to 104.48 |
+
 ## 4 Not checked
 
 Why the refinement moves bound cells past a region edge was not traced in
 nextpnr. The last `make pnr-a` run of the complete design placed (450 s of
 annealing refinement, 2 SRAM flip-flops 1 and 4 tiles outside) and was
 stopped by hand in routing after 46 minutes with 200,873 arcs left, so the
-complete design has no routed figure here. No timing figure of a floorplanned run is recorded here, and no run compared
-the two variants' shell placement.
+complete design has no routed figure here. The timing comparison above rests
+on one seed of a stand-in netlist, and no run compared the two variants'
+shell placement.
