@@ -138,14 +138,17 @@ row. What is met and what is open is summarized in the following table.
     scrub and a 3.95 ms image load at full size.
 12. Not built yet: the planted-fault check of CI, line coverage, the gate-level
     smoke test, the four-state Icarus run, the Verilator rate runs, the four-seed
-    runs of both variants and the routed delay of every clock crossing.
+    runs of both variants, hold analysis (this nextpnr reports none) and the
+    routed delay of every clock crossing matched to its synchronizer.
 13. The state pipeline model leaves out the limiter, scrub, reset, result
     back-pressure, requests of kind NONE, fingerprint collisions, the early
     verdict, the registered bus offers and the RTL's exact latencies
     (runs/state-pipeline-model.md).
 14. No directed test checks the age of an entry after a move across a bucket
     second boundary. The translation is in the RTL and in the placement model.
-15. No test failed in the last clean-clone run, so tests/known_failures.txt
+15. The PHY interrupt pins phy_irq_n[1:0] are placed but drive nothing,
+    because the register map has no field for them.
+16. No test failed in the last clean-clone run, so tests/known_failures.txt
     lists none. Idle expiry, the limiter and a full table are checked by the
     state engine unit test and the reference model's own tests only, not by a
     top-level case.
