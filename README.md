@@ -89,7 +89,7 @@ row. What is met and what is open is summarized in the following table.
 | state_engine alone                     | 120 MHz (90 MHz clock)         | 107.1 MHz, not met                                  | runs/state-engine-ooc.md      |
 | Variant A on the device                | every clock met                | routed; core 96.8, state 69.1, tx 85.2, rx 87.9 to 103.5 MHz, not met | runs/pnr-a-first.md |
 | Variant B on the device                | every clock met                | synthesized and packed only                         | CI flow.pack_b                |
-| Test suite (make check)                | every test passes              | 35 passed, 0 failed on a clean clone of 648b8af in 24 min 43 s | CI log |
+| Test suite (make check)                | every test passes              | 35 passed, 0 failed on a clean clone of 3835bbd in 22 min 34 s | CI log |
 | Rule engine cycles per header          | 16.8 (A), 33.6 (B) available   | 16 and 32 used                                      | specification, budgets        |
 | State engine lookup rate               | 8.9 (A), 11.9 (B) Mpps         | about 8.7M hits per second with four slots, not met | specification, budgets        |
 | Latency, idle egress port              | under 2 us                     | met for one frame, exceeded for eight aligned frames that read secondary buckets and behind move jobs | specification, budgets |
@@ -133,7 +133,7 @@ row. What is met and what is open is summarized in the following table.
    and a scrub, a peer that chooses its keys can place them in chosen buckets.
 10. Variant B has no top-level testbench case and has not been placed and
     routed. It elaborates, synthesizes and packs in CI.
-11. A CI run took 24 min 43 s on a clean clone against the 20-minute aim,
+11. A CI run took 22 min 34 s on a clean clone against the 20-minute aim,
     because every top-level case simulates the 1 ms port release, the 5.83 ms
     scrub and a 3.95 ms image load at full size.
 12. Not built yet: the planted-fault check of CI, line coverage, the gate-level
