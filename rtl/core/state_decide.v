@@ -1,94 +1,150 @@
 // ============================================================================
 // state_decide.v
-// Lookup decision: TCP tracking, placement and bucket updates
+// Decision pipeline: classify, decide, compose, serialize writes
 // ============================================================================
 
 `include "hcfw_defs.vh"
 
-// Cells 0 and 1 are ways 0 and 1 of the primary bucket P, cells 2 and 3 those
-// of the secondary bucket S. Way 0 of a bucket also holds its overflow count,
-// so every rewrite of a way-0 state word carries the count along. The
-// classification and the decision are registered: the decision and its
-// events leave two cycles after the inputs, and the new words are composed
-// from the registered decision in the cycle they leave.
+// Ways are numbered j = 0..3: ways 0 and 1 of the primary bucket P, then
+// ways 0 and 1 of the secondary bucket S. Way 0 of a bucket also holds the
+// bucket's overflow count, so every rewrite of a way-0 state word carries
+// the count along. Decisions arrive at least four cycles apart, one per
+// group of four bank reads, which the serializer relies on.
 
-module state_decide (
-    input  wire                    clk,
-    input  wire [1:0]              in_kind,
-    input  wire                    in_opener,
-    input  wire [2:0]              in_tcp_flags,
-    input  wire                    in_path,
-    input  wire [7:0]              in_protocol,
-    input  wire [46:0]             in_fingerprint,
-    input  wire [4*72-1:0]         in_words,
-    input  wire                    in_read_s,
-    input  wire                    in_move_tried,
-    input  wire [3:0]              in_match,
-    input  wire [3:0]              in_expired,
-    input  wire [3:0]              in_free,
-    input  wire [14:0]             in_now_p,
-    input  wire [14:0]             in_now_s,
-    input  wire                    move_busy,
-    input  wire                    token_ok,
+module state_decide #(
+    parameter SLOT_BITS  = 4,
+    parameter STASH_BITS = 4
+) (
+    input  wire                   clk,
+    input  wire                   rst,
 
-    output reg  [4*72-1:0]         new_words,
-    output reg  [3:0]              write_state,
-    output reg  [3:0]              write_key,
-    output reg                     pass,
-    output reg  [3:0]              reason,
-    output reg                     move_request,
-    output reg                     event_open,
-    output reg                     event_refused_full,
-    output reg                     event_refused_limiter,
-    output reg                     event_closed,
-    output reg                     event_moved,
-    output reg                     live_increment,
-    output reg                     live_decrement,
-    output reg                     token_take
+    input  wire [14:0]            idle_tcp,
+    input  wire [14:0]            idle_embryonic,
+    input  wire [14:0]            idle_other,
+    input  wire [14:0]            linger,
+
+    input  wire                   in_valid,
+    input  wire [SLOT_BITS-1:0]   in_slot,
+    input  wire                   in_group_s,
+    input  wire [2:0]             in_kind,
+    input  wire                   in_direction,
+    input  wire [2:0]             in_flags,
+    input  wire                   in_opener,
+    input  wire                   in_path,
+    input  wire [`KEY_WIDTH-1:0]  in_key,
+    input  wire [16:0]            in_primary,
+    input  wire [16:0]            in_secondary,
+    input  wire [4*72-1:0]        in_state_words,
+    input  wire [3:0]             in_match,
+    input  wire [3:0]             in_secondary_bit,
+    input  wire [3:0]             in_free,
+    input  wire [14:0]            in_now_p,
+    input  wire [14:0]            in_now_s,
+    input  wire                   in_stash_hit,
+    input  wire [STASH_BITS-1:0]  in_stash_index,
+    input  wire [2:0]             in_stash_state,
+    input  wire [14:0]            in_stash_seen,
+    input  wire                   stash_full,
+    input  wire                   token_ok,
+
+    output reg                    need_s,
+    output reg  [SLOT_BITS-1:0]   need_s_slot,
+
+    output reg                    verdict_valid,
+    output reg  [SLOT_BITS-1:0]   verdict_slot,
+    output reg                    verdict_pass,
+    output reg  [3:0]             verdict_reason,
+    output reg                    step_done,
+    output reg                    step_ok,
+
+    output reg                    stash_update,
+    output reg                    stash_free,
+    output reg  [STASH_BITS-1:0]  stash_index,
+    output reg                    stash_insert,
+    output reg  [2:0]             stash_state,
+    output reg  [14:0]            stash_seen,
+    output reg  [`KEY_WIDTH-1:0]  stash_key,
+    output reg                    stash_path,
+    output reg  [16:0]            stash_primary,
+    output reg  [16:0]            stash_secondary,
+
+    output reg                    token_take,
+    output reg  [7:0]             events,
+
+    output reg                    release_valid,
+    output reg  [SLOT_BITS-1:0]   release_slot,
+    output reg                    write_valid,
+    output reg  [18:0]            write_address,
+    output reg  [71:0]            write_data,
+    output reg  [SLOT_BITS-1:0]   write_slot,
+    output reg                    write_last
 );
 
     // ------------------------------------------------------------------------
-    // Word helpers
+    // Slot kinds and events
     // ------------------------------------------------------------------------
+
+    localparam KIND_INSIDE     = 3'd1;
+    localparam KIND_OUTSIDE    = 3'd2;
+    localparam KIND_RELOCATE   = 3'd4;
+    localparam KIND_PLACE      = 3'd5;
+    localparam KIND_FREE       = 3'd6;
+    localparam KIND_STASH_FREE = 3'd7;
+
+    localparam EVENT_OPEN      = 0;
+    localparam EVENT_FULL      = 1;
+    localparam EVENT_LIMITER   = 2;
+    localparam EVENT_MOVED     = 3;
+    localparam EVENT_EXPIRED   = 4;
+    localparam EVENT_CLOSED    = 5;
+    localparam EVENT_LIVE_UP   = 6;
+    localparam EVENT_LIVE_DOWN = 7;
+
+    function [14:0] idle_of;
+        input [2:0] state;
+        case (state)
+            `TCP_OPEN:     idle_of = idle_other;
+            `TCP_SYN_SENT: idle_of = idle_embryonic;
+            `TCP_CLOSING:  idle_of = linger;
+            default:       idle_of = idle_tcp;
+        endcase
+    endfunction
 
     function [71:0] sealed;
         input [70:0] body;
         sealed = {^body, body};
     endfunction
 
-    function [71:0] empty_word;
-        input [2:0] overflow;
-        empty_word = sealed({21'd0, overflow, 47'd0});
-    endfunction
-
-    // Replaces the overflow field of a way-0 state word.
-    function [71:0] with_overflow;
-        input [70:0] value;
-        input [2:0]  overflow;
-        with_overflow = sealed((value[70:0] & ~({68'd0, 3'd7} << 47)) |
-                               ({68'd0, overflow} << 47));
-    endfunction
-
     // ------------------------------------------------------------------------
-    // Classification, one register stage
+    // Classification (D1)
     // ------------------------------------------------------------------------
 
-    wire        in_ack          = in_tcp_flags[2];
-    wire        in_fin          = in_tcp_flags[1];
-    wire        in_from_inside  = in_kind == `KIND_INSIDE;
-    wire        in_from_outside = in_kind == `KIND_OUTSIDE;
+    wire        in_ack     = in_flags[2];
+    wire        in_fin     = in_flags[1];
+    wire        in_rst     = in_flags[0];
+    wire        in_inside  = in_kind == KIND_INSIDE;
+    wire        in_outside = in_kind == KIND_OUTSIDE;
+    wire        in_step    = in_kind[2];
 
     wire [71:0] in_word [0:3];
-    assign in_word[0] = in_words[71:0];
-    assign in_word[1] = in_words[143:72];
-    assign in_word[2] = in_words[215:144];
-    assign in_word[3] = in_words[287:216];
+    assign in_word[0] = in_state_words[71:0];
+    assign in_word[1] = in_state_words[143:72];
+    assign in_word[2] = in_state_words[215:144];
+    assign in_word[3] = in_state_words[287:216];
 
-    wire [1:0]  in_hit_cell = in_match[0] ? 2'd0 : in_match[1] ? 2'd1 :
-                              in_match[2] ? 2'd2 : 2'd3;
-    wire [70:0] in_entry    = in_word[in_hit_cell][70:0];
-    wire [2:0]  in_state    = in_entry[`ENTRY_TCP_STATE];
-    wire [14:0] in_now_hit  = in_hit_cell[1] ? in_now_s : in_now_p;
+    // A P-way hit needs secondary bit 0, an S-way hit secondary bit 1.
+    wire [3:0]  in_hit      = in_match & {in_secondary_bit[3:2], ~in_secondary_bit[1:0]};
+    wire        in_hit_any  = in_hit != 4'd0;
+    wire [1:0]  in_hit_way  = in_hit[0] ? 2'd0 : in_hit[1] ? 2'd1 : in_hit[2] ? 2'd2 : 2'd3;
+    wire [70:0] in_hit_word = in_word[in_hit_way][70:0];
+    wire        in_in_stash = !in_hit_any && in_stash_hit;
+    wire [2:0]  in_state    = in_in_stash ? in_stash_state : in_hit_word[`ENTRY_TCP_STATE];
+    wire [14:0] in_seen     = in_in_stash ? in_stash_seen  : in_hit_word[`ENTRY_LAST_SEEN];
+    wire [14:0] in_now_hit  = (in_hit_any && in_hit_way[1]) ? in_now_s : in_now_p;
+    wire [14:0] in_age      = in_now_hit - in_seen;
+    wire        in_expired  = in_state == `TCP_UNUSED || in_state == 3'd7 ||
+                              in_age > idle_of(in_state);
+    wire [2:0]  in_overflow = in_word[0][`ENTRY_OVERFLOW];
 
     reg  [2:0]  in_next_state;
 
@@ -96,16 +152,16 @@ module state_decide (
         in_next_state = in_state;
         case (in_state)
             `TCP_SYN_SENT:
-                if (in_from_outside && in_ack)
+                if (in_outside && in_ack)
                     in_next_state = `TCP_ESTABLISHED;
             `TCP_ESTABLISHED:
                 if (in_fin)
-                    in_next_state = in_from_inside ? `TCP_FIN_IN : `TCP_FIN_OUT;
+                    in_next_state = in_inside ? `TCP_FIN_IN : `TCP_FIN_OUT;
             `TCP_FIN_IN:
-                if (in_fin && in_from_outside)
+                if (in_fin && in_outside)
                     in_next_state = `TCP_CLOSING;
             `TCP_FIN_OUT:
-                if (in_fin && in_from_inside)
+                if (in_fin && in_inside)
                     in_next_state = `TCP_CLOSING;
             default:
                 in_next_state = in_state;
@@ -114,275 +170,463 @@ module state_decide (
 
     // A closing entry keeps its last-seen time, so its linger counts from
     // the second FIN and is not stretched by later frames.
-    wire        in_refresh   = in_state != `TCP_CLOSING;
-    wire [14:0] in_last_seen = in_refresh ? in_now_hit : in_entry[`ENTRY_LAST_SEEN];
+    wire        in_refresh  = in_state != `TCP_CLOSING;
+    wire [14:0] in_new_seen = in_refresh ? in_now_hit : in_seen;
 
-    reg         from_inside;
-    reg         opener;
-    reg         path;
-    reg         is_tcp;
-    reg  [46:0] fingerprint;
-    reg         move_tried;
-    reg  [71:0] word [0:3];
-    reg         found;
-    reg  [1:0]  hit_cell;
-    reg         live;
-    reg         closes;
-    reg  [70:0] entry;
-    reg  [2:0]  state;
-    reg  [2:0]  next_state;
-    reg  [14:0] now_hit;
-    reg  [14:0] now_p;
-    reg  [14:0] now_s;
-    reg         changed;
-    reg  [14:0] last_seen;
-    reg  [14:0] home_seen;
-    reg         p_has_free;
-    reg         p_free_way;
-    reg         s_has_free;
-    reg         s_free_way;
-    integer     k;
+    // A P-group lookup reads S too when P neither hits nor holds the key in
+    // the stash and either an overflow entry may live in S or an inside
+    // opener finds no room in P. Steps always read both buckets.
+    wire        in_p_room   = in_free[0] | in_free[1];
+    wire        in_need_s   = !in_group_s &&
+                              (in_step || (!in_hit_any && !in_stash_hit &&
+                                           (in_overflow != 3'd0 ||
+                                            (in_inside && in_opener && !in_p_room))));
+
+    reg                  c_valid;
+    reg [SLOT_BITS-1:0]  c_slot;
+    reg [2:0]            c_kind;
+    reg                  c_direction;
+    reg                  c_inside;
+    reg                  c_opener;
+    reg                  c_rst;
+    reg                  c_path;
+    reg [`KEY_WIDTH-1:0] c_key;
+    reg [16:0]           c_primary;
+    reg [16:0]           c_secondary;
+    reg                  c_table;
+    reg                  c_stash;
+    reg [1:0]            c_way;
+    reg [52:0]           c_hit_word;
+    reg [70:0]           c_p_word;
+    reg [2:0]            c_s_overflow;
+    reg                  c_expired;
+    reg [2:0]            c_state;
+    reg [2:0]            c_next_state;
+    reg [14:0]           c_seen;
+    reg [14:0]           c_new_seen;
+    reg                  c_changed;
+    reg                  c_refresh;
+    reg                  c_p_room;
+    reg                  c_p_way;
+    reg                  c_s_room;
+    reg                  c_s_way;
+    reg                  c_overflow_full;
+    reg [14:0]           c_now_p;
+    reg [14:0]           c_now_s;
+    reg [14:0]           c_now_hit;
+    reg [14:0]           c_seen_to_p;
+    reg [14:0]           c_seen_to_s;
+    reg [STASH_BITS-1:0] c_stash_index;
+    reg                  c_tcp;
 
     always @(posedge clk) begin
-        from_inside <= in_from_inside;
-        opener      <= in_opener;
-        path        <= in_path;
-        is_tcp      <= in_protocol == 8'd6;
-        fingerprint <= in_fingerprint;
-        move_tried  <= in_move_tried;
-        for (k = 0; k < 4; k = k + 1)
-            word[k] <= in_word[k];
-        found       <= in_match != 4'd0;
-        hit_cell    <= in_hit_cell;
-        live        <= in_match != 4'd0 && !in_expired[in_hit_cell];
-        closes      <= in_tcp_flags[0] && in_state != `TCP_OPEN;
-        entry       <= in_entry;
-        state       <= in_state;
-        next_state  <= in_next_state;
-        now_hit     <= in_now_hit;
-        now_p       <= in_now_p;
-        now_s       <= in_now_s;
-        changed     <= in_next_state != in_state ||
-                       (in_refresh && in_now_hit != in_entry[`ENTRY_LAST_SEEN]);
-        last_seen   <= in_last_seen;
-        home_seen   <= in_now_p - (in_now_s - in_last_seen);
-        p_has_free  <= in_free[0] | in_free[1];
-        p_free_way  <= ~in_free[0];
-        s_has_free  <= in_read_s & (in_free[2] | in_free[3]);
-        s_free_way  <= ~in_free[2];
-    end
-
-    wire        hit_in_s   = hit_cell[1];
-    wire [1:0]  p_cell     = {1'b0, p_free_way};
-    wire [2:0]  overflow_p = word[0][`ENTRY_OVERFLOW];
-
-    // ------------------------------------------------------------------------
-    // Decision, one register stage
-    // ------------------------------------------------------------------------
-
-    localparam ACT_NONE    = 3'd0;
-    localparam ACT_CLOSE   = 3'd1;
-    localparam ACT_REFRESH = 3'd2;
-    localparam ACT_HOME    = 3'd3;
-    localparam ACT_REOPEN  = 3'd4;
-    localparam ACT_OPEN_P  = 3'd5;
-    localparam ACT_OPEN_S  = 3'd6;
-
-    reg [2:0]  act;
-    reg [3:0]  act_write_state;
-    reg [3:0]  act_write_key;
-    reg        act_pass;
-    reg [3:0]  act_reason;
-    reg        act_move;
-    reg [6:0]  act_events;
-    reg        act_take;
-
-    always @(*) begin
-        act             = ACT_NONE;
-        act_write_state = 4'd0;
-        act_write_key   = 4'd0;
-        act_pass        = 1'b0;
-        act_reason      = `REASON_NONE;
-        act_move        = 1'b0;
-        act_events      = 7'd0;
-        act_take        = 1'b0;
-
-        // events: live increment, live decrement, moved, closed, limiter,
-        // table full, open
-        if (live && closes) begin
-            // RST frees the entry; the frame itself passes
-            act                       = ACT_CLOSE;
-            act_pass                  = 1'b1;
-            act_events                = 7'b0101000;
-            act_write_state[hit_cell] = 1'b1;
-            if (hit_in_s)
-                act_write_state[0] = 1'b1;
-
-        end else if (live) begin
-            act_pass = 1'b1;
-            if (next_state == `TCP_CLOSING && state != `TCP_CLOSING)
-                act_events[3] = 1'b1;
-            if (hit_in_s && p_has_free) begin
-                // move home into the free way of P
-                act                       = ACT_HOME;
-                act_events[4]             = 1'b1;
-                act_write_state[hit_cell] = 1'b1;
-                act_write_state[0]        = 1'b1;
-                act_write_state[p_cell]   = 1'b1;
-                act_write_key[p_cell]     = 1'b1;
-            end else if (changed) begin
-                act                       = ACT_REFRESH;
-                act_write_state[hit_cell] = 1'b1;
-            end
-
-        end else if (from_inside && opener) begin
-            if (!token_ok && !move_tried) begin
-                act_reason = `REASON_LIMITER;
-                act_events = 7'b0000100;
-            end else if (found) begin
-                // reopen an expired entry in place
-                act                       = ACT_REOPEN;
-                act_pass                  = 1'b1;
-                act_events                = 7'b0000001;
-                act_take                  = !move_tried;
-                act_write_state[hit_cell] = 1'b1;
-            end else if (p_has_free) begin
-                act                     = ACT_OPEN_P;
-                act_pass                = 1'b1;
-                act_events              = 7'b1000001;
-                act_take                = !move_tried;
-                act_write_state[p_cell] = 1'b1;
-                act_write_key[p_cell]   = 1'b1;
-            end else if (s_has_free && overflow_p != 3'd7) begin
-                act                                 = ACT_OPEN_S;
-                act_pass                            = 1'b1;
-                act_events                          = 7'b1000001;
-                act_take                            = !move_tried;
-                act_write_state[{1'b1, s_free_way}] = 1'b1;
-                act_write_key[{1'b1, s_free_way}]   = 1'b1;
-                act_write_state[0]                  = 1'b1;
-            end else if (!move_tried && !move_busy) begin
-                // The frame passes now; the slot places the entry after the
-                // move job, and the token is spent with the verdict.
-                act_pass = 1'b1;
-                act_take = 1'b1;
-                act_move = 1'b1;
-            end else begin
-                // A table-full refusal forwards the frame without an entry.
-                act_pass   = 1'b1;
-                act_events = 7'b0000010;
-            end
-
-        end else if (from_inside) begin
-            act_pass = 1'b1;
-
+        c_slot          <= in_slot;
+        c_kind          <= in_kind;
+        c_direction     <= in_direction;
+        c_inside        <= in_inside;
+        c_opener        <= in_opener;
+        c_rst           <= in_rst;
+        c_path          <= in_path;
+        c_key           <= in_key;
+        c_primary       <= in_primary;
+        c_secondary     <= in_secondary;
+        c_table         <= in_hit_any;
+        c_stash         <= in_in_stash;
+        c_way           <= in_hit_way;
+        c_hit_word      <= {in_hit_word[70:69], in_hit_word[50:0]};
+        c_p_word        <= in_word[0][70:0];
+        c_s_overflow    <= in_word[2][`ENTRY_OVERFLOW];
+        c_expired       <= in_expired;
+        c_state         <= in_state;
+        c_next_state    <= in_next_state;
+        c_seen          <= in_seen;
+        c_new_seen      <= in_new_seen;
+        c_changed       <= in_next_state != in_state || in_new_seen != in_seen;
+        c_refresh       <= in_refresh;
+        c_p_room        <= in_p_room;
+        c_p_way         <= ~in_free[0];
+        c_s_room        <= in_free[2] | in_free[3];
+        c_s_way         <= ~in_free[2];
+        c_overflow_full <= in_overflow == 3'd7;
+        c_now_p         <= in_now_p;
+        c_now_s         <= in_now_s;
+        c_now_hit       <= in_now_hit;
+        c_seen_to_p     <= in_now_p - (in_now_s - in_seen);
+        c_seen_to_s     <= in_now_s - (in_now_p - in_seen);
+        c_stash_index   <= in_stash_index;
+        c_tcp           <= in_key[`KEY_PROTOCOL] == 8'd6;
+        need_s_slot     <= in_slot;
+        if (rst) begin
+            c_valid <= 1'b0;
+            need_s  <= 1'b0;
         end else begin
-            act_reason = `REASON_NO_STATE;
+            c_valid <= in_valid && !in_need_s;
+            need_s  <= in_valid &&  in_need_s;
         end
     end
 
-    reg [2:0]  c_act;
-    reg [71:0] c_word [0:3];
-    reg [1:0]  c_hit_cell;
-    // State and last seen of the entry have registers of their own.
-    /* verilator lint_off UNUSEDSIGNAL */
-    reg [70:0] c_entry;
-    /* verilator lint_on UNUSEDSIGNAL */
-    reg [2:0]  c_next_state;
-    reg [14:0] c_last_seen;
-    reg [14:0] c_home_seen;
-    reg [14:0] c_now_hit;
-    reg [14:0] c_now_p;
-    reg [14:0] c_now_s;
-    reg        c_p_free_way;
-    reg        c_s_free_way;
-    reg        c_path;
-    reg [2:0]  c_open_state;
-    reg [46:0] c_fingerprint;
-    integer    m;
-
-    always @(posedge clk) begin
-        c_act         <= act;
-        for (m = 0; m < 4; m = m + 1)
-            c_word[m] <= word[m];
-        c_hit_cell    <= hit_cell;
-        c_entry       <= entry;
-        c_next_state  <= next_state;
-        c_last_seen   <= last_seen;
-        c_home_seen   <= home_seen;
-        c_now_hit     <= now_hit;
-        c_now_p       <= now_p;
-        c_now_s       <= now_s;
-        c_p_free_way  <= p_free_way;
-        c_s_free_way  <= s_free_way;
-        c_path        <= path;
-        c_open_state  <= is_tcp ? `TCP_SYN_SENT : `TCP_OPEN;
-        c_fingerprint <= fingerprint;
-
-        write_state           <= act_write_state;
-        write_key             <= act_write_key;
-        pass                  <= act_pass;
-        reason                <= act_reason;
-        move_request          <= act_move;
-        token_take            <= act_take;
-        live_increment        <= act_events[6];
-        live_decrement        <= act_events[5];
-        event_moved           <= act_events[4];
-        event_closed          <= act_events[3];
-        event_refused_limiter <= act_events[2];
-        event_refused_full    <= act_events[1];
-        event_open            <= act_events[0];
-    end
-
     // ------------------------------------------------------------------------
-    // Composition of the new words
+    // Decision (D2)
     // ------------------------------------------------------------------------
 
-    wire [2:0]  c_overflow_p = c_word[0][`ENTRY_OVERFLOW];
-    wire [2:0]  c_overflow_s = c_word[2][`ENTRY_OVERFLOW];
-    wire [1:0]  c_p_cell     = {1'b0, c_p_free_way};
-    wire [71:0] refreshed    = sealed({c_entry[70:69], c_next_state, c_last_seen, c_entry[50:0]});
+    wire       c_found     = c_table | c_stash;
+    wire       c_live      = c_found & !c_expired;
+    wire       c_closes    = c_rst && c_state != `TCP_OPEN;
+    wire [2:0] c_open_state = c_tcp ? `TCP_SYN_SENT : `TCP_OPEN;
 
-    function [71:0] opened;
-        input [14:0] seen;
-        input        secondary;
-        input [2:0]  overflow;
-        opened = sealed({1'b1, c_path, c_open_state, seen, secondary, overflow, c_fingerprint});
-    endfunction
-
-    reg [71:0] updated [0:3];
-    integer    c;
+    reg        a_pass;
+    reg [3:0]  a_reason;
+    reg        a_ok;
+    reg        a_update;
+    reg [2:0]  a_update_state;
+    reg [14:0] a_update_seen;
+    reg        a_free;
+    reg        a_entry;
+    reg [1:0]  a_entry_way;
+    reg [2:0]  a_entry_state;
+    reg [14:0] a_entry_seen;
+    reg        a_overflow_up;
+    reg        a_overflow_down;
+    reg        a_stash_update;
+    reg        a_stash_free;
+    reg        a_stash_insert;
+    reg        a_take;
+    reg [7:0]  a_events;
 
     always @(*) begin
-        for (c = 0; c < 4; c = c + 1)
-            updated[c] = c_word[c];
-        case (c_act)
-            ACT_CLOSE: begin
-                updated[c_hit_cell] = empty_word(c_hit_cell[0] ? 3'd0 : c_entry[`ENTRY_OVERFLOW]);
-                if (c_hit_cell[1])
-                    updated[0] = with_overflow(updated[0][70:0], c_overflow_p - 3'd1);
+        a_pass          = 1'b0;
+        a_reason        = `REASON_NONE;
+        a_ok            = 1'b0;
+        a_update        = 1'b0;
+        a_update_state  = c_next_state;
+        a_update_seen   = c_new_seen;
+        a_free          = 1'b0;
+        a_entry         = 1'b0;
+        a_entry_way     = {1'b0, c_p_way};
+        a_entry_state   = c_open_state;
+        a_entry_seen    = c_now_p;
+        a_overflow_up   = 1'b0;
+        a_overflow_down = 1'b0;
+        a_stash_update  = 1'b0;
+        a_stash_free    = 1'b0;
+        a_stash_insert  = 1'b0;
+        a_take          = 1'b0;
+        a_events        = 8'd0;
+
+        case (c_kind)
+            KIND_INSIDE, KIND_OUTSIDE:
+                if (c_live && c_closes) begin
+                    // RST frees the entry, and the frame itself passes
+                    a_pass                   = 1'b1;
+                    a_events[EVENT_CLOSED]   = 1'b1;
+                    a_events[EVENT_LIVE_DOWN] = 1'b1;
+                    a_free                   = c_table;
+                    a_overflow_down          = c_table && c_way[1];
+                    a_stash_free             = c_stash;
+
+                end else if (c_live) begin
+                    a_pass = 1'b1;
+                    if (c_next_state == `TCP_CLOSING && c_state != `TCP_CLOSING)
+                        a_events[EVENT_CLOSED] = 1'b1;
+                    if (c_table && c_way[1] && c_p_room) begin
+                        // home into the free way of P
+                        a_free                 = 1'b1;
+                        a_entry                = 1'b1;
+                        a_entry_state          = c_next_state;
+                        a_entry_seen           = c_refresh ? c_now_p : c_seen_to_p;
+                        a_overflow_down        = 1'b1;
+                        a_events[EVENT_MOVED]  = 1'b1;
+                    end else if (c_changed) begin
+                        a_update       = c_table;
+                        a_stash_update = c_stash;
+                    end
+
+                end else if (c_inside && c_opener) begin
+                    if (!token_ok) begin
+                        a_reason                 = `REASON_LIMITER;
+                        a_events[EVENT_LIMITER]  = 1'b1;
+                    end else if (c_found) begin
+                        // an expired entry of the key is opened again in place
+                        a_pass                 = 1'b1;
+                        a_take                 = 1'b1;
+                        a_events[EVENT_OPEN]   = 1'b1;
+                        a_update               = c_table;
+                        a_stash_update         = c_stash;
+                        a_update_state         = c_open_state;
+                        a_update_seen          = c_now_hit;
+                    end else if (c_p_room) begin
+                        a_pass                   = 1'b1;
+                        a_take                   = 1'b1;
+                        a_events[EVENT_OPEN]     = 1'b1;
+                        a_events[EVENT_LIVE_UP]  = 1'b1;
+                        a_entry                  = 1'b1;
+                    end else if (c_s_room && !c_overflow_full) begin
+                        a_pass                   = 1'b1;
+                        a_take                   = 1'b1;
+                        a_events[EVENT_OPEN]     = 1'b1;
+                        a_events[EVENT_LIVE_UP]  = 1'b1;
+                        a_entry                  = 1'b1;
+                        a_entry_way              = {1'b1, c_s_way};
+                        a_entry_seen             = c_now_s;
+                        a_overflow_up            = 1'b1;
+                    end else if (!stash_full) begin
+                        a_pass                   = 1'b1;
+                        a_take                   = 1'b1;
+                        a_events[EVENT_OPEN]     = 1'b1;
+                        a_events[EVENT_LIVE_UP]  = 1'b1;
+                        a_stash_insert           = 1'b1;
+                    end else begin
+                        // A refused open forwards its frame without an entry.
+                        a_pass                   = 1'b1;
+                        a_reason                 = `REASON_TABLE_FULL;
+                        a_events[EVENT_FULL]     = 1'b1;
+                    end
+
+                end else if (c_inside) begin
+                    a_pass = 1'b1;
+
+                end else begin
+                    a_reason = `REASON_NO_STATE;
+                end
+
+            KIND_RELOCATE:
+                if (!c_direction) begin
+                    a_ok = c_table && !c_way[1] && c_s_room && !c_overflow_full;
+                    a_entry_way   = {1'b1, c_s_way};
+                    a_entry_state = c_state;
+                    a_entry_seen  = c_seen_to_s;
+                    a_free        = a_ok;
+                    a_entry       = a_ok;
+                    a_overflow_up = a_ok;
+                    a_events[EVENT_MOVED] = a_ok;
+                end else begin
+                    a_ok = c_table && c_way[1] && c_p_room;
+                    a_entry_state   = c_state;
+                    a_entry_seen    = c_seen_to_p;
+                    a_free          = a_ok;
+                    a_entry         = a_ok;
+                    a_overflow_down = a_ok;
+                    a_events[EVENT_MOVED] = a_ok;
+                end
+
+            KIND_PLACE: begin
+                a_entry_state = c_state;
+                if (c_stash && c_p_room) begin
+                    a_ok           = 1'b1;
+                    a_entry        = 1'b1;
+                    a_entry_seen   = c_seen;
+                    a_stash_free   = 1'b1;
+                end else if (c_stash && c_s_room && !c_overflow_full) begin
+                    a_ok           = 1'b1;
+                    a_entry        = 1'b1;
+                    a_entry_way    = {1'b1, c_s_way};
+                    a_entry_seen   = c_seen_to_s;
+                    a_overflow_up  = 1'b1;
+                    a_stash_free   = 1'b1;
+                end
             end
-            ACT_HOME: begin
-                updated[c_hit_cell] = empty_word(c_hit_cell[0] ? 3'd0 : c_overflow_s);
-                updated[0]          = with_overflow(updated[0][70:0], c_overflow_p - 3'd1);
-                updated[c_p_cell]   = sealed({refreshed[70:66], c_home_seen, 1'b0,
-                                              c_p_free_way ? 3'd0 : c_overflow_p - 3'd1,
-                                              refreshed[46:0]});
+
+            KIND_FREE: begin
+                a_ok            = c_table && c_expired;
+                a_free          = a_ok;
+                a_overflow_down = a_ok && c_way[1];
+                a_events[EVENT_EXPIRED]   = a_ok;
+                a_events[EVENT_LIVE_DOWN] = a_ok;
             end
-            ACT_REFRESH:
-                updated[c_hit_cell] = refreshed;
-            ACT_REOPEN:
-                updated[c_hit_cell] = opened(c_now_hit, c_hit_cell[1], c_entry[`ENTRY_OVERFLOW]);
-            ACT_OPEN_P:
-                updated[c_p_cell] = opened(c_now_p, 1'b0, c_p_free_way ? 3'd0 : c_overflow_p);
-            ACT_OPEN_S: begin
-                updated[{1'b1, c_s_free_way}] = opened(c_now_s, 1'b1,
-                                                       c_s_free_way ? 3'd0 : c_overflow_s);
-                updated[0] = with_overflow(updated[0][70:0], c_overflow_p + 3'd1);
+
+            KIND_STASH_FREE: begin
+                a_ok         = c_stash && c_expired;
+                a_stash_free = a_ok;
+                a_events[EVENT_EXPIRED]   = a_ok;
+                a_events[EVENT_LIVE_DOWN] = a_ok;
             end
+
             default: ;
         endcase
-        new_words = {updated[3], updated[2], updated[1], updated[0]};
     end
+
+    // ------------------------------------------------------------------------
+    // Decision registers
+    // ------------------------------------------------------------------------
+
+    reg                  d_valid;
+    reg [SLOT_BITS-1:0]  d_slot;
+    reg                  d_update;
+    reg [2:0]            d_update_state;
+    reg [14:0]           d_update_seen;
+    reg                  d_free;
+    reg [1:0]            d_way;
+    reg                  d_entry;
+    reg [1:0]            d_entry_way;
+    reg [2:0]            d_entry_state;
+    reg [14:0]           d_entry_seen;
+    reg                  d_overflow_up;
+    reg                  d_overflow_down;
+    reg [52:0]           d_hit_word;
+    reg [70:0]           d_p_word;
+    reg [2:0]            d_s_overflow;
+    reg                  d_path;
+    reg [`KEY_WIDTH-1:0] d_key;
+    reg [16:0]           d_primary;
+    reg [16:0]           d_secondary;
+
+    always @(posedge clk) begin
+        d_slot          <= c_slot;
+        d_update        <= a_update;
+        d_update_state  <= a_update_state;
+        d_update_seen   <= a_update_seen;
+        d_free          <= a_free;
+        d_way           <= c_way;
+        d_entry         <= a_entry;
+        d_entry_way     <= a_entry_way;
+        d_entry_state   <= a_entry_state;
+        d_entry_seen    <= a_entry_seen;
+        d_overflow_up   <= a_overflow_up;
+        d_overflow_down <= a_overflow_down;
+        d_hit_word      <= c_hit_word;
+        d_p_word        <= c_p_word;
+        d_s_overflow    <= c_s_overflow;
+        d_path          <= c_path;
+        d_key           <= c_key;
+        d_primary       <= c_primary;
+        d_secondary     <= c_secondary;
+
+        verdict_slot    <= c_slot;
+        verdict_pass    <= a_pass;
+        verdict_reason  <= a_reason;
+        step_ok         <= a_ok;
+
+        stash_index     <= c_stash_index;
+        stash_state     <= a_stash_insert ? c_open_state : a_update_state;
+        stash_seen      <= a_stash_insert ? c_now_p : a_update_seen;
+        stash_key       <= c_key;
+        stash_path      <= c_path;
+        stash_primary   <= c_primary;
+        stash_secondary <= c_secondary;
+
+        if (rst) begin
+            d_valid       <= 1'b0;
+            verdict_valid <= 1'b0;
+            step_done     <= 1'b0;
+            stash_update  <= 1'b0;
+            stash_free    <= 1'b0;
+            stash_insert  <= 1'b0;
+            token_take    <= 1'b0;
+            events        <= 8'd0;
+        end else begin
+            d_valid       <= c_valid;
+            verdict_valid <= c_valid && !c_kind[2];
+            step_done     <= c_valid &&  c_kind[2];
+            stash_update  <= c_valid && a_stash_update;
+            stash_free    <= c_valid && a_stash_free;
+            stash_insert  <= c_valid && a_stash_insert;
+            token_take    <= c_valid && a_take;
+            events        <= c_valid ? a_events : 8'd0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Composition of the changed words (D3)
+    // ------------------------------------------------------------------------
+
+    wire [2:0] d_p_overflow = d_p_word[`ENTRY_OVERFLOW];
+
+    function [2:0] overflow_of;
+        input [1:0] way;
+        input [2:0] p_overflow;
+        input [2:0] s_overflow;
+        overflow_of = way == 2'd0 ? p_overflow : way == 2'd2 ? s_overflow : 3'd0;
+    endfunction
+
+    reg [70:0] body  [0:3];
+    reg [3:0]  dirty_state;
+    reg [3:0]  dirty_key;
+    integer    w;
+
+    always @(*) begin
+        body[0] = d_p_word;
+        for (w = 1; w < 4; w = w + 1)
+            body[w] = 71'd0;
+        dirty_state = 4'd0;
+        dirty_key   = 4'd0;
+
+        if (d_update) begin
+            body[d_way] = {d_hit_word[52:51], d_update_state, d_update_seen, d_hit_word[50:0]};
+            dirty_state[d_way] = 1'b1;
+        end
+
+        if (d_free) begin
+            body[d_way] = {21'd0, overflow_of(d_way, d_p_overflow, d_s_overflow), 47'd0};
+            dirty_state[d_way] = 1'b1;
+        end
+
+        if (d_entry) begin
+            body[d_entry_way] = {1'b1, d_path, d_entry_state, d_entry_seen, d_entry_way[1],
+                                 overflow_of(d_entry_way, d_p_overflow, d_s_overflow),
+                                 d_key[46:0]};
+            dirty_state[d_entry_way] = 1'b1;
+            dirty_key[d_entry_way]   = 1'b1;
+        end
+
+        if (d_overflow_up || d_overflow_down) begin
+            body[0][`ENTRY_OVERFLOW] = d_overflow_up ? d_p_overflow + 3'd1 : d_p_overflow - 3'd1;
+            dirty_state[0] = 1'b1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Write serializer
+    // ------------------------------------------------------------------------
+
+    // Key words go first, so a valid state word always has its key word in
+    // the bank when a search reads it.
+    reg [71:0]          state_word [0:3];
+    reg [71:0]          key_word;
+    reg [7:0]           pending;
+    reg [SLOT_BITS-1:0] pending_slot;
+    reg [16:0]          pending_primary;
+    reg [16:0]          pending_secondary;
+    integer             q;
+
+    wire [7:0] next_one  = pending & ~(pending - 8'd1);
+    wire [2:0] next_cell = next_one[0] ? 3'd0 : next_one[1] ? 3'd1 : next_one[2] ? 3'd2 :
+                           next_one[3] ? 3'd3 : next_one[4] ? 3'd4 : next_one[5] ? 3'd5 :
+                           next_one[6] ? 3'd6 : 3'd7;
+    wire [1:0] next_way  = next_cell[1:0];
+
+    always @(posedge clk) begin
+        if (d_valid) begin
+            for (q = 0; q < 4; q = q + 1)
+                state_word[q] <= sealed(body[q]);
+            key_word          <= sealed(d_key[117:47]);
+            pending_slot      <= d_slot;
+            pending_primary   <= d_primary;
+            pending_secondary <= d_secondary;
+        end
+
+        write_data    <= next_cell[2] ? state_word[next_way] : key_word;
+        write_address <= {next_way[1] ? pending_secondary : pending_primary,
+                          next_way[0], ~next_cell[2]};
+        write_slot    <= pending_slot;
+        write_last    <= pending == next_one;
+        release_slot  <= d_slot;
+
+        if (rst) begin
+            pending       <= 8'd0;
+            write_valid   <= 1'b0;
+            release_valid <= 1'b0;
+        end else begin
+            pending       <= d_valid ? {dirty_state, dirty_key} : pending & ~next_one;
+            write_valid   <= pending != 8'd0;
+            release_valid <= d_valid && dirty_state == 4'd0;
+        end
+    end
+
+    // The serializer must be empty when the next decision arrives.
+    // synthesis translate_off
+    always @(posedge clk)
+        if (!rst && d_valid && (pending & ~next_one) != 8'd0)
+            $error("state_decide: decision overruns the write serializer");
+    // synthesis translate_on
 
 endmodule

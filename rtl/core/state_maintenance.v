@@ -1,829 +1,557 @@
 // ============================================================================
 // state_maintenance.v
-// Move, sweep and scrub jobs of the connection table
+// Sweep and stash migration jobs: searches and step requests
 // ============================================================================
 
 `include "hcfw_defs.vh"
 
-// Cells 0..5 are ways 0 and 1 of three bucket copies. A move search keeps P
-// and S in copies 0 and 1 and the bucket under test in copy 2; an entry move
-// reads its source into copy 0 and its destination into copy 1. Reservation
-// registers 0..3 hold the level-one alternates of candidates 0..3 and
-// register 4 the level-two alternate. A sweep holds its bucket in register 0
-// and the primaries of its two ways in registers 1 and 2.
-//
-// The unit never waits on a slot: a bucket held by a slot is skipped, so
-// every job ends in bounded time.
+// The unit holds no reservation. It reads buckets as searches and hands
+// every change to the slot pipeline as a step, one step at a time, and
+// waits for its outcome. Buffers: P and S of the stash entry (or the swept
+// bucket in P), the alternate bucket A of a level-one candidate and the
+// alternate bucket B of a level-two candidate.
 
 module state_maintenance #(
-    parameter SCRUB_WORDS = 524288
+    parameter STASH_BITS = 4
 ) (
-    input  wire                  clk,
-    input  wire                  rst,
+    input  wire                   clk,
+    input  wire                   rst,
 
-    input  wire [16:0]           phi,
-    input  wire [14:0]           seconds,
-    input  wire [14:0]           idle_tcp,
-    input  wire [14:0]           idle_embryonic,
-    input  wire [14:0]           idle_other,
-    input  wire [14:0]           linger,
+    input  wire [16:0]            phi,
+    input  wire [14:0]            seconds,
+    input  wire [14:0]            idle_tcp,
+    input  wire [14:0]            idle_embryonic,
+    input  wire [14:0]            idle_other,
+    input  wire [14:0]            linger,
+    input  wire                   enable,
+    output wire                   busy,
 
-    input  wire                  scrub_go,
-    output wire                  scrubbing,
-    input  wire                  sweep_enable,
+    output reg                    search_want,
+    output reg  [16:0]            search_bucket,
+    input  wire                   search_start,
+    input  wire                   search_done,
+    input  wire [4*72-1:0]        search_words,
 
-    input  wire                  move_valid,
-    input  wire [1:0]            move_slot_in,
-    input  wire [16:0]           move_primary_in,
-    input  wire [16:0]           move_secondary_in,
-    output wire                  move_start,
-    output wire                  move_active,
-    output wire [1:0]            move_slot,
-    output reg                   move_done,
+    output reg                    hash_request,
+    output wire [`KEY_WIDTH-1:0]  hash_key,
+    output wire                   hash_path,
+    input  wire                   hash_taken,
+    input  wire                   hash_done,
+    input  wire [16:0]            hash_primary,
+    input  wire [16:0]            hash_secondary,
 
-    output reg                   hash_request,
-    output wire                  hash_path,
-    output wire [`KEY_WIDTH-1:0] hash_key,
-    input  wire                  hash_result_valid,
-    input  wire [16:0]           hash_primary,
-    input  wire [16:0]           hash_secondary,
+    output reg                    step_request,
+    output reg  [2:0]             step_kind,
+    output reg                    step_direction,
+    output wire [`KEY_WIDTH-1:0]  step_key,
+    output wire                   step_path,
+    input  wire                   step_taken,
+    input  wire                   step_done,
+    input  wire                   step_ok,
 
-    output wire [16:0]           check_bucket,
-    output wire [2:0]            check_except,
-    input  wire                  check_reserved,
-
-    output wire [5*17-1:0]       reserved_bucket,
-    output wire [4:0]            reserved_valid,
-    output wire                  releasing,
-
-    output wire                  offer_valid,
-    output wire                  offer_write,
-    output wire [18:0]           offer_address,
-    output wire [71:0]           offer_data,
-    output wire [2:0]            offer_cell,
-    output wire                  offer_is_key,
-    input  wire                  grant,
-    input  wire                  return_valid,
-    input  wire [2:0]            return_cell,
-    input  wire                  return_is_key,
-    input  wire [71:0]           return_data,
-
-    output reg                   event_moved,
-    output reg                   event_expired,
-    output reg                   live_decrement
+    output reg  [STASH_BITS-1:0]  scan_index,
+    input  wire                   scan_valid,
+    input  wire [`KEY_WIDTH-1:0]  scan_key,
+    input  wire                   scan_path,
+    input  wire [2:0]             scan_state,
+    input  wire [14:0]            scan_seen,
+    input  wire [16:0]            scan_primary,
+    input  wire [16:0]            scan_secondary,
+    input  wire                   scan_eligible,
+    output reg                    mark_primary,
+    output reg                    mark_secondary,
+    output reg                    set_retry,
+    output reg                    clear_retry
 );
 
     // ------------------------------------------------------------------------
-    // Jobs and phases
+    // Phases
     // ------------------------------------------------------------------------
 
-    localparam JOB_IDLE  = 2'd0;
-    localparam JOB_MOVE  = 2'd1;
-    localparam JOB_SWEEP = 2'd2;
-    localparam JOB_SCRUB = 2'd3;
+    localparam IDLE        = 5'd0;
+    localparam SWEEP_WAY   = 5'd2;
+    localparam SWEEP_STASH = 5'd3;
+    localparam STEP_WAIT   = 5'd4;
+    localparam MOVE_READ_S = 5'd6;
+    localparam MOVE_ROOM   = 5'd7;
+    localparam ONE_PICK    = 5'd8;
+    localparam ONE_READ    = 5'd10;
+    localparam ONE_ROOM    = 5'd11;
+    localparam TWO_PICK    = 5'd12;
+    localparam TWO_WAY     = 5'd14;
+    localparam TWO_NEXT    = 5'd15;
+    localparam TWO_BREAD   = 5'd16;
+    localparam TWO_ROOM    = 5'd17;
+    localparam EXECUTE     = 5'd18;
+    localparam SEARCH_WAIT = 5'd19;
+    localparam HASH_WAIT   = 5'd20;
+    localparam FINISH      = 5'd21;
+    localparam SWEEP_NEXT  = 5'd22;
+    localparam ADVANCE     = 5'd23;
 
-    localparam M_READ        = 5'd0;
-    localparam M_KEY         = 5'd1;
-    localparam M_HASH        = 5'd2;
-    localparam M_CHECK       = 5'd3;
-    localparam M_ALT         = 5'd4;
-    localparam M_L2_READ     = 5'd5;
-    localparam M_L2_HASH     = 5'd6;
-    localparam M_L2_CHECK    = 5'd7;
-    localparam M_L2_ALT      = 5'd8;
-    localparam E_READ        = 5'd9;
-    localparam E_COMPOSE     = 5'd10;
-    localparam E_WRITE       = 5'd11;
-    localparam E_GAP         = 5'd12;
-    localparam W_READ        = 5'd13;
-    localparam W_WAY         = 5'd14;
-    localparam W_KEY         = 5'd15;
-    localparam W_HASH        = 5'd16;
-    localparam W_CHECK       = 5'd17;
-    localparam W_PRIMARY     = 5'd18;
-    localparam W_WRITE       = 5'd19;
-    localparam W_GAP         = 5'd20;
-    localparam S_WRITE       = 5'd21;
-    localparam RELEASE       = 5'd22;
-    localparam M_L2_WAIT     = 5'd23;
+    localparam KIND_RELOCATE   = 3'd4;
+    localparam KIND_PLACE      = 3'd5;
+    localparam KIND_FREE       = 3'd6;
+    localparam KIND_STASH_FREE = 3'd7;
 
-    localparam [18:0] SCRUB_LAST = SCRUB_WORDS[18:0] - 19'd1;
+    // Execution stages of a found path, deepest move first
+    localparam RUN_TWO   = 2'd0;
+    localparam RUN_ONE   = 2'd1;
+    localparam RUN_PLACE = 2'd2;
+    localparam RUN_DONE  = 2'd3;
 
-    reg [1:0]  job;
     reg [4:0]  phase;
-    reg [1:0]  slot;
-    reg [16:0] primary;
-    reg [16:0] secondary;
-
-    // ------------------------------------------------------------------------
-    // Bucket copies
-    // ------------------------------------------------------------------------
-
-    reg [16:0] bucket      [0:2];
-    reg [71:0] word        [0:5];
-    reg [70:0] key_word    [0:5];
-    reg [5:0]  intact;
-    reg [5:0]  read_state;
-    reg [5:0]  read_key;
-    reg [5:0]  write_state;
-    reg [5:0]  write_key;
-    reg [2:0]  outstanding;
-
-    reg [16:0] reserved    [0:4];
-    reg [4:0]  held;
-
-    reg [1:0]  candidate;
+    reg [4:0]  resume;
+    reg        migrating;
+    reg        swept;
+    reg [16:0] sweep_bucket;
+    reg [14:0] sweep_now;
     reg        way;
-    reg        exec_way;
-    reg        outer;
-    reg [16:0] alternate;
-    reg [16:0] sweep_pointer;
-    reg [18:0] scrub_address;
+    reg [1:0]  candidate;
+    reg        level_two_way;
+    reg [1:0]  run;
+    reg        job_failed;
+    reg [1:0]  buffer_target;
+    reg [16:0] alternate [0:3];
+    reg [3:0]  alternate_known;
 
-    // The registered reservation check answers for the bucket of the cycle
-    // before; it holds for the bucket of this cycle while the bucket, the job
-    // and its slot stay unchanged.
-    reg        check_fresh;
+    reg [`KEY_WIDTH-1:0] job_key;
+    reg                  job_path;
+    reg [16:0]           job_secondary;
+    reg [STASH_BITS-1:0] migrate_pointer;
 
-    wire       reads_done = read_state == 6'd0 && read_key == 6'd0 && outstanding == 3'd0;
+    assign busy = phase != IDLE;
 
     // ------------------------------------------------------------------------
-    // Helpers
+    // Bucket buffers
     // ------------------------------------------------------------------------
 
-    function [71:0] sealed;
-        input [70:0] body;
-        sealed = {^body, body};
-    endfunction
+    localparam BUFFER_P = 2'd0;
+    localparam BUFFER_S = 2'd1;
+    localparam BUFFER_A = 2'd2;
+    localparam BUFFER_B = 2'd3;
 
-    function good;
-        input [71:0] value;
-        good = ~^value;
-    endfunction
+    reg [16*72-1:0] buffer;
+    reg [15:0]      word_good;
+    integer         b;
 
-    function [14:0] now_of;
-        input [16:0] b;
-        now_of = seconds - ((phi < b) ? 15'd1 : 15'd0);
-    endfunction
+    always @(posedge clk)
+        if (search_done)
+            for (b = 0; b < 4; b = b + 1) begin
+                buffer[72*(4*buffer_target+b) +: 72] <= search_words[72*b +: 72];
+                word_good[4*buffer_target+b]         <= ~^search_words[72*b +: 72];
+            end
 
     function [14:0] idle_of;
         input [2:0] state;
         case (state)
-            `TCP_OPEN:        idle_of = idle_other;
-            `TCP_SYN_SENT:    idle_of = idle_embryonic;
-            `TCP_CLOSING:     idle_of = linger;
-            default:          idle_of = idle_tcp;
+            `TCP_OPEN:     idle_of = idle_other;
+            `TCP_SYN_SENT: idle_of = idle_embryonic;
+            `TCP_CLOSING:  idle_of = linger;
+            default:       idle_of = idle_tcp;
         endcase
     endfunction
 
-    function expired_in;
-        input [2:0]  state;
-        input [14:0] last_seen;
+    function expired;
         input [14:0] now;
+        input [2:0]  state;
+        input [14:0] seen;
+        input [14:0] idle;
         reg   [14:0] age;
         begin
-            age        = now - last_seen;
-            expired_in = state == 3'd7 || age > idle_of(state);
+            age     = now - seen;
+            expired = state == `TCP_UNUSED || state == 3'd7 || age > idle;
         end
     endfunction
 
-    // Bucket seconds and expiry are registered a cycle ahead of their use;
-    // the phase moves once every 686 cycles, so the lag is harmless.
-    reg [14:0] now_source;
-    reg [14:0] now_destination;
-    reg [1:0]  expired;
+    // Words and flags of the four buffers: word w of buffer t is 4t + w
+    wire [71:0] word     [0:15];
+    wire [3:0]  room;
+    wire [1:0]  occupied_way [0:3];
+    wire [2:0]  overflow     [0:3];
 
-    always @(posedge clk) begin
-        now_source      <= now_of(bucket[0]);
-        now_destination <= now_of(bucket[1]);
-        expired[0]      <= expired_in(word[0][`ENTRY_TCP_STATE], word[0][`ENTRY_LAST_SEEN],
-                                      now_source);
-        expired[1]      <= expired_in(word[1][`ENTRY_TCP_STATE], word[1][`ENTRY_LAST_SEEN],
-                                      now_source);
-    end
-
-    // Registered like the reservation check: a check phase leaves in the
-    // cycle it changes a reservation, so the compare of the cycle before
-    // holds whenever the check is fresh.
-    reg         held_match;
-    reg         alternate_is_p;
-    reg         alternate_is_s;
-
-    always @(posedge clk) begin
-        alternate_is_p <= alternate == primary;
-        alternate_is_s <= alternate == secondary;
-        held_match <= (held[0] && reserved[0] == alternate) ||
-                      (held[1] && reserved[1] == alternate) ||
-                      (held[2] && reserved[2] == alternate) ||
-                      (held[3] && reserved[3] == alternate) ||
-                      (held[4] && reserved[4] == alternate);
-    end
-
-    // ------------------------------------------------------------------------
-    // Candidate scan
-    // ------------------------------------------------------------------------
-
-    // Level one: the next valid way of P or S at or after a candidate that
-    // may leave its bucket (a way in its primary needs room in the overflow
-    // count of that bucket).
-    reg  [3:0] movable;
-    integer    w;
-
-    always @(*)
-        for (w = 0; w < 4; w = w + 1)
-            movable[w] = intact[w] && word[w][`ENTRY_VALID] &&
-                         (word[w][`ENTRY_SECONDARY] || word[w & 2][`ENTRY_OVERFLOW] != 3'd7);
-
-    function [2:0] next_candidate;
-        input [2:0] from;
-        input [3:0] mask;
-        integer     c;
-        reg         found;
-        begin
-            next_candidate = 3'd4;
-            found          = 1'b0;
-            for (c = 0; c < 4; c = c + 1)
-                if (!found && c >= from && mask[c]) begin
-                    found          = 1'b1;
-                    next_candidate = c[2:0];
-                end
-        end
-    endfunction
-
-    // Level two: the next (candidate, way) pair at or after a position whose
-    // candidate holds a level-one alternate.
-    function [3:0] next_pair;
-        input [3:0] from;
-        input [3:0] level_one;
-        integer     p;
-        reg         found;
-        begin
-            next_pair = 4'd8;
-            found     = 1'b0;
-            for (p = 0; p < 8; p = p + 1)
-                if (!found && p >= from && level_one[p >> 1]) begin
-                    found     = 1'b1;
-                    next_pair = p[3:0];
-                end
-        end
-    endfunction
-
-    reg  [2:0] candidate_first;
-    reg  [2:0] candidate_next;
-    reg  [3:0] pair_here;
-    reg  [3:0] pair_next;
-
-    always @(*) begin
-        candidate_first = next_candidate(3'd0, movable);
-        candidate_next  = next_candidate({1'b0, candidate} + 3'd1, movable);
-        pair_here       = next_pair({1'b0, candidate, way}, held[3:0]);
-        pair_next       = next_pair({1'b0, candidate, way} + 4'd1, held[3:0]);
-    end
-
-    // ------------------------------------------------------------------------
-    // Bus offer
-    // ------------------------------------------------------------------------
-
-    // A grant is taken over one cycle later, in the cycle where the offer
-    // is empty; the access granted is left out of the next offer at once.
-    reg        taken;
-    reg        offer_found;
-    reg [2:0]  offer_cell_r;
-    reg        offer_key_r;
-    reg        offer_write_r;
-
-    wire [5:0] taken_cell       = taken ? (6'd1 << offer_cell_r) : 6'd0;
-    wire [5:0] read_state_left  = read_state  & ~(offer_write_r || offer_key_r  ? 6'd0 : taken_cell);
-    wire [5:0] read_key_left    = read_key    & ~(offer_write_r || !offer_key_r ? 6'd0 : taken_cell);
-    wire [5:0] write_state_left = write_state & ~(offer_write_r && !offer_key_r ? taken_cell : 6'd0);
-    wire [5:0] write_key_left   = write_key   & ~(offer_write_r && offer_key_r  ? taken_cell : 6'd0);
-
-    // Reads first, then writes, lowest cell first in each.
-    wire [5:0] read_left  = read_state_left | read_key_left;
-    wire [5:0] write_left = write_state_left | write_key_left;
-
-    function [2:0] first_of;
-        input [5:0] pending;
-        first_of = pending[0] ? 3'd0 : pending[1] ? 3'd1 : pending[2] ? 3'd2 :
-                   pending[3] ? 3'd3 : pending[4] ? 3'd4 : pending[5] ? 3'd5 : 3'd0;
-    endfunction
-
-    wire       next_found = read_left != 6'd0 || write_left != 6'd0;
-    wire       next_write = read_left == 6'd0;
-    wire [2:0] next_cell  = next_write ? first_of(write_left) : first_of(read_left);
-    wire       next_key   = next_write ? write_key_left[next_cell] : ~read_state_left[next_cell];
-
-    // The offer is registered and stays empty in the cycle after a grant, so
-    // the unit issues at most every other cycle.
-    always @(posedge clk) begin
-        offer_cell_r  <= next_cell;
-        offer_key_r   <= next_key;
-        offer_write_r <= next_write;
-        if (rst) begin
-            offer_found <= 1'b0;
-            taken       <= 1'b0;
-        end else begin
-            offer_found <= next_found && !(grant && offer_found);
-            taken       <= grant && offer_found;
-        end
-    end
-
-    wire        scrub_offer  = job == JOB_SCRUB && phase == S_WRITE;
-    wire [16:0] offer_bucket = bucket[offer_cell_r[2:1]];
-
-    assign offer_valid   = offer_found | scrub_offer;
-    assign offer_write   = offer_write_r | scrub_offer;
-    assign offer_cell    = offer_cell_r;
-    assign offer_is_key  = offer_key_r;
-    assign offer_address = scrub_offer ? scrub_address
-                                       : {offer_bucket, offer_cell_r[0], offer_key_r};
-    assign offer_data    = scrub_offer ? 72'd0 :
-                           offer_key_r ? sealed(key_word[offer_cell_r])
-                                       : word[offer_cell_r];
-
-    wire        last_write = offer_write_r &&
-                             ({write_state, write_key} &
-                              ~(offer_key_r ? {6'd0, 6'd1 << offer_cell_r}
-                                            : {6'd1 << offer_cell_r, 6'd0})) == 12'd0;
-
-    // ------------------------------------------------------------------------
-    // Hash port, reservation check, outputs
-    // ------------------------------------------------------------------------
-
-    reg  [2:0] hash_cell;
-
-    assign hash_path    = word[hash_cell][`ENTRY_PATH];
-    assign hash_key     = {key_word[hash_cell], word[hash_cell][`ENTRY_FINGERPRINT]};
-
-    assign check_bucket = (job == JOB_IDLE) ? sweep_pointer : alternate;
-    assign check_except = (job == JOB_MOVE) ? {1'b0, slot} : 3'd4;
-
-    genvar g;
+    genvar n;
     generate
-        for (g = 0; g < 5; g = g + 1) begin : reserved_out
-            assign reserved_bucket[17*g +: 17] = reserved[g];
+        for (n = 0; n < 16; n = n + 1) begin : buffer_word
+            assign word[n] = buffer[72*n +: 72];
+        end
+        for (n = 0; n < 4; n = n + 1) begin : buffer_flags
+            assign room[n] = (word_good[4*n]   && !word[4*n][`ENTRY_VALID]) ||
+                             (word_good[4*n+2] && !word[4*n+2][`ENTRY_VALID]);
+            assign occupied_way[n] = {word_good[4*n+2] && word_good[4*n+3] && word[4*n+2][`ENTRY_VALID],
+                                      word_good[4*n]   && word_good[4*n+1] && word[4*n][`ENTRY_VALID]};
+            assign overflow[n] = word[4*n][`ENTRY_OVERFLOW];
         end
     endgenerate
 
-    assign reserved_valid = held;
-    assign releasing      = job != JOB_IDLE && phase == RELEASE;
-    assign scrubbing      = job == JOB_SCRUB;
-    assign move_active    = job == JOB_MOVE;
-    assign move_slot      = slot;
-
-    wire   start_move  = job == JOB_IDLE && move_valid;
-    wire   start_scrub = job == JOB_IDLE && !move_valid && scrub_go;
-    wire   start_sweep = job == JOB_IDLE && !move_valid && !scrub_go && sweep_enable &&
-                         sweep_pointer != phi && check_fresh;
-    assign move_start  = start_move;
-
-    // ------------------------------------------------------------------------
-    // Entry move composition: source copy 0, destination copy 1
-    // ------------------------------------------------------------------------
-
-    // The overflow field of the moving entry is rebuilt for its destination.
+    // Level-one candidate c: ways 0 and 1 of P, then of S. Only the key,
+    // path and secondary fields of the entry words are used here.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [70:0] moving      = word[{2'b00, exec_way}][70:0];
+    wire [1:0]  candidate_buffer = candidate[1] ? BUFFER_S : BUFFER_P;
+    wire [71:0] candidate_state  = word[{candidate_buffer, candidate[0], 1'b0}];
+    wire [71:0] candidate_keyw   = word[{candidate_buffer, candidate[0], 1'b1}];
+    wire        candidate_valid  = occupied_way[candidate_buffer][candidate[0]];
+    wire        candidate_home   = candidate_state[`ENTRY_SECONDARY];
+
+    // Level-two candidate: a way of buffer A
+    wire [71:0] second_state = word[{BUFFER_A, level_two_way, 1'b0}];
+    wire [71:0] second_keyw  = word[{BUFFER_A, level_two_way, 1'b1}];
+    wire        second_valid = occupied_way[BUFFER_A][level_two_way];
+    wire        second_home  = second_state[`ENTRY_SECONDARY];
+
+    // Swept way
+    wire [71:0] swept_state = word[{BUFFER_P, way, 1'b0}];
+    wire [71:0] swept_keyw  = word[{BUFFER_P, way, 1'b1}];
+    wire        swept_valid = occupied_way[BUFFER_P][way];
     /* verilator lint_on UNUSEDSIGNAL */
-    wire        moving_home = moving[`ENTRY_SECONDARY];
-    wire        dst_free0   = intact[2] && !word[2][`ENTRY_VALID];
-    wire        dst_free1   = intact[3] && !word[3][`ENTRY_VALID];
-    wire        dst_way     = ~dst_free0;
-    wire [2:0]  src_ov      = word[0][`ENTRY_OVERFLOW] + (moving_home ? 3'd0 : 3'd1);
-    wire [2:0]  dst_ov      = word[2][`ENTRY_OVERFLOW] - (moving_home ? 3'd1 : 3'd0);
-    wire [14:0] moved_seen  = now_destination - (now_source - moving[`ENTRY_LAST_SEEN]);
-    wire [71:0] moved_word  = sealed({moving[70:66], moved_seen, ~moving_home,
-                                      dst_way ? 3'd0 : dst_ov, moving[46:0]});
 
-    // Registered a cycle ahead of the compose phase, which follows the last
-    // read return by at least one cycle.
-    reg         compose_ok;
-    reg         compose_dst_way;
-    reg         compose_home;
-    reg  [2:0]  compose_src_ov;
-    reg  [2:0]  compose_dst_ov;
-    reg  [71:0] compose_moved;
-
-    always @(posedge clk) begin
-        compose_ok      <= intact[{2'b00, exec_way}] && moving[`ENTRY_VALID] &&
-                           (dst_free0 || dst_free1);
-        compose_dst_way <= dst_way;
-        compose_home    <= moving_home;
-        compose_src_ov  <= src_ov;
-        compose_dst_ov  <= dst_ov;
-        compose_moved   <= moved_word;
-    end
+    wire swept_expired = expired(sweep_now, swept_state[`ENTRY_TCP_STATE],
+                                 swept_state[`ENTRY_LAST_SEEN],
+                                 idle_of(swept_state[`ENTRY_TCP_STATE]));
+    wire scan_expired  = expired(sweep_now, scan_state, scan_seen, idle_of(scan_state));
 
     // ------------------------------------------------------------------------
-    // Job state machine
+    // Hash and step requests
     // ------------------------------------------------------------------------
 
+    reg                  hash_second;
+    assign hash_key  = hash_second ? {second_keyw[70:0], second_state[46:0]}
+                                   : {candidate_keyw[70:0], candidate_state[46:0]};
+    assign hash_path = hash_second ? second_state[`ENTRY_PATH] : candidate_state[`ENTRY_PATH];
+
+    reg [1:0] step_source;
+
+    localparam SOURCE_SWEPT     = 2'd0;
+    localparam SOURCE_STASH     = 2'd1;
+    localparam SOURCE_CANDIDATE = 2'd2;
+    localparam SOURCE_SECOND    = 2'd3;
+
+    assign step_key  = step_source == SOURCE_SWEPT     ? {swept_keyw[70:0], swept_state[46:0]} :
+                       step_source == SOURCE_STASH     ? (migrating ? job_key : scan_key) :
+                       step_source == SOURCE_CANDIDATE ? {candidate_keyw[70:0], candidate_state[46:0]}
+                                                       : {second_keyw[70:0], second_state[46:0]};
+    assign step_path = step_source == SOURCE_SWEPT     ? swept_state[`ENTRY_PATH] :
+                       step_source == SOURCE_STASH     ? (migrating ? job_path : scan_path) :
+                       step_source == SOURCE_CANDIDATE ? candidate_state[`ENTRY_PATH]
+                                                       : second_state[`ENTRY_PATH];
+
+    // ------------------------------------------------------------------------
+    // Job sequencer
+    // ------------------------------------------------------------------------
+
+    wire sweep_due = sweep_bucket != phi;
+
     always @(posedge clk) begin
+        mark_primary   <= 1'b0;
+        mark_secondary <= 1'b0;
+        set_retry      <= 1'b0;
+        clear_retry    <= 1'b0;
+
         if (rst) begin
-            job            <= JOB_IDLE;
-            phase          <= RELEASE;
-            check_fresh    <= 1'b0;
-            held           <= 5'd0;
-            read_state     <= 6'd0;
-            read_key       <= 6'd0;
-            write_state    <= 6'd0;
-            write_key      <= 6'd0;
-            outstanding    <= 3'd0;
-            hash_request   <= 1'b0;
-            sweep_pointer  <= 17'd0;
-            scrub_address  <= 19'd0;
-            move_done      <= 1'b0;
-            event_moved    <= 1'b0;
-            event_expired  <= 1'b0;
-            live_decrement <= 1'b0;
+            phase           <= IDLE;
+            search_want     <= 1'b0;
+            hash_request    <= 1'b0;
+            step_request    <= 1'b0;
+            migrating       <= 1'b0;
+            swept           <= 1'b1;
+            sweep_bucket    <= 17'd0;
+            scan_index      <= {STASH_BITS{1'b0}};
+            migrate_pointer <= {STASH_BITS{1'b0}};
+            alternate_known <= 4'd0;
         end else begin
-            move_done      <= 1'b0;
-            event_moved    <= 1'b0;
-            event_expired  <= 1'b0;
-            live_decrement <= 1'b0;
-            hash_request   <= 1'b0;
-            check_fresh    <= 1'b1;
+            case (phase)
 
-            // bus grant and read return
-            if (taken) begin
-                if (offer_write_r) begin
-                    if (offer_key_r)
-                        write_key[offer_cell_r]   <= 1'b0;
-                    else
-                        write_state[offer_cell_r] <= 1'b0;
-                end else begin
-                    if (offer_key_r)
-                        read_key[offer_cell_r]    <= 1'b0;
-                    else
-                        read_state[offer_cell_r]  <= 1'b0;
-                end
-            end
-            outstanding <= outstanding + ((taken && !offer_write_r) ? 3'd1 : 3'd0)
-                                       - (return_valid ? 3'd1 : 3'd0);
-            if (return_valid) begin
-                if (return_is_key)
-                    key_word[return_cell] <= return_data[70:0];
-                else begin
-                    word[return_cell]     <= return_data;
-                    intact[return_cell]   <= good(return_data);
-                end
-            end
-
-            case (job)
-
-            // ---- idle: pick the next job
-            JOB_IDLE: begin
-                if (start_move) begin
-                    check_fresh <= 1'b0;
-                    job        <= JOB_MOVE;
-                    phase      <= M_READ;
-                    slot       <= move_slot_in;
-                    primary    <= move_primary_in;
-                    secondary  <= move_secondary_in;
-                    bucket[0]  <= move_primary_in;
-                    bucket[1]  <= move_secondary_in;
-                    read_state <= 6'b001111;
-                    outer      <= 1'b0;
-                end else if (start_scrub) begin
-                    check_fresh   <= 1'b0;
-                    job           <= JOB_SCRUB;
-                    phase         <= S_WRITE;
-                    scrub_address <= 19'd0;
-                    sweep_pointer <= phi;
-                end else if (start_sweep) begin
-                    check_fresh   <= 1'b0;
-                    sweep_pointer <= sweep_pointer + 17'd1;
-                    if (!check_reserved) begin
-                        job         <= JOB_SWEEP;
-                        phase       <= W_READ;
-                        bucket[0]   <= sweep_pointer;
-                        reserved[0] <= sweep_pointer;
-                        held        <= 5'b00001;
-                        read_state  <= 6'b000011;
-                        way         <= 1'b0;
-                    end
-                end
-            end
-
-            // ---- scrub: one zero word per cycle, always granted
-            JOB_SCRUB: begin
-                if (phase == S_WRITE) begin
-                    scrub_address <= scrub_address + 19'd1;
-                    if (scrub_address == SCRUB_LAST)
-                        phase <= RELEASE;
-                end
-                if (phase == RELEASE) begin
-                    check_fresh <= 1'b0;
-                    job         <= JOB_IDLE;
-                end
-            end
-
-            default: begin
-                case (phase)
-
-                // ---- move search, level one
-                M_READ:
-                    if (reads_done) begin
-                        if (candidate_first == 3'd4) begin
-                            phase <= RELEASE;
+                // ---- choice of the next job
+                IDLE:
+                    if (enable) begin
+                        if (sweep_due && (swept == 1'b0 || !scan_eligible)) begin
+                            sweep_now     <= seconds - ((phi < sweep_bucket) ? 15'd1 : 15'd0);
+                            search_bucket <= sweep_bucket;
+                            search_want   <= 1'b1;
+                            buffer_target <= BUFFER_P;
+                            migrating     <= 1'b0;
+                            resume        <= SWEEP_WAY;
+                            phase         <= SEARCH_WAIT;
+                            way           <= 1'b0;
+                        end else if (swept && scan_eligible) begin
+                            clear_retry   <= 1'b1;
+                            job_key       <= scan_key;
+                            job_path      <= scan_path;
+                            job_secondary <= scan_secondary;
+                            migrating     <= 1'b1;
+                            job_failed    <= 1'b0;
+                            run           <= RUN_PLACE;
+                            alternate_known <= 4'd0;
+                            search_bucket <= scan_primary;
+                            search_want   <= 1'b1;
+                            buffer_target <= BUFFER_P;
+                            resume        <= MOVE_READ_S;
+                            phase         <= SEARCH_WAIT;
                         end else begin
-                            candidate <= candidate_first[1:0];
-                            read_key[candidate_first] <= 1'b1;
-                            phase     <= M_KEY;
+                            scan_index      <= migrate_pointer + 1'b1;
+                            migrate_pointer <= migrate_pointer + 1'b1;
                         end
                     end
 
-                M_KEY:
-                    if (reads_done) begin
-                        hash_request <= 1'b1;
-                        hash_cell    <= {1'b0, candidate};
-                        phase        <= M_HASH;
-                    end
-
-                M_HASH:
-                    if (hash_result_valid) begin
-                        check_fresh <= 1'b0;
-                        alternate <= word[{1'b0, candidate}][`ENTRY_SECONDARY] ? hash_primary
-                                                                       : hash_secondary;
-                        phase     <= M_CHECK;
-                    end
-
-                M_CHECK: begin
-                    if (check_fresh) begin
-                        if (alternate_is_p || alternate_is_s) begin
-                            // an entry of P that lives in its secondary goes home to
-                            // S when S has room but the overflow count of P is full
-                            if ((alternate_is_s && ((intact[2] && !word[2][`ENTRY_VALID]) ||
-                                                            (intact[3] && !word[3][`ENTRY_VALID]))) ||
-                                (alternate_is_p && ((intact[0] && !word[0][`ENTRY_VALID]) ||
-                                                            (intact[1] && !word[1][`ENTRY_VALID])))) begin
-                                outer      <= 1'b0;
-                                exec_way   <= candidate[0];
-                                bucket[0]  <= candidate[1] ? secondary : primary;
-                                bucket[1]  <= alternate;
-                                read_state <= 6'b001111;
-                                read_key   <= {5'd0, 1'b1} << candidate[0];
-                                phase      <= E_READ;
-                            end else if (candidate_next == 3'd4) begin
-                                candidate <= 2'd0;
-                                way       <= 1'b0;
-                                phase     <= M_L2_READ;
-                            end else begin
-                                candidate <= candidate_next[1:0];
-                                read_key[candidate_next] <= 1'b1;
-                                phase     <= M_KEY;
-                            end
-                        end else if (held_match || check_reserved) begin
-                            if (candidate_next == 3'd4) begin
-                                candidate <= 2'd0;
-                                way       <= 1'b0;
-                                phase     <= M_L2_READ;
-                            end else begin
-                                candidate <= candidate_next[1:0];
-                                read_key[candidate_next] <= 1'b1;
-                                phase     <= M_KEY;
-                            end
-                        end else begin
-                            reserved[{1'b0, candidate}] <= alternate;
-                            held[{1'b0, candidate}]     <= 1'b1;
-                            bucket[2]           <= alternate;
-                            read_state          <= 6'b110000;
-                            phase               <= M_ALT;
-                        end
+                // ---- search read: wait for the grant, then for the words
+                SEARCH_WAIT: begin
+                    if (search_start)
+                        search_want <= 1'b0;
+                    if (search_done)
+                        phase <= resume;
+                    else if (search_want && !search_start && !enable) begin
+                        search_want <= 1'b0;
+                        phase       <= FINISH;
                     end
                 end
 
-                M_ALT:
-                    if (reads_done) begin
-                        if ((intact[4] && !word[4][`ENTRY_VALID]) ||
-                            (intact[5] && !word[5][`ENTRY_VALID])) begin
-                            outer      <= 1'b0;
-                            exec_way   <= candidate[0];
-                            bucket[0]  <= candidate[1] ? secondary : primary;
-                            bucket[1]  <= bucket[2];
-                            read_state <= 6'b001111;
-                            read_key   <= {5'd0, 1'b1} << candidate[0];
-                            phase      <= E_READ;
-                        end else if (candidate_next == 3'd4) begin
-                            candidate <= 2'd0;
-                            way       <= 1'b0;
-                            phase     <= M_L2_READ;
-                        end else begin
-                            candidate <= candidate_next[1:0];
-                            read_key[candidate_next] <= 1'b1;
-                            phase     <= M_KEY;
+                // ---- hash of a candidate key
+                HASH_WAIT: begin
+                    if (hash_taken)
+                        hash_request <= 1'b0;
+                    if (hash_done) begin
+                        if (!hash_second) begin
+                            alternate[candidate]       <= candidate_home ? hash_primary
+                                                                         : hash_secondary;
+                            alternate_known[candidate] <= 1'b1;
                         end
+                        search_bucket <= hash_second ?
+                            (second_home    ? hash_primary : hash_secondary) :
+                            (candidate_home ? hash_primary : hash_secondary);
+                        phase <= resume;
                     end
+                end
 
-                // ---- move search, level two
-                M_L2_READ: begin
-                    // {candidate, way} points at or before the next pair
-                    if (pair_here == 4'd8) begin
-                        phase <= RELEASE;
+                // ---- one step: wait for the intake, then for the outcome
+                STEP_WAIT: begin
+                    if (step_taken)
+                        step_request <= 1'b0;
+                    if (step_done) begin
+                        if (!step_ok)
+                            job_failed <= 1'b1;
+                        phase <= resume;
+                    end
+                end
+
+                // ---- sweep: expired ways of the bucket
+                SWEEP_WAY:
+                    if (!enable)
+                        phase <= FINISH;
+                    else if (swept_valid && swept_expired) begin
+                        step_request   <= 1'b1;
+                        step_kind      <= KIND_FREE;
+                        step_direction <= 1'b0;
+                        step_source    <= SOURCE_SWEPT;
+                        resume         <= SWEEP_NEXT;
+                        phase          <= STEP_WAIT;
+                    end else
+                        phase <= SWEEP_NEXT;
+
+                SWEEP_NEXT:
+                    if (!way) begin
+                        way   <= 1'b1;
+                        phase <= SWEEP_WAY;
                     end else begin
-                        candidate  <= pair_here[2:1];
-                        way        <= pair_here[0];
-                        bucket[2]  <= reserved[{1'b0, pair_here[2:1]}];
-                        read_state <= 6'b110000;
-                        read_key   <= pair_here[0] ? 6'b100000 : 6'b010000;
-                        phase      <= M_L2_WAIT;
-                    end
-                end
-
-                M_L2_WAIT:
-                    if (reads_done) begin
-                        hash_request <= 1'b1;
-                        hash_cell    <= {2'b10, way};
-                        phase        <= M_L2_HASH;
+                        scan_index <= {STASH_BITS{1'b0}};
+                        phase      <= SWEEP_STASH;
                     end
 
-                M_L2_HASH:
-                    if (hash_result_valid) begin
-                        check_fresh <= 1'b0;
-                        alternate <= word[{2'b10, way}][`ENTRY_SECONDARY] ? hash_primary
-                                                                          : hash_secondary;
-                        phase     <= M_L2_CHECK;
-                    end
-
-                M_L2_CHECK: begin
-                    if (check_fresh) begin
-                        if (!intact[{2'b10, way}] || !word[{2'b10, way}][`ENTRY_VALID] ||
-                            (!word[{2'b10, way}][`ENTRY_SECONDARY] &&
-                             word[4][`ENTRY_OVERFLOW] == 3'd7) ||
-                            alternate_is_p || alternate_is_s ||
-                            held_match || check_reserved) begin
-                            candidate <= pair_next[2:1];
-                            way       <= pair_next[0];
-                            phase     <= (pair_next == 4'd8) ? RELEASE : M_L2_READ;
-                        end else begin
-                            reserved[4] <= alternate;
-                            held[4]     <= 1'b1;
-                            bucket[2]   <= alternate;
-                            read_state  <= 6'b110000;
-                            phase       <= M_L2_ALT;
+                // ---- sweep: stash entries of the bucket, one per cycle
+                SWEEP_STASH:
+                    if (!enable)
+                        phase <= FINISH;
+                    else begin
+                        if (scan_valid && scan_primary == sweep_bucket)
+                            mark_primary <= 1'b1;
+                        if (scan_valid && scan_secondary == sweep_bucket)
+                            mark_secondary <= 1'b1;
+                        if (scan_valid && scan_primary == sweep_bucket && scan_expired) begin
+                            step_request   <= 1'b1;
+                            step_kind      <= KIND_STASH_FREE;
+                            step_direction <= 1'b0;
+                            step_source    <= SOURCE_STASH;
+                            resume         <= SWEEP_STASH;
+                            phase          <= STEP_WAIT;
                         end
-                    end
-                end
-
-                M_L2_ALT:
-                    if (reads_done) begin
-                        if ((intact[4] && !word[4][`ENTRY_VALID]) ||
-                            (intact[5] && !word[5][`ENTRY_VALID])) begin
-                            outer      <= 1'b1;
-                            exec_way   <= way;
-                            bucket[0]  <= reserved[{1'b0, candidate}];
-                            bucket[1]  <= bucket[2];
-                            read_state <= 6'b001111;
-                            read_key   <= {5'd0, 1'b1} << way;
-                            phase      <= E_READ;
-                        end else begin
-                            held[4]   <= 1'b0;
-                            candidate <= pair_next[2:1];
-                            way       <= pair_next[0];
-                            phase     <= (pair_next == 4'd8) ? RELEASE : M_L2_READ;
-                        end
-                    end
-
-                // ---- one entry move
-                E_READ:
-                    if (reads_done)
-                        phase <= E_COMPOSE;
-
-                E_COMPOSE: begin
-                    if (!compose_ok) begin
-                        phase <= RELEASE;
-                    end else begin
-                        event_moved <= 1'b1;
-                        word[{2'b01, compose_dst_way}]     <= compose_moved;
-                        key_word[{2'b01, compose_dst_way}] <= key_word[{2'b00, exec_way}];
-                        word[{2'b00, exec_way}]            <= sealed({21'd0, exec_way ? 3'd0 : compose_src_ov,
-                                                                      47'd0});
-                        intact[{2'b01, compose_dst_way}]   <= 1'b1;
-                        intact[{2'b00, exec_way}]          <= 1'b1;
-                        if (exec_way) begin
-                            word[0]   <= sealed({word[0][70:50], compose_src_ov, word[0][46:0]});
-                            intact[0] <= 1'b1;
-                        end
-                        if (compose_dst_way) begin
-                            word[2]   <= sealed({word[2][70:50], compose_dst_ov, word[2][46:0]});
-                            intact[2] <= 1'b1;
-                        end
-                        write_state <= {2'b00, compose_dst_way,
-                                        ~compose_dst_way | (compose_home & compose_dst_way),
-                                        exec_way, ~exec_way | (~compose_home & exec_way)};
-                        write_key   <= {2'b00, compose_dst_way, ~compose_dst_way, 2'b00};
-                        phase       <= E_WRITE;
-                    end
-                end
-
-                E_WRITE:
-                    if (taken && last_write)
-                        phase <= outer ? E_GAP : RELEASE;
-
-                E_GAP: begin
-                    outer      <= 1'b0;
-                    exec_way   <= candidate[0];
-                    bucket[0]  <= candidate[1] ? secondary : primary;
-                    bucket[1]  <= reserved[{1'b0, candidate}];
-                    read_state <= 6'b001111;
-                    read_key   <= {5'd0, 1'b1} << candidate[0];
-                    phase      <= E_READ;
-                end
-
-                // ---- sweep of one bucket
-                W_READ:
-                    if (reads_done)
-                        phase <= W_WAY;
-
-                W_WAY: begin
-                    if (intact[{2'b00, way}] && word[{2'b00, way}][`ENTRY_VALID] &&
-                        expired[way]) begin
-                        if (word[{2'b00, way}][`ENTRY_SECONDARY]) begin
-                            read_key[{2'b00, way}] <= 1'b1;
-                            phase         <= W_KEY;
-                        end else begin
-                            event_expired     <= 1'b1;
-                            live_decrement    <= 1'b1;
-                            word[{2'b00, way}]         <= sealed({21'd0, way ? 3'd0 : word[0][`ENTRY_OVERFLOW], 47'd0});
-                            intact[{2'b00, way}]       <= 1'b1;
-                            write_state[{2'b00, way}]  <= 1'b1;
-                            phase             <= W_WRITE;
-                        end
-                    end else if (way) begin
-                        phase <= RELEASE;
-                    end else begin
-                        way <= 1'b1;
-                    end
-                end
-
-                W_KEY:
-                    if (reads_done) begin
-                        hash_request <= 1'b1;
-                        hash_cell    <= {2'b00, way};
-                        phase        <= W_HASH;
-                    end
-
-                W_HASH:
-                    if (hash_result_valid) begin
-                        check_fresh <= 1'b0;
-                        alternate <= hash_primary;
-                        phase     <= W_CHECK;
-                    end
-
-                W_CHECK: begin
-                    if (check_fresh) begin
-                        if (check_reserved) begin
-                            if (way) phase <= RELEASE;
-                            else begin
-                                way   <= 1'b1;
-                                phase <= W_WAY;
+                        // The entry is visited again after its step, which
+                        // only repeats the marks.
+                        if (!(scan_valid && scan_primary == sweep_bucket && scan_expired)) begin
+                            scan_index <= scan_index + 1'b1;
+                            if (&scan_index) begin
+                                sweep_bucket <= sweep_bucket + 17'd1;
+                                swept        <= 1'b1;
+                                phase        <= FINISH;
                             end
-                        end else begin
-                            reserved[{2'b00, way} + 3'd1] <= alternate;
-                            held[{2'b00, way} + 3'd1]     <= 1'b1;
-                            bucket[1]                     <= alternate;
-                            read_state                    <= 6'b000100;
-                            phase                         <= W_PRIMARY;
                         end
                     end
+
+                // ---- migration: P and S of the stash entry
+                MOVE_READ_S: begin
+                    search_bucket <= job_secondary;
+                    search_want   <= 1'b1;
+                    buffer_target <= BUFFER_S;
+                    resume        <= MOVE_ROOM;
+                    phase         <= SEARCH_WAIT;
                 end
 
-                W_PRIMARY:
-                    if (reads_done) begin
-                        event_expired    <= 1'b1;
-                        live_decrement   <= 1'b1;
-                        word[2]          <= sealed({word[2][70:50],
-                                                    word[2][`ENTRY_OVERFLOW] - 3'd1,
-                                                    word[2][46:0]});
-                        word[{2'b00, way}]        <= sealed({21'd0, way ? 3'd0 : word[0][`ENTRY_OVERFLOW], 47'd0});
-                        intact           <= intact | (6'd1 << way) | 6'b000100;
-                        write_state      <= (6'd1 << way) | 6'b000100;
-                        phase            <= W_WRITE;
+                MOVE_ROOM:
+                    if (room[BUFFER_P] ||
+                        (room[BUFFER_S] && overflow[BUFFER_P] != 3'd7)) begin
+                        run   <= RUN_PLACE;
+                        phase <= EXECUTE;
+                    end else begin
+                        candidate <= 2'd0;
+                        phase     <= ONE_PICK;
                     end
 
-                W_WRITE:
-                    if (taken && last_write)
-                        phase <= way ? RELEASE : W_GAP;
+                // ---- level one: alternates of the four entries of P and S
+                ONE_PICK:
+                    if (!enable)
+                        phase <= FINISH;
+                    else if (candidate_valid) begin
+                        hash_second  <= 1'b0;
+                        hash_request <= 1'b1;
+                        resume       <= ONE_READ;
+                        phase        <= HASH_WAIT;
+                    end else if (candidate == 2'd3) begin
+                        candidate <= 2'd0;
+                        phase     <= TWO_PICK;
+                    end else
+                        candidate <= candidate + 2'd1;
 
-                W_GAP: begin
-                    way   <= 1'b1;
-                    phase <= W_WAY;
+                ONE_READ: begin
+                    search_want   <= 1'b1;
+                    buffer_target <= BUFFER_A;
+                    resume        <= ONE_ROOM;
+                    phase         <= SEARCH_WAIT;
                 end
 
-                // ---- release: one cycle, then idle
-                RELEASE: begin
-                    check_fresh <= 1'b0;
-                    held      <= 5'd0;
-                    job       <= JOB_IDLE;
-                    move_done <= job == JOB_MOVE;
+                ONE_ROOM:
+                    if (room[BUFFER_A] &&
+                        (candidate_home || overflow[candidate_buffer] != 3'd7)) begin
+                        run   <= RUN_ONE;
+                        phase <= EXECUTE;
+                    end else if (candidate == 2'd3) begin
+                        candidate <= 2'd0;
+                        phase     <= TWO_PICK;
+                    end else begin
+                        candidate <= candidate + 2'd1;
+                        phase     <= ONE_PICK;
+                    end
+
+                // ---- level two: alternates of the entries of each A
+                TWO_PICK:
+                    if (!enable)
+                        phase <= FINISH;
+                    else if (alternate_known[candidate]) begin
+                        search_bucket <= alternate[candidate];
+                        search_want   <= 1'b1;
+                        buffer_target <= BUFFER_A;
+                        level_two_way <= 1'b0;
+                        resume        <= TWO_WAY;
+                        phase         <= SEARCH_WAIT;
+                    end else if (candidate == 2'd3) begin
+                        job_failed <= 1'b1;
+                        phase      <= FINISH;
+                    end else
+                        candidate <= candidate + 2'd1;
+
+                TWO_WAY:
+                    if (!enable)
+                        phase <= FINISH;
+                    else if (second_valid) begin
+                        hash_second  <= 1'b1;
+                        hash_request <= 1'b1;
+                        resume       <= TWO_BREAD;
+                        phase        <= HASH_WAIT;
+                    end else
+                        phase <= TWO_NEXT;
+
+                TWO_BREAD: begin
+                    search_want   <= 1'b1;
+                    buffer_target <= BUFFER_B;
+                    resume        <= TWO_ROOM;
+                    phase         <= SEARCH_WAIT;
+                end
+
+                TWO_ROOM:
+                    if (room[BUFFER_B] &&
+                        (second_home || overflow[BUFFER_A] != 3'd7)) begin
+                        run   <= RUN_TWO;
+                        phase <= EXECUTE;
+                    end else
+                        phase <= TWO_NEXT;
+
+                // next way of A, or next candidate
+                TWO_NEXT:
+                    if (!level_two_way) begin
+                        level_two_way <= 1'b1;
+                        phase         <= TWO_WAY;
+                    end else if (candidate == 2'd3) begin
+                        job_failed <= 1'b1;
+                        phase      <= FINISH;
+                    end else begin
+                        candidate <= candidate + 2'd1;
+                        phase     <= TWO_PICK;
+                    end
+
+                // ---- execution of the path, one step at a time
+                EXECUTE:
+                    if (job_failed || !enable || run == RUN_DONE)
+                        phase <= FINISH;
+                    else begin
+                        step_request <= 1'b1;
+                        resume       <= EXECUTE;
+                        phase        <= STEP_WAIT;
+                        case (run)
+                            RUN_TWO: begin
+                                step_kind      <= KIND_RELOCATE;
+                                step_direction <= second_home;
+                                step_source    <= SOURCE_SECOND;
+                                run            <= RUN_ONE;
+                            end
+                            RUN_ONE: begin
+                                step_kind      <= KIND_RELOCATE;
+                                step_direction <= candidate_home;
+                                step_source    <= SOURCE_CANDIDATE;
+                                run            <= RUN_PLACE;
+                            end
+                            default: begin
+                                step_kind      <= KIND_PLACE;
+                                step_direction <= 1'b0;
+                                step_source    <= SOURCE_STASH;
+                                run            <= RUN_DONE;
+                            end
+                        endcase
+                    end
+
+                // ---- end of a job
+                FINISH: begin
+                    if (migrating) begin
+                        if (job_failed || run != RUN_DONE)
+                            set_retry <= 1'b1;
+                        swept     <= 1'b0;
+                        migrating <= 1'b0;
+                        phase     <= ADVANCE;
+                    end else begin
+                        scan_index <= migrate_pointer;
+                        phase      <= IDLE;
+                    end
+                    search_want  <= 1'b0;
+                    hash_request <= 1'b0;
+                    step_request <= 1'b0;
+                end
+
+                // The retry flag is set on the entry of the job before the
+                // pointer moves on.
+                ADVANCE: begin
+                    scan_index      <= migrate_pointer + 1'b1;
+                    migrate_pointer <= migrate_pointer + 1'b1;
+                    phase           <= IDLE;
                 end
 
                 default:
-                    phase <= RELEASE;
-
-                endcase
-            end
-
+                    phase <= IDLE;
             endcase
         end
     end

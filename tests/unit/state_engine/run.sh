@@ -18,20 +18,40 @@ mkdir -p "$out"
 
 sources=(
     "$root/tests/sim/ecp5_sim.v"
+    "$root/tests/sim/zbt_sram.v"
     "$root/rtl/core/connection_hash.v"
     "$root/rtl/core/state_decide.v"
     "$root/rtl/core/state_limiter.v"
     "$root/rtl/core/state_counters.v"
     "$root/rtl/core/state_maintenance.v"
+    "$root/rtl/core/state_stash.v"
+    "$root/rtl/core/state_bank.v"
     "$root/rtl/core/state_engine.v"
     "$root/rtl/shell/sram_ctrl.v"
-    "$here/zbt_bank_model.v"
     "$here/tb_state_engine.sv"
 )
 
-verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-    -I"$root/rtl/include" --top-module tb_state_engine \
-    --Mdir "$out/obj" -o tb_state_engine "${sources[@]}" > "$out/build.log" 2>&1 \
+build() {
+    verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+        --x-assign 0 --x-initial 0 -I"$root/rtl/include" --top-module tb_state_engine \
+        "$@" "${sources[@]}"
+}
+
+# The contention build removes the idle cycle after each write burst; the
+# SRAM model must report contention on the data pins, or its check is blind.
+build --Mdir "$out/contention" -o tb_contention -DNO_TURNAROUND > "$out/build_contention.log" 2>&1 \
+    || { tail -n 30 "$out/build_contention.log"; echo "FAIL state_engine: contention build"; exit 1; }
+"$out/contention/tb_contention" +verilator+quiet +verilator+error+limit+100000 \
+    > "$out/contention.log" 2>&1 || true
+if tail -n 1 "$out/contention.log" | grep -qx "PASS"; then
+    echo "contention check: fires without the turnaround cycle ($(grep -c 'contention on DQ' "$out/contention.log") reports)"
+else
+    tail -n 5 "$out/contention.log"
+    echo "FAIL state_engine: the SRAM model saw no contention without the turnaround cycle"
+    exit 1
+fi
+
+build --Mdir "$out/obj" -o tb_state_engine > "$out/build.log" 2>&1 \
     || { tail -n 30 "$out/build.log"; echo "FAIL state_engine: build"; exit 1; }
 
 "$out/obj/tb_state_engine" +verilator+quiet "$@" | grep -v "^- " | tee "$out/sim.log"

@@ -13,15 +13,22 @@ module tb_state_engine;
     localparam integer PERIOD = 11111;
     localparam integer LAG    = 2778;
 
+`ifdef NO_TURNAROUND
+    localparam integer TURNAROUND = 0;
+`else
+    localparam integer TURNAROUND = 1;
+`endif
+
     // ------------------------------------------------------------------------
     // Clocks and configuration
     // ------------------------------------------------------------------------
 
-    reg          state_clk = 1'b0;
+    reg          state_clk        = 1'b0;
     reg          sram_clk_shifted = 1'b0;
-    reg          state_rst = 1'b1;
+    reg          state_rst        = 1'b1;
 
     always #(PERIOD / 2) state_clk = ~state_clk;
+
     always @(posedge state_clk) begin
         #(LAG);
         sram_clk_shifted = 1'b1;
@@ -32,50 +39,51 @@ module tb_state_engine;
         sram_clk_shifted = 1'b0;
     end
 
-    reg          req_valid = 1'b0;
-    wire         req_ready;
-    reg  [`REQ_WIDTH-1:0] req_data = {`REQ_WIDTH{1'b0}};
-    wire         res_valid;
-    reg          res_ready = 1'b1;
+    reg                   req_valid      = 1'b0;
+    wire                  req_ready;
+    reg  [`REQ_WIDTH-1:0] req_data       = {`REQ_WIDTH{1'b0}};
+    wire                  res_valid;
+    reg                   res_ready      = 1'b1;
     wire [`RES_WIDTH-1:0] res_data;
 
-    reg          phase_pulse = 1'b0;
-    reg          ms_pulse = 1'b0;
-    reg  [14:0]  idle_tcp = 15'd6;
-    reg  [14:0]  idle_embryonic = 15'd4;
-    reg  [14:0]  idle_other = 15'd1;
-    reg  [14:0]  linger = 15'd1;
-    reg  [15:0]  limit_rate = 16'd0;
-    reg  [15:0]  limit_burst = 16'd64;
-    reg  [127:0] hash_secret = 128'h0123456789abcdef_fedcba9876543210;
-    reg          scrub_request = 1'b0;
-    wire         scrubbing;
-    wire [17:0]  live_entries;
-    reg          snapshot = 1'b0;
-    wire [8*32-1:0] counters_held;
+    reg                   phase_pulse    = 1'b0;
+    reg                   ms_pulse       = 1'b0;
+    reg  [14:0]           idle_tcp       = 15'd6;
+    reg  [14:0]           idle_embryonic = 15'd8;
+    reg  [14:0]           idle_other     = 15'd1;
+    reg  [14:0]           linger         = 15'd1;
+    reg  [15:0]           limit_rate     = 16'd0;
+    reg  [15:0]           limit_burst    = 16'd64;
+    reg  [127:0]          hash_secret    = 128'h0123456789abcdef_fedcba9876543210;
+    reg                   scrub_request  = 1'b0;
+    wire                  scrubbing;
+    wire [17:0]           live_entries;
+    wire [4:0]            stash_entries;
+    reg                   snapshot       = 1'b0;
+    wire [8*32-1:0]       counters_held;
 
-    wire         command_valid;
-    wire         command_write;
-    wire [18:0]  command_address;
-    wire [71:0]  command_data;
-    wire         read_valid;
-    wire [71:0]  read_data;
+    wire                  command_valid;
+    wire                  command_write;
+    wire [18:0]           command_address;
+    wire [71:0]           command_data;
+    wire                  read_valid;
+    wire [71:0]           read_data;
 
-    wire [18:0]  sram_a;
-    wire [71:0]  sram_dq;
-    wire         sram_we_n;
-    wire         sram_adv_ld_n;
-    wire         sram_ce_n;
-    wire         sram_oe_n;
-    wire [1:0]   sram_clk;
-    wire         bank_driving;
+    wire [18:0]           sram_a;
+    wire [71:0]           sram_dq;
+    wire                  sram_we_n;
+    wire                  sram_adv_ld_n;
+    wire                  sram_ce_n;
+    wire                  sram_oe_n;
+    wire [1:0]            sram_clk;
 
     // ------------------------------------------------------------------------
-    // Units under test
+    // Units under test and the bank model
     // ------------------------------------------------------------------------
 
     state_engine #(
-        .HASH_OVERRIDE (1)
+        .HASH_OVERRIDE (1),
+        .TURNAROUND    (TURNAROUND)
     ) dut (
         .state_clk            (state_clk),
         .state_rst            (state_rst),
@@ -97,6 +105,7 @@ module tb_state_engine;
         .scrub_request        (scrub_request),
         .scrubbing            (scrubbing),
         .live_entries         (live_entries),
+        .stash_entries        (stash_entries),
         .snapshot             (snapshot),
         .snapshot_clear       (1'b0),
         .counters_held        (counters_held),
@@ -127,122 +136,51 @@ module tb_state_engine;
         .sram_clk         (sram_clk)
     );
 
-    zbt_bank_model bank (
-        .clk      (sram_clk[0]),
-        .address  (sram_a),
-        .dq       (sram_dq),
-        .we_n     (sram_we_n),
-        .adv_ld_n (sram_adv_ld_n),
-        .ce_n     (sram_ce_n),
-        .oe_n     (sram_oe_n),
-        .driving  (bank_driving)
+    zbt_sram bank (
+        .sram_clk      (sram_clk),
+        .sram_a        (sram_a),
+        .sram_dq       (sram_dq),
+        .sram_we_n     (sram_we_n),
+        .sram_adv_ld_n (sram_adv_ld_n),
+        .sram_ce_n     (sram_ce_n),
+        .sram_oe_n     (sram_oe_n)
     );
 
     // ------------------------------------------------------------------------
     // Checks
     // ------------------------------------------------------------------------
 
-    integer failures = 0;
-    integer contention = 0;
+    integer failures   = 0;
+    integer trace      = 0;
     integer break_case = 0;
-    integer trace = 0;
+    longint cycle_now  = 0;
 
-    task fail(input [8*80-1:0] message);
-        begin
-            failures = failures + 1;
-            $display("ERROR %0t: %0s", $time, message);
-        end
+    always @(posedge state_clk)
+        cycle_now <= cycle_now + 1;
+
+    task automatic fail(input string message);
+        failures = failures + 1;
+        $display("ERROR %0t: %s", $time, message);
     endtask
 
-    always @(bank_driving or ctrl.drive)
-        if (bank_driving && (|ctrl.drive))
-            contention <= contention + 1;
-
     // ------------------------------------------------------------------------
-    // Expected results, in request order per ingress port
+    // Reference model of the table
     // ------------------------------------------------------------------------
 
-    reg [14:0] expected_tag    [0:255];
-    reg [1:0]  expected_egress [0:255];
-    reg [3:0]  expected_reason [0:255];
-    reg        expected_either [0:255];
-    reg        expected_done   [0:255];
-    integer    expected_head = 0;
-    integer    expected_tail = 0;
-    integer    results = 0;
-    reg [14:0] next_tag = 15'd0;
-    reg [2:0]  next_port = 3'd0;
-    integer    arrival [0:32767];
-    time       arrival_time [0:32767];
-    time       move_done_time = 0;
-    integer    e;
-    integer    match;
+    // Entries are named by the id in key bits 95:64. With the hash override
+    // the primary bucket is key[16:0] and the secondary key[48:32].
+    localparam integer IDS     = 1024;
+    localparam integer WHERE_P = 0;
+    localparam integer WHERE_S = 1;
+    localparam integer WHERE_X = 2;
 
-    always @(posedge state_clk)
-        if (!state_rst && res_valid && res_ready) begin
-            results = results + 1;
-            arrival[res_data[`VER_TAG]]      = results;
-            arrival_time[res_data[`VER_TAG]] = $time;
-            if (trace) $display("result %0t tag %0d egress %0d reason %0d", $time, res_data[`VER_TAG], res_data[`VER_EGRESS], res_data[`VER_REASON]);
-            match = -1;
-            for (e = expected_head; e < expected_tail; e = e + 1)
-                if (match < 0 && !expected_done[e % 256] &&
-                    expected_tag[e % 256][`TAG_PORT] == res_data[`VER_PORT])
-                    match = e;
-            if (match < 0) begin
-                fail("result without request");
-            end else begin
-                if (res_data[`VER_TAG] != expected_tag[match % 256])
-                    fail("result out of order within its port");
-                else if (expected_either[match % 256] ?
-                         !(res_data[`VER_REASON] == `REASON_STATE_RESET ||
-                           (res_data[`VER_EGRESS] == expected_egress[match % 256] &&
-                            res_data[`VER_REASON] == expected_reason[match % 256])) :
-                         (res_data[`VER_EGRESS] != expected_egress[match % 256] ||
-                          res_data[`VER_REASON] != expected_reason[match % 256])) begin
-                    $display("       tag %0d egress %0d reason %0d, expected egress %0d reason %0d",
-                             res_data[`VER_TAG], res_data[`VER_EGRESS], res_data[`VER_REASON],
-                             expected_egress[match % 256], expected_reason[match % 256]);
-                    fail("wrong verdict");
-                end
-                expected_done[match % 256] = 1'b1;
-                while (expected_head < expected_tail && expected_done[expected_head % 256])
-                    expected_head = expected_head + 1;
-            end
-        end
-
-    // ------------------------------------------------------------------------
-    // Bank arbitration monitors
-    // ------------------------------------------------------------------------
-
-    always @(posedge state_clk)
-        if (dut.maint_move_done)
-            move_done_time = $time;
-
-    integer maint_waiting = 0;
-    reg     wrote_last    = 1'b0;
-
-    always @(posedge state_clk)
-        if (state_rst) begin
-            maint_waiting = 0;
-            wrote_last    = 1'b0;
-        end else begin
-            if (dut.maint_offer && !dut.grant_maint)
-                maint_waiting = maint_waiting + 1;
-            else
-                maint_waiting = 0;
-            if (maint_waiting > 15)
-                fail("maintenance unit waited more than 15 cycles for the bank");
-            if (dut.grant_maint && dut.eligible != 4'd0 && !dut.maint_turn)
-                fail("maintenance unit took a cycle a slot wanted");
-            if (command_valid && !command_write && wrote_last)
-                fail("read issued in the cycle after a write");
-            wrote_last = command_valid && command_write;
-        end
-
-    // ------------------------------------------------------------------------
-    // Stimulus helpers
-    // ------------------------------------------------------------------------
+    bit                  m_valid [IDS];
+    bit [`KEY_WIDTH-1:0] m_key   [IDS];
+    bit [2:0]            m_state [IDS];
+    bit [14:0]           m_seen  [IDS];
+    int                  m_where [IDS];
+    bit                  m_way   [IDS];
+    int                  touched [$];
 
     localparam [3:0] SYN = 4'b1000;
     localparam [3:0] ACK = 4'b0100;
@@ -251,509 +189,707 @@ module tb_state_engine;
     localparam [7:0] TCP = 8'd6;
     localparam [7:0] UDP = 8'd17;
 
-    // With the hash override the primary bucket is key[16:0] and the
-    // secondary bucket key[48:32]; key[95:64] tells keys of one pair apart.
-    function [`KEY_WIDTH-1:0] key_of(input [16:0] primary, input [16:0] secondary,
-                                     input [31:0] distinct, input [7:0] protocol);
-        key_of = {14'd0, protocol, distinct, 15'd0, secondary, 15'd0, primary};
+    function automatic [`KEY_WIDTH-1:0] key_of(input int primary, input int secondary,
+                                               input int id, input [7:0] protocol);
+        key_of = {14'd0, protocol, id[31:0], 15'd0, secondary[16:0], 15'd0, primary[16:0]};
     endfunction
 
-    task cycle(input integer count);
+    function automatic int id_of(input [`KEY_WIDTH-1:0] key);
+        return int'(key[95:64]);
+    endfunction
+
+    function automatic int primary_of(input [`KEY_WIDTH-1:0] key);
+        return int'(key[16:0]);
+    endfunction
+
+    function automatic int secondary_of(input [`KEY_WIDTH-1:0] key);
+        return key[48:32] == key[16:0] ? int'(key[48:32] ^ 17'd1) : int'(key[48:32]);
+    endfunction
+
+    function automatic [14:0] now_of(input int bucket);
+        return dut.seconds - ((dut.phi < bucket[16:0]) ? 15'd1 : 15'd0);
+    endfunction
+
+    function automatic [14:0] idle_for(input [2:0] state);
+        case (state)
+            `TCP_OPEN:     return idle_other;
+            `TCP_SYN_SENT: return idle_embryonic;
+            `TCP_CLOSING:  return linger;
+            default:       return idle_tcp;
+        endcase
+    endfunction
+
+    function automatic int bucket_of(input int id);
+        return m_where[id] == WHERE_S ? secondary_of(m_key[id]) : primary_of(m_key[id]);
+    endfunction
+
+    function automatic int occupant(input int bucket, input int way);
+        for (int n = 0; n < IDS; n++)
+            if (m_valid[n] && m_where[n] != WHERE_X && bucket_of(n) == bucket && m_way[n] == way)
+                return n;
+        return -1;
+    endfunction
+
+    function automatic int overflow_of(input int bucket);
+        int count = 0;
+        for (int n = 0; n < IDS; n++)
+            if (m_valid[n] && m_where[n] == WHERE_S && primary_of(m_key[n]) == bucket)
+                count++;
+        return count;
+    endfunction
+
+    function automatic int free_way(input int bucket);
+        if (occupant(bucket, 0) < 0) return 0;
+        if (occupant(bucket, 1) < 0) return 1;
+        return -1;
+    endfunction
+
+    function automatic int stash_count();
+        int count = 0;
+        for (int n = 0; n < IDS; n++)
+            if (m_valid[n] && m_where[n] == WHERE_X)
+                count++;
+        return count;
+    endfunction
+
+    function automatic int live_count();
+        int count = 0;
+        for (int n = 0; n < IDS; n++)
+            if (m_valid[n])
+                count++;
+        return count;
+    endfunction
+
+    task automatic touch(input [`KEY_WIDTH-1:0] key);
+        int found_p = 0;
+        int found_s = 0;
+        foreach (touched[t]) begin
+            if (touched[t] == primary_of(key))   found_p = 1;
+            if (touched[t] == secondary_of(key)) found_s = 1;
+        end
+        if (!found_p) touched.push_back(primary_of(key));
+        if (!found_s) touched.push_back(secondary_of(key));
+    endtask
+
+    task automatic model_clear();
+        for (int n = 0; n < IDS; n++)
+            m_valid[n] = 1'b0;
+        touched.delete();
+    endtask
+
+    // Moves entry id to its other bucket, keeping its age
+    task automatic model_relocate(input int id);
+        int from_bucket = bucket_of(id);
+        int to_bucket;
+        m_valid[id] = 1'b0;
+        m_where[id] = m_where[id] == WHERE_P ? WHERE_S : WHERE_P;
+        to_bucket   = bucket_of(id);
+        m_way[id]   = free_way(to_bucket) == 1;
+        m_valid[id] = 1'b1;
+        m_seen[id]  = now_of(to_bucket) - (now_of(from_bucket) - m_seen[id]);
+    endtask
+
+    // Writes stash entry id into P, else into S, keeping its age
+    task automatic model_place(input int id);
+        int p = primary_of(m_key[id]);
+        int s = secondary_of(m_key[id]);
+        if (free_way(p) >= 0) begin
+            m_way[id]   = free_way(p) == 1;
+            m_where[id] = WHERE_P;
+        end else begin
+            m_way[id]   = free_way(s) == 1;
+            m_where[id] = WHERE_S;
+            m_seen[id]  = now_of(s) - (now_of(p) - m_seen[id]);
+        end
+    endtask
+
+    // Predicts the verdict of one lookup and applies it
+    task automatic model_lookup(input [1:0] kind, input opener, input [3:0] flags,
+                                input [`KEY_WIDTH-1:0] key,
+                                output [1:0] egress, output [3:0] reason);
+        int        id       = id_of(key);
+        int        p        = primary_of(key);
+        int        s        = secondary_of(key);
+        bit        inner    = kind == `KIND_INSIDE;
+        bit        found    = m_valid[id];
+        bit [14:0] now_hit;
+        bit        expired;
+        bit [2:0]  state;
+        bit [2:0]  next;
+        bit [2:0]  open_state = key[`KEY_PROTOCOL] == TCP ? `TCP_SYN_SENT : `TCP_OPEN;
+        bit        pass     = 1'b0;
+        int        way;
+
+        reason  = `REASON_NONE;
+        state   = m_state[id];
+        now_hit = (found && m_where[id] == WHERE_S) ? now_of(s) : now_of(p);
+        expired = state == `TCP_UNUSED || state == 3'd7 ||
+                  15'(now_hit - m_seen[id]) > idle_for(state);
+        touch(key);
+
+        if (found && !expired && flags[0] && state != `TCP_OPEN) begin
+            pass       = 1'b1;
+            m_valid[id] = 1'b0;
+        end else if (found && !expired) begin
+            pass = 1'b1;
+            next = state;
+            case (state)
+                `TCP_SYN_SENT:    if (!inner && flags[2]) next = `TCP_ESTABLISHED;
+                `TCP_ESTABLISHED: if (flags[1]) next = inner ? `TCP_FIN_IN : `TCP_FIN_OUT;
+                `TCP_FIN_IN:      if (flags[1] && !inner) next = `TCP_CLOSING;
+                `TCP_FIN_OUT:     if (flags[1] && inner) next = `TCP_CLOSING;
+                default: ;
+            endcase
+            if (state != `TCP_CLOSING)
+                m_seen[id] = now_hit;
+            m_state[id] = next;
+            if (m_where[id] == WHERE_S && free_way(p) >= 0) begin
+                way         = free_way(p);
+                m_seen[id]  = now_of(p) - (now_of(s) - m_seen[id]);
+                m_where[id] = WHERE_P;
+                m_way[id]   = way == 1;
+            end
+        end else if (inner && opener) begin
+            pass = 1'b1;
+            if (found) begin
+                m_state[id] = open_state;
+                m_seen[id]  = now_hit;
+            end else begin
+                m_key[id]   = key;
+                m_state[id] = open_state;
+                if (free_way(p) >= 0) begin
+                    m_where[id] = WHERE_P;
+                    m_way[id]   = free_way(p) == 1;
+                    m_seen[id]  = now_of(p);
+                    m_valid[id] = 1'b1;
+                end else if (free_way(s) >= 0 && overflow_of(p) < 7) begin
+                    m_where[id] = WHERE_S;
+                    m_way[id]   = free_way(s) == 1;
+                    m_seen[id]  = now_of(s);
+                    m_valid[id] = 1'b1;
+                end else if (stash_count() < 16) begin
+                    m_where[id] = WHERE_X;
+                    m_seen[id]  = now_of(p);
+                    m_valid[id] = 1'b1;
+                end else
+                    reason = `REASON_TABLE_FULL;
+            end
+        end else if (inner) begin
+            pass = 1'b1;
+        end else begin
+            reason = `REASON_NO_STATE;
+        end
+        egress = pass ? `EGRESS_DEFAULT : `EGRESS_DROP;
+    endtask
+
+    // Compares the bank, the stash and the counts with the model
+    function automatic bit [71:0] bank_word(input int address);
+        return bank.peek(address);
+    endfunction
+
+    task automatic check_model(input string where);
+        int errors = 0;
+        int bucket;
+        int id;
+        bit [71:0] state_word;
+        bit [71:0] key_word;
+        bit        found;
+        foreach (touched[t]) begin
+            bucket = touched[t];
+            for (int way = 0; way < 2; way++) begin
+                id         = occupant(bucket, way);
+                state_word = bank_word({bucket[16:0], way[0], 1'b0});
+                key_word   = bank_word({bucket[16:0], way[0], 1'b1});
+                if (^state_word !== 1'b0) begin
+                    errors++;
+                    $display("       bucket %0d way %0d parity error", bucket, way);
+                end
+                if (id < 0) begin
+                    if (state_word[`ENTRY_VALID] !== 1'b0) begin
+                        errors++;
+                        $display("       bucket %0d way %0d holds %h, expected free", bucket, way,
+                                 state_word);
+                    end
+                end else if (state_word[`ENTRY_VALID] !== 1'b1 ||
+                             state_word[`ENTRY_FINGERPRINT] !== m_key[id][46:0] ||
+                             key_word[70:0] !== m_key[id][117:47] ||
+                             state_word[`ENTRY_SECONDARY] !== (m_where[id] == WHERE_S) ||
+                             state_word[`ENTRY_TCP_STATE] !== m_state[id] ||
+                             state_word[`ENTRY_LAST_SEEN] !== m_seen[id]) begin
+                    errors++;
+                    $display("       bucket %0d way %0d holds %h, expected id %0d state %0d seen %0d",
+                             bucket, way, state_word, id, m_state[id], m_seen[id]);
+                end
+            end
+            state_word = bank_word({bucket[16:0], 2'b00});
+            if (state_word[`ENTRY_OVERFLOW] !== 3'(overflow_of(bucket))) begin
+                errors++;
+                $display("       bucket %0d overflow %0d, expected %0d", bucket,
+                         state_word[`ENTRY_OVERFLOW], overflow_of(bucket));
+            end
+        end
+        for (int n = 0; n < IDS; n++)
+            if (m_valid[n] && m_where[n] == WHERE_X) begin
+                found = 1'b0;
+                for (int x = 0; x < 16; x++)
+                    if (dut.stash.valid[x] && dut.stash.key[x] == m_key[n]) begin
+                        found = 1'b1;
+                        if (dut.stash.state[x] != m_state[n] || dut.stash.seen[x] != m_seen[n]) begin
+                            errors++;
+                            $display("       stash entry %0d of id %0d state %0d seen %0d, expected %0d %0d",
+                                     x, n, dut.stash.state[x], dut.stash.seen[x], m_state[n], m_seen[n]);
+                        end
+                    end
+                if (!found) begin
+                    errors++;
+                    $display("       id %0d missing from the stash", n);
+                end
+            end
+        if (stash_entries != 5'(stash_count()) || live_entries != 18'(live_count())) begin
+            errors++;
+            $display("       stash %0d live %0d, expected %0d and %0d", stash_entries,
+                     live_entries, stash_count(), live_count());
+        end
+        if (errors != 0)
+            fail({"table differs from the model after ", where});
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Requests and results
+    // ------------------------------------------------------------------------
+
+    bit [1:0]  expected_egress [32768];
+    bit [3:0]  expected_reason [32768];
+    bit        expected_open   [32768];
+    longint    accepted_at     [32768];
+    longint    answered_at     [32768];
+    int        outstanding = 0;
+    int        results     = 0;
+    bit [11:0] next_sequence [8];
+    bit [11:0] due_sequence  [8];
+    bit [2:0]  port = 3'd0;
+
+    always @(posedge state_clk)
+        if (!state_rst && req_valid && req_ready) begin
+            accepted_at[req_data[`REQ_TAG]] = cycle_now;
+            if (trace)
+                $display("request %0t tag %h kind %0d", $time, req_data[`REQ_TAG],
+                         req_data[`REQ_KIND]);
+        end
+
+    always @(posedge state_clk)
+        if (!state_rst && res_valid && res_ready) begin : result_check
+            bit [14:0] tag;
+            tag = res_data[`VER_TAG];
+            results++;
+            answered_at[tag] = cycle_now;
+            if (trace)
+                $display("result %0t tag %h egress %0d reason %0d", $time, tag,
+                         res_data[`VER_EGRESS], res_data[`VER_REASON]);
+            if (!expected_open[tag])
+                fail($sformatf("result for tag %h without a request", tag));
+            else begin
+                expected_open[tag] = 1'b0;
+                outstanding--;
+                if (tag[11:0] != due_sequence[tag[`TAG_PORT]])
+                    fail($sformatf("result of tag %h out of order in its port", tag));
+                due_sequence[tag[`TAG_PORT]] = tag[11:0] + 12'd1;
+                if (res_data[`VER_EGRESS] != expected_egress[tag] ||
+                    res_data[`VER_REASON] != expected_reason[tag])
+                    fail($sformatf("tag %h egress %0d reason %0d, expected %0d %0d", tag,
+                                   res_data[`VER_EGRESS], res_data[`VER_REASON],
+                                   expected_egress[tag], expected_reason[tag]));
+            end
+        end
+
+    task automatic cycle(input int count);
         repeat (count) @(posedge state_clk);
     endtask
 
-    task request(input [1:0] kind, input opener, input [3:0] flags,
-                 input [`KEY_WIDTH-1:0] key, input [1:0] egress, input [3:0] reason,
-                 input either);
-        begin
+    // Sends one request; the expected verdict comes from the model unless
+    // given (a request during a scrub is answered without the table).
+    task automatic send(input [1:0] kind, input opener, input [3:0] flags,
+                        input [`KEY_WIDTH-1:0] key, output [14:0] tag);
+        bit [1:0] egress;
+        bit [3:0] reason;
+        if (kind == `KIND_NONE) begin
+            egress = `EGRESS_DEFAULT;
+            reason = `REASON_NONE;
+        end else if (scrubbing) begin
+            egress = kind == `KIND_INSIDE ? `EGRESS_DEFAULT : `EGRESS_DROP;
+            reason = kind == `KIND_INSIDE ? `REASON_NONE : `REASON_STATE_RESET;
+        end else
+            model_lookup(kind, opener, flags, key, egress, reason);
+        if (break_case == 1 && kind == `KIND_OUTSIDE && reason == `REASON_NO_STATE)
+            reason = `REASON_NONE;
+        tag = {port, next_sequence[port]};
+        next_sequence[port]++;
+        expected_egress[tag] = egress;
+        expected_reason[tag] = reason;
+        expected_open[tag]   = 1'b1;
+        outstanding++;
+        @(negedge state_clk);
+        req_data                 = {`REQ_WIDTH{1'b0}};
+        req_data[`REQ_TAG]       = tag;
+        req_data[`REQ_KIND]      = kind;
+        req_data[`REQ_EGRESS]    = `EGRESS_DEFAULT;
+        req_data[`REQ_TCP_FLAGS] = flags;
+        req_data[`REQ_OPENER]    = opener;
+        req_data[`REQ_KEY]       = key;
+        req_valid                = 1'b1;
+        #1;
+        while (!req_ready) begin
             @(negedge state_clk);
-            req_data                = {`REQ_WIDTH{1'b0}};
-            req_data[`REQ_TAG]       = {next_port, next_tag[11:0]};
-            req_data[`REQ_KIND]      = kind;
-            req_data[`REQ_EGRESS]    = `EGRESS_DEFAULT;
-            req_data[`REQ_TCP_FLAGS] = flags;
-            req_data[`REQ_OPENER]    = opener;
-            req_data[`REQ_KEY]       = key;
-            expected_tag[expected_tail[7:0]]    = {next_port, next_tag[11:0]};
-            expected_done[expected_tail[7:0]]   = 1'b0;
-            expected_egress[expected_tail[7:0]] = egress;
-            expected_reason[expected_tail[7:0]] = reason;
-            expected_either[expected_tail[7:0]] = either;
-            expected_tail = expected_tail + 1;
-            if (trace) $display("request %0t tag %0d kind %0d", $time, next_tag, kind);
-            next_tag      = next_tag + 15'd1;
-            req_valid     = 1'b1;
-            while (!req_ready) @(negedge state_clk);
+            #1;
+        end
+        @(posedge state_clk);
+        #1;
+        req_valid = 1'b0;
+    endtask
+
+    task automatic open_key(input [`KEY_WIDTH-1:0] key, input [3:0] flags);
+        bit [14:0] tag;
+        send(`KIND_INSIDE, 1'b1, flags, key, tag);
+    endtask
+
+    task automatic inside_frame(input [`KEY_WIDTH-1:0] key, input [3:0] flags);
+        bit [14:0] tag;
+        send(`KIND_INSIDE, 1'b0, flags, key, tag);
+    endtask
+
+    task automatic outside_frame(input [`KEY_WIDTH-1:0] key, input [3:0] flags);
+        bit [14:0] tag;
+        send(`KIND_OUTSIDE, 1'b0, flags, key, tag);
+    endtask
+
+    // Waits until every result is in and every slot and job is idle
+    task automatic drain(input string where);
+        int guard = 0;
+        int quiet = 0;
+        while (quiet < 8 && guard < 200000) begin
             @(posedge state_clk);
-            #1;
-            req_valid = 1'b0;
+            guard++;
+            if (outstanding == 0 && dut.busy == 0 && dut.maintenance.phase == 0 &&
+                dut.bank.queue_count == 0)
+                quiet++;
+            else
+                quiet = 0;
         end
+        if (guard >= 200000)
+            fail({"engine did not drain in ", where});
     endtask
 
-    task open_key(input [`KEY_WIDTH-1:0] key, input [3:0] flags);
-        request(`KIND_INSIDE, 1'b1, flags, key, `EGRESS_DEFAULT, `REASON_NONE, 1'b0);
+    task automatic wait_scrub();
+        int guard = 0;
+        while (scrubbing && guard < 700000) begin
+            @(posedge state_clk);
+            guard++;
+        end
+        if (scrubbing)
+            fail("scrub did not finish");
+        cycle(16);
     endtask
 
-    task inside_frame(input [`KEY_WIDTH-1:0] key, input [3:0] flags);
-        request(`KIND_INSIDE, 1'b0, flags, key, `EGRESS_DEFAULT, `REASON_NONE, 1'b0);
-    endtask
-
-    task outside_pass(input [`KEY_WIDTH-1:0] key, input [3:0] flags);
-        request(`KIND_OUTSIDE, 1'b0, flags, key, `EGRESS_DEFAULT, `REASON_NONE, 1'b0);
-    endtask
-
-    task outside_drop(input [`KEY_WIDTH-1:0] key, input [3:0] reason);
-        request(`KIND_OUTSIDE, 1'b0, 4'd0, key, `EGRESS_DROP, reason, 1'b0);
-    endtask
-
-    task open_refused(input [`KEY_WIDTH-1:0] key, input [3:0] reason);
-        request(`KIND_INSIDE, 1'b1, 4'd0, key, `EGRESS_DROP, reason, 1'b0);
-    endtask
-
-    task drain;
-        integer guard;
-        begin
-            guard = 0;
-            while ((expected_head != expected_tail ||
-                    dut.phase[0] != 4'd0 || dut.phase[1] != 4'd0 ||
-                    dut.phase[2] != 4'd0 || dut.phase[3] != 4'd0 ||
-                    (dut.maintenance.job != 2'd0 && !scrubbing)) && guard < 20000) begin
+    // Advances the phase as fast as the sweep keeps pace with it
+    task automatic advance_pulses(input int count);
+        for (int n = 0; n < count; n++) begin
+            while (dut.maintenance.sweep_bucket != dut.phi || dut.maintenance.phase != 0)
                 @(posedge state_clk);
-                guard = guard + 1;
-            end
-            if (guard >= 20000)
-                fail("engine did not drain");
-            cycle(4);
+            #1 phase_pulse = 1'b1;
+            @(posedge state_clk);
+            #1 phase_pulse = 1'b0;
         end
+        while (dut.maintenance.sweep_bucket != dut.phi || dut.maintenance.phase != 0)
+            @(posedge state_clk);
     endtask
 
-    // State word of a way, as stored in the bank
-    function [71:0] state_word(input [16:0] b, input w);
-        state_word = bank.memory[{b, w, 1'b0}];
+    task automatic reset_engine();
+        #1 state_rst = 1'b1;
+        cycle(8);
+        for (int n = 0; n < 32768; n++)
+            expected_open[n] = 1'b0;
+        for (int n = 0; n < 8; n++)
+            due_sequence[n] = next_sequence[n];
+        outstanding = 0;
+        model_clear();
+        #1 state_rst = 1'b0;
+    endtask
+
+    function automatic [31:0] counter(input int n);
+        return counters_held[32*n +: 32];
     endfunction
 
-    function [70:0] key_word(input [16:0] b, input w);
-        key_word = bank.memory[{b, w, 1'b1}][70:0];
-    endfunction
-
-    task expect_entry(input [16:0] b, input w, input [`KEY_WIDTH-1:0] key,
-                      input secondary, input [2:0] tcp_state);
-        reg [71:0] s;
-        begin
-            s = state_word(b, w);
-            if (!s[`ENTRY_VALID] || s[`ENTRY_FINGERPRINT] != key[46:0] ||
-                key_word(b, w) != key[117:47] || s[`ENTRY_SECONDARY] != secondary ||
-                s[`ENTRY_TCP_STATE] != tcp_state || ^s != 1'b0) begin
-                $display("       bucket %0d way %0d word %h", b, w, s);
-                fail("entry not as expected");
-            end
-        end
+    task automatic take_snapshot();
+        #1 snapshot = 1'b1;
+        cycle(1);
+        #1 snapshot = 1'b0;
+        cycle(1);
     endtask
 
-    task expect_free(input [16:0] b, input w);
-        reg [71:0] s;
-        begin
-            s = state_word(b, w);
-            if (s[`ENTRY_VALID] !== 1'b0) begin
-                $display("       bucket %0d way %0d word %h", b, w, s);
-                fail("way not free");
-            end
-        end
+    // Fills buckets a and b with four entries whose alternates are a and b,
+    // so a move search on the pair finds no room at either level.
+    task automatic close_pair(input int a, input int b, input int first_id);
+        open_key(key_of(a, b, first_id,     TCP), SYN);
+        open_key(key_of(a, b, first_id + 1, TCP), SYN);
+        open_key(key_of(b, a, first_id + 2, TCP), SYN);
+        open_key(key_of(b, a, first_id + 3, TCP), SYN);
     endtask
 
-    task expect_overflow(input [16:0] b, input [2:0] expected);
-        reg [71:0] s;
-        begin
-            s = state_word(b, 1'b0);
-            if (s[`ENTRY_OVERFLOW] !== expected) begin
-                $display("       bucket %0d overflow %0d, expected %0d", b,
-                         s[`ENTRY_OVERFLOW], expected);
-                fail("overflow count wrong");
-            end
-        end
-    endtask
+    // ------------------------------------------------------------------------
+    // Latency table
+    // ------------------------------------------------------------------------
 
-    task expect_live(input [17:0] expected);
-        begin
-            if (live_entries != expected) begin
-                $display("       live %0d, expected %0d", live_entries, expected);
-                fail("live entries wrong");
-            end
-        end
-    endtask
+    string  class_name [$];
+    longint class_cycles [$];
 
-    // Advances the phase counter as fast as the sweep keeps pace with it,
-    // which is how the engine runs at 686 cycles per bucket.
-    task advance_pulses(input integer count);
-        integer pulses;
-        begin
-            for (pulses = 0; pulses < count; pulses = pulses + 1) begin
-                while (dut.maintenance.sweep_pointer != dut.phi ||
-                       dut.maintenance.job != 2'd0)
-                    @(posedge state_clk);
-                #1 phase_pulse = 1'b1;
-                @(posedge state_clk);
-                #1 phase_pulse = 1'b0;
-            end
-        end
-    endtask
-
-    task wait_scrub;
-        integer guard;
-        begin
-            guard = 0;
-            while (scrubbing && guard < 600000) begin
-                @(posedge state_clk);
-                guard = guard + 1;
-            end
-            if (scrubbing)
-                fail("scrub did not finish");
-            cycle(16);
-        end
-    endtask
-
-    task reset_engine;
-        begin
-            #1;
-            state_rst = 1'b1;
-            cycle(8);
-            expected_head = 0;
-            expected_tail = 0;
-            #1;
-            state_rst = 1'b0;
-        end
-    endtask
-
-    function [31:0] counter(input integer n);
-        counter = counters_held[32*n +: 32];
-    endfunction
-
-    task take_snapshot;
-        begin
-            #1 snapshot = 1'b1;
-            cycle(1);
-            #1 snapshot = 1'b0;
-            cycle(1);
-        end
+    task automatic measure(input string name, input [1:0] kind, input opener,
+                           input [3:0] flags, input [`KEY_WIDTH-1:0] key);
+        bit [14:0] tag;
+        drain({"before ", name});
+        send(kind, opener, flags, key, tag);
+        drain(name);
+        class_name.push_back(name);
+        class_cycles.push_back(answered_at[tag] - accepted_at[tag]);
     endtask
 
     // ------------------------------------------------------------------------
     // Cases
     // ------------------------------------------------------------------------
 
-    reg [`KEY_WIDTH-1:0] k1, k2, k3, k4, k5, x, y1, y2;
-    reg [`KEY_WIDTH-1:0] a1, a2, b1, b2, c1, c2, d1, d2;
-    reg [`KEY_WIDTH-1:0] e1, e2, f1, f2, g1, g2, h1, h2;
-    integer n;
-    integer writes_before;
+    bit [`KEY_WIDTH-1:0] k_a, k_b, k_c, k_x, k_y;
+    bit [14:0]           tag;
+    int                  moves_before;
+    int                  expired_before;
+    int                  full_before;
+    int                  requests_before;
+    int                  stash_index;
+    longint              worst;
 
     initial begin
         if ($test$plusargs("trace"))
             trace = 1;
         if ($value$plusargs("break=%d", break_case))
             $display("deliberate wrong expectation in case %0d", break_case);
+        model_clear();
 
-        // ---- reset, and a request in the first cycle after it
+        // ---- reset, a request in the first cycle after it, scrub
+        $display("case reset and first request");
         cycle(10);
-        k1 = key_of(17'd10, 17'd20, 32'd1, UDP);
         #1 state_rst = 1'b0;
-        writes_before = bank.writes;
         if (!req_ready)
             fail("request refused in the first cycle after reset");
-        open_key(k1, 4'd0);
-        outside_drop(k1, `REASON_STATE_RESET);
-        drain;
-        wait_scrub;
-        if (bank.writes - writes_before < 524288) begin
-            $display("       %0d writes", bank.writes - writes_before);
-            fail("scrub wrote fewer than 512K words");
+        k_a = key_of(10, 20, 1, UDP);
+        open_key(k_a, 4'd0);
+        outside_frame(k_a, 4'd0);
+        drain("reset");
+        wait_scrub();
+        check_model("scrub");
+
+`ifdef NO_TURNAROUND
+        // ---- bank contention without the idle cycle after writes
+        $display("case traffic without the turnaround cycle");
+        for (int n = 0; n < 8; n++) begin
+            open_key(key_of(100 + n, 200 + n, 10 + n, UDP), 4'd0);
+            outside_frame(key_of(100 + n, 200 + n, 10 + n, UDP), 4'd0);
         end
-        expect_live(18'd0);
+        drain("contention traffic");
+        $display("%0d SRAM model errors", bank.error_count());
+        if (bank.error_count() == 0)
+            fail("the SRAM model saw no contention without the turnaround cycle");
+        if (failures == 0) begin
+            $display("PASS");
+            $finish(0);
+        end else begin
+            $display("FAIL (%0d errors)", failures);
+            $fatal(1, "contention check did not fire");
+        end
+`endif
 
-        // ---- open, hit, refresh
-        $display("case open, hit, refresh");
-        k2 = key_of(17'd10, 17'd20, 32'd2, UDP);
-        open_key(k1, 4'd0);
-        drain;
-        expect_entry(17'd10, 1'b0, k1, 1'b0, `TCP_OPEN);
-        expect_live(18'd1);
-        outside_pass(k1, 4'd0);
-        if (break_case == 1)
-            outside_pass(k2, 4'd0);
-        else
-            outside_drop(k2, `REASON_NO_STATE);
-        inside_frame(k2, ACK);
-        open_key(k1, 4'd0);
-        drain;
-        expect_live(18'd1);
+        // ---- latency of each request class on an idle bank
+        $display("case latency per request class");
+        close_pair(3010, 3011, 100);
+        close_pair(3050, 3051, 110);
+        drain("latency set-up");
+        k_a = key_of(3000, 3001, 120, TCP);
+        k_b = key_of(3010, 3012, 121, UDP);
+        measure("open into P",          `KIND_INSIDE,  1'b1, SYN,     k_a);
+        measure("P hit",                `KIND_OUTSIDE, 1'b0, SYN|ACK, k_a);
+        measure("open into S",          `KIND_INSIDE,  1'b1, 4'd0,    k_b);
+        measure("S hit",                `KIND_OUTSIDE, 1'b0, 4'd0,    k_b);
+        measure("miss",                 `KIND_OUTSIDE, 1'b0, 4'd0,    key_of(3020, 3021, 122, UDP));
+        measure("open into the stash",  `KIND_INSIDE,  1'b1, SYN,     key_of(3050, 3051, 123, TCP));
+        measure("stash hit",            `KIND_OUTSIDE, 1'b0, SYN|ACK, key_of(3050, 3051, 123, TCP));
+        measure("RST free",             `KIND_OUTSIDE, 1'b0, RST,     k_a);
+        for (int n = 0; n < 15; n++)
+            open_key(key_of(3050, 3051, 130 + n, UDP), 4'd0);
+        drain("stash fill");
+        if (stash_entries != 5'd16)
+            fail($sformatf("stash holds %0d entries, expected 16", stash_entries));
+        measure("stash full refusal",   `KIND_INSIDE,  1'b1, 4'd0,    key_of(3050, 3051, 150, UDP));
+        measure("kind NONE",            `KIND_NONE,    1'b0, 4'd0,    key_of(3060, 3061, 151, UDP));
+        check_model("latency");
+        $display("  request class           cycles");
+        for (int n = 0; n < class_name.size(); n++)
+            $display("  %-22s %6d", class_name[n], class_cycles[n]);
+        if (class_cycles[1] > 30)
+            fail("P hit slower than 30 cycles");
+        if (class_cycles[3] > 45)
+            fail("S hit slower than 45 cycles");
 
-        // ---- TCP transitions
-        $display("case TCP transitions");
-        k3 = key_of(17'd30, 17'd40, 32'd3, TCP);
-        open_key(k3, SYN);
-        drain;
-        expect_entry(17'd30, 1'b0, k3, 1'b0, `TCP_SYN_SENT);
-        outside_pass(k3, SYN | ACK);
-        drain;
-        expect_entry(17'd30, 1'b0, k3, 1'b0, `TCP_ESTABLISHED);
-        inside_frame(k3, FIN | ACK);
-        drain;
-        expect_entry(17'd30, 1'b0, k3, 1'b0, `TCP_FIN_IN);
-        outside_pass(k3, FIN | ACK);
-        drain;
-        expect_entry(17'd30, 1'b0, k3, 1'b0, `TCP_CLOSING);
-        outside_pass(k3, ACK);
-        drain;
+        // ---- kind NONE is counted nowhere
+        take_snapshot();
+        requests_before = counter(7);
+        inside_frame(key_of(3060, 3061, 152, UDP), 4'd0);
+        port = 3'd1;
+        send(`KIND_NONE, 1'b0, 4'd0, key_of(3060, 3061, 153, UDP), tag);
+        port = 3'd0;
+        drain("kind NONE");
+        take_snapshot();
+        if (counter(7) != requests_before + 1)
+            fail("kind NONE counted as a state request");
 
-        // ---- RST frees at once
-        $display("case RST close");
-        k4 = key_of(17'd50, 17'd60, 32'd4, TCP);
-        open_key(k4, SYN);
-        outside_pass(k4, SYN | ACK);
-        drain;
-        expect_live(18'd3);
-        outside_pass(k4, RST);
-        drain;
-        expect_free(17'd50, 1'b0);
-        expect_live(18'd2);
-        outside_drop(k4, `REASON_NO_STATE);
-        drain;
+        // ---- a state reset with stash entries
+        $display("case state reset with stash entries");
+        reset_engine();
+        if (stash_entries != 5'd0 || live_entries != 18'd0)
+            fail("stash or live count not cleared by the state reset");
+        outside_frame(key_of(3050, 3051, 123, TCP), ACK);
+        drain("state reset");
+        wait_scrub();
+        check_model("state reset");
 
-        // ---- back-to-back frames of one connection
+        // ---- back-to-back requests of one key
         $display("case back-to-back requests of one key");
-        k5 = key_of(17'd70, 17'd80, 32'd5, TCP);
-        open_key(k5, SYN);
-        outside_pass(k5, SYN | ACK);
-        inside_frame(k5, ACK);
-        inside_frame(k5, FIN | ACK);
-        outside_pass(k5, ACK);
-        drain;
-        expect_entry(17'd70, 1'b0, k5, 1'b0, `TCP_FIN_IN);
+        k_a = key_of(400, 401, 200, TCP);
+        open_key(k_a, SYN);
+        outside_frame(k_a, SYN | ACK);
+        inside_frame(k_a, ACK);
+        inside_frame(k_a, FIN | ACK);
+        outside_frame(k_a, ACK);
+        outside_frame(k_a, FIN | ACK);
+        inside_frame(k_a, ACK);
+        outside_frame(k_a, RST);
+        outside_frame(k_a, ACK);
+        open_key(k_a, SYN);
+        drain("back-to-back");
+        check_model("back-to-back");
 
-        // ---- move of level one, with the next frame waiting behind it
-        $display("case move of level one and move home");
-        a1 = key_of(17'd100, 17'd101, 32'd11, TCP);
-        a2 = key_of(17'd100, 17'd102, 32'd12, TCP);
-        b1 = key_of(17'd200, 17'd201, 32'd13, TCP);
-        b2 = key_of(17'd200, 17'd202, 32'd14, TCP);
-        x  = key_of(17'd100, 17'd200, 32'd15, TCP);
-        open_key(a1, SYN);
-        open_key(a2, SYN);
-        open_key(b1, SYN);
-        open_key(b2, SYN);
-        drain;
-        open_key(x, SYN);
-        outside_pass(x, SYN | ACK);
-        drain;
-        expect_entry(17'd101, 1'b0, a1, 1'b1, `TCP_SYN_SENT);
-        expect_overflow(17'd100, 3'd1);
-        expect_entry(17'd100, 1'b0, x, 1'b0, `TCP_ESTABLISHED);
-        outside_pass(a1, SYN | ACK);
-        outside_pass(x, RST);
-        drain;
-        expect_free(17'd100, 1'b0);
-        outside_pass(a1, ACK);
-        drain;
-        expect_entry(17'd100, 1'b0, a1, 1'b0, `TCP_ESTABLISHED);
-        expect_overflow(17'd100, 3'd0);
-        expect_free(17'd101, 1'b0);
-
-        // ---- move of level two
-        $display("case move of level two");
-        c1 = key_of(17'd300, 17'd301, 32'd21, UDP);
-        c2 = key_of(17'd300, 17'd302, 32'd22, UDP);
-        d1 = key_of(17'd400, 17'd401, 32'd23, UDP);
-        d2 = key_of(17'd400, 17'd402, 32'd24, UDP);
-        e1 = key_of(17'd301, 17'd311, 32'd25, UDP);
-        e2 = key_of(17'd301, 17'd312, 32'd26, UDP);
-        f1 = key_of(17'd302, 17'd321, 32'd27, UDP);
-        f2 = key_of(17'd302, 17'd322, 32'd28, UDP);
-        g1 = key_of(17'd401, 17'd331, 32'd29, UDP);
-        g2 = key_of(17'd401, 17'd332, 32'd30, UDP);
-        h1 = key_of(17'd402, 17'd341, 32'd31, UDP);
-        h2 = key_of(17'd402, 17'd342, 32'd32, UDP);
-        open_key(c1, 4'd0); open_key(c2, 4'd0); open_key(d1, 4'd0); open_key(d2, 4'd0);
-        open_key(e1, 4'd0); open_key(e2, 4'd0); open_key(f1, 4'd0); open_key(f2, 4'd0);
-        open_key(g1, 4'd0); open_key(g2, 4'd0); open_key(h1, 4'd0); open_key(h2, 4'd0);
-        drain;
-        x = key_of(17'd300, 17'd400, 32'd33, UDP);
-        open_key(x, 4'd0);
-        outside_pass(x, 4'd0);
-        drain;
-        expect_entry(17'd311, 1'b0, e1, 1'b1, `TCP_OPEN);
-        expect_overflow(17'd301, 3'd1);
-        expect_entry(17'd301, 1'b0, c1, 1'b1, `TCP_OPEN);
-        expect_overflow(17'd300, 3'd1);
-        expect_entry(17'd300, 1'b0, x, 1'b0, `TCP_OPEN);
-        outside_pass(e1, 4'd0);
-        outside_pass(c1, 4'd0);
-        drain;
-
-        // ---- table full
-        $display("case table full");
-        for (n = 0; n < 4; n = n + 1)
-            open_key(key_of(17'd800, 17'd900, 32'd40 + n, UDP), 4'd0);
-        drain;
-        expect_overflow(17'd800, 3'd2);
-        take_snapshot;
-        n = counter(1);
-        open_key(key_of(17'd800, 17'd900, 32'd44, UDP), 4'd0);
-        drain;
-        expect_overflow(17'd800, 3'd2);
-        take_snapshot;
-        if (counter(1) != n + 1)
-            fail("table-full refusal not counted");
-
-        // ---- verdict before the move, one move job at a time, port order
-        $display("case verdict before the move, second move refused, port order");
-        for (n = 0; n < 2; n = n + 1) begin
-            open_key(key_of(17'd1100, 17'd1101 + n, 32'd100 + n, UDP), 4'd0);
-            open_key(key_of(17'd1200, 17'd1201 + n, 32'd102 + n, UDP), 4'd0);
-            open_key(key_of(17'd1300, 17'd1301 + n, 32'd104 + n, UDP), 4'd0);
-            open_key(key_of(17'd1400, 17'd1401 + n, 32'd106 + n, UDP), 4'd0);
+        // ---- frames of a stashed open arriving during its migration
+        $display("case frames of a stash entry during its migration");
+        advance_pulses(1);
+        k_x = key_of(1000, 1001, 300, TCP);
+        open_key(key_of(1000, 1010, 301, TCP), SYN);
+        open_key(key_of(1000, 1011, 302, TCP), SYN);
+        open_key(key_of(1001, 1012, 303, TCP), SYN);
+        open_key(key_of(1001, 1013, 304, TCP), SYN);
+        drain("migration set-up");
+        take_snapshot();
+        moves_before = counter(3);
+        open_key(k_x, SYN);
+        worst = 0;
+        outside_frame(k_x, SYN | ACK);
+        for (int n = 0; n < 10; n++) begin
+            inside_frame(k_x, ACK);
+            outside_frame(k_x, ACK);
         end
-        drain;
-        take_snapshot;
-        n = counter(1);
-        x  = key_of(17'd1100, 17'd1200, 32'd110, UDP);
-        y1 = key_of(17'd1300, 17'd1400, 32'd111, UDP);
-        open_key(x, 4'd0);
-        open_key(y1, 4'd0);
-        next_port = 3'd1;
-        outside_pass(x, 4'd0);
-        next_port = 3'd2;
-        outside_drop(key_of(17'd1500, 17'd1501, 32'd112, UDP), `REASON_NO_STATE);
-        next_port = 3'd0;
-        drain;
-        if (arrival[expected_tag[(expected_tail - 1) % 256]] >
-            arrival[expected_tag[(expected_tail - 2) % 256]])
-            fail("verdict of another port waited for an older slot");
-        if (arrival_time[expected_tag[(expected_tail - 4) % 256]] > move_done_time)
-            fail("opener verdict waited for its move job");
-        expect_entry(17'd1100, 1'b0, x, 1'b0, `TCP_OPEN);
-        expect_overflow(17'd1100, 3'd1);
-        expect_overflow(17'd1300, 3'd0);
-        expect_overflow(17'd1400, 3'd0);
-        take_snapshot;
-        if (counter(1) != n + 1)
-            fail("refusal during a move job not counted once");
+        drain("migration");
+        for (int n = 0; n < 32768; n++)
+            if (answered_at[n] > accepted_at[n] && answered_at[n] - accepted_at[n] > worst &&
+                accepted_at[n] != 0)
+                worst = answered_at[n] - accepted_at[n];
+        model_relocate(301);
+        model_place(300);
+        check_model("migration");
+        take_snapshot();
+        if (counter(3) != moves_before + 1)
+            fail("relocation step not counted once");
+        $display("  worst latency so far %0d cycles", worst);
+        if (worst > 180)
+            fail("a frame waited more than 2 us");
 
-        // ---- crossing primary and secondary buckets
-        $display("case crossing buckets");
-        y1 = key_of(17'd500, 17'd501, 32'd51, UDP);
-        y2 = key_of(17'd501, 17'd500, 32'd52, UDP);
-        open_key(y1, 4'd0);
-        open_key(y2, 4'd0);
-        outside_pass(y1, 4'd0);
-        outside_pass(y2, 4'd0);
-        open_key(y1, 4'd0);
-        outside_pass(y2, 4'd0);
-        drain;
-        expect_entry(17'd500, 1'b0, y1, 1'b0, `TCP_OPEN);
-        expect_entry(17'd501, 1'b0, y2, 1'b0, `TCP_OPEN);
+        // ---- age across a bucket second boundary after relocation and placement
+        $display("case age across a bucket second boundary");
+        reset_engine();
+        wait_scrub();
+        advance_pulses(1000);
+        open_key(key_of(100, 110, 400, TCP), SYN);
+        open_key(key_of(100, 110, 401, TCP), SYN);
+        open_key(key_of(110, 100, 402, TCP), SYN);
+        open_key(key_of(110, 100, 403, TCP), SYN);
+        open_key(key_of(50000, 200, 404, TCP), SYN);
+        open_key(key_of(50000, 201, 405, TCP), SYN);
+        drain("boundary set-up");
+        k_x = key_of(100, 50000, 406, TCP);
+        open_key(k_x, SYN);
+        drain("boundary migration");
+        model_relocate(404);
+        model_place(406);
+        check_model("boundary migration");
+        if (m_where[406] != WHERE_S || now_of(100) == now_of(50000))
+            fail("the boundary case did not place across a second boundary");
 
-        // ---- model counterexample: saturated overflow, room in S
-        $display("case saturated overflow count with room in the secondary");
-        b1 = key_of(17'd700, 17'd701, 32'd61, TCP);
-        b2 = key_of(17'd700, 17'd702, 32'd62, TCP);
-        y1 = key_of(17'd700, 17'd600, 32'd63, TCP);
-        y2 = key_of(17'd600, 17'd603, 32'd64, TCP);
-        open_key(b1, SYN);
-        open_key(b2, SYN);
-        drain;
-        open_key(y1, SYN);
-        open_key(y2, SYN);
-        drain;
-        expect_entry(17'd600, 1'b0, y1, 1'b1, `TCP_SYN_SENT);
-        for (n = 0; n < 7; n = n + 1)
-            open_key(key_of(17'd600, 17'd611 + n, 32'd70 + n, TCP), SYN);
-        drain;
-        expect_overflow(17'd600, 3'd7);
-        outside_pass(b1, RST);
-        drain;
-        x = key_of(17'd600, 17'd700, 32'd80, TCP);
-        open_key(x, SYN);
-        outside_pass(y1, ACK);
-        drain;
-        expect_entry(17'd600, 1'b0, x, 1'b0, `TCP_SYN_SENT);
-        expect_entry(17'd700, 1'b0, y1, 1'b0, `TCP_ESTABLISHED);
-        expect_overflow(17'd700, 3'd0);
-        expect_overflow(17'd600, 3'd7);
+        // ---- a move search without room, the sweep going on, RST and expiry
+        $display("case failed move search, RST of a stash entry, stash expiry");
+        reset_engine();
+        wait_scrub();
+        advance_pulses(1);
+        close_pair(2000, 2001, 500);
+        drain("full set-up");
+        take_snapshot();
+        moves_before   = counter(3);
+        expired_before = counter(4);
+        k_x = key_of(2000, 2001, 510, UDP);
+        k_y = key_of(2000, 2001, 511, TCP);
+        open_key(k_x, 4'd0);
+        drain("failed search");
+        stash_index = -1;
+        for (int x = 0; x < 16; x++)
+            if (dut.stash.valid[x] && dut.stash.key[x] == k_x)
+                stash_index = x;
+        if (stash_index < 0 || !dut.stash.retry[stash_index])
+            fail("stash entry without the retry flag after a failed search");
+        open_key(k_y, SYN);
+        outside_frame(k_y, RST);
+        outside_frame(k_y, ACK);
+        drain("stash RST");
+        check_model("stash RST");
+        advance_pulses(131072 - 1);
+        check_model("one second later");
+        if (dut.maintenance.sweep_bucket != dut.phi)
+            fail("the sweep stopped behind the phase");
+        advance_pulses(2000 - int'(dut.phi));
+        check_model("just before the expiry");
+        advance_pulses(2);
+        drain("stash expiry");
+        m_valid[510] = 1'b0;
+        check_model("stash expiry");
+        take_snapshot();
+        if (counter(3) != moves_before)
+            fail("a failed search moved an entry");
+        if (counter(4) != expired_before + 1)
+            fail("stash expiry not counted once");
 
-        // ---- limiter
-        $display("case limiter");
-        limit_rate  = 16'd1;
-        limit_burst = 16'd2;
-        cycle(2);
-        open_key(key_of(17'd900 + 17'd100, 17'd1001, 32'd90, UDP), 4'd0);
-        open_key(key_of(17'd900 + 17'd101, 17'd1001, 32'd91, UDP), 4'd0);
-        open_refused(key_of(17'd900 + 17'd102, 17'd1001, 32'd92, UDP), `REASON_LIMITER);
-        drain;
-        #1 ms_pulse = 1'b1;
-        cycle(1);
-        #1 ms_pulse = 1'b0;
-        open_key(key_of(17'd900 + 17'd102, 17'd1001, 32'd92, UDP), 4'd0);
-        drain;
-        limit_rate = 16'd0;
-
-        // ---- expiry by the sweep and FIN linger
-        $display("case expiry by the sweep and FIN linger");
-        take_snapshot;
-        n = counter(4);
-        advance_pulses(2 * 131072 + 4096);
-        drain;
-        expect_free(17'd10, 1'b0);
-        expect_free(17'd30, 1'b0);
-        expect_free(17'd311, 1'b0);
-        expect_overflow(17'd301, 3'd0);
-        outside_drop(k1, `REASON_NO_STATE);
-        drain;
-        take_snapshot;
-        if (counter(4) <= n)
-            fail("sweep expired nothing");
-        if (counter(0) == 32'd0 || counter(3) == 32'd0 || counter(1) == 32'd0 ||
-            counter(2) == 32'd0 || counter(5) == 32'd0 || counter(7) == 32'd0)
-            fail("a global counter did not count");
-
-        // ---- scrub in mid-traffic
-        $display("case scrub in mid-traffic");
-        open_key(k1, 4'd0);
-        drain;
-        request(`KIND_OUTSIDE, 1'b0, 4'd0, k1, `EGRESS_DEFAULT, `REASON_NONE, 1'b1);
+        // ---- a scrub with stash entries
+        $display("case scrub with stash entries");
+        open_key(k_x, 4'd0);
+        open_key(k_y, SYN);
+        drain("scrub set-up");
+        check_model("scrub set-up");
         #1 scrub_request = 1'b1;
-        request(`KIND_OUTSIDE, 1'b0, 4'd0, k1, `EGRESS_DEFAULT, `REASON_NONE, 1'b1);
+        cycle(1);
         #1 scrub_request = 1'b0;
-        for (n = 0; n < 6; n = n + 1)
-            outside_drop(k1, `REASON_STATE_RESET);
-        drain;
-        wait_scrub;
-        expect_live(18'd0);
-        outside_drop(k1, `REASON_NO_STATE);
-        open_key(k1, 4'd0);
-        outside_pass(k1, 4'd0);
-        drain;
-
-        // ---- state reset in mid-traffic, then a request in its first cycle
-        $display("case state reset in mid-traffic");
-        for (n = 0; n < 3; n = n + 1)
-            outside_pass(k1, 4'd0);
-        reset_engine;
-        if (!req_ready)
-            fail("request refused in the first cycle after reset");
-        request(`KIND_INSIDE, 1'b1, 4'd0, k1, `EGRESS_DEFAULT, `REASON_NONE, 1'b0);
-        outside_drop(k1, `REASON_STATE_RESET);
-        drain;
-        wait_scrub;
-        open_key(k1, 4'd0);
-        outside_pass(k1, 4'd0);
-        drain;
+        outside_frame(k_x, 4'd0);
+        wait_scrub();
+        drain("scrub");
+        model_clear();
+        check_model("scrub");
+        outside_frame(k_x, 4'd0);
+        drain("after the scrub");
 
         // ---- verdict
-        if (bank.hazards != 0)
-            fail("read of a word whose write data was in flight");
-        if (contention != 0)
-            fail("data bus driven by both sides");
-        $display("%0d results checked, %0d bank writes", results, bank.writes);
+        $display("%0d results checked, %0d SRAM model errors", results, bank.error_count());
+        if (bank.error_count() != 0)
+            fail("the SRAM model reported errors");
         if (failures == 0) begin
             $display("PASS");
             $finish(0);
@@ -764,7 +900,7 @@ module tb_state_engine;
     end
 
     initial begin
-        #(PERIOD * 64'd20000000);
+        #(PERIOD * 64'd40000000);
         $display("FAIL (time-out)");
         $fatal(1, "time-out");
     end

@@ -1,0 +1,263 @@
+// ============================================================================
+// state_bank.v
+// Bank arbitration, write queue, read-return tags and scrub writes
+// ============================================================================
+
+// Reads are issued in groups of four words of one bucket, never
+// interleaved with other reads, so the words of a group return in four
+// consecutive cycles. Writes wait in a queue and leave in bursts. A read
+// command never follows a write command in the next cycle: the bank turns
+// its outputs on T_CLZ after the edge that samples the write data, while
+// sram_ctrl still drives the data pins (TURNAROUND = 0 removes that idle
+// cycle and exists only to show the SRAM model's contention check firing).
+
+module state_bank #(
+    parameter SRAM_LATENCY = 7,
+    parameter SLOT_BITS    = 4,
+    parameter TURNAROUND   = 1,
+    parameter GROUP_WRITES = 4,
+    parameter WRITE_WAIT   = 32,
+    parameter SEARCH_WAIT  = 12,
+    parameter SCRUB_WORDS  = 524288
+) (
+    input  wire                  clk,
+    input  wire                  rst,
+
+    input  wire                  push_valid,
+    input  wire [18:0]           push_address,
+    input  wire [71:0]           push_data,
+    input  wire [SLOT_BITS-1:0]  push_slot,
+    input  wire                  push_last,
+
+    input  wire                  slot_want,
+    input  wire [SLOT_BITS-1:0]  slot_index,
+    input  wire [16:0]           slot_bucket,
+    input  wire                  slot_group_s,
+    output wire                  slot_start,
+
+    input  wire                  search_want,
+    input  wire [16:0]           search_bucket,
+    output wire                  search_start,
+
+    input  wire                  any_waiting,
+    input  wire                  scrub_run,
+    output reg                   scrub_done,
+    output wire                  idle,
+
+    output wire                  release_valid,
+    output wire [SLOT_BITS-1:0]  release_slot,
+
+    output reg                   command_valid,
+    output reg                   command_write,
+    output reg  [18:0]           command_address,
+    output reg  [71:0]           command_data,
+
+    input  wire                  read_valid,
+    output wire                  return_valid,
+    output wire                  return_maint,
+    output wire [SLOT_BITS-1:0]  return_slot,
+    output wire [1:0]            return_word,
+    output wire                  return_group_s,
+    output wire [SLOT_BITS-1:0]  early_slot
+);
+
+    // ------------------------------------------------------------------------
+    // Write queue
+    // ------------------------------------------------------------------------
+
+    localparam DEPTH      = 32;
+    localparam [18:0] SCRUB_LAST = SCRUB_WORDS[18:0] - 19'd1;
+
+    reg [18:0]          queue_address [0:DEPTH-1];
+    reg [71:0]          queue_data    [0:DEPTH-1];
+    reg [SLOT_BITS-1:0] queue_slot    [0:DEPTH-1];
+    reg                 queue_last    [0:DEPTH-1];
+    reg [4:0]           queue_head;
+    reg [4:0]           queue_tail;
+    reg [5:0]           queue_count;
+
+    always @(posedge clk)
+        if (push_valid) begin
+            queue_address[queue_tail] <= push_address;
+            queue_data[queue_tail]    <= push_data;
+            queue_slot[queue_tail]    <= push_slot;
+            queue_last[queue_tail]    <= push_last;
+        end
+
+    // ------------------------------------------------------------------------
+    // Choice of the next access
+    // ------------------------------------------------------------------------
+
+    reg                 group_active;
+    reg [1:0]           group_word;
+    reg                 group_maint;
+    reg [SLOT_BITS-1:0] group_slot;
+    reg                 group_s;
+    reg [16:0]          group_bucket;
+    reg                 last_write;
+    reg [3:0]           search_wait;
+    reg [5:0]           write_wait;
+    reg [18:0]          scrub_address;
+
+    wire queue_ready = queue_count != 6'd0;
+    wire burst       = last_write && queue_ready;
+    wire forced      = queue_ready &&
+                       (queue_count >= GROUP_WRITES || write_wait >= WRITE_WAIT - 1 || any_waiting);
+    wire search_turn = search_want && search_wait >= SEARCH_WAIT;
+    wire turnaround  = TURNAROUND != 0 && last_write;
+    wire choose      = !scrub_run && !group_active;
+
+    wire take_write  = choose && (burst || (forced && !search_turn) ||
+                                  (queue_ready && !slot_want && !search_want));
+    wire take_search = choose && !take_write && !turnaround && search_want &&
+                       (search_turn || !slot_want);
+    wire take_slot   = choose && !take_write && !turnaround && !take_search && slot_want;
+
+    assign slot_start   = take_slot;
+    assign search_start = take_search;
+    assign idle         = !group_active && !queue_ready;
+
+    wire issue_read  = group_active || take_search || take_slot;
+    wire issue_write = scrub_run || take_write;
+
+    wire [18:0]          head_address = queue_address[queue_head];
+    wire [71:0]          head_data    = queue_data[queue_head];
+    wire [SLOT_BITS-1:0] head_slot    = queue_slot[queue_head];
+    wire                 head_last    = queue_last[queue_head];
+
+    wire [16:0] read_bucket = group_active ? group_bucket :
+                              take_search  ? search_bucket : slot_bucket;
+    wire [1:0]  read_word   = group_active ? group_word : 2'd0;
+
+    always @(posedge clk) begin
+        command_address <= scrub_run   ? scrub_address :
+                           issue_write ? head_address  : {read_bucket, read_word};
+        command_data    <= (scrub_run || !take_write) ? 72'd0 : head_data;
+        command_write   <= issue_write;
+        if (take_search || take_slot) begin
+            group_maint  <= take_search;
+            group_slot   <= slot_index;
+            group_s      <= take_slot && slot_group_s;
+            group_bucket <= read_bucket;
+        end
+        if (rst) begin
+            command_valid <= 1'b0;
+            group_active  <= 1'b0;
+            group_word    <= 2'd0;
+            last_write    <= 1'b0;
+            queue_head    <= 5'd0;
+            queue_tail    <= 5'd0;
+            queue_count   <= 6'd0;
+            search_wait   <= 4'd0;
+            write_wait    <= 6'd0;
+            scrub_address <= 19'd0;
+            scrub_done    <= 1'b0;
+        end else begin
+            command_valid <= issue_read || issue_write;
+            last_write    <= issue_write;
+
+            if (take_search || take_slot) begin
+                group_active <= 1'b1;
+                group_word   <= 2'd1;
+            end else if (group_active) begin
+                group_word <= group_word + 2'd1;
+                if (group_word == 2'd3)
+                    group_active <= 1'b0;
+            end
+
+            if (push_valid)
+                queue_tail <= queue_tail + 5'd1;
+            if (take_write)
+                queue_head <= queue_head + 5'd1;
+            queue_count <= queue_count + (push_valid ? 6'd1 : 6'd0) - (take_write ? 6'd1 : 6'd0);
+
+            if (!search_want || take_search)
+                search_wait <= 4'd0;
+            else if (search_wait != 4'd15)
+                search_wait <= search_wait + 4'd1;
+
+            if (!queue_ready || take_write)
+                write_wait <= 6'd0;
+            else if (write_wait != 6'd63)
+                write_wait <= write_wait + 6'd1;
+
+            scrub_done <= 1'b0;
+            if (scrub_run) begin
+                scrub_address <= scrub_address + 19'd1;
+                if (scrub_address == SCRUB_LAST) begin
+                    scrub_address <= 19'd0;
+                    scrub_done    <= 1'b1;
+                end
+            end
+        end
+    end
+
+    // synthesis translate_off
+    always @(posedge clk)
+        if (!rst && push_valid && queue_count == DEPTH)
+            $error("state_bank: write queue overflow");
+    // synthesis translate_on
+
+    // ------------------------------------------------------------------------
+    // Release, two cycles after the last write of a slot
+    // ------------------------------------------------------------------------
+
+    reg [1:0]           release_pipe;
+    reg [SLOT_BITS-1:0] release_pipe_slot [0:1];
+
+    always @(posedge clk) begin
+        release_pipe_slot[0] <= head_slot;
+        release_pipe_slot[1] <= release_pipe_slot[0];
+        if (rst)
+            release_pipe <= 2'd0;
+        else
+            release_pipe <= {release_pipe[0], take_write && head_last};
+    end
+
+    assign release_valid = release_pipe[1];
+    assign release_slot  = release_pipe_slot[1];
+
+    // ------------------------------------------------------------------------
+    // Read-return tags
+    // ------------------------------------------------------------------------
+
+    localparam TAGS = SRAM_LATENCY + 1;
+
+    reg [TAGS-1:0]      tag_valid;
+    reg                 tag_maint [0:TAGS-1];
+    reg [SLOT_BITS-1:0] tag_slot  [0:TAGS-1];
+    reg [1:0]           tag_word  [0:TAGS-1];
+    reg                 tag_s     [0:TAGS-1];
+    integer             t;
+
+    always @(posedge clk) begin
+        tag_maint[0] <= group_active ? group_maint : take_search;
+        tag_slot[0]  <= group_active ? group_slot  : slot_index;
+        tag_word[0]  <= read_word;
+        tag_s[0]     <= group_active ? group_s : (take_slot && slot_group_s);
+        for (t = 1; t < TAGS; t = t + 1) begin
+            tag_maint[t] <= tag_maint[t-1];
+            tag_slot[t]  <= tag_slot[t-1];
+            tag_word[t]  <= tag_word[t-1];
+            tag_s[t]     <= tag_s[t-1];
+        end
+        if (rst)
+            tag_valid <= {TAGS{1'b0}};
+        else
+            tag_valid <= {tag_valid[TAGS-2:0], issue_read && !scrub_run};
+    end
+
+    assign return_valid   = tag_valid[TAGS-1];
+    assign return_maint   = tag_maint[TAGS-1];
+    assign return_slot    = tag_slot[TAGS-1];
+    assign return_word    = tag_word[TAGS-1];
+    assign return_group_s = tag_s[TAGS-1];
+    assign early_slot     = tag_slot[TAGS-2];
+
+    // synthesis translate_off
+    always @(posedge clk)
+        if (!rst && tag_valid[TAGS-1] != read_valid)
+            $error("state_bank: read return out of step with its tag");
+    // synthesis translate_on
+
+endmodule
