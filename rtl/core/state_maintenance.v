@@ -135,12 +135,15 @@ module state_maintenance #(
     reg [15:0]      word_good;
     integer         b;
 
+    integer         t;
+
     always @(posedge clk)
-        if (search_done)
-            for (b = 0; b < 4; b = b + 1) begin
-                buffer[72*(4*buffer_target+b) +: 72] <= search_words[72*b +: 72];
-                word_good[4*buffer_target+b]         <= ~^search_words[72*b +: 72];
-            end
+        for (t = 0; t < 4; t = t + 1)
+            if (search_done && buffer_target == t[1:0])
+                for (b = 0; b < 4; b = b + 1) begin
+                    buffer[72*(4*t+b) +: 72] <= search_words[72*b +: 72];
+                    word_good[4*t+b]         <= ~^search_words[72*b +: 72];
+                end
 
     function [14:0] idle_of;
         input [2:0] state;

@@ -664,6 +664,9 @@ module tb_state_engine;
     int                  requests_before;
     int                  stash_index;
     longint              worst;
+    int                  first_tag;
+    int                  in_stash;
+    int                  in_table;
 
     initial begin
         if ($test$plusargs("trace"))
@@ -785,17 +788,32 @@ module tb_state_engine;
         drain("migration set-up");
         take_snapshot();
         moves_before = counter(3);
+        first_tag = {port, next_sequence[port]};
         open_key(k_x, SYN);
         worst = 0;
+        // Frames of one connection from both sides at 64-byte line rate,
+        // one per 60 state cycles from each side
+        cycle(30);
         outside_frame(k_x, SYN | ACK);
+        in_stash = 0;
+        in_table = 0;
         for (int n = 0; n < 10; n++) begin
+            cycle(30);
             inside_frame(k_x, ACK);
+            cycle(30);
             outside_frame(k_x, ACK);
+            if (stash_entries != 5'd0)
+                in_stash++;
+            else
+                in_table++;
         end
+        $display("  %0d frame pairs sent with the entry in the stash, %0d after its placement",
+                 in_stash, in_table);
+        if (in_stash == 0 || in_table == 0)
+            fail("the frames did not overlap the migration");
         drain("migration");
-        for (int n = 0; n < 32768; n++)
-            if (answered_at[n] > accepted_at[n] && answered_at[n] - accepted_at[n] > worst &&
-                accepted_at[n] != 0)
+        for (int n = first_tag; n < {port, next_sequence[port]}; n++)
+            if (answered_at[n] - accepted_at[n] > worst)
                 worst = answered_at[n] - accepted_at[n];
         model_relocate(301);
         model_place(300);
@@ -803,7 +821,7 @@ module tb_state_engine;
         take_snapshot();
         if (counter(3) != moves_before + 1)
             fail("relocation step not counted once");
-        $display("  worst latency so far %0d cycles", worst);
+        $display("  worst latency of the frames during the migration %0d cycles", worst);
         if (worst > 180)
             fail("a frame waited more than 2 us");
 
