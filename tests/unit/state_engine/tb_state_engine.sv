@@ -706,6 +706,7 @@ module tb_state_engine;
             $display("FAIL (%0d errors)", failures);
             $fatal(1, "contention check did not fire");
         end
+        forever @(posedge state_clk);
 `endif
 
         // ---- latency of each request class on an idle bank
