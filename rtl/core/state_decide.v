@@ -141,10 +141,33 @@ module state_decide #(
     wire [2:0]  in_state    = in_in_stash ? in_stash_state : in_hit_word[`ENTRY_TCP_STATE];
     wire [14:0] in_seen     = in_in_stash ? in_stash_seen  : in_hit_word[`ENTRY_LAST_SEEN];
     wire [14:0] in_now_hit  = (in_hit_any && in_hit_way[1]) ? in_now_s : in_now_p;
-    wire [14:0] in_age      = in_now_hit - in_seen;
-    wire        in_expired  = in_state == `TCP_UNUSED || in_state == 3'd7 ||
-                              in_age > idle_of(in_state);
     wire [2:0]  in_overflow = in_word[0][`ENTRY_OVERFLOW];
+    wire [14:0] in_skew     = in_now_p - in_now_s;
+
+    // Expiry of every way and of the stash entry in parallel, selected after
+    function expired;
+        input [14:0] now;
+        input [2:0]  state;
+        input [14:0] seen;
+        reg   [14:0] age;
+        begin
+            age     = now - seen;
+            expired = state == `TCP_UNUSED || state == 3'd7 || age > idle_of(state);
+        end
+    endfunction
+
+    wire [3:0] in_way_expired;
+    genvar     n;
+    generate
+        for (n = 0; n < 4; n = n + 1) begin : way_expiry
+            assign in_way_expired[n] = expired(n < 2 ? in_now_p : in_now_s,
+                                               in_word[n][`ENTRY_TCP_STATE],
+                                               in_word[n][`ENTRY_LAST_SEEN]);
+        end
+    endgenerate
+
+    wire in_stash_expired = expired(in_now_p, in_stash_state, in_stash_seen);
+    wire in_expired       = in_in_stash ? in_stash_expired : in_way_expired[in_hit_way];
 
     reg  [2:0]  in_next_state;
 
@@ -241,7 +264,7 @@ module state_decide #(
         c_next_state    <= in_next_state;
         c_seen          <= in_seen;
         c_new_seen      <= in_new_seen;
-        c_changed       <= in_next_state != in_state || in_new_seen != in_seen;
+        c_changed       <= in_next_state != in_state || (in_refresh && in_now_hit != in_seen);
         c_refresh       <= in_refresh;
         c_p_room        <= in_p_room;
         c_p_way         <= ~in_free[0];
@@ -251,8 +274,8 @@ module state_decide #(
         c_now_p         <= in_now_p;
         c_now_s         <= in_now_s;
         c_now_hit       <= in_now_hit;
-        c_seen_to_p     <= in_now_p - (in_now_s - in_seen);
-        c_seen_to_s     <= in_now_s - (in_now_p - in_seen);
+        c_seen_to_p     <= in_seen + in_skew;
+        c_seen_to_s     <= in_seen - in_skew;
         c_stash_index   <= in_stash_index;
         c_tcp           <= in_key[`KEY_PROTOCOL] == 8'd6;
         need_s_slot     <= in_slot;
@@ -574,12 +597,35 @@ module state_decide #(
         end
     end
 
+    reg                 e_valid;
+    reg [70:0]          e_body [0:3];
+    reg [3:0]           e_dirty_state;
+    reg [3:0]           e_dirty_key;
+    reg [70:0]          e_key;
+    reg [SLOT_BITS-1:0] e_slot;
+    reg [16:0]          e_primary;
+    reg [16:0]          e_secondary;
+    integer             r;
+
+    always @(posedge clk) begin
+        for (r = 0; r < 4; r = r + 1)
+            e_body[r] <= body[r];
+        e_dirty_state <= dirty_state;
+        e_dirty_key   <= dirty_key;
+        e_key         <= d_key[117:47];
+        e_slot        <= d_slot;
+        e_primary     <= d_primary;
+        e_secondary   <= d_secondary;
+        e_valid       <= d_valid & ~rst;
+    end
+
     // ------------------------------------------------------------------------
     // Write serializer
     // ------------------------------------------------------------------------
 
-    // Key words go first, so a valid state word always has its key word in
-    // the bank when a search reads it.
+    // Parity is added when the serializer is loaded. Key words go first, so
+    // a valid state word always has its key word in the bank when a search
+    // reads it.
     reg [71:0]          state_word [0:3];
     reg [71:0]          key_word;
     reg [7:0]           pending;
@@ -595,13 +641,13 @@ module state_decide #(
     wire [1:0] next_way  = next_cell[1:0];
 
     always @(posedge clk) begin
-        if (d_valid) begin
+        if (e_valid) begin
             for (q = 0; q < 4; q = q + 1)
-                state_word[q] <= sealed(body[q]);
-            key_word          <= sealed(d_key[117:47]);
-            pending_slot      <= d_slot;
-            pending_primary   <= d_primary;
-            pending_secondary <= d_secondary;
+                state_word[q] <= sealed(e_body[q]);
+            key_word          <= sealed(e_key);
+            pending_slot      <= e_slot;
+            pending_primary   <= e_primary;
+            pending_secondary <= e_secondary;
         end
 
         write_data    <= next_cell[2] ? state_word[next_way] : key_word;
@@ -609,23 +655,23 @@ module state_decide #(
                           next_way[0], ~next_cell[2]};
         write_slot    <= pending_slot;
         write_last    <= pending == next_one;
-        release_slot  <= d_slot;
+        release_slot  <= e_slot;
 
         if (rst) begin
             pending       <= 8'd0;
             write_valid   <= 1'b0;
             release_valid <= 1'b0;
         end else begin
-            pending       <= d_valid ? {dirty_state, dirty_key} : pending & ~next_one;
+            pending       <= e_valid ? {e_dirty_state, e_dirty_key} : pending & ~next_one;
             write_valid   <= pending != 8'd0;
-            release_valid <= d_valid && dirty_state == 4'd0;
+            release_valid <= e_valid && e_dirty_state == 4'd0;
         end
     end
 
     // The serializer must be empty when the next decision arrives.
     // synthesis translate_off
     always @(posedge clk)
-        if (!rst && d_valid && (pending & ~next_one) != 8'd0)
+        if (!rst && e_valid && (pending & ~next_one) != 8'd0)
             $error("state_decide: decision overruns the write serializer");
     // synthesis translate_on
 

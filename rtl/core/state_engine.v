@@ -153,9 +153,10 @@ module state_engine #(
     // Intake
     // ------------------------------------------------------------------------
 
-    // The slot for the next intake is chosen a cycle ahead, leaving out the
-    // slot taken in this cycle. Intakes are at least two cycles apart, so the
-    // allocation of one slot ends before that of the next begins.
+    // The slot for the next intake is chosen a cycle ahead from the slots
+    // free now. Intakes are at least two cycles apart, so the choice made in
+    // an intake cycle is never used, and the allocation of one slot ends
+    // before that of the next begins.
     reg [SB-1:0] next_slot;
     reg          slot_available;
     reg          intake_gap;
@@ -171,8 +172,7 @@ module state_engine #(
 
     assign req_ready = is_none ? !none_full : intake_open && !maint_step_request;
 
-    wire [SLOTS-1:0] slot_taken = intake ? ({{(SLOTS-1){1'b0}}, 1'b1} << next_slot) : {SLOTS{1'b0}};
-    wire [SLOTS-1:0] free_left  = ~busy & ~slot_taken;
+    wire [SLOTS-1:0] free_left = ~busy;
 
     reg [SB-1:0] lowest_free;
     integer      f;
@@ -424,9 +424,10 @@ module state_engine #(
     end
 
     reg [71:0]   collected [0:3];
-    reg [1:0]    word_found;
+    reg [3:0]    word_good;
+    reg [1:0]    word_valid;
+    reg [1:0]    word_print;
     reg [1:0]    word_key;
-    reg [1:0]    word_free;
     reg [1:0]    word_secondary;
     reg          group_done;
     reg          search_done;
@@ -437,21 +438,21 @@ module state_engine #(
     reg          group_stash_hit;
     reg [XB-1:0] group_stash_slot;
 
-    wire         return_good = good(sram_read_data);
-    wire         return_way  = return_word[1];
+    wire         return_way = return_word[1];
 
+    // Parity, fingerprint and key compares of each word are registered
+    // apart and joined when the group is complete.
     always @(posedge state_clk) begin
         if (return_valid) begin
             collected[return_word] <= sram_read_data;
+            word_good[return_word] <= good(sram_read_data);
             if (!return_word[0]) begin
-                word_found[return_way]     <= return_good && sram_read_data[`ENTRY_VALID] &&
-                                              sram_read_data[`ENTRY_PATH] == return_path &&
+                word_valid[return_way]     <= sram_read_data[`ENTRY_VALID];
+                word_print[return_way]     <= sram_read_data[`ENTRY_PATH] == return_path &&
                                               sram_read_data[`ENTRY_FINGERPRINT] == return_key[46:0];
-                word_free[return_way]      <= return_good && !sram_read_data[`ENTRY_VALID];
                 word_secondary[return_way] <= sram_read_data[`ENTRY_SECONDARY];
             end else
-                word_key[return_way] <= return_good &&
-                                        sram_read_data[`ENTRY_KEY_HIGH] == return_key[117:47];
+                word_key[return_way] <= sram_read_data[`ENTRY_KEY_HIGH] == return_key[117:47];
         end
         group_slot       <= return_slot;
         group_s          <= return_group_s;
@@ -463,12 +464,15 @@ module state_engine #(
         search_done      <= return_valid &&  return_maint && return_word == 2'd3 && !state_rst;
     end
 
+    wire [1:0] state_good = {word_good[2], word_good[0]};
+    wire [1:0] key_good   = {word_good[3], word_good[1]};
+    wire [1:0] group_match = state_good & key_good & word_valid & word_print & word_key;
+    wire [1:0] word_free   = state_good & ~word_valid;
+
     // P image of a slot that goes on to read S: state words and way flags
     reg [71:0] image_word0 [0:SLOTS-1];
     reg [71:0] image_word1 [0:SLOTS-1];
     reg [5:0]  image_flags [0:SLOTS-1];
-
-    wire [1:0] group_match = word_found & word_key;
 
     always @(posedge state_clk)
         if (group_done && !group_s) begin

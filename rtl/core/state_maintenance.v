@@ -33,8 +33,8 @@ module state_maintenance #(
     input  wire [4*72-1:0]        search_words,
 
     output reg                    hash_request,
-    output wire [`KEY_WIDTH-1:0]  hash_key,
-    output wire                   hash_path,
+    output reg  [`KEY_WIDTH-1:0]  hash_key,
+    output reg                    hash_path,
     input  wire                   hash_taken,
     input  wire                   hash_done,
     input  wire [16:0]            hash_primary,
@@ -43,8 +43,8 @@ module state_maintenance #(
     output reg                    step_request,
     output reg  [2:0]             step_kind,
     output reg                    step_direction,
-    output wire [`KEY_WIDTH-1:0]  step_key,
-    output wire                   step_path,
+    output reg  [`KEY_WIDTH-1:0]  step_key,
+    output reg                    step_path,
     input  wire                   step_taken,
     input  wire                   step_done,
     input  wire                   step_ok,
@@ -211,38 +211,66 @@ module state_maintenance #(
     wire swept_expired = expired(sweep_now, swept_state[`ENTRY_TCP_STATE],
                                  swept_state[`ENTRY_LAST_SEEN],
                                  idle_of(swept_state[`ENTRY_TCP_STATE]));
-    wire scan_expired  = expired(sweep_now, scan_state, scan_seen, idle_of(scan_state));
 
     // ------------------------------------------------------------------------
     // Hash and step requests
     // ------------------------------------------------------------------------
 
-    reg                  hash_second;
-    assign hash_key  = hash_second ? {second_keyw[70:0], second_state[46:0]}
-                                   : {candidate_keyw[70:0], candidate_state[46:0]};
-    assign hash_path = hash_second ? second_state[`ENTRY_PATH] : candidate_state[`ENTRY_PATH];
+    reg hash_second;
 
-    reg [1:0] step_source;
+    wire [`KEY_WIDTH-1:0] candidate_key = {candidate_keyw[70:0], candidate_state[46:0]};
+    wire [`KEY_WIDTH-1:0] second_key    = {second_keyw[70:0], second_state[46:0]};
+    wire [`KEY_WIDTH-1:0] swept_key     = {swept_keyw[70:0], swept_state[46:0]};
 
-    localparam SOURCE_SWEPT     = 2'd0;
-    localparam SOURCE_STASH     = 2'd1;
-    localparam SOURCE_CANDIDATE = 2'd2;
-    localparam SOURCE_SECOND    = 2'd3;
+    // ------------------------------------------------------------------------
+    // Registered flags
+    // ------------------------------------------------------------------------
 
-    assign step_key  = step_source == SOURCE_SWEPT     ? {swept_keyw[70:0], swept_state[46:0]} :
-                       step_source == SOURCE_STASH     ? (migrating ? job_key : scan_key) :
-                       step_source == SOURCE_CANDIDATE ? {candidate_keyw[70:0], candidate_state[46:0]}
-                                                       : {second_keyw[70:0], second_state[46:0]};
-    assign step_path = step_source == SOURCE_SWEPT     ? swept_state[`ENTRY_PATH] :
-                       step_source == SOURCE_STASH     ? (migrating ? job_path : scan_path) :
-                       step_source == SOURCE_CANDIDATE ? candidate_state[`ENTRY_PATH]
-                                                       : second_state[`ENTRY_PATH];
+    // Every decision of the sequencer reads registered flags. A state that
+    // changes a buffer, a candidate or the scan index is followed by two
+    // quiet cycles, so the flags have caught up when they are read.
+    reg                  scan_valid_q;
+    reg [16:0]           scan_primary_q;
+    reg [16:0]           scan_secondary_q;
+    reg [2:0]            scan_state_q;
+    reg [14:0]           scan_seen_q;
+    reg                  scan_eligible_q;
+    reg                  stash_primary_here;
+    reg                  stash_secondary_here;
+    reg                  stash_expired;
+    reg                  swept_free;
+    reg                  place_room;
+    reg                  candidate_ready;
+    reg                  candidate_room;
+    reg                  second_ready;
+    reg                  second_room;
+
+    always @(posedge clk) begin
+        scan_valid_q         <= scan_valid;
+        scan_primary_q       <= scan_primary;
+        scan_secondary_q     <= scan_secondary;
+        scan_state_q         <= scan_state;
+        scan_seen_q          <= scan_seen;
+        scan_eligible_q      <= scan_eligible;
+        stash_primary_here   <= scan_valid_q && scan_primary_q == sweep_bucket;
+        stash_secondary_here <= scan_valid_q && scan_secondary_q == sweep_bucket;
+        stash_expired        <= expired(sweep_now, scan_state_q, scan_seen_q, idle_of(scan_state_q));
+        swept_free           <= swept_valid && swept_expired;
+        place_room           <= room[BUFFER_P] || (room[BUFFER_S] && overflow[BUFFER_P] != 3'd7);
+        candidate_ready      <= candidate_valid;
+        candidate_room       <= room[BUFFER_A] &&
+                                (candidate_home || overflow[candidate_buffer] != 3'd7);
+        second_ready         <= second_valid;
+        second_room          <= room[BUFFER_B] && (second_home || overflow[BUFFER_A] != 3'd7);
+    end
 
     // ------------------------------------------------------------------------
     // Job sequencer
     // ------------------------------------------------------------------------
 
     wire sweep_due = sweep_bucket != phi;
+    wire waiting   = phase == SEARCH_WAIT || phase == HASH_WAIT || phase == STEP_WAIT;
+    reg  [1:0] settle;
 
     always @(posedge clk) begin
         mark_primary   <= 1'b0;
@@ -261,13 +289,18 @@ module state_maintenance #(
             scan_index      <= {STASH_BITS{1'b0}};
             migrate_pointer <= {STASH_BITS{1'b0}};
             alternate_known <= 4'd0;
+            settle          <= 2'd0;
+        end else if (settle != 2'd0 && !waiting) begin
+            settle <= settle - 2'd1;
         end else begin
+            if (!waiting)
+                settle <= 2'd2;
             case (phase)
 
                 // ---- choice of the next job
                 IDLE:
                     if (enable) begin
-                        if (sweep_due && (swept == 1'b0 || !scan_eligible)) begin
+                        if (sweep_due && (swept == 1'b0 || !scan_eligible_q)) begin
                             sweep_now     <= seconds - ((phi < sweep_bucket) ? 15'd1 : 15'd0);
                             search_bucket <= sweep_bucket;
                             search_want   <= 1'b1;
@@ -276,7 +309,7 @@ module state_maintenance #(
                             resume        <= SWEEP_WAY;
                             phase         <= SEARCH_WAIT;
                             way           <= 1'b0;
-                        end else if (swept && scan_eligible) begin
+                        end else if (swept && scan_eligible_q) begin
                             clear_retry   <= 1'b1;
                             job_key       <= scan_key;
                             job_path      <= scan_path;
@@ -300,8 +333,10 @@ module state_maintenance #(
                 SEARCH_WAIT: begin
                     if (search_start)
                         search_want <= 1'b0;
-                    if (search_done)
-                        phase <= resume;
+                    if (search_done) begin
+                        settle <= 2'd2;
+                        phase  <= resume;
+                    end
                     else if (search_want && !search_start && !enable) begin
                         search_want <= 1'b0;
                         phase       <= FINISH;
@@ -321,7 +356,8 @@ module state_maintenance #(
                         search_bucket <= hash_second ?
                             (second_home    ? hash_primary : hash_secondary) :
                             (candidate_home ? hash_primary : hash_secondary);
-                        phase <= resume;
+                        settle <= 2'd2;
+                        phase  <= resume;
                     end
                 end
 
@@ -332,7 +368,8 @@ module state_maintenance #(
                     if (step_done) begin
                         if (!step_ok)
                             job_failed <= 1'b1;
-                        phase <= resume;
+                        settle <= 2'd2;
+                        phase  <= resume;
                     end
                 end
 
@@ -340,11 +377,12 @@ module state_maintenance #(
                 SWEEP_WAY:
                     if (!enable)
                         phase <= FINISH;
-                    else if (swept_valid && swept_expired) begin
+                    else if (swept_free) begin
                         step_request   <= 1'b1;
                         step_kind      <= KIND_FREE;
                         step_direction <= 1'b0;
-                        step_source    <= SOURCE_SWEPT;
+                        step_key       <= swept_key;
+                        step_path      <= swept_state[`ENTRY_PATH];
                         resume         <= SWEEP_NEXT;
                         phase          <= STEP_WAIT;
                     end else
@@ -364,21 +402,22 @@ module state_maintenance #(
                     if (!enable)
                         phase <= FINISH;
                     else begin
-                        if (scan_valid && scan_primary == sweep_bucket)
+                        if (stash_primary_here)
                             mark_primary <= 1'b1;
-                        if (scan_valid && scan_secondary == sweep_bucket)
+                        if (stash_secondary_here)
                             mark_secondary <= 1'b1;
-                        if (scan_valid && scan_primary == sweep_bucket && scan_expired) begin
+                        if (stash_primary_here && stash_expired) begin
                             step_request   <= 1'b1;
                             step_kind      <= KIND_STASH_FREE;
                             step_direction <= 1'b0;
-                            step_source    <= SOURCE_STASH;
+                            step_key       <= scan_key;
+                            step_path      <= scan_path;
                             resume         <= SWEEP_STASH;
                             phase          <= STEP_WAIT;
                         end
                         // The entry is visited again after its step, which
                         // only repeats the marks.
-                        if (!(scan_valid && scan_primary == sweep_bucket && scan_expired)) begin
+                        if (!(stash_primary_here && stash_expired)) begin
                             scan_index <= scan_index + 1'b1;
                             if (&scan_index) begin
                                 sweep_bucket <= sweep_bucket + 17'd1;
@@ -398,8 +437,7 @@ module state_maintenance #(
                 end
 
                 MOVE_ROOM:
-                    if (room[BUFFER_P] ||
-                        (room[BUFFER_S] && overflow[BUFFER_P] != 3'd7)) begin
+                    if (place_room) begin
                         run   <= RUN_PLACE;
                         phase <= EXECUTE;
                     end else begin
@@ -411,9 +449,11 @@ module state_maintenance #(
                 ONE_PICK:
                     if (!enable)
                         phase <= FINISH;
-                    else if (candidate_valid) begin
+                    else if (candidate_ready) begin
                         hash_second  <= 1'b0;
                         hash_request <= 1'b1;
+                        hash_key     <= candidate_key;
+                        hash_path    <= candidate_state[`ENTRY_PATH];
                         resume       <= ONE_READ;
                         phase        <= HASH_WAIT;
                     end else if (candidate == 2'd3) begin
@@ -430,8 +470,7 @@ module state_maintenance #(
                 end
 
                 ONE_ROOM:
-                    if (room[BUFFER_A] &&
-                        (candidate_home || overflow[candidate_buffer] != 3'd7)) begin
+                    if (candidate_room) begin
                         run   <= RUN_ONE;
                         phase <= EXECUTE;
                     end else if (candidate == 2'd3) begin
@@ -462,9 +501,11 @@ module state_maintenance #(
                 TWO_WAY:
                     if (!enable)
                         phase <= FINISH;
-                    else if (second_valid) begin
+                    else if (second_ready) begin
                         hash_second  <= 1'b1;
                         hash_request <= 1'b1;
+                        hash_key     <= second_key;
+                        hash_path    <= second_state[`ENTRY_PATH];
                         resume       <= TWO_BREAD;
                         phase        <= HASH_WAIT;
                     end else
@@ -478,8 +519,7 @@ module state_maintenance #(
                 end
 
                 TWO_ROOM:
-                    if (room[BUFFER_B] &&
-                        (second_home || overflow[BUFFER_A] != 3'd7)) begin
+                    if (second_room) begin
                         run   <= RUN_TWO;
                         phase <= EXECUTE;
                     end else
@@ -510,19 +550,22 @@ module state_maintenance #(
                             RUN_TWO: begin
                                 step_kind      <= KIND_RELOCATE;
                                 step_direction <= second_home;
-                                step_source    <= SOURCE_SECOND;
+                                step_key       <= second_key;
+                                step_path      <= second_state[`ENTRY_PATH];
                                 run            <= RUN_ONE;
                             end
                             RUN_ONE: begin
                                 step_kind      <= KIND_RELOCATE;
                                 step_direction <= candidate_home;
-                                step_source    <= SOURCE_CANDIDATE;
+                                step_key       <= candidate_key;
+                                step_path      <= candidate_state[`ENTRY_PATH];
                                 run            <= RUN_PLACE;
                             end
                             default: begin
                                 step_kind      <= KIND_PLACE;
                                 step_direction <= 1'b0;
-                                step_source    <= SOURCE_STASH;
+                                step_key       <= job_key;
+                                step_path      <= job_path;
                                 run            <= RUN_DONE;
                             end
                         endcase

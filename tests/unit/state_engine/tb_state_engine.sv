@@ -562,11 +562,13 @@ module tb_state_engine;
         send(`KIND_OUTSIDE, 1'b0, flags, key, tag);
     endtask
 
-    // Waits until every result is in and every slot and job is idle
+    // Waits until every result is in and every slot and job is idle. The
+    // maintenance unit looks at one stash entry every third cycle, so it is
+    // idle only after a full turn of the stash without a job.
     task automatic drain(input string where);
         int guard = 0;
         int quiet = 0;
-        while (quiet < 8 && guard < 200000) begin
+        while (quiet < 64 && guard < 200000) begin
             @(posedge state_clk);
             guard++;
             if (outstanding == 0 && dut.busy == 0 && dut.maintenance.phase == 0 &&
