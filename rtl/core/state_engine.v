@@ -201,18 +201,49 @@ module state_engine #(
     /* verilator lint_on UNUSEDSIGNAL */
     wire [2:0]            in_port = in_tag[`TAG_PORT];
 
+    // The request fields are registered and written to the request RAM and
+    // the age matrices in the cycle after the intake, which keeps the intake
+    // decision off their wide write enables. No reader needs them earlier.
+    reg                  entered;
+    reg                  entered_lookup;
+    reg [SB-1:0]         entered_slot;
+    reg [`TAG_WIDTH-1:0] entered_tag;
+    reg [1:0]            entered_egress;
+    reg [2:0]            entered_flags;
+    reg                  entered_opener;
+    reg                  entered_direction;
+    reg                  entered_path;
+    reg [`KEY_WIDTH-1:0] entered_key;
+    reg [2:0]            entered_port;
+    reg [2:0]            entered_kind;
+
+    always @(posedge state_clk) begin
+        entered_slot      <= next_slot;
+        entered_lookup    <= take_lookup;
+        entered_tag       <= req_data[`REQ_TAG];
+        entered_egress    <= req_data[`REQ_EGRESS];
+        entered_flags     <= take_step ? 3'd0 :
+                             {req_data[`REQ_ACK], req_data[`REQ_FIN], req_data[`REQ_RST]};
+        entered_opener    <= take_step ? 1'b0 : req_data[`REQ_OPENER];
+        entered_direction <= take_step && maint_step_direction;
+        entered_path      <= take_step ? maint_step_path : req_data[`REQ_PATH];
+        entered_key       <= take_step ? maint_step_key  : req_data[`REQ_KEY];
+        entered_port      <= in_port;
+        entered_kind      <= take_step ? maint_step_kind : {1'b0, req_data[`REQ_KIND]};
+        entered           <= intake && !state_rst;
+    end
+
     always @(posedge state_clk)
-        if (intake) begin
-            request_tag[next_slot]       <= req_data[`REQ_TAG];
-            request_egress[next_slot]    <= req_data[`REQ_EGRESS];
-            request_flags[next_slot]     <= take_step ? 3'd0 :
-                                            {req_data[`REQ_ACK], req_data[`REQ_FIN], req_data[`REQ_RST]};
-            request_opener[next_slot]    <= take_step ? 1'b0 : req_data[`REQ_OPENER];
-            request_direction[next_slot] <= take_step && maint_step_direction;
-            request_path[next_slot]      <= take_step ? maint_step_path : req_data[`REQ_PATH];
-            request_key[next_slot]       <= take_step ? maint_step_key  : req_data[`REQ_KEY];
-            port[next_slot]              <= in_port;
-            kind[next_slot]              <= take_step ? maint_step_kind : {1'b0, req_data[`REQ_KIND]};
+        if (entered) begin
+            request_tag[entered_slot]       <= entered_tag;
+            request_egress[entered_slot]    <= entered_egress;
+            request_flags[entered_slot]     <= entered_flags;
+            request_opener[entered_slot]    <= entered_opener;
+            request_direction[entered_slot] <= entered_direction;
+            request_path[entered_slot]      <= entered_path;
+            request_key[entered_slot]       <= entered_key;
+            port[entered_slot]              <= entered_port;
+            kind[entered_slot]              <= entered_kind;
         end
 
     // ------------------------------------------------------------------------
@@ -663,8 +694,14 @@ module state_engine #(
     wire                  mark_secondary;
     wire                  set_retry;
     wire                  clear_retry;
-    wire                  scrub_start = scrub_pending && !scrub_running &&
+    // The maintenance unit sees the scrub a cycle late, so the scrub starts
+    // only once the unit has been told to stop.
+    reg                   maint_enable;
+    wire                  scrub_start = scrub_pending && !scrub_running && !maint_enable &&
                                         holder == {SLOTS{1'b0}} && !maint_busy && bank_idle;
+
+    always @(posedge state_clk)
+        maint_enable <= !bypass && !state_rst;
 
     state_stash #(
         .ENTRIES (STASH_ENTRIES),
@@ -731,7 +768,7 @@ module state_engine #(
         .idle_embryonic (idle_embryonic),
         .idle_other     (idle_other),
         .linger         (linger),
-        .enable         (!bypass),
+        .enable         (maint_enable),
         .busy           (maint_busy),
         .search_want    (maint_search_want),
         .search_bucket  (maint_search_bucket),
@@ -772,7 +809,9 @@ module state_engine #(
     // Result selection
     // ------------------------------------------------------------------------
 
-    // A verdict waits only for older slots of its own ingress port.
+    // A verdict waits only for older slots of its own ingress port. No
+    // selection is made in the cycle of a load, whose slot is still shown
+    // as eligible, so at most one result leaves every second cycle.
     reg              result_valid;
     reg [`RES_WIDTH-1:0] result_data;
     reg              select_valid;
@@ -791,8 +830,7 @@ module state_engine #(
 
     always @(*) begin
         for (e = 0; e < SLOTS; e = e + 1)
-            eligible[e] = verdict[e] && !answered[e] && !answering[e] &&
-                          pending_older[e] == {SLOTS{1'b0}};
+            eligible[e] = verdict[e] && !answered[e] && pending_older[e] == {SLOTS{1'b0}};
         first_eligible = {SB{1'b0}};
         for (e = SLOTS - 1; e >= 0; e = e - 1)
             if (eligible[e])
@@ -804,7 +842,7 @@ module state_engine #(
         if (state_rst)
             select_valid <= 1'b0;
         else
-            select_valid <= eligible != {SLOTS{1'b0}};
+            select_valid <= eligible != {SLOTS{1'b0}} && !load_slot;
     end
 
     wire [103:0]          select_key    = request_key[select_slot][103:0];
@@ -886,13 +924,19 @@ module state_engine #(
                 verdict[next_slot]    <= 1'b0;
                 answered[next_slot]   <= take_step;
                 has_result[next_slot] <= take_lookup;
-                older[next_slot]      <= busy & ~retiring;
+            end
+
+            // age and port order of the slot taken in the cycle before
+            if (entered) begin
                 for (i = 0; i < SLOTS; i = i + 1) begin
-                    older[i][next_slot]         <= 1'b0;
-                    pending_older[i][next_slot] <= 1'b0;
-                    pending_older[next_slot][i] <= take_lookup && busy[i] && !retiring[i] &&
-                                                   has_result[i] && !answered[i] &&
-                                                   !answering[i] && port[i] == in_port;
+                    older[entered_slot][i]         <= busy[i] && !retiring[i] &&
+                                                      i[SB-1:0] != entered_slot;
+                    older[i][entered_slot]         <= 1'b0;
+                    pending_older[i][entered_slot] <= 1'b0;
+                    pending_older[entered_slot][i] <= entered_lookup && busy[i] && !retiring[i] &&
+                                                      i[SB-1:0] != entered_slot &&
+                                                      has_result[i] && !answered[i] &&
+                                                      !answering[i] && port[i] == entered_port;
                 end
             end
 
@@ -944,7 +988,7 @@ module state_engine #(
                 answered[next_slot] <= take_step;
             for (i = 0; i < SLOTS; i = i + 1)
                 for (j = 0; j < SLOTS; j = j + 1)
-                    if (answering[j] && !(intake && next_slot == i[SB-1:0]))
+                    if (answering[j] && !(entered && entered_slot == i[SB-1:0]))
                         pending_older[i][j] <= 1'b0;
         end
     end

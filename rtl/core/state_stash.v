@@ -70,18 +70,27 @@ module state_stash #(
     reg [16:0]           primary   [0:ENTRIES-1];
     reg [16:0]           secondary [0:ENTRIES-1];
 
-    // Lowest free entry
+    // Lowest free entry, registered. It lags the valid bits by a cycle,
+    // which is safe because decisions, the only writers, are at least four
+    // cycles apart.
+    reg [INDEX-1:0] lowest;
     reg [INDEX-1:0] free_slot;
+    reg             full_now;
     integer         f;
 
     always @(*) begin
-        free_slot = {INDEX{1'b0}};
+        lowest = {INDEX{1'b0}};
         for (f = ENTRIES - 1; f >= 0; f = f - 1)
             if (!valid[f])
-                free_slot = f[INDEX-1:0];
+                lowest = f[INDEX-1:0];
     end
 
-    assign full = &valid;
+    always @(posedge clk) begin
+        free_slot <= lowest;
+        full_now  <= &valid;
+    end
+
+    assign full = full_now;
 
     always @(posedge clk) begin
         if (rst || clear) begin
