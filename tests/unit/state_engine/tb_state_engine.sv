@@ -667,6 +667,7 @@ module tb_state_engine;
     int                  stash_index;
     longint              worst;
     int                  first_tag;
+    int                  other_tag;
     int                  in_stash;
     int                  in_table;
 
@@ -741,6 +742,19 @@ module tb_state_engine;
             fail("P hit slower than 30 cycles");
         if (class_cycles[3] > 45)
             fail("S hit slower than 45 cycles");
+
+        // ---- results in age order per ingress port, not across ports
+        $display("case result order per port");
+        first_tag = {port, next_sequence[port]};
+        outside_frame(k_b, 4'd0);
+        outside_frame(key_of(3010, 3011, 100, TCP), 4'd0);
+        port = 3'd1;
+        other_tag = {port, next_sequence[port]};
+        outside_frame(key_of(3050, 3051, 110, TCP), 4'd0);
+        port = 3'd0;
+        drain("port order");
+        if (answered_at[other_tag] >= answered_at[first_tag])
+            fail("a result waited for an older slot of another port");
 
         // ---- kind NONE is counted nowhere
         take_snapshot();
