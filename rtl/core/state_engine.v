@@ -424,18 +424,22 @@ module state_engine #(
     // Stash compare at the start of the first group
     // ------------------------------------------------------------------------
 
+    reg                  probe_start;
+    reg [SB-1:0]         probe_index;
     reg                  probe_valid;
     reg [SB-1:0]         probe_slot  [0:2];
     reg [`KEY_WIDTH-1:0] probe_key;
     reg                  probe_path;
 
     always @(posedge state_clk) begin
-        probe_key     <= request_key[winner_index];
-        probe_path    <= request_path[winner_index];
-        probe_slot[0] <= winner_index;
+        probe_index   <= winner_index;
+        probe_start   <= slot_start && !winner_s && !state_rst;
+        probe_key     <= request_key[probe_index];
+        probe_path    <= request_path[probe_index];
+        probe_slot[0] <= probe_index;
         probe_slot[1] <= probe_slot[0];
         probe_slot[2] <= probe_slot[1];
-        probe_valid   <= slot_start && !winner_s && !state_rst;
+        probe_valid   <= probe_start && !state_rst;
     end
 
     wire              compare_done;
@@ -911,23 +915,20 @@ module state_engine #(
             // retirement and bank grant
             busy      <= busy & ~retiring;
             allocated <= allocated & ~retiring;
+            verdict   <= verdict & ~retiring;
+            read_s    <= read_s & ~retiring;
             if (slot_start)
                 want <= want & ~winner;
 
             // intake
-            if (intake) begin
-                busy[next_slot]       <= 1'b1;
-                allocated[next_slot]  <= 1'b0;
-                holder[next_slot]     <= 1'b0;
-                want[next_slot]       <= 1'b0;
-                read_s[next_slot]     <= 1'b0;
-                verdict[next_slot]    <= 1'b0;
-                answered[next_slot]   <= take_step;
-                has_result[next_slot] <= take_lookup;
-            end
+            // A slot leaves retirement with its flags clear, so the intake
+            // only marks it busy.
+            if (intake)
+                busy[next_slot] <= 1'b1;
 
-            // age and port order of the slot taken in the cycle before
+            // flags, age and port order of the slot taken in the cycle before
             if (entered) begin
+                has_result[entered_slot] <= entered_lookup;
                 for (i = 0; i < SLOTS; i = i + 1) begin
                     older[entered_slot][i]         <= busy[i] && !retiring[i] &&
                                                       i[SB-1:0] != entered_slot;
@@ -984,8 +985,8 @@ module state_engine #(
 
             // answer
             answered <= answered | answering;
-            if (intake)
-                answered[next_slot] <= take_step;
+            if (entered)
+                answered[entered_slot] <= !entered_lookup;
             for (i = 0; i < SLOTS; i = i + 1)
                 for (j = 0; j < SLOTS; j = j + 1)
                     if (answering[j] && !(entered && entered_slot == i[SB-1:0]))
