@@ -99,11 +99,15 @@ module state_bank #(
     reg [5:0]           write_wait;
     reg [18:0]          scrub_address;
 
-    wire queue_ready = queue_count != 6'd0;
+    // Flags of the counters, registered from their next values
+    reg  queue_ready;
+    reg  queue_full_group;
+    reg  write_overdue;
+    reg  search_overdue;
+
     wire burst       = last_write && queue_ready;
-    wire forced      = queue_ready &&
-                       (queue_count >= GROUP_WRITES || write_wait >= WRITE_WAIT - 1 || any_waiting);
-    wire search_turn = search_want && search_wait >= SEARCH_WAIT;
+    wire forced      = queue_ready && (queue_full_group || write_overdue || any_waiting);
+    wire search_turn = search_want && search_overdue;
     wire turnaround  = TURNAROUND != 0 && last_write;
     wire choose      = !scrub_run && !group_active;
 
@@ -120,6 +124,12 @@ module state_bank #(
     wire issue_read  = group_active || take_search || take_slot;
     wire issue_write = scrub_run || take_write;
 
+    wire [5:0] queue_next  = queue_count + (push_valid ? 6'd1 : 6'd0) - (take_write ? 6'd1 : 6'd0);
+    wire [3:0] search_next = (!search_want || take_search) ? 4'd0 :
+                             search_wait + (search_wait != 4'd15 ? 4'd1 : 4'd0);
+    wire [5:0] write_next  = (!queue_ready || take_write) ? 6'd0 :
+                             write_wait + (write_wait != 6'd63 ? 6'd1 : 6'd0);
+
     wire [18:0]          head_address = queue_address[queue_head];
     wire [71:0]          head_data    = queue_data[queue_head];
     wire [SLOT_BITS-1:0] head_slot    = queue_slot[queue_head];
@@ -132,7 +142,7 @@ module state_bank #(
     always @(posedge clk) begin
         command_address <= scrub_run   ? scrub_address :
                            issue_write ? head_address  : {read_bucket, read_word};
-        command_data    <= (scrub_run || !take_write) ? 72'd0 : head_data;
+        command_data    <= scrub_run ? 72'd0 : head_data;
         command_write   <= issue_write;
         if (take_search || take_slot) begin
             group_maint  <= take_search;
@@ -147,9 +157,13 @@ module state_bank #(
             last_write    <= 1'b0;
             queue_head    <= 5'd0;
             queue_tail    <= 5'd0;
-            queue_count   <= 6'd0;
-            search_wait   <= 4'd0;
-            write_wait    <= 6'd0;
+            queue_count      <= 6'd0;
+            queue_ready      <= 1'b0;
+            queue_full_group <= 1'b0;
+            search_wait      <= 4'd0;
+            search_overdue   <= 1'b0;
+            write_wait       <= 6'd0;
+            write_overdue    <= 1'b0;
             scrub_address <= 19'd0;
             scrub_done    <= 1'b0;
         end else begin
@@ -169,17 +183,13 @@ module state_bank #(
                 queue_tail <= queue_tail + 5'd1;
             if (take_write)
                 queue_head <= queue_head + 5'd1;
-            queue_count <= queue_count + (push_valid ? 6'd1 : 6'd0) - (take_write ? 6'd1 : 6'd0);
-
-            if (!search_want || take_search)
-                search_wait <= 4'd0;
-            else if (search_wait != 4'd15)
-                search_wait <= search_wait + 4'd1;
-
-            if (!queue_ready || take_write)
-                write_wait <= 6'd0;
-            else if (write_wait != 6'd63)
-                write_wait <= write_wait + 6'd1;
+            queue_count      <= queue_next;
+            queue_ready      <= queue_next != 6'd0;
+            queue_full_group <= queue_next >= GROUP_WRITES;
+            search_wait      <= search_next;
+            search_overdue   <= search_next >= SEARCH_WAIT;
+            write_wait       <= write_next;
+            write_overdue    <= write_next >= WRITE_WAIT - 1;
 
             scrub_done <= 1'b0;
             if (scrub_run) begin

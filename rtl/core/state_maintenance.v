@@ -68,26 +68,26 @@ module state_maintenance #(
     // Phases
     // ------------------------------------------------------------------------
 
-    localparam IDLE        = 5'd0;
-    localparam SWEEP_WAY   = 5'd2;
-    localparam SWEEP_STASH = 5'd3;
-    localparam STEP_WAIT   = 5'd4;
-    localparam MOVE_READ_S = 5'd6;
-    localparam MOVE_ROOM   = 5'd7;
-    localparam ONE_PICK    = 5'd8;
-    localparam ONE_READ    = 5'd10;
-    localparam ONE_ROOM    = 5'd11;
-    localparam TWO_PICK    = 5'd12;
-    localparam TWO_WAY     = 5'd14;
-    localparam TWO_NEXT    = 5'd15;
-    localparam TWO_BREAD   = 5'd16;
-    localparam TWO_ROOM    = 5'd17;
-    localparam EXECUTE     = 5'd18;
-    localparam SEARCH_WAIT = 5'd19;
-    localparam HASH_WAIT   = 5'd20;
-    localparam FINISH      = 5'd21;
-    localparam SWEEP_NEXT  = 5'd22;
-    localparam ADVANCE     = 5'd23;
+    localparam IDLE        = 6'd0;
+    localparam SWEEP_WAY   = 6'd1;
+    localparam SWEEP_STASH = 6'd2;
+    localparam STEP_WAIT   = 6'd34;
+    localparam MOVE_READ_S = 6'd3;
+    localparam MOVE_ROOM   = 6'd4;
+    localparam ONE_PICK    = 6'd5;
+    localparam ONE_READ    = 6'd6;
+    localparam ONE_ROOM    = 6'd7;
+    localparam TWO_PICK    = 6'd8;
+    localparam TWO_WAY     = 6'd9;
+    localparam TWO_NEXT    = 6'd10;
+    localparam TWO_BREAD   = 6'd11;
+    localparam TWO_ROOM    = 6'd12;
+    localparam EXECUTE     = 6'd13;
+    localparam SEARCH_WAIT = 6'd32;
+    localparam HASH_WAIT   = 6'd33;
+    localparam FINISH      = 6'd14;
+    localparam SWEEP_NEXT  = 6'd15;
+    localparam ADVANCE     = 6'd16;
 
     localparam KIND_RELOCATE   = 3'd4;
     localparam KIND_PLACE      = 3'd5;
@@ -100,8 +100,8 @@ module state_maintenance #(
     localparam RUN_PLACE = 2'd2;
     localparam RUN_DONE  = 2'd3;
 
-    reg [4:0]  phase;
-    reg [4:0]  resume;
+    reg [5:0]  phase;
+    reg [5:0]  resume;
     reg        migrating;
     reg        swept;
     reg [16:0] sweep_bucket;
@@ -269,8 +269,10 @@ module state_maintenance #(
     // ------------------------------------------------------------------------
 
     wire sweep_due = sweep_bucket != phi;
-    wire waiting   = phase == SEARCH_WAIT || phase == HASH_WAIT || phase == STEP_WAIT;
+    // Wait states are the phases with bit 5 set; quiet mirrors settle != 0.
+    wire waiting   = phase[5];
     reg  [1:0] settle;
+    reg        quiet;
 
     always @(posedge clk) begin
         mark_primary   <= 1'b0;
@@ -290,11 +292,15 @@ module state_maintenance #(
             migrate_pointer <= {STASH_BITS{1'b0}};
             alternate_known <= 4'd0;
             settle          <= 2'd0;
-        end else if (settle != 2'd0 && !waiting) begin
+            quiet           <= 1'b0;
+        end else if (quiet && !waiting) begin
             settle <= settle - 2'd1;
+            quiet  <= settle != 2'd1;
         end else begin
-            if (!waiting)
+            if (!waiting) begin
                 settle <= 2'd2;
+                quiet  <= 1'b1;
+            end
             case (phase)
 
                 // ---- choice of the next job
@@ -335,6 +341,7 @@ module state_maintenance #(
                         search_want <= 1'b0;
                     if (search_done) begin
                         settle <= 2'd2;
+                        quiet  <= 1'b1;
                         phase  <= resume;
                     end
                     else if (search_want && !search_start && !enable) begin
@@ -357,6 +364,7 @@ module state_maintenance #(
                             (second_home    ? hash_primary : hash_secondary) :
                             (candidate_home ? hash_primary : hash_secondary);
                         settle <= 2'd2;
+                        quiet  <= 1'b1;
                         phase  <= resume;
                     end
                 end
@@ -369,6 +377,7 @@ module state_maintenance #(
                         if (!step_ok)
                             job_failed <= 1'b1;
                         settle <= 2'd2;
+                        quiet  <= 1'b1;
                         phase  <= resume;
                     end
                 end
