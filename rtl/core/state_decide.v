@@ -169,27 +169,53 @@ module state_decide #(
     wire in_stash_expired = expired(in_now_p, in_stash_state, in_stash_seen);
     wire in_expired       = in_in_stash ? in_stash_expired : in_way_expired[in_hit_way];
 
-    reg  [2:0]  in_next_state;
+    // Next TCP state and change flag of every way and of the stash entry in
+    // parallel, selected after
+    function [2:0] next_of;
+        input [2:0] state;
+        begin
+            next_of = state;
+            case (state)
+                `TCP_SYN_SENT:
+                    if (in_outside && in_ack)
+                        next_of = `TCP_ESTABLISHED;
+                `TCP_ESTABLISHED:
+                    if (in_fin)
+                        next_of = in_inside ? `TCP_FIN_IN : `TCP_FIN_OUT;
+                `TCP_FIN_IN:
+                    if (in_fin && in_outside)
+                        next_of = `TCP_CLOSING;
+                `TCP_FIN_OUT:
+                    if (in_fin && in_inside)
+                        next_of = `TCP_CLOSING;
+                default:
+                    next_of = state;
+            endcase
+        end
+    endfunction
 
-    always @(*) begin
-        in_next_state = in_state;
-        case (in_state)
-            `TCP_SYN_SENT:
-                if (in_outside && in_ack)
-                    in_next_state = `TCP_ESTABLISHED;
-            `TCP_ESTABLISHED:
-                if (in_fin)
-                    in_next_state = in_inside ? `TCP_FIN_IN : `TCP_FIN_OUT;
-            `TCP_FIN_IN:
-                if (in_fin && in_outside)
-                    in_next_state = `TCP_CLOSING;
-            `TCP_FIN_OUT:
-                if (in_fin && in_inside)
-                    in_next_state = `TCP_CLOSING;
-            default:
-                in_next_state = in_state;
-        endcase
-    end
+    function changes;
+        input [14:0] now;
+        input [2:0]  state;
+        input [14:0] seen;
+        changes = next_of(state) != state || (state != `TCP_CLOSING && now != seen);
+    endfunction
+
+    wire [2:0] in_way_next [0:3];
+    wire [3:0] in_way_changes;
+
+    generate
+        for (n = 0; n < 4; n = n + 1) begin : way_next
+            assign in_way_next[n]    = next_of(in_word[n][`ENTRY_TCP_STATE]);
+            assign in_way_changes[n] = changes(n < 2 ? in_now_p : in_now_s,
+                                               in_word[n][`ENTRY_TCP_STATE],
+                                               in_word[n][`ENTRY_LAST_SEEN]);
+        end
+    endgenerate
+
+    wire [2:0] in_next_state = in_in_stash ? next_of(in_stash_state) : in_way_next[in_hit_way];
+    wire       in_changed    = in_in_stash ? changes(in_now_p, in_stash_state, in_stash_seen)
+                                           : in_way_changes[in_hit_way];
 
     // A closing entry keeps its last-seen time, so its linger counts from
     // the second FIN and is not stretched by later frames.
@@ -264,7 +290,7 @@ module state_decide #(
         c_next_state    <= in_next_state;
         c_seen          <= in_seen;
         c_new_seen      <= in_new_seen;
-        c_changed       <= in_next_state != in_state || (in_refresh && in_now_hit != in_seen);
+        c_changed       <= in_changed;
         c_refresh       <= in_refresh;
         c_p_room        <= in_p_room;
         c_p_way         <= ~in_free[0];

@@ -584,7 +584,8 @@ module state_engine #(
     // Decision pipeline
     // ------------------------------------------------------------------------
 
-    wire              token_ok;
+    wire              token_now;
+    reg               token_ok;
     wire              stash_full;
     wire              need_s;
     wire [SB-1:0]     need_s_slot;
@@ -678,8 +679,13 @@ module state_engine #(
         .limit_rate  (limit_rate),
         .limit_burst (limit_burst),
         .take        (token_take),
-        .token_ok    (token_ok)
+        .token_ok    (token_now)
     );
+
+    // The token flag is registered once more. Decisions, which take the
+    // tokens, are at least four cycles apart, so it is never stale.
+    always @(posedge state_clk)
+        token_ok <= token_now;
 
     // ------------------------------------------------------------------------
     // Stash

@@ -268,7 +268,11 @@ module state_maintenance #(
     // Job sequencer
     // ------------------------------------------------------------------------
 
-    wire sweep_due = sweep_bucket != phi;
+    reg  sweep_due;
+
+    always @(posedge clk)
+        sweep_due <= sweep_bucket != phi;
+
     // Wait states are the phases with bit 5 set; quiet mirrors settle != 0.
     wire waiting   = phase[5];
     reg  [1:0] settle;

@@ -18,7 +18,8 @@
 // register outside the DQS groups. A read in the cycle after a write would
 // find the bank leaving high impedance T_CLZ after the very edge that samples
 // the write data, while these pins still drive, so a read must not follow a
-// write in the next command cycle; the state engine leaves that cycle idle.
+// write in the next command cycle. The state engine issues its writes in
+// bursts and leaves that cycle idle once after each burst.
 // A write may follow a read at once: the bank is at high impedance T_CHZ
 // after the edge that ends the read data, before the write data is driven.
 

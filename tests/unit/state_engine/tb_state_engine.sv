@@ -181,6 +181,8 @@ module tb_state_engine;
     int                  m_where [IDS];
     bit                  m_way   [IDS];
     int                  touched [$];
+    bit                  limiter_on = 1'b0;
+    int                  m_tokens   = 0;
 
     localparam [3:0] SYN = 4'b1000;
     localparam [3:0] ACK = 4'b0100;
@@ -349,8 +351,12 @@ module tb_state_engine;
                 m_where[id] = WHERE_P;
                 m_way[id]   = way == 1;
             end
+        end else if (inner && opener && limiter_on && m_tokens == 0) begin
+            reason = `REASON_LIMITER;
         end else if (inner && opener) begin
             pass = 1'b1;
+            if (limiter_on)
+                m_tokens--;
             if (found) begin
                 m_state[id] = open_state;
                 m_seen[id]  = now_hit;
@@ -371,8 +377,11 @@ module tb_state_engine;
                     m_where[id] = WHERE_X;
                     m_seen[id]  = now_of(p);
                     m_valid[id] = 1'b1;
-                end else
+                end else begin
                     reason = `REASON_TABLE_FULL;
+                    if (limiter_on)
+                        m_tokens++;
+                end
             end
         end else if (inner) begin
             pass = 1'b1;
@@ -793,6 +802,32 @@ module tb_state_engine;
         open_key(k_a, SYN);
         drain("back-to-back");
         check_model("back-to-back");
+
+        // ---- limiter: burst of two, one token per millisecond
+        $display("case limiter");
+        limit_rate  = 16'd1;
+        limit_burst = 16'd2;
+        cycle(8);
+        limiter_on = 1'b1;
+        m_tokens   = 2;
+        for (int n = 0; n < 3; n++)
+            open_key(key_of(600 + n, 700 + n, 220 + n, UDP), 4'd0);
+        drain("limiter");
+        #1 ms_pulse = 1'b1;
+        cycle(1);
+        #1 ms_pulse = 1'b0;
+        cycle(4);
+        m_tokens = 1;
+        open_key(key_of(602, 702, 222, UDP), 4'd0);
+        open_key(key_of(603, 703, 223, UDP), 4'd0);
+        drain("limiter refill");
+        take_snapshot();
+        if (counter(2) != 32'd2)
+            fail($sformatf("limiter refusals counted %0d, expected 2", counter(2)));
+        limit_rate = 16'd0;
+        limiter_on = 1'b0;
+        cycle(4);
+        check_model("limiter");
 
         // ---- frames of a stashed open arriving during its migration
         $display("case frames of a stash entry during its migration");
