@@ -167,7 +167,6 @@ module state_decide #(
     endgenerate
 
     wire in_stash_expired = expired(in_now_p, in_stash_state, in_stash_seen);
-    wire in_expired       = in_in_stash ? in_stash_expired : in_way_expired[in_hit_way];
 
     // Next TCP state and change flag of every way and of the stash entry in
     // parallel, selected after
@@ -248,7 +247,8 @@ module state_decide #(
     reg [52:0]           c_hit_word;
     reg [70:0]           c_p_word;
     reg [2:0]            c_s_overflow;
-    reg                  c_expired;
+    reg [3:0]            c_way_expired;
+    reg                  c_stash_expired;
     reg [2:0]            c_state;
     reg [2:0]            c_next_state;
     reg [14:0]           c_seen;
@@ -285,7 +285,8 @@ module state_decide #(
         c_hit_word      <= {in_hit_word[70:69], in_hit_word[50:0]};
         c_p_word        <= in_word[0][70:0];
         c_s_overflow    <= in_word[2][`ENTRY_OVERFLOW];
-        c_expired       <= in_expired;
+        c_way_expired   <= in_way_expired;
+        c_stash_expired <= in_stash_expired;
         c_state         <= in_state;
         c_next_state    <= in_next_state;
         c_seen          <= in_seen;
@@ -318,6 +319,8 @@ module state_decide #(
     // Decision (D2)
     // ------------------------------------------------------------------------
 
+    // The expiry of the hit way is selected here, a stage after its compare
+    wire       c_expired   = c_stash ? c_stash_expired : c_way_expired[c_way];
     wire       c_found     = c_table | c_stash;
     wire       c_live      = c_found & !c_expired;
     wire       c_closes    = c_rst && c_state != `TCP_OPEN;

@@ -208,9 +208,6 @@ module state_maintenance #(
     wire        swept_valid = occupied_way[BUFFER_P][way];
     /* verilator lint_on UNUSEDSIGNAL */
 
-    wire swept_expired = expired(sweep_now, swept_state[`ENTRY_TCP_STATE],
-                                 swept_state[`ENTRY_LAST_SEEN],
-                                 idle_of(swept_state[`ENTRY_TCP_STATE]));
 
     // ------------------------------------------------------------------------
     // Hash and step requests
@@ -239,6 +236,7 @@ module state_maintenance #(
     reg                  stash_secondary_here;
     reg                  stash_expired;
     reg                  swept_free;
+    reg [1:0]            way_expired;
     reg                  place_room;
     reg                  candidate_ready;
     reg                  candidate_room;
@@ -255,13 +253,84 @@ module state_maintenance #(
         stash_primary_here   <= scan_valid_q && scan_primary_q == sweep_bucket;
         stash_secondary_here <= scan_valid_q && scan_secondary_q == sweep_bucket;
         stash_expired        <= expired(sweep_now, scan_state_q, scan_seen_q, idle_of(scan_state_q));
-        swept_free           <= swept_valid && swept_expired;
+        way_expired          <= {expired(sweep_now, word[2][`ENTRY_TCP_STATE], word[2][`ENTRY_LAST_SEEN],
+                                         idle_of(word[2][`ENTRY_TCP_STATE])),
+                                 expired(sweep_now, word[0][`ENTRY_TCP_STATE], word[0][`ENTRY_LAST_SEEN],
+                                         idle_of(word[0][`ENTRY_TCP_STATE]))};
+        swept_free           <= swept_valid && way_expired[way];
         place_room           <= room[BUFFER_P] || (room[BUFFER_S] && overflow[BUFFER_P] != 3'd7);
         candidate_ready      <= candidate_valid;
         candidate_room       <= room[BUFFER_A] &&
                                 (candidate_home || overflow[candidate_buffer] != 3'd7);
         second_ready         <= second_valid;
         second_room          <= room[BUFFER_B] && (second_home || overflow[BUFFER_A] != 3'd7);
+    end
+
+    // ------------------------------------------------------------------------
+    // Step and hash request contents
+    // ------------------------------------------------------------------------
+
+    // The phase decodes are registered; the sequencer acts only after two
+    // quiet cycles, by which time they match the phase.
+    reg at_sweep_way;
+    reg at_sweep_stash;
+    reg at_one_pick;
+    reg at_two_way;
+    reg at_execute;
+    reg execute_stop;
+
+    always @(posedge clk) begin
+        at_sweep_way   <= phase == SWEEP_WAY;
+        at_sweep_stash <= phase == SWEEP_STASH;
+        at_one_pick    <= phase == ONE_PICK;
+        at_two_way     <= phase == TWO_WAY;
+        at_execute     <= phase == EXECUTE;
+        execute_stop   <= job_failed || run == RUN_DONE;
+    end
+
+    wire act = !quiet && !waiting && enable;
+
+    always @(posedge clk) begin
+        if (act && at_sweep_way && swept_free) begin
+            step_kind      <= KIND_FREE;
+            step_direction <= 1'b0;
+            step_key       <= swept_key;
+            step_path      <= swept_state[`ENTRY_PATH];
+        end else if (act && at_sweep_stash && stash_primary_here && stash_expired) begin
+            step_kind      <= KIND_STASH_FREE;
+            step_direction <= 1'b0;
+            step_key       <= scan_key;
+            step_path      <= scan_path;
+        end else if (act && at_execute && !execute_stop) begin
+            case (run)
+                RUN_TWO: begin
+                    step_kind      <= KIND_RELOCATE;
+                    step_direction <= second_home;
+                    step_key       <= second_key;
+                    step_path      <= second_state[`ENTRY_PATH];
+                end
+                RUN_ONE: begin
+                    step_kind      <= KIND_RELOCATE;
+                    step_direction <= candidate_home;
+                    step_key       <= candidate_key;
+                    step_path      <= candidate_state[`ENTRY_PATH];
+                end
+                default: begin
+                    step_kind      <= KIND_PLACE;
+                    step_direction <= 1'b0;
+                    step_key       <= job_key;
+                    step_path      <= job_path;
+                end
+            endcase
+        end
+
+        if (act && at_one_pick) begin
+            hash_key  <= candidate_key;
+            hash_path <= candidate_state[`ENTRY_PATH];
+        end else if (act && at_two_way) begin
+            hash_key  <= second_key;
+            hash_path <= second_state[`ENTRY_PATH];
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -392,10 +461,6 @@ module state_maintenance #(
                         phase <= FINISH;
                     else if (swept_free) begin
                         step_request   <= 1'b1;
-                        step_kind      <= KIND_FREE;
-                        step_direction <= 1'b0;
-                        step_key       <= swept_key;
-                        step_path      <= swept_state[`ENTRY_PATH];
                         resume         <= SWEEP_NEXT;
                         phase          <= STEP_WAIT;
                     end else
@@ -421,10 +486,6 @@ module state_maintenance #(
                             mark_secondary <= 1'b1;
                         if (stash_primary_here && stash_expired) begin
                             step_request   <= 1'b1;
-                            step_kind      <= KIND_STASH_FREE;
-                            step_direction <= 1'b0;
-                            step_key       <= scan_key;
-                            step_path      <= scan_path;
                             resume         <= SWEEP_STASH;
                             phase          <= STEP_WAIT;
                         end
@@ -465,8 +526,6 @@ module state_maintenance #(
                     else if (candidate_ready) begin
                         hash_second  <= 1'b0;
                         hash_request <= 1'b1;
-                        hash_key     <= candidate_key;
-                        hash_path    <= candidate_state[`ENTRY_PATH];
                         resume       <= ONE_READ;
                         phase        <= HASH_WAIT;
                     end else if (candidate == 2'd3) begin
@@ -517,8 +576,6 @@ module state_maintenance #(
                     else if (second_ready) begin
                         hash_second  <= 1'b1;
                         hash_request <= 1'b1;
-                        hash_key     <= second_key;
-                        hash_path    <= second_state[`ENTRY_PATH];
                         resume       <= TWO_BREAD;
                         phase        <= HASH_WAIT;
                     end else
@@ -553,7 +610,7 @@ module state_maintenance #(
 
                 // ---- execution of the path, one step at a time
                 EXECUTE:
-                    if (job_failed || !enable || run == RUN_DONE)
+                    if (execute_stop || !enable)
                         phase <= FINISH;
                     else begin
                         step_request <= 1'b1;
@@ -561,24 +618,12 @@ module state_maintenance #(
                         phase        <= STEP_WAIT;
                         case (run)
                             RUN_TWO: begin
-                                step_kind      <= KIND_RELOCATE;
-                                step_direction <= second_home;
-                                step_key       <= second_key;
-                                step_path      <= second_state[`ENTRY_PATH];
                                 run            <= RUN_ONE;
                             end
                             RUN_ONE: begin
-                                step_kind      <= KIND_RELOCATE;
-                                step_direction <= candidate_home;
-                                step_key       <= candidate_key;
-                                step_path      <= candidate_state[`ENTRY_PATH];
                                 run            <= RUN_PLACE;
                             end
                             default: begin
-                                step_kind      <= KIND_PLACE;
-                                step_direction <= 1'b0;
-                                step_key       <= job_key;
-                                step_path      <= job_path;
                                 run            <= RUN_DONE;
                             end
                         endcase
