@@ -900,6 +900,7 @@ module state_engine #(
         (decide_release ? ({{(SLOTS-1){1'b0}}, 1'b1} << decide_release_slot) : {SLOTS{1'b0}});
 
     wire [SLOTS-1:0] retiring = busy & allocated & ~holder & answered;
+    reg  [SLOTS-1:0] answered_before;
 
     always @(posedge state_clk) begin
         if (state_rst) begin
@@ -911,6 +912,7 @@ module state_engine #(
             verdict    <= {SLOTS{1'b0}};
             answered   <= {SLOTS{1'b0}};
             has_result <= {SLOTS{1'b0}};
+            answered_before <= {SLOTS{1'b0}};
             for (i = 0; i < SLOTS; i = i + 1) begin
                 wait_mask[i]     <= {SLOTS{1'b0}};
                 older[i]         <= {SLOTS{1'b0}};
@@ -993,9 +995,12 @@ module state_engine #(
             answered <= answered | answering;
             if (entered)
                 answered[entered_slot] <= !entered_lookup;
+            // The columns of a slot answered in the cycle before are cleared
+            // now, which keeps the output handshake off their enables.
+            answered_before <= answering;
             for (i = 0; i < SLOTS; i = i + 1)
                 for (j = 0; j < SLOTS; j = j + 1)
-                    if (answering[j] && !(entered && entered_slot == i[SB-1:0]))
+                    if (answered_before[j] && !(entered && entered_slot == i[SB-1:0]))
                         pending_older[i][j] <= 1'b0;
         end
     end
