@@ -204,6 +204,8 @@ module state_engine #(
     // The request fields are registered and written to the request RAM and
     // the age matrices in the cycle after the intake, which keeps the intake
     // decision off their wide write enables. No reader needs them earlier.
+    // A pending step blocks requests, so the step request alone selects
+    // between step and request fields.
     reg                  entered;
     reg                  entered_lookup;
     reg [SB-1:0]         entered_slot;
@@ -222,14 +224,14 @@ module state_engine #(
         entered_lookup    <= take_lookup;
         entered_tag       <= req_data[`REQ_TAG];
         entered_egress    <= req_data[`REQ_EGRESS];
-        entered_flags     <= take_step ? 3'd0 :
+        entered_flags     <= maint_step_request ? 3'd0 :
                              {req_data[`REQ_ACK], req_data[`REQ_FIN], req_data[`REQ_RST]};
-        entered_opener    <= take_step ? 1'b0 : req_data[`REQ_OPENER];
-        entered_direction <= take_step && maint_step_direction;
-        entered_path      <= take_step ? maint_step_path : req_data[`REQ_PATH];
-        entered_key       <= take_step ? maint_step_key  : req_data[`REQ_KEY];
+        entered_opener    <= maint_step_request ? 1'b0 : req_data[`REQ_OPENER];
+        entered_direction <= maint_step_request && maint_step_direction;
+        entered_path      <= maint_step_request ? maint_step_path : req_data[`REQ_PATH];
+        entered_key       <= maint_step_request ? maint_step_key  : req_data[`REQ_KEY];
         entered_port      <= in_port;
-        entered_kind      <= take_step ? maint_step_kind : {1'b0, req_data[`REQ_KIND]};
+        entered_kind      <= maint_step_request ? maint_step_kind : {1'b0, req_data[`REQ_KIND]};
         entered           <= intake && !state_rst;
     end
 
@@ -263,8 +265,10 @@ module state_engine #(
         .rst           (state_rst),
         .secret        (secret),
         .in_valid      (take_hash | intake),
-        .in_path       (take_hash ? maint_hash_path : take_step ? maint_step_path : req_data[`REQ_PATH]),
-        .in_key        (take_hash ? maint_hash_key  : take_step ? maint_step_key  : req_data[`REQ_KEY]),
+        .in_path       (take_hash ? maint_hash_path :
+                        maint_step_request ? maint_step_path : req_data[`REQ_PATH]),
+        .in_key        (take_hash ? maint_hash_key :
+                        maint_step_request ? maint_step_key  : req_data[`REQ_KEY]),
         .in_tag        ({take_hash, next_slot}),
         .out_valid     (hash_valid),
         .out_primary   (hash_primary),
