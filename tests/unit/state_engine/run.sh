@@ -32,7 +32,7 @@ sources=(
 )
 
 build() {
-    verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+    verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
         --x-assign 0 --x-initial 0 -I"$root/rtl/include" --top-module tb_state_engine \
         "$@" "${sources[@]}"
 }
