@@ -2,6 +2,154 @@
 
 ## 1 Runs
 
+The second revision of the state engine (state_engine with state_decide,
+state_bank, state_stash, state_maintenance, state_limiter, state_counters
+and connection_hash, without sram_ctrl) was synthesized and placed alone
+at a target of 120 MHz. The state clock runs at 90 MHz, so 120 MHz leaves a
+third of margin. Each netlist was synthesized with the yosys command of
+scripts/ooc_timing.sh and placed with its nextpnr command plus `--seed N`,
+seeds 1 to 3 side by side and seed 4 for the last netlists, because the
+script itself places one seed only:
+
+    scripts/ooc_timing.sh state_engine 120 build/state/ooc -- \
+        rtl/core/state_engine.v rtl/core/state_decide.v rtl/core/state_maintenance.v \
+        rtl/core/state_limiter.v rtl/core/state_counters.v rtl/core/connection_hash.v \
+        rtl/core/state_stash.v rtl/core/state_bank.v
+    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
+        --json build/state/ooc/state_engine.json --freq 120 --placer static \
+        --report build/state/ooc/report_N.json --log build/state/ooc/pnr_N.log \
+        --threads 1 -q --seed N
+
+Runs 1 and 2 used the script alone (its default seed). A placement took 4
+to 13 minutes. The reference is the first build, which reached 107.1 MHz
+on the default seed of the script (appendix A).
+
+## 2 Causes and fixes
+
+Run 1 placed the first complete netlist of the revision at 60.82 MHz. Its
+path ran from the target select of the maintenance buffers through a
+DSP multiplier: the buffer word index was written as a product. Run 2
+decodes the target, and reached 80.57 MHz. Its path ran from the stash
+scan index through the stash multiplexer, the expiry arithmetic and the
+sweep sequencer into the clock enables of the maintenance registers.
+
+Run 3 reworked the maintenance unit: every decision of its sequencer reads
+registered flags, and each action is followed by two quiet cycles so the
+flags catch up (wait states still react every cycle). Step and hash keys
+are registered when issued. The decision pipeline got a parity stage (D4)
+between the composition and the write serializer and computes the expiry
+of all four ways in parallel; the read return registers the word parity
+apart from the fingerprint and key compares; the next intake slot is chosen
+from the free slots alone (intakes are two cycles apart). Its three seeds
+reached 96.9 to 104.8 MHz; the path ran from the stash valid bits through
+the lowest-free-entry encoder into the insert enables of the stash.
+
+Run 4 registers the lowest free stash entry and the full flag (decisions,
+the only stash writers, are at least four cycles apart) and reached 91.5
+to 102.3 MHz: the path moved to the intake decision, which drove the
+request RAM and the 16 by 16 age and port-order matrices, and to the
+scrub flag entering the maintenance enables. Run 5 writes the request RAM
+and the matrices a cycle after the intake, registers the maintenance
+enable (the scrub waits until the unit has seen it) and selects a result
+at most every second cycle. One seed passed (120.92 MHz).
+
+Run 6 clears the slot flags at retirement, so the intake only marks a slot
+busy, and reads the request RAM for the stash probe a cycle after the
+grant. Run 7 registers the counter flags of the bank arbiter (write queue,
+write wait, search wait) from their next values, takes the command data
+off the access choice, and gives the maintenance wait states a phase bit
+of their own. Run 8 computes the next TCP state and the change flag of
+every way in parallel and registers the limiter's token flag and the
+sweep's due flag: all three seeds reached 117.9 to 118.3 MHz, limited by
+the maintenance sequencer and the expiry select of the decision.
+
+Run 9 loads the step and hash request contents in a block of its own from
+registered phase decodes, registers the sweep expiry per way and selects
+the expiry of the hit way a stage after its compare (D2). Three of four
+seeds passed. Run 10 clears the port-order columns a cycle after the
+answer. Run 11 lets the registered step request alone select the hash
+input and the entered request fields, which removes the intake decision
+from those 119-bit multiplexers; runs 9 and 10 had failed on that path.
+
+Every netlist from run 3 on passed the unit test (tests/unit/state_engine)
+before it was placed.
+
+## 3 Report lines
+
+All four seeds of run 11 met the target. The closing lines of its worst
+seed (seed 2) were:
+
+    Info: Max frequency for clock 'state_clk': 120.34 MHz (PASS at 120.00 MHz)
+    Info:   clk-to-q  0.40  0.40 Source bank.group_active_TRELLIS_FF_Q.Q
+    Info:      setup  0.29  8.31 Source stash.valid_TRELLIS_FF_Q_5.LSR
+    Info: 1.58 ns logic, 6.73 ns routing
+    Info:         logic LUTs:  14206/83640    16%
+    Info:           RAM LUTs:    920/10455     8%
+    Info:           TRELLIS_FF:   10151/  83640    12%
+
+Its path runs from the bank's group flag through the idle flag and the
+scrub start into the clear of the stash valid bits. The other seeds
+reached 123.52 MHz (seed 1), 120.83 MHz (seed 3) and 124.86 MHz (seed 4).
+
+## 4 Before and after
+
+The following table lists every run of the revision against the first
+build. Cell counts are those of seed 1 (or the single seed).
+
+| Run | Change before the run                                           | Fmax per seed 1, 2, 3, 4 (MHz)   | LUT4 | Flip-flops |
+|-----|-----------------------------------------------------------------|----------------------------------|-----:|-----------:|
+| A   | first build, four slots (appendix A, run 19)                    | 107.10 (default seed)            | 13533 | 7670 |
+| 1   | revision 2, first complete netlist                              | 60.82 (default seed)             | 21921 | 9255 |
+| 2   | maintenance buffer target decoded                               | 80.57 (default seed)             | 15792 | 9253 |
+| 3   | registered maintenance flags, parity stage, parallel expiry     | 104.80, 96.94, 102.43            | 16299 | 9959 |
+| 4   | registered lowest free stash entry                              | 97.07, 91.48, 102.25             | 16350 | 9964 |
+| 5   | intake bookkeeping a cycle late, registered maintenance enable  | 111.50, 120.92, 106.52           | 16235 | 10111 |
+| 6   | slot flags cleared at retirement, probe read after the grant    | 107.20, 115.29, 109.67           | 16212 | 10116 |
+| 7   | registered bank counter flags, wait-state phase bit             | 124.10, 113.10, 108.38           | 16243 | 10121 |
+| 8   | parallel next state, registered token and sweep-due flags       | 118.30, 118.33, 117.86           | 16360 | 10123 |
+| 9   | step contents from registered phase decodes, D2 expiry select   | 126.10, 126.76, 115.69, 126.34   | 16486 | 10135 |
+| 10  | port-order columns cleared a cycle late                         | 126.12, 110.35, 125.45, 116.21   | 16541 | 10151 |
+| 11  | step request alone selects the intake fields                    | 123.52, 120.34, 120.83, 124.86               | 16494 | 10151 |
+
+## 5 Resources
+
+The following table gives the cells of the run 11 netlist, from the yosys
+statistics of synth_ecp5 and the utilisation lines of nextpnr (seed 1).
+
+| Resource                                   | Count  |
+|--------------------------------------------|-------:|
+| LUT4 (logic)                               | 14,206 |
+| CCU2C carry cells (908 LUT4)               | 454    |
+| TRELLIS_DPR16X4 distributed RAM            | 230    |
+| LUT4 used as RAM (with 460 RAMW)           | 920    |
+| Flip-flops                                 | 10,151 |
+| DP16KD block RAM (EBR)                     | 0      |
+| MULT18X18D                                 | 0      |
+
+The requirements estimate 6,000 LUTs and 8 block RAMs for the
+connection-state engine. The design uses no block RAM: per-slot request
+data, the P image of a slot and the write queue are distributed RAM, and
+the stash keys are flip-flops because all sixteen are compared at once. No
+breakdown of the LUT count by submodule was made.
+
+## 6 Not met and not checked
+
+The 120 MHz target is met on four seeds of the last netlist, the worst by
+0.34 MHz, so a later change of any of the paths above can lose it again;
+routing is about 80 % of the worst path. Runs 3 to 10 each missed it on at
+least one seed. Only the engine without sram_ctrl was placed: the I/O
+timing of sram_ctrl against the bank was not placed or analysed by the
+tools, and no full-device placement with this engine was run. The figures
+hold for the out-of-context placement, which the full device does not
+give back.
+
+## 7 Appendix A: first build
+
+The record of the first build, with four slots and one idle bank cycle
+after every write, follows as it was written for that build.
+
+### A.1 Runs
+
 The state engine (state_engine with state_decide, state_maintenance,
 state_limiter, state_counters and connection_hash, without sram_ctrl) was
 synthesized and placed alone with the command below, at a target of 120 MHz.
@@ -14,7 +162,7 @@ The state clock runs at 90 MHz, so 120 MHz leaves a third of margin.
 Each run took between 3 min 16 s and 4 min 6 s. The target was not reached.
 The best run reached 77.94 MHz.
 
-## 2 Causes and fixes
+### A.2 Causes and fixes
 
 The first run failed at 54.64 MHz. Its critical path started at the phase
 counter and ran through the bucket-second arithmetic of the sweep (a compare
@@ -45,7 +193,7 @@ pointer through the reservation compare into the maintenance reservation
 registers. The compare is registered and covers the slot allocated in the
 next cycle (run six, 77.94 MHz).
 
-## 3 Report lines
+### A.3 Report lines
 
 The closing lines of the best run were:
 
@@ -61,7 +209,7 @@ and the job phase decode back into the clock enables of the word registers,
 which have many write sources (read return, entry move, sweep, overflow
 update).
 
-## 4 Before and after
+### A.4 Before and after
 
 The following table lists every run.
 
@@ -74,7 +222,7 @@ The following table lists every run.
 | 5   | release one cycle after the last write grant            | 76.93      | 14172              | 6094       |
 | 6   | registered reservation check with one-cycle look-ahead  | 77.94      | 14127              | 6115       |
 
-## 5 Not met and not checked
+### A.5 Not met and not checked
 
 The 120 MHz target is not met; the best figure is 77.94 MHz, which is below
 the 90 MHz state clock as well. The next causes in line are the maintenance
@@ -85,7 +233,7 @@ slot word arrays. The unit test passed after runs 5 and 6. sram_ctrl was not
 part of these runs, its I/O timing against the bank is not checked here, and
 only the default placer seed was run.
 
-## 6 Second pass: causes and fixes
+### A.6 Second pass: causes and fixes
 
 The second pass placed each change with four to six placer seeds side by
 side, because the spread between seeds of one netlist reached 14 MHz. The
@@ -144,7 +292,7 @@ latency grew by the registered offers (one idle cycle between accesses of one
 agent), the two decision stages and the return key stage; the unit test's
 level-one and level-two move cases and the port-order case pass with it.
 
-## 7 Second pass: report lines
+### A.7 Second pass: report lines
 
 Seed 1 of run 17:
 
@@ -177,7 +325,7 @@ flags, from the granted slot through the 16-way word multiplexer and the key
 parity into the command data, and from the registered maintenance offer into
 the next offer. All have 9 or 10 logic levels and 6.8 to 7.7 ns of routing.
 
-## 8 Second pass: before and after
+### A.8 Second pass: before and after
 
 Seeds 1 to 4 (1 to 3 in runs 7 to 9, 1 to 6 in run 18) of each netlist. The
 cell counts are those of seed 1.
@@ -205,7 +353,7 @@ start into the maintenance reservations, and from the maintenance job
 through the move request into its bucket registers (9 to 10 logic levels,
 6.8 to 7.5 ns of routing).
 
-## 9 Second pass: not met and not checked
+### A.9 Second pass: not met and not checked
 
 The 120 MHz target is not met. The best seed reaches 115.97 MHz (run 17) and
 the last netlist 104.90 to 110.99 MHz on four seeds. The default seed of the
