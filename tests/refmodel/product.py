@@ -12,7 +12,9 @@ from . import codes
 from .frames import parse
 from .hashing import secret_from_words
 from .image import check_image, image_crc, image_length, parse_image
-from .table import ConnectionTable, PlacementUndecided, next_state, opening_state
+from .image import header_ports
+from .table import ConnectionTable, PHASES_PER_SECOND, PlacementUndecided, TableFull
+from .table import next_state, opening_state
 from .verdict import classify, connection_key, egress_port
 
 # ----------------------------------------------------------------------------
@@ -32,6 +34,9 @@ ORDER_WINDOW      = 3000
 CORE_CHECK        = {"A": 62000, "B": 123000}
 LOOKAHEAD         = BUFFER_RESIDENCE + STATE_LATEST
 SCENARIO_LIMIT    = 256
+DEPARTURE         = (200, 4000)
+DROP_LOG_RECORDS  = 256
+LOGGED_REASONS    = range(1, 9)
 
 ANNOUNCED = (codes.REG_COMMIT, codes.REG_SCRUB, codes.REG_RESET)
 
@@ -116,6 +121,11 @@ class State:
         self.tokens         = None
         self.windows        = []
         self.host_counters  = Counter()
+        self.sequence       = [0] * 8
+        self.drop_log       = []
+        self.drop_lost      = 0
+        self.log_undecided  = False
+        self.expired        = 0
 
     def signature(self):
         return (self.commit_count, self.active_crc, self.table.signature(), self.scrub_end,
@@ -140,6 +150,8 @@ class Window:
     old_epoch: int = 0
     new_epoch: int = 0
     old_table: object = None
+    sure_start: float = None
+    sure_end:   float = None
 
 
 @dataclass
@@ -160,17 +172,76 @@ class Context:
 class Product:
     """Runs a stimulus through the specified behaviour and records every outcome."""
 
-    def __init__(self, variant, scrub_ns=(0.0, 0.0), time_scale=1.0):
+    def __init__(self, variant, scrub_ns=(0.0, 0.0), time_scale=1.0, phase_origin_ns=0.0,
+                 phase_ns=None, ms_origin_ns=None, ms_ns=1.0e6, hash_override=False,
+                 clock_stops=()):
         self.variant    = variant
         self.scrub_ns   = scrub_ns
         self.time_scale = time_scale
+        self.phase_origin_ns = phase_origin_ns
+        self.phase_ns   = phase_ns
+        self.ms_origin_ns = ms_origin_ns
+        self.ms_ns      = ms_ns
         initial = State(variant)
+        initial.table.override = hash_override
         initial.scrub_end = scrub_ns[1]
         if scrub_ns[1] > 0:
             initial.windows.append(Window("scrub_end", scrub_ns[0], scrub_ns[1]))
+        for port, stop_ns, return_ns in clock_stops:
+            self.add_clock_stop(initial, port, stop_ns, return_ns)
         self.scenarios  = [(initial, {})]
         self.reads      = {}
+        self.snapshot_expired = {}
+        self.sweep_lag_ns = None if phase_ns is not None else 1.0e6
 
+    # ------------------------------------------------------------------------
+    # Time base
+    # ------------------------------------------------------------------------
+
+    def seconds(self, time_ns):
+        """Time in seconds of the state domain's phase count.
+
+        With phase_ns set, the phase advances every phase_ns from
+        phase_origin_ns, as with a shortened second in simulation.
+        """
+        if self.phase_ns is None:
+            return time_ns * 1e-9 * self.time_scale
+        return max(0.0, time_ns - self.phase_origin_ns) / self.phase_ns / PHASES_PER_SECOND
+
+    def ms_ticks(self, time_ns):
+        """Millisecond pulses of the limiter up to time_ns."""
+        if self.ms_origin_ns is None:
+            return int(time_ns / self.ms_ns)
+        return max(0, int((time_ns - self.ms_origin_ns) / self.ms_ns))
+
+    # ------------------------------------------------------------------------
+    # Receive clock stops
+    # ------------------------------------------------------------------------
+
+    # A lost clock is seen within 20 us. The port comes up 1 ms after the
+    # clock returns, plus up to two windows of the frequency check.
+    DETECT_NS  = (0.0, 25000.0)
+    RECOVER_NS = (1.0e6, 1.2e6)
+
+    def add_clock_stop(self, state, port, stop_ns, return_ns):
+        state.windows.append(Window("reset", stop_ns, return_ns + self.RECOVER_NS[1],
+                                    ports=(port,)))
+        state.windows.append(Window("down", stop_ns + self.DETECT_NS[0],
+                                    return_ns + self.RECOVER_NS[1], ports=(port,),
+                                    sure_start=stop_ns + self.DETECT_NS[1],
+                                    sure_end=return_ns + self.RECOVER_NS[0]))
+
+    def egress_state(self, state, frame, egress):
+        """'up', 'down' or 'either' for the egress port when the frame leaves."""
+        leave = (frame.t_end + DEPARTURE[0], frame.t_end + DEPARTURE[1])
+        for window in state.windows:
+            if window.kind != "down" or egress not in window.ports:
+                continue
+            if window.sure_start <= leave[0] and leave[1] <= window.sure_end:
+                return "down"
+            if overlaps(leave, window):
+                return "either"
+        return "up"
     # ------------------------------------------------------------------------
     # Driver
     # ------------------------------------------------------------------------
@@ -293,12 +364,22 @@ class Product:
                 continue
             decision = classify(variant, port, result.header, context.rules)
             outcome = self.decide(branch, frame, result.header, decision, context)
+            branch.sequence[port] = (branch.sequence[port] + 1) % 4096
             outcome.counters.update(rx_counters)
             outcome.epoch = context.epoch
-            if outcome.egress is not None:
-                outcome.counters[(outcome.egress, "tx_frames")] += 1
-                outcome.counters[(outcome.egress, "tx_bytes")] += result.length
-            alternatives.append((branch, outcome))
+            link = "up" if outcome.egress is None else \
+                self.egress_state(branch, frame, outcome.egress)
+            if link in ("down", "either"):
+                lost = copy.deepcopy(outcome)
+                lost.egress, lost.reason = None, codes.REASON_EGRESS_DOWN
+                lost.counters[(port, "drop_reset")] += 1
+                lost.note = (lost.note + ", " if lost.note else "") + "egress down"
+                alternatives.append((branch if link == "down" else copy.deepcopy(branch), lost))
+            if link in ("up", "either"):
+                if outcome.egress is not None:
+                    outcome.counters[(outcome.egress, "tx_frames")] += 1
+                    outcome.counters[(outcome.egress, "tx_bytes")] += result.length
+                alternatives.append((branch, outcome))
         return alternatives
 
     def contexts(self, state, frame):
@@ -348,6 +429,8 @@ class Product:
                 counters[(port, "forwarded")] += 1
                 return Outcome(egress, codes.REASON_NONE, counters=counters, note=note)
             counters[(port, codes.REASON_COUNTER[reason])] += 1
+            if reason in LOGGED_REASONS:
+                self.log_drop(state, port, header, reason)
             return Outcome(None, reason, counters=counters, note=note)
 
         counters[("global", "state_requests")] += 1
@@ -361,9 +444,9 @@ class Product:
                 return finish(True, codes.REASON_NONE, "scrubbing")
             return finish(False, codes.REASON_STATE_RESET, "scrubbing")
 
-        time = frame.t_end * 1e-9 * self.time_scale
+        time = self.seconds(frame.t_end)
         table = state.table if context.table is None else copy.deepcopy(context.table)
-        table.expire(state.idle(), time)
+        state.expired += len(table.expire(state.idle(), time))
         key = connection_key(self.variant, port, header, decision.kind, decision.path)
         entry = table.lookup(key)
         inside = decision.kind == codes.KIND_INSIDE
@@ -373,13 +456,16 @@ class Product:
                 return finish(False, codes.REASON_NO_STATE)
             if not decision.opener:
                 return finish(True, codes.REASON_NONE, "inside without entry")
-            if not self.take_token(state, time):
+            if not self.take_token(state, frame.t_end):
                 counters[("global", "refused_limiter")] += 1
                 return finish(False, codes.REASON_LIMITER)
             try:
                 table.place(key, opening_state(header), time)
             except PlacementUndecided as error:
                 raise ModelError(str(error))
+            except TableFull:
+                counters[("global", "refused_full")] += 1
+                return finish(True, codes.REASON_NONE, "table full")
             counters[("global", "opens")] += 1
             return finish(True, codes.REASON_NONE, "open")
 
@@ -396,20 +482,38 @@ class Product:
         table.refresh(key, time)
         return finish(True, codes.REASON_NONE, "hit")
 
-    def take_token(self, state, time):
+    def take_token(self, state, time_ns):
+        """Token bucket refilled by LIMIT_RATE at every millisecond pulse.
+
+        A pulse between the end of the frame and the latest lookup time
+        makes the outcome depend on latency, which no case may reach.
+        """
         rate = state.registers[codes.REG_LIMIT_RATE]
         if rate == 0:
             return True
+        if self.ms_ticks(time_ns) != self.ms_ticks(time_ns + STATE_LATEST):
+            raise ModelError("limiter open at %.0f ns meets a millisecond pulse" % time_ns)
         burst = state.registers[codes.REG_LIMIT_BURST]
         if state.tokens is None:
-            state.tokens = (burst, time)
+            state.tokens = (burst, time_ns)
         tokens, since = state.tokens
-        tokens = min(burst, tokens + rate * int((time - since) * 1000))
+        tokens = min(burst, tokens + rate * (self.ms_ticks(time_ns) - self.ms_ticks(since)))
         if tokens <= 0:
-            state.tokens = (0, time)
+            state.tokens = (0, time_ns)
             return False
-        state.tokens = (tokens - 1, time)
+        state.tokens = (tokens - 1, time_ns)
         return True
+
+    def log_drop(self, state, port, header, reason):
+        if len(state.drop_log) >= DROP_LOG_RECORDS:
+            state.drop_lost += 1
+            return
+        src_port, dst_port = header_ports(header)
+        state.drop_log.append((
+            reason << 28 | port << 24 | ((state.sequence[port] & 0xFFF) << 12) |
+            (header.protocol & 0xFF),
+            header.src_addr & 0xFFFFFFFF, header.dst_addr & 0xFFFFFFFF,
+            (src_port & 0xFFFF) << 16 | (dst_port & 0xFFFF)))
 
     # ------------------------------------------------------------------------
     # Host
@@ -452,7 +556,8 @@ class Product:
                              if window.end + LOOKAHEAD > event.time]
             value = self.host_effect(state, event)
             if event.kind == "read":
-                self.reads.setdefault(event.ident, []).append(value)
+                values = value if isinstance(value, list) else [value]
+                self.reads.setdefault(event.ident, []).extend(values)
         self.scenarios = merge(self.scenarios)
 
     def host_effect(self, state, event):
@@ -463,7 +568,9 @@ class Product:
                 not check_image(self.variant, event.image)
             return None
         if event.kind == "read":
-            return self.read_register(state, event.address, time)
+            return self.read_register(state, event.address, time, event)
+        if event.kind == "snapshot":
+            return self.snapshot(state, event, time)
         if event.kind != "write":
             raise ModelError("unknown host event %s" % event.kind)
 
@@ -478,6 +585,24 @@ class Product:
             self.scrub(state, time)
         elif address == codes.REG_RESET:
             self.reset(state, value, time)
+        return None
+
+    def snapshot(self, state, event, time):
+        """Expired count at a counter snapshot: entries past their idle time.
+
+        The sweep frees an expired entry shortly after the second of its
+        bucket turns, so an entry that expired sweep_lag_ns before the
+        snapshot is counted for sure. Without a bound on the lag (a shortened
+        second outruns the sweep) the least count is zero. An entry reopened in
+        place at lookup is not freed by the sweep, so it sets no least count.
+        """
+        idle = state.idle()
+        sure = 0
+        if self.sweep_lag_ns is not None:
+            trial = state.table.clone()
+            sure = len(trial.expire(idle, self.seconds(max(0.0, time - self.sweep_lag_ns))))
+        state.expired += len(state.table.expire(idle, self.seconds(time)))
+        self.snapshot_expired.setdefault(event.ident, []).append((sure, state.expired))
         return None
 
     def commit(self, state, expected, time):
@@ -512,7 +637,7 @@ class Product:
         if mask & codes.RESET_STATE:
             self.scrub(state, time)
 
-    def read_register(self, state, address, time):
+    def read_register(self, state, address, time, event=None):
         if address == codes.REG_ID:
             return codes.ID_VALUE
         if address == codes.REG_COMMIT_STATUS:
@@ -521,7 +646,21 @@ class Product:
         if address == codes.REG_ACTIVE_CRC:
             return state.active_crc
         if address == codes.REG_TABLE_STATUS:
-            return state.table.live()
+            unswept = state.table.live()
+            state.expired += len(state.table.expire(state.idle(), self.seconds(time)))
+            return list(range(state.table.live(), unswept + 1))
+        if address in (codes.REG_DROP_LOG_STATUS, codes.REG_DROP_LOG_DATA) and \
+                state.log_undecided:
+            raise ModelError("the drop log depends on timing at %.0f ns" % time)
+        if address == codes.REG_DROP_LOG_STATUS:
+            return len(state.drop_log) | (state.drop_lost & 0xFFFF) << 16
+        if address == codes.REG_DROP_LOG_DATA:
+            count = max(1, event_count(event))
+            words = []
+            while len(words) < count:
+                record = state.drop_log.pop(0) if state.drop_log else (0, 0, 0, 0)
+                words.extend(record)
+            return [tuple(words[:count])]
         if address in state.registers:
             return state.registers[address]
         if codes.REG_HASH_SECRET0 <= address < codes.REG_HASH_SECRET0 + 4:
@@ -532,6 +671,11 @@ class Product:
 # ----------------------------------------------------------------------------
 # Helpers
 # ----------------------------------------------------------------------------
+
+
+def event_count(event):
+    """Words of a model read: the value field of a read event, 1 when unset."""
+    return event.value if event is not None and event.value else 1
 
 
 def receive_counters(port, frame, result):
@@ -562,7 +706,10 @@ def merge(scenarios):
         if signature not in merged:
             merged[signature] = (state, {ident: list(outcomes) for ident, outcomes in history.items()})
             continue
-        kept = merged[signature][1]
+        kept_state, kept = merged[signature]
+        if (state.drop_log, state.drop_lost) != (kept_state.drop_log, kept_state.drop_lost):
+            kept_state.log_undecided = True
+        kept_state.expired = max(kept_state.expired, state.expired)
         for ident, outcomes in history.items():
             bucket = kept.setdefault(ident, [])
             for outcome in outcomes:

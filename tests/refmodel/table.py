@@ -13,10 +13,15 @@ PHASES_PER_SECOND = 131072
 SECOND_WRAP       = 1 << 15
 SLOTS_PER_BUCKET  = 2
 OVERFLOW_LIMIT    = 7
+STASH_ENTRIES     = 16
 
 
 class PlacementUndecided(Exception):
     """Raised when an open needs a move, which this model does not predict."""
+
+
+class TableFull(Exception):
+    """Raised when an open finds both buckets and the stash without room."""
 
 
 # ----------------------------------------------------------------------------
@@ -63,11 +68,14 @@ class Entry:
 
 
 class ConnectionTable:
-    def __init__(self, secret=0):
-        self.secret    = secret
-        self.entries   = {}
-        self.occupancy = {}
-        self.overflow  = {}
+    def __init__(self, secret=0, override=False, stash_limit=STASH_ENTRIES):
+        self.secret      = secret
+        self.override    = override
+        self.stash_limit = stash_limit
+        self.entries     = {}
+        self.occupancy   = {}
+        self.overflow    = {}
+        self.stash       = {}
 
     def clone(self):
         return copy.deepcopy(self)
@@ -82,6 +90,15 @@ class ConnectionTable:
         self.entries.clear()
         self.occupancy.clear()
         self.overflow.clear()
+        self.stash.clear()
+
+    def pair(self, key):
+        """Primary and secondary bucket, or the key bits of the simulation override."""
+        if not self.override:
+            return buckets(key, self.secret)
+        primary = key.value() & (BUCKETS - 1)
+        secondary = (key.value() >> 32) & (BUCKETS - 1)
+        return primary, secondary ^ 1 if secondary == primary else secondary
 
     def live(self):
         return len(self.entries)
@@ -89,14 +106,22 @@ class ConnectionTable:
     def lookup(self, key):
         return self.entries.get(key)
 
+    def has_room(self, bucket):
+        return self.occupancy.get(bucket, 0) < SLOTS_PER_BUCKET
+
     def place(self, key, state, time_seconds):
-        primary, secondary = buckets(key, self.secret)
-        if self.occupancy.get(primary, 0) < SLOTS_PER_BUCKET:
+        primary, secondary = self.pair(key)
+        for stashed in self.stash:
+            if any(self.has_room(bucket) for bucket in self.pair(stashed)):
+                raise PlacementUndecided("open of %r while stash entry %r can migrate" %
+                                         (key, stashed))
+        if self.has_room(primary):
             bucket, in_secondary = primary, False
-        elif (self.occupancy.get(secondary, 0) < SLOTS_PER_BUCKET and
-              self.overflow.get(primary, 0) < OVERFLOW_LIMIT):
+        elif self.has_room(secondary) and self.overflow.get(primary, 0) < OVERFLOW_LIMIT:
             bucket, in_secondary = secondary, True
             self.overflow[primary] = self.overflow.get(primary, 0) + 1
+        elif not self.movable(primary, secondary):
+            return self.place_in_stash(key, state, time_seconds, primary)
         else:
             raise PlacementUndecided("open of %r needs a move" % (key,))
         self.occupancy[bucket] = self.occupancy.get(bucket, 0) + 1
@@ -104,17 +129,41 @@ class ConnectionTable:
         self.entries[key] = entry
         return entry
 
+    def movable(self, primary, secondary):
+        """True unless every entry of both buckets has both of its buckets among them.
+
+        Only then can no move at any depth free a way, so the open goes to
+        the stash, and no migration can place it later while the buckets stay full.
+        """
+        for other, entry in self.entries.items():
+            if entry.bucket in (primary, secondary) and \
+                    not set(self.pair(other)) <= {primary, secondary}:
+                return True
+        return False
+
+    def place_in_stash(self, key, state, time_seconds, primary):
+        if len(self.stash) >= self.stash_limit:
+            raise TableFull("open of %r: both buckets and the stash are full" % (key,))
+        entry = Entry(state, bucket_now(time_seconds, primary), primary, False)
+        self.stash[key] = entry
+        self.entries[key] = entry
+        return entry
+
     def free(self, key):
         entry = self.entries.pop(key)
+        if self.stash.pop(key, None) is not None:
+            return
         self.occupancy[entry.bucket] -= 1
         if entry.secondary:
-            primary, _ = buckets(key, self.secret)
+            primary, _ = self.pair(key)
             self.overflow[primary] -= 1
 
     def move_home(self, key, time_seconds):
         """Moves an entry found in its secondary bucket home when its primary has room."""
         entry = self.entries[key]
-        primary, _ = buckets(key, self.secret)
+        primary, _ = self.pair(key)
+        if key in self.stash:
+            return False
         if not entry.secondary or self.occupancy.get(primary, 0) >= SLOTS_PER_BUCKET:
             return False
         age = (bucket_now(time_seconds, entry.bucket) - entry.last_seen) % SECOND_WRAP

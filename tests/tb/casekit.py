@@ -31,6 +31,18 @@ SCRUB_NS         = (5.80e6, 6.10e6)
 SNAPSHOT_QUIET   = 40000.0
 LATENCY_LIMIT_NS = 2000.0
 
+# Reset releases after configuration, as the testbench marks them in every
+# run (ref_release, state_release). A case that predicts the time base
+# relies on them, and the checker compares them with the run.
+REF_RELEASE_NS   = 739.978
+STATE_RELEASE_NS = 43729.799
+RELEASE_SLACK_NS = 100.0
+REF_PPM          = 30.0
+REF_NS           = 40.0 / (1.0 + REF_PPM * 1.0e-6)
+PULSE_CROSSING   = 60.0
+MS_REF_CYCLES    = 25000
+RECOVERY_LIMIT   = 10.0e6
+
 CHECKED_PORT_COUNTERS   = codes.PORT_COUNTERS
 CHECKED_GLOBAL_COUNTERS = codes.GLOBAL_COUNTERS
 
@@ -69,6 +81,14 @@ class Case:
         self.truncations = []
         self.absent      = []
         self.notes       = []
+        self.plusargs    = []
+        self.model_options = {"ms_origin_ns": REF_RELEASE_NS + PULSE_CROSSING,
+                              "ms_ns": MS_REF_CYCLES * REF_NS}
+        self.clock_stops = []
+        self.recoveries  = []
+        self.mdio        = None
+        self.timing_marks = {}
+        self.snapshot_events = {}
 
     # ------------------------------------------------------------------------
     # SPI script
@@ -81,7 +101,10 @@ class Case:
         self.now += transaction_ns(7)
 
     def read(self, tag, address, count=1, expect=None, mask=0xFFFFFFFF, model=False):
-        """Reads count words. expect gives fixed values, model asks the model for them."""
+        """Reads count words. expect gives fixed values, model asks the model for them.
+
+        A model read of more than one word (the drop log) is compared word by word.
+        """
         if tag in self.reads:
             raise CaseError("read tag %s used twice" % tag)
         self.script.append("R %s %04x %d" % (tag, address, count))
@@ -90,7 +113,8 @@ class Case:
                  "expect": expect, "model": None}
         if model:
             ident = len(self.reads) + 1
-            self.host_events.append(HostEvent(self.now, "read", address, ident=ident))
+            self.host_events.append(HostEvent(self.now, "read", address, count if count > 1 else 0,
+                                              ident=ident))
             entry["model"] = ident
         self.reads[tag] = entry
 
@@ -149,6 +173,9 @@ class Case:
     def counters(self, tag):
         self.write(codes.REG_COUNTER_CONTROL, 1)
         self.snapshot_writes[tag] = self.host_events[-1].time
+        ident = "snapshot_%s" % tag
+        self.host_events.append(HostEvent(self.host_events[-1].time, "snapshot", ident=ident))
+        self.snapshot_events[tag] = ident
         self.poll(tag + "_snap", codes.REG_COUNTER_STATUS, 1, 1, 100000.0)
         snapshot_time = self.now
         for port in range(8):
@@ -220,6 +247,65 @@ class Case:
         self.script.append("E")
 
     # ------------------------------------------------------------------------
+    # Simulation hooks and pins
+    # ------------------------------------------------------------------------
+
+    def release_marks(self):
+        """Marks at the first ref and state reset releases, checked against the run."""
+        self.marks.setdefault("ref_release", REF_RELEASE_NS)
+        self.marks.setdefault("state_release", STATE_RELEASE_NS)
+        self.timing_marks = {"ref_release": REF_RELEASE_NS, "state_release": STATE_RELEASE_NS}
+
+    def fast_tick(self):
+        """Shortened second: one phase per reference cycle from the state release."""
+        self.release_marks()
+        self.plusargs.append("+fast_tick")
+        self.model_options.update(phase_origin_ns=STATE_RELEASE_NS + PULSE_CROSSING,
+                                  phase_ns=REF_NS)
+
+    def second_ns(self):
+        if "phase_ns" not in self.model_options:
+            return 1.0e9
+        return self.model_options["phase_ns"] * 131072
+
+    def bucket_boundary(self, bucket, after_ns):
+        """First time after after_ns at which the second of bucket turns."""
+        origin = self.model_options.get("phase_origin_ns", 0.0)
+        phase = self.second_ns() / 131072
+        turns = int((after_ns - origin - bucket * phase) // self.second_ns()) + 1
+        return origin + bucket * phase + max(0, turns) * self.second_ns()
+
+    def hash_override(self):
+        """Buckets from key bits: primary key[16:0], secondary key[48:32]."""
+        self.plusargs.append("+hash_override")
+        self.model_options["hash_override"] = True
+
+    def stop_clock(self, port, mark, offset_ns, length_ns, return_mark):
+        """Stops the receive clock of port, and marks its return."""
+        if return_mark in self.marks:
+            raise CaseError("mark %s set twice" % return_mark)
+        self.clock_stops.append((port, mark, offset_ns, length_ns, return_mark))
+        self.marks[return_mark] = self.marks[mark] + offset_ns + length_ns
+
+    def recovery(self, port, mark, idents, limit_ns=RECOVERY_LIMIT):
+        """The first of idents forwarded must leave within limit_ns of mark."""
+        self.recoveries.append({"port": port, "mark": mark, "limit_ns": limit_ns,
+                                "idents": [str(ident) for ident in idents]})
+
+    def phy_irq(self, value):
+        """Drives phy_irq_n[1:0]."""
+        self.script.append("I %x" % (value & 3))
+        self.now += 10.0
+
+    def sample_irq(self, tag, expect):
+        """Records host_irq_n at this point of the script."""
+        if tag in self.reads:
+            raise CaseError("read tag %s used twice" % tag)
+        self.script.append("S %s" % tag)
+        self.reads[tag] = {"address": 0xFFFF, "count": 1, "mask": 1, "expect": [expect],
+                           "model": None}
+
+    # ------------------------------------------------------------------------
     # Frames
     # ------------------------------------------------------------------------
 
@@ -258,7 +344,8 @@ class Case:
     def generate(self, folder):
         os.makedirs(folder, exist_ok=True)
         for name in os.listdir(folder):
-            if name.endswith((".stim", ".out", ".sent", ".log", ".hex", ".script", ".json")):
+            if name.endswith((".stim", ".out", ".sent", ".log", ".hex", ".script", ".json",
+                          ".clock")):
                 os.remove(os.path.join(folder, name))
         if not self.script or self.script[-1] != "E":
             self.end()
@@ -271,7 +358,9 @@ class Case:
             idents[key] = send["ident"]
 
         frame_events = self.schedule()
-        model = Product(self.variant, scrub_ns=SCRUB_NS)
+        stops = [(port, self.marks[mark] + offset, self.marks[mark] + offset + length)
+                 for port, mark, offset, length, _ in self.clock_stops]
+        model = Product(self.variant, scrub_ns=SCRUB_NS, clock_stops=stops, **self.model_options)
         scenarios = model.run(frame_events, self.host_events)
 
         for snapshot_tag, snapshot_time in self.snapshots.items():
@@ -295,6 +384,11 @@ class Case:
                     stream.write("F %d %s %.3f %d %d\n%s\n" % (
                         send["ident"], send["mark"], send["offset"], error_index,
                         len(send["frame"]), send["frame"].hex()))
+            stops = [stop for stop in self.clock_stops if stop[0] == port]
+            if stops:
+                with open(os.path.join(folder, "port%d.clock" % port), "w") as stream:
+                    for _, mark, offset, length, return_mark in stops:
+                        stream.write("C %s %.3f %.3f %s\n" % (mark, offset, length, return_mark))
         for tag, image in self.images.items():
             with open(os.path.join(folder, "image_%s.hex" % tag), "w") as stream:
                 padded = image + bytes(-len(image) % 4)
@@ -324,8 +418,13 @@ class Case:
         for tag, entry in self.reads.items():
             entry = dict(entry)
             if entry["model"] is not None:
-                entry["expect"] = sorted(set(model.reads.get(entry["model"], [])))
-                entry["any_of"] = True
+                values = model.reads.get(entry["model"], [])
+                if entry["count"] > 1:
+                    entry["expect"] = sorted(set(tuple(value) for value in values))
+                    entry["any_of_words"] = True
+                else:
+                    entry["expect"] = sorted(set(values))
+                    entry["any_of"] = True
             reads[tag] = entry
         snapshots = {}
         for tag, time in self.snapshots.items():
@@ -334,6 +433,10 @@ class Case:
                                          if send["t_end"] < time],
                               "ranges": {"global:scrubs": self.scrubs_started(
                                   self.snapshot_writes[tag], time)}}
+            expired = model.snapshot_expired.get(self.snapshot_events.get(tag), [])
+            if expired:
+                snapshots[tag]["ranges"]["global:expired"] = [
+                    min(low for low, _ in expired), max(high for _, high in expired)]
         expected = {
             "case": self.name, "variant": self.variant, "frames": frames_out,
             "scenarios": scenario_out, "reads": reads, "snapshots": snapshots,
@@ -344,7 +447,11 @@ class Case:
             "port_counters": codes.PORT_COUNTERS, "global_counters": codes.GLOBAL_COUNTERS,
             "limit_us": self.limit_us or (self.now / 1000.0 + 1000.0),
             "drain_us": self.drain_us, "ref_ppm": self.ref_ppm, "notes": self.notes,
+            "plusargs": self.plusargs, "recoveries": self.recoveries,
+            "timing_marks": self.timing_marks, "release_slack_ns": RELEASE_SLACK_NS,
         }
+        if self.mdio is not None:
+            expected["mdio"] = self.mdio
         with open(os.path.join(folder, "expected.json"), "w") as stream:
             json.dump(expected, stream, indent=1, sort_keys=True)
 

@@ -258,6 +258,45 @@ def check(folder):
     if len(results[best]) > 40:
         report.fail("%d more differences" % (len(results[best]) - 40))
 
+    # Reset releases that the case assumed
+    for name, assumed in expected.get("timing_marks", {}).items():
+        if name not in marks:
+            report.fail("mark %s missing from the run" % name)
+        elif abs(marks[name] - assumed) > expected.get("release_slack_ns", 0.0):
+            report.fail("mark %s at %.1f ns, the case assumed %.1f ns" %
+                        (name, marks[name], assumed))
+
+    # Recovery after a receive clock returns
+    for recovery in expected.get("recoveries", []):
+        mark = recovery["mark"]
+        if mark not in marks:
+            report.fail("recovery of port %d: mark %s missing" % (recovery["port"], mark))
+            continue
+        firsts = [(observed[ident][0][1], ident) for ident in recovery["idents"]
+                  if observed.get(ident)]
+        if not firsts:
+            report.fail("recovery of port %d: no frame forwarded after %s" %
+                        (recovery["port"], mark))
+            continue
+        first_out, ident = min(firsts)
+        elapsed = first_out - marks[mark]
+        report.info("recovery of port %d: first frame %s out %.1f us after %s" %
+                    (recovery["port"], ident, elapsed / 1000.0, mark))
+        if elapsed >= recovery["limit_ns"]:
+            report.fail("recovery of port %d took %.1f us, limit %.1f us" %
+                        (recovery["port"], elapsed / 1000.0, recovery["limit_ns"] / 1000.0))
+
+    # PHY management frames seen by the responder
+    if "mdio" in expected:
+        seen = [[parts[0], int(parts[2], 16), int(parts[3], 16), int(parts[4], 16)]
+                for parts in read_log(os.path.join(folder, "mdio.log"), report)
+                if len(parts) == 5 and parts[0] in ("R", "W")]
+        for parts in read_log(os.path.join(folder, "mdio.log"), report):
+            if parts[0] not in ("R", "W") or len(parts) != 5:
+                report.fail("mdio: unexpected line %s" % " ".join(parts))
+        if seen != expected["mdio"]:
+            report.fail("mdio frames %s, expected %s" % (seen, expected["mdio"]))
+
     # Latency
     worst = None
     for ident, info in frames.items():
@@ -289,7 +328,14 @@ def check(folder):
             continue
         values = reads[tag]
         mask = entry["mask"]
-        if entry.get("any_of"):
+        if entry.get("any_of_words"):
+            if not any([v & mask for v in values] == [v & mask for v in words]
+                       for words in entry["expect"]):
+                report.fail("read %s: %s, model allows %s" % (
+                    tag, " ".join("%08x" % v for v in values),
+                    " or ".join("[%s]" % " ".join("%08x" % v for v in words)
+                                for words in entry["expect"]) or "nothing"))
+        elif entry.get("any_of"):
             if not any((values[0] & mask) == (value & mask) for value in entry["expect"]):
                 report.fail("read %s: %08x, model allows %s" %
                             (tag, values[0], ["%08x" % v for v in entry["expect"]]))

@@ -62,6 +62,8 @@ module hcfw_tb;
     wire        mdio;
     wire [1:0]  phy_reset_n;
 
+    wire [1:0]  phy_irq_n = host.phy_irq_n;
+
     pullup (mdio);
     pullup (spi_miso);
 
@@ -92,7 +94,7 @@ module hcfw_tb;
         .mdc           (mdc),
         .mdio          (mdio),
         .phy_reset_n   (phy_reset_n),
-        .phy_irq_n     (2'b11)
+        .phy_irq_n     (phy_irq_n)
     );
 
     // ------------------------------------------------------------------------
@@ -136,10 +138,11 @@ module hcfw_tb;
     );
 
     spi_host host (
-        .sck  (spi_sck),
-        .cs_n (spi_cs_n),
-        .mosi (spi_mosi),
-        .miso (spi_miso)
+        .sck    (spi_sck),
+        .cs_n   (spi_cs_n),
+        .mosi   (spi_mosi),
+        .miso   (spi_miso),
+        .irq_n  (host_irq_n)
     );
 
     mdio_phy phy (
@@ -151,9 +154,45 @@ module hcfw_tb;
     // Reset release triggers
     // ------------------------------------------------------------------------
 
+    // The first releases of ref and state are marked in every run, so a case
+    // that predicts the time base can check its assumed origin.
+    bit ref_marked   = 1'b0;
+    bit state_marked = 1'b0;
+
+    always @(negedge dut.ref_rst)
+        if (!ref_marked) begin
+            ref_marked = 1'b1;
+            tb_pkg::set_mark("ref_release");
+        end
+
+    always @(negedge dut.state_rst)
+        if (!state_marked) begin
+            state_marked = 1'b1;
+            tb_pkg::set_mark("state_release");
+        end
+
     always @(negedge dut.tx_rst)    tb_pkg::fire_trigger("tx");
     always @(negedge dut.core_rst)  tb_pkg::fire_trigger("core");
     always @(negedge dut.state_rst) tb_pkg::fire_trigger("state");
+
+    // ------------------------------------------------------------------------
+    // Simulation hooks
+    // ------------------------------------------------------------------------
+
+    // +fast_tick holds the phase pulse of the time base asserted, so the
+    // phase advances every reference cycle and a second lasts 131,072
+    // reference cycles. The millisecond pulse keeps its rate.
+    // +hash_override takes the buckets from key bits, as the HASH_OVERRIDE
+    // parameter of the state engine does: primary = key[16:0], secondary =
+    // key[48:32].
+    initial begin
+        if ($test$plusargs("fast_tick"))
+            force dut.time_base.phase_pulse_ref = 1'b1;
+        if ($test$plusargs("hash_override")) begin
+            force dut.state_engine.hash.primary   = dut.state_engine.hash.override[4][16:0];
+            force dut.state_engine.hash.secondary = dut.state_engine.hash.override[4][48:32];
+        end
+    end
 
     // ------------------------------------------------------------------------
     // End of run

@@ -61,6 +61,36 @@ module rgmii_peer #(
     end
 
     // ------------------------------------------------------------------------
+    // Receive clock stops
+    // ------------------------------------------------------------------------
+
+    // port<n>.clock, when present, holds lines "C mark offset length
+    // return_mark". The clock stops at mark + offset for length ns, and the
+    // return mark is set when it runs again.
+    bit halted = 1'b0;
+
+    initial begin : clock_stops
+        integer clock_file;
+        string  stop_mark;
+        string  return_mark;
+        real    stop_offset;
+        real    stop_length;
+        wait (active);
+        clock_file = $fopen($sformatf("%s/port%0d.clock", folder, PORT), "r");
+        if (clock_file != 0) begin
+            while ($fscanf(clock_file, " C %s %f %f %s", stop_mark, stop_offset, stop_length,
+                           return_mark) == 4) begin
+                tb_pkg::wait_mark(stop_mark, stop_offset);
+                halted = 1'b1;
+                #(stop_length);
+                halted = 1'b0;
+                tb_pkg::set_mark(return_mark);
+            end
+            $fclose(clock_file);
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Receive clock
     // ------------------------------------------------------------------------
 
@@ -87,6 +117,10 @@ module rgmii_peer #(
         wait (active);
         next_edge = $realtime + (PORT + 1) * 0.37;
         forever begin
+            if (halted) begin
+                wait (!halted);
+                next_edge = $realtime;
+            end
             half_period(LAUNCH_LEAD_NS);
             {rxd, rx_ctl} = {launch_data, launch_ctl};
             #(LAUNCH_LEAD_NS);

@@ -61,7 +61,7 @@ def main():
         command = [arguments.binary, "+case=" + folder,
                    "+limit_us=%.1f" % expected["limit_us"],
                    "+drain_us=%.1f" % expected["drain_us"],
-                   "+ref_ppm=%.3f" % expected["ref_ppm"]]
+                   "+ref_ppm=%.3f" % expected["ref_ppm"]] + expected.get("plusargs", [])
         with open(os.path.join(folder, "sim.log"), "w") as log:
             result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=folder)
         if result.returncode != 0:

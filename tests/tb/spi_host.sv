@@ -9,7 +9,8 @@ module spi_host (
     output reg  sck,
     output reg  cs_n,
     output reg  mosi,
-    input  wire miso
+    input  wire miso,
+    input  wire irq_n
 );
 
     // ------------------------------------------------------------------------
@@ -30,6 +31,9 @@ module spi_host (
     integer log_file;
     bit     finished = 1'b0;
     integer failures = 0;
+
+    // PHY interrupt pins, driven by the script
+    logic [1:0] phy_irq_n = 2'b11;
 
     initial begin
         sck  = 1'b0;
@@ -180,6 +184,15 @@ module spi_host (
                 "T": begin
                     void'($fscanf(script_file, " %s %s", name, tag));
                     tb_pkg::arm_trigger(tag, name);
+                end
+                "I": begin
+                    void'($fscanf(script_file, " %h", value));
+                    phy_irq_n = value[1:0];
+                    $fdisplay(log_file, "I %0.3f %01x", $realtime, phy_irq_n);
+                end
+                "S": begin
+                    void'($fscanf(script_file, " %s", tag));
+                    $fdisplay(log_file, "R %s %0.3f ffff %08x", tag, $realtime, {31'd0, irq_n});
                 end
                 "E": begin
                     finished = 1'b1;
