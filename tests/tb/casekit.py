@@ -100,10 +100,12 @@ class Case:
         self.host_events.append(HostEvent(effect, "write", address, value & 0xFFFFFFFF))
         self.now += transaction_ns(7)
 
-    def read(self, tag, address, count=1, expect=None, mask=0xFFFFFFFF, model=False):
+    def read(self, tag, address, count=1, expect=None, mask=0xFFFFFFFF, model=False,
+             same_as=None):
         """Reads count words. expect gives fixed values, model asks the model for them.
 
-        A model read of more than one word (the drop log) is compared word by word.
+        A model read of more than one word (the drop log) is compared word by
+        word. same_as names an earlier read whose words this one must repeat.
         """
         if tag in self.reads:
             raise CaseError("read tag %s used twice" % tag)
@@ -111,6 +113,10 @@ class Case:
         self.now += transaction_ns(4 + 4 * count)
         entry = {"address": address, "count": count, "mask": mask,
                  "expect": expect, "model": None}
+        if same_as is not None:
+            if same_as not in self.reads:
+                raise CaseError("read %s repeats unknown read %s" % (tag, same_as))
+            entry["same_as"] = same_as
         if model:
             ident = len(self.reads) + 1
             self.host_events.append(HostEvent(self.now, "read", address, count if count > 1 else 0,
@@ -274,6 +280,19 @@ class Case:
         phase = self.second_ns() / 131072
         turns = int((after_ns - origin - bucket * phase) // self.second_ns()) + 1
         return origin + bucket * phase + max(0, turns) * self.second_ns()
+
+    def absolute_mark(self, name, margin_ns=20000.0):
+        """A mark at a known time after configuration, checked against the run.
+
+        The script waits from the ref release mark, so the mark does not
+        depend on how long the polls before it took.
+        """
+        self.release_marks()
+        target = self.now + margin_ns
+        self.at("ref_release", target - REF_RELEASE_NS)
+        self.mark(name)
+        self.timing_marks[name] = target
+        return target
 
     def hash_override(self):
         """Buckets from key bits: primary key[16:0], secondary key[48:32]."""

@@ -324,10 +324,16 @@ def check(folder):
         if tag not in reads:
             report.fail("read %s did not happen" % tag)
             continue
-        if entry["expect"] is None:
-            continue
         values = reads[tag]
         mask = entry["mask"]
+        if entry.get("same_as"):
+            before = reads.get(entry["same_as"])
+            if before is None or [v & mask for v in values] != [v & mask for v in before]:
+                report.fail("read %s: %s, differs from read %s: %s" % (
+                    tag, " ".join("%08x" % v for v in values), entry["same_as"],
+                    " ".join("%08x" % v for v in before or [])))
+        if entry["expect"] is None:
+            continue
         if entry.get("any_of_words"):
             if not any([v & mask for v in values] == [v & mask for v in words]
                        for words in entry["expect"]):
