@@ -476,10 +476,15 @@ class Product:
             return finish(True, codes.REASON_NONE, "closed")
         if new == codes.TCP_CLOSING and entry.state != codes.TCP_CLOSING:
             counters[("global", "closed")] += 1
+        lingering = entry.state == codes.TCP_CLOSING
         entry.state = new
         if table.move_home(key, time):
             counters[("global", "moves")] += 1
-        table.refresh(key, time)
+
+        # A closing entry keeps the second of the frame that closed it, so
+        # the linger counts from the second FIN.
+        if not lingering:
+            table.refresh(key, time)
         return finish(True, codes.REASON_NONE, "hit")
 
     def take_token(self, state, time_ns):
@@ -646,9 +651,10 @@ class Product:
         if address == codes.REG_ACTIVE_CRC:
             return state.active_crc
         if address == codes.REG_TABLE_STATUS:
-            unswept = state.table.live()
+            # An expired entry counts as live until the sweep frees it, and
+            # the model bounds that only by the entries expired so far.
             state.expired += len(state.table.expire(state.idle(), self.seconds(time)))
-            return list(range(state.table.live(), unswept + 1))
+            return list(range(state.table.live(), state.table.live() + state.expired + 1))
         if address in (codes.REG_DROP_LOG_STATUS, codes.REG_DROP_LOG_DATA) and \
                 state.log_undecided:
             raise ModelError("the drop log depends on timing at %.0f ns" % time)
