@@ -299,6 +299,19 @@ The idle times are set in the registers IDLE_TCP (3,600 s), IDLE_EMBRYONIC
 (30 s), IDLE_OTHER (60 s) and LINGER (2 s). Each is limited to 16,383 s, half
 the age range, so an entry is always freed long before its age wraps.
 
+A simulation of the top level can shorten the second. The testbench option
++fast_tick holds the phase pulse of the time base (phase_pulse_ref) asserted,
+so φ advances in every reference cycle and a second lasts 131,072 reference
+cycles (5.243 ms) instead of 25,000,000. The idle time registers, the state
+engine and the millisecond pulse of the limiter are unchanged, so the idle
+times count in shortened seconds. A sweep job takes more than the 3.6 state
+cycles of a shortened phase, so the sweep falls behind φ and frees expired
+entries late. Such a run checks the lookup of an expired entry exactly and
+the expired and live entry counts only within bounds. The time base unit test
+checks the full count of 131,072 phase pulses and 1,000 millisecond pulses
+in 25,000,000 reference cycles, and one phase pulse per reference cycle in
+the state domain while the pulse is held.
+
 3.5 New-connection limiter
 --------------------------
 

@@ -528,6 +528,34 @@ def corrupt_fcs(frame):
 
 
 # ----------------------------------------------------------------------------
+# Ports by role
+# ----------------------------------------------------------------------------
+
+
+def inside_port(variant, group):
+    """Port that opens connections: T of a link (A), I of a segment (B)."""
+    return 4 * group if variant == "A" else 2 * group
+
+
+def outside_port(variant, group):
+    """Port that answers on the connections: P of a link (A), O of a segment (B)."""
+    return 4 * group + 2 if variant == "A" else 2 * group + 1
+
+
+def lookup_path(variant):
+    """Path bit of the inside-to-outside connections: encrypted in A, clear in B."""
+    return codes.PATH_ENCRYPTED if variant == "A" else codes.PATH_CLEAR
+
+
+def forward_defaults(case, tag="defaults"):
+    """Variant B drops on I until a commit, so B commits an empty forwarding image."""
+    if case.variant == "A":
+        return
+    case.load(tag, RuleSet("B", [[] for _ in range(4)], 0xFF))
+    case.commit(tag + "_commit", 0)
+
+
+# ----------------------------------------------------------------------------
 # Rule set of the cases
 # ----------------------------------------------------------------------------
 
