@@ -3,11 +3,36 @@
 # New hash secret applied with a scrub under traffic
 # ============================================================================
 
-from casekit import open_flows, steady_traffic
+from casekit import SCRUB_NS, SLOT_NS, open_flows, steady_traffic, udp
 from refmodel import codes
 
 VARIANT = "A"
 SECRET  = (0x9E3779B9, 0x7F4A7C15, 0xF39CC060, 0x5CEDC834)
+
+# Traffic keeps running through the scrub. Inside openers stop before the
+# earliest scrub end, because each one would open or pass without state
+# depending on which side of the end it falls, and resume after the end is
+# polled. Outside and stateless frames continue across the end on keys that
+# the later flows do not use, so their order against those flows is free.
+OPENER_MARGIN_NS = 60000.0
+
+
+def crossing_traffic(case, mark, start_ns, end_ns, tag):
+    """U, P and C frames of both links at 1/16 of line rate, on keys never opened."""
+    slot = 0
+    offset = start_ns
+    while offset < end_ns:
+        for link in range(2):
+            inside = "10.%d.3.%d" % (link, slot % 8 + 1)
+            outside = "10.%d.3.1" % (100 + link)
+            case.send(4 * link + 1, udp("192.0.2.%d" % (20 + link), "198.51.100.3", 6300,
+                                        6300 + slot % 1000, next(tag)), mark, offset)
+            case.send(4 * link + 2, udp(outside, inside, 53, 4000 + slot % 8, next(tag)),
+                      mark, offset)
+            case.send(4 * link + 3, udp("198.51.100.3", "192.0.2.%d" % (20 + link), 6400,
+                                        6400 + slot % 1000, next(tag)), mark, offset)
+        slot += 1
+        offset += 16 * SLOT_NS
 
 
 def build(case):
@@ -24,8 +49,19 @@ def build(case):
     case.read("secret_readback", codes.REG_HASH_SECRET0, 4, expect=list(SECRET))
     case.read("live_before", codes.REG_TABLE_STATUS, model=True, mask=0x3FFFF)
     case.write(codes.REG_SCRUB, 1)
+    scrub_write = case.host_events[-1].time - case.marks["ready"]
+
+    # Traffic during the scrub, then across its end without inside openers
+    opener_end = scrub_write + SCRUB_NS[0] - OPENER_MARGIN_NS
+    steady_traffic(case, "ready", start + 100000.0, opener_end, tag, every=16)
+    crossing_end = scrub_write + SCRUB_NS[1] + 150000.0
+    crossing_traffic(case, "ready", opener_end, crossing_end, tag)
+
     case.delay(20000.0)
     case.read("scrubbing", codes.REG_STATUS, expect=[codes.STATUS_SCRUB_BUSY],
+              mask=codes.STATUS_SCRUB_BUSY)
+    case.at("ready", scrub_write + SCRUB_NS[0] / 2)
+    case.read("scrubbing_midway", codes.REG_STATUS, expect=[codes.STATUS_SCRUB_BUSY],
               mask=codes.STATUS_SCRUB_BUSY)
 
     case.wait_scrub("rescrubbed")
@@ -38,5 +74,6 @@ def build(case):
     restart = open_flows(case, "flushed", 2000.0, tag)
     steady_traffic(case, "flushed", restart, restart + 40000.0, tag)
     case.at("flushed", restart + 90000.0)
+    case.at("ready", crossing_end + 60000.0)
     case.read("live_after", codes.REG_TABLE_STATUS, model=True, mask=0x3FFFF)
     case.counters("end")
