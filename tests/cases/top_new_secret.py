@@ -3,7 +3,7 @@
 # New hash secret applied with a scrub under traffic
 # ============================================================================
 
-from casekit import SCRUB_NS, SLOT_NS, open_flows, steady_traffic, udp
+from casekit import SCRUB_NS, SLOT_NS, open_flows, outside_port, steady_traffic, udp
 from refmodel import codes
 
 VARIANT = "A"
@@ -18,19 +18,25 @@ OPENER_MARGIN_NS = 60000.0
 
 
 def crossing_traffic(case, mark, start_ns, end_ns, tag):
-    """U, P and C frames of both links at 1/16 of line rate, on keys never opened."""
+    """Outside frames (P, O) on keys never opened, and U and C frames in variant A.
+
+    Each link or segment gets one frame of each port per 16 frame times.
+    """
+    variant_a = case.variant == "A"
     slot = 0
     offset = start_ns
     while offset < end_ns:
-        for link in range(2):
+        for link in range(2 if variant_a else 4):
             inside = "10.%d.3.%d" % (link, slot % 8 + 1)
             outside = "10.%d.3.1" % (100 + link)
-            case.send(4 * link + 1, udp("192.0.2.%d" % (20 + link), "198.51.100.3", 6300,
-                                        6300 + slot % 1000, next(tag)), mark, offset)
-            case.send(4 * link + 2, udp(outside, inside, 53, 4000 + slot % 8, next(tag)),
-                      mark, offset)
-            case.send(4 * link + 3, udp("198.51.100.3", "192.0.2.%d" % (20 + link), 6400,
-                                        6400 + slot % 1000, next(tag)), mark, offset)
+            if variant_a:
+                case.send(4 * link + 1, udp("192.0.2.%d" % (20 + link), "198.51.100.3", 6300,
+                                            6300 + slot % 1000, next(tag)), mark, offset)
+            case.send(outside_port(case.variant, link),
+                      udp(outside, inside, 53, 4000 + slot % 8, next(tag)), mark, offset)
+            if variant_a:
+                case.send(4 * link + 3, udp("198.51.100.3", "192.0.2.%d" % (20 + link), 6400,
+                                            6400 + slot % 1000, next(tag)), mark, offset)
         slot += 1
         offset += 16 * SLOT_NS
 
