@@ -5,7 +5,6 @@
 
 from casekit import forward_defaults, inside_port, outside_port, udp
 from refmodel import codes
-from refmodel.frames import ip_to_int
 from refmodel.table import SLOTS_PER_BUCKET, STASH_ENTRIES
 
 VARIANT     = "A"
@@ -13,9 +12,9 @@ STEP_NS     = 5000.0
 REFUSED     = 3
 STASH_FIELD = 0x01F00000
 
-# With the bucket override, primary = {inside port bit 0, outside port} and
-# secondary = outside address bits 16 to 0, so every key below shares its
-# primary and secondary buckets, and no move can free a way for another.
+# Every key gets the same two buckets, so no move can free a way for another
+PRIMARY      = 53
+SECONDARY    = 1812
 OUTSIDE      = "10.100.7.20"
 OUTSIDE_PORT = 53
 INSIDE_PORT  = 40000
@@ -23,17 +22,14 @@ INSIDE_PORT  = 40000
 
 def build(case):
     tag = iter(range(1, 1 << 30))
-    case.hash_override()
+    case.hash_pair(PRIMARY, SECONDARY)
     case.start()
     case.ports_up()
     case.wait_scrub()
     forward_defaults(case)
     case.mark("ready_full")
 
-    primary = (INSIDE_PORT & 1) << 16 | OUTSIDE_PORT
-    secondary = ip_to_int(OUTSIDE) & 0x1FFFF
     opens = 2 * SLOTS_PER_BUCKET + STASH_ENTRIES + REFUSED
-    case.notes.append("buckets %d and %d, %d opens" % (primary, secondary, opens))
 
     # Fill the primary, the secondary and the stash, then three more opens
     hosts = ["10.0.7.%d" % (index + 1) for index in range(opens)]

@@ -173,7 +173,7 @@ class Product:
     """Runs a stimulus through the specified behaviour and records every outcome."""
 
     def __init__(self, variant, scrub_ns=(0.0, 0.0), time_scale=1.0, phase_origin_ns=0.0,
-                 phase_ns=None, ms_origin_ns=None, ms_ns=1.0e6, hash_override=False,
+                 phase_ns=None, ms_origin_ns=None, ms_ns=1.0e6, hash_pair=None,
                  clock_stops=()):
         self.variant    = variant
         self.scrub_ns   = scrub_ns
@@ -183,7 +183,7 @@ class Product:
         self.ms_origin_ns = ms_origin_ns
         self.ms_ns      = ms_ns
         initial = State(variant)
-        initial.table.override = hash_override
+        initial.table.fixed_pair = hash_pair
         initial.scrub_end = scrub_ns[1]
         if scrub_ns[1] > 0:
             initial.windows.append(Window("scrub_end", scrub_ns[0], scrub_ns[1]))

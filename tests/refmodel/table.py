@@ -68,9 +68,9 @@ class Entry:
 
 
 class ConnectionTable:
-    def __init__(self, secret=0, override=False, stash_limit=STASH_ENTRIES):
+    def __init__(self, secret=0, fixed_pair=None, stash_limit=STASH_ENTRIES):
         self.secret      = secret
-        self.override    = override
+        self.fixed_pair  = fixed_pair
         self.stash_limit = stash_limit
         self.entries     = {}
         self.occupancy   = {}
@@ -93,12 +93,10 @@ class ConnectionTable:
         self.stash.clear()
 
     def pair(self, key):
-        """Primary and secondary bucket, or the key bits of the simulation override."""
-        if not self.override:
+        """Primary and secondary bucket, or the pair that a simulation forces on every key."""
+        if self.fixed_pair is None:
             return buckets(key, self.secret)
-        primary = key.value() & (BUCKETS - 1)
-        secondary = (key.value() >> 32) & (BUCKETS - 1)
-        return primary, secondary ^ 1 if secondary == primary else secondary
+        return self.fixed_pair
 
     def live(self):
         return len(self.entries)

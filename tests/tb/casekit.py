@@ -294,10 +294,10 @@ class Case:
         self.timing_marks[name] = target
         return target
 
-    def hash_override(self):
-        """Buckets from key bits: primary key[16:0], secondary key[48:32]."""
-        self.plusargs.append("+hash_override")
-        self.model_options["hash_override"] = True
+    def hash_pair(self, primary, secondary):
+        """Every key gets the same primary and secondary bucket."""
+        self.plusargs.append("+hash_pair=%d,%d" % (primary, secondary))
+        self.model_options["hash_pair"] = (primary, secondary)
 
     def stop_clock(self, port, mark, offset_ns, length_ns, return_mark):
         """Stops the receive clock of port, and marks its return."""

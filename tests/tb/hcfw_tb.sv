@@ -182,15 +182,21 @@ module hcfw_tb;
     // +fast_tick holds the phase pulse of the time base asserted, so the
     // phase advances every reference cycle and a second lasts 131,072
     // reference cycles. The millisecond pulse keeps its rate.
-    // +hash_override takes the buckets from key bits, as the HASH_OVERRIDE
-    // parameter of the state engine does: primary = key[16:0], secondary =
-    // key[48:32].
+    // +hash_pair=P,S gives every key the primary bucket P and the secondary
+    // bucket S. Both forces hold values that never change: Verilator 5.046
+    // reads a net forced to a changing expression one update late.
+    integer hash_primary   = 0;
+    integer hash_secondary = 0;
+    string  hash_pair;
+
     initial begin
         if ($test$plusargs("fast_tick"))
             force dut.time_base.phase_pulse_ref = 1'b1;
-        if ($test$plusargs("hash_override")) begin
-            force dut.state_engine.hash.primary   = dut.state_engine.hash.override[4][16:0];
-            force dut.state_engine.hash.secondary = dut.state_engine.hash.override[4][48:32];
+        if ($value$plusargs("hash_pair=%s", hash_pair)) begin
+            if ($sscanf(hash_pair, "%d,%d", hash_primary, hash_secondary) != 2)
+                $fatal(1, "+hash_pair needs two bucket numbers, got %s", hash_pair);
+            force dut.state_engine.hash.primary   = hash_primary[16:0];
+            force dut.state_engine.hash.secondary = hash_secondary[16:0];
         end
     end
 
