@@ -56,14 +56,18 @@ module host_interface #(
     input  wire [1:0]             pll_lock,
     input  wire                   scrubbing,
     input  wire [17:0]            live_entries,
+    input  wire [4:0]             stash_entries,
     input  wire [7:0]             rx_clock_good,
     input  wire [7:0]             port_up,
+    input  wire [1:0]             phy_irq_n,
 
     output wire                   snapshot_pulse,
     output wire                   snapshot_clear,
-    input  wire [8*7*32-1:0]      rx_port_counters,
-    input  wire [8*7*32-1:0]      tx_port_counters,
     input  wire [8*32-1:0]        global_counters,
+    output wire                   counter_read,
+    output wire [15:0]            counter_address,
+    input  wire                   counter_data_valid,
+    input  wire [31:0]            counter_data,
 
     input  wire                   res_valid,
     output wire                   res_ready,
@@ -137,7 +141,10 @@ module host_interface #(
     wire                mdio_busy;
     wire [15:0]         mdio_read_data;
 
-    wire [8*4*32-1:0]   verdict_counters;
+    wire                host_counter_read;
+    wire [15:0]         host_counter_address;
+    wire                core_counter_valid;
+    wire [31:0]         core_counter_data;
 
     host_regs #(
         .VARIANT         (VARIANT),
@@ -197,14 +204,41 @@ module host_interface #(
         .pll_lock            (pll_lock),
         .scrubbing           (scrubbing),
         .live_entries        (live_entries),
+        .stash_entries       (stash_entries),
         .rx_clock_good       (rx_clock_good),
         .port_up             (port_up),
+        .phy_irq_n           (phy_irq_n),
         .snapshot_pulse      (snapshot_pulse),
         .snapshot_clear      (snapshot_clear),
-        .rx_port_counters    (rx_port_counters),
-        .tx_port_counters    (tx_port_counters),
-        .verdict_counters    (verdict_counters),
-        .global_counters     (global_counters)
+        .counter_read        (host_counter_read),
+        .counter_address     (host_counter_address),
+        .counter_data_valid  (core_counter_valid),
+        .counter_data        (core_counter_data)
+    );
+
+    // ------------------------------------------------------------------------
+    // Counter read chain, core node
+    // ------------------------------------------------------------------------
+
+    // The core node holds the verdict and global counters and is the first
+    // node of the chain. The port nodes follow outside this unit, each beside
+    // its ports.
+    wire [8*4*32-1:0] verdict_counters;
+
+    counter_read_node #(
+        .KIND ("CORE")
+    ) core_counters (
+        .clk            (core_clk),
+        .rst            (core_rst),
+        .read_in        (host_counter_read),
+        .address_in     (host_counter_address),
+        .read_out       (counter_read),
+        .address_out    (counter_address),
+        .data_valid_in  (counter_data_valid),
+        .data_in        (counter_data),
+        .data_valid_out (core_counter_valid),
+        .data_out       (core_counter_data),
+        .words          ({global_counters, verdict_counters})
     );
 
     // ------------------------------------------------------------------------

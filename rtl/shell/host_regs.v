@@ -69,15 +69,17 @@ module host_regs #(
     input  wire [1:0]         pll_lock,
     input  wire               scrubbing,
     input  wire [17:0]        live_entries,
+    input  wire [4:0]         stash_entries,
     input  wire [7:0]         rx_clock_good,
     input  wire [7:0]         port_up,
+    input  wire [1:0]         phy_irq_n,
 
     output reg                snapshot_pulse,
     output reg                snapshot_clear,
-    input  wire [8*7*32-1:0]  rx_port_counters,
-    input  wire [8*7*32-1:0]  tx_port_counters,
-    input  wire [8*4*32-1:0]  verdict_counters,
-    input  wire [8*32-1:0]    global_counters
+    output reg                counter_read,
+    output wire [15:0]        counter_address,
+    input  wire               counter_data_valid,
+    input  wire [31:0]        counter_data
 );
 
     localparam [7:0] VARIANT_CODE = (VARIANT == "A") ? 8'h0A : 8'h0B;
@@ -132,7 +134,7 @@ module host_regs #(
     // configuration and are not cleared by a core reset, so a later scrub
     // uses the secret that the host wrote and a failed re-check after the
     // reset still drives the interrupt pin.
-    reg [4:0] irq_enable;
+    reg [5:0] irq_enable;
 
     initial begin
         idle_tcp       = 15'd3600;
@@ -142,7 +144,7 @@ module host_regs #(
         limit_rate     = 16'd0;
         limit_burst    = 16'd64;
         hash_secret    = 128'd0;
-        irq_enable     = 5'd0;
+        irq_enable     = 6'd0;
     end
 
     wire [14:0] idle_value = (bus_write_data > {17'd0, IDLE_LIMIT}) ? IDLE_LIMIT
@@ -151,7 +153,7 @@ module host_regs #(
     always @(posedge clk)
         if (bus_write)
             case (bus_address)
-                ADDRESS_IRQ_ENABLE:     irq_enable          <= bus_write_data[4:0];
+                ADDRESS_IRQ_ENABLE:     irq_enable          <= bus_write_data[5:0];
                 ADDRESS_IDLE_TCP:       idle_tcp            <= idle_value;
                 ADDRESS_IDLE_EMBRYONIC: idle_embryonic      <= idle_value;
                 ADDRESS_IDLE_OTHER:     idle_other          <= idle_value;
@@ -234,7 +236,10 @@ module host_regs #(
 
     // snapshot_clear is set at the write and the pulse follows eight cycles
     // later, so the level has settled in every domain before the pulse
-    // arrives there.
+    // arrives there. Done follows 64 cycles after the pulse. The copy into
+    // the hold registers of the slowest domain ends within about six core
+    // cycles, so a counter read fetched after done samples settled values in
+    // every read node.
     reg [3:0] snapshot_settle;
     reg [6:0] snapshot_count;
     reg       snapshot_done;
@@ -270,20 +275,51 @@ module host_regs #(
         end
 
     // ------------------------------------------------------------------------
+    // PHY interrupt pins
+    // ------------------------------------------------------------------------
+
+    // The synchronizers reset to the released level, so a pin that is already
+    // low when a core reset ends is seen falling and sets IRQ_STATUS bit 5.
+    wire [1:0] phy_irq_n_sync;
+    reg  [1:0] phy_irq_n_last;
+
+    sync_bit #(.RESET_VALUE(1'b1)) sync_phy_irq_left (
+        .clk (clk),
+        .rst (rst),
+        .d   (phy_irq_n[0]),
+        .q   (phy_irq_n_sync[0])
+    );
+
+    sync_bit #(.RESET_VALUE(1'b1)) sync_phy_irq_right (
+        .clk (clk),
+        .rst (rst),
+        .d   (phy_irq_n[1]),
+        .q   (phy_irq_n_sync[1])
+    );
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            phy_irq_n_last <= 2'b11;
+        else
+            phy_irq_n_last <= phy_irq_n_sync;
+
+    wire phy_irq_fall = |(phy_irq_n_last & ~phy_irq_n_sync);
+
+    // ------------------------------------------------------------------------
     // Interrupt
     // ------------------------------------------------------------------------
 
     // Bit 3 (drop log not empty) is a level and is not cleared by writing it.
-    reg [4:0] irq_events;
+    reg [5:0] irq_events;
     reg [7:0] port_up_last;
     reg       port_up_primed;
     reg       scrubbing_last;
 
-    wire [4:0] irq_status = {irq_events[4], drop_log_waiting != 9'd0, irq_events[2:0]};
+    wire [5:0] irq_status = {irq_events[5:4], drop_log_waiting != 9'd0, irq_events[2:0]};
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            irq_events     <= 5'd0;
+            irq_events     <= 6'd0;
             port_up_last   <= 8'd0;
             port_up_primed <= 1'b0;
             scrubbing_last <= 1'b0;
@@ -294,7 +330,7 @@ module host_regs #(
             scrubbing_last <= scrubbing;
 
             if (bus_write && bus_address == ADDRESS_IRQ_STATUS)
-                irq_events <= irq_events & ~bus_write_data[4:0];
+                irq_events <= irq_events & ~bus_write_data[5:0];
 
             if (commit_done)
                 irq_events[0] <= 1'b1;
@@ -304,26 +340,21 @@ module host_regs #(
                 irq_events[2] <= 1'b1;
             if (scrubbing_last && !scrubbing)
                 irq_events[4] <= 1'b1;
+            if (phy_irq_fall)
+                irq_events[5] <= 1'b1;
 
             host_irq_n <= ~|(irq_status & irq_enable);
         end
 
     // ------------------------------------------------------------------------
-    // Read data
+    // Register read data
     // ------------------------------------------------------------------------
 
     // Reads are fetched eight SCK bits, at least 64 core cycles, before the
-    // word is shifted out, so the address decode and the counter multiplexer
-    // are spread over five register stages. Each port has its own copy of the
-    // counter index, because one copy would fan out to every counter bit.
-    reg  [15:0]       read_address;
-    reg  [3:0]        read_stage;
-    (* keep *)
-    reg  [8*2-1:0]    index_copy;
-    reg  [8*4*32-1:0] quarter_words;
-    reg  [8*32-1:0]   port_words;
-    reg  [31:0] global_word;
-    reg  [31:0] split_word;
+    // word is shifted out, so the address decode and the register multiplexer
+    // take three register stages.
+    reg  [15:0] read_address;
+    reg  [2:0]  read_stage;
     reg  [31:0] system_word;
     reg  [31:0] loader_word;
     reg  [31:0] config_word;
@@ -331,76 +362,31 @@ module host_regs #(
     reg  [31:0] status_word;
     reg  [31:0] mdio_word;
     reg  [5:0]  register_region;
-    reg  [2:0]  counter_region;
     reg  [31:0] register_word;
-    reg  [31:0] counter_word;
-    reg         counter_read;
-
-    integer p;
-    integer q;
-
-    function [31:0] port_counter;
-        input [3:0] index;
-        input [2:0] port;
-        integer     rx_base;
-        integer     tx_base;
-        integer     verdict_base;
-        begin
-            rx_base      = port * 7;
-            tx_base      = port * 7;
-            verdict_base = port * 4;
-            case (index)
-                4'd7:    port_counter = tx_port_counters[(tx_base + 0) * 32 +: 32];
-                4'd8:    port_counter = tx_port_counters[(tx_base + 1) * 32 +: 32];
-                4'd9:    port_counter = verdict_counters[(verdict_base + 0) * 32 +: 32];
-                4'd10:   port_counter = verdict_counters[(verdict_base + 1) * 32 +: 32];
-                4'd11:   port_counter = verdict_counters[(verdict_base + 2) * 32 +: 32];
-                4'd12:   port_counter = tx_port_counters[(tx_base + 2) * 32 +: 32];
-                4'd13:   port_counter = tx_port_counters[(tx_base + 3) * 32 +: 32];
-                4'd14:   port_counter = tx_port_counters[(tx_base + 4) * 32 +: 32];
-                4'd15:   port_counter = verdict_counters[(verdict_base + 3) * 32 +: 32];
-                default: port_counter = rx_port_counters[(rx_base + {28'd0, index}) * 32 +: 32];
-            endcase
-        end
-    endfunction
+    reg         counter_selected;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             read_address <= 16'd0;
-            read_stage   <= 4'd0;
-            index_copy   <= 16'd0;
+            read_stage   <= 3'd0;
         end else begin
-            read_stage <= {read_stage[2:0], bus_read};
-            if (bus_read) begin
+            read_stage <= {read_stage[1:0], bus_read};
+            if (bus_read)
                 read_address <= bus_address;
-                index_copy   <= {8{bus_address[1:0]}};
-            end
         end
 
-    // Stage 1: words within each block of sixteen addresses, and one
-    // counter of each group of four per port
+    // Stage 1: word within each block of sixteen addresses
     always @(posedge clk)
         if (read_stage[0]) begin
-            for (p = 0; p < 32; p = p + 1)
-                quarter_words[p*32 +: 32] <= port_counter({p[1:0], index_copy[(p/4)*2 +: 2]},
-                                                          p[4:2]);
-
-            global_word <= (read_address[3] == 1'b0)
-                         ? global_counters[read_address[2:0] * 32 +: 32] : 32'd0;
-
-            for (p = 0; p < 8; p = p + 1)
-                if (read_address[3:1] == p[2:0])
-                    split_word <= read_address[0] ? tx_port_counters[(p * 7 + 6) * 32 +: 32]
-                                                  : tx_port_counters[(p * 7 + 5) * 32 +: 32];
-
             case (read_address[3:0])
                 ADDRESS_ID[3:0]:         system_word <= 32'h48434657;
                 ADDRESS_VERSION[3:0]:    system_word <= {DESIGN_REVISION, 8'h01, VARIANT_CODE};
-                ADDRESS_STATUS[3:0]:     system_word <= {8'd0, port_up, rx_clock_good, 3'd0,
+                ADDRESS_STATUS[3:0]:     system_word <= {6'd0, ~phy_irq_n_sync, port_up,
+                                                         rx_clock_good, 3'd0,
                                                          rules_valid & engines_enable, rules_valid,
                                                          scrubbing, pll_lock};
-                ADDRESS_IRQ_STATUS[3:0]: system_word <= {27'd0, irq_status};
-                ADDRESS_IRQ_ENABLE[3:0]: system_word <= {27'd0, irq_enable};
+                ADDRESS_IRQ_STATUS[3:0]: system_word <= {26'd0, irq_status};
+                ADDRESS_IRQ_ENABLE[3:0]: system_word <= {26'd0, irq_enable};
                 default:                 system_word <= 32'd0;
             endcase
 
@@ -424,7 +410,8 @@ module host_regs #(
                 ADDRESS_HASH_SECRET1[3:0]:   config_word <= hash_secret[63:32];
                 ADDRESS_HASH_SECRET2[3:0]:   config_word <= hash_secret[95:64];
                 ADDRESS_HASH_SECRET3[3:0]:   config_word <= hash_secret[127:96];
-                ADDRESS_TABLE_STATUS[3:0]:   config_word <= {14'd0, live_entries};
+                ADDRESS_TABLE_STATUS[3:0]:   config_word <= {7'd0, stash_entries, 2'd0,
+                                                             live_entries};
                 default:                     config_word <= 32'd0;
             endcase
 
@@ -439,47 +426,52 @@ module host_regs #(
             mdio_word   <= (read_address[3:0] == ADDRESS_MDIO_STATUS[3:0])
                          ? {mdio_busy, 15'd0, mdio_read_data} : 32'd0;
 
-            // Port counters at 0x0100 + 16p + i, global counters at
-            // 0x0180 + i, and the late and newer verdict counts of port p at
-            // 0x0190 + 2p and 0x0191 + 2p.
             register_region <= {read_address[15:4] == ADDRESS_MDIO_STATUS[15:4],
                                 read_address[15:4] == ADDRESS_COUNTER_STATUS[15:4],
                                 read_address[15:4] == ADDRESS_DROP_LOG_STATUS[15:4],
                                 read_address[15:4] == ADDRESS_IDLE_TCP[15:4],
                                 read_address[15:4] == ADDRESS_LOAD_STATUS[15:4],
                                 read_address[15:4] == ADDRESS_ID[15:4]};
-            counter_region  <= {read_address[15:4] == 12'h019,
-                                read_address[15:4] == 12'h018,
-                                read_address[15:8] == 8'h01 && read_address[7] == 1'b0};
         end
 
-    // Stage 2: counter of each port and register block
+    // Stage 2: word of the register block
     always @(posedge clk)
-        if (read_stage[1]) begin
-            for (q = 0; q < 8; q = q + 1)
-                port_words[q*32 +: 32] <= quarter_words[(q * 4 + {30'd0, read_address[3:2]}) * 32 +: 32];
+        if (read_stage[1])
             register_word <= (system_word & {32{register_region[0]}}) |
                              (loader_word & {32{register_region[1]}}) |
                              (config_word & {32{register_region[2]}}) |
                              (log_word    & {32{register_region[3]}}) |
                              (status_word & {32{register_region[4]}}) |
                              (mdio_word   & {32{register_region[5]}});
+
+    // ------------------------------------------------------------------------
+    // Counter read request
+    // ------------------------------------------------------------------------
+
+    // Every address from 0x0100 to 0x01FF is read through the counter chain,
+    // which returns zero where no node holds a counter.
+    assign counter_address = read_address;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            counter_read     <= 1'b0;
+            counter_selected <= 1'b0;
+        end else begin
+            counter_read <= read_stage[0] && read_address[15:8] == 8'h01;
+            if (read_stage[0])
+                counter_selected <= read_address[15:8] == 8'h01;
         end
 
-    // Stage 3: counter selection
-    always @(posedge clk)
-        if (read_stage[2]) begin
-            counter_word <= (port_words[read_address[6:4] * 32 +: 32] & {32{counter_region[0]}}) |
-                            (global_word & {32{counter_region[1]}}) |
-                            (split_word  & {32{counter_region[2]}});
-            counter_read <= |counter_region;
-        end
+    // ------------------------------------------------------------------------
+    // Read data
+    // ------------------------------------------------------------------------
 
-    // Stage 4
     always @(posedge clk or posedge rst)
         if (rst)
             bus_read_data <= 32'd0;
-        else if (read_stage[3])
-            bus_read_data <= counter_read ? counter_word : register_word;
+        else if (read_stage[2] && !counter_selected)
+            bus_read_data <= register_word;
+        else if (counter_data_valid && counter_selected)
+            bus_read_data <= counter_data;
 
 endmodule

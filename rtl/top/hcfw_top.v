@@ -673,6 +673,7 @@ module hcfw_top #(
     wire [7:0]  port_up_core;
     wire        scrubbing_core;
     wire [17:0] live_entries_core;
+    wire [4:0]  stash_entries_core;
 
     sync_bit pll_tx_core_lock_sync (
         .clk (core_clk),
@@ -725,6 +726,22 @@ module hcfw_top #(
         .dst_update     ()
     );
 
+    // The state engine has no stash occupancy output in this revision, so
+    // zero is carried and TABLE_STATUS [24:20] reads 0.
+    wire [4:0] stash_entries_state = 5'd0;
+
+    bus_sync #(
+        .WIDTH (5)
+    ) stash_entries_sync (
+        .src_clk        (state_clk),
+        .src_global_rst (state_global_rst),
+        .src_data       (stash_entries_state),
+        .dst_clk        (core_clk),
+        .dst_rst        (core_rst),
+        .dst_data       (stash_entries_core),
+        .dst_update     ()
+    );
+
     // ------------------------------------------------------------------------
     // Host interface
     // ------------------------------------------------------------------------
@@ -733,6 +750,11 @@ module hcfw_top #(
     wire spi_miso_oe;
     wire mdio_out;
     wire mdio_oe;
+
+    wire        counter_read_left;
+    wire [15:0] counter_address_left;
+    wire        counter_valid_left;
+    wire [31:0] counter_data_left;
 
     host_interface #(
         .VARIANT (VARIANT)
@@ -775,13 +797,17 @@ module hcfw_top #(
         .pll_lock              (pll_lock_core),
         .scrubbing             (scrubbing_core),
         .live_entries          (live_entries_core),
+        .stash_entries         (stash_entries_core),
         .rx_clock_good         (clock_good_core),
         .port_up               (port_up_core),
+        .phy_irq_n             (phy_irq_n),
         .snapshot_pulse        (snapshot_pulse),
         .snapshot_clear        (snapshot_clear),
-        .rx_port_counters      (rx_port_counters),
-        .tx_port_counters      (tx_port_counters),
         .global_counters       (global_counters),
+        .counter_read          (counter_read_left),
+        .counter_address       (counter_address_left),
+        .counter_data_valid    (counter_valid_left),
+        .counter_data          (counter_data_left),
         .res_valid             (res_valid_core),
         .res_ready             (res_ready_core),
         .res_data              (res_data_core),
@@ -794,12 +820,57 @@ module hcfw_top #(
     assign mdio     = mdio_oe     ? mdio_out      : 1'bz;
 
     // ------------------------------------------------------------------------
+    // Counter read chain, port nodes
+    // ------------------------------------------------------------------------
+
+    // Each node sits beside the held counters of four ports and registers the
+    // address and the data, so a host read never crosses the die in one cycle.
+    wire        counter_read_right;
+    wire [15:0] counter_address_right;
+    wire        counter_valid_right;
+    wire [31:0] counter_data_right;
+
+    counter_read_node #(
+        .KIND       ("PORTS"),
+        .FIRST_PORT (0)
+    ) counter_node_left (
+        .clk            (core_clk),
+        .rst            (core_rst),
+        .read_in        (counter_read_left),
+        .address_in     (counter_address_left),
+        .read_out       (counter_read_right),
+        .address_out    (counter_address_right),
+        .data_valid_in  (counter_valid_right),
+        .data_in        (counter_data_right),
+        .data_valid_out (counter_valid_left),
+        .data_out       (counter_data_left),
+        .words          ({tx_port_counters[0 +: 4*7*32], rx_port_counters[0 +: 4*7*32]})
+    );
+
+    counter_read_node #(
+        .KIND       ("PORTS"),
+        .FIRST_PORT (4),
+        .LAST       (1)
+    ) counter_node_right (
+        .clk            (core_clk),
+        .rst            (core_rst),
+        .read_in        (counter_read_right),
+        .address_in     (counter_address_right),
+        .read_out       (),
+        .address_out    (),
+        .data_valid_in  (1'b0),
+        .data_in        (32'd0),
+        .data_valid_out (counter_valid_right),
+        .data_out       (counter_data_right),
+        .words          ({tx_port_counters[4*7*32 +: 4*7*32], rx_port_counters[4*7*32 +: 4*7*32]})
+    );
+
+    // ------------------------------------------------------------------------
     // Status LEDs
     // ------------------------------------------------------------------------
 
     // 0 both PLLs locked, 1 rules from a committed image, 2 every port up,
-    // 3 heartbeat at 1 Hz. The PHY interrupt pins are kept in the pin plan for
-    // the board, but the register map has no field for them yet.
+    // 3 heartbeat at 1 Hz
     reg [8:0] heartbeat_count;
     reg       heartbeat;
     wire      rules_valid_ref;
@@ -827,9 +898,5 @@ module hcfw_top #(
             end
             status_led      <= {heartbeat, &port_up_ref, rules_valid_ref, &locked_ref};
         end
-
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire unused_pins = &{1'b0, phy_irq_n};
-    /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -17,6 +17,7 @@ sources=(
     "$root/rtl/shell/host_interface.v"
     "$root/rtl/shell/host_spi.v"
     "$root/rtl/shell/host_regs.v"
+    "$root/rtl/shell/counter_read_node.v"
     "$root/rtl/shell/rule_loader.v"
     "$root/rtl/shell/mdio_master.v"
     "$root/rtl/core/verdict_sequencer.v"
@@ -49,15 +50,17 @@ for configuration in A:64 B:64 A:4000; do
     fi
 done
 
-# The testbench must fail on a wrong expectation
-"$out/tb_A_64/tb_A_64" +vectors="$out/vectors" +plant > "$out/planted.log" 2>&1
-status=$?
-if [ $status -eq 0 ] || ! grep -q "^FAIL" "$out/planted.log"; then
-    echo "run.sh: planted wrong expectation was not caught"
-    failed=1
-else
-    echo "run.sh: planted wrong expectation caught (exit $status)"
-fi
+# The testbench must fail on each planted wrong expectation
+for planted in commit counter latency phy table; do
+    "$out/tb_A_64/tb_A_64" +vectors="$out/vectors" +plant=$planted > "$out/planted_$planted.log" 2>&1
+    status=$?
+    if [ $status -eq 0 ] || ! grep -q "^FAIL" "$out/planted_$planted.log"; then
+        echo "run.sh: planted wrong $planted expectation was not caught"
+        failed=1
+    else
+        echo "run.sh: planted wrong $planted expectation caught (exit $status)"
+    fi
+done
 
 if [ $failed -ne 0 ]; then
     echo "FAIL"

@@ -17,6 +17,7 @@ module tb_host_interface;
     localparam IMAGE_WORDS   = IS_A ? 1541 : 3077;
     localparam RULES         = IS_A ? 256 : 512;
     localparam CHECK_LATENCY = 5;
+    localparam READ_LATENCY  = 12;
     localparam SCK_HALF      = 40;
 
     // ------------------------------------------------------------------------
@@ -37,6 +38,7 @@ module tb_host_interface;
     localparam [15:0] ACTIVE_CRC      = 16'h0015;
     localparam [15:0] IDLE_TCP        = 16'h0020;
     localparam [15:0] HASH_SECRET0    = 16'h0026;
+    localparam [15:0] TABLE_STATUS    = 16'h002B;
     localparam [15:0] DROP_LOG_STATUS = 16'h0030;
     localparam [15:0] DROP_LOG_DATA   = 16'h0031;
     localparam [15:0] COUNTER_CONTROL = 16'h0040;
@@ -53,7 +55,7 @@ module tb_host_interface;
 
     integer errors = 0;
     integer checks = 0;
-    bit     plant  = 0;
+    string  plant  = "";
 
     task automatic check(input bit condition, input string message);
         checks++;
@@ -113,13 +115,25 @@ module tb_host_interface;
     wire       core_reset_request;
     wire       state_reset_request;
 
-    reg  [7:0]            port_up   = 8'hFF;
-    reg                   scrubbing = 1'b0;
+    reg  [7:0]            port_up       = 8'hFF;
+    reg                   scrubbing     = 1'b0;
+    reg  [17:0]           live_entries  = 18'd1234;
+    reg  [4:0]            stash_entries = 5'd0;
+    reg  [1:0]            phy_irq_n     = 2'b11;
     wire                  snapshot_pulse;
     wire                  snapshot_clear;
     reg  [8*7*32-1:0]     rx_port_counters;
     reg  [8*7*32-1:0]     tx_port_counters;
     reg  [8*32-1:0]       global_counters;
+
+    wire                  counter_read_left;
+    wire [15:0]           counter_address_left;
+    wire                  counter_valid_left;
+    wire [31:0]           counter_data_left;
+    wire                  counter_read_right;
+    wire [15:0]           counter_address_right;
+    wire                  counter_valid_right;
+    wire [31:0]           counter_data_right;
 
     reg                   res_valid = 1'b0;
     wire                  res_ready;
@@ -169,20 +183,63 @@ module tb_host_interface;
         .state_reset_request   (state_reset_request),
         .pll_lock              (2'b11),
         .scrubbing             (scrubbing),
-        .live_entries          (18'd1234),
+        .live_entries          (live_entries),
+        .stash_entries         (stash_entries),
         .rx_clock_good         (8'hFF),
         .port_up               (port_up),
+        .phy_irq_n             (phy_irq_n),
         .snapshot_pulse        (snapshot_pulse),
         .snapshot_clear        (snapshot_clear),
-        .rx_port_counters      (rx_port_counters),
-        .tx_port_counters      (tx_port_counters),
         .global_counters       (global_counters),
+        .counter_read          (counter_read_left),
+        .counter_address       (counter_address_left),
+        .counter_data_valid    (counter_valid_left),
+        .counter_data          (counter_data_left),
         .res_valid             (res_valid),
         .res_ready             (res_ready),
         .res_data              (res_data),
         .ver_valid             (ver_valid),
         .ver_ready             (ver_ready),
         .ver_data              (ver_data)
+    );
+
+    // ------------------------------------------------------------------------
+    // Port nodes of the counter read chain, wired as in the top level
+    // ------------------------------------------------------------------------
+
+    counter_read_node #(
+        .KIND       ("PORTS"),
+        .FIRST_PORT (0)
+    ) counter_node_left (
+        .clk            (clk),
+        .rst            (core_rst),
+        .read_in        (counter_read_left),
+        .address_in     (counter_address_left),
+        .read_out       (counter_read_right),
+        .address_out    (counter_address_right),
+        .data_valid_in  (counter_valid_right),
+        .data_in        (counter_data_right),
+        .data_valid_out (counter_valid_left),
+        .data_out       (counter_data_left),
+        .words          ({tx_port_counters[0 +: 4*7*32], rx_port_counters[0 +: 4*7*32]})
+    );
+
+    counter_read_node #(
+        .KIND       ("PORTS"),
+        .FIRST_PORT (4),
+        .LAST       (1)
+    ) counter_node_right (
+        .clk            (clk),
+        .rst            (core_rst),
+        .read_in        (counter_read_right),
+        .address_in     (counter_address_right),
+        .read_out       (),
+        .address_out    (),
+        .data_valid_in  (1'b0),
+        .data_in        (32'd0),
+        .data_valid_out (counter_valid_right),
+        .data_out       (counter_data_right),
+        .words          ({tx_port_counters[4*7*32 +: 4*7*32], rx_port_counters[4*7*32 +: 4*7*32]})
     );
 
     // ------------------------------------------------------------------------
@@ -537,32 +594,78 @@ module tb_host_interface;
     endtask
 
     // ------------------------------------------------------------------------
-    // Counter inputs
+    // Held counter model
     // ------------------------------------------------------------------------
 
+    // Each snapshot pulse gives every held counter a new value, which carries
+    // the snapshot number in bits 23:16, and records the clear level.
     integer p;
     integer i;
+    integer snapshots      = 0;
+    bit     clear_at_pulse = 0;
+    integer model_port;
+    integer model_index;
 
-    initial begin
-        for (p = 0; p < 8; p++)
-            for (i = 0; i < 7; i++) begin
-                rx_port_counters[(p * 7 + i) * 32 +: 32] = 32'hA0000000 | (p << 8) | i;
-                tx_port_counters[(p * 7 + i) * 32 +: 32] = 32'hB0000000 | (p << 8) | i;
+    function automatic [31:0] held_word(input [3:0] bank, input integer port, input integer index,
+                                        input integer number);
+        return {bank, 4'd0, number[7:0], port[7:0], index[7:0]};
+    endfunction
+
+    always @(posedge clk)
+        if (snapshot_pulse) begin
+            snapshots      <= snapshots + 1;
+            clear_at_pulse <= snapshot_clear;
+        end
+
+    always @* begin
+        for (model_port = 0; model_port < 8; model_port++)
+            for (model_index = 0; model_index < 7; model_index++) begin
+                rx_port_counters[(model_port * 7 + model_index) * 32 +: 32] =
+                    held_word(4'hA, model_port, model_index, snapshots);
+                tx_port_counters[(model_port * 7 + model_index) * 32 +: 32] =
+                    held_word(4'hB, model_port, model_index, snapshots);
             end
-        for (i = 0; i < 8; i++)
-            global_counters[i * 32 +: 32] = 32'hC0000000 | i;
+        for (model_index = 0; model_index < 8; model_index++)
+            global_counters[model_index * 32 +: 32] = held_word(4'hC, 0, model_index, snapshots);
     end
 
+    // Port counter i of a port as the register map places it, for the rx and
+    // tx indices only
     function automatic [31:0] expected_port_counter(input integer port, input integer index);
+        integer tx_index;
+        tx_index = (index == 13 && plant == "counter") ? 2 : index - 10;
         case (index)
-            7:       return 32'hB0000000 | (port << 8) | 0;
-            8:       return 32'hB0000000 | (port << 8) | 1;
-            12:      return 32'hB0000000 | (port << 8) | 2;
-            13:      return 32'hB0000000 | (port << 8) | 3;
-            14:      return 32'hB0000000 | (port << 8) | 4;
-            default: return 32'hA0000000 | (port << 8) | index;
+            7, 8:       return held_word(4'hB, port, index - 7, snapshots);
+            12, 13, 14: return held_word(4'hB, port, tx_index, snapshots);
+            default:    return held_word(4'hA, port, index, snapshots);
         endcase
     endfunction
+
+    function automatic bit verdict_index(input integer index);
+        return index == 9 || index == 10 || index == 11 || index == 15;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Counter read latency
+    // ------------------------------------------------------------------------
+
+    // Core cycles from the fetch strobe of the SPI port to the load of a
+    // counter word into the read data register
+    integer cycle          = 0;
+    integer fetch_cycle    = 0;
+    integer read_latency   = -1;
+    integer latency_misses = 0;
+
+    always @(posedge clk) begin
+        cycle++;
+        if (dut.spi.bus_read)
+            fetch_cycle = cycle;
+        if (dut.regs.counter_data_valid && dut.regs.counter_selected) begin
+            read_latency = cycle - fetch_cycle;
+            if (read_latency != READ_LATENCY + (plant == "latency" ? 1 : 0))
+                latency_misses++;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Sequence
@@ -577,6 +680,7 @@ module tb_host_interface;
     reg        bank_before;
     integer    count;
     integer    writes_before;
+    time       write_time;
     time       pulse_time;
     time       done_time;
 
@@ -585,7 +689,8 @@ module tb_host_interface;
             $display("FAIL: +vectors=DIR not given");
             $fatal(1);
         end
-        plant = $test$plusargs("plant");
+        if (!$value$plusargs("plant=%s", plant))
+            plant = "";
         $timeformat(-9, 0, " ns", 12);
 
         open_image("full", 0);
@@ -640,7 +745,7 @@ module tb_host_interface;
         section("repeated commit after a lost ACK (model counterexample 3)");
         commit(16'd0, status);
         check(status[1:0] == STATE_NACK &&
-              status[7:4] == (plant ? `NACK_INCOMPLETE : `NACK_COUNT) &&
+              status[7:4] == (plant == "commit" ? `NACK_INCOMPLETE : `NACK_COUNT) &&
               status[31:16] == 16'd1,
               $sformatf("repeated commit: %s, expected NACK COUNT with count 1", describe(status)));
         check(bank_select == 1'b1, "repeated commit changed the bank");
@@ -844,6 +949,59 @@ module tb_host_interface;
         port_up = 8'hFF;
 
         // --------------------------------------------------------------------
+        section("PHY interrupt pins");
+        reg_write(IRQ_ENABLE, 32'h20);
+        reg_write(IRQ_STATUS, 32'h3F);
+        reg_read(STATUS, value);
+        check(value[25:24] == 2'b00 && value[31:26] == 6'd0, $sformatf("STATUS reads %h with both pins high", value));
+        reg_read(IRQ_STATUS, value);
+        check(!value[5] && host_irq_n, $sformatf("IRQ_STATUS reads %h with both pins high", value));
+        @(negedge clk);
+        phy_irq_n = 2'b01;
+        repeat (6) @(posedge clk);
+        check(!host_irq_n, "right PHY interrupt does not drive the interrupt pin");
+        reg_read(STATUS, value);
+        check(value[25:24] == (plant == "phy" ? 2'b01 : 2'b10),
+              $sformatf("STATUS reads %h with the right PHY interrupt low", value));
+        reg_read(IRQ_STATUS, value);
+        check(value[5], $sformatf("IRQ_STATUS reads %h after the right PHY interrupt fell", value));
+        reg_write(IRQ_STATUS, 32'h20);
+        reg_read(IRQ_STATUS, value);
+        check(!value[5] && host_irq_n, "PHY interrupt not cleared while the pin stays low");
+        @(negedge clk);
+        phy_irq_n = 2'b00;
+        repeat (6) @(posedge clk);
+        reg_read(STATUS, value);
+        check(value[25:24] == 2'b11, $sformatf("STATUS reads %h with both PHY interrupts low", value));
+        reg_read(IRQ_STATUS, value);
+        check(value[5] && !host_irq_n, "left PHY interrupt fall not seen");
+        reg_write(IRQ_ENABLE, 32'h1F);
+        repeat (4) @(posedge clk);
+        check(host_irq_n, "IRQ_ENABLE bit 5 clear still drives the interrupt pin");
+        reg_read(IRQ_ENABLE, value);
+        check(value == 32'h1F, $sformatf("IRQ_ENABLE reads %h", value));
+        @(negedge clk);
+        phy_irq_n = 2'b11;
+        repeat (6) @(posedge clk);
+        reg_write(IRQ_STATUS, 32'h20);
+        reg_read(IRQ_STATUS, value);
+        check(!value[5], "rising PHY interrupt pins set IRQ_STATUS bit 5");
+
+        // --------------------------------------------------------------------
+        section("table status");
+        live_entries  = 18'h2ABCD;
+        stash_entries = 5'd19;
+        reg_read(TABLE_STATUS, value);
+        check(value == (plant == "table" ? {8'd0, 5'd19, 1'd0, 18'h2ABCD} : {7'd0, 5'd19, 2'd0, 18'h2ABCD}),
+              $sformatf("TABLE_STATUS reads %h", value));
+        live_entries  = 18'd0;
+        stash_entries = 5'd31;
+        reg_read(TABLE_STATUS, value);
+        check(value == 32'h01F00000, $sformatf("TABLE_STATUS reads %h with a full stash", value));
+        live_entries  = 18'd1234;
+        stash_entries = 5'd0;
+
+        // --------------------------------------------------------------------
         section("MDIO write and read");
         mdio_access(2'b01, 5'd4, 16'hBEEF, status);
         check(mdio_frame == {32'hFFFFFFFF, 2'b01, 2'b01, PHY_ADDRESS, 5'd4, 2'b10, 16'hBEEF},
@@ -898,6 +1056,8 @@ module tb_host_interface;
         fork
             reg_write(COUNTER_CONTROL, 32'h1);
             begin
+                @(posedge dut.regs.write_counter);
+                write_time = $time;
                 @(posedge snapshot_pulse);
                 pulse_time = $time;
                 @(posedge dut.regs.snapshot_done);
@@ -906,11 +1066,14 @@ module tb_host_interface;
         join
         check(done_time - pulse_time == 640,
               $sformatf("COUNTER_STATUS.done %0t after the pulse", done_time - pulse_time));
+        check(done_time - write_time == 730,
+              $sformatf("COUNTER_STATUS.done %0t after the write strobe", done_time - write_time));
+        check(snapshots == 1 && !clear_at_pulse, "snapshot without clear not seen by the counters");
         reg_read(COUNTER_STATUS, value);
         check(value == 32'd1, "COUNTER_STATUS.done not set");
         reg_read_burst(16'h0100 + 16 * 5, 16);
         for (i = 0; i < 16; i++)
-            if (i != 9 && i != 10 && i != 11 && i != 15)
+            if (!verdict_index(i))
                 check(burst[i] == expected_port_counter(5, i),
                       $sformatf("port 5 counter %0d reads %h", i, burst[i]));
         check(burst[15] == 32'd2 && burst[9] == 32'd0, "port 5 verdict counters");
@@ -922,16 +1085,57 @@ module tb_host_interface;
         check(burst[11] == 32'd1, "port 4 drop_refused");
         reg_read_burst(16'h0180, 8);
         for (i = 0; i < 8; i++)
-            check(burst[i] == (32'hC0000000 | i), $sformatf("global counter %0d reads %h", i, burst[i]));
+            check(burst[i] == held_word(4'hC, 0, i, snapshots),
+                  $sformatf("global counter %0d reads %h", i, burst[i]));
         reg_read_burst(16'h0190 + 2 * 7, 2);
-        check(burst[0] == (32'hB0000705) && burst[1] == (32'hB0000706), "late and newer split of port 7");
+        check(burst[0] == held_word(4'hB, 7, 5, snapshots) && burst[1] == held_word(4'hB, 7, 6, snapshots),
+              "late and newer split of port 7");
 
+        // --------------------------------------------------------------------
+        section("every counter address through the read chain");
+        for (p = 0; p < 8; p++) begin
+            reg_read_burst(16'h0100 + 16 * p, 16);
+            for (i = 0; i < 16; i++)
+                if (!verdict_index(i))
+                    check(burst[i] == expected_port_counter(p, i),
+                          $sformatf("port %0d counter %0d reads %h", p, i, burst[i]));
+        end
+        reg_read_burst(16'h0180, 33);
+        for (i = 0; i < 8; i++)
+            check(burst[i] == held_word(4'hC, 0, i, snapshots),
+                  $sformatf("global counter %0d reads %h", i, burst[i]));
+        for (i = 8; i < 16; i++)
+            check(burst[i] == 32'd0, $sformatf("unused address %h reads %h", 16'h0180 + i, burst[i]));
+        for (p = 0; p < 8; p++)
+            check(burst[16 + 2 * p] == held_word(4'hB, p, 5, snapshots) &&
+                  burst[17 + 2 * p] == held_word(4'hB, p, 6, snapshots),
+                  $sformatf("late and newer split of port %0d", p));
+        check(burst[32] == 32'd0, $sformatf("unused address 01A0 reads %h", burst[32]));
+        reg_read_burst(16'h01FF, 2);
+        check(burst[0] == 32'd0 && burst[1] == 32'd0,
+              $sformatf("01FF and MDIO_COMMAND read %h and %h", burst[0], burst[1]));
+        check(latency_misses == 0 && read_latency == READ_LATENCY,
+              $sformatf("counter read latency %0d cycles, %0d reads off %0d",
+                        read_latency, latency_misses, READ_LATENCY));
+
+        // --------------------------------------------------------------------
+        section("snapshot with clear and held values");
         reg_write(COUNTER_CONTROL, 32'h3);
         repeat (100) @(posedge clk);
+        check(snapshots == 2 && clear_at_pulse, "clear level not set at the snapshot pulse");
+        reg_read(16'h0100 + 16 * 6 + 8, value);
+        check(value == held_word(4'hB, 6, 1, 2), $sformatf("tx_bytes of port 6 reads %h", value));
         reg_write(COUNTER_CONTROL, 32'h1);
         repeat (100) @(posedge clk);
+        check(snapshots == 3 && !clear_at_pulse, "clear level still set at a plain snapshot");
         reg_read(16'h0100 + 15, value);
         check(value == 32'd0, $sformatf("forwarded count %0d after snapshot with clear", value));
+        reg_write(COUNTER_CONTROL, 32'h2);
+        repeat (100) @(posedge clk);
+        check(snapshots == 3, "a write without bit 0 took a snapshot");
+        reg_read(16'h0100 + 16 * 3 + 2, value);
+        check(value == held_word(4'hA, 3, 2, 3), $sformatf("held rx_fcs_errors of port 3 reads %h", value));
+        reg_write(COUNTER_CONTROL, 32'h0);
 
         // --------------------------------------------------------------------
         section("drop log overflow");
@@ -946,6 +1150,7 @@ module tb_host_interface;
         section("counters through a core reset");
         push_result(result(3'd0, 12'd9, `EGRESS_DEFAULT, `REASON_NONE));
         push_result(result(3'd0, 12'd10, `EGRESS_DROP, `REASON_RULE));
+        phy_irq_n = 2'b10;
         pulse_core_reset();
         repeat (10) @(posedge clk);
         reg_write(COUNTER_CONTROL, 32'h1);
@@ -953,6 +1158,11 @@ module tb_host_interface;
         reg_read_burst(16'h0100, 16);
         check(burst[15] == 32'd1 && burst[9] == 32'd1,
               $sformatf("forwarded %0d and drop_rule %0d after a core reset", burst[15], burst[9]));
+        reg_read(IRQ_STATUS, value);
+        check(value[5], "PHY interrupt low at the end of a core reset not seen falling");
+        reg_read(STATUS, value);
+        check(value[25:24] == 2'b01, $sformatf("STATUS reads %h after a core reset", value));
+        phy_irq_n = 2'b11;
 
         // --------------------------------------------------------------------
         repeat (100) @(posedge clk);
