@@ -348,6 +348,14 @@ are ignored on write. The register map is given in the following table.
 |                  |                 |        |            | 23:16 | port up, bit 16 + n for port  |
 |                  |                 |        |            |       | n                             |
 +------------------+-----------------+--------+------------+-------+-------------------------------+
+|                  |                 |        |            | 24    | interrupt of the left PHY     |
+|                  |                 |        |            |       | (ports 0 to 3) asserted,      |
+|                  |                 |        |            |       | phy_irq_n[0] low              |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+|                  |                 |        |            | 25    | interrupt of the right PHY    |
+|                  |                 |        |            |       | (ports 4 to 7) asserted,      |
+|                  |                 |        |            |       | phy_irq_n[1] low              |
++------------------+-----------------+--------+------------+-------+-------------------------------+
 | 0x0003           | RESET           | WO     | -          | 7:0   | 1 resets rx_n of port n       |
 +------------------+-----------------+--------+------------+-------+-------------------------------+
 |                  |                 |        |            | 8     | 1 resets tx                   |
@@ -369,7 +377,10 @@ are ignored on write. The register map is given in the following table.
 +------------------+-----------------+--------+------------+-------+-------------------------------+
 |                  |                 |        |            | 4     | scrub ended                   |
 +------------------+-----------------+--------+------------+-------+-------------------------------+
-| 0x0005           | IRQ_ENABLE      | RW     | 0          | 4:0   | enables of the IRQ_STATUS     |
+|                  |                 |        |            | 5     | phy_irq_n[0] or phy_irq_n[1]  |
+|                  |                 |        |            |       | fell                          |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+| 0x0005           | IRQ_ENABLE      | RW     | 0          | 5:0   | enables of the IRQ_STATUS     |
 |                  |                 |        |            |       | bits                          |
 +------------------+-----------------+--------+------------+-------+-------------------------------+
 | 0x0010           | LOAD_CONTROL    | WO     | -          | 0     | 1 starts a load: image        |
@@ -428,7 +439,9 @@ are ignored on write. The register map is given in the following table.
 | 0x002A           | SCRUB           | WO     | -          | 0     | 1 latches the secret and      |
 |                  |                 |        |            |       | scrubs the table              |
 +------------------+-----------------+--------+------------+-------+-------------------------------+
-| 0x002B           | TABLE_STATUS    | RO     | 0          | 17:0  | live entries                  |
+| 0x002B           | TABLE_STATUS    | RO     | 0          | 17:0  | live entries, table and stash |
++------------------+-----------------+--------+------------+-------+-------------------------------+
+|                  |                 |        |            | 24:20 | stash entries now             |
 +------------------+-----------------+--------+------------+-------+-------------------------------+
 | 0x0030           | DROP_LOG_STATUS | RO     | 0          | 8:0   | records waiting, 0 to 256     |
 +------------------+-----------------+--------+------------+-------+-------------------------------+
@@ -444,7 +457,9 @@ are ignored on write. The register map is given in the following table.
 |                  |                 |        |            | 1     | clear the live counters at    |
 |                  |                 |        |            |       | the snapshot                  |
 +------------------+-----------------+--------+------------+-------+-------------------------------+
-| 0x0041           | COUNTER_STATUS  | RO     | 0          | 0     | snapshot done                 |
+| 0x0041           | COUNTER_STATUS  | RO     | 0          | 0     | snapshot done, every held     |
+|                  |                 |        |            |       | counter readable, 73 core     |
+|                  |                 |        |            |       | cycles after the write        |
 +------------------+-----------------+--------+------------+-------+-------------------------------+
 | 0x0100 + 16p + i | PORT_COUNTER    | RO     | 0          | 31:0  | held counter i of port p      |
 |                  |                 |        |            |       | (section 9)                   |
@@ -477,11 +492,19 @@ keep their values through a core reset and through the host reset pin. The
 secret takes effect only at the next scrub. host_irq_n is low while any bit
 of IRQ_STATUS AND IRQ_ENABLE is set.
 
-A core reset clears IRQ_STATUS bits 0, 1, 2 and 4, COMMIT_STATUS bits 7 to
-0, LOAD_STATUS, COUNTER_STATUS and the drop log with DROP_LOG_STATUS. It
+A core reset clears IRQ_STATUS bits 0, 1, 2, 4 and 5, COMMIT_STATUS bits 7
+to 0, LOAD_STATUS, COUNTER_STATUS and the drop log with DROP_LOG_STATUS. It
 keeps the committed rule state (commit count, ACTIVE_CRC, STATUS bit 3), the
 configuration registers, IRQ_ENABLE and every counter. Only configuration
 clears the configuration registers and IRQ_ENABLE.
+
+The PHY interrupt pins pass a two-stage synchronizer into the core clock.
+IRQ_STATUS bit 5 is set when either pin is seen falling, and a pin that is
+already low when a core reset ends counts as falling. Reads of 0x0100 to
+0x01FF pass through the counter read chain and return 0 where no counter is
+held. A word of the chain reaches the read data register 12 core cycles after
+the SPI port fetches it, and the port fetches each word 8 SCK cycles (64 core
+cycles at 12.5 MHz) before its first bit is shifted out.
 
 7 Rule image
 ============

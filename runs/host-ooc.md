@@ -4,89 +4,101 @@
 
 host_interface was synthesized and placed alone for the 100 MHz core clock
 with a 133 MHz target, which leaves about 25% for the placement of the full
-design. The commands were:
+design. The port read nodes of the counter chain sit outside the unit in
+hcfw_top, so one of them was timed alone as well. The commands were:
 
     H="rtl/shell/host_interface.v rtl/shell/host_spi.v rtl/shell/host_regs.v \
-       rtl/shell/rule_loader.v rtl/shell/mdio_master.v rtl/core/verdict_sequencer.v \
-       rtl/core/drop_log.v rtl/common/sync_bit.v rtl/common/crc32_byte.v"
+       rtl/shell/counter_read_node.v rtl/shell/rule_loader.v rtl/shell/mdio_master.v \
+       rtl/core/verdict_sequencer.v rtl/core/drop_log.v rtl/common/sync_bit.v \
+       rtl/common/crc32_byte.v"
     scripts/ooc_timing.sh host_interface 133 build/host/ooc_a -- $H
     scripts/ooc_timing.sh host_interface 133 build/host/ooc_b -set VARIANT '"B"' -- $H
+    scripts/ooc_timing.sh counter_read_node 133 build/host/ooc_node -- rtl/shell/counter_read_node.v
 
-Both variants meet the target. The final results are given in the following
-table.
+The LUT counts per module come from a hierarchical synthesis of the same
+files, `synth_ecp5 -nowidelut -noflatten -top host_interface` followed by
+`stat`, once on the sources before the change and once after.
 
-| Variant | Fmax | TRELLIS_COMB | TRELLIS_FF | DP16KD | MULT18X18D | Run time |
-|---|---|---|---|---|---|---|
-| A | 152.39 MHz | 9,061 | 5,568 | 2 | 0 | 3 min 6 s |
-| B | 147.62 MHz | 9,096 | 5,570 | 2 | 0 | 3 min 3 s |
+## 2 Cause and fix
 
-The report lines of the final runs are:
+The first routed run of variant A (runs/pnr-a-first.md) spent about 9,000
+LUTs on the read multiplexer of the held counters in host_regs, and its worst
+core_clk path ran from `host_interface.regs.index_copy` through that
+multiplexer to `split_word` (10.33 ns, 9 levels). The multiplexer took its
+152 words of 32 bits from both port regions, from the state engine and from
+the verdict sequencer, so one register stage of it spanned the die whatever
+the placement.
 
-    A: Info: Max frequency for clock 'core_clk': 152.39 MHz (PASS at 133.00 MHz)
-    B: Info: Max frequency for clock 'core_clk': 147.62 MHz (PASS at 133.00 MHz)
+The multiplexer is replaced by a chain of three read nodes
+(counter_read_node). The core node in host_interface holds the 32 verdict
+counters and the 8 global counters. One node beside ports 0 to 3 and one
+beside ports 4 to 7 are instantiated in hcfw_top, and each holds the 14
+receive and transmit counters of its four ports. Each node registers the
+address and passes it on, decodes it into a one-hot slot select, ORs the
+selected words of each group of slots, then of the node, and returns its word
+ORed into the registered data of the next node. A node that does not hold the
+address adds zero. Every hop between nodes is a register-to-register path,
+and the widest logic level is a 16-slot AND-OR within a node.
 
-The critical path of variant A runs from a copy of the counter index to the
-split counter word (6.56 ns, 1.48 ns logic). The critical path of variant B
-runs from ver_valid through res_ready and the take decision to the registered
-counter event (6.77 ns, 1.48 ns logic).
+A counter word reaches the read data register 12 core cycles after the SPI
+port fetches it. The port fetches each word 8 SCK cycles, 64 core cycles at
+12.5 MHz, before its first bit leaves, so 52 cycles of margin remain. The
+test bench measures the 12 cycles on every counter read. COUNTER_STATUS bit
+0 is still set 64 core cycles after the snapshot pulse, 73 after the write
+strobe. The hold copy in the slowest counting domain, state_clk, ends about
+six core cycles after the pulse, so a read fetched after done finds settled
+values in every node.
 
-## 2 Causes and fixes
+## 3 Results
 
-The first run reached 82.77 MHz. The index of the late and newer counters was
-written as an arithmetic expression, and yosys built it with a MULT18X18D and
-an adder in front of the multiplexer. A loop over the eight ports replaced it.
-The verdict counters were also given a registered one-hot event word, so that
-the take decision no longer fans out to all 1,024 counter bits.
+Both variants meet the target, and the critical path has moved out of the
+read path into the rule loader. The report lines are:
 
-The second run reached 125.69 MHz on the drop log read, where the 4.26 ns
-clock-to-output delay of the block RAM fed the empty test and the register
-multiplexer. The read word now passes through one more fabric register.
+    A:    Info: Max frequency for clock 'core_clk': 168.27 MHz (PASS at 133.00 MHz)
+    B:    Info: Max frequency for clock 'core_clk': 169.58 MHz (PASS at 133.00 MHz)
+    node: Info: Max frequency for clock 'clk': 302.48 MHz (PASS at 133.00 MHz)
 
-The third run reached 126.63 MHz on the decode of the 16-bit read address
-into the register multiplexer, and the fourth 122.19 MHz on the 16:1 counter
-multiplexer, whose index fanned out to about 3,800 LUTs. The read path now
-has five register stages: a word within each block of sixteen addresses, with
-a copy of the counter index for each port, then the block, the port and the
-final word. Reads are fetched at least 64 core cycles before the word is
-shifted out, so the five cycles cost nothing at the port.
+The critical path of variant A runs from the image byte count of the rule
+loader through its rule-end decode to `lane_write_enable` (5.94 ns, 1.97 ns
+logic). Variant B has the same path (5.90 ns). The port node alone is limited
+by the select-to-group AND-OR (3.31 ns).
 
-The fifth run reached 140.41 MHz, and yosys warned of conflicting drivers
-because two always blocks shared one loop variable. Separate loop variables
-removed the warning. The sequence of runs is shown in the following table.
+The before and after figures are given in the following table. The before
+figures are those of the previous record of this file (six runs ending at
+152.39 and 147.62 MHz). The read path LUT count before is host_regs before
+less host_regs after, since the multiplexer had no module of its own.
 
-| Run | Change before the run | Fmax A |
-|---|---|---|
-| 1 | none | 82.77 MHz |
-| 2 | split counter loop, registered counter events | 125.69 MHz |
-| 3 | drop log read register | 126.63 MHz |
-| 4 | read address decode in stages | 122.19 MHz |
-| 5 | per-port counter index, 4:1 stages | 140.41 MHz |
-| 6 | separate loop variables | 152.39 MHz (B 147.62 MHz) |
+| Figure | Before | After |
+|---|---:|---:|
+| Fmax variant A | 152.39 MHz | 168.27 MHz |
+| Fmax variant B | 147.62 MHz | 169.58 MHz |
+| TRELLIS_COMB, host_interface alone, A | 9,061 | 4,337 |
+| TRELLIS_FF, host_interface alone, A | 5,568 | 4,489 |
+| host_regs LUT4 | 5,357 | 560 |
+| host_regs TRELLIS_FF | 1,954 | 582 |
+| read path LUT4 | about 4,797 (in host_regs) | 3,821 |
+| read path TRELLIS_FF | 1,372 (in host_regs) | 835 |
 
-## 3 Size
+The read path after is the sum of the three nodes, given in the following
+table from the hierarchical synthesis.
 
-The unit is larger than the estimate of the requirements for the host bus and
-rule loader. A hierarchical synthesis (synth_ecp5 -nowidelut -noflatten)
-gives the following counts.
+| Node | Words | LUT4 | TRELLIS_FF |
+|---|---:|---:|---:|
+| core (verdict and global counters) | 40 | 1,033 | 289 |
+| ports 0 to 3 | 56 | 1,406 | 273 |
+| ports 4 to 7 | 56 | 1,382 | 273 |
 
-| Module | LUT4 | CCU2C | TRELLIS_FF | DP16KD |
-|---|---|---|---|---|
-| host_regs | 5,368 | 20 | 1,954 | 0 |
-| verdict_sequencer | 1,200 | 512 | 2,210 | 0 |
-| rule_loader (with two crc32_byte) | 724 | 59 | 867 | 0 |
-| drop_log | 183 | 26 | 294 | 2 |
-| mdio_master | 98 | 9 | 99 | 0 |
-| host_spi | 86 | 11 | 136 | 0 |
-
-Most of host_regs is the counter read multiplexer. The held counters arrive
-as flat vectors, 152 words of 32 bits (128 port counters, 8 global counters
-and the 16 late and newer counts), so selecting one word takes about 4,900
-multiplexer inputs whatever the structure. The 32 verdict counters of the
-sequencer are 1,024 flip-flops with their own carry chains.
+The AND-OR form takes about two thirds of a LUT4 per word bit without wide
+LUT muxes, so the chain cannot be much smaller than 3,200 LUT4 for 152 words.
+What it removes is the span: each node is driven by the counters beside it.
 
 ## 4 Not checked
 
 Only the static placer on one seed was run. Paths from and to the module
-ports are not timed in this out-of-context run. Wide LUTs (PFUMX, L6MUX) were
-left off by the script, and the full design may map the multiplexer
-differently.
+ports are not timed out of context, which includes the hops between the
+nodes and the paths from the held counters into the nodes. The held counters
+cross from their own domains into core_clk without a timing constraint and
+are read only after COUNTER_STATUS bit 0 is set. The flow floorplan binds
+`host_interface.` to host_upper but does not bind the port nodes, which
+follow their counters by wirelength. The chain has not been placed and routed
+in the complete design.
