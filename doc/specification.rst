@@ -1363,24 +1363,35 @@ total                                            49,100 of 83,640 (59%)  162 of 
 Variant B regroups the same 16 lanes into four engines of four and uses the
 RAM of the merge queues as per-segment egress buffers.
 
-The units synthesized and placed alone give the sizes in the following
-table. Each figure names its run record. No full-size implementation has
-been run.
+The units of the complete design give the sizes in the following table,
+from a hierarchical synthesis by ``scripts/unit_resources.py A B`` at commit
+c6a2b4c. LUTs count a LUT4 once and a CCU2C carry cell twice. The production
+netlist is flattened and optimized across unit borders, so its totals differ
+slightly.
 
-==============================  ====================================  ============================
-Unit                            Cells                                 Run record
-==============================  ====================================  ============================
-rule engines, variant A         4,998 LUT4, 7,598 FF, 80 DP16KD       rule engine out-of-context
-rule engines, variant B         5,344 LUT4, 8,602 FF, 80 DP16KD       rule engine out-of-context
-state engine, no sram_ctrl      13,533 LUT4 and carry, 7,670 FF       state engine out-of-context
-host interface and sequencer    7,659 LUT4, 5,560 FF, 2 DP16KD        host interface timed alone
-rx_port, one port               966 TRELLIS_COMB, 777 FF              rx_port out-of-context
-ingress buffer, one port        935 LUT4, 1,060 FF, 5 DP16KD          transmit path out-of-context
-==============================  ====================================  ============================
+======================================  =====  ======  ======  =====  ======  ======  =====
+Unit                                    Count  LUTs A  FF A    EBR A  LUTs B  FF B    EBR B
+======================================  =====  ======  ======  =====  ======  ======  =====
+rx_port                                 8      6,872   6,056   0      6,872   6,056   0
+ingress_buffer                          8      12,365  8,768   40     12,418  8,768   40
+egress_port                             8      2,592   1,880   0      2,584   1,880   0
+rule_engines                            1      6,209   7,718   80     6,565   8,746   80
+state_engine                            1      13,582  7,671   0      13,582  7,671   0
+sram_ctrl                               1      22      336     0      22      336     0
+host_interface with the core read node  1      4,197   4,489   2      4,224   4,491   2
+counter_read_node beside the ports      2      2,757   550     0      2,757   550     0
+crossing FIFOs and synchronizers        62     413     1,109   0      413     1,109   0
+clocks, resets and top-level logic      5      1,307   686     0      1,307   686     0
+total                                          50,316  39,263  122    50,744  40,293  122
+======================================  =====  ======  ======  =====  ======  ======  =====
 
-The ingress buffers take 40 EBR in all against the estimate of 32, and the
-host register bank is larger than its estimate because its counter read
-multiplexer selects one of 152 words of 32 bits (5,368 LUT4).
+LUT RAM adds 1,002 TRELLIS_DPR16X4 cells in variant A and 1,090 in variant B,
+in the crossing FIFOs (370), the ingress buffers (544) and the rule engines
+(88 and 176). The ingress buffers take 40 EBR in all against the estimate of
+32. The host interface and the port read nodes take 6,954 LUTs in variant A
+against the estimate of 1,500 for the host bus and rule loader, mostly the
+32 verdict counters of the sequencer and the counter read chain, which
+selects one of 152 held words of 32 bits in three nodes.
 
 11 Pins and banks
 =================
