@@ -3,14 +3,6 @@
 // Pipelined read node beside one group of held counters
 // ============================================================================
 
-// A node of kind "PORTS" serves four ports, words = {tx counters, rx counters}
-// of ports FIRST_PORT to FIRST_PORT + 3, seven words each. A node of kind
-// "CORE" serves words = {global counters, verdict counters}. The address and
-// the read strobe pass on to the next node, and the data returned by the next
-// node is ORed with this node's word, so a node that does not hold the
-// addressed counter adds zero. Only the last node of a chain starts the
-// returned strobe.
-
 module counter_read_node #(
     parameter KIND       = "PORTS",
     parameter FIRST_PORT = 0,
@@ -42,9 +34,11 @@ module counter_read_node #(
     // Slots
     // ------------------------------------------------------------------------
 
-    // Port k of a PORTS node owns slots 16k to 16k + 15: rx counters 0 to 6,
-    // then tx counters 0 to 6. A CORE node holds verdict counter v of port p
-    // in slot 4p + v and global counter i in slot 32 + i.
+    // A PORTS node takes words = {tx counters, rx counters} of ports
+    // FIRST_PORT to FIRST_PORT + 3, and port k owns slots 16k to 16k + 15 (rx
+    // counters 0 to 6, then tx counters 0 to 6). A CORE node takes words =
+    // {global counters, verdict counters}, with verdict counter v of port p in
+    // slot 4p + v and global counter i in slot 32 + i.
     wire [SLOTS*32-1:0] slots;
 
     genvar k;
@@ -156,7 +150,8 @@ module counter_read_node #(
     always @(posedge clk)
         node_word <= node_sum;
 
-    // Merge with the next node
+    // Merge with the next node. A node that does not hold the address adds
+    // zero, and only the last node of the chain starts the returned strobe.
     always @(posedge clk)
         data_out <= node_word | (LAST ? 32'd0 : data_in);
 

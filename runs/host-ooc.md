@@ -72,15 +72,22 @@ less host_regs after, since the multiplexer had no module of its own.
 |---|---:|---:|
 | Fmax variant A | 152.39 MHz | 168.27 MHz |
 | Fmax variant B | 147.62 MHz | 169.58 MHz |
-| TRELLIS_COMB, host_interface alone, A | 9,061 | 4,337 |
-| TRELLIS_FF, host_interface alone, A | 5,568 | 4,489 |
+| TRELLIS_COMB, host_interface alone, A (port nodes outside after) | 9,061 | 4,337 |
+| TRELLIS_FF, host_interface alone, A (port nodes outside after) | 5,568 | 4,489 |
 | host_regs LUT4 | 5,357 | 560 |
 | host_regs TRELLIS_FF | 1,954 | 582 |
 | read path LUT4 | about 4,797 (in host_regs) | 3,821 |
 | read path TRELLIS_FF | 1,372 (in host_regs) | 835 |
 
+The hierarchical synthesis of the complete variant A design by
+scripts/unit_resources.py agrees. The host interface took 6,698 LUT4, 637
+CCU2C and 5,568 flip-flops on the sources before the change. After it, the
+host interface takes 2,923 LUT4 and 4,489 flip-flops, and the two port nodes
+2,757 LUT4 and 550 flip-flops, so the read path fell from about 4,808 to
+3,790 LUT4.
+
 The read path after is the sum of the three nodes, given in the following
-table from the hierarchical synthesis.
+table from the hierarchical synthesis of host_interface.
 
 | Node | Words | LUT4 | TRELLIS_FF |
 |---|---:|---:|---:|
