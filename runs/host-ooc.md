@@ -21,10 +21,11 @@ files, `synth_ecp5 -nowidelut -noflatten -top host_interface` followed by
 
 ## 2 Cause and fix
 
-The first routed run of variant A (runs/pnr-a-first.md) spent about 9,000
-LUTs on the read multiplexer of the held counters in host_regs, and its worst
-core_clk path ran from `host_interface.regs.index_copy` through that
-multiplexer to `split_word` (10.33 ns, 9 levels). The multiplexer took its
+The host interface took 9,061 logic cells alone, most of them in the read
+multiplexer of the held counters in host_regs, and the worst core_clk path of
+the first routed run of variant A (runs/pnr-a-first.md) ran from
+`host_interface.regs.index_copy` through that multiplexer to `split_word`
+(10.33 ns, 9 levels). The multiplexer took its
 152 words of 32 bits from both port regions, from the state engine and from
 the verdict sequencer, so one register stage of it spanned the die whatever
 the placement.
@@ -63,10 +64,12 @@ loader through its rule-end decode to `lane_write_enable` (5.94 ns, 1.97 ns
 logic). Variant B has the same path (5.90 ns). The port node alone is limited
 by the select-to-group AND-OR (3.31 ns).
 
-The before and after figures are given in the following table. The before
-figures are those of the previous record of this file (six runs ending at
-152.39 and 147.62 MHz). The read path LUT count before is host_regs before
-less host_regs after, since the multiplexer had no module of its own.
+The before and after figures are given in the following table. The Fmax and
+placed cell counts before are those of the previous record of this file (six
+runs ending at 152.39 and 147.62 MHz). The host_regs counts before come from
+the hierarchical synthesis of the sources before the change. The read path
+before is host_regs before less host_regs after, since the multiplexer had
+no module of its own.
 
 | Figure | Before | After |
 |---|---:|---:|
@@ -86,8 +89,14 @@ host interface takes 2,923 LUT4 and 4,489 flip-flops, and the two port nodes
 2,757 LUT4 and 550 flip-flops, so the read path fell from about 4,808 to
 3,790 LUT4.
 
+The flattened netlist of `make synth-a` has 36,489 LUT4 and 38,337
+flip-flops, against 37,498 and 38,866 for the sources before the change. The
+cell names of a flattened netlist do not separate the multiplexer from the
+logic merged with it, so the read path is counted from the hierarchical runs.
+
 The read path after is the sum of the three nodes, given in the following
-table from the hierarchical synthesis of host_interface.
+table. The core node count comes from the hierarchical synthesis of
+host_interface, and each port node was synthesized alone with its FIRST_PORT.
 
 | Node | Words | LUT4 | TRELLIS_FF |
 |---|---:|---:|---:|
