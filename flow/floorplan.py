@@ -25,7 +25,9 @@ BINDINGS = [("port[%d]." % p, "ports_left") for p in range(4)] + \
            [("egress[%d]." % p, "ports_left") for p in range(4)] + \
            [("port[%d]." % p, "ports_right") for p in range(4, 8)] + \
            [("egress[%d]." % p, "ports_right") for p in range(4, 8)] + \
-           [("sram_ctrl.", "sram_top"),
+           [("counter_node_left.", "ports_left"),
+            ("counter_node_right.", "ports_right"),
+            ("sram_ctrl.", "sram_top"),
             ("host_interface.", "host_upper")]
 
 # Flip-flops and hard blocks are bound and the logic between them follows by
