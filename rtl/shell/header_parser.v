@@ -277,7 +277,7 @@ module header_parser (
     reg        total_short;
     reg [15:0] l4_limit;
     reg        l4_short;
-    reg [16:0] total_bound;
+    reg [16:0] total_limit;
 
     always @(posedge rx_clk) begin
         fold_once   <= {1'b0, checksum[15:0]} + {12'd0, checksum[20:16]};
@@ -285,16 +285,29 @@ module header_parser (
         total_short <= (total_length < header_bytes);
         l4_limit    <= header_bytes + l4_needed;
         l4_short    <= (total_length < l4_limit);
-        total_bound <= {1'b0, total_length} + 17'd17;
+        total_limit <= {1'b0, total_length} + 17'd16;
     end
 
-    // Bytes present = frame length - 18 = index of the last byte - 17
-    wire ip_bad = (version != 4'd4) | (ihl < 4'd5) | ~checksum_ok | total_short |
-                  (total_bound > {6'd0, position}) | (l4_used & l4_short);
+    // The check bits are registered once more, so the frame end sees them as
+    // flip-flops. Bytes present = frame length - 18 = index of the last byte
+    // - 17. The length check is taken on the byte before the last one, where
+    // total_length + 16 > index means total_length + 17 > index + 1.
+    reg checks_bad;
+    reg bytes_missing;
 
-    wire parse_bad = is_ipv4 ? ip_bad :
-                     is_arp  ? arp_bad :
-                               1'b1;
+    always @(posedge rx_clk) begin
+        checks_bad <= is_ipv4 ? (version != 4'd4) | (ihl < 4'd5) | total_short |
+                                (l4_used & l4_short) :
+                      is_arp  ? arp_bad :
+                                1'b1;
+        if (in_valid)
+            bytes_missing <= (total_limit > {6'd0, position});
+    end
+
+    // The checksum settles three cycles after the last header byte and is
+    // read directly, because a frame with consistent lengths can end four
+    // cycles after that byte.
+    wire parse_bad = checks_bad | (is_ipv4 & (~checksum_ok | bytes_missing));
 
     // ------------------------------------------------------------------------
     // Output stage

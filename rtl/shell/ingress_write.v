@@ -100,10 +100,67 @@ module ingress_write #(
     wire [11:0] limit        = {~free_at_write[11], free_at_write[10:0]};
     wire        fits         = (word != limit) & (byte_offset != 11'h7FF);
     wire        overflow_now = (frame_start ? 1'b0 : overflow) | ~fits;
+    wire [10:0] length       = byte_offset + 11'd1;
 
-    assign ram_write_enable  = take_byte & ~overflow_now;
-    assign ram_write_address = {word[10:0], byte_offset[1:0]};
-    assign ram_write_data    = frame_data;
+    // ------------------------------------------------------------------------
+    // Store write
+    // ------------------------------------------------------------------------
+
+    // The store write is registered, so the fit test and the byte lane decode
+    // fall in separate cycles. The last byte is written in the commit cycle,
+    // two or more tx cycles before its descriptor can reach the read side.
+    reg        store_enable;
+    reg [12:0] store_address;
+    reg [7:0]  store_data;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            store_enable <= 1'b0;
+        else
+            store_enable <= take_byte & ~overflow_now;
+
+    always @(posedge clk) begin
+        store_address <= {word[10:0], byte_offset[1:0]};
+        store_data    <= frame_data;
+    end
+
+    assign ram_write_enable  = store_enable;
+    assign ram_write_address = store_address;
+    assign ram_write_data    = store_data;
+
+    // ------------------------------------------------------------------------
+    // Frame end
+    // ------------------------------------------------------------------------
+
+    // The end-of-frame decision is registered and the commit follows one
+    // cycle later. base_word is then current for a frame that starts after
+    // one idle cycle, and the MAC leaves at least two. The parser holds the
+    // header fields until the next frame starts.
+    reg        close_pending;
+    reg        close_good;
+    reg        close_stored;
+    reg [10:0] close_length;
+    reg [11:0] close_next_base;
+
+    // The configuration value equals the reset value, as for state.
+    initial close_pending = 1'b0;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            close_pending <= 1'b0;
+            close_good    <= 1'b0;
+            close_stored  <= 1'b0;
+        end else begin
+            close_pending <= take_byte & frame_end;
+            close_good    <= frame_good;
+            close_stored  <= ~overflow_now;
+        end
+
+    // Frames start on word boundaries, one word past the last byte.
+    always @(posedge clk) begin
+        close_length    <= length;
+        close_next_base <= word + 12'd1;
+    end
 
     // ------------------------------------------------------------------------
     // Commit decision
@@ -115,15 +172,13 @@ module ingress_write #(
 
     initial seq = 12'd0;
 
-    wire        closing   = take_byte & frame_end;
-    wire [10:0] length    = byte_offset + 11'd1;
-    wire        candidate = closing & frame_good & ~overflow_now;
-    wire        commit    = candidate & hdr_ready & desc_ready;
+    wire candidate = close_pending & close_good & close_stored;
+    wire commit    = candidate & hdr_ready & desc_ready;
 
     assign hdr_valid   = candidate & desc_ready;
     assign desc_valid  = candidate & hdr_ready;
     assign desc_start  = base_word;
-    assign desc_length = length;
+    assign desc_length = close_length;
     assign desc_seq    = seq;
 
     localparam [2:0] PORT_ID = PORT[2:0];
@@ -138,7 +193,7 @@ module ingress_write #(
 
     assign hdr_data = record;
 
-    assign buffer_full_event = closing & frame_good & ~commit;
+    assign buffer_full_event = close_pending & close_good & ~commit;
 
     always @(posedge clk)
         if (commit)
@@ -174,9 +229,8 @@ module ingress_write #(
                 next_word  <= word + {11'd0, byte_offset[1:0] == 2'd3};
             end
 
-            // Frames start on word boundaries, one word past the last byte.
             if (commit)
-                base_word <= word + 12'd1;
+                base_word <= close_next_base;
         end
 
 endmodule

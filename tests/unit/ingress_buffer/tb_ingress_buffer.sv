@@ -22,6 +22,11 @@ module tb_ingress_buffer;
 
     localparam MAX_ID = 8192;
 
+    // Verdict to first word on an idle stream, over the four phases of the
+    // table fetch rotation
+    parameter FIRST_WORD_MIN = 0;
+    parameter FIRST_WORD_MAX = 1000;
+
     reg rx_clk = 1'b0;
     reg tx_clk = 1'b0;
 
@@ -223,12 +228,16 @@ module tb_ingress_buffer;
     integer header_id    [0:MAX_ID];
     integer header_cycle [0:MAX_ID];
 
+    // The header is released in the rx cycle after its good frame end.
+    reg good_end_before = 1'b0;
+
     always @(posedge rx_clk) begin
+        good_end_before <= frame_valid && frame_end && frame_good;
         if ((rx_rst || dut.write_reset) && hdr_valid)
             fail("hdr_valid during reset");
         if (hdr_valid && hdr_ready) begin
-            if (!(frame_valid && frame_end && frame_good))
-                fail("header released outside a good frame end");
+            if (!good_end_before)
+                fail("header released outside the cycle after a good frame end");
             if (hdr_data[`HDR_PORT] != 3'd0)
                 fail("header port field");
             if (hdr_data[`HDR_SEQ] != expected_seq[11:0])
@@ -256,6 +265,7 @@ module tb_ingress_buffer;
     reg     inject_valid   = 1'b0;
     reg [`VER_WIDTH-1:0] inject_verdict = 0;
     integer verdict_drive_cycle = 0;
+    integer verdict_cycle [0:MAX_ID];
 
     always @(*) begin
         verdict_valid = source_valid | inject_valid;
@@ -289,6 +299,7 @@ module tb_ingress_buffer;
                 source_valid        <= 1'b1;
                 source_verdict      <= make_verdict(committed_seq[id], plan_egress[id]);
                 verdict_drive_cycle <= tx_cycle;
+                verdict_cycle[id]   <= tx_cycle;
                 verdict_next        <= verdict_next + 1;
             end
         end
@@ -445,6 +456,8 @@ module tb_ingress_buffer;
         end
     endtask
 
+    integer first_word_cycle [0:MAX_ID];
+
     always @(posedge tx_clk) begin : default_monitor
         integer i;
         if (tx_rst) begin
@@ -454,6 +467,8 @@ module tb_ingress_buffer;
         end else if (default_valid && default_ready) begin
             if (default_first != (default_words == 0))
                 fail("default first flag");
+            if (default_words == 0 && default_data <= MAX_ID)
+                first_word_cycle[default_data] = tx_cycle;
             if (!default_last && default_bytes != 3'd4)
                 fail("default bytes on inner word");
             for (i = 0; i < 4; i = i + 1)
@@ -675,6 +690,8 @@ module tb_ingress_buffer;
     integer id;
     integer start_cycle;
     integer latency_cycles;
+    integer latency_min;
+    integer latency_max;
     integer reset_end_cycle;
 
     initial begin
@@ -690,6 +707,8 @@ module tb_ingress_buffer;
             delivered[id]     = 0;
             committed_seq[id] = 0;
             deliver_cycle[id] = 0;
+            verdict_cycle[id] = 0;
+            first_word_cycle[id] = 0;
         end
 
         repeat (10) @(posedge rx_clk);
@@ -783,6 +802,7 @@ module tb_ingress_buffer;
             frame_expect[6] = EXPECT_GONE;
         check_outcomes(1, 14, "pairing");
         check_counters("pairing");
+
 
         // ---- Two streams ----------------------------------------------------
 
@@ -929,6 +949,31 @@ module tb_ingress_buffer;
         settle(3000);
         check_outcomes(5010, 5013, "tx reset");
         check_counters("tx reset");
+
+        // ---- Verdict to first word ------------------------------------------
+
+        // Single frames on an idle stream, spaced so that their verdicts meet
+        // every phase of the table fetch rotation
+        latency_min = 1 << 30;
+        latency_max = 0;
+        for (id = 6000; id < 6008; id = id + 1) begin
+            expect_frame(id, EXPECT_DEFAULT, PLAN_NORMAL, `EGRESS_DEFAULT);
+            rx_frame(id, 64, 1, 20);
+            settle(300 + id % 8);
+            latency_cycles = first_word_cycle[id] - verdict_cycle[id];
+            if (latency_cycles < latency_min)
+                latency_min = latency_cycles;
+            if (latency_cycles > latency_max)
+                latency_max = latency_cycles;
+        end
+        if (latency_min < FIRST_WORD_MIN || latency_max > FIRST_WORD_MAX) begin
+            $display("ERROR verdict to first word %0d..%0d tx cycles, expected %0d..%0d",
+                     latency_min, latency_max, FIRST_WORD_MIN, FIRST_WORD_MAX);
+            errors = errors + 1;
+        end else
+            $display("verdict to first word, 8 idle frames: %0d..%0d tx cycles",
+                     latency_min, latency_max);
+        check_outcomes(6000, 6007, "first word latency");
 
         // ---- End ------------------------------------------------------------
 

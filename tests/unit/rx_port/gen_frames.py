@@ -314,6 +314,11 @@ def build(plant):
     s.send(ethernet(0x0800, ipv4(17, "10.0.0.1", "10.0.0.2",
                                  udp(1, 2, bytes(20)), total_length=16)),
            STATUS_HEADER)
+    # One byte more than the frame holds; the same frame with its own total
+    # length passes above.
+    s.send(ethernet(0x0800, ipv4(6, "10.0.0.1", "10.0.0.2",
+                                 tcp(1000, 22, TCP_ACK, bytes(100)), total_length=141)),
+           STATUS_HEADER)
     s.send(ethernet(0x0800, ipv4(6, "10.0.0.1", "10.0.0.2",
                                  tcp(1, 2, TCP_SYN)[:10], more=True)),
            STATUS_HEADER)
