@@ -74,12 +74,18 @@ module ingress_read #(
 
     reg  [1:0] state;
     reg  [1:0] state_next;
+    reg        running;
+    reg        clear;
     wire       default_sending;
-
-    // The configuration value equals the reset value; it keeps the counter
-    // events known before the first reset edge in simulation.
-    initial state = CLEAR;
     wire       other_sending;
+
+    // The configuration values equal the reset values; they keep the counter
+    // events known before the first reset edge in simulation.
+    initial begin
+        state   = CLEAR;
+        running = 1'b0;
+        clear   = 1'b1;
+    end
 
     always @(*) begin
         state_next = state;
@@ -91,19 +97,22 @@ module ingress_read #(
         endcase
     end
 
+    // running and clear are decoded into flip-flops, because they gate
+    // nearly every register of the read side.
     always @(posedge clk or posedge rst)
         if (rst) begin
             state          <= CLEAR;
+            running        <= 1'b0;
+            clear          <= 1'b1;
             flush_ack      <= 1'b0;
             crossing_reset <= 1'b1;
         end else begin
             state          <= state_next;
+            running        <= (state_next == RUN);
+            clear          <= (state_next == CLEAR);
             flush_ack      <= (state_next == ACK);
             crossing_reset <= (state_next != RUN);
         end
-
-    wire running = (state == RUN);
-    wire clear   = (state == CLEAR);
 
     // ------------------------------------------------------------------------
     // Frame table
@@ -123,6 +132,11 @@ module ingress_read #(
     // An entry holds start word, length and the cycle at which the frame's
     // verdict is late. now runs modulo 8192, so now - deadline is negative
     // (bit 12 set) for the whole 2,500 cycles a frame may wait.
+    //
+    // A read that meets the write of its entry is fetched as not valid,
+    // because the entry at the tail is never a client's current entry. No
+    // read-during-write bypass is therefore built around the block RAM.
+    (* no_rw_check *)
     reg [34:0] table_memory [0:127];
 
     // The room flag lags one cycle, so it leaves one entry for the descriptor
@@ -326,42 +340,56 @@ module ingress_read #(
     // The comparison is registered and acted on in the next cycle. A cycle
     // that acts or evicts a verdict changes the inputs, so the result of that
     // cycle is not used.
+    // The destination of an own verdict and the drop of the pairing head are
+    // decided with the comparison.
+    wire       head_default = (verdict_head[2:1] == `EGRESS_DEFAULT);
+    wire       head_other   = (verdict_head[2:1] == `EGRESS_OTHER) & (BYPASS != 0);
+
     reg        compare_valid;
     reg        compare_own;
     reg        compare_newer;
     reg        compare_older;
     reg        compare_late;
-    reg [1:0]  compare_egress;
+    reg        compare_default;
+    reg        compare_other;
+    reg        compare_drop;
     reg        compare_reset;
 
-    wire       pair_own   = running & compare_valid & compare_own;
-    wire       pair_newer = running & compare_valid & compare_newer;
-    wire       pair_older = running & compare_valid & compare_older;
-    wire       pair_late  = running & compare_valid & compare_late;
+    wire       pair_act   = running & compare_valid;
+    wire       pair_own   = pair_act & compare_own;
+    wire       pair_newer = pair_act & compare_newer;
+    wire       pair_older = pair_act & compare_older;
+    wire       pair_late  = pair_act & compare_late;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            compare_valid  <= 1'b0;
-            compare_own    <= 1'b0;
-            compare_newer  <= 1'b0;
-            compare_older  <= 1'b0;
-            compare_late   <= 1'b0;
-            compare_egress <= 2'd0;
-            compare_reset  <= 1'b0;
+            compare_valid   <= 1'b0;
+            compare_own     <= 1'b0;
+            compare_newer   <= 1'b0;
+            compare_older   <= 1'b0;
+            compare_late    <= 1'b0;
+            compare_default <= 1'b0;
+            compare_other   <= 1'b0;
+            compare_drop    <= 1'b0;
+            compare_reset   <= 1'b0;
         end else begin
-            compare_valid  <= ~(pair_own | pair_newer | pair_older | pair_late) & ~evict;
-            compare_own    <= pending & have & same;
-            compare_newer  <= pending & have & ~same & ~older;
-            compare_older  <= pending & have & older;
-            compare_late   <= pending & ~have & pair_known & overdue;
-            compare_egress <= verdict_head[2:1];
-            compare_reset  <= verdict_head[0];
+            compare_valid   <= ~(pair_own | pair_newer | pair_older | pair_late) & ~evict;
+            compare_own     <= pending & have & same;
+            compare_newer   <= pending & have & ~same & ~older;
+            compare_older   <= pending & have & older;
+            compare_late    <= pending & ~have & pair_known & overdue;
+            compare_default <= pending & have & same & head_default;
+            compare_other   <= pending & have & same & head_other;
+            compare_drop    <= pending & ((have & same & ~head_default & ~head_other) |
+                                          (have & ~same & ~older) |
+                                          (~have & pair_known & overdue));
+            compare_reset   <= verdict_head[0];
         end
 
-    wire        to_default = pair_own & (compare_egress == `EGRESS_DEFAULT);
-    wire        to_other   = pair_own & (compare_egress == `EGRESS_OTHER) & (BYPASS != 0);
+    wire        to_default = pair_act & compare_default;
+    wire        to_other   = pair_act & compare_other;
     wire        pair_step  = pair_own | pair_newer | pair_late;
-    wire        pair_drop  = pair_step & ~to_default & ~to_other;
+    wire        pair_drop  = pair_act & compare_drop;
 
     assign verdict_used      = pair_own | pair_older;
     assign late_event        = pair_late;
@@ -376,6 +404,9 @@ module ingress_read #(
     wire other_complete;
     wire bypass_drop;
     reg  drop_candidate;
+    reg  drop_confirmed;
+
+    wire withhold_other = drop_candidate | drop_confirmed;
 
     // The stream queues need no full flag: the table bounds them at 128.
     /* verilator lint_off PINCONNECTEMPTY */
@@ -434,13 +465,34 @@ module ingress_read #(
         else if (grant_other)
             default_priority <= 1'b1;
 
+    // The head entry of each stream is registered before the stream starts
+    // on it. A head that leaves its queue in that cycle is not offered.
+    reg        default_ready_head;
+    reg [21:0] default_ready_entry;
+    reg        other_ready_head;
+    reg [21:0] other_ready_entry;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            default_ready_head <= 1'b0;
+            other_ready_head   <= 1'b0;
+        end else begin
+            default_ready_head <= default_known & ~default_complete & ~clear;
+            other_ready_head   <= other_known & ~other_complete & ~bypass_drop & ~clear;
+        end
+
+    always @(posedge clk) begin
+        default_ready_entry <= default_entry;
+        other_ready_entry   <= other_entry;
+    end
+
     ingress_stream default_stream (
         .clk          (clk),
         .rst          (rst),
         .clear        (clear),
-        .head_valid   (default_known),
-        .head_start   (default_entry[21:11]),
-        .head_length  (default_entry[10:0]),
+        .head_valid   (default_ready_head),
+        .head_start   (default_ready_entry[21:11]),
+        .head_length  (default_ready_entry[10:0]),
         .allow_start  (running),
         .hold         (1'b0),
         .drop         (1'b0),
@@ -462,11 +514,11 @@ module ingress_read #(
         .clk          (clk),
         .rst          (rst),
         .clear        (clear),
-        .head_valid   (other_known),
-        .head_start   (other_entry[21:11]),
-        .head_length  (other_entry[10:0]),
+        .head_valid   (other_ready_head),
+        .head_start   (other_ready_entry[21:11]),
+        .head_length  (other_ready_entry[10:0]),
         .allow_start  (running),
-        .hold         (drop_candidate),
+        .hold         (withhold_other),
         .drop         (bypass_drop),
         .read_request (other_request),
         .read_grant   (grant_other),
@@ -521,22 +573,29 @@ module ingress_read #(
 
     // Above the fill level the oldest bypass frame is dropped while it waits
     // and holds the oldest space in the buffer, so the space is freed at once.
-    // The candidate is registered and withheld from the egress for a cycle,
-    // then dropped if it still waits.
+    // The candidate is registered and withheld from the egress. It is
+    // confirmed one cycle later if it still waits, and the drop acts on the
+    // confirmed register in the cycle after that.
     reg over_fill;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             over_fill      <= 1'b0;
             drop_candidate <= 1'b0;
+            drop_confirmed <= 1'b0;
         end else begin
             over_fill      <= running & (occupancy > FILL);
-            drop_candidate <= over_fill & running & other_at_free & ~other_sending & ~bypass_drop;
+            drop_candidate <= over_fill & running & other_at_free & ~other_sending &
+                              ~drop_confirmed;
+            drop_confirmed <= drop_candidate & running & other_head_ok & ~other_sending &
+                              ~drop_confirmed;
         end
 
-    // An unchanged queue head and an idle stream keep the candidate valid;
-    // the free index cannot move while the candidate holds the oldest space.
-    assign bypass_drop       = drop_candidate & running & other_head_ok & ~other_sending;
+    // An unchanged queue head and an idle stream keep the decision valid. The
+    // stream is withheld from the candidate cycle on, so it cannot start the
+    // frame, and the free index cannot move while the frame holds the oldest
+    // space.
+    assign bypass_drop       = drop_confirmed & running;
     assign bypass_drop_event = bypass_drop;
 
     // ------------------------------------------------------------------------
