@@ -93,10 +93,21 @@ module header_parser (
     reg  [3:0]  tcp_flags;
     reg         icmp_echo;
 
-    wire is_tcp  = (protocol == PROTOCOL_TCP);
-    wire is_udp  = (protocol == PROTOCOL_UDP);
-    wire is_icmp = (protocol == PROTOCOL_ICMP);
-    wire l4_used = is_ipv4 & ~nonfirst & (is_tcp | is_udp | is_icmp);
+    // The protocol classes are registered. The protocol byte is at offset
+    // 23 and the L4 header starts at offset 34 or later.
+    reg is_tcp;
+    reg is_udp;
+    reg is_icmp;
+    reg l4_used;
+
+    always @(posedge rx_clk) begin
+        is_tcp  <= (protocol == PROTOCOL_TCP);
+        is_udp  <= (protocol == PROTOCOL_UDP);
+        is_icmp <= (protocol == PROTOCOL_ICMP);
+        l4_used <= is_ipv4 & ~nonfirst & ((protocol == PROTOCOL_TCP) |
+                                          (protocol == PROTOCOL_UDP) |
+                                          (protocol == PROTOCOL_ICMP));
+    end
 
     // Address windows and ARP fixed fields (htype 1, ptype 0x0800, hlen 6,
     // plen 4), decoded by equality so no carry chain sits on the enables

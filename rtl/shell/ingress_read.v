@@ -339,9 +339,8 @@ module ingress_read #(
 
     // The comparison is registered and acted on in the next cycle. A cycle
     // that acts or evicts a verdict changes the inputs, so the result of that
-    // cycle is not used.
-    // The destination of an own verdict and the drop of the pairing head are
-    // decided with the comparison.
+    // cycle is not used. The step of the pairing head, its drop and the
+    // destination of an own verdict are decided with the comparison.
     wire       head_default = (verdict_head[2:1] == `EGRESS_DEFAULT);
     wire       head_other   = (verdict_head[2:1] == `EGRESS_OTHER) & (BYPASS != 0);
 
@@ -353,6 +352,7 @@ module ingress_read #(
     reg        compare_default;
     reg        compare_other;
     reg        compare_drop;
+    reg        compare_step;
     reg        compare_reset;
 
     wire       pair_act   = running & compare_valid;
@@ -371,6 +371,7 @@ module ingress_read #(
             compare_default <= 1'b0;
             compare_other   <= 1'b0;
             compare_drop    <= 1'b0;
+            compare_step    <= 1'b0;
             compare_reset   <= 1'b0;
         end else begin
             compare_valid   <= ~(pair_own | pair_newer | pair_older | pair_late) & ~evict;
@@ -383,12 +384,13 @@ module ingress_read #(
             compare_drop    <= pending & ((have & same & ~head_default & ~head_other) |
                                           (have & ~same & ~older) |
                                           (~have & pair_known & overdue));
+            compare_step    <= pending & ((have & ~older) | (~have & pair_known & overdue));
             compare_reset   <= verdict_head[0];
         end
 
     wire        to_default = pair_act & compare_default;
     wire        to_other   = pair_act & compare_other;
-    wire        pair_step  = pair_own | pair_newer | pair_late;
+    wire        pair_step  = pair_act & compare_step;
     wire        pair_drop  = pair_act & compare_drop;
 
     assign verdict_used      = pair_own | pair_older;
@@ -405,8 +407,7 @@ module ingress_read #(
     wire bypass_drop;
     reg  drop_candidate;
     reg  drop_confirmed;
-
-    wire withhold_other = drop_candidate | drop_confirmed;
+    reg  withhold_other;
 
     // The stream queues need no full flag: the table bounds them at 128.
     /* verilator lint_off PINCONNECTEMPTY */
@@ -576,19 +577,24 @@ module ingress_read #(
     // The candidate is registered and withheld from the egress. It is
     // confirmed one cycle later if it still waits, and the drop acts on the
     // confirmed register in the cycle after that.
-    reg over_fill;
+    reg  over_fill;
+
+    wire candidate_next = over_fill & running & other_at_free & ~other_sending &
+                          ~drop_confirmed;
+    wire confirmed_next = drop_candidate & running & other_head_ok & ~other_sending &
+                          ~drop_confirmed;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             over_fill      <= 1'b0;
             drop_candidate <= 1'b0;
             drop_confirmed <= 1'b0;
+            withhold_other <= 1'b0;
         end else begin
             over_fill      <= running & (occupancy > FILL);
-            drop_candidate <= over_fill & running & other_at_free & ~other_sending &
-                              ~drop_confirmed;
-            drop_confirmed <= drop_candidate & running & other_head_ok & ~other_sending &
-                              ~drop_confirmed;
+            drop_candidate <= candidate_next;
+            drop_confirmed <= confirmed_next;
+            withhold_other <= candidate_next | confirmed_next;
         end
 
     // An unchanged queue head and an idle stream keep the decision valid. The

@@ -38,6 +38,7 @@ module ingress_stream (
     reg        active;
     reg [10:0] next_word;
     reg [9:0]  words_left;
+    reg        words_to_read;
     reg [2:0]  last_bytes;
     reg        first_pending;
 
@@ -63,9 +64,13 @@ module ingress_stream (
 
     reg [36:0] slot [0:1];
 
-    wire [1:0] pending = count + {1'b0, issued} + {1'b0, arriving};
+    // Words held, in flight and arriving stay below two. words_to_read
+    // mirrors words_left != 0, so the request needs no wide compare.
+    wire room = (count == 2'd0) ? ~(issued & arriving) :
+                (count == 2'd1) ? ~issued & ~arriving :
+                                  1'b0;
 
-    assign read_request = active & (words_left != 10'd0) & (pending < 2'd2);
+    assign read_request = active & words_to_read & room;
     assign read_address = next_word;
 
     // A waiting frame is withheld while a drop is pending, so the egress never
@@ -93,6 +98,7 @@ module ingress_stream (
             sending       <= 1'b0;
             next_word     <= 11'd0;
             words_left    <= 10'd0;
+            words_to_read <= 1'b0;
             last_bytes    <= 3'd4;
             first_pending <= 1'b0;
             count         <= 2'd0;
@@ -103,9 +109,10 @@ module ingress_stream (
             write_slot    <= 1'b0;
             read_slot     <= 1'b0;
         end else if (clear || drop) begin
-            active     <= 1'b0;
-            sending    <= 1'b0;
-            words_left <= 10'd0;
+            active        <= 1'b0;
+            sending       <= 1'b0;
+            words_left    <= 10'd0;
+            words_to_read <= 1'b0;
             count      <= 2'd0;
             issued     <= 1'b0;
             arriving   <= 1'b0;
@@ -118,6 +125,7 @@ module ingress_stream (
                 active        <= 1'b1;
                 next_word     <= head_start;
                 words_left    <= head_words;
+                words_to_read <= (head_length != 11'd0);
                 last_bytes    <= (head_length[1:0] == 2'd0) ? 3'd4 : {1'b0, head_length[1:0]};
                 first_pending <= 1'b1;
             end
@@ -129,6 +137,7 @@ module ingress_stream (
             if (read_grant) begin
                 next_word     <= next_word + 11'd1;
                 words_left    <= words_left - 10'd1;
+                words_to_read <= ~grant_last;
                 first_pending <= 1'b0;
                 issued_tag    <= {first_pending, grant_last, grant_last ? last_bytes : 3'd4};
             end

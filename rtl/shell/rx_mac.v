@@ -50,6 +50,7 @@ module rx_mac (
     reg         held_valid;
     reg         held_first;
     reg  [10:0] byte_count;
+    reg         too_long;
     reg  [31:0] crc;
     reg         symbol_error;
 
@@ -63,7 +64,6 @@ module rx_mac (
 
     wire sfd        = (rx_data == SFD_BYTE);
     wire preamble   = (rx_data == PREAMBLE_BYTE);
-    wire too_long   = (byte_count == MAX_BYTES + 11'd1);
     wire length_bad = (byte_count < MIN_BYTES) | (byte_count > MAX_BYTES);
     wire fcs_bad    = (crc != CRC_RESIDUE);
 
@@ -153,13 +153,17 @@ module rx_mac (
     // Data path
     // ------------------------------------------------------------------------
 
+    // too_long is byte_count == 2,001 kept as a flip-flop, so the byte
+    // enables need no compare.
     always @(posedge rx_clk) begin
         if (state != DATA) begin
             byte_count <= 11'd0;
+            too_long   <= 1'b0;
             crc        <= 32'hFFFFFFFF;
         end else if (rx_dv && !too_long) begin
             held_data  <= rx_data;
             byte_count <= byte_count + 11'd1;
+            too_long   <= (byte_count == MAX_BYTES);
             crc        <= crc_next;
         end
 

@@ -42,8 +42,8 @@ module tx_mac (
     reg [3:0]  gap_count;
     reg [2:0]  preamble_count;
     reg [31:0] word;
-    reg [2:0]  word_bytes;
     reg [1:0]  byte_index;
+    reg [2:0]  bytes_left;
     reg        word_last;
     reg        word_present;
     reg [10:0] byte_count;
@@ -56,7 +56,7 @@ module tx_mac (
     // more.
     wire gap_done   = (gap_count >= GAP - 4'd1) | ((gap_count >= GAP_SHORT - 4'd1) & in_valid);
     wire start      = (state == IDLE) & gap_done & in_valid;
-    wire word_end   = ({1'b0, byte_index} + 3'd1 == word_bytes);
+    wire word_end   = (bytes_left == 3'd1);
     wire need_word  = (state == DATA) & (~word_present | (word_end & ~word_last));
 
     assign in_ready = start | need_word;
@@ -73,8 +73,8 @@ module tx_mac (
             gap_count      <= 4'd0;
             preamble_count <= 3'd0;
             word           <= 32'd0;
-            word_bytes     <= 3'd4;
             byte_index     <= 2'd0;
+            bytes_left     <= 3'd4;
             word_last      <= 1'b0;
             word_present   <= 1'b0;
             byte_count     <= 11'd0;
@@ -119,6 +119,7 @@ module tx_mac (
                         txd        <= word[31 - 8*byte_index -: 8];
                         byte_count <= byte_count + 11'd1;
                         byte_index <= byte_index + 2'd1;
+                        bytes_left <= bytes_left - 3'd1;
                         if (word_end) begin
                             byte_index   <= 2'd0;
                             word_present <= 1'b0;
@@ -136,7 +137,7 @@ module tx_mac (
             // Word intake
             if (take) begin
                 word         <= in_data;
-                word_bytes   <= in_bytes;
+                bytes_left   <= in_bytes;
                 word_last    <= in_last;
                 word_present <= 1'b1;
                 if (start)
