@@ -9,6 +9,10 @@ module tb_egress_port;
 
     localparam MAX_FRAMES = 65536;
 
+    // tx cycles from a frame offered to an idle port to its first byte after
+    // the SFD at the PHY
+    parameter FIRST_BYTE_CYCLES = 15;
+
     // ------------------------------------------------------------------------
     // Clocks
     // ------------------------------------------------------------------------
@@ -258,6 +262,9 @@ module tb_egress_port;
         line_strobe = ~line_strobe;
     end
 
+    integer tx_count         = 0;
+    integer offer_cycle      = 0;
+    integer first_byte_cycle = 0;
     integer frame_bytes_seen = 0;
     integer gap_bytes        = 1000;
     integer gap_of_frame     = 0;
@@ -329,6 +336,8 @@ module tb_egress_port;
                 if (check_long_gaps && gap_bytes < 12)
                     fail("gap shortened without a backlog");
             end
+            if (frame_bytes_seen == 8)
+                first_byte_cycle = tx_count;
             if (frame_bytes_seen < 2048 + 8)
                 captured[frame_bytes_seen] = line_byte;
             frame_bytes_seen = frame_bytes_seen + 1;
@@ -345,6 +354,9 @@ module tb_egress_port;
     always @(posedge tx_clk)
         if (tx_rst && (direct_ready || other_ready))
             fail("ready while the port is in reset");
+
+    always @(posedge tx_clk)
+        tx_count <= tx_count + 1;
 
     // ------------------------------------------------------------------------
     // Helpers
@@ -438,9 +450,18 @@ module tb_egress_port;
 
         check_long_gaps = 1;
         for (i = 0; i < 6; i = i + 1) begin
+            @(posedge tx_clk);
+            offer_cycle = tx_count;
             queue_direct(1 + i, 64 + 97 * i);
             wait_idle(30);
+            if (first_byte_cycle - offer_cycle != FIRST_BYTE_CYCLES) begin
+                $display("ERROR offer to first byte after the SFD: %0d tx cycles, expected %0d",
+                         first_byte_cycle - offer_cycle, FIRST_BYTE_CYCLES);
+                errors = errors + 1;
+            end
         end
+        $display("offer to first byte after the SFD on an idle port: %0d tx cycles",
+                 first_byte_cycle - offer_cycle);
         check_long_gaps = 0;
         if (frames_on_wire != 6)
             fail("framing frames missing");
