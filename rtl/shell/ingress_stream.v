@@ -113,11 +113,11 @@ module ingress_stream (
             sending       <= 1'b0;
             words_left    <= 10'd0;
             words_to_read <= 1'b0;
-            count      <= 2'd0;
-            issued     <= 1'b0;
-            arriving   <= 1'b0;
-            write_slot <= 1'b0;
-            read_slot  <= 1'b0;
+            count         <= 2'd0;
+            issued        <= 1'b0;
+            arriving      <= 1'b0;
+            write_slot    <= 1'b0;
+            read_slot     <= 1'b0;
         end else begin
 
             // Start of a frame

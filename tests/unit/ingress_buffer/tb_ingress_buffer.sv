@@ -803,7 +803,6 @@ module tb_ingress_buffer;
         check_outcomes(1, 14, "pairing");
         check_counters("pairing");
 
-
         // ---- Two streams ----------------------------------------------------
 
         default_mode = MODE_LINE;

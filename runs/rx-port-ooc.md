@@ -22,7 +22,7 @@ puts fabric flip-flops (one falling-edge stage, the rest rising-edge) in the
 pipeline positions of the IDDRX1F registers and has no input delay. rx_mac, header_parser and the
 counters are placed and timed as they are in the design.
 
-## 2 Cause and fix
+## 2 Cause and fix, first runs
 
 The first run failed at 154.5 MHz. Its critical path went from the protocol
 register through the L4 length mux (ICMP echo or not), an adder of IHL * 4 and
@@ -45,7 +45,7 @@ three. The earliest end after the first ICMP byte is five cycles, and the L4
 length check is ready after three. The unit testbench (tests/unit/rx_port/run.sh)
 passed after each change.
 
-## 3 Results
+## 3 Results, first runs
 
 The maximum frequency and the cell counts of each step are given in the
 following table.
@@ -74,7 +74,66 @@ The final netlist holds 486 LUT4, 187 CCU2C and 777 flip-flops. The six
 counters with their hold registers take 384 of the flip-flops and 96 of the
 CCU2C. No DP16KD or multiplier is used.
 
-## 4 Placement on device pins
+## 4 Cause and fix, pipelining for the device
+
+In the first place and route of variant A (runs/pnr-a-first.md) the worst
+RX paths ended in the ingress buffer's write side, which took the frame end
+and frame_good of the parser into its commit in the same cycle. Those paths
+were cut in the write side (runs/tx-path-ooc.md, section 4). The parser's
+frame_good itself combined the frame status with every header check, among
+them a 17-bit compare of the total length against the byte position. The rx_port netlist of commit
+a0125ac still reaches 203.6 MHz alone, with the MAC's length compare into
+`end_status` as its worst path (4.91 ns, 6 carry and 3 LUT).
+
+The following changes were made. The unit testbench
+(tests/unit/rx_port/run.sh) passed after each.
+
+- The IPv4 and ARP check bits (version, IHL, total length against header
+  length, L4 length, ARP fixed fields, not IPv4 or ARP) are combined into
+  `checks_bad`, a flip-flop updated every cycle. The checksum result is
+  still read directly, because it settles three cycles after the last
+  header byte and a frame with consistent lengths can end four cycles after
+  that byte.
+- The total length check `bytes_missing` is registered on each byte and
+  compares total_length + 16 with the index of that byte, so at the last
+  byte it holds total_length + 17 > index of the last byte. frame_good then
+  takes the frame status and four flip-flops.
+- The protocol classes (TCP, UDP, ICMP, L4 used) are registered. The
+  protocol byte is at offset 23, and the L4 header starts at offset 34 or
+  later.
+- rx_mac keeps `too_long` (byte count 2,001) as a flip-flop, so the byte
+  enables need no compare.
+
+None of these changes moves frame_end or frame_good at the rx_port outputs.
+The unit testbench gained a frame whose total length is one byte more than
+the frame holds, which must end with status HEADER. The same frame with its
+own total length passes. A planted bound of total_length + 15 failed the
+testbench with 8 errors, and total_length + 17 failed it from the first
+frame that ends exactly at its total length on.
+
+## 5 Results after pipelining
+
+The run used nextpnr-ecp5 0.11.1 and Yosys 0.69 with the command of section
+1. Before is the RTL of commit a0125ac, after is this commit. The results
+are given in the following table, with the worst path and its logic levels
+(nextpnr logic steps, a carry chain counted per cell).
+
+| Netlist | Fmax (MHz) | Worst path | TRELLIS_COMB | TRELLIS_FF |
+|---|---:|---|---:|---:|
+| rx_port before | 203.6 | MAC byte count to length compare to `end_status`, 4.91 ns, 6 carry and 3 LUT | 966 | 777 |
+| rx_port after | 221.4 | byte position to IPv4 header walk to `src_port` enable, 4.52 ns, 5 LUT | 958 | 784 |
+
+The design leaves 25% of the 167 MHz period as slack (4.52 of 5.99 ns).
+Lines from the final report (build/ooc/final/rx_port/pnr.log):
+
+    Info: 	          TRELLIS_FF:     784/  83640     0%
+    Info: 	        TRELLIS_COMB:     958/  83640     1%
+    Info: 1.29 ns logic, 3.22 ns routing
+    Info: Max frequency for clock 'rx_clk': 221.43 MHz (PASS at 167.00 MHz)
+
+The netlist holds 482 LUT4, 185 CCU2C and 784 flip-flops.
+
+## 6 Placement on device pins
 
 The I/O cells were checked in a second run. tests/unit/rx_port/rx_port_pins.v
 folds the rx_port outputs into four pins, and tests/unit/rx_port/rx_port_pins.lpf
@@ -100,7 +159,14 @@ configuration holds `IOLOGICB.MODE IDDRX1_ODDRX1` and
     Info: 	             IOLOGIC:       5/    224     2%
     Info: Max frequency for clock '$glbnet$rxc$TRELLIS_IO_IN': 195.43 MHz (PASS at 125.00 MHz)
 
-## 5 Not checked
+The run was repeated with the same commands on the pipelined design. The
+cells packed as before, ecppack accepted the result, and the configuration
+again holds DEL_VALUE 0111000 on all five lanes:
+
+    Info: 	             IOLOGIC:       5/    224     2%
+    Info: Max frequency for clock '$glbnet$rxc$TRELLIS_IO_IN': 215.56 MHz (PASS at 125.00 MHz)
+
+## 7 Not checked
 
 - The pin-to-IDDRX1F input timing was not analysed, because nextpnr does not
   time the RGMII inputs against RXC. The capture rests on DEL_VALUE = 56
@@ -111,3 +177,8 @@ configuration holds `IOLOGICB.MODE IDDRX1_ODDRX1` and
 - The run used one seed and no placement constraint. The shell region of the
   full design and the routing of the RX clock from its PCLK pin were not part
   of it.
+- Variant A was not placed and routed again with the pipelined parser and
+  write side. The device paths of runs/pnr-a-first.md were checked alone
+  only.
+- That every check settles before the frame end is shown by the timing
+  argument of section 4 and by the generated cases, not by a formal check.
