@@ -81,9 +81,10 @@ RX paths ended in the ingress buffer's write side, which took the frame end
 and frame_good of the parser into its commit in the same cycle. Those paths
 were cut in the write side (runs/tx-path-ooc.md, section 4). The parser's
 frame_good itself combined the frame status with every header check, among
-them a 17-bit compare of the total length against the byte position. The rx_port netlist of commit
-a0125ac still reaches 203.6 MHz alone, with the MAC's length compare into
-`end_status` as its worst path (4.91 ns, 6 carry and 3 LUT).
+them a 17-bit compare of the total length against the byte position. The
+rx_port netlist of commit a0125ac still reaches 203.6 MHz alone, with the
+MAC's length compare into `end_status` as its worst path (4.91 ns, 6 carry
+and 3 LUT).
 
 The following changes were made. The unit testbench
 (tests/unit/rx_port/run.sh) passed after each.
@@ -97,7 +98,7 @@ The following changes were made. The unit testbench
 - The total length check `bytes_missing` is registered on each byte and
   compares total_length + 16 with the index of that byte, so at the last
   byte it holds total_length + 17 > index of the last byte. frame_good then
-  takes the frame status and four flip-flops.
+  takes the frame end, the frame status and four flip-flops.
 - The protocol classes (TCP, UDP, ICMP, L4 used) are registered. The
   protocol byte is at offset 23, and the L4 header starts at offset 34 or
   later.
@@ -114,9 +115,10 @@ frame that ends exactly at its total length on.
 ## 5 Results after pipelining
 
 The run used nextpnr-ecp5 0.11.1 and Yosys 0.69 with the command of section
-1. Before is the RTL of commit a0125ac, after is this commit. The results
-are given in the following table, with the worst path and its logic levels
-(nextpnr logic steps, a carry chain counted per cell).
+1, writing to build/ooc/base/rx_port and build/ooc/final/rx_port. Before is
+the RTL of commit a0125ac, after is this commit. The results are given in
+the following table, with the worst path and its logic levels (nextpnr
+logic steps, a carry chain counted per cell).
 
 | Netlist | Fmax (MHz) | Worst path | TRELLIS_COMB | TRELLIS_FF |
 |---|---:|---|---:|---:|

@@ -32,7 +32,9 @@ and the TX MAC are timed in one run:
         rtl/shell/ingress_stream.v rtl/shell/ingress_read.v \
         rtl/shell/ingress_buffer.v rtl/shell/egress_merge.v rtl/shell/tx_mac.v \
         tests/unit/egress_port/rgmii_tx_ooc_stub.v rtl/shell/egress_port.v \
-        tests/unit/ingress_buffer/tx_path_ooc.v nextpnr refuses ODDRX1F away from a pin:
+        tests/unit/ingress_buffer/tx_path_ooc.v
+
+nextpnr refuses ODDRX1F away from a pin:
 
     ERROR: ODDRX1F 'pins.data_pin[3].data_ddr' Q output must be connected only to a top level output
 
@@ -188,9 +190,10 @@ this path, with the bypass LUT still in it, was the worst at 5.76 ns.
 ## 5 Results after pipelining
 
 The runs used nextpnr-ecp5 0.11.1 and Yosys 0.69 with the commands of
-section 1. Before is the RTL of commit a0125ac, after is this commit. The
-maximum frequency, the worst path and its logic levels (nextpnr logic
-steps, a carry chain counted per cell) are given in the following table.
+section 1, writing to build/ooc/base and build/ooc/final. Before is the RTL
+of commit a0125ac, after is this commit. The maximum frequency, the worst
+path and its logic levels (nextpnr logic steps, a carry chain counted per
+cell) are given in the following table.
 
 | Netlist | Clock | Before (MHz) | Before worst path | After (MHz) | After worst path |
 |---|---|---:|---|---:|---|
@@ -251,8 +254,8 @@ The verdict-to-first-word range comes from the rotation of the four table
 fetch clients. The stages outside the state engine in the 2 µs budget grow
 by 1 rx and 3 tx cycles, 32 ns, so the state engine is left 727 ns instead
 of 759 ns. The top-level case measured 39.3 ns more, 7.3 ns above the added
-cycles. The remainder was not traced to a stage. The LATE drop stays at 2,501 tx cycles after the descriptor
-reached the table.
+cycles, and the remainder was not traced to a stage. The LATE drop stays at
+2,501 tx cycles after the descriptor reached the table.
 
 ## 7 Placement on device pins
 
@@ -314,5 +317,9 @@ ODDRX1F cells packed into IOLOGIC and ecppack accepted the result:
   measurements. Only the top-level case measures the whole path.
 - The worst-use derivation of the bypass fill level (specification,
   section 10.5) predates the extra cycle of the bypass drop. That cycle
-  lets about one more byte arrive, against 38 words of allowance, and was
-  not rerun in a derivation.
+  lets about one more byte arrive, against an allowance of 38 words, and
+  the derivation was not redone.
+- The egress output register accepts one word in two cycles, half the rate
+  of the previous handshake. The MAC needs one word in four cycles, and the
+  line-rate runs of the egress testbench sent no TX_ER, but no analysis of
+  that margin was made beyond the RTL.
