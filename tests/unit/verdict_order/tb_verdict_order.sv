@@ -1,0 +1,750 @@
+// ============================================================================
+// tb_verdict_order.sv
+// Verdict order and sequencer against a cycle model
+// ============================================================================
+
+`timescale 1ns/1ps
+
+`include "hcfw_defs.vh"
+`include "hcfw_result.vh"
+
+module tb_verdict_order;
+
+    localparam DEPTH       = 32;
+    localparam FIFO_DEPTH  = 16;
+    localparam SLOTS       = 16;
+    localparam MAX_ENTRIES = 1 << 18;
+
+    // ------------------------------------------------------------------------
+    // Clock and design
+    // ------------------------------------------------------------------------
+
+    reg clk = 1'b0;
+    always #5 clk = ~clk;
+
+    reg                   rst;
+    reg                   state_flush;
+
+    wire [7:0]            hdr_valid;
+    wire [7:0]            hdr_ready;
+    wire [7:0]            hdr_admit;
+
+    reg                   req_valid;
+    wire                  req_ready;
+    reg  [`REQ_WIDTH-1:0] req_data;
+
+    wire                  lookup_valid;
+    reg                   lookup_ready;
+    wire [`REQ_WIDTH-1:0] lookup_data;
+
+    reg                   res_valid;
+    wire                  res_ready;
+    reg  [`RES_WIDTH-1:0] res_data;
+
+    wire                  order_valid;
+    wire                  order_ready;
+    wire [`RES_WIDTH-1:0] order_data;
+
+    wire                  ver_valid;
+    reg                   ver_ready;
+    wire [`VER_WIDTH-1:0] ver_data;
+
+    reg                   snapshot;
+    wire [8*4*32-1:0]     counters_held;
+
+    wire                  log_valid;
+    reg                   log_ready;
+    wire [127:0]          log_record;
+
+    verdict_order order (
+        .clk           (clk),
+        .rst           (rst),
+        .state_flush   (state_flush),
+        .hdr_valid     (hdr_valid),
+        .hdr_ready     (hdr_ready),
+        .hdr_admit     (hdr_admit),
+        .req_valid     (req_valid),
+        .req_ready     (req_ready),
+        .req_data      (req_data),
+        .lookup_valid  (lookup_valid),
+        .lookup_ready  (lookup_ready),
+        .lookup_data   (lookup_data),
+        .res_valid     (res_valid),
+        .res_ready     (res_ready),
+        .res_data      (res_data),
+        .verdict_valid (order_valid),
+        .verdict_ready (order_ready),
+        .verdict_data  (order_data)
+    );
+
+    verdict_sequencer #(
+        .VARIANT ("A")
+    ) sequencer (
+        .clk            (clk),
+        .rst            (rst),
+        .res_valid      (order_valid),
+        .res_ready      (order_ready),
+        .res_data       (order_data),
+        .ver_valid      (ver_valid),
+        .ver_ready      (ver_ready),
+        .ver_data       (ver_data),
+        .snapshot       (snapshot),
+        .snapshot_clear (1'b0),
+        .counters_held  (counters_held),
+        .log_valid      (log_valid),
+        .log_ready      (log_ready),
+        .log_record     (log_record)
+    );
+
+    // ------------------------------------------------------------------------
+    // Scenario knobs
+    // ------------------------------------------------------------------------
+
+    integer cycle;
+    integer errors;
+    bit     inject_error;
+
+    integer header_rate   [0:7];   // percent per cycle
+    integer none_percent  [0:7];
+    integer engine_rate;           // percent of cycles an engine takes
+    integer fifo_rate;             // percent of cycles the request FIFO takes
+    integer state_rate;            // percent of cycles the state engine pops
+    integer state_latency;         // largest lookup latency in cycles
+    integer ver_rate;              // percent of cycles tx takes a verdict
+    integer log_rate;
+    bit     withhold [0:7];        // results of the port are held back
+
+    // ------------------------------------------------------------------------
+    // Model records
+    // ------------------------------------------------------------------------
+
+    typedef struct packed {
+        logic [2:0]   port;
+        logic [11:0]  seq;
+        logic         lookup;
+        logic         answered;
+        logic         behind;
+        logic [1:0]   egress;
+        logic [3:0]   reason;
+        logic [103:0] key;
+    } entry_t;
+
+    entry_t entries [0:MAX_ENTRIES-1];
+    integer next_id;
+
+    integer order_q   [8][$];   // accepted and not yet out, by port
+    integer pending_q [8][$];   // lookups without an answer, by port
+    integer request_q [$];      // request FIFO contents
+    integer flight_q  [8][$];   // in the state engine, by port
+    integer flight_due[8][$];
+    integer result_q  [$];      // result FIFO contents (id, or -1 - id if stale)
+    logic [5:0] result_v [$];
+
+    // Rule engine model: per port requests waiting, then one merge register
+    logic [`REQ_WIDTH-1:0] engine_q   [8][$];
+    integer                engine_due [8][$];
+    integer                engine_load[8];
+    logic [11:0]           next_seq   [8];
+    reg   [7:0]            header_count [0:7];
+    reg   [7:0]            engine_take;
+
+    logic [`VER_WIDTH-1:0] expect_ver [$];
+    logic [127:0]          expect_log [$];
+    longint                counts [0:31];
+
+    bit                    hold_valid;
+    integer                hold_id;
+    logic [2:0]            hold_port;
+    logic [11:0]           hold_seq;
+    logic [5:0]            hold_verdict;
+    bit                    fifo_reset;
+    integer                fifo_release;
+
+    // Coverage
+    integer cover_none_waited;
+    integer cover_other_during_full;
+    integer cover_port_full;
+    integer cover_flush_request;
+    integer cover_flush_flight;
+    integer cover_flush_result;
+    integer cover_flush_none_behind;
+    integer cover_retired;
+    integer cover_stale_dropped;
+    integer cover_first_cycle_result;
+    integer cover_order_stall;
+    integer cover_ver_stall;
+    integer flushes;
+
+    genvar g;
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : header
+            assign hdr_valid[g] = (header_count[g] != 8'd0);
+        end
+    endgenerate
+
+    assign hdr_ready = hdr_valid & hdr_admit & engine_take;
+
+    function automatic bit chance(input integer percent);
+        return ($urandom_range(99) < percent);
+    endfunction
+
+    task automatic fail(input string text);
+        errors = errors + 1;
+        if (errors <= 20)
+            $display("ERROR cycle %0d: %s", cycle, text);
+    endtask
+
+    function automatic logic [`VER_WIDTH-1:0] verdict_of(input integer id);
+        return {entries[id].port, entries[id].seq, entries[id].egress, entries[id].reason, 3'd0};
+    endfunction
+
+    function automatic logic [127:0] log_of(input integer id);
+        logic source_outside;
+        logic [103:0] key;
+        key            = entries[id].key;
+        source_outside = (entries[id].port[1:0] == `ROLE_U) || (entries[id].port[1:0] == `ROLE_P);
+        return {entries[id].reason, 1'b0, entries[id].port, entries[id].seq, 4'd0, key[103:96],
+                source_outside ? key[63:32] : key[95:64],
+                source_outside ? key[95:64] : key[63:32],
+                source_outside ? key[15:0]  : key[31:16],
+                source_outside ? key[31:16] : key[15:0]};
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Request generation
+    // ------------------------------------------------------------------------
+
+    function automatic logic [`REQ_WIDTH-1:0] make_request(input integer port);
+        logic [`REQ_WIDTH-1:0] request;
+        logic [3:0]            drop_reasons [0:4];
+        integer                pick;
+        drop_reasons = '{`REASON_RULE, `REASON_DEFAULT, `REASON_NO_STATE, `REASON_FRAGMENT,
+                         `REASON_BAD_ACTION};
+        request = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+        // Seq gaps stand for headers lost to a flushed header FIFO
+        if (chance(2))
+            next_seq[port] = next_seq[port] + 12'd1;
+        request[`REQ_TAG] = {port[2:0], next_seq[port]};
+        next_seq[port]    = next_seq[port] + 12'd1;
+        if (chance(none_percent[port])) begin
+            request[`REQ_KIND] = `KIND_NONE;
+            if (chance(50)) begin
+                request[`REQ_EGRESS] = `EGRESS_DROP;
+                pick = $urandom_range(4);
+                request[`REQ_REASON] = drop_reasons[pick];
+            end else begin
+                request[`REQ_EGRESS] = chance(50) ? `EGRESS_DEFAULT : `EGRESS_OTHER;
+                request[`REQ_REASON] = `REASON_NONE;
+            end
+        end else begin
+            request[`REQ_KIND]   = chance(50) ? `KIND_INSIDE : `KIND_OUTSIDE;
+            request[`REQ_EGRESS] = `EGRESS_DEFAULT;
+            request[`REQ_REASON] = `REASON_NONE;
+        end
+        return request;
+    endfunction
+
+    function automatic logic [5:0] state_answer();
+        integer pick;
+        pick = $urandom_range(5);
+        case (pick)
+            0, 1:    return {`EGRESS_DEFAULT, `REASON_NONE};
+            2:       return {`EGRESS_OTHER, `REASON_NONE};
+            3:       return {`EGRESS_DROP, `REASON_NO_STATE};
+            4:       return {`EGRESS_DROP, `REASON_LIMITER};
+            default: return {`EGRESS_DEFAULT, `REASON_TABLE_FULL};
+        endcase
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Model step, one per rising edge
+    // ------------------------------------------------------------------------
+
+    // The step runs at the falling edge and sees the handshakes of the next
+    // rising edge. Its outputs for the following cycle are driven just after
+    // that rising edge.
+    integer in_flight;
+    integer p;
+    integer q;
+    integer id;
+    integer port_of;
+    bit     found;
+    bit     load;
+    logic [`REQ_WIDTH-1:0] load_data;
+    logic [`RES_WIDTH-1:0] record;
+    logic [`RES_WIDTH-1:0] result_word;
+    logic [2:0]  tag_port;
+    logic [11:0] tag_seq;
+    integer      headers [0:7];
+    logic [7:0]  take_next;
+    bit          next_res_valid;
+    logic [`RES_WIDTH-1:0] next_res_data;
+    bit          next_lookup_ready;
+    bit          next_ver_ready;
+    bit          next_log_ready;
+
+    task automatic model_step();
+        // A held result takes effect unless a flush covers the cycle after
+        // its capture, and waits while lookups are being retired
+        if (hold_valid && !rst) begin
+            if (state_flush) begin
+                hold_valid = 0;
+            end else if (!order.retire_mode) begin
+                hold_valid = 0;
+                found      = 0;
+                if (pending_q[hold_port].size() > 0) begin
+                    id = pending_q[hold_port][0];
+                    if (entries[id].seq == hold_seq) begin
+                        found = 1;
+                        entries[id].answered = 1;
+                        entries[id].egress   = hold_verdict[5:4];
+                        entries[id].reason   = hold_verdict[3:0];
+                        void'(pending_q[hold_port].pop_front());
+                    end
+                end
+                if (!found && hold_id >= 0)
+                    fail($sformatf("result of port %0d seq %0d not matched", hold_port, hold_seq));
+                if (found && hold_id < 0)
+                    fail($sformatf("stale result of port %0d seq %0d matched", hold_port, hold_seq));
+                if (!found)
+                    cover_stale_dropped = cover_stale_dropped + 1;
+            end
+        end
+
+        // Result FIFO read
+        if (res_valid && res_ready) begin
+            if (state_flush)
+                fail("result taken during a flush");
+            hold_valid   = 1;
+            hold_id      = result_q[0];
+            hold_port    = res_data[`VER_PORT];
+            hold_seq     = res_data[`VER_SEQ];
+            hold_verdict = {res_data[`VER_EGRESS], res_data[`VER_REASON]};
+            void'(result_q.pop_front());
+            void'(result_v.pop_front());
+        end
+
+        // Request acceptance and the request FIFO
+        if (lookup_valid && !(req_valid && req_data[`REQ_KIND] != `KIND_NONE))
+            fail("lookup offered without a lookup request");
+        if (lookup_valid && lookup_data != req_data)
+            fail("lookup data differs from the request");
+        if (req_valid && req_ready) begin
+            tag_port = req_data[`REQ_TAG] >> 12;
+            tag_seq  = req_data[`REQ_TAG];
+            if (state_flush || order.retire_mode)
+                fail("request accepted during a state reset");
+            id = next_id;
+            next_id = next_id + 1;
+            entries[id].port     = tag_port;
+            entries[id].seq      = tag_seq;
+            entries[id].lookup   = (req_data[`REQ_KIND] != `KIND_NONE);
+            entries[id].answered = !entries[id].lookup;
+            entries[id].behind   = !entries[id].lookup && (pending_q[tag_port].size() > 0);
+            entries[id].egress   = req_data[`REQ_EGRESS];
+            entries[id].reason   = req_data[`REQ_REASON];
+            entries[id].key      = req_data[103:0];
+            order_q[tag_port].push_back(id);
+            if (entries[id].lookup) begin
+                pending_q[tag_port].push_back(id);
+                if (!(lookup_valid && lookup_ready))
+                    fail("lookup accepted without entering the request FIFO");
+                else
+                    request_q.push_back(id);
+            end else if (lookup_valid) begin
+                fail("request of kind NONE offered to the request FIFO");
+            end
+        end else if (lookup_valid && lookup_ready) begin
+            fail("request FIFO written without acceptance");
+        end
+        if (req_valid && !req_ready && !rst && !order.retire_mode &&
+            !(req_data[`REQ_KIND] != `KIND_NONE && !lookup_ready))
+            fail("request stalled without a full request FIFO");
+        if (order.room != 8'hFF)
+            cover_port_full = cover_port_full + 1;
+
+        // Verdict order output to the sequencer
+        if (order_valid && order_ready) begin
+            tag_port = order_data[`VER_PORT];
+            tag_seq  = order_data[`VER_SEQ];
+            if (order_q[tag_port].size() == 0) begin
+                fail($sformatf("verdict of port %0d seq %0d without an entry", tag_port, tag_seq));
+            end else begin
+                id = order_q[tag_port][0];
+                if (!entries[id].answered)
+                    fail($sformatf("verdict of port %0d seq %0d before its answer", tag_port,
+                                   tag_seq));
+                record = '0;
+                record[`RES_KEY]     = entries[id].key;
+                record[`RES_VERDICT] = verdict_of(id);
+                if (order_data != record)
+                    fail($sformatf("port %0d verdict %h, model %h", tag_port, order_data[23:0],
+                                   record[23:0]));
+                if (entries[id].behind)
+                    cover_none_waited = cover_none_waited + 1;
+                if (tag_port != 3 && hdr_admit[3] == 1'b0)
+                    cover_other_during_full = cover_other_during_full + 1;
+                if (entries[id].lookup && entries[id].reason == `REASON_STATE_RESET &&
+                    entries[id].egress == `EGRESS_DROP)
+                    cover_retired = cover_retired + 1;
+                void'(order_q[tag_port].pop_front());
+                expect_ver.push_back(verdict_of(id));
+                if (entries[id].egress == `EGRESS_DROP)
+                    expect_log.push_back(log_of(id));
+                case (entries[id].egress == `EGRESS_DROP ? entries[id].reason : 4'd15)
+                    `REASON_RULE, `REASON_DEFAULT, `REASON_BAD_ACTION:
+                        counts[4 * tag_port + 0] = counts[4 * tag_port + 0] + 1;
+                    `REASON_NO_STATE, `REASON_FRAGMENT:
+                        counts[4 * tag_port + 1] = counts[4 * tag_port + 1] + 1;
+                    `REASON_TABLE_FULL, `REASON_LIMITER:
+                        counts[4 * tag_port + 2] = counts[4 * tag_port + 2] + 1;
+                    4'd15:
+                        counts[4 * tag_port + 3] = counts[4 * tag_port + 3] + 1;
+                    default: ;
+                endcase
+            end
+        end
+        if (order_valid && !order_ready)
+            cover_order_stall = cover_order_stall + 1;
+
+        // Sequencer outputs
+        if (ver_valid && ver_ready) begin
+            if (expect_ver.size() == 0)
+                fail("verdict to tx without a model verdict");
+            else if (ver_data != expect_ver.pop_front())
+                fail($sformatf("verdict to tx %h differs from the model", ver_data));
+        end
+        if (ver_valid && !ver_ready)
+            cover_ver_stall = cover_ver_stall + 1;
+        if (log_valid && log_ready) begin
+            if (expect_log.size() == 0)
+                fail("log record without a model drop");
+            else if (log_record != expect_log.pop_front())
+                fail($sformatf("log record %h differs from the model", log_record));
+        end
+
+        // Header FIFOs and rule engines
+        for (p = 0; p < 8; p = p + 1) begin
+            if (hdr_valid[p] && hdr_admit[p] && engine_take[p]) begin
+                headers[p] = headers[p] - 1;
+                engine_q[p].push_back(make_request(p));
+                engine_due[p].push_back(cycle + 2 + $urandom_range(6));
+            end
+            if (headers[p] < FIFO_DEPTH && chance(header_rate[p]))
+                headers[p] = headers[p] + 1;
+            take_next[p] = chance(engine_rate) && engine_q[p].size() < 4;
+        end
+        load      = req_valid && !req_ready;
+        load_data = req_data;
+        if (!req_valid || req_ready) begin
+            q = $urandom_range(7);
+            for (p = 0; p < 8 && !load; p = p + 1) begin
+                port_of = (p + q) % 8;
+                if (engine_q[port_of].size() > 0 && engine_due[port_of][0] <= cycle) begin
+                    load      = 1;
+                    load_data = engine_q[port_of].pop_front();
+                    void'(engine_due[port_of].pop_front());
+                end
+            end
+        end
+
+        // State engine: pop the request FIFO, answer per port in age order
+        in_flight = 0;
+        for (p = 0; p < 8; p = p + 1)
+            in_flight = in_flight + flight_q[p].size();
+        if (!fifo_reset && request_q.size() > 0 && in_flight < SLOTS && chance(state_rate)) begin
+            id = request_q.pop_front();
+            flight_q[entries[id].port].push_back(id);
+            flight_due[entries[id].port].push_back(cycle + 1 + $urandom_range(state_latency));
+        end
+        if (!fifo_reset && result_q.size() < FIFO_DEPTH) begin
+            q = $urandom_range(7);
+            found = 0;
+            for (p = 0; p < 8 && !found; p = p + 1) begin
+                port_of = (p + q) % 8;
+                if (!withhold[port_of] && flight_q[port_of].size() > 0 &&
+                    flight_due[port_of][0] <= cycle) begin
+                    found = 1;
+                    result_q.push_back(flight_q[port_of].pop_front());
+                    result_v.push_back(state_answer());
+                    void'(flight_due[port_of].pop_front());
+                end
+            end
+        end
+
+        // Result FIFO output, first word fall through
+        result_word = {$urandom, $urandom, $urandom, $urandom};
+        if (result_q.size() > 0) begin
+            id = result_q[0] >= 0 ? result_q[0] : -1 - result_q[0];
+            result_word[`RES_KEY]     = entries[id].key;
+            result_word[`RES_VERDICT] = {entries[id].port, entries[id].seq, result_v[0], 3'd0};
+        end
+
+        // Outputs for the next cycle
+        next_res_valid    = !fifo_reset && result_q.size() > 0;
+        next_res_data     = result_word;
+        next_lookup_ready = !fifo_reset && request_q.size() < FIFO_DEPTH && chance(fifo_rate);
+        next_ver_ready    = chance(ver_rate);
+        next_log_ready    = chance(log_rate);
+    endtask
+
+    task automatic drive();
+        @(posedge clk);
+        #1;
+        for (p = 0; p < 8; p = p + 1)
+            header_count[p] = headers[p][7:0];
+        engine_take  = take_next;
+        req_valid    = load;
+        req_data     = load_data;
+        res_valid    = next_res_valid;
+        res_data     = next_res_data;
+        lookup_ready = next_lookup_ready;
+        ver_ready    = next_ver_ready;
+        log_ready    = next_log_ready;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // State reset
+    // ------------------------------------------------------------------------
+
+    // The flush starts just after a rising edge. The crossing FIFOs
+    // leave their reset up to one cycle before or after the core copy of the
+    // state reset, as their synchronizers resolve apart.
+    task automatic start_flush();
+        flushes = flushes + 1;
+        if (request_q.size() > 0)
+            cover_flush_request = cover_flush_request + 1;
+        in_flight = 0;
+        for (p = 0; p < 8; p = p + 1)
+            in_flight = in_flight + flight_q[p].size();
+        if (in_flight > 0)
+            cover_flush_flight = cover_flush_flight + 1;
+        if (result_q.size() > 0)
+            cover_flush_result = cover_flush_result + 1;
+        for (p = 0; p < 8; p = p + 1) begin
+            found = 0;
+            for (q = 0; q < order_q[p].size(); q = q + 1) begin
+                id = order_q[p][q];
+                if (entries[id].lookup && !entries[id].answered)
+                    found = 1;
+                else if (found && !entries[id].lookup)
+                    cover_flush_none_behind = cover_flush_none_behind + 1;
+            end
+            while (pending_q[p].size() > 0) begin
+                id = pending_q[p].pop_front();
+                entries[id].answered = 1;
+                entries[id].egress   = `EGRESS_DROP;
+                entries[id].reason   = inject_error ? `REASON_LIMITER : `REASON_STATE_RESET;
+            end
+            flight_q[p]   = {};
+            flight_due[p] = {};
+        end
+        request_q    = {};
+        result_q     = {};
+        result_v     = {};
+        fifo_reset   = 1;
+        state_flush  = 1'b1;
+        res_valid    = 1'b0;
+        lookup_ready = 1'b0;
+    endtask
+
+    // A stale result stands for one in flight before a core reset: it names
+    // a lookup that no longer waits. It is offered in the first cycle after
+    // the flush.
+    integer stale_id;
+    integer step;
+
+    task automatic run_flush(input integer length, input integer release_offset,
+                             input bit stale_after);
+        start_flush();
+        for (step = 1; step <= length; step = step + 1) begin
+            @(negedge clk);
+            cycle = cycle + 1;
+            fifo_reset = (step < length - 1) || (step == length - 1 && release_offset >= 0) ||
+                         (step == length && release_offset > 0);
+            if (step == length) begin
+                stale_id = -1;
+                for (p = 0; p < 8; p = p + 1)
+                    for (q = 0; q < order_q[p].size(); q = q + 1)
+                        if (entries[order_q[p][q]].lookup)
+                            stale_id = order_q[p][q];
+                if (stale_after && stale_id >= 0) begin
+                    result_q.push_front(-1 - stale_id);
+                    result_v.push_front({`EGRESS_DEFAULT, `REASON_NONE});
+                    cover_first_cycle_result = cover_first_cycle_result + 1;
+                end
+            end
+            model_step();
+            drive();
+            if (step == length)
+                state_flush = 1'b0;
+        end
+        if (release_offset > 0) begin
+            @(negedge clk);
+            cycle = cycle + 1;
+            fifo_reset = 0;
+            model_step();
+            drive();
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Scenario
+    // ------------------------------------------------------------------------
+
+    task automatic run_cycles(input integer count);
+        repeat (count) begin
+            @(negedge clk);
+            cycle = cycle + 1;
+            model_step();
+            drive();
+        end
+    endtask
+
+    task automatic set_traffic(input integer rate, input integer none, input integer latency);
+        for (p = 0; p < 8; p = p + 1) begin
+            header_rate[p]  = rate;
+            none_percent[p] = none;
+            withhold[p]     = 0;
+        end
+        state_latency = latency;
+    endtask
+
+    integer drained;
+    integer round;
+
+    initial begin
+        inject_error = $test$plusargs("inject_error");
+        errors = 0;
+        cycle  = 0;
+        next_id = 0;
+        hold_valid = 0;
+        fifo_reset = 0;
+        flushes = 0;
+        cover_none_waited = 0; cover_other_during_full = 0; cover_port_full = 0;
+        cover_flush_request = 0; cover_flush_flight = 0; cover_flush_result = 0;
+        cover_flush_none_behind = 0; cover_retired = 0; cover_stale_dropped = 0;
+        cover_first_cycle_result = 0; cover_order_stall = 0; cover_ver_stall = 0;
+        for (p = 0; p < 32; p = p + 1)
+            counts[p] = 0;
+        for (p = 0; p < 8; p = p + 1) begin
+            header_count[p] = 8'd0;
+            headers[p]      = 0;
+            next_seq[p]     = $urandom;
+        end
+        engine_take  = 8'd0;
+        engine_rate  = 60;
+        fifo_rate    = 80;
+        state_rate   = 60;
+        ver_rate     = 80;
+        log_rate     = 50;
+        set_traffic(8, 40, 40);
+
+        rst          = 1'b1;
+        state_flush  = 1'b0;
+        req_valid    = 1'b0;
+        req_data     = '0;
+        lookup_ready = 1'b0;
+        res_valid    = 1'b0;
+        res_data     = '0;
+        ver_ready    = 1'b0;
+        log_ready    = 1'b0;
+        snapshot     = 1'b0;
+        repeat (4) @(posedge clk);
+        #1;
+        rst = 1'b0;
+
+        // Mixed traffic on every port
+        run_cycles(20000);
+
+        // Port 3 gets no answers and fills its order queue
+        set_traffic(8, 40, 40);
+        header_rate[3]  = 30;
+        none_percent[3] = 20;
+        withhold[3]     = 1;
+        run_cycles(6000);
+        withhold[3] = 0;
+        run_cycles(3000);
+
+        // State resets with lookups in every stage and NONE entries behind
+        set_traffic(10, 30, 120);
+        for (round = 0; round < 12; round = round + 1) begin
+            run_cycles(300 + $urandom_range(900));
+            withhold[round % 8] = (round % 3 == 0);
+            run_flush(4 + $urandom_range(60), integer'($urandom_range(2)) - 1, round % 2 == 0);
+            withhold[round % 8] = 0;
+        end
+
+        // A state reset while port 3 is full
+        set_traffic(8, 40, 40);
+        header_rate[3]  = 30;
+        withhold[3]     = 1;
+        run_cycles(4000);
+        run_flush(20, 0, 1);
+        withhold[3] = 0;
+        run_cycles(3000);
+
+        // Heavy back-pressure from the verdict FIFO
+        set_traffic(12, 50, 30);
+        for (round = 0; round < 10; round = round + 1) begin
+            ver_rate = 0;
+            run_cycles(400);
+            ver_rate = 90;
+            run_cycles(400);
+        end
+        ver_rate = 80;
+
+        // Drain
+        set_traffic(0, 40, 20);
+        drained = 0;
+        while (!drained && cycle < 400000) begin
+            run_cycles(100);
+            drained = (expect_ver.size() == 0) && (expect_log.size() == 0) && !req_valid &&
+                      !ver_valid && !order_valid;
+            for (p = 0; p < 8; p = p + 1)
+                if (order_q[p].size() != 0 || engine_q[p].size() != 0 || header_count[p] != 0)
+                    drained = 0;
+        end
+        if (!drained)
+            fail("queues did not drain");
+        run_cycles(10);
+        if (hdr_admit != 8'hFF)
+            fail($sformatf("credits not returned, admit %b", hdr_admit));
+
+        // Counters
+        @(posedge clk);
+        #1;
+        snapshot = 1'b1;
+        @(posedge clk);
+        #1;
+        snapshot = 1'b0;
+        repeat (4) @(posedge clk);
+        for (p = 0; p < 32; p = p + 1)
+            if (counters_held[32*p +: 32] != counts[p][31:0])
+                fail($sformatf("counter %0d of port %0d is %0d, model %0d", p % 4, p / 4,
+                               counters_held[32*p +: 32], counts[p]));
+
+        // Coverage
+        $display("entries %0d, flushes %0d", next_id, flushes);
+        $display("cover none_waited %0d other_during_full %0d port_full %0d",
+                 cover_none_waited, cover_other_during_full, cover_port_full);
+        $display("cover flush_request %0d flush_flight %0d flush_result %0d none_behind %0d",
+                 cover_flush_request, cover_flush_flight, cover_flush_result,
+                 cover_flush_none_behind);
+        $display("cover retired %0d stale_dropped %0d first_cycle_result %0d",
+                 cover_retired, cover_stale_dropped, cover_first_cycle_result);
+        $display("cover order_stall %0d ver_stall %0d", cover_order_stall, cover_ver_stall);
+        if (cover_none_waited == 0 || cover_other_during_full == 0 || cover_port_full == 0 ||
+            cover_flush_request == 0 || cover_flush_flight == 0 || cover_flush_result == 0 ||
+            cover_flush_none_behind == 0 || cover_retired == 0 || cover_stale_dropped == 0 ||
+            cover_first_cycle_result == 0 || cover_order_stall == 0 || cover_ver_stall == 0)
+            fail("a scenario was not reached");
+
+        if (errors == 0)
+            $display("PASS tb_verdict_order");
+        else
+            $display("FAIL tb_verdict_order: %0d errors", errors);
+        $finish;
+    end
+
+endmodule
