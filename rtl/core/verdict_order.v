@@ -164,6 +164,7 @@ module verdict_order #(
             reg [POINTER-1:0] lookup_read;
             reg [POINTER-1:0] credits;
             reg               admit;
+            reg               full;
 
             reg [DEPTH-1:0]   is_lookup;
             reg [11:0]        lookup_seq     [0:DEPTH-1];
@@ -183,7 +184,7 @@ module verdict_order #(
             wire fill        = fill_result | fill_retire;
 
             assign waiting[p]     = (lookup_fill != lookup_write);
-            assign room[p]        = (order_write ^ order_read) != QUEUE_FULL;
+            assign room[p]        = ~full;
             assign head_ready[p]  = (order_write != order_read) & (~head_is_lookup | answered);
             assign head_lookup[p] = head_is_lookup;
             assign hdr_admit[p]   = admit;
@@ -191,6 +192,8 @@ module verdict_order #(
             assign write_index[p*DEPTH_LOG2 +: DEPTH_LOG2] = order_write[DEPTH_LOG2-1:0];
             assign head_index[p*DEPTH_LOG2 +: DEPTH_LOG2]  = order_read[DEPTH_LOG2-1:0];
             assign head_verdict[p*6 +: 6] = lookup_verdict[lookup_read[DEPTH_LOG2-1:0]];
+
+            wire last_room = (order_write - order_read) == QUEUE_FULL - 1'b1;
 
             // Header credits, returned one cycle after the entry leaves
             wire [POINTER-1:0] credits_next = credits - {{(POINTER-1){1'b0}}, taken}
@@ -205,6 +208,7 @@ module verdict_order #(
                     lookup_read  <= {POINTER{1'b0}};
                     credits      <= QUEUE_FULL;
                     admit        <= 1'b1;
+                    full         <= 1'b0;
                 end else begin
                     if (accept_here)
                         order_write <= order_write + 1'b1;
@@ -217,6 +221,10 @@ module verdict_order #(
                         if (lookup_seen[p])
                             lookup_read <= lookup_read + 1'b1;
                     end
+                    if (issue_here)
+                        full <= 1'b0;
+                    else if (accept_here && last_room)
+                        full <= 1'b1;
                     credits <= credits_next;
                     admit   <= (credits_next != {POINTER{1'b0}});
                 end

@@ -456,13 +456,14 @@ module hcfw_top #(
     wire                    core_req_valid;
     wire                    core_req_ready;
     wire [`REQ_WIDTH-1:0]   core_req_data;
+    wire [7:0]              header_admit;
 
     rule_engines #(
         .VARIANT (VARIANT)
     ) rule_engines (
         .core_clk              (core_clk),
         .core_rst              (core_rst),
-        .hdr_valid             (core_hdr_valid),
+        .hdr_valid             (core_hdr_valid & header_admit),
         .hdr_ready             (core_hdr_ready),
         .hdr_data              (core_hdr_data),
         .lane_write_enable     (lane_write_enable),
@@ -481,6 +482,10 @@ module hcfw_top #(
         .req_data              (core_req_data)
     );
 
+    // Only lookups cross, the verdict order unit answers kind NONE in core
+    wire                    lookup_valid;
+    wire                    lookup_ready;
+    wire [`REQ_WIDTH-1:0]   lookup_data;
     wire                    state_req_valid;
     wire                    state_req_ready;
     wire [`REQ_WIDTH-1:0]   state_req_data;
@@ -491,9 +496,9 @@ module hcfw_top #(
     ) request_fifo (
         .wr_clk   (core_clk),
         .wr_rst   (core_rst),
-        .wr_valid (core_req_valid),
-        .wr_ready (core_req_ready),
-        .wr_data  (core_req_data),
+        .wr_valid (lookup_valid),
+        .wr_ready (lookup_ready),
+        .wr_data  (lookup_data),
         .rd_clk   (state_clk),
         .rd_rst   (state_rst),
         .rd_valid (state_req_valid),
@@ -665,6 +670,45 @@ module hcfw_top #(
     );
 
     // ------------------------------------------------------------------------
+    // Verdict order, core
+    // ------------------------------------------------------------------------
+
+    // The core copy of the state reset asserts with the core sides of both
+    // crossing FIFOs and is released within a cycle of them. Lookups still
+    // waiting meanwhile are answered DROP with reason STATE_RESET.
+    wire                   state_flush_core;
+    wire                   ordered_valid;
+    wire                   ordered_ready;
+    wire [`RES_WIDTH-1:0]  ordered_data;
+
+    reset_sync state_flush_sync (
+        .clk     (core_clk),
+        .rst_in  (state_rst),
+        .rst_out (state_flush_core)
+    );
+
+    verdict_order verdict_order (
+        .clk           (core_clk),
+        .rst           (core_rst),
+        .state_flush   (state_flush_core),
+        .hdr_valid     (core_hdr_valid),
+        .hdr_ready     (core_hdr_ready),
+        .hdr_admit     (header_admit),
+        .req_valid     (core_req_valid),
+        .req_ready     (core_req_ready),
+        .req_data      (core_req_data),
+        .lookup_valid  (lookup_valid),
+        .lookup_ready  (lookup_ready),
+        .lookup_data   (lookup_data),
+        .res_valid     (res_valid_core),
+        .res_ready     (res_ready_core),
+        .res_data      (res_data_core),
+        .verdict_valid (ordered_valid),
+        .verdict_ready (ordered_ready),
+        .verdict_data  (ordered_data)
+    );
+
+    // ------------------------------------------------------------------------
     // Status into core
     // ------------------------------------------------------------------------
 
@@ -782,9 +826,9 @@ module hcfw_top #(
         .rx_port_counters      (rx_port_counters),
         .tx_port_counters      (tx_port_counters),
         .global_counters       (global_counters),
-        .res_valid             (res_valid_core),
-        .res_ready             (res_ready_core),
-        .res_data              (res_data_core),
+        .res_valid             (ordered_valid),
+        .res_ready             (ordered_ready),
+        .res_data              (ordered_data),
         .ver_valid             (ver_valid),
         .ver_ready             (ver_ready),
         .ver_data              (ver_data)
