@@ -92,6 +92,10 @@ module verdict_order #(
                                       req_key[`KEY_INSIDE_ADDR], req_key[`KEY_OUTSIDE_ADDR],
                                       req_key[`KEY_INSIDE_PORT], req_key[`KEY_OUTSIDE_PORT]};
 
+    // A read and a write never meet at one address: the head read is an
+    // occupied entry and the write fills a free one. The attribute spares
+    // the collision bypass that synthesis would add otherwise.
+    (* no_rw_check *)
     reg [ENTRY_WIDTH-1:0] entry_ram [0:8*DEPTH-1];
     reg [ENTRY_WIDTH-1:0] entry_read;
 
@@ -166,7 +170,7 @@ module verdict_order #(
             reg               admit;
             reg               full;
 
-            reg [DEPTH-1:0]   is_lookup;
+            reg               is_lookup      [0:DEPTH-1];
             reg [11:0]        lookup_seq     [0:DEPTH-1];
             reg [5:0]         lookup_verdict [0:DEPTH-1];
 
@@ -253,7 +257,7 @@ module verdict_order #(
 
     // Head readiness is registered and the grant is chosen one cycle ahead of
     // its issue, so both can be stale. Only an issue takes readiness away, so
-    // the port being issued and the port issued last are left out of the
+    // the port granted now and the port issued last are left out of the next
     // choice. The issue also waits for room in the output queue, judged from
     // registered counts, so the sequencer's ready never reaches the queue
     // pointers. Two issues in three cycles is the steady rate.
@@ -266,18 +270,29 @@ module verdict_order #(
 
     assign issue = grant_valid & out_room;
 
-    wire [7:0] issuing   = issue ? grant : 8'd0;
-    wire [7:0] eligible  = ready_seen & ~issued_last & ~issuing;
+    wire [7:0] eligible  = ready_seen & ~issued_last & ~grant;
     wire [7:0] upper     = eligible & after_grant;
     wire [7:0] candidate = (|upper) ? upper : eligible;
-    wire [7:0] lowest    = candidate & (~candidate + 8'd1);
 
-    integer i;
+    reg  [7:0] lowest;
+    reg  [7:0] lower_seen;
+    integer    i;
+
     always @(*) begin
-        grant_port = 3'd0;
+        lower_seen = 8'd0;
+        for (i = 0; i < 8; i = i + 1) begin
+            lowest[i]         = candidate[i] & ~(|lower_seen);
+            lower_seen[i]     = candidate[i];
+        end
+    end
+
+    reg [2:0] lowest_port;
+
+    always @(*) begin
+        lowest_port = 3'd0;
         for (i = 0; i < 8; i = i + 1)
-            if (grant[i])
-                grant_port = i[2:0];
+            if (lowest[i])
+                lowest_port = i[2:0];
     end
 
     always @(posedge clk or posedge rst)
@@ -287,12 +302,14 @@ module verdict_order #(
             issued_last <= 8'd0;
             after_grant <= 8'hFF;
             grant       <= 8'd0;
+            grant_port  <= 3'd0;
             grant_valid <= 1'b0;
         end else begin
             ready_seen  <= head_ready;
             lookup_seen <= head_lookup;
-            issued_last <= issuing;
+            issued_last <= issue ? grant : 8'd0;
             grant       <= lowest;
+            grant_port  <= lowest_port;
             grant_valid <= |eligible;
             if (issue)
                 after_grant <= ~(grant | (grant - 8'd1));
