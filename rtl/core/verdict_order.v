@@ -38,6 +38,7 @@ module verdict_order #(
     output wire [`RES_WIDTH-1:0]  verdict_data
 );
 
+    // Entry: seq, egress, reason, then protocol, addresses and ports
     localparam DEPTH        = 1 << DEPTH_LOG2;
     localparam POINTER      = DEPTH_LOG2 + 1;
     localparam LOG_KEY      = 104;
@@ -281,8 +282,8 @@ module verdict_order #(
     always @(*) begin
         lower_seen = 8'd0;
         for (i = 0; i < 8; i = i + 1) begin
-            lowest[i]         = candidate[i] & ~(|lower_seen);
-            lower_seen[i]     = candidate[i];
+            lowest[i]     = candidate[i] & ~(|lower_seen);
+            lower_seen[i] = candidate[i];
         end
     end
 

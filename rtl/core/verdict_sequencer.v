@@ -35,9 +35,9 @@ module verdict_sequencer #(
     // Hand-off
     // ------------------------------------------------------------------------
 
-    // A result is taken only when both the tx FIFO slot and the drop log can
-    // accept it, so a full verdict FIFO stalls the result FIFO and no verdict
-    // is dropped. A full log loses records, never verdicts.
+    // A verdict is taken only when both the tx FIFO slot and the drop log can
+    // accept it, so a full verdict FIFO stalls the verdict order unit and no
+    // verdict is dropped. A full log loses records, never verdicts.
     wire ver_free = ~ver_valid | ver_ready;
     wire log_free = ~log_valid | log_ready;
 
@@ -104,9 +104,10 @@ module verdict_sequencer #(
     // ------------------------------------------------------------------------
 
     // Counter j of port p sits at [(4p + j) * 32] in order drop_rule,
-    // drop_no_state, drop_refused, forwarded. STATE_RESET drops are counted
-    // by the ingress buffer as drop_reset when the frame is dropped, and
-    // other reasons are logged but not counted here.
+    // drop_no_state, drop_refused, forwarded. STATE_RESET drops, including
+    // the lookups retired by a state reset, are counted by the ingress buffer
+    // as drop_reset when the frame is dropped, and other reasons are logged
+    // but not counted here.
     reg [3:0] event_class;
 
     always @(*) begin

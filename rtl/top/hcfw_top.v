@@ -673,18 +673,21 @@ module hcfw_top #(
     // Verdict order, core
     // ------------------------------------------------------------------------
 
-    // The core copy of the state reset asserts with the core sides of both
-    // crossing FIFOs and is released within a cycle of them. Lookups still
-    // waiting meanwhile are answered DROP with reason STATE_RESET.
+    // The state reset reaches verdict_order through a level synchronizer,
+    // because it is sampled as data there. It follows the core sides of both
+    // crossing FIFOs into reset within three cycles, when nothing crosses,
+    // and out of it within a cycle of them. Lookups still waiting meanwhile
+    // are answered DROP with reason STATE_RESET.
     wire                   state_flush_core;
     wire                   ordered_valid;
     wire                   ordered_ready;
     wire [`RES_WIDTH-1:0]  ordered_data;
 
-    reset_sync state_flush_sync (
-        .clk     (core_clk),
-        .rst_in  (state_rst),
-        .rst_out (state_flush_core)
+    sync_bit #(.STAGES(3)) state_flush_sync (
+        .clk (core_clk),
+        .rst (core_rst),
+        .d   (state_rst),
+        .q   (state_flush_core)
     );
 
     verdict_order verdict_order (

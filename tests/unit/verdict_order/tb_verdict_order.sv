@@ -11,6 +11,8 @@
 module tb_verdict_order;
 
     localparam DEPTH       = 32;
+    localparam ADMIT_SLACK = 5;
+    localparam WATCHDOG    = 3000;
     localparam FIFO_DEPTH  = 16;
     localparam SLOTS       = 16;
     localparam MAX_ENTRIES = 1 << 18;
@@ -174,6 +176,8 @@ module tb_verdict_order;
     integer cover_order_stall;
     integer cover_ver_stall;
     integer flushes;
+    integer cover_core_reset_stale;
+    integer stale_floor;
 
     genvar g;
     generate
@@ -264,6 +268,7 @@ module tb_verdict_order;
     // rising edge. Its outputs for the following cycle are driven just after
     // that rising edge.
     integer in_flight;
+    integer outstanding;
     integer p;
     integer q;
     integer id;
@@ -276,6 +281,7 @@ module tb_verdict_order;
     logic [2:0]  tag_port;
     logic [11:0] tag_seq;
     integer      headers [0:7];
+    integer      head_wait [0:7];
     logic [7:0]  take_next;
     bit          next_res_valid;
     logic [`RES_WIDTH-1:0] next_res_data;
@@ -407,6 +413,18 @@ module tb_verdict_order;
         if (order_valid && !order_ready)
             cover_order_stall = cover_order_stall + 1;
 
+        // Progress: an answered head must leave within the watchdog time
+        for (p = 0; p < 8; p = p + 1) begin
+            if (order_q[p].size() > 0 && entries[order_q[p][0]].answered && !rst)
+                head_wait[p] = head_wait[p] + 1;
+            else
+                head_wait[p] = 0;
+            if (order_valid && order_ready && order_data[`VER_PORT] == p)
+                head_wait[p] = 0;
+            if (head_wait[p] == WATCHDOG)
+                fail($sformatf("port %0d head answered but held for %0d cycles", p, WATCHDOG));
+        end
+
         // Sequencer outputs
         if (ver_valid && ver_ready) begin
             if (expect_ver.size() == 0)
@@ -423,6 +441,16 @@ module tb_verdict_order;
                 fail($sformatf("log record %h differs from the model", log_record));
         end
 
+        // Admission closes only when the port's entries, counted from the
+        // header take to the verdict output, come within the output
+        // pipeline's depth of the queue depth
+        for (p = 0; p < 8; p = p + 1) begin
+            outstanding = engine_q[p].size() + order_q[p].size() +
+                          ((req_valid && req_data[`REQ_TAG] >> 12 == p) ? 1 : 0);
+            if (!rst && !hdr_admit[p] && outstanding < DEPTH - ADMIT_SLACK)
+                fail($sformatf("port %0d admission closed with %0d entries", p, outstanding));
+        end
+
         // Header FIFOs and rule engines
         for (p = 0; p < 8; p = p + 1) begin
             if (hdr_valid[p] && hdr_admit[p] && engine_take[p]) begin
@@ -433,6 +461,10 @@ module tb_verdict_order;
             if (headers[p] < FIFO_DEPTH && chance(header_rate[p]))
                 headers[p] = headers[p] + 1;
             take_next[p] = chance(engine_rate) && engine_q[p].size() < 4;
+            if (rst) begin
+                headers[p]   = 0;
+                take_next[p] = 0;
+            end
         end
         load      = req_valid && !req_ready;
         load_data = req_data;
@@ -465,7 +497,12 @@ module tb_verdict_order;
                 if (!withhold[port_of] && flight_q[port_of].size() > 0 &&
                     flight_due[port_of][0] <= cycle) begin
                     found = 1;
-                    result_q.push_back(flight_q[port_of].pop_front());
+                    id    = flight_q[port_of].pop_front();
+                    if (id < stale_floor) begin
+                        id = -1 - id;
+                        cover_core_reset_stale = cover_core_reset_stale + 1;
+                    end
+                    result_q.push_back(id);
                     result_v.push_back(state_answer());
                     void'(flight_due[port_of].pop_front());
                 end
@@ -507,9 +544,10 @@ module tb_verdict_order;
     // State reset
     // ------------------------------------------------------------------------
 
-    // The flush starts just after a rising edge. The crossing FIFOs
-    // leave their reset up to one cycle before or after the core copy of the
-    // state reset, as their synchronizers resolve apart.
+    // The crossing FIFOs enter their reset up to three cycles before the
+    // core copy of the state reset, which passes a level synchronizer, and
+    // leave it up to one cycle before or after it. Nothing crosses during the
+    // lead, so the model empties the FIFOs when the flush starts.
     task automatic start_flush();
         flushes = flushes + 1;
         if (request_q.size() > 0)
@@ -554,8 +592,15 @@ module tb_verdict_order;
     integer stale_id;
     integer step;
 
-    task automatic run_flush(input integer length, input integer release_offset,
-                             input bit stale_after);
+    task automatic run_flush(input integer lead, input integer length,
+                             input integer release_offset, input bit stale_after);
+        fifo_reset = 1;
+        for (step = 0; step < lead; step = step + 1) begin
+            @(negedge clk);
+            cycle = cycle + 1;
+            model_step();
+            drive();
+        end
         start_flush();
         for (step = 1; step <= length; step = step + 1) begin
             @(negedge clk);
@@ -586,6 +631,47 @@ module tb_verdict_order;
             model_step();
             drive();
         end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Core reset
+    // ------------------------------------------------------------------------
+
+    // A core reset flushes the header and crossing FIFOs and the sequencer's
+    // output, but the state engine keeps its lookups and answers them after
+    // the reset. Those answers must be discarded. Counts taken before the
+    // reset stay.
+    task automatic run_core_reset(input integer length);
+        rst = 1'b1;
+        for (p = 0; p < 8; p = p + 1) begin
+            order_q[p]    = {};
+            pending_q[p]  = {};
+            engine_q[p]   = {};
+            engine_due[p] = {};
+            headers[p]    = 0;
+            header_count[p] = 8'd0;
+        end
+        stale_floor  = next_id;
+        load         = 0;
+        req_valid    = 1'b0;
+        expect_ver   = {};
+        expect_log   = {};
+        hold_valid   = 0;
+        request_q    = {};
+        result_q     = {};
+        result_v     = {};
+        fifo_reset   = 1;
+        res_valid    = 1'b0;
+        lookup_ready = 1'b0;
+        engine_take  = 8'd0;
+        repeat (length) begin
+            @(negedge clk);
+            cycle = cycle + 1;
+            model_step();
+            drive();
+        end
+        rst        = 1'b0;
+        fifo_reset = 0;
     endtask
 
     // ------------------------------------------------------------------------
@@ -625,11 +711,14 @@ module tb_verdict_order;
         cover_flush_request = 0; cover_flush_flight = 0; cover_flush_result = 0;
         cover_flush_none_behind = 0; cover_retired = 0; cover_stale_dropped = 0;
         cover_first_cycle_result = 0; cover_order_stall = 0; cover_ver_stall = 0;
+        cover_core_reset_stale = 0;
+        stale_floor = 0;
         for (p = 0; p < 32; p = p + 1)
             counts[p] = 0;
         for (p = 0; p < 8; p = p + 1) begin
             header_count[p] = 8'd0;
             headers[p]      = 0;
+            head_wait[p]    = 0;
             next_seq[p]     = $urandom;
         end
         engine_take  = 8'd0;
@@ -671,7 +760,8 @@ module tb_verdict_order;
         for (round = 0; round < 12; round = round + 1) begin
             run_cycles(300 + $urandom_range(900));
             withhold[round % 8] = (round % 3 == 0);
-            run_flush(4 + $urandom_range(60), integer'($urandom_range(2)) - 1, round % 2 == 0);
+            run_flush($urandom_range(3), 4 + $urandom_range(60), integer'($urandom_range(2)) - 1,
+                      round % 2 == 0);
             withhold[round % 8] = 0;
         end
 
@@ -680,9 +770,17 @@ module tb_verdict_order;
         header_rate[3]  = 30;
         withhold[3]     = 1;
         run_cycles(4000);
-        run_flush(20, 0, 1);
+        run_flush(3, 20, 0, 1);
         withhold[3] = 0;
         run_cycles(3000);
+
+        // Core resets with lookups in the state engine
+        set_traffic(10, 30, 150);
+        for (round = 0; round < 4; round = round + 1) begin
+            run_cycles(1500 + $urandom_range(500));
+            run_core_reset(8 + $urandom_range(20));
+        end
+        run_cycles(2000);
 
         // Heavy back-pressure from the verdict FIFO
         set_traffic(12, 50, 30);
@@ -733,11 +831,13 @@ module tb_verdict_order;
                  cover_flush_none_behind);
         $display("cover retired %0d stale_dropped %0d first_cycle_result %0d",
                  cover_retired, cover_stale_dropped, cover_first_cycle_result);
-        $display("cover order_stall %0d ver_stall %0d", cover_order_stall, cover_ver_stall);
+        $display("cover order_stall %0d ver_stall %0d core_reset_stale %0d", cover_order_stall,
+                 cover_ver_stall, cover_core_reset_stale);
         if (cover_none_waited == 0 || cover_other_during_full == 0 || cover_port_full == 0 ||
             cover_flush_request == 0 || cover_flush_flight == 0 || cover_flush_result == 0 ||
             cover_flush_none_behind == 0 || cover_retired == 0 || cover_stale_dropped == 0 ||
-            cover_first_cycle_result == 0 || cover_order_stall == 0 || cover_ver_stall == 0)
+            cover_first_cycle_result == 0 || cover_order_stall == 0 || cover_ver_stall == 0 ||
+            cover_core_reset_stale == 0)
             fail("a scenario was not reached");
 
         if (errors == 0)
