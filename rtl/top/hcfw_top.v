@@ -482,7 +482,7 @@ module hcfw_top #(
         .req_data              (core_req_data)
     );
 
-    // Only lookups cross, the verdict order unit answers kind NONE in core
+    // Only lookups cross to the state engine. verdict_order answers kind NONE.
     wire                    lookup_valid;
     wire                    lookup_ready;
     wire [`REQ_WIDTH-1:0]   lookup_data;
