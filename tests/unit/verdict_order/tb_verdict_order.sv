@@ -13,6 +13,7 @@ module tb_verdict_order;
     localparam DEPTH       = 32;
     localparam ADMIT_SLACK = 5;
     localparam WATCHDOG    = 3000;
+    localparam CROSSING    = 3;
     localparam FIFO_DEPTH  = 16;
     localparam SLOTS       = 16;
     localparam MAX_ENTRIES = 1 << 18;
@@ -141,11 +142,12 @@ module tb_verdict_order;
     integer flight_due[8][$];
     integer result_q  [$];      // result FIFO contents (id, or -1 - id if stale)
     logic [5:0] result_v [$];
+    integer result_at [$];      // first cycle the far side sees the entry
+    integer request_at[$];
 
     // Rule engine model: per port requests waiting, then one merge register
     logic [`REQ_WIDTH-1:0] engine_q   [8][$];
     integer                engine_due [8][$];
-    integer                engine_load[8];
     logic [11:0]           next_seq   [8];
     reg   [7:0]            header_count [0:7];
     reg   [7:0]            engine_take;
@@ -160,7 +162,6 @@ module tb_verdict_order;
     logic [11:0]           hold_seq;
     logic [5:0]            hold_verdict;
     bit                    fifo_reset;
-    integer                fifo_release;
 
     // Coverage
     integer cover_none_waited;
@@ -202,16 +203,27 @@ module tb_verdict_order;
         return {entries[id].port, entries[id].seq, entries[id].egress, entries[id].reason, 3'd0};
     endfunction
 
+    // Variant A: the source is the outside end on U and P
     function automatic logic [127:0] log_of(input integer id);
-        logic source_outside;
-        logic [103:0] key;
-        key            = entries[id].key;
-        source_outside = (entries[id].port[1:0] == `ROLE_U) || (entries[id].port[1:0] == `ROLE_P);
-        return {entries[id].reason, 1'b0, entries[id].port, entries[id].seq, 4'd0, key[103:96],
-                source_outside ? key[63:32] : key[95:64],
-                source_outside ? key[95:64] : key[63:32],
-                source_outside ? key[15:0]  : key[31:16],
-                source_outside ? key[31:16] : key[15:0]};
+        logic                  source_outside;
+        logic [`RES_WIDTH-1:0] result;
+        result            = '0;
+        result[`RES_KEY]  = entries[id].key;
+        source_outside    = (entries[id].port[1:0] == `ROLE_U) ||
+                            (entries[id].port[1:0] == `ROLE_P);
+        return {entries[id].reason, 1'b0, entries[id].port, entries[id].seq, 4'd0,
+                result[`RES_PROTOCOL],
+                source_outside ? result[`RES_OUTSIDE_ADDR] : result[`RES_INSIDE_ADDR],
+                source_outside ? result[`RES_INSIDE_ADDR]  : result[`RES_OUTSIDE_ADDR],
+                source_outside ? result[`RES_OUTSIDE_PORT] : result[`RES_INSIDE_PORT],
+                source_outside ? result[`RES_INSIDE_PORT]  : result[`RES_OUTSIDE_PORT]};
+    endfunction
+
+    function automatic logic [103:0] log_key(input logic [`REQ_WIDTH-1:0] request);
+        logic [`KEY_WIDTH-1:0] key;
+        key = request[`REQ_KEY];
+        return {key[`KEY_PROTOCOL], key[`KEY_INSIDE_ADDR], key[`KEY_OUTSIDE_ADDR],
+                key[`KEY_INSIDE_PORT], key[`KEY_OUTSIDE_PORT]};
     endfunction
 
     // ------------------------------------------------------------------------
@@ -328,6 +340,7 @@ module tb_verdict_order;
             hold_verdict = {res_data[`VER_EGRESS], res_data[`VER_REASON]};
             void'(result_q.pop_front());
             void'(result_v.pop_front());
+            void'(result_at.pop_front());
         end
 
         // Request acceptance and the request FIFO
@@ -349,14 +362,16 @@ module tb_verdict_order;
             entries[id].behind   = !entries[id].lookup && (pending_q[tag_port].size() > 0);
             entries[id].egress   = req_data[`REQ_EGRESS];
             entries[id].reason   = req_data[`REQ_REASON];
-            entries[id].key      = req_data[103:0];
+            entries[id].key      = log_key(req_data);
             order_q[tag_port].push_back(id);
             if (entries[id].lookup) begin
                 pending_q[tag_port].push_back(id);
                 if (!(lookup_valid && lookup_ready))
                     fail("lookup accepted without entering the request FIFO");
-                else
+                else begin
                     request_q.push_back(id);
+                    request_at.push_back(cycle + CROSSING);
+                end
             end else if (lookup_valid) begin
                 fail("request of kind NONE offered to the request FIFO");
             end
@@ -484,8 +499,10 @@ module tb_verdict_order;
         in_flight = 0;
         for (p = 0; p < 8; p = p + 1)
             in_flight = in_flight + flight_q[p].size();
-        if (!fifo_reset && request_q.size() > 0 && in_flight < SLOTS && chance(state_rate)) begin
+        if (!fifo_reset && request_q.size() > 0 && request_at[0] <= cycle && in_flight < SLOTS &&
+            chance(state_rate)) begin
             id = request_q.pop_front();
+            void'(request_at.pop_front());
             flight_q[entries[id].port].push_back(id);
             flight_due[entries[id].port].push_back(cycle + 1 + $urandom_range(state_latency));
         end
@@ -504,6 +521,7 @@ module tb_verdict_order;
                     end
                     result_q.push_back(id);
                     result_v.push_back(state_answer());
+                    result_at.push_back(cycle + CROSSING);
                     void'(flight_due[port_of].pop_front());
                 end
             end
@@ -518,7 +536,7 @@ module tb_verdict_order;
         end
 
         // Outputs for the next cycle
-        next_res_valid    = !fifo_reset && result_q.size() > 0;
+        next_res_valid    = !fifo_reset && result_q.size() > 0 && result_at[0] <= cycle;
         next_res_data     = result_word;
         next_lookup_ready = !fifo_reset && request_q.size() < FIFO_DEPTH && chance(fifo_rate);
         next_ver_ready    = chance(ver_rate);
@@ -578,8 +596,10 @@ module tb_verdict_order;
             flight_due[p] = {};
         end
         request_q    = {};
+        request_at   = {};
         result_q     = {};
         result_v     = {};
+        result_at    = {};
         fifo_reset   = 1;
         state_flush  = 1'b1;
         res_valid    = 1'b0;
@@ -616,6 +636,7 @@ module tb_verdict_order;
                 if (stale_after && stale_id >= 0) begin
                     result_q.push_front(-1 - stale_id);
                     result_v.push_front({`EGRESS_DEFAULT, `REASON_NONE});
+                    result_at.push_front(cycle);
                     cover_first_cycle_result = cover_first_cycle_result + 1;
                 end
             end
@@ -658,8 +679,10 @@ module tb_verdict_order;
         expect_log   = {};
         hold_valid   = 0;
         request_q    = {};
+        request_at   = {};
         result_q     = {};
         result_v     = {};
+        result_at    = {};
         fifo_reset   = 1;
         res_valid    = 1'b0;
         lookup_ready = 1'b0;
