@@ -133,6 +133,7 @@ module tb_verdict_order;
     } entry_t;
 
     entry_t entries [0:MAX_ENTRIES-1];
+    integer answer_cycle [0:MAX_ENTRIES-1];   // result taken, or request accepted
     integer next_id;
 
     integer order_q   [8][$];   // accepted and not yet out, by port
@@ -178,6 +179,8 @@ module tb_verdict_order;
     integer cover_ver_stall;
     integer flushes;
     integer cover_core_reset_stale;
+    integer latency_lookup;
+    integer latency_none;
     integer stale_floor;
 
     genvar g;
@@ -335,6 +338,8 @@ module tb_verdict_order;
                 fail("result taken during a flush");
             hold_valid   = 1;
             hold_id      = result_q[0];
+            if (hold_id >= 0)
+                answer_cycle[hold_id] = cycle;
             hold_port    = res_data[`VER_PORT];
             hold_seq     = res_data[`VER_SEQ];
             hold_verdict = {res_data[`VER_EGRESS], res_data[`VER_REASON]};
@@ -363,6 +368,7 @@ module tb_verdict_order;
             entries[id].egress   = req_data[`REQ_EGRESS];
             entries[id].reason   = req_data[`REQ_REASON];
             entries[id].key      = log_key(req_data);
+            answer_cycle[id]     = cycle;
             order_q[tag_port].push_back(id);
             if (entries[id].lookup) begin
                 pending_q[tag_port].push_back(id);
@@ -403,6 +409,11 @@ module tb_verdict_order;
                                    record[23:0]));
                 if (entries[id].behind)
                     cover_none_waited = cover_none_waited + 1;
+                if (entries[id].lookup && entries[id].reason != `REASON_STATE_RESET &&
+                    cycle - answer_cycle[id] < latency_lookup)
+                    latency_lookup = cycle - answer_cycle[id];
+                if (!entries[id].lookup && cycle - answer_cycle[id] < latency_none)
+                    latency_none = cycle - answer_cycle[id];
                 if (tag_port != 3 && hdr_admit[3] == 1'b0)
                     cover_other_during_full = cover_other_during_full + 1;
                 if (entries[id].lookup && entries[id].reason == `REASON_STATE_RESET &&
@@ -735,6 +746,8 @@ module tb_verdict_order;
         cover_flush_none_behind = 0; cover_retired = 0; cover_stale_dropped = 0;
         cover_first_cycle_result = 0; cover_order_stall = 0; cover_ver_stall = 0;
         cover_core_reset_stale = 0;
+        latency_lookup = 1000000;
+        latency_none   = 1000000;
         stale_floor = 0;
         for (p = 0; p < 32; p = p + 1)
             counts[p] = 0;
@@ -847,6 +860,8 @@ module tb_verdict_order;
 
         // Coverage
         $display("entries %0d, flushes %0d", next_id, flushes);
+        $display("least cycles to the sequencer: result %0d, request of kind NONE %0d",
+                 latency_lookup, latency_none);
         $display("cover none_waited %0d other_during_full %0d port_full %0d",
                  cover_none_waited, cover_other_during_full, cover_port_full);
         $display("cover flush_request %0d flush_flight %0d flush_result %0d none_behind %0d",
