@@ -723,13 +723,13 @@ following table.
 i  Name             Counts
 =  ===============  ============================================================
 0  opens            entries opened, expired entries opened again in place included
-1  refused_full     opens refused because the table is full (frame forwarded)
+1  refused_full     opens refused because the table and the stash are full (frame forwarded)
 2  refused_limiter  opens refused by the limiter (frame dropped)
-3  moves            entries moved by move jobs, moves home included
-4  expired          entries freed by the sweep, CLOSING entries included
+3  moves            entries relocated by migration steps, moves home included
+4  expired          table and stash entries freed by the sweep, CLOSING entries included
 5  closed           each entry freed by RST and each entry entering CLOSING
 6  scrubs           scrubs started
-7  state_requests   requests received by the state engine, kind NONE included
+7  state_requests   lookups received by the state engine (kind INSIDE and OUTSIDE)
 =  ===============  ============================================================
 
 Counters start at zero at configuration, and no domain reset clears them.

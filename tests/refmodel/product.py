@@ -350,11 +350,12 @@ class Product:
             counters[(port, codes.REASON_COUNTER[reason])] += 1
             return Outcome(None, reason, counters=counters, note=note)
 
-        counters[("global", "state_requests")] += 1
         if decision.kind == codes.KIND_NONE:
             if decision.egress == codes.EGRESS_DROP:
                 return finish(False, decision.reason)
             return finish(True, codes.REASON_NONE)
+
+        counters[("global", "state_requests")] += 1
 
         if context.scrubbing:
             if decision.kind == codes.KIND_INSIDE:
