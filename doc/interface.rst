@@ -999,9 +999,10 @@ occur and both outcomes are correct.
 | HASH_SECRET write and the hash                 | The secret takes effect only at the next scrub  |
 |                                                | start, so lookups never see a mixed secret.     |
 +------------------------------------------------+-------------------------------------------------+
-| state reset and lookups in flight              | In-flight requests are abandoned and their      |
-|                                                | frames are dropped at the read side             |
-|                                                | (NEWER_VERDICT or LATE_VERDICT).                |
+| state reset and lookups in flight              | In-flight requests are abandoned. The core      |
+|                                                | answers every lookup still waiting with DROP    |
+|                                                | (STATE_RESET) in tag order, and later verdicts  |
+|                                                | of the port follow, so the port forwards again. |
 +------------------------------------------------+-------------------------------------------------+
 | two opens and one limiter token                | Tokens are taken in decision order, and the     |
 |                                                | decision stage serves the oldest ready slot     |

@@ -329,7 +329,11 @@ counted. Every header record therefore has a stored frame, and a bad frame
 never reaches the rule or state engines.
 
 The MAC ends a frame about 5 rx cycles after the last FCS nibble at the
-pins, and the header record is stable 2 rx cycles later. The capture path is
+pins. The ingress buffer registers its end-of-frame decision and releases the
+header record and the frame descriptor one rx cycle after the frame end, so
+the header record is released about 8 rx cycles after the last FCS nibble.
+A frame that cannot be committed in that cycle, because a crossing FIFO is
+full, is counted as buffer full. The capture path is
 never reset. After an rx_n reset the MAC waits for RX_DV to fall before it
 takes a frame, and a frame in progress at the reset is dropped without a
 status. The MAC counters survive an rx_n reset.
@@ -343,6 +347,24 @@ starts at 0 at configuration and is never cleared by any reset, so a verdict
 issued before a reset is always older than every frame stored after it. The
 verdict returns with the same tag. Verdicts of one port leave the core in the
 order of its frames, whether or not they needed a lookup.
+
+Only requests that need the connection table (kind INSIDE and OUTSIDE) are
+sent to the state engine. A request of kind NONE is answered in the core by
+the verdict order unit, which keeps an order queue of 32 entries per port in
+tag order. A lookup result fills its entry only when its sequence number
+matches the oldest waiting lookup of its port, and a result without such an
+entry, which can follow a core reset alone, is discarded. The head of a
+queue leaves for the verdict sequencer when it holds its verdict, so a
+verdict of kind NONE waits only behind older lookups of its own port. Each
+port holds 32 credits, taken when its header enters a rule engine and
+returned when its verdict leaves the queue, so a full queue stalls only its
+own port. When a state reset flushes the request and result crossings, every
+lookup still waiting is answered DROP with reason STATE_RESET, one per port
+and core cycle, and no request is accepted until that is done, so a port
+forwards again after a state reset without any other reset (Design Review,
+R15). A NONE verdict reaches the verdict sequencer 5 core cycles after its
+request at the earliest, and a lookup result 6 core cycles after it leaves
+the result FIFO.
 
 The read side of each ingress buffer compares the sequence number of each
 arriving verdict v with that of the oldest waiting frame f, as
@@ -411,10 +433,13 @@ An egress port samples port down at the first word of each frame and
 discards a frame for a port that is down or in reset with reason
 EGRESS_DOWN. A verdict with egress 3, or with egress OTHER on a port without
 a bypass stream, drops its frame. The merge serves the bypass stream first
-after a reset. The first data word leaves the buffer 13 tx cycles after its
-verdict arrives on an idle stream (transmit path out-of-context run record).
-The first frame byte after the SFD is on the pins about 25 tx cycles after
-the verdict, a figure of the design that no run has measured.
+after a reset. The egress registers its source grant one cycle ahead of the
+take and holds one word for the MAC. The first data word leaves the buffer
+14 to 17 tx cycles after its verdict arrives on an idle stream, the spread
+coming from the four-way rotation of the frame table reads, and the first
+frame byte after the SFD is on the pins 15 tx cycles after the first word
+is offered, 28 to 31 tx cycles after the verdict (ingress buffer and egress
+port unit tests).
 
 5 Connection table
 ==================
@@ -987,8 +1012,10 @@ following table.
 |       |                                            | restart. The committed rule state and the   |
 |       |                                            | configuration registers are kept.           |
 +-------+--------------------------------------------+---------------------------------------------+
-| state | PLL1 unlock, RESET bit 10, host reset pin  | In-flight requests are abandoned, the       |
-|       |                                            | request and result FIFOs are flushed, and   |
+| state | PLL1 unlock, RESET bit 10, host reset pin  | In-flight requests and the stash are        |
+|       |                                            | abandoned, the request and result FIFOs are |
+|       |                                            | flushed, the core answers every lookup      |
+|       |                                            | still waiting with DROP (STATE_RESET), and  |
 |       |                                            | the table is scrubbed (5.83 ms). The live   |
 |       |                                            | entry count returns to 0, and the scrub     |
 |       |                                            | latches the secret held in HASH_SECRET0 to  |
