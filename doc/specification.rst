@@ -342,7 +342,11 @@ counted. Every header record therefore has a stored frame, and a bad frame
 never reaches the rule or state engines.
 
 The MAC ends a frame about 5 rx cycles after the last FCS nibble at the
-pins, and the header record is stable 2 rx cycles later. The capture path is
+pins. The ingress buffer registers its end-of-frame decision and releases the
+header record and the frame descriptor one rx cycle after the frame end, so
+the header record is released about 8 rx cycles after the last FCS nibble.
+A frame that cannot be committed in that cycle, because a crossing FIFO is
+full, is counted as buffer full. The capture path is
 never reset. After an rx_n reset the MAC waits for RX_DV to fall before it
 takes a frame, and a frame in progress at the reset is dropped without a
 status. The MAC counters survive an rx_n reset.
@@ -356,6 +360,24 @@ starts at 0 at configuration and is never cleared by any reset, so a verdict
 issued before a reset is always older than every frame stored after it. The
 verdict returns with the same tag. Verdicts of one port leave the core in the
 order of its frames, whether or not they needed a lookup.
+
+Only requests that need the connection table (kind INSIDE and OUTSIDE) are
+sent to the state engine. A request of kind NONE is answered in the core by
+the verdict order unit, which keeps an order queue of 32 entries per port in
+tag order. A lookup result fills its entry only when its sequence number
+matches the oldest waiting lookup of its port, and a result without such an
+entry, which can follow a core reset alone, is discarded. The head of a
+queue leaves for the verdict sequencer when it holds its verdict, so a
+verdict of kind NONE waits only behind older lookups of its own port. Each
+port holds 32 credits, taken when its header enters a rule engine and
+returned when its verdict leaves the queue, so a full queue stalls only its
+own port. When a state reset flushes the request and result crossings, every
+lookup still waiting is answered DROP with reason STATE_RESET, one per port
+and core cycle, and no request is accepted until that is done, so a port
+forwards again after a state reset without any other reset (Design Review,
+R15). A NONE verdict reaches the verdict sequencer 5 core cycles after its
+request at the earliest, and a lookup result 6 core cycles after it leaves
+the result FIFO.
 
 The read side of each ingress buffer compares the sequence number of each
 arriving verdict v with that of the oldest waiting frame f, as
@@ -424,10 +446,13 @@ An egress port samples port down at the first word of each frame and
 discards a frame for a port that is down or in reset with reason
 EGRESS_DOWN. A verdict with egress 3, or with egress OTHER on a port without
 a bypass stream, drops its frame. The merge serves the bypass stream first
-after a reset. The first data word leaves the buffer 13 tx cycles after its
-verdict arrives on an idle stream (transmit path out-of-context run record).
-The first frame byte after the SFD is on the pins about 25 tx cycles after
-the verdict, a figure of the design that no run has measured.
+after a reset. The egress registers its source grant one cycle ahead of the
+take and holds one word for the MAC. The first data word leaves the buffer
+14 to 17 tx cycles after its verdict arrives on an idle stream, the spread
+coming from the four-way rotation of the frame table reads, and the first
+frame byte after the SFD is on the pins 15 tx cycles after the first word
+is offered, 28 to 31 tx cycles after the verdict (ingress buffer and egress
+port unit tests).
 
 5 Connection table
 ==================
@@ -1000,8 +1025,10 @@ following table.
 |       |                                            | restart. The committed rule state and the   |
 |       |                                            | configuration registers are kept.           |
 +-------+--------------------------------------------+---------------------------------------------+
-| state | PLL1 unlock, RESET bit 10, host reset pin  | In-flight requests are abandoned, the       |
-|       |                                            | request and result FIFOs are flushed, and   |
+| state | PLL1 unlock, RESET bit 10, host reset pin  | In-flight requests and the stash are        |
+|       |                                            | abandoned, the request and result FIFOs are |
+|       |                                            | flushed, the core answers every lookup      |
+|       |                                            | still waiting with DROP (STATE_RESET), and  |
 |       |                                            | the table is scrubbed (5.83 ms). The live   |
 |       |                                            | entry count returns to 0, and the scrub     |
 |       |                                            | latches the secret held in HASH_SECRET0 to  |
@@ -1376,24 +1403,35 @@ total                                            49,100 of 83,640 (59%)  162 of 
 Variant B regroups the same 16 lanes into four engines of four and uses the
 RAM of the merge queues as per-segment egress buffers.
 
-The units synthesized and placed alone give the sizes in the following
-table. Each figure names its run record. No full-size implementation has
-been run.
+The units of the complete design give the sizes in the following table,
+from a hierarchical synthesis by ``scripts/unit_resources.py A B`` at commit
+c6a2b4c. LUTs count a LUT4 once and a CCU2C carry cell twice. The production
+netlist is flattened and optimized across unit borders, so its totals differ
+slightly.
 
-==============================  ====================================  ============================
-Unit                            Cells                                 Run record
-==============================  ====================================  ============================
-rule engines, variant A         4,998 LUT4, 7,598 FF, 80 DP16KD       rule engine out-of-context
-rule engines, variant B         5,344 LUT4, 8,602 FF, 80 DP16KD       rule engine out-of-context
-state engine, no sram_ctrl      13,533 LUT4 and carry, 7,670 FF       state engine out-of-context
-host interface and sequencer    7,659 LUT4, 5,560 FF, 2 DP16KD        host interface timed alone
-rx_port, one port               966 TRELLIS_COMB, 777 FF              rx_port out-of-context
-ingress buffer, one port        935 LUT4, 1,060 FF, 5 DP16KD          transmit path out-of-context
-==============================  ====================================  ============================
+======================================  =====  ======  ======  =====  ======  ======  =====
+Unit                                    Count  LUTs A  FF A    EBR A  LUTs B  FF B    EBR B
+======================================  =====  ======  ======  =====  ======  ======  =====
+rx_port                                 8      6,872   6,056   0      6,872   6,056   0
+ingress_buffer                          8      12,365  8,768   40     12,418  8,768   40
+egress_port                             8      2,592   1,880   0      2,584   1,880   0
+rule_engines                            1      6,209   7,718   80     6,565   8,746   80
+state_engine                            1      13,582  7,671   0      13,582  7,671   0
+sram_ctrl                               1      22      336     0      22      336     0
+host_interface with the core read node  1      4,197   4,489   2      4,224   4,491   2
+counter_read_node beside the ports      2      2,757   550     0      2,757   550     0
+crossing FIFOs and synchronizers        62     413     1,109   0      413     1,109   0
+clocks, resets and top-level logic      5      1,307   686     0      1,307   686     0
+total                                          50,316  39,263  122    50,744  40,293  122
+======================================  =====  ======  ======  =====  ======  ======  =====
 
-The ingress buffers take 40 EBR in all against the estimate of 32, and the
-host register bank is larger than its estimate because its counter read
-multiplexer selects one of 152 words of 32 bits (5,368 LUT4).
+LUT RAM adds 1,002 TRELLIS_DPR16X4 cells in variant A and 1,090 in variant B,
+in the crossing FIFOs (370), the ingress buffers (544) and the rule engines
+(88 and 176). The ingress buffers take 40 EBR in all against the estimate of
+32. The host interface and the port read nodes take 6,954 LUTs in variant A
+against the estimate of 1,500 for the host bus and rule loader, mostly the
+32 verdict counters of the sequencer and the counter read chain, which
+selects one of 152 held words of 32 bits in three nodes.
 
 11 Pins and banks
 =================

@@ -93,10 +93,21 @@ module header_parser (
     reg  [3:0]  tcp_flags;
     reg         icmp_echo;
 
-    wire is_tcp  = (protocol == PROTOCOL_TCP);
-    wire is_udp  = (protocol == PROTOCOL_UDP);
-    wire is_icmp = (protocol == PROTOCOL_ICMP);
-    wire l4_used = is_ipv4 & ~nonfirst & (is_tcp | is_udp | is_icmp);
+    // The protocol classes are registered. The protocol byte is at offset
+    // 23 and the L4 header starts at offset 34 or later.
+    reg is_tcp;
+    reg is_udp;
+    reg is_icmp;
+    reg l4_used;
+
+    always @(posedge rx_clk) begin
+        is_tcp  <= (protocol == PROTOCOL_TCP);
+        is_udp  <= (protocol == PROTOCOL_UDP);
+        is_icmp <= (protocol == PROTOCOL_ICMP);
+        l4_used <= is_ipv4 & ~nonfirst & ((protocol == PROTOCOL_TCP) |
+                                          (protocol == PROTOCOL_UDP) |
+                                          (protocol == PROTOCOL_ICMP));
+    end
 
     // Address windows and ARP fixed fields (htype 1, ptype 0x0800, hlen 6,
     // plen 4), decoded by equality so no carry chain sits on the enables
@@ -277,7 +288,7 @@ module header_parser (
     reg        total_short;
     reg [15:0] l4_limit;
     reg        l4_short;
-    reg [16:0] total_bound;
+    reg [16:0] total_limit;
 
     always @(posedge rx_clk) begin
         fold_once   <= {1'b0, checksum[15:0]} + {12'd0, checksum[20:16]};
@@ -285,16 +296,29 @@ module header_parser (
         total_short <= (total_length < header_bytes);
         l4_limit    <= header_bytes + l4_needed;
         l4_short    <= (total_length < l4_limit);
-        total_bound <= {1'b0, total_length} + 17'd17;
+        total_limit <= {1'b0, total_length} + 17'd16;
     end
 
-    // Bytes present = frame length - 18 = index of the last byte - 17
-    wire ip_bad = (version != 4'd4) | (ihl < 4'd5) | ~checksum_ok | total_short |
-                  (total_bound > {6'd0, position}) | (l4_used & l4_short);
+    // The check bits are registered once more, so the frame end sees them as
+    // flip-flops. Bytes present = frame length - 18 = index of the last byte
+    // - 17. The length check is taken on the byte before the last one, where
+    // total_length + 16 > index means total_length + 17 > index + 1.
+    reg checks_bad;
+    reg bytes_missing;
 
-    wire parse_bad = is_ipv4 ? ip_bad :
-                     is_arp  ? arp_bad :
-                               1'b1;
+    always @(posedge rx_clk) begin
+        checks_bad <= is_ipv4 ? (version != 4'd4) | (ihl < 4'd5) | total_short |
+                                (l4_used & l4_short) :
+                      is_arp  ? arp_bad :
+                                1'b1;
+        if (in_valid)
+            bytes_missing <= (total_limit > {6'd0, position});
+    end
+
+    // The checksum settles three cycles after the last header byte and is
+    // read directly, because a frame with consistent lengths can end four
+    // cycles after that byte.
+    wire parse_bad = checks_bad | (is_ipv4 & (~checksum_ok | bytes_missing));
 
     // ------------------------------------------------------------------------
     // Output stage
