@@ -8,7 +8,7 @@ ROOT      := $(CURDIR)
 BUILD     := $(ROOT)/build
 PYTHON    ?= python3
 
-.PHONY: all setup check test lint model results clean
+.PHONY: all setup check test lint settings-check faults faults-draw model results clean
 
 all: check
 
@@ -28,6 +28,19 @@ check:
 
 test:
 	$(PYTHON) tests/run_tests.py --suite sim
+
+settings-check:
+	$(PYTHON) scripts/flow_settings_check.py
+
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+
+faults:
+	$(PYTHON) tests/run_tests.py --only 'fault.*'
+
+faults-draw:
+	$(PYTHON) scripts/plant_faults.py draw
 
 # ----------------------------------------------------------------------------
 # Models

@@ -16,6 +16,11 @@ declare -A package=(
     [yosys]=yosys
     [nextpnr-ecp5]=nextpnr-ecp5
     [ecppack]=fpga-trellis
+    [ecppll]=fpga-trellis
+    [yosys-config]=yosys-dev
+    [git]=git
+    [sha256sum]=coreutils
+    [timeout]=coreutils
 )
 
 missing=()
@@ -32,7 +37,7 @@ if [ ${#missing[@]} -gt 0 ]; then
     echo "installing: ${missing[*]}"
     export DEBIAN_FRONTEND=noninteractive
     apt-get update -q
-    apt-get install -y -q "${missing[@]}"
+    apt-get install -y -q $(printf "%s\n" "${missing[@]}" | sort -u)
 fi
 
 # Trellis database, needed by the pin plan and the packer

@@ -8,6 +8,7 @@ import argparse
 import concurrent.futures
 import fnmatch
 import glob
+import json
 import os
 import signal
 import subprocess
@@ -26,6 +27,7 @@ RTL_UNITS = ("rx_port", "ingress_buffer", "egress_port", "rule_engines", "state_
 UNIT_TIME_LIMIT  = 1200
 BUILD_TIME_LIMIT = 1800
 CASE_TIME_LIMIT  = 3600
+FAULT_TIME_LIMIT = 3600
 
 
 class Test:
@@ -152,7 +154,9 @@ def model_tests():
 
 def flow_tests():
     """Lint of both variants, and synthesis and packing of each for the device."""
-    tests = [Test("flow.lint", ["bash", "-c", "flow/lint.sh && echo PASS"], UNIT_TIME_LIMIT)]
+    tests = [Test("flow.lint", ["bash", "-c", "flow/lint.sh && echo PASS"], UNIT_TIME_LIMIT),
+             Test("flow.settings", ["bash", "-c", "make --no-print-directory settings-check && "
+                                    "echo PASS"], UNIT_TIME_LIMIT)]
     for variant in ("a", "b"):
         tests.append(Test("flow.pack_" + variant,
                           ["bash", "-c", "make --no-print-directory pack-%s && echo PASS" % variant],
@@ -168,6 +172,122 @@ def case_tests(cases_folder, binary):
                    "--cases", cases_folder, "--binary", binary]
         tests.append(Test("case." + name, command, CASE_TIME_LIMIT, needs="tb.build"))
     return tests
+
+
+def fault_tests():
+    """One test per planted fault. Each needs its checks to pass on this tree
+    first, so a fault counts as caught only by a check that passes without it."""
+    sys.path.insert(0, os.path.join(ROOT, "scripts"))
+    import plant_faults
+    tests = []
+    try:
+        rows = plant_faults.read_table()
+    except plant_faults.FaultError as error:
+        tests.append(Test("fault.table", ["false"], 1))
+        tests[-1].passed, tests[-1].reason = False, "cannot read: %s" % error
+        return tests
+    if not rows:
+        tests.append(Test("fault.table", ["false"], 1))
+        tests[-1].passed, tests[-1].reason = False, "no planted faults in %s" % plant_faults.TABLE
+    for row in rows:
+        if row["status"] != "live":
+            continue
+        command = [sys.executable, os.path.join(ROOT, "scripts", "plant_faults.py"), "run",
+                   row["id"]]
+        tests.append(Test("fault." + row["id"], command, FAULT_TIME_LIMIT, needs=row["checks"]))
+    return tests
+
+
+# ----------------------------------------------------------------------------
+# Scheduling
+# ----------------------------------------------------------------------------
+
+# Expected seconds by name prefix when no earlier run on this machine says
+DEFAULT_SECONDS = (("case.", 480), ("fault.", 300), ("flow.pack", 330), ("tb.build", 180),
+                   ("unit.", 90), ("model.", 60), ("flow.", 30))
+
+
+def requirements(test):
+    if test.needs is None:
+        return []
+    return [test.needs] if isinstance(test.needs, str) else list(test.needs)
+
+
+def expected_seconds(tests, history):
+    expected = {}
+    for test in tests:
+        expected[test.name] = history.get(test.name, next(
+            (seconds for prefix, seconds in DEFAULT_SECONDS if test.name.startswith(prefix)), 60))
+    return expected
+
+
+def priorities(tests, expected):
+    """Expected seconds of a test and of the longest chain that waits for it."""
+    dependents = {}
+    for test in tests:
+        for need in requirements(test):
+            dependents.setdefault(need, []).append(test.name)
+    memo = {}
+
+    def chain(name):
+        if name not in memo:
+            memo[name] = expected.get(name, 0) + max(
+                (chain(d) for d in dependents.get(name, [])), default=0)
+        return memo[name]
+    return {test.name: chain(test.name) for test in tests}
+
+
+def schedule(tests, jobs, history):
+    """Runs each test once its needs have passed, longest chain first."""
+    order = priorities(tests, expected_seconds(tests, history))
+    names = {test.name for test in tests}
+    pending = [test for test in tests if test.passed is None]
+    verdicts = {test.name: test.passed for test in tests}
+    running = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        while pending or running:
+            ready = []
+            for test in list(pending):
+                needs = requirements(test)
+                missing = [n for n in needs if n not in names]
+                failed = [n for n in needs if verdicts.get(n) is False]
+                if missing or failed:
+                    test.passed = False
+                    test.reason = ("cannot run: %s is not a test" % ", ".join(missing) if missing
+                                   else "cannot run: %s failed" % ", ".join(failed))
+                    verdicts[test.name] = False
+                    pending.remove(test)
+                elif all(verdicts.get(n) for n in needs):
+                    ready.append(test)
+            if not running and not ready:
+                for test in pending:
+                    test.passed, test.reason = False, "cannot run: circular needs"
+                break
+            ready.sort(key=lambda test: -order[test.name])
+            for test in ready[:jobs - len(running)]:
+                pending.remove(test)
+                running[pool.submit(run, test)] = test
+            done, _ = concurrent.futures.wait(running, return_when=concurrent.futures.FIRST_COMPLETED)
+            for future in done:
+                test = running.pop(future)
+                verdicts[test.name] = test.passed
+
+
+def read_history(path):
+    try:
+        with open(path) as handle:
+            return json.load(handle)
+    except (OSError, ValueError):
+        return {}
+
+
+def write_history(path, tests, history):
+    for test in tests:
+        if test.passed and test.seconds > 0:
+            history[test.name] = round(test.seconds, 1)
+    os.makedirs(os.path.dirname(path), exist_ok=True)
+    with open(path, "w") as handle:
+        json.dump(history, handle, indent=1, sort_keys=True)
 
 
 # ----------------------------------------------------------------------------
@@ -199,8 +319,9 @@ def read_known(path):
 def main():
     parser = argparse.ArgumentParser(description="Runs the tests of hcfw.")
     parser.add_argument("--suite", choices=("ci", "sim", "unit"), default="ci")
-    parser.add_argument("--only", default="*", help="glob over test names")
-    parser.add_argument("--jobs", type=int, default=max(1, (os.cpu_count() or 2) // 2))
+    parser.add_argument("--only", default="*", help="globs over test names, comma separated")
+    parser.add_argument("--jobs", type=int, default=len(os.sched_getaffinity(0)),
+                        help="tests run side by side (default: the cores this process may use)")
     parser.add_argument("--cases", default=os.path.join(TESTS, "cases"))
     parser.add_argument("--known", default=os.path.join(TESTS, "known_failures.txt"))
     arguments = parser.parse_args()
@@ -212,28 +333,28 @@ def main():
         tests += unit_tests(skipped) + model_tests()
     if arguments.suite == "ci":
         tests += flow_tests()
+        tests += fault_tests()
     if arguments.suite in ("ci", "sim"):
         build = Test("tb.build", ["bash", os.path.join(TESTS, "tb", "build.sh"),
                                   os.path.dirname(binary)], BUILD_TIME_LIMIT)
         tests += [build] + case_tests(arguments.cases, binary)
-    selected = [test for test in tests if fnmatch.fnmatch(test.name, arguments.only)]
-    needed = {test.needs for test in selected if test.needs}
+    patterns = arguments.only.split(",")
+    selected = [test for test in tests
+                if any(fnmatch.fnmatch(test.name, pattern) for pattern in patterns)]
+    needed = set()
+    waiting = [need for test in selected for need in requirements(test)]
+    while waiting:
+        name = waiting.pop()
+        if name not in needed:
+            needed.add(name)
+            waiting += [need for test in tests if test.name == name for need in requirements(test)]
     tests = [test for test in tests if test in selected or test.name in needed]
 
-    # Tests with a verdict already (missing run.sh) are not run
-    pending = [test for test in tests if test.passed is None]
-    first = [test for test in pending if test.needs is None]
-    second = [test for test in pending if test.needs is not None]
-    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        list(pool.map(run, first))
-        verdicts = {test.name: test.passed for test in tests}
-        runnable = []
-        for test in second:
-            if verdicts.get(test.needs) is False:
-                test.passed, test.reason = False, "cannot run: %s failed" % test.needs
-            else:
-                runnable.append(test)
-        list(pool.map(run, runnable))
+    # Run, longest chain first
+    history_path = os.path.join(BUILD, "tests", "durations.json")
+    history = read_history(history_path)
+    schedule(tests, max(1, arguments.jobs), history)
+    write_history(history_path, tests, history)
 
     # Report
     known = read_known(arguments.known)

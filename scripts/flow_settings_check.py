@@ -1,0 +1,202 @@
+#!/usr/bin/env python3
+# ============================================================================
+# flow_settings_check.py
+# Clock constraints and device settings against the specification
+# ============================================================================
+
+"""Checks every FREQUENCY of constraints/hcfw_clocks.lpf against the clock
+table of doc/specification.rst, and the device, constraint files and
+floorplan script that flow/pnr.sh passes to nextpnr."""
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
+
+# Clock of the specification and the LPF object that carries it
+CLOCK_OBJECTS = {
+    "ref":      ("PORT", "clk_ref"),
+    "tx":       ("NET",  "tx_clk"),
+    "core":     ("NET",  "core_clk"),
+    "state":    ("NET",  "state_clk"),
+    "sram_clk": ("NET",  "sram_clk_shifted"),
+}
+for port in range(8):
+    CLOCK_OBJECTS["rx%d" % port] = ("PORT", "rgmii_rxc[%d]" % port)
+
+FLOORPLAN = "flow/floorplan.py"
+
+
+class CheckError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Specification
+# ----------------------------------------------------------------------------
+
+def read_specification(path):
+    with open(path) as handle:
+        text = handle.read()
+
+    match = re.search(r"\b(LFE5U)-(\d+)F-(\d)BG(\d+)\b", text)
+    if not match:
+        raise CheckError("%s: no LFE5U device name" % path)
+    device = ["--%sk" % match.group(2), "--package", "CABGA%s" % match.group(4),
+              "--speed", match.group(3)]
+
+    start = text.find("Clock plan\n")
+    if start < 0:
+        raise CheckError("%s: no section 'Clock plan'" % path)
+    clocks = {}
+    in_table = False
+    for line in text[start:].split("\n"):
+        if line.startswith("+"):
+            in_table = True
+            continue
+        if in_table and not line.startswith("|"):
+            break
+        if not in_table:
+            continue
+        cells = [cell.strip() for cell in line.strip("|").split("|")]
+        if cells[0] in ("", "Clock"):
+            continue
+        frequency = re.match(r"([0-9.]+) MHz", cells[1])
+        if not frequency:
+            raise CheckError("%s: clock %s has no frequency in MHz: %r" % (path, cells[0],
+                                                                          cells[1]))
+        names = re.match(r"(\w+?)(\d+)\.\.(\w+?)(\d+)$", cells[0])
+        if names:
+            for index in range(int(names.group(2)), int(names.group(4)) + 1):
+                clocks["%s%d" % (names.group(1), index)] = float(frequency.group(1))
+        else:
+            clocks[cells[0]] = float(frequency.group(1))
+    if not clocks:
+        raise CheckError("%s: clock table not found in section 'Clock plan'" % path)
+    return device, clocks
+
+
+# ----------------------------------------------------------------------------
+# Clock constraints
+# ----------------------------------------------------------------------------
+
+FREQUENCY = re.compile(r'^FREQUENCY\s+(PORT|NET)\s+"([^"]+)"\s+([0-9.]+)\s+MHZ\s*;$')
+
+
+def read_frequencies(path):
+    found = {}
+    with open(path) as handle:
+        for number, raw in enumerate(handle, 1):
+            line = raw.strip()
+            if not line or line.startswith("#"):
+                continue
+            match = FREQUENCY.match(line)
+            if not match:
+                raise CheckError("%s:%d: unparsed line: %s" % (path, number, line))
+            key = (match.group(1), match.group(2))
+            if key in found:
+                raise CheckError("%s:%d: %s %s constrained twice" % (path, number, *key))
+            found[key] = float(match.group(3))
+    return found
+
+
+def check_clocks(clocks, frequencies, path):
+    errors = []
+    for clock, mhz in sorted(clocks.items()):
+        if clock not in CLOCK_OBJECTS:
+            errors.append("specification clock %s has no LPF object in this check" % clock)
+            continue
+        kind, name = CLOCK_OBJECTS[clock]
+        constrained = frequencies.get((kind, name))
+        if constrained is None:
+            errors.append("%s: no FREQUENCY %s \"%s\" for clock %s" % (path, kind, name, clock))
+        elif abs(constrained - mhz) > 1e-9:
+            errors.append("%s: %s \"%s\" is %g MHz, clock %s is %g MHz"
+                          % (path, kind, name, constrained, clock, mhz))
+        else:
+            print("  %-9s %-5s %-20s %7g MHz" % (clock, kind, name, mhz))
+    known = {CLOCK_OBJECTS[c] for c in clocks if c in CLOCK_OBJECTS}
+    for kind, name in sorted(set(frequencies) - known):
+        errors.append("%s: FREQUENCY %s \"%s\" is no clock of the specification"
+                      % (path, kind, name))
+    return errors
+
+
+# ----------------------------------------------------------------------------
+# Place-and-route settings
+# ----------------------------------------------------------------------------
+
+def read_arrays(path):
+    """Bash arrays assigned on one line, as word lists."""
+    arrays = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^(\w+)=\((.*)\)\s*$", line.strip())
+            if match:
+                arrays[match.group(1)] = match.group(2).split()
+    return arrays
+
+
+def check_pnr(device, arrays, root, path):
+    errors = []
+    if "device" not in arrays:
+        errors.append("%s: no device=( ) settings" % path)
+    elif arrays["device"] != device:
+        errors.append("%s: device settings %s, the specification's device needs %s"
+                      % (path, " ".join(arrays["device"]), " ".join(device)))
+    else:
+        print("  device    %s" % " ".join(device))
+
+    given = arrays.get("constraints", [])
+    files = [given[i + 1] for i, word in enumerate(given[:-1]) if word == "--lpf"]
+    for lpf in sorted(glob.glob(os.path.join(root, "constraints", "*.lpf"))):
+        name = os.path.relpath(lpf, root)
+        if name not in files:
+            errors.append("%s: %s is not passed to nextpnr" % (path, name))
+        else:
+            print("  --lpf     %s" % name)
+
+    placement = arrays.get("placement", [])
+    if FLOORPLAN not in [placement[i + 1] for i, word in enumerate(placement[:-1])
+                         if word == "--pre-place"]:
+        errors.append("%s: the shell regions of %s are not set by --pre-place"
+                      % (path, FLOORPLAN))
+    else:
+        print("  --pre-place %s" % FLOORPLAN)
+    return errors
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--root", default=ROOT, help="tree to check")
+    arguments = parser.parse_args()
+    root = os.path.abspath(arguments.root)
+
+    errors = []
+    try:
+        device, clocks = read_specification(os.path.join(root, "doc", "specification.rst"))
+        lpf = os.path.join(root, "constraints", "hcfw_clocks.lpf")
+        print("clocks of %s:" % os.path.relpath(lpf, root))
+        errors += check_clocks(clocks, read_frequencies(lpf), os.path.relpath(lpf, root))
+        pnr = os.path.join(root, "flow", "pnr.sh")
+        print("settings of %s:" % os.path.relpath(pnr, root))
+        errors += check_pnr(device, read_arrays(pnr), root, os.path.relpath(pnr, root))
+    except (CheckError, OSError, ValueError) as error:
+        errors.append(str(error))
+
+    if errors:
+        print("flow_settings_check: FAIL\n  " + "\n  ".join(errors))
+        return 1
+    print("flow_settings_check: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
