@@ -192,7 +192,8 @@ def main():
         errors.append(str(error))
 
     if errors:
-        print("flow_settings_check: FAIL\n  " + "\n  ".join(errors))
+        for error in errors:
+            print("FAIL: %s" % error)
         return 1
     print("flow_settings_check: PASS")
     return 0

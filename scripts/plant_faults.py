@@ -55,7 +55,7 @@ CHECKS = [
 
 COLUMNS = ("id", "status", "file", "operator", "anchor", "checks", "original", "faulty")
 
-CHECK_TIME_LIMIT = 3600
+RUN_TIME_LIMIT = 3600
 
 
 class FaultError(Exception):
@@ -582,18 +582,33 @@ RESULT = re.compile(r"^(PASS|FAIL)\s+(\S+)\s+[0-9.]+ s\s*(.*)$")
 def run_checks(copy, checks, log_path):
     command = [sys.executable, os.path.join(copy, "tests", "run_tests.py"), "--jobs", "1",
                "--known", os.devnull, "--only", ",".join(checks)]
+    limit = os.environ.get("HCFW_CHECK_TIME_LIMIT")
+    if limit:
+        print("  time limit of each check: %s s" % limit)
+        command += ["--time-limit", limit]
     with open(log_path, "w") as log:
         try:
             subprocess.run(command, cwd=copy, stdout=log, stderr=subprocess.STDOUT,
-                           timeout=CHECK_TIME_LIMIT)
+                           timeout=RUN_TIME_LIMIT)
         except subprocess.TimeoutExpired:
-            raise FaultError("checks did not finish within %d s" % CHECK_TIME_LIMIT)
+            raise FaultError("checks did not finish within %d s" % RUN_TIME_LIMIT)
     results = {}
     for line in open(log_path, errors="replace"):
         match = RESULT.match(line.strip())
         if match:
             results[match.group(2)] = (match.group(1), match.group(3))
     return results
+
+
+def first_error(path):
+    try:
+        with open(path, errors="replace") as handle:
+            for line in handle:
+                if line.startswith(("ERROR", "FAIL", "%Error")):
+                    return line.strip()[:160]
+    except OSError:
+        pass
+    return ""
 
 
 def run(arguments):
@@ -637,6 +652,10 @@ def run(arguments):
             print("FAIL %s: check %s could not run in the copy: %s" % (row["id"], check, reason))
             return 1
         print("  %-24s %s %s" % (check, "fails" if verdict == "FAIL" else "passes", reason))
+        if reason.startswith("time limit"):
+            first = first_error(os.path.join(copy, "build", "tests", check + ".log"))
+            if first:
+                print("  %-24s first error before the limit: %s" % ("", first))
         if verdict == "FAIL":
             caught.append(check)
     if not caught:

@@ -29,9 +29,15 @@ BUILD_TIME_LIMIT = 1800
 CASE_TIME_LIMIT  = 3600
 FAULT_TIME_LIMIT = 3600
 
+# A check on a faulty copy fails when it takes longer than this many times its
+# time on the tree, plus the margin in seconds
+CHECK_SCALE  = 3
+CHECK_MARGIN = 120
+
 
 class Test:
-    def __init__(self, name, command, limit, cwd=ROOT, needs=None, log=None, env=None):
+    def __init__(self, name, command, limit, cwd=ROOT, needs=None, log=None, env=None,
+                 scaled=False):
         self.name    = name
         self.command = command
         self.limit   = limit
@@ -39,6 +45,7 @@ class Test:
         self.needs   = needs
         self.log     = log or os.path.join(BUILD, "tests", name + ".log")
         self.env     = env
+        self.scaled  = scaled
         self.passed  = None
         self.reason  = ""
         self.seconds = 0.0
@@ -194,7 +201,8 @@ def fault_tests():
             continue
         command = [sys.executable, os.path.join(ROOT, "scripts", "plant_faults.py"), "run",
                    row["id"]]
-        tests.append(Test("fault." + row["id"], command, FAULT_TIME_LIMIT, needs=row["checks"]))
+        tests.append(Test("fault." + row["id"], command, FAULT_TIME_LIMIT, needs=row["checks"],
+                          scaled=True))
     return tests
 
 
@@ -266,11 +274,22 @@ def schedule(tests, jobs, history):
             ready.sort(key=lambda test: -order[test.name])
             for test in ready[:jobs - len(running)]:
                 pending.remove(test)
+                if test.scaled:
+                    scale_limit(test, tests)
                 running[pool.submit(run, test)] = test
             done, _ = concurrent.futures.wait(running, return_when=concurrent.futures.FIRST_COMPLETED)
             for future in done:
                 test = running.pop(future)
                 verdicts[test.name] = test.passed
+
+
+def scale_limit(test, tests):
+    """Gives a fault test the time limit of its checks on the faulty copy: a
+    check that runs far longer than it did on this tree has stalled, and its
+    own limit would hold CI for an hour."""
+    seconds = max(t.seconds for t in tests if t.name in requirements(test))
+    limit = int(CHECK_SCALE * seconds + CHECK_MARGIN)
+    test.env = dict(test.env or {}, HCFW_CHECK_TIME_LIMIT=str(limit))
 
 
 def read_history(path):
@@ -324,6 +343,7 @@ def main():
                         help="tests run side by side (default: the cores this process may use)")
     parser.add_argument("--cases", default=os.path.join(TESTS, "cases"))
     parser.add_argument("--known", default=os.path.join(TESTS, "known_failures.txt"))
+    parser.add_argument("--time-limit", type=int, help="cap on every test's time limit, seconds")
     arguments = parser.parse_args()
 
     binary = os.path.join(BUILD, "tb", "obj", "Vhcfw_tb")
@@ -349,6 +369,10 @@ def main():
             needed.add(name)
             waiting += [need for test in tests if test.name == name for need in requirements(test)]
     tests = [test for test in tests if test in selected or test.name in needed]
+
+    if arguments.time_limit:
+        for test in tests:
+            test.limit = min(test.limit, arguments.time_limit)
 
     # Run, longest chain first
     history_path = os.path.join(BUILD, "tests", "durations.json")
