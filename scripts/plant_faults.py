@@ -152,6 +152,7 @@ def invert_condition(line):
 
 RELATIONAL = re.compile(r"(?<![<>=!])(<=|>=|<|>)(?![<>=])")
 SWAPPED    = {"<": "<=", "<=": "<", ">": ">=", ">=": ">"}
+OPERAND    = re.compile(r"\d+'[bdh][0-9a-fA-F_]+|[A-Za-z_]\w*|\d+")
 
 
 def swap_relational(line):
@@ -160,9 +161,11 @@ def swap_relational(line):
         span = line[start:end]
         for match in RELATIONAL.finditer(span):
             left = first_identifier(span[:match.start()].split("(")[-1]) or owner
+            right = OPERAND.search(span, match.end())
             position = start + match.start()
             faulty = line[:position] + SWAPPED[match.group(1)] + line[position + len(match.group(1)):]
-            variants.append((faulty, "%s ... %s %s" % (owner, left, match.group(1))))
+            variants.append((faulty, "%s ... %s %s %s" % (owner, left, match.group(1),
+                                                          right.group(0) if right else "")))
     return variants
 
 
@@ -666,6 +669,21 @@ def run(arguments):
 
 
 # ----------------------------------------------------------------------------
+# Mark an equivalent fault
+# ----------------------------------------------------------------------------
+
+def mark(arguments):
+    rows = read_table(arguments.table)
+    found = [row for row in rows if row["id"] == arguments.fault]
+    if not found:
+        raise FaultError("no fault %s in %s" % (arguments.fault, arguments.table))
+    found[0]["status"] = "equivalent"
+    write_table(rows, arguments.table)
+    print("%s marked equivalent; the next draw adds a live row in its place" % arguments.fault)
+    return 0
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -676,11 +694,13 @@ def main():
     commands.add_parser("draw", help="add rows until every pool has its live faults")
     one = commands.add_parser("run", help="plant one fault in a copy and run its checks")
     one.add_argument("fault")
+    equivalent = commands.add_parser("mark", help="mark a fault shown to be equivalent")
+    equivalent.add_argument("fault")
     arguments = parser.parse_args()
     arguments.table = os.path.abspath(arguments.table)
 
     try:
-        return draw(arguments) if arguments.command == "draw" else run(arguments)
+        return {"draw": draw, "run": run, "mark": mark}[arguments.command](arguments)
     except (FaultError, OSError) as error:
         print("FAIL plant_faults: %s" % error)
         return 1
