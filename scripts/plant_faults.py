@@ -582,24 +582,28 @@ def draw(arguments):
 RESULT = re.compile(r"^(PASS|FAIL)\s+(\S+)\s+[0-9.]+ s\s*(.*)$")
 
 
-def run_checks(copy, checks, log_path):
-    command = [sys.executable, os.path.join(copy, "tests", "run_tests.py"), "--jobs", "1",
-               "--known", os.devnull, "--only", ",".join(checks)]
+def run_checks(copy, checks, folder):
+    """Runs each check in the copy with the copy's own runner."""
     limit = os.environ.get("HCFW_CHECK_TIME_LIMIT")
     if limit:
         print("  time limit of each check: %s s" % limit)
-        command += ["--time-limit", limit]
-    with open(log_path, "w") as log:
-        try:
-            subprocess.run(command, cwd=copy, stdout=log, stderr=subprocess.STDOUT,
-                           timeout=RUN_TIME_LIMIT)
-        except subprocess.TimeoutExpired:
-            raise FaultError("checks did not finish within %d s" % RUN_TIME_LIMIT)
     results = {}
-    for line in open(log_path, errors="replace"):
-        match = RESULT.match(line.strip())
-        if match:
-            results[match.group(2)] = (match.group(1), match.group(3))
+    for check in checks:
+        command = [sys.executable, os.path.join(copy, "tests", "run_tests.py"), "--jobs", "1",
+                   "--known", os.devnull, "--only", check]
+        if limit:
+            command += ["--time-limit", limit]
+        log_path = os.path.join(folder, "check-%s.log" % check)
+        with open(log_path, "w") as log:
+            try:
+                subprocess.run(command, cwd=copy, stdout=log, stderr=subprocess.STDOUT,
+                               timeout=RUN_TIME_LIMIT)
+            except subprocess.TimeoutExpired:
+                raise FaultError("check %s did not finish within %d s" % (check, RUN_TIME_LIMIT))
+        for line in open(log_path, errors="replace"):
+            match = RESULT.match(line.strip())
+            if match and match.group(2) == check:
+                results[check] = (match.group(1), match.group(3))
     return results
 
 
@@ -643,13 +647,13 @@ def run(arguments):
         print("  copy elaborates for both variants")
 
     # Checks
-    results = run_checks(copy, row["checks"], os.path.join(folder, "checks.log"))
+    results = run_checks(copy, row["checks"], folder)
     caught = []
     for check in row["checks"]:
         verdict, reason = results.get(check, (None, ""))
         if verdict is None:
             print("FAIL %s: check %s did not run in the copy (%s)"
-                  % (row["id"], check, os.path.join(folder, "checks.log")))
+                  % (row["id"], check, os.path.join(folder, "check-%s.log" % check)))
             return 1
         if verdict == "FAIL" and reason.startswith("cannot run"):
             print("FAIL %s: check %s could not run in the copy: %s" % (row["id"], check, reason))

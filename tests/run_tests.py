@@ -221,6 +221,18 @@ def requirements(test):
     return [test.needs] if isinstance(test.needs, str) else list(test.needs)
 
 
+def needed_by(selected, tests):
+    """Names of the tests that the selected ones need, directly or not."""
+    needed = set()
+    waiting = [need for test in selected for need in requirements(test)]
+    while waiting:
+        name = waiting.pop()
+        if name not in needed:
+            needed.add(name)
+            waiting += [need for test in tests if test.name == name for need in requirements(test)]
+    return needed
+
+
 def expected_seconds(tests, history):
     expected = {}
     for test in tests:
@@ -338,7 +350,7 @@ def read_known(path):
 def main():
     parser = argparse.ArgumentParser(description="Runs the tests of hcfw.")
     parser.add_argument("--suite", choices=("ci", "sim", "unit"), default="ci")
-    parser.add_argument("--only", default="*", help="globs over test names, comma separated")
+    parser.add_argument("--only", default="*", help="glob over test names")
     parser.add_argument("--jobs", type=int, default=len(os.sched_getaffinity(0)),
                         help="tests run side by side (default: the cores this process may use)")
     parser.add_argument("--cases", default=os.path.join(TESTS, "cases"))
@@ -358,16 +370,8 @@ def main():
         build = Test("tb.build", ["bash", os.path.join(TESTS, "tb", "build.sh"),
                                   os.path.dirname(binary)], BUILD_TIME_LIMIT)
         tests += [build] + case_tests(arguments.cases, binary)
-    patterns = arguments.only.split(",")
-    selected = [test for test in tests
-                if any(fnmatch.fnmatch(test.name, pattern) for pattern in patterns)]
-    needed = set()
-    waiting = [need for test in selected for need in requirements(test)]
-    while waiting:
-        name = waiting.pop()
-        if name not in needed:
-            needed.add(name)
-            waiting += [need for test in tests if test.name == name for need in requirements(test)]
+    selected = [test for test in tests if fnmatch.fnmatch(test.name, arguments.only)]
+    needed = needed_by(selected, tests)
     tests = [test for test in tests if test in selected or test.name in needed]
 
     if arguments.time_limit:
