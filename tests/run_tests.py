@@ -160,7 +160,8 @@ def model_tests():
 
 
 def flow_tests():
-    """Lint of both variants, and synthesis and packing of each for the device."""
+    """Lint of both variants, the flow settings, and synthesis and packing of each
+    variant for the device."""
     tests = [Test("flow.lint", ["bash", "-c", "flow/lint.sh && echo PASS"], UNIT_TIME_LIMIT),
              Test("flow.settings", ["bash", "-c", "make --no-print-directory settings-check && "
                                     "echo PASS"], UNIT_TIME_LIMIT)]
