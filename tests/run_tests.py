@@ -323,6 +323,15 @@ def read_history(path, recorded):
     return history
 
 
+def write_history(path, tests, history):
+    for test in tests:
+        if test.passed and test.seconds > 0:
+            history[test.name] = round(test.seconds, 1)
+    os.makedirs(os.path.dirname(path), exist_ok=True)
+    with open(path, "w") as handle:
+        json.dump(history, handle, indent=1, sort_keys=True)
+
+
 def record_durations(path, history_path):
     """Writes the last time of each test on this machine as the start order of
     a clean clone, which has no history of its own."""
