@@ -13,22 +13,32 @@ PLACEMENT_LIMIT  := --max-refused 0.1
 # Configurations
 # ----------------------------------------------------------------------------
 
-# Depth 0 and 1 are for comparison and carry no refusal limit
-PLACEMENT_depth0-exp            := --depth 0 --order exp
-PLACEMENT_depth1-exp            := --depth 1 --order exp
-PLACEMENT_depth2-exp            := --depth 2 --order exp $(PLACEMENT_LIMIT)
-PLACEMENT_depth0-fifo           := --depth 0 --order fifo
-PLACEMENT_depth1-fifo           := --depth 1 --order fifo
-PLACEMENT_depth2-fifo           := --depth 2 --order fifo $(PLACEMENT_LIMIT)
-PLACEMENT_depth2-exp-seed2      := --depth 2 --order exp --seed 2 $(PLACEMENT_LIMIT)
-PLACEMENT_depth2-exp-seed3      := --depth 2 --order exp --seed 3 $(PLACEMENT_LIMIT)
-PLACEMENT_depth2-exp-short      := --depth 2 --order exp --lifetime 4 $(PLACEMENT_LIMIT)
-PLACEMENT_depth2-exp-structured := --depth 2 --order exp --keys structured --zero-secret $(PLACEMENT_LIMIT)
-PLACEMENT_depth2-exp-nohits     := --depth 2 --order exp --hits 0 $(PLACEMENT_LIMIT)
+# Stash 0 is the first build, whose open waits for its own move job
+PLACEMENT_rev1-exp               := --stash 0 --depth 2 --order exp $(PLACEMENT_LIMIT)
 
-PLACEMENT_NAMES := depth0-exp depth1-exp depth2-exp depth0-fifo depth1-fifo \
-                   depth2-fifo depth2-exp-seed2 depth2-exp-seed3 \
-                   depth2-exp-short depth2-exp-structured depth2-exp-nohits
+# Stash of pending opens, move depth 2
+PLACEMENT_stash16-exp            := --stash 16 --order exp $(PLACEMENT_LIMIT)
+PLACEMENT_stash8-exp             := --stash 8 --order exp $(PLACEMENT_LIMIT)
+PLACEMENT_stash16-fifo           := --stash 16 --order fifo $(PLACEMENT_LIMIT)
+PLACEMENT_stash16-exp-seed2      := --stash 16 --order exp --seed 2 $(PLACEMENT_LIMIT)
+PLACEMENT_stash16-exp-seed3      := --stash 16 --order exp --seed 3 $(PLACEMENT_LIMIT)
+PLACEMENT_stash16-exp-structured := --stash 16 --order exp --keys structured --zero-secret $(PLACEMENT_LIMIT)
+PLACEMENT_stash16-exp-nohits     := --stash 16 --order exp --hits 0 $(PLACEMENT_LIMIT)
+PLACEMENT_stash16-short          := --stash 16 --order exp --lifetime 4 $(PLACEMENT_LIMIT)
+PLACEMENT_stash8-short           := --stash 8 --order exp --lifetime 4 $(PLACEMENT_LIMIT)
+PLACEMENT_stash16-3s             := --stash 16 --order exp --lifetime 3 $(PLACEMENT_LIMIT)
+
+# Comparison and stress runs carry no refusal limit. A mean lifetime of 2 s
+# at 131,072 live is above the specification's short-connection peak.
+PLACEMENT_stash4-short           := --stash 4 --order exp --lifetime 4
+PLACEMENT_stash16-depth1-exp     := --stash 16 --depth 1 --order exp
+PLACEMENT_stash16-2s             := --stash 16 --order exp --lifetime 2
+PLACEMENT_stash64-2s             := --stash 64 --order exp --lifetime 2
+
+PLACEMENT_NAMES := rev1-exp stash16-exp stash8-exp stash16-fifo \
+                   stash16-exp-seed2 stash16-exp-seed3 stash16-exp-structured \
+                   stash16-exp-nohits stash16-short stash8-short stash16-3s \
+                   stash4-short stash16-depth1-exp stash16-2s stash64-2s
 PLACEMENT_REPORTS := $(PLACEMENT_NAMES:%=$(PLACEMENT_OUT)/%.txt) \
                      $(PLACEMENT_OUT)/latency.txt
 

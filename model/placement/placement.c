@@ -1,6 +1,6 @@
 // ============================================================================
 // placement.c
-// Connection table placement model with churn and sweep
+// Connection table placement model with stash, churn and sweep
 // ============================================================================
 
 #include <stdint.h>
@@ -21,6 +21,20 @@ typedef unsigned __int128 u128;
 #define OVERFLOW_MAX     7
 #define HISTOGRAM_SIZE   256
 #define MAX_READ_BUCKETS 16
+#define STASH_MAX        64
+
+// ----------------------------------------------------------------------------
+// Maintenance step costs, bank words
+// ----------------------------------------------------------------------------
+
+// A relocation step re-reads the state words of both buckets it reserves and
+// the key word of the entry it moves, so it never writes a key word that a
+// free and a new open of the same fingerprint replaced since the search.
+#define STEP_STATE_READS   4
+#define STEP_KEY_READS     1
+#define FINAL_STATE_READS  4
+#define FREE_STATE_READS   2
+#define FREE_PRIMARY_READS 2
 
 // ----------------------------------------------------------------------------
 // Random numbers, xoshiro256**
@@ -149,6 +163,7 @@ static struct {
     long     churn_opens;
     int      hits_per_open;
     int      misses_per_open;
+    int      stash_entries;
     double   max_refused;
 } config = {
     .seed            = 1,
@@ -161,6 +176,7 @@ static struct {
     .churn_opens     = 2000000,
     .hits_per_open   = 8,
     .misses_per_open = 1,
+    .stash_entries   = 16,
     .max_refused     = -1.0,
 };
 
@@ -174,11 +190,15 @@ typedef struct {
     uint32_t secondary;
     uint32_t bucket;
     int32_t  live_index;
+    uint64_t retry_visit;
+    double   stash_time;
     uint16_t last_seen;
     uint8_t  path;
     uint8_t  slot;
     uint8_t  in_secondary;
     uint8_t  expired;
+    uint8_t  stashed;
+    uint8_t  retry;
 } connection_t;
 
 static connection_t *connections;
@@ -196,6 +216,9 @@ static long     fifo_head, fifo_tail, fifo_size;
 
 static double   now_time;
 static uint64_t sweep_visits;
+
+static int32_t stash[STASH_MAX];
+static int     stash_count;
 
 static int32_t allocate_connection(void)
 {
@@ -266,12 +289,13 @@ static u128 new_key(unsigned *path)
 // Word accounting
 // ----------------------------------------------------------------------------
 
-enum { CLASS_HIT, CLASS_REFRESH, CLASS_OPEN, CLASS_MISS, CLASS_COUNT };
+enum { CLASS_HIT, CLASS_REFRESH, CLASS_OPEN, CLASS_MISS, CLASS_STASH_HIT,
+       CLASS_MIGRATION, CLASS_COUNT };
 enum { PART_STATE, PART_KEY, PART_SECONDARY, PART_WRITE, PART_TOTAL,
        PART_COUNT };
 
 static const char *class_names[CLASS_COUNT] = {
-    "hit", "refresh", "open", "miss"
+    "hit", "refresh", "open", "miss", "stashhit", "migrate"
 };
 
 typedef struct {
@@ -312,6 +336,23 @@ static struct {
     long     max_table_entries;
     uint64_t table_entries_sum;
     uint64_t table_entries_samples;
+    uint64_t stashed;
+    uint64_t stash_full;
+    uint64_t stash_hits;
+    uint64_t stash_expired;
+    uint64_t migration_jobs;
+    uint64_t migration_retries;
+    uint64_t migration_failed;
+    uint64_t migration_placed;
+    uint64_t placed_after_retry;
+    uint64_t relocations;
+    uint64_t migration_reads;
+    uint64_t migration_writes;
+    int      stash_peak;
+    uint64_t stash_histogram[STASH_MAX + 1];
+    double   residence_sum;
+    double   residence_max;
+    uint64_t residence_count;
 } stats;
 
 static long table_entries;
@@ -394,10 +435,12 @@ static void overflow_decrement(uint32_t bucket)
     overflow_count[bucket]--;
 }
 
-// Moves one entry to a free slot of its alternate bucket and returns the
-// number of distinct words written. The overflow count lives in the slot-0
-// state word, so it costs a write only when that word is not written anyway.
-static int move_entry(int32_t id, uint32_t destination, int destination_slot)
+// Moves one entry to a free slot of its alternate bucket and counts the
+// distinct words written. The overflow count lives in the slot-0 state word,
+// so it costs a write only when that word is not written anyway. With the
+// stash every move is a relocation step that re-reads what it reserves.
+static void move_entry(int32_t id, uint32_t destination, int destination_slot,
+                       words_t *w)
 {
     connection_t *c = &connections[id];
     uint32_t source = c->bucket;
@@ -420,9 +463,15 @@ static int move_entry(int32_t id, uint32_t destination, int destination_slot)
     }
     c->last_seen = (uint16_t)((bucket_second(destination, now_time) - age) &
                               0x7FFF);
+    w->writes += writes;
+    if (config.stash_entries > 0) {
+        w->state_reads += STEP_STATE_READS;
+        w->key_reads += STEP_KEY_READS;
+        if (measuring)
+            stats.relocations++;
+    }
     if (measuring)
         stats.moves++;
-    return writes;
 }
 
 static uint32_t alternate_bucket(const connection_t *c)
@@ -509,7 +558,7 @@ static int move_job(uint32_t primary, uint32_t secondary, words_t *w)
         read_bucket(&set, target, primary, w);
         int slot = free_slot(target);
         if (slot >= 0) {
-            w->writes += move_entry(first[i], target, slot);
+            move_entry(first[i], target, slot, w);
             if (measuring) {
                 stats.moves_level[1]++;
                 stats.move_jobs_found++;
@@ -545,13 +594,13 @@ static int move_job(uint32_t primary, uint32_t secondary, words_t *w)
                 continue;
 
             // Deepest move first
-            w->writes += move_entry(fid, target, slot);
+            move_entry(fid, target, slot, w);
             if (!move_allowed(e)) {
                 if (measuring)
                     stats.moves_level[2]++;
                 return 0;
             }
-            w->writes += move_entry(first[i], middle, s);
+            move_entry(first[i], middle, s, w);
             if (measuring) {
                 stats.moves_level[2]++;
                 stats.move_jobs_found++;
@@ -654,11 +703,148 @@ static void expire_one(void)
 }
 
 // ----------------------------------------------------------------------------
+// Stash of pending opens
+// ----------------------------------------------------------------------------
+
+static void stash_add(int32_t id)
+{
+    connection_t *c = &connections[id];
+
+    stash[stash_count++] = id;
+    c->stashed = 1;
+    if (measuring && stash_count > stats.stash_peak)
+        stats.stash_peak = stash_count;
+}
+
+static void stash_remove(int32_t id)
+{
+    int i = 0;
+
+    while (i < stash_count && stash[i] != id)
+        i++;
+    if (i == stash_count) {
+        fprintf(stderr, "placement: entry missing from the stash\n");
+        exit(2);
+    }
+    memmove(&stash[i], &stash[i + 1],
+            (size_t)(stash_count - i - 1) * sizeof stash[0]);
+    stash_count--;
+    connections[id].stashed = 0;
+}
+
+static void stash_leave(int32_t id)
+{
+    double residence = now_time - connections[id].stash_time;
+
+    stash_remove(id);
+    if (!measuring)
+        return;
+    stats.residence_sum += residence;
+    stats.residence_count++;
+    if (residence > stats.residence_max)
+        stats.residence_max = residence;
+}
+
+// Sweep visit number at which the sweep has passed the bucket again.
+static uint64_t next_visit(uint32_t bucket)
+{
+    uint64_t v = (sweep_visits & ~(uint64_t)BUCKET_MASK) | bucket;
+
+    if (v <= sweep_visits)
+        v += BUCKETS;
+    return v;
+}
+
+static int stash_ready(const connection_t *c)
+{
+    return !c->retry || sweep_visits >= c->retry_visit;
+}
+
+static int room_for(uint32_t primary, uint32_t secondary)
+{
+    return free_slot(primary) >= 0 ||
+           (free_slot(secondary) >= 0 && overflow_count[primary] < OVERFLOW_MAX);
+}
+
+// One migration job: an unreserved search for room, the relocation steps of
+// the path found, and the final step that writes the entry into P or S.
+static void migration_job(void)
+{
+    int32_t id = -1;
+
+    for (int i = 0; i < stash_count && id < 0; i++)
+        if (stash_ready(&connections[stash[i]]))
+            id = stash[i];
+    if (id < 0)
+        return;
+
+    connection_t *c = &connections[id];
+    uint32_t primary = c->primary, secondary = c->secondary;
+    words_t w = { 0, 0, 0, 0 };
+    int found = 1;
+
+    if (measuring) {
+        stats.migration_jobs++;
+        if (c->retry)
+            stats.migration_retries++;
+    }
+
+    if (room_for(primary, secondary)) {
+        w.state_reads += 4;
+        w.secondary_reads += 2;
+    } else {
+        found = move_job(primary, secondary, &w) &&
+                room_for(primary, secondary);
+    }
+
+    if (found) {
+        uint16_t age = (uint16_t)((bucket_second(primary, now_time) -
+                                   c->last_seen) & 0x7FFF);
+        int slot = free_slot(primary);
+
+        w.state_reads += FINAL_STATE_READS;
+        if (slot >= 0) {
+            place(id, primary, slot, 0);
+            w.writes += 2;
+        } else {
+            place(id, secondary, free_slot(secondary), 1);
+            overflow_increment(primary);
+            w.writes += 3;
+        }
+        c->last_seen = (uint16_t)((bucket_second(c->bucket, now_time) - age) &
+                                  0x7FFF);
+        if (measuring) {
+            stats.migration_placed++;
+            if (c->retry)
+                stats.placed_after_retry++;
+        }
+        stash_leave(id);
+        table_entries++;
+    } else {
+        stash_remove(id);
+        stash_add(id);
+        c->retry = 1;
+        c->retry_visit = next_visit(primary) > next_visit(secondary) ?
+                         next_visit(primary) : next_visit(secondary);
+        if (measuring)
+            stats.migration_failed++;
+    }
+
+    record_words(CLASS_MIGRATION, &w);
+    if (measuring) {
+        stats.migration_reads += (uint64_t)(w.state_reads + w.key_reads);
+        stats.migration_writes += (uint64_t)w.writes;
+    }
+}
+
+// ----------------------------------------------------------------------------
 // Sweep
 // ----------------------------------------------------------------------------
 
 static void sweep_bucket(uint32_t bucket)
 {
+    int stepped = config.stash_entries > 0;
+
     if (measuring)
         stats.sweep_reads += 2;
 
@@ -670,18 +856,32 @@ static void sweep_bucket(uint32_t bucket)
 
         table[bucket][s] = -1;
         if (measuring) {
+            stats.sweep_reads += stepped ? FREE_STATE_READS : 0;
             stats.sweep_writes++;
             stats.swept_entries++;
         }
         if (c->in_secondary) {
             overflow_decrement(c->primary);
             if (measuring) {
-                stats.sweep_reads += 2;
+                stats.sweep_reads += FREE_PRIMARY_READS;
                 stats.sweep_writes++;
             }
         }
         table_entries--;
         release_connection(id);
+    }
+
+    // Stash entries of this primary, no bank access
+    for (int i = 0; i < stash_count; i++) {
+        int32_t id = stash[i];
+        connection_t *c = &connections[id];
+        if (c->primary != bucket || !c->expired)
+            continue;
+        stash_leave(id);
+        release_connection(id);
+        if (measuring)
+            stats.stash_expired++;
+        i--;
     }
 }
 
@@ -691,6 +891,8 @@ static void advance_time(double dt)
     while ((double)(sweep_visits + 1) / PHASES <= now_time) {
         sweep_visits++;
         sweep_bucket((uint32_t)(sweep_visits & BUCKET_MASK));
+        if (config.stash_entries > 0)
+            migration_job();
     }
 }
 
@@ -754,10 +956,10 @@ static void open_connection(void)
                 stats.placed_secondary++;
             break;
         }
-        if (attempt == 1 || config.depth == 0)
-            break;
-        if (slot >= 0 && measuring)
+        if (slot >= 0 && measuring && attempt == 0)
             stats.blocked_by_overflow++;
+        if (attempt == 1 || config.depth == 0 || config.stash_entries > 0)
+            break;
 
         // Move, then re-read P and S and decide again
         move_job(primary, secondary, &w);
@@ -765,9 +967,25 @@ static void open_connection(void)
         w.secondary_reads += 2;
     }
 
+    // Both buckets without room: into the stash, whose entry keeps its last
+    // seen time in the seconds of its primary bucket
+    if (!placed && stash_count < config.stash_entries) {
+        c->last_seen = bucket_second(primary, now_time);
+        c->retry = 0;
+        c->stash_time = now_time;
+        stash_add(id);
+        live_add(id);
+        if (measuring)
+            stats.stashed++;
+        record_words(CLASS_OPEN, &w);
+        return;
+    }
+
     if (!placed) {
         if (measuring) {
             stats.refused++;
+            if (config.stash_entries > 0)
+                stats.stash_full++;
             if (free_slot(secondary) >= 0)
                 stats.refused_overflow++;
         }
@@ -791,6 +1009,20 @@ static void hit_connection(void)
 
     int32_t found = lookup(c->key, c->path, c->primary, c->secondary, &w,
                            &found_secondary, &secondary_read);
+
+    // Stash hit, updated in the stash without a bank write
+    if (c->stashed) {
+        if (found >= 0) {
+            fprintf(stderr, "placement: stashed connection also in table\n");
+            exit(2);
+        }
+        c->last_seen = bucket_second(c->primary, now_time);
+        if (measuring)
+            stats.stash_hits++;
+        record_words(CLASS_STASH_HIT, &w);
+        return;
+    }
+
     if (found != id) {
         fprintf(stderr, "placement: live connection not found\n");
         exit(2);
@@ -854,6 +1086,11 @@ static void sample_table(void)
         fprintf(stderr, "placement: entry count mismatch\n");
         exit(2);
     }
+    for (int i = 0; i < stash_count; i++)
+        if (!connections[stash[i]].stashed) {
+            fprintf(stderr, "placement: stash list and flags disagree\n");
+            exit(2);
+        }
     stats.samples++;
     stats.sample_entries += (uint64_t)entries;
     stats.sample_secondary += (uint64_t)in_secondary;
@@ -932,6 +1169,54 @@ static void report(void)
            opens > 0 ? (double)stats.moves_home / opens : 0.0);
     printf("duplicate keys  %llu\n", (unsigned long long)stats.duplicate_keys);
 
+    double seconds = (double)stats.opens * config.lifetime /
+                     (double)config.live_target;
+
+    // Stash and migration
+    if (config.stash_entries > 0) {
+        uint64_t samples = 0;
+        for (int v = 0; v <= STASH_MAX; v++)
+            samples += stats.stash_histogram[v];
+        printf("stash           %d entries, %llu opens stashed (%.5f per open), "
+               "%llu refused with the stash full\n",
+               config.stash_entries, (unsigned long long)stats.stashed,
+               opens > 0 ? (double)stats.stashed / opens : 0.0,
+               (unsigned long long)stats.stash_full);
+        printf("stash peak      %d\n", stats.stash_peak);
+        printf("stash occupancy");
+        for (int v = 0; v <= config.stash_entries; v++)
+            if (stats.stash_histogram[v])
+                printf(" %d:%.7f", v,
+                       (double)stats.stash_histogram[v] / (double)samples);
+        printf("\n");
+        printf("stash residence mean %.3f ms, max %.3f ms over %llu entries\n",
+               stats.residence_count ?
+                   1e3 * stats.residence_sum / (double)stats.residence_count
+                   : 0.0,
+               1e3 * stats.residence_max,
+               (unsigned long long)stats.residence_count);
+        printf("stash hits      %llu, stash entries expired %llu\n",
+               (unsigned long long)stats.stash_hits,
+               (unsigned long long)stats.stash_expired);
+        printf("migration jobs  %llu (%.5f per open), placed %llu, after a "
+               "retry %llu, failed %llu, retried %llu\n",
+               (unsigned long long)stats.migration_jobs,
+               opens > 0 ? (double)stats.migration_jobs / opens : 0.0,
+               (unsigned long long)stats.migration_placed,
+               (unsigned long long)stats.placed_after_retry,
+               (unsigned long long)stats.migration_failed,
+               (unsigned long long)stats.migration_retries);
+        printf("relocations     %llu (%.5f per open)\n",
+               (unsigned long long)stats.relocations,
+               opens > 0 ? (double)stats.relocations / opens : 0.0);
+        printf("migration words %.4f reads and %.4f writes per open, "
+               "%.0f reads/s and %.0f writes/s\n",
+               opens > 0 ? (double)stats.migration_reads / opens : 0.0,
+               opens > 0 ? (double)stats.migration_writes / opens : 0.0,
+               seconds > 0 ? (double)stats.migration_reads / seconds : 0.0,
+               seconds > 0 ? (double)stats.migration_writes / seconds : 0.0);
+    }
+
     printf("overflow count ");
     uint64_t total = 0;
     for (int v = 0; v <= OVERFLOW_MAX; v++)
@@ -945,8 +1230,6 @@ static void report(void)
            (unsigned long long)stats.overflow_to_max,
            (unsigned long long)stats.blocked_by_overflow);
 
-    double seconds = (double)stats.opens * config.lifetime /
-                     (double)config.live_target;
     printf("sweep           %.0f reads/s, %.0f writes/s, %llu entries freed\n",
            seconds > 0 ? (double)stats.sweep_reads / seconds : 0.0,
            seconds > 0 ? (double)stats.sweep_writes / seconds : 0.0,
@@ -968,7 +1251,25 @@ static void report(void)
         printf("\n");
     }
 
-    // Per open class, maximum words
+    // Every lookup together, the mix of the run
+    uint64_t lookups = 0, sums[PART_COUNT] = { 0 };
+    for (int k = 0; k < CLASS_COUNT; k++) {
+        if (k == CLASS_MIGRATION)
+            continue;
+        lookups += class_stats[k].count;
+        for (int p = 0; p < PART_COUNT; p++)
+            sums[p] += class_stats[k].sum[p];
+    }
+    printf("all lookups     %llu, %.4f words: %.4f state, %.4f key, "
+           "%.4f write, %.4f secondary\n",
+           (unsigned long long)lookups,
+           lookups ? (double)sums[PART_TOTAL] / (double)lookups : 0.0,
+           lookups ? (double)sums[PART_STATE] / (double)lookups : 0.0,
+           lookups ? (double)sums[PART_KEY] / (double)lookups : 0.0,
+           lookups ? (double)sums[PART_WRITE] / (double)lookups : 0.0,
+           lookups ? (double)sums[PART_SECONDARY] / (double)lookups : 0.0);
+
+    // Per class, maximum words
     for (int k = 0; k < CLASS_COUNT; k++) {
         class_stats_t *c = &class_stats[k];
         int maximum = 0;
@@ -990,7 +1291,7 @@ static void usage(void)
             "                 [--keys uniform|structured] [--zero-secret]\n"
             "                 [--lifetime S] [--live N] [--opens N]\n"
             "                 [--hits N] [--misses N] [--max-refused PERCENT]\n"
-            "                 [--hash-vectors N]\n");
+            "                 [--stash 0..%d] [--hash-vectors N]\n", STASH_MAX);
     exit(1);
 }
 
@@ -1027,7 +1328,9 @@ int main(int argc, char **argv)
         if (!v)
             usage();
         i++;
-        if (!strcmp(a, "--seed"))
+        if (!strcmp(a, "--stash"))
+            config.stash_entries = atoi(v);
+        else if (!strcmp(a, "--seed"))
             config.seed = strtoull(v, NULL, 0);
         else if (!strcmp(a, "--depth"))
             config.depth = atoi(v);
@@ -1057,7 +1360,8 @@ int main(int argc, char **argv)
             usage();
     }
     if (config.depth < 0 || config.depth > 2 || config.lifetime <= 0 ||
-        config.live_target <= 0 || config.live_target > 2 * BUCKETS)
+        config.live_target <= 0 || config.live_target > 2 * BUCKETS ||
+        config.stash_entries < 0 || config.stash_entries > STASH_MAX)
         usage();
 
     build_byte_sbox();
@@ -1071,7 +1375,7 @@ int main(int argc, char **argv)
     }
 
     // Allocation
-    pool_size = 2 * BUCKETS + 16;
+    pool_size = 2 * BUCKETS + STASH_MAX + 16;
     connections = calloc((size_t)pool_size, sizeof *connections);
     free_ids = malloc((size_t)pool_size * sizeof *free_ids);
     live = malloc((size_t)pool_size * sizeof *live);
@@ -1094,6 +1398,8 @@ int main(int argc, char **argv)
         measuring = 1;
         open_connection();
         measuring = 0;
+        if (config.stash_entries > 0)
+            migration_job();
         if (stats.refused != before)
             fill_refused++;
         if (stats.refused > (uint64_t)config.live_target)
@@ -1127,6 +1433,7 @@ int main(int argc, char **argv)
         for (int m = 0; m < config.misses_per_open; m++)
             miss_lookup();
 
+        stats.stash_histogram[stash_count]++;
         stats.table_entries_sum += (uint64_t)table_entries;
         stats.table_entries_samples++;
         if (table_entries > stats.max_table_entries)
