@@ -1,192 +1,179 @@
 -- ============================================================================
 -- state_pipeline.m
--- Cycle model of the connection-state pipeline
+-- Slot, stash and maintenance step model of the state engine
 -- ============================================================================
-
--- The model runs at the smallest size at which a two-level move, crossing
--- primary and secondary buckets and a move home all occur: four buckets of one
--- way, four keys, two in-flight slots and a one-entry request queue. The
--- bucket graph is fixed by primary_of and secondary_of. Keys X and Y cross
--- (A and B), and Z and W chain A to C to D, so opening X with A and B full
--- needs a move of level two. Every consistent placement of the four keys is
--- a start state, and the slot that allocates first is either slot.
---
--- Requests of both ports merge in one queue, so each arrival is drawn from
--- every key and kind, which covers any interleaving of two ports. Whether two
--- slots serve different ports is chosen at each retirement, so the younger
--- slot may retire first whenever it is done. Kind OPEN
--- stands for an INSIDE opener, UPDATE for any frame that changes its entry on
--- a hit, and CLOSE for RST.
---
--- The model was cut down to finish on one core. Each run either brings two
--- requests and no sweep, or one request and one sweep job of any bucket at
--- any cycle, so a sweep never meets two slots at once. Results are always
--- accepted, so no back-pressure from the result FIFO is modelled, and requests
--- of kind NONE, which never reserve a bucket, are left out. The TCP state
--- machine and the last-seen arithmetic are reduced to a per-key version that
--- every completed update increments, and to an expired bit that the
--- environment sets on an entry of a bucket that nobody holds. The limiter,
--- the scrub and state reset are not modelled, because they refuse or answer
--- requests without bank access. The overflow count saturates at one instead
--- of seven. The read latency is two cycles from address to use and the hash
--- latency of the maintenance unit one cycle, both shorter than in the RTL.
--- Fingerprints are whole keys, so no false fingerprint match occurs, and the
--- key word of a freed entry is cleared in the model only. Verdicts are not
--- modelled, so the verdict that an opener gets before its move job is not
--- either. The maintenance unit gets its turn after TURN_AFTER lost cycles
--- instead of fourteen. The registered bus offers (an agent issues at most
--- every other cycle), the maintenance unit's grant taken over a cycle late,
--- the extra decision stages and the idle bus cycle between a write and a
--- following read are not modelled; each of them only delays an access or a
--- release.
---
--- Deadlock is checked as a cycle that changes nothing while work is pending.
--- Between arrivals the pipeline is deterministic, so such a cycle repeats
--- forever. Request and sweep budgets make every other run finite.
 
 -- ----------------------------------------------------------------------------
 -- Sizes
 -- ----------------------------------------------------------------------------
 
+-- Buckets have one way, so three keys fill the two buckets of a third and
+-- force it into the stash. The overflow count saturates at one so that the
+-- saturated case is reached with three keys.
 const
   SLOTS          : 2;
-  MAINT          : 2;      -- agent index of the maintenance unit (= SLOTS)
-  BUCKETS        : 4;
-  WAYS           : 1;
-  KEYS           : 4;
-  OVERFLOW_MAX   : 1;
+  BUCKETS        : 3;
+  KEYS           : 3;
+  STASH          : 1;
+  PORTS          : 2;
+  QUEUE_DEPTH    : 2;
+  WRITE_DEPTH    : 4;
   REQUESTS       : 2;
-  SWEEPS         : 1;
-  READ_STAGES    : 1;
-  WRITE_STAGES   : 2;
-  COPIES         : 3;
-  CELLS          : 3;      -- COPIES * WAYS
-  CANDIDATES     : 2;      -- 2 * WAYS
-  TURN_AFTER     : 2;      -- lost cycles before the maintenance unit's turn
+  SWEEPS         : 2;
+  RESETS         : 1;
+  EXPIRIES       : 1;
+  OVERFLOW_MAX   : 1;
 
 type
-  slot_t         : 0..SLOTS-1;
-  count_t        : 0..SLOTS;
-  agent_t        : 0..SLOTS;
+  slot_t         : scalarset(SLOTS);
   bucket_t       : 0..BUCKETS-1;
-  way_t          : 0..WAYS-1;
   key_t          : 0..KEYS-1;
-  copy_t         : 0..COPIES-1;
-  cell_t         : 0..CELLS-1;
-  candidate_t    : 0..CANDIDATES-1;
+  stash_t        : 0..STASH-1;
+  port_t         : scalarset(PORTS);
+  tag_t          : 0..REQUESTS-1;
+  position_t     : 0..QUEUE_DEPTH-1;
+  depth_t        : 0..QUEUE_DEPTH;
+  write_index_t  : 0..WRITE_DEPTH-1;
+  write_count_t  : 0..WRITE_DEPTH;
   version_t      : 0..1;
   overflow_t     : 0..OVERFLOW_MAX;
-  outstanding_t  : 0..8;
+  candidate_t    : 0..1;
 
-  kind_t         : enum { OPEN, UPDATE, CLOSE, NONE };
-  place_t        : enum { ABSENT, AT_PRIMARY, AT_SECONDARY };
+  request_kind_t : enum { OPEN, UPDATE, CLOSE };
+  slot_kind_t    : enum { LOOKUP, RELOCATE, PLACE, FREE, STASH_FREE };
+  phase_t        : enum { IDLE, READ_P, READ_S, WRITE, DONE };
+  place_t        : enum { ABSENT, AT_PRIMARY, AT_SECONDARY, STASHED };
+  scenario_t     : enum { TWO_LOOKUPS, LOOKUP_AND_SWEEPS, REQUESTS_AND_RESET };
 
-  job_t          : enum { IDLE, MOVE, SWEEP };
+  job_t          : enum { NO_JOB, SWEEP_JOB, MIGRATE_JOB };
+  stage_t        : enum { SEARCH_BUCKET, FREE_WAIT, SCAN_STASH, STASH_FREE_WAIT,
+                          SEARCH_P, SEARCH_S, SEARCH_ALTERNATE, RELOCATE_WAIT,
+                          PLACE_WAIT };
 
-  phase_t        : enum { FREE, READ_P, KEY_P, READ_S, KEY_S, DECIDE,
-                          MOVE_WAIT, WRITE, RELEASE, DONE,
-                          M_READ, M_KEY, M_HASH, M_ALT, M_L2_READ, M_L2_HASH,
-                          M_L2_ALT, M_EXEC_READ, M_EXEC_WRITE, M_GAP,
-                          M_RELEASE, W_READ, W_KEY, W_HASH, W_PRIMARY,
-                          W_WRITE, W_GAP };
-
-  state_word_t : record
+  entry_t : record
     valid        : boolean;
     key          : key_t;
     secondary    : boolean;
     expired      : boolean;
     version      : version_t;
+  end;
+
+  -- State and key word of the one way, with the overflow count of way 0
+  bucket_word_t : record
+    entry        : entry_t;
     overflow     : overflow_t;
   end;
 
-  -- A slot or the maintenance unit, with its bucket copies. Cell c * WAYS + x
-  -- is way x of copy c.
-  agent_rec_t : record
-    phase        : phase_t;
-    job          : job_t;
+  stash_entry_t : record
+    valid        : boolean;
     key          : key_t;
-    kind         : kind_t;
+    expired      : boolean;
+    version      : version_t;
+    retry        : boolean;
+    passed_p     : boolean;
+    passed_s     : boolean;
+  end;
+
+  slot_rec_t : record
+    phase        : phase_t;
+    kind         : slot_kind_t;
+    key          : key_t;
+    request      : request_kind_t;
+    port         : port_t;
+    tag          : tag_t;
+    to_secondary : boolean;
+    stash_index  : stash_t;
+    older        : array [slot_t] of boolean;
     wait         : array [slot_t] of boolean;
-    wait_maint   : boolean;
+    copy_p       : bucket_word_t;
+    copy_s       : bucket_word_t;
     read_s       : boolean;
-    move_tried   : boolean;
-    served       : boolean;
-    slot         : slot_t;
-    candidate    : candidate_t;
-    way          : way_t;
-    outer        : boolean;
-    exec_way     : way_t;
-    level_one    : array [candidate_t] of bucket_t;
-    reserved     : array [bucket_t] of boolean;
-    bucket       : array [copy_t] of bucket_t;
-    state        : array [cell_t] of state_word_t;
-    word_key     : array [cell_t] of key_t;
-    match        : array [cell_t] of boolean;
-    read_state   : array [cell_t] of boolean;
-    read_key     : array [cell_t] of boolean;
-    write_state  : array [cell_t] of boolean;
-    write_key    : array [cell_t] of boolean;
-    outstanding  : outstanding_t;
+    stash_hit    : boolean;
+    hit_index    : stash_t;
+    ready        : boolean;
+    unanswered   : boolean;
+    writes       : write_count_t;
   end;
 
   write_t : record
-    valid        : boolean;
     bucket       : bucket_t;
-    way          : way_t;
-    is_key       : boolean;
-    state        : state_word_t;
-    key          : key_t;
-  end;
-
-  read_t : record
-    valid        : boolean;
-    agent        : agent_t;
+    word         : bucket_word_t;
+    slot         : slot_t;
   end;
 
   request_t : record
     valid        : boolean;
     key          : key_t;
-    kind         : kind_t;
+    kind         : request_kind_t;
+    port         : port_t;
+    tag          : tag_t;
+  end;
+
+  result_t : record
+    valid        : boolean;
+    port         : port_t;
+    tag          : tag_t;
+  end;
+
+  order_entry_t : record
+    lookup       : boolean;
+    tag          : tag_t;
+    answered     : boolean;
+  end;
+
+  order_queue_t : record
+    count        : depth_t;
+    entry        : array [position_t] of order_entry_t;
+  end;
+
+  maint_rec_t : record
+    job          : job_t;
+    stage        : stage_t;
+    bucket       : bucket_t;
+    index        : stash_t;
+    key          : key_t;
+    copy_p       : bucket_word_t;
+    copy_s       : bucket_word_t;
+    candidate    : candidate_t;
+    issue        : boolean;
+    step_kind    : slot_kind_t;
+    step_key     : key_t;
+    step_to_secondary : boolean;
   end;
 
 var
-  memory_state   : array [bucket_t] of array [way_t] of state_word_t;
-  memory_key     : array [bucket_t] of array [way_t] of key_t;
-  write_pipe     : array [0..WRITE_STAGES-1] of write_t;
-  read_pipe      : array [0..READ_STAGES-1] of read_t;
-  queue          : request_t;
-  agent          : array [agent_t] of agent_rec_t;
-  head           : slot_t;
-  count          : count_t;
-  sweep          : bucket_t;
-  sweep_valid    : boolean;
+  memory         : array [bucket_t] of bucket_word_t;
+  stash          : array [stash_t] of stash_entry_t;
+  slot           : array [slot_t] of slot_rec_t;
+  write_queue    : array [write_index_t] of write_t;
+  write_count    : write_count_t;
+  request_fifo   : request_t;
+  result_fifo    : result_t;
+  order_queue    : array [port_t] of order_queue_t;
+  maint          : maint_rec_t;
+  migrate_next   : stash_t;
+  swept          : boolean;
   live           : array [key_t] of boolean;
   version        : array [key_t] of version_t;
-  maint_lost     : 0..TURN_AFTER;
-  younger_left   : boolean;  -- the last cycle retired the younger slot
-  budget         : 0..REQUESTS;
+  requests_left  : 0..REQUESTS;
   sweeps_left    : 0..SWEEPS;
+  resets_left    : 0..RESETS;
+  expiries_left  : 0..EXPIRIES;
+  bypass_allowed : boolean;
   start_ok       : boolean;
-
-  -- registers at the start of the cycle, undefined between cycles
-  prev           : array [agent_t] of agent_rec_t;
-  prev_queue     : request_t;
-  prev_head      : slot_t;
-  prev_count     : count_t;
-  prev_sweep     : bucket_t;
-  prev_sweep_valid : boolean;
 
 -- ----------------------------------------------------------------------------
 -- Abstract hash
 -- ----------------------------------------------------------------------------
 
+-- Key 0 uses buckets 0 and 1, key 1 buckets 0 and 2, key 2 buckets 1 and 2,
+-- so every pair of keys shares a bucket.
 function primary_of(k: key_t): bucket_t;
 begin
   switch k
-    case 0: return 0;      -- X: A, B
-    case 1: return 1;      -- Y: B, A
-    case 2: return 0;      -- Z: A, C
-  else      return 2;      -- W: C, D
+    case 0: return 0;
+    case 1: return 0;
+  else      return 1;
   endswitch;
 end;
 
@@ -194,9 +181,8 @@ function secondary_of(k: key_t): bucket_t;
 begin
   switch k
     case 0: return 1;
-    case 1: return 0;
-    case 2: return 2;
-  else      return 3;
+    case 1: return 2;
+  else      return 2;
   endswitch;
 end;
 
@@ -205,169 +191,500 @@ begin
   if secondary then return primary_of(k); else return secondary_of(k); endif;
 end;
 
-function key_touches(k: key_t; b: bucket_t): boolean;
+function home_of(k: key_t; secondary: boolean): bucket_t;
+begin
+  if secondary then return secondary_of(k); else return primary_of(k); endif;
+end;
+
+function touches(k: key_t; b: bucket_t): boolean;
 begin
   return primary_of(k) = b | secondary_of(k) = b;
 end;
 
--- ----------------------------------------------------------------------------
--- Bucket copies
--- ----------------------------------------------------------------------------
-
-function cell(c: copy_t; x: way_t): cell_t;
+function shares_bucket(k: key_t; l: key_t): boolean;
 begin
-  return c * WAYS + x;
+  return touches(k, primary_of(l)) | touches(k, secondary_of(l));
 end;
 
-procedure clear_word(var s: state_word_t; keep_overflow: boolean);
-var ov: overflow_t;
+-- ----------------------------------------------------------------------------
+-- Words and stash
+-- ----------------------------------------------------------------------------
+
+procedure clear_entry(var e: entry_t);
 begin
-  if keep_overflow then ov := s.overflow; endif;
-  undefine s;
-  s.valid := false;
-  if keep_overflow then s.overflow := ov; endif;
+  undefine e;
+  e.valid := false;
 end;
 
-procedure clear_copies(var a: agent_rec_t);
+procedure clear_stash_entry(var e: stash_entry_t);
 begin
-  undefine a.bucket;
-  undefine a.state;
-  undefine a.word_key;
-  undefine a.match;
-  for n: cell_t do
-    a.read_state[n]  := false;
-    a.read_key[n]    := false;
-    a.write_state[n] := false;
-    a.write_key[n]   := false;
+  undefine e;
+  e.valid := false;
+end;
+
+function matches(w: bucket_word_t; k: key_t; secondary: boolean): boolean;
+begin
+  return w.entry.valid & w.entry.key = k & w.entry.secondary = secondary;
+end;
+
+function stash_of(k: key_t): 0..STASH;
+begin
+  for e: stash_t do
+    if stash[e].valid & stash[e].key = k then return e; endif;
   endfor;
-  a.outstanding := 0;
+  return STASH;
 end;
 
-procedure clear_copy(var a: agent_rec_t; c: copy_t);
+function stash_free(): 0..STASH;
 begin
-  for x: way_t do
-    undefine a.state[cell(c, x)];
-    undefine a.word_key[cell(c, x)];
-    undefine a.match[cell(c, x)];
-    a.read_state[cell(c, x)]  := false;
-    a.read_key[cell(c, x)]    := false;
-    a.write_state[cell(c, x)] := false;
-    a.write_key[cell(c, x)]   := false;
+  for e: stash_t do
+    if !stash[e].valid then return e; endif;
   endfor;
-end;
-
-procedure read_bucket(var a: agent_rec_t; c: copy_t);
-begin
-  for x: way_t do a.read_state[cell(c, x)] := true; endfor;
-end;
-
-function has_free_way(a: agent_rec_t; c: copy_t): boolean;
-begin
-  return exists x: way_t do !a.state[cell(c, x)].valid endexists;
-end;
-
-function first_free_way(a: agent_rec_t; c: copy_t): way_t;
-begin
-  for x: way_t do
-    if !a.state[cell(c, x)].valid then return x; endif;
-  endfor;
-  error "no free way";
-end;
-
-function bucket_overflow(a: agent_rec_t; c: copy_t): overflow_t;
-begin
-  return a.state[cell(c, 0)].overflow;
-end;
-
-procedure set_overflow(var a: agent_rec_t; c: copy_t; v: overflow_t);
-begin
-  a.state[cell(c, 0)].overflow := v;
-  a.write_state[cell(c, 0)]    := true;
-end;
-
-function reads_pending(a: agent_rec_t): boolean;
-begin
-  return exists n: cell_t do a.read_state[n] | a.read_key[n] endexists;
-end;
-
-function writes_pending(a: agent_rec_t): boolean;
-begin
-  return exists n: cell_t do a.write_state[n] | a.write_key[n] endexists;
-end;
-
-function access_done(a: agent_rec_t): boolean;
-begin
-  return !reads_pending(a) & a.outstanding = 0;
-end;
-
--- Store an entry in a way, keeping the bucket's overflow count in way 0.
-procedure put_entry(var a: agent_rec_t; c: copy_t; x: way_t; e: state_word_t);
-var ov: overflow_t;
-begin
-  if x = 0 then ov := a.state[cell(c, 0)].overflow; endif;
-  a.state[cell(c, x)] := e;
-  if x = 0 then a.state[cell(c, 0)].overflow := ov;
-  else undefine a.state[cell(c, x)].overflow; endif;
-  a.write_state[cell(c, x)] := true;
-end;
-
-procedure free_entry(var a: agent_rec_t; c: copy_t; x: way_t);
-begin
-  clear_word(a.state[cell(c, x)], x = 0);
-  a.write_state[cell(c, x)] := true;
+  return STASH;
 end;
 
 -- ----------------------------------------------------------------------------
--- Reservations
+-- Slots
 -- ----------------------------------------------------------------------------
 
-function slot_holds(s: agent_rec_t): boolean;
+function holder(i: slot_t): boolean;
 begin
-  return s.phase != FREE & s.phase != RELEASE & s.phase != DONE
-         & s.kind != NONE;
+  return slot[i].phase = READ_P | slot[i].phase = READ_S
+         | slot[i].phase = WRITE;
 end;
 
-function age_of(i: slot_t): count_t;
+function waiting(i: slot_t): boolean;
 begin
-  return (i + SLOTS - prev_head) % SLOTS;
+  return exists j: slot_t do slot[i].wait[j] endexists;
 end;
 
-function allocating(): boolean;
+function free_slot(): boolean;
 begin
-  return prev_queue.valid & prev_count < SLOTS & prev_queue.kind != NONE;
+  return exists i: slot_t do slot[i].phase = IDLE endexists;
 end;
 
--- Bucket held at the start of the cycle by a slot other than one, or by the
--- request allocated in this cycle.
-function slot_reserved(b: bucket_t; except: agent_t): boolean;
+procedure clear_slot(i: slot_t);
 begin
-  if allocating() & key_touches(prev_queue.key, b) then return true; endif;
-  for i: slot_t do
-    if i != except & slot_holds(prev[i]) & key_touches(prev[i].key, b) then
-      return true;
+  undefine slot[i];
+  slot[i].phase := IDLE;
+  for l: slot_t do
+    if slot[l].phase != IDLE & l != i then
+      slot[l].older[i] := false;
+      slot[l].wait[i]  := false;
     endif;
   endfor;
-  return false;
+end;
+
+-- The wait mask holds every older holder of either bucket of the key.
+procedure allocate(i: slot_t; kind: slot_kind_t; k: key_t);
+begin
+  undefine slot[i];
+  slot[i].phase      := READ_P;
+  slot[i].kind       := kind;
+  slot[i].key        := k;
+  slot[i].writes     := 0;
+  slot[i].unanswered := false;
+  slot[i].ready      := false;
+  for j: slot_t do
+    slot[i].older[j] := j != i & slot[j].phase != IDLE;
+    slot[i].wait[j]  := j != i & holder(j) & shares_bucket(k, slot[j].key);
+  endfor;
+end;
+
+procedure release(i: slot_t);
+begin
+  slot[i].phase := DONE;
+  undefine slot[i].copy_p;
+  undefine slot[i].copy_s;
+  undefine slot[i].read_s;
+  undefine slot[i].stash_hit;
+  undefine slot[i].hit_index;
+  undefine slot[i].wait;
+  for l: slot_t do
+    if l != i & slot[l].phase != IDLE & slot[l].phase != DONE then
+      slot[l].wait[i] := false;
+    endif;
+  endfor;
+  if !slot[i].unanswered then clear_slot(i); endif;
+end;
+
+procedure push_write(i: slot_t; b: bucket_t; w: bucket_word_t);
+begin
+  assert write_count < WRITE_DEPTH "write queue overflow";
+  write_queue[write_count].bucket := b;
+  write_queue[write_count].word   := w;
+  write_queue[write_count].slot   := i;
+  write_count := write_count + 1;
+  slot[i].writes := slot[i].writes + 1;
 end;
 
 -- ----------------------------------------------------------------------------
--- Quiet buckets for the invariants
+-- Maintenance unit
+-- ----------------------------------------------------------------------------
+
+procedure issue_step(kind: slot_kind_t; k: key_t; to_secondary: boolean;
+                     stage: stage_t);
+begin
+  maint.issue             := true;
+  maint.step_kind         := kind;
+  maint.step_key          := k;
+  maint.step_to_secondary := to_secondary;
+  maint.stage             := stage;
+end;
+
+procedure finish_job();
+begin
+  if maint.job = SWEEP_JOB then swept := true; endif;
+  undefine maint;
+  maint.job   := NO_JOB;
+  maint.issue := false;
+end;
+
+procedure migration_failed();
+begin
+  cover "a migration job fails" true;
+  if stash[maint.index].valid & stash[maint.index].key = maint.key then
+    stash[maint.index].retry    := true;
+    stash[maint.index].passed_p := false;
+    stash[maint.index].passed_s := false;
+  endif;
+  finish_job();
+end;
+
+-- Stash entries are scanned one at a time after the bucket of the sweep.
+procedure scan_from(first: 0..STASH);
+var b: bucket_t; k: key_t;
+begin
+  b := maint.bucket;
+  for e: stash_t do
+    if e >= first & maint.job = SWEEP_JOB & maint.stage != STASH_FREE_WAIT
+       & stash[e].valid then
+      k := stash[e].key;
+      if primary_of(k) = b & stash[e].expired then
+        maint.index := e;
+        issue_step(STASH_FREE, k, false, STASH_FREE_WAIT);
+      elsif stash[e].retry then
+        if primary_of(k) = b then stash[e].passed_p := true; endif;
+        if secondary_of(k) = b then stash[e].passed_s := true; endif;
+        if stash[e].passed_p & stash[e].passed_s then
+          cover "the sweep has passed both buckets of a retry" true;
+          stash[e].retry := false;
+          undefine stash[e].passed_p;
+          undefine stash[e].passed_s;
+        endif;
+      endif;
+    endif;
+  endfor;
+  if maint.stage != STASH_FREE_WAIT then finish_job(); endif;
+end;
+
+procedure next_candidate(first: 0..2);
+var c: 0..2; e: entry_t;
+begin
+  c := first;
+  while c < 2 do
+    if c = 0 then e := maint.copy_p.entry; else e := maint.copy_s.entry; endif;
+    if e.valid & (c = 0 | maint.copy_p.overflow < OVERFLOW_MAX) then
+      maint.candidate := c;
+      maint.stage     := SEARCH_ALTERNATE;
+      return;
+    endif;
+    c := c + 1;
+  endwhile;
+  migration_failed();
+end;
+
+procedure step_outcome(ok: boolean);
+begin
+  switch maint.stage
+    case FREE_WAIT:
+      scan_from(0);
+    case STASH_FREE_WAIT:
+      maint.stage := SCAN_STASH;
+      scan_from(maint.index + 1);
+    case RELOCATE_WAIT:
+      if ok then issue_step(PLACE, maint.key, false, PLACE_WAIT);
+      else migration_failed(); endif;
+    case PLACE_WAIT:
+      if ok then finish_job(); else migration_failed(); endif;
+  else
+    error "step outcome without a waiting job";
+  endswitch;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Decisions of lookups
+-- ----------------------------------------------------------------------------
+
+function needs_secondary(i: slot_t): boolean;
+begin
+  alias s: slot[i] do
+  return !matches(s.copy_p, s.key, false) & !s.stash_hit
+         & (s.copy_p.overflow != 0
+            | (s.request = OPEN & s.copy_p.entry.valid));
+  endalias;
+end;
+
+procedure decide_lookup(i: slot_t);
+var k: key_t; found: boolean; in_s: boolean; hit: entry_t; live_hit: boolean;
+    stash_live: boolean; e: entry_t; p: bucket_word_t; sw: bucket_word_t;
+    spare: 0..STASH; x: stash_t;
+begin
+  alias s: slot[i] do
+  k     := s.key;
+  found := false;
+  in_s  := false;
+  if matches(s.copy_p, k, false) then
+    found := true;
+    hit   := s.copy_p.entry;
+  elsif s.read_s then
+    if matches(s.copy_s, k, true) then
+      found := true;
+      in_s  := true;
+      hit   := s.copy_s.entry;
+    endif;
+  endif;
+  live_hit   := found & !hit.expired;
+  stash_live := false;
+  if !found & s.stash_hit then
+    x := s.hit_index;
+    stash_live := stash[x].valid & !stash[x].expired;
+  endif;
+
+  -- Checks
+  if live_hit then
+    assert live[k] "hit on a key that is not live";
+    assert hit.version = version[k] "lost update: table entry misses an update";
+  elsif stash_live then
+    assert live[k] "stash hit on a key that is not live";
+    assert stash[x].key = k "stash hit names the entry of another key";
+    assert stash[x].version = version[k] "lost update: stash entry misses an update";
+  else
+    assert !live[k] "false miss of a live key";
+  endif;
+
+  p  := s.copy_p;
+  sw := s.copy_s;
+
+  if s.request = CLOSE then
+    if live_hit then
+      if in_s then
+        assert p.overflow > 0 "overflow count below zero on close";
+        p.overflow := p.overflow - 1;
+        clear_entry(sw.entry);
+        push_write(i, primary_of(k), p);
+        push_write(i, secondary_of(k), sw);
+      else
+        clear_entry(p.entry);
+        push_write(i, primary_of(k), p);
+      endif;
+      live[k] := false;
+    elsif stash_live then
+      cover "a close frees a stash entry" true;
+      clear_stash_entry(stash[x]);
+      live[k] := false;
+    endif;
+
+  elsif live_hit | (found & s.request = OPEN) then
+    e := hit;
+    e.expired  := false;
+    e.version  := (version[k] + 1) % 2;
+    version[k] := e.version;
+    live[k]    := true;
+    if in_s & !p.entry.valid then
+      cover "a hit in S moves its entry home" true;
+      -- Move home on a hit in S
+      assert p.overflow > 0 "overflow count below zero on a move home";
+      e.secondary := false;
+      p.entry     := e;
+      p.overflow  := p.overflow - 1;
+      clear_entry(sw.entry);
+      push_write(i, primary_of(k), p);
+      push_write(i, secondary_of(k), sw);
+    elsif in_s then
+      sw.entry := e;
+      push_write(i, secondary_of(k), sw);
+    else
+      p.entry := e;
+      push_write(i, primary_of(k), p);
+    endif;
+
+  elsif stash_live | (!found & s.stash_hit & s.request = OPEN) then
+    cover "a lookup updates its stash entry" stash_live;
+    cover "an open reopens an expired stash entry" !stash_live;
+    stash[x].expired := false;
+    stash[x].version := (version[k] + 1) % 2;
+    version[k]       := stash[x].version;
+    live[k]          := true;
+
+  elsif s.request = OPEN then
+    undefine e;
+    e.valid   := true;
+    e.key     := k;
+    e.expired := false;
+    e.version := (version[k] + 1) % 2;
+    if !p.entry.valid then
+      e.secondary := false;
+      p.entry     := e;
+      push_write(i, primary_of(k), p);
+      version[k]  := e.version;
+      live[k]     := true;
+    else
+      assert s.read_s "open decided without the secondary bucket";
+      if !sw.entry.valid & p.overflow < OVERFLOW_MAX then
+        e.secondary := true;
+        sw.entry    := e;
+        p.overflow  := p.overflow + 1;
+        push_write(i, primary_of(k), p);
+        push_write(i, secondary_of(k), sw);
+        version[k]  := e.version;
+        live[k]     := true;
+      else
+        spare := stash_free();
+        if spare < STASH then
+          undefine stash[spare];
+          stash[spare].valid   := true;
+          stash[spare].key     := k;
+          stash[spare].expired := false;
+          stash[spare].version := e.version;
+          stash[spare].retry   := false;
+          version[k]           := e.version;
+          live[k]              := true;
+        endif;
+      endif;
+    endif;
+  endif;
+
+  s.ready := true;
+  endalias;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Decisions of maintenance steps
+-- ----------------------------------------------------------------------------
+
+-- Every step confirms what its search saw on the words it has re-read.
+procedure decide_step(i: slot_t);
+var k: key_t; ok: boolean; p: bucket_word_t; sw: bucket_word_t; e: entry_t;
+    x: stash_t;
+begin
+  alias s: slot[i] do
+  k  := s.key;
+  ok := false;
+  p  := s.copy_p;
+  sw := s.copy_s;
+
+  switch s.kind
+    case RELOCATE:
+      if s.to_secondary then
+        if matches(p, k, false) & !sw.entry.valid
+           & p.overflow < OVERFLOW_MAX then
+          e := p.entry;
+          e.secondary := true;
+          sw.entry    := e;
+          clear_entry(p.entry);
+          p.overflow  := p.overflow + 1;
+          ok := true;
+        endif;
+      else
+        if matches(sw, k, true) & !p.entry.valid then
+          assert p.overflow > 0 "overflow count below zero on a relocation";
+          e := sw.entry;
+          e.secondary := false;
+          p.entry     := e;
+          p.overflow  := p.overflow - 1;
+          clear_entry(sw.entry);
+          ok := true;
+        endif;
+      endif;
+      if ok then
+        push_write(i, primary_of(k), p);
+        push_write(i, secondary_of(k), sw);
+      endif;
+
+    case PLACE:
+      x := s.stash_index;
+      if stash[x].valid & stash[x].key = k then
+        undefine e;
+        e.valid   := true;
+        e.key     := k;
+        e.expired := stash[x].expired;
+        e.version := stash[x].version;
+        if !p.entry.valid then
+          e.secondary := false;
+          p.entry     := e;
+          push_write(i, primary_of(k), p);
+          ok := true;
+        elsif !sw.entry.valid & p.overflow < OVERFLOW_MAX then
+          e.secondary := true;
+          sw.entry    := e;
+          p.overflow  := p.overflow + 1;
+          push_write(i, primary_of(k), p);
+          push_write(i, secondary_of(k), sw);
+          ok := true;
+        endif;
+        if ok then clear_stash_entry(stash[x]); endif;
+      endif;
+
+    case FREE:
+      if matches(p, k, false) then
+        if p.entry.expired then
+          clear_entry(p.entry);
+          push_write(i, primary_of(k), p);
+          ok := true;
+        endif;
+      elsif matches(sw, k, true) then
+        if sw.entry.expired then
+          assert p.overflow > 0 "overflow count below zero on a free";
+          p.overflow := p.overflow - 1;
+          clear_entry(sw.entry);
+          push_write(i, primary_of(k), p);
+          push_write(i, secondary_of(k), sw);
+          ok := true;
+        endif;
+      endif;
+
+    case STASH_FREE:
+      x := s.stash_index;
+      if stash[x].valid & stash[x].key = k & stash[x].expired then
+        clear_stash_entry(stash[x]);
+        ok := true;
+      endif;
+  else
+    error "lookup decided as a step";
+  endswitch;
+
+  cover "a relocation step writes" s.kind = RELOCATE & ok;
+  cover "a relocation step fails its confirmation" s.kind = RELOCATE & !ok;
+  cover "a place step writes into S" s.kind = PLACE & ok & s.writes = 2;
+  cover "a place step fails its confirmation" s.kind = PLACE & !ok;
+  cover "a free step of the sweep writes" s.kind = FREE & ok;
+  cover "a free step finds its entry live again" s.kind = FREE & !ok;
+  cover "a stash free step of the sweep runs" s.kind = STASH_FREE & ok;
+  step_outcome(ok);
+  endalias;
+end;
+
+procedure decide(i: slot_t);
+begin
+  if slot[i].kind = LOOKUP then decide_lookup(i); else decide_step(i); endif;
+  if slot[i].writes = 0 then release(i); else slot[i].phase := WRITE; endif;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Quiet keys for the invariants
 -- ----------------------------------------------------------------------------
 
 function quiet(b: bucket_t): boolean;
 begin
   for i: slot_t do
-    if agent[i].phase != FREE & agent[i].phase != DONE
-       & agent[i].kind != NONE & key_touches(agent[i].key, b) then
+    if slot[i].phase != IDLE & slot[i].phase != DONE
+       & touches(slot[i].key, b) then
       return false;
     endif;
   endfor;
-  if agent[MAINT].reserved[b] then return false; endif;
-  if agent[MAINT].job = MOVE then
-    if key_touches(agent[agent[MAINT].slot].key, b) then return false; endif;
-  endif;
-  for s: 0..WRITE_STAGES-1 do
-    if write_pipe[s].valid & write_pipe[s].bucket = b then return false; endif;
+  for w: write_index_t do
+    if w < write_count & write_queue[w].bucket = b then return false; endif;
   endfor;
   return true;
 end;
@@ -377,22 +694,28 @@ begin
   return quiet(primary_of(k)) & quiet(secondary_of(k));
 end;
 
-function copies_of(k: key_t): 0..BUCKETS*WAYS;
-var n: 0..BUCKETS*WAYS;
+function copies_of(k: key_t): 0..BUCKETS+STASH;
+var n: 0..BUCKETS+STASH;
 begin
   n := 0;
-  for b: bucket_t do for x: way_t do
-    if memory_state[b][x].valid & memory_state[b][x].key = k then n := n + 1; endif;
-  endfor; endfor;
+  for b: bucket_t do
+    if memory[b].entry.valid & memory[b].entry.key = k then n := n + 1; endif;
+  endfor;
+  for e: stash_t do
+    if stash[e].valid & stash[e].key = k then n := n + 1; endif;
+  endfor;
   return n;
 end;
 
 function present_live(k: key_t): boolean;
 begin
-  return exists b: bucket_t do exists x: way_t do
-           memory_state[b][x].valid & memory_state[b][x].key = k
-           & !memory_state[b][x].expired
-         endexists endexists;
+  return (exists b: bucket_t do
+            memory[b].entry.valid & memory[b].entry.key = k
+            & !memory[b].entry.expired
+          endexists)
+         | (exists e: stash_t do
+              stash[e].valid & stash[e].key = k & !stash[e].expired
+            endexists);
 end;
 
 function overflow_count(b: bucket_t): 0..KEYS;
@@ -400,13 +723,8 @@ var n: 0..KEYS;
 begin
   n := 0;
   for k: key_t do
-    if primary_of(k) = b then
-      for x: way_t do
-        if memory_state[secondary_of(k)][x].valid
-           & memory_state[secondary_of(k)][x].key = k then
-          n := n + 1;
-        endif;
-      endfor;
+    if primary_of(k) = b & matches(memory[secondary_of(k)], k, true) then
+      n := n + 1;
     endif;
   endfor;
   return n;
@@ -422,899 +740,477 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
--- Bank and bus
+-- Progress
 -- ----------------------------------------------------------------------------
 
-function agent_requests(i: agent_t): boolean;
+function answerable(i: slot_t): boolean;
 begin
-  if i = MAINT then
-    return prev[i].job != IDLE
-           & (reads_pending(prev[i]) | writes_pending(prev[i]));
-  endif;
-  switch prev[i].phase
-    case READ_P, KEY_P, READ_S, KEY_S, WRITE:
-      return !prev[i].wait_maint
-             & !(exists j: slot_t do prev[i].wait[j] endexists)
-             & (reads_pending(prev[i]) | writes_pending(prev[i]));
-  else
-    return false;
-  endswitch;
+  return slot[i].phase != IDLE & slot[i].unanswered & slot[i].ready
+         & !result_fifo.valid
+         & !(exists j: slot_t do
+               slot[i].older[j] & slot[j].unanswered
+               & slot[j].port = slot[i].port
+             endexists);
 end;
 
--- Slots win every cycle they want, oldest first. The maintenance unit wins
--- the cycles no slot wants, and its turn after TURN_AFTER lost cycles.
-function arbitrate(): 0..SLOTS+1;
-var winner: 0..SLOTS+1; best: 0..SLOTS+1;
+function maint_can_search(): boolean;
 begin
-  winner := SLOTS + 1;
-  best   := SLOTS + 1;
-  if agent_requests(MAINT) & maint_lost = TURN_AFTER then
-    return MAINT;
-  endif;
-  for i: slot_t do
-    if agent_requests(i) & age_of(i) < best then
-      winner := i;
-      best   := age_of(i);
-    endif;
-  endfor;
-  if agent_requests(MAINT) & best = SLOTS + 1 then
-    winner := MAINT;
-  endif;
-  return winner;
+  return maint.job != NO_JOB & !maint.issue
+         & (maint.stage = SEARCH_BUCKET | maint.stage = SEARCH_P
+            | maint.stage = SEARCH_S | maint.stage = SEARCH_ALTERNATE);
 end;
 
--- A move job requested, waiting or running.
-function move_busy(i: slot_t): boolean;
+function work_pending(): boolean;
 begin
-  return prev[MAINT].job = MOVE
-         | exists j: slot_t do j != i & prev[j].phase = MOVE_WAIT endexists;
+  return request_fifo.valid | result_fifo.valid | write_count > 0
+         | maint.job != NO_JOB
+         | (exists i: slot_t do slot[i].phase != IDLE endexists)
+         | (exists p: port_t do order_queue[p].count > 0 endexists);
 end;
 
--- Issue the first pending access of one agent. A read samples the bank in
--- its address cycle; a write reaches the bank WRITE_STAGES cycles later.
-procedure issue(i: agent_t; var last_write: boolean);
-var done: boolean; wrote: boolean; b: bucket_t; n: cell_t;
+function progress_possible(): boolean;
 begin
-  alias a: agent[i] do
-  done       := false;
-  wrote      := false;
-
-  for c: copy_t do for x: way_t do
-    n := cell(c, x);
-    if !done & (a.read_state[n] | a.read_key[n]) then
-      done := true;
-      b := a.bucket[c];
-      for s: 0..WRITE_STAGES-2 do
-        assert !(write_pipe[s].valid & write_pipe[s].bucket = b
-                 & write_pipe[s].way = x & write_pipe[s].is_key = !a.read_state[n])
-               "read of a word whose write data is still in flight";
-      endfor;
-      if a.read_state[n] then
-        a.state[n]      := memory_state[b][x];
-        a.read_state[n] := false;
-      else
-        assert !isundefined(memory_key[b][x]) "key word of a live entry is stale";
-        if i = MAINT then a.word_key[n] := memory_key[b][x];
-        else a.match[n] := memory_key[b][x] = a.key; endif;
-        a.read_key[n] := false;
-      endif;
-      a.outstanding := a.outstanding + 1;
-      read_pipe[0].valid := true;
-      read_pipe[0].agent := i;
-    endif;
-  endfor; endfor;
-
-  for c: copy_t do for x: way_t do
-    n := cell(c, x);
-    if !done & (a.write_key[n] | a.write_state[n]) then
-      done  := true;
-      wrote := true;
-      write_pipe[0].valid  := true;
-      write_pipe[0].bucket := a.bucket[c];
-      write_pipe[0].way    := x;
-      if a.write_key[n] then
-        write_pipe[0].is_key := true;
-        if i = MAINT then write_pipe[0].key := a.word_key[n];
-        else write_pipe[0].key := a.key; endif;
-        a.write_key[n] := false;
-      else
-        write_pipe[0].is_key := false;
-        write_pipe[0].state  := a.state[n];
-        a.write_state[n] := false;
-      endif;
-    endif;
-  endfor; endfor;
-
-  last_write := wrote & !writes_pending(a);
-  endalias;
-end;
-
-procedure commit_write();
-var s: write_t;
-begin
-  s := write_pipe[WRITE_STAGES-1];
-  if s.valid then
-    if s.is_key then
-      memory_key[s.bucket][s.way] := s.key;
-    else
-      memory_state[s.bucket][s.way] := s.state;
-      if !s.state.valid then undefine memory_key[s.bucket][s.way]; endif;
-    endif;
-  endif;
-  for i: 1..WRITE_STAGES-1 do
-    write_pipe[WRITE_STAGES-i] := write_pipe[WRITE_STAGES-i-1];
-  endfor;
-  undefine write_pipe[0];
-  write_pipe[0].valid := false;
-end;
-
-procedure return_read();
-var r: read_t;
-begin
-  r := read_pipe[READ_STAGES-1];
-  if r.valid then
-    agent[r.agent].outstanding := agent[r.agent].outstanding - 1;
-  endif;
-  for i: 0..READ_STAGES-1 do
-    if i < READ_STAGES-1 then
-      read_pipe[READ_STAGES-1-i] := read_pipe[READ_STAGES-2-i];
-    endif;
-  endfor;
-  undefine read_pipe[0];
-  read_pipe[0].valid := false;
+  return (request_fifo.valid & free_slot())
+         | (maint.issue & free_slot())
+         | write_count > 0
+         | result_fifo.valid
+         | maint_can_search()
+         | (exists i: slot_t do
+              (slot[i].phase = READ_P & !waiting(i)) | slot[i].phase = READ_S
+              | answerable(i)
+            endexists);
 end;
 
 -- ----------------------------------------------------------------------------
--- Slot lookup steps
+-- Core order queues
 -- ----------------------------------------------------------------------------
 
--- Fingerprint matches ask for the key word.
-procedure fingerprint_reads(var s: agent_rec_t; c: copy_t; secondary: boolean;
-                            var any: boolean);
+-- Answered entries leave from the head at once, in tag order.
+procedure order_drain(p: port_t);
 begin
-  any := false;
-  for x: way_t do
-    if s.state[cell(c, x)].valid & s.state[cell(c, x)].key = s.key
-       & s.state[cell(c, x)].secondary = secondary then
-      s.read_key[cell(c, x)] := true;
-      any := true;
-    endif;
-  endfor;
-end;
-
-function full_hit(s: agent_rec_t; c: copy_t; secondary: boolean): boolean;
-begin
-  for x: way_t do
-    if s.state[cell(c, x)].valid & s.state[cell(c, x)].key = s.key
-       & s.state[cell(c, x)].secondary = secondary then
-      assert s.match[cell(c, x)] "key word disagrees with its state word";
-      return true;
-    endif;
-  endfor;
-  return false;
-end;
-
-procedure after_primary(var s: agent_rec_t);
-begin
-  if full_hit(s, 0, false) then
-    s.phase := DECIDE;
-  elsif bucket_overflow(s, 0) != 0 | (s.kind = OPEN & !has_free_way(s, 0)) then
-    s.read_s := true;
-    read_bucket(s, 1);
-    s.phase := READ_S;
-  else
-    s.phase := DECIDE;
-  endif;
-end;
-
-procedure slot_step(i: slot_t);
-var any: boolean;
-begin
-  alias s: agent[i] do
-  switch prev[i].phase
-    case READ_P:
-      if access_done(prev[i]) then
-        fingerprint_reads(s, 0, false, any);
-        if any then s.phase := KEY_P; else after_primary(s); endif;
-      endif;
-    case KEY_P:
-      if access_done(prev[i]) then after_primary(s); endif;
-    case READ_S:
-      if access_done(prev[i]) then
-        fingerprint_reads(s, 1, true, any);
-        if any then s.phase := KEY_S; else s.phase := DECIDE; endif;
-      endif;
-    case KEY_S:
-      if access_done(prev[i]) then s.phase := DECIDE; endif;
-    case WRITE:
-      if !writes_pending(prev[i]) then s.phase := RELEASE; endif;
-  else
-  endswitch;
-  endalias;
-end;
-
--- ----------------------------------------------------------------------------
--- Decision unit
--- ----------------------------------------------------------------------------
-
-procedure move_home(var s: agent_rec_t; x: way_t);
-var e: state_word_t; home: way_t;
-begin
-  e := s.state[cell(1, x)];
-  e.secondary := false;
-  home := first_free_way(s, 0);
-  assert bucket_overflow(s, 0) > 0 "overflow underflow on move home";
-  set_overflow(s, 0, bucket_overflow(s, 0) - 1);
-  put_entry(s, 0, home, e);
-  s.write_key[cell(0, home)] := true;
-  free_entry(s, 1, x);
-end;
-
-procedure decide(i: slot_t);
-var found: boolean; c: copy_t; x: way_t; dead: boolean; e: state_word_t;
-    home: way_t; k: key_t;
-begin
-  alias s: agent[i] do
-  k := s.key;
-
-  found := false;
-  for y: way_t do
-    if !found & s.state[cell(0, y)].valid & s.state[cell(0, y)].key = k
-       & !s.state[cell(0, y)].secondary then
-      found := true; c := 0; x := y;
-    endif;
-  endfor;
-  if !found & s.read_s then
-    for y: way_t do
-      if !found & s.state[cell(1, y)].valid & s.state[cell(1, y)].key = k
-         & s.state[cell(1, y)].secondary then
-        found := true; c := 1; x := y;
+  while order_queue[p].count > 0 & order_queue[p].entry[0].answered do
+    for n: position_t do
+      if n + 1 < order_queue[p].count then
+        order_queue[p].entry[n] := order_queue[p].entry[n + 1];
       endif;
     endfor;
-  endif;
-  dead := found & s.state[cell(c, x)].expired;
-
-  if found & !dead then
-    assert live[k] "hit on a key that is not live";
-    assert s.state[cell(c, x)].version = version[k]
-           "lost update: the entry misses a completed update";
-  else
-    assert !live[k] "false miss of a live key";
-  endif;
-
-  if found & (s.kind = OPEN | (s.kind = UPDATE & !dead)) then
-    e := s.state[cell(c, x)];
-    e.expired := false;
-    e.version := (version[k] + 1) % 2;
-    version[k] := e.version;
-    live[k] := true;
-    put_entry(s, c, x, e);
-    if c = 1 & has_free_way(s, 0) then move_home(s, x); endif;
-
-  elsif found & s.kind = CLOSE & !dead then
-    free_entry(s, c, x);
-    if c = 1 then
-      assert bucket_overflow(s, 0) > 0 "overflow underflow on close";
-      set_overflow(s, 0, bucket_overflow(s, 0) - 1);
-    endif;
-    live[k] := false;
-
-  elsif !found & s.kind = OPEN then
-    undefine e;
-    e.valid   := true;
-    e.key     := k;
-    e.expired := false;
-    e.version := (version[k] + 1) % 2;
-    if has_free_way(s, 0) then
-      e.secondary := false;
-      home := first_free_way(s, 0);
-      put_entry(s, 0, home, e);
-      s.write_key[cell(0, home)] := true;
-      version[k] := e.version;
-      live[k] := true;
-    else
-      assert s.read_s "open decided without the secondary bucket";
-      if has_free_way(s, 1) & bucket_overflow(s, 0) < OVERFLOW_MAX then
-        e.secondary := true;
-        home := first_free_way(s, 1);
-        put_entry(s, 1, home, e);
-        s.write_key[cell(1, home)] := true;
-        set_overflow(s, 0, bucket_overflow(s, 0) + 1);
-        version[k] := e.version;
-        live[k] := true;
-      elsif !s.move_tried & !move_busy(i) then
-        s.phase  := MOVE_WAIT;
-        s.served := false;
-      endif;
-    endif;
-  endif;
-
-  if s.phase = DECIDE then
-    if writes_pending(s) then s.phase := WRITE; else s.phase := RELEASE; endif;
-  endif;
-  endalias;
+    order_queue[p].count := order_queue[p].count - 1;
+    undefine order_queue[p].entry[order_queue[p].count];
+  endwhile;
 end;
 
--- ----------------------------------------------------------------------------
--- Maintenance unit
--- ----------------------------------------------------------------------------
-
-function move_primary(): bucket_t;
+procedure order_push(p: port_t; lookup: boolean; t: tag_t);
+var n: depth_t;
 begin
-  return primary_of(agent[agent[MAINT].slot].key);
+  n := order_queue[p].count;
+  order_queue[p].entry[n].lookup   := lookup;
+  order_queue[p].entry[n].tag      := t;
+  order_queue[p].entry[n].answered := !lookup;
+  order_queue[p].count := n + 1;
+  order_drain(p);
 end;
 
-function move_secondary(): bucket_t;
+rule "result reaches the order queue"
+  result_fifo.valid
+==>
+var p: port_t; found: boolean;
 begin
-  return secondary_of(agent[agent[MAINT].slot].key);
-end;
-
--- Re-read source and destination, then move one entry.
-procedure start_exec(src: bucket_t; x: way_t; dst: bucket_t);
-begin
-  alias m: agent[MAINT] do
-  clear_copies(m);
-  m.bucket[0] := src;
-  m.bucket[1] := dst;
-  read_bucket(m, 0);
-  read_bucket(m, 1);
-  m.read_key[cell(0, x)] := true;
-  m.exec_way := x;
-  m.phase    := M_EXEC_READ;
-  endalias;
-end;
-
-procedure next_level_two(from_c: candidate_t; from_way: 0..WAYS);
-var found: boolean;
-begin
-  alias m: agent[MAINT] do
+  p := result_fifo.port;
   found := false;
-  for c: candidate_t do for f: way_t do
-    if !found & !isundefined(m.level_one[c])
-       & (c > from_c | (c = from_c & f >= from_way)) then
+  for n: position_t do
+    if !found & n < order_queue[p].count & order_queue[p].entry[n].lookup
+       & !order_queue[p].entry[n].answered then
       found := true;
-      m.candidate := c;
-      m.way       := f;
-      m.bucket[2] := m.level_one[c];
-      clear_copy(m, 2);
-      read_bucket(m, 2);
-      m.read_key[cell(2, f)] := true;
-      m.phase := M_L2_READ;
-    endif;
-  endfor; endfor;
-  if !found then m.phase := M_RELEASE; endif;
-  endalias;
-end;
-
-procedure next_candidate(from: 0..CANDIDATES);
-var found: boolean;
-begin
-  alias m: agent[MAINT] do
-  found := false;
-  for c: candidate_t do
-    if !found & c >= from then
-      if m.state[c].valid
-         & (m.state[c].secondary | bucket_overflow(m, c / WAYS) < OVERFLOW_MAX) then
-        found := true;
-        m.candidate := c;
-        m.read_key[c] := true;
-        m.phase := M_KEY;
-      endif;
+      assert order_queue[p].entry[n].tag = result_fifo.tag
+             "result matched with another lookup of its port";
+      order_queue[p].entry[n].answered := true;
     endif;
   endfor;
-  if !found then next_level_two(0, 0); endif;
-  endalias;
-end;
-
-procedure sweep_way(from: 0..WAYS);
-var found: boolean;
-begin
-  alias m: agent[MAINT] do
-  found := false;
-  for x: way_t do
-    if !found & x >= from & m.state[cell(0, x)].valid then
-      if m.state[cell(0, x)].expired then
-        found := true;
-        m.way := x;
-        if m.state[cell(0, x)].secondary then
-          m.read_key[cell(0, x)] := true;
-          m.phase := W_KEY;
-        else
-          free_entry(m, 0, x);
-          m.phase := W_WRITE;
-        endif;
-      endif;
-    endif;
-  endfor;
-  if !found then m.phase := M_RELEASE; endif;
-  endalias;
-end;
-
-procedure maint_idle();
-var chosen: boolean; i: slot_t;
-begin
-  alias m: agent[MAINT] do
-  chosen := false;
-  for a: slot_t do
-    i := (prev_head + a) % SLOTS;
-    if !chosen & prev[i].phase = MOVE_WAIT & !prev[i].served then
-      chosen := true;
-      agent[i].served := true;
-      m.job  := MOVE;
-      m.slot := i;
-      clear_copies(m);
-      m.bucket[0] := primary_of(prev[i].key);
-      m.bucket[1] := secondary_of(prev[i].key);
-      read_bucket(m, 0);
-      read_bucket(m, 1);
-      undefine m.level_one;
-      m.outer := false;
-      m.phase := M_READ;
-    endif;
-  endfor;
-  if !chosen & prev_sweep_valid then
-    sweep_valid := false;
-    undefine sweep;
-    if !slot_reserved(prev_sweep, MAINT) then
-      m.job := SWEEP;
-      m.reserved[prev_sweep] := true;
-      clear_copies(m);
-      m.bucket[0] := prev_sweep;
-      read_bucket(m, 0);
-      m.phase := W_READ;
-    endif;
-  endif;
-  endalias;
-end;
-
-procedure maint_step();
-var e: state_word_t; k: key_t; alt: bucket_t; c: cell_t; dw: way_t;
-    src: bucket_t; other: copy_t;
-begin
-  alias m: agent[MAINT]; o: prev[MAINT] do
-
-  if o.job = IDLE then maint_idle(); return; endif;
-
-  switch o.phase
-
-  -- Move search, level one
-  case M_READ:
-    if access_done(o) then next_candidate(0); endif;
-
-  case M_KEY:
-    if access_done(o) then m.phase := M_HASH; endif;
-
-  case M_HASH:
-    c   := m.candidate;
-    e   := m.state[c];
-    k   := m.word_key[c];
-    assert e.key = k "key word disagrees with its state word";
-    assert m.bucket[c / WAYS] = alternate_of(k, !e.secondary)
-           "entry lives outside its two buckets";
-    alt := alternate_of(k, e.secondary);
-    if alt = move_primary() | alt = move_secondary() then
-      -- An entry of P that lives in its secondary can go home to S when S
-      -- has room but the overflow count of P is saturated.
-      if alt = move_primary() then other := 0; else other := 1; endif;
-      if has_free_way(m, other) then
-        m.outer := false;
-        start_exec(m.bucket[c / WAYS], c % WAYS, alt);
-      else
-        next_candidate(c + 1);
-      endif;
-    elsif m.reserved[alt] | slot_reserved(alt, m.slot) then
-      next_candidate(c + 1);
-    else
-      m.reserved[alt] := true;
-      m.bucket[2] := alt;
-      clear_copy(m, 2);
-      read_bucket(m, 2);
-      m.phase := M_ALT;
-    endif;
-
-  case M_ALT:
-    if access_done(o) then
-      c := m.candidate;
-      if has_free_way(m, 2) then
-        m.outer := false;
-        start_exec(m.bucket[c / WAYS], c % WAYS, m.bucket[2]);
-      else
-        m.level_one[c] := m.bucket[2];
-        next_candidate(c + 1);
-      endif;
-    endif;
-
-  -- Move search, level two
-  case M_L2_READ:
-    if access_done(o) then m.phase := M_L2_HASH; endif;
-
-  case M_L2_HASH:
-    e   := m.state[cell(2, m.way)];
-    k   := m.word_key[cell(2, m.way)];
-    assert e.valid "level-two way is empty";
-    assert e.key = k "key word disagrees with its state word";
-    alt := alternate_of(k, e.secondary);
-    if (!e.secondary & bucket_overflow(m, 2) = OVERFLOW_MAX)
-       | alt = move_primary() | alt = move_secondary() | m.reserved[alt]
-       | slot_reserved(alt, m.slot) then
-      next_level_two(m.candidate, m.way + 1);
-    else
-      m.reserved[alt] := true;
-      m.bucket[2] := alt;
-      clear_copy(m, 2);
-      read_bucket(m, 2);
-      m.phase := M_L2_ALT;
-    endif;
-
-  case M_L2_ALT:
-    if access_done(o) then
-      if has_free_way(m, 2) then
-        m.outer := true;
-        start_exec(m.level_one[m.candidate], m.way, m.bucket[2]);
-      else
-        m.reserved[m.bucket[2]] := false;
-        next_level_two(m.candidate, m.way + 1);
-      endif;
-    endif;
-
-  -- One entry move: source copy 0, destination copy 1
-  case M_EXEC_READ:
-    if access_done(o) then
-      e := m.state[cell(0, m.exec_way)];
-      k := m.word_key[cell(0, m.exec_way)];
-      assert e.valid & e.key = k "moved entry changed under the move";
-      assert m.bucket[1] = alternate_of(k, e.secondary)
-             "move destination is not the alternate bucket";
-      dw := first_free_way(m, 1);
-      if e.secondary then
-        assert bucket_overflow(m, 1) > 0 "overflow underflow on move";
-        set_overflow(m, 1, bucket_overflow(m, 1) - 1);
-      else
-        assert bucket_overflow(m, 0) < OVERFLOW_MAX "overflow overrun on move";
-        set_overflow(m, 0, bucket_overflow(m, 0) + 1);
-      endif;
-      e.secondary := !e.secondary;
-      put_entry(m, 1, dw, e);
-      m.word_key[cell(1, dw)]  := k;
-      m.write_key[cell(1, dw)] := true;
-      free_entry(m, 0, m.exec_way);
-      m.phase := M_EXEC_WRITE;
-    endif;
-
-  case M_GAP:
-    m.outer := false;
-    if m.candidate / WAYS = 0 then src := move_primary();
-    else src := move_secondary(); endif;
-    start_exec(src, m.candidate % WAYS, m.level_one[m.candidate]);
-
-  -- Sweep of one bucket
-  case W_READ:
-    if access_done(o) then sweep_way(0); endif;
-
-  case W_KEY:
-    if access_done(o) then m.phase := W_HASH; endif;
-
-  case W_HASH:
-    k := m.word_key[cell(0, m.way)];
-    assert m.state[cell(0, m.way)].key = k "key word disagrees with its state word";
-    assert secondary_of(k) = m.bucket[0] "entry lives outside its two buckets";
-    if slot_reserved(primary_of(k), MAINT) then
-      sweep_way(m.way + 1);
-    else
-      m.reserved[primary_of(k)] := true;
-      m.bucket[1] := primary_of(k);
-      clear_copy(m, 1);
-      m.read_state[cell(1, 0)] := true;
-      m.phase := W_PRIMARY;
-    endif;
-
-  case W_PRIMARY:
-    if access_done(o) then
-      assert bucket_overflow(m, 1) > 0 "overflow underflow on sweep";
-      set_overflow(m, 1, bucket_overflow(m, 1) - 1);
-      free_entry(m, 0, m.way);
-      m.phase := W_WRITE;
-    endif;
-
-  case W_GAP:
-    sweep_way(m.way + 1);
-
-  else
-  endswitch;
-  endalias;
+  assert found "result without a waiting lookup";
+  undefine result_fifo;
+  result_fifo.valid := false;
+  order_drain(p);
 end;
 
 -- ----------------------------------------------------------------------------
--- One state cycle
+-- Requests
 -- ----------------------------------------------------------------------------
 
-procedure clear_agent(var s: agent_rec_t);
-begin
-  undefine s;
-  s.phase := FREE;
-end;
-
-procedure idle_maint();
-begin
-  undefine agent[MAINT];
-  agent[MAINT].job := IDLE;
-  for b: bucket_t do agent[MAINT].reserved[b] := false; endfor;
-  clear_copies(agent[MAINT]);
-end;
-
-procedure cycle(ready: boolean; younger_first: boolean);
-var winner: 0..SLOTS+1; last: boolean; oldest: 0..SLOTS; i: slot_t; k: key_t;
-    waits: boolean; progress: boolean;
-begin
-  prev             := agent;
-  prev_queue       := queue;
-  prev_head        := head;
-  prev_count       := count;
-  if sweep_valid then prev_sweep := sweep; endif;
-  prev_sweep_valid := sweep_valid;
-
-  younger_left := false;
-
-  -- bank
-  commit_write();
-  winner := arbitrate();
-  if agent_requests(MAINT) & winner != MAINT then
-    if maint_lost < TURN_AFTER then maint_lost := maint_lost + 1; endif;
-  else
-    maint_lost := 0;
-  endif;
-  if winner <= SLOTS then
-    issue(winner, last);
-    -- A slot notices its empty write list in the next cycle and releases
-    -- then, three cycles after its last write address.
-    if last & winner = MAINT then
-      if prev[MAINT].phase = M_EXEC_WRITE then
-        if prev[MAINT].outer then agent[MAINT].phase := M_GAP;
-        else agent[MAINT].phase := M_RELEASE; endif;
-      elsif prev[MAINT].way + 1 < WAYS then
-        agent[MAINT].phase := W_GAP;
-      else
-        agent[MAINT].phase := M_RELEASE;
-      endif;
-    endif;
-  endif;
-  return_read();
-
-  -- slots and decision unit
-  for j: slot_t do slot_step(j); endfor;
-  oldest := SLOTS;
-  for a: slot_t do
-    if oldest = SLOTS & prev[(prev_head + a) % SLOTS].phase = DECIDE then
-      oldest := (prev_head + a) % SLOTS;
-    endif;
-  endfor;
-  if oldest < SLOTS then decide(oldest); endif;
-
-  -- maintenance
-  maint_step();
-
-  -- releases
-  for j: slot_t do
-    if prev[j].phase = RELEASE then
-      clear_copies(agent[j]);
-      undefine agent[j].wait;
-      undefine agent[j].wait_maint;
-      undefine agent[j].read_s;
-      undefine agent[j].move_tried;
-      agent[j].phase := DONE;
-      for l: slot_t do
-        if slot_holds(prev[l]) then
-          agent[l].wait[j] := false;
-        endif;
-      endfor;
-    endif;
-  endfor;
-  if prev[MAINT].job != IDLE & prev[MAINT].phase = M_RELEASE then
-    for l: slot_t do
-      if slot_holds(prev[l]) then
-        agent[l].wait_maint := false;
-      endif;
-    endfor;
-    if prev[MAINT].job = MOVE then
-      alias s: agent[prev[MAINT].slot] do
-      clear_copies(s);
-      s.bucket[0]  := primary_of(s.key);
-      s.bucket[1]  := secondary_of(s.key);
-      read_bucket(s, 0);
-      s.read_s     := false;
-      s.move_tried := true;
-      undefine s.served;
-      s.phase      := READ_P;
-      endalias;
-    endif;
-    idle_maint();
-  endif;
-
-  -- allocation
-  if prev_queue.valid & prev_count < SLOTS then
-    i := (prev_head + prev_count) % SLOTS;
-    k := prev_queue.key;
-    clear_agent(agent[i]);
-    agent[i].key  := k;
-    agent[i].kind := prev_queue.kind;
-    if prev_queue.kind = NONE then
-      agent[i].phase := DONE;
-    else
-      for j: slot_t do
-        agent[i].wait[j] := slot_holds(prev[j])
-                            & (key_touches(k, primary_of(prev[j].key))
-                               | key_touches(k, secondary_of(prev[j].key)));
-      endfor;
-      waits := prev[MAINT].job != IDLE & prev[MAINT].phase != M_RELEASE
-               & (prev[MAINT].reserved[primary_of(k)]
-                  | prev[MAINT].reserved[secondary_of(k)]);
-      agent[i].wait_maint := waits;
-      agent[i].read_s     := false;
-      agent[i].move_tried := false;
-      clear_copies(agent[i]);
-      agent[i].bucket[0]  := primary_of(k);
-      agent[i].bucket[1]  := secondary_of(k);
-      read_bucket(agent[i], 0);
-      agent[i].phase := READ_P;
-    endif;
-    undefine queue;
-    queue.valid := false;
-    count := count + 1;
-  endif;
-
-  -- Retirement in age order per port. The ports are not modelled, so the
-  -- younger slot may leave first whenever the environment says that the
-  -- older one serves another port.
-  if prev_count > 0 & prev[prev_head].phase = DONE & ready then
-    clear_agent(agent[prev_head]);
-    head  := (prev_head + 1) % SLOTS;
-    count := count - 1;
-  elsif younger_first & prev_count = SLOTS & ready
-        & prev[(prev_head + 1) % SLOTS].phase = DONE then
-    clear_agent(agent[(prev_head + 1) % SLOTS]);
-    count        := count - 1;
-    younger_left := true;
-  endif;
-
-  -- A cycle that changes nothing while work is pending repeats forever,
-  -- because the pipeline is deterministic between arrivals.
-  progress := winner <= SLOTS | prev_count != count | prev_head != head
-              | prev_queue.valid != queue.valid
-              | prev[MAINT].job != agent[MAINT].job
-              | exists r: 0..READ_STAGES-1 do read_pipe[r].valid endexists
-              | exists r: 0..WRITE_STAGES-1 do write_pipe[r].valid endexists;
-  for j: slot_t do
-    if prev[j].phase != agent[j].phase then progress := true; endif;
-  endfor;
-  if prev[MAINT].job != IDLE & agent[MAINT].job != IDLE then
-    if prev[MAINT].phase != agent[MAINT].phase then progress := true; endif;
-  endif;
-  assert progress | (prev_count = 0 & prev[MAINT].job = IDLE & !prev_queue.valid)
-         "pipeline stuck: a cycle changed nothing while work was pending";
-
-  undefine prev;
-  undefine prev_queue;
-  undefine prev_head;
-  undefine prev_count;
-  undefine prev_sweep;
-  undefine prev_sweep_valid;
-end;
-
--- ----------------------------------------------------------------------------
--- Rules
--- ----------------------------------------------------------------------------
-
-ruleset younger_first: boolean do
-  rule "state cycle"
-  begin
-    cycle(true, younger_first);
-  end;
-end;
-
-ruleset k: key_t; kind: kind_t do
-  rule "request arrives"
-    !queue.valid & budget > 0 & kind != NONE
+ruleset p: port_t; k: key_t; kind: request_kind_t do
+  rule "lookup request arrives"
+    requests_left > 0 & order_queue[p].count < QUEUE_DEPTH & !request_fifo.valid
   ==>
   begin
-    budget      := budget - 1;
-    queue.valid := true;
-    queue.key   := k;
-    queue.kind  := kind;
+    request_fifo.valid := true;
+    request_fifo.key   := k;
+    request_fifo.kind  := kind;
+    request_fifo.port  := p;
+    request_fifo.tag   := REQUESTS - requests_left;
+    order_push(p, true, REQUESTS - requests_left);
+    requests_left := requests_left - 1;
   end;
 end;
 
-ruleset b: bucket_t; x: way_t do
-  rule "entry expires"
-    memory_state[b][x].valid & !memory_state[b][x].expired & quiet(b)
+ruleset p: port_t do
+  rule "no-lookup request answered in the core"
+    bypass_allowed & requests_left > 0 & order_queue[p].count < QUEUE_DEPTH
   ==>
   begin
-    memory_state[b][x].expired := true;
-    live[memory_state[b][x].key] := false;
+    order_push(p, false, REQUESTS - requests_left);
+    requests_left := requests_left - 1;
   end;
 end;
+
+-- ----------------------------------------------------------------------------
+-- Intake
+-- ----------------------------------------------------------------------------
+
+ruleset i: slot_t do
+rule "request takes a slot"
+  request_fifo.valid & slot[i].phase = IDLE
+==>
+begin
+  allocate(i, LOOKUP, request_fifo.key);
+  slot[i].request    := request_fifo.kind;
+  slot[i].port       := request_fifo.port;
+  slot[i].tag        := request_fifo.tag;
+  slot[i].unanswered := true;
+  undefine request_fifo;
+  request_fifo.valid := false;
+end;
+
+rule "step takes a slot"
+  maint.issue & slot[i].phase = IDLE
+==>
+begin
+  allocate(i, maint.step_kind, maint.step_key);
+  if maint.step_kind = RELOCATE then
+    slot[i].to_secondary := maint.step_to_secondary;
+  endif;
+  if maint.step_kind = PLACE | maint.step_kind = STASH_FREE then
+    slot[i].stash_index := maint.index;
+  endif;
+  maint.issue := false;
+  undefine maint.step_kind;
+  undefine maint.step_key;
+  undefine maint.step_to_secondary;
+end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Slot groups and decisions
+-- ----------------------------------------------------------------------------
+
+ruleset i: slot_t do
+  rule "slot reads P"
+    slot[i].phase = READ_P & !waiting(i)
+  ==>
+  var x: 0..STASH;
+  begin
+    alias s: slot[i] do
+    s.copy_p := memory[primary_of(s.key)];
+    s.read_s := false;
+    if s.kind = LOOKUP then
+      x := stash_of(s.key);
+      s.stash_hit := x < STASH;
+      if x < STASH then s.hit_index := x; endif;
+    endif;
+    if s.kind = LOOKUP & !needs_secondary(i) then
+      decide(i);
+    else
+      s.phase := READ_S;
+    endif;
+    endalias;
+  end;
+
+  rule "slot reads S"
+    slot[i].phase = READ_S
+  ==>
+  begin
+    slot[i].copy_s := memory[secondary_of(slot[i].key)];
+    slot[i].read_s := true;
+    decide(i);
+  end;
+
+  -- A result leaves ahead of its write-back when no older lookup of the same
+  -- port is still unanswered.
+  rule "result leaves the engine"
+    answerable(i)
+  ==>
+  begin
+    result_fifo.valid := true;
+    result_fifo.port  := slot[i].port;
+    result_fifo.tag   := slot[i].tag;
+    slot[i].unanswered := false;
+    if slot[i].phase = DONE then clear_slot(i); endif;
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Bank
+-- ----------------------------------------------------------------------------
+
+-- A holder releases when its last write has reached the bank.
+rule "write reaches the bank"
+  write_count > 0
+==>
+var i: slot_t;
+begin
+  memory[write_queue[0].bucket] := write_queue[0].word;
+  i := write_queue[0].slot;
+  for w: write_index_t do
+    if w + 1 < write_count then write_queue[w] := write_queue[w + 1]; endif;
+  endfor;
+  write_count := write_count - 1;
+  undefine write_queue[write_count];
+  slot[i].writes := slot[i].writes - 1;
+  if slot[i].writes = 0 then release(i); endif;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Maintenance jobs and unreserved searches
+-- ----------------------------------------------------------------------------
 
 ruleset b: bucket_t do
-  rule "sweep reaches bucket"
-    !sweep_valid & sweeps_left > 0
+  rule "sweep job starts"
+    maint.job = NO_JOB & sweeps_left > 0
   ==>
   begin
-    sweeps_left := sweeps_left - 1;
-    sweep       := b;
-    sweep_valid := true;
+    sweeps_left  := sweeps_left - 1;
+    maint.job    := SWEEP_JOB;
+    maint.stage  := SEARCH_BUCKET;
+    maint.bucket := b;
   end;
 end;
 
--- Every consistent placement of the four keys is a start state.
-ruleset p0: place_t; p1: place_t; p2: place_t; p3: place_t;
-        sweeping: boolean; first: slot_t do
-startstate "table preloaded"
-var b: bucket_t; place: array [key_t] of place_t;
+rule "migration job starts"
+  maint.job = NO_JOB & swept
+  & exists e: stash_t do stash[e].valid & !stash[e].retry endexists
+==>
+var chosen: boolean; e: stash_t;
+begin
+  chosen := false;
+  for a: stash_t do
+    e := (migrate_next + a) % STASH;
+    if !chosen & stash[e].valid & !stash[e].retry then
+      chosen := true;
+      maint.job    := MIGRATE_JOB;
+      maint.stage  := SEARCH_P;
+      maint.index  := e;
+      maint.key    := stash[e].key;
+      migrate_next := (e + 1) % STASH;
+    endif;
+  endfor;
+  swept := false;
+end;
+
+rule "maintenance search reads a bucket"
+  maint_can_search()
+==>
+var w: bucket_word_t; c: entry_t; home_overflow: overflow_t;
+begin
+  switch maint.stage
+    case SEARCH_BUCKET:
+      w := memory[maint.bucket];
+      if w.entry.valid & w.entry.expired then
+        issue_step(FREE, w.entry.key, false, FREE_WAIT);
+      else
+        maint.stage := SCAN_STASH;
+        scan_from(0);
+      endif;
+
+    case SEARCH_P:
+      maint.copy_p := memory[primary_of(maint.key)];
+      maint.stage  := SEARCH_S;
+
+    case SEARCH_S:
+      maint.copy_s := memory[secondary_of(maint.key)];
+      if !maint.copy_p.entry.valid
+         | (!maint.copy_s.entry.valid & maint.copy_p.overflow < OVERFLOW_MAX) then
+        issue_step(PLACE, maint.key, false, PLACE_WAIT);
+      else
+        next_candidate(0);
+      endif;
+
+    case SEARCH_ALTERNATE:
+      if maint.candidate = 0 then
+        c := maint.copy_p.entry;
+        home_overflow := maint.copy_p.overflow;
+      else
+        c := maint.copy_s.entry;
+        home_overflow := maint.copy_s.overflow;
+      endif;
+      w := memory[alternate_of(c.key, c.secondary)];
+      if !w.entry.valid & (c.secondary | home_overflow < OVERFLOW_MAX) then
+        issue_step(RELOCATE, c.key, !c.secondary, RELOCATE_WAIT);
+      else
+        next_candidate(maint.candidate + 1);
+      endif;
+  else
+    error "search in a waiting stage";
+  endswitch;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Expiry and state reset
+-- ----------------------------------------------------------------------------
+
+ruleset b: bucket_t do
+  rule "table entry expires"
+    expiries_left > 0 & memory[b].entry.valid & !memory[b].entry.expired
+    & quiet(b)
+  ==>
+  begin
+    expiries_left := expiries_left - 1;
+    memory[b].entry.expired := true;
+    live[memory[b].entry.key] := false;
+  end;
+end;
+
+ruleset e: stash_t do
+  rule "stash entry expires"
+    expiries_left > 0 & stash[e].valid & !stash[e].expired
+    & key_quiet(stash[e].key)
+  ==>
+  begin
+    expiries_left := expiries_left - 1;
+    stash[e].expired := true;
+    live[stash[e].key] := false;
+  end;
+end;
+
+-- The flush of both crossings abandons every slot and step, and the order
+-- queues answer each lookup still waiting with DROP, reason STATE_RESET. The
+-- scrub that follows is taken as done within the reset.
+rule "state reset"
+  resets_left > 0
+==>
+begin
+  resets_left := resets_left - 1;
+  for i: slot_t do
+    undefine slot[i];
+    slot[i].phase := IDLE;
+  endfor;
+  undefine write_queue;
+  write_count := 0;
+  undefine request_fifo;
+  request_fifo.valid := false;
+  undefine result_fifo;
+  result_fifo.valid := false;
+  undefine maint;
+  maint.job   := NO_JOB;
+  maint.issue := false;
+  for b: bucket_t do
+    clear_entry(memory[b].entry);
+    memory[b].overflow := 0;
+  endfor;
+  for e: stash_t do clear_stash_entry(stash[e]); endfor;
+  for k: key_t do live[k] := false; endfor;
+  for p: port_t do
+    for n: position_t do
+      if n < order_queue[p].count then
+        cover "a state reset answers a waiting lookup"
+          order_queue[p].entry[n].lookup & !order_queue[p].entry[n].answered;
+        order_queue[p].entry[n].answered := true;
+      endif;
+    endfor;
+    order_drain(p);
+  endfor;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Start states
+-- ----------------------------------------------------------------------------
+
+-- Every consistent placement of the three keys is a start state.
+ruleset p0: place_t; p1: place_t; p2: place_t; scenario: scenario_t do
+startstate "table and stash preloaded"
+var place: array [key_t] of place_t; b: bucket_t; spare: 0..STASH;
 begin
   place[0] := p0;
   place[1] := p1;
   place[2] := p2;
-  place[3] := p3;
-  undefine memory_state;
-  undefine memory_key;
-  for c: bucket_t do
-    for x: way_t do memory_state[c][x].valid := false; endfor;
-    memory_state[c][0].overflow := 0;
-  endfor;
   start_ok := true;
+  for c: bucket_t do
+    clear_entry(memory[c].entry);
+    memory[c].overflow := 0;
+  endfor;
+  for e: stash_t do clear_stash_entry(stash[e]); endfor;
   for k: key_t do
     live[k]    := place[k] != ABSENT;
     version[k] := 0;
-    if place[k] != ABSENT then
-      b := alternate_of(k, place[k] = AT_PRIMARY);
-      if memory_state[b][0].valid then
+    if place[k] = STASHED then
+      spare := stash_free();
+      if spare = STASH then
         start_ok := false;
       else
-        memory_state[b][0].valid     := true;
-        memory_state[b][0].key       := k;
-        memory_state[b][0].secondary := place[k] = AT_SECONDARY;
-        memory_state[b][0].expired   := false;
-        memory_state[b][0].version   := 0;
-        memory_key[b][0]             := k;
+        stash[spare].valid   := true;
+        stash[spare].key     := k;
+        stash[spare].expired := false;
+        stash[spare].version := 0;
+        stash[spare].retry   := false;
+      endif;
+    elsif place[k] != ABSENT then
+      b := home_of(k, place[k] = AT_SECONDARY);
+      if memory[b].entry.valid then
+        start_ok := false;
+      else
+        memory[b].entry.valid     := true;
+        memory[b].entry.key       := k;
+        memory[b].entry.secondary := place[k] = AT_SECONDARY;
+        memory[b].entry.expired   := false;
+        memory[b].entry.version   := 0;
       endif;
     endif;
   endfor;
   for k: key_t do
     if place[k] = AT_SECONDARY & start_ok then
-      if memory_state[primary_of(k)][0].overflow = OVERFLOW_MAX then
+      if memory[primary_of(k)].overflow = OVERFLOW_MAX then
         start_ok := false;
       else
-        memory_state[primary_of(k)][0].overflow :=
-          memory_state[primary_of(k)][0].overflow + 1;
+        memory[primary_of(k)].overflow := memory[primary_of(k)].overflow + 1;
       endif;
     endif;
   endfor;
-  undefine write_pipe;
-  undefine read_pipe;
-  for s: 0..WRITE_STAGES-1 do write_pipe[s].valid := false; endfor;
-  for s: 0..READ_STAGES-1 do read_pipe[s].valid := false; endfor;
-  undefine queue;
-  queue.valid := false;
-  for i: slot_t do clear_agent(agent[i]); endfor;
-  idle_maint();
-  head   := first;
-  count  := 0;
-  maint_lost   := 0;
-  younger_left := false;
-  if sweeping then
-    budget      := 1;
-    sweeps_left := SWEEPS;
+  for i: slot_t do
+    undefine slot[i];
+    slot[i].phase := IDLE;
+  endfor;
+  undefine write_queue;
+  write_count := 0;
+  undefine request_fifo;
+  request_fifo.valid := false;
+  undefine result_fifo;
+  result_fifo.valid := false;
+  for p: port_t do
+    undefine order_queue[p];
+    order_queue[p].count := 0;
+  endfor;
+  undefine maint;
+  maint.job     := NO_JOB;
+  maint.issue   := false;
+  migrate_next  := 0;
+  swept         := true;
+  switch scenario
+    case TWO_LOOKUPS:
+      requests_left  := REQUESTS;
+      sweeps_left    := 0;
+      resets_left    := 0;
+      expiries_left  := EXPIRIES;
+      bypass_allowed := false;
+    case LOOKUP_AND_SWEEPS:
+      requests_left  := 1;
+      sweeps_left    := SWEEPS;
+      resets_left    := 0;
+      expiries_left  := EXPIRIES;
+      bypass_allowed := false;
   else
-    budget      := REQUESTS;
-    sweeps_left := 0;
-  endif;
-  undefine sweep;
-  sweep_valid := false;
-  undefine prev;
-  undefine prev_queue;
-  undefine prev_head;
-  undefine prev_count;
-  undefine prev_sweep;
-  undefine prev_sweep_valid;
+      requests_left  := REQUESTS;
+      sweeps_left    := 0;
+      resets_left    := RESETS;
+      expiries_left  := 0;
+      bypass_allowed := true;
+  endswitch;
 end;
 end;
 
@@ -1324,67 +1220,57 @@ assume "start table consistent" start_ok;
 -- Properties
 -- ----------------------------------------------------------------------------
 
-invariant "no duplicate key"
+invariant "no duplicate key in table and stash"
   forall k: key_t do key_quiet(k) -> copies_of(k) <= 1 endforall;
 
 invariant "overflow counts exact"
   forall b: bucket_t do
-    overflow_quiet(b) -> memory_state[b][0].overflow = overflow_count(b)
+    overflow_quiet(b) -> memory[b].overflow = overflow_count(b)
   endforall;
 
 invariant "entries live in their own buckets"
-  forall b: bucket_t do forall x: way_t do
-    quiet(b) & memory_state[b][x].valid
-    -> memory_key[b][x] = memory_state[b][x].key
-       & alternate_of(memory_state[b][x].key, !memory_state[b][x].secondary) = b
-  endforall endforall;
+  forall b: bucket_t do
+    quiet(b) & memory[b].entry.valid
+    -> home_of(memory[b].entry.key, memory[b].entry.secondary) = b
+  endforall;
 
-invariant "table agrees with completed requests"
+invariant "table and stash agree with completed requests"
   forall k: key_t do key_quiet(k) -> live[k] = present_live(k) endforall;
 
 invariant "live entries carry the last version"
-  forall b: bucket_t do forall x: way_t do
-    quiet(b) & memory_state[b][x].valid & !memory_state[b][x].expired
-    -> memory_state[b][x].version = version[memory_state[b][x].key]
-  endforall endforall;
+  forall k: key_t do
+    key_quiet(k) & live[k]
+    -> (forall b: bucket_t do
+          memory[b].entry.valid & memory[b].entry.key = k
+          -> memory[b].entry.version = version[k]
+        endforall)
+       & (forall e: stash_t do
+            stash[e].valid & stash[e].key = k -> stash[e].version = version[k]
+          endforall)
+  endforall;
 
+invariant "pipeline progresses while work is pending"
+  work_pending() -> progress_possible();
 
+-- ----------------------------------------------------------------------------
+-- Scenarios reached
+-- ----------------------------------------------------------------------------
 
-cover "an open waits behind its own move"
+cover "a lookup waits for a step"
   exists i: slot_t do exists j: slot_t do
-    agent[i].phase = MOVE_WAIT & slot_holds(agent[j]) & i != j
-    & agent[j].key = agent[i].key & agent[j].wait[i]
+    slot[i].phase = READ_P & slot[i].wait[j] & slot[i].kind = LOOKUP
+    & slot[j].kind != LOOKUP
   endexists endexists;
 
-cover "a slot waits on the maintenance unit"
-  exists i: slot_t do slot_holds(agent[i]) & agent[i].wait_maint endexists;
+cover "a step waits for a lookup"
+  exists i: slot_t do exists j: slot_t do
+    slot[i].phase = READ_P & slot[i].wait[j] & slot[i].kind != LOOKUP
+    & slot[j].kind = LOOKUP
+  endexists endexists;
 
-cover "a move of level two runs"
-  agent[MAINT].job = MOVE & agent[MAINT].phase = M_EXEC_READ & agent[MAINT].outer;
+cover "a younger result of another port leaves first"
+  exists i: slot_t do exists j: slot_t do
+    slot[i].phase != IDLE & slot[i].kind = LOOKUP & !slot[i].unanswered
+    & slot[i].older[j] & slot[j].unanswered
+  endexists endexists;
 
-cover "a move of level one runs"
-  agent[MAINT].job = MOVE & agent[MAINT].phase = M_ALT;
-
-cover "an entry of P goes home to S for an open"
-  agent[MAINT].job = MOVE & agent[MAINT].phase = M_EXEC_READ
-  & agent[MAINT].bucket[1] = secondary_of(agent[agent[MAINT].slot].key);
-
-cover "an entry moves home"
-  exists i: slot_t do
-    agent[i].phase = WRITE & agent[i].write_key[cell(0, 0)]
-    & agent[i].write_state[cell(1, 0)]
-  endexists;
-
-cover "the maintenance unit lost its cycles to slots"
-  maint_lost = TURN_AFTER;
-
-cover "a younger slot retires before an older one"
-  younger_left & agent[head].phase != DONE;
-
-cover "an opener decides while another slot's move runs"
-  agent[MAINT].job = MOVE
-  & exists i: slot_t do agent[i].phase = DECIDE & agent[i].kind = OPEN
-                        & !agent[i].move_tried & i != agent[MAINT].slot endexists;
-
-cover "the sweep frees a secondary entry"
-  agent[MAINT].job = SWEEP & agent[MAINT].phase = W_PRIMARY;
