@@ -292,17 +292,20 @@ static u128 new_key(unsigned *path)
 enum { CLASS_HIT, CLASS_REFRESH, CLASS_OPEN, CLASS_MISS, CLASS_STASH_HIT,
        CLASS_MIGRATION, CLASS_COUNT };
 enum { PART_STATE, PART_KEY, PART_SECONDARY, PART_WRITE, PART_TOTAL,
-       PART_COUNT };
+       PART_GROUPED, PART_COUNT };
 
 static const char *class_names[CLASS_COUNT] = {
     "hit", "refresh", "open", "miss", "stashhit", "migrate"
 };
 
+// Group reads count the bank reads when every bucket access reads its four
+// words as one group, as the revision 2 state engine does.
 typedef struct {
     int state_reads;
     int key_reads;
     int secondary_reads;
     int writes;
+    int group_reads;
 } words_t;
 
 typedef struct {
@@ -327,6 +330,7 @@ static struct {
     uint64_t blocked_by_overflow;
     uint64_t duplicate_keys;
     uint64_t sweep_reads;
+    uint64_t sweep_group_reads;
     uint64_t sweep_writes;
     uint64_t swept_entries;
     uint64_t samples;
@@ -347,6 +351,7 @@ static struct {
     uint64_t placed_after_retry;
     uint64_t relocations;
     uint64_t migration_reads;
+    uint64_t migration_group_reads;
     uint64_t migration_writes;
     int      stash_peak;
     uint64_t stash_histogram[STASH_MAX + 1];
@@ -370,6 +375,7 @@ static void record_words(int word_class, const words_t *w)
     parts[PART_SECONDARY] = w->secondary_reads;
     parts[PART_WRITE] = w->writes;
     parts[PART_TOTAL] = w->state_reads + w->key_reads + w->writes;
+    parts[PART_GROUPED] = w->group_reads + w->writes;
 
     c->count++;
     for (int p = 0; p < PART_COUNT; p++) {
@@ -467,6 +473,7 @@ static void move_entry(int32_t id, uint32_t destination, int destination_slot,
     if (config.stash_entries > 0) {
         w->state_reads += STEP_STATE_READS;
         w->key_reads += STEP_KEY_READS;
+        w->group_reads += 8;
         if (measuring)
             stats.relocations++;
     }
@@ -532,6 +539,7 @@ static int move_job(uint32_t primary, uint32_t secondary, words_t *w)
 
     read_bucket(&set, primary, primary, w);
     read_bucket(&set, secondary, primary, w);
+    w->group_reads += 8;
 
     // Level one candidates
     for (int s = 0; s < 2; s++)
@@ -553,6 +561,7 @@ static int move_job(uint32_t primary, uint32_t secondary, words_t *w)
             continue;
         allowed[i] = 1;
         uint32_t target = alternate_bucket(e);
+        w->group_reads += 4;
         if (read_set_has(&set, target) && free_slot(target) < 0)
             continue;
         read_bucket(&set, target, primary, w);
@@ -577,6 +586,7 @@ static int move_job(uint32_t primary, uint32_t secondary, words_t *w)
         connection_t *e = &connections[first[i]];
         uint32_t middle = alternate_bucket(e);
 
+        w->group_reads += 4;
         for (int s = 0; s < 2; s++) {
             int32_t fid = table[middle][s];
             connection_t *f = &connections[fid];
@@ -584,6 +594,7 @@ static int move_job(uint32_t primary, uint32_t secondary, words_t *w)
             if (!move_allowed(f))
                 continue;
             uint32_t target = alternate_bucket(f);
+            w->group_reads += 4;
             if (read_set_has(&set, target) && free_slot(target) < 0)
                 continue;
             if (set.count >= MAX_READ_BUCKETS)
@@ -647,6 +658,7 @@ static int32_t lookup(u128 key, unsigned path, uint32_t primary,
     *found_secondary = 0;
     *secondary_read = 0;
     w->state_reads += 2;
+    w->group_reads += 4;
     slot = search_bucket(primary, primary, key, path, 0, w);
     if (slot >= 0)
         return table[primary][slot];
@@ -655,6 +667,7 @@ static int32_t lookup(u128 key, unsigned path, uint32_t primary,
 
     *secondary_read = 1;
     w->state_reads += 2;
+    w->group_reads += 4;
     w->secondary_reads += 2;
     slot = search_bucket(secondary, primary, key, path, 1, w);
     if (slot >= 0) {
@@ -780,7 +793,7 @@ static void migration_job(void)
 
     connection_t *c = &connections[id];
     uint32_t primary = c->primary, secondary = c->secondary;
-    words_t w = { 0, 0, 0, 0 };
+    words_t w = { 0 };
     int found = 1;
 
     if (measuring) {
@@ -792,6 +805,7 @@ static void migration_job(void)
     if (room_for(primary, secondary)) {
         w.state_reads += 4;
         w.secondary_reads += 2;
+        w.group_reads += 8;
     } else {
         found = move_job(primary, secondary, &w) &&
                 room_for(primary, secondary);
@@ -803,6 +817,7 @@ static void migration_job(void)
         int slot = free_slot(primary);
 
         w.state_reads += FINAL_STATE_READS;
+        w.group_reads += 8;
         if (slot >= 0) {
             place(id, primary, slot, 0);
             w.writes += 2;
@@ -833,6 +848,7 @@ static void migration_job(void)
     record_words(CLASS_MIGRATION, &w);
     if (measuring) {
         stats.migration_reads += (uint64_t)(w.state_reads + w.key_reads);
+        stats.migration_group_reads += (uint64_t)w.group_reads;
         stats.migration_writes += (uint64_t)w.writes;
     }
 }
@@ -845,8 +861,10 @@ static void sweep_bucket(uint32_t bucket)
 {
     int stepped = config.stash_entries > 0;
 
-    if (measuring)
+    if (measuring) {
         stats.sweep_reads += 2;
+        stats.sweep_group_reads += 4;
+    }
 
     for (int s = 0; s < 2; s++) {
         int32_t id = table[bucket][s];
@@ -857,6 +875,7 @@ static void sweep_bucket(uint32_t bucket)
         table[bucket][s] = -1;
         if (measuring) {
             stats.sweep_reads += stepped ? FREE_STATE_READS : 0;
+            stats.sweep_group_reads += stepped ? 8 : 0;
             stats.sweep_writes++;
             stats.swept_entries++;
         }
@@ -905,7 +924,7 @@ static void open_connection(void)
     unsigned path;
     u128 key = new_key(&path);
     uint32_t primary, secondary;
-    words_t w = { 0, 0, 0, 0 };
+    words_t w = { 0 };
     int found_secondary, secondary_read;
 
     hash_buckets(key, path, &primary, &secondary);
@@ -943,6 +962,7 @@ static void open_connection(void)
         }
         if (!secondary_read) {
             w.state_reads += 2;
+            w.group_reads += 4;
             w.secondary_reads += 2;
             secondary_read = 1;
         }
@@ -964,6 +984,7 @@ static void open_connection(void)
         // Move, then re-read P and S and decide again
         move_job(primary, secondary, &w);
         w.state_reads += 4;
+        w.group_reads += 8;
         w.secondary_reads += 2;
     }
 
@@ -1004,7 +1025,7 @@ static void hit_connection(void)
 {
     int32_t id = live[rng_below((uint64_t)live_count)];
     connection_t *c = &connections[id];
-    words_t w = { 0, 0, 0, 0 };
+    words_t w = { 0 };
     int found_secondary, secondary_read;
 
     int32_t found = lookup(c->key, c->path, c->primary, c->secondary, &w,
@@ -1054,7 +1075,7 @@ static void miss_lookup(void)
     unsigned path;
     u128 key = new_key(&path);
     uint32_t primary, secondary;
-    words_t w = { 0, 0, 0, 0 };
+    words_t w = { 0 };
     int found_secondary, secondary_read;
 
     hash_buckets(key, path, &primary, &secondary);
@@ -1121,7 +1142,7 @@ static void check_overflow_counts(void)
 static void report(void)
 {
     static const char *part_names[PART_COUNT] = {
-        "state", "key", "second", "write", "total"
+        "state", "key", "second", "write", "total", "grouped"
     };
     double opens = (double)stats.opens;
 
@@ -1215,6 +1236,10 @@ static void report(void)
                opens > 0 ? (double)stats.migration_writes / opens : 0.0,
                seconds > 0 ? (double)stats.migration_reads / seconds : 0.0,
                seconds > 0 ? (double)stats.migration_writes / seconds : 0.0);
+        printf("migration group %.4f reads per open, %.0f reads/s\n",
+               opens > 0 ? (double)stats.migration_group_reads / opens : 0.0,
+               seconds > 0 ? (double)stats.migration_group_reads / seconds
+                           : 0.0);
     }
 
     printf("overflow count ");
@@ -1230,8 +1255,10 @@ static void report(void)
            (unsigned long long)stats.overflow_to_max,
            (unsigned long long)stats.blocked_by_overflow);
 
-    printf("sweep           %.0f reads/s, %.0f writes/s, %llu entries freed\n",
+    printf("sweep           %.0f reads/s (%.0f as groups), %.0f writes/s, "
+           "%llu entries freed\n",
            seconds > 0 ? (double)stats.sweep_reads / seconds : 0.0,
+           seconds > 0 ? (double)stats.sweep_group_reads / seconds : 0.0,
            seconds > 0 ? (double)stats.sweep_writes / seconds : 0.0,
            (unsigned long long)stats.swept_entries);
 
@@ -1261,13 +1288,14 @@ static void report(void)
             sums[p] += class_stats[k].sum[p];
     }
     printf("all lookups     %llu, %.4f words: %.4f state, %.4f key, "
-           "%.4f write, %.4f secondary\n",
+           "%.4f write, %.4f secondary, %.4f as groups\n",
            (unsigned long long)lookups,
            lookups ? (double)sums[PART_TOTAL] / (double)lookups : 0.0,
            lookups ? (double)sums[PART_STATE] / (double)lookups : 0.0,
            lookups ? (double)sums[PART_KEY] / (double)lookups : 0.0,
            lookups ? (double)sums[PART_WRITE] / (double)lookups : 0.0,
-           lookups ? (double)sums[PART_SECONDARY] / (double)lookups : 0.0);
+           lookups ? (double)sums[PART_SECONDARY] / (double)lookups : 0.0,
+           lookups ? (double)sums[PART_GROUPED] / (double)lookups : 0.0);
 
     // Per class, maximum words
     for (int k = 0; k < CLASS_COUNT; k++) {
