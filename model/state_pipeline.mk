@@ -22,3 +22,13 @@ model-state:
 	set -o pipefail; timeout 300 $(MODEL_STATE_DIR)/state_pipeline \
 	    | grep -v "states explored in" | tee $(MODEL_STATE_DIR)/state_pipeline.log
 	grep -q "No error found" $(MODEL_STATE_DIR)/state_pipeline.log
+
+# Each planted fault must be reported by its own check. Not part of make
+# model, because the slowest fault takes about four minutes.
+.PHONY: model-state-faults
+
+model-state-faults:
+	mkdir -p $(MODEL_STATE_DIR)/faults
+	python3 $(ROOT)/model/state_pipeline_faults.py \
+	    --model $(ROOT)/model/state_pipeline.m \
+	    --out $(MODEL_STATE_DIR)/faults --jobs 3

@@ -1300,11 +1300,15 @@ static void report(void)
     // Per class, maximum words
     for (int k = 0; k < CLASS_COUNT; k++) {
         class_stats_t *c = &class_stats[k];
-        int maximum = 0;
-        for (int v = 0; v < HISTOGRAM_SIZE; v++)
+        int maximum = 0, grouped = 0;
+        for (int v = 0; v < HISTOGRAM_SIZE; v++) {
             if (c->histogram[PART_TOTAL][v])
                 maximum = v;
-        printf("max words %-8s %d\n", class_names[k], maximum);
+            if (c->histogram[PART_GROUPED][v])
+                grouped = v;
+        }
+        printf("max words %-8s %d, %d as groups\n", class_names[k], maximum,
+               grouped);
     }
 }
 
