@@ -9,11 +9,12 @@
 
 -- Buckets have one way, so three keys fill the two buckets of a third and
 -- force it into the stash. The overflow count saturates at one so that the
--- saturated case is reached with three keys.
+-- saturated case is reached with three keys. The fourth bucket and key are
+-- used only by the scenario that needs a move of level 2.
 const
   SLOTS          : 2;
-  BUCKETS        : 3;
-  KEYS           : 3;
+  BUCKETS        : 4;
+  KEYS           : 4;
   STASH          : 1;
   PORTS          : 2;
   QUEUE_DEPTH    : 2;
@@ -23,6 +24,8 @@ const
   RESETS         : 1;
   EXPIRIES       : 1;
   OVERFLOW_MAX   : 1;
+  MOVE_DEPTH     : 2;
+  LAYOUTS        : 256;    -- 4 ^ KEYS start placements
 
 type
   slot_t         : scalarset(SLOTS);
@@ -43,11 +46,13 @@ type
   slot_kind_t    : enum { LOOKUP, RELOCATE, PLACE, FREE, STASH_FREE };
   phase_t        : enum { IDLE, READ_P, READ_S, WRITE, DONE };
   place_t        : enum { ABSENT, AT_PRIMARY, AT_SECONDARY, STASHED };
-  scenario_t     : enum { TWO_LOOKUPS, LOOKUP_AND_SWEEPS, REQUESTS_AND_RESET };
+  scenario_t     : enum { TWO_LOOKUPS, LOOKUP_AND_SWEEPS, REQUESTS_AND_RESET,
+                          DEEP_MIGRATION };
 
   job_t          : enum { NO_JOB, SWEEP_JOB, MIGRATE_JOB };
   stage_t        : enum { SEARCH_BUCKET, FREE_WAIT, SCAN_STASH, STASH_FREE_WAIT,
-                          SEARCH_P, SEARCH_S, SEARCH_ALTERNATE, RELOCATE_WAIT,
+                          SEARCH_P, SEARCH_S, SEARCH_ALTERNATE, SEARCH_MIDDLE,
+                          SEARCH_FAR, RELOCATE_FAR_WAIT, RELOCATE_WAIT,
                           PLACE_WAIT };
 
   entry_t : record
@@ -134,6 +139,7 @@ type
     key          : key_t;
     copy_p       : bucket_word_t;
     copy_s       : bucket_word_t;
+    copy_middle  : bucket_word_t;
     candidate    : candidate_t;
     issue        : boolean;
     step_kind    : slot_kind_t;
@@ -160,6 +166,11 @@ var
   resets_left    : 0..RESETS;
   expiries_left  : 0..EXPIRIES;
   bypass_allowed : boolean;
+  fourth_key     : boolean;
+  search_depth   : 1..MOVE_DEPTH;
+  expire_first   : boolean;
+  one_port       : boolean;
+  last_port      : port_t;
   start_ok       : boolean;
 
 -- ----------------------------------------------------------------------------
@@ -167,22 +178,22 @@ var
 -- ----------------------------------------------------------------------------
 
 -- Key 0 uses buckets 0 and 1, key 1 buckets 0 and 2, key 2 buckets 1 and 2,
--- so every pair of keys shares a bucket.
+-- so every pair of these keys shares a bucket. Key 3 uses buckets 2 and 3.
 function primary_of(k: key_t): bucket_t;
 begin
   switch k
-    case 0: return 0;
-    case 1: return 0;
-  else      return 1;
+    case 0, 1: return 0;
+    case 2:    return 1;
+  else         return 2;
   endswitch;
 end;
 
 function secondary_of(k: key_t): bucket_t;
 begin
   switch k
-    case 0: return 1;
-    case 1: return 2;
-  else      return 2;
+    case 0:    return 1;
+    case 1, 2: return 2;
+  else         return 3;
   endswitch;
 end;
 
@@ -351,7 +362,7 @@ begin
   finish_job();
 end;
 
--- Stash entries are scanned one at a time after the bucket of the sweep.
+-- The stash is scanned after the bucket of the sweep job.
 procedure scan_from(first: 0..STASH);
 var b: bucket_t; k: key_t;
 begin
@@ -378,15 +389,35 @@ begin
   if maint.stage != STASH_FREE_WAIT then finish_job(); endif;
 end;
 
-procedure next_candidate(first: 0..2);
-var c: 0..2; e: entry_t;
+function candidate_entry(c: candidate_t): entry_t;
+begin
+  if c = 0 then return maint.copy_p.entry; else return maint.copy_s.entry; endif;
+end;
+
+-- An entry may leave for its secondary only while its bucket's count has room.
+function candidate_may_move(c: candidate_t): boolean;
+var e: entry_t;
+begin
+  e := candidate_entry(c);
+  if c = 0 then return e.secondary | maint.copy_p.overflow < OVERFLOW_MAX; endif;
+  return e.secondary | maint.copy_s.overflow < OVERFLOW_MAX;
+end;
+
+function candidate_valid(c: candidate_t): boolean;
+var e: entry_t;
+begin
+  e := candidate_entry(c);
+  return e.valid & (c = 0 | maint.copy_p.overflow < OVERFLOW_MAX);
+end;
+
+procedure next_middle(first: 0..2);
+var c: 0..2;
 begin
   c := first;
   while c < 2 do
-    if c = 0 then e := maint.copy_p.entry; else e := maint.copy_s.entry; endif;
-    if e.valid & (c = 0 | maint.copy_p.overflow < OVERFLOW_MAX) then
+    if candidate_valid(c) & candidate_may_move(c) then
       maint.candidate := c;
-      maint.stage     := SEARCH_ALTERNATE;
+      maint.stage     := SEARCH_MIDDLE;
       return;
     endif;
     c := c + 1;
@@ -394,7 +425,23 @@ begin
   migration_failed();
 end;
 
+procedure next_candidate(first: 0..2);
+var c: 0..2;
+begin
+  c := first;
+  while c < 2 do
+    if candidate_valid(c) then
+      maint.candidate := c;
+      maint.stage     := SEARCH_ALTERNATE;
+      return;
+    endif;
+    c := c + 1;
+  endwhile;
+  if search_depth >= 2 then next_middle(0); else migration_failed(); endif;
+end;
+
 procedure step_outcome(ok: boolean);
+var e: entry_t;
 begin
   switch maint.stage
     case FREE_WAIT:
@@ -402,6 +449,13 @@ begin
     case STASH_FREE_WAIT:
       maint.stage := SCAN_STASH;
       scan_from(maint.index + 1);
+    case RELOCATE_FAR_WAIT:
+      if ok then
+        e := candidate_entry(maint.candidate);
+        issue_step(RELOCATE, e.key, !e.secondary, RELOCATE_WAIT);
+      else
+        migration_failed();
+      endif;
     case RELOCATE_WAIT:
       if ok then issue_step(PLACE, maint.key, false, PLACE_WAIT);
       else migration_failed(); endif;
@@ -655,6 +709,8 @@ begin
   endswitch;
 
   cover "a relocation step writes" s.kind = RELOCATE & ok;
+  cover "a level-2 relocation step writes"
+    s.kind = RELOCATE & ok & maint.stage = RELOCATE_FAR_WAIT;
   cover "a relocation step fails its confirmation" s.kind = RELOCATE & !ok;
   cover "a place step writes into S" s.kind = PLACE & ok & s.writes = 2;
   cover "a place step fails its confirmation" s.kind = PLACE & !ok;
@@ -757,7 +813,8 @@ function maint_can_search(): boolean;
 begin
   return maint.job != NO_JOB & !maint.issue
          & (maint.stage = SEARCH_BUCKET | maint.stage = SEARCH_P
-            | maint.stage = SEARCH_S | maint.stage = SEARCH_ALTERNATE);
+            | maint.stage = SEARCH_S | maint.stage = SEARCH_ALTERNATE
+            | maint.stage = SEARCH_MIDDLE | maint.stage = SEARCH_FAR);
 end;
 
 function work_pending(): boolean;
@@ -839,8 +896,11 @@ end;
 ruleset p: port_t; k: key_t; kind: request_kind_t do
   rule "lookup request arrives"
     requests_left > 0 & order_queue[p].count < QUEUE_DEPTH & !request_fifo.valid
+    & (k < 3 | fourth_key)
+    & (!one_port | requests_left = REQUESTS | p = last_port)
   ==>
   begin
+    if one_port then last_port := p; endif;
     request_fifo.valid := true;
     request_fifo.key   := k;
     request_fifo.kind  := kind;
@@ -1007,7 +1067,7 @@ end;
 rule "maintenance search reads a bucket"
   maint_can_search()
 ==>
-var w: bucket_word_t; c: entry_t; home_overflow: overflow_t;
+var w: bucket_word_t; c: entry_t; d: entry_t; home_overflow: overflow_t;
 begin
   switch maint.stage
     case SEARCH_BUCKET:
@@ -1046,6 +1106,27 @@ begin
       else
         next_candidate(maint.candidate + 1);
       endif;
+
+    -- Level 2 reads the alternate of the candidate again, then the
+    -- alternate of the entry found there.
+    case SEARCH_MIDDLE:
+      c := candidate_entry(maint.candidate);
+      maint.copy_middle := memory[alternate_of(c.key, c.secondary)];
+      d := maint.copy_middle.entry;
+      if d.valid & (d.secondary | maint.copy_middle.overflow < OVERFLOW_MAX) then
+        maint.stage := SEARCH_FAR;
+      else
+        next_middle(maint.candidate + 1);
+      endif;
+
+    case SEARCH_FAR:
+      d := maint.copy_middle.entry;
+      w := memory[alternate_of(d.key, d.secondary)];
+      if !w.entry.valid then
+        issue_step(RELOCATE, d.key, !d.secondary, RELOCATE_FAR_WAIT);
+      else
+        next_middle(maint.candidate + 1);
+      endif;
   else
     error "search in a waiting stage";
   endswitch;
@@ -1057,8 +1138,8 @@ end;
 
 ruleset b: bucket_t do
   rule "table entry expires"
-    expiries_left > 0 & memory[b].entry.valid & !memory[b].entry.expired
-    & quiet(b)
+    expiries_left > 0 & (!expire_first | requests_left = REQUESTS)
+    & memory[b].entry.valid & !memory[b].entry.expired & quiet(b)
   ==>
   begin
     expiries_left := expiries_left - 1;
@@ -1069,8 +1150,8 @@ end;
 
 ruleset e: stash_t do
   rule "stash entry expires"
-    expiries_left > 0 & stash[e].valid & !stash[e].expired
-    & key_quiet(stash[e].key)
+    expiries_left > 0 & (!expire_first | requests_left = REQUESTS)
+    & stash[e].valid & !stash[e].expired & key_quiet(stash[e].key)
   ==>
   begin
     expiries_left := expiries_left - 1;
@@ -1123,13 +1204,21 @@ end;
 -- ----------------------------------------------------------------------------
 
 -- Every consistent placement of the three keys is a start state.
-ruleset p0: place_t; p1: place_t; p2: place_t; scenario: scenario_t do
+ruleset layout: 0..LAYOUTS-1; scenario: scenario_t do
 startstate "table and stash preloaded"
 var place: array [key_t] of place_t; b: bucket_t; spare: 0..STASH;
+    rest: 0..LAYOUTS-1;
 begin
-  place[0] := p0;
-  place[1] := p1;
-  place[2] := p2;
+  rest := layout;
+  for k: key_t do
+    switch rest % 4
+      case 0: place[k] := ABSENT;
+      case 1: place[k] := AT_PRIMARY;
+      case 2: place[k] := AT_SECONDARY;
+    else      place[k] := STASHED;
+    endswitch;
+    rest := rest / 4;
+  endfor;
   start_ok := true;
   for c: bucket_t do
     clear_entry(memory[c].entry);
@@ -1191,6 +1280,12 @@ begin
   maint.issue   := false;
   migrate_next  := 0;
   swept         := true;
+  fourth_key   := scenario = DEEP_MIGRATION;
+  expire_first := scenario = TWO_LOOKUPS;
+  one_port     := scenario = TWO_LOOKUPS;
+  undefine last_port;
+  search_depth := 1;
+  if !fourth_key & place[3] != ABSENT then start_ok := false; endif;
   switch scenario
     case TWO_LOOKUPS:
       requests_left  := REQUESTS;
@@ -1198,6 +1293,13 @@ begin
       resets_left    := 0;
       expiries_left  := EXPIRIES;
       bypass_allowed := false;
+    case DEEP_MIGRATION:
+      requests_left  := 1;
+      sweeps_left    := 0;
+      resets_left    := 0;
+      expiries_left  := EXPIRIES;
+      bypass_allowed := false;
+      search_depth   := 2;
     case LOOKUP_AND_SWEEPS:
       requests_left  := 1;
       sweeps_left    := SWEEPS;
