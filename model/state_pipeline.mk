@@ -10,8 +10,8 @@ MODEL_STATE_DIR := $(BUILD)/model/state_pipeline
 
 .PHONY: model-state
 
-# Deadlock detection of the verifier is off because a drained pipeline with
-# no budget left stutters legally; the model asserts progress itself. One
+# Deadlock detection of the verifier is off because a drained model with no
+# budget left has no enabled rule; the model asserts progress itself. One
 # thread keeps the five-minute limit meaningful on any machine.
 model-state:
 	mkdir -p $(MODEL_STATE_DIR)
