@@ -251,7 +251,9 @@ not seen to fail. They are immediate forms of the invariants on table and
 stash, which were seen to fail on the stash faults above, and the renaming
 of a stash entry by another key needs a second stash entry or a third
 request. The assertions on overflow counts below zero and on a full write
-queue, and "open decided without the secondary bucket", were not planted.
+queue were not planted. "Open decided without the secondary bucket" fired
+first on an earlier form of the opener fault, which made the decision ignore
+a stash hit, and is not kept in the fault list.
 
 ## 6 Counterexamples in the design
 
