@@ -742,32 +742,45 @@ result.
 
 The placement model fills the table to 131,072 live connections and churns
 it with 2,000,000 opens, each matched by one expiry, with eight lookups of
-live connections and one lookup of an unknown key per open. The results of
-its runs in the following table come from make model-placement (runs
-depth0-exp, depth1-exp, depth2-exp, depth2-exp-short and depth2-exp-nohits of
-the run record of the placement model).
+live connections and one lookup of an unknown key per open. It models the
+stash, one migration job after each sweep job and the retry after the sweep
+has passed both buckets, and it counts bank reads both word by word and as
+the four-word groups of the state engine. The results in the following table
+come from make model-placement (runs rev1-exp, stash16-exp, stash16-short,
+stash16-3s, stash16-2s and stash16-depth1-exp of the run record of the
+placement model).
 
-===================================  =====  =======  =======  ===============  ==========
-Move depth                           0      1        2        2, 4 s lifetime  2, no hits
-===================================  =====  =======  =======  ===============  ==========
-Opens refused                        9.52%  0.29%    0.0010%  0.0062%          0.0003%
-Entries in secondary buckets         10.4%  14.4%    14.6%    18.2%            27.2%
-Moves per open                       0      0.094    0.100    0.150            0.091
-Moves home per open                  0.119  0.172    0.174    0.199            0
-Words per refresh, mean              4.25   4.35     4.35     4.57             -
-Secondary words per refresh, mean    0.31   0.43     0.44     0.62             -
-Words per open, mean                 4.67   6.46     6.50     7.55             6.50
-Words per open, 99.99th percentile   7      31       48       55               46
-Words per open, maximum              7      31       59       59               59
-Buckets with an overflow count of 7  0      0.0001%  0.0002%  0.0004%          0.0001%
-===================================  =====  =======  =======  ===============  ==========
+=====================================  ========  =======  =======  =======  =======  ========
+Run                                    rev1-exp  stash16  stash16  stash16  stash16  stash16
+                                                 exp      short    3s       2s       depth 1
+=====================================  ========  =======  =======  =======  =======  ========
+Mean lifetime                          60 s      60 s     4 s      3 s      2 s      60 s
+Stash entries                          none      16       16       16       16       16
+Opens refused                          0.0010%   0        0        0        3.52%    4.14%
+Stash peak                             -         2        8        10       16       16
+Opens through the stash                -         9.8%     14.2%    16.2%    16.6%    5.5%
+Relocations per open                   0.100     0.101    0.151    0.175    0.183    0.054
+Entries in secondary buckets           14.6%     14.6%    18.2%    19.8%    21.7%    12.8%
+=====================================  ========  =======  =======  =======  =======  ========
 
-The move depth is 2. Depth 1 misses the target of at most 0.1% refused opens
-at 131,072 live connections, and depth 2 meets it with a factor of 100 to
-spare. A hit costs at most 5 words, a refresh at most 9 and a lookup of an
-unknown key at most 4. The overflow count reached 7 about once in 70,000
-opens, and an open refused while its secondary bucket had room happened 2 to
-7 times in 2,000,000 opens.
+The stash of 16 entries and the move depth of 2 meet the target of at most
+0.1% refused opens at 131,072 live connections down to a mean lifetime of
+3 s. Nearly every stashed entry is placed by its first migration job, one
+sweep period of 7.6 µs after its open. The occupancy is set by the few
+entries whose search failed, because each waits up to a second for the sweep
+to pass both its buckets. A stash of 8 entries reached its peak of 8 at 4 s,
+so it has no margin. At 2 s the stash of 16 overflows and 3.52% of opens are
+refused, and depth 1 refuses 4.14% at 60 s. Shorter lifetimes at 131,072
+live connections mean open rates above 65,536 per second, which only the
+new-connection limiter bounds (section 3.5).
+
+The words of a refresh at the 4 s peak mix (run stash16-short) are 4.570
+word by word (2.417 state reads, 1.000 key read, 1.152 writes) and 5.987 as
+four-word groups. Of the refreshes, 20.9% read S. A migration costs 4.690
+group reads and 0.818 writes per open on average, and the largest job took
+107 words as groups. An open writes at most 3 words and reads at most 8.
+The sweep at 4 s reads 786,441 words as groups and writes 39,173 words per
+second.
 
 5.13 SRAM controller
 --------------------
