@@ -778,10 +778,6 @@ module hcfw_top #(
         .dst_update     ()
     );
 
-    // The state engine has no stash occupancy output in this revision, so
-    // zero is carried and TABLE_STATUS [24:20] reads 0.
-    wire [4:0] stash_entries_state = 5'd0;
-
     bus_sync #(
         .WIDTH (5)
     ) stash_entries_sync (
