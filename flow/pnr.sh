@@ -32,8 +32,13 @@ cd "$root"
 json=build/synth-${variant,,}/hcfw_top.json
 [ -f "$json" ] || { echo "pnr: $json missing, run synth-${variant,,} first" >&2; exit 1; }
 
+# FLOORPLAN=0 places without the shell regions, for a routed figure when the
+# regions keep a run from completing.
+floorplan=${FLOORPLAN:-1}
 if [ "$mode" = pack ]; then
     out=build/pack-${variant,,}
+elif [ "$floorplan" = 0 ]; then
+    out=build/pnr-${variant,,}-seed$seed-nofloorplan
 else
     out=build/pnr-${variant,,}-seed$seed
 fi
@@ -46,6 +51,7 @@ mkdir -p "$out"
 device=(--85k --package CABGA554 --speed 8)
 constraints=(--lpf constraints/hcfw_cabga554.lpf --lpf constraints/hcfw_clocks.lpf)
 placement=(--placer static --seed "$seed" --pre-place flow/floorplan.py --pre-route flow/floorplan.py)
+[ "$floorplan" = 0 ] && placement=(--placer static --seed "$seed")
 
 # ----------------------------------------------------------------------------
 # Key: netlist, constraints, floorplan, settings and tool versions
