@@ -318,9 +318,9 @@ the state domain while the pulse is held.
 The limiter is a token bucket that receives LIMIT_RATE tokens each
 millisecond and holds at most LIMIT_BURST tokens. It starts full after a
 state reset, and a lowered LIMIT_BURST caps it at once. The token is checked
-before placement and spent when the open succeeds or is answered ahead of
-its move job, and a token already promised to an older slot is not offered
-again. An open without a token is refused with reason LIMITER, the frame is
+before placement and spent when the open is placed in the table or in the
+stash. Tokens are taken by the decision stage, one request at a time in
+decision order. An open without a token is refused with reason LIMITER, the frame is
 dropped and the refusal is counted, even when the key matches an expired
 entry. LIMIT_RATE = 0 disables the limiter, which is the configuration
 default. One limiter serves all links or segments.
@@ -464,7 +464,7 @@ The two 512K x 36 pipelined ZBT SRAMs form one bank of 524,288 words of 72
 bits. An entry takes two words, a state word and a key word. A bucket takes
 four words and holds two entries, so the 131,072 buckets hold 262,144 entries
 for the 131,072 connections of the requirement, a load of 50%. Word address
-{b, s, w} (19 bits) holds word w of slot s of bucket b. Word 0 of a slot is
+{b, s, w} (19 bits) holds word w of way s of bucket b. Word 0 of a way is
 its state word and word 1 its key word.
 
 5.2 Entry bit map
@@ -477,7 +477,7 @@ The fields of the state word are given in the following table.
 +=======+=============+============================================================================+
 | 71    | parity      | even parity over bits 70 to 0                                              |
 +-------+-------------+----------------------------------------------------------------------------+
-| 70    | valid       | slot holds an entry                                                        |
+| 70    | valid       | way holds an entry                                                         |
 +-------+-------------+----------------------------------------------------------------------------+
 | 69    | path        | 1 encrypted path, 0 clear path                                             |
 +-------+-------------+----------------------------------------------------------------------------+
@@ -488,7 +488,7 @@ The fields of the state word are given in the following table.
 +-------+-------------+----------------------------------------------------------------------------+
 | 50    | secondary   | entry lives in its secondary bucket                                        |
 +-------+-------------+----------------------------------------------------------------------------+
-| 49:47 | overflow    | slot 0: overflow count of the bucket, 0 to 7. slot 1: reserved 0           |
+| 49:47 | overflow    | way 0: overflow count of the bucket, 0 to 7. way 1: reserved 0             |
 +-------+-------------+----------------------------------------------------------------------------+
 | 46:0  | fingerprint | key bits 46 to 0 (outside address 14 to 0, inside port, outside port)      |
 +-------+-------------+----------------------------------------------------------------------------+
@@ -509,7 +509,7 @@ Bits   Field            Meaning
 An all-zero word is a valid empty state word, so the scrub writes zeros. The
 overflow count of a bucket is the number of entries whose primary bucket it
 is and which live in their secondary bucket. It is kept in the state word of
-slot 0 whether or not slot 0 holds an entry. The VLAN ID bits are reserved in
+way 0 whether or not way 0 holds an entry. The VLAN ID bits are reserved in
 the key, in the key word and in the hash input, so adding the VLAN ID later
 changes neither the entry size nor the bucket layout.
 
@@ -539,78 +539,101 @@ the firewall carries untrusted traffic.
 5.4 Placement
 -------------
 
-An open places the new entry in its primary bucket P when P has a free slot.
-Otherwise it places it in its secondary bucket S when S has a free slot and
+An open places the new entry in its primary bucket P when P has a free way.
+Otherwise it places it in its secondary bucket S when S has a free way and
 the overflow count of P is below 7, sets the secondary bit of the entry and
-increments the overflow count of P. When neither is possible, the open asks
-the maintenance unit for a move job (section 5.6). Its verdict leaves at
-once and the frame is forwarded, while its slot keeps P and S reserved until
-the job ends and then places the entry. When the job frees no slot, the open
-is refused with reason TABLE_FULL, counted, and no entry is made. An open
-that needs a move while the maintenance unit already runs a move job is
-refused in the same way at once. A table-full refusal therefore never drops
-its frame, and at most one slot waits for a move job at any time. A limiter
-refusal is decided before placement and drops the frame (section 3.5).
+increments the overflow count of P. When neither is possible, the entry goes
+into a free entry of the pending-open stash (section 5.6), the frame is
+forwarded at once and the request releases its buckets. When the stash is
+full as well, the open is refused with reason TABLE_FULL and counted, its
+frame is forwarded and no entry is made, so the replies of that connection
+are dropped with reason NO_STATE. A table-full refusal therefore never drops
+its frame. A limiter refusal is decided before placement and drops the frame
+(section 3.5).
 
-A lookup reads the two state words of P. A valid state word whose
-fingerprint and path match and whose secondary bit is 0 causes a read of its
-key word, and a full key match is a hit. Without a hit in P, and only when
-the overflow count of P is not zero, the lookup reads the two state words of
-S and matches the entries whose secondary bit is 1 in the same way. A key is
+A lookup reads the four words of P as one group of consecutive reads and
+compares its key with every stash entry. A valid state word whose
+fingerprint and path match, whose secondary bit is 0 and whose key word
+matches is a hit. Without a hit in P or in the stash, and only when the
+overflow count of P is not zero, the lookup reads the four words of S and
+matches the entries whose secondary bit is 1 in the same way. An inside
+opener without a free way in P reads S as well, to find room there. A key is
 never searched for in S while the count of P is zero, so the count must be
 exact at all times.
 
 On a hit the new state is computed and the state word is written if it
 changed. An RST frees the entry, and when the entry lived in S the overflow
 count of P is decremented. On a miss an opener takes a limiter token and is
-placed as above. A state word with bad parity never matches, and its slot
+placed as above. A state word with bad parity never matches, and its way
 counts as occupied until the next scrub.
 
 5.5 Move home
 -------------
 
-When a lookup hits an entry in S and P has a free slot, the entry is moved
-home. Its key and state words are written into the free slot of P with the
-secondary bit cleared, its slot in S is written invalid, and the overflow
+When a lookup hits an entry in S and P has a free way, the entry is moved
+home. Its key and state words are written into the free way of P with the
+secondary bit cleared, its way in S is written invalid, and the overflow
 count of P is decremented. The move costs three writes, or four when the free
-slot of P is slot 1, because the count lives in the state word of slot 0.
+way of P is way 1, because the count lives in the state word of way 0.
 Moves home keep the share of entries in secondary buckets near 15%, against
 27% without them (section 5.12).
 
-5.6 Move jobs
--------------
+5.6 Pending-open stash and migration
+------------------------------------
 
-A move job frees one slot in P, or in S when the overflow count of P is below
-7. It searches breadth first up to depth 2 and executes the first path it
-finds.
+The stash holds up to 16 entries in the state engine, each with the key,
+path, TCP state, last-seen second (in the seconds of the entry's P), the
+numbers of P and S, and a retry flag. A stash entry is a live connection. A
+lookup that finds its key in the stash is a hit, and the entry is refreshed,
+advanced, closed or freed by the same rules as a table entry (sections 3.3
+and 3.4), under the lookup's own reservations of P and S.
 
-1. Level 1 takes each entry of P, and of S when the count of P is below 7. It
-   reads the key word of the entry, computes its hash and reads the state
-   words of its alternate bucket, which is the secondary bucket for an entry
-   in its primary and the primary bucket for an entry in its secondary. When
-   the alternate has a free slot, and the move does not raise an overflow
-   count above 7, the entry is moved there.
-2. Level 2 takes each entry of the alternate buckets of level 1 in the same
-   way. When its alternate has a free slot, that entry is moved first and the
-   level-1 entry is then moved into the slot it vacated.
+The maintenance unit migrates stash entries into the table one at a time, in
+turn. A migration job searches breadth first up to depth 2 and reads without
+reserving any bucket:
 
-Each move writes the destination key and state words, writes the vacated
-state word invalid, sets or clears the secondary bit and adjusts the overflow
-count of the entry's primary bucket. A move into a secondary bucket
-increments the count, and a move home decrements it. A move job reads at most
-4 state words of P and S, 4 key words and 8 state words at level 1 and 8 key
-words and 16 state words at level 2, and writes at most 8 words.
+1. Level 0 reads P and S of the stash entry. A free way in P, or in S with
+   the overflow count of P below 7, ends the search.
+2. Level 1 takes each entry of P and S, hashes its key and reads its
+   alternate bucket, which is the secondary bucket for an entry in its
+   primary and the primary bucket for an entry in its secondary. When the
+   alternate has a free way, and the move does not raise an overflow count
+   above 7, that relocation frees the way.
+3. Level 2 takes each entry of the alternate buckets of level 1 in the same
+   way, and a found path is two relocations.
 
-A move keeps the age of the entry. The last-seen second is counted in the
-seconds of the bucket that holds the entry, and the second boundaries of two
-buckets fall at different phases, so the move translates it::
+The job then executes the path as steps, deepest first. A relocation step
+moves one entry between its own P and S, and the final placement step
+writes the stash entry into the freed way and removes it from the stash.
+Each step is allocated a slot of the in-flight table like a lookup, with the
+key of the entry it moves, so it reserves exactly the P and S of that key,
+waits for every older holder of either and is waited for by every younger
+request of either. It reads both buckets again, confirms that the entry is
+still in its source bucket with the expected secondary bit and that the
+destination way is still free within the overflow rule, writes and releases.
+A step whose confirmation fails writes nothing and ends the job. A
+relocation writes the key and state words of the destination way, writes
+the vacated state word invalid, sets or clears the secondary bit, adjusts
+the overflow count of the entry's primary bucket and translates the
+last-seen second::
 
     last seen in B = now(B) − (now(A) − last seen in A), modulo 2^15
 
 Without the translation, an entry refreshed in bucket A just after A's
 boundary and moved into a bucket B whose boundary has not passed yet would
 have the age −1 in B, read as 32,767 s, and the sweep would free a live
-connection.
+connection. A stash entry keeps its last-seen second in the seconds of its
+P and is translated in the same way when it is placed in S.
+
+A frame of a stashed connection therefore waits at most for one step, never
+for a whole job. Its key is found in the stash until the placement step and
+in the table after it, because the placement step holds both buckets in
+which the entry can live. An entry whose search or step fails gets its
+retry flag and is skipped until the sweep has passed both its buckets,
+because an expiry there is the likely source of room. At least one sweep job
+runs between two migration jobs, so failing migrations never stop the sweep.
+A live stash entry is never discarded. Only a scrub or a state reset clears
+the stash.
 
 5.7 Refresh
 -----------
@@ -626,17 +649,17 @@ of following the tick.
 ---------
 
 The sweep visits bucket b once a second, shortly after φ passes b. A sweep
-job reads the two state words of the bucket and frees every entry whose age
-exceeds the idle time of its state by writing its state word invalid. For a
-freed entry with the secondary bit set it reads the key word, computes the
-primary bucket and decrements its overflow count with a read and a write of
-the state word of slot 0 of that bucket. A sweep job costs at most 10 words.
-When the primary bucket of such an entry is held by a request, the entry is
-left for the next pass. When bucket b itself is held by a request at its
-visit, the sweep skips it for this pass, so its expired entries are freed
-one second later. An entry that expires is counted as expired, and a
-CLOSING entry freed by the sweep is counted as expired too (Interface
-Specification, section 9).
+job reads the four words of the bucket without a reservation. For each entry
+whose age exceeds the idle time of its state it issues a free step. The step
+is allocated a slot with the key of the entry, so it reserves the entry's P
+and S, one of which is b. It reads both again, frees the entry if it is
+still there and still expired, and decrements the overflow count of P when
+the entry lived in S. The job then checks every stash entry whose P is b in
+the same way and frees an expired one with a stash free step under the same
+two reservations, and it marks every stash entry whose P or S is b as passed
+for the retry rule of section 5.6. An entry that expires is counted as
+expired, and a CLOSING entry freed by the sweep is counted as expired too
+(Interface Specification, section 9).
 
 The sweep visits one bucket per 687 state cycles on average. Section 10.3
 counts its words.
@@ -649,106 +672,101 @@ A scrub writes zeros into all 524,288 words, one per state cycle, which takes
 SCRUB bit 0. From the request until the scrub ends, every new request is
 answered without a bank access. An INSIDE request passes without state and
 never opens, and an OUTSIDE request is dropped with reason STATE_RESET. The
-sweep is suspended. The scrub starts when no slot holds a bucket, so no
-request writes into the table after the scrub has cleared it. At its start
-it latches the current secret, clears the live entry count and counts one
-scrub. A request made while a scrub runs is kept and starts a second full
-scrub after the first, with the secret of that moment. STATUS bit 2 is set
-from the request until the scrub ends, and IRQ_STATUS bit 4 is set when it
-ends.
+sweep and the migration are suspended. The scrub starts when no slot holds a
+bucket and no step is in flight, so no request writes into the table after
+the scrub has cleared it. At its start it latches the current secret, clears
+the stash and the live entry count and counts one scrub. A request made
+while a scrub runs is kept and starts a second full scrub after the first,
+with the secret of that moment. STATUS bit 2 is set from the request until
+the scrub ends, and IRQ_STATUS bit 4 is set when it ends.
 
 5.10 State pipeline
 -------------------
 
-Requests from all rule engines are merged in the core domain into one request
-FIFO to the state domain. A request takes a free slot of the in-flight table
-when it enters the hash, and an age matrix keeps the order of the 4 slots.
-Requests of kind NONE take a slot for ordering but never reserve a bucket or
-access the bank. A result leaves as soon as its verdict is known and no
-older slot of the same ingress port still waits for its own, so verdicts of
-one port keep their order and a port never waits for another.
+Only requests of kind INSIDE and OUTSIDE reach the state engine. A request
+of kind NONE is answered in the core (section 4.2), so it never takes a slot
+or a bank cycle. The in-flight table has 16 slots. A slot holds a lookup or
+a maintenance step. Its request fields, key and the words it read live in
+distributed RAM addressed by the slot number, and only its phase, its two
+bucket numbers, its age and its wait mask are flip-flops, so the slot count
+does not set the clock. An age matrix of 16 × 16 bits keeps the order of
+allocation.
 
-When its hash arrives a slot reserves its primary and secondary buckets. Its
-wait mask is the set of valid older slots, and the maintenance unit, whose
-reserved buckets intersect {P, S}. The slot issues no bank access until its
-wait mask is empty, and a holder leaves the mask when it releases. A slot
-releases its buckets three cycles after its last write address, one cycle
-later than the write data needs to reach the bank, or at once when it writes
-nothing. No data is forwarded between slots. A waiting slot reads the bucket
-after the write-back, so back-to-back frames of one connection see each
-other's updates.
+A request is written into a free slot when it leaves the request FIFO and is
+hashed in four pipelined rounds. Its P and S are then compared with the
+buckets of every slot, and its wait mask is the set of older slots that hold
+either bucket. The slot issues no bank access until its wait mask is empty,
+and a holder leaves the masks when it releases. A slot releases its buckets
+two cycles after the address of its last write, when the write data has
+reached the bank, or at its decision when it writes nothing. No data is
+forwarded between slots. A waiting slot reads the bucket after the
+write-back, so back-to-back frames of one connection see each other's
+updates.
 
-Every wait points from a younger slot to an older holder or to the
-maintenance unit, and the maintenance unit never waits on a slot while it
-holds a bucket, so the waits form no cycle and every request completes in
-bounded time. This is the answer to the crossing-bucket case of the
-architecture review (R3). A request X that misses in P and needs S, while a
-younger request Y holds S, cannot occur, because X reserved S before Y was
-allocated, and Y waits for X. No request is squashed or replayed, and no
-request ever reads a bucket that an older request has not finished writing.
-The cost is that a request waits for a bucket it may not need. Three older
-slots hold at most six buckets, so an unrelated request waits in about 12 of
+Every wait points from a younger slot to an older holder, and searches hold
+no bucket, so the waits form no cycle and every request completes in bounded
+time. This is the answer to the crossing-bucket case of the architecture
+review (R3). A request X that misses in P and needs S, while a younger
+request Y holds S, cannot occur, because X reserved S before Y was
+allocated, and Y waits for X. No request is squashed or replayed. The cost
+is that a request waits for a bucket it may not need. Fifteen older slots
+hold at most 30 buckets, so an unrelated request waits in about 60 of
 131,072 cases.
 
-The bank takes one read or one write per state cycle. Lookup slots take
-every cycle they want, oldest first. The maintenance unit takes the cycles
-that no slot wants, and after 14 cycles in which it offered and lost, the
-next usable cycle is its own, so it waits at most 15 cycles for a bank
-access. A read never follows a write in the next cycle (section 5.13), so a
-write followed by a read costs one idle cycle. During a scrub only the scrub
-uses the bank. The grant is registered one cycle before the command, and a
-read returns its data 7 state cycles after its command leaves the engine.
+The decision stage takes one slot at a time, the oldest whose words have
+arrived. The verdict is known at the decision, and the result leaves at once
+when no older slot of the same ingress port still waits for its result, so
+verdicts of one port keep their order, a port never waits for another, and
+the result never waits for the write-back. Every change to shared state
+(stash, limiter tokens, counters) is made by the decision stage, one slot
+at a time. A stash entry of key K changes only in a decision of a slot that
+holds P and S of K, so the stash compare of a lookup, made after its wait
+mask has cleared, stays valid until its decision.
 
-The latency of a single request on an idle bank, from the request leaving
-the request FIFO to its result, is given in the following table. The figures
-were measured with the trace option of the state engine unit test
-(tests/unit/state_engine/run.sh) on the committed engine.
+The latency of a single request on an idle bank, from the read of the
+request FIFO to the write of the result FIFO, is given in the following
+table. The figures were measured by the state engine unit test
+(tests/unit/state_engine/run.sh), which fails when a hit in P takes more than
+30 cycles or a hit in S more than 45.
 
-==========================================================  ============  ======
-Request                                                     State cycles  ns
-==========================================================  ============  ======
-kind NONE, or any request during a scrub                    7.5           83
-open placed in P, or an OUTSIDE miss                        29.5          328
-hit in P, with or without a state write                     41.5          461
-opener that needs a move job (verdict ahead of the job)     43.5          483
-hit in S, with or without a move home                       55.5          617
-next frame of a connection whose open waits for a level-1   203.5         2,261
-move job
-next frame of a connection whose open waits for a level-2   377.5         4,194
-move job
-==========================================================  ============  ======
+=================================================  ============  ======
+Request                                            State cycles  ns
+=================================================  ============  ======
+hit in P, hit in the stash, RST free, miss,        27            300
+open placed in P
+hit in S, open placed in S, open into the stash,   43            478
+open refused with the stash full
+=================================================  ============  ======
 
-The last two rows are the single cases of the unit test. A frame that shares
-a bucket with an open waiting for its move job waits for the whole job,
-because the open keeps its buckets until it places the entry. The move job
-takes only the bank cycles that no slot wants, so under load it can take
-longer than these figures (section 10.4).
+A request that needs S reads it in a second group after the decision on P,
+so it takes 16 cycles more. A request of kind NONE that reaches the state
+engine is answered in 2 cycles without a slot and counted nowhere, but the
+core never sends one (section 4.2).
+
+The bank takes one read or one write per state cycle. A slot reads a bucket
+as one group of four consecutive reads, and groups are never interleaved.
+At each group boundary the bank serves, in this order, the scrub, a burst of
+queued writes, the read group of the oldest ready slot, and a search group
+of the maintenance unit. A write burst starts when the write queue holds
+four writes, when its oldest write has waited 32 cycles, when any slot waits
+for a holder, or when no read group is wanted, and it runs until the queue
+is empty. A search group that has waited 12 cycles goes ahead of a read
+group and of an unforced write burst, so the maintenance unit always
+progresses. A read never follows a write in the next cycle (section 5.13),
+so each write burst costs one idle cycle.
 
 5.11 Maintenance unit
 ---------------------
 
-The maintenance unit runs one job at a time: a move for a slot, the sweep of
-one bucket, or the scrub. It reserves every bucket it touches beyond the
-buckets of the slot it serves, skips a move candidate whose bucket is held by
-any slot, and never waits on a slot while it holds a bucket, so every job
-finishes in bounded time once started. A move request is served before the
-next sweep job, and a sweep job in progress finishes first. Only one move
-job exists at a time (section 5.4). A move search skips empty ways, and an
-entry of P whose alternate bucket is S moves there when S has room. The unit
-shares the hash with the slots and has priority for it.
-
-A sweep job whose own bucket is held by a slot skips that bucket for the
-current pass, and a swept entry whose primary bucket is held is left for the
-next pass. The scrub waits until no slot holds a bucket and then writes in
-every cycle.
-
-An open that needs a move while the next frame of the same connection waits
-cannot deadlock. The next frame reserved the same P and S after the open and
-waits for the open. The open has its verdict already and waits for its move
-job, which acts on P and S under the reservation of the open and skips
-alternates held by any slot. The open then reads P and S again, places the
-entry or is refused, writes and releases, and the next frame reads the
-result.
+The maintenance unit runs one job at a time: the sweep of one bucket, the
+migration of one stash entry, or the scrub. Its searches are groups of
+unreserved reads at the lowest bank priority, and it shares the hash with
+the request intake. Every write it causes is made by a step in a slot under
+the reservations of that slot (sections 5.6 and 5.8), and it issues one step
+at a time and waits for its outcome. A sweep job is started when the phase
+has passed its bucket. A migration job is started when a stash entry without
+a retry flag is waiting and a sweep job has finished since the last
+migration job.
 
 5.12 Placement figures
 ----------------------
@@ -813,10 +831,14 @@ exclusive OR of a rising-edge toggle and its falling-edge copy, one pair per
 byte lane in the fabric beside the pins, because the ECP5 I/O cell has no
 tristate register outside the DQS groups. The bank leaves high impedance
 tCLZ after the edge that samples the write data, while these pins still
-drive, so a read must not follow a write in the next command cycle, and the
-state engine leaves that cycle idle. A write may follow a read at once. The
-timing of these pins has not been checked against an SRAM part or the routed
-delays (Interface Specification, section 4).
+drive, so a read must not follow a write in the next command cycle. The state
+engine groups its writes into bursts and leaves one idle cycle after each
+burst (section 5.10), so the idle cycles cost one cycle per burst instead of
+one per write. A write may follow a read at once. The SRAM model of the
+testbench flags contention on the data pins, and the state engine unit test
+shows that it fails when the idle cycle is removed. The timing of these pins
+has not been checked against an SRAM part or the routed delays (Interface
+Specification, section 4).
 
 6 Rule engines
 ==============
