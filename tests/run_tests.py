@@ -8,6 +8,7 @@ import argparse
 import concurrent.futures
 import fnmatch
 import glob
+import json
 import os
 import signal
 import subprocess
@@ -18,6 +19,8 @@ ROOT  = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TESTS = os.path.join(ROOT, "tests")
 BUILD = os.path.join(ROOT, "build")
 
+DURATIONS = os.path.join(TESTS, "durations.tsv")
+
 # Units of the module boundary list. Each one that has RTL needs a unit test
 # whose folder names its source file. The top level is tested by the cases.
 RTL_UNITS = ("rx_port", "ingress_buffer", "egress_port", "rule_engines", "state_engine",
@@ -26,10 +29,17 @@ RTL_UNITS = ("rx_port", "ingress_buffer", "egress_port", "rule_engines", "state_
 UNIT_TIME_LIMIT  = 1200
 BUILD_TIME_LIMIT = 1800
 CASE_TIME_LIMIT  = 3600
+FAULT_TIME_LIMIT = 3600
+
+# A check on a faulty copy fails when it takes longer than this many times its
+# time on the tree, plus the margin in seconds
+CHECK_SCALE  = 3
+CHECK_MARGIN = 120
 
 
 class Test:
-    def __init__(self, name, command, limit, cwd=ROOT, needs=None, log=None, env=None):
+    def __init__(self, name, command, limit, cwd=ROOT, needs=None, log=None, env=None,
+                 scaled=False):
         self.name    = name
         self.command = command
         self.limit   = limit
@@ -37,6 +47,7 @@ class Test:
         self.needs   = needs
         self.log     = log or os.path.join(BUILD, "tests", name + ".log")
         self.env     = env
+        self.scaled  = scaled
         self.passed  = None
         self.reason  = ""
         self.seconds = 0.0
@@ -151,8 +162,11 @@ def model_tests():
 
 
 def flow_tests():
-    """Lint of both variants, and synthesis and packing of each for the device."""
-    tests = [Test("flow.lint", ["bash", "-c", "flow/lint.sh && echo PASS"], UNIT_TIME_LIMIT)]
+    """Lint of both variants, the flow settings, and synthesis and packing of each
+    variant for the device."""
+    tests = [Test("flow.lint", ["bash", "-c", "flow/lint.sh && echo PASS"], UNIT_TIME_LIMIT),
+             Test("flow.settings", ["bash", "-c", "make --no-print-directory settings-check && "
+                                    "echo PASS"], UNIT_TIME_LIMIT)]
     for variant in ("a", "b"):
         tests.append(Test("flow.pack_" + variant,
                           ["bash", "-c", "make --no-print-directory pack-%s && echo PASS" % variant],
@@ -168,6 +182,181 @@ def case_tests(cases_folder, binary):
                    "--cases", cases_folder, "--binary", binary]
         tests.append(Test("case." + name, command, CASE_TIME_LIMIT, needs="tb.build"))
     return tests
+
+
+def fault_tests():
+    """One test per planted fault. Each needs its checks to pass on this tree
+    first, so a fault counts as caught only by a check that passes without it."""
+    sys.path.insert(0, os.path.join(ROOT, "scripts"))
+    import plant_faults
+    tests = []
+    try:
+        rows = plant_faults.read_table()
+    except plant_faults.FaultError as error:
+        tests.append(Test("fault.table", ["false"], 1))
+        tests[-1].passed, tests[-1].reason = False, "cannot read: %s" % error
+        return tests
+    if not rows:
+        tests.append(Test("fault.table", ["false"], 1))
+        tests[-1].passed, tests[-1].reason = False, "no planted faults in %s" % plant_faults.TABLE
+    for row in rows:
+        if row["status"] != "live":
+            continue
+        command = [sys.executable, os.path.join(ROOT, "scripts", "plant_faults.py"), "run",
+                   row["id"]]
+        tests.append(Test("fault." + row["id"], command, FAULT_TIME_LIMIT, needs=row["checks"],
+                          scaled=True))
+    return tests
+
+
+# ----------------------------------------------------------------------------
+# Scheduling
+# ----------------------------------------------------------------------------
+
+# Expected seconds by name prefix of a test that no earlier run has timed
+DEFAULT_SECONDS = (("case.", 480), ("fault.", 300), ("flow.pack", 330), ("tb.build", 180),
+                   ("unit.", 90), ("model.", 60), ("flow.", 30))
+
+
+def requirements(test):
+    if test.needs is None:
+        return []
+    return [test.needs] if isinstance(test.needs, str) else list(test.needs)
+
+
+def needed_by(selected, tests):
+    """Names of the tests that the selected ones need, directly or not."""
+    needed = set()
+    waiting = [need for test in selected for need in requirements(test)]
+    while waiting:
+        name = waiting.pop()
+        if name not in needed:
+            needed.add(name)
+            waiting += [need for test in tests if test.name == name for need in requirements(test)]
+    return needed
+
+
+def expected_seconds(tests, history):
+    expected = {}
+    for test in tests:
+        expected[test.name] = history.get(test.name, next(
+            (seconds for prefix, seconds in DEFAULT_SECONDS if test.name.startswith(prefix)), 60))
+    return expected
+
+
+def priorities(tests, expected):
+    """Expected seconds of a test and of the longest chain that waits for it."""
+    dependents = {}
+    for test in tests:
+        for need in requirements(test):
+            dependents.setdefault(need, []).append(test.name)
+    memo = {}
+
+    def chain(name):
+        if name not in memo:
+            memo[name] = expected.get(name, 0) + max(
+                (chain(d) for d in dependents.get(name, [])), default=0)
+        return memo[name]
+    return {test.name: chain(test.name) for test in tests}
+
+
+def schedule(tests, jobs, history):
+    """Runs each test once its needs have passed, longest chain first."""
+    order = priorities(tests, expected_seconds(tests, history))
+    names = {test.name for test in tests}
+    pending = [test for test in tests if test.passed is None]
+    verdicts = {test.name: test.passed for test in tests}
+    running = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        while pending or running:
+            ready = []
+            for test in list(pending):
+                needs = requirements(test)
+                missing = [n for n in needs if n not in names]
+                failed = [n for n in needs if verdicts.get(n) is False]
+                if missing or failed:
+                    test.passed = False
+                    test.reason = ("cannot run: %s is not a test" % ", ".join(missing) if missing
+                                   else "cannot run: %s failed" % ", ".join(failed))
+                    verdicts[test.name] = False
+                    pending.remove(test)
+                elif all(verdicts.get(n) for n in needs):
+                    ready.append(test)
+            if not running and not ready:
+                for test in pending:
+                    test.passed, test.reason = False, "cannot run: circular needs"
+                break
+            ready.sort(key=lambda test: -order[test.name])
+            for test in ready[:jobs - len(running)]:
+                pending.remove(test)
+                if test.scaled:
+                    scale_limit(test, tests)
+                running[pool.submit(run, test)] = test
+            done, _ = concurrent.futures.wait(running, return_when=concurrent.futures.FIRST_COMPLETED)
+            for future in done:
+                test = running.pop(future)
+                verdicts[test.name] = test.passed
+
+
+def scale_limit(test, tests):
+    """Gives a fault test the time limit of its checks on the faulty copy: a
+    check that runs far longer than it did on this tree has stalled, and its
+    own limit would hold CI for an hour."""
+    seconds = max(t.seconds for t in tests if t.name in requirements(test))
+    limit = int(CHECK_SCALE * seconds + CHECK_MARGIN)
+    test.env = dict(test.env or {}, HCFW_CHECK_TIME_LIMIT=str(limit))
+
+
+def read_history(path, recorded):
+    """Seconds of each test: the committed record, then this machine's runs."""
+    history = {}
+    if os.path.exists(recorded):
+        for line in open(recorded):
+            fields = line.split()
+            if fields and not line.startswith("#") and fields[0] != "test":
+                history[fields[0]] = float(fields[1])
+    try:
+        with open(path) as handle:
+            history.update(json.load(handle))
+    except (OSError, ValueError):
+        pass
+    return history
+
+
+def write_history(path, tests, history):
+    for test in tests:
+        if test.passed and test.seconds > 0:
+            history[test.name] = round(test.seconds, 1)
+    os.makedirs(os.path.dirname(path), exist_ok=True)
+    with open(path, "w") as handle:
+        json.dump(history, handle, indent=1, sort_keys=True)
+
+
+def record_durations(path, history_path):
+    """Writes the last time of each test on this machine as the start order of
+    a clean clone, which has no history of its own."""
+    seconds = read_history(history_path, path)
+    try:
+        commit = subprocess.run(["git", "-C", ROOT, "rev-parse", "--short", "HEAD"],
+                                capture_output=True, text=True, check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError):
+        commit = "unknown"
+    lines = ["# " + "=" * 76,
+             "# durations.tsv",
+             "# Expected seconds of each test, for the runner's start order",
+             "# " + "=" * 76,
+             "#",
+             "# Generated by tests/run_tests.py --record-durations from the last run of",
+             "# each test in build/tests/durations.json at commit %s on %s." % (
+                 commit, time.strftime("%Y-%m-%d", time.gmtime())),
+             "# The figures set the start order only, never a time limit.",
+             "",
+             "test\tseconds"]
+    lines += ["%s\t%.1f" % (name, value)
+              for name, value in sorted(seconds.items(), key=lambda item: (-item[1], item[0]))]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("%s: %d tests" % (os.path.relpath(path, ROOT), len(seconds)))
 
 
 # ----------------------------------------------------------------------------
@@ -200,10 +389,20 @@ def main():
     parser = argparse.ArgumentParser(description="Runs the tests of hcfw.")
     parser.add_argument("--suite", choices=("ci", "sim", "unit"), default="ci")
     parser.add_argument("--only", default="*", help="glob over test names")
-    parser.add_argument("--jobs", type=int, default=max(1, (os.cpu_count() or 2) // 2))
+    parser.add_argument("--jobs", type=int, default=len(os.sched_getaffinity(0)),
+                        help="tests run side by side (default: the cores this process may use)")
     parser.add_argument("--cases", default=os.path.join(TESTS, "cases"))
     parser.add_argument("--known", default=os.path.join(TESTS, "known_failures.txt"))
+    parser.add_argument("--time-limit", type=int, help="cap on every test's time limit, seconds")
+    parser.add_argument("--record-durations", action="store_true",
+                        help="write the last times of this machine to tests/durations.tsv "
+                             "and run nothing")
     arguments = parser.parse_args()
+
+    history_path = os.path.join(BUILD, "tests", "durations.json")
+    if arguments.record_durations:
+        record_durations(DURATIONS, history_path)
+        return 0
 
     binary = os.path.join(BUILD, "tb", "obj", "Vhcfw_tb")
     skipped = []
@@ -212,28 +411,23 @@ def main():
         tests += unit_tests(skipped) + model_tests()
     if arguments.suite == "ci":
         tests += flow_tests()
+        tests += fault_tests()
     if arguments.suite in ("ci", "sim"):
         build = Test("tb.build", ["bash", os.path.join(TESTS, "tb", "build.sh"),
                                   os.path.dirname(binary)], BUILD_TIME_LIMIT)
         tests += [build] + case_tests(arguments.cases, binary)
     selected = [test for test in tests if fnmatch.fnmatch(test.name, arguments.only)]
-    needed = {test.needs for test in selected if test.needs}
+    needed = needed_by(selected, tests)
     tests = [test for test in tests if test in selected or test.name in needed]
 
-    # Tests with a verdict already (missing run.sh) are not run
-    pending = [test for test in tests if test.passed is None]
-    first = [test for test in pending if test.needs is None]
-    second = [test for test in pending if test.needs is not None]
-    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        list(pool.map(run, first))
-        verdicts = {test.name: test.passed for test in tests}
-        runnable = []
-        for test in second:
-            if verdicts.get(test.needs) is False:
-                test.passed, test.reason = False, "cannot run: %s failed" % test.needs
-            else:
-                runnable.append(test)
-        list(pool.map(run, runnable))
+    if arguments.time_limit:
+        for test in tests:
+            test.limit = min(test.limit, arguments.time_limit)
+
+    # Run, longest chain first
+    history = read_history(history_path, DURATIONS)
+    schedule(tests, max(1, arguments.jobs), history)
+    write_history(history_path, tests, history)
 
     # Report
     known = read_known(arguments.known)
