@@ -589,10 +589,7 @@ module hcfw_top #(
     wire [`RES_WIDTH-1:0]  res_data_state;
     wire                   scrubbing_state;
     wire [17:0]            live_entries_state;
-    // The stash count is not read by host_interface in this build.
-    /* verilator lint_off UNUSEDSIGNAL */
     wire [4:0]             stash_entries_state;
-    /* verilator lint_on UNUSEDSIGNAL */
     wire [8*32-1:0]        global_counters;
 
     wire                   sram_command_valid;
