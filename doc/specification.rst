@@ -1191,90 +1191,59 @@ The header FIFOs absorb runs of frames with gaps shorter than 12 bytes.
 10.3 SRAM bank
 --------------
 
-The state engine receives a request for every header. Lookups come from T, U
-and P of each link in variant A (8,929,464 per second at most) and from all
-eight ports in variant B (11,905,952). That leaves 10.08 and 7.56 state
-cycles per lookup at 89.991 MHz.
+The state engine receives only lookups. They come from T, U and P of each
+link in variant A (8,929,464 per second at most) and from all eight ports in
+variant B (11,905,952). That leaves 10.08 and 7.56 state cycles per lookup
+at 89.991 MHz.
 
 The bank is budgeted at the peak, short TCP connections at 64-byte line rate
 on every port. Every lookup is then taken to change state and write its state
-word. The words of such a lookup are the mean of the refresh class of the
-placement model run depth2-exp-short (4 s lifetime), 4.568 words, of which
-2.416 are state reads, 1.000 a key read, 0.624 secondary reads included in
-those, and 1.153 writes including moves home. Opens are limited by the
-new-connection limiter to LIMIT_RATE per millisecond, and each is taken at
-the maximum of 59 words with a depth-2 move job. An open refused by the
-limiter and a lookup of an unknown key read at most 4 words and are covered
-by the 4.568 of a lookup. The sweep adds its measured 274,880 reads and
-39,133 writes per second. The budget of variant B with LIMIT_RATE = 128 is
-given in the following table.
+word. The words of such a lookup are those of the refresh class of the
+placement model run stash16-short (4 s lifetime, section 5.12). Read as
+four-word groups, a lookup reads 4 words of P and 0.834 words of S, because
+20.9% of lookups read S, and writes 1.152 words including moves home, 5.987
+words in all. Opens are limited by the new-connection limiter to LIMIT_RATE
+per millisecond. An open reads P and S and writes at most 3 words, and the
+migration costs 5.508 words per open on average. The sweep reads 786,441
+words and writes 39,173 per second. A write burst of at least four writes
+costs one idle cycle (section 5.10). The budget of variant B with LIMIT_RATE
+= 128 is given in the following table.
 
 =============================  ===============  ==========  ================
 Item                           Rate per second  Words each  Words per second
 =============================  ===============  ==========  ================
-lookups with a state write     11,777,952       4.5684      53,806,000
-opens with a depth-2 move job  128,000          59          7,552,000
-sweep, 131,072 buckets         131,072          2.396       314,000
-idle cycles after writes       14,643,000       1           14,643,000
-total bank cycles                                           76,315,000
+lookups with a state write     11,777,952       5.987       70,514,000
+opens                          128,000          11          1,408,000
+migration                      128,000          5.508       705,000
+sweep                          131,072          6.30        826,000
+idle cycles after bursts       3,524,000        1           3,524,000
+total bank cycles                                           76,977,000
 =============================  ===============  ==========  ================
 
-A read never follows a write in the next cycle (section 5.13), and the
-writes of one slot are not granted in consecutive cycles, so every write can
-cost one idle cycle. The idle cycles are counted at that bound, one for each
-of the 1.153 writes of a lookup, the 8 writes of an open with a move job and
-the 39,133 sweep writes per second. The bank does one access per state
-cycle, 89,991,000 per second, so the peak of variant B takes 84.8% of the
-raw bank. Variant A needs 48,075,000 words and at most 11,211,000 idle
-cycles, 59,286,000 cycles per second or 65.9% of the raw bank.
+The idle cycles are counted at one per four of the 14,096,000 writes per
+second. The peak of variant B takes 85.5% of the raw bank of 89,991,000
+cycles per second, and 122.2% of the 62,994,000 cycles that the requirements'
+efficiency of 70% leaves usable, so this budget fails. If every write burst
+held one write, the idle cycles would rise to 14,096,000 and the total to
+97.3% of the raw bank. Variant A needs 58,300,000 cycles with bursts of four
+writes, 64.8% of the raw bank and 92.5% of the usable figure, and meets the
+budget. The four-word groups cost 1.42 words per lookup against reading the
+state words first and a key word only on a fingerprint match (4.570 words),
+which would bring variant B to about 59,100,000 cycles, 93.8% of the usable
+figure, at the cost of a dependent read in every hit (section 5.10).
 
-The requirements assume a bank efficiency of 70%, which leaves 62,994,000
-usable cycles per second. Variant A needs 94.1% of them and meets the
-budget. Variant B needs 121.1% and fails it. Without the idle cycles
-variant B would need 97.9%, so the write-to-read turnaround of the SRAM
-controller is what breaks the budget. Even with a single idle cycle per
-lookup instead of one per write, variant B needs 73,617,000 cycles, 116.9%
-of the usable figure. No run has measured the achieved bank efficiency.
-
-Move jobs can no longer overrun the bank. Slots take every bank cycle they
-want, the maintenance unit takes the rest and at most one cycle in 15 while
-slots wait, and only one move job exists at a time (sections 5.4 and 5.10).
-With the configuration default LIMIT_RATE = 0, short connections at line
-rate fill the table within 0.1 s. Every later open that needs a move while
-the move job runs is refused at once with reason TABLE_FULL, and its frame is
-forwarded without an entry, so the replies of such connections are dropped
-with reason NO_STATE. The limiter therefore no longer protects the bank. It
-limits the rate of refused opens and the share of replies that find no
-entry.
+The in-flight table limits the request rate independently of the bank. A
+slot is busy for the latency of its request and any wait for a holder or a
+bank group. On an idle bank the peak mix keeps a slot busy for 30.3 cycles
+on average (79.1% hits in P at 27 cycles, 20.9% in S at 43), so 16 slots
+serve up to 47.5M lookups per second. The 16 slots cover 1.3 times the
+lookup rate of variant B for a mean busy time of up to 93 cycles, three
+times the idle-bank figure, which leaves the rest for waits on the bank at
+the load above.
 
 The budget also depends on a random secret. With the zero secret a peer can
 choose keys whose entries all live in secondary buckets behind full primary
-buckets, so every lookup reads 6 words and variant B needs 71.4M words per
-second before idle cycles, 113% of the usable figure.
-
-The in-flight table limits the request rate independently of the bank. A
-slot is busy for about the latency of its request (section 5.10), so 4
-slots serve at most 4 × 89.991M / latency requests per second. The rates
-are given in the following table.
-
-=================================  ==============  ======================
-Request                            Slot busy time  Requests per second
-=================================  ==============  ======================
-kind NONE                          7.5 cycles      47,995,000
-open placed in P, or a miss        29.5 cycles     12,202,000
-hit in P                           41.5 cycles     8,674,000
-hit in S                           55.5 cycles     6,486,000
-=================================  ==============  ======================
-
-Variant B needs 11,905,952 lookups per second at line rate, which would take
-5.5 slots even if every lookup were a hit in P. Variant A needs 8,929,464
-lookups and 2,976,488 requests of kind NONE from C, 392.9M slot cycles per
-second against 360.0M, 4.4 slots with every lookup a hit in P. The state
-engine as built therefore cannot keep up with 64-byte line rate on every
-port in either variant. Requests back up into the request FIFO, the rule
-engines and the header FIFOs, and frames are then dropped at reception or
-with reason LATE_VERDICT. This budget fails. It holds for frame rates up to
-73% of line rate in variant B and 92% in variant A with primary hits.
+buckets, so every lookup reads 8 words.
 
 10.4 Latency
 ------------
