@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import ast
 import concurrent.futures
 import fnmatch
 import glob
@@ -22,6 +23,9 @@ BUILD = os.path.join(ROOT, "build")
 # whose folder names its source file. The top level is tested by the cases.
 RTL_UNITS = ("rx_port", "ingress_buffer", "egress_port", "rule_engines", "state_engine",
              "sram_ctrl", "host_interface")
+
+# Test name suffix of each variant's testbench build and cases
+VARIANT_SUFFIX = {"A": "", "B": ".b"}
 
 UNIT_TIME_LIMIT  = 1200
 BUILD_TIME_LIMIT = 1800
@@ -160,13 +164,38 @@ def flow_tests():
     return tests
 
 
-def case_tests(cases_folder, binary):
+def case_variants(path):
+    """Variants named by the VARIANTS or VARIANT assignment of a case file."""
+    declared = ("A",)
+    for node in ast.parse(open(path).read()).body:
+        if isinstance(node, ast.Assign) and len(node.targets) == 1 and \
+                getattr(node.targets[0], "id", None) in ("VARIANTS", "VARIANT"):
+            value = ast.literal_eval(node.value)
+            declared = (value,) if isinstance(value, str) else tuple(value)
+            if node.targets[0].id == "VARIANTS":
+                break
+    if not declared or any(variant not in VARIANT_SUFFIX for variant in declared):
+        raise ValueError("declared variants %r" % (declared,))
+    return declared
+
+
+def case_tests(cases_folder, binaries):
     tests = []
     for path in sorted(glob.glob(os.path.join(cases_folder, "top_*.py"))):
         name = os.path.splitext(os.path.basename(path))[0]
-        command = [sys.executable, os.path.join(TESTS, "tb", "run_case.py"), name,
-                   "--cases", cases_folder, "--binary", binary]
-        tests.append(Test("case." + name, command, CASE_TIME_LIMIT, needs="tb.build"))
+        try:
+            variants = case_variants(path)
+        except (OSError, SyntaxError, ValueError) as error:
+            tests.append(Test("case." + name, ["false"], 1))
+            tests[-1].passed, tests[-1].reason = False, "case file: %s" % error
+            continue
+        for variant in variants:
+            suffix = VARIANT_SUFFIX[variant]
+            command = [sys.executable, os.path.join(TESTS, "tb", "run_case.py"), name,
+                       "--cases", cases_folder, "--variant", variant,
+                       "--binary", binaries[variant]]
+            tests.append(Test("case." + name + suffix, command, CASE_TIME_LIMIT,
+                              needs="tb.build" + suffix))
     return tests
 
 
@@ -205,7 +234,8 @@ def main():
     parser.add_argument("--known", default=os.path.join(TESTS, "known_failures.txt"))
     arguments = parser.parse_args()
 
-    binary = os.path.join(BUILD, "tb", "obj", "Vhcfw_tb")
+    binaries = {"A": os.path.join(BUILD, "tb", "obj", "Vhcfw_tb"),
+                "B": os.path.join(BUILD, "tb", "obj-b", "Vhcfw_tb")}
     skipped = []
     tests = []
     if arguments.suite in ("ci", "unit"):
@@ -213,9 +243,11 @@ def main():
     if arguments.suite == "ci":
         tests += flow_tests()
     if arguments.suite in ("ci", "sim"):
-        build = Test("tb.build", ["bash", os.path.join(TESTS, "tb", "build.sh"),
-                                  os.path.dirname(binary)], BUILD_TIME_LIMIT)
-        tests += [build] + case_tests(arguments.cases, binary)
+        for variant, suffix in VARIANT_SUFFIX.items():
+            tests.append(Test("tb.build" + suffix, ["bash", os.path.join(TESTS, "tb", "build.sh"),
+                                                    os.path.dirname(binaries[variant])],
+                              BUILD_TIME_LIMIT, env={"TB_VARIANT": variant}))
+        tests += case_tests(arguments.cases, binaries)
     selected = [test for test in tests if fnmatch.fnmatch(test.name, arguments.only)]
     needed = {test.needs for test in selected if test.needs}
     tests = [test for test in tests if test in selected or test.name in needed]

@@ -17,6 +17,7 @@ RULE_BYTES      = 24
 RULES_PER_LIST  = 128
 LISTS           = {"A": 2, "B": 4}
 VARIANT_CODE    = {"A": 0x0A, "B": 0x0B}
+ROLE_MASK       = {"A": 0x0F, "B": 0x03}
 
 
 def image_length(variant):
@@ -51,11 +52,12 @@ class Rule:
             mask |= 1 << role
         return mask
 
-    def encode(self):
+    def encode(self, variant="A"):
         flags = (int(self.valid) | (int(self.match_ipv4) << 1) | (int(self.match_arp) << 2) |
                  (int(self.protocol is None) << 3) | (int(self.vlan_any) << 4) |
                  ((self.action & 3) << 5))
-        return struct.pack("!BBBBBHIIHHHHB", flags, self.port_mask(), self.protocol or 0,
+        mask = self.port_mask() & ROLE_MASK[variant]
+        return struct.pack("!BBBBBHIIHHHHB", flags, mask, self.protocol or 0,
                            self.src_length, self.dst_length, self.vlan_id & 0x0FFF,
                            as_address(self.src_addr), as_address(self.dst_addr),
                            self.src_ports[0], self.src_ports[1],
@@ -142,7 +144,7 @@ def build_image(rule_set):
             raise ValueError("list %d holds %d rules" % (group, len(rules)))
         rules += [None] * (RULES_PER_LIST - len(rules))
         for rule in rules:
-            body += (rule or Rule(valid=False)).encode()
+            body += (rule or Rule(valid=False)).encode(variant)
     return bytes(body) + struct.pack("!I", zlib.crc32(bytes(body)) & 0xFFFFFFFF)
 
 

@@ -15,6 +15,7 @@ from refmodel import codes, frames                                     # noqa: E
 from refmodel.frames import TCP_ACK, TCP_FIN, TCP_RST, TCP_SYN        # noqa: E402
 from refmodel.hashing import Key, buckets, mix, rotl, SBOX            # noqa: E402
 from refmodel.image import Rule, RuleSet, build_image, check_image    # noqa: E402
+from refmodel.image import parse_image                                # noqa: E402
 from refmodel.product import FrameEvent, HostEvent, Product           # noqa: E402
 from refmodel.product import receive_counters                         # noqa: E402
 from refmodel.table import ConnectionTable, bucket_now, next_state    # noqa: E402
@@ -439,6 +440,181 @@ class ProductTests(unittest.TestCase):
         self.assertEqual(outcomes[1][0].egress, P0)
         self.assertEqual(outcomes[1][0].counters[("global", "opens")], 0)
         self.assertEqual(outcomes[2][0].reason, codes.REASON_STATE_RESET)
+
+
+# ----------------------------------------------------------------------------
+# Variant B
+# ----------------------------------------------------------------------------
+
+I0, O0, I1, O1, I2, O2, I3, O3 = range(8)
+
+
+def segment_image(default_bits=0xFF, rules=(), segments=(0, 1, 2, 3)):
+    lists = [list(rules) if segment in segments else [] for segment in range(4)]
+    return build_image(RuleSet("B", lists, default_bits))
+
+
+def committed(image):
+    return [HostEvent(100, "load", image=image), HostEvent(200, "write", codes.REG_COMMIT, 0)]
+
+
+class VariantBTests(unittest.TestCase):
+    def decide(self, port, action, frame, default_bits=0):
+        rules = [[], [], [], []]
+        if action is not None:
+            rules[port >> 1] = [Rule(action=action, match_arp=True)]
+        decision = classify("B", port, header_of(frame), RuleSet("B", rules, default_bits))
+        return decision.kind, decision.egress, decision.reason, decision.path
+
+    def test_segments_and_roles(self):
+        for port in range(8):
+            self.assertEqual(codes.role_of("B", port), port & 1)
+            self.assertEqual(codes.group_of("B", port), port >> 1)
+            self.assertEqual(codes.default_egress("B", port), port ^ 1)
+            self.assertIsNone(codes.other_egress("B", port))
+        self.assertEqual([codes.port_name("B", port) for port in (I0, O0, I3, O3)],
+                         ["I0", "O0", "I3", "O3"])
+
+    def test_verdict_table(self):
+        udp = udp_frame(INSIDE_HOST, OUTSIDE_HOST, 1000, 53)
+        cases = [
+            (codes.ROLE_I, codes.ACTION_FORWARD, (1, 1, 0, 0)),
+            (codes.ROLE_I, codes.ACTION_ACCEPT,  (1, 1, 0, 0)),
+            (codes.ROLE_I, codes.ACTION_BYPASS,  (0, 0, 8, 0)),
+            (codes.ROLE_I, codes.ACTION_DROP,    (0, 0, 1, 0)),
+            (codes.ROLE_O, codes.ACTION_FORWARD, (2, 1, 0, 0)),
+            (codes.ROLE_O, codes.ACTION_ACCEPT,  (0, 1, 0, 0)),
+            (codes.ROLE_O, codes.ACTION_BYPASS,  (0, 0, 8, 0)),
+            (codes.ROLE_O, codes.ACTION_DROP,    (0, 0, 1, 0)),
+        ]
+        for segment in range(4):
+            for role, action, expected in cases:
+                port = 2 * segment + role
+                self.assertEqual(self.decide(port, action, udp), expected, (port, action))
+
+    def test_default_bit_of_each_port(self):
+        udp = udp_frame(INSIDE_HOST, OUTSIDE_HOST, 1000, 53)
+        bits = (1 << I0) | (1 << O2) | (1 << I3)
+        expected = {I0: (1, 1, 0, 0), O0: (0, 0, 2, 0), I1: (0, 0, 2, 0), O1: (0, 0, 2, 0),
+                    I2: (0, 0, 2, 0), O2: (2, 1, 0, 0), I3: (1, 1, 0, 0), O3: (0, 0, 2, 0)}
+        for port, result in expected.items():
+            self.assertEqual(self.decide(port, None, udp, default_bits=bits), result, port)
+
+    def test_arp_and_fragments(self):
+        request = frames.ethernet(frames.mac(1), b"\xff" * 6, 0x0806,
+                                  frames.arp(1, INSIDE_HOST, OUTSIDE_HOST))
+        self.assertEqual(self.decide(I1, codes.ACTION_FORWARD, request), (0, 1, 0, 0))
+        self.assertEqual(self.decide(I1, codes.ACTION_BYPASS, request), (0, 0, 8, 0))
+        self.assertEqual(self.decide(O1, codes.ACTION_FORWARD, request), (0, 0, 3, 0))
+        self.assertEqual(self.decide(O1, codes.ACTION_ACCEPT, request), (0, 1, 0, 0))
+        fragment = frames.ethernet(frames.mac(1), frames.mac(2), 0x0800,
+                                   frames.ipv4(INSIDE_HOST, OUTSIDE_HOST, 17, bytes(40),
+                                               fragment_offset=100))
+        self.assertEqual(self.decide(I2, codes.ACTION_FORWARD, fragment), (0, 1, 0, 0))
+        self.assertEqual(self.decide(O2, codes.ACTION_FORWARD, fragment), (0, 0, 7, 0))
+        self.assertEqual(self.decide(O2, codes.ACTION_ACCEPT, fragment), (0, 1, 0, 0))
+
+    def test_configuration_defaults(self):
+        stimulus = [
+            event(1, I0, 1000, udp_frame(INSIDE_HOST, OUTSIDE_HOST, 1000, 53, 1)),
+            event(2, O0, 20000, udp_frame(OUTSIDE_HOST, INSIDE_HOST, 53, 1000, 2)),
+            event(3, I3, 21000, udp_frame(INSIDE_HOST, OUTSIDE_HOST, 1000, 53, 3)),
+        ]
+        outcomes = only(Product("B").run(stimulus, []))
+        self.assertEqual([outcomes[i][0].egress for i in (1, 2, 3)], [None, None, None])
+        self.assertEqual([outcomes[i][0].reason for i in (1, 2, 3)],
+                         [codes.REASON_DEFAULT, codes.REASON_NO_STATE, codes.REASON_DEFAULT])
+        self.assertEqual(outcomes[1][0].counters[(I0, "drop_rule")], 1)
+        self.assertEqual(outcomes[2][0].counters[(O0, "drop_no_state")], 1)
+        self.assertEqual(sum(outcomes[i][0].counters[("global", "opens")] for i in (1, 2, 3)), 0)
+
+    def test_image_format(self):
+        accept = Rule(action=codes.ACTION_ACCEPT, protocol=1)
+        image = segment_image(0x5A, [accept], segments=(2,))
+        self.assertEqual(len(image), 12308)
+        self.assertEqual(image[:16], bytes.fromhex("4846 01 0B 3014 80 04 5A 00000000000000"))
+        record = image[16 + 2 * 128 * 24:16 + 2 * 128 * 24 + 24]
+        self.assertEqual(record[:3], bytes([0x73, 0x03, 0x01]))
+        self.assertEqual(check_image("B", image), [])
+        self.assertEqual(parse_image("B", image).lists[2][0].action, codes.ACTION_ACCEPT)
+        self.assertEqual(parse_image("B", image).lists[1][0], None)
+        self.assertEqual(check_image("A", image), [codes.NACK_VARIANT, codes.NACK_LENGTH])
+        two_lists = bytearray(image[:-4])
+        two_lists[7] = 2
+        two_lists += zlib.crc32(bytes(two_lists)).to_bytes(4, "big")
+        self.assertEqual(check_image("B", bytes(two_lists)), [codes.NACK_FORMAT])
+
+    def test_open_from_inside_and_reply(self):
+        stimulus = [
+            event(1, I0, 1000, udp_frame(INSIDE_HOST, OUTSIDE_HOST, 1000, 53, 1)),
+            event(2, O0, 20000, udp_frame(OUTSIDE_HOST, INSIDE_HOST, 53, 1000, 2)),
+            event(3, O1, 40000, udp_frame(OUTSIDE_HOST, INSIDE_HOST, 53, 1000, 3)),
+            event(4, O0, 41000, udp_frame(OUTSIDE_HOST, INSIDE_HOST, 54, 1000, 4)),
+            event(5, I3, 42000, udp_frame(INSIDE_HOST, OUTSIDE_HOST, 1000, 53, 5)),
+            event(6, O3, 60000, udp_frame(OUTSIDE_HOST, INSIDE_HOST, 53, 1000, 6)),
+        ]
+        outcomes = only(Product("B").run(stimulus, committed(segment_image())))
+        self.assertEqual([outcomes[i][0].egress for i in range(1, 7)],
+                         [O0, I0, None, None, O3, I3])
+        self.assertEqual(outcomes[3][0].reason, codes.REASON_NO_STATE)
+        self.assertEqual([outcomes[i][0].counters[("global", "opens")] for i in (1, 5)], [1, 1])
+
+    def test_tcp_opened_from_inside(self):
+        stimulus = [
+            event(1, O2, 1000, tcp_frame(OUTSIDE_HOST, INSIDE_HOST, 80, 4000,
+                                         TCP_SYN | TCP_ACK, 1)),
+            event(2, I2, 20000, tcp_frame(INSIDE_HOST, OUTSIDE_HOST, 4000, 80, TCP_SYN, 2)),
+            event(3, O2, 40000, tcp_frame(OUTSIDE_HOST, INSIDE_HOST, 80, 4000,
+                                          TCP_SYN | TCP_ACK, 3)),
+            event(4, I2, 60000, tcp_frame(INSIDE_HOST, OUTSIDE_HOST, 4000, 80, TCP_FIN | TCP_ACK, 4)),
+            event(5, O2, 80000, tcp_frame(OUTSIDE_HOST, INSIDE_HOST, 80, 4000, TCP_FIN | TCP_ACK, 5)),
+            event(6, O2, 100000, tcp_frame(OUTSIDE_HOST, INSIDE_HOST, 80, 4000, TCP_RST, 6)),
+            event(7, O2, 120000, tcp_frame(OUTSIDE_HOST, INSIDE_HOST, 80, 4000, TCP_ACK, 7)),
+        ]
+        outcomes = only(Product("B").run(stimulus, committed(segment_image())))
+        self.assertEqual([outcomes[i][0].egress for i in range(1, 8)],
+                         [None, O2, I2, O2, I2, I2, None])
+        self.assertEqual([outcomes[i][0].counters[("global", "closed")] for i in range(1, 8)],
+                         [0, 0, 0, 0, 1, 1, 0])
+
+    def test_accept_and_drop_rules_of_outside(self):
+        rules = [Rule(action=codes.ACTION_ACCEPT, roles=(codes.ROLE_O,), protocol=17,
+                      dst_ports=(9, 9)),
+                 Rule(action=codes.ACTION_DROP, roles=(codes.ROLE_O,), src_addr=OUTSIDE_HOST,
+                      src_length=32, src_ports=(53, 53))]
+        stimulus = [
+            event(1, O1, 1000, udp_frame(OUTSIDE_HOST, INSIDE_HOST, 7, 9, 1)),
+            event(2, I1, 20000, udp_frame(INSIDE_HOST, OUTSIDE_HOST, 1000, 53, 2)),
+            event(3, O1, 40000, udp_frame(OUTSIDE_HOST, INSIDE_HOST, 53, 1000, 3)),
+        ]
+        outcomes = only(Product("B").run(stimulus, committed(segment_image(rules=rules))))
+        self.assertEqual([outcomes[i][0].egress for i in (1, 2, 3)], [I1, O1, None])
+        self.assertEqual(outcomes[1][0].counters[("global", "opens")], 0)
+        self.assertEqual(outcomes[3][0].reason, codes.REASON_RULE)
+
+    def test_limiter_shared_by_segments(self):
+        host = committed(segment_image()) + [
+            HostEvent(300, "write", codes.REG_LIMIT_RATE, 1),
+            HostEvent(400, "write", codes.REG_LIMIT_BURST, 1)]
+        stimulus = [
+            event(1, I0, 1000, udp_frame(INSIDE_HOST, OUTSIDE_HOST, 1000, 53, 1)),
+            event(2, I3, 20000, udp_frame(INSIDE_HOST, OUTSIDE_HOST, 1001, 53, 2)),
+        ]
+        outcomes = only(Product("B").run(stimulus, host))
+        self.assertEqual([outcomes[i][0].egress for i in (1, 2)], [O0, None])
+        self.assertEqual(outcomes[2][0].reason, codes.REASON_LIMITER)
+
+    def test_core_check_window(self):
+        """Frames may be lost until the active bank check of about 150 us has ended."""
+        reset = 300000
+        host = committed(segment_image()) + [
+            HostEvent(reset, "write", codes.REG_RESET, codes.RESET_CORE)]
+        start = reset + 160000
+        frame = udp_frame(INSIDE_HOST, OUTSIDE_HOST, 1000, 53, 1)
+        stimulus = [FrameEvent(1, I1, start, start + 576, frame)]
+        scenarios = Product("B").run(stimulus, host)
+        egresses = {str(outcome.egress) for _, history in scenarios for outcome in history[1]}
+        self.assertEqual(egresses, {"3", "None"})
 
 
 if __name__ == "__main__":

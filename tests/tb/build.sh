@@ -8,7 +8,12 @@ set -uo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-out=${1:-$root/build/tb/obj}
+variant=${TB_VARIANT:-A}
+case "$variant" in
+    A) out=${1:-$root/build/tb/obj} ;;
+    B) out=${1:-$root/build/tb/obj-b} ;;
+    *) echo "FAIL: TB_VARIANT must be A or B, not $variant"; exit 1 ;;
+esac
 mkdir -p "$out"
 
 command -v verilator >/dev/null || { echo "FAIL: verilator not found"; exit 1; }
@@ -32,8 +37,9 @@ sources=(
 # simulation. Warnings are left to the lint target.
 verilator --binary --timing -O3 -Wno-fatal -Wno-lint -Wno-style \
     --x-assign 0 --x-initial 0 --timescale 1ns/1ps \
-    -I"$root/rtl/include" --top-module hcfw_tb -o Vhcfw_tb -Mdir "$out" \
-    -j "$(nproc)" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" \
+    -I"$root/rtl/include" --top-module hcfw_tb -GVARIANT="\"$variant\"" \
+    -o Vhcfw_tb -Mdir "$out" \
+    -j "${TB_BUILD_JOBS:-$(nproc)}" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" \
     "${sources[@]}" > "$out/build.log" 2>&1
 status=$?
 if [ $status -ne 0 ] || [ ! -x "$out/Vhcfw_tb" ]; then

@@ -13,6 +13,7 @@ sys.path.insert(0, os.path.dirname(HERE))
 
 from refmodel import codes, frames                                   # noqa: E402
 from refmodel.image import Rule, RuleSet, build_image                # noqa: E402
+from refmodel.image import VARIANT_CODE, image_length                # noqa: E402
 from refmodel.product import FrameEvent, HostEvent, Product          # noqa: E402
 from refmodel.product import HOST_EFFECT, RESET_SPAN                 # noqa: E402
 
@@ -33,6 +34,17 @@ LATENCY_LIMIT_NS = 2000.0
 
 CHECKED_PORT_COUNTERS   = codes.PORT_COUNTERS
 CHECKED_GLOBAL_COUNTERS = codes.GLOBAL_COUNTERS
+
+
+VARIANTS = ("A", "B")
+
+
+def case_variants(module):
+    """Variants that a case file declares in VARIANTS, or in VARIANT, A when neither."""
+    variants = tuple(getattr(module, "VARIANTS", (getattr(module, "VARIANT", "A"),)))
+    if not variants or any(variant not in VARIANTS for variant in variants):
+        raise CaseError("declared variants %r, each must be A or B" % (variants,))
+    return variants
 
 
 def transaction_ns(byte_count):
@@ -159,7 +171,8 @@ class Case:
     def start(self):
         """Waits until the register port answers after configuration."""
         self.poll("id", codes.REG_ID, 0xFFFFFFFF, codes.ID_VALUE, 500000.0, 60000.0)
-        self.read("version", codes.REG_VERSION, expect=[0x0000010A], mask=0x0000FFFF)
+        self.read("version", codes.REG_VERSION, expect=[0x00000100 | VARIANT_CODE[self.variant]],
+                  mask=0x0000FFFF)
 
     def ports_up(self):
         """Waits until every port has seen its clock for the release time."""
@@ -462,5 +475,94 @@ def steady_traffic(case, mark, start_ns, end_ns, tag, flows=8, every=2, ports=ra
             for role, frame in frames_of_link.items():
                 if 4 * link + role in ports:
                     case.send(4 * link + role, frame, mark, offset)
+        slot += 1
+        offset += every * SLOT_NS
+
+
+# ----------------------------------------------------------------------------
+# Variant B segments, rule set and traffic
+# ----------------------------------------------------------------------------
+
+SEGMENTS = 4
+DISCARD  = 9
+TELNET   = 23
+
+
+def inside_port(segment):
+    return 2 * segment
+
+
+def outside_port(segment):
+    return 2 * segment + 1
+
+
+def segment_rules(default_bits=0xFF, extra=()):
+    """ARP and the discard service accepted from O, telnet from I dropped, on every segment."""
+    I, O = codes.ROLE_I, codes.ROLE_O
+    rules = [
+        Rule(codes.ACTION_ACCEPT, roles=(O,), match_ipv4=False, match_arp=True),
+        Rule(codes.ACTION_ACCEPT, roles=(O,), protocol=codes.PROTOCOL_UDP,
+             dst_ports=(DISCARD, DISCARD)),
+        Rule(codes.ACTION_DROP, roles=(I,), protocol=codes.PROTOCOL_TCP,
+             dst_ports=(TELNET, TELNET)),
+    ] + list(extra)
+    return RuleSet("B", [list(rules) for _ in range(SEGMENTS)], default_bits)
+
+
+def segment_bring_up(case, rule_set=None, mark="rules"):
+    """Configuration, one committed image, port release and scrub.
+
+    The configuration default of I is DROP, so every variant B case that
+    forwards needs a committed image. The 12,308-byte load outlasts both the
+    port release and the scrub.
+    """
+    case.start()
+    case.load("rules", rule_set or segment_rules())
+    case.ports_up()
+    case.wait_scrub()
+    case.commit("commit", 0)
+    case.mark(mark)
+
+
+def segment_hosts(segment, flow):
+    return "10.%d.2.%d" % (segment, flow + 1), "10.%d.2.1" % (100 + segment)
+
+
+def open_segment_flows(case, mark, start_ns, tag, flows=8):
+    """UDP flows from I of every segment, one frame each, before steady traffic."""
+    for segment in range(SEGMENTS):
+        for flow in range(flows):
+            inside, outside = segment_hosts(segment, flow)
+            case.send(inside_port(segment), udp(inside, outside, 3000 + flow, 53, next(tag)),
+                      mark, start_ns + flow * SEGMENTS * SLOT_NS + segment * SLOT_NS)
+    return start_ns + flows * SEGMENTS * SLOT_NS + 10000.0
+
+
+def segment_traffic(case, mark, start_ns, end_ns, tag, flows=8, every=2, ports=range(8)):
+    """Traffic on every port at 1/every of line rate.
+
+    I sends on the open flows. O sends, in turn, a reply, a frame to the
+    accepted discard service, another reply and an unsolicited frame.
+    """
+    slot = 0
+    offset = start_ns
+    while offset < end_ns:
+        flow = slot % flows
+        for segment in range(SEGMENTS):
+            inside, outside = segment_hosts(segment, flow)
+            if slot % 4 == 1:
+                reply = udp("198.51.100.2", "10.%d.2.200" % segment, 6100 + slot % 1000, DISCARD,
+                            next(tag))
+            elif slot % 4 == 3:
+                reply = udp("198.51.100.3", inside, 6200, 6200 + slot % 1000, next(tag))
+            else:
+                reply = udp(outside, inside, 53, 3000 + flow, next(tag))
+            frames_of_segment = {
+                inside_port(segment):  udp(inside, outside, 3000 + flow, 53, next(tag)),
+                outside_port(segment): reply,
+            }
+            for port, frame in frames_of_segment.items():
+                if port in ports:
+                    case.send(port, frame, mark, offset)
         slot += 1
         offset += every * SLOT_NS

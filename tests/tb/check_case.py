@@ -206,6 +206,8 @@ def check(folder):
     log_text = open(sim_log).read() if os.path.exists(sim_log) else ""
     if "TB END" not in log_text:
         report.fail("simulation did not reach its end (see sim.log)")
+    if "TB VARIANT %s" % expected.get("variant", "A") not in log_text:
+        report.fail("testbench binary is not of variant %s" % expected.get("variant", "A"))
     for line in log_text.splitlines():
         if "%Error" in line or "%Fatal" in line:
             report.fail("simulation: " + line.strip()[:160])

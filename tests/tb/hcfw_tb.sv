@@ -1,11 +1,13 @@
 // ============================================================================
 // hcfw_tb.sv
-// Top-level testbench of hcfw_top, variant A
+// Top-level testbench of hcfw_top, either variant
 // ============================================================================
 
 `timescale 1ns / 1ps
 
-module hcfw_tb;
+module hcfw_tb #(
+    parameter VARIANT = "A"
+);
 
     // ------------------------------------------------------------------------
     // Reference oscillator
@@ -66,7 +68,7 @@ module hcfw_tb;
     pullup (spi_miso);
 
     hcfw_top #(
-        .VARIANT ("A")
+        .VARIANT (VARIANT)
     ) dut (
         .clk_ref       (clk_ref),
         .rgmii_rxc     (rgmii_rxc),
@@ -158,6 +160,8 @@ module hcfw_tb;
     // ------------------------------------------------------------------------
     // End of run
     // ------------------------------------------------------------------------
+
+    initial $display("TB VARIANT %s", VARIANT);
 
     initial begin
         wait (host.finished && &peer_done);

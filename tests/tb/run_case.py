@@ -18,12 +18,22 @@ import casekit       # noqa: E402
 import check_case    # noqa: E402
 
 
-def load_case(name, directory=None):
+def case_module(name, directory=None):
     path = os.path.join(directory or os.path.join(ROOT, "tests", "cases"), name + ".py")
     spec = importlib.util.spec_from_file_location("case_" + name, path)
     module = importlib.util.module_from_spec(spec)
     spec.loader.exec_module(module)
-    case = casekit.Case(name, getattr(module, "VARIANT", "A"))
+    return module
+
+
+def load_case(name, directory=None, variant=None):
+    module = case_module(name, directory)
+    variants = casekit.case_variants(module)
+    variant = variant or variants[0]
+    if variant not in variants:
+        raise casekit.CaseError("case %s runs for variants %s, not %s" %
+                                (name, "".join(variants), variant))
+    case = casekit.Case(name, variant)
     module.build(case)
     return case
 
@@ -31,19 +41,30 @@ def load_case(name, directory=None):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("case")
-    parser.add_argument("--binary", default=os.path.join(ROOT, "build", "tb", "obj", "Vhcfw_tb"))
+    parser.add_argument("--variant", choices=("A", "B"), default=None,
+                        help="variant to run, the first that the case declares by default")
+    parser.add_argument("--binary", default=None)
     parser.add_argument("--folder", default=None)
     parser.add_argument("--cases", default=None, help="folder of case files")
     parser.add_argument("--generate-only", action="store_true")
     parser.add_argument("--check-only", action="store_true")
     arguments = parser.parse_args()
 
-    folder = arguments.folder or os.path.join(ROOT, "build", "tb", arguments.case)
+    if arguments.variant is None:
+        try:
+            arguments.variant = casekit.case_variants(case_module(arguments.case,
+                                                                  arguments.cases))[0]
+        except Exception as error:                  # a case that cannot be read fails
+            print("FAIL: case file: %s: %s" % (type(error).__name__, error))
+            return 1
+    suffix = "-b" if arguments.variant == "B" else ""
+    folder = arguments.folder or os.path.join(ROOT, "build", "tb", arguments.case + suffix)
+    binary = arguments.binary or os.path.join(ROOT, "build", "tb", "obj" + suffix, "Vhcfw_tb")
 
     # Stimulus and expected outcomes
     if not arguments.check_only:
         try:
-            case = load_case(arguments.case, arguments.cases)
+            case = load_case(arguments.case, arguments.cases, arguments.variant)
             scenarios = case.generate(folder)
         except Exception as error:                  # a case that cannot be built fails
             print("FAIL: case generation: %s: %s" % (type(error).__name__, error))
@@ -54,11 +75,11 @@ def main():
             return 0
 
         # Simulation
-        if not os.access(arguments.binary, os.X_OK):
-            print("FAIL: no testbench binary %s" % arguments.binary)
+        if not os.access(binary, os.X_OK):
+            print("FAIL: no testbench binary %s" % binary)
             return 1
         expected = check_case.json.load(open(os.path.join(folder, "expected.json")))
-        command = [arguments.binary, "+case=" + folder,
+        command = [binary, "+case=" + folder,
                    "+limit_us=%.1f" % expected["limit_us"],
                    "+drain_us=%.1f" % expected["drain_us"],
                    "+ref_ppm=%.3f" % expected["ref_ppm"]]
