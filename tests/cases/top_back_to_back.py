@@ -3,22 +3,27 @@
 # Back-to-back frames of one connection from one and two ports
 # ============================================================================
 
-from casekit import tcp, udp
+from casekit import SEGMENTS, inside_port, outside_port, segment_bring_up, tcp, udp
 from refmodel import codes
 from refmodel.frames import TCP_ACK, TCP_RST, TCP_SYN
 
-VARIANT = "A"
-SLOT_NS = 84 * 8.0
+VARIANTS = ("A", "B")
+SLOT_NS  = 84 * 8.0
 
 
 def build(case):
     tag = iter(range(1, 1 << 30))
-    case.start()
-    case.ports_up()
-    case.wait_scrub()
+    if case.variant == "B":
+        segment_bring_up(case, mark="ready")
+        pairs = [(inside_port(segment), outside_port(segment)) for segment in range(SEGMENTS)]
+    else:
+        case.start()
+        case.ports_up()
+        case.wait_scrub()
+        pairs = [(4 * link, 4 * link + 2) for link in range(2)]
 
-    for link in range(2):
-        t_port, p_port = 4 * link, 4 * link + 2
+    # Opening port and replying port of each link or segment in turn
+    for link, (t_port, p_port) in enumerate(pairs):
         host, server = "10.%d.0.9" % link, "10.%d.0.9" % (100 + link)
         base = 5000.0 + 100000.0 * link
 
@@ -51,6 +56,6 @@ def build(case):
             case.send(p_port, udp(server, host, 53, 5000, next(tag)), "ready",
                       base + 70000.0 + index * SLOT_NS)
 
-    case.at("ready", 260000.0)
+    case.at("ready", 60000.0 + 100000.0 * len(pairs))
     case.read("live_entries", codes.REG_TABLE_STATUS, model=True, mask=0x3FFFF)
     case.counters("end")

@@ -3,13 +3,17 @@
 # Bypass and default frames in both orders, 2 us latency
 # ============================================================================
 
-from casekit import SNMP, management_rules, udp
+from casekit import DISCARD, SEGMENTS, SNMP, inside_port, management_rules, outside_port
+from casekit import segment_bring_up, udp
 
-VARIANT = "A"
+VARIANTS = ("A", "B")
 
 
 def build(case):
     tag = iter(range(1, 1 << 30))
+    if case.variant == "B":
+        build_segments(case, tag)
+        return
     case.start()
     case.load("rules", management_rules())
     case.ports_up()
@@ -43,4 +47,35 @@ def build(case):
                   base + 120100.0, latency=True)
 
     case.at("rules", 360000.0)
+    case.counters("end")
+
+
+def build_segments(case, tag):
+    """Default latency of single frames on idle egress ports.
+
+    Variant B has no BYPASS action and one source per egress, so the bypass
+    orders of this case apply to variant A only.
+    """
+    segment_bring_up(case)
+
+    for segment in range(SEGMENTS):
+        i_port, o_port = inside_port(segment), outside_port(segment)
+        host, server = "10.%d.0.3" % segment, "10.%d.0.3" % (100 + segment)
+        base = 10000.0 + 160000.0 * segment
+
+        # An open, its reply, a hit and an accepted frame, at 2,000 and 64 bytes
+        case.send(i_port, udp(host, server, 7000, 7000, next(tag), length=2000), "rules", base,
+                  latency=True)
+        case.send(o_port, udp(server, host, 7000, 7000, next(tag), length=2000), "rules",
+                  base + 40000.0, latency=True)
+        case.send(i_port, udp(host, server, 7000, 7000, next(tag)), "rules", base + 80000.0,
+                  latency=True)
+        case.send(o_port, udp(server, host, 7000, 7000, next(tag)), "rules", base + 100000.0,
+                  latency=True)
+        case.send(o_port, udp(server, host, 7001, DISCARD, next(tag), length=2000), "rules",
+                  base + 120000.0, latency=True)
+        case.send(o_port, udp(server, host, 7002, DISCARD, next(tag)), "rules",
+                  base + 140000.0, latency=True)
+
+    case.at("rules", 10000.0 + 160000.0 * SEGMENTS + 20000.0)
     case.counters("end")

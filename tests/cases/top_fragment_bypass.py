@@ -7,7 +7,8 @@ from casekit import SNMP, fragment, management_rules, udp
 from refmodel import codes
 from refmodel.image import Rule
 
-VARIANT = "A"
+# Variant B has no BYPASS action, so this case runs for variant A only
+VARIANTS = ("A",)
 
 
 def build(case):

@@ -3,10 +3,10 @@
 # 64-byte frames at line rate on all eight ports
 # ============================================================================
 
-from casekit import udp
+from casekit import SEGMENTS, inside_port, outside_port, segment_rules, udp
 from refmodel import codes
 
-VARIANT = "A"
+VARIANTS = ("A", "B")
 SLOT_NS = 84 * 8.0
 FLOWS   = 32
 
@@ -19,12 +19,8 @@ def outside(link, flow):
     return "10.%d.0.%d" % (100 + link, 1 + flow % 200)
 
 
-def build(case):
-    tag = iter(range(1, 1 << 30))
-
-    case.start()
-
-    # PHY management during the port wait
+def mdio_access(case):
+    """PHY management during the port wait."""
     case.write(codes.REG_MDIO_COMMAND, (0b01 << 30) | (3 << 25) | (4 << 20) | 0x01E1)
     case.poll("mdio_write_done", codes.REG_MDIO_STATUS, 0x80000000, 0, 200000.0, 100000.0)
     case.write(codes.REG_MDIO_COMMAND, (0b10 << 30) | (3 << 25) | (4 << 20))
@@ -34,6 +30,16 @@ def build(case):
     case.poll("mdio_reset_done", codes.REG_MDIO_STATUS, 0x80000000, 0, 200000.0, 180000.0)
     case.read("mdio_reset_value", codes.REG_MDIO_STATUS, expect=[0xA000 | (5 << 5) | 2],
               mask=0x8000FFFF)
+
+
+def build(case):
+    tag = iter(range(1, 1 << 30))
+
+    case.start()
+    mdio_access(case)
+    if case.variant == "B":
+        build_segments(case, tag)
+        return
 
     case.ports_up()
     case.wait_scrub()
@@ -64,5 +70,38 @@ def build(case):
                                     next(tag)), "ready", offset)
 
     case.at("ready", start + slots * SLOT_NS + 50000.0)
+    case.read("live_entries", codes.REG_TABLE_STATUS, model=True, mask=0x3FFFF)
+    case.counters("end")
+
+
+def build_segments(case, tag):
+    """All eight ports of four segments at line rate, every frame a lookup."""
+    case.load("rules", segment_rules())
+    case.ports_up()
+    case.wait_scrub()
+    case.commit("commit", 0)
+    case.mark("rules")
+
+    # Flows opened from I, one burst per segment
+    for segment in range(SEGMENTS):
+        for flow in range(FLOWS):
+            case.send(inside_port(segment), udp(inside(segment, flow), outside(segment, flow),
+                                                10000 + flow, 53, next(tag)), "rules",
+                      flow * SLOT_NS)
+
+    # New flows from I and replies on O, on every port at line rate
+    start = (FLOWS + 8) * SLOT_NS
+    slots = 220
+    for slot in range(slots):
+        offset = start + slot * SLOT_NS
+        for segment in range(SEGMENTS):
+            flow = FLOWS + slot
+            case.send(inside_port(segment), udp(inside(segment, flow), outside(segment, flow),
+                                                10000 + flow, 53, next(tag)), "rules", offset)
+            reply = slot % FLOWS
+            case.send(outside_port(segment), udp(outside(segment, reply), inside(segment, reply),
+                                                 53, 10000 + reply, next(tag)), "rules", offset)
+
+    case.at("rules", start + slots * SLOT_NS + 50000.0)
     case.read("live_entries", codes.REG_TABLE_STATUS, model=True, mask=0x3FFFF)
     case.counters("end")

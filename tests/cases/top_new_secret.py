@@ -3,20 +3,26 @@
 # New hash secret applied with a scrub under traffic
 # ============================================================================
 
-from casekit import open_flows, steady_traffic
+from casekit import open_flows, open_segment_flows, segment_bring_up, segment_traffic
+from casekit import steady_traffic
 from refmodel import codes
 
-VARIANT = "A"
-SECRET  = (0x9E3779B9, 0x7F4A7C15, 0xF39CC060, 0x5CEDC834)
+VARIANTS = ("A", "B")
+SECRET   = (0x9E3779B9, 0x7F4A7C15, 0xF39CC060, 0x5CEDC834)
 
 
 def build(case):
     tag = iter(range(1, 1 << 30))
-    case.start()
-    case.ports_up()
-    case.wait_scrub()
-    start = open_flows(case, "ready", 2000.0, tag)
-    steady_traffic(case, "ready", start, start + 100000.0, tag)
+    if case.variant == "B":
+        segment_bring_up(case, mark="ready")
+        opener, replier = open_segment_flows, segment_traffic
+    else:
+        case.start()
+        case.ports_up()
+        case.wait_scrub()
+        opener, replier = open_flows, steady_traffic
+    start = opener(case, "ready", 2000.0, tag)
+    replier(case, "ready", start, start + 100000.0, tag)
 
     case.at("ready", start + 20000.0)
     for index, word in enumerate(SECRET):
@@ -35,8 +41,8 @@ def build(case):
     # New flows start after the empty table is read, so no open lands
     # before that read.
     case.mark("flushed")
-    restart = open_flows(case, "flushed", 2000.0, tag)
-    steady_traffic(case, "flushed", restart, restart + 40000.0, tag)
+    restart = opener(case, "flushed", 2000.0, tag)
+    replier(case, "flushed", restart, restart + 40000.0, tag)
     case.at("flushed", restart + 90000.0)
     case.read("live_after", codes.REG_TABLE_STATUS, model=True, mask=0x3FFFF)
     case.counters("end")

@@ -3,28 +3,36 @@
 # Receive reset of one port in mid-traffic
 # ============================================================================
 
-from casekit import open_flows, steady_traffic, udp
+from casekit import DISCARD, open_flows, open_segment_flows, segment_bring_up, segment_traffic
+from casekit import steady_traffic, udp
 from refmodel import codes
 
-VARIANT = "A"
-PORT    = 1
+VARIANTS = ("A", "B")
+PORT     = 1
 
 
 def build(case):
     tag = iter(range(1, 1 << 30))
-    case.start()
-    case.ports_up()
-    case.wait_scrub()
-    start = open_flows(case, "ready", 2000.0, tag)
-    steady_traffic(case, "ready", start, start + 120000.0, tag)
+    if case.variant == "B":
+        segment_bring_up(case, mark="ready")
+        start = open_segment_flows(case, "ready", 2000.0, tag)
+        segment_traffic(case, "ready", start, start + 120000.0, tag)
+    else:
+        case.start()
+        case.ports_up()
+        case.wait_scrub()
+        start = open_flows(case, "ready", 2000.0, tag)
+        steady_traffic(case, "ready", start, start + 120000.0, tag)
 
-    # Reset of U0 alone, a frame on U0 from the first cycle after it
+    # Reset of port 1 (U0 or O0) alone, a frame on it from the first cycle
+    # after it, to C0 or to the accepted discard service behind I0
     case.at("ready", start + 50000.0)
     case.trigger("released", "rx%d" % PORT)
     case.reset(1 << PORT)
     for index in range(20):
-        case.send(PORT, udp("192.0.2.99", "198.51.100.99", 6200, 6200 + index, next(tag)),
-                  "released", index * 84 * 8.0)
+        ports = (6200 + index, DISCARD) if case.variant == "B" else (6200, 6200 + index)
+        case.send(PORT, udp("192.0.2.99", "198.51.100.99", *ports, next(tag)), "released",
+                  index * 84 * 8.0)
 
     case.at("ready", start + 170000.0)
     case.read("status_after", codes.REG_STATUS, expect=[0x00FF0000], mask=0x00FF0000)

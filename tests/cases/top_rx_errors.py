@@ -3,10 +3,10 @@
 # FCS, RX_ER, length and header errors between good frames
 # ============================================================================
 
-from casekit import corrupt_fcs, raw, udp
-from refmodel import frames
+from casekit import DISCARD, corrupt_fcs, raw, segment_bring_up, udp
+from refmodel import codes, frames
 
-VARIANT = "A"
+VARIANTS = ("A", "B")
 
 
 def bad_checksum(tag):
@@ -34,6 +34,9 @@ def runt(tag):
 
 def build(case):
     tag = iter(range(1, 1 << 30))
+    if case.variant == "B":
+        build_segments(case, tag)
+        return
     case.start()
     case.ports_up()
 
@@ -45,27 +48,52 @@ def build(case):
                        length=64 + 100 * index)
             case.send(port, good, "up", offset)
             offset += 20000.0
-            kind = index % 8
-            if kind == 0:
-                case.send(port, corrupt_fcs(udp("192.0.2.9", "198.51.100.9", 9, 9, next(tag))),
-                          "up", offset)
-            elif kind == 1:
-                case.send(port, udp("192.0.2.9", "198.51.100.9", 9, 9, next(tag), length=300),
-                          "up", offset, rx_error_at=100)
-            elif kind == 2:
-                case.send(port, runt(next(tag)), "up", offset)
-            elif kind == 3:
-                case.send(port, udp("192.0.2.9", "198.51.100.9", 9, 9, next(tag), length=2001),
-                          "up", offset)
-            elif kind == 4:
-                case.send(port, raw(0x86DD, next(tag)), "up", offset)
-            elif kind == 5:
-                case.send(port, raw(0x8100, next(tag)), "up", offset)
-            elif kind == 6:
-                case.send(port, bad_checksum(next(tag)), "up", offset)
-            else:
-                case.send(port, short_total_length(next(tag)) if index % 2 else
-                          version_six_header(next(tag)), "up", offset)
+            send_bad(case, port, index, "up", offset, tag)
             offset += 20000.0
     case.at("up", 560000.0)
+    case.counters("end")
+
+
+def send_bad(case, port, index, mark, offset, tag):
+    """One frame that fails a receive check, its kind chosen by index."""
+    kind = index % 8
+    if kind == 0:
+        case.send(port, corrupt_fcs(udp("192.0.2.9", "198.51.100.9", 9, 9, next(tag))),
+                  mark, offset)
+    elif kind == 1:
+        case.send(port, udp("192.0.2.9", "198.51.100.9", 9, 9, next(tag), length=300),
+                  mark, offset, rx_error_at=100)
+    elif kind == 2:
+        case.send(port, runt(next(tag)), mark, offset)
+    elif kind == 3:
+        case.send(port, udp("192.0.2.9", "198.51.100.9", 9, 9, next(tag), length=2001),
+                  mark, offset)
+    elif kind == 4:
+        case.send(port, raw(0x86DD, next(tag)), mark, offset)
+    elif kind == 5:
+        case.send(port, raw(0x8100, next(tag)), mark, offset)
+    elif kind == 6:
+        case.send(port, bad_checksum(next(tag)), mark, offset)
+    else:
+        case.send(port, short_total_length(next(tag)) if index % 2 else
+                  version_six_header(next(tag)), mark, offset)
+
+
+def build_segments(case, tag):
+    """Every port: I opens a flow per good frame, O sends to the accepted discard service."""
+    segment_bring_up(case)
+    for port in range(8):
+        offset = 1000.0
+        for index in range(12):
+            if port & 1 == codes.ROLE_I:
+                good = udp("10.%d.2.50" % (port >> 1), "198.51.100.%d" % port, 7000 + index, 9,
+                           next(tag), length=64 + 100 * index)
+            else:
+                good = udp("198.51.100.%d" % port, "10.%d.2.50" % (port >> 1), 7, DISCARD,
+                           next(tag), length=64 + 100 * index)
+            case.send(port, good, "rules", offset)
+            offset += 20000.0
+            send_bad(case, port, index, "rules", offset, tag)
+            offset += 20000.0
+    case.at("rules", 560000.0)
     case.counters("end")

@@ -3,16 +3,20 @@
 # TCP opened from T, replies through P and through a U bypass rule
 # ============================================================================
 
-from casekit import SSH, management_rules, tcp
+from casekit import SEGMENTS, SSH, TELNET, inside_port, management_rules, outside_port
+from casekit import segment_bring_up, tcp
 from refmodel import codes
 from refmodel.frames import TCP_ACK, TCP_FIN, TCP_RST, TCP_SYN
 
-VARIANT = "A"
-STEP_NS = 6000.0
+VARIANTS = ("A", "B")
+STEP_NS  = 6000.0
 
 
 def build(case):
     tag = iter(range(1, 1 << 30))
+    if case.variant == "B":
+        build_segments(case, tag)
+        return
     case.start()
     case.load("rules", management_rules())
     case.ports_up()
@@ -59,6 +63,54 @@ def build(case):
         # An inside ACK without an entry passes and opens nothing
         step(t_port, host, server, 42000, 80, TCP_ACK)
         step(p_port, server, host, 80, 42000, TCP_ACK)
+
+    case.at("rules", 200000.0)
+    case.read("live_entries", codes.REG_TABLE_STATUS, model=True, mask=0x3FFFF)
+    case.counters("end")
+
+
+def build_segments(case, tag):
+    """TCP opened from I of each segment, replies from O, and the same tuple elsewhere."""
+    segment_bring_up(case)
+
+    for segment in range(SEGMENTS):
+        i_port, o_port = inside_port(segment), outside_port(segment)
+        neighbour = outside_port((segment + 1) % SEGMENTS)
+        host, server = "10.%d.0.5" % segment, "10.%d.0.5" % (100 + segment)
+        time = 10000.0 + 1500.0 * segment
+
+        def step(port, source, destination, source_port, destination_port, flags):
+            nonlocal time
+            case.send(port, tcp(source, destination, source_port, destination_port, flags,
+                                next(tag)), "rules", time)
+            time += STEP_NS
+
+        # Handshake, data, FIN both ways, retransmission, RST
+        step(o_port, server, host, 80, 40000, TCP_SYN | TCP_ACK)
+        step(i_port, host, server, 40000, 80, TCP_SYN)
+        step(o_port, server, host, 80, 40000, TCP_SYN | TCP_ACK)
+        step(i_port, host, server, 40000, 80, TCP_ACK)
+        step(o_port, server, host, 80, 40000, TCP_ACK)
+        step(neighbour, server, host, 80, 40000, TCP_ACK)
+        step(i_port, host, server, 40000, 80, TCP_FIN | TCP_ACK)
+        step(o_port, server, host, 80, 40000, TCP_FIN | TCP_ACK)
+        step(i_port, host, server, 40000, 80, TCP_ACK)
+        step(o_port, server, host, 80, 40000, TCP_FIN | TCP_ACK)
+        step(o_port, server, host, 80, 40000, TCP_RST)
+        step(o_port, server, host, 80, 40000, TCP_ACK)
+
+        # A second connection closed by an RST from inside
+        step(i_port, host, server, 41000, 443, TCP_SYN)
+        step(o_port, server, host, 443, 41000, TCP_SYN | TCP_ACK)
+        step(o_port, server, host, 443, 41001, TCP_ACK)
+        step(i_port, host, server, 41000, 443, TCP_RST)
+        step(o_port, server, host, 443, 41000, TCP_ACK)
+
+        # An inside ACK without an entry passes and opens nothing, telnet is dropped
+        step(i_port, host, server, 42000, 80, TCP_ACK)
+        step(o_port, server, host, 80, 42000, TCP_ACK)
+        step(i_port, host, server, 43000, TELNET, TCP_SYN)
+        step(o_port, server, host, TELNET, 43000, TCP_SYN | TCP_ACK)
 
     case.at("rules", 200000.0)
     case.read("live_entries", codes.REG_TABLE_STATUS, model=True, mask=0x3FFFF)

@@ -519,7 +519,7 @@ def segment_bring_up(case, rule_set=None, mark="rules"):
     case.start()
     case.load("rules", rule_set or segment_rules())
     case.ports_up()
-    case.wait_scrub()
+    case.wait_scrub("scrubbed")
     case.commit("commit", 0)
     case.mark(mark)
 
