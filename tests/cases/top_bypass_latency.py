@@ -61,9 +61,11 @@ def build_segments(case, tag):
     for segment in range(SEGMENTS):
         i_port, o_port = inside_port(segment), outside_port(segment)
         host, server = "10.%d.0.3" % segment, "10.%d.0.3" % (100 + segment)
-        base = 10000.0 + 160000.0 * segment
+        base = 10000.0 + 200000.0 * segment
 
-        # An open, its reply, a hit and an accepted frame, at 2,000 and 64 bytes
+        # An open, its reply, a hit and an accepted frame, at 2,000 and 64
+        # bytes. A frame starts 40 us after the previous one of its egress,
+        # once a 2,000-byte frame has been received and sent.
         case.send(i_port, udp(host, server, 7000, 7000, next(tag), length=2000), "rules", base,
                   latency=True)
         case.send(o_port, udp(server, host, 7000, 7000, next(tag), length=2000), "rules",
@@ -75,7 +77,7 @@ def build_segments(case, tag):
         case.send(o_port, udp(server, host, 7001, DISCARD, next(tag), length=2000), "rules",
                   base + 120000.0, latency=True)
         case.send(o_port, udp(server, host, 7002, DISCARD, next(tag)), "rules",
-                  base + 140000.0, latency=True)
+                  base + 160000.0, latency=True)
 
-    case.at("rules", 10000.0 + 160000.0 * SEGMENTS + 20000.0)
+    case.at("rules", 10000.0 + 200000.0 * SEGMENTS + 20000.0)
     case.counters("end")

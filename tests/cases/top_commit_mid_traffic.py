@@ -67,6 +67,7 @@ def build_segments(case, tag):
     """
     blocked = Rule(codes.ACTION_DROP, roles=(codes.ROLE_O,), protocol=codes.PROTOCOL_UDP,
                    dst_ports=(9000, 9099))
+    case.start()
     image = case.load("rules", segment_rules(extra=[blocked]))
     case.ports_up()
     case.wait_scrub()

@@ -81,12 +81,20 @@ class Case:
         self.truncations = []
         self.absent      = []
         self.notes       = []
+        self.polls       = []
 
     # ------------------------------------------------------------------------
     # SPI script
     # ------------------------------------------------------------------------
 
+    def require_start(self):
+        # Writes before the register port answers after configuration are
+        # lost, and the model does not know it, so a case must poll first
+        if "id" not in self.polls:
+            raise CaseError("host access before start() has seen the register port answer")
+
     def write(self, address, value):
+        self.require_start()
         self.script.append("W %04x %08x" % (address, value & 0xFFFFFFFF))
         effect = self.now + 7 * 8 * SPI_BIT_NS + SPI_TAIL_NS
         self.host_events.append(HostEvent(effect, "write", address, value & 0xFFFFFFFF))
@@ -94,6 +102,7 @@ class Case:
 
     def read(self, tag, address, count=1, expect=None, mask=0xFFFFFFFF, model=False):
         """Reads count words. expect gives fixed values, model asks the model for them."""
+        self.require_start()
         if tag in self.reads:
             raise CaseError("read tag %s used twice" % tag)
         self.script.append("R %s %04x %d" % (tag, address, count))
@@ -107,6 +116,7 @@ class Case:
         self.reads[tag] = entry
 
     def poll(self, tag, address, mask, value, timeout_ns, nominal_ns=None):
+        self.polls.append(tag)
         self.script.append("P %s %04x %08x %08x %.1f" % (tag, address, mask, value, timeout_ns))
         self.now += transaction_ns(8)
         if nominal_ns is not None:
@@ -146,6 +156,7 @@ class Case:
             raise CaseError("a transmit reset needs a trigger mark for its truncation window")
 
     def load(self, tag, rule_set=None, image=None):
+        self.require_start()
         image = build_image(rule_set) if image is None else image
         self.images[tag] = image
         self.script.append("L %s %s" % (tag, "{folder}/image_%s.hex" % tag))
