@@ -58,8 +58,10 @@ def main():
             print("FAIL: case file: %s: %s" % (type(error).__name__, error))
             return 1
     suffix = "-b" if arguments.variant == "B" else ""
-    folder = arguments.folder or os.path.join(ROOT, "build", "tb", arguments.case + suffix)
-    binary = arguments.binary or os.path.join(ROOT, "build", "tb", "obj" + suffix, "Vhcfw_tb")
+    folder = os.path.abspath(arguments.folder or
+                             os.path.join(ROOT, "build", "tb", arguments.case + suffix))
+    binary = os.path.abspath(arguments.binary or
+                             os.path.join(ROOT, "build", "tb", "obj" + suffix, "Vhcfw_tb"))
 
     # Stimulus and expected outcomes
     if not arguments.check_only:
