@@ -15,7 +15,7 @@ def build(case):
     tag = iter(range(1, 1 << 30))
     if case.variant == "B":
         segment_bring_up(case, mark="ready")
-        pairs = [(inside_port(segment), outside_port(segment)) for segment in range(SEGMENTS)]
+        pairs = [(inside_port(case.variant, segment), outside_port(case.variant, segment)) for segment in range(SEGMENTS)]
     else:
         case.start()
         case.ports_up()

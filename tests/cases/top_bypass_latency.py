@@ -59,7 +59,7 @@ def build_segments(case, tag):
     segment_bring_up(case)
 
     for segment in range(SEGMENTS):
-        i_port, o_port = inside_port(segment), outside_port(segment)
+        i_port, o_port = inside_port(case.variant, segment), outside_port(case.variant, segment)
         host, server = "10.%d.0.3" % segment, "10.%d.0.3" % (100 + segment)
         base = 10000.0 + 200000.0 * segment
 

@@ -84,14 +84,14 @@ def build_segments(case, tag):
                 frame = tcp(inside, outside, 32000 + slot, TELNET, TCP_SYN, next(tag))
             else:
                 frame = tcp(inside, outside, 33000 + slot, 80, TCP_ACK, next(tag))
-            case.send(inside_port(segment), frame, "ready", offset)
+            case.send(inside_port(case.variant, segment), frame, "ready", offset)
             if slot % 2 == 0 and slot >= 16:
                 if slot % 4 == 0:
                     frame = udp(outside, inside, 53, 31000, next(tag))
                 else:
                     frame = udp("192.0.2.%d" % (1 + segment), inside, 4000, 9000 + slot % 200,
                                 next(tag))
-                case.send(outside_port(segment), frame, "ready", offset + SLOT_NS / 2)
+                case.send(outside_port(case.variant, segment), frame, "ready", offset + SLOT_NS / 2)
 
     case.at("ready", 100000.0)
     case.commit("commit", 0)

@@ -75,14 +75,14 @@ def segment_verdicts(case, mark, start_ns, count, tag):
         flow = 8000 + index % FLOWS
         for segment in range(SEGMENTS):
             inside, outside = "10.%d.0.30" % segment, "10.%d.0.30" % (100 + segment)
-            case.send(inside_port(segment), udp(inside, outside, flow, 53, next(tag)), mark,
+            case.send(inside_port(case.variant, segment), udp(inside, outside, flow, 53, next(tag)), mark,
                       offset)
-            case.send(inside_port(segment), tcp(inside, outside, 9000 + index, TELNET, TCP_SYN,
+            case.send(inside_port(case.variant, segment), tcp(inside, outside, 9000 + index, TELNET, TCP_SYN,
                                                 next(tag)), mark, offset + 2 * SLOT_NS)
             if index >= FLOWS:
-                case.send(outside_port(segment), udp(outside, inside, 53, flow, next(tag)), mark,
+                case.send(outside_port(case.variant, segment), udp(outside, inside, 53, flow, next(tag)), mark,
                           offset + 2 * SLOT_NS)
-            case.send(outside_port(segment), udp("192.0.2.30", inside, 9 + index, DISCARD,
+            case.send(outside_port(case.variant, segment), udp("192.0.2.30", inside, 9 + index, DISCARD,
                                                  next(tag)), mark, offset + SLOT_NS)
 
 

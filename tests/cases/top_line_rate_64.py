@@ -85,7 +85,7 @@ def build_segments(case, tag):
     # Flows opened from I, one burst per segment
     for segment in range(SEGMENTS):
         for flow in range(FLOWS):
-            case.send(inside_port(segment), udp(inside(segment, flow), outside(segment, flow),
+            case.send(inside_port(case.variant, segment), udp(inside(segment, flow), outside(segment, flow),
                                                 10000 + flow, 53, next(tag)), "rules",
                       flow * SLOT_NS)
 
@@ -96,10 +96,10 @@ def build_segments(case, tag):
         offset = start + slot * SLOT_NS
         for segment in range(SEGMENTS):
             flow = FLOWS + slot
-            case.send(inside_port(segment), udp(inside(segment, flow), outside(segment, flow),
+            case.send(inside_port(case.variant, segment), udp(inside(segment, flow), outside(segment, flow),
                                                 10000 + flow, 53, next(tag)), "rules", offset)
             reply = slot % FLOWS
-            case.send(outside_port(segment), udp(outside(segment, reply), inside(segment, reply),
+            case.send(outside_port(case.variant, segment), udp(outside(segment, reply), inside(segment, reply),
                                                  53, 10000 + reply, next(tag)), "rules", offset)
 
     case.at("rules", start + slots * SLOT_NS + 50000.0)

@@ -62,11 +62,11 @@ def build_segments(case, generator, tag):
     segment_bring_up(case)
     for segment in range(SEGMENTS):
         for flow in range(8):
-            case.send(inside_port(segment),
+            case.send(inside_port(case.variant, segment),
                       udp("10.%d.0.1" % segment, "10.%d.0.1" % (100 + segment), 20000 + flow,
                           4000 + flow, next(tag), length=generator.choice((64, 1518, 2000))),
                       "rules", flow * 17000.0)
-        case.send(inside_port(segment), tcp("10.%d.0.2" % segment, "10.%d.0.2" % (100 + segment),
+        case.send(inside_port(case.variant, segment), tcp("10.%d.0.2" % segment, "10.%d.0.2" % (100 + segment),
                                             30000, 443, TCP_SYN, next(tag)), "rules", 140000.0)
 
     # O replies on the UDP flows and answers the SYN, so the entry is established

@@ -27,7 +27,7 @@ def build(case):
     segment_bring_up(case, segment_rules(extra=[bypass]))
 
     for segment in range(SEGMENTS):
-        i_port, o_port = inside_port(segment), outside_port(segment)
+        i_port, o_port = inside_port(case.variant, segment), outside_port(case.variant, segment)
         host, server = "10.%d.0.6" % segment, "10.%d.0.6" % (100 + segment)
         time = 10000.0 + 1200.0 * segment
 

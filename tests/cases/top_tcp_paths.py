@@ -74,8 +74,8 @@ def build_segments(case, tag):
     segment_bring_up(case)
 
     for segment in range(SEGMENTS):
-        i_port, o_port = inside_port(segment), outside_port(segment)
-        neighbour = outside_port((segment + 1) % SEGMENTS)
+        i_port, o_port = inside_port(case.variant, segment), outside_port(case.variant, segment)
+        neighbour = outside_port(case.variant, (segment + 1) % SEGMENTS)
         host, server = "10.%d.0.5" % segment, "10.%d.0.5" % (100 + segment)
         time = 10000.0 + 1500.0 * segment
 
