@@ -604,11 +604,17 @@ class Product:
         place at lookup is not freed by the sweep, so it sets no least count.
         """
         idle = state.idle()
-        sure = 0
+        early = set()
         if self.sweep_lag_ns is not None:
+            # Count only entries expired at both times. An entry refreshed after
+            # the earlier time has a last-seen second beyond that time's own,
+            # and its age there wraps to 32,767 s.
             trial = state.table.clone()
-            sure = len(trial.expire(idle, self.seconds(max(0.0, time - self.sweep_lag_ns))))
-        state.expired += len(state.table.expire(idle, self.seconds(time)))
+            early = {key for key, _ in trial.expire(idle, self.seconds(
+                max(0.0, time - self.sweep_lag_ns)))}
+        expired = state.table.expire(idle, self.seconds(time))
+        sure = sum(1 for key, _ in expired if key in early)
+        state.expired += len(expired)
         self.snapshot_expired.setdefault(event.ident, []).append((sure, state.expired))
         return None
 

@@ -617,5 +617,25 @@ class VariantBTests(unittest.TestCase):
         self.assertEqual(egresses, {"3", "None"})
 
 
+class SnapshotTests(unittest.TestCase):
+    def test_refresh_after_bucket_second_is_not_expired(self):
+        """An open just after its bucket's second turned, shortly before a snapshot."""
+        opened, snapshot = 5.0e6, 5.5e6
+        low = int((snapshot - 1.0e6) * 1e-9 * 131072)
+        high = int(opened * 1e-9 * 131072)
+        for source_port in range(1024, 65536):
+            key = Key(0, 17, frames.ip_to_int(INSIDE_HOST), frames.ip_to_int(OUTSIDE_HOST),
+                      source_port, 53, codes.PATH_CLEAR)
+            if low < buckets(key, 0)[0] <= high:
+                break
+        stimulus = [event(1, I0, opened,
+                          udp_frame(INSIDE_HOST, OUTSIDE_HOST, source_port, 53, 1))]
+        host = committed(segment_image()) + [HostEvent(snapshot, "snapshot", ident="end")]
+        model = Product("B")
+        outcomes = only(model.run(stimulus, host))
+        self.assertEqual(outcomes[1][0].egress, O0)
+        self.assertEqual(model.snapshot_expired["end"], [(0, 0)])
+
+
 if __name__ == "__main__":
     unittest.main()
