@@ -3,11 +3,12 @@
 # New hash secret applied with a scrub under traffic
 # ============================================================================
 
-from casekit import SCRUB_NS, SLOT_NS, open_flows, outside_port, steady_traffic, udp
+from casekit import SCRUB_NS, SLOT_NS, open_flows, open_segment_flows, outside_port
+from casekit import segment_bring_up, segment_traffic, steady_traffic, udp
 from refmodel import codes
 
-VARIANT = "A"
-SECRET  = (0x9E3779B9, 0x7F4A7C15, 0xF39CC060, 0x5CEDC834)
+VARIANTS = ("A", "B")
+SECRET   = (0x9E3779B9, 0x7F4A7C15, 0xF39CC060, 0x5CEDC834)
 
 # Traffic keeps running through the scrub. Inside openers stop before the
 # earliest scrub end, because each one would open or pass without state
@@ -43,11 +44,16 @@ def crossing_traffic(case, mark, start_ns, end_ns, tag):
 
 def build(case):
     tag = iter(range(1, 1 << 30))
-    case.start()
-    case.ports_up()
-    case.wait_scrub()
-    start = open_flows(case, "ready", 2000.0, tag)
-    steady_traffic(case, "ready", start, start + 100000.0, tag)
+    if case.variant == "B":
+        segment_bring_up(case, mark="ready")
+        opener, replier = open_segment_flows, segment_traffic
+    else:
+        case.start()
+        case.ports_up()
+        case.wait_scrub()
+        opener, replier = open_flows, steady_traffic
+    start = opener(case, "ready", 2000.0, tag)
+    replier(case, "ready", start, start + 100000.0, tag)
 
     case.at("ready", start + 20000.0)
     for index, word in enumerate(SECRET):
@@ -59,7 +65,7 @@ def build(case):
 
     # Traffic during the scrub, then across its end without inside openers
     opener_end = scrub_write + SCRUB_NS[0] - OPENER_MARGIN_NS
-    steady_traffic(case, "ready", start + 100000.0, opener_end, tag, every=16)
+    replier(case, "ready", start + 100000.0, opener_end, tag, every=16)
     crossing_end = scrub_write + SCRUB_NS[1] + 150000.0
     crossing_traffic(case, "ready", opener_end, crossing_end, tag)
 
@@ -77,8 +83,8 @@ def build(case):
     # New flows start after the empty table is read, so no open lands
     # before that read.
     case.mark("flushed")
-    restart = open_flows(case, "flushed", 2000.0, tag)
-    steady_traffic(case, "flushed", restart, restart + 40000.0, tag)
+    restart = opener(case, "flushed", 2000.0, tag)
+    replier(case, "flushed", restart, restart + 40000.0, tag)
     case.at("flushed", restart + 90000.0)
     case.at("ready", crossing_end + 60000.0)
     case.read("live_after", codes.REG_TABLE_STATUS, model=True, mask=0x3FFFF)
