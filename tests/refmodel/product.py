@@ -12,7 +12,8 @@ from . import codes
 from .frames import parse
 from .hashing import secret_from_words
 from .image import check_image, image_crc, image_length, parse_image
-from .table import ConnectionTable, PlacementUndecided, next_state, opening_state
+from .table import ConnectionTable, PlacementUndecided, TableFull, next_state, opening_state
+from .table import PHASES_PER_SECOND
 from .verdict import classify, connection_key, egress_port
 
 # ----------------------------------------------------------------------------
@@ -32,6 +33,8 @@ ORDER_WINDOW      = 3000
 CORE_CHECK        = {"A": 62000, "B": 123000}
 LOOKAHEAD         = BUFFER_RESIDENCE + STATE_LATEST
 SCENARIO_LIMIT    = 256
+MIGRATION_LATEST  = 20000
+TURN_SLACK        = 60000
 
 ANNOUNCED = (codes.REG_COMMIT, codes.REG_SCRUB, codes.REG_RESET)
 
@@ -363,9 +366,25 @@ class Product:
             return finish(False, codes.REASON_STATE_RESET, "scrubbing")
 
         time = frame.t_end * 1e-9 * self.time_scale
-        table = state.table if context.table is None else copy.deepcopy(context.table)
-        table.expire(state.idle(), time)
+        if context.table is None:
+            table = state.table
+            running = self.run_jobs(state, frame.t_end + STATE_EARLIEST,
+                                    frame.t_end + STATE_LATEST)
+            self.count_expired(state, time)
+        else:
+            table = copy.deepcopy(context.table)
+            running = []
+            table.expire(state.idle(), time)
         key = connection_key(self.variant, port, header, decision.kind, decision.path)
+        before = job_view(table, running)
+        outcome = self.decide_lookup(state, table, frame, header, decision, key, time, counters,
+                                     finish)
+        if job_view(table, running) != before:
+            raise ModelError("frame %d changes a bucket of a migration job that may be running" %
+                             frame.ident)
+        return outcome
+
+    def decide_lookup(self, state, table, frame, header, decision, key, time, counters, finish):
         entry = table.lookup(key)
         inside = decision.kind == codes.KIND_INSIDE
 
@@ -378,10 +397,16 @@ class Product:
                 counters[("global", "refused_limiter")] += 1
                 return finish(False, codes.REASON_LIMITER)
             try:
-                table.place(key, opening_state(header), time)
+                entry = table.place(key, opening_state(header), time)
             except PlacementUndecided as error:
                 raise ModelError(str(error))
+            except TableFull:
+                counters[("global", "refused_full")] += 1
+                return finish(True, codes.REASON_NONE, "stash full")
             counters[("global", "opens")] += 1
+            if entry.stashed:
+                table.jobs[key] = frame.t_end
+                return finish(True, codes.REASON_NONE, "open into the stash")
             return finish(True, codes.REASON_NONE, "open")
 
         new = next_state(entry.state, inside, header)
@@ -395,7 +420,60 @@ class Product:
         if table.move_home(key, time):
             counters[("global", "moves")] += 1
         table.refresh(key, time)
-        return finish(True, codes.REASON_NONE, "hit")
+        return finish(True, codes.REASON_NONE, "stash hit" if entry.stashed else "hit")
+
+    # ------------------------------------------------------------------------
+    # Stash migration and sweep
+    # ------------------------------------------------------------------------
+
+    def job_windows(self, table):
+        """(key, earliest, latest) of every pending migration job, in the order they run.
+
+        One job runs at a time and at most one per sweep job, so a job ends
+        at most MIGRATION_LATEST after the later of its open and the latest
+        end of the job ahead of it.
+        """
+        windows = []
+        latest = 0.0
+        pending = [(since, table.stash[key], key) for key, since in table.jobs.items()]
+        for since, _, key in sorted(pending, key=lambda item: item[:2]):
+            latest = max(since, latest) + MIGRATION_LATEST
+            windows.append((key, since, latest))
+        return windows
+
+    def run_jobs(self, state, earliest_ns, latest_ns):
+        """Runs the jobs that surely ended before earliest_ns; returns those that may run by latest_ns."""
+        table = state.table
+        running = []
+        for key, since, end in self.job_windows(table):
+            if end >= earliest_ns:
+                if since <= latest_ns:
+                    running.append(key)
+                continue
+            for bucket in table.buckets_of_job(key):
+                if self.turn_ns(bucket, since - TURN_SLACK) < end + TURN_SLACK:
+                    raise ModelError("migration job of %r meets the second turn of bucket %d" %
+                                     (key, bucket))
+            written, placed = table.migrate(key, end * 1e-9 * self.time_scale)
+            if written:
+                state.host_counters[("global", "moves")] += written
+            if not placed:
+                # The entry is tried again once the sweep has passed both its buckets
+                retry = max(self.turn_ns(bucket, end) for bucket in table.pair_of(key))
+                table.jobs[key] = retry + TURN_SLACK
+        return running
+
+    def turn_ns(self, bucket, after_ns):
+        """First time after after_ns at which the second of bucket turns."""
+        rate = PHASES_PER_SECOND * 1e-9 * self.time_scale
+        turns = -(-(after_ns * rate - bucket) // PHASES_PER_SECOND)
+        return (max(turns, 0) * PHASES_PER_SECOND + bucket) / rate
+
+    def count_expired(self, state, time):
+        """Entries past their idle time, counted as freed by the sweep."""
+        expired = state.table.expire(state.idle(), time)
+        if expired:
+            state.host_counters[("global", "expired")] += len(expired)
 
     def take_token(self, state, time):
         rate = state.registers[codes.REG_LIMIT_RATE]
@@ -451,6 +529,11 @@ class Product:
         for state, history in self.scenarios:
             state.windows = [window for window in state.windows
                              if window.end + LOOKAHEAD > event.time]
+            running = self.run_jobs(state, event.time, event.time)
+            self.count_expired(state, event.time * 1e-9 * self.time_scale)
+            if running and (event.kind == "read" and event.address == codes.REG_TABLE_STATUS or
+                            event.kind == "write" and event.address == codes.REG_COUNTER_CONTROL):
+                raise ModelError("host access at %.0f ns meets a migration job" % event.time)
             value = self.host_effect(state, event)
             if event.kind == "read":
                 self.reads.setdefault(event.ident, []).append(value)
@@ -522,7 +605,7 @@ class Product:
         if address == codes.REG_ACTIVE_CRC:
             return state.active_crc
         if address == codes.REG_TABLE_STATUS:
-            return state.table.live()
+            return state.table.live() | len(state.table.stash) << 20
         if address in state.registers:
             return state.registers[address]
         if codes.REG_HASH_SECRET0 <= address < codes.REG_HASH_SECRET0 + 4:
@@ -549,6 +632,16 @@ def receive_counters(port, frame, result):
     if result.status == "good":
         counts[(port, "rx_bytes")] += len(frame.data)
     return counts, Counter(counts)
+
+
+def job_view(table, keys):
+    """Ways of every bucket of the given migration jobs, and whether each entry is still stashed."""
+    view = []
+    for key in keys:
+        view.append((key, key in table.stash))
+        for bucket in sorted(table.buckets_of_job(key)):
+            view.append((bucket, tuple(table.way_keys(bucket))))
+    return view
 
 
 def overlaps(span, window):

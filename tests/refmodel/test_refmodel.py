@@ -17,7 +17,7 @@ from refmodel.hashing import Key, buckets, mix, rotl, SBOX            # noqa: E4
 from refmodel.image import Rule, RuleSet, build_image, check_image    # noqa: E402
 from refmodel.product import FrameEvent, HostEvent, Product           # noqa: E402
 from refmodel.product import receive_counters                         # noqa: E402
-from refmodel.table import ConnectionTable, bucket_now, next_state    # noqa: E402
+from refmodel.table import ConnectionTable, TableFull, bucket_now, next_state  # noqa: E402
 from refmodel.verdict import classify                                 # noqa: E402
 
 T0, U0, P0, C0 = 0, 1, 2, 3
@@ -216,6 +216,94 @@ class PlacementTests(unittest.TestCase):
         self.assertTrue(table.move_home(keys[2], 0.5))
         self.assertEqual((third.bucket, third.secondary, table.overflow[wanted]),
                          (wanted, False, 0))
+
+
+class FixedTable(ConnectionTable):
+    """Table whose keys carry their own bucket pair: key.inside_port is P, key.outside_port S."""
+
+    def pair_of(self, key):
+        return key.inside_port, key.outside_port
+
+
+def pair_key(primary, secondary, host):
+    return Key(0, 17, host, 2, primary, secondary, 1)
+
+
+class StashTests(unittest.TestCase):
+    def full_pair(self):
+        """P 10 and S 20 full; the alternates of their entries are empty."""
+        table = FixedTable(0)
+        for host, (primary, secondary) in enumerate(((10, 30), (10, 31), (20, 40), (20, 41))):
+            table.place(pair_key(primary, secondary, host), codes.TCP_OPEN, 0.5)
+        return table
+
+    def test_stash_open_and_refusal(self):
+        table = self.full_pair()
+        for host in range(16):
+            entry = table.place(pair_key(10, 20, 100 + host), codes.TCP_OPEN, 0.5)
+            self.assertTrue(entry.stashed)
+        self.assertEqual(sorted(table.stash.values()), list(range(16)))
+        with self.assertRaises(TableFull):
+            table.place(pair_key(10, 20, 200), codes.TCP_OPEN, 0.5)
+        table.free(pair_key(10, 20, 105))
+        table.place(pair_key(10, 20, 201), codes.TCP_OPEN, 0.5)
+        self.assertEqual(table.stash[pair_key(10, 20, 201)], 5)
+        self.assertEqual(table.live(), 20)
+
+    def test_migration_relocates_first_way_of_p(self):
+        table = self.full_pair()
+        stashed = pair_key(10, 20, 100)
+        table.place(stashed, codes.TCP_OPEN, 0.5)
+        self.assertEqual(table.migration_path(stashed), [pair_key(10, 30, 0)])
+        self.assertEqual(table.migrate(stashed, 0.5), (1, True))
+        moved, placed = table.lookup(pair_key(10, 30, 0)), table.lookup(stashed)
+        self.assertEqual((moved.bucket, moved.secondary, moved.way), (30, True, 0))
+        self.assertEqual((placed.bucket, placed.secondary, placed.way, placed.stashed),
+                         (10, False, 0, False))
+        self.assertEqual((table.overflow[10], table.stash), (1, {}))
+
+    def test_overflow_limit_blocks_migration(self):
+        table = FixedTable(0)
+        for host in range(9):
+            table.place(pair_key(10, 50 + host, host), codes.TCP_OPEN, 0.5)
+        self.assertEqual(table.overflow[10], 7)
+        stashed = pair_key(10, 70, 100)
+        self.assertTrue(table.place(stashed, codes.TCP_OPEN, 0.5).stashed)
+        self.assertIsNone(table.migration_path(stashed))
+        self.assertEqual(table.migrate(stashed, 0.5), (0, False))
+
+    def test_level_two_path(self):
+        table = FixedTable(0)
+        for host, (primary, secondary) in enumerate(((10, 30), (10, 31), (20, 32), (20, 33),
+                                                     (30, 60), (30, 61), (31, 62), (31, 63),
+                                                     (32, 64), (32, 65), (33, 66), (33, 67))):
+            table.place(pair_key(primary, secondary, host), codes.TCP_OPEN, 0.5)
+        stashed = pair_key(10, 20, 100)
+        table.place(stashed, codes.TCP_OPEN, 0.5)
+        self.assertEqual(table.migration_path(stashed), [pair_key(30, 60, 4), pair_key(10, 30, 0)])
+        self.assertEqual(table.migrate(stashed, 0.5), (2, True))
+        self.assertEqual(table.lookup(pair_key(30, 60, 4)).bucket, 60)
+        self.assertEqual(table.lookup(pair_key(10, 30, 0)).bucket, 30)
+
+    def test_relocation_keeps_age_across_a_second_turn(self):
+        # At 0.5 s bucket 1000 has turned to second 0, bucket 100000 is still in 32767
+        table = FixedTable(0)
+        key = pair_key(1000, 100000, 1)
+        table.place(key, codes.TCP_OPEN, 0.25)
+        table.relocate(key, 0.5)
+        entry = table.lookup(key)
+        self.assertEqual((entry.bucket, entry.last_seen), (100000, 32767))
+        idle = {"other": 0, "tcp": 0, "embryonic": 0, "linger": 0}
+        self.assertFalse(table.expires_by(entry, idle, 0.76))
+        self.assertTrue(table.expires_by(entry, idle, 0.77))
+
+    def test_stash_entry_keeps_primary_seconds(self):
+        table = self.full_pair()
+        stashed = pair_key(10, 20, 100)
+        entry = table.place(stashed, codes.TCP_OPEN, 0.00001)
+        self.assertEqual((entry.bucket, entry.last_seen), (10, 32767))
+        idle = {"other": 0, "tcp": 0, "embryonic": 0, "linger": 0}
+        self.assertTrue(table.expires_by(entry, idle, 0.0001))
 
 
 class ReceiveCounterTests(unittest.TestCase):
