@@ -531,6 +531,9 @@ class Product:
                              if window.end + LOOKAHEAD > event.time]
             running = self.run_jobs(state, event.time, event.time)
             self.count_expired(state, event.time * 1e-9 * self.time_scale)
+
+            # A job without a path changes nothing while the table stays as it is
+            running = [key for key in running if state.table.migration_path(key) is not None]
             if running and (event.kind == "read" and event.address == codes.REG_TABLE_STATUS or
                             event.kind == "write" and event.address == codes.REG_COUNTER_CONTROL):
                 raise ModelError("host access at %.0f ns meets a migration job" % event.time)

@@ -224,6 +224,7 @@ class Case:
     # ------------------------------------------------------------------------
 
     def send(self, port, frame, mark, offset_ns, rx_error_at=None, latency=False):
+        """latency True checks the frame, a group name checks the first of its group to leave."""
         ident = len(self.sends) + 1
         self.sends.append({"ident": ident, "port": port, "frame": bytes(frame), "mark": mark,
                            "offset": float(offset_ns), "rx_error_at": rx_error_at,

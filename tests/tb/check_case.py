@@ -258,10 +258,19 @@ def check(folder):
     if len(results[best]) > 40:
         report.fail("%d more differences" % (len(results[best]) - 40))
 
-    # Latency
+    # Latency. Frames that share a latency group leave on one egress port, so
+    # only the first of them to leave found the port idle and is checked.
     worst = None
+    groups = {}
+    for ident, info in frames.items():
+        if isinstance(info["latency"], str) and observed.get(ident):
+            groups.setdefault(info["latency"], []).append(ident)
+    first_out = {min(idents, key=lambda ident: observed[ident][0][1])
+                 for idents in groups.values()}
     for ident, info in frames.items():
         if not info["latency"]:
+            continue
+        if isinstance(info["latency"], str) and observed.get(ident) and ident not in first_out:
             continue
         if not observed.get(ident):
             report.fail("latency frame %s was not forwarded" % ident)
