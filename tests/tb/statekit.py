@@ -12,9 +12,30 @@ from refmodel.hashing import Key, buckets
 from refmodel.image import RuleSet
 from refmodel.table import ConnectionTable
 
-SECRET   = 0
+SECRET       = 0
 SEARCH_PORTS = range(1024, 65536)
-GROUPS   = {"A": 2, "B": 4}
+GROUPS       = {"A": 2, "B": 4}
+HOT          = 70000
+
+
+# ----------------------------------------------------------------------------
+# Hot bucket
+# ----------------------------------------------------------------------------
+
+# Flows of group 0 whose primary bucket is HOT, as (inside host, inside
+# port), found by statekit.search_primary(variant, 0, HOT, 26)
+HOT_FLOWS = {
+    "A": [(100, 7426), (100, 22376), (101, 62597), (103, 40507), (111, 26192), (116, 2774),
+          (117, 35212), (122, 29602), (132, 7308), (132, 23622), (136, 6331), (137, 20551),
+          (140, 32288), (141, 6987), (143, 40530), (147, 48373), (149, 29969), (155, 11397),
+          (159, 38548), (160, 8162), (160, 9974), (160, 28334), (161, 45571), (162, 22999),
+          (163, 49495), (163, 50175)],
+    "B": [(102, 5635), (105, 60736), (108, 38488), (112, 48760), (115, 16058), (115, 58821),
+          (118, 34565), (125, 35494), (128, 1130), (131, 13969), (131, 41913), (134, 12886),
+          (142, 29898), (143, 48805), (144, 49576), (144, 49945), (146, 62381), (150, 36912),
+          (150, 55404), (151, 32259), (154, 21932), (156, 37587), (157, 11395), (157, 44951),
+          (161, 57455), (162, 9410)],
+}
 
 
 # ----------------------------------------------------------------------------
@@ -52,6 +73,44 @@ def bring_up(case, mark="ready"):
     case.wait_scrub("scrubbed")
     case.commit("commit", 0)
     case.mark(mark)
+
+
+def clock_mark(case, name, after_ns=60000.0):
+    """A mark at a fixed time from the start of the run, for cases tied to the time base.
+
+    The polls of the bring-up end earlier in the run than their nominal
+    times, so a wait from the start mark lands on the same time in the run
+    and in the model.
+    """
+    time = 1000.0 * int((case.now + after_ns) / 1000.0 + 1)
+    case.at("start", time - case.marks["start"])
+    case.mark(name)
+    return time
+
+
+# ----------------------------------------------------------------------------
+# Time base
+# ----------------------------------------------------------------------------
+
+PHASE_NS = 1.0e9 / 131072
+
+# The time base counts phase pulses from the release of the state reset,
+# about 5 pulses after the first pulse of the reference domain, so a bucket
+# turns to its next second about 39 us after the model's time for it. Frames
+# whose outcome depends on a turn keep TURN_BEFORE and TURN_AFTER from it.
+TURN_LAG_NS = 39000.0
+TURN_BEFORE = 30000.0
+TURN_AFTER  = 100000.0
+
+
+def bucket_turning_after(time_ns):
+    """The first bucket whose second turns after time_ns in the model."""
+    return int(time_ns / PHASE_NS) + 1
+
+
+def turn_ns(bucket):
+    """Model time at which bucket turns to second 0."""
+    return bucket * PHASE_NS
 
 
 # ----------------------------------------------------------------------------
@@ -104,21 +163,6 @@ def flow_at(variant, group, host, port, outside_port=53, protocol=codes.PROTOCOL
     inside = "10.%d.%d.%d" % (group, 40 + host // 250, 1 + host % 250)
     outside = outside or "10.%d.9.9" % (100 + group)
     return Flow(variant, group, inside, outside, port, outside_port, protocol, path)
-
-
-def flows_with_primary(variant, group, primary, count, host=0, **options):
-    """The first count flows of one inside host whose primary bucket is primary.
-
-    About 131,072 keys are hashed for each flow found.
-    """
-    found = []
-    for port in SEARCH_PORTS:
-        flow = flow_at(variant, group, host, port, **options)
-        if flow.pair[0] == primary:
-            found.append(flow)
-            if len(found) == count:
-                return found
-    raise ValueError("only %d flows of host %d in bucket %d" % (len(found), host, primary))
 
 
 def filler_pairs(variant, group, host, pool=20000):
@@ -182,22 +226,28 @@ def flow_with_full_pair(fillers, targets, avoid=()):
     raise ValueError("no target flow found")
 
 
-def search_primary(variant, group, primary, count, first_host=100):
-    """(host, port) of count UDP flows whose primary bucket is primary, over successive hosts.
+def search_primary(variant, group, primary, count, first_host=100, **options):
+    """(host, port) of count flows whose primary bucket is primary, over successive hosts.
 
-    About 131,072 keys are hashed for each flow found, so cases keep the
-    result as constants and check them with flows_at_pairs.
+    About 131,072 keys are hashed for each flow found, so a case that needs
+    many keeps the result as constants and checks them with flows_at_pairs.
     """
     found = []
     host = first_host
     while len(found) < count:
         for port in SEARCH_PORTS:
-            if flow_at(variant, group, host, port).pair[0] == primary:
+            if flow_at(variant, group, host, port, **options).pair[0] == primary:
                 found.append((host, port))
                 if len(found) == count:
                     break
         host += 1
     return found
+
+
+def flows_in_bucket(variant, group, primary, count, first_host=100, **options):
+    return [flow_at(variant, group, host, port, **options)
+            for host, port in search_primary(variant, group, primary, count, first_host,
+                                             **options)]
 
 
 def flows_at_pairs(variant, group, pairs, primary):
