@@ -263,3 +263,19 @@ if __name__ == "__main__":
     import sys
     found = search_primary(sys.argv[1], int(sys.argv[2]), int(sys.argv[3]), int(sys.argv[4]))
     print(found)
+
+
+def flow_in_ranges(variant, group, primaries, secondaries, first_host=200, **options):
+    """The first flow whose primary and secondary buckets lie in the given ranges.
+
+    A primary range of 800 buckets and a secondary range of 25 take about
+    900,000 keys.
+    """
+    host = first_host
+    while True:
+        for port in SEARCH_PORTS:
+            flow = flow_at(variant, group, host, port, **options)
+            primary, secondary = flow.pair
+            if primary in primaries and secondary in secondaries:
+                return flow
+        host += 1
