@@ -63,9 +63,11 @@ def build(case):
         case.send(inside_port(variant, 1), flow.from_inside(next(tag)), "clock",
                   10000.0 + 2000.0 * index)
 
-    # K0 and K1 go to the stash and migrate within 20 us each
+    # K0 and K1 go to the stash entries 0 and 1 and migrate in turn. The
+    # migration pointer of the engine stands still while the sweep catches
+    # up after the scrub, so K1 must not wait in entry 0 behind it.
     case.send(inside_port(variant, 0), stashed.from_inside(next(tag)), "clock", 40000.0)
-    case.send(inside_port(variant, 1), placed.from_inside(next(tag)), "clock", 70000.0)
+    case.send(inside_port(variant, 1), placed.from_inside(next(tag)), "clock", 42000.0)
 
     # Replies to A and K1 every 10 us pass until their new bucket turns,
     # and the next reply after the turn finds no entry
