@@ -64,6 +64,7 @@ def bring_up(case, mark="ready"):
     port of a host is a lookup. Variant B commits an empty image that
     forwards on every port, because I drops until the first commit.
     """
+    case.mark("origin")
     case.start()
     if case.variant == "A":
         case.load("rules", management_rules())
@@ -79,11 +80,11 @@ def clock_mark(case, name, after_ns=60000.0):
     """A mark at a fixed time from the start of the run, for cases tied to the time base.
 
     The polls of the bring-up end earlier in the run than their nominal
-    times, so a wait from the start mark lands on the same time in the run
-    and in the model.
+    times, so a wait from the origin mark of bring_up, the first command of
+    the script, lands on the same time in the run and in the model.
     """
     time = 1000.0 * int((case.now + after_ns) / 1000.0 + 1)
-    case.at("start", time - case.marks["start"])
+    case.at("origin", time - case.marks["origin"])
     case.mark(name)
     return time
 
