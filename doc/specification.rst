@@ -299,6 +299,19 @@ The idle times are set in the registers IDLE_TCP (3,600 s), IDLE_EMBRYONIC
 (30 s), IDLE_OTHER (60 s) and LINGER (2 s). Each is limited to 16,383 s, half
 the age range, so an entry is always freed long before its age wraps.
 
+A simulation of the top level can shorten the second. The testbench option
++fast_tick holds the phase pulse of the time base (phase_pulse_ref) asserted,
+so φ advances in every reference cycle and a second lasts 131,072 reference
+cycles (5.243 ms) instead of 25,000,000. The idle time registers, the state
+engine and the millisecond pulse of the limiter are unchanged, so the idle
+times count in shortened seconds. A sweep job takes more than the 3.6 state
+cycles of a shortened phase, so the sweep falls behind φ and frees expired
+entries late. Such a run checks the lookup of an expired entry exactly and
+the expired and live entry counts only within bounds. The time base unit test
+checks the full count of 131,072 phase pulses and 1,000 millisecond pulses
+in 25,000,000 reference cycles, and one phase pulse per reference cycle in
+the state domain while the pulse is held.
+
 3.5 New-connection limiter
 --------------------------
 
@@ -329,7 +342,11 @@ counted. Every header record therefore has a stored frame, and a bad frame
 never reaches the rule or state engines.
 
 The MAC ends a frame about 5 rx cycles after the last FCS nibble at the
-pins, and the header record is stable 2 rx cycles later. The capture path is
+pins. The ingress buffer registers its end-of-frame decision and releases the
+header record and the frame descriptor one rx cycle after the frame end, so
+the header record is released about 8 rx cycles after the last FCS nibble.
+A frame that cannot be committed in that cycle, because a crossing FIFO is
+full, is counted as buffer full. The capture path is
 never reset. After an rx_n reset the MAC waits for RX_DV to fall before it
 takes a frame, and a frame in progress at the reset is dropped without a
 status. The MAC counters survive an rx_n reset.
@@ -343,6 +360,24 @@ starts at 0 at configuration and is never cleared by any reset, so a verdict
 issued before a reset is always older than every frame stored after it. The
 verdict returns with the same tag. Verdicts of one port leave the core in the
 order of its frames, whether or not they needed a lookup.
+
+Only requests that need the connection table (kind INSIDE and OUTSIDE) are
+sent to the state engine. A request of kind NONE is answered in the core by
+the verdict order unit, which keeps an order queue of 32 entries per port in
+tag order. A lookup result fills its entry only when its sequence number
+matches the oldest waiting lookup of its port, and a result without such an
+entry, which can follow a core reset alone, is discarded. The head of a
+queue leaves for the verdict sequencer when it holds its verdict, so a
+verdict of kind NONE waits only behind older lookups of its own port. Each
+port holds 32 credits, taken when its header enters a rule engine and
+returned when its verdict leaves the queue, so a full queue stalls only its
+own port. When a state reset flushes the request and result crossings, every
+lookup still waiting is answered DROP with reason STATE_RESET, one per port
+and core cycle, and no request is accepted until that is done, so a port
+forwards again after a state reset without any other reset (Design Review,
+R15). A NONE verdict reaches the verdict sequencer 5 core cycles after its
+request at the earliest, and a lookup result 6 core cycles after it leaves
+the result FIFO.
 
 The read side of each ingress buffer compares the sequence number of each
 arriving verdict v with that of the oldest waiting frame f, as
@@ -411,10 +446,13 @@ An egress port samples port down at the first word of each frame and
 discards a frame for a port that is down or in reset with reason
 EGRESS_DOWN. A verdict with egress 3, or with egress OTHER on a port without
 a bypass stream, drops its frame. The merge serves the bypass stream first
-after a reset. The first data word leaves the buffer 13 tx cycles after its
-verdict arrives on an idle stream (transmit path out-of-context run record).
-The first frame byte after the SFD is on the pins about 25 tx cycles after
-the verdict, a figure of the design that no run has measured.
+after a reset. The egress registers its source grant one cycle ahead of the
+take and holds one word for the MAC. The first data word leaves the buffer
+14 to 17 tx cycles after its verdict arrives on an idle stream, the spread
+coming from the four-way rotation of the frame table reads, and the first
+frame byte after the SFD is on the pins 15 tx cycles after the first word
+is offered, 28 to 31 tx cycles after the verdict (ingress buffer and egress
+port unit tests).
 
 5 Connection table
 ==================
@@ -717,32 +755,45 @@ result.
 
 The placement model fills the table to 131,072 live connections and churns
 it with 2,000,000 opens, each matched by one expiry, with eight lookups of
-live connections and one lookup of an unknown key per open. The results of
-its runs in the following table come from make model-placement (runs
-depth0-exp, depth1-exp, depth2-exp, depth2-exp-short and depth2-exp-nohits of
-the run record of the placement model).
+live connections and one lookup of an unknown key per open. It models the
+stash, one migration job after each sweep job and the retry after the sweep
+has passed both buckets, and it counts bank reads both word by word and as
+the four-word groups of the state engine. The results in the following table
+come from make model-placement (runs rev1-exp, stash16-exp, stash16-short,
+stash16-3s, stash16-2s and stash16-depth1-exp of the run record of the
+placement model).
 
-===================================  =====  =======  =======  ===============  ==========
-Move depth                           0      1        2        2, 4 s lifetime  2, no hits
-===================================  =====  =======  =======  ===============  ==========
-Opens refused                        9.52%  0.29%    0.0010%  0.0062%          0.0003%
-Entries in secondary buckets         10.4%  14.4%    14.6%    18.2%            27.2%
-Moves per open                       0      0.094    0.100    0.150            0.091
-Moves home per open                  0.119  0.172    0.174    0.199            0
-Words per refresh, mean              4.25   4.35     4.35     4.57             -
-Secondary words per refresh, mean    0.31   0.43     0.44     0.62             -
-Words per open, mean                 4.67   6.46     6.50     7.55             6.50
-Words per open, 99.99th percentile   7      31       48       55               46
-Words per open, maximum              7      31       59       59               59
-Buckets with an overflow count of 7  0      0.0001%  0.0002%  0.0004%          0.0001%
-===================================  =====  =======  =======  ===============  ==========
+=====================================  ========  =======  =======  =======  =======  ========
+Run                                    rev1-exp  stash16  stash16  stash16  stash16  stash16
+                                                 exp      short    3s       2s       depth 1
+=====================================  ========  =======  =======  =======  =======  ========
+Mean lifetime                          60 s      60 s     4 s      3 s      2 s      60 s
+Stash entries                          none      16       16       16       16       16
+Opens refused                          0.0010%   0        0        0        3.52%    4.14%
+Stash peak                             -         2        8        10       16       16
+Opens through the stash                -         9.8%     14.2%    16.2%    16.6%    5.5%
+Relocations per open                   0.100     0.101    0.151    0.175    0.183    0.054
+Entries in secondary buckets           14.6%     14.6%    18.2%    19.8%    21.7%    12.8%
+=====================================  ========  =======  =======  =======  =======  ========
 
-The move depth is 2. Depth 1 misses the target of at most 0.1% refused opens
-at 131,072 live connections, and depth 2 meets it with a factor of 100 to
-spare. A hit costs at most 5 words, a refresh at most 9 and a lookup of an
-unknown key at most 4. The overflow count reached 7 about once in 70,000
-opens, and an open refused while its secondary bucket had room happened 2 to
-7 times in 2,000,000 opens.
+The stash of 16 entries and the move depth of 2 meet the target of at most
+0.1% refused opens at 131,072 live connections down to a mean lifetime of
+3 s. Nearly every stashed entry is placed by its first migration job, one
+sweep period of 7.6 µs after its open. The occupancy is set by the few
+entries whose search failed, because each waits up to a second for the sweep
+to pass both its buckets. A stash of 8 entries reached its peak of 8 at 4 s,
+so it has no margin. At 2 s the stash of 16 overflows and 3.52% of opens are
+refused, and depth 1 refuses 4.14% at 60 s. Shorter lifetimes at 131,072
+live connections mean open rates above 65,536 per second, which only the
+new-connection limiter bounds (section 3.5).
+
+The words of a refresh at the 4 s peak mix (run stash16-short) are 4.570
+word by word (2.417 state reads, 1.000 key read, 1.152 writes) and 5.987 as
+four-word groups. Of the refreshes, 20.9% read S. A migration costs 4.690
+group reads and 0.818 writes per open on average, and the largest job took
+107 words as groups. An open writes at most 3 words and reads at most 8.
+The sweep at 4 s reads 786,441 words as groups and writes 39,173 words per
+second.
 
 5.13 SRAM controller
 --------------------
@@ -987,8 +1038,10 @@ following table.
 |       |                                            | restart. The committed rule state and the   |
 |       |                                            | configuration registers are kept.           |
 +-------+--------------------------------------------+---------------------------------------------+
-| state | PLL1 unlock, RESET bit 10, host reset pin  | In-flight requests are abandoned, the       |
-|       |                                            | request and result FIFOs are flushed, and   |
+| state | PLL1 unlock, RESET bit 10, host reset pin  | In-flight requests and the stash are        |
+|       |                                            | abandoned, the request and result FIFOs are |
+|       |                                            | flushed, the core answers every lookup      |
+|       |                                            | still waiting with DROP (STATE_RESET), and  |
 |       |                                            | the table is scrubbed (5.83 ms). The live   |
 |       |                                            | entry count returns to 0, and the scrub     |
 |       |                                            | latches the secret held in HASH_SECRET0 to  |

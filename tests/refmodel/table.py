@@ -70,8 +70,9 @@ class Entry:
 
 
 class ConnectionTable:
-    def __init__(self, secret=0, stash_limit=STASH_ENTRIES):
+    def __init__(self, secret=0, fixed_pair=None, stash_limit=STASH_ENTRIES):
         self.secret      = secret
+        self.fixed_pair  = fixed_pair
         self.stash_limit = stash_limit
         self.entries     = {}
         self.occupancy   = {}
@@ -202,7 +203,12 @@ class ConnectionTable:
     # ------------------------------------------------------------------------
 
     def pair_of(self, key):
-        return buckets(key, self.secret)
+        """Primary and secondary bucket, or the pair that a simulation forces on every key."""
+        if self.fixed_pair is None:
+            return buckets(key, self.secret)
+        return self.fixed_pair
+
+    pair = pair_of
 
     def alternate(self, key):
         """The other bucket of a table entry."""
