@@ -5,21 +5,13 @@
 
 from casekit import udp
 from refmodel import codes
-from statekit import GROUPS, bring_up, filler_pairs, flow_at, flows_with_fillers
+from statekit import GROUPS, bring_up, candidates, filler_pairs, flows_with_fillers
 from statekit import check_layout, inside_port, outside_port
 
 VARIANTS = ("A", "B")
 SNMP     = 161
 ROUNDS   = 3
 OPEN_NS  = 2000.0
-
-
-def targets(variant, group, first_host, **options):
-    host = first_host
-    while True:
-        for port in range(20000, 65536):
-            yield flow_at(variant, group, host, port, **options)
-        host += 1
 
 
 def build(case):
@@ -37,7 +29,7 @@ def build(case):
             kinds.append(("Z", {"outside_port": SNMP, "path": codes.PATH_CLEAR}))
         for index, (name, options) in enumerate(kinds):
             used = {bucket for flow in opens for bucket in flow.pair}
-            target, pair = flows_with_fillers(targets(variant, group, 10 + index, **options),
+            target, pair = flows_with_fillers(candidates(variant, group, 10 + index, **options),
                                               fillers, used)
             del fillers[target.pair[0]]
             chosen.append((name, group, target))
