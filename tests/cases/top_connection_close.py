@@ -10,7 +10,7 @@ from refmodel.frames import TCP_ACK, TCP_FIN, TCP_RST, TCP_SYN, ip_to_int
 from refmodel.hashing import Key, buckets
 from refmodel.image import RuleSet
 
-VARIANT   = "A"
+VARIANTS   = ("A", "B")
 STEP_NS   = 6000.0
 LINGER_S  = 1
 MARGIN_NS = 300000.0

@@ -8,7 +8,7 @@ from refmodel import codes, frames
 from refmodel.frames import TCP_ACK, TCP_RST, TCP_SYN
 from refmodel.image import Rule, RuleSet
 
-VARIANT  = "A"
+VARIANTS  = ("A", "B")
 STEP_NS  = 6000.0
 RECORDS  = 10
 LOG_IRQ  = 0x08

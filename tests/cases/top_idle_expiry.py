@@ -8,7 +8,7 @@ from refmodel import codes, frames
 from refmodel.frames import TCP_ACK, TCP_SYN, ip_to_int
 from refmodel.hashing import Key, buckets
 
-VARIANT    = "A"
+VARIANTS    = ("A", "B")
 IDLE_OTHER = 1
 IDLE_TCP   = 1
 EMBRYONIC  = 0

@@ -8,7 +8,7 @@ from casekit import forward_defaults, inside_port, outside_port, tcp, udp
 from refmodel import codes, frames
 from refmodel.frames import TCP_ACK, TCP_SYN
 
-VARIANT      = "A"
+VARIANTS      = ("A", "B")
 LIMIT_RATE   = 2
 LIMIT_BURST  = 4
 AFTER_TICK   = 300000.0

@@ -5,7 +5,7 @@
 
 from refmodel import codes
 
-VARIANT   = "A"
+VARIANTS   = ("A", "B")
 PHY_PINS  = 0x03000000
 PHY_EVENT = 0x20
 SETTLE_NS = 1000.0

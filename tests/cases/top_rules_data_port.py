@@ -9,7 +9,7 @@ from casekit import SSH, inside_port, management_rules, outside_port, tcp, udp
 from refmodel import codes, frames
 from refmodel.image import Rule, RuleSet, build_image
 
-VARIANT = "A"
+VARIANTS = ("A", "B")
 STEP_NS = 5000.0
 CHUNK   = 1540
 

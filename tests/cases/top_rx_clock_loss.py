@@ -6,7 +6,7 @@
 from casekit import SNMP, forward_defaults, inside_port, management_rules, udp
 from refmodel import codes
 
-VARIANT  = "A"
+VARIANTS  = ("A", "B")
 PERIOD   = 8000.0
 TRAFFIC  = (60000.0, 3450000.0)
 STOP_NS  = 150000.0

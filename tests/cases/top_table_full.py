@@ -7,7 +7,7 @@ from casekit import forward_defaults, inside_port, outside_port, udp
 from refmodel import codes
 from refmodel.table import SLOTS_PER_BUCKET, STASH_ENTRIES
 
-VARIANT     = "A"
+VARIANTS     = ("A", "B")
 STEP_NS     = 5000.0
 REFUSED     = 3
 STASH_FIELD = 0x01F00000
