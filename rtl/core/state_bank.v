@@ -5,7 +5,8 @@
 
 // Reads are issued in groups of four words of one bucket, never
 // interleaved with other reads, so the words of a group return in four
-// consecutive cycles. Writes wait in a queue and leave in bursts. A read
+// consecutive cycles. A maintenance step reads its P and S groups back to
+// back as one group of eight. Writes wait in a queue and leave in bursts. A read
 // command never follows a write command in the next cycle: the bank turns
 // its outputs on T_CLZ after the edge that samples the write data, while
 // sram_ctrl still drives the data pins (TURNAROUND = 0 removes that idle
@@ -17,6 +18,7 @@ module state_bank #(
     parameter TURNAROUND   = 1,
     parameter GROUP_WRITES = 4,
     parameter WRITE_WAIT   = 32,
+    parameter WRITE_HIGH   = 20,
     parameter SEARCH_WAIT  = 12,
     parameter SCRUB_WORDS  = 524288
 ) (
@@ -32,7 +34,9 @@ module state_bank #(
     input  wire                  slot_want,
     input  wire [SLOT_BITS-1:0]  slot_index,
     input  wire [16:0]           slot_bucket,
+    input  wire [16:0]           slot_secondary,
     input  wire                  slot_group_s,
+    input  wire                  slot_pair,
     output wire                  slot_start,
 
     input  wire                  search_want,
@@ -89,11 +93,13 @@ module state_bank #(
     // ------------------------------------------------------------------------
 
     reg                 group_active;
-    reg [1:0]           group_word;
+    reg [2:0]           group_word;
     reg                 group_maint;
     reg [SLOT_BITS-1:0] group_slot;
     reg                 group_s;
+    reg                 group_pair;
     reg [16:0]          group_bucket;
+    reg [16:0]          group_secondary;
     reg                 last_write;
     reg [3:0]           search_wait;
     reg [5:0]           write_wait;
@@ -102,11 +108,19 @@ module state_bank #(
     // Flags of the counters, registered from their next values
     reg  queue_ready;
     reg  queue_full_group;
+    reg  queue_high;
     reg  write_overdue;
     reg  search_overdue;
 
-    wire burst       = last_write && queue_ready;
-    wire forced      = queue_ready && (queue_full_group || write_overdue || any_waiting);
+    // A full group of writes goes ahead of a search but never ahead of a
+    // waiting slot read, and a burst stops for a slot read unless a trigger
+    // still holds, so writes pushed as fast as they leave cannot hold off
+    // the reads of frames that arrive together. A waiting holder, an overdue
+    // write and a high queue force the burst. WRITE_HIGH leaves twelve free
+    // entries for the pushes made while a group of eight finishes.
+    wire burst       = last_write && queue_ready && !slot_want;
+    wire forced      = queue_ready && (write_overdue || any_waiting || queue_high ||
+                                       (queue_full_group && !slot_want));
     wire search_turn = search_want && search_overdue;
     wire turnaround  = TURNAROUND != 0 && last_write;
     wire choose      = !scrub_run && !group_active;
@@ -135,9 +149,10 @@ module state_bank #(
     wire [SLOT_BITS-1:0] head_slot    = queue_slot[queue_head];
     wire                 head_last    = queue_last[queue_head];
 
-    wire [16:0] read_bucket = group_active ? group_bucket :
+    wire [16:0] read_bucket = group_active ? (group_word[2] ? group_secondary : group_bucket) :
                               take_search  ? search_bucket : slot_bucket;
-    wire [1:0]  read_word   = group_active ? group_word : 2'd0;
+    wire [1:0]  read_word   = group_active ? group_word[1:0] : 2'd0;
+    wire        read_s      = group_active ? (group_s || group_word[2]) : (take_slot && slot_group_s);
 
     always @(posedge clk) begin
         command_address <= scrub_run   ? scrub_address :
@@ -145,21 +160,24 @@ module state_bank #(
         command_data    <= scrub_run ? 72'd0 : head_data;
         command_write   <= issue_write;
         if (take_search || take_slot) begin
-            group_maint  <= take_search;
-            group_slot   <= slot_index;
-            group_s      <= take_slot && slot_group_s;
-            group_bucket <= read_bucket;
+            group_maint     <= take_search;
+            group_slot      <= slot_index;
+            group_s         <= take_slot && slot_group_s;
+            group_pair      <= take_slot && slot_pair;
+            group_bucket    <= read_bucket;
+            group_secondary <= slot_secondary;
         end
         if (rst) begin
             command_valid <= 1'b0;
             group_active  <= 1'b0;
-            group_word    <= 2'd0;
+            group_word    <= 3'd0;
             last_write    <= 1'b0;
             queue_head    <= 5'd0;
             queue_tail    <= 5'd0;
             queue_count      <= 6'd0;
             queue_ready      <= 1'b0;
             queue_full_group <= 1'b0;
+            queue_high       <= 1'b0;
             search_wait      <= 4'd0;
             search_overdue   <= 1'b0;
             write_wait       <= 6'd0;
@@ -172,10 +190,10 @@ module state_bank #(
 
             if (take_search || take_slot) begin
                 group_active <= 1'b1;
-                group_word   <= 2'd1;
+                group_word   <= 3'd1;
             end else if (group_active) begin
-                group_word <= group_word + 2'd1;
-                if (group_word == 2'd3)
+                group_word <= group_word + 3'd1;
+                if (group_word == {group_pair, 2'd3})
                     group_active <= 1'b0;
             end
 
@@ -186,6 +204,7 @@ module state_bank #(
             queue_count      <= queue_next;
             queue_ready      <= queue_next != 6'd0;
             queue_full_group <= queue_next >= GROUP_WRITES;
+            queue_high       <= queue_next >= WRITE_HIGH;
             search_wait      <= search_next;
             search_overdue   <= search_next >= SEARCH_WAIT;
             write_wait       <= write_next;
@@ -244,7 +263,7 @@ module state_bank #(
         tag_maint[0] <= group_active ? group_maint : take_search;
         tag_slot[0]  <= group_active ? group_slot  : slot_index;
         tag_word[0]  <= read_word;
-        tag_s[0]     <= group_active ? group_s : (take_slot && slot_group_s);
+        tag_s[0]     <= read_s;
         for (t = 1; t < TAGS; t = t + 1) begin
             tag_maint[t] <= tag_maint[t-1];
             tag_slot[t]  <= tag_slot[t-1];

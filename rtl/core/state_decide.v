@@ -124,7 +124,6 @@ module state_decide #(
     wire        in_rst     = in_flags[0];
     wire        in_inside  = in_kind == KIND_INSIDE;
     wire        in_outside = in_kind == KIND_OUTSIDE;
-    wire        in_step    = in_kind[2];
 
     wire [71:0] in_word [0:3];
     assign in_word[0] = in_state_words[71:0];
@@ -224,12 +223,10 @@ module state_decide #(
 
     // A P-group lookup reads S too when P neither hits nor holds the key in
     // the stash and either an overflow entry may live in S or an inside
-    // opener finds no room in P. Steps always read both buckets.
+    // opener finds no room in P. Steps arrive with both buckets read.
     wire        in_p_room   = in_free[0] | in_free[1];
-    wire        in_need_s   = !in_group_s &&
-                              (in_step || (!in_hit_any && !in_stash_hit &&
-                                           (in_overflow != 3'd0 ||
-                                            (in_inside && in_opener && !in_p_room))));
+    wire        in_need_s   = !in_group_s && !in_hit_any && !in_stash_hit &&
+                              (in_overflow != 3'd0 || (in_inside && in_opener && !in_p_room));
 
     reg                  c_valid;
     reg [SLOT_BITS-1:0]  c_slot;

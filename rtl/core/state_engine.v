@@ -7,8 +7,9 @@
 `include "hcfw_result.vh"
 
 // Lookups and maintenance steps share one table of in-flight slots. A slot
-// reserves the primary P and secondary S of its key, waits for every older
-// holder of either, reads P (and S when needed) as groups of four words,
+// reserves the primary P and secondary S of its key, waits for the older
+// holders of each before reading it, reads P (and S when needed) as groups
+// of four words,
 // and hands the words to the decision pipeline. The verdict leaves before
 // the write-back, in age order per ingress port. Per-slot request data
 // lives in distributed RAM; phases, ages, reservations and buckets are
@@ -106,7 +107,8 @@ module state_engine #(
     reg [SLOTS-1:0] has_result;
     reg [SLOTS-1:0] pass;
     reg [SLOTS-1:0] stash_hit;
-    reg [SLOTS-1:0] wait_mask     [0:SLOTS-1];
+    reg [SLOTS-1:0] wait_p        [0:SLOTS-1];
+    reg [SLOTS-1:0] wait_s        [0:SLOTS-1];
     reg [SLOTS-1:0] older         [0:SLOTS-1];
     reg [SLOTS-1:0] pending_older [0:SLOTS-1];
     reg [3:0]       reason        [0:SLOTS-1];
@@ -293,14 +295,16 @@ module state_engine #(
     // Allocation: compare (A1), then wait mask (A2)
     // ------------------------------------------------------------------------
 
-    reg [SLOTS-1:0] overlap;
+    reg [SLOTS-1:0] overlap_p;
+    reg [SLOTS-1:0] overlap_s;
     reg             a2_valid;
     reg [SB-1:0]    a2_slot;
 
     always @(posedge state_clk) begin
-        for (a = 0; a < SLOTS; a = a + 1)
-            overlap[a] <= primary[a]   == hashed_primary || primary[a]   == hashed_secondary ||
-                          secondary[a] == hashed_primary || secondary[a] == hashed_secondary;
+        for (a = 0; a < SLOTS; a = a + 1) begin
+            overlap_p[a] <= primary[a] == hashed_primary   || secondary[a] == hashed_primary;
+            overlap_s[a] <= primary[a] == hashed_secondary || secondary[a] == hashed_secondary;
+        end
         a2_slot  <= hashed_slot;
         a2_valid <= allocate & ~state_rst;
         if (allocate) begin
@@ -324,9 +328,15 @@ module state_engine #(
     reg             winner_valid;
     reg             waiting_any;
 
+    // A slot waits apart for the older holders of its P and of its S. A
+    // lookup reads P once the holders of P have released; only its S group
+    // and a step's group of eight wait for the holders of S as well. No
+    // decision on P words alone writes S, and every change to the entry or
+    // stash entry of a key is made under a reservation of both its buckets.
     always @(*) begin
         for (r = 0; r < SLOTS; r = r + 1)
-            ready[r] = want[r] && wait_mask[r] == {SLOTS{1'b0}};
+            ready[r] = want[r] && wait_p[r] == {SLOTS{1'b0}} &&
+                       ((has_result[r] && !read_s[r]) || wait_s[r] == {SLOTS{1'b0}});
         for (r = 0; r < SLOTS; r = r + 1)
             oldest_ready[r] = ready[r] && (ready & older[r]) == {SLOTS{1'b0}};
     end
@@ -335,7 +345,7 @@ module state_engine #(
         winner      <= oldest_ready;
         waiting_any <= 1'b0;
         for (w = 0; w < SLOTS; w = w + 1)
-            if (holder[w] && wait_mask[w] != {SLOTS{1'b0}})
+            if (holder[w] && (wait_p[w] | wait_s[w]) != {SLOTS{1'b0}})
                 waiting_any <= 1'b1;
         if (state_rst)
             winner_valid <= 1'b0;
@@ -343,19 +353,26 @@ module state_engine #(
             winner_valid <= ready != {SLOTS{1'b0}};
     end
 
+    // A step (a slot without a result) reads P and S as one group of eight.
     reg [SB-1:0] winner_index;
     reg [16:0]   winner_bucket;
+    reg [16:0]   winner_secondary;
     reg          winner_s;
+    reg          winner_pair;
 
     always @(*) begin
-        winner_index  = {SB{1'b0}};
-        winner_bucket = 17'd0;
-        winner_s      = 1'b0;
+        winner_index     = {SB{1'b0}};
+        winner_bucket    = 17'd0;
+        winner_secondary = 17'd0;
+        winner_s         = 1'b0;
+        winner_pair      = 1'b0;
         for (x = 0; x < SLOTS; x = x + 1)
             if (winner[x]) begin
-                winner_index  = winner_index  | x[SB-1:0];
-                winner_bucket = winner_bucket | (read_s[x] ? secondary[x] : primary[x]);
-                winner_s      = winner_s      | read_s[x];
+                winner_index     = winner_index     | x[SB-1:0];
+                winner_bucket    = winner_bucket    | (read_s[x] ? secondary[x] : primary[x]);
+                winner_secondary = winner_secondary | secondary[x];
+                winner_s         = winner_s         | read_s[x];
+                winner_pair      = winner_pair      | (!has_result[x] && !read_s[x]);
             end
     end
 
@@ -396,7 +413,9 @@ module state_engine #(
         .slot_want       (winner_valid),
         .slot_index      (winner_index),
         .slot_bucket     (winner_bucket),
+        .slot_secondary  (winner_secondary),
         .slot_group_s    (winner_s),
+        .slot_pair       (winner_pair),
         .slot_start      (slot_start),
         .search_want     (maint_search_want),
         .search_bucket   (maint_search_bucket),
@@ -465,6 +484,7 @@ module state_engine #(
     reg [1:0]    word_key;
     reg [1:0]    word_secondary;
     reg          group_done;
+    reg          group_step;
     reg          search_done;
     reg [SB-1:0] group_slot;
     reg          group_s;
@@ -495,6 +515,7 @@ module state_engine #(
         group_secondary  <= secondary[return_slot];
         group_stash_hit  <= stash_hit[return_slot];
         group_stash_slot <= stash_slot[return_slot];
+        group_step       <= !has_result[return_slot];
         group_done       <= return_valid && !return_maint && return_word == 2'd3 && !state_rst;
         search_done      <= return_valid &&  return_maint && return_word == 2'd3 && !state_rst;
     end
@@ -577,7 +598,8 @@ module state_engine #(
             d0_free          <= {2'b00, word_free};
             d0_secondary_bit <= {2'b00, word_secondary};
         end
-        d0_valid <= group_done && !state_rst;
+        // The P half of a step's group of eight only fills the P image.
+        d0_valid <= group_done && (group_s || !group_step) && !state_rst;
     end
 
     // ------------------------------------------------------------------------
@@ -912,7 +934,8 @@ module state_engine #(
             answered   <= {SLOTS{1'b0}};
             has_result <= {SLOTS{1'b0}};
             for (i = 0; i < SLOTS; i = i + 1) begin
-                wait_mask[i]     <= {SLOTS{1'b0}};
+                wait_p[i]        <= {SLOTS{1'b0}};
+                wait_s[i]        <= {SLOTS{1'b0}};
                 older[i]         <= {SLOTS{1'b0}};
                 pending_older[i] <= {SLOTS{1'b0}};
             end
@@ -958,7 +981,8 @@ module state_engine #(
                 end else begin
                     holder[a2_slot]    <= 1'b1;
                     want[a2_slot]      <= 1'b1;
-                    wait_mask[a2_slot] <= overlap & holder & ~releasing;
+                    wait_p[a2_slot]    <= overlap_p & holder & ~releasing;
+                    wait_s[a2_slot]    <= overlap_s & holder & ~releasing;
                 end
             end
 
@@ -986,8 +1010,10 @@ module state_engine #(
                       ({{(SLOTS-1){1'b0}}, 1'b1} << a2_slot) : {SLOTS{1'b0}});
             for (i = 0; i < SLOTS; i = i + 1)
                 for (j = 0; j < SLOTS; j = j + 1)
-                    if (releasing[j] && !(a2_valid && a2_slot == i[SB-1:0]))
-                        wait_mask[i][j] <= 1'b0;
+                    if (releasing[j] && !(a2_valid && a2_slot == i[SB-1:0])) begin
+                        wait_p[i][j] <= 1'b0;
+                        wait_s[i][j] <= 1'b0;
+                    end
 
             // answer
             answered <= answered | answering;

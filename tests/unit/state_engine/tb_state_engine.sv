@@ -470,8 +470,10 @@ module tb_state_engine;
     bit [1:0]  expected_egress [32768];
     bit [3:0]  expected_reason [32768];
     bit        expected_open   [32768];
+    longint    readable_at     [32768];
     longint    accepted_at     [32768];
     longint    answered_at     [32768];
+    longint    release_at  = 0;
     int        outstanding = 0;
     int        results     = 0;
     bit [11:0] next_sequence [8];
@@ -516,7 +518,9 @@ module tb_state_engine;
     endtask
 
     // Sends one request; the expected verdict comes from the model unless
-    // given (a request during a scrub is answered without the table).
+    // given (a request during a scrub is answered without the table). A
+    // request counts as readable from release_at when that is set, as if it
+    // had waited in the request FIFO behind the requests sent before it.
     task automatic send(input [1:0] kind, input opener, input [3:0] flags,
                         input [`KEY_WIDTH-1:0] key, output [14:0] tag);
         bit [1:0] egress;
@@ -538,6 +542,9 @@ module tb_state_engine;
         expected_open[tag]   = 1'b1;
         outstanding++;
         @(negedge state_clk);
+        while (cycle_now < release_at)
+            @(negedge state_clk);
+        readable_at[tag]         = release_at != 0 ? release_at : cycle_now;
         req_data                 = {`REQ_WIDTH{1'b0}};
         req_data[`REQ_TAG]       = tag;
         req_data[`REQ_KIND]      = kind;
@@ -663,6 +670,99 @@ module tb_state_engine;
         class_cycles.push_back(answered_at[tag] - accepted_at[tag]);
     endtask
 
+    // Every frame of the burst and migration cases must be answered within
+    // 65 state cycles of becoming readable (727 ns of the 2 us budget).
+    localparam integer BUDGET = 65;
+
+    function automatic longint latency_of(input int tag_value);
+        return answered_at[tag_value] - readable_at[tag_value];
+    endfunction
+
+    task automatic check_budget(input string name, input int tags [$]);
+        string  line = "";
+        longint worst_frame = 0;
+        foreach (tags[n]) begin
+            line = {line, $sformatf(" %0d", latency_of(tags[n]))};
+            if (latency_of(tags[n]) > worst_frame)
+                worst_frame = latency_of(tags[n]);
+        end
+        $display("  %s: cycles per frame%s, worst %0d", name, line, worst_frame);
+        if (worst_frame > BUDGET)
+            fail($sformatf("%s: a frame took %0d cycles, budget %0d", name, worst_frame, BUDGET));
+    endtask
+
+    // Frames end together on every port and each lookup hits in S and moves
+    // home (four writes each). The rule engines hand the requests over
+    // per_wave at a time, gap state cycles apart.
+    task automatic aligned_s_hits(input string name, input int base, input int first_id,
+                                  input int frames, input int per_wave, input int gap);
+        bit [`KEY_WIDTH-1:0] keys [8];
+        int                  tags [$];
+        bit [14:0]           sent;
+        longint              start;
+        int                  p;
+        for (int n = 0; n < frames; n++) begin
+            p = base + 4 * n;
+            open_key(key_of(p, p + 1, first_id + 3 * n,     TCP), SYN);
+            open_key(key_of(p, p + 1, first_id + 3 * n + 1, TCP), SYN);
+            keys[n] = key_of(p, p + 2, first_id + 3 * n + 2, TCP);
+            open_key(keys[n], SYN);
+            outside_frame(key_of(p, p + 1, first_id + 3 * n + 1, TCP), RST);
+        end
+        drain({name, " set-up"});
+        for (int n = 0; n < frames; n++)
+            if (m_where[first_id + 3 * n + 2] != WHERE_S || free_way(base + 4 * n) != 1)
+                fail({name, ": set-up did not leave the key in S with way 1 of P free"});
+        start = cycle_now + 2;
+        for (int n = 0; n < frames; n++) begin
+            port       = n[2:0];
+            release_at = start + (n / per_wave) * gap;
+            send(`KIND_OUTSIDE, 1'b0, ACK, keys[n], sent);
+            tags.push_back(sent);
+        end
+        release_at = 0;
+        port       = 3'd0;
+        drain(name);
+        check_model(name);
+        check_budget(name, tags);
+    endtask
+
+    // A key J lives in its S, which is the alternate of way 0 of the full P
+    // of a stashed open. The migration relocates that way into J's S, and J
+    // is sent offset cycles after the relocation step enters the engine.
+    task automatic relocation_behind(input int base, input int first_id, input int offset,
+                                     output bit [14:0] sent);
+        bit [`KEY_WIDTH-1:0] key_j = key_of(base + 20, base + 10, first_id + 6, TCP);
+        longint              step_at;
+        open_key(key_of(base,      base + 10, first_id,     TCP), SYN);
+        open_key(key_of(base,      base + 11, first_id + 1, TCP), SYN);
+        open_key(key_of(base + 1,  base + 12, first_id + 2, TCP), SYN);
+        open_key(key_of(base + 1,  base + 13, first_id + 3, TCP), SYN);
+        open_key(key_of(base + 20, base + 21, first_id + 4, TCP), SYN);
+        open_key(key_of(base + 20, base + 22, first_id + 5, TCP), SYN);
+        open_key(key_j, SYN);
+        drain("relocation set-up");
+        if (m_where[first_id + 6] != WHERE_S)
+            fail("relocation set-up did not place J in its S");
+        advance_pulses(1);
+        open_key(key_of(base, base + 1, first_id + 7, TCP), SYN);
+        step_at = -1;
+        for (int guard = 0; guard < 20000 && step_at < 0; guard++) begin
+            @(negedge state_clk);
+            if (dut.take_step && dut.maint_step_kind == 3'd4)
+                step_at = cycle_now;
+        end
+        if (step_at < 0)
+            fail("no relocation step for the S-hit case");
+        release_at = step_at + offset;
+        send(`KIND_OUTSIDE, 1'b0, ACK, key_j, sent);
+        release_at = 0;
+        drain("relocation");
+        model_relocate(first_id);
+        model_place(first_id + 7);
+        check_model("relocation");
+    endtask
+
     // ------------------------------------------------------------------------
     // Cases
     // ------------------------------------------------------------------------
@@ -674,11 +774,11 @@ module tb_state_engine;
     int                  full_before;
     int                  requests_before;
     int                  stash_index;
-    longint              worst;
     int                  first_tag;
     int                  other_tag;
     int                  in_stash;
     int                  in_table;
+    int                  frame_tags [$];
 
     initial begin
         if ($test$plusargs("trace"))
@@ -842,7 +942,6 @@ module tb_state_engine;
         moves_before = counter(3);
         first_tag = {port, next_sequence[port]};
         open_key(k_x, SYN);
-        worst = 0;
         // Frames of one connection from both sides at 64-byte line rate,
         // one per 60 state cycles from each side
         cycle(30);
@@ -864,18 +963,33 @@ module tb_state_engine;
         if (in_stash == 0 || in_table == 0)
             fail("the frames did not overlap the migration");
         drain("migration");
+        frame_tags.delete();
         for (int n = first_tag; n < {port, next_sequence[port]}; n++)
-            if (answered_at[n] - accepted_at[n] > worst)
-                worst = answered_at[n] - accepted_at[n];
+            frame_tags.push_back(n);
         model_relocate(301);
         model_place(300);
         check_model("migration");
         take_snapshot();
         if (counter(3) != moves_before + 1)
             fail("relocation step not counted once");
-        $display("  worst latency of the frames during the migration %0d cycles", worst);
-        if (worst > 180)
-            fail("a frame waited more than 2 us");
+        check_budget("frames during the migration", frame_tags);
+
+        // ---- a frame hitting in S behind a relocation step on its bucket
+        $display("case S hit behind a relocation step");
+        frame_tags.delete();
+        for (int offset = 0; offset <= 30; offset += 2) begin
+            relocation_behind(7000 + 40 * offset, 600 + 4 * offset, offset, tag);
+            frame_tags.push_back(tag);
+        end
+        check_budget("S hit at offsets 0 to 30 after the relocation intake", frame_tags);
+
+        // ---- frames ending together on every port, S hits with moves home
+        // A segment engine takes 32 core cycles per header (28.8 state
+        // cycles) and a link engine 16 (14.4); the gaps are rounded down.
+        // Frames from C never reach the state engine, so variant A has six.
+        $display("case frames ending together on every port, S hits with moves home");
+        aligned_s_hits("eight lookups, four per 28 cycles", 6000, 800, 8, 4, 28);
+        aligned_s_hits("six lookups, two per 14 cycles",    6100, 830, 6, 2, 14);
 
         // ---- age across a bucket second boundary after relocation and placement
         $display("case age across a bucket second boundary");
