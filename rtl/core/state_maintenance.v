@@ -377,9 +377,12 @@ module state_maintenance #(
             case (phase)
 
                 // ---- choice of the next job
+                // A due sweep job goes first, so the sweep keeps pace with
+                // the phase. Migration jobs run back to back while they
+                // succeed; a failed one must be followed by a sweep job.
                 IDLE:
                     if (enable) begin
-                        if (sweep_due && (swept == 1'b0 || !scan_eligible_q)) begin
+                        if (sweep_due) begin
                             sweep_now     <= seconds - ((phi < sweep_bucket) ? 15'd1 : 15'd0);
                             search_bucket <= sweep_bucket;
                             search_want   <= 1'b1;
@@ -632,9 +635,10 @@ module state_maintenance #(
                 // ---- end of a job
                 FINISH: begin
                     if (migrating) begin
-                        if (job_failed || run != RUN_DONE)
+                        if (job_failed || run != RUN_DONE) begin
                             set_retry <= 1'b1;
-                        swept     <= 1'b0;
+                            swept     <= 1'b0;
+                        end
                         migrating <= 1'b0;
                         phase     <= ADVANCE;
                     end else begin

@@ -763,6 +763,95 @@ module tb_state_engine;
         check_model("relocation");
     endtask
 
+    // Stashed opens arrive one per interval cycles while the phase advances
+    // at the line rate of the bucket sweep (one bucket per 687 state cycles).
+    // Each finds P and S full but room for a way of P in its alternate. At
+    // line rate with LIMIT_RATE 0 about 200,000 opens per second go to the
+    // stash, 1.5 per sweep period, so the drain must exceed two.
+    localparam integer SWEEP_PERIOD = 687;
+
+    bit     pulse_free   = 1'b0;
+    int     stash_peak   = 0;
+    int     placements   = 0;
+    longint first_placed = 0;
+    longint last_placed  = 0;
+    bit     watch_stash  = 1'b0;
+    int     stash_before = 0;
+    int     sweep_lag    = 0;
+
+    always @(posedge state_clk)
+        if (watch_stash) begin
+            if (int'(17'(dut.phi - dut.maintenance.sweep_bucket)) > sweep_lag)
+                sweep_lag = int'(17'(dut.phi - dut.maintenance.sweep_bucket));
+            if (stash_entries > stash_peak)
+                stash_peak = stash_entries;
+            if (stash_entries < stash_before) begin
+                if (placements == 0)
+                    first_placed = cycle_now;
+                last_placed = cycle_now;
+                placements += stash_before - stash_entries;
+            end
+            stash_before = stash_entries;
+        end
+
+    task automatic stash_drain(input int base, input int first_id, input int opens,
+                               input int interval);
+        longint start;
+        real    per_period;
+        for (int g = 0; g < opens; g++) begin
+            open_key(key_of(base + 20 * g,     base + 20 * g + 10, first_id + 5 * g,     TCP), SYN);
+            open_key(key_of(base + 20 * g,     base + 20 * g + 11, first_id + 5 * g + 1, TCP), SYN);
+            open_key(key_of(base + 20 * g + 1, base + 20 * g + 12, first_id + 5 * g + 2, TCP), SYN);
+            open_key(key_of(base + 20 * g + 1, base + 20 * g + 13, first_id + 5 * g + 3, TCP), SYN);
+        end
+        drain("stash drain set-up");
+        advance_pulses(1);
+        stash_peak   = 0;
+        placements   = 0;
+        stash_before = 0;
+        sweep_lag    = 0;
+        watch_stash  = 1'b1;
+        pulse_free   = 1'b1;
+        fork
+            while (pulse_free) begin
+                cycle(SWEEP_PERIOD - 1);
+                #1 phase_pulse = 1'b1;
+                cycle(1);
+                #1 phase_pulse = 1'b0;
+            end
+        join_none
+        start = cycle_now + 2;
+        for (int g = 0; g < opens; g++) begin
+            release_at = start + g * interval;
+            open_key(key_of(base + 20 * g, base + 20 * g + 1, first_id + 5 * g + 4, TCP), SYN);
+        end
+        release_at = 0;
+        for (int guard = 0; guard < 40 * SWEEP_PERIOD && stash_entries != 5'd0; guard++)
+            cycle(1);
+        pulse_free = 1'b0;
+        cycle(2 * SWEEP_PERIOD);
+        watch_stash = 1'b0;
+        advance_pulses(0);
+        drain("stash drain");
+        for (int g = 0; g < opens; g++) begin
+            model_relocate(first_id + 5 * g);
+            model_place(first_id + 5 * g + 4);
+        end
+        check_model("stash drain");
+        per_period = (placements - 1) * real'(SWEEP_PERIOD) /
+                     real'(last_placed > first_placed ? last_placed - first_placed : 1);
+        $display("  %0d stashed opens, one per %0d cycles: placed from cycle %0d to %0d after the first open",
+                 opens, interval, first_placed - start, last_placed - start);
+        $display("  drain %.2f entries per sweep period, stash peak %0d, sweep behind the phase by at most %0d",
+                 per_period, stash_peak, sweep_lag);
+        if (placements != opens)
+            fail($sformatf("stash drain placed %0d of %0d entries", placements, opens));
+        if (per_period < 2.0)
+            fail("stash drained at less than two entries per sweep period");
+        if (sweep_lag > 1)
+            fail("the sweep fell behind the phase during the stash drain");
+    endtask
+
     // ------------------------------------------------------------------------
     // Cases
     // ------------------------------------------------------------------------
@@ -990,6 +1079,10 @@ module tb_state_engine;
         $display("case frames ending together on every port, S hits with moves home");
         aligned_s_hits("eight lookups, four per 28 cycles", 6000, 800, 8, 4, 28);
         aligned_s_hits("six lookups, two per 14 cycles",    6100, 830, 6, 2, 14);
+
+        // ---- stashed opens faster than one per sweep period
+        $display("case stashed opens faster than the sweep");
+        stash_drain(9000, 900, 12, 100);
 
         // ---- age across a bucket second boundary after relocation and placement
         $display("case age across a bucket second boundary");
