@@ -731,13 +731,19 @@ module state_engine #(
     wire                  set_retry;
     wire                  clear_retry;
     // The maintenance unit sees the scrub a cycle late, so the scrub starts
-    // only once the unit has been told to stop.
+    // only once the unit has been told to stop. The start is registered to
+    // keep the holder and bank flags off the wide clear and counter enables.
+    // While a scrub is pending no slot becomes a holder and no job, read or
+    // write begins, so the conditions still hold a cycle later.
     reg                   maint_enable;
-    wire                  scrub_start = scrub_pending && !scrub_running && !maint_enable &&
-                                        holder == {SLOTS{1'b0}} && !maint_busy && bank_idle;
+    reg                   scrub_start;
 
     always @(posedge state_clk)
         maint_enable <= !bypass && !state_rst;
+
+    always @(posedge state_clk)
+        scrub_start <= !state_rst && scrub_pending && !scrub_running && !scrub_start &&
+                       !maint_enable && holder == {SLOTS{1'b0}} && !maint_busy && bank_idle;
 
     state_stash #(
         .ENTRIES (STASH_ENTRIES),
