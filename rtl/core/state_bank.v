@@ -112,15 +112,19 @@ module state_bank #(
     reg  write_overdue;
     reg  search_overdue;
 
-    // A full group of writes goes ahead of a search but never ahead of a
-    // waiting slot read, and a burst stops for a slot read unless a trigger
-    // still holds, so writes pushed as fast as they leave cannot hold off
-    // the reads of frames that arrive together. A waiting holder, an overdue
-    // write and a high queue force the burst. WRITE_HIGH leaves twelve free
-    // entries for the pushes made while a group of eight finishes.
-    wire burst       = last_write && queue_ready && !slot_want;
-    wire forced      = queue_ready && (write_overdue || any_waiting || queue_high ||
-                                       (queue_full_group && !slot_want));
+    // A waiting holder, an overdue write or a high queue forces a burst that
+    // runs until the queue is empty, so its idle cycle serves every queued
+    // write. A full group of writes goes ahead of a search but never ahead
+    // of a waiting slot read, and such a burst, like one begun on an idle
+    // bank, stops for a slot read: writes pushed as fast as they leave must
+    // not hold off the reads of frames that arrive together. WRITE_HIGH
+    // leaves twelve free entries for the pushes made while a group of eight
+    // finishes.
+    reg  burst_drains;
+
+    wire pressing    = write_overdue || any_waiting || queue_high;
+    wire burst       = last_write && queue_ready && (burst_drains || !slot_want);
+    wire forced      = queue_ready && (pressing || (queue_full_group && !slot_want));
     wire search_turn = search_want && search_overdue;
     wire turnaround  = TURNAROUND != 0 && last_write;
     wire choose      = !scrub_run && !group_active;
@@ -172,6 +176,7 @@ module state_bank #(
             group_active  <= 1'b0;
             group_word    <= 3'd0;
             last_write    <= 1'b0;
+            burst_drains  <= 1'b0;
             queue_head    <= 5'd0;
             queue_tail    <= 5'd0;
             queue_count      <= 6'd0;
@@ -187,6 +192,7 @@ module state_bank #(
         end else begin
             command_valid <= issue_read || issue_write;
             last_write    <= issue_write;
+            burst_drains  <= take_write && ((last_write && burst_drains) || pressing);
 
             if (take_search || take_slot) begin
                 group_active <= 1'b1;

@@ -852,6 +852,46 @@ module tb_state_engine;
             fail("the sweep fell behind the phase during the stash drain");
     endtask
 
+    // Opens and RSTs of 64 keys as fast as the intake takes them keep the
+    // bank saturated with reads. Every idle cycle right after a write is a
+    // turnaround; write grouping must keep them to one per four writes.
+    bit saturation     = 1'b0;
+    bit after_write    = 1'b0;
+    int bank_writes    = 0;
+    int bank_reads     = 0;
+    int bank_turns     = 0;
+    int bank_cycles    = 0;
+
+    always @(posedge state_clk)
+        if (saturation) begin
+            bank_cycles++;
+            if (command_valid && command_write)
+                bank_writes++;
+            if (command_valid && !command_write)
+                bank_reads++;
+            if (!command_valid && after_write)
+                bank_turns++;
+            after_write = command_valid && command_write;
+        end
+
+    task automatic saturated_writes(input int base, input int first_id);
+        saturation = 1'b1;
+        for (int r = 0; r < 4; r++) begin
+            for (int k = 0; k < 64; k++)
+                open_key(key_of(base + 2 * k, base + 2 * k + 1, first_id + k, TCP), SYN);
+            for (int k = 0; k < 64; k++)
+                outside_frame(key_of(base + 2 * k, base + 2 * k + 1, first_id + k, TCP), RST);
+        end
+        saturation = 1'b0;
+        drain("saturated writes");
+        check_model("saturated writes");
+        $display("  %0d cycles: %0d reads, %0d writes, %0d turnaround cycles (one per %.1f writes)",
+                 bank_cycles, bank_reads, bank_writes, bank_turns,
+                 real'(bank_writes) / real'(bank_turns > 0 ? bank_turns : 1));
+        if (4 * bank_turns > bank_writes)
+            fail("more than one turnaround cycle per four writes under a saturated read load");
+    endtask
+
     // ------------------------------------------------------------------------
     // Cases
     // ------------------------------------------------------------------------
@@ -1083,6 +1123,10 @@ module tb_state_engine;
         // ---- stashed opens faster than one per sweep period
         $display("case stashed opens faster than the sweep");
         stash_drain(9000, 900, 12, 100);
+
+        // ---- writes under a saturated read load
+        $display("case writes under a saturated read load");
+        saturated_writes(11000, 960);
 
         // ---- age across a bucket second boundary after relocation and placement
         $display("case age across a bucket second boundary");
