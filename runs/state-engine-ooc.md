@@ -143,7 +143,55 @@ tools, and no full-device placement with this engine was run. The figures
 hold for the out-of-context placement, which the full device does not
 give back.
 
-## 7 Appendix A: first build
+## 7 Scheduling changes
+
+The bank and maintenance scheduling was changed after run 11: write bursts
+yield to slot reads unless a holder waits, a write is overdue or the queue
+is high, a lookup waits for the holders of its S only before its S group,
+a step reads P and S as one group of eight, and a due sweep job goes
+before a migration job. The netlists were synthesized with the yosys
+command of scripts/ooc_timing.sh, the files read in the order state_engine,
+state_bank, state_decide, state_maintenance, state_stash, state_limiter,
+state_counters, connection_hash, and placed with the nextpnr command of
+section 1 for seeds 1 to 4. The netlist of run 11 was placed again with
+the same file order as the reference (run 11r), because the file order
+changes the netlist names and with them the placement.
+
+Run 12 placed the scheduling changes. Its seed 1 failed at 117.30 MHz on a
+path from a holder flag through the all-idle reduction of the scrub start
+into the clear of the stash and the scrub counter, the path that limited
+seed 2 of run 11 as well. Run 13 registers the scrub start (a scrub begins
+a cycle after its conditions hold; while a scrub is pending no slot
+becomes a holder and no job or bank access begins) and lets bursts forced
+by a trigger drain the write queue again. All four seeds met the target.
+
+The closing lines of the worst seed of run 13 (seed 3) were:
+
+    Info: Max frequency for clock 'state_clk': 123.14 MHz (PASS at 120.00 MHz)
+    Info:   clk-to-q  0.40  0.40 Source winner_TRELLIS_FF_Q_1.Q
+    Info:      setup  0.00  8.12 Source bank.command_address_TRELLIS_FF_Q_13.DI
+    Info: 1.84 ns logic, 6.29 ns routing
+    Info:         logic LUTs:  14789/83640    17%
+    Info:           TRELLIS_FF:   10446/  83640    12%
+
+Its path runs from the registered arbitration winner through the bucket
+multiplexer, which now also selects the S bucket of a group of eight, into
+the bank address register.
+
+The following table compares the runs. Cell counts are those of seed 1.
+
+| Run | Change before the run                                      | Fmax per seed 1, 2, 3, 4 (MHz) | Logic LUTs | Flip-flops |
+|-----|------------------------------------------------------------|--------------------------------|-----------:|-----------:|
+| 11r | run 11 netlist, file order of this section                 | 129.84, 120.29, 125.11, 127.76 | 14304      | 10151      |
+| 12  | write bursts, per-bucket waits, group of eight, job order  | 117.30, 122.94, 122.37, 124.88 | 14855      | 10444      |
+| 13  | registered scrub start, forced bursts drain the queue      | 124.92, 123.98, 123.14, 124.21 | 14789      | 10446      |
+
+The second wait mask of every slot (256 flip-flops) accounts for most of
+the added flip-flops. Run 13 was placed from the tree whose unit test
+passed (tests/unit/state_engine). Only the engine without sram_ctrl was
+placed, as in section 6.
+
+## 8 Appendix A: first build
 
 The record of the first build, with four slots and one idle bank cycle
 after every write, follows as it was written for that build.
