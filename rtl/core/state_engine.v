@@ -7,10 +7,10 @@
 `include "hcfw_result.vh"
 
 // Lookups and maintenance steps share one table of in-flight slots. A slot
-// reserves the primary P and secondary S of its key, waits for the older
-// holders of each before reading it, reads P (and S when needed) as groups
-// of four words,
-// and hands the words to the decision pipeline. The verdict leaves before
+// reserves the primary P and secondary S of its key and waits for the older
+// holders of each bucket before reading it. A lookup reads P (and S when
+// needed) as groups of four words, a step reads both as one group of eight,
+// and the words go to the decision pipeline. The verdict leaves before
 // the write-back, in age order per ingress port. Per-slot request data
 // lives in distributed RAM; phases, ages, reservations and buckets are
 // flip-flops.
