@@ -89,7 +89,8 @@ type
     to_secondary : boolean;
     stash_index  : stash_t;
     older        : array [slot_t] of boolean;
-    wait         : array [slot_t] of boolean;
+    wait_p       : array [slot_t] of boolean;
+    wait_s       : array [slot_t] of boolean;
     copy_p       : bucket_word_t;
     copy_s       : bucket_word_t;
     read_s       : boolean;
@@ -159,6 +160,7 @@ var
   maint          : maint_rec_t;
   migrate_next   : stash_t;
   swept          : boolean;
+  sweeps_due     : 0..SWEEPS;
   live           : array [key_t] of boolean;
   version        : array [key_t] of version_t;
   requests_left  : 0..REQUESTS;
@@ -212,11 +214,6 @@ begin
   return primary_of(k) = b | secondary_of(k) = b;
 end;
 
-function shares_bucket(k: key_t; l: key_t): boolean;
-begin
-  return touches(k, primary_of(l)) | touches(k, secondary_of(l));
-end;
-
 -- ----------------------------------------------------------------------------
 -- Words and stash
 -- ----------------------------------------------------------------------------
@@ -264,9 +261,14 @@ begin
          | slot[i].phase = WRITE;
 end;
 
-function waiting(i: slot_t): boolean;
+function waiting_p(i: slot_t): boolean;
 begin
-  return exists j: slot_t do slot[i].wait[j] endexists;
+  return exists j: slot_t do slot[i].wait_p[j] endexists;
+end;
+
+function waiting_s(i: slot_t): boolean;
+begin
+  return exists j: slot_t do slot[i].wait_s[j] endexists;
 end;
 
 function free_slot(): boolean;
@@ -281,12 +283,13 @@ begin
   for l: slot_t do
     if slot[l].phase != IDLE & l != i then
       slot[l].older[i] := false;
-      slot[l].wait[i]  := false;
+      slot[l].wait_p[i] := false;
+      slot[l].wait_s[i] := false;
     endif;
   endfor;
 end;
 
--- The wait mask holds every older holder of either bucket of the key.
+-- Each bucket of the key has its own mask of older holders.
 procedure allocate(i: slot_t; kind: slot_kind_t; k: key_t);
 begin
   undefine slot[i];
@@ -298,7 +301,8 @@ begin
   slot[i].ready      := false;
   for j: slot_t do
     slot[i].older[j] := j != i & slot[j].phase != IDLE;
-    slot[i].wait[j]  := j != i & holder(j) & shares_bucket(k, slot[j].key);
+    slot[i].wait_p[j] := j != i & holder(j) & touches(slot[j].key, primary_of(k));
+    slot[i].wait_s[j] := j != i & holder(j) & touches(slot[j].key, secondary_of(k));
   endfor;
 end;
 
@@ -310,10 +314,12 @@ begin
   undefine slot[i].read_s;
   undefine slot[i].stash_hit;
   undefine slot[i].hit_index;
-  undefine slot[i].wait;
+  undefine slot[i].wait_p;
+  undefine slot[i].wait_s;
   for l: slot_t do
     if l != i & slot[l].phase != IDLE & slot[l].phase != DONE then
-      slot[l].wait[i] := false;
+      slot[l].wait_p[i] := false;
+      slot[l].wait_s[i] := false;
     endif;
   endfor;
   if !slot[i].unanswered then clear_slot(i); endif;
@@ -354,6 +360,7 @@ end;
 procedure migration_failed();
 begin
   cover "a migration job fails" true;
+  swept := false;
   if stash[maint.index].valid & stash[maint.index].key = maint.key then
     stash[maint.index].retry    := true;
     stash[maint.index].passed_p := false;
@@ -799,6 +806,22 @@ end;
 -- Progress
 -- ----------------------------------------------------------------------------
 
+function lookup_may_read_p(i: slot_t): boolean;
+begin
+  return slot[i].phase = READ_P & slot[i].kind = LOOKUP & !waiting_p(i);
+end;
+
+function lookup_may_read_s(i: slot_t): boolean;
+begin
+  return slot[i].phase = READ_S & !waiting_p(i) & !waiting_s(i);
+end;
+
+function step_may_read(i: slot_t): boolean;
+begin
+  return slot[i].phase = READ_P & slot[i].kind != LOOKUP
+         & !waiting_p(i) & !waiting_s(i);
+end;
+
 function answerable(i: slot_t): boolean;
 begin
   return slot[i].phase != IDLE & slot[i].unanswered & slot[i].ready
@@ -820,7 +843,7 @@ end;
 function work_pending(): boolean;
 begin
   return request_fifo.valid | result_fifo.valid | write_count > 0
-         | maint.job != NO_JOB
+         | maint.job != NO_JOB | sweeps_due > 0
          | (exists i: slot_t do slot[i].phase != IDLE endexists)
          | (exists p: port_t do order_queue[p].count > 0 endexists);
 end;
@@ -832,8 +855,9 @@ begin
          | write_count > 0
          | result_fifo.valid
          | maint_can_search()
+         | (maint.job = NO_JOB & sweeps_due > 0)
          | (exists i: slot_t do
-              (slot[i].phase = READ_P & !waiting(i)) | slot[i].phase = READ_S
+              lookup_may_read_p(i) | lookup_may_read_s(i) | step_may_read(i)
               | answerable(i)
             endexists);
 end;
@@ -961,21 +985,23 @@ end;
 -- Slot groups and decisions
 -- ----------------------------------------------------------------------------
 
+-- The stash compare starts with the P group, once the older holders of P
+-- have released. Older holders of S may still change S meanwhile.
 ruleset i: slot_t do
-  rule "slot reads P"
-    slot[i].phase = READ_P & !waiting(i)
+  rule "lookup reads P"
+    lookup_may_read_p(i)
   ==>
   var x: 0..STASH;
   begin
     alias s: slot[i] do
+    cover "a lookup reads P ahead of an older holder of S" waiting_s(i);
     s.copy_p := memory[primary_of(s.key)];
     s.read_s := false;
-    if s.kind = LOOKUP then
-      x := stash_of(s.key);
-      s.stash_hit := x < STASH;
-      if x < STASH then s.hit_index := x; endif;
-    endif;
-    if s.kind = LOOKUP & !needs_secondary(i) then
+    x := stash_of(s.key);
+    s.stash_hit := x < STASH;
+    if x < STASH then s.hit_index := x; endif;
+    if !needs_secondary(i) then
+      cover "a lookup decides ahead of an older holder of S" waiting_s(i);
       decide(i);
     else
       s.phase := READ_S;
@@ -983,10 +1009,20 @@ ruleset i: slot_t do
     endalias;
   end;
 
-  rule "slot reads S"
-    slot[i].phase = READ_S
+  rule "lookup reads S"
+    lookup_may_read_s(i)
   ==>
   begin
+    slot[i].copy_s := memory[secondary_of(slot[i].key)];
+    slot[i].read_s := true;
+    decide(i);
+  end;
+
+  rule "step reads P and S"
+    step_may_read(i)
+  ==>
+  begin
+    slot[i].copy_p := memory[primary_of(slot[i].key)];
     slot[i].copy_s := memory[secondary_of(slot[i].key)];
     slot[i].read_s := true;
     decide(i);
@@ -1031,20 +1067,32 @@ end;
 -- Maintenance jobs and unreserved searches
 -- ----------------------------------------------------------------------------
 
+-- A phase pulse leaves the sweep one more bucket behind.
+rule "sweep job falls due"
+  sweeps_left > 0
+==>
+begin
+  sweeps_left := sweeps_left - 1;
+  sweeps_due  := sweeps_due + 1;
+end;
+
+-- The bucket of a sweep job is free, which covers every phase offset.
 ruleset b: bucket_t do
   rule "sweep job starts"
-    maint.job = NO_JOB & sweeps_left > 0
+    maint.job = NO_JOB & sweeps_due > 0
   ==>
   begin
-    sweeps_left  := sweeps_left - 1;
+    sweeps_due   := sweeps_due - 1;
     maint.job    := SWEEP_JOB;
     maint.stage  := SEARCH_BUCKET;
     maint.bucket := b;
   end;
 end;
 
+-- A due sweep job goes first. Migration jobs follow each other while they
+-- succeed, and a failed one clears swept until a sweep job has finished.
 rule "migration job starts"
-  maint.job = NO_JOB & swept
+  maint.job = NO_JOB & sweeps_due = 0 & swept
   & exists e: stash_t do stash[e].valid & !stash[e].retry endexists
 ==>
 var chosen: boolean; e: stash_t;
@@ -1061,7 +1109,6 @@ begin
       migrate_next := (e + 1) % STASH;
     endif;
   endfor;
-  swept := false;
 end;
 
 rule "maintenance search reads a bucket"
@@ -1280,6 +1327,7 @@ begin
   maint.issue   := false;
   migrate_next  := 0;
   swept         := true;
+  sweeps_due    := 0;
   fourth_key   := scenario = DEEP_MIGRATION;
   expire_first := scenario = TWO_LOOKUPS;
   one_port     := scenario = TWO_LOOKUPS;
@@ -1360,13 +1408,15 @@ invariant "pipeline progresses while work is pending"
 
 cover "a lookup waits for a step"
   exists i: slot_t do exists j: slot_t do
-    slot[i].phase = READ_P & slot[i].wait[j] & slot[i].kind = LOOKUP
+    slot[i].phase = READ_P & (slot[i].wait_p[j] | slot[i].wait_s[j])
+    & slot[i].kind = LOOKUP
     & slot[j].kind != LOOKUP
   endexists endexists;
 
 cover "a step waits for a lookup"
   exists i: slot_t do exists j: slot_t do
-    slot[i].phase = READ_P & slot[i].wait[j] & slot[i].kind != LOOKUP
+    slot[i].phase = READ_P & (slot[i].wait_p[j] | slot[i].wait_s[j])
+    & slot[i].kind != LOOKUP
     & slot[j].kind = LOOKUP
   endexists endexists;
 
