@@ -16,14 +16,16 @@ import time
 # Faults: name, first report expected, text replacements
 # ----------------------------------------------------------------------------
 
-WAIT_MASK = """    slot[i].wait[j]  := j != i & holder(j) & shares_bucket(k, slot[j].key);"""
+WAIT_MASKS = """    slot[i].wait_p[j] := j != i & holder(j) & touches(slot[j].key, primary_of(k));
+    slot[i].wait_s[j] := j != i & holder(j) & touches(slot[j].key, secondary_of(k));"""
 
 DECIDE_END = """  if slot[i].writes = 0 then release(i); else slot[i].phase := WRITE; endif;"""
 
 EARLY_WAIT_CLEAR = DECIDE_END + """
   for l: slot_t do
     if l != i & slot[l].phase != IDLE & slot[l].phase != DONE then
-      slot[l].wait[i] := false;
+      slot[l].wait_p[i] := false;
+      slot[l].wait_s[i] := false;
     endif;
   endfor;"""
 
@@ -33,13 +35,12 @@ ARRIVAL = """  rule "lookup request arrives"
 FAULTS = [
     ("place_reserves_p_only",
      'invariant "table and stash agree with completed requests"',
-     [(WAIT_MASK,
-       """    slot[i].wait[j]  := j != i & holder(j)
-                        & exists b: bucket_t do
-                            reserves(kind, k, b)
-                            & reserves(slot[j].kind, slot[j].key, b)
-                          endexists;"""),
-      ("-- The wait mask holds every older holder of either bucket of the key.",
+     [(WAIT_MASKS,
+       """    slot[i].wait_p[j] := j != i & holder(j)
+                         & reserves(slot[j].kind, slot[j].key, primary_of(k));
+    slot[i].wait_s[j] := j != i & holder(j)
+                         & reserves(slot[j].kind, slot[j].key, secondary_of(k));"""),
+      ("-- Each bucket of the key has its own mask of older holders.",
        """function reserves(kind: slot_kind_t; k: key_t; b: bucket_t): boolean;
 begin
   if kind = PLACE then return primary_of(k) = b; endif;
@@ -48,11 +49,9 @@ end;""")]),
 
     ("stash_compare_before_wait",
      'invariant "table and stash agree with completed requests"',
-     [("""    if s.kind = LOOKUP then
-      x := stash_of(s.key);
-      s.stash_hit := x < STASH;
-      if x < STASH then s.hit_index := x; endif;
-    endif;
+     [("""    x := stash_of(s.key);
+    s.stash_hit := x < STASH;
+    if x < STASH then s.hit_index := x; endif;
 """, ""),
       ("""  slot[i].kind       := kind;
   slot[i].key        := k;""",
@@ -60,6 +59,23 @@ end;""")]),
   slot[i].key        := k;
   slot[i].stash_hit  := stash_of(k) < STASH;
   if stash_of(k) < STASH then slot[i].hit_index := stash_of(k); endif;""")]),
+
+    ("lookup_s_group_skips_wait_s",
+     'invariant "table and stash agree with completed requests"',
+     [("""  return slot[i].phase = READ_S & !waiting_p(i) & !waiting_s(i);""",
+       """  return slot[i].phase = READ_S & !waiting_p(i);""")]),
+
+    ("step_group_skips_wait_s",
+     'invariant "table and stash agree with completed requests"',
+     [("""  return slot[i].phase = READ_P & slot[i].kind != LOOKUP
+         & !waiting_p(i) & !waiting_s(i);""",
+       """  return slot[i].phase = READ_P & slot[i].kind != LOOKUP
+         & !waiting_p(i);""")]),
+
+    ("lookup_p_group_waits_for_s_only",
+     'invariant "table and stash agree with completed requests"',
+     [("""  return slot[i].phase = READ_P & slot[i].kind = LOOKUP & !waiting_p(i);""",
+       """  return slot[i].phase = READ_P & slot[i].kind = LOOKUP & !waiting_s(i);""")]),
 
     ("wait_clears_at_write_issue",
      "false miss of a live key",
@@ -138,8 +154,8 @@ end;""")]),
 
     ("open_skips_stash_compare",
      "false miss of a live key",
-     [("""      s.stash_hit := x < STASH;""",
-       """      s.stash_hit := x < STASH & s.request != OPEN;""")]),
+     [("""    s.stash_hit := x < STASH;""",
+       """    s.stash_hit := x < STASH & s.request != OPEN;""")]),
 
     ("place_keeps_stash_entry",
      'invariant "no duplicate key in table and stash"',
@@ -213,6 +229,11 @@ def main():
     faults = [f for f in FAULTS if not arguments.only or f[0] in arguments.only]
     if not faults:
         sys.exit("no fault selected")
+
+    # Plant every fault before the first run, so a stale replacement stops
+    # the target at once instead of after the runs of the faults before it.
+    for name, _, changes in faults:
+        plant(model_text, changes, name)
 
     with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
         results = list(pool.map(lambda f: check(model_text, out, f), faults))
