@@ -3,19 +3,26 @@
 ## 1 Design modelled
 
 The model model/state_pipeline.m follows revision 2 of the connection-state
-engine. Lookups and the steps of the maintenance unit share one in-flight
-table. A slot reserves the primary bucket P and the secondary bucket S of its
-key at allocation and waits for every older holder of either bucket. The
-steps are RELOCATE (an entry between its P and S), PLACE (a stash entry into
+engine as built in rtl/core/state_engine.v, state_bank.v, state_decide.v and
+state_maintenance.v. Lookups and the steps of the maintenance unit share one
+in-flight table. A slot reserves the primary bucket P and the secondary
+bucket S of its key at allocation and keeps two wait masks. The P mask holds
+the older holders of P and the S mask the older holders of S, where a holder
+of a bucket is a slot with that bucket as its own P or S. A lookup reads its
+P group once its P mask is empty. Its S group, if the P words and the stash
+compare call for one, waits for both masks. A step reads P and S back to
+back as one group of eight once both masks are empty, and makes one
+decision. The steps are RELOCATE (an entry between its P and S), PLACE (a stash entry into
 P, else S), FREE (an expired table entry) and STASH_FREE (an expired stash
 entry). The move search and the sweep scan read the bank without any
 reservation and issue one step at a time, and every step re-reads both
 buckets of its key and confirms what the search saw before it writes.
 
 An open whose P and S have no room goes into the stash and is answered at
-once. A lookup compares its key with the stash when its first group read
-starts, after its wait has cleared, and a stash hit is updated under the
-lookup's own reservations. A result leaves ahead of its write-back when no
+once. A lookup compares its key with the stash when its P group starts, so
+after its P mask has cleared but possibly before its S mask has, as the
+probe of state_engine.v starts on the grant of a first group. A stash hit is
+updated under the lookup's own reservations. A result leaves ahead of its write-back when no
 older lookup of the same ingress port is unanswered. The order queues of the
 core hold the lookups and the no-lookup requests of each port in tag order,
 and a no-lookup request is answered in the core without entering the engine.
@@ -30,14 +37,16 @@ explored:
 | Action                        | Unit           | Effect                                                      |
 |-------------------------------|----------------|-------------------------------------------------------------|
 | request arrives               | core           | order queue entry, and for a lookup a request FIFO entry    |
-| request or step takes a slot  | intake         | age and wait mask set                                       |
-| slot reads P                  | slot           | group read of P, stash compare, decision if S is not needed |
-| slot reads S                  | slot           | group read of S and decision                                |
+| request or step takes a slot  | intake         | age, P wait mask and S wait mask set                        |
+| lookup reads P                | slot           | group read of P, stash compare, decision if S is not needed |
+| lookup reads S                | slot           | group read of S and decision                                |
+| step reads P and S            | slot           | group of eight and decision                                 |
 | write reaches the bank        | bank           | one bucket written, release after the slot's last write     |
 | result leaves the engine      | retirement     | result FIFO written                                         |
 | result reaches the order queue| core           | oldest waiting lookup of the port answered, heads leave     |
 | maintenance search reads      | maintenance    | one unreserved group read, then a step or the next read     |
-| sweep or migration job starts | maintenance    | one job at a time                                           |
+| sweep job falls due           | phase pulse    | one more sweep job due                                      |
+| sweep or migration job starts | maintenance    | one job at a time, a due sweep job first                    |
 | entry expires                 | time           | a table or stash entry that no slot holds expires           |
 | state reset                   | reset          | flush, scrub and order queue answers as above               |
 
@@ -50,8 +59,8 @@ test, not by this model.
 
 ## 2 Command and result
 
-The model was checked with the make target of model/state_pipeline.mk on one
-thread:
+The model was checked at commit 0d18c95 of this branch with the make target
+of model/state_pipeline.mk on one thread:
 
     make model-state
 
@@ -63,31 +72,33 @@ which runs:
 
 The closing lines of the run were:
 
-    cover "a migration job fails" hit 33387 times
+    cover "a migration job fails" hit 38371 times
     cover "the sweep has passed both buckets of a retry" hit 414 times
-    cover "a close frees a stash entry" hit 21187 times
-    cover "a hit in S moves its entry home" hit 25573 times
-    cover "a lookup updates its stash entry" hit 42374 times
-    cover "an open reopens an expired stash entry" hit 4652 times
-    cover "a relocation step writes" hit 20715 times
-    cover "a level-2 relocation step writes" hit 740 times
-    cover "a relocation step fails its confirmation" hit 3355 times
-    cover "a place step writes into S" hit 34698 times
-    cover "a place step fails its confirmation" hit 22223 times
-    cover "a free step of the sweep writes" hit 6046 times
-    cover "a free step finds its entry live again" hit 2711 times
-    cover "a stash free step of the sweep runs" hit 1620 times
-    cover "a state reset answers a waiting lookup" hit 771623 times
-    cover "a lookup waits for a step" hit 134715 times
-    cover "a step waits for a lookup" hit 119234 times
-    cover "a younger result of another port leaves first" hit 13830 times
+    cover "a close frees a stash entry" hit 30529 times
+    cover "a hit in S moves its entry home" hit 28800 times
+    cover "a lookup updates its stash entry" hit 61058 times
+    cover "an open reopens an expired stash entry" hit 6829 times
+    cover "a relocation step writes" hit 25803 times
+    cover "a level-2 relocation step writes" hit 920 times
+    cover "a relocation step fails its confirmation" hit 3821 times
+    cover "a place step writes into S" hit 44744 times
+    cover "a place step fails its confirmation" hit 24718 times
+    cover "a free step of the sweep writes" hit 7326 times
+    cover "a free step finds its entry live again" hit 3067 times
+    cover "a stash free step of the sweep runs" hit 2739 times
+    cover "a lookup reads P ahead of an older holder of S" hit 89070 times
+    cover "a lookup decides ahead of an older holder of S" hit 67302 times
+    cover "a state reset answers a waiting lookup" hit 767877 times
+    cover "a lookup waits for a step" hit 101652 times
+    cover "a step waits for a lookup" hit 134648 times
+    cover "a younger result of another port leaves first" hit 17498 times
     Status:
         No error found.
     State Space Explored:
-        1916627 states, 5664696 rules fired in 172s.
+        1985825 states, 6169885 rules fired in 179s.
 
-The target took 3 min 4 s including generation and compilation, on a
-machine whose load average was between 15 and 18 during the run. A cover
+The target took 3 min 12 s including generation and compilation, on a
+machine whose load average was about 12 at the start of the run. A cover
 that is never reached counts as an error in rumur, so every listed scenario
 occurred. Deadlock detection of the verifier is off because a drained model
 with no budget left has no enabled rule. The progress check is the invariant
@@ -142,21 +153,26 @@ Every consistent placement of the keys in the table and the stash is a start
 state. Four scenarios share one run through the start state, which keeps the
 run within five minutes on one thread:
 
-| Scenario            | Requests                                  | Sweep jobs | Expiries                    | State resets | Move depth |
-|---------------------|-------------------------------------------|------------|-----------------------------|--------------|------------|
-| TWO_LOOKUPS         | 2 lookups of one port                     | 0          | 1, before the first request | 0            | 1          |
-| LOOKUP_AND_SWEEPS   | 1 lookup                                  | 2          | 1                           | 0            | 1          |
-| REQUESTS_AND_RESET  | 2 lookups or no-lookup requests, any port | 0          | 0                           | 1            | 1          |
-| DEEP_MIGRATION      | 1 lookup, four keys                       | 0          | 1                           | 0            | 2          |
+| Scenario            | Requests                                  | Sweep jobs due | Expiries                | State resets | Move depth |
+|---------------------|-------------------------------------------|----------------|-----------------------------|--------------|------------|
+| TWO_LOOKUPS         | 2 lookups of one port                     | 0              | 1, before the first request | 0            | 1          |
+| LOOKUP_AND_SWEEPS   | 1 lookup                                  | 2              | 1                           | 0            | 1          |
+| REQUESTS_AND_RESET  | 2 lookups or no-lookup requests, any port | 0              | 0                           | 1            | 1          |
+| DEEP_MIGRATION      | 1 lookup, four keys                       | 0              | 1                           | 0            | 2          |
 
 A lookup is OPEN (an INSIDE opener), UPDATE (a frame that changes its entry
-on a hit) or CLOSE (RST). A migration job can start whenever the maintenance
-unit is idle and a sweep job has finished since the last migration job, and
-a sweep job can start on any bucket. TWO_LOOKUPS allows its expiry only
-before the first request. An expiry between two lookups that do not overlap
-leaves the same table as an expiry before a single lookup, which
-LOOKUP_AND_SWEEPS covers. An expiry while two lookups are in flight is not
-covered.
+on a hit) or CLOSE (RST). A sweep job falls due at any time while the
+scenario has one left, which stands for a phase pulse. The idle maintenance
+unit starts a due sweep job first, on any bucket. It starts a migration job
+only when no sweep job is due, a stash entry is eligible and the flag swept
+is set. Only a failed migration job clears swept and only a finished sweep
+job sets it, so successful migration jobs follow each other and a failed one
+is followed by a sweep job before the next migration.
+
+TWO_LOOKUPS allows its expiry only before the first request. An expiry
+between two lookups that do not overlap leaves the same table as an expiry
+before a single lookup, which LOOKUP_AND_SWEEPS covers. An expiry while two
+lookups are in flight is not covered.
 
 The model leaves out the following:
 
@@ -178,47 +194,84 @@ The model leaves out the following:
 - The limiter, the counters, the TCP state machine and the last-seen time.
   Expiry is an event that can strike any entry whose buckets no slot holds,
   and the translation of last seen on a relocation is not checked.
-- Liveness beyond the progress invariant. Starvation of the sweep by
-  migration, or of a stash entry by its retries, is not checked.
+- Liveness beyond the progress invariant. Starvation of migration by due
+  sweep jobs, or of a stash entry by its retries, is not checked.
+- The sweep order. A sweep job may take any bucket, and at most two sweep
+  jobs fall due, so the lag of the sweep behind the phase (R13) is not
+  checked.
+- The grouping of words in the bank. A group read of P, of S or of both is
+  one transition, which covers every order of whole groups but not a group
+  that a write of the same bucket splits. Every such write belongs to an
+  older holder that the group waits for, or to a younger slot that waits
+  for the group.
 - Fingerprint collisions. State words hold whole keys.
 
 ## 5 Checks seen to fail
 
-Each check was seen to fail on a planted fault. The faults are kept in
-model/state_pipeline_faults.py, which plants each in a copy of the model and
-expects its check to report it first:
+The faults are kept in model/state_pipeline_faults.py, which plants each in
+a copy of the model and expects its check to report it first. A fault that
+reaches the time limit counts as missed. The script plants every fault
+before the first run, so a replacement text that the model no longer holds
+stops the target at once:
 
     make model-state-faults
 
-The run took 5 min 50 s on 3 processors. Its results are given in the
-following table, where Steps is the length of the counterexample, start state
-included.
+The run was made at commit 3575a4b of this branch and took 20 min 30 s on 3
+processors, on a machine whose load average stayed between 19 and 35. It
+caught 14 of the 18 faults and failed, since four faults ran into the time
+limit of 300 s per fault. Its results are given in the following table,
+where Steps is the length of the counterexample, start state included.
 
 | Fault                                                         | First report                                        | Steps |
 |---------------------------------------------------------------|-----------------------------------------------------|-------|
-| PLACE step reserves only P                                    | table and stash agree with completed requests       | 13    |
+| PLACE step reserves only P                                    | time-out after 300 s, no report                     | -     |
 | lookup compares the stash at allocation, before its wait      | table and stash agree with completed requests       | 7     |
+| lookup S group does not wait for the older holders of S       | table and stash agree with completed requests       | 11    |
+| step group of eight does not wait for the older holders of S  | time-out after 300 s, no report                     | -     |
+| lookup P group waits for the holders of S instead of P        | table and stash agree with completed requests       | 9     |
 | wait clears when the last write issues, before it lands       | false miss of a live key                            | 7     |
 | same, with UPDATE requests only                               | lost update: table entry misses an update           | 7     |
 | same, with CLOSE followed by UPDATE                           | hit on a key that is not live                       | 7     |
-| results leave in slot age order across ports only             | result matched with another lookup of its port      | 9     |
+| results leave in slot age order across ports only             | result matched with another lookup of its port      | 8     |
 | state reset leaves waiting lookups unanswered                 | pipeline progresses while work is pending           | 3     |
 | state reset keeps the result FIFO                             | result without a waiting lookup                     | 7     |
-| RELOCATE step does not confirm the destination is free        | table and stash agree with completed requests       | 14    |
-| FREE step does not confirm the entry is still expired         | table and stash agree with completed requests       | 12    |
-| PLACE into S does not raise the overflow count                | overflow counts exact                               | 9     |
+| RELOCATE step does not confirm the destination is free        | time-out after 300 s, no report                     | -     |
+| FREE step does not confirm the entry is still expired         | time-out after 300 s, no report                     | -     |
+| PLACE into S does not raise the overflow count                | overflow counts exact                               | 8     |
 | move home keeps the secondary bit                             | entries live in their own buckets                   | 7     |
-| PLACE writes a stale version instead of the stash entry's     | live entries carry the last version                 | 11    |
+| PLACE writes a stale version instead of the stash entry's     | live entries carry the last version                 | 10    |
 | opener does not compare the stash                             | false miss of a live key                            | 4     |
-| PLACE writes the entry and keeps its stash entry              | no duplicate key in table and stash                 | 8     |
+| PLACE writes the entry and keeps its stash entry              | no duplicate key in table and stash                 | 7     |
 
-The counterexamples of the faults that concern the new mechanisms were:
+The first attempt of the target, on the same model, stopped on such a stale
+replacement in the opener fault after the runs of the faults ahead of it had
+ended. The load was lower then, and its logs held counterexamples for the
+PLACE fault and the step group fault, which are described below. Its
+counterexamples for the RELOCATE and FREE faults were overwritten by the
+recorded run before they were read.
 
-- PLACE reserving only P. Key 0 is stashed and key 1 lives in bucket 0. An
-  open of key 2 places it in bucket 1 and queues the write. The migration of
-  key 0 reads buckets 0 and 1 before that write lands, finds bucket 1 free
-  and issues PLACE. The PLACE step does not wait for the open, which holds
-  bucket 1, reads bucket 1 as free and writes key 0 over key 2.
+The counterexamples of the faults that concern the waits were:
+
+- PLACE reserving only P. Key 0 is stashed and key 1 lives in bucket 0. The
+  migration of key 0 reads buckets 0 and 1, finds bucket 1 free and issues
+  PLACE into S, which takes a slot. An open of key 2 takes the next slot and
+  does not wait for the PLACE, which holds bucket 1 only as its S. The open
+  reads bucket 1 as free and queues key 2 there. The PLACE step reads bucket
+  1 before that write lands and writes key 0 over key 2.
+- Lookup S group without the S wait. Key 1 lives in bucket 0. An open of key
+  2 reads its P, bucket 1, as free and queues key 2 there. A younger open of
+  key 0 has bucket 0 as P and bucket 1 as S. It reads P, finds key 1 and
+  needs S, then reads bucket 1 before the older open's write lands and
+  writes key 0 over key 2.
+- Step group of eight without the S wait. Key 0 is stashed and key 1 lives
+  in bucket 0. An open of key 2 queues key 2 into bucket 1. The migration of
+  key 0 reads bucket 1 before that write lands and issues PLACE into S. The
+  PLACE step waits only for the holders of bucket 0, reads bucket 1 as free
+  and writes key 0 over key 2.
+- Lookup P group waiting for the S holders instead of the P holders. The
+  table is empty. Opens of key 0 and key 1 share bucket 0 as P, and bucket 2,
+  the S of key 1, has no holder. Both read bucket 0 as free and both write
+  it, so key 0 is lost.
 - Stash compare before the wait. Key 0 is stashed. A CLOSE and an OPEN of key
   0 arrive back to back. The OPEN compares the stash at allocation and finds
   key 0, then waits for the CLOSE, which frees the stash entry. The OPEN
@@ -227,15 +280,19 @@ The counterexamples of the faults that concern the new mechanisms were:
 - Wait cleared at write issue. Two OPENs of key 0 arrive together. The first
   places key 0 in P. The second reads P before the write lands and misses a
   live key.
-- Results across ports only. An UPDATE and an OPEN of key 0 on one port take
-  two slots. The OPEN decides and leaves first, and its result fills the
-  order queue entry of the UPDATE.
+- Results across ports only. Opens of key 1 and key 2 on one port take two
+  slots in that order. They share only bucket 2, the S of key 2, so the
+  younger open reads its P without waiting, decides on P alone and leaves
+  first. Its result fills the order queue entry of the open of key 1.
 - State reset leaving lookups waiting. A lookup is accepted into the order
   queue and the request FIFO, and the reset flushes the FIFO. The order queue
   entry waits for a result that can never come, and nothing else can move.
 - State reset keeping the result FIFO. A result is in the FIFO when the reset
   answers its lookup with DROP. The result then reaches an order queue that
   has no waiting lookup.
+The two remaining traces are those of the previous version of this model,
+before the per-bucket waits. The recorded run did not reproduce them.
+
 - RELOCATE without the room check (scenario DEEP_MIGRATION). Key 0 is
   stashed, key 1 is in bucket 0 and key 2 in bucket 1. An open of key 3
   places it in bucket 2. The migration of key 0 reads bucket 2 before that
@@ -257,46 +314,65 @@ a stash hit, and is not kept in the fault list.
 
 ## 6 Counterexamples in the design
 
-The run found no counterexample in the revision 2 state engine as described.
-Every invariant and assertion held in all 1,916,627 states.
+The run found no counterexample in the state engine as built. Every
+invariant and assertion held in all 1,985,825 states. A lookup read its P
+group ahead of an older holder of S in 89,070 explored transitions and
+decided on P alone ahead of one in 67,302, so the per-bucket wait was
+exercised against every property of section 3 at the model's size.
 
 ## 7 Before and after
 
-The first model of the state pipeline and the revision 2 model are compared
-in the following table.
+The model before and after the per-bucket waits, the group of eight and the
+new job order are compared in the following table. The figures of the first
+column are those of the previous version of this record, and those of the
+second come from the runs of section 2 and section 5.
 
-| Item                         | First build model                  | Revision 2 model                          |
-|------------------------------|------------------------------------|-------------------------------------------|
-| model kind                   | cycle by cycle                     | transaction, every interleaving           |
-| slots                        | 2 lookups                          | 2, lookups or steps                       |
-| buckets, ways, keys          | 4, 1, 4                            | 4, 1, 4 (3, 1, 3 in three scenarios)      |
-| move job                     | one job holding its buckets        | unreserved search and reserving steps, level 2 in one scenario |
-| stash                        | none                               | 1 entry                                   |
-| sweep                        | one job holding its bucket         | unreserved scan and FREE steps            |
-| order queues, state reset    | none                               | 2 ports, reset with flush                 |
-| states                       | 2,152,630                          | 1,916,627                                 |
-| verifier time                | 211 s                              | 172 s                                     |
-| planted faults caught        | 3                                  | 15                                        |
+| Item                         | One wait mask per slot                    | Per-bucket waits                              |
+|------------------------------|-------------------------------------------|-----------------------------------------------|
+| wait of a lookup             | older holders of P or S, before P         | holders of P before P, of P and S before S    |
+| stash compare                | at the P group, after the whole wait      | at the P group, after the P wait              |
+| step reads                   | P group, then S group                     | one group of eight, one decision              |
+| job order                    | a sweep job before every migration job    | due sweep first, migrations back to back until one fails |
+| sweep jobs                   | start at any time                         | fall due at any time, start before migration  |
+| states                       | 1,916,627                                 | 1,985,825                                     |
+| verifier time                | 172 s                                     | 179 s                                         |
+| make model-state             | 3 min 4 s                                 | 3 min 12 s                                    |
+| planted faults caught        | 15 of 15                                  | 14 of 18, four time-outs under load           |
 
 ## 8 Decisions taken for the model
 
 - Expiry strikes only an entry whose buckets no slot holds, so a decision
   sees the expiry of the time at which the slot read the entry.
 - The decision of a lookup that does not need S is made with its P read, and
-  the decision of every other slot with its S read. The bank does not change
-  under a holder, so this merges no behaviour that matters.
+  the decision of every other lookup with its S read. The stash compare is
+  taken with the P read in both cases, as the probe of the RTL starts with
+  the first group and is not repeated for the S group.
+- A step reads P and S in one transition. Both of its buckets are reserved
+  and both waits are clear, so no write can land between the two halves.
 - An UPDATE or CLOSE of an expired entry is a miss and writes nothing. An
   OPEN of an expired entry, in the table or the stash, reopens it in place.
 - A migration job fails and marks its entry for a retry when the search finds
   no room or a step fails its confirmation. It marks the entry only if the
-  stash entry still holds the same key.
+  stash entry still holds the same key. A failed job clears swept.
 - The stash scan of a sweep job sets the passed flags of a retrying entry and
-  clears its retry flag when both of its buckets have been passed.
+  clears its retry flag when both of its buckets have been passed. A finished
+  sweep job sets swept.
+- The job order is that of state IDLE in state_maintenance.v. A due sweep job
+  always goes before a migration job, so while a sweep job stays due the two
+  kinds do not alternate.
 
 ## 9 Not checked
 
 The cuts of section 4 are not checked. In particular the refusal with the
 stash full, move level 2 against more than one lookup, two-way buckets, the
 host SCRUB and the last-seen translation have no model check, and the model
-says nothing about latency. Three stash assertions were not seen to fail
-(section 5).
+says nothing about latency. No cover shows two migration jobs back to back
+or a migration job after a failed one and a sweep job, because the model
+keeps no job history. With one stash entry, back-to-back jobs need a second
+stashed open after a successful migration, which only TWO_LOOKUPS and
+REQUESTS_AND_RESET can produce. A retry after a failed job needs two sweep
+jobs over both buckets of the entry, which LOOKUP_AND_SWEEPS can produce, as
+the cover on the passed flags shows, but a second migration job after it
+was not observed. The starvation of migration jobs by sweep jobs
+that stay due is a liveness property and is not checked. Three stash
+assertions were not seen to fail (section 5).
