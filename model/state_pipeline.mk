@@ -23,8 +23,9 @@ model-state:
 	    | grep -v "states explored in" | tee $(MODEL_STATE_DIR)/state_pipeline.log
 	grep -q "No error found" $(MODEL_STATE_DIR)/state_pipeline.log
 
-# Each planted fault must be reported by its own check. Not part of make
-# model, because the slowest fault takes about four minutes.
+# Each planted fault must be reported by its own check within the limit of
+# five minutes. Not part of make model, because the faults whose
+# counterexamples lie deep in the search need most of that limit.
 .PHONY: model-state-faults
 
 model-state-faults:
