@@ -1,0 +1,16 @@
+# ============================================================================
+# rate.mk
+# Full-length Verilator rate runs of both variants
+# ============================================================================
+
+RATE_MS ?= 10
+
+.PHONY: rate rate-a rate-b
+
+rate: rate-a rate-b
+
+rate-a:
+	$(PYTHON) tests/rate/run_rate.py --variant A --measure-ms $(RATE_MS)
+
+rate-b:
+	$(PYTHON) tests/rate/run_rate.py --variant B --measure-ms $(RATE_MS)

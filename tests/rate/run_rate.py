@@ -1,0 +1,76 @@
+#!/usr/bin/env python3
+# ============================================================================
+# run_rate.py
+# Builds, generates, simulates and checks one rate run
+# ============================================================================
+
+import argparse
+import json
+import os
+import subprocess
+import sys
+import time
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(HERE))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--variant", choices=("A", "B"), required=True)
+    parser.add_argument("--folder", default=None)
+    parser.add_argument("--measure-ms", type=float, default=10.0)
+    parser.add_argument("--warmup-ms", type=float, default=1.0)
+    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--no-build", action="store_true")
+    arguments = parser.parse_args()
+
+    name = arguments.variant.lower()
+    folder = os.path.abspath(arguments.folder or os.path.join(ROOT, "build", "rate", name))
+    binary_folder = os.path.join(ROOT, "build", "rate", "obj-" + name)
+    binary = os.path.join(binary_folder, "Vhcfw_tb")
+    os.makedirs(folder, exist_ok=True)
+
+    # Testbench with the rate probe bound in
+    if not arguments.no_build:
+        environment = dict(os.environ,
+                           TB_VARIANT=arguments.variant,
+                           TB_BUILD_JOBS=str(arguments.jobs),
+                           OMP_NUM_THREADS=str(arguments.jobs),
+                           TB_EXTRA_SOURCES=os.path.join(HERE, "rate_probe.sv"))
+        result = subprocess.run([os.path.join(ROOT, "tests", "tb", "build.sh"), binary_folder],
+                                env=environment)
+        if result.returncode != 0:
+            print("FAIL: rate testbench build")
+            return 1
+    if not os.access(binary, os.X_OK):
+        print("FAIL: no testbench binary %s" % binary)
+        return 1
+
+    # Stimulus, preload and expected outcomes
+    result = subprocess.run([sys.executable, os.path.join(HERE, "rate_case.py"),
+                             "--variant", arguments.variant, "--folder", folder,
+                             "--measure-ms", str(arguments.measure_ms),
+                             "--warmup-ms", str(arguments.warmup_ms)])
+    if result.returncode != 0:
+        print("FAIL: rate case generation")
+        return 1
+    expected = json.load(open(os.path.join(folder, "rate_expected.json")))
+
+    # Simulation
+    command = [binary, "+case=" + folder, "+limit_us=%.1f" % expected["limit_us"],
+               "+drain_us=%.1f" % expected["drain_us"], "+ref_ppm=%.3f" % expected["ref_ppm"],
+               "+preload=" + os.path.join(folder, "preload.hex")]
+    started = time.time()
+    with open(os.path.join(folder, "sim.log"), "w") as log:
+        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=folder)
+    print("simulation of variant %s: exit status %d, %.0f s" %
+          (arguments.variant, result.returncode, time.time() - started))
+
+    # Comparison and figures
+    result = subprocess.run([sys.executable, os.path.join(HERE, "rate_check.py"), folder])
+    return result.returncode
+
+
+if __name__ == "__main__":
+    sys.exit(main())
