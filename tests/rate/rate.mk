@@ -5,9 +5,12 @@
 
 RATE_MS ?= 10
 
-.PHONY: rate rate-a rate-b
+.PHONY: rate rate-a rate-b rate-check-test
 
-rate: rate-a rate-b
+rate: rate-check-test rate-a rate-b
+
+rate-check-test:
+	$(PYTHON) tests/rate/test_rate_check.py
 
 rate-a:
 	$(PYTHON) tests/rate/run_rate.py --variant A --measure-ms $(RATE_MS)

@@ -279,8 +279,10 @@ def check_figures(expected, probe, sent, report):
     stash_all = field(probe, "RUN_END", "stash_peak_all", report)
     start = probe.get("WINDOW_START")
     end = probe.get("WINDOW_END")
-    if None in (cycles, reads, writes, idle, turnaround, requests, results, stash_peak,
-                stash_all) or start is None or end is None:
+    if start is None or end is None:
+        report.fail("figures", "no window marks in the probe log")
+    if None in (cycles, reads, writes, idle, turnaround, requests, results) or \
+            start is None or end is None:
         report.fail("lookup_rate", "no window figures in the probe log")
         return
     if reads + writes + idle != cycles or cycles == 0:
@@ -317,7 +319,8 @@ def check_figures(expected, probe, sent, report):
                  100.0 * report.figures["efficiency"], report.figures["words_per_lookup"]))
     report.info("lookups: %d offered, %d requests taken, %d served, %.0f served per second, "
                 "line rate %.0f" % (offered, requests, results, served_rate, target))
-    report.info("stash: peak %d in the window, %d over the run" % (stash_peak, stash_all))
+    if stash_peak is not None and stash_all is not None:
+        report.info("stash: peak %d in the window, %d over the run" % (stash_peak, stash_all))
     if results < offered - BOUNDARY_FRAMES:
         report.fail("lookup_rate", "%d lookups served in the window, %d offered" %
                     (results, offered))
