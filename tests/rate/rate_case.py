@@ -312,6 +312,7 @@ def stateless(ports, port, tag):
 
 
 def build(variant, folder, measure_ns=MEASURE_NS, warmup_ns=WARMUP_NS):
+    os.makedirs(folder, exist_ok=True)
     generator = random.Random(SEED + ord(variant))
     case = casekit.Case("rate_%s" % variant.lower(), variant)
     case.ppm = [(PEER_PPM[variant][port], 0.0) for port in range(8)]
@@ -389,7 +390,6 @@ def build(variant, folder, measure_ns=MEASURE_NS, warmup_ns=WARMUP_NS):
     case.end()
 
     # Files for the testbench
-    os.makedirs(folder, exist_ok=True)
     case.schedule()
     case.write_stimulus(folder)
     case.write_script(folder)
