@@ -253,18 +253,21 @@ def check_latency(expected, sent, seen, report):
     if other_on_probe_egress:
         report.fail("latency", "%d frames other than probes left the probe egress port %d" %
                     (other_on_probe_egress, expected["probe_egress"]))
-    if len(latencies) != expected["probes"] or not latencies:
+    if len(latencies) != expected["probes"]:
         report.fail("latency", "%d probe latencies for %d probes" %
                     (len(latencies), expected["probes"]))
+    if not latencies:
         return
     report.figures["probes"] = len(latencies)
     report.figures["latency_worst"] = max(latencies)
     report.figures["latency_9999"] = percentile(latencies, 0.9999)
     report.figures["latency_mean"] = sum(latencies) / len(latencies)
-    report.info("probe latency over %d probes: worst %.1f ns, 99.99th percentile %.1f ns, "
-                "mean %.1f ns, limit %.0f ns" % (len(latencies), max(latencies),
-                                                  report.figures["latency_9999"],
-                                                  report.figures["latency_mean"], limit))
+    report.figures["latency_over"] = sum(1 for value in latencies if value >= limit)
+    report.info("probe latency over %d of %d probes: worst %.1f ns, 99.99th percentile %.1f ns, "
+                "mean %.1f ns, %d at or over the limit of %.0f ns" %
+                (len(latencies), expected["probes"], max(latencies),
+                 report.figures["latency_9999"], report.figures["latency_mean"],
+                 report.figures["latency_over"], limit))
 
 
 def check_figures(expected, probe, sent, report):
