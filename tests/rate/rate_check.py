@@ -280,6 +280,9 @@ def check_figures(expected, probe, sent, report):
     results = field(probe, "LOOKUPS", "results", report)
     stash_peak = field(probe, "STASH", "peak", report)
     stash_all = field(probe, "RUN_END", "stash_peak_all", report)
+    engine_sum = field(probe, "ENGINE", "latency_sum", report)
+    engine_max = field(probe, "ENGINE", "latency_max", report)
+    engine_over = field(probe, "ENGINE", "over_45", report)
     start = probe.get("WINDOW_START")
     end = probe.get("WINDOW_END")
     if start is None or end is None:
@@ -324,6 +327,11 @@ def check_figures(expected, probe, sent, report):
                 "line rate %.0f" % (offered, requests, results, served_rate, target))
     if stash_peak is not None and stash_all is not None:
         report.info("stash: peak %d in the window, %d over the run" % (stash_peak, stash_all))
+    if None not in (engine_sum, engine_max, engine_over):
+        report.figures.update({"engine_mean": engine_sum / max(results, 1),
+                               "engine_max": engine_max, "engine_over_45": engine_over})
+        report.info("state engine latency: mean %.1f, worst %d state cycles, %d lookups over 45" %
+                    (report.figures["engine_mean"], engine_max, engine_over))
     if results < offered - BOUNDARY_FRAMES:
         report.fail("lookup_rate", "%d lookups served in the window, %d offered" %
                     (results, offered))

@@ -5,6 +5,8 @@
 
 `timescale 1ns / 1ps
 
+`include "hcfw_result.vh"
+
 module rate_probe;
 
     // ------------------------------------------------------------------------
@@ -13,13 +15,15 @@ module rate_probe;
 
     string  folder;
     integer report_file;
+    integer stash_file;
 
     initial begin
         if (!$value$plusargs("case=%s", folder))
             folder = ".";
         report_file = $fopen({folder, "/rate_probe.log"}, "w");
-        if (report_file == 0)
-            $fatal(1, "rate probe: cannot write %s/rate_probe.log", folder);
+        stash_file  = $fopen({folder, "/rate_stash.log"}, "w");
+        if (report_file == 0 || stash_file == 0)
+            $fatal(1, "rate probe: cannot write the probe logs in %s", folder);
     end
 
     // ------------------------------------------------------------------------
@@ -61,6 +65,8 @@ module rate_probe;
     wire        command_write = hcfw_tb.dut.sram_command_write;
     wire        request_taken = hcfw_tb.dut.state_req_valid & hcfw_tb.dut.state_req_ready;
     wire        result_taken  = hcfw_tb.dut.res_valid_state & hcfw_tb.dut.res_ready_state;
+    wire [14:0] request_tag   = hcfw_tb.dut.state_req_data[`REQ_TAG];
+    wire [14:0] result_tag    = hcfw_tb.dut.res_data_state[`VER_TAG];
     wire [4:0]  stash_now     = hcfw_tb.dut.stash_entries_state;
     wire [17:0] live_now      = hcfw_tb.dut.live_entries_state;
 
@@ -76,10 +82,25 @@ module rate_probe;
     int          stash_peak    = 0;
     int          stash_peak_all = 0;
     longint      stash_sum     = 0;
+    int          stash_last    = 0;
+
+    // Engine latency, request FIFO read to result FIFO write, in state cycles
+    longint      now_cycle     = 0;
+    longint      taken_at [0:32767];
+    longint      latency_sum   = 0;
+    longint      latency_max   = 0;
+    longint      latency_over  = 0;
 
     always @(posedge state_clk) begin
+        now_cycle = now_cycle + 1;
         if (stash_now > stash_peak_all)
             stash_peak_all = stash_now;
+        if (stash_now != stash_last) begin
+            $fdisplay(stash_file, "%0.3f %0d", $realtime, stash_now);
+            stash_last = stash_now;
+        end
+        if (request_taken)
+            taken_at[request_tag] = now_cycle;
         if (measuring) begin
             cycles = cycles + 1;
             if (!command_valid) begin
@@ -92,8 +113,14 @@ module rate_probe;
                 reads = reads + 1;
             if (request_taken)
                 requests = requests + 1;
-            if (result_taken)
-                results = results + 1;
+            if (result_taken) begin
+                results     = results + 1;
+                latency_sum = latency_sum + (now_cycle - taken_at[result_tag]);
+                if (now_cycle - taken_at[result_tag] > latency_max)
+                    latency_max = now_cycle - taken_at[result_tag];
+                if (now_cycle - taken_at[result_tag] > 45)
+                    latency_over = latency_over + 1;
+            end
             if (stash_now > stash_peak)
                 stash_peak = stash_now;
             stash_sum = stash_sum + stash_now;
@@ -122,6 +149,8 @@ module rate_probe;
                   cycles, reads, writes, idle, turnaround);
         $fdisplay(report_file, "LOOKUPS requests %0d results %0d", requests, results);
         $fdisplay(report_file, "STASH peak %0d sum %0d", stash_peak, stash_sum);
+        $fdisplay(report_file, "ENGINE latency_sum %0d latency_max %0d over_45 %0d",
+                  latency_sum, latency_max, latency_over);
         $fflush(report_file);
     end
 
@@ -129,6 +158,7 @@ module rate_probe;
         $fdisplay(report_file, "RUN_END %0.3f stash_peak_all %0d live %0d", $realtime,
                   stash_peak_all, live_now);
         $fclose(report_file);
+        $fclose(stash_file);
     end
 
 endmodule

@@ -67,6 +67,7 @@ def write_clean_run(folder):
                      (cycles, cycles // 2, cycles // 4, cycles - cycles // 2 - cycles // 4, 10))
         stream.write("LOOKUPS requests %d results %d\n" % (offered, offered))
         stream.write("STASH peak 1 sum 10\n")
+        stream.write("ENGINE latency_sum %d latency_max 40 over_45 0\n" % (30 * offered))
         stream.write("RUN_END 9000000.000 stash_peak_all 2 live 0\n")
 
     counters = expected["counters"]
