@@ -16,13 +16,15 @@ module rate_probe;
     string  folder;
     integer report_file;
     integer stash_file;
+    integer slow_file;
 
     initial begin
         if (!$value$plusargs("case=%s", folder))
             folder = ".";
         report_file = $fopen({folder, "/rate_probe.log"}, "w");
         stash_file  = $fopen({folder, "/rate_stash.log"}, "w");
-        if (report_file == 0 || stash_file == 0)
+        slow_file   = $fopen({folder, "/rate_slow.log"}, "w");
+        if (report_file == 0 || stash_file == 0 || slow_file == 0)
             $fatal(1, "rate probe: cannot write the probe logs in %s", folder);
     end
 
@@ -118,8 +120,11 @@ module rate_probe;
                 latency_sum = latency_sum + (now_cycle - taken_at[result_tag]);
                 if (now_cycle - taken_at[result_tag] > latency_max)
                     latency_max = now_cycle - taken_at[result_tag];
-                if (now_cycle - taken_at[result_tag] > 45)
+                if (now_cycle - taken_at[result_tag] > 45) begin
                     latency_over = latency_over + 1;
+                    $fdisplay(slow_file, "%0.3f %h %0d", $realtime, result_tag,
+                              now_cycle - taken_at[result_tag]);
+                end
             end
             if (stash_now > stash_peak)
                 stash_peak = stash_now;
@@ -159,6 +164,7 @@ module rate_probe;
                   stash_peak_all, live_now);
         $fclose(report_file);
         $fclose(stash_file);
+        $fclose(slow_file);
     end
 
 endmodule
