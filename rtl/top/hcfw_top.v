@@ -589,6 +589,10 @@ module hcfw_top #(
     wire [`RES_WIDTH-1:0]  res_data_state;
     wire                   scrubbing_state;
     wire [17:0]            live_entries_state;
+    // The stash count is not read by host_interface in this build.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [4:0]             stash_entries_state;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire [8*32-1:0]        global_counters;
 
     wire                   sram_command_valid;
@@ -619,6 +623,7 @@ module hcfw_top #(
         .scrub_request        (scrub_request_state),
         .scrubbing            (scrubbing_state),
         .live_entries         (live_entries_state),
+        .stash_entries        (stash_entries_state),
         .snapshot             (state_snapshot),
         .snapshot_clear       (state_snapshot_clear),
         .counters_held        (global_counters),
@@ -772,10 +777,6 @@ module hcfw_top #(
         .dst_data       (live_entries_core),
         .dst_update     ()
     );
-
-    // The state engine has no stash occupancy output in this revision, so
-    // zero is carried and TABLE_STATUS [24:20] reads 0.
-    wire [4:0] stash_entries_state = 5'd0;
 
     bus_sync #(
         .WIDTH (5)
