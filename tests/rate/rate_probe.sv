@@ -17,6 +17,7 @@ module rate_probe;
     integer report_file;
     integer stash_file;
     integer slow_file;
+    integer bank_file;
 
     initial begin
         if (!$value$plusargs("case=%s", folder))
@@ -24,7 +25,8 @@ module rate_probe;
         report_file = $fopen({folder, "/rate_probe.log"}, "w");
         stash_file  = $fopen({folder, "/rate_stash.log"}, "w");
         slow_file   = $fopen({folder, "/rate_slow.log"}, "w");
-        if (report_file == 0 || stash_file == 0 || slow_file == 0)
+        bank_file   = $fopen({folder, "/rate_bank.log"}, "w");
+        if (report_file == 0 || stash_file == 0 || slow_file == 0 || bank_file == 0)
             $fatal(1, "rate probe: cannot write the probe logs in %s", folder);
     end
 
@@ -93,6 +95,11 @@ module rate_probe;
     longint      latency_max   = 0;
     longint      latency_over  = 0;
 
+    // Bank trace, one line per 128 state cycles of the window
+    int          trace_cycles  = 0;
+    int          trace_reads   = 0;
+    int          trace_writes  = 0;
+
     always @(posedge state_clk) begin
         now_cycle = now_cycle + 1;
         if (stash_now > stash_peak_all)
@@ -128,6 +135,16 @@ module rate_probe;
             end
             if (stash_now > stash_peak)
                 stash_peak = stash_now;
+            trace_cycles = trace_cycles + 1;
+            trace_reads  = trace_reads + (command_valid && !command_write);
+            trace_writes = trace_writes + (command_valid && command_write);
+            if (trace_cycles == 128) begin
+                $fdisplay(bank_file, "%0.3f %0d %0d %0d", $realtime, trace_reads, trace_writes,
+                          stash_now);
+                trace_cycles = 0;
+                trace_reads  = 0;
+                trace_writes = 0;
+            end
             stash_sum = stash_sum + stash_now;
         end
         last_write = command_valid & command_write;
@@ -165,6 +182,7 @@ module rate_probe;
         $fclose(report_file);
         $fclose(stash_file);
         $fclose(slow_file);
+        $fclose(bank_file);
     end
 
 endmodule
