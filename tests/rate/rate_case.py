@@ -19,7 +19,7 @@ import casekit                                                       # noqa: E40
 from casekit import tcp, udp                                         # noqa: E402
 from refmodel import codes                                           # noqa: E402
 from refmodel.frames import TCP_ACK, TCP_FIN, TCP_RST, TCP_SYN       # noqa: E402
-from refmodel.hashing import Key, buckets, BUCKETS                   # noqa: E402
+from refmodel.hashing import Key, buckets                            # noqa: E402
 from refmodel.image import Rule, RuleSet                             # noqa: E402
 
 import rate_model                                                    # noqa: E402
@@ -41,7 +41,9 @@ SECRET           = 0
 PHASES_PER_NS    = 131072 / 1.0e9
 SEED             = 2026
 
-# Peers run back to back at their own clock, at the limits of the tolerance
+# Frames are scheduled 671.5 ns apart, faster than a +100 ppm peer sends
+# them, so every peer runs behind its schedule and sends back to back at
+# its own clock, at the limits of the tolerance.
 PEER_PPM = {
     "A": (100.0, -100.0, 100.0, 100.0, 100.0, -100.0, -100.0, 100.0),
     "B": (100.0, -100.0, -100.0, 100.0, 100.0, -100.0, -100.0, 100.0),
@@ -220,8 +222,7 @@ def write_preload(path, placed, ways, overflow):
 class Ports:
     """Frames of each port, one per slot, back to back."""
 
-    def __init__(self, case, slots):
-        self.case   = case
+    def __init__(self, slots):
         self.slots  = slots
         self.frames = {port: [None] * slots for port in range(8)}
 
@@ -232,7 +233,7 @@ class Ports:
         return False
 
 
-def peak_connections(variant, ports, group, inside_port, outside_port, tag, connections):
+def peak_connections(ports, group, inside_port, outside_port, tag, connections):
     """Short TCP connections: SYN and FIN from inside, SYN-ACK and RST from outside.
 
     Every frame of such a connection changes its state word. The frames of
@@ -341,7 +342,7 @@ def build(variant, folder, measure_ns=MEASURE_NS, warmup_ns=WARMUP_NS):
 
     # Traffic of every port
     tag = iter(range(1, 1 << 30))
-    ports = Ports(case, slots)
+    ports = Ports(slots)
     connections = {}
     probe_in, probe_out = probe_ports(variant)
     probe_group = PROBE_GROUP[variant]
@@ -352,7 +353,7 @@ def build(variant, folder, measure_ns=MEASURE_NS, warmup_ns=WARMUP_NS):
     generator.shuffle(probe_keys)
 
     if variant == "A":
-        peak_connections(variant, ports, 0, 0, 2, tag, connections)
+        peak_connections(ports, 0, 0, 2, tag, connections)
         misses(ports, 0, 1, tag)
         stateless(ports, 3, tag)
         open_and_reset(ports, 1, 4, tag)
@@ -361,8 +362,7 @@ def build(variant, folder, measure_ns=MEASURE_NS, warmup_ns=WARMUP_NS):
         stateless(ports, 7, tag)
     else:
         for segment in range(3):
-            peak_connections(variant, ports, segment, 2 * segment, 2 * segment + 1, tag,
-                             connections)
+            peak_connections(ports, segment, 2 * segment, 2 * segment + 1, tag, connections)
         open_and_reset(ports, 3, 6, tag)
         probes = probes_and_misses(ports, 3, probe_in, tag, probe_keys, 8)
 

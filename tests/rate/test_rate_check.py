@@ -4,7 +4,6 @@
 # Planted errors against every check of the rate checker
 # ============================================================================
 
-import json
 import os
 import shutil
 import sys

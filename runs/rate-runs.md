@@ -1,0 +1,288 @@
+# Rate runs of both variants
+
+## 1 Run
+
+A rate run simulates the complete design (hcfw_top with its testbench
+peers, SRAM model and SPI host, tests/tb) in Verilator at 64-byte line rate
+on all eight ports for a measured window of 10 ms, behind 1 ms of warm-up
+traffic, with the connection table at 131,072 live entries. Both variants
+are run with one make target outside CI:
+
+    make rate
+
+which runs the checker's own test (section 5) and then, for each variant,
+
+    python3 tests/rate/run_rate.py --variant A --measure-ms 10 --jobs 3
+    python3 tests/rate/run_rate.py --variant B --measure-ms 10 --jobs 3
+
+Each run builds the top-level testbench with tests/tb/build.sh and the probe
+module tests/rate/rate_probe.sv bound into it (build/rate/obj-a, obj-b),
+writes the stimulus, the table preload and the expected outcome of every
+frame with tests/rate/rate_case.py (build/rate/a, b), simulates, and checks
+the run with tests/rate/rate_check.py. The checker prints one PASS or FAIL
+line per check and writes its figures to rate_figures.json.
+
+## 2 Stimulus
+
+### 2.1 Ports
+
+Every peer sends 64-byte frames back to back for 11.15 ms, each at its own
+clock. The peers are set to the limits of the tolerance, +100 ppm or
+-100 ppm, without drift, so that every lookup port carries line rate at its
+own clock and an egress port fed by a +100 ppm peer runs 70 ppm over its
+transmit clock (reference oscillator at +30 ppm). The frames and the peer
+offset of each port are given in the following table.
+
+| Port | A role | A frames                           | A ppm | B role | B frames                           | B ppm |
+|------|--------|------------------------------------|-------|--------|------------------------------------|-------|
+| 0    | T0     | SYN and FIN of short connections   | +100  | I0     | SYN and FIN of short connections   | +100  |
+| 1    | U0     | TCP by BYPASS, unknown keys        | -100  | O0     | SYN-ACK and RST replies            | -100  |
+| 2    | P0     | SYN-ACK and RST replies            | +100  | I1     | SYN and FIN of short connections   | -100  |
+| 3    | C0     | UDP, no lookup                     | +100  | O1     | SYN-ACK and RST replies            | +100  |
+| 4    | T1     | SYN and RST of one connection      | +100  | I2     | SYN and FIN of short connections   | +100  |
+| 5    | U1     | TCP by BYPASS, unknown keys        | -100  | O2     | SYN-ACK and RST replies            | -100  |
+| 6    | P1     | probes and unknown keys            | -100  | I3     | SYN and RST of one connection      | -100  |
+| 7    | C1     | UDP, no lookup                     | +100  | O3     | probes and unknown keys            | +100  |
+
+A short connection takes four frames, SYN from inside, SYN-ACK from outside,
+FIN from inside and RST from outside, 16 or 17 frame slots (about 11 µs)
+apart. Every one of them changes the entry (open, ESTABLISHED, FIN_IN,
+free) and writes its state word, which is the peak mix of the bank budget.
+A new connection starts every second slot, so each peak port alternates
+between frames of two connections, and the patterns leave slots empty only
+in their first and last 33 µs. The rule image of variant A gives every TCP
+frame from U a BYPASS action, so that U looks up on the clear path. The
+image of variant B holds no rules. Both images forward by default on every
+port, and the commit is needed in variant B because I drops until the first
+commit.
+
+The egress ports bound what can pass. In variant A, T receives from P and,
+by BYPASS, from U, so only one of them can pass at line rate. U0 and U1
+therefore send keys that are not in the table, and their lookups miss and
+drop. The lookups of variant A are thus half peak-mix lookups with a state
+write (T0, P0, T1) and half misses (U0, U1 and three quarters of P1). In
+variant B every egress has one source, and seven of the eight ports write on
+every lookup.
+
+### 2.2 Probes
+
+Link 1 of variant A and segment 3 of variant B carry the probes. Their
+outside port (P1, O3) sends unknown keys, whose lookups miss and drop, and in
+every fourth slot a probe: an ACK of a preloaded ESTABLISHED entry of that
+link or segment, each probe with its own entry. The inside side (T1, I3)
+opens and resets its own connections without replies, so the trusted or
+inside egress (T1, I3) carries only the probes, 4,146 in a run, and finds
+its egress idle. The latency of a probe is taken from the last byte on its
+ingress pins to the first byte after the preamble on its egress pins.
+
+### 2.3 Table preload
+
+The table is preloaded, not filled by traffic. 131,072 live entries with
+random keys (80% TCP ESTABLISHED, 20% UDP OPEN, random link or segment,
+random path in variant A) are placed as the state engine places an open: in
+the primary bucket if it has a free way, else in the secondary if it has one
+and the primary's overflow count is below 7, else the key is left out and
+another is drawn. About 1,356 further entries, one per bucket, are placed in
+the buckets that the sweep passes during the run, with a last-seen time
+4,000 s old. They are expired, so the sweep frees them during warm-up and the
+window, which is the expiry side of the churn. The opens and resets of the
+traffic are the other side.
+
+The preload is written after the configuration scrub and the rule commit, at
+the mark `preload`, through the write task of the SRAM model
+(tests/sim/zbt_sram.v, `store`), about 264,850 words with parity. The hash
+secret is zero, the value from configuration, which is the secret the scrub
+latched. Live entries carry last seen 32,767 (second -1), so their age is 0
+or 1 s whichever side of the phase their bucket lies. The state engine's
+live count (TABLE_STATUS [17:0]) does not see the preload. It counts opens
+less frees from the scrub on, modulo 2^18, so after the run it reads the
+change of the table and wraps below zero when the sweep has freed more
+preloaded entries than the traffic left open.
+
+## 3 Comparison with the reference model
+
+The timeline model of the reference model (tests/refmodel/product.py) copies
+and sorts the whole table for every frame. With the 131,072 preloaded
+entries it took 1.13 s per frame (40 frames in 45.1 s), about 41 h for the
+132,500 frames of a run, and it stops on every open whose buckets are full
+(it does not decide moves or the stash). The rate checker therefore uses
+tests/rate/rate_model.py, which applies the reference model's own parser,
+rule search, verdict map, connection key and TCP state rules to a plain
+table, frame by frame in slot order. This is exact for these runs, because
+the frames of one connection are 10.75 µs apart, no host event falls inside
+the traffic, no entry that the traffic touches reaches its idle time, and no
+open is expected to be refused. A refused open shows as a difference.
+
+The checks of rate_check.py are listed in the following table.
+
+| Check       | Fails when                                                                   |
+|-------------|------------------------------------------------------------------------------|
+| simulation  | the run did not reach its end, or any %Error (SRAM model checks included)    |
+| preload     | the probe log does not show the preload with the expected number of words    |
+| setup       | VERSION is not the variant, the commit was not acknowledged, a poll timed out |
+| outcomes    | a frame was not sent, left a port the model does not give, or was not forwarded |
+| order       | an egress port sent the frames of one ingress port out of arrival order      |
+| counters    | a port counter, or a global counter other than moves and expired, differs from the model |
+| latency     | a probe was lost, took 2 µs or more, or another frame left the probe egress  |
+| lookup_rate | fewer lookups were served than offered in the window less 64, or the offered load is not line rate |
+| figures     | a figure of the probe log is missing or inconsistent, or the window is short |
+
+The global counter of expired entries is checked against the preloaded
+expired entries (0 to their number), and moves are reported only.
+
+## 4 Probes of internal nets
+
+The probe module is bound into hcfw_tb and reads the following nets of
+hcfw_top, all in the state domain.
+
+| Net                                         | Figure                                              |
+|---------------------------------------------|-----------------------------------------------------|
+| sram_command_valid, sram_command_write      | bank cycles: read, write, idle, idle after a write  |
+| state_req_valid, state_req_ready            | lookups taken from the request FIFO                 |
+| state_req_data[175:161] (tag)               | start of the engine latency of a lookup             |
+| res_valid_state, res_ready_state            | lookups served (results written to the result FIFO) |
+| res_data_state[23:9] (tag)                  | end of the engine latency of a lookup               |
+| stash_entries_state                         | stash occupancy, peak and trace                     |
+| live_entries_state                          | live count at the window edges                      |
+
+The state engine issues one command per state cycle or none, so the three
+cycle counts add up to the cycles of the window. The bank efficiency is the
+share of accesses in the cycles that were not idle for want of work: reads
+and writes over reads, writes and idle cycles directly after a write. Idle
+cycles after a write include every turnaround cycle and are an upper bound
+of the turnaround cost.
+
+## 5 Checker test
+
+The checker is tested by tests/rate/test_rate_check.py (`make
+rate-check-test`, the first step of `make rate`). It generates a short
+variant A case (50 µs of warm-up, a 40 µs window), writes the run files
+that a correct design would leave (every frame where the model sends it,
+900 ns probe latency, the model's counters), and checks that every check
+passes. It then plants one error per check in a copy and requires that
+exactly that check fails. The result of the last run is given below.
+
+    clean run: every check passes
+    planted simulation   -> fails simulation                     PASS
+    planted preload      -> fails preload                        PASS
+    planted setup        -> fails setup                          PASS
+    planted outcomes     -> fails outcomes                       PASS
+    planted order        -> fails order                          PASS
+    planted counters     -> fails counters                       PASS
+    planted latency      -> fails latency                        PASS
+    planted lookup_rate  -> fails lookup_rate                    PASS
+    planted figures      -> fails figures                        PASS
+    PASS
+
+The planted errors are an SRAM model error line without the end of the run,
+two preload words missing, a NACK of the commit, a frame missing from P0's
+egress, two frames of T0 swapped on P0, a drop_late count on port 0, a probe
+1.2 µs late, 100 lookups fewer served, and the stash line missing from the
+probe log.
+
+## 6 Results
+
+The runs of revision 2 of the state engine were made at commit RUNCOMMIT with
+`make rate` from an empty build/rate folder. The first state engine was run
+for variant A only, at commit e93c3c3 (main at 6aad945 with the rate
+harness), because the testbench then built variant A alone. Each run took
+about 15 to 17 min of simulation for 17.9 ms (A) and 19.8 ms (B) of
+simulated time. The figures of the 10 ms window are given in the following
+table.
+
+| Figure                                 | A, first engine | A, revision 2 | B, revision 2 | Limit or target |
+|----------------------------------------|-----------------|---------------|---------------|-----------------|
+| lookups offered in the window          | 89,289          | 89,289    | 119,052    |                 |
+| lookups served per second              | 8,248,900       | 8,928,500       | 11,904,600       | 8,929,464 (A), 11,905,952 (B) |
+| frames lost that the model forwards    | 7,671           | 0       | 4       | 0               |
+| frames forwarded that the model drops  | 0               | 0             | 0             | 0               |
+| bank read cycles                       | 247,961         | 467,896      | 638,000      |                 |
+| bank write cycles                      | 63,584          | 69,763     | 143,829     |                 |
+| bank idle cycles                       | 588,482         | 362,368       | 118,198       |                 |
+| of which directly after a write        | 57,895          | 40,488       | 58,113       |                 |
+| bank busy share                        | 34.6%           | 59.7%       | 86.9%       |                 |
+| bank efficiency                        | 84.3%           | 93.0%        | 93.1%        | 70% assumed     |
+| bank words per lookup served           | 3.777           | 6.022        | 6.567        | 4.568 budgeted  |
+| stash peak occupancy                   | no stash        | 8      | 16      | 16 entries      |
+| opens refused (table or stash full)    | 132             | 0    | 5    | 0               |
+| probes forwarded                       | 3,847 of 4,146  | 4,146 of 4,146     | 4,146 of 4,146     | all             |
+| probe latency, worst                   | 17,403.6 ns     | 1,641.4 ns      | 2,303.8 ns      | 2,000 ns        |
+| probe latency, 99.99th percentile      | 17,403.6 ns     | 1,641.4 ns      | 2,303.8 ns      | 2,000 ns        |
+| probe latency, mean                    | 14,726.6 ns     | 1,266.4 ns       | 1,423.4 ns       |                 |
+| engine latency, mean (state cycles)    | 36.3            | 31.4      | 37.4      |                 |
+| engine latency, worst (state cycles)   | 90              | 101       | 104       |                 |
+
+The window holds 900,027 state cycles in each run (90.003 MHz in the
+simulation). The 99.99th percentile is taken by nearest rank, so with 4,146
+probes it is the worst probe. The opens refused are global counter 1 at the
+end of the run, the lost frames come from the per-frame comparison, and
+every other figure comes from the probe module.
+
+## 7 Causes and fixes
+
+The first state engine did not keep up with variant A. It served 8,248,900
+lookups per second against 8,929,464 offered, with only 34.6% of the bank
+busy, so the four in-flight slots and not the bank set the rate, as the
+budget of the first build predicted (at most 8.67M hits in P per second).
+Requests backed up into the header FIFOs, 1,216 to 1,270 frames of every
+port were dropped as buffer full, probes waited 14.7 µs on average, and 132
+opens were refused while the single move job was busy. Revision 2 of the
+state engine (16 slots, the result ahead of the write-back, the stash,
+stepped migration and grouped writes) is the fix. Variant A then passes
+every check, with 59.7% of the bank busy and a worst probe of 1,641.4 ns.
+
+Variant B at revision 2 serves its line rate and forwards every frame in
+order, but misses two targets. Both misses stay listed.
+
+Five opens were refused with the stash full. The stash took 3,028 entries
+in the window, 302,800 per second or 9% of the 3.3M opens per second, which
+is the share of opens that find both buckets full at this load. Entries left
+at the same rate. A migration job starts only after a sweep job, at most
+131,072 per second, so at least 56% of the stash entries were freed in the
+stash by the RST of their own connection, 32.9 µs after the open. The
+occupancy therefore follows the arrivals and the connection lifetime. Its
+mean over the window was 6.33 entries, and it stood at 16 for 0.17% of the
+window (rate_stash.log). Two of the refused opens were peak connections of
+segments 0 and 1, whose SYN-ACK and RST were then dropped with reason
+NO_STATE, the 4 lost frames. The other three were SYN and RST pairs of I3,
+which pass without an entry, so only the opens and closed counters differ.
+
+Seven probes took 2 µs or more, the worst 2,303.8 ns. The bank was 86.9%
+busy over the window at 6.567 words per lookup served (5.36 reads and 1.21
+writes), against the 4.568 words of the specification's budget, because a
+bucket is read as a group of four words and every lookup reads at least
+one group. With 58,113 idle cycles after writes (one per 2.47 writes) the
+bank was free for want of work in only 6.7% of the cycles. The bank trace
+(rate_bank.log, 128 cycles a line) shows 13.3% of the intervals at 95%
+busy or more. The 6 lookups that took over 90 state cycles all fell in such
+intervals (mean 95.8% busy), and the 164 over 75 cycles in intervals of
+85.2% or more. The mean engine latency was 37.4 state cycles and 26,408
+lookups (22%) took more than 45. The probe latency misses therefore come
+from bank saturation at the peak mix. No fix was made in this run record.
+
+## 8 Failed or not checked
+
+The following items failed or were not checked.
+
+- Variant B fails the outcomes, counters and latency checks as given in
+  section 7: 4 frames lost, 5 opens refused, 7 probes at or over 2 µs.
+- The first state engine was not run for variant B, because the testbench
+  then built variant A only.
+- The timeline model of the reference model was not used (section 3), so
+  the host timing windows and scenario branches of the case flow are not
+  exercised, and the global counters moves and expired are not compared
+  with a model.
+- The table was preloaded, not filled through the RTL by traffic. A fill to
+  128K live through the state engine has not been run.
+- The live count register is not checked. It read 261,086 (A) and 261,123
+  (B) at the end, which is the change of the table since the scrub modulo
+  2^18 (opens less closes less 1,058 and 1,021 sweep frees).
+- The hash secret was zero. A run with a nonzero secret needs a second
+  scrub (5.8 ms) before the preload and was not made.
+- The sweep passed about 1,430 buckets during a run, 1.1% of the table. A
+  full second of sweep and the refresh writes at the bucket second
+  boundaries of a whole table were not simulated.
+- Only 64-byte frames were sent, the peers did not drift, and no frame of
+  a connection came from two ports within 3 µs.
+- In variant A the U ports only missed, so BYPASS lookups that hit and the
+  merge of P and U traffic on T were not loaded.
