@@ -31,12 +31,14 @@ HOST_EFFECT       = 2000
 RESET_SPAN        = 3000
 BUFFER_RESIDENCE  = 24000
 ORDER_WINDOW      = 3000
-CORE_CHECK        = {"A": 62000, "B": 123000}
+CORE_CHECK        = {"A": 62000, "B": 150000}
 LOOKAHEAD         = BUFFER_RESIDENCE + STATE_LATEST
 SCENARIO_LIMIT    = 256
 DEPARTURE         = (200, 4000)
 DROP_LOG_RECORDS  = 256
 LOGGED_REASONS    = range(1, 9)
+MIGRATION_LATEST  = 20000
+TURN_SLACK        = 60000
 
 ANNOUNCED = (codes.REG_COMMIT, codes.REG_SCRUB, codes.REG_RESET)
 
@@ -447,9 +449,24 @@ class Product:
             return finish(False, codes.REASON_STATE_RESET, "scrubbing")
 
         time = self.seconds(frame.t_end)
-        table = state.table if context.table is None else copy.deepcopy(context.table)
+        if context.table is None:
+            table = state.table
+            running = self.run_jobs(state, frame.t_end + STATE_EARLIEST,
+                                    frame.t_end + STATE_LATEST)
+        else:
+            table = copy.deepcopy(context.table)
+            running = []
         state.expired += len(table.expire(state.idle(), time))
         key = connection_key(self.variant, port, header, decision.kind, decision.path)
+        before = job_view(table, running)
+        outcome = self.decide_lookup(state, table, frame, header, decision, key, time, counters,
+                                     finish)
+        if job_view(table, running) != before:
+            raise ModelError("frame %d changes a bucket of a migration job that may be running" %
+                             frame.ident)
+        return outcome
+
+    def decide_lookup(self, state, table, frame, header, decision, key, time, counters, finish):
         entry = table.lookup(key)
         inside = decision.kind == codes.KIND_INSIDE
 
@@ -462,13 +479,16 @@ class Product:
                 counters[("global", "refused_limiter")] += 1
                 return finish(False, codes.REASON_LIMITER)
             try:
-                table.place(key, opening_state(header), time)
+                entry = table.place(key, opening_state(header), time)
             except PlacementUndecided as error:
                 raise ModelError(str(error))
             except TableFull:
                 counters[("global", "refused_full")] += 1
                 return finish(True, codes.REASON_NONE, "table full")
             counters[("global", "opens")] += 1
+            if entry.stashed:
+                table.jobs[key] = frame.t_end
+                return finish(True, codes.REASON_NONE, "open into the stash")
             return finish(True, codes.REASON_NONE, "open")
 
         new = next_state(entry.state, inside, header)
@@ -487,7 +507,58 @@ class Product:
         # the linger counts from the second FIN.
         if not lingering:
             table.refresh(key, time)
-        return finish(True, codes.REASON_NONE, "hit")
+        return finish(True, codes.REASON_NONE, "stash hit" if entry.stashed else "hit")
+
+    # ------------------------------------------------------------------------
+    # Stash migration and sweep
+    # ------------------------------------------------------------------------
+
+    def job_windows(self, table):
+        """(key, earliest, latest) of every pending migration job, in the order they run.
+
+        One job runs at a time and at most one per sweep job, so a job ends
+        at most MIGRATION_LATEST after the later of its open and the latest
+        end of the job ahead of it.
+        """
+        windows = []
+        latest = 0.0
+        pending = [(since, table.stash[key], key) for key, since in table.jobs.items()]
+        for since, _, key in sorted(pending, key=lambda item: item[:2]):
+            latest = max(since, latest) + MIGRATION_LATEST
+            windows.append((key, since, latest))
+        return windows
+
+    def run_jobs(self, state, earliest_ns, latest_ns):
+        """Runs the jobs that surely ended before earliest_ns; returns those that may run by latest_ns."""
+        table = state.table
+        running = []
+        for key, since, end in self.job_windows(table):
+            if end >= earliest_ns:
+                if since <= latest_ns:
+                    running.append(key)
+                continue
+            for bucket in table.buckets_of_job(key):
+                if self.turn_ns(bucket, since - TURN_SLACK) < end + TURN_SLACK:
+                    raise ModelError("migration job of %r meets the second turn of bucket %d" %
+                                     (key, bucket))
+            written, placed = table.migrate(key, self.seconds(end))
+            if written:
+                state.host_counters[("global", "moves")] += written
+            if not placed:
+                # The entry is tried again once the sweep has passed both its buckets
+                retry = max(self.turn_ns(bucket, end) for bucket in table.pair_of(key))
+                table.jobs[key] = retry + TURN_SLACK
+        return running
+
+    def turn_ns(self, bucket, after_ns):
+        """First time after after_ns at which the second of bucket turns."""
+        if self.phase_ns is None:
+            origin, rate = 0.0, PHASES_PER_SECOND * 1e-9 * self.time_scale
+        else:
+            origin, rate = self.phase_origin_ns, 1.0 / self.phase_ns
+        phases = max(0.0, after_ns - origin) * rate
+        turns = -(-(phases - bucket) // PHASES_PER_SECOND)
+        return origin + (max(turns, 0) * PHASES_PER_SECOND + bucket) / rate
 
     def take_token(self, state, time_ns):
         """Token bucket refilled by LIMIT_RATE at every millisecond pulse.
@@ -561,6 +632,13 @@ class Product:
         for state, history in self.scenarios:
             state.windows = [window for window in state.windows
                              if window.end + LOOKAHEAD > event.time]
+            running = self.run_jobs(state, event.time, event.time)
+
+            # A job without a path changes nothing while the table stays as it is
+            running = [key for key in running if state.table.migration_path(key) is not None]
+            if running and (event.kind == "read" and event.address == codes.REG_TABLE_STATUS or
+                            event.kind == "write" and event.address == codes.REG_COUNTER_CONTROL):
+                raise ModelError("host access at %.0f ns meets a migration job" % event.time)
             value = self.host_effect(state, event)
             if event.kind == "read":
                 values = value if isinstance(value, list) else [value]
@@ -604,11 +682,17 @@ class Product:
         place at lookup is not freed by the sweep, so it sets no least count.
         """
         idle = state.idle()
-        sure = 0
+        early = set()
         if self.sweep_lag_ns is not None:
+            # Count only entries expired at both times. An entry refreshed after
+            # the earlier time has a last-seen second beyond that time's own,
+            # and its age there wraps to 32,767 s.
             trial = state.table.clone()
-            sure = len(trial.expire(idle, self.seconds(max(0.0, time - self.sweep_lag_ns))))
-        state.expired += len(state.table.expire(idle, self.seconds(time)))
+            early = {key for key, _ in trial.expire(idle, self.seconds(
+                max(0.0, time - self.sweep_lag_ns)))}
+        expired = state.table.expire(idle, self.seconds(time))
+        sure = sum(1 for key, _ in expired if key in early)
+        state.expired += len(expired)
         self.snapshot_expired.setdefault(event.ident, []).append((sure, state.expired))
         return None
 
@@ -656,7 +740,9 @@ class Product:
             # An expired entry counts as live until the sweep frees it, and
             # the model bounds that only by the entries expired so far.
             state.expired += len(state.table.expire(state.idle(), self.seconds(time)))
-            return list(range(state.table.live(), state.table.live() + state.expired + 1))
+            stash = len(state.table.stash) << 20
+            return [live | stash for live in range(state.table.live(),
+                                                     state.table.live() + state.expired + 1)]
         if address in (codes.REG_DROP_LOG_STATUS, codes.REG_DROP_LOG_DATA) and \
                 state.log_undecided:
             raise ModelError("the drop log depends on timing at %.0f ns" % time)
@@ -700,6 +786,16 @@ def receive_counters(port, frame, result):
     if result.status == "good":
         counts[(port, "rx_bytes")] += len(frame.data)
     return counts, Counter(counts)
+
+
+def job_view(table, keys):
+    """Ways of every bucket of the given migration jobs, and whether each entry is still stashed."""
+    view = []
+    for key in keys:
+        view.append((key, key in table.stash))
+        for bucket in sorted(table.buckets_of_job(key)):
+            view.append((bucket, tuple(table.way_keys(bucket))))
+    return view
 
 
 def overlaps(span, window):

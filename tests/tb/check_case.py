@@ -206,6 +206,8 @@ def check(folder):
     log_text = open(sim_log).read() if os.path.exists(sim_log) else ""
     if "TB END" not in log_text:
         report.fail("simulation did not reach its end (see sim.log)")
+    if "TB VARIANT %s" % expected.get("variant", "A") not in log_text:
+        report.fail("testbench binary is not of variant %s" % expected.get("variant", "A"))
     for line in log_text.splitlines():
         if "%Error" in line or "%Fatal" in line:
             report.fail("simulation: " + line.strip()[:160])
@@ -297,10 +299,19 @@ def check(folder):
         if seen != expected["mdio"]:
             report.fail("mdio frames %s, expected %s" % (seen, expected["mdio"]))
 
-    # Latency
+    # Latency. Frames that share a latency group leave on one egress port, so
+    # only the first of them to leave found the port idle and is checked.
     worst = None
+    groups = {}
+    for ident, info in frames.items():
+        if isinstance(info["latency"], str) and observed.get(ident):
+            groups.setdefault(info["latency"], []).append(ident)
+    first_out = {min(idents, key=lambda ident: observed[ident][0][1])
+                 for idents in groups.values()}
     for ident, info in frames.items():
         if not info["latency"]:
+            continue
+        if isinstance(info["latency"], str) and observed.get(ident) and ident not in first_out:
             continue
         if not observed.get(ident):
             report.fail("latency frame %s was not forwarded" % ident)
