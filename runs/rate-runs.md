@@ -15,6 +15,9 @@ which runs the checker's own test (section 5) and then, for each variant,
     python3 tests/rate/run_rate.py --variant A --measure-ms 10 --jobs 3
     python3 tests/rate/run_rate.py --variant B --measure-ms 10 --jobs 3
 
+RATE_JOBS sets the build jobs and RATE_MS the window. With `make -j2` the
+variants run side by side.
+
 Each run builds the top-level testbench with tests/tb/build.sh and the probe
 module tests/rate/rate_probe.sv bound into it (build/rate/obj-a, obj-b),
 writes the stimulus, the table preload and the expected outcome of every
@@ -69,10 +72,10 @@ every lookup.
 Link 1 of variant A and segment 3 of variant B carry the probes. Their
 outside port (P1, O3) sends unknown keys, whose lookups miss and drop, and in
 every fourth slot a probe: an ACK of a preloaded ESTABLISHED entry of that
-link or segment, each probe with its own entry. The inside side (T1, I3)
+link or segment, each probe with its own entry. The inside port (T1, I3)
 opens and resets its own connections without replies, so the trusted or
-inside egress (T1, I3) carries only the probes, 4,146 in a run, and finds
-its egress idle. The latency of a probe is taken from the last byte on its
+inside egress (T1, I3) carries only the probes, 4,146 in a run, and each
+probe finds it idle. The latency of a probe is taken from the last byte on its
 ingress pins to the first byte after the preamble on its egress pins.
 
 ### 2.3 Table preload
@@ -109,7 +112,7 @@ entries it took 1.13 s per frame (40 frames in 45.1 s), about 41 h for the
 tests/rate/rate_model.py, which applies the reference model's own parser,
 rule search, verdict map, connection key and TCP state rules to a plain
 table, frame by frame in slot order. This is exact for these runs, because
-the frames of one connection are 10.75 µs apart, no host event falls inside
+the frames of one connection are at least 10.75 µs apart, no host event falls inside
 the traffic, no entry that the traffic touches reaches its idle time, and no
 open is expected to be refused. A refused open shows as a difference.
 
@@ -124,7 +127,7 @@ The checks of rate_check.py are listed in the following table.
 | order       | an egress port sent the frames of one ingress port out of arrival order      |
 | counters    | a port counter, or a global counter other than moves and expired, differs from the model |
 | latency     | a probe was lost, took 2 µs or more, or another frame left the probe egress  |
-| lookup_rate | fewer lookups were served than offered in the window less 64, or the offered load is not line rate |
+| lookup_rate | fewer lookups were served than offered in the window less 64, or fewer than 99.9% of the line rate were offered |
 | figures     | a figure of the probe log is missing or inconsistent, or the window is short |
 
 The global counter of expired entries is checked against the preloaded
@@ -150,7 +153,10 @@ cycle counts add up to the cycles of the window. The bank efficiency is the
 share of accesses in the cycles that were not idle for want of work: reads
 and writes over reads, writes and idle cycles directly after a write. Idle
 cycles after a write include every turnaround cycle and are an upper bound
-of the turnaround cost.
+of the turnaround cost. The probe module also writes a bank trace of reads,
+writes and stash occupancy per 128 state cycles (rate_bank.log), every
+change of the stash occupancy (rate_stash.log) and every lookup slower than
+45 state cycles (rate_slow.log).
 
 ## 5 Checker test
 
@@ -160,7 +166,8 @@ variant A case (50 µs of warm-up, a 40 µs window), writes the run files
 that a correct design would leave (every frame where the model sends it,
 900 ns probe latency, the model's counters), and checks that every check
 passes. It then plants one error per check in a copy and requires that
-exactly that check fails. The result of the last run is given below.
+exactly that check fails. Its output in the make run of section 6 is given
+below.
 
     clean run: every check passes
     planted simulation   -> fails simulation                     PASS
@@ -182,12 +189,20 @@ probe log.
 
 ## 6 Results
 
-The runs of revision 2 of the state engine were made at commit RUNCOMMIT with
-`make rate` from an empty build/rate folder. The first state engine was run
-for variant A only, at commit e93c3c3 (main at 6aad945 with the rate
-harness), because the testbench then built variant A alone. Each run took
-about 15 to 17 min of simulation for 17.9 ms (A) and 19.8 ms (B) of
-simulated time. The figures of the 10 ms window are given in the following
+The runs of revision 2 of the state engine were made on the design as of
+commit d87d662 (state engine of merge 66a2bea) with the rate harness of that
+commit. Variant A was run with `make rate-a` from an empty build/rate
+folder. Variant B was run with the same design, harness and stimulus, and
+with the testbench files of commit 82ebbb0 (tests/tb/hcfw_tb.sv and
+tests/tb/build.sh), which build variant B and which d87d662 did not yet
+have:
+
+    python3 tests/rate/run_rate.py --variant B --jobs 2 --folder build/rate/b-trace
+
+The first state engine was run for variant A only, at commit 33a711b (the
+design at 6aad945 with the rate harness), because the testbench then built
+variant A alone. Each simulation took 14 to 16 min for 17.9 ms (A) and
+19.8 ms (B) of simulated time. The figures of the 10 ms window are given in the following
 table.
 
 | Figure                                 | A, first engine | A, revision 2 | B, revision 2 | Limit or target |
@@ -224,7 +239,7 @@ The first state engine did not keep up with variant A. It served 8,248,900
 lookups per second against 8,929,464 offered, with only 34.6% of the bank
 busy, so the four in-flight slots and not the bank set the rate, as the
 budget of the first build predicted (at most 8.67M hits in P per second).
-Requests backed up into the header FIFOs, 1,216 to 1,270 frames of every
+Requests backed up into the header FIFOs, 1,216 to 1,271 frames of every
 port were dropped as buffer full, probes waited 14.7 µs on average, and 132
 opens were refused while the single move job was busy. Revision 2 of the
 state engine (16 slots, the result ahead of the write-back, the stash,
@@ -266,6 +281,11 @@ The following items failed or were not checked.
 
 - Variant B fails the outcomes, counters and latency checks as given in
   section 7: 4 frames lost, 5 opens refused, 7 probes at or over 2 µs.
+- The state engine changed again after merge 66a2bea (state_maintenance,
+  state_engine, state_decide). Runs of that newer design at commit a779e64
+  were started with `rm -rf build/rate` and `make -k -j2 rate RATE_JOBS=1`
+  and had not finished when this record was written, so the figures above
+  are those of the state engine of merge 66a2bea.
 - The first state engine was not run for variant B, because the testbench
   then built variant A only.
 - The timeline model of the reference model was not used (section 3), so
