@@ -36,16 +36,16 @@ own clock and an egress port fed by a +100 ppm peer runs 70 ppm over its
 transmit clock (reference oscillator at +30 ppm). The frames and the peer
 offset of each port are given in the following table.
 
-| Port | A role | A frames                           | A ppm | B role | B frames                           | B ppm |
-|------|--------|------------------------------------|-------|--------|------------------------------------|-------|
-| 0    | T0     | SYN and FIN of short connections   | +100  | I0     | SYN and FIN of short connections   | +100  |
-| 1    | U0     | TCP by BYPASS, unknown keys        | -100  | O0     | SYN-ACK and RST replies            | -100  |
-| 2    | P0     | SYN-ACK and RST replies            | +100  | I1     | SYN and FIN of short connections   | -100  |
-| 3    | C0     | UDP, no lookup                     | +100  | O1     | SYN-ACK and RST replies            | +100  |
-| 4    | T1     | SYN and RST of one connection      | +100  | I2     | SYN and FIN of short connections   | +100  |
-| 5    | U1     | TCP by BYPASS, unknown keys        | -100  | O2     | SYN-ACK and RST replies            | -100  |
-| 6    | P1     | probes and unknown keys            | -100  | I3     | SYN and RST of one connection      | -100  |
-| 7    | C1     | UDP, no lookup                     | +100  | O3     | probes and unknown keys            | +100  |
+| Port | A role | A frames                         | A ppm | B role | B frames                         | B ppm |
+|------|--------|----------------------------------|-------|--------|----------------------------------|-------|
+| 0    | T0     | SYN and FIN of short connections | +100  | I0     | SYN and FIN of short connections | +100  |
+| 1    | U0     | TCP by BYPASS, unknown keys      | -100  | O0     | SYN-ACK and RST replies          | -100  |
+| 2    | P0     | SYN-ACK and RST replies          | +100  | I1     | SYN and FIN of short connections | -100  |
+| 3    | C0     | UDP, no lookup                   | +100  | O1     | SYN-ACK and RST replies          | +100  |
+| 4    | T1     | SYN and RST of one connection    | +100  | I2     | SYN and FIN of short connections | +100  |
+| 5    | U1     | TCP by BYPASS, unknown keys      | -100  | O2     | SYN-ACK and RST replies          | -100  |
+| 6    | P1     | probes and unknown keys          | -100  | I3     | SYN and RST of one connection    | -100  |
+| 7    | C1     | UDP, no lookup                   | +100  | O3     | probes and unknown keys          | +100  |
 
 A short connection takes four frames, SYN from inside, SYN-ACK from outside,
 FIN from inside and RST from outside, 16 or 17 frame slots (about 11 µs)
@@ -118,17 +118,17 @@ open is expected to be refused. A refused open shows as a difference.
 
 The checks of rate_check.py are listed in the following table.
 
-| Check       | Fails when                                                                   |
-|-------------|------------------------------------------------------------------------------|
-| simulation  | the run did not reach its end, or any %Error (SRAM model checks included)    |
-| preload     | the probe log does not show the preload with the expected number of words    |
-| setup       | VERSION is not the variant, the commit was not acknowledged, a poll timed out |
-| outcomes    | a frame was not sent, left a port the model does not give, or was not forwarded |
-| order       | an egress port sent the frames of one ingress port out of arrival order      |
-| counters    | a port counter, or a global counter other than moves and expired, differs from the model |
-| latency     | a probe was lost, took 2 µs or more, or another frame left the probe egress  |
+| Check       | Fails when                                                                                                      |
+|-------------|-----------------------------------------------------------------------------------------------------------------|
+| simulation  | the run did not reach its end, or any %Error (SRAM model checks included)                                       |
+| preload     | the probe log does not show the preload with the expected number of words                                       |
+| setup       | VERSION is not the variant, the commit was not acknowledged, a poll timed out                                   |
+| outcomes    | a frame was not sent, left a port the model does not give, or was not forwarded                                 |
+| order       | an egress port sent the frames of one ingress port out of arrival order                                         |
+| counters    | a port counter, or a global counter other than moves and expired, differs from the model                        |
+| latency     | a probe was lost, took 2 µs or more, or another frame left the probe egress                                     |
 | lookup_rate | fewer lookups were served than offered in the window less 64, or fewer than 99.9% of the line rate were offered |
-| figures     | a figure of the probe log is missing or inconsistent, or the window is short |
+| figures     | a figure of the probe log is missing or inconsistent, or the window is short                                    |
 
 The global counter of expired entries is checked against the preloaded
 expired entries (0 to their number), and moves are reported only.
@@ -138,15 +138,15 @@ expired entries (0 to their number), and moves are reported only.
 The probe module is bound into hcfw_tb and reads the following nets of
 hcfw_top, all in the state domain.
 
-| Net                                         | Figure                                              |
-|---------------------------------------------|-----------------------------------------------------|
-| sram_command_valid, sram_command_write      | bank cycles: read, write, idle, idle after a write  |
-| state_req_valid, state_req_ready            | lookups taken from the request FIFO                 |
-| state_req_data[175:161] (tag)               | start of the engine latency of a lookup             |
-| res_valid_state, res_ready_state            | lookups served (results written to the result FIFO) |
-| res_data_state[23:9] (tag)                  | end of the engine latency of a lookup               |
-| stash_entries_state                         | stash occupancy, peak and trace                     |
-| live_entries_state                          | live count at the window edges                      |
+| Net                                    | Figure                                              |
+|----------------------------------------|-----------------------------------------------------|
+| sram_command_valid, sram_command_write | bank cycles: read, write, idle, idle after a write  |
+| state_req_valid, state_req_ready       | lookups taken from the request FIFO                 |
+| state_req_data[175:161] (tag)          | start of the engine latency of a lookup             |
+| res_valid_state, res_ready_state       | lookups served (results written to the result FIFO) |
+| res_data_state[23:9] (tag)             | end of the engine latency of a lookup               |
+| stash_entries_state                    | stash occupancy, peak and trace                     |
+| live_entries_state                     | live count at the window edges                      |
 
 The state engine issues one command per state cycle or none, so the three
 cycle counts add up to the cycles of the window. The bank efficiency is the
@@ -202,30 +202,30 @@ have:
 The first state engine was run for variant A only, at commit 33a711b (the
 design at 6aad945 with the rate harness), because the testbench then built
 variant A alone. Each simulation took 14 to 16 min for 17.9 ms (A) and
-19.8 ms (B) of simulated time. The figures of the 10 ms window are given in the following
-table.
+19.8 ms (B) of simulated time. The figures of the 10 ms window are given in
+the following table.
 
-| Figure                                 | A, first engine | A, revision 2 | B, revision 2 | Limit or target |
-|----------------------------------------|-----------------|---------------|---------------|-----------------|
-| lookups offered in the window          | 89,289          | 89,289    | 119,052    |                 |
-| lookups served per second              | 8,248,900       | 8,928,500       | 11,904,600       | 8,929,464 (A), 11,905,952 (B) |
-| frames lost that the model forwards    | 7,671           | 0       | 4       | 0               |
-| frames forwarded that the model drops  | 0               | 0             | 0             | 0               |
-| bank read cycles                       | 247,961         | 467,896      | 638,000      |                 |
-| bank write cycles                      | 63,584          | 69,763     | 143,829     |                 |
-| bank idle cycles                       | 588,482         | 362,368       | 118,198       |                 |
-| of which directly after a write        | 57,895          | 40,488       | 58,113       |                 |
-| bank busy share                        | 34.6%           | 59.7%       | 86.9%       |                 |
-| bank efficiency                        | 84.3%           | 93.0%        | 93.1%        | 70% assumed     |
-| bank words per lookup served           | 3.777           | 6.022        | 6.567        | 4.568 budgeted  |
-| stash peak occupancy                   | no stash        | 8      | 16      | 16 entries      |
-| opens refused (table or stash full)    | 132             | 0    | 5    | 0               |
-| probes forwarded                       | 3,847 of 4,146  | 4,146 of 4,146     | 4,146 of 4,146     | all             |
-| probe latency, worst                   | 17,403.6 ns     | 1,641.4 ns      | 2,303.8 ns      | 2,000 ns        |
-| probe latency, 99.99th percentile      | 17,403.6 ns     | 1,641.4 ns      | 2,303.8 ns      | 2,000 ns        |
-| probe latency, mean                    | 14,726.6 ns     | 1,266.4 ns       | 1,423.4 ns       |                 |
-| engine latency, mean (state cycles)    | 36.3            | 31.4      | 37.4      |                 |
-| engine latency, worst (state cycles)   | 90              | 101       | 104       |                 |
+| Figure                                | A, first engine | A, revision 2  | B, revision 2  | Limit or target               |
+|---------------------------------------|-----------------|----------------|----------------|-------------------------------|
+| lookups offered in the window         | 89,289          | 89,289         | 119,052        |                               |
+| lookups served per second             | 8,248,900       | 8,928,500      | 11,904,600     | 8,929,464 (A), 11,905,952 (B) |
+| frames lost that the model forwards   | 7,671           | 0              | 4              | 0                             |
+| frames forwarded that the model drops | 0               | 0              | 0              | 0                             |
+| bank read cycles                      | 247,961         | 467,896        | 638,000        |                               |
+| bank write cycles                     | 63,584          | 69,763         | 143,829        |                               |
+| bank idle cycles                      | 588,482         | 362,368        | 118,198        |                               |
+| of which directly after a write       | 57,895          | 40,488         | 58,113         |                               |
+| bank busy share                       | 34.6%           | 59.7%          | 86.9%          |                               |
+| bank efficiency                       | 84.3%           | 93.0%          | 93.1%          | 70% assumed                   |
+| bank words per lookup served          | 3.777           | 6.022          | 6.567          | 4.568 budgeted                |
+| stash peak occupancy                  | no stash        | 8              | 16             | 16 entries                    |
+| opens refused (table or stash full)   | 132             | 0              | 5              | 0                             |
+| probes forwarded                      | 3,847 of 4,146  | 4,146 of 4,146 | 4,146 of 4,146 | all                           |
+| probe latency, worst                  | 17,403.6 ns     | 1,641.4 ns     | 2,303.8 ns     | 2,000 ns                      |
+| probe latency, 99.99th percentile     | 17,403.6 ns     | 1,641.4 ns     | 2,303.8 ns     | 2,000 ns                      |
+| probe latency, mean                   | 14,726.6 ns     | 1,266.4 ns     | 1,423.4 ns     |                               |
+| engine latency, mean (state cycles)   | 36.3            | 31.4           | 37.4           |                               |
+| engine latency, worst (state cycles)  | 90              | 101            | 104            |                               |
 
 The window holds 900,027 state cycles in each run (90.003 MHz in the
 simulation). The 99.99th percentile is taken by nearest rank, so with 4,146
