@@ -112,9 +112,10 @@ entries it took 1.13 s per frame (40 frames in 45.1 s), about 41 h for the
 tests/rate/rate_model.py, which applies the reference model's own parser,
 rule search, verdict map, connection key and TCP state rules to a plain
 table, frame by frame in slot order. This is exact for these runs, because
-the frames of one connection are at least 10.75 µs apart, no host event falls inside
-the traffic, no entry that the traffic touches reaches its idle time, and no
-open is expected to be refused. A refused open shows as a difference.
+the frames of one connection are at least 10.75 µs apart, no host event
+falls inside the traffic, no entry that the traffic touches reaches its
+idle time, and no open is expected to be refused. A refused open shows as
+a difference.
 
 The checks of rate_check.py are listed in the following table.
 
