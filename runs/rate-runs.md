@@ -167,8 +167,8 @@ variant A case (50 µs of warm-up, a 40 µs window), writes the run files
 that a correct design would leave (every frame where the model sends it,
 900 ns probe latency, the model's counters), and checks that every check
 passes. It then plants one error per check in a copy and requires that
-exactly that check fails. Its output in the make run of section 6 is given
-below.
+exactly that check fails. Its output in the make run at commit a779e64
+(section 8) is given below.
 
     clean run: every check passes
     planted simulation   -> fails simulation                     PASS
