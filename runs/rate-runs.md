@@ -168,7 +168,7 @@ that a correct design would leave (every frame where the model sends it,
 900 ns probe latency, the model's counters), and checks that every check
 passes. It then plants one error per check in a copy and requires that
 exactly that check fails. Its output in the make run at commit a779e64
-(section 8) is given below.
+(section 6) is given below.
 
     clean run: every check passes
     planted simulation   -> fails simulation                     PASS
@@ -190,20 +190,23 @@ probe log.
 
 ## 6 Results
 
-The runs of revision 2 of the state engine were made on the design as of
-commit d87d662 (state engine of merge 66a2bea) with the rate harness of that
-commit. Variant A was run with `make rate-a` from an empty build/rate
-folder. Variant B was run with the same design, harness and stimulus, and
-with the testbench files of commit 82ebbb0 (tests/tb/hcfw_tb.sv and
-tests/tb/build.sh), which build variant B and which d87d662 did not yet
-have:
+The runs of revision 2 of the state engine were made at commit a779e64 from
+an empty build/rate folder, both variants side by side with one build job
+each:
 
-    python3 tests/rate/run_rate.py --variant B --jobs 2 --folder build/rate/b-trace
+    rm -rf build/rate
+    make -k -j2 rate RATE_JOBS=1
+
+The make run ended with rate-a passing and rate-b failing (section 7).
+Earlier runs of the design of commit d87d662 (the state engine as first
+merged, before the last changes to state_maintenance, state_engine and
+state_decide) gave the same figures to the last digit in both variants.
 
 The first state engine was run for variant A only, at commit 33a711b (the
 design at 6aad945 with the rate harness), because the testbench then built
 variant A alone. Each simulation took 14 to 16 min for 17.9 ms (A) and
-19.8 ms (B) of simulated time. The figures of the 10 ms window are given in
+19.8 ms (B) of simulated time on an idle share of the machine, and 34 to
+35 min side by side on a loaded one. The figures of the 10 ms window are given in
 the following table.
 
 | Figure                                | A, first engine | A, revision 2  | B, revision 2  | Limit or target               |
@@ -282,11 +285,6 @@ The following items failed or were not checked.
 
 - Variant B fails the outcomes, counters and latency checks as given in
   section 7: 4 frames lost, 5 opens refused, 7 probes at or over 2 µs.
-- The state engine changed again after merge 66a2bea (state_maintenance,
-  state_engine, state_decide). Runs of that newer design at commit a779e64
-  were started with `rm -rf build/rate` and `make -k -j2 rate RATE_JOBS=1`
-  and had not finished when this record was written, so the figures above
-  are those of the state engine of merge 66a2bea.
 - The first state engine was not run for variant B, because the testbench
   then built variant A only.
 - The timeline model of the reference model was not used (section 3), so
