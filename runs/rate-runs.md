@@ -205,9 +205,9 @@ state_decide) gave the same figures to the last digit in both variants.
 The first state engine was run for variant A only, at commit 33a711b (the
 design at 6aad945 with the rate harness), because the testbench then built
 variant A alone. Each simulation took 14 to 16 min for 17.9 ms (A) and
-19.8 ms (B) of simulated time on an idle share of the machine, and 34 to
-35 min side by side on a loaded one. The figures of the 10 ms window are given in
-the following table.
+19.8 ms (B) of simulated time when run alone, and 34 to 35 min when both
+ran side by side on the loaded machine. The figures of the 10 ms window are
+given in the following table.
 
 | Figure                                | A, first engine | A, revision 2  | B, revision 2  | Limit or target               |
 |---------------------------------------|-----------------|----------------|----------------|-------------------------------|
