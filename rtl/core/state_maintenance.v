@@ -104,6 +104,7 @@ module state_maintenance #(
     reg [5:0]  resume;
     reg        migrating;
     reg        swept;
+    reg        migrated_last;
     reg [16:0] sweep_bucket;
     reg [14:0] sweep_now;
     reg        way;
@@ -360,6 +361,7 @@ module state_maintenance #(
             step_request    <= 1'b0;
             migrating       <= 1'b0;
             swept           <= 1'b1;
+            migrated_last   <= 1'b0;
             sweep_bucket    <= 17'd0;
             scan_index      <= {STASH_BITS{1'b0}};
             migrate_pointer <= {STASH_BITS{1'b0}};
@@ -377,21 +379,31 @@ module state_maintenance #(
             case (phase)
 
                 // ---- choice of the next job
-                // A due sweep job goes first, so the sweep keeps pace with
-                // the phase. Migration jobs run back to back while they
-                // succeed; a failed one must be followed by a sweep job.
+                // Migration jobs run back to back while they succeed and no
+                // sweep job is due; a failed one must be followed by a sweep
+                // job. When both are waiting they alternate, because the
+                // sweep lags the phase by hundreds of buckets after a scrub
+                // and would otherwise hold every stash entry for that long.
+                // The stash pointer moves past an ineligible entry while a
+                // sweep job starts.
                 IDLE:
                     if (enable) begin
-                        if (sweep_due) begin
+                        if (sweep_due && (migrated_last || !(swept && scan_eligible_q))) begin
                             sweep_now     <= seconds - ((phi < sweep_bucket) ? 15'd1 : 15'd0);
                             search_bucket <= sweep_bucket;
                             search_want   <= 1'b1;
                             buffer_target <= BUFFER_P;
                             migrating     <= 1'b0;
+                            migrated_last <= 1'b0;
                             resume        <= SWEEP_WAY;
                             phase         <= SEARCH_WAIT;
                             way           <= 1'b0;
+                            if (!scan_eligible_q) begin
+                                scan_index      <= migrate_pointer + 1'b1;
+                                migrate_pointer <= migrate_pointer + 1'b1;
+                            end
                         end else if (swept && scan_eligible_q) begin
+                            migrated_last <= 1'b1;
                             clear_retry   <= 1'b1;
                             job_key       <= scan_key;
                             job_path      <= scan_path;
