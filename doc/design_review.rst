@@ -12,9 +12,14 @@ shows a failure. Findings R1 to R11 come from that review of the
 architecture, and R12 to R16 from a second review of the architecture plan.
 Findings R17 to R22 were found while the specification was derived, by the
 placement model and the latency schedule of make model-placement. Findings
-R23 onward were found in the units as built, by their tests, their timing
-runs and by reasoning over the RTL and the budgets of the specification. No
-requirement was eased.
+R23 to R38 were found in the units as built, by their tests, their timing
+runs and by reasoning over the RTL and the budgets of the specification.
+Findings R39 to R42 restate the review of the plan's revision 2 of the state
+engine. Findings R43 to R46 come from a review of the revised specification
+sections and micro-architecture of that revision, made with the
+requirements alone by concrete cases and recomputed budgets while the RTL
+was written, and their fixes were built into the RTL afterwards. R47 was
+found by a top-level case. No requirement was eased.
 
 The severity is high when the case breaks a requirement in normal operation
 or loses frames the requirement protects, medium when it needs a fault, an
@@ -144,14 +149,14 @@ The findings are given in the following table.
 |     |          |                              | never delivered in clear. No     |                                          |
 |     |          |                              | fragment table is kept.          |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
-| R12 | high     | An open finds P and S full   | Fixed. Move jobs run whenever    | make model-state, cover an open waits    |
-|     |          | and asks for a move. The     | the maintenance unit is free,    | behind its own move: passes. State       |
-|     |          | next frame of the same       | act on P and S under the         | engine unit case move of level one with  |
-|     |          | connection, allocated behind | reservation of the open, skip    | the next frame waiting: passes.          |
-|     |          | it, waits for P. With moves  | buckets held by any slot and     |                                          |
-|     |          | issued only when no lookup   | never wait on a slot while       |                                          |
-|     |          | waits, the move never        | holding a bucket. The open now   |                                          |
-|     |          | starts, the open never       | has its verdict before the job.  |                                          |
+| R12 | high     | An open finds P and S full   | Fixed, and the move job that the | make model-state (revision 2): passes.   |
+|     |          | and asks for a move. The     | first fix kept is replaced by    | State engine unit test, frames of a      |
+|     |          | next frame of the same       | the pending-open stash of        | stash entry during its migration:        |
+|     |          | connection, allocated behind | revision 2 (R39). No request     | passes.                                  |
+|     |          | it, waits for P. With moves  | waits for a move job.            |                                          |
+|     |          | issued only when no lookup   |                                  |                                          |
+|     |          | waits, the move never        |                                  |                                          |
+|     |          | starts, the open never       |                                  |                                          |
 |     |          | writes back, and the state   |                                  |                                          |
 |     |          | engine deadlocks.            |                                  |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
@@ -188,15 +193,15 @@ The findings are given in the following table.
 |     |          | and the sweep frees a live   |                                  |                                          |
 |     |          | connection.                  |                                  |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
-| R16 | medium   | Variant B: the latency       | Still open. With the as-built    | Latency derivation of the specification, |
-|     |          | estimate of 1.70 µs used the | request latencies eight frames   | section 10.4, from the unit test         |
-|     |          | average bank load. Eight     | that hit in their secondary      | latencies. Top-level case                |
-|     |          | headers arriving together,   | buckets leave after 2.28 µs in   | top_bypass_latency measures single       |
-|     |          | every lookup a secondary hit | variant A and 2.33 µs in variant | frames only (1,087 ns at worst).         |
-|     |          | that changes state (9        | B, because each of the 4 slots   |                                          |
-|     |          | words), give 1.82 µs from    | is busy for up to 60 state       |                                          |
-|     |          | worst-case word counts with  | cycles. Eight primary hits leave |                                          |
-|     |          | 4 in-flight slots, close to  | after 1.95 µs.                   |                                          |
+| R16 | medium   | Variant B: the latency       | Fixed by revision 2 (16 slots,   | Top-level cases                          |
+|     |          | estimate of 1.70 µs used the | results ahead of the write-back, | top_state_secondary_latency and          |
+|     |          | average bank load. Eight     | R43). The derived sum of worst   | top_state_step_latency in both variants, |
+|     |          | headers arriving together,   | stages still exceeds 2 µs by up  | and the probe frames of the rate runs    |
+|     |          | every lookup a secondary hit | to 24 ns (Specification, section | (Specification, section 10.7).           |
+|     |          | that changes state (9        | 10.4), so the limit rests on     |                                          |
+|     |          | words), give 1.82 µs from    | measurement.                     |                                          |
+|     |          | worst-case word counts with  |                                  |                                          |
+|     |          | 4 in-flight slots, close to  |                                  |                                          |
 |     |          | the 2 µs limit.              |                                  |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
 | R17 | high     | Variant B: the oldest of     | Fixed for unrelated frames.      | State engine unit case verdict before    |
@@ -359,21 +364,21 @@ The findings are given in the following table.
 |     |          | sample at the edge of the    |                                  |                                          |
 |     |          | data window.                 |                                  |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
-| R31 | medium   | The host register bank reads | Still open. The held counters    | Host interface timed alone (run record), |
-|     |          | 152 held counter words of 32 | can be read through a block RAM  | 152.4 MHz in variant A and 147.6 MHz in  |
-|     |          | bits through one multiplexer | or a shift chain.                | variant B.                               |
-|     |          | of 5,368 LUT4, and the host  |                                  |                                          |
-|     |          | interface with the verdict   |                                  |                                          |
-|     |          | sequencer takes 7,659 LUT4   |                                  |                                          |
-|     |          | against an estimate of       |                                  |                                          |
-|     |          | 1,500.                       |                                  |                                          |
+| R31 | medium   | The host register bank reads | Fixed. The held counters are     | Host unit test with the read latency     |
+|     |          | 152 held counter words of 32 | read through a registered chain  | checked on every counter address:        |
+|     |          | bits through one multiplexer | of three read nodes, one beside  | passes. host_interface alone 168.3 MHz   |
+|     |          | of 5,368 LUT4, and the host  | each group of counters, so no    | (A) and 169.6 MHz (B) against 133 MHz    |
+|     |          | interface with the verdict   | read crosses the die in one      | (runs/host-ooc.md).                      |
+|     |          | sequencer takes 7,659 LUT4   | cycle. A word reaches the read   |                                          |
+|     |          | against an estimate of       | register 12 core cycles after    |                                          |
+|     |          | 1,500.                       | its fetch.                       |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
-| R32 | medium   | The state engine misses its  | Still open. The remaining paths  | State engine out-of-context run record,  |
-|     |          | out-of-context target of 120 | are two or three logic levels    | second pass, run 19. sram_ctrl is not    |
-|     |          | MHz, which leaves a third of | too deep in the maintenance      | part of these runs.                      |
-|     |          | margin over the 90 MHz state | unit, the read return, the       |                                          |
-|     |          | clock for the full device.   | decision stage and the move      |                                          |
-|     |          | Its last netlist reaches     | request.                         |                                          |
+| R32 | medium   | The state engine misses its  | Fixed. Revision 2 reaches 123.14 | State engine out-of-context run record,  |
+|     |          | out-of-context target of 120 | to 124.92 MHz alone on seeds 1   | section 7. sram_ctrl is not part of      |
+|     |          | MHz, which leaves a third of | to 4.                            | these runs.                              |
+|     |          | margin over the 90 MHz state |                                  |                                          |
+|     |          | clock for the full device.   |                                  |                                          |
+|     |          | Its last netlist reaches     |                                  |                                          |
 |     |          | 104.90 to 110.99 MHz on four |                                  |                                          |
 |     |          | seeds, a margin of at least  |                                  |                                          |
 |     |          | 14%.                         |                                  |                                          |
@@ -424,4 +429,110 @@ The findings are given in the following table.
 |     |          | port falls back to its       |                                  |                                          |
 |     |          | configuration default until  |                                  |                                          |
 |     |          | the next commit.             |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R39 | high     | Variant B at 128K live: two  | Fixed in revision 2. Such an     | State engine unit test, frames during a  |
+|     |          | back-to-back frames of a new | open goes into the pending-open  | migration (60 cycles) and a hit in S     |
+|     |          | flow whose P and S are both  | stash and releases its buckets   | behind a relocation step (56): passes.   |
+|     |          | full. The first waits for a  | at once. Searches reserve        | Top-level cases                          |
+|     |          | move job that holds both     | nothing, and each relocation,    | top_state_stash_migration and            |
+|     |          | buckets, and the second      | placement or free is a short     | top_state_step_latency, both variants.   |
+|     |          | waits for the whole job,     | step that reserves only the two  |                                          |
+|     |          | about 2.7 µs at level 1 or   | buckets of the key it moves      |                                          |
+|     |          | 4.6 µs at level 2. A sweep   | (Specification, section 5.6).    |                                          |
+|     |          | job that frees a secondary   |                                  |                                          |
+|     |          | entry holds a hit in S in    |                                  |                                          |
+|     |          | the same way.                |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R40 | high     | A stash entry whose move     | Fixed. A failed entry gets a     | State engine unit test, a failed move    |
+|     |          | search finds no room stays   | retry flag and is tried again    | search under a full table with the sweep |
+|     |          | oldest and is retried at     | only after the sweep has passed  | going on, a stashed entry expiring on    |
+|     |          | once. Move jobs then keep    | both its buckets, and a failed   | time and one closed by RST: passes. Top- |
+|     |          | the maintenance unit from    | migration job is followed by a   | level case top_state_stash_close, both   |
+|     |          | the sweep, no entry expires, | sweep job. Stash entries expire  | variants.                                |
+|     |          | and within about a second    | and close like table entries and |                                          |
+|     |          | every open is refused.       | are never discarded while live.  |                                          |
+|     |          | Discarding the entry instead |                                  |                                          |
+|     |          | would lose a connection that |                                  |                                          |
+|     |          | may be established.          |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R41 | high     | An early return-path lookup  | Handled by the design. No early  | By construction. No top-level case with  |
+|     |          | that refreshes its entry     | lookup is built. Every request   | a drop rule in front of an established   |
+|     |          | before the rule verdict      | reaches the state engine after   | connection was written.                  |
+|     |          | keeps a silent connection    | its rule verdict, and a frame    |                                          |
+|     |          | alive for frames that a rule | that a rule drops is answered in |                                          |
+|     |          | drops, and a rule-dropped    | the core without a lookup        |                                          |
+|     |          | RST or SYN-ACK frees or      | (Specification, section 4.2).    |                                          |
+|     |          | advances an entry.           |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R42 | high     | Variant A: a state reset     | Fixed. The verdict order unit    | verdict_order unit test with 13 state    |
+|     |          | flushes the result crossing  | answers every lookup still       | resets: passes. Top-level cases          |
+|     |          | while a U lookup result is   | waiting with DROP (STATE_RESET)  | top_reset_state and                      |
+|     |          | in it. A sequencer that is   | while the crossings are flushed, | top_state_reset_stash, both variants:    |
+|     |          | not reset keeps every later  | and accepts no request until     | pass.                                    |
+|     |          | U verdict behind the lost    | that is done (Specification,     |                                          |
+|     |          | one, and every U frame is    | section 4.2).                    |                                          |
+|     |          | dropped as late until a core |                                  |                                          |
+|     |          | reset.                       |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R43 | high     | Variant B: eight frames end  | Fixed. A burst on the four-write | State engine unit test, both cases       |
+|     |          | together and all hit in S    | trigger no longer goes ahead of  | checked against 65 cycles: passes. Top-  |
+|     |          | with a move home. The four-  | a waiting read group, a queue of | level cases top_state_secondary_latency  |
+|     |          | write trigger of the write   | 20 writes forces one, a step     | and top_state_step_latency, both         |
+|     |          | queue runs a burst of 16     | reads P and S as one group of    | variants.                                |
+|     |          | writes between the read      | eight, and a lookup waits for    |                                          |
+|     |          | groups, and the youngest     | the holders of each bucket only  |                                          |
+|     |          | result is written at state   | before reading it. The two cases |                                          |
+|     |          | cycle 76, 2,086 ns from last | now take 59 and 56 cycles.       |                                          |
+|     |          | byte in to first byte out. A |                                  |                                          |
+|     |          | hit in S behind a relocation |                                  |                                          |
+|     |          | step on its bucket waits     |                                  |                                          |
+|     |          | while the step reads P, then |                                  |                                          |
+|     |          | S, then writes, 2,041 to     |                                  |                                          |
+|     |          | 2,052 ns.                    |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R44 | high     | Variant B at the short-      | Still open. Reading the key word | Specification, section 10.3 (derived).   |
+|     |          | connection peak: every       | only after a fingerprint match   | Rate run of variant B (runs/rate-        |
+|     |          | bucket is read as a group of | costs a dependent read and would | runs.md).                                |
+|     |          | four words, 5.987 words per  | put a hit in P at 34 cycles and  |                                          |
+|     |          | lookup against 4.570 word by | a hit in S at 48, above the      |                                          |
+|     |          | word, and the bank needs     | targets of 30 and 45, so the     |                                          |
+|     |          | 76,977,000 cycles per        | four-word groups stay. The rate  |                                          |
+|     |          | second, 122% of the          | run of variant B used 86.9% of   |                                          |
+|     |          | 62,994,000 that 70%          | the bank at 93.1% efficiency.    |                                          |
+|     |          | efficiency leaves.           |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R45 | medium   | Migration was paced by the   | Fixed. Migration jobs run back   | State engine unit test, stashed opens    |
+|     |          | sweep, one migration job per | to back while they succeed and   | faster than one per sweep period:        |
+|     |          | sweep job, at most 131,072   | no sweep job is due, and         | passes. Rate run of variant B            |
+|     |          | per second. Variant B,       | alternate with sweep jobs while  | (runs/rate-runs.md).                     |
+|     |          | LIMIT_RATE 0, short TCP      | both wait. The unit test drains  |                                          |
+|     |          | connections at line rate:    | 4.33 entries per sweep period.   |                                          |
+|     |          | about 1,984,000 opens per    |                                  |                                          |
+|     |          | second, about 10% through    |                                  |                                          |
+|     |          | the stash, so the 16 entries |                                  |                                          |
+|     |          | fill within 0.3 ms and about |                                  |                                          |
+|     |          | 3% of opens are refused.     |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R46 | low      | A core reset alone flushes   | Fixed. A result fills its entry  | verdict_order unit test with 4 core      |
+|     |          | the crossings while the      | only when its sequence number    | resets: passes.                          |
+|     |          | state engine keeps running,  | matches the oldest waiting       |                                          |
+|     |          | and up to 16 results of      | lookup of its port, and is       |                                          |
+|     |          | older lookups arrive after   | discarded otherwise.             |                                          |
+|     |          | it. Matched by position they |                                  |                                          |
+|     |          | would fill the entries of    |                                  |                                          |
+|     |          | new frames and could send a  |                                  |                                          |
+|     |          | trusted-side frame with a    |                                  |                                          |
+|     |          | stale verdict.               |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R47 | medium   | After a scrub the sweep lags | Fixed. The pointer moves past an | Top-level case                           |
+|     |          | the phase by several hundred | ineligible entry while a sweep   | top_state_stash_migration, variant A:    |
+|     |          | buckets, so a sweep job is   | job starts, and sweep and        | failed before the fix and passes after   |
+|     |          | due all the time. The        | migration jobs alternate while   | it. State engine unit test: passes.      |
+|     |          | maintenance unit moved its   | both wait.                       |                                          |
+|     |          | stash pointer only when no   |                                  |                                          |
+|     |          | sweep job was due, and a     |                                  |                                          |
+|     |          | stash entry not at the       |                                  |                                          |
+|     |          | pointer waited about 570 µs  |                                  |                                          |
+|     |          | for its migration instead of |                                  |                                          |
+|     |          | one sweep period.            |                                  |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+

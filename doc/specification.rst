@@ -1259,62 +1259,50 @@ bytes arrive together.
 ===============================================  ==============================  ======
 Stage                                            Cycles                          ns
 ===============================================  ==============================  ======
-last FCS nibble to header record released        7 rx (section 4.1)              56
+last FCS nibble to header record released        8 rx (section 4.1)              64
 header FIFO crossing                             1 rx + 4 core                   48
 rule engine, last of the headers of one engine   77 core (section 6.3)           770
 request FIFO crossing                            1 core + 4 state                54
 result FIFO crossing                             1 state + 4 core                51
+verdict order unit                               6 core (section 4.2)            60
 verdict sequencer                                2 core                          20
 verdict FIFO crossing                            1 core + 4 tx                   42
-verdict to the first byte after the SFD          25 tx (section 4.4)             200
-total outside the state engine                                                   1,241
+verdict to the first byte after the SFD          31 tx (section 4.4)             248
+total outside the state engine                                                   1,357
 ===============================================  ==============================  ======
 
 The crossings are taken as a synchronizer of two stages with a register on
-each side. They have not been measured. The state engine has 759 ns, 68
-state cycles, left within the 2 µs limit. A single request on an idle bank
-takes the latency of section 5.10, so the youngest header alone leaves after
-1,702 ns with a hit in P and 1,858 ns with a hit in S, and the limit is met.
+each side. The state engine has 643 ns, 57 state cycles, left within the
+2 µs limit. A single request on an idle bank takes the latency of section
+5.10, so a header alone leaves after 1,657 ns with a hit in P and 1,835 ns
+with a hit in S, and the limit is met.
 
-When eight headers arrive together, the 4 slots serve them in turn. The
-results of a cycle schedule are given in the following table. It uses the
-rule engine issue times of section 6.3, slot-first bank priority, one idle
-cycle between a write and a read, per-port retirement and the single-request
-figures of section 5.10 (first bank access 8 cycles after the request, 12
-cycles from a read to its dependent read, 20.5 cycles from the last read to
-the result, release 3 cycles after the last write). A sweep job of 10 words
-is pending. The schedule is a derivation of this section, not a run of the
-RTL.
+When several lookups arrive together they share the bank, and a lookup can
+also wait for a maintenance step that holds its bucket. The state engine
+unit test measures the worst cases from the request becoming readable to
+the result, with the requests spaced as the rule engines issue them. The
+results are given in the following table with the sum of the worst stages
+outside the state engine.
 
-=======  ===================================================  ==============  ==========
-Variant  Case                                                 First byte out  Limit 2 µs
-=======  ===================================================  ==============  ==========
-A        every lookup a hit in P with a state write           1,945 ns        met
-A        every lookup a hit in S with a move home             2,278 ns        exceeded
-A        oldest lookup an open waiting for a move job         2,390 ns        exceeded
-B        every lookup a hit in P with a state write           1,938 ns        met
-B        every lookup a hit in S with a move home             2,327 ns        exceeded
-B        oldest lookup an open waiting for a level-1 job      2,572 ns        exceeded
-B        oldest lookup an open waiting for a level-2 job      2,883 ns        exceeded
-=======  ===================================================  ==============  ==========
+==========================================================  ============  ==========
+Case (state engine unit test)                               State cycles  Sum
+==========================================================  ============  ==========
+eight hits in S with a move home, variant B spacing         59            2,013 ns
+six hits in S with a move home, variant A spacing           55            1,968 ns
+a hit in S sent 0 to 30 cycles after a relocation step      56            1,979 ns
+frames of a stashed connection during its migration         60            2,024 ns
+==========================================================  ============  ==========
 
-The limit of 2 µs is met for single frames and for eight frames that hit in
-their primary buckets. It is exceeded when eight frames arrive together and
-the lookups read their secondary buckets, or when one slot waits for a move
-job, because the 4 slots are each busy for 40 to 60 state cycles and the
-fifth request waits for a free slot. A frame that shares a bucket with an
-open waiting for its move job waits for the whole job, 3.5 µs for the
-level-1 case and 5.4 µs for the level-2 case of section 5.10, and longer
-under load, because the job gets only the bank cycles that no slot wants.
-The answer ahead of the move job (section 5.4) removed the move job from the
-latency of unrelated frames, and the limit is still not met by the state
-engine as built. Neither the eight-frame schedule nor the move-job wait has
-been measured in a top-level run. The top-level case top_bypass_latency, with
-bypass and default frames in both orders on idle egress ports, passes with
-the idle cycle after a write in place, with a worst checked latency of
-1,087 ns from the last FCS
-nibble at the input pins to the first byte after the SFD at the output
-pins.
+The sums exceed 2 µs by up to 24 ns in two cases, so the derivation does not
+prove the limit. It adds worst figures that do not coincide: the worst
+state engine figure belongs to an earlier request of the group than the
+youngest, whose rule engine wait is the 770 ns of the table. The limit is
+therefore checked by measurement at the top level, in the cases
+top_state_secondary_latency (eight or six aligned hits in S),
+top_state_step_latency (frames behind a sweep free step and a relocation
+step), top_state_stash_migration and top_bypass_latency, and by the probe
+frames of the rate runs (runs/rate-runs.md). Section 10.7 gives the
+measured figures.
 
 10.5 Buffers and FIFOs
 ----------------------
