@@ -229,8 +229,11 @@ would release the bus T − φ = 8.3 ns after the SRAM edge while the SRAM
 starts to drive 1.0 ns after it. As built, the data pins drive only in the
 first half of the write data cycle, their enable being switched by both
 edges of the state clock in the fabric, and a read never follows a write in
-the next cycle. The unit bank model of the state engine test checks tCLZ and
-tCHZ against this schedule.
+the next cycle. The state engine groups its writes into bursts with one idle
+cycle after each burst. The SRAM model of tests/sim/zbt_sram.v, used by the
+state engine unit test and the top-level testbench, checks tCLZ and tCHZ
+against this schedule, and the unit test shows it reporting contention when
+the idle cycle is removed.
 
 The figures of this section are assumptions. No SRAM part has been chosen,
 the routed delays of the data pins and of their fabric enable have not been
@@ -966,32 +969,41 @@ occur and both outcomes are correct.
 |                                                | SYN refreshes the entry and never opens a       |
 |                                                | second one.                                     |
 +------------------------------------------------+-------------------------------------------------+
-| lookup and move job on one bucket              | A move job skips a candidate whose bucket any   |
-|                                                | slot holds, and a slot allocated while the move |
-|                                                | job holds a bucket waits for it.                |
+| lookup and maintenance step on one bucket      | A step is a slot of the in-flight table with    |
+|                                                | the key of the entry it moves and reserves that |
+|                                                | key's two buckets. A lookup allocated before    |
+|                                                | the step is served first, and one allocated     |
+|                                                | after it waits for the step's write-back, one   |
+|                                                | step and never a whole job. Searches reserve    |
+|                                                | nothing, and a step whose re-read finds the     |
+|                                                | search out of date writes nothing.              |
 +------------------------------------------------+-------------------------------------------------+
-| lookup and sweep on one bucket                 | A sweep that finds its bucket held skips it for |
-|                                                | this pass. A sweep job that holds the bucket    |
-|                                                | goes first. An expired entry is treated as      |
-|                                                | absent either way, so an opener opens it again  |
-|                                                | and an outside frame is dropped with NO_STATE.  |
+| lookup and sweep on one bucket                 | The sweep reads without a reservation and frees |
+|                                                | an entry only by a free step that re-reads it   |
+|                                                | under the reservation of its key. An expired    |
+|                                                | entry is treated as absent either way, so an    |
+|                                                | opener opens it again and an outside frame is   |
+|                                                | dropped with NO_STATE.                          |
 +------------------------------------------------+-------------------------------------------------+
-| open that needs a move and the next frame of   | The open gets its verdict at once. The next     |
-| its connection                                 | frame waits for the open, which keeps its       |
-|                                                | buckets until its move job ends, and the        |
-|                                                | maintenance unit never waits on a slot while it |
-|                                                | holds a bucket, so both complete. The wait is   |
-|                                                | one whole move job.                             |
+| open whose buckets are full and the next frame | The open goes into the stash, gets its verdict  |
+| of its connection                              | and releases its buckets at once. The next      |
+|                                                | frame finds the key in the stash, or in the     |
+|                                                | table after the placement step, which holds     |
+|                                                | both buckets of the key, so it never misses and |
+|                                                | never waits for more than one step.             |
 +------------------------------------------------+-------------------------------------------------+
-| two opens that each need a move                | The older one gets the move job. The younger is |
-|                                                | refused at once with TABLE_FULL, counted, and   |
-|                                                | its frame is forwarded without an entry.        |
+| two opens whose buckets are full, and the      | Each goes into a free stash entry in decision   |
+| stash                                          | order. An open that finds the stash full is     |
+|                                                | refused with TABLE_FULL, counted, and its frame |
+|                                                | is forwarded without an entry.                  |
 +------------------------------------------------+-------------------------------------------------+
 | scrub request and lookups in flight            | Requests allocated before the request complete  |
 |                                                | against the old table, and the scrub starts     |
-|                                                | when no slot holds a bucket. Requests from the  |
-|                                                | scrub request on are answered as a miss without |
-|                                                | a bank access until the scrub ends.             |
+|                                                | when no slot holds a bucket and no step is in   |
+|                                                | flight. It clears the stash with the table.     |
+|                                                | Requests from the scrub request on are answered |
+|                                                | as a miss without a bank access until the scrub |
+|                                                | ends.                                           |
 +------------------------------------------------+-------------------------------------------------+
 | SCRUB write during a scrub                     | Kept. A second full scrub follows the running   |
 |                                                | one and latches the secret of its own start.    |
