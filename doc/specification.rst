@@ -1397,33 +1397,40 @@ RAM of the merge queues as per-segment egress buffers.
 
 The units of the complete design give the sizes in the following table,
 from a hierarchical synthesis by ``scripts/unit_resources.py A B`` at commit
-c6a2b4c. LUTs count a LUT4 once and a CCU2C carry cell twice. The production
+4322908. LUTs count a LUT4 once and a CCU2C carry cell twice. The production
 netlist is flattened and optimized across unit borders, so its totals differ
 slightly.
 
 ======================================  =====  ======  ======  =====  ======  ======  =====
 Unit                                    Count  LUTs A  FF A    EBR A  LUTs B  FF B    EBR B
 ======================================  =====  ======  ======  =====  ======  ======  =====
-rx_port                                 8      6,872   6,056   0      6,872   6,056   0
-ingress_buffer                          8      12,365  8,768   40     12,418  8,768   40
-egress_port                             8      2,592   1,880   0      2,584   1,880   0
-rule_engines                            1      6,209   7,718   80     6,565   8,746   80
-state_engine                            1      13,582  7,671   0      13,582  7,671   0
+rx_port                                 8      6,880   6,112   0      6,880   6,112   0
+ingress_buffer                          8      12,160  8,948   40     12,161  8,944   40
+egress_port                             8      2,628   2,188   0      2,616   2,184   0
+rule_engines                            1      6,208   7,718   80     6,564   8,746   80
+verdict_order                           1      1,430   643     4      1,430   643     4
+state_engine                            1      16,259  10,467  0      16,261  10,467  0
 sram_ctrl                               1      22      336     0      22      336     0
 host_interface with the core read node  1      4,197   4,489   2      4,224   4,491   2
 counter_read_node beside the ports      2      2,757   550     0      2,757   550     0
-crossing FIFOs and synchronizers        62     413     1,109   0      413     1,109   0
-clocks, resets and top-level logic      5      1,307   686     0      1,307   686     0
-total                                          50,316  39,263  122    50,744  40,293  122
+crossing FIFOs and synchronizers        63     413     1,112   0      413     1,112   0
+clocks, resets and top-level logic      5      1,315   686     0      1,315   686     0
+total                                          54,269  43,249  126    54,643  44,271  126
 ======================================  =====  ======  ======  =====  ======  ======  =====
 
-LUT RAM adds 1,002 TRELLIS_DPR16X4 cells in variant A and 1,090 in variant B,
-in the crossing FIFOs (370), the ingress buffers (544) and the rule engines
-(88 and 176). The ingress buffers take 40 EBR in all against the estimate of
-32. The host interface and the port read nodes take 6,954 LUTs in variant A
-against the estimate of 1,500 for the host bus and rule loader, mostly the
-32 verdict counters of the sequencer and the counter read chain, which
-selects one of 152 held words of 32 bits in three nodes.
+LUT RAM adds 1,328 TRELLIS_DPR16X4 cells in variant A and 1,416 in variant B,
+in the crossing FIFOs (370), the ingress buffers (544), the state engine
+(230), the verdict order unit (96) and the rule engines (88 and 176). The
+ingress buffers take 40 EBR in all against the estimate of 32. The state
+engine takes 16,259 LUTs against the estimate of 6,000, mostly the
+reservation, age and port-order matrices of its 16 slots, the stash compare
+and the decision pipeline, and no EBR against the estimate of 8. The host
+interface and the port read nodes take 6,954 LUTs in variant A against the
+estimate of 1,500 for the host bus and rule loader, mostly the 32 verdict
+counters of the sequencer and the counter read chain, which selects one of
+152 held words of 32 bits in three nodes. Out of context, the verdict order
+unit reaches 138.5 MHz against 133 MHz with 2,233 logic cells, 643
+flip-flops and 4 EBR.
 
 11 Pins and banks
 =================
