@@ -279,12 +279,55 @@ intervals (mean 95.8% busy), and the 164 over 75 cycles in intervals of
 lookups (22%) took more than 45. The probe latency misses therefore come
 from bank saturation at the peak mix. No fix was made in this run record.
 
-## 8 Failed or not checked
+## 8 Rerun after the review fixes
+
+Both variants were run again with the same command on commit 4322908, which
+adds the fixes of design review R43, R45 and R47 to the state engine: write
+bursts on the four-write trigger wait for a pending read group, a step reads
+P and S as one group of eight, a lookup waits per bucket, migrations run back
+to back while no sweep job is due, and sweep and migration jobs alternate
+while both wait. The figures are given in the following table beside the
+revision 2 runs of section 6.
+
+| Figure                                | A, revision 2 | A, 4322908 | B, revision 2 | B, 4322908 | Target            |
+|---------------------------------------|---------------|------------|---------------|------------|-------------------|
+| lookups served per second             | 8,928,500     | 8,928,500  | 11,904,600    | 11,904,800 | line rate         |
+| frames lost that the model forwards   | 0             | 0          | 4             | 0          | 0                 |
+| opens refused (table or stash full)   | 0             | 0          | 5             | 0          | 0                 |
+| stash peak occupancy, window          | 8             | 4          | 16            | 12         | 16 entries        |
+| bank busy share                       | 59.7%         | 61.2%      | 86.9%         | 93.6%      |                   |
+| bank efficiency                       | 93.0%         | 92.9%      | 93.1%         | 95.7%      | 70% assumed       |
+| bank words per lookup served          | 6.022         | 6.174      | 6.567         | 7.075      | 4.568 budgeted    |
+| probe latency, worst                  | 1,641.4 ns    | 1,673.4 ns | 2,303.8 ns    | 2,367.2 ns | 2,000 ns          |
+| probes at or over 2 µs                | 0             | 0          | 7             | 22         | 0                 |
+| probe latency, mean                   | 1,266.4 ns    | 1,267.3 ns | 1,423.4 ns    | 1,467.4 ns |                   |
+| engine latency, mean (state cycles)   | 31.4          | 31.5       | 37.4          | 41.6       |                   |
+| engine latency, worst (state cycles)  | 101           | 78         | 104           | 113        |                   |
+
+Lines from the checker of the variant B rerun:
+
+    frames: 132432 sent, 119986 received, 119986 forwarded by the model, 0 lost, 0 unexpected
+    probe latency over 4146 of 4146 probes: worst 2367.2 ns, 99.99th percentile 2367.2 ns, mean 1467.4 ns, 22 at or over the limit of 2000 ns
+    bank: 686020 reads, 156280 writes, 57727 idle of which 38085 after a write; busy 93.6%, efficiency 95.7%, 7.075 words per lookup
+    CHECK outcomes     PASS
+    CHECK latency      FAIL
+
+The migration fixes removed the refused opens and the lost frames of
+variant B, and variant A passes every check again. The probe latency of
+variant B became worse. The steps now read eight words each and the stash
+drains several times faster, so the bank carries 7.075 words per lookup and
+is 93.6% busy, and a probe that meets a saturated stretch of the bank waits
+longer. Fewer words per lookup are the fix, by reading the state words of a
+bucket first and a key word only on a fingerprint match (design review R44),
+which costs a dependent read in every hit and was not built.
+
+## 9 Failed or not checked
 
 The following items failed or were not checked.
 
-- Variant B fails the outcomes, counters and latency checks as given in
-  section 7: 4 frames lost, 5 opens refused, 7 probes at or over 2 µs.
+- Variant B fails the latency check at commit 4322908: 22 probes at or
+  over 2 µs, the worst 2,367.2 ns (section 8). At revision 2 it also failed
+  the outcomes and counters checks (section 7).
 - The first state engine was not run for variant B, because the testbench
   then built variant A only.
 - The timeline model of the reference model was not used (section 3), so
