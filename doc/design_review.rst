@@ -492,20 +492,23 @@ The findings are given in the following table.
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
 | R44 | high     | Variant B at the short-      | Still open. Reading the key word | Specification, section 10.3 (derived).   |
 |     |          | connection peak: every       | only after a fingerprint match   | Rate run of variant B (runs/rate-        |
-|     |          | bucket is read as a group of | costs a dependent read and would | runs.md).                                |
-|     |          | four words, 5.987 words per  | put a hit in P at 34 cycles and  |                                          |
+|     |          | bucket is read as a group of | costs a dependent read and would | runs.md, section 8): fails its latency   |
+|     |          | four words, 5.987 words per  | put a hit in P at 34 cycles and  | check.                                   |
 |     |          | lookup against 4.570 word by | a hit in S at 48, above the      |                                          |
 |     |          | word, and the bank needs     | targets of 30 and 45, so the     |                                          |
-|     |          | 76,977,000 cycles per        | four-word groups stay. The rate  |                                          |
-|     |          | second, 122% of the          | run of variant B used 86.9% of   |                                          |
-|     |          | 62,994,000 that 70%          | the bank at 93.1% efficiency.    |                                          |
-|     |          | efficiency leaves.           |                                  |                                          |
+|     |          | 76,977,000 cycles per        | four-word groups stay. At commit |                                          |
+|     |          | second, 122% of the          | 4322908 the rate run of variant  |                                          |
+|     |          | 62,994,000 that 70%          | B kept its bank 93.6% busy at    |                                          |
+|     |          | efficiency leaves.           | 7.075 words per lookup and 95.7% |                                          |
+|     |          |                              | efficiency, and 22 of 4,146      |                                          |
+|     |          |                              | probes took 2 µs or more, the    |                                          |
+|     |          |                              | worst 2,367 ns.                  |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
 | R45 | medium   | Migration was paced by the   | Fixed. Migration jobs run back   | State engine unit test, stashed opens    |
 |     |          | sweep, one migration job per | to back while they succeed and   | faster than one per sweep period:        |
-|     |          | sweep job, at most 131,072   | no sweep job is due, and         | passes. Rate run of variant B            |
-|     |          | per second. Variant B,       | alternate with sweep jobs while  | (runs/rate-runs.md).                     |
-|     |          | LIMIT_RATE 0, short TCP      | both wait. The unit test drains  |                                          |
+|     |          | sweep job, at most 131,072   | no sweep job is due, and         | passes. Rate run of variant B at commit  |
+|     |          | per second. Variant B,       | alternate with sweep jobs while  | 4322908: no open refused and no frame    |
+|     |          | LIMIT_RATE 0, short TCP      | both wait. The unit test drains  | lost (5 and 4 before).                   |
 |     |          | connections at line rate:    | 4.33 entries per sweep period.   |                                          |
 |     |          | about 1,984,000 opens per    |                                  |                                          |
 |     |          | second, about 10% through    |                                  |                                          |
