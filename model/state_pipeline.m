@@ -161,6 +161,7 @@ var
   migrate_next   : stash_t;
   swept          : boolean;
   sweeps_due     : 0..SWEEPS;
+  migrated_last  : boolean;
   live           : array [key_t] of boolean;
   version        : array [key_t] of version_t;
   requests_left  : 0..REQUESTS;
@@ -1076,12 +1077,21 @@ begin
   sweeps_due  := sweeps_due + 1;
 end;
 
+function migration_ready(): boolean;
+begin
+  return swept
+         & exists e: stash_t do stash[e].valid & !stash[e].retry endexists;
+end;
+
 -- The bucket of a sweep job is free, which covers every phase offset.
 ruleset b: bucket_t do
   rule "sweep job starts"
-    maint.job = NO_JOB & sweeps_due > 0
+    maint.job = NO_JOB & sweeps_due > 0 & (migrated_last | !migration_ready())
   ==>
   begin
+    cover "a sweep job follows a migration job while both wait"
+      migrated_last & migration_ready();
+    migrated_last := false;
     sweeps_due   := sweeps_due - 1;
     maint.job    := SWEEP_JOB;
     maint.stage  := SEARCH_BUCKET;
@@ -1089,14 +1099,17 @@ ruleset b: bucket_t do
   end;
 end;
 
--- A due sweep job goes first. Migration jobs follow each other while they
--- succeed, and a failed one clears swept until a sweep job has finished.
+-- Migration jobs follow each other while they succeed and no sweep job is
+-- due, and a failed one clears swept until a sweep job has finished. When
+-- both wait, the two kinds alternate.
 rule "migration job starts"
-  maint.job = NO_JOB & sweeps_due = 0 & swept
-  & exists e: stash_t do stash[e].valid & !stash[e].retry endexists
+  maint.job = NO_JOB & migration_ready() & !(sweeps_due > 0 & migrated_last)
 ==>
 var chosen: boolean; e: stash_t;
 begin
+  cover "a migration job goes ahead of a due sweep job" sweeps_due > 0;
+  cover "a migration job follows a migration job" migrated_last;
+  migrated_last := true;
   chosen := false;
   for a: stash_t do
     e := (migrate_next + a) % STASH;
@@ -1328,6 +1341,7 @@ begin
   migrate_next  := 0;
   swept         := true;
   sweeps_due    := 0;
+  migrated_last := false;
   fourth_key   := scenario = DEEP_MIGRATION;
   expire_first := scenario = TWO_LOOKUPS;
   one_port     := scenario = TWO_LOOKUPS;
