@@ -46,7 +46,7 @@ explored:
 | result reaches the order queue| core           | oldest waiting lookup of the port answered, heads leave     |
 | maintenance search reads      | maintenance    | one unreserved group read, then a step or the next read     |
 | sweep job falls due           | phase pulse    | one more sweep job due                                      |
-| sweep or migration job starts | maintenance    | one job at a time, a due sweep job first                    |
+| sweep or migration job starts | maintenance    | one job at a time, alternating while both wait              |
 | entry expires                 | time           | a table or stash entry that no slot holds expires           |
 | state reset                   | reset          | flush, scrub and order queue answers as above               |
 
@@ -59,8 +59,8 @@ test, not by this model.
 
 ## 2 Command and result
 
-The model was checked at commit 0d18c95 of this branch with the make target
-of model/state_pipeline.mk on one thread:
+The model was checked at commit dcc76ad of this branch with the make target of
+model/state_pipeline.mk on one thread:
 
     make model-state
 
@@ -72,33 +72,36 @@ which runs:
 
 The closing lines of the run were:
 
-    cover "a migration job fails" hit 38371 times
+    cover "a migration job fails" hit 36006 times
     cover "the sweep has passed both buckets of a retry" hit 414 times
-    cover "a close frees a stash entry" hit 30529 times
-    cover "a hit in S moves its entry home" hit 28800 times
-    cover "a lookup updates its stash entry" hit 61058 times
-    cover "an open reopens an expired stash entry" hit 6829 times
-    cover "a relocation step writes" hit 25803 times
+    cover "a close frees a stash entry" hit 27821 times
+    cover "a hit in S moves its entry home" hit 27877 times
+    cover "a lookup updates its stash entry" hit 55642 times
+    cover "an open reopens an expired stash entry" hit 6052 times
+    cover "a relocation step writes" hit 23772 times
     cover "a level-2 relocation step writes" hit 920 times
-    cover "a relocation step fails its confirmation" hit 3821 times
-    cover "a place step writes into S" hit 44744 times
-    cover "a place step fails its confirmation" hit 24718 times
-    cover "a free step of the sweep writes" hit 7326 times
-    cover "a free step finds its entry live again" hit 3067 times
-    cover "a stash free step of the sweep runs" hit 2739 times
-    cover "a lookup reads P ahead of an older holder of S" hit 89070 times
-    cover "a lookup decides ahead of an older holder of S" hit 67302 times
-    cover "a state reset answers a waiting lookup" hit 767877 times
-    cover "a lookup waits for a step" hit 101652 times
-    cover "a step waits for a lookup" hit 134648 times
-    cover "a younger result of another port leaves first" hit 17498 times
+    cover "a relocation step fails its confirmation" hit 3344 times
+    cover "a place step writes into S" hit 40190 times
+    cover "a place step fails its confirmation" hit 23188 times
+    cover "a free step of the sweep writes" hit 4149 times
+    cover "a free step finds its entry live again" hit 1604 times
+    cover "a stash free step of the sweep runs" hit 168 times
+    cover "a lookup reads P ahead of an older holder of S" hit 91677 times
+    cover "a lookup decides ahead of an older holder of S" hit 68352 times
+    cover "a sweep job follows a migration job while both wait" hit 192 times
+    cover "a migration job goes ahead of a due sweep job" hit 7571 times
+    cover "a migration job follows a migration job" hit 1781 times
+    cover "a state reset answers a waiting lookup" hit 836189 times
+    cover "a lookup waits for a step" hit 87648 times
+    cover "a step waits for a lookup" hit 118298 times
+    cover "a younger result of another port leaves first" hit 19842 times
     Status:
         No error found.
     State Space Explored:
-        1985825 states, 6169885 rules fired in 179s.
+        1872837 states, 5754353 rules fired in 229s.
 
-The target took 3 min 12 s including generation and compilation, on a
-machine whose load average was about 12 at the start of the run. A cover
+The target took 4 min 10 s including generation and compilation, on a
+machine whose load average was above 20 during the run. A cover
 that is never reached counts as an error in rumur, so every listed scenario
 occurred. Deadlock detection of the verifier is off because a drained model
 with no budget left has no enabled rule. The progress check is the invariant
@@ -162,12 +165,14 @@ run within five minutes on one thread:
 
 A lookup is OPEN (an INSIDE opener), UPDATE (a frame that changes its entry
 on a hit) or CLOSE (RST). A sweep job falls due at any time while the
-scenario has one left, which stands for a phase pulse. The idle maintenance
-unit starts a due sweep job first, on any bucket. It starts a migration job
-only when no sweep job is due, a stash entry is eligible and the flag swept
-is set. Only a failed migration job clears swept and only a finished sweep
-job sets it, so successful migration jobs follow each other and a failed one
-is followed by a sweep job before the next migration.
+scenario has one left, which stands for a phase pulse. A sweep job may take
+any bucket. A migration job waits when a stash entry is eligible and the
+flag swept is set. Only a failed migration job clears swept and only a
+finished sweep job sets it, so successful migration jobs follow each other
+while no sweep job is due, and a failed one is followed by a sweep job
+before the next migration. When a sweep job is due and a migration job
+waits, the idle maintenance unit alternates between the two, as the flag
+migrated_last of state_maintenance.v does.
 
 TWO_LOOKUPS allows its expiry only before the first request. An expiry
 between two lookups that do not overlap leaves the same table as an expiry
@@ -194,8 +199,8 @@ The model leaves out the following:
 - The limiter, the counters, the TCP state machine and the last-seen time.
   Expiry is an event that can strike any entry whose buckets no slot holds,
   and the translation of last seen on a relocation is not checked.
-- Liveness beyond the progress invariant. Starvation of migration by due
-  sweep jobs, or of a stash entry by its retries, is not checked.
+- Liveness beyond the progress invariant. Starvation of a stash entry by
+  its retries, or of the sweep by migration, is not checked.
 - The sweep order. A sweep job may take any bucket, and at most two sweep
   jobs fall due, so the lag of the sweep behind the phase (R13) is not
   checked.
@@ -216,7 +221,10 @@ stops the target at once:
 
     make model-state-faults
 
-The full target was run once, at commit 3575a4b of this branch. It took
+The faults were run on the model before the alternation of sweep and
+migration jobs was added (commit 0d18c95, 1,985,825 states in 179 s), and
+were not run on the model of section 2. The full target was run once, at
+commit 3575a4b of this branch. It took
 20 min 30 s on 3 processors, on a machine whose load average stayed between
 19 and 35, and failed. It caught 14 of the 18 faults, and the other four ran
 into the time limit of 300 s per fault. Those four were then restricted to
@@ -318,9 +326,9 @@ a stash hit, and is not kept in the fault list.
 ## 6 Counterexamples in the design
 
 The run found no counterexample in the state engine as built. Every
-invariant and assertion held in all 1,985,825 states. A lookup read its P
-group ahead of an older holder of S in 89,070 explored transitions and
-decided on P alone ahead of one in 67,302, so the per-bucket wait was
+invariant and assertion held in all 1,872,837 states. A lookup read its P
+group ahead of an older holder of S in 91,677 explored transitions and
+decided on P alone ahead of one in 68,352, so the per-bucket wait was
 exercised against every property of section 3 at the model's size.
 
 ## 7 Before and after
@@ -335,11 +343,11 @@ second come from the runs of section 2 and section 5.
 | wait of a lookup             | older holders of P or S, before P         | holders of P before P, of P and S before S    |
 | stash compare                | at the P group, after the whole wait      | at the P group, after the P wait              |
 | step reads                   | P group, then S group                     | one group of eight, one decision              |
-| job order                    | a sweep job before every migration job    | due sweep first, migrations back to back until one fails |
-| sweep jobs                   | start at any time                         | fall due at any time, start before migration  |
-| states                       | 1,916,627                                 | 1,985,825                                     |
-| verifier time                | 172 s                                     | 179 s                                         |
-| make model-state             | 3 min 4 s                                 | 3 min 12 s                                    |
+| job order                    | a sweep job before every migration job    | back to back until one fails, alternating with due sweeps |
+| sweep jobs                   | start at any time                         | fall due at any time                          |
+| states                       | 1,916,627                                 | 1,872,837                                     |
+| verifier time                | 172 s                                     | 229 s, load average above 20                  |
+| make model-state             | 3 min 4 s                                 | 4 min 10 s                                    |
 | planted faults caught        | 15 of 15                                  | 18 of 18, four in a second run (section 5)    |
 
 ## 8 Decisions taken for the model
@@ -360,24 +368,19 @@ second come from the runs of section 2 and section 5.
 - The stash scan of a sweep job sets the passed flags of a retrying entry and
   clears its retry flag when both of its buckets have been passed. A finished
   sweep job sets swept.
-- The job order is that of state IDLE in state_maintenance.v. A due sweep job
-  always goes before a migration job, so while a sweep job stays due the two
-  kinds do not alternate.
+- The job order is that of state IDLE in state_maintenance.v at commit
+  4322908, with the flag migrated_last. The move of the stash pointer past
+  an ineligible entry at the start of a sweep job has no effect with one
+  stash entry.
 
 ## 9 Not checked
 
 The cuts of section 4 are not checked. In particular the refusal with the
 stash full, move level 2 against more than one lookup, two-way buckets, the
 host SCRUB and the last-seen translation have no model check, and the model
-says nothing about latency. No cover shows two migration jobs back to back
-or a migration job after a failed one and a sweep job, because the model
-keeps no job history. With one stash entry, back-to-back jobs need a second
-stashed open after a successful migration, which only TWO_LOOKUPS and
-REQUESTS_AND_RESET can produce. A retry after a failed job needs two sweep
-jobs over both buckets of the entry, which LOOKUP_AND_SWEEPS can produce, as
-the cover on the passed flags shows, but a second migration job after it
-was not observed. The starvation of migration jobs by sweep jobs
-that stay due is a liveness property and is not checked. Three stash
+says nothing about latency. No cover shows a migration job after a failed one and a sweep job, because
+the model keeps no record of a failed job. The alternation of sweep and migration jobs is a liveness property
+and is checked only by the covers of section 2. Three stash
 assertions were not seen to fail (section 5). The target make
 model-state-faults failed in its only full run, with four time-outs, and was
 not run in full after the four faults were restricted to their scenarios.
