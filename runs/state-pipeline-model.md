@@ -378,10 +378,11 @@ second come from the runs of section 2 and section 5.
 The cuts of section 4 are not checked. In particular the refusal with the
 stash full, move level 2 against more than one lookup, two-way buckets, the
 host SCRUB and the last-seen translation have no model check, and the model
-says nothing about latency. No cover shows a migration job after a failed one and a sweep job, because
-the model keeps no record of a failed job. The alternation of sweep and migration jobs is a liveness property
-and is checked only by the covers of section 2. Three stash
-assertions were not seen to fail (section 5). The target make
+says nothing about latency. No cover shows a migration job after a failed
+one and a sweep job, because the model keeps no record of a failed job. The
+alternation of sweep and migration jobs is a liveness property and is not
+checked. The covers of section 2 show only that each order occurs. Three
+stash assertions were not seen to fail (section 5). The target make
 model-state-faults failed in its only full run, with four time-outs, and was
 not run in full after the four faults were restricted to their scenarios.
 The four faults that ran into the limit on all start states were caught
