@@ -52,10 +52,14 @@ The test command, which CI runs through `.ci/run`, is:
 
     make check
 
-It lints both variants, runs every unit testbench and every top-level case
-against the reference model, synthesizes both variants and packs them for the
-device. It ends with the line `N passed, N failed`. Its exit status is 0 when
-every failure is listed in tests/known_failures.txt.
+It lints both variants, checks the clock and device settings against the
+specification, runs every unit testbench and every top-level case of both
+variants against the reference model, synthesizes both variants and packs
+them for the device, and builds each planted fault of tests/faults/faults.tsv
+in a copy of the tree, where the checks named in its row must fail. Tests run
+side by side on every core, longest first. It ends with the line `N passed,
+N failed`. Its exit status is 0 when every failure is listed in
+tests/known_failures.txt.
 
 The other targets run outside CI. They are listed in the following table.
 
@@ -66,6 +70,9 @@ The other targets run outside CI. They are listed in the following table.
 | make pnr-a     | placed and routed variant A, report excerpt and bitstream       |
 | make pnr-b     | the same for variant B                                          |
 | make pnr-seeds | both variants on seeds 1 to 4                                   |
+| FLOORPLAN=0 make pnr-a | variant A placed without the shell regions              |
+| make rate      | 10 ms Verilator rate runs of both variants at line rate         |
+| make faults    | the planted-fault tests alone                                   |
 | make results   | every result above from the committed files                     |
 
 Every stage is keyed on the content of its inputs, so a stage whose inputs are
@@ -73,82 +80,116 @@ unchanged is not run again.
 
 ## 4 Status
 
-The figures below come from commit 648b8af and the run records named in each
-row. What is met and what is open is summarized in the following table.
+The figures below come from the commits and run records named in each row.
+What is met and what is open is summarized in the following table.
 
 | Item                                   | Target                         | Result                                              | Record                        |
 |----------------------------------------|--------------------------------|-----------------------------------------------------|-------------------------------|
 | Load and commit model                  | no error, under 5 min          | no error, 59,007 states                             | runs/load-commit-model.md     |
-| State pipeline model                   | no error, under 5 min          | no error, 2,152,630 states in 211 s                 | runs/state-pipeline-model.md  |
-| Refused opens at 128K live, with churn | at most 0.1%                   | 0.0010% with moves to depth 2                       | runs/placement-model.md       |
-| rx_port alone                          | 167 MHz (125 MHz clock)        | 203.6 MHz                                           | runs/rx-port-ooc.md           |
-| ingress_buffer alone                   | 167 MHz                        | tx 171.3 MHz, rx 189.8 MHz                          | runs/tx-path-ooc.md           |
-| egress_port alone                      | 167 MHz                        | 232.8 MHz                                           | runs/tx-path-ooc.md           |
+| State pipeline model, revision 2       | no error, under 5 min          | no error, 1,916,627 states in 172 s; 15 of 15 planted faults caught | runs/state-pipeline-model.md |
+| Refused opens at 128K live, with churn | at most 0.1%                   | 0 at mean lifetimes of 60, 4 and 3 s; 3.52% at 2 s  | runs/placement-model.md       |
+| rx_port alone                          | 167 MHz (125 MHz clock)        | 221.4 MHz                                           | runs/rx-port-ooc.md           |
+| ingress_buffer alone                   | 167 MHz                        | tx 187.8 MHz, rx 228.0 MHz                          | runs/tx-path-ooc.md           |
+| egress_port alone                      | 167 MHz                        | 254.3 MHz                                           | runs/tx-path-ooc.md           |
 | rule_engines alone, A and B            | 133 MHz (100 MHz clock)        | 153.2 to 170.5 MHz on three seeds                   | runs/rule-engine-ooc.md       |
-| host_interface alone, A and B          | 133 MHz                        | 152.4 and 147.6 MHz                                 | runs/host-ooc.md              |
-| state_engine alone                     | 120 MHz (90 MHz clock)         | 107.1 MHz, not met                                  | runs/state-engine-ooc.md      |
-| Variant A on the device                | every clock met                | routed; core 96.8, state 69.1, tx 85.2, rx 87.9 to 103.5 MHz, not met | runs/pnr-a-first.md |
-| Variant B on the device                | every clock met                | synthesized and packed only                         | CI flow.pack_b                |
-| Test suite (make check)                | every test passes              | 35 passed, 0 failed on a clean clone of 3835bbd in 22 min 34 s | CI log |
-| Rule engine cycles per header          | 16.8 (A), 33.6 (B) available   | 16 and 32 used                                      | specification, budgets        |
-| State engine lookup rate               | 8.9 (A), 11.9 (B) Mpps         | about 8.7M hits per second with four slots, not met | specification, budgets        |
-| Latency, idle egress port              | under 2 us                     | met for one frame, exceeded for eight aligned frames that read secondary buckets and behind move jobs | specification, budgets |
+| host_interface alone, A and B          | 133 MHz                        | 168.3 and 169.6 MHz                                 | runs/host-ooc.md              |
+| verdict_order alone                    | 133 MHz                        | 138.5 MHz                                           | specification, section 10.6   |
+| state_engine alone                     | 120 MHz (90 MHz clock)         | 123.1 to 124.9 MHz on seeds 1 to 4                  | runs/state-engine-ooc.md      |
+| State engine request latency, idle bank | 30 cycles (hit in P), 45 (hit in S) | 27 and 43 cycles                              | specification, section 5.10   |
+| Variant A on the device                | every clock met                | not routed; routing of 5f6550f with the shell regions unconverged after 2 h 39 min (48,602 wires overused), without them stopped at 105,194 | runs/pnr-both-variants.md |
+| Variant B on the device                | every clock met                | not routed; routing of 5f6550f unconverged after 2 h 39 min with the regions (74,880 wires overused) and without them (48,741) | runs/pnr-both-variants.md |
+| Lookups served, 10 ms rate run         | 8,929,464/s (A), 11,905,952/s (B) | A 8,928,500/s and B 11,904,800/s, the offered line rate, commit 4322908 | runs/rate-runs.md |
+| Frames lost that the model does not predict, rate run | none            | none in either variant, commit 4322908 | runs/rate-runs.md |
+| Latency, idle egress port              | under 2 µs                     | met in every directed case, worst 1,831.4 ns (B); rate-run probes A 1,673.4 ns, B 2,367.2 ns with 22 of 4,146 over 2 µs, not met in B | specification, section 10.7 |
+| SRAM bank budget, peak mix             | within 70% of the raw bank     | A 92.5% and B 122.2% of the usable figure (derived); measured bank efficiency 92.9% (A) and 95.7% (B), B bank 93.6% busy | specification, section 10.3 |
+| Planted faults                         | every fault caught             | 6 of 6 caught (F01 to F06)                          | tests/faults/faults.tsv       |
+| Test suite (make check)                | every test passes, near 20 min | 92 passed, 0 failed on a clean clone of a987cfc in 39 min 30 s, machine load about 20; above the 20-minute aim | CI log |
 
 ## 5 Known issues
 
-1. Variant A does not meet timing on the device. The first place and route
-   (netlist of 86c0d56, no floorplan, seed 1) routed in 69 minutes with
-   core_clk at 96.8 MHz, state_clk 69.1 MHz, tx_clk 85.2 MHz and the RX
-   clocks 87.9 to 103.5 MHz against 100, 90 and 125 MHz (runs/pnr-a-first.md).
-   No later netlist has been placed, and no bitstream was packed.
-2. The state engine alone reaches 107.1 MHz against its 120 MHz target. It
-   meets the 90 MHz state clock with 14% margin, less than the full device
-   takes back. The remaining paths are the read-return fingerprint compare,
-   the sweep's word enables and the maintenance reservation checks.
-3. The state engine serves at most about 8.7M primary hits per second with
-   four in-flight slots, because each slot is held for the request's whole
-   latency of about 41 state cycles. Variant B needs 11.9M lookups per
-   second and variant A 8.9M, so line rate with every frame a lookup is not
-   reached in either variant. The top-level line-rate case sends about 6.0M
-   lookups per second and passes. More slots are the fix.
-4. The 2 us latency limit is exceeded for eight aligned frames that all hit
-   in secondary buckets (2.28 us in A, 2.33 us in B, derived), for frames
-   behind a slot that waits for a move job (up to 2.88 us), and for a frame
-   that shares buckets with an open waiting for a level-2 move (about 5.4 us).
-   The figures are derived in the specification, not measured in a run.
-5. The SRAM bank budget of variant B is 121% of the 70% efficiency figure,
-   because a read never follows a write directly (the bus hand-over of the
-   pipelined ZBT part). Variant A needs 94%.
-6. The design takes about 59,300 logic cells (70% of the device) against the
-   customer's estimate of 49,100 LUTs. The host interface uses about 9,000
-   LUTs, most of it the read multiplexer of the held counters, and the state
-   engine about 13,500.
-7. The shell floorplan binds flip-flops and block RAM only, because the
-   static placer did not finish legalisation with every cell bound
-   (runs/shell-floorplan.md). The heap placer fails with any region.
+1. Neither variant meets timing on the device. The complete design of commit 5f6550f (the
+   shell pipelining, the counter read chain, the verdict order unit and an
+   early revision 2 of the state engine) was placed on seed 1 with and
+   without the shell regions. After placement the estimates were state_clk
+   62.5 to 72.1 MHz, core_clk 60.4 to 94.1 MHz, tx_clk 64.3 to 80.3 MHz and
+   the RX clocks 71.1 to 126.1 MHz. None of the four runs finished routing in
+   this session (runs/pnr-both-variants.md), so no routed figure and no
+   bitstream exist for the revised design. The last routed figures are those
+   of the first run of variant A (runs/pnr-a-first.md).
+2. With the shell regions of flow/floorplan.py, routing converges far more
+   slowly than without them. Routing of commit a0125ac with the regions was
+   stopped unconverged after more than two hours on both variants
+   (runs/pnr-floorplan-route.md). The regions bind flip-flops and block RAM
+   only, because the static placer did not finish legalisation with every
+   cell bound (runs/shell-floorplan.md).
+3. The SRAM bank budget of variant B fails the requirements' efficiency of
+   70%. Every bucket is read as a group of four words, so a lookup at the
+   short-connection peak costs 5.987 words and the bank needs 122% of the
+   usable figure (85.5% of the raw bank). Reading the key word only after a
+   fingerprint match would put a hit in P at 34 cycles and in S at 48, above
+   the latency targets, so it was not built (design review R44). The rate run of variant B at commit 4322908 kept the
+   bank 93.6% busy at 7.075 words per lookup, with 95.7% efficiency.
+4. The 2 µs latency limit is not proved by derivation. The sum of the worst
+   stage figures exceeds it by up to 24 ns in two state engine cases
+   (specification, section 10.4), so it rests on the measured cases. The rate run of variant B misses it at the peak
+   mix: 22 of 4,146 probes took 2 µs or more, the worst 2,367.2 ns, because
+   the bank is saturated (runs/rate-runs.md, section 8). Revision 2 before
+   the review fixes gave 2,303.8 ns with 7 probes over. Fewer words per
+   lookup (item 3) are the fix.
+5. make model-state-faults was run in full on the model before the sweep and
+   migration jobs alternated, and caught 14 of 18 faults under a load of 20
+   to 35, with four time-outs. The four were then started from their own
+   scenarios and caught in 3 min 51 s. The full target has not been run
+   again on the final model.
+6. The state pipeline model is a transaction model, not cycle by cycle, at
+   the smallest size at which requests collide (one-way buckets, one stash
+   entry). It leaves out the limiter, the TCP states, the last-seen
+   translation, host scrubs and the liveness of the job alternation
+   (runs/state-pipeline-model.md). It took 4 min 10 s under load against its
+   5-minute limit. Run one after the other, the three models of make model
+   take about 5 minutes, each under its own limit.
+7. The design takes 54,269 LUTs in variant A and 54,643 in variant B
+   (hierarchical synthesis of 4322908, specification section 10.6) against
+   the customer's estimate of 49,100. The state engine alone takes 16,259
+   against 6,000, mostly the reservation, age and port-order matrices of its
+   16 slots, the stash compare and the decision pipeline.
 8. The SRAM pin timing, the RGMII output timing and the RGMII input delay
    (DELAYG value 56) are derived from assumed figures and are not checked by
    nextpnr or against a part.
 9. The hash secret is zero at configuration. Until the host writes a secret
    and a scrub, a peer that chooses its keys can place them in chosen buckets.
-10. Variant B has no top-level testbench case and has not been placed and
-    routed. It elaborates, synthesizes and packs in CI.
-11. A CI run took 22 min 34 s on a clean clone against the 20-minute aim,
-    because every top-level case simulates the 1 ms port release, the 5.83 ms
-    scrub and a 3.95 ms image load at full size.
-12. Not built yet: the planted-fault check of CI, line coverage, the gate-level
-    smoke test, the four-state Icarus run, the Verilator rate runs, the four-seed
-    runs of both variants, hold analysis (this nextpnr reports none) and the
-    routed delay of every clock crossing matched to its synchronizer.
-13. The state pipeline model leaves out the limiter, scrub, reset, result
-    back-pressure, requests of kind NONE, fingerprint collisions, the early
-    verdict, the registered bus offers and the RTL's exact latencies
-    (runs/state-pipeline-model.md).
-14. No directed test checks the age of an entry after a move across a bucket
-    second boundary. The translation is in the RTL and in the placement model.
-15. The PHY interrupt pins phy_irq_n[1:0] are placed but drive nothing,
-    because the register map has no field for them.
-16. No test failed in the last clean-clone run, so tests/known_failures.txt
-    lists none. Idle expiry, the limiter and a full table are checked by the
-    state engine unit test and the reference model's own tests only, not by a
-    top-level case.
+10. CI took 39 min 30 s on a clean clone of a987cfc on 15 cores under a load
+    of about 20 from other runs, against the 20-minute aim. The longest case,
+    top_new_secret for variant B, takes about 18.7 min alone under that load
+    (a 7.88 ms image load, two 5.83 ms scrubs and traffic), so CI cannot fall
+    far below it without shortening a full-size case.
+11. Not built yet: line coverage, the gate-level smoke test, the four-state
+    Icarus run, the runs of both variants on four seeds, hold analysis (this
+    nextpnr reports none) and the routed delay of every clock crossing
+    matched to its synchronizer.
+12. The planted faults sample rtl/common, the rule engine, the MACs, the
+    pin and clock constraints and the device setting only. F02 is caught by
+    the time limit of its check (the rule engine testbench runs into its
+    watchdog), not by a failing comparison. No operator changes the placer or
+    the seed, so such a change would pass CI.
+13. Frames discarded at a port that is down are counted in no counter
+    (design review R29). The RX clock loss cases show about 100 such frames
+    per port.
+14. verdict_order alone reaches 138.5 MHz against 133 MHz, one seed, and its
+    paths into the rule engines and the sequencer are not in that run. The
+    worst seed of the state engine alone clears 120 MHz by 3.1 MHz.
+15. Some customer-rule cases compare counters that stay zero in them
+    (rx_buffer_full, drop_late, drop_bypass_full, moves). Under the
+    shortened second of +fast_tick the sweep falls behind, so the expired and
+    live counts are checked within bounds only. The clock loss cases stop a
+    clock for 150 µs only.
+16. Points where the specification is silent for variant B were decided in
+    the reference model: the reserved bits 3:2 of the port mask of a rule are
+    accepted and ignored, an inside frame under the configuration default is
+    dropped with reason DEFAULT, ARP matching a BYPASS rule on I is dropped
+    with BAD_ACTION, and the fail-closed rule of section 9 is written for T
+    and U only. No variant B case corrupts the rule bank.
+17. The rate runs preload the table through the SRAM model after the scrub,
+    use the zero secret, send 64-byte frames only and keep the peers at
+    fixed offsets of ±100 ppm. Their sweep passes about 1.1% of the buckets.
+    The table has not been filled by traffic through the RTL.
