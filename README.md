@@ -86,7 +86,7 @@ What is met and what is open is summarized in the following table.
 | Item                                   | Target                         | Result                                              | Record                        |
 |----------------------------------------|--------------------------------|-----------------------------------------------------|-------------------------------|
 | Load and commit model                  | no error, under 5 min          | no error, 59,007 states                             | runs/load-commit-model.md     |
-| State pipeline model, revision 2       | no error, under 5 min          | no error, 1,916,627 states in 172 s; 15 of 15 planted faults caught | runs/state-pipeline-model.md |
+| State pipeline model, revision 2       | no error, under 5 min          | no error, 1,872,837 states in 166 s (make -j3 model, 3 min 9 s, commit fcb20a2); 18 planted faults caught, four from their own scenarios | runs/state-pipeline-model.md |
 | Refused opens at 128K live, with churn | at most 0.1%                   | 0 at mean lifetimes of 60, 4 and 3 s; 3.52% at 2 s  | runs/placement-model.md       |
 | rx_port alone                          | 167 MHz (125 MHz clock)        | 221.4 MHz                                           | runs/rx-port-ooc.md           |
 | ingress_buffer alone                   | 167 MHz                        | tx 187.8 MHz, rx 228.0 MHz                          | runs/tx-path-ooc.md           |
@@ -107,8 +107,8 @@ What is met and what is open is summarized in the following table.
 
 ## 5 Known issues
 
-1. Neither variant meets timing on the device. The complete design of commit 5f6550f (the
-   shell pipelining, the counter read chain, the verdict order unit and an
+1. Neither variant meets timing on the device. The complete design of
+   commit 5f6550f (the shell pipelining, the counter read chain, the verdict order unit and an
    early revision 2 of the state engine) was placed on seed 1 with and
    without the shell regions. After placement the estimates were state_clk
    62.5 to 72.1 MHz, core_clk 60.4 to 94.1 MHz, tx_clk 64.3 to 80.3 MHz and
@@ -127,12 +127,13 @@ What is met and what is open is summarized in the following table.
    short-connection peak costs 5.987 words and the bank needs 122% of the
    usable figure (85.5% of the raw bank). Reading the key word only after a
    fingerprint match would put a hit in P at 34 cycles and in S at 48, above
-   the latency targets, so it was not built (design review R44). The rate run of variant B at commit 4322908 kept the
-   bank 93.6% busy at 7.075 words per lookup, with 95.7% efficiency.
+   the latency targets, so it was not built (design review R44). The rate
+   run of variant B at commit 4322908 kept the bank 93.6% busy at 7.075
+   words per lookup, with 95.7% efficiency.
 4. The 2 µs latency limit is not proved by derivation. The sum of the worst
    stage figures exceeds it by up to 24 ns in two state engine cases
-   (specification, section 10.4), so it rests on the measured cases. The rate run of variant B misses it at the peak
-   mix: 22 of 4,146 probes took 2 µs or more, the worst 2,367.2 ns, because
+   (specification, section 10.4), so it rests on the measured cases. The
+   rate run of variant B misses it at the peak mix: 22 of 4,146 probes took 2 µs or more, the worst 2,367.2 ns, because
    the bank is saturated (runs/rate-runs.md, section 8). Revision 2 before
    the review fixes gave 2,303.8 ns with 7 probes over. Fewer words per
    lookup (item 3) are the fix.
