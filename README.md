@@ -133,8 +133,8 @@ What is met and what is open is summarized in the following table.
 4. The 2 µs latency limit is not proved by derivation. The sum of the worst
    stage figures exceeds it by up to 24 ns in two state engine cases
    (specification, section 10.4), so it rests on the measured cases. The
-   rate run of variant B misses it at the peak mix: 22 of 4,146 probes took 2 µs or more, the worst 2,367.2 ns, because
-   the bank is saturated (runs/rate-runs.md, section 8). Revision 2 before
+   rate run of variant B misses it at the peak mix: 22 of 4,146 probes took
+   2 µs or more, the worst 2,367.2 ns, because the bank is saturated (runs/rate-runs.md, section 8). Revision 2 before
    the review fixes gave 2,303.8 ns with 7 probes over. Fewer words per
    lookup (item 3) are the fix.
 5. make model-state-faults was run in full on the model before the sweep and
