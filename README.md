@@ -134,9 +134,10 @@ What is met and what is open is summarized in the following table.
    stage figures exceeds it by up to 24 ns in two state engine cases
    (specification, section 10.4), so it rests on the measured cases. The
    rate run of variant B misses it at the peak mix: 22 of 4,146 probes took
-   2 µs or more, the worst 2,367.2 ns, because the bank is saturated (runs/rate-runs.md, section 8). Revision 2 before
-   the review fixes gave 2,303.8 ns with 7 probes over. Fewer words per
-   lookup (item 3) are the fix.
+   2 µs or more, the worst 2,367.2 ns, because the bank is saturated
+   (runs/rate-runs.md, section 8). Revision 2 before the review fixes gave
+   2,303.8 ns with 7 probes over. Fewer words per lookup (item 3) are the
+   fix.
 5. make model-state-faults was run in full on the model before the sweep and
    migration jobs alternated, and caught 14 of 18 faults under a load of 20
    to 35, with four time-outs. The four were then started from their own
