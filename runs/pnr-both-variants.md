@@ -63,7 +63,7 @@ wire count of its progress lines, with the seconds of routing.
 | 400,000    | 124,132 (2,886 s) |                    | 128,237 (1,728 s) | 127,941 (1,096 s) |
 | 600,000    | 75,549 (4,313 s)  |                    | 92,864 (4,624 s)  | 88,655 (2,810 s)  |
 | 700,000    | 59,292 (8,138 s)  |                    | 79,224 (8,460 s)  | 68,756 (4,546 s)  |
-| last seen  | 48,602 at 767,000 (9,511 s) | 105,194 at 392,000 (7,442 s) | 74,880 at 728,000 (9,568 s) | 48,741 at 823,000 (9,447 s) |
+| last seen  | 39,291 at 812,000 (10,270 s) | 105,194 at 392,000 (7,442 s) | 74,861 at 731,000 (10,257 s) | 48,704 at 825,000 (9,942 s) |
 
 The pictures runs/img/pnr-a-regions.png and runs/img/pnr-b-regions.png show
 the used bels per tile after placement with the shell regions, outlined.
@@ -74,8 +74,10 @@ their bound cells.
 
 No run finished routing within the session. The run of variant A without
 regions slowed to 190 s per thousand iterations at 392,000 iterations with
-105,194 wires overused and was stopped. The other three were still routing
-at the last reading of the table. The router of this nextpnr version slows
+105,194 wires overused and was stopped. Both runs of variant B slowed to 120
+to 340 s per thousand iterations near 75,000 and 49,000 overused wires and
+were stopped after about 2 h 50 min of routing. The run of variant A with
+regions was still routing at the last reading of the table. The router of this nextpnr version slows
 down sharply once the overuse falls below about 100,000 wires, and the
 runs shared the machine with the test and rate runs, so each iteration took
 several times as long as in the first run of variant A (600,000 iterations
