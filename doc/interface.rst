@@ -543,7 +543,8 @@ per rule. The rule bytes are given in the following table.
 | 0      | flags: bit 0 valid, 1 match IPv4, 2 match ARP, 3 protocol_any, 4 vlan_any, 6:5 action,  |
 |        | 7 reserved 0                                                                            |
 +--------+-----------------------------------------------------------------------------------------+
-| 1      | port mask, bits 3:0 by role (A: T, U, P, C; B: I, O in bits 1:0), bits 7:4 reserved 0   |
+| 1      | port mask, bits 3:0 by role (A: T, U, P, C; B: I, O in bits 1:0, bits 3:2 ignored),     |
+|        | bits 7:4 reserved 0                                                                     |
 +--------+-----------------------------------------------------------------------------------------+
 | 2      | protocol                                                                                |
 +--------+-----------------------------------------------------------------------------------------+

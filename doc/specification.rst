@@ -182,7 +182,9 @@ has ports 0.
 
 An ARP frame carries no connection and never causes a lookup. It passes on a
 FORWARD from T, I, U or C and on an ACCEPT rule from any role. On a BYPASS
-rule from T it goes to U as a request of kind NONE. On a FORWARD from P or O,
+rule from T it goes to U as a request of kind NONE, and on a BYPASS rule from
+P, C, I or O it is dropped with reason BAD_ACTION, as every frame of those
+roles is (sections 2.1 and 2.2). On a FORWARD from P or O,
 which needs an entry, it is dropped with reason NO_STATE. ARP
 toward the trusted or inside side therefore needs an ACCEPT rule. Rules match
 ARP frames with the match-ARP flag, taking the sender protocol address as the
@@ -1134,7 +1136,11 @@ committed rule bank. No path in the design steers a frame to a port after a
 failure. A frame reaches U from T only on a BYPASS verdict carrying the tag
 of that frame, and verdicts come only from a committed bank or the
 configuration defaults, which never bypass. During any reset the egress of
-the affected ports is idle or discards frames.
+the affected ports is idle or discards frames. In variant B the protected
+direction is from O to I: a frame reaches I from O only on a verdict of an
+entry or of an ACCEPT rule of a committed bank carrying the tag of that
+frame, and the configuration default of O is DROP toward I in the same way
+as a missing entry.
 
 The reference domain measures every RX clock. Each RX clock drives a
 divider whose bit 4 changes every 16 RX cycles, and every change is seen in
@@ -1154,13 +1160,17 @@ the following table.
 |                 | fault                                 | up                                     |
 +-----------------+---------------------------------------+----------------------------------------+
 
-A port therefore recovers by itself 1 ms after its clock returns, plus the
-reset release of a few RX cycles, well inside the 10 ms of the requirement.
+A port therefore recovers by itself 1.0 to 1.17 ms after its clock returns,
+the 1 ms of good clock plus up to two frequency windows and the reset
+release of a few RX cycles, well inside the 10 ms of the requirement. The
+top-level case top_rx_clock_loss measured 1.05 to 1.11 ms from the return of
+the clock to the first forwarded frame.
 The frequency window rejects the 25 and 2.5 MHz clocks of a PHY linked at 100
 or 10 Mb/s, so such a port stays down.
 
 A lost encryptor link only stops the traffic through P or C. Frames for a
-port that is down are discarded with reason EGRESS_DOWN and counted. T frames
+port that is down are discarded with reason EGRESS_DOWN and counted in no
+port counter as built (Design Review, R29). T frames
 keep going to P and are discarded there, and never turn toward U.
 
 10 Budgets
