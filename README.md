@@ -185,12 +185,9 @@ What is met and what is open is summarized in the following table.
     shortened second of +fast_tick the sweep falls behind, so the expired and
     live counts are checked within bounds only. The clock loss cases stop a
     clock for 150 µs only.
-16. Points where the specification is silent for variant B were decided in
-    the reference model: the reserved bits 3:2 of the port mask of a rule are
-    accepted and ignored, an inside frame under the configuration default is
-    dropped with reason DEFAULT, ARP matching a BYPASS rule on I is dropped
-    with BAD_ACTION, and the fail-closed rule of section 9 is written for T
-    and U only. No variant B case corrupts the rule bank.
+16. No variant B case corrupts the rule bank, so the check after a core
+    reset (about 150 µs in variant B) and the pass of O frames on entries
+    opened before a failed check are covered by the reference model only.
 17. The rate runs preload the table through the SRAM model after the scrub,
     use the zero secret, send 64-byte frames only and keep the peers at
     fixed offsets of ±100 ppm. Their sweep passes about 1.1% of the buckets.
