@@ -685,8 +685,14 @@ module rule_engine_tb;
                 @(negedge clk);
                 waited = waited + 1;
             end
-            if (outstanding(0) != 0)
+            // A stalled engine answers nothing in any later phase either,
+            // so the run ends here instead of at the watchdog.
+            if (outstanding(0) != 0) begin
                 fail("headers not answered in time");
+                $display("FAIL rule_engines variant %s seed %0d: stalled with %0d headers outstanding",
+                         IS_A ? "A" : "B", SEED, outstanding(0));
+                $fatal(1);
+            end
         end
     endtask
 

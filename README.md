@@ -170,10 +170,10 @@ What is met and what is open is summarized in the following table.
     nextpnr reports none) and the routed delay of every clock crossing
     matched to its synchronizer.
 12. The planted faults sample rtl/common, the rule engine, the MACs, the
-    pin and clock constraints and the device setting only. F02 is caught by
-    the time limit of its check (the rule engine testbench runs into its
-    watchdog), not by a failing comparison. No operator changes the placer or
-    the seed, so such a change would pass CI.
+    pin and clock constraints and the device setting only, not the state
+    engine, the verdict order unit, the host registers or the ingress
+    buffer. No operator changes the placer or the seed, so such a change
+    would pass CI.
 13. Frames discarded at a port that is down are counted in no counter
     (design review R29). The RX clock loss cases show about 100 such frames
     per port.
