@@ -16,9 +16,9 @@ R23 to R38 were found in the units as built, by their tests, their timing
 runs and by reasoning over the RTL and the budgets of the specification.
 Findings R39 to R42 restate the review of the plan's revision 2 of the state
 engine. Findings R43 to R46 come from a review of the revised specification
-sections and micro-architecture of that revision, made with the
-requirements alone by concrete cases and recomputed budgets while the RTL
-was written, and their fixes were built into the RTL afterwards. R47 was
+sections and micro-architecture of that revision, made against the
+requirements by concrete cases and recomputed budgets while the RTL was
+written, and their fixes were built into the RTL afterwards. R47 was
 found by a top-level case. No requirement was eased.
 
 The severity is high when the case breaks a requirement in normal operation
