@@ -103,7 +103,7 @@ What is met and what is open is summarized in the following table.
 | Latency, idle egress port              | under 2 µs                     | met in every directed case, worst 1,831.4 ns (B); rate-run probes A 1,673.4 ns, B 2,367.2 ns with 22 of 4,146 over 2 µs, not met in B | specification, section 10.7 |
 | SRAM bank budget, peak mix             | within 70% of the raw bank     | A 92.5% and B 122.2% of the usable figure (derived); measured bank efficiency 92.9% (A) and 95.7% (B), B bank 93.6% busy | specification, section 10.3 |
 | Planted faults                         | every fault caught             | 6 of 6 caught (F01 to F06)                          | tests/faults/faults.tsv       |
-| Test suite (make check)                | every test passes, near 20 min | 92 passed, 0 failed on a clean clone of a987cfc in 39 min 30 s, machine load about 20; above the 20-minute aim | CI log |
+| Test suite (make check)                | every test passes, near 20 min | 92 passed, 0 failed on a clean clone of 2323d07 in 31 min 24 s beside one place-and-route run; above the 20-minute aim | CI log |
 
 ## 5 Known issues
 
@@ -160,11 +160,13 @@ What is met and what is open is summarized in the following table.
    nextpnr or against a part.
 9. The hash secret is zero at configuration. Until the host writes a secret
    and a scrub, a peer that chooses its keys can place them in chosen buckets.
-10. CI took 39 min 30 s on a clean clone of a987cfc on 15 cores under a load
-    of about 20 from other runs, against the 20-minute aim. The longest case,
-    top_new_secret for variant B, takes about 18.7 min alone under that load
-    (a 7.88 ms image load, two 5.83 ms scrubs and traffic), so CI cannot fall
-    far below it without shortening a full-size case.
+10. CI took 31 min 24 s on a clean clone of 2323d07 on 15 cores beside one
+    place-and-route run, and 39 min 30 s on a987cfc under a load of about 20,
+    against the 20-minute aim. It runs 92 tests, 56 of them top-level cases
+    of both variants. The longest case, top_new_secret for variant B, takes
+    up to 18.7 min alone (a 7.88 ms image load, two 5.83 ms scrubs and
+    traffic), so CI cannot fall far below it without shortening a full-size
+    case.
 11. Not built yet: line coverage, the gate-level smoke test, the four-state
     Icarus run, the runs of both variants on four seeds, hold analysis (this
     nextpnr reports none) and the routed delay of every clock crossing
