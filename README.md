@@ -162,7 +162,7 @@ What is met and what is open is summarized in the following table.
    and a scrub, a peer that chooses its keys can place them in chosen buckets.
 10. CI took 31 min 24 s on a clean clone of 2323d07 on 15 cores beside one
     place-and-route run, and 39 min 30 s on a987cfc under a load of about 20,
-    against the 20-minute aim. It runs 92 tests, 56 of them top-level cases
+    against the 20-minute aim. It runs 92 tests, 62 of them top-level cases
     of both variants. The longest case, top_new_secret for variant B, takes
     up to 18.7 min alone (a 7.88 ms image load, two 5.83 ms scrubs and
     traffic), so CI cannot fall far below it without shortening a full-size
