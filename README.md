@@ -96,8 +96,8 @@ What is met and what is open is summarized in the following table.
 | verdict_order alone                    | 133 MHz                        | 138.5 MHz                                           | specification, section 10.6   |
 | state_engine alone                     | 120 MHz (90 MHz clock)         | 123.1 to 124.9 MHz on seeds 1 to 4                  | runs/state-engine-ooc.md      |
 | State engine request latency, idle bank | 30 cycles (hit in P), 45 (hit in S) | 27 and 43 cycles                              | specification, section 5.10   |
-| Variant A on the device                | every clock met                | not routed; routing of 5f6550f with the shell regions unconverged after 2 h 39 min (48,602 wires overused), without them stopped at 105,194 | runs/pnr-both-variants.md |
-| Variant B on the device                | every clock met                | not routed; routing of 5f6550f unconverged after 2 h 39 min with the regions (74,880 wires overused) and without them (48,741) | runs/pnr-both-variants.md |
+| Variant A on the device                | every clock met                | routed with the shell regions (5f6550f, seed 1, 4 h 33 min); core 109.9 and five RX clocks met; state 84.9, tx 106.0, RX 2 to 4 102.1 to 120.4 MHz, not met; bitstream packed | runs/pnr-both-variants.md |
+| Variant B on the device                | every clock met                | not routed; routing of 5f6550f stopped unconverged after about 2 h 50 min with the regions (74,861 wires overused) and without them (48,704) | runs/pnr-both-variants.md |
 | Lookups served, 10 ms rate run         | 8,929,464/s (A), 11,905,952/s (B) | A 8,928,500/s and B 11,904,800/s, the offered line rate, commit 4322908 | runs/rate-runs.md |
 | Frames lost that the model does not predict, rate run | none            | none in either variant, commit 4322908 | runs/rate-runs.md |
 | Latency, idle egress port              | under 2 µs                     | met in every directed case, worst 1,831.4 ns (B); rate-run probes A 1,673.4 ns, B 2,367.2 ns with 22 of 4,146 over 2 µs, not met in B | specification, section 10.7 |
@@ -107,15 +107,16 @@ What is met and what is open is summarized in the following table.
 
 ## 5 Known issues
 
-1. Neither variant meets timing on the device. The complete design of
-   commit 5f6550f (the shell pipelining, the counter read chain, the verdict order unit and an
-   early revision 2 of the state engine) was placed on seed 1 with and
-   without the shell regions. After placement the estimates were state_clk
-   62.5 to 72.1 MHz, core_clk 60.4 to 94.1 MHz, tx_clk 64.3 to 80.3 MHz and
-   the RX clocks 71.1 to 126.1 MHz. None of the four runs finished routing in
-   this session (runs/pnr-both-variants.md), so no routed figure and no
-   bitstream exist for the revised design. The last routed figures are those
-   of the first run of variant A (runs/pnr-a-first.md).
+1. Neither variant meets timing on the device. Variant A of commit 5f6550f
+   (the shell pipelining, the counter read chain, the verdict order unit and
+   an early revision 2 of the state engine) routed with the shell regions on
+   seed 1: core_clk 109.9 MHz and the RX clocks of ports 0, 1 and 5 to 7 meet
+   their targets, state_clk reaches 84.9 MHz, tx_clk 106.0 MHz and the RX
+   clocks of ports 2 to 4 102.1 to 120.4 MHz. The worst paths are the sweep
+   decision of the maintenance unit (12 levels), the descriptor base word of
+   port 3 and the verdict store read pointer (runs/pnr-both-variants.md).
+   Variant B did not finish routing in this session with or without the
+   regions, so it has no routed figure.
 2. With the shell regions of flow/floorplan.py, routing converges far more
    slowly than without them. Routing of commit a0125ac with the regions was
    stopped unconverged after more than two hours on both variants

@@ -63,7 +63,7 @@ wire count of its progress lines, with the seconds of routing.
 | 400,000    | 124,132 (2,886 s) |                    | 128,237 (1,728 s) | 127,941 (1,096 s) |
 | 600,000    | 75,549 (4,313 s)  |                    | 92,864 (4,624 s)  | 88,655 (2,810 s)  |
 | 700,000    | 59,292 (8,138 s)  |                    | 79,224 (8,460 s)  | 68,756 (4,546 s)  |
-| last seen  | 39,291 at 812,000 (10,270 s) | 105,194 at 392,000 (7,442 s) | 74,861 at 731,000 (10,257 s) | 48,704 at 825,000 (9,942 s) |
+| last seen  | 0 at 1,005,125 (15,873 s), routed | 105,194 at 392,000 (7,442 s) | 74,861 at 731,000 (10,257 s) | 48,704 at 825,000 (9,942 s) |
 
 The pictures runs/img/pnr-a-regions.png and runs/img/pnr-b-regions.png show
 the used bels per tile after placement with the shell regions, outlined.
@@ -72,12 +72,40 @@ their bound cells.
 
 ## 3 Cause
 
-No run finished routing within the session. The run of variant A without
-regions slowed to 190 s per thousand iterations at 392,000 iterations with
-105,194 wires overused and was stopped. Both runs of variant B slowed to 120
-to 340 s per thousand iterations near 75,000 and 49,000 overused wires and
-were stopped after about 2 h 50 min of routing. The run of variant A with
-regions was still routing at the last reading of the table. The router of this nextpnr version slows
+Variant A with the shell regions routed after 1,005,125 iterations and 4 h
+25 min of routing, 4 h 33 min in all (16,393 s). The run of variant A
+without regions slowed to 190 s per thousand iterations at 392,000
+iterations with 105,194 wires overused and was stopped. Both runs of
+variant B slowed to 120 to 340 s per thousand iterations near 75,000 and
+49,000 overused wires and were stopped after about 2 h 50 min of routing,
+so variant B has no routed figure.
+
+The routed timing of variant A with regions is given in the following
+table, from the report of the run.
+
+| Clock        | Target (MHz) | Routed (MHz) | Slack (ns) | First run of A, routed |
+|--------------|-------------:|-------------:|-----------:|-----------------------:|
+| clk_ref      | 25           | 139.26       | 32.819     | 133.2                  |
+| core_clk     | 100          | 109.87       | 0.898      | 96.8                   |
+| state_clk    | 90           | 84.89        | -0.669     | 69.1                   |
+| tx_clk       | 125          | 106.04       | -1.430     | 85.2                   |
+| rgmii_rxc[0..7] | 125       | 102.08 to 155.64 | -1.796 to 1.575 | 87.9 to 103.5 |
+
+The RX clocks of ports 0, 1 and 5 to 7 meet 125 MHz, and ports 2, 3 and 4
+reach 119.47, 102.08 and 120.38 MHz. core_clk meets its target. The worst
+path of each failing domain is listed below.
+
+| Clock        | Delay (ns) | Levels | From | To |
+|--------------|-----------:|-------:|------|----|
+| state_clk    | 11.780 | 12 | state_engine.maintenance.way | state_engine.maintenance.swept_free |
+| rgmii_rxc[3] | 9.796  | 5  | port[3].header_fifo reset of the pointer synchronizer | port[3].ingress_buffer.write_side.base_word |
+| tx_clk       | 9.430  | 9  | verdict_fifo.pointer_sync[3] | port[2].ingress_buffer.read_side.verdict_store.read_pointer |
+
+nextpnr ended with an error on the failing clocks, so flow/pnr.sh stopped
+before the bitstream. The bitstream was packed by hand from the routed
+configuration of the run (`ecppack --compress hcfw_top.config --bit
+hcfw_top.bit`, 1,598,993 bytes, not committed). The picture
+runs/img/pnr-a-regions.png now shows the routed run's placement. The router of this nextpnr version slows
 down sharply once the overuse falls below about 100,000 wires, and the
 runs shared the machine with the test and rate runs, so each iteration took
 several times as long as in the first run of variant A (600,000 iterations
@@ -92,6 +120,7 @@ its target.
 
 ## 4 Not checked
 
-No routed timing, worst paths, routed crossing delays or bitstream exist
-for these runs. Seeds 2 to 4 were not run. The netlist predates the state
+No routed timing exists for variant B and for variant A without regions.
+The routed crossing delays of variant A were not matched to their
+synchronizers, and hold was not reported. Seeds 2 to 4 were not run. The netlist predates the state
 engine fixes of commits 9973a32 to 4322908.
