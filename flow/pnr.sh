@@ -117,7 +117,15 @@ if [ $status -eq 124 ]; then
     echo "pnr-${variant,,}: FAIL, nextpnr stopped after the $limit s limit (log $out/nextpnr.log)" >&2
     exit 1
 fi
-if [ $status -ne 0 ]; then
+
+# A run whose only errors are missed clocks is routed and still packs, so the
+# bitstream exists for the record, but the run ends as a failure.
+timing_only=0
+if [ $status -ne 0 ] && [ -f "$out/hcfw_top.config" ] && grep -q "^ERROR" "$out/nextpnr.log" \
+        && ! grep "^ERROR" "$out/nextpnr.log" | grep -qv "^ERROR: Max frequency for clock .*FAIL at"; then
+    timing_only=1
+fi
+if [ $status -ne 0 ] && [ $timing_only = 0 ]; then
     grep -E "ERROR" "$out/nextpnr.log" | head -20 >&2
     echo "pnr-${variant,,}: FAIL (log $out/nextpnr.log)" >&2
     exit 1
@@ -128,6 +136,12 @@ fi
 # ----------------------------------------------------------------------------
 
 ecppack --compress "$out/hcfw_top.config" --bit "$out/hcfw_top.bit"
+
+if [ $timing_only = 1 ]; then
+    grep "^ERROR" "$out/nextpnr.log" >&2
+    echo "pnr-${variant,,}: FAIL, routed and packed with clocks below target (bitstream $out/hcfw_top.bit, log $out/nextpnr.log)" >&2
+    exit 1
+fi
 
 echo "$key" > "$out/key"
 echo "pnr-${variant,,}: done in $(cat "$out/elapsed_seconds") s, bitstream $out/hcfw_top.bit (key $key)"
