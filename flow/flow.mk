@@ -8,7 +8,8 @@
 
 SEED ?= 1
 
-.PHONY: lint synth-a synth-b pack-a pack-b pnr-a pnr-b pnr-seeds pinplan pll-check
+.PHONY: lint synth-a synth-b pack-a pack-b pnr-a pnr-b pnr-seeds pinplan pll-check \
+        crossings-a crossings-b
 
 # ----------------------------------------------------------------------------
 # Lint
@@ -73,3 +74,13 @@ pnr-seeds: synth-a synth-b
 	done; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Clock crossings of a routed run
+# ----------------------------------------------------------------------------
+
+crossings-a:
+	$(PYTHON) scripts/flow_crossings.py build/pnr-a-seed$(SEED)/nextpnr.log
+
+crossings-b:
+	$(PYTHON) scripts/flow_crossings.py build/pnr-b-seed$(SEED)/nextpnr.log

@@ -1,0 +1,539 @@
+#!/usr/bin/env python3
+# ============================================================================
+# flow_crossings.py
+# Routed clock-crossing paths against their bounds
+# ============================================================================
+
+"""Classifies the worst routed path of every clock pair in a nextpnr log by
+the RTL hierarchy of its endpoint and checks it against the bound of its
+crossing kind."""
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from flow_settings_check import CLOCK_OBJECTS, CheckError, read_frequencies  # noqa: E402
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
+TOP  = "hcfw_top"
+PINS = "pins"
+
+
+class CrossingError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# RTL hierarchy and design constants
+# ----------------------------------------------------------------------------
+
+MODULE   = re.compile(r"\bmodule\s+(\w+)(.*?)\bendmodule\b", re.S)
+LABEL    = re.compile(r"\bbegin\s*:\s*(\w+)")
+INSTANCE = re.compile(r"(?<![.\w`$])(\w+)(?:\s*#\s*\((?:[^()]|\((?:[^()]|\([^()]*\))*\))*\))?"
+                      r"\s+(\w+)\s*\(")
+
+
+def strip_comments(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    return re.sub(r"//[^\n]*", "", text)
+
+
+def read_design(root):
+    """Instances and generate labels of every module under rtl/."""
+    bodies = {}
+    for path in sorted(glob.glob(os.path.join(root, "rtl", "*", "*.v"))):
+        with open(path) as handle:
+            for match in MODULE.finditer(strip_comments(handle.read())):
+                bodies[match.group(1)] = match.group(2)
+    if TOP not in bodies:
+        raise CrossingError("module %s not found under %s/rtl" % (TOP, root))
+    design = {}
+    for name, body in bodies.items():
+        instances = {match.group(2): match.group(1) for match in INSTANCE.finditer(body)
+                     if match.group(1) in bodies}
+        design[name] = (instances, set(LABEL.findall(body)))
+    return design
+
+
+def read_number(root, path, pattern):
+    with open(os.path.join(root, path)) as handle:
+        match = re.search(pattern, strip_comments(handle.read()))
+    if not match:
+        raise CrossingError("%s: no match for %s" % (path, pattern))
+    return int(match.group(1))
+
+
+def read_constants(root):
+    return {
+        "stages":   read_number(root, "rtl/common/sync_bit.v", r"parameter\s+STAGES\s*=\s*(\d+)"),
+        "settle":   read_number(root, "rtl/shell/host_regs.v",
+                                r"SNAPSHOT_SETTLE\s*=\s*\d*'d(\d+)"),
+        "done":     read_number(root, "rtl/shell/host_regs.v",
+                                r"SNAPSHOT_DONE_CYCLES\s*=\s*\d*'d(\d+)"),
+    }
+
+
+def resolve(design, cell):
+    """Module, instance path and local remainder of a netlist cell name."""
+    module = TOP
+    path = []
+    parts = cell.split(".")
+    for index, part in enumerate(parts):
+        instances, labels = design[module]
+        base = re.sub(r"\[\d+\]$", "", part)
+        if part in instances:
+            path.append(part)
+            module = instances[part]
+        elif base not in labels:
+            return module, path, ".".join(parts[index:])
+    return module, path, ""
+
+
+# ----------------------------------------------------------------------------
+# Roles of netlist cells
+# ----------------------------------------------------------------------------
+
+# yosys names a flip-flop after the net on its Q or DI pin, and that net may
+# carry the name of any of its aliases in the hierarchy. Each alias below was
+# read from the RTL. A reset alias is accepted because every rst port of
+# sync_bit, sync_pulse and bus_sync is driven by a reset_sync output.
+FF = r"_TRELLIS_FF_%s(_\d+)?"
+ROLES = [
+    ("sync_bit",             r"(chain|q)" + FF % "Q",                               "sync stage"),
+    ("sync_bit",             r"(d|chain)" + FF % "DI",                              "sync stage"),
+    ("sync_bit",             r"d" + FF % "Q",                                       "sync input"),
+    ("sync_bit",             r"rst" + FF % "Q",                                     "reset stage"),
+    ("sync_pulse",           r"(src_rst|dst_rst)" + FF % "Q",                       "reset stage"),
+    ("bus_sync",             r"(src_global_rst|dst_rst)" + FF % "Q",                "reset stage"),
+    ("reset_sync",           r"(chain|rst_out)" + FF % "(Q|DI)",                    "reset stage"),
+    ("async_fifo",           r"(wr_side_reset|rd_side_reset)" + FF % "Q",           "reset stage"),
+    ("clock_reset",          r"(ref|tx|core|state|rx)_(global_)?rst(\[\d+\])?" + FF % "Q",
+                                                                                    "reset stage"),
+    (TOP,                    r"(ref|tx|core|state|rx)_(global_)?rst(\[\d+\])?" + FF % "Q",
+                                                                                    "reset stage"),
+    ("ingress_buffer",       r"tx_reset_at_rx" + FF % "Q",                          "reset stage"),
+    ("async_fifo",           r"(wr_gray|rd_gray)" + FF % "Q",                       "gray pointer"),
+    ("async_fifo",           r"memory([.$_].*)?",                                   "fifo storage"),
+    ("bus_sync",             r"held" + FF % "Q",                                    "bus copy"),
+    ("rx_port",              r"held" + FF % "Q",                                    "counter hold"),
+    ("ingress_counter_bank", r"hold" + FF % "Q",                                    "counter hold"),
+    ("state_counters",       r"held(\[\d+\])?" + FF % "Q",                          "counter hold"),
+    (TOP,                    r"(rx_port_counters|tx_port_counters|global_counters)" + FF % "Q",
+                                                                                    "counter hold"),
+    ("ingress_counter_bank", r"live" + FF % "Q",                                    "counter live"),
+    ("counter_read_node",    r"group_words" + FF % "Q",                             "counter read"),
+    (TOP,                    r"tx_snapshot_clear" + FF % "Q",                       "clear copy"),
+    (TOP,                    r"\w+(\[\d+\])?\$tr_io",                               "pin"),
+]
+
+# Synchronizers of snapshot_clear, whose outputs are quasi-static copies
+CLEAR_SYNCHRONIZERS = ("tx_snapshot_clear_sync", "state_snapshot_clear_sync", "clear")
+
+# Synchronizers of the gray pointers in async_fifo
+POINTER_SYNCHRONIZERS = ("wr_to_rd", "rd_to_wr")
+
+
+def role(design, cell):
+    module, path, remainder = resolve(design, cell)
+    found = None
+    for owner, pattern, name in ROLES:
+        if owner == module and re.fullmatch(pattern, remainder):
+            found = name
+            break
+    parent = design_parent(design, path)
+    if found == "sync stage" and parent == "async_fifo" and path[-1] in POINTER_SYNCHRONIZERS:
+        found = "pointer stage"
+    if found == "sync stage" and parent == TOP and path[-1] in CLEAR_SYNCHRONIZERS:
+        found = "clear copy"
+    if found == "sync input" and parent == "async_fifo" and path[-1] in POINTER_SYNCHRONIZERS:
+        found = "gray pointer"
+    return found, module
+
+
+def design_parent(design, path):
+    """Module that holds the last instance of a path."""
+    module = TOP
+    for instance in path[:-1]:
+        module = design[module][0][instance]
+    return module if path else None
+
+
+# ----------------------------------------------------------------------------
+# Crossing kinds and bounds
+# ----------------------------------------------------------------------------
+
+# Bounds in ns from the source period ts, the destination period td, the core
+# period and the design constants. Each entry is (rule, formula, bound).
+KINDS = {
+    "synchronizer":   ("first stage of sync_bit (level, pulse or handshake)",
+                       "Td",
+                       lambda ts, td, core, c: td),
+    "gray pointer":   ("first stage of an async_fifo pointer synchronizer, no logic",
+                       "min(Ts, Td)",
+                       lambda ts, td, core, c: min(ts, td)),
+    "reset":          ("LSR of a reset_sync stage",
+                       "Td",
+                       lambda ts, td, core, c: td),
+    "fifo data":      ("read-side register fed from async_fifo storage",
+                       "S x Td",
+                       lambda ts, td, core, c: c["stages"] * td),
+    "bus copy":       ("bus_sync destination register fed from the held copy",
+                       "S x Td",
+                       lambda ts, td, core, c: c["stages"] * td),
+    "snapshot clear": ("counter register fed from a copy of snapshot_clear",
+                       "SETTLE x Tcore - (S + 2) x Ts",
+                       lambda ts, td, core, c: c["settle"] * core - (c["stages"] + 2) * ts),
+    "held static":    ("counter read register fed from a counter hold register",
+                       "DONE x Tcore - Tcore - (S + 3) x Ts",
+                       lambda ts, td, core, c: (c["done"] - 1) * core - (c["stages"] + 3) * ts),
+    "pin output":     ("pin buffer, I/O timing of its interface",
+                       "none",
+                       None),
+}
+
+DATA_PINS = ("DI", "M")
+
+
+def classify(path, design):
+    """Kind of a path, or None and the reason it matches no kind."""
+    source_role, source_module = role(design, path.start_cell)
+    end_role, end_module = role(design, path.end_cell)
+    pin = path.end_pin
+
+    if path.to_clock.name == PINS:
+        if end_role == "pin":
+            return "pin output", ""
+        return None, "pin path ends at %s, no pin buffer" % path.end_cell
+
+    if source_role in ("fifo storage", "bus copy", "counter hold", "clear copy"):
+        if pin == "LSR":
+            return None, "data from %s reaches an asynchronous reset" % path.start_cell
+        if source_role == "fifo storage":
+            return "fifo data", ""
+        if source_role == "bus copy":
+            return "bus copy", ""
+        if source_role == "counter hold":
+            if end_role != "counter read":
+                return None, "counter hold register read by %s, no counter read node" % \
+                    path.end_cell
+            return "held static", ""
+        if end_role not in ("counter live", "counter hold"):
+            return None, "snapshot_clear copy used by %s, no counter register" % path.end_cell
+        return "snapshot clear", ""
+
+    if pin == "LSR":
+        if end_role == "reset stage":
+            return "reset", ""
+        return None, "asynchronous reset of %s, no reset synchronizer" % path.end_cell
+
+    if pin in DATA_PINS and end_role == "pointer stage":
+        if source_role != "gray pointer":
+            return None, "pointer synchronizer fed from %s, no gray pointer register" % \
+                path.start_cell
+        if path.logic_steps:
+            return None, "%d logic levels between gray pointer and synchronizer" % \
+                path.logic_steps
+        return "gray pointer", ""
+
+    if pin in DATA_PINS and end_role in ("sync stage", "clear copy"):
+        return "synchronizer", ""
+
+    return None, "endpoint %s.%s is no synchronizer (%s), unsynchronized crossing" % (
+        path.end_cell, pin, end_module if end_role is None else end_role)
+
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+class Clock:
+    def __init__(self, label, name, net, period):
+        self.label  = label
+        self.name   = name
+        self.net    = net
+        self.period = period
+
+
+CLOCK_LABEL = re.compile(r"(posedge|negedge) \$glbnet\$(.+?)(\$TRELLIS_IO_IN)?")
+
+
+def clock_periods(root):
+    lpf = os.path.join(root, "constraints", "hcfw_clocks.lpf")
+    frequencies = read_frequencies(lpf)
+    periods = {}
+    for clock, key in CLOCK_OBJECTS.items():
+        if key not in frequencies:
+            raise CrossingError("%s has no FREQUENCY %s \"%s\"" % (lpf, key[0], key[1]))
+        periods[key[1]] = (clock, 1000.0 / frequencies[key])
+    return periods
+
+
+def map_clock(label, periods):
+    if label == "<async>":
+        return Clock(label, PINS, None, None)
+    match = CLOCK_LABEL.fullmatch(label)
+    if not match or match.group(2) not in periods:
+        raise CrossingError("cannot map clock '%s' to a clock of the specification" % label)
+    name, period = periods[match.group(2)]
+    if match.group(1) == "negedge":
+        name += " (negedge)"
+    return Clock(label, name, match.group(2), period)
+
+
+# ----------------------------------------------------------------------------
+# Log
+# ----------------------------------------------------------------------------
+
+HEADER    = re.compile(r"Critical path report for cross-domain path '(.+?)' -> '(.+?)':$")
+COLUMNS   = re.compile(r"type\s+curr\s+total\s+name$")
+STEP      = re.compile(r"(clk-to-q|source|routing|logic|setup)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+"
+                       r"(Source|Net)\s+(\S+)(\s+\(\d+,\d+\) -> \(\d+,\d+\))?$")
+SINK      = re.compile(r"Sink\s+(\S+)$")
+DEFINED   = re.compile(r"Defined in:$")
+LOCATION  = re.compile(r"\S+:\d+\.\d+-\d+\.\d+$")
+SUMMARY   = re.compile(r"(\d+\.\d+) ns logic, (\d+\.\d+) ns routing$")
+MAXIMUM   = re.compile(r"Max frequency for clock\s+'([^']+)':\s+[0-9.]+ MHz "
+                       r"\((?:PASS|FAIL) at ([0-9.]+) MHz\)")
+ROUTED    = "Routing complete."
+
+# Each step and the summary are printed to 10 ps
+TOLERANCE = 0.015
+
+
+class Path:
+    def __init__(self, from_label, to_label, line):
+        self.from_label  = from_label
+        self.to_label    = to_label
+        self.line        = line
+        self.steps       = []
+        self.sinks       = []
+        self.logic       = None
+        self.routing     = None
+        self.from_clock  = None
+        self.to_clock    = None
+
+    @property
+    def delay(self):
+        return self.steps[-1][2]
+
+    @property
+    def logic_steps(self):
+        return sum(1 for step in self.steps if step[0] == "logic")
+
+    @property
+    def start_cell(self):
+        return self.steps[0][4].rsplit(".", 1)[0]
+
+    @property
+    def end_cell(self):
+        return self.sinks[-1].rsplit(".", 1)[0]
+
+    @property
+    def end_pin(self):
+        return self.sinks[-1].rsplit(".", 1)[1]
+
+
+def body(line):
+    return line[len("Info: "):] if line.startswith("Info: ") else None
+
+
+def check_section(path):
+    where = "line %d ('%s' -> '%s')" % (path.line, path.from_label, path.to_label)
+    if not path.steps or not path.sinks or path.logic is None:
+        raise CrossingError("%s: section ends before its summary line" % where)
+    if path.steps[0][0] not in ("clk-to-q", "source"):
+        raise CrossingError("%s: path starts with a %s step" % (where, path.steps[0][0]))
+    total = 0.0
+    for step in path.steps:
+        total += step[1]
+        if abs(total - step[2]) > TOLERANCE * len(path.steps):
+            raise CrossingError("%s: step totals do not add up at %.2f ns" % (where, step[2]))
+    if abs(path.logic + path.routing - path.delay) > TOLERANCE * len(path.steps):
+        raise CrossingError("%s: summary %.2f + %.2f ns differs from the total %.2f ns"
+                            % (where, path.logic, path.routing, path.delay))
+
+
+def read_log(log_path):
+    """Cross-domain paths and clock constraints printed after routing."""
+    try:
+        with open(log_path, errors="replace") as handle:
+            lines = handle.read().split("\n")
+    except OSError as error:
+        raise CrossingError("%s: %s" % (log_path, error))
+
+    routed = next((i for i, line in enumerate(lines) if line.strip() == "Info: " + ROUTED), None)
+    if routed is None:
+        raise CrossingError("%s: no '%s' line, not a routed log" % (log_path, ROUTED))
+
+    paths = []
+    constraints = {}
+    current = None
+    expect_location = False
+    for number, line in enumerate(lines[routed + 1:], routed + 2):
+        text = body(line)
+        maximum = MAXIMUM.search(line)
+        if maximum:
+            constraints[maximum.group(1)] = float(maximum.group(2))
+        header = HEADER.search(line) if text is not None else None
+
+        if current is not None and current.logic is None:
+            if header or text is None:
+                check_section(current)
+            content = text.strip()
+            if expect_location and LOCATION.fullmatch(content):
+                continue
+            expect_location = False
+            step    = STEP.fullmatch(content)
+            sink    = SINK.fullmatch(content)
+            summary = SUMMARY.fullmatch(content)
+            if COLUMNS.fullmatch(content) and not current.steps:
+                continue
+            if step:
+                current.steps.append((step.group(1), float(step.group(2)), float(step.group(3)),
+                                      step.group(4), step.group(5)))
+            elif sink:
+                current.sinks.append(sink.group(1))
+            elif DEFINED.fullmatch(content):
+                expect_location = True
+            elif summary:
+                current.logic   = float(summary.group(1))
+                current.routing = float(summary.group(2))
+                check_section(current)
+            else:
+                raise CrossingError("%s:%d: unparsed line in a cross-domain section: %s"
+                                    % (log_path, number, line.strip()))
+            continue
+
+        if header:
+            current = Path(header.group(1), header.group(2), number)
+            paths.append(current)
+            expect_location = False
+
+    if current is not None and current.logic is None:
+        check_section(current)
+    if not paths:
+        raise CrossingError("%s: no cross-domain section after routing" % log_path)
+    return paths, constraints
+
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+def number(value):
+    return "-" if value is None else "%.2f" % value
+
+
+def report(log_path, paths, constants, core_period, out):
+    out.write("## Clock crossings of %s\n\n" % log_path)
+    out.write("nextpnr reports only the worst routed path of each clock pair, so each row "
+              "bounds the worst path of its pair and not every crossing of the pair. The other "
+              "paths of a pair are no longer than its worst path. A pair whose worst path is "
+              "under min(Ts, Td), the smallest bound of the kinds that can join any two "
+              "clocks, meets that bound on every path, but the endpoints of its other paths "
+              "are not classified.\n\n")
+    out.write("Bounds by kind, with Ts the source period, Td the destination period, "
+              "S = %d synchronizer stages, SETTLE = %d and DONE = %d core cycles of the "
+              "counter snapshot:\n\n" % (constants["stages"], constants["settle"],
+                                        constants["done"]))
+    out.write("| Kind | Endpoint | Bound |\n|---|---|---|\n")
+    for name, (rule, formula, _) in KINDS.items():
+        out.write("| %s | %s | %s |\n" % (name, rule, formula))
+
+    out.write("\n| From | To | Kind | Delay (ns) | Bound (ns) | Margin (ns) | Logic (ns) "
+              "| Routing (ns) | min(Ts, Td) (ns) | Startpoint | Endpoint | Result |\n")
+    out.write("|---|---|---|---:|---:|---:|---:|---:|---:|---|---|---|\n")
+    failures = []
+    unbounded = 0
+    clocked = under = 0
+    for path in paths:
+        floor = None
+        if path.to_clock.period is not None:
+            floor = min(period for period in (path.from_clock.period, path.to_clock.period)
+                        if period is not None)
+            clocked += 1
+            under += path.delay <= floor
+        kind, reason = path.kind, path.reason
+        bound = margin = None
+        if kind is not None and KINDS[kind][2] is not None:
+            needs_source = kind in ("gray pointer", "snapshot clear", "held static")
+            if needs_source and path.from_clock.period is None:
+                kind, reason = None, "%s bound needs a source clock" % kind
+            else:
+                bound = KINDS[kind][2](path.from_clock.period, path.to_clock.period,
+                                       core_period, constants)
+                margin = bound - path.delay
+                if margin < 0:
+                    reason = "%.2f ns over the %s bound of %.2f ns" % (-margin, kind, bound)
+        if kind is None or reason:
+            result = "FAIL"
+            failures.append("%s -> %s: %s" % (path.from_clock.name, path.to_clock.name, reason))
+        elif bound is None:
+            result = "not bounded"
+            unbounded += 1
+        else:
+            result = "pass"
+        out.write("| %s | %s | %s | %.2f | %s | %s | %.2f | %.2f | %s | `%s` | `%s` | %s |\n"
+                  % (path.from_clock.name, path.to_clock.name, kind or "none", path.delay,
+                     number(bound), number(margin), path.logic, path.routing, number(floor),
+                     path.steps[0][4], path.sinks[-1], result))
+
+    out.write("\n")
+    for failure in failures:
+        out.write("FAIL: %s\n" % failure)
+    out.write("worst paths under min(Ts, Td): %d of %d pairs into a clock\n" % (under, clocked))
+    if unbounded:
+        out.write("pin outputs: %d %s listed without a bound, their timing belongs to the "
+                  "I/O budget of each interface\n" % (unbounded, "pair" if unbounded == 1
+                                                      else "pairs"))
+    out.write("crossings: %d pairs, %d fail\n" % (len(paths), len(failures)))
+    return len(failures)
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("log", help="nextpnr log of a routed run")
+    parser.add_argument("--root", default=ROOT, help="tree whose RTL and constraints apply")
+    arguments = parser.parse_args()
+    root = os.path.abspath(arguments.root)
+
+    try:
+        design    = read_design(root)
+        constants = read_constants(root)
+        periods   = clock_periods(root)
+        paths, constraints = read_log(arguments.log)
+
+        for net, mhz in sorted(constraints.items()):
+            match = CLOCK_LABEL.fullmatch("posedge " + net)
+            if not match or match.group(2) not in periods:
+                raise CrossingError("cannot map clock '%s' to a clock of the specification"
+                                    % net)
+            period = periods[match.group(2)][1]
+            if abs(1000.0 / mhz - period) > 1e-3:
+                raise CrossingError("log constrains %s to %g MHz, hcfw_clocks.lpf to %g MHz"
+                                    % (net, mhz, 1000.0 / period))
+
+        for path in paths:
+            path.from_clock = map_clock(path.from_label, periods)
+            path.to_clock   = map_clock(path.to_label, periods)
+            path.kind, path.reason = classify(path, design)
+    except (CrossingError, CheckError, OSError) as error:
+        print("FAIL: %s" % error)
+        print("crossings: not checked")
+        return 1
+
+    core_period = periods[CLOCK_OBJECTS["core"][1]][1]
+    failures = report(arguments.log, paths, constants, core_period, sys.stdout)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
