@@ -1021,6 +1021,79 @@ middle of a synchronizer is used at most once in a mixed form. The host
 interface drives the counter hold registers only after the snapshot is done
 (COUNTER_STATUS bit 0), 64 core cycles after the snapshot pulse.
 
+The rx_buffer_full counter of each ingress buffer samples the tx copy of the
+snapshot clear. This level crosses from tx to rx_n without a synchronizer in
+rx_n and is quasi-static, because the clear is set 8 core cycles before the
+snapshot pulse.
+
+The routed delay of a crossing is bounded by its kind. nextpnr-ecp5 0.11
+ignores set_false_path and prints, for each ordered pair of clocks and for
+the pins, the worst routed path of the pair only. scripts/flow_crossings.py
+(make crossings-a, make crossings-b) reads these paths from a routed log,
+classifies the endpoint of each by its RTL hierarchy and compares its delay
+with the bound of its kind. The bounds are given in the following table, where
+Ts and Td are the source and destination periods and Tcore is the core period.
+
+==============  ====================================================  ================
+Kind            Endpoint of the path                                  Bound
+==============  ====================================================  ================
+synchronizer    first stage of sync_bit                               Td
+gray pointer    first stage of an async_fifo pointer synchronizer,    min(Ts, Td)
+                straight from the gray pointer register
+reset           LSR of a reset_sync stage                             Td
+FIFO data       register fed from async_fifo storage                  2 Td
+bus copy        bus_sync register fed from its held copy              2 Td
+snapshot clear  counter register fed from a copy of the clear         8 Tcore - 4 Ts
+held static     counter read register fed from a hold register        63 Tcore - 5 Ts
+pin output      pin buffer                                            none
+==============  ====================================================  ================
+
+An input that reaches a synchronizer or a reset synchronizer within one
+destination period is sampled by the first or the second destination edge
+after it changes, so the crossing takes at most one cycle more than its
+stages, as the cycle counts of this section and of section 8 assume.
+Metastability settles on the path from the first stage to the second, which
+the period constraint of the destination clock covers. At the release of a
+reset only the first stage can go metastable, because the later stages still
+hold a one at their inputs. A pointer bit that arrives within one source
+period lands before the next pointer value is launched, and each sample is
+the old or the new gray value. The faster period of the pair is used, which
+also holds the pointer latency to three destination cycles. FIFO data and the
+bus_sync copy are launched at the same edge as the pointer or request that
+releases them, and they are read no earlier than two destination edges after
+the first stage has taken that pointer, which gives them two destination
+periods. A synchronized copy of the snapshot clear settles within four of its
+own periods, which leaves 8 Tcore - 4 Ts before the pulse samples it. A hold
+register is loaded at most one core period and five periods of its own clock
+after the snapshot pulse, and COUNTER_STATUS bit 0 is set 64 core cycles
+after the pulse, which leaves 63 Tcore - 5 Ts for the read path. A path that
+ends at a pin belongs to the I/O timing of its interface and is listed
+without a bound.
+
+The check fails a path over its bound, an endpoint that matches no kind,
+logic between a gray pointer register and its synchronizer, an unknown clock
+and a log section it cannot parse. Because nextpnr reports the worst path of
+each pair only, each result bounds that path and not every crossing of the
+pair. The other paths of the pair are no longer, so a worst path under
+min(Ts, Td) keeps all paths of the pair within the smallest bound, but the
+kinds of their endpoints are not checked.
+
+The routed run of variant A of commit 5f6550f with seed 1
+(runs/pnr-both-variants.md) gives 63 clock pairs and no failure, and the
+worst path of each pair into a clock is under min(Ts, Td). The pair of
+smallest margin of each kind, and the longest pin path, are given in the
+following table. Variant B has no routed timing yet.
+
+==============  =====  ============  ==========  ==========  ===========
+Kind            Pairs  Pair          Delay (ns)  Bound (ns)  Margin (ns)
+==============  =====  ============  ==========  ==========  ===========
+synchronizer    14     core to rx4   5.28        8.00        2.72
+reset           30     ref to rx4    5.33        8.00        2.67
+snapshot clear  5      tx to rx4     5.98        48.00       42.02
+held static     9      tx to core    4.10        590.00      585.90
+pin output      5      core to pins  9.71        none        none
+==============  =====  ============  ==========  ==========  ===========
+
 8 Resets
 ========
 

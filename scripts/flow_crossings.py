@@ -78,19 +78,19 @@ def read_constants(root):
 
 
 def resolve(design, cell):
-    """Module, instance path and local remainder of a netlist cell name."""
+    """Module, instance names and local remainder of a netlist cell name."""
     module = TOP
-    path = []
+    hierarchy = []
     parts = cell.split(".")
     for index, part in enumerate(parts):
         instances, labels = design[module]
         base = re.sub(r"\[\d+\]$", "", part)
         if part in instances:
-            path.append(part)
+            hierarchy.append(part)
             module = instances[part]
         elif base not in labels:
-            return module, path, ".".join(parts[index:])
-    return module, path, ""
+            return module, hierarchy, ".".join(parts[index:])
+    return module, hierarchy, ""
 
 
 # ----------------------------------------------------------------------------
@@ -99,8 +99,10 @@ def resolve(design, cell):
 
 # yosys names a flip-flop after the net on its Q or DI pin, and that net may
 # carry the name of any of its aliases in the hierarchy. Each alias below was
-# read from the RTL. A reset alias is accepted because every rst port of
-# sync_bit, sync_pulse and bus_sync is driven by a reset_sync output.
+# read from the RTL, and a name that matches none fails as an unsynchronized
+# crossing until its alias is added. A reset alias is accepted because every
+# rst port of sync_bit, sync_pulse and bus_sync is driven by a reset_sync
+# output.
 FF = r"_TRELLIS_FF_%s(_\d+)?"
 ROLES = [
     ("sync_bit",             r"(chain|q)" + FF % "Q",                               "sync stage"),
@@ -126,7 +128,7 @@ ROLES = [
                                                                                     "counter hold"),
     ("ingress_counter_bank", r"live" + FF % "Q",                                    "counter live"),
     ("counter_read_node",    r"group_words" + FF % "Q",                             "counter read"),
-    (TOP,                    r"tx_snapshot_clear" + FF % "Q",                       "clear copy"),
+    (TOP,                    r"(tx|state|rx)_snapshot_clear(\[\d+\])?" + FF % "Q",     "clear copy"),
     (TOP,                    r"\w+(\[\d+\])?\$tr_io",                               "pin"),
 ]
 
@@ -138,28 +140,27 @@ POINTER_SYNCHRONIZERS = ("wr_to_rd", "rd_to_wr")
 
 
 def role(design, cell):
-    module, path, remainder = resolve(design, cell)
+    module, hierarchy, remainder = resolve(design, cell)
     found = None
     for owner, pattern, name in ROLES:
         if owner == module and re.fullmatch(pattern, remainder):
             found = name
             break
-    parent = design_parent(design, path)
-    if found == "sync stage" and parent == "async_fifo" and path[-1] in POINTER_SYNCHRONIZERS:
-        found = "pointer stage"
-    if found == "sync stage" and parent == TOP and path[-1] in CLEAR_SYNCHRONIZERS:
+    parent = parent_module(design, hierarchy)
+    instance = hierarchy[-1] if hierarchy else None
+    if parent == "async_fifo" and instance in POINTER_SYNCHRONIZERS:
+        found = {"sync stage": "pointer stage", "sync input": "gray pointer"}.get(found, found)
+    if parent == TOP and instance in CLEAR_SYNCHRONIZERS and found == "sync stage":
         found = "clear copy"
-    if found == "sync input" and parent == "async_fifo" and path[-1] in POINTER_SYNCHRONIZERS:
-        found = "gray pointer"
     return found, module
 
 
-def design_parent(design, path):
-    """Module that holds the last instance of a path."""
+def parent_module(design, hierarchy):
+    """Module that holds the last instance of a hierarchy."""
     module = TOP
-    for instance in path[:-1]:
+    for instance in hierarchy[:-1]:
         module = design[module][0][instance]
-    return module if path else None
+    return module if hierarchy else None
 
 
 # ----------------------------------------------------------------------------
@@ -235,8 +236,8 @@ def classify(path, design):
             return None, "pointer synchronizer fed from %s, no gray pointer register" % \
                 path.start_cell
         if path.logic_steps:
-            return None, "%d logic levels between gray pointer and synchronizer" % \
-                path.logic_steps
+            return None, "logic between gray pointer and synchronizer, %d %s" % (
+                path.logic_steps, "level" if path.logic_steps == 1 else "levels")
         return "gray pointer", ""
 
     if pin in DATA_PINS and end_role in ("sync stage", "clear copy"):
@@ -261,6 +262,8 @@ class Clock:
 CLOCK_LABEL = re.compile(r"(posedge|negedge) \$glbnet\$(.+?)(\$TRELLIS_IO_IN)?")
 
 
+# The +-100 ppm of the RX clocks shortens their period by 0.8 ps, below the
+# 10 ps resolution of the log, so the nominal periods apply.
 def clock_periods(root):
     lpf = os.path.join(root, "constraints", "hcfw_clocks.lpf")
     frequencies = read_frequencies(lpf)

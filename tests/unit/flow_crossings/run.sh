@@ -64,7 +64,7 @@ bad_copy pointer_logic \
     -e "/$sink/i Info:                          Sink $lut.A" \
     -e "/$sink/i Info:      logic  0.00  1.86 Source $lut.F" \
     -e "/$sink/i Info:    routing  0.00  1.86 Net ${lut}_Z (21,80) -> (21,80)"
-expect_failure pointer_logic "1 logic levels between gray pointer and synchronizer"
+expect_failure pointer_logic "logic between gray pointer and synchronizer, 1 level"
 
 # Bounds
 bad_copy pointer_over_bound \
