@@ -167,41 +167,44 @@ def parent_module(design, hierarchy):
 # Crossing kinds and bounds
 # ----------------------------------------------------------------------------
 
-# Bounds in ns from the source period ts, the destination period td, the core
-# period and the design constants. Each entry is (rule, formula, bound).
+# Endpoint rule and bound formula of each kind
 KINDS = {
-    "synchronizer":   ("first stage of sync_bit (level, pulse or handshake)",
-                       "Td",
-                       lambda ts, td, core, c: td),
+    "synchronizer":   ("first stage of sync_bit (level, pulse or handshake)", "Td"),
     "gray pointer":   ("first stage of an async_fifo pointer synchronizer, no logic",
-                       "min(Ts, Td)",
-                       lambda ts, td, core, c: min(ts, td)),
-    "reset":          ("LSR of a reset_sync stage",
-                       "Td",
-                       lambda ts, td, core, c: td),
-    "fifo data":      ("read-side register fed from async_fifo storage",
-                       "S x Td",
-                       lambda ts, td, core, c: c["stages"] * td),
-    "bus copy":       ("bus_sync destination register fed from the held copy",
-                       "S x Td",
-                       lambda ts, td, core, c: c["stages"] * td),
+                       "min(Ts, Td)"),
+    "reset":          ("LSR of a reset_sync stage", "Td"),
+    "fifo data":      ("read-side register fed from async_fifo storage", "S x Td"),
+    "bus copy":       ("bus_sync destination register fed from the held copy", "S x Td"),
     "snapshot clear": ("counter register fed from a copy of snapshot_clear",
-                       "SETTLE x Tcore - (S + 2) x Ts",
-                       lambda ts, td, core, c: c["settle"] * core - (c["stages"] + 2) * ts),
+                       "SETTLE x Tcore - (S + 2) x Ts"),
     "held static":    ("counter read register fed from a counter hold register",
-                       "DONE x Tcore - Tcore - (S + 3) x Ts",
-                       lambda ts, td, core, c: (c["done"] - 1) * core - (c["stages"] + 3) * ts),
-    "pin output":     ("pin buffer, I/O timing of its interface",
-                       "none",
-                       None),
+                       "DONE x Tcore - Tcore - (S + 3) x Ts"),
+    "pin output":     ("pin buffer, I/O timing of its interface", "none"),
 }
+
+
+def bound(kind, ts, td, core, constants):
+    """Bound in ns of a kind, or None for a path that has none."""
+    stages = constants["stages"]
+    if kind in ("synchronizer", "reset"):
+        return td
+    if kind == "gray pointer":
+        return min(ts, td)
+    if kind in ("fifo data", "bus copy"):
+        return stages * td
+    if kind == "snapshot clear":
+        return constants["settle"] * core - (stages + 2) * ts
+    if kind == "held static":
+        return (constants["done"] - 1) * core - (stages + 3) * ts
+    return None
+
 
 DATA_PINS = ("DI", "M")
 
 
 def classify(path, design):
     """Kind of a path, or None and the reason it matches no kind."""
-    source_role, source_module = role(design, path.start_cell)
+    source_role, _ = role(design, path.start_cell)
     end_role, end_module = role(design, path.end_cell)
     pin = path.end_pin
 
@@ -252,10 +255,8 @@ def classify(path, design):
 # ----------------------------------------------------------------------------
 
 class Clock:
-    def __init__(self, label, name, net, period):
-        self.label  = label
+    def __init__(self, name, period):
         self.name   = name
-        self.net    = net
         self.period = period
 
 
@@ -277,14 +278,14 @@ def clock_periods(root):
 
 def map_clock(label, periods):
     if label == "<async>":
-        return Clock(label, PINS, None, None)
+        return Clock(PINS, None)
     match = CLOCK_LABEL.fullmatch(label)
     if not match or match.group(2) not in periods:
         raise CrossingError("cannot map clock '%s' to a clock of the specification" % label)
     name, period = periods[match.group(2)]
     if match.group(1) == "negedge":
         name += " (negedge)"
-    return Clock(label, name, match.group(2), period)
+    return Clock(name, period)
 
 
 # ----------------------------------------------------------------------------
@@ -444,7 +445,7 @@ def report(log_path, paths, constants, core_period, out):
               "counter snapshot:\n\n" % (constants["stages"], constants["settle"],
                                         constants["done"]))
     out.write("| Kind | Endpoint | Bound |\n|---|---|---|\n")
-    for name, (rule, formula, _) in KINDS.items():
+    for name, (rule, formula) in KINDS.items():
         out.write("| %s | %s | %s |\n" % (name, rule, formula))
 
     out.write("\n| From | To | Kind | Delay (ns) | Bound (ns) | Margin (ns) | Logic (ns) "
@@ -461,28 +462,28 @@ def report(log_path, paths, constants, core_period, out):
             clocked += 1
             under += path.delay <= floor
         kind, reason = path.kind, path.reason
-        bound = margin = None
-        if kind is not None and KINDS[kind][2] is not None:
+        limit = margin = None
+        if kind is not None and kind != "pin output":
             needs_source = kind in ("gray pointer", "snapshot clear", "held static")
             if needs_source and path.from_clock.period is None:
                 kind, reason = None, "%s bound needs a source clock" % kind
             else:
-                bound = KINDS[kind][2](path.from_clock.period, path.to_clock.period,
-                                       core_period, constants)
-                margin = bound - path.delay
+                limit = bound(kind, path.from_clock.period, path.to_clock.period,
+                              core_period, constants)
+                margin = limit - path.delay
                 if margin < 0:
-                    reason = "%.2f ns over the %s bound of %.2f ns" % (-margin, kind, bound)
+                    reason = "%.2f ns over the %s bound of %.2f ns" % (-margin, kind, limit)
         if kind is None or reason:
             result = "FAIL"
             failures.append("%s -> %s: %s" % (path.from_clock.name, path.to_clock.name, reason))
-        elif bound is None:
+        elif limit is None:
             result = "not bounded"
             unbounded += 1
         else:
             result = "pass"
         out.write("| %s | %s | %s | %.2f | %s | %s | %.2f | %.2f | %s | `%s` | `%s` | %s |\n"
                   % (path.from_clock.name, path.to_clock.name, kind or "none", path.delay,
-                     number(bound), number(margin), path.logic, path.routing, number(floor),
+                     number(limit), number(margin), path.logic, path.routing, number(floor),
                      path.steps[0][4], path.sinks[-1], result))
 
     out.write("\n")
