@@ -1072,11 +1072,13 @@ without a bound.
 
 The check fails a path over its bound, an endpoint that matches no kind,
 logic between a gray pointer register and its synchronizer, an unknown clock
-and a log section it cannot parse. Because nextpnr reports the worst path of
-each pair only, each result bounds that path and not every crossing of the
-pair. The other paths of the pair are no longer, so a worst path under
-min(Ts, Td) keeps all paths of the pair within the smallest bound, but the
-kinds of their endpoints are not checked.
+and a log section it cannot parse. A data path into the LSR pin of a register
+is taken as a synchronous reset, because yosys maps synchronous resets onto
+LSR as well and the log does not show the mode. Because nextpnr reports the
+worst path of each pair only, each result bounds that path and not every
+crossing of the pair. The other paths of the pair are no longer, so a worst
+path under min(Ts, Td) keeps all paths of the pair within the smallest bound,
+but the kinds of their endpoints are not checked.
 
 The routed run of variant A of commit 5f6550f with seed 1
 (runs/pnr-both-variants.md) gives 63 clock pairs and no failure, and the

@@ -102,13 +102,14 @@ def resolve(design, cell):
 # read from the RTL, and a name that matches none fails as an unsynchronized
 # crossing until its alias is added. A reset alias is accepted because every
 # rst port of sync_bit, sync_pulse and bus_sync is driven by a reset_sync
-# output.
+# output, and the rst of ack_sync in ingress_buffer is the OR of two of them.
 FF = r"_TRELLIS_FF_%s(_\d+)?"
 ROLES = [
     ("sync_bit",             r"(chain|q)" + FF % "Q",                               "sync stage"),
     ("sync_bit",             r"(d|chain)" + FF % "DI",                              "sync stage"),
     ("sync_bit",             r"d" + FF % "Q",                                       "sync input"),
     ("sync_bit",             r"rst" + FF % "Q",                                     "reset stage"),
+    ("sync_bit",             r"rst_LUT4_Z_[A-D]" + FF % "Q",                        "reset input"),
     ("sync_pulse",           r"(src_rst|dst_rst)" + FF % "Q",                       "reset stage"),
     ("bus_sync",             r"(src_global_rst|dst_rst)" + FF % "Q",                "reset stage"),
     ("reset_sync",           r"(chain|rst_out)" + FF % "(Q|DI)",                    "reset stage"),
@@ -152,6 +153,8 @@ def role(design, cell):
         found = {"sync stage": "pointer stage", "sync input": "gray pointer"}.get(found, found)
     if parent == TOP and instance in CLEAR_SYNCHRONIZERS and found == "sync stage":
         found = "clear copy"
+    if found == "reset input":
+        found = "reset stage" if (parent, instance) == ("ingress_buffer", "ack_sync") else None
     return found, module
 
 
@@ -213,9 +216,9 @@ def classify(path, design):
             return "pin output", ""
         return None, "pin path ends at %s, no pin buffer" % path.end_cell
 
+    # yosys also maps a synchronous set or reset onto LSR, and the log does not
+    # show the mode, so a data path into LSR is taken as a synchronous one.
     if source_role in ("fifo storage", "bus copy", "counter hold", "clear copy"):
-        if pin == "LSR":
-            return None, "data from %s reaches an asynchronous reset" % path.start_cell
         if source_role == "fifo storage":
             return "fifo data", ""
         if source_role == "bus copy":

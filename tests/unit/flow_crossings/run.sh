@@ -54,9 +54,9 @@ bad_copy not_synchronizer \
     -e 's/regs\.sync_phy_irq_right\.chain_TRELLIS_FF_Q/regs.irq_status_TRELLIS_FF_Q/'
 expect_failure not_synchronizer "irq_status_TRELLIS_FF_Q.M is no synchronizer"
 
-bad_copy data_into_reset \
-    -e 's/config_sync\.dst_data_TRELLIS_FF_Q_57\.M/config_sync.dst_data_TRELLIS_FF_Q_57.LSR/'
-expect_failure data_into_reset "reaches an asynchronous reset"
+bad_copy reset_not_synchronizer \
+    -e 's/clock_reset\.sync_core_global\.chain_TRELLIS_FF_Q_1\.LSR/host_interface.regs.irq_status_TRELLIS_FF_Q.LSR/'
+expect_failure reset_not_synchronizer "reset of host_interface.regs.irq_status_TRELLIS_FF_Q, no reset synchronizer"
 
 sink='Sink port\[3\]\.ingress_buffer\.desc_fifo\.pointer_sync'
 lut='port[3].ingress_buffer.desc_fifo.wr_gray_LUT4_Z'
