@@ -1005,17 +1005,22 @@ core   tx     verdict FIFO         verdicts, demultiplexed by port in tx
 ref    state  pulse synchronizer   phase pulse (131,072 per second), millisecond pulse
 ref    rx_n   reset synchronizer   clock monitor reset of port n
 rx_n   ref    level synchronizer   divided RX clock toggle for the clock monitor
-core   state  level synchronizers  idle times, limiter settings, hash secret (quasi-static)
-core   state  pulse synchronizer   scrub request
-state  core   level synchronizers  scrubbing, live entries
+core   state  bus copy (bus_sync)  idle times, limiter settings, hash secret, scrub toggle
+state  core   level synchronizer   scrubbing
+state  core   bus copy (bus_sync)  live entries, stash entries
 core   each   pulse synchronizers  counter snapshot, host reset requests
+tx     rx_n   none (quasi-static)  snapshot clear into the rx_buffer_full counter
 each   core   none (held static)   counter hold registers, read after the snapshot is done
 ref    core   level synchronizers  RX clock good, port up
 pins   core   level synchronizers  SPI SCK, CS_N and MOSI, MDIO in, PLL lock
 =====  =====  ===================  ========================================================
 
-A quasi-static value is written by the host while the logic that reads it
-may be running. The scrub latches the secret, and the idle times and limiter
+A bus copy is taken by a request and acknowledge loop. The source holds a
+copy of the bus and toggles a request, and the destination takes the copy
+two cycles after it sees the request, so the copy is stable while it is
+read and its bits need no synchronizer. A quasi-static value is written by
+the host while the logic that reads it may be running. The scrub latches the
+secret, and the idle times and limiter
 settings are sampled each time they are used, so a value that changes in the
 middle of a synchronizer is used at most once in a mixed form. The host
 interface drives the counter hold registers only after the snapshot is done
