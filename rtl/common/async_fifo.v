@@ -58,25 +58,36 @@ module async_fifo #(
 
     reg  [DEPTH_LOG2:0] wr_binary;
     reg  [DEPTH_LOG2:0] wr_gray;
+    reg                 room;
     wire [DEPTH_LOG2:0] rd_gray_at_wr;
 
     wire [DEPTH_LOG2:0] wr_binary_next = wr_binary + 1'b1;
-    wire                full = (wr_gray == {~rd_gray_at_wr[DEPTH_LOG2:DEPTH_LOG2-1],
-                                            rd_gray_at_wr[DEPTH_LOG2-2:0]});
+    wire [DEPTH_LOG2:0] wr_gray_next   = wr_binary_next ^ (wr_binary_next >> 1);
+    wire [DEPTH_LOG2:0] full_gray      = {~rd_gray_at_wr[DEPTH_LOG2:DEPTH_LOG2-1],
+                                          rd_gray_at_wr[DEPTH_LOG2-2:0]};
+    wire                write          = wr_valid & room;
 
-    assign wr_ready = ~full & ~wr_side_reset;
+    // The ready flag is registered, so the synchronizer outputs and the
+    // reset never reach the writer's logic. It compares the pointer after
+    // this cycle's write with the read pointer of this cycle, which is never
+    // ahead of the next one, so it can only report full a cycle too long.
+    assign wr_ready = room;
 
     always @(posedge wr_clk)
-        if (wr_valid && wr_ready)
+        if (write)
             memory[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
 
     always @(posedge wr_clk or posedge wr_side_reset)
         if (wr_side_reset) begin
             wr_binary <= 0;
             wr_gray   <= 0;
-        end else if (wr_valid && wr_ready) begin
-            wr_binary <= wr_binary_next;
-            wr_gray   <= wr_binary_next ^ (wr_binary_next >> 1);
+            room      <= 1'b0;
+        end else begin
+            room <= write ? (wr_gray_next != full_gray) : (wr_gray != full_gray);
+            if (write) begin
+                wr_binary <= wr_binary_next;
+                wr_gray   <= wr_gray_next;
+            end
         end
 
     // ------------------------------------------------------------------------
