@@ -290,12 +290,27 @@ module ingress_read #(
     // Verdict store
     // ------------------------------------------------------------------------
 
+    // The verdict is registered on arrival, one cycle before the store takes
+    // it. Its valid is decoded from synchronizer outputs at the verdict FIFO,
+    // and that net reaches all eight ports.
+    reg         verdict_arrived;
+    reg  [14:0] verdict_entry;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            verdict_arrived <= 1'b0;
+        else
+            verdict_arrived <= verdict_valid & (verdict[`VER_PORT] == PORT_ID);
+
+    always @(posedge clk)
+        verdict_entry <= {verdict[`VER_SEQ], verdict[`VER_EGRESS],
+                          verdict[`VER_REASON] == `REASON_STATE_RESET};
+
     wire        evict;
 
     // A verdict arriving at a full store evicts the oldest one, which is the
     // one most likely left over from frames lost in a flush.
-    wire        verdict_take = running & verdict_valid & (verdict[`VER_PORT] == PORT_ID);
-    wire        state_reset  = (verdict[`VER_REASON] == `REASON_STATE_RESET);
+    wire        verdict_take = running & verdict_arrived;
     wire [14:0] verdict_head;
     wire        verdict_head_ok;
     wire        verdict_empty;
@@ -314,7 +329,7 @@ module ingress_read #(
         .rst       (rst),
         .flush     (~running),
         .push      (verdict_take),
-        .push_data ({verdict[`VER_SEQ], verdict[`VER_EGRESS], state_reset}),
+        .push_data (verdict_entry),
         .pop       (verdict_pop),
         .head      (verdict_head),
         .head_ok   (verdict_head_ok),
