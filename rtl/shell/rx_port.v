@@ -134,7 +134,21 @@ module rx_port #(
         10'd0, event_good
     };
 
-    wire [6*11-1:0] increments = rx_rst ? {6*11{1'b0}} : events;
+    // The pause is a local copy of rx_rst, set with it and cleared on the
+    // first edge after its release. The reset net then reaches only its set
+    // input instead of the counter adders. The events are still zero in the
+    // added cycle, because the parser was in reset when they were sampled.
+    reg counting_paused;
+
+    initial counting_paused = 1'b1;
+
+    always @(posedge rx_clk or posedge rx_rst)
+        if (rx_rst)
+            counting_paused <= 1'b1;
+        else
+            counting_paused <= 1'b0;
+
+    wire [6*11-1:0] increments = counting_paused ? {6*11{1'b0}} : events;
 
     // ------------------------------------------------------------------------
     // Counters
