@@ -272,12 +272,18 @@ module state_maintenance #(
     // ------------------------------------------------------------------------
 
     // The phase decodes are registered; the sequencer acts only after two
-    // quiet cycles, by which time they match the phase.
+    // quiet cycles, by which time they match the phase and the run stage.
+    // The contents are loaded in every act of a phase that can issue the
+    // request, also when it issues none. They are read only while the request
+    // is pending, and no request is pending in an act, so the load needs no
+    // flag of the decision.
     reg at_sweep_way;
     reg at_sweep_stash;
     reg at_one_pick;
     reg at_two_way;
-    reg at_execute;
+    reg at_run_two;
+    reg at_run_one;
+    reg at_run_place;
     reg execute_stop;
 
     always @(posedge clk) begin
@@ -285,52 +291,48 @@ module state_maintenance #(
         at_sweep_stash <= phase == SWEEP_STASH;
         at_one_pick    <= phase == ONE_PICK;
         at_two_way     <= phase == TWO_WAY;
-        at_execute     <= phase == EXECUTE;
+        at_run_two     <= phase == EXECUTE && run == RUN_TWO;
+        at_run_one     <= phase == EXECUTE && run == RUN_ONE;
+        at_run_place   <= phase == EXECUTE && run[1];
         execute_stop   <= job_failed || run == RUN_DONE;
     end
 
-    wire act = !quiet && !waiting && enable;
+    wire act       = !quiet && !waiting && enable;
+    wire load_step = act && (at_sweep_way || at_sweep_stash || at_run_two || at_run_one ||
+                             at_run_place);
+    wire load_hash = act && (at_one_pick || at_two_way);
+
+    // One-hot selection
+    function [`KEY_WIDTH:0] pick;
+        input               select;
+        input [`KEY_WIDTH:0] value;
+        pick = {(`KEY_WIDTH+1){select}} & value;
+    endfunction
+
+    wire [`KEY_WIDTH:0] step_entry =
+        pick(at_sweep_way,   {swept_key,     swept_state[`ENTRY_PATH]})     |
+        pick(at_sweep_stash, {scan_key,      scan_path})                    |
+        pick(at_run_two,     {second_key,    second_state[`ENTRY_PATH]})    |
+        pick(at_run_one,     {candidate_key, candidate_state[`ENTRY_PATH]}) |
+        pick(at_run_place,   {job_key,       job_path});
+
+    wire [`KEY_WIDTH:0] hash_entry =
+        pick(at_one_pick, {candidate_key, candidate_state[`ENTRY_PATH]}) |
+        pick(at_two_way,  {second_key,    second_state[`ENTRY_PATH]});
 
     always @(posedge clk) begin
-        if (act && at_sweep_way && swept_free) begin
-            step_kind      <= KIND_FREE;
-            step_direction <= 1'b0;
-            step_key       <= swept_key;
-            step_path      <= swept_state[`ENTRY_PATH];
-        end else if (act && at_sweep_stash && stash_primary_here && stash_expired) begin
-            step_kind      <= KIND_STASH_FREE;
-            step_direction <= 1'b0;
-            step_key       <= scan_key;
-            step_path      <= scan_path;
-        end else if (act && at_execute && !execute_stop) begin
-            case (run)
-                RUN_TWO: begin
-                    step_kind      <= KIND_RELOCATE;
-                    step_direction <= second_home;
-                    step_key       <= second_key;
-                    step_path      <= second_state[`ENTRY_PATH];
-                end
-                RUN_ONE: begin
-                    step_kind      <= KIND_RELOCATE;
-                    step_direction <= candidate_home;
-                    step_key       <= candidate_key;
-                    step_path      <= candidate_state[`ENTRY_PATH];
-                end
-                default: begin
-                    step_kind      <= KIND_PLACE;
-                    step_direction <= 1'b0;
-                    step_key       <= job_key;
-                    step_path      <= job_path;
-                end
-            endcase
+        if (load_step) begin
+            step_kind      <= at_sweep_way   ? KIND_FREE :
+                              at_sweep_stash ? KIND_STASH_FREE :
+                              at_run_place   ? KIND_PLACE : KIND_RELOCATE;
+            step_direction <= (at_run_two && second_home) || (at_run_one && candidate_home);
+            step_key       <= step_entry[`KEY_WIDTH:1];
+            step_path      <= step_entry[0];
         end
 
-        if (act && at_one_pick) begin
-            hash_key  <= candidate_key;
-            hash_path <= candidate_state[`ENTRY_PATH];
-        end else if (act && at_two_way) begin
-            hash_key  <= second_key;
-            hash_path <= second_state[`ENTRY_PATH];
+        if (load_hash) begin
+            hash_key  <= hash_entry[`KEY_WIDTH:1];
+            hash_path <= hash_entry[0];
         end
     end
 
