@@ -98,7 +98,25 @@ start=$(date +%s)
 status=0
 timeout "$limit" nextpnr-ecp5 "${device[@]}" --json "$json" "${constraints[@]}" "${placement[@]}" \
     --report "$out/report.json" --placed-svg "$out/placed.svg" \
-    --textcfg "$out/hcfw_top.config" -l "$out/nextpnr.log" > "$out/nextpnr.out" 2>&1 || status=$?
+    --textcfg "$out/hcfw_top.config" -l "$out/nextpnr.log" > "$out/nextpnr.out" 2>&1 &
+nextpnr_job=$!
+
+# The strict legaliser of the static placer can stop making progress on some
+# seeds without ending, so a log that stays unchanged for stall seconds ends
+# the run. The slowest router progress seen was about 310 s per line.
+stall=${PNR_STALL_LIMIT:-1800}
+stalled=0
+while kill -0 $nextpnr_job 2>/dev/null; do
+    sleep 30
+    age=$(( $(date +%s) - $(stat -c %Y "$out/nextpnr.log" 2>/dev/null || date +%s) ))
+    if [ $age -gt $stall ]; then
+        stalled=1
+        pkill -P $nextpnr_job 2>/dev/null
+        kill $nextpnr_job 2>/dev/null
+        break
+    fi
+done
+wait $nextpnr_job || status=$?
 echo $(( $(date +%s) - start )) > "$out/elapsed_seconds"
 
 # The routed SVG of the whole design is over 700 MB, so only placement is drawn
@@ -113,6 +131,10 @@ if [ -f "$out/report.json" ]; then
     cat "$out/excerpt.md"
 fi
 
+if [ $stalled = 1 ]; then
+    echo "pnr-${variant,,}: FAIL, the log of nextpnr did not change for $stall s: $(tail -n 1 "$out/nextpnr.log") (log $out/nextpnr.log)" >&2
+    exit 1
+fi
 if [ $status -eq 124 ]; then
     echo "pnr-${variant,,}: FAIL, nextpnr stopped after the $limit s limit (log $out/nextpnr.log)" >&2
     exit 1
