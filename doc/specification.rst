@@ -449,12 +449,14 @@ discards a frame for a port that is down or in reset with reason
 EGRESS_DOWN. A verdict with egress 3, or with egress OTHER on a port without
 a bypass stream, drops its frame. The merge serves the bypass stream first
 after a reset. The egress registers its source grant one cycle ahead of the
-take and holds one word for the MAC. The first data word leaves the buffer
-14 to 17 tx cycles after its verdict arrives on an idle stream, the spread
-coming from the four-way rotation of the frame table reads, and the first
-frame byte after the SFD is on the pins 15 tx cycles after the first word
-is offered, 28 to 31 tx cycles after the verdict (ingress buffer and egress
-port unit tests).
+take and holds one word for the MAC. Each port registers a verdict of the
+verdict FIFO before it stores it, so no path runs from the FIFO's
+synchronizers through the port decode into the verdict store. The first
+data word leaves the buffer 15 to 18 tx cycles after its verdict arrives on
+an idle stream, the spread coming from the four-way rotation of the frame
+table reads, and the first frame byte after the SFD is on the pins 15 tx
+cycles after the first word is offered, 29 to 32 tx cycles after the verdict
+(ingress buffer and egress port unit tests).
 
 5 Connection table
 ==================
@@ -1014,6 +1016,13 @@ each   core   none (held static)   counter hold registers, read after the snapsh
 ref    core   level synchronizers  RX clock good, port up
 pins   core   level synchronizers  SPI SCK, CS_N and MOSI, MDIO in, PLL lock
 =====  =====  ===================  ========================================================
+
+The write side of a crossing FIFO sees room through a register. It compares
+the write pointer after the current write with the synchronized read
+pointer, so after a full FIFO frees space, or after its write-side reset
+ends, the writer sees room one write cycle later. Depth and throughput are
+unchanged, and no synchronizer output or reset reaches a writer's handshake
+through logic.
 
 A bus copy is taken by a request and acknowledge loop. The source holds a
 copy of the bus and toggles a request, and the destination takes the copy
