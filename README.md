@@ -86,7 +86,7 @@ What is met and what is open is summarized in the following table.
 | Item                                   | Target                         | Result                                              | Record                        |
 |----------------------------------------|--------------------------------|-----------------------------------------------------|-------------------------------|
 | Load and commit model                  | no error, under 5 min          | no error, 59,007 states                             | runs/load-commit-model.md     |
-| State pipeline model, revision 2       | no error, under 5 min          | no error, 1,872,837 states in 166 s (make -j3 model, 3 min 9 s, commit fcb20a2); 18 planted faults caught, four from their own scenarios | runs/state-pipeline-model.md |
+| State pipeline model, revision 2       | no error, under 5 min          | no error, 1,872,837 states in 166 s (make -j3 model, 3 min 9 s, commit fcb20a2); 18 of 18 planted faults caught in 3 min 32 s (make model-state-faults, d09ab79) | runs/state-pipeline-model.md |
 | Refused opens at 128K live, with churn | at most 0.1%                   | 0 at mean lifetimes of 60, 4 and 3 s; 3.52% at 2 s  | runs/placement-model.md       |
 | rx_port alone                          | 167 MHz (125 MHz clock)        | 221.4 MHz                                           | runs/rx-port-ooc.md           |
 | ingress_buffer alone                   | 167 MHz                        | tx 187.8 MHz, rx 228.0 MHz                          | runs/tx-path-ooc.md           |
@@ -139,59 +139,54 @@ What is met and what is open is summarized in the following table.
    (runs/rate-runs.md, section 8). Revision 2 before the review fixes gave
    2,303.8 ns with 7 probes over. Fewer words per lookup (item 3) are the
    fix.
-5. make model-state-faults was run in full on the model before the sweep and
-   migration jobs alternated, and caught 14 of 18 faults under a load of 20
-   to 35, with four time-outs. The four were then started from their own
-   scenarios and caught in 3 min 51 s. The full target has not been run
-   again on the final model.
-6. The state pipeline model is a transaction model, not cycle by cycle, at
+5. The state pipeline model is a transaction model, not cycle by cycle, at
    the smallest size at which requests collide (one-way buckets, one stash
    entry). It leaves out the limiter, the TCP states, the last-seen
    translation, host scrubs and the liveness of the job alternation
    (runs/state-pipeline-model.md). It took 4 min 10 s under load against its
    5-minute limit. Run one after the other, the three models of make model
    take about 5 minutes, each under its own limit.
-7. The design takes 54,269 LUTs in variant A and 54,643 in variant B
+6. The design takes 54,269 LUTs in variant A and 54,643 in variant B
    (hierarchical synthesis of 4322908, specification section 10.6) against
    the customer's estimate of 49,100. The state engine alone takes 16,259
    against 6,000, mostly the reservation, age and port-order matrices of its
    16 slots, the stash compare and the decision pipeline.
-8. The SRAM pin timing, the RGMII output timing and the RGMII input delay
+7. The SRAM pin timing, the RGMII output timing and the RGMII input delay
    (DELAYG value 56) are derived from assumed figures and are not checked by
    nextpnr or against a part.
-9. The hash secret is zero at configuration. Until the host writes a secret
+8. The hash secret is zero at configuration. Until the host writes a secret
    and a scrub, a peer that chooses its keys can place them in chosen buckets.
-10. CI took 31 min 24 s on a clean clone of 2323d07 on 15 cores beside one
+9. CI took 31 min 24 s on a clean clone of 2323d07 on 15 cores beside one
     place-and-route run, and 39 min 30 s on a987cfc under a load of about 20,
     against the 20-minute aim. It runs 92 tests, 62 of them top-level cases
     of both variants. The longest case, top_new_secret for variant B, takes
     up to 18.7 min alone (a 7.88 ms image load, two 5.83 ms scrubs and
     traffic), so CI cannot fall far below it without shortening a full-size
     case.
-11. Not built yet: line coverage, the gate-level smoke test, the four-state
+10. Not built yet: line coverage, the gate-level smoke test, the four-state
     Icarus run, the runs of both variants on four seeds, hold analysis (this
     nextpnr reports none) and the routed delay of every clock crossing
     matched to its synchronizer.
-12. The planted faults sample rtl/common, the rule engine, the MACs, the
+11. The planted faults sample rtl/common, the rule engine, the MACs, the
     pin and clock constraints and the device setting only, not the state
     engine, the verdict order unit, the host registers or the ingress
     buffer. No operator changes the placer or the seed, so such a change
     would pass CI.
-13. Frames discarded at a port that is down are counted in no counter
+12. Frames discarded at a port that is down are counted in no counter
     (design review R29). The RX clock loss cases show about 100 such frames
     per port.
-14. verdict_order alone reaches 138.5 MHz against 133 MHz, one seed, and its
+13. verdict_order alone reaches 138.5 MHz against 133 MHz, one seed, and its
     paths into the rule engines and the sequencer are not in that run. The
     worst seed of the state engine alone clears 120 MHz by 3.1 MHz.
-15. Some customer-rule cases compare counters that stay zero in them
+14. Some customer-rule cases compare counters that stay zero in them
     (rx_buffer_full, drop_late, drop_bypass_full, moves). Under the
     shortened second of +fast_tick the sweep falls behind, so the expired and
     live counts are checked within bounds only. The clock loss cases stop a
     clock for 150 µs only.
-16. No variant B case corrupts the rule bank, so the check after a core
+15. No variant B case corrupts the rule bank, so the check after a core
     reset (about 150 µs in variant B) and the pass of O frames on entries
     opened before a failed check are covered by the reference model only.
-17. The rate runs preload the table through the SRAM model after the scrub,
+16. The rate runs preload the table through the SRAM model after the scrub,
     use the zero secret, send 64-byte frames only and keep the peers at
     fixed offsets of ±100 ppm. Their sweep passes about 1.1% of the buckets.
     The table has not been filled by traffic through the RTL.

@@ -234,8 +234,21 @@ on the start table, and run alone at commit 4570162:
     python3 model/state_pipeline_faults.py --model model/state_pipeline.m --out build/model/state_pipeline/faults3 --jobs 3 --only place_reserves_p_only --only step_group_skips_wait_s --only relocate_skips_room_check --only free_skips_expiry_check
 
 This run took 3 min 51 s and caught all four, in 101 s to 198 s each
-including generation and compilation. The full target was not run again
-after the restriction. The results are given in the following table, where
+including generation and compilation.
+
+The full target was then run on the final model (model/state_pipeline.m as
+of commit dcc76ad, unchanged up to commit d09ab79) at a machine load of
+about 10, beside five place-and-route runs:
+
+    make model-state-faults
+
+It caught all 18 faults in 3 min 32 s, each first reported by its own check
+within 10 s to 83 s. Its closing lines were:
+
+    place_keeps_stash_entry              caught      7    25s  invariant "no duplicate key in table and stash" failed
+    18 of 18 faults caught
+
+    real    3m31.661s The results are given in the following table, where
 Steps is the length of the counterexample, start state included, and Run
 names the run that gives the row.
 
@@ -348,7 +361,7 @@ second come from the runs of section 2 and section 5.
 | states                       | 1,916,627                                 | 1,872,837                                     |
 | verifier time                | 172 s                                     | 229 s, load average above 20                  |
 | make model-state             | 3 min 4 s                                 | 4 min 10 s                                    |
-| planted faults caught        | 15 of 15                                  | 18 of 18, four in a second run (section 5)    |
+| planted faults caught        | 15 of 15                                  | 18 of 18 in one run of make model-state-faults (section 5) |
 
 ## 8 Decisions taken for the model
 
@@ -382,8 +395,6 @@ says nothing about latency. No cover shows a migration job after a failed
 one and a sweep job, because the model keeps no record of a failed job. The
 alternation of sweep and migration jobs is a liveness property and is not
 checked. The covers of section 2 show only that each order occurs. Three
-stash assertions were not seen to fail (section 5). The target make
-model-state-faults failed in its only full run, with four time-outs, and was
-not run in full after the four faults were restricted to their scenarios.
-The four faults that ran into the limit on all start states were caught
-only from the start states of their own scenario.
+stash assertions were not seen to fail (section 5). Four faults are caught
+only from the start states of their own scenario, because on all start
+states they ran into the time limit.
