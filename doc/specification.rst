@@ -1366,14 +1366,14 @@ result FIFO crossing                             1 state + 4 core               
 verdict order unit                               6 core (section 4.2)            60
 verdict sequencer                                2 core                          20
 verdict FIFO crossing                            1 core + 4 tx                   42
-verdict to the first byte after the SFD          31 tx (section 4.4)             248
-total outside the state engine                                                   1,357
+verdict to the first byte after the SFD          32 tx (section 4.4)             256
+total outside the state engine                                                   1,365
 ===============================================  ==============================  ======
 
 The crossings are taken as a synchronizer of two stages with a register on
-each side. The state engine has 643 ns, 57 state cycles, left within the
+each side. The state engine has 635 ns, 57 state cycles, left within the
 2 µs limit. A single request on an idle bank takes the latency of section
-5.10, so a header alone leaves after 1,657 ns with a hit in P and 1,835 ns
+5.10, so a header alone leaves after 1,665 ns with a hit in P and 1,843 ns
 with a hit in S, and the limit is met.
 
 When several lookups arrive together they share the bank, and a lookup can
@@ -1386,13 +1386,13 @@ outside the state engine.
 ==========================================================  ============  ==========
 Case (state engine unit test)                               State cycles  Sum
 ==========================================================  ============  ==========
-eight hits in S with a move home, variant B spacing         59            2,013 ns
-six hits in S with a move home, variant A spacing           55            1,968 ns
-a hit in S sent 0 to 30 cycles after a relocation step      56            1,979 ns
-frames of a stashed connection during its migration         60            2,024 ns
+eight hits in S with a move home, variant B spacing         59            2,021 ns
+six hits in S with a move home, variant A spacing           55            1,976 ns
+a hit in S sent 0 to 30 cycles after a relocation step      56            1,987 ns
+frames of a stashed connection during its migration         60            2,032 ns
 ==========================================================  ============  ==========
 
-The sums exceed 2 µs by up to 24 ns in two cases, so the derivation does not
+The sums exceed 2 µs by up to 32 ns in two cases, so the derivation does not
 prove the limit. It adds worst figures that do not coincide: the worst
 state engine figure belongs to an earlier request of the group than the
 youngest, whose rule engine wait is the 770 ns of the table. The limit is

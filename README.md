@@ -132,7 +132,7 @@ What is met and what is open is summarized in the following table.
    run of variant B at commit 4322908 kept the bank 93.6% busy at 7.075
    words per lookup, with 95.7% efficiency.
 4. The 2 µs latency limit is not proved by derivation. The sum of the worst
-   stage figures exceeds it by up to 24 ns in two state engine cases
+   stage figures exceeds it by up to 32 ns in two state engine cases
    (specification, section 10.4), so it rests on the measured cases. The
    rate run of variant B misses it at the peak mix: 22 of 4,146 probes took
    2 µs or more, the worst 2,367.2 ns, because the bank is saturated
