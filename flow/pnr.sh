@@ -42,6 +42,16 @@ elif [ "$floorplan" = 0 ]; then
 else
     out=build/pnr-${variant,,}-seed$seed
 fi
+
+# ROUTER=router2 routes on THREADS threads, for a congested run that the
+# default router does not converge in its time limit.
+router=${ROUTER:-router1}
+threads=${THREADS:-1}
+case "$router" in
+    router1) ;;
+    router2) [ "$mode" = full ] && out=$out-router2 ;;
+    *) echo "pnr: ROUTER must be router1 or router2, not '$router'" >&2; exit 2 ;;
+esac
 mkdir -p "$out"
 
 # ----------------------------------------------------------------------------
@@ -52,12 +62,13 @@ device=(--85k --package CABGA554 --speed 8)
 constraints=(--lpf constraints/hcfw_cabga554.lpf --lpf constraints/hcfw_clocks.lpf)
 placement=(--placer static --seed "$seed" --pre-place flow/floorplan.py --pre-route flow/floorplan.py)
 [ "$floorplan" = 0 ] && placement=(--placer static --seed "$seed")
+routing=(--router "$router" --threads "$threads")
 
 # ----------------------------------------------------------------------------
 # Key: netlist, constraints, floorplan, settings and tool versions
 # ----------------------------------------------------------------------------
 
-key=$( { echo "$mode ${device[*]} ${constraints[*]} ${placement[*]}"
+key=$( { echo "$mode ${device[*]} ${constraints[*]} ${placement[*]} ${routing[*]}"
          nextpnr-ecp5 --version 2>&1
          ecppack --help 2>&1 | head -n 3
          sha256sum "$json" constraints/hcfw_cabga554.lpf constraints/hcfw_clocks.lpf \
@@ -96,7 +107,7 @@ fi
 limit=${PNR_TIME_LIMIT:-21600}
 start=$(date +%s)
 status=0
-timeout "$limit" nextpnr-ecp5 "${device[@]}" --json "$json" "${constraints[@]}" "${placement[@]}" \
+timeout "$limit" nextpnr-ecp5 "${device[@]}" --json "$json" "${constraints[@]}" "${placement[@]}" "${routing[@]}" \
     --report "$out/report.json" --placed-svg "$out/placed.svg" \
     --textcfg "$out/hcfw_top.config" -l "$out/nextpnr.log" > "$out/nextpnr.out" 2>&1 &
 nextpnr_job=$!
