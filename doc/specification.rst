@@ -1870,6 +1870,9 @@ phy_irq_n[1]    AA25  4     input      LVCMOS25      -      -     up    -
 12 Floorplan
 ============
 
+12.1 Shell regions
+------------------
+
 The shell regions are fixed rectangles shared by both variants, so the shell
 netlist and its placement do not depend on the variant. The regions are
 given in the following table.
@@ -1897,6 +1900,26 @@ placer. The later change that adds the VLAN ID to the rule key and the
 connection key uses the reserved fields of the lane word, the request and
 the entry, so it changes only the core and the parser and leaves the shell
 regions in place.
+
+12.2 Place and route settings
+-----------------------------
+
+Both variants are placed and routed by nextpnr-ecp5 for the device of
+section 1. The placer and its seed are fixed, so that a routed run can be
+repeated and compared with its run record. The settings are given in the
+following table.
+
+=========  =========  =========================================================
+Setting    Value      Use
+=========  =========  =========================================================
+placer     static     every run, with and without the shell regions
+seed       1          committed seed, other seeds only in make pnr-seeds
+router     router1    default, router2 on several threads for a congested run
+=========  =========  =========================================================
+
+The placer and the seed are compared with flow/pnr.sh and flow/flow.mk by
+scripts/flow_settings_check.py. The router and its thread count are set per
+run by ROUTER and THREADS of flow/pnr.sh and are not compared.
 
 13 Limitations
 ==============

@@ -5,8 +5,9 @@
 # ============================================================================
 
 """Checks every FREQUENCY of constraints/hcfw_clocks.lpf against the clock
-table of doc/specification.rst, and the device, constraint files and
-floorplan script that flow/pnr.sh passes to nextpnr."""
+table of doc/specification.rst, the device, constraint files and floorplan
+script that flow/pnr.sh passes to nextpnr, and the placer and seed of
+flow/pnr.sh and flow/flow.mk against the place and route settings."""
 
 import argparse
 import glob
@@ -28,6 +29,9 @@ for port in range(8):
     CLOCK_OBJECTS["rx%d" % port] = ("PORT", "rgmii_rxc[%d]" % port)
 
 FLOORPLAN = "flow/floorplan.py"
+
+# Seed word of a placement array, the script's own seed variable
+SEED_WORDS = ('"$seed"', "$seed", '"${seed}"', "${seed}")
 
 
 class CheckError(Exception):
@@ -76,7 +80,33 @@ def read_specification(path):
             clocks[cells[0]] = float(frequency.group(1))
     if not clocks:
         raise CheckError("%s: clock table not found in section 'Clock plan'" % path)
-    return device, clocks
+    return device, clocks, read_place_settings(text, path)
+
+
+def read_place_settings(text, path):
+    """Placer and seed from the table of section 'Place and route settings'."""
+    start = text.find("Place and route settings\n")
+    if start < 0:
+        raise CheckError("%s: no section 'Place and route settings'" % path)
+    settings = {}
+    rules = 0
+    for line in text[start:].split("\n")[2:]:
+        if re.match(r"^=+(\s+=+)+\s*$", line):
+            rules += 1
+            if rules == 3:
+                break
+            continue
+        if rules == 2 and line.strip() and not line.startswith(" "):
+            words = line.split()
+            if len(words) < 2:
+                raise CheckError("%s: unparsed place and route setting: %s" % (path, line))
+            settings[words[0]] = words[1]
+    for name in ("placer", "seed"):
+        if name not in settings:
+            raise CheckError("%s: section 'Place and route settings' gives no %s" % (path, name))
+    if not settings["seed"].isdigit():
+        raise CheckError("%s: seed %r is not a number" % (path, settings["seed"]))
+    return settings["placer"], int(settings["seed"])
 
 
 # ----------------------------------------------------------------------------
@@ -166,6 +196,88 @@ def check_pnr(device, arrays, root, path):
                       % (path, FLOORPLAN))
     else:
         print("  --pre-place %s" % FLOORPLAN)
+
+    if "routing" in arrays:
+        print("  routing   %s (set by ROUTER and THREADS, not compared)"
+              % " ".join(arrays["routing"]))
+    return errors
+
+
+# ----------------------------------------------------------------------------
+# Placer and seed
+# ----------------------------------------------------------------------------
+
+def read_assignments(root, path, name):
+    """Every one-line assignment of a bash array, plain or behind a test, with
+    its line number."""
+    found = []
+    with open(os.path.join(root, path)) as handle:
+        for number, line in enumerate(handle, 1):
+            match = re.match(r"^\s*(?:\[[^\]]*\]\s*&&\s*)?%s=\((.*)\)\s*$" % name, line)
+            if match:
+                found.append((number, match.group(1).split()))
+    return found
+
+
+def option_values(words, option):
+    return [words[i + 1] for i, word in enumerate(words[:-1]) if word == option]
+
+
+def read_seed_default(root, path):
+    """Line and value of the default seed of flow/pnr.sh, seed=${3:-${SEED:-N}}."""
+    with open(os.path.join(root, path)) as handle:
+        for number, line in enumerate(handle, 1):
+            if re.match(r"^\s*seed=", line):
+                match = re.search(r":-(\d+)\}+\s*$", line)
+                if not match:
+                    raise CheckError("%s:%d: no default seed in: %s" % (path, number,
+                                                                      line.strip()))
+                return number, int(match.group(1))
+    raise CheckError("%s: no seed= assignment" % path)
+
+
+def read_make_seed(root, path):
+    """Line and value of SEED ?= N of flow/flow.mk."""
+    with open(os.path.join(root, path)) as handle:
+        for number, line in enumerate(handle, 1):
+            match = re.match(r"^SEED\s*\??=\s*(\S*)\s*$", line)
+            if match:
+                if not match.group(1).isdigit():
+                    raise CheckError("%s:%d: unparsed seed: %s" % (path, number, line.strip()))
+                return number, int(match.group(1))
+    raise CheckError("%s: no SEED assignment" % path)
+
+
+def check_placement(placer, seed, root, pnr="flow/pnr.sh", make="flow/flow.mk"):
+    errors = []
+    assignments = read_assignments(root, pnr, "placement")
+    if not assignments:
+        errors.append("%s: no placement=( ) settings" % pnr)
+    for number, words in assignments:
+        placers = option_values(words, "--placer")
+        seeds = option_values(words, "--seed")
+        if placers != [placer]:
+            errors.append("%s:%d: placer %s, the specification's placer is %s"
+                          % (pnr, number, " ".join(placers) or "not set", placer))
+        elif len(seeds) != 1 or seeds[0] not in SEED_WORDS:
+            errors.append("%s:%d: placement does not pass --seed \"$seed\" (seed %s)"
+                          % (pnr, number, " ".join(seeds) or "not set"))
+        else:
+            print("  %-16s --placer %s --seed %s" % ("%s:%d" % (pnr, number), placer, seeds[0]))
+
+    number, value = read_seed_default(root, pnr)
+    if value != seed:
+        errors.append("%s:%d: default seed %d, the specification's seed is %d"
+                      % (pnr, number, value, seed))
+    else:
+        print("  %-16s default seed %d" % ("%s:%d" % (pnr, number), value))
+
+    number, value = read_make_seed(root, make)
+    if value != seed:
+        errors.append("%s:%d: SEED %d, the specification's seed is %d"
+                      % (make, number, value, seed))
+    else:
+        print("  %-16s SEED %d" % ("%s:%d" % (make, number), value))
     return errors
 
 
@@ -181,13 +293,16 @@ def main():
 
     errors = []
     try:
-        device, clocks = read_specification(os.path.join(root, "doc", "specification.rst"))
+        device, clocks, (placer, seed) = read_specification(
+            os.path.join(root, "doc", "specification.rst"))
         lpf = os.path.join(root, "constraints", "hcfw_clocks.lpf")
         print("clocks of %s:" % os.path.relpath(lpf, root))
         errors += check_clocks(clocks, read_frequencies(lpf), os.path.relpath(lpf, root))
         pnr = os.path.join(root, "flow", "pnr.sh")
         print("settings of %s:" % os.path.relpath(pnr, root))
         errors += check_pnr(device, read_arrays(pnr), root, os.path.relpath(pnr, root))
+        print("placer and seed:")
+        errors += check_placement(placer, seed, root)
     except (CheckError, OSError, ValueError) as error:
         errors.append(str(error))
 

@@ -23,7 +23,7 @@ bad_copy() {
     mkdir -p "$out/tree/doc" "$out/tree/constraints" "$out/tree/flow"
     cp "$root/doc/specification.rst" "$out/tree/doc/"
     cp "$root"/constraints/*.lpf "$out/tree/constraints/"
-    cp "$root/flow/pnr.sh" "$out/tree/flow/"
+    cp "$root/flow/pnr.sh" "$root/flow/flow.mk" "$out/tree/flow/"
     sed -i -e "$expression" "$out/tree/$file"
     cmp -s "$root/$file" "$out/tree/$file" && fail "sed '$expression' left $file unchanged"
 }
@@ -68,5 +68,44 @@ expect_failure clocks_not_passed 'constraints/hcfw_clocks.lpf is not passed to n
 
 bad_copy flow/pnr.sh 's/ --pre-place flow\/floorplan.py//'
 expect_failure no_floorplan 'flow/floorplan.py are not set by --pre-place'
+
+# Placer and seed
+plain=flow/pnr.sh:$(grep -n '^placement=' "$root/flow/pnr.sh" | cut -d: -f1)
+guarded=flow/pnr.sh:$(grep -n 'floorplan" = 0 ] && placement=' "$root/flow/pnr.sh" | cut -d: -f1)
+default=flow/pnr.sh:$(grep -n '^seed=' "$root/flow/pnr.sh" | cut -d: -f1)
+make_seed=flow/flow.mk:$(grep -n '^SEED ?=' "$root/flow/flow.mk" | cut -d: -f1)
+
+bad_copy flow/pnr.sh '/^placement=/s/--placer static/--placer heap/'
+expect_failure placer "$plain: placer heap, the specification's placer is static"
+
+bad_copy flow/pnr.sh '/floorplan" = 0/s/--placer static/--placer sa/'
+expect_failure placer_without_regions "$guarded: placer sa, the specification's placer is static"
+
+bad_copy flow/pnr.sh '/floorplan" = 0/s/ --seed "$seed"//'
+expect_failure seed_not_passed "$guarded: placement does not pass --seed \"\$seed\" (seed not set)"
+
+bad_copy flow/pnr.sh '/^placement=/s/--seed "$seed"/--seed 2/'
+expect_failure seed_fixed "$plain: placement does not pass --seed \"\$seed\" (seed 2)"
+
+bad_copy flow/pnr.sh 's/^seed=${3:-${SEED:-1}}$/seed=${3:-${SEED:-2}}/'
+expect_failure seed_default "$default: default seed 2, the specification's seed is 1"
+
+bad_copy flow/pnr.sh 's/^seed=${3:-${SEED:-1}}$/seed=${3:-$SEED}/'
+expect_failure seed_no_default 'no default seed in: seed=${3:-$SEED}'
+
+bad_copy flow/flow.mk 's/^SEED ?= 1$/SEED ?= 3/'
+expect_failure make_seed "$make_seed: SEED 3, the specification's seed is 1"
+
+bad_copy doc/specification.rst 's/^seed       1 /seed       4 /'
+expect_failure spec_seed "$default: default seed 1, the specification's seed is 4"
+
+bad_copy doc/specification.rst 's/^placer     static /placer     heap   /'
+expect_failure spec_placer "$plain: placer static, the specification's placer is heap"
+
+bad_copy doc/specification.rst '/^seed       1 /d'
+expect_failure spec_no_seed "section 'Place and route settings' gives no seed"
+
+bad_copy doc/specification.rst 's/^12.2 Place and route settings$/12.2 Implementation/'
+expect_failure spec_no_section "no section 'Place and route settings'"
 
 echo "PASS flow_settings"
