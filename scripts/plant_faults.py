@@ -27,13 +27,21 @@ SEED  = 5541
 # ----------------------------------------------------------------------------
 
 # Files each stratum draws from, and the number of live rows it keeps. The RTL
-# pool holds the stable leaf modules, whose unit tests are short.
+# pool holds the stable leaf modules, whose unit tests are short. Each stratum
+# is shuffled with its own seed, so a stratum added at the end leaves the
+# draws of the others unchanged. The flow and placement strata share
+# flow/pnr.sh and are told apart by their operators.
 POOLS = {
-    "rtl":    (["rtl/common/*.v", "rtl/top/clock_reset.v", "rtl/core/rule_*.v",
-                "rtl/shell/tx_mac.v", "rtl/shell/rx_mac.v"], 3),
-    "pins":   (["constraints/hcfw_cabga554.lpf"], 1),
-    "clocks": (["constraints/hcfw_clocks.lpf"], 1),
-    "flow":   (["flow/pnr.sh"], 1),
+    "rtl":           (["rtl/common/*.v", "rtl/top/clock_reset.v", "rtl/core/rule_*.v",
+                       "rtl/shell/tx_mac.v", "rtl/shell/rx_mac.v"], 3),
+    "pins":          (["constraints/hcfw_cabga554.lpf"], 1),
+    "clocks":        (["constraints/hcfw_clocks.lpf"], 1),
+    "flow":          (["flow/pnr.sh"], 1),
+    "state_engine":  (["rtl/core/state_*.v"], 1),
+    "verdict_order": (["rtl/core/verdict_order.v"], 1),
+    "host_regs":     (["rtl/shell/host_regs.v"], 1),
+    "ingress":       (["rtl/shell/ingress_*.v"], 1),
+    "placement":     (["flow/pnr.sh"], 1),
 }
 
 # Checks expected to catch a fault, by file pattern, first match wins. An RTL
@@ -48,6 +56,10 @@ CHECKS = [
     ("rtl/common/sync_bit.v",        ["unit.clock_reset", "unit.ingress_buffer"]),
     ("rtl/common/sync_pulse.v",      ["unit.clock_reset", "unit.time_base"]),
     ("rtl/common/crc32_byte.v",      ["unit.rx_port"]),
+    ("rtl/core/state_*.v",           ["unit.state_engine"]),
+    ("rtl/core/verdict_order.v",     ["unit.verdict_order"]),
+    ("rtl/shell/host_regs.v",        ["unit.host"]),
+    ("rtl/shell/ingress_*.v",        ["unit.ingress_buffer"]),
     ("constraints/hcfw_clocks.lpf",  ["flow.settings"]),
     ("constraints/hcfw_cabga554.lpf", ["unit.pinplan"]),
     ("flow/pnr.sh",                  ["flow.settings"]),
@@ -268,17 +280,69 @@ def drop_flow_option(line):
     return variants
 
 
-# The fixed operator list, by the kind of file it applies to
+# Array assignment of a flow script, plain or behind a test
+ARRAY_ASSIGNMENT = re.compile(r"^\s*((?:\[[^\]]*\]\s*&&\s*)?)(\w+)=\(")
+PLACERS          = ("heap", "sa", "static")
+
+
+def array_owner(match):
+    """Anchor head of an array assignment, with its guard, so that the guarded
+    and the plain assignment of one array stay apart."""
+    guard = match.group(1).strip()
+    return ("%s %s=(" % (guard, match.group(2))).strip()
+
+
+def change_placer(line):
+    match = ARRAY_ASSIGNMENT.match(line)
+    placer = re.search(r"--placer\s+(\w+)", line)
+    if not match or not placer:
+        return []
+    variants = []
+    for other in PLACERS:
+        if other != placer.group(1):
+            faulty = line[:placer.start(1)] + other + line[placer.end(1):]
+            variants.append((faulty, "%s ... --placer %s to %s"
+                             % (array_owner(match), placer.group(1), other)))
+    return variants
+
+
+SEED_DEFAULT = re.compile(r"^(\s*seed=.*:-)(\d+)(\}+\s*)$")
+SEED_OPTION  = re.compile(r'\s--seed\s+("?\$\{?seed\}?"?)')
+
+
+def change_seed(line):
+    """A new default seed, or a placer run that no longer takes the seed."""
+    match = SEED_DEFAULT.match(line)
+    if match:
+        value = int(match.group(2))
+        return [(match.group(1) + str(value + 1) + match.group(3), "seed default %d" % value)]
+    match = ARRAY_ASSIGNMENT.match(line)
+    option = SEED_OPTION.search(line)
+    if not match or not option:
+        return []
+    return [(line[:option.start()] + line[option.end():],
+             "%s ... --seed %s" % (array_owner(match), option.group(1)))]
+
+
+# The fixed operator list, by stratum
+RTL_OPERATORS = [("invert_condition", invert_condition),
+                 ("swap_relational", swap_relational),
+                 ("constant_off_by_one", constant_off_by_one),
+                 ("drop_reset_term", drop_reset_term)]
+
 OPERATORS = {
-    "rtl":         [("invert_condition", invert_condition),
-                    ("swap_relational", swap_relational),
-                    ("constant_off_by_one", constant_off_by_one),
-                    ("drop_reset_term", drop_reset_term)],
-    "pins":        [("drop_lpf_line", drop_lpf_line),
-                    ("change_io_type", change_io_type)],
-    "clocks":      [("lower_frequency", lower_frequency)],
-    "flow":        [("change_device", change_device),
-                    ("drop_flow_option", drop_flow_option)],
+    "rtl":           RTL_OPERATORS,
+    "pins":          [("drop_lpf_line", drop_lpf_line),
+                      ("change_io_type", change_io_type)],
+    "clocks":        [("lower_frequency", lower_frequency)],
+    "flow":          [("change_device", change_device),
+                      ("drop_flow_option", drop_flow_option)],
+    "state_engine":  RTL_OPERATORS,
+    "verdict_order": RTL_OPERATORS,
+    "host_regs":     RTL_OPERATORS,
+    "ingress":       RTL_OPERATORS,
+    "placement":     [("change_placer", change_placer),
+                      ("change_seed", change_seed)],
 }
 OPERATOR_FUNCTIONS = {name: function for entries in OPERATORS.values()
                       for name, function in entries}
@@ -498,11 +562,18 @@ def candidates(root, stratum):
     return found
 
 
-def stratum_of(path):
+def stratum_of(row):
+    """Stratum of a row: the pool that holds its file and its operator."""
     for stratum, (patterns, _) in POOLS.items():
-        if any(fnmatch.fnmatch(path, pattern) for pattern in patterns):
+        operators = [name for name, _ in OPERATORS[stratum]]
+        if row["operator"] in operators and \
+                any(fnmatch.fnmatch(row["file"], pattern) for pattern in patterns):
             return stratum
-    raise FaultError("%s is in no pool" % path)
+    raise FaultError("%s with %s is in no pool" % (row["file"], row["operator"]))
+
+
+def is_rtl(row):
+    return row["file"].startswith("rtl/")
 
 
 def draw(arguments):
@@ -520,7 +591,7 @@ def draw(arguments):
         except FaultError as error:
             print("removed %s: %s" % (row["id"], error))
             continue
-        if row["status"] == "live" and stratum_of(row["file"]) == "rtl":
+        if row["status"] == "live" and is_rtl(row):
             make_copy(ROOT, scratch)
             apply_fault(row, scratch)
             builds, reason = elaborate(scratch)
@@ -532,7 +603,7 @@ def draw(arguments):
 
     for stratum in POOLS:
         _, wanted = POOLS[stratum]
-        live = [r for r in rows if r["status"] == "live" and stratum_of(r["file"]) == stratum]
+        live = [r for r in rows if r["status"] == "live" and stratum_of(r) == stratum]
         pool = candidates(ROOT, stratum)
         random.Random("%d:%s" % (SEED, stratum)).shuffle(pool)
         taken = {(r["file"], r["original"]) for r in rows}
@@ -543,7 +614,7 @@ def draw(arguments):
                 continue
             row = dict(candidate, id="F%02d" % next_number, status="live",
                        checks=checks_for(candidate["file"]))
-            if stratum == "rtl":
+            if is_rtl(row):
                 make_copy(ROOT, scratch)
                 apply_fault(row, scratch)
                 builds, reason = elaborate(scratch)
@@ -629,7 +700,7 @@ def run(arguments):
     print("  faulty:   %s" % (faulty.strip() or "(line removed)"))
 
     # Build
-    if stratum_of(row["file"]) == "rtl":
+    if is_rtl(row):
         builds, reason = elaborate(copy)
         if not builds:
             print("FAIL %s: the faulty copy does not build (%s); run plant_faults.py draw"

@@ -21,6 +21,10 @@ WORK   = os.environ.get("BUILD_DIR", os.path.join(ROOT, "build", "unit", "plant_
 
 GAP_LINE = "    wire gap_done   = (gap_count >= GAP - 4'd1) | ((gap_count >= GAP_SHORT - 4'd1) & in_valid);"
 
+PLACEMENT = ('placement=(--placer static --seed "$seed" --pre-place flow/floorplan.py'
+             ' --pre-route flow/floorplan.py)')
+GUARDED   = '[ "$floorplan" = 0 ] && placement=(--placer static --seed "$seed")'
+
 
 def row(**fields):
     values = {"id": "F90", "status": "live", "file": "rtl/shell/tx_mac.v",
@@ -62,6 +66,75 @@ class Operators(unittest.TestCase):
         line = "constraints=(--lpf a.lpf --lpf b.lpf)"
         self.assertEqual([v[0] for v in plant_faults.drop_flow_option(line)],
                          ["constraints=(--lpf b.lpf)", "constraints=(--lpf a.lpf)"])
+
+    def test_change_placer(self):
+        variants = plant_faults.change_placer(PLACEMENT)
+        self.assertEqual([v[1] for v in variants],
+                         ["placement=( ... --placer static to heap",
+                          "placement=( ... --placer static to sa"])
+        self.assertEqual(variants[0][0], PLACEMENT.replace("--placer static", "--placer heap"))
+
+    def test_change_placer_keeps_guard_in_anchor(self):
+        variants = plant_faults.change_placer(GUARDED)
+        self.assertEqual(variants[1], (GUARDED.replace("static", "sa"),
+                                       '[ "$floorplan" = 0 ] && placement=( ... '
+                                       '--placer static to sa'))
+
+    def test_change_placer_needs_option(self):
+        self.assertEqual(plant_faults.change_placer("device=(--85k --speed 8)"), [])
+        self.assertEqual(plant_faults.change_placer("# --placer static"), [])
+
+    def test_change_seed_default(self):
+        self.assertEqual(plant_faults.change_seed("seed=${3:-${SEED:-1}}"),
+                         [("seed=${3:-${SEED:-2}}", "seed default 1")])
+
+    def test_change_seed_drops_option(self):
+        self.assertEqual(plant_faults.change_seed(GUARDED),
+                         [('[ "$floorplan" = 0 ] && placement=(--placer static)',
+                           '[ "$floorplan" = 0 ] && placement=( ... --seed "$seed"')])
+        self.assertEqual(plant_faults.change_seed('routing=(--router "$router")'), [])
+
+
+class Strata(unittest.TestCase):
+    def test_shared_file_split_by_operator(self):
+        self.assertEqual(plant_faults.stratum_of(row(file="flow/pnr.sh",
+                                                     operator="change_device")), "flow")
+        self.assertEqual(plant_faults.stratum_of(row(file="flow/pnr.sh",
+                                                     operator="change_placer")), "placement")
+        self.assertEqual(plant_faults.stratum_of(row(file="flow/pnr.sh",
+                                                     operator="change_seed")), "placement")
+
+    def test_rtl_areas(self):
+        expected = {"rtl/core/state_stash.v":     ("state_engine", ["unit.state_engine"]),
+                    "rtl/core/verdict_order.v":   ("verdict_order", ["unit.verdict_order"]),
+                    "rtl/shell/host_regs.v":      ("host_regs", ["unit.host"]),
+                    "rtl/shell/ingress_write.v":  ("ingress", ["unit.ingress_buffer"]),
+                    "rtl/shell/tx_mac.v":         ("rtl", ["unit.egress_port"])}
+        for path, (stratum, checks) in expected.items():
+            self.assertEqual(plant_faults.stratum_of(row(file=path)), stratum, path)
+            self.assertEqual(plant_faults.checks_for(path), checks, path)
+
+    def test_operator_outside_its_stratum(self):
+        with self.assertRaisesRegex(plant_faults.FaultError, "is in no pool"):
+            plant_faults.stratum_of(row(file="flow/pnr.sh", operator="invert_condition"))
+        with self.assertRaisesRegex(plant_faults.FaultError, "is in no pool"):
+            plant_faults.stratum_of(row(file="rtl/core/verdict_map.v"))
+
+    def test_every_check_is_a_unit_test(self):
+        for _, checks in plant_faults.CHECKS:
+            for check in checks:
+                if check.startswith("unit."):
+                    folder = os.path.join(ROOT, "tests", "unit", check[len("unit."):])
+                    self.assertTrue(os.path.exists(os.path.join(folder, "run.sh")), check)
+
+    def test_placement_pool(self):
+        anchors = {c["anchor"] for c in plant_faults.candidates(ROOT, "placement")}
+        for anchor in ("seed default 1",
+                       "placement=( ... --placer static to heap",
+                       'placement=( ... --seed "$seed"',
+                       '[ "$floorplan" = 0 ] && placement=( ... --placer static to sa',
+                       '[ "$floorplan" = 0 ] && placement=( ... --seed "$seed"'):
+            self.assertIn(anchor, anchors)
 
 
 class Following(unittest.TestCase):
@@ -106,6 +179,50 @@ class Following(unittest.TestCase):
         self.write(lines)
         with self.assertRaisesRegex(plant_faults.FaultError, "matches 2 lines"):
             plant_faults.locate(row(), self.tree)
+
+
+class FollowingFlow(unittest.TestCase):
+    def setUp(self):
+        self.tree = tempfile.mkdtemp(dir=WORK)
+        os.makedirs(os.path.join(self.tree, "flow"))
+        with open(os.path.join(ROOT, "flow", "pnr.sh")) as handle:
+            self.lines = handle.read().split("\n")
+        self.plain = self.lines.index(PLACEMENT)
+        self.guarded = self.lines.index(GUARDED)
+
+    def tearDown(self):
+        shutil.rmtree(self.tree)
+
+    def write(self, lines):
+        with open(os.path.join(self.tree, "flow", "pnr.sh"), "w") as handle:
+            handle.write("\n".join(lines))
+
+    def test_rewritten_placement_line(self):
+        lines = list(self.lines)
+        lines[self.plain] = ('placement=(--seed "$seed" --placer static'
+                             ' --pre-place flow/floorplan.py)')
+        lines[self.guarded] = GUARDED.replace(")", " --tmg-ripup)")
+        self.write(lines)
+        fault = row(file="flow/pnr.sh", operator="change_placer", original=PLACEMENT,
+                    anchor="placement=( ... --placer static to sa",
+                    faulty=PLACEMENT.replace("static", "sa"))
+        index, faulty, how = plant_faults.locate(fault, self.tree)
+        self.assertEqual((index, faulty), (self.plain, lines[self.plain].replace("static", "sa")))
+        self.assertIn("anchor", how)
+
+        fault = row(file="flow/pnr.sh", operator="change_seed", original=GUARDED,
+                    anchor='[ "$floorplan" = 0 ] && placement=( ... --seed "$seed"', faulty="")
+        index, faulty, how = plant_faults.locate(fault, self.tree)
+        self.assertEqual((index, faulty), (self.guarded, lines[self.guarded].replace(
+            ' --seed "$seed"', "")))
+
+    def test_placer_removed(self):
+        lines = [line.replace("--placer static ", "") for line in self.lines]
+        self.write(lines)
+        fault = row(file="flow/pnr.sh", operator="change_placer", original=PLACEMENT,
+                    anchor="placement=( ... --placer static to heap", faulty="")
+        with self.assertRaisesRegex(plant_faults.FaultError, "line deleted"):
+            plant_faults.locate(fault, self.tree)
 
 
 class Table(unittest.TestCase):
@@ -168,6 +285,27 @@ class Verdicts(unittest.TestCase):
         result = script("--table", self.path, "run", "F93")
         self.assertEqual(result.returncode, 1, result.stdout)
         self.assertIn("check unit.no_such_unit did not run", result.stdout)
+
+    def test_placement_fault_caught(self):
+        plant_faults.write_table([row(id="F95", file="flow/pnr.sh", operator="change_placer",
+                                      anchor="placement=( ... --placer static to heap",
+                                      original=PLACEMENT,
+                                      faulty=PLACEMENT.replace("static", "heap"))], self.path)
+        result = script("--table", self.path, "run", "F95")
+        self.assertEqual(result.returncode, 0, result.stdout)
+        self.assertIn("PASS F95 caught by flow.settings", result.stdout)
+
+    def test_new_rtl_stratum_must_build(self):
+        original = "                if (tokens != 16'd0)"
+        plant_faults.write_table([row(id="F96", file="rtl/core/state_limiter.v",
+                                      operator="constant_off_by_one",
+                                      anchor="if ... 16'd0", checks=["unit.state_engine"],
+                                      original=original,
+                                      faulty=original.replace("16'd0", "16'd0 +"))],
+                                 self.path)
+        result = script("--table", self.path, "run", "F96")
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("FAIL F96: the faulty copy does not build", result.stdout)
 
     def test_equivalent_is_not_run(self):
         plant_faults.write_table([row(id="F94")], self.path)
