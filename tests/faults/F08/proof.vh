@@ -27,17 +27,16 @@
                     assume (inflight != 0);
 
                 if (!rst) begin
+                    assert (admit == (credits != 0));
+                    assert (!(req_valid && req_port == PORT_ID) || room[p]);
 `ifndef EXTRA_CREDIT
                     assert ({4'd0, credits} + {2'd0, inflight} + {4'd0, queue} + issued_last[p]
                             == QUEUE_FULL);
-`endif
-                    assert (admit == (credits != 0));
-                    assert (!(req_valid && req_port == PORT_ID) || room[p]);
 `ifdef PLANTED
                     assert (!full || (issued_last[p] && queue == QUEUE_FULL - 1'b1));
-`elsif EXTRA_CREDIT
 `else
                     assert (full == (queue == QUEUE_FULL));
+`endif
 `endif
                 end
             end

@@ -62,7 +62,8 @@ for task in original planted; do
     if grep -q "DONE (PASS" $task.log; then
         echo "$task: $(grep -m1 'successful proof' $task.log | sed 's/.*summary: //')"
     else
-        echo "$task: not proved, $(grep -m1 -E 'DONE|failed assertion' $task.log | sed 's/.*summary: //')"
+        reason=$(grep -m1 -E 'DONE|failed assertion' $task.log | sed 's/.*summary: //')
+        echo "$task: not proved, $reason"
         failed=1
     fi
 done
@@ -70,7 +71,8 @@ done
 # One credit too many must break the room assertion
 room_line=$(grep -n 'room\[p\]);' proof.vh | cut -d: -f1)
 sby -f proof.sby extra_credit > extra_credit.log 2>&1
-if grep -q "DONE (FAIL" extra_credit.log && grep -q "failed assertion .* at proof.vh:$room_line\." extra_credit.log; then
+if grep -q "DONE (FAIL" extra_credit.log &&
+        grep -q "failed assertion .* at proof.vh:$room_line\." extra_credit.log; then
     echo "extra_credit: $(grep -m1 'failed assertion' extra_credit.log | sed 's/.*summary: *//')"
 else
     echo "extra_credit: the room assertion did not fail"
