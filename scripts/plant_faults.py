@@ -11,6 +11,7 @@ tree to show that its checks fail there."""
 import argparse
 import fnmatch
 import glob
+import hashlib
 import os
 import random
 import re
@@ -18,8 +19,9 @@ import shutil
 import subprocess
 import sys
 
-ROOT  = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
-TABLE = os.path.join(ROOT, "tests", "faults", "faults.tsv")
+ROOT       = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
+TABLE      = os.path.join(ROOT, "tests", "faults", "faults.tsv")
+ELABORATED = os.path.join(ROOT, "build", "faults", "elaborated")
 SEED  = 5541
 
 # ----------------------------------------------------------------------------
@@ -495,14 +497,45 @@ def apply_fault(row, copy):
     return index + 1, original, faulty, how
 
 
+def design_key(copy, tools):
+    """Hash of the RTL of a copy and the tool versions that elaborate it."""
+    digest = hashlib.sha256(tools.encode())
+    paths = sorted(os.path.join(folder, name)
+                   for folder, _, names in os.walk(os.path.join(copy, "rtl")) for name in names)
+    for path in paths:
+        digest.update(os.path.relpath(path, copy).encode() + b"\0")
+        with open(path, "rb") as handle:
+            digest.update(handle.read() + b"\0")
+    return digest.hexdigest()
+
+
 def elaborate(copy):
     """Verilator elaboration of hcfw_top for both variants: the build step that
-    decides whether an RTL fault's copy is a design at all."""
+    decides whether an RTL fault's copy is a design at all. A draw elaborates
+    every RTL row again, so each verdict is kept under the hash of the RTL."""
     try:
         datdir = subprocess.run(["yosys-config", "--datdir"], check=True, capture_output=True,
                                 text=True).stdout.strip()
+        version = subprocess.run(["verilator", "--version"], check=True, capture_output=True,
+                                 text=True).stdout.strip()
     except (OSError, subprocess.CalledProcessError) as error:
-        raise FaultError("yosys-config --datdir failed: %s" % error)
+        raise FaultError("yosys-config or verilator failed: %s" % error)
+
+    record = os.path.join(ELABORATED, design_key(copy, version + "\n" + datdir))
+    if os.path.exists(record):
+        with open(record) as handle:
+            reason = handle.read()
+        return reason == "", reason
+
+    builds, reason = elaborate_variants(copy, datdir)
+    os.makedirs(ELABORATED, exist_ok=True)
+    with open(record + ".part%d" % os.getpid(), "w") as handle:
+        handle.write("" if builds else reason or "does not build")
+    os.replace(record + ".part%d" % os.getpid(), record)
+    return builds, reason
+
+
+def elaborate_variants(copy, datdir):
     for variant in ("A", "B"):
         command = ["verilator", "--lint-only", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                    "-Irtl/include", '-GVARIANT="%s"' % variant,

@@ -225,6 +225,30 @@ class FollowingFlow(unittest.TestCase):
             plant_faults.locate(fault, self.tree)
 
 
+class Elaboration(unittest.TestCase):
+    def setUp(self):
+        self.folder = tempfile.mkdtemp(dir=WORK)
+        for name in ("one", "two"):
+            os.makedirs(os.path.join(self.folder, name, "rtl", "core"))
+            with open(os.path.join(self.folder, name, "rtl", "core", "a.v"), "w") as handle:
+                handle.write("module a; endmodule\n")
+
+    def tearDown(self):
+        shutil.rmtree(self.folder)
+
+    def key(self, name, tools="verilator 5"):
+        return plant_faults.design_key(os.path.join(self.folder, name), tools)
+
+    def test_key_follows_the_rtl(self):
+        self.assertEqual(self.key("one"), self.key("two"))
+        with open(os.path.join(self.folder, "two", "rtl", "core", "a.v"), "a") as handle:
+            handle.write("// changed\n")
+        self.assertNotEqual(self.key("one"), self.key("two"))
+
+    def test_key_follows_the_tools(self):
+        self.assertNotEqual(self.key("one"), self.key("one", "verilator 6"))
+
+
 class Table(unittest.TestCase):
     def setUp(self):
         self.folder = tempfile.mkdtemp(dir=WORK)
@@ -263,7 +287,8 @@ class Table(unittest.TestCase):
                                  self.path)
         result = script("--table", self.path, "draw")
         self.assertIn("removed F90: rtl/shell/tx_mac.v: line deleted", result.stdout)
-        self.assertNotIn("no_such_signal", open(self.path).read())
+        with open(self.path) as handle:
+            self.assertNotIn("no_such_signal", handle.read())
 
 
 class Verdicts(unittest.TestCase):
