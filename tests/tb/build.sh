@@ -9,9 +9,15 @@ set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 variant=${TB_VARIANT:-A}
+coverage=${TB_COVERAGE:-0}
+case "$coverage" in
+    0) prefix=obj;     coverage_options=() ;;
+    1) prefix=obj-cov; coverage_options=(--coverage-line) ;;
+    *) echo "FAIL: TB_COVERAGE must be 0 or 1, not $coverage"; exit 1 ;;
+esac
 case "$variant" in
-    A) out=${1:-$root/build/tb/obj} ;;
-    B) out=${1:-$root/build/tb/obj-b} ;;
+    A) out=${1:-$root/build/tb/$prefix} ;;
+    B) out=${1:-$root/build/tb/$prefix-b} ;;
     *) echo "FAIL: TB_VARIANT must be A or B, not $variant"; exit 1 ;;
 esac
 mkdir -p "$out"
@@ -36,7 +42,7 @@ sources=(
 # The SRAM model counts on --x-assign 0 to show contention in two-state
 # simulation. Warnings are left to the lint target.
 verilator --binary --timing -O3 -Wno-fatal -Wno-lint -Wno-style \
-    --x-assign 0 --x-initial 0 --timescale 1ns/1ps \
+    --x-assign 0 --x-initial 0 --timescale 1ns/1ps "${coverage_options[@]}" \
     -I"$root/rtl/include" --top-module hcfw_tb -GVARIANT="\"$variant\"" \
     -o Vhcfw_tb -Mdir "$out" \
     -j "${TB_BUILD_JOBS:-$(nproc)}" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" \

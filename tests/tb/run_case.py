@@ -48,6 +48,9 @@ def main():
     parser.add_argument("--cases", default=None, help="folder of case files")
     parser.add_argument("--generate-only", action="store_true")
     parser.add_argument("--check-only", action="store_true")
+    parser.add_argument("--coverage", action="store_true",
+                        help="write the coverage data of a coverage build to coverage.dat "
+                             "in the case folder")
     arguments = parser.parse_args()
 
     if arguments.variant is None:
@@ -85,10 +88,18 @@ def main():
                    "+limit_us=%.1f" % expected["limit_us"],
                    "+drain_us=%.1f" % expected["drain_us"],
                    "+ref_ppm=%.3f" % expected["ref_ppm"]] + expected.get("plusargs", [])
+        coverage = os.path.join(folder, "coverage.dat")
+        if arguments.coverage:
+            if os.path.exists(coverage):
+                os.remove(coverage)
+            command.append("+verilator+coverage+file+" + coverage)
         with open(os.path.join(folder, "sim.log"), "w") as log:
             result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=folder)
         if result.returncode != 0:
             print("simulation exit status %d" % result.returncode)
+        if arguments.coverage and not os.path.exists(coverage):
+            print("FAIL: no coverage data %s" % coverage)
+            return 1
 
     # Comparison with the model
     report = check_case.check(folder)
