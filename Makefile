@@ -57,12 +57,18 @@ model: model-state model-commit model-placement
 -include tests/rate/rate.mk
 
 # ----------------------------------------------------------------------------
+# Line coverage
+# ----------------------------------------------------------------------------
+
+-include tests/tb/coverage.mk
+
+# ----------------------------------------------------------------------------
 # Implementation
 # ----------------------------------------------------------------------------
 
 -include flow/flow.mk
 
-results: model pnr-a pnr-b
+results: model pnr-a pnr-b coverage
 
 clean:
 	rm -rf $(BUILD)/*
