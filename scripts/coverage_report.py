@@ -127,7 +127,7 @@ def check_results(out, runs):
         with open(path) as handle:
             results = json.load(handle)["tests"]
     except (OSError, ValueError, KeyError) as error:
-        raise CoverageError("no case results: %s" % error)
+        return ["no record of the case results: %s" % error]
     errors = []
     for name, _, _ in runs:
         if name not in results:
@@ -269,20 +269,27 @@ def report(arguments, runs, out):
             continue
         points += check_data(path)
         inputs[variant].append(path)
+    errors = ["no data file %s" % path for path in missing]
+    lines.append("data files: %d of %d case runs, coverage points read: %d" %
+                 (sum(len(paths) for paths in inputs.values()), len(runs), points))
     if missing:
-        raise CoverageError("%d data files missing: %s" % (len(missing), ", ".join(missing)))
-    lines.append("data files: %d, coverage points read: %d" %
-                 (sum(len(paths) for paths in inputs.values()), points))
+        lines.append("partial: the figures below leave out %d case runs without data" %
+                     len(missing))
 
     # Merge by variant, then both
     for variant in VARIANTS:
+        variant_files[variant] = {}
         if not inputs[variant]:
-            raise CoverageError("no case runs of variant %s" % variant)
+            errors.append("no data of variant %s" % variant)
+            continue
         merge(inputs[variant], os.path.join(out, "merged-%s.dat" % variant.lower()),
               os.path.join(out, "merged-%s.info" % variant.lower()))
         variant_files[variant] = rtl_files(read_info(
             os.path.join(out, "merged-%s.info" % variant.lower())))
-    merge([os.path.join(out, "merged-%s.dat" % variant.lower()) for variant in VARIANTS],
+    if not any(inputs.values()):
+        raise CoverageError("no coverage data in %s" % out)
+    merge([os.path.join(out, "merged-%s.dat" % variant.lower())
+           for variant in VARIANTS if inputs[variant]],
           os.path.join(out, "merged.dat"), os.path.join(out, "merged.info"))
     files = rtl_files(read_info(os.path.join(out, "merged.info")))
 
@@ -322,8 +329,11 @@ def report(arguments, runs, out):
     lines.append("")
     for variant in VARIANTS:
         covered, total = totals(variant_files[variant])
-        lines.append("total variant %s %26d %7d %7.1f%%" % (variant, total, covered,
-                                                           share(covered, total)))
+        if total:
+            lines.append("total variant %s %26d %7d %7.1f%%" % (variant, total, covered,
+                                                               share(covered, total)))
+        else:
+            lines.append("total variant %s %26s %7s %8s" % (variant, "-", "-", "-"))
     covered, total = totals(files)
     merged_share = share(covered, total)
     lines.append("total both %31d %7d %7.1f%%" % (total, covered, merged_share))
@@ -343,7 +353,7 @@ def report(arguments, runs, out):
         lines.append("files furthest below %.1f%%:" % arguments.threshold)
         for value, path, total in below[:10]:
             lines.append("  %-34s %7.1f%% of %d lines" % (path, value, total))
-    return lines, merged_share
+    return lines, merged_share, errors
 
 
 # ----------------------------------------------------------------------------
@@ -379,13 +389,10 @@ def main():
     if not arguments.no_run:
         run_cases(arguments, runs)
 
+    errors = check_results(arguments.out, runs)
     try:
-        errors = check_results(arguments.out, runs)
-    except CoverageError as error:
-        print("FAIL: %s" % error)
-        return 1
-    try:
-        lines, merged_share = report(arguments, runs, arguments.out)
+        lines, merged_share, data_errors = report(arguments, runs, arguments.out)
+        errors += data_errors
     except CoverageError as error:
         for line in errors:
             print("ERROR: " + line)
