@@ -78,7 +78,11 @@ def run_cases(arguments, runs):
             log=os.path.join(logs, "tb.build" + run_tests.VARIANT_SUFFIX[variant] + ".log")))
 
     # Cases
+    skipped = []
     for name, case, variant in runs:
+        if arguments.resume and run_verdict(out, name, case, variant) is None:
+            skipped.append(name)
+            continue
         command = [sys.executable, os.path.join(TESTS, "tb", "run_case.py"), case,
                    "--cases", arguments.cases, "--variant", variant,
                    "--binary", os.path.join(binary_folder(variant), "Vhcfw_tb"),
@@ -86,30 +90,53 @@ def run_cases(arguments, runs):
         needs = None if arguments.no_build else "tb.build" + run_tests.VARIANT_SUFFIX[variant]
         tests.append(run_tests.Test(name, command, arguments.case_time_limit, needs=needs,
                                     log=os.path.join(logs, name + ".log")))
+    if skipped:
+        print("passed before, not run again: %s" % ", ".join(skipped))
 
-    # Longest first, variant B runs taking the time of variant A where unknown
+    # Expected times, variant B runs taking the time of variant A where unknown
     history_path = os.path.join(out, "durations.json")
     history = run_tests.read_history(history_path, run_tests.DURATIONS)
     for name, _, variant in runs:
         if variant == "B" and name not in history and name[:-2] in history:
             history[name] = history[name[:-2]]
+    order = dict(history)
+    if arguments.shortest_first:
+        order = {name: -seconds for name, seconds in
+                 run_tests.expected_seconds(tests, history).items()}
 
     started = time.time()
-    run_tests.schedule(tests, max(1, arguments.jobs), history)
+    run_tests.schedule(tests, max(1, arguments.jobs), order)
     run_tests.write_history(history_path, tests, history)
 
-    results = {test.name: {"passed": bool(test.passed), "reason": test.reason,
+    summary = {test.name: {"passed": bool(test.passed), "reason": test.reason,
                            "seconds": round(test.seconds, 1)} for test in tests}
-    with open(os.path.join(out, "results.json"), "w") as handle:
+    with open(os.path.join(out, "runs-%s.json" % time.strftime("%H%M%S", time.gmtime(started))),
+              "w") as handle:
         json.dump({"commit": commit(), "started": time.strftime(
                        "%Y-%m-%d %H:%M:%S UTC", time.gmtime(started)),
                    "wall_seconds": round(time.time() - started, 1),
-                   "jobs": arguments.jobs, "tests": results}, handle, indent=1, sort_keys=True)
+                   "jobs": arguments.jobs, "tests": summary}, handle, indent=1, sort_keys=True)
     for test in tests:
         print("%s  %-40s %7.1f s  %s" % ("PASS" if test.passed else "FAIL", test.name,
                                          test.seconds, test.reason))
     print("case runs: %.1f min wall, %.2f h summed" % (
         (time.time() - started) / 60.0, sum(test.seconds for test in tests) / 3600.0))
+
+
+def run_verdict(out, name, case, variant):
+    """None for a passed case run with its data, else the reason it counts as failed.
+    run_case.py ends its output with PASS only when it exits with status 0, and
+    the runner empties the log when the run starts, so the log holds the
+    verdict of the last run even when its runner was stopped."""
+    log = os.path.join(out, "logs", name + ".log")
+    if not os.path.exists(log):
+        return "was not run"
+    lines = [line.strip() for line in open(log, errors="replace") if line.strip()]
+    if not lines or not lines[-1].startswith("PASS"):
+        return "did not pass: %s" % run_tests.first_error(lines)
+    if not os.path.exists(os.path.join(case_folder(out, case, variant), "coverage.dat")):
+        return "passed without a data file"
+    return None
 
 
 def commit():
@@ -121,19 +148,12 @@ def commit():
 
 
 def check_results(out, runs):
-    """Every case run must have passed, by the record of the last run."""
-    path = os.path.join(out, "results.json")
-    try:
-        with open(path) as handle:
-            results = json.load(handle)["tests"]
-    except (OSError, ValueError, KeyError) as error:
-        return ["no record of the case results: %s" % error]
+    """Every case run must have passed, by its log."""
     errors = []
-    for name, _, _ in runs:
-        if name not in results:
-            errors.append("%s was not run" % name)
-        elif not results[name]["passed"]:
-            errors.append("%s failed: %s" % (name, results[name]["reason"]))
+    for name, case, variant in runs:
+        reason = run_verdict(out, name, case, variant)
+        if reason:
+            errors.append("%s %s" % (name, reason))
     return errors
 
 
@@ -372,7 +392,11 @@ def main():
     parser.add_argument("--no-build", action="store_true",
                         help="use the coverage builds in build/tb as they are")
     parser.add_argument("--no-run", action="store_true",
-                        help="report on the data and results of the last run")
+                        help="report on the data and logs of the last runs")
+    parser.add_argument("--resume", action="store_true",
+                        help="run only the cases that have not passed with their data")
+    parser.add_argument("--shortest-first", action="store_true",
+                        help="start the shortest cases first, for a run that may be stopped")
     arguments = parser.parse_args()
     arguments.out = os.path.abspath(arguments.out)
     arguments.cases = os.path.abspath(arguments.cases)
