@@ -278,23 +278,23 @@ def report(arguments, runs, out):
     lines = []
     variant_files = {}
 
-    # Data files of every run
-    missing = []
+    # Data files of the passed runs
+    errors = []
+    left_out = 0
     inputs = {variant: [] for variant in VARIANTS}
     points = 0
     for name, case, variant in runs:
-        path = os.path.join(case_folder(out, case, variant), "coverage.dat")
-        if not os.path.exists(path):
-            missing.append(relative(path))
+        if run_verdict(out, name, case, variant):
+            left_out += 1
             continue
+        path = os.path.join(case_folder(out, case, variant), "coverage.dat")
         points += check_data(path)
         inputs[variant].append(path)
-    errors = ["no data file %s" % path for path in missing]
     lines.append("data files: %d of %d case runs, coverage points read: %d" %
                  (sum(len(paths) for paths in inputs.values()), len(runs), points))
-    if missing:
-        lines.append("partial: the figures below leave out %d case runs without data" %
-                     len(missing))
+    if left_out:
+        lines.append("partial: the figures below leave out %d case runs that did not pass "
+                     "with their data" % left_out)
 
     # Merge by variant, then both
     for variant in VARIANTS:
@@ -307,7 +307,7 @@ def report(arguments, runs, out):
         variant_files[variant] = rtl_files(read_info(
             os.path.join(out, "merged-%s.info" % variant.lower())))
     if not any(inputs.values()):
-        raise CoverageError("no coverage data in %s" % out)
+        raise CoverageError("no case run passed with its data in %s" % out)
     merge([os.path.join(out, "merged-%s.dat" % variant.lower())
            for variant in VARIANTS if inputs[variant]],
           os.path.join(out, "merged.dat"), os.path.join(out, "merged.info"))
