@@ -100,9 +100,16 @@ def run_cases(arguments, runs):
         if variant == "B" and name not in history and name[:-2] in history:
             history[name] = history[name[:-2]]
     order = dict(history)
-    if arguments.shortest_first:
+    if arguments.shortest_first or arguments.breadth_first:
         order = {name: -seconds for name, seconds in
                  run_tests.expected_seconds(tests, history).items()}
+    if arguments.breadth_first:
+        first = {}
+        for name, case, _ in runs:
+            first.setdefault(case, name)
+        for name, case, _ in runs:
+            if name in order and first[case] != name:
+                order[name] -= 1.0e6
 
     started = time.time()
     run_tests.schedule(tests, max(1, arguments.jobs), order)
@@ -397,6 +404,9 @@ def main():
                         help="run only the cases that have not passed with their data")
     parser.add_argument("--shortest-first", action="store_true",
                         help="start the shortest cases first, for a run that may be stopped")
+    parser.add_argument("--breadth-first", action="store_true",
+                        help="as --shortest-first, but every case runs for its first variant "
+                             "before any runs for its second")
     arguments = parser.parse_args()
     arguments.out = os.path.abspath(arguments.out)
     arguments.cases = os.path.abspath(arguments.cases)
