@@ -80,6 +80,8 @@ def run_cases(arguments, runs):
     # Cases
     skipped = []
     for name, case, variant in runs:
+        if not any(fnmatch.fnmatch(name, glob) for glob in arguments.only.split(",")):
+            continue
         if arguments.resume and run_verdict(out, name, case, variant) is None:
             skipped.append(name)
             continue
@@ -400,6 +402,9 @@ def main():
                         help="use the coverage builds in build/tb as they are")
     parser.add_argument("--no-run", action="store_true",
                         help="report on the data and logs of the last runs")
+    parser.add_argument("--only", default="*",
+                        help="globs, comma separated, over the case runs to start; the report "
+                             "still covers all")
     parser.add_argument("--resume", action="store_true",
                         help="run only the cases that have not passed with their data")
     parser.add_argument("--shortest-first", action="store_true",
