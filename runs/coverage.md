@@ -57,7 +57,7 @@ The steps are given in the following table.
 | 19:50       | `python3 scripts/coverage_report.py --no-run` (5793d5f)                        | report of section 3 |
 
 The first runs took each case simulation to 4% of a core, so the long
-cases first would have finished few runs by the deadline. The later runs
+cases first would have finished few runs in the time available. The later runs
 therefore started the shortest cases first, then every case once before
 its second variant. With 12 runs done (89.2% merged) the largest uncovered
 blocks were the stash migration and the sweep of the state engine, so the
