@@ -555,15 +555,30 @@ are dropped with reason NO_STATE. A table-full refusal therefore never drops
 its frame. A limiter refusal is decided before placement and drops the frame
 (section 3.5).
 
-A lookup reads the four words of P as one group of consecutive reads and
-compares its key with every stash entry. A valid state word whose
-fingerprint and path match, whose secondary bit is 0 and whose key word
-matches is a hit. Without a hit in P or in the stash, and only when the
-overflow count of P is not zero, the lookup reads the four words of S and
-matches the entries whose secondary bit is 1 in the same way. An inside
-opener without a free way in P reads S as well, to find room there. A key is
-never searched for in S while the count of P is zero, so the count must be
-exact at all times.
+A lookup reads P as one group of consecutive reads, the state words first:
+the state word of way 0, the state word of way 1, the key word of way 0 and
+the key word of way 1. It compares its key with every stash entry at the
+same time. A way is a candidate when its state word has good parity and is
+valid, its fingerprint and path match and its secondary bit is 0. A
+candidate whose key word matches is a hit. The bank shortens the group to
+its two state words when another read group, a due write burst or a search
+group is waiting at its start (section 5.10). After a short group the
+lookup reads the key words of its candidate ways only, one or two words, as
+a key group of its own, and reads no key word when no way is a candidate or
+the key is in the stash. Without a hit in P or in the stash, and only when
+the overflow count of P is not zero, the lookup reads S in the same way and
+matches the entries whose secondary bit is 1. An inside opener without a
+free way in P reads S as well, to find room there. A key is never searched
+for in S while the count of P is zero, so the count must be exact at all
+times.
+
+The decision needs the state words and one match flag per way, and every
+key word that a lookup writes is taken from its own key, so the key words of
+ways that are not candidates are never needed. A short group and its key
+group are read under the same reservations of P and S, so no other slot can
+write the bucket between them. An idle bank reads full groups and keeps the
+latency of section 5.10. A loaded bank reads two words for a bucket without
+a candidate and three for a hit, against four for every bucket.
 
 On a hit the new state is computed and the state word is written if it
 changed. An RST frees the entry, and when the entry lived in S the overflow
