@@ -3,14 +3,17 @@
 // Bank arbitration, write queue, read-return tags and scrub writes
 // ============================================================================
 
-// Reads are issued in groups of four words of one bucket, never
-// interleaved with other reads, so the words of a group return in four
-// consecutive cycles. A maintenance step reads its P and S groups back to
-// back as one group of eight. Writes wait in a queue and leave in bursts. A read
-// command never follows a write command in the next cycle: the bank turns
-// its outputs on T_CLZ after the edge that samples the write data, while
-// sram_ctrl still drives the data pins (TURNAROUND = 0 removes that idle
-// cycle and exists only to show the SRAM model's contention check firing).
+// Reads are issued in groups of consecutive words, never interleaved with
+// other reads. Group word n reads way n[0], key word n[1], so a bucket's
+// state words come before its key words. A lookup group is four words, or
+// its two state words when other work waits at its start; a key group reads
+// the key words of the ways named by the slot. A maintenance step reads P and
+// S as one group of eight, a search reads one bucket. Writes wait in a queue
+// and leave in bursts. A read command never follows a write command in the
+// next cycle: the bank turns its outputs on T_CLZ after the edge that
+// samples the write data, while sram_ctrl still drives the data pins
+// (TURNAROUND = 0 removes that idle cycle and exists only to show the SRAM
+// model's contention check firing).
 
 module state_bank #(
     parameter SRAM_LATENCY = 7,
@@ -37,6 +40,9 @@ module state_bank #(
     input  wire [16:0]           slot_secondary,
     input  wire                  slot_group_s,
     input  wire                  slot_pair,
+    input  wire                  slot_keys,
+    input  wire [1:0]            slot_ways,
+    input  wire                  slot_more,
     output wire                  slot_start,
 
     input  wire                  search_want,
@@ -62,6 +68,10 @@ module state_bank #(
     output wire [SLOT_BITS-1:0]  return_slot,
     output wire [1:0]            return_word,
     output wire                  return_group_s,
+    output wire                  return_end,
+    output wire                  return_last,
+    output wire                  return_short,
+    output wire                  return_keys,
     output wire [SLOT_BITS-1:0]  early_slot
 );
 
@@ -97,7 +107,9 @@ module state_bank #(
     reg                 group_maint;
     reg [SLOT_BITS-1:0] group_slot;
     reg                 group_s;
-    reg                 group_pair;
+    reg                 group_short;
+    reg                 group_keys;
+    reg [2:0]           group_end;
     reg [16:0]          group_bucket;
     reg [16:0]          group_secondary;
     reg                 last_write;
@@ -139,6 +151,17 @@ module state_bank #(
     assign search_start = take_search;
     assign idle         = !group_active && !queue_ready;
 
+    // Group extent in group words
+    wire       write_due   = queue_ready && (queue_full_group || pressing);
+    wire       shorten     = !slot_pair && !slot_keys && (slot_more || write_due || search_want);
+    wire [2:0] slot_first  = !slot_keys ? 3'd0 : slot_ways[0] ? 3'd2 : 3'd3;
+    wire [2:0] slot_end    = slot_pair ? 3'd7 : slot_keys ? (slot_ways[1] ? 3'd3 : 3'd2) :
+                             shorten   ? 3'd1 : 3'd3;
+    wire       slot_single = slot_keys && slot_ways != 2'b11;
+
+    wire [2:0] read_index  = group_active ? group_word : take_slot ? slot_first : 3'd0;
+    wire       read_last   = group_active ? group_word == group_end : take_slot && slot_single;
+
     wire issue_read  = group_active || take_search || take_slot;
     wire issue_write = scrub_run || take_write;
 
@@ -155,7 +178,7 @@ module state_bank #(
 
     wire [16:0] read_bucket = group_active ? (group_word[2] ? group_secondary : group_bucket) :
                               take_search  ? search_bucket : slot_bucket;
-    wire [1:0]  read_word   = group_active ? group_word[1:0] : 2'd0;
+    wire [1:0]  read_word   = {read_index[0], read_index[1]};
     wire        read_s      = group_active ? (group_s || group_word[2]) : (take_slot && slot_group_s);
 
     always @(posedge clk) begin
@@ -167,7 +190,9 @@ module state_bank #(
             group_maint     <= take_search;
             group_slot      <= slot_index;
             group_s         <= take_slot && slot_group_s;
-            group_pair      <= take_slot && slot_pair;
+            group_short     <= take_slot && shorten;
+            group_keys      <= take_slot && slot_keys;
+            group_end       <= take_search ? 3'd3 : slot_end;
             group_bucket    <= read_bucket;
             group_secondary <= slot_secondary;
         end
@@ -194,12 +219,13 @@ module state_bank #(
             last_write    <= issue_write;
             burst_drains  <= take_write && ((last_write && burst_drains) || pressing);
 
-            if (take_search || take_slot) begin
+            // A one-word key group leaves the bank free in the next cycle.
+            if (take_search || (take_slot && !slot_single)) begin
                 group_active <= 1'b1;
-                group_word   <= 3'd1;
+                group_word   <= read_index + 3'd1;
             end else if (group_active) begin
                 group_word <= group_word + 3'd1;
-                if (group_word == {group_pair, 2'd3})
+                if (group_word == group_end)
                     group_active <= 1'b0;
             end
 
@@ -263,18 +289,32 @@ module state_bank #(
     reg [SLOT_BITS-1:0] tag_slot  [0:TAGS-1];
     reg [1:0]           tag_word  [0:TAGS-1];
     reg                 tag_s     [0:TAGS-1];
+    reg                 tag_end   [0:TAGS-1];
+    reg                 tag_last  [0:TAGS-1];
+    reg                 tag_short [0:TAGS-1];
+    reg                 tag_keys  [0:TAGS-1];
     integer             t;
 
+    // A bucket ends at its last group word or at word 3 of the P half of a
+    // group of eight.
     always @(posedge clk) begin
         tag_maint[0] <= group_active ? group_maint : take_search;
         tag_slot[0]  <= group_active ? group_slot  : slot_index;
         tag_word[0]  <= read_word;
         tag_s[0]     <= read_s;
+        tag_end[0]   <= read_last || read_index[1:0] == 2'd3;
+        tag_last[0]  <= read_last;
+        tag_short[0] <= group_active ? group_short : take_slot && shorten;
+        tag_keys[0]  <= group_active ? group_keys  : take_slot && slot_keys;
         for (t = 1; t < TAGS; t = t + 1) begin
             tag_maint[t] <= tag_maint[t-1];
             tag_slot[t]  <= tag_slot[t-1];
             tag_word[t]  <= tag_word[t-1];
             tag_s[t]     <= tag_s[t-1];
+            tag_end[t]   <= tag_end[t-1];
+            tag_last[t]  <= tag_last[t-1];
+            tag_short[t] <= tag_short[t-1];
+            tag_keys[t]  <= tag_keys[t-1];
         end
         if (rst)
             tag_valid <= {TAGS{1'b0}};
@@ -287,6 +327,10 @@ module state_bank #(
     assign return_slot    = tag_slot[TAGS-1];
     assign return_word    = tag_word[TAGS-1];
     assign return_group_s = tag_s[TAGS-1];
+    assign return_end     = tag_end[TAGS-1];
+    assign return_last    = tag_last[TAGS-1];
+    assign return_short   = tag_short[TAGS-1];
+    assign return_keys    = tag_keys[TAGS-1];
     assign early_slot     = tag_slot[TAGS-2];
 
     // synthesis translate_off

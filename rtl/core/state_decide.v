@@ -8,8 +8,8 @@
 // Ways are numbered j = 0..3: ways 0 and 1 of the primary bucket P, then
 // ways 0 and 1 of the secondary bucket S. Way 0 of a bucket also holds the
 // bucket's overflow count, so every rewrite of a way-0 state word carries
-// the count along. Decisions arrive at least four cycles apart, one per
-// group of four bank reads, which the serializer relies on.
+// the count along. The engine launches decisions at least four cycles
+// apart, which the serializer relies on.
 
 module state_decide #(
     parameter SLOT_BITS  = 4,
@@ -25,7 +25,6 @@ module state_decide #(
 
     input  wire                   in_valid,
     input  wire [SLOT_BITS-1:0]   in_slot,
-    input  wire                   in_group_s,
     input  wire [2:0]             in_kind,
     input  wire                   in_direction,
     input  wire [2:0]             in_flags,
@@ -46,9 +45,6 @@ module state_decide #(
     input  wire [14:0]            in_stash_seen,
     input  wire                   stash_full,
     input  wire                   token_ok,
-
-    output reg                    need_s,
-    output reg  [SLOT_BITS-1:0]   need_s_slot,
 
     output reg                    verdict_valid,
     output reg  [SLOT_BITS-1:0]   verdict_slot,
@@ -220,12 +216,7 @@ module state_decide #(
     wire        in_refresh  = in_state != `TCP_CLOSING;
     wire [14:0] in_new_seen = in_refresh ? in_now_hit : in_seen;
 
-    // A P-group lookup reads S too when P neither hits nor holds the key in
-    // the stash and either an overflow entry may live in S or an inside
-    // opener finds no room in P. Steps arrive with both buckets read.
     wire        in_p_room   = in_free[0] | in_free[1];
-    wire        in_need_s   = !in_group_s && !in_hit_any && !in_stash_hit &&
-                              (in_overflow != 3'd0 || (in_inside && in_opener && !in_p_room));
 
     reg                  c_valid;
     reg [SLOT_BITS-1:0]  c_slot;
@@ -302,14 +293,10 @@ module state_decide #(
         c_seen_to_s     <= in_seen - in_skew;
         c_stash_index   <= in_stash_index;
         c_tcp           <= in_key[`KEY_PROTOCOL] == 8'd6;
-        need_s_slot     <= in_slot;
-        if (rst) begin
+        if (rst)
             c_valid <= 1'b0;
-            need_s  <= 1'b0;
-        end else begin
-            c_valid <= in_valid && !in_need_s;
-            need_s  <= in_valid &&  in_need_s;
-        end
+        else
+            c_valid <= in_valid;
     end
 
     // ------------------------------------------------------------------------

@@ -9,11 +9,13 @@
 // Lookups and maintenance steps share one table of in-flight slots. A slot
 // reserves the primary P and secondary S of its key and waits for the older
 // holders of each bucket before reading it. A lookup reads P (and S when
-// needed) as groups of four words, a step reads both as one group of eight,
-// and the words go to the decision pipeline. The verdict leaves before
-// the write-back, in age order per ingress port. Per-slot request data
-// lives in distributed RAM; phases, ages, reservations and buckets are
-// flip-flops.
+// needed) state words first, as a group of four words or, when the bank
+// has other work waiting, as its two state words followed by a key group of
+// the candidate ways. A step reads both buckets as one group of eight. The
+// state words and way flags of every slot are kept until the decision
+// pipeline takes the slot. The verdict leaves before the write-back, in age
+// order per ingress port. Per-slot request data lives in distributed RAM;
+// phases, ages, reservations and buckets are flip-flops.
 //
 // SRAM_LATENCY must equal READ_LATENCY of sram_ctrl.
 
@@ -107,6 +109,8 @@ module state_engine #(
     reg [SLOTS-1:0] has_result;
     reg [SLOTS-1:0] pass;
     reg [SLOTS-1:0] stash_hit;
+    reg [SLOTS-1:0] keys_group;
+    reg [1:0]       keys_ways     [0:SLOTS-1];
     reg [SLOTS-1:0] wait_p        [0:SLOTS-1];
     reg [SLOTS-1:0] wait_s        [0:SLOTS-1];
     reg [SLOTS-1:0] older         [0:SLOTS-1];
@@ -323,11 +327,15 @@ module state_engine #(
     // Bank arbitration of the slots
     // ------------------------------------------------------------------------
 
-    // A granted slot clears its want flag at the end of the grant cycle; the
-    // stale winner of the next cycle is harmless because the bank stays busy
-    // with the group for three more cycles.
+    // A granted slot clears its want flag at the end of the grant cycle, so
+    // the winner for the next cycle is chosen without it. A one-word key
+    // group frees the bank in that cycle. The ready set of the winner's
+    // cycle is kept, and another slot in it shortens the winner's group.
     reg [SLOTS-1:0] ready;
+    reg [SLOTS-1:0] ready_left;
     reg [SLOTS-1:0] oldest_ready;
+    reg [SLOTS-1:0] oldest_left;
+    reg [SLOTS-1:0] ready_seen;
     reg [SLOTS-1:0] winner;
     reg             winner_valid;
     reg             waiting_any;
@@ -341,12 +349,19 @@ module state_engine #(
         for (r = 0; r < SLOTS; r = r + 1)
             ready[r] = want[r] && wait_p[r] == {SLOTS{1'b0}} &&
                        ((has_result[r] && !read_s[r]) || wait_s[r] == {SLOTS{1'b0}});
-        for (r = 0; r < SLOTS; r = r + 1)
-            oldest_ready[r] = ready[r] && (ready & older[r]) == {SLOTS{1'b0}};
+        ready_left = ready & ~winner;
+        for (r = 0; r < SLOTS; r = r + 1) begin
+            oldest_ready[r] = ready[r]      && (ready      & older[r]) == {SLOTS{1'b0}};
+            oldest_left[r]  = ready_left[r] && (ready_left & older[r]) == {SLOTS{1'b0}};
+        end
     end
 
+    wire slot_start;
+    wire winner_more = (ready_seen & ~winner) != {SLOTS{1'b0}};
+
     always @(posedge state_clk) begin
-        winner      <= oldest_ready;
+        winner      <= slot_start ? oldest_left : oldest_ready;
+        ready_seen  <= slot_start ? ready_left  : ready;
         waiting_any <= 1'b0;
         for (w = 0; w < SLOTS; w = w + 1)
             if (holder[w] && (wait_p[w] | wait_s[w]) != {SLOTS{1'b0}})
@@ -354,15 +369,18 @@ module state_engine #(
         if (state_rst)
             winner_valid <= 1'b0;
         else
-            winner_valid <= ready != {SLOTS{1'b0}};
+            winner_valid <= (slot_start ? ready_left : ready) != {SLOTS{1'b0}};
     end
 
     // A step (a slot without a result) reads P and S as one group of eight.
+    // A key group reads the key words of the ways named in keys_ways.
     reg [SB-1:0] winner_index;
     reg [16:0]   winner_bucket;
     reg [16:0]   winner_secondary;
     reg          winner_s;
     reg          winner_pair;
+    reg          winner_keys;
+    reg [1:0]    winner_ways;
 
     always @(*) begin
         winner_index     = {SB{1'b0}};
@@ -370,6 +388,8 @@ module state_engine #(
         winner_secondary = 17'd0;
         winner_s         = 1'b0;
         winner_pair      = 1'b0;
+        winner_keys      = 1'b0;
+        winner_ways      = 2'b00;
         for (x = 0; x < SLOTS; x = x + 1)
             if (winner[x]) begin
                 winner_index     = winner_index     | x[SB-1:0];
@@ -377,6 +397,8 @@ module state_engine #(
                 winner_secondary = winner_secondary | secondary[x];
                 winner_s         = winner_s         | read_s[x];
                 winner_pair      = winner_pair      | (!has_result[x] && !read_s[x]);
+                winner_keys      = winner_keys      | keys_group[x];
+                winner_ways      = winner_ways      | keys_ways[x];
             end
     end
 
@@ -384,7 +406,6 @@ module state_engine #(
     // Bank
     // ------------------------------------------------------------------------
 
-    wire              slot_start;
     wire              search_start;
     wire              bank_release;
     wire [SB-1:0]     bank_release_slot;
@@ -393,6 +414,10 @@ module state_engine #(
     wire [SB-1:0]     return_slot;
     wire [1:0]        return_word;
     wire              return_group_s;
+    wire              return_end;
+    wire              return_last;
+    wire              return_short;
+    wire              return_keys;
     wire [SB-1:0]     early_slot;
 
     wire              write_valid;
@@ -420,6 +445,9 @@ module state_engine #(
         .slot_secondary  (winner_secondary),
         .slot_group_s    (winner_s),
         .slot_pair       (winner_pair),
+        .slot_keys       (winner_keys),
+        .slot_ways       (winner_ways),
+        .slot_more       (winner_more),
         .slot_start      (slot_start),
         .search_want     (maint_search_want),
         .search_bucket   (maint_search_bucket),
@@ -440,6 +468,10 @@ module state_engine #(
         .return_slot     (return_slot),
         .return_word     (return_word),
         .return_group_s  (return_group_s),
+        .return_end      (return_end),
+        .return_last     (return_last),
+        .return_short    (return_short),
+        .return_keys     (return_keys),
         .early_slot      (early_slot)
     );
 
@@ -456,7 +488,7 @@ module state_engine #(
 
     always @(posedge state_clk) begin
         probe_index   <= winner_index;
-        probe_start   <= slot_start && !winner_s && !state_rst;
+        probe_start   <= slot_start && !winner_s && !winner_keys && !state_rst;
         probe_key     <= request_key[probe_index];
         probe_path    <= request_path[probe_index];
         probe_slot[0] <= probe_index;
@@ -470,7 +502,7 @@ module state_engine #(
     wire [XB-1:0]     compare_index;
 
     // ------------------------------------------------------------------------
-    // Read return: word flags and group collection
+    // Read return: word flags and bucket images
     // ------------------------------------------------------------------------
 
     reg [`KEY_WIDTH-1:0] return_key;
@@ -487,8 +519,10 @@ module state_engine #(
     reg [1:0]    word_print;
     reg [1:0]    word_key;
     reg [1:0]    word_secondary;
-    reg          group_done;
-    reg          group_step;
+    reg          bucket_end;
+    reg          bucket_last;
+    reg          bucket_short;
+    reg          bucket_keys;
     reg          search_done;
     reg [SB-1:0] group_slot;
     reg          group_s;
@@ -500,7 +534,7 @@ module state_engine #(
     wire         return_way = return_word[1];
 
     // Parity, fingerprint and key compares of each word are registered
-    // apart and joined when the group is complete.
+    // apart and joined when the bucket is complete.
     always @(posedge state_clk) begin
         if (return_valid) begin
             collected[return_word] <= sram_read_data;
@@ -519,39 +553,178 @@ module state_engine #(
         group_secondary  <= secondary[return_slot];
         group_stash_hit  <= stash_hit[return_slot];
         group_stash_slot <= stash_slot[return_slot];
-        group_step       <= !has_result[return_slot];
-        group_done       <= return_valid && !return_maint && return_word == 2'd3 && !state_rst;
-        search_done      <= return_valid &&  return_maint && return_word == 2'd3 && !state_rst;
+        bucket_end       <= return_valid && !return_maint && return_end && !state_rst;
+        bucket_last      <= return_last;
+        bucket_short     <= return_short;
+        bucket_keys      <= return_keys;
+        search_done      <= return_valid && return_maint && return_last && !state_rst;
     end
 
-    wire [1:0] state_good = {word_good[2], word_good[0]};
-    wire [1:0] key_good   = {word_good[3], word_good[1]};
-    wire [1:0] group_match = state_good & key_good & word_valid & word_print & word_key;
-    wire [1:0] word_free   = state_good & ~word_valid;
+    // State words of both buckets of every slot, written as they return
+    reg [70:0] image_p0 [0:SLOTS-1];
+    reg [70:0] image_p1 [0:SLOTS-1];
+    reg [70:0] image_s0 [0:SLOTS-1];
+    reg [70:0] image_s1 [0:SLOTS-1];
 
-    // P image of a slot that goes on to read S: state words and way flags
-    reg [71:0] image_word0 [0:SLOTS-1];
-    reg [71:0] image_word1 [0:SLOTS-1];
-    reg [5:0]  image_flags [0:SLOTS-1];
+    wire image_write = return_valid && !return_maint && !return_word[0];
+
+    // Overflow count of P not zero
+    reg        overflow_p [0:SLOTS-1];
+
+    always @(posedge state_clk) begin
+        if (image_write && !return_group_s && !return_way)
+            image_p0[return_slot] <= sram_read_data[70:0];
+        if (image_write && !return_group_s && !return_way)
+            overflow_p[return_slot] <= sram_read_data[`ENTRY_OVERFLOW] != 3'd0;
+        if (image_write && !return_group_s &&  return_way)
+            image_p1[return_slot] <= sram_read_data[70:0];
+        if (image_write &&  return_group_s && !return_way)
+            image_s0[return_slot] <= sram_read_data[70:0];
+        if (image_write &&  return_group_s &&  return_way)
+            image_s1[return_slot] <= sram_read_data[70:0];
+    end
+
+    // Way flags of each bucket of every slot: match, free, secondary bit.
+    // Between a short group and its key group the match bits hold the ways
+    // whose state word is good and valid with the fingerprint and path of
+    // the key.
+    reg [5:0] flags_p [0:SLOTS-1];
+    reg [5:0] flags_s [0:SLOTS-1];
+
+    wire [5:0] flags_held   = group_s ? flags_s[group_slot] : flags_p[group_slot];
+    wire [1:0] state_good   = {word_good[2], word_good[0]};
+    wire [1:0] key_good     = {word_good[3], word_good[1]};
+    wire [1:0] read_print   = state_good & word_valid & word_print;
+    wire [1:0] read_fits    = read_print & (group_s ? word_secondary : ~word_secondary);
+    wire [1:0] way_print    = bucket_keys ? flags_held[5:4] : read_print;
+    wire [1:0] way_free     = bucket_keys ? flags_held[3:2] : state_good & ~word_valid;
+    wire [1:0] way_second   = bucket_keys ? flags_held[1:0] : word_secondary;
+    wire [1:0] way_fits     = way_print & (group_s ? way_second : ~way_second);
+    wire [1:0] keys_read    = bucket_keys ? way_fits : bucket_short ? 2'b00 : 2'b11;
+    wire [1:0] way_match    = way_print & key_good & word_key & keys_read;
+    wire       keys_next    = bucket_short && read_fits != 2'b00 && !group_stash_hit;
+    wire [5:0] bucket_flags = {keys_next ? read_print : way_match, way_free, way_second};
 
     always @(posedge state_clk)
-        if (group_done && !group_s) begin
-            image_word0[group_slot] <= collected[0];
-            image_word1[group_slot] <= collected[2];
-            image_flags[group_slot] <= {group_match, word_free, word_secondary};
+        if (bucket_end) begin
+            if (group_s)
+                flags_s[group_slot] <= bucket_flags;
+            else
+                flags_p[group_slot] <= bucket_flags;
         end
+
+    always @(posedge state_clk)
+        if (bucket_end && keys_next)
+            keys_ways[group_slot] <= read_fits;
+
+    // A lookup reads S too when P neither hits nor holds the key in the
+    // stash and either an overflow entry may live in S or an inside opener
+    // finds no room in P. The S group is requested here, without a
+    // decision. Steps complete with both buckets read.
+    wire        p_overflow  = overflow_p[group_slot];
+    wire        p_opener    = kind[group_slot] == KIND_INSIDE && request_opener[group_slot];
+    wire        p_hit       = (way_match & ~way_second) != 2'b00;
+    wire        s_next      = !group_s && !p_hit && !group_stash_hit &&
+                              (p_overflow || (p_opener && way_free == 2'b00));
+
+    wire keys_request   = bucket_end && keys_next;
+    wire s_request      = bucket_end && bucket_last && !keys_next && s_next;
+    wire group_complete = bucket_end && bucket_last && !keys_next && !s_next;
+
+    // ------------------------------------------------------------------------
+    // Decision launch
+    // ------------------------------------------------------------------------
+
+    // The decision pipeline takes a slot at most every fourth cycle, which
+    // its write serializer, the stash insert and the limiter token rely on.
+    // A complete slot launches at once when the pipeline is free and no
+    // other slot waits. Otherwise it joins the pending set, whose oldest
+    // slot is chosen and then staged, a register stage each, before launch.
+    reg [SLOTS-1:0] decide_pending;
+    reg [SLOTS-1:0] oldest_pending;
+    reg [SB-1:0]    oldest_index;
+    reg [1:0]       decide_hold;
+    reg             chosen_valid;
+    reg [SB-1:0]    chosen_slot;
+    reg             staged_valid;
+    reg [SB-1:0]    staged_slot;
+    reg             staged_s;
+    reg [16:0]      staged_primary;
+    reg [16:0]      staged_secondary;
+    reg             staged_stash_hit;
+    reg [XB-1:0]    staged_stash_slot;
+    integer         v;
+
+    always @(*) begin
+        oldest_index = {SB{1'b0}};
+        for (v = 0; v < SLOTS; v = v + 1) begin
+            oldest_pending[v] = decide_pending[v] &&
+                                (decide_pending & older[v]) == {SLOTS{1'b0}};
+            if (oldest_pending[v])
+                oldest_index = oldest_index | v[SB-1:0];
+        end
+    end
+
+    wire any_pending   = decide_pending != {SLOTS{1'b0}};
+    wire gate_free     = decide_hold == 2'd0;
+    wire launch_staged = staged_valid && gate_free;
+    wire stage_load    = chosen_valid && (!staged_valid || launch_staged);
+    wire choose_load   = any_pending && (!chosen_valid || stage_load);
+    wire launch_direct = group_complete && gate_free && !staged_valid && !chosen_valid &&
+                         !any_pending;
+    wire launch        = launch_staged || launch_direct;
+
+    always @(posedge state_clk) begin
+        if (choose_load)
+            chosen_slot <= oldest_index;
+        if (stage_load) begin
+            staged_slot       <= chosen_slot;
+            staged_s          <= read_s[chosen_slot] || !has_result[chosen_slot];
+            staged_primary    <= primary[chosen_slot];
+            staged_secondary  <= secondary[chosen_slot];
+            staged_stash_hit  <= stash_hit[chosen_slot];
+            staged_stash_slot <= stash_slot[chosen_slot];
+        end
+        if (state_rst) begin
+            decide_pending <= {SLOTS{1'b0}};
+            decide_hold    <= 2'd0;
+            chosen_valid   <= 1'b0;
+            staged_valid   <= 1'b0;
+        end else begin
+            decide_pending <= (decide_pending & ~(choose_load ? oldest_pending : {SLOTS{1'b0}})) |
+                              ((group_complete && !launch_direct) ?
+                               ({{(SLOTS-1){1'b0}}, 1'b1} << group_slot) : {SLOTS{1'b0}});
+            if (launch)
+                decide_hold <= 2'd3;
+            else if (!gate_free)
+                decide_hold <= decide_hold - 2'd1;
+            if (choose_load)
+                chosen_valid <= 1'b1;
+            else if (stage_load)
+                chosen_valid <= 1'b0;
+            if (stage_load)
+                staged_valid <= 1'b1;
+            else if (launch_staged)
+                staged_valid <= 1'b0;
+        end
+    end
+
+    wire [SB-1:0] launch_slot       = launch_staged ? staged_slot       : group_slot;
+    wire          launch_s          = launch_staged ? staged_s          : group_s;
+    wire [16:0]   launch_primary    = launch_staged ? staged_primary    : group_primary;
+    wire [16:0]   launch_secondary  = launch_staged ? staged_secondary  : group_secondary;
+    wire          launch_stash_hit  = launch_staged ? staged_stash_hit  : group_stash_hit;
+    wire [XB-1:0] launch_stash_slot = launch_staged ? staged_stash_slot : group_stash_slot;
+    wire [5:0]    launch_flags      = !launch_staged ? {way_match, way_free, way_second} :
+                                      staged_s ? flags_s[staged_slot] : flags_p[staged_slot];
+    wire [5:0]    launch_flags_p    = flags_p[launch_slot];
 
     // ------------------------------------------------------------------------
     // Decision input (D0)
     // ------------------------------------------------------------------------
 
-    wire [71:0] image0 = image_word0[group_slot];
-    wire [71:0] image1 = image_word1[group_slot];
-    wire [5:0]  imagef = image_flags[group_slot];
-
     reg                  d0_valid;
     reg [SB-1:0]         d0_slot;
-    reg                  d0_group_s;
     reg [2:0]            d0_kind;
     reg                  d0_direction;
     reg [2:0]            d0_flags;
@@ -575,35 +748,34 @@ module state_engine #(
     wire [14:0]          stash_read_seen;
 
     always @(posedge state_clk) begin
-        d0_slot          <= group_slot;
-        d0_group_s       <= group_s;
-        d0_kind          <= kind[group_slot];
-        d0_direction     <= request_direction[group_slot];
-        d0_flags         <= request_flags[group_slot];
-        d0_opener        <= request_opener[group_slot];
-        d0_path          <= request_path[group_slot];
-        d0_key           <= request_key[group_slot];
-        d0_primary       <= group_primary;
-        d0_secondary     <= group_secondary;
-        d0_now_p         <= seconds - ((phi < group_primary)   ? 15'd1 : 15'd0);
-        d0_now_s         <= seconds - ((phi < group_secondary) ? 15'd1 : 15'd0);
-        d0_stash_hit     <= group_stash_hit;
-        d0_stash_slot    <= group_stash_slot;
+        d0_slot          <= launch_slot;
+        d0_kind          <= kind[launch_slot];
+        d0_direction     <= request_direction[launch_slot];
+        d0_flags         <= request_flags[launch_slot];
+        d0_opener        <= request_opener[launch_slot];
+        d0_path          <= request_path[launch_slot];
+        d0_key           <= request_key[launch_slot];
+        d0_primary       <= launch_primary;
+        d0_secondary     <= launch_secondary;
+        d0_now_p         <= seconds - ((phi < launch_primary)   ? 15'd1 : 15'd0);
+        d0_now_s         <= seconds - ((phi < launch_secondary) ? 15'd1 : 15'd0);
+        d0_stash_hit     <= launch_stash_hit;
+        d0_stash_slot    <= launch_stash_slot;
         d0_stash_state   <= stash_read_state;
         d0_stash_seen    <= stash_read_seen;
-        if (group_s) begin
-            d0_words         <= {collected[2], collected[0], image1, image0};
-            d0_match         <= {group_match, imagef[5:4]};
-            d0_free          <= {word_free, imagef[3:2]};
-            d0_secondary_bit <= {word_secondary, imagef[1:0]};
+        if (launch_s) begin
+            d0_words         <= {1'b0, image_s1[launch_slot], 1'b0, image_s0[launch_slot],
+                                 1'b0, image_p1[launch_slot], 1'b0, image_p0[launch_slot]};
+            d0_match         <= {launch_flags[5:4], launch_flags_p[5:4]};
+            d0_free          <= {launch_flags[3:2], launch_flags_p[3:2]};
+            d0_secondary_bit <= {launch_flags[1:0], launch_flags_p[1:0]};
         end else begin
-            d0_words         <= {144'd0, collected[2], collected[0]};
-            d0_match         <= {2'b00, group_match};
-            d0_free          <= {2'b00, word_free};
-            d0_secondary_bit <= {2'b00, word_secondary};
+            d0_words         <= {144'd0, 1'b0, image_p1[launch_slot], 1'b0, image_p0[launch_slot]};
+            d0_match         <= {2'b00, launch_flags[5:4]};
+            d0_free          <= {2'b00, launch_flags[3:2]};
+            d0_secondary_bit <= {2'b00, launch_flags[1:0]};
         end
-        // The P half of a step's group of eight only fills the P image.
-        d0_valid <= group_done && (group_s || !group_step) && !state_rst;
+        d0_valid <= launch && !state_rst;
     end
 
     // ------------------------------------------------------------------------
@@ -613,8 +785,6 @@ module state_engine #(
     wire              token_now;
     reg               token_ok;
     wire              stash_full;
-    wire              need_s;
-    wire [SB-1:0]     need_s_slot;
     wire              verdict_valid;
     wire [SB-1:0]     verdict_slot;
     wire              verdict_pass;
@@ -648,7 +818,6 @@ module state_engine #(
         .linger           (linger),
         .in_valid         (d0_valid),
         .in_slot          (d0_slot),
-        .in_group_s       (d0_group_s),
         .in_kind          (d0_kind),
         .in_direction     (d0_direction),
         .in_flags         (d0_flags),
@@ -669,8 +838,6 @@ module state_engine #(
         .in_stash_seen    (d0_stash_seen),
         .stash_full       (stash_full),
         .token_ok         (token_ok),
-        .need_s           (need_s),
-        .need_s_slot      (need_s_slot),
         .verdict_valid    (verdict_valid),
         .verdict_slot     (verdict_slot),
         .verdict_pass     (verdict_pass),
@@ -758,7 +925,7 @@ module state_engine #(
         .compare_done     (compare_done),
         .compare_hit      (compare_hit),
         .compare_index    (compare_index),
-        .read_index       (group_stash_slot),
+        .read_index       (launch_stash_slot),
         .read_state       (stash_read_state),
         .read_seen        (stash_read_seen),
         .update_valid     (stash_update),
@@ -940,6 +1107,7 @@ module state_engine #(
             allocated  <= {SLOTS{1'b0}};
             holder     <= {SLOTS{1'b0}};
             want       <= {SLOTS{1'b0}};
+            keys_group <= {SLOTS{1'b0}};
             read_s     <= {SLOTS{1'b0}};
             verdict    <= {SLOTS{1'b0}};
             answered   <= {SLOTS{1'b0}};
@@ -958,8 +1126,10 @@ module state_engine #(
             allocated <= allocated & ~retiring;
             verdict   <= verdict & ~retiring;
             read_s    <= read_s & ~retiring;
-            if (slot_start)
-                want <= want & ~winner;
+            if (slot_start) begin
+                want       <= want & ~winner;
+                keys_group <= keys_group & ~winner;
+            end
 
             // intake
             // A slot leaves retirement with its flags clear, so the intake
@@ -1004,10 +1174,16 @@ module state_engine #(
                 stash_slot[probe_slot[2]] <= compare_index;
             end
 
-            // second group
-            if (need_s) begin
-                want[need_s_slot]   <= 1'b1;
-                read_s[need_s_slot] <= 1'b1;
+            // key group after a short group
+            if (keys_request) begin
+                want[group_slot]       <= 1'b1;
+                keys_group[group_slot] <= 1'b1;
+            end
+
+            // S group
+            if (s_request) begin
+                want[group_slot]   <= 1'b1;
+                read_s[group_slot] <= 1'b1;
             end
 
             // verdict
