@@ -800,10 +800,10 @@ module tb_state_engine_words;
     longint intake_cycles = -1;
 
     function automatic bit waiting_at(input int first, input int last, input int r,
-                                      input longint at);
+                                      input longint at, input longint lead);
         for (int m = first; m <= last; m++)
             if (m != r && r_tracked[m] &&
-                accepted_at[r_tag[m]] + intake_cycles + 1 <= at &&
+                accepted_at[r_tag[m]] + lead <= at &&
                 (request_first[m] < 0 || request_first[m] > at))
                 return 1'b1;
         return 1'b0;
@@ -879,7 +879,7 @@ module tb_state_engine_words;
                 if (kind == GROUP_SHORT && key_ways != expected_ways)
                     fail(check, $sformatf("%s: key group of bucket %0d reads ways %b, candidates %b",
                                           r_name[r], bucket, key_ways, expected_ways));
-                if (waiting_at(first, last, r, start)) begin
+                if (waiting_at(first, last, r, start, intake_cycles + 1)) begin
                     burst_loaded++;
                     if (side == 0)
                         request_loaded[r] = 1'b1;
@@ -926,8 +926,8 @@ module tb_state_engine_words;
                 burst_idle++;
                 if (before_bus == BUS_WRITE)
                     burst_turns++;
-                if ((before_bus != BUS_WRITE || break_check == 4) &&
-                    waiting_at(first, last, -1, t)) begin
+                if (break_check == 4 ? waiting_at(first, last, -1, t, 0) :
+                    before_bus != BUS_WRITE && waiting_at(first, last, -1, t, intake_cycles + 1)) begin
                     burst_idle_waits++;
                     fail(check, $sformatf("bank idle at cycle %0d while a read group was wanted", t));
                 end
