@@ -640,6 +640,9 @@ module state_engine #(
     // A complete slot launches at once when the pipeline is free and no
     // other slot waits. Otherwise it joins the pending set, whose oldest
     // slot is chosen and then staged, a register stage each, before launch.
+    // The launch of a staged slot and the slot that D0 reads are registered
+    // from the gate state a cycle ahead, which keeps the gate off the wide
+    // read address of the slot RAMs.
     reg [SLOTS-1:0] decide_pending;
     reg [SLOTS-1:0] oldest_pending;
     reg [SB-1:0]    oldest_index;
@@ -653,6 +656,8 @@ module state_engine #(
     reg [16:0]      staged_secondary;
     reg             staged_stash_hit;
     reg [XB-1:0]    staged_stash_slot;
+    reg             launch_staged;
+    reg [SB-1:0]    launch_slot;
     integer         v;
 
     always @(*) begin
@@ -667,12 +672,17 @@ module state_engine #(
 
     wire any_pending   = decide_pending != {SLOTS{1'b0}};
     wire gate_free     = decide_hold == 2'd0;
-    wire launch_staged = staged_valid && gate_free;
     wire stage_load    = chosen_valid && (!staged_valid || launch_staged);
     wire choose_load   = any_pending && (!chosen_valid || stage_load);
     wire launch_direct = group_complete && gate_free && !staged_valid && !chosen_valid &&
                          !any_pending;
     wire launch        = launch_staged || launch_direct;
+
+    // A staged slot launches when the hold has run out. A slot chosen while
+    // the gate is free is staged and launched in the next cycle, because a
+    // chosen slot keeps every direct launch out.
+    wire launch_next = (decide_hold == 2'd1 && (staged_valid || chosen_valid)) ||
+                       (gate_free && !staged_valid && chosen_valid);
 
     always @(posedge state_clk) begin
         if (choose_load)
@@ -685,11 +695,13 @@ module state_engine #(
             staged_stash_hit  <= stash_hit[chosen_slot];
             staged_stash_slot <= stash_slot[chosen_slot];
         end
+        launch_slot <= !launch_next ? return_slot : stage_load ? chosen_slot : staged_slot;
         if (state_rst) begin
             decide_pending <= {SLOTS{1'b0}};
             decide_hold    <= 2'd0;
             chosen_valid   <= 1'b0;
             staged_valid   <= 1'b0;
+            launch_staged  <= 1'b0;
         end else begin
             decide_pending <= (decide_pending & ~(choose_load ? oldest_pending : {SLOTS{1'b0}})) |
                               ((group_complete && !launch_direct) ?
@@ -706,17 +718,23 @@ module state_engine #(
                 staged_valid <= 1'b1;
             else if (launch_staged)
                 staged_valid <= 1'b0;
+            launch_staged <= launch_next;
         end
     end
 
-    wire [SB-1:0] launch_slot       = launch_staged ? staged_slot       : group_slot;
+    // synthesis translate_off
+    always @(posedge state_clk)
+        if (!state_rst && launch_staged != (staged_valid && gate_free))
+            $error("state_engine: staged launch out of step with the decision gate");
+    // synthesis translate_on
+
     wire          launch_s          = launch_staged ? staged_s          : group_s;
     wire [16:0]   launch_primary    = launch_staged ? staged_primary    : group_primary;
     wire [16:0]   launch_secondary  = launch_staged ? staged_secondary  : group_secondary;
     wire          launch_stash_hit  = launch_staged ? staged_stash_hit  : group_stash_hit;
     wire [XB-1:0] launch_stash_slot = launch_staged ? staged_stash_slot : group_stash_slot;
-    wire [5:0]    launch_flags      = !launch_staged ? {way_match, way_free, way_second} :
-                                      staged_s ? flags_s[staged_slot] : flags_p[staged_slot];
+    wire [5:0]    staged_flags      = staged_s ? flags_s[launch_slot] : flags_p[launch_slot];
+    wire [5:0]    launch_flags      = launch_staged ? staged_flags : {way_match, way_free, way_second};
     wire [5:0]    launch_flags_p    = flags_p[launch_slot];
 
     // ------------------------------------------------------------------------
