@@ -490,19 +490,29 @@ The findings are given in the following table.
 |     |          | S, then writes, 2,041 to     |                                  |                                          |
 |     |          | 2,052 ns.                    |                                  |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
-| R44 | high     | Variant B at the short-      | Still open. Reading the key word | Specification, section 10.3 (derived).   |
-|     |          | connection peak: every       | only after a fingerprint match   | Rate run of variant B (runs/rate-        |
-|     |          | bucket is read as a group of | costs a dependent read and would | runs.md, section 8): fails its latency   |
-|     |          | four words, 5.987 words per  | put a hit in P at 34 cycles and  | check.                                   |
-|     |          | lookup against 4.570 word by | a hit in S at 48, above the      |                                          |
-|     |          | word, and the bank needs     | targets of 30 and 45, so the     |                                          |
-|     |          | 76,977,000 cycles per        | four-word groups stay. At commit |                                          |
-|     |          | second, 122% of the          | 4322908 the rate run of variant  |                                          |
-|     |          | 62,994,000 that 70%          | B kept its bank 93.6% busy at    |                                          |
-|     |          | efficiency leaves.           | 7.075 words per lookup and 95.7% |                                          |
-|     |          |                              | efficiency, and 22 of 4,146      |                                          |
-|     |          |                              | probes took 2 µs or more, the    |                                          |
-|     |          |                              | worst 2,367 ns.                  |                                          |
+| R44 | high     | Variant B at the short-      | Fixed. A lookup reads the state  | Specification, section 10.3 (derived).   |
+|     |          | connection peak: every       | words of a bucket first. When    | State engine unit test: saturated case   |
+|     |          | bucket is read as a group of | another read group, a due write  | 2,245 cycles with 1,302 reads and 753    |
+|     |          | four words, 5.987 words per  | burst or a search waits at its   | writes for 512 lookups (2,819 cycles,    |
+|     |          | lookup against 4.570 word by | start, the group stops after the | 2,006 reads before), latency and budget  |
+|     |          | word, and the bank needs     | two state words, and the key     | checks pass. unit.state_engine_words:    |
+|     |          | 76,977,000 cycles per        | words of the candidate ways      | checks 1, 3, 4 and 5 pass, check 2 fails |
+|     |          | second, 122% of the          | follow as a key group under the  | on six set-ups that its tracker does not |
+|     |          | 62,994,000 that 70%          | same reservations                | count as loaded. The rate runs were not  |
+|     |          | efficiency leaves. At commit | (Specification, sections 5.4 and | repeated.                                |
+|     |          | 4322908 the rate run of      | 5.10). An idle bank reads four   |                                          |
+|     |          | variant B kept its bank      | words, so a hit in P takes 27    |                                          |
+|     |          | 93.6% busy at 7.075 words    | cycles and a hit in S 41 (43     |                                          |
+|     |          | per lookup and 95.7%         | before, because the S group is   |                                          |
+|     |          | efficiency, and 22 of 4,146  | now requested without a decision |                                          |
+|     |          | probes took 2 µs or more,    | on P). The budget of variant B   |                                          |
+|     |          | the worst 2,367 ns.          | falls to 59,776,000 cycles,      |                                          |
+|     |          |                              | 94.9% of the usable figure.      |                                          |
+|     |          |                              | Eight aligned hits in S with a   |                                          |
+|     |          |                              | move home now take 64 cycles     |                                          |
+|     |          |                              | against 59, because their        |                                          |
+|     |          |                              | decisions leave the decision     |                                          |
+|     |          |                              | stage four cycles apart.         |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
 | R45 | medium   | Migration was paced by the   | Fixed. Migration jobs run back   | State engine unit test, stashed opens    |
 |     |          | sweep, one migration job per | to back while they succeed and   | faster than one per sweep period:        |

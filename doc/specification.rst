@@ -732,8 +732,14 @@ is that a request waits for a bucket it may not need. Fifteen older slots
 hold at most 30 buckets, so an unrelated request waits in about 60 of
 131,072 cases.
 
-The decision stage takes one slot at a time, the oldest whose words have
-arrived. The verdict is known at the decision, and the result leaves at once
+The decision stage takes one slot at a time, at most one every fourth
+cycle, because a decision writes up to four words through one serializer
+and the stash and limiter flags that it reads are registered. A slot whose
+last word arrives while the stage is free and no other slot waits for it
+goes in at once. Otherwise it joins a pending set, and the oldest pending
+slot goes next, at the earliest three cycles after its last word. The state
+words and way flags of each bucket are kept per slot until its decision.
+The verdict is known at the decision, and the result leaves at once
 when no older slot of the same ingress port still waits for its result, so
 verdicts of one port keep their order, a port never waits for another, and
 the result never waits for the write-back. Every change to shared state
@@ -753,26 +759,54 @@ Request                                            State cycles  ns
 =================================================  ============  ======
 hit in P, hit in the stash, RST free, miss,        27            300
 open placed in P
-hit in S, open placed in S, open into the stash,   43            478
+hit in S, open placed in S, open into the stash,   41            456
 open refused with the stash full
 =================================================  ============  ======
 
-A request that needs S reads it in a second group after the decision on P,
-so it takes 16 cycles more. A request of kind NONE that reaches the state
+A request that needs S requests its S group when the words of P have
+arrived, without a decision on P, so it takes 14 cycles more. A request of kind NONE that reaches the state
 engine is answered in 2 cycles without a slot and counted nowhere, but the
 core never sends one (section 4.2).
 
-The bank takes one read or one write per state cycle. A slot reads a bucket
-as one group of four consecutive reads, and groups are never interleaved.
+The bank takes one read or one write per state cycle. Reads are issued in
+groups of consecutive words, and groups are never interleaved. The read
+groups are given in the following table.
+
+======  =====  ===============================================  ==========================================
+Group   Words  Order                                            Read by
+======  =====  ===============================================  ==========================================
+full    4      state word of way 0, state word of way 1, key    a lookup when no other work waits at its
+               word of way 0, key word of way 1                 start
+short   2      state word of way 0, state word of way 1         a lookup when other work waits at its start
+key     1, 2   key word of each candidate way, way 0 first      a lookup after a short group
+step    8      the order of a full group in P, then in S        a maintenance step
+search  4      the order of a full group                        the maintenance unit
+======  =====  ===============================================  ==========================================
+
 At each group boundary the bank serves, in this order, the scrub, a burst of
 queued writes, the read group of the oldest ready slot, and a search group
-of the maintenance unit. A write burst starts when the write queue holds
-four writes, when its oldest write has waited 32 cycles, when any slot waits
-for a holder, or when no read group is wanted, and it runs until the queue
-is empty. A search group that has waited 12 cycles goes ahead of a read
-group and of an unforced write burst, so the maintenance unit always
-progresses. A read never follows a write in the next cycle (section 5.13),
-so each write burst costs one idle cycle.
+of the maintenance unit. The read group of a slot is a lookup group of P or
+S, a key group or a step group. A lookup group is short when, at its start,
+another slot is ready for a read group, a write burst is due or a search
+group waits. A write burst is due when the write queue holds four writes,
+when its oldest write has waited 32 cycles or when a slot waits for a
+holder. A key group is requested when the words of a short group have
+arrived with at least one candidate way and the key was not found in the
+stash, and it is arbitrated like any other read group. The slot keeps its
+reservations of P and S from its short group to its key group, so no write
+reaches the bucket between them. Steps and searches are never shortened.
+
+A write burst starts when the write queue holds four writes, when its oldest
+write has waited 32 cycles, when any slot waits for a holder, or when no
+read group is wanted, and it runs until the queue is empty. A search group
+that has waited 12 cycles goes ahead of a read group and of an unforced
+write burst, so the maintenance unit always progresses. A slot competes
+for the bank from the cycle after it becomes ready. The bank chooses its
+next access in the cycle after the last word of a group, so one-word key
+groups can follow each other without a gap. A read never follows a write in
+the next cycle (section 5.13), so each write burst costs one idle cycle, and
+that is the only cycle in which the bank is idle while a read group is
+wanted.
 
 5.11 Maintenance unit
 ---------------------
@@ -1313,44 +1347,52 @@ at 89.991 MHz.
 The bank is budgeted at the peak, short TCP connections at 64-byte line rate
 on every port. Every lookup is then taken to change state and write its state
 word. The words of such a lookup are those of the refresh class of the
-placement model run stash16-short (4 s lifetime, section 5.12). Read as
-four-word groups, a lookup reads 4 words of P and 0.834 words of S, because
-20.9% of lookups read S, and writes 1.152 words including moves home, 5.987
-words in all. Opens are limited by the new-connection limiter to LIMIT_RATE
-per millisecond. An open reads P and S and writes at most 3 words, and the
-migration costs 5.508 words per open on average. The sweep reads 786,441
-words and writes 39,173 per second. A write burst of at least four writes
-costs one idle cycle (section 5.10). The budget of variant B with LIMIT_RATE
-= 128 is given in the following table.
+placement model run stash16-short (4 s lifetime, section 5.12). At this load
+the bank reads short groups (section 5.10). A lookup reads the 2 state words
+of P, 0.418 state words of S because 20.9% of lookups read S, and the key
+word of its hit way, and writes 1.152 words including moves home, 4.570
+words in all. A full group is read only when no other work waits at its
+start, so its two further words take cycles in which the bank would
+otherwise be idle, and work that arrives during them waits at most two
+cycles. The budget therefore counts short groups. Opens are limited by the
+new-connection limiter to LIMIT_RATE per millisecond. An open reads the
+state words of P and S and writes at most 3 words, 7 words in all. The
+migration costs 5.508 words per open on average, because its searches and
+steps read whole buckets. The sweep reads 786,441 words and writes 39,173
+per second. A write burst of at least four writes costs one idle cycle
+(section 5.10). The budget of variant B with LIMIT_RATE = 128 is given in
+the following table.
 
 =============================  ===============  ==========  ================
 Item                           Rate per second  Words each  Words per second
 =============================  ===============  ==========  ================
-lookups with a state write     11,777,952       5.987       70,514,000
-opens                          128,000          11          1,408,000
+lookups with a state write     11,777,952       4.570       53,825,000
+opens                          128,000          7           896,000
 migration                      128,000          5.508       705,000
 sweep                          131,072          6.30        826,000
 idle cycles after bursts       3,524,000        1           3,524,000
-total bank cycles                                           76,977,000
+total bank cycles                                           59,776,000
 =============================  ===============  ==========  ================
 
 The idle cycles are counted at one per four of the 14,096,000 writes per
-second. The peak of variant B takes 85.5% of the raw bank of 89,991,000
-cycles per second, and 122.2% of the 62,994,000 cycles that the requirements'
-efficiency of 70% leaves usable, so this budget fails. If every write burst
-held one write, the idle cycles would rise to 14,096,000 and the total to
-97.3% of the raw bank. Variant A needs 58,300,000 cycles with bursts of four
-writes, 64.8% of the raw bank and 92.5% of the usable figure, and meets the
-budget. The four-word groups cost 1.42 words per lookup against reading the
-state words first and a key word only on a fingerprint match (4.570 words),
-which would bring variant B to about 59,100,000 cycles, 93.8% of the usable
-figure, at the cost of a dependent read in every hit (section 5.10).
+second. The requirements' efficiency of 70% leaves 62,994,000 of the raw
+bank of 89,991,000 cycles per second usable. The peak of variant B takes
+66.4% of the raw bank and 94.9% of the usable figure, so the budget is met
+with a margin of 3,218,000 cycles per second, 0.27 words per lookup. Variant
+A carries 8,801,464 lookups and 10,667,000 writes per second at the same
+mix and needs 45,317,000 cycles, 50.4% of the raw bank and 71.9% of the
+usable figure. Read as four-word groups at every start, a lookup would cost
+5.987 words, variant B would need 76,977,000 cycles (122.2% of the usable
+figure) and variant A 58,300,000 (92.5%). If every write burst held one
+write, the idle cycles of variant B would rise to 14,096,000 and its total
+to 70,348,000, 111.7% of the usable figure, so the grouping of writes is
+needed as well.
 
 The in-flight table limits the request rate independently of the bank. A
 slot is busy for the latency of its request and any wait for a holder or a
-bank group. On an idle bank the peak mix keeps a slot busy for 30.3 cycles
-on average (79.1% hits in P at 27 cycles, 20.9% in S at 43), so 16 slots
-serve up to 47.5M lookups per second. The 16 slots cover 1.3 times the
+bank group. On an idle bank the peak mix keeps a slot busy for 29.9 cycles
+on average (79.1% hits in P at 27 cycles, 20.9% in S at 41), so 16 slots
+serve up to 48.1M lookups per second. The 16 slots cover 1.3 times the
 lookup rate of variant B for a mean busy time of up to 93 cycles, three
 times the idle-bank figure, which leaves the rest for waits on the bank at
 the load above.
@@ -1388,7 +1430,7 @@ total outside the state engine                                                  
 The crossings are taken as a synchronizer of two stages with a register on
 each side. The state engine has 635 ns, 57 state cycles, left within the
 2 µs limit. A single request on an idle bank takes the latency of section
-5.10, so a header alone leaves after 1,665 ns with a hit in P and 1,843 ns
+5.10, so a header alone leaves after 1,665 ns with a hit in P and 1,821 ns
 with a hit in S, and the limit is met.
 
 When several lookups arrive together they share the bank, and a lookup can
@@ -1401,17 +1443,24 @@ outside the state engine.
 ==========================================================  ============  ==========
 Case (state engine unit test)                               State cycles  Sum
 ==========================================================  ============  ==========
-eight hits in S with a move home, variant B spacing         59            2,021 ns
-six hits in S with a move home, variant A spacing           55            1,976 ns
+eight hits in S with a move home, variant B spacing         64            2,076 ns
+six hits in S with a move home, variant A spacing           57            1,998 ns
 a hit in S sent 0 to 30 cycles after a relocation step      56            1,987 ns
 frames of a stashed connection during its migration         60            2,032 ns
 ==========================================================  ============  ==========
 
-The sums exceed 2 µs by up to 32 ns in two cases, so the derivation does not
-prove the limit. It adds worst figures that do not coincide: the worst
-state engine figure belongs to an earlier request of the group than the
-youngest, whose rule engine wait is the 770 ns of the table. The limit is
-therefore checked by measurement at the top level, in the cases
+The sums exceed 2 µs by up to 76 ns in two cases, so the derivation does not
+prove the limit. In the migration case it adds worst figures that do not
+coincide, because the worst state engine figure belongs to an earlier frame
+than the one with the longest rule engine wait. In the case of eight hits in
+S the worst figure belongs to the youngest request of the second wave. Each
+of these lookups reads a short group of P, a short group of S and a key
+group, and each decision writes four words, so the four decisions of a wave
+leave the decision stage four cycles apart and the youngest waits for the
+three before it. Before the short groups, with four-word groups and the
+decision on P in the decision stage, this case took 59 cycles and 55 with
+variant A spacing. The limit is therefore checked by measurement at the top
+level, in the cases
 top_state_secondary_latency (eight or six aligned hits in S),
 top_state_step_latency (frames behind a sweep free step and a relocation
 step), top_state_stash_migration and top_bypass_latency, and by the probe
