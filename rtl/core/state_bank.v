@@ -72,6 +72,7 @@ module state_bank #(
     output wire                  return_last,
     output wire                  return_short,
     output wire                  return_keys,
+    output wire [1:0]            return_ways,
     output wire [SLOT_BITS-1:0]  early_slot
 );
 
@@ -109,6 +110,7 @@ module state_bank #(
     reg                 group_s;
     reg                 group_short;
     reg                 group_keys;
+    reg [1:0]           group_ways;
     reg [2:0]           group_end;
     reg [16:0]          group_bucket;
     reg [16:0]          group_secondary;
@@ -192,6 +194,7 @@ module state_bank #(
             group_s         <= take_slot && slot_group_s;
             group_short     <= take_slot && shorten;
             group_keys      <= take_slot && slot_keys;
+            group_ways      <= slot_ways;
             group_end       <= take_search ? 3'd3 : slot_end;
             group_bucket    <= read_bucket;
             group_secondary <= slot_secondary;
@@ -293,6 +296,7 @@ module state_bank #(
     reg                 tag_last  [0:TAGS-1];
     reg                 tag_short [0:TAGS-1];
     reg                 tag_keys  [0:TAGS-1];
+    reg [1:0]           tag_ways  [0:TAGS-1];
     integer             t;
 
     // A bucket ends at its last group word or at word 3 of the P half of a
@@ -306,6 +310,7 @@ module state_bank #(
         tag_last[0]  <= read_last;
         tag_short[0] <= group_active ? group_short : take_slot && shorten;
         tag_keys[0]  <= group_active ? group_keys  : take_slot && slot_keys;
+        tag_ways[0]  <= group_active ? group_ways  : slot_ways;
         for (t = 1; t < TAGS; t = t + 1) begin
             tag_maint[t] <= tag_maint[t-1];
             tag_slot[t]  <= tag_slot[t-1];
@@ -315,6 +320,7 @@ module state_bank #(
             tag_last[t]  <= tag_last[t-1];
             tag_short[t] <= tag_short[t-1];
             tag_keys[t]  <= tag_keys[t-1];
+            tag_ways[t]  <= tag_ways[t-1];
         end
         if (rst)
             tag_valid <= {TAGS{1'b0}};
@@ -331,6 +337,7 @@ module state_bank #(
     assign return_last    = tag_last[TAGS-1];
     assign return_short   = tag_short[TAGS-1];
     assign return_keys    = tag_keys[TAGS-1];
+    assign return_ways    = tag_ways[TAGS-1];
     assign early_slot     = tag_slot[TAGS-2];
 
     // synthesis translate_off

@@ -112,6 +112,8 @@ module state_engine #(
     reg [SLOTS-1:0] keys_group;
     reg [1:0]       keys_ways     [0:SLOTS-1];
     reg [SLOTS-1:0] wait_p        [0:SLOTS-1];
+    reg [SLOTS-1:0] clear_p;
+    reg [SLOTS-1:0] clear_s;
     reg [SLOTS-1:0] wait_s        [0:SLOTS-1];
     reg [SLOTS-1:0] older         [0:SLOTS-1];
     reg [SLOTS-1:0] pending_older [0:SLOTS-1];
@@ -120,6 +122,7 @@ module state_engine #(
     reg [2:0]       kind          [0:SLOTS-1];
     reg [16:0]      primary       [0:SLOTS-1];
     reg [16:0]      secondary     [0:SLOTS-1];
+    reg [16:0]      bucket_now    [0:SLOTS-1];
     reg [XB-1:0]    stash_slot    [0:SLOTS-1];
 
     // Request RAM, written at intake
@@ -347,8 +350,7 @@ module state_engine #(
     // stash entry of a key is made under a reservation of both its buckets.
     always @(*) begin
         for (r = 0; r < SLOTS; r = r + 1)
-            ready[r] = want[r] && wait_p[r] == {SLOTS{1'b0}} &&
-                       ((has_result[r] && !read_s[r]) || wait_s[r] == {SLOTS{1'b0}});
+            ready[r] = want[r] && clear_p[r] && ((has_result[r] && !read_s[r]) || clear_s[r]);
         ready_left = ready & ~winner;
         for (r = 0; r < SLOTS; r = r + 1) begin
             oldest_ready[r] = ready[r]      && (ready      & older[r]) == {SLOTS{1'b0}};
@@ -393,7 +395,7 @@ module state_engine #(
         for (x = 0; x < SLOTS; x = x + 1)
             if (winner[x]) begin
                 winner_index     = winner_index     | x[SB-1:0];
-                winner_bucket    = winner_bucket    | (read_s[x] ? secondary[x] : primary[x]);
+                winner_bucket    = winner_bucket    | bucket_now[x];
                 winner_secondary = winner_secondary | secondary[x];
                 winner_s         = winner_s         | read_s[x];
                 winner_pair      = winner_pair      | (!has_result[x] && !read_s[x]);
@@ -418,6 +420,7 @@ module state_engine #(
     wire              return_last;
     wire              return_short;
     wire              return_keys;
+    wire [1:0]        return_ways;
     wire [SB-1:0]     early_slot;
 
     wire              write_valid;
@@ -472,6 +475,7 @@ module state_engine #(
         .return_last     (return_last),
         .return_short    (return_short),
         .return_keys     (return_keys),
+        .return_ways     (return_ways),
         .early_slot      (early_slot)
     );
 
@@ -523,6 +527,7 @@ module state_engine #(
     reg          bucket_last;
     reg          bucket_short;
     reg          bucket_keys;
+    reg [1:0]    bucket_ways;
     reg          search_done;
     reg [SB-1:0] group_slot;
     reg          group_s;
@@ -557,6 +562,7 @@ module state_engine #(
         bucket_last      <= return_last;
         bucket_short     <= return_short;
         bucket_keys      <= return_keys;
+        bucket_ways      <= return_ways;
         search_done      <= return_valid && return_maint && return_last && !state_rst;
     end
 
@@ -623,13 +629,23 @@ module state_engine #(
     // decision. Steps complete with both buckets read.
     wire        p_overflow  = overflow_p[group_slot];
     wire        p_opener    = kind[group_slot] == KIND_INSIDE && request_opener[group_slot];
-    wire        p_hit       = (way_match & ~way_second) != 2'b00;
+    wire [1:0]  keys_now    = bucket_keys ? bucket_ways : bucket_short ? 2'b00 : read_fits;
+    wire        p_hit       = (keys_now & key_good & word_key) != 2'b00;
     wire        s_next      = !group_s && !p_hit && !group_stash_hit &&
                               (p_overflow || (p_opener && way_free == 2'b00));
 
     wire keys_request   = bucket_end && keys_next;
     wire s_request      = bucket_end && bucket_last && !keys_next && s_next;
     wire group_complete = bucket_end && bucket_last && !keys_next && !s_next;
+
+    // Bucket of the next read group of each slot, P until its S group is
+    // requested
+    always @(posedge state_clk) begin
+        if (allocate)
+            bucket_now[hashed_slot] <= hashed_primary;
+        if (s_request)
+            bucket_now[group_slot] <= group_secondary;
+    end
 
     // ------------------------------------------------------------------------
     // Decision launch
@@ -1119,6 +1135,36 @@ module state_engine #(
     wire [SLOTS-1:0] retiring = busy & allocated & ~holder & answered;
     reg  [SLOTS-1:0] answered_before;
 
+    // Empty wait masks, updated beside the masks so that the ready flags
+    // need no reduction of a mask
+    wire [SLOTS-1:0] entering_p = overlap_p & holder & ~releasing;
+    wire [SLOTS-1:0] entering_s = overlap_s & holder & ~releasing;
+    integer          c;
+
+    always @(posedge state_clk)
+        if (state_rst) begin
+            clear_p <= {SLOTS{1'b1}};
+            clear_s <= {SLOTS{1'b1}};
+        end else
+            for (c = 0; c < SLOTS; c = c + 1)
+                if (a2_valid && a2_slot == c[SB-1:0]) begin
+                    if (!bypass) begin
+                        clear_p[c] <= entering_p == {SLOTS{1'b0}};
+                        clear_s[c] <= entering_s == {SLOTS{1'b0}};
+                    end
+                end else begin
+                    clear_p[c] <= (wait_p[c] & ~releasing) == {SLOTS{1'b0}};
+                    clear_s[c] <= (wait_s[c] & ~releasing) == {SLOTS{1'b0}};
+                end
+
+    // synthesis translate_off
+    always @(posedge state_clk)
+        for (c = 0; c < SLOTS; c = c + 1)
+            if (!state_rst && (clear_p[c] != (wait_p[c] == {SLOTS{1'b0}}) ||
+                               clear_s[c] != (wait_s[c] == {SLOTS{1'b0}})))
+                $error("state_engine: wait flags of slot %0d out of step with its masks", c);
+    // synthesis translate_on
+
     always @(posedge state_clk) begin
         if (state_rst) begin
             busy       <= {SLOTS{1'b0}};
@@ -1181,8 +1227,8 @@ module state_engine #(
                 end else begin
                     holder[a2_slot]    <= 1'b1;
                     want[a2_slot]      <= 1'b1;
-                    wait_p[a2_slot]    <= overlap_p & holder & ~releasing;
-                    wait_s[a2_slot]    <= overlap_s & holder & ~releasing;
+                    wait_p[a2_slot]    <= entering_p;
+                    wait_s[a2_slot]    <= entering_s;
                 end
             end
 
