@@ -96,7 +96,7 @@ What is met and what is open is summarized in the following table.
 | verdict_order alone                    | 133 MHz                        | 138.5 MHz                                           | specification, section 10.6   |
 | state_engine alone                     | 120 MHz (90 MHz clock)         | 123.1 to 124.9 MHz on seeds 1 to 4                  | runs/state-engine-ooc.md      |
 | State engine request latency, idle bank | 30 cycles (hit in P), 45 (hit in S) | 27 and 43 cycles                              | specification, section 5.10   |
-| State engine read groups               | state words first, short groups on a loaded bank (2 words without a candidate, 3 for a hit) | not met by the RTL of aaadfcf: four-word groups in the order state 0, key 0, state 1, key 1; peak mix of variant B 6.191 words per lookup, 4.707 with short groups; checks 1 to 4 fail, check 5 passes (unit.state_engine_words, 89f6397) | tests/unit/state_engine_words |
+| State engine read groups               | state words first, short groups on a loaded bank (2 words without a candidate, 3 for a hit) | RTL of 3308afe: checks 1, 3, 4 and 5 pass, check 2 fails (6 of 12 set-ups not seen as loaded by the test, words as the model gives in all 12); idle bank 27 and 41 cycles; peak mix of variant B 5.488 words per lookup, 71.7% busy (4.707 with every group short, 6.191 with four-word groups); unit.state_engine_words at 7635408 | tests/unit/state_engine_words |
 | Variant A on the device                | every clock met                | routed with the shell regions (5f6550f, seed 1, 4 h 33 min); core 109.9 and five RX clocks met; state 84.9, tx 106.0, RX 2 to 4 102.1 to 120.4 MHz, not met; bitstream packed | runs/pnr-both-variants.md |
 | Variant B on the device                | every clock met                | not routed; routing of 5f6550f stopped unconverged after about 2 h 50 min with the regions (74,861 wires overused) and without them (48,704) | runs/pnr-both-variants.md |
 | Lookups served, 10 ms rate run         | 8,929,464/s (A), 11,905,952/s (B) | A 8,928,500/s and B 11,904,800/s, the offered line rate, commit 4322908 | runs/rate-runs.md |
@@ -191,15 +191,16 @@ What is met and what is open is summarized in the following table.
     use the zero secret, send 64-byte frames only and keep the peers at
     fixed offsets of ±100 ppm. Their sweep passes about 1.1% of the buckets.
     The table has not been filled by traffic through the RTL.
-17. The state engine reads every bucket as four words in the order state 0,
-    key 0, state 1, key 1 and never shortens a group, while section 5.4 of
-    the specification reads the state words first and, on a loaded bank,
-    the key words of candidate ways only. unit.state_engine_words therefore
-    fails checks 1 to 4 and is listed in tests/known_failures.txt. Its peak
-    mix of variant B (256 lookups, four every 30.234 cycles) takes 6.191
-    words per lookup and keeps the bank 80.6% busy, against 4.707 words with
-    short groups (commit 89f6397). Section 5.10 still describes four-word
-    groups only.
+17. unit.state_engine_words fails check 2 on the RTL of 3308afe (run at
+    7635408) and is listed in tests/known_failures.txt. Six of its twelve
+    loaded-bank set-ups start their group while no first group of another
+    lookup waits, so the test does not count them as loaded, although each
+    reads the words the model gives. Checks 1, 3, 4 and 5 pass. At the peak
+    mix of variant B (256 lookups, four every 30.234 cycles) the bank takes
+    5.488 words per lookup and is 71.7% busy, against 6.191 words and 80.6%
+    with the four-word groups of aaadfcf. 174 of 318 groups are still full
+    there, because the waves leave the bank idle at their start. Section
+    5.10 of the specification still describes four-word groups only.
 18. unit.state_engine_words counts a read group as waiting only for the
     first group of a lookup that shares no bucket with an older lookup of its
     burst, from one cycle after the intake delay measured on the idle bank.
