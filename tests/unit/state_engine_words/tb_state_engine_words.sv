@@ -193,11 +193,34 @@ module tb_state_engine_words;
             end
         end
 
+    // Writes entering the bank's write queue and the search requests of the
+    // maintenance unit, stamped like the log
+    longint    push_cycle   [$];
+    bit        search_at    [longint];
+    int        searches     = 0;
+    int        steps        = 0;
+
+    always @(posedge state_clk)
+        if (!state_rst && logging) begin
+            if (dut.bank.push_valid)
+                push_cycle.push_back(cycle_now);
+            if (dut.maintenance.search_want)
+                search_at[cycle_now] = 1'b1;
+            if (dut.search_start)
+                searches++;
+            if (dut.take_step)
+                steps++;
+        end
+
     task automatic log_start(input string title);
         log_cycle.delete();
         log_write.delete();
         log_address.delete();
         bus_at.delete();
+        push_cycle.delete();
+        search_at.delete();
+        searches = 0;
+        steps    = 0;
         if (log_file != 0)
             $fdisplay(log_file, "# %s", title);
         logging = 1'b1;
@@ -579,6 +602,7 @@ module tb_state_engine_words;
     bit                  r_read_s  [REQUESTS];
     bit                  r_stash   [REQUESTS];
     bit                  r_tracked [REQUESTS];
+    bit                  r_s_free  [REQUESTS];
     longint              r_ready   [REQUESTS];
     int                  requests    = 0;
     int                  burst_first = 0;
@@ -619,8 +643,9 @@ module tb_state_engine_words;
     endtask
 
     // Sends one lookup and returns its request number. Two requests that
-    // share a bucket in one burst leave the younger untracked: it may wait
-    // for the older holder, so it never counts as a waiting read group.
+    // share a bucket in one burst leave the younger's first group untracked,
+    // and its S group too when S is shared: it may wait for the older
+    // holder, so it never counts as a waiting read group.
     task automatic send(input string name, input [2:0] port, input [1:0] kind, input opener,
                         input [3:0] flags, input path, input [`KEY_WIDTH-1:0] key,
                         input [1:0] egress_in, output int r);
@@ -641,9 +666,13 @@ module tb_state_engine_words;
         r_p[r]       = primary_of(key);
         r_s[r]       = secondary_of(key);
         r_tracked[r] = 1'b1;
-        for (int o = burst_first; o < r; o++)
+        r_s_free[r]  = 1'b1;
+        for (int o = burst_first; o < r; o++) begin
             if (r_p[o] == r_p[r] || r_p[o] == r_s[r] || r_s[o] == r_p[r] || r_s[o] == r_s[r])
                 r_tracked[r] = 1'b0;
+            if (r_p[o] == r_s[r] || r_s[o] == r_s[r])
+                r_s_free[r] = 1'b0;
+        end
         request_of[tag]      = r;
         expected_egress[tag] = egress;
         expected_reason[tag] = reason;
@@ -792,21 +821,86 @@ module tb_state_engine_words;
     int     request_words_p  [REQUESTS];
     int     request_kind_p   [REQUESTS];
     bit     request_loaded   [REQUESTS];
-    longint request_first    [REQUESTS];
+    int     request_waited   [REQUESTS];
 
-    // First cycle at which a tracked request counts as waiting for its P
-    // group. The margin of one cycle lets an arbiter register its view of
-    // the waiting groups without a false report.
+    // Groups of P (side 0) and S (side 1) of every request in the log
+    int     g_kind      [REQUESTS][2];
+    longint g_start     [REQUESTS][2];
+    longint g_short_end [REQUESTS][2];
+    longint g_key_start [REQUESTS][2];
+    longint g_last      [REQUESTS][2];
+
+    // Cycles from the request FIFO write to the first read of P and from
+    // the last read of P to the first read of S, both on the idle bank, and
+    // the fewest cycles from a short group's last state word to its key
+    // group, taken from the first loaded burst
     longint intake_cycles = -1;
+    longint s_cycles      = -1;
+    longint key_cycles    = -1;
 
-    function automatic bit waiting_at(input int first, input int last, input int r,
+    // Work that can wait at the start of a group
+    localparam integer WAIT_FIRST  = 1;
+    localparam integer WAIT_KEYS   = 2;
+    localparam integer WAIT_S      = 4;
+    localparam integer WAIT_WRITES = 8;
+    localparam integer WAIT_SEARCH = 16;
+    localparam integer WAIT_READS  = WAIT_FIRST | WAIT_KEYS | WAIT_S;
+
+    function automatic string waited_names(input int mask);
+        string names = "";
+        if (mask & WAIT_FIRST)  names = {names, names == "" ? "" : ", ", "first group"};
+        if (mask & WAIT_KEYS)   names = {names, names == "" ? "" : ", ", "key group"};
+        if (mask & WAIT_S)      names = {names, names == "" ? "" : ", ", "S group"};
+        if (mask & WAIT_WRITES) names = {names, names == "" ? "" : ", ", "write burst"};
+        if (mask & WAIT_SEARCH) names = {names, names == "" ? "" : ", ", "search group"};
+        return names;
+    endfunction
+
+    // A write burst is due when the queue holds four writes or its oldest
+    // write has waited 32 cycles. The queue is counted from pushes two
+    // cycles before the arbiter's choice, one cycle of margin beyond its
+    // registered flags, so a late push never makes a false report.
+    function automatic bit writes_due(input longint at);
+        int pushed = 0;
+        int issued = 0;
+        foreach (push_cycle[n])
+            if (push_cycle[n] <= at - 3)
+                pushed++;
+        foreach (log_cycle[n])
+            if (log_write[n] && log_cycle[n] <= at - 1)
+                issued++;
+        if (pushed - issued >= 4)
+            return 1'b1;
+        return pushed > issued && at - 3 - push_cycle[issued] >= 32;
+    endfunction
+
+    // Work other than request r waiting at cycle at. A read group waits from
+    // one cycle after the earliest cycle it could start, its latency
+    // measured where nothing else competes, so the arbiter's registered view
+    // never makes a false report. Lead is that cycle for first groups.
+    function automatic int waiting_at(input int first, input int last, input int r,
                                       input longint at, input longint lead);
-        for (int m = first; m <= last; m++)
-            if (m != r && r_tracked[m] &&
-                accepted_at[r_tag[m]] + lead <= at &&
-                (request_first[m] < 0 || request_first[m] > at))
-                return 1'b1;
-        return 1'b0;
+        int mask = 0;
+        for (int m = first; m <= last; m++) begin
+            if (m == r)
+                continue;
+            if (r_tracked[m] && accepted_at[r_tag[m]] + lead <= at &&
+                (g_start[m][0] < 0 || g_start[m][0] > at))
+                mask |= WAIT_FIRST;
+            for (int side = 0; side < 2; side++)
+                if (key_cycles >= 0 && g_key_start[m][side] >= 0 &&
+                    (side == 0 || r_s_free[m]) &&
+                    g_short_end[m][side] + key_cycles + 1 <= at && g_key_start[m][side] > at)
+                    mask |= WAIT_KEYS;
+            if (r_read_s[m] && r_s_free[m] && g_last[m][0] >= 0 &&
+                g_last[m][0] + s_cycles + 1 <= at && (g_start[m][1] < 0 || g_start[m][1] > at))
+                mask |= WAIT_S;
+        end
+        if (r >= 0 && writes_due(at))
+            mask |= WAIT_WRITES;
+        if (search_at.exists(at - 1) && search_at.exists(at - 2))
+            mask |= WAIT_SEARCH;
+        return mask;
     endfunction
 
     // Checks every group of the requests first to last: its pattern, its
@@ -822,21 +916,53 @@ module tb_state_engine_words;
         int       bucket;
         longint   from;
         longint   window_end;
+        int       waited;
 
-        // First read of each request's P, for the waiting rule
-        for (int r = first; r <= last; r++) begin
-            from = accepted_at[r_tag[r]];
-            for (int o = first; o < r; o++)
-                if (r_p[o] == r_p[r] || r_s[o] == r_p[r])
-                    from = answered_at[r_tag[o]] > from ? answered_at[r_tag[o]] : from;
-            classify(r_p[r], from, answered_at[r_tag[r]], kind, ordered, start, short_end,
-                     key_start, key_ways, words);
-            request_first[r] = start;
+        // Groups of every request, for the waiting rule
+        for (int r = first; r <= last; r++)
+            for (int side = 0; side < 2; side++) begin
+                g_kind[r][side]      = GROUP_NONE;
+                g_start[r][side]     = -1;
+                g_short_end[r][side] = -1;
+                g_key_start[r][side] = -1;
+                g_last[r][side]      = -1;
+                if (side == 1 && !r_read_s[r])
+                    continue;
+                bucket = side == 0 ? r_p[r] : r_s[r];
+                from   = accepted_at[r_tag[r]];
+                for (int o = first; o < r; o++)
+                    if (r_p[o] == bucket || r_s[o] == bucket)
+                        from = answered_at[r_tag[o]] > from ? answered_at[r_tag[o]] : from;
+                classify(bucket, from, answered_at[r_tag[r]], kind, ordered, start, short_end,
+                         key_start, key_ways, words);
+                g_kind[r][side]      = kind;
+                g_start[r][side]     = start;
+                g_short_end[r][side] = short_end;
+                g_key_start[r][side] = key_start;
+                if (kind == GROUP_FULL)
+                    g_last[r][side] = start + 3;
+                else if (kind == GROUP_SHORT)
+                    g_last[r][side] = key_start >= 0 ? key_start + $countones(key_ways) - 1 : short_end;
+            end
+
+        // Key-group latency from the first loaded burst
+        if (key_cycles < 0) begin
+            for (int r = first; r <= last; r++)
+                for (int side = 0; side < 2; side++)
+                    if (g_key_start[r][side] >= 0 &&
+                        (key_cycles < 0 || g_key_start[r][side] - g_short_end[r][side] < key_cycles))
+                        key_cycles = g_key_start[r][side] - g_short_end[r][side];
+            if (key_cycles < 0)
+                fail(check, "no key group after a short group, so waiting key groups are unknown");
+            else
+                $display("  last state word of a short group to its key group: %0d cycles at least",
+                         key_cycles);
         end
 
         for (int r = first; r <= last; r++) begin
             request_words[r]  = 0;
             request_loaded[r] = 1'b0;
+            request_waited[r] = 0;
             for (int side = 0; side < 2; side++) begin
                 if (side == 1 && !r_read_s[r]) begin
                     bucket = r_s[r];
@@ -879,13 +1005,16 @@ module tb_state_engine_words;
                 if (kind == GROUP_SHORT && key_ways != expected_ways)
                     fail(check, $sformatf("%s: key group of bucket %0d reads ways %b, candidates %b",
                                           r_name[r], bucket, key_ways, expected_ways));
-                if (waiting_at(first, last, r, start, intake_cycles + 1)) begin
+                waited = waiting_at(first, last, r, start, intake_cycles + 1);
+                if (waited != 0) begin
                     burst_loaded++;
-                    if (side == 0)
+                    if (side == 0) begin
                         request_loaded[r] = 1'b1;
+                        request_waited[r] = waited;
+                    end
                     if (kind != GROUP_SHORT)
-                        fail(check, $sformatf("%s: group of bucket %0d read four words while another read group waited",
-                                              r_name[r], bucket));
+                        fail(check, $sformatf("%s: group of bucket %0d at cycle %0d read four words while other work waited (%s)",
+                                              r_name[r], bucket, start, waited_names(waited)));
                 end
 
                 // Writes between the short group and its key group
@@ -926,8 +1055,9 @@ module tb_state_engine_words;
                 burst_idle++;
                 if (before_bus == BUS_WRITE)
                     burst_turns++;
-                if (break_check == 4 ? waiting_at(first, last, -1, t, 0) :
-                    before_bus != BUS_WRITE && waiting_at(first, last, -1, t, intake_cycles + 1)) begin
+                if (break_check == 4 ? (waiting_at(first, last, -1, t, 0) & WAIT_READS) != 0 :
+                    before_bus != BUS_WRITE &&
+                    (waiting_at(first, last, -1, t, intake_cycles + 1) & WAIT_READS) != 0) begin
                     burst_idle_waits++;
                     fail(check, $sformatf("bank idle at cycle %0d while a read group was wanted", t));
                 end
@@ -960,6 +1090,7 @@ module tb_state_engine_words;
         longint   start, short_end, key_start;
         bit [1:0] key_ways;
         int       words;
+        longint   p_last = -1;
         drain({"before ", name});
         log_start(name);
         clear_figures();
@@ -976,6 +1107,10 @@ module tb_state_engine_words;
                      group_kind, ordered, start, short_end, key_start, key_ways, words);
             if (side == 0 && start >= 0 && name == "hit in P")
                 intake_cycles = start - accepted_at[r_tag[r]];
+            if (side == 0 && group_kind == GROUP_FULL)
+                p_last = start + 3;
+            if (side == 1 && start >= 0 && p_last >= 0 && name == "hit in S")
+                s_cycles = start - p_last;
             if (side == 1 && !r_read_s[r]) begin
                 if (group_kind != GROUP_NONE)
                     fail(1, $sformatf("%s: %0d reads of S, which it does not need", name, words));
@@ -1031,7 +1166,8 @@ module tb_state_engine_words;
             if (class_name[n] == "hit in S") s_hit = n;
         end
         $display("  request FIFO read to first read of P: %0d cycles", intake_cycles);
-        if (p_hit < 0 || s_hit < 0 || intake_cycles < 0)
+        $display("  last read of P to first read of S:     %0d cycles", s_cycles);
+        if (p_hit < 0 || s_hit < 0 || intake_cycles < 0 || s_cycles < 0)
             fail(1, "no latency figure for a hit in P or in S");
         else begin
             if (class_cycles[p_hit] > (break_check == 1 ? 20 : 30))
@@ -1103,34 +1239,51 @@ module tb_state_engine_words;
         for (int n = 0; n < 4; n++)
             place(2210 + 10 * n, n % 2, key_of(2210 + 10 * n, 2212 + 10 * n, 132 + n, UDP), 1'b0,
                   `TCP_OPEN, PAST, 1'b0);
+        for (int n = 0; n < 6; n++)
+            place(2300 + 10 * n, 0, key_of(2300 + 10 * n, 2302 + 10 * n, 140 + n, UDP), 1'b0,
+                  `TCP_OPEN, PAST, 1'b0);
         drain("loaded set-up");
         preload();
 
-        // Different buckets, sent back to back
-        log_start("lookups on different buckets");
-        clear_figures();
-        burst_first = requests;
-        first       = requests;
-        setup_lookup("lead, hit",                         0, `KIND_OUTSIDE, 4'd0, 0, key_of(2000, 2002, 100, UDP), 0);
-        setup_lookup("lead, miss",                        1, `KIND_OUTSIDE, 4'd0, 0, key_of(2010, 2012, 199, UDP), 0);
-        setup_lookup("hit in S, no candidate in P",       4, `KIND_OUTSIDE, 4'd0, 0, key_of(2110, 2112, 119, UDP), 2);
-        setup_lookup("hit, other way other fingerprint",  2, `KIND_OUTSIDE, 4'd0, 0, key_of(2020, 2022, 101, UDP), 3);
-        setup_lookup("hit in way 1, way 0 other",         3, `KIND_INSIDE,  ACK,  0, key_of(2030, 2032, 104, TCP), 3);
-        setup_lookup("hit, other way same fingerprint",   4, `KIND_OUTSIDE, 4'd0, 0, key_of(2040, 2042, 106, UDP), 4);
-        setup_lookup("hit, other way free",               5, `KIND_INSIDE,  4'd0, 0, key_of(2050, 2052, 107, UDP), 3);
-        setup_lookup("miss, no candidate, bucket full",   6, `KIND_OUTSIDE, 4'd0, 0, key_of(2060, 2062, 198, UDP), 2);
-        setup_lookup("miss, no candidate, bucket empty",  7, `KIND_OUTSIDE, 4'd0, 0, key_of(2070, 2072, 197, UDP), 2);
-        setup_lookup("hit, other way same print, path 1", 0, `KIND_OUTSIDE, 4'd0, 0, key_of(2080, 2082, 110, UDP), 3);
-        setup_lookup("own state word with bad parity",    1, `KIND_OUTSIDE, 4'd0, 0, key_of(2090, 2092, 112, UDP), 2);
-        setup_lookup("hit in the stash",                  2, `KIND_OUTSIDE, 4'd0, 0, key_of(1050, 1051, 10, UDP), 2);
-        setup_lookup("miss, two candidates of other keys",3, `KIND_OUTSIDE, 4'd0, 0, key_of(2100, 2102, 196, UDP), 4);
-        setup_lookup("hit, SYN_SENT to ESTABLISHED",      5, `KIND_OUTSIDE, SYN | ACK, 0, key_of(2120, 2122, 120, TCP), 3);
-        setup_lookup("trail, hit",                        6, `KIND_OUTSIDE, 4'd0, 0, key_of(2130, 2132, 122, UDP), 0);
-        setup_lookup("trail, hit",                        7, `KIND_OUTSIDE, 4'd0, 0, key_of(2140, 2142, 123, UDP), 0);
-        setup_lookup("trail, hit",                        0, `KIND_OUTSIDE, 4'd0, 0, key_of(2150, 2152, 124, UDP), 0);
-        drain("lookups on different buckets");
-        log_stop();
-        analyse_groups(2, first, requests - 1);
+        // Different buckets, sent back to back in two bursts. Intakes are two
+        // cycles apart and a short group takes two, so the leads' key groups
+        // must build a queue before the first set-up, and a burst longer
+        // than the 16 slots lets the bank run dry at its end.
+        for (int half = 0; half < 2; half++) begin
+            log_start(half == 0 ? "lookups on different buckets, first half" :
+                                  "lookups on different buckets, second half");
+            if (half == 0)
+                clear_figures();
+            burst_first = requests;
+            first       = requests;
+            setup_lookup("lead, hit",  0, `KIND_OUTSIDE, 4'd0, 0, key_of(2000, 2002, 100, UDP), 0);
+            setup_lookup("lead, miss", 1, `KIND_OUTSIDE, 4'd0, 0, key_of(2010, 2012, 199, UDP), 0);
+            for (int n = 0; n < 6; n++)
+                setup_lookup("lead, hit", 3'(2 + n), `KIND_OUTSIDE, 4'd0, 0,
+                             key_of(2300 + 10 * n, 2302 + 10 * n, 140 + n, UDP), 0);
+            if (half == 0) begin
+                setup_lookup("hit in S, no candidate in P",       4, `KIND_OUTSIDE, 4'd0, 0, key_of(2110, 2112, 119, UDP), 2);
+                setup_lookup("hit, other way other fingerprint",  2, `KIND_OUTSIDE, 4'd0, 0, key_of(2020, 2022, 101, UDP), 3);
+                setup_lookup("hit in way 1, way 0 other",         3, `KIND_INSIDE,  ACK,  0, key_of(2030, 2032, 104, TCP), 3);
+                setup_lookup("hit, other way same fingerprint",   4, `KIND_OUTSIDE, 4'd0, 0, key_of(2040, 2042, 106, UDP), 4);
+                setup_lookup("hit, other way free",               5, `KIND_INSIDE,  4'd0, 0, key_of(2050, 2052, 107, UDP), 3);
+                setup_lookup("miss, no candidate, bucket full",   6, `KIND_OUTSIDE, 4'd0, 0, key_of(2060, 2062, 198, UDP), 2);
+            end else begin
+                setup_lookup("miss, no candidate, bucket empty",  7, `KIND_OUTSIDE, 4'd0, 0, key_of(2070, 2072, 197, UDP), 2);
+                setup_lookup("hit, other way same print, path 1", 0, `KIND_OUTSIDE, 4'd0, 0, key_of(2080, 2082, 110, UDP), 3);
+                setup_lookup("own state word with bad parity",    1, `KIND_OUTSIDE, 4'd0, 0, key_of(2090, 2092, 112, UDP), 2);
+                setup_lookup("hit in the stash",                  2, `KIND_OUTSIDE, 4'd0, 0, key_of(1050, 1051, 10, UDP), 2);
+                setup_lookup("miss, two candidates of other keys",3, `KIND_OUTSIDE, 4'd0, 0, key_of(2100, 2102, 196, UDP), 4);
+                setup_lookup("hit, SYN_SENT to ESTABLISHED",      5, `KIND_OUTSIDE, SYN | ACK, 0, key_of(2120, 2122, 120, TCP), 3);
+            end
+            setup_lookup("trail, hit", 6, `KIND_OUTSIDE, 4'd0, 0, key_of(2130, 2132, 122, UDP), 0);
+            setup_lookup("trail, hit", 7, `KIND_OUTSIDE, 4'd0, 0, key_of(2140, 2142, 123, UDP), 0);
+            setup_lookup("trail, hit", 0, `KIND_OUTSIDE, 4'd0, 0, key_of(2150, 2152, 124, UDP), 0);
+            drain("lookups on different buckets");
+            log_stop();
+            analyse_groups(2, first, requests - 1);
+            $display("  maintenance: %0d searches, %0d steps", searches, steps);
+        end
 
         // One connection's frames between lookups of other buckets
         log_start("frames of one connection");
@@ -1152,23 +1305,23 @@ module tb_state_engine_words;
         $display("  set-up                              words of P  expected  all words  group of P");
         foreach (setup_name[n]) begin
             r = setup_request[n];
-            $display("  %s %10d  %8d  %9d  %s%s", pad(setup_name[n], 35), request_words_p[r],
+            $display("  %s %10d  %8d  %9d  %s%s%s", pad(setup_name[n], 35), request_words_p[r],
                      setup_expected[n], request_words[r], kind_name(request_kind_p[r]),
-                     request_loaded[r] ? ", another group waiting" : "");
+                     request_loaded[r] ? ", waiting: " : "", waited_names(request_waited[r]));
             if (!request_loaded[r])
-                fail(2, $sformatf("%s: no other read group waited at its start, so the set-up is not loaded",
+                fail(2, $sformatf("%s: no other work waited at its start, so the set-up is not loaded",
                                   setup_name[n]));
             else if (request_words_p[r] != setup_expected[n] + (break_check == 2 ? 1 : 0))
                 fail(2, $sformatf("%s: %0d words of P, expected %0d", setup_name[n],
                                   request_words_p[r], setup_expected[n]));
         end
-        $display("  %0d groups started while another waited, %0d short and %0d full groups, %0d full out of order",
+        $display("  %0d groups started while other work waited, %0d short and %0d full groups, %0d full out of order",
                  burst_loaded, burst_short, burst_full, burst_unordered);
         if (burst_unordered != 0)
             fail(2, $sformatf("%0d full groups not in the order state 0, state 1, key 0, key 1",
                               burst_unordered));
         if (burst_loaded == 0)
-            fail(2, "no group started while another read group waited");
+            fail(2, "no group started while other work waited");
     endtask
 
     // ------------------------------------------------------------------------
@@ -1273,8 +1426,9 @@ module tb_state_engine_words;
                  real'(words_short_all + predicted_writes - writes_before) / LOOKUPS,
                  real'(words_four + predicted_writes - writes_before) / LOOKUPS);
         $display("  bank busy         %8.1f%%", 100.0 * (burst_reads + burst_writes) / burst_cycles);
-        $display("  groups            %8d short, %0d full (%0d out of order), %0d started while another waited",
+        $display("  groups            %8d short, %0d full (%0d out of order), %0d started while other work waited",
                  burst_short, burst_full, burst_unordered, burst_loaded);
+        $display("  maintenance       %8d searches, %0d steps", searches, steps);
         if (burst_unordered != 0)
             fail(4, $sformatf("%0d full groups not in the order state 0, state 1, key 0, key 1",
                               burst_unordered));
@@ -1284,7 +1438,7 @@ module tb_state_engine_words;
         if (burst_writes < LOOKUPS)
             fail(4, "fewer writes than lookups: the mix does not write every state word");
         if (burst_loaded == 0)
-            fail(4, "no group started while another read group waited: the load is not reached");
+            fail(4, "no group started while other work waited: the load is not reached");
     endtask
 
     // ------------------------------------------------------------------------
@@ -1321,9 +1475,9 @@ module tb_state_engine_words;
         drain("the scrub");
 
         check_idle_bank();
-        if (intake_cycles < 0) begin
-            fail(2, "no intake figure from check 1, so the waiting groups are unknown");
-            fail(4, "no intake figure from check 1, so the waiting groups are unknown");
+        if (intake_cycles < 0 || s_cycles < 0) begin
+            fail(2, "no intake or S figure from check 1, so the waiting groups are unknown");
+            fail(4, "no intake or S figure from check 1, so the waiting groups are unknown");
         end else begin
             check_loaded_bank();
             check_peak_mix();
