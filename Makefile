@@ -57,12 +57,18 @@ model: model-state model-commit model-placement
 -include tests/rate/rate.mk
 
 # ----------------------------------------------------------------------------
+# Four-state runs
+# ----------------------------------------------------------------------------
+
+-include tests/fourstate/fourstate.mk
+
+# ----------------------------------------------------------------------------
 # Implementation
 # ----------------------------------------------------------------------------
 
 -include flow/flow.mk
 
-results: model pnr-a pnr-b
+results: model pnr-a pnr-b fourstate
 
 clean:
 	rm -rf $(BUILD)/*
