@@ -57,9 +57,10 @@ model: model-state model-commit model-placement
 -include tests/rate/rate.mk
 
 # ----------------------------------------------------------------------------
-# Four-state runs
+# Netlist and four-state runs
 # ----------------------------------------------------------------------------
 
+-include tests/gate/gate.mk
 -include tests/fourstate/fourstate.mk
 
 # ----------------------------------------------------------------------------
@@ -68,7 +69,7 @@ model: model-state model-commit model-placement
 
 -include flow/flow.mk
 
-results: model pnr-a pnr-b fourstate
+results: model pnr-a pnr-b gate fourstate
 
 clean:
 	rm -rf $(BUILD)/*

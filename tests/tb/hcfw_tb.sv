@@ -191,7 +191,9 @@ module hcfw_tb #(
     integer hash_secondary = 0;
     string  hash_pair;
 
+    // The netlist build (HCFW_GATE) has no such nets, so it refuses both.
     initial begin
+`ifndef HCFW_GATE
         if ($test$plusargs("fast_tick"))
             force dut.time_base.phase_pulse_ref = 1'b1;
         if ($value$plusargs("hash_pair=%s", hash_pair)) begin
@@ -200,6 +202,10 @@ module hcfw_tb #(
             force dut.state_engine.hash.primary   = hash_primary[16:0];
             force dut.state_engine.hash.secondary = hash_secondary[16:0];
         end
+`else
+        if ($test$plusargs("fast_tick") || $test$plusargs("hash_pair"))
+            $fatal(1, "+fast_tick and +hash_pair force RTL nets, not in the netlist build");
+`endif
     end
 
     // ------------------------------------------------------------------------
