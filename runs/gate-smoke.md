@@ -1,0 +1,200 @@
+# Netlist smoke run of both variants
+
+## 1 Run
+
+The netlist run simulates one short top-level case of each variant on the
+synthesized netlist of hcfw_top instead of the RTL, in the top-level
+testbench (tests/tb/hcfw_tb.sv) and its peers, SPI host, MDIO responder and
+SRAM model, and checks it against the reference model with
+tests/tb/check_case.py, as the RTL cases are checked. Both variants are run
+outside CI with
+
+    make gate
+
+which runs `nice -n 10 python3 tests/gate/run_gate.py --variants A B`. The
+script takes each variant through the following steps, every one keyed on
+the content of its inputs:
+
+1. flow/synth.sh writes build/synth-a/hcfw_top.json and synth-b, both
+   variants side by side.
+2. tests/gate/netlist.sh turns the JSON into Verilog with Yosys
+   (`read_json`, `rename hcfw_top hcfw_top_netlist`, `write_verilog
+   -noattr`) in build/gate/netlist-a and netlist-b, keyed on the JSON.
+3. tests/gate/build.sh builds the testbench around the netlist with
+   Verilator into build/gate/obj-a and obj-b, one variant after the other
+   with GATE_JOBS compile jobs (4 by default).
+4. tests/tb/run_case.py generates the case top_gate_smoke, runs the netlist
+   binary and checks the run, both variants side by side, in
+   build/gate/top_gate_smoke-a and -b.
+5. A copy of each passing run with one expected frame changed must fail the
+   checker (section 6).
+
+It prints one PASS or FAIL line per variant and exits with 1 when either
+fails. GATE_CASE names another case, and `make gate-a` runs one variant.
+
+## 2 Netlist and models
+
+The netlist is flat. Its cells, from the `stat` of the netlist step, and the
+model that simulates each kind are given in the following table.
+
+| Cell            | Variant A | Variant B | Model                     |
+|-----------------|-----------|-----------|---------------------------|
+| LUT4            | 39,403    | 39,370    | Yosys ecp5/common_sim.vh  |
+| TRELLIS_FF      | 42,164    | 43,030    | Yosys ecp5/common_sim.vh  |
+| CCU2C           | 6,089     | 6,079     | Yosys ecp5/ccu2c_sim.vh   |
+| TRELLIS_DPR16X4 | 1,186     | 1,198     | Yosys ecp5/common_sim.vh  |
+| DP16KD          | 126       | 126       | tests/sim/ecp5_bram_sim.v |
+| EHXPLLL         | 2         | 2         | tests/sim/ecp5_sim.v      |
+| ODDRX1F         | 145       | 145       | tests/sim/ecp5_sim.v      |
+| IDDRX1F         | 112       | 112       | tests/sim/ecp5_sim.v      |
+| DELAYG          | 40        | 40        | tests/sim/ecp5_sim.v      |
+| $_TBUF_         | 74        | 74        | tests/gate/ecp5_cells.v   |
+
+Yosys's cells_sim.v declares DP16KD as a blackbox without behaviour, which
+would clash with a model of it. tests/gate/ecp5_cells.v therefore includes
+the two files from which cells_sim.v takes its logic, carry, distributed RAM
+and flip-flop models (common_sim.vh and ccu2c_sim.vh, found through
+`yosys-config --datdir`), and adds the Yosys tri-state cell that the JSON
+netlist keeps for sram_dq, spi_miso and mdio. The PLL, DDR and delay cells
+use the project's models of the RTL runs. The DP16KD model is new. Each
+variant uses the block RAM in three configurations, all with NOREG output,
+asynchronous reset mode and zero initial contents: 92 cells as 36-bit pseudo
+dual-port RAMs (among them the tables of the ingress read sides), 32 as 9-bit
+true dual-port RAMs (the byte lanes of the frame RAMs) and 2 as 18-bit RAMs
+with byte enables (the drop log). tests/unit/ecp5_bram checks the model in
+these configurations under Icarus and Verilator, and it runs in CI.
+
+The testbench instantiates hcfw_top with the parameter VARIANT, which the
+netlist lacks. tests/gate/hcfw_top_gate.v is a wrapper of that name and
+parameter around the renamed netlist. It stops the run when VARIANT differs
+from the netlist's variant, which the build passes as HCFW_GATE_VARIANT, and
+it brings out the reset nets whose releases the testbench marks (ref_rst,
+tx_rst, core_rst, state_rst and rx_rst), which keep their names in the flat
+netlist. The only change to hcfw_tb.sv is an `ifdef HCFW_GATE` around the
+forces of +fast_tick and +hash_pair, which name RTL hierarchy. The netlist
+build refuses both options.
+
+Yosys names the local wires of an inlined function after the source file,
+with the absolute path of the tree. netlist.sh cuts the tree's path from
+these names, so the netlist and the build keyed on it are the same in every
+checkout. With the path cut, the netlist of this tree's own synthesis is
+byte-identical to that of the JSON of the same synthesis key in another
+build folder (`cmp`, both variants). The runs of section 4 rely on this.
+
+## 3 Case
+
+A case on the netlist must reach a state lookup in both directions, so it
+needs the port release (1.0 ms) and the scrub after configuration
+(5.83 ms), and variant B also the load and commit of a rule image (7.88 ms).
+No existing case is shorter than these, and the shortest ones that look up
+in both directions also send long traffic patterns. tests/cases/top_gate_smoke.py
+therefore adds a short case written with the case kit, which also runs on the
+RTL in CI. After the bring-up, each link of variant A and each segment of
+variant B receives the frames given in the following table, 10 µs apart,
+followed by a read of TABLE_STATUS and a counter snapshot.
+
+| Frame                         | From          | Expected outcome                |
+|-------------------------------|---------------|---------------------------------|
+| UDP 5000 to 53                | T (A), I (B)  | forwarded, opens an entry       |
+| UDP reply 53 to 5000          | P (A), O (B)  | forwarded on the entry          |
+| TCP SYN, SYN-ACK, ACK         | both          | forwarded, entry to ESTABLISHED |
+| UDP from an unknown host      | P (A), O (B)  | dropped, no state               |
+| UDP 9 to 9, U to C and C to U | U, C (A only) | forwarded without a lookup      |
+
+The script of variant A ends at 6.68 ms and that of variant B at 8.71 ms.
+
+## 4 Results
+
+### 4.1 The case on the RTL
+
+The case passes on the RTL of both variants in the CI testbench builds
+(`python3 tests/tb/run_case.py top_gate_smoke --variant A`, then B), which is
+the reference for the netlist runs. Its report lines are given below.
+
+    A: frames: 16 sent, 14 received
+    A: model scenarios: 1, best 0 with 0 differences
+    A: PASS
+    B: frames: 24 sent, 20 received
+    B: model scenarios: 1, best 0 with 0 differences
+    B: PASS
+
+The two frames of variant A and the four of variant B that are not received
+are the unsolicited frames, which the model drops. The RTL run of variant A
+ends at 6,485.361 µs of simulated time and took about 29 min on the loaded
+machine.
+
+### 4.2 The case on the netlist
+
+The netlist runs of both variants were started at 18:12 (A) and 18:14 UTC
+(B) with the binaries built from the netlists of section 2. At 19:00 UTC
+variant A had passed the ID poll, the VERSION read and the port release at
+1,088.081 µs, with the ref and state releases at the RTL's times (739.978
+ns and 43,729.799 ns), and variant B had read ID and VERSION and was loading
+its rule image. Neither run had reached its check.
+
+## 5 Causes and fixes
+
+The netlist showed three gaps in the cell models before the first build:
+
+- cells_sim.v gives DP16KD no behaviour, so the model of
+  tests/sim/ecp5_bram_sim.v was written, and the build takes the Yosys
+  models from the files that cells_sim.v includes, without its blackbox;
+- the JSON netlist keeps 74 Yosys `$_TBUF_` cells for the tri-state pins,
+  which ecp5_cells.v now models;
+- 92 of the 126 DP16KD cells are 36-bit pseudo dual-port RAMs, which Yosys
+  maps onto DP16KD with DATA_WIDTH 36 on both ports, so the model has that
+  mode as well.
+
+The build itself is the long step on this shared machine. The first build of
+variant A ran Verilator with -O3 and four compile jobs. At nice 10 beside
+five place-and-route runs and CI, its Verilator pass had used 2 min 40 s of
+processor time after 21 min. It was stopped, and both variants were built
+side by side with two compile jobs each and without -O3, which was not
+measured separately. The generated model is split into files of 20,000
+statements, which Verilator's makefile gathers into a few large compile
+units, so the 26 MB model header is parsed only a few times. The netlist
+also held the tree's absolute path, in the names of function-local wires,
+so the same synthesis gave a different netlist, and a new build, in every
+checkout. netlist.sh now cuts the path.
+
+The figures before and after are given in the following table.
+
+| Item                              | Before                                        | After                                     |
+|-----------------------------------|-----------------------------------------------|-------------------------------------------|
+| DP16KD                            | blackbox only                                 | project model, 9, 18 and 36 bits          |
+| tri-state pins                    | `$_TBUF_` undefined                           | modelled in ecp5_cells.v                  |
+| build of both variants            | A alone, 2 min 40 s of CPU in 21 min, stopped | side by side, 3,695 s (A) and 4,095 s (B) |
+| netlist of the same synthesis key | differs by tree (10,054 diff lines)           | byte-identical                            |
+
+## 6 Negative checks
+
+After each passing run, run_gate.py changes byte 30 of the first expected
+frame in a copy of the run folder and requires check_case.py to fail the
+copy. The check was seen to fail on the RTL runs of the case:
+
+    (True, 'frame 1 byte 30 changed: port 2: frame never sent: 02005e10000202005e1000010800...')
+    (True, 'frame 1 byte 30 changed: port 1: frame never sent: 02005e10000202005e1000010800...')
+
+A broken netlist cell was not run. It needs a further build and run of
+about three hours per variant on this machine.
+
+## 7 Unchecked
+
+The following are not covered by the netlist run:
+
+- The run has no timing. Cells switch in zero time, so it checks the logic
+  of synthesis, not place and route, setup and hold or the I/O timing.
+- Verilator is two-state, so unknowns from registers without reset are not
+  seen in the netlist. The four-state check is the Icarus run on the RTL
+  (runs/fourstate.md).
+- The PLL, DDR and delay cells are the project's behavioural models, and the
+  DP16KD model is checked only by its own unit test, not against the vendor
+  model. GSR is not modelled, and every flip-flop starts from its set or
+  reset value.
+- One short case per variant is run. Cases with +fast_tick or +hash_pair
+  cannot run on the netlist, because they force RTL nets.
+
+- `make gate` was started at commit 089bc3a at 18:17 UTC. Synthesis was up
+  to date, the netlists were written by the flow, and the builds were
+  running at 19:00 UTC. Its simulations, about two hours more, cannot end
+  before this record.
