@@ -24,12 +24,12 @@ The testbench tests/fourstate/fourstate_tb.sv drives the board's inputs as
 follows:
 
 - clk_ref at 25 MHz, and the eight RX clocks at 125 MHz with the case kit's
-  offsets of −90 to +85 ppm and staggered start phases, RX_CTL and RXD low;
+  offsets of −90 to +85 ppm and staggered start phases, RX_CTL and RXD low,
 - host_reset_n low until 1 µs, then high, as the host releases it after its
-  own boot;
+  own boot,
 - spi_cs_n high and SCK low until 2 µs after the core release, then one read
   of ID, one write of MDIO_COMMAND (a clause 22 write to PHY 1, register 2)
-  and, 30 µs later, one read of MDIO_STATUS, at 12.5 MHz in SPI mode 0;
+  and, 30 µs later, one read of MDIO_STATUS, at 12.5 MHz in SPI mode 0,
 - phy_irq_n high, and the SRAM bank model on the SRAM pins.
 
 spi_miso and mdio have no pull-up in this testbench, so an undriven pin reads
@@ -81,9 +81,9 @@ until the RX ports come up at 1.0 ms, which section 6 lists as unchecked.
 
 ## 4 Results
 
-The results of `make fourstate` on the tree of this record are given below.
-The make run took 135 s in all; the runs of the record were made while the
-machine carried place-and-route runs and CI.
+The results of `make fourstate` at commit 3e752b1 are given below.
+The make run took 135 s in all, while the machine carried place-and-route
+runs and CI.
 
     RELEASE ref 1.180 us, tx 43.764 us, core 43.770 us, state 43.764 us
     ACTIVITY tx transfer edges 0, SRAM commands 6855, SRAM words written 6853, 6853
@@ -125,7 +125,7 @@ The testbench therefore tests for unknowns with the reduction
 with `$isunknown` of a concatenation, so under Icarus it reports "unknown
 CE#/ADV/LD#" and "unknown WE# or address" on edges where the testbench sees
 known values. run_fourstate.py sets these two reports aside and counts every
-other SRAM model report after the state release; the testbench checks the
+other SRAM model report after the state release. The testbench checks the
 same pins itself. Icarus 13 also matches a `case` on a `string` against the
 wrong item, so the planted-fault selection compares the names one by one.
 
@@ -133,12 +133,12 @@ The first runs failed for the causes above and for two faults of the
 testbench itself, which the following table lists with the run after the
 fixes.
 
-| Run              | Result                                                | Cause                                                                                                                     | Fix                                                        |
-|------------------|-------------------------------------------------------|---------------------------------------------------------------------------------------------------------------------------|------------------------------------------------------------|
-| A, first compile | elaboration error                                     | declarations after use in state_maintenance.v                                                                             | declarations moved in a copy                               |
-| A, 5 µs          | 1 pin error with known values, 426 SRAM model reports | `$isunknown` of a concatenation                                                                                           | reduction test, two SRAM reports set aside                 |
-| B, 120 µs        | 8 pin errors, ID read as xxxxxx57                     | tri-state checks in the time step of the enable change; read word built through an output argument bound to a part-select | checks 1 ps after the change; word shifted in byte by byte |
-| A and B, 120 µs  | PASS, 0 pin errors                                    |                                                                                                                           |                                                            |
+| Run              | Result                                                | Cause                                                                                                                           | Fix                                                                |
+|------------------|-------------------------------------------------------|---------------------------------------------------------------------------------------------------------------------------------|--------------------------------------------------------------------|
+| A, first compile | elaboration error                                     | declarations after use in state_maintenance.v                                                                                   | declarations moved in a copy                                       |
+| A, 5 µs          | 1 pin error with known values, 426 SRAM model reports | `$isunknown` of a concatenation                                                                                                 | reduction test, two SRAM reports set aside                         |
+| B, 120 µs        | 8 pin errors, ID read as xxxxxx57                     | tri-state checks in the time step of the enable change, and a read word built through an output argument bound to a part-select | checks 1 ps after the change, and the word shifted in byte by byte |
+| A and B, 120 µs  | PASS, 0 pin errors                                    |                                                                                                                                 |                                                                    |
 
 Before the state release the SRAM model sees sram_ce_n and sram_we_n unknown
 at the first rising edge of sram_clk (2.634 µs), because the command

@@ -138,9 +138,9 @@ The netlist showed three gaps in the cell models before the first build:
 
 - cells_sim.v gives DP16KD no behaviour, so the model of
   tests/sim/ecp5_bram_sim.v was written, and the build takes the Yosys
-  models from the files that cells_sim.v includes, without its blackbox;
+  models from the files that cells_sim.v includes, without its blackbox,
 - the JSON netlist keeps 74 Yosys `$_TBUF_` cells for the tri-state pins,
-  which ecp5_cells.v now models;
+  which ecp5_cells.v now models,
 - 92 of the 126 DP16KD cells are 36-bit pseudo dual-port RAMs, which Yosys
   maps onto DP16KD with DATA_WIDTH 36 on both ports, so the model has that
   mode as well.
