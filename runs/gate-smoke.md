@@ -125,12 +125,44 @@ machine.
 
 ### 4.2 The case on the netlist
 
-The netlist runs of both variants were started at 18:12 (A) and 18:14 UTC
-(B) with the binaries built from the netlists of section 2. At 19:00 UTC
-variant A had passed the ID poll, the VERSION read and the port release at
-1,088.081 µs, with the ref and state releases at the RTL's times (739.978
-ns and 43,729.799 ns), and variant B had read ID and VERSION and was loading
-its rule image. Neither run had reached its check.
+The netlist runs were made with binaries built by tests/gate/build.sh from
+netlists written from the JSON of a synthesis with the same key in another
+build folder, before the synthesis of this tree had ended. After the path
+cut of section 2 those netlists are byte-identical to the ones that
+`make gate` writes in this tree. Each run was started by hand, as run_gate.py
+starts it:
+
+    python3 tests/tb/run_case.py top_gate_smoke --variant A \
+        --binary build/gate/dev/Vhcfw_tb-a --folder build/gate/dev/top_gate_smoke-a
+
+Variant A passes on its netlist. Its report lines are given below.
+
+    TB END 6485361.000 ns, SRAM words written 524288, 524288
+    Verilator: cpu 2944.102 s on 1 threads; allocated 86 MB
+    frames: 16 sent, 14 received
+    model scenarios: 1, best 0 with 0 differences
+    PASS
+
+The netlist run of variant A matches its RTL run at the pins to the
+picosecond. The received frames of all eight ports with their times, the SPI
+log with every register value read, and the marks of the reset releases and
+polls are identical (`diff`). The times of the runs are given in the
+following table.
+
+| Run                      | Simulated  | Processor time | Wall time | Note                          |
+|--------------------------|------------|----------------|-----------|-------------------------------|
+| RTL, variant A           | 6,485.4 µs | 569 s          | 1,724 s   | CI testbench build            |
+| netlist, variant A       | 6,485.4 µs | 2,944 s        | 6,079 s   | PASS, 5.2 times the RTL's CPU |
+| netlist build, variant A | n/a        | n/a            | 3,695 s   | two compile jobs              |
+| netlist build, variant B | n/a        | n/a            | 4,095 s   | two compile jobs              |
+
+All runs were made at nice 10 beside place-and-route runs and CI, at a load
+of 25 to 40 on 15 cores, so each process had about half a core.
+
+The netlist run of variant B was not finished by the deadline of this record.
+It was started at 18:14 UTC, had read ID and VERSION at the RTL's times, and
+was still loading its rule image, 8.7 ms of simulated time in all, when the
+record was written. Variant B on its netlist is therefore not checked.
 
 ## 5 Causes and fixes
 
@@ -175,6 +207,10 @@ copy. The check was seen to fail on the RTL runs of the case:
     (True, 'frame 1 byte 30 changed: port 2: frame never sent: 02005e10000202005e1000010800...')
     (True, 'frame 1 byte 30 changed: port 1: frame never sent: 02005e10000202005e1000010800...')
 
+The same check was seen to fail on the netlist run of variant A:
+
+    (True, 'frame 1 byte 30 changed: port 2: frame never sent: 02005e10000202005e1000010800...')
+
 A broken netlist cell was not run. It needs a further build and run of
 about three hours per variant on this machine.
 
@@ -194,7 +230,12 @@ The following are not covered by the netlist run:
 - One short case per variant is run. Cases with +fast_tick or +hash_pair
   cannot run on the netlist, because they force RTL nets.
 
-- `make gate` was started at commit 089bc3a at 18:17 UTC. Synthesis was up
-  to date, the netlists were written by the flow, and the builds were
-  running at 19:00 UTC. Its simulations, about two hours more, cannot end
-  before this record.
+- `make gate` itself did not run to its end. It was started at commit
+  089bc3a at 18:17 UTC. Synthesis was up to date (keys 059dc561451a8d3e and
+  caf74baec7d64f75), the flow wrote both netlists, and both builds passed
+  side by side in 2,980 s (A) and 3,112 s (B). Its two simulations started
+  at 19:09 UTC and were stopped unfinished at the deadline, because they
+  need about two hours on this machine. The netlist runs of section 4.2 used
+  binaries of byte-identical netlists in their place.
+- Variant B was not run to its end on the netlist (section 4.2).
+- A broken netlist cell was not planted (section 6).
