@@ -86,11 +86,14 @@ build folder (`cmp`, both variants). The runs of section 4 rely on this.
 A case on the netlist must reach a state lookup in both directions, so it
 needs the port release (1.0 ms) and the scrub after configuration
 (5.83 ms), and variant B also the load and commit of a rule image (7.88 ms).
-No existing case is shorter than these, and the shortest ones that look up
-in both directions also send long traffic patterns. tests/cases/top_gate_smoke.py
-therefore adds a short case written with the case kit, which also runs on the
-RTL in CI. After the bring-up, each link of variant A and each segment of
-variant B receives the frames given in the following table, 10 µs apart,
+The shortest existing case that looks up in both directions,
+top_back_to_back, ends its script at 6.76 ms (A) and 8.82 ms (B).
+tests/cases/top_gate_smoke.py, a new case written with the case kit, ends at
+6.68 ms and 8.71 ms, so it saves little simulated time, but it keeps the
+stimulus of the netlist runs small and fixed. It also runs on the RTL in CI.
+
+After the bring-up, each link of variant A and each segment of variant B
+receives the frames given in the following table, 10 µs apart,
 followed by a read of TABLE_STATUS and a counter snapshot.
 
 | Frame                         | From          | Expected outcome                |
@@ -100,8 +103,6 @@ followed by a read of TABLE_STATUS and a counter snapshot.
 | TCP SYN, SYN-ACK, ACK         | both          | forwarded, entry to ESTABLISHED |
 | UDP from an unknown host      | P (A), O (B)  | dropped, no state               |
 | UDP 9 to 9, U to C and C to U | U, C (A only) | forwarded without a lookup      |
-
-The script of variant A ends at 6.68 ms and that of variant B at 8.71 ms.
 
 ## 4 Results
 
@@ -125,25 +126,31 @@ machine.
 
 ### 4.2 The case on the netlist
 
-The netlist runs were made with binaries built by tests/gate/build.sh from
+The netlist runs were made, from the sources of commit 089bc3a, with binaries
+built by tests/gate/build.sh from
 netlists written from the JSON of a synthesis with the same key in another
 build folder, before the synthesis of this tree had ended. After the path
 cut of section 2 those netlists are byte-identical to the ones that
 `make gate` writes in this tree. Each run was started by hand, as run_gate.py
-starts it:
+starts it, for example:
 
     python3 tests/tb/run_case.py top_gate_smoke --variant A \
         --binary build/gate/dev/Vhcfw_tb-a --folder build/gate/dev/top_gate_smoke-a
 
-Variant A passes on its netlist. Its report lines are given below.
+Both variants pass on their netlists. The report lines are given below.
 
-    TB END 6485361.000 ns, SRAM words written 524288, 524288
-    Verilator: cpu 2944.102 s on 1 threads; allocated 86 MB
-    frames: 16 sent, 14 received
-    model scenarios: 1, best 0 with 0 differences
-    PASS
+    A: TB END 6485361.000 ns, SRAM words written 524288, 524288
+    A: Verilator: cpu 2944.102 s on 1 threads; allocated 86 MB
+    A: frames: 16 sent, 14 received
+    A: model scenarios: 1, best 0 with 0 differences
+    A: PASS
+    B: TB END 8739921.000 ns, SRAM words written 524288, 524288
+    B: Verilator: cpu 3515.484 s on 1 threads; allocated 86 MB
+    B: frames: 24 sent, 20 received
+    B: model scenarios: 1, best 0 with 0 differences
+    B: PASS
 
-The netlist run of variant A matches its RTL run at the pins to the
+The netlist run of each variant matches its RTL run at the pins to the
 picosecond. The received frames of all eight ports with their times, the SPI
 log with every register value read, and the marks of the reset releases and
 polls are identical (`diff`). The times of the runs are given in the
@@ -152,17 +159,14 @@ following table.
 | Run                      | Simulated  | Processor time | Wall time | Note                          |
 |--------------------------|------------|----------------|-----------|-------------------------------|
 | RTL, variant A           | 6,485.4 µs | 569 s          | 1,724 s   | CI testbench build            |
+| RTL, variant B           | 8,739.9 µs | 646 s          | 1,070 s   | CI testbench build            |
 | netlist, variant A       | 6,485.4 µs | 2,944 s        | 6,079 s   | PASS, 5.2 times the RTL's CPU |
+| netlist, variant B       | 8,739.9 µs | 3,515 s        | 6,566 s   | PASS, 5.4 times the RTL's CPU |
 | netlist build, variant A | n/a        | n/a            | 3,695 s   | two compile jobs              |
 | netlist build, variant B | n/a        | n/a            | 4,095 s   | two compile jobs              |
 
 All runs were made at nice 10 beside place-and-route runs and CI, at a load
 of 25 to 40 on 15 cores, so each process had about half a core.
-
-The netlist run of variant B was not finished by the deadline of this record.
-It was started at 18:14 UTC, had read ID and VERSION at the RTL's times, and
-was still loading its rule image, 8.7 ms of simulated time in all, when the
-record was written. Variant B on its netlist is therefore not checked.
 
 ## 5 Causes and fixes
 
@@ -207,9 +211,10 @@ copy. The check was seen to fail on the RTL runs of the case:
     (True, 'frame 1 byte 30 changed: port 2: frame never sent: 02005e10000202005e1000010800...')
     (True, 'frame 1 byte 30 changed: port 1: frame never sent: 02005e10000202005e1000010800...')
 
-The same check was seen to fail on the netlist run of variant A:
+The same check was seen to fail on the netlist runs of both variants:
 
-    (True, 'frame 1 byte 30 changed: port 2: frame never sent: 02005e10000202005e1000010800...')
+    A: (True, 'frame 1 byte 30 changed: port 2: frame never sent: 02005e10000202005e1000010800...')
+    B: (True, 'frame 1 byte 30 changed: port 1: frame never sent: 02005e10000202005e1000010800...')
 
 A broken netlist cell was not run. It needs a further build and run of
 about three hours per variant on this machine.
@@ -229,7 +234,6 @@ The following are not covered by the netlist run:
   reset value.
 - One short case per variant is run. Cases with +fast_tick or +hash_pair
   cannot run on the netlist, because they force RTL nets.
-
 - `make gate` itself did not run to its end. It was started at commit
   089bc3a at 18:17 UTC. Synthesis was up to date (keys 059dc561451a8d3e and
   caf74baec7d64f75), the flow wrote both netlists, and both builds passed
@@ -237,5 +241,4 @@ The following are not covered by the netlist run:
   at 19:09 UTC and were stopped unfinished at the deadline, because they
   need about two hours on this machine. The netlist runs of section 4.2 used
   binaries of byte-identical netlists in their place.
-- Variant B was not run to its end on the netlist (section 4.2).
 - A broken netlist cell was not planted (section 6).
