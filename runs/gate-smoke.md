@@ -127,12 +127,11 @@ machine.
 ### 4.2 The case on the netlist
 
 The netlist runs were made, from the sources of commit 089bc3a, with binaries
-built by tests/gate/build.sh from
-netlists written from the JSON of a synthesis with the same key in another
-build folder, before the synthesis of this tree had ended. After the path
-cut of section 2 those netlists are byte-identical to the ones that
-`make gate` writes in this tree. Each run was started by hand, as run_gate.py
-starts it, for example:
+built by tests/gate/build.sh from netlists written from the JSON of a
+synthesis with the same key in another build folder, before the synthesis of
+this tree had ended. After the path cut of section 2 those netlists are
+byte-identical to the ones that `make gate` writes in this tree. Each run was
+started by hand, as run_gate.py starts it, for example:
 
     python3 tests/tb/run_case.py top_gate_smoke --variant A \
         --binary build/gate/dev/Vhcfw_tb-a --folder build/gate/dev/top_gate_smoke-a
