@@ -63,12 +63,23 @@ model: model-state model-commit model-placement
 -include tests/tb/coverage.mk
 
 # ----------------------------------------------------------------------------
+# Netlist and four-state runs
+# ----------------------------------------------------------------------------
+
+-include tests/gate/gate.mk
+-include tests/fourstate/fourstate.mk
+
+# ----------------------------------------------------------------------------
 # Implementation
 # ----------------------------------------------------------------------------
 
 -include flow/flow.mk
 
-results: model pnr-a pnr-b coverage
+<<<<<<< HEAD
+results: model rate gate fourstate coverage pnr-seeds
+=======
+results: model rate gate fourstate coverage pnr-seeds
+>>>>>>> gate
 
 clean:
 	rm -rf $(BUILD)/*
