@@ -75,11 +75,7 @@ model: model-state model-commit model-placement
 
 -include flow/flow.mk
 
-<<<<<<< HEAD
 results: model rate gate fourstate coverage pnr-seeds
-=======
-results: model rate gate fourstate coverage pnr-seeds
->>>>>>> gate
 
 clean:
 	rm -rf $(BUILD)/*

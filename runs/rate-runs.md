@@ -321,11 +321,58 @@ longer. Fewer words per lookup are the fix, by reading the state words of a
 bucket first and a key word only on a fingerprint match (design review R44),
 which costs a dependent read in every hit and was not built.
 
-## 9 Failed or not checked
+## 9 Rerun with short read groups
+
+Both variants were run again with the same command (`make -j2 rate`, 31 min
+32 s) on commit 59ce88a, which reads the state words of a bucket first and
+shortens a read group to those two words when other work waits at the bank,
+followed by a key group of the candidate ways only (specification, section
+5.4, design review R44). The figures are given in the following table beside
+the runs of commit 4322908.
+
+| Figure                                | A, 4322908 | A, 59ce88a | B, 4322908 | B, 59ce88a | Target            |
+|---------------------------------------|------------|------------|------------|------------|-------------------|
+| lookups served per second             | 8,928,500  | 8,928,500  | 11,904,800 | 11,904,400 | line rate         |
+| frames lost that the model forwards   | 0          | 0          | 0          | 0          | 0                 |
+| opens refused (table or stash full)   | 0          | 0          | 0          | 0          | 0                 |
+| stash peak occupancy, window          | 4          | 4          | 12         | 10         | 16 entries        |
+| bank busy share                       | 61.2%      | 58.9%      | 93.6%      | 81.2%      |                   |
+| bank efficiency                       | 92.9%      | 92.5%      | 95.7%      | 91.5%      | 70% assumed       |
+| bank words per lookup served          | 6.174      | 5.933      | 7.075      | 6.142      | 4.568 budgeted    |
+| probe latency, worst                  | 1,673.4 ns | 1,706.8 ns | 2,367.2 ns | 1,935.9 ns | 2,000 ns          |
+| probes at or over 2 µs                | 0          | 0          | 22         | 0          | 0                 |
+| probe latency, mean                   | 1,267.3 ns | 1,282.2 ns | 1,467.4 ns | 1,388.9 ns |                   |
+| engine latency, mean (state cycles)   | 31.5       | 31.4       | 41.6       | 37.2       |                   |
+| engine latency, worst (state cycles)  | 78         | 67         | 113        | 81         |                   |
+
+Lines from the checker of the variant B rerun:
+
+    frames: 132432 sent, 119986 received, 119986 forwarded by the model, 0 lost, 0 unexpected
+    probe latency over 4146 of 4146 probes: worst 1935.9 ns, 99.99th percentile 1935.9 ns, mean 1388.9 ns, 0 at or over the limit of 2000 ns
+    bank: 573265 reads, 157920 writes, 168842 idle of which 68218 after a write; busy 81.2%, efficiency 91.5%, 6.142 words per lookup
+    CHECK latency      PASS
+
+Every check passes in both variants. The short groups take variant B from
+7.075 to 6.142 words per lookup and its bank from 93.6% to 81.2% busy, so a
+probe no longer meets a saturated stretch of the bank, and the worst probe
+falls from 2,367.2 ns to 1,935.9 ns, 64.1 ns inside the limit. Variant A
+gains less, because its bank is idle often enough that most groups stay
+four words long. The words per lookup remain above the 4.568 budgeted for
+word-by-word reads, because a group is shortened only when other work is
+waiting at its start.
+
+The run was made on 59ce88a. The commits after it up to the merge retime
+the decision launch and the wait flags of the state engine without a change
+of its cycle behaviour in the unit tests, and the rate runs were not
+repeated on them.
+
+## 10 Failed or not checked
 
 The following items failed or were not checked.
 
-- Variant B fails the latency check at commit 4322908: 22 probes at or
+- The rate runs of section 9 were made on 59ce88a, not on the merged
+  commit (section 9).
+- Variant B failed the latency check at commit 4322908: 22 probes at or
   over 2 µs, the worst 2,367.2 ns (section 8). At revision 2 it also failed
   the outcomes and counters checks (section 7).
 - The first state engine was not run for variant B, because the testbench
