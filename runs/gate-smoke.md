@@ -237,7 +237,9 @@ The following are not covered by the netlist run:
   089bc3a at 18:17 UTC. Synthesis was up to date (keys 059dc561451a8d3e and
   caf74baec7d64f75), the flow wrote both netlists, and both builds passed
   side by side in 2,980 s (A) and 3,112 s (B). Its two simulations started
-  at 19:09 UTC and were stopped unfinished at the deadline, because they
-  need about two hours on this machine. The netlist runs of section 4.2 used
-  binaries of byte-identical netlists in their place.
+  at 19:09 UTC. That of variant A passed at 20:14 UTC (3,900 s, 2,674 s of
+  CPU, frames identical to the RTL run). That of variant B was stopped at
+  20:21 UTC, unfinished, to meet the deadline of this record, so the make
+  target printed no PASS line. Variant B on its netlist rests on the run of
+  section 4.2, whose netlist is byte-identical.
 - A broken netlist cell was not planted (section 6).
