@@ -297,6 +297,11 @@ module state_maintenance #(
         execute_stop   <= job_failed || run == RUN_DONE;
     end
 
+    // Wait states are the phases with bit 5 set; quiet mirrors settle != 0.
+    wire waiting   = phase[5];
+    reg  [1:0] settle;
+    reg        quiet;
+
     wire act       = !quiet && !waiting && enable;
     wire load_step = act && (at_sweep_way || at_sweep_stash || at_run_two || at_run_one ||
                              at_run_place);
@@ -344,11 +349,6 @@ module state_maintenance #(
 
     always @(posedge clk)
         sweep_due <= sweep_bucket != phi;
-
-    // Wait states are the phases with bit 5 set; quiet mirrors settle != 0.
-    wire waiting   = phase[5];
-    reg  [1:0] settle;
-    reg        quiet;
 
     always @(posedge clk) begin
         mark_primary   <= 1'b0;
