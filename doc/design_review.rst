@@ -496,12 +496,12 @@ The findings are given in the following table.
 |     |          | four words, 5.987 words per  | burst or a search waits at its   | writes for 512 lookups (2,819 cycles,    |
 |     |          | lookup against 4.570 word by | start, the group stops after the | 2,006 reads before), latency and budget  |
 |     |          | word, and the bank needs     | two state words, and the key     | checks pass. unit.state_engine_words:    |
-|     |          | 76,977,000 cycles per        | words of the candidate ways      | checks 1, 3, 4 and 5 pass, check 2 fails |
-|     |          | second, 122% of the          | follow as a key group under the  | on six set-ups that its tracker does not |
-|     |          | 62,994,000 that 70%          | same reservations                | count as loaded. The rate runs were not  |
-|     |          | efficiency leaves. At commit | (Specification, sections 5.4 and | repeated.                                |
-|     |          | 4322908 the rate run of      | 5.10). An idle bank reads four   |                                          |
-|     |          | variant B kept its bank      | words, so a hit in P takes 27    |                                          |
+|     |          | 76,977,000 cycles per        | words of the candidate ways      | all five checks pass, 5.488 words per    |
+|     |          | second, 122% of the          | follow as a key group under the  | lookup at the peak mix against 6.191.    |
+|     |          | 62,994,000 that 70%          | same reservations                | Rate run of variant B at commit 59ce88a: |
+|     |          | efficiency leaves. At commit | (Specification, sections 5.4 and | bank 81.2% busy at 6.142 words per       |
+|     |          | 4322908 the rate run of      | 5.10). An idle bank reads four   | lookup, no probe at or over 2 µs, the    |
+|     |          | variant B kept its bank      | words, so a hit in P takes 27    | worst 1,935.9 ns.                        |
 |     |          | 93.6% busy at 7.075 words    | cycles and a hit in S 41 (43     |                                          |
 |     |          | per lookup and 95.7%         | before, because the S group is   |                                          |
 |     |          | efficiency, and 22 of 4,146  | now requested without a decision |                                          |
