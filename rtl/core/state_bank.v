@@ -54,8 +54,7 @@ module state_bank #(
     output reg                   scrub_done,
     output wire                  idle,
 
-    output wire                  release_valid,
-    output wire [SLOT_BITS-1:0]  release_slot,
+    output reg  [(1<<SLOT_BITS)-1:0] release_mask,
 
     output reg                   command_valid,
     output reg                   command_write,
@@ -266,20 +265,21 @@ module state_bank #(
     // Release, two cycles after the last write of a slot
     // ------------------------------------------------------------------------
 
-    reg [1:0]           release_pipe;
-    reg [SLOT_BITS-1:0] release_pipe_slot [0:1];
+    // The released slot leaves as a one-hot mask, decoded a stage early.
+    reg                 release_pipe;
+    reg [SLOT_BITS-1:0] release_pipe_slot;
 
     always @(posedge clk) begin
-        release_pipe_slot[0] <= head_slot;
-        release_pipe_slot[1] <= release_pipe_slot[0];
-        if (rst)
-            release_pipe <= 2'd0;
-        else
-            release_pipe <= {release_pipe[0], take_write && head_last};
+        release_pipe_slot <= head_slot;
+        if (rst) begin
+            release_pipe <= 1'b0;
+            release_mask <= {(1<<SLOT_BITS){1'b0}};
+        end else begin
+            release_pipe <= take_write && head_last;
+            release_mask <= release_pipe ? {{((1<<SLOT_BITS)-1){1'b0}}, 1'b1} << release_pipe_slot
+                                         : {(1<<SLOT_BITS){1'b0}};
+        end
     end
-
-    assign release_valid = release_pipe[1];
-    assign release_slot  = release_pipe_slot[1];
 
     // ------------------------------------------------------------------------
     // Read-return tags

@@ -67,8 +67,7 @@ module state_decide #(
     output reg                    token_take,
     output reg  [7:0]             events,
 
-    output reg                    release_valid,
-    output reg  [SLOT_BITS-1:0]   release_slot,
+    output reg  [(1<<SLOT_BITS)-1:0] release_mask,
     output reg                    write_valid,
     output reg  [18:0]            write_address,
     output reg  [71:0]            write_data,
@@ -668,16 +667,16 @@ module state_decide #(
                           next_way[0], ~next_cell[2]};
         write_slot    <= pending_slot;
         write_last    <= pending == next_one;
-        release_slot  <= e_slot;
 
         if (rst) begin
             pending       <= 8'd0;
             write_valid   <= 1'b0;
-            release_valid <= 1'b0;
+            release_mask  <= {(1<<SLOT_BITS){1'b0}};
         end else begin
             pending       <= e_valid ? {e_dirty_state, e_dirty_key} : pending & ~next_one;
             write_valid   <= pending != 8'd0;
-            release_valid <= e_valid && e_dirty_state == 4'd0;
+            release_mask  <= (e_valid && e_dirty_state == 4'd0) ?
+                             {{((1<<SLOT_BITS)-1){1'b0}}, 1'b1} << e_slot : {(1<<SLOT_BITS){1'b0}};
         end
     end
 

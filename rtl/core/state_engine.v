@@ -409,8 +409,7 @@ module state_engine #(
     // ------------------------------------------------------------------------
 
     wire              search_start;
-    wire              bank_release;
-    wire [SB-1:0]     bank_release_slot;
+    wire [SLOTS-1:0]  bank_release;
     wire              return_valid;
     wire              return_maint;
     wire [SB-1:0]     return_slot;
@@ -459,8 +458,7 @@ module state_engine #(
         .scrub_run       (scrub_running),
         .scrub_done      (scrub_done),
         .idle            (bank_idle),
-        .release_valid   (bank_release),
-        .release_slot    (bank_release_slot),
+        .release_mask    (bank_release),
         .command_valid   (sram_command_valid),
         .command_write   (sram_command_write),
         .command_address (sram_command_address),
@@ -837,8 +835,7 @@ module state_engine #(
     wire [16:0]       stash_secondary;
     wire              token_take;
     wire [7:0]        events;
-    wire              decide_release;
-    wire [SB-1:0]     decide_release_slot;
+    wire [SLOTS-1:0]  decide_release;
 
     state_decide #(
         .SLOT_BITS  (SB),
@@ -890,8 +887,7 @@ module state_engine #(
         .stash_secondary  (stash_secondary),
         .token_take       (token_take),
         .events           (events),
-        .release_valid    (decide_release),
-        .release_slot     (decide_release_slot),
+        .release_mask     (decide_release),
         .write_valid      (write_valid),
         .write_address    (write_address),
         .write_data       (write_data),
@@ -1128,9 +1124,7 @@ module state_engine #(
     // Slot flags
     // ------------------------------------------------------------------------
 
-    wire [SLOTS-1:0] releasing =
-        (bank_release   ? ({{(SLOTS-1){1'b0}}, 1'b1} << bank_release_slot)   : {SLOTS{1'b0}}) |
-        (decide_release ? ({{(SLOTS-1){1'b0}}, 1'b1} << decide_release_slot) : {SLOTS{1'b0}});
+    wire [SLOTS-1:0] releasing = bank_release | decide_release;
 
     wire [SLOTS-1:0] retiring = busy & allocated & ~holder & answered;
     reg  [SLOTS-1:0] answered_before;
