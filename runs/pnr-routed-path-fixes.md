@@ -81,18 +81,21 @@ placement on seed 3 with the regions outlined.
 
 ## 3 Routing
 
-No run converged. The progress of router1 is given in the following table
-as the overused wire count of its progress lines, with the seconds of
-routing in parentheses.
+No run converged. The router1 runs were stopped by hand after 3 h 6 min
+to 3 h 12 min of routing with regions and 1 h 57 min without, to free the
+machine for the test suite, because none was on course to finish within
+its limit. The progress of router1 is given in the following table as the
+overused wire count of its progress lines, with the seconds of routing in
+parentheses.
 
-| Iterations | A, seed 3          | A, seed 4          | B, seed 1          | B, seed 3          | B, seed 1, none   | B, seed 3, none   |
-|-----------:|-------------------:|-------------------:|-------------------:|-------------------:|------------------:|------------------:|
-| 100,000    | 231,719 (1,050)    | 244,524 (2,524)    | 233,276 (673)      | 223,883 (526)      | 232,305 (574)     | 230,358 (782)     |
-| 200,000    | 191,990 (1,867)    | 196,896 (3,027)    | 204,164 (1,647)    | 187,793 (1,033)    | 181,758 (1,463)   | 175,522 (1,286)   |
-| 300,000    | 163,974 (3,514)    | 163,756 (5,106)    | 182,321 (3,015)    | 163,730 (2,222)    | 150,601 (3,127)   | 137,045 (2,283)   |
-| 400,000    | 140,505 (6,382)    | 138,092 (8,385)    | 165,155 (7,740)    | 144,402 (4,936)    | 132,395 (5,697)   | 109,825 (3,524)   |
-| 500,000    | 118,280 (9,788)    | 110,906 (10,435)   |                    | 125,382 (8,601)    |                   | 91,245 (5,451)    |
-| last seen  | LAST_A3            | LAST_A4            | LAST_B1            | LAST_B3            | LAST_B1N          | LAST_B3N          |
+| Iterations |                  A, seed 3 |                  A, seed 4 |                   B, seed 1 |                   B, seed 3 |            B, seed 1, none |           B, seed 3, none |
+|-----------:|---------------------------:|---------------------------:|----------------------------:|----------------------------:|---------------------------:|--------------------------:|
+| 100,000    |            231,719 (1,050) |            244,524 (2,524) |               233,276 (673) |               223,883 (526) |              232,305 (574) |             230,358 (782) |
+| 200,000    |            191,990 (1,867) |            196,896 (3,027) |             204,164 (1,647) |             187,793 (1,033) |            181,758 (1,463) |           175,522 (1,286) |
+| 300,000    |            163,974 (3,514) |            163,756 (5,106) |             182,321 (3,015) |             163,730 (2,222) |            150,601 (3,127) |           137,045 (2,283) |
+| 400,000    |            140,505 (6,382) |            138,092 (8,385) |             165,155 (7,740) |             144,402 (4,936) |            132,395 (5,697) |           109,825 (3,524) |
+| 500,000    |            118,280 (9,788) |           110,906 (10,435) |                             |             125,382 (8,601) |                            |            91,245 (5,451) |
+| last seen  | 98,731 at 594,000 (11,493) | 88,128 at 587,000 (11,254) | 152,102 at 471,000 (11,247) | 112,437 at 578,000 (11,176) | 120,705 at 474,000 (6,975) | 83,255 at 554,000 (7,017) |
 
 The router2 runs reported the overused wires of each iteration. They are
 given in the following table.
