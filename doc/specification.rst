@@ -1107,7 +1107,9 @@ reset           LSR of a reset_sync stage                             Td
 FIFO data       register fed from async_fifo storage                  2 Td
 bus copy        bus_sync register fed from its held copy              2 Td
 snapshot clear  counter register fed from a copy of the clear         8 Tcore - 4 Ts
-held static     counter read register fed from a hold register        63 Tcore - 5 Ts
+late clear      counter register fed from a tx fanout copy of the     8 Tcore - 5 Ts
+                clear
+held static     counter read register fed from a hold register        63 Tcore - 6 Ts
 pin output      pin buffer                                            none
 ==============  ====================================================  ================
 
@@ -1126,10 +1128,13 @@ bus_sync copy are launched at the same edge as the pointer or request that
 releases them, and they are read no earlier than two destination edges after
 the first stage has taken that pointer, which gives them two destination
 periods. A synchronized copy of the snapshot clear settles within four of its
-own periods, which leaves 8 Tcore - 4 Ts before the pulse samples it. A hold
-register is loaded at most one core period and five periods of its own clock
-after the snapshot pulse, and COUNTER_STATUS bit 0 is set 64 core cycles
-after the pulse, which leaves 63 Tcore - 5 Ts for the read path. A path that
+own periods, which leaves 8 Tcore - 4 Ts before the pulse samples it. The tx
+copies of section 8.1 add one tx period, 8 Tcore - 5 Ts, for the counter of
+each ingress buffer that samples them in its rx domain. A hold register is
+loaded at most one core period and six periods of its own clock after the
+snapshot pulse, the sixth being the fanout copy of the tx snapshot, and
+COUNTER_STATUS bit 0 is set 64 core cycles after the pulse, which leaves
+63 Tcore - 6 Ts for the read path. A path that
 ends at a pin belongs to the I/O timing of its interface and is listed
 without a bound.
 
@@ -1213,6 +1218,15 @@ following table.
 |       |                                            | reset holds restart, and every other domain |
 |       |                                            | is reset with it.                           |
 +-------+--------------------------------------------+---------------------------------------------+
+
+The tx, core and state resets and the tx snapshot and snapshot clear leave
+their synchronizers into registered fanout copies (fanout_copies), one for
+each unit that takes them. The tx copies serve the tx side of each ingress
+buffer and each egress port apart, and the verdict FIFO, so the largest tx
+net drives 360 loads instead of 3,601. Every consumer of a domain takes a
+copy, so the reset and the snapshot still reach all of them in the same
+cycle, one cycle after the synchronizer. Synthesis keeps the copies, which
+opt_merge would otherwise fold back into one flip-flop (flow/synth.tcl).
 
 A frame whose header or verdict is lost in a reset is dropped at the read side
 of its buffer, either with reason NEWER_VERDICT when a later verdict of its

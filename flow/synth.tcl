@@ -25,6 +25,12 @@ yosys chparam -set VARIANT "\"$variant\"" hcfw_top
 # Synthesize
 # ----------------------------------------------------------------------------
 
+# Keep each registered fanout copy, which opt_merge would fold back into one
+# flip-flop. The cells exist only after proc.
+yosys hierarchy -top hcfw_top
+yosys proc
+yosys setattr -set keep 1 w:*fanout_copy %ci1:+\[Q\] w:*fanout_copy %d
+
 # The design is flattened; autoname keeps the instance path in cell names,
 # which the floorplan script matches.
 yosys synth_ecp5 -nowidelut -top hcfw_top -json $out/hcfw_top.json

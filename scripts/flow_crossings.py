@@ -130,11 +130,16 @@ ROLES = [
     ("ingress_counter_bank", r"live" + FF % "Q",                                    "counter live"),
     ("counter_read_node",    r"group_words" + FF % "Q",                             "counter read"),
     (TOP,                    r"(tx|state|rx)_snapshot_clear(\[\d+\])?" + FF % "Q",     "clear copy"),
+    ("fanout_copies",        r"fanout_copy" + FF % "Q",                             "fanout copy"),
     (TOP,                    r"\w+(\[\d+\])?\$tr_io",                               "pin"),
 ]
 
 # Synchronizers of snapshot_clear, whose outputs are quasi-static copies
 CLEAR_SYNCHRONIZERS = ("tx_snapshot_clear_sync", "state_snapshot_clear_sync", "clear")
+
+# Fanout copies of the tx snapshot clear, a register stage after its
+# synchronizer
+CLEAR_FANOUT = ("tx_snapshot_clear_copies",)
 
 # Synchronizers of the gray pointers in async_fifo
 POINTER_SYNCHRONIZERS = ("wr_to_rd", "rd_to_wr")
@@ -155,6 +160,9 @@ def role(design, cell):
         found = "clear copy"
     if found == "reset input":
         found = "reset stage" if (parent, instance) == ("ingress_buffer", "ack_sync") else None
+    if found == "fanout copy":
+        found = "late clear copy" if (parent, instance) in [(TOP, name) for name in CLEAR_FANOUT] \
+            else None
     return found, module
 
 
@@ -180,8 +188,10 @@ KINDS = {
     "bus copy":       ("bus_sync destination register fed from the held copy", "S x Td"),
     "snapshot clear": ("counter register fed from a copy of snapshot_clear",
                        "SETTLE x Tcore - (S + 2) x Ts"),
+    "late clear":     ("counter register fed from a fanout copy of snapshot_clear",
+                       "SETTLE x Tcore - (S + 3) x Ts"),
     "held static":    ("counter read register fed from a counter hold register",
-                       "DONE x Tcore - Tcore - (S + 3) x Ts"),
+                       "DONE x Tcore - Tcore - (S + 4) x Ts"),
     "pin output":     ("pin buffer, I/O timing of its interface", "none"),
 }
 
@@ -197,8 +207,10 @@ def bound(kind, ts, td, core, constants):
         return stages * td
     if kind == "snapshot clear":
         return constants["settle"] * core - (stages + 2) * ts
+    if kind == "late clear":
+        return constants["settle"] * core - (stages + 3) * ts
     if kind == "held static":
-        return (constants["done"] - 1) * core - (stages + 3) * ts
+        return (constants["done"] - 1) * core - (stages + 4) * ts
     return None
 
 
@@ -218,7 +230,7 @@ def classify(path, design):
 
     # yosys also maps a synchronous set or reset onto LSR, and the log does not
     # show the mode, so a data path into LSR is taken as a synchronous one.
-    if source_role in ("fifo storage", "bus copy", "counter hold", "clear copy"):
+    if source_role in ("fifo storage", "bus copy", "counter hold", "clear copy", "late clear copy"):
         if source_role == "fifo storage":
             return "fifo data", ""
         if source_role == "bus copy":
@@ -230,7 +242,7 @@ def classify(path, design):
             return "held static", ""
         if end_role not in ("counter live", "counter hold"):
             return None, "snapshot_clear copy used by %s, no counter register" % path.end_cell
-        return "snapshot clear", ""
+        return ("late clear" if source_role == "late clear copy" else "snapshot clear"), ""
 
     if pin == "LSR":
         if end_role == "reset stage":
@@ -467,7 +479,7 @@ def report(log_path, paths, constants, core_period, out):
         kind, reason = path.kind, path.reason
         limit = margin = None
         if kind is not None and kind != "pin output":
-            needs_source = kind in ("gray pointer", "snapshot clear", "held static")
+            needs_source = kind in ("gray pointer", "snapshot clear", "late clear", "held static")
             if needs_source and path.from_clock.period is None:
                 kind, reason = None, "%s bound needs a source clock" % kind
             else:

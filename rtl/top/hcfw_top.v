@@ -228,6 +228,85 @@ module hcfw_top #(
     );
 
     // ------------------------------------------------------------------------
+    // Fanout copies of the domain resets and the tx snapshot
+    // ------------------------------------------------------------------------
+
+    // The tx reset and snapshot reach all eight ports on both sides of the
+    // die, and the core and state resets reach every unit of their domain.
+    // Each unit takes a registered copy, so no single net carries thousands of
+    // loads across the die. Every consumer of a domain takes a copy, so all of
+    // them still see the reset or the snapshot in the same cycle.
+    localparam TX_INGRESS  = 0;
+    localparam TX_EGRESS   = 8;
+    localparam TX_VERDICT  = 16;
+    localparam TX_COPIES   = 17;
+
+    localparam CORE_RULES        = 0;
+    localparam CORE_ORDER        = 1;
+    localparam CORE_HOST         = 2;
+    localparam CORE_NODE_LEFT    = 3;
+    localparam CORE_NODE_RIGHT   = 4;
+    localparam CORE_HEADER_LEFT  = 5;
+    localparam CORE_HEADER_RIGHT = 6;
+    localparam CORE_CROSSING     = 7;
+    localparam CORE_COPIES       = 8;
+
+    localparam STATE_ENGINE   = 0;
+    localparam STATE_SRAM     = 1;
+    localparam STATE_CROSSING = 2;
+    localparam STATE_FLUSH    = 3;
+    localparam STATE_COPIES   = 4;
+
+    wire [TX_COPIES-1:0]    tx_rst_copy;
+    wire [TX_VERDICT-1:0]   tx_snapshot_copy;
+    wire [TX_VERDICT-1:0]   tx_snapshot_clear_copy;
+    wire [CORE_COPIES-1:0]  core_rst_copy;
+    wire [STATE_COPIES-1:0] state_rst_copy;
+
+    fanout_copies #(
+        .COPIES  (TX_COPIES),
+        .INITIAL (1'b1)
+    ) tx_reset_copies (
+        .clk (tx_clk),
+        .d   (tx_rst),
+        .q   (tx_rst_copy)
+    );
+
+    fanout_copies #(
+        .COPIES (TX_VERDICT)
+    ) tx_snapshot_copies (
+        .clk (tx_clk),
+        .d   (tx_snapshot),
+        .q   (tx_snapshot_copy)
+    );
+
+    fanout_copies #(
+        .COPIES (TX_VERDICT)
+    ) tx_snapshot_clear_copies (
+        .clk (tx_clk),
+        .d   (tx_snapshot_clear),
+        .q   (tx_snapshot_clear_copy)
+    );
+
+    fanout_copies #(
+        .COPIES  (CORE_COPIES),
+        .INITIAL (1'b1)
+    ) core_reset_copies (
+        .clk (core_clk),
+        .d   (core_rst),
+        .q   (core_rst_copy)
+    );
+
+    fanout_copies #(
+        .COPIES  (STATE_COPIES),
+        .INITIAL (1'b1)
+    ) state_reset_copies (
+        .clk (state_clk),
+        .d   (state_rst),
+        .q   (state_rst_copy)
+    );
+
+    // ------------------------------------------------------------------------
     // Ports: receive, ingress buffer, header FIFO
     // ------------------------------------------------------------------------
 
@@ -305,7 +384,7 @@ module hcfw_top #(
                 .hdr_ready        (hdr_ready),
                 .hdr_data         (hdr_data),
                 .tx_clk           (tx_clk),
-                .tx_rst           (tx_rst),
+                .tx_rst           (tx_rst_copy[TX_INGRESS + p]),
                 .verdict_valid    (verdict_valid_tx[p]),
                 .verdict          (verdict_tx),
                 .default_valid    (default_valid[p]),
@@ -321,8 +400,8 @@ module hcfw_top #(
                 .other_last       (other_last[p]),
                 .other_bytes      (other_bytes[3*p +: 3]),
                 .rx_snapshot      (rx_snapshot[p]),
-                .tx_snapshot      (tx_snapshot),
-                .snapshot_clear   (tx_snapshot_clear),
+                .tx_snapshot      (tx_snapshot_copy[TX_INGRESS + p]),
+                .snapshot_clear   (tx_snapshot_clear_copy[TX_INGRESS + p]),
                 .rx_counters_held (buffer_rx_counters_held),
                 .tx_counters_held (buffer_tx_counters_held)
             );
@@ -337,7 +416,7 @@ module hcfw_top #(
                 .wr_ready (hdr_ready),
                 .wr_data  (hdr_data),
                 .rd_clk   (core_clk),
-                .rd_rst   (core_rst),
+                .rd_rst   (core_rst_copy[p < 4 ? CORE_HEADER_LEFT : CORE_HEADER_RIGHT]),
                 .rd_valid (core_hdr_valid[p]),
                 .rd_ready (core_hdr_ready[p]),
                 .rd_data  (core_hdr_data[`HDR_WIDTH*p +: `HDR_WIDTH])
@@ -369,7 +448,7 @@ module hcfw_top #(
 
             sync_bit #(.RESET_VALUE(1'b1)) port_down_sync (
                 .clk (tx_clk),
-                .rst (tx_rst),
+                .rst (tx_rst_copy[TX_EGRESS + p]),
                 .d   (~port_up_ref[p]),
                 .q   (port_down_tx[p])
             );
@@ -378,7 +457,7 @@ module hcfw_top #(
                 .MERGED (MERGED)
             ) egress_port (
                 .tx_clk         (tx_clk),
-                .tx_rst         (tx_rst),
+                .tx_rst         (tx_rst_copy[TX_EGRESS + p]),
                 .port_down      (port_down_tx[p]),
                 .direct_valid   (default_valid[PARTNER]),
                 .direct_ready   (default_ready[PARTNER]),
@@ -395,8 +474,8 @@ module hcfw_top #(
                 .rgmii_txd      (rgmii_txd[4*p +: 4]),
                 .rgmii_tx_ctl   (rgmii_tx_ctl[p]),
                 .rgmii_txc      (rgmii_txc[p]),
-                .snapshot       (tx_snapshot),
-                .snapshot_clear (tx_snapshot_clear),
+                .snapshot       (tx_snapshot_copy[TX_EGRESS + p]),
+                .snapshot_clear (tx_snapshot_clear_copy[TX_EGRESS + p]),
                 .counters_held  (counters_held)
             );
 
@@ -419,12 +498,12 @@ module hcfw_top #(
         .DEPTH_LOG2 (4)
     ) verdict_fifo (
         .wr_clk   (core_clk),
-        .wr_rst   (core_rst),
+        .wr_rst   (core_rst_copy[CORE_CROSSING]),
         .wr_valid (ver_valid),
         .wr_ready (ver_ready),
         .wr_data  (ver_data),
         .rd_clk   (tx_clk),
-        .rd_rst   (tx_rst),
+        .rd_rst   (tx_rst_copy[TX_VERDICT]),
         .rd_valid (verdict_fifo_valid),
         .rd_ready (1'b1),
         .rd_data  (verdict_tx)
@@ -462,7 +541,7 @@ module hcfw_top #(
         .VARIANT (VARIANT)
     ) rule_engines (
         .core_clk              (core_clk),
-        .core_rst              (core_rst),
+        .core_rst              (core_rst_copy[CORE_RULES]),
         .hdr_valid             (core_hdr_valid & header_admit),
         .hdr_ready             (core_hdr_ready),
         .hdr_data              (core_hdr_data),
@@ -495,12 +574,12 @@ module hcfw_top #(
         .DEPTH_LOG2 (4)
     ) request_fifo (
         .wr_clk   (core_clk),
-        .wr_rst   (core_rst),
+        .wr_rst   (core_rst_copy[CORE_CROSSING]),
         .wr_valid (lookup_valid),
         .wr_ready (lookup_ready),
         .wr_data  (lookup_data),
         .rd_clk   (state_clk),
-        .rd_rst   (state_rst),
+        .rd_rst   (state_rst_copy[STATE_CROSSING]),
         .rd_valid (state_req_valid),
         .rd_ready (state_req_ready),
         .rd_data  (state_req_data)
@@ -545,7 +624,7 @@ module hcfw_top #(
         .src_data       ({scrub_toggle, hash_secret, limit_burst, limit_rate,
                           linger, idle_other, idle_embryonic, idle_tcp}),
         .dst_clk        (state_clk),
-        .dst_rst        (state_rst),
+        .dst_rst        (state_rst_copy[STATE_CROSSING]),
         .dst_data       (config_state),
         .dst_update     (config_update)
     );
@@ -565,8 +644,8 @@ module hcfw_top #(
     reg scrub_primed;
     reg scrub_request_state;
 
-    always @(posedge state_clk or posedge state_rst)
-        if (state_rst) begin
+    always @(posedge state_clk or posedge state_rst_copy[STATE_CROSSING])
+        if (state_rst_copy[STATE_CROSSING]) begin
             scrub_reference     <= 1'b0;
             scrub_primed        <= 1'b0;
             scrub_request_state <= 1'b0;
@@ -601,7 +680,7 @@ module hcfw_top #(
 
     state_engine state_engine (
         .state_clk            (state_clk),
-        .state_rst            (state_rst),
+        .state_rst            (state_rst_copy[STATE_ENGINE]),
         .req_valid            (state_req_valid),
         .req_ready            (state_req_ready),
         .req_data             (state_req_data),
@@ -634,7 +713,7 @@ module hcfw_top #(
 
     sram_ctrl sram_ctrl (
         .state_clk            (state_clk),
-        .state_rst            (state_rst),
+        .state_rst            (state_rst_copy[STATE_SRAM]),
         .sram_clk_shifted     (sram_clk_shifted),
         .command_valid        (sram_command_valid),
         .command_write        (sram_command_write),
@@ -660,12 +739,12 @@ module hcfw_top #(
         .DEPTH_LOG2 (4)
     ) result_fifo (
         .wr_clk   (state_clk),
-        .wr_rst   (state_rst),
+        .wr_rst   (state_rst_copy[STATE_CROSSING]),
         .wr_valid (res_valid_state),
         .wr_ready (res_ready_state),
         .wr_data  (res_data_state),
         .rd_clk   (core_clk),
-        .rd_rst   (core_rst),
+        .rd_rst   (core_rst_copy[CORE_CROSSING]),
         .rd_valid (res_valid_core),
         .rd_ready (res_ready_core),
         .rd_data  (res_data_core)
@@ -687,14 +766,14 @@ module hcfw_top #(
 
     sync_bit #(.STAGES(3)) state_flush_sync (
         .clk (core_clk),
-        .rst (core_rst),
-        .d   (state_rst),
+        .rst (core_rst_copy[CORE_CROSSING]),
+        .d   (state_rst_copy[STATE_FLUSH]),
         .q   (state_flush_core)
     );
 
     verdict_order verdict_order (
         .clk           (core_clk),
-        .rst           (core_rst),
+        .rst           (core_rst_copy[CORE_ORDER]),
         .state_flush   (state_flush_core),
         .hdr_valid     (core_hdr_valid),
         .hdr_ready     (core_hdr_ready),
@@ -726,14 +805,14 @@ module hcfw_top #(
 
     sync_bit pll_tx_core_lock_sync (
         .clk (core_clk),
-        .rst (core_rst),
+        .rst (core_rst_copy[CORE_CROSSING]),
         .d   (pll_tx_core_locked),
         .q   (pll_lock_core[0])
     );
 
     sync_bit pll_state_lock_sync (
         .clk (core_clk),
-        .rst (core_rst),
+        .rst (core_rst_copy[CORE_CROSSING]),
         .d   (pll_state_locked),
         .q   (pll_lock_core[1])
     );
@@ -742,14 +821,14 @@ module hcfw_top #(
         for (p = 0; p < 8; p = p + 1) begin : status_sync
             sync_bit clock_good (
                 .clk (core_clk),
-                .rst (core_rst),
+                .rst (core_rst_copy[CORE_CROSSING]),
                 .d   (clock_good_ref[p]),
                 .q   (clock_good_core[p])
             );
 
             sync_bit port_up (
                 .clk (core_clk),
-                .rst (core_rst),
+                .rst (core_rst_copy[CORE_CROSSING]),
                 .d   (port_up_ref[p]),
                 .q   (port_up_core[p])
             );
@@ -758,7 +837,7 @@ module hcfw_top #(
 
     sync_bit scrubbing_sync (
         .clk (core_clk),
-        .rst (core_rst),
+        .rst (core_rst_copy[CORE_CROSSING]),
         .d   (scrubbing_state),
         .q   (scrubbing_core)
     );
@@ -770,7 +849,7 @@ module hcfw_top #(
         .src_global_rst (state_global_rst),
         .src_data       (live_entries_state),
         .dst_clk        (core_clk),
-        .dst_rst        (core_rst),
+        .dst_rst        (core_rst_copy[CORE_CROSSING]),
         .dst_data       (live_entries_core),
         .dst_update     ()
     );
@@ -782,7 +861,7 @@ module hcfw_top #(
         .src_global_rst (state_global_rst),
         .src_data       (stash_entries_state),
         .dst_clk        (core_clk),
-        .dst_rst        (core_rst),
+        .dst_rst        (core_rst_copy[CORE_CROSSING]),
         .dst_data       (stash_entries_core),
         .dst_update     ()
     );
@@ -805,7 +884,7 @@ module hcfw_top #(
         .VARIANT (VARIANT)
     ) host_interface (
         .core_clk              (core_clk),
-        .core_rst              (core_rst),
+        .core_rst              (core_rst_copy[CORE_HOST]),
         .spi_sck               (spi_sck),
         .spi_cs_n              (spi_cs_n),
         .spi_mosi              (spi_mosi),
@@ -880,7 +959,7 @@ module hcfw_top #(
         .FIRST_PORT (0)
     ) counter_node_left (
         .clk            (core_clk),
-        .rst            (core_rst),
+        .rst            (core_rst_copy[CORE_NODE_LEFT]),
         .read_in        (counter_read_left),
         .address_in     (counter_address_left),
         .read_out       (counter_read_right),
@@ -898,7 +977,7 @@ module hcfw_top #(
         .LAST       (1)
     ) counter_node_right (
         .clk            (core_clk),
-        .rst            (core_rst),
+        .rst            (core_rst_copy[CORE_NODE_RIGHT]),
         .read_in        (counter_read_right),
         .address_in     (counter_address_right),
         .read_out       (),

@@ -42,9 +42,10 @@ for row in \
     "| state | core | fifo data | 3.56 | 20.00 | 16.44 |" \
     "| core | state | bus copy | 6.12 | 22.22 | 16.10 |" \
     "| tx | rx2 | snapshot clear | 2.73 | 48.00 | 45.27 |" \
-    "| rx5 | core | held static | 3.32 | 590.00 | 586.68 |" \
+    "| tx | rx6 | late clear | 2.61 | 40.00 | 37.39 |" \
+    "| rx5 | core | held static | 3.32 | 582.00 | 578.68 |" \
     "| core | pins | pin output | 9.72 | - | - |" \
-    "crossings: 8 pairs, 0 fail"; do
+    "crossings: 9 pairs, 0 fail"; do
     grep -qF -- "$row" "$out/clean.md" || fail "clean log: no line '$row'"
 done
 echo "clean log: $(tail -n 1 "$out/clean.md")"
@@ -72,6 +73,18 @@ bad_copy pointer_over_bound \
     -e 's/setup  0\.00  1\.86/setup  0.00  8.11/' \
     -e 's/0\.40 ns logic, 1\.46 ns routing/0.40 ns logic, 7.71 ns routing/'
 expect_failure pointer_over_bound "0.11 ns over the gray pointer bound of 8.00 ns"
+
+bad_copy late_clear_over_bound \
+    -e 's/routing  1\.52  1\.92/routing 39.52 39.92/' \
+    -e 's/logic  0\.18  2\.10/logic  0.18 40.10/' \
+    -e 's/routing  0\.51  2\.61/routing  0.51 40.61/' \
+    -e 's/setup  0\.00  2\.61/setup  0.00 40.61/' \
+    -e 's/0\.58 ns logic, 2\.03 ns routing/0.58 ns logic, 40.03 ns routing/'
+expect_failure late_clear_over_bound "0.61 ns over the late clear bound of 40.00 ns"
+
+bad_copy reset_copy_into_counter \
+    -e 's/tx_snapshot_clear_copies\.copy\[6\]/tx_reset_copies.copy[6]/'
+expect_failure reset_copy_into_counter "live_TRELLIS_FF_Q.DI is no synchronizer"
 
 # Log structure
 lines=$(grep -n "Sink mdio\$tr_io.T" "$clean" | cut -d: -f1)
