@@ -595,7 +595,22 @@ module state_engine #(
     reg [5:0] flags_p [0:SLOTS-1];
     reg [5:0] flags_s [0:SLOTS-1];
 
-    wire [5:0] flags_held   = group_s ? flags_s[group_slot] : flags_p[group_slot];
+    // The flags, the overflow bit and the opener flag of the returning slot
+    // are read a cycle ahead, beside group_slot, which keeps the slot RAM
+    // reads off the S request. A slot has one group in flight, so no write
+    // of its flags falls between this read and their use. The overflow bit
+    // is taken from the bank when its own state word returns in this cycle.
+    reg [5:0] flags_held;
+    reg       p_overflow;
+    reg       p_opener;
+
+    always @(posedge state_clk) begin
+        flags_held <= return_group_s ? flags_s[return_slot] : flags_p[return_slot];
+        p_overflow <= (image_write && !return_group_s && !return_way) ?
+                      sram_read_data[`ENTRY_OVERFLOW] != 3'd0 : overflow_p[return_slot];
+        p_opener   <= kind[return_slot] == KIND_INSIDE && request_opener[return_slot];
+    end
+
     wire [1:0] state_good   = {word_good[2], word_good[0]};
     wire [1:0] key_good     = {word_good[3], word_good[1]};
     wire [1:0] read_print   = state_good & word_valid & word_print;
@@ -625,8 +640,6 @@ module state_engine #(
     // stash and either an overflow entry may live in S or an inside opener
     // finds no room in P. The S group is requested here, without a
     // decision. Steps complete with both buckets read.
-    wire        p_overflow  = overflow_p[group_slot];
-    wire        p_opener    = kind[group_slot] == KIND_INSIDE && request_opener[group_slot];
     wire [1:0]  keys_now    = bucket_keys ? bucket_ways : bucket_short ? 2'b00 : read_fits;
     wire        p_hit       = (keys_now & key_good & word_key) != 2'b00;
     wire        s_next      = !group_s && !p_hit && !group_stash_hit &&
@@ -637,12 +650,22 @@ module state_engine #(
     wire group_complete = bucket_end && bucket_last && !keys_next && !s_next;
 
     // Bucket of the next read group of each slot, P until its S group is
-    // requested
+    // requested. The S bucket is written a cycle after the request, which
+    // keeps the request off the write enables. The arbiter reads it no
+    // earlier, because the want flag set by the request is registered and
+    // the winner chosen from it is registered again.
+    reg          s_requested;
+    reg [SB-1:0] s_requested_slot;
+    reg [16:0]   s_requested_bucket;
+
     always @(posedge state_clk) begin
+        s_requested        <= s_request;
+        s_requested_slot   <= group_slot;
+        s_requested_bucket <= group_secondary;
+        if (s_requested)
+            bucket_now[s_requested_slot] <= s_requested_bucket;
         if (allocate)
             bucket_now[hashed_slot] <= hashed_primary;
-        if (s_request)
-            bucket_now[group_slot] <= group_secondary;
     end
 
     // ------------------------------------------------------------------------
@@ -740,6 +763,16 @@ module state_engine #(
     always @(posedge state_clk)
         if (!state_rst && launch_staged != (staged_valid && gate_free))
             $error("state_engine: staged launch out of step with the decision gate");
+
+    always @(posedge state_clk) begin
+        if (!state_rst && bucket_end &&
+            (flags_held != (group_s ? flags_s[group_slot] : flags_p[group_slot]) ||
+             p_opener != (kind[group_slot] == KIND_INSIDE && request_opener[group_slot]) ||
+             (!group_s && p_overflow != overflow_p[group_slot])))
+            $error("state_engine: flags of slot %0d read ahead differ at its group end", group_slot);
+        if (!state_rst && s_requested && winner_valid && winner[s_requested_slot])
+            $error("state_engine: slot %0d granted before its S bucket is written", s_requested_slot);
+    end
     // synthesis translate_on
 
     wire          launch_s          = launch_staged ? staged_s          : group_s;
