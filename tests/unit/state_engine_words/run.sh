@@ -36,6 +36,6 @@ verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEM
     --Mdir "$out/obj" -o tb_state_engine_words "${sources[@]}" > "$out/build.log" 2>&1 \
     || { tail -n 30 "$out/build.log"; echo "FAIL state_engine_words: build"; exit 1; }
 
-"$out/obj/tb_state_engine_words" +verilator+quiet +bank_log="$out/bank_access.log" "$@" \
+"$out/obj/tb_state_engine_words" +verilator+quiet +bank_log="$out/bank_access.log" "$@" | grep -v "^- " \
     | tee "$out/sim.log"
 tail -n 1 "$out/sim.log" | grep -qx "PASS"
