@@ -127,20 +127,25 @@ module sram_ctrl #(
         write_data_delay[1] <= write_data_delay[0];
     end
 
+    // The toggle pair is never reset. Clearing the toggle at a rising edge
+    // while its falling-edge copy still held a one would drive the pins for
+    // half a cycle against a read in flight, so a reset clears only the write
+    // pipeline.
+    initial begin
+        drive_toggle = 9'd0;
+        drive_follow = 9'd0;
+    end
+
     always @(posedge state_clk)
-        if (state_rst) begin
-            write_delay  <= 3'd0;
-            drive_toggle <= 9'd0;
-        end else begin
+        if (state_rst)
+            write_delay <= 3'd0;
+        else begin
             write_delay  <= {write_delay[1:0], issue_write};
             drive_toggle <= drive_toggle ^ {9{write_delay[2]}};
         end
 
     always @(negedge state_clk)
-        if (state_rst)
-            drive_follow <= 9'd0;
-        else
-            drive_follow <= drive_toggle;
+        drive_follow <= drive_toggle;
 
     wire [8:0] drive = drive_toggle ^ drive_follow;
 
