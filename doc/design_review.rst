@@ -18,8 +18,8 @@ Findings R39 to R42 restate the review of the plan's revision 2 of the state
 engine. Findings R43 to R46 come from a review of the revised specification
 sections and micro-architecture of that revision, made against the
 requirements by concrete cases and recomputed budgets while the RTL was
-written, and their fixes were built into the RTL afterwards. R47 was
-found by a top-level case. No requirement was eased.
+written, and their fixes were built into the RTL afterwards. R47 and R48
+were found by top-level cases. No requirement was eased.
 
 The severity is high when the case breaks a requirement in normal operation
 or loses frames the requirement protects, medium when it needs a fault, an
@@ -548,4 +548,14 @@ The findings are given in the following table.
 |     |          | pointer waited about 570 µs  |                                  |                                          |
 |     |          | for its migration instead of |                                  |                                          |
 |     |          | one sweep period.            |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R48 | high     | A state reset cleared the    | Fixed. The toggle pair is never  | Top-level case top_reset_state,          |
+|     |          | write-enable toggle of the   | reset, and a reset clears only   | variant A: the SRAM model reported       |
+|     |          | SRAM data pins at a rising   | the write pipeline               | contention at 5.95 ms before the fix     |
+|     |          | edge while its falling-edge  | (rtl/shell/sram_ctrl.v).         | and passes after it.                     |
+|     |          | copy still held a one, so    |                                  |                                          |
+|     |          | the pins drove for half a    |                                  |                                          |
+|     |          | cycle against the bank's     |                                  |                                          |
+|     |          | read data of an access in    |                                  |                                          |
+|     |          | flight.                      |                                  |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
