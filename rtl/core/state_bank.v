@@ -110,7 +110,7 @@ module state_bank #(
     reg                 group_short;
     reg                 group_keys;
     reg [1:0]           group_ways;
-    reg [2:0]           group_end;
+    reg [2:0]           slot_group_end;
     reg [16:0]          group_bucket;
     reg [16:0]          group_secondary;
     reg                 last_write;
@@ -151,6 +151,10 @@ module state_bank #(
     assign slot_start   = take_slot;
     assign search_start = take_search;
     assign idle         = !group_active && !queue_ready;
+
+    // A search group always ends at word 3. The end is chosen from the
+    // registered job kind, which keeps the grant off the end register.
+    wire [2:0] group_end = group_maint ? 3'd3 : slot_group_end;
 
     // Group extent in group words
     wire       write_due   = queue_ready && (queue_full_group || pressing);
@@ -194,7 +198,7 @@ module state_bank #(
             group_short     <= take_slot && shorten;
             group_keys      <= take_slot && slot_keys;
             group_ways      <= slot_ways;
-            group_end       <= take_search ? 3'd3 : slot_end;
+            slot_group_end  <= slot_end;
             group_bucket    <= read_bucket;
             group_secondary <= slot_secondary;
         end
