@@ -191,7 +191,78 @@ the added flip-flops. Run 13 was placed from the tree whose unit test
 passed (tests/unit/state_engine). Only the engine without sram_ctrl was
 placed, as in section 6.
 
-## 8 Appendix A: first build
+## 8 Short read groups
+
+The short read groups (state words first, the key words of candidate ways
+as a key group of their own, specification section 5.4) moved the worst
+paths into the return of a read group: the way flags of the returning
+slot, read from the slot RAMs by group_slot, passed through the S request
+into the bucket register of the slot and the decision launch. Each netlist
+below was synthesized with the yosys command of scripts/ooc_timing.sh in
+the file order of section 7 and placed with the nextpnr command of section
+1 on seeds 1 to 4, plus the default seed of the script:
+
+    OUT=build/state/ooc3
+    scripts/ooc_timing.sh state_engine 120 $OUT -- \
+        rtl/core/state_engine.v rtl/core/state_bank.v rtl/core/state_decide.v \
+        rtl/core/state_maintenance.v rtl/core/state_stash.v rtl/core/state_limiter.v \
+        rtl/core/state_counters.v rtl/core/connection_hash.v
+    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
+        --json $OUT/state_engine.json --freq 120 --placer static \
+        --report $OUT/report_N.json --log $OUT/pnr_N.log --threads 1 -q --seed N
+
+The four seeds of abfd49b, 829bfee and 5df78a7 were placed side by side,
+each on a core of its own. Each placement took 3 to 4 minutes.
+
+Commit 829bfee reads the way flags, the overflow bit of P and the opener
+flag of the returning slot a cycle ahead, beside group_slot, with the
+overflow bit taken straight from the bank when its own state word returns
+in that cycle. A slot has one group in flight, so no write of its flags
+falls between the read and the use. The S bucket of a slot is written a
+cycle after its request, which the arbiter reads no earlier, because the
+want flag set by the request and the winner chosen from it are both
+registered. Two simulation assertions in state_engine.v check both claims
+in every unit and top-level run. The next paths of 829bfee ran from the
+registered waiting flag through the bank's choice of the next access into
+the end register of the read group, which yosys had mapped to the LSR pin
+because a search group ends at the constant 3, and from the maintenance
+phase into its resume register, again through LSR.
+
+Commit 5df78a7 keeps the end of a slot group in its own register
+and takes the end of a search group from the registered job kind
+(group_maint), which is exactly the former value and takes the grant off
+that register. Its worst paths are all on DI pins: the S flag of a slot
+through the arbitration into the winner register (seed 1, 8 levels), and
+the way compare of the decision stage through the stash expiry and the
+RST decision into d_entry_seen (seed 3, 8 levels, 1.84 ns logic and 6.54 ns
+routing).
+
+The runs are compared in the following table. The figures of 6196276 and
+3d86800 are those of their commit messages, whose cell counts were not
+kept.
+
+| Netlist | Change before the run                                         | Fmax per seed 1, 2, 3, 4 (MHz)     | Default seed | Logic LUTs | Flip-flops |
+|---------|---------------------------------------------------------------|------------------------------------|-------------:|-----------:|-----------:|
+| 6196276 | staged decision launch, D0 slot registered a cycle ahead      | 96.0 to 117.4 on seed 2 only       |              |            |            |
+| 3d86800 | empty-wait flags beside the masks, registered P-hit compare   | 117.55, 129.07, 115.26, not run    |              |            |            |
+| abfd49b | released slot delivered one-hot a stage earlier               | 114.32, 119.88, 121.83, 121.89     |              | 16,247     | 10,982     |
+| 829bfee | slot flags read a cycle ahead, S bucket written a cycle later | 119.15, 124.52, 124.27, 114.63     | 127.68       | 16,178     | 11,011     |
+| 5df78a7 | group end from the registered job kind                        | 124.94, 128.67, 119.35, 122.70     | 129.47       | 16,248     | 11,011     |
+
+The closing lines of seed 1 of the last netlist were:
+
+    Info:   clk-to-q  0.40  0.40 Source read_s_TRELLIS_FF_Q_7.Q
+    Info:      setup  0.00  8.00 Source winner_TRELLIS_FF_Q_11.DI
+    Info: 1.65 ns logic, 6.35 ns routing
+    Info: Max frequency for clock 'state_clk': 124.94 MHz (PASS at 120.00 MHz)
+
+The 120 MHz target is met on seed 1, the committed seed of the flow, and on
+seeds 2 and 4. Seed 3 misses it by 0.65 MHz on the decision path above.
+Routing is 77 to 80% of the worst path on every seed, so the margin of a
+few MHz can be lost again by any change of these paths. Only the engine
+without sram_ctrl was placed, as in section 6.
+
+## 9 Appendix A: first build
 
 The record of the first build, with four slots and one idle bank cycle
 after every write, follows as it was written for that build.
