@@ -100,6 +100,16 @@ runs and CI.
 The figures of both variants are identical to the last digit, since the
 variants differ only in the core logic between the pins checked here.
 
+The run was repeated at commit 5df78a7, which adds the registered fanout
+copies of the domain resets and the tx snapshot and no longer resets the
+drive toggle of the SRAM data pins. Both variants pass with the same
+release times. The state engine issues 6,854 SRAM commands and 6,852
+writes in the 120 µs, one fewer of each than before, which fits its domain
+leaving reset a cycle later behind its fanout copy. The SRAM model set
+aside 24 reports of its concatenated unknown checks (22 before). The runs
+took 725 s (A) and 701 s (B) at nice 10 beside eight place-and-route runs
+and CI.
+
 ## 5 Causes and fixes
 
 Icarus does not elaborate rtl/core/state_maintenance.v, because `quiet` and
