@@ -1614,28 +1614,30 @@ flip-flops and 4 EBR.
 
 The latency from the last FCS nibble at the input pins to the first byte
 after the SFD at the output pins was measured in the top-level cases of
-make check on a clean clone of commit a987cfc, and for probe frames to an
-idle egress port in the rate runs of commit 59ce88a with the short read
-groups of section 5.4 (runs/rate-runs.md, section 9). The worst figures are
-given in the following table.
+make check on a clean clone of commit 147c61b, which holds the short read
+groups of section 5.4, and for probe frames to an idle egress port in the
+rate runs of commit 59ce88a (runs/rate-runs.md, section 9). Each case
+fails at 2 µs. The worst figures are given in the following table.
 
 ===============================================  ============  ============
 Case                                             Variant A     Variant B
 ===============================================  ============  ============
-top_bypass_latency, single frames                1,031.5 ns    1,175.0 ns
-top_state_stash_migration                        1,337.4 ns    1,363.8 ns
-top_state_step_latency                           1,216.0 ns    1,378.9 ns
-top_state_secondary_latency, aligned hits in S   1,750.3 ns    1,831.4 ns
+top_bypass_latency, single frames                1,039.5 ns    1,183.0 ns
+top_state_stash_migration                        1,345.4 ns    1,339.8 ns
+top_state_step_latency                           1,279.8 ns    1,354.9 ns
+top_state_reset_stash                            1,222.6 ns    1,366.3 ns
+top_state_stash_full                             1,230.8 ns    1,364.8 ns
+top_state_secondary_latency, aligned hits in S   1,709.5 ns    1,792.2 ns
 rate run probes at line rate, peak mix           1,706.8 ns    1,935.9 ns
 ===============================================  ============  ============
 
 Every directed case and every rate-run probe meets the limit of 2 µs in
-both variants. At the peak mix the bank of variant B is 81.2% busy at 6.142
-words per lookup. With four-word groups (commit 4322908) it was 93.6% busy
-at 7.075 words per lookup, and 22 of 4,146 probes took 2 µs or more, the
-worst 2,367.2 ns. The directed cases were not measured again after the
-short read groups, whose aligned hits in S take 64 state cycles against 59
-in the unit test (section 10.4), and make check fails each of them at 2 µs.
+both variants. The aligned hits in S of variant B take 1,792.2 ns against
+1,831.4 ns with four-word groups (commit a987cfc), which leaves 207.8 ns of
+margin. At the peak mix the bank of variant B is 81.2% busy at 6.142 words
+per lookup. With four-word groups (commit 4322908) it was 93.6% busy at
+7.075 words per lookup, and 22 of 4,146 probes took 2 µs or more, the worst
+2,367.2 ns.
 
 11 Pins and banks
 =================

@@ -1,0 +1,60 @@
+# Test suite runs on clean clones
+
+## 1 Runs
+
+The CI entry point was run on a clean clone of main with an empty home
+folder and the system path only, as CI runs it:
+
+    git clone <main> /tmp/ci-N && cd /tmp/ci-N
+    env -i PATH=/usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin \
+        HOME=<empty folder> bash -c 'time bash .ci/run'
+
+The second run was pinned to cores 8 to 14 with `taskset -c 8-14`, because
+eight place-and-route runs held cores 0 to 7 (runs/pnr-fanout-copies.md).
+The runner starts as many tests side by side as the cores it may use.
+
+## 2 Results
+
+The results are given in the following table.
+
+| Commit  | Cores | Beside it                           | Result               | Wall time   | CPU (user) |
+|---------|------:|-------------------------------------|----------------------|------------:|-----------:|
+| e9fc48f | 15    | state engine OOC runs, two syntheses | 100 passed, 2 failed | 40 min 1 s  | 462 min    |
+| 147c61b | 7     | eight place-and-route runs           | 102 passed, 0 failed | 78 min 22 s | 538 min    |
+
+The two failures at e9fc48f were fixed before 147c61b:
+
+- unit.state_engine_words passed all five of its checks, but its verdict
+  line was followed by the simulator's `$finish` line, which its run script
+  took as the last line. The script now drops that line, as the state
+  engine unit test already did (988ac9f).
+- case.top_reset_state of variant A stopped at 5.95 ms on a contention
+  report of the SRAM model: a state reset had cleared the drive toggle of
+  the data pins while its falling-edge copy still held a one (design
+  review R48, fixed in 6d0d5c6).
+
+The longest tests of the run at 147c61b are given in the following table.
+
+| Test                         | Seconds |
+|------------------------------|--------:|
+| case.top_idle_expiry.b       | 976.6   |
+| case.top_new_secret.b        | 923.5   |
+| unit.state_engine            | 869.5   |
+| case.top_rx_clock_loss.b     | 868.1   |
+| case.top_limiter.b           | 835.4   |
+| case.top_repeated_commit.b   | 783.9   |
+| case.top_new_secret          | 771.0   |
+
+## 3 Time against the aim
+
+The 102 tests took 542.4 min of test time in all at 147c61b. On the 15
+cores of this machine the suite therefore needs at least 36 minutes
+whatever the order, against the aim of about 20 minutes, so the aim cannot
+be met by scheduling alone. Neither run had the machine to itself, so
+neither gives the time of an unloaded 15-core run.
+
+## 4 Not checked
+
+No run of the final commit on all 15 cores without other work was made.
+The runs do not include make rate, make gate, make fourstate or make
+coverage, which lie outside CI.
