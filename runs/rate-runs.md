@@ -366,12 +366,54 @@ the decision launch and the wait flags of the state engine without a change
 of its cycle behaviour in the unit tests, and the rate runs were not
 repeated on them.
 
-## 10 Failed or not checked
+## 10 Rerun on the retimed state engine
+
+Both variants were run again on commit 5df78a7, which holds the retiming
+commits of the state engine after 59ce88a, the registered fanout copies of
+the domain resets and the tx snapshot, and the unreset drive toggle of the
+SRAM data pins. The two variants ran side by side on two cores, beside
+eight place-and-route runs:
+
+    python3 tests/rate/test_rate_check.py
+    python3 tests/rate/run_rate.py --variant A --measure-ms 10 --jobs 3
+    python3 tests/rate/run_rate.py --variant B --measure-ms 10 --jobs 3
+
+The simulations took 1,023 s (A) and 1,126 s (B). Every check passes in
+both variants. The figures are given in the following table beside those
+of 59ce88a.
+
+| Figure                                | A, 59ce88a | A, 5df78a7 | B, 59ce88a | B, 5df78a7 | Target            |
+|---------------------------------------|------------|------------|------------|------------|-------------------|
+| lookups served per second             | 8,928,500  | 8,928,500  | 11,904,400 | 11,904,400 | line rate         |
+| frames lost that the model forwards   | 0          | 0          | 0          | 0          | 0                 |
+| opens refused (table or stash full)   | 0          | 0          | 0          | 0          | 0                 |
+| stash peak occupancy, window          | 4          | 4          | 10         | 10         | 16 entries        |
+| bank busy share                       | 58.9%      | 58.9%      | 81.2%      | 81.2%      |                   |
+| bank efficiency                       | 92.5%      | 92.5%      | 91.5%      | 91.5%      | 70% assumed       |
+| bank words per lookup served          | 5.933      | 5.933      | 6.142      | 6.142      | 4.568 budgeted    |
+| probe latency, worst                  | 1,706.8 ns | 1,698.8 ns | 1,935.9 ns | 1,943.9 ns | 2,000 ns          |
+| probes at or over 2 µs                | 0          | 0          | 0          | 0          | 0                 |
+| probe latency, mean                   | 1,282.2 ns | 1,282.3 ns | 1,388.9 ns | 1,388.9 ns |                   |
+| engine latency, mean (state cycles)   | 31.4       | 31.4       | 37.2       | 37.2       |                   |
+| engine latency, worst (state cycles)  | 67         | 67         | 81         | 81         |                   |
+
+Lines from the checker of the variant B rerun:
+
+    frames: 132432 sent, 119986 received, 119986 forwarded by the model, 0 lost, 0 unexpected
+    probe latency over 4146 of 4146 probes: worst 1943.9 ns, 99.99th percentile 1943.9 ns, mean 1388.9 ns, 0 at or over the limit of 2000 ns
+    bank: 573265 reads, 157920 writes, 168842 idle of which 68218 after a write; busy 81.2%, efficiency 91.5%, 6.142 words per lookup
+
+The bank and state engine figures are unchanged to the last digit, which
+agrees with the unit tests: the retiming keeps the cycle behaviour of the
+engine. The probe latencies move by up to 8 ns. The extra cycle of the
+fanout copies shifts the release of the tx, core and state domains against
+the stimulus, which would explain it, but the shift was not traced. The
+worst probe of variant B is 56.1 ns inside the limit.
+
+## 11 Failed or not checked
 
 The following items failed or were not checked.
 
-- The rate runs of section 9 were made on 59ce88a, not on the merged
-  commit (section 9).
 - Variant B failed the latency check at commit 4322908: 22 probes at or
   over 2 µs, the worst 2,367.2 ns (section 8). At revision 2 it also failed
   the outcomes and counters checks (section 7).
