@@ -1616,7 +1616,7 @@ The latency from the last FCS nibble at the input pins to the first byte
 after the SFD at the output pins was measured in the top-level cases of
 make check on a clean clone of commit 147c61b, which holds the short read
 groups of section 5.4, and for probe frames to an idle egress port in the
-rate runs of commit 59ce88a (runs/rate-runs.md, section 9). Each case
+rate runs of commit 5df78a7 (runs/rate-runs.md, section 10). Each case
 fails at 2 µs. The worst figures are given in the following table.
 
 ===============================================  ============  ============
@@ -1628,7 +1628,7 @@ top_state_step_latency                           1,279.8 ns    1,354.9 ns
 top_state_reset_stash                            1,222.6 ns    1,366.3 ns
 top_state_stash_full                             1,230.8 ns    1,364.8 ns
 top_state_secondary_latency, aligned hits in S   1,709.5 ns    1,792.2 ns
-rate run probes at line rate, peak mix           1,706.8 ns    1,935.9 ns
+rate run probes at line rate, peak mix           1,698.8 ns    1,943.9 ns
 ===============================================  ============  ============
 
 Every directed case and every rate-run probe meets the limit of 2 µs in
