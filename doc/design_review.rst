@@ -501,8 +501,8 @@ The findings are given in the following table.
 |     |          | 62,994,000 that 70%          | same reservations                | Rate run of variant B at commit 59ce88a: |
 |     |          | efficiency leaves. At commit | (Specification, sections 5.4 and | bank 81.2% busy at 6.142 words per       |
 |     |          | 4322908 the rate run of      | 5.10). An idle bank reads four   | lookup, no probe at or over 2 µs, the    |
-|     |          | variant B kept its bank      | words, so a hit in P takes 27    | worst 1,935.9 ns.                        |
-|     |          | 93.6% busy at 7.075 words    | cycles and a hit in S 41 (43     |                                          |
+|     |          | variant B kept its bank      | words, so a hit in P takes 27    | worst 1,935.9 ns; at commit 5df78a7 the  |
+|     |          | 93.6% busy at 7.075 words    | cycles and a hit in S 41 (43     | same bank figures and 1,943.9 ns.        |
 |     |          | per lookup and 95.7%         | before, because the S group is   |                                          |
 |     |          | efficiency, and 22 of 4,146  | now requested without a decision |                                          |
 |     |          | probes took 2 µs or more,    | on P). The budget of variant B   |                                          |
