@@ -71,9 +71,13 @@ The other targets run outside CI. They are listed in the following table.
 | make pnr-b     | the same for variant B                                          |
 | make pnr-seeds | both variants on seeds 1 to 4                                   |
 | FLOORPLAN=0 make pnr-a | variant A placed without the shell regions              |
+| ROUTER=router2 THREADS=3 make pnr-b | variant B routed by router2 on three threads |
 | make rate      | 10 ms Verilator rate runs of both variants at line rate         |
+| make gate      | smoke case of both variants on the synthesized netlist          |
+| make fourstate | four-state Icarus run of both variants through reset            |
+| make coverage  | RTL line coverage of every top-level case of both variants      |
 | make faults    | the planted-fault tests alone                                   |
-| make results   | every result above from the committed files                     |
+| make results   | the models, rate runs, netlist, four-state and coverage runs and both variants on seeds 1 to 4, from the committed files |
 
 Every stage is keyed on the content of its inputs, so a stage whose inputs are
 unchanged is not run again.
@@ -86,7 +90,7 @@ What is met and what is open is summarized in the following table.
 | Item                                   | Target                         | Result                                              | Record                        |
 |----------------------------------------|--------------------------------|-----------------------------------------------------|-------------------------------|
 | Load and commit model                  | no error, under 5 min          | no error, 59,007 states                             | runs/load-commit-model.md     |
-| State pipeline model, revision 2       | no error, under 5 min          | no error, 1,872,837 states in 166 s (make -j3 model, 3 min 9 s, commit fcb20a2); 18 of 18 planted faults caught in 3 min 32 s (make model-state-faults, d09ab79) | runs/state-pipeline-model.md |
+| State pipeline model, revision 2       | no error, under 5 min          | no error, 1,872,837 states in 172 s (make -j3 model, 3 min 11 s, commit cda9a53); 18 of 18 planted faults caught in 3 min 32 s (make model-state-faults, d09ab79) | runs/state-pipeline-model.md |
 | Refused opens at 128K live, with churn | at most 0.1%                   | 0 at mean lifetimes of 60, 4 and 3 s; 3.52% at 2 s  | runs/placement-model.md       |
 | rx_port alone                          | 167 MHz (125 MHz clock)        | 221.4 MHz                                           | runs/rx-port-ooc.md           |
 | ingress_buffer alone                   | 167 MHz                        | tx 187.8 MHz, rx 228.0 MHz                          | runs/tx-path-ooc.md           |
@@ -94,91 +98,100 @@ What is met and what is open is summarized in the following table.
 | rule_engines alone, A and B            | 133 MHz (100 MHz clock)        | 153.2 to 170.5 MHz on three seeds                   | runs/rule-engine-ooc.md       |
 | host_interface alone, A and B          | 133 MHz                        | 168.3 and 169.6 MHz                                 | runs/host-ooc.md              |
 | verdict_order alone                    | 133 MHz                        | 138.5 MHz                                           | specification, section 10.6   |
-| state_engine alone                     | 120 MHz (90 MHz clock)         | 123.1 to 124.9 MHz on seeds 1 to 4                  | runs/state-engine-ooc.md      |
-| State engine request latency, idle bank | 30 cycles (hit in P), 45 (hit in S) | 27 and 43 cycles                              | specification, section 5.10   |
-| State engine read groups               | state words first, short groups on a loaded bank (2 words without a candidate, 3 for a hit) | RTL of 3308afe: checks 1, 3, 4 and 5 pass, check 2 fails (6 of 12 set-ups not seen as loaded by the test, words as the model gives in all 12); idle bank 27 and 41 cycles; peak mix of variant B 5.488 words per lookup, 71.7% busy (4.707 with every group short, 6.191 with four-word groups); unit.state_engine_words at 7635408 | tests/unit/state_engine_words |
-| Variant A on the device                | every clock met                | routed with the shell regions (5f6550f, seed 1, 4 h 33 min); core 109.9 and five RX clocks met; state 84.9, tx 106.0, RX 2 to 4 102.1 to 120.4 MHz, not met; bitstream packed | runs/pnr-both-variants.md |
-| Variant B on the device                | every clock met                | not routed; routing of 5f6550f stopped unconverged after about 2 h 50 min with the regions (74,861 wires overused) and without them (48,704) | runs/pnr-both-variants.md |
-| Lookups served, 10 ms rate run         | 8,929,464/s (A), 11,905,952/s (B) | A 8,928,500/s and B 11,904,800/s, the offered line rate, commit 4322908 | runs/rate-runs.md |
-| Frames lost that the model does not predict, rate run | none            | none in either variant, commit 4322908 | runs/rate-runs.md |
-| Latency, idle egress port              | under 2 µs                     | met in every directed case, worst 1,831.4 ns (B); rate-run probes A 1,673.4 ns, B 2,367.2 ns with 22 of 4,146 over 2 µs, not met in B | specification, section 10.7 |
-| SRAM bank budget, peak mix             | within 70% of the raw bank     | A 92.5% and B 122.2% of the usable figure (derived); measured bank efficiency 92.9% (A) and 95.7% (B), B bank 93.6% busy | specification, section 10.3 |
-| Planted faults                         | every fault caught             | 6 of 6 caught (F01 to F06)                          | tests/faults/faults.tsv       |
-| Test suite (make check)                | every test passes, near 20 min | 92 passed, 0 failed on a clean clone of 2323d07 in 31 min 24 s beside one place-and-route run; above the 20-minute aim | CI log |
+| state_engine alone                     | 120 MHz (90 MHz clock)         | met on the committed seed: 124.94 MHz on seed 1, 128.67, 119.35 and 122.70 MHz on seeds 2 to 4 (5df78a7) | runs/state-engine-ooc.md |
+| State engine request latency, idle bank | 30 cycles (hit in P), 45 (hit in S) | 27 and 41 cycles (tests/unit/state_engine at 5df78a7) | specification, section 5.10 |
+| State engine read groups, loaded bank  | state words first, short groups | unit.state_engine_words: all five checks pass; peak mix of variant B 5.488 words per lookup and 71.7% busy, against 6.191 and 80.6% with four-word groups | specification, section 5.4 |
+| Variant A on the device                | every clock met                | not met; routed with the shell regions at 5f6550f (seed 1): core_clk 109.9 and five RX clocks met, state 84.9, tx 106.0, RX 2 to 4 102.1 to 120.4 MHz; 988ac9f on seeds 1, 3 and 4 stopped at the 16,800 s limit with 28,135 to 40,035 wires overused | runs/pnr-both-variants.md, runs/pnr-fanout-copies.md |
+| Variant B on the device                | every clock met                | not met; routed and packed at 988ac9f (seed 3, regions, 4 h 48 min): core_clk 100.46, tx_clk 125.14 and six RX clocks met, RX 3 and 7 114.31 and 118.23 MHz, state_clk 80.52 MHz; 63 routed crossings within their bounds | runs/pnr-fanout-copies.md |
+| Lookups served, 10 ms rate run         | 8,929,464/s (A), 11,905,952/s (B) | A 8,928,500/s and B 11,904,400/s, the offered line rate, commit 5df78a7 | runs/rate-runs.md |
+| Frames lost that the model does not predict, rate run | none                           | none in either variant, commit 5df78a7 | runs/rate-runs.md |
+| Latency, idle egress port              | under 2 µs                     | met; directed cases worst 1,792.2 ns (B, aligned hits in S, 147c61b); rate-run probes worst A 1,698.8 ns and B 1,943.9 ns, none over 2 µs (5df78a7) | specification, section 10.7 |
+| SRAM bank budget, peak mix             | within 70% efficiency of the raw bank | met by derivation: A 71.9% and B 94.9% of the usable figure; rate run of B 81.2% busy at 6.142 words per lookup, 91.5% efficiency (5df78a7) | specification, section 10.3 |
+| Planted faults                         | every fault caught             | 11 of 11 live rows caught (F01 to F12), F08 shown equivalent; F07 caught in a run of its own | runs/planted-faults.md |
+| Netlist smoke run, both variants       | passes                         | top_gate_smoke passes on the synthesized netlist of both variants, identical at the pins to the RTL run | runs/gate-smoke.md |
+| Four-state run after reset             | no unknown control output      | passes in both variants, 120 µs each (5df78a7) | runs/fourstate.md |
+| RTL line coverage, top-level cases     | 90%                            | 95.6% merged over the 24 of 62 case runs that finished (a lower bound); the full set was not run | runs/coverage.md |
+| Test suite (make check)                | every test passes, near 20 min | 102 passed, 0 failed at 147c61b in 78 min 22 s on 7 cores beside eight place-and-route runs; 542 min of test time in all | runs/test-suite.md |
 
 ## 5 Known issues
 
-1. Neither variant meets timing on the device. Variant A of commit 5f6550f
-   (the shell pipelining, the counter read chain, the verdict order unit and
-   an early revision 2 of the state engine) routed with the shell regions on
-   seed 1: core_clk 109.9 MHz and the RX clocks of ports 0, 1 and 5 to 7 meet
-   their targets, state_clk reaches 84.9 MHz, tx_clk 106.0 MHz and the RX
-   clocks of ports 2 to 4 102.1 to 120.4 MHz. The worst paths are the sweep
-   decision of the maintenance unit (12 levels), the descriptor base word of
-   port 3 and the verdict store read pointer (runs/pnr-both-variants.md).
-   Variant B did not finish routing in this session with or without the
-   regions, so it has no routed figure.
-2. With the shell regions of flow/floorplan.py, routing converges far more
-   slowly than without them. Routing of commit a0125ac with the regions was
-   stopped unconverged after more than two hours on both variants
-   (runs/pnr-floorplan-route.md). The regions bind flip-flops and block RAM
-   only, because the static placer did not finish legalisation with every
-   cell bound (runs/shell-floorplan.md).
-3. The SRAM bank budget of variant B fails the requirements' efficiency of
-   70%. Every bucket is read as a group of four words, so a lookup at the
-   short-connection peak costs 5.987 words and the bank needs 122% of the
-   usable figure (85.5% of the raw bank). Reading the key word only after a
-   fingerprint match would put a hit in P at 34 cycles and in S at 48, above
-   the latency targets, so it was not built (design review R44). The rate
-   run of variant B at commit 4322908 kept the bank 93.6% busy at 7.075
-   words per lookup, with 95.7% efficiency.
+1. Neither variant meets timing on the device. Variant B of 988ac9f routed
+   on seed 3 with the shell regions: core_clk, tx_clk and the RX clocks of
+   six ports meet their targets, the RX clocks of ports 3 and 7 reach 114.31
+   and 118.23 MHz and state_clk 80.52 MHz against 90, on a path from the
+   bank arbitration into the SRAM address register (runs/pnr-fanout-copies.md).
+   Variant A was last routed at 5f6550f (state_clk 84.9, tx_clk 106.0 MHz,
+   runs/pnr-both-variants.md). The routed netlist predates 6d0d5c6 and
+   5df78a7, which change a few flip-flops of sram_ctrl and state_bank.
+2. Routing converges slowly. The registered fanout copies of 4320387 take
+   router1 to 100,000 overused wires in about 40 minutes instead of 2 to 3
+   hours, but every run of variant A at 988ac9f slowed to 30 to 60 s per
+   thousand iterations below about 60,000 overused wires and ended at the
+   16,800 s limit with 28,135 to 40,035, for a cause not found. The one
+   routed run of variant B needed 4 h 35 min of routing, and its limit was
+   lifted by hand, so flow/pnr.sh ended it as a failure and its bitstream
+   was packed by hand. Router2 diverged after its sixth or seventh
+   iteration in both variants, and runs without the shell regions progress
+   more slowly than with them.
+3. Seed 2 of both variants was not placed at 988ac9f. At 5cbf27b it stalled
+   in the strict legalisation of the static placer with the shell regions,
+   as seed 1 of variant A did, which placed at 988ac9f. flow/pnr.sh ends
+   such a run after 30 minutes without progress.
 4. The 2 µs latency limit is not proved by derivation. The sum of the worst
-   stage figures exceeds it by up to 32 ns in two state engine cases
-   (specification, section 10.4), so it rests on the measured cases. The
-   rate run of variant B misses it at the peak mix: 22 of 4,146 probes took
-   2 µs or more, the worst 2,367.2 ns, because the bank is saturated
-   (runs/rate-runs.md, section 8). Revision 2 before the review fixes gave
-   2,303.8 ns with 7 probes over. Fewer words per lookup (item 3) are the
-   fix.
+   stage figures exceeds it by up to 76 ns in two state engine cases
+   (specification, section 10.4), so it rests on measurement. The directed
+   cases meet it in both variants at 147c61b, the worst 1,792.2 ns, and make
+   check fails each of them at 2 µs. The rate-run probes meet it in both
+   variants at 5df78a7.
 5. The state pipeline model is a transaction model, not cycle by cycle, at
    the smallest size at which requests collide (one-way buckets, one stash
    entry). It leaves out the limiter, the TCP states, the last-seen
    translation, host scrubs and the liveness of the job alternation
-   (runs/state-pipeline-model.md). It took 4 min 10 s under load against its
-   5-minute limit. Run one after the other, the three models of make model
-   take about 5 minutes, each under its own limit.
+   (runs/state-pipeline-model.md), and it models a bucket read as one step,
+   so the short read groups and their key groups are not in it. It took
+   4 min 10 s under load against its 5-minute limit.
 6. The design takes 54,269 LUTs in variant A and 54,643 in variant B
    (hierarchical synthesis of 4322908, specification section 10.6) against
-   the customer's estimate of 49,100. The state engine alone takes 16,259
-   against 6,000, mostly the reservation, age and port-order matrices of its
-   16 slots, the stash compare and the decision pipeline.
+   the customer's estimate of 49,100. The state engine alone took 16,259
+   against 6,000 there, mostly the reservation, age and port-order matrices
+   of its 16 slots, the stash compare and the decision pipeline. The short
+   read groups add about 1,500 logic LUTs to it out of context
+   (runs/state-engine-ooc.md).
 7. The SRAM pin timing, the RGMII output timing and the RGMII input delay
    (DELAYG value 56) are derived from assumed figures and are not checked by
    nextpnr or against a part.
 8. The hash secret is zero at configuration. Until the host writes a secret
    and a scrub, a peer that chooses its keys can place them in chosen buckets.
-9. CI took 31 min 24 s on a clean clone of 2323d07 on 15 cores beside one
-    place-and-route run, and 39 min 30 s on a987cfc under a load of about 20,
-    against the 20-minute aim. It runs 92 tests, 62 of them top-level cases
-    of both variants. The longest case, top_new_secret for variant B, takes
-    up to 18.7 min alone (a 7.88 ms image load, two 5.83 ms scrubs and
-    traffic), so CI cannot fall far below it without shortening a full-size
-    case.
-10. Not built yet: line coverage, the gate-level smoke test, the four-state
-    Icarus run, the runs of both variants on four seeds, hold analysis (this
-    nextpnr reports none) and the routed delay of every clock crossing
-    matched to its synchronizer.
-11. The planted faults sample rtl/common, the rule engine, the MACs, the
-    pin and clock constraints and the device setting only, not the state
-    engine, the verdict order unit, the host registers or the ingress
-    buffer. No operator changes the placer or the seed, so such a change
-    would pass CI.
+9. make check misses its aim of about 20 minutes. Its 102 tests took 542
+   min of test time at 147c61b, so it needs at least 36 minutes on 15
+   cores whatever the order (runs/test-suite.md). The longest single tests
+   are variant B cases of 13 to 16 minutes and unit.state_engine (known
+   issue 17).
+10. Not built yet: hold analysis (this nextpnr reports none), routed runs
+    of both variants on four seeds, and a routed run of variant A with the
+    fanout copies. The line coverage
+    figure rests on 24 of the 62 case runs. The netlist run has no timing,
+    is two-state and models no GSR, and no faulty netlist cell was planted
+    in it. The four-state run ends after 120 µs, before the first frame is
+    sent, so it does not check the TX data pins under a transfer, the SRAM
+    read path or the PHY reset release at 10 ms.
+11. The planted faults sample each of the state engine, the verdict order
+    unit, the host register file (host_regs.v only) and the ingress buffer
+    with one row, and the placer and seed with one. ROUTER and THREADS are
+    not compared with the specification. A check that reaches its scaled
+    time limit counts as failed, so a slow faulty copy alone could count as
+    caught. F08 was proved equivalent by k-induction under the assumption
+    that rule_engines sends at most one request per admitted header, which
+    is not proved, and the proof is not part of CI.
 12. Frames discarded at a port that is down are counted in no counter
     (design review R29). The RX clock loss cases show about 100 such frames
     per port.
-13. verdict_order alone reaches 138.5 MHz against 133 MHz, one seed, and its
-    paths into the rule engines and the sequencer are not in that run. The
-    worst seed of the state engine alone clears 120 MHz by 3.1 MHz.
+13. The state engine alone misses 120 MHz on seed 3 (119.35 MHz at
+    5df78a7) and meets it on seeds 1, 2 and 4 with 2.7 to 8.7 MHz of
+    margin. Routing is 77 to 80% of its worst paths, so a change of them can
+    lose the target again. verdict_order alone reaches 138.5 MHz
+    against 133 MHz, one seed, and its paths into the rule engines and the
+    sequencer are not in that run.
 14. Some customer-rule cases compare counters that stay zero in them
     (rx_buffer_full, drop_late, drop_bypass_full, moves). Under the
     shortened second of +fast_tick the sweep falls behind, so the expired and
@@ -191,21 +204,12 @@ What is met and what is open is summarized in the following table.
     use the zero secret, send 64-byte frames only and keep the peers at
     fixed offsets of ±100 ppm. Their sweep passes about 1.1% of the buckets.
     The table has not been filled by traffic through the RTL.
-17. unit.state_engine_words fails check 2 on the RTL of 3308afe (run at
-    7635408) and is listed in tests/known_failures.txt. Six of its twelve
-    loaded-bank set-ups start their group while no first group of another
-    lookup waits, so the test does not count them as loaded, although each
-    reads the words the model gives. Checks 1, 3, 4 and 5 pass. At the peak
-    mix of variant B (256 lookups, four every 30.234 cycles) the bank takes
-    5.488 words per lookup and is 71.7% busy, against 6.191 words and 80.6%
-    with the four-word groups of aaadfcf. 174 of 318 groups are still full
-    there, because the waves leave the bank idle at their start. Section
-    5.10 of the specification still describes four-word groups only.
-18. unit.state_engine_words counts a read group as waiting only for the
-    first group of a lookup that shares no bucket with an older lookup of its
-    burst, from one cycle after the intake delay measured on the idle bank.
-    Waiting key groups, S groups, write bursts and search groups are not
-    tracked, so a four-word group started while only those wait passes. The
-    test takes the phase and the second as zero after the state reset,
-    which the specification does not state, and its peak mix has no opens,
-    sweep, migration or two lookups of one bucket.
+17. unit.state_engine takes 15 min 20 s on one core at a load of about 30,
+    of which about 10 minutes go to one case that sweeps a full second of
+    131,072 buckets, and 54% of its simulation time is spent in Verilator's
+    wide-word insert. fault.F07 reruns it on a faulty copy only after it has
+    passed, so the two form the longest chain of make check.
+18. unit.state_engine_words does not track the holder wait of the write
+    burst rule, the first groups of lookups that share a bucket with an
+    older lookup of their burst, or step groups, and no search or step occurs
+    in it. It measures the key-group latency from its own first burst.
