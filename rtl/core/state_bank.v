@@ -164,8 +164,13 @@ module state_bank #(
                              shorten   ? 3'd1 : 3'd3;
     wire       slot_single = slot_keys && slot_ways != 2'b11;
 
-    wire [2:0] read_index  = group_active ? group_word : take_slot ? slot_first : 3'd0;
-    wire       read_last   = group_active ? group_word == group_end : take_slot && slot_single;
+    // The address of a new group is chosen from the wants alone, not from
+    // the grant. When the bank grants a read at all, search_pick holds
+    // exactly when the grant is the search, so the grant's long path from
+    // the write queue flags stays off the address register.
+    wire       search_pick = search_want && (search_turn || !slot_want);
+    wire [2:0] read_index  = group_active ? group_word : search_pick ? 3'd0 : slot_first;
+    wire       read_last   = group_active ? group_word == group_end : !search_pick && slot_single;
 
     wire issue_read  = group_active || take_search || take_slot;
     wire issue_write = scrub_run || take_write;
@@ -182,9 +187,9 @@ module state_bank #(
     wire                 head_last    = queue_last[queue_head];
 
     wire [16:0] read_bucket = group_active ? (group_word[2] ? group_secondary : group_bucket) :
-                              take_search  ? search_bucket : slot_bucket;
+                              search_pick  ? search_bucket : slot_bucket;
     wire [1:0]  read_word   = {read_index[0], read_index[1]};
-    wire        read_s      = group_active ? (group_s || group_word[2]) : (take_slot && slot_group_s);
+    wire        read_s      = group_active ? (group_s || group_word[2]) : (!search_pick && slot_group_s);
 
     always @(posedge clk) begin
         command_address <= scrub_run   ? scrub_address :
@@ -263,6 +268,10 @@ module state_bank #(
     always @(posedge clk)
         if (!rst && push_valid && queue_count == DEPTH)
             $error("state_bank: write queue overflow");
+
+    always @(posedge clk)
+        if (!rst && (take_search || take_slot) && search_pick != take_search)
+            $error("state_bank: address choice differs from the grant");
     // synthesis translate_on
 
     // ------------------------------------------------------------------------
@@ -306,14 +315,14 @@ module state_bank #(
     // A bucket ends at its last group word or at word 3 of the P half of a
     // group of eight.
     always @(posedge clk) begin
-        tag_maint[0] <= group_active ? group_maint : take_search;
+        tag_maint[0] <= group_active ? group_maint : search_pick;
         tag_slot[0]  <= group_active ? group_slot  : slot_index;
         tag_word[0]  <= read_word;
         tag_s[0]     <= read_s;
         tag_end[0]   <= read_last || read_index[1:0] == 2'd3;
         tag_last[0]  <= read_last;
-        tag_short[0] <= group_active ? group_short : take_slot && shorten;
-        tag_keys[0]  <= group_active ? group_keys  : take_slot && slot_keys;
+        tag_short[0] <= group_active ? group_short : !search_pick && shorten;
+        tag_keys[0]  <= group_active ? group_keys  : !search_pick && slot_keys;
         tag_ways[0]  <= group_active ? group_ways  : slot_ways;
         for (t = 1; t < TAGS; t = t + 1) begin
             tag_maint[t] <= tag_maint[t-1];
