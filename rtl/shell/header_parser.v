@@ -206,15 +206,10 @@ module header_parser (
     wire ip_first_byte = at_byte_position & is_ipv4 & (offset == 6'd14);
     wire [15:0] checksum_term = position[0] ? {8'd0, in_data} : {in_data, 8'd0};
 
-    always @(posedge rx_clk) begin
+    always @(posedge rx_clk)
         if (in_valid && in_start) begin
             in_ip_header <= 1'b0;
             in_l4        <= 1'b0;
-            l4_offset    <= 4'd0;
-            src_port     <= 16'd0;
-            dst_port     <= 16'd0;
-            tcp_flags    <= 4'd0;
-            icmp_echo    <= 1'b0;
         end else if (ip_first_byte) begin
             in_ip_header <= 1'b1;
             header_left  <= {in_data[3:0], 2'b00} - 6'd1;
@@ -226,7 +221,21 @@ module header_parser (
                 in_ip_header <= 1'b0;
                 in_l4        <= 1'b1;
             end
-        end else if (in_valid && in_l4) begin
+        end
+
+    // The L4 fields are captured apart from the header walk. in_l4 is never
+    // set at offset 14 or inside the IPv4 header, so only the frame start
+    // takes priority and the enables stay a few levels deep.
+    wire l4_byte = in_valid & ~in_start & in_l4;
+
+    always @(posedge rx_clk)
+        if (in_valid && in_start) begin
+            l4_offset <= 4'd0;
+            src_port  <= 16'd0;
+            dst_port  <= 16'd0;
+            tcp_flags <= 4'd0;
+            icmp_echo <= 1'b0;
+        end else if (l4_byte) begin
             if (l4_offset != 4'd15)
                 l4_offset <= l4_offset + 4'd1;
 
@@ -260,7 +269,6 @@ module header_parser (
                     default: ;
                 endcase
         end
-    end
 
     // ------------------------------------------------------------------------
     // Registered checks
