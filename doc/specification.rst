@@ -984,10 +984,19 @@ active in its issue cycle, so no header sees a mix of rules. After a flip,
 lane writes into the new shadow bank, which was active until then, must wait
 128/L + 2 core clock edges at the engine ports (18 in variant A, 34 in
 variant B), so no running search reads a word that changes under it. The
-host interface waits 64 core cycles. The lane read-back used by the check
-after a core reset has a latency of 5 core cycles and is valid 128/L cycles
-after engines_enable falls. The run record of the rule engine unit test
-shows the guard and the read-back latency checked at these figures. A commit
+host interface waits 64 core cycles. Each engine registers the lane write
+bus once before its lanes, so a write lands one core cycle after it leaves
+the loader. The image trailer of four SPI bytes lies between the last lane
+write of an image and its commit, so no delayed write meets a flip, and a
+simulation assertion in rule_engine.v reports a write that lands in the
+cycle after one.
+
+The lane read-back used by the check after a core reset passes through a
+registered chain of all 16 lanes, engine 0 first, in which each lane ORs its
+word into the chain. A read presents a lane and an address and holds both.
+The word is valid 20 core cycles later and stays valid while both are held,
+from 128/L + 16 cycles after engines_enable falls. The rule engine unit test
+checks the guard and the read-back at these figures. A commit
 does not touch the connection table, so no established connection is lost.
 The default action bits are held per bank and flip with it.
 
@@ -1271,9 +1280,10 @@ and computes its CRC over the image bytes it represents. When the CRC equals
 the active CRC, the engines restart with the same rules. When it differs, the
 valid bit of the active bank is cleared, every port falls back to its
 configuration default with no rules, the bank select stays where it was, and
-IRQ_STATUS bit 1 is set. The check rebuilds one image byte per core cycle and
-reads the lane word of each rule first, so it takes about 75 µs in variant A
-and 150 µs in variant B. Headers wait in their
+IRQ_STATUS bit 1 is set. The check rebuilds one image byte per core cycle
+and reads the lane word of the next rule while the 24 bytes of the current
+one are rebuilt, 25 core cycles a rule, so it takes about 64 µs in variant A
+and 128 µs in variant B. Headers wait in their
 FIFOs during the check, so frames are dropped for late verdicts or at
 reception until it ends, and no frame passes without a verdict. A commit during the
 check is refused with NACK BUSY, and a load may start during it, because it

@@ -24,7 +24,8 @@ module rule_engine #(
     input  wire [`RULE_WIDTH-1:0]       lane_write_data,
     input  wire [5:0]                   lane_check_address,
     input  wire [LANES-1:0]             lane_check_select,
-    output wire [LANES*`RULE_WIDTH-1:0] lane_check_words,
+    input  wire [`RULE_WIDTH-1:0]       lane_check_in,
+    output wire [`RULE_WIDTH-1:0]       lane_check_out,
 
     input  wire                         engines_enable,
     input  wire                         bank_select,
@@ -206,15 +207,15 @@ module rule_engine #(
     // ------------------------------------------------------------------------
 
     reg [`HDR_WIDTH-1:0] compare_header;
-    reg [3:0]            compare_role;
     reg                  compare_forward;
     reg [`HDR_WIDTH-1:0] result_header;
     reg                  result_forward;
 
+    wire compare_load = stage_valid[LOAD_STAGE] && stage_first[LOAD_STAGE];
+
     always @(posedge clk) begin
-        if (stage_valid[LOAD_STAGE] && stage_first[LOAD_STAGE]) begin
+        if (compare_load) begin
             compare_header  <= search_header;
-            compare_role    <= search_role;
             compare_forward <= search_forward;
         end
         if (stage_valid[LOAD_STAGE+1] && stage_last[LOAD_STAGE+1]) begin
@@ -223,31 +224,89 @@ module rule_engine #(
         end
     end
 
+    // Each group of four lanes compares against a registered copy of its own,
+    // kept apart in synthesis, so the match fields fan out to four lanes
+    // rather than eight.
+    localparam GROUPS      = (LANES + 3) / 4;
+    localparam MATCH_WIDTH = 4 + 1 + 8 + 32 + 32 + 16 + 16;
+
+    wire [MATCH_WIDTH-1:0] match_fields = {
+        search_role,
+        search_header[`HDR_IS_ARP],
+        search_header[`HDR_PROTOCOL],
+        search_header[`HDR_SRC_ADDR],
+        search_header[`HDR_DST_ADDR],
+        search_header[`HDR_SRC_PORT],
+        search_header[`HDR_DST_PORT]
+    };
+
+    genvar g;
+    generate
+        for (g = 0; g < GROUPS; g = g + 1) begin : group
+            reg [MATCH_WIDTH-1:0] match_fanout_copy;
+
+            always @(posedge clk)
+                if (compare_load)
+                    match_fanout_copy <= match_fields;
+        end
+    endgenerate
+
     // ------------------------------------------------------------------------
     // Lanes
     // ------------------------------------------------------------------------
 
+    // Lane writes are registered once in the engine, so the loader's write
+    // bus reaches each engine as one load rather than all sixteen lanes.
+    // The write lands a cycle later, which the image trailer of at least
+    // four SPI bytes between the last write and any commit covers.
+    reg [LANES-1:0]       write_enable;
+    reg [5:0]             write_address;
+    reg [`RULE_WIDTH-1:0] write_data;
+
+    initial write_enable = {LANES{1'b0}};
+
+    always @(posedge clk) begin
+        write_enable  <= lane_write_enable;
+        write_address <= lane_write_address;
+        write_data    <= lane_write_data;
+    end
+
+    // synthesis translate_off
+    reg write_bank_select;
+
+    always @(posedge clk) begin
+        write_bank_select <= bank_select;
+        if (write_enable != {LANES{1'b0}} && bank_select !== write_bank_select)
+            $error("rule_engine: lane write delayed across a bank flip");
+    end
+    // synthesis translate_on
+
     wire [LANES-1:0]   lane_hit;
     wire [2*LANES-1:0] lane_action;
+    wire [`RULE_WIDTH-1:0] check_chain [0:LANES];
+
+    assign check_chain[0] = lane_check_in;
+    assign lane_check_out = check_chain[LANES];
 
     genvar l;
     generate
         for (l = 0; l < LANES; l = l + 1) begin : lane
             rule_lane comparator (
                 .clk            (clk),
-                .write_enable   (lane_write_enable[l]),
-                .write_address  (lane_write_address),
-                .write_data     (lane_write_data),
+                .write_enable   (write_enable[l]),
+                .write_address  (write_address),
+                .write_data     (write_data),
                 .read_address   (read_address),
                 .read_clear     (~stage_valid[LOAD_STAGE] & ~lane_check_select[l]),
-                .rule_word      (lane_check_words[l*`RULE_WIDTH +: `RULE_WIDTH]),
-                .match_role     (compare_role),
-                .match_arp      (compare_header[`HDR_IS_ARP]),
-                .match_protocol (compare_header[`HDR_PROTOCOL]),
-                .match_src_addr (compare_header[`HDR_SRC_ADDR]),
-                .match_dst_addr (compare_header[`HDR_DST_ADDR]),
-                .match_src_port (compare_header[`HDR_SRC_PORT]),
-                .match_dst_port (compare_header[`HDR_DST_PORT]),
+                .check_in       (check_chain[l]),
+                .check_out      (check_chain[l+1]),
+                .match_role     (group[l/4].match_fanout_copy[108:105]),
+                .match_arp      (group[l/4].match_fanout_copy[104]),
+                .match_protocol (group[l/4].match_fanout_copy[103:96]),
+                .match_src_addr (group[l/4].match_fanout_copy[95:64]),
+                .match_dst_addr (group[l/4].match_fanout_copy[63:32]),
+                .match_src_port (group[l/4].match_fanout_copy[31:16]),
+                .match_dst_port (group[l/4].match_fanout_copy[15:0]),
                 .hit            (lane_hit[l]),
                 .action         (lane_action[2*l +: 2])
             );

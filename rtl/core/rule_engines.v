@@ -23,12 +23,13 @@ module rule_engines #(
     input  wire [`RULE_WIDTH-1:0]    lane_write_data,
 
     // Read-back returns the word of lane_check_lane at lane_check_address
-    // five cycles after both are presented, one read per cycle. It is valid
-    // while engines_enable = 0 and no search runs, which holds from 128/L
-    // cycles after engines_enable falls.
+    // 20 cycles after both are presented, for as long as both are held. It
+    // is valid while engines_enable = 0 and no search runs, which holds from
+    // 128/L cycles after engines_enable falls, plus the 16 cycles the chain
+    // takes to empty.
     input  wire [3:0]                lane_check_lane,
     input  wire [5:0]                lane_check_address,
-    output reg  [`RULE_WIDTH-1:0]    lane_check_data,
+    output wire [`RULE_WIDTH-1:0]    lane_check_data,
 
     input  wire                      engines_enable,
     input  wire                      bank_select,
@@ -51,7 +52,7 @@ module rule_engines #(
     // Engines
     // ------------------------------------------------------------------------
 
-    wire [`LANES_TOTAL*`RULE_WIDTH-1:0] lane_words;
+    wire [(ENGINES+1)*`RULE_WIDTH-1:0]  check_chain;
     reg  [`LANES_TOTAL-1:0]             check_select;
     wire [ENGINES-1:0]                  engine_valid;
     wire [ENGINES-1:0]                  engine_ready;
@@ -76,7 +77,8 @@ module rule_engines #(
                 .lane_write_data       (lane_write_data),
                 .lane_check_address    (lane_check_address),
                 .lane_check_select     (check_select[e*LANES +: LANES]),
-                .lane_check_words      (lane_words[e*LANES*`RULE_WIDTH +: LANES*`RULE_WIDTH]),
+                .lane_check_in         (check_chain[e*`RULE_WIDTH +: `RULE_WIDTH]),
+                .lane_check_out        (check_chain[(e+1)*`RULE_WIDTH +: `RULE_WIDTH]),
                 .engines_enable        (engines_enable),
                 .bank_select           (bank_select),
                 .rules_valid           (rules_valid),
@@ -94,23 +96,19 @@ module rule_engines #(
     // ------------------------------------------------------------------------
 
     // The lane select reaches the lanes with the RAM word of its address, and
-    // every other idle lane then holds zero, so an OR tree replaces a mux.
-    reg [3:0]             check_lane_at_address;
-    reg [3:0]             check_lane_at_ram;
-    reg [`RULE_WIDTH-1:0] check_word;
-    integer               lane;
+    // every other idle lane then holds zero. Each lane ORs its word into a
+    // registered chain through the lanes of all engines in turn, so no point
+    // of the die gathers the words of all sixteen lanes.
+    reg [3:0] check_lane_at_address;
+    reg [3:0] check_lane_at_ram;
 
-    always @(*) begin
-        check_word = {`RULE_WIDTH{1'b0}};
-        for (lane = 0; lane < `LANES_TOTAL; lane = lane + 1)
-            check_word = check_word | lane_words[lane*`RULE_WIDTH +: `RULE_WIDTH];
-    end
+    assign check_chain[`RULE_WIDTH-1:0] = {`RULE_WIDTH{1'b0}};
+    assign lane_check_data              = check_chain[ENGINES*`RULE_WIDTH +: `RULE_WIDTH];
 
     always @(posedge core_clk) begin
         check_lane_at_address <= lane_check_lane;
         check_lane_at_ram     <= check_lane_at_address;
         check_select          <= 16'd1 << check_lane_at_ram;
-        lane_check_data       <= check_word;
     end
 
     // ------------------------------------------------------------------------

@@ -7,7 +7,7 @@
 
 module rule_loader #(
     parameter VARIANT            = "A",
-    parameter LANE_CHECK_LATENCY = 5,
+    parameter LANE_CHECK_LATENCY = 20,
     parameter FLIP_GUARD_CYCLES  = 64
 ) (
     input  wire                   clk,
@@ -58,6 +58,7 @@ module rule_loader #(
     localparam [15:0] MAGIC          = `IMAGE_MAGIC;
     localparam [7:0]  RULES_PER_LIST = `RULES_PER_LIST;
     localparam [7:0]  LATENCY        = LANE_CHECK_LATENCY;
+    localparam [7:0]  LATER_WAIT     = (LANE_CHECK_LATENCY > 24) ? LANE_CHECK_LATENCY - 24 : 0;
     localparam [11:0] GUARD          = FLIP_GUARD_CYCLES;
 
     // ------------------------------------------------------------------------
@@ -587,13 +588,18 @@ module rule_loader #(
                     end
                 end
 
+                // The next rule's word is read while the bytes of this one
+                // are rebuilt, so its 24 cycles cover most of the latency.
                 CHECK_READ:
                     if (check_wait != 8'd0) begin
                         check_wait <= check_wait - 8'd1;
                     end else begin
-                        check_word       <= lane_check_data;
-                        check_byte_count <= 5'd0;
-                        check_state      <= CHECK_BYTES;
+                        check_word         <= lane_check_data;
+                        check_byte_count   <= 5'd0;
+                        check_state        <= CHECK_BYTES;
+                        lane_check_lane    <= lane_of(check_list + {1'b0, check_rule == 7'd127},
+                                                      check_rule + 7'd1);
+                        lane_check_address <= {bank_select, word_of(check_rule + 7'd1)};
                     end
 
                 CHECK_BYTES: begin
@@ -607,11 +613,8 @@ module rule_loader #(
                         if (check_list == LAST_LIST && check_rule == 7'd127) begin
                             check_state <= CHECK_LAST;
                         end else begin
-                            check_state        <= CHECK_READ;
-                            check_wait         <= LATENCY;
-                            lane_check_lane    <= lane_of(check_list + {1'b0, check_rule == 7'd127},
-                                                          check_rule + 7'd1);
-                            lane_check_address <= {bank_select, word_of(check_rule + 7'd1)};
+                            check_state <= CHECK_READ;
+                            check_wait  <= LATER_WAIT;
                         end
                     end
                 end

@@ -16,7 +16,7 @@ module tb_host_interface;
     localparam IS_A          = (VARIANT == "A");
     localparam IMAGE_WORDS   = IS_A ? 1541 : 3077;
     localparam RULES         = IS_A ? 256 : 512;
-    localparam CHECK_LATENCY = 5;
+    localparam CHECK_LATENCY = 20;
     localparam READ_LATENCY  = 12;
     localparam SCK_HALF      = 40;
 
@@ -248,9 +248,10 @@ module tb_host_interface;
 
     reg [`RULE_WIDTH-1:0] lane_ram [0:1023];
     reg [9:0]             check_index;
-    reg [`RULE_WIDTH-1:0] check_stage [2:4];
+    reg [`RULE_WIDTH-1:0] check_stage [2:CHECK_LATENCY-1];
     integer               ram_index;
     integer               write_lane;
+    integer               stage_index;
 
     initial
         for (ram_index = 0; ram_index < 1024; ram_index++)
@@ -262,9 +263,9 @@ module tb_host_interface;
                 lane_ram[{write_lane[3:0], lane_write_address}] <= lane_write_data;
         check_index     <= {lane_check_lane, lane_check_address};
         check_stage[2]  <= lane_ram[check_index];
-        check_stage[3]  <= check_stage[2];
-        check_stage[4]  <= check_stage[3];
-        lane_check_data <= check_stage[4];
+        for (stage_index = 3; stage_index < CHECK_LATENCY; stage_index++)
+            check_stage[stage_index] <= check_stage[stage_index-1];
+        lane_check_data <= check_stage[CHECK_LATENCY-1];
     end
 
     // ------------------------------------------------------------------------

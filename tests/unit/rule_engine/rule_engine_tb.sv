@@ -18,7 +18,7 @@ module rule_engine_tb;
     localparam PORTS         = 8 / ENGINES;
     localparam QUEUE_DEPTH   = 4;
     localparam LATENCY       = WORDS + 10;
-    localparam CHECK_LATENCY = 5;
+    localparam CHECK_LATENCY = 20;
     localparam RING          = 4096;
 
     // ------------------------------------------------------------------------
@@ -705,31 +705,24 @@ module rule_engine_tb;
         req_ready = (rnd(100) < ready_percent);
 
     // ------------------------------------------------------------------------
-    // Read-back check, one address per cycle
+    // Read-back check, one address at a time
     // ------------------------------------------------------------------------
 
-    integer check_lane_at    [0:CHECK_LATENCY];
-    integer check_address_at [0:CHECK_LATENCY];
-
+    // Each read holds its lane and address for CHECK_LATENCY cycles and is
+    // checked in the cycle the word must first be present.
     task check_read_back(input integer count);
-        integer n, j;
+        integer n, j, lane_now, address_now;
         begin
-            for (j = 0; j <= CHECK_LATENCY; j = j + 1)
-                check_lane_at[j] = -1;
-            for (n = 0; n < count + CHECK_LATENCY; n = n + 1) begin
+            for (n = 0; n < count; n = n + 1) begin
                 @(negedge clk);
-                for (j = CHECK_LATENCY; j > 0; j = j - 1) begin
-                    check_lane_at[j]    = check_lane_at[j-1];
-                    check_address_at[j] = check_address_at[j-1];
-                end
-                if (check_lane_at[CHECK_LATENCY] >= 0 &&
-                    lane_check_data !== lane_image[check_lane_at[CHECK_LATENCY]*64 +
-                                                   check_address_at[CHECK_LATENCY]])
+                lane_now           = rnd(16);
+                address_now        = rnd(64);
+                lane_check_lane    = lane_now;
+                lane_check_address = address_now;
+                for (j = 0; j < CHECK_LATENCY; j = j + 1)
+                    @(negedge clk);
+                if (lane_check_data !== lane_image[lane_now*64 + address_now])
                     fail("read-back word differs");
-                check_lane_at[0]    = (n < count) ? rnd(16) : -1;
-                check_address_at[0] = rnd(64);
-                lane_check_lane     = check_lane_at[0];
-                lane_check_address  = check_address_at[0];
             end
         end
     endtask

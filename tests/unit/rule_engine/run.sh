@@ -52,7 +52,7 @@ for variant in a b; do
     status_name="status_$variant"
     grep -E "^\s+|^\[" "$log"
     if [ "${!status_name}" -eq 0 ] && grep -q "^PASS rule_engines" "$log" \
-        && ! grep -q "^FAIL" "$log"; then
+        && ! grep -qE "^(FAIL|ERROR)" "$log"; then
         grep "^PASS" "$log"
     else
         grep -E "^(ERROR|FAIL)" "$log" | head -n 20
