@@ -984,9 +984,9 @@ active in its issue cycle, so no header sees a mix of rules. After a flip,
 lane writes into the new shadow bank, which was active until then, must wait
 128/L + 2 core clock edges at the engine ports (18 in variant A, 34 in
 variant B), so no running search reads a word that changes under it. The
-host interface waits 64 core cycles. Each engine registers the lane write
-bus once before its lanes, so a write lands one core cycle after it leaves
-the loader. The image trailer of four SPI bytes lies between the last lane
+host interface waits 64 core cycles. The lane write bus is registered once
+before the lanes, so a write lands one core cycle after it leaves the
+loader. The image trailer of four SPI bytes lies between the last lane
 write of an image and its commit, so no delayed write meets a flip, and a
 simulation assertion in rule_engine.v reports a write that lands in the
 cycle after one.

@@ -255,10 +255,10 @@ module rule_engine #(
     // Lanes
     // ------------------------------------------------------------------------
 
-    // Lane writes are registered once in the engine, so the loader's write
-    // bus reaches each engine as one load rather than all sixteen lanes.
-    // The write lands a cycle later, which the image trailer of at least
-    // four SPI bytes between the last write and any commit covers.
+    // Lane writes are registered before the lanes, so the loader's write bus
+    // leaves the host region as one load. Synthesis merges the address and
+    // data registers of the engines. The write lands a cycle later, which the
+    // image trailer of four SPI bytes before any commit covers.
     reg [LANES-1:0]       write_enable;
     reg [5:0]             write_address;
     reg [`RULE_WIDTH-1:0] write_data;

@@ -107,7 +107,40 @@ Lines from the final report of variant B on the default seed
 Its critical path now runs from the result header through the verdict map
 into the write data of the request queue, six LUT levels inside one engine.
 
-## 4 Not checked
+## 4 Read-back chain and write register
+
+The router2 congestion map of variant A at d1fa361 (runs/pnr-readback-chain.md)
+put the read-back of the lanes at the top of the congested nets: the OR
+tree of section 2 gathers 16 lane words of 171 bits into one place, and the
+lane write bus of the loader fans out to all 16 lanes. Commit f631668 makes
+the read-back a registered chain through the lanes of all engines, in which
+each lane ORs its word into the chain, registers the lane write bus once
+before the lanes, and gives each group of four lanes its own registered
+copy of the 109 match-field bits. Synthesis merges the write address and
+data registers of the engines, which have the same inputs, and in this run
+also the match-field copies of one engine, because the keep attribute is
+set by flow/synth.tcl only. Read-back now takes 20 cycles and needs its lane
+and address held (specification section 6.4). The unit testbench of the rule
+engines reads every word that way, and the assertion on a delayed write was
+seen to fire on a flip in the cycle after a write in a separate bench.
+
+Both variants were placed with the command of section 1 and its default
+seed, side by side with other work of the machine.
+
+| Netlist | Variant | Fmax (MHz) | LUT4 | CCU2C | DPR16X4 | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---:|---:|---:|---:|---:|---:|
+| RAM landing register | A | 161.9 | 4,998 | 518 | 88 | 6,828 | 7,598 |
+| RAM landing register | B | 163.3 | 5,344 | 524 | 176 | 7,722 | 8,602 |
+| Read-back chain (f631668) | A | 164.37 | 6,809 | 518 | 88 | 8,639 | 10,498 |
+| Read-back chain (f631668) | B | 165.89 | 7,148 | 524 | 176 | 9,526 | 11,502 |
+
+The chain costs one LUT4 and one flip-flop per bit and lane (2,736 of each),
+less the OR tree of about 900 LUT4 and the read-back output register, and
+the write registers and match-field copies add about 400 flip-flops. The worst path of variant B
+runs from the result header through the verdict map into the request queue
+(6.03 ns), as before.
+
+## 5 Not checked
 
 Hold time was not examined, and nextpnr printed no hold figure in these runs.
 Paths from and to the unit ports are not timed against the units that drive

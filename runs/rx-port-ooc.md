@@ -168,7 +168,30 @@ again holds DEL_VALUE 0111000 on all five lanes:
     Info: 	             IOLOGIC:       5/    224     2%
     Info: Max frequency for clock '$glbnet$rxc$TRELLIS_IO_IN': 215.56 MHz (PASS at 125.00 MHz)
 
-## 7 Not checked
+## 7 L4 capture apart from the header walk
+
+The routed run of variant B at 988ac9f (runs/pnr-fanout-copies.md, section
+5) missed the RX clocks of ports 3 and 7 at 114.31 and 118.23 MHz. Both
+paths ended on the clock enable of the parser's src_port register, one
+starting at the MAC's frame_valid 41 rows away (2.52 ns of routing, 7
+levels), the other at bytes_missing (10 levels). The enable passed through
+the priority chain of the frame start, the first IPv4 byte and the header
+walk before the L4 state. in_l4 is never set at offset 14 or inside the
+IPv4 header, so commit f267e48 captures the L4 fields in a block of their
+own that only the frame start overrides. unit.rx_port passed.
+
+Both netlists were placed with the command of section 1, its default seed,
+side by side with other work of the machine.
+
+| Netlist | Fmax (MHz) | Worst path | TRELLIS_COMB | TRELLIS_FF |
+|---|---:|---|---:|---:|
+| d1fa361 | 206.78 | MAC frame_valid to `dst_addr` enable, 4.84 ns | 955 | 785 |
+| f267e48 | 218.20 | FCS event to counter adder, 4.58 ns | 953 | 785 |
+
+The parser no longer holds the worst path of the unit alone. The distance
+between the MAC and the parser in the shell region is not part of this run.
+
+## 8 Not checked
 
 - The pin-to-IDDRX1F input timing was not analysed, because nextpnr does not
   time the RGMII inputs against RXC. The capture rests on DEL_VALUE = 56

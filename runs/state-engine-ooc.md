@@ -262,7 +262,41 @@ Routing is 77 to 80% of the worst path on every seed, so the margin of a
 few MHz can be lost again by any change of these paths. Only the engine
 without sram_ctrl was placed, as in section 6.
 
-## 9 Appendix A: first build
+## 9 Address choice from the wants
+
+The routed run of variant B at 988ac9f (runs/pnr-fanout-copies.md, section
+5) missed state_clk at 80.52 MHz on a path from the registered winner flag
+through the bank's grant of a write, the slot grant and the read index into
+the command address register, with three long hops between the slot
+arbitration and the bank. Commit 65bfd8d chooses the bucket and the first
+word of a new read group from the wants alone (search_pick), which equals
+the search grant whenever the bank grants a read, so the grant of a write
+now reaches the address register only as the select of its last
+multiplexer. A simulation assertion in state_bank.v checks that the two
+agree on every grant, and unit.state_engine and unit.state_engine_words
+passed.
+
+The netlist was synthesized and placed as in section 8 on seeds 1 to 4,
+side by side with other work of the machine, without the default seed.
+
+| Netlist | Change before the run                    | Fmax per seed 1, 2, 3, 4 (MHz)   |
+|---------|------------------------------------------|----------------------------------|
+| 5df78a7 | group end from the registered job kind   | 124.94, 128.67, 119.35, 122.70   |
+| 65bfd8d | address of a new group from the wants    | 129.79, 116.69, 123.67, 130.58   |
+
+Seed 2 missed the target on a path of the decision launch, not of the bank:
+
+    Info:   clk-to-q  0.40  0.40 Source decide_pending_TRELLIS_FF_Q_5.Q
+    Info:      setup  0.29  8.57 Source chosen_slot_TRELLIS_FF_Q_2.LSR
+    Info: 2.12 ns logic, 6.45 ns routing
+
+It runs from the pending set through the oldest-pending select and its
+index encoder into the chosen slot register, which yosys mapped to the LSR
+pin, in eight levels. The committed seed and seeds 3 and 4 meet the target.
+The engine was placed alone, so the bank-to-arbitration distance of the
+full device is not part of these figures.
+
+## 10 Appendix A: first build
 
 The record of the first build, with four slots and one idle bank cycle
 after every write, follows as it was written for that build.
