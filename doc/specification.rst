@@ -986,16 +986,17 @@ lane writes into the new shadow bank, which was active until then, must wait
 variant B), so no running search reads a word that changes under it. The
 host interface waits 64 core cycles. The lane write bus is registered once
 before the lanes, so a write lands one core cycle after it leaves the
-loader. The image trailer of four SPI bytes lies between the last lane
-write of an image and its commit, so no delayed write meets a flip, and a
-simulation assertion in rule_engine.v reports a write that lands in the
-cycle after one.
+loader. A search reads the new active bank from the second edge after a
+flip, so a write issued before the flip still lands before that read, and
+the image trailer of four SPI bytes lies between the last lane write of an
+image and its commit anyway. A simulation assertion in rule_engine.v
+reports a lane write that meets a search read of its word.
 
 The lane read-back used by the check after a core reset passes through a
-registered chain of all 16 lanes, engine 0 first, in which each lane ORs its
-word into the chain. A read presents a lane and an address and holds both.
-The word is valid 20 core cycles later and stays valid while both are held,
-from 128/L + 16 cycles after engines_enable falls. The rule engine unit test
+registered chain of eight stages, engine 0 first, in which each pair of
+lanes ORs its words into the chain. A read presents a lane and an address
+and holds both. The word is valid 12 core cycles later and stays valid while
+both are held, from 128/L + 8 cycles after engines_enable falls. The rule engine unit test
 checks the guard and the read-back at these figures. A commit
 does not touch the connection table, so no established connection is lost.
 The default action bits are held per bank and flip with it.

@@ -226,7 +226,7 @@ module rule_engine #(
 
     // Each group of four lanes compares against a registered copy of its own,
     // kept apart in synthesis, so the match fields fan out to four lanes
-    // rather than eight.
+    // rather than eight. The lane write bus gets the same treatment.
     localparam GROUPS      = (LANES + 3) / 4;
     localparam MATCH_WIDTH = 4 + 1 + 8 + 32 + 32 + 16 + 16;
 
@@ -244,10 +244,17 @@ module rule_engine #(
     generate
         for (g = 0; g < GROUPS; g = g + 1) begin : group
             reg [MATCH_WIDTH-1:0] match_fanout_copy;
+            reg [5:0]             address_fanout_copy;
+            reg [`RULE_WIDTH-1:0] data_fanout_copy;
 
             always @(posedge clk)
                 if (compare_load)
                     match_fanout_copy <= match_fields;
+
+            always @(posedge clk) begin
+                address_fanout_copy <= lane_write_address;
+                data_fanout_copy    <= lane_write_data;
+            end
         end
     endgenerate
 
@@ -255,38 +262,31 @@ module rule_engine #(
     // Lanes
     // ------------------------------------------------------------------------
 
-    // Lane writes are registered before the lanes, so the loader's write bus
-    // leaves the host region as one load. Synthesis merges the address and
-    // data registers of the engines. The write lands a cycle later, which the
-    // image trailer of four SPI bytes before any commit covers.
-    reg [LANES-1:0]       write_enable;
-    reg [5:0]             write_address;
-    reg [`RULE_WIDTH-1:0] write_data;
+    // Lane writes are registered in each group of four lanes, so the
+    // loader's write bus reaches the group registers rather than the block
+    // RAM inputs of all lanes. The write lands a cycle later, still before
+    // the first read of a search that starts at a bank flip.
+    reg [LANES-1:0] write_enable;
 
     initial write_enable = {LANES{1'b0}};
 
-    always @(posedge clk) begin
-        write_enable  <= lane_write_enable;
-        write_address <= lane_write_address;
-        write_data    <= lane_write_data;
-    end
+    always @(posedge clk)
+        write_enable <= lane_write_enable;
 
     // synthesis translate_off
-    reg write_bank_select;
+    reg [5:0] read_address_at_ram;
 
     always @(posedge clk) begin
-        write_bank_select <= bank_select;
-        if (write_enable != {LANES{1'b0}} && bank_select !== write_bank_select)
-            $error("rule_engine: lane write delayed across a bank flip");
+        read_address_at_ram <= read_address;
+        if (write_enable != {LANES{1'b0}} && stage_valid[1] &&
+            group[0].address_fanout_copy == read_address_at_ram)
+            $error("rule_engine: lane write meets a search read of its word");
     end
     // synthesis translate_on
 
     wire [LANES-1:0]   lane_hit;
     wire [2*LANES-1:0] lane_action;
-    wire [`RULE_WIDTH-1:0] check_chain [0:LANES];
-
-    assign check_chain[0] = lane_check_in;
-    assign lane_check_out = check_chain[LANES];
+    wire [`RULE_WIDTH-1:0] rule_word [0:LANES-1];
 
     genvar l;
     generate
@@ -294,12 +294,11 @@ module rule_engine #(
             rule_lane comparator (
                 .clk            (clk),
                 .write_enable   (write_enable[l]),
-                .write_address  (write_address),
-                .write_data     (write_data),
+                .write_address  (group[l/4].address_fanout_copy),
+                .write_data     (group[l/4].data_fanout_copy),
                 .read_address   (read_address),
                 .read_clear     (~stage_valid[LOAD_STAGE] & ~lane_check_select[l]),
-                .check_in       (check_chain[l]),
-                .check_out      (check_chain[l+1]),
+                .rule_word      (rule_word[l]),
                 .match_role     (group[l/4].match_fanout_copy[108:105]),
                 .match_arp      (group[l/4].match_fanout_copy[104]),
                 .match_protocol (group[l/4].match_fanout_copy[103:96]),
@@ -312,6 +311,17 @@ module rule_engine #(
             );
         end
     endgenerate
+
+    // Read-back chain, one registered stage per pair of lanes
+    reg [`RULE_WIDTH-1:0] check_chain [1:LANES/2];
+
+    always @(posedge clk) begin
+        check_chain[1] <= lane_check_in | rule_word[0] | rule_word[1];
+        for (stage = 2; stage <= LANES / 2; stage = stage + 1)
+            check_chain[stage] <= check_chain[stage-1] | rule_word[2*stage-2] | rule_word[2*stage-1];
+    end
+
+    assign lane_check_out = check_chain[LANES/2];
 
     // ------------------------------------------------------------------------
     // Running first-match encoder

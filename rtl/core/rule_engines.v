@@ -23,9 +23,9 @@ module rule_engines #(
     input  wire [`RULE_WIDTH-1:0]    lane_write_data,
 
     // Read-back returns the word of lane_check_lane at lane_check_address
-    // 20 cycles after both are presented, for as long as both are held. It
+    // 12 cycles after both are presented, for as long as both are held. It
     // is valid while engines_enable = 0 and no search runs, which holds from
-    // 128/L cycles after engines_enable falls, plus the 16 cycles the chain
+    // 128/L cycles after engines_enable falls, plus the 8 cycles the chain
     // takes to empty.
     input  wire [3:0]                lane_check_lane,
     input  wire [5:0]                lane_check_address,
@@ -96,9 +96,9 @@ module rule_engines #(
     // ------------------------------------------------------------------------
 
     // The lane select reaches the lanes with the RAM word of its address, and
-    // every other idle lane then holds zero. Each lane ORs its word into a
-    // registered chain through the lanes of all engines in turn, so no point
-    // of the die gathers the words of all sixteen lanes.
+    // every other idle lane then holds zero. Each pair of lanes ORs its words
+    // into a registered chain through the lanes of all engines in turn, so no
+    // point of the die gathers the words of all sixteen lanes.
     reg [3:0] check_lane_at_address;
     reg [3:0] check_lane_at_ram;
 

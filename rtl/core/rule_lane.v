@@ -14,8 +14,7 @@ module rule_lane (
 
     input  wire [5:0]             read_address,
     input  wire                   read_clear,
-    input  wire [`RULE_WIDTH-1:0] check_in,
-    output reg  [`RULE_WIDTH-1:0] check_out,
+    output reg  [`RULE_WIDTH-1:0] rule_word,
 
     input  wire [3:0]             match_role,
     input  wire                   match_arp,
@@ -43,7 +42,6 @@ module rule_lane (
     reg [5:0]             address_q;
     reg [`RULE_WIDTH-1:0] ram_data;
     reg [`RULE_WIDTH-1:0] ram_landing;
-    reg [`RULE_WIDTH-1:0] rule_word;
 
     always @(posedge clk)
         address_q <= read_address;
@@ -60,17 +58,13 @@ module rule_lane (
     always @(posedge clk)
         ram_landing <= ram_data;
 
-    // Read-back ORs the word of each lane into a registered chain through
-    // all lanes, so a lane not being read back clears its word when no
-    // search needs it.
+    // Read-back ORs the words of the lanes, so a lane not being read back
+    // clears its word when no search needs it.
     always @(posedge clk)
         if (read_clear)
             rule_word <= {`RULE_WIDTH{1'b0}};
         else
             rule_word <= ram_landing;
-
-    always @(posedge clk)
-        check_out <= check_in | rule_word;
 
     // ------------------------------------------------------------------------
     // Rule fields

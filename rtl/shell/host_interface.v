@@ -9,7 +9,7 @@
 module host_interface #(
     parameter VARIANT            = "A",
     parameter DESIGN_REVISION    = 16'h0001,
-    parameter LANE_CHECK_LATENCY = 20,
+    parameter LANE_CHECK_LATENCY = 12,
     parameter FLIP_GUARD_CYCLES  = 64,
     parameter MDC_HALF_PERIOD    = 20
 ) (

@@ -7,7 +7,7 @@
 
 module rule_loader #(
     parameter VARIANT            = "A",
-    parameter LANE_CHECK_LATENCY = 20,
+    parameter LANE_CHECK_LATENCY = 12,
     parameter FLIP_GUARD_CYCLES  = 64
 ) (
     input  wire                   clk,

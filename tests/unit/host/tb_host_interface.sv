@@ -16,7 +16,7 @@ module tb_host_interface;
     localparam IS_A          = (VARIANT == "A");
     localparam IMAGE_WORDS   = IS_A ? 1541 : 3077;
     localparam RULES         = IS_A ? 256 : 512;
-    localparam CHECK_LATENCY = 20;
+    localparam CHECK_LATENCY = 12;
     localparam READ_LATENCY  = 12;
     localparam SCK_HALF      = 40;
 

@@ -18,7 +18,7 @@ module rule_engine_tb;
     localparam PORTS         = 8 / ENGINES;
     localparam QUEUE_DEPTH   = 4;
     localparam LATENCY       = WORDS + 10;
-    localparam CHECK_LATENCY = 20;
+    localparam CHECK_LATENCY = 12;
     localparam RING          = 4096;
 
     // ------------------------------------------------------------------------
