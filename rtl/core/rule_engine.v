@@ -314,11 +314,12 @@ module rule_engine #(
 
     // Read-back chain, one registered stage per pair of lanes
     reg [`RULE_WIDTH-1:0] check_chain [1:LANES/2];
+    integer               pair;
 
     always @(posedge clk) begin
         check_chain[1] <= lane_check_in | rule_word[0] | rule_word[1];
-        for (stage = 2; stage <= LANES / 2; stage = stage + 1)
-            check_chain[stage] <= check_chain[stage-1] | rule_word[2*stage-2] | rule_word[2*stage-1];
+        for (pair = 2; pair <= LANES / 2; pair = pair + 1)
+            check_chain[pair] <= check_chain[pair-1] | rule_word[2*pair-2] | rule_word[2*pair-1];
     end
 
     assign lane_check_out = check_chain[LANES/2];
