@@ -29,7 +29,7 @@ printed on seed 1 are listed in the following table.
 
 | Phase | Check | Variant A | Variant B |
 |---|---|---|---|
-| 1 Read-back | 2,000 random lane and address reads, one per cycle, compared five cycles later with the written word, and no header taken while engines_enable = 0 | pass | pass |
+| 1 Read-back | 2,000 random lane and address reads, each held and compared 12 cycles after it is presented (five cycles, one read per cycle, before 0e43dfa), and no header taken while engines_enable = 0 | pass | pass |
 | 2 Configuration defaults | rules_valid = 0 gives no match and the defaults A: FORWARD, B: I DROP, O FORWARD | pass | pass |
 | 3 Random traffic | four rule densities, two index sweeps, 20% input gaps, 60% req_ready | pass | pass |
 | 4 Throughput | shortest interval between headers of one engine | 16 cycles | 32 cycles |
@@ -50,9 +50,14 @@ every role and action pair. Seed 1 checked 8,048 requests in A and 8,168 in
 B. In A it counted 656 words with two or more hits and 2,569 cases of an
 earlier word winning over a lower lane.
 
-The read-back bound was checked to be exact. With the read-back moved one
-cycle earlier in phase 8 (a scratch copy), variant B reported read-back
-errors.
+The read-back bound was checked to be exact for the five-cycle read-back.
+With the read-back moved one cycle earlier in phase 8 (a scratch copy),
+variant B reported read-back errors. The 12-cycle latency of the read-back
+chain of 0e43dfa was probed the same way: with the testbench comparing 11
+cycles after each read is presented (a scratch copy), variant B reported
+read-back errors from phase 1 on. The 8 cycles the chain needs to empty
+after a search were not probed alone. The unit run and the lane-write
+assertion of rule_engine.v passed in both variants at 6df7622.
 
 ## 3 Negative run and fault probes
 

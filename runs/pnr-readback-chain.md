@@ -1,0 +1,71 @@
+# Place and route with the rule read-back chain
+
+## 1 Cause
+
+Every router1 run of variant A at 988ac9f stalled between 28,135 and 40,035
+overused wires (runs/pnr-fanout-copies.md, section 4). To find where, the
+netlist of d1fa361 was placed on seed 3 with the shell regions and routed by
+router2 with its congestion maps written after each iteration:
+
+    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json build/synth-a/hcfw_top.json \
+        --lpf constraints/hcfw_cabga554.lpf --lpf constraints/hcfw_clocks.lpf \
+        --placer static --seed 3 --pre-place flow/floorplan.py --pre-route flow/floorplan.py \
+        --router router2 --threads 3 --router2-heatmap build/diag-a-heat/heat
+
+The overused wires fell to 27,305 at iteration 7 and rose again after it, as
+in the router2 runs of 988ac9f. The congestion map of iteration 5 sums the
+overuse of each net, and the nets were grouped by their instance path with
+bit indices and lane, engine and port numbers removed. The largest groups
+are given in the following table.
+
+| Net group                                      | Overuse, iteration 5 |
+|------------------------------------------------|---------------------:|
+| rule_engines.lane_words (read-back OR inputs)  | 7,789                |
+| lane ram_landing (RAM word, landing register)  | 5,333                |
+| engine compare_header (match fields)           | 3,905                |
+| lane ram_data (block RAM output)               | 3,576                |
+| lane_write_data (loader to the lane RAMs)      | 3,368                |
+| rule_engines.check_word (read-back OR tree)    | 2,059                |
+| state_engine.maintenance.hash_path             | 1,224                |
+| all nets                                       | 61,996               |
+
+The rule engines hold 28,765 of the 61,996, the state engine 13,823. The
+read-back of the lanes, which serves only the check after a core reset,
+gathered all 16 lane words of 171 bits into one OR tree, and the write bus
+of the loader reached the block RAM inputs of all 16 lanes. By coordinate,
+the overuse lay between x 24 and 53 and y 18 and 54, over the right part of
+the left port region, the host region and the left half of the core.
+
+## 2 Fix
+
+Three changes of the rule engines followed (runs/rule-engine-ooc.md,
+section 4, specification section 6.4):
+
+- f631668 made the read-back a registered chain through the lanes of all
+  engines, registered the lane write bus once before the lanes and gave
+  each group of four lanes its own copy of the match fields.
+- 0e43dfa and 6df7622 take one chain stage per pair of lanes (eight stages,
+  12 cycles), which saves 1,368 LUTs and flip-flops against a stage per
+  lane, and register the write bus per group of four lanes.
+
+The check after a core reset now reads the next rule while it rebuilds the
+current one, so it takes about 64 µs in variant A and 128 µs in variant B
+instead of 77 and 154 µs.
+
+The same router2 run on the netlist of f631668 gave the following overused
+wire counts per iteration.
+
+| Iteration | d1fa361 | f631668 |
+|----------:|--------:|--------:|
+| 1         | 89,972  | 92,616  |
+| 3         | 40,947  | 39,914  |
+| 5         | 28,778  | 25,928  |
+| 7         | 27,305  | 22,977  |
+| 8         | 27,737  | 22,853  |
+| 9         | 28,836  | 23,732  |
+
+The summed overuse of iteration 8 fell to 48,032. The read-back nets left
+the top of the list, and the write data register, then one register for all
+lanes, and the lane RAM words led it (write data 3,450, ram_landing 4,055,
+ram_data 2,511, rule_word 2,435). The hot area spread over x 18 to 90 at
+the same rows. Router2 still diverged after iteration 8.
