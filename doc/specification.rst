@@ -1585,40 +1585,42 @@ RAM of the merge queues as per-segment egress buffers.
 
 The units of the complete design give the sizes in the following table,
 from a hierarchical synthesis by ``scripts/unit_resources.py A B`` at commit
-4322908. LUTs count a LUT4 once and a CCU2C carry cell twice. The production
+6df7622. LUTs count a LUT4 once and a CCU2C carry cell twice. The production
 netlist is flattened and optimized across unit borders, so its totals differ
 slightly.
 
 ======================================  =====  ======  ======  =====  ======  ======  =====
 Unit                                    Count  LUTs A  FF A    EBR A  LUTs B  FF B    EBR B
 ======================================  =====  ======  ======  =====  ======  ======  =====
-rx_port                                 8      6,880   6,112   0      6,880   6,112   0
-ingress_buffer                          8      12,160  8,948   40     12,161  8,944   40
+rx_port                                 8      6,816   6,120   0      6,816   6,120   0
+ingress_buffer                          8      12,170  9,092   40     12,139  9,088   40
 egress_port                             8      2,628   2,188   0      2,616   2,184   0
-rule_engines                            1      6,208   7,718   80     6,564   8,746   80
-verdict_order                           1      1,430   643     4      1,430   643     4
-state_engine                            1      16,259  10,467  0      16,261  10,467  0
+rule_engines                            1      6,747   9,366   80     7,102   10,766  80
+verdict_order                           1      1,432   643     4      1,432   643     4
+state_engine                            1      17,532  11,011  0      17,494  11,011  0
 sram_ctrl                               1      22      336     0      22      336     0
-host_interface with the core read node  1      4,197   4,489   2      4,224   4,491   2
+host_interface with the core read node  1      4,192   4,489   2      4,234   4,491   2
 counter_read_node beside the ports      2      2,757   550     0      2,757   550     0
-crossing FIFOs and synchronizers        63     413     1,112   0      413     1,112   0
-clocks, resets and top-level logic      5      1,315   686     0      1,315   686     0
-total                                          54,269  43,249  126    54,643  44,271  126
+crossing FIFOs and synchronizers        63     507     1,123   0      507     1,123   0
+clocks, resets, fanout copies, top      10     1,315   691     0      1,315   691     0
+total                                          56,118  45,609  126    56,434  47,003  126
 ======================================  =====  ======  ======  =====  ======  ======  =====
 
-LUT RAM adds 1,328 TRELLIS_DPR16X4 cells in variant A and 1,416 in variant B,
+LUT RAM adds 1,374 TRELLIS_DPR16X4 cells in variant A and 1,462 in variant B,
 in the crossing FIFOs (370), the ingress buffers (544), the state engine
-(230), the verdict order unit (96) and the rule engines (88 and 176). The
+(276), the verdict order unit (96) and the rule engines (88 and 176). The
 ingress buffers take 40 EBR in all against the estimate of 32. The state
-engine takes 16,259 LUTs against the estimate of 6,000, mostly the
+engine takes 17,532 LUTs against the estimate of 6,000, mostly the
 reservation, age and port-order matrices of its 16 slots, the stash compare
-and the decision pipeline, and no EBR against the estimate of 8. The host
-interface and the port read nodes take 6,954 LUTs in variant A against the
-estimate of 1,500 for the host bus and rule loader, mostly the 32 verdict
-counters of the sequencer and the counter read chain, which selects one of
-152 held words of 32 bits in three nodes. Out of context, the verdict order
-unit reaches 138.5 MHz against 133 MHz with 2,233 logic cells, 643
-flip-flops and 4 EBR.
+and the decision pipeline, and no EBR against the estimate of 8. The rule
+engines hold the read-back chain of section 6.4 (1,368 LUTs and flip-flops)
+and the registered match-field and write copies of each group of four lanes.
+The host interface and the port read nodes take 6,949 LUTs in variant A
+against the estimate of 1,500 for the host bus and rule loader, mostly the
+32 verdict counters of the sequencer and the counter read chain, which
+selects one of 152 held words of 32 bits in three nodes. Out of context, the
+verdict order unit reaches 138.5 MHz against 133 MHz with 2,233 logic cells,
+643 flip-flops and 4 EBR.
 
 10.7 Measured latency
 ---------------------
