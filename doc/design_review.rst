@@ -19,7 +19,8 @@ engine. Findings R43 to R46 come from a review of the revised specification
 sections and micro-architecture of that revision, made against the
 requirements by concrete cases and recomputed budgets while the RTL was
 written, and their fixes were built into the RTL afterwards. R47 and R48
-were found by top-level cases. No requirement was eased.
+were found by top-level cases, and R49 by the congestion maps of router2 on
+variant A. No requirement was eased.
 
 The severity is high when the case breaks a requirement in normal operation
 or loses frames the requirement protects, medium when it needs a fault, an
@@ -558,4 +559,17 @@ The findings are given in the following table.
 |     |          | cycle against the bank's     |                                  |                                          |
 |     |          | read data of an access in    |                                  |                                          |
 |     |          | flight.                      |                                  |                                          |
++-----+----------+------------------------------+----------------------------------+------------------------------------------+
+| R49 | high     | Variant A at 988ac9f:        | Fixed. Read-back through a       | Router2 map of f631668: 48,032 summed    |
+|     |          | router1 stalled between      | registered chain of eight stages | overuse and 22,853 overused wires at     |
+|     |          | 28,135 and 40,035 overused   | of two lanes (12 cycles, held    | best, against 61,996 and 27,305. Rule    |
+|     |          | wires on three seeds. The    | reads), the lane write bus and   | engine and host unit tests,              |
+|     |          | router2 congestion map put   | the match fields registered per  | top_core_reset_rules in both variants:   |
+|     |          | the rule engines at 28,765   | group of four lanes, and the     | pass. Routed runs:                       |
+|     |          | of 61,996 summed overuse,    | check after a core reset reads   | runs/pnr-readback-chain.md.              |
+|     |          | led by the read-back OR tree | the next rule while it rebuilds  |                                          |
+|     |          | that gathered 16 lane words  | the current one (f631668 to      |                                          |
+|     |          | of 171 bits in one place and | 6df7622).                        |                                          |
+|     |          | the lane write bus that      |                                  |                                          |
+|     |          | reached all 16 lanes.        |                                  |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
