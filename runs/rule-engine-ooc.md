@@ -133,12 +133,19 @@ seed, side by side with other work of the machine.
 | RAM landing register | B | 163.3 | 5,344 | 524 | 176 | 7,722 | 8,602 |
 | Read-back chain (f631668) | A | 164.37 | 6,809 | 518 | 88 | 8,639 | 10,498 |
 | Read-back chain (f631668) | B | 165.89 | 7,148 | 524 | 176 | 9,526 | 11,502 |
+| Chain per lane pair, group write copies (6df7622) | A | 154.68 | 5,536 | 518 | 88 | 7,366 | 9,060 |
+| Chain per lane pair, group write copies (6df7622) | B | 143.74 | 5,860 | 524 | 176 | 8,238 | 10,064 |
 
-The chain costs one LUT4 and one flip-flop per bit and lane (2,736 of each),
-less the OR tree of about 900 LUT4 and the read-back output register, and
-the write registers and match-field copies add about 400 flip-flops. The worst path of variant B
-runs from the result header through the verdict map into the request queue
-(6.03 ns), as before.
+The chain of f631668 costs one LUT4 and one flip-flop per bit and lane
+(2,736 of each), less the OR tree of about 900 LUT4 and the read-back
+output register, and the write registers and match-field copies add about
+400 flip-flops. Its worst path in variant B runs from the result header
+through the verdict map into the request queue (6.03 ns), as before.
+Commit 6df7622 takes one chain stage per pair of lanes (1,368 bits of LUT
+and flip-flop, 12 cycles of latency) and registers the write bus per group
+of four lanes. Its worst path in both variants is the block RAM output into
+the landing register (A 4.10 ns of clock-to-output and 2.37 ns of routing,
+B 4.26 and 2.69 ns), the path of the RAM landing step above.
 
 ## 5 Not checked
 
