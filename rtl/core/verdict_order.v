@@ -271,30 +271,40 @@ module verdict_order #(
 
     assign issue = grant_valid & out_room;
 
-    wire [7:0] eligible  = ready_seen & ~issued_last & ~grant;
-    wire [7:0] upper     = eligible & after_grant;
-    wire [7:0] candidate = (|upper) ? upper : eligible;
+    wire [7:0] eligible = ready_seen & ~issued_last & ~grant;
+    wire [7:0] upper    = eligible & after_grant;
 
-    reg  [7:0] lowest;
-    reg  [7:0] lower_seen;
-    integer    i;
-
-    always @(*) begin
-        lower_seen = 8'd0;
-        for (i = 0; i < 8; i = i + 1) begin
-            lowest[i]     = candidate[i] & ~(|lower_seen);
-            lower_seen[i] = candidate[i];
+    // The lowest port is found in both sets side by side and chosen after,
+    // which keeps the OR of the upper set off the front of the search.
+    function [7:0] first_set;
+        input [7:0] bits;
+        integer     k;
+        reg         seen;
+        begin
+            seen = 1'b0;
+            for (k = 0; k < 8; k = k + 1) begin
+                first_set[k] = bits[k] & ~seen;
+                seen         = seen | bits[k];
+            end
         end
-    end
+    endfunction
 
-    reg [2:0] lowest_port;
+    function [2:0] index_of;
+        input [7:0] one_hot;
+        integer     k;
+        begin
+            index_of = 3'd0;
+            for (k = 0; k < 8; k = k + 1)
+                if (one_hot[k])
+                    index_of = index_of | k[2:0];
+        end
+    endfunction
 
-    always @(*) begin
-        lowest_port = 3'd0;
-        for (i = 0; i < 8; i = i + 1)
-            if (lowest[i])
-                lowest_port = i[2:0];
-    end
+    wire [7:0] lowest_upper = first_set(upper);
+    wire [7:0] lowest_all   = first_set(eligible);
+    wire       any_upper    = |upper;
+    wire [7:0] lowest       = any_upper ? lowest_upper : lowest_all;
+    wire [2:0] lowest_port  = any_upper ? index_of(lowest_upper) : index_of(lowest_all);
 
     always @(posedge clk or posedge rst)
         if (rst) begin

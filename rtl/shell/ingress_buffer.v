@@ -152,9 +152,9 @@ module ingress_buffer #(
     // Crossings
     // ------------------------------------------------------------------------
 
-    wire        desc_at_tx_valid;
-    wire        desc_at_tx_ready;
-    wire [34:0] desc_at_tx;
+    wire        desc_fifo_valid;
+    wire        desc_fifo_ready;
+    wire [34:0] desc_fifo_data;
 
     async_fifo #(
         .WIDTH      (35),
@@ -167,10 +167,32 @@ module ingress_buffer #(
         .wr_data  ({desc_start, desc_length, desc_seq}),
         .rd_clk   (tx_clk),
         .rd_rst   (read_crossing_reset),
-        .rd_valid (desc_at_tx_valid),
-        .rd_ready (desc_at_tx_ready),
-        .rd_data  (desc_at_tx)
+        .rd_valid (desc_fifo_valid),
+        .rd_ready (desc_fifo_ready),
+        .rd_data  (desc_fifo_data)
     );
+
+    // A descriptor is registered on its way out of the crossing, so the
+    // pointer compare and the LUT RAM read of the FIFO stay off the pairing
+    // logic. The slot takes nothing during a flush and empties in it, as the
+    // read side took nothing from the FIFO then.
+    reg         desc_at_tx_valid;
+    reg  [34:0] desc_at_tx;
+    wire        desc_at_tx_ready;
+
+    assign desc_fifo_ready = ~read_crossing_reset & (~desc_at_tx_valid | desc_at_tx_ready);
+
+    always @(posedge tx_clk or posedge tx_rst)
+        if (tx_rst)
+            desc_at_tx_valid <= 1'b0;
+        else if (read_crossing_reset)
+            desc_at_tx_valid <= 1'b0;
+        else if (desc_fifo_ready)
+            desc_at_tx_valid <= desc_fifo_valid;
+
+    always @(posedge tx_clk)
+        if (desc_fifo_ready)
+            desc_at_tx <= desc_fifo_data;
 
     wire        free_valid;
     wire        free_ready;
