@@ -69,3 +69,64 @@ the top of the list, and the write data register, then one register for all
 lanes, and the lane RAM words led it (write data 3,450, ram_landing 4,055,
 ram_data 2,511, rule_word 2,435). The hot area spread over x 18 to 90 at
 the same rows. Router2 still diverged after iteration 8.
+
+## 3 First routed run of variant A since 5f6550f
+
+The netlist of f631668 was placed and routed on seed 3 with the shell
+regions by flow/pnr.sh, while seeds 1 and 4 stalled in the strict
+legalisation of the static placer or were stopped for the next netlist:
+
+    PNR_TIME_LIMIT=21600 flow/pnr.sh A full 3
+
+Router1 reached zero overused wires after 871,105 iterations and 3,328 s,
+and the run took 67 min in all, against 16,800 s of routing without an end
+for every seed of 988ac9f. Its progress is given in the following table as
+overused wires with the seconds of routing in parentheses.
+
+| Iterations | A, seed 3, 988ac9f | A, seed 3, f631668 |
+|-----------:|-------------------:|-------------------:|
+| 200,000    | 175,858 (292)      | 172,794 (212)      |
+| 400,000    | 121,916 (1,186)    | 102,718 (661)      |
+| 600,000    | 81,505 (3,847)     | 53,711 (1,443)     |
+| 800,000    | 55,032 (9,194)     | 19,020 (2,725)     |
+| end        | 40,035 at 940,000 (16,070), stopped | routed at 871,105 (3,328) |
+
+The routed timing of each clock is given in the following table beside
+variant B of 988ac9f.
+
+| Clock           | Target (MHz) | A, f631668 (MHz) | Slack (ns) | B, 988ac9f (MHz) |
+|-----------------|-------------:|-----------------:|-----------:|-----------------:|
+| clk_ref         | 25           | 134.73           | 32.578     | 132.68           |
+| core_clk        | 100          | 94.81            | -0.547     | 100.46           |
+| tx_clk          | 125          | 120.34           | -0.310     | 125.14           |
+| state_clk       | 90           | 100.25           | 1.136      | 80.52            |
+| rgmii_rxc[0..7] | 125          | 124.77 to 158.35 | -0.015 to 1.685 | 114.31 to 149.57 |
+
+state_clk meets its target on the device for the first time, with 11% of
+margin. The worst paths of the three failing clocks were:
+
+| Clock        | Delay (ns) | Levels | From | To |
+|--------------|-----------:|-------:|------|----|
+| core_clk     | 10.547 | 13 | verdict_order issue register | verdict_order.grant_port |
+| tx_clk       | 8.310  | 9  | port 1 descriptor FIFO read pointer | port 1 ingress_read pairing register |
+| rgmii_rxc[3] | 8.015  | 3  | port 3 close_good | port 3 ingress_write.base_word (CE) |
+
+The core path runs through the eight-port round-robin of the verdict order
+unit, whose OR of the upper set stood in front of the lowest-port search.
+The tx path runs from the gray read pointer of the descriptor FIFO through
+its empty compare into the pairing logic. The RX path has three levels but
+6.5 ns of routing: the commit term was merged with the write enable of the
+header FIFO, 36 rows from the write side it enables. Commit 2c92226 searches
+the lowest port of both sets side by side and registers each descriptor on
+its way out of the crossing FIFO. The RX path was left as it is, because a
+registered commit adds a cycle to every frame.
+
+The routed crossings were checked with `python3 scripts/flow_crossings.py`
+on the log of the run:
+
+    worst paths under min(Ts, Td): 58 of 58 pairs into a clock
+    crossings: 63 pairs, 0 fail
+
+The shares of the shell instances inside their regions were 89.9% (ports
+left) and 95.8% (ports right) of the following cells, and every bound cell
+but three lay inside its region, each one tile out.
