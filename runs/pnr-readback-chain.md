@@ -73,8 +73,9 @@ the same rows. Router2 still diverged after iteration 8.
 ## 3 First routed run of variant A since 5f6550f
 
 The netlist of f631668 was placed and routed on seed 3 with the shell
-regions by flow/pnr.sh, while seeds 1 and 4 stalled in the strict
-legalisation of the static placer or were stopped for the next netlist:
+regions by flow/pnr.sh. Seed 1 had spent 20 minutes in the strict
+legalisation of the static placer when it was stopped, and seeds 2 and 4
+and two runs of variant B were stopped in routing for the next netlist:
 
     PNR_TIME_LIMIT=21600 flow/pnr.sh A full 3
 
