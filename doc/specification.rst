@@ -1618,9 +1618,11 @@ and the registered match-field and write copies of each group of four lanes.
 The host interface and the port read nodes take 6,949 LUTs in variant A
 against the estimate of 1,500 for the host bus and rule loader, mostly the
 32 verdict counters of the sequencer and the counter read chain, which
-selects one of 152 held words of 32 bits in three nodes. Out of context, the
-verdict order unit reaches 138.5 MHz against 133 MHz with 2,233 logic cells,
-643 flip-flops and 4 EBR.
+selects one of 152 held words of 32 bits in three nodes. Out of context at
+commit 2c92226 (scripts/ooc_timing.sh, default seed), the verdict order unit
+reaches 153.42 MHz against 133 MHz with 2,275 logic cells, 643 flip-flops and
+4 EBR, against 138.45 MHz with 2,233 logic cells before the side-by-side
+search of its round-robin.
 
 10.7 Measured latency
 ---------------------
