@@ -196,12 +196,14 @@ module state_bank #(
                            issue_write ? head_address  : {read_bucket, read_word};
         command_data    <= scrub_run ? 72'd0 : head_data;
         command_write   <= issue_write;
-        if (take_search || take_slot) begin
-            group_maint     <= take_search;
+        // The group registers follow the wants while no group runs and
+        // hold from the grant on, so the grant enables none of them.
+        if (!group_active) begin
+            group_maint     <= search_pick;
             group_slot      <= slot_index;
-            group_s         <= take_slot && slot_group_s;
-            group_short     <= take_slot && shorten;
-            group_keys      <= take_slot && slot_keys;
+            group_s         <= !search_pick && slot_group_s;
+            group_short     <= !search_pick && shorten;
+            group_keys      <= !search_pick && slot_keys;
             group_ways      <= slot_ways;
             slot_group_end  <= slot_end;
             group_bucket    <= read_bucket;
