@@ -131,3 +131,41 @@ on the log of the run:
 The shares of the shell instances inside their regions were 89.9% (ports
 left) and 95.8% (ports right) of the following cells, and every bound cell
 but three lay inside its region, each one tile out.
+
+## 4 Routed runs of 6df7622 and 2c92226
+
+The netlists of 6df7622 (chain per lane pair, group write copies) and
+2c92226 (side-by-side round-robin search, registered descriptor) were placed
+and routed with the same command, side by side with other runs and the test
+suite. Every run of variant A routed. The runs of variant B of 6df7622 were
+stopped at 73,000 to 85,000 overused wires after about 4,000 s of routing,
+when the next netlist was ready, and seed 1 of variant B of 2c92226 stayed
+30 minutes in the strict legalisation of the static placer, so flow/pnr.sh
+ended it. The routed results are given in the following table in MHz.
+
+| Run                | Router1 (s) | core_clk | tx_clk | state_clk | RX clocks        | Crossings |
+|--------------------|------------:|---------:|-------:|----------:|-----------------:|-----------|
+| A, seed 3, f631668 | 3,328       | 94.81    | 120.34 | 100.25    | 124.77 to 158.35 | 63, 0 fail |
+| A, seed 1, 6df7622 | 5,167       | 85.59    | 102.32 | 82.12     | 122.49 to 167.03 | 63, 0 fail |
+| A, seed 3, 6df7622 | 5,196       | 104.65   | 103.04 | 75.83     | 125.57 to 167.31 | 63, 0 fail |
+| A, seed 3, 2c92226 | 2,758       | 96.92    | 110.58 | 75.61     | 124.61 to 176.74 | 63, 0 fail |
+
+The worst paths of the failing clocks were these:
+
+- state_clk on all three runs of 6df7622 and 2c92226: the registered
+  winner flag through the bank's grant into the clock enable of the group
+  end register, 10 levels, 12.18 to 13.23 ns.
+- core_clk on seed 1 of 6df7622 and on 2c92226: the request register of
+  the rule engines through the acceptance of the verdict order unit into
+  the write enable of a lookup sequence RAM, 11 levels, 10.32 to 11.68 ns.
+- tx_clk: the head of the default stream queue of the read side (4 levels,
+  9.77 ns, 6df7622) and a registered copy of the tx reset into the pairing
+  logic of port 4 (5 levels, 9.04 ns, 2c92226).
+- RX clocks: the MAC's frame_valid into the address capture of the parser
+  of port 2 (4 levels, 8.03 ns, 2c92226) and of port 3 (6df7622).
+
+The state path is the grant of section 1 of runs/state-engine-ooc.md,
+section 9, which the address register no longer takes but the group
+registers still did. Commit efc8777 loads them from the wants while no group
+runs and holds them from the grant on, so the grant enables none of them.
+The core, tx and RX paths move between seeds and were not changed.
