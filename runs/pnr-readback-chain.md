@@ -164,8 +164,8 @@ The worst paths of the failing clocks were these:
 - RX clocks: the MAC's frame_valid into the address capture of the parser
   of port 2 (4 levels, 8.03 ns, 2c92226) and of port 3 (6df7622).
 
-The state path is the grant of section 1 of runs/state-engine-ooc.md,
-section 9, which the address register no longer takes but the group
-registers still did. Commit efc8777 loads them from the wants while no group
+The state path is the grant path of runs/state-engine-ooc.md, section 9,
+which the address register no longer takes but the group registers still
+did. Commit efc8777 loads them from the wants while no group
 runs and holds them from the grant on, so the grant enables none of them.
 The core, tx and RX paths move between seeds and were not changed.
