@@ -53,6 +53,29 @@ whatever the order, against the aim of about 20 minutes, so the aim cannot
 be met by scheduling alone. Neither run had the machine to itself, so
 neither gives the time of an unloaded 15-core run.
 
+A case spends most of its simulated time before its own traffic: the
+configuration, the rule image load over SPI at the 12.5 MHz SCK limit and
+the scrub of 524,288 SRAM words after the state reset take the first 5.9 to
+8 ms of every case (top_core_reset_rules of variant A ends its bring-up at
+5.89 ms of 6.9 ms). The Verilator model of the whole design runs at about
+21 µs of simulated time per second on one core. A profile of that case
+with `perf record -e cpu-clock` over 60 s of its run gave the following
+shares of the samples.
+
+| Function                                      | Share |
+|-----------------------------------------------|------:|
+| `_eval_act` (logic evaluated for the triggers) | 31.7% |
+| `_eval_triggers_vec__act`                     | 12.1% |
+| `_eval_nba` (clocked logic)                   | 8.6%  |
+| `_vl_insert_WW` (wide-word part selects)      | 10.7% |
+| timing scheduler resume and queue handling    | 10.6% |
+
+The act region holds the logic that the event controls of the design and
+the testbench need, among them every asynchronous reset. The reference,
+tx, core and state clocks and the eight RX clocks drift against each
+other, so nearly every edge is a time slot of its own. No change of the testbench or of the Verilator options was
+tried against these shares.
+
 ## 4 Not checked
 
 No run of the final commit on all 15 cores without other work was made.
