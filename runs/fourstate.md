@@ -110,6 +110,13 @@ aside 24 reports of its concatenated unknown checks (22 before). The runs
 took 725 s (A) and 701 s (B) at nice 10 beside eight place-and-route runs
 and CI.
 
+The run was repeated at commit efc8777, with the rule read-back chain, the
+registered descriptor of the ingress buffer, the verdict order search and
+the state bank changes of this revision. Both variants pass with the same
+release times, the same 6,854 SRAM commands and 6,852 writes, 24 reports
+set aside, and no pin error. The runs took 572 s (A) and 628 s (B) at nice
+10 beside six place-and-route runs and CI.
+
 ## 5 Causes and fixes
 
 Icarus does not elaborate rtl/core/state_maintenance.v, because `quiet` and
