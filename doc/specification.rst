@@ -1629,8 +1629,9 @@ search of its round-robin.
 
 The latency from the last FCS nibble at the input pins to the first byte
 after the SFD at the output pins was measured in the top-level cases of
-make check on a clean clone of commit 147c61b, which holds the short read
-groups of section 5.4, and for probe frames to an idle egress port in the
+make check on clean clones of commit 147c61b, which holds the short read
+groups of section 5.4, and of commit efc8777, which gave the same figures to
+the tenth of a nanosecond, and for probe frames to an idle egress port in the
 rate runs of commit 5df78a7 (runs/rate-runs.md, section 10). Each case
 fails at 2 µs. The worst figures are given in the following table.
 
