@@ -21,6 +21,7 @@ The results are given in the following table.
 |---------|------:|-------------------------------------|----------------------|------------:|-----------:|
 | e9fc48f | 15    | state engine OOC runs, two syntheses | 100 passed, 2 failed | 40 min 1 s  | 462 min    |
 | 147c61b | 7     | eight place-and-route runs           | 102 passed, 0 failed | 78 min 22 s | 538 min    |
+| efc8777 | 8     | six place-and-route runs             | 102 passed, 0 failed | 64 min 39 s | 501 min    |
 
 The two failures at e9fc48f were fixed before 147c61b:
 
@@ -33,25 +34,29 @@ The two failures at e9fc48f were fixed before 147c61b:
   the data pins while its falling-edge copy still held a one (design
   review R48, fixed in 6d0d5c6).
 
-The longest tests of the run at 147c61b are given in the following table.
+The run at efc8777 was pinned to cores 7 to 14 with `taskset -c 7-14`. Two
+earlier runs of this revision, on f631668 and 2c92226, were stopped before
+their end because the next commit was ready, so their results are not
+listed. The longest tests of the runs at 147c61b and efc8777 are given in
+the following table.
 
-| Test                         | Seconds |
-|------------------------------|--------:|
-| case.top_idle_expiry.b       | 976.6   |
-| case.top_new_secret.b        | 923.5   |
-| unit.state_engine            | 869.5   |
-| case.top_rx_clock_loss.b     | 868.1   |
-| case.top_limiter.b           | 835.4   |
-| case.top_repeated_commit.b   | 783.9   |
-| case.top_new_secret          | 771.0   |
+| Test                         | 147c61b (s) | efc8777 (s) |
+|------------------------------|------------:|------------:|
+| case.top_idle_expiry.b       | 976.6       | 940.2       |
+| case.top_new_secret.b        | 923.5       | 922.6       |
+| unit.state_engine            | 869.5       | 838.1       |
+| case.top_rx_clock_loss.b     | 868.1       | 779.3       |
+| case.top_limiter.b           | 835.4       | 780.3       |
+| case.top_repeated_commit.b   | 783.9       | 745.9       |
+| case.top_new_secret          | 771.0       | 705.5       |
 
 ## 3 Time against the aim
 
-The 102 tests took 542.4 min of test time in all at 147c61b. On the 15
-cores of this machine the suite therefore needs at least 36 minutes
-whatever the order, against the aim of about 20 minutes, so the aim cannot
-be met by scheduling alone. Neither run had the machine to itself, so
-neither gives the time of an unloaded 15-core run.
+The 102 tests took 542.4 min of test time in all at 147c61b and 509.7 min
+at efc8777. On the 15 cores of this machine the suite therefore needs at
+least 34 minutes whatever the order, against the aim of about 20 minutes,
+so the aim cannot be met by scheduling alone. No run had the machine to
+itself, so none gives the time of an unloaded 15-core run.
 
 A case spends most of its simulated time before its own traffic: the
 configuration, the rule image load over SPI at the 12.5 MHz SCK limit and
