@@ -92,13 +92,13 @@ What is met and what is open is summarized in the following table.
 | Load and commit model                  | no error, under 5 min          | no error, 59,007 states                             | runs/load-commit-model.md     |
 | State pipeline model, revision 2       | no error, under 5 min          | no error, 1,872,837 states in 172 s (make -j3 model, 3 min 11 s, commit cda9a53); 18 of 18 planted faults caught in 3 min 32 s (make model-state-faults, d09ab79) | runs/state-pipeline-model.md |
 | Refused opens at 128K live, with churn | at most 0.1%                   | 0 at mean lifetimes of 60, 4 and 3 s; 3.52% at 2 s  | runs/placement-model.md       |
-| rx_port alone                          | 167 MHz (125 MHz clock)        | 221.4 MHz                                           | runs/rx-port-ooc.md           |
+| rx_port alone                          | 167 MHz (125 MHz clock)        | 218.2 MHz, default seed (f267e48)                   | runs/rx-port-ooc.md           |
 | ingress_buffer alone                   | 167 MHz                        | tx 187.8 MHz, rx 228.0 MHz                          | runs/tx-path-ooc.md           |
 | egress_port alone                      | 167 MHz                        | 254.3 MHz                                           | runs/tx-path-ooc.md           |
-| rule_engines alone, A and B            | 133 MHz (100 MHz clock)        | 153.2 to 170.5 MHz on three seeds                   | runs/rule-engine-ooc.md       |
+| rule_engines alone, A and B            | 133 MHz (100 MHz clock)        | A 154.68 and B 143.74 MHz, default seed (6df7622)   | runs/rule-engine-ooc.md       |
 | host_interface alone, A and B          | 133 MHz                        | 168.3 and 169.6 MHz                                 | runs/host-ooc.md              |
-| verdict_order alone                    | 133 MHz                        | 138.5 MHz                                           | specification, section 10.6   |
-| state_engine alone                     | 120 MHz (90 MHz clock)         | met on the committed seed: 124.94 MHz on seed 1, 128.67, 119.35 and 122.70 MHz on seeds 2 to 4 (5df78a7) | runs/state-engine-ooc.md |
+| verdict_order alone                    | 133 MHz                        | 153.42 MHz, default seed (2c92226)                  | specification, section 10.6   |
+| state_engine alone                     | 120 MHz (90 MHz clock)         | met on all four seeds: 127.00, 129.30, 125.79 and 125.31 MHz on seeds 1 to 4 (efc8777) | runs/state-engine-ooc.md |
 | State engine request latency, idle bank | 30 cycles (hit in P), 45 (hit in S) | 27 and 41 cycles (tests/unit/state_engine at 5df78a7) | specification, section 5.10 |
 | State engine read groups, loaded bank  | state words first, short groups | unit.state_engine_words: all five checks pass; peak mix of variant B 5.488 words per lookup and 71.7% busy, against 6.191 and 80.6% with four-word groups | specification, section 5.4 |
 | Variant A on the device                | every clock met                | not met; routed with the shell regions at 5f6550f (seed 1): core_clk 109.9 and five RX clocks met, state 84.9, tx 106.0, RX 2 to 4 102.1 to 120.4 MHz; 988ac9f on seeds 1, 3 and 4 stopped at the 16,800 s limit with 28,135 to 40,035 wires overused | runs/pnr-both-variants.md, runs/pnr-fanout-copies.md |
@@ -150,13 +150,13 @@ What is met and what is open is summarized in the following table.
    (runs/state-pipeline-model.md), and it models a bucket read as one step,
    so the short read groups and their key groups are not in it. It took
    4 min 10 s under load against its 5-minute limit.
-6. The design takes 54,269 LUTs in variant A and 54,643 in variant B
-   (hierarchical synthesis of 4322908, specification section 10.6) against
-   the customer's estimate of 49,100. The state engine alone took 16,259
+6. The design takes 56,118 LUTs in variant A and 56,434 in variant B
+   (hierarchical synthesis of 6df7622, specification section 10.6) against
+   the customer's estimate of 49,100. The state engine alone took 17,532
    against 6,000 there, mostly the reservation, age and port-order matrices
-   of its 16 slots, the stash compare and the decision pipeline. The short
-   read groups add about 1,500 logic LUTs to it out of context
-   (runs/state-engine-ooc.md).
+   of its 16 slots, the stash compare and the decision pipeline. The rule
+   read-back chain and the group copies of the rule engines add about 1,800
+   flip-flops, and the placed design fills 79% of the logic cells.
 7. The SRAM pin timing, the RGMII output timing and the RGMII input delay
    (DELAYG value 56) are derived from assumed figures and are not checked by
    nextpnr or against a part.
@@ -186,19 +186,18 @@ What is met and what is open is summarized in the following table.
 12. Frames discarded at a port that is down are counted in no counter
     (design review R29). The RX clock loss cases show about 100 such frames
     per port.
-13. The state engine alone misses 120 MHz on seed 3 (119.35 MHz at
-    5df78a7) and meets it on seeds 1, 2 and 4 with 2.7 to 8.7 MHz of
-    margin. Routing is 77 to 80% of its worst paths, so a change of them can
-    lose the target again. verdict_order alone reaches 138.5 MHz
-    against 133 MHz, one seed, and its paths into the rule engines and the
-    sequencer are not in that run.
+13. The state engine alone meets 120 MHz on all four seeds at efc8777 with
+    5.3 to 9.3 MHz of margin, but routing is about 80% of its worst paths,
+    so a change of them can lose the target again. verdict_order alone
+    reaches 153.42 MHz against 133 MHz on one seed, and its paths into the
+    rule engines and the sequencer are not in that run.
 14. Some customer-rule cases compare counters that stay zero in them
     (rx_buffer_full, drop_late, drop_bypass_full, moves). Under the
     shortened second of +fast_tick the sweep falls behind, so the expired and
     live counts are checked within bounds only. The clock loss cases stop a
     clock for 150 µs only.
 15. No variant B case corrupts the rule bank, so the check after a core
-    reset (about 150 µs in variant B) and the pass of O frames on entries
+    reset (about 128 µs in variant B) and the pass of O frames on entries
     opened before a failed check are covered by the reference model only.
 16. The rate runs preload the table through the SRAM model after the scrub,
     use the zero secret, send 64-byte frames only and keep the peers at

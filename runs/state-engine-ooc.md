@@ -296,6 +296,23 @@ pin, in eight levels. The committed seed and seeds 3 and 4 meet the target.
 The engine was placed alone, so the bank-to-arbitration distance of the
 full device is not part of these figures.
 
+The routed runs of variant A at 6df7622 and 2c92226 then missed state_clk
+on a path from the winner flag through the grant into the enable of the
+group end register (runs/pnr-readback-chain.md, section 4). Commit efc8777
+loads every group register of the bank from the wants while no group runs
+and holds it from the grant on, so the grant enables none of them. Its four
+seeds were placed at nice 10 beside the routed runs, and all of them meet
+the target.
+
+| Netlist | Change before the run                    | Fmax per seed 1, 2, 3, 4 (MHz)   | Logic LUTs | Flip-flops |
+|---------|------------------------------------------|----------------------------------|-----------:|-----------:|
+| 65bfd8d | address of a new group from the wants    | 129.79, 116.69, 123.67, 130.58   |            |            |
+| efc8777 | group registers from the wants           | 127.00, 129.30, 125.79, 125.31   | 16,244     | 11,002     |
+
+The worst paths of efc8777 end in the slot want flags (seed 1), the stash
+compare index (seed 2), the step key of the maintenance unit (seed 3) and
+the select slot of the decision launch (seed 4), at 7.73 to 7.98 ns.
+
 ## 10 Appendix A: first build
 
 The record of the first build, with four slots and one idle bank cycle
