@@ -410,7 +410,29 @@ fanout copies shifts the release of the tx, core and state domains against
 the stimulus, which would explain it, but the shift was not traced. The
 worst probe of variant B is 56.1 ns inside the limit.
 
-## 11 Failed or not checked
+## 11 Rerun on the read-back chain revision
+
+Both variants were run again on commit efc8777, which adds the rule
+read-back chain and the group copies of the rule engines, the registered
+descriptor of the ingress buffers, the side-by-side search of the verdict
+order unit, the L4 capture of the parser and the state bank changes of
+65bfd8d and efc8777. They ran one after the other on six cores beside six
+place-and-route runs (`make rate`). The simulations took 947 s (A) and
+1,034 s (B), and every check passes in both variants.
+
+Every figure of the table of section 10 is unchanged to the last digit in
+both variants: 8,928,500 and 11,904,400 lookups served per second, no frame
+lost, no open refused, bank busy 58.9% and 81.2%, efficiency 92.5% and 91.5%,
+5.933 and 6.142 words per lookup, worst probes 1,698.8 ns and 1,943.9 ns,
+engine latency worst 67 and 81 state cycles. The registered descriptor adds
+a tx cycle between the frame end and the read side, which is hidden behind
+the verdict of every frame. Lines from the checker of the variant B run:
+
+    frames: 132432 sent, 119986 received, 119986 forwarded by the model, 0 lost, 0 unexpected
+    probe latency over 4146 of 4146 probes: worst 1943.9 ns, 99.99th percentile 1943.9 ns, mean 1388.9 ns, 0 at or over the limit of 2000 ns
+    bank: 573265 reads, 157920 writes, 168842 idle of which 68218 after a write; busy 81.2%, efficiency 91.5%, 6.142 words per lookup
+
+## 12 Failed or not checked
 
 The following items failed or were not checked.
 
