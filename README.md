@@ -103,15 +103,15 @@ What is met and what is open is summarized in the following table.
 | State engine read groups, loaded bank  | state words first, short groups | unit.state_engine_words: all five checks pass; peak mix of variant B 5.488 words per lookup and 71.7% busy, against 6.191 and 80.6% with four-word groups | specification, section 5.4 |
 | Variant A on the device                | every clock met                | not met; routed with the shell regions at 5f6550f (seed 1): core_clk 109.9 and five RX clocks met, state 84.9, tx 106.0, RX 2 to 4 102.1 to 120.4 MHz; 988ac9f on seeds 1, 3 and 4 stopped at the 16,800 s limit with 28,135 to 40,035 wires overused | runs/pnr-both-variants.md, runs/pnr-fanout-copies.md |
 | Variant B on the device                | every clock met                | not met; routed and packed at 988ac9f (seed 3, regions, 4 h 48 min): core_clk 100.46, tx_clk 125.14 and six RX clocks met, RX 3 and 7 114.31 and 118.23 MHz, state_clk 80.52 MHz; 63 routed crossings within their bounds | runs/pnr-fanout-copies.md |
-| Lookups served, 10 ms rate run         | 8,929,464/s (A), 11,905,952/s (B) | A 8,928,500/s and B 11,904,400/s, the offered line rate, commit 5df78a7 | runs/rate-runs.md |
-| Frames lost that the model does not predict, rate run | none                           | none in either variant, commit 5df78a7 | runs/rate-runs.md |
-| Latency, idle egress port              | under 2 µs                     | met; directed cases worst 1,792.2 ns (B, aligned hits in S, 147c61b); rate-run probes worst A 1,698.8 ns and B 1,943.9 ns, none over 2 µs (5df78a7) | specification, section 10.7 |
-| SRAM bank budget, peak mix             | within 70% efficiency of the raw bank | met by derivation: A 71.9% and B 94.9% of the usable figure; rate run of B 81.2% busy at 6.142 words per lookup, 91.5% efficiency (5df78a7) | specification, section 10.3 |
+| Lookups served, 10 ms rate run         | 8,929,464/s (A), 11,905,952/s (B) | A 8,928,500/s and B 11,904,400/s, the offered line rate, commit efc8777 (same at 5df78a7) | runs/rate-runs.md |
+| Frames lost that the model does not predict, rate run | none                           | none in either variant, commit efc8777 | runs/rate-runs.md |
+| Latency, idle egress port              | under 2 µs                     | met; directed cases worst 1,792.2 ns (B, aligned hits in S, the same at 147c61b and efc8777); rate-run probes worst A 1,698.8 ns and B 1,943.9 ns, none over 2 µs (efc8777) | specification, section 10.7 |
+| SRAM bank budget, peak mix             | within 70% efficiency of the raw bank | met by derivation: A 71.9% and B 94.9% of the usable figure; rate run of B 81.2% busy at 6.142 words per lookup, 91.5% efficiency (efc8777) | specification, section 10.3 |
 | Planted faults                         | every fault caught             | 11 of 11 live rows caught (F01 to F12), F08 shown equivalent; F07 caught in a run of its own | runs/planted-faults.md |
 | Netlist smoke run, both variants       | passes                         | top_gate_smoke passes on the synthesized netlist of both variants, identical at the pins to the RTL run | runs/gate-smoke.md |
-| Four-state run after reset             | no unknown control output      | passes in both variants, 120 µs each (5df78a7) | runs/fourstate.md |
+| Four-state run after reset             | no unknown control output      | passes in both variants, 120 µs each (efc8777) | runs/fourstate.md |
 | RTL line coverage, top-level cases     | 90%                            | 95.6% merged over the 24 of 62 case runs that finished (a lower bound); the full set was not run | runs/coverage.md |
-| Test suite (make check)                | every test passes, near 20 min | 102 passed, 0 failed at 147c61b in 78 min 22 s on 7 cores beside eight place-and-route runs; 542 min of test time in all | runs/test-suite.md |
+| Test suite (make check)                | every test passes, near 20 min | 102 passed, 0 failed on a clean clone of efc8777 in 64 min 39 s on 8 cores beside six place-and-route runs; 509.7 min of test time in all | runs/test-suite.md |
 
 ## 5 Known issues
 
