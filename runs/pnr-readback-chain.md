@@ -169,3 +169,77 @@ which the address register no longer takes but the group registers still
 did. Commit efc8777 loads them from the wants while no group
 runs and holds them from the grant on, so the grant enables none of them.
 The core, tx and RX paths move between seeds and were not changed.
+
+## 5 Routed runs of efc8777
+
+The netlist of efc8777, the landed RTL of this revision, was placed and
+routed on seeds 1 to 4 of both variants with the shell regions, six runs
+side by side beside the test suite and the rate runs, and seeds 1 and 4 of
+variant B an hour later:
+
+    PNR_TIME_LIMIT=21600 flow/pnr.sh A full N
+    PNR_TIME_LIMIT=21600 flow/pnr.sh B full N
+
+Every seed placed. The utilization after packing was 65,078 logic cells
+(77.8%) and 45,203 flip-flops in variant A and 64,952 (77.7%) and 45,855 in
+variant B, with 126 DP16KD in each. The routed results are given in the
+following table in MHz, beside the first run of variant A
+(runs/pnr-a-first.md, 86c0d56 without the shell regions).
+
+| Run                 | Router1 (s) | core_clk (100) | tx_clk (125) | state_clk (90) | RX clocks (125)   |
+|---------------------|------------:|---------------:|-------------:|---------------:|------------------:|
+| A, first run, seed 1 | 3,323      | 96.8           | 85.2         | 69.1           | 87.9 to 103.5     |
+| A, seed 2           | 5,436       | 99.60          | 102.87       | 92.59          | 126.77 to 178.70  |
+| A, seed 3           | 4,992       | 98.02          | 96.51        | 94.02          | 124.89 to 174.89  |
+| A, seed 4           | 3,238       | 96.19          | 109.76       | 91.58          | 132.36 to 163.85  |
+| B, seed 2           | 5,442       | 101.10         | 121.02       | 93.34          | 134.17 to 168.01  |
+
+state_clk meets its target on every routed seed, with 1.7 to 4.5% of
+margin, and so do the RX clocks but port 0 of seed 3 of variant A, which
+misses by 0.007 ns. Variant B of seed 2 meets every clock but tx_clk. In
+each run the flow_crossings check of the log reported 63 crossings and 0
+failures, and every bound cell but at most seven lay inside its region.
+The share of the following cells inside their region was 93.3 to 94.6%
+(ports left) and 95.9% (ports right) in variant A and 93.0% and 95.1% in
+variant B. Each run was packed by flow/pnr.sh, which ends it as a failure
+because clocks miss their targets.
+
+The worst paths of the failing clocks were the same on every seed:
+
+| Clock    | Delay (ns)     | Levels | From | To |
+|----------|---------------:|-------:|------|----|
+| tx_clk   | 8.26 to 10.36  | 4      | default_queue.read_pointer of the read side | default_queue head register |
+| core_clk | 9.89 to 10.40  | 9 to 11 | rule_engines.req_data | a lookup sequence RAM of verdict_order (write enable) |
+
+The tx path is the read of the 128-entry LUT RAM of a stream queue into its
+head register, four levels whose routing spans the 16 RAM cells of the
+queue, in port 3 of variant A and port 2 of variant B. The core path is the
+acceptance of a request by the verdict order unit, from the port and kind
+fields of the request register through the room of its port into the write
+enables of the port's RAMs. Neither was changed in this revision.
+
+The runs still open when this record was written are given in the following
+table with their overused wires and seconds of routing.
+
+| Run       | Overused wires | Routing (s) |
+|-----------|---------------:|------------:|
+| A, seed 1 | 11,825         | 5,600       |
+| B, seed 1 | 95,541         | 2,800       |
+| B, seed 3 | 30,948         | 5,700       |
+| B, seed 4 | 78,464         | 2,800       |
+
+The pictures runs/img/pnr-a-efc8777-seed4.png and
+runs/img/pnr-b-efc8777-seed2.png show the used bels per tile after
+placement with the regions outlined.
+
+## 6 Not checked
+
+No seed meets every clock, so the release condition of the committed seed
+and one other is not met. Seeds 1 and 3 of variant B and seed 1 of variant
+A had not finished routing when this record was written, and seed 1 of
+variant B of 2c92226 stalled in the strict legalisation of the static
+placer. Hold was not reported by this nextpnr, and no bitstream was loaded
+into a device. The runs shared the machine with each other and with the
+test suite, so their run times are not those of a run alone. The heatmaps
+of section 1 come from router2, whose routing diverged, and were read for
+the location of the overuse only.
