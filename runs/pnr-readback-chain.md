@@ -198,9 +198,9 @@ state_clk meets its target on every routed seed, with 1.7 to 4.5% of
 margin, and so do the RX clocks but port 0 of seed 3 of variant A, which
 misses by 0.007 ns. Variant B of seed 2 meets every clock but tx_clk. In
 each run the flow_crossings check of the log reported 63 crossings and 0
-failures, and every bound cell but at most seven lay inside its region.
-The share of the following cells inside their region was 93.3 to 94.6%
-(ports left) and 95.9% (ports right) in variant A and 93.0% and 95.1% in
+failures, and at most seven bound cells of a region lay outside it. The
+share of the following cells inside their region was 91.8 to 94.6% (ports
+left) and 95.5 to 95.9% (ports right) in variant A and 93.0% and 95.1% in
 variant B. Each run was packed by flow/pnr.sh, which ends it as a failure
 because clocks miss their targets.
 
