@@ -101,8 +101,8 @@ What is met and what is open is summarized in the following table.
 | state_engine alone                     | 120 MHz (90 MHz clock)         | met on all four seeds: 127.00, 129.30, 125.79 and 125.31 MHz on seeds 1 to 4 (efc8777) | runs/state-engine-ooc.md |
 | State engine request latency, idle bank | 30 cycles (hit in P), 45 (hit in S) | 27 and 41 cycles (tests/unit/state_engine at 5df78a7) | specification, section 5.10 |
 | State engine read groups, loaded bank  | state words first, short groups | unit.state_engine_words: all five checks pass; peak mix of variant B 5.488 words per lookup and 71.7% busy, against 6.191 and 80.6% with four-word groups | specification, section 5.4 |
-| Variant A on the device                | every clock met                | not met; routed with the shell regions at 5f6550f (seed 1): core_clk 109.9 and five RX clocks met, state 84.9, tx 106.0, RX 2 to 4 102.1 to 120.4 MHz; 988ac9f on seeds 1, 3 and 4 stopped at the 16,800 s limit with 28,135 to 40,035 wires overused | runs/pnr-both-variants.md, runs/pnr-fanout-copies.md |
-| Variant B on the device                | every clock met                | not met; routed and packed at 988ac9f (seed 3, regions, 4 h 48 min): core_clk 100.46, tx_clk 125.14 and six RX clocks met, RX 3 and 7 114.31 and 118.23 MHz, state_clk 80.52 MHz; 63 routed crossings within their bounds | runs/pnr-fanout-copies.md |
+| Variant A on the device                | every clock met                | not met; routed and packed at efc8777 on seeds 2, 3 and 4 with the shell regions (54 to 91 min of routing): state_clk 91.58 to 94.02 MHz and the RX clocks met (port 0 of seed 3 short by 0.007 ns), core_clk 96.19 to 99.60 and tx_clk 96.51 to 109.76 MHz; 63 routed crossings within their bounds | runs/pnr-readback-chain.md |
+| Variant B on the device                | every clock met                | not met; routed and packed at efc8777 on seed 2 with the shell regions (91 min of routing): core_clk 101.10, state_clk 93.34 and every RX clock met, tx_clk 121.02 MHz; 63 routed crossings within their bounds | runs/pnr-readback-chain.md |
 | Lookups served, 10 ms rate run         | 8,929,464/s (A), 11,905,952/s (B) | A 8,928,500/s and B 11,904,400/s, the offered line rate, commit efc8777 (same at 5df78a7) | runs/rate-runs.md |
 | Frames lost that the model does not predict, rate run | none                           | none in either variant, commit efc8777 | runs/rate-runs.md |
 | Latency, idle egress port              | under 2 µs                     | met; directed cases worst 1,792.2 ns (B, aligned hits in S, the same at 147c61b and efc8777); rate-run probes worst A 1,698.8 ns and B 1,943.9 ns, none over 2 µs (efc8777) | specification, section 10.7 |
@@ -115,28 +115,27 @@ What is met and what is open is summarized in the following table.
 
 ## 5 Known issues
 
-1. Neither variant meets timing on the device. Variant B of 988ac9f routed
-   on seed 3 with the shell regions: core_clk, tx_clk and the RX clocks of
-   six ports meet their targets, the RX clocks of ports 3 and 7 reach 114.31
-   and 118.23 MHz and state_clk 80.52 MHz against 90, on a path from the
-   bank arbitration into the SRAM address register (runs/pnr-fanout-copies.md).
-   Variant A was last routed at 5f6550f (state_clk 84.9, tx_clk 106.0 MHz,
-   runs/pnr-both-variants.md). The routed netlist predates 6d0d5c6 and
-   5df78a7, which change a few flip-flops of sram_ctrl and state_bank.
-2. Routing converges slowly. The registered fanout copies of 4320387 take
-   router1 to 100,000 overused wires in about 40 minutes instead of 2 to 3
-   hours, but every run of variant A at 988ac9f slowed to 30 to 60 s per
-   thousand iterations below about 60,000 overused wires and ended at the
-   16,800 s limit with 28,135 to 40,035, for a cause not found. The one
-   routed run of variant B needed 4 h 35 min of routing, and its limit was
-   lifted by hand, so flow/pnr.sh ended it as a failure and its bitstream
-   was packed by hand. Router2 diverged after its sixth or seventh
-   iteration in both variants, and runs without the shell regions progress
-   more slowly than with them.
-3. Seed 2 of both variants was not placed at 988ac9f. At 5cbf27b it stalled
-   in the strict legalisation of the static placer with the shell regions,
-   as seed 1 of variant A did, which placed at 988ac9f. flow/pnr.sh ends
-   such a run after 30 minutes without progress.
+1. Neither variant meets timing on the device (runs/pnr-readback-chain.md,
+   section 5). At efc8777 state_clk and the RX clocks meet their targets on
+   every routed seed but one RX clock short by 0.007 ns. tx_clk misses on
+   every seed (96.51 to 121.02 MHz) on the read of a 128-entry LUT RAM
+   stream queue into its head register, four levels across the 16 RAM
+   cells of the queue. core_clk misses in variant A (96.19 to 99.60 MHz) on
+   the acceptance of a request by the verdict order unit. Four changes of
+   the tx read side (registered flags and bypass drop, aa60f07; registered
+   verdict on arrival, 467863d; fanout copies of the tx reset, 4320387;
+   registered descriptor, 2c92226) each moved the tx path without meeting
+   the target; the best figure is 125.14 MHz at 988ac9f (variant B, seed 3).
+2. Routing takes 54 to 91 minutes of router1 per routed seed at efc8777,
+   but seed 1 of variant A and seeds 1, 3 and 4 of variant B had not
+   finished when the record was written, and variant B converges more
+   slowly than variant A. Seed 1 of variant B of 2c92226 stalled in the
+   strict legalisation of the static placer with the shell regions, which
+   flow/pnr.sh ends after 30 minutes without progress. A run whose clocks
+   miss is packed by flow/pnr.sh and ends as a failure.
+3. Only one seed of variant B is routed at efc8777, so the condition of the
+   committed seed and one other seed meeting every clock is open for both
+   variants, beside the misses of known issue 1.
 4. The 2 µs latency limit is not proved by derivation. The sum of the worst
    stage figures exceeds it by up to 76 ns in two state engine cases
    (specification, section 10.4), so it rests on measurement. The directed
@@ -162,19 +161,20 @@ What is met and what is open is summarized in the following table.
    nextpnr or against a part.
 8. The hash secret is zero at configuration. Until the host writes a secret
    and a scrub, a peer that chooses its keys can place them in chosen buckets.
-9. make check misses its aim of about 20 minutes. Its 102 tests took 542
-   min of test time at 147c61b, so it needs at least 36 minutes on 15
-   cores whatever the order (runs/test-suite.md). The longest single tests
-   are variant B cases of 13 to 16 minutes and unit.state_engine (known
-   issue 17).
-10. Not built yet: hold analysis (this nextpnr reports none), routed runs
-    of both variants on four seeds, and a routed run of variant A with the
-    fanout copies. The line coverage
-    figure rests on 24 of the 62 case runs. The netlist run has no timing,
-    is two-state and models no GSR, and no faulty netlist cell was planted
-    in it. The four-state run ends after 120 µs, before the first frame is
-    sent, so it does not check the TX data pins under a transfer, the SRAM
-    read path or the PHY reset release at 10 ms.
+9. make check misses its aim of about 20 minutes. Its 102 tests took
+   509.7 min of test time at efc8777, so it needs at least 34 minutes on
+   15 cores whatever the order (runs/test-suite.md). Every top-level case
+   spends its first 5.9 to 8 ms of simulated time on configuration, the
+   rule image load at the SPI limit and the scrub, and the Verilator model
+   runs at about 21 µs of simulated time per second. The longest single
+   tests are variant B cases of 12 to 16 minutes and unit.state_engine
+   (known issue 17).
+10. Not built yet: hold analysis (this nextpnr reports none). The line
+    coverage figure rests on 24 of the 62 case runs. The netlist run has no
+    timing, is two-state and models no GSR, and no faulty netlist cell was
+    planted in it. The four-state run ends after 120 µs, before the first
+    frame is sent, so it does not check the TX data pins under a transfer,
+    the SRAM read path or the PHY reset release at 10 ms.
 11. The planted faults sample each of the state engine, the verdict order
     unit, the host register file (host_regs.v only) and the ingress buffer
     with one row, and the placer and seed with one. ROUTER and THREADS are
