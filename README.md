@@ -124,8 +124,9 @@ What is met and what is open is summarized in the following table.
    the acceptance of a request by the verdict order unit. Four changes of
    the tx read side (registered flags and bypass drop, aa60f07; registered
    verdict on arrival, 467863d; fanout copies of the tx reset, 4320387;
-   registered descriptor, 2c92226) each moved the tx path without meeting
-   the target; the best figure is 125.14 MHz at 988ac9f (variant B, seed 3).
+   registered descriptor, 2c92226) each moved its worst path elsewhere.
+   tx_clk met its target in one routed run only, variant B of 988ac9f on
+   seed 3 (125.14 MHz).
 2. Routing takes 54 to 91 minutes of router1 per routed seed at efc8777,
    but seed 1 of variant A and seeds 1, 3 and 4 of variant B had not
    finished when the record was written, and variant B converges more
