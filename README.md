@@ -101,7 +101,7 @@ What is met and what is open is summarized in the following table.
 | state_engine alone                     | 120 MHz (90 MHz clock)         | met on all four seeds: 127.00, 129.30, 125.79 and 125.31 MHz on seeds 1 to 4 (efc8777) | runs/state-engine-ooc.md |
 | State engine request latency, idle bank | 30 cycles (hit in P), 45 (hit in S) | 27 and 41 cycles (tests/unit/state_engine at 5df78a7) | specification, section 5.10 |
 | State engine read groups, loaded bank  | state words first, short groups | unit.state_engine_words: all five checks pass; peak mix of variant B 5.488 words per lookup and 71.7% busy, against 6.191 and 80.6% with four-word groups | specification, section 5.4 |
-| Variant A on the device                | every clock met                | not met; routed and packed at efc8777 on seeds 2, 3 and 4 with the shell regions (54 to 91 min of routing): state_clk 91.58 to 94.02 MHz and the RX clocks met (port 0 of seed 3 short by 0.007 ns), core_clk 96.19 to 99.60 and tx_clk 96.51 to 109.76 MHz; 63 routed crossings within their bounds | runs/pnr-readback-chain.md |
+| Variant A on the device                | every clock met                | not met; routed and packed at efc8777 on seeds 1 to 4 with the shell regions (54 to 114 min of routing): state_clk 91.58 to 94.02 MHz and the RX clocks met (port 0 of seed 3 short by 0.007 ns), core_clk 91.46 to 99.60 and tx_clk 96.51 to 109.76 MHz; 63 routed crossings within their bounds | runs/pnr-readback-chain.md |
 | Variant B on the device                | every clock met                | not met; routed and packed at efc8777 on seed 2 with the shell regions (91 min of routing): core_clk 101.10, state_clk 93.34 and every RX clock met, tx_clk 121.02 MHz; 63 routed crossings within their bounds | runs/pnr-readback-chain.md |
 | Lookups served, 10 ms rate run         | 8,929,464/s (A), 11,905,952/s (B) | A 8,928,500/s and B 11,904,400/s, the offered line rate, commit efc8777 (same at 5df78a7) | runs/rate-runs.md |
 | Frames lost that the model does not predict, rate run | none                           | none in either variant, commit efc8777 | runs/rate-runs.md |
@@ -120,16 +120,16 @@ What is met and what is open is summarized in the following table.
    every routed seed but one RX clock short by 0.007 ns. tx_clk misses on
    every seed (96.51 to 121.02 MHz) on the read of a 128-entry LUT RAM
    stream queue into its head register, four levels across the 16 RAM
-   cells of the queue. core_clk misses in variant A (96.19 to 99.60 MHz) on
+   cells of the queue. core_clk misses in variant A (91.46 to 99.60 MHz) on
    the acceptance of a request by the verdict order unit. Four changes of
    the tx read side (registered flags and bypass drop, aa60f07; registered
    verdict on arrival, 467863d; fanout copies of the tx reset, 4320387;
    registered descriptor, 2c92226) each moved its worst path elsewhere.
    tx_clk met its target in one routed run only, variant B of 988ac9f on
    seed 3 (125.14 MHz).
-2. Routing takes 54 to 91 minutes of router1 per routed seed at efc8777,
-   but seed 1 of variant A and seeds 1, 3 and 4 of variant B had not
-   finished when the record was written, and variant B converges more
+2. Routing takes 54 to 114 minutes of router1 per routed seed at efc8777,
+   but seeds 1, 3 and 4 of variant B had not finished when the record was
+   written, and variant B converges more
    slowly than variant A. Seed 1 of variant B of 2c92226 stalled in the
    strict legalisation of the static placer with the shell regions, which
    flow/pnr.sh ends after 30 minutes without progress. A run whose clocks

@@ -189,6 +189,7 @@ following table in MHz, beside the first run of variant A
 | Run                 | Router1 (s) | core_clk (100) | tx_clk (125) | state_clk (90) | RX clocks (125)   |
 |---------------------|------------:|---------------:|-------------:|---------------:|------------------:|
 | A, first run, seed 1 | 3,323      | 96.8           | 85.2         | 69.1           | 87.9 to 103.5     |
+| A, seed 1           | 6,835       | 91.46          | 109.40       | 92.66          | 136.39 to 166.17  |
 | A, seed 2           | 5,436       | 99.60          | 102.87       | 92.59          | 126.77 to 178.70  |
 | A, seed 3           | 4,992       | 98.02          | 96.51        | 94.02          | 124.89 to 174.89  |
 | A, seed 4           | 3,238       | 96.19          | 109.76       | 91.58          | 132.36 to 163.85  |
@@ -200,7 +201,7 @@ misses by 0.007 ns. Variant B of seed 2 meets every clock but tx_clk. In
 each run the flow_crossings check of the log reported 63 crossings and 0
 failures, and at most seven bound cells of a region lay outside it. The
 share of the following cells inside their region was 91.8 to 94.6% (ports
-left) and 95.5 to 95.9% (ports right) in variant A and 93.0% and 95.1% in
+left) and 95.5 to 96.2% (ports right) in variant A and 93.0% and 95.1% in
 variant B. Each run was packed by flow/pnr.sh, which ends it as a failure
 because clocks miss their targets.
 
@@ -209,7 +210,7 @@ The worst paths of the failing clocks were the same on every seed:
 | Clock    | Delay (ns)     | Levels | From | To |
 |----------|---------------:|-------:|------|----|
 | tx_clk   | 8.26 to 10.36  | 4      | default_queue.read_pointer of the read side | default_queue head register |
-| core_clk | 9.89 to 10.40  | 9 to 11 | rule_engines.req_data | a lookup sequence RAM of verdict_order (write enable) |
+| core_clk | 9.89 to 10.93  | 9 to 11 | rule_engines.req_data | a lookup sequence RAM of verdict_order (write enable) |
 
 The tx path is the read of the 128-entry LUT RAM of a stream queue into its
 head register, four levels whose routing spans the 16 RAM cells of the
@@ -223,7 +224,6 @@ table with their overused wires and seconds of routing.
 
 | Run       | Overused wires | Routing (s) |
 |-----------|---------------:|------------:|
-| A, seed 1 | 11,825         | 5,600       |
 | B, seed 1 | 95,541         | 2,800       |
 | B, seed 3 | 30,948         | 5,700       |
 | B, seed 4 | 78,464         | 2,800       |
@@ -235,8 +235,8 @@ placement with the regions outlined.
 ## 6 Not checked
 
 No seed meets every clock, so the release condition of the committed seed
-and one other is not met. Seeds 1 and 3 of variant B and seed 1 of variant
-A had not finished routing when this record was written, and seed 1 of
+and one other is not met. Seeds 1, 3 and 4 of variant B had not finished
+routing when this record was written, and seed 1 of
 variant B of 2c92226 stalled in the strict legalisation of the static
 placer. Hold was not reported by this nextpnr, and no bitstream was loaded
 into a device. The runs shared the machine with each other and with the
