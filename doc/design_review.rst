@@ -560,7 +560,7 @@ The findings are given in the following table.
 |     |          | read data of an access in    |                                  |                                          |
 |     |          | flight.                      |                                  |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
-| R49 | high     | Variant A at 988ac9f:        | Fixed. Read-back through a       | Router2 map of f631668: 48,032 summed    |
+| R49 | high     | Variant A at 988ac9f:        | Fixed. Read-back through a       | Router2 map of f631668: 54,484 summed    |
 |     |          | router1 stalled between      | registered chain of eight stages | overuse and 22,853 overused wires at     |
 |     |          | 28,135 and 40,035 overused   | of two lanes (12 cycles, held    | best, against 61,996 and 27,305. Rule    |
 |     |          | wires on three seeds. The    | reads), the lane write bus and   | engine and host unit tests,              |

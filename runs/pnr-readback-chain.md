@@ -64,7 +64,8 @@ wire counts per iteration.
 | 8         | 27,737  | 22,853  |
 | 9         | 28,836  | 23,732  |
 
-The summed overuse of iteration 8 fell to 48,032. The read-back nets left
+The summed overuse fell from 61,996 to 54,484 at iteration 5 and from
+59,870 to 48,032 at iteration 8. The read-back nets left
 the top of the list, and the write data register, then one register for all
 lanes, and the lane RAM words led it (write data 3,450, ram_landing 4,055,
 ram_data 2,511, rule_word 2,435). The hot area spread over x 18 to 90 at
