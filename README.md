@@ -99,7 +99,7 @@ What is met and what is open is summarized in the following table.
 | host_interface alone, A and B          | 133 MHz                        | 168.3 and 169.6 MHz                                 | runs/host-ooc.md              |
 | verdict_order alone                    | 133 MHz                        | 153.42 MHz, default seed (2c92226)                  | specification, section 10.6   |
 | state_engine alone                     | 120 MHz (90 MHz clock)         | met on all four seeds: 127.00, 129.30, 125.79 and 125.31 MHz on seeds 1 to 4 (efc8777) | runs/state-engine-ooc.md |
-| State engine request latency, idle bank | 30 cycles (hit in P), 45 (hit in S) | 27 and 41 cycles (tests/unit/state_engine at 5df78a7) | specification, section 5.10 |
+| State engine request latency, idle bank | 30 cycles (hit in P), 45 (hit in S) | 27 and 41 cycles (tests/unit/state_engine at efc8777, the same at 5df78a7) | specification, section 5.10 |
 | State engine read groups, loaded bank  | state words first, short groups | unit.state_engine_words: all five checks pass; peak mix of variant B 5.488 words per lookup and 71.7% busy, against 6.191 and 80.6% with four-word groups | specification, section 5.4 |
 | Variant A on the device                | every clock met                | not met; routed and packed at efc8777 on seeds 1 to 4 with the shell regions (54 to 114 min of routing): state_clk 91.58 to 94.02 MHz and the RX clocks met (port 0 of seed 3 short by 0.007 ns), core_clk 91.46 to 99.60 and tx_clk 96.51 to 109.76 MHz; 63 routed crossings within their bounds | runs/pnr-readback-chain.md |
 | Variant B on the device                | every clock met                | not met; routed and packed at efc8777 on seed 2 with the shell regions (91 min of routing): core_clk 101.10, state_clk 93.34 and every RX clock met, tx_clk 121.02 MHz; 63 routed crossings within their bounds | runs/pnr-readback-chain.md |
@@ -140,9 +140,9 @@ What is met and what is open is summarized in the following table.
 4. The 2 µs latency limit is not proved by derivation. The sum of the worst
    stage figures exceeds it by up to 76 ns in two state engine cases
    (specification, section 10.4), so it rests on measurement. The directed
-   cases meet it in both variants at 147c61b, the worst 1,792.2 ns, and make
-   check fails each of them at 2 µs. The rate-run probes meet it in both
-   variants at 5df78a7.
+   cases meet it in both variants at 147c61b and efc8777, the worst
+   1,792.2 ns, and make check fails each of them at 2 µs. The rate-run
+   probes meet it in both variants at efc8777.
 5. The state pipeline model is a transaction model, not cycle by cycle, at
    the smallest size at which requests collide (one-way buckets, one stash
    entry). It leaves out the limiter, the TCP states, the last-seen
