@@ -102,7 +102,7 @@ What is met and what is open is summarized in the following table.
 | State engine request latency, idle bank | 30 cycles (hit in P), 45 (hit in S) | 27 and 41 cycles (tests/unit/state_engine at efc8777, the same at 5df78a7) | specification, section 5.10 |
 | State engine read groups, loaded bank  | state words first, short groups | unit.state_engine_words: all five checks pass; peak mix of variant B 5.488 words per lookup and 71.7% busy, against 6.191 and 80.6% with four-word groups | specification, section 5.4 |
 | Variant A on the device                | every clock met                | not met; routed and packed at efc8777 on seeds 1 to 4 with the shell regions (54 to 114 min of routing): state_clk 91.58 to 94.02 MHz and the RX clocks met (port 0 of seed 3 short by 0.007 ns), core_clk 91.46 to 99.60 and tx_clk 96.51 to 109.76 MHz; 63 routed crossings within their bounds | runs/pnr-readback-chain.md |
-| Variant B on the device                | every clock met                | not met; routed and packed at efc8777 on seed 2 with the shell regions (91 min of routing): core_clk 101.10, state_clk 93.34 and every RX clock met, tx_clk 121.02 MHz; 63 routed crossings within their bounds | runs/pnr-readback-chain.md |
+| Variant B on the device                | every clock met                | not met; routed and packed at efc8777 on seeds 2 and 3 with the shell regions (91 and 156 min of routing): seed 2 meets core_clk (101.10), state_clk (93.34) and every RX clock and misses tx_clk (121.02 MHz); seed 3 meets tx_clk (136.02) and misses core_clk (85.84), state_clk (89.31) and RX 7 (120.82 MHz); 63 routed crossings within their bounds | runs/pnr-readback-chain.md |
 | Lookups served, 10 ms rate run         | 8,929,464/s (A), 11,905,952/s (B) | A 8,928,500/s and B 11,904,400/s, the offered line rate, commit efc8777 (same at 5df78a7) | runs/rate-runs.md |
 | Frames lost that the model does not predict, rate run | none                           | none in either variant, commit efc8777 | runs/rate-runs.md |
 | Latency, idle egress port              | under 2 µs                     | met; directed cases worst 1,792.2 ns (B, aligned hits in S, the same at 147c61b and efc8777); rate-run probes worst A 1,698.8 ns and B 1,943.9 ns, none over 2 µs (efc8777) | specification, section 10.7 |
@@ -111,32 +111,34 @@ What is met and what is open is summarized in the following table.
 | Netlist smoke run, both variants       | passes                         | top_gate_smoke passes on the synthesized netlist of both variants, identical at the pins to the RTL run | runs/gate-smoke.md |
 | Four-state run after reset             | no unknown control output      | passes in both variants, 120 µs each (efc8777) | runs/fourstate.md |
 | RTL line coverage, top-level cases     | 90%                            | 95.6% merged over the 24 of 62 case runs that finished (a lower bound); the full set was not run | runs/coverage.md |
-| Test suite (make check)                | every test passes, near 20 min | 102 passed, 0 failed on a clean clone of efc8777 in 64 min 39 s on 8 cores beside six place-and-route runs; 509.7 min of test time in all | runs/test-suite.md |
+| Test suite (make check)                | every test passes, near 20 min | 102 passed, 0 failed on clean clones of efc8777 (64 min 39 s on 8 cores) and 5aee730 (42 min 27 s on 12 cores), each beside place-and-route runs; 488 to 510 min of test time | runs/test-suite.md |
 
 ## 5 Known issues
 
 1. Neither variant meets timing on the device (runs/pnr-readback-chain.md,
    section 5). At efc8777 state_clk and the RX clocks meet their targets on
-   every routed seed but one RX clock short by 0.007 ns. tx_clk misses on
-   every seed (96.51 to 121.02 MHz) on the read of a 128-entry LUT RAM
-   stream queue into its head register, four levels across the 16 RAM
-   cells of the queue. core_clk misses in variant A (91.46 to 99.60 MHz) on
-   the acceptance of a request by the verdict order unit. Four changes of
+   every routed seed of variant A but one RX clock short by 0.007 ns, and
+   on seed 2 of variant B; seed 3 of variant B misses state_clk by 0.8%
+   and RX 7 by 3.3%. tx_clk misses on every seed but seed 3 of variant B
+   (96.51 to 121.02 MHz) on the read of a 128-entry LUT RAM stream queue
+   into its head register, four levels across the 16 RAM cells of the
+   queue. core_clk misses on every seed but seed 2 of variant B (85.84 to
+   99.60 MHz) on the acceptance of a request by the verdict order unit. Four changes of
    the tx read side (registered flags and bypass drop, aa60f07; registered
    verdict on arrival, 467863d; fanout copies of the tx reset, 4320387;
    registered descriptor, 2c92226) each moved its worst path elsewhere.
    tx_clk met its target in one routed run only, variant B of 988ac9f on
    seed 3 (125.14 MHz).
-2. Routing takes 54 to 114 minutes of router1 per routed seed at efc8777,
-   but seeds 1, 3 and 4 of variant B had not finished when the record was
+2. Routing takes 54 to 156 minutes of router1 per routed seed at efc8777,
+   but seeds 1 and 4 of variant B had not finished when the record was
    written, and variant B converges more
    slowly than variant A. Seed 1 of variant B of 2c92226 stalled in the
    strict legalisation of the static placer with the shell regions, which
    flow/pnr.sh ends after 30 minutes without progress. A run whose clocks
    miss is packed by flow/pnr.sh and ends as a failure.
-3. Only one seed of variant B is routed at efc8777, so the condition of the
-   committed seed and one other seed meeting every clock is open for both
-   variants, beside the misses of known issue 1.
+3. The committed seed (1) of variant B is not routed at efc8777, and no
+   seed of either variant meets every clock, so the release condition of
+   the committed seed and one other seed is open for both variants.
 4. The 2 µs latency limit is not proved by derivation. The sum of the worst
    stage figures exceeds it by up to 76 ns in two state engine cases
    (specification, section 10.4), so it rests on measurement. The directed
@@ -163,8 +165,8 @@ What is met and what is open is summarized in the following table.
 8. The hash secret is zero at configuration. Until the host writes a secret
    and a scrub, a peer that chooses its keys can place them in chosen buckets.
 9. make check misses its aim of about 20 minutes. Its 102 tests took
-   509.7 min of test time at efc8777, so it needs at least 34 minutes on
-   15 cores whatever the order (runs/test-suite.md). Every top-level case
+   488.3 to 509.7 min of test time at efc8777 and 5aee730, so it needs at
+   least 33 minutes on 15 cores whatever the order (runs/test-suite.md). Every top-level case
    spends its first 5.9 to 8 ms of simulated time on configuration, the
    rule image load at the SPI limit and the scrub, and the Verilator model
    runs at about 21 µs of simulated time per second. The longest single

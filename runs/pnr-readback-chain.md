@@ -195,15 +195,21 @@ following table in MHz, beside the first run of variant A
 | A, seed 3           | 4,992       | 98.02          | 96.51        | 94.02          | 124.89 to 174.89  |
 | A, seed 4           | 3,238       | 96.19          | 109.76       | 91.58          | 132.36 to 163.85  |
 | B, seed 2           | 5,442       | 101.10         | 121.02       | 93.34          | 134.17 to 168.01  |
+| B, seed 3           | 9,383       | 85.84          | 136.02       | 89.31          | 120.82 to 166.28  |
 
-state_clk meets its target on every routed seed, with 1.7 to 4.5% of
-margin, and so do the RX clocks but port 0 of seed 3 of variant A, which
-misses by 0.007 ns. Variant B of seed 2 meets every clock but tx_clk. In
+state_clk meets its target on every routed seed of variant A and on seed
+2 of variant B, with 1.7 to 4.5% of margin, and misses by 0.8% on seed 3 of
+variant B, from the registered waiting flag through the arbitration into
+the winner flag (9 levels, 11.20 ns). The RX clocks meet theirs but port 0
+of seed 3 of variant A, which misses by 0.007 ns, and port 7 of seed 3 of
+variant B (120.82 MHz, the descriptor FIFO write pointer, 5 levels).
+Variant B of seed 2 meets every clock but tx_clk, and seed 3 meets tx_clk
+at 136.02 MHz but misses core_clk. In
 each run the flow_crossings check of the log reported 63 crossings and 0
 failures, and at most seven bound cells of a region lay outside it. The
 share of the following cells inside their region was 91.8 to 94.6% (ports
-left) and 95.5 to 96.2% (ports right) in variant A and 93.0% and 95.1% in
-variant B. Each run was packed by flow/pnr.sh, which ends it as a failure
+left) and 95.5 to 96.2% (ports right) in variant A and 93.0 to 93.4% and
+94.1 to 95.1% in variant B. Each run was packed by flow/pnr.sh, which ends it as a failure
 because clocks miss their targets.
 
 The worst paths of the failing clocks were the same on every seed:
@@ -211,7 +217,7 @@ The worst paths of the failing clocks were the same on every seed:
 | Clock    | Delay (ns)     | Levels | From | To |
 |----------|---------------:|-------:|------|----|
 | tx_clk   | 8.26 to 10.36  | 4      | default_queue.read_pointer of the read side | default_queue head register |
-| core_clk | 9.89 to 10.93  | 9 to 11 | rule_engines.req_data | a lookup sequence RAM of verdict_order (write enable) |
+| core_clk | 9.89 to 11.65  | 9 to 11 | rule_engines.req_data | a lookup sequence RAM of verdict_order (write enable) |
 
 The tx path is the read of the 128-entry LUT RAM of a stream queue into its
 head register, four levels whose routing spans the 16 RAM cells of the
@@ -225,9 +231,8 @@ table with their overused wires and seconds of routing.
 
 | Run       | Overused wires | Routing (s) |
 |-----------|---------------:|------------:|
-| B, seed 1 | 95,541         | 2,800       |
-| B, seed 3 | 30,948         | 5,700       |
-| B, seed 4 | 78,464         | 2,800       |
+| B, seed 1 | 40,333         | 5,813       |
+| B, seed 4 | 23,789         | 5,993       |
 
 The pictures runs/img/pnr-a-efc8777-seed4.png and
 runs/img/pnr-b-efc8777-seed2.png show the used bels per tile after
@@ -236,7 +241,7 @@ placement with the regions outlined.
 ## 6 Not checked
 
 No seed meets every clock, so the release condition of the committed seed
-and one other is not met. Seeds 1, 3 and 4 of variant B had not finished
+and one other is not met. Seeds 1 and 4 of variant B had not finished
 routing when this record was written, and seed 1 of
 variant B of 2c92226 stalled in the strict legalisation of the static
 placer. Hold was not reported by this nextpnr, and no bitstream was loaded

@@ -22,6 +22,7 @@ The results are given in the following table.
 | e9fc48f | 15    | state engine OOC runs, two syntheses | 100 passed, 2 failed | 40 min 1 s  | 462 min    |
 | 147c61b | 7     | eight place-and-route runs           | 102 passed, 0 failed | 78 min 22 s | 538 min    |
 | efc8777 | 8     | six place-and-route runs             | 102 passed, 0 failed | 64 min 39 s | 501 min    |
+| 5aee730 | 12    | three place-and-route runs           | 102 passed, 0 failed | 42 min 27 s | 481 min    |
 
 The two failures at e9fc48f were fixed before 147c61b:
 
@@ -34,7 +35,9 @@ The two failures at e9fc48f were fixed before 147c61b:
   the data pins while its falling-edge copy still held a one (design
   review R48, fixed in 6d0d5c6).
 
-The run at efc8777 was pinned to cores 7 to 14 with `taskset -c 7-14`. Two
+The run at efc8777 was pinned to cores 7 to 14 with `taskset -c 7-14`, and
+the run at 5aee730, whose RTL is that of efc8777, to the twelve cores that
+three place-and-route runs left free. Two
 earlier runs of this revision, on f631668 and 2c92226, were stopped before
 their end because the next commit was ready, so their results are not
 listed. The longest tests of the runs at 147c61b and efc8777 are given in
@@ -52,9 +55,9 @@ the following table.
 
 ## 3 Time against the aim
 
-The 102 tests took 542.4 min of test time in all at 147c61b and 509.7 min
-at efc8777. On the 15 cores of this machine the suite therefore needs at
-least 34 minutes whatever the order, against the aim of about 20 minutes,
+The 102 tests took 542.4 min of test time in all at 147c61b, 509.7 min
+at efc8777 and 488.3 min at 5aee730. On the 15 cores of this machine the
+suite therefore needs at least 33 minutes whatever the order, against the aim of about 20 minutes,
 so the aim cannot be met by scheduling alone. No run had the machine to
 itself, so none gives the time of an unloaded 15-core run.
 
