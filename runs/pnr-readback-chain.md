@@ -212,7 +212,7 @@ left) and 95.5 to 96.2% (ports right) in variant A and 93.0 to 93.4% and
 94.1 to 95.1% in variant B. Each run was packed by flow/pnr.sh, which ends it as a failure
 because clocks miss their targets.
 
-The worst paths of the failing clocks were the same on every seed:
+The worst paths of tx_clk and core_clk were the same on every seed:
 
 | Clock    | Delay (ns)     | Levels | From | To |
 |----------|---------------:|-------:|------|----|
