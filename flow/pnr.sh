@@ -138,7 +138,7 @@ fi
 if [ -f "$out/report.json" ]; then
     python3 scripts/flow_report.py --report "$out/report.json" --log "$out/nextpnr.log" \
         --elapsed "$(cat "$out/elapsed_seconds")" --title "Variant $variant, seed $seed" \
-        > "$out/excerpt.md" || status=1
+        --nextpnr-version "$(nextpnr-ecp5 --version 2>&1)" > "$out/excerpt.md" || status=1
     cat "$out/excerpt.md"
 fi
 
@@ -161,6 +161,14 @@ fi
 if [ $status -ne 0 ] && [ $timing_only = 0 ]; then
     grep -E "ERROR" "$out/nextpnr.log" | head -20 >&2
     echo "pnr-${variant,,}: FAIL (log $out/nextpnr.log)" >&2
+    exit 1
+fi
+
+# nextpnr checks hold after routing on every run but prints it only when a
+# path fails, so a log that does not show its post-route timing report fails
+# like one with a hold violation (runs/hold-check.md).
+if ! python3 scripts/flow_report.py --hold "$out/nextpnr.log" --nextpnr-version "$(nextpnr-ecp5 --version 2>&1)"; then
+    echo "pnr-${variant,,}: FAIL, hold check (log $out/nextpnr.log)" >&2
     exit 1
 fi
 

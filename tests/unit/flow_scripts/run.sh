@@ -1,7 +1,7 @@
 #!/bin/bash
 # ============================================================================
 # run.sh
-# PLL check and report excerpt scripts, good and bad inputs
+# PLL check, report excerpt and hold check scripts, good and bad inputs
 # ============================================================================
 
 set -uo pipefail
@@ -9,6 +9,7 @@ set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 cases=$root/tests/cases/flow_report
+hold=$root/tests/cases/flow_hold
 out=${BUILD_DIR:-$root/build/unit/flow_scripts}
 mkdir -p "$out"
 
@@ -27,18 +28,43 @@ python3 "$root/scripts/flow_pll_check.py" --override pll_state.v:CLKOS_FPHASE=3 
     > "$out/phase_bad.log" 2>&1 && fail "PLL check passed a 99 degree sram_clk"
 echo "PLL check caught: $(grep -m1 lags "$out/phase_bad.log" | sed 's/^ *//')"
 
-# Report excerpt: clocks, a failing clock and the worst path
-python3 "$root/scripts/flow_report.py" --report "$cases/report.json" --log "$cases/nextpnr.log" \
+# Report excerpt: clocks, a failing clock, the hold check and the worst path
+python3 "$root/scripts/flow_report.py" --report "$cases/report.json" --log "$hold/pass.log" \
     --elapsed 125 --title "case" > "$out/excerpt.md" || fail "excerpt of a good report"
 grep -q "^| tx_clk | 125.00 | 118.00 | -0.475 | FAIL |$" "$out/excerpt.md" || fail "tx_clk row"
 grep -q "^Clocks (1 failing):" "$out/excerpt.md" || fail "failing clock count"
 grep -q "| 8.470 | 1 | \`egress\[0\].tx.state_q\` |" "$out/excerpt.md" || fail "worst path row"
 grep -q "2 min 5 s" "$out/excerpt.md" || fail "run time"
+grep -q "^Hold check (nextpnr, after routing): 0 violations, PASS.$" "$out/excerpt.md" || fail "hold line"
+
+# Hold check of a routed log (runs/hold-check.md): a clean log passes, a log
+# with violations fails, and a log cut before the end of the post-route timing
+# report, or one without it, is never read as zero violations
+version="\"nextpnr-ecp5\" -- Next Generation Place and Route (Version nextpnr-0.11.1)"
+python3 "$root/scripts/flow_report.py" --hold "$hold/pass.log" --nextpnr-version "$version" \
+    > "$out/hold_pass.log" 2>&1 || fail "hold check of a clean log: $(cat "$out/hold_pass.log")"
+python3 "$root/scripts/flow_report.py" --hold "$hold/fail.log" > "$out/hold_fail.log" 2>&1 \
+    && fail "hold check passed a log with 2 violations"
+grep -q "2 violations, worst -0.14 ns on 'posedge \$glbnet\$tx_clk', FAIL" "$out/hold_fail.log" \
+    || fail "hold violations not named"
+echo "hold check caught: $(cat "$out/hold_fail.log")"
+for missing in "$hold/missing.log" "$cases/nextpnr.log"; do
+    python3 "$root/scripts/flow_report.py" --hold "$missing" > "$out/hold_missing.log" 2>&1 \
+        && fail "hold check passed $(basename "$missing") without its post-route report"
+    python3 "$root/scripts/flow_report.py" --report "$cases/report.json" --log "$missing" \
+        --elapsed 1 > /dev/null 2>&1 && fail "excerpt of $(basename "$missing") without its hold check"
+    echo "hold check caught: $(cat "$out/hold_missing.log")"
+done
+python3 "$root/scripts/flow_report.py" --hold "$hold/pass.log" --nextpnr-version "nextpnr-0.7" \
+    > "$out/hold_version.log" 2>&1 && fail "hold check passed an unverified nextpnr version"
+python3 "$root/scripts/flow_report.py" --report "$cases/report.json" --log "$hold/fail.log" \
+    --elapsed 1 2> /dev/null | grep -q "^Hold check (nextpnr, after routing): 2 violations" \
+    || fail "excerpt hold line of a failing log"
 
 # A report without its fmax section is refused
 python3 -c "import json,sys; r=json.load(open(sys.argv[1])); del r['fmax']; json.dump(r, open(sys.argv[2], 'w'))" \
     "$cases/report.json" "$out/no_fmax.json"
-python3 "$root/scripts/flow_report.py" --report "$out/no_fmax.json" --log "$cases/nextpnr.log" \
+python3 "$root/scripts/flow_report.py" --report "$out/no_fmax.json" --log "$hold/pass.log" \
     --elapsed 1 > /dev/null 2> "$out/no_fmax.log" && fail "report without fmax accepted"
 echo "report check caught: $(cat "$out/no_fmax.log")"
 
