@@ -1046,7 +1046,8 @@ PLL1  5         18         5 MHz   5          450 MHz  90 MHz   5          90 MH
 The phase of sram_clk is set by CLKOS_CPHASE and CLKOS_FPHASE of PLL1 in
 steps of 1/8 of a VCO period (278 ps). CLKOS lags CLKOP by 1 2/8 VCO periods
 (CPHASE 5 against 4, FPHASE 2), 2.778 ns or 90°. The interface specification
-gives its timing budget in its section on the SRAM bank.
+gives its timing budget in its section on the SRAM bank, and section 11.3
+derives it with the I/O cell figures.
 
 7.2 Clock crossings
 -------------------
@@ -1964,6 +1965,316 @@ phy_irq_n[1]    AA25  4     input      LVCMOS25      -      -     up    -
 ==============  ====  ====  =========  ============  =====  ====  ====  ============
 
 .. pin-table-end
+
+11.3 Pin timing
+---------------
+
+Each external interface is budgeted at the device pins in this section. The
+delays of the I/O cells are those of the ECP5 timing model of the Trellis
+database for speed grade 8, which nextpnr uses (Trellis in the tables). The
+external figures come from the Reduced Gigabit Media Independent Interface
+(RGMII) specification, version 2.0, from IEEE 802.3 clause 22 or, where no
+part has been chosen, from the part class, and every part-class and board
+figure is assumed. Interface in the tables stands for the Interface
+Specification and its section. The flow sets no input or output delay, and
+nextpnr does not time the pins against an external clock, so no figure of this
+section is checked by a timing run. The I/O cell figures are given in the
+following table, from the fastest to the slowest corner of the model.
+
+========  ==========================  ==============
+Cell      Path                        Delay (ns)
+========  ==========================  ==============
+ODDRX1F   clock to output             0.739 to 0.743
+IDDRX1F   input setup before clock    0.305
+IDDRX1F   input hold after clock      0.197
+LVCMOS25  output to pad               1.736 to 1.766
+LVCMOS25  output enable to pad        1.747 to 1.940
+LVCMOS25  pad to input                0.826 to 0.876
+LVCMOS33  output to pad               1.819 to 2.193
+LVCMOS33  output enable to pad        2.113 to 2.542
+LVCMOS33  pad to input                0.921 to 0.970
+========  ==========================  ==============
+
+An ODDRX1F output therefore reaches its pad 2.475 to 2.509 ns after the clock
+edge at its cell, and an IDDRX1F input needs 1.181 ns of setup and no hold at
+its pad (0.197 − 0.826 < 0). The model has no figure for the DELAYG cell or
+the clock networks, gives setup and hold for the rising-edge register only,
+and does not vary its pad delays with drive, slew rate or load. A fabric
+flip-flop that samples an asynchronous pin is taken to need a window of 0.5 ns
+(assumed). Fabric paths of the core clock to and from the pins are bounded by
+the routed run of section 7.2, at most 10 ns from a pin to its synchronizer
+and at most 9.71 ns from a register to a pin.
+
+The requirements and the pin constraints leave the PHY mode open. The design
+assumes that both PHYs run with their internal receive and transmit delays on
+(RGMII-ID), as the Interface Specification states in section 3, and the host
+or the board straps must set them so. RXD and RX_CTL then reach the pins with
+the setup and hold of 1.0 ns given there around each RXC edge. Each data input
+passes a DELAYG cell of DEL_VALUE 56 before its IDDRX1F, 1.4 ns at an assumed
+25 ps a tap, and RXC reaches the IDDRX1F through its input buffer and the
+primary clock network. D is the clock insertion delay from the RXC input
+buffer to the IDDRX1F minus the delay of the DELAYG cell. The design takes D
+as zero, but neither delay is in the Trellis model and nextpnr does not time
+the path. The receive budget is given in the following table, where 0.050 ns
+is the spread of the two input buffers.
+
++--------------------------+--------------------------------+--------------------------------+--------------------+
+| Relation                 | Figure and source              | Sum (ns)                       | Margin (ns)        |
++==========================+================================+================================+====================+
+| setup at the IDDRX1F     | TsetupR 1.0 ns (RGMII,         | 1.0 − 0.305 − 0.050 + D        | 0.645 + D          |
+|                          | Interface 3, assumed), cells   |                                |                    |
+|                          | (Trellis), D (no model)        |                                |                    |
++--------------------------+--------------------------------+--------------------------------+--------------------+
+| hold at the IDDRX1F      | TholdR 1.0 ns (RGMII,          | 1.0 − 0.197 − 0.050 − D        | 0.753 − D          |
+|                          | Interface 3, assumed), cells   |                                |                    |
+|                          | (Trellis), D (no model)        |                                |                    |
++--------------------------+--------------------------------+--------------------------------+--------------------+
+| setup with the PHY       | TskewT 0.5 ns (RGMII)          | −0.5 − 0.305 − 0.050 + D       | −0.855 at D = 0,   |
+| receive delay off        |                                |                                | fails              |
++--------------------------+--------------------------------+--------------------------------+--------------------+
+| hold with the PHY        | TskewT 0.5 ns (RGMII)          | −0.5 − 0.197 − 0.050 − D       | −0.747 at D = 0,   |
+| receive delay off        |                                |                                | fails              |
++--------------------------+--------------------------------+--------------------------------+--------------------+
+
+The capture holds for D from −0.645 to +0.753 ns, that is for an insertion
+delay of 0.755 to 2.153 ns at DEL_VALUE 56, or for DEL_VALUE 26 to 81 at an
+insertion delay of 1.4 ns. The receive delay of the PHY must be on, because
+with it off the data may change up to TskewT on either side of the sampling
+edge. The insertion delay differs between ports. Ports 0, 1, 4 and 5 take RXC
+on PCLKT pins, which have a dedicated path to the primary clock network, and
+ports 2, 3, 6 and 7 take it on GR_PCLK pins, which reach the network through
+general routing (section 11.2), yet one DEL_VALUE serves all eight ports.
+
+TXC leaves an ODDRX1F with D0 = 1 and D1 = 0 beside the ODDRX1F cells of TXD
+and TX_CTL, all on the tx clock. The tx clock is CLKOP of PLL0 at zero phase
+(section 7.1), and no phase shift or delay cell is used, so TXC switches with
+the data at every tx clock edge and the transmit delay of the PHY places its
+sampling edge inside the data window. The skew of the data against TXC is
+0.034 ns between the cells, 0.1 ns of clock network skew between the cells of
+one port and 0.1 ns of board mismatch, both assumed, 0.234 ns in all. The PHY
+is taken to need TsetupR and TholdR against its delayed clock. The transmit
+budget is given in the following table.
+
++--------------------------+--------------------------------+--------------------------------+--------------------+
+| Relation                 | Figure and source              | Sum (ns)                       | Margin (ns)        |
++==========================+================================+================================+====================+
+| skew of the data against | TskewT 0.5 ns (RGMII), cells   | 0.5 − 0.234                    | 0.266              |
+| TXC at the PHY           | (Trellis), clock and board 0.2 |                                |                    |
+|                          | ns (assumed)                   |                                |                    |
++--------------------------+--------------------------------+--------------------------------+--------------------+
+| setup in the PHY,        | delay 1.5 ns minimum           | 1.5 − 0.234 − 1.0              | 0.266              |
+| transmit delay on        | (Interface 3, assumed),        |                                |                    |
+|                          | TsetupR 1.0 ns (RGMII,         |                                |                    |
+|                          | assumed)                       |                                |                    |
++--------------------------+--------------------------------+--------------------------------+--------------------+
+| hold in the PHY,         | TXC high or low 3.6 ns         | 3.6 − 2.0 − 0.234 − 1.0        | 0.366              |
+| transmit delay on        | (Interface 3), delay 2.0 ns    |                                |                    |
+|                          | maximum (Interface 3,          |                                |                    |
+|                          | assumed), TholdR 1.0 ns        |                                |                    |
+|                          | (RGMII, assumed)               |                                |                    |
++--------------------------+--------------------------------+--------------------------------+--------------------+
+| setup at the PHY,        | TsetupR 1.0 ns (RGMII)         | 0 − 0.234 − 1.0                | −1.234, fails      |
+| transmit delay off       |                                |                                |                    |
++--------------------------+--------------------------------+--------------------------------+--------------------+
+
+The transmit delay of the PHY must therefore be on as well.
+
+The SRAM figures are the part-class figures of the Interface Specification,
+section 4.2, named tCO, tOH, tCLZ, tCHZ, tS and tH there (tKQ, tKQX, tKQLZ,
+tKQHZ, tS and tH in some data sheets), together with its 0.5 ns of skew
+between the state clock and sram_clk and its 0.5 ns of board flight each way,
+all assumed. The Trellis figures replace its assumed output delay of 1.0 to
+2.5 ns and its input setup of 0.5 ns and hold of 0.6 ns at the pad. Address,
+control and write data leave ODDRX1F cells on the state clock, both sram_clk
+outputs leave ODDRX1F cells on the clock that lags it by φ = 2.778 ns (section
+7.1), and read data is captured by IDDRX1F cells on the state clock. The one
+pin function not registered in its I/O cell is the output enable of the data
+pins, the exclusive OR of two fabric flip-flops (section 5.13). Its routed
+delay tEN, from the state clock edge to the enable input of the pin buffer,
+has not been extracted. T is 11.111 ns, and the flight of the matched clock
+and output traces cancels in the relations at the SRAM. The SRAM budget is
+given in the following table, in which every row also uses the cell figures
+(Trellis) and the 0.5 ns of skew (Interface 4.2, assumed).
+
++--------------------------+--------------------------------+--------------------------------+--------------------+
+| Relation                 | Figure and source              | Sum (ns)                       | Margin (ns)        |
++==========================+================================+================================+====================+
+| setup of address and     | tS 1.5 ns (Interface 4.2,      | φ + 2.475 − 2.509 − 0.5 − tS   | 0.744              |
+| control at the SRAM      | assumed)                       |                                |                    |
++--------------------------+--------------------------------+--------------------------------+--------------------+
+| hold of address and      | tH 0.5 ns (Interface 4.2,      | T − φ + 2.475 − 2.509 − 0.5 −  | 7.299              |
+| control at the SRAM      | assumed)                       | tH                             |                    |
++--------------------------+--------------------------------+--------------------------------+--------------------+
+| setup of write data at   | tS 1.5 ns (Interface 4.2,      | φ + 2.475 − tEN − 1.940 − 0.5  | 1.313 − tEN        |
+| the SRAM, for tEN over   | assumed), tEN (not extracted)  | − tS                           |                    |
+| 0.569 ns                 |                                |                                |                    |
++--------------------------+--------------------------------+--------------------------------+--------------------+
+| hold of write data at    | tH 0.5 ns (Interface 4.2,      | T/2 + tEN + 1.747 − φ − 2.509  | 1.016 + tEN        |
+| the SRAM                 | assumed), tEN (not extracted)  | − 0.5 − tH                     |                    |
++--------------------------+--------------------------------+--------------------------------+--------------------+
+| setup of read data at    | tCO 3.2 ns, flight 0.5 ns each | T − φ − 2.509 − 0.5 − tCO −    | −0.057, fails      |
+| the IDDRX1F              | way (Interface 4.2, assumed)   | 0.5 − 1.181 − 0.5              |                    |
++--------------------------+--------------------------------+--------------------------------+--------------------+
+| hold of read data at the | tOH 1.0 ns, flight 0.5 ns each | φ + 2.475 + 0.5 + tOH + 0.5 +  | 7.382              |
+| IDDRX1F                  | way (Interface 4.2, assumed)   | 0.629 − 0.5                    |                    |
++--------------------------+--------------------------------+--------------------------------+--------------------+
+| write in the cycle after | tCHZ 3.0 ns, flight 0.5 ns     | T + tEN + 1.747 − φ − 2.509 −  | 3.571 + tEN        |
+| a read                   | (Interface 4.2, assumed), tEN  | 0.5 − tCHZ − 0.5               |                    |
+|                          | (not extracted)                |                                |                    |
++--------------------------+--------------------------------+--------------------------------+--------------------+
+| read in the cycle after  | tCLZ 1.0 ns, flight 0.5 ns     | φ + 2.475 + 0.5 + tCLZ − T/2 − | −1.243 − tEN,      |
+| a write                  | (Interface 4.2, assumed), tEN  | tEN − 1.940 − 0.5              | never issued       |
+|                          | (not extracted)                |                                |                    |
++--------------------------+--------------------------------+--------------------------------+--------------------+
+| read after a write and   | as above                       | the same plus T                | 9.868 − tEN        |
+| one idle cycle           |                                |                                |                    |
++--------------------------+--------------------------------+--------------------------------+--------------------+
+
+The read capture has no margin. Its path sums to 11.168 ns against T, 0.057 ns
+short, where the Interface Specification finds 0.63 ns with its assumed input
+setup at the pad. It would hold for φ up to 2.721 ns or for a part with tCO up
+to 3.143 ns. The setup of address and control needs φ of at least 2.034 ns and
+the setup of write data at least tEN + 1.465 ns, so φ must lie between 2.034
+and 2.721 ns while tEN is under 0.569 ns, and the window narrows as tEN grows.
+The PLL steps of 0.278 ns place 2.222 and 2.5 ns inside the widest window, and
+2.778 ns lies outside every window. The setup of write data is positive only
+while tEN stays under 1.313 ns, which no run has shown.
+
+The ZBT protocol needs no idle cycle between a read and a write. The device
+drives a data pin only in the first half of the write data cycle, from tEN
+plus 1.747 to 1.940 ns after the rising state clock edge to the same delay
+after the falling edge. A write right after a read leaves 3.571 + tEN ns
+between the release of the bank, tCHZ after its edge, and the first drive of
+the device. A read right after a write would meet the device still driving
+when the bank leaves high impedance tCLZ after the edge that samples the write
+data, so the state engine never issues it and leaves one idle cycle after each
+write burst (section 5.13), which keeps the two drivers 9.868 − tEN ns apart.
+The cycles in which the write data and its enable meet and in which read data
+is captured rest on the latencies of the behavioural ODDRX1F and IDDRX1F
+models of the testbench, which have not been compared with the device.
+
+The host SPI port is sampled by two-stage synchronizers in the core clock
+(Tcore 10 ns). An SCK edge is taken at the first core edge after it reaches
+its synchronizer or, after a metastable first stage, at the next one, at most
+Tcore + 0.5 ns later, and MOSI is taken at the same core edge. Each input path
+is at most 10 ns long, but nothing bounds the difference s between the paths
+of SCK, CS_N and MOSI. MISO changes two core cycles after the SCK rise is
+taken, through an output path of at most 9.71 ns. The SPI budget at the SCK
+limit of 12.5 MHz is given in the following table, in which every row also
+uses the 0.5 ns window (assumed).
+
++--------------------------+--------------------------------+--------------------------------+--------------------+
+| Relation                 | Figure and source              | Sum (ns)                       | Margin (ns)        |
++==========================+================================+================================+====================+
+| SCK high or low time     | 30 ns (Interface 5.2)          | 30 − (Tcore + 0.5)             | 19.5               |
++--------------------------+--------------------------------+--------------------------------+--------------------+
+| CS_N falling to the      | 30 ns (Interface 5.2), s 2 ns  | 30 − (2 Tcore + 0.5 + s)       | 7.5                |
+| first SCK rise           | (assumed)                      |                                |                    |
++--------------------------+--------------------------------+--------------------------------+--------------------+
+| last SCK rise to CS_N    | 30 ns (Interface 5.2), s 2 ns  | 30 − (2 Tcore + 0.5 + s)       | 7.5                |
+| rising                   | (assumed)                      |                                |                    |
++--------------------------+--------------------------------+--------------------------------+--------------------+
+| CS_N high time           | 30 ns (Interface 5.2)          | 30 − (Tcore + 0.5)             | 19.5               |
++--------------------------+--------------------------------+--------------------------------+--------------------+
+| MOSI setup to SCK rising | 15 ns (Interface 5.2), s 2 ns  | 15 − s − 0.5                   | 12.5               |
+|                          | (assumed)                      |                                |                    |
++--------------------------+--------------------------------+--------------------------------+--------------------+
+| MOSI hold after SCK      | 15 ns (Interface 5.2), s 2 ns  | 15 − Tcore − 2 × 0.5 − s       | 2.0                |
+| rising                   | (assumed)                      |                                |                    |
++--------------------------+--------------------------------+--------------------------------+--------------------+
+| SCK rising to MISO       | 20 ns (Interface 5.2), buffers | 2 Tcore + 0.921 + 1.819 − 20   | 2.74               |
+| change, minimum          | (Trellis)                      |                                |                    |
++--------------------------+--------------------------------+--------------------------------+--------------------+
+| SCK rising to MISO       | 40 ns (Interface 5.2), routed  | 40 − (3 Tcore + 0.5 + 10 +     | −10.21 at the      |
+| change, maximum          | bounds (section 7.2)           | 9.71)                          | bounds, fails      |
++--------------------------+--------------------------------+--------------------------------+--------------------+
+| MISO valid before the    | SCK period 80 ns (Interface    | 80 − (3 Tcore + 0.5 + 10 +     | 29.79 left to the  |
+| next SCK rise            | 5.2)                           | 9.71)                          | host               |
++--------------------------+--------------------------------+--------------------------------+--------------------+
+| CS_N to MISO driven or   | 15 ns (Interface 5.2), buffers | 15 − 0.970 − 2.542 − routing   | 11.488 less the    |
+| released                 | (Trellis), routing (not        |                                | routing            |
+|                          | extracted)                     |                                |                    |
++--------------------------+--------------------------------+--------------------------------+--------------------+
+
+The hold of MOSI is positive only while the SCK path is at most 4 ns longer
+than the MOSI path. The 40 ns maximum of MISO holds only while the SCK input
+path and the MISO output path add up to no more than 9.5 ns, against the 19.71
+ns that the routed bounds allow, and the host still has 29.79 ns of setup at
+12.5 MHz.
+
+MDC and mdio leave fabric registers of the core clock, not I/O cells. MDC
+toggles every 20 core cycles, 2.5 MHz (Interface Specification, section 11),
+mdio changes with the falling MDC edge, and read data is sampled through a
+two-stage synchronizer two core cycles before the rising edge. The skew
+between the mdc and mdio outputs is taken as the 9.71 ns of the longest pin
+path. The MDIO budget is given in the following table.
+
++--------------------------+--------------------------------+--------------------------------+--------------------+
+| Relation                 | Figure and source              | Sum (ns)                       | Margin (ns)        |
++==========================+================================+================================+====================+
+| MDC period               | 400 ns minimum (clause 22),    | 40 Tcore × (1 − 100 ppm) − 400 | −0.04 at a fast    |
+|                          | oscillator ±100 ppm (section   |                                | oscillator, fails  |
+|                          | 10.5, assumed)                 |                                |                    |
++--------------------------+--------------------------------+--------------------------------+--------------------+
+| MDC high or low time     | 160 ns minimum (clause 22)     | 20 Tcore × (1 − 100 ppm) − 160 | 39.98              |
++--------------------------+--------------------------------+--------------------------------+--------------------+
+| mdio setup to MDC rising | 10 ns (clause 22), skew        | 20 Tcore − 9.71 − 10           | 180.29             |
+|                          | (section 7.2)                  |                                |                    |
++--------------------------+--------------------------------+--------------------------------+--------------------+
+| mdio hold after MDC      | 10 ns (clause 22), skew        | 20 Tcore − 9.71 − 10           | 180.29             |
+| rising                   | (section 7.2)                  |                                |                    |
++--------------------------+--------------------------------+--------------------------------+--------------------+
+| setup of read data       | valid 300 ns after MDC rising  | 40 Tcore − 300 − 2 Tcore −     | 59.79              |
+|                          | (clause 22), paths (section    | 9.71 − 10 − 0.5                |                    |
+|                          | 7.2)                           |                                |                    |
++--------------------------+--------------------------------+--------------------------------+--------------------+
+| hold of read data        | valid 0 ns after MDC rising    | 2 Tcore − 0.5                  | 19.5               |
+|                          | (clause 22)                    |                                |                    |
++--------------------------+--------------------------------+--------------------------------+--------------------+
+| mdio released in the     | PHY drives after MDC rising    | 20 Tcore − 9.71                | 190.29             |
+| turnaround before the    | (clause 22), skew (section     |                                |                    |
+| PHY may drive            | 7.2)                           |                                |                    |
++--------------------------+--------------------------------+--------------------------------+--------------------+
+
+The MDC period has no margin. It equals the clause 22 minimum at the nominal
+frequency and is 0.04 ns short of it when the oscillator runs 100 ppm fast.
+mdio is released in the turnaround and between frames, and its level then
+rests on a pull-up on the board (assumed), because the internal pull-up of the
+pin is weak.
+
+phy_reset_n and phy_irq_n are asynchronous. phy_reset_n is a register of the
+ref domain, held low from the start of a ref reset until 250,001 ref cycles
+after its release (section 8.2). A ref reset ends 19 ref cycles after
+configuration, and within 5 ref cycles after the host reset pin rises. The
+design accepts an MDIO command at any time after the release, so the wait of
+the PHY after its reset is kept by the host. phy_irq_n passes a two-stage
+synchronizer into the core clock, and its falling edge sets IRQ_STATUS bit 5
+(Interface Specification, section 6.1). The budget of these pins is given in
+the following table, with the ref period at 40 ns × (1 − 100 ppm), 39.996 ns.
+
++--------------------------+--------------------------------+--------------------------------+--------------------+
+| Relation                 | Figure and source              | Sum                            | Margin             |
++==========================+================================+================================+====================+
+| phy_reset_n low after    | 10 ms minimum (part class,     | 250,020 × 39.996 ns − 10 ms    | −0.2 µs at a fast  |
+| configuration            | assumed)                       |                                | oscillator, fails  |
+|                          |                                |                                | (0.8 µs nominal)   |
++--------------------------+--------------------------------+--------------------------------+--------------------+
+| phy_reset_n low after    | 10 ms minimum (part class,     | host pin low time + 250,003 ×  | host pin low time  |
+| the host reset pin       | assumed)                       | 39.996 ns − 10 ms              | − 0.88 µs          |
++--------------------------+--------------------------------+--------------------------------+--------------------+
+| wait after the release   | not known, no PHY chosen       | kept by the host               | none in the design |
+| before the first MDIO    |                                |                                |                    |
+| frame                    |                                |                                |                    |
++--------------------------+--------------------------------+--------------------------------+--------------------+
+| phy_irq_n low time       | held until the PHY status is   | 25.6 µs − (Tcore + 0.5 ns)     | 25.59 µs           |
+|                          | read over MDIO, one frame of   |                                |                    |
+|                          | 25.6 µs (Interface 11,         |                                |                    |
+|                          | assumed)                       |                                |                    |
++--------------------------+--------------------------------+--------------------------------+--------------------+
+
+The reset pulse has no margin against a 10 ms part minimum. It is 0.2 µs short
+after configuration when the oscillator runs 100 ppm fast, and after the host
+reset pin it is short unless the host holds the pin low for 0.88 µs or more.
 
 12 Floorplan
 ============

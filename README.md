@@ -160,8 +160,20 @@ What is met and what is open is summarized in the following table.
    read-back chain and the group copies of the rule engines add about 1,800
    flip-flops, and the placed design fills 79% of the logic cells.
 7. The SRAM pin timing, the RGMII output timing and the RGMII input delay
-   (DELAYG value 56) are derived from assumed figures and are not checked by
-   nextpnr or against a part.
+   (DELAYG value 56) are budgeted in specification section 11.3, with the
+   SPI, MDIO and PHY reset and interrupt pins. The I/O cell delays come from
+   the Trellis timing model, the PHY and bus figures from RGMII 2.0 and IEEE
+   802.3 clause 22, and the SRAM and PHY part, board and skew figures are
+   assumed, since no part is chosen. nextpnr checks none of it. The SRAM
+   read capture misses by 0.057 ns at the 90° clock lag, and the write data
+   setup holds only while the routed output enable of the data pins, a
+   fabric path that is not extracted, stays under 1.313 ns. The RGMII
+   capture holds only while the RXC insertion delay stays within −0.645 and
+   +0.753 ns of the DELAYG delay. Neither delay is modelled, and four ports
+   take RXC on GR_PCLK pins with the same value. Both PHY delays must be on
+   (RGMII-ID), and transmit then leaves 0.27 ns. The MDC period and an
+   assumed 10 ms PHY reset minimum have no margin at a fast oscillator, and
+   the MISO delay can exceed its 40 ns figure at the routed path bounds.
 8. The hash secret is zero at configuration. Until the host writes a secret
    and a scrub, a peer that chooses its keys can place them in chosen buckets.
 9. make check misses its aim of about 20 minutes. Its 102 tests took
