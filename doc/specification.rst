@@ -452,11 +452,13 @@ after a reset. The egress registers its source grant one cycle ahead of the
 take and holds one word for the MAC. Each port registers a verdict of the
 verdict FIFO before it stores it, so no path runs from the FIFO's
 synchronizers through the port decode into the verdict store. The first
-data word leaves the buffer 15 to 18 tx cycles after its verdict arrives on
+data word leaves the buffer 16 to 19 tx cycles after its verdict arrives on
 an idle stream, the spread coming from the four-way rotation of the frame
 table reads, and the first frame byte after the SFD is on the pins 15 tx
-cycles after the first word is offered, 29 to 32 tx cycles after the verdict
-(ingress buffer and egress port unit tests).
+cycles after the first word is offered, 30 to 33 tx cycles after the verdict
+(ingress buffer and egress port unit tests). Two of these cycles are the
+read of a stream queue: each bank of 16 entries is read into its own
+register, and the bank is chosen in the next cycle.
 
 5 Connection table
 ==================

@@ -50,6 +50,55 @@ module verdict_order #(
     genvar p;
 
     // ------------------------------------------------------------------------
+    // Request intake
+    // ------------------------------------------------------------------------
+
+    // A request is taken into a holding register before it is judged, with
+    // its port decoded, and a spare register catches the one that arrives
+    // while the held request waits. The ready of the rule engines is then a
+    // register, and the port and kind fields reach the queue write enables
+    // from registers only.
+    reg                   held_valid;
+    reg [`REQ_WIDTH-1:0]  held_data;
+    reg [7:0]             held_port_select;
+    reg                   held_lookup;
+    reg                   spare_valid;
+    reg [`REQ_WIDTH-1:0]  spare_data;
+
+    wire accept;
+    wire held_free  = ~held_valid | accept;
+    wire [`REQ_WIDTH-1:0] intake_data = spare_valid ? spare_data : req_data;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [14:0]           intake_tag  = intake_data[`REQ_TAG];
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [2:0]            intake_port = intake_tag[14:12];
+
+    assign req_ready = ~spare_valid;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            held_valid  <= 1'b0;
+            spare_valid <= 1'b0;
+        end else begin
+            if (held_free)
+                held_valid <= spare_valid | req_valid;
+            if (held_free)
+                spare_valid <= 1'b0;
+            else if (req_valid && !spare_valid)
+                spare_valid <= 1'b1;
+        end
+
+    always @(posedge clk) begin
+        if (held_free) begin
+            held_data        <= intake_data;
+            held_port_select <= 8'd1 << intake_port;
+            held_lookup      <= (intake_data[`REQ_KIND] != `KIND_NONE);
+        end
+        if (!spare_valid)
+            spare_data <= req_data;
+    end
+
+    // ------------------------------------------------------------------------
     // Request acceptance
     // ------------------------------------------------------------------------
 
@@ -61,22 +110,22 @@ module verdict_order #(
     reg        draining;
     wire       retire_mode = state_flush | draining;
 
-    wire [14:0]            req_tag    = req_data[`REQ_TAG];
+    wire [14:0]            req_tag    = held_data[`REQ_TAG];
     wire [2:0]             req_port   = req_tag[14:12];
     wire [11:0]            req_seq    = req_tag[11:0];
-    wire                   req_lookup = (req_data[`REQ_KIND] != `KIND_NONE);
+    wire                   req_lookup = held_lookup;
     // The drop log takes neither the VLAN nor the link of the key
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [`KEY_WIDTH-1:0]  req_key    = req_data[`REQ_KEY];
+    wire [`KEY_WIDTH-1:0]  req_key    = held_data[`REQ_KEY];
     /* verilator lint_on UNUSEDSIGNAL */
 
-    wire req_open = ~rst & ~retire_mode & room[req_port];
+    wire       req_open    = ~rst & ~retire_mode & held_valid;
+    wire       req_pass    = ~req_lookup | lookup_ready;
+    wire [7:0] accept_port = held_port_select & room & {8{req_open & req_pass}};
 
-    assign lookup_valid = req_valid & req_lookup & req_open;
-    assign lookup_data  = req_data;
-    assign req_ready    = req_open & (~req_lookup | lookup_ready);
-
-    wire accept = req_valid & req_ready;
+    assign lookup_valid = req_open & req_lookup & (|(held_port_select & room));
+    assign lookup_data  = held_data;
+    assign accept       = |accept_port;
 
     // ------------------------------------------------------------------------
     // Entry store
@@ -103,7 +152,7 @@ module verdict_order #(
     always @(posedge clk)
         if (accept)
             entry_ram[{req_port, write_index[req_port*DEPTH_LOG2 +: DEPTH_LOG2]}] <=
-                {req_seq, req_data[`REQ_EGRESS], req_data[`REQ_REASON], req_log_key};
+                {req_seq, held_data[`REQ_EGRESS], held_data[`REQ_REASON], req_log_key};
 
     always @(posedge clk)
         if (issue)
@@ -175,7 +224,7 @@ module verdict_order #(
             reg [11:0]        lookup_seq     [0:DEPTH-1];
             reg [5:0]         lookup_verdict [0:DEPTH-1];
 
-            wire accept_here = accept & (req_port == PORT_ID);
+            wire accept_here = accept_port[p];
             wire issue_here  = issue & grant[p];
             wire taken       = hdr_valid[p] & admit & hdr_ready[p];
 

@@ -24,8 +24,8 @@ module tb_ingress_buffer;
 
     // Verdict to first word on an idle stream, over the four phases of the
     // table fetch rotation
-    parameter FIRST_WORD_MIN = 15;
-    parameter FIRST_WORD_MAX = 18;
+    parameter FIRST_WORD_MIN = 16;
+    parameter FIRST_WORD_MAX = 19;
 
     reg rx_clk = 1'b0;
     reg tx_clk = 1'b0;

@@ -291,6 +291,8 @@ module tb_verdict_order;
     bit     found;
     bit     load;
     logic [`REQ_WIDTH-1:0] load_data;
+    logic [`REQ_WIDTH-1:0] accepted;
+    logic [`REQ_WIDTH-1:0] intake_q [$];
     logic [`RES_WIDTH-1:0] record;
     logic [`RES_WIDTH-1:0] result_word;
     logic [2:0]  tag_port;
@@ -348,26 +350,42 @@ module tb_verdict_order;
             void'(result_at.pop_front());
         end
 
-        // Request acceptance and the request FIFO
-        if (lookup_valid && !(req_valid && req_data[`REQ_KIND] != `KIND_NONE))
-            fail("lookup offered without a lookup request");
-        if (lookup_valid && lookup_data != req_data)
-            fail("lookup data differs from the request");
+        // Request intake
         if (req_valid && req_ready) begin
-            tag_port = req_data[`REQ_TAG] >> 12;
-            tag_seq  = req_data[`REQ_TAG];
+            if (intake_q.size() >= 2)
+                fail("request taken with both intake registers full");
+            intake_q.push_back(req_data);
+        end else if (req_valid && !rst && intake_q.size() < 2) begin
+            fail($sformatf("request refused with an intake register free (held %0d spare %0d taken %0d)", order.held_valid, order.spare_valid, intake_q.size()));
+        end
+
+        // Request acceptance and the request FIFO
+        if (lookup_valid && !(order.held_valid && order.held_lookup))
+            fail("lookup offered without a lookup request");
+        if (lookup_valid && lookup_data != order.held_data)
+            fail("lookup data differs from the request");
+        if (order.accept) begin
+            if (intake_q.size() == 0)
+                fail("request accepted without one taken");
+            else if (intake_q[0] != order.held_data)
+                fail("request accepted out of its order of arrival");
+            if (intake_q.size() > 0)
+                void'(intake_q.pop_front());
+            accepted = order.held_data;
+            tag_port = accepted[`REQ_TAG] >> 12;
+            tag_seq  = accepted[`REQ_TAG];
             if (state_flush || order.retire_mode)
                 fail("request accepted during a state reset");
             id = next_id;
             next_id = next_id + 1;
             entries[id].port     = tag_port;
             entries[id].seq      = tag_seq;
-            entries[id].lookup   = (req_data[`REQ_KIND] != `KIND_NONE);
+            entries[id].lookup   = (accepted[`REQ_KIND] != `KIND_NONE);
             entries[id].answered = !entries[id].lookup;
             entries[id].behind   = !entries[id].lookup && (pending_q[tag_port].size() > 0);
-            entries[id].egress   = req_data[`REQ_EGRESS];
-            entries[id].reason   = req_data[`REQ_REASON];
-            entries[id].key      = log_key(req_data);
+            entries[id].egress   = accepted[`REQ_EGRESS];
+            entries[id].reason   = accepted[`REQ_REASON];
+            entries[id].key      = log_key(accepted);
             answer_cycle[id]     = cycle;
             order_q[tag_port].push_back(id);
             if (entries[id].lookup) begin
@@ -384,8 +402,8 @@ module tb_verdict_order;
         end else if (lookup_valid && lookup_ready) begin
             fail("request FIFO written without acceptance");
         end
-        if (req_valid && !req_ready && !rst && !order.retire_mode &&
-            !(req_data[`REQ_KIND] != `KIND_NONE && !lookup_ready))
+        if (order.held_valid && !order.accept && !rst && !order.retire_mode &&
+            !(order.held_lookup && !lookup_ready))
             fail("request stalled without a full request FIFO");
         if (order.room != 8'hFF)
             cover_port_full = cover_port_full + 1;
@@ -675,6 +693,7 @@ module tb_verdict_order;
     // reset stay.
     task automatic run_core_reset(input integer length);
         rst = 1'b1;
+        intake_q = {};
         for (p = 0; p < 8; p = p + 1) begin
             order_q[p]    = {};
             pending_q[p]  = {};
