@@ -9,7 +9,7 @@
 SEED ?= 1
 
 .PHONY: lint synth-a synth-b pack-a pack-b pnr-a pnr-b pnr-seeds pinplan pll-check \
-        crossings-a crossings-b
+        crossings-a crossings-b io-registers-a io-registers-b
 
 # ----------------------------------------------------------------------------
 # Lint
@@ -53,6 +53,23 @@ pack-a: synth-a
 pack-b: synth-b
 	flow/pnr.sh B pack
 	$(PYTHON) scripts/pinplan.py --check constraints/hcfw_cabga554.lpf --netlist build/synth-b/hcfw_top.json
+
+# RGMII and SRAM pins registered in their I/O cells, from the netlist nextpnr
+# writes after packing (runs/io-registers.md)
+IO_REGISTERS_PACK = nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+    --lpf constraints/hcfw_cabga554.lpf --lpf constraints/hcfw_clocks.lpf --pack-only
+
+io-registers-a: synth-a
+	mkdir -p build/pack-a
+	$(IO_REGISTERS_PACK) --json build/synth-a/hcfw_top.json --write build/pack-a/packed.json \
+	    -l build/pack-a/packed.log > /dev/null 2>&1 || { grep ERROR build/pack-a/packed.log; exit 1; }
+	$(PYTHON) scripts/io_registers.py build/pack-a/packed.json --title pack-a
+
+io-registers-b: synth-b
+	mkdir -p build/pack-b
+	$(IO_REGISTERS_PACK) --json build/synth-b/hcfw_top.json --write build/pack-b/packed.json \
+	    -l build/pack-b/packed.log > /dev/null 2>&1 || { grep ERROR build/pack-b/packed.log; exit 1; }
+	$(PYTHON) scripts/io_registers.py build/pack-b/packed.json --title pack-b
 
 # ----------------------------------------------------------------------------
 # Place, route and bitstream
