@@ -123,8 +123,16 @@ def distance_outside(location, region):
     return max(x0 - location.x, location.x - x1, y0 - location.y, location.y - y1, 0)
 
 
+def instance_of(name):
+    for prefix, region in BINDINGS:
+        if name.startswith(prefix):
+            return prefix.rstrip(".")
+    return None
+
+
 def report():
     counts = {}
+    instances = {}
     misses = []
     for name, cell in ctx.cells:
         region = region_of(name)
@@ -134,11 +142,17 @@ def report():
         distance = distance_outside(ctx.getBelLocation(cell.bel), region)
         total, hits = counts.get((region, kind), (0, 0))
         counts[(region, kind)] = (total + 1, hits + (distance == 0))
+        key = (instance_of(name), region, kind)
+        total, hits = instances.get(key, (0, 0))
+        instances[key] = (total + 1, hits + (distance == 0))
         if kind == "bound" and distance > 0:
             misses.append((distance, name, region))
     for (region, kind), (total, hits) in sorted(counts.items()):
         print("floorplan: %-12s %-9s %6d of %6d cells inside (%5.1f%%)"
               % (region, kind, hits, total, 100.0 * hits / total))
+    for (instance, region, kind), (total, hits) in sorted(instances.items()):
+        print("floorplan: instance %-20s %-12s %-9s %6d of %6d cells inside (%5.1f%%)"
+              % (instance, region, kind, hits, total, 100.0 * hits / total))
     for distance, name, region in sorted(misses, reverse=True):
         print("floorplan: bound cell %s is %d tiles outside %s" % (name, distance, region))
     short = [region for (region, kind), (total, hits) in sorted(counts.items())

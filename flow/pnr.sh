@@ -79,7 +79,7 @@ if [ -f "$out/key" ] && [ "$(cat "$out/key")" = "$key" ]; then
     [ "$mode" = pack ] || cat "$out/excerpt.md"
     exit 0
 fi
-rm -f "$out/key" "$out"/*.bit "$out"/*.config "$out/report.json"
+rm -f "$out/key" "$out"/*.bit "$out"/*.config "$out/report.json" "$out/routed.json"
 
 # ----------------------------------------------------------------------------
 # Pack only
@@ -108,7 +108,7 @@ limit=${PNR_TIME_LIMIT:-21600}
 start=$(date +%s)
 status=0
 timeout "$limit" nextpnr-ecp5 "${device[@]}" --json "$json" "${constraints[@]}" "${placement[@]}" "${routing[@]}" \
-    --report "$out/report.json" --placed-svg "$out/placed.svg" \
+    --report "$out/report.json" --placed-svg "$out/placed.svg" --write "$out/routed.json" \
     --textcfg "$out/hcfw_top.config" -l "$out/nextpnr.log" > "$out/nextpnr.out" 2>&1 &
 nextpnr_job=$!
 
@@ -169,6 +169,13 @@ fi
 # like one with a hold violation (runs/hold-check.md).
 if ! python3 scripts/flow_report.py --hold "$out/nextpnr.log" --nextpnr-version "$(nextpnr-ecp5 --version 2>&1)"; then
     echo "pnr-${variant,,}: FAIL, hold check (log $out/nextpnr.log)" >&2
+    exit 1
+fi
+
+# The RGMII and SRAM pins must keep their registers in the I/O cells, so
+# their pin timing does not depend on the routing (runs/io-registers.md).
+if ! python3 scripts/io_registers.py "$out/routed.json" --title "pnr-${variant,,}-seed$seed"; then
+    echo "pnr-${variant,,}: FAIL, I/O register check (netlist $out/routed.json)" >&2
     exit 1
 fi
 
