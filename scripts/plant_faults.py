@@ -16,13 +16,20 @@ import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 
-ROOT       = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
-TABLE      = os.path.join(ROOT, "tests", "faults", "faults.tsv")
-ELABORATED = os.path.join(ROOT, "build", "faults", "elaborated")
+ROOT  = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
+TABLE = os.path.join(ROOT, "tests", "faults", "faults.tsv")
 SEED  = 5541
+
+# Folder of the faulty copies, the draw's scratch copy and the elaboration
+# verdicts. HCFW_FAULT_BUILD moves it out of the tree, so that a run started
+# by hand never shares it with CI.
+BUILD      = os.path.abspath(os.environ.get("HCFW_FAULT_BUILD")
+                             or os.path.join(ROOT, "build", "faults"))
+ELABORATED = os.path.join(BUILD, "elaborated")
 
 # ----------------------------------------------------------------------------
 # Pools and checks
@@ -31,8 +38,9 @@ SEED  = 5541
 # Files each stratum draws from, and the number of live rows it keeps. The RTL
 # pool holds the stable leaf modules, whose unit tests are short. Each stratum
 # is shuffled with its own seed, so a stratum added at the end leaves the
-# draws of the others unchanged. The flow and placement strata share
-# flow/pnr.sh and are told apart by their operators.
+# draws of the others unchanged. The flow, placement and routing strata share
+# flow/pnr.sh and are told apart by their operators. A file held by two
+# strata belongs to the later one, which is the narrower.
 POOLS = {
     "rtl":           (["rtl/common/*.v", "rtl/top/clock_reset.v", "rtl/core/rule_*.v",
                        "rtl/shell/tx_mac.v", "rtl/shell/rx_mac.v"], 3),
@@ -44,6 +52,16 @@ POOLS = {
     "host_regs":     (["rtl/shell/host_regs.v"], 1),
     "ingress":       (["rtl/shell/ingress_*.v"], 1),
     "placement":     (["flow/pnr.sh"], 1),
+    "header_parser": (["rtl/shell/header_parser.v"], 1),
+    "egress_merge":  (["rtl/shell/egress_merge.v"], 1),
+    "sram_ctrl":     (["rtl/shell/sram_ctrl.v"], 1),
+    "limiter":       (["rtl/core/state_limiter.v"], 1),
+    "counters":      (["rtl/core/state_counters.v", "rtl/core/drop_log.v",
+                       "rtl/shell/ingress_counter_bank.v", "rtl/shell/counter_read_node.v"], 1),
+    "mdio":          (["rtl/shell/mdio_master.v"], 1),
+    "clock_monitor": (["rtl/top/rx_clock_monitor.v"], 1),
+    "clock_reset":   (["rtl/top/clock_reset.v", "rtl/top/pll_*.v", "rtl/top/time_base.v"], 1),
+    "routing":       (["flow/pnr.sh"], 1),
 }
 
 # Checks expected to catch a fault, by file pattern, first match wins. An RTL
@@ -62,6 +80,15 @@ CHECKS = [
     ("rtl/core/verdict_order.v",     ["unit.verdict_order"]),
     ("rtl/shell/host_regs.v",        ["unit.host"]),
     ("rtl/shell/ingress_*.v",        ["unit.ingress_buffer"]),
+    ("rtl/shell/header_parser.v",    ["unit.rx_port"]),
+    ("rtl/shell/egress_merge.v",     ["unit.egress_port"]),
+    ("rtl/shell/sram_ctrl.v",        ["unit.state_engine"]),
+    ("rtl/core/drop_log.v",          ["unit.host"]),
+    ("rtl/shell/counter_read_node.v", ["unit.host"]),
+    ("rtl/shell/mdio_master.v",      ["unit.host"]),
+    ("rtl/top/rx_clock_monitor.v",   ["unit.rx_clock_monitor"]),
+    ("rtl/top/time_base.v",          ["unit.time_base"]),
+    ("rtl/top/pll_*.v",              ["unit.flow_scripts"]),
     ("constraints/hcfw_clocks.lpf",  ["flow.settings"]),
     ("constraints/hcfw_cabga554.lpf", ["unit.pinplan"]),
     ("flow/pnr.sh",                  ["flow.settings"]),
@@ -326,6 +353,27 @@ def change_seed(line):
              "%s ... --seed %s" % (array_owner(match), option.group(1)))]
 
 
+ROUTER_DEFAULT  = re.compile(r"^(\s*router=\$\{ROUTER:-)(router\d)(\}\s*)$")
+THREADS_DEFAULT = re.compile(r"^(\s*threads=\$\{THREADS:-)(\d+)(\}\s*)$")
+ROUTERS         = ("router1", "router2")
+
+
+def change_router(line):
+    match = ROUTER_DEFAULT.match(line)
+    if not match:
+        return []
+    return [(match.group(1) + other + match.group(3), "router default %s to %s"
+             % (match.group(2), other)) for other in ROUTERS if other != match.group(2)]
+
+
+def change_threads(line):
+    match = THREADS_DEFAULT.match(line)
+    if not match:
+        return []
+    value = int(match.group(2))
+    return [(match.group(1) + str(value + 1) + match.group(3), "threads default %d" % value)]
+
+
 # The fixed operator list, by stratum
 RTL_OPERATORS = [("invert_condition", invert_condition),
                  ("swap_relational", swap_relational),
@@ -345,6 +393,16 @@ OPERATORS = {
     "ingress":       RTL_OPERATORS,
     "placement":     [("change_placer", change_placer),
                       ("change_seed", change_seed)],
+    "header_parser": RTL_OPERATORS,
+    "egress_merge":  RTL_OPERATORS,
+    "sram_ctrl":     RTL_OPERATORS,
+    "limiter":       RTL_OPERATORS,
+    "counters":      RTL_OPERATORS,
+    "mdio":          RTL_OPERATORS,
+    "clock_monitor": RTL_OPERATORS,
+    "clock_reset":   RTL_OPERATORS,
+    "routing":       [("change_router", change_router),
+                      ("change_threads", change_threads)],
 }
 OPERATOR_FUNCTIONS = {name: function for entries in OPERATORS.values()
                       for name, function in entries}
@@ -458,7 +516,7 @@ def locate(row, root):
 
 def tracked_files(root):
     """Files of a checkout by git, or of a copy (which has no .git) by walking
-    it. A copy lies inside the build folder of a checkout, so git there would
+    it. A copy can lie inside the build folder of a checkout, where git would
     answer for the checkout, with no files."""
     if os.path.exists(os.path.join(root, ".git")):
         output = subprocess.run(["git", "-C", root, "ls-files", "-z"], check=True,
@@ -597,13 +655,16 @@ def candidates(root, stratum):
 
 
 def stratum_of(row):
-    """Stratum of a row: the pool that holds its file and its operator."""
+    """Stratum of a row: the last pool that holds its file and its operator."""
+    found = None
     for stratum, (patterns, _) in POOLS.items():
         operators = [name for name, _ in OPERATORS[stratum]]
         if row["operator"] in operators and \
                 any(fnmatch.fnmatch(row["file"], pattern) for pattern in patterns):
-            return stratum
-    raise FaultError("%s with %s is in no pool" % (row["file"], row["operator"]))
+            found = stratum
+    if found is None:
+        raise FaultError("%s with %s is in no pool" % (row["file"], row["operator"]))
+    return found
 
 
 def is_rtl(row):
@@ -613,7 +674,7 @@ def is_rtl(row):
 def draw(arguments):
     rows = read_table(arguments.table)
 
-    scratch = os.path.join(ROOT, "build", "faults", "draw")
+    scratch = os.path.join(BUILD, "draw")
     numbers = [int(row["id"][1:]) for row in rows]
     next_number = max(numbers, default=0) + 1
 
@@ -646,6 +707,8 @@ def draw(arguments):
                 break
             if (candidate["file"], candidate["original"]) in taken:
                 continue
+            if stratum_of(candidate) != stratum:
+                continue
             row = dict(candidate, id="F%02d" % next_number, status="live",
                        checks=checks_for(candidate["file"]))
             if is_rtl(row):
@@ -676,6 +739,7 @@ def draw(arguments):
 # ----------------------------------------------------------------------------
 
 RESULT = re.compile(r"^(PASS|FAIL)\s+(\S+)\s+[0-9.]+ s\s*(.*)$")
+STATUS = re.compile(r"^exit status (-?\d+)")
 
 
 def run_checks(copy, checks, folder):
@@ -691,16 +755,38 @@ def run_checks(copy, checks, folder):
             command += ["--time-limit", limit]
         log_path = os.path.join(folder, "check-%s.log" % check)
         with open(log_path, "w") as log:
+            process = subprocess.Popen(command, cwd=copy, stdout=log, stderr=subprocess.STDOUT,
+                                       start_new_session=True)
             try:
-                subprocess.run(command, cwd=copy, stdout=log, stderr=subprocess.STDOUT,
-                               timeout=RUN_TIME_LIMIT)
+                process.wait(timeout=RUN_TIME_LIMIT)
             except subprocess.TimeoutExpired:
-                raise FaultError("check %s did not finish within %d s" % (check, RUN_TIME_LIMIT))
+                # The runner starts each check in a session of its own, so
+                # ending the runner alone would leave the simulation running.
+                os.killpg(process.pid, signal.SIGKILL)
+                process.wait()
+                results[check] = ("TIMEOUT", "runner ended after %d s" % RUN_TIME_LIMIT)
+                continue
         for line in open(log_path, errors="replace"):
             match = RESULT.match(line.strip())
             if match and match.group(2) == check:
                 results[check] = (match.group(1), match.group(3))
     return results
+
+
+def outcome(verdict, reason):
+    """What a check's result says of a fault: caught only when the check ended
+    by itself with a failing exit status. A time-out, a signal or a run that
+    ended without a verdict leaves the fault not caught."""
+    if verdict == "PASS":
+        return "passes"
+    if verdict == "TIMEOUT" or reason.startswith("time limit"):
+        return "timed out"
+    status = STATUS.match(reason)
+    if status and int(status.group(1)) > 0:
+        return "fails"
+    if status:
+        return "ended by signal %d" % -int(status.group(1))
+    return "ended without a verdict"
 
 
 def first_error(path):
@@ -724,7 +810,7 @@ def run(arguments):
         return 0
 
     # Copy and fault
-    folder = os.path.join(ROOT, "build", "faults", row["id"])
+    folder = os.path.join(BUILD, row["id"])
     copy = os.path.join(folder, "tree")
     make_copy(ROOT, copy)
     line, original, faulty, how = apply_fault(row, copy)
@@ -754,15 +840,17 @@ def run(arguments):
         if verdict == "FAIL" and reason.startswith("cannot run"):
             print("FAIL %s: check %s could not run in the copy: %s" % (row["id"], check, reason))
             return 1
-        print("  %-24s %s %s" % (check, "fails" if verdict == "FAIL" else "passes", reason))
-        if reason.startswith("time limit"):
+        result = outcome(verdict, reason)
+        print("  %-24s %s: %s" % (check, result, reason))
+        if result == "timed out":
             first = first_error(os.path.join(copy, "build", "tests", check + ".log"))
             if first:
                 print("  %-24s first error before the limit: %s" % ("", first))
-        if verdict == "FAIL":
+        if result == "fails":
             caught.append(check)
     if not caught:
-        print("FAIL %s: not caught by %s" % (row["id"], ", ".join(row["checks"])))
+        print("FAIL %s: not caught by %s; only a check that ends with its own failing "
+              "verdict catches a fault" % (row["id"], ", ".join(row["checks"])))
         return 1
     print("PASS %s caught by %s" % (row["id"], ", ".join(caught)))
     return 0

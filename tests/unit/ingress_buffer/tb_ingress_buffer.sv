@@ -985,8 +985,21 @@ module tb_ingress_buffer;
         end
     end
 
+    // ------------------------------------------------------------------------
+    // Watchdogs
+    // ------------------------------------------------------------------------
+
+    // A faulty buffer can stall after its first error, so the run stops once
+    // the step that found it has printed its errors.
+    always @(errors)
+        if (errors != 0) begin
+            $display("FAIL: %0d errors, stopped at %0t", errors, $time);
+            $fatal(1);
+        end
+
+    // The passing run ends at 2.49 ms of simulated time.
     initial begin
-        #(64'd60_000_000_000);
+        #(64'd5_000_000_000);
         $display("FAIL: time-out");
         $fatal(1);
     end
