@@ -1,24 +1,28 @@
 # ============================================================================
 # fourstate.mk
-# Icarus four-state reset runs of both variants
+# Icarus four-state runs of both variants
 # ============================================================================
 
-FOURSTATE_US ?= 120
+# FOURSTATE_US replaces the run limit of both variants when it is set
+FOURSTATE_US  ?=
+FOURSTATE_DIR ?= $(BUILD)/fourstate
+
+FOURSTATE_RUN = nice -n 10 $(PYTHON) tests/fourstate/run_fourstate.py \
+    $(if $(FOURSTATE_US),--run-us $(FOURSTATE_US))
 
 .PHONY: fourstate fourstate-a fourstate-b
 
 fourstate:
+	mkdir -p $(FOURSTATE_DIR); \
 	status=0; \
-	nice -n 10 $(PYTHON) tests/fourstate/run_fourstate.py --variant A --run-us $(FOURSTATE_US) \
-	    > build/fourstate-a.out 2>&1 & \
-	nice -n 10 $(PYTHON) tests/fourstate/run_fourstate.py --variant B --run-us $(FOURSTATE_US) \
-	    > build/fourstate-b.out 2>&1 & \
+	$(FOURSTATE_RUN) --variant A --folder $(FOURSTATE_DIR)/a > $(FOURSTATE_DIR)/a.out 2>&1 & \
+	$(FOURSTATE_RUN) --variant B --folder $(FOURSTATE_DIR)/b > $(FOURSTATE_DIR)/b.out 2>&1 & \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
-	cat build/fourstate-a.out build/fourstate-b.out; \
+	cat $(FOURSTATE_DIR)/a.out $(FOURSTATE_DIR)/b.out; \
 	exit $$status
 
 fourstate-a:
-	nice -n 10 $(PYTHON) tests/fourstate/run_fourstate.py --variant A --run-us $(FOURSTATE_US)
+	$(FOURSTATE_RUN) --variant A --folder $(FOURSTATE_DIR)/a
 
 fourstate-b:
-	nice -n 10 $(PYTHON) tests/fourstate/run_fourstate.py --variant B --run-us $(FOURSTATE_US)
+	$(FOURSTATE_RUN) --variant B --folder $(FOURSTATE_DIR)/b

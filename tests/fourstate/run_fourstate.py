@@ -15,6 +15,21 @@ import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
+sys.path.insert(0, os.path.join(ROOT, "tests"))
+
+from refmodel import codes, frames                                   # noqa: E402
+from refmodel.image import RuleSet, build_image, check_image         # noqa: E402
+
+# ----------------------------------------------------------------------------
+# Run settings
+# ----------------------------------------------------------------------------
+
+# The run ends when the traffic has drained. These limits end it earlier
+# only when something hangs.
+RUN_LIMIT_US     = {"A": 1500.0, "B": 8500.0}
+PHY_RESET_CYCLES = 1250
+SCRUB_WORDS      = 8192
+FRAME_BYTES      = 64
 
 # Icarus reports a net used above its declaration as an unbound name, then
 # points at the declaration
@@ -26,13 +41,78 @@ WIRE_SET = re.compile(r"^(\s*wire\s+(?:\[[^\]]+\]\s*)?)(\w+)(\s*=\s*)(.*;.*)$")
 REG_ONLY = re.compile(r"^\s*reg\s+(?:\[[^\]]+\]\s*)?(\w+)\s*;\s*$")
 
 
-END_LINE     = re.compile(r"^END \S+ us, (\d+) pin errors")
+END_LINE     = re.compile(r"^END (\S+) us, (\d+) pin errors")
 RELEASE_LINE = re.compile(r"^RELEASE .* state (-?[\d.]+) us")
 MODEL_ERROR  = re.compile(r"^ERROR: \S+zbt_sram\.v:\d+: sram\d: (.*) at (\d+) ps$")
 
 
 class BuildError(Exception):
     pass
+
+
+# ----------------------------------------------------------------------------
+# Frames and rule image
+# ----------------------------------------------------------------------------
+
+
+def udp_frame(source, destination, source_port, destination_port, tag):
+    header_bytes = 14 + 20 + 8 + 4
+    payload = tag.to_bytes(4, "big") + bytes((tag * 13 + i) & 0xFF
+                                             for i in range(FRAME_BYTES - header_bytes - 4))
+    packet = frames.ipv4(source, destination, codes.PROTOCOL_UDP,
+                         frames.udp(source_port, destination_port, payload))
+    return frames.ethernet(frames.mac(2), frames.mac(1), frames.ETHERTYPE_IPV4, packet)
+
+
+def traffic(variant):
+    """(ingress, egress, round, frame): one frame in from every port, one out of every port.
+
+    Round 0 opens a connection from T (A) or I (B), and round 1 answers on
+    it from P or O, which passes only when its lookup reads the entry back.
+    U and C of variant A forward without a lookup.
+    """
+    plan = []
+    if variant == "A":
+        for link in range(2):
+            t, u, p, c = (4 * link + role for role in range(4))
+            inside, outside = "10.%d.2.1" % link, "10.%d.2.1" % (100 + link)
+            plan.append((t, p, 0, udp_frame(inside, outside, 3000, 53, 10 * link + 1)))
+            plan.append((u, c, 0, udp_frame("192.0.2.%d" % (10 + link), "198.51.100.2",
+                                            6000, 6000, 10 * link + 2)))
+            plan.append((c, u, 0, udp_frame("198.51.100.2", "192.0.2.%d" % (10 + link),
+                                            6100, 6100, 10 * link + 3)))
+            plan.append((p, t, 1, udp_frame(outside, inside, 53, 3000, 10 * link + 4)))
+    else:
+        for segment in range(4):
+            i, o = 2 * segment, 2 * segment + 1
+            inside, outside = "10.%d.2.1" % segment, "10.%d.2.1" % (100 + segment)
+            plan.append((i, o, 0, udp_frame(inside, outside, 3000, 53, 10 * segment + 1)))
+            plan.append((o, i, 1, udp_frame(outside, inside, 53, 3000, 10 * segment + 2)))
+    return plan
+
+
+def write_stimulus(variant, folder):
+    """Writes the frame file and, for variant B, the rule image; returns their paths."""
+    frame_path = os.path.join(folder, "frames.txt")
+    with open(frame_path, "w") as stream:
+        for ingress, egress, round_index, frame in traffic(variant):
+            stream.write("F %d %d %d %d\n%s\n" % (ingress, egress, round_index, len(frame),
+                                                   " ".join("%02x" % byte for byte in frame)))
+    if variant == "A":
+        return frame_path, None
+
+    # Variant B drops on I until a commit, so an image with no rules and
+    # every default FORWARD is committed first.
+    image = build_image(RuleSet("B", [[] for _ in range(4)], 0xFF))
+    problems = check_image("B", image)
+    if problems:
+        raise BuildError("rule image refused by the reference model: %r" % (problems,))
+    image_path = os.path.join(folder, "image.hex")
+    padded = image + bytes(-len(image) % 4)
+    with open(image_path, "w") as stream:
+        for index in range(0, len(padded), 4):
+            stream.write("%08x\n" % int.from_bytes(padded[index:index + 4], "big"))
+    return frame_path, image_path
 
 
 # ----------------------------------------------------------------------------
@@ -73,7 +153,7 @@ def hoist(copy, use_line, name, declaration_line):
     open(copy, "w").write("\n".join(lines))
 
 
-def compile_design(variant, folder, log):
+def compile_design(variant, folder, log, phy_reset_cycles, scrub_words):
     """Compiles with Icarus, moving declarations that follow their first use in a copy."""
     copies = {}
     moved = []
@@ -82,6 +162,8 @@ def compile_design(variant, folder, log):
         files = [copies.get(path, path) for path in sources]
         command = ["iverilog", "-g2012", "-Wno-timescale", "-I", os.path.join(ROOT, "rtl", "include"),
                    "-s", "fourstate_tb", "-P", "fourstate_tb.VARIANT=\"%s\"" % variant,
+                   "-P", "fourstate_tb.PHY_RESET_CYCLES=%d" % phy_reset_cycles,
+                   "-P", "fourstate_tb.SCRUB_WORDS=%d" % scrub_words,
                    "-o", os.path.join(folder, "fourstate.vvp"),
                    os.path.join(ROOT, "tests", "sim", "ecp5_sim.v"),
                    os.path.join(ROOT, "tests", "sim", "zbt_sram.v")] + files + \
@@ -125,24 +207,38 @@ def compile_design(variant, folder, log):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--variant", choices=("A", "B"), required=True)
-    parser.add_argument("--run-us", type=float, default=120.0)
-    parser.add_argument("--stuck", default="", help="control output to force to X")
+    parser.add_argument("--run-us", type=float, default=None,
+                        help="limit of the run, by default the variant's")
+    parser.add_argument("--stuck", default="", help="planted fault of the testbench")
     parser.add_argument("--folder", default=None)
+    parser.add_argument("--phy-reset-cycles", type=int, default=PHY_RESET_CYCLES)
+    parser.add_argument("--scrub-words", type=int, default=SCRUB_WORDS)
+    parser.add_argument("--no-preload", action="store_true",
+                        help="leave the words above the scrub unwritten")
     arguments = parser.parse_args()
+    run_us = arguments.run_us or RUN_LIMIT_US[arguments.variant]
+    if not 1 <= arguments.scrub_words <= 524288:
+        print("FAIL fourstate %s: scrub words %d out of 1 to 524288" %
+              (arguments.variant, arguments.scrub_words))
+        return 1
 
     for tool in ("iverilog", "vvp"):
         if shutil.which(tool) is None:
             print("FAIL fourstate %s: %s not found" % (arguments.variant, tool))
             return 1
 
-    name = arguments.variant.lower() + ("-stuck-" + arguments.stuck if arguments.stuck else "")
-    folder = os.path.abspath(arguments.folder or os.path.join(ROOT, "build", "fourstate", name))
+    name = arguments.variant.lower() + ("-stuck-" + arguments.stuck if arguments.stuck else "") + \
+        ("-no-preload" if arguments.no_preload else "")
+    base = os.environ.get("FOURSTATE_DIR", os.path.join(ROOT, "build", "fourstate"))
+    folder = os.path.abspath(arguments.folder or os.path.join(base, name))
     os.makedirs(folder, exist_ok=True)
 
     start = time.time()
     try:
+        frame_path, image_path = write_stimulus(arguments.variant, folder)
         with open(os.path.join(folder, "compile.log"), "w") as log:
-            moved = compile_design(arguments.variant, folder, log)
+            moved = compile_design(arguments.variant, folder, log, arguments.phy_reset_cycles,
+                                   arguments.scrub_words)
     except BuildError as error:
         print("FAIL fourstate %s: %s" % (arguments.variant, error))
         return 1
@@ -151,9 +247,13 @@ def main():
     compiled = time.time() - start
 
     command = ["vvp", "-n", os.path.join(folder, "fourstate.vvp"),
-               "+run_us=%.1f" % arguments.run_us]
+               "+run_us=%.1f" % run_us, "+frames=" + frame_path]
+    if image_path:
+        command.append("+image=" + image_path)
     if arguments.stuck:
         command.append("+stuck=" + arguments.stuck)
+    if arguments.no_preload:
+        command.append("+no_preload")
     with open(os.path.join(folder, "run.log"), "w") as log:
         status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
     elapsed = time.time() - start
@@ -162,15 +262,17 @@ def main():
     pin_errors, model_errors, discounted = sram_model_errors(lines)
     shown = 0
     for line in lines:
-        if line.startswith(("RELEASE", "ACTIVITY", "HOST", "END", "FAULT")):
+        if line.startswith(("TB", "RELEASE", "PHY", "ACTIVITY", "HOST", "FRAMES", "END",
+                            "FAULT")):
             print(line)
         elif line.startswith("ERROR ") and shown < 20:
             print(line)
             shown += 1
     print("SRAM model errors after the state release %d, reports of its concatenated "
           "unknown checks set aside %d" % (model_errors, discounted))
-    print("compile %.0f s, run %.0f s of %.1f us simulated" %
-          (compiled, elapsed - compiled, arguments.run_us))
+    end = next((END_LINE.match(line) for line in lines if END_LINE.match(line)), None)
+    print("compile %.0f s, run %.0f s of %s us simulated" %
+          (compiled, elapsed - compiled, end.group(1) if end else "?"))
 
     if status != 0 or pin_errors is None or pin_errors + model_errors != 0:
         print("FAIL fourstate %s (log %s)" % (arguments.variant,
@@ -192,7 +294,7 @@ def sram_model_errors(lines):
     release = next((line for line in lines if line.startswith("RELEASE")), None)
     if end is None or release is None:
         return None, 0, 0
-    pin_errors = int(END_LINE.match(end).group(1))
+    pin_errors = int(END_LINE.match(end).group(2))
     state_release_ps = float(RELEASE_LINE.match(release).group(1)) * 1.0e6
     model_errors = discounted = 0
     for line in lines:
