@@ -46,8 +46,8 @@ binary (section 2), which is what the flow relies on.
 ## 2 Small runs on this binary
 
 nextpnr-ecp5 0.11.1, `--85k --package CABGA554 --speed 8`, synthesized with
-`yosys -p "synth_ecp5 -nowidelut -json x.json"`, in
-/var/cache/hogchoker-fw/h1/exp.
+`yosys -p "synth_ecp5 -nowidelut -json x.json"`, in a scratch folder outside
+the repository.
 
 | Design | Options | Status | Hold lines in the log |
 |---|---|---|---|
@@ -73,10 +73,10 @@ net to the 256 flip-flop clock pins: 0.433 to 1.603 ns with the clock in the
 fabric, 0.000 to 0.000 ns with the clock on a promoted global. The timing
 model gives a global clock no skew, so shift.v has no violation there.
 
-The routed logs of r5 (pnr-a seeds 1 to 4, pnr-b seeds 2 and 3) show
+The routed logs of efc8777 (variant A seeds 1 to 4, variant B seeds 2 and 3) show
 critical path reports and Max frequency lines after `Routing complete.` and
-no hold section: the check ran and found nothing. pnr-b seeds 1 and 4 never
-completed routing and are refused.
+no hold section: the check ran and found nothing. Seeds 1 and 4 of variant B
+never completed routing and are refused.
 
 ## 3 The flow
 
@@ -95,9 +95,9 @@ before the bitstream, so a hold failure fails the run even under
 `ERROR` lines, which are never counted as timing-only. The excerpt of each
 run has the line `Hold check (nextpnr, after routing): N violations, ...`.
 
-Run through the changed flow/pnr.sh on a copy of the tree
-(/var/cache/hogchoker-fw/h1/tree, a 256-bit shift register on clk_ref as
-hcfw_top, FLOORPLAN=0), with a wrapper adding `--no-promote-globals`:
+Run through the changed flow/pnr.sh on a copy of the tree (a 256-bit shift
+register on clk_ref as hcfw_top, FLOORPLAN=0), with a wrapper adding
+`--no-promote-globals`:
 seeds 2 and 3 routed clean (`0 violations, PASS`, bitstream written), seed 4
 failed (`1 violations, worst -0.09 ns`, `pnr-a: FAIL`, no bitstream), seed 5
 failed with 3 violations; seed 4 again with `--timing-allow-fail` added

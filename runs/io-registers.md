@@ -25,14 +25,14 @@ It names each failing pin and ends with status 1.
 
 `make io-registers-a` and `make io-registers-b` (flow/flow.mk) pack the
 synthesized netlist with the flags of flow/pnr.sh, write
-build/pack-a/packed.json (or pack-b) and run the check. flow/pnr.sh was not
-changed for it, since it is hashed into the key of each routed run and
-Part 1 was already committed.
+build/pack-a/packed.json (or pack-b) and run the check. Since 4a64e0d,
+flow/pnr.sh also writes the routed netlist of every full run
+(routed.json) and fails the run before its bitstream when the check fails
+on it, so the check is made on the routed design as well.
 
 ## 2 Results
 
-On the synthesized netlists of r5 (build/synth-a and synth-b, read only,
-copied to /var/cache/hogchoker-fw/h1), packed with nextpnr-ecp5 0.11.1, and
+On the synthesized netlists of efc8777, packed with nextpnr-ecp5 0.11.1, and
 again through the make targets on a copy of the tree:
 
     io_registers: pack-a: 72 sram_dq output enables from the fabric, allowed: ...
