@@ -2326,11 +2326,13 @@ Setting    Value      Use
 placer     static     every run, with and without the shell regions
 seed       1          committed seed, other seeds only in make pnr-seeds
 router     router1    default, router2 on several threads for a congested run
+threads    1          default, more only with router2
 =========  =========  =========================================================
 
-The placer and the seed are compared with flow/pnr.sh and flow/flow.mk by
-scripts/flow_settings_check.py. The router and its thread count are set per
-run by ROUTER and THREADS of flow/pnr.sh and are not compared.
+The placer, the seed, the router and the thread count are compared with
+flow/pnr.sh and flow/flow.mk by scripts/flow_settings_check.py. The router
+and the thread count are the defaults of ROUTER and THREADS of flow/pnr.sh,
+which a congested run sets for that run only.
 
 13 Limitations
 ==============

@@ -6,8 +6,9 @@
 
 """Checks every FREQUENCY of constraints/hcfw_clocks.lpf against the clock
 table of doc/specification.rst, the device, constraint files and floorplan
-script that flow/pnr.sh passes to nextpnr, and the placer and seed of
-flow/pnr.sh and flow/flow.mk against the place and route settings."""
+script that flow/pnr.sh passes to nextpnr, and the placer, seed, router and
+thread count of flow/pnr.sh and flow/flow.mk against the place and route
+settings."""
 
 import argparse
 import glob
@@ -32,6 +33,11 @@ FLOORPLAN = "flow/floorplan.py"
 
 # Seed word of a placement array, the script's own seed variable
 SEED_WORDS = ('"$seed"', "$seed", '"${seed}"', "${seed}")
+
+# Routing setting, its nextpnr option, the environment name that overrides
+# its default in flow/pnr.sh, and its name in messages
+ROUTING_SETTINGS = (("router",  "--router",  "ROUTER",  "router"),
+                    ("threads", "--threads", "THREADS", "thread count"))
 
 
 class CheckError(Exception):
@@ -84,7 +90,8 @@ def read_specification(path):
 
 
 def read_place_settings(text, path):
-    """Placer and seed from the table of section 'Place and route settings'."""
+    """Placer, seed, router and thread count from the table of section 'Place
+    and route settings'."""
     start = text.find("Place and route settings\n")
     if start < 0:
         raise CheckError("%s: no section 'Place and route settings'" % path)
@@ -101,12 +108,16 @@ def read_place_settings(text, path):
             if len(words) < 2:
                 raise CheckError("%s: unparsed place and route setting: %s" % (path, line))
             settings[words[0]] = words[1]
-    for name in ("placer", "seed"):
+    for name in ("placer", "seed", "router", "threads"):
         if name not in settings:
             raise CheckError("%s: section 'Place and route settings' gives no %s" % (path, name))
-    if not settings["seed"].isdigit():
-        raise CheckError("%s: seed %r is not a number" % (path, settings["seed"]))
-    return settings["placer"], int(settings["seed"])
+    for name in ("seed", "threads"):
+        if not settings[name].isdigit():
+            raise CheckError("%s: %s %r is not a number" % (path, name, settings[name]))
+    return {"placer":  settings["placer"],
+            "seed":    int(settings["seed"]),
+            "router":  settings["router"],
+            "threads": settings["threads"]}
 
 
 # ----------------------------------------------------------------------------
@@ -197,9 +208,6 @@ def check_pnr(device, arrays, root, path):
     else:
         print("  --pre-place %s" % FLOORPLAN)
 
-    if "routing" in arrays:
-        print("  routing   %s (set by ROUTER and THREADS, not compared)"
-              % " ".join(arrays["routing"]))
     return errors
 
 
@@ -248,7 +256,8 @@ def read_make_seed(root, path):
     raise CheckError("%s: no SEED assignment" % path)
 
 
-def check_placement(placer, seed, root, pnr="flow/pnr.sh", make="flow/flow.mk"):
+def check_placement(settings, root, pnr="flow/pnr.sh", make="flow/flow.mk"):
+    placer, seed = settings["placer"], settings["seed"]
     errors = []
     assignments = read_assignments(root, pnr, "placement")
     if not assignments:
@@ -282,6 +291,49 @@ def check_placement(placer, seed, root, pnr="flow/pnr.sh", make="flow/flow.mk"):
 
 
 # ----------------------------------------------------------------------------
+# Router and threads
+# ----------------------------------------------------------------------------
+
+def read_default(root, path, name, variable):
+    """Line and value of the default of name=${VARIABLE:-value} in flow/pnr.sh."""
+    with open(os.path.join(root, path)) as handle:
+        for number, line in enumerate(handle, 1):
+            if re.match(r"^\s*%s=" % name, line):
+                match = re.match(r"^\s*%s=\$\{%s:-([\w.]+)\}\s*$" % (name, variable), line)
+                if not match:
+                    raise CheckError("%s:%d: no default %s in: %s" % (path, number, name,
+                                                                    line.strip()))
+                return number, match.group(1)
+    raise CheckError("%s: no %s= assignment" % (path, name))
+
+
+def check_routing(settings, root, pnr="flow/pnr.sh"):
+    errors = []
+    assignments = read_assignments(root, pnr, "routing")
+    if not assignments:
+        errors.append("%s: no routing=( ) settings" % pnr)
+    for number, words in assignments:
+        for name, option, _, _ in ROUTING_SETTINGS:
+            values = option_values(words, option)
+            accepted = ('"$%s"' % name, "$%s" % name, '"${%s}"' % name, "${%s}" % name)
+            if len(values) != 1 or values[0] not in accepted:
+                errors.append("%s:%d: routing does not pass %s \"$%s\" (%s %s)"
+                              % (pnr, number, option, name, option,
+                                 " ".join(values) or "not set"))
+            else:
+                print("  %-16s %s %s" % ("%s:%d" % (pnr, number), option, values[0]))
+
+    for name, _, variable, label in ROUTING_SETTINGS:
+        number, value = read_default(root, pnr, name, variable)
+        if value != settings[name]:
+            errors.append("%s:%d: default %s %s, the specification's %s is %s"
+                          % (pnr, number, label, value, label, settings[name]))
+        else:
+            print("  %-16s default %s %s" % ("%s:%d" % (pnr, number), label, value))
+    return errors
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -293,7 +345,7 @@ def main():
 
     errors = []
     try:
-        device, clocks, (placer, seed) = read_specification(
+        device, clocks, settings = read_specification(
             os.path.join(root, "doc", "specification.rst"))
         lpf = os.path.join(root, "constraints", "hcfw_clocks.lpf")
         print("clocks of %s:" % os.path.relpath(lpf, root))
@@ -302,7 +354,9 @@ def main():
         print("settings of %s:" % os.path.relpath(pnr, root))
         errors += check_pnr(device, read_arrays(pnr), root, os.path.relpath(pnr, root))
         print("placer and seed:")
-        errors += check_placement(placer, seed, root)
+        errors += check_placement(settings, root)
+        print("router and threads:")
+        errors += check_routing(settings, root)
     except (CheckError, OSError, ValueError) as error:
         errors.append(str(error))
 

@@ -108,4 +108,33 @@ expect_failure spec_no_seed "section 'Place and route settings' gives no seed"
 bad_copy doc/specification.rst 's/^12.2 Place and route settings$/12.2 Implementation/'
 expect_failure spec_no_section "no section 'Place and route settings'"
 
+# Router and threads
+routing=flow/pnr.sh:$(grep -n '^routing=' "$root/flow/pnr.sh" | cut -d: -f1)
+router=flow/pnr.sh:$(grep -n '^router=' "$root/flow/pnr.sh" | cut -d: -f1)
+threads=flow/pnr.sh:$(grep -n '^threads=' "$root/flow/pnr.sh" | cut -d: -f1)
+
+bad_copy flow/pnr.sh 's/^router=${ROUTER:-router1}$/router=${ROUTER:-router2}/'
+expect_failure router_default "$router: default router router2, the specification's router is router1"
+
+bad_copy flow/pnr.sh 's/^threads=${THREADS:-1}$/threads=${THREADS:-4}/'
+expect_failure threads_default "$threads: default thread count 4, the specification's thread count is 1"
+
+bad_copy flow/pnr.sh 's/^threads=${THREADS:-1}$/threads=$THREADS/'
+expect_failure threads_no_default 'no default threads in: threads=$THREADS'
+
+bad_copy flow/pnr.sh '/^routing=/s/--router "$router"/--router router2/'
+expect_failure router_fixed "$routing: routing does not pass --router \"\$router\" (--router router2)"
+
+bad_copy flow/pnr.sh '/^routing=/s/ --threads "$threads"//'
+expect_failure threads_not_passed "$routing: routing does not pass --threads \"\$threads\" (--threads not set)"
+
+bad_copy doc/specification.rst 's/^threads    1 /threads    2 /'
+expect_failure spec_threads "$threads: default thread count 1, the specification's thread count is 2"
+
+bad_copy doc/specification.rst 's/^router     router1 /router     router2 /'
+expect_failure spec_router "$router: default router router1, the specification's router is router2"
+
+bad_copy doc/specification.rst '/^threads    1 /d'
+expect_failure spec_no_threads "section 'Place and route settings' gives no threads"
+
 echo "PASS flow_settings"
