@@ -2324,10 +2324,16 @@ following table.
 Setting    Value      Use
 =========  =========  =========================================================
 placer     static     every run, with and without the shell regions
-seed       1          committed seed, other seeds only in make pnr-seeds
+seed       2          committed seed, other seeds only in make pnr-seeds
 router     router1    default, router2 on several threads for a congested run
 threads    1          default, more only with router2
 =========  =========  =========================================================
+
+The committed seed is 2 from commit 2dec85a on. Seed 1 stalled in the strict
+legalisation of the static placer with the shell regions in variant B of
+2c92226 and 2dec85a, and routed slowest of variant B at efc8777, while seed 2
+placed and routed in every netlist of both variants. The stall and its cause
+are described in section 12.1.
 
 The placer, the seed, the router and the thread count are compared with
 flow/pnr.sh and flow/flow.mk by scripts/flow_settings_check.py. The router

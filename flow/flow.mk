@@ -6,7 +6,7 @@
 # Every stage is keyed on the content of its inputs by its script, so the
 # targets always run the script and the script skips work that is current.
 
-SEED ?= 1
+SEED ?= 2
 
 .PHONY: lint synth-a synth-b pack-a pack-b pnr-a pnr-b pnr-seeds pinplan pll-check \
         crossings-a crossings-b io-registers-a io-registers-b

@@ -13,7 +13,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 variant=${1^^}
 mode=$2
-seed=${3:-${SEED:-1}}
+seed=${3:-${SEED:-2}}
 
 case "$variant" in
     A|B) ;;
