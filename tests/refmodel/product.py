@@ -40,6 +40,16 @@ LOGGED_REASONS    = range(1, 9)
 MIGRATION_LATEST  = 20000
 TURN_SLACK        = 60000
 
+# Bank check after a core reset with committed rules: 25 core cycles a rule
+# at 100 MHz over the 256 rules of A and the 512 of B. Headers wait in their
+# FIFOs of 16 records until it ends, and a frame without a verdict 20 us
+# after it was stored is dropped. The margins keep the decided outcomes
+# clear of the check's end and of the frame's own deadline.
+CHECK_NS          = {"A": 64000, "B": 128000}
+HEADER_FIFO       = 16
+LATE_NS           = 20000
+CHECK_MARGIN      = 1000
+
 ANNOUNCED = (codes.REG_COMMIT, codes.REG_SCRUB, codes.REG_RESET)
 
 
@@ -154,6 +164,7 @@ class Window:
     old_table: object = None
     sure_start: float = None
     sure_end:   float = None
+    check:      float = None
 
 
 @dataclass
@@ -176,7 +187,7 @@ class Product:
 
     def __init__(self, variant, scrub_ns=(0.0, 0.0), time_scale=1.0, phase_origin_ns=0.0,
                  phase_ns=None, ms_origin_ns=None, ms_ns=1.0e6, hash_pair=None,
-                 clock_stops=()):
+                 clock_stops=(), fill_drops=()):
         self.variant    = variant
         self.scrub_ns   = scrub_ns
         self.time_scale = time_scale
@@ -192,6 +203,8 @@ class Product:
         for port, stop_ns, return_ns in clock_stops:
             self.add_clock_stop(initial, port, stop_ns, return_ns)
         self.scenarios  = [(initial, {})]
+        self.check_classes = {}
+        self.fill_drops = set(fill_drops)
         self.reads      = {}
         self.snapshot_expired = {}
         self.sweep_lag_ns = None if phase_ns is not None else 1.0e6
@@ -249,6 +262,7 @@ class Product:
     # ------------------------------------------------------------------------
 
     def run(self, frames, host_events):
+        self.classify_checks(frames, host_events)
         items = [(event.time, 1, event) for event in host_events]
         items += [(event.time - LOOKAHEAD, 0, event) for event in host_events
                   if event.kind == "write" and event.address in ANNOUNCED]
@@ -348,7 +362,14 @@ class Product:
             return [(state, Outcome(None, codes.REASON_NONE, state.commit_count, rx_counters,
                                     "rx " + result.status, counters_max=rx_most))]
 
-        contexts = self.contexts(state, frame)
+        check = self.check_class(state, frame)
+        if check == "full":
+            counters = Counter(rx_counters)
+            counters[(port, "rx_buffer_full")] += 1
+            return [(state, Outcome(None, codes.REASON_NONE, state.commit_count, counters,
+                                    "header FIFO full in the bank check"))]
+
+        contexts = self.contexts(state, frame, check is not None)
         alternatives = []
         for context in contexts:
             branch = copy.deepcopy(state) if len(contexts) > 1 else state
@@ -369,6 +390,21 @@ class Product:
             branch.sequence[port] = (branch.sequence[port] + 1) % 4096
             outcome.counters.update(rx_counters)
             outcome.epoch = context.epoch
+            if frame.ident in self.fill_drops:
+                outcome = self.fill_drop(frame, decision, outcome)
+                alternatives.append((branch, outcome))
+                continue
+            if check is not None:
+                # The verdict comes after the check. The frame's deadline
+                # passes before that for a "late" frame, and either way for
+                # a "stored" one. Its verdict is counted all the same.
+                late = copy.deepcopy(outcome)
+                late.egress, late.reason = None, codes.REASON_LATE
+                late.counters[(port, "drop_late")] += 1
+                late.note = (late.note + ", " if late.note else "") + "late in the bank check"
+                alternatives.append((branch if check == "late" else copy.deepcopy(branch), late))
+                if check == "late":
+                    continue
             link = "up" if outcome.egress is None else \
                 self.egress_state(branch, frame, outcome.egress)
             if link in ("down", "either"):
@@ -385,7 +421,7 @@ class Product:
                 alternatives.append((branch, outcome))
         return alternatives
 
-    def contexts(self, state, frame):
+    def contexts(self, state, frame, in_check=False):
         search = (frame.t_end + SEARCH_EARLIEST, frame.t_end + SEARCH_LATEST)
         lookup = (frame.t_end + STATE_EARLIEST, frame.t_end + STATE_LATEST)
         span = (frame.t_start, frame.t_end + BUFFER_RESIDENCE)
@@ -404,6 +440,8 @@ class Product:
                     for rules, epoch in rule_choices]
         for window in state.windows:
             if window.kind == "reset" and frame.port in window.ports and overlaps(span, window):
+                if in_check and window.check is not None:
+                    continue
                 contexts.append(Context(state.rules, state.commit_count, dropped=True,
                                         note="reset"))
             elif window.kind == "scrub" and overlaps(lookup, window):
@@ -421,6 +459,71 @@ class Product:
             if not any(vars(context) == vars(seen) for seen in unique):
                 unique.append(context)
         return unique
+
+    def fill_drop(self, frame, decision, outcome):
+        """A bypass frame that its case drops at the bypass fill level of its buffer.
+
+        The model does not follow the occupancy of an ingress buffer, so the
+        case names the frames that it drives to the oldest position past the
+        fill level while the egress sends another frame. Only a frame that
+        its verdict sends to the bypass stream can be dropped there.
+        """
+        if outcome.egress is None or decision.egress != codes.EGRESS_OTHER or \
+                codes.default_egress(self.variant, frame.port) == outcome.egress:
+            raise ModelError("frame %d is named for the bypass fill level but its verdict "
+                             "does not bypass" % frame.ident)
+        dropped = copy.deepcopy(outcome)
+        dropped.egress, dropped.reason = None, codes.REASON_BYPASS_FULL
+        dropped.counters[(frame.port, "drop_bypass_full")] += 1
+        dropped.note = (dropped.note + ", " if dropped.note else "") + "bypass fill level"
+        return dropped
+
+    def classify_checks(self, frames, host_events):
+        """Fate of every good frame that ends while a bank check after a core reset runs.
+
+        "full" when the header FIFO of its port surely holds 16 records,
+        "late" when its header is surely stored and its deadline surely
+        passes before the check ends, "stored" when its header is surely
+        stored, and no entry when the timing decides nothing. The FIFO is
+        empty after the reset, and a frame that ends near the reset may or
+        may not have entered it, so the records are counted as a range.
+        """
+        resets = sorted(event.time for event in host_events if event.kind == "write" and
+                        event.address == codes.REG_RESET and event.value & codes.RESET_CORE)
+        fill = {}
+        for frame in sorted(frames, key=lambda item: (item.port, item.t_end)):
+            if parse(frame.data, frame.rx_error).status != "good":
+                continue
+            for reset in resets:
+                end = reset + CHECK_NS[self.variant]
+                if not reset - STATE_LATEST <= frame.t_end < end - CHECK_MARGIN:
+                    continue
+
+                # A core reset during the check starts it again
+                if any(reset < other <= end for other in resets):
+                    continue
+
+                low, high = fill.get((reset, frame.port), (0, 0))
+                if frame.t_end < reset + RESET_SPAN:
+                    high += 1
+                elif high < HEADER_FIFO:
+                    low, high = low + 1, high + 1
+                    late = frame.t_end + LATE_NS + CHECK_MARGIN < end
+                    self.check_classes[frame.ident] = ("late" if late else "stored", reset)
+                elif low >= HEADER_FIFO:
+                    self.check_classes[frame.ident] = ("full", reset)
+                else:
+                    high += 1
+                fill[(reset, frame.port)] = (low, high)
+
+    def check_class(self, state, frame):
+        """The fate of a frame in a bank check, when the reset came with committed rules."""
+        if frame.ident not in self.check_classes:
+            return None
+        fate, reset = self.check_classes[frame.ident]
+        if any(window.kind == "reset" and window.check == reset for window in state.windows):
+            return fate
+        return None
 
     def decide(self, state, frame, header, decision, context):
         port = frame.port
@@ -619,12 +722,15 @@ class Product:
         if mask & (codes.RESET_TX | codes.RESET_CORE | codes.RESET_STATE):
             ports = tuple(range(8))
         span = RESET_SPAN
+        check = None
         if mask & codes.RESET_CORE and state.rules is not None:
             # Headers wait while the active bank is read back after a core
             # reset, so frames are lost to late verdicts until the check ends.
             span += CORE_CHECK[self.variant] + BUFFER_RESIDENCE
+            check = time
         if ports:
-            state.windows.append(Window("reset", time - STATE_LATEST, time + span, ports=ports))
+            state.windows.append(Window("reset", time - STATE_LATEST, time + span, ports=ports,
+                                        check=check))
         if mask & codes.RESET_STATE:
             state.windows.append(Window("scrub", time, time + HOST_EFFECT))
 

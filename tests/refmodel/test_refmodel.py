@@ -16,7 +16,7 @@ from refmodel.frames import TCP_ACK, TCP_FIN, TCP_RST, TCP_SYN        # noqa: E4
 from refmodel.hashing import Key, buckets, mix, rotl, SBOX            # noqa: E402
 from refmodel.image import Rule, RuleSet, build_image, check_image    # noqa: E402
 from refmodel.image import parse_image                                # noqa: E402
-from refmodel.product import FrameEvent, HostEvent, Product           # noqa: E402
+from refmodel.product import FrameEvent, HostEvent, ModelError, Product  # noqa: E402
 from refmodel.product import receive_counters                         # noqa: E402
 from refmodel.table import ConnectionTable, TableFull, bucket_now, next_state  # noqa: E402
 from refmodel.verdict import classify                                 # noqa: E402
@@ -703,6 +703,58 @@ class VariantBTests(unittest.TestCase):
         scenarios = Product("B").run(stimulus, host)
         egresses = {str(outcome.egress) for _, history in scenarios for outcome in history[1]}
         self.assertEqual(egresses, {"3", "None"})
+
+
+class BufferDropTests(unittest.TestCase):
+    RESET = 300000
+
+    def check_stimulus(self, edge_frame=False):
+        host = [HostEvent(100, "load", image=build_image(RuleSet("A", [[], []], 0xFF))),
+                HostEvent(200, "write", codes.REG_COMMIT, 0),
+                HostEvent(self.RESET, "write", codes.REG_RESET, codes.RESET_CORE)]
+        stimulus = []
+        if edge_frame:
+            stimulus.append(event(100, U0, self.RESET + 1000,
+                                  udp_frame(OUTSIDE_HOST, INSIDE_HOST, 9, 9, 100)))
+        for index in range(20):
+            stimulus.append(event(index + 1, U0, self.RESET + 6000 + 672 * index,
+                                  udp_frame(OUTSIDE_HOST, INSIDE_HOST, 9, 10, index + 1)))
+        return stimulus, host
+
+    def test_bank_check_late_and_full(self):
+        """16 headers wait in the FIFO and miss their deadline, the next 4 find it full."""
+        outcomes = only(Product("A").run(*self.check_stimulus()))
+        late = [outcomes[i][0] for i in range(1, 17)]
+        full = [outcomes[i][0] for i in range(17, 21)]
+        self.assertTrue(all(len(outcomes[i]) == 1 for i in range(1, 21)))
+        self.assertEqual({(o.egress, o.reason) for o in late}, {(None, codes.REASON_LATE)})
+        self.assertEqual({(o.counters[(U0, "drop_late")], o.counters[(U0, "forwarded")])
+                          for o in late}, {(1, 1)})
+        self.assertEqual({(o.egress, o.counters[(U0, "rx_buffer_full")],
+                           o.counters[(U0, "forwarded")]) for o in full}, {(None, 1, 0)})
+
+    def test_bank_check_after_an_edge_frame(self):
+        """A frame near the reset may hold a FIFO record, so the 16th is not decided."""
+        outcomes = only(Product("A").run(*self.check_stimulus(edge_frame=True)))
+        self.assertEqual(outcomes[15][0].reason, codes.REASON_LATE)
+        self.assertEqual(len(outcomes[15]), 1)
+        self.assertEqual({str(o.egress) for o in outcomes[16]}, {str(C0), "None"})
+        self.assertEqual(len(outcomes[17]), 2)
+
+    def test_fill_drop(self):
+        rules = RuleSet("A", [[Rule(action=codes.ACTION_BYPASS, roles=(T0,), protocol=17,
+                                    dst_ports=(161, 161))], []], 0xFF)
+        host = committed(build_image(rules))
+        stimulus = [event(1, T0, 10000, udp_frame(INSIDE_HOST, OUTSIDE_HOST, 1000, 161, 1)),
+                    event(2, T0, 20000, udp_frame(INSIDE_HOST, OUTSIDE_HOST, 1001, 161, 2))]
+        outcomes = only(Product("A", fill_drops=[2]).run(stimulus, host))
+        self.assertEqual([outcomes[i][0].egress for i in (1, 2)], [U0, None])
+        self.assertEqual(outcomes[2][0].reason, codes.REASON_BYPASS_FULL)
+        self.assertEqual(outcomes[2][0].counters[(T0, "drop_bypass_full")], 1)
+        self.assertEqual(outcomes[2][0].counters[(T0, "forwarded")], 1)
+        default = [event(1, T0, 10000, udp_frame(INSIDE_HOST, OUTSIDE_HOST, 1000, 53, 1))]
+        with self.assertRaises(ModelError):
+            Product("A", fill_drops=[1]).run(default, host)
 
 
 class SnapshotTests(unittest.TestCase):
