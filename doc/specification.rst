@@ -446,8 +446,15 @@ line stays idle for a full 12-byte gap.
 
 An egress port samples port down at the first word of each frame and
 discards a frame for a port that is down or in reset with reason
-EGRESS_DOWN. A verdict with egress 3, or with egress OTHER on a port without
-a bypass stream, drops its frame. The merge serves the bypass stream first
+EGRESS_DOWN. The discard is counted in no counter (Design Review, R29). The
+merge takes the frame from its buffer word by word as if it were sent, so
+the buffer frees it as a sent frame, and the egress port has only the
+counters tx_frames and tx_bytes of the frames that its MAC sends. The host
+sees such frames as verdicts counted in forwarded at the ingress port that
+do not raise tx_frames of the egress port, while STATUS bit 16 + n shows
+port n down and IRQ_STATUS bit 2 reports each change of that bit. A verdict
+with egress 3, or with egress OTHER on a port without a bypass stream, drops
+its frame. The merge serves the bypass stream first
 after a reset. The egress registers its source grant one cycle ahead of the
 take and holds one word for the MAC. Each port registers a verdict of the
 verdict FIFO before it stores it, so no path runs from the FIFO's
