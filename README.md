@@ -198,22 +198,40 @@ What is met and what is open is summarized in the following table.
     caught. F08 was proved equivalent by k-induction under the assumption
     that rule_engines sends at most one request per admitted header, which
     is not proved, and the proof is not part of CI.
-12. Frames discarded at a port that is down are counted in no counter
-    (design review R29). The RX clock loss cases show about 100 such frames
-    per port.
+12. Frames discarded at a port that is down (reason EGRESS_DOWN) are
+    counted in no counter (design review R29). The merge of the egress port
+    takes such a frame from its buffer as if it were sent, and the egress
+    port counts only the frames that its MAC sends (specification, section
+    4.4). The host sees them as forwarded verdicts without transmitted
+    frames while the port up bit is clear. The RX clock loss cases show
+    about 100 such frames per port, and top_rx_clock_loss of variant A
+    passes with every counter compared and 560 frames whose only model
+    outcome is this discard (runs/test-suite.md, section 5).
 13. The state engine alone meets 120 MHz on all four seeds at efc8777 with
     5.3 to 9.3 MHz of margin, but routing is about 80% of its worst paths,
     so a change of them can lose the target again. verdict_order alone
     reaches 153.42 MHz against 133 MHz on one seed, and its paths into the
     rule engines and the sequencer are not in that run.
-14. Some customer-rule cases compare counters that stay zero in them
-    (rx_buffer_full, drop_late, drop_bypass_full, moves). Under the
-    shortened second of +fast_tick the sweep falls behind, so the expired and
-    live counts are checked within bounds only. The clock loss cases stop a
-    clock for 150 µs only.
-15. No variant B case corrupts the rule bank, so the check after a core
-    reset (about 128 µs in variant B) and the pass of O frames on entries
-    opened before a failed check are covered by the reference model only.
+14. rx_buffer_full and drop_late are compared above zero by
+    top_core_check_drops, drop_bypass_full by top_bypass_fill and moves by
+    top_state_moves (runs/test-suite.md, section 5). drop_bypass_full is
+    reached in variant A only, because variant B has no bypass stream. The
+    reference model does not follow the occupancy of an ingress buffer, so
+    top_bypass_fill names the frames it drops at the bypass fill level from
+    its own timing, which leaves 6.7 to 9.3 µs of margin in its run. Under
+    the shortened second of +fast_tick the sweep falls behind, so the
+    expired and live counts are checked within bounds only. The clock loss
+    cases stop a clock for 150 µs only.
+15. No top-level case of either variant makes the check after a core reset
+    fail, because the host writes only the shadow bank, every committed
+    image rebuilds to its own CRC and the testbench cannot change a lane
+    word (tests/tb/README.rst, section 6). The reference model has no
+    failed check. The failed check is tested by the host unit test alone,
+    and the pass of O frames on entries opened before a failed check is not
+    tested. In top_core_check_drops a STATUS read started 115 µs after the
+    release of the core reset finds the passing check of variant B still
+    running and a read started at 140 µs finds it ended (52 and 76 µs in
+    variant A).
 16. The rate runs preload the table through the SRAM model after the scrub,
     use the zero secret, send 64-byte frames only and keep the peers at
     fixed offsets of ±100 ppm. Their sweep passes about 1.1% of the buckets.
