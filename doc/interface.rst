@@ -242,6 +242,7 @@ the testbench (tS 1.5 ns, tH 0.5 ns) and the PLL phase derivation of the
 design (1.4 ns and 0.4 ns). The top-level runs recorded bus contention in a
 write followed by a read before the idle cycle was added, and no top-level
 run since has been recorded (Design Review, R21).
+
 5 Host SPI port
 ===============
 
@@ -280,7 +281,9 @@ The rules of a transaction are the following:
   and turnaround bytes.
 - After a core reset ends, the port starts a transaction only at a CS_N
   falling edge, so a transaction cut by a core reset is ignored up to its
-  CS_N rise.
+  CS_N rise. This holds for every source of the core reset, RESET bit 9, the
+  host reset pin and a PLL0 unlock, and the words completed before the
+  reset stay written.
 
 5.2 Timing
 ----------
@@ -492,8 +495,15 @@ are ignored on write. The register map is given in the following table.
 A write of a value above 16,383 to IDLE_TCP, IDLE_EMBRYONIC, IDLE_OTHER or
 LINGER stores 16,383. The configuration registers (0x0005, 0x0020 to 0x0029)
 keep their values through a core reset and through the host reset pin. The
-secret takes effect only at the next scrub. host_irq_n is low while any bit
-of IRQ_STATUS AND IRQ_ENABLE is set.
+state domain takes a copy of them that follows every write within about eight
+state cycles. The idle times and limiter settings are used from that copy as
+they change, while the secret takes effect only at the start of the next
+scrub, which latches the copy of that moment. The scrub starts after the SCRUB
+write once the requests in flight have drained, so the host writes the four
+secret words before SCRUB and writes none of them until STATUS bit 2 is clear
+again. As built, the scrub that a state reset starts latches the zero secret
+(section 14.4), so the host must write 1 to SCRUB once that scrub has ended.
+host_irq_n is low while any bit of IRQ_STATUS AND IRQ_ENABLE is set.
 
 A core reset clears IRQ_STATUS bits 0, 1, 2, 4 and 5, COMMIT_STATUS bits 7
 to 0, LOAD_STATUS, COUNTER_STATUS and the drop log with DROP_LOG_STATUS. It
@@ -507,7 +517,9 @@ already low when a core reset ends counts as falling. Reads of 0x0100 to
 0x01FF pass through the counter read chain and return 0 where no counter is
 held. A word of the chain reaches the read data register 12 core cycles after
 the SPI port fetches it, and the port fetches each word 8 SCK cycles (64 core
-cycles at 12.5 MHz) before its first bit is shifted out.
+cycles at 12.5 MHz) before its first bit is shifted out. The two fields of
+TABLE_STATUS cross from the state domain through separate copies, so one
+read can show them a few state cycles apart.
 
 7 Rule image
 ============
@@ -619,7 +631,7 @@ the following:
    shadow-complete flag are cleared.
 2. Write the image to LOAD_DATA, four bytes per word, first byte in bits 31
    to 24, in one transaction or several. Words written without a load start
-   since the last core reset are dropped.
+   since the last core reset or the last ACK are dropped.
 3. Read LOAD_STATUS until bits 16, 17 and 18 are set.
 4. Read the commit count c from COMMIT_STATUS bits 31 to 16, and write c to
    COMMIT.
@@ -628,9 +640,18 @@ the following:
 
 An ACK means that the bank select of every engine has flipped. Every header
 whose search starts after the flip cycle uses the new image, and the default
-action bits flip with it. The answer is given 2 core cycles after the last
-bit of the COMMIT word, so it is always ready when the host reads
-COMMIT_STATUS in a later transaction. The commit count is 16 bits and wraps.
+action bits flip with it. The answer is set at most 6 core cycles after the
+last SCK rising edge of the COMMIT word (run record of the interface
+review), so it is always ready when the host reads COMMIT_STATUS in a later
+transaction. The commit count is 16 bits and wraps.
+
+A write of 1 to LOAD_CONTROL during a load starts the load again from its
+first byte, and the rules already written stay in the shadow bank until the
+new load overwrites them. A core reset abandons a load. It clears
+LOAD_STATUS, later LOAD_DATA words are dropped until a new load start, and a
+commit with the current count gets NACK BUSY during the check after the
+reset and NACK INCOMPLETE after it, until a new load is complete. A load may
+start during the check, because it writes only the shadow bank.
 
 8.2 NACK codes
 --------------
@@ -691,6 +712,23 @@ settled in every domain, and COUNTER_STATUS bit 0 is set 64 core cycles
 after the pulse. The held values read from then on are consistent. Reads
 return the held values and never the live ones.
 
+Each counter is read as one 32-bit word, and a read never clears it. The
+held values change only at a snapshot, and the read chain samples them
+without a synchronizer, so a counter word fetched while COUNTER_STATUS bit 0
+is 0 can mix bits of the old and the new held value. The host therefore
+reads counters only while COUNTER_STATUS bit 0 is 1 and writes no
+COUNTER_CONTROL until it has read them. A byte counter grows by at most
+125,000,000 a second at 1 Gb/s, so it wraps after no less than 34.3 s, and
+snapshots with clear at a shorter interval keep every byte count exact.
+
+Counters 0 to 6 of a port count in its rx_n domain and take the snapshot
+only while its RX clock runs. When the clock of port n is stopped at a
+snapshot (STATUS bit 8 + n clear), their held values stay those of an
+earlier snapshot, the copy is made when the clock returns, with the clear
+level of that moment, and an even number of snapshots while the clock is
+stopped leaves no copy. The host discards these counters of a port whose RX
+clock was not good at the snapshot.
+
 The port counters i of port p at 0x0100 + 16p + i are given in the following
 table.
 
@@ -745,9 +783,9 @@ The drop log keeps the oldest 256 records of frames dropped with a reason
 decided in the core or state domain (reasons 1 to 8). A record that arrives
 while the log is full is lost and counted in DROP_LOG_STATUS bits 31 to 16.
 Each record is four words, read from DROP_LOG_DATA, and the fourth read pops
-the record. A read of an empty log returns 0 and pops nothing. A core reset
-empties the log and clears the lost count. The record is
-given in the following table.
+the record. A read of an empty log returns 0 and pops nothing. The lost
+count wraps. A core reset empties the log and clears the lost count. The
+record is given in the following table.
 
 ====  =====  ================================
 Word  Bits   Field
@@ -767,6 +805,17 @@ Word  Bits   Field
 Frames dropped in the tx domain (reasons 9 to 12) are counted but not
 logged.
 
+A record is written in four core cycles and counts as waiting only when
+its last word is written. The host reads the oldest record, so a read never
+returns a word of a record being written. The word index and the pop follow
+the log when the host clocks the first bit of a word, 8 SCK cycles after the
+word was fetched (section 5.1). As built, when the log is empty at the fetch
+and a record completes before that first bit, the host receives 0 and the
+read counts as word 0 of the new record. Word 0 of that record is lost, the
+next three reads return its words 1 to 3, and the last of them pops it. The
+host must therefore read DROP_LOG_DATA only for records counted in an
+earlier read of DROP_LOG_STATUS bits 8 to 0, four words per record.
+
 11 MDIO
 =======
 
@@ -777,16 +826,25 @@ falling edge of mdc, and read data is sampled just before the rising edge. A
 write to MDIO_COMMAND starts a frame when MDIO_STATUS bit 31 is clear and the
 operation is 01 or 10, and is ignored otherwise. A frame takes 64 mdc cycles,
 25.6 µs. MDIO_STATUS bits 15 to 0 hold the data of the last read when bit 31
-is clear.
+is clear, and while it is set they change as the bits of a read frame
+arrive.
+
+A command written while bit 31 is set is ignored with all its fields, and
+the frame in progress goes on unchanged, so the host reads bit 31 as clear
+before each command. A core reset cuts a frame at once, holds mdc low,
+releases mdio and clears MDIO_STATUS. The host repeats a command that was
+under way at a core reset, because the PHY may or may not have acted on the
+cut frame.
 
 12 Status and interrupt
 =======================
 
 host_irq_n is driven low while any enabled bit of IRQ_STATUS is set. Bits 0,
-1, 2 and 4 are events, set by their event and cleared by writing 1. An event
-in the cycle of the clearing write sets the bit again. Bit 3 is a level that
-follows the drop log and ignores writes. The status LEDs are given in
+1, 2, 4 and 5 are events, set by their event and cleared by writing 1. An
+event in the cycle of the clearing write sets the bit again. Bit 3 is a level
+that follows the drop log and ignores writes. The status LEDs are given in
 section 2.3.
+
 13 Internal records
 ===================
 
@@ -951,8 +1009,159 @@ The key word holds even parity over its bits 70 to 0 in bit 71 and key bits
 ======================
 
 Where requests can meet on one address or resource, the outcome is given in
-the following table. Where it says that the order is free, either order can
-occur and both outcomes are correct.
+the tables of this section. Where a table says that the order is free,
+either order can occur and both outcomes are correct. Two host writes are at
+least 32 SCK periods apart, 2.56 µs at 12.5 MHz. A commit, a load word and a
+snapshot are complete well within that time (sections 6.1 and 8.1), so each
+is complete before the next host write. A load, a domain reset, the check
+after a core reset, a scrub and an MDIO frame last longer and can meet later
+host writes and the traffic.
+
+14.1 Host port and rule loading
+-------------------------------
+
+The requests that meet at the host port, the rule loader and the
+configuration registers are given in the following table.
+
++------------------------------------------------+-------------------------------------------------+
+| Requests that meet                             | Outcome                                         |
++================================================+=================================================+
+| host write during a commit                     | Cannot occur. The commit is answered within the |
+|                                                | time of section 8.1, before the next host word  |
+|                                                | is complete.                                    |
++------------------------------------------------+-------------------------------------------------+
+| commit and a load                              | A commit during a load gets NACK INCOMPLETE,    |
+|                                                | after NACK COUNT in the order of section 8.2. A |
+|                                                | load start after an ACK loads the new shadow    |
+|                                                | bank, and LOAD_DATA words after an ACK without  |
+|                                                | a load start are dropped.                       |
++------------------------------------------------+-------------------------------------------------+
+| LOAD_CONTROL write during a load               | The load starts again from its first byte       |
+|                                                | (section 8.1).                                  |
++------------------------------------------------+-------------------------------------------------+
+| commit and a rule search                       | A header searches the bank that was active in   |
+|                                                | its issue cycle for all its words. A header     |
+|                                                | issued in the cycle after the flip uses the new |
+|                                                | bank. Which bank a header arriving with the     |
+|                                                | commit sees is free.                            |
++------------------------------------------------+-------------------------------------------------+
+| lane write and engine read                     | The host writes only the shadow bank, and       |
+|                                                | writes wait after a flip for the time of        |
+|                                                | section 8.2, so no engine ever reads a word     |
+|                                                | being written.                                  |
++------------------------------------------------+-------------------------------------------------+
+| commit and core reset                          | A commit answered before the reset keeps its    |
+|                                                | flip. The reset clears COMMIT_STATUS, so the    |
+|                                                | host may repeat the commit and then gets NACK   |
+|                                                | COUNT with the new count. A commit during the   |
+|                                                | check after the reset gets NACK BUSY.           |
++------------------------------------------------+-------------------------------------------------+
+| core reset during a load                       | The load is abandoned (section 8.1). The shadow |
+|                                                | bank keeps the rules written so far, and the    |
+|                                                | active bank is not touched.                     |
++------------------------------------------------+-------------------------------------------------+
+| load during the check after a core reset       | Allowed. The load writes the shadow bank while  |
+|                                                | the check reads the active bank, and a commit   |
+|                                                | waits for the end of the check.                 |
++------------------------------------------------+-------------------------------------------------+
+| core reset during the check after a core reset | The check starts again from its first byte, and |
+|                                                | the engines stay stopped until it ends.         |
++------------------------------------------------+-------------------------------------------------+
+| RESET write during a transaction               | rx_n, tx and state resets start when their word |
+|                                                | is complete, and the transaction goes on. A     |
+|                                                | core reset starts when CS_N rises, after the    |
+|                                                | words that follow it in the same transaction    |
+|                                                | are written.                                    |
++------------------------------------------------+-------------------------------------------------+
+| core reset during a transaction                | The transaction is ignored from the reset to    |
+|                                                | its CS_N rise, and words already written stay   |
+|                                                | written. This holds for a core reset from RESET |
+|                                                | bit 9 and from a PLL0 unlock.                   |
++------------------------------------------------+-------------------------------------------------+
+| host reset pin during a transaction            | Every domain is reset, and the port ignores the |
+|                                                | transaction as for a core reset. Words          |
+|                                                | completed before the reset stay written, and    |
+|                                                | the configuration registers and IRQ_ENABLE keep |
+|                                                | their values.                                   |
++------------------------------------------------+-------------------------------------------------+
+| IRQ_STATUS clearing write and a new event      | The event wins and the bit stays set.           |
++------------------------------------------------+-------------------------------------------------+
+| IDLE_TCP, IDLE_EMBRYONIC, IDLE_OTHER or LINGER | The new value reaches the state domain within   |
+| write and the entries                          | the time of section 6.1 and applies from then   |
+|                                                | on to every entry, those already in the table   |
+|                                                | included. A free step of the sweep checks the   |
+|                                                | expiry again with the value at its own          |
+|                                                | decision, so an entry that the new value keeps  |
+|                                                | alive is not freed.                             |
++------------------------------------------------+-------------------------------------------------+
+| LIMIT_RATE or LIMIT_BURST write and the        | A lowered LIMIT_BURST caps the tokens at once,  |
+| limiter                                        | and a raised one fills at LIMIT_RATE each       |
+|                                                | millisecond. While LIMIT_RATE is 0, opens still |
+|                                                | take tokens and none are added, so a nonzero    |
+|                                                | LIMIT_RATE written later can start from an      |
+|                                                | empty bucket and refuse opens until the next    |
+|                                                | millisecond.                                    |
++------------------------------------------------+-------------------------------------------------+
+| TABLE_STATUS read while entries change         | Each field is the count of one instant, and the |
+|                                                | two fields can be a few state cycles apart      |
+|                                                | (section 6.1).                                  |
++------------------------------------------------+-------------------------------------------------+
+
+14.2 Counters, drop log and MDIO
+--------------------------------
+
+The requests that meet at the counters, the drop log and the MDIO master are
+given in the following table.
+
++------------------------------------------------+-------------------------------------------------+
+| Requests that meet                             | Outcome                                         |
++================================================+=================================================+
+| counter read and counter increment             | Reads return the held values, which no event    |
+|                                                | changes, and a read never clears a counter. An  |
+|                                                | event in the snapshot cycle is counted in the   |
+|                                                | next interval.                                  |
++------------------------------------------------+-------------------------------------------------+
+| counter read during a snapshot                 | The word can mix bits of the old and the new    |
+|                                                | held value (section 9). The host reads counters |
+|                                                | only while COUNTER_STATUS bit 0 is 1.           |
++------------------------------------------------+-------------------------------------------------+
+| snapshot during a snapshot                     | The later write restarts the settling and the   |
+|                                                | 64-cycle count, and COUNTER_STATUS bit 0 reads  |
+|                                                | 0 until then. It cannot occur through the SPI   |
+|                                                | port, because a snapshot is done before the     |
+|                                                | next host write.                                |
++------------------------------------------------+-------------------------------------------------+
+| snapshot and a port whose RX clock is stopped  | Counters 0 to 6 of the port are copied when the |
+|                                                | clock returns, or not at all (section 9).       |
++------------------------------------------------+-------------------------------------------------+
+| drop log push and pop in one cycle             | Both take effect. A full log loses the new      |
+|                                                | record and counts it.                           |
++------------------------------------------------+-------------------------------------------------+
+| drop log read while a record is written        | The read returns a word of the oldest complete  |
+|                                                | record, never one of the record being written   |
+|                                                | (section 10).                                   |
++------------------------------------------------+-------------------------------------------------+
+| drop log read of an empty log while a record   | As built, the host receives 0 in place of word  |
+| completes                                      | 0 of the new record, and the record is popped   |
+|                                                | after its words 1 to 3 (section 10). The host   |
+|                                                | reads only records counted in DROP_LOG_STATUS.  |
++------------------------------------------------+-------------------------------------------------+
+| MDIO_COMMAND write while busy                  | Ignored with all its fields, and the frame in   |
+|                                                | progress is unchanged. Two commands in a row    |
+|                                                | therefore need a read of MDIO_STATUS bit 31 as  |
+|                                                | clear between them.                             |
++------------------------------------------------+-------------------------------------------------+
+| MDIO_STATUS read during a frame                | Bit 31 reads 1, and bits 15 to 0 show the bits  |
+|                                                | of a read frame received so far.                |
++------------------------------------------------+-------------------------------------------------+
+| core reset during an MDIO frame                | The frame is cut at once (section 11).          |
++------------------------------------------------+-------------------------------------------------+
+
+14.3 Connection table
+---------------------
+
+The requests that meet at one bucket, entry or stash entry of the
+connection table are given in the following table.
 
 +------------------------------------------------+-------------------------------------------------+
 | Requests that meet                             | Outcome                                         |
@@ -965,10 +1174,35 @@ occur and both outcomes are correct.
 |                                                | before the opening frame finds no entry and is  |
 |                                                | dropped with NO_STATE.                          |
 +------------------------------------------------+-------------------------------------------------+
+| two ports opening one connection in the same   | Cannot occur. Only T in variant A and I in      |
+| cycle                                          | variant B send openers, and the key holds the   |
+|                                                | link or segment, so the openers of one key come |
+|                                                | from one port. An opener and the first reply    |
+|                                                | from the other port meet as in the row above.   |
++------------------------------------------------+-------------------------------------------------+
 | two frames of one connection from one port     | Allocated in arrival order. The second reads    |
 |                                                | the entry written by the first, so a repeated   |
 |                                                | SYN refreshes the entry and never opens a       |
-|                                                | second one.                                     |
+|                                                | second one or takes a second token.             |
++------------------------------------------------+-------------------------------------------------+
+| FIN and RST in one frame                       | The RST wins. The entry is freed, the frame     |
+|                                                | passes, and the FIN takes no transition.        |
++------------------------------------------------+-------------------------------------------------+
+| FIN and RST of one connection from two ports   | The order of the request FIFO is free. When the |
+| at once                                        | RST goes first, the entry is freed and the FIN  |
+|                                                | finds none, so it passes from inside and is     |
+|                                                | dropped with NO_STATE from outside. When the    |
+|                                                | FIN goes first, it takes its transition and the |
+|                                                | RST then frees the entry.                       |
++------------------------------------------------+-------------------------------------------------+
+| FIN from both directions at once               | The order of the request FIFO is free, and      |
+|                                                | either order ends in CLOSING.                   |
++------------------------------------------------+-------------------------------------------------+
+| two opens of different keys and the last free  | Both reserve the bucket, so the younger waits   |
+| way of a bucket                                | for the write-back of the older. The older      |
+|                                                | takes the way, and the younger is placed in its |
+|                                                | other bucket, in the stash or refused           |
+|                                                | (Specification, section 5.4).                   |
 +------------------------------------------------+-------------------------------------------------+
 | lookup and maintenance step on one bucket      | A step is a slot of the in-flight table with    |
 |                                                | the key of the entry it moves and reserves that |
@@ -998,6 +1232,12 @@ occur and both outcomes are correct.
 |                                                | refused with TABLE_FULL, counted, and its frame |
 |                                                | is forwarded without an entry.                  |
 +------------------------------------------------+-------------------------------------------------+
+| two opens and one limiter token                | Tokens are taken in decision order, and the     |
+|                                                | decision stage serves the oldest ready slot     |
+|                                                | first. A token promised to a slot is not        |
+|                                                | offered again, and the later open is refused    |
+|                                                | with LIMITER.                                   |
++------------------------------------------------+-------------------------------------------------+
 | scrub request and lookups in flight            | Requests allocated before the request complete  |
 |                                                | against the old table, and the scrub starts     |
 |                                                | when no slot holds a bucket and no step is in   |
@@ -1008,66 +1248,55 @@ occur and both outcomes are correct.
 +------------------------------------------------+-------------------------------------------------+
 | SCRUB write during a scrub                     | Kept. A second full scrub follows the running   |
 |                                                | one and latches the secret of its own start.    |
+|                                                | Several writes during one scrub give one more   |
+|                                                | scrub. STATUS bit 2 stays set, and IRQ_STATUS   |
+|                                                | bit 4 is set once, when the second scrub ends.  |
 +------------------------------------------------+-------------------------------------------------+
 | HASH_SECRET write and the hash                 | The secret takes effect only at the next scrub  |
 |                                                | start, so lookups never see a mixed secret.     |
+|                                                | Migration jobs and their moves hash with the    |
+|                                                | latched secret too, so a write during a move    |
+|                                                | changes nothing until that scrub.               |
 +------------------------------------------------+-------------------------------------------------+
+| HASH_SECRET write between a SCRUB write and    | The scrub latches the secret that has reached   |
+| the scrub start                                | the state domain at its start, so a word        |
+|                                                | written after SCRUB can be latched (section     |
+|                                                | 6.1).                                           |
++------------------------------------------------+-------------------------------------------------+
+
+14.4 Resets and data path
+-------------------------
+
+The requests that meet a domain reset, and the frames and verdicts that meet
+at the buffers and egress ports, are given in the following table.
+
++------------------------------------------------+-------------------------------------------------+
+| Requests that meet                             | Outcome                                         |
++================================================+=================================================+
 | state reset and lookups in flight              | In-flight requests are abandoned. The core      |
 |                                                | answers every lookup still waiting with DROP    |
 |                                                | (STATE_RESET) in tag order, and later verdicts  |
 |                                                | of the port follow, so the port forwards again. |
 +------------------------------------------------+-------------------------------------------------+
-| two opens and one limiter token                | Tokens are taken in decision order, and the     |
-|                                                | decision stage serves the oldest ready slot     |
-|                                                | first. A token promised to a slot is not        |
-|                                                | offered again, and the later open is refused    |
-|                                                | with LIMITER.                                   |
+| state reset during a scrub                     | The scrub is abandoned, and a full scrub starts |
+|                                                | again at word 0 when the reset ends. STATUS bit |
+|                                                | 2 stays set, and IRQ_STATUS bit 4 is set once,  |
+|                                                | when the new scrub ends.                        |
 +------------------------------------------------+-------------------------------------------------+
-| commit and a rule search                       | A header searches the bank that was active in   |
-|                                                | its issue cycle for all its words. A header     |
-|                                                | issued in the cycle after the flip uses the new |
-|                                                | bank. Which bank a header arriving with the     |
-|                                                | commit sees is free.                            |
+| state reset and the secret                     | As built, the scrub of the state reset latches  |
+|                                                | the zero secret. The state domain copy of the   |
+|                                                | configuration registers holds its reset values  |
+|                                                | for the first cycles after the reset, and the   |
+|                                                | scrub starts in the second cycle. The host      |
+|                                                | writes 1 to SCRUB after that scrub has ended    |
+|                                                | (section 6.1).                                  |
 +------------------------------------------------+-------------------------------------------------+
-| lane write and engine read                     | The host writes only the shadow bank, and       |
-|                                                | writes wait 64 core cycles after a flip, so no  |
-|                                                | engine ever reads a word being written.         |
-+------------------------------------------------+-------------------------------------------------+
-| commit and load start in one transaction or    | The commit answer is ready 2 core cycles after  |
-| two                                            | its word. A load start that follows it applies  |
-|                                                | after the answer. A commit during a load gets   |
-|                                                | NACK BUSY or NACK INCOMPLETE.                   |
-+------------------------------------------------+-------------------------------------------------+
-| commit and core reset                          | A commit answered before the reset keeps its    |
-|                                                | flip. The reset clears COMMIT_STATUS, so the    |
-|                                                | host may repeat the commit and then gets NACK   |
-|                                                | COUNT with the new count. A commit during the   |
-|                                                | check after the reset gets NACK BUSY.           |
-+------------------------------------------------+-------------------------------------------------+
-| counter read and counter increment             | Reads return the held values, static after the  |
-|                                                | snapshot is done. An event in the snapshot      |
-|                                                | cycle is counted in the next interval.          |
-+------------------------------------------------+-------------------------------------------------+
-| snapshot during a snapshot                     | The later write restarts the settling and the   |
-|                                                | 64-cycle count, and COUNTER_STATUS bit 0 reads  |
-|                                                | 0 until then.                                   |
-+------------------------------------------------+-------------------------------------------------+
-| IRQ_STATUS clearing write and a new event      | The event wins and the bit stays set.           |
-+------------------------------------------------+-------------------------------------------------+
-| drop log push and pop in one cycle             | Both take effect. A full log loses the new      |
-|                                                | record and counts it.                           |
-+------------------------------------------------+-------------------------------------------------+
-| RESET write during a transaction               | rx_n, tx and state resets start when their word |
-|                                                | is complete, and the transaction goes on. A     |
-|                                                | core reset starts when CS_N rises, after the    |
-|                                                | words that follow it in the same transaction    |
-|                                                | are written.                                    |
-+------------------------------------------------+-------------------------------------------------+
-| core reset during a transaction                | The transaction is ignored from the reset to    |
-|                                                | its CS_N rise, and words already written stay   |
-|                                                | written.                                        |
-+------------------------------------------------+-------------------------------------------------+
-| MDIO_COMMAND write while busy                  | Ignored.                                        |
+| state reset and the limiter                    | As built, the bucket starts with the smaller of |
+|                                                | LIMIT_BURST and 64 tokens, because the reset    |
+|                                                | value of LIMIT_BURST caps it in the first       |
+|                                                | cycles after the reset. It then fills by        |
+|                                                | LIMIT_RATE each millisecond, during the scrub   |
+|                                                | as well.                                        |
 +------------------------------------------------+-------------------------------------------------+
 | rx_n reset and verdicts of port n in the core  | The verdicts arrive after the buffer was        |
 |                                                | cleared and are older than every new frame, so  |
@@ -1077,6 +1306,17 @@ occur and both outcomes are correct.
 |                                                | once. The peer sees a frame with a bad FCS or   |
 |                                                | an early end, which it discards.                |
 +------------------------------------------------+-------------------------------------------------+
-| verdict and frame of a port whose egress is    | The frame is discarded with EGRESS_DOWN.        |
-| down                                           |                                                 |
+| verdict and frame of a port whose egress is    | The frame is discarded with EGRESS_DOWN. A      |
+| down                                           | frame whose first word was taken before the     |
+|                                                | port went down is sent whole.                   |
++------------------------------------------------+-------------------------------------------------+
+| frames of the direct and the bypass stream for | Whole frames alternate. With both waiting, the  |
+| one egress                                     | stream not served last goes next, so a frame    |
+|                                                | waits for at most one frame of the other        |
+|                                                | stream.                                         |
++------------------------------------------------+-------------------------------------------------+
+| verdict and the 20 µs deadline of its frame    | A verdict at the head of the verdict store when |
+|                                                | the deadline passes is used. One that arrives   |
+|                                                | after its frame was dropped with LATE_VERDICT   |
+|                                                | is older than the next frame and is discarded.  |
 +------------------------------------------------+-------------------------------------------------+

@@ -1,0 +1,152 @@
+# Interface review of concurrent requests
+
+## 1 What was read
+
+The review lists every place where two requests can meet on one address or
+resource at the pins, registers, tables and memories of doc/interface.rst,
+finds the outcome in the RTL and states it in the interface document. It was
+made on commit de6833d (`git rev-parse --short HEAD`).
+
+The files read are given in the following table.
+
+| File | Read |
+|---|---|
+| doc/interface.rst | in full |
+| doc/specification.rst | sections 2, 3.3 to 3.5, 5.3 to 5.12, 7.2 (bus copies), 8 |
+| rtl/shell/host_spi.v, host_regs.v, host_interface.v, rule_loader.v, mdio_master.v, counter_read_node.v | in full |
+| rtl/core/drop_log.v, verdict_sequencer.v, state_limiter.v, state_counters.v | in full |
+| rtl/core/state_decide.v | classification, decision (D1, D2) |
+| rtl/core/state_engine.v | intake, stash and maintenance wiring, scrub, counters |
+| rtl/core/state_maintenance.v | job sequencer, enable handling |
+| rtl/core/state_bank.v | scrub address and done only |
+| rtl/core/rule_engine.v, rule_engines.v | issue, bank select sampling |
+| rtl/top/clock_reset.v, bus_sync.v, rtl/common/sync_pulse.v, fanout_copies.v | in full |
+| rtl/top/hcfw_top.v | snapshot crossings, configuration copy, status crossings, counter nodes |
+| rtl/shell/egress_merge.v, ingress_read.v, ingress_counter_bank.v | grant and discard, verdict pairing, counters |
+| tests/unit/host/tb_host_interface.sv | sequence and tasks |
+| tests/unit/state_engine/tb_state_engine.sv | cases from state reset to scrub, relocation_behind |
+| tests/unit/ingress_buffer/tb_ingress_buffer.sv | late verdict cases |
+| tests/cases top_back_to_back, top_commit_mid_traffic, top_new_secret, top_reset_state, top_reset_rx, top_reset_tx, top_state_stash_full, top_state_stash_migration | in full |
+
+## 2 Probes
+
+Three probe testbenches were built with Verilator 5.046 on CPU core 7 in a
+scratch directory and were not committed. Their results are given in the
+following table.
+
+| Probe | Set-up | Result |
+|---|---|---|
+| P1 state reset | bus_sync of the configuration word (core 100 MHz to state 90 MHz, reset value as in hcfw_top.v) feeding state_engine with SCRUB_WORDS = 64, secret 0x0123456789ABCDEF_FEDCBA9876543210, LIMIT_BURST 1000, LIMIT_RATE 1, state reset released | scrub_start in the second state cycle after the release, first configuration copy in the fourth. Latched secret 0 after configuration and after a later state reset. Limiter tokens 64 with burst 1000 |
+| P2 drop log | host_interface with the SPI host of the host unit test at 12.5 MHz. Four-word DROP_LOG_DATA read of an empty log, one drop result pushed 29 SCK periods after CS_N fell (after the fetch of word 0, before its first bit) | words read 00000000 c6336407 0a000001 07d003e8, DROP_LOG_STATUS 0 afterwards, next record read whole (11006006 ...). Word 0 of the pushed record (31005006) was lost and the record popped |
+| P3 commit answer | the same bench, COMMIT word with count 0 and no image | commit_done and COMMIT_STATUS set 50 ns after the last SCK rising edge. With the synchronizer phase free, 5 to 6 core cycles. The document said 2 core cycles |
+
+## 3 Meetings
+
+Each meeting, its outcome as built, the section of doc/interface.rst that
+states it now and the test that covers it are given in the following table.
+Status "before" marks an outcome the document already stated correctly,
+"added" a meeting it did not state, and "corrected" one it stated
+incompletely or wrongly.
+
+| # | Meeting | Outcome as built | Section | Status | Test |
+|---|---|---|---|---|---|
+| 1 | host write during a commit | cannot occur, answer within 6 core cycles of the last SCK edge, next word 256 or more core cycles later | 8.1, 14 intro, 14.1 | added, 8.1 figure corrected from 2 core cycles | host unit test, every commit reads the answer in the next transaction |
+| 2 | commit and a load | NACK INCOMPLETE after COUNT, LOAD_DATA after an ACK without a load start dropped (flip clears the loading flag) | 8.1 step 2, 14.1 | corrected (old row named one transaction, which the address map rules out, and step 2 omitted the ACK) | none |
+| 3 | LOAD_CONTROL during a load | restart from byte 0, rules written stay in the shadow bank | 8.1, 14.1 | added | none |
+| 4 | commit and a rule search | bank sampled at the start of each header, flip cycle free | 14.1 | before | top_commit_mid_traffic (model takes both sides of the flip) |
+| 5 | lane write and engine read | writes only to the shadow bank, 64-cycle guard after a flip | 8.2, 14.1 | before | host unit test, section second image and the flip guard (guard only) |
+| 6 | commit and core reset | flip kept, repeated commit NACK COUNT, commit during the check NACK BUSY | 14.1 | before | host unit test, section ACK lost in a core reset |
+| 7 | core reset during a load | load abandoned, LOAD_STATUS cleared, later words dropped, commit INCOMPLETE | 8.1, 14.1 | added | host unit test, section core reset in the middle of a load |
+| 8 | load during the check after a core reset | allowed, commit BUSY until the check ends | 8.1, 14.1 | added | host unit test, section host core reset with committed rules |
+| 9 | core reset during the check | check restarts, engines stay stopped | 14.1 | added | none |
+| 10 | RESET write during a transaction | rx_n, tx, state at the word, core at CS_N rise | 14.1 | before | host unit test, sections reset request pulses and host core reset with committed rules |
+| 11 | core reset during a transaction | ignored to CS_N rise, any core reset source | 5.1, 14.1 | corrected (sources named) | host unit test, section core reset in the middle of an SPI write |
+| 12 | host reset pin during a transaction | as for a core reset, configuration registers kept | 5.1, 14.1 | added | none |
+| 13 | IRQ_STATUS clearing write and a new event | event wins, bit 5 is an event like 0, 1, 2, 4 | 12, 14.1 | before, 12 corrected to include bit 5 | none |
+| 14 | IDLE_* write and the entries | new value applies to every entry, free step re-checks at its decision | 6.1, 14.1 | added | none |
+| 15 | LIMIT_RATE or LIMIT_BURST write and the limiter | lowered burst caps at once, tokens drain without refill while LIMIT_RATE is 0 | 14.1 | added | none |
+| 16 | TABLE_STATUS read while entries change | two fields cross through separate bus copies | 6.1, 14.1 | added | none |
+| 17 | counter read and counter increment | held values, one 32-bit word, a read never clears, event of the snapshot cycle in the next interval | 9, 14.2 | corrected (read side stated) | host unit test, sections counter snapshot and every counter address through the read chain |
+| 18 | counter read during a snapshot | word can mix old and new bits, no synchronizer in the read chain | 9, 14.2 | added | none |
+| 19 | snapshot during a snapshot | later write restarts, unreachable through the SPI port | 14.2 | corrected | none |
+| 20 | snapshot and a port whose RX clock is stopped | rx counters copied when the clock returns, an even number of snapshots leaves no copy | 9, 14.2 | added (by reasoning on sync_pulse) | none |
+| 21 | drop log push and pop in one cycle | both take effect, full log counts the loss | 10, 14.2 | before | host unit test, section drop log overflow (full log only) |
+| 22 | drop log read while a record is written | oldest complete record only, record counts after its last word | 10, 14.2 | added | none |
+| 23 | drop log read of an empty log while a record completes | 0 returned, word 0 of the new record lost, record popped after words 1 to 3 | 10, 14.2 | added | none (probe P2) |
+| 24 | MDIO commands back to back | second ignored with all fields while busy, frame unchanged | 11, 14.2 | corrected | none |
+| 25 | MDIO_STATUS read during a frame | busy 1, bits 15:0 partial for a read frame | 11, 14.2 | added | none |
+| 26 | core reset during an MDIO frame | frame cut, mdc low, mdio released, MDIO_STATUS cleared | 11, 14.2 | added | none |
+| 27 | two frames of one connection from two ports | serialized by reservations in request FIFO order | 14.3 | before | top_back_to_back (SYN and SYN-ACK, RST and ACK in one cycle) |
+| 28 | two ports opening one connection in the same cycle | cannot occur, one opening port per link or segment | 14.3 | added | not applicable |
+| 29 | two frames of one connection from one port | arrival order, no second entry or token | 14.3 | corrected (token) | top_back_to_back (eight openers), state engine unit case back-to-back requests of one key |
+| 30 | FIN and RST in one frame | RST frees the entry, frame passes | 14.3 | added | none |
+| 31 | FIN and RST of one connection from two ports at once | order free, FIN after RST passes from inside or NO_STATE from outside | 14.3 | added | none (top_back_to_back meets RST with ACK, not FIN) |
+| 32 | FIN from both directions at once | either order ends in CLOSING | 14.3 | added | state engine unit case back-to-back requests of one key (one order only) |
+| 33 | two opens of different keys and the last free way | older takes the way, younger to S, stash or refused | 14.3 | added | none |
+| 34 | lookup and maintenance step on one bucket | wait for one step, stale step writes nothing | 14.3 | before | state engine unit case S hit behind a relocation step |
+| 35 | lookup and sweep on one bucket | free step re-reads under reservation | 14.3 | before | none |
+| 36 | open into the stash and the next frame | found in the stash or after placement | 14.3 | before | top_state_stash_migration |
+| 37 | two opens with full buckets and the stash | decision order, TABLE_FULL forwards | 14.3 | before | top_state_stash_full |
+| 38 | two opens and one limiter token | decision order, later open LIMITER | 14.3 | before | state engine unit case limiter |
+| 39 | scrub request and lookups in flight | drain, then scrub, bypass answers | 14.3 | before | state engine unit case scrub with stash entries, top_new_secret |
+| 40 | SCRUB write during a scrub | one more scrub, STATUS bit 2 stays set, one IRQ_STATUS bit 4 | 14.3 | corrected | none |
+| 41 | new hash secret during lookups and moves | latched secret only, used by migration hashes too | 6.1, 14.3 | corrected | top_new_secret (secret written under traffic before SCRUB) |
+| 42 | HASH_SECRET write between SCRUB and the scrub start | latched at the start, not at the SCRUB write | 6.1, 14.3 | added | none |
+| 43 | state reset and lookups in flight | abandoned, DROP STATE_RESET in tag order | 14.4 | before | top_reset_state |
+| 44 | state reset during a scrub | scrub restarts at word 0, one IRQ_STATUS bit 4 | 14.4 | added | none |
+| 45 | state reset and the secret | zero secret latched | 6.1, 14.4 | added | none (probe P1) |
+| 46 | state reset and the limiter | bucket starts with the smaller of LIMIT_BURST and 64 tokens | 14.4 | added | none (probe P1) |
+| 47 | rx_n reset and verdicts of its port | discarded as older | 14.4 | before | top_reset_rx |
+| 48 | tx reset and a frame in transmission | frame cut, outputs idle | 14.4 | before | top_reset_tx |
+| 49 | verdict and frame of a down egress | EGRESS_DOWN, a frame already started is sent whole | 14.4 | corrected | none |
+| 50 | direct and bypass frames for one egress | whole frames alternate | 14.4 | added | none |
+| 51 | verdict and the 20 µs deadline | present verdict wins, later one discarded as older | 14.4 | added | ingress buffer unit test, cases late and late verdict after the drop (not the same cycle) |
+
+Of the 51 meetings, 16 were stated correctly before, 26 were added and 9
+were corrected. Rows 43, 47 and 48 keep their earlier text, and their
+outcome was checked against the specification, not traced through the
+ingress buffer and state engine RTL in full.
+
+## 4 Outcomes that are wrong or unsafe
+
+The following outcomes of the RTL are stated as built in the document and
+differ from the specification or put a user at risk:
+
+1. Row 45. Every state reset (RESET bit 10, host reset pin, PLL1 unlock)
+   starts a scrub that latches the zero secret, because the state side of
+   the configuration bus copy loads its reset value and the scrub starts
+   before the first copy arrives. Specification section 8.1 says that the
+   scrub latches the secret held in HASH_SECRET0 to HASH_SECRET3. Until the
+   host writes SCRUB again the buckets of every key are known in advance.
+2. Row 23. A DROP_LOG_DATA read fetched from an empty log advances the word
+   index of a record that completes before the host clocks the first bit, so
+   that record loses its word 0 (reason, port, sequence). A host that polls
+   DROP_LOG_DATA without reading DROP_LOG_STATUS first gets such records.
+3. Row 46. The limiter starts a state reset with at most 64 tokens, against
+   a full bucket in specification sections 3.5 and 8.1.
+4. Row 15. While LIMIT_RATE is 0 every open still takes a token, so turning
+   the limiter on later can start from an empty bucket.
+5. Row 18. The counter read chain samples the hold registers of the rx, tx
+   and state domains without a synchronizer and does not wait for
+   COUNTER_STATUS bit 0. Specification section 7.2 says that the host
+   interface drives the hold registers only after the snapshot is done, which
+   the RTL leaves to the host.
+6. Row 20. A snapshot while a port's RX clock is stopped is applied late or
+   not at all for counters 0 to 6 of that port.
+
+## 5 Not read or not checked
+
+- No test suite, top-level case or make target was run. The probes of
+  section 2 are the only simulations, and they ran units, not the top level.
+- Row 20 rests on reasoning about sync_pulse and the counter banks and was
+  not simulated. Row 9 and rows 30 to 33 rest on reading the RTL alone.
+- Not read: rx_port.v beyond its counters, ingress_write.v, ingress_queue.v,
+  ingress_stream.v, egress_port.v beyond its merge, tx_mac.v, verdict_order.v,
+  verdict_map.v, state_stash.v, connection_hash.v, sram_ctrl.v, the rest of
+  state_engine.v and state_bank.v, the Murphi models and the reference model.
+- Cases read only to their header (top_state_reset_stash,
+  top_crossing_buckets, top_idle_expiry, top_limiter and others) are not
+  named as covering any row.
+- The 20 µs deadline, the egress merge and the resets of rx_n and tx were
+  checked at the units named in section 1 only, not for every path of a
+  frame through the buffer.
