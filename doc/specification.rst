@@ -1262,8 +1262,12 @@ is lost or restarted.
 A PLL that loses lock resets its domains at once and holds them until it has
 been locked for 1,024 ref cycles (41 µs). The host reset pin (host_reset_n,
 active low) resets every domain, ref included, and holds both PHYs in reset
-for 10 ms, as configuration does. The RESET register resets any set of the
-rx_n, tx, core and state domains for 16 ref cycles each. A core reset
+for 10 ms, as configuration does. The 10 ms are 250,000 ref cycles
+(PHY_RESET_CYCLES of clock_reset), the count that the clock_reset unit
+test checks. The four-state run alone overrides the count from its
+testbench to 1,250 cycles (50 µs), so that its Icarus simulation passes the
+release early. The RESET register resets any set of the rx_n, tx, core and
+state domains for 16 ref cycles each. A core reset
 written to RESET takes effect when CS_N rises at the end of the SPI
 transaction. After a core reset ends, the SPI port starts a transaction only
 at a CS_N falling edge, so a transaction cut by a reset is ignored to its end.

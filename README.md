@@ -109,7 +109,7 @@ What is met and what is open is summarized in the following table.
 | SRAM bank budget, peak mix             | within 70% efficiency of the raw bank | met by derivation: A 71.9% and B 94.9% of the usable figure; rate run of B 81.2% busy at 6.142 words per lookup, 91.5% efficiency (efc8777) | specification, section 10.3 |
 | Planted faults                         | every fault caught             | 11 of 11 live rows caught (F01 to F12), F08 shown equivalent; F07 caught in a run of its own | runs/planted-faults.md |
 | Netlist smoke run, both variants       | passes                         | top_gate_smoke passes on the synthesized netlist of both variants, identical at the pins to the RTL run | runs/gate-smoke.md |
-| Four-state run after reset             | no unknown control output      | passes in both variants, 120 µs each (efc8777) | runs/fourstate.md |
+| Four-state run after reset             | no unknown control output      | passes in both variants through the PHY reset release and one forwarded frame per port, with the TX data pins and the SRAM read path checked: A 1,139 µs in 294 s, B 8,039 µs in 2,155 s (4dcafec) | runs/fourstate.md |
 | RTL line coverage, top-level cases     | 90%                            | 95.6% merged over the 24 of 62 case runs that finished (a lower bound); the full set was not run | runs/coverage.md |
 | Test suite (make check)                | every test passes, near 20 min | 102 passed, 0 failed on clean clones of efc8777 (64 min 39 s on 8 cores) and 5aee730 (42 min 27 s on 12 cores), each beside place-and-route runs; 488 to 510 min of test time | runs/test-suite.md |
 
@@ -187,9 +187,13 @@ What is met and what is open is summarized in the following table.
 10. Not built yet: hold analysis (this nextpnr reports none). The line
     coverage figure rests on 24 of the 62 case runs. The netlist run has no
     timing, is two-state and models no GSR, and no faulty netlist cell was
-    planted in it. The four-state run ends after 120 µs, before the first
-    frame is sent, so it does not check the TX data pins under a transfer,
-    the SRAM read path or the PHY reset release at 10 ms.
+    planted in it. The four-state run forwards one 64-byte frame into and
+    out of every port and checks the TX data pins and the SRAM read path
+    under them, but it shortens the PHY reset to 1,250 ref cycles and the
+    scrub to 8,192 words, with the rest of the table preloaded with the
+    scrub's zeros (runs/fourstate.md). The 10 ms PHY reset count is checked
+    by the clock_reset unit test alone, no full scrub runs in four states,
+    and the traffic takes no TCP, bypass, drop or back-to-back path.
 11. The planted faults sample each of the state engine, the verdict order
     unit, the host register file (host_regs.v only) and the ingress buffer
     with one row, and the placer and seed with one. ROUTER and THREADS are
