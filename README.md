@@ -107,7 +107,7 @@ What is met and what is open is summarized in the following table.
 | Frames lost that the model does not predict, rate run | none                           | none in either variant, commit efc8777 | runs/rate-runs.md |
 | Latency, idle egress port              | under 2 µs                     | met; directed cases worst 1,792.2 ns (B, aligned hits in S, the same at 147c61b and efc8777); rate-run probes worst A 1,698.8 ns and B 1,943.9 ns, none over 2 µs (efc8777) | specification, section 10.7 |
 | SRAM bank budget, peak mix             | within 70% efficiency of the raw bank | met by derivation: A 71.9% and B 94.9% of the usable figure; rate run of B 81.2% busy at 6.142 words per lookup, 91.5% efficiency (efc8777) | specification, section 10.3 |
-| Planted faults                         | every fault caught             | 11 of 11 live rows caught (F01 to F12), F08 shown equivalent; F07 caught in a run of its own | runs/planted-faults.md |
+| Planted faults                         | every fault caught             | not met; 18 of 20 live rows caught by their checks' own failing verdicts (F01 to F21, export of 7b118eb), F15 and F16 not caught and listed, F08 shown equivalent; rows run one by one, not through make check | runs/planted-faults.md |
 | Netlist smoke run, both variants       | passes                         | top_gate_smoke passes on the synthesized netlist of both variants, identical at the pins to the RTL run | runs/gate-smoke.md |
 | Four-state run after reset             | no unknown control output      | passes in both variants through the PHY reset release and one forwarded frame per port, with the TX data pins and the SRAM read path checked: A 1,139 µs in 294 s, B 8,039 µs in 2,155 s (4dcafec) | runs/fourstate.md |
 | RTL line coverage, top-level cases     | 90%                            | 95.6% merged over the 24 of 62 case runs that finished (a lower bound); the full set was not run | runs/coverage.md |
@@ -194,14 +194,19 @@ What is met and what is open is summarized in the following table.
     scrub's zeros (runs/fourstate.md). The 10 ms PHY reset count is checked
     by the clock_reset unit test alone, no full scrub runs in four states,
     and the traffic takes no TCP, bypass, drop or back-to-back path.
-11. The planted faults sample each of the state engine, the verdict order
-    unit, the host register file (host_regs.v only) and the ingress buffer
-    with one row, and the placer and seed with one. ROUTER and THREADS are
-    not compared with the specification. A check that reaches its scaled
-    time limit counts as failed, so a slow faulty copy alone could count as
-    caught. F08 was proved equivalent by k-induction under the assumption
-    that rule_engines sends at most one request per admitted header, which
-    is not proved, and the proof is not part of CI.
+11. The planted faults hold at least one row for each RTL unit, one for
+    the placer and seed and one for the router and threads. A fault counts
+    as caught only when its check ends with its own failing exit status,
+    not at a time limit. F15 (SRAM controller write pipeline) and F16 (limiter
+    bucket reset value) are not caught by unit.state_engine and are listed
+    in tests/known_failures.txt. Neither is shown equivalent. The scaled
+    limit of a check on a faulty copy comes from its time on the tree,
+    which can be a run with its build current while the copy builds from
+    scratch, and it is capped at the unit limit of 1,200 s, which
+    unit.state_engine on a faulty copy exceeds on one core. F08 was proved
+    equivalent by k-induction under the assumption that rule_engines sends
+    at most one request per admitted header, which is not proved, and the
+    proof is not part of CI.
 12. Frames discarded at a port that is down (reason EGRESS_DOWN) are
     counted in no counter (design review R29). The merge of the egress port
     takes such a frame from its buffer as if it were sent, and the egress

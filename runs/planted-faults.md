@@ -203,3 +203,236 @@ figures.
   header_parser.v.
 - Each new stratum keeps one live row, so each area is sampled by one fault.
 - unit.plant_faults was not timed before the change.
+
+## 7 Time-outs, eight more RTL units and the router
+
+### 7.1 Cause
+
+A check that reached its time limit in the faulty copy counted as failed,
+so a stalled or slow copy counted as caught. F10 was caught in this way.
+The ingress buffer testbench printed `ERROR pairing: frame 1 not delivered
+on default` and then ran on, because its watchdog lay at 60 ms of
+simulated time, 24 times the 2.485 ms of the passing run, until the
+runner's limit ended it.
+
+Eight RTL units had no row: the header parser, the egress merge queue, the
+SRAM controller, the limiter, the counters and drop log, the MDIO master,
+the RX clock monitor, and the reset and clock generation. The router and
+the thread count of flow/pnr.sh were not compared with specification
+section 12.2.
+
+### 7.2 Fix
+
+plant_faults.py reports each check of a faulty copy with one of the
+outcomes in the following table. Only a check that ends by itself with a
+failing exit status catches a fault.
+
+| Result of the check in the faulty copy     | Reported as             | Fault       |
+|--------------------------------------------|-------------------------|-------------|
+| PASS                                       | passes                  | not caught  |
+| exit status above 0                        | fails                   | caught      |
+| runner's time limit reached                | timed out               | not caught  |
+| runner not done within 3,600 s             | timed out               | not caught  |
+| ended by a signal                          | ended by signal N       | not caught  |
+| exit status 0 without PASS as last line    | ended without a verdict | not caught  |
+| no result line, or cannot run              | fault test fails        | not decided |
+
+When the runner in the copy is not done within 3,600 s, its whole process
+group is now ended. Before, only the runner was ended and its simulation
+went on. HCFW_FAULT_BUILD moves the copies, the scratch copy of a draw and
+the elaboration verdicts out of build/faults of the tree.
+
+The ingress buffer testbench now stops once the step that found the first
+error has printed its errors, with `FAIL: N errors, stopped at T`, and its
+watchdog is lowered to 5 ms, twice the passing run. Its passing output is
+the same line for line before and after the change, down to `$finish
+called at 2484653674900 (1fs)`, and the wrong-expectation run still fails.
+
+Nine strata follow the existing ones, as listed in the following table.
+A file held by two strata belongs to the later one, and a draw passes over
+a candidate of an earlier stratum whose file a later stratum holds
+(clock_reset.v in rtl, state_limiter.v and state_counters.v in
+state_engine, ingress_counter_bank.v in ingress). The candidates of the
+nine existing strata and their shuffled order are unchanged, which was
+compared with the script of 4a64e0d: 119, 630, 13, 6, 284, 40, 84, 130 and
+7 candidates.
+
+| Stratum       | Files                                                        | Operators                      | Check                  |
+|---------------|--------------------------------------------------------------|--------------------------------|------------------------|
+| header_parser | rtl/shell/header_parser.v                                    | the four RTL operators         | unit.rx_port           |
+| egress_merge  | rtl/shell/egress_merge.v                                     | the same                       | unit.egress_port       |
+| sram_ctrl     | rtl/shell/sram_ctrl.v                                        | the same                       | unit.state_engine      |
+| limiter       | rtl/core/state_limiter.v                                     | the same                       | unit.state_engine      |
+| counters      | state_counters.v, drop_log.v, ingress_counter_bank.v, counter_read_node.v | the same          | by file: state_engine, host, ingress_buffer, host |
+| mdio          | rtl/shell/mdio_master.v                                      | the same                       | unit.host              |
+| clock_monitor | rtl/top/rx_clock_monitor.v                                   | the same                       | unit.rx_clock_monitor  |
+| clock_reset   | rtl/top/clock_reset.v, pll_*.v, time_base.v                  | the same                       | by file: clock_reset, flow_scripts, time_base |
+| routing       | flow/pnr.sh                                                  | change_router, change_threads  | flow.settings          |
+
+The PLL files give no candidate, because their parameters carry no sized
+constant and no condition. change_router swaps the default of
+`router=${ROUTER:-router1}`, and change_threads raises the default of
+`threads=${THREADS:-1}` by one.
+
+flow_settings_check.py reads both defaults from flow/pnr.sh, checks that
+the routing array passes `--router "$router"` and `--threads "$threads"`,
+and compares them with the router and threads rows of specification
+section 12.2. tests/unit/flow_settings has eight more bad copies, 28 in
+all, and each is caught, for example:
+
+    caught router_default: FAIL: flow/pnr.sh:48: default router router2, the specification's router is router1
+    caught threads_default: FAIL: flow/pnr.sh:49: default thread count 4, the specification's thread count is 1
+    caught router_fixed: FAIL: flow/pnr.sh:65: routing does not pass --router "$router" (--router router2)
+
+### 7.3 Existing rows under the new rule
+
+F10 was run again on an export of 4a64e0d, with the ingress buffer
+testbench as it was and the new plant_faults.py, at the limit that make
+check gives it, 3 × 25.1 s + 120 s = 195 s from tests/durations.tsv:
+
+    unit.ingress_buffer      timed out: time limit of 195 s reached
+                             first error before the limit: ERROR pairing: frame 1 not delivered on default
+    FAIL F10: not caught by unit.ingress_buffer; only a check that ends with its own failing verdict catches a fault
+
+With the stopping testbench, F10 is caught in 1.9 s of check time by the
+same pairing error, and the testbench ends with `FAIL: 7 errors, stopped
+at 100735307000`. F07 ends by its own verdict. Its copy fails the
+contention run of unit.state_engine with `FAIL (2 errors)` after 466.0 s
+(never-written words read, the table differs from the model after the
+scrub), which the run script reports as `the SRAM model saw no contention
+without the turnaround cycle`. Every other live row ended with a failing
+exit status before any limit. The outcome of each live row before and
+after the change is given in the following table.
+
+| Row | Check               | Before                          | After                                   |
+|-----|---------------------|---------------------------------|-----------------------------------------|
+| F01 | unit.egress_port    | caught                          | caught, 160.9 s                         |
+| F02 | unit.rule_engine    | caught                          | caught, 171.1 s                         |
+| F03 | unit.rx_port        | caught                          | caught, 3.2 s                           |
+| F04 | unit.pinplan        | caught                          | caught, 2.2 s                           |
+| F05 | flow.settings       | caught                          | caught, 0.2 s                           |
+| F06 | flow.settings       | caught                          | caught, 0.2 s                           |
+| F07 | unit.state_engine   | caught                          | caught, 466.0 s                         |
+| F09 | unit.host           | caught                          | caught, 335.7 s                         |
+| F10 | unit.ingress_buffer | caught by the time limit        | caught, 1.9 s (not caught at 4a64e0d)   |
+| F11 | flow.settings       | caught                          | caught, 0.2 s                           |
+| F12 | unit.verdict_order  | caught                          | caught, 128.9 s                         |
+
+### 7.4 Draw and results
+
+One draw added F13 to F21, one row for each new stratum, and kept F01 to
+F12. The rows were committed in e93906d before any was run. Every row was
+run with `plant_faults.py run` on one core, with no scaled limit, so each
+check had the runner's own limit of 1,200 s. The rows and their results
+are given in the following table, with the check time in the faulty copy
+and the time of the whole fault test.
+
+| Row | File                        | Operator            | Check                 | Result                                                            | Check     | Fault test |
+|-----|-----------------------------|---------------------|-----------------------|-------------------------------------------------------------------|-----------|------------|
+| F13 | rtl/shell/header_parser.v   | invert_condition    | unit.rx_port          | caught: frame 5 status 4, expected 0                              | 3.0 s     | 4.1 s      |
+| F14 | rtl/shell/egress_merge.v    | constant_off_by_one | unit.egress_port      | caught: offer to first byte after the SFD 14 tx cycles, expected 15 | 296.7 s | 298.9 s    |
+| F15 | rtl/shell/sram_ctrl.v       | constant_off_by_one | unit.state_engine     | not caught: timed out at 1,200 s; passes when run to its end      | 1,389.6 s | see text   |
+| F16 | rtl/core/state_limiter.v    | constant_off_by_one | unit.state_engine     | not caught: passes when run to its end                            | 1,779.5 s | see text   |
+| F17 | rtl/core/drop_log.v         | constant_off_by_one | unit.host             | caught: DROP_LOG_STATUS reads 00000000                            | 333.5 s   | 334.3 s    |
+| F18 | rtl/shell/mdio_master.v     | invert_condition    | unit.host             | caught: MDIO write frame 0000000000000001                         | 207.5 s   | 208.4 s    |
+| F19 | rtl/top/rx_clock_monitor.v  | invert_condition    | unit.rx_clock_monitor | caught: port 0 up at 1100100000                                   | 24.1 s    | 25.3 s     |
+| F20 | rtl/top/clock_reset.v       | constant_off_by_one | unit.clock_reset      | caught: phy_reset_n rose at ref edge 250000, not 250001           | 20.1 s    | 21.4 s     |
+| F21 | flow/pnr.sh                 | change_router       | flow.settings         | caught: flow/pnr.sh:48 default router router2                     | 0.2 s     | 1.2 s      |
+
+F20 was not caught at e93906d, when unit.clock_reset checked only that the
+PHY resets were released by a deadline. It is caught from 4dcafec on,
+which added the check of the full PHY reset count to that unit test.
+
+The check of F15 and F16 builds two Verilator models of the state engine
+from scratch in the copy. On one core this takes longer than the runner's
+limit of 1,200 s: `plant_faults.py run F15` ended with `timed out: time
+limit of 1200 s reached` while the copy was still compiling. Both rows
+were therefore planted in a copy by the script's own functions and the
+unit script was run there without a limit. Both copies passed, with the
+contention run first and then `887 results checked, 0 SRAM model errors`
+and `PASS`, the same as the tree.
+
+The planted faults go from 11 of 11 to 18 of 20 live rows caught, with
+F15 and F16 listed as misses in tests/known_failures.txt and F08 still
+equivalent. The before-and-after figures are given in the following
+table.
+
+| Figure                                      | Before              | After                        |
+|---------------------------------------------|---------------------|------------------------------|
+| Rows                                        | 12                  | 21                           |
+| Live rows caught                            | 11 of 11            | 18 of 20                     |
+| Rows caught only by a time limit            | 1 (F10)             | 0                            |
+| Listed misses                               | 0                   | 2 (F15, F16)                 |
+| Strata                                      | 9                   | 18                           |
+| Router or thread change caught by CI        | no                  | yes (flow.settings)          |
+| Bad copies of unit.flow_settings            | 20                  | 28                           |
+
+### 7.5 F15 and F16
+
+F15 resets the write pipeline of sram_ctrl.v to 3'd1 instead of 3'd0.
+Three cycles after each state reset the data pins are then driven for half
+a cycle without a write command. A state reset starts a scrub, during
+which every lookup is bypassed and the bank is only written, so no read is
+in flight then and the SRAM model sees no contention. The drive is still a
+change at the pins, so F15 is not equivalent, and no test looks at the
+data pins outside a write or a read.
+
+F16 resets the token bucket of the limiter to 0xFFFE instead of 0xFFFF.
+The bucket is capped at LIMIT_BURST in the first cycle after the reset,
+so the fault shows only with a LIMIT_BURST of 0xFFFE or 0xFFFF, which the
+register allows. The bucket then starts one token short of full, and an
+open is refused one token early once the bucket has drained. The unit test
+uses bursts of 64 and 2 only.
+
+### 7.6 Commands
+
+The runs were made on one core, with the copies and the build folders
+outside the tree:
+
+    export HCFW_FAULT_BUILD=/var/cache/hogchoker-fw/h7/faults
+    taskset -c 12 python3 scripts/plant_faults.py run F07
+    BUILD_DIR=... taskset -c 12 bash tests/unit/ingress_buffer/run.sh
+    taskset -c 12 python3 scripts/plant_faults.py run F10
+    taskset -c 12 python3 scripts/plant_faults.py draw
+    taskset -c 12 python3 scripts/plant_faults.py run F01 ... F21
+    BUILD_DIR=... taskset -c 12 bash tests/unit/flow_settings/run.sh
+    BUILD_DIR=... taskset -c 12 bash tests/unit/plant_faults/run.sh
+
+The first runs of F01 to F21 used the work tree as it was on disk, with
+edits of other files that were not committed, among them a new case of the
+state engine testbench, which reported a latency over its budget in the
+copy of F15. They were repeated on an export of 7b118eb, and the figures
+above come from that export, except F07 and the second run of F10. The
+copy of F07 was taken from the work tree at 4a64e0d, whose RTL, state
+engine testbench and SRAM model equal those of 7b118eb, and F10 was run
+again on an export of 4a64e0d. unit.plant_faults passed its 34 cases in 184.4 s and
+unit.flow_settings passed. The core was shared with the other runs of this
+record and the machine ran other work at a load of 15 to 18, so the times
+are not CI figures.
+
+### 7.7 Not checked
+
+- make check and the fault tests of tests/run_tests.py were not run. The
+  rows were run one by one with `plant_faults.py run`, which gives each
+  check the runner's own limit instead of the scaled one.
+- The scaled limit of tests/run_tests.py comes from the check's time on
+  the tree in the same run, which can be a run with its build current,
+  while a faulty copy builds from scratch. unit.verdict_order took 0.8 s
+  on the tree with its build current, a limit of 122 s, and 97.0 to
+  128.9 s in the copies of F12. Under the new rule such a row can be
+  reported as not caught on a loaded machine.
+- The check of a faulty copy is capped at the runner's unit limit of
+  1,200 s, even when the scaled limit is higher. unit.state_engine in a
+  copy exceeds it on one core, so F15 and F16 could not end through the
+  runner, and F07 ends within it only because its contention run fails.
+- F15 and F16 were not shown equivalent, and no unit test checks the data
+  pins outside a transfer or a LIMIT_BURST of 0xFFFE or more.
+- unit.plant_faults has no case for the new outcomes. The time-out rule
+  was seen to fail a fault once, on F10 at 4a64e0d and on F15 through the
+  runner, and the signal rule on the first run of F16, whose check was
+  ended by SIGTERM.
+- The state engine run script names a failing contention run as missing
+  contention, as for F07.
+- The ingress buffer watchdog of 5 ms leaves a factor of two over the
+  passing run. A change that lengthens that run beyond 5 ms fails the
+  test with `FAIL: time-out` until the watchdog is raised.
