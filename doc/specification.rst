@@ -1454,57 +1454,152 @@ bytes arrive together.
 ===============================================  ==============================  ======
 Stage                                            Cycles                          ns
 ===============================================  ==============================  ======
-last FCS nibble to header record released        8 rx (section 4.1)              64
+last FCS nibble to header record written         6.5 rx                          52
 header FIFO crossing                             1 rx + 4 core                   48
-rule engine, last of the headers of one engine   77 core (section 6.3)           770
+rule engine, last of the headers of one engine   80 core (76 in variant A)       800
+verdict order unit, request intake               1 core                          10
 request FIFO crossing                            1 core + 4 state                54
 result FIFO crossing                             1 state + 4 core                51
 verdict order unit                               6 core (section 4.2)            60
-verdict sequencer                                2 core                          20
+verdict sequencer                                1 core                          10
 verdict FIFO crossing                            1 core + 4 tx                   42
-verdict to the first byte after the SFD          32 tx (section 4.4)             256
-total outside the state engine                                                   1,365
+verdict to the first byte after the SFD          33 tx (section 4.4)             264
+total outside the state engine                                                   1,391
 ===============================================  ==============================  ======
 
-The crossings are taken as a synchronizer of two stages with a register on
-each side. The state engine has 635 ns, 57 state cycles, left within the
-2 µs limit. A single request on an idle bank takes the latency of section
-5.10, so a header alone leaves after 1,665 ns with a hit in P and 1,821 ns
-with a hit in S, and the limit is met.
+The header record is written into the header FIFO 52.0 ns after the last
+FCS nibble at the pins in every frame of the simulation of
+top_state_move_home_latency. The rule engine figure differs from section 6.3
+in its merge wait. The merge registers its pick one cycle ahead and picks
+the engine it has just served once more, so with several engines waiting it
+serves every second cycle. The fourth of four requests that reach the merge
+together therefore leaves 6 cycles late in variant B, and the second of two
+2 cycles late in variant A, so the last request of an engine leaves
+32 + 42 + 6 = 80 core cycles after the first header of its engine is taken
+in variant B and 3 × 16 + 26 + 2 = 76 in variant A. The simulation of
+top_state_move_home_latency shows the requests of four aligned headers 42,
+44, 46 and 48 core cycles after their headers. Both times were read from
+the nets of that simulation with a monitor that is not part of the
+testbench. The verdict order unit takes
+each request into a holding register before it accepts it (verdict_order.v),
+and the verdict sequencer registers a verdict that the verdict FIFO writes
+in the next cycle (verdict_sequencer.v). The crossings are taken as a
+synchronizer of two stages with a register on each side.
 
-When several lookups arrive together they share the bank, and a lookup can
-also wait for a maintenance step that holds its bucket. The state engine
-unit test measures the worst cases from the request becoming readable to
-the result, with the requests spaced as the rule engines issue them. The
-results are given in the following table with the sum of the worst stages
-outside the state engine.
+The state engine has 609 ns, 54 state cycles, left within the 2 µs limit.
+A lookup that meets an idle bank takes the latency of section 5.10, 27
+cycles with a hit in P and 41 with a hit in S, which gives sums of 1,691 ns
+and 1,847 ns. When several lookups arrive together they share the bank, and a
+lookup can also wait for a maintenance step that holds its bucket. The
+state engine unit test measures the worst cases from the request becoming
+readable to the result. The results are given in the following table with
+the sum of the stages of variant B outside the state engine.
 
 ==========================================================  ============  ==========
 Case (state engine unit test)                               State cycles  Sum
 ==========================================================  ============  ==========
-eight hits in S with a move home, variant B spacing         64            2,076 ns
-six hits in S with a move home, variant A spacing           57            1,998 ns
-a hit in S sent 0 to 30 cycles after a relocation step      56            1,987 ns
-frames of a stashed connection during its migration         60            2,032 ns
+eight hits in S with a move home, variant B spacing         64            2,102 ns
+six hits in S with a move home, variant A spacing           57            1,984 ns
+a hit in S sent 0 to 30 cycles after a relocation step      56            2,013 ns
+frames of a stashed connection during its migration         60            2,058 ns
 ==========================================================  ============  ==========
 
-The sums exceed 2 µs by up to 76 ns in two cases, so the derivation does not
-prove the limit. In the migration case it adds worst figures that do not
-coincide, because the worst state engine figure belongs to an earlier frame
-than the one with the longest rule engine wait. In the case of eight hits in
-S the worst figure belongs to the youngest request of the second wave. Each
-of these lookups reads a short group of P, a short group of S and a key
-group, and each decision writes four words, so the four decisions of a wave
-leave the decision stage four cycles apart and the youngest waits for the
-three before it. Before the short groups, with four-word groups and the
-decision on P in the decision stage, this case took 59 cycles and 55 with
-variant A spacing. The limit is therefore checked by measurement at the top
-level, in the cases
-top_state_secondary_latency (eight or six aligned hits in S),
-top_state_step_latency (frames behind a sweep free step and a relocation
-step), top_state_stash_migration and top_bypass_latency, and by the probe
-frames of the rate runs (runs/rate-runs.md). Section 10.7 gives the
-measured figures.
+The six hits of variant A are summed with the stages of variant A. The
+sums add worst figures of different requests and of different clock
+phases, so they bound the latency from above but do not show that it can
+reach them. In the case of eight hits in S the state engine figure is
+counted from the release of the whole second wave, so it holds the merge
+wait of the youngest request a second time, and the wave is released
+28 state cycles after the first, against the 28.8 cycles of 32 core cycles.
+In the migration case the worst state engine figure belongs to an earlier
+frame than the one with the longest rule engine wait.
+
+The burst of aligned hits in S is therefore followed as one request, from
+clock edge to clock edge. Each crossing is taken with its routed delay at
+the bound of section 7.2. A gray pointer then reaches the first
+synchronizer stage at most min(Ts, Td) after its launch edge and is taken
+by the next destination edge, and two more destination edges pass before
+the data is used, the second stage and the register that takes it. The
+intervals are given in the following table for the youngest lookup of the
+burst.
+
+==================================================  =================================  ========
+Interval                                            Bound                              ns
+==================================================  =================================  ========
+last FCS nibble to header record written            6.5 rx                             52.0
+header written to its engine taking it              Trx + 4 Tcore (async_fifo.v,       48.0
+                                                    rule_engine.v)
+engine start to result written                      unit test, variant B               1,493.9
+                                                    (variant A)                        (1,427.2)
+routed delay of the request pointer                 min(Tcore, Tstate)                 10.0
+result written to the verdict order unit taking     4 Tcore                            40.0
+result taken to verdict taken by the sequencer      6 Tcore (verdict order unit test)  60.0
+verdict taken to verdict FIFO write                 1 Tcore                            10.0
+verdict FIFO write to verdict valid in tx           3 Ttx                              24.0
+verdict valid to the first byte after the SFD       33 Ttx (section 4.4)               264.0
+total, variant B                                                                       2,001.9
+total, variant A                                                                       1,935.2
+==================================================  =================================  ========
+
+The second interval is counted for the first header of the engine of the
+youngest lookup, whose second header starts 128/L cycles after it. The
+third interval is measured by the state engine unit test
+(tests/unit/state_engine/run.sh, case of frames ending together at the rule
+engine spacing). It releases each request in the state cycle in which it
+becomes readable as built. Engine e takes its first header 0 or 1 core
+cycles after the others, in every combination, and a request reaches the
+merge 128/L + 7 cycles after its header. The merge is simulated as built,
+the request FIFO is written 3 core cycles after the merge serves the
+request, and the state engine can take the request at the third state edge
+after the write, as the simulation of top_state_move_home_latency shows. The phase of core edge 0 after a
+state edge is swept over the ten positions that give different release
+cycles, steps of Tstate − Tcore = 1.111 ns. The test fails when any lookup
+takes 1,492 ns or more from the start of its engine to its result, the
+figure that leaves the other intervals 508 ns of the 2 µs.
+
+The worst lookup of variant B is the second header of the engine served
+last, with all engines starting together. It is written into the request
+FIFO 81 core cycles after its engine start and takes 59 state cycles from
+becoming readable. With every
+crossing at its routed bound the burst misses the limit by 1.9 ns. With
+zero routed delay, as in simulation, the total is 1,965.9 ns in variant B
+and 1,899.2 ns in variant A.
+
+The sweep of the maintenance unit adds to this. A phase pulse sent 0 to 96
+state cycles after the burst, at steps of 4, starts the sweep of one empty
+bucket, whose search group goes ahead of the lookups once it has waited 12
+cycles. The pulses are swept at the phase of the worst case above and at
+one other. The worst lookup then takes 1,538.3 ns from the start of its engine
+in variant B and 1,471.7 ns in variant A, 4 state cycles more. With the
+routed bounds the total is 2,046.3 ns in variant B and 1,979.7 ns in
+variant A, and with zero routed delay 2,010.3 ns and 1,943.7 ns. The sweep
+reads one bucket every 7.63 µs, so a burst can meet a search group at any
+time.
+
+The 2 µs limit is therefore not met by derivation in variant B. The
+scenario is eight frames ending together on all eight ports, every lookup
+hitting in its secondary bucket with a way of its primary free, so that it
+moves home with four writes, and a sweep search group meeting the burst.
+The youngest lookup then reaches its egress 2,010.3 ns after its last byte
+in simulation terms and 2,046.3 ns with the routed crossing bounds. Variant
+A meets the limit in the cases derived here, with 20.3 ns left in the worst.
+The derivation does not cover engine starts more than one core cycle apart,
+a relocation, migration or sweep free step meeting a full burst, or the
+zero secret of section 10.3, with which a peer can make every lookup read
+8 words and the bank saturate, so no latency bound holds.
+
+At the peak mix the bank is 81% busy in variant B and the state engine
+latency has a tail that no derivation bounds. It reached 81 state cycles in
+the rate run (runs/rate-runs.md). A lookup that takes 81 cycles and waits
+more than about 21 core cycles in its rule engine and the merge, with the
+crossing phases of the directed cases, leaves its egress later than 2 µs.
+The rate-run probes, 3.5% of the lookups, did not meet such a coincidence.
+The top-level cases top_state_move_home_latency (eight or six aligned hits
+in S with moves home), top_state_secondary_latency (the same without moves
+home), top_state_step_latency (frames behind a sweep free step and a
+relocation step), top_state_stash_migration and top_bypass_latency check
+the limit at the pins, and the probe frames of the rate runs check it at the
+peak mix. Section 10.7 gives the measured figures.
 
 10.5 Buffers and FIFOs
 ----------------------

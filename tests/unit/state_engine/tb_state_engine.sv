@@ -727,6 +727,204 @@ module tb_state_engine;
         check_budget(name, tags);
     endtask
 
+    // Frames end together on every port, and every lookup hits in S and
+    // moves home. Each request is released in the state cycle in which it
+    // becomes readable as built. Engine e takes its first header start[e]
+    // core cycles after core edge 0 and each further one period cycles
+    // later, and a request reaches the merge leave - 3 cycles after its
+    // header. The merge is simulated as built: its pick is registered a
+    // cycle ahead and picks the engine just served once more, so it serves
+    // every second cycle. The request FIFO is written 3 core cycles after
+    // the merge serves, and the request is readable in the third state
+    // cycle after the first state edge that follows the write. Core edge 0
+    // lies phase ns after a state edge. A phase pulse sent pulse_at state
+    // cycles after that edge starts the sweep of an empty bucket, whose
+    // search group meets the burst. The figure of a request is the time
+    // from the start of its engine's first header to its result.
+    localparam real CORE_NS  = 10.0;
+    localparam real STATE_NS = PERIOD / 1000.0;
+
+    // Time from the start of an engine to the result of any of its lookups
+    // that keeps the last byte in to the first byte out under 2 us. The
+    // stages before the engine start and after the result take 508 ns with
+    // every crossing at its routed delay bound.
+    localparam real SPAN_BUDGET_NS = 1492.0;
+
+    real   span_worst    = 0.0;
+    string span_worst_at = "";
+    int    cycles_worst  = 0;
+
+    task automatic rule_spaced_burst(input int engines, input int headers, input int period,
+                                     input int leave, input int none_slot, input int start [4],
+                                     input real phase, input int pulse_at, input int base,
+                                     input int first_id);
+        bit [`KEY_WIDTH-1:0] targets [8];
+        bit [`KEY_WIDTH-1:0] fillers [8];
+        int                  ready_at [8];
+        int                  written  [8];
+        int                  popped   [4];
+        int                  order    [$];
+        bit [14:0]           tags     [8];
+        bit                  valid    [4];
+        int                  total = engines * headers;
+        int                  served = 0;
+        int                  next = 0;
+        int                  pick = 0;
+        bit                  pick_valid = 1'b0;
+        int                  pick_now;
+        bit                  pick_now_valid;
+        int                  candidate;
+        int                  index;
+        int                  p;
+        longint              origin;
+        real                 span;
+
+        // Set-up: two fillers in P, the key in S, then way 1 of P freed
+        for (int n = 0; n < total; n++) begin
+            if (n % headers == none_slot)
+                continue;
+            p = base + 4 * n;
+            fillers[n] = key_of(p, p + 1, first_id + 3 * n, TCP);
+            targets[n] = key_of(p, p + 2, first_id + 3 * n + 2, TCP);
+            open_key(fillers[n], SYN);
+            open_key(key_of(p, p + 1, first_id + 3 * n + 1, TCP), SYN);
+            open_key(targets[n], SYN);
+            outside_frame(key_of(p, p + 1, first_id + 3 * n + 1, TCP), RST);
+        end
+        drain("spaced burst set-up");
+        for (int n = 0; n < total; n++)
+            if (n % headers != none_slot &&
+                (m_where[first_id + 3 * n + 2] != WHERE_S || free_way(base + 4 * n) < 0))
+                fail("spaced burst: set-up did not leave the key in S with a way of P free");
+
+        // Merge as built
+        for (int e = 0; e < engines; e++) begin
+            popped[e] = 0;
+            for (int h = 0; h < headers; h++)
+                ready_at[e * headers + h] = start[e] + h * period + leave - 3;
+        end
+        for (int c = 0; served < total && c < 1000; c++) begin
+            for (int e = 0; e < engines; e++)
+                valid[e] = popped[e] < headers && ready_at[e * headers + popped[e]] <= c;
+            pick_now       = next;
+            pick_now_valid = 1'b0;
+            for (int offset = engines - 1; offset >= 0; offset--) begin
+                candidate = (next + offset) % engines;
+                if (valid[candidate]) begin
+                    pick_now_valid = 1'b1;
+                    pick_now       = candidate;
+                end
+            end
+            if (pick_valid && valid[pick]) begin
+                index          = pick * headers + popped[pick];
+                written[index] = c + 3;
+                popped[pick]++;
+                order.push_back(index);
+                next = (pick + 1) % engines;
+                served++;
+            end
+            pick       = pick_now;
+            pick_valid = pick_now_valid;
+        end
+
+        // Requests in merge order, each released when readable
+        origin = cycle_now + 4;
+        if (pulse_at >= 0)
+            fork
+                begin
+                    while (cycle_now < origin + pulse_at)
+                        @(negedge state_clk);
+                    phase_pulse = 1'b1;
+                    @(negedge state_clk);
+                    phase_pulse = 1'b0;
+                end
+            join_none
+        foreach (order[k]) begin
+            index = order[k];
+            if (index % headers == none_slot)
+                continue;
+            port       = (headers == 2) ? 3'(2 * (index / 2) + index % 2)
+                                        : 3'(4 * (index / 4) + (3 - none_slot + index % 4) % 4);
+            release_at = origin + longint'($floor((phase + CORE_NS * written[index]) / STATE_NS))
+                         + 2;
+            send(`KIND_OUTSIDE, 1'b0, ACK, targets[index], tags[index]);
+        end
+        release_at = 0;
+        port       = 3'd0;
+        drain("spaced burst");
+        advance_pulses(0);
+
+        // Span of each lookup from the start of its engine
+        for (int n = 0; n < total; n++) begin
+            if (n % headers == none_slot)
+                continue;
+            span = STATE_NS * real'(answered_at[tags[n]] + 1 - origin) - phase
+                   - CORE_NS * start[n / headers];
+            if (span > span_worst) begin
+                span_worst    = span;
+                cycles_worst  = int'(latency_of(tags[n]));
+                span_worst_at = $sformatf("header %0d of engine %0d, starts %0d %0d %0d %0d, phase %.2f ns, C slot %0d, pulse %0d",
+                                          n % headers, n / headers, start[0], start[1],
+                                          start[2], start[3], phase, none_slot, pulse_at);
+            end
+        end
+
+        // Clean-up: the key and the first filler freed
+        for (int n = 0; n < total; n++) begin
+            if (n % headers == none_slot)
+                continue;
+            outside_frame(targets[n], RST);
+            outside_frame(fillers[n], RST);
+        end
+        drain("spaced burst clean-up");
+    endtask
+
+    task automatic rule_spaced_sweep(input string name, input int engines, input int headers,
+                                     input int period, input int leave, input int none_slots,
+                                     input int base, input int first_id);
+        int  start [4];
+        real quiet_worst;
+        span_worst    = 0.0;
+        span_worst_at = "";
+        advance_pulses(0);
+
+        // Engine starts a core cycle apart, no maintenance work
+        for (int slot = 0; slot < none_slots; slot++)
+            for (int spread = 0; spread < (1 << engines); spread++)
+                for (int step = 0; step < 10; step++) begin
+                    for (int e = 0; e < 4; e++)
+                        start[e] = (e < engines) ? (spread >> e) & 1 : 0;
+                    rule_spaced_burst(engines, headers, period, leave,
+                                      none_slots > 1 ? slot : -1, start,
+                                      (real'(step) + 0.5) * (STATE_NS - CORE_NS), -1, base,
+                                      first_id);
+                end
+
+        $display("  %s, no maintenance work: worst %.1f ns from the engine start to the result (%0d cycles from readable), %s",
+                 name, span_worst, cycles_worst, span_worst_at);
+        quiet_worst   = span_worst;
+        span_worst    = 0.0;
+        span_worst_at = "";
+
+        // Aligned starts, a sweep search group at every fourth cycle
+        for (int e = 0; e < 4; e++)
+            start[e] = 0;
+        for (int slot = 0; slot < none_slots; slot++)
+            for (int pulse = 0; pulse <= 96; pulse += 4)
+                for (int step = 0; step < 10; step += 5)
+                    rule_spaced_burst(engines, headers, period, leave,
+                                      none_slots > 1 ? slot : -1, start,
+                                      (real'(step) + 0.5) * (STATE_NS - CORE_NS), pulse, base,
+                                      first_id);
+        check_model(name);
+        $display("  %s, sweep search group: worst %.1f ns from the engine start to the result (%0d cycles from readable), %s",
+                 name, span_worst, cycles_worst, span_worst_at);
+        if (quiet_worst >= SPAN_BUDGET_NS || span_worst >= SPAN_BUDGET_NS)
+            fail($sformatf("%s: %.1f ns from the engine start to the result, budget %.1f ns",
+                           name, quiet_worst > span_worst ? quiet_worst : span_worst,
+                           SPAN_BUDGET_NS));
+    endtask
+
     // A key J lives in its S, which is the alternate of way 0 of the full P
     // of a stashed open. The migration relocates that way into J's S, and J
     // is sent offset cycles after the relocation step enters the engine.
@@ -1119,6 +1317,14 @@ module tb_state_engine;
         $display("case frames ending together on every port, S hits with moves home");
         aligned_s_hits("eight lookups, four per 28 cycles", 6000, 800, 8, 4, 28);
         aligned_s_hits("six lookups, two per 14 cycles",    6100, 830, 6, 2, 14);
+
+        // ---- the same at the rule engine spacing as built, over every
+        // phase of the core and state clocks and engine starts one core
+        // cycle apart. Variant B has four engines of two lookup ports, and
+        // variant A two of four ports, one of them C without a lookup.
+        $display("case frames ending together at the rule engine spacing");
+        rule_spaced_sweep("variant B, eight lookups", 4, 2, 32, 42, 1, 6200, 860);
+        rule_spaced_sweep("variant A, six lookups",   2, 4, 16, 26, 4, 6200, 860);
 
         // ---- stashed opens faster than one per sweep period
         $display("case stashed opens faster than the sweep");

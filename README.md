@@ -105,7 +105,7 @@ What is met and what is open is summarized in the following table.
 | Variant B on the device                | every clock met                | not met; routed and packed at efc8777 on seeds 2 and 3 with the shell regions (91 and 156 min of routing): seed 2 meets core_clk (101.10), state_clk (93.34) and every RX clock and misses tx_clk (121.02 MHz); seed 3 meets tx_clk (136.02) and misses core_clk (85.84), state_clk (89.31) and RX 7 (120.82 MHz); 63 routed crossings within their bounds | runs/pnr-readback-chain.md |
 | Lookups served, 10 ms rate run         | 8,929,464/s (A), 11,905,952/s (B) | A 8,928,500/s and B 11,904,400/s, the offered line rate, commit efc8777 (same at 5df78a7) | runs/rate-runs.md |
 | Frames lost that the model does not predict, rate run | none                           | none in either variant, commit efc8777 | runs/rate-runs.md |
-| Latency, idle egress port              | under 2 µs                     | met; directed cases worst 1,792.2 ns (B, aligned hits in S, the same at 147c61b and efc8777); rate-run probes worst A 1,698.8 ns and B 1,943.9 ns, none over 2 µs (efc8777) | specification, section 10.7 |
+| Latency, idle egress port              | under 2 µs                     | not met by derivation in B: the youngest of eight aligned hits in S with moves home 2,001.9 ns with the routed crossing bounds, 2,046.3 ns with a sweep search group (A 1,979.7 ns); measured at 2dec85a: directed cases worst 1,929.0 ns (B, top_state_move_home_latency), rate-run probes worst A 1,730.8 ns and B 1,943.9 ns | specification, sections 10.4 and 10.7 |
 | SRAM bank budget, peak mix             | within 70% efficiency of the raw bank | met by derivation: A 71.9% and B 94.9% of the usable figure; rate run of B 81.2% busy at 6.142 words per lookup, 91.5% efficiency (efc8777) | specification, section 10.3 |
 | Planted faults                         | every fault caught             | not met; 18 of 20 live rows caught by their checks' own failing verdicts (F01 to F21, export of 7b118eb), F15 and F16 not caught and listed, F08 shown equivalent; rows run one by one, not through make check | runs/planted-faults.md |
 | Netlist smoke run, both variants       | passes                         | top_gate_smoke passes on the synthesized netlist of both variants, identical at the pins to the RTL run | runs/gate-smoke.md |
@@ -139,12 +139,19 @@ What is met and what is open is summarized in the following table.
 3. The committed seed (1) of variant B is not routed at efc8777, and no
    seed of either variant meets every clock, so the release condition of
    the committed seed and one other seed is open for both variants.
-4. The 2 µs latency limit is not proved by derivation. The sum of the worst
-   stage figures exceeds it by up to 76 ns in two state engine cases
-   (specification, section 10.4), so it rests on measurement. The directed
-   cases meet it in both variants at 147c61b and efc8777, the worst
-   1,792.2 ns, and make check fails each of them at 2 µs. The rate-run
-   probes meet it in both variants at efc8777.
+4. The 2 µs latency limit is not met by derivation in variant B
+   (specification, section 10.4). Followed from clock edge to clock edge,
+   the youngest of eight frames that end together, each hitting in its
+   secondary bucket and moving home, reaches its egress 1,965.9 ns after
+   its last byte with zero routed delay and 2,001.9 ns with every crossing
+   at its routed bound. A sweep search group meeting the burst adds 44.4 ns
+   (2,010.3 and 2,046.3 ns). Variant A stays within the limit in these
+   cases, 1,979.7 ns at worst. At the peak mix of variant B the state engine
+   took up to 81 cycles in the rate run, and such a lookup with a long rule
+   engine wait exceeds the limit as well. The directed cases (worst
+   1,929.0 ns, top_state_move_home_latency in B) and the rate-run probes
+   (worst 1,943.9 ns in B) meet it at 2dec85a, and unit.state_engine fails
+   its check of the burst in variant B.
 5. The state pipeline model is a transaction model, not cycle by cycle, at
    the smallest size at which requests collide (one-way buckets, one stash
    entry). It leaves out the limiter, the TCP states, the last-seen

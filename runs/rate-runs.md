@@ -432,7 +432,63 @@ the verdict of every frame. Lines from the checker of the variant B run:
     probe latency over 4146 of 4146 probes: worst 1943.9 ns, 99.99th percentile 1943.9 ns, mean 1388.9 ns, 0 at or over the limit of 2000 ns
     bank: 573265 reads, 157920 writes, 168842 idle of which 68218 after a write; busy 81.2%, efficiency 91.5%, 6.142 words per lookup
 
-## 12 Failed or not checked
+## 12 Rerun on the final revision
+
+Both variants were run again on commit 2dec85a, the final RTL of the
+release, which adds two cycles to the verdict path. The verdict order unit
+takes each request into a holding register before it accepts it, one core
+cycle, and the stream queue head of each ingress buffer is read in two tx
+cycles, one more than before. The runs were made from an export of the
+commit (git archive), side by side on one core beside other simulations
+and place-and-route runs, with the commands of section 10 and one build
+job:
+
+    python3 tests/rate/test_rate_check.py
+    python3 tests/rate/run_rate.py --variant A --measure-ms 10 --jobs 1
+    python3 tests/rate/run_rate.py --variant B --measure-ms 10 --jobs 1
+
+The simulations took 4,970 s (A) and 6,111 s (B). Every check passes in
+both variants. The figures are given in the following table beside those of
+efc8777 (section 11).
+
+| Figure                                | A, efc8777 | A, 2dec85a | B, efc8777 | B, 2dec85a | Target            |
+|---------------------------------------|------------|------------|------------|------------|-------------------|
+| lookups served per second             | 8,928,500  | 8,928,500  | 11,904,400 | 11,904,500 | line rate         |
+| frames lost that the model forwards   | 0          | 0          | 0          | 0          | 0                 |
+| opens refused (table or stash full)   | 0          | 0          | 0          | 0          | 0                 |
+| stash peak occupancy, window          | 4          | 4          | 10         | 10         | 16 entries        |
+| bank busy share                       | 58.9%      | 58.9%      | 81.2%      | 81.2%      |                   |
+| bank efficiency                       | 92.5%      | 92.5%      | 91.5%      | 91.5%      | 70% assumed       |
+| bank words per lookup served          | 5.933      | 5.934      | 6.142      | 6.141      | 4.568 budgeted    |
+| probe latency, worst                  | 1,698.8 ns | 1,730.8 ns | 1,943.9 ns | 1,943.9 ns | 2,000 ns          |
+| probes at or over 2 µs                | 0          | 0          | 0          | 0          | 0                 |
+| probe latency, mean                   | 1,282.3 ns | 1,300.6 ns | 1,388.9 ns | 1,407.4 ns |                   |
+| engine latency, mean (state cycles)   | 31.4       | 31.4       | 37.2       | 37.2       |                   |
+| engine latency, worst (state cycles)  | 67         | 67         | 81         | 81         |                   |
+
+The mean probe latency rises by 18.3 ns (A) and 18.5 ns (B), the 10 ns of
+the holding register and the 8 ns of the second queue read. The worst
+probe of variant A rises by 32.0 ns, and the worst of variant B is another
+probe at the same 1,943.9 ns, 56.1 ns inside the limit. The state engine
+figures are unchanged, and the bank figures move in the last digit. The
+later verdicts shift the release of buffer space against the stimulus,
+which would explain it, but the shift was not traced. Lines from the
+checker of the variant B run:
+
+    frames: 132432 sent, 119986 received, 119986 forwarded by the model, 0 lost, 0 unexpected
+    probe latency over 4146 of 4146 probes: worst 1943.9 ns, 99.99th percentile 1943.9 ns, mean 1407.4 ns, 0 at or over the limit of 2000 ns
+    bank: 573143 reads, 157896 writes, 168988 idle of which 68096 after a write; busy 81.2%, efficiency 91.5%, 6.141 words per lookup
+    state engine latency: mean 37.2, worst 81 state cycles, 15023 lookups over 45
+
+The engine latency of variant B has a tail at this load. In the window 12
+lookups took 70 state cycles or more and 5 took 76 or more (rate_slow.log).
+The probes are 3.5% of the lookups, and none of them met such a lookup
+time together with a long wait in its rule engine. Specification section
+10.4 shows that such a coincidence leaves the egress later than 2 µs, so
+the passing latency check of the rate runs does not show that the limit
+holds at the peak mix.
+
+## 13 Failed or not checked
 
 The following items failed or were not checked.
 
@@ -459,3 +515,9 @@ The following items failed or were not checked.
   a connection came from two ports within 3 µs.
 - In variant A the U ports only missed, so BYPASS lookups that hit and the
   merge of P and U traffic on T were not loaded.
+- The runs of 2dec85a (section 12) were made from an export of the commit,
+  not from a clean clone, and without `make rate`. The probe latency check
+  passes, but at the peak mix of variant B the state engine latency has a
+  tail that can coincide with a long rule engine wait and exceed 2 µs
+  (specification, section 10.4). No run of the probes was long enough to
+  meet it.
