@@ -1737,32 +1737,39 @@ search of its round-robin.
 ---------------------
 
 The latency from the last FCS nibble at the input pins to the first byte
-after the SFD at the output pins was measured in the top-level cases of
-make check on clean clones of commit 147c61b, which holds the short read
-groups of section 5.4, and of commit efc8777, which gave the same figures to
-the tenth of a nanosecond, and for probe frames to an idle egress port in the
-rate runs of commit 5df78a7 (runs/rate-runs.md, section 10). Each case
-fails at 2 µs. The worst figures are given in the following table.
+after the SFD at the output pins was measured on commit 2dec85a, the final
+RTL, in the top-level cases run from an export of the commit with the
+testbench of tests/tb/build.sh, and for probe frames to an idle egress port
+in the rate runs of the same commit (runs/rate-runs.md, section 12). Each
+case fails at 2 µs. The worst figures are given in the following table
+beside those of commit efc8777, from the top-level cases of make check and
+the rate runs (runs/rate-runs.md, section 11).
 
-===============================================  ============  ============
-Case                                             Variant A     Variant B
-===============================================  ============  ============
-top_bypass_latency, single frames                1,039.5 ns    1,183.0 ns
-top_state_stash_migration                        1,345.4 ns    1,339.8 ns
-top_state_step_latency                           1,279.8 ns    1,354.9 ns
-top_state_reset_stash                            1,222.6 ns    1,366.3 ns
-top_state_stash_full                             1,230.8 ns    1,364.8 ns
-top_state_secondary_latency, aligned hits in S   1,709.5 ns    1,792.2 ns
-rate run probes at line rate, peak mix           1,698.8 ns    1,943.9 ns
-===============================================  ============  ============
+===============================================  ==========  ==========  ==========  ==========
+Case                                             A, efc8777  A, 2dec85a  B, efc8777  B, 2dec85a
+===============================================  ==========  ==========  ==========  ==========
+top_bypass_latency, single frames                1,039.5 ns  1,055.5 ns  1,183.0 ns  1,202.9 ns
+top_state_stash_migration                        1,345.4 ns  1,345.4 ns  1,339.8 ns  1,371.8 ns
+top_state_step_latency                           1,279.8 ns  1,247.8 ns  1,354.9 ns  1,363.5 ns
+top_state_reset_stash                            1,222.6 ns  1,222.6 ns  1,366.3 ns  1,398.3 ns
+top_state_stash_full                             1,230.8 ns  1,262.8 ns  1,364.8 ns  1,391.4 ns
+top_state_secondary_latency, aligned hits in S   1,709.5 ns  1,726.3 ns  1,792.2 ns  1,807.4 ns
+top_state_move_home_latency, with moves home     not run     1,731.7 ns  not run     1,929.0 ns
+rate run probes at line rate, peak mix           1,698.8 ns  1,730.8 ns  1,943.9 ns  1,943.9 ns
+===============================================  ==========  ==========  ==========  ==========
 
 Every directed case and every rate-run probe meets the limit of 2 µs in
-both variants. The aligned hits in S of variant B take 1,792.2 ns against
-1,831.4 ns with four-word groups (commit a987cfc), which leaves 207.8 ns of
-margin. At the peak mix the bank of variant B is 81.2% busy at 6.142 words
-per lookup. With four-word groups (commit 4322908) it was 93.6% busy at
-7.075 words per lookup, and 22 of 4,146 probes took 2 µs or more, the worst
-2,367.2 ns.
+both variants. The holding register of the verdict order unit and the
+second read of the stream queue add 18 ns to every frame, 10 ns in the core
+and 8 ns on the transmit side. The worst figure of a case moves by less or
+more than that, because its frames meet the clock crossings at other
+phases. The aligned hits in S with moves home take
+1,929.0 ns in variant B, 71.0 ns inside the limit and 36.9 ns under the
+derivation with zero routed delay of section 10.4. The run meets neither
+the worst phase of every crossing nor a sweep search group. At the peak mix
+the bank of variant B is 81.2% busy at 6.141 words per lookup. With
+four-word groups (commit 4322908) it was 93.6% busy at 7.075 words per
+lookup, and 22 of 4,146 probes took 2 µs or more, the worst 2,367.2 ns.
 
 11 Pins and banks
 =================
