@@ -1127,6 +1127,14 @@ module tb_state_engine;
         wait_scrub();
         check_model("scrub");
 
+        // The rule engine spacing cases run alone as unit.state_engine_latency
+        if ($test$plusargs("rule_spacing_only")) begin
+            $display("case frames ending together at the rule engine spacing");
+            rule_spaced_sweep("variant B, eight lookups", 4, 2, 32, 42, 1, 6200, 860);
+            rule_spaced_sweep("variant A, six lookups",   2, 4, 16, 26, 4, 6200, 860);
+            finish_run();
+        end
+
 `ifdef NO_TURNAROUND
         // ---- bank contention without the idle cycle after writes
         $display("case traffic without the turnaround cycle");
@@ -1318,14 +1326,11 @@ module tb_state_engine;
         aligned_s_hits("eight lookups, four per 28 cycles", 6000, 800, 8, 4, 28);
         aligned_s_hits("six lookups, two per 14 cycles",    6100, 830, 6, 2, 14);
 
-        // ---- the same at the rule engine spacing as built, over every
-        // phase of the core and state clocks and engine starts one core
-        // cycle apart. Variant B has four engines of two lookup ports, and
-        // variant A two of four ports, one of them C without a lookup.
-        $display("case frames ending together at the rule engine spacing");
-        rule_spaced_sweep("variant B, eight lookups", 4, 2, 32, 42, 1, 6200, 860);
-        rule_spaced_sweep("variant A, six lookups",   2, 4, 16, 26, 4, 6200, 860);
-
+        // The same at the rule engine spacing as built, over every phase of
+        // the core and state clocks and engine starts one core cycle apart,
+        // runs under +rule_spacing_only. Variant B has four engines of two
+        // lookup ports, and variant A two of four ports, one of them C
+        // without a lookup.
         // ---- stashed opens faster than one per sweep period
         $display("case stashed opens faster than the sweep");
         stash_drain(9000, 900, 12, 100);
@@ -1413,7 +1418,14 @@ module tb_state_engine;
         outside_frame(k_x, 4'd0);
         drain("after the scrub");
 
-        // ---- verdict
+        finish_run();
+    end
+
+    // ------------------------------------------------------------------------
+    // Verdict
+    // ------------------------------------------------------------------------
+
+    task automatic finish_run();
         $display("%0d results checked, %0d SRAM model errors", results, bank.error_count());
         if (bank.error_count() != 0)
             fail("the SRAM model reported errors");
@@ -1424,7 +1436,7 @@ module tb_state_engine;
             $display("FAIL (%0d errors)", failures);
             $fatal(1, "state engine unit test failed");
         end
-    end
+    endtask
 
     initial begin
         #(PERIOD * 64'd40000000);
