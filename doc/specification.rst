@@ -952,18 +952,22 @@ spans more than L bits in one cycle. A header takes 128/L cycles, and the
 next header starts in the cycle after the last word of the previous one.
 Each engine takes the header FIFOs of its ports round robin, and a merge
 stage takes the requests of the engines round robin into the request FIFO,
-serving each engine at least 8 requests in 16 cycles. An engine holds at
-most 4 requests and its output register when the request FIFO is full.
+serving one request every second cycle while several engines wait. An
+engine holds at most 4 requests and its output register when the request
+FIFO is full.
 
 The pipeline stages are issue, lane address, RAM, RAM landing register, rule
 word, compare, hit, first-hit encoder and verdict map, followed by the
 engine's output queue and the registered merge. On idle engines the request
 leaves 128/L + 10 core cycles after the header is taken (26 in variant A,
-42 in variant B, measured in the run of the rule engine unit test), plus up
-to 3 cycles of merge contention. With every port
-of an engine receiving a header at once, the last request leaves at most 77
-core cycles after the headers are taken, 3 × 16 + 26 + 3 in variant A and
-32 + 42 + 3 in variant B.
+42 in variant B, measured in the run of the rule engine unit test), plus
+the merge contention. The merge registers its pick one cycle ahead and picks
+the engine it has just served once more, so with several engines waiting it
+serves every second cycle, and the last of the requests that reach it
+together waits up to 6 cycles in variant B and 2 in variant A (section
+10.4). With every port of an engine receiving a header at once, the last
+request leaves at most 3 × 16 + 26 + 2 = 76 core cycles after the headers
+are taken in variant A and 32 + 42 + 6 = 80 in variant B.
 
 The result of the search and the action table of section 2 give the lookup
 request. Its lookup kind, egress selector, reason, path, TCP flags and opener
@@ -1230,9 +1234,13 @@ following table.
 |       |                                            | flushed, the core answers every lookup      |
 |       |                                            | still waiting with DROP (STATE_RESET), and  |
 |       |                                            | the table is scrubbed (5.83 ms). The live   |
-|       |                                            | entry count returns to 0, and the scrub     |
-|       |                                            | latches the secret held in HASH_SECRET0 to  |
-|       |                                            | HASH_SECRET3. The limiter starts full.      |
+|       |                                            | entry count returns to 0. As built, this    |
+|       |                                            | scrub latches a zero secret, because it     |
+|       |                                            | starts before the copy of HASH_SECRET0 to   |
+|       |                                            | HASH_SECRET3 reaches the state domain, and  |
+|       |                                            | the limiter starts with at most 64 tokens   |
+|       |                                            | (Interface Specification, section 14). The  |
+|       |                                            | host must write SCRUB once it has ended.    |
 +-------+--------------------------------------------+---------------------------------------------+
 | ref   | configuration, host reset pin              | The clock monitors, the time base and the   |
 |       |                                            | reset holds restart, and every other domain |
@@ -1544,8 +1552,9 @@ total, variant A                                                                
 The second interval is counted for the first header of the engine of the
 youngest lookup, whose second header starts 128/L cycles after it. The
 third interval is measured by the state engine unit test
-(tests/unit/state_engine/run.sh, case of frames ending together at the rule
-engine spacing). It releases each request in the state cycle in which it
+(tests/unit/state_engine_latency/run.sh, which runs the case of frames
+ending together at the rule engine spacing of the state engine testbench
+alone). It releases each request in the state cycle in which it
 becomes readable as built. Engine e takes its first header 0 or 1 core
 cycles after the others, in every combination, and a request reaches the
 merge 128/L + 7 cycles after its header. The merge is simulated as built,
@@ -2398,32 +2407,51 @@ reset pin it is short unless the host holds the pin low for 0.88 µs or more.
 ------------------
 
 The shell regions are fixed rectangles shared by both variants, so the shell
-netlist and its placement do not depend on the variant. The regions are
-given in the following table.
+netlist and its placement do not depend on the variant. They are defined
+once, in flow/floorplan.py, which nextpnr runs as its pre-placement script
+for either variant. The regions are given in the following table in tile
+coordinates of the LFE5U-85F (x 0 to 126, y 0 to 95, inclusive bounds).
 
-+-------------+-----------------------------------------------+------------------------------------+
-| Region      | Contents                                      | Position                           |
-+=============+===============================================+====================================+
-| left ports  | RGMII I/O, MACs, parsers and ingress buffers  | along the left edge beside bank 6  |
-|             | of ports 0 to 3                               |                                    |
-+-------------+-----------------------------------------------+------------------------------------+
-| right ports | RGMII I/O, MACs, parsers and ingress buffers  | along the right edge beside bank 3 |
-|             | of ports 4 to 7                               |                                    |
-+-------------+-----------------------------------------------+------------------------------------+
-| SRAM        | SRAM controller and its I/O registers         | along the top edge, banks 0 to 2   |
-+-------------+-----------------------------------------------+------------------------------------+
-| host        | SPI interface, registers, rule loader, MDIO   | upper left, beside bank 7          |
-|             | master                                        |                                    |
-+-------------+-----------------------------------------------+------------------------------------+
-| core        | rule engines, state engine, verdict           | the centre                         |
-|             | sequencer, counters, drop log, egress         |                                    |
-+-------------+-----------------------------------------------+------------------------------------+
+===========  ==========  ==========  ====================================================
+Region       x           y           Instances bound to it
+===========  ==========  ==========  ====================================================
+ports_left   1 to 50     31 to 94    port[0] to port[3], egress[0] to egress[3],
+                                     counter_node_left
+ports_right  76 to 125   31 to 94    port[4] to port[7], egress[4] to egress[7],
+                                     counter_node_right
+sram_top     52 to 110   1 to 12     sram_ctrl
+host_upper   1 to 50     1 to 29     host_interface
+===========  ==========  ==========  ====================================================
 
-The regions are set from hierarchy names by a pre-placement script of the
-placer. The later change that adds the VLAN ID to the rule key and the
-connection key uses the reserved fields of the lane word, the request and
-the entry, so it changes only the core and the parser and leaves the shell
-regions in place.
+Each port instance holds the RGMII receive path, the MAC, the parser, the
+header FIFO and the ingress buffer of its port. The core takes the rest of
+the device: the rule engines, the state engine, the verdict order unit and
+sequencer, the drop log and the crossing FIFOs between them.
+
+Only flip-flops, block RAMs and multipliers (TRELLIS_FF, DP16KD, MULT18X18D,
+of which the shell uses no multiplier) are bound to the regions.
+The LUTs, carry chains and LUT RAMs of a shell instance follow them by
+wirelength, because the static placer did not finish its strict legalisation
+within 20 minutes with every logic cell of the port regions bound. Before it
+binds, the script checks that no region needs more than 60% of its sites of
+a bound type. After placement it reports, for every shell instance, the share
+of its bound and of its following cells inside the region, and fails a run in
+which a region keeps less than 97% of its bound cells. The shares of the
+release runs of both variants are given in runs/pnr-release.md, section 3.
+
+The strict legalisation of the static placer searches for each cell without
+end, and a cell of a cluster, such as a bound flip-flop with the LUT feeding
+it, can find no legal site left in its region. One or two of the four seeds
+of a netlist have stopped there (runs/pnr-release.md, section 5), and
+flow/pnr.sh ends such a run as a failure after 30 minutes without progress.
+The same seeds legalise without the regions, but not always with the
+clustered flip-flops unbound, so the cause is only partly known.
+
+The placement of variant A of 2dec85a on the committed seed is shown below
+as used bels per tile, with the regions outlined.
+
+.. image:: ../runs/img/pnr-a-2dec85a-seed2.png
+   :width: 60%
 
 12.2 Place and route settings
 -----------------------------

@@ -82,6 +82,49 @@ The other targets run outside CI. They are listed in the following table.
 Every stage is keyed on the content of its inputs, so a stage whose inputs are
 unchanged is not run again.
 
+### 3.1 Images
+
+`make pnr-a` and `make pnr-b` synthesize the variant, place and route it on
+the committed seed (2) with the shell regions and write
+build/pnr-a-seed2/hcfw_top.bit (or pnr-b). The run fails, after packing,
+when a clock misses its target, when the hold check finds a violation or
+does not show that it ran, or when an RGMII or SRAM pin loses its I/O cell
+register. The figures of this file come from the tool versions given in the
+following table.
+
+| Tool            | Version                                   |
+|-----------------|-------------------------------------------|
+| Yosys           | 0.69+post (git sha1 v0.69)                |
+| nextpnr-ecp5    | 0.11.1                                    |
+| ecppack         | Project Trellis 1.4-12-ge821bcb           |
+| Verilator       | 5.046                                     |
+| Icarus Verilog  | 13.0                                      |
+| Python          | 3.11.7                                    |
+| rumur           | v2025.02.02-1                             |
+
+### 3.2 Host bring-up
+
+After configuration the host brings the firewall up over SPI in the
+following order (doc/interface.rst, sections 6, 8 and 11):
+
+1. Release host_reset_n and read ID (0x48434657) and STATUS until both PLLs
+   are locked (bits 0 and 1).
+2. Wait for the 10 ms PHY reset to end before the first MDIO command, then
+   configure the PHYs through MDIO_COMMAND, with their RGMII receive and
+   transmit delays on (specification, section 11.3).
+3. Write the idle times and the limiter settings (IDLE_TCP to LIMIT_BURST).
+4. Write a random secret to HASH_SECRET0 to HASH_SECRET3, then 1 to SCRUB,
+   and wait until STATUS bit 2 is clear. Until then the table is hashed
+   with the zero secret of configuration.
+5. Load the rule image of each link or segment (LOAD_CONTROL, LOAD_DATA,
+   LOAD_STATUS) and commit it (COMMIT, COMMIT_STATUS). Variant B drops
+   every frame from I until its first commit.
+6. Set IRQ_ENABLE and let traffic in.
+
+After any state reset (RESET bit 10, the host reset pin or a PLL1 unlock)
+the host writes SCRUB again, because the scrub that the reset starts
+latches a zero secret (known issue 8).
+
 ## 4 Status
 
 The figures below come from the commits and run records named in each row.
@@ -150,7 +193,7 @@ What is met and what is open is summarized in the following table.
    took up to 81 cycles in the rate run, and such a lookup with a long rule
    engine wait exceeds the limit as well. The directed cases (worst
    1,929.0 ns, top_state_move_home_latency in B) and the rate-run probes
-   (worst 1,943.9 ns in B) meet it at 2dec85a, and unit.state_engine fails
+   (worst 1,943.9 ns in B) meet it at 2dec85a, and unit.state_engine_latency fails
    its check of the burst in variant B.
 5. The state pipeline model is a transaction model, not cycle by cycle, at
    the smallest size at which requests collide (one-way buckets, one stash
@@ -181,8 +224,16 @@ What is met and what is open is summarized in the following table.
    (RGMII-ID), and transmit then leaves 0.27 ns. The MDC period and an
    assumed 10 ms PHY reset minimum have no margin at a fast oscillator, and
    the MISO delay can exceed its 40 ns figure at the routed path bounds.
-8. The hash secret is zero at configuration. Until the host writes a secret
-   and a scrub, a peer that chooses its keys can place them in chosen buckets.
+8. The hash secret is zero at configuration, and the scrub that a state
+   reset starts latches a zero secret as well, because it begins before the
+   host's secret reaches the state domain (runs/interface-review.md). Until
+   the host writes SCRUB again, a peer that chooses its keys can place them
+   in chosen buckets, and every lookup can be made to read eight words, so
+   no latency bound holds. After a state reset the limiter also starts with
+   at most 64 tokens instead of full, and with LIMIT_RATE at 0 every open
+   still takes a token. A drop-log read of an empty log can lose the first
+   word of a record completed during the read (doc/interface.rst, section
+   10).
 9. make check misses its aim of about 20 minutes. Its 102 tests took
    488.3 to 509.7 min of test time at efc8777 and 5aee730, so it needs at
    least 33 minutes on 15 cores whatever the order (runs/test-suite.md). Every top-level case
