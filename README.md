@@ -140,12 +140,12 @@ What is met and what is open is summarized in the following table.
 | egress_port alone                      | 167 MHz                        | 254.3 MHz                                           | runs/tx-path-ooc.md           |
 | rule_engines alone, A and B            | 133 MHz (100 MHz clock)        | A 154.68 and B 143.74 MHz, default seed (6df7622)   | runs/rule-engine-ooc.md       |
 | host_interface alone, A and B          | 133 MHz                        | 168.3 and 169.6 MHz                                 | runs/host-ooc.md              |
-| verdict_order alone                    | 133 MHz                        | 153.42 MHz, default seed (2c92226)                  | specification, section 10.6   |
+| verdict_order alone                    | 133 MHz                        | 150.63 MHz with the merge register and request FIFO, default seed (2dec85a) | runs/pnr-release.md |
 | state_engine alone                     | 120 MHz (90 MHz clock)         | met on all four seeds: 127.00, 129.30, 125.79 and 125.31 MHz on seeds 1 to 4 (efc8777) | runs/state-engine-ooc.md |
 | State engine request latency, idle bank | 30 cycles (hit in P), 45 (hit in S) | 27 and 41 cycles (tests/unit/state_engine at efc8777, the same at 5df78a7) | specification, section 5.10 |
 | State engine read groups, loaded bank  | state words first, short groups | unit.state_engine_words: all five checks pass; peak mix of variant B 5.488 words per lookup and 71.7% busy, against 6.191 and 80.6% with four-word groups | specification, section 5.4 |
-| Variant A on the device                | every clock met                | not met; routed and packed at efc8777 on seeds 1 to 4 with the shell regions (54 to 114 min of routing): state_clk 91.58 to 94.02 MHz and the RX clocks met (port 0 of seed 3 short by 0.007 ns), core_clk 91.46 to 99.60 and tx_clk 96.51 to 109.76 MHz; 63 routed crossings within their bounds | runs/pnr-readback-chain.md |
-| Variant B on the device                | every clock met                | not met; routed and packed at efc8777 on seeds 2 and 3 with the shell regions (91 and 156 min of routing): seed 2 meets core_clk (101.10), state_clk (93.34) and every RX clock and misses tx_clk (121.02 MHz); seed 3 meets tx_clk (136.02) and misses core_clk (85.84), state_clk (89.31) and RX 7 (120.82 MHz); 63 routed crossings within their bounds | runs/pnr-readback-chain.md |
+| Variant A on the device                | every clock and hold met on the committed seed and one other | not met; at 2dec85a seed 4 meets every clock and hold (core 102.64, tx 137.72, state 97.66, RX 130.34 MHz or more); the committed seed 2 misses tx_clk (119.49) and seed 1 misses tx_clk (123.55) and RX 3 (123.58); seed 3 stalled in placement; 0 hold violations and 63 routed crossings within bounds in every routed run | runs/pnr-release.md |
+| Variant B on the device                | every clock and hold met on the committed seed and one other | not met; at 2dec85a seeds 2 and 3 meet core_clk (102.56, 109.99) and tx_clk (135.89, 137.21) and miss state_clk (89.75, 87.88) and one RX clock (123.55, 124.19); seed 1 stalled in placement, seed 4 stopped in routing at 18,558 overused wires; 0 hold violations in every routed run | runs/pnr-release.md |
 | Lookups served, 10 ms rate run         | 8,929,464/s (A), 11,905,952/s (B) | A 8,928,500/s and B 11,904,400/s, the offered line rate, commit efc8777 (same at 5df78a7) | runs/rate-runs.md |
 | Frames lost that the model does not predict, rate run | none                           | none in either variant, commit efc8777 | runs/rate-runs.md |
 | Latency, idle egress port              | under 2 µs                     | not met by derivation in B: the youngest of eight aligned hits in S with moves home 2,001.9 ns with the routed crossing bounds, 2,046.3 ns with a sweep search group (A 1,979.7 ns); measured at 2dec85a: directed cases worst 1,929.0 ns (B, top_state_move_home_latency), rate-run probes worst A 1,730.8 ns and B 1,943.9 ns | specification, sections 10.4 and 10.7 |
@@ -158,30 +158,34 @@ What is met and what is open is summarized in the following table.
 
 ## 5 Known issues
 
-1. Neither variant meets timing on the device (runs/pnr-readback-chain.md,
-   section 5). At efc8777 state_clk and the RX clocks meet their targets on
-   every routed seed of variant A but one RX clock short by 0.007 ns, and
-   on seed 2 of variant B; seed 3 of variant B misses state_clk by 0.8%
-   and RX 7 by 3.3%. tx_clk misses on every seed but seed 3 of variant B
-   (96.51 to 121.02 MHz) on the read of a 128-entry LUT RAM stream queue
-   into its head register, four levels across the 16 RAM cells of the
-   queue. core_clk misses on every seed but seed 2 of variant B (85.84 to
-   99.60 MHz) on the acceptance of a request by the verdict order unit. Four changes of
-   the tx read side (registered flags and bypass drop, aa60f07; registered
-   verdict on arrival, 467863d; fanout copies of the tx reset, 4320387;
-   registered descriptor, 2c92226) each moved its worst path elsewhere.
-   tx_clk met its target in one routed run only, variant B of 988ac9f on
-   seed 3 (125.14 MHz).
-2. Routing takes 54 to 156 minutes of router1 per routed seed at efc8777,
-   but seeds 1 and 4 of variant B had not finished when the record was
-   written, and variant B converges more
-   slowly than variant A. Seed 1 of variant B of 2c92226 stalled in the
-   strict legalisation of the static placer with the shell regions, which
-   flow/pnr.sh ends after 30 minutes without progress. A run whose clocks
-   miss is packed by flow/pnr.sh and ends as a failure.
-3. The committed seed (1) of variant B is not routed at efc8777, and no
-   seed of either variant meets every clock, so the release condition of
-   the committed seed and one other seed is open for both variants.
+1. Neither variant meets every clock on two seeds (runs/pnr-release.md).
+   At 2dec85a core_clk meets its target on every routed seed of both
+   variants, and seed 4 of variant A meets every clock and hold. tx_clk
+   misses on seeds 1 and 2 of variant A (123.55 and 119.49 MHz) through the
+   LUT RAM slot tables of the stream read side, whose cells follow the
+   shell registers by wirelength only and were placed 30 to 40 tiles away.
+   state_clk misses on seeds 2 and 3 of variant B (89.75 and 87.88 MHz) from
+   the waiting flag of the state engine into a group word of the bank, 8
+   levels that are mostly routing. One RX clock misses on three runs (123.55
+   to 124.19 MHz) on the MAC's frame_valid into the parser's address
+   capture. Five changes of the tx read side (aa60f07, 467863d, 4320387,
+   2c92226, 2dec85a) each moved its worst path elsewhere.
+2. Placement with the shell regions stalls in the strict legalisation of
+   the static placer on some seeds (seed 3 of variant A and seed 1 of
+   variant B at 2dec85a), which flow/pnr.sh ends after 30 minutes without
+   progress. The same seeds legalise without the regions; unbinding the
+   flip-flops fed by LUTs let one of them through but not the other, and
+   binding the shell LUT RAMs as well stalled two more seeds
+   (runs/pnr-release.md, section 5). Variant B routes in 3.6 to 4.1 hours of
+   router1 against 1 to 1.3 hours for variant A, with half of its congestion
+   in the rule engines (section 6), and seed 4 of variant B was stopped at
+   18,558 overused wires after 14,987 s. A run whose clocks miss is packed
+   by flow/pnr.sh and ends as a failure.
+3. The committed seed was moved from 1 to 2 (5e5d3ad) because seed 1
+   stalled in placement in variant B, before the results of seeds 1 and 2
+   were known. Seed 2 misses tx_clk in variant A and state_clk and RX 7 in
+   variant B, so the release condition of the committed seed and one other
+   seed is met by neither variant.
 4. The 2 µs latency limit is not met by derivation in variant B
    (specification, section 10.4). Followed from clock edge to clock edge,
    the youngest of eight frames that end together, each hitting in its
@@ -242,7 +246,9 @@ What is met and what is open is summarized in the following table.
    runs at about 21 µs of simulated time per second. The longest single
    tests are variant B cases of 12 to 16 minutes and unit.state_engine
    (known issue 17).
-10. Not built yet: hold analysis (this nextpnr reports none). The line
+10. nextpnr checks hold only for register paths inside one clock, with no
+    clock skew on the global clocks and no I/O paths (runs/hold-check.md),
+    and every routed run of 2dec85a passes it. The line
     coverage figure rests on 24 of the 62 case runs. The netlist run has no
     timing, is two-state and models no GSR, and no faulty netlist cell was
     planted in it. The four-state run forwards one 64-byte frame into and
@@ -276,9 +282,10 @@ What is met and what is open is summarized in the following table.
     outcome is this discard (runs/test-suite.md, section 5).
 13. The state engine alone meets 120 MHz on all four seeds at efc8777 with
     5.3 to 9.3 MHz of margin, but routing is about 80% of its worst paths,
-    so a change of them can lose the target again. verdict_order alone
-    reaches 153.42 MHz against 133 MHz on one seed, and its paths into the
-    rule engines and the sequencer are not in that run.
+    so a change of them can lose the target again, as on seeds 2 and 3 of
+    variant B at 2dec85a. verdict_order alone with the merge register and
+    the request FIFO reaches 150.63 MHz against 133 MHz on one seed
+    (tests/unit/verdict_order/core_path_ooc.v).
 14. rx_buffer_full and drop_late are compared above zero by
     top_core_check_drops, drop_bypass_full by top_bypass_fill and moves by
     top_state_moves (runs/test-suite.md, section 5). drop_bypass_full is
