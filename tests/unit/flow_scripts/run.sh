@@ -59,7 +59,8 @@ done
 python3 "$root/scripts/flow_report.py" --hold "$hold/pass.log" --nextpnr-version "nextpnr-0.7" \
     > "$out/hold_version.log" 2>&1 && fail "hold check passed an unverified nextpnr version"
 python3 "$root/scripts/flow_report.py" --report "$cases/report.json" --log "$hold/fail.log" \
-    --elapsed 1 2> /dev/null | grep -q "^Hold check (nextpnr, after routing): 2 violations" \
+    --elapsed 1 > "$out/hold_excerpt.md" 2> /dev/null || true
+grep -q "^Hold check (nextpnr, after routing): 2 violations" "$out/hold_excerpt.md" \
     || fail "excerpt hold line of a failing log"
 
 # A report without its fmax section is refused

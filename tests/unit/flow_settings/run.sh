@@ -87,22 +87,22 @@ expect_failure seed_not_passed "$guarded: placement does not pass --seed \"\$see
 bad_copy flow/pnr.sh '/^placement=/s/--seed "$seed"/--seed 2/'
 expect_failure seed_fixed "$plain: placement does not pass --seed \"\$seed\" (seed 2)"
 
-bad_copy flow/pnr.sh 's/^seed=${3:-${SEED:-1}}$/seed=${3:-${SEED:-2}}/'
-expect_failure seed_default "$default: default seed 2, the specification's seed is 1"
+bad_copy flow/pnr.sh 's/^seed=${3:-${SEED:-2}}$/seed=${3:-${SEED:-3}}/'
+expect_failure seed_default "$default: default seed 3, the specification's seed is 2"
 
-bad_copy flow/pnr.sh 's/^seed=${3:-${SEED:-1}}$/seed=${3:-$SEED}/'
+bad_copy flow/pnr.sh 's/^seed=${3:-${SEED:-2}}$/seed=${3:-$SEED}/'
 expect_failure seed_no_default 'no default seed in: seed=${3:-$SEED}'
 
-bad_copy flow/flow.mk 's/^SEED ?= 1$/SEED ?= 3/'
-expect_failure make_seed "$make_seed: SEED 3, the specification's seed is 1"
+bad_copy flow/flow.mk 's/^SEED ?= 2$/SEED ?= 3/'
+expect_failure make_seed "$make_seed: SEED 3, the specification's seed is 2"
 
-bad_copy doc/specification.rst 's/^seed       1 /seed       4 /'
-expect_failure spec_seed "$default: default seed 1, the specification's seed is 4"
+bad_copy doc/specification.rst 's/^seed       2 /seed       4 /'
+expect_failure spec_seed "$default: default seed 2, the specification's seed is 4"
 
 bad_copy doc/specification.rst 's/^placer     static /placer     heap   /'
 expect_failure spec_placer "$plain: placer static, the specification's placer is heap"
 
-bad_copy doc/specification.rst '/^seed       1 /d'
+bad_copy doc/specification.rst '/^seed       2 /d'
 expect_failure spec_no_seed "section 'Place and route settings' gives no seed"
 
 bad_copy doc/specification.rst 's/^12.2 Place and route settings$/12.2 Implementation/'
