@@ -129,7 +129,7 @@ class Strata(unittest.TestCase):
 
     def test_placement_pool(self):
         anchors = {c["anchor"] for c in plant_faults.candidates(ROOT, "placement")}
-        for anchor in ("seed default 1",
+        for anchor in ("seed default 2",
                        "placement=( ... --placer static to heap",
                        'placement=( ... --seed "$seed"',
                        '[ "$floorplan" = 0 ] && placement=( ... --placer static to sa',
