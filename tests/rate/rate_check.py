@@ -26,8 +26,11 @@ CHECKED_PORT_COUNTERS = ("rx_frames", "rx_bytes", "rx_fcs_errors", "rx_symbol_er
 EXACT_GLOBAL_COUNTERS = ("opens", "refused_full", "refused_limiter", "closed", "scrubs",
                          "state_requests")
 
-CHECKS = ("simulation", "preload", "setup", "outcomes", "order", "counters", "latency",
-          "lookup_rate", "figures")
+CHECKS = ("simulation", "preload", "setup", "secret", "line_rate", "outcomes", "order",
+          "counters", "latency", "lookup_rate", "figures")
+
+GAP_NS           = 12 * BYTE_NS
+LINE_RATE_SHARE  = 0.999
 
 
 class Report:
@@ -57,6 +60,7 @@ def lines_of(folder, name, report, check):
 
 
 def read_stimulus(folder, report):
+    """Ident of every stimulus frame by its bytes."""
     frames = {}
     for port in range(8):
         rows = lines_of(folder, "port%d.stim" % port, report, "outcomes")
@@ -180,7 +184,7 @@ def check_order(expected, received, report):
         for ident, _ in received[port]:
             source = frames[ident]["port"]
             slot = frames[ident]["slot"]
-            if slot < last.get(source, -1):
+            if slot < last.get(source, slot):
                 report.fail("order", "port %d: frame %s of port %d left after a later frame" %
                             (port, ident, source))
             last[source] = slot
@@ -211,7 +215,7 @@ def check_counters(expected, spi, report):
         return
     figures = dict(zip(codes.GLOBAL_COUNTERS, glob))
     model_global = {name: model.get("global:%s" % name, 0) for name in codes.GLOBAL_COUNTERS}
-    model_global["scrubs"] = 1
+    model_global["scrubs"] = expected["scrubs"]
     for name in EXACT_GLOBAL_COUNTERS:
         if figures[name] != model_global[name]:
             report.fail("counters", "global %s = %d, model %d" %
@@ -228,6 +232,89 @@ def percentile(values, share):
     """Nearest-rank percentile."""
     ordered = sorted(values)
     return ordered[max(0, math.ceil(share * len(ordered)) - 1)]
+
+
+def check_secret(expected, spi, seen, report):
+    """The secret reached the registers and its scrub ran, and the preload hits are found.
+
+    A hit is an ACK from outside of a preloaded entry, sent before the
+    traffic. It is forwarded only if the design hashes its key to the bucket
+    that the preload used, so a preload under another secret fails here.
+    """
+    words = expected["secret_words"]
+    reads = {parts[1]: parts for parts in spi if parts and parts[0] == "R"}
+    polls = {parts[1]: parts for parts in spi if parts and parts[0] == "P"}
+    secret_writes = [parts for parts in spi if parts and parts[0] == "W" and
+                     codes.REG_HASH_SECRET0 <= int(parts[2], 16) <= codes.REG_SCRUB]
+    if expected["scrubs"] == 2:
+        readback = reads.get("secret_readback")
+        values = [int(value, 16) for value in readback[4:]] if readback else None
+        if values != words:
+            report.fail("secret", "HASH_SECRET0 to 3 read %s, written %s" %
+                        (" ".join("%08x" % v for v in values) if values else "nothing",
+                         " ".join("%08x" % w for w in words)))
+        started = reads.get("scrub_started")
+        if not started or not int(started[4], 16) & codes.STATUS_SCRUB_BUSY:
+            report.fail("secret", "STATUS after the SCRUB write %s, scrub running expected" %
+                        (started[4] if started else "not read"))
+        poll = polls.get("rescrubbed_scrub")
+        if not poll or poll[-1] != "ok":
+            report.fail("secret", "end of the scrub of the new secret not seen: %s" %
+                        (poll[-1] if poll else "no poll"))
+    elif expected["scrubs"] != 1 or any(words) or secret_writes:
+        report.fail("secret", "zero-secret run with %d scrubs, secret %s and %d secret writes" %
+                    (expected["scrubs"], words, len(secret_writes)))
+
+    hits = expected["hits"]
+    if len(hits) != 2 or sorted(hit["secondary"] for hit in hits) != [False, True]:
+        report.fail("secret", "%d preload hits, one in P and one in S expected" % len(hits))
+    for hit in hits:
+        where = "%s bucket %d" % ("secondary" if hit["secondary"] else "primary", hit["bucket"])
+        if any(words) and set(hit["buckets"]) & set(hit["zero_secret_buckets"]):
+            report.fail("secret", "hit %s in %s shares a bucket with the zero secret" %
+                        (hit["ident"], where))
+        places = seen.get(hit["ident"], [])
+        egress = expected["frames"][hit["ident"]]["egress"]
+        if [port for port, _ in places] != [egress]:
+            report.fail("secret", "hit %s of the entry in %s left on %s, model port %s, so "
+                        "the design does not hash its key there" %
+                        (hit["ident"], where, [port for port, _ in places] or "no port", egress))
+    report.figures["hits"] = sum(1 for hit in hits if seen.get(hit["ident"]))
+
+
+def check_line_rate(expected, sent, sizes, probe, report):
+    """Every port back to back through the window, with the frame sizes of the run's mix."""
+    start, end = probe.get("WINDOW_START"), probe.get("WINDOW_END")
+    if start is None or end is None:
+        report.fail("line_rate", "no window marks in the probe log")
+        return
+    first, last = float(start[0]), float(end[0])
+    busy = {port: 0.0 for port in range(8)}
+    for ident, info in expected["frames"].items():
+        if ident not in sent:
+            continue
+        begin, finish = sent[ident][0], sent[ident][1] + GAP_NS
+        busy[info["port"]] += max(0.0, min(finish, last) - max(begin, first))
+    shares = {port: busy[port] / (last - first) for port in range(8)}
+    for port in range(8):
+        if shares[port] < LINE_RATE_SHARE:
+            report.fail("line_rate", "port %d busy %.3f%% of the window, %.1f%% required" %
+                        (port, 100.0 * shares[port], 100.0 * LINE_RATE_SHARE))
+    report.figures["port_busy_least"] = min(shares.values())
+
+    mix = sorted(size for size, _ in expected["sizes"]["mix"])
+    traffic = sorted(set(size for ident, size in sizes.items()
+                         if expected["frames"].get(ident, {}).get("kind", "hit") != "hit"))
+    if traffic != mix:
+        report.fail("line_rate", "frame sizes sent %s, mix %s" % (traffic, mix))
+    counts = {}
+    for ident, size in sizes.items():
+        if expected["frames"].get(ident, {}).get("kind", "hit") != "hit":
+            counts[size] = counts.get(size, 0) + 1
+    report.figures["sizes_sent"] = counts
+    report.info("line rate: least busy port %.3f%% of the window; frames sent by size: %s" %
+                (100.0 * min(shares.values()),
+                 ", ".join("%d bytes %d" % item for item in sorted(counts.items()))))
 
 
 def check_latency(expected, sent, seen, report):
@@ -247,7 +334,7 @@ def check_latency(expected, sent, seen, report):
         if latency >= limit:
             report.fail("latency", "probe %s: %.1f ns, limit %.0f ns" % (ident, latency, limit))
     for ident, places in seen.items():
-        if frames[ident]["kind"] != "probe" and \
+        if frames[ident]["kind"] not in ("probe", "hit") and \
                 any(port == expected["probe_egress"] for port, _ in places):
             other_on_probe_egress += 1
     if other_on_probe_egress:
@@ -261,6 +348,7 @@ def check_latency(expected, sent, seen, report):
     report.figures["probes"] = len(latencies)
     report.figures["latency_worst"] = max(latencies)
     report.figures["latency_9999"] = percentile(latencies, 0.9999)
+    report.figures["latency_999"] = percentile(latencies, 0.999)
     report.figures["latency_mean"] = sum(latencies) / len(latencies)
     report.figures["latency_over"] = sum(1 for value in latencies if value >= limit)
     report.info("probe latency over %d of %d probes: worst %.1f ns, 99.99th percentile %.1f ns, "
@@ -268,6 +356,7 @@ def check_latency(expected, sent, seen, report):
                 (len(latencies), expected["probes"], max(latencies),
                  report.figures["latency_9999"], report.figures["latency_mean"],
                  report.figures["latency_over"], limit))
+    report.info("probe latency 99.9th percentile %.1f ns" % report.figures["latency_999"])
 
 
 def check_figures(expected, probe, sent, report):
@@ -367,9 +456,12 @@ def check(folder):
             report.fail("setup", "poll %s ended with %s" % (parts[1], parts[-1]))
 
     by_bytes = read_stimulus(folder, report)
+    sizes = {ident: len(data) for data, ident in by_bytes.items()}
     sent = read_sent(folder, report)
     received = read_received(folder, report, by_bytes)
     seen = check_outcomes(expected, sent, received, report)
+    check_secret(expected, spi, seen, report)
+    check_line_rate(expected, sent, sizes, probe, report)
     check_order(expected, received, report)
     check_counters(expected, spi, report)
     check_latency(expected, sent, seen, report)

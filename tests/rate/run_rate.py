@@ -15,21 +15,30 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
 
 
+def run_name(variant, secret, sizes):
+    """Run folder name: variant, then -mixed and -zero where they apply."""
+    return variant.lower() + ("-mixed" if sizes == "mixed" else "") + \
+        ("-zero" if secret == "zero" else "")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--variant", choices=("A", "B"), required=True)
+    parser.add_argument("--secret", choices=("keyed", "zero"), default="keyed")
+    parser.add_argument("--sizes", choices=("64", "mixed"), default="64")
     parser.add_argument("--folder", default=None)
     parser.add_argument("--measure-ms", type=float, default=10.0)
     parser.add_argument("--warmup-ms", type=float, default=1.0)
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--no-build", action="store_true")
+    parser.add_argument("--build-only", action="store_true")
     arguments = parser.parse_args()
 
     name = arguments.variant.lower()
-    folder = os.path.abspath(arguments.folder or os.path.join(ROOT, "build", "rate", name))
+    folder = os.path.abspath(arguments.folder or os.path.join(
+        ROOT, "build", "rate", run_name(arguments.variant, arguments.secret, arguments.sizes)))
     binary_folder = os.path.join(ROOT, "build", "rate", "obj-" + name)
     binary = os.path.join(binary_folder, "Vhcfw_tb")
-    os.makedirs(folder, exist_ok=True)
 
     # Testbench with the rate probe bound in
     if not arguments.no_build:
@@ -46,12 +55,16 @@ def main():
     if not os.access(binary, os.X_OK):
         print("FAIL: no testbench binary %s" % binary)
         return 1
+    if arguments.build_only:
+        return 0
+    os.makedirs(folder, exist_ok=True)
 
     # Stimulus, preload and expected outcomes
     result = subprocess.run([sys.executable, os.path.join(HERE, "rate_case.py"),
                              "--variant", arguments.variant, "--folder", folder,
                              "--measure-ms", str(arguments.measure_ms),
-                             "--warmup-ms", str(arguments.warmup_ms)])
+                             "--warmup-ms", str(arguments.warmup_ms),
+                             "--secret", arguments.secret, "--sizes", arguments.sizes])
     if result.returncode != 0:
         print("FAIL: rate case generation")
         return 1
@@ -64,8 +77,8 @@ def main():
     started = time.time()
     with open(os.path.join(folder, "sim.log"), "w") as log:
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=folder)
-    print("simulation of variant %s: exit status %d, %.0f s" %
-          (arguments.variant, result.returncode, time.time() - started))
+    print("simulation of %s: exit status %d, %.0f s" %
+          (os.path.basename(folder), result.returncode, time.time() - started))
 
     # Comparison and figures
     result = subprocess.run([sys.executable, os.path.join(HERE, "rate_check.py"), folder])

@@ -4,6 +4,7 @@
 # Planted errors against every check of the rate checker
 # ============================================================================
 
+import json
 import os
 import shutil
 import sys
@@ -26,19 +27,31 @@ PREAMBLE    = bytes([0x55] * 7 + [0xD5])
 # ----------------------------------------------------------------------------
 
 
-def write_clean_run(folder):
+def write_clean_run(folder, variant="A", keyed=True, mixed=False):
     """Run files as a correct design would leave them, from the model's outcomes."""
-    case, expected = rate_case.build("A", folder, measure_ns=40000.0, warmup_ns=50000.0)
+    # The window holds a whole number of 64-byte slots, so its count of
+    # lookups meets the line rate. The mixed sizes stretch the idle slots at
+    # the pattern starts to about 200 us.
+    warmup_ns = 250000.0 if mixed else 50000.0
+    case, expected = rate_case.build(variant, folder, measure_ns=60 * SLOT_NS,
+                                     warmup_ns=warmup_ns, keyed=keyed, mixed=mixed)
     traffic = 2.0e6
     frames = expected["frames"]
     stimulus = {}
     for send in case.sends:
         stimulus[str(send["ident"])] = send["frame"]
 
+    # Back to back at the nominal clock, the preload hits before the traffic
+    offset = rate_case.TRAFFIC_OFFSET_NS
+    starts = [traffic + offset + (start - offset) * SLOT_NS / rate_case.OFFSET_STEP_NS
+              for start in expected["slot_starts_ns"]]
     sent = {port: [] for port in range(8)}
     out = {port: [] for port in range(8)}
     for ident, info in sorted(frames.items(), key=lambda item: item[1]["slot"]):
-        first = traffic + info["slot"] * SLOT_NS
+        if info["kind"] == "hit":
+            first = traffic + 1500.0 * info["slot"]
+        else:
+            first = starts[info["slot"]]
         last = first + (8 + len(stimulus[ident])) * 8.0
         sent[info["port"]].append("S %s %.3f %.3f" % (ident, first, last))
         if info["egress"] is not None:
@@ -55,7 +68,7 @@ def write_clean_run(folder):
     window_start = traffic + expected["warmup_ns"]
     window_end = window_start + expected["measure_ns"]
     offered = sum(1 for ident, info in frames.items() if info["lookup"] and
-                  window_start <= traffic + info["slot"] * SLOT_NS +
+                  info["kind"] != "hit" and window_start <= starts[info["slot"]] +
                   (8 + len(stimulus[ident])) * 8.0 < window_end)
     cycles = int(expected["measure_ns"] * 0.089991)
     with open(os.path.join(folder, "rate_probe.log"), "w") as stream:
@@ -71,15 +84,24 @@ def write_clean_run(folder):
 
     counters = expected["counters"]
     lines = ["P id 53601.000 0000 48434657      ok",
-             "R version 58961.000 0001 0001010a",
-             "P commit_done 6000000.000 0014 00010002 ok",
-             "R commit 6000100.000 0014 00010002"]
+             "R version 58961.000 0001 %08x" % (0x00010100 | {"A": 0x0A, "B": 0x0B}[variant])]
+    if keyed:
+        lines += ["W 5900000.000 %04x %08x" % (codes.REG_HASH_SECRET0 + index, word)
+                  for index, word in enumerate(expected["secret_words"])]
+        lines += ["R secret_readback 5920000.000 %04x %s" % (
+                      codes.REG_HASH_SECRET0,
+                      " ".join("%08x" % word for word in expected["secret_words"])),
+                  "W 5925000.000 %04x 00000001" % codes.REG_SCRUB,
+                  "R scrub_started 5930000.000 0002 00ff0007",
+                  "P rescrubbed_scrub 11800000.000 0002 00ff0003 ok"]
+    lines += ["P commit_done 12000000.000 0014 00010002 ok",
+              "R commit 12000100.000 0014 00010002"]
     for port in range(8):
         values = [counters.get("%d:%s" % (port, name), 0) for name in codes.PORT_COUNTERS]
         lines.append("R end_port%d 9000000.000 %04x %s" % (
             port, codes.REG_PORT_COUNTER + 16 * port, " ".join("%08x" % v for v in values)))
     values = [counters.get("global:%s" % name, 0) for name in codes.GLOBAL_COUNTERS]
-    values[codes.GLOBAL_COUNTERS.index("scrubs")] = 1
+    values[codes.GLOBAL_COUNTERS.index("scrubs")] = expected["scrubs"]
     lines.append("R end_global 9000000.000 0180 %s" % " ".join("%08x" % v for v in values))
     lines.append("R table_status 8990000.000 002b 00000000")
     with open(os.path.join(folder, "spi.log"), "w") as stream:
@@ -114,9 +136,61 @@ def plant_preload(folder, expected):
 
 
 def plant_setup(folder, expected):
-    edit(folder, "spi.log", lambda lines: [line.replace("R commit 6000100.000 0014 00010002",
-                                                        "R commit 6000100.000 0014 00000013")
+    edit(folder, "spi.log", lambda lines: [line.replace("R commit 12000100.000 0014 00010002",
+                                                        "R commit 12000100.000 0014 00000013")
                                            for line in lines])
+
+
+def plant_secret(folder, expected):
+    def change(lines):
+        for index, line in enumerate(lines):
+            if line.startswith("R secret_readback "):
+                parts = line.split()
+                parts[-1] = "00000000"
+                lines[index] = " ".join(parts)
+        return lines
+    edit(folder, "spi.log", change)
+
+
+def plant_secret_hit(folder, expected):
+    """The hit in S missing from the probe egress, as under a preload of another secret."""
+    ident = [hit["ident"] for hit in expected["hits"] if hit["secondary"]][0]
+    data = bytes.fromhex(expected_frame_hex(folder, ident))
+    edit(folder, "port%d.out" % expected["probe_egress"],
+         lambda lines: [line for line in lines if not line.endswith((PREAMBLE + data).hex())])
+
+
+def expected_frame_hex(folder, ident):
+    for port in range(8):
+        lines = open(os.path.join(folder, "port%d.stim" % port)).read().splitlines()
+        for index, line in enumerate(lines):
+            parts = line.split()
+            if parts and parts[0] == "F" and parts[1] == ident:
+                return lines[index + 1]
+    raise KeyError(ident)
+
+
+def plant_line_rate(folder, expected):
+    """Port 3 (C0, no lookups) pauses 20 us in the middle of the window."""
+    middle = 2.0e6 + expected["warmup_ns"] + expected["measure_ns"] / 2
+
+    def change(lines):
+        for index, line in enumerate(lines):
+            parts = line.split()
+            if float(parts[2]) > middle:
+                lines[index] = "S %s %.3f %.3f" % (parts[1], float(parts[2]) + 20000.0,
+                                                   float(parts[3]) + 20000.0)
+        return lines
+    edit(folder, "port3.sent", change)
+
+
+def plant_sizes(folder, expected):
+    """A mix that leaves out the 64-byte frames the run sent."""
+    path = os.path.join(folder, "rate_expected.json")
+    data = json.load(open(path))
+    data["sizes"]["mix"] = [[576, 1]]
+    with open(path, "w") as stream:
+        json.dump(data, stream)
 
 
 def plant_outcomes(folder, expected):
@@ -143,10 +217,11 @@ def plant_counters(folder, expected):
 
 def plant_latency(folder, expected):
     def change(lines):
-        parts = lines[0].split()
+        first_probe = len(expected["hits"])
+        parts = lines[first_probe].split()
         parts[1] = "%.3f" % (float(parts[1]) + 1200.0)
         parts[2] = "%.3f" % (float(parts[2]) + 1200.0)
-        lines[0] = " ".join(parts)
+        lines[first_probe] = " ".join(parts)
         return lines
     edit(folder, "port%d.out" % expected["probe_egress"], change)
 
@@ -167,17 +242,25 @@ def plant_figures(folder, expected):
                                                   if not line.startswith("STASH")])
 
 
-PLANTS = {
-    "simulation":  plant_simulation,
-    "preload":     plant_preload,
-    "setup":       plant_setup,
-    "outcomes":    plant_outcomes,
-    "order":       plant_order,
-    "counters":    plant_counters,
-    "latency":     plant_latency,
-    "lookup_rate": plant_lookup_rate,
-    "figures":     plant_figures,
-}
+# Plant, its function and the checks it must fail
+PLANTS = (
+    ("simulation",  plant_simulation,  ["simulation"]),
+    ("preload",     plant_preload,     ["preload"]),
+    ("setup",       plant_setup,       ["setup"]),
+    ("secret",      plant_secret,      ["secret"]),
+    ("secret_hit",  plant_secret_hit,  ["outcomes", "secret"]),
+    ("line_rate",   plant_line_rate,   ["line_rate"]),
+    ("sizes",       plant_sizes,       ["line_rate"]),
+    ("outcomes",    plant_outcomes,    ["outcomes"]),
+    ("order",       plant_order,       ["order"]),
+    ("counters",    plant_counters,    ["counters"]),
+    ("latency",     plant_latency,     ["latency"]),
+    ("lookup_rate", plant_lookup_rate, ["lookup_rate"]),
+    ("figures",     plant_figures,     ["figures"]),
+)
+
+# Clean runs: the keyed 64-byte run of variant A, and a zero-secret mixed-size run of B
+CLEAN_RUNS = (("A", True, False), ("B", False, True))
 
 
 def failed_checks(folder):
@@ -189,28 +272,38 @@ def main():
     work = tempfile.mkdtemp(prefix="rate_check_")
     status = 0
     try:
-        clean = os.path.join(work, "clean")
-        os.makedirs(clean)
-        expected = write_clean_run(clean)
-        failed, report = failed_checks(clean)
-        print("clean run: %s" % ("every check passes" if not failed else "fails " +
-                                 ", ".join(failed)))
-        if failed:
-            for name in failed:
-                for error in report.failures[name][:5]:
-                    print("  %s: %s" % (name, error))
-            status = 1
+        for variant, keyed, mixed in CLEAN_RUNS:
+            name = "clean %s, %s secret, %s" % (variant, "keyed" if keyed else "zero",
+                                                "mixed sizes" if mixed else "64 bytes")
+            clean = os.path.join(work, "clean-%s" % variant)
+            os.makedirs(clean)
+            expected = write_clean_run(clean, variant, keyed, mixed)
+            failed, report = failed_checks(clean)
+            print("%s: %s" % (name, "every check passes" if not failed else "fails " +
+                              ", ".join(failed)))
+            if failed:
+                for check in failed:
+                    for error in report.failures[check][:5]:
+                        print("  %s: %s" % (check, error))
+                status = 1
 
-        for name in rate_check.CHECKS:
+        clean = os.path.join(work, "clean-A")
+        expected = json.load(open(os.path.join(clean, "rate_expected.json")))
+        planted = set()
+        for name, plant, wanted in PLANTS:
             copy = os.path.join(work, name)
             shutil.copytree(clean, copy)
-            PLANTS[name](copy, expected)
+            plant(copy, expected)
             failed, report = failed_checks(copy)
-            caught = failed == [name]
+            caught = failed == wanted
+            planted.update(wanted)
             print("planted %-12s -> fails %-30s %s" % (name, ", ".join(failed) or "nothing",
                                                        "PASS" if caught else "FAIL"))
             if not caught:
                 status = 1
+        if planted != set(rate_check.CHECKS):
+            print("no plant for %s" % ", ".join(sorted(set(rate_check.CHECKS) - planted)))
+            status = 1
     finally:
         shutil.rmtree(work, ignore_errors=True)
     print("PASS" if status == 0 else "FAIL")
