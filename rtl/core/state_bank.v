@@ -233,14 +233,14 @@ module state_bank #(
             burst_drains  <= take_write && ((last_write && burst_drains) || pressing);
 
             // A one-word key group leaves the bank free in the next cycle.
-            if (take_search || (take_slot && !slot_single)) begin
+            // The group word follows the wants while no group runs, like the
+            // group registers above, because it is read only in a group and
+            // the grant through the write queue flags was its longest path.
+            group_word <= read_index + 3'd1;
+            if (take_search || (take_slot && !slot_single))
                 group_active <= 1'b1;
-                group_word   <= read_index + 3'd1;
-            end else if (group_active) begin
-                group_word <= group_word + 3'd1;
-                if (group_word == group_end)
-                    group_active <= 1'b0;
-            end
+            else if (group_active && group_word == group_end)
+                group_active <= 1'b0;
 
             if (push_valid)
                 queue_tail <= queue_tail + 5'd1;

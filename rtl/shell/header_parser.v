@@ -51,20 +51,15 @@ module header_parser (
     // wraps. On the first byte of a frame the position still holds the last
     // frame's length, so every use below is gated by ~in_start.
     reg  [10:0] position;
-    reg         position_low;
+
+    wire [10:0] position_next = in_start ? 11'd1 : position + 11'd1;
+    wire        low_next      = in_start | (position < 11'd63);
 
     always @(posedge rx_clk or posedge rx_rst)
-        if (rx_rst) begin
-            position     <= 11'd0;
-            position_low <= 1'b1;
-        end else if (in_valid) begin
-            position     <= in_start ? 11'd1 : position + 11'd1;
-            position_low <= in_start | (position < 11'd63);
-        end
-
-    // Every fixed field lies in the first 64 bytes
-    wire       at_byte_position = in_valid & ~in_start & position_low;
-    wire [5:0] offset           = position[5:0];
+        if (rx_rst)
+            position <= 11'd0;
+        else if (in_valid)
+            position <= position_next;
 
     // ------------------------------------------------------------------------
     // Field capture
@@ -111,56 +106,85 @@ module header_parser (
 
     // Address windows and ARP fixed fields (htype 1, ptype 0x0800, hlen 6,
     // plen 4), decoded by equality so no carry chain sits on the enables
-    reg       ip_src_window;
-    reg       ip_dst_window;
-    reg       arp_src_window;
-    reg       arp_dst_window;
-    reg       arp_fixed_window;
-    reg [7:0] arp_expected;
+    function [12:0] windows;
+        input [5:0] at;
+        begin
+            windows = 13'd0;
+            case (at)
+                6'd12:               windows[0]  = 1'b1;
+                6'd13:               windows[1]  = 1'b1;
+                6'd14:               windows[2]  = 1'b1;
+                6'd16:               windows[3]  = 1'b1;
+                6'd17:               windows[4]  = 1'b1;
+                6'd20:               windows[5]  = 1'b1;
+                6'd21:               windows[6]  = 1'b1;
+                6'd23:               windows[7]  = 1'b1;
+                default: ;
+            endcase
+            case (at)
+                6'd26, 6'd27:        windows[8]  = 1'b1;
+                6'd28, 6'd29: begin
+                    windows[8]  = 1'b1;
+                    windows[10] = 1'b1;
+                end
+                6'd30, 6'd31: begin
+                    windows[9]  = 1'b1;
+                    windows[10] = 1'b1;
+                end
+                6'd32, 6'd33:        windows[9]  = 1'b1;
+                6'd38, 6'd39, 6'd40, 6'd41:
+                                     windows[11] = 1'b1;
+                default: ;
+            endcase
+            windows[12] = (at >= 6'd14) && (at <= 6'd19);
+        end
+    endfunction
 
-    always @(*) begin
-        ip_src_window    = 1'b0;
-        ip_dst_window    = 1'b0;
-        arp_src_window   = 1'b0;
-        arp_dst_window   = 1'b0;
-        arp_fixed_window = 1'b0;
-        arp_expected     = 8'h00;
-        case (offset)
-            6'd14, 6'd17:        arp_fixed_window = 1'b1;
-            6'd15: begin
-                arp_fixed_window = 1'b1;
-                arp_expected     = 8'h01;
-            end
-            6'd16: begin
-                arp_fixed_window = 1'b1;
-                arp_expected     = 8'h08;
-            end
-            6'd18: begin
-                arp_fixed_window = 1'b1;
-                arp_expected     = 8'h06;
-            end
-            6'd19: begin
-                arp_fixed_window = 1'b1;
-                arp_expected     = 8'h04;
-            end
-            6'd26, 6'd27:        ip_src_window = 1'b1;
-            6'd28, 6'd29: begin
-                ip_src_window  = 1'b1;
-                arp_src_window = 1'b1;
-            end
-            6'd30, 6'd31: begin
-                ip_dst_window  = 1'b1;
-                arp_src_window = 1'b1;
-            end
-            6'd32, 6'd33:        ip_dst_window  = 1'b1;
-            6'd38, 6'd39, 6'd40, 6'd41:
-                                 arp_dst_window = 1'b1;
-            default: ;
+    function [7:0] arp_value;
+        input [5:0] at;
+        case (at)
+            6'd15:   arp_value = 8'h01;
+            6'd16:   arp_value = 8'h08;
+            6'd18:   arp_value = 8'h06;
+            6'd19:   arp_value = 8'h04;
+            default: arp_value = 8'h00;
         endcase
-    end
+    endfunction
 
-    wire src_byte = (is_ipv4 & ip_src_window) | (is_arp & arp_src_window);
-    wire dst_byte = (is_ipv4 & ip_dst_window) | (is_arp & arp_dst_window);
+    // Every fixed field lies in the first 64 bytes. The windows are decoded
+    // from the next position and registered with it, so they always equal a
+    // decode of the current offset. The capture enables are then in_valid,
+    // in_start and a few flags, which keeps the MAC's frame_valid one or two
+    // levels from the 64 address flip-flops it enables.
+    reg [12:0] window;
+    reg [7:0]  arp_expected;
+
+    always @(posedge rx_clk or posedge rx_rst)
+        if (rx_rst) begin
+            window       <= 13'd0;
+            arp_expected <= 8'h00;
+        end else if (in_valid) begin
+            window       <= low_next ? windows(position_next[5:0]) : 13'd0;
+            arp_expected <= arp_value(position_next[5:0]);
+        end
+
+    wire at_ethertype_high = in_valid & ~in_start & window[0];
+    wire at_ethertype_low  = in_valid & ~in_start & window[1];
+    wire at_version        = in_valid & ~in_start & window[2];
+    wire at_length_high    = in_valid & ~in_start & window[3];
+    wire at_length_low     = in_valid & ~in_start & window[4];
+    wire at_fragment_high  = in_valid & ~in_start & window[5];
+    wire at_fragment_low   = in_valid & ~in_start & window[6];
+    wire at_protocol       = in_valid & ~in_start & window[7];
+
+    wire ip_src_window    = window[8];
+    wire ip_dst_window    = window[9];
+    wire arp_src_window   = window[10];
+    wire arp_dst_window   = window[11];
+    wire arp_fixed_window = window[12];
+
+    wire src_byte = in_valid & ~in_start & ((is_ipv4 & ip_src_window) | (is_arp & arp_src_window));
+    wire dst_byte = in_valid & ~in_start & ((is_ipv4 & ip_dst_window) | (is_arp & arp_dst_window));
 
     always @(posedge rx_clk) begin
         if (in_valid && in_start) begin
@@ -169,32 +193,35 @@ module header_parser (
             nonfirst  <= 1'b0;
             protocol  <= 8'd0;
             arp_bad   <= 1'b0;
-        end else if (at_byte_position) begin
-            case (offset)
-                6'd12: ethertype_high <= in_data;
-                6'd13: begin
-                    is_ipv4 <= ({ethertype_high, in_data} == ETHERTYPE_IPV4);
-                    is_arp  <= ({ethertype_high, in_data} == ETHERTYPE_ARP);
-                end
-                6'd14: begin
-                    version <= in_data[7:4];
-                    ihl     <= in_data[3:0];
-                end
-                6'd16: total_length[15:8] <= in_data;
-                6'd17: total_length[7:0]  <= in_data;
-                6'd20: fragment_high      <= in_data[4:0];
-                6'd21: nonfirst <= is_ipv4 & ({fragment_high, in_data} != 13'd0);
-                6'd23: if (is_ipv4) protocol <= in_data;
-                default: ;
-            endcase
-
-            if (src_byte)
-                src_addr <= {src_addr[23:0], in_data};
-            if (dst_byte)
-                dst_addr <= {dst_addr[23:0], in_data};
-            if (is_arp && arp_fixed_window && in_data != arp_expected)
-                arp_bad <= 1'b1;
+        end else begin
+            if (at_ethertype_high)
+                ethertype_high <= in_data;
+            if (at_ethertype_low) begin
+                is_ipv4 <= ({ethertype_high, in_data} == ETHERTYPE_IPV4);
+                is_arp  <= ({ethertype_high, in_data} == ETHERTYPE_ARP);
+            end
+            if (at_version) begin
+                version <= in_data[7:4];
+                ihl     <= in_data[3:0];
+            end
+            if (at_length_high)
+                total_length[15:8] <= in_data;
+            if (at_length_low)
+                total_length[7:0]  <= in_data;
+            if (at_fragment_high)
+                fragment_high <= in_data[4:0];
+            if (at_fragment_low)
+                nonfirst <= is_ipv4 & ({fragment_high, in_data} != 13'd0);
+            if (at_protocol && is_ipv4)
+                protocol <= in_data;
         end
+
+        if (src_byte)
+            src_addr <= {src_addr[23:0], in_data};
+        if (dst_byte)
+            dst_addr <= {dst_addr[23:0], in_data};
+        if (in_valid && !in_start && is_arp && arp_fixed_window && in_data != arp_expected)
+            arp_bad <= 1'b1;
     end
 
     // ------------------------------------------------------------------------
@@ -203,7 +230,7 @@ module header_parser (
 
     // The options are skipped by counting IHL * 4 header bytes from offset
     // 14, so the L4 header starts wherever the IPv4 header ends.
-    wire ip_first_byte = at_byte_position & is_ipv4 & (offset == 6'd14);
+    wire ip_first_byte = at_version & is_ipv4;
     wire [15:0] checksum_term = position[0] ? {8'd0, in_data} : {in_data, 8'd0};
 
     always @(posedge rx_clk)

@@ -51,7 +51,9 @@ module ingress_stream (
 
     // Read data arrives two cycles after the grant. The words are written to
     // the slot at the write index, so the RAM output feeds the slot registers
-    // without a multiplexer.
+    // without a multiplexer. The two slots are registers rather than an array,
+    // because as LUT RAM they were placed outside the port region, 30 to 40
+    // tiles from the egress merge that reads them.
     reg [1:0]  count;
     reg        issued;
     reg        arriving;
@@ -62,7 +64,9 @@ module ingress_stream (
 
     initial count = 2'd0;
 
-    reg [36:0] slot [0:1];
+    reg  [36:0] slot_even;
+    reg  [36:0] slot_odd;
+    wire [36:0] slot_head = read_slot ? slot_odd : slot_even;
 
     // Words held, in flight and arriving stay below two. words_to_read
     // mirrors words_left != 0, so the request needs no wide compare.
@@ -76,10 +80,10 @@ module ingress_stream (
     // A waiting frame is withheld while a drop is pending, so the egress never
     // takes the first word of a frame that is being dropped.
     assign out_valid = (count != 2'd0) & (sending | (allow_start & ~hold));
-    assign out_data  = slot[read_slot][36:5];
-    assign out_first = slot[read_slot][4];
-    assign out_last  = slot[read_slot][3];
-    assign out_bytes = slot[read_slot][2:0];
+    assign out_data  = slot_head[36:5];
+    assign out_first = slot_head[4];
+    assign out_last  = slot_head[3];
+    assign out_bytes = slot_head[2:0];
 
     wire pop  = out_valid & out_ready;
     wire push = arriving;
@@ -88,9 +92,12 @@ module ingress_stream (
 
     wire grant_last = (words_left == 10'd1);
 
-    always @(posedge clk)
-        if (push)
-            slot[write_slot] <= {read_data, arriving_tag};
+    always @(posedge clk) begin
+        if (push && !write_slot)
+            slot_even <= {read_data, arriving_tag};
+        if (push && write_slot)
+            slot_odd  <= {read_data, arriving_tag};
+    end
 
     always @(posedge clk or posedge rst)
         if (rst) begin
