@@ -418,7 +418,8 @@ def line_rate_lookups(variant, sizes, window):
 
 
 def build(variant, folder, measure_ns=MEASURE_NS, warmup_ns=WARMUP_NS, keyed=True,
-          mixed=False):
+          mixed=False, zero_preload=False):
+    """zero_preload hashes the preload under the zero secret whatever the run's secret."""
     os.makedirs(folder, exist_ok=True)
     generator = random.Random(SEED + ord(variant))
     case = casekit.Case("rate_%s" % variant.lower(), variant)
@@ -459,8 +460,9 @@ def build(variant, folder, measure_ns=MEASURE_NS, warmup_ns=WARMUP_NS, keyed=Tru
 
     sweep_low = int((case.marks["preload"] + 100000.0) * PHASES_PER_NS)
     sweep_high = int((traffic_start + measure_end) * PHASES_PER_NS)
+    preload_secret = 0 if zero_preload else secret
     placed, ways, overflow, skipped = build_table(variant, generator, (sweep_low, sweep_high),
-                                                  secret)
+                                                  preload_secret)
     words = write_preload(os.path.join(folder, "preload.hex"), placed, ways, overflow)
 
     # Traffic of every port
@@ -579,12 +581,14 @@ def main():
     parser.add_argument("--warmup-ms", type=float, default=WARMUP_NS / 1.0e6)
     parser.add_argument("--secret", choices=("keyed", "zero"), default="keyed")
     parser.add_argument("--sizes", choices=("64", "mixed"), default="64")
+    parser.add_argument("--zero-preload", action="store_true")
     arguments = parser.parse_args()
     folder = os.path.abspath(arguments.folder)
     os.makedirs(folder, exist_ok=True)
     case, expected = build(arguments.variant, folder, arguments.measure_ms * 1.0e6,
                            arguments.warmup_ms * 1.0e6, keyed=arguments.secret == "keyed",
-                           mixed=arguments.sizes == "mixed")
+                           mixed=arguments.sizes == "mixed",
+                           zero_preload=arguments.zero_preload)
     print("generated %d frames, %d probes, %d preload words, script ends at %.1f us" %
           (len(case.sends), expected["probes"], expected["preload"]["words"],
            case.now / 1000.0))

@@ -32,6 +32,9 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--no-build", action="store_true")
     parser.add_argument("--build-only", action="store_true")
+    parser.add_argument("--zero-preload", action="store_true",
+                        help="preload hashed under the zero secret, which the secret check "
+                             "must fail")
     arguments = parser.parse_args()
 
     name = arguments.variant.lower()
@@ -64,7 +67,8 @@ def main():
                              "--variant", arguments.variant, "--folder", folder,
                              "--measure-ms", str(arguments.measure_ms),
                              "--warmup-ms", str(arguments.warmup_ms),
-                             "--secret", arguments.secret, "--sizes", arguments.sizes])
+                             "--secret", arguments.secret, "--sizes", arguments.sizes] +
+                            (["--zero-preload"] if arguments.zero_preload else []))
     if result.returncode != 0:
         print("FAIL: rate case generation")
         return 1
