@@ -288,12 +288,16 @@ def check_line_rate(expected, sent, sizes, probe, report):
     if start is None or end is None:
         report.fail("line_rate", "no window marks in the probe log")
         return
+    # The sent time of a frame is the sample of its first preamble byte, half
+    # a byte after its start, so the busy time runs from there for the length
+    # of frame, preamble and gap at the nominal clock.
     first, last = float(start[0]), float(end[0])
     busy = {port: 0.0 for port in range(8)}
     for ident, info in expected["frames"].items():
-        if ident not in sent:
+        if ident not in sent or ident not in sizes:
             continue
-        begin, finish = sent[ident][0], sent[ident][1] + GAP_NS
+        begin = sent[ident][0]
+        finish = begin + (len(PREAMBLE) + sizes[ident]) * BYTE_NS + GAP_NS
         busy[info["port"]] += max(0.0, min(finish, last) - max(begin, first))
     shares = {port: busy[port] / (last - first) for port in range(8)}
     for port in range(8):

@@ -53,7 +53,8 @@ def write_clean_run(folder, variant="A", keyed=True, mixed=False):
         else:
             first = starts[info["slot"]]
         last = first + (8 + len(stimulus[ident])) * 8.0
-        sent[info["port"]].append("S %s %.3f %.3f" % (ident, first, last))
+        # The peer logs its first byte at the rising edge, half a byte in
+        sent[info["port"]].append("S %s %.3f %.3f" % (ident, first + 4.0, last))
         if info["egress"] is not None:
             start = last + LATENCY_NS - len(PREAMBLE) * 8.0
             data = PREAMBLE + stimulus[ident]
