@@ -520,6 +520,7 @@ def build(variant, folder, measure_ns=MEASURE_NS, warmup_ns=WARMUP_NS, keyed=Tru
     case.at("traffic", measure_start)
     case.mark("measure")
     case.counters("measure")
+    measure_reads_ns = case.now - case.marks["measure"]
     case.at("traffic", measure_end)
     case.mark("measure_end")
     case.counters("window_end")
@@ -562,6 +563,7 @@ def build(variant, folder, measure_ns=MEASURE_NS, warmup_ns=WARMUP_NS, keyed=Tru
         "ppm": case.ppm,
         "ref_ppm": case.ref_ppm,
         "measure_ns": measure_ns,
+        "measure_reads_ns": measure_reads_ns,
         "warmup_ns": warmup_ns,
         "limit_us": case.now / 1000.0 + 1000.0,
         "drain_us": 60.0,

@@ -74,6 +74,12 @@ def main():
         return 1
     expected = json.load(open(os.path.join(folder, "rate_expected.json")))
 
+    # The window ends at its mark only if the counter reads at its start are done by then
+    if expected["measure_reads_ns"] >= expected["measure_ns"]:
+        print("FAIL: window of %.0f us is shorter than the counter reads at its start, %.0f us" %
+              (expected["measure_ns"] / 1000.0, expected["measure_reads_ns"] / 1000.0))
+        return 1
+
     # Simulation
     command = [binary, "+case=" + folder, "+limit_us=%.1f" % expected["limit_us"],
                "+drain_us=%.1f" % expected["drain_us"], "+ref_ppm=%.3f" % expected["ref_ppm"],
