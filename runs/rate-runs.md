@@ -3,33 +3,42 @@
 ## 1 Run
 
 A rate run simulates the complete design (hcfw_top with its testbench
-peers, SRAM model and SPI host, tests/tb) in Verilator at 64-byte line rate
-on all eight ports for a measured window of 10 ms, behind 1 ms of warm-up
-traffic, with the connection table at 131,072 live entries. Both variants
-are run with one make target outside CI:
+peers, SRAM model and SPI host, tests/tb) in Verilator at line rate on all
+eight ports for a measured window of 10 ms, behind 1 ms of warm-up traffic,
+with the connection table at 131,072 live entries. The frames are of 64
+bytes, or of a seeded mix of 64 to 2,000 bytes (section 2.1), and the table
+is hashed with a nonzero secret written by the host, or with the zero
+secret of configuration (section 2.3). The runs are made with two make
+targets outside CI:
 
     make rate
+    make rate-zero-secret
 
-which runs the checker's own test (section 5) and then, for each variant,
+`make rate` runs the checker's own test (section 5) and then four runs,
 
-    python3 tests/rate/run_rate.py --variant A --measure-ms 10 --jobs 3
-    python3 tests/rate/run_rate.py --variant B --measure-ms 10 --jobs 3
+    python3 tests/rate/run_rate.py --variant A --measure-ms 10 --jobs 3 --no-build
+    python3 tests/rate/run_rate.py --variant B --measure-ms 10 --jobs 3 --no-build
+    python3 tests/rate/run_rate.py --variant A --sizes mixed --measure-ms 10 --jobs 3 --no-build
+    python3 tests/rate/run_rate.py --variant B --sizes mixed --measure-ms 10 --jobs 3 --no-build
 
-RATE_JOBS sets the build jobs and RATE_MS the window. With `make -j2` the
-variants run side by side.
+after one build of each variant (`--build-only`). `make rate-zero-secret`
+runs the 64-byte runs with `--secret zero`, the runs of sections 6 to 12.
+RATE_JOBS sets the build jobs and RATE_MS the window. With `make -j3` three
+runs go side by side.
 
 Each run builds the top-level testbench with tests/tb/build.sh and the probe
 module tests/rate/rate_probe.sv bound into it (build/rate/obj-a, obj-b),
 writes the stimulus, the table preload and the expected outcome of every
-frame with tests/rate/rate_case.py (build/rate/a, b), simulates, and checks
-the run with tests/rate/rate_check.py. The checker prints one PASS or FAIL
-line per check and writes its figures to rate_figures.json.
+frame with tests/rate/rate_case.py (build/rate/a, b, a-mixed, b-mixed,
+a-zero, b-zero), simulates, and checks the run with
+tests/rate/rate_check.py. The checker prints one PASS or FAIL line per
+check and writes its figures to rate_figures.json.
 
 ## 2 Stimulus
 
 ### 2.1 Ports
 
-Every peer sends 64-byte frames back to back for 11.15 ms, each at its own
+Every peer sends frames back to back for 11.15 ms, each at its own
 clock. The peers are set to the limits of the tolerance, +100 ppm or
 -100 ppm, without drift, so that every lookup port carries line rate at its
 own clock and an egress port fed by a +100 ppm peer runs 70 ppm over its
@@ -67,6 +76,30 @@ write (T0, P0, T1) and half misses (U0, U1 and three quarters of P1). In
 variant B every egress has one source, and seven of the eight ports write on
 every lookup.
 
+In a mixed-size run every frame slot takes one size from a seeded draw
+(random.Random(2000 + the variant's character code)) with the weights of the
+following table, and slot k has the same size on every port. Slot k
+therefore starts at nearly the same time on every port, and the connection
+patterns, the frame order of the model and the 16-slot distance between
+the frames of a connection are those of the 64-byte runs. The small frames
+of all ports also arrive together, which is the densest lookup burst the mix
+can make.
+
+| Size        | Weight | Reason                                                  |
+|-------------|--------|---------------------------------------------------------|
+| 64 bytes    | 7      | lookup peak, as in the 64-byte runs                     |
+| 576 bytes   | 4      | common mid-size frame of traffic mixes                  |
+| 1,500 bytes | 1      | large frame of common traffic mixes                     |
+| 2,000 bytes | 1      | longest frame accepted (specification, section 2)       |
+
+The mix averages 481 bytes a frame and 4,007 ns a slot. A 2,000-byte frame
+fills the ingress buffer most and holds its egress longest. The slots end
+at least 64 slots after the window, so the idle slots at the ends of the
+connection patterns stay outside it. The line rate of lookups of a
+mixed-size run is that of its own slots: the lookup ports (six in A, eight
+in B) times the slots whose last byte falls in the window at the nominal
+clock, at +100 ppm, per second of window.
+
 ### 2.2 Probes
 
 Link 1 of variant A and segment 3 of variant B carry the probes. Their
@@ -74,9 +107,17 @@ outside port (P1, O3) sends unknown keys, whose lookups miss and drop, and in
 every fourth slot a probe: an ACK of a preloaded ESTABLISHED entry of that
 link or segment, each probe with its own entry. The inside port (T1, I3)
 opens and resets its own connections without replies, so the trusted or
-inside egress (T1, I3) carries only the probes, 4,146 in a run, and each
-probe finds it idle. The latency of a probe is taken from the last byte on its
-ingress pins to the first byte after the preamble on its egress pins.
+inside egress (T1, I3) carries only the probes, 4,146 in a 64-byte run, and
+each probe finds it idle. The latency of a probe is taken from the last byte
+on its ingress pins to the first byte after the preamble on its egress pins.
+
+A slot of the probe port takes a probe only when its last byte comes after
+the previous probe would have left the egress with the latency at the 2 µs
+limit, that is at least 2 µs plus the previous probe's frame, preamble and
+gap after the previous probe's last byte. Every fourth 64-byte slot meets
+this with 14 ns to spare, so the 64-byte runs keep their probes. In a
+mixed-size run a probe of 2,000 bytes holds off the probes of the next
+17 µs, and about 590 probes are sent, of every size of the mix.
 
 ### 2.3 Table preload
 
@@ -91,12 +132,28 @@ the buckets that the sweep passes during the run, with a last-seen time
 window, which is the expiry side of the churn. The opens and resets of the
 traffic are the other side.
 
-The preload is written after the configuration scrub and the rule commit, at
-the mark `preload`, through the write task of the SRAM model
-(tests/sim/zbt_sram.v, `store`), about 264,850 words with parity. The hash
-secret is zero, the value from configuration, which is the secret the scrub
-latched. Live entries carry last seen 32,767 (second -1), so their age is 0
-or 1 s whichever side of the phase their bucket lies. The state engine's
+The preload is written after the scrubs and the rule commit, at the mark
+`preload`, through the write task of the SRAM model (tests/sim/zbt_sram.v,
+`store`), about 264,850 words with parity. In a keyed run the host first
+writes the secret 6a09e667 bb67ae85 3c6ef372 a54ff53a to HASH_SECRET0 to
+HASH_SECRET3 after the configuration scrub, reads the four words back,
+writes 1 to SCRUB, reads STATUS with bit 2 set and polls STATUS until bit 2
+is clear, as the host bring-up of the README does. The scrub that follows
+latches the secret, so the run takes a second full scrub of about 5.9 ms
+before the preload. The buckets of every preloaded key are taken from the
+reference model's keyed hash (tests/refmodel/hashing.py, `buckets`) with
+that secret. In a zero-secret run the secret is the value from
+configuration, which the configuration scrub latched. Live entries carry
+last seen 32,767 (second -1), so their age is 0 or 1 s whichever side of
+the phase their bucket lies.
+
+Two preload hits check the preload through the design. Between the preload
+and the traffic, the probe port sends an ACK of a preloaded entry in its
+primary bucket and one of an entry in its secondary bucket, 1.0 and 2.5 µs
+after the mark. In a keyed run both buckets of each key differ from those
+of the zero secret. A hit is forwarded only if the design's keyed hash puts
+the key where the preload did, so a preload under another secret fails the
+secret check instead of measuring misses (section 5). The state engine's
 live count (TABLE_STATUS [17:0]) does not see the preload. It counts opens
 less frees from the scrub on, modulo 2^18, so after the run it reads the
 change of the table and wraps below zero when the sweep has freed more
@@ -124,15 +181,20 @@ The checks of rate_check.py are listed in the following table.
 | simulation  | the run did not reach its end, or any %Error (SRAM model checks included)                                       |
 | preload     | the probe log does not show the preload with the expected number of words                                       |
 | setup       | VERSION is not the variant, the commit was not acknowledged, a poll timed out                                   |
+| secret      | the secret did not read back, its scrub was not seen to start and end, or a preload hit was not forwarded       |
+| line_rate   | a port was busy less than 99.9% of the window, or the frame sizes sent differ from the run's mix                |
 | outcomes    | a frame was not sent, left a port the model does not give, or was not forwarded                                 |
 | order       | an egress port sent the frames of one ingress port out of arrival order                                         |
 | counters    | a port counter, or a global counter other than moves and expired, differs from the model                        |
-| latency     | a probe was lost, took 2 µs or more, or another frame left the probe egress                                     |
+| latency     | a probe was lost, took 2 µs or more, or a frame other than a probe or hit left the probe egress                 |
 | lookup_rate | fewer lookups were served than offered in the window less 64, or fewer than 99.9% of the line rate were offered |
 | figures     | a figure of the probe log is missing or inconsistent, or the window is short                                    |
 
 The global counter of expired entries is checked against the preloaded
-expired entries (0 to their number), and moves are reported only.
+expired entries (0 to their number), and moves are reported only. The
+global scrub count must be 2 in a keyed run and 1 in a zero-secret run. A
+port is busy from the first preamble byte of a frame to the end of the
+12-byte gap after it.
 
 ## 4 Probes of internal nets
 
@@ -168,7 +230,8 @@ that a correct design would leave (every frame where the model sends it,
 900 ns probe latency, the model's counters), and checks that every check
 passes. It then plants one error per check in a copy and requires that
 exactly that check fails. Its output in the make run at commit a779e64
-(section 6) is given below.
+(section 6) is given below. Section 13.2 gives the output of the test as
+extended for the secret and line_rate checks.
 
     clean run: every check passes
     planted simulation   -> fails simulation                     PASS
@@ -488,7 +551,204 @@ time together with a long wait in its rule engine. Specification section
 the passing latency check of the rate runs does not show that the limit
 holds at the peak mix.
 
-## 13 Failed or not checked
+## 13 Runs with a keyed secret and mixed frame sizes
+
+### 13.1 Runs
+
+The runs of sections 6 to 12 hashed the table with the zero secret and sent
+64-byte frames only. The harness now writes a nonzero secret through the
+host registers and scrubs before the preload, hashes the preload under that
+secret and checks two preload hits through the design (section 2.3), and
+adds one run per variant with mixed frame sizes up to 2,000 bytes (section
+2.1). The zero-secret 64-byte runs are kept as `make rate-zero-secret` and
+were repeated on the same RTL for comparison.
+
+The six runs were made on the RTL of commit 081b9fd, which registers the
+parser capture windows, holds the ingress stream slots in registers and
+takes the state bank group word from the wants outside a group. It was
+merged into the branch of the rate harness as 3c198b4, and both testbenches
+were built there (`run_rate.py --build-only`, 68 s for variant A with three
+jobs). The runs a, b and b-mixed were made at 5018d0c and the runs a-mixed,
+a-zero and b-zero at ba3ebc0, which differs from 5018d0c in the checker
+only (section 13.2). Three runs went side by side at a time on three cores
+at nice 5, beside eight place-and-route runs and other simulations, with
+the machine at a load of about 17 on 15 cores:
+
+    python3 tests/rate/run_rate.py --variant A --sizes 64 --measure-ms 10 --jobs 3 --no-build
+    python3 tests/rate/run_rate.py --variant B --sizes 64 --measure-ms 10 --jobs 3 --no-build
+    python3 tests/rate/run_rate.py --variant B --sizes mixed --measure-ms 10 --jobs 3 --no-build
+    python3 tests/rate/run_rate.py --variant A --sizes mixed --secret keyed --measure-ms 10 --jobs 3 --no-build
+    python3 tests/rate/run_rate.py --variant A --sizes 64 --secret zero --measure-ms 10 --jobs 3 --no-build
+    python3 tests/rate/run_rate.py --variant B --sizes 64 --secret zero --measure-ms 10 --jobs 3 --no-build
+
+These are the steps of `make -j3 rate` and `make -j3 rate-zero-secret`
+after the builds. Run a failed the line_rate check of 5018d0c, a fault of
+the check (section 13.2). Every check passes in all six runs with the
+checker of ba3ebc0, and again with that of 81fc486. The keyed runs take a
+second scrub and reach the end of the script at 24.0 ms (A) and 25.9 ms
+(B) of simulated time, against 17.9 and 19.8 ms without it.
+
+### 13.2 Checker
+
+The checker has two new checks, secret and line_rate (section 3). In the
+first run, a, line_rate failed on every port at 99.403% to 99.406% busy. The
+peer logs the first byte of a frame at the rising edge of its clock, half a
+byte after the byte starts, and the check counted from there to the end of
+the gap after the logged last byte, 4 ns short in every frame, 4 ns of
+672 ns at 64 bytes. The check now counts the length of frame, preamble and
+gap at the nominal clock from the logged first byte (ba3ebc0), and the
+checker test logs the first byte half a byte in, as the peer does. The
+ports of every run are then at least 99.990% busy. That is back to back
+for a peer at -100 ppm, whose bytes take 100 ppm longer than the nominal
+byte time that the check counts. The other checks of run a passed in both versions.
+
+The test now writes two clean runs, the keyed 64-byte run of variant A and
+a zero-secret mixed-size run of variant B (250 µs of warm-up, since the
+mixed sizes stretch the idle slots at the pattern starts), both with a
+window of 60 slots of 64 bytes. It plants 13 errors, each of which must
+fail exactly the checks given: a secret word read back wrong, the hit of
+the entry in its secondary bucket missing from the probe egress as under a
+preload of another secret (outcomes and secret), port 3 pausing 20 µs in
+the window, and a mix that leaves out the 64-byte frames that were sent
+(line_rate). Its output at 81fc486 is given below.
+
+    clean A, keyed secret, 64 bytes: every check passes
+    clean B, zero secret, mixed sizes: every check passes
+    planted simulation   -> fails simulation                     PASS
+    planted preload      -> fails preload                        PASS
+    planted setup        -> fails setup                          PASS
+    planted secret       -> fails secret                         PASS
+    planted secret_hit   -> fails outcomes, secret               PASS
+    planted line_rate    -> fails line_rate                      PASS
+    planted sizes        -> fails line_rate                      PASS
+    planted outcomes     -> fails outcomes                       PASS
+    planted order        -> fails order                          PASS
+    planted counters     -> fails counters                       PASS
+    planted latency      -> fails latency                        PASS
+    planted lookup_rate  -> fails lookup_rate                    PASS
+    planted figures      -> fails figures                        PASS
+    PASS
+
+The secret check was also seen to fail through the design. A short keyed
+run of variant A at ba3ebc0 took its preload hashed under the zero secret
+while the design hashed with the keyed one:
+
+    python3 tests/rate/run_rate.py --variant A --zero-preload --measure-ms 0.2 --warmup-ms 0.3 --jobs 1 --no-build --folder build/rate/a-zero-preload
+
+It simulated 13.7 ms in 708 s. Both hits and all 240 probes were dropped
+with reason NO_STATE, and the secret check failed with the following lines,
+besides the outcomes, counters and latency checks:
+
+    ERROR secret: hit 1 of the entry in primary bucket 93905 left on no port, model port 4, so the design does not hash its key there
+    ERROR secret: hit 2 of the entry in secondary bucket 6674 left on no port, model port 4, so the design does not hash its key there
+    CHECK secret       FAIL
+
+The line_rate and lookup_rate checks failed as well, for another reason.
+The counter snapshot at the start of the window reads 136 words over SPI,
+which takes 383 µs, so the window of 200 µs ended 383 µs after its start
+and ran past the end of the traffic. The window of the 10 ms runs is not
+affected. run_rate.py now refuses a window shorter than the counter reads
+at its start, which the rate case gives as measure_reads_ns.
+
+### 13.3 Results
+
+The figures of the 10 ms window are given in the following table. The line
+rate of the mixed-size runs is that of their own slots (section 2.1).
+
+| Figure                                | A, 64 B     | B, 64 B     | A, mixed    | B, mixed    | A, 64 B, zero | B, 64 B, zero | Target      |
+|---------------------------------------|-------------|-------------|-------------|-------------|---------------|---------------|-------------|
+| hash secret                           | keyed       | keyed       | keyed       | keyed       | zero          | zero          |             |
+| line rate of lookups per second       | 8,929,464   | 11,905,952  | 1,459,946   | 2,004,200   | 8,929,464     | 11,905,952    |             |
+| lookups offered per second            | 8,928,900   | 11,905,200  | 1,459,500   | 2,004,000   | 8,928,900     | 11,905,200    | line rate   |
+| lookups served per second             | 8,928,400   | 11,904,800  | 1,460,200   | 2,004,000   | 8,928,500     | 11,904,500    | offered     |
+| frames lost that the model forwards   | 0           | 0           | 0           | 0           | 0             | 0             | 0           |
+| frames forwarded that the model drops | 0           | 0           | 0           | 0           | 0             | 0             | 0           |
+| opens refused (table or stash full)   | 0           | 0           | 0           | 0           | 0             | 0             | 0           |
+| preload hits forwarded                | 2 of 2      | 2 of 2      | 2 of 2      | 2 of 2      | 2 of 2        | 2 of 2        | all         |
+| probes forwarded                      | 4,146       | 4,146       | 592         | 596         | 4,146         | 4,146         | all         |
+| probe latency, worst                  | 1,735.6 ns  | 1,947.6 ns  | 1,629.7 ns  | 1,688.9 ns  | 1,745.3 ns    | 1,952.6 ns    | 2,000 ns    |
+| probe latency, 99.9th percentile      | 1,711.6 ns  | 1,891.4 ns  | 1,629.7 ns  | 1,688.9 ns  | 1,705.8 ns    | 1,889.4 ns    | 2,000 ns    |
+| probe latency, mean                   | 1,297.1 ns  | 1,407.0 ns  | 1,245.3 ns  | 1,279.9 ns  | 1,300.8 ns    | 1,406.7 ns    |             |
+| probes at or over 2 µs                | 0           | 0           | 0           | 0           | 0             | 0             | 0           |
+| bank busy share                       | 58.8%       | 81.3%       | 11.3%       | 16.4%       | 58.9%         | 81.2%         |             |
+| bank efficiency                       | 92.6%       | 91.5%       | 92.5%       | 89.6%       | 92.5%         | 91.5%         | 70% assumed |
+| bank words per lookup served          | 5.926       | 6.144       | 6.991       | 7.365       | 5.935         | 6.142         |             |
+| stash peak occupancy, window          | 7           | 12          | 3           | 4           | 4             | 10            | 16 entries  |
+| engine latency, mean (state cycles)   | 31.4        | 37.3        | 30.2        | 34.2        | 31.4          | 37.2          |             |
+| engine latency, worst (state cycles)  | 68          | 87          | 63          | 71          | 67            | 81            |             |
+| least busy port in the window         | 99.990%     | 99.990%     | 99.990%     | 99.990%     | 99.990%       | 99.990%       | 99.9%       |
+| simulation time                       | 2,155 s     | 2,344 s     | 2,081 s     | 2,468 s     | 1,637 s       | 1,846 s       |             |
+
+The lookups offered count the lookup frames whose last byte falls in the
+window, and the lookups served count the results written in it, so a
+mixed-size run can serve a few more than it was offered. With 592 and 596
+probes the 99.9th percentile by nearest rank is the worst probe. Lines from
+the checker of the keyed 64-byte run of variant B:
+
+    frames: 132434 sent, 119988 received, 119988 forwarded by the model, 0 lost, 0 unexpected
+    line rate: least busy port 99.990% of the window; frames sent by size: 64 bytes 132432
+    probe latency over 4146 of 4146 probes: worst 1947.6 ns, 99.99th percentile 1947.6 ns, mean 1407.0 ns, 0 at or over the limit of 2000 ns
+    probe latency 99.9th percentile 1891.4 ns
+    bank: 573807 reads, 157655 writes, 168565 idle of which 67632 after a write; busy 81.3%, efficiency 91.5%, 6.144 words per lookup
+    lookups: 119052 offered, 119048 requests taken, 119048 served, 11904800 served per second, line rate 11905952
+    state engine latency: mean 37.3, worst 87 state cycles, 15304 lookups over 45
+
+and of the mixed-size run of variant B:
+
+    frames: 22114 sent, 19908 received, 19908 forwarded by the model, 0 lost, 0 unexpected
+    line rate: least busy port 99.990% of the window; frames sent by size: 64 bytes 11966, 576 bytes 6722, 1500 bytes 1700, 2000 bytes 1724
+    probe latency over 596 of 596 probes: worst 1688.9 ns, 99.99th percentile 1688.9 ns, mean 1279.9 ns, 0 at or over the limit of 2000 ns
+    bank: 119972 reads, 27616 writes, 752439 idle of which 17060 after a write; busy 16.4%, efficiency 89.6%, 7.365 words per lookup
+    lookups: 20040 offered, 20040 requests taken, 20040 served, 2004000 served per second, line rate 2004200
+
+The probe latency of the mixed-size runs by probe size is given in the
+following table, taken from the run files with the checker's own readers.
+
+| Probe size  | A probes | A worst    | A mean     | B probes | B worst    | B mean     |
+|-------------|----------|------------|------------|----------|------------|------------|
+| 64 bytes    | 296      | 1,605.8 ns | 1,245.7 ns | 302      | 1,688.9 ns | 1,309.1 ns |
+| 576 bytes   | 190      | 1,629.7 ns | 1,248.7 ns | 195      | 1,682.1 ns | 1,250.3 ns |
+| 1,500 bytes | 52       | 1,484.9 ns | 1,236.5 ns | 45       | 1,550.2 ns | 1,254.8 ns |
+| 2,000 bytes | 54       | 1,454.3 ns | 1,239.0 ns | 54       | 1,512.9 ns | 1,244.6 ns |
+
+### 13.4 Discussion
+
+The keyed secret changes where every preloaded key lies, so the keyed and
+zero-secret runs differ as two draws of the same table statistics do. On
+the same RTL the bank figures differ by less than 0.2% and the worst probe
+by 9.7 ns (A) and 5.0 ns (B), in either direction. The worst engine latency
+of variant B rose from 81 to 87 state cycles, and its stash peak from 10 to
+12 entries. The zero-secret runs on 081b9fd match those of 2dec85a
+(section 12) in the bank figures to the last digit or two, and their worst
+probes are 14.5 ns (A) and 8.7 ns (B) later, 1,745.3 and 1,952.6 ns, with
+mean latencies within 0.7 ns. The new RTL keeps the cycle behaviour of the
+state engine, and the shift of the worst probe follows from other crossing
+phases, which was not traced.
+
+The mixed-size runs carry 16% (A) and 17% (B) of the lookups of the 64-byte
+runs, and the bank is 11.3% and 16.4% busy. A lookup costs more words than
+at 64 bytes, 6.991 and 7.365, for two reasons. With the bank mostly idle,
+no other work waits at the start of a read group, so the groups are read
+whole (section 5.4 of the specification). The sweep reads and writes at a
+fixed rate of about 826,000 words per second (specification, section 10.3),
+which is 0.57 (A) and 0.41 (B) words per lookup served here against 0.09
+and 0.07 at 64 bytes. The probes of every size stay 310 ns or more inside
+the limit, and the larger probes are no later than the 64-byte ones. This
+agrees with the store-and-forward derivation of the specification (section
+10.4): a frame is stored whole before its header is released, so the
+latency from its last byte does not depend on its length. No frame was
+dropped for buffer space in either variant with 2,000-byte frames on every
+port (rx_buffer_full and drop_late are 0 on every port, as the model
+predicts).
+
+The worst probe of the keyed 64-byte run of variant B is 52.4 ns inside
+the limit, and its state engine took up to 87 cycles, six more than the 81
+of the runs since 59ce88a and of the zero-secret run on the same RTL. Known issue 4 of the README and section 10.4 of the
+specification state that such a lookup, meeting a long rule engine wait,
+leaves its egress later than 2 µs. The probes did not meet that
+coincidence in this run either.
+
+## 14 Failed or not checked
 
 The following items failed or were not checked.
 
@@ -505,14 +765,22 @@ The following items failed or were not checked.
   128K live through the state engine has not been run.
 - The live count register is not checked. It read 261,086 (A) and 261,123
   (B) at the end, which is the change of the table since the scrub modulo
-  2^18 (opens less closes less 1,058 and 1,021 sweep frees).
-- The hash secret was zero. A run with a nonzero secret needs a second
-  scrub (5.8 ms) before the preload and was not made.
+  2^18 (opens less closes less 1,058 and 1,021 sweep frees). In the runs of
+  section 13 it read 261,085 to 261,171.
+- The runs up to section 12 hashed the table with the zero secret. The
+  keyed runs of section 13 use one fixed secret, and no other secret was
+  run. The preload hits tell a wrong secret from the right one only in a
+  keyed run. In a zero-secret run they are plain hits.
 - The sweep passed about 1,430 buckets during a run, 1.1% of the table. A
   full second of sweep and the refresh writes at the bucket second
   boundaries of a whole table were not simulated.
-- Only 64-byte frames were sent, the peers did not drift, and no frame of
-  a connection came from two ports within 3 µs.
+- Up to section 12 only 64-byte frames were sent. The mixed-size runs of
+  section 13 give every port the same size in each slot, so the sizes of
+  the ports are aligned rather than independent, and one seed was run per
+  variant. A mixed-size run holds about 590 probes, so its 99.9th
+  percentile is its worst probe and the latency tail is sampled seven
+  times less than at 64 bytes. The peers did not drift, and no frame of a
+  connection came from two ports within 3 µs.
 - In variant A the U ports only missed, so BYPASS lookups that hit and the
   merge of P and U traffic on T were not loaded.
 - The runs of 2dec85a (section 12) were made from an export of the commit,
@@ -520,4 +788,14 @@ The following items failed or were not checked.
   passes, but at the peak mix of variant B the state engine latency has a
   tail that can coincide with a long rule engine wait and exceed 2 µs
   (specification, section 10.4). No run of the probes was long enough to
-  meet it.
+  meet it. The keyed 64-byte run of variant B (section 13) took up to 87
+  state cycles in the state engine, and its worst probe was 52.4 ns inside
+  the limit.
+- The runs of section 13 were made in a work tree with the steps of `make
+  rate` and `make rate-zero-secret` run by hand after the builds, not by
+  make from a clean clone. Run a failed the first version of the line_rate
+  check (section 13.2), and its files were checked again with the fixed
+  checker, not simulated again.
+- The line_rate check reads the stimulus and the peers' sent logs. It shows
+  that the peers sent back to back, not that the design took every frame,
+  which the outcomes and counters checks show.
