@@ -36,6 +36,15 @@ BINDINGS = [("port[%d]." % p, "ports_left") for p in range(4)] + \
 # stayed there for over 20 minutes without an end.
 BOUND_TYPES = ("TRELLIS_FF", "DP16KD", "MULT18X18D")
 
+# The output slots of the ingress streams follow by wirelength as well. With
+# their 1,184 flip-flops bound, the strict legalisation of variant A stalled
+# on three seeds of four; unbound, the stalled seed 2 legalised.
+FOLLOWING_NAMES = (".slot_even", ".slot_odd")
+
+
+def is_bound(name, cell):
+    return cell.type in BOUND_TYPES and not any(part in name for part in FOLLOWING_NAMES)
+
 # The static placer never returns when a region cannot hold its bound cells,
 # so their fill is checked first. The logic that follows is only reported, as
 # it may spill over the edge of its region.
@@ -74,7 +83,7 @@ def constrain():
         region = region_of(name)
         if region is None:
             continue
-        if cell.type not in BOUND_TYPES:
+        if not is_bound(name, cell):
             follow[region][cell.type] = follow[region].get(cell.type, 0) + 1
         elif sites[region].get(cell.type, 0) == 0:
             free[region][cell.type] = free[region].get(cell.type, 0) + 1
@@ -138,7 +147,7 @@ def report():
         region = region_of(name)
         if region is None or cell.bel is None:
             continue
-        kind = "bound" if cell.type in BOUND_TYPES else "following"
+        kind = "bound" if is_bound(name, cell) else "following"
         distance = distance_outside(ctx.getBelLocation(cell.bel), region)
         total, hits = counts.get((region, kind), (0, 0))
         counts[(region, kind)] = (total + 1, hits + (distance == 0))
