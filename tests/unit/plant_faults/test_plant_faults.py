@@ -109,7 +109,9 @@ class Strata(unittest.TestCase):
                     "rtl/core/verdict_order.v":   ("verdict_order", ["unit.verdict_order"]),
                     "rtl/shell/host_regs.v":      ("host_regs", ["unit.host"]),
                     "rtl/shell/ingress_write.v":  ("ingress", ["unit.ingress_buffer"]),
-                    "rtl/shell/tx_mac.v":         ("rtl", ["unit.egress_port"])}
+                    "rtl/shell/tx_mac.v":         ("rtl", ["unit.egress_port"]),
+                    "rtl/shell/sram_ctrl.v":      ("sram_ctrl", ["unit.sram_ctrl"]),
+                    "rtl/core/state_limiter.v":   ("limiter", ["unit.state_limiter"])}
         for path, (stratum, checks) in expected.items():
             self.assertEqual(plant_faults.stratum_of(row(file=path)), stratum, path)
             self.assertEqual(plant_faults.checks_for(path), checks, path)
