@@ -898,7 +898,10 @@ engine groups its writes into bursts and leaves one idle cycle after each
 burst (section 5.10), so the idle cycles cost one cycle per burst instead of
 one per write. A write may follow a read at once. The SRAM model of the
 testbench flags contention on the data pins, and the state engine unit test
-shows that it fails when the idle cycle is removed. The timing of these pins
+shows that it fails when the idle cycle is removed. The SRAM controller unit
+test checks in both halves of every cycle that the data pins drive only in
+the first half of a write data cycle, during and after state resets as
+well, and shows its check failing when a read follows a write at once. The timing of these pins
 has not been checked against an SRAM part or the routed delays (Interface
 Specification, section 4).
 

@@ -331,8 +331,8 @@ and the time of the whole fault test.
 |-----|-----------------------------|---------------------|-----------------------|-------------------------------------------------------------------|-----------|------------|
 | F13 | rtl/shell/header_parser.v   | invert_condition    | unit.rx_port          | caught: frame 5 status 4, expected 0                              | 3.0 s     | 4.1 s      |
 | F14 | rtl/shell/egress_merge.v    | constant_off_by_one | unit.egress_port      | caught: offer to first byte after the SFD 14 tx cycles, expected 15 | 296.7 s | 298.9 s    |
-| F15 | rtl/shell/sram_ctrl.v       | constant_off_by_one | unit.state_engine     | not caught: timed out at 1,200 s; passes when run to its end      | 1,389.6 s | see text   |
-| F16 | rtl/core/state_limiter.v    | constant_off_by_one | unit.state_engine     | not caught: passes when run to its end                            | 1,779.5 s | see text   |
+| F15 | rtl/shell/sram_ctrl.v       | constant_off_by_one | unit.sram_ctrl        | caught: 72 data pins driven outside a write data cycle            | 5.0 s     | 5.9 s      |
+| F16 | rtl/core/state_limiter.v    | constant_off_by_one | unit.state_limiter    | caught: 65534 opens with a token at burst 0xFFFF, expected 65535  | 5.8 s     | 6.5 s      |
 | F17 | rtl/core/drop_log.v         | constant_off_by_one | unit.host             | caught: DROP_LOG_STATUS reads 00000000                            | 333.5 s   | 334.3 s    |
 | F18 | rtl/shell/mdio_master.v     | invert_condition    | unit.host             | caught: MDIO write frame 0000000000000001                         | 207.5 s   | 208.4 s    |
 | F19 | rtl/top/rx_clock_monitor.v  | invert_condition    | unit.rx_clock_monitor | caught: port 0 up at 1100100000                                   | 24.1 s    | 25.3 s     |
@@ -343,14 +343,18 @@ F20 was not caught at e93906d, when unit.clock_reset checked only that the
 PHY resets were released by a deadline. It is caught from 4dcafec on,
 which added the check of the full PHY reset count to that unit test.
 
-The check of F15 and F16 builds two Verilator models of the state engine
-from scratch in the copy. On one core this takes longer than the runner's
+F15 and F16 were drawn with unit.state_engine as their check, which
+missed both (section 7.5). Their rows in the table above give the unit
+tests that replaced it and the times of the run of section 7.5.
+
+The check of F15 and F16 built two Verilator models of the state engine
+from scratch in the copy. On one core this took longer than the runner's
 limit of 1,200 s: `plant_faults.py run F15` ended with `timed out: time
 limit of 1200 s reached` while the copy was still compiling. Both rows
 were therefore planted in a copy by the script's own functions and the
-unit script was run there without a limit. Both copies passed, with the
-contention run first and then `887 results checked, 0 SRAM model errors`
-and `PASS`, the same as the tree.
+unit script was run there without a limit. Both copies passed after
+1,389.6 s and 1,779.5 s, with the contention run first and then `887
+results checked, 0 SRAM model errors` and `PASS`, the same as the tree.
 
 The planted faults go from 11 of 11 to 18 of 20 live rows caught, with
 F15 and F16 listed as misses in tests/known_failures.txt and F08 still
@@ -369,20 +373,121 @@ table.
 
 ### 7.5 F15 and F16
 
-F15 resets the write pipeline of sram_ctrl.v to 3'd1 instead of 3'd0.
-Three cycles after each state reset the data pins are then driven for half
-a cycle without a write command. A state reset starts a scrub, during
-which every lookup is bypassed and the bank is only written, so no read is
-in flight then and the SRAM model sees no contention. The drive is still a
-change at the pins, so F15 is not equivalent, and no test looks at the
-data pins outside a write or a read.
+F15 resets the write pipeline of sram_ctrl.v to 3'd1 instead of 3'd0. In
+the fourth cycle after the last cycle of each state reset the data pins
+then drive for half a cycle without a write command. A state reset starts
+a scrub, during which every lookup is bypassed and the bank is only
+written, so no read is in flight then and the SRAM model of
+unit.state_engine sees no contention. The drive is a change at the pins,
+so F15 is not equivalent. No test looked at the data pins outside a write
+or a read.
 
 F16 resets the token bucket of the limiter to 0xFFFE instead of 0xFFFF.
-The bucket is capped at LIMIT_BURST in the first cycle after the reset,
-so the fault shows only with a LIMIT_BURST of 0xFFFE or 0xFFFF, which the
-register allows. The bucket then starts one token short of full, and an
-open is refused one token early once the bucket has drained. The unit test
-uses bursts of 64 and 2 only.
+The bucket is capped at LIMIT_BURST in the first cycle after the reset. At
+a LIMIT_BURST of 0xFFFE both values are capped to 0xFFFE, so the fault
+shows only with LIMIT_BURST at 0xFFFF, the top of its range, held through
+the reset. The bucket then starts one token short of full, and the
+65,535th open after the reset is refused. unit.state_engine uses bursts of
+64 and 2 only.
+
+Two unit tests replace unit.state_engine as the checks of the two rows.
+They are written from specification sections 3.5, 5.13 and 8.1 and the
+LIMIT_RATE and LIMIT_BURST rows of the interface specification. Both run
+under Icarus in seconds, and each must fail its negative runs, which are
+listed in the following table.
+
+| Test               | Design and models                   | Negative runs                                                  |
+|--------------------|-------------------------------------|----------------------------------------------------------------|
+| unit.sram_ctrl     | sram_ctrl.v, ecp5_sim.v, zbt_sram.v | write data expected one cycle late, a read after each write    |
+| unit.state_limiter | state_limiter.v                     | 65,536 opens expected at a LIMIT_BURST of 0xFFFF               |
+
+unit.sram_ctrl presents writes, reads and idle cycles, 700 steps of them
+at random, and state resets of 20, 8, 1 and 2 cycles. In both halves of
+every cycle it checks that the data pins are undriven outside the first
+half of each write data cycle and carry the write data in it. It also
+checks the address and control pins from edge t + 3, the read data in
+cycle t + 7, that the reads in flight at a reset return nothing, and that
+the bank keeps its words through the resets.
+
+unit.state_limiter counts the opens that find a token. It checks a full
+bucket after a reset at a LIMIT_BURST of 1, 64, 0xFFFE and 0xFFFF, opens
+without refusal at a LIMIT_RATE of 0 that still empty the bucket, the
+refill of LIMIT_RATE each millisecond, capped at LIMIT_BURST also where
+the sum passes 0xFFFF, a lowered LIMIT_BURST that caps the bucket at once
+and a raised one that fills by LIMIT_RATE.
+
+Each data pin of the SRAM controller testbench reaches the bank model
+through a resistive switch (rtran), like a series resistor on the board.
+A drive then shows at strong strength on its own side only, so the
+testbench sees a drive of the controller even while the bank drives,
+including the bank's invalid window after T_CLZ, where a four-state bus
+shows X for one driver and for two alike. The model's own contention
+check does not see through the switch, and the testbench check takes its
+place. The model tests its control inputs with $isunknown of a
+concatenation, which Icarus 13 answers with 1 whatever the value, so
+these two reports are set aside as in the four-state run, and the
+testbench checks the control pins itself. Every other model report fails
+the test. The tree gave:
+
+    297 writes, 345 reads, 342 read returns checked, 3 abandoned, 4 state resets
+    4552 pin samples, 594 in write data cycles, 0 with both sides driving, 0 with a stray drive
+    PASS tb_sram_ctrl
+    0 SRAM model reports, 3130 set aside
+    negative run caught: ERROR: 72 data pins driven in cycle 38 outside a write data cycle at 418125
+    negative run caught: ERROR: controller and bank drive the data pins at once in cycle 53 at 587775
+
+    burst 0xFFFE after a reset: 65534 opens with a token
+    burst 0xFFFF after a reset: 65535 opens with a token
+    two opens and a refill of 3 at burst 0xFFFF: 65535 opens with a token
+    PASS tb_state_limiter
+    negative run caught: ERROR: burst 0xFFFF after a reset: 65535 opens with a token, expected 65536 at 5838767000
+
+plant_faults.py names the same checks for later draws in the two files,
+in place of unit.state_engine in the sram_ctrl and limiter strata of
+section 7.2, and unit.plant_faults checks both.
+
+Both rows were then run through tests/run_tests.py at 8f9b8ef, which ran
+the two unit tests on the tree first and gave each check its scaled limit
+(169 s and 154 s). Each check ended with its own failing verdict:
+
+    unit.sram_ctrl           fails: exit status 1: ERROR: 72 data pins driven in cycle 23 outside a write data cycle at 251475
+    PASS F15 caught by unit.sram_ctrl
+    unit.state_limiter       fails: exit status 1: ERROR: burst 0xFFFF after a reset: 65534 opens with a token, expected 65535 at 5838723000
+    PASS F16 caught by unit.state_limiter
+
+The machine ran place-and-route runs at a load of about 20, so the times
+are not CI figures. In the copy of F15 the testbench saw a stray drive of all 72 pins after
+each of the four resets, in cycles 23, 568, 811 and 949, the fourth cycle
+after the last cycle of each reset, and nowhere else. In the copy of F16
+every other count equals that of the tree. Both rows are removed from
+tests/known_failures.txt. The before-and-after figures are given in the
+following table.
+
+| Figure                  | Before                           | After                              |
+|-------------------------|----------------------------------|------------------------------------|
+| Live rows caught        | 18 of 20                         | 20 of 20, 18 of them from 7.4      |
+| Listed misses           | 2 (F15, F16)                     | 0                                  |
+| Check of F15            | unit.state_engine, passes        | unit.sram_ctrl, fails in 5.0 s     |
+| Check of F16            | unit.state_engine, passes        | unit.state_limiter, fails in 5.8 s |
+| Check time on the tree  | 34 min 26 s alone (section 6)    | 16.5 s and 11.4 s                  |
+| Fault tests F15 and F16 | could not end through the runner | 5.9 s and 6.5 s                    |
+
+F16 is caught at the limiter's own ports, not at the device's. In hcfw_top
+the limiter takes LIMIT_BURST from the state domain copy of the
+configuration registers (config_sync), which the state reset loads with
+its reset value of 64 at once and holds until the first copy arrives after
+the reset. The limiter and config_sync take copies of the state reset that switch in
+the same cycle, so the limiter's registered burst size is 64 in the first
+cycle after every state reset. token_take is a register of state_decide
+cleared by the same reset, so no open takes a token in that cycle, and the
+bucket is capped to 64 with or without F16. The token flags of 0xFFFE and
+0xFFFF are equal, so token_ok does not differ during the reset either. The
+fault therefore changes no pin and no host register of the device, which
+agrees with the interface specification (section 14.4, the bucket starts
+with the smaller of LIMIT_BURST and 64). This was argued from the RTL and
+not proved. No top-level case can catch F16, and a change that lets the
+configured LIMIT_BURST reach the limiter through a state reset would make
+it visible at the device, where unit.state_limiter already fails.
 
 ### 7.6 Commands
 
@@ -410,11 +515,24 @@ unit.flow_settings passed. The core was shared with the other runs of this
 record and the machine ran other work at a load of 15 to 18, so the times
 are not CI figures.
 
+The new checks of F15 and F16 were run at 8f9b8ef on two cores, with the
+copies in build/faults:
+
+    BUILD_DIR=... nice -n 5 bash tests/unit/sram_ctrl/run.sh
+    BUILD_DIR=... nice -n 5 bash tests/unit/state_limiter/run.sh
+    nice -n 5 python3 tests/run_tests.py --only 'fault.F1[56]' --jobs 2
+    nice -n 5 python3 tests/run_tests.py --only 'unit.plant_faults' --jobs 1
+
+The runner passed unit.sram_ctrl, unit.state_limiter, fault.F15 and
+fault.F16, and unit.plant_faults passed in 30.2 s with the elaboration
+verdicts of the build folder current.
+
 ### 7.7 Not checked
 
-- make check and the fault tests of tests/run_tests.py were not run. The
-  rows were run one by one with `plant_faults.py run`, which gives each
-  check the runner's own limit instead of the scaled one.
+- make check was not run. F15 and F16 were run through tests/run_tests.py.
+  The other rows were run one by one with `plant_faults.py run`, which
+  gives each check the runner's own limit instead of the scaled one, and
+  were not run again after the checks of F15 and F16 changed.
 - The scaled limit of tests/run_tests.py comes from the check's time on
   the tree in the same run, which can be a run with its build current,
   while a faulty copy builds from scratch. unit.verdict_order took 0.8 s
@@ -423,10 +541,22 @@ are not CI figures.
   reported as not caught on a loaded machine.
 - The check of a faulty copy is capped at the runner's unit limit of
   1,200 s, even when the scaled limit is higher. unit.state_engine in a
-  copy exceeds it on one core, so F15 and F16 could not end through the
-  runner, and F07 ends within it only because its contention run fails.
-- F15 and F16 were not shown equivalent, and no unit test checks the data
-  pins outside a transfer or a LIMIT_BURST of 0xFFFE or more.
+  copy exceeds it on one core, and F07 ends within it only because its
+  contention run fails.
+- F16 is caught at the limiter's ports only. In hcfw_top it changes no pin
+  and no host register (section 7.5), which was argued from the RTL and
+  not proved, so no top-level case can catch it.
+- unit.sram_ctrl resets the controller only while no write lies between
+  its address and its data cycle, because the bank would take that word
+  from undriven pins. What a state reset does to such a write is not
+  specified beyond the scrub that follows it.
+- The series switch of unit.sram_ctrl hides the data pins from the SRAM
+  model's own contention check, whose place the testbench check takes.
+  unit.sram_ctrl uses the nominal timing of the model at one bank clock
+  lag of 90 degrees, with no routed delays.
+- unit.state_limiter takes tokens four cycles apart, the closest spacing of
+  the decision stage. Closer takes, which the limiter's flags allow for, are
+  not tested.
 - unit.plant_faults has no case for the new outcomes. The time-out rule
   was seen to fail a fault once, on F10 at 4a64e0d and on F15 through the
   runner, and the signal rule on the first run of F16, whose check was
