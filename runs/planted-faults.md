@@ -484,10 +484,27 @@ bucket is capped to 64 with or without F16. The token flags of 0xFFFE and
 0xFFFF are equal, so token_ok does not differ during the reset either. The
 fault therefore changes no pin and no host register of the device, which
 agrees with the interface specification (section 14.4, the bucket starts
-with the smaller of LIMIT_BURST and 64). This was argued from the RTL and
-not proved. No top-level case can catch F16, and a change that lets the
-configured LIMIT_BURST reach the limiter through a state reset would make
-it visible at the device, where unit.state_limiter already fails.
+with the smaller of LIMIT_BURST and 64).
+
+tests/faults/F16/run.sh proves the limiter part of this with SymbiYosys by
+k-induction (depth 4, yices) on two copies of state_limiter.v, as built and
+with F16 planted through its table row, side by side on the same inputs.
+The environment of hcfw_top enters as two assumptions: LIMIT_BURST is 64
+while the reset is high, and no token is taken in the first cycle after
+it. The proof asserts equal token_ok outputs and an equal bucket from the
+second cycle after the reset. Without the first assumption the bucket
+assertion must fail, and it does at step 3 of a bounded run:
+
+    masked: successful proof by k-induction.
+    unmasked: failed assertion masking._witness_.check_assert_masking_sv_106_16 at masking.sv:106.17-106.59 step 3
+    PASS F16 proof
+
+The two assumptions were read from hcfw_top.v, bus_sync.v and
+state_decide.v and are not proved. No top-level case can catch F16, and a
+change that lets the configured LIMIT_BURST reach the limiter through a
+state reset would make it visible at the device, where unit.state_limiter
+already fails. F16 stays a live row, since the limiter's own ports show
+it.
 
 ### 7.6 Commands
 
@@ -522,6 +539,7 @@ copies in build/faults:
     BUILD_DIR=... nice -n 5 bash tests/unit/state_limiter/run.sh
     nice -n 5 python3 tests/run_tests.py --only 'fault.F1[56]' --jobs 2
     nice -n 5 python3 tests/run_tests.py --only 'unit.plant_faults' --jobs 1
+    BUILD_DIR=... nice -n 5 bash tests/faults/F16/run.sh
 
 The runner passed unit.sram_ctrl, unit.state_limiter, fault.F15 and
 fault.F16, and unit.plant_faults passed in 30.2 s with the elaboration
@@ -544,8 +562,9 @@ verdicts of the build folder current.
   copy exceeds it on one core, and F07 ends within it only because its
   contention run fails.
 - F16 is caught at the limiter's ports only. In hcfw_top it changes no pin
-  and no host register (section 7.5), which was argued from the RTL and
-  not proved, so no top-level case can catch it.
+  and no host register (section 7.5). The proof of tests/faults/F16 rests
+  on two assumptions about hcfw_top that are not proved, and it is not
+  part of CI.
 - unit.sram_ctrl resets the controller only while no write lies between
   its address and its data cycle, because the bank would take that word
   from undriven pins. What a state reset does to such a write is not
