@@ -384,9 +384,9 @@ or a read.
 
 F16 resets the token bucket of the limiter to 0xFFFE instead of 0xFFFF.
 The bucket is capped at LIMIT_BURST in the first cycle after the reset. At
-a LIMIT_BURST of 0xFFFE both values are capped to 0xFFFE, so the fault
-shows only with LIMIT_BURST at 0xFFFF, the top of its range, held through
-the reset. The bucket then starts one token short of full, and the
+a LIMIT_BURST of 0xFFFE both designs start at 0xFFFE, so the fault shows
+only with LIMIT_BURST at 0xFFFF, the top of its range, held through the
+reset. The bucket then starts one token short of full, and the
 65,535th open after the reset is refused. unit.state_engine uses bursts of
 64 and 2 only.
 
@@ -396,10 +396,10 @@ LIMIT_RATE and LIMIT_BURST rows of the interface specification. Both run
 under Icarus in seconds, and each must fail its negative runs, which are
 listed in the following table.
 
-| Test               | Design and models                   | Negative runs                                                  |
-|--------------------|-------------------------------------|----------------------------------------------------------------|
-| unit.sram_ctrl     | sram_ctrl.v, ecp5_sim.v, zbt_sram.v | write data expected one cycle late, a read after each write    |
-| unit.state_limiter | state_limiter.v                     | 65,536 opens expected at a LIMIT_BURST of 0xFFFF               |
+| Test               | Design and models                   | Negative runs                                               |
+|--------------------|-------------------------------------|-------------------------------------------------------------|
+| unit.sram_ctrl     | sram_ctrl.v, ecp5_sim.v, zbt_sram.v | write data expected one cycle late, a read after each write |
+| unit.state_limiter | state_limiter.v                     | 65,536 opens expected at a LIMIT_BURST of 0xFFFF            |
 
 unit.sram_ctrl presents writes, reads and idle cycles, 700 steps of them
 at random, and state resets of 20, 8, 1 and 2 cycles. In both halves of
