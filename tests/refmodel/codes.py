@@ -111,6 +111,9 @@ REG_GLOBAL_COUNTER  = 0x0180
 REG_MDIO_COMMAND    = 0x0200
 REG_MDIO_STATUS     = 0x0201
 
+# Pseudo address of a sample of the host_irq_n pin in a case
+PIN_HOST_IRQ_N      = 0xFFFF
+
 ID_VALUE = 0x48434657
 
 STATUS_SCRUB_BUSY = 1 << 2
@@ -141,6 +144,7 @@ REGISTER_DEFAULTS = {
     REG_LINGER:         2,
     REG_LIMIT_RATE:     0,
     REG_LIMIT_BURST:    64,
+    REG_IRQ_ENABLE:     0,
 }
 
 # ----------------------------------------------------------------------------

@@ -46,9 +46,20 @@ TURN_SLACK        = 60000
 # after it was stored is dropped. The margins keep the decided outcomes
 # clear of the check's end and of the frame's own deadline.
 CHECK_NS          = {"A": 64000, "B": 128000}
+CHECK_SPREAD      = 3000
 HEADER_FIFO       = 16
 LATE_NS           = 20000
 CHECK_MARGIN      = 1000
+
+# A one-word register read samples its word within this span before the
+# read ends.
+READ_SPAN         = 6000
+
+# Rule r of list k sits at word r / L of lane k*L + r mod L. Bits 0 to 170
+# of a lane word are rebuilt into image bytes by the check, the rest are not.
+LANES_PER_LIST    = {"A": 8, "B": 4}
+RULE_IMAGE_BITS   = 171
+MODELLED_IRQ      = 0x3
 
 ANNOUNCED = (codes.REG_COMMIT, codes.REG_SCRUB, codes.REG_RESET)
 
@@ -138,10 +149,13 @@ class State:
         self.drop_lost      = 0
         self.log_undecided  = False
         self.expired        = 0
+        self.bank_intact    = True
+        self.check          = None
+        self.irq_events     = {}
 
     def signature(self):
-        return (self.commit_count, self.active_crc, self.table.signature(), self.scrub_end,
-                tuple(sorted(self.host_counters.items())))
+        return (self.commit_count, self.active_crc, self.rules is None, self.bank_intact,
+                self.table.signature(), self.scrub_end, tuple(sorted(self.host_counters.items())))
 
     def idle(self):
         return {"tcp": self.registers[codes.REG_IDLE_TCP],
@@ -165,6 +179,7 @@ class Window:
     sure_start: float = None
     sure_end:   float = None
     check:      float = None
+    fails:      bool = False
 
 
 @dataclass
@@ -175,6 +190,7 @@ class Context:
     scrubbing: bool = False
     note:      str = ""
     table:     object = None
+    fallback:  bool = False
 
 
 # ----------------------------------------------------------------------------
@@ -378,6 +394,13 @@ class Product:
                 decision = classify(variant, port, result.header, context.rules)
                 most = self.decide(trial, frame, result.header, decision,
                                    Context(context.rules, context.epoch)).counters
+                if context.fallback:
+                    # A header stored after a core reset whose check fails
+                    # is searched under the configuration defaults
+                    trial = copy.deepcopy(state)
+                    fallback = classify(variant, port, result.header, None)
+                    most |= self.decide(trial, frame, result.header, fallback,
+                                        Context(None, context.epoch)).counters
                 most.update(rx_counters)
                 for name in ("rx_buffer_full", "drop_late", "drop_reset"):
                     most[(port, name)] += 1
@@ -443,7 +466,7 @@ class Product:
                 if in_check and window.check is not None:
                     continue
                 contexts.append(Context(state.rules, state.commit_count, dropped=True,
-                                        note="reset"))
+                                        note="reset", fallback=window.fails))
             elif window.kind == "scrub" and overlaps(lookup, window):
                 for context in list(contexts):
                     contexts.append(Context(context.rules, context.epoch,
@@ -730,7 +753,8 @@ class Product:
             check = time
         if ports:
             state.windows.append(Window("reset", time - STATE_LATEST, time + span, ports=ports,
-                                        check=check))
+                                        check=check, fails=check is not None and
+                                        not state.bank_intact))
         if mask & codes.RESET_STATE:
             state.windows.append(Window("scrub", time, time + HOST_EFFECT))
 
@@ -762,12 +786,18 @@ class Product:
             return self.read_register(state, event.address, time, event)
         if event.kind == "snapshot":
             return self.snapshot(state, event, time)
+        if event.kind == "rule_flip":
+            return self.rule_flip(state, event.address, event.value >> 8, event.value & 0xFF, time)
         if event.kind != "write":
             raise ModelError("unknown host event %s" % event.kind)
 
         address, value = event.address, event.value
-        if address in codes.REGISTER_DEFAULTS:
+        if address == codes.REG_IRQ_ENABLE:
+            state.registers[address] = value & 0x3F
+        elif address in codes.REGISTER_DEFAULTS:
             state.registers[address] = value
+        elif address == codes.REG_IRQ_STATUS:
+            self.clear_irq(state, value, time)
         elif codes.REG_HASH_SECRET0 <= address < codes.REG_HASH_SECRET0 + 4:
             state.secret_words[address - codes.REG_HASH_SECRET0] = value
         elif address == codes.REG_COMMIT:
@@ -803,6 +833,13 @@ class Product:
         return None
 
     def commit(self, state, expected, time):
+        state.irq_events[0] = (time, time + HOST_EFFECT)
+        checking = self.check_running(state, time, time + HOST_EFFECT)
+        if checking is None:
+            raise ModelError("commit at %.0f ns meets the end of a bank check" % time)
+        if expected == state.commit_count and checking:
+            state.commit_status = (codes.COMMIT_NACK, codes.NACK_BUSY, (codes.NACK_BUSY,))
+            return
         problems = []
         if expected != state.commit_count:
             problems.append(codes.NACK_COUNT)
@@ -819,6 +856,8 @@ class Product:
         state.commit_count = (state.commit_count + 1) & 0xFFFF
         state.active_crc = image_crc(state.shadow_image)
         state.shadow_fresh = False
+        state.bank_intact = True
+        state.check = None
         state.commit_status = (codes.COMMIT_ACK, 0, ())
 
     def scrub(self, state, time):
@@ -831,8 +870,111 @@ class Product:
         state.windows.append(Window("scrub_end", time + self.scrub_ns[0], state.scrub_end))
 
     def reset(self, state, mask, time):
+        if mask & codes.RESET_CORE:
+            self.core_reset(state, time)
         if mask & codes.RESET_STATE:
             self.scrub(state, time)
+
+    # ------------------------------------------------------------------------
+    # Core reset, bank check and interrupts
+    # ------------------------------------------------------------------------
+
+    def core_reset(self, state, time):
+        """Clears the commit answer, the load and the interrupt events, and checks the bank.
+
+        The check runs only on a valid active bank. It fails when a lane word
+        of that bank was changed since its commit, and then every port falls
+        back to its configuration default from the end of the check, with
+        the commit count, the active CRC and the bank select kept. A header
+        can be searched only after the check, so the defaults apply at once.
+        """
+        if state.check is not None and state.check[3] and \
+                self.check_running(state, time, time) is not False:
+            raise ModelError("core reset at %.0f ns during a failing bank check" % time)
+        state.commit_status = (codes.COMMIT_IDLE, 0, ())
+        state.shadow_fresh = False
+        for bit in (0, 1):
+            if bit in state.irq_events:
+                earliest, latest = state.irq_events.pop(bit)
+                if latest >= time:
+                    raise ModelError("IRQ_STATUS bit %d may be set after the core reset at "
+                                     "%.0f ns" % (bit, time))
+        if state.rules is None:
+            state.check = None
+            return
+        earliest = time + CHECK_NS[self.variant]
+        fails = not state.bank_intact
+        state.check = (time, earliest, earliest + CHECK_SPREAD, fails)
+        if fails:
+            state.rules = None
+            state.irq_events[1] = (earliest, earliest + CHECK_SPREAD)
+
+    def check_running(self, state, first, last):
+        """True when a bank check runs from first to last, False when none does, else None."""
+        if state.check is None:
+            return False
+        start, earliest, latest, _ = state.check
+        if start <= first and last < earliest:
+            return True
+        if last < start or first > latest:
+            return False
+        return None
+
+    def rule_flip(self, state, lane, word, bit, time):
+        """Inverts one bit of a lane word of the active bank, as the testbench does.
+
+        The model follows only a flip that leaves every search as it was: a
+        bit of the image in a word whose rule is unused, before any core
+        reset is announced and outside a check.
+        """
+        lanes = LANES_PER_LIST[self.variant]
+        group, index = lane // lanes, word * lanes + lane % lanes
+        if not 0 <= bit < RULE_IMAGE_BITS:
+            raise ModelError("bit %d of a lane word is not rebuilt by the bank check" % bit)
+        if state.rules is not None and state.rules.rules(group)[index] is not None:
+            raise ModelError("the rule flip hits rule %d of list %d, which is in use" %
+                             (index, group))
+        if self.check_running(state, time, time) is not False or any(
+                window.kind == "reset" and window.check is not None and window.check >= time
+                for window in state.windows):
+            raise ModelError("rule flip at %.0f ns meets a bank check" % time)
+        state.bank_intact = False
+
+    def clear_irq(self, state, mask, time):
+        for bit in list(state.irq_events):
+            if not mask >> bit & 1:
+                continue
+            earliest, latest = state.irq_events[bit]
+            if earliest <= time <= latest:
+                raise ModelError("IRQ_STATUS clear at %.0f ns meets the event of bit %d" %
+                                 (time, bit))
+            if latest < time:
+                del state.irq_events[bit]
+
+    def irq_values(self, state, time):
+        """Possible values of the modelled IRQ_STATUS bits, 0 commit answered and 1 check failed."""
+        values = {0}
+        for bit, (earliest, latest) in state.irq_events.items():
+            if latest < time - READ_SPAN:
+                values = {value | 1 << bit for value in values}
+            elif earliest <= time:
+                values |= {value | 1 << bit for value in values}
+        return sorted(values)
+
+    def status_values(self, state, time):
+        """Possible values of STATUS bits 3 (bank valid) and 4 (rules from an image)."""
+        valid = codes.STATUS_BANK_VALID | codes.STATUS_FROM_IMAGE
+        if state.check is None:
+            return [valid if state.rules is not None else 0]
+        start, earliest, latest, fails = state.check
+        values = set()
+        if time - READ_SPAN < start:
+            values.add(valid)
+        if time >= start and time - READ_SPAN <= latest:
+            values.add(codes.STATUS_BANK_VALID)
+        if time >= earliest:
+            values.add(0 if fails else valid)
+        return sorted(values)
 
     def read_register(self, state, address, time, event=None):
         if address == codes.REG_ID:
@@ -842,6 +984,16 @@ class Product:
             return status[0] | (status[1] << 4) | (state.commit_count << 16)
         if address == codes.REG_ACTIVE_CRC:
             return state.active_crc
+        if address == codes.REG_STATUS:
+            return self.status_values(state, time)
+        if address == codes.REG_IRQ_STATUS:
+            return self.irq_values(state, time)
+        if address == codes.PIN_HOST_IRQ_N:
+            enable = state.registers[codes.REG_IRQ_ENABLE]
+            if enable & ~MODELLED_IRQ:
+                raise ModelError("host_irq_n with IRQ_ENABLE 0x%02x, bits of events the model "
+                                 "does not follow" % enable)
+            return sorted({int(not value & enable) for value in self.irq_values(state, time)})
         if address == codes.REG_TABLE_STATUS:
             # An expired entry counts as live until the sweep frees it, and
             # the model bounds that only by the entries expired so far.

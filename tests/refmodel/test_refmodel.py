@@ -757,6 +757,99 @@ class BufferDropTests(unittest.TestCase):
             Product("A", fill_drops=[1]).run(default, host)
 
 
+class FailedCheckTests(unittest.TestCase):
+    RESET = 300000
+    FLIP  = (11, 31, 60)
+
+    def host(self, flip=True):
+        """Committed segment image, IRQ_ENABLE bit 1, a flip of rule 127 of list 2, core reset."""
+        lane, word, bit = self.FLIP
+        host = committed(segment_image(default_bits=0x7F, rules=[
+            Rule(action=codes.ACTION_ACCEPT, roles=(codes.ROLE_O,), protocol=17,
+                 dst_ports=(9, 9))]))
+        host.append(HostEvent(1000, "write", codes.REG_IRQ_ENABLE, 0x2))
+        if flip:
+            host.append(HostEvent(200000, "rule_flip", lane, word << 8 | bit))
+        host.append(HostEvent(self.RESET, "write", codes.REG_RESET, codes.RESET_CORE))
+        return host
+
+    def reads(self, host, times):
+        """Reads of STATUS, IRQ_STATUS and host_irq_n at each offset from the reset."""
+        ident = 0
+        for offset in times:
+            for address in (codes.REG_STATUS, codes.REG_IRQ_STATUS, codes.PIN_HOST_IRQ_N):
+                ident += 1
+                host.append(HostEvent(self.RESET + offset, "read", address, ident=ident))
+        host.sort(key=lambda item: item.time)
+
+    def test_failed_check_falls_back_to_defaults(self):
+        """Entries opened before the check still pass from O, I and the ACCEPT rule fall back."""
+        start = self.RESET + 180000
+        stimulus = [
+            event(1, I2, 100000, udp_frame(INSIDE_HOST, OUTSIDE_HOST, 1000, 53, 1)),
+            event(2, I3, 110000, udp_frame(INSIDE_HOST, OUTSIDE_HOST, 1001, 53, 2)),
+            event(3, O3, 120000, udp_frame(OUTSIDE_HOST, INSIDE_HOST, 53, 1001, 3)),
+            event(4, O2, start, udp_frame(OUTSIDE_HOST, INSIDE_HOST, 53, 1000, 4)),
+            event(5, O3, start + 1000, udp_frame(OUTSIDE_HOST, INSIDE_HOST, 53, 1001, 5)),
+            event(6, I2, start + 2000, udp_frame(INSIDE_HOST, OUTSIDE_HOST, 1000, 53, 6)),
+            event(7, I1, start + 3000, udp_frame(INSIDE_HOST, OUTSIDE_HOST, 1002, 53, 7)),
+            event(8, O1, start + 4000, udp_frame(OUTSIDE_HOST, INSIDE_HOST, 7, 9, 8)),
+            event(9, O1, start + 5000, udp_frame(OUTSIDE_HOST, INSIDE_HOST, 53, 1002, 9)),
+        ]
+        outcomes = only(Product("B").run(stimulus, self.host()))
+        self.assertEqual([outcomes[i][0].egress for i in range(1, 10)],
+                         [O2, O3, None, I2, I3, None, None, None, None])
+        self.assertEqual([outcomes[i][0].reason for i in (3, 6, 7, 8, 9)],
+                         [codes.REASON_DEFAULT, codes.REASON_DEFAULT, codes.REASON_DEFAULT,
+                          codes.REASON_NO_STATE, codes.REASON_NO_STATE])
+        self.assertEqual(outcomes[7][0].counters[("global", "opens")], 0)
+
+        kept = only(Product("B").run(stimulus, self.host(flip=False)))
+        self.assertEqual([kept[i][0].egress for i in range(4, 10)], [I2, None, O2, O1, I1, I1])
+
+    def test_status_interrupt_and_commit(self):
+        """STATUS bits 3 and 4, IRQ_STATUS bit 1, host_irq_n and the commit answers."""
+        host = self.host()
+        self.reads(host, (-20000, 5000, 110000, 140000))
+        host += [HostEvent(self.RESET + 40000, "write", codes.REG_COMMIT, 1),
+                 HostEvent(self.RESET + 45000, "read", codes.REG_COMMIT_STATUS, ident=20),
+                 HostEvent(self.RESET + 150000, "write", codes.REG_COMMIT, 1),
+                 HostEvent(self.RESET + 155000, "read", codes.REG_COMMIT_STATUS, ident=21),
+                 HostEvent(self.RESET + 156000, "read", codes.REG_ACTIVE_CRC, ident=22),
+                 HostEvent(self.RESET + 160000, "write", codes.REG_IRQ_STATUS, 0x2),
+                 HostEvent(self.RESET + 170000, "read", codes.REG_IRQ_STATUS, ident=23),
+                 HostEvent(self.RESET + 170000, "read", codes.PIN_HOST_IRQ_N, ident=24)]
+        host.sort(key=lambda item: item.time)
+        model = Product("B")
+        model.run([], host)
+        values = [model.reads[ident] for ident in range(1, 13)]
+        self.assertEqual(values, [[0x18], [1], [1], [0x08, 0x18], [0], [1], [0x08], [1], [1],
+                                  [0], [3], [0]])
+        self.assertEqual(model.reads[20], [codes.COMMIT_NACK | codes.NACK_BUSY << 4 | 1 << 16])
+        self.assertEqual(model.reads[21], [codes.COMMIT_NACK | codes.NACK_INCOMPLETE << 4 |
+                                           1 << 16])
+        self.assertEqual(model.reads[22], [int.from_bytes(host[0].image[-4:], "big")])
+        self.assertEqual((model.reads[23], model.reads[24]), ([1], [1]))
+
+        passing = self.host(flip=False)
+        self.reads(passing, (140000,))
+        model = Product("B")
+        model.run([], passing)
+        self.assertEqual([model.reads[ident] for ident in (1, 2, 3)], [[0x18], [0], [1]])
+
+    def test_refused_flips(self):
+        """Flips that would change a search or meet a check stop the model."""
+        lane, word, bit = self.FLIP
+        cases = [(200000, 0, 0, bit), (200000, lane, word, 175), (self.RESET - 10000, lane, word, bit),
+                 (self.RESET + 50000, lane, word, bit)]
+        for time, flip_lane, flip_word, flip_bit in cases:
+            host = self.host(flip=False)
+            host.append(HostEvent(time, "rule_flip", flip_lane, flip_word << 8 | flip_bit))
+            host.sort(key=lambda item: item.time)
+            with self.assertRaises(ModelError):
+                Product("B").run([], host)
+
+
 class SnapshotTests(unittest.TestCase):
     def test_refresh_after_bucket_second_is_not_expired(self):
         """An open just after its bucket's second turned, shortly before a snapshot."""

@@ -340,13 +340,24 @@ class Case:
         self.script.append("I %x" % (value & 3))
         self.now += 10.0
 
-    def sample_irq(self, tag, expect):
-        """Records host_irq_n at this point of the script."""
+    def sample_irq(self, tag, expect=None, model=False):
+        """Records host_irq_n at this point of the script, expect or model giving its level."""
         if tag in self.reads:
             raise CaseError("read tag %s used twice" % tag)
         self.script.append("S %s" % tag)
-        self.reads[tag] = {"address": 0xFFFF, "count": 1, "mask": 1, "expect": [expect],
-                           "model": None}
+        entry = {"address": codes.PIN_HOST_IRQ_N, "count": 1, "mask": 1, "expect": [expect],
+                 "model": None}
+        if model:
+            entry["model"] = len(self.reads) + 1
+            self.host_events.append(HostEvent(self.now, "read", codes.PIN_HOST_IRQ_N,
+                                              ident=entry["model"]))
+        self.reads[tag] = entry
+
+    def flip_rule_bit(self, lane, word, bit):
+        """Inverts a bit of a lane word of the active rule bank at this point of the script."""
+        self.plusargs.append("+rule_flip=%d,%d,%d" % (lane, word, bit))
+        self.mark("rule_flip")
+        self.host_events.append(HostEvent(self.now, "rule_flip", lane, word << 8 | bit))
 
     # ------------------------------------------------------------------------
     # Frames
