@@ -834,12 +834,13 @@ class Product:
 
     def commit(self, state, expected, time):
         state.irq_events[0] = (time, time + HOST_EFFECT)
-        checking = self.check_running(state, time, time + HOST_EFFECT)
-        if checking is None:
-            raise ModelError("commit at %.0f ns meets the end of a bank check" % time)
-        if expected == state.commit_count and checking:
-            state.commit_status = (codes.COMMIT_NACK, codes.NACK_BUSY, (codes.NACK_BUSY,))
-            return
+        if expected == state.commit_count:
+            checking = self.check_running(state, time, time + HOST_EFFECT)
+            if checking is None:
+                raise ModelError("commit at %.0f ns meets the end of a bank check" % time)
+            if checking:
+                state.commit_status = (codes.COMMIT_NACK, codes.NACK_BUSY, (codes.NACK_BUSY,))
+                return
         problems = []
         if expected != state.commit_count:
             problems.append(codes.NACK_COUNT)
