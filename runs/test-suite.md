@@ -155,3 +155,146 @@ frames instead of having the model derive them. make check was not run on
 a clean clone with the new cases, and tests/durations.tsv was not changed,
 because the runner's default of 480 s orders the new cases near their
 measured times.
+
+## 6 Case of the failed bank check
+
+The check after a core reset (specification, section 8.3) had no top-level
+case in which it failed. The host writes only the shadow bank, every
+committed image rebuilds to its own CRC, and the testbench could not
+change a lane word. The testbench gained the option `+rule_flip=L,W,B`,
+which inverts one bit of one lane word of the active bank through a
+hierarchical reference when the SPI script sets the mark `rule_flip`, so
+the SPI path is untouched (tests/tb/README.rst, sections 2 and 6). The
+reference model gained the failed check where it handles the core reset.
+Every frame searched after the reset takes the configuration defaults,
+STATUS bits 3 and 4 clear and IRQ_STATUS bit 1 sets at the end of the
+check, and the commit count, ACTIVE_CRC and the connection table are kept.
+The model now also clears the commit answer and the load at every core
+reset, answers a commit during a check with NACK BUSY, and gives STATUS
+bits 3 and 4, IRQ_STATUS bits 0 and 1 and the level of host_irq_n.
+
+top_core_check_fails runs for both variants. It commits the rule set of
+top_core_reset_rules (default bits 0xDD in variant A, 0x7F in B), sets
+IRQ_ENABLE to 0x2, opens four flows on each link or segment and keeps
+every port sending. 50 µs after the end of the bring-up it flips bit 60,
+bit 6 of the destination address and part of image byte 14, in the word of
+rule 127 of list 1 in A (lane 15, word 15) or of list 2 in B (lane 11,
+word 31). Both rules are unused, so no search sees the flip. The core
+reset follows 54.7 µs later. The case reads STATUS, IRQ_STATUS,
+COMMIT_STATUS and ACTIVE_CRC and samples host_irq_n around the check,
+commits once during the check and once after it, clears IRQ_STATUS bit 1,
+and takes a counter snapshot at the end. The binaries were built by
+tests/tb/build.sh from 4c59b9e, and the case of 3be89af was run by
+tests/tb/run_case.py on a machine whose load average was 16 to 22 on 15
+cores. The runs are given in the following table.
+
+| Case                 | Variant | Frames | Simulated | Wall  | Result |
+|----------------------|---------|-------:|----------:|------:|--------|
+| top_core_check_fails | A       | 1,504  | 6.815 ms  | 559 s | pass   |
+| top_core_check_fails | B       | 2,700  | 8.893 ms  | 694 s | pass   |
+
+The register reads and pin samples of both runs are given in the following
+table, with the offsets from the release of the core reset. STATUS is
+shown under the mask 0x18 and IRQ_STATUS under 0x3.
+
+| Read                   | Offset (A, B)    | A          | B          | Meaning                              |
+|------------------------|------------------|------------|------------|--------------------------------------|
+| STATUS, after the flip | before the reset | 0x18       | 0x18       | bank valid, rules from the image     |
+| IRQ_STATUS             | before the reset | 0x1        | 0x1        | answer of the bring-up commit        |
+| STATUS                 | 0 µs             | 0x08       | 0x08       | check running                        |
+| COMMIT_STATUS          | 20 µs, 40 µs     | 0x00010063 | 0x00010063 | NACK BUSY, count 1                   |
+| STATUS                 | 52 µs, 115 µs    | 0x08       | 0x08       | check running                        |
+| STATUS                 | 80 µs, 140 µs    | 0x00       | 0x00       | bank invalid, configuration defaults |
+| IRQ_STATUS             | 80 µs, 140 µs    | 0x3        | 0x3        | check failed, commit answered        |
+| host_irq_n             | 80 µs, 140 µs    | 0          | 0          | IRQ_ENABLE bit 1                     |
+| ACTIVE_CRC             | 80 µs, 140 µs    | 0xF74030B8 | 0x45B3EE24 | CRC of the committed image, kept     |
+| COMMIT_STATUS          | 90 µs, 160 µs    | 0x00010053 | 0x00010053 | NACK INCOMPLETE, count 1             |
+| IRQ_STATUS, cleared    | 100 µs, 200 µs   | 0x1        | 0x1        | bit 1 cleared by writing 0x2         |
+| host_irq_n             | 100 µs, 200 µs   | 1          | 1          | released                             |
+
+The frames that end after the window in which the model lets a frame be
+lost to the reset and the check (89 µs in A, 177 µs in B) have one outcome
+each. They are given per port role in the following table, for one link or
+segment. Every port of the same role shows the same counts.
+
+| Variant | Port | Frames                                              | Outcome after the failed check                |
+|---------|------|-----------------------------------------------------|-----------------------------------------------|
+| A       | P    | 79 replies on entries opened before the check       | forwarded to T                                |
+| A       | P    | 66 SNMP replies on entries opened after it          | forwarded to T                                |
+| A       | T    | 78 frames of the open flows, 4 SNMP opens           | forwarded to P (the SNMP BYPASS rule is gone) |
+| A       | U    | 79 to the discard port, 66 SNMP replies             | forwarded to C (DROP default and BYPASS gone) |
+| A       | C    | 78 frames                                           | forwarded to U                                |
+| B       | O    | 46 replies on entries opened before the check       | forwarded to I, on O3 too (DROP default gone) |
+| B       | O    | 46 to the discard service, 39 replies to new flows  | dropped, NO_STATE (ACCEPT rule gone)          |
+| B       | I    | 86 UDP frames of open and new flows, 46 telnet SYNs | dropped, DEFAULT (no entry opened)            |
+
+Each new check was seen to fail once on a bad input. The case was run
+again with the stimulus, script and expectations of the passing runs but
+without `+rule_flip`, so the check passed, and the model unit tests were
+run on a copy of the model with one of its changes taken out. The bad
+inputs were not committed. They are given in the following table.
+
+| Check                        | Bad input                        | Result                                            |
+|------------------------------|----------------------------------|---------------------------------------------------|
+| top_core_check_fails A       | run without `+rule_flip`         | fail: 430 frame differences, 4 reads, 22 counters |
+| top_core_check_fails B       | run without `+rule_flip`         | fail: 835 frame differences, 4 reads, 33 counters |
+| model test of the fallback   | rules kept after a failing check | 1 test fails                                      |
+| model test of STATUS and IRQ | IRQ_STATUS bit 1 never set       | 1 test fails                                      |
+| model test of refused flips  | flip of a rule in use accepted   | 1 test fails                                      |
+
+The reads that failed without the flip were STATUS 0x18 after the check
+and after the second commit, IRQ_STATUS 0x1 instead of 0x3 (under the
+mask) and host_irq_n high.
+
+The model change touches every core reset, so the cases that reset the
+core and the model tests were run again on the same binaries. They are
+given in the following table.
+
+| Test                      | Variant | Frames | Wall  | Result |
+|---------------------------|---------|-------:|------:|--------|
+| top_core_reset_rules      | A       | 872    | 476 s | pass   |
+| top_core_reset_rules      | B       | 1,744  | 612 s | pass   |
+| top_core_check_drops      | A       | 80     | 446 s | pass   |
+| top_core_check_drops      | B       | 80     | 616 s | pass   |
+| top_reset_core            | A       | 736    | 451 s | pass   |
+| top_reset_core            | B       | 752    | 451 s | pass   |
+| model.refmodel (unittest) | -       | -      | 1.3 s | pass   |
+
+model.refmodel holds 55 tests, 3 of them new, and was run through
+`tests/run_tests.py --only model.refmodel`. Besides the runs, every case
+of both variants was generated with `run_case.py --generate-only` from the
+tree before the model change (880f8cb) and from 3be89af. The expected
+outcomes, reads and counters of all 71 runs of the other cases were
+identical. 94dffb7 changes the model only where it stopped with an error,
+and the expected outcomes of top_core_check_fails generated from it are
+those of the runs. model.refmodel passes at 94dffb7 as well.
+
+The IRQ_STATUS reads under no mask found bit 2 (a port up bit changed) set
+right after the release of the core reset in both runs of
+top_core_check_fails, 0x04 in the read at 0 µs, although no port went
+down. The port up synchronizers into the core clock are reset with the
+core and rise again two cycles after the release, and host_regs.v takes
+that rise as a change. The interface specification states that a core
+reset clears bit 2, and says nothing of it being set again. No case
+compares bit 2 after a core reset, and the model does not follow it.
+
+Several things remain unchecked. status_led[1], which follows the valid
+bit of the active bank, is not sampled by the testbench. The case flips
+one image bit of an unused rule in one lane of each variant, so the
+behaviour of searches on a corrupted rule before the reset, a flip of bits
+171 to 179 of a lane word (which the check does not rebuild and no search
+reads) and a flip in the other bank are not run. No image is loaded and
+committed after the failed check, because a load takes 3.95 ms (A) and
+7.88 ms (B), and no second core reset follows the failure, in which the
+check is skipped. The model stops with an error on a core reset during a
+failing check, on a flip that a search could see and on a commit or an
+IRQ_STATUS clear at the end of a check, so no case reaches them. The
+model's NACK code of a commit with several faults is the lowest code, not
+the first in the order of the interface specification (section 8.2), so a
+full-length image with a prefix length of 40 is predicted as NACK
+INCOMPLETE (0x53 from the model), while the order of checks in
+rule_loader.v gives FORMAT. No case commits such an image, and the RTL
+answer was read from the source, not run. make check was not run on a
+clean clone with the new case, and tests/durations.tsv was not changed,
+because the runner's default of 480 s orders the new runs near their
+measured times.
