@@ -2435,7 +2435,12 @@ Only flip-flops, block RAMs and multipliers (TRELLIS_FF, DP16KD, MULT18X18D,
 of which the shell uses no multiplier) are bound to the regions.
 The LUTs, carry chains and LUT RAMs of a shell instance follow them by
 wirelength, because the static placer did not finish its strict legalisation
-within 20 minutes with every logic cell of the port regions bound. Before it
+within 20 minutes with every logic cell of the port regions bound. The
+1,184 flip-flops of the output slots of the ingress streams, two 37-bit
+words per stream, follow by wirelength as well. With them bound, the strict
+legalisation of variant A stalled on three seeds of four at 081b9fd, and
+the stalled seed 2 legalised with them unbound (runs/pnr-release.md,
+section 2). Before it
 binds, the script checks that no region needs more than 60% of its sites of
 a bound type. After placement it reports, for every shell instance, the share
 of its bound and of its following cells inside the region, and fails a run in
@@ -2450,10 +2455,10 @@ flow/pnr.sh ends such a run as a failure after 30 minutes without progress.
 The same seeds legalise without the regions, but not always with the
 clustered flip-flops unbound, so the cause is only partly known.
 
-The placement of variant A of 2dec85a on the committed seed is shown below
+The placement of variant A of f4a25b9 on the committed seed is shown below
 as used bels per tile, with the regions outlined.
 
-.. image:: ../runs/img/pnr-a-2dec85a-seed2.png
+.. image:: ../runs/img/pnr-a-f4a25b9-seed2.png
    :width: 60%
 
 12.2 Place and route settings
