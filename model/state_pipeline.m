@@ -262,6 +262,11 @@ begin
          | slot[i].phase = WRITE;
 end;
 
+function reading(i: slot_t): boolean;
+begin
+  return slot[i].phase = READ_P | slot[i].phase = READ_S;
+end;
+
 function waiting_p(i: slot_t): boolean;
 begin
   return exists j: slot_t do slot[i].wait_p[j] endexists;
@@ -277,20 +282,25 @@ begin
   return exists i: slot_t do slot[i].phase = IDLE endexists;
 end;
 
+-- Only a slot in a read phase keeps wait masks, and only an unanswered
+-- lookup keeps its mask of older lookups.
 procedure clear_slot(i: slot_t);
 begin
   undefine slot[i];
   slot[i].phase := IDLE;
   for l: slot_t do
-    if slot[l].phase != IDLE & l != i then
+    if l != i & slot[l].phase != IDLE & slot[l].unanswered then
       slot[l].older[i] := false;
+    endif;
+    if l != i & reading(l) then
       slot[l].wait_p[i] := false;
       slot[l].wait_s[i] := false;
     endif;
   endfor;
 end;
 
--- Each bucket of the key has its own mask of older holders.
+-- Each bucket of the key has its own mask of older holders. The mask of
+-- older lookups holds only those still unanswered.
 procedure allocate(i: slot_t; kind: slot_kind_t; k: key_t);
 begin
   undefine slot[i];
@@ -301,24 +311,23 @@ begin
   slot[i].unanswered := false;
   slot[i].ready      := false;
   for j: slot_t do
-    slot[i].older[j] := j != i & slot[j].phase != IDLE;
+    if kind = LOOKUP then
+      slot[i].older[j] := j != i & slot[j].phase != IDLE & slot[j].unanswered;
+    endif;
     slot[i].wait_p[j] := j != i & holder(j) & touches(slot[j].key, primary_of(k));
     slot[i].wait_s[j] := j != i & holder(j) & touches(slot[j].key, secondary_of(k));
   endfor;
 end;
 
+-- A released lookup keeps only what its answer needs.
 procedure release(i: slot_t);
 begin
   slot[i].phase := DONE;
-  undefine slot[i].copy_p;
-  undefine slot[i].copy_s;
-  undefine slot[i].read_s;
-  undefine slot[i].stash_hit;
-  undefine slot[i].hit_index;
-  undefine slot[i].wait_p;
-  undefine slot[i].wait_s;
+  undefine slot[i].kind;
+  undefine slot[i].key;
+  undefine slot[i].writes;
   for l: slot_t do
-    if l != i & slot[l].phase != IDLE & slot[l].phase != DONE then
+    if l != i & reading(l) then
       slot[l].wait_p[i] := false;
       slot[l].wait_s[i] := false;
     endif;
@@ -340,9 +349,17 @@ end;
 -- Maintenance unit
 -- ----------------------------------------------------------------------------
 
+-- A step of the last move needs nothing of the search, and the move before
+-- it needs only its candidate.
 procedure issue_step(kind: slot_kind_t; k: key_t; to_secondary: boolean;
                      stage: stage_t);
 begin
+  if stage = RELOCATE_WAIT | stage = PLACE_WAIT then
+    undefine maint.copy_p;
+    undefine maint.copy_s;
+    undefine maint.candidate;
+  endif;
+  undefine maint.copy_middle;
   maint.issue             := true;
   maint.step_kind         := kind;
   maint.step_key          := k;
@@ -729,9 +746,21 @@ begin
   endalias;
 end;
 
+-- The reads, the request and the wait masks are spent once the slot has
+-- decided.
 procedure decide(i: slot_t);
 begin
   if slot[i].kind = LOOKUP then decide_lookup(i); else decide_step(i); endif;
+  undefine slot[i].request;
+  undefine slot[i].to_secondary;
+  undefine slot[i].stash_index;
+  undefine slot[i].copy_p;
+  undefine slot[i].copy_s;
+  undefine slot[i].read_s;
+  undefine slot[i].stash_hit;
+  undefine slot[i].hit_index;
+  undefine slot[i].wait_p;
+  undefine slot[i].wait_s;
   if slot[i].writes = 0 then release(i); else slot[i].phase := WRITE; endif;
 end;
 
@@ -758,47 +787,89 @@ begin
   return quiet(primary_of(k)) & quiet(secondary_of(k));
 end;
 
-function copies_of(k: key_t): 0..BUCKETS+STASH;
-var n: 0..BUCKETS+STASH;
-begin
-  n := 0;
-  for b: bucket_t do
-    if memory[b].entry.valid & memory[b].entry.key = k then n := n + 1; endif;
-  endfor;
-  for e: stash_t do
-    if stash[e].valid & stash[e].key = k then n := n + 1; endif;
-  endfor;
-  return n;
-end;
-
-function present_live(k: key_t): boolean;
-begin
-  return (exists b: bucket_t do
-            memory[b].entry.valid & memory[b].entry.key = k
-            & !memory[b].entry.expired
-          endexists)
-         | (exists e: stash_t do
-              stash[e].valid & stash[e].key = k & !stash[e].expired
-            endexists);
-end;
-
-function overflow_count(b: bucket_t): 0..KEYS;
-var n: 0..KEYS;
-begin
-  n := 0;
-  for k: key_t do
-    if primary_of(k) = b & matches(memory[secondary_of(k)], k, true) then
-      n := n + 1;
-    endif;
-  endfor;
-  return n;
-end;
-
 function overflow_quiet(b: bucket_t): boolean;
 begin
   if !quiet(b) then return false; endif;
   for k: key_t do
     if primary_of(k) = b & !quiet(secondary_of(k)) then return false; endif;
+  endfor;
+  return true;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Invariants over table and stash
+-- ----------------------------------------------------------------------------
+
+-- The invariants are evaluated on every successor, so each takes one pass
+-- over table and stash and tests its claim before the costlier quiet
+-- condition, which only a failed claim needs. A quiet key must have at most
+-- one copy.
+function single_copies(): boolean;
+var n: array [key_t] of 0..BUCKETS+STASH;
+begin
+  for k: key_t do n[k] := 0; endfor;
+  for b: bucket_t do
+    if memory[b].entry.valid then
+      n[memory[b].entry.key] := n[memory[b].entry.key] + 1;
+    endif;
+  endfor;
+  for e: stash_t do
+    if stash[e].valid then n[stash[e].key] := n[stash[e].key] + 1; endif;
+  endfor;
+  return forall k: key_t do n[k] <= 1 | !key_quiet(k) endforall;
+end;
+
+-- The count of a quiet bucket must equal its keys resident in their S.
+function overflow_exact(): boolean;
+var n: array [bucket_t] of 0..KEYS; k: key_t;
+begin
+  for b: bucket_t do n[b] := 0; endfor;
+  for c: bucket_t do
+    if memory[c].entry.valid & memory[c].entry.secondary then
+      k := memory[c].entry.key;
+      if secondary_of(k) = c then n[primary_of(k)] := n[primary_of(k)] + 1; endif;
+    endif;
+  endfor;
+  return forall b: bucket_t do
+           memory[b].overflow = n[b] | !overflow_quiet(b)
+         endforall;
+end;
+
+-- A quiet key must be live exactly when it has an unexpired copy.
+function live_as_stored(): boolean;
+var present: array [key_t] of boolean;
+begin
+  for k: key_t do present[k] := false; endfor;
+  for b: bucket_t do
+    if memory[b].entry.valid & !memory[b].entry.expired then
+      present[memory[b].entry.key] := true;
+    endif;
+  endfor;
+  for e: stash_t do
+    if stash[e].valid & !stash[e].expired then present[stash[e].key] := true; endif;
+  endfor;
+  return forall k: key_t do live[k] = present[k] | !key_quiet(k) endforall;
+end;
+
+-- Every copy of a quiet live key must carry its last version.
+function versions_current(): boolean;
+var k: key_t;
+begin
+  for b: bucket_t do
+    if memory[b].entry.valid then
+      k := memory[b].entry.key;
+      if live[k] & memory[b].entry.version != version[k] & key_quiet(k) then
+        return false;
+      endif;
+    endif;
+  endfor;
+  for e: stash_t do
+    if stash[e].valid then
+      k := stash[e].key;
+      if live[k] & stash[e].version != version[k] & key_quiet(k) then
+        return false;
+      endif;
+    endif;
   endfor;
   return true;
 end;
@@ -867,7 +938,8 @@ end;
 -- Core order queues
 -- ----------------------------------------------------------------------------
 
--- Answered entries leave from the head at once, in tag order.
+-- Answered entries leave from the head at once, in tag order. An answered
+-- entry behind the head keeps neither its kind nor its tag.
 procedure order_drain(p: port_t);
 begin
   while order_queue[p].count > 0 & order_queue[p].entry[0].answered do
@@ -879,6 +951,12 @@ begin
     order_queue[p].count := order_queue[p].count - 1;
     undefine order_queue[p].entry[order_queue[p].count];
   endwhile;
+  for n: position_t do
+    if n < order_queue[p].count & order_queue[p].entry[n].answered then
+      undefine order_queue[p].entry[n].lookup;
+      undefine order_queue[p].entry[n].tag;
+    endif;
+  endfor;
 end;
 
 procedure order_push(p: port_t; lookup: boolean; t: tag_t);
@@ -900,8 +978,8 @@ begin
   p := result_fifo.port;
   found := false;
   for n: position_t do
-    if !found & n < order_queue[p].count & order_queue[p].entry[n].lookup
-       & !order_queue[p].entry[n].answered then
+    if !found & n < order_queue[p].count & !order_queue[p].entry[n].answered
+       & order_queue[p].entry[n].lookup then
       found := true;
       assert order_queue[p].entry[n].tag = result_fifo.tag
              "result matched with another lookup of its port";
@@ -918,6 +996,9 @@ end;
 -- Requests
 -- ----------------------------------------------------------------------------
 
+-- An expiry that the scenario allows only before the first request is
+-- given up by that request, and the port of a one-port scenario is
+-- forgotten after its last request.
 ruleset p: port_t; k: key_t; kind: request_kind_t do
   rule "lookup request arrives"
     requests_left > 0 & order_queue[p].count < QUEUE_DEPTH & !request_fifo.valid
@@ -926,6 +1007,7 @@ ruleset p: port_t; k: key_t; kind: request_kind_t do
   ==>
   begin
     if one_port then last_port := p; endif;
+    if expire_first then expiries_left := 0; endif;
     request_fifo.valid := true;
     request_fifo.key   := k;
     request_fifo.kind  := kind;
@@ -933,6 +1015,7 @@ ruleset p: port_t; k: key_t; kind: request_kind_t do
     request_fifo.tag   := REQUESTS - requests_left;
     order_push(p, true, REQUESTS - requests_left);
     requests_left := requests_left - 1;
+    if requests_left = 0 then undefine last_port; endif;
   end;
 end;
 
@@ -1035,10 +1118,21 @@ ruleset i: slot_t do
     answerable(i)
   ==>
   begin
+    cover "a younger result of another port leaves first"
+      exists j: slot_t do slot[i].older[j] endexists;
     result_fifo.valid := true;
     result_fifo.port  := slot[i].port;
     result_fifo.tag   := slot[i].tag;
     slot[i].unanswered := false;
+    undefine slot[i].port;
+    undefine slot[i].tag;
+    undefine slot[i].ready;
+    undefine slot[i].older;
+    for l: slot_t do
+      if l != i & slot[l].phase != IDLE & slot[l].unanswered then
+        slot[l].older[i] := false;
+      endif;
+    endfor;
     if slot[i].phase = DONE then clear_slot(i); endif;
   end;
 end;
@@ -1124,6 +1218,16 @@ begin
   endfor;
 end;
 
+-- The search never reads the expiry or the version of what it saw.
+function search_read(b: bucket_t): bucket_word_t;
+var w: bucket_word_t;
+begin
+  w := memory[b];
+  undefine w.entry.expired;
+  undefine w.entry.version;
+  return w;
+end;
+
 rule "maintenance search reads a bucket"
   maint_can_search()
 ==>
@@ -1140,11 +1244,11 @@ begin
       endif;
 
     case SEARCH_P:
-      maint.copy_p := memory[primary_of(maint.key)];
+      maint.copy_p := search_read(primary_of(maint.key));
       maint.stage  := SEARCH_S;
 
     case SEARCH_S:
-      maint.copy_s := memory[secondary_of(maint.key)];
+      maint.copy_s := search_read(secondary_of(maint.key));
       if !maint.copy_p.entry.valid
          | (!maint.copy_s.entry.valid & maint.copy_p.overflow < OVERFLOW_MAX) then
         issue_step(PLACE, maint.key, false, PLACE_WAIT);
@@ -1171,7 +1275,7 @@ begin
     -- alternate of the entry found there.
     case SEARCH_MIDDLE:
       c := candidate_entry(maint.candidate);
-      maint.copy_middle := memory[alternate_of(c.key, c.secondary)];
+      maint.copy_middle := search_read(alternate_of(c.key, c.secondary));
       d := maint.copy_middle.entry;
       if d.valid & (d.secondary | maint.copy_middle.overflow < OVERFLOW_MAX) then
         maint.stage := SEARCH_FAR;
@@ -1198,7 +1302,7 @@ end;
 
 ruleset b: bucket_t do
   rule "table entry expires"
-    expiries_left > 0 & (!expire_first | requests_left = REQUESTS)
+    expiries_left > 0
     & memory[b].entry.valid & !memory[b].entry.expired & quiet(b)
   ==>
   begin
@@ -1210,7 +1314,7 @@ end;
 
 ruleset e: stash_t do
   rule "stash entry expires"
-    expiries_left > 0 & (!expire_first | requests_left = REQUESTS)
+    expiries_left > 0
     & stash[e].valid & !stash[e].expired & key_quiet(stash[e].key)
   ==>
   begin
@@ -1222,12 +1326,18 @@ end;
 
 -- The flush of both crossings abandons every slot and step, and the order
 -- queues answer each lookup still waiting with DROP, reason STATE_RESET. The
--- scrub that follows is taken as done within the reset.
+-- scrub that follows is taken as done within the reset. The maintenance unit
+-- restarts with swept set, as its reset does. No entry survives the reset,
+-- so the version bits start again from zero.
 rule "state reset"
   resets_left > 0
 ==>
 begin
   resets_left := resets_left - 1;
+  migrate_next  := 0;
+  swept         := true;
+  migrated_last := false;
+  for k: key_t do version[k] := 0; endfor;
   for i: slot_t do
     undefine slot[i];
     slot[i].phase := IDLE;
@@ -1251,7 +1361,7 @@ begin
     for n: position_t do
       if n < order_queue[p].count then
         cover "a state reset answers a waiting lookup"
-          order_queue[p].entry[n].lookup & !order_queue[p].entry[n].answered;
+          !order_queue[p].entry[n].answered & order_queue[p].entry[n].lookup;
         order_queue[p].entry[n].answered := true;
       endif;
     endfor;
@@ -1385,33 +1495,23 @@ assume "start table consistent" start_ok;
 -- ----------------------------------------------------------------------------
 
 invariant "no duplicate key in table and stash"
-  forall k: key_t do key_quiet(k) -> copies_of(k) <= 1 endforall;
+  single_copies();
 
 invariant "overflow counts exact"
-  forall b: bucket_t do
-    overflow_quiet(b) -> memory[b].overflow = overflow_count(b)
-  endforall;
+  overflow_exact();
 
 invariant "entries live in their own buckets"
   forall b: bucket_t do
-    quiet(b) & memory[b].entry.valid
-    -> home_of(memory[b].entry.key, memory[b].entry.secondary) = b
+    !memory[b].entry.valid
+    | home_of(memory[b].entry.key, memory[b].entry.secondary) = b
+    | !quiet(b)
   endforall;
 
 invariant "table and stash agree with completed requests"
-  forall k: key_t do key_quiet(k) -> live[k] = present_live(k) endforall;
+  live_as_stored();
 
 invariant "live entries carry the last version"
-  forall k: key_t do
-    key_quiet(k) & live[k]
-    -> (forall b: bucket_t do
-          memory[b].entry.valid & memory[b].entry.key = k
-          -> memory[b].entry.version = version[k]
-        endforall)
-       & (forall e: stash_t do
-            stash[e].valid & stash[e].key = k -> stash[e].version = version[k]
-          endforall)
-  endforall;
+  versions_current();
 
 invariant "pipeline progresses while work is pending"
   work_pending() -> progress_possible();
@@ -1432,11 +1532,5 @@ cover "a step waits for a lookup"
     slot[i].phase = READ_P & (slot[i].wait_p[j] | slot[i].wait_s[j])
     & slot[i].kind != LOOKUP
     & slot[j].kind = LOOKUP
-  endexists endexists;
-
-cover "a younger result of another port leaves first"
-  exists i: slot_t do exists j: slot_t do
-    slot[i].phase != IDLE & slot[i].kind = LOOKUP & !slot[i].unanswered
-    & slot[i].older[j] & slot[j].unanswered
   endexists endexists;
 
