@@ -26,10 +26,12 @@ model-state:
 # Each planted fault must be reported by its own check within the limit of
 # five minutes. Not part of make model, because the faults whose
 # counterexamples lie deep in the search need most of that limit.
+MODEL_FAULT_JOBS ?= 2
+
 .PHONY: model-state-faults
 
 model-state-faults:
 	mkdir -p $(MODEL_STATE_DIR)/faults
 	python3 $(ROOT)/model/state_pipeline_faults.py \
 	    --model $(ROOT)/model/state_pipeline.m \
-	    --out $(MODEL_STATE_DIR)/faults --jobs 3
+	    --out $(MODEL_STATE_DIR)/faults --jobs $(MODEL_FAULT_JOBS)

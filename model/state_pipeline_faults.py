@@ -29,34 +29,25 @@ EARLY_WAIT_CLEAR = DECIDE_END + """
     endif;
   endfor;"""
 
-# The faults whose counterexamples lie deep in the search start from the
-# states of their own scenario only, which keeps them inside the time limit
-# on a loaded machine. The flags tested are constant within a scenario.
-START = """assume "start table consistent" start_ok;"""
-
-
-def scenario_only(condition):
-    return (START, f"""assume "start table consistent" start_ok & {condition};""")
-
-
 ARRIVAL = """  rule "lookup request arrives"
     requests_left > 0 & order_queue[p].count < QUEUE_DEPTH & !request_fifo.valid"""
 
 FAULTS = [
     ("place_reserves_p_only",
      'invariant "table and stash agree with completed requests"',
-     [scenario_only("one_port"),
-      (WAIT_MASKS,
+     [(WAIT_MASKS,
        """    slot[i].wait_p[j] := j != i & holder(j)
                          & reserves(slot[j].kind, slot[j].key, primary_of(k));
     slot[i].wait_s[j] := j != i & holder(j)
                          & reserves(slot[j].kind, slot[j].key, secondary_of(k));"""),
-      ("-- Each bucket of the key has its own mask of older holders.",
+      ("procedure allocate(i: slot_t; kind: slot_kind_t; k: key_t);",
        """function reserves(kind: slot_kind_t; k: key_t; b: bucket_t): boolean;
 begin
   if kind = PLACE then return primary_of(k) = b; endif;
   return touches(k, b);
-end;""")]),
+end;
+
+procedure allocate(i: slot_t; kind: slot_kind_t; k: key_t);""")]),
 
     ("stash_compare_before_wait",
      'invariant "table and stash agree with completed requests"',
@@ -78,8 +69,7 @@ end;""")]),
 
     ("step_group_skips_wait_s",
      'invariant "table and stash agree with completed requests"',
-     [scenario_only("one_port"),
-      ("""  return slot[i].phase = READ_P & slot[i].kind != LOOKUP
+     [("""  return slot[i].phase = READ_P & slot[i].kind != LOOKUP
          & !waiting_p(i) & !waiting_s(i);""",
        """  return slot[i].phase = READ_P & slot[i].kind != LOOKUP
          & !waiting_p(i);""")]),
@@ -131,15 +121,13 @@ end;""")]),
 
     ("relocate_skips_room_check",
      'invariant "table and stash agree with completed requests"',
-     [scenario_only("fourth_key"),
-      ("""        if matches(p, k, false) & !sw.entry.valid
+     [("""        if matches(p, k, false) & !sw.entry.valid
            & p.overflow < OVERFLOW_MAX then""",
        """        if matches(p, k, false) & p.overflow < OVERFLOW_MAX then""")]),
 
     ("free_skips_expiry_check",
      'invariant "table and stash agree with completed requests"',
-     [scenario_only("!bypass_allowed & !one_port & !fourth_key"),
-      ("""      if matches(p, k, false) then
+     [("""      if matches(p, k, false) then
         if p.entry.expired then""",
        """      if matches(p, k, false) then
         if true then""")]),
