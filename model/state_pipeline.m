@@ -620,6 +620,7 @@ begin
         live[k]     := true;
       else
         spare := stash_free();
+        cover "an open is refused with the stash full" spare = STASH;
         if spare < STASH then
           undefine stash[spare];
           stash[spare].valid   := true;
