@@ -997,9 +997,22 @@ end;
 -- Requests
 -- ----------------------------------------------------------------------------
 
--- An expiry that the scenario allows only before the first request is
--- given up by that request, and the port of a one-port scenario is
--- forgotten after its last request.
+-- The port of a one-port scenario and the flags that only requests read are
+-- forgotten after the last request.
+procedure request_taken();
+begin
+  requests_left := requests_left - 1;
+  if requests_left = 0 then
+    undefine last_port;
+    undefine one_port;
+    undefine fourth_key;
+    undefine bypass_allowed;
+    undefine expire_first;
+  endif;
+end;
+
+-- An expiry that the scenario allows only before the first request is given
+-- up by that request.
 ruleset p: port_t; k: key_t; kind: request_kind_t do
   rule "lookup request arrives"
     requests_left > 0 & order_queue[p].count < QUEUE_DEPTH & !request_fifo.valid
@@ -1015,18 +1028,17 @@ ruleset p: port_t; k: key_t; kind: request_kind_t do
     request_fifo.port  := p;
     request_fifo.tag   := REQUESTS - requests_left;
     order_push(p, true, REQUESTS - requests_left);
-    requests_left := requests_left - 1;
-    if requests_left = 0 then undefine last_port; endif;
+    request_taken();
   end;
 end;
 
 ruleset p: port_t do
   rule "no-lookup request answered in the core"
-    bypass_allowed & requests_left > 0 & order_queue[p].count < QUEUE_DEPTH
+    requests_left > 0 & bypass_allowed & order_queue[p].count < QUEUE_DEPTH
   ==>
   begin
     order_push(p, false, REQUESTS - requests_left);
-    requests_left := requests_left - 1;
+    request_taken();
   end;
 end;
 
@@ -1172,6 +1184,13 @@ begin
   sweeps_due  := sweeps_due + 1;
 end;
 
+-- The alternation flag is read only while a sweep job is due, so it is
+-- forgotten once no sweep job can fall due any more.
+procedure forget_alternation();
+begin
+  if sweeps_left = 0 & sweeps_due = 0 then undefine migrated_last; endif;
+end;
+
 function migration_ready(): boolean;
 begin
   return swept
@@ -1188,6 +1207,7 @@ ruleset b: bucket_t do
       migrated_last & migration_ready();
     migrated_last := false;
     sweeps_due   := sweeps_due - 1;
+    forget_alternation();
     maint.job    := SWEEP_JOB;
     maint.stage  := SEARCH_BUCKET;
     maint.bucket := b;
@@ -1203,8 +1223,10 @@ rule "migration job starts"
 var chosen: boolean; e: stash_t;
 begin
   cover "a migration job goes ahead of a due sweep job" sweeps_due > 0;
-  cover "a migration job follows a migration job" migrated_last;
+  cover "a migration job follows a migration job"
+    !isundefined(migrated_last) & migrated_last;
   migrated_last := true;
+  forget_alternation();
   chosen := false;
   for a: stash_t do
     e := (migrate_next + a) % STASH;
@@ -1338,6 +1360,7 @@ begin
   migrate_next  := 0;
   swept         := true;
   migrated_last := false;
+  forget_alternation();
   for k: key_t do version[k] := 0; endfor;
   for i: slot_t do
     undefine slot[i];
@@ -1486,6 +1509,7 @@ begin
       expiries_left  := 0;
       bypass_allowed := true;
   endswitch;
+  forget_alternation();
 end;
 end;
 
