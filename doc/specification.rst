@@ -902,6 +902,83 @@ shows that it fails when the idle cycle is removed. The timing of these pins
 has not been checked against an SRAM part or the routed delays (Interface
 Specification, section 4).
 
+5.14 State pipeline model
+-------------------------
+
+The state pipeline model (model/state_pipeline.m, checked by rumur with make
+model-state) is a transaction model of the slots, the wait masks, the stash,
+the maintenance steps and the order queues of sections 4.2 and 5.4 to 5.11.
+A group read, a bank write, a search read, a result crossing and a state
+reset are each one atomic transition, and every order of the transitions of
+different units is explored. The model must finish within five minutes on
+one processor.
+
+The model runs at the smallest size at which requests collide. Its sizes are
+given in the following table.
+
+========================  =====================================  ============
+Parameter                 Model                                  Design
+========================  =====================================  ============
+slots                     2                                      16
+buckets, ways per bucket  4, 1                                   131,072, 2
+keys                      3, and 4 in one scenario               any
+stash entries             1                                      16
+overflow count limit      1                                      7
+move depth                1, and 2 in one scenario               2
+ports, queue depth        2, 2                                   8, 32
+========================  =====================================  ============
+
+Two of the first three keys share their P, two share their S, and the S of
+one is the P of the third, so primary and secondary buckets cross, and two
+keys fill both buckets of the third and force it into the stash. Covers show
+that each collision the model exists for is reached: a lookup that reads P
+ahead of an older holder of S, a lookup that waits for a step and a step
+that waits for a lookup, a placement step into S, a failed migration and its
+retry, an open refused with the stash full, a younger result of another port
+that leaves first, and a state reset that answers a waiting lookup with
+DROP, reason STATE_RESET. The invariants check that table and stash agree
+with the completed requests, that no key has two copies, that overflow
+counts are exact, that entries live in their own buckets, that live entries
+carry their last update and that the pipeline progresses while work is
+pending. Assertions check every lookup decision against the live
+connections and every result against the order queue of its port.
+
+The model leaves out the following, so none of it is checked by the model:
+
+- The new-connection limiter (section 3.5) and the counters.
+- The TCP states (section 3.3). A lookup is an open, an update or a close.
+- Last-seen seconds, the refresh and the translation of last seen on a move
+  (sections 5.6 and 5.7). An expiry is an event that strikes an entry whose
+  buckets no slot holds.
+- Host scrubs (section 5.9) and the requests answered during a scrub. The
+  scrub of a state reset is part of the reset transition.
+- Liveness. The progress invariant shows only that some transition is
+  enabled while work is pending, so the alternation of sweep and migration
+  jobs, the starvation of a stash entry by its retries and the lag of the
+  sweep behind the phase are not checked.
+- Words within a bucket. A bucket holds one entry and the overflow count in
+  one word, and a bucket read is one step, so the short read groups (state
+  words first, key words only on a fingerprint match, section 5.4) and their
+  key groups are not in the model. Fingerprints, parity, the second way, the
+  free-way choice and the move home of three or four writes are left out
+  with them.
+- Cycle timing, that is the bank priority, the write bursts, the hash and
+  read latencies and the decision stage that takes one slot every fourth
+  cycle.
+- A move of level 2 together with two lookups, a sweep or a state reset, and
+  an expiry while two lookups are in flight.
+- A stash of more than one entry, its round-robin pointer and the reuse of a
+  stash entry by another key.
+- A core reset, a request of kind NONE that reaches the state engine and an
+  order queue that stalls its port when full.
+- The order of jobs required by sections 5.6 and 5.11, with a sweep job
+  between two migration jobs. The model takes the order of the maintenance
+  unit as built, in which migration jobs that succeed follow each other
+  while no sweep job is due.
+
+The check of commit 982cf3c explored 977,148 states and found no error
+(make model-state, runs/state-pipeline-model.md).
+
 6 Rule engines
 ==============
 
