@@ -133,7 +133,7 @@ What is met and what is open is summarized in the following table.
 | Item                                   | Target                         | Result                                              | Record                        |
 |----------------------------------------|--------------------------------|-----------------------------------------------------|-------------------------------|
 | Load and commit model                  | no error, under 5 min          | no error, 59,007 states                             | runs/load-commit-model.md     |
-| State pipeline model, revision 2       | no error, under 5 min          | no error, 1,872,837 states in 172 s (make -j3 model, 3 min 11 s, commit cda9a53); 18 of 18 planted faults caught in 3 min 32 s (make model-state-faults, d09ab79) | runs/state-pipeline-model.md |
+| State pipeline model, revision 2       | no error, under 5 min          | no error, 977,148 states in 74 s (make model-state, 1 min 45 s at a load average of 18, commit 982cf3c); 18 of 18 planted faults caught, each from every start state, in 8 min 37 s (make model-state-faults, two jobs) | runs/state-pipeline-model.md |
 | Refused opens at 128K live, with churn | at most 0.1%                   | 0 at mean lifetimes of 60, 4 and 3 s; 3.52% at 2 s  | runs/placement-model.md       |
 | rx_port alone                          | 167 MHz (125 MHz clock)        | 218.2 MHz, default seed (f267e48)                   | runs/rx-port-ooc.md           |
 | ingress_buffer alone                   | 167 MHz                        | tx 187.8 MHz, rx 228.0 MHz                          | runs/tx-path-ooc.md           |
@@ -150,7 +150,7 @@ What is met and what is open is summarized in the following table.
 | Frames lost that the model does not predict, rate run | none                           | none in either variant, commit efc8777 | runs/rate-runs.md |
 | Latency, idle egress port              | under 2 µs                     | not met by derivation in B: the youngest of eight aligned hits in S with moves home 2,001.9 ns with the routed crossing bounds, 2,046.3 ns with a sweep search group (A 1,979.7 ns); measured at 2dec85a: directed cases worst 1,929.0 ns (B, top_state_move_home_latency), rate-run probes worst A 1,730.8 ns and B 1,943.9 ns | specification, sections 10.4 and 10.7 |
 | SRAM bank budget, peak mix             | within 70% efficiency of the raw bank | met by derivation: A 71.9% and B 94.9% of the usable figure; rate run of B 81.2% busy at 6.142 words per lookup, 91.5% efficiency (efc8777) | specification, section 10.3 |
-| Planted faults                         | every fault caught             | not met; 18 of 20 live rows caught by their checks' own failing verdicts (F01 to F21, export of 7b118eb), F15 and F16 not caught and listed, F08 shown equivalent; rows run one by one, not through make check | runs/planted-faults.md |
+| Planted faults                         | every fault caught             | 20 of 20 live rows caught by their checks' own failing verdicts: F15 and F16 through tests/run_tests.py at 1ab18b7 by the new unit.sram_ctrl and unit.state_limiter, the other 18 at an export of 7b118eb; F08 shown equivalent, F16 masked at the device pins (runs/planted-faults.md, section 7.5) | runs/planted-faults.md |
 | Netlist smoke run, both variants       | passes                         | top_gate_smoke passes on the synthesized netlist of both variants, identical at the pins to the RTL run | runs/gate-smoke.md |
 | Four-state run after reset             | no unknown control output      | passes in both variants through the PHY reset release and one forwarded frame per port, with the TX data pins and the SRAM read path checked: A 1,139 µs in 294 s, B 8,039 µs in 2,155 s (4dcafec) | runs/fourstate.md |
 | RTL line coverage, top-level cases     | 90%                            | 95.6% merged over the 24 of 62 case runs that finished (a lower bound); the full set was not run | runs/coverage.md |
@@ -199,13 +199,19 @@ What is met and what is open is summarized in the following table.
    1,929.0 ns, top_state_move_home_latency in B) and the rate-run probes
    (worst 1,943.9 ns in B) meet it at 2dec85a, and unit.state_engine_latency fails
    its check of the burst in variant B.
-5. The state pipeline model is a transaction model, not cycle by cycle, at
-   the smallest size at which requests collide (one-way buckets, one stash
-   entry). It leaves out the limiter, the TCP states, the last-seen
-   translation, host scrubs and the liveness of the job alternation
-   (runs/state-pipeline-model.md), and it models a bucket read as one step,
-   so the short read groups and their key groups are not in it. It took
-   4 min 10 s under load against its 5-minute limit.
+5. The state pipeline model is a transaction model, not cycle by cycle,
+   at the smallest size at which requests collide (two slots, one-way
+   buckets, one stash entry). It leaves out the limiter, the TCP states,
+   the last-seen translation, host scrubs, the liveness of the job
+   alternation and cycle timing, and it models a bucket read as one step,
+   so the short read groups and their key groups are not in it
+   (specification section 5.14, runs/state-pipeline-model.md). It follows
+   the job order of state_maintenance.v, which runs successful migration
+   jobs back to back, while specification sections 5.6 and 5.11 require a
+   sweep job between two migration jobs. The RTL and the specification
+   disagree there, and neither was changed. The model took 1 min 45 s at a
+   load average of 18 against its 5-minute limit (977,148 states, commit
+   982cf3c).
 6. The design takes 56,118 LUTs in variant A and 56,434 in variant B
    (hierarchical synthesis of 6df7622, specification section 10.6) against
    the customer's estimate of 49,100. The state engine alone took 17,532
@@ -261,16 +267,19 @@ What is met and what is open is summarized in the following table.
 11. The planted faults hold at least one row for each RTL unit, one for
     the placer and seed and one for the router and threads. A fault counts
     as caught only when its check ends with its own failing exit status,
-    not at a time limit. F15 (SRAM controller write pipeline) and F16 (limiter
-    bucket reset value) are not caught by unit.state_engine and are listed
-    in tests/known_failures.txt. Neither is shown equivalent. The scaled
-    limit of a check on a faulty copy comes from its time on the tree,
-    which can be a run with its build current while the copy builds from
-    scratch, and it is capped at the unit limit of 1,200 s, which
-    unit.state_engine on a faulty copy exceeds on one core. F08 was proved
-    equivalent by k-induction under the assumption that rule_engines sends
-    at most one request per admitted header, which is not proved, and the
-    proof is not part of CI.
+    not at a time limit. F15 (SRAM controller write pipeline) is caught by
+    unit.sram_ctrl and F16 (limiter bucket reset value) by
+    unit.state_limiter. F16 shows only at the limiter's own ports, because
+    the state domain copy of LIMIT_BURST in hcfw_top resets to 64 with the
+    limiter (known issue 8), so it changes no pin or register of the device
+    and no top-level case can catch it. tests/faults/F16 proves this under
+    two assumptions about hcfw_top that are not proved. The scaled limit of
+    a check on a faulty copy comes from its time on the tree, which can be
+    a run with its build current while the copy builds from scratch, and it
+    is capped at the unit limit of 1,200 s. F08 was proved equivalent by
+    k-induction under the assumption that rule_engines sends at most one
+    request per admitted header, which is not proved. Neither proof is part
+    of CI.
 12. Frames discarded at a port that is down (reason EGRESS_DOWN) are
     counted in no counter (design review R29). The merge of the egress port
     takes such a frame from its buffer as if it were sent, and the egress
@@ -296,16 +305,18 @@ What is met and what is open is summarized in the following table.
     the shortened second of +fast_tick the sweep falls behind, so the
     expired and live counts are checked within bounds only. The clock loss
     cases stop a clock for 150 µs only.
-15. No top-level case of either variant makes the check after a core reset
-    fail, because the host writes only the shadow bank, every committed
-    image rebuilds to its own CRC and the testbench cannot change a lane
-    word (tests/tb/README.rst, section 6). The reference model has no
-    failed check. The failed check is tested by the host unit test alone,
-    and the pass of O frames on entries opened before a failed check is not
-    tested. In top_core_check_drops a STATUS read started 115 µs after the
-    release of the core reset finds the passing check of variant B still
-    running and a read started at 140 µs finds it ended (52 and 76 µs in
-    variant A).
+15. The check after a core reset fails at the top level only through the
+    testbench option +rule_flip, which inverts one image bit of an unused
+    rule in a lane RAM (top_core_check_fails, both variants). Searches on a
+    corrupted rule in use, a new load and commit after a failed check and a
+    core reset that follows a failure are not tested, and status_led[1] is
+    not sampled. After a failed check ACTIVE_CRC and the commit count keep
+    their values, and every core reset sets IRQ_STATUS bit 2 again as its
+    port up synchronizers rise. doc/interface.rst states neither, and no
+    case compares that bit. In top_core_check_drops a STATUS read started
+    115 µs after the release of the core reset finds the passing check of
+    variant B still running and a read started at 140 µs finds it ended
+    (52 and 76 µs in variant A).
 16. The rate runs preload the table through the SRAM model after the scrub,
     use the zero secret, send 64-byte frames only and keep the peers at
     fixed offsets of ±100 ppm. Their sweep passes about 1.1% of the buckets.
