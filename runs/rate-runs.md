@@ -588,6 +588,14 @@ checker of ba3ebc0, and again with that of 81fc486. The keyed runs take a
 second scrub and reach the end of the script at 24.0 ms (A) and 25.9 ms
 (B) of simulated time, against 17.9 and 19.8 ms without it.
 
+Main was merged once more as 3400ae8, which adds testbench and reference
+model changes but no RTL change after 081b9fd. The four runs of `make rate`
+were repeated there with newly built testbenches, with the commands above
+and `--folder build/rate/<run>-m`. Every check passes, and every figure of
+rate_figures.json and every egress log is the same as in the first runs.
+The simulations took 1,296 s (a), 1,400 s (b), 1,352 s (a-mixed) and
+1,458 s (b-mixed) on a less loaded machine.
+
 ### 13.2 Checker
 
 The checker has two new checks, secret and line_rate (section 3). In the
