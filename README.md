@@ -146,9 +146,9 @@ What is met and what is open is summarized in the following table.
 | State engine read groups, loaded bank  | state words first, short groups | unit.state_engine_words: all five checks pass; peak mix of variant B 5.488 words per lookup and 71.7% busy, against 6.191 and 80.6% with four-word groups | specification, section 5.4 |
 | Variant A on the device                | every clock and hold met on the committed seed and one other | not met; at 2dec85a seed 4 meets every clock and hold (core 102.64, tx 137.72, state 97.66, RX 130.34 MHz or more); the committed seed 2 misses tx_clk (119.49) and seed 1 misses tx_clk (123.55) and RX 3 (123.58); seed 3 stalled in placement; 0 hold violations and 63 routed crossings within bounds in every routed run | runs/pnr-release.md |
 | Variant B on the device                | every clock and hold met on the committed seed and one other | not met; at 2dec85a seeds 2 and 3 meet core_clk (102.56, 109.99) and tx_clk (135.89, 137.21) and miss state_clk (89.75, 87.88) and one RX clock (123.55, 124.19); seed 1 stalled in placement, seed 4 stopped in routing at 18,558 overused wires; 0 hold violations in every routed run | runs/pnr-release.md |
-| Lookups served, 10 ms rate run         | 8,929,464/s (A), 11,905,952/s (B) | A 8,928,500/s and B 11,904,400/s, the offered line rate, commit efc8777 (same at 5df78a7) | runs/rate-runs.md |
-| Frames lost that the model does not predict, rate run | none                           | none in either variant, commit efc8777 | runs/rate-runs.md |
-| Latency, idle egress port              | under 2 µs                     | not met by derivation in B: the youngest of eight aligned hits in S with moves home 2,001.9 ns with the routed crossing bounds, 2,046.3 ns with a sweep search group (A 1,979.7 ns); measured at 2dec85a: directed cases worst 1,929.0 ns (B, top_state_move_home_latency), rate-run probes worst A 1,730.8 ns and B 1,943.9 ns | specification, sections 10.4 and 10.7 |
+| Lookups served, 10 ms rate run         | 8,929,464/s (A), 11,905,952/s (B) at 64 bytes; the line rate of the mix with mixed sizes | with a keyed secret on the RTL of 081b9fd: A 8,928,400/s and B 11,904,800/s at 64 bytes, A 1,460,200/s and B 2,004,000/s with mixed sizes up to 2,000 bytes (offered 1,459,500/s and 2,004,000/s), commits 5018d0c and ba3ebc0, the same at 3400ae8 | runs/rate-runs.md, section 13 |
+| Frames lost that the model does not predict, rate run | none                           | none in the six runs on the RTL of 081b9fd (64 bytes with the keyed and with the zero secret, mixed sizes, both variants) | runs/rate-runs.md, section 13 |
+| Latency, idle egress port              | under 2 µs                     | not met by derivation in B: the youngest of eight aligned hits in S with moves home 2,001.9 ns with the routed crossing bounds, 2,046.3 ns with a sweep search group (A 1,979.7 ns); rate-run probes on the RTL of 081b9fd worst A 1,735.6 ns and B 1,947.6 ns at 64 bytes with the keyed secret, A 1,629.7 and B 1,688.9 ns with mixed sizes; directed cases in section 10.7 | specification, sections 10.4 and 10.7 |
 | SRAM bank budget, peak mix             | within 70% efficiency of the raw bank | met by derivation: A 71.9% and B 94.9% of the usable figure; rate run of B 81.2% busy at 6.142 words per lookup, 91.5% efficiency (efc8777) | specification, section 10.3 |
 | Planted faults                         | every fault caught             | 20 of 20 live rows caught by their checks' own failing verdicts: F15 and F16 through tests/run_tests.py at 1ab18b7 by the new unit.sram_ctrl and unit.state_limiter, the other 18 at an export of 7b118eb; F08 shown equivalent, F16 masked at the device pins (runs/planted-faults.md, section 7.5) | runs/planted-faults.md |
 | Netlist smoke run, both variants       | passes                         | top_gate_smoke passes on the synthesized netlist of both variants, identical at the pins to the RTL run | runs/gate-smoke.md |
@@ -317,10 +317,19 @@ What is met and what is open is summarized in the following table.
     115 µs after the release of the core reset finds the passing check of
     variant B still running and a read started at 140 µs finds it ended
     (52 and 76 µs in variant A).
-16. The rate runs preload the table through the SRAM model after the scrub,
-    use the zero secret, send 64-byte frames only and keep the peers at
-    fixed offsets of ±100 ppm. Their sweep passes about 1.1% of the buckets.
-    The table has not been filled by traffic through the RTL.
+16. The rate runs preload the table through the SRAM model after the
+    scrubs and keep the peers at fixed offsets of ±100 ppm. The host writes
+    a nonzero secret to HASH_SECRET0 to HASH_SECRET3 and scrubs before the
+    preload, and one preloaded entry in its primary bucket and one in its
+    secondary must be hit through the design. The zero-secret runs remain as
+    make rate-zero-secret, and one secret was run. The mixed-size runs send
+    64, 576, 1,500 and 2,000 bytes at 7:4:1:1 from one seed per variant,
+    with the same size in each slot on every port, and their 592 and 596
+    probes sample the latency tail seven times less than a 64-byte run. In
+    the keyed 64-byte run of variant B the state engine took up to 87
+    cycles, against 81 with the zero secret. The sweep passes about 1.1% of
+    the buckets, and the table has not been filled by traffic through the
+    RTL (runs/rate-runs.md, section 13).
 17. unit.state_engine takes 15 min 20 s on one core at a load of about 30,
     of which about 10 minutes go to one case that sweeps a full second of
     131,072 buckets, and 54% of its simulation time is spent in Verilator's
