@@ -21,6 +21,7 @@ TESTS = os.path.join(ROOT, "tests")
 BUILD = os.path.join(ROOT, "build")
 
 DURATIONS = os.path.join(TESTS, "durations.tsv")
+SNAPSHOTS = os.path.join(TESTS, "tb", "snapshots.tsv")
 
 # Units of the module boundary list. Each one that has RTL needs a unit test
 # whose folder names its source file. The top level is tested by the cases.
@@ -193,7 +194,55 @@ def case_variants(path):
     return declared
 
 
-def case_tests(cases_folder, binaries):
+def read_snapshots(path):
+    """Rows of tests/tb/snapshots.tsv: (snapshot, variant, case, role)."""
+    rows = []
+    with open(path) as stream:
+        lines = stream.readlines()
+    for line in lines:
+        fields = line.split()
+        if not fields or line.startswith("#") or fields[0] == "snapshot":
+            continue
+        if len(fields) != 4 or fields[1] not in VARIANT_SUFFIX or \
+                fields[3] not in ("uses", "compare"):
+            raise ValueError("bad row: %s" % line.strip())
+        rows.append(tuple(fields))
+    return rows
+
+
+def snapshot_tests(rows, binaries):
+    """One snapshot per bring-up and variant, and one comparison of a fork run
+    with a full run of the same case for each row of role compare. A snapshot
+    test leaves its run serving forks until stop_snapshots."""
+    tests = []
+    script = os.path.join(TESTS, "tb", "snapshot.py")
+    for name, variant in sorted({(row[0], row[1]) for row in rows}):
+        suffix = VARIANT_SUFFIX[variant]
+        tests.append(Test("tb.snapshot.%s%s" % (name, suffix),
+                          [sys.executable, script, "serve", name, "--variant", variant,
+                           "--binary", binaries[variant]],
+                          BUILD_TIME_LIMIT, needs="tb.build" + suffix))
+    for name, variant, case, role in rows:
+        if role == "compare":
+            suffix = VARIANT_SUFFIX[variant]
+            tests.append(Test("tb.snapshot_same.%s%s" % (name, suffix),
+                              [sys.executable, script, "same", name, case, "--variant", variant,
+                               "--binary", binaries[variant]],
+                              CASE_TIME_LIMIT,
+                              needs=["tb.snapshot.%s%s" % (name, suffix),
+                                     "case.%s%s" % (case, suffix)]))
+    return tests
+
+
+def stop_snapshots():
+    subprocess.run([sys.executable, os.path.join(TESTS, "tb", "snapshot.py"), "stop"],
+                   stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+
+
+def case_tests(cases_folder, binaries, snapshots=()):
+    """Every case for each variant it declares. A case listed as a user of a
+    bring-up snapshot runs from it and needs its test."""
+    uses = {(case, variant): name for name, variant, case, role in snapshots if role == "uses"}
     tests = []
     for path in sorted(glob.glob(os.path.join(cases_folder, "top_*.py"))):
         name = os.path.splitext(os.path.basename(path))[0]
@@ -208,8 +257,17 @@ def case_tests(cases_folder, binaries):
             command = [sys.executable, os.path.join(TESTS, "tb", "run_case.py"), name,
                        "--cases", cases_folder, "--variant", variant,
                        "--binary", binaries[variant]]
-            tests.append(Test("case." + name + suffix, command, CASE_TIME_LIMIT,
-                              needs="tb.build" + suffix))
+            needs = "tb.build" + suffix
+            if (name, variant) in uses:
+                command += ["--snapshot", uses[(name, variant)]]
+                needs = "tb.snapshot.%s%s" % (uses[(name, variant)], suffix)
+            tests.append(Test("case." + name + suffix, command, CASE_TIME_LIMIT, needs=needs))
+    listed = {"case.%s%s" % (case, VARIANT_SUFFIX[variant]) for _, variant, case, _ in snapshots}
+    unknown = sorted(listed - {test.name for test in tests})
+    if unknown:
+        tests.append(Test("tb.snapshots", ["false"], 1))
+        tests[-1].passed = False
+        tests[-1].reason = "snapshots.tsv names no case test %s" % ", ".join(unknown)
     return tests
 
 
@@ -244,6 +302,7 @@ def fault_tests():
 
 # Expected seconds by name prefix of a test that no earlier run has timed
 DEFAULT_SECONDS = (("case.", 480), ("fault.", 300), ("flow.pack", 330), ("tb.build", 180),
+                   ("tb.snapshot_same", 120), ("tb.snapshot", 400),
                    ("unit.", 90), ("model.", 60), ("flow.", 30))
 
 
@@ -447,7 +506,14 @@ def main():
             tests.append(Test("tb.build" + suffix, ["bash", os.path.join(TESTS, "tb", "build.sh"),
                                                     os.path.dirname(binaries[variant])],
                               BUILD_TIME_LIMIT, env={"TB_VARIANT": variant}))
-        tests += case_tests(arguments.cases, binaries)
+        try:
+            snapshots = read_snapshots(SNAPSHOTS)
+        except (OSError, ValueError) as error:
+            snapshots = []
+            tests.append(Test("tb.snapshots", ["false"], 1))
+            tests[-1].passed, tests[-1].reason = False, "snapshots.tsv: %s" % error
+        tests += snapshot_tests(snapshots, binaries)
+        tests += case_tests(arguments.cases, binaries, snapshots)
     selected = [test for test in tests if fnmatch.fnmatch(test.name, arguments.only)]
     needed = needed_by(selected, tests)
     tests = [test for test in tests if test in selected or test.name in needed]
@@ -456,9 +522,15 @@ def main():
         for test in tests:
             test.limit = min(test.limit, arguments.time_limit)
 
-    # Run, longest chain first
+    # Run, longest chain first. Snapshot runs stop with this process at the
+    # latest (snapshot.cpp), and here when every test has ended.
+    os.environ["HCFW_SNAPSHOT_OWNER"] = str(os.getpid())
     history = read_history(history_path, DURATIONS)
-    schedule(tests, max(1, arguments.jobs), history)
+    try:
+        schedule(tests, max(1, arguments.jobs), history)
+    finally:
+        if any(test.name.startswith("tb.snapshot.") for test in tests):
+            stop_snapshots()
     write_history(history_path, tests, history)
 
     # Report

@@ -37,13 +37,15 @@ sources=(
     "$here/spi_host.sv"
     "$here/mdio_phy.sv"
     "$here/hcfw_tb.sv"
+    "$here/snapshot.cpp"
 )
 
 # The SRAM model counts on --x-assign 0 to show contention in two-state
-# simulation. Warnings are left to the lint target.
+# simulation. Warnings are left to the lint target. HCFW_SNAPSHOT adds the
+# bring-up snapshot of snapshot.cpp (tests/tb/README.rst, section 8).
 verilator --binary --timing -O3 -Wno-fatal -Wno-lint -Wno-style \
     --x-assign 0 --x-initial 0 --timescale 1ns/1ps "${coverage_options[@]}" \
-    -I"$root/rtl/include" --top-module hcfw_tb -GVARIANT="\"$variant\"" \
+    -DHCFW_SNAPSHOT -I"$root/rtl/include" --top-module hcfw_tb -GVARIANT="\"$variant\"" \
     -o Vhcfw_tb -Mdir "$out" \
     -j "${TB_BUILD_JOBS:-$(nproc)}" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" \
     "${sources[@]}" > "$out/build.log" 2>&1

@@ -26,6 +26,7 @@ module hcfw_tb #(
         void'($value$plusargs("drain_us=%f", drain_us));
         if (!$value$plusargs("case=%s", folder))
             folder = ".";
+        tb_pkg::folder     = folder;
         tb_pkg::marks_file = $fopen({folder, "/marks.log"}, "w");
         forever begin
             ref_next = ref_next + 20.0 / (1.0 + ref_ppm * 1.0e-6);
@@ -222,10 +223,19 @@ module hcfw_tb #(
         $finish;
     end
 
-    initial begin
-        #(limit_us * 1000.0);
-        $display("TB LIMIT %0.3f us reached", limit_us);
-        $fatal(1, "simulated time limit reached");
+    // The limit is checked every 10 us, so a fork of a snapshot run can take
+    // the limit of its case (tb_pkg::snapshot_serve).
+    initial forever begin
+        #(10000.0);
+        if ($realtime >= limit_us * 1000.0) begin
+            $display("TB LIMIT %0.3f us reached", limit_us);
+            $fatal(1, "simulated time limit reached");
+        end
+    end
+
+    always @(tb_pkg::refolder) begin
+        limit_us = tb_pkg::case_limit_us;
+        drain_us = tb_pkg::case_drain_us;
     end
 
 endmodule

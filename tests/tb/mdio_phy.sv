@@ -29,6 +29,12 @@ module mdio_phy (
         log_file = $fopen({folder, "/mdio.log"}, "w");
     end
 
+    // A fork of a snapshot run logs into its case folder
+    always @(tb_pkg::refolder) begin
+        $fclose(log_file);
+        log_file = $fopen({tb_pkg::folder, "/mdio.log"}, "a");
+    end
+
     // ------------------------------------------------------------------------
     // Frame decoder
     // ------------------------------------------------------------------------

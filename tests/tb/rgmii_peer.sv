@@ -40,6 +40,8 @@ module rgmii_peer #(
 
     real    ppm_base   = 0.0;
     real    ppm_drift  = 0.0;
+    real    header_base  = 0.0;
+    real    header_drift = 0.0;
     real    ppm_now    = 0.0;
     real    next_edge  = 0.0;
 
@@ -56,9 +58,30 @@ module rgmii_peer #(
             $fatal(1, "port %0d: no stimulus file in %s", PORT, folder);
         if ($fscanf(stimulus_file, " P %f %f", ppm_base, ppm_drift) != 2)
             $fatal(1, "port %0d: stimulus header missing", PORT);
-        ppm_now = ppm_base;
-        active  = 1'b1;
+        ppm_now      = ppm_base;
+        header_base  = ppm_base;
+        header_drift = ppm_drift;
+        active       = 1'b1;
     end
+
+    // A fork of a snapshot run (tb_pkg::snapshot_serve) takes the files of
+    // its case folder. The clock has run since time 0, so the case must ask
+    // for the clock of the snapshot.
+    task automatic reopen_files();
+        real base;
+        real drift;
+        $fclose(stimulus_file);
+        $fclose(sent_file);
+        $fclose(received_file);
+        stimulus_file = $fopen($sformatf("%s/port%0d.stim", tb_pkg::folder, PORT), "r");
+        sent_file     = $fopen($sformatf("%s/port%0d.sent", tb_pkg::folder, PORT), "a");
+        received_file = $fopen($sformatf("%s/port%0d.out", tb_pkg::folder, PORT), "a");
+        if (stimulus_file == 0)
+            $fatal(1, "port %0d: no stimulus file in %s", PORT, tb_pkg::folder);
+        if ($fscanf(stimulus_file, " P %f %f", base, drift) != 2 ||
+            base != header_base || drift != header_drift)
+            $fatal(1, "port %0d: stimulus header differs from the snapshot", PORT);
+    endtask
 
     // ------------------------------------------------------------------------
     // Receive clock stops
@@ -75,18 +98,24 @@ module rgmii_peer #(
         string  return_mark;
         real    stop_offset;
         real    stop_length;
+        string  where;
         wait (active);
-        clock_file = $fopen($sformatf("%s/port%0d.clock", folder, PORT), "r");
-        if (clock_file != 0) begin
-            while ($fscanf(clock_file, " C %s %f %f %s", stop_mark, stop_offset, stop_length,
-                           return_mark) == 4) begin
-                tb_pkg::wait_mark(stop_mark, stop_offset);
-                halted = 1'b1;
-                #(stop_length);
-                halted = 1'b0;
-                tb_pkg::set_mark(return_mark);
+        where = folder;
+        forever begin
+            clock_file = $fopen($sformatf("%s/port%0d.clock", where, PORT), "r");
+            if (clock_file != 0) begin
+                while ($fscanf(clock_file, " C %s %f %f %s", stop_mark, stop_offset,
+                               stop_length, return_mark) == 4) begin
+                    tb_pkg::wait_mark(stop_mark, stop_offset);
+                    halted = 1'b1;
+                    #(stop_length);
+                    halted = 1'b0;
+                    tb_pkg::set_mark(return_mark);
+                end
+                $fclose(clock_file);
             end
-            $fclose(clock_file);
+            @(tb_pkg::refolder);
+            where = tb_pkg::folder;
         end
     end
 
@@ -161,29 +190,34 @@ module rgmii_peer #(
         real    unused;
         string  hex_line;
         wait (active);
-        while ($fscanf(stimulus_file, " F %d %s %f %d %d", ident, mark, offset_ns,
-                       error_index, length) == 5) begin
-            if ($fscanf(stimulus_file, " %s", hex_line) != 1 || hex_line.len() != 2 * length)
-                $fatal(1, "port %0d: frame %0d short", PORT, ident);
-            frame_bytes = new[length];
-            for (int i = 0; i < length; i++)
-                frame_bytes[i] = byte'(hex_line.substr(2 * i, 2 * i + 1).atohex());
+        forever begin
+            while ($fscanf(stimulus_file, " F %d %s %f %d %d", ident, mark, offset_ns,
+                           error_index, length) == 5) begin
+                if ($fscanf(stimulus_file, " %s", hex_line) != 1 || hex_line.len() != 2 * length)
+                    $fatal(1, "port %0d: frame %0d short", PORT, ident);
+                frame_bytes = new[length];
+                for (int i = 0; i < length; i++)
+                    frame_bytes[i] = byte'(hex_line.substr(2 * i, 2 * i + 1).atohex());
 
-            tb_pkg::wait_mark(mark, offset_ns);
+                tb_pkg::wait_mark(mark, offset_ns);
 
-            send_byte(8'h55, 1'b1, 1'b0, unused, first_time);
-            for (int i = 1; i < 7; i++)
-                send_byte(8'h55, 1'b1, 1'b0, unused, unused);
-            send_byte(8'hD5, 1'b1, 1'b0, unused, unused);
-            for (int i = 0; i < length; i++)
-                send_byte(frame_bytes[i], 1'b1, i == error_index, unused, unused);
-            send_byte(8'h00, 1'b0, 1'b0, last_time, unused);
-            repeat (11)
-                send_byte(8'h00, 1'b0, 1'b0, unused, unused);
-            $fdisplay(sent_file, "S %0d %0.3f %0.3f", ident, first_time, last_time);
-            $fflush(sent_file);
+                send_byte(8'h55, 1'b1, 1'b0, unused, first_time);
+                for (int i = 1; i < 7; i++)
+                    send_byte(8'h55, 1'b1, 1'b0, unused, unused);
+                send_byte(8'hD5, 1'b1, 1'b0, unused, unused);
+                for (int i = 0; i < length; i++)
+                    send_byte(frame_bytes[i], 1'b1, i == error_index, unused, unused);
+                send_byte(8'h00, 1'b0, 1'b0, last_time, unused);
+                repeat (11)
+                    send_byte(8'h00, 1'b0, 1'b0, unused, unused);
+                $fdisplay(sent_file, "S %0d %0.3f %0.3f", ident, first_time, last_time);
+                $fflush(sent_file);
+            end
+            done = 1'b1;
+            @(tb_pkg::refolder);
+            reopen_files();
+            done = 1'b0;
         end
-        done = 1'b1;
     end
 
     // ------------------------------------------------------------------------

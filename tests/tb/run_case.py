@@ -16,6 +16,7 @@ sys.path.insert(0, HERE)
 
 import casekit       # noqa: E402
 import check_case    # noqa: E402
+import snapshot      # noqa: E402
 
 
 def case_module(name, directory=None):
@@ -51,7 +52,13 @@ def main():
     parser.add_argument("--coverage", action="store_true",
                         help="write the coverage data of a coverage build to coverage.dat "
                              "in the case folder")
+    parser.add_argument("--snapshot", default=None,
+                        help="run from the running bring-up snapshot of this name "
+                             "(tests/tb/snapshot.py) instead of simulating the bring-up")
     arguments = parser.parse_args()
+    if arguments.snapshot and arguments.coverage:
+        print("FAIL: --snapshot and --coverage exclude each other")
+        return 1
 
     if arguments.variant is None:
         try:
@@ -93,10 +100,20 @@ def main():
             if os.path.exists(coverage):
                 os.remove(coverage)
             command.append("+verilator+coverage+file+" + coverage)
-        with open(os.path.join(folder, "sim.log"), "w") as log:
-            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=folder)
-        if result.returncode != 0:
-            print("simulation exit status %d" % result.returncode)
+        if arguments.snapshot:
+            try:
+                for line in snapshot.run_from(arguments.snapshot, case, folder, binary,
+                                              expected["limit_us"], expected["drain_us"]):
+                    print(line)
+            except (snapshot.SnapshotError, OSError) as error:
+                print("FAIL: snapshot: %s" % error)
+                return 1
+        else:
+            with open(os.path.join(folder, "sim.log"), "w") as log:
+                result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT,
+                                        cwd=folder)
+            if result.returncode != 0:
+                print("simulation exit status %d" % result.returncode)
         if arguments.coverage and not os.path.exists(coverage):
             print("FAIL: no coverage data %s" % coverage)
             return 1

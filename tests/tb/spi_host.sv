@@ -133,9 +133,12 @@ module spi_host (
         logic [31:0] words [$];
         logic [31:0] single [$];
         string       line;
+        integer      executed;
 
         #1;
+        executed = 0;
         while ($fscanf(script_file, " %s", command) == 1) begin
+            executed = executed + 1;
             case (command)
                 "W": begin
                     void'($fscanf(script_file, " %h %h", address, data));
@@ -196,6 +199,23 @@ module spi_host (
                 end
                 "E": begin
                     finished = 1'b1;
+                end
+                "X": begin
+                    // Bring-up snapshot: returns in a fork of this run only,
+                    // which goes on with the script of its case after the
+                    // commands run so far (they are the same, by the key
+                    // that snapshot.py checks)
+                    void'($fscanf(script_file, " %s", path));
+                    tb_pkg::snapshot_serve(path);
+                    $fclose(script_file);
+                    $fclose(log_file);
+                    script_file = $fopen({tb_pkg::folder, "/spi.script"}, "r");
+                    log_file    = $fopen({tb_pkg::folder, "/spi.log"}, "a");
+                    if (script_file == 0)
+                        $fatal(1, "no SPI script in %s", tb_pkg::folder);
+                    for (int skip = 1; skip < executed; skip++)
+                        void'($fgets(line, script_file));
+                    -> tb_pkg::refolder;
                 end
                 default: begin
                     $fatal(1, "unknown SPI script command %s", command);

@@ -53,4 +53,41 @@ package tb_pkg;
         end
     endfunction
 
+    // ------------------------------------------------------------------------
+    // Bring-up snapshot
+    // ------------------------------------------------------------------------
+
+    // A snapshot run stops at the SPI script command X and serves forks of
+    // itself (snapshot.c). A fork takes the folder of its case: switch_folder
+    // reopens the marks log there, and every model that reads or writes a
+    // file of the case folder reopens it on the event refolder.
+    string  folder = ".";
+    real    case_limit_us = 0.0;
+    real    case_drain_us = 0.0;
+    event   refolder;
+
+`ifdef HCFW_SNAPSHOT
+    import "DPI-C" context function int tb_snapshot_serve(input string dir, input real now_ns);
+    import "DPI-C" function string tb_snapshot_folder();
+    import "DPI-C" function real tb_snapshot_limit_us();
+    import "DPI-C" function real tb_snapshot_drain_us();
+`endif
+
+    // Returns in a fork only, with the folder and limits of its case.
+    function automatic void snapshot_serve(input string dir);
+`ifdef HCFW_SNAPSHOT
+        if (tb_snapshot_serve(dir, $realtime) != 1)
+            $fatal(1, "snapshot: serve returned in the snapshot run");
+        folder        = tb_snapshot_folder();
+        case_limit_us = tb_snapshot_limit_us();
+        case_drain_us = tb_snapshot_drain_us();
+        if (marks_file != 0)
+            $fclose(marks_file);
+        marks_file = $fopen({folder, "/marks.log"}, "a");
+        $display("TB SNAPSHOT %s at %0.3f ns, case %s", dir, $realtime, folder);
+`else
+        $fatal(1, "snapshot: testbench built without HCFW_SNAPSHOT");
+`endif
+    endfunction
+
 endpackage
