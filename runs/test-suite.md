@@ -155,3 +155,267 @@ frames instead of having the model derive them. make check was not run on
 a clean clone with the new cases, and tests/durations.tsv was not changed,
 because the runner's default of 480 s orders the new cases near their
 measured times.
+
+
+## 6 Bring-up snapshots
+
+### 6.1 Cause
+
+Every top-level case simulated its own configuration, rule image load at
+the SPI limit, port release and scrub of 524,288 words before its own
+traffic: 5.87 to 5.89 ms of simulated time in variant A and 7.97 ms in
+variant B, where the 12,308-byte image load outlasts the scrub. At about
+20 µs of simulated time per CPU second that is 283 to 390 s of CPU time
+per case, and 47 of the 71 case tests begin with one of four bring-ups.
+
+### 6.2 Choice
+
+The three ways of the task were weighed as follows.
+
+- Verilator `--savable`: Verilator 5.046 stops with "Unsupported: --timing
+  and --savable not supported together", and `--binary` implies
+  `--timing` (tried on a one-line module). The Save/Restore section of the
+  Verilator guide states that unsupported features stop the build, and that
+  the user's C++ wrapper must serialize the model and its time itself. The
+  testbench needs `--timing`: every model (peers, SPI host, SRAM, clocks)
+  is written with delays and event controls.
+- Simulation-only scrub length: `SCRUB_WORDS` of state_engine is already a
+  parameter, and the four-state run shortens it by defparam with the SRAM
+  model preloaded (runs/fourstate.md). It would shorten the bring-up of
+  variant A by up to 4.7 ms, but not of variant B, whose bring-up is the
+  7.88 ms image load, and it needs a second testbench build per variant and
+  model timing for the shortened scrub.
+- Several cases in one simulation: the counters are cumulative, the
+  table, limiter and time base carry over, and the model would have to
+  take the cases as one run.
+
+The bring-up is therefore saved and restored in memory: a run that has
+simulated it stops at the SPI script command `X` and forks itself for each
+case that begins with it (tests/tb/snapshot.cpp). A fork continues from the
+exact state of the bring-up, which `--savable` would have restored from a
+file.
+
+### 6.3 Change
+
+- tests/tb/snapshot.cpp (DPI, built with `-DHCFW_SNAPSHOT` by
+  tests/tb/build.sh), tests/tb/snapshot.py (serve, stop, key, checks,
+  comparison), tests/tb/snapshots.tsv (the users of each snapshot).
+- Testbench: the command `X` in spi_host.sv; tb_pkg.sv holds the case
+  folder and the event `refolder`; the peers, the MDIO responder, the SPI
+  host and the marks reopen their files in the fork's case folder; the time
+  limit is checked every 10 µs so a fork takes its case's limit. A full run
+  of a case is unchanged: no frame, poll or mark moves.
+- run_case.py `--snapshot <name>`; run_tests.py makes each snapshot a test
+  that needs the testbench build (`tb.snapshot.<name>`,
+  `tb.snapshot.<name>.b`) and each user a test that needs its snapshot, so
+  the longest chain counts build, snapshot and case. It stops the snapshot
+  runs at its end.
+- No RTL file changed.
+
+The snapshots are plain (A and B), rules (A), segment (B) and state (A and
+B), with 9, 3, 6, 12 and 9 + 9 users (tests/tb/README.rst, section 8). The
+24 other case tests keep their full bring-up, among them
+top_core_reset_rules, top_segment_classes, top_repeated_commit,
+top_commit_mid_traffic and the `+fast_tick` and `+hash_pair` cases in both
+variants, so the image load at the SPI limit, the scrub and the commit are
+still run and checked in full runs of both variants, and once more in every
+snapshot, whose reads, polls and marks every user checks.
+
+### 6.4 Checks
+
+A case runs from a snapshot only when its first script lines, images, peer
+clocks and run options equal the snapshot's and no frame or clock stop of
+it starts from a mark of the bring-up. Its key, a SHA-256 over the testbench
+binary, those lines, images and options, must equal the snapshot's key, and
+the snapshot's run must be alive. Otherwise the case fails with the reason.
+A peer also stops a fork whose stimulus header differs; this check fired
+once on the first trial, which compared against the drifting offset instead
+of the header, and was fixed before the runs below.
+
+The fork runs were compared with full runs of the same cases, byte for
+byte in marks.log, spi.log, mdio.log, every port's .out and .sent and the
+`TB END` line:
+
+- tb.snapshot_same.plain and tb.snapshot_same.segment.b compare
+  top_gate_smoke of each variant in every make check (both passed).
+- The fork runs of top_back_to_back.b, top_bypass_fill,
+  top_bypass_latency.b, top_core_check_drops (A and B), top_new_secret and
+  top_reset_state of the run below equal the full runs of the unchanged
+  testbench at 880f8cb, and so did top_gate_smoke of both variants in a
+  trial.
+
+unit.tb_snapshot (20 Python tests, 0.6 s) shows each check failing once on
+a bad input: a rebuilt binary, another image, script line, run option or
+peer clock, a frame and a clock stop from a bring-up mark, a missing, stale
+or dead snapshot, a changed log, a bad or unknown row of snapshots.tsv, and
+the runner's chain of a snapshot and its users.
+
+### 6.5 Runs
+
+Both runs were made on this machine beside eight place-and-route runs and
+other sessions' simulations (load average 11 to 25 on 15 cores), with at
+most 5 of my tests side by side under `nice -n 5`:
+
+    # before: 880f8cb, suite sim (builds and cases), 4 jobs
+    TB_BUILD_JOBS=2 nice -n 5 python3 tests/run_tests.py --suite sim --jobs 4
+    # after: fresh clone of 373c942, suite ci, 5 jobs
+    TB_BUILD_JOBS=1 nice -n 5 python3 tests/run_tests.py --suite ci --jobs 5
+    # at the end, on that clone
+    nice -n 5 python3 tests/run_tests.py --only 'fault.F0*' --jobs 5
+    nice -n 5 python3 tests/run_tests.py --only 'fault.F1[56]' --jobs 3
+
+The run at 880f8cb was stopped after 13 cases, since at 4 jobs under this
+load it would have needed about four hours. The after run gave 123 passed
+and 5 failed: unit.state_engine reached its 1,200 s limit while its two
+builds and its run shared the machine, which stopped fault.F07, F15 and F16,
+and unit.state_engine_latency failed as listed in known_failures.txt. Every
+case test, snapshot and comparison passed. The fault run at the end passed
+unit.state_engine in 388.2 s and caught F01 to F07 and F09.
+
+The before time of a case is its time in the run at 880f8cb where it ran
+there, else its time in the after run plus the time of its snapshot test
+for a fork, else its after time, since the test did not change. The CPU
+columns are the simulation's own CPU time from Verilator's end report
+(for a fork, its tail, plus the snapshot's CPU time in the before column),
+which depends far less on the load than the wall time. The case tests are
+given in the following table.
+
+| Test | Simulated | Run | Before | Before from | After | CPU before | CPU after |
+|------|----------:|-----|-------:|-------------|------:|-----------:|----------:|
+| case.top_new_secret.b | 14.80 ms | fork | 1354 s | after + snapshot | 800 s | 705 s | 329 s |
+| case.top_connection_close.b | 14.44 ms | full | 1252 s | 880f8cb run | 975 s | 712 s | 735 s |
+| case.top_connection_close | 12.46 ms | full | 1130 s | 880f8cb run | 887 s | 626 s | 608 s |
+| case.top_idle_expiry.b | 20.54 ms | full | 1075 s | after run | 1075 s | 1022 s | 1022 s |
+| case.top_new_secret | 12.70 ms | fork | 1000 s | 880f8cb run | 651 s | 658 s | 349 s |
+| case.top_limiter.b | 17.03 ms | fork | 994 s | after + snapshot | 571 s | 830 s | 543 s |
+| case.top_rx_clock_loss.b | 17.72 ms | fork | 957 s | after + snapshot | 535 s | 814 s | 527 s |
+| case.top_state_reset_stash.b | 14.40 ms | fork | 913 s | after + snapshot | 306 s | 694 s | 304 s |
+| case.top_reset_state.b | 14.44 ms | fork | 869 s | after + snapshot | 316 s | 685 s | 308 s |
+| case.top_reset_state | 12.33 ms | fork | 864 s | 880f8cb run | 497 s | 630 s | 322 s |
+| case.top_bypass_latency.b | 9.22 ms | fork | 790 s | 880f8cb run | 110 s | 464 s | 62 s |
+| case.top_repeated_commit.b | 15.96 ms | full | 741 s | after run | 741 s | 740 s | 740 s |
+| case.top_commit_mid_traffic.b | 8.63 ms | full | 736 s | 880f8cb run | 681 s | 441 s | 432 s |
+| case.top_core_check_drops.b | 8.71 ms | fork | 736 s | 880f8cb run | 60 s | 419 s | 36 s |
+| case.top_table_full.b | 14.55 ms | full | 733 s | after run | 733 s | 723 s | 723 s |
+| case.top_state_reset_stash | 12.32 ms | fork | 699 s | after + snapshot | 295 s | 577 s | 293 s |
+| case.top_idle_expiry | 12.64 ms | full | 690 s | after run | 690 s | 626 s | 626 s |
+| case.top_state_stash_close.b | 9.01 ms | fork | 669 s | after + snapshot | 62 s | 438 s | 49 s |
+| case.top_state_age_boundary.b | 8.92 ms | fork | 665 s | after + snapshot | 58 s | 432 s | 42 s |
+| case.top_core_check_drops | 6.54 ms | fork | 661 s | 880f8cb run | 54 s | 347 s | 29 s |
+| case.top_state_step_latency.b | 8.90 ms | fork | 653 s | after + snapshot | 46 s | 434 s | 44 s |
+| case.top_state_move_home_latency.b | 8.81 ms | fork | 649 s | after + snapshot | 42 s | 428 s | 38 s |
+| case.top_state_moves.b | 8.72 ms | fork | 648 s | after + snapshot | 41 s | 422 s | 32 s |
+| case.top_core_reset_rules.b | 8.79 ms | full | 645 s | 880f8cb run | 592 s | 400 s | 438 s |
+| case.top_state_stash_migration.b | 8.75 ms | fork | 644 s | after + snapshot | 37 s | 426 s | 36 s |
+| case.top_state_stash_full.b | 8.54 ms | fork | 636 s | after + snapshot | 28 s | 418 s | 28 s |
+| case.top_state_secondary_latency.b | 8.58 ms | fork | 635 s | after + snapshot | 28 s | 416 s | 26 s |
+| case.top_mixed_sizes.b | 8.91 ms | fork | 621 s | after + snapshot | 68 s | 434 s | 57 s |
+| case.top_back_to_back.b | 8.86 ms | fork | 614 s | 880f8cb run | 80 s | 470 s | 48 s |
+| case.top_gate_smoke.b | 8.74 ms | full | 613 s | 880f8cb run | 732 s | 410 s | 441 s |
+| case.top_rx_clock_loss | 9.84 ms | fork | 602 s | after + snapshot | 183 s | 458 s | 176 s |
+| case.top_crossing_buckets.b | 8.60 ms | fork | 600 s | after + snapshot | 47 s | 406 s | 30 s |
+| case.top_limiter | 9.03 ms | fork | 599 s | after + snapshot | 185 s | 445 s | 159 s |
+| case.top_rx_errors.b | 8.95 ms | fork | 598 s | after + snapshot | 44 s | 420 s | 44 s |
+| case.top_host_readout.b | 9.39 ms | full | 592 s | after run | 592 s | 481 s | 481 s |
+| case.top_reset_rx.b | 8.60 ms | fork | 589 s | after + snapshot | 35 s | 411 s | 35 s |
+| case.top_tcp_paths.b | 8.60 ms | fork | 586 s | after + snapshot | 33 s | 409 s | 32 s |
+| case.top_reset_tx.b | 8.60 ms | fork | 585 s | after + snapshot | 32 s | 407 s | 31 s |
+| case.top_state_age_boundary | 7.07 ms | fork | 500 s | after + snapshot | 96 s | 334 s | 51 s |
+| case.top_rules_data_port | 7.07 ms | fork | 477 s | after + snapshot | 58 s | 340 s | 57 s |
+| case.top_state_stash_close | 7.16 ms | fork | 471 s | after + snapshot | 67 s | 341 s | 58 s |
+| case.top_mixed_sizes | 6.82 ms | fork | 466 s | after + snapshot | 52 s | 337 s | 51 s |
+| case.top_gate_smoke | 6.49 ms | full | 464 s | 880f8cb run | 560 s | 296 s | 323 s |
+| case.top_host_readout | 7.31 ms | full | 463 s | after run | 463 s | 365 s | 365 s |
+| case.top_state_step_latency | 7.05 ms | fork | 457 s | after + snapshot | 53 s | 335 s | 51 s |
+| case.top_bypass_latency | 6.67 ms | fork | 457 s | after + snapshot | 38 s | 320 s | 37 s |
+| case.top_back_to_back | 6.56 ms | fork | 457 s | after + snapshot | 43 s | 328 s | 42 s |
+| case.top_reset_core.b | 6.50 ms | fork | 456 s | after + snapshot | 33 s | 319 s | 32 s |
+| case.top_line_rate_64.b | 8.74 ms | full | 455 s | after run | 455 s | 426 s | 426 s |
+| case.top_crossing_buckets | 6.50 ms | fork | 452 s | after + snapshot | 38 s | 315 s | 29 s |
+| case.top_tcp_paths | 6.52 ms | fork | 448 s | after + snapshot | 29 s | 311 s | 29 s |
+| case.top_state_moves | 6.64 ms | fork | 447 s | after + snapshot | 43 s | 315 s | 31 s |
+| case.top_reset_core | 6.49 ms | fork | 446 s | after + snapshot | 33 s | 318 s | 32 s |
+| case.top_reset_rx | 6.50 ms | fork | 444 s | after + snapshot | 30 s | 315 s | 29 s |
+| case.top_reset_tx | 6.50 ms | fork | 444 s | after + snapshot | 30 s | 315 s | 29 s |
+| case.top_rules_data_port.b | 9.61 ms | full | 441 s | after run | 441 s | 440 s | 440 s |
+| case.top_state_move_home_latency | 6.67 ms | fork | 440 s | after + snapshot | 36 s | 317 s | 33 s |
+| case.top_state_stash_migration | 6.67 ms | fork | 439 s | after + snapshot | 35 s | 318 s | 34 s |
+| case.top_state_stash_full | 6.46 ms | fork | 430 s | after + snapshot | 26 s | 310 s | 26 s |
+| case.top_state_secondary_latency | 6.49 ms | fork | 429 s | after + snapshot | 25 s | 308 s | 24 s |
+| case.top_bypass_fill | 6.51 ms | fork | 420 s | 880f8cb run | 59 s | 353 s | 34 s |
+| case.top_repeated_commit | 8.10 ms | full | 398 s | after run | 398 s | 393 s | 393 s |
+| case.top_segment_classes.b | 8.55 ms | full | 383 s | after run | 383 s | 382 s | 382 s |
+| case.top_commit_mid_traffic | 6.55 ms | full | 352 s | after run | 352 s | 315 s | 315 s |
+| case.top_core_reset_rules | 6.71 ms | full | 345 s | after run | 345 s | 338 s | 338 s |
+| case.top_table_full | 6.65 ms | full | 328 s | after run | 328 s | 324 s | 324 s |
+| case.top_line_rate_64 | 6.53 ms | full | 320 s | after run | 320 s | 317 s | 317 s |
+| case.top_fragment_bypass | 6.41 ms | full | 308 s | after run | 308 s | 306 s | 306 s |
+| case.top_rx_errors | 2.07 ms | full | 97 s | after run | 97 s | 97 s | 97 s |
+| case.top_phy_interrupt.b | 0.21 ms | full | 10 s | after run | 10 s | 9 s | 9 s |
+| case.top_phy_interrupt | 0.21 ms | full | 9 s | after run | 9 s | 9 s | 9 s |
+
+The sums are given in the following table.
+
+| Tests                                  | Before     | After      |
+|----------------------------------------|-----------:|-----------:|
+| 71 case tests, wall time               | 693.1 min  | 303.9 min  |
+| 6 snapshot tests, wall time            | -          | 47.0 min   |
+| 2 comparisons and unit.tb_snapshot     | -          | 1.1 min    |
+| case simulations, CPU time             | 507.5 min  | 250.1 min  |
+| 6 snapshot simulations, CPU time       | -          | 32.3 min   |
+| every test of make check, wall time    | 757.8 min  | 416.7 min  |
+
+The 47 forks took 101.2 min of wall time, against 483.5 min for the same
+cases with their bring-up. The composed before figures agree with the 13
+measured ones within the spread of the load: the composed CPU time of those
+13 cases is 6,126 s against 6,228 s measured at 880f8cb, and single cases
+differ by up to 10% either way.
+
+### 6.6 Wall time on 15 cores (derived, not measured)
+
+No run had 15 free cores. The following figures are derived from the test
+times above by replaying the runner's own order (longest chain first) on
+15 workers, with the dependencies of each tree. In the CPU-based column
+each case and snapshot takes its simulation's CPU time plus 10 s (5 s for
+a snapshot) and every other test its measured wall time, with
+unit.state_engine and the F0 rows from the fault run at the end. fault.F15
+and F16, which could not run in the after run, count 0 s in the wall
+columns and F07 plus unit.state_engine (587.8 s) each in the CPU-based
+columns.
+
+| Figure                                  | Before, wall | After, wall | Before, CPU-based | After, CPU-based |
+|-----------------------------------------|-------------:|------------:|------------------:|-----------------:|
+| Test time in all                        | 757.8 min    | 416.7 min   | 601.9 min         | 379.6 min        |
+| Test time / 15                          | 50.5 min     | 27.8 min    | 40.1 min          | 25.3 min         |
+| Longest chain                           | 27.0 min     | 27.0 min    | 21.6 min          | 21.6 min         |
+| Runner order replayed on 15 workers     | 52.5 min     | 29.0 min    | 41.5 min          | 26.3 min         |
+
+The longest chain is tb.build.b (264.8 s with one compile job; CI builds
+with all cores) followed by top_idle_expiry.b (1,075 s wall, 1,022 s CPU),
+which keeps its full bring-up because of `+fast_tick`. The chain of
+tb.build.b, tb.snapshot.segment.b and top_new_secret.b comes next (22.6 min
+wall), and unit.state_engine followed by a fault on a faulty copy
+(fault.F15, F16) takes 16.3 min with the times of the fault run at the
+end, but unit.state_engine alone reached its 1,200 s limit in the after run
+under heavier load (README, known issue 17). The snapshots leave make check about 26 to 29 minutes on 15
+idle cores by these figures, against 41 to 53 before: within the 25-minute
+limit only on the CPU-based figure, and still above the aim of 20 minutes.
+The remaining case time is in the 24 full-bring-up tests (171.5 min CPU),
+of which the `+fast_tick`, `+hash_pair` and repeated-commit cases of
+variant B take 12 to 17 minutes each, and in the six cases whose own state
+reset runs a second full scrub (top_new_secret, top_reset_state,
+top_state_reset_stash in both variants, 5.4 to 5.8 min CPU each).
+
+### 6.7 Not measured
+
+- No run of make check on 15 idle cores, and no run of .ci/run on a clean
+  clone with an empty home folder: the after run was a fresh clone of the
+  branch run with my home folder, and its testbench builds used one
+  compile job each.
+- The before times of 58 case tests are composed, not measured (section
+  6.5), and the non-case tests were run once, after the change, which does
+  not touch them.
+- fault.F15 and F16 were run after this section's figures (below) only if
+  noted; their time in the derivation is an estimate.
+- The snapshot runs and their forks hold about 70 MB each; the memory of
+  a make check with all six snapshots alive was not measured beyond that.
