@@ -269,8 +269,9 @@ load it would have needed about four hours. The after run gave 123 passed
 and 5 failed: unit.state_engine reached its 1,200 s limit while its two
 builds and its run shared the machine, which stopped fault.F07, F15 and F16,
 and unit.state_engine_latency failed as listed in known_failures.txt. Every
-case test, snapshot and comparison passed. The fault run at the end passed
-unit.state_engine in 388.2 s and caught F01 to F07 and F09.
+case test, snapshot and comparison passed. The fault runs at the end passed
+unit.state_engine in 388.2 and 382.0 s, caught F01 to F07 and F09, and did
+not catch F15 and F16, as listed in tests/known_failures.txt.
 
 The before time of a case is its time in the run at 880f8cb where it ran
 there, else its time in the after run plus the time of its snapshot test
@@ -363,7 +364,7 @@ The sums are given in the following table.
 | 2 comparisons and unit.tb_snapshot     | -          | 1.1 min    |
 | case simulations, CPU time             | 507.5 min  | 250.1 min  |
 | 6 snapshot simulations, CPU time       | -          | 32.3 min   |
-| every test of make check, wall time    | 757.8 min  | 416.7 min  |
+| every test of make check, wall time    | 782.3 min  | 441.2 min  |
 
 The 47 forks took 101.2 min of wall time, against 483.5 min for the same
 cases with their bring-up. The composed before figures agree with the 13
@@ -377,34 +378,41 @@ No run had 15 free cores. The following figures are derived from the test
 times above by replaying the runner's own order (longest chain first) on
 15 workers, with the dependencies of each tree. In the CPU-based column
 each case and snapshot takes its simulation's CPU time plus 10 s (5 s for
-a snapshot) and every other test its measured wall time, with
-unit.state_engine and the F0 rows from the fault run at the end. fault.F15
-and F16, which could not run in the after run, count 0 s in the wall
-columns and F07 plus unit.state_engine (587.8 s) each in the CPU-based
-columns.
+a snapshot) and every other test its measured wall time. In all columns
+unit.state_engine, fault.F07, F15 and F16 take their times from the fault
+runs at the end (382.0, 199.6, 750.1 and 724.9 s), since they could not run
+in the after run; the wall time of make check in the sums above counts them
+the same way.
 
 | Figure                                  | Before, wall | After, wall | Before, CPU-based | After, CPU-based |
 |-----------------------------------------|-------------:|------------:|------------------:|-----------------:|
-| Test time in all                        | 757.8 min    | 416.7 min   | 601.9 min         | 379.6 min        |
-| Test time / 15                          | 50.5 min     | 27.8 min    | 40.1 min          | 25.3 min         |
+| Test time in all                        | 782.3 min    | 441.2 min   | 606.8 min         | 384.5 min        |
+| Test time / 15                          | 52.2 min     | 29.4 min    | 40.5 min          | 25.6 min         |
 | Longest chain                           | 27.0 min     | 27.0 min    | 21.6 min          | 21.6 min         |
-| Runner order replayed on 15 workers     | 52.5 min     | 29.0 min    | 41.5 min          | 26.3 min         |
+| Runner order replayed on 15 workers     | 55.5 min     | 30.5 min    | 41.9 min          | 26.8 min         |
 
 The longest chain is tb.build.b (264.8 s with one compile job; CI builds
 with all cores) followed by top_idle_expiry.b (1,075 s wall, 1,022 s CPU),
 which keeps its full bring-up because of `+fast_tick`. The chain of
 tb.build.b, tb.snapshot.segment.b and top_new_secret.b comes next (22.6 min
 wall), and unit.state_engine followed by a fault on a faulty copy
-(fault.F15, F16) takes 16.3 min with the times of the fault run at the
-end, but unit.state_engine alone reached its 1,200 s limit in the after run
-under heavier load (README, known issue 17). The snapshots leave make check about 26 to 29 minutes on 15
-idle cores by these figures, against 41 to 53 before: within the 25-minute
-limit only on the CPU-based figure, and still above the aim of 20 minutes.
+(fault.F15, which is not caught and so runs the whole check on its copy)
+takes 18.9 min, and unit.state_engine alone reached its 1,200 s limit in the
+after run under heavier load (README, known issue 17). The snapshots leave make check about 27 to 31 minutes on 15
+idle cores by these figures, against 42 to 56 before: still above the
+25-minute limit by the measured wall times, near it by the CPU-based
+figures, and above the aim of 20 minutes in both.
 The remaining case time is in the 24 full-bring-up tests (171.5 min CPU),
 of which the `+fast_tick`, `+hash_pair` and repeated-commit cases of
 variant B take 12 to 17 minutes each, and in the six cases whose own state
 reset runs a second full scrub (top_new_secret, top_reset_state,
 top_state_reset_stash in both variants, 5.4 to 5.8 min CPU each).
+
+tests/durations.tsv, which sets the runner's start order, was rewritten by
+`run_tests.py --record-durations` from the after run and the fault runs, so
+the snapshot tests and the variant B cases, which it lacked, are no longer
+ordered by the runner's defaults. Its figures are wall times under the load
+above.
 
 ### 6.7 Not measured
 
@@ -415,7 +423,7 @@ top_state_reset_stash in both variants, 5.4 to 5.8 min CPU each).
 - The before times of 58 case tests are composed, not measured (section
   6.5), and the non-case tests were run once, after the change, which does
   not touch them.
-- fault.F15 and F16 were run after this section's figures (below) only if
-  noted; their time in the derivation is an estimate.
+- fault.F15, F16, F07 and unit.state_engine were timed in the fault runs
+  at the end, on a lighter load than the rest of the after run.
 - The snapshot runs and their forks hold about 70 MB each; the memory of
   a make check with all six snapshots alive was not measured beyond that.
