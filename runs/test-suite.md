@@ -212,8 +212,9 @@ file.
   runs at its end.
 - No RTL file changed.
 
-The snapshots are plain (A and B), rules (A), segment (B) and state (A and
-B), with 9, 3, 6, 12 and 9 + 9 users (tests/tb/README.rst, section 8). The
+The snapshots are plain (9 users in variant A, 3 in B), rules (6, A),
+segment (12, B) and state (9 in each variant) (tests/tb/README.rst,
+section 8). The
 24 other case tests keep their full bring-up, among them
 top_core_reset_rules, top_segment_classes, top_repeated_commit,
 top_commit_mid_traffic and the `+fast_tick` and `+hash_pair` cases in both
@@ -276,9 +277,10 @@ not catch F15 and F16, as listed in tests/known_failures.txt.
 The before time of a case is its time in the run at 880f8cb where it ran
 there, else its time in the after run plus the time of its snapshot test
 for a fork, else its after time, since the test did not change. The CPU
-columns are the simulation's own CPU time from Verilator's end report
-(for a fork, its tail, plus the snapshot's CPU time in the before column),
-which depends far less on the load than the wall time. The case tests are
+columns are the simulation's own CPU time from Verilator's end report,
+which depends far less on the load than the wall time: for a fork its
+tail, and in the before column the full run at 880f8cb where it ran there,
+else the tail plus the snapshot's CPU time. The case tests are
 given in the following table.
 
 | Test | Simulated | Run | Before | Before from | After | CPU before | CPU after |
