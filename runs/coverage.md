@@ -62,7 +62,7 @@ therefore started the shortest cases first, then every case once before
 its second variant. With 12 runs done (89.2% merged) the largest uncovered
 blocks were the stash migration and the sweep of the state engine, so the
 last five slots ran the five state cases of variant A that drive them
-(tests/tb/README.rst, section 7): top_state_stash_migration,
+(tests/tb/README.rst, section 8): top_state_stash_migration,
 top_state_step_latency, top_state_stash_full, top_state_stash_close and
 top_state_age_boundary. Each of these was started with the command that
 the scheduler uses (`run_case.py CASE --variant A --binary
