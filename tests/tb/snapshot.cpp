@@ -1,26 +1,11 @@
 // ============================================================================
 // snapshot.cpp
-// Bring-up snapshot of the top-level testbench: a frozen run that forks cases
+// Bring-up snapshot server that forks top-level cases
 // ============================================================================
 //
-// Verilator cannot save a model built with --timing (--savable and --timing
-// are refused together), so a snapshot is a process instead of a file. The
-// snapshot run simulates one bring-up and then calls tb_snapshot_serve from
-// the SPI script command X. The call never returns in that process: it
-// serves requests on the FIFO <dir>/requests, and forks one child per
-// request. The child returns from the call with the state of the bring-up,
-// takes the case folder of the request and runs the rest of that case.
-//
-// Request line:  RUN <case folder> <limit_us> <drain_us> <client pid>
-//                QUIT
-//
-// The child copies the logs of the bring-up (sim.log, marks.log, spi.log,
-// mdio.log, port<n>.out and port<n>.sent) into the case folder, so the case
-// folder holds the same logs as a run of the whole case, writes its pid to
-// sim.pid, and writes sim.exit when it ends. It stops when the client that
-// asked for it has gone. The server stops on QUIT, when the process named by
-// HCFW_SNAPSHOT_OWNER has gone, or after HCFW_SNAPSHOT_IDLE seconds (default
-// 7200) without a request.
+// Verilator refuses --savable together with --timing, so a snapshot is a
+// live process rather than a file. It never returns from tb_snapshot_serve
+// and forks one child per request, which returns with the bring-up state.
 
 #include <errno.h>
 #include <fcntl.h>
@@ -178,6 +163,7 @@ int tb_snapshot_serve(const char* dir, double now_ns) {
             double limit_us, drain_us;
             int pid;
             last = time(NULL);
+            // RUN <case folder> <limit_us> <drain_us> <client pid>, or QUIT
             if (strcmp(line, "QUIT") == 0) {
                 note(log, "quit");
                 _exit(0);

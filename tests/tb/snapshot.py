@@ -4,23 +4,10 @@
 # Bring-up snapshots of the top-level cases
 # ============================================================================
 #
-# A snapshot is a run of the testbench that simulates one bring-up (the
-# configuration, an optional rule image load at the SPI limit, the port
-# release, the full scrub and an optional commit) and then stops at the SPI
-# script command X. There it serves requests: each request forks the run,
-# and the fork goes on with the rest of one case (snapshot.cpp). The case
-# folder then holds the same logs as a run of the whole case, and
-# check_case.py compares them with the model as before.
-#
-#   snapshot.py serve <name> --variant A|B [--binary B]   start a snapshot
-#   snapshot.py stop [<name> --variant A|B]               stop one, or all
-#   snapshot.py same <name> --variant V <case>            fork run = full run
-#
 # A snapshot is keyed on everything that produced its state: the testbench
-# binary (RTL, testbench and its options), the bring-up script lines, the
-# rule images they load, the peer clocks, the reference clock and the run
-# options. A case uses it only when its own first script lines give the
-# same key, so a stale snapshot or a case whose bring-up has changed fails.
+# binary, the bring-up script lines, the rule images they load, the peer
+# clocks, the reference clock and the run options. A case whose own first
+# lines give another key fails rather than run from a stale snapshot.
 
 import argparse
 import errno
