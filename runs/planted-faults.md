@@ -108,7 +108,13 @@ drawn. The committed rows stay, since a later draw only adds rows.
 
 F01 was found by its anchor, because its line in tx_mac.v has been
 rewritten since the draw (`wire word_end = (bytes_left == 3'd1);`), and the
-fault followed it. F10 was caught by the pairing error of the ingress
+fault followed it. F13 lost both its line and its anchor when 081b9fd
+moved the frame start and byte valid into the ARP check of the parser
+(`if (in_valid && !in_start && is_arp && ...)`), so its row was carried to
+that line by hand with the anchor the operator gives for it
+(`if ... in_valid`), the same inverted condition. unit.rx_port still
+catches it (fault.F13, 9.9 s), and unit.plant_faults finds the table
+current again. F10 was caught by the pairing error of the ingress
 buffer testbench (`ERROR pairing: frame 1 not delivered on default`), after
 which the testbench ran until the scaled time limit, 392 s in the first
 run and 756 s in the final run.
