@@ -1826,33 +1826,35 @@ search of its round-robin.
 ---------------------
 
 The latency from the last FCS nibble at the input pins to the first byte
-after the SFD at the output pins was measured on commit 2dec85a, the final
-RTL, in the top-level cases run from an export of the commit with the
-testbench of tests/tb/build.sh, and for probe frames to an idle egress port
-in the rate runs of the same commit (runs/rate-runs.md, section 12). Each
-case fails at 2 µs. The worst figures are given in the following table
-beside those of commit efc8777, from the top-level cases of make check and
-the rate runs (runs/rate-runs.md, section 11).
+after the SFD at the output pins was measured on the RTL of 081b9fd, which
+the release runs of runs/pnr-release.md use, in the top-level cases of make
+check on a clean clone of 23b2f72, and for probe frames to an idle egress
+port in the rate runs with a keyed secret (runs/rate-runs.md, section 13).
+Each case fails at 2 µs. The worst figures are given in the following table
+beside those of commit 2dec85a (runs/rate-runs.md, section 12).
 
 ===============================================  ==========  ==========  ==========  ==========
-Case                                             A, efc8777  A, 2dec85a  B, efc8777  B, 2dec85a
+Case                                             A, 2dec85a  A, 081b9fd  B, 2dec85a  B, 081b9fd
 ===============================================  ==========  ==========  ==========  ==========
-top_bypass_latency, single frames                1,039.5 ns  1,055.5 ns  1,183.0 ns  1,202.9 ns
-top_state_stash_migration                        1,345.4 ns  1,345.4 ns  1,339.8 ns  1,371.8 ns
-top_state_step_latency                           1,279.8 ns  1,247.8 ns  1,354.9 ns  1,363.5 ns
-top_state_reset_stash                            1,222.6 ns  1,222.6 ns  1,366.3 ns  1,398.3 ns
-top_state_stash_full                             1,230.8 ns  1,262.8 ns  1,364.8 ns  1,391.4 ns
-top_state_secondary_latency, aligned hits in S   1,709.5 ns  1,726.3 ns  1,792.2 ns  1,807.4 ns
-top_state_move_home_latency, with moves home     not run     1,731.7 ns  not run     1,929.0 ns
-rate run probes at line rate, peak mix           1,698.8 ns  1,730.8 ns  1,943.9 ns  1,943.9 ns
+top_bypass_latency, single frames                1,055.5 ns  1,055.5 ns  1,202.9 ns  1,202.9 ns
+top_state_stash_migration                        1,345.4 ns  1,345.4 ns  1,371.8 ns  1,371.8 ns
+top_state_step_latency                           1,247.8 ns  1,247.8 ns  1,363.5 ns  1,363.5 ns
+top_state_reset_stash                            1,222.6 ns  1,222.6 ns  1,398.3 ns  1,398.3 ns
+top_state_stash_full                             1,262.8 ns  1,262.8 ns  1,391.4 ns  1,391.4 ns
+top_state_secondary_latency, aligned hits in S   1,726.3 ns  1,726.3 ns  1,807.4 ns  1,807.4 ns
+top_state_move_home_latency, with moves home     1,731.7 ns  1,731.7 ns  1,929.0 ns  1,929.0 ns
+rate run probes, 64 bytes, peak mix              1,730.8 ns  1,735.6 ns  1,943.9 ns  1,947.6 ns
+rate run probes, mixed sizes up to 2,000 bytes   not run     1,629.7 ns  not run     1,688.9 ns
 ===============================================  ==========  ==========  ==========  ==========
+
+The changes of 081b9fd keep every cycle, so the directed cases give the
+figures of 2dec85a. The rate runs of 081b9fd use a keyed secret, and the
+state engine of variant B took up to 87 cycles in them against 81 with the
+zero secret. The worst probe of variant B on the same RTL is 1,947.6 ns
+with the keyed secret and 1,952.6 ns with the zero secret.
 
 Every directed case and every rate-run probe meets the limit of 2 µs in
-both variants. The holding register of the verdict order unit and the
-second read of the stream queue add 18 ns to every frame, 10 ns in the core
-and 8 ns on the transmit side. The worst figure of a case moves by less or
-more than that, because its frames meet the clock crossings at other
-phases. The aligned hits in S with moves home take
+both variants. The aligned hits in S with moves home take
 1,929.0 ns in variant B, 71.0 ns inside the limit and 36.9 ns under the
 derivation with zero routed delay of section 10.4. The run meets neither
 the worst phase of every crossing nor a sweep search group. At the peak mix
