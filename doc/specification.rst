@@ -1679,9 +1679,11 @@ zero secret of section 10.3, with which a peer can make every lookup read
 
 At the peak mix the bank is 81% busy in variant B and the state engine
 latency has a tail that no derivation bounds. It reached 81 state cycles in
-the rate run (runs/rate-runs.md). A lookup that takes 81 cycles and waits
-more than about 21 core cycles in its rule engine and the merge, with the
-crossing phases of the directed cases, leaves its egress later than 2 µs.
+the rate runs with the zero secret and 87 with a keyed secret
+(runs/rate-runs.md, section 13). A lookup that takes 81 cycles and waits
+more than about 21 core cycles in its rule engine and the merge, or 87
+cycles and about 14 core cycles, with the crossing phases of the directed
+cases, leaves its egress later than 2 µs.
 The rate-run probes, 3.5% of the lookups, did not meet such a coincidence.
 The top-level cases top_state_move_home_latency (eight or six aligned hits
 in S with moves home), top_state_secondary_latency (the same without moves

@@ -154,7 +154,7 @@ What is met and what is open is summarized in the following table.
 | Netlist smoke run, both variants       | passes                         | top_gate_smoke passes on the synthesized netlist of both variants, identical at the pins to the RTL run | runs/gate-smoke.md |
 | Four-state run after reset             | no unknown control output      | passes in both variants through the PHY reset release and one forwarded frame per port, with the TX data pins and the SRAM read path checked: A 1,139 µs in 294 s, B 8,039 µs in 2,155 s (4dcafec) | runs/fourstate.md |
 | RTL line coverage, top-level cases     | 90%                            | 95.6% merged over the 24 of 62 case runs that finished (a lower bound); the full set was not run | runs/coverage.md |
-| Test suite (make check)                | every test passes, near 20 min | 102 passed, 0 failed on clean clones of efc8777 (64 min 39 s on 8 cores) and 5aee730 (42 min 27 s on 12 cores), each beside place-and-route runs; 488 to 510 min of test time | runs/test-suite.md |
+| Test suite (make check)                | every test passes, near 20 min | 129 passed, 3 failed on a clean clone of 23b2f72 in 36 min 28 s on 11 cores beside four place-and-route runs and a coverage run, 263.5 min of CPU time; the failures are the listed unit.state_engine_latency and fault.F13 with unit.plant_faults, whose row the parser change of 081b9fd had left behind, fixed in 56b24d0 and passed alone | runs/test-suite.md, section 8 |
 
 ## 5 Known issues
 
@@ -194,11 +194,13 @@ What is met and what is open is summarized in the following table.
    at its routed bound. A sweep search group meeting the burst adds 44.4 ns
    (2,010.3 and 2,046.3 ns). Variant A stays within the limit in these
    cases, 1,979.7 ns at worst. At the peak mix of variant B the state engine
-   took up to 81 cycles in the rate run, and such a lookup with a long rule
-   engine wait exceeds the limit as well. The directed cases (worst
-   1,929.0 ns, top_state_move_home_latency in B) and the rate-run probes
-   (worst 1,943.9 ns in B) meet it at 2dec85a, and unit.state_engine_latency fails
-   its check of the burst in variant B.
+   took up to 87 cycles in the keyed rate run of 081b9fd, and such a lookup
+   with a long rule engine wait exceeds the limit as well. The directed
+   cases (worst 1,929.0 ns, top_state_move_home_latency in B) and the
+   rate-run probes (worst 1,947.6 ns in B) meet it on the RTL of 081b9fd,
+   and unit.state_engine_latency fails its check of the burst in variant B.
+   Meeting the limit by derivation needs a change of the state engine, such
+   as a search group that yields to a waiting lookup, and a new routed round.
 5. The state pipeline model is a transaction model, not cycle by cycle,
    at the smallest size at which requests collide (two slots, one-way
    buckets, one stash entry). It leaves out the limiter, the TCP states,
@@ -244,14 +246,20 @@ What is met and what is open is summarized in the following table.
    still takes a token. A drop-log read of an empty log can lose the first
    word of a record completed during the read (doc/interface.rst, section
    10).
-9. make check misses its aim of about 20 minutes. Its 102 tests took
-   488.3 to 509.7 min of test time at efc8777 and 5aee730, so it needs at
-   least 33 minutes on 15 cores whatever the order (runs/test-suite.md). Every top-level case
-   spends its first 5.9 to 8 ms of simulated time on configuration, the
-   rule image load at the SPI limit and the scrub, and the Verilator model
-   runs at about 21 µs of simulated time per second. The longest single
-   tests are variant B cases of 12 to 16 minutes and unit.state_engine
-   (known issue 17).
+9. make check misses its aim of about 20 minutes. Six bring-up snapshots
+   (tests/tb/README.rst, section 9) simulate each bring-up once and fork it
+   for 47 of the 71 case tests, which took the case simulations from 507
+   to 250 min of CPU time, plus 32 min for the snapshots, and the fork runs
+   equal full runs byte for byte. A clean clone of 23b2f72 ran .ci/run in
+   36 min 28 s on 11 cores beside four place-and-route runs and a coverage
+   run, with 263.5 min of CPU time (runs/test-suite.md, section 8), so 15
+   idle cores would need about 18 min of CPU time per core, and the longest
+   chain, tb.build.b and top_idle_expiry.b (52.3 and 1,114.5 s in that
+   run), takes about 19.5 min.
+   No run on 15 idle cores was made. The 24 case tests with bring-ups of
+   their own take 172 min of CPU time, six cases run a second full scrub
+   after their own state reset, and unit.state_engine followed by its
+   fault row is the second longest chain (known issue 17).
 10. nextpnr checks hold only for register paths inside one clock, with no
     clock skew on the global clocks and no I/O paths (runs/hold-check.md),
     and every routed run of 2dec85a passes it. The line

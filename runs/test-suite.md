@@ -570,3 +570,48 @@ above.
   at the end, on a lighter load than the rest of the after run.
 - The snapshot runs and their forks hold about 70 MB each; the memory of
   a make check with all six snapshots alive was not measured beyond that.
+
+## 8 Clean clone of 23b2f72
+
+The merge of the bring-up snapshots, the failed bank check case, the new
+sram_ctrl and state_limiter unit tests and the RTL of 081b9fd was run as CI
+runs it, on a clean clone with an empty home folder and the system path
+only, pinned to cores 4 to 14 because four place-and-route runs of variant
+B held cores 0 to 3 and a coverage run of four jobs at nice 10 shared the
+others:
+
+    git clone <main> /tmp/ci-9 && cd /tmp/ci-9
+    taskset -c 4-14 env -i PATH=/usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin \
+        HOME=<empty folder> bash -c 'time bash .ci/run'
+
+It ended with `129 passed, 3 failed` after 36 min 28 s of wall time and
+263.5 min of user CPU time. The failures were the following:
+
+- unit.state_engine_latency, listed in tests/known_failures.txt
+  (specification 10.4).
+- fault.F13: `line deleted (neither the original text nor the anchor 'if
+  ... is_arp' is found)`. The capture window change of 081b9fd rewrote the
+  ARP check of the parser so that it begins with the byte valid, and the
+  row lost both its text and its anchor.
+- unit.plant_faults, whose redraw of the table no longer matched the
+  committed rows, for the same reason.
+
+The F13 row was carried to the rewritten line (runs/planted-faults.md,
+section 3) in 56b24d0, after which fault.F13 (9.9 s) and unit.plant_faults
+(145.6 s) passed when run alone. The suite was not run again in full. The
+longest tests of the run are given in the following table.
+
+| Test                         | Time (s) |
+|------------------------------|---------:|
+| case.top_idle_expiry.b       | 1,114.5  |
+| unit.state_engine            | 848.1    |
+| case.top_repeated_commit.b   | 817.5    |
+| case.top_connection_close.b  | 767.8    |
+| case.top_table_full.b        | 735.8    |
+| tb.snapshot.segment.b        | 463.0    |
+
+The longest chain is tb.build.b (52.3 s) and case.top_idle_expiry.b, about
+19.5 min, which keeps its full bring-up for +fast_tick. On 15 idle cores
+the 263.5 min of CPU time would take about 18 min, so the suite is bounded
+by that chain, about 20 min, but no run on 15 idle cores was made.
+
