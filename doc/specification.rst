@@ -1252,21 +1252,29 @@ crossing of the pair. The other paths of the pair are no longer, so a worst
 path under min(Ts, Td) keeps all paths of the pair within the smallest bound,
 but the kinds of their endpoints are not checked.
 
-The routed run of variant A of commit 5f6550f with seed 1
-(runs/pnr-both-variants.md) gives 63 clock pairs and no failure, and the
-worst path of each pair into a clock is under min(Ts, Td). The pair of
-smallest margin of each kind, and the longest pin path, are given in the
-following table. Variant B has no routed timing yet.
+The routed runs of commit f4a25b9 (runs/pnr-release.md) give 63 clock
+pairs and no failure on every routed seed of both variants, and the worst
+path of each pair into a clock is under min(Ts, Td). The pair of smallest
+margin of each kind, and the longest pin path, are given in the following
+table for the committed seed of variant A and for seed 4 of variant B, the
+only seed of variant B routed in that round. The gray pointer, FIFO data
+and snapshot clear kinds are the worst path of no pair on these seeds.
 
-==============  =====  ============  ==========  ==========  ===========
-Kind            Pairs  Pair          Delay (ns)  Bound (ns)  Margin (ns)
-==============  =====  ============  ==========  ==========  ===========
-synchronizer    14     core to rx4   5.28        8.00        2.72
-reset           30     ref to rx4    5.33        8.00        2.67
-snapshot clear  5      tx to rx4     5.98        48.00       42.02
-held static     9      tx to core    4.10        590.00      585.90
-pin output      5      core to pins  9.71        none        none
-==============  =====  ============  ==========  ==========  ===========
+==============  =======  =====  =============  ==========  ==========  ===========
+Kind            Run      Pairs  Pair           Delay (ns)  Bound (ns)  Margin (ns)
+==============  =======  =====  =============  ==========  ==========  ===========
+synchronizer    A, 2     19     core to rx5    4.99        8.00        3.01
+reset           A, 2     20     ref to rx5     5.33        8.00        2.67
+bus copy        A, 2     1      core to state  2.79        22.22       19.43
+late clear      A, 2     8      tx to rx1      3.44        40.00       36.56
+held static     A, 2     10     state to core  2.90        563.33      560.43
+pin output      A, 2     5      core to pins   10.23       none        none
+synchronizer    B, 4     21     pins to core   7.98        10.00       2.02
+reset           B, 4     22     ref to rx6     5.11        8.00        2.89
+late clear      B, 4     6      tx to rx1      3.33        40.00       36.67
+held static     B, 4     9      rx0 to core    3.90        582.00      578.10
+pin output      B, 4     5      core to pins   10.27       none        none
+==============  =======  =====  =============  ==========  ==========  ===========
 
 8 Resets
 ========
@@ -2534,7 +2542,8 @@ it, can find no legal site left in its region. One or two of the four seeds
 of a netlist have stopped there (runs/pnr-release.md, section 5), and
 flow/pnr.sh ends such a run as a failure after 30 minutes without progress.
 The same seeds legalise without the regions, but not always with the
-clustered flip-flops unbound, so the cause is only partly known.
+clustered flip-flops unbound, so the cause is only partly known. Every seed
+of both variants of f4a25b9 legalised.
 
 The placement of variant A of f4a25b9 on the committed seed is shown below
 as used bels per tile, with the regions outlined.
@@ -2562,8 +2571,10 @@ threads    1          default, more only with router2
 The committed seed is 2 from commit 2dec85a on. Seed 1 stalled in the strict
 legalisation of the static placer with the shell regions in variant B of
 2c92226 and 2dec85a, and routed slowest of variant B at efc8777, while seed 2
-placed and routed in every netlist of both variants. The stall and its cause
-are described in section 12.1.
+placed and routed in every netlist of both variants up to 2dec85a. At
+f4a25b9 seed 2 meets every clock in variant A, and in variant B it had not
+finished routing when the round was stopped. The stall and its cause are
+described in section 12.1.
 
 The placer, the seed, the router and the thread count are compared with
 flow/pnr.sh and flow/flow.mk by scripts/flow_settings_check.py. The router
