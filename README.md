@@ -144,8 +144,8 @@ What is met and what is open is summarized in the following table.
 | state_engine alone                     | 120 MHz (90 MHz clock)         | met on all four seeds: 127.00, 129.30, 125.79 and 125.31 MHz on seeds 1 to 4 (efc8777) | runs/state-engine-ooc.md |
 | State engine request latency, idle bank | 30 cycles (hit in P), 45 (hit in S) | 27 and 41 cycles (tests/unit/state_engine at efc8777, the same at 5df78a7) | specification, section 5.10 |
 | State engine read groups, loaded bank  | state words first, short groups | unit.state_engine_words: all five checks pass; peak mix of variant B 5.488 words per lookup and 71.7% busy, against 6.191 and 80.6% with four-word groups | specification, section 5.4 |
-| Variant A on the device                | every clock and hold met on the committed seed and one other | not met; at 2dec85a seed 4 meets every clock and hold (core 102.64, tx 137.72, state 97.66, RX 130.34 MHz or more); the committed seed 2 misses tx_clk (119.49) and seed 1 misses tx_clk (123.55) and RX 3 (123.58); seed 3 stalled in placement; 0 hold violations and 63 routed crossings within bounds in every routed run | runs/pnr-release.md |
-| Variant B on the device                | every clock and hold met on the committed seed and one other | not met; at 2dec85a seeds 2 and 3 meet core_clk (102.56, 109.99) and tx_clk (135.89, 137.21) and miss state_clk (89.75, 87.88) and one RX clock (123.55, 124.19); seed 1 stalled in placement, seed 4 stopped in routing at 18,558 overused wires; 0 hold violations in every routed run | runs/pnr-release.md |
+| Variant A on the device                | every clock and hold met on the committed seed and one other | met at 081b9fd with the floorplan of f4a25b9: seeds 2 (committed), 3 and 4 meet every clock and hold (seed 2: core 104.87, tx 125.66, state 98.89, RX 143.66 MHz or more); seed 1 misses tx_clk (119.18); 0 hold violations and 63 routed crossings within bounds in every run | runs/pnr-release.md |
+| Variant B on the device                | every clock and hold met on the committed seed and one other | not met; at 081b9fd with the floorplan of f4a25b9 seed 4 meets core_clk (100.41) and tx_clk (148.57) and misses state_clk (88.11) and RX 6 and 7 (120.69, 124.16), 0 hold violations; seeds 1 to 3, the committed seed among them, were stopped in routing after about 13,800 s of router1 | runs/pnr-release.md |
 | Lookups served, 10 ms rate run         | 8,929,464/s (A), 11,905,952/s (B) at 64 bytes; the line rate of the mix with mixed sizes | with a keyed secret on the RTL of 081b9fd: A 8,928,400/s and B 11,904,800/s at 64 bytes, A 1,460,200/s and B 2,004,000/s with mixed sizes up to 2,000 bytes (offered 1,459,500/s and 2,004,000/s), commits 5018d0c and ba3ebc0, the same at 3400ae8 | runs/rate-runs.md, section 13 |
 | Frames lost that the model does not predict, rate run | none                           | none in the six runs on the RTL of 081b9fd (64 bytes with the keyed and with the zero secret, mixed sizes, both variants) | runs/rate-runs.md, section 13 |
 | Latency, idle egress port              | under 2 µs                     | not met by derivation in B: the youngest of eight aligned hits in S with moves home 2,001.9 ns with the routed crossing bounds, 2,046.3 ns with a sweep search group (A 1,979.7 ns); rate-run probes on the RTL of 081b9fd worst A 1,735.6 ns and B 1,947.6 ns at 64 bytes with the keyed secret, A 1,629.7 and B 1,688.9 ns with mixed sizes; directed cases in section 10.7 | specification, sections 10.4 and 10.7 |
@@ -158,34 +158,39 @@ What is met and what is open is summarized in the following table.
 
 ## 5 Known issues
 
-1. Neither variant meets every clock on two seeds (runs/pnr-release.md).
-   At 2dec85a core_clk meets its target on every routed seed of both
-   variants, and seed 4 of variant A meets every clock and hold. tx_clk
-   misses on seeds 1 and 2 of variant A (123.55 and 119.49 MHz) through the
-   LUT RAM slot tables of the stream read side, whose cells follow the
-   shell registers by wirelength only and were placed 30 to 40 tiles away.
-   state_clk misses on seeds 2 and 3 of variant B (89.75 and 87.88 MHz) from
-   the waiting flag of the state engine into a group word of the bank, 8
-   levels that are mostly routing. One RX clock misses on three runs (123.55
-   to 124.19 MHz) on the MAC's frame_valid into the parser's address
-   capture. Five changes of the tx read side (aa60f07, 467863d, 4320387,
-   2c92226, 2dec85a) each moved its worst path elsewhere.
-2. Placement with the shell regions stalls in the strict legalisation of
-   the static placer on some seeds (seed 3 of variant A and seed 1 of
-   variant B at 2dec85a), which flow/pnr.sh ends after 30 minutes without
-   progress. The same seeds legalise without the regions; unbinding the
-   flip-flops fed by LUTs let one of them through but not the other, and
-   binding the shell LUT RAMs as well stalled two more seeds
-   (runs/pnr-release.md, section 5). Variant B routes in 3.6 to 4.1 hours of
-   router1 against 1 to 1.3 hours for variant A, with half of its congestion
-   in the rule engines (section 6), and seed 4 of variant B was stopped at
-   18,558 overused wires after 14,987 s. A run whose clocks miss is packed
-   by flow/pnr.sh and ends as a failure.
+1. Variant B meets every clock on no seed (runs/pnr-release.md). At
+   081b9fd with the floorplan of f4a25b9, variant A meets every clock and
+   hold on seeds 2, 3 and 4, and seed 1 misses tx_clk (119.18 MHz) on the
+   bypass stream read pointer of port 1, fed by the egress merge of port 0
+   30 to 40 rows away inside ports_left. Seed 4 of variant B misses
+   state_clk (88.11 MHz) from the request FIFO through the request count
+   into the live counters of the state engine, placed at the far side of
+   the device beside the host read chain, and RX 6 and 7 (120.69 and
+   124.16 MHz) from the header FIFO write of a port into the counters of
+   its ingress buffer, 46 rows apart. Routing is 77 to 89% of these paths.
+   Registering the request count and the buffer full event, which keeps
+   their behaviour, and per-port bands inside the port regions are the
+   next changes. tx_clk margins of variant A are 0.042 to 0.058 ns on
+   seeds 2 and 4, and the RX margin is 0.111 ns on seed 4 (the ARP check
+   of the parser).
+2. Placement with the shell regions has stalled in the strict legalisation
+   of the static placer on some seeds of every recent netlist, which
+   flow/pnr.sh ends after 30 minutes without progress. At 081b9fd the new
+   bound output slot flip-flops of the ingress streams stalled seeds 1, 2
+   and 4 of variant A. They now follow by wirelength (f4a25b9), and every
+   seed of both variants legalised, but the exact cause in the legaliser is
+   not known and a later netlist can stall again (runs/pnr-release.md,
+   sections 2 and 5). Variant B routes slowly: seed 4 took 12,135 s of
+   router1, and seeds 1 to 3 were stopped at 2,502 to 27,546 overused
+   wires after about 13,800 s, against 2,243 to 3,536 s for variant A, with
+   half of the congestion in the rule engines (section 6). A run whose
+   clocks miss is packed by flow/pnr.sh and ends as a failure.
 3. The committed seed was moved from 1 to 2 (5e5d3ad) because seed 1
    stalled in placement in variant B, before the results of seeds 1 and 2
-   were known. Seed 2 misses tx_clk in variant A and state_clk and RX 7 in
-   variant B, so the release condition of the committed seed and one other
-   seed is met by neither variant.
+   were known. Seed 2 meets every clock and hold in variant A at
+   081b9fd, and in variant B it has no routed result at that commit, so
+   the release condition of the committed seed and one other seed is met
+   by variant A only.
 4. The 2 µs latency limit is not met by derivation in variant B
    (specification, section 10.4). Followed from clock edge to clock edge,
    the youngest of eight frames that end together, each hitting in its
@@ -262,7 +267,7 @@ What is met and what is open is summarized in the following table.
    fault row is the second longest chain (known issue 17).
 10. nextpnr checks hold only for register paths inside one clock, with no
     clock skew on the global clocks and no I/O paths (runs/hold-check.md),
-    and every routed run of 2dec85a passes it. The line
+    and every routed run of 2dec85a and of f4a25b9 passes it. The line
     coverage figure rests on 24 of the 62 case runs. The netlist run has no
     timing, is two-state and models no GSR, and no faulty netlist cell was
     planted in it. The four-state run forwards one 64-byte frame into and
