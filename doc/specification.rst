@@ -1256,8 +1256,9 @@ The routed runs of commit f4a25b9 (runs/pnr-release.md) give 63 clock
 pairs and no failure on every routed seed of both variants, and the worst
 path of each pair into a clock is under min(Ts, Td). The pair of smallest
 margin of each kind, and the longest pin path, are given in the following
-table for the committed seed of variant A and for seed 4 of variant B, the
-only seed of variant B routed in that round. The gray pointer, FIFO data
+table for the committed seed of variant A and for seed 4 of variant B.
+Seed 1 of variant B also gives 63 pairs and no failure, and the committed
+seed of variant B did not finish routing in that round. The gray pointer, FIFO data
 and snapshot clear kinds are the worst path of no pair on these seeds.
 
 ==============  =======  =====  =============  ==========  ==========  ===========

@@ -93,19 +93,21 @@ the lowest share of a shell instance inside its region
 | A, seed 2 | 104.87 | 125.66 | 98.89 | 143.66 | 0 violations | 63 pairs, 0 fail | 65178 | 47554 | 60 | 99.4% min | 81.0% min |
 | A, seed 3 | 112.65 | 127.44 | 96.39 | 148.43 | 0 violations | 63 pairs, 0 fail | 65178 | 47554 | 58 | 99.8% min | 84.4% min |
 | A, seed 4 | 110.50 | 125.91 | 101.73 | 126.76 | 0 violations | 63 pairs, 0 fail | 65178 | 47554 | 72 | 99.6% min | 83.0% min |
-| B, seed 1 | routing, 2,117 overused wires after 14,031 s of router1 when stopped | | | | | | | | | 99.6% min | 84.2% min |
-| B, seed 2 | routing, 24,284 overused wires after 13,805 s of router1 when stopped | | | | | | | | | 97.1% min | 80.3% min |
-| B, seed 3 | routing, 27,546 overused wires after 13,759 s of router1 when stopped | | | | | | | | | 100.0% min | 84.2% min |
+| B, seed 1 | 102.86 | 135.34 | 90.00 (miss) | 110.71 (miss) | 0 violations | 63 pairs, 0 fail | 65154 | 47970 | 256 | 99.6% min | 84.2% min |
+| B, seed 2 | routing, 20,969 overused wires after 14,704 s of router1 when stopped | | | | | | | | | 97.1% min | 80.3% min |
+| B, seed 3 | routing, 21,862 overused wires after 14,732 s of router1 when stopped | | | | | | | | | 100.0% min | 84.2% min |
 | B, seed 4 | 100.41 | 148.57 | 88.11 (miss) | 120.69 (miss) | 0 violations | 63 pairs, 0 fail | 65154 | 47970 | 216 | 97.8% min | 89.5% min |
 
 Seeds 2, 3 and 4 of variant A meet every clock and hold, the committed
 seed 2 among them, and every run of variant A kept its 63 routed crossings
 within their bounds. Seed 1 of variant A misses tx_clk by 4.7%. Every seed
-of both variants legalised. Seed 4 of variant B routed in 216 minutes and
-misses state_clk (88.11 MHz) and RX 6 and 7 (120.69 and 124.16 MHz), and
-seeds 1 to 3 of variant B had not finished routing when the round was
-stopped, so their clocks are not known. Their shares in the table below
-come from the pre-route report.
+of both variants legalised. Seeds 1 and 4 of variant B routed in 14,679
+and 12,135 s of router1. Both meet core_clk and tx_clk and miss state_clk
+(90.00 MHz with a negative slack under 1 ps, and 88.11 MHz) and RX 6
+(110.71 and 120.69 MHz), and seed 4 also RX 7 (124.16 MHz). Seeds 2 and 3
+of variant B had not finished routing when the round was stopped, so their
+clocks are not known, and their shares in the table below come from the
+pre-route report.
 
 The results of the earlier netlists are given in the following table for
 comparison, in MHz (2dec85a from the record of that round, commit a97a711
@@ -212,9 +214,10 @@ it. Seed 1 misses tx_clk by 4.7%, and seeds 2 and 4 meet it by 0.042 and
 check of the parser. state_clk keeps 7 to 13% of margin in variant A, and
 core_clk 4.4 to 12.7%, its worst paths through the header FIFO pointers.
 
-Seed 4 of variant B, the only one routed at the end of the round, meets
-core_clk (100.41 MHz) and tx_clk (148.57 MHz) and misses state_clk and two
-RX clocks. Its worst paths are given in the following table.
+Seeds 1 and 4 of variant B, the two routed at the end of the round, miss
+state_clk and RX 6 on the same paths. The worst paths of seed 4 are given
+in the following table. On seed 1 the state path takes 11.111 ns and the
+RX 6 path 9.033 ns.
 
 | Clock     | Delay (ns) | Levels | From | To |
 |-----------|-----------:|-------:|------|----|
@@ -273,16 +276,15 @@ stall again. The seed of a release run is never changed to avoid a stall.
 
 ## 6 Routing time of variant B
 
-Router1 took 2,243 to 3,536 s for variant A and 12,135 s for seed 4 of
-variant B. The other seeds of variant B were still routing when the round
+Router1 took 2,243 to 3,536 s for variant A, and 12,135 and 14,679 s for
+seeds 4 and 1 of variant B. The other seeds of variant B were still routing when the round
 was stopped, as given in the following table, with the overused wires an
 hour before the stop for comparison.
 
 | Run | Router1 time at the stop (s) | Overused wires at the stop | An hour earlier |
 |---|---:|---:|---:|
-| B, seed 1 | 14,031 | 2,117 | 17,336 |
-| B, seed 2 | 13,805 | 24,284 | 40,189 |
-| B, seed 3 | 13,759 | 27,546 | 37,078 |
+| B, seed 2 | 14,704 | 20,969 | 33,561 |
+| B, seed 3 | 14,732 | 21,862 | 36,699 |
 
 The runs of variant A went from 17,000 overused wires to none in about
 350 s, while seed 1 of variant B took over an hour for the same fall.
@@ -331,8 +333,8 @@ of the release runs was fixed first.
 
 Variant A meets every clock and hold on the committed seed 2 and on seeds 3
 and 4, so it meets the release condition of the committed seed and one
-other seed. Variant B does not: seed 4 misses state_clk and two RX clocks,
-and seeds 1 to 3 had not finished routing when the round ended, so the
+other seed. Variant B does not: seeds 1 and 4 miss state_clk and RX 6, and
+seeds 2 and 3 had not finished routing when the round ended, so the
 committed seed of variant B has no routed result at f4a25b9. The latency
 bound of specification 10.4 is not met by derivation in variant B, and no
 RTL change of this round addresses it. The hold check covers register paths
