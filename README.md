@@ -153,7 +153,7 @@ What is met and what is open is summarized in the following table.
 | Planted faults                         | every fault caught             | 20 of 20 live rows caught by their checks' own failing verdicts: F15 and F16 through tests/run_tests.py at 1ab18b7 by the new unit.sram_ctrl and unit.state_limiter, the other 18 at an export of 7b118eb; F08 shown equivalent, F16 masked at the device pins (runs/planted-faults.md, section 7.5) | runs/planted-faults.md |
 | Netlist smoke run, both variants       | passes                         | top_gate_smoke passes on the synthesized netlist of both variants, identical at the pins to the RTL run | runs/gate-smoke.md |
 | Four-state run after reset             | no unknown control output      | passes in both variants through the PHY reset release and one forwarded frame per port, with the TX data pins and the SRAM read path checked: A 1,139 µs in 294 s, B 8,039 µs in 2,155 s (4dcafec) | runs/fourstate.md |
-| RTL line coverage, top-level cases     | 90%                            | 95.6% merged over the 24 of 62 case runs that finished (a lower bound); the full set was not run | runs/coverage.md |
+| RTL line coverage, top-level cases     | 90%                            | 98.2% merged over all 73 case runs of both variants (A 97.7%, B 97.0%), every file above 80%, lowest rx_mac.v 84.9% (make coverage on 99573b5, RTL of 081b9fd) | runs/coverage.md, section 6 |
 | Test suite (make check)                | every test passes, near 20 min | 129 passed, 3 failed on a clean clone of 23b2f72 in 36 min 28 s on 11 cores beside four place-and-route runs and a coverage run, 263.5 min of CPU time; the failures are the listed unit.state_engine_latency and fault.F13 with unit.plant_faults, whose row the parser change of 081b9fd had left behind, fixed in 56b24d0 and passed alone | runs/test-suite.md, section 8 |
 
 ## 5 Known issues
@@ -268,8 +268,8 @@ What is met and what is open is summarized in the following table.
    fault row is the second longest chain (known issue 17).
 10. nextpnr checks hold only for register paths inside one clock, with no
     clock skew on the global clocks and no I/O paths (runs/hold-check.md),
-    and every routed run of 2dec85a and of f4a25b9 passes it. The line
-    coverage figure rests on 24 of the 62 case runs. The netlist run has no
+    and every routed run of 2dec85a and of f4a25b9 passes it. Line
+    coverage was measured, not toggle or branch coverage. The netlist run has no
     timing, is two-state and models no GSR, and no faulty netlist cell was
     planted in it. The four-state run forwards one 64-byte frame into and
     out of every port and checks the TX data pins and the SRAM read path

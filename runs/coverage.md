@@ -189,7 +189,53 @@ The report was seen to fail on bad input, each time with exit status 1:
 Every one of these runs, and the run of section 3, also ends in FAIL for
 the 38 case runs without a passed log.
 
-## 6 Not run and unchecked
+## 6 Full run of every case
+
+`make coverage COVERAGE_JOBS=4` was run on an export of 99573b5, whose RTL
+is that of the release round 081b9fd and whose case set adds
+top_core_check_fails. It built both variants and ran all 73 case runs of
+both variants, at nice 10 beside place-and-route runs and the test suite,
+in 188.2 min of wall time and 12.21 h of summed run time. Every case run
+passed, and each wrote its data file (297,193 coverage points read). The
+report passed its threshold of 90%.
+
+The merged share is 98.2% (3,466 of 3,531 counted lines), 97.7% for variant
+A alone and 97.0% for variant B alone. Every file is above 80%. The files
+under 95% are given in the following table.
+
+| File                         | Lines | Hit | Both   | A      | B      |
+|------------------------------|------:|----:|-------:|-------:|-------:|
+| rtl/shell/rx_mac.v           | 73    | 62  | 84.9%  | 84.9%  | 84.9%  |
+| rtl/core/state_counters.v    | 13    | 12  | 92.3%  | 92.3%  | 92.3%  |
+| rtl/top/hcfw_top.v           | 34    | 32  | 94.1%  | 94.1%  | 91.2%  |
+| rtl/core/state_maintenance.v | 304   | 288 | 94.7%  | 94.4%  | 94.4%  |
+
+The largest uncovered blocks are the following:
+
+- rtl/core/state_decide.v 437 to 444 (8 lines), an else branch of the
+  decision pipeline.
+- rtl/shell/rule_loader.v 491 to 498 (8 lines), the NACK of an image with
+  a wrong magic word, which no case loads.
+- rtl/shell/rx_mac.v 128 to 133 (6 lines), a frame still in RX_DV past
+  2,000 bytes. top_rx_errors sends too long frames, but none that reaches
+  this branch with RX_DV still high, so the length check of the MAC at the
+  top level is not covered there. unit.rx_port covers it.
+- rtl/core/state_engine.v 1129 to 1142 (6 lines), the path of a request of
+  kind NONE that reaches the state engine.
+- Single lines of rtl/core/state_maintenance.v, among them the stops of the
+  maintenance unit while it is disabled, a failed migration job and the
+  linger time of TCP_CLOSING.
+- rtl/shell/header_parser.v 224, the ARP fixed-field mismatch, which
+  unit.rx_port covers and no top-level case sends.
+
+No file is under 80%, so no group of lines needed a written reason or a
+new case for the target. The groups above are candidates for cases.
+
+## 7 Not run and unchecked
+
+The list below was written for the partial runs of section 2. The full run
+of section 6 replaces its first four items.
+
 
 - 38 of the 62 case runs have no data. top_connection_close, top_new_secret
   and top_reset_state of both variants were stopped unfinished at about half
