@@ -216,17 +216,16 @@ The largest uncovered blocks are the following:
   decision pipeline.
 - rtl/shell/rule_loader.v 491 to 498 (8 lines), the NACK of an image with
   a wrong magic word, which no case loads.
-- rtl/shell/rx_mac.v 128 to 133 (6 lines), a frame still in RX_DV past
-  2,000 bytes. top_rx_errors sends too long frames, but none that reaches
-  this branch with RX_DV still high, so the length check of the MAC at the
-  top level is not covered there. unit.rx_port covers it.
+- rtl/shell/rx_mac.v 128 to 133 (6 lines), the branch for a frame whose
+  RX_DV is still high when it becomes too long, which no top-level case
+  reaches. Whether unit.rx_port reaches it was not measured.
 - rtl/core/state_engine.v 1129 to 1142 (6 lines), the path of a request of
   kind NONE that reaches the state engine.
 - Single lines of rtl/core/state_maintenance.v, among them the stops of the
   maintenance unit while it is disabled, a failed migration job and the
   linger time of TCP_CLOSING.
-- rtl/shell/header_parser.v 224, the ARP fixed-field mismatch, which
-  unit.rx_port covers and no top-level case sends.
+- rtl/shell/header_parser.v 224, the ARP fixed-field mismatch, which no
+  top-level case sends.
 
 No file is under 80%, so no group of lines needed a written reason or a
 new case for the target. The groups above are candidates for cases.
