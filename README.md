@@ -145,7 +145,7 @@ What is met and what is open is summarized in the following table.
 | State engine request latency, idle bank | 30 cycles (hit in P), 45 (hit in S) | 27 and 41 cycles (tests/unit/state_engine at efc8777, the same at 5df78a7) | specification, section 5.10 |
 | State engine read groups, loaded bank  | state words first, short groups | unit.state_engine_words: all five checks pass; peak mix of variant B 5.488 words per lookup and 71.7% busy, against 6.191 and 80.6% with four-word groups | specification, section 5.4 |
 | Variant A on the device                | every clock and hold met on the committed seed and one other | met at 081b9fd with the floorplan of f4a25b9: seeds 2 (committed), 3 and 4 meet every clock and hold (seed 2: core 104.87, tx 125.66, state 98.89, RX 143.66 MHz or more); seed 1 misses tx_clk (119.18); 0 hold violations and 63 routed crossings within bounds in every run | runs/pnr-release.md |
-| Variant B on the device                | every clock and hold met on the committed seed and one other | not met; at 081b9fd with the floorplan of f4a25b9 seeds 1 and 4 meet core_clk (102.86, 100.41) and tx_clk (135.34, 148.57) and miss state_clk (90.00 with a slack under 1 ps below zero, 88.11) and RX 6 (110.71, 120.69), seed 4 also RX 7 (124.16); 0 hold violations; seeds 2 (committed) and 3 were stopped in routing after about 14,700 s of router1 | runs/pnr-release.md |
+| Variant B on the device                | every clock and hold met on the committed seed and one other | not met; at 081b9fd with the floorplan of f4a25b9 seeds 1 and 4 meet core_clk (102.86, 100.41) and tx_clk (135.34, 148.57) and miss state_clk (90.00 with a slack under 1 ps below zero, 88.11) and RX 6 (110.71, 120.69), seed 4 also RX 7 (124.16); 0 hold violations; seeds 2 (committed) and 3 were stopped in routing after about 15,000 s of router1 | runs/pnr-release.md |
 | Lookups served, 10 ms rate run         | 8,929,464/s (A), 11,905,952/s (B) at 64 bytes; the line rate of the mix with mixed sizes | with a keyed secret on the RTL of 081b9fd: A 8,928,400/s and B 11,904,800/s at 64 bytes, A 1,460,200/s and B 2,004,000/s with mixed sizes up to 2,000 bytes (offered 1,459,500/s and 2,004,000/s), commits 5018d0c and ba3ebc0, the same at 3400ae8 | runs/rate-runs.md, section 13 |
 | Frames lost that the model does not predict, rate run | none                           | none in the six runs on the RTL of 081b9fd (64 bytes with the keyed and with the zero secret, mixed sizes, both variants) | runs/rate-runs.md, section 13 |
 | Latency, idle egress port              | under 2 µs                     | not met by derivation in B: the youngest of eight aligned hits in S with moves home 2,001.9 ns with the routed crossing bounds, 2,046.3 ns with a sweep search group (A 1,979.7 ns); rate-run probes on the RTL of 081b9fd worst A 1,735.6 ns and B 1,947.6 ns at 64 bytes with the keyed secret, A 1,629.7 and B 1,688.9 ns with mixed sizes; directed cases in section 10.7 | specification, sections 10.4 and 10.7 |
@@ -183,7 +183,7 @@ What is met and what is open is summarized in the following table.
    not known and a later netlist can stall again (runs/pnr-release.md,
    sections 2 and 5). Variant B routes slowly: seeds 4 and 1 took 12,135
    and 14,679 s of router1, and seeds 2 and 3 were stopped at about 21,000
-   overused wires after about 14,700 s, against 2,243 to 3,536 s for variant A, with
+   overused wires after about 15,000 s, against 2,243 to 3,536 s for variant A, with
    half of the congestion in the rule engines (section 6). A run whose
    clocks miss is packed by flow/pnr.sh and ends as a failure.
 3. The committed seed was moved from 1 to 2 (5e5d3ad) because seed 1

@@ -94,8 +94,8 @@ the lowest share of a shell instance inside its region
 | A, seed 3 | 112.65 | 127.44 | 96.39 | 148.43 | 0 violations | 63 pairs, 0 fail | 65178 | 47554 | 58 | 99.8% min | 84.4% min |
 | A, seed 4 | 110.50 | 125.91 | 101.73 | 126.76 | 0 violations | 63 pairs, 0 fail | 65178 | 47554 | 72 | 99.6% min | 83.0% min |
 | B, seed 1 | 102.86 | 135.34 | 90.00 (miss) | 110.71 (miss) | 0 violations | 63 pairs, 0 fail | 65154 | 47970 | 256 | 99.6% min | 84.2% min |
-| B, seed 2 | routing, 20,969 overused wires after 14,704 s of router1 when stopped | | | | | | | | | 97.1% min | 80.3% min |
-| B, seed 3 | routing, 21,862 overused wires after 14,732 s of router1 when stopped | | | | | | | | | 100.0% min | 84.2% min |
+| B, seed 2 | routing, 20,836 overused wires after 14,981 s of router1 when stopped | | | | | | | | | 97.1% min | 80.3% min |
+| B, seed 3 | routing, 21,834 overused wires after 15,097 s of router1 when stopped | | | | | | | | | 100.0% min | 84.2% min |
 | B, seed 4 | 100.41 | 148.57 | 88.11 (miss) | 120.69 (miss) | 0 violations | 63 pairs, 0 fail | 65154 | 47970 | 216 | 97.8% min | 89.5% min |
 
 Seeds 2, 3 and 4 of variant A meet every clock and hold, the committed
@@ -283,8 +283,8 @@ hour before the stop for comparison.
 
 | Run | Router1 time at the stop (s) | Overused wires at the stop | An hour earlier |
 |---|---:|---:|---:|
-| B, seed 2 | 14,704 | 20,969 | 33,561 |
-| B, seed 3 | 14,732 | 21,862 | 36,699 |
+| B, seed 2 | 14,981 | 20,836 | 33,565 |
+| B, seed 3 | 15,097 | 21,834 | 36,800 |
 
 The runs of variant A went from 17,000 overused wires to none in about
 350 s, while seed 1 of variant B took over an hour for the same fall.
