@@ -71,7 +71,7 @@ BRING_UPS = {
 def bring_up(name, variant):
     """The case of a snapshot: its bring-up, without the marks that end it.
 
-    The helpers end with a mark that names the case's origin (ready, rules),
+    The bring-up functions end with a mark that names the case's origin (ready, rules),
     which differs between cases, so the run forks before it and every case
     sets its own mark.
     """

@@ -395,7 +395,7 @@ the runner's chain of a snapshot and its users.
 ### 7.5 Runs
 
 Both runs were made on this machine beside eight place-and-route runs and
-other sessions' simulations (load average 11 to 25 on 15 cores), with at
+other simulations (load average 11 to 25 on 15 cores), with at
 most 5 of my tests side by side under `nice -n 5`:
 
     # before: 880f8cb, suite sim (builds and cases), 4 jobs
