@@ -24,10 +24,20 @@ module state_counters (
             held[i] = 32'd0;
         end
 
+    // Events are registered before the adders, so the request count from the
+    // lookup FIFO and the carry chains fall in separate cycles. An event in
+    // the cycle before a snapshot lands in the new interval.
+    reg [15:0] events_in;
+
+    initial events_in = 16'd0;
+
+    always @(posedge clk)
+        events_in <= rst ? 16'd0 : events;
+
     genvar n;
     generate
         for (n = 0; n < 8; n = n + 1) begin : counter
-            wire [31:0] increment = rst ? 32'd0 : {30'd0, events[2*n +: 2]};
+            wire [31:0] increment = {30'd0, events_in[2*n +: 2]};
 
             always @(posedge clk)
                 if (snapshot && snapshot_clear)

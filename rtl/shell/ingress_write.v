@@ -193,7 +193,16 @@ module ingress_write #(
 
     assign hdr_data = record;
 
-    assign buffer_full_event = close_pending & close_good & ~commit;
+    // The event leaves through a register, so the commit net and the
+    // counter's carry chain never share a cycle wherever the counter lands.
+    reg full_event;
+
+    initial full_event = 1'b0;
+
+    always @(posedge clk)
+        full_event <= close_pending & close_good & ~commit;
+
+    assign buffer_full_event = full_event;
 
     always @(posedge clk)
         if (commit)
