@@ -111,8 +111,11 @@ REG_GLOBAL_COUNTER  = 0x0180
 REG_MDIO_COMMAND    = 0x0200
 REG_MDIO_STATUS     = 0x0201
 
-# Pseudo address of a sample of the host_irq_n pin in a case
+# Pseudo addresses of a case: a sample of the host_irq_n pin, a sample of
+# status_led[3:0] and the words of one bucket of the SRAM model
 PIN_HOST_IRQ_N      = 0xFFFF
+PIN_STATUS_LED      = 0xFFFE
+SRAM_BUCKET         = 0x10000
 
 ID_VALUE = 0x48434657
 

@@ -686,26 +686,38 @@ class Product:
         turns = -(-(phases - bucket) // PHASES_PER_SECOND)
         return origin + (max(turns, 0) * PHASES_PER_SECOND + bucket) / rate
 
+    def refill(self, state, time_ns):
+        """Brings the token count up to time_ns under the limiter settings so far.
+
+        The bucket receives LIMIT_RATE tokens at every millisecond pulse and
+        holds at most LIMIT_BURST, so a lowered LIMIT_BURST caps it at once.
+        It is full at configuration, with the reset value of LIMIT_BURST.
+        """
+        rate = state.registers[codes.REG_LIMIT_RATE]
+        burst = state.registers[codes.REG_LIMIT_BURST]
+        if state.tokens is None:
+            state.tokens = (codes.REGISTER_DEFAULTS[codes.REG_LIMIT_BURST], 0.0)
+        tokens, since = state.tokens
+        ticks = self.ms_ticks(time_ns) - self.ms_ticks(since)
+        state.tokens = (min(burst, tokens + rate * max(0, ticks)), max(since, time_ns))
+        return state.tokens[0]
+
     def take_token(self, state, time_ns):
         """Token bucket refilled by LIMIT_RATE at every millisecond pulse.
 
-        A pulse between the end of the frame and the latest lookup time
-        makes the outcome depend on latency, which no case may reach.
+        With LIMIT_RATE 0 the limiter is off and an open takes no token. A
+        pulse between the end of the frame and the latest lookup time makes
+        the outcome depend on latency, which no case may reach.
         """
-        rate = state.registers[codes.REG_LIMIT_RATE]
-        if rate == 0:
+        if state.registers[codes.REG_LIMIT_RATE] == 0:
+            self.refill(state, time_ns)
             return True
         if self.ms_ticks(time_ns) != self.ms_ticks(time_ns + STATE_LATEST):
             raise ModelError("limiter open at %.0f ns meets a millisecond pulse" % time_ns)
-        burst = state.registers[codes.REG_LIMIT_BURST]
-        if state.tokens is None:
-            state.tokens = (burst, time_ns)
-        tokens, since = state.tokens
-        tokens = min(burst, tokens + rate * (self.ms_ticks(time_ns) - self.ms_ticks(since)))
+        tokens = self.refill(state, time_ns)
         if tokens <= 0:
-            state.tokens = (0, time_ns)
             return False
-        state.tokens = (tokens - 1, time_ns)
+        state.tokens = (tokens - 1, state.tokens[1])
         return True
 
     def log_drop(self, state, port, header, reason):
@@ -767,10 +779,11 @@ class Product:
             # A job without a path changes nothing while the table stays as it is
             running = [key for key in running if state.table.migration_path(key) is not None]
             if running and (event.kind == "read" and event.address == codes.REG_TABLE_STATUS or
+                            event.kind == "bucket" or
                             event.kind == "write" and event.address == codes.REG_COUNTER_CONTROL):
                 raise ModelError("host access at %.0f ns meets a migration job" % event.time)
             value = self.host_effect(state, event)
-            if event.kind == "read":
+            if event.kind in ("read", "bucket"):
                 values = value if isinstance(value, list) else [value]
                 self.reads.setdefault(event.ident, []).extend(values)
         self.scenarios = merge(self.scenarios)
@@ -788,12 +801,18 @@ class Product:
             return self.snapshot(state, event, time)
         if event.kind == "rule_flip":
             return self.rule_flip(state, event.address, event.value >> 8, event.value & 0xFF, time)
+        if event.kind == "bucket":
+            return [self.bucket_keys(state, event.value)]
         if event.kind != "write":
             raise ModelError("unknown host event %s" % event.kind)
 
         address, value = event.address, event.value
         if address == codes.REG_IRQ_ENABLE:
             state.registers[address] = value & 0x3F
+        elif address in (codes.REG_LIMIT_RATE, codes.REG_LIMIT_BURST):
+            self.refill(state, time)
+            state.registers[address] = value
+            self.refill(state, time)
         elif address in codes.REGISTER_DEFAULTS:
             state.registers[address] = value
         elif address == codes.REG_IRQ_STATUS:
@@ -874,7 +893,14 @@ class Product:
         if mask & codes.RESET_CORE:
             self.core_reset(state, time)
         if mask & codes.RESET_STATE:
+            # Limiter bucket full
+            state.tokens = (state.registers[codes.REG_LIMIT_BURST], time)
             self.scrub(state, time)
+
+    def bucket_keys(self, state, bucket):
+        """Keys held in the ways of a bucket, each as path << 118 | key, sorted."""
+        return tuple(sorted(key.path << 118 | key.value()
+                            for key in state.table.way_keys(bucket) if key is not None))
 
     # ------------------------------------------------------------------------
     # Core reset, bank check and interrupts

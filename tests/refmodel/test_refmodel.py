@@ -14,6 +14,7 @@ sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 from refmodel import codes, frames                                     # noqa: E402
 from refmodel.frames import TCP_ACK, TCP_FIN, TCP_RST, TCP_SYN        # noqa: E402
 from refmodel.hashing import Key, buckets, mix, rotl, SBOX            # noqa: E402
+from refmodel.hashing import secret_from_words                        # noqa: E402
 from refmodel.image import Rule, RuleSet, build_image, check_image    # noqa: E402
 from refmodel.image import parse_image                                # noqa: E402
 from refmodel.product import FrameEvent, HostEvent, ModelError, Product  # noqa: E402
@@ -848,6 +849,71 @@ class FailedCheckTests(unittest.TestCase):
             host.sort(key=lambda item: item.time)
             with self.assertRaises(ModelError):
                 Product("B").run([], host)
+
+
+class LimiterTests(unittest.TestCase):
+    """Token bucket of specification 3.5 against host writes and a state reset."""
+
+    def opens(self, first_ident, count, start_ns, step_ns=700.0, port=T0):
+        return [event(first_ident + index, port, start_ns + index * step_ns,
+                      udp_frame(INSIDE_HOST, OUTSIDE_HOST, 2000 + first_ident + index, 53,
+                                first_ident + index))
+                for index in range(count)]
+
+    def refused(self, outcomes, idents):
+        return [ident for ident in idents if outcomes[ident][0].reason == codes.REASON_LIMITER]
+
+    def test_full_after_state_reset(self):
+        host = [HostEvent(100000, "write", codes.REG_LIMIT_BURST, 100),
+                HostEvent(110000, "write", codes.REG_LIMIT_RATE, 1),
+                HostEvent(6.5e6, "write", codes.REG_RESET, codes.RESET_STATE)]
+        stimulus = self.opens(1, 75, 6.1e6) + self.opens(101, 102, 12.6e6)
+        outcomes = only(Product("A", scrub_ns=(5.83e6, 5.9e6)).run(stimulus, host))
+        self.assertEqual(self.refused(outcomes, range(1, 76)), list(range(71, 76)))
+        self.assertEqual(self.refused(outcomes, range(101, 203)), [201, 202])
+
+    def test_raised_burst_fills_at_rate(self):
+        host = [HostEvent(100000, "write", codes.REG_LIMIT_BURST, 100),
+                HostEvent(110000, "write", codes.REG_LIMIT_RATE, 2)]
+        stimulus = self.opens(1, 72, 3.1e6)
+        outcomes = only(Product("A").run(stimulus, host))
+        self.assertEqual(self.refused(outcomes, range(1, 73)), [71, 72])
+
+    def test_limiter_off_takes_no_token(self):
+        host = [HostEvent(100000, "write", codes.REG_LIMIT_BURST, 8),
+                HostEvent(2.05e6, "write", codes.REG_LIMIT_RATE, 1)]
+        stimulus = self.opens(1, 70, 1.1e6) + self.opens(101, 10, 2.1e6)
+        outcomes = only(Product("A").run(stimulus, host))
+        self.assertEqual(self.refused(outcomes, range(1, 71)), [])
+        self.assertEqual(self.refused(outcomes, range(101, 111)), [109, 110])
+
+    def test_lowered_burst_caps_at_once(self):
+        host = [HostEvent(100000, "write", codes.REG_LIMIT_RATE, 1),
+                HostEvent(200000, "write", codes.REG_LIMIT_BURST, 3),
+                HostEvent(300000, "write", codes.REG_LIMIT_BURST, 64)]
+        stimulus = self.opens(1, 5, 400000)
+        outcomes = only(Product("A").run(stimulus, host))
+        self.assertEqual(self.refused(outcomes, range(1, 6)), [4, 5])
+
+
+class BucketReadTests(unittest.TestCase):
+    def test_state_reset_latches_the_host_secret(self):
+        secret = (0x01234567, 0x89ABCDEF, 0x0F1E2D3C, 0x4B5A6978)
+        host = [HostEvent(100000 + 1000 * index, "write", codes.REG_HASH_SECRET0 + index, word)
+                for index, word in enumerate(secret)]
+        host.append(HostEvent(200000, "write", codes.REG_RESET, codes.RESET_STATE))
+        key = Key(0, codes.PROTOCOL_UDP, frames.ip_to_int(INSIDE_HOST),
+                  frames.ip_to_int(OUTSIDE_HOST), 1000, 53, codes.PATH_ENCRYPTED)
+        keyed = buckets(key, secret_from_words(secret))[0]
+        plain = buckets(key, 0)[0]
+        host += [HostEvent(6.5e6, "bucket", codes.SRAM_BUCKET, keyed, ident=1),
+                 HostEvent(6.5e6, "bucket", codes.SRAM_BUCKET, plain, ident=2)]
+        stimulus = [event(1, T0, 6.4e6, udp_frame(INSIDE_HOST, OUTSIDE_HOST, 1000, 53, 1))]
+        model = Product("A", scrub_ns=(5.83e6, 5.9e6))
+        outcomes = only(model.run(stimulus, host))
+        self.assertEqual(outcomes[1][0].egress, P0)
+        self.assertEqual(model.reads[1], [(codes.PATH_ENCRYPTED << 118 | key.value(),)])
+        self.assertEqual(model.reads[2], [()])
 
 
 class SnapshotTests(unittest.TestCase):

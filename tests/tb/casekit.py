@@ -59,6 +59,13 @@ def case_variants(module):
     return variants
 
 
+def limiter_tick_after(time_ns):
+    """First millisecond pulse of the limiter after time_ns, as the state domain sees it."""
+    period = MS_REF_CYCLES * REF_NS
+    origin = REF_RELEASE_NS + PULSE_CROSSING
+    return origin + (int((time_ns - origin) // period) + 1) * period
+
+
 def transaction_ns(byte_count):
     return byte_count * 8 * SPI_BIT_NS + SPI_TAIL_NS + SPI_IDLE_NS
 
@@ -121,11 +128,13 @@ class Case:
         self.now += transaction_ns(7)
 
     def read(self, tag, address, count=1, expect=None, mask=0xFFFFFFFF, model=False,
-             same_as=None):
+             same_as=None, empty_first=False):
         """Reads count words. expect gives fixed values, model asks the model for them.
 
         A model read of more than one word (the drop log) is compared word by
         word. same_as names an earlier read whose words this one must repeat.
+        empty_first lets a burst begin with words of an empty drop log, read
+        before a record that the model has already logged had completed.
         """
         self.require_start()
         if tag in self.reads:
@@ -134,6 +143,10 @@ class Case:
         self.now += transaction_ns(4 + 4 * count)
         entry = {"address": address, "count": count, "mask": mask,
                  "expect": expect, "model": None}
+        if empty_first:
+            if address != codes.REG_DROP_LOG_DATA or count < 2:
+                raise CaseError("read %s: empty_first needs a burst of DROP_LOG_DATA" % tag)
+            entry["empty_first"] = True
         if same_as is not None:
             if same_as not in self.reads:
                 raise CaseError("read %s repeats unknown read %s" % (tag, same_as))
@@ -353,10 +366,38 @@ class Case:
                                               ident=entry["model"]))
         self.reads[tag] = entry
 
+    def sample_led(self, tag, expect, mask=0x7):
+        """Records status_led[3:0] at this point of the script. Bit 3 is the heartbeat."""
+        if tag in self.reads:
+            raise CaseError("read tag %s used twice" % tag)
+        self.script.append("G %s" % tag)
+        self.reads[tag] = {"address": codes.PIN_STATUS_LED, "count": 1, "mask": mask,
+                           "expect": [expect], "model": None}
+
+    def read_bucket(self, tag, bucket):
+        """Records the four words of a bucket of the SRAM model, checked against the
+        keys that the model holds in that bucket."""
+        if tag in self.reads:
+            raise CaseError("read tag %s used twice" % tag)
+        self.script.append("B %s %d" % (tag, bucket))
+        ident = len(self.reads) + 1
+        self.host_events.append(HostEvent(self.now, "bucket", codes.SRAM_BUCKET, bucket,
+                                          ident=ident))
+        self.reads[tag] = {"address": codes.SRAM_BUCKET | bucket, "count": 4,
+                           "mask": (1 << 72) - 1, "expect": None, "model": ident,
+                           "bucket": bucket}
+        self.now += 1.0
+
     def flip_rule_bit(self, lane, word, bit):
-        """Inverts a bit of a lane word of the active rule bank at this point of the script."""
-        self.plusargs.append("+rule_flip=%d,%d,%d" % (lane, word, bit))
-        self.mark("rule_flip")
+        """Inverts a bit of a lane word of the active rule bank at this point of the script.
+
+        The script command sets the mark rule_flip, so a case can flip after
+        the fork of a bring-up snapshot.
+        """
+        if "rule_flip" in self.marks:
+            raise CaseError("mark rule_flip set twice")
+        self.script.append("F %d %d %d" % (lane, word, bit))
+        self.marks["rule_flip"] = self.now
         self.host_events.append(HostEvent(self.now, "rule_flip", lane, word << 8 | bit))
 
     # ------------------------------------------------------------------------
@@ -474,7 +515,10 @@ class Case:
             entry = dict(entry)
             if entry["model"] is not None:
                 values = model.reads.get(entry["model"], [])
-                if entry["count"] > 1:
+                if "bucket" in entry:
+                    entry["expect"] = sorted(set(tuple(value) for value in values))
+                    entry["any_of_keys"] = True
+                elif entry["count"] > 1:
                     entry["expect"] = sorted(set(tuple(value) for value in values))
                     entry["any_of_words"] = True
                 else:

@@ -191,6 +191,93 @@ def counter_ranges(expected, scenario, observed, frame_list, names):
 
 
 # ----------------------------------------------------------------------------
+# Register reads
+# ----------------------------------------------------------------------------
+
+
+def bucket_keys(words):
+    """Keys of the valid ways of a bucket, each as path << 118 | key, sorted.
+
+    The state word of a way holds the valid bit (70), the path (69) and key
+    bits 46 to 0, its key word key bits 117 to 47 in bits 70 to 0.
+    """
+    keys = []
+    for way in range(2):
+        state, key_word = words[2 * way], words[2 * way + 1]
+        if state >> 70 & 1:
+            key = (key_word & ((1 << 71) - 1)) << 47 | (state & ((1 << 47) - 1))
+            keys.append((state >> 69 & 1) << 118 | key)
+    return sorted(keys)
+
+
+def without_empty_words(values, mask):
+    """Words of a burst after the leading words of an empty drop log.
+
+    Word 0 of a record holds its reason, never 0, so no record word is
+    taken for a word of an empty log.
+    """
+    first = 0
+    while first < len(values) and not values[first] & mask:
+        first += 1
+    return values[first:]
+
+
+def record_words(words):
+    """Words of the whole records at the start of a model burst of the drop log."""
+    used = [index for index in range(0, len(words), 4) if words[index]]
+    return 4 * (max(used) // 4 + 1) if used else 0
+
+
+def check_read(report, tag, entry, values, reads):
+    """Compares the words of one read with the values that its entry allows."""
+    mask = entry["mask"]
+    if entry.get("same_as"):
+        before = reads.get(entry["same_as"])
+        if before is None or [v & mask for v in values] != [v & mask for v in before]:
+            report.fail("read %s: %s, differs from read %s: %s" % (
+                tag, " ".join("%08x" % v for v in values), entry["same_as"],
+                " ".join("%08x" % v for v in before or [])))
+    if entry["expect"] is None:
+        return
+    if entry.get("any_of_keys"):
+        if len(values) != 4:
+            report.fail("read %s: %d words of bucket %d, 4 expected" %
+                        (tag, len(values), entry["bucket"]))
+            return
+        keys = bucket_keys(values)
+        if not any(keys == sorted(allowed) for allowed in entry["expect"]):
+            report.fail("read %s: bucket %d holds keys [%s], model allows %s" % (
+                tag, entry["bucket"], " ".join("%030x" % k for k in keys),
+                " or ".join("[%s]" % " ".join("%030x" % k for k in sorted(allowed))
+                            for allowed in entry["expect"]) or "nothing"))
+    elif entry.get("empty_first"):
+        # A word fetched from an empty log reads 0 and pops nothing, so
+        # the record follows whole after any such words.
+        rest = without_empty_words(values, mask)
+        if not any(len(rest) >= record_words(words) and
+                   [v & mask for v in rest] == [v & mask for v in words[:len(rest)]]
+                   for words in entry["expect"]):
+            report.fail("read %s: %s, model allows %s after words of an empty log" % (
+                tag, " ".join("%08x" % v for v in values),
+                " or ".join("[%s]" % " ".join("%08x" % v for v in words)
+                            for words in entry["expect"]) or "nothing"))
+    elif entry.get("any_of_words"):
+        if not any([v & mask for v in values] == [v & mask for v in words]
+                   for words in entry["expect"]):
+            report.fail("read %s: %s, model allows %s" % (
+                tag, " ".join("%08x" % v for v in values),
+                " or ".join("[%s]" % " ".join("%08x" % v for v in words)
+                            for words in entry["expect"]) or "nothing"))
+    elif entry.get("any_of"):
+        if not any((values[0] & mask) == (value & mask) for value in entry["expect"]):
+            report.fail("read %s: %08x, model allows %s" %
+                        (tag, values[0], ["%08x" % v for v in entry["expect"]]))
+    elif [v & mask for v in values] != [v & mask for v in entry["expect"]]:
+        report.fail("read %s: %s, expected %s" %
+                    (tag, ["%08x" % v for v in values], ["%08x" % v for v in entry["expect"]]))
+
+
+# ----------------------------------------------------------------------------
 # Main check
 # ----------------------------------------------------------------------------
 
@@ -335,30 +422,7 @@ def check(folder):
         if tag not in reads:
             report.fail("read %s did not happen" % tag)
             continue
-        values = reads[tag]
-        mask = entry["mask"]
-        if entry.get("same_as"):
-            before = reads.get(entry["same_as"])
-            if before is None or [v & mask for v in values] != [v & mask for v in before]:
-                report.fail("read %s: %s, differs from read %s: %s" % (
-                    tag, " ".join("%08x" % v for v in values), entry["same_as"],
-                    " ".join("%08x" % v for v in before or [])))
-        if entry["expect"] is None:
-            continue
-        if entry.get("any_of_words"):
-            if not any([v & mask for v in values] == [v & mask for v in words]
-                       for words in entry["expect"]):
-                report.fail("read %s: %s, model allows %s" % (
-                    tag, " ".join("%08x" % v for v in values),
-                    " or ".join("[%s]" % " ".join("%08x" % v for v in words)
-                                for words in entry["expect"]) or "nothing"))
-        elif entry.get("any_of"):
-            if not any((values[0] & mask) == (value & mask) for value in entry["expect"]):
-                report.fail("read %s: %08x, model allows %s" %
-                            (tag, values[0], ["%08x" % v for v in entry["expect"]]))
-        elif [v & mask for v in values] != [v & mask for v in entry["expect"]]:
-            report.fail("read %s: %s, expected %s" %
-                        (tag, ["%08x" % v for v in values], ["%08x" % v for v in entry["expect"]]))
+        check_read(report, tag, entry, reads[tag], reads)
 
     # Counters, cumulative since configuration: no domain reset clears them
     for tag, snapshot in expected["snapshots"].items():

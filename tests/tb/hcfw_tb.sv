@@ -145,7 +145,8 @@ module hcfw_tb #(
         .cs_n   (spi_cs_n),
         .mosi   (spi_mosi),
         .miso   (spi_miso),
-        .irq_n  (host_irq_n)
+        .irq_n  (host_irq_n),
+        .led    (status_led)
     );
 
     mdio_phy phy (
@@ -192,7 +193,8 @@ module hcfw_tb #(
     integer hash_secondary = 0;
     string  hash_pair;
 
-    // The netlist build (HCFW_GATE) has no such nets, so it refuses both.
+    // The netlist build (HCFW_GATE) has no such nets, so it refuses both and
+    // the rule flip.
     initial begin
 `ifndef HCFW_GATE
         if ($test$plusargs("fast_tick"))
@@ -204,41 +206,42 @@ module hcfw_tb #(
             force dut.state_engine.hash.secondary = hash_secondary[16:0];
         end
 `else
-        if ($test$plusargs("fast_tick") || $test$plusargs("hash_pair") ||
-            $test$plusargs("rule_flip"))
-            $fatal(1, "+fast_tick, +hash_pair and +rule_flip reach RTL nets, not in the netlist build");
+        if ($test$plusargs("fast_tick") || $test$plusargs("hash_pair"))
+            $fatal(1, "+fast_tick and +hash_pair reach RTL nets, not in the netlist build");
 `endif
     end
 
-    // +rule_flip=L,W,B inverts bit B of word W of the active bank of rule
-    // lane L (the loader's lane numbering) when the script sets the mark
-    // rule_flip, so that the check after a later core reset fails.
+    // Script command F: bit B of word W of the active bank of rule lane L
+    // (the loader's lane numbering) is inverted, so that the check after a
+    // later core reset fails.
     localparam FLIP_LANES = (VARIANT == "A") ? 8 : 4;
 
-    integer flip_lane = -1;
-    integer flip_word = 0;
-    integer flip_bit  = 0;
-    string  rule_flip;
-    event   rule_flip_now;
+    event rule_flip_now;
 
 `ifndef HCFW_GATE
-    initial
-        if ($value$plusargs("rule_flip=%s", rule_flip)) begin
-            if ($sscanf(rule_flip, "%d,%d,%d", flip_lane, flip_word, flip_bit) != 3)
-                $fatal(1, "+rule_flip needs a lane, a word and a bit, got %s", rule_flip);
-            tb_pkg::wait_mark("rule_flip", 0.0);
-            $display("TB RULE FLIP lane %0d word %0d bit %0d bank %0d at %0.3f ns",
-                     flip_lane, flip_word, flip_bit, dut.bank_select, $realtime);
-            -> rule_flip_now;
-        end
+    always @(tb_pkg::rule_flip_request) begin
+        $display("TB RULE FLIP lane %0d word %0d bit %0d bank %0d at %0.3f ns",
+                 tb_pkg::flip_lane, tb_pkg::flip_word, tb_pkg::flip_bit, dut.bank_select,
+                 $realtime);
+        -> rule_flip_now;
+    end
 
     for (genvar l = 0; l < 16; l = l + 1) begin : flip
         always @(rule_flip_now)
-            if (flip_lane == l)
+            if (tb_pkg::flip_lane == l)
                 dut.rule_engines.engine[l / FLIP_LANES].search.lane[l % FLIP_LANES].comparator
-                    .memory[{dut.bank_select, flip_word[4:0]}][flip_bit] ^= 1'b1;
+                    .memory[{dut.bank_select, tb_pkg::flip_word[4:0]}][tb_pkg::flip_bit] ^= 1'b1;
     end
+`else
+    always @(tb_pkg::rule_flip_request)
+        $fatal(1, "the rule flip reaches a lane RAM, not in the netlist build");
 `endif
+
+    // Script command B: the four words of a bucket as the SRAM model holds
+    // them, for the script to log
+    always @(tb_pkg::bucket_request)
+        for (int w = 0; w < 4; w++)
+            tb_pkg::bucket_words[w] = sram.peek({tb_pkg::bucket_number[16:0], w[1:0]});
 
     // ------------------------------------------------------------------------
     // End of run

@@ -6,11 +6,12 @@
 `timescale 1ns / 1ps
 
 module spi_host (
-    output reg  sck,
-    output reg  cs_n,
-    output reg  mosi,
-    input  wire miso,
-    input  wire irq_n
+    output reg        sck,
+    output reg        cs_n,
+    output reg        mosi,
+    input  wire       miso,
+    input  wire       irq_n,
+    input  wire [3:0] led
 );
 
     // ------------------------------------------------------------------------
@@ -196,6 +197,30 @@ module spi_host (
                 "S": begin
                     void'($fscanf(script_file, " %s", tag));
                     $fdisplay(log_file, "R %s %0.3f ffff %08x", tag, $realtime, {31'd0, irq_n});
+                end
+                "G": begin
+                    void'($fscanf(script_file, " %s", tag));
+                    $fdisplay(log_file, "R %s %0.3f fffe %08x", tag, $realtime, {28'd0, led});
+                end
+                "B": begin
+                    // The testbench answers the request in the same time step
+                    void'($fscanf(script_file, " %s %d", tag, value));
+                    tb_pkg::bucket_number = value;
+                    -> tb_pkg::bucket_request;
+                    #(1.0);
+                    line = "";
+                    foreach (tb_pkg::bucket_words[i])
+                        line = {line, $sformatf(" %018x", tb_pkg::bucket_words[i])};
+                    $fdisplay(log_file, "R %s %0.3f %05x%s", tag, $realtime, value, line);
+                end
+                "F": begin
+                    void'($fscanf(script_file, " %d %d %d", address, data, value));
+                    tb_pkg::flip_lane = address;
+                    tb_pkg::flip_word = data;
+                    tb_pkg::flip_bit  = value;
+                    tb_pkg::set_mark("rule_flip");
+                    -> tb_pkg::rule_flip_request;
+                    $fdisplay(log_file, "F %0.3f %0d %0d %0d", $realtime, address, data, value);
                 end
                 "E": begin
                     finished = 1'b1;

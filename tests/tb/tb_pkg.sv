@@ -54,6 +54,22 @@ package tb_pkg;
     endfunction
 
     // ------------------------------------------------------------------------
+    // Script requests to the testbench
+    // ------------------------------------------------------------------------
+
+    // The SPI script asks the testbench for the four words of a bucket of the
+    // SRAM model and for a bit flip in a rule lane RAM. Both are requests of
+    // the script, not run options, so a case can make them after a fork.
+    int unsigned bucket_number = 0;
+    logic [71:0] bucket_words [4];
+    event        bucket_request;
+
+    int          flip_lane = -1;
+    int          flip_word = 0;
+    int          flip_bit  = 0;
+    event        rule_flip_request;
+
+    // ------------------------------------------------------------------------
     // Bring-up snapshot
     // ------------------------------------------------------------------------
 
