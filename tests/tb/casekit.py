@@ -383,7 +383,7 @@ class Case:
         ident = len(self.reads) + 1
         self.host_events.append(HostEvent(self.now, "bucket", codes.SRAM_BUCKET, bucket,
                                           ident=ident))
-        self.reads[tag] = {"address": codes.SRAM_BUCKET | bucket, "count": 4,
+        self.reads[tag] = {"address": codes.SRAM_BUCKET, "count": 4,
                            "mask": (1 << 72) - 1, "expect": None, "model": ident,
                            "bucket": bucket}
         self.now += 1.0

@@ -37,7 +37,7 @@ EMPTY_WAY = [0, 0]
 
 
 def bucket_entry(*keys):
-    return {"address": codes.SRAM_BUCKET | 5, "count": 4, "mask": (1 << 72) - 1, "bucket": 5,
+    return {"address": codes.SRAM_BUCKET, "count": 4, "mask": (1 << 72) - 1, "bucket": 5,
             "expect": [tuple(sorted(key.path << 118 | key.value() for key in keys))],
             "any_of_keys": True, "model": 1}
 
