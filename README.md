@@ -251,7 +251,10 @@ What is met and what is open is summarized in the following table.
    at most 64 tokens instead of full, and with LIMIT_RATE at 0 every open
    still takes a token. A drop-log read of an empty log can lose the first
    word of a record completed during the read (doc/interface.rst, section
-   10).
+   10). The cases top_state_reset_secret, top_limiter_off and
+   top_drop_log_empty_read check the specified outcomes, and all six of
+   their runs fail on the RTL of d551c5a (tests/known_failures.txt,
+   runs/test-suite.md, section 9).
 9. make check misses its aim of about 20 minutes. Six bring-up snapshots
    (tests/tb/README.rst, section 9) simulate each bring-up once and fork it
    for 47 of the 71 case tests, which took the case simulations from 507
@@ -265,7 +268,12 @@ What is met and what is open is summarized in the following table.
    No run on 15 idle cores was made. The 24 case tests with bring-ups of
    their own take 172 min of CPU time, six cases run a second full scrub
    after their own state reset, and unit.state_engine followed by its
-   fault row is the second longest chain (known issue 17).
+   fault row is the second longest chain (known issue 17). The eight case
+   tests added after that run all fork from snapshots and took 2,181 s of
+   wall time in two jobs at a load average of about 25, of which
+   top_state_reset_secret, with its own state reset and scrub, took 742
+   and 702 s (runs/test-suite.md, section 9). Their effect on a clean
+   clone has not been measured.
 10. nextpnr checks hold only for register paths inside one clock, with no
     clock skew on the global clocks and no I/O paths (runs/hold-check.md),
     and every routed run of 2dec85a and of f4a25b9 passes it. Line
@@ -320,17 +328,21 @@ What is met and what is open is summarized in the following table.
     expired and live counts are checked within bounds only. The clock loss
     cases stop a clock for 150 µs only.
 15. The check after a core reset fails at the top level only through the
-    testbench option +rule_flip, which inverts one image bit of an unused
-    rule in a lane RAM (top_core_check_fails, both variants). Searches on a
-    corrupted rule in use, a new load and commit after a failed check and a
-    core reset that follows a failure are not tested, and status_led[1] is
-    not sampled. After a failed check ACTIVE_CRC and the commit count keep
-    their values, and every core reset sets IRQ_STATUS bit 2 again as its
-    port up synchronizers rise. doc/interface.rst states neither, and no
-    case compares that bit. In top_core_check_drops a STATUS read started
-    115 µs after the release of the core reset finds the passing check of
-    variant B still running and a read started at 140 µs finds it ended
-    (52 and 76 µs in variant A).
+    rule flip of the testbench's SPI script, which inverts one image bit of
+    an unused rule in a lane RAM (top_core_check_fails and
+    top_core_check_registers, both variants). Searches on a corrupted rule
+    in use, a new load and commit after a failed check and a core reset that
+    follows a failure are not tested, and status_led[1] is sampled only
+    before the flip and after the check. After a failed check ACTIVE_CRC and
+    the commit count keep their values, and every core reset sets IRQ_STATUS
+    bit 2 again as its port up synchronizers rise, with no port up bit
+    changed. top_core_check_registers expects bit 2 to stay clear and fails
+    on the RTL of d551c5a in both variants. Where the interface
+    specification leaves bit 2 open is listed in tests/tb/README.rst,
+    section 10. In top_core_check_drops a STATUS read started 115 µs after
+    the release of the core reset finds the passing check of variant B still
+    running and a read started at 140 µs finds it ended (52 and 76 µs in
+    variant A).
 16. The rate runs preload the table through the SRAM model after the
     scrubs and keep the peers at fixed offsets of ±100 ppm. The host writes
     a nonzero secret to HASH_SECRET0 to HASH_SECRET3 and scrubs before the

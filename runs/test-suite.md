@@ -615,3 +615,132 @@ The longest chain is tb.build.b (52.3 s) and case.top_idle_expiry.b, about
 the 263.5 min of CPU time would take about 18 min, so the suite is bounded
 by that chain, about 20 min, but no run on 15 idle cores was made.
 
+
+## 9 Cases of the state reset, limiter, drop log and check outcomes
+
+Four outcomes that the specification and the interface specification state
+had no top-level case, because the RTL does not show them as built (known
+issues 8 and 15 of README.md). After a state reset the scrub must latch the
+host's secret and the limiter bucket must be full (specification, sections
+3.5, 5.3 and 8.1). With LIMIT_RATE at 0 an open must take no token. A
+DROP_LOG_DATA read of an empty log must lose no word of a record that
+completes during the read (interface specification, sections 5.1 and 10).
+After a failed bank check the registers must show the failure, and a core
+reset must leave IRQ_STATUS bit 2 clear while no port up bit changes
+(interface specification, sections 6.1 and 12).
+
+The testbench gained three script commands (tests/tb/README.rst, section
+2). B logs the four words of a bucket of the SRAM model, G logs
+status_led[3:0], and F makes the rule flip that the run option
+`+rule_flip` made before, so a case can fail the bank check after the fork
+of a bring-up snapshot. The checker compares the keys of the valid ways of
+a bucket with those the model holds there, and it accepts words of an empty
+log ahead of a whole drop log record. The model's limiter now starts with
+the reset value of LIMIT_BURST (64) at configuration, follows LIMIT_RATE
+and LIMIT_BURST writes, refills to LIMIT_BURST at a state reset and takes
+no token while LIMIT_RATE is 0. The cases are described in
+tests/tb/README.rst, section 10.
+
+The cases were run by `tests/run_tests.py --suite sim --cases <folder of
+the four cases> --only 'case.*' --jobs 2` on the RTL of d551c5a with the
+testbench and cases of e9d0f1c, on cores 12 to 14 shared with other runs
+at a load average of 23 to 27. The runner built both testbenches and the
+plain, rules and segment snapshots first. Its report lines were the
+following:
+
+    PASS  tb.build                                  211.7 s
+    PASS  tb.build.b                                202.0 s
+    PASS  tb.snapshot.plain                         868.3 s
+    PASS  tb.snapshot.rules                         913.7 s
+    PASS  tb.snapshot.segment.b                    1395.0 s
+    FAIL  case.top_core_check_registers             103.1 s  exit status 1: ERROR: read port_event_cleared: ['00000004'], expected ['00000000']
+    FAIL  case.top_drop_log_empty_read               77.0 s  exit status 1: ERROR: read log_trial1: 00000000 0a640901 0a000901 00000000 ...
+    FAIL  case.top_limiter_off                      199.6 s  exit status 1: ERROR: frame 27 from port 0 was not forwarded, model allows [2] (open)
+    FAIL  case.top_state_reset_secret               742.0 s  exit status 1: ERROR: frame 73 from port 0 was not forwarded, model allows [2] (open)
+    5 passed, 8 failed
+
+The runs are given in the following table, with the simulated time of the
+whole case, bring-up included.
+
+| Case                      | Variant | Snapshot | Frames | Simulated | Wall    | Result |
+|---------------------------|---------|----------|-------:|----------:|--------:|--------|
+| top_state_reset_secret    | A       | plain    | 124    | 13.59 ms  | 742.0 s | fail   |
+| top_state_reset_secret    | B       | segment  | 124    | 15.59 ms  | 701.7 s | fail   |
+| top_limiter_off           | A       | plain    | 44     | 7.57 ms   | 199.6 s | fail   |
+| top_limiter_off           | B       | segment  | 44     | 9.57 ms   | 165.0 s | fail   |
+| top_drop_log_empty_read   | A       | plain    | 12     | 6.85 ms   | 77.0 s  | fail   |
+| top_drop_log_empty_read   | B       | segment  | 12     | 8.71 ms   | 94.3 s  | fail   |
+| top_core_check_registers  | A       | rules    | 0      | 6.84 ms   | 103.1 s | fail   |
+| top_core_check_registers  | B       | segment  | 0      | 8.78 ms   | 98.4 s  | fail   |
+
+Every run fails for the behaviour that the specifications describe as
+built, and for no other difference. The model's outcomes and the run are
+compared in the following table.
+
+| Outcome                                          | Model (A, B)  | RTL of d551c5a (A, B)          |
+|--------------------------------------------------|---------------|--------------------------------|
+| first four opens per link or segment after the state reset, in the primary bucket of the host's secret | 8, 16 | 0, 0 (all in the bucket of the zero secret) |
+| opens passed of the 120 after the state reset    | 120, 120      | 72, 71                         |
+| opens refused 60 µs later                        | 4, 4          | 4, 4                           |
+| opens passed of the 16 after the limiter is turned on | 16, 16   | 2, 1                           |
+| drop log bursts of 12 with word 0 lost           | 0, 0          | 4 (trials 1, 2, 9, 10), 4 (trials 0, 1, 8, 9) |
+| IRQ_STATUS bit 2 after the core reset, after the check and after the clear of bit 1 | 0, 0 | 1, 1 |
+| STATUS bits 3 and 4, IRQ_STATUS bit 1, COMMIT_STATUS, ACTIVE_CRC, status_led[2:0] around the failed check | as the model | as the model |
+| IRQ_STATUS bit 2 and STATUS bit 23 46 µs after the RX clock of port 7 stopped | 1 and 0 | 1 and 0 |
+
+In the drop log runs the lost word shows as a burst that begins with 0
+and continues with words 1 to 3 of the record, for instance
+`00000000 0a000901 0a640901 9c400017` where the model gives
+`10000006 0a000901 0a640901 9c400017` (variant B, trial 0). Trials whose
+record completed outside the window of a word fetched from the empty log
+passed in both variants, so the check also passes a burst that begins with
+words of the empty log and holds the whole record.
+
+Each new check was seen to fail on a bad input. The bucket, drop log,
+limiter and IRQ_STATUS bit 2 checks fail on the RTL of d551c5a above. The
+checker's bucket and empty-log comparisons are shown passing and failing
+by unit.tb_check (13 tests: a key in the wrong bucket, on the other path or
+in an invalid way, a short read, a lost word 0, a missing or cut record).
+Four new tests of model.refmodel cover the limiter and one the bucket read.
+Run against the model of d551c5a, three of the limiter tests and the bucket
+test fail, and the fourth (no token while LIMIT_RATE is 0) fails on a copy
+of the new model that takes a token at LIMIT_RATE 0. The G command is shown
+live only by the two values it read, 0x7 before the flip and 0x5 after the
+check; no run compared it with a wrong level.
+
+The change of the rule flip from a run option to the script command F
+touches top_core_check_fails. Its run for both variants, and the expected
+outcomes of top_limiter, top_host_readout, top_core_check_fails,
+top_reset_state and top_state_reset_stash generated from d551c5a and from
+the new model, are given below.
+
+| Test                                   | Variant | Wall  | Result                                      |
+|----------------------------------------|---------|------:|---------------------------------------------|
+| top_core_check_fails, rule flip by F   | A       | 513 s | pass, 1,504 frames, 0 differences           |
+| top_core_check_fails, rule flip by F   | B       | 806 s | pass, 2,700 frames, 0 differences           |
+| expected outcomes of five cases        | A, B    | -     | frames, scenarios, reads, snapshots and marks equal; only the run option `+rule_flip` of top_core_check_fails is gone |
+| model.refmodel                         | -       | 3.9 s | pass, 60 tests                              |
+| unit.tb_check                          | -       | 0.5 s | pass, 13 tests                              |
+| unit.tb_snapshot                       | -       | 2.2 s | pass                                        |
+
+top_core_check_fails was run by `tests/tb/run_case.py` with its full
+bring-up on the binaries of the runner above. The expected outcomes were
+generated with `run_case.py --generate-only` from both trees for the cases
+that write LIMIT_RATE or LIMIT_BURST, flip a rule bit or reset the state
+domain, and compared field by field.
+
+Several things were not run or not checked. make check was not run, on a
+clean clone or otherwise, so the other cases, the bring-up comparison
+tb.snapshot_same and the planted faults did not run on the new testbench,
+and tests/durations.tsv was not changed (the runner's default of 480 s
+orders the new runs). The netlist build of the testbench (make gate) was
+not built with the new script commands, where F stops the run with an
+error. The expected outcomes of the other cases were not generated again.
+The cases run on the RTL of d551c5a only, so they have not yet been seen
+to pass, and a change that meets one outcome in a way these cases do not
+foresee can still fail them. In top_state_reset_secret a bucket read shows
+where an entry was written, not that a later lookup finds it there. The
+drop log case reaches the window of a word fetched from the empty log by
+stepping the frame end over 3,840 ns, and it does not measure the record
+latency. Where the interface specification leaves IRQ_STATUS bit 2 and
+status_led[1] open is listed in tests/tb/README.rst, section 10.
