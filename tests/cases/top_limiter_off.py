@@ -16,7 +16,7 @@ AFTER_TICK  = 100000.0
 EXTRA_AT    = 40000.0
 
 
-def open_frame(case, group, index, tag):
+def open_frame(group, index, tag):
     return udp("10.%d.8.%d" % (group, index + 1), "10.%d.8.1" % (100 + group), 21000 + index,
                53, tag)
 
@@ -38,7 +38,7 @@ def build(case):
     case.mark("off")
     for index in range(OFF_OPENS):
         group = links[index % len(links)]
-        case.send(inside_port(case.variant, group), open_frame(case, group, index, next(tag)),
+        case.send(inside_port(case.variant, group), open_frame(group, index, next(tag)),
                   "off", 5000.0 + index * OPEN_STEP)
     case.at("off", 5000.0 + OFF_OPENS * OPEN_STEP + 20000.0)
 
@@ -50,12 +50,12 @@ def build(case):
     for index in range(LIMIT_BURST):
         group = links[index % len(links)]
         case.send(inside_port(case.variant, group),
-                  open_frame(case, group, OFF_OPENS + index, next(tag)), "base",
+                  open_frame(group, OFF_OPENS + index, next(tag)), "base",
                   start + index * OPEN_STEP)
     for index in range(EXTRA_OPENS):
         group = links[index % len(links)]
         case.send(inside_port(case.variant, group),
-                  open_frame(case, group, OFF_OPENS + LIMIT_BURST + index, next(tag)), "base",
+                  open_frame(group, OFF_OPENS + LIMIT_BURST + index, next(tag)), "base",
                   start + EXTRA_AT + index * 2 * OPEN_STEP)
     case.notes.append("burst at %.0f ns after base" % start)
 

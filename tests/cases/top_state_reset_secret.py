@@ -18,18 +18,14 @@ AFTER_TICK  = 100000.0
 EXTRA_AT    = 60000.0
 
 
-def groups(variant):
-    return range(2) if variant == "A" else range(4)
-
-
-def flow(variant, group, index):
+def flow(group, index):
     """Inside host, outside host and source port of open index of a link or segment."""
     return ("10.%d.7.%d" % (group, index % 200 + 1), "10.%d.7.1" % (100 + group),
             20000 + index)
 
 
 def flow_key(variant, group, index):
-    inside, outside, source_port = flow(variant, group, index)
+    inside, outside, source_port = flow(group, index)
     return Key(group, codes.PROTOCOL_UDP, frames.ip_to_int(inside), frames.ip_to_int(outside),
                source_port, 53, lookup_path(variant))
 
@@ -63,17 +59,17 @@ def build(case):
     # bucket refuses
     base = case.absolute_mark("base")
     start = limiter_tick_after(base + 20000.0) + AFTER_TICK - base
-    links = list(groups(case.variant))
+    links = list(range(2) if case.variant == "A" else range(4))
     per_group = LIMIT_BURST // len(links)
     for index in range(per_group):
         for position, group in enumerate(links):
-            inside, outside, source_port = flow(case.variant, group, index)
+            inside, outside, source_port = flow(group, index)
             case.send(inside_port(case.variant, group),
                       udp(inside, outside, source_port, 53, next(tag)), "base",
                       start + index * OPEN_STEP + position * OPEN_STEP / len(links))
     for index in range(per_group, per_group + EXTRA_OPENS):
         group = links[index % len(links)]
-        inside, outside, source_port = flow(case.variant, group, index)
+        inside, outside, source_port = flow(group, index)
         case.send(inside_port(case.variant, group),
                   udp(inside, outside, source_port, 53, next(tag)), "base",
                   start + EXTRA_AT + (index - per_group) * 2 * OPEN_STEP)
