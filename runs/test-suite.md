@@ -641,12 +641,13 @@ and LIMIT_BURST writes, refills to LIMIT_BURST at a state reset and takes
 no token while LIMIT_RATE is 0. The cases are described in
 tests/tb/README.rst, section 10.
 
-The cases were run by `tests/run_tests.py --suite sim --cases <folder of
-the four cases> --only 'case.*' --jobs 2` on the RTL of d551c5a with the
-testbench and cases of e9d0f1c, on cores 12 to 14 shared with other runs
-at a load average of 23 to 27. The runner built both testbenches and the
-plain, rules and segment snapshots first. Its report lines were the
-following:
+The cases were run by `tests/run_tests.py --suite sim --cases <folder of the
+four cases> --only 'case.*' --jobs 2` on the RTL of d551c5a with the
+testbench of 640543f and the cases of e9d0f1c (which differ from the run
+only in the unchecked address field of a bucket read), on cores 12 to 14
+shared with other runs at a load average of 23 to 27. The runner built both
+testbenches and the plain, rules and segment snapshots first. Its report
+lines were the following:
 
     PASS  tb.build                                  211.7 s
     PASS  tb.build.b                                202.0 s
