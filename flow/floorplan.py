@@ -16,24 +16,15 @@ REGIONS = {
     #  name            x0   y0   x1   y1
     "ports_left":   (   1,  31,  50,  94),
     "ports_right":  (  76,  31, 125,  94),
-    "port_0":       (   1,  31,  50,  46),
-    "port_1":       (   1,  47,  50,  62),
-    "port_2":       (   1,  63,  50,  78),
-    "port_3":       (   1,  79,  50,  94),
-    "port_4":       (  76,  31, 125,  46),
-    "port_5":       (  76,  47, 125,  62),
-    "port_6":       (  76,  63, 125,  78),
-    "port_7":       (  76,  79, 125,  94),
     "sram_top":     (  52,   1, 110,  12),
     "host_upper":   (   1,   1,  50,  29),
 }
 
-# Each port and its egress share a band of 16 rows in the order of their pins
-# down the side. In one region per side, the cells of one port spread over up
-# to 46 rows, and the header FIFO write net set the RX clock of variant B. The
-# counter nodes collect from all four ports of a side and keep the whole side.
-BINDINGS = [("port[%d]." % p, "port_%d" % p) for p in range(8)] + \
-           [("egress[%d]." % p, "port_%d" % p) for p in range(8)] + \
+# Instance path prefix and its region
+BINDINGS = [("port[%d]." % p, "ports_left") for p in range(4)] + \
+           [("egress[%d]." % p, "ports_left") for p in range(4)] + \
+           [("port[%d]." % p, "ports_right") for p in range(4, 8)] + \
+           [("egress[%d]." % p, "ports_right") for p in range(4, 8)] + \
            [("counter_node_left.", "ports_left"),
             ("counter_node_right.", "ports_right"),
             ("sram_ctrl.", "sram_top"),
