@@ -12,6 +12,7 @@ module drop_log (
     input  wire [127:0] record,
 
     output wire [31:0]  read_word,
+    input  wire         read_fetch,
     input  wire         read_advance,
 
     output reg  [8:0]   records_waiting,
@@ -91,23 +92,37 @@ module drop_log (
     // Read side
     // ------------------------------------------------------------------------
 
-    // The fourth read of a record pops it. Reads of an empty log return zero
-    // and pop nothing.
-    wire pop = read_advance & ~empty & (read_index == 2'd3);
-
     // The block RAM output is registered once more in the fabric, because
     // its clock-to-output delay leaves too little of the core cycle.
     reg [31:0] read_data;
     reg        read_empty;
     reg [31:0] read_word_q;
+    reg        read_word_valid;
 
     always @(posedge clk) begin
-        read_data   <= memory[{head, read_index}];
-        read_empty  <= empty;
-        read_word_q <= read_empty ? 32'd0 : read_data;
+        read_data       <= memory[{head, read_index}];
+        read_empty      <= empty;
+        read_word_q     <= read_empty ? 32'd0 : read_data;
+        read_word_valid <= ~read_empty;
     end
 
     assign read_word = read_word_q;
+
+    // The host clocks the first bit of a word some 64 cycles after its fetch,
+    // and a record can complete in between. Only a word fetched from a
+    // waiting record advances the log, so the zero of an empty log never
+    // takes the place of a word.
+    reg fetched_valid;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            fetched_valid <= 1'b0;
+        else if (read_fetch)
+            fetched_valid <= read_word_valid;
+
+    // The fourth read of a record pops it
+    wire advance = read_advance & fetched_valid;
+    wire pop     = advance & (read_index == 2'd3);
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -116,7 +131,7 @@ module drop_log (
             read_index      <= 2'd0;
             records_waiting <= 9'd0;
         end else begin
-            if (read_advance && !empty)
+            if (advance)
                 read_index <= read_index + 2'd1;
             if (pop)
                 head <= head + 8'd1;

@@ -127,8 +127,10 @@ module host_interface #(
     wire [31:0]         active_crc;
     wire                commit_done;
     wire                crc_failure;
+    wire                bank_check_failed;
 
     wire [31:0]         drop_log_word;
+    wire                drop_log_fetch;
     wire                drop_log_advance;
     wire [8:0]          drop_log_waiting;
     wire [15:0]         drop_log_lost;
@@ -178,7 +180,9 @@ module host_interface #(
         .crc_failure         (crc_failure),
         .rules_valid         (rules_valid),
         .engines_enable      (engines_enable),
+        .bank_check_failed   (bank_check_failed),
         .drop_log_word       (drop_log_word),
+        .drop_log_fetch      (drop_log_fetch),
         .drop_log_advance    (drop_log_advance),
         .drop_log_waiting    (drop_log_waiting),
         .drop_log_lost       (drop_log_lost),
@@ -267,6 +271,7 @@ module host_interface #(
         .active_crc            (active_crc),
         .commit_done           (commit_done),
         .crc_failure           (crc_failure),
+        .bank_check_failed     (bank_check_failed),
         .lane_write_enable     (lane_write_enable),
         .lane_write_address    (lane_write_address),
         .lane_write_data       (lane_write_data),
@@ -336,6 +341,7 @@ module host_interface #(
         .record_ready    (log_ready),
         .record          (log_record),
         .read_word       (drop_log_word),
+        .read_fetch      (drop_log_fetch),
         .read_advance    (drop_log_advance),
         .records_waiting (drop_log_waiting),
         .records_lost    (drop_log_lost)

@@ -38,8 +38,10 @@ module host_regs #(
     input  wire               crc_failure,
     input  wire               rules_valid,
     input  wire               engines_enable,
+    input  wire               bank_check_failed,
 
     input  wire [31:0]        drop_log_word,
+    output wire               drop_log_fetch,
     output reg                drop_log_advance,
     input  wire [8:0]         drop_log_waiting,
     input  wire [15:0]        drop_log_lost,
@@ -244,6 +246,8 @@ module host_regs #(
     reg [6:0] snapshot_count;
     reg       snapshot_done;
 
+    wire snapshot_running = (snapshot_settle != 4'd0) | (snapshot_count != 7'd0);
+
     always @(posedge clk or posedge rst)
         if (rst) begin
             snapshot_clear  <= 1'b0;
@@ -312,8 +316,13 @@ module host_regs #(
     // Bit 3 (drop log not empty) is a level and is not cleared by writing it.
     reg [5:0] irq_events;
     reg [7:0] port_up_last;
-    reg       port_up_primed;
+    reg [1:0] port_up_primed;
     reg       scrubbing_last;
+
+    // The port up synchronizers of the top level reset with the core and show
+    // the level of the ports in the second cycle after the release. Changes
+    // count from the fourth cycle, so a reset alone never sets bit 2.
+    wire port_up_changed = (port_up_primed == 2'd3) & (port_up != port_up_last);
 
     wire [5:0] irq_status = {irq_events[5:4], drop_log_waiting != 9'd0, irq_events[2:0]};
 
@@ -321,13 +330,15 @@ module host_regs #(
         if (rst) begin
             irq_events     <= 6'd0;
             port_up_last   <= 8'd0;
-            port_up_primed <= 1'b0;
+            port_up_primed <= 2'd0;
             scrubbing_last <= 1'b0;
             host_irq_n     <= 1'b1;
         end else begin
             port_up_last   <= port_up;
-            port_up_primed <= 1'b1;
             scrubbing_last <= scrubbing;
+
+            if (port_up_primed != 2'd3)
+                port_up_primed <= port_up_primed + 2'd1;
 
             if (bus_write && bus_address == ADDRESS_IRQ_STATUS)
                 irq_events <= irq_events & ~bus_write_data[5:0];
@@ -336,7 +347,7 @@ module host_regs #(
                 irq_events[0] <= 1'b1;
             if (crc_failure)
                 irq_events[1] <= 1'b1;
-            if (port_up_primed && port_up != port_up_last)
+            if (port_up_changed)
                 irq_events[2] <= 1'b1;
             if (scrubbing_last && !scrubbing)
                 irq_events[4] <= 1'b1;
@@ -382,7 +393,7 @@ module host_regs #(
                 ADDRESS_ID[3:0]:         system_word <= 32'h48434657;
                 ADDRESS_VERSION[3:0]:    system_word <= {DESIGN_REVISION, 8'h01, VARIANT_CODE};
                 ADDRESS_STATUS[3:0]:     system_word <= {6'd0, ~phy_irq_n_sync, port_up,
-                                                         rx_clock_good, 3'd0,
+                                                         rx_clock_good, 2'd0, bank_check_failed,
                                                          rules_valid & engines_enable, rules_valid,
                                                          scrubbing, pll_lock};
                 ADDRESS_IRQ_STATUS[3:0]: system_word <= {26'd0, irq_status};
@@ -434,6 +445,9 @@ module host_regs #(
                                 read_address[15:4] == ADDRESS_ID[15:4]};
         end
 
+    // Fetch strobe of DROP_LOG_DATA
+    assign drop_log_fetch = read_stage[0] & (read_address == ADDRESS_DROP_LOG_DATA);
+
     // Stage 2: word of the register block
     always @(posedge clk)
         if (read_stage[1])
@@ -449,15 +463,25 @@ module host_regs #(
     // ------------------------------------------------------------------------
 
     // Every address from 0x0100 to 0x01FF is read through the counter chain,
-    // which returns zero where no node holds a counter.
+    // which returns zero where no node holds a counter. The chain samples the
+    // hold registers of other clock domains without a synchronizer, so a read
+    // fetched during a snapshot waits until the snapshot is done and the
+    // held values are static.
+    reg counter_waiting;
+
+    wire counter_fetch = read_stage[0] & (read_address[15:8] == 8'h01);
+    wire counter_wants = counter_fetch | counter_waiting;
+
     assign counter_address = read_address;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             counter_read     <= 1'b0;
+            counter_waiting  <= 1'b0;
             counter_selected <= 1'b0;
         end else begin
-            counter_read <= read_stage[0] && read_address[15:8] == 8'h01;
+            counter_read    <= counter_wants & ~snapshot_running;
+            counter_waiting <= counter_wants &  snapshot_running;
             if (read_stage[0])
                 counter_selected <= read_address[15:8] == 8'h01;
         end

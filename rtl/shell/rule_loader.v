@@ -29,6 +29,7 @@ module rule_loader #(
     output reg  [31:0]            active_crc,
     output reg                    commit_done,
     output reg                    crc_failure,
+    output reg                    bank_check_failed,
 
     output reg  [15:0]            lane_write_enable,
     output reg  [5:0]             lane_write_address,
@@ -159,9 +160,12 @@ module rule_loader #(
     // only by a flip or a failed re-check, never by rst, so a core reset
     // keeps the committed rules. The valid bit of the shadow bank is always
     // zero, so rules_valid is the valid bit of the active bank.
+    // bank_check_failed marks rules lost in a failed re-check until the next
+    // flip, so the host still sees the failure after a later core reset.
     initial begin
         bank_select           = 1'b0;
         rules_valid           = 1'b0;
+        bank_check_failed     = 1'b0;
         default_forward_bank0 = 8'd0;
         default_forward_bank1 = 8'd0;
         commit_count          = 16'd0;
@@ -177,18 +181,21 @@ module rule_loader #(
 
     always @(posedge clk) begin
         if (flip) begin
-            bank_select  <= ~bank_select;
-            rules_valid  <= 1'b1;
-            commit_count <= commit_count + 16'd1;
-            active_crc   <= trailer;
+            bank_select       <= ~bank_select;
+            rules_valid       <= 1'b1;
+            bank_check_failed <= 1'b0;
+            commit_count      <= commit_count + 16'd1;
+            active_crc        <= trailer;
             if (bank_select)
                 default_forward_bank0 <= image_default;
             else
                 default_forward_bank1 <= image_default;
         end
 
-        if (check_failed)
-            rules_valid <= 1'b0;
+        if (check_failed) begin
+            rules_valid       <= 1'b0;
+            bank_check_failed <= 1'b1;
+        end
     end
 
     // ------------------------------------------------------------------------

@@ -12,7 +12,7 @@ VARIANTS = ("A", "B")
 SLOT_NS  = 84 * 8.0
 FLOWS    = 4
 STEPS    = 150
-CHECKED  = codes.STATUS_BANK_VALID | codes.STATUS_FROM_IMAGE
+CHECKED  = codes.STATUS_BANK_VALID | codes.STATUS_FROM_IMAGE | codes.STATUS_CHECK_FAILED
 
 # Lane, word and bit of the flip: rule 127 of the last list of A and of
 # list 2 of B, both unused, so no search sees the flip before the reset.

@@ -151,11 +151,13 @@ class State:
         self.expired        = 0
         self.bank_intact    = True
         self.check          = None
+        self.check_failed   = False
         self.irq_events     = {}
 
     def signature(self):
         return (self.commit_count, self.active_crc, self.rules is None, self.bank_intact,
-                self.table.signature(), self.scrub_end, tuple(sorted(self.host_counters.items())))
+                self.check_failed, self.table.signature(), self.scrub_end,
+                tuple(sorted(self.host_counters.items())))
 
     def idle(self):
         return {"tcp": self.registers[codes.REG_IDLE_TCP],
@@ -859,6 +861,7 @@ class Product:
         state.shadow_fresh = False
         state.bank_intact = True
         state.check = None
+        state.check_failed = False
         state.commit_status = (codes.COMMIT_ACK, 0, ())
 
     def scrub(self, state, time):
@@ -886,8 +889,9 @@ class Product:
         The check runs only on a valid active bank. It fails when a lane word
         of that bank was changed since its commit, and then every port falls
         back to its configuration default from the end of the check, with
-        the commit count, the active CRC and the bank select kept. A header
-        can be searched only after the check, so the defaults apply at once.
+        the commit count, the active CRC and the bank select kept and STATUS
+        bit 5 set until the next ACK. A header can be searched only after the
+        check, so the defaults apply at once.
         """
         if state.check is not None and state.check[3] and \
                 self.check_running(state, time, time) is not False:
@@ -908,6 +912,7 @@ class Product:
         state.check = (time, earliest, earliest + CHECK_SPREAD, fails)
         if fails:
             state.rules = None
+            state.check_failed = True
             state.irq_events[1] = (earliest, earliest + CHECK_SPREAD)
 
     def check_running(self, state, first, last):
@@ -963,10 +968,13 @@ class Product:
         return sorted(values)
 
     def status_values(self, state, time):
-        """Possible values of STATUS bits 3 (bank valid) and 4 (rules from an image)."""
+        """Possible values of STATUS bits 3 (bank valid), 4 (rules from an image) and 5
+        (check failed)."""
         valid = codes.STATUS_BANK_VALID | codes.STATUS_FROM_IMAGE
         if state.check is None:
-            return [valid if state.rules is not None else 0]
+            if state.rules is not None:
+                return [valid]
+            return [codes.STATUS_CHECK_FAILED if state.check_failed else 0]
         start, earliest, latest, fails = state.check
         values = set()
         if time - READ_SPAN < start:
@@ -974,7 +982,7 @@ class Product:
         if time >= start and time - READ_SPAN <= latest:
             values.add(codes.STATUS_BANK_VALID)
         if time >= earliest:
-            values.add(0 if fails else valid)
+            values.add(codes.STATUS_CHECK_FAILED if fails else valid)
         return sorted(values)
 
     def read_register(self, state, address, time, event=None):

@@ -824,7 +824,7 @@ class FailedCheckTests(unittest.TestCase):
         model.run([], host)
         values = [model.reads[ident] for ident in range(1, 13)]
         self.assertEqual(values, [[0x18], [1], [1], [0x08, 0x18], [0], [1], [0x08], [1], [1],
-                                  [0], [3], [0]])
+                                  [0x20], [3], [0]])
         self.assertEqual(model.reads[20], [codes.COMMIT_NACK | codes.NACK_BUSY << 4 | 1 << 16])
         self.assertEqual(model.reads[21], [codes.COMMIT_NACK | codes.NACK_INCOMPLETE << 4 |
                                            1 << 16])
@@ -836,6 +836,22 @@ class FailedCheckTests(unittest.TestCase):
         model = Product("B")
         model.run([], passing)
         self.assertEqual([model.reads[ident] for ident in (1, 2, 3)], [[0x18], [0], [1]])
+
+    def test_check_failed_until_the_next_commit(self):
+        """STATUS bit 5 survives a later core reset and clears with the next ACK."""
+        host = self.host()
+        host += [HostEvent(self.RESET + 200000, "write", codes.REG_RESET, codes.RESET_CORE),
+                 HostEvent(self.RESET + 210000, "read", codes.REG_STATUS, ident=1),
+                 HostEvent(self.RESET + 220000, "load", image=segment_image()),
+                 HostEvent(self.RESET + 230000, "write", codes.REG_COMMIT, 1),
+                 HostEvent(self.RESET + 240000, "read", codes.REG_STATUS, ident=2),
+                 HostEvent(self.RESET + 240000, "read", codes.REG_COMMIT_STATUS, ident=3)]
+        host.sort(key=lambda item: item.time)
+        model = Product("B")
+        model.run([], host)
+        self.assertEqual(model.reads[1], [codes.STATUS_CHECK_FAILED])
+        self.assertEqual(model.reads[2], [codes.STATUS_BANK_VALID | codes.STATUS_FROM_IMAGE])
+        self.assertEqual(model.reads[3], [codes.COMMIT_ACK | 2 << 16])
 
     def test_refused_flips(self):
         """Flips that would change a search or meet a check stop the model."""

@@ -116,6 +116,7 @@ module tb_host_interface;
     wire       state_reset_request;
 
     reg  [7:0]            port_up       = 8'hFF;
+    wire [7:0]            port_up_core;
     reg                   scrubbing     = 1'b0;
     reg  [17:0]           live_entries  = 18'd1234;
     reg  [4:0]            stash_entries = 5'd0;
@@ -186,7 +187,7 @@ module tb_host_interface;
         .live_entries          (live_entries),
         .stash_entries         (stash_entries),
         .rx_clock_good         (8'hFF),
-        .port_up               (port_up),
+        .port_up               (port_up_core),
         .phy_irq_n             (phy_irq_n),
         .snapshot_pulse        (snapshot_pulse),
         .snapshot_clear        (snapshot_clear),
@@ -202,6 +203,136 @@ module tb_host_interface;
         .ver_ready             (ver_ready),
         .ver_data              (ver_data)
     );
+
+    // ------------------------------------------------------------------------
+    // Port up synchronizers, reset with the core as in the top level
+    // ------------------------------------------------------------------------
+
+    genvar port_index;
+    generate
+        for (port_index = 0; port_index < 8; port_index++) begin : port_up_sync
+            sync_bit sync (
+                .clk (clk),
+                .rst (core_rst),
+                .d   (port_up[port_index]),
+                .q   (port_up_core[port_index])
+            );
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Register map alone, driven at its bus
+    // ------------------------------------------------------------------------
+
+    // The SPI port spaces a counter read far from the COUNTER_CONTROL write
+    // that starts a snapshot, so only a bus driven directly can fetch a
+    // counter word while the snapshot runs.
+    reg         alone_write   = 1'b0;
+    reg         alone_read    = 1'b0;
+    reg  [15:0] alone_address = 16'd0;
+    reg  [31:0] alone_data    = 32'd0;
+    wire        alone_counter_read;
+
+    host_regs #(
+        .VARIANT (VARIANT)
+    ) regs_alone (
+        .clk                 (clk),
+        .rst                 (core_rst),
+        .bus_write           (alone_write),
+        .bus_read            (alone_read),
+        .bus_read_taken      (1'b0),
+        .bus_address         (alone_address),
+        .bus_write_data      (alone_data),
+        .bus_read_data       (),
+        .bus_address_fixed   (),
+        .cs_rise             (1'b0),
+        .host_irq_n          (),
+        .load_start          (),
+        .load_word_valid     (),
+        .load_word           (),
+        .commit_request      (),
+        .commit_expected     (),
+        .bytes_received      (16'd0),
+        .length_reached      (1'b0),
+        .crc_ok              (1'b0),
+        .shadow_complete     (1'b0),
+        .commit_state        (2'd0),
+        .nack_code           (4'd0),
+        .commit_count        (16'd0),
+        .active_crc          (32'd0),
+        .commit_done         (1'b0),
+        .crc_failure         (1'b0),
+        .rules_valid         (1'b0),
+        .engines_enable      (1'b1),
+        .bank_check_failed   (1'b0),
+        .drop_log_word       (32'd0),
+        .drop_log_fetch      (),
+        .drop_log_advance    (),
+        .drop_log_waiting    (9'd0),
+        .drop_log_lost       (16'd0),
+        .mdio_start          (),
+        .mdio_op             (),
+        .mdio_phy            (),
+        .mdio_register       (),
+        .mdio_write_data     (),
+        .mdio_busy           (1'b0),
+        .mdio_read_data      (16'd0),
+        .idle_tcp            (),
+        .idle_embryonic      (),
+        .idle_other          (),
+        .linger              (),
+        .limit_rate          (),
+        .limit_burst         (),
+        .hash_secret         (),
+        .scrub_pulse         (),
+        .rx_reset_request    (),
+        .tx_reset_request    (),
+        .core_reset_request  (),
+        .state_reset_request (),
+        .pll_lock            (2'b11),
+        .scrubbing           (1'b0),
+        .live_entries        (18'd0),
+        .stash_entries       (5'd0),
+        .rx_clock_good       (8'hFF),
+        .port_up             (8'hFF),
+        .phy_irq_n           (2'b11),
+        .snapshot_pulse      (),
+        .snapshot_clear      (),
+        .counter_read        (alone_counter_read),
+        .counter_address     (),
+        .counter_data_valid  (1'b0),
+        .counter_data        (32'd0)
+    );
+
+    // Cycles from a bus fetch to the counter read request, and whether the
+    // snapshot was done when the request left
+    integer alone_cycle         = 0;
+    integer alone_fetch_cycle   = 0;
+    integer alone_request_cycle = 0;
+    integer alone_requests      = 0;
+    bit     alone_request_done  = 0;
+
+    always @(posedge clk) begin
+        alone_cycle++;
+        if (alone_read)
+            alone_fetch_cycle = alone_cycle;
+        if (alone_counter_read) begin
+            alone_request_cycle = alone_cycle;
+            alone_request_done  = regs_alone.snapshot_done;
+            alone_requests++;
+        end
+    end
+
+    task automatic alone_access(input bit write, input [15:0] address, input [31:0] data);
+        @(negedge clk);
+        alone_address = address;
+        alone_data    = data;
+        alone_write   = write;
+        alone_read    = ~write;
+        @(negedge clk);
+        alone_write   = 1'b0;
+        alone_read    = 1'b0;
+    endtask
 
     // ------------------------------------------------------------------------
     // Port nodes of the counter read chain, wired as in the top level
@@ -878,13 +1009,27 @@ module tb_host_interface;
         reg_read(IRQ_STATUS, value);
         check(value[1], "IRQ_STATUS bank CRC failure not set");
         reg_read(STATUS, value);
-        check(!value[3] && !value[4], $sformatf("STATUS %h after a failed re-check", value));
+        check(!value[3] && !value[4] && value[5], $sformatf("STATUS %h after a failed re-check", value));
+        reg_read_burst(COMMIT_STATUS, 2);
+        check(burst[0][31:16] == 16'd3 && burst[1] == crc_full,
+              $sformatf("COMMIT_STATUS %h and ACTIVE_CRC %h after a failed re-check", burst[0], burst[1]));
         reg_write(IRQ_STATUS, 32'h2);
+
+        // The failure stays visible through a later core reset, which has no
+        // bank left to check.
+        pulse_core_reset();
+        wait_recheck();
+        reg_read(STATUS, value);
+        check(!value[3] && value[5], $sformatf("STATUS %h after a core reset that follows a failure", value));
+        reg_read(IRQ_STATUS, value);
+        check(!value[1], "a core reset after a failure raised the CRC interrupt again");
 
         load_image("basic", 1);
         commit(16'd3, status);
         check(status[1:0] == STATE_ACK && rules_valid && bank_select == 1'b0,
               $sformatf("reload after a failed re-check: %s", describe(status)));
+        reg_read(STATUS, value);
+        check(value[3] && !value[5], $sformatf("STATUS %h after the reload", value));
         auto_reset = 1;
 
         // --------------------------------------------------------------------
@@ -948,6 +1093,25 @@ module tb_host_interface;
         reg_read(IRQ_STATUS, value);
         check(!value[2] && !value[4], "port down and scrub done not cleared");
         port_up = 8'hFF;
+        repeat (6) @(posedge clk);
+        reg_write(IRQ_STATUS, 32'h4);
+
+        // --------------------------------------------------------------------
+        section("core reset with every port up");
+        pulse_core_reset();
+        wait_recheck();
+        reg_read(IRQ_STATUS, value);
+        check(!value[2], $sformatf("IRQ_STATUS reads %h after a core reset with no port change", value));
+        @(negedge clk);
+        port_up = 8'h7F;
+        repeat (6) @(posedge clk);
+        reg_read(IRQ_STATUS, value);
+        check(value[2], "port down after a core reset not seen");
+        port_up = 8'hFF;
+        repeat (6) @(posedge clk);
+        reg_write(IRQ_STATUS, 32'h4);
+        reg_read(IRQ_STATUS, value);
+        check(!value[2], "port up change not cleared");
 
         // --------------------------------------------------------------------
         section("PHY interrupt pins");
@@ -1053,6 +1217,32 @@ module tb_host_interface;
         check(value == 32'd2, $sformatf("DROP_LOG_STATUS reads %h after two records", value));
 
         // --------------------------------------------------------------------
+        section("drop log read of an empty log while a record completes");
+        reg_read_burst(DROP_LOG_DATA, 8);
+        reg_read(DROP_LOG_STATUS, value);
+        check(value == 32'd0, $sformatf("DROP_LOG_STATUS reads %h after the last records", value));
+
+        // Word 0 is fetched 24 SCK periods after CS_N falls and shifted out
+        // from the 33rd. The record completes in between.
+        fork
+            reg_read_burst(DROP_LOG_DATA, 4);
+            begin
+                #(29 * 2 * SCK_HALF);
+                push_result(result(3'd5, 12'd11, `EGRESS_DROP, `REASON_NO_STATE));
+            end
+        join
+        check(burst[0] == 32'd0, $sformatf("word fetched from the empty log reads %h", burst[0]));
+        check(burst[1] == {4'd3, 1'b0, 3'd5, 12'd11, 4'd0, 8'd6} && burst[2] == 32'hC6336407 &&
+              burst[3] == 32'h0A000001,
+              $sformatf("record after an empty read starts %h %h %h", burst[1], burst[2], burst[3]));
+        reg_read(DROP_LOG_STATUS, value);
+        check(value == 32'd1, $sformatf("DROP_LOG_STATUS reads %h with one word left", value));
+        reg_read(DROP_LOG_DATA, value);
+        check(value == {16'd2000, 16'd1000}, $sformatf("last word of the record reads %h", value));
+        reg_read(DROP_LOG_STATUS, value);
+        check(value == 32'd0, $sformatf("DROP_LOG_STATUS reads %h after the record", value));
+
+        // --------------------------------------------------------------------
         section("counter snapshot");
         fork
             reg_write(COUNTER_CONTROL, 32'h1);
@@ -1139,12 +1329,26 @@ module tb_host_interface;
         reg_write(COUNTER_CONTROL, 32'h0);
 
         // --------------------------------------------------------------------
+        section("counter read fetched while a snapshot runs");
+        alone_access(0, 16'h0105, 32'd0);
+        repeat (4) @(posedge clk);
+        check(alone_requests == 1 && alone_request_cycle - alone_fetch_cycle == 2,
+              $sformatf("counter request %0d cycles after a fetch without a snapshot",
+                        alone_request_cycle - alone_fetch_cycle));
+        alone_access(1, COUNTER_CONTROL, 32'd1);
+        alone_access(0, 16'h0105, 32'd0);
+        repeat (200) @(posedge clk);
+        check(alone_requests == 2 && alone_request_done,
+              $sformatf("%0d counter requests, the last %0d cycles after its fetch, snapshot done %0d",
+                        alone_requests, alone_request_cycle - alone_fetch_cycle, alone_request_done));
+
+        // --------------------------------------------------------------------
         section("drop log overflow");
         for (i = 0; i < 260; i++)
             push_result(result(3'd6, i[11:0], `EGRESS_DROP, `REASON_DEFAULT));
         repeat (10) @(posedge clk);
         reg_read(DROP_LOG_STATUS, value);
-        check(value[8:0] == 9'd256 && value[31:16] == 16'd6,
+        check(value[8:0] == 9'd256 && value[31:16] == 16'd4,
               $sformatf("DROP_LOG_STATUS reads %h after overflow", value));
 
         // --------------------------------------------------------------------
