@@ -26,7 +26,10 @@ module egress_merge #(
     input  wire        out_ready,
     output wire [31:0] out_data,
     output wire        out_last,
-    output wire [2:0]  out_bytes
+    output wire [2:0]  out_bytes,
+
+    output reg         direct_discard,
+    output reg         other_discard
 );
 
     // ------------------------------------------------------------------------
@@ -119,6 +122,29 @@ module egress_merge #(
                 locked_discard <= discard;
                 served_other   <= select_other;
             end
+        end
+
+    // ------------------------------------------------------------------------
+    // Discard pulses
+    // ------------------------------------------------------------------------
+
+    // One pulse per discarded frame, at its first word
+    wire discard_start = take & ~locked & discard;
+
+    // The configuration values equal the reset values; they keep the counter
+    // events known before the first reset edge in simulation.
+    initial begin
+        direct_discard = 1'b0;
+        other_discard  = 1'b0;
+    end
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            direct_discard <= 1'b0;
+            other_discard  <= 1'b0;
+        end else begin
+            direct_discard <= discard_start & ~select_other;
+            other_discard  <= discard_start &  select_other;
         end
 
 endmodule

@@ -4,7 +4,9 @@
 // ============================================================================
 
 // counters_held: counter 7 tx_frames in [31:0], counter 8 tx_bytes (frame
-// bytes from destination address through FCS) in [63:32].
+// bytes from destination address through FCS) in [63:32]. Frames discarded
+// while the port is down are counted by their ingress buffers, which the
+// discard pulses reach.
 
 module egress_port #(
     parameter MERGED = 0
@@ -37,7 +39,10 @@ module egress_port #(
 
     input  wire          snapshot,
     input  wire          snapshot_clear,
-    output wire [2*32-1:0] counters_held
+    output wire [2*32-1:0] counters_held,
+
+    output wire          direct_discard,
+    output wire          other_discard
 );
 
     // ------------------------------------------------------------------------
@@ -53,24 +58,26 @@ module egress_port #(
     egress_merge #(
         .MERGED (MERGED)
     ) merge (
-        .clk          (tx_clk),
-        .rst          (tx_rst),
-        .port_down    (port_down),
-        .direct_valid (direct_valid),
-        .direct_ready (direct_ready),
-        .direct_data  (direct_data),
-        .direct_last  (direct_last),
-        .direct_bytes (direct_bytes),
-        .other_valid  (other_valid),
-        .other_ready  (other_ready),
-        .other_data   (other_data),
-        .other_last   (other_last),
-        .other_bytes  (other_bytes),
-        .out_valid    (merged_valid),
-        .out_ready    (merged_ready),
-        .out_data     (merged_data),
-        .out_last     (merged_last),
-        .out_bytes    (merged_bytes)
+        .clk            (tx_clk),
+        .rst            (tx_rst),
+        .port_down      (port_down),
+        .direct_valid   (direct_valid),
+        .direct_ready   (direct_ready),
+        .direct_data    (direct_data),
+        .direct_last    (direct_last),
+        .direct_bytes   (direct_bytes),
+        .other_valid    (other_valid),
+        .other_ready    (other_ready),
+        .other_data     (other_data),
+        .other_last     (other_last),
+        .other_bytes    (other_bytes),
+        .out_valid      (merged_valid),
+        .out_ready      (merged_ready),
+        .out_data       (merged_data),
+        .out_last       (merged_last),
+        .out_bytes      (merged_bytes),
+        .direct_discard (direct_discard),
+        .other_discard  (other_discard)
     );
 
     // ------------------------------------------------------------------------

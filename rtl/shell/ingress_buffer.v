@@ -6,9 +6,9 @@
 `include "hcfw_defs.vh"
 
 // tx_counters_held order: counter 12 drop_late (late and newer), counter 13
-// drop_bypass_full, counter 14 drop_reset (frames flushed in the tx domain
-// and frames dropped by a STATE_RESET verdict), then late alone and newer
-// alone.
+// drop_bypass_full, counter 14 drop_reset (frames flushed in the tx domain,
+// frames dropped by a STATE_RESET verdict and frames discarded at an egress
+// port that is down), then late alone and newer alone.
 
 module ingress_buffer #(
     parameter PORT       = 0,
@@ -47,6 +47,9 @@ module ingress_buffer #(
     output wire                  other_first,
     output wire                  other_last,
     output wire [2:0]            other_bytes,
+
+    input  wire                  default_discard,
+    input  wire                  other_discard,
 
     input  wire                  rx_snapshot,
     input  wire                  tx_snapshot,
@@ -289,6 +292,19 @@ module ingress_buffer #(
     // Counters
     // ------------------------------------------------------------------------
 
+    // The discard pulses come from the egress ports, which can sit far from
+    // this buffer, so they are registered here before the counter adder. The
+    // register starts at zero at configuration, as the counters do.
+    reg [1:0] egress_down_event;
+
+    initial egress_down_event = 2'd0;
+
+    always @(posedge tx_clk)
+        egress_down_event <= {other_discard, default_discard};
+
+    wire [7:0] reset_drops = flush_count + {7'd0, state_reset_event} +
+                             {7'd0, egress_down_event[0]} + {7'd0, egress_down_event[1]};
+
     ingress_counter_bank #(
         .COUNT      (1),
         .STEP_WIDTH (1)
@@ -309,7 +325,7 @@ module ingress_buffer #(
         .snapshot_clear (snapshot_clear),
         .steps          ({7'd0, newer_event,
                           7'd0, late_event,
-                          flush_count + {7'd0, state_reset_event},
+                          reset_drops,
                           7'd0, bypass_drop_event,
                           7'd0, late_event | newer_event}),
         .held           (tx_counters_held)

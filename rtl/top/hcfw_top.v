@@ -329,6 +329,8 @@ module hcfw_top #(
     wire [7:0]              other_first;
     wire [7:0]              other_last;
     wire [8*3-1:0]          other_bytes;
+    wire [7:0]              default_discard;
+    wire [7:0]              other_discard;
 
     wire [8*7*32-1:0]       rx_port_counters;
     wire [8*7*32-1:0]       tx_port_counters;
@@ -399,6 +401,8 @@ module hcfw_top #(
                 .other_first      (other_first[p]),
                 .other_last       (other_last[p]),
                 .other_bytes      (other_bytes[3*p +: 3]),
+                .default_discard  (default_discard[p]),
+                .other_discard    (other_discard[p]),
                 .rx_snapshot      (rx_snapshot[p]),
                 .tx_snapshot      (tx_snapshot_copy[TX_INGRESS + p]),
                 .snapshot_clear   (tx_snapshot_clear_copy[TX_INGRESS + p]),
@@ -437,6 +441,7 @@ module hcfw_top #(
     // T's; a stream that no egress takes is drained.
     wire [7:0] port_down_tx;
     wire [7:0] other_ready_from_egress;
+    wire [7:0] other_discard_from_egress;
 
     generate
         for (p = 0; p < 8; p = p + 1) begin : egress
@@ -476,10 +481,13 @@ module hcfw_top #(
                 .rgmii_txc      (rgmii_txc[p]),
                 .snapshot       (tx_snapshot_copy[TX_EGRESS + p]),
                 .snapshot_clear (tx_snapshot_clear_copy[TX_EGRESS + p]),
-                .counters_held  (counters_held)
+                .counters_held  (counters_held),
+                .direct_discard (default_discard[PARTNER]),
+                .other_discard  (other_discard_from_egress[p])
             );
 
-            assign other_ready[OTHER] = MERGED ? other_ready_from_egress[p] : 1'b1;
+            assign other_ready[OTHER]   = MERGED ? other_ready_from_egress[p]   : 1'b1;
+            assign other_discard[OTHER] = MERGED ? other_discard_from_egress[p] : 1'b0;
             assign tx_port_counters[7*32*p +: 2*32] = counters_held;
         end
     endgenerate

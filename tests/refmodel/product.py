@@ -433,10 +433,11 @@ class Product:
             link = "up" if outcome.egress is None else \
                 self.egress_state(branch, frame, outcome.egress)
             if link in ("down", "either"):
-                # A frame discarded at a port that is down is counted in no
-                # port counter as built (Interface Specification, section 9).
+                # A frame discarded at a port that is down counts in drop_reset
+                # of its ingress port (Interface Specification, section 9).
                 lost = copy.deepcopy(outcome)
                 lost.egress, lost.reason = None, codes.REASON_EGRESS_DOWN
+                lost.counters[(port, codes.REASON_COUNTER[codes.REASON_EGRESS_DOWN])] += 1
                 lost.note = (lost.note + ", " if lost.note else "") + "egress down"
                 alternatives.append((branch if link == "down" else copy.deepcopy(branch), lost))
             if link in ("up", "either"):

@@ -757,6 +757,21 @@ class BufferDropTests(unittest.TestCase):
             Product("A", fill_drops=[1]).run(default, host)
 
 
+class EgressDownTests(unittest.TestCase):
+    def test_discard_counts_at_the_ingress_port(self):
+        """A frame for a port whose clock stopped counts in drop_reset of its ingress port."""
+        stimulus = [event(1, T0, 100000, udp_frame(INSIDE_HOST, OUTSIDE_HOST, 1000, 53, 1)),
+                    event(2, T0, 8000000, udp_frame(INSIDE_HOST, OUTSIDE_HOST, 1000, 53, 2))]
+        outcomes = only(Product("A", clock_stops=[(P0, 10000, 5000000)]).run(stimulus, []))
+        down, up = outcomes[1], outcomes[2]
+        self.assertEqual([(o.egress, o.reason) for o in down],
+                         [(None, codes.REASON_EGRESS_DOWN)])
+        self.assertEqual((down[0].counters[(T0, "drop_reset")], down[0].counters[(T0, "forwarded")],
+                          down[0].counters[(P0, "tx_frames")]), (1, 1, 0))
+        self.assertEqual([(o.egress, o.counters[(T0, "drop_reset")], o.counters[(P0, "tx_frames")])
+                          for o in up], [(P0, 0, 1)])
+
+
 class FailedCheckTests(unittest.TestCase):
     RESET = 300000
     FLIP  = (11, 31, 60)

@@ -50,7 +50,9 @@ module egress_port_pins (
         .rgmii_txc      (rgmii_txc),
         .snapshot       (1'b0),
         .snapshot_clear (1'b0),
-        .counters_held  ()
+        .counters_held  (),
+        .direct_discard (),
+        .other_discard  ()
     );
 
 endmodule

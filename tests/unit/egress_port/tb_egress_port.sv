@@ -62,6 +62,8 @@ module tb_egress_port;
     wire        rgmii_txc;
     reg         snapshot = 1'b0;
     wire [63:0] counters_held;
+    wire        direct_discard;
+    wire        other_discard;
 
     egress_port #(
         .MERGED (1)
@@ -86,7 +88,9 @@ module tb_egress_port;
         .rgmii_txc      (rgmii_txc),
         .snapshot       (snapshot),
         .snapshot_clear (1'b0),
-        .counters_held  (counters_held)
+        .counters_held  (counters_held),
+        .direct_discard (direct_discard),
+        .other_discard  (other_discard)
     );
 
     // ------------------------------------------------------------------------
@@ -358,6 +362,17 @@ module tb_egress_port;
     always @(posedge tx_clk)
         tx_count <= tx_count + 1;
 
+    // Discard pulses, one per frame taken while the port is down
+    integer direct_discards = 0;
+    integer other_discards  = 0;
+
+    always @(posedge tx_clk) begin
+        if (direct_discard)
+            direct_discards = direct_discards + 1;
+        if (other_discard)
+            other_discards = other_discards + 1;
+    end
+
     // ------------------------------------------------------------------------
     // Helpers
     // ------------------------------------------------------------------------
@@ -528,6 +543,9 @@ module tb_egress_port;
         for (i = 0; i < taken_count; i = i + 1)
             if ((taken_id[i] == 401 || taken_id[i] == 402 || taken_id[i] == 403) && !taken_discard[i])
                 fail("frame not discarded while the port is down");
+        $display("discard pulses while down: direct %0d, bypass %0d", direct_discards, other_discards);
+        if (direct_discards != 2 || other_discards != 1)
+            fail("discard pulses differ from the frames discarded");
 
         // ---- tx reset in mid-frame ------------------------------------------
 
@@ -569,6 +587,8 @@ module tb_egress_port;
 
         if (gaps_below_11 != 0)
             fail("gap shorter than 11 bytes");
+        if (direct_discards != 2 || other_discards != 1)
+            fail("discard pulse while the port is up");
 
         // ---- End ------------------------------------------------------------
 

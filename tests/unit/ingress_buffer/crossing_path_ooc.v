@@ -114,6 +114,8 @@ module crossing_path_ooc (
         .other_first      (other_first),
         .other_last       (other_last),
         .other_bytes      (other_bytes),
+        .default_discard  (1'b0),
+        .other_discard    (1'b0),
         .rx_snapshot      (rx_snapshot),
         .tx_snapshot      (tx_snapshot),
         .snapshot_clear   (snapshot_clear),

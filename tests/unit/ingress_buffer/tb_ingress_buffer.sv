@@ -66,6 +66,8 @@ module tb_ingress_buffer;
     wire                  other_first;
     wire                  other_last;
     wire [2:0]            other_bytes;
+    reg                   default_discard = 1'b0;
+    reg                   other_discard   = 1'b0;
     reg                   rx_snapshot = 1'b0;
     reg                   tx_snapshot = 1'b0;
     wire [31:0]           rx_counters_held;
@@ -101,6 +103,8 @@ module tb_ingress_buffer;
         .other_first      (other_first),
         .other_last       (other_last),
         .other_bytes      (other_bytes),
+        .default_discard  (default_discard),
+        .other_discard    (other_discard),
         .rx_snapshot      (rx_snapshot),
         .tx_snapshot      (tx_snapshot),
         .snapshot_clear   (1'b0),
@@ -545,12 +549,12 @@ module tb_ingress_buffer;
             $display("%0s counters: rx_buffer_full %0d, drop_late %0d (late %0d, newer %0d), bypass_full %0d, drop_reset %0d",
                      phase, count_rx_full, count_late_all, count_late, count_newer,
                      count_bypass, count_flush);
-            if (count_rx_full != want_rx_full)          fail("rx_buffer_full counter");
-            if (count_late != want_late)                fail("late counter");
-            if (count_newer != want_newer)              fail("newer counter");
-            if (count_late_all != want_late + want_newer) fail("drop_late counter");
-            if (count_bypass != want_bypass)            fail("bypass_full counter");
-            if (count_flush != want_flush)              fail("drop_reset counter");
+            if (count_rx_full !== want_rx_full)          fail("rx_buffer_full counter");
+            if (count_late !== want_late)                fail("late counter");
+            if (count_newer !== want_newer)              fail("newer counter");
+            if (count_late_all !== want_late + want_newer) fail("drop_late counter");
+            if (count_bypass !== want_bypass)            fail("bypass_full counter");
+            if (count_flush !== want_flush)              fail("drop_reset counter");
         end
     endtask
 
@@ -973,6 +977,23 @@ module tb_ingress_buffer;
             $display("verdict to first word, 8 idle frames: %0d..%0d tx cycles",
                      latency_min, latency_max);
         check_outcomes(6000, 6007, "first word latency");
+
+        // ---- Discards at a down egress --------------------------------------
+
+        // Each egress port pulses once per frame it discards while down, and
+        // the two egress ports of a buffer's streams can pulse together.
+        @(posedge tx_clk);
+        default_discard <= 1'b1;
+        @(posedge tx_clk);
+        default_discard <= 1'b0;
+        other_discard   <= 1'b1;
+        @(posedge tx_clk);
+        default_discard <= 1'b1;
+        @(posedge tx_clk);
+        default_discard <= 1'b0;
+        other_discard   <= 1'b0;
+        want_flush = want_flush + 4;
+        check_counters("egress down");
 
         // ---- End ------------------------------------------------------------
 

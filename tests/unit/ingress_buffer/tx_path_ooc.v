@@ -55,6 +55,9 @@ module tx_path_ooc (
     wire        other_last;
     wire [2:0]  other_bytes;
 
+    wire        direct_discard;
+    wire        other_discard;
+
     ingress_buffer #(
         .PORT   (0),
         .BYPASS (1)
@@ -86,6 +89,8 @@ module tx_path_ooc (
         .other_first      (other_first),
         .other_last       (other_last),
         .other_bytes      (other_bytes),
+        .default_discard  (direct_discard),
+        .other_discard    (other_discard),
         .rx_snapshot      (rx_snapshot),
         .tx_snapshot      (tx_snapshot),
         .snapshot_clear   (snapshot_clear),
@@ -116,7 +121,9 @@ module tx_path_ooc (
         .rgmii_txc      (rgmii_txc),
         .snapshot       (tx_snapshot),
         .snapshot_clear (snapshot_clear),
-        .counters_held  (egress_counters_held)
+        .counters_held  (egress_counters_held),
+        .direct_discard (direct_discard),
+        .other_discard  (other_discard)
     );
 
 endmodule
