@@ -346,13 +346,13 @@ The findings are given in the following table.
 |     |          | and counted in no port       |                                  |                                          |
 |     |          | counter.                     |                                  |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
-| R29 | low      | Frames discarded at a port   | Still open.                      | Not covered.                             |
-|     |          | that is down (EGRESS_DOWN)   |                                  |                                          |
-|     |          | are not counted, because the |                                  |                                          |
-|     |          | egress port has only its two |                                  |                                          |
-|     |          | counters. One descriptor can |                                  |                                          |
-|     |          | be lost uncounted when a     |                                  |                                          |
-|     |          | reset flushes the buffer.    |                                  |                                          |
+| R29 | low      | Frames discarded at a port   | Fixed for EGRESS_DOWN. The       | Egress port unit test (discard pulses)   |
+|     |          | that is down (EGRESS_DOWN)   | egress merge sends a pulse per   | and ingress buffer unit test (section    |
+|     |          | are not counted, because the | discarded frame to the ingress   | discards at a down egress): pass, and    |
+|     |          | egress port has only its two | buffer of the stream, which      | fail with the pulses held at zero.       |
+|     |          | counters. One descriptor can | counts it in drop_reset of its   | top_rx_clock_loss, both variants,        |
+|     |          | be lost uncounted when a     | port. Still open for the         | compares drop_reset with the model:      |
+|     |          | reset flushes the buffer.    | descriptor lost in a flush.      | passes.                                  |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
 | R30 | high     | The RGMII receive capture    | Still open. The delay must be    | rx_port unit test with behavioural I/O   |
 |     |          | uses a DELAYG value of 56    | trimmed from a full-size run and | models: passes, which does not check the |

@@ -348,6 +348,10 @@ are ignored on write. The register map is given in the following table.
 |                  |                 |        |            |       | configuration defaults or     |
 |                  |                 |        |            |       | check running)                |
 +------------------+-----------------+--------+------------+-------+-------------------------------+
+|                  |                 |        |            | 5     | active bank failed its check  |
+|                  |                 |        |            |       | after a core reset, until the |
+|                  |                 |        |            |       | next ACK (section 8.3)        |
++------------------+-----------------+--------+------------+-------+-------------------------------+
 |                  |                 |        |            | 15:8  | RX clock good, bit 8 + n for  |
 |                  |                 |        |            |       | port n                        |
 +------------------+-----------------+--------+------------+-------+-------------------------------+
@@ -456,7 +460,7 @@ are ignored on write. The register map is given in the following table.
 +------------------+-----------------+--------+------------+-------+-------------------------------+
 | 0x0031           | DROP_LOG_DATA   | RO     | -          | 31:0  | next word of the oldest       |
 |                  |                 |        |            |       | record, the fourth read pops  |
-|                  |                 |        |            |       | it                            |
+|                  |                 |        |            |       | it, 0 when the log is empty   |
 +------------------+-----------------+--------+------------+-------+-------------------------------+
 | 0x0040           | COUNTER_CONTROL | WO     | -          | 0     | 1 takes a snapshot            |
 +------------------+-----------------+--------+------------+-------+-------------------------------+
@@ -507,19 +511,21 @@ host_irq_n is low while any bit of IRQ_STATUS AND IRQ_ENABLE is set.
 
 A core reset clears IRQ_STATUS bits 0, 1, 2, 4 and 5, COMMIT_STATUS bits 7
 to 0, LOAD_STATUS, COUNTER_STATUS and the drop log with DROP_LOG_STATUS. It
-keeps the committed rule state (commit count, ACTIVE_CRC, STATUS bit 3), the
-configuration registers, IRQ_ENABLE and every counter. Only configuration
-clears the configuration registers and IRQ_ENABLE.
+keeps the committed rule state (commit count, ACTIVE_CRC, STATUS bits 3 and
+5), the configuration registers, IRQ_ENABLE and every counter. Only
+configuration clears the configuration registers and IRQ_ENABLE.
 
 The PHY interrupt pins pass a two-stage synchronizer into the core clock.
 IRQ_STATUS bit 5 is set when either pin is seen falling, and a pin that is
 already low when a core reset ends counts as falling. Reads of 0x0100 to
 0x01FF pass through the counter read chain and return 0 where no counter is
-held. A word of the chain reaches the read data register 12 core cycles after
-the SPI port fetches it, and the port fetches each word 8 SCK cycles (64 core
-cycles at 12.5 MHz) before its first bit is shifted out. The two fields of
-TABLE_STATUS cross from the state domain through separate copies, so one
-read can show them a few state cycles apart.
+held. A word of the chain reaches the read data register 12 core cycles
+after the SPI port fetches it, and the port fetches each word 8 SCK cycles
+(64 core cycles at 12.5 MHz) before its first bit is shifted out. A counter
+word fetched while a snapshot runs enters the chain only when the snapshot
+is done (section 9). The two fields of TABLE_STATUS cross from the state
+domain through separate copies, so one read can show them a few state cycles
+apart.
 
 7 Rule image
 ============
@@ -699,6 +705,35 @@ older image. A flip makes the former active bank the shadow bank, and lane
 writes into it wait 64 core cycles after the flip, longer than a search with
 its pipeline.
 
+8.3 Check after a core reset
+----------------------------
+
+A core reset with a valid active bank starts a check that reads the bank
+back and compares the CRC of the image it represents with ACTIVE_CRC
+(Specification, section 8.3). A core reset without a valid active bank runs
+no check. The registers during and after the check are given in the
+following table.
+
+==========================  ================  ============  ============
+Register                    During the check  Check passed  Check failed
+==========================  ================  ============  ============
+STATUS bit 3                1                 1             0
+STATUS bit 4                0                 1             0
+STATUS bit 5                0                 0             1
+IRQ_STATUS bit 1            0                 0             1
+ACTIVE_CRC                  kept              kept          kept
+COMMIT_STATUS bits 31:16    kept              kept          kept
+==========================  ================  ============  ============
+
+After a failed check every port uses its configuration default and the bank
+select stays where it was. STATUS bit 5 is set in the cycle in which bit 3
+clears and stays set until the next commit is answered with ACK, through any
+number of later core resets. With bit 3 clear, bit 5 tells a failed check
+(1) from an image that was never committed (0). ACTIVE_CRC and the commit
+count keep the values of the image that failed, so the host can name that
+image, and the next commit uses the count as in section 8.1. IRQ_STATUS bit
+1 is an event and is cleared by the host or by the next core reset.
+
 9 Counters
 ==========
 
@@ -714,27 +749,42 @@ return the held values and never the live ones.
 
 Each counter is read as one 32-bit word, and a read never clears it. The
 held values change only at a snapshot, and the read chain samples them
-without a synchronizer, so a counter word fetched while COUNTER_STATUS bit 0
-is 0 can mix bits of the old and the new held value. The host therefore
-reads counters only while COUNTER_STATUS bit 0 is 1 and writes no
-COUNTER_CONTROL until it has read them. A byte counter grows by at most
-125,000,000 a second at 1 Gb/s, so it wraps after no less than 34.3 s, and
-snapshots with clear at a shorter interval keep every byte count exact.
+without a synchronizer. A counter word fetched while a snapshot runs
+therefore waits, and enters the read chain in the cycle after COUNTER_STATUS
+bit 0 is set. At the timing of section 5.2 the first word of a read
+transaction is fetched at least 1.93 µs (193 core cycles) after the last SCK
+edge of a COUNTER_CONTROL word, later than the 73 core cycles of the
+snapshot, so the wait never delays a word that the host clocks. The host
+reads the counters of one interval before it writes COUNTER_CONTROL again. A
+byte counter grows by at most 125,000,000 a second at 1 Gb/s, so it wraps
+after no less than 34.3 s, and snapshots with clear at a shorter interval
+keep every byte count exact.
 
-Counters 0 to 6 of a port count in its rx_n domain and take the snapshot
-only while its RX clock runs. When the clock of port n is stopped at a
-snapshot (STATUS bit 8 + n clear), their held values stay those of an
-earlier snapshot, the copy is made when the clock returns, with the clear
-level of that moment, and an even number of snapshots while the clock is
-stopped leaves no copy. The host discards these counters of a port whose RX
-clock was not good at the snapshot.
+Counters 0 to 6 of a port count in its rx_n domain, which takes the snapshot
+through a toggle synchronizer clocked by the RX clock of the port. While that
+clock is stopped the synchronizer keeps its last sample, and a snapshot is
+not applied to these counters at its time. When the clock runs again, the
+synchronizer samples the toggle as it is then. After an odd number of
+snapshots since the clock stopped, the hold registers take one copy within
+four RX cycles, with the clear level of the last COUNTER_CONTROL write.
+After an even number they take none, the held values stay those of the last
+snapshot taken while the clock ran, and the clear of the missed snapshots is
+not applied. No frame ends while the clock is stopped or while the port is
+held in reset after it returns (Specification, section 9), so a late copy
+holds the counts of the snapshot time. It appears after COUNTER_STATUS bit 0
+is set, though, and a counter word read in the RX cycle of the copy can mix
+bits of two held values. A stop shorter than the 20 µs of the loss detection
+leaves STATUS bit 8 + n set, and its copy follows the snapshot by less than
+20 µs. The host therefore reads STATUS after the counters and at least 20 µs
+after the COUNTER_CONTROL write, discards counters 0 to 6 of port n when bit
+8 + n is clear, and takes a snapshot with clear when the port is up again.
 
 The port counters i of port p at 0x0100 + 16p + i are given in the following
 table.
 
-==  ================  ======  ================================================================
+==  ================  ======  ========================================================================
 i   Name              Domain  Counts
-==  ================  ======  ================================================================
+==  ================  ======  ========================================================================
 0   rx_frames         rx_n    frames that passed every receive check (status 0)
 1   rx_bytes          rx_n    bytes of those frames, destination address through FCS
 2   rx_fcs_errors     rx_n    frames ended with status 1 (FCS error)
@@ -749,17 +799,17 @@ i   Name              Domain  Counts
 11  drop_refused      core    verdicts with reason LIMITER (a TABLE_FULL refusal forwards)
 12  drop_late         tx      frames dropped with reason LATE_VERDICT or NEWER_VERDICT
 13  drop_bypass_full  tx      frames dropped with reason BYPASS_FULL
-14  drop_reset        tx      frames dropped by a STATE_RESET verdict, or flushed or cut by a reset
+14  drop_reset        tx      frames dropped by STATE_RESET or EGRESS_DOWN, flushed or cut by a reset
 15  forwarded         core    verdicts that forward the frame
-==  ================  ======  ================================================================
+==  ================  ======  ========================================================================
 
 Counters 0, 2, 3, 4 and 5 are disjoint, each frame is counted in exactly one
 of them by the status of section 2.4 of the specification, and a frame of
 more than 2,001 bytes counts once in counter 4. Port counters count by
 ingress port, except tx_frames and tx_bytes, which count by egress port.
-Frames discarded with reason EGRESS_DOWN are not counted in any port
-counter as built (Design Review, R29). The global counters at 0x0180 + i are given in the
-following table.
+A frame discarded with reason EGRESS_DOWN counts in drop_reset of its
+ingress port, and its verdict counts in forwarded. The global counters at
+0x0180 + i are given in the following table.
 
 =  ===============  ============================================================
 i  Name             Counts
@@ -809,12 +859,14 @@ A record is written in four core cycles and counts as waiting only when
 its last word is written. The host reads the oldest record, so a read never
 returns a word of a record being written. The word index and the pop follow
 the log when the host clocks the first bit of a word, 8 SCK cycles after the
-word was fetched (section 5.1). As built, when the log is empty at the fetch
-and a record completes before that first bit, the host receives 0 and the
-read counts as word 0 of the new record. Word 0 of that record is lost, the
-next three reads return its words 1 to 3, and the last of them pops it. The
-host must therefore read DROP_LOG_DATA only for records counted in an
-earlier read of DROP_LOG_STATUS bits 8 to 0, four words per record.
+word was fetched (section 5.1), and only a word fetched from a waiting record
+moves them. A word fetched from an empty log reads 0 and moves nothing, also
+when a record completes before the host clocks its first bit, and the next
+read returns word 0 of that record. Word 0 of a record is never 0, because
+its reason is 1 to 8. A host that polls DROP_LOG_DATA therefore treats a 0
+read in place of word 0 as an empty log, and the first nonzero read after it
+is word 0 of the next record. A host that reads DROP_LOG_STATUS first reads
+four words for each record counted there.
 
 11 MDIO
 =======
@@ -844,6 +896,13 @@ host_irq_n is driven low while any enabled bit of IRQ_STATUS is set. Bits 0,
 event in the cycle of the clearing write sets the bit again. Bit 3 is a level
 that follows the drop log and ignores writes. The status LEDs are given in
 section 2.3.
+
+Bit 2 is set when a port up bit seen by the core changes. The port up
+synchronizers restart with every core reset and show the levels of the
+ports in the second core cycle after it, and the comparison starts in the
+fourth, so a core reset alone never sets bit 2. A port that went down or up
+during the reset shows its new level in STATUS bits 23 to 16 without setting
+bit 2, and the host reads STATUS after each core reset.
 
 13 Internal records
 ===================
@@ -1086,6 +1145,10 @@ configuration registers are given in the following table.
 +------------------------------------------------+-------------------------------------------------+
 | IRQ_STATUS clearing write and a new event      | The event wins and the bit stays set.           |
 +------------------------------------------------+-------------------------------------------------+
+| core reset and the port up bits                | The reset sets no IRQ_STATUS bit 2 for a port   |
+|                                                | that did not change, and a change during the    |
+|                                                | reset shows in STATUS only (section 12).        |
++------------------------------------------------+-------------------------------------------------+
 | IDLE_TCP, IDLE_EMBRYONIC, IDLE_OTHER or LINGER | The new value reaches the state domain within   |
 | write and the entries                          | the time of section 6.1 and applies from then   |
 |                                                | on to every entry, those already in the table   |
@@ -1121,9 +1184,9 @@ given in the following table.
 |                                                | event in the snapshot cycle is counted in the   |
 |                                                | next interval.                                  |
 +------------------------------------------------+-------------------------------------------------+
-| counter read during a snapshot                 | The word can mix bits of the old and the new    |
-|                                                | held value (section 9). The host reads counters |
-|                                                | only while COUNTER_STATUS bit 0 is 1.           |
+| counter read during a snapshot                 | The read waits until the snapshot is done and   |
+|                                                | returns the new held value (section 9). It      |
+|                                                | cannot occur at the SPI timing of section 5.2.  |
 +------------------------------------------------+-------------------------------------------------+
 | snapshot during a snapshot                     | The later write restarts the settling and the   |
 |                                                | 64-cycle count, and COUNTER_STATUS bit 0 reads  |
@@ -1131,8 +1194,11 @@ given in the following table.
 |                                                | port, because a snapshot is done before the     |
 |                                                | next host write.                                |
 +------------------------------------------------+-------------------------------------------------+
-| snapshot and a port whose RX clock is stopped  | Counters 0 to 6 of the port are copied when the |
-|                                                | clock returns, or not at all (section 9).       |
+| snapshot and a port whose RX clock is stopped  | Counters 0 to 6 of the port are copied within   |
+|                                                | four RX cycles after the clock returns when the |
+|                                                | snapshots missed are odd in number, and not at  |
+|                                                | all when they are even (section 9). The host    |
+|                                                | discards them when STATUS bit 8 + n is clear.   |
 +------------------------------------------------+-------------------------------------------------+
 | drop log push and pop in one cycle             | Both take effect. A full log loses the new      |
 |                                                | record and counts it.                           |
@@ -1141,10 +1207,9 @@ given in the following table.
 |                                                | record, never one of the record being written   |
 |                                                | (section 10).                                   |
 +------------------------------------------------+-------------------------------------------------+
-| drop log read of an empty log while a record   | As built, the host receives 0 in place of word  |
-| completes                                      | 0 of the new record, and the record is popped   |
-|                                                | after its words 1 to 3 (section 10). The host   |
-|                                                | reads only records counted in DROP_LOG_STATUS.  |
+| drop log read of an empty log while a record   | The read returns 0 and moves nothing, and the   |
+| completes                                      | next read returns word 0 of the new record      |
+|                                                | (section 10).                                   |
 +------------------------------------------------+-------------------------------------------------+
 | MDIO_COMMAND write while busy                  | Ignored with all its fields, and the frame in   |
 |                                                | progress is unchanged. Two commands in a row    |
@@ -1306,8 +1371,9 @@ at the buffers and egress ports, are given in the following table.
 |                                                | once. The peer sees a frame with a bad FCS or   |
 |                                                | an early end, which it discards.                |
 +------------------------------------------------+-------------------------------------------------+
-| verdict and frame of a port whose egress is    | The frame is discarded with EGRESS_DOWN. A      |
-| down                                           | frame whose first word was taken before the     |
+| verdict and frame of a port whose egress is    | The frame is discarded with EGRESS_DOWN and     |
+| down                                           | counted in drop_reset of its ingress port. A    |
+|                                                | frame whose first word was taken before the     |
 |                                                | port went down is sent whole.                   |
 +------------------------------------------------+-------------------------------------------------+
 | frames of the direct and the bypass stream for | Whole frames alternate. With both waiting, the  |

@@ -446,26 +446,24 @@ line stays idle for a full 12-byte gap.
 
 An egress port samples port down at the first word of each frame and
 discards a frame for a port that is down or in reset with reason
-EGRESS_DOWN. The discard is counted in no counter (Design Review, R29). The
-merge takes the frame from its buffer word by word as if it were sent, so
-the buffer frees it as a sent frame, and the egress port has only the
-counters tx_frames and tx_bytes of the frames that its MAC sends. The host
-sees such frames as verdicts counted in forwarded at the ingress port that
-do not raise tx_frames of the egress port, while STATUS bit 16 + n shows
-port n down and IRQ_STATUS bit 2 reports each change of that bit. A verdict
-with egress 3, or with egress OTHER on a port without a bypass stream, drops
-its frame. The merge serves the bypass stream first
-after a reset. The egress registers its source grant one cycle ahead of the
-take and holds one word for the MAC. Each port registers a verdict of the
-verdict FIFO before it stores it, so no path runs from the FIFO's
-synchronizers through the port decode into the verdict store. The first
-data word leaves the buffer 16 to 19 tx cycles after its verdict arrives on
-an idle stream, the spread coming from the four-way rotation of the frame
-table reads, and the first frame byte after the SFD is on the pins 15 tx
-cycles after the first word is offered, 30 to 33 tx cycles after the verdict
-(ingress buffer and egress port unit tests). Two of these cycles are the
-read of a stream queue: each bank of 16 entries is read into its own
-register, and the bank is chosen in the next cycle.
+EGRESS_DOWN. The merge takes the frame from its buffer word by word as if it
+were sent, so the buffer frees it as a sent frame. At the first word the
+merge sends a registered discard pulse back to the ingress buffer of the
+stream, which registers it again beside its counters and counts the frame in
+drop_reset of the ingress port. STATUS bit 16 + n shows port n down and
+IRQ_STATUS bit 2 reports each change of that bit. A verdict with egress 3,
+or with egress OTHER on a port without a bypass stream, drops its frame. The
+merge serves the bypass stream first after a reset. The egress registers its
+source grant one cycle ahead of the take and holds one word for the MAC.
+Each port registers a verdict of the verdict FIFO before it stores it, so no
+path runs from the FIFO's synchronizers through the port decode into the
+verdict store. The first data word leaves the buffer 16 to 19 tx cycles
+after its verdict arrives on an idle stream, the spread coming from the
+four-way rotation of the frame table reads, and the first frame byte after
+the SFD is on the pins 15 tx cycles after the first word is offered, 30 to
+33 tx cycles after the verdict (ingress buffer and egress port unit tests).
+Two of these cycles are the read of a stream queue: each bank of 16 entries
+is read into its own register, and the bank is chosen in the next cycle.
 
 5 Connection table
 ==================
@@ -1186,7 +1184,11 @@ secret, and the idle times and limiter
 settings are sampled each time they are used, so a value that changes in the
 middle of a synchronizer is used at most once in a mixed form. The host
 interface drives the counter hold registers only after the snapshot is done
-(COUNTER_STATUS bit 0), 64 core cycles after the snapshot pulse.
+(COUNTER_STATUS bit 0), 64 core cycles after the snapshot pulse. A counter
+read fetched while a snapshot runs waits in the register map until then.
+The rx_n hold registers of a port whose RX clock was stopped at a snapshot
+are the exception, because that snapshot reaches them only when the clock
+returns, after the snapshot is done (Interface Specification, section 9).
 
 The rx_buffer_full counter of each ingress buffer samples the tx copy of the
 snapshot clear. This level crosses from tx to rx_n without a synchronizer in
@@ -1370,8 +1372,8 @@ transaction. After a core reset ends, the SPI port starts a transaction only
 at a CS_N falling edge, so a transaction cut by a reset is ignored to its end.
 
 The committed rule state (bank select, bank valid bits, default actions of
-both banks, commit count, active CRC) and the hash secret are cleared only by
-configuration. The configuration registers of the host interface (idle
+both banks, commit count, active CRC, check-failed flag) and the hash secret
+are cleared only by configuration. The configuration registers of the host interface (idle
 times, limiter settings, secret, interrupt enables) are also kept through a
 core reset, so a reset never changes the behaviour that the host set up. The
 rule lane RAMs are not reset.
@@ -1400,6 +1402,16 @@ FIFOs during the check, so frames are dropped for late verdicts or at
 reception until it ends, and no frame passes without a verdict. A commit during the
 check is refused with NACK BUSY, and a load may start during it, because it
 writes only the shadow bank.
+
+A failed check also sets a check-failed flag of the committed rule state,
+read as STATUS bit 5, in the cycle in which the valid bit clears. The flag
+is kept through core resets and cleared by configuration and by the next
+flip. The commit count and the active CRC keep the values of the image that
+failed, because the count orders the host's commits and a repeated commit
+must still be refused. A core reset without a valid active bank runs no
+check and leaves the flag as it is, so STATUS bit 5 tells the host that the
+rules were lost in a check, where IRQ_STATUS bit 1 is an event that the
+next core reset clears.
 
 9 Failure behaviour
 ===================
@@ -1443,8 +1455,8 @@ The frequency window rejects the 25 and 2.5 MHz clocks of a PHY linked at 100
 or 10 Mb/s, so such a port stays down.
 
 A lost encryptor link only stops the traffic through P or C. Frames for a
-port that is down are discarded with reason EGRESS_DOWN and counted in no
-port counter as built (Design Review, R29). T frames
+port that is down are discarded with reason EGRESS_DOWN and counted in
+drop_reset of their ingress port (section 4.4). T frames
 keep going to P and are discarded there, and never turn toward U.
 
 10 Budgets
@@ -2605,3 +2617,7 @@ The following limitations are part of the specification:
 - The bank budget needs a random secret (section 10.3).
 - An open refused because the table is full forwards its frame without an
   entry, so the replies of that connection are dropped.
+- Counters 0 to 6 of a port whose RX clock is stopped at a snapshot take
+  that snapshot when the clock returns, after COUNTER_STATUS bit 0 is set,
+  or not at all after an even number of snapshots, because the rx_n domain
+  has no clock to take it (Interface Specification, section 9).

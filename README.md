@@ -123,7 +123,10 @@ following order (doc/interface.rst, sections 6, 8 and 11):
 
 After any state reset (RESET bit 10, the host reset pin or a PLL1 unlock)
 the host writes SCRUB again, because the scrub that the reset starts
-latches a zero secret (known issue 8).
+latches a zero secret (known issue 8). After a core reset with committed
+rules the host waits for STATUS bit 4, and loads and commits its image
+again when STATUS bit 5 shows that the active bank failed its check
+(doc/interface.rst, section 8.3).
 
 ## 4 Status
 
@@ -249,9 +252,7 @@ What is met and what is open is summarized in the following table.
    in chosen buckets, and every lookup can be made to read eight words, so
    no latency bound holds. After a state reset the limiter also starts with
    at most 64 tokens instead of full, and with LIMIT_RATE at 0 every open
-   still takes a token. A drop-log read of an empty log can lose the first
-   word of a record completed during the read (doc/interface.rst, section
-   10).
+   still takes a token.
 9. make check misses its aim of about 20 minutes. Six bring-up snapshots
    (tests/tb/README.rst, section 9) simulate each bring-up once and fork it
    for 47 of the 71 case tests, which took the case simulations from 507
@@ -294,15 +295,16 @@ What is met and what is open is summarized in the following table.
     k-induction under the assumption that rule_engines sends at most one
     request per admitted header, which is not proved. Neither proof is part
     of CI.
-12. Frames discarded at a port that is down (reason EGRESS_DOWN) are
-    counted in no counter (design review R29). The merge of the egress port
-    takes such a frame from its buffer as if it were sent, and the egress
-    port counts only the frames that its MAC sends (specification, section
-    4.4). The host sees them as forwarded verdicts without transmitted
-    frames while the port up bit is clear. The RX clock loss cases show
-    about 100 such frames per port, and top_rx_clock_loss of variant A
-    passes with every counter compared and 560 frames whose only model
-    outcome is this discard (runs/test-suite.md, section 5).
+12. Frames discarded at a port that is down (reason EGRESS_DOWN) count in
+    drop_reset of their ingress port from a0f75f2 (specification, section
+    4.4). The egress merge sends a registered pulse per discarded frame to
+    the ingress buffer of the stream, which can sit on the other side of the
+    die, and no place-and-route run has been made with these paths. The
+    frame descriptor that a reset can lose while it flushes a buffer is
+    still counted nowhere (design review R29). top_rx_clock_loss passes in
+    both variants at a0f75f2 with every counter compared, each with 560
+    frames whose only model outcome is this discard (runs/interface-review.md,
+    section 6).
 13. The state engine alone meets 120 MHz on all four seeds at efc8777 with
     5.3 to 9.3 MHz of margin, but routing is about 80% of its worst paths,
     so a change of them can lose the target again, as on seeds 2 and 3 of
@@ -323,10 +325,11 @@ What is met and what is open is summarized in the following table.
     testbench option +rule_flip, which inverts one image bit of an unused
     rule in a lane RAM (top_core_check_fails, both variants). Searches on a
     corrupted rule in use, a new load and commit after a failed check and a
-    core reset that follows a failure are not tested, and status_led[1] is
-    not sampled. After a failed check ACTIVE_CRC and the commit count keep
-    their values, and every core reset sets IRQ_STATUS bit 2 again as its
-    port up synchronizers rise. doc/interface.rst states neither, and no
+    core reset that follows a failure are tested by the host unit test
+    only, and status_led[1] is not sampled. STATUS bit 5 (check failed) is
+    compared with the reference model by top_core_check_fails. That a core
+    reset alone sets no IRQ_STATUS bit 2 is checked by the host unit test,
+    whose testbench models the port up synchronizers of hcfw_top, and no
     case compares that bit. In top_core_check_drops a STATUS read started
     115 µs after the release of the core reset finds the passing check of
     variant B still running and a read started at 140 µs finds it ended
@@ -353,3 +356,12 @@ What is met and what is open is summarized in the following table.
     burst rule, the first groups of lookups that share a bucket with an
     older lookup of their burst, or step groups, and no search or step occurs
     in it. It measures the key-group latency from its own first burst.
+19. A snapshot while the RX clock of a port is stopped reaches counters 0
+    to 6 of that port when the clock returns, after COUNTER_STATUS bit 0 is
+    set, or not at all after an even number of snapshots, and the host must
+    discard them while STATUS bit 8 + n is clear (doc/interface.rst,
+    section 9). This rests on reasoning about sync_pulse and was not
+    simulated. A counter read fetched during a snapshot waits until the
+    snapshot is done, but at the SPI timing no read is fetched then, so
+    only the host unit test, which drives the bus of the register map
+    directly, reaches the wait.

@@ -110,7 +110,8 @@ ingress buffer and state engine RTL in full.
 ## 4 Outcomes that are wrong or unsafe
 
 The following outcomes of the RTL are stated as built in the document and
-differ from the specification or put a user at risk:
+differ from the specification or put a user at risk. Items 2 and 5 were
+fixed later and item 6 was stated exactly (section 6):
 
 1. Row 45. Every state reset (RESET bit 10, host reset pin, PLL1 unlock)
    starts a scrub that latches the zero secret, because the state side of
@@ -150,3 +151,116 @@ differ from the specification or put a user at risk:
 - The 20 µs deadline, the egress merge and the resets of rx_n and tx were
   checked at the units named in section 1 only, not for every path of a
   frame through the buffer.
+
+## 6 Fixes after the review
+
+Six outcomes were taken up after the review, four of section 4 and README
+known issues 12 and 15. Commit 512e354 changes the host interface, a0f75f2
+counts the frames discarded at a down egress, and the commit that adds
+this section states the outcomes in doc/interface.rst and
+doc/specification.rst.
+
+Drop log (row 23, section 4 item 2). The read index of the log moved when
+the host clocked the first bit of a word, under the emptiness of that
+moment, while the word itself had been fetched 8 SCK periods earlier. A
+record completed in between was advanced past its word 0. drop_log.v now
+keeps, at each DROP_LOG_DATA fetch, whether the fetched word came from a
+waiting record, and only such a word moves the index and the pop. The 0 of
+an empty log moves nothing, and the next read returns word 0, which is
+never 0 because its reason is 1 to 8.
+
+Counter read during a snapshot (row 18, section 4 item 5). host_regs.v
+holds a counter read fetched while the snapshot settles or counts, and
+sends it into the read chain in the cycle after COUNTER_STATUS bit 0 is
+set. At the SPI timing the first word of a read transaction is fetched at
+least 193 core cycles after a COUNTER_CONTROL word, against the 73 of the
+snapshot, so the wait is reached only by a bus driven directly.
+
+Port up interrupt after a core reset (README known issue 15). The port up
+synchronizers of hcfw_top reset with the core and rise in the second
+cycle after the release, while host_regs compared the levels from the
+first. Changes now count from the fourth cycle, and a change during the
+reset shows in STATUS only.
+
+Failed bank check (README known issue 15). rule_loader.v keeps a
+check-failed flag with the committed rule state, set in the cycle in which
+the valid bit clears and cleared by the next flip, read as STATUS bit 5.
+ACTIVE_CRC and the commit count keep the values of the failed image, which
+the documents now state, because the count orders the commits.
+
+Snapshot with a stopped RX clock (row 20, section 4 item 6). The RTL is
+unchanged. A late copy holds the counts of the snapshot time, because no
+frame ends while the port is down, and a fix that applies the
+snapshot at its time needs copies of the 56 rx_n hold words in the core
+domain. The outcome is stated exactly in interface section 9 and
+specification sections 7.2 and 13, with the host's rule.
+
+EGRESS_DOWN (row 49, README known issue 12). egress_merge.v sends a
+registered pulse per discarded frame at its first word, and the ingress
+buffer of the stream registers it again and adds it to drop_reset of its
+port. The reference model counts the discard there too.
+
+The host unit test cannot be built on the RTL before 512e354, whose ports
+it connects, so each fix was taken back in a copy of the tree with the
+ports kept (the pulses and the flag held at zero, the old conditions of
+the read index, the counter request and the port up comparison). The
+host unit test of variant A then ends with the following lines:
+
+    FAIL 4023435 ns: IRQ_STATUS commit done not cleared by writing 1
+    FAIL 35943915 ns: STATUS 00ffff03 after a failed re-check
+    FAIL 35961845 ns: STATUS 00ffff03 after a core reset that follows a failure
+    FAIL 40270095 ns: IRQ_STATUS reads 00000004 after a core reset with no port change
+    FAIL 40520825 ns: record after an empty read starts c6336407 0a000001 07d003e8
+    FAIL 40526105 ns: DROP_LOG_STATUS reads 00000000 with one word left
+    FAIL 40531385 ns: last word of the record reads 00000000
+    FAIL 41236865 ns: 2 counter requests, the last 2 cycles after its fetch, snapshot done 0
+    FAIL: 8 of 23026 checks failed, variant A
+
+The first line is the port up event of the initial reset release, which
+drives host_irq_n through IRQ_ENABLE. The drop log words are those of
+probe P2 of section 2. In the same copy the egress port unit test reports
+`discard pulses while down: direct 0, bypass 0` and the ingress buffer
+unit test `drop_reset 4` against 8 at its new check.
+
+The outcomes before and after are given in the following table.
+
+| # | Meeting | Before (d551c5a) | After | Change | Test |
+|---|---|---|---|---|---|
+| 23 | drop log read of an empty log while a record completes | 0, then words 1 to 3, word 0 lost | 0, then words 0 to 2, word 3 on the next read | 512e354 | host unit test, section drop log read of an empty log while a record completes |
+| 18 | counter read during a snapshot | hold registers sampled at once | read waits until the snapshot is done | 512e354 | host unit test, section counter read fetched while a snapshot runs, on the register map alone |
+| - | core reset with every port up | IRQ_STATUS bit 2 set | bit 2 clear, a later change sets it | 512e354 | host unit test, section core reset with every port up |
+| - | failed check after a core reset | STATUS bits 3 and 4 clear, nothing that lasts through the next core reset | STATUS bit 5 set until the next ACK, ACTIVE_CRC and count kept | 512e354 | host unit test, section corrupted active bank fails the re-check; top_core_check_fails compares bit 5 with the model |
+| 20 | snapshot with a stopped RX clock | stated in part | stated exactly, RTL unchanged | documents only | none |
+| 49 | frame for a down egress | discarded, counted in no counter | discarded, counted in drop_reset of its ingress port | a0f75f2 | egress port and ingress buffer unit tests; top_rx_clock_loss compares drop_reset with the model |
+
+The tests of the following table were run on a0f75f2 with
+tests/run_tests.py and two jobs, on cores shared with place-and-route runs
+and the simulations of other trees, in 58 minutes. All 16 passed.
+
+| Test | Result | Time (s) |
+|---|---|---:|
+| unit.host | pass | 196.5 |
+| unit.egress_port | pass | 146.6 |
+| unit.ingress_buffer | pass | 19.4 |
+| unit.plant_faults | pass | 189.4 |
+| model.refmodel | pass | 0.6 |
+| flow.lint | pass | 6.6 |
+| tb.build, tb.build.b | pass | 235.4, 253.4 |
+| tb.snapshot.rules, tb.snapshot.plain.b | pass | 702.8, 712.4 |
+| case.top_host_readout, .b | pass | 734.2, 850.7 |
+| case.top_core_check_fails, .b | pass | 479.3, 801.1 |
+| case.top_rx_clock_loss, .b | pass | 300.9, 1068.7 |
+
+In top_rx_clock_loss the model gives 560 frames of each variant whose only
+outcome is the EGRESS_DOWN discard, now counted in drop_reset, and 118 that
+may be discarded or sent, and every counter matched.
+
+The fixes were shown failing in a copy with their behaviour taken back, not
+on the RTL before them, and top_rx_clock_loss was not run with the new
+model on the RTL before a0f75f2. No place-and-route run was
+made, so the new tx paths from each egress port to the ingress buffer of
+another port are not timed, and neither the four-state run, the netlist
+run nor make check was run. Row 20 still rests on reasoning. The first run
+of the new ingress buffer check passed with an unknown drop_reset, because
+its comparison used `!=` and the new register had no configuration value
+in simulation. Both were corrected in a0f75f2 before the runs above.
