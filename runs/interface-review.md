@@ -253,14 +253,22 @@ and the simulations of other trees, in 58 minutes. All 16 passed.
 
 In top_rx_clock_loss the model gives 560 frames of each variant whose only
 outcome is the EGRESS_DOWN discard, now counted in drop_reset, and 118 that
-may be discarded or sent, and every counter matched.
+may be discarded or sent, and every counter matched. The same case of
+variant A with the model of a0f75f2 on the RTL of d551c5a (tb.build 45.5 s,
+tb.snapshot.rules 339.4 s, case 215.1 s) fails with the following lines:
 
-The fixes were shown failing in a copy with their behaviour taken back, not
-on the RTL before them, and top_rx_clock_loss was not run with the new
-model on the RTL before a0f75f2. No place-and-route run was
-made, so the new tx paths from each egress port to the ingress buffer of
-another port are not timed, and neither the four-state run, the netlist
-run nor make check was run. Row 20 still rests on reasoning. The first run
-of the new ingress buffer check passed with an unknown drop_reset, because
-its comparison used `!=` and the new register had no configuration value
-in simulation. Both were corrected in a0f75f2 before the runs above.
+    ERROR: counter end port 0 drop_reset = 0, model 40..171
+    ERROR: counter end port 1 drop_reset = 0, model 39..177
+    ERROR: counter end port 2 drop_reset = 0, model 147..147
+    ERROR: counter end port 3 drop_reset = 0, model 155..155
+    ERROR: counter end port 4 drop_reset = 0, model 108..108
+    ERROR: counter end port 5 drop_reset = 0, model 115..115
+
+The host fixes were shown failing in a copy with their behaviour taken back,
+not on the RTL before them. No place-and-route run was made, so the new tx
+paths from each egress port to the ingress buffer of another port are not
+timed, and neither the four-state run, the netlist run nor make check was
+run. Row 20 still rests on reasoning. The first run of the new ingress
+buffer check passed with an unknown drop_reset, because its comparison used
+`!=` and the new register had no configuration value in simulation. Both
+were corrected in a0f75f2 before the runs above.
