@@ -758,6 +758,21 @@ class BufferDropTests(unittest.TestCase):
             Product("A", fill_drops=[1]).run(default, host)
 
 
+class EgressDownTests(unittest.TestCase):
+    def test_discard_counts_at_the_ingress_port(self):
+        """A frame for a port whose clock stopped counts in drop_reset of its ingress port."""
+        stimulus = [event(1, T0, 100000, udp_frame(INSIDE_HOST, OUTSIDE_HOST, 1000, 53, 1)),
+                    event(2, T0, 8000000, udp_frame(INSIDE_HOST, OUTSIDE_HOST, 1000, 53, 2))]
+        outcomes = only(Product("A", clock_stops=[(P0, 10000, 5000000)]).run(stimulus, []))
+        down, up = outcomes[1], outcomes[2]
+        self.assertEqual([(o.egress, o.reason) for o in down],
+                         [(None, codes.REASON_EGRESS_DOWN)])
+        self.assertEqual((down[0].counters[(T0, "drop_reset")], down[0].counters[(T0, "forwarded")],
+                          down[0].counters[(P0, "tx_frames")]), (1, 1, 0))
+        self.assertEqual([(o.egress, o.counters[(T0, "drop_reset")], o.counters[(P0, "tx_frames")])
+                          for o in up], [(P0, 0, 1)])
+
+
 class FailedCheckTests(unittest.TestCase):
     RESET = 300000
     FLIP  = (11, 31, 60)
@@ -825,7 +840,7 @@ class FailedCheckTests(unittest.TestCase):
         model.run([], host)
         values = [model.reads[ident] for ident in range(1, 13)]
         self.assertEqual(values, [[0x18], [1], [1], [0x08, 0x18], [0], [1], [0x08], [1], [1],
-                                  [0], [3], [0]])
+                                  [0x20], [3], [0]])
         self.assertEqual(model.reads[20], [codes.COMMIT_NACK | codes.NACK_BUSY << 4 | 1 << 16])
         self.assertEqual(model.reads[21], [codes.COMMIT_NACK | codes.NACK_INCOMPLETE << 4 |
                                            1 << 16])
@@ -837,6 +852,22 @@ class FailedCheckTests(unittest.TestCase):
         model = Product("B")
         model.run([], passing)
         self.assertEqual([model.reads[ident] for ident in (1, 2, 3)], [[0x18], [0], [1]])
+
+    def test_check_failed_until_the_next_commit(self):
+        """STATUS bit 5 survives a later core reset and clears with the next ACK."""
+        host = self.host()
+        host += [HostEvent(self.RESET + 200000, "write", codes.REG_RESET, codes.RESET_CORE),
+                 HostEvent(self.RESET + 210000, "read", codes.REG_STATUS, ident=1),
+                 HostEvent(self.RESET + 220000, "load", image=segment_image()),
+                 HostEvent(self.RESET + 230000, "write", codes.REG_COMMIT, 1),
+                 HostEvent(self.RESET + 240000, "read", codes.REG_STATUS, ident=2),
+                 HostEvent(self.RESET + 240000, "read", codes.REG_COMMIT_STATUS, ident=3)]
+        host.sort(key=lambda item: item.time)
+        model = Product("B")
+        model.run([], host)
+        self.assertEqual(model.reads[1], [codes.STATUS_CHECK_FAILED])
+        self.assertEqual(model.reads[2], [codes.STATUS_BANK_VALID | codes.STATUS_FROM_IMAGE])
+        self.assertEqual(model.reads[3], [codes.COMMIT_ACK | 2 << 16])
 
     def test_refused_flips(self):
         """Flips that would change a search or meet a check stop the model."""
