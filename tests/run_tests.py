@@ -296,6 +296,32 @@ def fault_tests():
     return tests
 
 
+def collect(suite, cases_folder, skipped):
+    """Every test of a suite, in the runner's list order."""
+    binaries = {"A": os.path.join(BUILD, "tb", "obj", "Vhcfw_tb"),
+                "B": os.path.join(BUILD, "tb", "obj-b", "Vhcfw_tb")}
+    tests = []
+    if suite in ("ci", "unit"):
+        tests += unit_tests(skipped) + model_tests()
+    if suite == "ci":
+        tests += flow_tests()
+        tests += fault_tests()
+    if suite in ("ci", "sim"):
+        for variant, suffix in VARIANT_SUFFIX.items():
+            tests.append(Test("tb.build" + suffix, ["bash", os.path.join(TESTS, "tb", "build.sh"),
+                                                    os.path.dirname(binaries[variant])],
+                              BUILD_TIME_LIMIT, env={"TB_VARIANT": variant}))
+        try:
+            snapshots = read_snapshots(SNAPSHOTS)
+        except (OSError, ValueError) as error:
+            snapshots = []
+            tests.append(Test("tb.snapshots", ["false"], 1))
+            tests[-1].passed, tests[-1].reason = False, "snapshots.tsv: %s" % error
+        tests += snapshot_tests(snapshots, binaries)
+        tests += case_tests(cases_folder, binaries, snapshots)
+    return tests
+
+
 # ----------------------------------------------------------------------------
 # Scheduling
 # ----------------------------------------------------------------------------
@@ -340,12 +366,35 @@ def priorities(tests, expected):
             dependents.setdefault(need, []).append(test.name)
     memo = {}
 
+    # A test met again inside its own chain counts as zero there, so that
+    # circular needs end as failed tests in schedule, not in a recursion error.
     def chain(name):
         if name not in memo:
+            memo[name] = 0
             memo[name] = expected.get(name, 0) + max(
                 (chain(d) for d in dependents.get(name, [])), default=0)
         return memo[name]
     return {test.name: chain(test.name) for test in tests}
+
+
+def startable(pending, verdicts, names, order, free):
+    """Tests to start now, longest chain first, at most free of them. A test
+    whose needs failed or are no tests is failed here and leaves pending."""
+    ready = []
+    for test in list(pending):
+        needs = requirements(test)
+        missing = [n for n in needs if n not in names]
+        failed = [n for n in needs if verdicts.get(n) is False]
+        if missing or failed:
+            test.passed = False
+            test.reason = ("cannot run: %s is not a test" % ", ".join(missing) if missing
+                           else "cannot run: %s failed" % ", ".join(failed))
+            verdicts[test.name] = False
+            pending.remove(test)
+        elif all(verdicts.get(n) for n in needs):
+            ready.append(test)
+    ready.sort(key=lambda test: -order[test.name])
+    return ready[:max(0, free)]
 
 
 def schedule(tests, jobs, history):
@@ -357,25 +406,12 @@ def schedule(tests, jobs, history):
     running = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
         while pending or running:
-            ready = []
-            for test in list(pending):
-                needs = requirements(test)
-                missing = [n for n in needs if n not in names]
-                failed = [n for n in needs if verdicts.get(n) is False]
-                if missing or failed:
-                    test.passed = False
-                    test.reason = ("cannot run: %s is not a test" % ", ".join(missing) if missing
-                                   else "cannot run: %s failed" % ", ".join(failed))
-                    verdicts[test.name] = False
-                    pending.remove(test)
-                elif all(verdicts.get(n) for n in needs):
-                    ready.append(test)
+            ready = startable(pending, verdicts, names, order, jobs - len(running))
             if not running and not ready:
                 for test in pending:
                     test.passed, test.reason = False, "cannot run: circular needs"
                 break
-            ready.sort(key=lambda test: -order[test.name])
-            for test in ready[:jobs - len(running)]:
+            for test in ready:
                 pending.remove(test)
                 if test.scaled:
                     scale_limit(test, tests)
@@ -476,7 +512,8 @@ def read_known(path):
 def main():
     parser = argparse.ArgumentParser(description="Runs the tests of hcfw.")
     parser.add_argument("--suite", choices=("ci", "sim", "unit"), default="ci")
-    parser.add_argument("--only", default="*", help="glob over test names")
+    parser.add_argument("--only", action="append",
+                        help="glob over test names, repeatable (default: every test)")
     parser.add_argument("--jobs", type=int, default=len(os.sched_getaffinity(0)),
                         help="tests run side by side (default: the cores this process may use)")
     parser.add_argument("--cases", default=os.path.join(TESTS, "cases"))
@@ -492,29 +529,10 @@ def main():
         record_durations(DURATIONS, history_path)
         return 0
 
-    binaries = {"A": os.path.join(BUILD, "tb", "obj", "Vhcfw_tb"),
-                "B": os.path.join(BUILD, "tb", "obj-b", "Vhcfw_tb")}
     skipped = []
-    tests = []
-    if arguments.suite in ("ci", "unit"):
-        tests += unit_tests(skipped) + model_tests()
-    if arguments.suite == "ci":
-        tests += flow_tests()
-        tests += fault_tests()
-    if arguments.suite in ("ci", "sim"):
-        for variant, suffix in VARIANT_SUFFIX.items():
-            tests.append(Test("tb.build" + suffix, ["bash", os.path.join(TESTS, "tb", "build.sh"),
-                                                    os.path.dirname(binaries[variant])],
-                              BUILD_TIME_LIMIT, env={"TB_VARIANT": variant}))
-        try:
-            snapshots = read_snapshots(SNAPSHOTS)
-        except (OSError, ValueError) as error:
-            snapshots = []
-            tests.append(Test("tb.snapshots", ["false"], 1))
-            tests[-1].passed, tests[-1].reason = False, "snapshots.tsv: %s" % error
-        tests += snapshot_tests(snapshots, binaries)
-        tests += case_tests(arguments.cases, binaries, snapshots)
-    selected = [test for test in tests if fnmatch.fnmatch(test.name, arguments.only)]
+    tests = collect(arguments.suite, arguments.cases, skipped)
+    globs = arguments.only or ["*"]
+    selected = [test for test in tests if any(fnmatch.fnmatch(test.name, g) for g in globs)]
     needed = needed_by(selected, tests)
     tests = [test for test in tests if test in selected or test.name in needed]
 
