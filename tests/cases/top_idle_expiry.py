@@ -3,7 +3,7 @@
 # Host-set idle times expiring on the shortened one-second tick
 # ============================================================================
 
-from casekit import forward_defaults, inside_port, lookup_path, outside_port, tcp, udp
+from casekit import forward_bring_up, inside_port, lookup_path, outside_port, tcp, udp
 from refmodel import codes, frames
 from refmodel.frames import TCP_ACK, TCP_SYN, ip_to_int
 from refmodel.hashing import Key, buckets
@@ -44,10 +44,7 @@ def echo(source, destination, icmp_type, identifier, tag):
 def build(case):
     tag = iter(range(1, 1 << 30))
     case.fast_tick()
-    case.start()
-    case.ports_up()
-    case.wait_scrub()
-    forward_defaults(case)
+    forward_bring_up(case)
     case.write(codes.REG_IDLE_OTHER, IDLE_OTHER)
     case.write(codes.REG_IDLE_TCP, IDLE_TCP)
     case.write(codes.REG_IDLE_EMBRYONIC, EMBRYONIC)

@@ -4,7 +4,7 @@
 # ============================================================================
 
 from casekit import MS_REF_CYCLES, PULSE_CROSSING, REF_NS, REF_RELEASE_NS
-from casekit import forward_defaults, inside_port, outside_port, tcp, udp
+from casekit import forward_bring_up, inside_port, outside_port, tcp, udp
 from refmodel import codes, frames
 from refmodel.frames import TCP_ACK, TCP_SYN
 
@@ -32,10 +32,7 @@ def echo(source, destination, icmp_type, identifier, tag):
 def build(case):
     tag = iter(range(1, 1 << 30))
     case.release_marks()
-    case.start()
-    case.ports_up()
-    case.wait_scrub()
-    forward_defaults(case)
+    forward_bring_up(case)
     case.write(codes.REG_LIMIT_BURST, LIMIT_BURST)
     case.write(codes.REG_LIMIT_RATE, LIMIT_RATE)
     case.read("limits", codes.REG_LIMIT_RATE, 2, expect=[LIMIT_RATE, LIMIT_BURST])

@@ -3,7 +3,7 @@
 # Lost receive clocks on each port kind fail closed and recover
 # ============================================================================
 
-from casekit import SNMP, forward_defaults, inside_port, management_rules, udp
+from casekit import SNMP, forward_rules, inside_port, management_rules, udp
 from refmodel import codes
 
 VARIANTS  = ("A", "B")
@@ -51,13 +51,10 @@ def build(case):
     tag = iter(range(1, 1 << 30))
     stops = STOPS_A if case.variant == "A" else STOPS_B
     case.start()
-    if case.variant == "A":
-        case.load("rules", management_rules())
+    case.load("rules", management_rules() if case.variant == "A" else forward_rules())
     case.ports_up()
     case.wait_scrub()
-    if case.variant == "A":
-        case.commit("commit", 0)
-    forward_defaults(case)
+    case.commit("commit", 0)
     case.mark("rules")
     groups = 2 if case.variant == "A" else 4
 

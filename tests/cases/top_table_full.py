@@ -3,7 +3,7 @@
 # Full buckets and stash refusing an open, its reply dropped
 # ============================================================================
 
-from casekit import forward_defaults, inside_port, outside_port, udp
+from casekit import forward_bring_up, inside_port, outside_port, udp
 from refmodel import codes
 from refmodel.table import SLOTS_PER_BUCKET, STASH_ENTRIES
 
@@ -23,10 +23,7 @@ INSIDE_PORT  = 40000
 def build(case):
     tag = iter(range(1, 1 << 30))
     case.hash_pair(PRIMARY, SECONDARY)
-    case.start()
-    case.ports_up()
-    case.wait_scrub()
-    forward_defaults(case)
+    forward_bring_up(case)
     case.mark("ready_full")
 
     opens = 2 * SLOTS_PER_BUCKET + STASH_ENTRIES + REFUSED

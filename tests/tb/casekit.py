@@ -583,12 +583,24 @@ def lookup_path(variant):
     return codes.PATH_ENCRYPTED if variant == "A" else codes.PATH_CLEAR
 
 
-def forward_defaults(case, tag="defaults"):
-    """Variant B drops on I until a commit, so B commits an empty forwarding image."""
-    if case.variant == "A":
-        return
-    case.load(tag, RuleSet("B", [[] for _ in range(4)], 0xFF))
-    case.commit(tag + "_commit", 0)
+def forward_rules():
+    """Empty image of variant B that forwards on every port."""
+    return RuleSet("B", [[] for _ in range(4)], 0xFF)
+
+
+def forward_bring_up(case):
+    """Configuration, port release and scrub with the configuration defaults.
+
+    Variant B drops on I until a commit, so B loads the empty forwarding
+    image during the scrub and commits it.
+    """
+    case.start()
+    if case.variant == "B":
+        case.load("rules", forward_rules())
+    case.ports_up()
+    case.wait_scrub()
+    if case.variant == "B":
+        case.commit("commit", 0)
 
 
 # ----------------------------------------------------------------------------

@@ -60,11 +60,19 @@ def rules(case):
     case.commit("commit", 0)
 
 
+def tick(case):
+    """The forwarding image of variant B on the shortened second of +fast_tick."""
+    case.fast_tick()
+    casekit.forward_bring_up(case)
+
+
 BRING_UPS = {
     "plain":   (("A", "B"), plain),
     "rules":   (("A",), rules),
     "segment": (("B",), casekit.segment_bring_up),
     "state":   (("A", "B"), statekit.bring_up),
+    "forward": (("B",), casekit.forward_bring_up),
+    "tick":    (("B",), tick),
 }
 
 
@@ -193,6 +201,15 @@ def read_fields(path):
     return fields
 
 
+def cpu_seconds(pid):
+    """CPU time of a running process, user and system, or None off Linux."""
+    try:
+        fields = read_text("/proc/%d/stat" % pid).rsplit(")", 1)[1].split()
+    except (OSError, IndexError):
+        return None
+    return (int(fields[11]) + int(fields[12])) / float(os.sysconf("SC_CLK_TCK"))
+
+
 def server_pid(folder):
     pid = read_fields(os.path.join(folder, "ready")).get("pid")
     return int(pid) if pid and alive(int(pid)) else None
@@ -289,6 +306,9 @@ def serve(name, variant, binary):
     print("snapshot %s of variant %s at %.3f us of simulated time after %.1f s, pid %s" % (
         name, variant, float(fields.get("time_ns", 0.0)) / 1000.0, time.time() - start,
         fields.get("pid")))
+    seconds = cpu_seconds(process.pid)
+    if seconds is not None:
+        print("cpu %.1f s" % seconds)
     print("key %s" % snapshot_key)
     return 0
 
