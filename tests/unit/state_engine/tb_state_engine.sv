@@ -1135,6 +1135,71 @@ module tb_state_engine;
             finish_run();
         end
 
+        // The full-second sweep cases run alone as unit.state_engine_second.
+        // They take the limiter burst of 2 that the limiter case leaves set
+        // when all cases run in one simulation.
+        if ($test$plusargs("full_second_only")) begin
+            limit_burst = 16'd2;
+            // ---- a move search without room, the sweep going on, RST and expiry
+            $display("case failed move search, RST of a stash entry, stash expiry");
+            reset_engine();
+            wait_scrub();
+            advance_pulses(1);
+            close_pair(2000, 2001, 500);
+            drain("full set-up");
+            take_snapshot();
+            moves_before   = counter(3);
+            expired_before = counter(4);
+            k_x = key_of(2000, 2001, 510, UDP);
+            k_y = key_of(2000, 2001, 511, TCP);
+            open_key(k_x, 4'd0);
+            drain("failed search");
+            stash_index = -1;
+            for (int x = 0; x < 16; x++)
+                if (dut.stash.valid[x] && dut.stash.key[x] == k_x)
+                    stash_index = x;
+            if (stash_index < 0 || !dut.stash.retry[stash_index])
+                fail("stash entry without the retry flag after a failed search");
+            open_key(k_y, SYN);
+            outside_frame(k_y, RST);
+            outside_frame(k_y, ACK);
+            drain("stash RST");
+            check_model("stash RST");
+            advance_pulses(131072 - 1);
+            check_model("one second later");
+            if (dut.maintenance.sweep_bucket != dut.phi)
+                fail("the sweep stopped behind the phase");
+            advance_pulses(2000 - int'(dut.phi));
+            check_model("just before the expiry");
+            advance_pulses(2);
+            drain("stash expiry");
+            m_valid[510] = 1'b0;
+            check_model("stash expiry");
+            take_snapshot();
+            if (counter(3) != moves_before)
+                fail("a failed search moved an entry");
+            if (counter(4) != expired_before + 1)
+                fail("stash expiry not counted once");
+
+            // ---- a scrub with stash entries
+            $display("case scrub with stash entries");
+            open_key(k_x, 4'd0);
+            open_key(k_y, SYN);
+            drain("scrub set-up");
+            check_model("scrub set-up");
+            #1 scrub_request = 1'b1;
+            cycle(1);
+            #1 scrub_request = 1'b0;
+            outside_frame(k_x, 4'd0);
+            wait_scrub();
+            drain("scrub");
+            model_clear();
+            check_model("scrub");
+            outside_frame(k_x, 4'd0);
+            drain("after the scrub");
+            finish_run();
+        end
+
 `ifdef NO_TURNAROUND
         // ---- bank contention without the idle cycle after writes
         $display("case traffic without the turnaround cycle");
@@ -1360,64 +1425,6 @@ module tb_state_engine;
         if (m_where[406] != WHERE_S || now_of(100) == now_of(50000))
             fail("the boundary case did not place across a second boundary");
 
-        // ---- a move search without room, the sweep going on, RST and expiry
-        $display("case failed move search, RST of a stash entry, stash expiry");
-        reset_engine();
-        wait_scrub();
-        advance_pulses(1);
-        close_pair(2000, 2001, 500);
-        drain("full set-up");
-        take_snapshot();
-        moves_before   = counter(3);
-        expired_before = counter(4);
-        k_x = key_of(2000, 2001, 510, UDP);
-        k_y = key_of(2000, 2001, 511, TCP);
-        open_key(k_x, 4'd0);
-        drain("failed search");
-        stash_index = -1;
-        for (int x = 0; x < 16; x++)
-            if (dut.stash.valid[x] && dut.stash.key[x] == k_x)
-                stash_index = x;
-        if (stash_index < 0 || !dut.stash.retry[stash_index])
-            fail("stash entry without the retry flag after a failed search");
-        open_key(k_y, SYN);
-        outside_frame(k_y, RST);
-        outside_frame(k_y, ACK);
-        drain("stash RST");
-        check_model("stash RST");
-        advance_pulses(131072 - 1);
-        check_model("one second later");
-        if (dut.maintenance.sweep_bucket != dut.phi)
-            fail("the sweep stopped behind the phase");
-        advance_pulses(2000 - int'(dut.phi));
-        check_model("just before the expiry");
-        advance_pulses(2);
-        drain("stash expiry");
-        m_valid[510] = 1'b0;
-        check_model("stash expiry");
-        take_snapshot();
-        if (counter(3) != moves_before)
-            fail("a failed search moved an entry");
-        if (counter(4) != expired_before + 1)
-            fail("stash expiry not counted once");
-
-        // ---- a scrub with stash entries
-        $display("case scrub with stash entries");
-        open_key(k_x, 4'd0);
-        open_key(k_y, SYN);
-        drain("scrub set-up");
-        check_model("scrub set-up");
-        #1 scrub_request = 1'b1;
-        cycle(1);
-        #1 scrub_request = 1'b0;
-        outside_frame(k_x, 4'd0);
-        wait_scrub();
-        drain("scrub");
-        model_clear();
-        check_model("scrub");
-        outside_frame(k_x, 4'd0);
-        drain("after the scrub");
-
         finish_run();
     end
 
@@ -1436,6 +1443,9 @@ module tb_state_engine;
             $display("FAIL (%0d errors)", failures);
             $fatal(1, "state engine unit test failed");
         end
+        // Hold the caller: its block would otherwise go on with the next
+        // case until its first wait and print after the verdict line.
+        forever @(posedge state_clk);
     endtask
 
     initial begin

@@ -1,0 +1,41 @@
+#!/bin/bash
+# ============================================================================
+# run.sh
+# State engine sweep over a full second of buckets
+# ============================================================================
+
+set -euo pipefail
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+unit=$root/tests/unit/state_engine
+out=${BUILD_DIR:-$root/build/unit/state_engine_second}
+
+for tool in verilator make g++; do
+    command -v $tool >/dev/null || { echo "FAIL state_engine_second: $tool not found"; exit 1; }
+done
+
+mkdir -p "$out"
+
+sources=(
+    "$root/tests/sim/ecp5_sim.v"
+    "$root/tests/sim/zbt_sram.v"
+    "$root/rtl/core/connection_hash.v"
+    "$root/rtl/core/state_decide.v"
+    "$root/rtl/core/state_limiter.v"
+    "$root/rtl/core/state_counters.v"
+    "$root/rtl/core/state_maintenance.v"
+    "$root/rtl/core/state_stash.v"
+    "$root/rtl/core/state_bank.v"
+    "$root/rtl/core/state_engine.v"
+    "$root/rtl/shell/sram_ctrl.v"
+    "$unit/tb_state_engine.sv"
+)
+
+verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+    --x-assign 0 --x-initial 0 -I"$root/rtl/include" --top-module tb_state_engine \
+    --Mdir "$out/obj" -o tb_state_engine "${sources[@]}" > "$out/build.log" 2>&1 \
+    || { tail -n 30 "$out/build.log"; echo "FAIL state_engine_second: build"; exit 1; }
+
+"$out/obj/tb_state_engine" +verilator+quiet +full_second_only "$@" | grep -v "^- " | tee "$out/sim.log"
+tail -n 1 "$out/sim.log" | grep -qx "PASS"
