@@ -54,6 +54,42 @@ def read_durations(path):
     return seconds
 
 
+# Seconds added to a simulation's own CPU time for the rest of its test: the
+# case generation and check, or the start of a snapshot run
+CASE_EXTRA     = 10.0
+SNAPSHOT_EXTRA = 5.0
+
+
+def cpu_times(build, tests):
+    """Simulation CPU seconds of the case and snapshot tests that a make check
+    left in a build folder: Verilator's end report of each case folder and
+    the cpu line of each snapshot test's log."""
+    seconds = {}
+    for test in tests:
+        name = test.name
+        if name.startswith("case."):
+            case = name[len("case."):]
+            folder = case[:-len(".b")] + "-b" if case.endswith(".b") else case
+            path, prefix, extra = os.path.join(build, "tb", folder, "sim.log"), \
+                "- Verilator: cpu ", CASE_EXTRA
+        elif name.startswith("tb.snapshot."):
+            path, prefix, extra = os.path.join(build, "tests", name + ".log"), "cpu ", \
+                SNAPSHOT_EXTRA
+        else:
+            continue
+        try:
+            with open(path, errors="replace") as stream:
+                lines = [line for line in stream if line.startswith(prefix)]
+        except OSError:
+            continue
+        if lines:
+            try:
+                seconds[name] = float(lines[-1][len(prefix):].split()[0]) + extra
+            except (ValueError, IndexError):
+                raise DurationError("%s: unparsed cpu line %r" % (path, lines[-1].strip()))
+    return seconds
+
+
 # ----------------------------------------------------------------------------
 # Replay
 # ----------------------------------------------------------------------------
@@ -116,6 +152,9 @@ def main():
                         help="seconds each test takes")
     parser.add_argument("--order", help="seconds that set the start order, as a clean clone "
                                         "reads them (default: --durations)")
+    parser.add_argument("--cpu-from", action="append", default=[], metavar="BUILD",
+                        help="take each case and snapshot at its simulation CPU time from "
+                             "this build folder of a make check; repeatable, later ones win")
     parser.add_argument("--cases", default=os.path.join(run_tests.TESTS, "cases"))
     parser.add_argument("--last", type=int, default=5, help="last tests to end, listed")
     arguments = parser.parse_args()
@@ -137,6 +176,14 @@ def main():
     expected = run_tests.expected_seconds(tests, seconds)
     missing = sorted(test.name for test in tests if test.name not in seconds)
     unknown = sorted(set(seconds) - set(expected))
+    from_cpu = {}
+    try:
+        for build in arguments.cpu_from:
+            from_cpu.update(cpu_times(build, tests))
+    except DurationError as error:
+        print("FAIL ci_schedule: %s" % error)
+        return 1
+    expected.update(from_cpu)
 
     try:
         times = replay(tests, max(1, arguments.jobs), order_history, expected)
@@ -151,6 +198,8 @@ def main():
     print("without a time     %d%s" % (len(missing), (": " + ", ".join(
         "%s (%d s)" % (name, expected[name]) for name in missing)) if missing else ""))
     print("not in the suite   %d%s" % (len(unknown), (": " + ", ".join(unknown)) if unknown else ""))
+    if arguments.cpu_from:
+        print("from CPU time      %d case and snapshot tests" % len(from_cpu))
     print("test time          %.1f min" % (total / 60))
     print("test time / %-6d %s" % (arguments.jobs, minutes(total / max(1, arguments.jobs))))
     print("longest chain      %s  %s" % (minutes(length), " > ".join(

@@ -77,6 +77,33 @@ class Replay(unittest.TestCase):
             ci_schedule.replay(tests, 2, {"a": 1.0, "b": 1.0}, {"a": 1.0, "b": 1.0})
 
 
+class Cpu(unittest.TestCase):
+    """Case and snapshot tests can take their simulation CPU time from a build folder."""
+
+    def build(self, name, case_line, snapshot_line):
+        build = os.path.join(OUT, name)
+        os.makedirs(os.path.join(build, "tb", "top_x-b"), exist_ok=True)
+        os.makedirs(os.path.join(build, "tests"), exist_ok=True)
+        write(os.path.join(name, "tb", "top_x-b", "sim.log"), "TB END 1.0 ns\n" + case_line)
+        write(os.path.join(name, "tests", "tb.snapshot.plain.b.log"),
+              "snapshot plain\n" + snapshot_line + "PASS\n")
+        return build
+
+    def test_cpu_lines(self):
+        build = self.build("cpu-good", "- Verilator: cpu 319.021 s on 1 threads; allocated 80 MB\n",
+                           "cpu 380.5 s\n")
+        tests = tests_of([("case.top_x.b", None), ("tb.snapshot.plain.b", None),
+                          ("unit.x", None)])
+        self.assertEqual(ci_schedule.cpu_times(build, tests),
+                         {"case.top_x.b": 319.021 + ci_schedule.CASE_EXTRA,
+                          "tb.snapshot.plain.b": 380.5 + ci_schedule.SNAPSHOT_EXTRA})
+
+    def test_unparsed_cpu_line_fails(self):
+        build = self.build("cpu-bad", "- Verilator: cpu n/a\n", "cpu 380.5 s\n")
+        with self.assertRaises(ci_schedule.DurationError):
+            ci_schedule.cpu_times(build, tests_of([("case.top_x.b", None)]))
+
+
 class Files(unittest.TestCase):
     """A durations file with a line that does not parse stops the replay."""
 

@@ -57,9 +57,15 @@ specification, runs every unit testbench and every top-level case of both
 variants against the reference model, synthesizes both variants and packs
 them for the device, and builds each planted fault of tests/faults/faults.tsv
 in a copy of the tree, where the checks named in its row must fail. Tests run
-side by side on every core, longest first. It ends with the line `N passed,
-N failed`. Its exit status is 0 when every failure is listed in
+side by side on every core, longest chain first. It ends with the line
+`N passed, N failed`. Its exit status is 0 when every failure is listed in
 tests/known_failures.txt.
+
+`python3 scripts/ci_schedule.py --jobs 15` replays the runner's schedule
+from tests/durations.tsv and prints the expected wall time, the total test
+time and the longest chain. With `--cpu-from build`, after a make check,
+each case and snapshot test takes its simulation's CPU time instead, which
+is closer to its time on an idle core.
 
 The other targets run outside CI. They are listed in the following table.
 
@@ -154,7 +160,7 @@ What is met and what is open is summarized in the following table.
 | Netlist smoke run, both variants       | passes                         | top_gate_smoke passes on the synthesized netlist of both variants, identical at the pins to the RTL run | runs/gate-smoke.md |
 | Four-state run after reset             | no unknown control output      | passes in both variants through the PHY reset release and one forwarded frame per port, with the TX data pins and the SRAM read path checked: A 1,139 µs in 294 s, B 8,039 µs in 2,155 s (4dcafec) | runs/fourstate.md |
 | RTL line coverage, top-level cases     | 90%                            | 98.2% merged over all 73 case runs of both variants (A 97.7%, B 97.0%), every file above 80%, lowest rx_mac.v 84.9% (make coverage on 99573b5, RTL of 081b9fd) | runs/coverage.md, section 6 |
-| Test suite (make check)                | every test passes, near 20 min | 129 passed, 3 failed on a clean clone of 23b2f72 in 36 min 28 s on 11 cores beside four place-and-route runs and a coverage run, 263.5 min of CPU time; the failures are the listed unit.state_engine_latency and fault.F13 with unit.plant_faults, whose row the parser change of 081b9fd had left behind, fixed in 56b24d0 and passed alone | runs/test-suite.md, section 8 |
+| Test suite (make check)                | every test passes, near 20 min, at most 25 min | 129 passed, 3 failed on a clean clone of 23b2f72 in 36 min 28 s on 11 cores beside four place-and-route runs and a coverage run, 263.5 min of CPU time; the failures are the listed unit.state_engine_latency and fault.F13 with unit.plant_faults, whose row the parser change of 081b9fd had left behind, fixed in 56b24d0 and passed alone. Predicted, not measured, on 15 idle cores for the tests of this revision: 24 min 33 s by simulation CPU, 26 min 19 s by tests/durations.tsv | runs/test-suite.md, sections 8 and 9 |
 
 ## 5 Known issues
 
@@ -252,20 +258,29 @@ What is met and what is open is summarized in the following table.
    still takes a token. A drop-log read of an empty log can lose the first
    word of a record completed during the read (doc/interface.rst, section
    10).
-9. make check misses its aim of about 20 minutes. Six bring-up snapshots
-   (tests/tb/README.rst, section 9) simulate each bring-up once and fork it
-   for 47 of the 71 case tests, which took the case simulations from 507
-   to 250 min of CPU time, plus 32 min for the snapshots, and the fork runs
-   equal full runs byte for byte. A clean clone of 23b2f72 ran .ci/run in
-   36 min 28 s on 11 cores beside four place-and-route runs and a coverage
-   run, with 263.5 min of CPU time (runs/test-suite.md, section 8), so 15
-   idle cores would need about 18 min of CPU time per core, and the longest
-   chain, tb.build.b and top_idle_expiry.b (52.3 and 1,114.5 s in that
-   run), takes about 19.5 min.
-   No run on 15 idle cores was made. The 24 case tests with bring-ups of
-   their own take 172 min of CPU time, six cases run a second full scrub
-   after their own state reset, and unit.state_engine followed by its
-   fault row is the second longest chain (known issue 17).
+9. make check misses its aim of about 20 minutes, and its 25-minute limit is
+   met by prediction only. scripts/ci_schedule.py replays the runner's
+   schedule on 15 jobs: with every case and snapshot test at its
+   simulation's CPU time it predicts 24 min 33 s, and with the wall times
+   of tests/durations.tsv 26 min 19 s, against 26 min 02 s and 26 min 48 s
+   for d551c5a on the same figures (runs/test-suite.md, section 9.5). The
+   wall times of the changed tests were taken at about twice the load of
+   the clean clone of 23b2f72 that gives the others. Neither figure is a
+   measurement, and no run on 15 idle cores was made. The replay of that
+   clean clone gives 36 min 17 s on 11 jobs against its 36 min 28 s, and
+   the last CI run of a clean clone of main took 1,692 s with the tool
+   setup. Eight bring-up snapshots (tests/tb/README.rst, section 9) serve
+   50 of the 73 case tests. The four cases of variant B that loaded the
+   forwarding image after the scrub now load it during the scrub, and the
+   six changed case tests took 1,553 s of simulation CPU against 4,037 s,
+   with 840 s for the two new snapshots. The wall time is now set by the
+   test time (365 to 392 min) and not by a chain: the longest takes 14 min
+   17 s by CPU (tb.build.b, tb.snapshot.segment.b and top_new_secret.b) and
+   19 min 27 s by the durations file (tb.build.b, tb.snapshot.tick.b and
+   top_idle_expiry.b). The remaining case time is mostly in the 23 case
+   tests with their own bring-up, among them the +hash_pair and
+   repeated-commit cases of variant B, and in the six cases that run a
+   second full scrub after their own state reset.
 10. nextpnr checks hold only for register paths inside one clock, with no
     clock skew on the global clocks and no I/O paths (runs/hold-check.md),
     and every routed run of 2dec85a and of f4a25b9 passes it. Line
@@ -344,11 +359,14 @@ What is met and what is open is summarized in the following table.
     cycles, against 81 with the zero secret. The sweep passes about 1.1% of
     the buckets, and the table has not been filled by traffic through the
     RTL (runs/rate-runs.md, section 13).
-17. unit.state_engine takes 15 min 20 s on one core at a load of about 30,
-    of which about 10 minutes go to one case that sweeps a full second of
-    131,072 buckets, and 54% of its simulation time is spent in Verilator's
-    wide-word insert. fault.F07 reruns it on a faulty copy only after it has
-    passed, so the two form the longest chain of make check.
+17. The state engine unit test took 15 min 20 s on one core at a load of
+    about 30, of which about 10 minutes went to one case that sweeps a full
+    second of 131,072 buckets, and 54% of its simulation time is spent in
+    Verilator's wide-word insert. That case and the scrub with stash
+    entries after it now run alone as unit.state_engine_second (629.3 s
+    with its build), and unit.state_engine, which fault.F07 reruns, took
+    505.8 s with its two builds, at a load average of 12 to 17
+    (runs/test-suite.md, section 9.4).
 18. unit.state_engine_words does not track the holder wait of the write
     burst rule, the first groups of lookups that share a bucket with an
     older lookup of their burst, or step groups, and no search or step occurs

@@ -615,3 +615,207 @@ The longest chain is tb.build.b (52.3 s) and case.top_idle_expiry.b, about
 the 263.5 min of CPU time would take about 18 min, so the suite is bounded
 by that chain, about 20 min, but no run on 15 idle cores was made.
 
+
+## 9 Schedule replay and shorter bring-ups
+
+### 9.1 Cause
+
+The clean clone of section 8 ran 398.1 min of test time on 11 cores, and
+its test times, replayed on 15 cores in the runner's order, give 26 min
+48 s. The last CI run of a clean clone of main before this change took
+1,692 s with the tool setup of .ci/run. The runner already starts the
+ready test with the longest chain first (its expected time plus the
+longest chain of the tests that need it), and the replay shows the last
+tests ending within seconds of each other, so the time is set by the total
+test time, not by the order.
+
+Part of that total was bring-up time that the cases did not need:
+
+- top_idle_expiry, top_table_full, top_limiter and top_rx_clock_loss of
+  variant B loaded the forwarding image after the scrub
+  (`forward_defaults`), one after the other, so their bring-up ended about
+  6.0 ms of simulated time later than that of every other case of variant
+  B, which loads its image during the scrub. top_limiter and
+  top_rx_clock_loss forked from the plain snapshot and simulated the load
+  in each fork.
+- top_rules_data_port and top_connection_close of variant B loaded the
+  same forwarding image during the scrub, but each simulated its own
+  bring-up.
+- unit.state_engine ran the case that sweeps a full second of 131,072
+  buckets after all its other cases, and fault.F07 reruns the whole test
+  on a faulty copy only after it has passed.
+
+### 9.2 Replay of the runner's schedule
+
+scripts/ci_schedule.py builds the test list of a suite with the runner's
+own functions, takes each test's time from a durations file (by default
+tests/durations.tsv) and replays the runner's start rule on N jobs: a test
+starts when its needs have passed and a job is free, the ready test with
+the longest chain first, with the chains computed from the start-order file
+(`--order`, by default the same file). It prints the total test time, that
+time per job, the longest chain and the expected wall time. With
+`--cpu-from BUILD` every case and snapshot test whose folder in that build
+holds a CPU figure takes it instead of its wall time, plus 10 s for a case
+and 5 s for a snapshot, as in section 7.6. A durations line that does not
+parse, a missing file, circular needs and an unparsed CPU line end it with
+`FAIL ci_schedule` and exit status 1. unit.ci_schedule checks the replay on
+small graphs and each of these failures. It failed, as intended, when the
+script was changed to accept a line with three fields.
+
+The replay was checked against the runs of section 8 and of the last CI
+run, as given in the following table. A clean clone orders its tests by
+the committed durations.tsv, so the replay of the clean clone of 23b2f72
+takes its own test times and that file's order. The last CI run is taken
+to have used all 15 cores.
+
+| Run                                  | Jobs | Test times              | Measured                | Replayed    |
+|--------------------------------------|-----:|-------------------------|-------------------------|------------:|
+| Clean clone of 23b2f72 (section 8)   | 11   | its own                 | 36 min 28 s             | 36 min 17 s |
+| The same, longest chain              | -    | its own                 | about 19.5 min          | 19 min 27 s |
+| Last CI run of a clean clone of main | 15   | committed durations.tsv | 28 min 12 s, with setup | 30 min 11 s |
+
+The replay of the clean clone is 11 s short of its run. The committed
+figures of the last row come from a run at 373c942 beside place-and-route
+runs, with five tests side by side, so they are longer than the same tests
+on a free core and the replay lies above that run.
+
+### 9.3 Change
+
+- `forward_bring_up` in casekit.py loads the forwarding image of variant B
+  during the scrub and commits it after, and the four cases above use it.
+  Their scripts of variant A are unchanged, line for line. Their traffic,
+  checks and time limits are unchanged, and the marks after the bring-up
+  that the traffic starts from move 6.0 ms earlier.
+- Two bring-up snapshots of variant B, given in the following table
+  (tests/tb/README.rst, section 9).
+
+| Snapshot | Bring-up                                        | Users                                                   |
+|----------|-------------------------------------------------|---------------------------------------------------------|
+| forward  | `forward_bring_up`, 7,969 µs                    | top_limiter, top_rx_clock_loss, top_rules_data_port     |
+| tick     | the same under `+fast_tick`, 7,969 µs           | top_idle_expiry, top_connection_close                   |
+
+- unit.state_engine_second runs the failed move search with the full
+  second of sweep and stash expiry, and the scrub with stash entries,
+  under `+full_second_only`, after the reset and first scrub that every
+  run of the testbench begins with. unit.state_engine runs the other
+  cases. The planted-fault row F07 keeps unit.state_engine as its check.
+- The runner's order was already longest chain first and is unchanged.
+  tests/durations.tsv was rewritten (section 9.5).
+
+No case lost a check, a frame or a time limit. top_core_reset_rules and
+top_gate_smoke keep their full bring-up in both variants, as do the cases
+with `+hash_pair`, top_repeated_commit, top_segment_classes and the cases
+of variant A with `+fast_tick`, so the image load at the SPI limit, the
+scrub and the commit are still run in full in both variants. 23 of the 73
+case tests now simulate their own bring-up, against 26 before.
+
+### 9.4 Runs
+
+Each changed test was run alone on this branch, on three cores shared
+with other simulations and builds (load average 12 to 28 on the 15 cores).
+The cases and snapshots ran through `tests/run_tests.py --jobs 2` with
+`TB_BUILD_JOBS=2`, the two state engine unit tests by their run.sh with
+their builds, and F07 by `scripts/plant_faults.py run F07`:
+
+    TB_BUILD_JOBS=2 python3 tests/run_tests.py --jobs 2 \
+        --only case.top_limiter.b --only case.top_rx_clock_loss.b \
+        --only case.top_rules_data_port.b --only case.top_idle_expiry.b \
+        --only case.top_connection_close.b --only case.top_table_full.b
+    TB_BUILD_JOBS=2 python3 tests/run_tests.py --jobs 2 \
+        --only tb.snapshot.forward.b --only tb.snapshot.tick.b
+
+The first run of the two state engine unit tests through the runner, at a
+load average of about 25, reached the unit limit of 1,200 s in both before
+their main simulations began, since their builds took 12 to 15 min. In the
+next run unit.state_engine_second passed its checks and printed PASS, but
+its initial block went on into the first case of the full run and printed
+that case's header after the verdict, so the run script failed it.
+finish_run now holds its caller after the verdict, and both tests passed
+in the runs below. Every run of the table passed. The before figures are
+those of the clean clone of section 8, whose load was lighter, so the CPU
+columns compare better than the wall columns. The runs are given in the
+following table.
+
+| Test                          | Simulated before | Simulated after | Wall before | Wall after | CPU before | CPU after | Load average |
+|-------------------------------|-----------------:|----------------:|------------:|-----------:|-----------:|----------:|-------------:|
+| case.top_idle_expiry.b        | 20.54 ms         | 6.54 ms (fork)  | 1,114.5 s   | 623.4 s    | 1,035.7 s  | 345.9 s   | 20 to 28     |
+| case.top_connection_close.b   | 14.44 ms         | 6.47 ms (fork)  | 767.8 s     | 526.8 s    | 715.8 s    | 319.0 s   | 20 to 28     |
+| case.top_table_full.b         | 14.55 ms         | 8.74 ms         | 735.8 s     | 718.1 s    | 703.6 s    | 453.1 s   | 20 to 28     |
+| case.top_rx_clock_loss.b      | 17.72 ms         | 3.94 ms (fork)  | 605.6 s     | 339.7 s    | 574.4 s    | 201.5 s   | 20 to 28     |
+| case.top_limiter.b            | 17.03 ms         | 3.06 ms (fork)  | 573.1 s     | 242.5 s    | 549.7 s    | 149.4 s   | 20 to 28     |
+| case.top_rules_data_port.b    | 9.61 ms          | 1.64 ms (fork)  | 485.8 s     | 161.7 s    | 457.6 s    | 83.8 s    | 20 to 28     |
+| tb.snapshot.forward.b         | -                | 7.97 ms         | -           | 489.3 s    | -          | 418.9 s   | 14 to 17     |
+| tb.snapshot.tick.b            | -                | 7.97 ms         | -           | 491.2 s    | -          | 420.7 s   | 14 to 17     |
+| unit.state_engine             | -                | -               | 848.1 s     | 505.8 s    | -          | 595.8 s   | 12 to 17     |
+| unit.state_engine_second      | -                | -               | -           | 629.3 s    | -          | 631.4 s   | 12 to 17     |
+| fault.F07                     | -                | -               | 206.3 s     | 214.5 s    | -          | 262.0 s   | 14 to 18     |
+
+The simulated time after a fork counts from the end of its snapshot. The
+CPU of a case or snapshot is its simulation's own, from Verilator's end
+report or the snapshot test's cpu line; that of a unit test or F07 is the
+user time of the whole command, builds included, at three compile jobs.
+The six cases took 4,037 s of simulation CPU before and 1,553 s after, and
+the two snapshots add 840 s, so the case simulations of make check need
+about 27 min less CPU time. In the run of the cases the two snapshots, side by
+side at a load average of 20 to 28, took 1,058.7 and 1,089.2 s.
+
+### 9.5 Prediction on 15 idle cores
+
+tests/durations.tsv was rewritten by `run_tests.py --record-durations`
+from the test times of the clean clone of section 8, the runs of section
+9.4 for the changed tests, and two figures of runs alone from section 8
+(fault.F13 9.9 s and unit.plant_faults 145.6 s), which had failed in the
+clean clone. unit.state_engine_latency keeps its 273.6 s of that clone,
+where it ran to its listed failure. The file it replaces came from a run at
+373c942 under heavier load. The test list of the before column is that of
+main (d551c5a) with unit.ci_schedule, the list of the after column that of
+this branch (2 snapshot tests and 1 unit test more).
+
+The replays on 15 jobs are given in the following table. The CPU basis
+takes every case and snapshot test at its simulation's CPU time (clean
+clone of section 8, and the runs of section 9.4 for the changed ones) and
+every other test at its time in the durations file. The snapshot tests of
+the clean clone printed no CPU time, so they keep their wall times there.
+
+| Figure                | Before, old durations.tsv | Before, clean clone | Before, CPU basis | After, durations.tsv | After, CPU basis |
+|-----------------------|--------------------------:|--------------------:|------------------:|---------------------:|-----------------:|
+| Test time             | 444.6 min                 | 398.2 min           | 386.4 min         | 392.4 min            | 364.9 min        |
+| Test time / 15        | 29 min 38 s               | 26 min 33 s         | 25 min 46 s       | 26 min 10 s          | 24 min 20 s      |
+| Longest chain         | 26 min 58 s               | 19 min 27 s         | 18 min 18 s       | 19 min 27 s          | 14 min 17 s      |
+| Replayed wall time    | 30 min 12 s               | 26 min 48 s         | 26 min 02 s       | 26 min 19 s          | 24 min 33 s      |
+
+The commands of the two after columns are:
+
+    python3 scripts/ci_schedule.py --jobs 15
+    python3 scripts/ci_schedule.py --jobs 15 --cpu-from <clean clone>/build --cpu-from build
+
+make check on 15 idle cores is therefore predicted at about 24.5 min, by
+the CPU basis, and 26.3 min by the wall times of tests/durations.tsv, in
+which the changed tests ran at about twice the load of the clean clone.
+These are predictions, not measurements. In both, the last tests end within
+seconds of each other, so the wall time is set by the test time, not by
+the order or a chain. The longest chain is tb.build.b, tb.snapshot.tick.b and
+top_idle_expiry.b by the durations file (1,167 s), and tb.build.b,
+tb.snapshot.segment.b and top_new_secret.b by CPU (857 s).
+unit.state_engine with fault.F07 takes 720 s.
+
+### 9.6 Not checked
+
+- No run of make check on a clean clone was made with these changes, and
+  none on 15 idle cores. The aim of about 20 minutes is not met by either
+  prediction, and the 25-minute limit only by the CPU basis.
+- The fork runs of the new snapshots were not compared with full runs of
+  the same cases byte for byte; the snapshot key and the bring-up checks of
+  section 7.4 apply to them as to the others.
+- The changed cases of variant B were checked against the model, not
+  against their runs before the change, because their traffic starts
+  6.0 ms earlier and every outcome that depends on the time base moves.
+- fault.F07 was run before the last change of finish_run, which only holds
+  the initial block after a verdict. The other planted faults were not run.
+- Of the 392.4 min of tests/durations.tsv, the case tests take 260 min,
+  the snapshots 53, the unit tests 43, the planted faults 17 and the two
+  packs 16. The 23 case tests with their own bring-up and the six cases
+  with a second full scrub after their own state reset hold most of the
+  case time. Of the 23, only top_core_check_fails shares its bring-up with
+  another case, top_core_reset_rules, which keeps its full bring-up by the
+  rule of tests/tb/README.rst, section 9.
