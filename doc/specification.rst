@@ -658,10 +658,11 @@ for a whole job. Its key is found in the stash until the placement step and
 in the table after it, because the placement step holds both buckets in
 which the entry can live. An entry whose search or step fails gets its
 retry flag and is skipped until the sweep has passed both its buckets,
-because an expiry there is the likely source of room. At least one sweep job
-runs between two migration jobs, so failing migrations never stop the sweep.
-A live stash entry is never discarded. Only a scrub or a state reset clears
-the stash.
+because an expiry there is the likely source of room. A sweep job runs
+between a failed migration job and the next migration job, and a due sweep
+job runs after at most one migration job (section 5.11), so migrations never
+stop the sweep. A live stash entry is never discarded. Only a scrub or a
+state reset clears the stash.
 
 5.7 Refresh
 -----------
@@ -827,8 +828,18 @@ the request intake. Every write it causes is made by a step in a slot under
 the reservations of that slot (sections 5.6 and 5.8), and it issues one step
 at a time and waits for its outcome. A sweep job is started when the phase
 has passed its bucket. A migration job is started when a stash entry without
-a retry flag is waiting and a sweep job has finished since the last
-migration job.
+a retry flag is waiting and a sweep job has finished since the last failed
+migration job. While jobs of both kinds wait, they alternate. While no sweep
+job is due, migration jobs that succeed follow each other.
+
+Successful migration jobs are not paced by the sweep, because one migration
+job per sweep job drains at most 131,072 entries per second. With the
+limiter off, variant B at line rate with short TCP connections opens about
+1,984,000 connections per second, about 10% of them through the stash, and
+a drain paced by the sweep lets the 16 entries fill within 0.3 ms (Design
+Review, R45). The state engine unit test drains stashed opens sent faster
+than one per sweep period and checks that the sweep stays within one bucket
+of the phase meanwhile.
 
 5.12 Placement figures
 ----------------------
@@ -944,7 +955,9 @@ with the completed requests, that no key has two copies, that overflow
 counts are exact, that entries live in their own buckets, that live entries
 carry their last update and that the pipeline progresses while work is
 pending. Assertions check every lookup decision against the live
-connections and every result against the order queue of its port.
+connections and every result against the order queue of its port. The
+maintenance jobs start in the order of section 5.11, as in
+state_maintenance.v.
 
 The model leaves out the following, so none of it is checked by the model:
 
@@ -974,10 +987,6 @@ The model leaves out the following, so none of it is checked by the model:
   stash entry by another key.
 - A core reset, a request of kind NONE that reaches the state engine and an
   order queue that stalls its port when full.
-- The order of jobs required by sections 5.6 and 5.11, with a sweep job
-  between two migration jobs. The model takes the order of the maintenance
-  unit as built, in which migration jobs that succeed follow each other
-  while no sweep job is due.
 
 The check of commit 982cf3c explored 977,148 states and found no error
 (make model-state, runs/state-pipeline-model.md).

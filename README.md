@@ -214,12 +214,10 @@ What is met and what is open is summarized in the following table.
    alternation and cycle timing, and it models a bucket read as one step,
    so the short read groups and their key groups are not in it
    (specification section 5.14, runs/state-pipeline-model.md). It follows
-   the job order of state_maintenance.v, which runs successful migration
-   jobs back to back, while specification sections 5.6 and 5.11 require a
-   sweep job between two migration jobs. The RTL and the specification
-   disagree there, and neither was changed. The model took 1 min 45 s at a
-   load average of 18 against its 5-minute limit (977,148 states, commit
-   982cf3c).
+   the job order of state_maintenance.v and of specification section 5.11,
+   in which successful migration jobs follow each other while no sweep job
+   is due. The model took 1 min 45 s at a load average of 18 against its
+   5-minute limit (977,148 states, commit 982cf3c).
 6. The design takes 56,118 LUTs in variant A and 56,434 in variant B
    (hierarchical synthesis of 6df7622, specification section 10.6) against
    the customer's estimate of 49,100. The state engine alone took 17,532
