@@ -121,9 +121,12 @@ module rule_engines #(
     // The engine to serve is registered one cycle ahead because the engines
     // lie far apart. A pick made in the cycle of a pop may name an engine that
     // has just emptied, so the live valid of the picked engine gates the pop.
-    reg  [ENGINE_BITS-1:0] merge_next;
+    // The search for the next pick starts after the engine picked now when
+    // the merge takes, so the engine being served comes last and a waiting
+    // engine is served in every cycle.
     reg  [ENGINE_BITS-1:0] merge_pick;
     reg                    merge_pick_valid;
+    reg  [ENGINE_BITS-1:0] pick_first;
     reg  [ENGINE_BITS-1:0] pick_index;
     reg                    pick_valid;
     reg  [ENGINE_BITS-1:0] candidate;
@@ -136,10 +139,11 @@ module rule_engines #(
                                    : {ENGINES{1'b0}};
 
     always @(*) begin
+        pick_first = merge_take ? merge_pick + 1'b1 : merge_pick;
         pick_valid = 1'b0;
         pick_index = {ENGINE_BITS{1'b0}};
         for (offset = ENGINES - 1; offset >= 0; offset = offset - 1) begin
-            candidate = merge_next + offset[ENGINE_BITS-1:0];
+            candidate = pick_first + offset[ENGINE_BITS-1:0];
             if (engine_valid[candidate]) begin
                 pick_valid = 1'b1;
                 pick_index = candidate;
@@ -150,14 +154,11 @@ module rule_engines #(
     always @(posedge core_clk or posedge core_rst)
         if (core_rst) begin
             req_valid        <= 1'b0;
-            merge_next       <= {ENGINE_BITS{1'b0}};
             merge_pick       <= {ENGINE_BITS{1'b0}};
             merge_pick_valid <= 1'b0;
         end else begin
             if (merge_take)
                 req_valid    <= merge_go;
-            if (merge_go)
-                merge_next   <= merge_pick + 1'b1;
             merge_pick       <= pick_index;
             merge_pick_valid <= pick_valid;
         end

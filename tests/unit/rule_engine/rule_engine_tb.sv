@@ -959,6 +959,22 @@ module rule_engine_tb;
         if (latency_min != LATENCY || latency_max != LATENCY)
             fail("lone header latency differs from the documented value");
 
+        // Aligned headers, one on the first port of each engine, reach the
+        // merge together and must leave it in consecutive cycles.
+        latency_min = 1 << 30;
+        latency_max = 0;
+        for (n = 0; n < 4; n = n + 1) begin
+            for (p = 0; p < 8; p = p + PORTS) begin
+                random_header(p, h);
+                push_header(p, h);
+            end
+            drain(1000);
+        end
+        $display("    aligned headers, one per engine: latency %0d to %0d cycles",
+                 latency_min, latency_max);
+        if (latency_min != LATENCY || latency_max != LATENCY + ENGINES - 1)
+            fail("the merge does not pass requests that reach it together one per cycle");
+
         // --------------------------------------------------------------------
         // 5 Bank flip at every offset within a search
         // --------------------------------------------------------------------
