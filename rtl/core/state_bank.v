@@ -5,15 +5,16 @@
 
 // Reads are issued in groups of consecutive words, never interleaved with
 // other reads. Group word n reads way n[0], key word n[1], so a bucket's
-// state words come before its key words. A lookup group is four words, or
-// its two state words when other work waits at its start; a key group reads
-// the key words of the ways named by the slot. A maintenance step reads P and
-// S as one group of eight, a search reads one bucket. Writes wait in a queue
-// and leave in bursts. A read command never follows a write command in the
-// next cycle: the bank turns its outputs on T_CLZ after the edge that
-// samples the write data, while sram_ctrl still drives the data pins
-// (TURNAROUND = 0 removes that idle cycle and exists only to show the SRAM
-// model's contention check firing).
+// state words come before its key words. A lookup group of P is four words,
+// or its two state words when other work waits at its start; a lookup group
+// of S is always four words; a key group reads the key words of the ways
+// named by the slot. A maintenance step reads P and S as one group of eight,
+// a search reads one bucket. Writes wait in a queue and leave in bursts. A
+// read command never follows a write command in the next cycle: the bank
+// turns its outputs on T_CLZ after the edge that samples the write data,
+// while sram_ctrl still drives the data pins (TURNAROUND = 0 removes that
+// idle cycle and exists only to show the SRAM model's contention check
+// firing).
 
 module state_bank #(
     parameter SRAM_LATENCY = 7,
@@ -22,7 +23,7 @@ module state_bank #(
     parameter GROUP_WRITES = 4,
     parameter WRITE_WAIT   = 32,
     parameter WRITE_HIGH   = 20,
-    parameter SEARCH_WAIT  = 12,
+    parameter SEARCH_WAIT  = 96,
     parameter SCRUB_WORDS  = 524288
 ) (
     input  wire                  clk,
@@ -114,7 +115,7 @@ module state_bank #(
     reg [16:0]          group_bucket;
     reg [16:0]          group_secondary;
     reg                 last_write;
-    reg [3:0]           search_wait;
+    reg [6:0]           search_wait;
     reg [5:0]           write_wait;
     reg [18:0]          scrub_address;
 
@@ -138,6 +139,10 @@ module state_bank #(
     wire pressing    = write_overdue || any_waiting || queue_high;
     wire burst       = last_write && queue_ready && (burst_drains || !slot_want);
     wire forced      = queue_ready && (pressing || (queue_full_group && !slot_want));
+    // A search goes ahead of reads only after SEARCH_WAIT cycles, longer
+    // than eight lookups of frames that end together keep the bank wanted,
+    // so such a burst finishes first. It then waits for at most one write
+    // burst of the 64 writes that 16 slots can queue.
     wire search_turn = search_want && search_overdue;
     wire turnaround  = TURNAROUND != 0 && last_write;
     wire choose      = !scrub_run && !group_active;
@@ -156,9 +161,12 @@ module state_bank #(
     // registered job kind, which keeps the grant off the end register.
     wire [2:0] group_end = group_maint ? 3'd3 : slot_group_end;
 
-    // Group extent in group words
+    // Group extent in group words. A group of S is never shortened: a lookup
+    // that reads S has usually missed in P, and a key group after a short
+    // group of S would add a whole read latency to it.
     wire       write_due   = queue_ready && (queue_full_group || pressing);
-    wire       shorten     = !slot_pair && !slot_keys && (slot_more || write_due || search_want);
+    wire       shorten     = !slot_pair && !slot_keys && !slot_group_s &&
+                             (slot_more || write_due || search_want);
     wire [2:0] slot_first  = !slot_keys ? 3'd0 : slot_ways[0] ? 3'd2 : 3'd3;
     wire [2:0] slot_end    = slot_pair ? 3'd7 : slot_keys ? (slot_ways[1] ? 3'd3 : 3'd2) :
                              shorten   ? 3'd1 : 3'd3;
@@ -176,8 +184,8 @@ module state_bank #(
     wire issue_write = scrub_run || take_write;
 
     wire [5:0] queue_next  = queue_count + (push_valid ? 6'd1 : 6'd0) - (take_write ? 6'd1 : 6'd0);
-    wire [3:0] search_next = (!search_want || take_search) ? 4'd0 :
-                             search_wait + (search_wait != 4'd15 ? 4'd1 : 4'd0);
+    wire [6:0] search_next = (!search_want || take_search) ? 7'd0 :
+                             search_wait + (search_wait != 7'd127 ? 7'd1 : 7'd0);
     wire [5:0] write_next  = (!queue_ready || take_write) ? 6'd0 :
                              write_wait + (write_wait != 6'd63 ? 6'd1 : 6'd0);
 
@@ -221,7 +229,7 @@ module state_bank #(
             queue_ready      <= 1'b0;
             queue_full_group <= 1'b0;
             queue_high       <= 1'b0;
-            search_wait      <= 4'd0;
+            search_wait      <= 7'd0;
             search_overdue   <= 1'b0;
             write_wait       <= 6'd0;
             write_overdue    <= 1'b0;

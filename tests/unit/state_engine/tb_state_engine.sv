@@ -733,14 +733,15 @@ module tb_state_engine;
     // core cycles after core edge 0 and each further one period cycles
     // later, and a request reaches the merge leave - 3 cycles after its
     // header. The merge is simulated as built: its pick is registered a
-    // cycle ahead and picks the engine just served once more, so it serves
-    // every second cycle. The request FIFO is written 3 core cycles after
-    // the merge serves, and the request is readable in the third state
-    // cycle after the first state edge that follows the write. Core edge 0
-    // lies phase ns after a state edge. A phase pulse sent pulse_at state
-    // cycles after that edge starts the sweep of an empty bucket, whose
-    // search group meets the burst. The figure of a request is the time
-    // from the start of its engine's first header to its result.
+    // cycle ahead and searched from the engine after the one it serves, so
+    // it serves a waiting engine in every cycle. The request FIFO is written
+    // 3 core cycles after the merge serves, and the request is readable in
+    // the third state cycle after the first state edge that follows the
+    // write. Core edge 0 lies phase ns after a state edge. A phase pulse
+    // sent pulse_at state cycles after that edge starts the sweep of an
+    // empty bucket, whose search group meets the burst. The figure of a
+    // request is the time from the start of its engine's first header to
+    // its result.
     localparam real CORE_NS  = 10.0;
     localparam real STATE_NS = PERIOD / 1000.0;
 
@@ -768,7 +769,6 @@ module tb_state_engine;
         bit                  valid    [4];
         int                  total = engines * headers;
         int                  served = 0;
-        int                  next = 0;
         int                  pick = 0;
         bit                  pick_valid = 1'b0;
         int                  pick_now;
@@ -806,10 +806,10 @@ module tb_state_engine;
         for (int c = 0; served < total && c < 1000; c++) begin
             for (int e = 0; e < engines; e++)
                 valid[e] = popped[e] < headers && ready_at[e * headers + popped[e]] <= c;
-            pick_now       = next;
+            pick_now       = 0;
             pick_now_valid = 1'b0;
             for (int offset = engines - 1; offset >= 0; offset--) begin
-                candidate = (next + offset) % engines;
+                candidate = (pick + 1 + offset) % engines;
                 if (valid[candidate]) begin
                     pick_now_valid = 1'b1;
                     pick_now       = candidate;
@@ -820,7 +820,6 @@ module tb_state_engine;
                 written[index] = c + 3;
                 popped[pick]++;
                 order.push_back(index);
-                next = (pick + 1) % engines;
                 served++;
             end
             pick       = pick_now;
@@ -1422,11 +1421,38 @@ module tb_state_engine;
     end
 
     // ------------------------------------------------------------------------
+    // Search wait
+    // ------------------------------------------------------------------------
+
+    // A search of the maintenance unit must be granted within
+    // SEARCH_WAIT_BOUND cycles of asking for the bank, whatever the load:
+    // SEARCH_WAIT of state_bank (96), one write burst of 64 writes, its
+    // turnaround cycle and the registered overdue flag. A lower bound given
+    // with -GSEARCH_WAIT_BOUND shows the check failing.
+    parameter integer SEARCH_WAIT_BOUND = 162;
+
+    int search_waited = 0;
+    int search_wait_worst = 0;
+
+    always @(posedge state_clk)
+        if (state_rst || !dut.maint_search_want || dut.search_start) begin
+            search_waited = 0;
+        end else begin
+            search_waited++;
+            if (search_waited > search_wait_worst)
+                search_wait_worst = search_waited;
+            if (search_waited == SEARCH_WAIT_BOUND + 1)
+                fail($sformatf("a search waited more than %0d cycles for the bank",
+                               SEARCH_WAIT_BOUND));
+        end
+
+    // ------------------------------------------------------------------------
     // Verdict
     // ------------------------------------------------------------------------
 
     task automatic finish_run();
         $display("%0d results checked, %0d SRAM model errors", results, bank.error_count());
+        $display("longest wait of a search for the bank: %0d cycles", search_wait_worst);
         if (bank.error_count() != 0)
             fail("the SRAM model reported errors");
         if (failures == 0) begin
@@ -1436,6 +1462,10 @@ module tb_state_engine;
             $display("FAIL (%0d errors)", failures);
             $fatal(1, "state engine unit test failed");
         end
+
+        // The run ends at the end of this time step, so the caller must not
+        // start the next case meanwhile and print after the verdict.
+        @(posedge state_clk);
     endtask
 
     initial begin

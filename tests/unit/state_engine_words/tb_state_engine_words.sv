@@ -1012,10 +1012,15 @@ module tb_state_engine_words;
                         request_loaded[r] = 1'b1;
                         request_waited[r] = waited;
                     end
-                    if (kind != GROUP_SHORT)
+                    if (side == 0 && kind != GROUP_SHORT)
                         fail(check, $sformatf("%s: group of bucket %0d at cycle %0d read four words while other work waited (%s)",
                                               r_name[r], bucket, start, waited_names(waited)));
                 end
+
+                // A group of S is never shortened
+                if (side == 1 && kind != GROUP_FULL)
+                    fail(check, $sformatf("%s: group of S bucket %0d at cycle %0d is %s, expected four words",
+                                          r_name[r], bucket, start, kind_name(kind)));
 
                 // Writes between the short group and its key group
                 if (kind == GROUP_SHORT && key_start >= 0) begin
