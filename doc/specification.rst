@@ -575,9 +575,10 @@ group is waiting at its start (section 5.10). After a short group the
 lookup reads the key words of its candidate ways only, one or two words, as
 a key group of its own, and reads no key word when no way is a candidate or
 the key is in the stash. Without a hit in P or in the stash, and only when
-the overflow count of P is not zero, the lookup reads S in the same way and
-matches the entries whose secondary bit is 1. An inside opener without a
-free way in P reads S as well, to find room there. A key is never searched
+the overflow count of P is not zero, the lookup reads S and matches the
+entries whose secondary bit is 1. S is always read as one full group, so a
+hit in S needs no key group. An inside opener without a free way in P reads
+S as well, to find room there. A key is never searched
 for in S while the count of P is zero, so the count must be exact at all
 times.
 
@@ -586,8 +587,11 @@ key word that a lookup writes is taken from its own key, so the key words of
 ways that are not candidates are never needed. A short group and its key
 group are read under the same reservations of P and S, so no other slot can
 write the bucket between them. An idle bank reads full groups and keeps the
-latency of section 5.10. A loaded bank reads two words for a bucket without
-a candidate and three for a hit, against four for every bucket.
+latency of section 5.10. A loaded bank reads two words of P for a lookup
+without a candidate in P and three for a hit in P, against four. A lookup
+that reads S reads four words of S on any load, because a key group of S
+would add a read latency to the lookups that are already the slowest
+(section 10.4).
 
 On a hit the new state is computed and the state word is written if it
 changed. An RST frees the entry, and when the entry lived in S the overflow
@@ -785,9 +789,10 @@ groups are given in the following table.
 ======  =====  ===============================================  ==========================================
 Group   Words  Order                                            Read by
 ======  =====  ===============================================  ==========================================
-full    4      state word of way 0, state word of way 1, key    a lookup when no other work waits at its
-               word of way 0, key word of way 1                 start
-short   2      state word of way 0, state word of way 1         a lookup when other work waits at its start
+full    4      state word of way 0, state word of way 1, key    a lookup in P when no other work waits at
+               word of way 0, key word of way 1                 its start, every lookup in S
+short   2      state word of way 0, state word of way 1         a lookup in P when other work waits at its
+                                                                start
 key     1, 2   key word of each candidate way, way 0 first      a lookup after a short group
 step    8      the order of a full group in P, then in S        a maintenance step
 search  4      the order of a full group                        the maintenance unit
@@ -796,9 +801,9 @@ search  4      the order of a full group                        the maintenance 
 At each group boundary the bank serves, in this order, the scrub, a burst of
 queued writes, the read group of the oldest ready slot, and a search group
 of the maintenance unit. The read group of a slot is a lookup group of P or
-S, a key group or a step group. A lookup group is short when, at its start,
-another slot is ready for a read group, a write burst is due or a search
-group waits. A write burst is due when the write queue holds four writes,
+S, a key group or a step group. A lookup group of P is short when, at its
+start, another slot is ready for a read group, a write burst is due or a
+search group waits. A lookup group of S is never short. A write burst is due when the write queue holds four writes,
 when its oldest write has waited 32 cycles or when a slot waits for a
 holder. A key group is requested when the words of a short group have
 arrived with at least one candidate way and the key was not found in the
@@ -809,14 +814,29 @@ reaches the bucket between them. Steps and searches are never shortened.
 A write burst starts when the write queue holds four writes, when its oldest
 write has waited 32 cycles, when any slot waits for a holder, or when no
 read group is wanted, and it runs until the queue is empty. A search group
-that has waited 12 cycles goes ahead of a read group and of an unforced
-write burst, so the maintenance unit always progresses. A slot competes
+waits while a read group is wanted. Once it has waited 96 cycles, it goes
+ahead of a read group and of an unforced write burst. A slot competes
 for the bank from the cycle after it becomes ready. The bank chooses its
 next access in the cycle after the last word of a group, so one-word key
 groups can follow each other without a gap. A read never follows a write in
 the next cycle (section 5.13), so each write burst costs one idle cycle, and
 that is the only cycle in which the bank is idle while a read group is
 wanted.
+
+The wait of 96 cycles lets a burst of lookups finish its reads before a
+search goes ahead of it. The eight lookups of frames that end together on
+all eight ports kept a search waiting for at most 74 cycles in the state
+engine latency test (section 10.4). The wait of a search is bounded at any
+load, line rate included. Once it has waited 96 cycles, the bank serves it
+at the next group boundary, after the rest of a step group or of a running
+write burst and the idle cycle after that burst. A burst holds at most 64
+writes, four for each of the 16 slots, because no read starts while it runs
+and a slot queues its writes at its decision only. The overdue flag is
+registered, so a search is granted at most 96 + 1 + 64 + 1 = 162 state
+cycles, 1.80 µs, after it asks for the bank. The state engine unit tests
+fail when a search waits longer. A sweep job makes one search, so its search
+takes at most a quarter of the 687 state cycles in which the phase passes
+a bucket (section 5.8).
 
 5.11 Maintenance unit
 ---------------------
@@ -1041,22 +1061,22 @@ spans more than L bits in one cycle. A header takes 128/L cycles, and the
 next header starts in the cycle after the last word of the previous one.
 Each engine takes the header FIFOs of its ports round robin, and a merge
 stage takes the requests of the engines round robin into the request FIFO,
-serving one request every second cycle while several engines wait. An
-engine holds at most 4 requests and its output register when the request
-FIFO is full.
+serving one request in every cycle while engines wait. An engine holds at
+most 4 requests and its output register when the request FIFO is full.
 
 The pipeline stages are issue, lane address, RAM, RAM landing register, rule
 word, compare, hit, first-hit encoder and verdict map, followed by the
 engine's output queue and the registered merge. On idle engines the request
 leaves 128/L + 10 core cycles after the header is taken (26 in variant A,
 42 in variant B, measured in the run of the rule engine unit test), plus
-the merge contention. The merge registers its pick one cycle ahead and picks
-the engine it has just served once more, so with several engines waiting it
-serves every second cycle, and the last of the requests that reach it
-together waits up to 6 cycles in variant B and 2 in variant A (section
+the merge contention. The merge registers its pick one cycle ahead. The
+search for the next pick starts after the engine that the merge serves in
+that cycle, so that engine comes last, and a waiting engine is served in
+every cycle. The last of the requests that reach the merge together
+therefore waits up to 3 cycles in variant B and 1 in variant A (section
 10.4). With every port of an engine receiving a header at once, the last
-request leaves at most 3 × 16 + 26 + 2 = 76 core cycles after the headers
-are taken in variant A and 32 + 42 + 6 = 80 in variant B.
+request leaves at most 3 × 16 + 26 + 1 = 75 core cycles after the headers
+are taken in variant A and 32 + 42 + 3 = 77 in variant B.
 
 The result of the search and the action table of section 2 give the lookup
 request. Its lookup kind, egress selector, reason, path, TCP flags and opener
@@ -1493,13 +1513,14 @@ The bank is budgeted at the peak, short TCP connections at 64-byte line rate
 on every port. Every lookup is then taken to change state and write its state
 word. The words of such a lookup are those of the refresh class of the
 placement model run stash16-short (4 s lifetime, section 5.12). At this load
-the bank reads short groups (section 5.10). A lookup reads the 2 state words
-of P, 0.418 state words of S because 20.9% of lookups read S, and the key
-word of its hit way, and writes 1.152 words including moves home, 4.570
-words in all. A full group is read only when no other work waits at its
-start, so its two further words take cycles in which the bank would
-otherwise be idle, and work that arrives during them waits at most two
-cycles. The budget therefore counts short groups. Opens are limited by the
+the bank reads short groups of P (section 5.10). A lookup reads the 2 state
+words of P. The 79.1% of lookups that hit in P read the key word of their hit
+way, 0.791 words, and the 20.9% that read S read its four words, 0.836
+words, which hold the key word of a hit in S. A lookup writes 1.152 words
+including moves home, 4.779 words in all. A full group of P is read only
+when no other work waits at its start, so its two further words take cycles
+in which the bank would otherwise be idle, and work that arrives during them
+waits at most two cycles. The budget therefore counts short groups of P. Opens are limited by the
 new-connection limiter to LIMIT_RATE per millisecond. An open reads the
 state words of P and S and writes at most 3 words, 7 words in all. The
 migration costs 5.508 words per open on average, because its searches and
@@ -1511,26 +1532,30 @@ the following table.
 =============================  ===============  ==========  ================
 Item                           Rate per second  Words each  Words per second
 =============================  ===============  ==========  ================
-lookups with a state write     11,777,952       4.570       53,825,000
+lookups with a state write     11,777,952       4.779       56,287,000
 opens                          128,000          7           896,000
 migration                      128,000          5.508       705,000
 sweep                          131,072          6.30        826,000
 idle cycles after bursts       3,524,000        1           3,524,000
-total bank cycles                                           59,776,000
+total bank cycles                                           62,238,000
 =============================  ===============  ==========  ================
 
 The idle cycles are counted at one per four of the 14,096,000 writes per
 second. The requirements' efficiency of 70% leaves 62,994,000 of the raw
 bank of 89,991,000 cycles per second usable. The peak of variant B takes
-66.4% of the raw bank and 94.9% of the usable figure, so the budget is met
-with a margin of 3,218,000 cycles per second, 0.27 words per lookup. Variant
+69.2% of the raw bank and 98.8% of the usable figure, so the budget is met
+with a margin of 756,000 cycles per second, 0.064 words per lookup. Variant
 A carries 8,801,464 lookups and 10,667,000 writes per second at the same
-mix and needs 45,317,000 cycles, 50.4% of the raw bank and 71.9% of the
-usable figure. Read as four-word groups at every start, a lookup would cost
-5.987 words, variant B would need 76,977,000 cycles (122.2% of the usable
-figure) and variant A 58,300,000 (92.5%). If every write burst held one
+mix and needs 47,157,000 cycles, 52.4% of the raw bank and 74.9% of the
+usable figure. Short groups of S would save 0.209 words per lookup, 2,461,000
+cycles per second in variant B, but they add a key group to every hit in S,
+and the youngest of the aligned hits in S of section 10.4 took 100.0 ns
+longer with them (runs/latency-bound.md).
+Read as four-word groups at every start, a lookup would cost 5.987 words,
+variant B would need 76,977,000 cycles (122.2% of the usable figure) and
+variant A 58,300,000 (92.5%). If every write burst held one
 write, the idle cycles of variant B would rise to 14,096,000 and its total
-to 70,348,000, 111.7% of the usable figure, so the grouping of writes is
+to 72,810,000, 115.6% of the usable figure, so the grouping of writes is
 needed as well.
 
 The in-flight table limits the request rate independently of the bank. A
@@ -1562,7 +1587,7 @@ Stage                                            Cycles                         
 ===============================================  ==============================  ======
 last FCS nibble to header record written         6.5 rx                          52
 header FIFO crossing                             1 rx + 4 core                   48
-rule engine, last of the headers of one engine   80 core (76 in variant A)       800
+rule engine, last of the headers of one engine   77 core (75 in variant A)       770
 verdict order unit, request intake               1 core                          10
 request FIFO crossing                            1 core + 4 state                54
 result FIFO crossing                             1 state + 4 core                51
@@ -1570,44 +1595,44 @@ verdict order unit                               6 core (section 4.2)           
 verdict sequencer                                1 core                          10
 verdict FIFO crossing                            1 core + 4 tx                   42
 verdict to the first byte after the SFD          33 tx (section 4.4)             264
-total outside the state engine                                                   1,391
+total outside the state engine                                                   1,361
 ===============================================  ==============================  ======
 
 The header record is written into the header FIFO 52.0 ns after the last
 FCS nibble at the pins in every frame of the simulation of
-top_state_move_home_latency. The rule engine figure differs from section 6.3
-in its merge wait. The merge registers its pick one cycle ahead and picks
-the engine it has just served once more, so with several engines waiting it
-serves every second cycle. The fourth of four requests that reach the merge
-together therefore leaves 6 cycles late in variant B, and the second of two
-2 cycles late in variant A, so the last request of an engine leaves
-32 + 42 + 6 = 80 core cycles after the first header of its engine is taken
-in variant B and 3 × 16 + 26 + 2 = 76 in variant A. The simulation of
-top_state_move_home_latency shows the requests of four aligned headers 42,
-44, 46 and 48 core cycles after their headers. Both times were read from
-the nets of that simulation with a monitor that is not part of the
-testbench. The verdict order unit takes
-each request into a holding register before it accepts it (verdict_order.v),
-and the verdict sequencer registers a verdict that the verdict FIFO writes
-in the next cycle (verdict_sequencer.v). The crossings are taken as a
-synchronizer of two stages with a register on each side.
+top_state_move_home_latency. The rule engine figure holds the merge wait of
+section 6.3. The merge serves a waiting engine in every cycle, so the fourth
+of four requests that reach the merge together leaves 3 cycles late in
+variant B, and the second of two 1 cycle late in variant A. The last request
+of an engine therefore leaves 32 + 42 + 3 = 77 core cycles after the first
+header of its engine is taken in variant B and 3 × 16 + 26 + 1 = 75 in
+variant A. The rule engine unit test shows the requests of aligned headers,
+one on each engine, 42 to 45 core cycles after their headers in variant B
+and 26 to 27 in variant A. The header record time was read from the nets of
+the simulation with a monitor that is not part of the testbench. The
+verdict order unit takes each request into a holding register before it
+accepts it (verdict_order.v), and the verdict sequencer registers a verdict
+that the verdict FIFO writes in the next cycle (verdict_sequencer.v). The
+crossings are taken as a synchronizer of two stages with a register on each
+side.
 
-The state engine has 609 ns, 54 state cycles, left within the 2 µs limit.
+The state engine has 639 ns, 57 state cycles, left within the 2 µs limit.
 A lookup that meets an idle bank takes the latency of section 5.10, 27
-cycles with a hit in P and 41 with a hit in S, which gives sums of 1,691 ns
-and 1,847 ns. When several lookups arrive together they share the bank, and a
+cycles with a hit in P and 41 with a hit in S, which gives sums of 1,661 ns
+and 1,817 ns. When several lookups arrive together they share the bank, and a
 lookup can also wait for a maintenance step that holds its bucket. The
 state engine unit test measures the worst cases from the request becoming
-readable to the result. The results are given in the following table with
-the sum of the stages of variant B outside the state engine.
+readable to the result. The results of the run of runs/latency-bound.md are
+given in the following table with the sum of the stages of variant B outside
+the state engine.
 
 ==========================================================  ============  ==========
 Case (state engine unit test)                               State cycles  Sum
 ==========================================================  ============  ==========
-eight hits in S with a move home, variant B spacing         64            2,102 ns
-six hits in S with a move home, variant A spacing           57            1,984 ns
-a hit in S sent 0 to 30 cycles after a relocation step      56            2,013 ns
-frames of a stashed connection during its migration         60            2,058 ns
+eight hits in S with a move home, variant B spacing         54            1,961 ns
+six hits in S with a move home, variant A spacing           53            1,930 ns
+a hit in S sent 0 to 30 cycles after a relocation step      56            1,983 ns
+frames of a stashed connection during its migration         60            2,028 ns
 ==========================================================  ============  ==========
 
 The six hits of variant A are summed with the stages of variant A. The
@@ -1635,16 +1660,16 @@ Interval                                            Bound                       
 last FCS nibble to header record written            6.5 rx                             52.0
 header written to its engine taking it              Trx + 4 Tcore (async_fifo.v,       48.0
                                                     rule_engine.v)
-engine start to result written                      unit test, variant B               1,493.9
-                                                    (variant A)                        (1,427.2)
+engine start to result written                      unit test, variant B               1,393.9
+                                                    (variant A)                        (1,377.2)
 routed delay of the request pointer                 min(Tcore, Tstate)                 10.0
 result written to the verdict order unit taking     4 Tcore                            40.0
 result taken to verdict taken by the sequencer      6 Tcore (verdict order unit test)  60.0
 verdict taken to verdict FIFO write                 1 Tcore                            10.0
 verdict FIFO write to verdict valid in tx           3 Ttx                              24.0
 verdict valid to the first byte after the SFD       33 Ttx (section 4.4)               264.0
-total, variant B                                                                       2,001.9
-total, variant A                                                                       1,935.2
+total, variant B                                                                       1,901.9
+total, variant A                                                                       1,885.2
 ==================================================  =================================  ========
 
 The second interval is counted for the first header of the engine of the
@@ -1666,34 +1691,39 @@ figure that leaves the other intervals 508 ns of the 2 µs.
 
 The worst lookup of variant B is the second header of the engine served
 last, with all engines starting together. It is written into the request
-FIFO 81 core cycles after its engine start and takes 59 state cycles from
-becoming readable. With every
-crossing at its routed bound the burst misses the limit by 1.9 ns. With
-zero routed delay, as in simulation, the total is 1,965.9 ns in variant B
-and 1,899.2 ns in variant A.
+FIFO 78 core cycles after its engine start and takes 53 state cycles from
+becoming readable. Its S group and those of the other lookups of its wave
+are full groups, so no key group follows them (section 5.4). The worst
+lookup of variant A is the fourth header of the engine served last, 52
+state cycles from becoming readable. With every crossing at its routed
+bound the burst meets the limit with 98.1 ns to spare in variant B. With
+zero routed delay, as in simulation, the total is 1,865.9 ns in variant B
+and 1,849.2 ns in variant A.
 
-The sweep of the maintenance unit adds to this. A phase pulse sent 0 to 96
-state cycles after the burst, at steps of 4, starts the sweep of one empty
-bucket, whose search group goes ahead of the lookups once it has waited 12
-cycles. The pulses are swept at the phase of the worst case above and at
-one other. The worst lookup then takes 1,538.3 ns from the start of its engine
-in variant B and 1,471.7 ns in variant A, 4 state cycles more. With the
-routed bounds the total is 2,046.3 ns in variant B and 1,979.7 ns in
-variant A, and with zero routed delay 2,010.3 ns and 1,943.7 ns. The sweep
-reads one bucket every 7.63 µs, so a burst can meet a search group at any
-time.
+The sweep of the maintenance unit meets the burst as well. A phase pulse
+sent 0 to 96 state cycles after the burst, at steps of 4, starts the sweep
+of one empty bucket. The pulses are swept at the phase of the worst case
+above and at one other. The search group waits while the lookups read, and
+it goes ahead of them only after 96 cycles (section 5.10). It adds nothing
+to the worst lookup of variant B. In variant A a search that takes the bank
+in a gap just before a lookup becomes ready delays that lookup by one state
+cycle, and the worst lookup takes 1,377.2 ns from the start of its engine
+against 1,367.2 ns without the sweep. The intervals table holds the figures
+with the sweep. The sweep reads one bucket every 7.63 µs, so a burst can
+meet a search group at any time.
 
-The 2 µs limit is therefore not met by derivation in variant B. The
-scenario is eight frames ending together on all eight ports, every lookup
-hitting in its secondary bucket with a way of its primary free, so that it
-moves home with four writes, and a sweep search group meeting the burst.
-The youngest lookup then reaches its egress 2,010.3 ns after its last byte
-in simulation terms and 2,046.3 ns with the routed crossing bounds. Variant
-A meets the limit in the cases derived here, with 20.3 ns left in the worst.
+The 2 µs limit is therefore met by derivation in both variants. The
+scenario is eight frames ending together on all eight ports, six in
+variant A, every lookup hitting in its secondary bucket with a way of its
+primary free, so that it moves home with four writes, and a sweep search
+group meeting the burst. The youngest lookup then reaches its egress
+1,901.9 ns after its last byte in variant B and 1,885.2 ns in variant A
+with the routed crossing bounds, 98.1 ns and 114.8 ns inside the limit.
 The derivation does not cover engine starts more than one core cycle apart,
-a relocation, migration or sweep free step meeting a full burst, or the
-zero secret of section 10.3, with which a peer can make every lookup read
-8 words and the bank saturate, so no latency bound holds.
+a relocation, migration or sweep free step meeting a full burst, searches
+of a migration job that have waited 96 cycles before the burst, or the zero
+secret of section 10.3, with which a peer can make every lookup read 8
+words and the bank saturate, so no latency bound holds.
 
 At the peak mix the bank is 81% busy in variant B and the state engine
 latency has a tail that no derivation bounds. It reached 81 state cycles in
@@ -1703,6 +1733,10 @@ more than about 21 core cycles in its rule engine and the merge, or 87
 cycles and about 14 core cycles, with the crossing phases of the directed
 cases, leaves its egress later than 2 µs.
 The rate-run probes, 3.5% of the lookups, did not meet such a coincidence.
+These figures come from the RTL of 081b9fd. The rate runs have not been
+repeated with full groups of S, which add 0.209 bank words per lookup, 2.7%
+of the raw bank in variant B at the peak, so the tail of the present RTL is
+not known.
 The top-level cases top_state_move_home_latency (eight or six aligned hits
 in S with moves home), top_state_secondary_latency (the same without moves
 home), top_state_step_latency (frames behind a sweep free step and a
@@ -1850,36 +1884,43 @@ after the SFD at the output pins was measured on the RTL of 081b9fd, which
 the release runs of runs/pnr-release.md use, in the top-level cases of make
 check on a clean clone of 23b2f72, and for probe frames to an idle egress
 port in the rate runs with a keyed secret (runs/rate-runs.md, section 13).
-Each case fails at 2 µs. The worst figures are given in the following table
-beside those of commit 2dec85a (runs/rate-runs.md, section 12).
+The cases that follow a burst of hits in S and the step case were run again
+on the RTL of 5e6efb0, with the request merge of section 6.3, the groups of
+S read whole and the search wait of section 5.10 (runs/latency-bound.md).
+Each case fails at 2 µs. The worst figures are given in the following
+table.
 
 ===============================================  ==========  ==========  ==========  ==========
-Case                                             A, 2dec85a  A, 081b9fd  B, 2dec85a  B, 081b9fd
+Case                                             A, 081b9fd  A, 5e6efb0  B, 081b9fd  B, 5e6efb0
 ===============================================  ==========  ==========  ==========  ==========
-top_bypass_latency, single frames                1,055.5 ns  1,055.5 ns  1,202.9 ns  1,202.9 ns
-top_state_stash_migration                        1,345.4 ns  1,345.4 ns  1,371.8 ns  1,371.8 ns
+top_bypass_latency, single frames                1,055.5 ns  not run     1,202.9 ns  not run
+top_state_stash_migration                        1,345.4 ns  not run     1,371.8 ns  not run
 top_state_step_latency                           1,247.8 ns  1,247.8 ns  1,363.5 ns  1,363.5 ns
-top_state_reset_stash                            1,222.6 ns  1,222.6 ns  1,398.3 ns  1,398.3 ns
-top_state_stash_full                             1,262.8 ns  1,262.8 ns  1,391.4 ns  1,391.4 ns
-top_state_secondary_latency, aligned hits in S   1,726.3 ns  1,726.3 ns  1,807.4 ns  1,807.4 ns
-top_state_move_home_latency, with moves home     1,731.7 ns  1,731.7 ns  1,929.0 ns  1,929.0 ns
-rate run probes, 64 bytes, peak mix              1,730.8 ns  1,735.6 ns  1,943.9 ns  1,947.6 ns
-rate run probes, mixed sizes up to 2,000 bytes   not run     1,629.7 ns  not run     1,688.9 ns
+top_state_reset_stash                            1,222.6 ns  not run     1,398.3 ns  not run
+top_state_stash_full                             1,262.8 ns  not run     1,391.4 ns  not run
+top_state_secondary_latency, aligned hits in S   1,726.3 ns  1,726.8 ns  1,807.4 ns  1,809.6 ns
+top_state_move_home_latency, with moves home     1,731.7 ns  1,725.6 ns  1,929.0 ns  1,831.5 ns
+rate run probes, 64 bytes, peak mix              1,735.6 ns  not run     1,947.6 ns  not run
+rate run probes, mixed sizes up to 2,000 bytes   1,629.7 ns  not run     1,688.9 ns  not run
 ===============================================  ==========  ==========  ==========  ==========
 
-The changes of 081b9fd keep every cycle, so the directed cases give the
-figures of 2dec85a. The rate runs of 081b9fd use a keyed secret, and the
-state engine of variant B took up to 87 cycles in them against 81 with the
-zero secret. The worst probe of variant B on the same RTL is 1,947.6 ns
-with the keyed secret and 1,952.6 ns with the zero secret.
+The rate runs of 081b9fd use a keyed secret, and the state engine of
+variant B took up to 87 cycles in them against 81 with the zero secret. The
+worst probe of variant B on the same RTL is 1,947.6 ns with the keyed secret
+and 1,952.6 ns with the zero secret. The directed cases of 2dec85a gave the
+figures of 081b9fd, and the worst probes of 2dec85a were 1,730.8 ns in
+variant A and 1,943.9 ns in variant B (runs/rate-runs.md, section 12).
 
 Every directed case and every rate-run probe meets the limit of 2 µs in
-both variants. The aligned hits in S with moves home take
-1,929.0 ns in variant B, 71.0 ns inside the limit and 36.9 ns under the
-derivation with zero routed delay of section 10.4. The run meets neither
-the worst phase of every crossing nor a sweep search group. At the peak mix
-the bank of variant B is 81.2% busy at 6.141 words per lookup. With
-four-word groups (commit 4322908) it was 93.6% busy at 7.075 words per
+both variants. The aligned hits in S with moves home take 1,831.5 ns in
+variant B on the RTL of 5e6efb0, 168.5 ns inside the limit and 34.4 ns
+under the derivation with zero routed delay of section 10.4, against
+1,929.0 ns on the RTL of 081b9fd. The run meets neither the worst phase of
+every crossing nor a sweep search group. The aligned hits in S without moves
+home take 2.2 ns longer in variant B and 0.5 ns longer in variant A than
+before, because their groups of S are read whole. At the peak mix of the rate runs
+of 081b9fd the bank of variant B is 81.2% busy at 6.141 words per lookup.
+With four-word groups (commit 4322908) it was 93.6% busy at 7.075 words per
 lookup, and 22 of 4,146 probes took 2 µs or more, the worst 2,367.2 ns.
 
 11 Pins and banks

@@ -133,23 +133,23 @@ What is met and what is open is summarized in the following table.
 | Item                                   | Target                         | Result                                              | Record                        |
 |----------------------------------------|--------------------------------|-----------------------------------------------------|-------------------------------|
 | Load and commit model                  | no error, under 5 min          | no error, 59,007 states                             | runs/load-commit-model.md     |
-| State pipeline model, revision 2       | no error, under 5 min          | no error, 977,148 states in 74 s (make model-state, 1 min 45 s at a load average of 18, commit 982cf3c); 18 of 18 planted faults caught, each from every start state, in 8 min 37 s (make model-state-faults, two jobs) | runs/state-pipeline-model.md |
+| State pipeline model, revision 2       | no error, under 5 min          | no error, 977,148 states in 74 s (make model-state, 1 min 45 s at a load average of 18, commit 982cf3c), and in 44 s on 5e6efb0 (61 s with its build); 18 of 18 planted faults caught, each from every start state, in 8 min 37 s (make model-state-faults, two jobs) | runs/state-pipeline-model.md |
 | Refused opens at 128K live, with churn | at most 0.1%                   | 0 at mean lifetimes of 60, 4 and 3 s; 3.52% at 2 s  | runs/placement-model.md       |
 | rx_port alone                          | 167 MHz (125 MHz clock)        | 218.2 MHz, default seed (f267e48)                   | runs/rx-port-ooc.md           |
 | ingress_buffer alone                   | 167 MHz                        | tx 187.8 MHz, rx 228.0 MHz                          | runs/tx-path-ooc.md           |
 | egress_port alone                      | 167 MHz                        | 254.3 MHz                                           | runs/tx-path-ooc.md           |
-| rule_engines alone, A and B            | 133 MHz (100 MHz clock)        | A 154.68 and B 143.74 MHz, default seed (6df7622)   | runs/rule-engine-ooc.md       |
+| rule_engines alone, A and B            | 133 MHz (100 MHz clock)        | A 176.21 and B 149.12 MHz, default seed, with the request merge of 1825007 | runs/latency-bound.md |
 | host_interface alone, A and B          | 133 MHz                        | 168.3 and 169.6 MHz                                 | runs/host-ooc.md              |
 | verdict_order alone                    | 133 MHz                        | 150.63 MHz with the merge register and request FIFO, default seed (2dec85a) | runs/pnr-release.md |
-| state_engine alone                     | 120 MHz (90 MHz clock)         | met on all four seeds: 127.00, 129.30, 125.79 and 125.31 MHz on seeds 1 to 4 (efc8777) | runs/state-engine-ooc.md |
+| state_engine alone                     | 120 MHz (90 MHz clock)         | met on all four seeds: 127.00, 129.30, 125.79 and 125.31 MHz on seeds 1 to 4 (efc8777); 123.90 MHz on the default seed and 125.80 MHz on seed 2 at 5e6efb0 | runs/state-engine-ooc.md, runs/latency-bound.md |
 | State engine request latency, idle bank | 30 cycles (hit in P), 45 (hit in S) | 27 and 41 cycles (tests/unit/state_engine at efc8777, the same at 5df78a7) | specification, section 5.10 |
-| State engine read groups, loaded bank  | state words first, short groups | unit.state_engine_words: all five checks pass; peak mix of variant B 5.488 words per lookup and 71.7% busy, against 6.191 and 80.6% with four-word groups | specification, section 5.4 |
+| State engine read groups, loaded bank  | state words first, short groups | unit.state_engine_words: all five checks pass, every group of S full; peak mix of variant B 5.516 words per lookup and 72.1% busy, against 6.191 and 80.6% with four-word groups | specification, section 5.4, runs/latency-bound.md |
 | Variant A on the device                | every clock and hold met on the committed seed and one other | met at 081b9fd with the floorplan of f4a25b9: seeds 2 (committed), 3 and 4 meet every clock and hold (seed 2: core 104.87, tx 125.66, state 98.89, RX 143.66 MHz or more); seed 1 misses tx_clk (119.18); 0 hold violations and 63 routed crossings within bounds in every run | runs/pnr-release.md |
 | Variant B on the device                | every clock and hold met on the committed seed and one other | not met; at 081b9fd with the floorplan of f4a25b9 seeds 1 and 4 meet core_clk (102.86, 100.41) and tx_clk (135.34, 148.57) and miss state_clk (90.00 with a slack under 1 ps below zero, 88.11) and RX 6 (110.71, 120.69), seed 4 also RX 7 (124.16); 0 hold violations; seeds 2 (committed) and 3 were stopped in routing after about 15,000 s of router1 | runs/pnr-release.md |
 | Lookups served, 10 ms rate run         | 8,929,464/s (A), 11,905,952/s (B) at 64 bytes; the line rate of the mix with mixed sizes | with a keyed secret on the RTL of 081b9fd: A 8,928,400/s and B 11,904,800/s at 64 bytes, A 1,460,200/s and B 2,004,000/s with mixed sizes up to 2,000 bytes (offered 1,459,500/s and 2,004,000/s), commits 5018d0c and ba3ebc0, the same at 3400ae8 | runs/rate-runs.md, section 13 |
 | Frames lost that the model does not predict, rate run | none                           | none in the six runs on the RTL of 081b9fd (64 bytes with the keyed and with the zero secret, mixed sizes, both variants) | runs/rate-runs.md, section 13 |
-| Latency, idle egress port              | under 2 µs                     | not met by derivation in B: the youngest of eight aligned hits in S with moves home 2,001.9 ns with the routed crossing bounds, 2,046.3 ns with a sweep search group (A 1,979.7 ns); rate-run probes on the RTL of 081b9fd worst A 1,735.6 ns and B 1,947.6 ns at 64 bytes with the keyed secret, A 1,629.7 and B 1,688.9 ns with mixed sizes; directed cases in section 10.7 | specification, sections 10.4 and 10.7 |
-| SRAM bank budget, peak mix             | within 70% efficiency of the raw bank | met by derivation: A 71.9% and B 94.9% of the usable figure; rate run of B 81.2% busy at 6.142 words per lookup, 91.5% efficiency (efc8777) | specification, section 10.3 |
+| Latency, idle egress port              | under 2 µs                     | met by derivation: the youngest of eight aligned hits in S with moves home and a sweep search group 1,901.9 ns in B and 1,885.2 ns in A with the routed crossing bounds (unit.state_engine_latency passes); rate-run probes on the RTL of 081b9fd worst A 1,735.6 ns and B 1,947.6 ns at 64 bytes with the keyed secret, A 1,629.7 and B 1,688.9 ns with mixed sizes, not repeated on the present RTL; directed cases in section 10.7 | specification, sections 10.4 and 10.7, runs/latency-bound.md |
+| SRAM bank budget, peak mix             | within 70% efficiency of the raw bank | met by derivation: A 74.9% and B 98.8% of the usable figure with every group of S full; rate run of B 81.2% busy at 6.142 words per lookup, 91.5% efficiency, on efc8777 with short groups of S, not repeated | specification, section 10.3 |
 | Planted faults                         | every fault caught             | 20 of 20 live rows caught by their checks' own failing verdicts: F15 and F16 through tests/run_tests.py at 1ab18b7 by the new unit.sram_ctrl and unit.state_limiter, the other 18 at an export of 7b118eb; F08 shown equivalent, F16 masked at the device pins (runs/planted-faults.md, section 7.5) | runs/planted-faults.md |
 | Netlist smoke run, both variants       | passes                         | top_gate_smoke passes on the synthesized netlist of both variants, identical at the pins to the RTL run | runs/gate-smoke.md |
 | Four-state run after reset             | no unknown control output      | passes in both variants through the PHY reset release and one forwarded frame per port, with the TX data pins and the SRAM read path checked: A 1,139 µs in 294 s, B 8,039 µs in 2,155 s (4dcafec) | runs/fourstate.md |
@@ -192,21 +192,23 @@ What is met and what is open is summarized in the following table.
    081b9fd, and in variant B it has no routed result at that commit, so
    the release condition of the committed seed and one other seed is met
    by variant A only.
-4. The 2 µs latency limit is not met by derivation in variant B
-   (specification, section 10.4). Followed from clock edge to clock edge,
-   the youngest of eight frames that end together, each hitting in its
-   secondary bucket and moving home, reaches its egress 1,965.9 ns after
-   its last byte with zero routed delay and 2,001.9 ns with every crossing
-   at its routed bound. A sweep search group meeting the burst adds 44.4 ns
-   (2,010.3 and 2,046.3 ns). Variant A stays within the limit in these
-   cases, 1,979.7 ns at worst. At the peak mix of variant B the state engine
-   took up to 87 cycles in the keyed rate run of 081b9fd, and such a lookup
-   with a long rule engine wait exceeds the limit as well. The directed
-   cases (worst 1,929.0 ns, top_state_move_home_latency in B) and the
-   rate-run probes (worst 1,947.6 ns in B) meet it on the RTL of 081b9fd,
-   and unit.state_engine_latency fails its check of the burst in variant B.
-   Meeting the limit by derivation needs a change of the state engine, such
-   as a search group that yields to a waiting lookup, and a new routed round.
+4. The 2 µs latency limit is met by derivation (specification, section
+   10.4) in the cases derived there: the youngest of eight frames that end
+   together, each hitting in its secondary bucket and moving home, with a
+   sweep search group, reaches its egress 1,901.9 ns after its last byte in
+   variant B and 1,885.2 ns in variant A with every crossing at its routed
+   bound. It rests on three changes of the state engine and rule engines:
+   a request merge that serves a waiting engine in every cycle, a search
+   group that waits 96 cycles before it goes ahead of reads, and a group of
+   S that is always read whole. The last adds 0.209 bank words per lookup,
+   and the bank budget of variant B at the peak mix rises from 94.9% to
+   98.8% of the usable figure. The rate runs were not repeated with these
+   changes, so the latency tail at the peak mix (87 state cycles in the
+   keyed rate run of 081b9fd) and the pace of the stash migration at line
+   rate are not known for them, and no routed run includes them. The
+   derivation does not cover engine starts more than one core cycle apart,
+   a step meeting a full burst or migration searches that have waited 96
+   cycles before the burst.
 5. The state pipeline model is a transaction model, not cycle by cycle,
    at the smallest size at which requests collide (two slots, one-way
    buckets, one stash entry). It leaves out the limiter, the TCP states,
@@ -304,8 +306,11 @@ What is met and what is open is summarized in the following table.
 13. The state engine alone meets 120 MHz on all four seeds at efc8777 with
     5.3 to 9.3 MHz of margin, but routing is about 80% of its worst paths,
     so a change of them can lose the target again, as on seeds 2 and 3 of
-    variant B at 2dec85a. verdict_order alone with the merge register and
-    the request FIFO reaches 150.63 MHz against 133 MHz on one seed
+    variant B at 2dec85a. At 5e6efb0 it reaches 123.90 and 125.80 MHz on
+    the default seed and seed 2, with 6.24 ns of routing in the 8.07 ns of
+    the worst path, from the read return into the decision launch.
+    verdict_order alone with the merge register and the request FIFO
+    reaches 150.63 MHz against 133 MHz on one seed
     (tests/unit/verdict_order/core_path_ooc.v).
 14. rx_buffer_full and drop_late are compared above zero by
     top_core_check_drops, drop_bypass_full by top_bypass_fill and moves by
