@@ -746,6 +746,21 @@ stepping the frame end over 3,840 ns, and it does not measure the record
 latency. Where the interface specification leaves IRQ_STATUS bit 2 and
 status_led[1] open is listed in tests/tb/README.rst, section 10.
 
+The host-side changes of 512e354 (drop log word index, port up compare
+after a core reset, STATUS bit 5) were then merged (fb9098c), and the two
+cases of those outcomes were run on that tree by `tests/run_tests.py --only
+<both cases> --jobs 2 --known /dev/null`, with the testbenches and the
+plain, rules and segment snapshots built by the same run:
+
+    PASS  case.top_core_check_registers              43.5 s
+    PASS  case.top_core_check_registers.b            41.9 s
+    PASS  case.top_drop_log_empty_read               41.9 s
+    PASS  case.top_drop_log_empty_read.b             42.0 s
+
+Their four entries were removed from tests/known_failures.txt. The state
+reset and limiter cases remain listed there until the state-domain changes
+are merged.
+
 ## 10 Schedule replay and shorter bring-ups
 
 ### 10.1 Cause
