@@ -19,7 +19,7 @@ primitives=$(yosys-config --datdir)/ecp5/cells_bb.v
 result=0
 for variant in A B; do
     if verilator --lint-only -Wall -Irtl/include -GVARIANT="\"$variant\"" flow/lint.vlt \
-            "$primitives" -y rtl/common -y rtl/shell -y rtl/core -y rtl/top \
+            "$primitives" flow/lint_cells.v -y rtl/common -y rtl/shell -y rtl/core -y rtl/top \
             rtl/top/hcfw_top.v --top-module hcfw_top; then
         echo "lint: variant $variant clean"
     else

@@ -31,6 +31,9 @@ BUILD      = os.path.abspath(os.environ.get("HCFW_FAULT_BUILD")
                              or os.path.join(ROOT, "build", "faults"))
 ELABORATED = os.path.join(BUILD, "elaborated")
 
+# Cells that the Yosys blackbox library lacks, as flow/lint.sh reads them
+LINT_CELLS = os.path.join("flow", "lint_cells.v")
+
 # ----------------------------------------------------------------------------
 # Pools and checks
 # ----------------------------------------------------------------------------
@@ -557,12 +560,17 @@ def apply_fault(row, copy):
 
 
 def design_key(copy, tools):
-    """Hash of the RTL of a copy and the tool versions that elaborate it."""
+    """Hash of the RTL of a copy, its lint cells and the tool versions that
+    elaborate it."""
     digest = hashlib.sha256(tools.encode())
     paths = sorted(os.path.join(folder, name)
                    for folder, _, names in os.walk(os.path.join(copy, "rtl")) for name in names)
+    paths.append(os.path.join(copy, LINT_CELLS))
     for path in paths:
         digest.update(os.path.relpath(path, copy).encode() + b"\0")
+        if not os.path.exists(path):
+            digest.update(b"missing\0")
+            continue
         with open(path, "rb") as handle:
             digest.update(handle.read() + b"\0")
     return digest.hexdigest()
@@ -598,7 +606,7 @@ def elaborate_variants(copy, datdir):
     for variant in ("A", "B"):
         command = ["verilator", "--lint-only", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                    "-Irtl/include", '-GVARIANT="%s"' % variant,
-                   os.path.join(datdir, "ecp5", "cells_bb.v"),
+                   os.path.join(datdir, "ecp5", "cells_bb.v"), LINT_CELLS,
                    "-y", "rtl/common", "-y", "rtl/shell", "-y", "rtl/core", "-y", "rtl/top",
                    "rtl/top/hcfw_top.v", "--top-module", "hcfw_top"]
         try:

@@ -11,14 +11,12 @@
 // is sampled by the input cells at edge t+5 and leaves them at edge t+6, and
 // one more register gives read_valid and read_data in cycle t+READ_LATENCY.
 //
-// The data pins drive only in the first half of the write data cycle, while
-// the bank registers the data on its lagging clock. The enable is the
-// exclusive or of a rising-edge toggle and its falling-edge copy, one pair per
-// byte lane beside the pins, because the ECP5 I/O cell has no tristate
-// register outside the DQS groups. A read in the cycle after a write would
-// find the bank leaving high impedance T_CLZ after the very edge that samples
-// the write data, while these pins still drive, so a read must not follow a
-// write in the next command cycle. The state engine issues its writes in
+// The data pins drive for the whole write data cycle. Each pin's output
+// enable is the tristate register of its I/O cell, loaded at the edge that
+// starts the cycle. A read in the cycle after a write would find the bank
+// leaving high impedance T_CLZ after the edge that samples the write data,
+// while these pins drive until the next state edge, so a read must not follow
+// a write in the next command cycle. The state engine issues its writes in
 // bursts and leaves that cycle idle once after each burst.
 // A write may follow a read at once: the bank is at high impedance T_CHZ
 // after the edge that ends the read data, before the write data is driven.
@@ -118,39 +116,40 @@ module sram_ctrl #(
     // ------------------------------------------------------------------------
 
     reg [71:0] write_data_delay [0:1];
-    reg [2:0]  write_delay;
-    (* keep *) reg [8:0] drive_toggle;
-    (* keep *) reg [8:0] drive_follow;
+    reg [1:0]  write_delay;
+    reg [8:0]  drive_lane;
 
     always @(posedge state_clk) begin
         write_data_delay[0] <= issue_data;
         write_data_delay[1] <= write_data_delay[0];
     end
 
-    // The toggle pair is never reset. Clearing the toggle at a rising edge
-    // while its falling-edge copy still held a one would drive the pins for
-    // half a cycle against a read in flight, so a reset clears only the write
-    // pipeline.
-    initial begin
-        drive_toggle = 9'd0;
-        drive_follow = 9'd0;
-    end
-
     always @(posedge state_clk)
         if (state_rst)
-            write_delay <= 3'd0;
-        else begin
-            write_delay  <= {write_delay[1:0], issue_write};
-            drive_toggle <= drive_toggle ^ {9{write_delay[2]}};
+            write_delay <= 2'd0;
+        else
+            write_delay <= {write_delay[0], issue_write};
+
+    initial drive_lane = 9'd0;
+
+    // One copy per byte lane beside its pins. keep holds the copies apart,
+    // which synthesis would otherwise merge into one flip-flop.
+    genvar lane;
+    generate
+        for (lane = 0; lane < 9; lane = lane + 1) begin : drive_copy
+            (* keep *)
+            always @(posedge state_clk)
+                drive_lane[lane] <= write_delay[1] & ~state_rst;
         end
+    endgenerate
 
-    always @(negedge state_clk)
-        drive_follow <= drive_toggle;
-
-    wire [8:0] drive = drive_toggle ^ drive_follow;
+    // A write data cycle that starts at the edge taking a state reset is
+    // abandoned, so the reset gates the enable on its way into the cells.
+    wire [8:0] release_next = ~drive_lane | {9{state_rst}};
 
     wire [71:0] pin_out;
     wire [71:0] pin_in;
+    wire [71:0] pin_release;
     wire [71:0] captured;
 
     // The falling-edge sample of each capture cell is not used.
@@ -158,6 +157,9 @@ module sram_ctrl #(
     wire [71:0] captured_fall;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // The tristate register is an I/O flip-flop that drives T of the pad with
+    // nothing between. nextpnr packs it into the I/O logic only so, and an
+    // inverter or a second load would leave it in the fabric.
     generate
         for (n = 0; n < 72; n = n + 1) begin : data_cell
             ODDRX1F data_ddr (
@@ -168,8 +170,22 @@ module sram_ctrl #(
                 .Q    (pin_out[n])
             );
 
-            assign sram_dq[n] = drive[n / 8] ? pin_out[n] : 1'bz;
-            assign pin_in[n]  = sram_dq[n];
+            OFS1P3BX release_reg (
+                .SCLK (state_clk),
+                .SP   (1'b1),
+                .PD   (1'b0),
+                .D    (release_next[n / 8]),
+                .Q    (pin_release[n])
+            );
+
+            TRELLIS_IO #(
+                .DIR ("BIDIR")
+            ) data_pad (
+                .B (sram_dq[n]),
+                .I (pin_out[n]),
+                .T (pin_release[n]),
+                .O (pin_in[n])
+            );
 
             IDDRX1F data_capture (
                 .D    (pin_in[n]),

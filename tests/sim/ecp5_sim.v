@@ -126,6 +126,63 @@ module ODDRX1F (SCLK, RST, D0, D1, Q);
 endmodule
 
 // ----------------------------------------------------------------------------
+// OFS1P3BX
+// ----------------------------------------------------------------------------
+
+// Output register of the I/O cell with clock enable SP and asynchronous
+// preset PD. It starts set, as the device loads it at configuration.
+
+module OFS1P3BX (D, SP, SCLK, PD, Q);
+    parameter GSR = "ENABLED";
+    input  D;
+    input  SP;
+    input  SCLK;
+    input  PD;
+    output Q;
+
+    reg state;
+
+    initial state = 1'b1;
+
+    always @(posedge SCLK or posedge PD)
+        if (PD)
+            state <= 1'b1;
+        else if (SP)
+            state <= D;
+
+    assign Q = state;
+
+endmodule
+
+// ----------------------------------------------------------------------------
+// TRELLIS_IO
+// ----------------------------------------------------------------------------
+
+// Pad buffer. T high releases the pad. The netlist run takes the Yosys model
+// of the same name instead.
+
+`ifndef HCFW_GATE
+module TRELLIS_IO (B, I, T, O);
+    parameter DIR = "INPUT";
+    inout  B;
+    input  I;
+    input  T;
+    output O;
+
+    generate
+        if (DIR == "INPUT") begin : input_only
+            assign B = 1'bz;
+        end else begin : driver
+            assign B = T ? 1'bz : I;
+        end
+    endgenerate
+
+    assign O = B;
+
+endmodule
+`endif
+
+// ----------------------------------------------------------------------------
 // DELAYG
 // ----------------------------------------------------------------------------
 

@@ -280,7 +280,7 @@ module tb_sram_ctrl;
                 strong_pins = strong_pins + 1;
     endfunction
 
-    task automatic sample_pins(input bit second_half);
+    task automatic sample_pins();
         integer c;
         integer controller_pins;
         integer bank_pins;
@@ -288,7 +288,7 @@ module tb_sram_ctrl;
         c               = cycle;
         controller_pins = strong_pins($sformatf("%v", controller_dq));
         bank_pins       = strong_pins($sformatf("%v", bank_dq));
-        due             = !second_half && expect_write[c];
+        due             = expect_write[c];
         samples         = samples + 1;
 
         if (controller_pins != 0 && bank_pins != 0)
@@ -317,13 +317,13 @@ module tb_sram_ctrl;
     // bank's output changes at T_CLZ, T_CHZ and T_CO after it
     always @(posedge state_clk) begin
         #1500;
-        if (checking) sample_pins(1'b0);
+        if (checking) sample_pins();
         #3000;
-        if (checking) sample_pins(1'b0);
+        if (checking) sample_pins();
         #2500;
-        if (checking) sample_pins(1'b1);
+        if (checking) sample_pins();
         #3000;
-        if (checking) sample_pins(1'b1);
+        if (checking) sample_pins();
     end
 
     // ------------------------------------------------------------------------
