@@ -32,7 +32,7 @@ EXPECTED = [
     ("pll_tx_core.v", "CLKOP", "tx_clk",           125.0, 0.0),
     ("pll_tx_core.v", "CLKOS", "core_clk",         100.0, None),
     ("pll_state.v",   "CLKOP", "state_clk",         90.0, 0.0),
-    ("pll_state.v",   "CLKOS", "sram_clk_shifted",  90.0, 90.0),
+    ("pll_state.v",   "CLKOS", "sram_clk_shifted",  90.0, 81.0),
 ]
 
 OUTPUTS = ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3")
@@ -144,9 +144,9 @@ def main():
                 errors.append("%s: %s (%s) not enabled" % (name, output, net))
                 continue
             lag = phase_degrees(derived[name], output)
-            print("  %-6s %-17s DIV %3d  CPHASE %3d FPHASE %d  %8.3f MHz  %6.1f deg"
+            print("  %-6s %-17s DIV %3d  CPHASE %3d FPHASE %d  %8.3f MHz  %6.1f deg  %6.3f ns"
                   % (output, net, entry["divider"], entry["cphase"], entry["fphase"],
-                     entry["mhz"], lag))
+                     entry["mhz"], lag, lag / 360.0 * 1000.0 / entry["mhz"]))
             if abs(entry["mhz"] - mhz) > 1e-6:
                 errors.append("%s: %s is %.3f MHz, %s needs %.3f" % (name, output, entry["mhz"],
                                                                      net, mhz))

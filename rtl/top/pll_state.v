@@ -5,25 +5,16 @@
 
 // PFD 25 / 5 = 5 MHz, VCO 5 x 18 x 5 = 450 MHz, CLKOP and CLKOS 450 / 5 =
 // 90 MHz (11.111 ns). CLKOS drives the ODDRX1F cells that forward sram_clk
-// and lags CLKOP by 1 2/8 VCO periods (CPHASE 5, FPHASE 2), which is 2.778 ns
-// or 90 degrees.
+// and lags CLKOP by 1 1/8 VCO periods (CPHASE 5, FPHASE 1), which is 2.5 ns
+// or 81 degrees. The phase moves in steps of 1/8 VCO period, 0.278 ns.
 //
-// Derivation of the lag, with these assumed figures (to be replaced by the
-// SRAM datasheet and the routed I/O delays):
-//   SRAM setup tS 1.4 ns, hold tH 0.4 ns, clock to output tCO 3.2 ns max,
-//   output hold tDOH 1.0 ns min
-//   FPGA output register or ODDRX1F to pad 1.0 ns min, 2.5 ns max, equal for
-//   the forwarded clock and the address, control and data outputs
-//   FPGA input register setup 0.5 ns, hold 0.6 ns at the pad
-//   skew between CLKOP and CLKOS at the I/O cells and between outputs 0.5 ns
-//   board flight 0.5 ns each way, clock traces matched to address and data
-// Writes: the SRAM samples at the lag L what state edge n launched, so
-// L - 0.5 >= 1.4 and 11.111 - L - 0.5 >= 0.4, which gives 1.9 <= L <= 10.2.
-// Reads: data launched by the SRAM clock edge after state edge n is captured
-// on state edge n+1. It is valid no later than L + 2.5 + 0.5 + 3.2 + 0.5 and
-// held until 11.111 + L + 1.0 + 0.5 + 1.0 + 0.5, so L + 6.7 + 0.5 + 0.5 <=
-// 11.111 (L <= 3.41) and hold holds for any L >= 0. The window is 1.9 to
-// 3.41 ns; 2.778 ns leaves 0.88 ns on write setup and 0.63 ns on read setup.
+// The lag is bounded by three setup relations at the pins, with the I/O cell
+// delays of the Trellis timing model and assumed SRAM, skew and board figures:
+//   address and control at the SRAM     lag > 2.034 ns
+//   write data at the SRAM              lag > 2.228 ns
+//   read data at the IDDRX1F            lag < 2.721 ns
+// 2.5 ns is the one step inside, with 0.466, 0.272 and 0.221 ns of margin.
+// The step below, 2.222 ns, misses the write data setup by 6 ps.
 
 module pll_state (
     input  wire clk_ref,
@@ -56,7 +47,7 @@ module pll_state (
         .CLKOS_ENABLE     ("ENABLED"),
         .CLKOS_DIV        (5),
         .CLKOS_CPHASE     (5),
-        .CLKOS_FPHASE     (2)
+        .CLKOS_FPHASE     (1)
     ) pll (
         .CLKI             (clk_ref),
         .CLKFB            (state_clk),

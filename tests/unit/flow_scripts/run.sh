@@ -25,8 +25,10 @@ python3 "$root/scripts/flow_pll_check.py" || fail "PLL check on the design"
 python3 "$root/scripts/flow_pll_check.py" --override pll_tx_core.v:CLKOP_DIV=2 \
     > "$out/pll_bad.log" 2>&1 && fail "PLL check passed a 250 MHz VCO"
 grep -q "vco 250.000 MHz outside" "$out/pll_bad.log" || fail "VCO limit not named"
-python3 "$root/scripts/flow_pll_check.py" --override pll_state.v:CLKOS_FPHASE=3 \
-    > "$out/phase_bad.log" 2>&1 && fail "PLL check passed a 99 degree sram_clk"
+python3 "$root/scripts/flow_pll_check.py" --override pll_state.v:CLKOS_FPHASE=2 \
+    > "$out/phase_bad.log" 2>&1 && fail "PLL check passed a 90 degree sram_clk"
+grep -q "lags CLKOP by 90.0 deg, sram_clk_shifted needs 81.0" "$out/phase_bad.log" \
+    || fail "wrong sram_clk phase not named"
 echo "PLL check caught: $(grep -m1 lags "$out/phase_bad.log" | sed 's/^ *//')"
 
 # Report excerpt: clocks, a failing clock, the hold check and the worst path

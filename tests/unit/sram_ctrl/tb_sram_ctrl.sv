@@ -7,9 +7,9 @@
 
 module tb_sram_ctrl;
 
-    // The bank clock lags by the phase of the state PLL, 90 degrees.
+    // The bank clock lags by the phase of the state PLL, 81 degrees.
     localparam integer PERIOD       = 11111;
-    localparam integer LAG          = 2778;
+    localparam integer LAG          = 2500;
     localparam integer READ_LATENCY = 7;
     localparam integer PIN_CYCLES   = 3;
     localparam integer DATA_CYCLES  = 5;
