@@ -7,10 +7,11 @@
 """Reads a nextpnr-ecp5 JSON written with --write after packing (--pack-only
 is enough) and checks that every RGMII and SRAM data, control and clock pin
 goes through the register of its I/O cell (IDDRX1F, ODDRX1F or an I/O
-flip-flop, packed as IOLOGIC or SIOLOGIC), so that its pin timing does not
-depend on fabric routing. Fails, naming each pin, where a pin is driven or
-read by a fabric cell, where its I/O logic holds no register, or where a pin
-of the list is missing from the netlist."""
+flip-flop, packed as IOLOGIC or SIOLOGIC), and that every SRAM data pin takes
+its output enable from the tristate register of that cell, so that its pin
+timing does not depend on fabric routing. Fails, naming each pin, where a pin
+or its output enable is driven or read by a fabric cell, where its I/O logic
+holds no register, or where a pin of the list is missing from the netlist."""
 
 import argparse
 import json
@@ -31,13 +32,9 @@ REGISTERED_MODES = ("IDDRX1_ODDRX1", "IREG_OREG", "IDDRXN", "ODDRXN", "MIDDRX_MO
 OUTPUT_DATA = ("TXDATA0", "TXDATA1", "TXDATA2", "TXDATA3", "TXDATA4", "TXDATA5", "TXDATA6")
 INPUT_DATA = ("RXDATA0", "RXDATA1", "RXDATA2", "RXDATA3", "RXDATA4", "RXDATA5", "RXDATA6", "INFF")
 
-# Output enables driven from the fabric by design, each with its reason. A
-# pin listed here still fails on its data path.
-FABRIC_ENABLES = {
-    "sram_dq": "the enable is the exclusive or of a rising- and a falling-edge flip-flop per "
-               "byte lane, and the ECP5 I/O cell has no such tristate register outside the "
-               "DQS groups (rtl/shell/sram_ctrl.v)",
-}
+# Ports whose every pin takes its output enable from the tristate register of
+# its I/O logic (IOLTO), with nothing on the fabric enable T
+REGISTERED_ENABLES = ("sram_dq",)
 
 
 class NetlistError(Exception):
@@ -112,8 +109,31 @@ def registered(netlist, cell):
     return None
 
 
+def registered_enable(netlist, io):
+    """Why the output enable of an I/O buffer is not its tristate register, or None"""
+    if netlist.net(io, "IOLTO") is None:
+        if netlist.net(io, "T") is None:
+            return "none, the pad always drives"
+        return "taken from the fabric on T, not from the tristate register (IOLTO)"
+    driver = netlist.drivers.get(netlist.net(io, "IOLTO"))
+    if driver is None or netlist.type_of(driver[0]) not in IO_LOGIC or driver[1] != "IOLTO":
+        return "IOLTO not driven by the IOLTO output of I/O logic (%s)" % (driver,)
+    cell = driver[0]
+    parameters = netlist.cells[cell].get("parameters", {})
+    if netlist.net(cell, "TSDATA0") is None:
+        return "I/O logic %s has no tristate register input (TSDATA0)" % cell
+    if netlist.net(cell, "CLK") is None:
+        return "I/O logic %s has no clock" % cell
+    if parameters.get("TSREG.OUTREGMODE", "FF") != "FF":
+        return "tristate register of %s is a %s" % (cell, parameters["TSREG.OUTREGMODE"])
+    selected = netlist.cells[io].get("parameters", {}).get("TRIMUX_TSREG", "PADDT")
+    if selected != "IOLTO":
+        return "the pad selects %s, not the tristate register (TRIMUX_TSREG)" % selected
+    return None
+
+
 def check_pin(netlist, pin, port, bit):
-    """Faults of one pin and the notes on its allowed fabric enable"""
+    """Faults of one pin and the notes on its registered enable"""
     faults, notes = [], []
     io = netlist.pads.get(bit)
     if io is None:
@@ -150,12 +170,14 @@ def check_pin(netlist, pin, port, bit):
         if enable is not None:
             driver = netlist.drivers.get(enable)
             if driver is not None and netlist.type_of(driver[0]) not in IO_LOGIC:
-                text = "output enable driven by fabric cell %s (%s)" % (driver[0],
-                                                                       netlist.type_of(driver[0]))
-                if port in FABRIC_ENABLES:
-                    notes.append(text)
-                else:
-                    faults.append(text)
+                faults.append("output enable driven by fabric cell %s (%s)"
+                              % (driver[0], netlist.type_of(driver[0])))
+        if port in REGISTERED_ENABLES:
+            reason = registered_enable(netlist, io)
+            if reason:
+                faults.append("output enable: " + reason)
+            else:
+                notes.append("output enable in the tristate register of its I/O cell")
 
     if inputs:
         # Data from the pad: read by the I/O logic cell only, which registers it
@@ -202,11 +224,11 @@ def main():
         notes += ["%s: %s" % (pin, note) for note in pin_notes]
 
     title = arguments.title or arguments.netlist
-    for port in sorted(set(p for _, p, _ in pins) & set(FABRIC_ENABLES)):
+    for port in sorted(set(p for _, p, _ in pins) & set(REGISTERED_ENABLES)):
         count = sum(1 for note in notes if re.match(re.escape(port) + r"(\[|:)", note))
-        if count:
-            print("io_registers: %s: %d %s output enables from the fabric, allowed: %s"
-                  % (title, count, port, FABRIC_ENABLES[port]))
+        total = sum(1 for _, p, _ in pins if p == port)
+        print("io_registers: %s: %d of %d %s output enables in the tristate registers of "
+              "their I/O cells" % (title, count, total, port))
     if failures:
         for failure in failures:
             print("io_registers: FAIL %s" % failure, file=sys.stderr)

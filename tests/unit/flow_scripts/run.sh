@@ -72,20 +72,24 @@ python3 "$root/scripts/flow_report.py" --report "$out/no_fmax.json" --log "$hold
     --elapsed 1 > /dev/null 2> "$out/no_fmax.log" && fail "report without fmax accepted"
 echo "report check caught: $(cat "$out/no_fmax.log")"
 
-# I/O cell registers (runs/io-registers.md): a packed netlist whose pins go
-# through their I/O logic passes with its fabric sram_dq enable allowed; a
-# pin driven or read by a fabric flip-flop, or whose I/O logic only delays,
-# fails by name, and so does a port missing from the netlist
+# I/O cell registers (runs/io-registers.md): a packed netlist whose pins and
+# sram_dq enable go through their I/O logic passes; a pin driven or read by a
+# fabric flip-flop, an I/O logic that only delays, an sram_dq enable from the
+# fabric and an sram_dq pin without an enable fail by name, and so does a port
+# missing from the netlist
 io=$root/tests/cases/io_registers
 python3 "$root/scripts/io_registers.py" "$io/good.json" --ports rgmii_txd,rgmii_rxd,sram_dq \
     > "$out/io_good.log" 2>&1 || fail "I/O registers of a good netlist: $(cat "$out/io_good.log")"
-grep -q "1 sram_dq output enables from the fabric, allowed" "$out/io_good.log" \
-    || fail "fabric sram_dq enable not reported"
-python3 "$root/scripts/io_registers.py" "$io/bad.json" --ports rgmii_txd,rgmii_rxd,sram_a \
+grep -q "1 of 1 sram_dq output enables in the tristate registers" "$out/io_good.log" \
+    || fail "registered sram_dq enable not reported"
+python3 "$root/scripts/io_registers.py" "$io/bad.json" --ports rgmii_txd,rgmii_rxd,sram_a,sram_dq \
     > "$out/io_bad.log" 2>&1 && fail "I/O registers passed pins in the fabric"
 for pin in "rgmii_txd: output driven by fabric cell tx_fabric_q" \
            "rgmii_rxd: input read by fabric cell rx_fabric_q" \
-           "sram_a: output: its I/O logic sram_a\$tr_io\$IOL is in mode NONE"; do
+           "sram_a: output: its I/O logic sram_a\$tr_io\$IOL is in mode NONE" \
+           "sram_dq\[0\]: output enable driven by fabric cell sram_dq\[0\]\$tr_io\$invert_T" \
+           "sram_dq\[0\]: output enable: taken from the fabric on T" \
+           "sram_dq\[1\]: output enable: none, the pad always drives"; do
     grep -q "FAIL $pin" "$out/io_bad.log" || fail "I/O register fault not named: $pin"
 done
 echo "I/O register check caught: $(grep -c "FAIL " "$out/io_bad.log") lines, $(tail -n 1 "$out/io_bad.log")"
