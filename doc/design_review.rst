@@ -261,14 +261,14 @@ The findings are given in the following table.
 |     |          | sweep waited, neither would  |                                  |                                          |
 |     |          | move.                        |                                  |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
-| R21 | high     | The SRAM controller writes   | Fixed in the RTL. The data pins  | State engine unit test with tCLZ and     |
-|     |          | in one cycle and reads in    | drive only in the first half of  | tCHZ in its bank model: passes. The      |
-|     |          | the next. The SRAM samples   | the write data cycle, and a read | top-level cases stopped by bus           |
-|     |          | the write data at its edge   | never follows a write in the     | contention before now pass on a clean    |
-|     |          | and starts driving read data | next cycle. The idle cycle costs | clone of commit 648b8af.                 |
-|     |          | 1.0 ns (tCLZ) later. An      | bank time (R25).                 |                                          |
-|     |          | output enable of the data    |                                  |                                          |
-|     |          | pins switched by the state   |                                  |                                          |
+| R21 | high     | The SRAM controller writes   | Fixed in the RTL. A read never   | State engine unit test with tCLZ and     |
+|     |          | in one cycle and reads in    | follows a write in the next      | tCHZ in its bank model: passes. The      |
+|     |          | the next. The SRAM samples   | cycle, and the data pins drive   | top-level cases stopped by bus           |
+|     |          | the write data at its edge   | for the whole write data cycle,  | contention before now pass on a clean    |
+|     |          | and starts driving read data | their enable in the tristate     | clone of commit 648b8af.                 |
+|     |          | 1.0 ns (tCLZ) later. An      | register of each I/O cell. The   |                                          |
+|     |          | output enable of the data    | idle cycle costs bank time       |                                          |
+|     |          | pins switched by the state   | (R25).                           |                                          |
 |     |          | clock releases the bus only  |                                  |                                          |
 |     |          | at the next state edge, T −  |                                  |                                          |
 |     |          | φ = 8.3 ns after that SRAM   |                                  |                                          |
@@ -550,14 +550,14 @@ The findings are given in the following table.
 |     |          | for its migration instead of |                                  |                                          |
 |     |          | one sweep period.            |                                  |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
-| R48 | high     | A state reset cleared the    | Fixed. The toggle pair is never  | Top-level case top_reset_state,          |
-|     |          | write-enable toggle of the   | reset, and a reset clears only   | variant A: the SRAM model reported       |
-|     |          | SRAM data pins at a rising   | the write pipeline               | contention at 5.95 ms before the fix     |
-|     |          | edge while its falling-edge  | (rtl/shell/sram_ctrl.v).         | and passes after it.                     |
-|     |          | copy still held a one, so    |                                  |                                          |
-|     |          | the pins drove for half a    |                                  |                                          |
-|     |          | cycle against the bank's     |                                  |                                          |
-|     |          | read data of an access in    |                                  |                                          |
+| R48 | high     | A state reset cleared the    | Fixed. The enable is now the     | Top-level case top_reset_state,          |
+|     |          | write-enable toggle of the   | tristate register of each I/O    | variant A: the SRAM model reported       |
+|     |          | SRAM data pins at a rising   | cell, loaded from the write      | contention at 5.95 ms before the fix     |
+|     |          | edge while its falling-edge  | pipeline, so it holds no         | and passes after it.                     |
+|     |          | copy still held a one, so    | half-cycle state, and a write    |                                          |
+|     |          | the pins drove for half a    | data cycle that starts at the    |                                          |
+|     |          | cycle against the bank's     | edge taking a state reset is not |                                          |
+|     |          | read data of an access in    | driven (rtl/shell/sram_ctrl.v).  |                                          |
 |     |          | flight.                      |                                  |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
 | R49 | high     | Variant A at 988ac9f:        | Fixed. Read-back through a       | Router2 map of f631668: 54,484 summed    |

@@ -190,58 +190,45 @@ address, control and data hold     tH      0.5 ns min
 The period T is 11.11 ns. Address, control and write data leave the output
 registers of the device on the rising edge of the state clock, and sram_clk
 leaves its ODDRX1F cell with the same delay, lagging by the PLL phase φ =
-2.778 ns (90°). The budget also assumes an output delay of the device of 1.0
-to 2.5 ns, equal for sram_clk and the other outputs, an input register setup
-of 0.5 ns and hold of 0.6 ns at the pad, 0.5 ns of skew between clocks and
-outputs, and 0.5 ns of board flight each way with the clock traces matched to
-address and data. These figures are assumed until the SRAM datasheet and the
-routed delays replace them. The relations and their margins are given in the
-following table.
+2.5 ns (81°). The output enable of the data pins is the tristate register of
+their I/O cells on the state clock. The budget assumes 0.5 ns of skew between
+clocks and outputs and 0.5 ns of board flight each way, with the clock traces
+matched to address and data. The device's own output delays and input setup
+come from its I/O cell figures. Specification section 11.3 gives every
+relation with its margin at this phase, and every margin is positive there.
+The relations that bound φ are given in the following table.
 
-+------------------------------+-------------------------------+--------------+--------------------+
-| Relation                     | Requirement                   | Range of φ   | Margin at 2.778 ns |
-+==============================+===============================+==============+====================+
-| setup at the SRAM            | φ − 0.5 ≥ tS                  | φ ≥ 2.0 ns   | 0.78 ns            |
-+------------------------------+-------------------------------+--------------+--------------------+
-| hold at the SRAM             | T − φ − 0.5 ≥ tH              | φ ≤ 10.1 ns  | 7.3 ns             |
-+------------------------------+-------------------------------+--------------+--------------------+
-| read capture on the next     | φ + 2.5 + 0.5 + tCO + 0.5 +   | φ ≤ 3.41 ns  | 0.63 ns            |
-| state edge                   | 0.5 + 0.5 ≤ T                 |              |                    |
-+------------------------------+-------------------------------+--------------+--------------------+
-| read hold                    | T + φ + 1.0 + 0.5 + tOH + 0.5 | any φ ≥ 0    | 4.7 ns             |
-|                              | ≥ T + 0.6 + 0.5               |              |                    |
-+------------------------------+-------------------------------+--------------+--------------------+
-| read followed by a write     | the SRAM is off tCHZ after    | T − φ ≥ tCHZ | 5.3 ns             |
-|                              | its edge before the device    |              |                    |
-|                              | drives                        |              |                    |
-+------------------------------+-------------------------------+--------------+--------------------+
-| write followed by a read     | the device is off within tCLZ | see below    | see below          |
-|                              | after the SRAM edge that      |              |                    |
-|                              | samples its data              |              |                    |
-+------------------------------+-------------------------------+--------------+--------------------+
++------------------------------+-------------------------------+--------------------+
+| Relation                     | Requirement                   | Range of φ         |
++==============================+===============================+====================+
+| setup of address and control | the address is valid tS       | φ > 2.034 ns       |
+| at the SRAM                  | before the SRAM edge          |                    |
++------------------------------+-------------------------------+--------------------+
+| setup of write data at the   | the data is driven and valid  | φ > 2.228 ns       |
+| SRAM                         | tS before the SRAM edge       |                    |
++------------------------------+-------------------------------+--------------------+
+| read capture on the next     | read data is valid at the     | φ < 2.721 ns       |
+| state edge                   | device's input setup          |                    |
++------------------------------+-------------------------------+--------------------+
 
 Read data of a command at SRAM edge n is driven after edge n + 1 and captured
 by the IDDRX1F cells on the first state clock edge after SRAM edge n + 1, so
 a read delivers its data to the state engine at a fixed cycle after its
-command (Specification, section 5.13). The write-to-read hand-over cannot be
-met by an output enable of the data pins switched on the state clock, which
-would release the bus T − φ = 8.3 ns after the SRAM edge while the SRAM
-starts to drive 1.0 ns after it. As built, the data pins drive only in the
-first half of the write data cycle, their enable being switched by both
-edges of the state clock in the fabric, and a read never follows a write in
-the next cycle. The state engine groups its writes into bursts with one idle
-cycle after each burst. The SRAM model of tests/sim/zbt_sram.v, used by the
-state engine unit test and the top-level testbench, checks tCLZ and tCHZ
-against this schedule, and the unit test shows it reporting contention when
-the idle cycle is removed.
+command (Specification, section 5.13). The data pins drive for the whole write
+data cycle and release the bus after the next state edge, while the SRAM
+starts to drive tCLZ after the SRAM edge that samples the write data, so a
+read never follows a write in the next cycle. The state engine groups its
+writes into bursts with one idle cycle after each burst. A write may follow a
+read at once. The SRAM model of tests/sim/zbt_sram.v, used by the state
+engine unit test and the top-level testbench, checks tCLZ and tCHZ against
+this schedule, and the unit test shows it reporting contention when the idle
+cycle is removed.
 
 The figures of this section are assumptions. No SRAM part has been chosen,
-the routed delays of the data pins and of their fabric enable have not been
-extracted, and the setup and hold figures differ between the SRAM model of
-the testbench (tS 1.5 ns, tH 0.5 ns) and the PLL phase derivation of the
-design (1.4 ns and 0.4 ns). The top-level runs recorded bus contention in a
-write followed by a read before the idle cycle was added, and no top-level
-run since has been recorded (Design Review, R21).
+and no routed run checks the pins against them. The SRAM model of the
+testbench uses the setup and hold of the table above (tS 1.5 ns, tH 0.5 ns).
+The top-level runs recorded bus contention in a write followed by a read
+before the idle cycle was added (Design Review, R21).
 
 5 Host SPI port
 ===============

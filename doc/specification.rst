@@ -887,23 +887,23 @@ low. A command presented by the state engine in cycle t is on the pins from
 edge t + 3, and its read data reaches the engine in cycle t + 7, which holds
 while the bank clock lags the state clock by less than one period.
 
-The data pins drive only in the first half of the write data cycle, while
-the bank registers the data on its lagging clock. Their output enable is the
-exclusive OR of a rising-edge toggle and its falling-edge copy, one pair per
-byte lane in the fabric beside the pins, because the ECP5 I/O cell has no
-tristate register outside the DQS groups. The bank leaves high impedance
-tCLZ after the edge that samples the write data, while these pins still
-drive, so a read must not follow a write in the next command cycle. The state
-engine groups its writes into bursts and leaves one idle cycle after each
-burst (section 5.10), so the idle cycles cost one cycle per burst instead of
-one per write. A write may follow a read at once. The SRAM model of the
-testbench flags contention on the data pins, and the state engine unit test
-shows that it fails when the idle cycle is removed. The SRAM controller unit
-test checks in both halves of every cycle that the data pins drive only in
-the first half of a write data cycle, during and after state resets as
-well, and shows its check failing when a read follows a write at once. The timing of these pins
-has not been checked against an SRAM part or the routed delays (Interface
-Specification, section 4).
+The data pins drive for the whole write data cycle. The output enable of each
+pin is the tristate register of its I/O cell, an OFS1P3BX flip-flop on the
+state clock that drives T of the pad buffer directly, which nextpnr packs into
+the I/O logic. Nine flip-flops, one per byte lane, mark the write data cycle
+in the cycle before it, and a write data cycle that starts at the edge that
+takes a state reset is not driven. The bank leaves high impedance tCLZ after the edge that samples the write
+data, while these pins drive until the next state edge, so a read must not
+follow a write in the next command cycle. The state engine groups its writes
+into bursts and leaves one idle cycle after each burst (section 5.10), so the
+idle cycles cost one cycle per burst instead of one per write. A write may
+follow a read at once. The SRAM model of the testbench flags contention on the
+data pins, and the state engine unit test shows that it fails when the idle
+cycle is removed. The SRAM controller unit test checks twice in each half of
+every cycle that the data pins drive in the write data cycles and in no
+other, during and after state resets as well, and shows its check failing when
+a read follows a write at once. The timing of these pins is budgeted in
+section 11.3 with the I/O cell delays and assumed part figures.
 
 5.14 State pipeline model
 -------------------------
@@ -1137,10 +1137,10 @@ PLL1  5         18         5 MHz   5          450 MHz  90 MHz   5          90 MH
 ====  ========  =========  ======  =========  =======  =======  =========  =======
 
 The phase of sram_clk is set by CLKOS_CPHASE and CLKOS_FPHASE of PLL1 in
-steps of 1/8 of a VCO period (278 ps). CLKOS lags CLKOP by 1 2/8 VCO periods
-(CPHASE 5 against 4, FPHASE 2), 2.778 ns or 90°. The interface specification
-gives its timing budget in its section on the SRAM bank, and section 11.3
-derives it with the I/O cell figures.
+steps of 1/8 of a VCO period (278 ps). CLKOS lags CLKOP by 1 1/8 VCO periods
+(CPHASE 5 against 4, FPHASE 1), 2.5 ns or 81°. Section 11.3 derives this
+phase from the setup relations of the SRAM budget, and make pll-check
+(scripts/flow_pll_check.py) checks the setting.
 
 7.2 Clock crossings
 -------------------
@@ -2202,6 +2202,7 @@ following table, from the fastest to the slowest corner of the model.
 Cell      Path                        Delay (ns)
 ========  ==========================  ==============
 ODDRX1F   clock to output             0.739 to 0.743
+TSREG     clock to tristate output    0.763
 IDDRX1F   input setup before clock    0.305
 IDDRX1F   input hold after clock      0.197
 LVCMOS25  output to pad               1.736 to 1.766
@@ -2213,8 +2214,9 @@ LVCMOS33  pad to input                0.921 to 0.970
 ========  ==========================  ==============
 
 An ODDRX1F output therefore reaches its pad 2.475 to 2.509 ns after the clock
-edge at its cell, and an IDDRX1F input needs 1.181 ns of setup and no hold at
-its pad (0.197 − 0.826 < 0). The model has no figure for the DELAYG cell or
+edge at its cell, the tristate register of an LVCMOS25 pin enables or releases
+its pad 2.510 to 2.703 ns after it, and an IDDRX1F input needs 1.181 ns of
+setup and no hold at its pad (0.197 − 0.826 < 0). The model has no figure for the DELAYG cell or
 the clock networks, gives setup and hold for the rising-edge register only,
 and does not vary its pad delays with drive, slew rate or load. A fabric
 flip-flop that samples an asynchronous pin is taken to need a window of 0.5 ns
@@ -2300,75 +2302,78 @@ The SRAM figures are the part-class figures of the Interface Specification,
 section 4.2, named tCO, tOH, tCLZ, tCHZ, tS and tH there (tKQ, tKQX, tKQLZ,
 tKQHZ, tS and tH in some data sheets), together with its 0.5 ns of skew
 between the state clock and sram_clk and its 0.5 ns of board flight each way,
-all assumed. The Trellis figures replace its assumed output delay of 1.0 to
-2.5 ns and its input setup of 0.5 ns and hold of 0.6 ns at the pad. Address,
-control and write data leave ODDRX1F cells on the state clock, both sram_clk
-outputs leave ODDRX1F cells on the clock that lags it by φ = 2.778 ns (section
-7.1), and read data is captured by IDDRX1F cells on the state clock. The one
-pin function not registered in its I/O cell is the output enable of the data
-pins, the exclusive OR of two fabric flip-flops (section 5.13). Its routed
-delay tEN, from the state clock edge to the enable input of the pin buffer,
-has not been extracted. T is 11.111 ns, and the flight of the matched clock
-and output traces cancels in the relations at the SRAM. The SRAM budget is
-given in the following table, in which every row also uses the cell figures
-(Trellis) and the 0.5 ns of skew (Interface 4.2, assumed).
+all assumed. Address, control and write data leave ODDRX1F cells on the state
+clock, both sram_clk outputs leave ODDRX1F cells on the clock that lags it by
+φ (section 7.1), and read data is captured by IDDRX1F cells on the state
+clock. The output enable of each data pin is the tristate register of its I/O
+cell (section 5.13), which the packed netlist of variant A shows on all 72
+data pins (make io-registers-a, runs/io-registers.md). Every SRAM pin
+function is therefore registered in its I/O cell, and every delay of the
+device in the budget is a cell figure. T is 11.111 ns, and the flight of the
+matched clock and output traces cancels in the relations at the SRAM.
+The SRAM budget at φ = 2.5 ns is given in the following table, in which every
+row also uses the cell figures (Trellis) and the 0.5 ns of skew (Interface
+4.2, assumed).
 
 +--------------------------+--------------------------------+--------------------------------+--------------------+
 | Relation                 | Figure and source              | Sum (ns)                       | Margin (ns)        |
 +==========================+================================+================================+====================+
-| setup of address and     | tS 1.5 ns (Interface 4.2,      | φ + 2.475 − 2.509 − 0.5 − tS   | 0.744              |
+| setup of address and     | tS 1.5 ns (Interface 4.2,      | φ + 2.475 − 2.509 − 0.5 − tS   | 0.466              |
 | control at the SRAM      | assumed)                       |                                |                    |
 +--------------------------+--------------------------------+--------------------------------+--------------------+
-| hold of address and      | tH 0.5 ns (Interface 4.2,      | T − φ + 2.475 − 2.509 − 0.5 −  | 7.299              |
+| hold of address and      | tH 0.5 ns (Interface 4.2,      | T − φ + 2.475 − 2.509 − 0.5 −  | 7.577              |
 | control at the SRAM      | assumed)                       | tH                             |                    |
 +--------------------------+--------------------------------+--------------------------------+--------------------+
-| setup of write data at   | tS 1.5 ns (Interface 4.2,      | φ + 2.475 − tEN − 1.940 − 0.5  | 1.313 − tEN        |
-| the SRAM, for tEN over   | assumed), tEN (not extracted)  | − tS                           |                    |
-| 0.569 ns                 |                                |                                |                    |
+| setup of write data at   | tS 1.5 ns (Interface 4.2,      | φ + 2.475 − 2.703 − 0.5 − tS   | 0.272              |
+| the SRAM                 | assumed)                       |                                |                    |
 +--------------------------+--------------------------------+--------------------------------+--------------------+
-| hold of write data at    | tH 0.5 ns (Interface 4.2,      | T/2 + tEN + 1.747 − φ − 2.509  | 1.016 + tEN        |
-| the SRAM                 | assumed), tEN (not extracted)  | − 0.5 − tH                     |                    |
+| hold of write data at    | tH 0.5 ns (Interface 4.2,      | T − φ + 2.475 − 2.509 − 0.5 −  | 7.577              |
+| the SRAM                 | assumed)                       | tH                             |                    |
 +--------------------------+--------------------------------+--------------------------------+--------------------+
-| setup of read data at    | tCO 3.2 ns, flight 0.5 ns each | T − φ − 2.509 − 0.5 − tCO −    | −0.057, fails      |
+| setup of read data at    | tCO 3.2 ns, flight 0.5 ns each | T − φ − 2.509 − 0.5 − tCO −    | 0.221              |
 | the IDDRX1F              | way (Interface 4.2, assumed)   | 0.5 − 1.181 − 0.5              |                    |
 +--------------------------+--------------------------------+--------------------------------+--------------------+
-| hold of read data at the | tOH 1.0 ns, flight 0.5 ns each | φ + 2.475 + 0.5 + tOH + 0.5 +  | 7.382              |
+| hold of read data at the | tOH 1.0 ns, flight 0.5 ns each | φ + 2.475 + 0.5 + tOH + 0.5 +  | 7.104              |
 | IDDRX1F                  | way (Interface 4.2, assumed)   | 0.629 − 0.5                    |                    |
 +--------------------------+--------------------------------+--------------------------------+--------------------+
-| write in the cycle after | tCHZ 3.0 ns, flight 0.5 ns     | T + tEN + 1.747 − φ − 2.509 −  | 3.571 + tEN        |
-| a read                   | (Interface 4.2, assumed), tEN  | 0.5 − tCHZ − 0.5               |                    |
-|                          | (not extracted)                |                                |                    |
+| write in the cycle after | tCHZ 3.0 ns, flight 0.5 ns     | T + 2.510 − φ − 2.509 − 0.5 −  | 4.112              |
+| a read                   | each way (Interface 4.2,       | tCHZ − 0.5 − 0.5               |                    |
+|                          | assumed)                       |                                |                    |
 +--------------------------+--------------------------------+--------------------------------+--------------------+
-| read in the cycle after  | tCLZ 1.0 ns, flight 0.5 ns     | φ + 2.475 + 0.5 + tCLZ − T/2 − | −1.243 − tEN,      |
-| a write                  | (Interface 4.2, assumed), tEN  | tEN − 1.940 − 0.5              | never issued       |
-|                          | (not extracted)                |                                |                    |
+| read in the cycle after  | tCLZ 1.0 ns, flight 0.5 ns     | φ + 2.475 + 0.5 + tCLZ − T −   | −8.339, never      |
+| a write                  | each way (Interface 4.2,       | 2.703 − 0.5 − 0.5              | issued             |
+|                          | assumed)                       |                                |                    |
 +--------------------------+--------------------------------+--------------------------------+--------------------+
-| read after a write and   | as above                       | the same plus T                | 9.868 − tEN        |
+| read after a write and   | as above                       | the same plus T                | 2.772              |
 | one idle cycle           |                                |                                |                    |
 +--------------------------+--------------------------------+--------------------------------+--------------------+
 
-The read capture has no margin. Its path sums to 11.168 ns against T, 0.057 ns
-short, where the Interface Specification finds 0.63 ns with its assumed input
-setup at the pad. It would hold for φ up to 2.721 ns or for a part with tCO up
-to 3.143 ns. The setup of address and control needs φ of at least 2.034 ns and
-the setup of write data at least tEN + 1.465 ns, so φ must lie between 2.034
-and 2.721 ns while tEN is under 0.569 ns, and the window narrows as tEN grows.
-The PLL steps of 0.278 ns place 2.222 and 2.5 ns inside the widest window, and
-2.778 ns lies outside every window. The setup of write data is positive only
-while tEN stays under 1.313 ns, which no run has shown.
+Write data is valid at its pad once both the ODDRX1F output (2.509 ns) and
+the tristate register (2.703 ns) have switched, so its setup takes the later
+of the two. It holds until the next ODDRX1F output or the release of the pad,
+at 2.475 and 2.510 ns after the next edge, so its hold is that of address and
+control. The three setup relations bound φ. Address and control need φ above
+2.034 ns, write data above 2.228 ns, and the read capture below 2.721 ns,
+where its path sums to T. The PLL steps of 0.278 ns place 2.5 ns alone inside
+the window of 2.228 to 2.721 ns. The step below, 2.222 ns, misses the setup of
+write data by 0.006 ns, and the step above, 2.778 ns, the read capture by
+0.057 ns. At 2.5 ns the smallest margin is 0.221 ns on the read capture, and
+every row of the table is positive.
 
 The ZBT protocol needs no idle cycle between a read and a write. The device
-drives a data pin only in the first half of the write data cycle, from tEN
-plus 1.747 to 1.940 ns after the rising state clock edge to the same delay
-after the falling edge. A write right after a read leaves 3.571 + tEN ns
-between the release of the bank, tCHZ after its edge, and the first drive of
-the device. A read right after a write would meet the device still driving
-when the bank leaves high impedance tCLZ after the edge that samples the write
-data, so the state engine never issues it and leaves one idle cycle after each
-write burst (section 5.13), which keeps the two drivers 9.868 − tEN ns apart.
-The cycles in which the write data and its enable meet and in which read data
-is captured rest on the latencies of the behavioural ODDRX1F and IDDRX1F
-models of the testbench, which have not been compared with the device.
+drives a data pin for the whole write data cycle, from 2.510 to 2.703 ns after
+the state clock edge that starts it to the same delay after the next edge. A
+write right after a read leaves 4.112 ns between the release of the bank,
+tCHZ after its edge, and the first drive of the device. A read right after a
+write would meet the device still driving when the bank leaves high impedance
+tCLZ after the edge that samples the write data, so the state engine never
+issues it and leaves one idle cycle after each write burst (section 5.13),
+which keeps the two drivers 2.772 ns apart. The tristate register has no
+pipeline stage, while the ODDRX1F passes its data on one edge after it
+samples it, so the enable of a write data cycle is loaded one edge after its
+data enters the ODDRX1F. This alignment, and the cycles in which read data is
+captured, rest on the latencies of the behavioural ODDRX1F and IDDRX1F models
+of the testbench, which have not been compared with the device.
 
 The host SPI port is sampled by two-stage synchronizers in the core clock
 (Tcore 10 ns). An SCK edge is taken at the first core edge after it reaches

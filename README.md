@@ -89,8 +89,8 @@ the committed seed (2) with the shell regions and write
 build/pnr-a-seed2/hcfw_top.bit (or pnr-b). The run fails, after packing,
 when a clock misses its target, when the hold check finds a violation or
 does not show that it ran, or when an RGMII or SRAM pin loses its I/O cell
-register. The figures of this file come from the tool versions given in the
-following table.
+register or an SRAM data pin its output enable register. The figures of
+this file come from the tool versions given in the following table.
 
 | Tool            | Version                                   |
 |-----------------|-------------------------------------------|
@@ -227,21 +227,31 @@ What is met and what is open is summarized in the following table.
    of its 16 slots, the stash compare and the decision pipeline. The rule
    read-back chain and the group copies of the rule engines add about 1,800
    flip-flops, and the placed design fills 79% of the logic cells.
-7. The SRAM pin timing, the RGMII output timing and the RGMII input delay
-   (DELAYG value 56) are budgeted in specification section 11.3, with the
-   SPI, MDIO and PHY reset and interrupt pins. The I/O cell delays come from
-   the Trellis timing model, the PHY and bus figures from RGMII 2.0 and IEEE
-   802.3 clause 22, and the SRAM and PHY part, board and skew figures are
-   assumed, since no part is chosen. nextpnr checks none of it. The SRAM
-   read capture misses by 0.057 ns at the 90° clock lag, and the write data
-   setup holds only while the routed output enable of the data pins, a
-   fabric path that is not extracted, stays under 1.313 ns. The RGMII
-   capture holds only while the RXC insertion delay stays within −0.645 and
-   +0.753 ns of the DELAYG delay. Neither delay is modelled, and four ports
-   take RXC on GR_PCLK pins with the same value. Both PHY delays must be on
-   (RGMII-ID), and transmit then leaves 0.27 ns. The MDC period and an
-   assumed 10 ms PHY reset minimum have no margin at a fast oscillator, and
-   the MISO delay can exceed its 40 ns figure at the routed path bounds.
+7. The SRAM pin timing, the RGMII output timing and the RGMII input
+   delay (DELAYG value 56) are budgeted in specification section 11.3,
+   with the SPI, MDIO and PHY reset and interrupt pins. The I/O cell
+   delays come from the Trellis timing model, the PHY and bus figures
+   from RGMII 2.0 and IEEE 802.3 clause 22, and the SRAM and PHY part,
+   board and skew figures are assumed, since no part is chosen. nextpnr
+   checks none of it. Every SRAM row has a positive margin at the
+   sram_clk lag of 2.5 ns (81°, 7a5a728), the least being 0.221 ns on
+   the read capture, 0.272 ns on the write data setup and 0.466 ns on
+   the address setup. The output enable of the data pins is the tristate
+   register of each I/O cell (8dd154d), which the packed netlist of
+   variant A shows for 72 of 72 pins (runs/io-registers.md). Variant B
+   was not packed. These margins rest on the assumed SRAM, skew and
+   board figures. A part with tCO above 3.421 ns or a skew above 0.721
+   ns breaks the read capture, and no other PLL step lies inside the
+   window of 2.228 to 2.721 ns. The enable of a write data cycle lines
+   up with its data only as far as the one-cycle latency of the
+   behavioural ODDRX1F model holds on the device. The RGMII capture
+   holds only while the RXC insertion delay stays within −0.645 and
+   +0.753 ns of the DELAYG delay. Neither delay is modelled, and four
+   ports take RXC on GR_PCLK pins with the same value. Both PHY delays
+   must be on (RGMII-ID), and transmit then leaves 0.27 ns. The MDC
+   period and an assumed 10 ms PHY reset minimum have no margin at a
+   fast oscillator, and the MISO delay can exceed its 40 ns figure at
+   the routed path bounds.
 8. The hash secret is zero at configuration, and the scrub that a state
    reset starts latches a zero secret as well, because it begins before the
    host's secret reaches the state domain (runs/interface-review.md). Until

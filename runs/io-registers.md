@@ -3,8 +3,7 @@
 ## 1 Check
 
 `scripts/io_registers.py NETLIST` reads the JSON that nextpnr-ecp5 writes
-with `--write` after packing (`--pack-only` is enough, 12 s for the whole
-design on one core) and checks every bit of rgmii_rxd, rgmii_rx_ctl,
+with `--write` after packing (`--pack-only` is enough) and checks every bit of rgmii_rxd, rgmii_rx_ctl,
 rgmii_txd, rgmii_tx_ctl, rgmii_txc, sram_dq, sram_a, sram_we_n,
 sram_adv_ld_n, sram_ce_n, sram_oe_n and sram_clk. Each pin is found by its
 pad net (port `B` of its TRELLIS_IO), and:
@@ -16,8 +15,11 @@ pad net (port `B` of its TRELLIS_IO), and:
 - an input pin's pad output `O` must be read only by such an I/O logic cell,
   which must give registered data (RXDATA or INFF), so no fabric cell reads
   the pad;
-- an output enable `T` driven by a fabric cell fails, except on sram_dq
-  (below), where each one is counted and printed as allowed;
+- an output enable `T` driven by a fabric cell fails on every pin;
+- every sram_dq pin must take its output enable on `IOLTO` from the
+  `IOLTO` output of its I/O logic, whose tristate register has its data
+  input `TSDATA0`, a clock and flip-flop mode, and the pad must select it
+  (`TRIMUX_TSREG = IOLTO`); an sram_dq pad with no enable at all fails too;
 - a port of the list missing from the netlist fails, so a renamed port is
   never read as a clean one.
 
@@ -30,54 +32,120 @@ flow/pnr.sh also writes the routed netlist of every full run
 (routed.json) and fails the run before its bitstream when the check fails
 on it, so the check is made on the routed design as well.
 
-## 2 Results
+## 2 Output enable of the data pins
 
-On the synthesized netlists of efc8777, packed with nextpnr-ecp5 0.11.1, and
-again through the make targets on a copy of the tree:
+Up to d551c5a the enable of each byte lane of sram_dq was the exclusive OR
+of a rising-edge toggle and its falling-edge copy, so that the pins drove in
+the first half of the write data cycle only. `T` of each of the 72 pads was
+driven by a LUT (`sram_dq[n]$tr_io$invert_T`), and its routed delay tEN was
+not extracted. The budget of specification section 11.3 held write data
+setup only while tEN stayed under 1.313 ns.
 
-    io_registers: pack-a: 72 sram_dq output enables from the fabric, allowed: ...
+The LUT is inserted by nextpnr itself. `nxio_to_tr` in `ecp5/cells.cc`
+(YosysHQ/nextpnr at 0a52133) turns every `$_TBUF_` in front of an I/O buffer
+into `T` through a new inverter LUT named `$invert_T`, so a behavioural
+tristate (`assign pin = enable ? data : 1'bz`) can never have its enable
+register in the I/O cell. The stored versions of `ecp5/pack.cc` (031725c8,
+c0901fb9) pack only the DDR primitives and TSHX2DQA/TSHX2DQSA, which need a
+DQS group, into the I/O logic. The installed 0.11.1 binary holds the
+strings `syn_useioff`, `ioff_dir`, `TRIMUX_TSREG`, `IOLOGIC_MODE_TSREG` and
+"Failed to pack flipflop '%s' with 'syn_useioff' set into IOLOGIC", and
+Yosys 0.69 maps the Diamond I/O registers (OFS1P3BX and the like) to
+TRELLIS_FF cells with `syn_useioff` and `ioff_dir = "output"`. The Trellis
+timing model of speed grade 8 has a TSREG mode with 0.763 ns from CLK to
+IOLTO.
+
+Pack-only runs of a one-pin design on ball A2 (bank 0, an SIOLOGIC site),
+with the pad instantiated as TRELLIS_IO, ODDRX1F data and IDDRX1F capture,
+showed what the packer does with each kind of flip-flop on `T`. They are
+given in the following table.
+
+| Flip-flop on T                                   | Packed result                                                          |
+|--------------------------------------------------|------------------------------------------------------------------------|
+| OFS1P3BX                                         | SIOLOGIC in mode IDDRX1_ODDRX1 with TSREG.REGSET SET, TSDATA0 and IOLTO; pad TRIMUX_TSREG = IOLTO |
+| plain RTL flip-flop                              | stays a TRELLIS_FF on `T`                                              |
+| TRELLIS_FF instantiated with `syn_useioff`       | nextpnr ends with `std::out_of_range` (`dict::at`) after "Packing constants"; three such pins together ended in a segmentation fault |
+| OFS1P3BX with OFS1P3DX data and IFS1P3DX capture | SIOLOGIC in mode IREG_OREG with all three registers                    |
+
+The SIOLOGIC has a single-edge tristate register, so the half-cycle enable
+cannot move into the cell. The enable now spans the whole write data cycle
+(rtl/shell/sram_ctrl.v): each data pin is a TRELLIS_IO in mode BIDIR whose
+`T` is an OFS1P3BX on the state clock with nothing between, nine flip-flops
+(one per byte lane, kept apart by `keep`) mark the write data cycle a cycle
+ahead, and a state reset gates their value on its way into the cells. The
+bank still must not read in the cycle after a write, which the state engine
+already keeps, and the sram_clk lag moved from 2.778 to 2.5 ns so that every
+row of the budget is positive (specification section 11.3). No cycle of the
+controller's protocol changed.
+
+## 3 Results
+
+`make pack-a` (728 s, synthesis 703 s of it) and `make io-registers-a`
+(59 s) on the RTL of this change, with nextpnr-ecp5 0.11.1:
+
+    io_registers: pack-a: 72 of 72 sram_dq output enables in the tristate registers of their I/O cells
     io_registers: pack-a: PASS, 185 pins of 12 ports registered in their I/O cells
-    io_registers: pack-b: 72 sram_dq output enables from the fabric, allowed: ...
-    io_registers: pack-b: PASS, 185 pins of 12 ports registered in their I/O cells
 
 185 pins are the 88 RGMII and 97 SRAM pins, and the packed netlist holds
-exactly 185 I/O logic cells (113 IOLOGIC, 72 SIOLOGIC), all in mode
-IDDRX1_ODDRX1. RGMII receive data and control go through their input delay
-(`INDD`/`DI`) into the IDDRX1F; rgmii_rxc drives only its global buffer and
-is not on the list.
+185 I/O logic cells (113 IOLOGIC, 72 SIOLOGIC), all in mode IDDRX1_ODDRX1.
+The 72 SIOLOGIC cells of sram_dq hold the tristate register with
+TSREG.REGSET SET and GSR DISABLED, like the DDR cells of the design. Their
+TSDATA0 inputs are driven by nine LUTs (`~drive_lane | state_rst`), eight
+pins each, from the nine flip-flops `drive_lane`. The packer log names each
+of the 72 `release_reg` cells as connected to its PIO. The results before
+and after the change are given in the following table.
 
-The one fabric path at these pins is the output enable of sram_dq: `T` of
-each of the 72 pads is driven by a LUT (`sram_dq[n]$tr_io$invert_T`) from
-`drive = drive_toggle ^ drive_follow`, a rising- and a falling-edge
-flip-flop per byte lane (rtl/shell/sram_ctrl.v). The SIOLOGIC of the top
-bank has a single tristate data input (TSDATA0, a single-edge register), so
-this half-cycle enable cannot be registered in the cell, as the RTL states.
-Its timing to the pins therefore depends on fabric routing and is not
-covered by any check here or by nextpnr (runs/hold-check.md, section 4);
-it stays in the hand budget of the specification.
+| Item                          | d551c5a                                                  | This change                                   |
+|-------------------------------|----------------------------------------------------------|-----------------------------------------------|
+| sram_dq output enable         | LUT on `T` from two fabric flip-flops per lane           | tristate register of the SIOLOGIC, on `IOLTO` |
+| enable delay in the budget    | tEN, routed, not extracted                               | 0.763 ns, Trellis TSREG                       |
+| make io-registers-a           | PASS, 72 enables from the fabric allowed                 | PASS, 72 of 72 enables registered             |
+| I/O logic cells               | 185                                                      | 185                                           |
 
-## 3 Bad inputs
+## 4 Bad inputs
 
-A real netlist, exp/iobad.v (rgmii_txd[0] through ODDRX1F, rgmii_rxd[0]
-through IDDRX1F, rgmii_txd[1] and rgmii_rxd[1] through fabric flip-flops),
-synthesized and packed with the pins located as in the LPF (nextpnr refuses
-I/O logic on an unconstrained pin):
+A copy of the packed variant A netlist with the pad of sram_dq[5] set back
+to `TRIMUX_TSREG = PADDT` and the enable of sram_dq[40] moved from `IOLTO`
+to `T`, driven by its lane LUT:
 
-    io_registers: FAIL rgmii_txd[1]: output driven by fabric cell fabric_out_TRELLIS_FF_Q (TRELLIS_FF) through I
-    io_registers: FAIL rgmii_rxd[1]: input read by fabric cell fabric_in_TRELLIS_FF_Q (TRELLIS_FF) on M
-    io_registers: iobad: FAIL, 2 of 4 pins not registered in their I/O cells
+    io_registers: pack-a-bad: 70 of 72 sram_dq output enables in the tristate registers of their I/O cells
+    io_registers: FAIL sram_dq[5]: output enable: the pad selects PADDT, not the tristate register (TRIMUX_TSREG)
+    io_registers: FAIL sram_dq[40]: output enable driven by fabric cell sram_ctrl.release_next_LUT4_Z_7 (TRELLIS_COMB)
+    io_registers: FAIL sram_dq[40]: output enable: taken from the fabric on T, not from the tristate register (IOLTO)
+    io_registers: pack-a-bad: FAIL, 2 of 185 pins not registered in their I/O cells
 
-The packer does not move a fabric flip-flop into the I/O cell by itself.
+The packed one-pin design with a plain RTL flip-flop on `T` (section 2):
 
-A copy of the packed variant A netlist with the ODDRX1F of sram_we_n removed
-and its data wired to the pad's `I`:
+    io_registers: FAIL sram_dq: output enable driven by fabric cell plain_TRELLIS_FF_Q (TRELLIS_FF)
+    io_registers: FAIL sram_dq: output enable: taken from the fabric on T, not from the tristate register (IOLTO)
 
-    io_registers: FAIL sram_we_n: output driven by fabric cell sram_ctrl.control_LUT4_Z (TRELLIS_COMB) through I
-    io_registers: pack-a-moved: FAIL, 1 of 185 pins not registered in their I/O cells
+The earlier bad inputs of this record, rgmii_txd[1] and rgmii_rxd[1]
+through fabric flip-flops in a synthesized and packed netlist and a packed
+netlist of efc8777 with the ODDRX1F of sram_we_n removed, failed by name
+then and were not run again.
 
 tests/unit/flow_scripts runs the check on two typed netlists of a few cells
-in tests/cases/io_registers: good.json (an output and an input through I/O
-logic, an sram_dq pin with its fabric enable) passes; bad.json fails on
-rgmii_txd driven by a fabric flip-flop, rgmii_rxd read by one, and sram_a
-whose I/O logic is a delay only (mode NONE); good.json against the full port
-list fails on the missing SRAM control ports.
+in tests/cases/io_registers. good.json (an output and an input through I/O
+logic, an sram_dq pin with its enable in the tristate register) passes.
+bad.json fails on rgmii_txd driven by a fabric flip-flop, rgmii_rxd read by
+one, sram_a whose I/O logic is a delay only (mode NONE), sram_dq[0] whose
+enable comes from a fabric LUT on `T` and sram_dq[1] with no enable, and
+good.json against the full port list fails on the missing SRAM control
+ports.
+
+## 5 Not checked
+
+- Variant B was not packed for this change (make io-registers-b not run).
+  Its sram_ctrl is the same module.
+- No routed run was made. nextpnr times the fabric path from `drive_lane`
+  through the lane LUT to `TSDATA0` as a register input of the state clock,
+  and ignores `IOLTO` to the pad, which the budget of section 11.3 covers
+  with the Trellis figures.
+- The tristate register starts set (released) only if the device loads it
+  at configuration with GSR disabled, which the design assumes for every
+  register.
+- The enable of a write data cycle is loaded one edge after its data enters
+  the ODDRX1F. That alignment rests on the one-cycle latency of the
+  behavioural ODDRX1F model, which has not been compared with the device.
+- The packer source of the installed 0.11.1 was not among the stored
+  versions read. Its behaviour was taken from the pack-only runs above.
