@@ -43,8 +43,9 @@ build --Mdir "$out/contention" -o tb_contention -DNO_TURNAROUND > "$out/build_co
     || { tail -n 30 "$out/build_contention.log"; echo "FAIL state_engine: contention build"; exit 1; }
 "$out/contention/tb_contention" +verilator+quiet +verilator+error+limit+100000 \
     > "$out/contention.log" 2>&1 || true
-if grep -v "^- " "$out/contention.log" | tail -n 1 | grep -qx "PASS"; then
-    echo "contention check: fires without the turnaround cycle ($(grep -c 'contention on DQ' "$out/contention.log") reports)"
+reports=$(grep -c 'contention on DQ' "$out/contention.log")
+if grep -v "^- " "$out/contention.log" | tail -n 1 | grep -qx "PASS" && [ "$reports" -gt 0 ]; then
+    echo "contention check: fires without the turnaround cycle ($reports reports)"
 else
     tail -n 5 "$out/contention.log"
     echo "FAIL state_engine: the SRAM model saw no contention without the turnaround cycle"

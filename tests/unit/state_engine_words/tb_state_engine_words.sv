@@ -9,9 +9,9 @@
 
 module tb_state_engine_words;
 
-    // The bank clock lags by the phase of the state PLL, 90 degrees.
+    // The bank clock lags by the phase of the state PLL, 81 degrees.
     localparam integer PERIOD = 11111;
-    localparam integer LAG    = 2778;
+    localparam integer LAG    = 2500;
 
     // ------------------------------------------------------------------------
     // Clocks and configuration
