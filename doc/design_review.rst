@@ -550,11 +550,11 @@ The findings are given in the following table.
 |     |          | for its migration instead of |                                  |                                          |
 |     |          | one sweep period.            |                                  |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
-| R48 | high     | A state reset cleared the    | Fixed. The enable is now the     | Top-level case top_reset_state,          |
-|     |          | write-enable toggle of the   | tristate register of each I/O    | variant A: the SRAM model reported       |
-|     |          | SRAM data pins at a rising   | cell, loaded from the write      | contention at 5.95 ms before the fix     |
-|     |          | edge while its falling-edge  | pipeline, so it holds no         | and passes after it.                     |
-|     |          | copy still held a one, so    | half-cycle state, and a write    |                                          |
+| R48 | high     | A state reset cleared the    | Fixed. The enable is now the     | Top-level case top_reset_state, variant  |
+|     |          | write-enable toggle of the   | tristate register of each I/O    | A: the SRAM model reported contention at |
+|     |          | SRAM data pins at a rising   | cell, loaded from the write      | 5.95 ms before the fix and passes after  |
+|     |          | edge while its falling-edge  | pipeline, so it holds no         | it, and again with the enable in the I/O |
+|     |          | copy still held a one, so    | half-cycle state, and a write    | cells (runs/io-registers.md, section 4). |
 |     |          | the pins drove for half a    | data cycle that starts at the    |                                          |
 |     |          | cycle against the bank's     | edge taking a state reset is not |                                          |
 |     |          | read data of an access in    | driven (rtl/shell/sram_ctrl.v).  |                                          |

@@ -150,6 +150,7 @@ What is met and what is open is summarized in the following table.
 | Frames lost that the model does not predict, rate run | none                           | none in the six runs on the RTL of 081b9fd (64 bytes with the keyed and with the zero secret, mixed sizes, both variants) | runs/rate-runs.md, section 13 |
 | Latency, idle egress port              | under 2 µs                     | not met by derivation in B: the youngest of eight aligned hits in S with moves home 2,001.9 ns with the routed crossing bounds, 2,046.3 ns with a sweep search group (A 1,979.7 ns); rate-run probes on the RTL of 081b9fd worst A 1,735.6 ns and B 1,947.6 ns at 64 bytes with the keyed secret, A 1,629.7 and B 1,688.9 ns with mixed sizes; directed cases in section 10.7 | specification, sections 10.4 and 10.7 |
 | SRAM bank budget, peak mix             | within 70% efficiency of the raw bank | met by derivation: A 71.9% and B 94.9% of the usable figure; rate run of B 81.2% busy at 6.142 words per lookup, 91.5% efficiency (efc8777) | specification, section 10.3 |
+| SRAM pin timing                        | positive margin in every row   | met by derivation with assumed part, skew and board figures at the 2.5 ns sram_clk lag (7a5a728), least 0.221 ns on the read capture; output enable in the tristate register of all 72 data pins of packed variant A (8dd154d), variant B not packed | specification, section 11.3; runs/io-registers.md |
 | Planted faults                         | every fault caught             | 20 of 20 live rows caught by their checks' own failing verdicts: F15 and F16 through tests/run_tests.py at 1ab18b7 by the new unit.sram_ctrl and unit.state_limiter, the other 18 at an export of 7b118eb; F08 shown equivalent, F16 masked at the device pins (runs/planted-faults.md, section 7.5) | runs/planted-faults.md |
 | Netlist smoke run, both variants       | passes                         | top_gate_smoke passes on the synthesized netlist of both variants, identical at the pins to the RTL run | runs/gate-smoke.md |
 | Four-state run after reset             | no unknown control output      | passes in both variants through the PHY reset release and one forwarded frame per port, with the TX data pins and the SRAM read path checked: A 1,139 µs in 294 s, B 8,039 µs in 2,155 s (4dcafec) | runs/fourstate.md |

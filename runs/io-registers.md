@@ -102,7 +102,38 @@ and after the change are given in the following table.
 | make io-registers-a           | PASS, 72 enables from the fabric allowed                 | PASS, 72 of 72 enables registered             |
 | I/O logic cells               | 185                                                      | 185                                           |
 
-## 4 Bad inputs
+## 4 Tests of the change
+
+The tests were run through tests/run_tests.py with one or two jobs, on the
+RTL of 8dd154d and 7a5a728 and the testbenches of 8fa344b, beside the
+place-and-route runs of the machine (load average about 21 on 5 cores). The
+results are given in the following table.
+
+| Test                      | Result                                                         | Time    |
+|---------------------------|----------------------------------------------------------------|---------|
+| unit.sram_ctrl            | PASS, 4,552 pin samples, 1,188 in write data cycles, no contention; both negative runs caught | 16 s |
+| fault.F15                 | PASS, caught by unit.sram_ctrl (72 pins driven outside a write data cycle) | 23 s |
+| unit.clock_reset          | PASS                                                           | 20 s    |
+| unit.plant_faults         | PASS, after the fault elaboration reads flow/lint_cells.v      | 301 s   |
+| unit.flow_scripts         | PASS                                                           | 2 s     |
+| unit.flow_settings        | PASS                                                           | 5 s     |
+| make pll-check            | PASS, sram_clk_shifted 81.0 deg, 2.500 ns                      | 1 s     |
+| flow/lint.sh              | both variants clean                                            | 8 s     |
+| make pack-a               | done, 185 I/O logic cells                                      | 728 s   |
+| make io-registers-a       | PASS, 72 of 72 enables registered                              | 59 s    |
+| case.top_gate_smoke (A)   | PASS, with tb.build and tb.snapshot.plain                      | 485 s   |
+| case.top_reset_state (A)  | PASS, no SRAM model report                                     | 381 s   |
+| unit.state_engine         | PASS, 887 results, no SRAM model error; contention run 34 reports | 820 s |
+| unit.state_engine_words   | PASS                                                           | 191 s   |
+| unit.state_engine_latency | FAIL as listed in tests/known_failures.txt, variant B 1,538.3 ns | 236 s |
+
+unit.plant_faults first failed, because its Verilator elaboration of each
+faulty copy did not know OFS1P3BX and TRELLIS_IO. The first run of
+unit.state_engine failed in its contention build, where four verdicts
+differ because the pins now drive through the capture edge of the read
+data (8fa344b).
+
+## 5 Bad inputs
 
 A copy of the packed variant A netlist with the pad of sram_dq[5] set back
 to `TRIMUX_TSREG = PADDT` and the enable of sram_dq[40] moved from `IOLTO`
@@ -133,10 +164,11 @@ enable comes from a fabric LUT on `T` and sram_dq[1] with no enable, and
 good.json against the full port list fails on the missing SRAM control
 ports.
 
-## 5 Not checked
+## 6 Not checked
 
 - Variant B was not packed for this change (make io-registers-b not run).
-  Its sram_ctrl is the same module.
+  Its sram_ctrl is the same module. No case of variant B, no other case of
+  variant A, the netlist run and the four-state run were made.
 - No routed run was made. nextpnr times the fabric path from `drive_lane`
   through the lane LUT to `TSDATA0` as a register input of the state clock,
   and ignores `IOLTO` to the pad, which the budget of section 11.3 covers
