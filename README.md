@@ -95,8 +95,8 @@ the committed seed (2) with the shell regions and write
 build/pnr-a-seed2/hcfw_top.bit (or pnr-b). The run fails, after packing,
 when a clock misses its target, when the hold check finds a violation or
 does not show that it ran, or when an RGMII or SRAM pin loses its I/O cell
-register. The figures of this file come from the tool versions given in the
-following table.
+register or an SRAM data pin its output enable register. The figures of
+this file come from the tool versions given in the following table.
 
 | Tool            | Version                                   |
 |-----------------|-------------------------------------------|
@@ -159,6 +159,7 @@ What is met and what is open is summarized in the following table.
 | Frames lost that the model does not predict, rate run | none                           | none in the six runs on the RTL of 081b9fd (64 bytes with the keyed and with the zero secret, mixed sizes, both variants) | runs/rate-runs.md, section 13 |
 | Latency, idle egress port              | under 2 µs                     | met by derivation: the youngest of eight aligned hits in S with moves home and a sweep search group 1,901.9 ns in B and 1,885.2 ns in A with the routed crossing bounds (unit.state_engine_latency passes); rate-run probes on the RTL of 081b9fd worst A 1,735.6 ns and B 1,947.6 ns at 64 bytes with the keyed secret, A 1,629.7 and B 1,688.9 ns with mixed sizes, not repeated on the present RTL; directed cases in section 10.7 | specification, sections 10.4 and 10.7, runs/latency-bound.md |
 | SRAM bank budget, peak mix             | within 70% efficiency of the raw bank | met by derivation: A 74.9% and B 98.8% of the usable figure with every group of S full; rate run of B 81.2% busy at 6.142 words per lookup, 91.5% efficiency, on efc8777 with short groups of S, not repeated | specification, section 10.3 |
+| SRAM pin timing                        | positive margin in every row   | met by derivation with assumed part, skew and board figures at the 2.5 ns sram_clk lag (7a5a728), least 0.221 ns on the read capture; output enable in the tristate register of all 72 data pins of packed variant A (8dd154d), variant B not packed | specification, section 11.3; runs/io-registers.md |
 | Planted faults                         | every fault caught             | 20 of 20 live rows caught by their checks' own failing verdicts: F15 and F16 through tests/run_tests.py at 1ab18b7 by the new unit.sram_ctrl and unit.state_limiter, the other 18 at an export of 7b118eb; F08 shown equivalent, F16 masked at the device pins (runs/planted-faults.md, section 7.5) | runs/planted-faults.md |
 | Netlist smoke run, both variants       | passes                         | top_gate_smoke passes on the synthesized netlist of both variants, identical at the pins to the RTL run | runs/gate-smoke.md |
 | Four-state run after reset             | no unknown control output      | passes in both variants through the PHY reset release and one forwarded frame per port, with the TX data pins and the SRAM read path checked: A 1,139 µs in 294 s, B 8,039 µs in 2,155 s (4dcafec) | runs/fourstate.md |
@@ -236,21 +237,31 @@ What is met and what is open is summarized in the following table.
    of its 16 slots, the stash compare and the decision pipeline. The rule
    read-back chain and the group copies of the rule engines add about 1,800
    flip-flops, and the placed design fills 79% of the logic cells.
-7. The SRAM pin timing, the RGMII output timing and the RGMII input delay
-   (DELAYG value 56) are budgeted in specification section 11.3, with the
-   SPI, MDIO and PHY reset and interrupt pins. The I/O cell delays come from
-   the Trellis timing model, the PHY and bus figures from RGMII 2.0 and IEEE
-   802.3 clause 22, and the SRAM and PHY part, board and skew figures are
-   assumed, since no part is chosen. nextpnr checks none of it. The SRAM
-   read capture misses by 0.057 ns at the 90° clock lag, and the write data
-   setup holds only while the routed output enable of the data pins, a
-   fabric path that is not extracted, stays under 1.313 ns. The RGMII
-   capture holds only while the RXC insertion delay stays within −0.645 and
-   +0.753 ns of the DELAYG delay. Neither delay is modelled, and four ports
-   take RXC on GR_PCLK pins with the same value. Both PHY delays must be on
-   (RGMII-ID), and transmit then leaves 0.27 ns. The MDC period and an
-   assumed 10 ms PHY reset minimum have no margin at a fast oscillator, and
-   the MISO delay can exceed its 40 ns figure at the routed path bounds.
+7. The SRAM pin timing, the RGMII output timing and the RGMII input
+   delay (DELAYG value 56) are budgeted in specification section 11.3,
+   with the SPI, MDIO and PHY reset and interrupt pins. The I/O cell
+   delays come from the Trellis timing model, the PHY and bus figures
+   from RGMII 2.0 and IEEE 802.3 clause 22, and the SRAM and PHY part,
+   board and skew figures are assumed, since no part is chosen. nextpnr
+   checks none of it. Every SRAM row has a positive margin at the
+   sram_clk lag of 2.5 ns (81°, 7a5a728), the least being 0.221 ns on
+   the read capture, 0.272 ns on the write data setup and 0.466 ns on
+   the address setup. The output enable of the data pins is the tristate
+   register of each I/O cell (8dd154d), which the packed netlist of
+   variant A shows for 72 of 72 pins (runs/io-registers.md). Variant B
+   was not packed. These margins rest on the assumed SRAM, skew and
+   board figures. A part with tCO above 3.421 ns or a skew above 0.721
+   ns breaks the read capture, and no other PLL step lies inside the
+   window of 2.228 to 2.721 ns. The enable of a write data cycle lines
+   up with its data only as far as the one-cycle latency of the
+   behavioural ODDRX1F model holds on the device. The RGMII capture
+   holds only while the RXC insertion delay stays within −0.645 and
+   +0.753 ns of the DELAYG delay. Neither delay is modelled, and four
+   ports take RXC on GR_PCLK pins with the same value. Both PHY delays
+   must be on (RGMII-ID), and transmit then leaves 0.27 ns. The MDC
+   period and an assumed 10 ms PHY reset minimum have no margin at a
+   fast oscillator, and the MISO delay can exceed its 40 ns figure at
+   the routed path bounds.
 8. The hash secret is zero at configuration, and the scrub that a state
    reset starts latches a zero secret as well, because it begins before the
    host's secret reaches the state domain (runs/interface-review.md). Until
