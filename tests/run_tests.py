@@ -535,6 +535,14 @@ def main():
     tests = collect(arguments.suite, arguments.cases, skipped)
     globs = arguments.only or ["*"]
     selected = [test for test in tests if any(fnmatch.fnmatch(test.name, g) for g in globs)]
+
+    # A glob that selects nothing is a mistyped name, never an empty pass
+    unmatched = [g for g in globs if not any(fnmatch.fnmatch(test.name, g) for test in tests)]
+    if unmatched:
+        print("run_tests: no test of suite %s matches %s" % (arguments.suite, ", ".join(unmatched)),
+              file=sys.stderr)
+        print("0 passed, 1 failed")
+        return 1
     needed = needed_by(selected, tests)
     tests = [test for test in tests if test in selected or test.name in needed]
 
