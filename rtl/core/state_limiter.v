@@ -37,9 +37,12 @@ module state_limiter (
 
     // A take and a refill never meet in one cycle: the refill waits for the
     // next cycle without a take, so each update passes one carry chain.
+    // An open while LIMIT_RATE is 0 spends no token, so the bucket is as
+    // full as before when the limiter is turned on.
     reg  [15:0] tokens;
     reg         refill_due;
 
+    wire        spend   = take && !unlimited;
     wire [15:0] raised  = tokens + rate;
     wire        clipped = rate_above_burst || tokens > clip_level;
 
@@ -49,7 +52,7 @@ module state_limiter (
             tokens     <= 16'hFFFF;
             refill_due <= 1'b0;
         end else begin
-            if (take) begin
+            if (spend) begin
                 if (tokens != 16'd0)
                     tokens <= tokens - 16'd1;
             end else if (refill_due) begin
@@ -59,7 +62,7 @@ module state_limiter (
             end
             if (ms_pulse)
                 refill_due <= 1'b1;
-            else if (!take)
+            else if (!spend)
                 refill_due <= 1'b0;
         end
 
@@ -78,7 +81,7 @@ module state_limiter (
         has_one     <= tokens != 16'd0;
         has_two     <= tokens[15:1] != 15'd0;
         has_three   <= tokens > 16'd2;
-        take_before <= take & ~rst;
+        take_before <= spend & ~rst;
     end
 
     assign token_ok = unlimited ||

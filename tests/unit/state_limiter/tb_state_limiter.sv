@@ -100,14 +100,29 @@ module tb_state_limiter;
     initial begin
         inject_error = $test$plusargs("inject_error");
 
-        // Disabled at the configuration default; opens still take tokens
+        // Disabled at the configuration default, where opens spend no token
         state_reset(16'd0, 16'd64);
         opens(200, granted);
         check(granted == 200, $sformatf("LIMIT_RATE 0: %0d of 200 opens with a token", granted));
         configure(16'd5, 16'd64);
-        expect_opens(0, "rate 5 after 200 unlimited opens");
+        expect_opens(64, "rate 5 after 200 unlimited opens");
         millisecond;
         expect_opens(5, "rate 5, one millisecond later");
+
+        // Turned off and on again with tokens left
+        expect_opens(0, "rate 5, bucket drained");
+        configure(16'd0, 16'd64);
+        millisecond;
+        opens(100, granted);
+        check(granted == 100, $sformatf("LIMIT_RATE 0 again: %0d of 100 opens with a token",
+                                        granted));
+        configure(16'd5, 16'd64);
+        expect_opens(0, "rate 5 after 100 unlimited opens on an empty bucket");
+        millisecond;
+        configure(16'd0, 16'd64);
+        opens(50, granted);
+        configure(16'd5, 16'd64);
+        expect_opens(5, "rate 5 after 50 unlimited opens on 5 tokens");
 
         // Full after a state reset, up to the top of the LIMIT_BURST range
         state_reset(16'd1, 16'd1);
