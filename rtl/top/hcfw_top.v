@@ -598,66 +598,37 @@ module hcfw_top #(
     wire [127:0] hash_secret;
     wire         scrub_pulse;
 
-    // The scrub request travels in the same word as the secret, so the state
-    // domain never starts a scrub with a secret older than the request.
-    reg scrub_toggle;
+    wire [14:0]  idle_tcp_state;
+    wire [14:0]  idle_embryonic_state;
+    wire [14:0]  idle_other_state;
+    wire [14:0]  linger_state;
+    wire [15:0]  limit_rate_state;
+    wire [15:0]  limit_burst_state;
+    wire [127:0] hash_secret_state;
+    wire         scrub_request_state;
 
-    always @(posedge core_clk or posedge core_global_rst)
-        if (core_global_rst)
-            scrub_toggle <= 1'b0;
-        else if (scrub_pulse)
-            scrub_toggle <= ~scrub_toggle;
-
-    localparam CONFIG_WIDTH = 1 + 128 + 2*16 + 4*15;
-    localparam [CONFIG_WIDTH-1:0] CONFIG_RESET = {1'b0, 128'd0, 16'd64, 16'd0,
-                                                  15'd2, 15'd60, 15'd30, 15'd3600};
-
-    wire [CONFIG_WIDTH-1:0] config_state;
-    wire                    config_update;
-
-    bus_sync #(
-        .WIDTH       (CONFIG_WIDTH),
-        .RESET_VALUE (CONFIG_RESET)
-    ) config_sync (
-        .src_clk        (core_clk),
-        .src_global_rst (core_global_rst),
-        .src_data       ({scrub_toggle, hash_secret, limit_burst, limit_rate,
-                          linger, idle_other, idle_embryonic, idle_tcp}),
-        .dst_clk        (state_clk),
-        .dst_rst        (state_rst_copy[STATE_CROSSING]),
-        .dst_data       (config_state),
-        .dst_update     (config_update)
+    config_crossing config_crossing (
+        .core_clk             (core_clk),
+        .core_global_rst      (core_global_rst),
+        .idle_tcp             (idle_tcp),
+        .idle_embryonic       (idle_embryonic),
+        .idle_other           (idle_other),
+        .linger               (linger),
+        .limit_rate           (limit_rate),
+        .limit_burst          (limit_burst),
+        .hash_secret          (hash_secret),
+        .scrub_pulse          (scrub_pulse),
+        .state_clk            (state_clk),
+        .state_rst            (state_rst_copy[STATE_CROSSING]),
+        .idle_tcp_state       (idle_tcp_state),
+        .idle_embryonic_state (idle_embryonic_state),
+        .idle_other_state     (idle_other_state),
+        .linger_state         (linger_state),
+        .limit_rate_state     (limit_rate_state),
+        .limit_burst_state    (limit_burst_state),
+        .hash_secret_state    (hash_secret_state),
+        .scrub_request_state  (scrub_request_state)
     );
-
-    wire [14:0]  idle_tcp_state       = config_state[14:0];
-    wire [14:0]  idle_embryonic_state = config_state[29:15];
-    wire [14:0]  idle_other_state     = config_state[44:30];
-    wire [14:0]  linger_state         = config_state[59:45];
-    wire [15:0]  limit_rate_state     = config_state[75:60];
-    wire [15:0]  limit_burst_state    = config_state[91:76];
-    wire [127:0] hash_secret_state    = config_state[219:92];
-    wire         scrub_toggle_state   = config_state[220];
-
-    // The first word after a state reset only sets the reference: the reset
-    // itself starts a scrub.
-    reg scrub_reference;
-    reg scrub_primed;
-    reg scrub_request_state;
-
-    always @(posedge state_clk or posedge state_rst_copy[STATE_CROSSING])
-        if (state_rst_copy[STATE_CROSSING]) begin
-            scrub_reference     <= 1'b0;
-            scrub_primed        <= 1'b0;
-            scrub_request_state <= 1'b0;
-        end else begin
-            scrub_request_state <= 1'b0;
-            if (config_update) begin
-                scrub_reference <= scrub_toggle_state;
-                scrub_primed    <= 1'b1;
-                if (scrub_primed && scrub_toggle_state != scrub_reference)
-                    scrub_request_state <= 1'b1;
-            end
-        end
 
     // ------------------------------------------------------------------------
     // State engine, SRAM controller, result FIFO state to core

@@ -92,7 +92,7 @@ head -n "$lines" "$clean" > "$out/truncated.log"
 expect_failure truncated "section ends before its summary line"
 
 bad_copy unparsed \
-    -e '/Sink config_sync\.dst_data/a Info:      hold  0.10  6.22 Source config_sync.dst_data.M'
+    -e '/Sink config_crossing\.config_sync\.dst_data/a Info:      hold  0.10  6.22 Source config_crossing.config_sync.dst_data.M'
 expect_failure unparsed "unparsed line in a cross-domain section"
 
 bad_copy step_sum -e 's/routing  0\.95  2\.07/routing  0.95  2.37/'
