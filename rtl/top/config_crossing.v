@@ -16,6 +16,7 @@ module config_crossing (
     input  wire         scrub_pulse,
 
     input  wire         state_clk,
+    input  wire         state_global_rst,
     input  wire         state_rst,
     output wire [14:0]  idle_tcp_state,
     output wire [14:0]  idle_embryonic_state,
@@ -45,6 +46,11 @@ module config_crossing (
     // Bus copy
     // ------------------------------------------------------------------------
 
+    // The state side takes the global reset, like the source side, so the
+    // copy keeps following the host registers through a state reset. The
+    // scrub that the reset starts then latches the host's secret, and the
+    // limiter fills to the host's LIMIT_BURST. After a global reset the state
+    // reset is held 1,024 ref cycles longer, and copies arrive meanwhile.
     localparam CONFIG_WIDTH = 1 + 128 + 2*16 + 4*15;
     localparam [CONFIG_WIDTH-1:0] CONFIG_RESET = {1'b0, 128'd0, 16'd64, 16'd0,
                                                   15'd2, 15'd60, 15'd30, 15'd3600};
@@ -61,7 +67,7 @@ module config_crossing (
         .src_data       ({scrub_toggle, hash_secret, limit_burst, limit_rate,
                           linger, idle_other, idle_embryonic, idle_tcp}),
         .dst_clk        (state_clk),
-        .dst_rst        (state_rst),
+        .dst_rst        (state_global_rst),
         .dst_data       (config_state),
         .dst_update     (config_update)
     );
@@ -80,8 +86,9 @@ module config_crossing (
     // Scrub request, state
     // ------------------------------------------------------------------------
 
-    // The first word after a state reset only sets the reference: the reset
-    // itself starts a scrub.
+    // The first word after a state reset only sets the reference, because
+    // the reset itself starts a scrub, which also serves a SCRUB write made
+    // during the reset.
     reg scrub_reference;
     reg scrub_primed;
 

@@ -619,6 +619,7 @@ module hcfw_top #(
         .hash_secret          (hash_secret),
         .scrub_pulse          (scrub_pulse),
         .state_clk            (state_clk),
+        .state_global_rst     (state_global_rst),
         .state_rst            (state_rst_copy[STATE_CROSSING]),
         .idle_tcp_state       (idle_tcp_state),
         .idle_embryonic_state (idle_embryonic_state),

@@ -72,8 +72,10 @@ module masking (
     // Environment of hcfw_top
     // ------------------------------------------------------------------------
 
-    // config_sync loads the LIMIT_BURST reset value of 64 while the state
-    // reset is high, and token_take is a register cleared by the same reset.
+    // config_crossing keeps the host's LIMIT_BURST through a state reset, so
+    // the limiter sees any value of it. The fault stays inside the limiter
+    // for every value below 0xFFFF. token_take is a register cleared by the
+    // same reset.
     reg [1:0] steps      = 2'd0;
     reg       rst_before = 1'b1;
     wire      started    = steps == 2'd2;
@@ -89,7 +91,7 @@ module masking (
             assume (rst);
 `ifndef UNMASKED
         if (rst)
-            assume (limit_burst == 16'd64);
+            assume (limit_burst != 16'hFFFF);
 `endif
         if (rst_before && !rst)
             assume (!take);

@@ -1,7 +1,7 @@
 #!/bin/bash
 # ============================================================================
 # run.sh
-# Proof that F16 is masked at the limiter of hcfw_top
+# Proof that F16 shows only at a LIMIT_BURST of 0xFFFF
 # ============================================================================
 
 set -uo pipefail
@@ -68,7 +68,7 @@ else
     failed=1
 fi
 
-# Without the reset value of LIMIT_BURST the buckets must differ after the reset
+# With LIMIT_BURST at 0xFFFF through the reset the buckets must differ after it
 bucket_line=$(grep -n 'assert (original_tokens == planted_tokens);' masking.sv | cut -d: -f1)
 sby -f proof.sby unmasked > unmasked.log 2>&1
 if grep -q "DONE (FAIL" unmasked.log &&
