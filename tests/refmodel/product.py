@@ -689,7 +689,8 @@ class Product:
     def take_token(self, state, time_ns):
         """Token bucket refilled by LIMIT_RATE at every millisecond pulse.
 
-        A pulse between the end of the frame and the latest lookup time
+        The bucket is full at its first take after configuration or a state
+        reset, and no token is taken while LIMIT_RATE is 0. A pulse between the end of the frame and the latest lookup time
         makes the outcome depend on latency, which no case may reach.
         """
         rate = state.registers[codes.REG_LIMIT_RATE]
@@ -875,6 +876,7 @@ class Product:
             self.core_reset(state, time)
         if mask & codes.RESET_STATE:
             self.scrub(state, time)
+            state.tokens = None
 
     # ------------------------------------------------------------------------
     # Core reset, bank check and interrupts
