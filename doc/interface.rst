@@ -501,8 +501,11 @@ they change, while the secret takes effect only at the start of the next
 scrub, which latches the copy of that moment. The scrub starts after the SCRUB
 write once the requests in flight have drained, so the host writes the four
 secret words before SCRUB and writes none of them until STATUS bit 2 is clear
-again. As built, the scrub that a state reset starts latches the zero secret
-(section 14.4), so the host must write 1 to SCRUB once that scrub has ended.
+again. A state reset keeps the copy, so the scrub that the reset starts
+latches the secret held in HASH_SECRET0 to HASH_SECRET3 and the limiter
+starts full at LIMIT_BURST (section 14.4). Configuration and the host reset
+pin reload the copy with the defaults of the table above, and the state
+domain stays in reset until fresh copies have arrived.
 host_irq_n is low while any bit of IRQ_STATUS AND IRQ_ENABLE is set.
 
 A core reset clears IRQ_STATUS bits 0, 1, 2, 4 and 5, COMMIT_STATUS bits 7
@@ -1096,11 +1099,11 @@ configuration registers are given in the following table.
 +------------------------------------------------+-------------------------------------------------+
 | LIMIT_RATE or LIMIT_BURST write and the        | A lowered LIMIT_BURST caps the tokens at once,  |
 | limiter                                        | and a raised one fills at LIMIT_RATE each       |
-|                                                | millisecond. While LIMIT_RATE is 0, opens still |
-|                                                | take tokens and none are added, so a nonzero    |
-|                                                | LIMIT_RATE written later can start from an      |
-|                                                | empty bucket and refuse opens until the next    |
-|                                                | millisecond.                                    |
+|                                                | millisecond. While LIMIT_RATE is 0, opens take  |
+|                                                | no token and none are added, so a nonzero       |
+|                                                | LIMIT_RATE written later finds the tokens left  |
+|                                                | by the last state reset or refill, capped at    |
+|                                                | LIMIT_BURST.                                    |
 +------------------------------------------------+-------------------------------------------------+
 | TABLE_STATUS read while entries change         | Each field is the count of one instant, and the |
 |                                                | two fields can be a few state cycles apart      |
@@ -1283,20 +1286,18 @@ at the buffers and egress ports, are given in the following table.
 |                                                | 2 stays set, and IRQ_STATUS bit 4 is set once,  |
 |                                                | when the new scrub ends.                        |
 +------------------------------------------------+-------------------------------------------------+
-| state reset and the secret                     | As built, the scrub of the state reset latches  |
-|                                                | the zero secret. The state domain copy of the   |
-|                                                | configuration registers holds its reset values  |
-|                                                | for the first cycles after the reset, and the   |
-|                                                | scrub starts in the second cycle. The host      |
-|                                                | writes 1 to SCRUB after that scrub has ended    |
-|                                                | (section 6.1).                                  |
+| state reset and the secret                     | The scrub of the state reset latches the secret |
+|                                                | held in HASH_SECRET0 to HASH_SECRET3. The state |
+|                                                | domain copy of the configuration registers      |
+|                                                | keeps following them through the reset, so a    |
+|                                                | word written during it is latched too, unless   |
+|                                                | it is written in the last eight or so state     |
+|                                                | cycles. A SCRUB write during the reset is       |
+|                                                | served by the scrub of the reset (section 6.1). |
 +------------------------------------------------+-------------------------------------------------+
-| state reset and the limiter                    | As built, the bucket starts with the smaller of |
-|                                                | LIMIT_BURST and 64 tokens, because the reset    |
-|                                                | value of LIMIT_BURST caps it in the first       |
-|                                                | cycles after the reset. It then fills by        |
-|                                                | LIMIT_RATE each millisecond, during the scrub   |
-|                                                | as well.                                        |
+| state reset and the limiter                    | The bucket starts full at LIMIT_BURST. It then  |
+|                                                | fills by LIMIT_RATE each millisecond, during    |
+|                                                | the scrub as well.                              |
 +------------------------------------------------+-------------------------------------------------+
 | rx_n reset and verdicts of port n in the core  | The verdicts arrive after the buffer was        |
 |                                                | cleared and are older than every new frame, so  |

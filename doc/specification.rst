@@ -325,7 +325,9 @@ stash. Tokens are taken by the decision stage, one request at a time in
 decision order. An open without a token is refused with reason LIMITER, the frame is
 dropped and the refusal is counted, even when the key matches an expired
 entry. LIMIT_RATE = 0 disables the limiter, which is the configuration
-default. One limiter serves all links or segments.
+default. A disabled limiter takes no token and adds none, so it keeps its
+tokens until LIMIT_RATE is set again. One limiter serves all links or
+segments.
 
 4 Data path
 ===========
@@ -1188,6 +1190,16 @@ middle of a synchronizer is used at most once in a mixed form. The host
 interface drives the counter hold registers only after the snapshot is done
 (COUNTER_STATUS bit 0), 64 core cycles after the snapshot pulse.
 
+The state side of the configuration copy (config_crossing) takes the global
+reset of the state domain, which follows configuration and the host reset
+pin only. The copy therefore keeps following the configuration registers
+through a state reset, and the scrub that the reset starts in its second
+cycle latches the host's secret, while the limiter takes the host's
+LIMIT_BURST in its first. After a global reset the configuration defaults
+are reloaded, and the state reset outlasts the global one by the 1,024 ref
+cycles of the lock hold (section 8.2), about 3,690 state cycles, during which
+the loop delivers fresh copies every eight state cycles or so.
+
 The rx_buffer_full counter of each ingress buffer samples the tx copy of the
 snapshot clear. This level crosses from tx to rx_n without a synchronizer in
 rx_n and is quasi-static, because the clear is set 8 core cycles before the
@@ -1322,14 +1334,11 @@ following table.
 |       |                                            | abandoned, the request and result FIFOs are |
 |       |                                            | flushed, the core answers every lookup      |
 |       |                                            | still waiting with DROP (STATE_RESET), and  |
-|       |                                            | the table is scrubbed (5.83 ms). The live   |
-|       |                                            | entry count returns to 0. As built, this    |
-|       |                                            | scrub latches a zero secret, because it     |
-|       |                                            | starts before the copy of HASH_SECRET0 to   |
-|       |                                            | HASH_SECRET3 reaches the state domain, and  |
-|       |                                            | the limiter starts with at most 64 tokens   |
-|       |                                            | (Interface Specification, section 14). The  |
-|       |                                            | host must write SCRUB once it has ended.    |
+|       |                                            | the table is scrubbed (5.83 ms). The scrub  |
+|       |                                            | latches the secret held in HASH_SECRET0 to  |
+|       |                                            | HASH_SECRET3. The live entry count returns  |
+|       |                                            | to 0, and the limiter starts full at        |
+|       |                                            | LIMIT_BURST.                                |
 +-------+--------------------------------------------+---------------------------------------------+
 | ref   | configuration, host reset pin              | The clock monitors, the time base and the   |
 |       |                                            | reset holds restart, and every other domain |

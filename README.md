@@ -121,9 +121,10 @@ following order (doc/interface.rst, sections 6, 8 and 11):
    every frame from I until its first commit.
 6. Set IRQ_ENABLE and let traffic in.
 
-After any state reset (RESET bit 10, the host reset pin or a PLL1 unlock)
-the host writes SCRUB again, because the scrub that the reset starts
-latches a zero secret (known issue 8).
+The scrub that a state reset (RESET bit 10, the host reset pin or a PLL1
+unlock) starts latches the secret held in HASH_SECRET0 to HASH_SECRET3, and
+the limiter starts full at LIMIT_BURST, so the host writes nothing after
+such a reset.
 
 ## 4 Status
 
@@ -150,7 +151,7 @@ What is met and what is open is summarized in the following table.
 | Frames lost that the model does not predict, rate run | none                           | none in the six runs on the RTL of 081b9fd (64 bytes with the keyed and with the zero secret, mixed sizes, both variants) | runs/rate-runs.md, section 13 |
 | Latency, idle egress port              | under 2 µs                     | not met by derivation in B: the youngest of eight aligned hits in S with moves home 2,001.9 ns with the routed crossing bounds, 2,046.3 ns with a sweep search group (A 1,979.7 ns); rate-run probes on the RTL of 081b9fd worst A 1,735.6 ns and B 1,947.6 ns at 64 bytes with the keyed secret, A 1,629.7 and B 1,688.9 ns with mixed sizes; directed cases in section 10.7 | specification, sections 10.4 and 10.7 |
 | SRAM bank budget, peak mix             | within 70% efficiency of the raw bank | met by derivation: A 71.9% and B 94.9% of the usable figure; rate run of B 81.2% busy at 6.142 words per lookup, 91.5% efficiency (efc8777) | specification, section 10.3 |
-| Planted faults                         | every fault caught             | 20 of 20 live rows caught by their checks' own failing verdicts: F15 and F16 through tests/run_tests.py at 1ab18b7 by the new unit.sram_ctrl and unit.state_limiter, the other 18 at an export of 7b118eb; F08 shown equivalent, F16 masked at the device pins (runs/planted-faults.md, section 7.5) | runs/planted-faults.md |
+| Planted faults                         | every fault caught             | 20 of 20 live rows caught by their checks' own failing verdicts: F15 and F16 through tests/run_tests.py at 1ab18b7 by the new unit.sram_ctrl and unit.state_limiter, the other 18 at an export of 7b118eb; F08 shown equivalent; F16 reaches the device pins only at a LIMIT_BURST of 65,535 after about 65,535 opens, which no case runs (runs/planted-faults.md, section 7.8) | runs/planted-faults.md |
 | Netlist smoke run, both variants       | passes                         | top_gate_smoke passes on the synthesized netlist of both variants, identical at the pins to the RTL run | runs/gate-smoke.md |
 | Four-state run after reset             | no unknown control output      | passes in both variants through the PHY reset release and one forwarded frame per port, with the TX data pins and the SRAM read path checked: A 1,139 µs in 294 s, B 8,039 µs in 2,155 s (4dcafec) | runs/fourstate.md |
 | RTL line coverage, top-level cases     | 90%                            | 98.2% merged over all 73 case runs of both variants (A 97.7%, B 97.0%), every file above 80%, lowest rx_mac.v 84.9% (make coverage on 99573b5, RTL of 081b9fd) | runs/coverage.md, section 6 |
@@ -242,16 +243,23 @@ What is met and what is open is summarized in the following table.
    (RGMII-ID), and transmit then leaves 0.27 ns. The MDC period and an
    assumed 10 ms PHY reset minimum have no margin at a fast oscillator, and
    the MISO delay can exceed its 40 ns figure at the routed path bounds.
-8. The hash secret is zero at configuration, and the scrub that a state
-   reset starts latches a zero secret as well, because it begins before the
-   host's secret reaches the state domain (runs/interface-review.md). Until
-   the host writes SCRUB again, a peer that chooses its keys can place them
-   in chosen buckets, and every lookup can be made to read eight words, so
-   no latency bound holds. After a state reset the limiter also starts with
-   at most 64 tokens instead of full, and with LIMIT_RATE at 0 every open
-   still takes a token. A drop-log read of an empty log can lose the first
-   word of a record completed during the read (doc/interface.rst, section
-   10).
+8. The hash secret is zero at configuration. Until the host writes a
+   secret and SCRUB, a peer that chooses its keys can place them in chosen
+   buckets, and every lookup can be made to read eight words, so no latency
+   bound holds. A drop-log read of an empty log can lose the first word of
+   a record completed during the read (doc/interface.rst, section 10).
+   Since cdd901a the state side of the configuration copy takes the global
+   reset only, so the scrub that a state reset starts latches the host's
+   secret and the limiter starts full at the host's LIMIT_BURST, and since
+   48bf6c6 an open takes no token while LIMIT_RATE is 0
+   (runs/interface-review.md, section 4). A HASH_SECRET word written in the
+   last eight or so state cycles before the end of a state reset can miss
+   the scrub of that reset, and a copy taken on a failing state clock before
+   a PLL1 unlock is replaced only by the copies of the lock hold. Both rest
+   on reasoning and were not simulated. The reference model fills the
+   bucket to the LIMIT_BURST of the first open after a state reset, while
+   the RTL fills it to the LIMIT_BURST of the reset and then by LIMIT_RATE,
+   so a case that raises LIMIT_BURST between the two would fail.
 9. make check misses its aim of about 20 minutes. Six bring-up snapshots
    (tests/tb/README.rst, section 9) simulate each bring-up once and fork it
    for 47 of the 71 case tests, which took the case simulations from 507
@@ -278,22 +286,30 @@ What is met and what is open is summarized in the following table.
     scrub's zeros (runs/fourstate.md). The 10 ms PHY reset count is checked
     by the clock_reset unit test alone, no full scrub runs in four states,
     and the traffic takes no TCP, bypass, drop or back-to-back path.
-11. The planted faults hold at least one row for each RTL unit, one for
-    the placer and seed and one for the router and threads. A fault counts
-    as caught only when its check ends with its own failing exit status,
-    not at a time limit. F15 (SRAM controller write pipeline) is caught by
+11. The planted faults hold at least one row for each RTL unit, one for the
+    placer and seed and one for the router and threads. A fault counts as
+    caught only when its check ends with its own failing exit status, not at
+    a time limit. F15 (SRAM controller write pipeline) is caught by
     unit.sram_ctrl and F16 (limiter bucket reset value) by
-    unit.state_limiter. F16 shows only at the limiter's own ports, because
-    the state domain copy of LIMIT_BURST in hcfw_top resets to 64 with the
-    limiter (known issue 8), so it changes no pin or register of the device
-    and no top-level case can catch it. tests/faults/F16 proves this under
-    two assumptions about hcfw_top that are not proved. The scaled limit of
-    a check on a faulty copy comes from its time on the tree, which can be
-    a run with its build current while the copy builds from scratch, and it
-    is capped at the unit limit of 1,200 s. F08 was proved equivalent by
-    k-induction under the assumption that rule_engines sends at most one
-    request per admitted header, which is not proved. Neither proof is part
-    of CI.
+    unit.state_limiter. Since cdd901a the limiter sees the host's
+    LIMIT_BURST through a state reset, and tests/faults/F16 proves that F16
+    changes nothing at the limiter's ports unless LIMIT_BURST is 65,535
+    through the reset, under the unproved assumption that state_decide takes
+    no token in the first cycle after it. At 65,535 the bucket starts one
+    token short. Any refill with LIMIT_RATE of 1 or more before the first
+    open fills that token, and the 5.83 ms scrub holds five or six refills,
+    so the pins show F16 only when LIMIT_RATE is 0 through the scrub, an
+    open follows the first nonzero LIMIT_RATE within the same millisecond,
+    and about 65,535 opens drain the bucket before it is full again. That is
+    at least 5.5 ms of opens at the peak lookup rate of variant B with
+    65,535 entries placed, which no top-level case runs, so F16 keeps
+    unit.state_limiter as its only check (runs/planted-faults.md, section
+    7.8). The scaled limit of a check on a faulty copy comes from its time
+    on the tree, which can be a run with its build current while the copy
+    builds from scratch, and it is capped at the unit limit of 1,200 s. F08
+    was proved equivalent by k-induction under the assumption that
+    rule_engines sends at most one request per admitted header, which is not
+    proved. Neither proof is part of CI.
 12. Frames discarded at a port that is down (reason EGRESS_DOWN) are
     counted in no counter (design review R29). The merge of the egress port
     takes such a frame from its buffer as if it were sent, and the egress

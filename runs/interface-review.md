@@ -134,6 +134,19 @@ differ from the specification or put a user at risk:
 6. Row 20. A snapshot while a port's RX clock is stopped is applied late or
    not at all for counters 0 to 6 of that port.
 
+Outcomes 1, 3 and 4 were fixed later on the RTL, and doc/interface.rst
+sections 6.1, 14.1 and 14.4 now state the fixed outcomes. Rows 15, 45 and 46
+of section 3 keep the outcomes of de6833d. The changes and the tests that
+show them are given in the following table.
+
+| Outcome | Change | Commit | Test, failing before and passing after |
+|---|---|---|---|
+| 1, row 45 | The state side of the configuration copy moved into config_crossing.v and takes the global reset of the state domain instead of the state reset, so the copy follows the host registers through a state reset | f53a7f6 (move alone), cdd901a | unit.config_crossing: on f53a7f6 the secret is 0 and LIMIT_BURST 64 in the first state cycle after a state reset, after a reset with registers written during it and after the host reset pin. top_state_reset_config, both variants, at the top level |
+| 3, row 46 | The same change. The limiter clips its full bucket to the host's LIMIT_BURST in the first cycle after the reset | cdd901a | unit.config_crossing (LIMIT_BURST 1,000 and 65,535 read as 64 before). top_state_reset_config: 90 opens at a LIMIT_BURST of 100 after a state reset |
+| 4, row 15 | state_limiter.v takes a token only while LIMIT_RATE is nonzero | 48bf6c6 | unit.state_limiter: on the limiter of d551c5a, 0 opens instead of 64 after 200 opens with LIMIT_RATE 0, and 0 instead of 5 after 50 |
+
+Outcomes 2, 5 and 6 are open.
+
 ## 5 Not read or not checked
 
 - No test suite, top-level case or make target was run. The probes of

@@ -591,3 +591,36 @@ verdicts of the build folder current.
 - The ingress buffer watchdog of 5 ms leaves a factor of two over the
   passing run. A change that lengthens that run beyond 5 ms fails the
   test with `FAIL: time-out` until the watchdog is raised.
+
+### 7.8 F16 after the configuration copy change
+
+Commit cdd901a resets the state side of the configuration copy with the
+global reset only, so the limiter takes the host's LIMIT_BURST through a
+state reset instead of the reset value 64. The masking argument of section
+7.5 no longer holds, and F16 was examined again on that RTL. With
+LIMIT_BURST below 0xFFFF in the last cycle of the reset, both buckets are
+capped to LIMIT_BURST in the first cycle after it, as before. With
+LIMIT_BURST at 0xFFFF the faulty bucket starts at 0xFFFE.
+
+tests/faults/F16/masking.sv now assumes LIMIT_BURST other than 0xFFFF while
+the reset is high, in place of 64, and keeps the assumption that no token
+is taken in the first cycle after the reset. tests/faults/F16/run.sh gave
+on cdd901a:
+
+    masked: successful proof by k-induction.
+    unmasked: failed assertion masking._witness_.check_assert_masking_sv_108_16 at masking.sv:108.17-108.59 step 3
+    PASS F16 proof
+
+At the device pins the missing token shows only in a narrow case, which
+was derived from state_limiter.v and not simulated. A refill with a
+LIMIT_RATE of 1 or more while the bucket is at 0xFFFE raises both designs
+to 0xFFFF, and the 5.83 ms scrub of the reset holds five or six refills
+before any open can take a token. The pins can therefore differ only when
+LIMIT_RATE is 0 through the scrub, the first open after LIMIT_RATE is set
+comes before the next millisecond pulse, and about 65,535 opens then empty
+the bucket faster than LIMIT_RATE refills it. At the peak lookup rate of
+variant B, 11,905,952 per second, with every lookup an open, that takes
+5.5 ms and places 65,535 entries. No top-level case comes near this, and
+such a case was not written, so the row keeps unit.state_limiter as its
+check. The row itself is unchanged, since neither its line nor its check
+moved.
