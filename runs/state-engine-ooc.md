@@ -313,7 +313,43 @@ The worst paths of efc8777 end in the slot want flags (seed 1), the stash
 compare index (seed 2), the step key of the maintenance unit (seed 3) and
 the select slot of the decision launch (seed 4), at 7.73 to 7.98 ns.
 
-## 10 Appendix A: first build
+## 10 Limiter token take at LIMIT_RATE 0
+
+Commit 48bf6c6 lets the limiter take a token only while LIMIT_RATE is
+nonzero. The take enable of the bucket and the refill hold now combine the
+registered take with the registered flag of a zero LIMIT_RATE, one LUT from
+two flip-flops, beside the compare chains that decide the refill. The limiter
+alone was synthesized and placed with scripts/ooc_timing.sh at 120 MHz on its
+default seed, before and after the change, while the whole state engine was
+not placed again:
+
+    scripts/ooc_timing.sh state_limiter 120 build/ooc/limiter_new -- rtl/core/state_limiter.v
+    scripts/ooc_timing.sh state_limiter 120 build/ooc/limiter_old -- <state_limiter.v of d551c5a>
+
+The closing lines of the run after the change were:
+
+    Info: Max frequency for clock 'clk': 200.00 MHz (PASS at 120.00 MHz)
+    Info:           TRELLIS_FF:      71/  83640     0%
+    Info:         TRELLIS_COMB:     198/  83640     0%
+
+The figures are given in the following table.
+
+| Figure                    | d551c5a                | 48bf6c6                |
+|---------------------------|------------------------|------------------------|
+| Fmax, default seed        | 210.88 MHz             | 200.00 MHz             |
+| Worst path                | 4.74 ns, 2.01 ns logic | 5.00 ns, 1.48 ns logic |
+| Start and end of the path | tokens to tokens       | clip_level to tokens   |
+| Logic cells, flip-flops   | 197, 71                | 198, 71                |
+
+In both runs the worst path passes the compare chain of the refill into the
+bucket register, not the new take enable, and the difference is routing,
+3.53 ns against 2.73 ns on one placement each. The token flag that leaves
+the limiter is registered in the state engine, as before. Not checked: the
+state engine was not placed out of context again on this netlist, so its
+figures of section 3 and the 120 MHz margin of the full engine are those of
+efc8777.
+
+## 11 Appendix A: first build
 
 The record of the first build, with four slots and one idle bank cycle
 after every write, follows as it was written for that build.
