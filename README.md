@@ -273,7 +273,9 @@ What is met and what is open is summarized in the following table.
    No run on 15 idle cores was made. The 24 case tests with bring-ups of
    their own take 172 min of CPU time, six cases run a second full scrub
    after their own state reset, and unit.state_engine followed by its
-   fault row is the second longest chain (known issue 17).
+   fault row is the second longest chain (known issue 17). The case
+   top_state_reset_config, added after that run, forks the state snapshot
+   in both variants and runs a second full scrub as well.
 10. nextpnr checks hold only for register paths inside one clock, with no
     clock skew on the global clocks and no I/O paths (runs/hold-check.md),
     and every routed run of 2dec85a and of f4a25b9 passes it. Line
@@ -364,7 +366,12 @@ What is met and what is open is summarized in the following table.
     of which about 10 minutes go to one case that sweeps a full second of
     131,072 buckets, and 54% of its simulation time is spent in Verilator's
     wide-word insert. fault.F07 reruns it on a faulty copy only after it has
-    passed, so the two form the longest chain of make check.
+    passed, so the two form the longest chain of make check. On the three
+    cores left beside the place-and-route runs, at a load of about 23, it
+    reached the runner's limit of 1,200 s on the RTL of cdd901a and passed
+    in 2,615 s when run directly. unit.plant_faults reached the same limit
+    there on a build folder without elaboration verdicts, and passed in
+    150 s when run again with the verdicts of that run.
 18. unit.state_engine_words does not track the holder wait of the write
     burst rule, the first groups of lookups that share a bucket with an
     older lookup of their burst, or step groups, and no search or step occurs

@@ -141,9 +141,18 @@ show them are given in the following table.
 
 | Outcome | Change | Commit | Test, failing before and passing after |
 |---|---|---|---|
-| 1, row 45 | The state side of the configuration copy moved into config_crossing.v and takes the global reset of the state domain instead of the state reset, so the copy follows the host registers through a state reset | f53a7f6 (move alone), cdd901a | unit.config_crossing: on f53a7f6 the secret is 0 and LIMIT_BURST 64 in the first state cycle after a state reset, after a reset with registers written during it and after the host reset pin. top_state_reset_config, both variants, at the top level |
-| 3, row 46 | The same change. The limiter clips its full bucket to the host's LIMIT_BURST in the first cycle after the reset | cdd901a | unit.config_crossing (LIMIT_BURST 1,000 and 65,535 read as 64 before). top_state_reset_config: 90 opens at a LIMIT_BURST of 100 after a state reset |
+| 1, row 45 | The state side of the configuration copy moved into config_crossing.v and takes the global reset of the state domain instead of the state reset, so the copy follows the host registers through a state reset | f53a7f6 (move alone), cdd901a | unit.config_crossing: on f53a7f6 the secret is 0 and LIMIT_BURST 64 in the first state cycle after a state reset, after a reset with registers written during it and after the host reset pin. top_state_reset_config at the top level, passing only |
+| 3, row 46 | The same change. The limiter clips its full bucket to the host's LIMIT_BURST in the first cycle after the reset | cdd901a | unit.config_crossing (LIMIT_BURST 1,000 and 65,535 read as 64 before). top_state_reset_config at the top level, passing only |
 | 4, row 15 | state_limiter.v takes a token only while LIMIT_RATE is nonzero | 48bf6c6 | unit.state_limiter: on the limiter of d551c5a, 0 opens instead of 64 after 200 opens with LIMIT_RATE 0, and 0 instead of 5 after 50 |
+
+top_state_reset_config writes a secret, a LIMIT_BURST of 100 and a
+LIMIT_RATE of 1, resets the state domain and then opens 90 connections
+between two millisecond pulses, among them four that the zero secret would
+put into the stash. On cdd901a variant A passed in 1,006 s of a full run,
+with TABLE_STATUS 0x0000005a (90 live entries, none stashed) and the global
+counters opens 90, refused_limiter 0 and scrubs 2. The case was not run on
+the RTL before the change, where the bucket of 64 tokens and the zero
+secret should make it fail.
 
 Outcomes 2, 5 and 6 are open.
 
