@@ -148,11 +148,33 @@ show them are given in the following table.
 top_state_reset_config writes a secret, a LIMIT_BURST of 100 and a
 LIMIT_RATE of 1, resets the state domain and then opens 90 connections
 between two millisecond pulses, among them four that the zero secret would
-put into the stash. On cdd901a variant A passed in 1,006 s of a full run,
-with TABLE_STATUS 0x0000005a (90 live entries, none stashed) and the global
+put into the stash. On cdd901a both variants passed in full runs with their
+own bring-up, variant A in 1,006 s and variant B in 910 s. Variant A read
+TABLE_STATUS 0x0000005a (90 live entries, none stashed) and the global
 counters opens 90, refused_limiter 0 and scrubs 2. The case was not run on
 the RTL before the change, where the bucket of 64 tokens and the zero
 secret should make it fail.
+
+The tests of the change were run on the RTL of cdd901a on the three cores
+left beside the place-and-route runs, at a load of about 23, through
+tests/run_tests.py with one job, except where a direct run is named. Their
+results are given in the following table.
+
+| Test | Result | Time (s) |
+|---|---|---:|
+| unit.bus_sync, unit.config_crossing, unit.state_limiter | pass | 0.2, 0.4, 35.1 |
+| model.refmodel, unit.flow_crossings | pass | 4.1, 12.0 |
+| unit.state_engine | runner limit reached, then pass when run directly | 1,200, 2,615 |
+| unit.plant_faults | runner limit reached, then pass when run directly | 1,200, 150 |
+| case.top_limiter, case.top_limiter.b | pass | 148.0, 843.6 |
+| case.top_new_secret, case.top_reset_state | pass | 665.8, 331.1 |
+| case.top_new_secret.b, case.top_reset_state.b | not run: tb.snapshot.segment.b reached its limit | 1,800 |
+| top_state_reset_config, A and B, full runs | pass | 1,006, 910 |
+
+The segment snapshot of variant B took 553 s in the runner's last recorded
+times, and the plain snapshot of variant A took 1,335 s here against 414 s
+there, so the load alone explains the limit. Neither case of variant B was
+run in another way.
 
 Outcomes 2, 5 and 6 are open.
 
