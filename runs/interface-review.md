@@ -141,8 +141,8 @@ show them are given in the following table.
 
 | Outcome | Change | Commit | Test, failing before and passing after |
 |---|---|---|---|
-| 1, row 45 | The state side of the configuration copy moved into config_crossing.v and takes the global reset of the state domain instead of the state reset, so the copy follows the host registers through a state reset | f53a7f6 (move alone), cdd901a | unit.config_crossing: on f53a7f6 the secret is 0 and LIMIT_BURST 64 in the first state cycle after a state reset, after a reset with registers written during it and after the host reset pin. top_state_reset_config at the top level, passing only |
-| 3, row 46 | The same change. The limiter clips its full bucket to the host's LIMIT_BURST in the first cycle after the reset | cdd901a | unit.config_crossing (LIMIT_BURST 1,000 and 65,535 read as 64 before). top_state_reset_config at the top level, passing only |
+| 1, row 45 | The state side of the configuration copy moved into config_crossing.v and takes the global reset of the state domain instead of the state reset, so the copy follows the host registers through a state reset | f53a7f6 (move alone), cdd901a | unit.config_crossing: on f53a7f6 the secret is 0 and LIMIT_BURST 64 in the first state cycle after a state reset, after a reset with registers written during it and after the host reset pin. top_state_reset_config, both variants |
+| 3, row 46 | The same change. The limiter clips its full bucket to the host's LIMIT_BURST in the first cycle after the reset | cdd901a | unit.config_crossing (LIMIT_BURST 1,000 and 65,535 read as 64 before). top_state_reset_config, both variants |
 | 4, row 15 | state_limiter.v takes a token only while LIMIT_RATE is nonzero | 48bf6c6 | unit.state_limiter: on the limiter of d551c5a, 0 opens instead of 64 after 200 opens with LIMIT_RATE 0, and 0 instead of 5 after 50 |
 
 top_state_reset_config writes a secret, a LIMIT_BURST of 100 and a
@@ -151,9 +151,11 @@ between two millisecond pulses, among them four that the zero secret would
 put into the stash. On cdd901a both variants passed in full runs with their
 own bring-up, variant A in 1,006 s and variant B in 910 s. Variant A read
 TABLE_STATUS 0x0000005a (90 live entries, none stashed) and the global
-counters opens 90, refused_limiter 0 and scrubs 2. The case was not run on
-the RTL before the change, where the bucket of 64 tokens and the zero
-secret should make it fail.
+counters opens 90, refused_limiter 0 and scrubs 2. Variant A of the case,
+built on the RTL of d551c5a with the tests of this change, failed in
+681 s: 18 opens were refused with LIMITER (72 passed, 64 tokens and eight
+refills), and TABLE_STATUS read 0x00400048, 72 live entries with 4 in the
+stash under the zero secret.
 
 The tests of the change were run on the RTL of cdd901a on the three cores
 left beside the place-and-route runs, at a load of about 23, through
@@ -170,6 +172,7 @@ results are given in the following table.
 | case.top_new_secret, case.top_reset_state | pass | 665.8, 331.1 |
 | case.top_new_secret.b, case.top_reset_state.b | not run: tb.snapshot.segment.b reached its limit | 1,800 |
 | top_state_reset_config, A and B, full runs | pass | 1,006, 910 |
+| top_state_reset_config, A, full run on the RTL of d551c5a | fail, as expected | 681 |
 
 The segment snapshot of variant B took 553 s in the runner's last recorded
 times, and the plain snapshot of variant A took 1,335 s here against 414 s
