@@ -1295,30 +1295,29 @@ crossing of the pair. The other paths of the pair are no longer, so a worst
 path under min(Ts, Td) keeps all paths of the pair within the smallest bound,
 but the kinds of their endpoints are not checked.
 
-The routed runs of commit f4a25b9 (runs/pnr-release.md) give 63 clock
-pairs and no failure on every routed seed of both variants, and the worst
-path of each pair into a clock is under min(Ts, Td). The pair of smallest
-margin of each kind, and the longest pin path, are given in the following
-table for the committed seed of variant A and for seed 4 of variant B.
-Seed 1 of variant B also gives 63 pairs and no failure, and the committed
-seed of variant B did not finish routing in that round. The gray pointer, FIFO data
+The routed runs of variant A at 96cf25c and of variant B at 081b9fd
+(runs/pnr-release.md) give 63 clock pairs and no failure on every routed
+seed, and the worst path of each pair into a clock is under min(Ts, Td).
+The pair of smallest margin of each kind, and the longest pin path, are
+given in the following table for the committed seed of variant A and for
+seed 4 of variant B, since the committed seed of variant B has not
+finished routing in a release round. The gray pointer, FIFO data, bus copy
 and snapshot clear kinds are the worst path of no pair on these seeds.
 
-==============  =======  =====  =============  ==========  ==========  ===========
-Kind            Run      Pairs  Pair           Delay (ns)  Bound (ns)  Margin (ns)
-==============  =======  =====  =============  ==========  ==========  ===========
-synchronizer    A, 2     19     core to rx5    4.99        8.00        3.01
-reset           A, 2     20     ref to rx5     5.33        8.00        2.67
-bus copy        A, 2     1      core to state  2.79        22.22       19.43
-late clear      A, 2     8      tx to rx1      3.44        40.00       36.56
-held static     A, 2     10     state to core  2.90        563.33      560.43
-pin output      A, 2     5      core to pins   10.23       none        none
-synchronizer    B, 4     21     pins to core   7.98        10.00       2.02
-reset           B, 4     22     ref to rx6     5.11        8.00        2.89
-late clear      B, 4     6      tx to rx1      3.33        40.00       36.67
-held static     B, 4     9      rx0 to core    3.90        582.00      578.10
-pin output      B, 4     5      core to pins   10.27       none        none
-==============  =======  =====  =============  ==========  ==========  ===========
+============  =============  =====  =============  ==========  ==========  ===========
+Kind          Run            Pairs  Pair           Delay (ns)  Bound (ns)  Margin (ns)
+============  =============  =====  =============  ==========  ==========  ===========
+synchronizer  A, 2, 96cf25c  19     pins to core   6.94        10.00       3.06
+reset         A, 2, 96cf25c  22     ref to rx6     5.76        8.00        2.24
+late clear    A, 2, 96cf25c  8      tx to rx1      3.95        40.00       36.05
+held static   A, 2, 96cf25c  9      state to core  3.09        563.33      560.24
+pin output    A, 2, 96cf25c  5      core to pins   9.63        none        none
+synchronizer  B, 4, 081b9fd  21     pins to core   7.98        10.00       2.02
+reset         B, 4, 081b9fd  22     ref to rx6     5.11        8.00        2.89
+late clear    B, 4, 081b9fd  6      tx to rx1      3.33        40.00       36.67
+held static   B, 4, 081b9fd  9      rx0 to core    3.90        582.00      578.10
+pin output    B, 4, 081b9fd  5      core to pins   10.27       none        none
+============  =============  =====  =============  ==========  ==========  ===========
 
 8 Resets
 ========
@@ -2620,12 +2619,20 @@ of a netlist have stopped there (runs/pnr-release.md, section 5), and
 flow/pnr.sh ends such a run as a failure after 30 minutes without progress.
 The same seeds legalise without the regions, but not always with the
 clustered flip-flops unbound, so the cause is only partly known. Every seed
-of both variants of f4a25b9 legalised.
+of both variants of 96cf25c legalised with these regions.
 
-The placement of variant A of f4a25b9 on the committed seed is shown below
+One region per side holds four ports and their egress ports. A band of 16
+rows per port and egress was tried at 96cf25c. It let variant B route
+faster, but it stalled two seeds of variant A in legalisation and missed
+core_clk and tx_clk on the routed seeds, because the rule engines, the
+verdict order unit and the egress of variant A, which sends the stream of
+port p XOR 2, join ports of different bands (runs/pnr-release.md,
+section 2).
+
+The placement of variant A of 96cf25c on the committed seed is shown below
 as used bels per tile, with the regions outlined.
 
-.. image:: ../runs/img/pnr-a-f4a25b9-seed2.png
+.. image:: ../runs/img/pnr-a-96cf25c-seed2.png
    :width: 60%
 
 12.2 Place and route settings
@@ -2649,9 +2656,9 @@ The committed seed is 2 from commit 2dec85a on. Seed 1 stalled in the strict
 legalisation of the static placer with the shell regions in variant B of
 2c92226 and 2dec85a, and routed slowest of variant B at efc8777, while seed 2
 placed and routed in every netlist of both variants up to 2dec85a. At
-f4a25b9 seed 2 meets every clock in variant A, and in variant B it had not
-finished routing when the round was stopped. The stall and its cause are
-described in section 12.1.
+96cf25c seed 2 meets every clock and hold in variant A, with seeds 1 and 3,
+and variant B has no routed result at that commit (runs/pnr-release.md).
+The stall and its cause are described in section 12.1.
 
 The placer, the seed, the router and the thread count are compared with
 flow/pnr.sh and flow/flow.mk by scripts/flow_settings_check.py. The router
