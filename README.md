@@ -154,8 +154,8 @@ What is met and what is open is summarized in the following table.
 | state_engine alone                     | 120 MHz (90 MHz clock)         | met on all four seeds: 127.00, 129.30, 125.79 and 125.31 MHz on seeds 1 to 4 (efc8777); 123.90 MHz on the default seed and 125.80 MHz on seed 2 at 5e6efb0 | runs/state-engine-ooc.md, runs/latency-bound.md |
 | State engine request latency, idle bank | 30 cycles (hit in P), 45 (hit in S) | 27 and 41 cycles (tests/unit/state_engine at efc8777, the same at 5df78a7) | specification, section 5.10 |
 | State engine read groups, loaded bank  | state words first, short groups | unit.state_engine_words: all five checks pass, every group of S full; peak mix of variant B 5.516 words per lookup and 72.1% busy, against 6.191 and 80.6% with four-word groups | specification, section 5.4, runs/latency-bound.md |
-| Variant A on the device                | every clock and hold met on the committed seed and one other | met at 081b9fd with the floorplan of f4a25b9: seeds 2 (committed), 3 and 4 meet every clock and hold (seed 2: core 104.87, tx 125.66, state 98.89, RX 143.66 MHz or more); seed 1 misses tx_clk (119.18); 0 hold violations and 63 routed crossings within bounds in every run | runs/pnr-release.md |
-| Variant B on the device                | every clock and hold met on the committed seed and one other | not met; at 081b9fd with the floorplan of f4a25b9 seeds 1 and 4 meet core_clk (102.86, 100.41) and tx_clk (135.34, 148.57) and miss state_clk (90.00 with a slack under 1 ps below zero, 88.11) and RX 6 (110.71, 120.69), seed 4 also RX 7 (124.16); 0 hold violations; seeds 2 (committed) and 3 were stopped in routing after about 15,000 s of router1 | runs/pnr-release.md |
+| Variant A on the device                | every clock and hold met on the committed seed and one other | met at 96cf25c with the regions of f4a25b9: seeds 1, 2 (committed) and 3 meet every clock and hold (seed 2: core 111.62, tx 126.95, state 101.41, RX 140.63 MHz or more); seed 4 misses state_clk (89.03) and RX 0 (121.92); 0 hold violations and 63 routed crossings within bounds in every run; the RTL merged after 96cf25c is not routed | runs/pnr-release.md |
+| Variant B on the device                | every clock and hold met on the committed seed and one other | not met; at 081b9fd seeds 1 and 4 meet core_clk (102.86, 100.41) and tx_clk (135.34, 148.57) and miss state_clk (90.00 with a slack under 1 ps below zero, 88.11) and RX 6 (110.71, 120.69), seed 4 also RX 7 (124.16); 0 hold violations; seeds 2 (committed) and 3 stopped after about 15,000 s of router1; at 96cf25c all four seeds stopped after about 3,450 s of router1 | runs/pnr-release.md |
 | Lookups served, 10 ms rate run         | 8,929,464/s (A), 11,905,952/s (B) at 64 bytes; the line rate of the mix with mixed sizes | with a keyed secret on the RTL of 081b9fd: A 8,928,400/s and B 11,904,800/s at 64 bytes, A 1,460,200/s and B 2,004,000/s with mixed sizes up to 2,000 bytes (offered 1,459,500/s and 2,004,000/s), commits 5018d0c and ba3ebc0, the same at 3400ae8 | runs/rate-runs.md, section 13 |
 | Frames lost that the model does not predict, rate run | none                           | none in the six runs on the RTL of 081b9fd (64 bytes with the keyed and with the zero secret, mixed sizes, both variants) | runs/rate-runs.md, section 13 |
 | Latency, idle egress port              | under 2 µs                     | met by derivation: the youngest of eight aligned hits in S with moves home and a sweep search group 1,901.9 ns in B and 1,885.2 ns in A with the routed crossing bounds (unit.state_engine_latency passes); rate-run probes on the RTL of 081b9fd worst A 1,735.6 ns and B 1,947.6 ns at 64 bytes with the keyed secret, A 1,629.7 and B 1,688.9 ns with mixed sizes, not repeated on the present RTL; directed cases in section 10.7 | specification, sections 10.4 and 10.7, runs/latency-bound.md |
@@ -169,40 +169,42 @@ What is met and what is open is summarized in the following table.
 
 ## 5 Known issues
 
-1. Variant B meets every clock on no seed (runs/pnr-release.md). At
-   081b9fd with the floorplan of f4a25b9, variant A meets every clock and
-   hold on seeds 2, 3 and 4, and seed 1 misses tx_clk (119.18 MHz) on the
-   bypass stream read pointer of port 1, fed by the egress merge of port 0
-   30 to 40 rows away inside ports_left. Seeds 1 and 4 of variant B miss
-   state_clk (90.00 MHz just under target, 88.11 MHz) from the request
-   FIFO through the request count into the live counters of the state
-   engine, placed at the far side of the device beside the host read
-   chain, and RX 6 (110.71, 120.69 MHz), seed 4 also RX 7 (124.16 MHz),
-   from the header FIFO write of a port into the counters of its ingress
-   buffer, 46 rows apart. Routing is 77 to 89% of these paths.
-   Registering the request count and the buffer full event, which keeps
-   their behaviour, and per-port bands inside the port regions are the
-   next changes. tx_clk margins of variant A are 0.042 to 0.058 ns on
-   seeds 2 and 4, and the RX margin is 0.111 ns on seed 4 (the ARP check
-   of the parser).
+1. Variant B meets every clock on no seed, and no routed run exists of
+   the RTL merged after 96cf25c (runs/pnr-release.md). At 96cf25c, with the
+   regions of f4a25b9, variant A meets every clock and hold on seeds 1, 2
+   and 3, and seed 4 misses state_clk (89.03 MHz) through the grant chain
+   of the state engine and RX 0 (121.92 MHz) at the ARP check of the
+   parser, whose synchronous reset ends the worst RX path of every seed.
+   tx_clk keeps 0.123 and 0.131 ns on seeds 2 and 3. The four runs of
+   variant B were stopped after about 3,450 s of router1 with 92,818 to
+   123,830 arcs left, so whether the request count and buffer full event
+   registered in 96cf25c close its state_clk and RX misses of 081b9fd
+   (state_clk 90.00 and 88.11 MHz, RX 6 110.71 and 120.69 MHz on seeds 1
+   and 4) is not known. A band of 16 rows per port, tried at 96cf25c, let
+   variant B route faster but missed core_clk and tx_clk on the routed seed
+   of each variant (92.57 and 93.42 MHz core) and was withdrawn. The RTL
+   merged after 96cf25c changes the rule engine merge, the state bank
+   arbitration, the limiter and configuration copy, the host registers and
+   drop log, the egress discard counting and the SRAM data pin enables and
+   clock phase, none of which has been placed or routed.
 2. Placement with the shell regions has stalled in the strict legalisation
    of the static placer on some seeds of every recent netlist, which
-   flow/pnr.sh ends after 30 minutes without progress. At 081b9fd the new
-   bound output slot flip-flops of the ingress streams stalled seeds 1, 2
-   and 4 of variant A. They now follow by wirelength (f4a25b9), and every
-   seed of both variants legalised, but the exact cause in the legaliser is
-   not known and a later netlist can stall again (runs/pnr-release.md,
-   sections 2 and 5). Variant B routes slowly: seeds 4 and 1 took 12,135
-   and 14,679 s of router1, and seeds 2 and 3 were stopped at about 21,000
-   overused wires after about 15,000 s, against 2,243 to 3,536 s for variant A, with
-   half of the congestion in the rule engines (section 6). A run whose
-   clocks miss is packed by flow/pnr.sh and ends as a failure.
+   flow/pnr.sh ends after 30 minutes without progress. Every seed of both
+   variants of 96cf25c legalised with the regions of f4a25b9, and the
+   per-port bands stalled seeds 1 and 2 of variant A. The exact cause in
+   the legaliser is not known and a later netlist can stall again
+   (runs/pnr-release.md, sections 2 and 5). Variant B routes slowly: at
+   081b9fd seeds 4 and 1 took 12,135 and 14,679 s of router1, and seeds 2
+   and 3 were stopped at about 21,000 overused wires after about 15,000 s,
+   against 2,971 to 5,102 s for the whole runs of variant A at 96cf25c,
+   with half of the congestion in the rule engines. A run whose clocks miss
+   is packed by flow/pnr.sh and ends as a failure.
 3. The committed seed was moved from 1 to 2 (5e5d3ad) because seed 1
    stalled in placement in variant B, before the results of seeds 1 and 2
-   were known. Seed 2 meets every clock and hold in variant A at
-   081b9fd, and in variant B it has no routed result at that commit, so
-   the release condition of the committed seed and one other seed is met
-   by variant A only.
+   were known. Seed 2 meets every clock and hold in variant A at 96cf25c,
+   and in variant B it has no routed result at 081b9fd or 96cf25c, so the
+   release condition of the committed seed and one other seed is met by
+   variant A only.
 4. The 2 µs latency limit is met by derivation (specification, section
    10.4) in the cases derived there: the youngest of eight frames that end
    together, each hitting in its secondary bucket and moving home, with a
