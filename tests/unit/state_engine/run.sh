@@ -16,20 +16,8 @@ done
 
 mkdir -p "$out"
 
-sources=(
-    "$root/tests/sim/ecp5_sim.v"
-    "$root/tests/sim/zbt_sram.v"
-    "$root/rtl/core/connection_hash.v"
-    "$root/rtl/core/state_decide.v"
-    "$root/rtl/core/state_limiter.v"
-    "$root/rtl/core/state_counters.v"
-    "$root/rtl/core/state_maintenance.v"
-    "$root/rtl/core/state_stash.v"
-    "$root/rtl/core/state_bank.v"
-    "$root/rtl/core/state_engine.v"
-    "$root/rtl/shell/sram_ctrl.v"
-    "$here/tb_state_engine.sv"
-)
+source "$root/tests/unit/state_engine/sources.sh"
+sources=("${state_engine_sources[@]}" "$here/tb_state_engine.sv")
 
 build() {
     verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \

@@ -17,20 +17,8 @@ done
 
 mkdir -p "$out"
 
-sources=(
-    "$root/tests/sim/ecp5_sim.v"
-    "$root/tests/sim/zbt_sram.v"
-    "$root/rtl/core/connection_hash.v"
-    "$root/rtl/core/state_decide.v"
-    "$root/rtl/core/state_limiter.v"
-    "$root/rtl/core/state_counters.v"
-    "$root/rtl/core/state_maintenance.v"
-    "$root/rtl/core/state_stash.v"
-    "$root/rtl/core/state_bank.v"
-    "$root/rtl/core/state_engine.v"
-    "$root/rtl/shell/sram_ctrl.v"
-    "$unit/tb_state_engine.sv"
-)
+source "$root/tests/unit/state_engine/sources.sh"
+sources=("${state_engine_sources[@]}" "$unit/tb_state_engine.sv")
 
 verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
     --x-assign 0 --x-initial 0 -I"$root/rtl/include" --top-module tb_state_engine \
