@@ -756,7 +756,48 @@ specification state that such a lookup, meeting a long rule engine wait,
 leaves its egress later than 2 µs. The probes did not meet that
 coincidence in this run either.
 
-## 14 Failed or not checked
+## 14 Rerun on the latency changes
+
+The merge of ee1b753 changes the request merge of the rule engines, the
+state bank arbitration (a group of S is always read whole, a search goes
+ahead of reads after 96 cycles), the limiter and the SRAM data pin enables
+and clock phase (runs/latency-bound.md, runs/io-registers.md). The first
+adds bank words per lookup by derivation, so the four runs of `make rate`
+were made again on ee1b753, from a checkout of that commit with an empty
+build folder, on four cores beside the test suite:
+
+    taskset -c 4-7 make -j4 rate RATE_JOBS=1
+
+The simulations took 1,253 s (A), 1,327 s (A mixed), 1,362 s (B) and
+1,408 s (B mixed), and every check passed in all four. The figures are
+given in the following table beside the keyed runs of section 13 (RTL of
+081b9fd).
+
+| Figure                                | A, 64 B, 081b9fd | A, 64 B, ee1b753 | B, 64 B, 081b9fd | B, 64 B, ee1b753 | A, mixed, ee1b753 | B, mixed, ee1b753 |
+|---------------------------------------|-----------:|-----------:|-----------:|-----------:|-----------:|-----------:|
+| lookups served per second             | 8,928,400  | 8,928,400  | 11,904,800 | 11,904,800 | 1,460,200  | 2,004,000  |
+| frames lost that the model forwards   | 0          | 0          | 0          | 0          | 0          | 0          |
+| opens refused (table or stash full)   | 0          | 0          | 0          | 0          | 0          | 0          |
+| probe latency, worst                  | 1,735.6 ns | 1,630.5 ns | 1,947.6 ns | 1,891.4 ns | 1,509.8 ns | 1,727.9 ns |
+| probe latency, 99.9th percentile      | 1,711.6 ns | 1,587.8 ns | 1,891.4 ns | 1,836.8 ns | 1,509.8 ns | 1,727.9 ns |
+| probe latency, mean                   | 1,297.1 ns | 1,289.5 ns | 1,407.0 ns | 1,438.5 ns | 1,245.4 ns | 1,278.0 ns |
+| probes at or over 2 µs                | 0          | 0          | 0          | 0          | 0          | 0          |
+| bank busy share                       | 58.8%      | 59.9%      | 81.3%      | 81.7%      | 11.4%      | 16.5%      |
+| bank efficiency                       | 92.6%      | 92.9%      | 91.5%      | 91.5%      | 92.6%      | 89.8%      |
+| bank words per lookup served          | 5.926      | 6.038      | 6.144      | 6.174      | 7.030      | 7.393      |
+| stash peak occupancy, window          | 7          | 6          | 12         | 13         | 3          | 4          |
+| engine latency, mean (state cycles)   | 31.4       | 31.3       | 37.3       | 36.6       | 30.2       | 34.1       |
+| engine latency, worst (state cycles)  | 68         | 66         | 87         | 86         | 53         | 60         |
+
+The whole groups of S cost 0.112 words per lookup in variant A and 0.030
+in variant B at 64 bytes, less than the 0.209 of the derivation, because
+most lookups of the rate runs hit in P. The bank of variant B stays 81.7%
+busy. The worst probe fell by 105.1 ns in variant A and 56.2 ns in variant
+B, with the merge serving a waiting engine in every cycle, and the worst
+state engine latency of variant B is 86 cycles, one less than before. The
+stash peaked at 13 entries of 16 in variant B, one more than before.
+
+## 15 Failed or not checked
 
 The following items failed or were not checked.
 
@@ -807,3 +848,5 @@ The following items failed or were not checked.
 - The line_rate check reads the stimulus and the peers' sent logs. It shows
   that the peers sent back to back, not that the design took every frame,
   which the outcomes and counters checks show.
+- The runs of section 14 used the RTL of ee1b753, which no routed run
+  includes, and one seed per variant and size, like section 13.
