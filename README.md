@@ -156,9 +156,9 @@ What is met and what is open is summarized in the following table.
 | State engine read groups, loaded bank  | state words first, short groups | unit.state_engine_words: all five checks pass, every group of S full; peak mix of variant B 5.516 words per lookup and 72.1% busy, against 6.191 and 80.6% with four-word groups | specification, section 5.4, runs/latency-bound.md |
 | Variant A on the device                | every clock and hold met on the committed seed and one other | met at 96cf25c with the regions of f4a25b9: seeds 1, 2 (committed) and 3 meet every clock and hold (seed 2: core 111.62, tx 126.95, state 101.41, RX 140.63 MHz or more); seed 4 misses state_clk (89.03) and RX 0 (121.92); 0 hold violations and 63 routed crossings within bounds in every run; the RTL merged after 96cf25c is not routed | runs/pnr-release.md |
 | Variant B on the device                | every clock and hold met on the committed seed and one other | not met; at 081b9fd seeds 1 and 4 meet core_clk (102.86, 100.41) and tx_clk (135.34, 148.57) and miss state_clk (90.00 with a slack under 1 ps below zero, 88.11) and RX 6 (110.71, 120.69), seed 4 also RX 7 (124.16); 0 hold violations; seeds 2 (committed) and 3 stopped after about 15,000 s of router1; at 96cf25c all four seeds stopped after about 3,450 s of router1 | runs/pnr-release.md |
-| Lookups served, 10 ms rate run         | 8,929,464/s (A), 11,905,952/s (B) at 64 bytes; the line rate of the mix with mixed sizes | with a keyed secret on the RTL of 081b9fd: A 8,928,400/s and B 11,904,800/s at 64 bytes, A 1,460,200/s and B 2,004,000/s with mixed sizes up to 2,000 bytes (offered 1,459,500/s and 2,004,000/s), commits 5018d0c and ba3ebc0, the same at 3400ae8 | runs/rate-runs.md, section 13 |
-| Frames lost that the model does not predict, rate run | none                           | none in the six runs on the RTL of 081b9fd (64 bytes with the keyed and with the zero secret, mixed sizes, both variants) | runs/rate-runs.md, section 13 |
-| Latency, idle egress port              | under 2 µs                     | met by derivation: the youngest of eight aligned hits in S with moves home and a sweep search group 1,901.9 ns in B and 1,885.2 ns in A with the routed crossing bounds (unit.state_engine_latency passes); rate-run probes on the RTL of 081b9fd worst A 1,735.6 ns and B 1,947.6 ns at 64 bytes with the keyed secret, A 1,629.7 and B 1,688.9 ns with mixed sizes, not repeated on the present RTL; directed cases in section 10.7 | specification, sections 10.4 and 10.7, runs/latency-bound.md |
+| Lookups served, 10 ms rate run         | 8,929,464/s (A), 11,905,952/s (B) at 64 bytes; the line rate of the mix with mixed sizes | with a keyed secret on the RTL of ee1b753: A 8,928,400/s and B 11,904,800/s at 64 bytes, A 1,460,200/s and B 2,004,000/s with mixed sizes up to 2,000 bytes (offered 1,459,500/s and 2,004,000/s); the same on 081b9fd | runs/rate-runs.md, sections 13 and 14 |
+| Frames lost that the model does not predict, rate run | none                           | none in the four keyed runs on the RTL of ee1b753 (64 bytes and mixed sizes, both variants), as in the six runs on 081b9fd | runs/rate-runs.md, sections 13 and 14 |
+| Latency, idle egress port              | under 2 µs                     | met by derivation: the youngest of eight aligned hits in S with moves home and a sweep search group 1,901.9 ns in B and 1,885.2 ns in A with the routed crossing bounds (unit.state_engine_latency passes); rate-run probes on the RTL of ee1b753 worst A 1,630.5 ns and B 1,891.4 ns at 64 bytes with the keyed secret, A 1,509.8 and B 1,727.9 ns with mixed sizes; directed cases in section 10.7 | specification, sections 10.4 and 10.7, runs/latency-bound.md, runs/rate-runs.md section 14 |
 | SRAM bank budget, peak mix             | within 70% efficiency of the raw bank | met by derivation: A 74.9% and B 98.8% of the usable figure with every group of S full; rate run of B 81.2% busy at 6.142 words per lookup, 91.5% efficiency, on efc8777 with short groups of S, not repeated | specification, section 10.3 |
 | SRAM pin timing                        | positive margin in every row   | met by derivation with assumed part, skew and board figures at the 2.5 ns sram_clk lag (7a5a728), least 0.221 ns on the read capture; output enable in the tristate register of all 72 data pins of packed variant A (8dd154d), variant B not packed | specification, section 11.3; runs/io-registers.md |
 | Planted faults                         | every fault caught             | 20 of 20 live rows caught by their checks' own failing verdicts: F15 and F16 through tests/run_tests.py at 1ab18b7 by the new unit.sram_ctrl and unit.state_limiter, the other 18 at an export of 7b118eb; F08 shown equivalent; F16 reaches the device pins only at a LIMIT_BURST of 65,535 after about 65,535 opens, which no case runs (runs/planted-faults.md, section 7.8) | runs/planted-faults.md |
@@ -215,10 +215,11 @@ What is met and what is open is summarized in the following table.
    group that waits 96 cycles before it goes ahead of reads, and a group of
    S that is always read whole. The last adds 0.209 bank words per lookup,
    and the bank budget of variant B at the peak mix rises from 94.9% to
-   98.8% of the usable figure. The rate runs were not repeated with these
-   changes, so the latency tail at the peak mix (87 state cycles in the
-   keyed rate run of 081b9fd) and the pace of the stash migration at line
-   rate are not known for them, and no routed run includes them. The
+   98.8% of the usable figure by derivation. In the keyed rate runs of
+   ee1b753 the bank of variant B was 81.7% busy at 6.174 words per lookup,
+   the state engine took up to 86 state cycles and the worst probe 1,891.4
+   ns (runs/rate-runs.md, section 14), and no routed run includes the
+   changes. The
    derivation does not cover engine starts more than one core cycle apart,
    a step meeting a full burst or migration searches that have waited 96
    cycles before the burst.
