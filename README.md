@@ -312,7 +312,7 @@ What is met and what is open is summarized in the following table.
    variants and runs a second full scrub as well.
 10. nextpnr checks hold only for register paths inside one clock, with no
     clock skew on the global clocks and no I/O paths (runs/hold-check.md),
-    and every routed run of 2dec85a and of f4a25b9 passes it. Line
+    and every routed run of 2dec85a, f4a25b9 and 96cf25c passes it. Line
     coverage was measured, not toggle or branch coverage. The netlist run has no
     timing, is two-state and models no GSR, and no faulty netlist cell was
     planted in it. The four-state run forwards one 64-byte frame into and
