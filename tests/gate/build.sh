@@ -27,6 +27,20 @@ cells=$(yosys-config --datdir)/ecp5
 [ -f "$cells/common_sim.vh" ] || { echo "FAIL: no ECP5 cell models in $cells"; exit 1; }
 mkdir -p "$out"
 
+# TRELLIS_IO of the Yosys models compares its T input with z, which
+# Verilator rejects as a tristate at the top level, so the models are
+# included without it and the pad model of ecp5_sim.v takes its place.
+awk '/^\(\* keep \*\)$/ { held = $0; next }
+     /^module TRELLIS_IO\(/ { skip = 1; held = ""; next }
+     skip && /^endmodule/ { skip = 0; next }
+     skip { next }
+     held != "" { print held; held = "" }
+     { print }' "$cells/common_sim.vh" > "$out/common_sim_without_io.vh"
+if grep -q "TRELLIS_IO" "$out/common_sim_without_io.vh" || ! grep -q "^module TRELLIS_FF" "$out/common_sim_without_io.vh"; then
+    echo "FAIL: TRELLIS_IO could not be taken out of $cells/common_sim.vh"
+    exit 1
+fi
+
 sources=(
     "$here/ecp5_cells.v"
     "$root/tests/sim/ecp5_sim.v"
@@ -48,7 +62,7 @@ sources=(
 options=(
     --binary --timing -Wno-fatal -Wno-lint -Wno-style
     --x-assign 0 --x-initial 0 --timescale 1ns/1ps
-    -I"$cells" -DHCFW_GATE -DHCFW_GATE_VARIANT="\"$variant\""
+    -I"$out" -I"$cells" -DHCFW_GATE -DHCFW_GATE_VARIANT="\"$variant\""
     --top-module hcfw_tb -GVARIANT="\"$variant\""
     --output-split 20000 --output-split-cfuncs 2000
     -o Vhcfw_tb -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1"

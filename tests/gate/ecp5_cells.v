@@ -5,8 +5,9 @@
 
 // cells_sim.v declares DP16KD as a blackbox, which would clash with the
 // behavioural model of tests/sim/ecp5_bram_sim.v. The logic, carry, RAM and
-// flip-flop models are taken from the files it includes instead. The include
-// path is the ecp5 folder of `yosys-config --datdir`.
+// flip-flop models are taken from the files it includes instead, the first
+// as written by tests/gate/build.sh without TRELLIS_IO. The include path is
+// the build folder and the ecp5 folder of `yosys-config --datdir`.
 
 /* verilator lint_off DECLFILENAME */
 /* verilator lint_off UNUSEDSIGNAL */
@@ -14,7 +15,7 @@
 /* verilator lint_off MULTIDRIVEN */
 /* verilator lint_off PINCONNECTEMPTY */
 
-`include "common_sim.vh"
+`include "common_sim_without_io.vh"
 `include "ccu2c_sim.vh"
 
 // ----------------------------------------------------------------------------

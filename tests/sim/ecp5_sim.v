@@ -158,10 +158,9 @@ endmodule
 // TRELLIS_IO
 // ----------------------------------------------------------------------------
 
-// Pad buffer. T high releases the pad. The netlist run takes the Yosys model
-// of the same name instead.
+// Pad buffer. T high releases the pad. The netlist run uses this model too,
+// because Verilator rejects the Yosys model of the same name.
 
-`ifndef HCFW_GATE
 module TRELLIS_IO (B, I, T, O);
     parameter DIR = "INPUT";
     inout  B;
@@ -180,7 +179,6 @@ module TRELLIS_IO (B, I, T, O);
     assign O = B;
 
 endmodule
-`endif
 
 // ----------------------------------------------------------------------------
 // DELAYG
