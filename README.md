@@ -165,7 +165,7 @@ What is met and what is open is summarized in the following table.
 | Netlist smoke run, both variants       | passes                         | top_gate_smoke passes on the synthesized netlist of both variants, identical at the pins to the RTL run | runs/gate-smoke.md |
 | Four-state run after reset             | no unknown control output      | passes in both variants through the PHY reset release and one forwarded frame per port, with the TX data pins and the SRAM read path checked: A 1,139 µs in 294 s, B 8,039 µs in 2,155 s (4dcafec) | runs/fourstate.md |
 | RTL line coverage, top-level cases     | 90%                            | 98.2% merged over all 73 case runs of both variants (A 97.7%, B 97.0%), every file above 80%, lowest rx_mac.v 84.9% (make coverage on 99573b5, RTL of 081b9fd) | runs/coverage.md, section 6 |
-| Test suite (make check)                | every test passes, near 20 min, at most 25 min | 129 passed, 3 failed on a clean clone of 23b2f72 in 36 min 28 s on 11 cores beside four place-and-route runs and a coverage run, 263.5 min of CPU time; the failures are the listed unit.state_engine_latency and fault.F13 with unit.plant_faults, whose row the parser change of 081b9fd had left behind, fixed in 56b24d0 and passed alone. Predicted, not measured, on 15 idle cores for the tests of this revision: 24 min 33 s by simulation CPU, 26 min 19 s by tests/durations.tsv | runs/test-suite.md, sections 8 and 10 |
+| Test suite (make check)                | every test passes, near 20 min, at most 25 min | 148 passed, 0 failed on a clean clone of ee1b753 in 56 min 31 s on 11 cores beside four rate runs and the netlist and four-state runs, 223.3 min of CPU time; predicted, not measured, on 15 idle cores: 25 min 45 s with simulation CPU times | runs/test-suite.md, sections 10 and 11 |
 
 ## 5 Known issues
 
@@ -282,34 +282,21 @@ What is met and what is open is summarized in the following table.
    top_state_reset_config and top_limiter_off check these outcomes in both
    variants.
 9. make check misses its aim of about 20 minutes, and its 25-minute limit is
-   met by prediction only. scripts/ci_schedule.py replays the runner's
-   schedule on 15 jobs: with every case and snapshot test at its
-   simulation's CPU time it predicts 24 min 33 s, and with the wall times
-   of tests/durations.tsv 26 min 19 s, against 26 min 02 s and 26 min 48 s
-   for d551c5a on the same figures (runs/test-suite.md, section 10.5). The
-   wall times of the changed tests were taken at about twice the load of
-   the clean clone of 23b2f72 that gives the others. Neither figure is a
-   measurement, and no run on 15 idle cores was made. The replay of that
-   clean clone gives 36 min 17 s on 11 jobs against its 36 min 28 s, and
-   the last CI run of a clean clone of main took 1,692 s with the tool
-   setup. Eight bring-up snapshots (tests/tb/README.rst, section 9) serve
-   50 of the 73 case tests. The four cases of variant B that loaded the
-   forwarding image after the scrub now load it during the scrub, and the
-   six changed case tests took 1,553 s of simulation CPU against 4,037 s,
-   with 840 s for the two new snapshots. The wall time is now set by the
-   test time (365 to 392 min) and not by a chain: the longest takes 14 min
-   17 s by CPU (tb.build.b, tb.snapshot.segment.b and top_new_secret.b) and
-   19 min 27 s by the durations file (tb.build.b, tb.snapshot.tick.b and
-   top_idle_expiry.b). The remaining case time is mostly in the 23 case
-   tests with their own bring-up, among them the +hash_pair and
-   repeated-commit cases of variant B, and in the six cases that run a
-   second full scrub after their own state reset.
-   The eight case tests of the state reset, limiter, drop log and check
-   outcomes (runs/test-suite.md, section 9) fork from snapshots, took
-   2,181 s of wall time in two jobs at a load average of about 25, and are
-   not in these predictions.
-   The case top_state_reset_config forks the state snapshot in both
-   variants and runs a second full scrub as well.
+   not shown by a measurement. A clean clone of ee1b753 passed all 148
+   tests in 56 min 31 s on 11 cores beside four rate runs and the netlist
+   and four-state runs, with 223.3 min of CPU time against 263.5 min for
+   132 tests at 23b2f72 (runs/test-suite.md, section 11).
+   scripts/ci_schedule.py replays the runner's schedule: on 15 jobs, with
+   the case and snapshot tests of that clone at their simulation CPU time,
+   it predicts 25 min 45 s and a longest chain of 13 min 15 s. It matched
+   the clean clone of 23b2f72 within 11 s on 11 jobs, but no run on 15 idle
+   cores was made. Eight bring-up snapshots (tests/tb/README.rst, section 9)
+   serve most case tests, and the four cases of variant B that loaded the
+   forwarding image after the scrub now load it during the scrub. The
+   remaining case time is mostly in the case tests with their own
+   bring-up, among them the +hash_pair and repeated-commit cases of variant
+   B, and in the cases that run a second full scrub after their own state
+   reset, top_state_reset_secret and top_state_reset_config among them.
 10. nextpnr checks hold only for register paths inside one clock, with no
     clock skew on the global clocks and no I/O paths (runs/hold-check.md),
     and every routed run of 2dec85a, f4a25b9 and 96cf25c passes it. Line

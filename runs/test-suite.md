@@ -964,3 +964,48 @@ unit.state_engine with fault.F07 takes 720 s.
   case time. Of the 23, only top_core_check_fails shares its bring-up with
   another case, top_core_reset_rules, which keeps its full bring-up by the
   rule of tests/tb/README.rst, section 9.
+
+## 11 Clean clone of ee1b753
+
+make check was run through .ci/run from a clean clone of ee1b753, with an
+empty build folder and an empty HOME, on 11 cores (taskset -c 0-3,8-14).
+The other cores ran the four rate runs of runs/rate-runs.md, section 14,
+and the rest of the machine took the netlist and four-state runs and a
+second run of the state engine unit tests, so up to eight other
+simulations ran beside it:
+
+    git clone /work/main /tmp/ci-10
+    env -i PATH=/usr/local/bin:/usr/bin:/bin HOME=/tmp/ci10-home bash -c 'time bash .ci/run'
+
+Its closing lines were the following:
+
+    PASS  case.top_limiter_off                      125.0 s  (listed as a known failure, now passes)
+    PASS  case.top_state_reset_secret               523.3 s  (listed as a known failure, now passes)
+    148 passed, 0 failed
+    real	56m30.876s
+    user	223m17.574s
+
+Every test passed, every planted fault was caught by its own checks, and
+the four case tests of the state reset secret and the limiter, listed as
+known failures until the state-domain changes, passed in both variants.
+Their entries were removed from tests/known_failures.txt, which now lists
+no test. The longest tests were top_repeated_commit.b (1,032.3 s),
+top_connection_close (938.9 s) and top_core_check_fails.b (931.1 s) of
+wall time under that load.
+
+The run compares with the clean clone of 23b2f72 (section 8) as follows.
+
+| Run                         | Cores | Beside it                         | Tests | Failed | Wall        | CPU         |
+|-----------------------------|------:|-----------------------------------|------:|-------:|------------:|------------:|
+| 23b2f72                     | 11    | four place-and-route runs, coverage | 132 | 3      | 36 min 28 s | 263.5 min   |
+| ee1b753                     | 11    | four rate runs, netlist and four-state runs, unit tests | 148 | 0 | 56 min 31 s | 223.3 min |
+
+The CPU time fell by 40 min with 16 more tests, from the shorter bring-ups
+of section 10, while the wall time rose with the heavier load beside it.
+Replayed on 15 jobs by `scripts/ci_schedule.py --jobs 15 --cpu-from build`
+in that clone, with the case and snapshot tests at their simulation CPU
+time and the others at tests/durations.tsv, make check is predicted at
+25 min 45 s, with a longest chain of 13 min 15 s (tb.build.b,
+tb.snapshot.state.b, top_state_reset_config.b). No run on 15 idle cores
+was made, and the wall times of this run, taken under load, were not
+written to tests/durations.tsv.
