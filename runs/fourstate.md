@@ -399,7 +399,22 @@ forwarded, while the results and verdicts stayed known. A run that misses
 the frame of a port waits 200 µs for it after the second round starts and
 ends 20 µs later, at 1,336.13 µs.
 
-## 7 Unchecked
+## 7 Rerun on ee1b753
+
+The four-state run was made again on the RTL of ee1b753 (SRAM data pin
+enables in the I/O tristate registers, the 2.5 ns sram_clk lag, the
+configuration copy, the latency and host-side changes), by `make
+fourstate` from a checkout of that commit beside the rate runs. Both
+variants passed:
+
+    compile 1 s, run 446 s of 1139.130 us simulated
+    PASS fourstate A
+    END 8038.650 us, 0 pin errors
+    SRAM model errors after the state release 0, reports of its concatenated unknown checks set aside 2193
+    compile 1 s, run 2624 s of 8038.650 us simulated
+    PASS fourstate B
+
+## 8 Unchecked
 
 The following were not covered by this run:
 

@@ -218,7 +218,30 @@ The same check was seen to fail on the netlist runs of both variants:
 A broken netlist cell was not run. It needs a further build and run of
 about three hours per variant on this machine.
 
-## 7 Unchecked
+## 7 Rerun on ee1b753
+
+The SRAM controller of 8dd154d instantiates the pad buffer of each data pin
+with its tristate register, so the netlist holds 72 TRELLIS_IO cells. The
+Yosys model of that cell compares its T input with z, and Verilator
+refused it (`Unsupported: tristate in top-level IO: 'T'`), so the gate
+testbench of both variants failed to build on ee1b753. Since 06c9f01
+tests/gate/build.sh includes the Yosys models without TRELLIS_IO, and the
+pad model of tests/sim/ecp5_sim.v serves the netlist as it serves the RTL.
+build.sh fails when the cell is still in the filtered models or a flip-flop
+model is missing from them.
+
+`make gate` was then run from a checkout of ee1b753 with the three changed
+files of 06c9f01, on an otherwise idle machine after synthesis (401 s for
+A, 387 s for B) and the first build of variant A (716 s):
+
+    PASS gate A: case top_gate_smoke in 1134 s
+    PASS gate B: case top_gate_smoke in 1474 s
+    gate: 2114 s in all
+
+Both variants pass with their negative check caught, identical at the pins
+to the reference model as before.
+
+## 8 Unchecked
 
 The following are not covered by the netlist run:
 
