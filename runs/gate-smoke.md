@@ -231,7 +231,7 @@ build.sh fails when the cell is still in the filtered models or a flip-flop
 model is missing from them.
 
 `make gate` was then run from a checkout of ee1b753 with the three changed
-files of 06c9f01, on an otherwise idle machine after synthesis (401 s for
+files of 06c9f01, beside the four-state run of variant B, after synthesis (401 s for
 A, 387 s for B) and the first build of variant A (716 s):
 
     PASS gate A: case top_gate_smoke in 1134 s
