@@ -154,8 +154,8 @@ What is met and what is open is summarized in the following table.
 | state_engine alone                     | 120 MHz (90 MHz clock)         | met on all four seeds: 127.00, 129.30, 125.79 and 125.31 MHz on seeds 1 to 4 (efc8777); 123.90 MHz on the default seed and 125.80 MHz on seed 2 at 5e6efb0 | runs/state-engine-ooc.md, runs/latency-bound.md |
 | State engine request latency, idle bank | 30 cycles (hit in P), 45 (hit in S) | 27 and 41 cycles (tests/unit/state_engine at efc8777, the same at 5df78a7) | specification, section 5.10 |
 | State engine read groups, loaded bank  | state words first, short groups | unit.state_engine_words: all five checks pass, every group of S full; peak mix of variant B 5.516 words per lookup and 72.1% busy, against 6.191 and 80.6% with four-word groups | specification, section 5.4, runs/latency-bound.md |
-| Variant A on the device                | every clock and hold met on the committed seed and one other | met at 96cf25c with the regions of f4a25b9: seeds 1, 2 (committed) and 3 meet every clock and hold (seed 2: core 111.62, tx 126.95, state 101.41, RX 140.63 MHz or more); seed 4 misses state_clk (89.03) and RX 0 (121.92); 0 hold violations and 63 routed crossings within bounds in every run; the RTL merged after 96cf25c is not routed | runs/pnr-release.md |
-| Variant B on the device                | every clock and hold met on the committed seed and one other | not met; at 081b9fd seeds 1 and 4 meet core_clk (102.86, 100.41) and tx_clk (135.34, 148.57) and miss state_clk (90.00 with a slack under 1 ps below zero, 88.11) and RX 6 (110.71, 120.69), seed 4 also RX 7 (124.16); 0 hold violations; seeds 2 (committed) and 3 stopped after about 15,000 s of router1; at 96cf25c all four seeds stopped after about 3,450 s of router1 | runs/pnr-release.md |
+| Variant A on the device                | every clock and hold met on the committed seed and one other | not met at 6e2bee7 (release netlist): seed 3 meets every clock and hold (core 102.21, tx 135.21, state 102.91, RX 141.30 MHz or more), seed 1 misses tx_clk (123.50), seed 4 state_clk (86.90), and the committed seed 2 stalled in the strict legalisation with the regions; 0 hold violations and 61 routed crossings within bounds on every routed seed; met at 96cf25c on seeds 1, 2 and 3 | runs/pnr-release.md |
+| Variant B on the device                | every clock and hold met on the committed seed and one other | not met; at 6e2bee7 no seed finished router1 in about 17,000 s (17,921 to 66,691 arcs left); latest routed results at 081b9fd, seeds 1 and 4, missing state_clk (90.00, 88.11) and RX 6 (110.71, 120.69) | runs/pnr-release.md |
 | Lookups served, 10 ms rate run         | 8,929,464/s (A), 11,905,952/s (B) at 64 bytes; the line rate of the mix with mixed sizes | with a keyed secret on the RTL of ee1b753: A 8,928,400/s and B 11,904,800/s at 64 bytes, A 1,460,200/s and B 2,004,000/s with mixed sizes up to 2,000 bytes (offered 1,459,500/s and 2,004,000/s); the same on 081b9fd | runs/rate-runs.md, sections 13 and 14 |
 | Frames lost that the model does not predict, rate run | none                           | none in the four keyed runs on the RTL of ee1b753 (64 bytes and mixed sizes, both variants), as in the six runs on 081b9fd | runs/rate-runs.md, sections 13 and 14 |
 | Latency, idle egress port              | under 2 µs                     | met by derivation: the youngest of eight aligned hits in S with moves home and a sweep search group 1,901.9 ns in B and 1,885.2 ns in A with the routed crossing bounds (unit.state_engine_latency passes); rate-run probes on the RTL of ee1b753 worst A 1,630.5 ns and B 1,891.4 ns at 64 bytes with the keyed secret, A 1,509.8 and B 1,727.9 ns with mixed sizes; directed cases in section 10.7 | specification, sections 10.4 and 10.7, runs/latency-bound.md, runs/rate-runs.md section 14 |
@@ -164,47 +164,47 @@ What is met and what is open is summarized in the following table.
 | Planted faults                         | every fault caught             | 20 of 20 live rows caught by their checks' own failing verdicts in make check on a clean clone of ee1b753 (runs/test-suite.md, section 11); F08 shown equivalent; F16 reaches the device pins only at a LIMIT_BURST of 65,535 after about 65,535 opens, which no case runs (runs/planted-faults.md, section 7.8) | runs/planted-faults.md |
 | Netlist smoke run, both variants       | passes                         | top_gate_smoke passes on the synthesized netlist of both variants at ee1b753 (A 1,134 s, B 1,474 s), identical at the pins to the model, after the pad model fix of 06c9f01 | runs/gate-smoke.md, section 7 |
 | Four-state run after reset             | no unknown control output      | passes in both variants through the PHY reset release and one forwarded frame per port, with the TX data pins and the SRAM read path checked, on the RTL of ee1b753: A 1,139 µs in 446 s, B 8,039 µs in 2,624 s | runs/fourstate.md, section 7 |
-| RTL line coverage, top-level cases     | 90%                            | 98.2% merged over all 73 case runs of both variants (A 97.7%, B 97.0%), every file above 80%, lowest rx_mac.v 84.9% (make coverage on 99573b5, RTL of 081b9fd) | runs/coverage.md, section 6 |
+| RTL line coverage, top-level cases     | 90%                            | 98.1% merged over all 83 case runs of both variants (A 97.7%, B 97.0%), every file above 80%, lowest rx_mac.v 84.9% (make coverage on a clean clone of 6e2bee7) | runs/release-1.0.md, runs/coverage.md section 6 |
 | Test suite (make check)                | every test passes, near 20 min, at most 25 min | 148 passed, 0 failed on a clean clone of ee1b753 in 56 min 31 s on 11 cores beside four rate runs and the netlist and four-state runs, 223.3 min of CPU time; predicted, not measured, on 15 idle cores: 25 min 45 s with simulation CPU times | runs/test-suite.md, sections 10 and 11 |
 
 ## 5 Known issues
 
-1. Variant B meets every clock on no seed, and no routed run exists of
-   the RTL merged after 96cf25c (runs/pnr-release.md). At 96cf25c, with the
-   regions of f4a25b9, variant A meets every clock and hold on seeds 1, 2
-   and 3, and seed 4 misses state_clk (89.03 MHz) through the grant chain
-   of the state engine and RX 0 (121.92 MHz) at the ARP check of the
-   parser, whose synchronous reset ends the worst RX path of every seed.
-   tx_clk keeps 0.123 and 0.131 ns on seeds 2 and 3. The four runs of
-   variant B were stopped after about 3,450 s of router1 with 92,818 to
-   123,830 arcs left, so whether the request count and buffer full event
-   registered in 96cf25c close its state_clk and RX misses of 081b9fd
-   (state_clk 90.00 and 88.11 MHz, RX 6 110.71 and 120.69 MHz on seeds 1
-   and 4) is not known. A band of 16 rows per port, tried at 96cf25c, let
-   variant B route faster but missed core_clk and tx_clk on the routed seed
-   of each variant (92.57 and 93.42 MHz core) and was withdrawn. The RTL
-   merged after 96cf25c changes the rule engine merge, the state bank
-   arbitration, the limiter and configuration copy, the host registers and
-   drop log, the egress discard counting and the SRAM data pin enables and
-   clock phase, none of which has been placed or routed.
-2. Placement with the shell regions has stalled in the strict legalisation
-   of the static placer on some seeds of every recent netlist, which
-   flow/pnr.sh ends after 30 minutes without progress. Every seed of both
-   variants of 96cf25c legalised with the regions of f4a25b9, and the
-   per-port bands stalled seeds 1 and 2 of variant A. The exact cause in
-   the legaliser is not known and a later netlist can stall again
-   (runs/pnr-release.md, sections 2 and 5). Variant B routes slowly: at
-   081b9fd seeds 4 and 1 took 12,135 and 14,679 s of router1, and seeds 2
-   and 3 were stopped at about 21,000 overused wires after about 15,000 s,
-   against 2,971 to 5,102 s for the whole runs of variant A at 96cf25c,
-   with half of the congestion in the rule engines. A run whose clocks miss
-   is packed by flow/pnr.sh and ends as a failure.
+1. Neither variant meets every clock on the committed seed and one other
+   seed at 6e2bee7, the release netlist (runs/pnr-release.md). Variant A
+   meets every clock and hold on seed 3 only. Seed 1 misses tx_clk (123.50
+   MHz) on nine levels of logic from the read side of an ingress buffer
+   through its bypass drop decision and tx counter step into the drop flag
+   of the output pair. Seed 4 misses state_clk (86.90 MHz) on the grant
+   chain of the state engine from its waiting flag through the bank write
+   arbitration into the winner flag, the same path as on seed 4 of
+   96cf25c, with 9.49 ns of routing in 11.51 ns. Both call for a register
+   stage, which needs a new round of both variants. At 96cf25c variant A
+   met every clock and hold on seeds 1, 2 and 3. Variant B has no routed
+   run at 96cf25c or 6e2bee7, because router1 did not finish in about
+   17,000 s (17,921 to 66,691 arcs left), and its latest routed results,
+   at 081b9fd, miss state_clk and RX 6. Half of the congestion of variant
+   B lies in the rule engines. A band of 16 rows per port, tried at
+   96cf25c, let variant B route faster but missed core_clk and tx_clk and
+   was withdrawn.
+2. Placement with the shell regions stalls in the strict legalisation of
+   the static placer on some seeds of most netlists, which flow/pnr.sh
+   ends after 30 minutes without progress. At 6e2bee7 the committed seed
+   2 of variant A stalled, and the same seed without the regions
+   legalised in about 14 minutes. The legaliser tries a cell with
+   relative constraints (a carry chain or a LUT and flip-flop pair) in a
+   loop without a limit, and refuses every position where one member falls
+   outside its region, so a cluster whose region has no free run of sites
+   of its shape is never placed. The cluster that holds the loop was not
+   found, and no floorplan change was tried (runs/pnr-release.md, section
+   5). A run whose clocks miss is packed by flow/pnr.sh and ends as a
+   failure.
 3. The committed seed was moved from 1 to 2 (5e5d3ad) because seed 1
    stalled in placement in variant B, before the results of seeds 1 and 2
-   were known. Seed 2 meets every clock and hold in variant A at 96cf25c,
-   and in variant B it has no routed result at 081b9fd or 96cf25c, so the
-   release condition of the committed seed and one other seed is met by
-   variant A only.
+   were known. Seed 2 met every clock and hold in variant A at 96cf25c,
+   stalled in placement in variant A at 6e2bee7, and has no routed result
+   in variant B at 081b9fd, 96cf25c or 6e2bee7. The release run of
+   6e2bee7 (runs/release-1.0.md) did not complete, and release 1.0 is not
+   declared.
 4. The 2 µs latency limit is met by derivation (specification, section
    10.4) in the cases derived there: the youngest of eight frames that end
    together, each hitting in its secondary bucket and moving home, with a
