@@ -42,8 +42,27 @@ BOUND_TYPES = ("TRELLIS_FF", "DP16KD", "MULT18X18D")
 FOLLOWING_NAMES = (".slot_even", ".slot_odd")
 
 
+# A flip-flop fed by a carry chain or a distributed RAM is packed into the
+# cluster of that chain or RAM, and the strict legaliser retries a cluster
+# without a limit while any bound member has no free site of the cluster's
+# shape inside its region. The committed seed of variant A stalled there at
+# 6e2bee7, so these flip-flops follow their cluster by wirelength.
+CLUSTER_MODES = ("CCU2", "DPRAM")
+
+
+def in_cluster(cell):
+    port = cell.ports["DI"] if "DI" in cell.ports else None
+    if port is None or port.net is None or port.net.driver is None:
+        return False
+    driver = port.net.driver.cell
+    return driver is not None and driver.type == "TRELLIS_COMB" and \
+        "MODE" in driver.params and driver.params["MODE"] in CLUSTER_MODES
+
+
 def is_bound(name, cell):
-    return cell.type in BOUND_TYPES and not any(part in name for part in FOLLOWING_NAMES)
+    if cell.type not in BOUND_TYPES or any(part in name for part in FOLLOWING_NAMES):
+        return False
+    return cell.type != "TRELLIS_FF" or not in_cluster(cell)
 
 # The static placer never returns when a region cannot hold its bound cells,
 # so their fill is checked first. The logic that follows is only reported, as

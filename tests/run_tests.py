@@ -36,6 +36,13 @@ BUILD_TIME_LIMIT = 1800
 CASE_TIME_LIMIT  = 3600
 FAULT_TIME_LIMIT = 3600
 
+# Unit tests that simulate as long as a top-level case take the case limit.
+# With a test on every core each simulation runs at about half its speed
+# alone: unit.state_engine took 1,018.3 s in a full make check against 505.8 s
+# in tests/durations.tsv, and unit.state_engine_second passed the unit limit.
+LONG_UNITS = ("state_engine", "state_engine_latency", "state_engine_second",
+              "state_engine_words")
+
 # A check on a faulty copy fails when it takes longer than this many times its
 # time on the tree, plus the margin in seconds
 CHECK_SCALE  = 3
@@ -123,7 +130,8 @@ def unit_tests(skipped):
         if os.path.exists(script):
             # A unit script that honours BUILD_DIR then never shares its build
             # folder with a run started by hand
-            tests.append(Test("unit." + name, ["bash", script], UNIT_TIME_LIMIT,
+            limit = CASE_TIME_LIMIT if name in LONG_UNITS else UNIT_TIME_LIMIT
+            tests.append(Test("unit." + name, ["bash", script], limit,
                               env={"BUILD_DIR": os.path.join(BUILD, "tests", "unit", name)}))
         elif name in rtl:
             tests.append(Test("unit." + name, ["false"], 1))

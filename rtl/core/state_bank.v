@@ -50,7 +50,7 @@ module state_bank #(
     input  wire [16:0]           search_bucket,
     output wire                  search_start,
 
-    input  wire                  any_waiting,
+    input  wire                  any_waiting_next,
     input  wire                  scrub_run,
     output reg                   scrub_done,
     output wire                  idle,
@@ -122,9 +122,8 @@ module state_bank #(
     // Flags of the counters, registered from their next values
     reg  queue_ready;
     reg  queue_full_group;
-    reg  queue_high;
-    reg  write_overdue;
     reg  search_overdue;
+    reg  pressing;
 
     // A waiting holder, an overdue write or a high queue forces a burst that
     // runs until the queue is empty, so its idle cycle serves every queued
@@ -136,7 +135,6 @@ module state_bank #(
     // finishes.
     reg  burst_drains;
 
-    wire pressing    = write_overdue || any_waiting || queue_high;
     wire burst       = last_write && queue_ready && (burst_drains || !slot_want);
     wire forced      = queue_ready && (pressing || (queue_full_group && !slot_want));
     // A search goes ahead of reads only after SEARCH_WAIT cycles, longer
@@ -228,11 +226,10 @@ module state_bank #(
             queue_count      <= 6'd0;
             queue_ready      <= 1'b0;
             queue_full_group <= 1'b0;
-            queue_high       <= 1'b0;
+            pressing         <= 1'b0;
             search_wait      <= 7'd0;
             search_overdue   <= 1'b0;
             write_wait       <= 6'd0;
-            write_overdue    <= 1'b0;
             scrub_address <= 19'd0;
             scrub_done    <= 1'b0;
         end else begin
@@ -257,11 +254,11 @@ module state_bank #(
             queue_count      <= queue_next;
             queue_ready      <= queue_next != 6'd0;
             queue_full_group <= queue_next >= GROUP_WRITES;
-            queue_high       <= queue_next >= WRITE_HIGH;
             search_wait      <= search_next;
             search_overdue   <= search_next >= SEARCH_WAIT;
             write_wait       <= write_next;
-            write_overdue    <= write_next >= WRITE_WAIT - 1;
+            pressing         <= write_next >= WRITE_WAIT - 1 || any_waiting_next ||
+                                queue_next >= WRITE_HIGH;
 
             scrub_done <= 1'b0;
             if (scrub_run) begin

@@ -341,7 +341,7 @@ module state_engine #(
     reg [SLOTS-1:0] ready_seen;
     reg [SLOTS-1:0] winner;
     reg             winner_valid;
-    reg             waiting_any;
+    reg             waiting_next;
 
     // A slot waits apart for the older holders of its P and of its S. A
     // lookup reads P once the holders of P have released; only its S group
@@ -349,6 +349,10 @@ module state_engine #(
     // decision on P words alone writes S, and every change to the entry or
     // stash entry of a key is made under a reservation of both its buckets.
     always @(*) begin
+        waiting_next = 1'b0;
+        for (w = 0; w < SLOTS; w = w + 1)
+            if (holder[w] && (wait_p[w] | wait_s[w]) != {SLOTS{1'b0}})
+                waiting_next = 1'b1;
         for (r = 0; r < SLOTS; r = r + 1)
             ready[r] = want[r] && clear_p[r] && ((has_result[r] && !read_s[r]) || clear_s[r]);
         ready_left = ready & ~winner;
@@ -361,17 +365,19 @@ module state_engine #(
     wire slot_start;
     wire winner_more = (ready_seen & ~winner) != {SLOTS{1'b0}};
 
+    // Both ready reductions are made ahead of the grant, so the grant, which
+    // arrives last from the bank's write arbitration, only selects between
+    // them.
+    wire ready_any = ready      != {SLOTS{1'b0}};
+    wire left_any  = ready_left != {SLOTS{1'b0}};
+
     always @(posedge state_clk) begin
         winner      <= slot_start ? oldest_left : oldest_ready;
         ready_seen  <= slot_start ? ready_left  : ready;
-        waiting_any <= 1'b0;
-        for (w = 0; w < SLOTS; w = w + 1)
-            if (holder[w] && (wait_p[w] | wait_s[w]) != {SLOTS{1'b0}})
-                waiting_any <= 1'b1;
         if (state_rst)
             winner_valid <= 1'b0;
         else
-            winner_valid <= (slot_start ? ready_left : ready) != {SLOTS{1'b0}};
+            winner_valid <= slot_start ? left_any : ready_any;
     end
 
     // A step (a slot without a result) reads P and S as one group of eight.
@@ -454,7 +460,7 @@ module state_engine #(
         .search_want     (maint_search_want),
         .search_bucket   (maint_search_bucket),
         .search_start    (search_start),
-        .any_waiting     (waiting_any),
+        .any_waiting_next (waiting_next),
         .scrub_run       (scrub_running),
         .scrub_done      (scrub_done),
         .idle            (bank_idle),

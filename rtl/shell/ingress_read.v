@@ -125,6 +125,7 @@ module ingress_read #(
     reg [7:0]  tail_index;
     reg [7:0]  pair_index;
     reg [7:0]  free_index;
+    reg        unpaired_any;
     reg [11:0] tail_end;
     reg [11:0] free_target;
     reg [12:0] now;
@@ -194,7 +195,7 @@ module ingress_read #(
 
     always @(*)
         case (fetch_phase)
-            CLIENT_PAIR:    begin issue_index = pair_index[6:0]; issue_ok = (pair_index != tail_index); end
+            CLIENT_PAIR:    begin issue_index = pair_index[6:0]; issue_ok = unpaired_any;               end
             CLIENT_DEFAULT: begin issue_index = default_head;    issue_ok = default_present;           end
             CLIENT_FREE:    begin issue_index = free_index[6:0]; issue_ok = (free_index != tail_index); end
             CLIENT_OTHER:   begin issue_index = other_head;      issue_ok = other_present;             end
@@ -346,7 +347,7 @@ module ingress_read #(
     reg  [11:0] pair_seq;
     reg         seq_known;
 
-    wire        pending    = running & (pair_index != tail_index) & seq_known;
+    wire        pending    = running & unpaired_any & seq_known;
     wire        have       = ~verdict_empty & verdict_head_ok;
     wire        same       = (verdict_head[14:3] == pair_seq);
     wire        older      = (verdict_head[14:3] - pair_seq) >= 12'h800;
@@ -407,6 +408,25 @@ module ingress_read #(
     wire        to_other   = pair_act & compare_other;
     wire        pair_step  = pair_act & compare_step;
     wire        pair_drop  = pair_act & compare_drop;
+
+    // Frames taken and not yet paired, tail_index - pair_index. Its flag is
+    // registered from the next count, so pending starts at a register rather
+    // than at a compare of the two indices, which was nine LUT levels deep
+    // with the compare of the verdict tag behind it.
+    reg  [7:0]  unpaired;
+    wire [7:0]  unpaired_next = unpaired + {7'd0, take_desc} - {7'd0, pair_step};
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            unpaired     <= 8'd0;
+            unpaired_any <= 1'b0;
+        end else if (clear) begin
+            unpaired     <= 8'd0;
+            unpaired_any <= 1'b0;
+        end else begin
+            unpaired     <= unpaired_next;
+            unpaired_any <= unpaired_next != 8'd0;
+        end
 
     assign verdict_used      = pair_own | pair_older;
     assign late_event        = pair_late;

@@ -625,6 +625,9 @@ module tb_ingress_buffer;
             max_occupancy = dut.read_side.occupancy;
         if (dut.read_side.take_desc && dut.read_side.tail_index == dut.read_side.pair_index)
             desc_cycle = tx_cycle;
+        if (dut.read_side.unpaired != dut.read_side.tail_index - dut.read_side.pair_index ||
+            dut.read_side.unpaired_any != (dut.read_side.tail_index != dut.read_side.pair_index))
+            fail("unpaired count apart from the distance of the tail and pair indices");
         if (dut.read_side.pair_late) begin
             if (tx_cycle - desc_cycle < late_gap_min) late_gap_min = tx_cycle - desc_cycle;
             if (tx_cycle - desc_cycle > late_gap_max) late_gap_max = tx_cycle - desc_cycle;
