@@ -2605,21 +2605,15 @@ within 20 minutes with every logic cell of the port regions bound. The
 words per stream, follow by wirelength as well. With them bound, the strict
 legalisation of variant A stalled on three seeds of four at 081b9fd, and
 the stalled seed 2 legalised with them unbound (runs/pnr-release.md,
-section 2). Before it
+section 2). Flip-flops fed by a carry chain or a LUT RAM (CCU2 or DPRAM
+mode of the TRELLIS_COMB that drives their data input) follow by wirelength
+too, because the packer puts them into the cluster of that chain or RAM
+(section 12.3). Before it
 binds, the script checks that no region needs more than 60% of its sites of
 a bound type. After placement it reports, for every shell instance, the share
 of its bound and of its following cells inside the region, and fails a run in
 which a region keeps less than 97% of its bound cells. The shares of the
 release runs of both variants are given in runs/pnr-release.md, section 3.
-
-The strict legalisation of the static placer searches for each cell without
-end, and a cell of a cluster, such as a bound flip-flop with the LUT feeding
-it, can find no legal site left in its region. One or two of the four seeds
-of a netlist have stopped there (runs/pnr-release.md, section 5), and
-flow/pnr.sh ends such a run as a failure after 30 minutes without progress.
-The same seeds legalise without the regions, but not always with the
-clustered flip-flops unbound, so the cause is only partly known. Every seed
-of both variants of 96cf25c legalised with these regions.
 
 One region per side holds four ports and their egress ports. A band of 16
 rows per port and egress was tried at 96cf25c. It let variant B route
@@ -2658,12 +2652,36 @@ legalisation of the static placer with the shell regions in variant B of
 placed and routed in every netlist of both variants up to 2dec85a. At
 96cf25c seed 2 meets every clock and hold in variant A, with seeds 1 and 3,
 and variant B has no routed result at that commit (runs/pnr-release.md).
-The stall and its cause are described in section 12.1.
+The stall and its cause are described in section 12.3.
 
 The placer, the seed, the router and the thread count are compared with
 flow/pnr.sh and flow/flow.mk by scripts/flow_settings_check.py. The router
 and the thread count are the defaults of ROUTER and THREADS of flow/pnr.sh,
 which a congested run sets for that run only.
+
+12.3 Clusters and the strict legalisation
+-----------------------------------------
+
+The strict legalisation of the static placer takes each cluster in turn and
+tries random root positions around its solver position, with a radius that
+grows to the whole device, until every member lands on a free site that its
+region allows. The loop has no limit, and a position whose sites hold a
+member of another cluster is refused rather than ripped up. A cluster that
+spans several slices, a carry chain with its flip-flops or a LUT RAM with
+its output registers, therefore never finds a position once no run of free
+sites of its shape is left inside the region of its bound members. One or
+two of the four seeds of a netlist stopped there up to 6e2bee7
+(runs/pnr-release.md, section 5), and flow/pnr.sh ends such a run as a
+failure after 30 minutes without progress.
+
+In the netlist of 6e2bee7, 1,080 flip-flops of the port regions and 1,052
+of the host region are fed by carry chains, and 1,086 of the port regions by
+LUT RAMs. With these flip-flops unbound, the committed seed 2 of variant A,
+which had stalled, legalised and finished its placement in 18.5 minutes,
+which is why they follow by wirelength. Such a cluster then has no member
+with a region, so it is placed anywhere, and its solver position keeps it
+near the rest of its instance. The shares of section 12.1 show how many of
+them land inside.
 
 13 Limitations
 ==============

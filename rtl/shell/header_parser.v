@@ -76,6 +76,7 @@ module header_parser (
     reg  [7:0]  protocol;
     reg  [31:0] src_addr;
     reg  [31:0] dst_addr;
+    reg         arp_miss;
     reg         arp_bad;
 
     reg         in_ip_header;
@@ -220,9 +221,17 @@ module header_parser (
             src_addr <= {src_addr[23:0], in_data};
         if (dst_byte)
             dst_addr <= {dst_addr[23:0], in_data};
-        if (in_valid && !in_start && is_arp && arp_fixed_window && in_data != arp_expected)
+        if (arp_miss)
             arp_bad <= 1'b1;
     end
+
+    // A fixed ARP byte that differs is registered before it sets arp_bad.
+    // Decoded into arp_bad's own set and clear, the compare had a control
+    // set of its own, and its flip-flop was placed up to 40 tiles from the
+    // compare. The last fixed byte is at offset 19 and the checks are read
+    // at the end of a frame of at least 64 bytes, so the cycle is free.
+    always @(posedge rx_clk)
+        arp_miss <= in_valid & ~in_start & is_arp & arp_fixed_window & (in_data != arp_expected);
 
     // ------------------------------------------------------------------------
     // IPv4 header walk and checksum

@@ -329,7 +329,8 @@ What is met and what is open is summarized in the following table.
     unit.state_limiter as its only check (runs/planted-faults.md, section
     7.8). The scaled limit of a check on a faulty copy comes from its time
     on the tree, which can be a run with its build current while the copy
-    builds from scratch, and it is capped at the unit limit of 1,200 s. F08
+    builds from scratch, and it is capped at the limit of the check's own
+    test, 1,200 s for a unit test and 3,600 s for a state engine unit test. F08
     was proved equivalent by k-induction under the assumption that
     rule_engines sends at most one request per admitted header, which is not
     proved. Neither proof is part of CI.
@@ -401,7 +402,15 @@ What is met and what is open is summarized in the following table.
     (runs/test-suite.md, section 10.4).
     On the three cores left beside the place-and-route runs, at a load of
     about 23, unit.state_engine reached the runner's limit of 1,200 s on
-    the RTL of cdd901a and passed in 2,615 s when run directly.
+    the RTL of cdd901a and passed in 2,615 s when run directly. In a full
+    make check of c17b3ac on 15 cores, unit.state_engine took 1,018.3 s
+    and unit.state_engine_second reached the 1,200 s limit and failed, so
+    the four state engine unit tests take the case limit of 3,600 s from
+    138e944 on (LONG_UNITS of tests/run_tests.py). Alone beside one other
+    simulation, unit.state_engine_second took 17 min 7 s, of which about 13
+    minutes of simulation; a build with the C++ optimisation of the
+    top-level testbench (-O3, OPT_FAST=-O2) simulated in 10 min 10 s but
+    took 6 min 20 s to build instead of about 4, so it was not adopted.
 18. unit.state_engine_words does not track the holder wait of the write
     burst rule, the first groups of lookups that share a bucket with an
     older lookup of their burst, or step groups, and no search or step occurs
