@@ -1295,23 +1295,26 @@ crossing of the pair. The other paths of the pair are no longer, so a worst
 path under min(Ts, Td) keeps all paths of the pair within the smallest bound,
 but the kinds of their endpoints are not checked.
 
-The routed runs of variant A at 96cf25c and of variant B at 081b9fd
-(runs/pnr-release.md) give 63 clock pairs and no failure on every routed
-seed, and the worst path of each pair into a clock is under min(Ts, Td).
-The pair of smallest margin of each kind, and the longest pin path, are
-given in the following table for the committed seed of variant A and for
-seed 4 of variant B, since the committed seed of variant B has not
-finished routing in a release round. The gray pointer, FIFO data, bus copy
-and snapshot clear kinds are the worst path of no pair on these seeds.
+The routed runs of variant A at 2678b6a and of variant B at 081b9fd
+(runs/pnr-release.md) give no failure on every routed seed, and the worst
+path of each pair into a clock is under min(Ts, Td). Variant A has 61
+pairs, 58 into a clock and 3 pin outputs, since the output enables of the
+SRAM data pins moved into the tristate registers of their I/O cells, and
+variant B had 63 at 081b9fd. The pair of smallest margin of each kind, and
+the longest pin path, are given in the following table for the committed
+seed of variant A and for seed 4 of variant B, since the committed seed of
+variant B has not finished routing in a release round. The gray pointer,
+FIFO data, bus copy and snapshot clear kinds are the worst path of no pair
+on these seeds.
 
 ============  =============  =====  =============  ==========  ==========  ===========
 Kind          Run            Pairs  Pair           Delay (ns)  Bound (ns)  Margin (ns)
 ============  =============  =====  =============  ==========  ==========  ===========
-synchronizer  A, 2, 96cf25c  19     pins to core   6.94        10.00       3.06
-reset         A, 2, 96cf25c  22     ref to rx6     5.76        8.00        2.24
-late clear    A, 2, 96cf25c  8      tx to rx1      3.95        40.00       36.05
-held static   A, 2, 96cf25c  9      state to core  3.09        563.33      560.24
-pin output    A, 2, 96cf25c  5      core to pins   9.63        none        none
+synchronizer  A, 2, 2678b6a  20     core to rx6    5.11        8.00        2.89
+reset         A, 2, 2678b6a  22     ref to rx6     6.11        8.00        1.89
+late clear    A, 2, 2678b6a  7      tx to rx5      3.03        40.00       36.97
+held static   A, 2, 2678b6a  9      state to core  3.24        563.33      560.09
+pin output    A, 2, 2678b6a  3      core to pins   10.19       none        none
 synchronizer  B, 4, 081b9fd  21     pins to core   7.98        10.00       2.02
 reset         B, 4, 081b9fd  22     ref to rx6     5.11        8.00        2.89
 late clear    B, 4, 081b9fd  6      tx to rx1      3.33        40.00       36.67
@@ -2623,10 +2626,10 @@ verdict order unit and the egress of variant A, which sends the stream of
 port p XOR 2, join ports of different bands (runs/pnr-release.md,
 section 2).
 
-The placement of variant A of 96cf25c on the committed seed is shown below
+The placement of variant A of 2678b6a on the committed seed is shown below
 as used bels per tile, with the regions outlined.
 
-.. image:: ../runs/img/pnr-a-96cf25c-seed2.png
+.. image:: ../runs/img/pnr-a-2678b6a-seed2.png
    :width: 60%
 
 12.2 Place and route settings
@@ -2652,7 +2655,8 @@ legalisation of the static placer with the shell regions in variant B of
 placed and routed in every netlist of both variants up to 2dec85a. At
 96cf25c seed 2 meets every clock and hold in variant A, with seeds 1 and 3,
 and variant B has no routed result at that commit (runs/pnr-release.md).
-The stall and its cause are described in section 12.3.
+At 2678b6a seed 2 misses RX 0 in variant A and seed 4 meets every clock
+and hold. The stall and its cause are described in section 12.3.
 
 The placer, the seed, the router and the thread count are compared with
 flow/pnr.sh and flow/flow.mk by scripts/flow_settings_check.py. The router

@@ -231,7 +231,10 @@ module header_parser (
     // compare. The last fixed byte is at offset 19 and the checks are read
     // at the end of a frame of at least 64 bytes, so the cycle is free.
     always @(posedge rx_clk)
-        arp_miss <= in_valid & ~in_start & is_arp & arp_fixed_window & (in_data != arp_expected);
+        if (in_valid && !in_start && is_arp && arp_fixed_window && in_data != arp_expected)
+            arp_miss <= 1'b1;
+        else
+            arp_miss <= 1'b0;
 
     // ------------------------------------------------------------------------
     // IPv4 header walk and checksum

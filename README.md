@@ -154,8 +154,8 @@ What is met and what is open is summarized in the following table.
 | state_engine alone                     | 120 MHz (90 MHz clock)         | met on all four seeds: 127.00, 129.30, 125.79 and 125.31 MHz on seeds 1 to 4 (efc8777); 123.90 MHz on the default seed and 125.80 MHz on seed 2 at 5e6efb0 | runs/state-engine-ooc.md, runs/latency-bound.md |
 | State engine request latency, idle bank | 30 cycles (hit in P), 45 (hit in S) | 27 and 41 cycles (tests/unit/state_engine at efc8777, the same at 5df78a7) | specification, section 5.10 |
 | State engine read groups, loaded bank  | state words first, short groups | unit.state_engine_words: all five checks pass, every group of S full; peak mix of variant B 5.516 words per lookup and 72.1% busy, against 6.191 and 80.6% with four-word groups | specification, section 5.4, runs/latency-bound.md |
-| Variant A on the device                | every clock and hold met on the committed seed and one other | not met at 6e2bee7 (release netlist): seed 3 meets every clock and hold (core 102.21, tx 135.21, state 102.91, RX 141.30 MHz or more), seed 1 misses tx_clk (123.50), seed 4 state_clk (86.90), and the committed seed 2 stalled in the strict legalisation with the regions; 0 hold violations and 61 routed crossings within bounds on every routed seed; met at 96cf25c on seeds 1, 2 and 3 | runs/pnr-release.md |
-| Variant B on the device                | every clock and hold met on the committed seed and one other | not met; at 6e2bee7 no seed finished router1 in about 17,000 s (17,921 to 66,691 arcs left); latest routed results at 081b9fd, seeds 1 and 4, missing state_clk (90.00, 88.11) and RX 6 (110.71, 120.69) | runs/pnr-release.md |
+| Variant A on the device                | every clock and hold met on the committed seed and one other | not met at 2678b6a: seed 4 meets every clock and hold (core 112.44, tx 137.42, state 96.04, RX 142.94 MHz or more), seed 1 misses tx_clk (113.70), the committed seed 2 misses RX 0 (121.60), seed 3 unfinished; at 138e944 every seed met core, tx and state and missed one RX clock on the ARP check fixed in 2678b6a; 0 hold violations and 61 routed crossings within bounds on every routed seed; every seed of 138e944 and 2678b6a legalised | runs/pnr-release.md |
+| Variant B on the device                | every clock and hold met on the committed seed and one other | not met; no seed of 6e2bee7, 138e944 or 2678b6a finished router1 (94,894 to 136,237 arcs left after about 5,300 s at 2678b6a); latest routed results at 081b9fd, seeds 1 and 4, missing state_clk (90.00, 88.11) and RX 6 (110.71, 120.69) | runs/pnr-release.md |
 | Lookups served, 10 ms rate run         | 8,929,464/s (A), 11,905,952/s (B) at 64 bytes; the line rate of the mix with mixed sizes | with a keyed secret on the RTL of ee1b753: A 8,928,400/s and B 11,904,800/s at 64 bytes, A 1,460,200/s and B 2,004,000/s with mixed sizes up to 2,000 bytes (offered 1,459,500/s and 2,004,000/s); the same on 081b9fd | runs/rate-runs.md, sections 13 and 14 |
 | Frames lost that the model does not predict, rate run | none                           | none in the four keyed runs on the RTL of ee1b753 (64 bytes and mixed sizes, both variants), as in the six runs on 081b9fd | runs/rate-runs.md, sections 13 and 14 |
 | Latency, idle egress port              | under 2 µs                     | met by derivation: the youngest of eight aligned hits in S with moves home and a sweep search group 1,901.9 ns in B and 1,885.2 ns in A with the routed crossing bounds (unit.state_engine_latency passes); rate-run probes on the RTL of ee1b753 worst A 1,630.5 ns and B 1,891.4 ns at 64 bytes with the keyed secret, A 1,509.8 and B 1,727.9 ns with mixed sizes; directed cases in section 10.7 | specification, sections 10.4 and 10.7, runs/latency-bound.md, runs/rate-runs.md section 14 |
@@ -165,45 +165,50 @@ What is met and what is open is summarized in the following table.
 | Netlist smoke run, both variants       | passes                         | top_gate_smoke passes on the synthesized netlist of both variants at ee1b753 (A 1,134 s, B 1,474 s), identical at the pins to the model, after the pad model fix of 06c9f01 | runs/gate-smoke.md, section 7 |
 | Four-state run after reset             | no unknown control output      | passes in both variants through the PHY reset release and one forwarded frame per port, with the TX data pins and the SRAM read path checked, on the RTL of ee1b753: A 1,139 µs in 446 s, B 8,039 µs in 2,624 s | runs/fourstate.md, section 7 |
 | RTL line coverage, top-level cases     | 90%                            | 98.1% merged over all 83 case runs of both variants (A 97.7%, B 97.0%), every file above 80%, lowest rx_mac.v 84.9% (make coverage on a clean clone of 6e2bee7) | runs/release-1.0.md, runs/coverage.md section 6 |
-| Test suite (make check)                | every test passes, near 20 min, at most 25 min | 148 passed, 0 failed on a clean clone of ee1b753 in 56 min 31 s on 11 cores beside four rate runs and the netlist and four-state runs, 223.3 min of CPU time; predicted, not measured, on 15 idle cores: 25 min 45 s with simulation CPU times | runs/test-suite.md, sections 10 and 11 |
+| Test suite (make check)                | every test passes, near 20 min, at most 25 min | 148 passed, 0 failed on a clean clone of 138e944 in 104 min 24 s on 7 cores beside eight place-and-route runs; at 2678b6a 146 passed and 2 failed (planted fault F13 and the table check, whose parser line was rewritten), both passing alone once the line was restored in the following commit; the CI run of c17b3ac on 15 cores took 47 min 35 s | runs/test-suite.md, sections 11 and 12 |
 
 ## 5 Known issues
 
 1. Neither variant meets every clock on the committed seed and one other
-   seed at 6e2bee7, the release netlist (runs/pnr-release.md). Variant A
-   meets every clock and hold on seed 3 only. Seed 1 misses tx_clk (123.50
-   MHz) on nine levels of logic from the read side of an ingress buffer
-   through its bypass drop decision and tx counter step into the drop flag
-   of the output pair. Seed 4 misses state_clk (86.90 MHz) on the grant
-   chain of the state engine from its waiting flag through the bank write
-   arbitration into the winner flag, the same path as on seed 4 of
-   96cf25c, with 9.49 ns of routing in 11.51 ns. Both call for a register
-   stage, which needs a new round of both variants. At 96cf25c variant A
-   met every clock and hold on seeds 1, 2 and 3. Variant B has no routed
-   run at 96cf25c or 6e2bee7, because router1 did not finish in about
-   17,000 s (17,921 to 66,691 arcs left), and its latest routed results,
-   at 081b9fd, miss state_clk and RX 6. Half of the congestion of variant
-   B lies in the rule engines. A band of 16 rows per port, tried at
-   96cf25c, let variant B route faster but missed core_clk and tx_clk and
-   was withdrawn.
-2. Placement with the shell regions stalls in the strict legalisation of
-   the static placer on some seeds of most netlists, which flow/pnr.sh
-   ends after 30 minutes without progress. At 6e2bee7 the committed seed
-   2 of variant A stalled, and the same seed without the regions
-   legalised in about 14 minutes. The legaliser tries a cell with
-   relative constraints (a carry chain or a LUT and flip-flop pair) in a
-   loop without a limit, and refuses every position where one member falls
-   outside its region, so a cluster whose region has no free run of sites
-   of its shape is never placed. The cluster that holds the loop was not
-   found, and no floorplan change was tried (runs/pnr-release.md, section
-   5). A run whose clocks miss is packed by flow/pnr.sh and ends as a
-   failure.
+   seed (runs/pnr-release.md). At 2678b6a variant A meets every clock and
+   hold on seed 4 only. Seed 1 misses tx_clk (113.70 MHz) on eight levels
+   from the tx counter step of an ingress read side into its bypass drop
+   logic, 6.67 ns of routing in 8.80 ns, and the committed seed 2 misses
+   RX 0 (121.60 MHz) on the frame_good decision of the parser. Seed 3 had
+   not finished routing at the end of the round. At 138e944 the pairing
+   compare and state grant changes met tx_clk (131.51 to 137.61 MHz) and
+   state_clk (95.06 to 100.12 MHz) on all four seeds, and every seed
+   missed an RX clock, five times on the ARP check that 2678b6a registers.
+   The RX and tx paths left are placement-bound: the four ports of one
+   side share one region and the parts of one port spread over up to 50
+   rows of it. Variant B has no routed run since 081b9fd. Router1 leaves
+   about three times as many arcs as in variant A at the same time, and
+   no seed of 6e2bee7, 138e944 or 2678b6a finished it within a working
+   session. Half of the congestion of variant B lies in the rule engines.
+   A band of 16 rows per port, tried at 96cf25c, let variant B route
+   faster but missed core_clk and tx_clk and was withdrawn. The routed
+   figures are those of the netlists of 2678b6a. The commit after it
+   writes the ARP compare register as an if statement for the planted
+   fault F13, which yosys maps into 56 more cells of variant A, and that
+   netlist was not routed.
+2. The strict legalisation of the static placer tries a cluster in a loop
+   without a limit and refuses every position where a member falls outside
+   its region or onto another cluster. Flip-flops fed by a carry chain or a
+   LUT RAM belong to clusters of several slices, and with them bound the
+   committed seed 2 of variant A stalled at 6e2bee7. Since 138e944 they
+   follow their cluster by wirelength, the stalled seed legalised, and all
+   16 seeds of both variants of 138e944 and 2678b6a legalised
+   (specification, section 12.3; runs/pnr-release.md, section 5). Two
+   rounds do not show that no seed can stall, and flow/pnr.sh still ends
+   a run after 30 minutes without progress. A run whose clocks miss is
+   packed by flow/pnr.sh and ends as a failure.
 3. The committed seed was moved from 1 to 2 (5e5d3ad) because seed 1
    stalled in placement in variant B, before the results of seeds 1 and 2
    were known. Seed 2 met every clock and hold in variant A at 96cf25c,
-   stalled in placement in variant A at 6e2bee7, and has no routed result
-   in variant B at 081b9fd, 96cf25c or 6e2bee7. The release run of
-   6e2bee7 (runs/release-1.0.md) did not complete, and release 1.0 is not
+   stalled at 6e2bee7, missed RX 1 and RX 3 at 138e944 and RX 0 at
+   2678b6a, and has no routed result in variant B since 081b9fd. The
+   release run of 6e2bee7 (runs/release-1.0.md) did not complete, its
+   figures predate the RTL of 138e944 and 2678b6a, and release 1.0 is not
    declared.
 4. The 2 µs latency limit is met by derivation (specification, section
    10.4) in the cases derived there: the youngest of eight frames that end
@@ -281,8 +286,10 @@ What is met and what is open is summarized in the following table.
    on reasoning and were not simulated. The cases top_state_reset_secret,
    top_state_reset_config and top_limiter_off check these outcomes in both
    variants.
-9. make check misses its aim of about 20 minutes, and its 25-minute limit is
-   not shown by a measurement. A clean clone of ee1b753 passed all 148
+9. make check misses its aim of about 20 minutes and its 25-minute limit.
+   The CI run of c17b3ac on 15 cores took 47 min 35 s with its tool setup,
+   and make check of 138e944 took 104 min 24 s on 7 cores beside eight
+   place-and-route runs (runs/test-suite.md, section 12). A clean clone of ee1b753 passed all 148
    tests in 56 min 31 s on 11 cores beside four rate runs and the netlist
    and four-state runs, with 223.3 min of CPU time against 263.5 min for
    132 tests at 23b2f72 (runs/test-suite.md, section 11).

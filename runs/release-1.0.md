@@ -50,3 +50,18 @@ the committed seed of variant A, the two missed paths of variant A and the
 routing time of variant B are described in runs/pnr-release.md, sections
 4 and 5. make check was not measured on 15 idle cores, because the eight
 place and route runs held the machine for the whole session.
+
+## 4 Changes after this run
+
+The RTL changed after this run, in 138e944 (the tx_clk pairing compare
+and the state_clk grant chain, both keeping every cycle) and in 2678b6a
+(the registered ARP compare of the header parser), and the floorplan lets
+the flip-flops of carry-chain and LUT-RAM clusters follow. The figures
+above are those of 6e2bee7. make check passed on a clean clone of 138e944
+(148 of 148 tests), and at 2678b6a it failed only the planted fault F13
+and the check of the fault table, which the commit after it fixes
+(runs/test-suite.md, section 12), and
+the place-and-route rounds of both commits are recorded in
+runs/pnr-release.md. The models, rate, netlist, four-state and coverage
+runs were not repeated on 2678b6a, so a release run of the release commit
+is still needed.

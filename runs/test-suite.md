@@ -1009,3 +1009,57 @@ time and the others at tests/durations.tsv, make check is predicted at
 tb.snapshot.state.b, top_state_reset_config.b). No run on 15 idle cores
 was made, and the wall times of this run, taken under load, were not
 written to tests/durations.tsv.
+
+## 12 Time limit of the state engine unit tests
+
+The CI run of c17b3ac, .ci/run on all 15 cores of this machine kind, ended
+with 147 passed and 1 failed after 47 min 35 s, tool setup included. unit.state_engine_second
+reached the runner's unit limit of 1,200 s, and unit.state_engine took
+1,018.3 s against 505.8 s in tests/durations.tsv:
+
+    PASS  unit.state_engine                        1018.3 s
+    FAIL  unit.state_engine_second                 1200.0 s  time limit of 1200 s reached
+    failures not in known_failures.txt: unit.state_engine_second
+    147 passed, 1 failed
+
+With a simulation on every core, each one runs at about half its speed
+alone. The four state engine unit tests simulate as long as a top-level
+case, so from 138e944 they take the case limit of 3,600 s (LONG_UNITS of
+tests/run_tests.py), and the other unit tests keep 1,200 s. A faster build
+was tried first: unit.state_engine_second on the RTL of c17b3ac, run
+directly beside one other simulation, took 17 min 7 s with the build
+options of the unit test (about 4 min of build and 13 min of simulation)
+and 16 min 31 s with those of the top-level testbench (-O3 and
+OPT_FAST=-O2), whose build took 6 min 20 s and its simulation 10 min 10 s.
+The gain was too small to keep the test under 1,200 s at full load, so the
+build options were not changed.
+
+make check was then run through .ci/run from clean clones of 138e944 and
+2678b6a, with an empty HOME and an empty build folder, on cores 8 to 14
+beside the eight place-and-route runs of runs/pnr-release.md on cores 0
+to 7. The results are given in the following table.
+
+| Commit  | Cores | Beside it                  | Result               | Wall         | CPU (user)  |
+|---------|------:|----------------------------|----------------------|-------------:|------------:|
+| c17b3ac | 15    | nothing                    | 147 passed, 1 failed | 47 min 35 s  | not known   |
+| 138e944 | 7     | eight place-and-route runs | 148 passed, 0 failed | 104 min 24 s | 432.7 min   |
+| 2678b6a | 7     | eight place-and-route runs | 146 passed, 2 failed | 94 min 43 s  | 395.2 min   |
+
+At 138e944 the state engine unit tests took 1,080.7 s (unit.state_engine),
+1,379.2 s (unit.state_engine_second), 473.7 s and 301.7 s, so
+unit.state_engine_second would have failed again at the old limit. The
+CPU time of 432.7 min against 223.3 min at ee1b753 (section 11) was taken
+beside eight place-and-route runs on the same memory, so it does not
+measure the work of the suite. No run on 15 idle cores was made in this round.
+
+The two failures at 2678b6a were fault.F13 and unit.plant_faults. 2678b6a
+rewrote the line of F13, the ARP compare of the header parser, as an
+assignment to the new arp_miss register, so the fault found neither its
+original line nor a single line of its anchor (`if ... in_valid`, seven
+matches), and the committed table was no longer current. The following
+commit writes arp_miss with an if statement whose condition line is the
+original line of F13, so the row and its fault are unchanged. unit.rx_port,
+unit.plant_faults and fault.F13 then passed (3 passed, 0 failed, F13
+caught by unit.rx_port). The rest of make check was not run again on that
+commit.
+
