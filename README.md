@@ -154,7 +154,7 @@ What is met and what is open is summarized in the following table.
 | state_engine alone                     | 120 MHz (90 MHz clock)         | met on all four seeds: 127.00, 129.30, 125.79 and 125.31 MHz on seeds 1 to 4 (efc8777); 123.90 MHz on the default seed and 125.80 MHz on seed 2 at 5e6efb0 | runs/state-engine-ooc.md, runs/latency-bound.md |
 | State engine request latency, idle bank | 30 cycles (hit in P), 45 (hit in S) | 27 and 41 cycles (tests/unit/state_engine at efc8777, the same at 5df78a7) | specification, section 5.10 |
 | State engine read groups, loaded bank  | state words first, short groups | unit.state_engine_words: all five checks pass, every group of S full; peak mix of variant B 5.516 words per lookup and 72.1% busy, against 6.191 and 80.6% with four-word groups | specification, section 5.4, runs/latency-bound.md |
-| Variant A on the device                | every clock and hold met on the committed seed and one other | not met at 2678b6a: seed 4 meets every clock and hold (core 112.44, tx 137.42, state 96.04, RX 142.94 MHz or more), seed 1 misses tx_clk (113.70), the committed seed 2 misses RX 0 (121.60), seed 3 unfinished; at 138e944 every seed met core, tx and state and missed one RX clock on the ARP check fixed in 2678b6a; 0 hold violations and 61 routed crossings within bounds on every routed seed; every seed of 138e944 and 2678b6a legalised | runs/pnr-release.md |
+| Variant A on the device                | every clock and hold met on the committed seed and one other | not met at 2678b6a: seed 4 meets every clock and hold (core 112.44, tx 137.42, state 96.04, RX 142.94 MHz or more), seed 1 misses tx_clk (113.70), the committed seed 2 RX 0 (121.60) and seed 3 RX 0 (117.56); at 138e944 every seed met core, tx and state and missed one RX clock on the ARP check fixed in 2678b6a; 0 hold violations and 61 routed crossings within bounds on every routed seed; every seed of 138e944 and 2678b6a legalised | runs/pnr-release.md |
 | Variant B on the device                | every clock and hold met on the committed seed and one other | not met; no seed of 6e2bee7, 138e944 or 2678b6a finished router1 (94,894 to 136,237 arcs left after about 5,300 s at 2678b6a); latest routed results at 081b9fd, seeds 1 and 4, missing state_clk (90.00, 88.11) and RX 6 (110.71, 120.69) | runs/pnr-release.md |
 | Lookups served, 10 ms rate run         | 8,929,464/s (A), 11,905,952/s (B) at 64 bytes; the line rate of the mix with mixed sizes | with a keyed secret on the RTL of ee1b753: A 8,928,400/s and B 11,904,800/s at 64 bytes, A 1,460,200/s and B 2,004,000/s with mixed sizes up to 2,000 bytes (offered 1,459,500/s and 2,004,000/s); the same on 081b9fd | runs/rate-runs.md, sections 13 and 14 |
 | Frames lost that the model does not predict, rate run | none                           | none in the four keyed runs on the RTL of ee1b753 (64 bytes and mixed sizes, both variants), as in the six runs on 081b9fd | runs/rate-runs.md, sections 13 and 14 |
@@ -174,8 +174,8 @@ What is met and what is open is summarized in the following table.
    hold on seed 4 only. Seed 1 misses tx_clk (113.70 MHz) on eight levels
    from the tx counter step of an ingress read side into its bypass drop
    logic, 6.67 ns of routing in 8.80 ns, and the committed seed 2 misses
-   RX 0 (121.60 MHz) on the frame_good decision of the parser. Seed 3 had
-   not finished routing at the end of the round. At 138e944 the pairing
+   RX 0 (121.60 MHz) and seed 3 RX 0 (117.56 MHz) on the frame_good
+   decision of the parser. At 138e944 the pairing
    compare and state grant changes met tx_clk (131.51 to 137.61 MHz) and
    state_clk (95.06 to 100.12 MHz) on all four seeds, and every seed
    missed an RX clock, five times on the ARP check that 2678b6a registers.

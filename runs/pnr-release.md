@@ -72,8 +72,8 @@ and the lowest share of a shell instance inside its region
 |---|---:|---:|---:|---:|---|---|---:|---:|---:|---:|---:|
 | A, seed 1 | 103.25 | 113.70 (miss) | 100.41 | 128.16 | 0 violations | 61 pairs, 0 fail | 65142 | 47669 | 86 | 98.5% min | 5.7% min |
 | A, seed 2 | 109.66 | 129.03 | 96.90 | 121.60 (miss) | 0 violations | 61 pairs, 0 fail | 65142 | 47669 | 90 | 97.5% min | 7.0% min |
+| A, seed 3 | 111.07 | 126.12 | 96.56 | 117.56 (miss) | 0 violations | 61 pairs, 0 fail | 65142 | 47669 | 119 | 97.3% min | 7.0% min |
 | A, seed 4 | 112.44 | 137.42 | 96.04 | 142.94 | 0 violations | 61 pairs, 0 fail | 65142 | 47669 | 98 | 99.7% min | 7.0% min |
-| A, seed 3 | not finished, 19,017 arcs left after 5,064 s of router1 when this record was written | | | | | | | | | | |
 | B, seeds 1 to 4 | not finished, 94,894 to 136,237 arcs left after 5,196 to 5,306 s of router1 when this record was written | | | | | | | | | | |
 
 The lowest following share is that of sram_ctrl, whose following cells
@@ -82,9 +82,9 @@ top edge, outside its region (section 3).
 
 Seed 4 of variant A meets every clock and hold at 2678b6a. Seed 1
 misses tx_clk (113.70 MHz) and the committed seed 2 misses RX 0 (121.60
-MHz), so variant A does not meet the release condition of the committed
-seed and one other seed. Seed 3 and the four runs of variant B had not
-finished router1 when this record was written. Every routed run has no
+MHz), and seed 3 misses RX 0 (117.56 MHz), so variant A does not meet
+the release condition of the committed seed and one other seed. The four
+runs of variant B had not finished router1 when this record was written. Every routed run has no
 hold violation, keeps its 61 routed crossings within their bounds (58
 pairs into a clock and 3 pin outputs) and has its 185 RGMII and SRAM pins
 registered in their I/O cells, and was packed by ecppack inside
@@ -100,48 +100,48 @@ The share of the cells of each shell instance inside its region is given
 in the following table in percent, for the bound and for the following
 cells of the runs of 2678b6a.
 
-| Instance | Cells | A, seed 1 | A, seed 2 | A, seed 4 |
-|---|---|---:|---:|---:|
-| counter_node_left | bound | 98.5 | 99.4 | 100.0 |
-| counter_node_left | following | 96.9 | 97.0 | 97.0 |
-| counter_node_right | bound | 100.0 | 97.5 | 100.0 |
-| counter_node_right | following | 89.8 | 87.4 | 84.7 |
-| egress[0] | bound | 100.0 | 100.0 | 100.0 |
-| egress[0] | following | 100.0 | 100.0 | 99.5 |
-| egress[1] | bound | 100.0 | 100.0 | 100.0 |
-| egress[1] | following | 87.6 | 99.0 | 99.5 |
-| egress[2] | bound | 100.0 | 100.0 | 100.0 |
-| egress[2] | following | 99.2 | 98.4 | 99.5 |
-| egress[3] | bound | 100.0 | 100.0 | 100.0 |
-| egress[3] | following | 98.7 | 100.0 | 100.0 |
-| egress[4] | bound | 99.2 | 100.0 | 100.0 |
-| egress[4] | following | 86.3 | 82.2 | 86.0 |
-| egress[5] | bound | 100.0 | 100.0 | 100.0 |
-| egress[5] | following | 100.0 | 99.5 | 100.0 |
-| egress[6] | bound | 100.0 | 100.0 | 100.0 |
-| egress[6] | following | 78.5 | 99.5 | 78.7 |
-| egress[7] | bound | 100.0 | 100.0 | 100.0 |
-| egress[7] | following | 78.6 | 79.1 | 84.9 |
-| host_interface | bound | 100.0 | 99.8 | 99.7 |
-| host_interface | following | 96.1 | 97.4 | 96.1 |
-| port[0] | bound | 100.0 | 100.0 | 100.0 |
-| port[0] | following | 97.0 | 94.9 | 98.6 |
-| port[1] | bound | 100.0 | 100.0 | 100.0 |
-| port[1] | following | 92.2 | 93.3 | 92.5 |
-| port[2] | bound | 100.0 | 100.0 | 100.0 |
-| port[2] | following | 97.7 | 93.8 | 90.4 |
-| port[3] | bound | 100.0 | 100.0 | 100.0 |
-| port[3] | following | 95.9 | 97.5 | 96.8 |
-| port[4] | bound | 100.0 | 99.9 | 100.0 |
-| port[4] | following | 96.0 | 96.8 | 97.8 |
-| port[5] | bound | 100.0 | 100.0 | 100.0 |
-| port[5] | following | 96.6 | 90.6 | 97.0 |
-| port[6] | bound | 99.9 | 100.0 | 99.9 |
-| port[6] | following | 93.8 | 99.9 | 93.0 |
-| port[7] | bound | 100.0 | 100.0 | 100.0 |
-| port[7] | following | 94.9 | 92.7 | 93.7 |
-| sram_ctrl | bound | 99.7 | 99.7 | 100.0 |
-| sram_ctrl | following | 5.7 | 7.0 | 7.0 |
+| Instance | Cells | A, seed 1 | A, seed 2 | A, seed 3 | A, seed 4 |
+|---|---|---:|---:|---:|---:|
+| counter_node_left | bound | 98.5 | 99.4 | 97.3 | 100.0 |
+| counter_node_left | following | 96.9 | 97.0 | 97.2 | 97.0 |
+| counter_node_right | bound | 100.0 | 97.5 | 99.3 | 100.0 |
+| counter_node_right | following | 89.8 | 87.4 | 83.2 | 84.7 |
+| egress[0] | bound | 100.0 | 100.0 | 100.0 | 100.0 |
+| egress[0] | following | 100.0 | 100.0 | 100.0 | 99.5 |
+| egress[1] | bound | 100.0 | 100.0 | 100.0 | 100.0 |
+| egress[1] | following | 87.6 | 99.0 | 100.0 | 99.5 |
+| egress[2] | bound | 100.0 | 100.0 | 100.0 | 100.0 |
+| egress[2] | following | 99.2 | 98.4 | 91.4 | 99.5 |
+| egress[3] | bound | 100.0 | 100.0 | 99.6 | 100.0 |
+| egress[3] | following | 98.7 | 100.0 | 99.0 | 100.0 |
+| egress[4] | bound | 99.2 | 100.0 | 100.0 | 100.0 |
+| egress[4] | following | 86.3 | 82.2 | 83.7 | 86.0 |
+| egress[5] | bound | 100.0 | 100.0 | 100.0 | 100.0 |
+| egress[5] | following | 100.0 | 99.5 | 100.0 | 100.0 |
+| egress[6] | bound | 100.0 | 100.0 | 100.0 | 100.0 |
+| egress[6] | following | 78.5 | 99.5 | 91.1 | 78.7 |
+| egress[7] | bound | 100.0 | 100.0 | 100.0 | 100.0 |
+| egress[7] | following | 78.6 | 79.1 | 77.5 | 84.9 |
+| host_interface | bound | 100.0 | 99.8 | 99.9 | 99.7 |
+| host_interface | following | 96.1 | 97.4 | 97.7 | 96.1 |
+| port[0] | bound | 100.0 | 100.0 | 100.0 | 100.0 |
+| port[0] | following | 97.0 | 94.9 | 97.3 | 98.6 |
+| port[1] | bound | 100.0 | 100.0 | 100.0 | 100.0 |
+| port[1] | following | 92.2 | 93.3 | 93.3 | 92.5 |
+| port[2] | bound | 100.0 | 100.0 | 100.0 | 100.0 |
+| port[2] | following | 97.7 | 93.8 | 92.5 | 90.4 |
+| port[3] | bound | 100.0 | 100.0 | 100.0 | 100.0 |
+| port[3] | following | 95.9 | 97.5 | 97.7 | 96.8 |
+| port[4] | bound | 100.0 | 99.9 | 100.0 | 100.0 |
+| port[4] | following | 96.0 | 96.8 | 96.8 | 97.8 |
+| port[5] | bound | 100.0 | 100.0 | 100.0 | 100.0 |
+| port[5] | following | 96.6 | 90.6 | 95.7 | 97.0 |
+| port[6] | bound | 99.9 | 100.0 | 100.0 | 99.9 |
+| port[6] | following | 93.8 | 99.9 | 96.7 | 93.0 |
+| port[7] | bound | 100.0 | 100.0 | 100.0 | 100.0 |
+| port[7] | following | 94.9 | 92.7 | 94.2 | 93.7 |
+| sram_ctrl | bound | 99.7 | 99.7 | 100.0 | 100.0 |
+| sram_ctrl | following | 5.7 | 7.0 | 7.0 | 7.0 |
 
 Since 138e944 the flip-flops fed by carry chains and LUT RAMs are counted
 with the following cells. With them, the following cells of the port
@@ -191,6 +191,7 @@ clocks are given in the following table.
 |-----:|--------------|-----------:|-------:|-------------:|----------------------------------------|-----------------------------------|
 | 1    | tx_clk       | 8.795      | 8      | 6.67         | port[4].ingress_buffer.tx_counters step | port[4] read side, bypass drop logic |
 | 2    | rgmii_rxc[0] | 8.224      | 8      | not read     | port[0].rx_port.parser check register   | port[0].rx_port.parser.frame_good |
+| 3    | rgmii_rxc[0] | 8.506      | 8      | not read     | port[0].rx_port.parser check register   | port[0].rx_port.parser.frame_good |
 
 The tx_clk path of seed 1 leaves the step register of the tx counters of
 port 4 at (99,71), reaches (113,88) and returns through seven levels
@@ -198,8 +199,8 @@ spread over (108,81) to (113,84), so 6.67 ns of its 8.80 ns are routing.
 It is not the pairing compare of 138e944 but a neighbouring cone of the
 same read side, and it met 125 MHz on seeds 2 and 4 (129.03 and 137.42
 MHz). The RX 0 path of seed 2 runs from the registered checks into the
-frame_good decision of the parser. Neither path was changed in this
-session.
+frame_good decision of the parser, and so does that of seed 3. Neither
+path was changed in this round.
 
 The placement of the committed seed of both variants at 2678b6a is drawn
 as used bels per tile, with the regions outlined, in
@@ -276,9 +277,9 @@ and request paths of variant A (runs/pnr-readback-chain.md).
 
 ## 7 Not checked
 
-Seed 3 of variant A and every seed of variant B of 2678b6a were still in
-router1 when this record was written, so they have no result, and no
-seed of variant B has been routed since 081b9fd. The release condition is
+Every seed of variant B of 2678b6a was still in router1 when this record
+was written, so variant B has no result, and no seed of it has been routed
+since 081b9fd. The release condition is
 met by neither variant. No floorplan change for the spread of the four
 ports of one side over their shared region was tried, and the paths of
 section 4 at 2678b6a were not changed. The hold check covers register
