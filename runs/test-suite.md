@@ -1060,6 +1060,9 @@ matches), and the committed table was no longer current. The following
 commit writes arp_miss with an if statement whose condition line is the
 original line of F13, so the row and its fault are unchanged. unit.rx_port,
 unit.plant_faults and fault.F13 then passed (3 passed, 0 failed, F13
-caught by unit.rx_port). The rest of make check was not run again on that
-commit.
+caught by unit.rx_port). On that commit the testbench builds of both
+variants, tb.snapshot.rules, case.top_segment_classes.b (ARP verdicts of
+every segment), case.top_tcp_paths and the fast flow and script unit tests
+passed as well (15 tests, 0 failed). The rest of make check was not run
+again on that commit.
 
