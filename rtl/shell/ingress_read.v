@@ -371,7 +371,13 @@ module ingress_read #(
     reg        compare_step;
     reg        compare_reset;
 
-    wire       pair_act   = running & compare_valid;
+    // compare_valid is registered with the next value of running, so a
+    // pairing act starts at a local flip-flop instead of at running, which
+    // gates the whole read side and is placed wherever its loads pull it.
+    // Its configuration value equals the reset value, as for running.
+    initial compare_valid = 1'b0;
+
+    wire       pair_act   = compare_valid;
     wire       pair_own   = pair_act & compare_own;
     wire       pair_newer = pair_act & compare_newer;
     wire       pair_older = pair_act & compare_older;
@@ -390,7 +396,8 @@ module ingress_read #(
             compare_step    <= 1'b0;
             compare_reset   <= 1'b0;
         end else begin
-            compare_valid   <= ~(pair_own | pair_newer | pair_older | pair_late) & ~evict;
+            compare_valid   <= (state_next == RUN) &
+                               ~(pair_own | pair_newer | pair_older | pair_late) & ~evict;
             compare_own     <= pending & have & same;
             compare_newer   <= pending & have & ~same & ~older;
             compare_older   <= pending & have & older;
@@ -412,9 +419,14 @@ module ingress_read #(
     // Frames taken and not yet paired, tail_index - pair_index. Its flag is
     // registered from the next count, so pending starts at a register rather
     // than at a compare of the two indices, which was nine LUT levels deep
-    // with the compare of the verdict tag behind it.
+    // with the compare of the verdict tag behind it. The flag follows the
+    // step directions and a compare of the count register, not the sum, so
+    // the carry chain of the count stays off the path of the pairing step.
     reg  [7:0]  unpaired;
-    wire [7:0]  unpaired_next = unpaired + {7'd0, take_desc} - {7'd0, pair_step};
+    wire [7:0]  unpaired_next  = unpaired + {7'd0, take_desc} - {7'd0, pair_step};
+    wire        unpaired_up    = take_desc & ~pair_step;
+    wire        unpaired_down  = pair_step & ~take_desc;
+    wire        unpaired_many  = (unpaired[7:1] != 7'd0);
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -425,7 +437,7 @@ module ingress_read #(
             unpaired_any <= 1'b0;
         end else begin
             unpaired     <= unpaired_next;
-            unpaired_any <= unpaired_next != 8'd0;
+            unpaired_any <= unpaired_up | (unpaired_down ? unpaired_many : unpaired_any);
         end
 
     assign verdict_used      = pair_own | pair_older;

@@ -94,13 +94,20 @@ module ingress_write #(
     reg         in_frame;
     reg         overflow;
 
+    // Each term is formed for a first byte and for a later byte from
+    // registers alone, and frame_start selects between them last. The
+    // parser's output register can sit 40 rows from this side of the port,
+    // and a compare behind the selected word put it seven levels deep.
     wire        take_byte    = running & frame_valid & (frame_start | in_frame);
-    wire [10:0] byte_offset  = frame_start ? 11'd0 : byte_count;
-    wire [11:0] word         = frame_start ? base_word : next_word;
     wire [11:0] limit        = {~free_at_write[11], free_at_write[10:0]};
-    wire        fits         = (word != limit) & (byte_offset != 11'h7FF);
-    wire        overflow_now = (frame_start ? 1'b0 : overflow) | ~fits;
-    wire [10:0] length       = byte_offset + 11'd1;
+    wire        base_fits    = (base_word != limit);
+    wire        next_fits    = (next_word != limit) & (byte_count != 11'h7FF);
+    wire        overflow_now = frame_start ? ~base_fits : (overflow | ~next_fits);
+    wire [10:0] word         = frame_start ? base_word[10:0] : next_word[10:0];
+    wire [1:0]  byte_lane    = frame_start ? 2'd0 : byte_count[1:0];
+    wire [10:0] length       = frame_start ? 11'd1 : byte_count + 11'd1;
+    wire [11:0] word_next    = frame_start ? base_word : next_word + {11'd0, byte_count[1:0] == 2'd3};
+    wire [11:0] word_after   = frame_start ? base_word + 12'd1 : next_word + 12'd1;
 
     // ------------------------------------------------------------------------
     // Store write
@@ -120,7 +127,7 @@ module ingress_write #(
             store_enable <= take_byte & ~overflow_now;
 
     always @(posedge clk) begin
-        store_address <= {word[10:0], byte_offset[1:0]};
+        store_address <= {word, byte_lane};
         store_data    <= frame_data;
     end
 
@@ -159,7 +166,7 @@ module ingress_write #(
     // Frames start on word boundaries, one word past the last byte.
     always @(posedge clk) begin
         close_length    <= length;
-        close_next_base <= word + 12'd1;
+        close_next_base <= word_after;
     end
 
     // ------------------------------------------------------------------------
@@ -235,7 +242,7 @@ module ingress_write #(
                 byte_count <= length;
                 overflow   <= overflow_now;
                 in_frame   <= ~frame_end;
-                next_word  <= word + {11'd0, byte_offset[1:0] == 2'd3};
+                next_word  <= word_next;
             end
 
             if (commit)
