@@ -8,6 +8,8 @@
 # these regions; the core takes whatever is left. Run again by --pre-route,
 # the script reports how much of each shell instance landed in its region.
 
+import re
+
 # ----------------------------------------------------------------------------
 # Regions, in tile coordinates (x 0 to 126, y 0 to 95 on the LFE5U-85F)
 # ----------------------------------------------------------------------------
@@ -19,6 +21,28 @@ REGIONS = {
     "sram_top":     (  52,   1, 110,  12),
     "host_upper":   (   1,   1,  50,  29),
 }
+
+# The block RAMs of the port regions keep to the two lower block RAM rows
+# (y 70 and 82), which leaves the rows at y 22 and 46 to the rule lanes.
+RAM_REGIONS = {
+    #  name            x0   y0   x1   y1
+    "ports_left":   (   1,  60,  50,  94),
+    "ports_right":  (  76,  60, 125,  94),
+}
+
+# The 80 rule lane RAMs take half of one upper row per group of four lanes,
+# numbered across the engines, so the lanes that share a match-field copy
+# lie side by side. Placed freely, the lanes of one engine spread over both
+# rows and the whole width of the device.
+LANE_REGIONS = {
+    #  group        x0   y0   x1   y1
+    "lanes_0":  (   1,  22,  64,  22),
+    "lanes_1":  (   1,  46,  64,  46),
+    "lanes_2":  (  66,  22, 125,  22),
+    "lanes_3":  (  66,  46, 125,  46),
+}
+LANE_RAM = re.compile(r"rule_engines\.engine\[(\d+)\]\.search\.lane\[(\d+)\]\.comparator\.memory")
+LANES_PER_GROUP = 4
 
 # Instance path prefix and its region
 BINDINGS = [("port[%d]." % p, "ports_left") for p in range(4)] + \
@@ -70,6 +94,20 @@ def is_bound(name, cell):
 FILL_LIMIT = 0.60
 
 
+def lane_rams():
+    lanes = {}
+    for name, cell in ctx.cells:
+        match = LANE_RAM.match(name)
+        if cell.type == "DP16KD" and match:
+            lanes.setdefault((int(match.group(1)), int(match.group(2))), []).append((name, cell))
+    per_engine = max(lane for engine, lane in lanes) + 1 if lanes else 0
+    groups = {}
+    for (engine, lane), names in lanes.items():
+        group = "lanes_%d" % ((engine * per_engine + lane) // LANES_PER_GROUP)
+        groups.setdefault(group, []).extend(names)
+    return groups
+
+
 def region_of(name):
     for prefix, region in BINDINGS:
         if name.startswith(prefix):
@@ -84,15 +122,24 @@ def region_of(name):
 def constrain():
     # Sites per region
     sites = dict((region, {}) for region in REGIONS)
+    ram_sites = dict((region, 0) for region in list(RAM_REGIONS) + list(LANE_REGIONS))
     for bel in ctx.getBels():
         location = ctx.getBelLocation(bel)
+        bel_type = ctx.getBelType(bel)
         for region, (x0, y0, x1, y1) in REGIONS.items():
             if x0 <= location.x <= x1 and y0 <= location.y <= y1:
-                bel_type = ctx.getBelType(bel)
                 sites[region][bel_type] = sites[region].get(bel_type, 0) + 1
+        for region, (x0, y0, x1, y1) in list(RAM_REGIONS.items()) + list(LANE_REGIONS.items()):
+            if bel_type == "DP16KD" and x0 <= location.x <= x1 and y0 <= location.y <= y1:
+                ram_sites[region] += 1
 
     # Regions and bindings
     for region, (x0, y0, x1, y1) in REGIONS.items():
+        ctx.createRectangularRegion(region, x0, y0, x1, y1)
+    for region, (x0, y0, x1, y1) in RAM_REGIONS.items():
+        ctx.createRectangularRegion(region + "_ram", x0, y0, x1, y1)
+        sites[region]["DP16KD"] = ram_sites[region]
+    for region, (x0, y0, x1, y1) in LANE_REGIONS.items():
         ctx.createRectangularRegion(region, x0, y0, x1, y1)
 
     bound  = dict((region, {}) for region in REGIONS)
@@ -107,8 +154,22 @@ def constrain():
         elif sites[region].get(cell.type, 0) == 0:
             free[region][cell.type] = free[region].get(cell.type, 0) + 1
         else:
-            ctx.constrainCellToRegion(name, region)
+            if cell.type == "DP16KD" and region in RAM_REGIONS:
+                ctx.constrainCellToRegion(name, region + "_ram")
+            else:
+                ctx.constrainCellToRegion(name, region)
             bound[region][cell.type] = bound[region].get(cell.type, 0) + 1
+
+    # Rule lane RAMs
+    for group, names in sorted(lane_rams().items()):
+        if group not in LANE_REGIONS or len(names) > ram_sites[group]:
+            raise RuntimeError("floorplan: the %d rule lane RAMs of %s have no region to fit"
+                               % (len(names), group))
+        for name, cell in names:
+            ctx.constrainCellToRegion(name, group)
+        print("floorplan: %-12s %-14s %6d of %6d sites (%3.0f%%) bound"
+              % (group, "DP16KD", len(names), ram_sites[group],
+                 100.0 * len(names) / ram_sites[group]))
 
     # Fill check
     errors = []
@@ -183,6 +244,15 @@ def report():
               % (instance, region, kind, hits, total, 100.0 * hits / total))
     for distance, name, region in sorted(misses, reverse=True):
         print("floorplan: bound cell %s is %d tiles outside %s" % (name, distance, region))
+    for group, names in sorted(lane_rams().items()):
+        x0, y0, x1, y1 = LANE_REGIONS[group]
+        inside = 0
+        for name, cell in names:
+            location = ctx.getBelLocation(cell.bel)
+            inside += x0 <= location.x <= x1 and y0 <= location.y <= y1
+        print("floorplan: %-12s bound     %6d of %6d cells inside (%5.1f%%)"
+              % (group, inside, len(names), 100.0 * inside / len(names)))
+        counts[(group, "bound")] = (len(names), inside)
     short = [region for (region, kind), (total, hits) in sorted(counts.items())
              if kind == "bound" and hits < INSIDE_LIMIT * total]
     if short:
