@@ -1,8 +1,7 @@
 #!/bin/bash
 # ============================================================================
 # run.sh
-# PLL check, report excerpt, hold check and I/O register scripts, good and bad
-# inputs
+# Flow report scripts on good and bad inputs
 # ============================================================================
 
 set -uo pipefail
@@ -96,5 +95,19 @@ echo "I/O register check caught: $(grep -c "FAIL " "$out/io_bad.log") lines, $(t
 python3 "$root/scripts/io_registers.py" "$io/good.json" > "$out/io_missing.log" 2>&1 \
     && fail "I/O registers passed a netlist without the SRAM control ports"
 grep -q "FAIL sram_we_n: port missing" "$out/io_missing.log" || fail "missing port not named"
+
+# Wire demand estimate: two nets of known boxes, and a netlist with an
+# unplaced cell is refused
+demand=$root/tests/cases/flow_wire_demand
+python3 "$root/scripts/flow_wire_demand.py" "$demand/placed.json" --window 5 5 3 3 \
+    > "$out/demand.log" 2>&1 || fail "wire demand of a placed netlist"
+grep -q "mean 1.4, 95th percentile 2.5, maximum 2.5$" "$out/demand.log" || fail "demand summary"
+grep -q "^logic  *6  *54.5%$" "$out/demand.log" || fail "demand of the group logic"
+grep -q "^window x 5 to 5, y 3 to 3: 2.5 per tile$" "$out/demand.log" || fail "demand window"
+python3 -c "import json,sys; d=json.load(open(sys.argv[1])); del d['modules']['top']['cells']['logic.gate']['attributes']['NEXTPNR_BEL']; json.dump(d, open(sys.argv[2], 'w'))" \
+    "$demand/placed.json" "$out/unplaced.json"
+python3 "$root/scripts/flow_wire_demand.py" "$out/unplaced.json" > "$out/demand_bad.log" 2>&1 \
+    && fail "wire demand accepted an unplaced cell"
+echo "wire demand check caught: $(cat "$out/demand_bad.log")"
 
 echo "PASS flow_scripts"
