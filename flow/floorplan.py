@@ -22,18 +22,12 @@ REGIONS = {
     "host_upper":   (   1,   1,  50,  29),
 }
 
-# The block RAMs of the port regions keep to the two lower block RAM rows
-# (y 70 and 82), which leaves the rows at y 22 and 46 to the rule lanes.
-RAM_REGIONS = {
-    #  name            x0   y0   x1   y1
-    "ports_left":   (   1,  60,  50,  94),
-    "ports_right":  (  76,  60, 125,  94),
-}
-
-# The 80 rule lane RAMs take half of one upper row per group of four lanes,
-# numbered across the engines, so the lanes that share a match-field copy
-# lie side by side. Placed freely, the lanes of one engine spread over both
-# rows and the whole width of the device.
+# In variant B, whose four engines hold one group of four lanes each, the 80
+# rule lane RAMs take half of one upper block RAM row per engine. Placed
+# freely, the lanes of one engine spread over both upper rows and the whole
+# width of the device, and router1 did not finish within a working session.
+# Variant A routes without these regions, and with them its state engine was
+# pushed apart and missed state_clk on three routed seeds of three.
 LANE_REGIONS = {
     #  group        x0   y0   x1   y1
     "lanes_0":  (   1,  22,  64,  22),
@@ -102,6 +96,8 @@ def lane_rams():
             lanes.setdefault((int(match.group(1)), int(match.group(2))), []).append((name, cell))
     per_engine = max(lane for engine, lane in lanes) + 1 if lanes else 0
     groups = {}
+    if per_engine != LANES_PER_GROUP:
+        return groups
     for (engine, lane), names in lanes.items():
         group = "lanes_%d" % ((engine * per_engine + lane) // LANES_PER_GROUP)
         groups.setdefault(group, []).extend(names)
@@ -122,24 +118,19 @@ def region_of(name):
 def constrain():
     # Sites per region
     sites = dict((region, {}) for region in REGIONS)
-    ram_sites = dict((region, 0) for region in list(RAM_REGIONS) + list(LANE_REGIONS))
+    ram_sites = dict((region, 0) for region in LANE_REGIONS)
     for bel in ctx.getBels():
         location = ctx.getBelLocation(bel)
         bel_type = ctx.getBelType(bel)
         for region, (x0, y0, x1, y1) in REGIONS.items():
             if x0 <= location.x <= x1 and y0 <= location.y <= y1:
                 sites[region][bel_type] = sites[region].get(bel_type, 0) + 1
-        for region, (x0, y0, x1, y1) in list(RAM_REGIONS.items()) + list(LANE_REGIONS.items()):
+        for region, (x0, y0, x1, y1) in LANE_REGIONS.items():
             if bel_type == "DP16KD" and x0 <= location.x <= x1 and y0 <= location.y <= y1:
                 ram_sites[region] += 1
 
     # Regions and bindings
     for region, (x0, y0, x1, y1) in REGIONS.items():
-        ctx.createRectangularRegion(region, x0, y0, x1, y1)
-    for region, (x0, y0, x1, y1) in RAM_REGIONS.items():
-        ctx.createRectangularRegion(region + "_ram", x0, y0, x1, y1)
-        sites[region]["DP16KD"] = ram_sites[region]
-    for region, (x0, y0, x1, y1) in LANE_REGIONS.items():
         ctx.createRectangularRegion(region, x0, y0, x1, y1)
 
     bound  = dict((region, {}) for region in REGIONS)
@@ -154,17 +145,15 @@ def constrain():
         elif sites[region].get(cell.type, 0) == 0:
             free[region][cell.type] = free[region].get(cell.type, 0) + 1
         else:
-            if cell.type == "DP16KD" and region in RAM_REGIONS:
-                ctx.constrainCellToRegion(name, region + "_ram")
-            else:
-                ctx.constrainCellToRegion(name, region)
+            ctx.constrainCellToRegion(name, region)
             bound[region][cell.type] = bound[region].get(cell.type, 0) + 1
 
-    # Rule lane RAMs
+    # Rule lane RAMs of variant B
     for group, names in sorted(lane_rams().items()):
         if group not in LANE_REGIONS or len(names) > ram_sites[group]:
             raise RuntimeError("floorplan: the %d rule lane RAMs of %s have no region to fit"
                                % (len(names), group))
+        ctx.createRectangularRegion(group, *LANE_REGIONS[group])
         for name, cell in names:
             ctx.constrainCellToRegion(name, group)
         print("floorplan: %-12s %-14s %6d of %6d sites (%3.0f%%) bound"
