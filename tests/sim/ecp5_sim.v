@@ -79,6 +79,12 @@ endmodule
 // D1 while it is low in the period that starts at rising edge k+1. A clock
 // forwarded through a second ODDRX1F (D0 = 1, D1 = 0) has the same latency,
 // so it stays edge aligned with the data.
+//
+// Q is a register loaded at both edges rather than a multiplexer on SCLK.
+// The clocks come from timed processes, and Verilator evaluates logic that
+// reads such a clock level after every timed wakeup of the testbench, which
+// for the 72 SRAM data pads was most of the simulation time. The waveform is
+// the same, without the zero-time glitch of the multiplexer at each edge.
 
 module ODDRX1F (SCLK, RST, D0, D1, Q);
     parameter GSR = "ENABLED";
@@ -91,37 +97,31 @@ module ODDRX1F (SCLK, RST, D0, D1, Q);
     reg rise_sample;
     reg fall_sample;
     reg fall_hold;
-    reg rise_out;
-    reg fall_out;
+    reg level;
 
     initial begin
         rise_sample = 1'b0;
         fall_sample = 1'b0;
         fall_hold   = 1'b0;
-        rise_out    = 1'b0;
-        fall_out    = 1'b0;
+        level       = 1'b0;
     end
 
-    always @(posedge SCLK or posedge RST)
+    always @(posedge SCLK or negedge SCLK or posedge RST)
         if (RST) begin
             rise_sample <= 1'b0;
             fall_sample <= 1'b0;
             fall_hold   <= 1'b0;
-            rise_out    <= 1'b0;
-        end else begin
+            level       <= 1'b0;
+        end else if (SCLK) begin
             rise_sample <= D0;
             fall_sample <= D1;
-            rise_out    <= rise_sample;
             fall_hold   <= fall_sample;
+            level       <= rise_sample;
+        end else begin
+            level       <= fall_hold;
         end
 
-    always @(negedge SCLK or posedge RST)
-        if (RST)
-            fall_out <= 1'b0;
-        else
-            fall_out <= fall_hold;
-
-    assign Q = SCLK ? rise_out : fall_out;
+    assign Q = level;
 
 endmodule
 

@@ -92,6 +92,20 @@ module zbt_device #(
     reg  [35:0] drive_value  = 36'd0;
     integer     drive_serial = 0;
 
+    reg         next_enable  = 1'b0;
+    reg  [35:0] next_value   = 36'd0;
+    event       drive_change;
+
+    // The timed processes below leave their change in next_enable and
+    // next_value and raise drive_change, and this block applies it in the
+    // same time step. Verilator evaluates logic that reads a variable of a
+    // timed process after every timed wakeup of the testbench, so the bus
+    // resolution behind dq would otherwise run at each of them.
+    always @(drive_change) begin
+        drive_enable = next_enable;
+        drive_value  = next_value;
+    end
+
     assign dq = (drive_enable && !oe_n) ? drive_value : 36'bz;
 
     // ------------------------------------------------------------------------
@@ -217,17 +231,24 @@ module zbt_device #(
             begin
                 if (was_driving) begin
                     #(T_OH);
-                    if (serial == drive_serial) drive_value = 36'bx;
+                    if (serial == drive_serial) begin
+                        next_value = 36'bx;
+                        -> drive_change;
+                    end
                     #(T_CO - T_OH);
                 end else begin
                     #(T_CLZ);
                     if (serial == drive_serial) begin
-                        drive_value  = 36'bx;
-                        drive_enable = 1'b1;
+                        next_value  = 36'bx;
+                        next_enable = 1'b1;
+                        -> drive_change;
                     end
                     #(T_CO - T_CLZ);
                 end
-                if (serial == drive_serial) drive_value = value;
+                if (serial == drive_serial) begin
+                    next_value = value;
+                    -> drive_change;
+                end
             end
         join_none
     endtask
@@ -239,9 +260,15 @@ module zbt_device #(
         fork
             begin
                 #(T_OH);
-                if (serial == drive_serial) drive_value = 36'bx;
+                if (serial == drive_serial) begin
+                    next_value = 36'bx;
+                    -> drive_change;
+                end
                 #(T_CHZ - T_OH);
-                if (serial == drive_serial) drive_enable = 1'b0;
+                if (serial == drive_serial) begin
+                    next_enable = 1'b0;
+                    -> drive_change;
+                end
             end
         join_none
     endtask
