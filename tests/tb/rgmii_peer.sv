@@ -24,6 +24,7 @@ module rgmii_peer #(
     // nibble 2 ns before the RXC edge that samples it. On the transmit pins
     // it samples 2 ns after each TXC edge, behind its internal clock delay.
     localparam real LAUNCH_LEAD_NS = 2.0;
+    localparam int  LAUNCH_LEAD_PS = 2000;
     localparam real SAMPLE_LAG_NS  = 2.0;
     localparam real NOMINAL_NS     = 8.0;
 
@@ -126,7 +127,7 @@ module rgmii_peer #(
     // Edges are placed on absolute times computed in real arithmetic, so the
     // average frequency is exact although each edge rounds to the time step.
     // The offset drifts linearly and turns back at the 100 ppm limits.
-    task automatic half_period(input real lead);
+    task automatic advance_edge();
         real half;
         half      = NOMINAL_NS / 2.0 / (1.0 + ppm_now * 1.0e-6);
         next_edge = next_edge + half;
@@ -135,12 +136,19 @@ module rgmii_peer #(
             ppm_drift = -ppm_drift;
             ppm_now   = (ppm_now > 0.0) ? 100.0 : -100.0;
         end
-        if (next_edge - lead > $realtime)
-            #(next_edge - lead - $realtime);
     endtask
 
     reg  [3:0] launch_data = 4'd0;
     reg        launch_ctl  = 1'b0;
+
+    // The transmitter sets the launch values only when an rxc edge resumes
+    // it. When it waits for no edge and no start of its own is due in this
+    // time step, and the pins already hold the launch values, the launch
+    // before the next edge would change nothing. The process then sleeps
+    // through to that edge: on an idle port it wakes once per half period
+    // instead of twice. The edge keeps its time to the picosecond, the
+    // launch delay rounded as before plus the lead.
+    longint launch_ps;
 
     initial begin
         wait (active);
@@ -150,9 +158,18 @@ module rgmii_peer #(
                 wait (!halted);
                 next_edge = $realtime;
             end
-            half_period(LAUNCH_LEAD_NS);
-            {rxd, rx_ctl} = {launch_data, launch_ctl};
-            #(LAUNCH_LEAD_NS);
+            advance_edge();
+            if (armed || start_due() || {rxd, rx_ctl} != {launch_data, launch_ctl}) begin
+                if (next_edge - LAUNCH_LEAD_NS > $realtime)
+                    #(next_edge - LAUNCH_LEAD_NS - $realtime);
+                {rxd, rx_ctl} = {launch_data, launch_ctl};
+                #(LAUNCH_LEAD_NS);
+            end else begin
+                launch_ps = 0;
+                if (next_edge - LAUNCH_LEAD_NS > $realtime)
+                    launch_ps = longint'(1000.0 * (next_edge - LAUNCH_LEAD_NS - $realtime));
+                #((launch_ps + LAUNCH_LEAD_PS) / 1000.0);
+            end
             rxc = ~rxc;
         end
     end
@@ -167,6 +184,15 @@ module rgmii_peer #(
     real    offset_ns;
     integer error_index;
     integer length;
+    bit     waiting = 1'b0;
+    bit     armed   = 1'b0;
+
+    // A start at mark + offset that is due now can resume the transmitter in
+    // this time step after the clock process, in time to see its edge.
+    function automatic bit start_due();
+        return waiting && tb_pkg::mark_times.exists(mark) &&
+               tb_pkg::mark_times[mark] + offset_ns <= $realtime;
+    endfunction
 
     // One byte per clock: the low nibble with DV for the rising edge, then
     // the high nibble with DV XOR ER for the falling edge. Each nibble is set
@@ -199,8 +225,11 @@ module rgmii_peer #(
                 for (int i = 0; i < length; i++)
                     frame_bytes[i] = byte'(hex_line.substr(2 * i, 2 * i + 1).atohex());
 
+                waiting = 1'b1;
                 tb_pkg::wait_mark(mark, offset_ns);
+                waiting = 1'b0;
 
+                armed = 1'b1;
                 send_byte(8'h55, 1'b1, 1'b0, unused, first_time);
                 for (int i = 1; i < 7; i++)
                     send_byte(8'h55, 1'b1, 1'b0, unused, unused);
@@ -210,6 +239,7 @@ module rgmii_peer #(
                 send_byte(8'h00, 1'b0, 1'b0, last_time, unused);
                 repeat (11)
                     send_byte(8'h00, 1'b0, 1'b0, unused, unused);
+                armed = 1'b0;
                 $fdisplay(sent_file, "S %0d %0.3f %0.3f", ident, first_time, last_time);
                 $fflush(sent_file);
             end
