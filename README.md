@@ -165,7 +165,7 @@ What is met and what is open is summarized in the following table.
 | Netlist smoke run, both variants       | passes                         | top_gate_smoke passes on the synthesized netlist of both variants at ee1b753 (A 1,134 s, B 1,474 s), identical at the pins to the model, after the pad model fix of 06c9f01 | runs/gate-smoke.md, section 7 |
 | Four-state run after reset             | no unknown control output      | passes in both variants through the PHY reset release and one forwarded frame per port, with the TX data pins and the SRAM read path checked, on the RTL of ee1b753: A 1,139 µs in 446 s, B 8,039 µs in 2,624 s | runs/fourstate.md, section 7 |
 | RTL line coverage, top-level cases     | 90%                            | 98.1% merged over all 83 case runs of both variants (A 97.7%, B 97.0%), every file above 80%, lowest rx_mac.v 84.9% (make coverage on a clean clone of 6e2bee7) | runs/release-1.0.md, runs/coverage.md section 6 |
-| Test suite (make check)                | every test passes, near 20 min, at most 25 min | 148 passed, 0 failed on a clean clone of 138e944 in 104 min 24 s on 7 cores beside eight place-and-route runs; at 2678b6a 146 passed and 2 failed (planted fault F13 and the table check, whose parser line was rewritten), both passing alone once the line was restored in the following commit; the CI run of c17b3ac on 15 cores took 47 min 35 s | runs/test-suite.md, sections 11 and 12 |
+| Test suite (make check)                | every test passes, near 20 min, at most 25 min | at d9ba23d 148 passed, 0 failed on a clean clone in 139 min 53 s on 4 cores (8 to 11) beside place-and-route runs, 331.3 min of CPU; replayed on 15 jobs 37 min 23 s from the test times of that run, 34 min 37 s with the case and snapshot tests at their simulation CPU time (prediction); no run on 15 cores; the CI run of c17b3ac on 15 cores took 47 min 35 s | runs/test-suite.md, sections 12 and 13 |
 
 ## 5 Known issues
 
@@ -286,24 +286,31 @@ What is met and what is open is summarized in the following table.
    on reasoning and were not simulated. The cases top_state_reset_secret,
    top_state_reset_config and top_limiter_off check these outcomes in both
    variants.
-9. make check misses its aim of about 20 minutes and its 25-minute limit.
-   The CI run of c17b3ac on 15 cores took 47 min 35 s with its tool setup,
-   and make check of 138e944 took 104 min 24 s on 7 cores beside eight
-   place-and-route runs (runs/test-suite.md, section 12). A clean clone of ee1b753 passed all 148
-   tests in 56 min 31 s on 11 cores beside four rate runs and the netlist
-   and four-state runs, with 223.3 min of CPU time against 263.5 min for
-   132 tests at 23b2f72 (runs/test-suite.md, section 11).
-   scripts/ci_schedule.py replays the runner's schedule: on 15 jobs, with
-   the case and snapshot tests of that clone at their simulation CPU time,
-   it predicts 25 min 45 s and a longest chain of 13 min 15 s. It matched
-   the clean clone of 23b2f72 within 11 s on 11 jobs, but no run on 15 idle
-   cores was made. Eight bring-up snapshots (tests/tb/README.rst, section 9)
-   serve most case tests, and the four cases of variant B that loaded the
-   forwarding image after the scrub now load it during the scrub. The
-   remaining case time is mostly in the case tests with their own
-   bring-up, among them the +hash_pair and repeated-commit cases of variant
-   B, and in the cases that run a second full scrub after their own state
-   reset, top_state_reset_secret and top_state_reset_config among them.
+9. make check misses its aim of about 20 minutes and, by prediction, its
+   25-minute limit. The CI run of c17b3ac on 15 cores took 47 min 35 s
+   with its tool setup (runs/test-suite.md, section 12). Most of the
+   simulation time went to the testbench models, not the design: every
+   timed wakeup of the testbench resolved the 72 SRAM data pads, and each
+   link partner woke twice per RXC half period also when idle. With the
+   models of d07f7df and d9ba23d, top_gate_smoke.b took 397.7 s of CPU
+   against 740.6 s on the same cores with identical logs, and the
+   simulation of unit.state_engine_second 263.6 s against about 940 s.
+   The three state engine unit tests that run one testbench share one
+   build (runs/test-suite.md, section 13). make check of a clean clone of
+   d9ba23d ended with 148 passed, 0 failed in 139 min 53 s on cores 8 to
+   11 beside place-and-route runs, with 331.3 min of user CPU. On that
+   load the old testbench took 740.6 s for top_gate_smoke.b against 455.2
+   s in the file the run replaced, so the new tests/durations.tsv holds
+   slow figures. scripts/ci_schedule.py replays them on 15 jobs to 37 min
+   23 s, and to 34 min 37 s with the case and snapshot tests at their
+   simulation CPU time; on 4 jobs it gives 139 min 34 s against the 139
+   min 53 s measured. No run on 15 idle cores was made. The longest chain
+   by CPU time is unit.state_engine followed by fault.F07, 22 min 6 s,
+   since the faulty copy builds both state engine binaries again. Eight
+   bring-up snapshots (tests/tb/README.rst, section 9) serve most case
+   tests, and the remaining case time is mostly in the case tests with
+   their own bring-up and in the cases that run a second full scrub after
+   their own state reset.
 10. nextpnr checks hold only for register paths inside one clock, with no
     clock skew on the global clocks and no I/O paths (runs/hold-check.md),
     and every routed run of 2dec85a, f4a25b9 and 96cf25c passes it. Line
@@ -418,6 +425,9 @@ What is met and what is open is summarized in the following table.
     minutes of simulation; a build with the C++ optimisation of the
     top-level testbench (-O3, OPT_FAST=-O2) simulated in 10 min 10 s but
     took 6 min 20 s to build instead of about 4, so it was not adopted.
+    Since d07f7df the SRAM pads are resolved only at clock edges, and the
+    simulation of unit.state_engine_second took 263.6 s against about 940
+    s before (runs/test-suite.md, section 13).
 18. unit.state_engine_words does not track the holder wait of the write
     burst rule, the first groups of lookups that share a bucket with an
     older lookup of their burst, or step groups, and no search or step occurs

@@ -1066,3 +1066,202 @@ every segment), case.top_tcp_paths and the fast flow and script unit tests
 passed as well (15 tests, 0 failed). The rest of make check was not run
 again on that commit.
 
+## 13 Cost of the testbench models
+
+### 13.1 Cause
+
+Two runs of the tree at 2cf2446 were profiled with `perf record -F 99`,
+each pinned to one or three of cores 8 to 11 while place-and-route runs
+held the other cores: the full run of top_gate_smoke of variant B through
+run_case.py, and unit.state_engine_second through its run script. The case
+took 697.4 s of user CPU for 8.74 ms of simulated time (12.5 µs per
+second). Its shares of the samples are given in the following table.
+
+| Function                                              | Share |
+|-------------------------------------------------------|------:|
+| `_eval_act`, the dispatch of the act region           | 25.2% |
+| `_eval_triggers_vec__act`                             | 13.0% |
+| act region logic (`_act_comb`, `_act_sequent`)        | 8.1%  |
+| `_vl_insert_WW` and `VL_SHIFTL_WWI` (wide shifts)     | 15.8% |
+| clocked logic (`_eval_nba` and its functions)         | 12.2% |
+| timing scheduler: resume, queues, coroutines, heap    | 20.4% |
+| other                                                 | 5.0%  |
+
+The unit test took 1,387.7 s of user CPU, 32.2% of its samples in the
+Verilator build (about 450 s) and 67.8% in the simulation (about 940 s).
+The wide shifts took 44.1% of all samples, 65% of the simulation.
+The testbench build of variant B, made once per variant in make check,
+took 227.2 s of user CPU on four compile jobs (76 s of wall time), so the
+build time of the case tests is small beside their simulations.
+
+The wide shifts are the resolution of the 72 SRAM data pins. Each
+TRELLIS_IO pad of sram_ctrl drives one bit of sram_dq, and Verilator
+resolves each driver with a 72-bit enable and value shifted to its bit, 144
+out-of-line shifts for one evaluation. Call counts of a bench of sram_ctrl
+and the SRAM model under callgrind showed about ten evaluations per state
+clock cycle. They came from the trigger
+`@([true] __VdlySched.awaitingCurrentTime())`, which is set in every time
+step in which a delay of any process ends. Verilator evaluates there all
+logic that reads a variable written by a process with timing controls, and
+two such reads fed the pads:
+
+- the ODDRX1F model drove Q as `SCLK ? rise_out : fall_out`, and SCLK is
+  the output level written by the timed process of the EHXPLLL model;
+- the ZBT device model wrote drive_enable and drive_value in the forked
+  processes of its output timing.
+
+With both removed the bench ran 0.82 G instructions instead of 3.70 G.
+Either change alone gained at most 10%, because the other still held the
+pads in the act region.
+
+The dispatch, the triggers and the scheduler, 59% of the case, are paid per
+time step. The eight link partners drift against each other and against
+the design clocks, and each woke its clock process twice per half period of
+RXC, to launch the data 2 ns before the edge and for the edge. That is 32
+of the time steps in every 8 ns, and half of them come also from an idle
+port, whose data pins do not change at the launch.
+
+### 13.2 Change
+
+The changes are given in the following table. No RTL file, case, check,
+time limit or Verilator option changed.
+
+| Commit  | File                              | Change                                                       |
+|---------|-----------------------------------|--------------------------------------------------------------|
+| d07f7df | tests/sim/ecp5_sim.v              | ODDRX1F drives Q from a register loaded at both SCLK edges    |
+| d07f7df | tests/sim/zbt_sram.v              | the timed output processes set next_enable and next_value and raise drive_change, on which an always block writes drive_enable and drive_value |
+| ec82c7c | tests/unit/state_engine/build.sh  | one build of tb_state_engine per option set, keyed on the Verilator version, the options and the sources, built once under flock for unit.state_engine, unit.state_engine_second and unit.state_engine_latency |
+| d9ba23d | tests/tb/rgmii_peer.sv            | the clock process skips the launch time step when the transmitter waits for no RXC edge, no frame start of its own is due in the time step and the pins already hold the launch values |
+
+The ODDRX1F output takes the same values at the same edges as before,
+without the zero-time glitch of the multiplexer between the SCLK edge and
+the nonblocking update. The ZBT device drives the same values at the same
+times, one evaluation later within the time step. The transmitter of a
+link partner writes the launch values only when an RXC edge resumes it,
+so a launch that finds it waiting for no edge cannot change the pins. A
+skipping clock process sleeps for the launch delay, rounded to the
+picosecond as before, plus the 2 ns lead, so every RXC edge keeps its
+picosecond. The contention build of unit.state_engine has its own key.
+
+### 13.3 Checks
+
+The logs of a run of the new testbench were compared byte for byte with a
+run of the tree at 2cf2446, on the same binary options and cores: marks.log,
+spi.log, mdio.log, every port's .out and .sent and the `TB END` line, as
+tests/tb/snapshot.py compares a fork with a full run. The .sent lines give
+the time of the first and last byte of every frame to the picosecond, so a
+moved RXC edge shows there. The comparisons are given in the following
+table.
+
+| Case                     | Run   | Tree    | CPU before | CPU after | Logs      |
+|--------------------------|-------|---------|-----------:|----------:|-----------|
+| top_gate_smoke.b         | full  | d07f7df | 740.6 s    | 556.2 s   | identical |
+| top_gate_smoke.b         | full  | d9ba23d | 740.6 s    | 397.7 s   | identical |
+| top_phy_interrupt        | full  | d9ba23d | 16.9 s     | 13.8 s    | identical |
+| top_phy_interrupt.b      | full  | d9ba23d | 22.9 s     | 13.9 s    | identical |
+| top_rx_errors            | full  | d9ba23d | 193.0 s    | 116.3 s   | identical |
+The CPU columns are the user time of run_case.py, or the simulation's own
+CPU time for top_rx_errors, whose after run is that of make check. The runs
+of one row were made at about the same time but not always side by side,
+and the load beside them differed (section 13.4).
+
+In make check (section 13.4) the contention check of unit.state_engine
+fired without the turnaround cycle with 14 reports, tb.snapshot_same.plain
+and tb.snapshot_same.segment.b found the fork runs equal to the full runs,
+and every planted fault was caught, among them F01 and F14 (unit.egress_port,
+on the ODDRX1F model), F07 (unit.state_engine) and F15 (unit.sram_ctrl, on
+both changed models). Before that, unit.ecp5_sim, which checks both
+ODDRX1F phases under Icarus and Verilator, unit.sram_ctrl, unit.egress_port
+and model.zbt_sram passed on d07f7df, and the run log of unit.egress_port
+equalled that of 2cf2446 but for the file path in its `$finish` line.
+
+### 13.4 Runs
+
+make check was run as CI runs it, on a clean clone of d9ba23d with an empty
+home folder and an empty build folder, pinned to cores 8 to 11, so the
+runner took 4 jobs and each testbench build 4 compile jobs. The other
+cores ran place-and-route and other simulations (load average 14 to 23 on
+the 15 cores):
+
+    git clone -b ci-speed <work clone> <folder> && cd <folder>
+    HOME=<empty folder> /usr/bin/time -v taskset -c 8-11 make check
+
+Its closing lines were the following:
+
+    PASS  case.top_tcp_paths.b                       42.9 s
+    148 passed, 0 failed
+    Elapsed (wall clock) time (h:mm:ss or m:ss): 2:19:53
+    User time (seconds): 19876.25
+
+Every test passed and every planted fault was caught by its own check.
+The longest tests of the run are given in the following table, beside
+their figures in the tests/durations.tsv that the run replaced, which came
+from other runs under another load (sections 8 and 10.4).
+
+| Test                          | This run (s) | Former durations.tsv (s) | Simulation CPU (s) |
+|-------------------------------|-------------:|-------------------------:|-------------------:|
+| case.top_new_secret.b         | 1,373.1      | 570.2                    | 440.8              |
+| case.top_repeated_commit.b    | 959.6        | 817.5                    | 942.1              |
+| unit.state_engine_second      | 945.1        | 629.3                    | -                  |
+| flow.pack_a                   | 811.4        | 491.1                    | -                  |
+| case.top_idle_expiry          | 789.3        | 640.2                    | 761.0              |
+| case.top_connection_close     | 741.8        | 656.5                    | 723.8              |
+| unit.state_engine             | 663.9        | 505.8                    | -                  |
+| fault.F07                     | 661.7        | 214.5                    | -                  |
+| case.top_gate_smoke.b         | 603.3        | 455.2                    | -                  |
+| unit.state_engine_latency     | 32.9         | 273.6                    | -                  |
+
+The old testbench took 740.6 s for top_gate_smoke.b on these cores at
+this load against 455.2 s in the former file, so the figures of this run
+are not comparable with that file test by test, and no run of the whole
+suite at 2cf2446 was made on these cores. The fork of top_new_secret.b
+used 440.8 s of CPU in 1,373.1 s. unit.state_engine_second built the
+shared binary while unit.state_engine built its contention binary, and
+unit.state_engine_latency found the binary built and ran in 32.9 s.
+fault.F07 builds both binaries again in its faulty copy.
+tests/durations.tsv was rewritten from this run by
+`run_tests.py --record-durations`.
+
+### 13.5 Prediction on 15 cores
+
+The replays of scripts/ci_schedule.py on this run are given in the
+following table. The CPU basis takes each case and snapshot test at its
+simulation's CPU time from the build folder of the run.
+
+| Figure              | Test times of the run | CPU basis   |
+|---------------------|----------------------:|------------:|
+| Test time           | 558.3 min             | 516.1 min   |
+| Test time / 15      | 37 min 13 s           | 34 min 24 s |
+| Longest chain       | 35 min 34 s           | 22 min 6 s  |
+| Replayed on 15 jobs | 37 min 23 s           | 34 min 37 s |
+
+On 4 jobs the replay gives 139 min 34 s against the 139 min 53 s of the
+run. The longest chain of the test times is tb.build.b,
+tb.snapshot.segment.b and top_new_secret.b, and by CPU unit.state_engine
+and fault.F07. Both replays lie above the 25-minute limit, but they rest on
+test times taken about 1.6 times slower than the former file, by the ratio
+of top_gate_smoke.b. These are predictions from a loaded machine, not a
+measurement on 15 idle cores.
+
+### 13.6 Not checked
+
+- No run of make check on 15 idle cores, and no run of the whole suite at
+  2cf2446 on the cores of the run above, so the summed CPU time has no
+  measured before figure.
+- Byte comparisons with 2cf2446 were made for the five runs of section
+  13.3 only. The other cases were checked against the reference model in
+  make check, and the fork runs against full runs by the two
+  tb.snapshot_same tests, both on the new testbench. Full runs of
+  top_fragment_bypass and top_gate_smoke of variant A on the old testbench
+  were started beside the end of make check and did not end in time to be
+  compared.
+- The launch skip of the link partner rests on the transmitter writing the
+  launch values only when resumed by an RXC edge, and on Verilator
+  evaluating the triggers of a time step after the processes that a delay
+  resumed in it. A frame start that falls on the picosecond of an RXC edge
+  was not constructed on purpose.
+- make fourstate, make gate, make coverage and make rate, which use the
+  changed models and link partner, were not run. Under Icarus the new
+  ODDRX1F differs from the old one only while SCLK is X or Z.
+- The count of 14 contention reports of unit.state_engine was not
+  compared with the old model, whose count was not recorded.
