@@ -1160,8 +1160,10 @@ table.
 | top_phy_interrupt        | full  | d9ba23d | 16.9 s     | 13.8 s    | identical |
 | top_phy_interrupt.b      | full  | d9ba23d | 22.9 s     | 13.9 s    | identical |
 | top_rx_errors            | full  | d9ba23d | 193.0 s    | 116.3 s   | identical |
+| top_gate_smoke           | full  | d9ba23d | 674.9 s    | 390.8 s   | identical |
 The CPU columns are the user time of run_case.py, or the simulation's own
-CPU time for top_rx_errors, whose after run is that of make check. The runs
+CPU time for top_rx_errors and top_gate_smoke, whose after runs are
+those of make check. The runs
 of one row were made at about the same time but not always side by side,
 and the load beside them differed (section 13.4).
 
@@ -1248,13 +1250,12 @@ measurement on 15 idle cores.
 - No run of make check on 15 idle cores, and no run of the whole suite at
   2cf2446 on the cores of the run above, so the summed CPU time has no
   measured before figure.
-- Byte comparisons with 2cf2446 were made for the five runs of section
+- Byte comparisons with 2cf2446 were made for the six runs of section
   13.3 only. The other cases were checked against the reference model in
   make check, and the fork runs against full runs by the two
-  tb.snapshot_same tests, both on the new testbench. Full runs of
-  top_fragment_bypass and top_gate_smoke of variant A on the old testbench
-  were started beside the end of make check and did not end in time to be
-  compared.
+  tb.snapshot_same tests, both on the new testbench. A full run of
+  top_fragment_bypass on the old testbench, started beside the end of make
+  check, was stopped before its end and not compared.
 - The launch skip of the link partner rests on the transmitter writing the
   launch values only when resumed by an RXC edge, and on Verilator
   evaluating the triggers of a time step after the processes that a delay
