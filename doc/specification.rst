@@ -1295,31 +1295,29 @@ crossing of the pair. The other paths of the pair are no longer, so a worst
 path under min(Ts, Td) keeps all paths of the pair within the smallest bound,
 but the kinds of their endpoints are not checked.
 
-The routed runs of variant A at 2678b6a and of variant B at 081b9fd
-(runs/pnr-release.md) give no failure on every routed seed, and the worst
-path of each pair into a clock is under min(Ts, Td). Variant A has 61
-pairs, 58 into a clock and 3 pin outputs, since the output enables of the
-SRAM data pins moved into the tristate registers of their I/O cells, and
-variant B had 63 at 081b9fd. The pair of smallest margin of each kind, and
-the longest pin path, are given in the following table for the committed
-seed of variant A and for seed 4 of variant B, since the committed seed of
-variant B has not finished routing in a release round. The gray pointer,
-FIFO data, bus copy and snapshot clear kinds are the worst path of no pair
+The routed runs of both variants at 7196ffd (runs/pnr-release.md) give no
+failure on any routed seed, and the worst path of each pair into a clock is
+under min(Ts, Td). Each variant has 61 pairs, 58 into a clock and 3 pin
+outputs. The pair of smallest margin of each kind, and the longest pin
+path, are given in the following table for the committed seed of each
+variant, of round 1 in variant A and of round 2 in variant B. The gray
+pointer, FIFO data and snapshot clear kinds are the worst path of no pair
 on these seeds.
 
 ============  =============  =====  =============  ==========  ==========  ===========
 Kind          Run            Pairs  Pair           Delay (ns)  Bound (ns)  Margin (ns)
 ============  =============  =====  =============  ==========  ==========  ===========
-synchronizer  A, 2, 2678b6a  20     core to rx6    5.11        8.00        2.89
-reset         A, 2, 2678b6a  22     ref to rx6     6.11        8.00        1.89
-late clear    A, 2, 2678b6a  7      tx to rx5      3.03        40.00       36.97
-held static   A, 2, 2678b6a  9      state to core  3.24        563.33      560.09
-pin output    A, 2, 2678b6a  3      core to pins   10.19       none        none
-synchronizer  B, 4, 081b9fd  21     pins to core   7.98        10.00       2.02
-reset         B, 4, 081b9fd  22     ref to rx6     5.11        8.00        2.89
-late clear    B, 4, 081b9fd  6      tx to rx1      3.33        40.00       36.67
-held static   B, 4, 081b9fd  9      rx0 to core    3.90        582.00      578.10
-pin output    B, 4, 081b9fd  5      core to pins   10.27       none        none
+synchronizer  A, 2, 7196ffd  20     core to rx7    5.27        8.00        2.73
+reset         A, 2, 7196ffd  20     ref to rx6     5.54        8.00        2.46
+bus copy      A, 2, 7196ffd  1      core to state  3.07        22.22       19.15
+late clear    A, 2, 7196ffd  7      tx to rx1      3.46        40.00       36.54
+held static   A, 2, 7196ffd  10     state to core  2.97        563.33      560.36
+pin output    A, 2, 7196ffd  3      core to pins   9.98        none        none
+synchronizer  B, 2, 7196ffd  17     pins to core   7.56        10.00       2.44
+reset         B, 2, 7196ffd  23     ref to rx6     5.68        8.00        2.32
+late clear    B, 2, 7196ffd  8      tx to rx1      3.21        40.00       36.79
+held static   B, 2, 7196ffd  10     state to core  3.25        563.33      560.08
+pin output    B, 2, 7196ffd  3      core to pins   10.46       none        none
 ============  =============  =====  =============  ==========  ==========  ===========
 
 8 Resets
@@ -2618,6 +2616,51 @@ of its bound and of its following cells inside the region, and fails a run in
 which a region keeps less than 97% of its bound cells. The shares of the
 release runs of both variants are given in runs/pnr-release.md, section 3.
 
+The LFE5U-85F has its 208 block RAMs in four rows of 52, at y 22, 46, 70
+and 82. The 80 RAMs of the 16 rule lanes need most of two rows. Placed
+freely, they spread over both upper rows and the whole width of the device,
+so the four lanes of one group (section 6.1), which share a registered copy
+of the match fields and of the write bus, lay up to 110 columns apart, and
+the lanes in row 46 drew their comparators into the port regions. In
+variant B, whose four engines hold one group each, the script therefore
+binds the RAMs of each engine to half of one upper row. These regions are
+part of the core of variant B, not of the shell, and are given in the
+following table.
+
+=========  ==========  ====  ==============================================
+Region     x           y     RAMs bound to it (sites)
+=========  ==========  ====  ==============================================
+lanes_0    1 to 64     22    engine 0, lanes 0 to 3 (28, 2 of them used by
+                             the host log)
+lanes_1    1 to 64     46    engine 1 (28, shared with ports_left)
+lanes_2    66 to 125   22    engine 2 (24)
+lanes_3    66 to 125   46    engine 3 (24, shared with ports_right)
+=========  ==========  ====  ==============================================
+
+The netlists of 2cf2446 were placed on seed 2 without and with these
+regions and compared by scripts/flow_wire_demand.py, which spreads the half
+perimeter of each net's bounding box evenly over the box and sums the nets
+per tile. Variant A was placed with the same rule applied to its four
+groups, and with the RAMs of the port regions held to the lower rows. The
+results are given in the following table.
+
+=================================  ===========  ===========  ===========  ===========
+Figure                             A, free      A, bound     B, free      B, bound
+=================================  ===========  ===========  ===========  ===========
+hottest tile                       329          221          362          210
+95th percentile of the tiles       158          143          173          147
+x 56 to 103, y 40 to 47, per tile  156          111          205          114
+placed wirelength                  553k         516k         579k         521k
+=================================  ===========  ===========  ===========  ===========
+
+With the lane regions, router1 of variant B left about half as many arcs
+after the same time, and variant B routed and met every clock for the first
+time since 081b9fd. Variant A routed faster too, but its state engine was
+pushed away from the upper rows, and state_clk missed on two of three routed
+seeds and met by 0.01 MHz on the third, against 100 MHz or more without
+the regions. The rule is therefore applied to variant B only
+(runs/pnr-release.md, section 2).
+
 One region per side holds four ports and their egress ports. A band of 16
 rows per port and egress was tried at 96cf25c. It let variant B route
 faster, but it stalled two seeds of variant A in legalisation and missed
@@ -2626,10 +2669,10 @@ verdict order unit and the egress of variant A, which sends the stream of
 port p XOR 2, join ports of different bands (runs/pnr-release.md,
 section 2).
 
-The placement of variant A of 2678b6a on the committed seed is shown below
+The placement of variant A of 7196ffd on the committed seed is shown below
 as used bels per tile, with the regions outlined.
 
-.. image:: ../runs/img/pnr-a-2678b6a-seed2.png
+.. image:: ../runs/img/pnr-a-7196ffd-seed2.png
    :width: 60%
 
 12.2 Place and route settings
@@ -2655,8 +2698,9 @@ legalisation of the static placer with the shell regions in variant B of
 placed and routed in every netlist of both variants up to 2dec85a. At
 96cf25c seed 2 meets every clock and hold in variant A, with seeds 1 and 3,
 and variant B has no routed result at that commit (runs/pnr-release.md).
-At 2678b6a seed 2 misses RX 0 in variant A and seed 4 meets every clock
-and hold. The stall and its cause are described in section 12.3.
+At 7196ffd seed 2 meets every clock and hold in variant A, with seeds 1
+and 3. In variant B, seeds 1 and 2 meet every clock and hold with the lane
+regions and the port RAMs held to the lower rows (101358f). The stall and its cause are described in section 12.3.
 
 The placer, the seed, the router and the thread count are compared with
 flow/pnr.sh and flow/flow.mk by scripts/flow_settings_check.py. The router
@@ -2674,9 +2718,12 @@ member of another cluster is refused rather than ripped up. A cluster that
 spans several slices, a carry chain with its flip-flops or a LUT RAM with
 its output registers, therefore never finds a position once no run of free
 sites of its shape is left inside the region of its bound members. One or
-two of the four seeds of a netlist stopped there up to 6e2bee7
-(runs/pnr-release.md, section 5), and flow/pnr.sh ends such a run as a
-failure after 30 minutes without progress.
+two of the four seeds of a netlist stopped there up to 6e2bee7, and flow/pnr.sh
+ends such a run as a failure after 30 minutes without progress. The same
+loop holds a single bound cell whose region has no free site left, which
+is how the lane regions of variant B can stall when the RAMs of the port
+regions have taken the row 46 sites inside them (runs/pnr-release.md,
+section 6).
 
 In the netlist of 6e2bee7, 1,080 flip-flops of the port regions and 1,052
 of the host region are fed by carry chains, and 1,086 of the port regions by

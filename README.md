@@ -154,8 +154,8 @@ What is met and what is open is summarized in the following table.
 | state_engine alone                     | 120 MHz (90 MHz clock)         | met on all four seeds: 127.00, 129.30, 125.79 and 125.31 MHz on seeds 1 to 4 (efc8777); 123.90 MHz on the default seed and 125.80 MHz on seed 2 at 5e6efb0 | runs/state-engine-ooc.md, runs/latency-bound.md |
 | State engine request latency, idle bank | 30 cycles (hit in P), 45 (hit in S) | 27 and 41 cycles (tests/unit/state_engine at efc8777, the same at 5df78a7) | specification, section 5.10 |
 | State engine read groups, loaded bank  | state words first, short groups | unit.state_engine_words: all five checks pass, every group of S full; peak mix of variant B 5.516 words per lookup and 72.1% busy, against 6.191 and 80.6% with four-word groups | specification, section 5.4, runs/latency-bound.md |
-| Variant A on the device                | every clock and hold met on the committed seed and one other | not met at 2678b6a: seed 4 meets every clock and hold (core 112.44, tx 137.42, state 96.04, RX 142.94 MHz or more), seed 1 misses tx_clk (113.70), the committed seed 2 RX 0 (121.60) and seed 3 RX 0 (117.56); at 138e944 every seed met core, tx and state and missed one RX clock on the ARP check fixed in 2678b6a; 0 hold violations and 61 routed crossings within bounds on every routed seed; every seed of 138e944 and 2678b6a legalised | runs/pnr-release.md |
-| Variant B on the device                | every clock and hold met on the committed seed and one other | not met; no seed of 6e2bee7, 138e944 or 2678b6a finished router1 (94,894 to 136,237 arcs left after about 5,300 s at 2678b6a); latest routed results at 081b9fd, seeds 1 and 4, missing state_clk (90.00, 88.11) and RX 6 (110.71, 120.69) | runs/pnr-release.md |
+| Variant A on the device                | every clock and hold met on the committed seed and one other | met at 7196ffd: the committed seed 2 (core 113.29, tx 129.30, state 101.11, RX 136.31 MHz or more) and seed 1 (112.21, 125.79, 100.49, 125.31) meet every clock and hold; seed 3 meets them as well (112.17, 138.99, 96.59, 145.22); seed 4 stalled in the strict legalisation of the static placer; 0 hold violations, 61 routed crossings within bounds and every RGMII and SRAM pin in its I/O cell on every routed seed | runs/pnr-release.md |
+| Variant B on the device                | every clock and hold met on the committed seed and one other | not met on the final floorplan when this was written: at 7196ffd with the lane regions of variant B and the port RAMs held to the lower rows (101358f), seeds 1 (core 114.35, tx 143.00, state 104.66, RX 138.05 MHz or more) and 2 (113.29, 142.67, 97.74, 130.31) meet every clock and hold, seed 3 misses RX 4 (123.58) and seed 4 stalled; with the final floorplan (78e5e97) seeds 1 and 3 stalled in legalisation and seeds 2 and 4 were routing; first routed runs of variant B since 081b9fd | runs/pnr-release.md |
 | Lookups served, 10 ms rate run         | 8,929,464/s (A), 11,905,952/s (B) at 64 bytes; the line rate of the mix with mixed sizes | with a keyed secret on the RTL of ee1b753: A 8,928,400/s and B 11,904,800/s at 64 bytes, A 1,460,200/s and B 2,004,000/s with mixed sizes up to 2,000 bytes (offered 1,459,500/s and 2,004,000/s); the same on 081b9fd | runs/rate-runs.md, sections 13 and 14 |
 | Frames lost that the model does not predict, rate run | none                           | none in the four keyed runs on the RTL of ee1b753 (64 bytes and mixed sizes, both variants), as in the six runs on 081b9fd | runs/rate-runs.md, sections 13 and 14 |
 | Latency, idle egress port              | under 2 µs                     | met by derivation: the youngest of eight aligned hits in S with moves home and a sweep search group 1,901.9 ns in B and 1,885.2 ns in A with the routed crossing bounds (unit.state_engine_latency passes); rate-run probes on the RTL of ee1b753 worst A 1,630.5 ns and B 1,891.4 ns at 64 bytes with the keyed secret, A 1,509.8 and B 1,727.9 ns with mixed sizes; directed cases in section 10.7 | specification, sections 10.4 and 10.7, runs/latency-bound.md, runs/rate-runs.md section 14 |
@@ -169,47 +169,42 @@ What is met and what is open is summarized in the following table.
 
 ## 5 Known issues
 
-1. Neither variant meets every clock on the committed seed and one other
-   seed (runs/pnr-release.md). At 2678b6a variant A meets every clock and
-   hold on seed 4 only. Seed 1 misses tx_clk (113.70 MHz) on eight levels
-   from the tx counter step of an ingress read side into its bypass drop
-   logic, 6.67 ns of routing in 8.80 ns, and the committed seed 2 misses
-   RX 0 (121.60 MHz) and seed 3 RX 0 (117.56 MHz) on the frame_good
-   decision of the parser. At 138e944 the pairing
-   compare and state grant changes met tx_clk (131.51 to 137.61 MHz) and
-   state_clk (95.06 to 100.12 MHz) on all four seeds, and every seed
-   missed an RX clock, five times on the ARP check that 2678b6a registers.
-   The RX and tx paths left are placement-bound: the four ports of one
-   side share one region and the parts of one port spread over up to 50
-   rows of it. Variant B has no routed run since 081b9fd. Router1 leaves
-   about three times as many arcs as in variant A at the same time, and
-   no seed of 6e2bee7, 138e944 or 2678b6a finished it within a working
-   session. Half of the congestion of variant B lies in the rule engines.
-   A band of 16 rows per port, tried at 96cf25c, let variant B route
-   faster but missed core_clk and tx_clk and was withdrawn. The routed
-   figures are those of the netlists of 2678b6a. The commit after it
-   writes the ARP compare register as an if statement for the planted
-   fault F13, which yosys maps into 56 more cells of variant A, and that
-   netlist was not routed.
+1. Variant A meets every clock and hold at 7196ffd on the committed seed 2
+   and on seeds 1 and 3, and seed 4 stalled in legalisation
+   (runs/pnr-release.md, round 1). Variant B meets every clock and hold at 7196ffd on seeds 1 and 2 with
+   the lane regions and the port RAMs held to the lower rows (round 2); with
+   the final floorplan, which leaves the port RAMs free, seeds 1 and 3
+   stalled in legalisation and seeds 2 and 4 were still routing when this
+   list was written (round 3). The margins are small in
+   places: tx_clk 125.79 MHz on seed 1 of variant A, RX 2 125.31 MHz on the
+   same seed, and the remaining misses of the earlier rounds were
+   placement-bound paths inside the port regions, where the four ports of
+   one side share one region and the parts of one port spread over up to
+   50 rows of it. The RX 4 miss of seed 3 of variant B in round 2 (123.58
+   MHz, header FIFO write side into the commit of the ingress write side,
+   three levels over 50 rows) is of that kind and was not changed. The lane
+   regions of variant B bind core cells only; applied to variant A they
+   pushed its state engine apart and missed state_clk on seeds 2 and 4
+   (86.93 and 81.78 MHz), so variant A places its lanes freely.
 2. The strict legalisation of the static placer tries a cluster in a loop
    without a limit and refuses every position where a member falls outside
-   its region or onto another cluster. Flip-flops fed by a carry chain or a
-   LUT RAM belong to clusters of several slices, and with them bound the
-   committed seed 2 of variant A stalled at 6e2bee7. Since 138e944 they
-   follow their cluster by wirelength, the stalled seed legalised, and all
-   16 seeds of both variants of 138e944 and 2678b6a legalised
-   (specification, section 12.3; runs/pnr-release.md, section 5). Two
-   rounds do not show that no seed can stall, and flow/pnr.sh still ends
-   a run after 30 minutes without progress. A run whose clocks miss is
-   packed by flow/pnr.sh and ends as a failure.
+   its region or onto another cluster (specification, section 12.3). Since
+   138e944 the flip-flops fed by a carry chain or a LUT RAM follow their
+   cluster, but at 7196ffd seed 4 of variant A, seed 4 of variant B with the
+   port RAMs held to the lower rows and seeds 1 and 3 of variant B with the
+   final floorplan still stalled, and flow/pnr.sh ended each after 30
+   minutes without progress (runs/pnr-release.md, section 6). In variant B
+   the port RAMs can take the row 46 sites that the lane regions need,
+   which is inferred, not traced. The report of seed 1 of variant A in
+   round 2 ended the run because the detail placement left 16 read data
+   flip-flops of sram_ctrl up to 3 tiles outside its region (95.0% inside
+   against 97%). A run whose clocks miss is packed by flow/pnr.sh and ends
+   as a failure.
 3. The committed seed was moved from 1 to 2 (5e5d3ad) because seed 1
    stalled in placement in variant B, before the results of seeds 1 and 2
-   were known. Seed 2 met every clock and hold in variant A at 96cf25c,
-   stalled at 6e2bee7, missed RX 1 and RX 3 at 138e944 and RX 0 at
-   2678b6a, and has no routed result in variant B since 081b9fd. The
-   release run of 6e2bee7 (runs/release-1.0.md) did not complete, its
-   figures predate the RTL of 138e944 and 2678b6a, and release 1.0 is not
-   declared.
+   were known, and it was not changed since. The release run of 6e2bee7
+   (runs/release-1.0.md) did not complete, its figures predate the RTL of
+   7196ffd, and release 1.0 is not declared.
 4. The 2 µs latency limit is met by derivation (specification, section
    10.4) in the cases derived there: the youngest of eight frames that end
    together, each hitting in its secondary bucket and moving home, with a

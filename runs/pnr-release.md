@@ -1,289 +1,269 @@
-# Release place and route of 2678b6a
+# Release place and route of 7196ffd
 
-## 1 Netlists
+## 1 Netlists and floorplan
 
-The release round of 6e2bee7 (section 6) met every clock and hold of
-variant A on seed 3 only. Seed 1 missed tx_clk on nine LUT levels from the
-tail index of an ingress read side into the pairing compare, seed 4 missed
-state_clk on the grant chain of the state engine, the committed seed 2
-stalled in the strict legalisation of the static placer, and variant B did
-not finish routing. Two rounds followed, each from a clean clone with an
-empty build folder.
+At 2678b6a variant A met every clock and hold on seed 4 only, and no seed
+of variant B finished router1 within a working session (section 7). Two
+changes followed.
 
-- 138e944 starts the pairing compare of the ingress read side at a
-  registered unpaired flag instead of a compare of the tail and pair
-  indices, registers the pressing flag of the state bank from the next
-  value of the waiting holders, and takes the winner flag of the state
-  engine from two ready reductions made ahead of the bank grant. The
-  three changes keep every cycle. The floorplan lets the flip-flops fed
-  by a carry chain or a LUT RAM follow their cluster (section 5).
-- 2678b6a registers the compare of the fixed ARP bytes of the header
-  parser before it sets arp_bad. At 138e944 the ARP check failed an RX
-  clock on every seed (section 4).
+- 7196ffd shortens the two ingress paths that failed variant A at 2678b6a.
+  The write side forms each of its fit, length and word terms once for a
+  first byte and once for a later byte from registers, and frame_start
+  selects between them last. At 2678b6a the parser's output register lay 40
+  rows from the write side on seeds 2 and 3, and the compare behind the
+  selected word put it seven LUT levels deep. The read side registers its
+  pairing valid flag with the next value of running and follows the
+  unpaired flag from the two step directions and a compare of the count
+  register, which takes running and the carry chain of the count off the
+  tx_clk path of seed 1.
+- 78e5e97 binds the 80 rule lane RAMs of variant B to half of one upper
+  block RAM row per engine (specification, section 12.1). The shell binding
+  is unchanged.
 
-unit.ingress_buffer checks in every cycle that the unpaired count equals
-the distance of the tail and pair indices, and fails on a copy whose count
-misses the step of a dropped frame. unit.state_engine and
-unit.state_engine_latency print the same lines on the RTL of 6e2bee7 and
-138e944, so the latencies and bank figures of the state engine are
-unchanged. unit.rx_port passes at 2678b6a and fails on a copy in which
-arp_bad is never set.
+Both RTL changes keep every cycle. scripts/equiv_rtl.sh proves them with
+yosys (equiv_make, equiv_simple and equiv_induct over three steps) against
+their parent:
 
-The commit after 2678b6a writes the arp_miss register of the parser with
-an if statement, so that the planted fault F13 finds its original line
-again (runs/test-suite.md, section 12). The logic is the same, but yosys
-maps it differently: the netlist of variant A has 98,868 cells against
-98,812, and its content differs beyond the source attributes. The routed
-runs of this record are those of the netlists of 2678b6a and were not
-repeated for that commit.
+    scripts/equiv_rtl.sh 7196ffd~1 ingress_write 2
+    PASS: ingress_write equals ingress_write of 7196ffd~1
+    scripts/equiv_rtl.sh 7196ffd~1 ingress_read 3 compare_valid
+    Unproven $equiv ... \unpaired_any_gold \unpaired_any_gate
+    FAIL: ingress_read differs from ingress_read of 7196ffd~1 or was not proven
+
+All 7,554 other signals of the read side are proven, among them every
+output. The new unpaired_any equals the old one only while the count and
+its flag agree and no pairing step meets an empty count, which induction
+over three steps does not establish. unit.ingress_buffer asserts in every
+cycle that the count equals the distance of the tail and pair indices and
+that the flag equals a nonzero distance, and it passes. The script failed on
+a copy of the write side whose word step tested byte lane 2 instead of 3.
+unit.rx_port, unit.egress_port, the testbench build, its rule snapshot and
+the cases top_core_check_drops, top_bypass_fill and top_line_rate_64 passed
+on 7196ffd (7 passed, 0 failed).
 
 The sizes of the netlists are given in the following table.
 
 | Commit  | Variant | Synthesis (s) | LUT4   | Flip-flops | DP16KD |
 |---------|---------|--------------:|-------:|-----------:|-------:|
-| 6e2bee7 | A       | 604           | 42,530 | 47,663     | 126    |
-| 6e2bee7 | B       | 581           | 42,456 | 48,070     | 126    |
-| 138e944 | A       | 658           | 42,763 | 47,733     | 126    |
-| 138e944 | B       | 620           | 42,586 | 48,140     | 126    |
 | 2678b6a | A       | 672           | 42,692 | 47,741     | 126    |
 | 2678b6a | B       | 669           | 42,592 | 48,148     | 126    |
+| 7196ffd | A       | 677           | 42,865 | 47,741     | 126    |
+| 7196ffd | B       | 646           | 42,802 | 48,148     | 126    |
 
 ## 2 Runs
 
-Each netlist was placed and routed on seeds 1 to 4 with the regions of
-f4a25b9 and the binding rule of 138e944, eight runs side by side, each on
-a core of its own, as make pnr-seeds runs them:
+Each run placed and routed one netlist of 7196ffd on one seed, each on a
+core of its own, with the command of make pnr-seeds:
 
     taskset -c N flow/pnr.sh A full S
     taskset -c N flow/pnr.sh B full S
 
-The test suite ran on the seven other cores (runs/test-suite.md, section
-12). The four runs of variant B of 138e944 were stopped after about
-6,200 s of router1, with 81,712 to 100,097 arcs left, when the netlist of
-2678b6a was ready, so that both variants of one commit would be routed.
-The results of variant A are given in the following table, with the
-achieved frequency of each clock in MHz against the target in its header,
-the worst RX clock of the eight, the hold and crossing checks of the log,
-the logic cells and flip-flops after packing, the time of the whole run
-and the lowest share of a shell instance inside its region
-(scripts/flow_seed_table.py).
+Three sets of runs were made, beside each other and beside the test suite
+on four further cores:
+
+- round 1, floorplan of 7196ffd: variant A on seeds 1 to 4. The four runs
+  of variant B were stopped after about 900 s of router1 with 153,501 to
+  197,860 arcs left, when the lane regions were ready.
+- round 2, floorplan of 101358f, with the lane regions in both variants and
+  the RAMs of the port regions held to the two lower rows: both variants on
+  seeds 1 to 4.
+- round 3, floorplan of 78e5e97, the final one: variant B on seeds 1 to 4.
+
+The floorplan of 78e5e97 applies the lane regions to variant B only, so it
+binds the cells of variant A exactly as the floorplan of 7196ffd did. A
+placement of variant A on seed 2 with the final script gave the same site
+for every cell as round 1 (section 5). The release runs are therefore round
+1 for variant A and round 3 for variant B.
+
+The results are given in the following table, with the achieved frequency
+of each clock in MHz against the target in its header, the worst RX clock
+of the eight, the hold and crossing checks of the log, the logic cells and
+flip-flops after packing, the time of the whole run and the lowest share of
+a shell instance inside its region (scripts/flow_seed_table.py).
 
 | Run | core (100) | tx (125) | state (90) | RX worst (125) | Hold | Crossings | Logic cells | Flip-flops | Run time (min) | Bound inside | Following inside |
 |---|---:|---:|---:|---:|---|---|---:|---:|---:|---:|---:|
-| A, seed 1 | 103.25 | 113.70 (miss) | 100.41 | 128.16 | 0 violations | 61 pairs, 0 fail | 65142 | 47669 | 86 | 98.5% min | 5.7% min |
-| A, seed 2 | 109.66 | 129.03 | 96.90 | 121.60 (miss) | 0 violations | 61 pairs, 0 fail | 65142 | 47669 | 90 | 97.5% min | 7.0% min |
-| A, seed 3 | 111.07 | 126.12 | 96.56 | 117.56 (miss) | 0 violations | 61 pairs, 0 fail | 65142 | 47669 | 119 | 97.3% min | 7.0% min |
-| A, seed 4 | 112.44 | 137.42 | 96.04 | 142.94 | 0 violations | 61 pairs, 0 fail | 65142 | 47669 | 98 | 99.7% min | 7.0% min |
-| B, seeds 1 to 4 | not finished, 94,894 to 136,237 arcs left after 5,196 to 5,306 s of router1 when this record was written | | | | | | | | | | |
+| A, seed 1, round 1 | 112.21 | 125.79 | 100.49 | 125.31 | 0 violations | 61 pairs, 0 fail | 65443 | 47669 | 143 | 100.0% min | 7.0% min |
+| A, seed 2, round 1 | 113.29 | 129.30 | 101.11 | 136.31 | 0 violations | 61 pairs, 0 fail | 65443 | 47669 | 122 | 99.4% min | 7.0% min |
+| A, seed 3, round 1 | 112.17 | 138.99 | 96.59 | 145.22 | 0 violations | 61 pairs, 0 fail | 65443 | 47669 | 195 | 99.4% min | 7.0% min |
+| A, seed 4, round 1 | not routed, last log line: Strict legalising 72248 cells... | | | | | | | | | - | - |
+| B, seeds 1 and 3, round 3 | not routed, stalled in the strict legalisation | | | | | | | | | - | - |
+| B, seeds 2 and 4, round 3 | routing when this record was written | | | | | | | | | | |
+| A, seed 1, round 2 | not routed, last log line: 0 warnings, 1 error | | | | | | | | | 95.0% min | 5.1% min |
+| A, seed 2, round 2 | 110.85 | 140.41 | 86.93 (miss) | 128.90 | 0 violations | 61 pairs, 0 fail | 65443 | 47669 | 88 | 98.4% min | 5.1% min |
+| A, seed 3, round 2 | 110.19 | 144.91 | 90.01 | 133.28 | 0 violations | 61 pairs, 0 fail | 65443 | 47669 | 107 | 98.4% min | 5.1% min |
+| A, seed 4, round 2 | 113.84 | 143.10 | 81.78 (miss) | 145.20 | 0 violations | 61 pairs, 0 fail | 65443 | 47669 | 92 | 97.8% min | 5.1% min |
+| B, seed 1, round 2 | 114.35 | 143.00 | 104.66 | 138.05 | 0 violations | 61 pairs, 0 fail | 65424 | 48076 | 103 | 98.2% min | 7.0% min |
+| B, seed 2, round 2 | 113.29 | 142.67 | 97.74 | 130.31 | 0 violations | 61 pairs, 0 fail | 65424 | 48076 | 140 | 99.4% min | 7.0% min |
+| B, seed 3, round 2 | 119.43 | 140.86 | 94.54 | 123.58 (miss) | 0 violations | 61 pairs, 0 fail | 65424 | 48076 | 105 | 99.4% min | 6.4% min |
+| B, seed 4, round 2 | not routed, last log line: Strict legalising 72574 cells... | | | | | | | | | - | - |
 
-The lowest following share is that of sram_ctrl, whose following cells
-include the 72 pads and 72 I/O logic cells of the SRAM data pins on the
-top edge, outside its region (section 3).
+Every routed run has no hold violation, keeps its 61 routed crossings
+within their bounds (58 pairs into a clock and 3 pin outputs), has its 185
+RGMII and SRAM pins registered in their I/O cells and was packed by
+ecppack inside flow/pnr.sh.
 
-Seed 4 of variant A meets every clock and hold at 2678b6a. Seed 1
-misses tx_clk (113.70 MHz) and the committed seed 2 misses RX 0 (121.60
-MHz), and seed 3 misses RX 0 (117.56 MHz), so variant A does not meet
-the release condition of the committed seed and one other seed. The four
-runs of variant B had not finished router1 when this record was written. Every routed run has no
-hold violation, keeps its 61 routed crossings within their bounds (58
-pairs into a clock and 3 pin outputs) and has its 185 RGMII and SRAM pins
-registered in their I/O cells, and was packed by ecppack inside
-flow/pnr.sh.
+Variant A meets every clock and hold on the committed seed 2 and on seeds
+1 and 3 of round 1, and seed 4 stalled, so variant A meets the release
+condition. In round 2 variant B met every clock and hold on seeds 1 and 2,
+the first routed runs of variant B since 081b9fd, but variant A missed
+state_clk on seeds 2 and 4 (section 4), which is why the final floorplan
+keeps the lane regions to variant B and the port RAMs free.
 
-At 138e944, seeds 1 to 4 of variant A met core_clk, tx_clk and state_clk
-and missed an RX clock each, by 0.062 to 0.830 ns, with no hold violation
-and 61 crossings within bounds on each.
+The lane regions changed the progress of router1 of variant B as given in
+the following table, as arcs left after about 1,000 and 3,400 s of routing
+and the end of router1.
+
+| Netlist, floorplan        | Seed | Arcs left, 1,000 s | Arcs left, 3,400 s | Router1                          |
+|---------------------------|-----:|-------------------:|-------------------:|----------------------------------|
+| 2678b6a, lanes free       | 1    | 195,630            | 152,861            | stopped at 6,440 s, 126,629 left |
+| 2678b6a, lanes free       | 2    | 175,146            | 121,083            | stopped at 6,291 s, 87,756 left  |
+| 2678b6a, lanes free       | 3    | 162,869            | 113,889            | stopped at 6,459 s, 87,954 left  |
+| 2678b6a, lanes free       | 4    | 169,167            | 122,851            | stopped at 6,416 s, 93,014 left  |
+| 7196ffd, round 2          | 1    | 84,800             | 17,415             | routed in 4,484 s                |
+| 7196ffd, round 2          | 2    | 96,041             | 31,610             | routed in 6,851 s                    |
+| 7196ffd, round 2          | 3    | 101,494            | 21,304             | routed in 4,612 s                |
 
 ## 3 Shares inside the regions
 
 The share of the cells of each shell instance inside its region is given
-in the following table in percent, for the bound and for the following
-cells of the runs of 2678b6a.
+in the following table in percent, for the bound and the following cells of
+the release runs.
 
-| Instance | Cells | A, seed 1 | A, seed 2 | A, seed 3 | A, seed 4 |
-|---|---|---:|---:|---:|---:|
-| counter_node_left | bound | 98.5 | 99.4 | 97.3 | 100.0 |
-| counter_node_left | following | 96.9 | 97.0 | 97.2 | 97.0 |
-| counter_node_right | bound | 100.0 | 97.5 | 99.3 | 100.0 |
-| counter_node_right | following | 89.8 | 87.4 | 83.2 | 84.7 |
-| egress[0] | bound | 100.0 | 100.0 | 100.0 | 100.0 |
-| egress[0] | following | 100.0 | 100.0 | 100.0 | 99.5 |
-| egress[1] | bound | 100.0 | 100.0 | 100.0 | 100.0 |
-| egress[1] | following | 87.6 | 99.0 | 100.0 | 99.5 |
-| egress[2] | bound | 100.0 | 100.0 | 100.0 | 100.0 |
-| egress[2] | following | 99.2 | 98.4 | 91.4 | 99.5 |
-| egress[3] | bound | 100.0 | 100.0 | 99.6 | 100.0 |
-| egress[3] | following | 98.7 | 100.0 | 99.0 | 100.0 |
-| egress[4] | bound | 99.2 | 100.0 | 100.0 | 100.0 |
-| egress[4] | following | 86.3 | 82.2 | 83.7 | 86.0 |
-| egress[5] | bound | 100.0 | 100.0 | 100.0 | 100.0 |
-| egress[5] | following | 100.0 | 99.5 | 100.0 | 100.0 |
-| egress[6] | bound | 100.0 | 100.0 | 100.0 | 100.0 |
-| egress[6] | following | 78.5 | 99.5 | 91.1 | 78.7 |
-| egress[7] | bound | 100.0 | 100.0 | 100.0 | 100.0 |
-| egress[7] | following | 78.6 | 79.1 | 77.5 | 84.9 |
-| host_interface | bound | 100.0 | 99.8 | 99.9 | 99.7 |
-| host_interface | following | 96.1 | 97.4 | 97.7 | 96.1 |
-| port[0] | bound | 100.0 | 100.0 | 100.0 | 100.0 |
-| port[0] | following | 97.0 | 94.9 | 97.3 | 98.6 |
-| port[1] | bound | 100.0 | 100.0 | 100.0 | 100.0 |
-| port[1] | following | 92.2 | 93.3 | 93.3 | 92.5 |
-| port[2] | bound | 100.0 | 100.0 | 100.0 | 100.0 |
-| port[2] | following | 97.7 | 93.8 | 92.5 | 90.4 |
-| port[3] | bound | 100.0 | 100.0 | 100.0 | 100.0 |
-| port[3] | following | 95.9 | 97.5 | 97.7 | 96.8 |
-| port[4] | bound | 100.0 | 99.9 | 100.0 | 100.0 |
-| port[4] | following | 96.0 | 96.8 | 96.8 | 97.8 |
-| port[5] | bound | 100.0 | 100.0 | 100.0 | 100.0 |
-| port[5] | following | 96.6 | 90.6 | 95.7 | 97.0 |
-| port[6] | bound | 99.9 | 100.0 | 100.0 | 99.9 |
-| port[6] | following | 93.8 | 99.9 | 96.7 | 93.0 |
-| port[7] | bound | 100.0 | 100.0 | 100.0 | 100.0 |
-| port[7] | following | 94.9 | 92.7 | 94.2 | 93.7 |
-| sram_ctrl | bound | 99.7 | 99.7 | 100.0 | 100.0 |
-| sram_ctrl | following | 5.7 | 7.0 | 7.0 | 7.0 |
+| Instance | Cells | A, seed 1 | A, seed 2 | A, seed 3 |
+|---|---|---:|---:|---:|
+| counter_node_left | bound | 100.0 | 100.0 | 99.7 |
+| counter_node_left | following | 97.3 | 97.6 | 97.5 |
+| counter_node_right | bound | 100.0 | 100.0 | 100.0 |
+| counter_node_right | following | 94.6 | 93.7 | 94.3 |
+| egress[0] | bound | 100.0 | 100.0 | 100.0 |
+| egress[0] | following | 100.0 | 100.0 | 100.0 |
+| egress[1] | bound | 100.0 | 100.0 | 100.0 |
+| egress[1] | following | 98.2 | 100.0 | 100.0 |
+| egress[2] | bound | 100.0 | 100.0 | 100.0 |
+| egress[2] | following | 100.0 | 100.0 | 93.7 |
+| egress[3] | bound | 100.0 | 100.0 | 100.0 |
+| egress[3] | following | 99.0 | 100.0 | 100.0 |
+| egress[4] | bound | 100.0 | 100.0 | 100.0 |
+| egress[4] | following | 99.5 | 83.9 | 100.0 |
+| egress[5] | bound | 100.0 | 100.0 | 100.0 |
+| egress[5] | following | 86.5 | 81.6 | 86.2 |
+| egress[6] | bound | 100.0 | 100.0 | 100.0 |
+| egress[6] | following | 86.9 | 100.0 | 87.2 |
+| egress[7] | bound | 100.0 | 100.0 | 100.0 |
+| egress[7] | following | 100.0 | 100.0 | 100.0 |
+| host_interface | bound | 100.0 | 100.0 | 99.8 |
+| host_interface | following | 97.5 | 98.8 | 97.5 |
+| port[0] | bound | 100.0 | 100.0 | 100.0 |
+| port[0] | following | 97.8 | 93.6 | 98.0 |
+| port[1] | bound | 100.0 | 100.0 | 100.0 |
+| port[1] | following | 93.9 | 96.7 | 94.2 |
+| port[2] | bound | 100.0 | 100.0 | 100.0 |
+| port[2] | following | 92.5 | 91.4 | 91.4 |
+| port[3] | bound | 100.0 | 100.0 | 100.0 |
+| port[3] | following | 96.0 | 95.6 | 95.5 |
+| port[4] | bound | 100.0 | 100.0 | 100.0 |
+| port[4] | following | 99.4 | 94.0 | 100.0 |
+| port[5] | bound | 100.0 | 100.0 | 100.0 |
+| port[5] | following | 88.2 | 89.2 | 89.3 |
+| port[6] | bound | 100.0 | 100.0 | 99.9 |
+| port[6] | following | 92.5 | 99.6 | 94.6 |
+| port[7] | bound | 100.0 | 100.0 | 100.0 |
+| port[7] | following | 100.0 | 100.0 | 99.9 |
+| sram_ctrl | bound | 100.0 | 99.4 | 99.4 |
+| sram_ctrl | following | 7.0 | 7.0 | 7.0 |
 
-Since 138e944 the flip-flops fed by carry chains and LUT RAMs are counted
-with the following cells. With them, the following cells of the port
-regions stay 91 to 100% inside per instance on every seed of 138e944,
-against 84.6 to 100% at 6e2bee7.
+The lowest following share is that of sram_ctrl, whose following cells
+include the 72 pads and 72 I/O logic cells of the SRAM data pins on the top
+edge, outside its region. The regions and the binding rule of the shell are
+those of 138e944 in both variants.
 
 ## 4 Worst paths
 
-The worst paths of the clocks of variant A at 138e944 are given in the
-following table.
+The failing runs of round 2 missed on the paths given in the following
+table.
 
-| Seed | Clock       | Delay (ns) | Levels | From                                  | To                          |
-|-----:|-------------|-----------:|-------:|---------------------------------------|-----------------------------|
-| 1    | state_clk   | 10.018     | 9      | state_engine.winner_valid             | state_engine.bank.search_overdue |
-| 3    | state_clk   | 10.520     | 11     | state_engine.word_good                | state_engine.decide_pending |
-| 3    | core_clk    | 9.820      | 8      | rule_engines.engine[1].search.grant   | port[6].header_fifo pointer synchronizer |
-| 1    | rgmii_rxc[3] | 8.083     | 4      | port[3].rx_port.mac.frame_data        | port[3].rx_port.parser.arp_bad |
-| 2    | rgmii_rxc[1] | 8.155     | 4      | port[1].rx_port.mac.frame_data        | port[1].rx_port.parser.arp_bad |
-| 2    | rgmii_rxc[3] | 8.062     | 5      | port[3].ingress_buffer.desc_fifo write pointer | same register      |
-| 3    | rgmii_rxc[3] | 8.830     | 4      | port[3].rx_port.mac.frame_data        | port[3].rx_port.parser.arp_bad |
-| 4    | rgmii_rxc[3] | 8.522     | 4      | port[3].rx_port.mac.frame_data        | port[3].rx_port.parser.arp_bad |
+| Run            | Clock        | Delay (ns) | Levels | Routing (ns) | From                               | To                               |
+|----------------|--------------|-----------:|-------:|-------------:|------------------------------------|----------------------------------|
+| A, seed 2      | state_clk    | 11.504     | 10     | 9.31         | state_engine.bucket_keys (98,35)   | state_engine.decide_pending (70,83) |
+| A, seed 4      | state_clk    | 12.228     | 10     | not read     | state_engine.bucket_keys           | state_engine.decide_pending      |
+| B, seed 3      | rgmii_rxc[4] | 8.092      | 3      | 7.16         | port[4] header FIFO write side (112,40) | port[4] ingress write, base word (99,92) |
 
-The tx_clk paths of the pairing compare and the state_clk path from the
-waiting flag into the winner flag left the lists: tx_clk reached 131.51 to
-137.61 MHz and state_clk 95.06 to 100.12 MHz on all four seeds, against
-123.50 and 86.90 MHz on the failing seeds of 6e2bee7. Every seed missed an
-RX clock instead, five times on the ARP check of the parser. Yosys had put
-the set of arp_bad on the LSR pin of its flip-flop, decoded from the data
-byte, the window and the expected byte, so the flip-flop had a control
-set that no other flip-flop shared. The legaliser placed it 30 to 40 tiles
-from the compare, at (48,68) for a compare at (12,32) on seed 2, and the
-LSR net took 2.66 to 3.49 ns of the 8.06 to 8.83 ns. 2678b6a registers
-the compare first, so the LSR of arp_bad is now driven by a flip-flop,
-and the compare ends in a flip-flop without a control set of its own.
+With the lane regions in variant A, the rule lanes of both engines filled
+the two upper rows over the middle columns, and the state engine was
+placed around them from y 30 to 83, so its decision path, which met with
+1.22 ns of slack in round 1, crossed 48 rows. In variant B the same regions
+left state_clk at 104.66 and 94.54 MHz on the routed seeds. The RX 4 path
+of seed 3 of variant B runs from the write side of the header FIFO of port
+4 into the commit of its ingress write side, three levels over 50 rows of
+the shared port region. It was not changed.
 
-The remaining RX miss of seed 2 runs from the write pointer of the
-descriptor FIFO of port 3 through the frame-end decision into the write of
-the header FIFO and back into the pointer, five levels with 6.77 ns of
-routing in 8.06 ns. The descriptor FIFO lies at y 85 to 86 and the header
-FIFO at y 52, because the four ports of one side share one region. This
-path was not changed.
+## 5 Wire demand and the lane regions
 
-At 2678b6a the ARP check left the lists. The worst paths of the failing
-clocks are given in the following table.
+The congestion of variant B was located with scripts/flow_wire_demand.py on
+placements made by nextpnr with the command of flow/pnr.sh, --no-route and
+--write, on seed 2 of the netlists of 2cf2446, whose RTL differs from
+7196ffd only in the two ingress sides. The script spreads the half
+perimeter of each net's bounding box over the box and groups the nets by
+the instance of their driver. Without the lane regions, the nets of the
+rule lanes and of their group copies held 32% and 21% of the demand of the
+hottest 5% of tiles in variant A, and the band of rows 40 to 47 was the
+hottest of the device in both variants:
 
-| Seed | Clock        | Delay (ns) | Levels | Routing (ns) | From                                   | To                                |
-|-----:|--------------|-----------:|-------:|-------------:|----------------------------------------|-----------------------------------|
-| 1    | tx_clk       | 8.795      | 8      | 6.67         | port[4].ingress_buffer.tx_counters step | port[4] read side, bypass drop logic |
-| 2    | rgmii_rxc[0] | 8.224      | 8      | not read     | port[0].rx_port.parser check register   | port[0].rx_port.parser.frame_good |
-| 3    | rgmii_rxc[0] | 8.506      | 8      | not read     | port[0].rx_port.parser check register   | port[0].rx_port.parser.frame_good |
+    B, free:   wire demand per used tile: mean 87.5, 95th percentile 173.0, maximum 362.4
+               window x 56 to 103, y 40 to 47: 205.1 per tile
+    B, bound:  wire demand per used tile: mean 81.2, 95th percentile 146.8, maximum 210.1
+               window x 56 to 103, y 40 to 47: 113.8 per tile
 
-The tx_clk path of seed 1 leaves the step register of the tx counters of
-port 4 at (99,71), reaches (113,88) and returns through seven levels
-spread over (108,81) to (113,84), so 6.67 ns of its 8.80 ns are routing.
-It is not the pairing compare of 138e944 but a neighbouring cone of the
-same read side, and it met 125 MHz on seeds 2 and 4 (129.03 and 137.42
-MHz). The RX 0 path of seed 2 runs from the registered checks into the
-frame_good decision of the parser, and so does that of seed 3. Neither
-path was changed in this round.
+The 80 lane RAMs lay in the rows at y 22 and 46, spread from x 4 to 118,
+with the lanes of one engine in both rows. The figures of both variants
+are given in specification section 12.1.
 
-The placement of the committed seed of both variants at 2678b6a is drawn
-as used bels per tile, with the regions outlined, in
-runs/img/pnr-a-2678b6a-seed2.png (routed) and
-runs/img/pnr-b-2678b6a-seed2.png (placed, routing unfinished).
+A placement of variant A on seed 2 with the final floorplan script
+(--no-route, 1,336 s) put each of the 114,718 cells of the netlist on the
+same site as the routed run of round 1 on seed 2, so the release runs of
+variant A stand for the final floorplan.
 
-## 5 Legalisation with the cluster rule
+## 6 Legalisation and placement failures
 
-Seed 2 of variant A of 6e2bee7 stalled in the strict legalisation of the
-static placer with the regions and legalised without them (specification,
-section 12.3). The legaliser of common/place/placer_static.cc of nextpnr
-tries a cluster at random root positions around its solver position until
-every member lands on a free site that its region allows, with no limit
-on the attempts, and it refuses a position that holds a member of another
-cluster. The cells of the netlist were listed by a pre-placement script
-that names the driver of the data input of each bound flip-flop. Of the
-bound flip-flops, 1,080 in the port regions and 1,052 in the host region
-are fed by carry chains and 1,086 in the port regions by LUT RAMs, so they
-belong to clusters that span several slices.
+Five runs did not route. Seed 4 of variant A in round 1, seed 4 of variant
+B in round 2 and seeds 1 and 3 of variant B in round 3 stayed 30 minutes in
+the strict legalisation of the static placer, and flow/pnr.sh ended them
+(specification, section 12.3). In round 3 the RAMs of the port regions may
+use the sites of row 46 inside those regions, which lanes_1 and lanes_3
+need for 20 of their 28 and 24 sites. Once the legaliser has put more than
+8 port RAMs of the left side or 4 of the right side into that row, no position of the remaining lane
+RAMs fits, and the loop does not end. Round 2, which held the port RAMs to
+the lower rows, stalled on one seed of eight, and round 3 on two of four.
+This cause is inferred from the sites and was not traced in the placer.
+Seed 1 of variant A in round 2 legalised and placed, but
+the detail placement left 16 of the 320 bound flip-flops of sram_ctrl (the
+read data registers) 1 to 3 tiles below its region, 95.0% against the
+limit of 97%, and the report of flow/floorplan.py ended the run before
+routing. No limit was changed.
 
-The same netlist and seed were placed with these flip-flops unbound, with
-the regions and the command of flow/pnr.sh and --no-route:
+## 7 Earlier rounds
 
-    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json build/synth-a/hcfw_top.json \
-        --lpf constraints/hcfw_cabga554.lpf --lpf constraints/hcfw_clocks.lpf \
-        --placer static --seed 2 --pre-place flow/floorplan.py --no-route
+The rounds of 2678b6a and 138e944 are recorded in full in this file at
+commit 2cf2446, and earlier rounds at commit c17b3ac. The results of
+variant A are given in the following table beside those of 7196ffd, in MHz.
 
-The placement ended in 18.5 minutes, with the strict legalisation done
-within about 12 minutes of the start. The rule was adopted for both
-variants in 138e944, and every seed of both variants of 138e944 and
-2678b6a legalised, as given in the following table with the earlier
-rounds.
-
-| Netlist and floorplan                          | Stalled seeds   | Legalised |
-|------------------------------------------------|-----------------|----------:|
-| 2dec85a                                        | A 3, B 1        | 6 of 8    |
-| 081b9fd, output slots bound                    | A 1, A 2, A 4   | 5 of 8    |
-| 081b9fd, output slots following (f4a25b9)      | none            | 8 of 8    |
-| 96cf25c, per-port bands (d551c5a)              | A 1, A 2        | 6 of 8    |
-| 96cf25c, regions of f4a25b9                    | none            | 8 of 8    |
-| 6e2bee7, regions of f4a25b9                    | A 2             | 7 of 8    |
-| 6e2bee7, seed 2 of A, cluster flip-flops following | none        | 1 of 1    |
-| 138e944, cluster flip-flops following          | none            | 8 of 8    |
-| 2678b6a, cluster flip-flops following          | none            | 8 of 8    |
-
-Two rounds without a stall do not show that no seed can stall. A cluster
-of LUT and flip-flop within one slice keeps its bound flip-flop, and the
-loop has no limit, so flow/pnr.sh still ends a run without progress after
-30 minutes.
-
-## 6 Earlier rounds
-
-The rounds of 6e2bee7, 96cf25c and 081b9fd are recorded in full in this
-file at commit c17b3ac. The results of variant A are given in the
-following table beside those of 138e944, in MHz.
-
-| Run       | core, 6e2bee7 | core, 138e944 | tx, 6e2bee7   | tx, 138e944 | state, 6e2bee7 | state, 138e944 | RX worst, 6e2bee7 | RX worst, 138e944 |
+| Run       | core, 2678b6a | core, 7196ffd | tx, 2678b6a   | tx, 7196ffd | state, 2678b6a | state, 7196ffd | RX worst, 2678b6a | RX worst, 7196ffd |
 |-----------|--------------:|--------------:|--------------:|------------:|---------------:|---------------:|------------------:|------------------:|
-| A, seed 1 | 101.91        | 107.64        | 123.50 (miss) | 131.51      | 93.69          | 99.82          | 132.80            | 123.72 (miss)     |
-| A, seed 2 | stalled       | 107.20        | stalled       | 135.24      | stalled        | 100.12         | stalled           | 122.62 (miss)     |
-| A, seed 3 | 102.21        | 101.83        | 135.21        | 133.94      | 102.91         | 95.06          | 141.30            | 113.25 (miss)     |
-| A, seed 4 | 106.55        | 107.38        | 128.78        | 137.61      | 86.90 (miss)   | 96.23          | 136.52            | 117.34 (miss)     |
+| A, seed 1 | 103.25        | 112.21        | 113.70 (miss) | 125.79      | 100.41         | 100.49         | 128.16            | 125.31            |
+| A, seed 2 | 109.66        | 113.29        | 129.03        | 129.30      | 96.90          | 101.11         | 121.60 (miss)     | 136.31            |
+| A, seed 3 | 111.07        | 112.17        | 126.12        | 138.99      | 96.56          | 96.59          | 117.56 (miss)     | 145.22            |
+| A, seed 4 | 112.44        | stalled       | 137.42        | stalled     | 96.04          | stalled        | 142.94            | stalled           |
 
-At 6e2bee7 no seed of variant B finished router1 in about 17,000 s
-(17,921 to 66,691 arcs left). Its latest routed results are those of
-081b9fd, where seeds 1 and 4 met core_clk and tx_clk and missed state_clk
-(90.00 and 88.11 MHz) and RX 6 (110.71 and 120.69 MHz). At about 6,200 s
-of router1, the runs of 6e2bee7 had 67,191 to 115,620 arcs left and those
-of 138e944 81,712 to 100,097, so variant B still converges about three
-times slower than variant A, whose runs of 138e944 finished router1 in
-4,021 to 6,662 s. Half of the congestion of variant B lies in the rule
-engines, whose four engines of four lanes hold twice the compare headers
-and request paths of variant A (runs/pnr-readback-chain.md).
+At 2678b6a no seed of variant B finished router1 in about 5,300 s, and
+the last routed runs of variant B were those of 081b9fd.
 
-## 7 Not checked
+## 8 Not checked
 
-Every seed of variant B of 2678b6a was still in router1 when this record
-was written, so variant B has no result, and no seed of it has been routed
-since 081b9fd. The release condition is
-met by neither variant. No floorplan change for the spread of the four
-ports of one side over their shared region was tried, and the paths of
-section 4 at 2678b6a were not changed. The hold check covers register
-paths inside one clock only (runs/hold-check.md), and no I/O path is timed
-by nextpnr. Every routed run was packed, and no bitstream was loaded into
-a device. The runs shared the machine with the test suite, so their run
-times are not those of a run alone.
+The hold check covers register paths inside one clock only
+(runs/hold-check.md), and no I/O path is timed by nextpnr. No bitstream was
+loaded into a device. The runs shared the machine with each other and with
+the test suite, so their run times are not those of a run alone. The
+stalls of section 6 were not analysed further, and two rounds in a row
+stalled one seed each. The RX path of section 4 and the spread of the four
+ports of one side over their shared region were not changed.
