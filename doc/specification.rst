@@ -1300,7 +1300,7 @@ failure on any routed seed, and the worst path of each pair into a clock is
 under min(Ts, Td). Each variant has 61 pairs, 58 into a clock and 3 pin
 outputs. The pair of smallest margin of each kind, and the longest pin
 path, are given in the following table for the committed seed of each
-variant, of round 1 in variant A and of round 2 in variant B. The gray
+variant. The gray
 pointer, FIFO data and snapshot clear kinds are the worst path of no pair
 on these seeds.
 
@@ -1313,11 +1313,12 @@ bus copy      A, 2, 7196ffd  1      core to state  3.07        22.22       19.15
 late clear    A, 2, 7196ffd  7      tx to rx1      3.46        40.00       36.54
 held static   A, 2, 7196ffd  10     state to core  2.97        563.33      560.36
 pin output    A, 2, 7196ffd  3      core to pins   9.98        none        none
-synchronizer  B, 2, 7196ffd  17     pins to core   7.56        10.00       2.44
-reset         B, 2, 7196ffd  23     ref to rx6     5.68        8.00        2.32
-late clear    B, 2, 7196ffd  8      tx to rx1      3.21        40.00       36.79
-held static   B, 2, 7196ffd  10     state to core  3.25        563.33      560.08
-pin output    B, 2, 7196ffd  3      core to pins   10.46       none        none
+synchronizer  B, 2, 7196ffd  20     pins to core   6.58        10.00       3.42
+reset         B, 2, 7196ffd  20     ref to rx5     4.55        8.00        3.45
+bus copy      B, 2, 7196ffd  1      core to state  2.81        22.22       19.41
+late clear    B, 2, 7196ffd  7      tx to rx2      2.90        40.00       37.10
+held static   B, 2, 7196ffd  10     state to core  3.18        563.33      560.15
+pin output    B, 2, 7196ffd  3      core to pins   10.10       none        none
 ============  =============  =====  =============  ==========  ==========  ===========
 
 8 Resets
@@ -2699,8 +2700,8 @@ placed and routed in every netlist of both variants up to 2dec85a. At
 96cf25c seed 2 meets every clock and hold in variant A, with seeds 1 and 3,
 and variant B has no routed result at that commit (runs/pnr-release.md).
 At 7196ffd seed 2 meets every clock and hold in variant A, with seeds 1
-and 3. In variant B, seeds 1 and 2 meet every clock and hold with the lane
-regions and the port RAMs held to the lower rows (101358f). The stall and its cause are described in section 12.3.
+and 3. In variant B seed 2 meets every clock and hold with seed 4, and seeds 1
+and 3 stalled in the strict legalisation. The stall and its cause are described in section 12.3.
 
 The placer, the seed, the router and the thread count are compared with
 flow/pnr.sh and flow/flow.mk by scripts/flow_settings_check.py. The router

@@ -155,7 +155,7 @@ What is met and what is open is summarized in the following table.
 | State engine request latency, idle bank | 30 cycles (hit in P), 45 (hit in S) | 27 and 41 cycles (tests/unit/state_engine at efc8777, the same at 5df78a7) | specification, section 5.10 |
 | State engine read groups, loaded bank  | state words first, short groups | unit.state_engine_words: all five checks pass, every group of S full; peak mix of variant B 5.516 words per lookup and 72.1% busy, against 6.191 and 80.6% with four-word groups | specification, section 5.4, runs/latency-bound.md |
 | Variant A on the device                | every clock and hold met on the committed seed and one other | met at 7196ffd: the committed seed 2 (core 113.29, tx 129.30, state 101.11, RX 136.31 MHz or more) and seed 1 (112.21, 125.79, 100.49, 125.31) meet every clock and hold; seed 3 meets them as well (112.17, 138.99, 96.59, 145.22); seed 4 stalled in the strict legalisation of the static placer; 0 hold violations, 61 routed crossings within bounds and every RGMII and SRAM pin in its I/O cell on every routed seed | runs/pnr-release.md |
-| Variant B on the device                | every clock and hold met on the committed seed and one other | not met on the final floorplan when this was written: at 7196ffd with the lane regions of variant B and the port RAMs held to the lower rows (101358f), seeds 1 (core 114.35, tx 143.00, state 104.66, RX 138.05 MHz or more) and 2 (113.29, 142.67, 97.74, 130.31) meet every clock and hold, seed 3 misses RX 4 (123.58) and seed 4 stalled; with the final floorplan (78e5e97) seeds 1 and 3 stalled in legalisation and seeds 2 and 4 were routing; first routed runs of variant B since 081b9fd | runs/pnr-release.md |
+| Variant B on the device                | every clock and hold met on the committed seed and one other | met at 7196ffd with the lane regions of 78e5e97: the committed seed 2 (core 114.57, tx 138.37, state 101.57, RX 142.31 MHz or more) and seed 4 (114.08, 125.08, 100.00, 127.86) meet every clock and hold; seeds 1 and 3 stalled in the strict legalisation of the static placer; 0 hold violations, 61 routed crossings within bounds and every RGMII and SRAM pin in its I/O cell on both routed seeds; the first routed runs of variant B since 081b9fd | runs/pnr-release.md |
 | Lookups served, 10 ms rate run         | 8,929,464/s (A), 11,905,952/s (B) at 64 bytes; the line rate of the mix with mixed sizes | with a keyed secret on the RTL of ee1b753: A 8,928,400/s and B 11,904,800/s at 64 bytes, A 1,460,200/s and B 2,004,000/s with mixed sizes up to 2,000 bytes (offered 1,459,500/s and 2,004,000/s); the same on 081b9fd | runs/rate-runs.md, sections 13 and 14 |
 | Frames lost that the model does not predict, rate run | none                           | none in the four keyed runs on the RTL of ee1b753 (64 bytes and mixed sizes, both variants), as in the six runs on 081b9fd | runs/rate-runs.md, sections 13 and 14 |
 | Latency, idle egress port              | under 2 µs                     | met by derivation: the youngest of eight aligned hits in S with moves home and a sweep search group 1,901.9 ns in B and 1,885.2 ns in A with the routed crossing bounds (unit.state_engine_latency passes); rate-run probes on the RTL of ee1b753 worst A 1,630.5 ns and B 1,891.4 ns at 64 bytes with the keyed secret, A 1,509.8 and B 1,727.9 ns with mixed sizes; directed cases in section 10.7 | specification, sections 10.4 and 10.7, runs/latency-bound.md, runs/rate-runs.md section 14 |
@@ -165,25 +165,26 @@ What is met and what is open is summarized in the following table.
 | Netlist smoke run, both variants       | passes                         | top_gate_smoke passes on the synthesized netlist of both variants at ee1b753 (A 1,134 s, B 1,474 s), identical at the pins to the model, after the pad model fix of 06c9f01 | runs/gate-smoke.md, section 7 |
 | Four-state run after reset             | no unknown control output      | passes in both variants through the PHY reset release and one forwarded frame per port, with the TX data pins and the SRAM read path checked, on the RTL of ee1b753: A 1,139 µs in 446 s, B 8,039 µs in 2,624 s | runs/fourstate.md, section 7 |
 | RTL line coverage, top-level cases     | 90%                            | 98.1% merged over all 83 case runs of both variants (A 97.7%, B 97.0%), every file above 80%, lowest rx_mac.v 84.9% (make coverage on a clean clone of 6e2bee7) | runs/release-1.0.md, runs/coverage.md section 6 |
-| Test suite (make check)                | every test passes, near 20 min, at most 25 min | at d9ba23d 148 passed, 0 failed on a clean clone in 139 min 53 s on 4 cores (8 to 11) beside place-and-route runs, 331.3 min of CPU; replayed on 15 jobs 37 min 23 s from the test times of that run, 34 min 37 s with the case and snapshot tests at their simulation CPU time (prediction); no run on 15 cores; the CI run of c17b3ac on 15 cores took 47 min 35 s | runs/test-suite.md, sections 12 and 13 |
+| Test suite (make check)                | every test passes, near 20 min, at most 25 min | at 9aae2c7 148 passed, 0 failed on a clean clone in 46 min 19 s on 10 cores beside four place-and-route runs (293.3 min of CPU); at d9ba23d 148 passed, 0 failed on a clean clone in 139 min 53 s on 4 cores (8 to 11) beside place-and-route runs, 331.3 min of CPU; replayed on 15 jobs 37 min 23 s from the test times of that run, 34 min 37 s with the case and snapshot tests at their simulation CPU time (prediction); no run on 15 cores; the CI run of c17b3ac on 15 cores took 47 min 35 s | runs/test-suite.md, sections 12 to 14 |
 
 ## 5 Known issues
 
 1. Variant A meets every clock and hold at 7196ffd on the committed seed 2
    and on seeds 1 and 3, and seed 4 stalled in legalisation
-   (runs/pnr-release.md, round 1). Variant B meets every clock and hold at 7196ffd on seeds 1 and 2 with
-   the lane regions and the port RAMs held to the lower rows (round 2); with
-   the final floorplan, which leaves the port RAMs free, seeds 1 and 3
-   stalled in legalisation and seeds 2 and 4 were still routing when this
-   list was written (round 3). The margins are small in
-   places: tx_clk 125.79 MHz on seed 1 of variant A, RX 2 125.31 MHz on the
-   same seed, and the remaining misses of the earlier rounds were
-   placement-bound paths inside the port regions, where the four ports of
-   one side share one region and the parts of one port spread over up to
-   50 rows of it. The RX 4 miss of seed 3 of variant B in round 2 (123.58
-   MHz, header FIFO write side into the commit of the ingress write side,
-   three levels over 50 rows) is of that kind and was not changed. The lane
-   regions of variant B bind core cells only; applied to variant A they
+   (runs/pnr-release.md, round 1). Variant B meets every clock and hold
+   at 7196ffd on the committed seed 2 and on seed 4 with the lane regions of
+   78e5e97, and seeds 1 and 3 stalled (round 3). Both variants therefore
+   meet the release condition of the committed seed and one other seed,
+   but three of the eight seeds did not place (known issue 2). The
+   margins are small in places: tx_clk 125.08 MHz on seed 4 of variant B
+   and 125.79 MHz on seed 1 of variant A, and RX 2 125.31 MHz on seed 1
+   of variant A. The misses of the earlier rounds were placement-bound
+   paths inside the port regions, where the four ports of one side share
+   one region and the parts of one port spread over up to 50 rows of it.
+   The RX 4 miss of seed 3 of variant B in round 2 (123.58 MHz, header
+   FIFO write side into the commit of the ingress write side, three
+   levels over 50 rows) is of that kind and was not changed. The lane
+   regions of variant B bind core cells only. Applied to variant A, they
    pushed its state engine apart and missed state_clk on seeds 2 and 4
    (86.93 and 81.78 MHz), so variant A places its lanes freely.
 2. The strict legalisation of the static placer tries a cluster in a loop

@@ -87,8 +87,10 @@ a shell instance inside its region (scripts/flow_seed_table.py).
 | A, seed 2, round 1 | 113.29 | 129.30 | 101.11 | 136.31 | 0 violations | 61 pairs, 0 fail | 65443 | 47669 | 122 | 99.4% min | 7.0% min |
 | A, seed 3, round 1 | 112.17 | 138.99 | 96.59 | 145.22 | 0 violations | 61 pairs, 0 fail | 65443 | 47669 | 195 | 99.4% min | 7.0% min |
 | A, seed 4, round 1 | not routed, last log line: Strict legalising 72248 cells... | | | | | | | | | - | - |
-| B, seeds 1 and 3, round 3 | not routed, stalled in the strict legalisation | | | | | | | | | - | - |
-| B, seeds 2 and 4, round 3 | routing when this record was written | | | | | | | | | | |
+| B, seed 1, round 3 | not routed, last log line: Strict legalising 72574 cells... | | | | | | | | | - | - |
+| B, seed 2, round 3 | 114.57 | 138.37 | 101.57 | 142.31 | 0 violations | 61 pairs, 0 fail | 65424 | 48076 | 94 | 98.8% min | 7.0% min |
+| B, seed 3, round 3 | not routed, last log line: Strict legalising 72574 cells... | | | | | | | | | - | - |
+| B, seed 4, round 3 | 114.08 | 125.08 | 100.00 | 127.86 | 0 violations | 61 pairs, 0 fail | 65424 | 48076 | 85 | 98.8% min | 5.1% min |
 | A, seed 1, round 2 | not routed, last log line: 0 warnings, 1 error | | | | | | | | | 95.0% min | 5.1% min |
 | A, seed 2, round 2 | 110.85 | 140.41 | 86.93 (miss) | 128.90 | 0 violations | 61 pairs, 0 fail | 65443 | 47669 | 88 | 98.4% min | 5.1% min |
 | A, seed 3, round 2 | 110.19 | 144.91 | 90.01 | 133.28 | 0 violations | 61 pairs, 0 fail | 65443 | 47669 | 107 | 98.4% min | 5.1% min |
@@ -104,11 +106,37 @@ RGMII and SRAM pins registered in their I/O cells and was packed by
 ecppack inside flow/pnr.sh.
 
 Variant A meets every clock and hold on the committed seed 2 and on seeds
-1 and 3 of round 1, and seed 4 stalled, so variant A meets the release
-condition. In round 2 variant B met every clock and hold on seeds 1 and 2,
-the first routed runs of variant B since 081b9fd, but variant A missed
-state_clk on seeds 2 and 4 (section 4), which is why the final floorplan
-keeps the lane regions to variant B and the port RAMs free.
+1 and 3 of round 1, and seed 4 stalled. Variant B meets every clock and
+hold on the committed seed 2 and on seed 4 of round 3, and seeds 1 and 3
+stalled (section 6). Both variants therefore meet the release condition of
+the committed seed and one other seed, with all four seeds reported, from
+one netlist each and one shell floorplan. The smallest margins are tx_clk
+125.08 MHz on seed 4 of variant B and 125.79 MHz on seed 1 of variant A.
+In round 2 variant B met every clock and hold on seeds 1 and 2 as well,
+but variant A missed state_clk on seeds 2 and 4 (section 4), which is why
+the final floorplan keeps the lane regions to variant B and leaves the
+port RAMs free.
+
+Lines of the logs of the committed seeds, with the RX clocks 1 to 6 left
+out, and the hold line of their excerpts:
+
+    A, seed 2, round 1
+    Max frequency for clock                     '$glbnet$tx_clk': 129.30 MHz (PASS at 125.00 MHz)
+    Max frequency for clock                  '$glbnet$state_clk': 101.11 MHz (PASS at 90.00 MHz)
+    Max frequency for clock '$glbnet$rgmii_rxc[7]$TRELLIS_IO_IN': 150.97 MHz (PASS at 125.00 MHz)
+    Max frequency for clock '$glbnet$rgmii_rxc[0]$TRELLIS_IO_IN': 137.93 MHz (PASS at 125.00 MHz)
+    Max frequency for clock                   '$glbnet$core_clk': 113.29 MHz (PASS at 100.00 MHz)
+    Max frequency for clock      '$glbnet$clk_ref$TRELLIS_IO_IN': 142.29 MHz (PASS at 25.00 MHz)
+    Hold check (nextpnr, after routing): 0 violations, PASS.
+
+    B, seed 2, round 3
+    Max frequency for clock                     '$glbnet$tx_clk': 138.37 MHz (PASS at 125.00 MHz)
+    Max frequency for clock                  '$glbnet$state_clk': 101.57 MHz (PASS at 90.00 MHz)
+    Max frequency for clock '$glbnet$rgmii_rxc[7]$TRELLIS_IO_IN': 168.75 MHz (PASS at 125.00 MHz)
+    Max frequency for clock '$glbnet$rgmii_rxc[0]$TRELLIS_IO_IN': 155.98 MHz (PASS at 125.00 MHz)
+    Max frequency for clock                   '$glbnet$core_clk': 114.57 MHz (PASS at 100.00 MHz)
+    Max frequency for clock      '$glbnet$clk_ref$TRELLIS_IO_IN': 137.46 MHz (PASS at 25.00 MHz)
+    Hold check (nextpnr, after routing): 0 violations, PASS.
 
 The lane regions changed the progress of router1 of variant B as given in
 the following table, as arcs left after about 1,000 and 3,400 s of routing
@@ -123,6 +151,12 @@ and the end of router1.
 | 7196ffd, round 2          | 1    | 84,800             | 17,415             | routed in 4,484 s                |
 | 7196ffd, round 2          | 2    | 96,041             | 31,610             | routed in 6,851 s                    |
 | 7196ffd, round 2          | 3    | 101,494            | 21,304             | routed in 4,612 s                |
+| 7196ffd, round 3          | 2    | 78,481             | 13,869             | routed in 3,936 s                |
+| 7196ffd, round 3          | 4    | 86,662             | 4,574              | routed in 3,632 s                |
+
+The placement of the committed seed of each variant is drawn as used bels
+per tile, with the shell regions outlined, in runs/img/pnr-a-7196ffd-seed2.png
+and runs/img/pnr-b-7196ffd-seed2.png.
 
 ## 3 Shares inside the regions
 
@@ -130,48 +164,48 @@ The share of the cells of each shell instance inside its region is given
 in the following table in percent, for the bound and the following cells of
 the release runs.
 
-| Instance | Cells | A, seed 1 | A, seed 2 | A, seed 3 |
-|---|---|---:|---:|---:|
-| counter_node_left | bound | 100.0 | 100.0 | 99.7 |
-| counter_node_left | following | 97.3 | 97.6 | 97.5 |
-| counter_node_right | bound | 100.0 | 100.0 | 100.0 |
-| counter_node_right | following | 94.6 | 93.7 | 94.3 |
-| egress[0] | bound | 100.0 | 100.0 | 100.0 |
-| egress[0] | following | 100.0 | 100.0 | 100.0 |
-| egress[1] | bound | 100.0 | 100.0 | 100.0 |
-| egress[1] | following | 98.2 | 100.0 | 100.0 |
-| egress[2] | bound | 100.0 | 100.0 | 100.0 |
-| egress[2] | following | 100.0 | 100.0 | 93.7 |
-| egress[3] | bound | 100.0 | 100.0 | 100.0 |
-| egress[3] | following | 99.0 | 100.0 | 100.0 |
-| egress[4] | bound | 100.0 | 100.0 | 100.0 |
-| egress[4] | following | 99.5 | 83.9 | 100.0 |
-| egress[5] | bound | 100.0 | 100.0 | 100.0 |
-| egress[5] | following | 86.5 | 81.6 | 86.2 |
-| egress[6] | bound | 100.0 | 100.0 | 100.0 |
-| egress[6] | following | 86.9 | 100.0 | 87.2 |
-| egress[7] | bound | 100.0 | 100.0 | 100.0 |
-| egress[7] | following | 100.0 | 100.0 | 100.0 |
-| host_interface | bound | 100.0 | 100.0 | 99.8 |
-| host_interface | following | 97.5 | 98.8 | 97.5 |
-| port[0] | bound | 100.0 | 100.0 | 100.0 |
-| port[0] | following | 97.8 | 93.6 | 98.0 |
-| port[1] | bound | 100.0 | 100.0 | 100.0 |
-| port[1] | following | 93.9 | 96.7 | 94.2 |
-| port[2] | bound | 100.0 | 100.0 | 100.0 |
-| port[2] | following | 92.5 | 91.4 | 91.4 |
-| port[3] | bound | 100.0 | 100.0 | 100.0 |
-| port[3] | following | 96.0 | 95.6 | 95.5 |
-| port[4] | bound | 100.0 | 100.0 | 100.0 |
-| port[4] | following | 99.4 | 94.0 | 100.0 |
-| port[5] | bound | 100.0 | 100.0 | 100.0 |
-| port[5] | following | 88.2 | 89.2 | 89.3 |
-| port[6] | bound | 100.0 | 100.0 | 99.9 |
-| port[6] | following | 92.5 | 99.6 | 94.6 |
-| port[7] | bound | 100.0 | 100.0 | 100.0 |
-| port[7] | following | 100.0 | 100.0 | 99.9 |
-| sram_ctrl | bound | 100.0 | 99.4 | 99.4 |
-| sram_ctrl | following | 7.0 | 7.0 | 7.0 |
+| Instance | Cells | A, seed 1 | A, seed 2 | A, seed 3 | B, seed 2 | B, seed 4 |
+|---|---|---:|---:|---:|---:|---:|
+| counter_node_left | bound | 100.0 | 100.0 | 99.7 | 99.1 | 99.4 |
+| counter_node_left | following | 97.3 | 97.6 | 97.5 | 97.5 | 97.1 |
+| counter_node_right | bound | 100.0 | 100.0 | 100.0 | 100.0 | 100.0 |
+| counter_node_right | following | 94.6 | 93.7 | 94.3 | 93.7 | 91.9 |
+| egress[0] | bound | 100.0 | 100.0 | 100.0 | 100.0 | 100.0 |
+| egress[0] | following | 100.0 | 100.0 | 100.0 | 100.0 | 100.0 |
+| egress[1] | bound | 100.0 | 100.0 | 100.0 | 100.0 | 100.0 |
+| egress[1] | following | 98.2 | 100.0 | 100.0 | 100.0 | 100.0 |
+| egress[2] | bound | 100.0 | 100.0 | 100.0 | 100.0 | 100.0 |
+| egress[2] | following | 100.0 | 100.0 | 93.7 | 100.0 | 100.0 |
+| egress[3] | bound | 100.0 | 100.0 | 100.0 | 100.0 | 100.0 |
+| egress[3] | following | 99.0 | 100.0 | 100.0 | 100.0 | 100.0 |
+| egress[4] | bound | 100.0 | 100.0 | 100.0 | 100.0 | 100.0 |
+| egress[4] | following | 99.5 | 83.9 | 100.0 | 100.0 | 100.0 |
+| egress[5] | bound | 100.0 | 100.0 | 100.0 | 100.0 | 100.0 |
+| egress[5] | following | 86.5 | 81.6 | 86.2 | 85.4 | 87.3 |
+| egress[6] | bound | 100.0 | 100.0 | 100.0 | 100.0 | 100.0 |
+| egress[6] | following | 86.9 | 100.0 | 87.2 | 88.5 | 79.1 |
+| egress[7] | bound | 100.0 | 100.0 | 100.0 | 100.0 | 100.0 |
+| egress[7] | following | 100.0 | 100.0 | 100.0 | 100.0 | 100.0 |
+| host_interface | bound | 100.0 | 100.0 | 99.8 | 99.7 | 99.9 |
+| host_interface | following | 97.5 | 98.8 | 97.5 | 98.9 | 97.6 |
+| port[0] | bound | 100.0 | 100.0 | 100.0 | 100.0 | 100.0 |
+| port[0] | following | 97.8 | 93.6 | 98.0 | 93.0 | 93.6 |
+| port[1] | bound | 100.0 | 100.0 | 100.0 | 100.0 | 100.0 |
+| port[1] | following | 93.9 | 96.7 | 94.2 | 83.6 | 84.0 |
+| port[2] | bound | 100.0 | 100.0 | 100.0 | 100.0 | 100.0 |
+| port[2] | following | 92.5 | 91.4 | 91.4 | 99.9 | 100.0 |
+| port[3] | bound | 100.0 | 100.0 | 100.0 | 100.0 | 100.0 |
+| port[3] | following | 96.0 | 95.6 | 95.5 | 100.0 | 96.0 |
+| port[4] | bound | 100.0 | 100.0 | 100.0 | 100.0 | 100.0 |
+| port[4] | following | 99.4 | 94.0 | 100.0 | 92.5 | 90.0 |
+| port[5] | bound | 100.0 | 100.0 | 100.0 | 100.0 | 100.0 |
+| port[5] | following | 88.2 | 89.2 | 89.3 | 88.2 | 87.0 |
+| port[6] | bound | 100.0 | 100.0 | 99.9 | 100.0 | 99.9 |
+| port[6] | following | 92.5 | 99.6 | 94.6 | 93.4 | 91.1 |
+| port[7] | bound | 100.0 | 100.0 | 100.0 | 100.0 | 100.0 |
+| port[7] | following | 100.0 | 100.0 | 99.9 | 99.7 | 99.9 |
+| sram_ctrl | bound | 100.0 | 99.4 | 99.4 | 98.8 | 98.8 |
+| sram_ctrl | following | 7.0 | 7.0 | 7.0 | 7.0 | 5.1 |
 
 The lowest following share is that of sram_ctrl, whose following cells
 include the 72 pads and 72 I/O logic cells of the SRAM data pins on the top
@@ -263,7 +297,11 @@ the last routed runs of variant B were those of 081b9fd.
 The hold check covers register paths inside one clock only
 (runs/hold-check.md), and no I/O path is timed by nextpnr. No bitstream was
 loaded into a device. The runs shared the machine with each other and with
-the test suite, so their run times are not those of a run alone. The
-stalls of section 6 were not analysed further, and two rounds in a row
-stalled one seed each. The RX path of section 4 and the spread of the four
-ports of one side over their shared region were not changed.
+the test suite, so their run times are not those of a run alone. Three of
+the eight release seeds stalled in legalisation, and the cause given in
+section 6 for variant B was inferred from the sites, not traced in the
+placer. The worst paths of the release runs were not read beyond the clock
+table, since every clock met. The RX path of section 4 and the spread of
+the four ports of one side over their shared region were not changed. The
+directed latency cases and the rate runs were not repeated on 7196ffd,
+whose RTL changes keep every cycle.

@@ -1266,3 +1266,24 @@ measurement on 15 idle cores.
   ODDRX1F differs from the old one only while SCLK is X or Z.
 - The count of 14 contention reports of unit.state_engine was not
   compared with the old model, whose count was not recorded.
+
+## 14 Clean clone of 9aae2c7
+
+make check was run through .ci/run from a clean clone of 9aae2c7, which
+holds the model changes of section 13 and the ingress path changes of
+7196ffd, with an empty HOME and an empty build folder, on ten cores (2, 6
+to 14) beside four place-and-route runs on the other cores:
+
+    taskset -c 2,6,7,8,9,10,11,12,13,14 env -i PATH=... HOME=<empty> bash -c 'time bash .ci/run'
+
+It ended with the following lines:
+
+    148 passed, 0 failed
+    real	46m19.548s
+    user	293m17.320s
+
+The longest tests were case.top_new_secret.b (787.9 s), flow.pack_b
+(783.1 s), flow.pack_a (774.7 s), unit.state_engine_second (750.0 s) and
+case.top_repeated_commit.b (715.8 s). The run is not one on 15 idle cores,
+so it does not show whether make check meets its 25-minute limit.
+
