@@ -1933,6 +1933,12 @@ and 1,952.6 ns with the zero secret. The directed cases of 2dec85a gave the
 figures of 081b9fd, and the worst probes of 2dec85a were 1,730.8 ns in
 variant A and 1,943.9 ns in variant B (runs/rate-runs.md, section 12).
 
+The directed cases were measured again in make check of a clean clone of
+9aae2c7, whose RTL is that of the release runs at 7196ffd (runs/test-suite.md,
+section 14). Every case gave the figure of the 5e6efb0 column where it was
+run there and of the 081b9fd column otherwise, to 0.1 ns, in both
+variants. The rate runs were not repeated on 7196ffd.
+
 Every directed case and every rate-run probe meets the limit of 2 µs in
 both variants. The aligned hits in S with moves home take 1,831.5 ns in
 variant B on the RTL of 5e6efb0, 168.5 ns inside the limit and 34.4 ns

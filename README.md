@@ -283,7 +283,9 @@ What is met and what is open is summarized in the following table.
    top_state_reset_config and top_limiter_off check these outcomes in both
    variants.
 9. make check misses its aim of about 20 minutes and, by prediction, its
-   25-minute limit. The CI run of c17b3ac on 15 cores took 47 min 35 s
+   25-minute limit. A clean clone of 9aae2c7 passed all 148 tests in 46
+   min 19 s on ten cores beside four place-and-route runs, with 293.3 min
+   of user CPU (runs/test-suite.md, section 14). The CI run of c17b3ac on 15 cores took 47 min 35 s
    with its tool setup (runs/test-suite.md, section 12). Most of the
    simulation time went to the testbench models, not the design: every
    timed wakeup of the testbench resolved the 72 SRAM data pads, and each

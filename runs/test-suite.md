@@ -1287,3 +1287,17 @@ The longest tests were case.top_new_secret.b (787.9 s), flow.pack_b
 case.top_repeated_commit.b (715.8 s). The run is not one on 15 idle cores,
 so it does not show whether make check meets its 25-minute limit.
 
+The directed latency cases of specification section 10.7 printed the
+following worst checked latencies, the same as on the RTL of 5e6efb0 and
+081b9fd:
+
+| Case                         | A (ns)  | B (ns)  |
+|------------------------------|--------:|--------:|
+| top_bypass_latency           | 1,055.5 | 1,202.9 |
+| top_state_stash_migration    | 1,345.4 | 1,371.8 |
+| top_state_step_latency       | 1,247.8 | 1,363.5 |
+| top_state_reset_stash        | 1,222.6 | 1,398.3 |
+| top_state_stash_full         | 1,262.8 | 1,391.4 |
+| top_state_secondary_latency  | 1,726.8 | 1,809.6 |
+| top_state_move_home_latency  | 1,725.6 | 1,831.5 |
+
