@@ -219,11 +219,11 @@ What is met and what is open is summarized in the following table.
    98.8% of the usable figure by derivation. In the keyed rate runs of
    ee1b753 the bank of variant B was 81.7% busy at 6.174 words per lookup,
    the state engine took up to 86 state cycles and the worst probe 1,891.4
-   ns (runs/rate-runs.md, section 14), and no routed run includes the
-   changes. The
-   derivation does not cover engine starts more than one core cycle apart,
-   a step meeting a full burst or migration searches that have waited 96
-   cycles before the burst.
+   ns (runs/rate-runs.md, section 14). The release runs of 7196ffd include
+   the changes, and the directed cases gave the same figures on its RTL
+   (runs/test-suite.md, section 14). The derivation does not cover engine
+   starts more than one core cycle apart, a step meeting a full burst or
+   migration searches that have waited 96 cycles before the burst.
 5. The state pipeline model is a transaction model, not cycle by cycle,
    at the smallest size at which requests collide (two slots, one-way
    buckets, one stash entry). It leaves out the limiter, the TCP states,
