@@ -20,9 +20,9 @@ changes followed.
   block RAM row per engine (specification, section 12.1). The shell binding
   is unchanged.
 
-Both RTL changes keep every cycle. scripts/equiv_rtl.sh proves them with
-yosys (equiv_make, equiv_simple and equiv_induct over three steps) against
-their parent:
+The RTL change keeps every cycle. scripts/equiv_rtl.sh proves it with yosys
+(equiv_make, equiv_simple and equiv_induct over two or three steps) against
+its parent:
 
     scripts/equiv_rtl.sh 7196ffd~1 ingress_write 2
     PASS: ingress_write equals ingress_write of 7196ffd~1
@@ -149,7 +149,7 @@ and the end of router1.
 | 2678b6a, lanes free       | 3    | 162,869            | 113,889            | stopped at 6,459 s, 87,954 left  |
 | 2678b6a, lanes free       | 4    | 169,167            | 122,851            | stopped at 6,416 s, 93,014 left  |
 | 7196ffd, round 2          | 1    | 84,800             | 17,415             | routed in 4,484 s                |
-| 7196ffd, round 2          | 2    | 96,041             | 31,610             | routed in 6,851 s                    |
+| 7196ffd, round 2          | 2    | 96,041             | 31,610             | routed in 6,851 s                |
 | 7196ffd, round 2          | 3    | 101,494            | 21,304             | routed in 4,612 s                |
 | 7196ffd, round 3          | 2    | 78,481             | 13,869             | routed in 3,936 s                |
 | 7196ffd, round 3          | 4    | 86,662             | 4,574              | routed in 3,632 s                |
@@ -239,10 +239,11 @@ placements made by nextpnr with the command of flow/pnr.sh, --no-route and
 --write, on seed 2 of the netlists of 2cf2446, whose RTL differs from
 7196ffd only in the two ingress sides. The script spreads the half
 perimeter of each net's bounding box over the box and groups the nets by
-the instance of their driver. Without the lane regions, the nets of the
-rule lanes and of their group copies held 32% and 21% of the demand of the
-hottest 5% of tiles in variant A, and the band of rows 40 to 47 was the
-hottest of the device in both variants:
+the instance of their driver. Without the lane regions the band of rows 40
+to 47 was the hottest of the device in both variants, and in its window of
+x 56 to 103 the group copies, the lane comparators and the lane RAM outputs
+of the rule engines drew 47.8, 47.6 and 27.0 of the 205.1 per tile of
+variant B. The bound placement of variant B used the lane rule of 78e5e97:
 
     B, free:   wire demand per used tile: mean 87.5, 95th percentile 173.0, maximum 362.4
                window x 56 to 103, y 40 to 47: 205.1 per tile
