@@ -1301,3 +1301,13 @@ following worst checked latencies, the same as on the RTL of 5e6efb0 and
 | top_state_secondary_latency  | 1,726.8 | 1,809.6 |
 | top_state_move_home_latency  | 1,725.6 | 1,831.5 |
 
+make fourstate was run on a clone of the same code (3aa3daf) beside the
+place-and-route runs. Variant A passed with the models of section 13:
+
+    END 1139.130 us, 0 pin errors
+    SRAM model errors after the state release 0, reports of its concatenated unknown checks set aside 283
+    PASS fourstate A
+
+The run of variant B had not ended when this record was written, so the
+four-state run of variant B on the new models is not checked.
+
