@@ -57,7 +57,13 @@ BOUND_TYPES = ("TRELLIS_FF", "DP16KD", "MULT18X18D")
 # The output slots of the ingress streams follow by wirelength as well. With
 # their 1,184 flip-flops bound, the strict legalisation of variant A stalled
 # on three seeds of four; unbound, the stalled seed 2 legalised.
-FOLLOWING_NAMES = (".slot_even", ".slot_odd")
+#
+# The rule loader writes and reads back the lanes across the die, so the solver
+# pulls its registers far out of the host region. Bound, the 170 flip-flops of
+# its rule word, which share one control set and the same input nets, took
+# each other's sites without end in the strict legalisation (variant A seed 4,
+# variant B seeds 1 and 3), so the loader follows by wirelength.
+FOLLOWING_NAMES = (".slot_even", ".slot_odd", "host_interface.loader.")
 
 
 # A flip-flop fed by a carry chain or a distributed RAM is packed into the
