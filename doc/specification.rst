@@ -2616,7 +2616,11 @@ the stalled seed 2 legalised with them unbound (runs/pnr-release.md,
 section 2). Flip-flops fed by a carry chain or a LUT RAM (CCU2 or DPRAM
 mode of the TRELLIS_COMB that drives their data input) follow by wirelength
 too, because the packer puts them into the cluster of that chain or RAM
-(section 12.3). Before it
+(section 12.3). The 838 flip-flops of the rule loader of host_interface
+follow by wirelength from eea9c2c on. The loader writes the lanes and reads
+them back across the die, and bound to the host region its rule word stalled
+the strict legalisation on three seeds of eight at 7196ffd (section 12.3).
+Before it
 binds, the script checks that no region needs more than 60% of its sites of
 a bound type. After placement it reports, for every shell instance, the share
 of its bound and of its following cells inside the region, and fails a run in
@@ -2714,32 +2718,48 @@ flow/pnr.sh and flow/flow.mk by scripts/flow_settings_check.py. The router
 and the thread count are the defaults of ROUTER and THREADS of flow/pnr.sh,
 which a congested run sets for that run only.
 
-12.3 Clusters and the strict legalisation
------------------------------------------
+12.3 Strict legalisation
+------------------------
 
-The strict legalisation of the static placer takes each cluster in turn and
-tries random root positions around its solver position, with a radius that
-grows to the whole device, until every member lands on a free site that its
-region allows. The loop has no limit, and a position whose sites hold a
-member of another cluster is refused rather than ripped up. A cluster that
-spans several slices, a carry chain with its flip-flops or a LUT RAM with
-its output registers, therefore never finds a position once no run of free
-sites of its shape is left inside the region of its bound members. One or
-two of the four seeds of a netlist stopped there up to 6e2bee7, and flow/pnr.sh
-ends such a run as a failure after 30 minutes without progress. The same
-loop holds a single bound cell whose region has no free site left, which
-is how the lane regions of variant B can stall when the RAMs of the port
-regions have taken the row 46 sites inside them (runs/pnr-release.md,
-section 6).
+The strict legalisation of the static placer takes the clusters first,
+largest first, and then the single cells. For each it tries random sites
+around the solver position within a radius that grows to the whole device.
+A cluster position is refused when one of its sites holds a member of
+another cluster or falls outside the region of a bound member, and the loop
+has no limit. A cluster with a bound member therefore never finds a position
+once no free run of sites of its shape is left in its region. Flip-flops fed
+by a carry chain or a LUT RAM are packed into the cluster of that chain or
+RAM, so they follow by wirelength. In the netlist of 6e2bee7, 1,080
+flip-flops of the port regions and 1,052 of the host region are fed by
+carry chains, and 1,086 of the port regions by LUT RAMs. With these
+flip-flops unbound, the committed seed 2 of variant A, which had stalled,
+legalised and finished its placement in 18.5 minutes.
 
-In the netlist of 6e2bee7, 1,080 flip-flops of the port regions and 1,052
-of the host region are fed by carry chains, and 1,086 of the port regions by
-LUT RAMs. With these flip-flops unbound, the committed seed 2 of variant A,
-which had stalled, legalised and finished its placement in 18.5 minutes,
-which is why they follow by wirelength. Such a cluster then has no member
-with a region, so it is placed anywhere, and its solver position keeps it
-near the rest of its instance. The shares of section 12.1 show how many of
-them land inside.
+A single cell takes only free sites while its search radius is within the
+rip-up radius. That radius starts at 2 tiles and doubles only after as many
+cells have left the queue as the design holds. Beyond it, every legal site
+of the cell's type in its region is a candidate, occupied or not. The cell
+takes the candidate with the shortest input wiring and returns the cell it
+displaces to the queue. Bound flip-flops whose solver positions lie far
+outside their region are all legalised beyond the rip-up radius. When they
+share their control set and their input nets, they rank the same sites
+first, displace each other, and the queue does not empty.
+
+Seed 4 of variant A and seeds 1 and 3 of variant B of 7196ffd, with the
+floorplan of 78e5e97, stalled in this way. Each had legalised its block RAMs
+and stopped in the logic step, whose log line is "Strict legalising 72574
+cells..." in variant B. The stalled placers were sampled every 20 s by
+scripts/flow_legalise_probe.sh, which reads the site of every bound flip-
+flop through the Python interpreter of the running placer. Between two
+samples 26 to 59 of the 170 bound rule word flip-flops of
+host_interface.loader had changed site, 14 to 151 waited in the queue, and
+no other bound cell had moved. These flip-flops share their clock, reset and
+enable, and each takes one of eight bits of the same byte. The loader writes
+the lanes and reads them back across the die, so the solver pulls its
+registers towards the rule engines, and from eea9c2c on the loader follows
+by wirelength (section 12.1). The stall of seed 4 of variant B with the
+floorplan of 101358f was not traced. flow/pnr.sh ends a run as a failure
+after 30 minutes without a new log line.
 
 13 Limitations
 ==============
