@@ -58,12 +58,14 @@ BOUND_TYPES = ("TRELLIS_FF", "DP16KD", "MULT18X18D")
 # their 1,184 flip-flops bound, the strict legalisation of variant A stalled
 # on three seeds of four; unbound, the stalled seed 2 legalised.
 #
-# The rule loader writes and reads back the lanes across the die, so the solver
-# pulls its registers far out of the host region. Bound, the 170 flip-flops of
-# its rule word, which share one control set and the same input nets, took
-# each other's sites without end in the strict legalisation (variant A seed 4,
-# variant B seeds 1 and 3), so the loader follows by wirelength.
-FOLLOWING_NAMES = (".slot_even", ".slot_odd", "host_interface.loader.")
+# The rule loader writes the lanes across the die, so the solver pulls its
+# registers far out of the host region. Bound, the 170 flip-flops of its rule
+# word, which take the same byte bits and share their reset, took each other's
+# sites without end in the strict legalisation (variant A seed 4, variant B
+# seeds 1 and 3 of 7196ffd), so the rule word follows by wirelength. With the
+# whole loader following, its 16-level rule word enable path stretched and
+# missed core_clk on two seeds of variant B.
+FOLLOWING_NAMES = (".slot_even", ".slot_odd", "host_interface.loader.rule_word")
 
 
 # A flip-flop fed by a carry chain or a distributed RAM is packed into the
