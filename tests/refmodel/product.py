@@ -1102,17 +1102,32 @@ def merge(scenarios):
     for state, history in scenarios:
         signature = state.signature()
         if signature not in merged:
-            merged[signature] = (state, {ident: list(outcomes) for ident, outcomes in history.items()})
+            merged[signature] = [state, history, None]
             continue
-        kept_state, kept = merged[signature]
+        entry = merged[signature]
+        kept_state = entry[0]
         if (state.drop_log, state.drop_lost) != (kept_state.drop_log, kept_state.drop_lost):
             kept_state.log_undecided = True
         kept_state.expired = max(kept_state.expired, state.expired)
+
+        # A history shares its outcome lists with the history of the frame
+        # before, so the kept history and each of its lists are copied before
+        # their first change. Copying every list on each merge made the model
+        # quadratic in the frames of a case.
+        if entry[2] is None:
+            entry[1], entry[2] = dict(entry[1]), set()
+        kept, owned = entry[1], entry[2]
         for ident, outcomes in history.items():
-            bucket = kept.setdefault(ident, [])
+            bucket = kept.get(ident)
+            if bucket is None:
+                bucket = kept[ident] = []
+                owned.add(ident)
             for outcome in outcomes:
                 if not any(outcome.same_as(seen) for seen in bucket):
+                    if ident not in owned:
+                        bucket = kept[ident] = list(bucket)
+                        owned.add(ident)
                     bucket.append(outcome)
     if len(merged) > SCENARIO_LIMIT:
         raise ModelError("more than %d distinct scenarios" % SCENARIO_LIMIT)
-    return list(merged.values())
+    return [(state, history) for state, history, _ in merged.values()]

@@ -1311,3 +1311,73 @@ place-and-route runs. Variant A passed with the models of section 13:
 The run of variant B had not ended when this record was written, so the
 four-state run of variant B on the new models is not checked.
 
+
+## 15 Clean clone of 449cd0b on 15 cores
+
+make check was run through .ci/run from a clean clone of 449cd0b, with an
+empty HOME and an empty build folder, on all 15 cores:
+
+    env -i PATH=... HOME=<empty> bash -c 'time bash .ci/run'
+
+No other test ran, but one to three nextpnr placements of the legalisation
+trace of runs/pnr-release.md (section 6) shared the machine for its whole
+length, each on one core. It ended with the following lines:
+
+    148 passed, 0 failed
+    real	32m46.030s
+    user	282m24.126s
+
+The CI run of the same commit, on the same machine with nothing else
+running and with its tool setup, took 32 min 29 s. Both runs miss the aim
+of about 20 minutes and the 25-minute limit. tests/durations.tsv now holds
+the test times of this run (tests/run_tests.py --record-durations), and
+scripts/ci_schedule.py replays them on 15 jobs as given in the following
+table.
+
+| Replay                                        | Test time (min) | Longest chain      | Predicted wall |
+|-----------------------------------------------|----------------:|--------------------|---------------:|
+| test times of this run                        | 486.4           | 22 min 13 s        | 32 min 32 s    |
+| case and snapshot tests at their CPU time     | 438.6           | 18 min 48 s        | 29 min 18 s    |
+
+The longest chain is no longer what sets the wall time: 15 tests ran at
+every minute of the run, and the wall time follows the summed test time
+divided by 15. Of the 486.4 min, the 83 case runs took 299.7 min, 242.9 min
+of it simulation CPU time by Verilator's end report. The 60 cases that fork
+from a bring-up snapshot took 142.7 min (106.8 min of simulation), and the
+23 cases with a bring-up of their own took 157.1 min (136.1 min). The five
+longest tests are given in the following table.
+
+| Test                        | Test time (s) | Simulation CPU (s) | Bring-up      |
+|-----------------------------|--------------:|-------------------:|---------------|
+| case.top_repeated_commit.b  | 824.5         | 739.7              | its own       |
+| flow.pack_a                 | 819.9         | -                  | -             |
+| case.top_new_secret.b       | 793.8         | 320.6              | snapshot      |
+| flow.pack_b                 | 791.2         | -                  | -             |
+| unit.state_engine_second    | 666.5         | -                  | -             |
+
+The 23 cases with their own bring-up begin with script lines that no
+snapshot has. They run with another option (+fast_tick in
+top_connection_close and top_idle_expiry, +hash_pair in top_table_full),
+load another image or load it before the ports are up (top_repeated_commit,
+top_host_readout, top_core_check_fails), or keep the full bring-up at the
+SPI limit on purpose (top_gate_smoke, role compare). A snapshot serves a
+case only when the case begins with the snapshot's own lines, so each of
+these bring-ups would need a snapshot of its own, and a snapshot pays off
+only where two or more cases share its lines. Which of the 23 share their
+first lines was not worked out, and no case was changed.
+case.top_new_secret.b spent 794 s for 321 s of simulation CPU, the lowest
+share of any case, and its cause was not looked into.
+
+The generation of case.top_new_secret.b was then timed alone: the reference
+model took 668 s of CPU time to derive the expected outcomes of its 5,344
+frames, against 0.3 to 54 s for every other case run. Its merge of the
+scenarios after each frame copied every outcome list of the history, which
+made the model quadratic in the frames of a case. The merge now copies a
+history and each of its lists only before it changes them. The stimulus,
+the SPI script and the expected outcomes of all 83 case runs were generated
+with the old and the new model on the same commit and are identical byte
+for byte, once the case folder in the image path of the SPI script is set
+aside. The generation of case.top_new_secret.b took 64 s and that of
+case.top_new_secret 16 s instead of 54 s, on a loaded machine, and the
+unit tests of the model (model.refmodel) pass. No make check was run with
+the new model.
