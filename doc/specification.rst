@@ -2616,11 +2616,13 @@ the stalled seed 2 legalised with them unbound (runs/pnr-release.md,
 section 2). Flip-flops fed by a carry chain or a LUT RAM (CCU2 or DPRAM
 mode of the TRELLIS_COMB that drives their data input) follow by wirelength
 too, because the packer puts them into the cluster of that chain or RAM
-(section 12.3). The 838 flip-flops of the rule loader of host_interface
-follow by wirelength from eea9c2c on. The loader writes the lanes and reads
-them back across the die, and bound to the host region its rule word stalled
-the strict legalisation on three seeds of eight at 7196ffd (section 12.3).
-Before it
+(section 12.3). The 170 flip-flops of the rule word of the rule loader of
+host_interface follow by wirelength from eaf3c98 on. Bound to the host
+region, they stalled the strict legalisation on three seeds of eight at
+7196ffd (section 12.3). With the whole loader following (eea9c2c), every
+seed placed, but the loader spread towards the lanes and its rule word
+enable path of 15 to 17 LUT levels missed core_clk on two seeds of variant
+B, so the rest of the loader stays bound. Before it
 binds, the script checks that no region needs more than 60% of its sites of
 a bound type. After placement it reports, for every shell instance, the share
 of its bound and of its following cells inside the region, and fails a run in
@@ -2680,10 +2682,11 @@ verdict order unit and the egress of variant A, which sends the stream of
 port p XOR 2, join ports of different bands (runs/pnr-release.md,
 section 2).
 
-The placement of variant A of 7196ffd on the committed seed is shown below
-as used bels per tile, with the regions outlined.
+The placement of variant A of 7196ffd with the floorplan of eaf3c98 on the
+committed seed is shown below as used bels per tile, with the regions
+outlined.
 
-.. image:: ../runs/img/pnr-a-7196ffd-seed2.png
+.. image:: ../runs/img/pnr-a-eaf3c98-seed2.png
    :width: 60%
 
 12.2 Place and route settings
@@ -2709,9 +2712,11 @@ legalisation of the static placer with the shell regions in variant B of
 placed and routed in every netlist of both variants up to 2dec85a. At
 96cf25c seed 2 meets every clock and hold in variant A, with seeds 1 and 3,
 and variant B has no routed result at that commit (runs/pnr-release.md).
-At 7196ffd seed 2 meets every clock and hold in variant A, with seeds 1
-and 3. In variant B seed 2 meets every clock and hold with seed 4, and seeds 1
-and 3 stalled in the strict legalisation. The stall and its cause are described in section 12.3.
+With the netlists of 7196ffd and the floorplan of eaf3c98, seed 2 meets
+every clock and hold in variant A with seed 4, and in variant B with seeds
+3 and 4, and every seed of both variants places (runs/pnr-release.md,
+round 5). With the floorplan of 78e5e97 three of eight seeds had stalled in
+the strict legalisation, whose cause is described in section 12.3.
 
 The placer, the seed, the router and the thread count are compared with
 flow/pnr.sh and flow/flow.mk by scripts/flow_settings_check.py. The router
@@ -2748,18 +2753,19 @@ first, displace each other, and the queue does not empty.
 Seed 4 of variant A and seeds 1 and 3 of variant B of 7196ffd, with the
 floorplan of 78e5e97, stalled in this way. Each had legalised its block RAMs
 and stopped in the logic step, whose log line is "Strict legalising 72574
-cells..." in variant B. The stalled placers were sampled every 20 s by
-scripts/flow_legalise_probe.sh, which reads the site of every bound flip-
-flop through the Python interpreter of the running placer. Between two
-samples 26 to 59 of the 170 bound rule word flip-flops of
-host_interface.loader had changed site, 14 to 151 waited in the queue, and
-no other bound cell had moved. These flip-flops share their clock, reset and
-enable, and each takes one of eight bits of the same byte. The loader writes
+cells..." in variant B. The stalled placers were sampled every 20 s through
+their Python interpreter, as scripts/flow_legalise_probe.sh does, which
+reads the site of every bound flip-flop. Between two samples 26 to 59 of the
+170 bound rule word flip-flops of host_interface.loader had changed site, 14
+to 169 waited in the queue, and no other bound cell had moved. These
+flip-flops share their clock and reset, take their data from the eight bits
+of one byte and differ only in the enable of their field. The loader writes
 the lanes and reads them back across the die, so the solver pulls its
-registers towards the rule engines, and from eea9c2c on the loader follows
-by wirelength (section 12.1). The stall of seed 4 of variant B with the
-floorplan of 101358f was not traced. flow/pnr.sh ends a run as a failure
-after 30 minutes without a new log line.
+registers towards the rule engines, and from eaf3c98 on the rule word
+follows by wirelength (section 12.1). With it, all eight seeds of both
+variants placed. The stall of seed 4 of variant B with the floorplan of
+101358f was not traced. flow/pnr.sh ends a run as a failure after 30 minutes
+without a new log line.
 
 13 Limitations
 ==============

@@ -1381,3 +1381,26 @@ aside. The generation of case.top_new_secret.b took 64 s and that of
 case.top_new_secret 16 s instead of 54 s, on a loaded machine, and the
 unit tests of the model (model.refmodel) pass. No make check was run with
 the new model.
+
+## 16 Clean clone of 8bf3b75
+
+make check was run through .ci/run from a clean clone of 8bf3b75, the
+release commit, which holds the merge of section 15, with an empty HOME
+and an empty build folder, on all 15 cores beside up to six place-and-route
+runs of round 5 (runs/pnr-release.md):
+
+    env -i PATH=... HOME=<empty> bash -c 'time bash .ci/run'
+
+It ended with the following lines:
+
+    148 passed, 0 failed
+    real	38m38.301s
+    user	279m27.085s
+
+The summed test time was 573.7 min against 486.4 min at 449cd0b, as the
+place-and-route runs took part of the machine. case.top_new_secret.b took
+546.3 s against 793.8 s, while the other 82 case runs took 0.77 to 1.39
+times their time of section 15 (median 1.13), so the merge of section 15
+took about 300 to 400 s off that case. The run
+is not one on 15 idle cores, and tests/durations.tsv keeps the times of
+section 15.
