@@ -137,6 +137,15 @@ active bank failed its check (doc/interface.rst, section 8.3).
 
 ## 4 Status
 
+Release 1.0 is commit 8bf3b75, with the RTL of 7196ffd and the floorplan
+of eaf3c98 (runs/release-1.0.md). It meets the release condition of the
+requirements in both variants: every clock and hold on the committed seed
+2 and on at least one other seed, with all four seeds reported, from one
+netlist per variant and one shell floorplan. The targets still open are
+the time of make check (known issue 9), the tx_clk miss of seed 1 of
+variant B (known issue 1) and the figures that rest on derivation or on
+assumed part figures (known issues 4 and 7).
+
 The figures below come from the commits and run records named in each row.
 What is met and what is open is summarized in the following table.
 
@@ -154,58 +163,60 @@ What is met and what is open is summarized in the following table.
 | state_engine alone                     | 120 MHz (90 MHz clock)         | met on all four seeds: 127.00, 129.30, 125.79 and 125.31 MHz on seeds 1 to 4 (efc8777); 123.90 MHz on the default seed and 125.80 MHz on seed 2 at 5e6efb0 | runs/state-engine-ooc.md, runs/latency-bound.md |
 | State engine request latency, idle bank | 30 cycles (hit in P), 45 (hit in S) | 27 and 41 cycles (tests/unit/state_engine at efc8777, the same at 5df78a7) | specification, section 5.10 |
 | State engine read groups, loaded bank  | state words first, short groups | unit.state_engine_words: all five checks pass, every group of S full; peak mix of variant B 5.516 words per lookup and 72.1% busy, against 6.191 and 80.6% with four-word groups | specification, section 5.4, runs/latency-bound.md |
-| Variant A on the device                | every clock and hold met on the committed seed and one other | met at 7196ffd: the committed seed 2 (core 113.29, tx 129.30, state 101.11, RX 136.31 MHz or more) and seed 1 (112.21, 125.79, 100.49, 125.31) meet every clock and hold; seed 3 meets them as well (112.17, 138.99, 96.59, 145.22); seed 4 stalled in the strict legalisation of the static placer; 0 hold violations, 61 routed crossings within bounds and every RGMII and SRAM pin in its I/O cell on every routed seed | runs/pnr-release.md |
-| Variant B on the device                | every clock and hold met on the committed seed and one other | met at 7196ffd with the lane regions of 78e5e97: the committed seed 2 (core 114.57, tx 138.37, state 101.57, RX 142.31 MHz or more) and seed 4 (114.08, 125.08, 100.00, 127.86) meet every clock and hold; seeds 1 and 3 stalled in the strict legalisation of the static placer; 0 hold violations, 61 routed crossings within bounds and every RGMII and SRAM pin in its I/O cell on both routed seeds; the first routed runs of variant B since 081b9fd | runs/pnr-release.md |
-| Lookups served, 10 ms rate run         | 8,929,464/s (A), 11,905,952/s (B) at 64 bytes; the line rate of the mix with mixed sizes | with a keyed secret on the RTL of ee1b753: A 8,928,400/s and B 11,904,800/s at 64 bytes, A 1,460,200/s and B 2,004,000/s with mixed sizes up to 2,000 bytes (offered 1,459,500/s and 2,004,000/s); the same on 081b9fd | runs/rate-runs.md, sections 13 and 14 |
+| Variant A on the device                | every clock and hold met on the committed seed and one other | met in the release run of 1.0 (netlist of 7196ffd, floorplan of eaf3c98, round 5): the committed seed 2 (core 107.61, tx 129.55, state 98.30, RX 135.39 MHz or more) seed 4 (110.17, 136.93, 94.80, 142.59), seed 1 (105.17, 146.69, 99.47, 132.68) and seed 3 (115.97, 141.10, 98.54, 134.23) meet every clock and hold, all four seeds; 0 hold violations, 61 routed crossings within bounds and every RGMII and SRAM pin in its I/O cell on every routed seed | runs/pnr-release.md, runs/release-1.0.md |
+| Variant B on the device                | every clock and hold met on the committed seed and one other | met in the release run of 1.0 (round 5): the committed seed 2 (core 116.25, tx 136.24, state 100.61, RX 138.43 MHz or more), seed 3 (114.76, 126.44, 98.75, 136.11) and seed 4 (109.08, 129.92, 95.68, 148.08) meet every clock and hold; seed 1 misses tx_clk (118.34 MHz); every seed placed; 0 hold violations, 61 routed crossings within bounds and every RGMII and SRAM pin in its I/O cell on every seed | runs/pnr-release.md, runs/release-1.0.md |
+| Lookups served, 10 ms rate run         | 8,929,464/s (A), 11,905,952/s (B) at 64 bytes; the line rate of the mix with mixed sizes | with a keyed secret in the release run of 1.0 and on the RTL of ee1b753: A 8,928,400/s and B 11,904,800/s at 64 bytes, A 1,460,200/s and B 2,004,000/s with mixed sizes up to 2,000 bytes (offered 1,459,500/s and 2,004,000/s); the same on 081b9fd | runs/rate-runs.md, sections 13 and 14 |
 | Frames lost that the model does not predict, rate run | none                           | none in the four keyed runs on the RTL of ee1b753 (64 bytes and mixed sizes, both variants), as in the six runs on 081b9fd | runs/rate-runs.md, sections 13 and 14 |
-| Latency, idle egress port              | under 2 µs                     | met by derivation: the youngest of eight aligned hits in S with moves home and a sweep search group 1,901.9 ns in B and 1,885.2 ns in A with the routed crossing bounds (unit.state_engine_latency passes); rate-run probes on the RTL of ee1b753 worst A 1,630.5 ns and B 1,891.4 ns at 64 bytes with the keyed secret, A 1,509.8 and B 1,727.9 ns with mixed sizes; directed cases in section 10.7 | specification, sections 10.4 and 10.7, runs/latency-bound.md, runs/rate-runs.md section 14 |
+| Latency, idle egress port              | under 2 µs                     | met by derivation: the youngest of eight aligned hits in S with moves home and a sweep search group 1,901.9 ns in B and 1,885.2 ns in A with the routed crossing bounds (unit.state_engine_latency passes); rate-run probes in the release run of 1.0 and on the RTL of ee1b753 worst A 1,630.5 ns and B 1,891.4 ns at 64 bytes with the keyed secret, A 1,509.8 and B 1,727.9 ns with mixed sizes; directed cases in section 10.7 | specification, sections 10.4 and 10.7, runs/latency-bound.md, runs/rate-runs.md section 14 |
 | SRAM bank budget, peak mix             | within 70% efficiency of the raw bank | met by derivation: A 74.9% and B 98.8% of the usable figure with every group of S full; rate run of B 81.2% busy at 6.142 words per lookup, 91.5% efficiency, on efc8777 with short groups of S, not repeated | specification, section 10.3 |
-| SRAM pin timing                        | positive margin in every row   | met by derivation with assumed part, skew and board figures at the 2.5 ns sram_clk lag (7a5a728), least 0.221 ns on the read capture; output enable in the tristate register of all 72 data pins of packed variant A (8dd154d), variant B not packed | specification, section 11.3; runs/io-registers.md |
+| SRAM pin timing                        | positive margin in every row   | met by derivation with assumed part, skew and board figures at the 2.5 ns sram_clk lag (7a5a728), least 0.221 ns on the read capture; output enable in the tristate register of all 72 data pins in every routed run of both variants of the release run | specification, section 11.3; runs/io-registers.md |
 | Planted faults                         | every fault caught             | 20 of 20 live rows caught by their checks' own failing verdicts in make check on a clean clone of ee1b753 (runs/test-suite.md, section 11); F08 shown equivalent; F16 reaches the device pins only at a LIMIT_BURST of 65,535 after about 65,535 opens, which no case runs (runs/planted-faults.md, section 7.8) | runs/planted-faults.md |
 | Netlist smoke run, both variants       | passes                         | top_gate_smoke passes on the synthesized netlist of both variants at ee1b753 (A 1,134 s, B 1,474 s), identical at the pins to the model, after the pad model fix of 06c9f01 | runs/gate-smoke.md, section 7 |
-| Four-state run after reset             | no unknown control output      | passes in both variants through the PHY reset release and one forwarded frame per port, with the TX data pins and the SRAM read path checked, on the RTL of ee1b753: A 1,139 µs in 446 s, B 8,039 µs in 2,624 s | runs/fourstate.md, section 7 |
-| RTL line coverage, top-level cases     | 90%                            | 98.1% merged over all 83 case runs of both variants (A 97.7%, B 97.0%), every file above 80%, lowest rx_mac.v 84.9% (make coverage on a clean clone of 6e2bee7) | runs/release-1.0.md, runs/coverage.md section 6 |
-| Test suite (make check)                | every test passes, near 20 min, at most 25 min | at 9aae2c7 148 passed, 0 failed on a clean clone in 46 min 19 s on 10 cores beside four place-and-route runs (293.3 min of CPU); at d9ba23d 148 passed, 0 failed on a clean clone in 139 min 53 s on 4 cores (8 to 11) beside place-and-route runs, 331.3 min of CPU; replayed on 15 jobs 37 min 23 s from the test times of that run, 34 min 37 s with the case and snapshot tests at their simulation CPU time (prediction); no run on 15 cores; the CI run of c17b3ac on 15 cores took 47 min 35 s | runs/test-suite.md, sections 12 to 14 |
+| Four-state run after reset             | no unknown control output      | passes in both variants through the PHY reset release and one forwarded frame per port, with the TX data pins and the SRAM read path checked, in the release run of 1.0 (RTL of 7196ffd): A 1,139 µs in 1,734 s, B 8,039 µs in 10,098 s | runs/fourstate.md, runs/release-1.0.md |
+| RTL line coverage, top-level cases     | 90%                            | 98.1% merged over all 83 case runs of both variants (A 97.7%, B 97.0%), every file above 80%, lowest rx_mac.v 84.9%, in the release run of 1.0 and on a clean clone of 6e2bee7 | runs/release-1.0.md, runs/coverage.md section 6 |
+| Test suite (make check)                | every test passes, near 20 min, at most 25 min | not met for time: 148 passed, 0 failed on a clean clone of the release commit 8bf3b75 in 38 min 38 s beside place-and-route runs; 32 min 46 s on 15 cores at 449cd0b (beside one to three placements), and the CI run of 449cd0b took 32 min 29 s with its tool setup; missed after three changes (known issue 9) | runs/test-suite.md, sections 15 and 16 |
 
 ## 5 Known issues
 
-1. Variant A meets every clock and hold at 7196ffd on the committed seed 2
-   and on seeds 1 and 3, and seed 4 stalled in legalisation
-   (runs/pnr-release.md, round 1). Variant B meets every clock and hold
-   at 7196ffd on the committed seed 2 and on seed 4 with the lane regions of
-   78e5e97, and seeds 1 and 3 stalled (round 3). Both variants therefore
-   meet the release condition of the committed seed and one other seed,
-   but three of the eight seeds did not place (known issue 2). The
-   margins are small in places: tx_clk 125.08 MHz on seed 4 of variant B
-   and 125.79 MHz on seed 1 of variant A, and RX 2 125.31 MHz on seed 1
-   of variant A. The misses of the earlier rounds were placement-bound
-   paths inside the port regions, where the four ports of one side share
-   one region and the parts of one port spread over up to 50 rows of it.
-   The RX 4 miss of seed 3 of variant B in round 2 (123.58 MHz, header
-   FIFO write side into the commit of the ingress write side, three
-   levels over 50 rows) is of that kind and was not changed. The lane
-   regions of variant B bind core cells only. Applied to variant A, they
-   pushed its state engine apart and missed state_clk on seeds 2 and 4
-   (86.93 and 81.78 MHz), so variant A places its lanes freely.
-2. The strict legalisation of the static placer tries a cluster in a loop
-   without a limit and refuses every position where a member falls outside
-   its region or onto another cluster (specification, section 12.3). Since
-   138e944 the flip-flops fed by a carry chain or a LUT RAM follow their
-   cluster, but at 7196ffd seed 4 of variant A, seed 4 of variant B with the
-   port RAMs held to the lower rows and seeds 1 and 3 of variant B with the
-   final floorplan still stalled, and flow/pnr.sh ended each after 30
-   minutes without progress (runs/pnr-release.md, section 6). In variant B
-   the port RAMs can take the row 46 sites that the lane regions need,
-   which is inferred, not traced. The report of seed 1 of variant A in
-   round 2 ended the run because the detail placement left 16 read data
-   flip-flops of sram_ctrl up to 3 tiles outside its region (95.0% inside
-   against 97%). A run whose clocks miss is packed by flow/pnr.sh and ends
-   as a failure.
-3. The committed seed was moved from 1 to 2 (5e5d3ad) because seed 1
-   stalled in placement in variant B, before the results of seeds 1 and 2
-   were known, and it was not changed since. The release run of 6e2bee7
-   (runs/release-1.0.md) did not complete, its figures predate the RTL of
-   7196ffd, and release 1.0 is not declared.
+1. Release 1.0 meets the release condition of the committed seed and one
+   other seed in both variants, with the netlists of 7196ffd and the
+   floorplan of eaf3c98 (runs/pnr-release.md, round 5). Variant A meets
+   every clock and hold on all four seeds, and seed 1 of variant B misses
+   tx_clk at 118.34 MHz. The tx_clk misses of rounds 4 and 5 (118.34 to
+   123.69 MHz) are one path in different ports: the synchronized pointer of
+   the verdict FIFO through its full compare into the push of a verdict
+   store, five or six levels from the core into a port region, which was not
+   changed. The rule word enable path of the rule loader is 15 to 17 LUT
+   levels deep. It meets core_clk only while the loader lies in the host
+   region, and it missed on two seeds of variant B when the whole loader
+   followed by wirelength (round 4). The smallest margins of the passing
+   runs are state_clk 94.80 MHz on seed 4 of variant A and core_clk 105.17
+   MHz on seed 1 of variant A. The lane regions of variant B bind core cells
+   only, since with them variant A missed state_clk on two of three routed
+   seeds.
+2. Every seed of both variants placed and routed with the floorplans of
+   eea9c2c and eaf3c98. With the floorplan of 78e5e97, seed 4 of variant A
+   and seeds 1 and 3 of variant B stalled in the strict legalisation of the
+   static placer. scripts/flow_legalise_probe.sh, which reads the sites of
+   the bound flip-flops of a running placer through gdb, showed that the 170
+   rule word flip-flops of the rule loader displaced each other without end
+   there (specification, section 12.3), and since eaf3c98 they follow by
+   wirelength. The stall of seed 4 of variant B in round 2 (floorplan of
+   101358f) was not traced, and the legaliser itself still has no limit, so
+   another group of bound flip-flops with common inputs and a solver
+   position far from its region could stall it again. flow/pnr.sh ends a run
+   after 30 minutes without a new log line. A run whose clocks miss is
+   packed by flow/pnr.sh and ends as a failure.
+3. The committed seed was moved from 1 to 2 (5e5d3ad) because seed 1 stalled
+   in placement in variant B, before the results of seeds 1 and 2 were
+   known, and it was not changed since. The release run of 1.0
+   (runs/release-1.0.md) was made in three clones as the floorplan and the
+   reference model changed during it. The models, rate runs, netlist run,
+   four-state run and coverage ran at eea9c2c, whose inputs to these stages
+   equal those of the release commit 8bf3b75 but for the reference model
+   merge, shown to generate identical cases. Round 5 placed the netlists of
+   that run with the floorplan of eaf3c98. Round 4 missed core_clk on the
+   committed seed of variant B, which is why round 5 was made.
 4. The 2 µs latency limit is met by derivation (specification, section
    10.4) in the cases derived there: the youngest of eight frames that end
    together, each hitting in its secondary bucket and moving home, with a
@@ -219,8 +230,9 @@ What is met and what is open is summarized in the following table.
    98.8% of the usable figure by derivation. In the keyed rate runs of
    ee1b753 the bank of variant B was 81.7% busy at 6.174 words per lookup,
    the state engine took up to 86 state cycles and the worst probe 1,891.4
-   ns (runs/rate-runs.md, section 14). The release runs of 7196ffd include
-   the changes, and the directed cases gave the same figures on its RTL
+   ns (runs/rate-runs.md, section 14), and the release run of 1.0 gave
+   the same figures. The release runs of 7196ffd include the changes, and
+   the directed cases gave the same figures on its RTL
    (runs/test-suite.md, section 14). The derivation does not cover engine
    starts more than one core cycle apart, a step meeting a full burst or
    migration searches that have waited 96 cycles before the burst.
@@ -252,9 +264,9 @@ What is met and what is open is summarized in the following table.
    sram_clk lag of 2.5 ns (81°, 7a5a728), the least being 0.221 ns on
    the read capture, 0.272 ns on the write data setup and 0.466 ns on
    the address setup. The output enable of the data pins is the tristate
-   register of each I/O cell (8dd154d), which the packed netlist of
-   variant A shows for 72 of 72 pins (runs/io-registers.md). Variant B
-   was not packed. These margins rest on the assumed SRAM, skew and
+   register of each I/O cell (8dd154d), which every routed run of both
+   variants in the release run shows for 72 of 72 pins
+   (runs/io-registers.md). These margins rest on the assumed SRAM, skew and
    board figures. A part with tCO above 3.421 ns or a skew above 0.721
    ns breaks the read capture, and no other PLL step lies inside the
    window of 2.228 to 2.721 ns. The enable of a write data cycle lines
@@ -282,33 +294,21 @@ What is met and what is open is summarized in the following table.
    on reasoning and were not simulated. The cases top_state_reset_secret,
    top_state_reset_config and top_limiter_off check these outcomes in both
    variants.
-9. make check misses its aim of about 20 minutes and, by prediction, its
-   25-minute limit. A clean clone of 9aae2c7 passed all 148 tests in 46
-   min 19 s on ten cores beside four place-and-route runs, with 293.3 min
-   of user CPU (runs/test-suite.md, section 14). The CI run of c17b3ac on 15 cores took 47 min 35 s
-   with its tool setup (runs/test-suite.md, section 12). Most of the
-   simulation time went to the testbench models, not the design: every
-   timed wakeup of the testbench resolved the 72 SRAM data pads, and each
-   link partner woke twice per RXC half period also when idle. With the
-   models of d07f7df and d9ba23d, top_gate_smoke.b took 397.7 s of CPU
-   against 740.6 s on the same cores with identical logs, and the
-   simulation of unit.state_engine_second 263.6 s against about 940 s.
-   The three state engine unit tests that run one testbench share one
-   build (runs/test-suite.md, section 13). make check of a clean clone of
-   d9ba23d ended with 148 passed, 0 failed in 139 min 53 s on cores 8 to
-   11 beside place-and-route runs, with 331.3 min of user CPU. On that
-   load the old testbench took 740.6 s for top_gate_smoke.b against 455.2
-   s in the file the run replaced, so the new tests/durations.tsv holds
-   slow figures. scripts/ci_schedule.py replays them on 15 jobs to 37 min
-   23 s, and to 34 min 37 s with the case and snapshot tests at their
-   simulation CPU time; on 4 jobs it gives 139 min 34 s against the 139
-   min 53 s measured. No run on 15 idle cores was made. The longest chain
-   by CPU time is unit.state_engine followed by fault.F07, 22 min 6 s,
-   since the faulty copy builds both state engine binaries again. Eight
-   bring-up snapshots (tests/tb/README.rst, section 9) serve most case
-   tests, and the remaining case time is mostly in the case tests with
-   their own bring-up and in the cases that run a second full scrub after
-   their own state reset.
+9. make check misses its aim of about 20 minutes and its 25-minute limit. A
+   clean clone of 449cd0b passed all 148 tests in 32 min 46 s on 15 cores
+   beside one to three placements, and the CI run of that commit took 32 min
+   29 s with its tool setup (runs/test-suite.md, section 15). The release
+   commit 8bf3b75 passed in 38 min 38 s beside place-and-route runs (section
+   16). Three changes were made against the time: the bring-up snapshots
+   (section 7), the shorter bring-ups and the schedule replay (section 10),
+   and the cheaper testbench models (section 13), and the merge of the
+   reference model took about 600 s of CPU off the generation of
+   case.top_new_secret.b. The wall time now follows the summed test time
+   divided by 15: 486.4 min at 449cd0b, of which the 83 case runs took 299.7
+   min and 242.9 min of simulation CPU time, and the 23 cases with a
+   bring-up of their own 157.1 min. Their first script lines differ from
+   every snapshot, so each would need a snapshot of its own, and which of
+   them share their lines was not worked out.
 10. nextpnr checks hold only for register paths inside one clock, with no
     clock skew on the global clocks and no I/O paths (runs/hold-check.md),
     and every routed run of 2dec85a, f4a25b9 and 96cf25c passes it. Line

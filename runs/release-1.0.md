@@ -1,24 +1,42 @@
-# Release run of 6e2bee7
+# Release run of 1.0
 
 ## 1 What was run
 
-Commit 6e2bee7 holds the last RTL change before the release. It was cloned
-twice onto this machine, each clone with an empty build folder, and the
-release run was made from the two clones side by side:
+Release 1.0 is commit 8bf3b75. Its RTL is that of 7196ffd, its floorplan
+that of eaf3c98, and its test suite that of 449cd0b with the faster merge of
+the reference model. The release run was made in three clones of this
+machine, each with an empty build folder, as the commits changed during
+the run:
 
-    git clone <repository> r10 && cd r10
-    taskset -c 8-14 make -k -j7 model rate gate fourstate coverage
-    taskset -c N flow/pnr.sh A|B full S        # S = 1 to 4, one core each
+    git clone <repository> r20 && cd r20            # eea9c2c
+    make -k -j5 model rate fourstate coverage
+    make -j2 synth-a synth-b
+    taskset -c N flow/pnr.sh A|B full S             # S = 1 to 4, round 4
+    nice -n 10 python3 tests/gate/run_gate.py --variants A B --case top_gate_smoke --jobs 4 --no-synth
 
-    git clone <repository> r10c && cd r10c
-    taskset -c 3,5,7 env -i PATH=/usr/local/bin:/usr/bin:/bin HOME=<empty> bash .ci/run
+    git clone <repository> r21 && cd r21            # eaf3c98
+    cp -a ../r20/build/synth-a ../r20/build/synth-b build/
+    flow/pnr.sh A|B full S                          # S = 1 to 4, round 5
 
-The first command is make results without its last target, pnr-seeds,
-whose eight runs were started by hand as that target starts them, so that
-each could be given a core of its own. The second clone ran the CI entry
-point, which installs the tools and runs make check. Synthesis started at
-09:15 UTC, and the run was stopped at 14:40 UTC, at the end of the
-working session.
+    git clone <repository> r22 && cd r22            # 8bf3b75
+    env -i PATH=... HOME=<empty> bash -c 'time bash .ci/run'
+
+The first clone ran make results. Its pnr-seeds target was started by hand
+as the target starts it, so that each run had a core of its own, and the
+netlist run was started after synthesis with the netlists of that clone,
+as make gate takes them when they are up to date. Its place-and-route runs
+are round 4 of runs/pnr-release.md. Because round 4 missed core_clk on the
+committed seed of variant B, the floorplan was changed in eaf3c98, and the
+second clone placed and routed the same netlists again (round 5). The third
+clone ran the CI entry point on the release commit.
+
+The stages of the first clone other than pnr-seeds read no file that
+changed between eea9c2c and 8bf3b75 but tests/refmodel/product.py, whose
+new merge generates the same stimulus and expected outcomes for all 83 case
+runs (runs/test-suite.md, section 15). Their results stand for the release
+commit on that ground, not by a run of it. The first clone started at 04:25
+UTC, its make results ended at 07:23, and the third clone ran from 07:23
+to 08:02.
 
 ## 2 Results
 
@@ -26,42 +44,28 @@ The results are given in the following table against their targets.
 
 | Item | Target | Result | Record |
 |---|---|---|---|
-| Models (make model) | no error, under 5 min | pass; state pipeline 977,148 states in 54 s; load and commit model no error; placement model within 0.1% refused | runs/state-pipeline-model.md |
-| Rate runs, 64 bytes, keyed secret | line rate served, no unexplained loss, probes under 2 µs | pass; A 8,928,400/s, worst probe 1,630.5 ns; B 11,904,800/s, worst probe 1,891.4 ns, bank 81.7% busy, 6.174 words per lookup, engine worst 86 state cycles | runs/rate-runs.md |
+| Models (make model) | no error, under 5 min | pass; state pipeline 977,148 states in 58 s; load and commit model 59,007 states, no error; placement model within 0.1% refused in every run | runs/state-pipeline-model.md |
+| Rate runs, 64 bytes, keyed secret | line rate served, no unexplained loss, probes under 2 µs | pass; A 8,928,400/s, worst probe 1,630.5 ns, engine worst 66 state cycles; B 11,904,800/s, worst probe 1,891.4 ns, bank 81.7% busy, 91.5% efficiency, 6.174 words per lookup, engine worst 86 state cycles | runs/rate-runs.md |
 | Rate runs, mixed sizes up to 2,000 bytes | as above | pass; A 1,460,200/s, worst probe 1,509.8 ns; B 2,004,000/s, worst probe 1,727.9 ns | runs/rate-runs.md |
-| Netlist run (make gate) | passes | pass; A 2,747 s, B 3,535 s | runs/gate-smoke.md |
-| Four-state run (make fourstate) | no unknown control output | pass; A 1,139 µs in 3,445 s, B 8,039 µs in 10,009 s | runs/fourstate.md |
-| Line coverage (make coverage) | 90% merged, every file 80% | 98.1% merged over 83 case runs (A 97.7%, B 97.0%), lowest rx_mac.v 84.9%; 275 min of wall time | runs/coverage.md |
-| Variant A, seeds 1 to 4 | every clock and hold on the committed seed and one other | not met; seed 3 meets every clock and hold, seed 1 misses tx_clk (123.50 MHz), seed 4 state_clk (86.90 MHz), committed seed 2 stalled in legalisation | runs/pnr-release.md |
-| Variant B, seeds 1 to 4 | as above | not met; no seed finished router1 in about 17,000 s (17,921 to 66,691 arcs left) | runs/pnr-release.md |
-| make check | every test passes | not finished; 48 of 148 tests had ended on three shared cores at the stop, none failed | this record |
+| Netlist run (make gate) | passes | pass; A 2,513 s, B 3,421 s, each with its wrong-frame check caught | runs/gate-smoke.md |
+| Four-state run (make fourstate) | no unknown control output | pass; A 1,139.13 µs in 1,734 s, B 8,038.65 µs in 10,098 s, 0 pin errors, 0 SRAM model errors after the state release | runs/fourstate.md |
+| Line coverage (make coverage) | 90% merged, every file 80% | 98.1% merged over 83 case runs (A 97.7%, B 97.0%), lowest rx_mac.v 84.9%; 178.1 min of wall time, 14.56 h summed | runs/coverage.md |
+| Variant A, seeds 1 to 4 | every clock and hold on the committed seed and one other | met in round 5 on every seed; seed 2 (core 107.61, tx 129.55, state 98.30, RX 135.39 MHz or more) seed 4 (110.17, 136.93, 94.80, 142.59), seed 1 (105.17, 146.69, 99.47, 132.68) and seed 3 (115.97, 141.10, 98.54, 134.23), all four seeds | runs/pnr-release.md |
+| Variant B, seeds 1 to 4 | as above | met in round 5; seed 2 (116.25, 136.24, 100.61, 138.43), seed 3 (114.76, 126.44, 98.75, 136.11) and seed 4 (109.08, 129.92, 95.68, 148.08); seed 1 misses tx_clk at 118.34 MHz | runs/pnr-release.md |
+| Hold, crossings, I/O registers | 0 violations, every crossing in bound, every pin in its I/O cell | every routed run of rounds 4 and 5: 0 hold violations, 61 crossings within bounds, 185 RGMII and SRAM pins registered in their I/O cells, 72 of 72 SRAM data output enables in their tristate registers | runs/pnr-release.md, runs/io-registers.md |
+| make check | every test passes | 148 passed, 0 failed in 38 min 38 s on 15 cores beside up to six place-and-route runs | runs/test-suite.md, section 16 |
 
 The figures of the models, the rate runs, the coverage and the four-state
-run are the same as those of ee1b753, whose RTL is that of 6e2bee7. The
-netlist and four-state runs took two to four times their times of
-ee1b753 because they shared the machine with eight place and route runs.
+run are those of ee1b753 and 6e2bee7, whose RTL and test cases give the
+same results.
 
 ## 3 Not met and not run
 
-The release is not declared. Neither variant meets the release condition
-of the committed seed and one other seed, and make check did not end in
-the working session. Variant B did not route in its session. The stall of
-the committed seed of variant A, the two missed paths of variant A and the
-routing time of variant B are described in runs/pnr-release.md, sections
-4 and 5. make check was not measured on 15 idle cores, because the eight
-place and route runs held the machine for the whole session.
-
-## 4 Changes after this run
-
-The RTL changed after this run, in 138e944 (the tx_clk pairing compare
-and the state_clk grant chain, both keeping every cycle) and in 2678b6a
-(the registered ARP compare of the header parser), and the floorplan lets
-the flip-flops of carry-chain and LUT-RAM clusters follow. The figures
-above are those of 6e2bee7. make check passed on a clean clone of 138e944
-(148 of 148 tests), and at 2678b6a it failed only the planted fault F13
-and the check of the fault table, which the commit after it fixes
-(runs/test-suite.md, section 12), and
-the place-and-route rounds of both commits are recorded in
-runs/pnr-release.md. The models, rate, netlist, four-state and coverage
-runs were not repeated on 2678b6a, so a release run of the release commit
-is still needed.
+Seed 1 of variant B misses tx_clk in round 5, on the verdict FIFO path of
+runs/pnr-release.md, section 2. make check took 38 min 38 s
+beside the place-and-route runs and 32 min 46 s on 15 cores at 449cd0b,
+against the 25-minute limit (runs/test-suite.md, sections 15 and 16). The
+release commit was not run through make results in one clone, as
+section 1 describes, and no bitstream was loaded into a device. The
+netlist run, the four-state run and the place-and-route runs shared the
+machine, so their run times are not those of a run alone.
