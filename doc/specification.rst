@@ -1937,7 +1937,10 @@ The directed cases were measured again in make check of a clean clone of
 9aae2c7, whose RTL is that of the release runs at 7196ffd (runs/test-suite.md,
 section 14). Every case gave the figure of the 5e6efb0 column where it was
 run there and of the 081b9fd column otherwise, to 0.1 ns, in both
-variants. The rate runs were not repeated on 7196ffd.
+variants. The keyed rate runs of the release run of 1.0, on the RTL of
+7196ffd, gave worst probes of 1,630.5 ns (A) and 1,891.4 ns (B) at 64
+bytes and 1,509.8 ns and 1,727.9 ns with mixed sizes, the figures of
+ee1b753 (runs/release-1.0.md).
 
 Every directed case and every rate-run probe meets the limit of 2 µs in
 both variants. The aligned hits in S with moves home take 1,831.5 ns in
