@@ -90,6 +90,13 @@ module state_stash #(
         full_now  <= &valid;
     end
 
+    // The sweep registers its marks in the edge that moves scan_index on, so
+    // each mark applies to the index of the cycle before.
+    reg [INDEX-1:0] mark_index;
+
+    always @(posedge clk)
+        mark_index <= scan_index;
+
     assign full = full_now;
 
     always @(posedge clk) begin
@@ -108,9 +115,9 @@ module state_stash #(
                 passed_secondary[free_slot] <= 1'b0;
             end
             if (mark_primary)
-                passed_primary[scan_index] <= 1'b1;
+                passed_primary[mark_index] <= 1'b1;
             if (mark_secondary)
-                passed_secondary[scan_index] <= 1'b1;
+                passed_secondary[mark_index] <= 1'b1;
             if (set_retry) begin
                 retry[scan_index]            <= 1'b1;
                 passed_primary[scan_index]   <= 1'b0;
