@@ -466,6 +466,10 @@ module rule_loader #(
     reg [15:0] expected_count;
     reg        commit_accept;
 
+    // The strobe writes the committed rule state, which has no reset, so it
+    // needs a known value before the first reset edge.
+    initial commit_accept = 1'b0;
+
     wire busy = checking | (bytes_left != 3'd0) | write_pending;
 
     always @(posedge clk or posedge rst)
@@ -540,6 +544,9 @@ module rule_loader #(
     wire [31:0]            check_crc_next;
 
     wire [7:0] active_default = bank_select ? default_forward_bank1 : default_forward_bank0;
+
+    // Configuration value, as for commit_accept
+    initial check_fail = 1'b0;
 
     assign checking     = (check_state != CHECK_IDLE);
     assign check_failed = check_fail;
