@@ -1343,7 +1343,14 @@ module state_engine #(
                                          - (events[7] ? 18'd1 : 18'd0);
         end
 
-    assign scrubbing    = bypass;
+    // The level leaves for the core from one flip-flop, because pending and
+    // running swap in one edge at a scrub start and their OR can glitch.
+    reg scrubbing_level;
+
+    always @(posedge state_clk)
+        scrubbing_level <= bypass;
+
+    assign scrubbing    = scrubbing_level;
     assign live_entries = live_count;
 
     // ------------------------------------------------------------------------
