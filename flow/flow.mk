@@ -9,7 +9,7 @@
 SEED ?= 2
 
 .PHONY: lint synth-a synth-b pack-a pack-b pnr-a pnr-b pnr-seeds pinplan pll-check \
-        crossings-a crossings-b io-registers-a io-registers-b
+        crossings-a crossings-b sources-a sources-b io-registers-a io-registers-b
 
 # ----------------------------------------------------------------------------
 # Lint
@@ -101,3 +101,13 @@ crossings-a:
 
 crossings-b:
 	$(PYTHON) scripts/flow_crossings.py build/pnr-b-seed$(SEED)/nextpnr.log
+
+# ----------------------------------------------------------------------------
+# Synchronizer sources of the RTL
+# ----------------------------------------------------------------------------
+
+sources-a sources-b: sources-%:
+	mkdir -p build/elaborate-$*
+	VARIANT=$(shell echo $* | tr a-z A-Z) ELABORATE_OUT=build/elaborate-$* \
+	    yosys -q -c flow/elaborate.tcl > build/elaborate-$*/yosys.log 2>&1
+	$(PYTHON) scripts/flow_crossings.py --sources build/elaborate-$*/hcfw_top_rtl.json

@@ -10,6 +10,7 @@ crossing kind."""
 
 import argparse
 import glob
+import json
 import os
 import re
 import sys
@@ -514,15 +515,181 @@ def report(log_path, paths, constants, core_period, out):
 
 
 # ----------------------------------------------------------------------------
+# Synchronizer sources
+# ----------------------------------------------------------------------------
+
+# Cells whose output changes only at a clock edge
+FLOP_CELLS = {"$dff", "$dffe", "$adff", "$adffe", "$sdff", "$sdffe", "$sdffce", "$aldff",
+              "$aldffe", "$dffsr", "$dffsre", "$ff", "TRELLIS_FF", "IDDRX1F", "OFS1P3BX"}
+
+# Cells with one input, which cannot glitch on skew between inputs
+PASS_CELLS = {"$not": "A", "$pos": "A", "$buf": "A", "DELAYG": "A"}
+
+# Hard-block outputs that are registered inside the block
+BLOCK_OUTPUTS = {("EHXPLLL", "LOCK"), ("TRELLIS_IO", "O")}
+
+
+def base_name(module_type):
+    """Module name of a derived module such as $paramod\\sync_bit\\STAGES=2."""
+    if module_type.startswith("$paramod"):
+        return module_type.split("\\")[1]
+    return module_type
+
+
+class Netlist:
+    """Hierarchical yosys JSON netlist with the driver of every bit."""
+
+    def __init__(self, path):
+        with open(path) as handle:
+            self.modules = json.load(handle)["modules"]
+        self.drivers = {}
+        for name, module in self.modules.items():
+            drivers = {}
+            for port, body in module["ports"].items():
+                if body["direction"] == "input":
+                    for index, bit in enumerate(body["bits"]):
+                        drivers[bit] = ("input", port, index)
+            for cell_name, cell in module["cells"].items():
+                directions = cell.get("port_directions", {})
+                for port, bits in cell["connections"].items():
+                    if directions.get(port) == "output" or (cell["type"], port) in BLOCK_OUTPUTS:
+                        for index, bit in enumerate(bits):
+                            drivers[bit] = ("cell", cell_name, port, index)
+
+            # The read side of an inout port is the port itself, whatever
+            # drives it as an output
+            for port, body in module["ports"].items():
+                if body["direction"] == "inout":
+                    for index, bit in enumerate(body["bits"]):
+                        drivers[bit] = ("input", port, index)
+            self.drivers[name] = drivers
+        self.names = {}
+        for name, module in self.modules.items():
+            names = {}
+            for net, body in sorted(module["netnames"].items(), key=lambda item: item[1]["hide_name"]):
+                for index, bit in enumerate(body["bits"]):
+                    label = net if len(body["bits"]) == 1 else "%s[%d]" % (net, index)
+                    names.setdefault(bit, label)
+            self.names[name] = names
+        self.top = next((name for name, module in self.modules.items()
+                         if module["attributes"].get("top") not in (None, 0, "0",
+                                                                    "00000000000000000000000000000000")),
+                        None)
+        if self.top is None:
+            raise CrossingError("%s names no top module" % path)
+
+    def source(self, module, bit, stack):
+        """Kind and description of what drives bit of module; stack holds the
+        (module, cell) instances above it."""
+        seen = []
+        while True:
+            if bit in ("0", "1", "x", "z"):
+                return "constant", "constant %s" % bit, seen
+            driver = self.drivers[module].get(bit)
+            if driver is None:
+                return "logic", "undriven net in %s" % base_name(module), seen
+            if driver[0] == "input":
+                _, port, index = driver
+                if not stack:
+                    return "pin", "pin %s[%d]" % (port, index), seen
+                module, cell_name = stack[-1]
+                stack = stack[:-1]
+                bit = self.modules[module]["cells"][cell_name]["connections"][port][index]
+                continue
+            _, cell_name, port, index = driver
+            cell = self.modules[module]["cells"][cell_name]
+            kind = cell["type"]
+            if kind in self.modules:
+                stack = stack + [(module, cell_name)]
+                module = kind
+                bit = self.modules[module]["ports"][port]["bits"][index]
+                continue
+            net = self.names[module].get(cell["connections"][port][index], cell_name)
+            where = "%s %s in %s" % (kind, net, base_name(module))
+            if kind in FLOP_CELLS:
+                return "flip-flop", where, seen
+            if (kind, port) in BLOCK_OUTPUTS:
+                return "block", where, seen
+            if kind in PASS_CELLS and len(cell["connections"][PASS_CELLS[kind]]) == \
+                    len(cell["connections"][port]):
+                seen.append(kind)
+                bit = cell["connections"][PASS_CELLS[kind]][index]
+                continue
+            return "logic", where, seen
+
+    def synchronizers(self):
+        """(instance path, module, stack, d bits) of every sync_bit below the top."""
+        found = []
+        pending = [(self.top, "", [])]
+        while pending:
+            module, path, stack = pending.pop()
+            for cell_name, cell in sorted(self.modules[module]["cells"].items()):
+                kind = cell["type"]
+                if kind not in self.modules:
+                    continue
+                child = (path + "." if path else "") + cell_name
+                if base_name(kind) == "sync_bit":
+                    found.append((child, module, stack, cell["connections"]["d"]))
+                else:
+                    pending.append((kind, child, stack + [(module, cell_name)]))
+        return sorted(found)
+
+
+def check_sources(netlist_path, out):
+    """Fails every synchronizer whose input is not a flip-flop, a pin or a
+    registered hard-block output."""
+    netlist = Netlist(netlist_path)
+    synchronizers = netlist.synchronizers()
+    if not synchronizers:
+        raise CrossingError("no sync_bit instance below %s" % netlist.top)
+    out.write("## Synchronizer sources of %s\n\n" % netlist_path)
+    out.write("| Synchronizer | Source | Through | Result |\n|---|---|---|---|\n")
+    failures = 0
+    tally = {}
+    for path, module, stack, bits in synchronizers:
+        for bit in bits:
+            kind, where, through = netlist.source(module, bit, stack)
+            pointer = path.rsplit(".", 1)[-1] in POINTER_SYNCHRONIZERS
+            result = "pass"
+            if kind == "logic":
+                result = "FAIL"
+            elif pointer and kind != "flip-flop":
+                result = "FAIL"
+            failures += result == "FAIL"
+            tally[kind] = tally.get(kind, 0) + 1
+            out.write("| `%s` | %s: %s | %s | %s |\n" % (path, kind, where,
+                                                        ", ".join(through) or "-", result))
+            if result == "FAIL":
+                out.write("FAIL: %s fed from %s, no flip-flop\n" % (path, where))
+    out.write("\nsources: %s\n" % ", ".join("%d %s" % (count, kind)
+                                             for kind, count in sorted(tally.items())))
+    out.write("synchronizers: %d, %d fail\n" % (len(synchronizers), failures))
+    return failures
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("log", help="nextpnr log of a routed run")
+    parser.add_argument("log", nargs="?", help="nextpnr log of a routed run")
     parser.add_argument("--root", default=ROOT, help="tree whose RTL and constraints apply")
+    parser.add_argument("--sources", metavar="JSON",
+                        help="check the synchronizer sources of a yosys JSON netlist instead")
     arguments = parser.parse_args()
     root = os.path.abspath(arguments.root)
+
+    if arguments.sources:
+        try:
+            failures = check_sources(arguments.sources, sys.stdout)
+        except (CrossingError, OSError, KeyError, ValueError) as error:
+            print("FAIL: %s" % error)
+            print("synchronizers: not checked")
+            return 1
+        return 1 if failures else 0
+    if arguments.log is None:
+        parser.error("a nextpnr log or --sources is needed")
 
     try:
         design    = read_design(root)
