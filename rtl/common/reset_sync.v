@@ -13,6 +13,10 @@ module reset_sync #(
 
     (* async_reg = "true" *) reg [STAGES-1:0] chain;
 
+    // The chain starts asserted, as its reset value, so every domain starts
+    // in reset and no flip-flop with a reset runs on its start value.
+    initial chain = {STAGES{1'b1}};
+
     always @(posedge clk or posedge rst_in)
         if (rst_in)
             chain <= {STAGES{1'b1}};

@@ -15,6 +15,10 @@ module sync_bit #(
 
     (* async_reg = "true" *) reg [STAGES-1:0] chain;
 
+    // The configuration value equals the reset value, so a simulation from
+    // any start state agrees with the device before the first reset edge.
+    initial chain = {STAGES{RESET_VALUE}};
+
     always @(posedge clk or posedge rst)
         if (rst)
             chain <= {STAGES{RESET_VALUE}};

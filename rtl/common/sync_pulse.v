@@ -25,6 +25,9 @@ module sync_pulse (
     wire toggle_dst;
     reg  toggle_last;
 
+    // Configuration value equal to the reset value, as in sync_bit
+    initial toggle_last = 1'b0;
+
     sync_bit #(.STAGES(2)) sync_toggle (
         .clk (dst_clk),
         .rst (dst_rst),

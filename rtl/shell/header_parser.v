@@ -374,6 +374,12 @@ module header_parser (
     reg l4_valid;
     wire frame_last = in_valid & in_end;
 
+    // Configuration values equal to the reset values
+    initial begin
+        frame_end    = 1'b0;
+        frame_status = STATUS_GOOD;
+    end
+
     always @(posedge rx_clk or posedge rx_rst)
         if (rx_rst) begin
             frame_valid  <= 1'b0;

@@ -248,6 +248,12 @@ module host_regs #(
 
     wire snapshot_running = (snapshot_settle != 4'd0) | (snapshot_count != 7'd0);
 
+    // Configuration values equal to the reset values
+    initial begin
+        snapshot_clear = 1'b0;
+        snapshot_pulse = 1'b0;
+    end
+
     always @(posedge clk or posedge rst)
         if (rst) begin
             snapshot_clear  <= 1'b0;
@@ -325,6 +331,9 @@ module host_regs #(
     wire port_up_changed = (port_up_primed == 2'd3) & (port_up != port_up_last);
 
     wire [5:0] irq_status = {irq_events[5:4], drop_log_waiting != 9'd0, irq_events[2:0]};
+
+    // Configuration value equal to the reset value
+    initial host_irq_n = 1'b1;
 
     always @(posedge clk or posedge rst)
         if (rst) begin

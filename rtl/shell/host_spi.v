@@ -97,6 +97,12 @@ module host_spi (
     wire read_prefetch = bit_taken & (stage == STAGE_READ)   & (bit_next == 5'd24);
     wire read_boundary = bit_taken & (stage == STAGE_READ)   & (bit_next == 5'd0);
 
+    // Configuration values equal to the reset values
+    initial begin
+        bus_address = 16'd0;
+        bus_write   = 1'b0;
+    end
+
     always @(posedge clk or posedge rst)
         if (rst) begin
             active         <= 1'b0;
@@ -185,6 +191,9 @@ module host_spi (
     // has sampled the previous bit, which leaves most of the SCK period as
     // setup time for the next rise.
     reg [31:0] shift_out;
+
+    // Configuration value equal to the reset value
+    initial shift_out = 32'd0;
 
     always @(posedge clk or posedge rst)
         if (rst)

@@ -54,6 +54,9 @@ module mdio_master #(
 
     wire accept = start & ~busy & ((op == OP_WRITE) | (op == OP_READ));
 
+    // Configuration value equal to the reset value
+    initial mdc = 1'b0;
+
     always @(posedge clk or posedge rst)
         if (rst) begin
             busy      <= 1'b0;

@@ -278,6 +278,9 @@ module rule_loader #(
     reg format_error;
     reg overflow;
 
+    // Configuration value equal to the reset value
+    initial image_default = 8'd0;
+
     always @(posedge clk or posedge rst)
         if (rst) begin
             magic_error   <= 1'b0;
@@ -396,6 +399,9 @@ module rule_loader #(
 
     wire write_issue = write_pending & (guard_count == 12'd0);
 
+    // Configuration value equal to the reset value
+    initial lane_write_enable = 16'd0;
+
     always @(posedge clk or posedge rst)
         if (rst) begin
             write_pending      <= 1'b0;
@@ -439,6 +445,9 @@ module rule_loader #(
         .data    (byte_in),
         .crc_out (load_crc_next)
     );
+
+    // Configuration value equal to the reset value
+    initial trailer = 32'd0;
 
     always @(posedge clk or posedge rst)
         if (rst) begin

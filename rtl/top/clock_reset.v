@@ -239,6 +239,9 @@ module clock_reset #(
 
     reg [17:0] phy_count;
 
+    // Configuration value equal to the reset value
+    initial phy_reset_n = 2'b00;
+
     always @(posedge clk_ref or posedge ref_rst)
         if (ref_rst) begin
             phy_count   <= 18'd0;

@@ -986,6 +986,9 @@ module hcfw_top #(
         .q   (rules_valid_ref)
     );
 
+    // Configuration value equal to the reset value
+    initial status_led = 4'b0000;
+
     always @(posedge clk_ref or posedge ref_rst)
         if (ref_rst) begin
             heartbeat_count <= 9'd0;
