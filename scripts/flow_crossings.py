@@ -528,6 +528,17 @@ PASS_CELLS = {"$not": "A", "$pos": "A", "$buf": "A", "DELAYG": "A"}
 # Hard-block outputs that are registered inside the block
 BLOCK_OUTPUTS = {("EHXPLLL", "LOCK"), ("TRELLIS_IO", "O")}
 
+# Output pins of the device primitives, which carry no port directions
+PRIMITIVE_OUTPUTS = {
+    "EHXPLLL":    ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3", "LOCK", "INTLOCK", "REFCLK",
+                   "CLKINTFB"),
+    "IDDRX1F":    ("Q0", "Q1"),
+    "ODDRX1F":    ("Q",),
+    "OFS1P3BX":   ("Q",),
+    "TRELLIS_IO": ("O",),
+    "DELAYG":     ("Z",),
+}
+
 
 def base_name(module_type):
     """Module name of a derived module such as $paramod\\sync_bit\\STAGES=2."""
@@ -550,9 +561,13 @@ class Netlist:
                     for index, bit in enumerate(body["bits"]):
                         drivers[bit] = ("input", port, index)
             for cell_name, cell in module["cells"].items():
+                primitive = PRIMITIVE_OUTPUTS.get(cell["type"])
+                if primitive is not None:
+                    cell["port_directions"] = {port: "output" if port in primitive else "input"
+                                               for port in cell["connections"]}
                 directions = cell.get("port_directions", {})
                 for port, bits in cell["connections"].items():
-                    if directions.get(port) == "output" or (cell["type"], port) in BLOCK_OUTPUTS:
+                    if directions.get(port) == "output":
                         for index, bit in enumerate(bits):
                             drivers[bit] = ("cell", cell_name, port, index)
 

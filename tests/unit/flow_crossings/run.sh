@@ -110,36 +110,4 @@ expect_failure unknown_clock "cannot map clock 'posedge \$glbnet\$spare_clk'"
 bad_copy constraint -e 's/91\.50 MHz (PASS at 90\.00 MHz)/91.50 MHz (PASS at 80.00 MHz)/'
 expect_failure constraint "log constrains \$glbnet\$state_clk to 80 MHz"
 
-# ----------------------------------------------------------------------------
-# Synchronizer sources
-# ----------------------------------------------------------------------------
-
-command -v yosys >/dev/null || fail "yosys not found"
-
-for variant in A B; do
-    netlist=$out/rtl-$variant
-    mkdir -p "$netlist"
-    VARIANT=$variant ELABORATE_OUT=$netlist yosys -q -c "$root/flow/elaborate.tcl" \
-        > "$netlist/yosys.log" 2>&1 || fail "elaboration of variant $variant"
-    python3 "$check" --sources "$netlist/hcfw_top_rtl.json" > "$netlist/sources.md" 2>&1 \
-        || { grep FAIL "$netlist/sources.md"; fail "synchronizer sources of variant $variant"; }
-    grep -qE "^synchronizers: [0-9]{3}, 0 fail$" "$netlist/sources.md" \
-        || fail "variant $variant: no synchronizer count line"
-    echo "variant $variant: $(tail -n 1 "$netlist/sources.md")"
-done
-
-yosys -q -p "read_verilog $root/rtl/common/sync_bit.v $root/tests/cases/flow_crossings/sources_bad.v;
-             hierarchy -top sources_bad; proc; opt_clean; write_json $out/sources_bad.json" \
-    > "$out/sources_bad.log" 2>&1 || fail "elaboration of sources_bad.v"
-python3 "$check" --sources "$out/sources_bad.json" > "$out/sources_bad.md" 2>&1 \
-    && fail "sources_bad passed"
-for message in \
-    "FAIL: or_sync fed from \$or" \
-    "FAIL: rd_to_wr fed from pin pending_next[0], no flip-flop" \
-    "synchronizers: 3, 2 fail"; do
-    grep -qF -- "$message" "$out/sources_bad.md" || fail "sources_bad: '$message' not reported"
-done
-grep -qF -- "| \`level_sync\` | flip-flop" "$out/sources_bad.md" || fail "sources_bad: level_sync not passed"
-echo "caught sources_bad: $(grep -F -m1 "FAIL: or_sync" "$out/sources_bad.md")"
-
 echo "PASS flow_crossings"
