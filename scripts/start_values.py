@@ -31,8 +31,12 @@ RESET_FLOPS = {"$adff", "$adffe", "$aldff", "$aldffe", "$dffsr", "$dffsre"}
 SYNC_FLOPS  = {"$sdff", "$sdffe", "$sdffce"}
 OTHER_FLOPS = {"$dff", "$dffe"} | SYNC_FLOPS
 
-# I/O registers and hard blocks, whose start values belong to their cell models
-BLOCKS = {"EHXPLLL", "IDDRX1F", "ODDRX1F", "OFS1P3BX", "TRELLIS_IO", "DELAYG"}
+# Hard blocks, whose start values belong to their cell models
+BLOCKS = {"EHXPLLL", "IDDRX1F"}
+
+# Output registers and pads pass their inputs to the pins at the first edge
+PIN_CELLS = {"ODDRX1F": ("D0", "D1"), "OFS1P3BX": ("D", "SP"), "TRELLIS_IO": ("I", "T"),
+             "DELAYG": ("A",)}
 
 
 def start_value(netlist, module, bit):
@@ -301,6 +305,10 @@ def walk(netlist, origins, visited, findings, memo):
             work.append((kind, inner, stack + ((module, cell_name),), origin))
             continue
         if kind in BLOCKS or kind.startswith("$mem"):
+            continue
+        if kind in PIN_CELLS:
+            work.extend((module, source, stack, origin) for pin in PIN_CELLS[kind]
+                        for source in cell["connections"][pin])
             continue
         if kind in RESET_FLOPS or kind in OTHER_FLOPS:
             q = cell["connections"]["Q"][index]

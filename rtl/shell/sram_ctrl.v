@@ -53,6 +53,14 @@ module sram_ctrl #(
     reg [18:0] issue_address;
     reg [71:0] issue_data;
 
+    // The control DDR cells sample the command at the first state edge,
+    // before the synchronous reset has cleared it, so it starts idle.
+    initial begin
+        issue_valid   = 1'b0;
+        issue_write   = 1'b0;
+        issue_address = 19'd0;
+    end
+
     always @(posedge state_clk)
         if (state_rst) begin
             issue_valid   <= 1'b0;

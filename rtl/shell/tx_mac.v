@@ -48,9 +48,15 @@ module tx_mac (
     reg        word_present;
     reg [10:0] byte_count;
 
-    // The configuration value equals the reset value; it keeps the counter
-    // event known before the first reset edge in simulation.
-    initial frame_sent = 1'b0;
+    // The configuration values equal the reset values. They keep the counter
+    // event and the pins known before the first reset edge in simulation,
+    // where the output DDR cells sample the pin registers at that edge.
+    initial begin
+        txd        = 8'd0;
+        tx_en      = 1'b0;
+        tx_er      = 1'b0;
+        frame_sent = 1'b0;
+    end
 
     // gap_count holds the idle bytes already sent; the start cycle sends one
     // more.
