@@ -283,14 +283,14 @@ The findings are given in the following table.
 |     |          | show 256, so a full log      |                                  |                                          |
 |     |          | reads as empty.              |                                  |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
-| R23 | high     | Variant B, 64-byte frames at | Still open. The in-flight table  | Derivation of the specification, section |
-|     |          | line rate on every port:     | needs more slots, or the read    | 10.3, from the state engine unit test    |
-|     |          | 11.9M lookups per second     | round trip of a slot (registered | latencies. Top-level case                |
-|     |          | reach the state engine. Each | offer, grant and command,        | top_line_rate_64 passes, and it sends    |
-|     |          | of its 4 slots is busy for   | 7-cycle read) must shrink.       | lookups only on T and P, 6.0M per        |
-|     |          | the latency of its request,  |                                  | second, within the derived rate.         |
-|     |          | 41.5 state cycles for a hit  |                                  |                                          |
-|     |          | in P, so the engine serves   |                                  |                                          |
+| R23 | high     | Variant B, 64-byte frames at | Fixed. Revision 2 has 16 slots,  | Keyed rate runs at 64 bytes on the RTL   |
+|     |          | line rate on every port:     | and a lookup reads the state     | of ee1b753 and in the release run of     |
+|     |          | 11.9M lookups per second     | words of its bucket first (R44). | 1.0: A 8,928,400 and B 11,904,800        |
+|     |          | reach the state engine. Each | At the peak mix 16 slots serve   | lookups served per second, the rate      |
+|     |          | of its 4 slots is busy for   | up to 48.1M lookups per second   | offered, no frame lost that the model    |
+|     |          | the latency of its request,  | on an idle bank (Specification,  | forwards (runs/rate-runs.md, section 14, |
+|     |          | 41.5 state cycles for a hit  | section 10.3).                   | runs/release-1.0.md). Top-level case     |
+|     |          | in P, so the engine serves   |                                  | top_line_rate_64: passes.                |
 |     |          | at most 8.7M hits per        |                                  |                                          |
 |     |          | second. Variant A needs 4.4  |                                  |                                          |
 |     |          | slots. Requests back up and  |                                  |                                          |
@@ -298,28 +298,32 @@ The findings are given in the following table.
 |     |          | reception or for late        |                                  |                                          |
 |     |          | verdicts.                    |                                  |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
-| R24 | high     | An open that needs a move    | Still open. The job latency must | State engine unit cases of level-one and |
-|     |          | job keeps P and S until the  | be bounded, for example by       | level-two moves, measured with the trace |
-|     |          | job ends. The next frame of  | letting the slot release its     | option: pass functionally, latency not   |
-|     |          | its connection, or any frame | buckets at the verdict and       | checked.                                 |
-|     |          | of those buckets, waits for  | placing the entry as a           |                                          |
-|     |          | the whole job: 2.2 µs for    | maintenance write.               |                                          |
-|     |          | the level-1 case and 4.2 µs  |                                  |                                          |
-|     |          | for the level-2 case of the  |                                  |                                          |
-|     |          | unit test on an idle bank.   |                                  |                                          |
-|     |          | The job gets only spare bank |                                  |                                          |
-|     |          | cycles, so under load it     |                                  |                                          |
-|     |          | takes longer, up to about 15 |                                  |                                          |
-|     |          | cycles per job word.         |                                  |                                          |
+| R24 | high     | An open that needs a move    | Fixed for the wait on a whole    | State engine unit test, frames during a  |
+|     |          | job keeps P and S until the  | job. Revision 2 has no move job. | migration (60 cycles): passes. Top-level |
+|     |          | job ends. The next frame of  | Such an open goes into the stash | case top_state_stash_migration, both     |
+|     |          | its connection, or any frame | and releases its buckets at      | variants: passes, worst 1,345.4 ns (A)   |
+|     |          | of those buckets, waits for  | once, and a frame of its         | and 1,371.8 ns (B) (Specification,       |
+|     |          | the whole job: 2.2 µs for    | connection waits for at most one | section 10.7).                           |
+|     |          | the level-1 case and 4.2 µs  | step (R39). Still open for the   |                                          |
+|     |          | for the level-2 case of the  | bound. Frames of a stashed       |                                          |
+|     |          | unit test on an idle bank.   | connection during its migration  |                                          |
+|     |          | The job gets only spare bank | take 60 state cycles in the unit |                                          |
+|     |          | cycles, so under load it     | case, and the sum of worst       |                                          |
+|     |          | takes longer, up to about 15 | stages is 2,028 ns               |                                          |
+|     |          | cycles per job word.         | (Specification, section 10.4),   |                                          |
+|     |          |                              | so no derivation shows the 2 µs  |                                          |
+|     |          |                              | limit for them.                  |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
-| R25 | high     | Variant B at the peak of the | Still open. Grouping the writes  | Bank budget of the specification,        |
-|     |          | bank budget: the             | of a slot into consecutive       | section 10.3. No run has measured the    |
-|     |          | write-to-read idle cycle     | cycles and ordering reads before | achieved bank efficiency.                |
-|     |          | adds up to 14.6M idle cycles | writes would bring it to about   |                                          |
-|     |          | per second, 76.3M bank       | 73.6M, still above the usable    |                                          |
-|     |          | cycles per second against    | figure.                          |                                          |
-|     |          | 63.0M usable at the assumed  |                                  |                                          |
-|     |          | 70% efficiency.              |                                  |                                          |
+| R25 | high     | Variant B at the peak of the | Fixed. Writes are queued and     | Bank budget of the specification,        |
+|     |          | bank budget: the             | leave in bursts with one idle    | section 10.3 (derived). Keyed rate run   |
+|     |          | write-to-read idle cycle     | cycle after each, and a lookup   | of variant B at 64 bytes on the RTL of   |
+|     |          | adds up to 14.6M idle cycles | in P reads a short group of its  | ee1b753 and in the release run of 1.0:   |
+|     |          | per second, 76.3M bank       | state words when other work      | bank 81.7% busy at 6.174 words per       |
+|     |          | cycles per second against    | waits (R44). The peak of variant | lookup, 91.5% efficiency, lookups served |
+|     |          | 63.0M usable at the assumed  | B takes 62,238,000 bank cycles   | at the rate offered (runs/rate-runs.md,  |
+|     |          | 70% efficiency.              | per second, 98.8% of the usable  | section 14, runs/release-1.0.md).        |
+|     |          |                              | figure, and variant A 74.9%      |                                          |
+|     |          |                              | (Specification, section 10.3).   |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
 | R26 | high     | The SRAM pin timing rests on | Still open. A part must be       | Not covered. The unit bank model and the |
 |     |          | assumed part figures. The    | chosen and the routed delays of  | testbench SRAM model check the schedule, |

@@ -80,15 +80,15 @@ clock edge is a command edge.
 
 The host and PHY management signals are given in the following table.
 
-==============  =============  =======================================================
+==============  =============  ==========================================================
 Signal          Direction      Description
-==============  =============  =======================================================
+==============  =============  ==========================================================
 spi_sck         input          SPI clock, up to 12.5 MHz, mode 0
 spi_cs_n        input          SPI chip select, active low, pulled up
 spi_mosi        input          SPI data from the host
 spi_miso        output         SPI data to the host, driven only while spi_cs_n is low
 host_irq_n      output         interrupt, active low, push-pull
-host_reset_n    input          reset of every domain except ref, active low, pulled up
+host_reset_n    input          reset of every domain, ref included, active low, pulled up
 status_led[0]   output         high while both PLLs are locked
 status_led[1]   output         high while the rules come from a committed image
 status_led[2]   output         high while every port is up
@@ -99,7 +99,7 @@ phy_reset_n[0]  output         reset of the left PHY, active low
 phy_reset_n[1]  output         reset of the right PHY, active low
 phy_irq_n[0]    input          interrupt of the left PHY, active low, pulled up
 phy_irq_n[1]    input          interrupt of the right PHY, active low, pulled up
-==============  =============  =======================================================
+==============  =============  ==========================================================
 
 The PHY resets are held low for 10 ms after configuration and after the host
 reset pin rises, and no other reset drives them.
@@ -270,7 +270,8 @@ The rules of a transaction are the following:
   falling edge, so a transaction cut by a core reset is ignored up to its
   CS_N rise. This holds for every source of the core reset, RESET bit 9, the
   host reset pin and a PLL0 unlock, and the words completed before the
-  reset stay written.
+  reset stay written. Section 8.2 of the specification gives when a core
+  reset written to RESET ends.
 
 5.2 Timing
 ----------
@@ -483,19 +484,20 @@ are ignored on write. The register map is given in the following table.
 |                  |                 |        |            | 15:0  | read data of the last read    |
 +------------------+-----------------+--------+------------+-------+-------------------------------+
 
-A write of a value above 16,383 to IDLE_TCP, IDLE_EMBRYONIC, IDLE_OTHER or
-LINGER stores 16,383. The configuration registers (0x0005, 0x0020 to 0x0029)
-keep their values through a core reset and through the host reset pin. The
-state domain takes a copy of them that follows every write within about eight
-state cycles. The idle times and limiter settings are used from that copy as
-they change, while the secret takes effect only at the start of the next
-scrub, which latches the copy of that moment. The scrub starts after the SCRUB
-write once the requests in flight have drained, so the host writes the four
-secret words before SCRUB and writes none of them until STATUS bit 2 is clear
-again. A state reset keeps the copy, so the scrub that the reset starts
-latches the secret held in HASH_SECRET0 to HASH_SECRET3 and the limiter
-starts full at LIMIT_BURST (section 14.4). Configuration and the host reset
-pin reload the copy with the defaults of the table above, and the state
+A write to IDLE_TCP, IDLE_EMBRYONIC, IDLE_OTHER or LINGER whose 32-bit value
+exceeds 16,383 stores 16,383, so a write with any of bits 31 to 15 set stores
+16,383 although those bits read as 0. The configuration registers (0x0005,
+0x0020 to 0x0029) keep their values through a core reset and through the host
+reset pin. The state domain takes a copy of them that follows every write
+within about eight state cycles. The idle times and limiter settings are used
+from that copy as they change, while the secret takes effect only at the start
+of the next scrub, which latches the copy of that moment. The scrub starts
+after the SCRUB write once the requests in flight have drained, so the host
+writes the four secret words before SCRUB and writes none of them until STATUS
+bit 2 is clear again. A state reset keeps the copy, so the scrub that the
+reset starts latches the secret held in HASH_SECRET0 to HASH_SECRET3 and the
+limiter starts full at LIMIT_BURST (section 14.4). Configuration and the host
+reset pin reload the copy with the defaults of the table above, and the state
 domain stays in reset until fresh copies have arrived.
 host_irq_n is low while any bit of IRQ_STATUS AND IRQ_ENABLE is set.
 
@@ -807,7 +809,7 @@ i  Name             Counts
 0  opens            entries opened, expired entries opened again in place included
 1  refused_full     opens refused because the table and the stash are full (frame forwarded)
 2  refused_limiter  opens refused by the limiter (frame dropped)
-3  moves            entries relocated by migration steps, moves home included
+3  moves            entries relocated by migration steps, moves home included, placements out of the stash not counted
 4  expired          table and stash entries freed by the sweep, CLOSING entries included
 5  closed           each entry freed by RST and each entry entering CLOSING
 6  scrubs           scrubs started
@@ -1367,7 +1369,11 @@ at the buffers and egress ports, are given in the following table.
 | frames of the direct and the bypass stream for | Whole frames alternate. With both waiting, the  |
 | one egress                                     | stream not served last goes next, so a frame    |
 |                                                | waits for at most one frame of the other        |
-|                                                | stream.                                         |
+|                                                | stream. After a bypass frame is dropped at the  |
+|                                                | fill level while the merge chooses, the bypass  |
+|                                                | stream offers no frame for a few cycles, and    |
+|                                                | the direct stream can send one more frame       |
+|                                                | first.                                          |
 +------------------------------------------------+-------------------------------------------------+
 | verdict and the 20 µs deadline of its frame    | A verdict at the head of the verdict store when |
 |                                                | the deadline passes is used. One that arrives   |

@@ -435,8 +435,11 @@ another port is ignored.
 The egress of a merged port (T and U in variant A) alternates frames between
 its direct source and the bypass stream of the other port when both have a
 frame waiting, so a frame waits for at most one frame of the other source.
-Every other egress has one source. A frame starts on the wire only when it is
-complete in the buffer, so a frame never underruns.
+After a bypass frame is dropped at the fill level while the merge chooses,
+the bypass stream offers no frame for a few cycles, and the direct source
+can send one more frame first. Every other egress has one source. A frame
+starts on the wire only when it is complete in the buffer, so a frame never
+underruns.
 
 The TX MAC sends a 7-byte preamble, the SFD, the frame and a gap of 12 bytes.
 When the next frame is already waiting at the end of the eleventh gap byte,
@@ -1405,10 +1408,18 @@ for 10 ms, as configuration does. The 10 ms are 250,000 ref cycles
 test checks. The four-state run alone overrides the count from its
 testbench to 1,250 cycles (50 µs), so that its Icarus simulation passes the
 release early. The RESET register resets any set of the rx_n, tx, core and
-state domains for 16 ref cycles each. A core reset
-written to RESET takes effect when CS_N rises at the end of the SPI
-transaction. After a core reset ends, the SPI port starts a transaction only
-at a CS_N falling edge, so a transaction cut by a reset is ignored to its end.
+state domains for 17 ref cycles each, the hold count of 16 and the cycle that
+loads it. A core reset written to RESET takes effect when CS_N rises at the
+end of the SPI transaction and ends within 1 µs of that CS_N rise. The rise
+reaches the request toggle within 6 core cycles, 3 for the pin synchronizer
+and one each for the SPI port, the register map and the toggle. The toggle
+is seen in ref within 3 ref cycles, and the core hold ends 19 ref cycles
+later. The release passes the core reset synchronizer and its fanout copy
+within 5 core cycles. That is 11 Tcore + 22 Tref = 990 ns, 990.1 ns with the
+clocks at −100 ppm. After a core reset ends, the SPI port starts a
+transaction only at a CS_N falling edge, so a transaction cut by a reset is
+ignored to its end, and a transaction whose CS_N falls after the end is
+served.
 
 The committed rule state (bank select, bank valid bits, default actions of
 both banks, commit count, active CRC, check-failed flag) and the hash secret
@@ -1755,10 +1766,9 @@ more than about 21 core cycles in its rule engine and the merge, or 87
 cycles and about 14 core cycles, with the crossing phases of the directed
 cases, leaves its egress later than 2 µs.
 The rate-run probes, 3.5% of the lookups, did not meet such a coincidence.
-These figures come from the RTL of 081b9fd. The rate runs have not been
-repeated with full groups of S, which add 0.209 bank words per lookup, 2.7%
-of the raw bank in variant B at the peak, so the tail of the present RTL is
-not known.
+These figures come from the RTL of 081b9fd. On the RTL of ee1b753, which
+reads every group of S whole, the keyed run of variant B took up to 86
+cycles (runs/rate-runs.md, section 14).
 The top-level cases top_state_move_home_latency (eight or six aligned hits
 in S with moves home), top_state_secondary_latency (the same without moves
 home), top_state_step_latency (frames behind a sweep free step and a
@@ -2783,13 +2793,10 @@ The following limitations are part of the specification:
   full duplex through MDIO.
 - Frames longer than 2,000 bytes are dropped.
 - A state reset clears the connection table.
-- The state engine as built serves fewer lookups per second than 64-byte
-  line rate needs, and the bank budget of variant B exceeds the assumed 70%
-  efficiency (section 10.3).
-- The latency limit of 2 µs is exceeded when eight frames that read their
-  secondary buckets arrive together, when a slot waits for a move job, and
-  for a frame that shares a bucket with an open waiting for its move job
-  (section 10.4).
+- The latency limit of 2 µs is derived only for the cases of section 10.4.
+  It is not shown for the tail of the state engine latency at the peak mix,
+  nor for frames of a stashed connection during its migration, whose sum of
+  worst stages exceeds 2 µs (section 10.4).
 - The bank budget needs a random secret (section 10.3).
 - An open refused because the table is full forwards its frame without an
   entry, so the replies of that connection are dropped.

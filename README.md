@@ -167,8 +167,8 @@ What is met and what is open is summarized in the following table.
 | Variant B on the device                | every clock and hold met on the committed seed and one other | met in the release run of 1.0 (round 5): the committed seed 2 (core 116.25, tx 136.24, state 100.61, RX 138.43 MHz or more), seed 3 (114.76, 126.44, 98.75, 136.11) and seed 4 (109.08, 129.92, 95.68, 148.08) meet every clock and hold; seed 1 misses tx_clk (118.34 MHz); every seed placed; 0 hold violations, 61 routed crossings within bounds and every RGMII and SRAM pin in its I/O cell on every seed | runs/pnr-release.md, runs/release-1.0.md |
 | Lookups served, 10 ms rate run         | 8,929,464/s (A), 11,905,952/s (B) at 64 bytes; the line rate of the mix with mixed sizes | with a keyed secret in the release run of 1.0 and on the RTL of ee1b753: A 8,928,400/s and B 11,904,800/s at 64 bytes, A 1,460,200/s and B 2,004,000/s with mixed sizes up to 2,000 bytes (offered 1,459,500/s and 2,004,000/s); the same on 081b9fd | runs/rate-runs.md, sections 13 and 14 |
 | Frames lost that the model does not predict, rate run | none                           | none in the four keyed runs on the RTL of ee1b753 (64 bytes and mixed sizes, both variants), as in the six runs on 081b9fd | runs/rate-runs.md, sections 13 and 14 |
-| Latency, idle egress port              | under 2 µs                     | met by derivation: the youngest of eight aligned hits in S with moves home and a sweep search group 1,901.9 ns in B and 1,885.2 ns in A with the routed crossing bounds (unit.state_engine_latency passes); rate-run probes in the release run of 1.0 and on the RTL of ee1b753 worst A 1,630.5 ns and B 1,891.4 ns at 64 bytes with the keyed secret, A 1,509.8 and B 1,727.9 ns with mixed sizes; directed cases in section 10.7 | specification, sections 10.4 and 10.7, runs/latency-bound.md, runs/rate-runs.md section 14 |
-| SRAM bank budget, peak mix             | within 70% efficiency of the raw bank | met by derivation: A 74.9% and B 98.8% of the usable figure with every group of S full; keyed rate run of B in the release run of 1.0 81.7% busy at 6.174 words per lookup, 91.5% efficiency | specification, section 10.3 |
+| Latency, idle egress port              | under 2 µs                     | not shown for the state engine tail at the peak mix or for frames of a stashed connection during its migration (known issue 4); met by derivation for frames that end together: the youngest of eight aligned hits in S with moves home and a sweep search group 1,901.9 ns in B and 1,885.2 ns in A with the routed crossing bounds (unit.state_engine_latency passes); rate-run probes in the release run of 1.0 and on the RTL of ee1b753 worst A 1,630.5 ns and B 1,891.4 ns at 64 bytes with the keyed secret, A 1,509.8 and B 1,727.9 ns with mixed sizes; directed cases in section 10.7 | specification, sections 10.4 and 10.7, runs/latency-bound.md, runs/rate-runs.md section 14, runs/release-1.0.md |
+| SRAM bank budget, peak mix             | within 70% efficiency of the raw bank | met by derivation: A 74.9% and B 98.8% of the usable figure with every group of S full; keyed rate run of B in the release run of 1.0 81.7% busy at 6.174 words per lookup, 91.5% efficiency | specification, section 10.3; runs/rate-runs.md section 14, runs/release-1.0.md |
 | SRAM pin timing                        | positive margin in every row   | met by derivation with assumed part, skew and board figures at the 2.5 ns sram_clk lag (7a5a728), least 0.221 ns on the read capture; output enable in the tristate register of all 72 data pins in every routed run of both variants of the release run | specification, section 11.3; runs/io-registers.md |
 | Planted faults                         | every fault caught             | 20 of 20 live rows caught by their checks' own failing verdicts in make check on a clean clone of ee1b753 (runs/test-suite.md, section 11); F08 shown equivalent; F16 reaches the device pins only at a LIMIT_BURST of 65,535 after about 65,535 opens, which no case runs (runs/planted-faults.md, section 7.8) | runs/planted-faults.md |
 | Netlist smoke run, both variants       | passes                         | top_gate_smoke passes on the synthesized netlist of both variants at ee1b753 (A 1,134 s, B 1,474 s), identical at the pins to the model, after the pad model fix of 06c9f01 | runs/gate-smoke.md, section 7 |
@@ -218,24 +218,37 @@ What is met and what is open is summarized in the following table.
    that run with the floorplan of eaf3c98. Round 4 missed core_clk on the
    committed seed of variant B, which is why round 5 was made.
 4. The 2 µs latency limit is met by derivation (specification, section
-   10.4) in the cases derived there: the youngest of eight frames that end
-   together, each hitting in its secondary bucket and moving home, with a
-   sweep search group, reaches its egress 1,901.9 ns after its last byte in
-   variant B and 1,885.2 ns in variant A with every crossing at its routed
-   bound. It rests on three changes of the state engine and rule engines:
-   a request merge that serves a waiting engine in every cycle, a search
-   group that waits 96 cycles before it goes ahead of reads, and a group of
-   S that is always read whole. The last adds 0.209 bank words per lookup,
-   and the bank budget of variant B at the peak mix rises from 94.9% to
-   98.8% of the usable figure by derivation. In the keyed rate runs of
-   ee1b753 the bank of variant B was 81.7% busy at 6.174 words per lookup,
-   the state engine took up to 86 state cycles and the worst probe 1,891.4
-   ns (runs/rate-runs.md, section 14), and the release run of 1.0 gave
-   the same figures. The release runs of 7196ffd include the changes, and
-   the directed cases gave the same figures on its RTL
-   (runs/test-suite.md, section 14). The derivation does not cover engine
-   starts more than one core cycle apart, a step meeting a full burst or
-   migration searches that have waited 96 cycles before the burst.
+   10.4) only in the cases derived there. The youngest of eight frames that
+   end together, each hitting in its secondary bucket and moving home, with
+   a sweep search group, reaches its egress 1,901.9 ns after its last byte
+   in variant B and 1,885.2 ns in variant A with every crossing at its
+   routed bound. It rests on three changes of the state engine and rule
+   engines: a request merge that serves a waiting engine in every cycle, a
+   search group that waits 96 cycles before it goes ahead of reads, and a
+   group of S that is always read whole. The last adds 0.209 bank words per
+   lookup, and the bank budget of variant B at the peak mix rises from
+   94.9% to 98.8% of the usable figure by derivation. The release runs of
+   7196ffd include the changes, and the directed cases gave the same
+   figures on its RTL (runs/test-suite.md, section 14). The derivation does
+   not cover engine starts more than one core cycle apart, a step meeting a
+   full burst or migration searches that have waited 96 cycles before the
+   burst.
+   The limit is not shown for two cases, because no derivation bounds them.
+   At the peak mix the state engine latency has a tail, and a lookup of 87
+   state cycles that waits about 14 core cycles in its rule engine and the
+   merge leaves its egress later than 2 µs (specification, section 10.4).
+   In the keyed rate runs of ee1b753 the state engine of variant B took up
+   to 86 state cycles (87 on 081b9fd) with its bank 81.7% busy at 6.174
+   words per lookup, and the worst probes took 1,630.5 ns (A) and 1,891.4
+   ns (B) at 64 bytes and 1,509.8 ns and 1,727.9 ns with mixed sizes
+   (runs/rate-runs.md, section 14). The release run of 1.0 gave the same
+   figures (runs/release-1.0.md). The probes are 3.5% of the lookups and
+   met no such coincidence. For frames of a stashed connection during its
+   migration, 60 state cycles in the state engine unit test, the sum of
+   worst stages is 2,028 ns (specification, section 10.4). The sum adds
+   worst figures of different requests, so it bounds the case from above
+   without showing that it is reached, and top_state_stash_migration took
+   1,345.4 ns (A) and 1,371.8 ns (B) (specification, section 10.7).
 5. The state pipeline model is a transaction model, not cycle by cycle,
    at the smallest size at which requests collide (two slots, one-way
    buckets, one stash entry). It leaves out the limiter, the TCP states,
@@ -439,3 +452,18 @@ What is met and what is open is summarized in the following table.
     snapshot is done, but at the SPI timing no read is fetched then, so
     only the host unit test, which drives the bus of the register map
     directly, reaches the wait.
+20. In variant A a bypass frame is dropped at the bypass fill level while U
+    is only busy (design review R33). A 2,000-byte bypass frame at the
+    oldest position of the buffer of T that waits for one 2,000-byte frame
+    from C on U, while T receives at line rate, has 4,020 bytes in the
+    buffer against the fill level of 960 words (3,840 bytes), and it is
+    dropped with reason BYPASS_FULL. The fill level lies below the 1,068
+    words (4,270 bytes) that the default stream alone can hold
+    (specification, section 10.5), and no fix is decided. top_bypass_fill
+    sends this case on link 1, and the same case from U toward T on link 0,
+    and expects the drop.
+21. In variant A a verdict stall of 20 µs while a bypass frame is sent on U
+    lets 2,500 bytes arrive behind the space that the frame holds in the
+    buffer of T, which can overflow the buffer and lose a frame bound for
+    P (design review R34). The derivation of specification section 10.5
+    does not exclude it, no fix is decided, and no test or run drives it.
