@@ -43,8 +43,10 @@ sources=(
 # The SRAM model counts on --x-assign 0 to show contention in two-state
 # simulation. Warnings are left to the lint target. HCFW_SNAPSHOT adds the
 # bring-up snapshot of snapshot.cpp (tests/tb/README.rst, section 8).
+# --x-initial unique starts every variable without an initial value at zero,
+# or random with +verilator+rand+reset+2 (tests/tb/README.rst, section 2).
 verilator --binary --timing -O3 -Wno-fatal -Wno-lint -Wno-style \
-    --x-assign 0 --x-initial 0 --timescale 1ns/1ps "${coverage_options[@]}" \
+    --x-assign 0 --x-initial unique --timescale 1ns/1ps "${coverage_options[@]}" \
     -DHCFW_SNAPSHOT -I"$root/rtl/include" --top-module hcfw_tb -GVARIANT="\"$variant\"" \
     -o Vhcfw_tb -Mdir "$out" \
     -j "${TB_BUILD_JOBS:-$(nproc)}" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" \

@@ -159,18 +159,20 @@ module hcfw_tb #(
     // ------------------------------------------------------------------------
 
     // The first releases of ref and state are marked in every run, so a case
-    // that predicts the time base can check its assumed origin.
+    // that predicts the time base can check its assumed origin. From a random
+    // start state a reset net can fall at time 0, when it takes the value of
+    // its synchronizer, so an edge at time 0 is no release.
     bit ref_marked   = 1'b0;
     bit state_marked = 1'b0;
 
     always @(negedge dut.ref_rst)
-        if (!ref_marked) begin
+        if (!ref_marked && $realtime > 0.0) begin
             ref_marked = 1'b1;
             tb_pkg::set_mark("ref_release");
         end
 
     always @(negedge dut.state_rst)
-        if (!state_marked) begin
+        if (!state_marked && $realtime > 0.0) begin
             state_marked = 1'b1;
             tb_pkg::set_mark("state_release");
         end
@@ -236,6 +238,59 @@ module hcfw_tb #(
     always @(tb_pkg::rule_flip_request)
         $fatal(1, "the rule flip reaches a lane RAM, not in the netlist build");
 `endif
+
+    // ------------------------------------------------------------------------
+    // RAM contents at configuration
+    // ------------------------------------------------------------------------
+
+    // The device loads every block RAM and LUT RAM of the RTL with zeros at
+    // configuration, since no memory of the design has an initial value. A
+    // run with +verilator+rand+reset+2 starts them random like the flip-flops,
+    // so they are cleared here at time 0. Arrays that synthesis builds from
+    // flip-flops (the state engine's slot and tag arrays, the queue heads)
+    // keep their random start.
+`define HCFW_TB_CLEAR(array) for (int i = 0; i < $size(array); i++) array[i] = '0
+
+`ifndef HCFW_GATE
+    for (genvar p = 0; p < 8; p = p + 1) begin : clear_port
+        initial begin
+            `HCFW_TB_CLEAR(dut.port[p].header_fifo.memory);
+            `HCFW_TB_CLEAR(dut.port[p].ingress_buffer.desc_fifo.memory);
+            `HCFW_TB_CLEAR(dut.port[p].ingress_buffer.free_fifo.memory);
+            `HCFW_TB_CLEAR(dut.port[p].ingress_buffer.frame_ram.byte_lane[0].memory);
+            `HCFW_TB_CLEAR(dut.port[p].ingress_buffer.frame_ram.byte_lane[1].memory);
+            `HCFW_TB_CLEAR(dut.port[p].ingress_buffer.frame_ram.byte_lane[2].memory);
+            `HCFW_TB_CLEAR(dut.port[p].ingress_buffer.frame_ram.byte_lane[3].memory);
+            `HCFW_TB_CLEAR(dut.port[p].ingress_buffer.read_side.table_memory);
+            `HCFW_TB_CLEAR(dut.port[p].ingress_buffer.read_side.verdict_store.single.memory);
+        end
+
+        for (genvar b = 0; b < 8; b = b + 1) begin : clear_bank
+            initial begin
+                `HCFW_TB_CLEAR(dut.port[p].ingress_buffer.read_side.default_queue.banked
+                               .bank[b].memory);
+                `HCFW_TB_CLEAR(dut.port[p].ingress_buffer.read_side.other_queue.banked
+                               .bank[b].memory);
+            end
+        end
+    end
+
+    for (genvar l = 0; l < 16; l = l + 1) begin : clear_lane
+        initial
+            `HCFW_TB_CLEAR(dut.rule_engines.engine[l / FLIP_LANES].search.lane[l % FLIP_LANES]
+                           .comparator.memory);
+    end
+
+    initial begin
+        `HCFW_TB_CLEAR(dut.request_fifo.memory);
+        `HCFW_TB_CLEAR(dut.result_fifo.memory);
+        `HCFW_TB_CLEAR(dut.verdict_fifo.memory);
+        `HCFW_TB_CLEAR(dut.verdict_order.entry_ram);
+        `HCFW_TB_CLEAR(dut.host_interface.log.memory);
+    end
+`endif
+
+`undef HCFW_TB_CLEAR
 
     // Script command B: the four words of a bucket as the SRAM model holds
     // them, for the script to log

@@ -47,8 +47,8 @@ module mdio_phy (
     integer      position  = -1;
     logic [13:0] command   = 14'd0;
     logic [15:0] data      = 16'd0;
-    logic [4:0]  phy;
-    logic [4:0]  register;
+    logic [4:0]  phy       = 5'd0;
+    logic [4:0]  register  = 5'd0;
     bit          reading;
 
     // The station samples MDIO on the rising edge of MDC, so the responder

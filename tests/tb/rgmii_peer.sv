@@ -259,8 +259,8 @@ module rgmii_peer #(
     bit     frame_error = 1'b0;
     real    frame_first = 0.0;
     real    frame_last  = 0.0;
-    reg [3:0] low_nibble;
-    reg       low_valid;
+    reg [3:0] low_nibble  = 4'd0;
+    reg       low_valid   = 1'b0;
     integer received_count = 0;
 
     always @(posedge txc) begin

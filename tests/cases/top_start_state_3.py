@@ -1,0 +1,13 @@
+# ============================================================================
+# top_start_state_3.py
+# Configuration values from random start state 3
+# ============================================================================
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from start_state import build   # noqa: E402,F401
+
+VARIANTS = ("A", "B")
