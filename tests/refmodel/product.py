@@ -680,13 +680,19 @@ class Product:
         return running
 
     def turn_ns(self, bucket, after_ns):
-        """First time after after_ns at which the second of bucket turns."""
+        """First time after after_ns at which the second of bucket turns.
+
+        The phase count is rounded to a millionth of a phase, so a time that
+        this function returned is never taken for a time before that turn.
+        A retried job starts TURN_SLACK after the turn that made it due, and
+        its turn check would otherwise find that turn about two times in three.
+        """
         if self.phase_ns is None:
             origin, rate = 0.0, PHASES_PER_SECOND * 1e-9 * self.time_scale
         else:
             origin, rate = self.phase_origin_ns, 1.0 / self.phase_ns
-        phases = max(0.0, after_ns - origin) * rate
-        turns = -(-(phases - bucket) // PHASES_PER_SECOND)
+        phases = round(max(0.0, after_ns - origin) * rate, 6)
+        turns = (phases - bucket) // PHASES_PER_SECOND + 1
         return origin + (max(turns, 0) * PHASES_PER_SECOND + bucket) / rate
 
     def refill(self, state, time_ns):
