@@ -695,7 +695,9 @@ the same way and frees an expired one with a stash free step under the same
 two reservations, and it marks every stash entry whose P or S is b as passed
 for the retry rule of section 5.6. An entry that expires is counted as
 expired, and a CLOSING entry freed by the sweep is counted as expired too
-(Interface Specification, section 9).
+(Interface Specification, section 9). The case top_state_stash_retry holds
+four retried stash entries at once and checks that each is placed, in P or
+in S, only after the sweep has passed its own two buckets.
 
 The sweep visits one bucket per 687 state cycles on average. Section 10.3
 counts its words.
@@ -1193,7 +1195,7 @@ ref    state  pulse synchronizer   phase pulse (131,072 per second), millisecond
 ref    rx_n   reset synchronizer   clock monitor reset of port n
 rx_n   ref    level synchronizer   divided RX clock toggle for the clock monitor
 core   state  bus copy (bus_sync)  idle times, limiter settings, hash secret, scrub toggle
-state  core   level synchronizer   scrubbing
+state  core   level synchronizer   scrubbing, registered in state
 state  core   bus copy (bus_sync)  live entries, stash entries
 core   each   pulse synchronizers  counter snapshot, host reset requests
 tx     rx_n   none (quasi-static)  snapshot clear into the rx_buffer_full counter
@@ -1238,6 +1240,15 @@ The rx_buffer_full counter of each ingress buffer samples the tx copy of the
 snapshot clear. This level crosses from tx to rx_n without a synchronizer in
 rx_n and is quasi-static, because the clear is set 8 core cycles before the
 snapshot pulse.
+
+Every synchronizer samples one flip-flop of its source domain, a pin or the
+LOCK output of a PLL, and a pointer synchronizer samples its gray pointer
+register, so no glitch of the logic in front of it can be taken as a level
+or a pulse. The scrubbing level is therefore the OR of scrub_pending and
+scrub_running registered one state cycle later, because the two swap in one
+edge at a scrub start. make sources-a and make sources-b
+(scripts/flow_crossings.py --sources) trace the d input of every sync_bit of
+the elaborated RTL through the hierarchy and fail any other source.
 
 The routed delay of a crossing is bounded by its kind. nextpnr-ecp5 0.11
 ignores set_false_path and prints, for each ordered pair of clocks and for
@@ -1430,6 +1441,18 @@ rule lane RAMs are not reset.
 
 Counters are never cleared by a domain reset. They start at zero at
 configuration and restart only through a snapshot with clear.
+
+Every reset synchronizer starts asserted at configuration, so each domain is
+in reset from its first clock edge. A flip-flop whose value at an edge in
+reset reaches state that only configuration sets (the committed rule state,
+the configuration registers and the counters) or a pin has a configuration
+value equal to its reset value. The device configures every flip-flop to a
+known value, and the RTL gives these flip-flops that value, so a simulation
+from a random or unknown start state agrees with the device.
+scripts/start_values.py walks back from that state and from every pin of the
+elaborated RTL, evaluates the logic while the resets are asserted, and fails
+a flip-flop without a configuration value that it reaches. The cases
+top_start_state_1 to top_start_state_6 run from random start states.
 
 A tx reset or an rx_n reset flushes the buffer and the verdict store after
 the frame being sent. A tx reset cuts the frame on the wire, which is counted
