@@ -127,13 +127,13 @@ The findings are given in the following table.
 |     |          | opens were refused with one  | at depth 2 at 131,072 live       | through the RTL: not written.            |
 |     |          | move level.                  | connections.                     |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
-| R9  | medium   | Variant B: three inside      | Fixed for unrelated frames by    | State engine unit case verdict before    |
-|     |          | ports each open a connection | the amended rules: slots take    | the move: passes. Latency derivation of  |
-|     |          | that needs a move within 300 | the bank before move jobs and an | the specification, section 10.4. A       |
-|     |          | ns, and an outside frame     | open needing a move gets its     | top-level rate run reporting the worst   |
-|     |          | behind them waits 2.2 µs.    | verdict at once. A frame of the  | latency: not written.                    |
-|     |          |                              | same buckets still waits for the |                                          |
-|     |          |                              | job (R24).                       |                                          |
+| R9  | medium   | Variant B: three inside      | Fixed by revision 2. An open     | State engine unit case verdict before    |
+|     |          | ports each open a connection | that needs a move goes into the  | the move: passes. Latency derivation of  |
+|     |          | that needs a move within 300 | stash and gets its verdict at    | the specification, section 10.4. Keyed   |
+|     |          | ns, and an outside frame     | once, and a frame of the same    | rate runs at 64 bytes: worst probes      |
+|     |          | behind them waits 2.2 µs.    | buckets waits for at most one    | 1,630.5 ns (A) and 1,891.4 ns (B)        |
+|     |          |                              | migration step, never for a      | (runs/rate-runs.md, section 14).         |
+|     |          |                              | whole job (R24, R39).            |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
 | R10 | medium   | The host writes a new hash   | Fixed. The secret is latched in  | State engine unit case scrub in          |
 |     |          | secret, or a core reset      | the state domain only at the     | mid-traffic: passes. Top-level case      |
@@ -196,26 +196,26 @@ The findings are given in the following table.
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
 | R16 | medium   | Variant B: the latency       | Fixed by revision 2 (16 slots,   | Top-level cases                          |
 |     |          | estimate of 1.70 µs used the | results ahead of the write-back, | top_state_secondary_latency and          |
-|     |          | average bank load. Eight     | R43). The derived sum of worst   | top_state_step_latency in both variants, |
-|     |          | headers arriving together,   | stages still exceeds 2 µs by up  | and the probe frames of the rate runs    |
-|     |          | every lookup a secondary hit | to 24 ns (Specification, section | (Specification, section 10.7).           |
-|     |          | that changes state (9        | 10.4), so the limit rests on     |                                          |
-|     |          | words), give 1.82 µs from    | measurement.                     |                                          |
-|     |          | worst-case word counts with  |                                  |                                          |
+|     |          | average bank load. Eight     | R43). The derived sum for eight  | top_state_step_latency in both variants, |
+|     |          | headers arriving together,   | aligned hits in S with moves     | and the probe frames of the rate runs    |
+|     |          | every lookup a secondary hit | home and a sweep search group is | (Specification, section 10.7).           |
+|     |          | that changes state (9        | 1,901.9 ns in variant B and      |                                          |
+|     |          | words), give 1.82 µs from    | 1,885.2 ns in variant A          |                                          |
+|     |          | worst-case word counts with  | (Specification, section 10.4).   |                                          |
 |     |          | 4 in-flight slots, close to  |                                  |                                          |
 |     |          | the 2 µs limit.              |                                  |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
-| R17 | high     | Variant B: the oldest of     | Fixed for unrelated frames.      | State engine unit case verdict before    |
-|     |          | eight headers arriving       | Slots take every bank cycle they | the move, second move refused, port      |
-|     |          | together is an open that     | want, the maintenance unit takes | order, with the 15-cycle arbitration     |
-|     |          | needs a depth-1 move job (31 | the rest and at least one cycle  | check: passes. make model-state, covers  |
-|     |          | words). Its job has the age  | in 16, an open needing a move    | of the maintenance unit losing its       |
-|     |          | of the open and is served    | gets its verdict at once, and    | cycles to slots, a younger slot retiring |
-|     |          | first, and the youngest      | only one move job exists. A slot | first and an opener deciding while a     |
-|     |          | frame leaves 2.19 µs after   | waiting for a move job still     | move runs: passes.                       |
-|     |          | its last byte. A depth-2 job | holds one of the 4 slots, so the |                                          |
-|     |          | (59 words) gives 2.67 µs in  | eight-frame case exceeds 2 µs    |                                          |
-|     |          | variant B and 2.35 µs in     | (R16).                           |                                          |
+| R17 | high     | Variant B: the oldest of     | Fixed by revision 2. An open     | State engine unit case verdict before    |
+|     |          | eight headers arriving       | that needs a move goes into the  | the move, second move refused, port      |
+|     |          | together is an open that     | stash and gives up its slot at   | order, with the 15-cycle arbitration     |
+|     |          | needs a depth-1 move job (31 | once (R24, R39), and 16 slots    | check: passes. make model-state, covers  |
+|     |          | words). Its job has the age  | take the eight headers, so the   | of the maintenance unit losing its       |
+|     |          | of the open and is served    | eight-frame case is the one      | cycles to slots, a younger slot retiring |
+|     |          | first, and the youngest      | derived in the specification,    | first and an opener deciding while a     |
+|     |          | frame leaves 2.19 µs after   | section 10.4 (R16).              | move runs: passes.                       |
+|     |          | its last byte. A depth-2 job |                                  |                                          |
+|     |          | (59 words) gives 2.67 µs in  |                                  |                                          |
+|     |          | variant B and 2.35 µs in     |                                  |                                          |
 |     |          | variant A. About 9.7% of     |                                  |                                          |
 |     |          | opens at 128K live           |                                  |                                          |
 |     |          | connections need a move job. |                                  |                                          |
