@@ -521,6 +521,11 @@ module tb_state_engine;
     // given (a request during a scrub is answered without the table). A
     // request counts as readable from release_at when that is set, as if it
     // had waited in the request FIFO behind the requests sent before it.
+    // The scrubbing output leaves through a register, one state cycle after
+    // the engine starts answering without the table, so the prediction takes
+    // the engine's own flags.
+    wire answering_without_table = dut.scrub_pending | dut.scrub_running;
+
     task automatic send(input [1:0] kind, input opener, input [3:0] flags,
                         input [`KEY_WIDTH-1:0] key, output [14:0] tag);
         bit [1:0] egress;
@@ -528,7 +533,7 @@ module tb_state_engine;
         if (kind == `KIND_NONE) begin
             egress = `EGRESS_DEFAULT;
             reason = `REASON_NONE;
-        end else if (scrubbing) begin
+        end else if (answering_without_table) begin
             egress = kind == `KIND_INSIDE ? `EGRESS_DEFAULT : `EGRESS_DROP;
             reason = kind == `KIND_INSIDE ? `REASON_NONE : `REASON_STATE_RESET;
         end else
