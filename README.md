@@ -80,6 +80,7 @@ The other targets run outside CI. They are listed in the following table.
 | ROUTER=router2 THREADS=3 make pnr-b | variant B routed by router2 on three threads |
 | make rate      | 10 ms Verilator rate runs of both variants at line rate         |
 | make gate      | smoke case of both variants on the synthesized netlist          |
+| make sources-a | synchronizer sources of the elaborated RTL of variant A (sources-b for B) |
 | make fourstate | four-state Icarus run of both variants through reset            |
 | make coverage  | RTL line coverage of every top-level case of both variants      |
 | make faults    | the planted-fault tests alone                                   |
@@ -363,7 +364,8 @@ What is met and what is open is summarized in the following table.
     drop_reset of their ingress port from a0f75f2 (specification, section
     4.4). The egress merge sends a registered pulse per discarded frame to
     the ingress buffer of the stream, which can sit on the other side of the
-    die, and no place-and-route run has been made with these paths. The
+    die. These tx paths have been placed and routed since round 4 of the
+    release runs and never appeared among the worst paths. The
     frame descriptor that a reset can lose while it flushes a buffer is
     still counted nowhere (design review R29). top_rx_clock_loss passes in
     both variants at a0f75f2 with every counter compared, each with 560
@@ -467,3 +469,32 @@ What is met and what is open is summarized in the following table.
     buffer of T, which can overflow the buffer and lose a frame bound for
     P (design review R34). The derivation of specification section 10.5
     does not exclude it, no fix is decided, and no test or run drives it.
+22. The reference model runs a migration job whose search failed 60 µs
+    after the later turn of its two buckets, while the state engine placed
+    the four retried entries of top_state_stash_retry 49 µs after that turn
+    in both variants. A frame or read of such an entry between about 40 and
+    60 µs after the turn would be predicted in the stash without a model
+    error. The case keeps its reads out of that window (tests/tb/README.rst,
+    section 8), and a model with a start and an end for a retried job was
+    not written.
+23. In the keyed 64-byte rate run of variant B on 081b9fd the bank had
+    67,632 idle cycles after writes for 157,655 writes, about 0.43 per
+    write, while the bank budget of specification section 10.3 assumes one
+    idle cycle per burst of four writes. The run still reached 91.5%
+    efficiency, and the difference was not traced.
+24. The random start-state cases top_start_state_1 to top_start_state_6
+    start every flip-flop without an initial value at random but clear the
+    RTL arrays that map to block or LUT RAM, as configuration does.
+    Verilator keeps some nets as variables with a start value of their own,
+    so a reset net can rise at time 0 and reset the design before its first
+    edge, which hides a missing configuration value on that seed. Of seeds
+    1 to 16 of variant A, the fault of 88cf239 showed on seeds 6, 9, 11, 13
+    and 15, and of seeds 1 to 6 of variant B on seed 6, so CI runs seeds 1
+    to 6. Those runs read COMMIT_STATUS, ACTIVE_CRC and STATUS wrong but
+    left status_led[1] and IRQ_STATUS bit 1 clear. scripts/start_values.py
+    (unit.rtl_structure) covers every flip-flop structurally. It takes the
+    contents of memories and the outputs of the PLLs and input DDR cells as
+    given, evaluates only single-bit gates, multiplexers and comparisons
+    while the resets are asserted and takes every other cell as unknown,
+    and it treats a synchronous reset whose pin follows a reset_sync output
+    as a reset.
