@@ -292,8 +292,7 @@ module ingress_read #(
     // ------------------------------------------------------------------------
 
     // The verdict is registered on arrival, one cycle before the store takes
-    // it. Its valid is decoded from synchronizer outputs at the verdict FIFO,
-    // and that net reaches all eight ports.
+    // it, from the port's own copy of the verdict FIFO output.
     reg         verdict_arrived;
     reg  [14:0] verdict_entry;
 

@@ -316,6 +316,7 @@ module hcfw_top #(
 
     wire [7:0]              verdict_valid_tx;
     wire [`VER_WIDTH-1:0]   verdict_tx;
+    wire [8*`VER_WIDTH-1:0] verdict_port_tx;
 
     wire [7:0]              default_valid;
     wire [7:0]              default_ready;
@@ -388,7 +389,7 @@ module hcfw_top #(
                 .tx_clk           (tx_clk),
                 .tx_rst           (tx_rst_copy[TX_INGRESS + p]),
                 .verdict_valid    (verdict_valid_tx[p]),
-                .verdict          (verdict_tx),
+                .verdict          (verdict_port_tx[`VER_WIDTH*p +: `VER_WIDTH]),
                 .default_valid    (default_valid[p]),
                 .default_ready    (default_ready[p]),
                 .default_data     (default_data[32*p +: 32]),
@@ -517,10 +518,30 @@ module hcfw_top #(
         .rd_data  (verdict_tx)
     );
 
+    // Each port takes its verdicts from a register of its own, which the
+    // placer puts between the FIFO and the port, because the path from the
+    // FIFO's synchronizers through the port decode crossed the die in one
+    // tx cycle. Synthesis keeps every data_fanout_copy (flow/synth.tcl).
     generate
         for (p = 0; p < 8; p = p + 1) begin : verdict_split
             localparam [2:0] PORT_ID = p;
-            assign verdict_valid_tx[p] = verdict_fifo_valid && (verdict_tx[`VER_PORT] == PORT_ID);
+
+            reg                  copy_valid;
+            reg [`VER_WIDTH-1:0] data_fanout_copy;
+
+            initial copy_valid = 1'b0;
+
+            always @(posedge tx_clk or posedge tx_rst_copy[TX_VERDICT])
+                if (tx_rst_copy[TX_VERDICT])
+                    copy_valid <= 1'b0;
+                else
+                    copy_valid <= verdict_fifo_valid && (verdict_tx[`VER_PORT] == PORT_ID);
+
+            always @(posedge tx_clk)
+                data_fanout_copy <= verdict_tx;
+
+            assign verdict_valid_tx[p]                         = copy_valid;
+            assign verdict_port_tx[`VER_WIDTH*p +: `VER_WIDTH] = data_fanout_copy;
         end
     endgenerate
 
