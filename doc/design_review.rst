@@ -199,8 +199,8 @@ The findings are given in the following table.
 |     |          | average bank load. Eight     | R43). The derived sum for eight  | top_state_step_latency in both variants, |
 |     |          | headers arriving together,   | aligned hits in S with moves     | and the probe frames of the rate runs    |
 |     |          | every lookup a secondary hit | home and a sweep search group is | (Specification, section 10.7).           |
-|     |          | that changes state (9        | 1,901.9 ns in variant B and      |                                          |
-|     |          | words), give 1.82 µs from    | 1,885.2 ns in variant A          |                                          |
+|     |          | that changes state (9        | 1,909.9 ns in variant B and      |                                          |
+|     |          | words), give 1.82 µs from    | 1,893.2 ns in variant A          |                                          |
 |     |          | worst-case word counts with  | (Specification, section 10.4).   |                                          |
 |     |          | 4 in-flight slots, close to  |                                  |                                          |
 |     |          | the 2 µs limit.              |                                  |                                          |

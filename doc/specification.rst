@@ -460,9 +460,10 @@ IRQ_STATUS bit 2 reports each change of that bit. A verdict with egress 3,
 or with egress OTHER on a port without a bypass stream, drops its frame. The
 merge serves the bypass stream first after a reset. The egress registers its
 source grant one cycle ahead of the take and holds one word for the MAC.
-Each port registers a verdict of the verdict FIFO before it stores it, so no
-path runs from the FIFO's synchronizers through the port decode into the
-verdict store. The first data word leaves the buffer 16 to 19 tx cycles
+Each port takes the verdicts of the verdict FIFO from a register of its own,
+which lies between the FIFO and the port, and registers them again before it
+stores them, so no path runs from the FIFO's synchronizers across the die into
+the verdict store in one tx cycle. The first data word leaves the buffer 16 to 19 tx cycles
 after its verdict arrives on an idle stream, the spread coming from the
 four-way rotation of the frame table reads, and the first frame byte after
 the SFD is on the pins 15 tx cycles after the first word is offered, 30 to
@@ -1649,9 +1650,9 @@ request FIFO crossing                            1 core + 4 state               
 result FIFO crossing                             1 state + 4 core                51
 verdict order unit                               6 core (section 4.2)            60
 verdict sequencer                                1 core                          10
-verdict FIFO crossing                            1 core + 4 tx                   42
+verdict FIFO crossing and port copy              1 core + 5 tx                   50
 verdict to the first byte after the SFD          33 tx (section 4.4)             264
-total outside the state engine                                                   1,361
+total outside the state engine                                                   1,369
 ===============================================  ==============================  ======
 
 The header record is written into the header FIFO 52.0 ns after the last
@@ -1672,10 +1673,10 @@ that the verdict FIFO writes in the next cycle (verdict_sequencer.v). The
 crossings are taken as a synchronizer of two stages with a register on each
 side.
 
-The state engine has 639 ns, 57 state cycles, left within the 2 µs limit.
+The state engine has 631 ns, 56 state cycles, left within the 2 µs limit.
 A lookup that meets an idle bank takes the latency of section 5.10, 27
-cycles with a hit in P and 41 with a hit in S, which gives sums of 1,661 ns
-and 1,817 ns. When several lookups arrive together they share the bank, and a
+cycles with a hit in P and 41 with a hit in S, which gives sums of 1,669 ns
+and 1,825 ns. When several lookups arrive together they share the bank, and a
 lookup can also wait for a maintenance step that holds its bucket. The
 state engine unit test measures the worst cases from the request becoming
 readable to the result. The results of the run of runs/latency-bound.md are
@@ -1722,10 +1723,10 @@ routed delay of the request pointer                 min(Tcore, Tstate)          
 result written to the verdict order unit taking     4 Tcore                            40.0
 result taken to verdict taken by the sequencer      6 Tcore (verdict order unit test)  60.0
 verdict taken to verdict FIFO write                 1 Tcore                            10.0
-verdict FIFO write to verdict valid in tx           3 Ttx                              24.0
-verdict valid to the first byte after the SFD       33 Ttx (section 4.4)               264.0
-total, variant B                                                                       1,901.9
-total, variant A                                                                       1,885.2
+verdict FIFO write to the port's copy               4 Ttx                              32.0
+copy to the first byte after the SFD                33 Ttx (section 4.4)               264.0
+total, variant B                                                                       1,909.9
+total, variant A                                                                       1,893.2
 ==================================================  =================================  ========
 
 The second interval is counted for the first header of the engine of the
@@ -1742,8 +1743,8 @@ request, and the state engine can take the request at the third state edge
 after the write, as the simulation of top_state_move_home_latency shows. The phase of core edge 0 after a
 state edge is swept over the ten positions that give different release
 cycles, steps of Tstate − Tcore = 1.111 ns. The test fails when any lookup
-takes 1,492 ns or more from the start of its engine to its result, the
-figure that leaves the other intervals 508 ns of the 2 µs.
+takes 1,484 ns or more from the start of its engine to its result, the
+figure that leaves the other intervals 516 ns of the 2 µs.
 
 The worst lookup of variant B is the second header of the engine served
 last, with all engines starting together. It is written into the request
@@ -1752,9 +1753,9 @@ becoming readable. Its S group and those of the other lookups of its wave
 are full groups, so no key group follows them (section 5.4). The worst
 lookup of variant A is the fourth header of the engine served last, 52
 state cycles from becoming readable. With every crossing at its routed
-bound the burst meets the limit with 98.1 ns to spare in variant B. With
-zero routed delay, as in simulation, the total is 1,865.9 ns in variant B
-and 1,849.2 ns in variant A.
+bound the burst meets the limit with 90.1 ns to spare in variant B. With
+zero routed delay, as in simulation, the total is 1,873.9 ns in variant B
+and 1,857.2 ns in variant A.
 
 The sweep of the maintenance unit meets the burst as well. A phase pulse
 sent 0 to 96 state cycles after the burst, at steps of 4, starts the sweep
@@ -1773,8 +1774,8 @@ scenario is eight frames ending together on all eight ports, six in
 variant A, every lookup hitting in its secondary bucket with a way of its
 primary free, so that it moves home with four writes, and a sweep search
 group meeting the burst. The youngest lookup then reaches its egress
-1,901.9 ns after its last byte in variant B and 1,885.2 ns in variant A
-with the routed crossing bounds, 98.1 ns and 114.8 ns inside the limit.
+1,909.9 ns after its last byte in variant B and 1,893.2 ns in variant A
+with the routed crossing bounds, 90.1 ns and 106.8 ns inside the limit.
 The derivation does not cover engine starts more than one core cycle apart,
 a relocation, migration or sweep free step meeting a full burst, searches
 of a migration job that have waited 96 cycles before the burst, or the zero

@@ -752,9 +752,9 @@ module tb_state_engine;
 
     // Time from the start of an engine to the result of any of its lookups
     // that keeps the last byte in to the first byte out under 2 us. The
-    // stages before the engine start and after the result take 508 ns with
+    // stages before the engine start and after the result take 516 ns with
     // every crossing at its routed delay bound.
-    localparam real SPAN_BUDGET_NS = 1492.0;
+    localparam real SPAN_BUDGET_NS = 1484.0;
 
     real   span_worst    = 0.0;
     string span_worst_at = "";

@@ -168,7 +168,7 @@ What is met and what is open is summarized in the following table.
 | Variant B on the device                | every clock and hold met on the committed seed and one other | met in the release run of 1.0 (round 5): the committed seed 2 (core 116.25, tx 136.24, state 100.61, RX 138.43 MHz or more), seed 3 (114.76, 126.44, 98.75, 136.11) and seed 4 (109.08, 129.92, 95.68, 148.08) meet every clock and hold; seed 1 misses tx_clk (118.34 MHz); every seed placed; 0 hold violations, 61 routed crossings within bounds and every RGMII and SRAM pin in its I/O cell on every seed | runs/pnr-release.md, runs/release-1.0.md |
 | Lookups served, 10 ms rate run         | 8,929,464/s (A), 11,905,952/s (B) at 64 bytes; the line rate of the mix with mixed sizes | with a keyed secret in the release run of 1.0 and on the RTL of ee1b753: A 8,928,400/s and B 11,904,800/s at 64 bytes, A 1,460,200/s and B 2,004,000/s with mixed sizes up to 2,000 bytes (offered 1,459,500/s and 2,004,000/s); the same on 081b9fd | runs/rate-runs.md, sections 13 and 14 |
 | Frames lost that the model does not predict, rate run | none                           | none in the four keyed runs on the RTL of ee1b753 (64 bytes and mixed sizes, both variants), as in the six runs on 081b9fd | runs/rate-runs.md, sections 13 and 14 |
-| Latency, idle egress port              | under 2 µs                     | not shown for the state engine tail at the peak mix or for frames of a stashed connection during its migration (known issue 4); met by derivation for frames that end together: the youngest of eight aligned hits in S with moves home and a sweep search group 1,901.9 ns in B and 1,885.2 ns in A with the routed crossing bounds (unit.state_engine_latency passes); rate-run probes in the release run of 1.0 and on the RTL of ee1b753 worst A 1,630.5 ns and B 1,891.4 ns at 64 bytes with the keyed secret, A 1,509.8 and B 1,727.9 ns with mixed sizes; directed cases in section 10.7 | specification, sections 10.4 and 10.7, runs/latency-bound.md, runs/rate-runs.md section 14, runs/release-1.0.md |
+| Latency, idle egress port              | under 2 µs                     | not shown for the state engine tail at the peak mix or for frames of a stashed connection during its migration (known issue 4); met by derivation for frames that end together: the youngest of eight aligned hits in S with moves home and a sweep search group 1,909.9 ns in B and 1,893.2 ns in A with the routed crossing bounds (unit.state_engine_latency passes); rate-run probes in the release run of 1.0 and on the RTL of ee1b753 worst A 1,630.5 ns and B 1,891.4 ns at 64 bytes with the keyed secret, A 1,509.8 and B 1,727.9 ns with mixed sizes; directed cases in section 10.7 | specification, sections 10.4 and 10.7, runs/latency-bound.md, runs/rate-runs.md section 14, runs/release-1.0.md |
 | SRAM bank budget, peak mix             | within 70% efficiency of the raw bank | met by derivation: A 74.9% and B 98.8% of the usable figure with every group of S full; keyed rate run of B in the release run of 1.0 81.7% busy at 6.174 words per lookup, 91.5% efficiency | specification, section 10.3; runs/rate-runs.md section 14, runs/release-1.0.md |
 | SRAM pin timing                        | positive margin in every row   | met by derivation with assumed part, skew and board figures at the 2.5 ns sram_clk lag (7a5a728), least 0.221 ns on the read capture; output enable in the tristate register of all 72 data pins in every routed run of both variants of the release run | specification, section 11.3; runs/io-registers.md |
 | Planted faults                         | every fault caught             | 20 of 20 live rows caught by their checks' own failing verdicts in make check on a clean clone of ee1b753 (runs/test-suite.md, section 11); F08 shown equivalent; F16 reaches the device pins only at a LIMIT_BURST of 65,535 after about 65,535 opens, which no case runs (runs/planted-faults.md, section 7.8) | runs/planted-faults.md |
@@ -221,9 +221,9 @@ What is met and what is open is summarized in the following table.
 4. The 2 µs latency limit is met by derivation (specification, section
    10.4) only in the cases derived there. The youngest of eight frames that
    end together, each hitting in its secondary bucket and moving home, with
-   a sweep search group, reaches its egress 1,901.9 ns after its last byte
-   in variant B and 1,885.2 ns in variant A with every crossing at its
-   routed bound. It rests on three changes of the state engine and rule
+   a sweep search group, reaches its egress 1,909.9 ns after its last byte
+   in variant B and 1,893.2 ns in variant A with every crossing at its
+   routed bound, including the tx cycle of the port's verdict copy. It rests on three changes of the state engine and rule
    engines: a request merge that serves a waiting engine in every cycle, a
    search group that waits 96 cycles before it goes ahead of reads, and a
    group of S that is always read whole. The last adds 0.209 bank words per
