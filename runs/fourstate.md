@@ -414,7 +414,33 @@ variants passed:
     compile 1 s, run 2624 s of 8038.650 us simulated
     PASS fourstate B
 
-## 8 Unchecked
+## 8 Reruns on 2bf0557 and ac2046a
+
+The run was made again by `make fourstate` on the RTL of 2bf0557, with the
+configuration values of the flip-flops read before the first reset edge,
+and on the RTL of ac2046a, which adds the per-port verdict registers, each
+beside one round of place and route (runs/pnr-rtl-fixes.md). Both variants
+passed on both, with 0 pin errors and 0 SRAM model errors after the state
+release, and the same 283 (A) and 2,193 (B) reports of concatenated unknown
+checks set aside. The ends of the runs on ac2046a read as follows:
+
+    END 1139.130 us, 0 pin errors
+    compile 1 s, run 1263 s of 1139.130 us simulated
+    PASS fourstate A
+    END 8038.650 us, 0 pin errors
+    compile 1 s, run 4964 s of 8038.650 us simulated
+    PASS fourstate B
+
+On 2bf0557 variant A ran 671 s and variant B 6,998 s. The run on the RTL
+of 7196ffd passed as well, although commit_accept and check_fail there
+started unknown and wrote the committed rule state at the first core edge:
+an if statement of the RTL takes an unknown condition as false in Icarus,
+so the unknown never reached the rule state. A four-state run of the
+elaborated netlist would have shown it, and the random start-state cases
+and scripts/start_values.py now check it (runs/test-suite.md, section
+17).
+
+## 9 Unchecked
 
 The following were not covered by this run:
 

@@ -1404,3 +1404,57 @@ times their time of section 15 (median 1.13), so the merge of section 15
 took about 300 to 400 s off that case. The run
 is not one on 15 idle cores, and tests/durations.tsv keeps the times of
 section 15.
+
+## 17 Start values, stash retry and synchronizer sources
+
+Three faults were found at the top level and mended (runs/pnr-rtl-fixes.md,
+section 1), and each got a test that fails before the mend and passes after
+it. The tests are listed in the following table with the RTL they failed on.
+
+| Test                              | Fails on | Result there                                   | Passes on |
+|-----------------------------------|----------|------------------------------------------------|-----------|
+| case.top_state_stash_retry, A and B | 88cf239 | four entries stashed where the model allows three; stash entry 0 never placed | 3ef5508 and later |
+| case.top_start_state_6, A and B   | 88cf239  | COMMIT_STATUS 0x00010000, a random ACTIVE_CRC, a valid bank before any commit | 2bf0557 and later |
+| case.top_start_state_1 to 6, A and B | 3ef5508 | one byte on the RGMII TX pins of some ports at 2,631.9 ns (seeds 1, 2, 3, 5 and 6), a read of an unwritten SRAM word (seed 4) | 2bf0557 and later |
+| unit.rtl_structure, sources       | 88cf239  | scrubbing_sync fed from the OR of scrub_pending and scrub_running | 3ef5508 and later |
+| unit.rtl_structure, start values  | 88cf239, fdf783d | 69 flip-flops of variant A without a configuration value, commit_accept and check_fail among them; then txd, tx_en, tx_er, issue_valid, issue_write and issue_address | 2bf0557 and later |
+
+The random start-state cases run from seeds 1 to 6 because the fault of
+88cf239 showed on seed 6 of both variants and on seeds 9, 11, 13 and 15 of
+variant A of the 16 tried (README, known issue 24). The stash retry case
+runs from the state snapshot, the start-state cases from power-up, since
+their start state differs from every snapshot. unit.rtl_structure
+elaborates both variants once for both structural checks and shows each
+failing on a typed-in netlist.
+
+make check of cb78d93 on a clean clone, through .ci/run with an empty HOME,
+on 7 cores beside the eight place-and-route runs of round 6 and the
+four-state run, ended with the following lines:
+
+    FAIL  unit.state_engine_second                  514.6 s  exit status 1: ERROR 132906546905: tag 000c egress 0 reason 6, expected 1 0
+    162 passed, 1 failed
+    real	54m43.282s
+
+The state engine unit testbench predicted a request sent one state cycle
+after a scrub request from the scrubbing output, which is now registered
+one cycle later, and 8c197d5 predicts from the engine's own flags. make
+check of 8107f0e, with the verdict copies of ac2046a, on a clean clone on 6
+cores beside the eight runs of round 7 and the four-state run, ended with
+the following lines:
+
+    163 passed, 0 failed
+    real	56m22.656s
+    user	207m54.473s
+
+The new tests took the times given in the following table in that run.
+
+| Test                          | Time (s), A  | Time (s), B  |
+|-------------------------------|-------------:|-------------:|
+| case.top_start_state_1 to 6   | 27.3 to 33.0 | 29.9 to 37.2 |
+| case.top_state_stash_retry    | 65.5         | 50.4         |
+
+unit.rtl_structure took 40.6 s for both variants.
+
+Neither run was made on idle cores, so neither gives the time of CI, and
+tests/durations.tsv keeps the times of section 15 with the new tests added
+at their times of these runs.
