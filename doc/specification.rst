@@ -1945,8 +1945,10 @@ port in the rate runs with a keyed secret (runs/rate-runs.md, section 13).
 The cases that follow a burst of hits in S and the step case were run again
 on the RTL of 5e6efb0, with the request merge of section 6.3, the groups of
 S read whole and the search wait of section 5.10 (runs/latency-bound.md).
-Each case fails at 2 µs. The worst figures are given in the following
-table.
+Each case fails at 2 µs. The per-port verdict register of section 4.4 adds
+one tx cycle, 8 ns, to each figure, and every case passes on its RTL
+(runs/test-suite.md, section 17). The worst figures are given in the
+following table.
 
 ===============================================  ==========  ==========  ==========  ==========
 Case                                             A, 081b9fd  A, 5e6efb0  B, 081b9fd  B, 5e6efb0
