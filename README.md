@@ -139,13 +139,18 @@ active bank failed its check (doc/interface.rst, section 8.3).
 ## 4 Status
 
 Release 1.0 is commit 8bf3b75, with the RTL of 7196ffd and the floorplan
-of eaf3c98 (runs/release-1.0.md). It meets the release condition of the
-requirements in both variants: every clock and hold on the committed seed
-2 and on at least one other seed, with all four seeds reported, from one
-netlist per variant and one shell floorplan. The targets still open are
-the time of make check (known issue 9), the tx_clk miss of seed 1 of
-variant B (known issue 1) and the figures that rest on derivation or on
-assumed part figures (known issues 4 and 7).
+of eaf3c98 (runs/release-1.0.md). Since then the stash retry marks, the
+configuration values of the flip-flops read before the first reset edge
+and the scrubbing crossing were mended, and each port takes its verdicts
+from a register of its own (runs/pnr-rtl-fixes.md, section 1). The RTL of
+ac2046a meets the release condition of the requirements in both variants
+with the floorplan of eaf3c98: every clock and hold on the committed seed
+2 and on at least one other seed, with all four seeds reported (round 7).
+The rate runs, the netlist run and the coverage run were not repeated on
+this RTL (known issue 3). The targets still open are the time of make
+check (known issue 9), the 2 µs limit where no derivation bounds it
+(known issue 4) and the figures that rest on assumed part figures (known
+issue 7).
 
 The figures below come from the commits and run records named in each row.
 What is met and what is open is summarized in the following table.
@@ -164,44 +169,53 @@ What is met and what is open is summarized in the following table.
 | state_engine alone                     | 120 MHz (90 MHz clock)         | met on all four seeds: 127.00, 129.30, 125.79 and 125.31 MHz on seeds 1 to 4 (efc8777); 123.90 MHz on the default seed and 125.80 MHz on seed 2 at 5e6efb0 | runs/state-engine-ooc.md, runs/latency-bound.md |
 | State engine request latency, idle bank | 30 cycles (hit in P), 45 (hit in S) | 27 and 41 cycles (tests/unit/state_engine at efc8777, the same at 5df78a7) | specification, section 5.10 |
 | State engine read groups, loaded bank  | state words first, short groups | unit.state_engine_words: all five checks pass, every group of S full; peak mix of variant B 5.516 words per lookup and 72.1% busy, against 6.191 and 80.6% with four-word groups | specification, section 5.4, runs/latency-bound.md |
-| Variant A on the device                | every clock and hold met on the committed seed and one other | met in the release run of 1.0 (netlist of 7196ffd, floorplan of eaf3c98, round 5): the committed seed 2 (core 107.61, tx 129.55, state 98.30, RX 135.39 MHz or more) seed 4 (110.17, 136.93, 94.80, 142.59), seed 1 (105.17, 146.69, 99.47, 132.68) and seed 3 (115.97, 141.10, 98.54, 134.23) meet every clock and hold, all four seeds; 0 hold violations, 61 routed crossings within bounds and every RGMII and SRAM pin in its I/O cell on every routed seed | runs/pnr-release.md, runs/release-1.0.md |
-| Variant B on the device                | every clock and hold met on the committed seed and one other | met in the release run of 1.0 (round 5): the committed seed 2 (core 116.25, tx 136.24, state 100.61, RX 138.43 MHz or more), seed 3 (114.76, 126.44, 98.75, 136.11) and seed 4 (109.08, 129.92, 95.68, 148.08) meet every clock and hold; seed 1 misses tx_clk (118.34 MHz); every seed placed; 0 hold violations, 61 routed crossings within bounds and every RGMII and SRAM pin in its I/O cell on every seed | runs/pnr-release.md, runs/release-1.0.md |
+| Variant A on the device                | every clock and hold met on the committed seed and one other | met in round 7 (RTL of ac2046a, floorplan of eaf3c98): the committed seed 2 (core 116.08, tx 145.16, state 97.62, RX 125.63 MHz or more), seed 1 (114.05, 145.43, 97.66, 136.76), seed 3 (107.00, 132.01, 99.74, 138.81) and seed 4 (108.70, 142.45, 99.29, 143.51) meet every clock and hold, all four seeds; 0 hold violations, 61 routed crossings within bounds and every RGMII and SRAM pin in its I/O cell on every seed | runs/pnr-rtl-fixes.md |
+| Variant B on the device                | every clock and hold met on the committed seed and one other | met in round 7: the committed seed 2 (core 104.25, tx 139.72, state 90.55, RX 151.08 MHz or more), seed 3 (106.32, 139.82, 94.57, 140.13) and seed 4 (111.05, 138.29, 93.26, 139.61) meet every clock and hold, and so does seed 1 (106.26, 142.17, 97.70, 143.39), all four seeds; 0 hold violations, 61 routed crossings within bounds and every RGMII and SRAM pin in its I/O cell on every seed | runs/pnr-rtl-fixes.md |
 | Lookups served, 10 ms rate run         | 8,929,464/s (A), 11,905,952/s (B) at 64 bytes; the line rate of the mix with mixed sizes | with a keyed secret in the release run of 1.0 and on the RTL of ee1b753: A 8,928,400/s and B 11,904,800/s at 64 bytes, A 1,460,200/s and B 2,004,000/s with mixed sizes up to 2,000 bytes (offered 1,459,500/s and 2,004,000/s); the same on 081b9fd | runs/rate-runs.md, sections 13 and 14 |
 | Frames lost that the model does not predict, rate run | none                           | none in the four keyed runs on the RTL of ee1b753 (64 bytes and mixed sizes, both variants), as in the six runs on 081b9fd | runs/rate-runs.md, sections 13 and 14 |
 | Latency, idle egress port              | under 2 µs                     | not shown for the state engine tail at the peak mix or for frames of a stashed connection during its migration (known issue 4); met by derivation for frames that end together: the youngest of eight aligned hits in S with moves home and a sweep search group 1,909.9 ns in B and 1,893.2 ns in A with the routed crossing bounds (unit.state_engine_latency passes); rate-run probes in the release run of 1.0 and on the RTL of ee1b753 worst A 1,630.5 ns and B 1,891.4 ns at 64 bytes with the keyed secret, A 1,509.8 and B 1,727.9 ns with mixed sizes; directed cases in section 10.7 | specification, sections 10.4 and 10.7, runs/latency-bound.md, runs/rate-runs.md section 14, runs/release-1.0.md |
 | SRAM bank budget, peak mix             | within 70% efficiency of the raw bank | met by derivation: A 74.9% and B 98.8% of the usable figure with every group of S full; keyed rate run of B in the release run of 1.0 81.7% busy at 6.174 words per lookup, 91.5% efficiency | specification, section 10.3; runs/rate-runs.md section 14, runs/release-1.0.md |
-| SRAM pin timing                        | positive margin in every row   | met by derivation with assumed part, skew and board figures at the 2.5 ns sram_clk lag (7a5a728), least 0.221 ns on the read capture; output enable in the tristate register of all 72 data pins in every routed run of both variants of the release run | specification, section 11.3; runs/io-registers.md |
+| SRAM pin timing                        | positive margin in every row   | met by derivation with assumed part, skew and board figures at the 2.5 ns sram_clk lag (7a5a728), least 0.221 ns on the read capture; output enable in the tristate register of all 72 data pins in every routed run of both variants since the release run of 1.0 | specification, section 11.3; runs/io-registers.md |
 | Planted faults                         | every fault caught             | 20 of 20 live rows caught by their checks' own failing verdicts in make check on a clean clone of ee1b753 (runs/test-suite.md, section 11); F08 shown equivalent; F16 reaches the device pins only at a LIMIT_BURST of 65,535 after about 65,535 opens, which no case runs (runs/planted-faults.md, section 7.8) | runs/planted-faults.md |
 | Netlist smoke run, both variants       | passes                         | top_gate_smoke passes on the synthesized netlist of both variants at ee1b753 (A 1,134 s, B 1,474 s), identical at the pins to the model, after the pad model fix of 06c9f01 | runs/gate-smoke.md, section 7 |
-| Four-state run after reset             | no unknown control output      | passes in both variants through the PHY reset release and one forwarded frame per port, with the TX data pins and the SRAM read path checked, in the release run of 1.0 (RTL of 7196ffd): A 1,139 µs in 1,734 s, B 8,039 µs in 10,098 s | runs/fourstate.md, runs/release-1.0.md |
+| Four-state run after reset             | no unknown control output      | passes in both variants through the PHY reset release and one forwarded frame per port, with the TX data pins and the SRAM read path checked: on the RTL of ac2046a A 1,139 µs in 1,263 s, B 8,039 µs in 4,964 s; on the RTL of 2bf0557 A in 671 s and B 8,039 µs in 6,998 s | runs/fourstate.md, runs/pnr-rtl-fixes.md |
+| Start values and synchronizer sources  | no flip-flop read before the first reset edge without a configuration value; every synchronizer fed from one flip-flop | met: scripts/start_values.py finds none and flow_crossings.py --sources passes 307 synchronizers in both variants (unit.rtl_structure); top_start_state_1 to 6 pass in both variants from random start states | runs/test-suite.md, section 17 |
 | RTL line coverage, top-level cases     | 90%                            | 98.1% merged over all 83 case runs of both variants (A 97.7%, B 97.0%), every file above 80%, lowest rx_mac.v 84.9%, in the release run of 1.0 and on a clean clone of 6e2bee7 | runs/release-1.0.md, runs/coverage.md section 6 |
-| Test suite (make check)                | every test passes, near 20 min, at most 25 min | not met for time: 148 passed, 0 failed on a clean clone of the release commit 8bf3b75 in 38 min 38 s beside place-and-route runs; 32 min 46 s on 15 cores at 449cd0b (beside one to three placements), and the CI run of 449cd0b took 32 min 29 s with its tool setup; missed after three changes (known issue 9) | runs/test-suite.md, sections 15 and 16 |
+| Test suite (make check)                | every test passes, near 20 min, at most 25 min | limit met, aim missed: 163 passed, 0 failed on a clean clone of 8107f0e through .ci/run in 23 min 01 s on 13 of the 15 cores, beside the last two routing runs for its first 9 minutes, and in 56 min 22 s on 6 cores beside place and route; the CI run of 449cd0b took 32 min 29 s on the earlier machine (known issue 9) | runs/test-suite.md, sections 15 and 17 |
 
 ## 5 Known issues
 
-1. Release 1.0 meets the release condition of the committed seed and one
-   other seed in both variants, with the netlists of 7196ffd and the
-   floorplan of eaf3c98 (runs/pnr-release.md, round 5). Variant A meets
-   every clock and hold on all four seeds, and seed 1 of variant B misses
-   tx_clk at 118.34 MHz. The tx_clk misses of rounds 4 and 5 (118.34 to
-   123.69 MHz) are one path in different ports: the synchronized pointer of
-   the verdict FIFO through its full compare into the push of a verdict
-   store, five or six levels from the core into a port region, which was not
-   changed. The rule word enable path of the rule loader is 15 to 17 LUT
-   levels deep. It meets core_clk only while the loader lies in the host
-   region, and it missed on two seeds of variant B when the whole loader
-   followed by wirelength (round 4). The smallest margins of the passing
-   runs are state_clk 94.80 MHz on seed 4 of variant A and core_clk 105.17
-   MHz on seed 1 of variant A. The lane regions of variant B bind core cells
-   only, since with them variant A missed state_clk on two of three routed
-   seeds.
-2. Every seed of both variants placed and routed with the floorplans of
-   eea9c2c and eaf3c98. With the floorplan of 78e5e97, seed 4 of variant A
-   and seeds 1 and 3 of variant B stalled in the strict legalisation of the
-   static placer. scripts/flow_legalise_probe.sh, which reads the sites of
-   the bound flip-flops of a running placer through gdb, showed that the 170
-   rule word flip-flops of the rule loader displaced each other without end
-   there (specification, section 12.3), and since eaf3c98 they follow by
+1. The RTL of ac2046a meets the release condition of the committed seed and
+   one other seed in both variants with the floorplan of eaf3c98
+   (runs/pnr-rtl-fixes.md, round 7). Variant A meets every clock and hold on
+   all four seeds, and so does variant B. The tx_clk misses of rounds 4 to 6
+   (116.29 to 123.69 MHz) were one path: the synchronized pointer of the
+   verdict FIFO through its empty compare and the port decode across the die
+   into the verdict register of a port. ac2046a gives each port a register
+   of its own between the FIFO and the port, which adds one tx cycle to
+   every verdict (known issue 4). The smallest margins of round 7 are
+   state_clk 90.55 MHz (0.067 ns) and core_clk 104.25 MHz on the committed
+   seed of variant B, and the RX clock of port 3 at 125.63 MHz (0.040 ns) on
+   the committed seed of variant A. The rule word enable path of the rule
+   loader is 15 to 17 LUT levels deep. It meets core_clk only while the
+   loader lies in the host region, and it missed on two seeds of variant B
+   when the whole loader followed by wirelength (runs/pnr-release.md, round
+   4). The lane regions of variant B bind core cells only, since with them
+   variant A missed state_clk on two of three routed seeds.
+2. Every seed of both variants placed with the floorplans of eea9c2c and
+   eaf3c98 in rounds 4, 5 and 7. In round 6 (RTL of 2bf0557) seed 3 of
+   variant A and seed 1 of variant B stayed 30 minutes in the strict
+   legalisation, where the probe showed the issue_data flip-flops of
+   sram_ctrl and the loader and register flip-flops of the host region
+   displacing each other (runs/pnr-rtl-fixes.md, section 3). Router1 of seed
+   2 of variant B in round 6 spent its first 20 minutes re-routing the arcs
+   of ref_rst before it went on, for a reason not found. With the floorplan
+   of 78e5e97, seed 4 of variant A and seeds 1 and 3 of variant B stalled in
+   the strict legalisation of the static placer.
+   scripts/flow_legalise_probe.sh, which reads the sites of the bound
+   flip-flops of a running placer through gdb, showed that the 170 rule word
+   flip-flops of the rule loader displaced each other without end there
+   (specification, section 12.3), and since eaf3c98 they follow by
    wirelength. The stall of seed 4 of variant B in round 2 (floorplan of
    101358f) was not traced, and the legaliser itself still has no limit, so
    another group of bound flip-flops with common inputs and a solver
@@ -210,7 +224,16 @@ What is met and what is open is summarized in the following table.
    packed by flow/pnr.sh and ends as a failure.
 3. The committed seed was moved from 1 to 2 (5e5d3ad) because seed 1 stalled
    in placement in variant B, before the results of seeds 1 and 2 were
-   known, and it was not changed since. The release run of 1.0
+   known, and it was not changed since. Two layouts followed release 1.0:
+   round 6 placed the mended RTL of 2bf0557 and missed tx_clk on every
+   routed seed of variant B, and round 7 placed ac2046a, which also moves
+   the verdict path of known issue 1. The models, rate runs, netlist run and
+   coverage were not repeated on the RTL of ac2046a, so their figures are
+   those of release 1.0 (RTL of 7196ffd). The changes since touch the stash
+   retry timing, the start values, the scrubbing level and one tx cycle of
+   every verdict. No rate run has gone through them, and the verdict copy
+   alone adds 8 ns to every latency probe. The four-state run and make check
+   were repeated (runs/test-suite.md, section 17). The release run of 1.0
    (runs/release-1.0.md) was made in three clones as the floorplan and the
    reference model changed during it. The models, rate runs, netlist run,
    four-state run and coverage ran at eea9c2c, whose inputs to these stages
@@ -223,10 +246,11 @@ What is met and what is open is summarized in the following table.
    end together, each hitting in its secondary bucket and moving home, with
    a sweep search group, reaches its egress 1,909.9 ns after its last byte
    in variant B and 1,893.2 ns in variant A with every crossing at its
-   routed bound, including the tx cycle of the port's verdict copy. It rests on three changes of the state engine and rule
-   engines: a request merge that serves a waiting engine in every cycle, a
-   search group that waits 96 cycles before it goes ahead of reads, and a
-   group of S that is always read whole. The last adds 0.209 bank words per
+   routed bound and the tx cycle of the port's verdict copy. It rests on
+   three changes of the state engine and rule engines: a request merge that
+   serves a waiting engine in every cycle, a search group that waits 96
+   cycles before it goes ahead of reads, and a group of S that is always
+   read whole. The last adds 0.209 bank words per
    lookup, and the bank budget of variant B at the peak mix rises from
    94.9% to 98.8% of the usable figure by derivation. The release runs of
    7196ffd include the changes, and the directed cases gave the same
@@ -308,21 +332,25 @@ What is met and what is open is summarized in the following table.
    on reasoning and were not simulated. The cases top_state_reset_secret,
    top_state_reset_config and top_limiter_off check these outcomes in both
    variants.
-9. make check misses its aim of about 20 minutes and its 25-minute limit. A
-   clean clone of 449cd0b passed all 148 tests in 32 min 46 s on 15 cores
-   beside one to three placements, and the CI run of that commit took 32 min
-   29 s with its tool setup (runs/test-suite.md, section 15). The release
-   commit 8bf3b75 passed in 38 min 38 s beside place-and-route runs (section
-   16). Three changes were made against the time: the bring-up snapshots
-   (section 7), the shorter bring-ups and the schedule replay (section 10),
-   and the cheaper testbench models (section 13), and the merge of the
-   reference model took about 600 s of CPU off the generation of
-   case.top_new_secret.b. The wall time now follows the summed test time
-   divided by 15: 486.4 min at 449cd0b, of which the 83 case runs took 299.7
-   min and 242.9 min of simulation CPU time, and the 23 cases with a
-   bring-up of their own 157.1 min. Their first script lines differ from
-   every snapshot, so each would need a snapshot of its own, and which of
-   them share their lines was not worked out.
+9. make check of 8107f0e took 23 min 01 s through .ci/run on a clean clone,
+   on 13 of the 15 cores of this machine, beside the last two routing runs
+   of round 7 for its first 9 minutes, within the 25-minute limit and 3
+   minutes above the aim of about 20 minutes (runs/test-suite.md, section
+   17). Its summed test time was 294.8 min for 163 tests, against 486.4 min
+   for 148 tests at 449cd0b on the machine of the earlier runs, where a
+   clean clone passed in 32 min 46 s and the CI run took 32 min 29 s
+   (section 15), so the gain comes from the machine and not from the suite.
+   Three changes were made against the time: the bring-up snapshots (section
+   7), the shorter bring-ups and the schedule replay (section 10), and the
+   cheaper testbench models (section 13), and the merge of the reference
+   model took about 600 s of CPU off the generation of
+   case.top_new_secret.b. The wall time follows the summed test time divided
+   by the cores. At 449cd0b the 83 case runs took 299.7 min and 242.9 min of
+   simulation CPU time, and the 23 cases with a bring-up of their own 157.1
+   min. Their first script lines differ from every snapshot, so each would
+   need a snapshot of its own, and which of them share their lines was not
+   worked out. The twelve random start-state cases start from power-up by
+   their nature.
 10. nextpnr checks hold only for register paths inside one clock, with no
     clock skew on the global clocks and no I/O paths (runs/hold-check.md),
     and every routed run of 2dec85a, f4a25b9 and 96cf25c passes it. Line

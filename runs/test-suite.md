@@ -1455,6 +1455,18 @@ The new tests took the times given in the following table in that run.
 
 unit.rtl_structure took 40.6 s for both variants.
 
-Neither run was made on idle cores, so neither gives the time of CI, and
-tests/durations.tsv keeps the times of section 15 with the new tests added
-at their times of these runs.
+make check of 8107f0e was run once more on a clean clone through .ci/run
+with an empty HOME, on 13 of the 15 cores, beside the last two routing runs
+of round 7, each on a core of its own, for its first 9 minutes:
+
+    163 passed, 0 failed
+    real	23m0.942s
+    user	182m55.979s
+
+The summed test time was 294.8 min, against 486.4 min for the 148 tests of
+section 15 on the machine of the earlier runs, and flow.pack_a took 530.4 s
+against 819.9 s there, so this machine runs the tests in about 0.6 of their
+earlier time. The run meets the 25-minute limit and misses the aim of
+about 20 minutes, and the CI run of this machine was not measured.
+tests/durations.tsv keeps the times of section 15, with the new tests added
+at their times of the runs above.
