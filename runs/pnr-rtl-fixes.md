@@ -131,16 +131,16 @@ the rip-up radius. No setting was changed, because the layout is made with
 the release settings, and the legaliser still has no limit (README, known
 issue 2). In round 7 every seed of both variants left the legalisation.
 
-Router1 of seed 2 of variant B in round 6 spent its first 20 minutes on
-one net. Its first 6,000 iterations took 1,196 s, and 5,952 of the 6,000
-arcs were routed with rip-up while the remaining count stayed at 292,563.
-A read of the bound wires through the placer's Python interpreter found
-only the global clocks and ref_rst routed, 92 wires towards the 584 LSR sinks of
+Router1 of seed 2 of variant B in round 6 spent its first 20 minutes on one
+net. Its first 6,000 iterations took 1,196 s, and 5,952 of the 6,000 arcs
+were routed with rip-up while the remaining count stayed at 292,563. A read
+of the bound wires through the placer's Python interpreter found only the
+global clocks and ref_rst routed, 92 wires towards the 584 LSR sinks of
 ref_rst, whose driver lay at X16/Y63 and whose sinks spread over 201 tiles.
 The router then left that net and routed the rest at the rate of the other
-seeds, and the run ended after 131 minutes. Why it cycled on ref_rst was
-not found. A router2 run of the same placement, started as a fallback, was
-stopped when router1 recovered.
+seeds, and the run ended after 131 minutes. Why it cycled on ref_rst was not
+found. A router2 run of the same placement, started as a fallback, was
+stopped after router1 had left that net.
 
 ## 4 The tx_clk path
 
@@ -179,11 +179,11 @@ following table, from the excerpts of flow/pnr.sh.
 | A, seed 2 | rxc[3]    | 7.960      | 5      | port[3] parser frame_good pipeline         | port[3] parser frame_good pipeline          |
 | B, seed 2 | state_clk | 11.044     | 8      | state_engine.maintenance.search_want       | state_engine.maintenance.phase              |
 | B, seed 2 | core_clk  | 9.592      | 8      | state_flush_sync output                    | request_fifo pointer synchronizer, core side |
-| B, seed 2 | tx_clk    | 7.157      | 5      | verdict_fifo.pointer_sync[2], tx side      | decoded verdict valid of port 1             |
+| B, seed 2 | tx_clk    | 7.157      | 5      | verdict_fifo.pointer_sync[2], tx side      | verdict copy of port 1                      |
 
-The tx_clk path of variant B now ends at the decoded valid register of
-port 1, which yosys names after a net of the read side it feeds, 0.84 ns
-inside the period. The state_clk path of seed 2 of variant B, from the
+The tx_clk path of variant B now ends at a register of the verdict copy of
+port 1, which yosys names after the read-side net it feeds, 0.84 ns inside
+the period. The state_clk path of seed 2 of variant B, from the
 search request of the maintenance unit into its phase register, leaves
 0.067 ns. The pin outputs of MDC and MDIO (9.668 ns in A and 9.446 ns in B
 from core_clk) are budgeted in specification section 11.3, not by nextpnr.
