@@ -147,10 +147,11 @@ ac2046a meets the release condition of the requirements in both variants
 with the floorplan of eaf3c98: every clock and hold on the committed seed
 2 and on at least one other seed, with all four seeds reported (round 7).
 The rate runs, the netlist run and the coverage run were not repeated on
-this RTL (known issue 3). The targets still open are the time of make
-check (known issue 9), the 2 µs limit where no derivation bounds it
-(known issue 4) and the figures that rest on assumed part figures (known
-issue 7).
+this RTL (known issue 3). make check passes in 20 min 24 s on the 15 cores
+of this machine, within its limit, which rests on the machine (known issue
+9). The targets still open are the 2 µs limit where no derivation bounds
+it (known issue 4) and the figures that rest on assumed part figures
+(known issue 7).
 
 The figures below come from the commits and run records named in each row.
 What is met and what is open is summarized in the following table.
@@ -181,7 +182,7 @@ What is met and what is open is summarized in the following table.
 | Four-state run after reset             | no unknown control output      | passes in both variants through the PHY reset release and one forwarded frame per port, with the TX data pins and the SRAM read path checked: on the RTL of ac2046a A 1,139 µs in 1,263 s, B 8,039 µs in 4,964 s; on the RTL of 2bf0557 A in 671 s and B 8,039 µs in 6,998 s | runs/fourstate.md, runs/pnr-rtl-fixes.md |
 | Start values and synchronizer sources  | no flip-flop read before the first reset edge without a configuration value; every synchronizer fed from one flip-flop | met: scripts/start_values.py finds none and flow_crossings.py --sources passes 307 synchronizers in both variants (unit.rtl_structure); top_start_state_1 to 6 pass in both variants from random start states | runs/test-suite.md, section 17 |
 | RTL line coverage, top-level cases     | 90%                            | 98.1% merged over all 83 case runs of both variants (A 97.7%, B 97.0%), every file above 80%, lowest rx_mac.v 84.9%, in the release run of 1.0 and on a clean clone of 6e2bee7 | runs/release-1.0.md, runs/coverage.md section 6 |
-| Test suite (make check)                | every test passes, near 20 min, at most 25 min | limit met, aim missed: 163 passed, 0 failed on a clean clone of 8107f0e through .ci/run in 23 min 01 s on 13 of the 15 cores, beside the last two routing runs for its first 9 minutes, and in 56 min 22 s on 6 cores beside place and route; the CI run of 449cd0b took 32 min 29 s on the earlier machine (known issue 9) | runs/test-suite.md, sections 15 and 17 |
+| Test suite (make check)                | every test passes, near 20 min, at most 25 min | met: 163 passed, 0 failed on a clean clone of b5e2074 through .ci/run in 20 min 24 s on all 15 cores with nothing else running, 23 min 01 s for 8107f0e on 13 cores and 56 min 22 s on 6 cores beside place and route; the CI run of 449cd0b took 32 min 29 s on the earlier machine (known issue 9) | runs/test-suite.md, sections 15 and 17 |
 
 ## 5 Known issues
 
@@ -332,25 +333,24 @@ What is met and what is open is summarized in the following table.
    on reasoning and were not simulated. The cases top_state_reset_secret,
    top_state_reset_config and top_limiter_off check these outcomes in both
    variants.
-9. make check of 8107f0e took 23 min 01 s through .ci/run on a clean clone,
-   on 13 of the 15 cores of this machine, beside the last two routing runs
-   of round 7 for its first 9 minutes, within the 25-minute limit and 3
-   minutes above the aim of about 20 minutes (runs/test-suite.md, section
-   17). Its summed test time was 294.8 min for 163 tests, against 486.4 min
-   for 148 tests at 449cd0b on the machine of the earlier runs, where a
-   clean clone passed in 32 min 46 s and the CI run took 32 min 29 s
-   (section 15), so the gain comes from the machine and not from the suite.
-   Three changes were made against the time: the bring-up snapshots (section
-   7), the shorter bring-ups and the schedule replay (section 10), and the
-   cheaper testbench models (section 13), and the merge of the reference
-   model took about 600 s of CPU off the generation of
-   case.top_new_secret.b. The wall time follows the summed test time divided
-   by the cores. At 449cd0b the 83 case runs took 299.7 min and 242.9 min of
-   simulation CPU time, and the 23 cases with a bring-up of their own 157.1
-   min. Their first script lines differ from every snapshot, so each would
-   need a snapshot of its own, and which of them share their lines was not
-   worked out. The twelve random start-state cases start from power-up by
-   their nature.
+9. make check of b5e2074 took 20 min 24 s through .ci/run on a clean clone,
+   on all 15 cores of this machine with nothing else running, within the
+   25-minute limit and at the aim of about 20 minutes (runs/test-suite.md,
+   section 17). The summed test time of 8107f0e was 294.8 min for 163 tests,
+   against 486.4 min for 148 tests at 449cd0b on the machine of the earlier
+   runs, where a clean clone passed in 32 min 46 s and the CI run took 32
+   min 29 s (section 15), so the gain comes from the machine and not from
+   the suite, and a slower machine would miss the limit again. Three changes
+   were made against the time: the bring-up snapshots (section 7), the
+   shorter bring-ups and the schedule replay (section 10), and the cheaper
+   testbench models (section 13), and the merge of the reference model took
+   about 600 s of CPU off the generation of case.top_new_secret.b. The wall
+   time follows the summed test time divided by the cores. At 449cd0b the 83
+   case runs took 299.7 min and 242.9 min of simulation CPU time, and the 23
+   cases with a bring-up of their own 157.1 min. Their first script lines
+   differ from every snapshot, so each would need a snapshot of its own, and
+   which of them share their lines was not worked out. The twelve random
+   start-state cases start from power-up by their nature.
 10. nextpnr checks hold only for register paths inside one clock, with no
     clock skew on the global clocks and no I/O paths (runs/hold-check.md),
     and every routed run of 2dec85a, f4a25b9 and 96cf25c passes it. Line

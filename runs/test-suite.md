@@ -1463,10 +1463,19 @@ of round 7, each on a core of its own, for its first 9 minutes:
     real	23m0.942s
     user	182m55.979s
 
-The summed test time was 294.8 min, against 486.4 min for the 148 tests of
-section 15 on the machine of the earlier runs, and flow.pack_a took 530.4 s
-against 819.9 s there, so this machine runs the tests in about 0.6 of their
-earlier time. The run meets the 25-minute limit and misses the aim of
-about 20 minutes, and the CI run of this machine was not measured.
+make check of b5e2074, whose code is that of 8107f0e, was then run the same
+way on all 15 cores with nothing else running:
+
+    163 passed, 0 failed
+    real	20m23.933s
+    user	183m18.816s
+
+The summed test time of the 8107f0e run was 294.8 min, against 486.4 min for
+the 148 tests of section 15 on the machine of the earlier runs, and
+flow.pack_a took 530.4 s against 819.9 s there, so this machine runs the
+tests in about 0.6 of their earlier time. The runs meet the 25-minute limit,
+and the one on 15 cores meets the aim of about 20 minutes. The CI run of
+this machine was not measured.
+
 tests/durations.tsv keeps the times of section 15, with the new tests added
 at their times of the runs above.
