@@ -270,8 +270,8 @@ The rules of a transaction are the following:
   falling edge, so a transaction cut by a core reset is ignored up to its
   CS_N rise. This holds for every source of the core reset, RESET bit 9, the
   host reset pin and a PLL0 unlock, and the words completed before the
-  reset stay written. Section 8.2 of the specification gives when a core
-  reset written to RESET ends.
+  reset stay written. Section 8.2 of the specification gives when a reset
+  written to RESET takes hold and ends.
 
 5.2 Timing
 ----------
@@ -1118,11 +1118,14 @@ configuration registers are given in the following table.
 | core reset during the check after a core reset | The check starts again from its first byte, and |
 |                                                | the engines stay stopped until it ends.         |
 +------------------------------------------------+-------------------------------------------------+
-| RESET write during a transaction               | rx_n, tx and state resets start when their word |
-|                                                | is complete, and the transaction goes on. A     |
-|                                                | core reset starts when CS_N rises, after the    |
-|                                                | words that follow it in the same transaction    |
-|                                                | are written.                                    |
+| RESET write during a transaction               | An rx_n, tx or state reset takes hold within    |
+|                                                | 0.3 µs of the SCK rise that samples the 32nd    |
+|                                                | bit of its word and ends within 1 µs of it, and |
+|                                                | the transaction goes on. A core reset starts    |
+|                                                | when CS_N rises, after the words that follow it |
+|                                                | in the same transaction are written, and ends   |
+|                                                | within 1 µs of that rise. Section 8.2 of the    |
+|                                                | specification derives these bounds.             |
 +------------------------------------------------+-------------------------------------------------+
 | core reset during a transaction                | The transaction is ignored from the reset to    |
 |                                                | its CS_N rise, and words already written stay   |
@@ -1357,9 +1360,12 @@ at the buffers and egress ports, are given in the following table.
 |                                                | cleared and are older than every new frame, so  |
 |                                                | they are discarded.                             |
 +------------------------------------------------+-------------------------------------------------+
-| tx reset and a frame in transmission           | The frame is cut and the TX outputs go idle at  |
-|                                                | once. The peer sees a frame with a bad FCS or   |
-|                                                | an early end, which it discards.                |
+| tx reset and a frame in transmission           | The frame is cut, and the TX outputs go idle at |
+|                                                | the first tx edge after the reset takes hold.   |
+|                                                | This includes a frame that starts between the   |
+|                                                | RESET word and that moment. The peer sees a     |
+|                                                | frame with a bad FCS or an early end, which it  |
+|                                                | discards.                                       |
 +------------------------------------------------+-------------------------------------------------+
 | verdict and frame of a port whose egress is    | The frame is discarded with EGRESS_DOWN and     |
 | down                                           | counted in drop_reset of its ingress port. A    |

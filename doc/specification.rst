@@ -446,8 +446,8 @@ When the next frame is already waiting at the end of the eleventh gap byte,
 the gap ends there. A peer at +100 ppm then cannot fill a buffer that is
 drained by a board oscillator at −100 ppm (section 10.5). IEEE 802.3 requires
 a 1 Gb/s receiver to accept gaps shortened to 8 bytes. The gap is shortened
-whenever a frame waits, not only under a clock offset. After a tx reset the
-line stays idle for a full 12-byte gap.
+whenever a frame waits, not only under a clock offset. After a tx reset ends,
+the line stays idle for a full 12-byte gap before the next frame.
 
 An egress port samples port down at the first word of each frame and
 discards a frame for a port that is down or in reset with reason
@@ -1421,26 +1421,51 @@ for 10 ms, as configuration does. The 10 ms are 250,000 ref cycles
 (PHY_RESET_CYCLES of clock_reset), the count that the clock_reset unit
 test checks. The four-state run alone overrides the count from its
 testbench to 1,250 cycles (50 µs), so that its Icarus simulation passes the
-release early. The RESET register resets any set of the rx_n, tx, core and
-state domains for 17 ref cycles each, the hold count of 16 and the cycle that
-loads it. A core reset written to RESET takes effect when CS_N rises at the
-end of the SPI transaction and ends within 1 µs of that CS_N rise. The rise
-reaches the request toggle within 6 core cycles, 3 for the pin synchronizer
-and one each for the SPI port, the register map and the toggle. The toggle
-is seen in ref within 3 ref cycles, and the core hold ends 19 ref cycles
-later. The release passes the core reset synchronizer and its fanout copy
-within 5 core cycles. That is 11 Tcore + 22 Tref = 990 ns, 990.1 ns with the
-clocks at −100 ppm. After a core reset ends, the SPI port starts a
-transaction only at a CS_N falling edge, so a transaction cut by a reset is
-ignored to its end, and a transaction whose CS_N falls after the end is
-served.
+release early.
+
+The RESET register resets any set of the rx_n, tx, core and state domains for
+17 ref cycles each, the hold count of 16 and the cycle that loads it. The
+times of a reset of the rx_n, tx or state domains are counted from the SCK
+rise that samples the 32nd bit of its word, and those of a core reset from the
+CS_N rise at the end of the SPI transaction. Either rise reaches the request
+toggle within 6 core cycles, 3 for the pin synchronizer and one each for the
+SPI port, the register map and the toggle. The toggle is seen in ref within 3
+ref cycles. The hold of the domain is set 2 ref cycles later and ends 19 ref
+cycles after the toggle is seen. The reset synchronizer asserts as soon as the
+hold is set. The fanout copy of the tx, core or state reset follows at the
+next edge of its domain, and a flip-flop with a synchronous reset takes the
+reset one edge later. The release passes the reset synchronizer, and the
+fanout copy where the domain has one, within 5 cycles of the domain.
+
+The bounds, counted from that rise, are given in the following
+table. The state period is the longest of the rx_n, tx and state domains, so
+its figures bound all three. The last column has the clocks at −100 ppm.
+
+================  ===============  ============================  ========  ==========
+Event             Domains          Derivation                    Bound     −100 ppm
+================  ===============  ============================  ========  ==========
+reset takes hold  rx_n, tx, state  6 Tcore + 5 Tref + 2 Tstate   282.2 ns  282.3 ns
+reset ends        rx_n, tx, state  6 Tcore + 22 Tref + 5 Tstate  995.6 ns  995.7 ns
+reset ends        core             11 Tcore + 22 Tref            990.0 ns  990.1 ns
+================  ===============  ============================  ========  ==========
+
+A reset written to RESET therefore takes hold within 0.3 µs of its starting
+rise and ends within 1 µs of it. A frame that starts on a TX line before a tx
+reset takes hold is cut by it (interface specification, section 14.4). A
+second request for the same domain during the hold starts the hold again,
+and a PLL that is not locked or an RX port that is down holds its domains
+longer.
+
+After a core reset ends, the SPI port starts a transaction only at a CS_N
+falling edge, so a transaction cut by a reset is ignored to its end, and a
+transaction whose CS_N falls after the end is served.
 
 The committed rule state (bank select, bank valid bits, default actions of
 both banks, commit count, active CRC, check-failed flag) and the hash secret
-are cleared only by configuration. The configuration registers of the host interface (idle
-times, limiter settings, secret, interrupt enables) are also kept through a
-core reset, so a reset never changes the behaviour that the host set up. The
-rule lane RAMs are not reset.
+are cleared only by configuration. The configuration registers of the host
+interface (idle times, limiter settings, secret, interrupt enables) are also
+kept through a core reset, so a reset never changes the behaviour that the
+host set up. The rule lane RAMs are not reset.
 
 Counters are never cleared by a domain reset. They start at zero at
 configuration and restart only through a snapshot with clear.
