@@ -369,6 +369,8 @@ def check_figures(expected, probe, sent, report):
     writes = field(probe, "BANK", "writes", report)
     idle = field(probe, "BANK", "idle", report)
     turnaround = field(probe, "BANK", "turnaround", report)
+    held_reads = field(probe, "TURNAROUND", "held_reads", report)
+    bursts = field(probe, "TURNAROUND", "bursts", report)
     requests = field(probe, "LOOKUPS", "requests", report)
     results = field(probe, "LOOKUPS", "results", report)
     stash_peak = field(probe, "STASH", "peak", report)
@@ -380,7 +382,8 @@ def check_figures(expected, probe, sent, report):
     end = probe.get("WINDOW_END")
     if start is None or end is None:
         report.fail("figures", "no window marks in the probe log")
-    if None in (cycles, reads, writes, idle, turnaround, requests, results) or \
+    if None in (cycles, reads, writes, idle, turnaround, held_reads, bursts, requests,
+                results) or \
             start is None or end is None:
         report.fail("lookup_rate", "no window figures in the probe log")
         return
@@ -402,7 +405,8 @@ def check_figures(expected, probe, sent, report):
     served_rate = results / window_s
     report.figures.update({
         "window_ns": window_ns, "cycles": cycles, "reads": reads, "writes": writes,
-        "idle": idle, "turnaround": turnaround, "requests": requests, "results": results,
+        "idle": idle, "turnaround": turnaround, "held_reads": held_reads, "bursts": bursts,
+        "requests": requests, "results": results,
         "offered": offered, "served_rate": served_rate, "offered_rate": offered / window_s,
         "stash_peak": stash_peak, "stash_peak_all": stash_all,
         "busy_share": (reads + writes) / cycles,
@@ -416,6 +420,9 @@ def check_figures(expected, probe, sent, report):
                 "efficiency %.1f%%, %.3f words per lookup" %
                 (reads, writes, idle, turnaround, 100.0 * report.figures["busy_share"],
                  100.0 * report.figures["efficiency"], report.figures["words_per_lookup"]))
+    report.info("write bursts: %d, %.2f writes each; %d idle cycles after a write held a "
+                "wanted read, %.3f per write" %
+                (bursts, writes / max(bursts, 1), held_reads, held_reads / max(writes, 1)))
     report.info("lookups: %d offered, %d requests taken, %d served, %.0f served per second, "
                 "line rate %.0f" % (offered, requests, results, served_rate, target))
     if stash_peak is not None and stash_all is not None:

@@ -74,6 +74,15 @@ module rate_probe;
     wire [4:0]  stash_now     = hcfw_tb.dut.stash_entries_state;
     wire [17:0] live_now      = hcfw_tb.dut.live_entries_state;
 
+    // The bank chooses an access one cycle before it reaches the command
+    // register, so a choice made just after a write shows as the idle
+    // command cycle after that write.
+    wire        bank_choose   = hcfw_tb.dut.state_engine.bank.choose;
+    wire        bank_after    = hcfw_tb.dut.state_engine.bank.last_write;
+    wire        bank_write    = hcfw_tb.dut.state_engine.bank.take_write;
+    wire        bank_wanted   = hcfw_tb.dut.state_engine.bank.slot_want |
+                                hcfw_tb.dut.state_engine.bank.search_want;
+
     bit          measuring     = 1'b0;
     bit          last_write    = 1'b0;
     longint      cycles        = 0;
@@ -81,6 +90,8 @@ module rate_probe;
     longint      writes        = 0;
     longint      idle          = 0;
     longint      turnaround    = 0;
+    longint      held_reads    = 0;
+    longint      bursts        = 0;
     longint      requests      = 0;
     longint      results       = 0;
     int          stash_peak    = 0;
@@ -120,6 +131,10 @@ module rate_probe;
                 writes = writes + 1;
             else
                 reads = reads + 1;
+            if (bank_choose && bank_after && !bank_write && bank_wanted)
+                held_reads = held_reads + 1;
+            if (bank_write && !bank_after)
+                bursts = bursts + 1;
             if (request_taken)
                 requests = requests + 1;
             if (result_taken) begin
@@ -169,6 +184,7 @@ module rate_probe;
                   stash_now);
         $fdisplay(report_file, "BANK cycles %0d reads %0d writes %0d idle %0d turnaround %0d",
                   cycles, reads, writes, idle, turnaround);
+        $fdisplay(report_file, "TURNAROUND held_reads %0d bursts %0d", held_reads, bursts);
         $fdisplay(report_file, "LOOKUPS requests %0d results %0d", requests, results);
         $fdisplay(report_file, "STASH peak %0d sum %0d", stash_peak, stash_sum);
         $fdisplay(report_file, "ENGINE latency_sum %0d latency_max %0d over_45 %0d",

@@ -78,6 +78,7 @@ def write_clean_run(folder, variant="A", keyed=True, mixed=False):
         stream.write("WINDOW_END %.3f live 0 stash 0\n" % window_end)
         stream.write("BANK cycles %d reads %d writes %d idle %d turnaround %d\n" %
                      (cycles, cycles // 2, cycles // 4, cycles - cycles // 2 - cycles // 4, 10))
+        stream.write("TURNAROUND held_reads 4 bursts 10\n")
         stream.write("LOOKUPS requests %d results %d\n" % (offered, offered))
         stream.write("STASH peak 1 sum 10\n")
         stream.write("ENGINE latency_sum %d latency_max 40 over_45 0\n" % (30 * offered))
