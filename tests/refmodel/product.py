@@ -616,7 +616,7 @@ class Product:
                 return finish(True, codes.REASON_NONE, "table full")
             counters[("global", "opens")] += 1
             if entry.stashed:
-                table.jobs[key] = frame.t_end
+                table.jobs[key] = (frame.t_end, frame.t_end)
                 return finish(True, codes.REASON_NONE, "open into the stash")
             return finish(True, codes.REASON_NONE, "open")
 
@@ -643,31 +643,35 @@ class Product:
     # ------------------------------------------------------------------------
 
     def job_windows(self, table):
-        """(key, earliest, latest) of every pending migration job, in the order they run.
+        """(key, earliest, due, latest) of every pending migration job, in the order they run.
 
         One job runs at a time and at most one per sweep job, so a job ends
-        at most MIGRATION_LATEST after the later of its open and the latest
-        end of the job ahead of it.
+        at most MIGRATION_LATEST after the later of the time it is due and
+        the latest end of the job ahead of it. A new job may run from its
+        open. A retried job may run from the turn that makes it due, because
+        the state engine counts its phase from the release of the state
+        reset and meets that turn later than the model does.
         """
         windows = []
         latest = 0.0
-        pending = [(since, table.stash[key], key) for key, since in table.jobs.items()]
-        for since, _, key in sorted(pending, key=lambda item: item[:2]):
-            latest = max(since, latest) + MIGRATION_LATEST
-            windows.append((key, since, latest))
+        pending = [(due, table.stash[key], earliest, key)
+                   for key, (earliest, due) in table.jobs.items()]
+        for due, _, earliest, key in sorted(pending, key=lambda item: item[:2]):
+            latest = max(due, latest) + MIGRATION_LATEST
+            windows.append((key, earliest, due, latest))
         return windows
 
     def run_jobs(self, state, earliest_ns, latest_ns):
         """Runs the jobs that surely ended before earliest_ns; returns those that may run by latest_ns."""
         table = state.table
         running = []
-        for key, since, end in self.job_windows(table):
+        for key, since, due, end in self.job_windows(table):
             if end >= earliest_ns:
                 if since <= latest_ns:
                     running.append(key)
                 continue
             for bucket in table.buckets_of_job(key):
-                if self.turn_ns(bucket, since - TURN_SLACK) < end + TURN_SLACK:
+                if self.turn_ns(bucket, due - TURN_SLACK) < end + TURN_SLACK:
                     raise ModelError("migration job of %r meets the second turn of bucket %d" %
                                      (key, bucket))
             written, placed = table.migrate(key, self.seconds(end))
@@ -676,7 +680,7 @@ class Product:
             if not placed:
                 # The entry is tried again once the sweep has passed both its buckets
                 retry = max(self.turn_ns(bucket, end) for bucket in table.pair_of(key))
-                table.jobs[key] = retry + TURN_SLACK
+                table.jobs[key] = (retry, retry + TURN_SLACK)
         return running
 
     def turn_ns(self, bucket, after_ns):

@@ -19,6 +19,7 @@ from refmodel.image import Rule, RuleSet, build_image, check_image    # noqa: E4
 from refmodel.image import parse_image                                # noqa: E402
 from refmodel.product import FrameEvent, HostEvent, ModelError, Product  # noqa: E402
 from refmodel.product import receive_counters                         # noqa: E402
+from refmodel.product import MIGRATION_LATEST, TURN_SLACK              # noqa: E402
 from refmodel.table import ConnectionTable, TableFull, bucket_now, next_state  # noqa: E402
 from refmodel.verdict import classify                                 # noqa: E402
 
@@ -306,6 +307,52 @@ class StashTests(unittest.TestCase):
         self.assertEqual((entry.bucket, entry.last_seen), (10, 32767))
         idle = {"other": 0, "tcp": 0, "embryonic": 0, "linger": 0}
         self.assertTrue(table.expires_by(entry, idle, 0.0001))
+
+
+class RetryWindowTests(unittest.TestCase):
+    TURN = 1.0e6
+
+    def retried(self):
+        """Model whose stash entry is due again TURN_SLACK after the turn at 1 ms."""
+        model = Product("A")
+        table = StashTests.full_pair(self)
+        stashed = pair_key(10, 20, 100)
+        table.place(stashed, codes.TCP_OPEN, 0.5)
+        table.jobs[stashed] = (self.TURN, self.TURN + TURN_SLACK)
+        model.scenarios[0][0].table = table
+        return model, stashed
+
+    def test_retried_job_may_run_from_its_turn(self):
+        end = self.TURN + TURN_SLACK + MIGRATION_LATEST
+        for time, running in ((self.TURN - 1000.0, False), (self.TURN + 1000.0, True),
+                              (self.TURN + 49000.0, True), (end, True)):
+            model, stashed = self.retried()
+            self.assertEqual(model.run_jobs(model.scenarios[0][0], time, time) == [stashed],
+                             running, "at %.0f ns" % time)
+        model, stashed = self.retried()
+        self.assertEqual(model.run_jobs(model.scenarios[0][0], end + 1.0, end + 1.0), [])
+        self.assertFalse(model.scenarios[0][0].table.lookup(stashed).stashed)
+
+    def test_failed_search_is_due_again_after_the_later_turn(self):
+        model = Product("A")
+        table = FixedTable(0)
+        for host in range(9):
+            table.place(pair_key(10, 50 + host, host), codes.TCP_OPEN, 0.5)
+        stashed = pair_key(10, 70, 100)
+        table.place(stashed, codes.TCP_OPEN, 0.5)
+        table.jobs[stashed] = (200000.0, 200000.0)
+        model.scenarios[0][0].table = table
+        end = 200000.0 + MIGRATION_LATEST
+        model.run_jobs(model.scenarios[0][0], end + 1.0, end + 1.0)
+        turn = max(model.turn_ns(bucket, end) for bucket in (10, 70))
+        self.assertEqual(table.jobs[stashed], (turn, turn + TURN_SLACK))
+
+    def test_bucket_read_inside_the_retry_window_is_refused(self):
+        model, _ = self.retried()
+        with self.assertRaises(ModelError):
+            model.apply_host(HostEvent(self.TURN + 49000.0, "bucket", value=10, ident=1))
+        model, _ = self.retried()
+        model.apply_host(HostEvent(self.TURN - 1000.0, "bucket", value=10, ident=1))
 
 
 class ReceiveCounterTests(unittest.TestCase):

@@ -497,20 +497,12 @@ What is met and what is open is summarized in the following table.
     buffer of T, which can overflow the buffer and lose a frame bound for
     P (design review R34). The derivation of specification section 10.5
     does not exclude it, no fix is decided, and no test or run drives it.
-22. The reference model runs a migration job whose search failed 60 µs
-    after the later turn of its two buckets, while the state engine placed
-    the four retried entries of top_state_stash_retry 49 µs after that turn
-    in both variants. A frame or read of such an entry between about 40 and
-    60 µs after the turn would be predicted in the stash without a model
-    error. The case keeps its reads out of that window (tests/tb/README.rst,
-    section 8), and a model with a start and an end for a retried job was
-    not written.
-23. In the keyed 64-byte rate run of variant B on 081b9fd the bank had
+22. In the keyed 64-byte rate run of variant B on 081b9fd the bank had
     67,632 idle cycles after writes for 157,655 writes, about 0.43 per
     write, while the bank budget of specification section 10.3 assumes one
     idle cycle per burst of four writes. The run still reached 91.5%
     efficiency, and the difference was not traced.
-24. The random start-state cases top_start_state_1 to top_start_state_6
+23. The random start-state cases top_start_state_1 to top_start_state_6
     start every flip-flop without an initial value at random but clear the
     RTL arrays that map to block or LUT RAM, as configuration does.
     Verilator keeps some nets as variables with a start value of their own,
