@@ -1432,29 +1432,28 @@ toggle within 6 core cycles, 3 for the pin synchronizer and one each for the
 SPI port, the register map and the toggle. The toggle is seen in ref within 3
 ref cycles. The hold of the domain is set 2 ref cycles later and ends 19 ref
 cycles after the toggle is seen. The reset synchronizer asserts as soon as the
-hold is set. The fanout copy of the tx, core or state reset follows at the
-next edge of its domain, and a flip-flop with a synchronous reset takes the
-reset one edge later. The release passes the reset synchronizer, and the
-fanout copy where the domain has one, within 5 cycles of the domain.
+hold is set. The fanout copy of the tx, core or state reset takes it at the
+first or second edge of its domain (section 7.2), and a flip-flop with a
+synchronous reset one edge later. The release passes the reset synchronizer,
+and the fanout copy where the domain has one, within 5 cycles of the domain.
 
-The bounds, counted from that rise, are given in the following
-table. The state period is the longest of the rx_n, tx and state domains, so
-its figures bound all three. The last column has the clocks at −100 ppm.
+The bounds, counted from that rise, are given in the following table. The
+state period is the longest of the rx_n, tx and state domains, so its figures
+bound all three. The last column has the clocks at −100 ppm.
 
 ================  ===============  ============================  ========  ==========
 Event             Domains          Derivation                    Bound     −100 ppm
 ================  ===============  ============================  ========  ==========
-reset takes hold  rx_n, tx, state  6 Tcore + 5 Tref + 2 Tstate   282.2 ns  282.3 ns
+reset takes hold  rx_n, tx, state  6 Tcore + 5 Tref + 3 Tstate   293.3 ns  293.4 ns
 reset ends        rx_n, tx, state  6 Tcore + 22 Tref + 5 Tstate  995.6 ns  995.7 ns
 reset ends        core             11 Tcore + 22 Tref            990.0 ns  990.1 ns
 ================  ===============  ============================  ========  ==========
 
-A reset written to RESET therefore takes hold within 0.3 µs of its starting
-rise and ends within 1 µs of it. A frame that starts on a TX line before a tx
-reset takes hold is cut by it (interface specification, section 14.4). A
-second request for the same domain during the hold starts the hold again,
-and a PLL that is not locked or an RX port that is down holds its domains
-longer.
+A reset written to RESET therefore takes hold within 0.3 µs of that rise and
+ends within 1 µs of it. A frame that starts on a TX line before a tx reset
+takes hold is cut by it (interface specification, section 14.4). A second
+request for the same domain during the hold starts the hold again, and a PLL
+that is not locked or an RX port that is down holds its domains longer.
 
 After a core reset ends, the SPI port starts a transaction only at a CS_N
 falling edge, so a transaction cut by a reset is ignored to its end, and a
