@@ -1624,22 +1624,25 @@ total bank cycles                                           62,238,000
 =============================  ===============  ==========  ================
 
 The idle cycles are counted at one per four of the 14,096,000 writes per
-second. The requirements' efficiency of 70% leaves 62,994,000 of the raw
-bank of 89,991,000 cycles per second usable. The peak of variant B takes
-69.2% of the raw bank and 98.8% of the usable figure, so the budget is met
-with a margin of 756,000 cycles per second, 0.064 words per lookup. Variant
-A carries 8,801,464 lookups and 10,667,000 writes per second at the same
-mix and needs 47,157,000 cycles, 52.4% of the raw bank and 74.9% of the
-usable figure. Short groups of S would save 0.209 words per lookup, 2,461,000
-cycles per second in variant B, but they add a key group to every hit in S,
-and the youngest of the aligned hits in S of section 10.4 took 100.0 ns
-longer with them (runs/latency-bound.md).
-Read as four-word groups at every start, a lookup would cost 5.987 words,
-variant B would need 76,977,000 cycles (122.2% of the usable figure) and
-variant A 58,300,000 (92.5%). If every write burst held one
-write, the idle cycles of variant B would rise to 14,096,000 and its total
-to 72,810,000, 115.6% of the usable figure, so the grouping of writes is
-needed as well.
+second. In the keyed 64-byte rate run of variant B on the RTL of ac2046a,
+0.183 idle cycles per write held a wanted read (runs/rate-runs.md, section
+15). Its bursts held 2.30 writes on average, because a burst also starts when
+no read is wanted, and the idle cycle after such a burst costs nothing unless
+a read becomes wanted in it. The requirements' efficiency of 70% leaves
+62,994,000 of the raw bank of 89,991,000 cycles per second usable. The peak of
+variant B takes 69.2% of the raw bank and 98.8% of the usable figure, so the
+budget is met with a margin of 756,000 cycles per second, 0.064 words per
+lookup. Variant A carries 8,801,464 lookups and 10,667,000 writes per second
+at the same mix and needs 47,157,000 cycles, 52.4% of the raw bank and 74.9%
+of the usable figure. Short groups of S would save 0.209 words per lookup,
+2,461,000 cycles per second in variant B, but they add a key group to every
+hit in S, and the youngest of the aligned hits in S of section 10.4 took 100.0
+ns longer with them (runs/latency-bound.md). Read as four-word groups at every
+start, a lookup would cost 5.987 words, variant B would need 76,977,000 cycles
+(122.2% of the usable figure) and variant A 58,300,000 (92.5%). If every write
+burst held one write, the idle cycles of variant B would rise to 14,096,000
+and its total to 72,810,000, 115.6% of the usable figure, so the grouping of
+writes is needed as well.
 
 The in-flight table limits the request rate independently of the bank. A
 slot is busy for the latency of its request and any wait for a holder or a

@@ -497,12 +497,7 @@ What is met and what is open is summarized in the following table.
     buffer of T, which can overflow the buffer and lose a frame bound for
     P (design review R34). The derivation of specification section 10.5
     does not exclude it, no fix is decided, and no test or run drives it.
-22. In the keyed 64-byte rate run of variant B on 081b9fd the bank had
-    67,632 idle cycles after writes for 157,655 writes, about 0.43 per
-    write, while the bank budget of specification section 10.3 assumes one
-    idle cycle per burst of four writes. The run still reached 91.5%
-    efficiency, and the difference was not traced.
-23. The random start-state cases top_start_state_1 to top_start_state_6
+22. The random start-state cases top_start_state_1 to top_start_state_6
     start every flip-flop without an initial value at random but clear the
     RTL arrays that map to block or LUT RAM, as configuration does.
     Verilator keeps some nets as variables with a start value of their own,

@@ -797,7 +797,68 @@ B, with the merge serving a waiting engine in every cycle, and the worst
 state engine latency of variant B is 86 cycles, one less than before. The
 stash peaked at 13 entries of 16 in variant B, one more than before.
 
-## 15 Failed or not checked
+## 15 Rerun on the RTL of ac2046a
+
+The RTL changed after release 1.0 in the stash retry marks, the
+configuration values of the flip-flops read before the first reset edge,
+the scrubbing level crossing and a verdict register of each port, which
+adds one tx cycle to every verdict (runs/pnr-rtl-fixes.md, section 1). The
+four runs of `make rate` were made again on a clean clone of 19c4319, whose
+RTL is that of ac2046a, with an empty build folder, beside the coverage and
+netlist runs:
+
+    make -j4 rate
+
+19c4319 also adds two figures to the bank probe. It counts the write bursts
+and the choices that the bank made in the cycle after a write while a slot
+read or a search was wanted. Such a choice can take no read, so it is the
+idle cycle that costs the bank a read. rate_check.py fails a probe log
+without these figures (tests/rate/test_rate_check.py, and seen failing with
+the line removed).
+
+The simulations took 1,136 s (A), 1,187 s (A mixed), 1,219 s (B) and
+1,253 s (B mixed), and every check passed in all four. The figures are
+given in the following table beside those of ee1b753 (section 14).
+
+| Figure                                | A, 64 B, ee1b753 | A, 64 B, ac2046a | B, 64 B, ee1b753 | B, 64 B, ac2046a | A, mixed, ac2046a | B, mixed, ac2046a |
+|---------------------------------------|-----------:|-----------:|-----------:|-----------:|-----------:|-----------:|
+| lookups served per second             | 8,928,400  | 8,928,400  | 11,904,800 | 11,904,800 | 1,460,200  | 2,004,000  |
+| frames lost that the model forwards   | 0          | 0          | 0          | 0          | 0          | 0          |
+| opens refused (table or stash full)   | 0          | 0          | 0          | 0          | 0          | 0          |
+| probe latency, worst                  | 1,630.5 ns | 1,661.9 ns | 1,891.4 ns | 1,891.4 ns | 1,518.9 ns | 1,727.9 ns |
+| probe latency, 99.9th percentile      | 1,587.8 ns | 1,608.6 ns | 1,836.8 ns | 1,839.1 ns | 1,518.9 ns | 1,727.9 ns |
+| probe latency, mean                   | 1,289.5 ns | 1,297.7 ns | 1,438.5 ns | 1,446.5 ns | 1,253.0 ns | 1,286.8 ns |
+| probes at or over 2 µs                | 0          | 0          | 0          | 0          | 0          | 0          |
+| bank busy share                       | 59.9%      | 59.9%      | 81.7%      | 81.7%      | 11.4%      | 16.5%      |
+| bank efficiency                       | 92.9%      | 92.9%      | 91.5%      | 91.5%      | 92.6%      | 89.8%      |
+| bank words per lookup served          | 6.038      | 6.038      | 6.174      | 6.174      | 7.030      | 7.393      |
+| writes per burst                      | n/a        | 1.74       | n/a        | 2.30       | 1.54       | 1.64       |
+| idle cycles after a write that held a wanted read, per write | n/a | 0.066 | n/a | 0.183 | 0.062 | 0.089 |
+| stash peak occupancy, window          | 6          | 6          | 13         | 13         | 3          | 4          |
+| engine latency, mean (state cycles)   | 31.3       | 31.3       | 36.6       | 36.6       | 30.2       | 34.1       |
+| engine latency, worst (state cycles)  | 66         | 66         | 86         | 86         | 53         | 60         |
+
+The bank and state engine figures equal those of ee1b753. The mean probe latency rose by 8.2 ns in
+variant A and 8.0 ns in variant B at 64 bytes, one tx cycle of the verdict
+register. The worst probe of variant A rose by 31.4 ns. That of variant B
+stayed at 1,891.4 ns and that of the mixed run of B at 1,727.9 ns, and
+which frames made the worst probes was not compared.
+
+The keyed 64-byte run of variant B logged the following bank lines:
+
+    bank: 577546 reads, 157492 writes, 164989 idle of which 68507 after a write; busy 81.7%, efficiency 91.5%, 6.174 words per lookup
+    write bursts: 68508, 2.30 writes each; 28824 idle cycles after a write held a wanted read, 0.183 per write
+
+Every burst is followed by one idle cycle, 0.43 per write, while the bank
+budget of specification section 10.3 counts one per burst of four writes,
+0.25 per write. A burst also starts whenever no read or search is wanted,
+and it then stops for the next slot read, so bursts of one or two writes
+fill the gaps between read groups. The idle cycle after such a burst is
+free unless a read becomes wanted in it. Of the 68,507 idle cycles, 28,824
+held a wanted read, 0.183 per write, which is inside the budget's figure.
+The bank efficiency counted with these cycles only is 96.2%.
+
+## 16 Failed or not checked
 
 The following items failed or were not checked.
 
@@ -850,3 +911,7 @@ The following items failed or were not checked.
   which the outcomes and counters checks show.
 - The runs of section 14 used the RTL of ee1b753, which no routed run
   includes, and one seed per variant and size, like section 13.
+- The runs of section 15 used one seed per variant and size, like section
+  13. The count of idle cycles that held a wanted read takes the bank's
+  own wants in the cycle after a write. A read delayed by a running burst
+  is not counted, because the budget counts those cycles as writes.

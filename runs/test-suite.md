@@ -1421,7 +1421,7 @@ it. The tests are listed in the following table with the RTL they failed on.
 
 The random start-state cases run from seeds 1 to 6 because the fault of
 88cf239 showed on seed 6 of both variants and on seeds 9, 11, 13 and 15 of
-variant A of the 16 tried (README, known issue 23). The stash retry case
+variant A of the 16 tried (README, known issue 22). The stash retry case
 runs from the state snapshot, the start-state cases from power-up, since
 their start state differs from every snapshot. unit.rtl_structure
 elaborates both variants once for both structural checks and shows each
