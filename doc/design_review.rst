@@ -130,10 +130,10 @@ The findings are given in the following table.
 | R9  | medium   | Variant B: three inside      | Fixed by revision 2. An open     | State engine unit case verdict before    |
 |     |          | ports each open a connection | that needs a move goes into the  | the move: passes. Latency derivation of  |
 |     |          | that needs a move within 300 | stash and gets its verdict at    | the specification, section 10.4. Keyed   |
-|     |          | ns, and an outside frame     | once, and a frame of the same    | rate runs at 64 bytes: worst probes      |
-|     |          | behind them waits 2.2 µs.    | buckets waits for at most one    | 1,630.5 ns (A) and 1,891.4 ns (B)        |
-|     |          |                              | migration step, never for a      | (runs/rate-runs.md, section 14).         |
-|     |          |                              | whole job (R24, R39).            |                                          |
+|     |          | ns, and an outside frame     | once, and a frame of the same    | rate runs at 64 bytes on the RTL of      |
+|     |          | behind them waits 2.2 µs.    | buckets waits for at most one    | ac2046a: worst probes 1,661.9 ns (A) and |
+|     |          |                              | migration step, never for a      | 1,891.4 ns (B) (runs/rate-runs.md,       |
+|     |          |                              | whole job (R24, R39).            | section 15).                             |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
 | R10 | medium   | The host writes a new hash   | Fixed. The secret is latched in  | State engine unit case scrub in          |
 |     |          | secret, or a core reset      | the state domain only at the     | mid-traffic: passes. Top-level case      |
@@ -284,14 +284,14 @@ The findings are given in the following table.
 |     |          | reads as empty.              |                                  |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
 | R23 | high     | Variant B, 64-byte frames at | Fixed. Revision 2 has 16 slots,  | Keyed rate runs at 64 bytes on the RTL   |
-|     |          | line rate on every port:     | and a lookup reads the state     | of ee1b753 and in the release run of     |
-|     |          | 11.9M lookups per second     | words of its bucket first (R44). | 1.0: A 8,928,400 and B 11,904,800        |
-|     |          | reach the state engine. Each | At the peak mix 16 slots serve   | lookups served per second, the rate      |
-|     |          | of its 4 slots is busy for   | up to 48.1M lookups per second   | offered, no frame lost that the model    |
-|     |          | the latency of its request,  | on an idle bank (Specification,  | forwards (runs/rate-runs.md, section 14, |
-|     |          | 41.5 state cycles for a hit  | section 10.3).                   | runs/release-1.0.md). Top-level case     |
-|     |          | in P, so the engine serves   |                                  | top_line_rate_64: passes.                |
-|     |          | at most 8.7M hits per        |                                  |                                          |
+|     |          | line rate on every port:     | and a lookup reads the state     | of ee1b753, in the release run of 1.0    |
+|     |          | 11.9M lookups per second     | words of its bucket first (R44). | and on the RTL of ac2046a: A 8,928,400   |
+|     |          | reach the state engine. Each | At the peak mix 16 slots serve   | and B 11,904,800 lookups served per      |
+|     |          | of its 4 slots is busy for   | up to 48.1M lookups per second   | second, the rate offered, no frame lost  |
+|     |          | the latency of its request,  | on an idle bank (Specification,  | that the model forwards                  |
+|     |          | 41.5 state cycles for a hit  | section 10.3).                   | (runs/rate-runs.md, sections 14 and 15,  |
+|     |          | in P, so the engine serves   |                                  | runs/release-1.0.md). Top-level case     |
+|     |          | at most 8.7M hits per        |                                  | top_line_rate_64: passes.                |
 |     |          | second. Variant A needs 4.4  |                                  |                                          |
 |     |          | slots. Requests back up and  |                                  |                                          |
 |     |          | frames are dropped at        |                                  |                                          |

@@ -1820,8 +1820,8 @@ cycles and about 14 core cycles, with the crossing phases of the directed
 cases, leaves its egress later than 2 µs.
 The rate-run probes, 3.5% of the lookups, did not meet such a coincidence.
 These figures come from the RTL of 081b9fd. On the RTL of ee1b753, which
-reads every group of S whole, the keyed run of variant B took up to 86
-cycles (runs/rate-runs.md, section 14).
+reads every group of S whole, and on that of ac2046a the keyed run of
+variant B took up to 86 cycles (runs/rate-runs.md, sections 14 and 15).
 The top-level cases top_state_move_home_latency (eight or six aligned hits
 in S with moves home), top_state_secondary_latency (the same without moves
 home), top_state_step_latency (frames behind a sweep free step and a
@@ -2005,7 +2005,10 @@ run there and of the 081b9fd column otherwise, to 0.1 ns, in both
 variants. The keyed rate runs of the release run of 1.0, on the RTL of
 7196ffd, gave worst probes of 1,630.5 ns (A) and 1,891.4 ns (B) at 64
 bytes and 1,509.8 ns and 1,727.9 ns with mixed sizes, the figures of
-ee1b753 (runs/release-1.0.md).
+ee1b753 (runs/release-1.0.md). On the RTL of ac2046a, with the verdict
+register of each port, they gave 1,661.9 ns (A) and 1,891.4 ns (B) at 64
+bytes and 1,518.9 ns and 1,727.9 ns with mixed sizes (runs/rate-runs.md,
+section 15).
 
 Every directed case and every rate-run probe meets the limit of 2 µs in
 both variants. The aligned hits in S with moves home take 1,831.5 ns in
