@@ -241,7 +241,25 @@ A, 387 s for B) and the first build of variant A (716 s):
 Both variants pass with their negative check caught, identical at the pins
 to the reference model as before.
 
-## 8 Unchecked
+## 8 Rerun on the RTL of ac2046a
+
+The RTL of ac2046a differs from that of ee1b753 in the stash retry marks,
+the configuration values of the flip-flops read before the first reset
+edge, the scrubbing level crossing and a verdict register of each port
+(runs/pnr-rtl-fixes.md, section 1). `make gate` was run on a clean clone of
+584bd1c, whose RTL is that of ac2046a, with an empty build folder, beside
+the coverage run and the rate runs of runs/rate-runs.md, section 15. The
+synthesis took 351 s (A) and 387 s (B), and the gate builds 944 s (A) and
+937 s (B), side by side. The run ended with the following lines:
+
+    PASS gate A: case top_gate_smoke in 1203 s
+    PASS gate B: case top_gate_smoke in 1615 s
+    gate: 2572 s in all
+
+Both variants pass, identical at the pins to the reference model, and each
+negative check with a wrong expected frame is caught.
+
+## 9 Unchecked
 
 The following are not covered by the netlist run:
 
@@ -256,13 +274,13 @@ The following are not covered by the netlist run:
   reset value.
 - One short case per variant is run. Cases with +fast_tick or +hash_pair
   cannot run on the netlist, because they force RTL nets.
-- `make gate` itself did not run to its end. It was started at commit
-  089bc3a at 18:17 UTC. Synthesis was up to date (keys 059dc561451a8d3e and
-  caf74baec7d64f75), the flow wrote both netlists, and both builds passed
-  side by side in 2,980 s (A) and 3,112 s (B). Its two simulations started
-  at 19:09 UTC. That of variant A passed at 20:14 UTC (3,900 s, 2,674 s of
-  CPU, frames identical to the RTL run). That of variant B was stopped at
-  20:21 UTC, unfinished, to meet the deadline of this record, so the make
-  target printed no PASS line. Variant B on its netlist rests on the run of
-  section 4.2, whose netlist is byte-identical.
+- In the first run, `make gate` itself did not run to its end. It was started
+  at commit 089bc3a at 18:17 UTC. Synthesis was up to date (keys
+  059dc561451a8d3e and caf74baec7d64f75), the flow wrote both netlists, and
+  both builds passed side by side in 2,980 s (A) and 3,112 s (B). Its two
+  simulations started at 19:09 UTC. That of variant A passed at 20:14 UTC
+  (3,900 s, 2,674 s of CPU, frames identical to the RTL run). That of
+  variant B was stopped at 20:21 UTC, unfinished, to meet the deadline of
+  this record, so the make target printed no PASS line. Variant B on its
+  netlist rests on the run of section 4.2, whose netlist is byte-identical.
 - A broken netlist cell was not planted (section 6).
