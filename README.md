@@ -159,7 +159,7 @@ What is met and what is open is summarized in the following table.
 | Item                                   | Target                         | Result                                              | Record                        |
 |----------------------------------------|--------------------------------|-----------------------------------------------------|-------------------------------|
 | Load and commit model                  | no error, under 5 min          | no error, 59,007 states                             | runs/load-commit-model.md     |
-| State pipeline model, revision 2       | no error, under 5 min          | no error, 977,148 states in 74 s (make model-state, 1 min 45 s at a load average of 18, commit 982cf3c), and in 44 s on 5e6efb0 (61 s with its build); 18 of 18 planted faults caught, each from every start state, in 8 min 37 s (make model-state-faults, two jobs) | runs/state-pipeline-model.md |
+| State pipeline model, revision 2       | no error, under 5 min          | no error, 977,148 states in 74 s (make model-state, 1 min 45 s at a load average of 18, commit 982cf3c), in 44 s on 5e6efb0 (61 s with its build) and in 45 s in make model on a clean clone of 19c4319; 18 of 18 planted faults caught, each from every start state, in 8 min 37 s (make model-state-faults, two jobs) | runs/state-pipeline-model.md |
 | Refused opens at 128K live, with churn | at most 0.1%                   | 0 at mean lifetimes of 60, 4 and 3 s; 3.52% at 2 s  | runs/placement-model.md       |
 | rx_port alone                          | 167 MHz (125 MHz clock)        | 218.2 MHz, default seed (f267e48)                   | runs/rx-port-ooc.md           |
 | ingress_buffer alone                   | 167 MHz                        | tx 187.8 MHz, rx 228.0 MHz                          | runs/tx-path-ooc.md           |
@@ -172,13 +172,13 @@ What is met and what is open is summarized in the following table.
 | State engine read groups, loaded bank  | state words first, short groups | unit.state_engine_words: all five checks pass, every group of S full; peak mix of variant B 5.516 words per lookup and 72.1% busy, against 6.191 and 80.6% with four-word groups | specification, section 5.4, runs/latency-bound.md |
 | Variant A on the device                | every clock and hold met on the committed seed and one other | met in round 7 (RTL of ac2046a, floorplan of eaf3c98): the committed seed 2 (core 116.08, tx 145.16, state 97.62, RX 125.63 MHz or more), seed 1 (114.05, 145.43, 97.66, 136.76), seed 3 (107.00, 132.01, 99.74, 138.81) and seed 4 (108.70, 142.45, 99.29, 143.51) meet every clock and hold, all four seeds; 0 hold violations, 61 routed crossings within bounds and every RGMII and SRAM pin in its I/O cell on every seed | runs/pnr-rtl-fixes.md |
 | Variant B on the device                | every clock and hold met on the committed seed and one other | met in round 7: the committed seed 2 (core 104.25, tx 139.72, state 90.55, RX 151.08 MHz or more), seed 3 (106.32, 139.82, 94.57, 140.13) and seed 4 (111.05, 138.29, 93.26, 139.61) meet every clock and hold, and so does seed 1 (106.26, 142.17, 97.70, 143.39), all four seeds; 0 hold violations, 61 routed crossings within bounds and every RGMII and SRAM pin in its I/O cell on every seed | runs/pnr-rtl-fixes.md |
-| Lookups served, 10 ms rate run         | 8,929,464/s (A), 11,905,952/s (B) at 64 bytes; the line rate of the mix with mixed sizes | with a keyed secret in the release run of 1.0 and on the RTL of ee1b753: A 8,928,400/s and B 11,904,800/s at 64 bytes, A 1,460,200/s and B 2,004,000/s with mixed sizes up to 2,000 bytes (offered 1,459,500/s and 2,004,000/s); the same on 081b9fd | runs/rate-runs.md, sections 13 and 14 |
-| Frames lost that the model does not predict, rate run | none                           | none in the four keyed runs on the RTL of ee1b753 (64 bytes and mixed sizes, both variants), as in the six runs on 081b9fd | runs/rate-runs.md, sections 13 and 14 |
-| Latency, idle egress port              | under 2 µs                     | not shown for the state engine tail at the peak mix or for frames of a stashed connection during its migration (known issue 4); met by derivation for frames that end together: the youngest of eight aligned hits in S with moves home and a sweep search group 1,909.9 ns in B and 1,893.2 ns in A with the routed crossing bounds (unit.state_engine_latency passes); rate-run probes in the release run of 1.0 and on the RTL of ee1b753 worst A 1,630.5 ns and B 1,891.4 ns at 64 bytes with the keyed secret, A 1,509.8 and B 1,727.9 ns with mixed sizes; directed cases in section 10.7 | specification, sections 10.4 and 10.7, runs/latency-bound.md, runs/rate-runs.md section 14, runs/release-1.0.md |
-| SRAM bank budget, peak mix             | within 70% efficiency of the raw bank | met by derivation: A 74.9% and B 98.8% of the usable figure with every group of S full; keyed rate run of B in the release run of 1.0 81.7% busy at 6.174 words per lookup, 91.5% efficiency | specification, section 10.3; runs/rate-runs.md section 14, runs/release-1.0.md |
+| Lookups served, 10 ms rate run         | 8,929,464/s (A), 11,905,952/s (B) at 64 bytes; the line rate of the mix with mixed sizes | with a keyed secret on the RTL of ac2046a (clean clone of 19c4319), as in the release run of 1.0 and on ee1b753: A 8,928,400/s and B 11,904,800/s at 64 bytes, A 1,460,200/s and B 2,004,000/s with mixed sizes up to 2,000 bytes (offered 1,459,500/s and 2,004,000/s) | runs/rate-runs.md, sections 14 and 15 |
+| Frames lost that the model does not predict, rate run | none                           | none in the four keyed runs on the RTL of ac2046a (64 bytes and mixed sizes, both variants), as on ee1b753 and 081b9fd | runs/rate-runs.md, sections 13 to 15 |
+| Latency, idle egress port              | under 2 µs                     | not shown for the state engine tail at the peak mix or for frames of a stashed connection during its migration (known issue 4); met by derivation for frames that end together: the youngest of eight aligned hits in S with moves home and a sweep search group 1,909.9 ns in B and 1,893.2 ns in A with the routed crossing bounds (unit.state_engine_latency passes); rate-run probes on the RTL of ac2046a worst A 1,661.9 ns and B 1,891.4 ns at 64 bytes with the keyed secret, A 1,518.9 and B 1,727.9 ns with mixed sizes; directed cases in section 10.7 | specification, sections 10.4 and 10.7, runs/latency-bound.md, runs/rate-runs.md section 15 |
+| SRAM bank budget, peak mix             | within 70% efficiency of the raw bank | met by derivation: A 74.9% and B 98.8% of the usable figure with every group of S full; keyed rate run of B on the RTL of ac2046a 81.7% busy at 6.174 words per lookup, 91.5% efficiency, 0.183 idle cycles per write that held a wanted read against 0.25 in the budget | specification, section 10.3; runs/rate-runs.md section 15 |
 | SRAM pin timing                        | positive margin in every row   | met by derivation with assumed part, skew and board figures at the 2.5 ns sram_clk lag (7a5a728), least 0.221 ns on the read capture; output enable in the tristate register of all 72 data pins in every routed run of both variants since the release run of 1.0 | specification, section 11.3; runs/io-registers.md |
 | Planted faults                         | every fault caught             | 20 of 20 live rows caught by their checks' own failing verdicts in make check on a clean clone of ee1b753 (runs/test-suite.md, section 11); F08 shown equivalent; F16 reaches the device pins only at a LIMIT_BURST of 65,535 after about 65,535 opens, which no case runs (runs/planted-faults.md, section 7.8) | runs/planted-faults.md |
-| Netlist smoke run, both variants       | passes                         | top_gate_smoke passes on the synthesized netlist of both variants at ee1b753 (A 1,134 s, B 1,474 s), identical at the pins to the model, after the pad model fix of 06c9f01 | runs/gate-smoke.md, section 7 |
+| Netlist smoke run, both variants       | passes                         | top_gate_smoke passes on the synthesized netlist of both variants on the RTL of ac2046a (clean clone of 584bd1c, A 1,203 s, B 1,615 s), identical at the pins to the model, as at ee1b753 | runs/gate-smoke.md, sections 7 and 8 |
 | Four-state run after reset             | no unknown control output      | passes in both variants through the PHY reset release and one forwarded frame per port, with the TX data pins and the SRAM read path checked: on the RTL of ac2046a A 1,139 µs in 1,263 s, B 8,039 µs in 4,964 s; on the RTL of 2bf0557 A in 671 s and B 8,039 µs in 6,998 s | runs/fourstate.md, runs/pnr-rtl-fixes.md |
 | Start values and synchronizer sources  | no flip-flop read before the first reset edge without a configuration value; every synchronizer fed from one flip-flop | met: scripts/start_values.py finds none and flow_crossings.py --sources passes 307 synchronizers in both variants (unit.rtl_structure); top_start_state_1 to 6 pass in both variants from random start states | runs/test-suite.md, section 17 |
 | RTL line coverage, top-level cases     | 90%                            | 98.1% merged over all 83 case runs of both variants (A 97.7%, B 97.0%), every file above 80%, lowest rx_mac.v 84.9%, in the release run of 1.0 and on a clean clone of 6e2bee7 | runs/release-1.0.md, runs/coverage.md section 6 |
@@ -263,18 +263,18 @@ What is met and what is open is summarized in the following table.
    At the peak mix the state engine latency has a tail, and a lookup of 87
    state cycles that waits about 14 core cycles in its rule engine and the
    merge leaves its egress later than 2 µs (specification, section 10.4).
-   In the keyed rate runs of ee1b753 the state engine of variant B took up
-   to 86 state cycles (87 on 081b9fd) with its bank 81.7% busy at 6.174
-   words per lookup, and the worst probes took 1,630.5 ns (A) and 1,891.4
-   ns (B) at 64 bytes and 1,509.8 ns and 1,727.9 ns with mixed sizes
-   (runs/rate-runs.md, section 14). The release run of 1.0 gave the same
-   figures (runs/release-1.0.md). The probes are 3.5% of the lookups and
-   met no such coincidence. For frames of a stashed connection during its
-   migration, 60 state cycles in the state engine unit test, the sum of
-   worst stages is 2,028 ns (specification, section 10.4). The sum adds
-   worst figures of different requests, so it bounds the case from above
-   without showing that it is reached, and top_state_stash_migration took
-   1,345.4 ns (A) and 1,371.8 ns (B) (specification, section 10.7).
+   In the keyed rate runs on the RTL of ac2046a the state engine of variant
+   B took up to 86 state cycles, as on ee1b753 (87 on 081b9fd), with its
+   bank 81.7% busy at 6.174 words per lookup, and the worst probes took
+   1,661.9 ns (A) and 1,891.4 ns (B) at 64 bytes and 1,518.9 ns and 1,727.9
+   ns with mixed sizes (runs/rate-runs.md, section 15). The probes are 3.5%
+   of the lookups and met no such coincidence. For frames of a stashed
+   connection during its migration, 60 state cycles in the state engine
+   unit test, the sum of worst stages is 2,028 ns (specification, section
+   10.4). The sum adds worst figures of different requests, so it bounds
+   the case from above without showing that it is reached, and
+   top_state_stash_migration took 1,345.4 ns (A) and 1,371.8 ns (B)
+   (specification, section 10.7).
 5. The state pipeline model is a transaction model, not cycle by cycle,
    at the smallest size at which requests collide (two slots, one-way
    buckets, one stash entry). It leaves out the limiter, the TCP states,
