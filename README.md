@@ -146,10 +146,13 @@ from a register of its own (runs/pnr-rtl-fixes.md, section 1). The RTL of
 ac2046a meets the release condition of the requirements in both variants
 with the floorplan of eaf3c98: every clock and hold on the committed seed
 2 and on at least one other seed, with all four seeds reported (round 7).
-The rate runs, the netlist run and the coverage run were not repeated on
-this RTL (known issue 3). make check passes in 20 min 24 s on the 15 cores
-of this machine, within its limit, which rests on the machine (known issue
-9). The targets still open are the 2 µs limit where no derivation bounds
+The rate runs, the netlist run, the coverage run and the models were
+repeated on this RTL from clean clones and pass, with line coverage of
+98.6% over all 97 case runs (runs/rate-runs.md section 15,
+runs/gate-smoke.md section 8, runs/coverage.md section 7). make check
+passes in 20 min 24 s on the 15 cores of this machine, and the CI run of
+38b0c83 passed in 1,249 s, within the limit, which rests on the machine
+(known issue 9). The targets still open are the 2 µs limit where no derivation bounds
 it (known issue 4) and the figures that rest on assumed part figures
 (known issue 7).
 
@@ -181,8 +184,8 @@ What is met and what is open is summarized in the following table.
 | Netlist smoke run, both variants       | passes                         | top_gate_smoke passes on the synthesized netlist of both variants on the RTL of ac2046a (clean clone of 584bd1c, A 1,203 s, B 1,615 s), identical at the pins to the model, as at ee1b753 | runs/gate-smoke.md, sections 7 and 8 |
 | Four-state run after reset             | no unknown control output      | passes in both variants through the PHY reset release and one forwarded frame per port, with the TX data pins and the SRAM read path checked: on the RTL of ac2046a A 1,139 µs in 1,263 s, B 8,039 µs in 4,964 s; on the RTL of 2bf0557 A in 671 s and B 8,039 µs in 6,998 s | runs/fourstate.md, runs/pnr-rtl-fixes.md |
 | Start values and synchronizer sources  | no flip-flop read before the first reset edge without a configuration value; every synchronizer fed from one flip-flop | met: scripts/start_values.py finds none and flow_crossings.py --sources passes 307 synchronizers in both variants (unit.rtl_structure); top_start_state_1 to 6 pass in both variants from random start states | runs/test-suite.md, section 17 |
-| RTL line coverage, top-level cases     | 90%                            | 98.1% merged over all 83 case runs of both variants (A 97.7%, B 97.0%), every file above 80%, lowest rx_mac.v 84.9%, in the release run of 1.0 and on a clean clone of 6e2bee7 | runs/release-1.0.md, runs/coverage.md section 6 |
-| Test suite (make check)                | every test passes, near 20 min, at most 25 min | met: 163 passed, 0 failed on a clean clone of b5e2074 through .ci/run in 20 min 24 s on all 15 cores with nothing else running, 23 min 01 s for 8107f0e on 13 cores and 56 min 22 s on 6 cores beside place and route; the CI run of 449cd0b took 32 min 29 s on the earlier machine (known issue 9) | runs/test-suite.md, sections 15 and 17 |
+| RTL line coverage, top-level cases     | 90%                            | 98.6% merged over all 97 case runs of both variants on the RTL of ac2046a (clean clone of 584bd1c, A 98.2%, B 97.5%), every file above 80%, lowest rx_mac.v 84.9%; 98.1% over 83 case runs in the release run of 1.0 | runs/coverage.md section 7, runs/release-1.0.md |
+| Test suite (make check)                | every test passes, near 20 min, at most 25 min | met: 163 passed, 0 failed on a clean clone of b5e2074 through .ci/run in 20 min 24 s on all 15 cores with nothing else running, 21 min 26 s for f46f502 beside the coverage run, 23 min 01 s for 8107f0e on 13 cores; the CI run of 38b0c83 passed in 1,249 s, that of 449cd0b took 32 min 29 s on the earlier machine (known issue 9) | runs/test-suite.md, sections 15 and 17 |
 
 ## 5 Known issues
 
@@ -229,12 +232,10 @@ What is met and what is open is summarized in the following table.
    round 6 placed the mended RTL of 2bf0557 and missed tx_clk on every
    routed seed of variant B, and round 7 placed ac2046a, which also moves
    the verdict path of known issue 1. The models, rate runs, netlist run and
-   coverage were not repeated on the RTL of ac2046a, so their figures are
-   those of release 1.0 (RTL of 7196ffd). The changes since touch the stash
-   retry timing, the start values, the scrubbing level and one tx cycle of
-   every verdict. No rate run has gone through them, and the verdict copy
-   alone adds 8 ns to every latency probe. The four-state run and make check
-   were repeated (runs/test-suite.md, section 17). The release run of 1.0
+   coverage were repeated on the RTL of ac2046a from clean clones of
+   584bd1c and 19c4319 side by side, and the four-state run and make check
+   before them (runs/test-suite.md, section 17). They were not made as one
+   make results run of one commit. The release run of 1.0
    (runs/release-1.0.md) was made in three clones as the floorplan and the
    reference model changed during it. The models, rate runs, netlist run,
    four-state run and coverage ran at eea9c2c, whose inputs to these stages
@@ -336,21 +337,22 @@ What is met and what is open is summarized in the following table.
 9. make check of b5e2074 took 20 min 24 s through .ci/run on a clean clone,
    on all 15 cores of this machine with nothing else running, within the
    25-minute limit and at the aim of about 20 minutes (runs/test-suite.md,
-   section 17). The summed test time of 8107f0e was 294.8 min for 163 tests,
-   against 486.4 min for 148 tests at 449cd0b on the machine of the earlier
-   runs, where a clean clone passed in 32 min 46 s and the CI run took 32
-   min 29 s (section 15), so the gain comes from the machine and not from
-   the suite, and a slower machine would miss the limit again. Three changes
-   were made against the time: the bring-up snapshots (section 7), the
-   shorter bring-ups and the schedule replay (section 10), and the cheaper
+   section 17), and the CI run of 38b0c83 passed in 1,249 s. The summed
+   test time of 8107f0e was 294.8 min for 163 tests, against 486.4 min for
+   148 tests at 449cd0b on the machine of the earlier runs, where a clean
+   clone passed in 32 min 46 s and the CI run took 32 min 29 s (section
+   15), so the gain comes from the machine and not from the suite, and a
+   slower machine would miss the limit again. Three changes were made
+   against the time: the bring-up snapshots (section 7), the shorter
+   bring-ups and the schedule replay (section 10), and the cheaper
    testbench models (section 13), and the merge of the reference model took
    about 600 s of CPU off the generation of case.top_new_secret.b. The wall
-   time follows the summed test time divided by the cores. At 449cd0b the 83
-   case runs took 299.7 min and 242.9 min of simulation CPU time, and the 23
-   cases with a bring-up of their own 157.1 min. Their first script lines
-   differ from every snapshot, so each would need a snapshot of its own, and
-   which of them share their lines was not worked out. The twelve random
-   start-state cases start from power-up by their nature.
+   time follows the summed test time divided by the cores. At 449cd0b the
+   83 case runs took 299.7 min and 242.9 min of simulation CPU time, and
+   the 23 cases with a bring-up of their own 157.1 min. Their first script
+   lines differ from every snapshot, so each would need a snapshot of its
+   own, and which of them share their lines was not worked out. The twelve
+   random start-state cases start from power-up by their nature.
 10. nextpnr checks hold only for register paths inside one clock, with no
     clock skew on the global clocks and no I/O paths (runs/hold-check.md),
     and every routed run of 2dec85a, f4a25b9 and 96cf25c passes it. Line

@@ -230,7 +230,35 @@ The largest uncovered blocks are the following:
 No file is under 80%, so no group of lines needed a written reason or a
 new case for the target. The groups above are candidates for cases.
 
-## 7 Not run and unchecked
+## 7 Full run on the RTL of ac2046a
+
+`make coverage COVERAGE_JOBS=7` was run on a clean clone of 584bd1c, whose
+RTL is that of ac2046a, with an empty build folder, at nice 10 beside the
+netlist run, the rate runs and a make check. It built both variants and ran
+all 97 case runs of both variants, the 83 of the release run of 1.0 with
+top_state_stash_retry and top_start_state_1 to 6, in 89.4 min of wall time
+and 10.15 h of summed run time. Every case run passed and wrote its data
+file (429,843 coverage points read), and the report passed its threshold
+of 90%.
+
+The merged share is 98.6% (3,563 of 3,614 counted lines), 98.2% for variant
+A alone and 97.5% for variant B alone. Every file is above 80%. The files
+under 95% are given in the following table.
+
+| File                         | Lines | Hit | Both   | A      | B      |
+|------------------------------|------:|----:|-------:|-------:|-------:|
+| rtl/shell/rx_mac.v           | 73    | 62  | 84.9%  | 84.9%  | 84.9%  |
+| rtl/top/hcfw_top.v           | 26    | 24  | 92.3%  | 92.3%  | 88.5%  |
+| rtl/core/state_counters.v    | 15    | 14  | 93.3%  | 93.3%  | 93.3%  |
+
+The largest uncovered blocks are those of section 6: the NACK of a wrong
+magic word in rule_loader.v (511 to 518), the too-long branch of rx_mac.v
+(128 to 133), the path of a request of kind NONE in state_engine.v and the
+stops of the maintenance unit while it is disabled. The else branch of
+state_decide.v that section 6 lists is now covered, and state_maintenance.v
+rose from 94.7% to 95.7%.
+
+## 8 Not run and unchecked
 
 The list below was written for the partial runs of section 2. The full run
 of section 6 replaces its first four items.

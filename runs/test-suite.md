@@ -1475,7 +1475,15 @@ the 148 tests of section 15 on the machine of the earlier runs, and
 flow.pack_a took 530.4 s against 819.9 s there, so this machine runs the
 tests in about 0.6 of their earlier time. The runs meet the 25-minute limit,
 and the one on 15 cores meets the aim of about 20 minutes. The CI run of
-this machine was not measured.
+38b0c83 on this machine passed in 1,249 s.
+
+make check of f46f502, with the reference model change of 06d5131, was run
+the same way on a clean clone beside the coverage run of runs/coverage.md,
+section 7, which held seven niced case runs:
+
+    163 passed, 0 failed
+    real	21m25.964s
+    user	185m42.811s
 
 tests/durations.tsv keeps the times of section 15, with the new tests added
 at their times of the runs above.
