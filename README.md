@@ -152,9 +152,9 @@ repeated on this RTL from clean clones and pass, with line coverage of
 runs/gate-smoke.md section 8, runs/coverage.md section 7). make check
 passes in 20 min 24 s on the 15 cores of this machine, and the CI run of
 38b0c83 passed in 1,249 s, within the limit, which rests on the machine
-(known issue 9). The targets still open are the 2 µs limit where no derivation bounds
-it (known issue 4) and the figures that rest on assumed part figures
-(known issue 7).
+(known issue 9). The targets still open are the 2 µs limit where no
+derivation bounds it (known issue 4) and the figures that rest on assumed
+part figures (known issue 7).
 
 The figures below come from the commits and run records named in each row.
 What is met and what is open is summarized in the following table.
