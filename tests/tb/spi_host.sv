@@ -88,14 +88,19 @@ module spi_host (
     // Register level
     // ------------------------------------------------------------------------
 
+    localparam logic [15:0] RESET_ADDRESS = 16'h0003;
+
     task automatic write_words(input logic [15:0] address, input logic [31:0] words [$]);
         logic [31:0] unused;
         select();
         send_byte(8'h02);
         send_byte(address[15:8]);
         send_byte(address[7:0]);
-        foreach (words[i])
+        foreach (words[i]) begin
             transfer_word(words[i], unused);
+            if (address + i == RESET_ADDRESS)
+                tb_pkg::note_reset_word($realtime - HALF_NS, words[i]);
+        end
         deselect();
     endtask
 

@@ -70,6 +70,21 @@ package tb_pkg;
     event        rule_flip_request;
 
     // ------------------------------------------------------------------------
+    // RESET words
+    // ------------------------------------------------------------------------
+
+    // Time of the SCK rise that samples the last bit of each RESET word
+    realtime     reset_word_time  = 0.0;
+    logic [31:0] reset_word_value = '0;
+    event        reset_word_event;
+
+    function automatic void note_reset_word(input realtime sampled, input logic [31:0] value);
+        reset_word_time  = sampled;
+        reset_word_value = value;
+        -> reset_word_event;
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Bring-up snapshot
     // ------------------------------------------------------------------------
 
