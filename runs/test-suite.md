@@ -1487,3 +1487,37 @@ section 7, which held seven niced case runs:
 
 tests/durations.tsv keeps the times of section 15, with the new tests added
 at their times of the runs above.
+
+## 18 Bounds of resets written to RESET
+
+The specification, section 8.2, derives that a reset of rx_n, tx or state
+written to RESET holds its domain within 293.4 ns of the SCK rise that
+samples the last bit of its word and ends within 995.7 ns of it, with the
+clocks at −100 ppm. 1e0df4d adds a check of both bounds to the testbench
+(tests/tb/README.rst, section 2). A domain counts as held one domain edge
+after its fanout copy of the reset asserts, or after rx_rst in an rx
+domain. The end is not checked while a later word, an unlocked PLL, a port
+down or the ref reset holds the domain.
+
+The cases that write RESET with rx_n, tx or state bits were run on 1e0df4d
+with the check and, for this record alone, a print of the measured times.
+The times from the SCK rise are given in the following table over both
+variants.
+
+| Domain | Words | Held after     | Ended after    | Cases                                              |
+|--------|------:|----------------|----------------|----------------------------------------------------|
+| rx1    | 2     | 174.1–197.2 ns | 870.1–893.2 ns | top_reset_rx                                       |
+| tx     | 2     | 184.4–209.3 ns | 880.4–905.3 ns | top_reset_tx                                       |
+| state  | 8     | 174.2–213.2 ns | 881.2–924.0 ns | top_reset_state, top_state_reset_config, top_state_reset_secret, top_state_reset_stash |
+
+Every case passes with the check. With the bounds cut to 180 and 880 ns
+for one run, top_reset_tx of both variants and top_reset_rx of variant B
+failed with lines such as the following:
+
+    %Error: hcfw_tb.sv:235: Assertion failed in hcfw_tb.__VforkTask_8: TB RESET BOUND tx: word at 5951753.000 ns, not held within 180.0 ns
+
+The cases reset rx_n of port 1 only, so the other seven rx domains are
+checked by no run. No case writes RESET while a port is down or a PLL is
+unlocked, so the exception for other causes has not run. The netlist run
+has no check.
+
