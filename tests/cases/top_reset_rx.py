@@ -1,6 +1,6 @@
 # ============================================================================
 # top_reset_rx.py
-# Receive reset of one port in mid-traffic
+# Receive reset in mid-traffic, then of each port alone
 # ============================================================================
 
 from casekit import DISCARD, open_flows, open_segment_flows, segment_bring_up, segment_traffic
@@ -33,6 +33,12 @@ def build(case):
         ports = (6200 + index, DISCARD) if case.variant == "B" else (6200, 6200 + index)
         case.send(PORT, udp("192.0.2.99", "198.51.100.99", *ports, next(tag)), "released",
                   index * 84 * 8.0)
+
+    # Every other port reset alone after the traffic, so each rx domain meets
+    # the reset bounds of the testbench
+    for index, port in enumerate(port for port in range(8) if port != PORT):
+        case.at("ready", start + 140000.0 + 2000.0 * index)
+        case.reset(1 << port)
 
     case.at("ready", start + 170000.0)
     case.read("status_after", codes.REG_STATUS, expect=[0x00FF0000], mask=0x00FF0000)
