@@ -1455,8 +1455,8 @@ takes hold is cut by it (interface specification, section 14.4). A second
 request for the same domain during the hold starts the hold again, and a PLL
 that is not locked or an RX port that is down holds its domains longer. The
 testbench checks both bounds for every word written to RESET. In the reset
-cases of both variants the domains were held 174.1 to 213.2 ns after the rise
-and their resets ended 870.1 to 924.0 ns after it (runs/test-suite.md, section
+cases of both variants the domains were held 165.6 to 213.2 ns after the rise
+and their resets ended 861.5 to 924.0 ns after it (runs/test-suite.md, section
 18).
 
 After a core reset ends, the SPI port starts a transaction only at a CS_N

@@ -420,9 +420,9 @@ What is met and what is open is summarized in the following table.
     the shortened second of +fast_tick the sweep falls behind, so the
     expired and live counts are checked within bounds only. The clock loss
     cases stop a clock for 150 µs only. The testbench checks the bounds of
-    resets written to RESET for rx1, tx and state only, because no case
-    resets another rx domain, and never while a port down or an unlocked
-    PLL holds the domain (runs/test-suite.md, section 18).
+    resets written to RESET, but never while a port down or an unlocked PLL
+    holds the domain, because no case writes RESET then (runs/test-suite.md,
+    section 18).
 15. The check after a core reset fails at the top level only through the
     rule flip of the testbench's SPI script, which inverts one image bit of
     an unused rule in a lane RAM (top_core_check_fails and

@@ -1501,12 +1501,13 @@ down or the ref reset holds the domain.
 
 The cases that write RESET with rx_n, tx or state bits were run on 1e0df4d
 with the check and, for this record alone, a print of the measured times.
-The times from the SCK rise are given in the following table over both
-variants.
+top_reset_rx then got a reset of every other port alone after its
+traffic (9b079a6) and was run again the same way. The times from the SCK
+rise are given in the following table over both variants.
 
 | Domain | Words | Held after     | Ended after    | Cases                                              |
 |--------|------:|----------------|----------------|----------------------------------------------------|
-| rx1    | 2     | 174.1–197.2 ns | 870.1–893.2 ns | top_reset_rx                                       |
+| rx0 to rx7 | 16 | 165.6–211.0 ns | 861.5–907.0 ns | top_reset_rx                                       |
 | tx     | 2     | 184.4–209.3 ns | 880.4–905.3 ns | top_reset_tx                                       |
 | state  | 8     | 174.2–213.2 ns | 881.2–924.0 ns | top_reset_state, top_state_reset_config, top_state_reset_secret, top_state_reset_stash |
 
@@ -1516,8 +1517,6 @@ failed with lines such as the following:
 
     %Error: hcfw_tb.sv:235: Assertion failed in hcfw_tb.__VforkTask_8: TB RESET BOUND tx: word at 5951753.000 ns, not held within 180.0 ns
 
-The cases reset rx_n of port 1 only, so the other seven rx domains are
-checked by no run. No case writes RESET while a port is down or a PLL is
-unlocked, so the exception for other causes has not run. The netlist run
-has no check.
+No case writes RESET while a port is down or a PLL is unlocked, so the
+exception for other causes has not run. The netlist run has no check.
 
