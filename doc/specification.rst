@@ -1437,9 +1437,10 @@ first or second edge of its domain (section 7.2), and a flip-flop with a
 synchronous reset one edge later. The release passes the reset synchronizer,
 and the fanout copy where the domain has one, within 5 cycles of the domain.
 
-The bounds, counted from that rise, are given in the following table. The
-state period is the longest of the rx_n, tx and state domains, so its figures
-bound all three. The last column has the clocks at −100 ppm.
+The bounds, counted from the SCK rise or, for a core reset, from the CS_N
+rise, are given in the following table. The state period is the longest of the
+rx_n, tx and state domains, so its figures bound all three. The last column
+has the clocks at −100 ppm.
 
 ================  ===============  ============================  ========  ==========
 Event             Domains          Derivation                    Bound     −100 ppm
@@ -1449,7 +1450,7 @@ reset ends        rx_n, tx, state  6 Tcore + 22 Tref + 5 Tstate  995.6 ns  995.7
 reset ends        core             11 Tcore + 22 Tref            990.0 ns  990.1 ns
 ================  ===============  ============================  ========  ==========
 
-A reset written to RESET therefore takes hold within 0.3 µs of that rise and
+A reset written to RESET therefore takes hold within 0.3 µs of its rise and
 ends within 1 µs of it. A frame that starts on a TX line before a tx reset
 takes hold is cut by it (interface specification, section 14.4). A second
 request for the same domain during the hold starts the hold again, and a PLL
