@@ -35,20 +35,13 @@ The status of each finding is one of the following:
 - Not built yet: the fix is specified and not in the RTL.
 - Still open: no fix is decided or the fix does not meet the requirement.
 
-The covered-by column names the test, model or run record that exists. A
-test named as not written does not exist. Every top-level case except
-top_crossing_buckets, top_fragment_bypass and top_repeated_commit is listed
-as a known failure of the test runner from a run before the idle cycle
-after a write was added. Twelve were stopped there by SRAM bus contention
-in a write followed by a read, and top_rx_errors by a checker that followed
-an earlier definition of rx_frames. The top-level cases were run again
-for this table on the RTL with the idle cycle after a write and the
-registered decision stage, before the last timing passes of the state
-engine, and the covered-by column gives their results. top_mixed_sizes and
-top_rx_errors and top_tcp_paths pass as well. The unit tests of the state
-engine, rule engines, ingress buffer, egress port, rx_port and host
-interface pass at the committed RTL, and each catches its planted wrong
-expectation.
+The covered-by column names the test, model or run record that exists. A test
+named as not written does not exist. Every test of the suite that the column
+names passed in make check of 901fed1 through .ci/run on a clean clone, 163
+passed and 0 failed, and the runner lists no known failure
+(tests/known_failures.txt). The unit tests of the state engine, rule engines,
+ingress buffer, egress port, rx_port and host interface also run a planted
+wrong expectation, which each must catch to pass.
 
 2 Findings
 ==========
@@ -414,9 +407,11 @@ The findings are given in the following table.
 |     |          | for 11.7 ms instead of 5.83  |                                  |                                          |
 |     |          | ms.                          |                                  |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
-| R36 | low      | A VARIANT parameter other    | Still open.                      | Not covered.                             |
-|     |          | than A builds variant B      |                                  |                                          |
-|     |          | without a warning.           |                                  |                                          |
+| R36 | low      | A VARIANT parameter other    | Fixed. hcfw_top names a module   | flow.lint: a lint with VARIANT "C" must  |
+|     |          | than A builds variant B      | that does not exist when VARIANT | fail at the variant check: passes, and   |
+|     |          | without a warning.           | is neither A nor B, so           | fails with the check removed.            |
+|     |          |                              | elaboration stops with the       |                                          |
+|     |          |                              | check's name in the message.     |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
 | R37 | low      | The host waits a fixed 64    | Handled by the design while the  | Host unit test with its own lane model:  |
 |     |          | core cycles after a flip     | SPI limit holds.                 | passes. The lane model is not the rule   |
