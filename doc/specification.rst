@@ -1456,7 +1456,7 @@ takes hold is cut by it (interface specification, section 14.4). A second
 request for the same domain during the hold starts the hold again, and a PLL
 that is not locked or an RX port that is down holds its domains longer. The
 testbench checks both bounds for every word written to RESET. In the reset
-cases of both variants the domains were held 165.6 to 213.2 ns after the rise
+cases of both variants the domains were held 173.0 to 213.6 ns after the rise
 and their resets ended 861.5 to 924.0 ns after it (runs/test-suite.md, section
 18).
 

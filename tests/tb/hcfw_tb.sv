@@ -190,31 +190,31 @@ module hcfw_tb #(
     // bit of its word, and it must end within RESET_END_NS unless a later
     // word, an unlocked PLL, a port down or the ref reset holds it. A
     // flip-flop with a synchronous reset takes it one domain edge after the
-    // fanout copy, or after rx_rst in an rx domain.
+    // fanout copy, or after rx_rst in an rx domain. The edge is taken one
+    // slowest period after the assertion, because waiting on the clocks
+    // themselves slowed every simulation by a tenth.
 `ifndef HCFW_GATE
     localparam realtime RESET_HOLD_NS = 293.4;
     localparam realtime RESET_END_NS  = 995.7;
 
     // Domains 0 to 7 rx_n, 8 tx, 9 state
-    wire [9:0] domain_clk   = {dut.state_clk, dut.tx_clk, dut.rx_clk};
     wire [9:0] domain_rst   = {dut.state_rst_copy[0], dut.tx_rst_copy[0], dut.rx_rst};
     wire [9:0] domain_other = {dut.ref_rst | ~dut.clock_reset.lock_stable[1],
                                dut.ref_rst | ~dut.clock_reset.lock_stable[0],
                                {8{dut.ref_rst}} | ~dut.port_up_ref};
 
     for (genvar d = 0; d < 10; d = d + 1) begin : reset_bound
-        localparam int    BIT  = d < 9 ? d : 10;
-        localparam string NAME = d < 8 ? $sformatf("rx%0d", d) : d == 8 ? "tx" : "state";
+        localparam int      BIT    = d < 9 ? d : 10;
+        localparam string   NAME   = d < 8 ? $sformatf("rx%0d", d) : d == 8 ? "tx" : "state";
+        localparam realtime PERIOD = d < 9 ? 8.001 : 11.113;
 
         realtime requested = -1.0e9;
         realtime held      = -1.0e9;
         realtime released  = -1.0e9;
         realtime other_end = -1.0e9;
 
-        always @(posedge domain_rst[d]) begin
-            @(posedge domain_clk[d]);
-            held = $realtime;
-        end
+        always @(posedge domain_rst[d])
+            held = $realtime + PERIOD;
 
         always @(negedge domain_rst[d])
             released = $realtime;
@@ -231,7 +231,8 @@ module hcfw_tb #(
 
                     // A reset that runs on from before the word holds already
                     #(start + RESET_HOLD_NS - $realtime);
-                    if (!(in_reset && released < start) && held < start)
+                    if (!(in_reset && released < start) &&
+                        !(held >= start && held <= start + RESET_HOLD_NS))
                         $error("TB RESET BOUND %s: word at %0.3f ns, not held within %0.1f ns",
                                NAME, start, RESET_HOLD_NS);
 

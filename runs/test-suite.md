@@ -1494,28 +1494,38 @@ The specification, section 8.2, derives that a reset of rx_n, tx or state
 written to RESET holds its domain within 293.4 ns of the SCK rise that
 samples the last bit of its word and ends within 995.7 ns of it, with the
 clocks at −100 ppm. 1e0df4d adds a check of both bounds to the testbench
-(tests/tb/README.rst, section 2). A domain counts as held one domain edge
+(tests/tb/README.rst, section 2). A domain counts as held one domain period
 after its fanout copy of the reset asserts, or after rx_rst in an rx
 domain. The end is not checked while a later word, an unlocked PLL, a port
 down or the ref reset holds the domain.
 
-The cases that write RESET with rx_n, tx or state bits were run on 1e0df4d
-with the check and, for this record alone, a print of the measured times.
-top_reset_rx then got a reset of every other port alone after its
-traffic (9b079a6) and was run again the same way. The times from the SCK
-rise are given in the following table over both variants.
+The first version waited for the next edge of the domain clock. Run side by
+side with the testbench of 19c4319, top_line_rate_64 of variant A then took
+257.2 s against 233.7 s, although it writes no RESET word, so the wait is
+replaced by the slowest period of the domain: 8.001 ns for rx and tx and
+11.113 ns for state. Three runs side by side then took 230.6 s with the
+check, 227.8 s with the testbench of 19c4319 and 226.4 s with the check
+left out of the build.
+
+The cases that write RESET with rx_n, tx or state bits, top_reset_rx with
+a reset of every other port alone after its traffic (9b079a6), were run
+with the period-based check and, for this record alone, a print of the
+measured times. The times from the SCK rise are given in the following
+table over both variants.
 
 | Domain | Words | Held after     | Ended after    | Cases                                              |
 |--------|------:|----------------|----------------|----------------------------------------------------|
-| rx0 to rx7 | 16 | 165.6–211.0 ns | 861.5–907.0 ns | top_reset_rx                                       |
+| rx0 to rx7 | 16 | 173.0–213.6 ns | 861.5–907.0 ns | top_reset_rx                                       |
 | tx     | 2     | 184.4–209.3 ns | 880.4–905.3 ns | top_reset_tx                                       |
 | state  | 8     | 174.2–213.2 ns | 881.2–924.0 ns | top_reset_state, top_state_reset_config, top_state_reset_secret, top_state_reset_stash |
 
-Every case passes with the check. With the bounds cut to 180 and 880 ns
-for one run, top_reset_tx of both variants and top_reset_rx of variant B
-failed with lines such as the following:
+Every case passes with the check. With the hold bound cut to 180 ns for
+one run, top_reset_tx and top_reset_rx of both variants failed, and with
+the end bound cut to 880 ns, top_reset_tx of both variants and
+top_reset_state of variant A failed, with lines such as the following:
 
-    %Error: hcfw_tb.sv:235: Assertion failed in hcfw_tb.__VforkTask_8: TB RESET BOUND tx: word at 5951753.000 ns, not held within 180.0 ns
+    %Error: hcfw_tb.sv:236: Assertion failed in hcfw_tb.__VforkTask_8: TB RESET BOUND tx: word at 5951753.000 ns, not held within 180.0 ns
+    %Error: hcfw_tb.sv:241: Assertion failed in hcfw_tb.__VforkTask_9: TB RESET BOUND state: word at 5951753.000 ns, not ended within 880.0 ns
 
 No case writes RESET while a port is down or a PLL is unlocked, so the
 exception for other causes has not run. The netlist run has no check.
