@@ -150,7 +150,7 @@ The rate runs, the netlist run, the coverage run and the models were
 repeated on this RTL from clean clones and pass, with line coverage of
 98.6% over all 97 case runs (runs/rate-runs.md section 15,
 runs/gate-smoke.md section 8, runs/coverage.md section 7). make check
-passes in 20 min 24 s on the 15 cores of this machine, and the CI run of
+passes in 24 min 25 s on the 15 cores of this machine, and the CI run of
 38b0c83 passed in 1,249 s, within the limit, which rests on the machine
 (known issue 9). The targets still open are the 2 µs limit where no
 derivation bounds it (known issue 4) and the figures that rest on assumed
@@ -185,7 +185,7 @@ What is met and what is open is summarized in the following table.
 | Four-state run after reset             | no unknown control output      | passes in both variants through the PHY reset release and one forwarded frame per port, with the TX data pins and the SRAM read path checked: on the RTL of ac2046a A 1,139 µs in 1,263 s, B 8,039 µs in 4,964 s; on the RTL of 2bf0557 A in 671 s and B 8,039 µs in 6,998 s | runs/fourstate.md, runs/pnr-rtl-fixes.md |
 | Start values and synchronizer sources  | no flip-flop read before the first reset edge without a configuration value; every synchronizer fed from one flip-flop | met: scripts/start_values.py finds none and flow_crossings.py --sources passes 307 synchronizers in both variants (unit.rtl_structure); top_start_state_1 to 6 pass in both variants from random start states | runs/test-suite.md, section 17 |
 | RTL line coverage, top-level cases     | 90%                            | 98.6% merged over all 97 case runs of both variants on the RTL of ac2046a (clean clone of 584bd1c, A 98.2%, B 97.5%), every file above 80%, lowest rx_mac.v 84.9%; 98.1% over 83 case runs in the release run of 1.0 | runs/coverage.md section 7, runs/release-1.0.md |
-| Test suite (make check)                | every test passes, near 20 min, at most 25 min | met: 163 passed, 0 failed on a clean clone of b5e2074 through .ci/run in 20 min 24 s on all 15 cores with nothing else running, 21 min 26 s for f46f502 beside the coverage run, 23 min 01 s for 8107f0e on 13 cores; the CI run of 38b0c83 passed in 1,249 s, that of 449cd0b took 32 min 29 s on the earlier machine (known issue 9) | runs/test-suite.md, sections 15 and 17 |
+| Test suite (make check)                | every test passes, near 20 min, at most 25 min | met within 25 min, above the aim of 20 min: 163 passed, 0 failed on a clean clone of 6214c4f through .ci/run in 24 min 25 s on all 15 cores with nothing else running, 20 min 24 s for b5e2074 the same way, 21 min 26 s for f46f502 beside the coverage run; the CI run of 38b0c83 passed in 1,249 s, that of 449cd0b took 32 min 29 s on the earlier machine (known issue 9) | runs/test-suite.md, sections 15 and 17 |
 
 ## 5 Known issues
 
@@ -334,25 +334,30 @@ What is met and what is open is summarized in the following table.
    on reasoning and were not simulated. The cases top_state_reset_secret,
    top_state_reset_config and top_limiter_off check these outcomes in both
    variants.
-9. make check of b5e2074 took 20 min 24 s through .ci/run on a clean clone,
+9. make check of 6214c4f took 24 min 25 s through .ci/run on a clean clone,
    on all 15 cores of this machine with nothing else running, within the
-   25-minute limit and at the aim of about 20 minutes (runs/test-suite.md,
-   section 17), and the CI run of 38b0c83 passed in 1,249 s. The summed
-   test time of 8107f0e was 294.8 min for 163 tests, against 486.4 min for
-   148 tests at 449cd0b on the machine of the earlier runs, where a clean
-   clone passed in 32 min 46 s and the CI run took 32 min 29 s (section
-   15), so the gain comes from the machine and not from the suite, and a
-   slower machine would miss the limit again. Three changes were made
-   against the time: the bring-up snapshots (section 7), the shorter
-   bring-ups and the schedule replay (section 10), and the cheaper
-   testbench models (section 13), and the merge of the reference model took
-   about 600 s of CPU off the generation of case.top_new_secret.b. The wall
-   time follows the summed test time divided by the cores. At 449cd0b the
-   83 case runs took 299.7 min and 242.9 min of simulation CPU time, and
-   the 23 cases with a bring-up of their own 157.1 min. Their first script
-   lines differ from every snapshot, so each would need a snapshot of its
-   own, and which of them share their lines was not worked out. The twelve
-   random start-state cases start from power-up by their nature.
+   25-minute limit but above the aim of about 20 minutes, and b5e2074 took
+   20 min 24 s the same way (runs/test-suite.md, sections 17 and 18). The
+   unit, model and fault tests, which the changes since barely touch, took
+   12% longer in the run of 6214c4f than in that of f46f502, and the reset
+   bound check of the testbench costs 1 to 2% of a top-level case, so most
+   of the difference lies with the machine, for a reason not found. The CI run of 38b0c83
+   passed in 1,249 s. The summed test time of 8107f0e was 294.8 min for 163
+   tests, against 486.4 min for 148 tests at 449cd0b on the machine of the
+   earlier runs, where a clean clone passed in 32 min 46 s and the CI run
+   took 32 min 29 s (section 15), so the gain comes from the machine and
+   not from the suite, and a slower machine would miss the limit again.
+   Three changes were made against the time: the bring-up snapshots
+   (section 7), the shorter bring-ups and the schedule replay (section 10),
+   and the cheaper testbench models (section 13), and the merge of the
+   reference model took about 600 s of CPU off the generation of
+   case.top_new_secret.b. The wall time follows the summed test time
+   divided by the cores. At 449cd0b the 83 case runs took 299.7 min and
+   242.9 min of simulation CPU time, and the 23 cases with a bring-up of
+   their own 157.1 min. Their first script lines differ from every
+   snapshot, so each would need a snapshot of its own, and which of them
+   share their lines was not worked out. The twelve random start-state
+   cases start from power-up by their nature.
 10. nextpnr checks hold only for register paths inside one clock, with no
     clock skew on the global clocks and no I/O paths (runs/hold-check.md),
     and every routed run of 2dec85a, f4a25b9 and 96cf25c passes it. Line

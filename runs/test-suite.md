@@ -1530,3 +1530,17 @@ top_reset_state of variant A failed, with lines such as the following:
 No case writes RESET while a port is down or a PLL is unlocked, so the
 exception for other causes has not run. The netlist run has no check.
 
+make check of 6214c4f on a clean clone through .ci/run with an empty HOME,
+on all 15 cores with nothing else running, ended with the following lines:
+
+    163 passed, 0 failed
+    real	24m25.420s
+    user	222m27.878s
+
+The summed time of the unit, model, flow and fault tests rose from 4,641 s
+in the run of f46f502 (section 17) to 5,215 s, 12% more, and that of the
+case and testbench tests from 14,335 s to 16,476 s, 15% more. The former
+are barely touched by the changes since, so most of the rise lies with the
+machine, for a reason not found. The run meets the 25-minute limit but
+not the aim of about 20 minutes.
+
