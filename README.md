@@ -185,7 +185,7 @@ What is met and what is open is summarized in the following table.
 | Four-state run after reset             | no unknown control output      | passes in both variants through the PHY reset release and one forwarded frame per port, with the TX data pins and the SRAM read path checked: on the RTL of ac2046a A 1,139 µs in 1,263 s, B 8,039 µs in 4,964 s; on the RTL of 2bf0557 A in 671 s and B 8,039 µs in 6,998 s | runs/fourstate.md, runs/pnr-rtl-fixes.md |
 | Start values and synchronizer sources  | no flip-flop read before the first reset edge without a configuration value; every synchronizer fed from one flip-flop | met: scripts/start_values.py finds none and flow_crossings.py --sources passes 307 synchronizers in both variants (unit.rtl_structure); top_start_state_1 to 6 pass in both variants from random start states | runs/test-suite.md, section 17 |
 | RTL line coverage, top-level cases     | 90%                            | 98.6% merged over all 97 case runs of both variants on the RTL of ac2046a (clean clone of 584bd1c, A 98.2%, B 97.5%), every file above 80%, lowest rx_mac.v 84.9%; 98.1% over 83 case runs in the release run of 1.0 | runs/coverage.md section 7, runs/release-1.0.md |
-| Test suite (make check)                | every test passes, near 20 min, at most 25 min | met within 25 min, above the aim of 20 min: 163 passed, 0 failed on a clean clone of 6214c4f through .ci/run in 24 min 25 s on all 15 cores with nothing else running, 20 min 24 s for b5e2074 the same way, 21 min 26 s for f46f502 beside the coverage run; the CI run of 38b0c83 passed in 1,249 s, that of 449cd0b took 32 min 29 s on the earlier machine (known issue 9) | runs/test-suite.md, sections 15 and 17 |
+| Test suite (make check)                | every test passes, near 20 min, at most 25 min | met within 25 min, above the aim of 20 min: 163 passed, 0 failed on a clean clone of 6214c4f through .ci/run in 24 min 25 s on all 15 cores with nothing else running, 20 min 24 s for b5e2074 the same way, 21 min 26 s for f46f502 beside the coverage run; the CI run of 38b0c83 passed in 1,249 s, that of 449cd0b took 32 min 29 s on the earlier machine (known issue 9) | runs/test-suite.md, sections 15, 17 and 18 |
 
 ## 5 Known issues
 
