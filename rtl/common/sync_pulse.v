@@ -16,6 +16,10 @@ module sync_pulse (
 
     reg toggle;
 
+    // Configuration value equal to the reset value, for a crossing whose
+    // source reset is tied low
+    initial toggle = 1'b0;
+
     always @(posedge src_clk or posedge src_rst)
         if (src_rst)
             toggle <= 1'b0;

@@ -7,8 +7,9 @@
 
 // tx_counters_held order: counter 12 drop_late (late and newer), counter 13
 // drop_bypass_full, counter 14 drop_reset (frames flushed in the tx domain,
-// frames dropped by a STATE_RESET verdict and frames discarded at an egress
-// port that is down), then late alone and newer alone.
+// descriptors lost in a flush, good frames discarded while a reset holds the
+// write side, frames dropped by a STATE_RESET verdict and frames discarded at
+// an egress port that is down), then late alone and newer alone.
 
 module ingress_buffer #(
     parameter PORT       = 0,
@@ -120,35 +121,39 @@ module ingress_buffer #(
     wire [7:0]  ram_write_data;
 
     wire        buffer_full_event;
+    wire        commit_event;
+    wire        reset_discard_event;
 
     ingress_write #(
         .PORT (PORT)
     ) write_side (
-        .clk               (rx_clk),
-        .rst               (write_reset),
-        .frame_data        (frame_data),
-        .frame_valid       (frame_valid),
-        .frame_start       (frame_start),
-        .frame_end         (frame_end),
-        .frame_good        (frame_good),
-        .header            (header),
-        .hdr_valid         (hdr_valid),
-        .hdr_ready         (hdr_ready),
-        .hdr_data          (hdr_data),
-        .flush_request     (flush_request),
-        .flush_ack         (flush_ack_at_rx),
-        .crossing_reset    (write_crossing_reset),
-        .desc_valid        (desc_valid),
-        .desc_ready        (desc_ready),
-        .desc_start        (desc_start),
-        .desc_length       (desc_length),
-        .desc_seq          (desc_seq),
-        .free_valid        (free_at_rx_valid),
-        .free_word         (free_at_rx),
-        .ram_write_enable  (ram_write_enable),
-        .ram_write_address (ram_write_address),
-        .ram_write_data    (ram_write_data),
-        .buffer_full_event (buffer_full_event)
+        .clk                 (rx_clk),
+        .rst                 (write_reset),
+        .frame_data          (frame_data),
+        .frame_valid         (frame_valid),
+        .frame_start         (frame_start),
+        .frame_end           (frame_end),
+        .frame_good          (frame_good),
+        .header              (header),
+        .hdr_valid           (hdr_valid),
+        .hdr_ready           (hdr_ready),
+        .hdr_data            (hdr_data),
+        .flush_request       (flush_request),
+        .flush_ack           (flush_ack_at_rx),
+        .crossing_reset      (write_crossing_reset),
+        .desc_valid          (desc_valid),
+        .desc_ready          (desc_ready),
+        .desc_start          (desc_start),
+        .desc_length         (desc_length),
+        .desc_seq            (desc_seq),
+        .free_valid          (free_at_rx_valid),
+        .free_word           (free_at_rx),
+        .ram_write_enable    (ram_write_enable),
+        .ram_write_address   (ram_write_address),
+        .ram_write_data      (ram_write_data),
+        .buffer_full_event   (buffer_full_event),
+        .commit_event        (commit_event),
+        .reset_discard_event (reset_discard_event)
     );
 
     // ------------------------------------------------------------------------
@@ -289,20 +294,72 @@ module ingress_buffer #(
     );
 
     // ------------------------------------------------------------------------
+    // Frames lost at the write side
+    // ------------------------------------------------------------------------
+
+    // Both crossings have their resets tied low, because they carry frames
+    // lost while a reset holds one side or the other. Frames end at least 84
+    // rx cycles apart, so no two pulses merge.
+    wire commit_at_tx;
+    wire reset_discard_at_tx;
+
+    sync_pulse commit_crossing (
+        .src_clk   (rx_clk),
+        .src_rst   (1'b0),
+        .pulse_in  (commit_event),
+        .dst_clk   (tx_clk),
+        .dst_rst   (1'b0),
+        .pulse_out (commit_at_tx)
+    );
+
+    sync_pulse discard_crossing (
+        .src_clk   (rx_clk),
+        .src_rst   (1'b0),
+        .pulse_in  (reset_discard_event),
+        .dst_clk   (tx_clk),
+        .dst_rst   (1'b0),
+        .pulse_out (reset_discard_at_tx)
+    );
+
+    // A committed descriptor that is not in the read side's table when the
+    // read side leaves RUN is lost, since the descriptor FIFO and its output
+    // slot are flushed then. A commit pulse reaches this count no later than
+    // its descriptor reaches the table, so the count never goes below zero.
+    // It is not reset and spans a tx reset, as the flush count does.
+    reg  [3:0] outstanding;
+    wire       desc_taken = desc_at_tx_valid & desc_at_tx_ready;
+
+    initial outstanding = 4'd0;
+
+    always @(posedge tx_clk)
+        if (read_crossing_reset)
+            outstanding <= 4'd0;
+        else
+            outstanding <= outstanding + {3'd0, commit_at_tx} - {3'd0, desc_taken};
+
+    wire [3:0] lost_descriptors = read_crossing_reset ? outstanding + {3'd0, commit_at_tx} : 4'd0;
+
+    // ------------------------------------------------------------------------
     // Counters
     // ------------------------------------------------------------------------
 
     // The discard pulses come from the egress ports, which can sit far from
     // this buffer, so they are registered here before the counter adder. The
-    // register starts at zero at configuration, as the counters do.
+    // registers start at zero at configuration, as the counters do.
     reg [1:0] egress_down_event;
+    reg [3:0] write_side_drops;
 
-    initial egress_down_event = 2'd0;
+    initial begin
+        egress_down_event = 2'd0;
+        write_side_drops  = 4'd0;
+    end
 
-    always @(posedge tx_clk)
+    always @(posedge tx_clk) begin
         egress_down_event <= {other_discard, default_discard};
+        write_side_drops  <= lost_descriptors + {3'd0, reset_discard_at_tx};
+    end
 
-    wire [7:0] reset_drops = flush_count + {7'd0, state_reset_event} +
+    wire [7:0] reset_drops = flush_count + {7'd0, state_reset_event} + {4'd0, write_side_drops} +
                              {7'd0, egress_down_event[0]} + {7'd0, egress_down_event[1]};
 
     ingress_counter_bank #(

@@ -82,9 +82,10 @@ module ingress_read #(
     // The configuration values equal the reset values; they keep the counter
     // events known before the first reset edge in simulation.
     initial begin
-        state   = CLEAR;
-        running = 1'b0;
-        clear   = 1'b1;
+        state          = CLEAR;
+        running        = 1'b0;
+        clear          = 1'b1;
+        crossing_reset = 1'b1;
     end
 
     always @(*) begin

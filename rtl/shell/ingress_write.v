@@ -39,7 +39,9 @@ module ingress_write #(
     output wire [12:0]           ram_write_address,
     output wire [7:0]            ram_write_data,
 
-    output wire                  buffer_full_event
+    output wire                  buffer_full_event,
+    output wire                  commit_event,
+    output wire                  reset_discard_event
 );
 
     // ------------------------------------------------------------------------
@@ -214,6 +216,25 @@ module ingress_write #(
     always @(posedge clk)
         if (commit)
             seq <= seq + 12'd1;
+
+    assign commit_event = commit;
+
+    // ------------------------------------------------------------------------
+    // Frames lost to a reset
+    // ------------------------------------------------------------------------
+
+    // A good frame end that closes no frame one cycle later was discarded by
+    // a reset or during the flush handshake, whether the reset came before
+    // the frame, within it or between its end and its commit. good_end has no
+    // reset, so frames that end while the write side is held are seen too.
+    reg good_end;
+
+    initial good_end = 1'b0;
+
+    always @(posedge clk)
+        good_end <= frame_valid & frame_end & frame_good;
+
+    assign reset_discard_event = good_end & ~close_pending;
 
     // ------------------------------------------------------------------------
     // Frame state

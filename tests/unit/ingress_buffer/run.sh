@@ -21,6 +21,7 @@ done
 sources=(
     "$root/rtl/common/reset_sync.v"
     "$root/rtl/common/sync_bit.v"
+    "$root/rtl/common/sync_pulse.v"
     "$root/rtl/common/async_fifo.v"
     "$root/rtl/shell/ingress_counter_bank.v"
     "$root/rtl/shell/ingress_frame_ram.v"

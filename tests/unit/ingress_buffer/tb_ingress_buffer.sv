@@ -700,6 +700,7 @@ module tb_ingress_buffer;
     integer latency_min;
     integer latency_max;
     integer reset_end_cycle;
+    integer headers_before;
 
     initial begin
         if ($test$plusargs("wrong_expectation"))
@@ -901,13 +902,15 @@ module tb_ingress_buffer;
         want_flush = want_flush + 1;
 
         // Frame 5002 is cut by an rx reset; frame 5003 starts in the first cycle
-        // after the reset ends and must be ignored while the buffer flushes.
+        // after the reset ends and must be ignored while the buffer flushes,
+        // and counted as a reset drop.
         rx_frame_cut(5002, 400, 200);
         rx_rst      <= 1'b1;
         frame_valid <= 1'b0;
         repeat (8) @(posedge rx_clk);
         reset_end_cycle = rx_cycle;
         rx_frame_from(5003, 100, 1, 20, 0, 1);
+        want_flush = want_flush + 1;
         wait (dut.write_side.running);
         $display("rx reset: write side running %0d rx cycles after the reset ended",
                  rx_cycle - reset_end_cycle);
@@ -927,11 +930,12 @@ module tb_ingress_buffer;
         expect_frame(5013, EXPECT_DEFAULT, PLAN_NORMAL, `EGRESS_DEFAULT);
         rx_frame(5010, 2000, 1, 20);
         rx_frame(5011, 500, 1, 20);
-        want_flush = want_flush + 2;
+        want_flush = want_flush + 3;
 
         // Frame 5010 is on the default stream and 5011 waits behind it when the
-        // tx reset comes; 5012 is in reception. A verdict and a ready stream
-        // meet the first cycle after the reset ends.
+        // tx reset comes; 5012 is in reception and counts as a reset drop at
+        // its end. A verdict and a ready stream meet the first cycle after the
+        // reset ends.
         fork
             rx_frame(5012, 5000, 1, 20);
             begin
@@ -955,6 +959,59 @@ module tb_ingress_buffer;
         settle(3000);
         check_outcomes(5010, 5013, "tx reset");
         check_counters("tx reset");
+
+        // ---- Descriptor lost in a flush -------------------------------------
+
+        // The tx reset comes at the first tx edge after frame 5020 commits,
+        // while its descriptor is still in the descriptor FIFO.
+        expect_frame(5020, EXPECT_GONE,    PLAN_NONE,   `EGRESS_DEFAULT);
+        expect_frame(5021, EXPECT_DEFAULT, PLAN_NORMAL, `EGRESS_DEFAULT);
+        headers_before = header_count;
+        fork
+            rx_frame(5020, 64, 1, 20);
+            begin
+                wait (header_count == headers_before + 1);
+                @(posedge tx_clk);
+                if (dut.desc_at_tx_valid)
+                    fail("descriptor of frame 5020 left the FIFO before the tx reset");
+                tx_rst <= 1'b1;
+                repeat (6) @(posedge tx_clk);
+                tx_rst <= 1'b0;
+            end
+        join
+        want_flush = want_flush + 1;
+        settle(100);
+        rx_frame(5021, 64, 1, 20);
+        settle(3000);
+        check_outcomes(5020, 5021, "lost descriptor");
+        check_counters("lost descriptor");
+
+        // ---- rx reset between frame end and commit --------------------------
+
+        // rx_rst rises in the cycle in which frame 5030 would commit, so the
+        // frame is discarded and counted as a reset drop.
+        expect_frame(5030, EXPECT_GONE,    PLAN_NORMAL, `EGRESS_DEFAULT);
+        expect_frame(5031, EXPECT_DEFAULT, PLAN_NORMAL, `EGRESS_DEFAULT);
+        headers_before = header_count;
+        fork
+            rx_frame(5030, 64, 1, 20);
+            begin
+                wait (frame_valid && frame_end);
+                @(posedge rx_clk);
+                rx_rst <= 1'b1;
+                repeat (8) @(posedge rx_clk);
+                rx_rst <= 1'b0;
+            end
+        join
+        want_flush = want_flush + 1;
+        wait (dut.write_side.running);
+        repeat (5) @(posedge rx_clk);
+        if (header_count != headers_before)
+            fail("frame 5030 committed through an rx reset");
+        rx_frame(5031, 64, 1, 20);
+        settle(3000);
+        check_outcomes(5030, 5031, "commit cut by a reset");
+        check_counters("commit cut by a reset");
 
         // ---- Verdict to first word ------------------------------------------
 
