@@ -65,7 +65,13 @@ BOUND_TYPES = ("TRELLIS_FF", "DP16KD", "MULT18X18D")
 # seeds 1 and 3 of 7196ffd), so the rule word follows by wirelength. With the
 # whole loader following, its 16-level rule word enable path stretched and
 # missed core_clk on two seeds of variant B.
-FOLLOWING_NAMES = (".slot_even", ".slot_odd", "host_interface.loader.rule_word")
+#
+# The SRAM command registers take the state engine's command from the middle
+# of the die, and their 91 flip-flops, bound, displaced each other in the same
+# way (variant A seed 3 of 2bf0557, variant B seed 1 of 86fde59), so they
+# follow by wirelength too.
+FOLLOWING_NAMES = (".slot_even", ".slot_odd", "host_interface.loader.rule_word",
+                   "sram_ctrl.issue_data", "sram_ctrl.issue_address")
 
 
 # A flip-flop fed by a carry chain or a distributed RAM is packed into the
