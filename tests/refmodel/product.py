@@ -55,6 +55,20 @@ CHECK_MARGIN      = 1000
 # read ends.
 READ_SPAN         = 6000
 
+# Transmit reset at the buffer write sides, in ns from the SCK rise that
+# samples the last bit of the RESET word, a half bit and the 40 ns SPI tail
+# before the host write event. The reset holds the write sides from 293.4 ns
+# after the rise at the latest, its bound at -100 ppm, for at least 17 ref
+# cycles at +100 ppm from a hold set no earlier than the rise. A frame ends
+# at the write side up to 10 rx cycles after its last FCS nibble, twice the
+# MAC's 5, and its reception begins as long after its 8 preamble bytes. The
+# peer sends a frame up to one byte before its scheduled times.
+RISE_BEFORE_WRITE = 80.0
+TX_HOLD_LATEST    = 293.4
+TX_HOLD_LEAST     = 17 * 40.0 * (1.0 - 100.0e-6)
+FRAME_END_SPREAD  = (-16.0, 80.0)
+FRAME_BEGIN_LAG   = 64.0 + 80.0
+
 # Rule r of list k sits at word r / L of lane k*L + r mod L. Bits 0 to 170
 # of a lane word are rebuilt into image bytes by the check, the rest are not.
 LANES_PER_LIST    = {"A": 8, "B": 4}
@@ -221,6 +235,8 @@ class Product:
         for port, stop_ns, return_ns in clock_stops:
             self.add_clock_stop(initial, port, stop_ns, return_ns)
         self.scenarios  = [(initial, {})]
+        self.clock_stops = list(clock_stops)
+        self.write_discards = set()
         self.check_classes = {}
         self.fill_drops = set(fill_drops)
         self.reads      = {}
@@ -280,6 +296,7 @@ class Product:
     # ------------------------------------------------------------------------
 
     def run(self, frames, host_events):
+        self.classify_write_discards(frames, host_events)
         self.classify_checks(frames, host_events)
         items = [(event.time, 1, event) for event in host_events]
         items += [(event.time - LOOKAHEAD, 0, event) for event in host_events
@@ -379,6 +396,12 @@ class Product:
         if result.status != "good":
             return [(state, Outcome(None, codes.REASON_NONE, state.commit_count, rx_counters,
                                     "rx " + result.status, counters_max=rx_most))]
+
+        if frame.ident in self.write_discards:
+            counters = Counter(rx_counters)
+            counters[(port, "drop_reset")] += 1
+            return [(state, Outcome(None, codes.REASON_NONE, state.commit_count, counters,
+                                    "discarded at the write side by a tx reset"))]
 
         check = self.check_class(state, frame)
         if check == "full":
@@ -504,6 +527,39 @@ class Product:
         dropped.note = (dropped.note + ", " if dropped.note else "") + "bypass fill level"
         return dropped
 
+    def classify_write_discards(self, frames, host_events):
+        """Good frames that a tx reset surely discards at the write side of their buffer.
+
+        Such a frame is in reception when the reset takes hold, or it ends
+        while the reset holds the write side, so it releases no header and
+        counts in drop_reset of its port. A frame near the edges of that band
+        keeps the outcomes of the reset window. The rule does not hold where
+        an rx_n reset or a receive clock stop of the port meets the frame,
+        since the MAC can then cut it without a status.
+        """
+        resets = [(event.time, event.value) for event in host_events
+                  if event.kind == "write" and event.address == codes.REG_RESET]
+        for frame in frames:
+            if parse(frame.data, frame.rx_error).status != "good":
+                continue
+            first, last = frame.t_end + FRAME_END_SPREAD[0], frame.t_end + FRAME_END_SPREAD[1]
+            span = (frame.t_start, last)
+            cut = [(time - STATE_LATEST, time + RESET_SPAN) for time, mask in resets
+                   if mask >> frame.port & 1]
+            cut += [(stop_ns, return_ns + self.RECOVER_NS[1])
+                    for port, stop_ns, return_ns in self.clock_stops if port == frame.port]
+            if any(span[0] <= end and start <= span[1] for start, end in cut):
+                continue
+            for time, mask in resets:
+                if not mask & codes.RESET_TX:
+                    continue
+                rise = time - RISE_BEFORE_WRITE
+                in_reception = frame.t_start + FRAME_BEGIN_LAG <= rise
+                held = last <= rise + TX_HOLD_LEAST
+                if first >= rise + TX_HOLD_LATEST and (in_reception or held):
+                    self.write_discards.add(frame.ident)
+                    break
+
     def classify_checks(self, frames, host_events):
         """Fate of every good frame that ends while a bank check after a core reset runs.
 
@@ -518,7 +574,8 @@ class Product:
                         event.address == codes.REG_RESET and event.value & codes.RESET_CORE)
         fill = {}
         for frame in sorted(frames, key=lambda item: (item.port, item.t_end)):
-            if parse(frame.data, frame.rx_error).status != "good":
+            if parse(frame.data, frame.rx_error).status != "good" or \
+                    frame.ident in self.write_discards:
                 continue
             for reset in resets:
                 end = reset + CHECK_NS[self.variant]

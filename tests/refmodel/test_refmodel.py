@@ -820,6 +820,85 @@ class EgressDownTests(unittest.TestCase):
                           for o in up], [(P0, 0, 1)])
 
 
+class WriteDiscardTests(unittest.TestCase):
+    """Good frames at the buffer write sides through a tx reset, the SCK rise 80 ns
+    before the host write event."""
+    WRITE = 300000.0
+    RISE  = WRITE - 80.0
+
+    def frame(self, port, length=64):
+        payload = port.to_bytes(4, "big") + bytes(max(0, length - 50))
+        packet = frames.ipv4(OUTSIDE_HOST, INSIDE_HOST, codes.PROTOCOL_UDP,
+                             frames.udp(53, 1000 + port, payload))
+        return frames.ethernet(frames.mac(1), frames.mac(2), frames.ETHERTYPE_IPV4, packet)
+
+    def run_model(self, placements, mask=codes.RESET_TX, extra=()):
+        """placements: (port, start offset from the rise, length). Outcomes by port."""
+        stimulus = []
+        for port, offset, length in placements:
+            data = self.frame(port, length)
+            self.assertEqual(len(data), length)
+            start = self.RISE + offset
+            stimulus.append(FrameEvent(port + 1, port, start, start + 8 * (length + 8), data))
+        host = [HostEvent(self.WRITE, "write", codes.REG_RESET, mask)] + list(extra)
+        scenarios = Product("A").run(stimulus, sorted(host, key=lambda item: item.time))
+        outcomes = {}
+        for _, history in scenarios:
+            for ident, found in history.items():
+                bucket = outcomes.setdefault(ident - 1, [])
+                bucket += [outcome for outcome in found
+                           if not any(outcome.same_as(seen) for seen in bucket)]
+        return outcomes, scenarios
+
+    def assert_discarded(self, outcomes, port, size):
+        self.assertEqual(len(outcomes), 1, [outcome.note for outcome in outcomes])
+        outcome = outcomes[0]
+        self.assertEqual((outcome.egress, outcome.reason, outcome.counters_max),
+                         (None, codes.REASON_NONE, None))
+        self.assertEqual(outcome.counters, Counter({(port, "rx_frames"): 1,
+                                                    (port, "rx_bytes"): size,
+                                                    (port, "drop_reset"): 1}))
+
+    def assert_loose(self, outcomes):
+        self.assertGreater(len(outcomes), 1)
+        self.assertTrue(any(not outcome.counters and outcome.counters_max is not None
+                            for outcome in outcomes))
+
+    def test_frame_in_reception(self):
+        """A 1,200-byte frame from 4 us before the rise to 5.7 us after it."""
+        outcomes, scenarios = self.run_model([(U0, -4000.0, 1200)])
+        self.assert_discarded(outcomes[U0], U0, 1200)
+        self.assertEqual({state.sequence[U0] for state, _ in scenarios}, {0})
+
+    def test_band_edges(self):
+        """Frame ends 310 and 599 ns after the rise are in the band, 309 and 600 are not.
+
+        A long frame that ends after the write side runs again is in
+        reception when its preamble starts 144 ns before the rise, not 143.
+        """
+        short = 8 * (64 + 8)
+        outcomes, _ = self.run_model([(1, 309.0 - short, 64), (3, 310.0 - short, 64),
+                                      (5, 599.0 - short, 64), (7, 600.0 - short, 64),
+                                      (0, -144.0, 1200), (2, -143.0, 1200)])
+        for port, length in ((3, 64), (5, 64), (0, 1200)):
+            self.assert_discarded(outcomes[port], port, length)
+        for port in (1, 7, 2):
+            self.assert_loose(outcomes[port])
+
+    def test_receive_reset_in_the_same_word(self):
+        """The port's own rx_n bit can cut the frame at the MAC, another port is decided."""
+        placements = [(U0, 0.0, 64), (C0, 0.0, 64)]
+        outcomes, _ = self.run_model(placements, codes.RESET_TX | 1 << U0)
+        self.assert_loose(outcomes[U0])
+        self.assert_discarded(outcomes[C0], C0, 64)
+
+    def test_receive_reset_of_another_word(self):
+        """An rx_n reset written during a long frame keeps its outcome open."""
+        later = HostEvent(self.WRITE + 3000.0, "write", codes.REG_RESET, 1 << U0)
+        outcomes, _ = self.run_model([(U0, -4000.0, 1200)], extra=[later])
+        self.assert_loose(outcomes[U0])
+
+
 class FailedCheckTests(unittest.TestCase):
     RESET = 300000
     FLIP  = (11, 31, 60)
