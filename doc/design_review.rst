@@ -343,13 +343,18 @@ The findings are given in the following table.
 |     |          | and counted in no port       |                                  |                                          |
 |     |          | counter.                     |                                  |                                          |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
-| R29 | low      | Frames discarded at a port   | Fixed for EGRESS_DOWN. The       | Egress port unit test (discard pulses)   |
-|     |          | that is down (EGRESS_DOWN)   | egress merge sends a pulse per   | and ingress buffer unit test (section    |
-|     |          | are not counted, because the | discarded frame to the ingress   | discards at a down egress): pass, and    |
-|     |          | egress port has only its two | buffer of the stream, which      | fail with the pulses held at zero.       |
-|     |          | counters. One descriptor can | counts it in drop_reset of its   | top_rx_clock_loss, both variants,        |
-|     |          | be lost uncounted when a     | port. Still open for the         | compares drop_reset with the model:      |
-|     |          | reset flushes the buffer.    | descriptor lost in a flush.      | passes.                                  |
+| R29 | low      | Frames discarded at a port   | Fixed. The egress merge sends a  | Egress port unit test (discard pulses)   |
+|     |          | that is down (EGRESS_DOWN)   | pulse per discarded frame to the | and ingress buffer unit test (discards   |
+|     |          | are not counted, because the | ingress buffer of the stream,    | at a down egress, frames after an rx     |
+|     |          | egress port has only its two | which counts it in drop_reset of | reset and in reception at a tx reset, a  |
+|     |          | counters. Good frames that a | its port. The write side flags   | descriptor lost to a tx reset, an rx     |
+|     |          | reset discards at a buffer   | each good frame end that closes  | reset in the commit cycle): pass, the    |
+|     |          | write side, and a descriptor | no frame, and the tx side counts | reset steps fail on the RTL of 93667d1.  |
+|     |          | lost when a reset flushes    | the committed descriptors lost   | top_reset_tx_reception, both variants,   |
+|     |          | the buffer, are counted      | in a flush, both in drop_reset   | compares every port counter with the     |
+|     |          | nowhere.                     | (specification, section 8.1).    | model: passes, and fails on 93667d1.     |
+|     |          |                              |                                  | top_rx_clock_loss, both variants:        |
+|     |          |                              |                                  | passes.                                  |
 +-----+----------+------------------------------+----------------------------------+------------------------------------------+
 | R30 | high     | The RGMII receive capture    | Still open. The delay must be    | rx_port unit test with behavioural I/O   |
 |     |          | uses a DELAYG value of 56    | trimmed from a full-size run and | models: passes, which does not check the |

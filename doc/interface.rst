@@ -791,7 +791,7 @@ i   Name              Domain  Counts
 11  drop_refused      core    verdicts with reason LIMITER (a TABLE_FULL refusal forwards)
 12  drop_late         tx      frames dropped with reason LATE_VERDICT or NEWER_VERDICT
 13  drop_bypass_full  tx      frames dropped with reason BYPASS_FULL
-14  drop_reset        tx      frames dropped by STATE_RESET or EGRESS_DOWN, flushed or cut by a reset
+14  drop_reset        tx      good frames discarded by a reset, STATE_RESET and EGRESS_DOWN drops
 15  forwarded         core    verdicts that forward the frame
 ==  ================  ======  ========================================================================
 
@@ -1366,6 +1366,15 @@ at the buffers and egress ports, are given in the following table.
 |                                                | RESET word and that moment. The peer sees a     |
 |                                                | frame with a bad FCS or an early end, which it  |
 |                                                | discards.                                       |
++------------------------------------------------+-------------------------------------------------+
+| tx or rx_n reset and frames in reception       | A good frame that ends while the reset or the   |
+|                                                | flush handshake after it holds the write side   |
+|                                                | of its buffer is discarded and counts in        |
+|                                                | rx_frames and drop_reset of its port, as does a |
+|                                                | frame in reception at a tx reset. A frame in    |
+|                                                | reception at an rx_n reset is cut at the MAC    |
+|                                                | and counts nowhere (Specification, section      |
+|                                                | 8.1).                                           |
 +------------------------------------------------+-------------------------------------------------+
 | verdict and frame of a port whose egress is    | The frame is discarded with EGRESS_DOWN and     |
 | down                                           | counted in drop_reset of its ingress port. A    |

@@ -342,8 +342,12 @@ header fields while the frame is written into the ingress buffer of its port.
 The header record is released to the header FIFO only when the frame has
 ended with a good FCS and consistent lengths, the buffer has taken the whole
 frame and the header FIFO has room. Otherwise the frame is discarded and
-counted. Every header record therefore has a stored frame, and a bad frame
-never reaches the rule or state engines.
+counted once. A bad frame counts in the receive error counter of its status
+(section 2.4). A good frame counts in rx_buffer_full when the buffer or the
+header FIFO is full, and in drop_reset when a reset or the flush handshake
+after it holds the write side of the buffer (section 8.1). Every header
+record therefore has a stored frame, and a bad frame never reaches the rule
+or state engines.
 
 The MAC ends a frame about 5 rx cycles after the last FCS nibble at the
 pins. The ingress buffer registers its end-of-frame decision and releases the
@@ -1199,6 +1203,7 @@ core   state  bus copy (bus_sync)  idle times, limiter settings, hash secret, sc
 state  core   level synchronizer   scrubbing, registered in state
 state  core   bus copy (bus_sync)  live entries, stash entries
 core   each   pulse synchronizers  counter snapshot, host reset requests
+rx_n   tx     pulse synchronizers  commits and reset discards of buffer n, into drop_reset
 tx     rx_n   none (quasi-static)  snapshot clear into the rx_buffer_full counter
 each   core   none (held static)   counter hold registers, read after the snapshot is done
 ref    core   level synchronizers  RX clock good, port up
@@ -1360,14 +1365,16 @@ following table.
 |       |                                            | frame it is sending, then discards the      |
 |       |                                            | stored frames of port n and clears verdict  |
 |       |                                            | store n. The sequence number of port n      |
-|       |                                            | keeps counting.                             |
+|       |                                            | keeps counting. Good frames that end before |
+|       |                                            | the write side runs again are discarded.    |
 +-------+--------------------------------------------+---------------------------------------------+
 | tx    | PLL0 unlock, RESET bit 8, host reset pin   | All TX outputs go idle at once. Every       |
 |       |                                            | buffer read side, merge queue and verdict   |
 |       |                                            | store is cleared and the verdict FIFO is    |
 |       |                                            | flushed. The buffer write sides discard     |
-|       |                                            | their stored frames and the frame in        |
-|       |                                            | reception.                                  |
+|       |                                            | their stored frames, the frame in reception |
+|       |                                            | and every frame that ends before they run   |
+|       |                                            | again.                                      |
 +-------+--------------------------------------------+---------------------------------------------+
 | core  | PLL0 unlock, RESET bit 9, host reset pin   | Header, request, result and verdict FIFOs   |
 |       |                                            | are flushed at their core sides. The rule   |
@@ -1402,6 +1409,18 @@ net drives 360 loads instead of 3,601. Every consumer of a domain takes a
 copy, so the reset and the snapshot still reach all of them in the same
 cycle, one cycle after the synchronizer. Synthesis keeps the copies, which
 opt_merge would otherwise fold back into one flip-flop (flow/synth.tcl).
+
+Every good frame that a reset discards in a buffer counts once in drop_reset
+of its ingress port, wherever the reset meets it. This covers a stored frame,
+a frame whose descriptor the flush removes from the descriptor FIFO, a frame
+in reception, a frame whose commit cycle meets the reset and a frame that
+ends while the reset or the flush handshake after it holds the write side.
+The write side flags a good frame end that closes no frame one rx cycle
+later, and it and every commit reach the tx side through pulse synchronizers
+that no reset clears. The tx side counts the committed descriptors that have
+not reached the read side's table and adds them to drop_reset when the read
+side leaves its running state. A frame cut at the MAC by an rx_n reset has
+no status and counts nowhere, as in section 4.1.
 
 A frame whose header or verdict is lost in a reset is dropped at the read side
 of its buffer, either with reason NEWER_VERDICT when a later verdict of its
@@ -1489,7 +1508,10 @@ top_start_state_1 to top_start_state_6 run from random start states.
 A tx reset or an rx_n reset flushes the buffer and the verdict store after
 the frame being sent. A tx reset cuts the frame on the wire, which is counted
 as drop_reset, and TXC keeps running. The write side resumes through a
-request and acknowledge handshake within 1,378 rx cycles.
+request and acknowledge handshake once the read side has finished that frame
+and cleared the buffer. After a tx reset the read side has no frame to
+finish, so the handshake takes only its synchronizer cycles after the reset
+ends.
 
 8.3 Check after a core reset
 ----------------------------
@@ -2698,7 +2720,10 @@ region, they stalled the strict legalisation on three seeds of eight at
 7196ffd (section 12.3). With the whole loader following (eea9c2c), every
 seed placed, but the loader spread towards the lanes and its rule word
 enable path of 15 to 17 LUT levels missed core_clk on two seeds of variant
-B, so the rest of the loader stays bound. Before it
+B, so the rest of the loader stays bound. The 91 command register
+flip-flops of sram_ctrl (issue_address and issue_data) follow by wirelength
+from 04c3431 on, because bound they stalled the strict legalisation in the
+same way (section 12.3). Before it
 binds, the script checks that no region needs more than 60% of its sites of
 a bound type. After placement it reports, for every shell instance, the share
 of its bound and of its following cells inside the region, and fails a run in
@@ -2843,7 +2868,14 @@ the lanes and reads them back across the die, so the solver pulls its
 registers towards the rule engines, and from eaf3c98 on the rule word
 follows by wirelength (section 12.1). With it, all eight seeds of both
 variants placed. The stall of seed 4 of variant B with the floorplan of
-101358f was not traced. flow/pnr.sh ends a run as a failure after 30 minutes
+101358f was not traced.
+
+Seed 3 of variant A at 2bf0557 and seed 1 of variant B at 86fde59 stalled in
+the same step on the command registers of sram_ctrl. In the stalled placer
+of variant B, 84 and 85 of them changed site between samples 20 s apart, 71
+of issue_data and 13 of issue_address each time. They take the command of the state engine from the middle of the
+die and share their clock and reset, so from 04c3431 on they follow by
+wirelength as the rule word does. flow/pnr.sh ends a run as a failure after 30 minutes
 without a new log line.
 
 13 Limitations
