@@ -173,76 +173,91 @@ What is met and what is open is summarized in the following table.
 | state_engine alone                     | 120 MHz (90 MHz clock)         | met on all four seeds: 127.00, 129.30, 125.79 and 125.31 MHz on seeds 1 to 4 (efc8777); 123.90 MHz on the default seed and 125.80 MHz on seed 2 at 5e6efb0 | runs/state-engine-ooc.md, runs/latency-bound.md |
 | State engine request latency, idle bank | 30 cycles (hit in P), 45 (hit in S) | 27 and 41 cycles (tests/unit/state_engine at efc8777, the same at 5df78a7) | specification, section 5.10 |
 | State engine read groups, loaded bank  | state words first, short groups | unit.state_engine_words: all five checks pass, every group of S full; peak mix of variant B 5.516 words per lookup and 72.1% busy, against 6.191 and 80.6% with four-word groups | specification, section 5.4, runs/latency-bound.md |
-| Variant A on the device                | every clock and hold met on the committed seed and one other | met in round 7 (RTL of ac2046a, floorplan of eaf3c98): the committed seed 2 (core 116.08, tx 145.16, state 97.62, RX 125.63 MHz or more), seed 1 (114.05, 145.43, 97.66, 136.76), seed 3 (107.00, 132.01, 99.74, 138.81) and seed 4 (108.70, 142.45, 99.29, 143.51) meet every clock and hold, all four seeds; 0 hold violations, 61 routed crossings within bounds and every RGMII and SRAM pin in its I/O cell on every seed | runs/pnr-rtl-fixes.md |
-| Variant B on the device                | every clock and hold met on the committed seed and one other | met in round 7: the committed seed 2 (core 104.25, tx 139.72, state 90.55, RX 151.08 MHz or more), seed 3 (106.32, 139.82, 94.57, 140.13) and seed 4 (111.05, 138.29, 93.26, 139.61) meet every clock and hold, and so does seed 1 (106.26, 142.17, 97.70, 143.39), all four seeds; 0 hold violations, 61 routed crossings within bounds and every RGMII and SRAM pin in its I/O cell on every seed | runs/pnr-rtl-fixes.md |
-| Lookups served, 10 ms rate run         | 8,929,464/s (A), 11,905,952/s (B) at 64 bytes; the line rate of the mix with mixed sizes | with a keyed secret on the RTL of ac2046a (clean clone of 19c4319), as in the release run of 1.0 and on ee1b753: A 8,928,400/s and B 11,904,800/s at 64 bytes, A 1,460,200/s and B 2,004,000/s with mixed sizes up to 2,000 bytes (offered 1,459,500/s and 2,004,000/s) | runs/rate-runs.md, sections 14 and 15 |
-| Frames lost that the model does not predict, rate run | none                           | none in the four keyed runs on the RTL of ac2046a (64 bytes and mixed sizes, both variants), as on ee1b753 and 081b9fd | runs/rate-runs.md, sections 13 to 15 |
-| Latency, idle egress port              | under 2 µs                     | not shown for the state engine tail at the peak mix or for frames of a stashed connection during its migration (known issue 4); met by derivation for frames that end together: the youngest of eight aligned hits in S with moves home and a sweep search group 1,909.9 ns in B and 1,893.2 ns in A with the routed crossing bounds (unit.state_engine_latency passes); rate-run probes on the RTL of ac2046a worst A 1,661.9 ns and B 1,891.4 ns at 64 bytes with the keyed secret, A 1,518.9 and B 1,727.9 ns with mixed sizes; directed cases in section 10.7 | specification, sections 10.4 and 10.7, runs/latency-bound.md, runs/rate-runs.md section 15 |
-| SRAM bank budget, peak mix             | within 70% efficiency of the raw bank | met by derivation: A 74.9% and B 98.8% of the usable figure with every group of S full; keyed rate run of B on the RTL of ac2046a 81.7% busy at 6.174 words per lookup, 91.5% efficiency, 0.183 idle cycles per write that held a wanted read against 0.25 in the budget | specification, section 10.3; runs/rate-runs.md section 15 |
+| Variant A on the device                | every clock and hold met on the committed seed and one other | met in round 9 (RTL of 86fde59, floorplan of 04c3431): the committed seed 2 (core 103.36, tx 136.09, state 95.64, RX 130.31 MHz or more) and seed 3 (105.97, 130.87, 98.09, 132.66) meet every clock and hold; seed 1 misses the RX clock of port 2 (108.89 MHz) and seed 4 state_clk (88.79 MHz) (known issue 1); all four seeds routed with 0 hold violations, 61 routed crossings within bounds and every RGMII and SRAM pin in its I/O cell | runs/pnr-reset-drops.md |
+| Variant B on the device                | every clock and hold met on the committed seed and one other | met in round 9 on all four seeds: the committed seed 2 (core 104.56, tx 132.94, state 92.82, RX 141.00 MHz or more), seed 1 (110.10, 144.26, 101.19, 145.56), seed 3 (104.85, 127.13, 93.54, 151.56) and seed 4 (107.16, 142.84, 97.03, 144.32) meet every clock and hold; 0 hold violations, 61 routed crossings within bounds and every RGMII and SRAM pin in its I/O cell on every seed | runs/pnr-reset-drops.md |
+| Lookups served, 10 ms rate run         | 8,929,464/s (A), 11,905,952/s (B) at 64 bytes; the line rate of the mix with mixed sizes | with a keyed secret on the RTL of 86fde59 (clean clone of 735c02a), as on ac2046a, on ee1b753 and in the release run of 1.0: A 8,928,400/s and B 11,904,800/s at 64 bytes, A 1,460,200/s and B 2,004,000/s with mixed sizes up to 2,000 bytes (offered 1,459,500/s and 2,004,000/s) | runs/rate-runs.md, sections 15 and 16 |
+| Frames lost that the model does not predict, rate run | none                           | none in the four keyed runs on the RTL of 86fde59 (64 bytes and mixed sizes, both variants), as on ac2046a, ee1b753 and 081b9fd | runs/rate-runs.md, sections 13 to 16 |
+| Latency, idle egress port              | under 2 µs                     | not shown for the state engine tail at the peak mix or for frames of a stashed connection during its migration (known issue 4); met by derivation for frames that end together: the youngest of eight aligned hits in S with moves home and a sweep search group 1,909.9 ns in B and 1,893.2 ns in A with the routed crossing bounds (unit.state_engine_latency passes); rate-run probes on the RTL of 86fde59, as on ac2046a, worst A 1,661.9 ns and B 1,891.4 ns at 64 bytes with the keyed secret, A 1,518.9 and B 1,727.9 ns with mixed sizes; directed cases in section 10.7 | specification, sections 10.4 and 10.7, runs/latency-bound.md, runs/rate-runs.md section 16 |
+| SRAM bank budget, peak mix             | within 70% efficiency of the raw bank | met by derivation: A 74.9% and B 98.8% of the usable figure with every group of S full; keyed rate run of B on the RTL of 86fde59 81.7% busy, as on ac2046a, at 6.174 words per lookup, 91.5% efficiency, 0.183 idle cycles per write that held a wanted read against 0.25 in the budget | specification, section 10.3; runs/rate-runs.md section 16 |
 | SRAM pin timing                        | positive margin in every row   | met by derivation with assumed part, skew and board figures at the 2.5 ns sram_clk lag (7a5a728), least 0.221 ns on the read capture; output enable in the tristate register of all 72 data pins in every routed run of both variants since the release run of 1.0 | specification, section 11.3; runs/io-registers.md |
 | Planted faults                         | every fault caught             | 20 of 20 live rows caught by their checks' own failing verdicts in make check on a clean clone of ee1b753 (runs/test-suite.md, section 11); F08 shown equivalent; F16 reaches the device pins only at a LIMIT_BURST of 65,535 after about 65,535 opens, which no case runs (runs/planted-faults.md, section 7.8) | runs/planted-faults.md |
-| Netlist smoke run, both variants       | passes                         | top_gate_smoke passes on the synthesized netlist of both variants on the RTL of ac2046a (clean clone of 584bd1c, A 1,203 s, B 1,615 s), identical at the pins to the model, as at ee1b753 | runs/gate-smoke.md, sections 7 and 8 |
+| Netlist smoke run, both variants       | passes                         | top_gate_smoke passes on the synthesized netlist of both variants on the RTL of 86fde59 (clean clone of 86fde59, A 5,785 s and B 6,321 s beside the place-and-route runs), identical at the pins to the model, as on ac2046a and ee1b753 | runs/gate-smoke.md, sections 8 and 9 |
 | Four-state run after reset             | no unknown control output      | passes in both variants through the PHY reset release and one forwarded frame per port, with the TX data pins and the SRAM read path checked: on the RTL of ac2046a A 1,139 µs in 1,263 s, B 8,039 µs in 4,964 s; on the RTL of 2bf0557 A in 671 s and B 8,039 µs in 6,998 s | runs/fourstate.md, runs/pnr-rtl-fixes.md |
-| Start values and synchronizer sources  | no flip-flop read before the first reset edge without a configuration value; every synchronizer fed from one flip-flop | met: scripts/start_values.py finds none and flow_crossings.py --sources passes 307 synchronizers in both variants (unit.rtl_structure); top_start_state_1 to 6 pass in both variants from random start states | runs/test-suite.md, section 17 |
+| Start values and synchronizer sources  | no flip-flop read before the first reset edge without a configuration value; every synchronizer fed from one flip-flop | met: scripts/start_values.py finds none and flow_crossings.py --sources passes 323 synchronizers in both variants on 86fde59 (unit.rtl_structure); top_start_state_1 to 6 pass in both variants from random start states | runs/test-suite.md, section 17 |
 | RTL line coverage, top-level cases     | 90%                            | 98.6% merged over all 97 case runs of both variants on the RTL of ac2046a (clean clone of 584bd1c, A 98.2%, B 97.5%), every file above 80%, lowest rx_mac.v 84.9%; 98.1% over 83 case runs in the release run of 1.0 | runs/coverage.md section 7, runs/release-1.0.md |
 | Test suite (make check)                | every test passes, near 20 min, at most 25 min | met within 25 min, above the aim of 20 min: 163 passed, 0 failed on a clean clone of 6214c4f through .ci/run in 24 min 25 s on all 15 cores with nothing else running, 20 min 24 s for b5e2074 the same way, 21 min 26 s for f46f502 beside the coverage run; the CI run of 38b0c83 passed in 1,249 s, that of 449cd0b took 32 min 29 s on the earlier machine (known issue 9) | runs/test-suite.md, sections 15, 17 and 18 |
 
 ## 5 Known issues
 
-1. The RTL of ac2046a meets the release condition of the committed seed and
-   one other seed in both variants with the floorplan of eaf3c98
-   (runs/pnr-rtl-fixes.md, round 7). Variant A meets every clock and hold on
-   all four seeds, and so does variant B. The tx_clk misses of rounds 4 to 6
-   (116.29 to 123.69 MHz) were one path: the synchronized pointer of the
-   verdict FIFO through its empty compare and the port decode across the die
-   into the verdict register of a port. ac2046a gives each port a register
-   of its own between the FIFO and the port, which adds one tx cycle to
-   every verdict (known issue 4). The smallest margins of round 7 are
-   state_clk 90.55 MHz (0.067 ns) and core_clk 104.25 MHz on the committed
-   seed of variant B, and the RX clock of port 3 at 125.63 MHz (0.040 ns) on
-   the committed seed of variant A. The rule word enable path of the rule
-   loader is 15 to 17 LUT levels deep. It meets core_clk only while the
-   loader lies in the host region, and it missed on two seeds of variant B
-   when the whole loader followed by wirelength (runs/pnr-release.md, round
-   4). The lane regions of variant B bind core cells only, since with them
-   variant A missed state_clk on two of three routed seeds.
+1. The RTL of 86fde59 meets the release condition of the committed seed and
+   one other seed in both variants with the floorplan of 04c3431
+   (runs/pnr-reset-drops.md, round 9). Variant B meets every clock and hold on
+   all four seeds, and variant A on seeds 2 and 3. Seed 1 of variant A misses
+   the RX clock of port 2 at 108.89 MHz, on a path from the MAC through the
+   parser's decode to the destination address register that crosses most of
+   the left port region, and seed 4 misses state_clk at 88.79 MHz, on a state
+   engine path from winner_valid through the bank's write decision to its
+   group flag with 9.43 ns of routing. The same state path passed by 0.12 ns
+   on seed 4 with the floorplan of eaf3c98 (round 8). Neither path passes the
+   logic that 86fde59 adds. With the RTL of ac2046a and the floorplan of
+   eaf3c98 every seed of both variants met every clock and hold
+   (runs/pnr-rtl-fixes.md, round 7). The smallest margins of the passing runs
+   of round 9 are tx_clk 127.13 MHz (0.134 ns) on seed 3 of variant B and
+   core_clk 103.36 MHz (0.325 ns) on the committed seed of variant A. The
+   tx_clk misses of rounds 4 to 6 (116.29 to 123.69 MHz) were one path, from
+   the synchronized pointer of the verdict FIFO across the die into the
+   verdict register of a port, and ac2046a gives each port a register of its
+   own between the FIFO and the port, which adds one tx cycle to every verdict
+   (known issue 4). The rule word enable path of the rule loader is 15 to 17
+   LUT levels deep. It meets core_clk only while the loader lies in the host
+   region, and it missed on two seeds of variant B when the whole loader
+   followed by wirelength (runs/pnr-release.md, round 4). The lane regions of
+   variant B bind core cells only, since with them variant A missed state_clk
+   on two of three routed seeds.
 2. Every seed of both variants placed with the floorplans of eea9c2c and
-   eaf3c98 in rounds 4, 5 and 7. In round 6 (RTL of 2bf0557) seed 3 of
-   variant A and seed 1 of variant B stayed 30 minutes in the strict
-   legalisation, where the probe showed the issue_data flip-flops of
-   sram_ctrl and the loader and register flip-flops of the host region
-   displacing each other (runs/pnr-rtl-fixes.md, section 3). Router1 of seed
-   2 of variant B in round 6 spent its first 20 minutes re-routing the arcs
-   of ref_rst before it went on, for a reason not found. With the floorplan
-   of 78e5e97, seed 4 of variant A and seeds 1 and 3 of variant B stalled in
-   the strict legalisation of the static placer.
-   scripts/flow_legalise_probe.sh, which reads the sites of the bound
-   flip-flops of a running placer through gdb, showed that the 170 rule word
-   flip-flops of the rule loader displaced each other without end there
-   (specification, section 12.3), and since eaf3c98 they follow by
-   wirelength. The stall of seed 4 of variant B in round 2 (floorplan of
-   101358f) was not traced, and the legaliser itself still has no limit, so
-   another group of bound flip-flops with common inputs and a solver
-   position far from its region could stall it again. flow/pnr.sh ends a run
-   after 30 minutes without a new log line. A run whose clocks miss is
+   eaf3c98 in rounds 4, 5 and 7, and with that of 04c3431 in round 9. In round
+   6 (RTL of 2bf0557) seed 3 of variant A and seed 1 of variant B stayed 30
+   minutes in the strict legalisation, where the probe showed the issue_data
+   flip-flops of sram_ctrl and the loader and register flip-flops of the host
+   region displacing each other (runs/pnr-rtl-fixes.md, section 3). In round 8
+   (RTL of 86fde59, floorplan of eaf3c98) seed 1 of variant B stalled there on
+   the issue_data and issue_address flip-flops, and since 04c3431 these
+   command registers follow by wirelength (runs/pnr-reset-drops.md, section
+   3). The register and loader flip-flops of the host region that stalled seed
+   1 of variant B in round 6 are still bound. Router1 of seed 2 of variant B
+   in round 6 spent its first 20 minutes re-routing the arcs of ref_rst before
+   it went on, for a reason not found. With the floorplan of 78e5e97, seed 4
+   of variant A and seeds 1 and 3 of variant B stalled in the strict
+   legalisation of the static placer. scripts/flow_legalise_probe.sh, which
+   reads the sites of the bound flip-flops of a running placer through gdb,
+   showed that the 170 rule word flip-flops of the rule loader displaced each
+   other without end there (specification, section 12.3), and since eaf3c98
+   they follow by wirelength. The stall of seed 4 of variant B in round 2
+   (floorplan of 101358f) was not traced, and the legaliser itself still has
+   no limit, so another group of bound flip-flops with common inputs and a
+   solver position far from its region could stall it again. flow/pnr.sh ends
+   a run after 30 minutes without a new log line. A run whose clocks miss is
    packed by flow/pnr.sh and ends as a failure.
 3. The committed seed was moved from 1 to 2 (5e5d3ad) because seed 1 stalled
-   in placement in variant B, before the results of seeds 1 and 2 were
-   known, and it was not changed since. Two layouts followed release 1.0:
-   round 6 placed the mended RTL of 2bf0557 and missed tx_clk on every
-   routed seed of variant B, and round 7 placed ac2046a, which also moves
-   the verdict path of known issue 1. The models, rate runs, netlist run and
-   coverage were repeated on the RTL of ac2046a from clean clones of
-   584bd1c and 19c4319 side by side, and the four-state run and make check
-   before them (runs/test-suite.md, section 17). They were not made as one
-   make results run of one commit. The release run of 1.0
-   (runs/release-1.0.md) was made in three clones as the floorplan and the
-   reference model changed during it. The models, rate runs, netlist run,
-   four-state run and coverage ran at eea9c2c, whose inputs to these stages
-   equal those of the release commit 8bf3b75 but for the reference model
-   merge, shown to generate identical cases. Round 5 placed the netlists of
-   that run with the floorplan of eaf3c98. Round 4 missed core_clk on the
-   committed seed of variant B, which is why round 5 was made.
+   in placement in variant B, before the results of seeds 1 and 2 were known,
+   and it was not changed since. Four layouts followed release 1.0: round 6
+   placed the mended RTL of 2bf0557 and missed tx_clk on every routed seed of
+   variant B, round 7 placed ac2046a, which also moves the verdict path of
+   known issue 1, and rounds 8 and 9 placed 86fde59 with the floorplans of
+   eaf3c98 and 04c3431. The netlist and four-state runs on the RTL of 86fde59
+   were made in the clone of round 8, and the rate runs, the coverage run and
+   make check in clean clones of 735c02a, whose RTL is the same, all side by
+   side with rounds 8 and 9. They were not made as one make results run of one
+   commit. Every earlier layout fix is part of the committed flow
+   (flow/floorplan.py and flow/pnr.sh), so no script or patch of an earlier
+   fix is kept apart from it. The release run of 1.0 (runs/release-1.0.md) was
+   made in three clones as the floorplan and the reference model changed
+   during it. The models, rate runs, netlist run, four-state run and coverage
+   ran at eea9c2c, whose inputs to these stages equal those of the release
+   commit 8bf3b75 but for the reference model merge, shown to generate
+   identical cases. Round 5 placed the netlists of that run with the floorplan
+   of eaf3c98. Round 4 missed core_clk on the committed seed of variant B,
+   which is why round 5 was made.
 4. The 2 µs latency limit is met by derivation (specification, section
    10.4) only in the cases derived there. The youngest of eight frames that
    end together, each hitting in its secondary bucket and moving home, with
@@ -260,22 +275,21 @@ What is met and what is open is summarized in the following table.
    not cover engine starts more than one core cycle apart, a step meeting a
    full burst or migration searches that have waited 96 cycles before the
    burst.
-   The limit is not shown for two cases, because no derivation bounds them.
-   At the peak mix the state engine latency has a tail, and a lookup of 87
-   state cycles that waits about 14 core cycles in its rule engine and the
-   merge leaves its egress later than 2 µs (specification, section 10.4).
-   In the keyed rate runs on the RTL of ac2046a the state engine of variant
-   B took up to 86 state cycles, as on ee1b753 (87 on 081b9fd), with its
+   The limit is not shown for two cases, because no derivation bounds them. At
+   the peak mix the state engine latency has a tail, and a lookup of 87 state
+   cycles that waits about 14 core cycles in its rule engine and the merge
+   leaves its egress later than 2 µs (specification, section 10.4). In the
+   keyed rate runs on the RTL of 86fde59 the state engine of variant B took up
+   to 86 state cycles, as on ac2046a and ee1b753 (87 on 081b9fd), with its
    bank 81.7% busy at 6.174 words per lookup, and the worst probes took
-   1,661.9 ns (A) and 1,891.4 ns (B) at 64 bytes and 1,518.9 ns and 1,727.9
-   ns with mixed sizes (runs/rate-runs.md, section 15). The probes are 3.5%
-   of the lookups and met no such coincidence. For frames of a stashed
-   connection during its migration, 60 state cycles in the state engine
-   unit test, the sum of worst stages is 2,028 ns (specification, section
-   10.4). The sum adds worst figures of different requests, so it bounds
-   the case from above without showing that it is reached, and
-   top_state_stash_migration took 1,345.4 ns (A) and 1,371.8 ns (B)
-   (specification, section 10.7).
+   1,661.9 ns (A) and 1,891.4 ns (B) at 64 bytes and 1,518.9 ns and 1,727.9 ns
+   with mixed sizes (runs/rate-runs.md, section 16). The probes are 3.5% of
+   the lookups and met no such coincidence. For frames of a stashed connection
+   during its migration, 60 state cycles in the state engine unit test, the
+   sum of worst stages is 2,028 ns (specification, section 10.4). The sum adds
+   worst figures of different requests, so it bounds the case from above
+   without showing that it is reached, and top_state_stash_migration took
+   1,345.4 ns (A) and 1,371.8 ns (B) (specification, section 10.7).
 5. The state pipeline model is a transaction model, not cycle by cycle,
    at the smallest size at which requests collide (two slots, one-way
    buckets, one stash entry). It leaves out the limiter, the TCP states,
@@ -396,16 +410,24 @@ What is met and what is open is summarized in the following table.
     rule_engines sends at most one request per admitted header, which is not
     proved. Neither proof is part of CI.
 12. Frames discarded at a port that is down (reason EGRESS_DOWN) count in
-    drop_reset of their ingress port from a0f75f2 (specification, section
-    4.4). The egress merge sends a registered pulse per discarded frame to
-    the ingress buffer of the stream, which can sit on the other side of the
-    die. These tx paths have been placed and routed since round 4 of the
-    release runs and never appeared among the worst paths. The
-    frame descriptor that a reset can lose while it flushes a buffer is
-    still counted nowhere (design review R29). top_rx_clock_loss passes in
-    both variants at a0f75f2 with every counter compared, each with 560
-    frames whose only model outcome is this discard (runs/interface-review.md,
-    section 6).
+    drop_reset of their ingress port from a0f75f2, and good frames that a
+    reset discards at a buffer write side, with descriptors lost in a flush,
+    from 86fde59 (specification, sections 4.4 and 8.1). The egress merge sends
+    a registered pulse per discarded frame to the ingress buffer of the
+    stream, which can sit on the other side of the die. Each write side sends
+    a pulse per commit and per discarded good frame to its tx side through
+    toggle synchronizers that no reset clears, and the count of lost
+    descriptors rests on a commit pulse reaching the tx side no later than its
+    descriptor reaches the read side's table, which holds only while both
+    cross through synchronizers of two stages. The reference model decides the
+    frames that a tx reset surely discards at the write side, and
+    top_reset_tx_reception checks them in both variants. A frame that starts
+    while the write side is held, a frame that arrives during the flush
+    handshake after an rx_n reset and a lost descriptor are checked only by
+    the ingress buffer unit test, because the model leaves frames near the
+    edges of a reset loose, with none to all of their counts. The MAC's frame
+    end and start lags behind the pins are taken as up to 10 rx cycles in the
+    model, twice the 5 of specification section 4.1.
 13. The state engine alone meets 120 MHz on all four seeds at efc8777 with
     5.3 to 9.3 MHz of margin, but routing is about 80% of its worst paths,
     so a change of them can lose the target again, as on seeds 2 and 3 of

@@ -259,7 +259,28 @@ synthesis took 351 s (A) and 387 s (B), and the gate builds 944 s (A) and
 Both variants pass, identical at the pins to the reference model, and each
 negative check with a wrong expected frame is caught.
 
-## 9 Unchecked
+## 9 Rerun on the RTL of 86fde59
+
+86fde59 adds to each ingress buffer the count of good frames discarded by a
+reset and of descriptors lost in a flush (runs/pnr-reset-drops.md, section
+1). `make gate GATE_JOBS=2` was run in a clean clone of 86fde59, whose
+netlists came from the synthesis of the place-and-route round there (416 s
+for A, 391 s for B), beside eight place-and-route runs and the four-state
+run. The gate builds took 1,286 s (A) and 1,282 s (B), and the run ended
+with the following lines:
+
+    A: negative check with a wrong expected frame caught: frame 1 byte 30 changed: port 2: frame never sent: ...
+    B: negative check with a wrong expected frame caught: frame 1 byte 30 changed: port 1: frame never sent: ...
+    PASS gate A: case top_gate_smoke in 5785 s
+    PASS gate B: case top_gate_smoke in 6321 s
+    gate: 7621 s in all
+
+Both variants pass with 0 differences to the single model scenario, and
+each negative check is caught. The simulations took 4.8 (A) and 3.9 (B)
+times as long as in section 8, as they shared the machine with the
+place-and-route runs.
+
+## 10 Unchecked
 
 The following are not covered by the netlist run:
 

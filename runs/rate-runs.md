@@ -858,7 +858,46 @@ free unless a read becomes wanted in it. Of the 68,507 idle cycles, 28,824
 held a wanted read, 0.183 per write, which is inside the budget's figure.
 The bank efficiency counted with these cycles only is 96.2%.
 
-## 16 Failed or not checked
+## 16 Rerun on the RTL of 86fde59
+
+86fde59 counts in drop_reset the good frames that a reset discards at a
+buffer write side and the descriptors lost in a flush, through two pulse
+crossings and a count of outstanding descriptors per buffer. The data path
+and the pairing of each buffer are unchanged. The four runs of `make rate`
+were made again on a clean clone of 735c02a, whose RTL is that of 86fde59,
+with an empty build folder, beside the place-and-route runs of both
+variants, the coverage run, the netlist run and the four-state run:
+
+    nice -n 5 make -j4 rate
+
+The simulations took 3,665 s (A), 3,691 s (A mixed), 3,640 s (B) and
+3,757 s (B mixed) on the loaded machine, and every check passed in all
+four. The figures are given in the following table beside those of ac2046a
+(section 15).
+
+| Figure                                | A, 64 B, ac2046a | A, 64 B, 86fde59 | B, 64 B, ac2046a | B, 64 B, 86fde59 | A, mixed, 86fde59 | B, mixed, 86fde59 |
+|---------------------------------------|-----------:|-----------:|-----------:|-----------:|-----------:|-----------:|
+| lookups served per second             | 8,928,400  | 8,928,400  | 11,904,800 | 11,904,800 | 1,460,200  | 2,004,000  |
+| frames lost that the model forwards   | 0          | 0          | 0          | 0          | 0          | 0          |
+| opens refused (table or stash full)   | 0          | 0          | 0          | 0          | 0          | 0          |
+| probe latency, worst                  | 1,661.9 ns | 1,661.9 ns | 1,891.4 ns | 1,891.4 ns | 1,518.9 ns | 1,727.9 ns |
+| probe latency, 99.9th percentile      | 1,608.6 ns | 1,608.6 ns | 1,839.1 ns | 1,839.1 ns | 1,518.9 ns | 1,727.9 ns |
+| probe latency, mean                   | 1,297.7 ns | 1,297.7 ns | 1,446.5 ns | 1,446.5 ns | 1,253.0 ns | 1,286.8 ns |
+| probes at or over 2 µs                | 0          | 0          | 0          | 0          | 0          | 0          |
+| bank busy share                       | 59.9%      | 59.9%      | 81.7%      | 81.7%      | 11.4%      | 16.5%      |
+| bank efficiency                       | 92.9%      | 92.9%      | 91.5%      | 91.5%      | 92.6%      | 89.8%      |
+| bank words per lookup served          | 6.038      | 6.038      | 6.174      | 6.174      | 7.030      | 7.393      |
+| writes per burst                      | 1.74       | 1.74       | 2.30       | 2.30       | 1.54       | 1.64       |
+| idle cycles after a write that held a wanted read, per write | 0.066 | 0.066 | 0.183 | 0.183 | 0.062 | 0.089 |
+| stash peak occupancy, window          | 6          | 6          | 13         | 13         | 3          | 4          |
+| engine latency, mean (state cycles)   | 31.3       | 31.3       | 36.6       | 36.6       | 30.2       | 34.1       |
+| engine latency, worst (state cycles)  | 66         | 66         | 86         | 86         | 53         | 60         |
+
+Every figure equals that of ac2046a in all four runs, as the change adds
+no cycle to a frame, a verdict or a bank access, and no reset is written
+in a rate run, so the new counts stay at zero there.
+
+## 17 Failed or not checked
 
 The following items failed or were not checked.
 
@@ -911,7 +950,7 @@ The following items failed or were not checked.
   which the outcomes and counters checks show.
 - The runs of section 14 used the RTL of ee1b753, which no routed run
   includes, and one seed per variant and size, like section 13.
-- The runs of section 15 used one seed per variant and size, like section
-  13. The count of idle cycles that held a wanted read takes the bank's
+- The runs of sections 15 and 16 used one seed per variant and size, like
+  section 13. The count of idle cycles that held a wanted read takes the bank's
   own wants in the cycle after a write. A read delayed by a running burst
   is not counted, because the budget counts those cycles as writes.

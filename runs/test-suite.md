@@ -1544,3 +1544,53 @@ are barely touched by the changes since, so most of the rise lies with the
 machine, for a reason not found. The run meets the 25-minute limit but
 not the aim of about 20 minutes.
 
+
+## 19 Good frames discarded by a reset
+
+86fde59 counts in drop_reset the good frames that a reset discards at a
+buffer write side and the descriptors lost in a flush (specification,
+section 8.1). unit.ingress_buffer adds one reset drop for frame 5003, which
+starts in the first cycle after an rx reset ends, and one for frame 5012,
+in reception at a tx reset, and two steps: a tx reset one tx edge after the
+commit of frame 5020, while its descriptor is still in the descriptor FIFO,
+and an rx reset in the commit cycle of frame 5030. Run on the RTL of
+93667d1 with the stop at the first error lifted for this record, each of
+the four steps counted one reset drop fewer than expected:
+
+    rx reset counters: rx_buffer_full 3, drop_late 3 (late 2, newer 1), bypass_full 44, drop_reset 2
+    ERROR 2373658577000: drop_reset counter
+    lost descriptor counters: rx_buffer_full 3, drop_late 3 (late 2, newer 1), bypass_full 44, drop_reset 4
+    ERROR 2486085818000: drop_reset counter
+
+On 86fde59 every step passes, with drop_reset 3, 6, 7 and 8 after the four
+steps and 12 after the discards at a down egress.
+
+The reference model decides the good frames that a tx reset surely
+discards at their write side, from the hold bound of specification section
+8.2, and top_reset_tx_reception checks two of them on quiet ports of both
+variants, a 1,200-byte frame in reception at the reset and a 64-byte frame
+that ends while the write sides are held, with every port counter compared
+between two snapshots. The model also decides six frames of the traffic
+on the other ports in each variant. On the RTL of 93667d1 both variants
+fail with the following lines, and variant B also on ports 3 and 7, where
+frames of the traffic were in reception at the reset. On the other ports
+with such frames, frames flushed from the buffers kept the old count
+inside the model's range.
+
+    ERROR: counter end port 2 drop_reset = 0, model 1..1
+    ERROR: counter end port 5 drop_reset = 0, model 1..1
+
+The expected outcomes of the other 97 case runs, generated with the old
+and the new model, are identical.
+
+make check of 735c02a on a clean clone through .ci/run with an empty HOME,
+beside the coverage run, the four-state run of variant B and three
+place-and-route runs, ended with the following lines:
+
+    165 passed, 0 failed
+    real	33m26.974s
+    user	248m40.003s
+
+The two new case runs took 57.2 s (A) and 55.1 s (B) there. The run shared
+the machine, so its time does not show whether make check on idle cores
+still meets the 25-minute limit.

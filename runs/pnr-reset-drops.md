@@ -1,0 +1,153 @@
+# Place and route of the reset drop count
+
+## 1 Netlists
+
+A tx or rx_n reset, and the flush handshake after it, held the write side of
+an ingress buffer while the MAC went on counting frames, so a good frame
+discarded there counted in rx_frames and in no drop counter. 86fde59 counts
+these frames, and the descriptors that a flush removes from the descriptor
+FIFO, in drop_reset of their port (specification, section 8.1). Each buffer
+gains a good-end flag and two toggles in rx, two pulse synchronizers into
+tx, a 4-bit count of outstanding descriptors and a 4-bit drop step, 17
+flip-flops. The data path and every cycle of a frame are unchanged, and the
+rate runs on this RTL give the figures of ac2046a (runs/rate-runs.md,
+section 16).
+
+The sizes of the netlists are given in the following table
+(build/synth-*/stat.txt).
+
+| RTL     | Variant | Synthesis (s) | LUT4   | Flip-flops | DP16KD |
+|---------|---------|--------------:|-------:|-----------:|-------:|
+| ac2046a | A       | 484           | 42,870 | 48,052     | 126    |
+| ac2046a | B       | 472           | 42,795 | 48,459     | 126    |
+| 86fde59 | A       | 416           | 43,148 | 48,188     | 126    |
+| 86fde59 | B       | 391           | 43,074 | 48,595     | 126    |
+
+The 136 new flip-flops are the 17 of each of the eight buffers. The LUT4
+count rose by 278 in A and 279 in B.
+
+## 2 Runs
+
+Each run placed and routed one netlist of 86fde59 on one seed with the
+command of make pnr-seeds:
+
+    flow/pnr.sh A full S
+    flow/pnr.sh B full S
+
+Two rounds were made:
+
+- round 8, the floorplan of eaf3c98, in a clean clone of 86fde59. Seed 1 of
+  variant B stalled in the strict legalisation (section 3). Seeds 1 and 3
+  of variant A and seed 4 of variant B were stopped in routing to free
+  their cores for round 9 and placed and routed again from the start
+  after it.
+- round 9, the floorplan of 04c3431, in which the SRAM command registers
+  follow by wirelength, in a clean clone of 04c3431 with the netlists of
+  round 8, all eight runs side by side.
+
+The results are given in the following table, with the achieved frequency
+of each clock in MHz against the target in its header, the worst RX clock
+of the eight, the hold and crossing checks of the log, the logic cells and
+flip-flops after packing, the time of the whole run and the lowest share of
+a shell instance inside its region (scripts/flow_seed_table.py).
+
+ROUND_TABLE
+
+Every routed run has no hold violation, keeps its 61 routed crossings within
+their bounds (58 pairs into a clock and 3 pin outputs), has its 185 RGMII
+and SRAM pins registered in their I/O cells with the 72 SRAM data output
+enables in their tristate registers, and was packed by ecppack inside
+flow/pnr.sh. No path through the new logic appears in a critical path
+report of any run. Router1 of round 9 took 3,741 to 5,236 s.
+
+ROUND_SUMMARY
+
+The placement of the committed seed of each variant in round 9 is drawn as
+used bels per tile, with the shell regions outlined, in
+runs/img/pnr-a-04c3431-seed2.png and runs/img/pnr-b-04c3431-seed2.png.
+
+Lines of the logs of the committed seeds of round 9, with the RX clocks 1
+to 6 left out, and the hold line of their excerpts:
+
+    A, seed 2, round 9
+    Max frequency for clock                     '$glbnet$tx_clk': 136.09 MHz (PASS at 125.00 MHz)
+    Max frequency for clock                  '$glbnet$state_clk': 95.64 MHz (PASS at 90.00 MHz)
+    Max frequency for clock '$glbnet$rgmii_rxc[7]$TRELLIS_IO_IN': 151.24 MHz (PASS at 125.00 MHz)
+    Max frequency for clock '$glbnet$rgmii_rxc[0]$TRELLIS_IO_IN': 164.39 MHz (PASS at 125.00 MHz)
+    Max frequency for clock                   '$glbnet$core_clk': 103.36 MHz (PASS at 100.00 MHz)
+    Max frequency for clock      '$glbnet$clk_ref$TRELLIS_IO_IN': 136.87 MHz (PASS at 25.00 MHz)
+    Hold check (nextpnr, after routing): 0 violations, PASS.
+
+    B, seed 2, round 9
+    Max frequency for clock                     '$glbnet$tx_clk': 132.94 MHz (PASS at 125.00 MHz)
+    Max frequency for clock                  '$glbnet$state_clk': 92.82 MHz (PASS at 90.00 MHz)
+    Max frequency for clock '$glbnet$rgmii_rxc[7]$TRELLIS_IO_IN': 141.00 MHz (PASS at 125.00 MHz)
+    Max frequency for clock '$glbnet$rgmii_rxc[0]$TRELLIS_IO_IN': 156.72 MHz (PASS at 125.00 MHz)
+    Max frequency for clock                   '$glbnet$core_clk': 104.56 MHz (PASS at 100.00 MHz)
+    Max frequency for clock      '$glbnet$clk_ref$TRELLIS_IO_IN': 133.17 MHz (PASS at 25.00 MHz)
+    Hold check (nextpnr, after routing): 0 violations, PASS.
+
+## 3 Legalisation stall and the command registers
+
+Seed 1 of variant B in round 8 logged "Strict legalising 73184 cells..." at
+22:15 and wrote no line after it. scripts/flow_legalise_probe.sh sampled
+the running placer three times, 20 s apart, 16 minutes later:
+
+    sample 2, 22:31:20
+    bound flip-flops 20692, unplaced 10532, moved since the last sample 87
+      moved       71  sram_top sram_ctrl.issue_data
+      moved       13  sram_top sram_ctrl.issue_address
+      moved        2  sram_top sram_ctrl.write_delay
+      moved        1  sram_top sram_ctrl.issue_valid
+
+The third sample moved 86, with the same 71 and 13. These are the command
+registers of sram_ctrl, which take the address and data of the state
+engine's command from the middle of the die and share their clock and
+reset. The same group stalled seed 3 of variant A at 2bf0557
+(runs/pnr-rtl-fixes.md, section 3). It is the displacement cycle of
+specification section 12.3, which the 170 rule word flip-flops of the
+loader showed at 7196ffd, and the fix follows that of the rule word:
+04c3431 lets issue_data and issue_address follow by wirelength, and the
+rest of sram_ctrl stays bound to sram_top. In round 9 every seed of both
+variants left the legalisation, seed 1 of variant B included, and
+sram_ctrl kept 25.4 to 32.7% of its following cells inside sram_top
+against 5.1 to 7.0% in round 8, as the 91 registers now lie between the
+state engine and the pins.
+
+## 4 Misses of round 9
+
+Two runs of variant A in round 9 miss one clock each. Neither path passes
+the new logic, and both are mostly routing between cells of one unit that
+the placer put far apart, as given in the following table from the
+critical path reports of their logs.
+
+| Run       | Clock    | MHz    | Delay (ns) | Levels | Logic (ns) | Routing (ns) | From                     | To                         |
+|-----------|----------|-------:|-----------:|-------:|-----------:|-------------:|--------------------------|----------------------------|
+| A, seed 1 | rxc[2]   | 108.89 | 9.18       | 3      | 0.94       | 8.25         | port[2] mac.frame_valid  | port[2] parser.dst_addr    |
+| A, seed 4 | state    | 88.79  | 11.26      | 8      | 1.84       | 9.43         | state_engine.winner_valid | state_engine.bank.group_active |
+
+The RX path of seed 1 runs from the MAC of port 2 at tile (5,89) through
+the parser's EtherType and ARP decode at (6,32) and its destination byte
+enable at (29,57) to the destination address register at (47,33), across
+most of the 64 rows of the left port region, which four ports share with
+their egress units. The state path of seed 4 leaves winner_valid at
+(74,71), passes the bank's burst and write decision at (93,38), returns
+to the enable of the key capture at (69,72) and ends at the group flag at
+(90,37), three routes of 2.5 to 2.8 ns each. The same path set state_clk
+on seed 4 of round 8 at 10.993 ns (90.97 MHz, a pass by 0.12 ns), and
+paths of this state engine have been placement-bound since 2dec85a (README,
+known issue 13). Both variants meet the release condition in round 9 on the
+committed seed 2 and at least one other seed: variant A on seeds 2 and 3,
+variant B on all four.
+
+## 5 Not checked
+
+The hold check covers register paths inside one clock only
+(runs/hold-check.md), and no I/O path is timed by nextpnr. No bitstream was
+loaded into a device. The runs shared the machine with each other, with the
+netlist, four-state, rate and coverage runs and with a make check, so their
+run times are not those of a run alone. The rounds were made with two
+floorplans, and no seed of round 9 was repeated with the floorplan of
+round 8 or the other way round beyond the three runs named in section 2.
+No ECO or metal-change script or patch exists for these layouts, since
+every result comes from the whole flow on the committed netlist.
