@@ -45,13 +45,36 @@ Two rounds were made:
   follow by wirelength, in a clean clone of 04c3431 with the netlists of
   round 8, all eight runs side by side.
 
-The results are given in the following table, with the achieved frequency
-of each clock in MHz against the target in its header, the worst RX clock
-of the eight, the hold and crossing checks of the log, the logic cells and
-flip-flops after packing, the time of the whole run and the lowest share of
-a shell instance inside its region (scripts/flow_seed_table.py).
+The results of round 9 are given in the following table, with the achieved
+frequency of each clock in MHz against the target in its header, the worst
+RX clock of the eight, the hold and crossing checks of the log, the logic
+cells and flip-flops after packing, the time of the whole run and the
+lowest share of a shell instance inside its region
+(scripts/flow_seed_table.py).
 
-ROUND_TABLE
+| Run | core (100) | tx (125) | state (90) | RX worst (125) | Hold | Crossings | Logic cells | Flip-flops | Run time (min) | Bound inside | Following inside |
+|---|---:|---:|---:|---:|---|---|---:|---:|---:|---:|---:|
+| A, seed 1 | 100.87 | 140.41 | 94.08 | 108.89 (miss) | 0 violations | 61 pairs, 0 fail | 65764 | 48116 | 97 | 99.4% min | 31.5% min |
+| A, seed 2 | 103.36 | 136.09 | 95.64 | 130.31 | 0 violations | 61 pairs, 0 fail | 65764 | 48116 | 106 | 99.6% min | 25.4% min |
+| A, seed 3 | 105.97 | 130.87 | 98.09 | 132.66 | 0 violations | 61 pairs, 0 fail | 65764 | 48116 | 101 | 96.4% min | 31.0% min |
+| A, seed 4 | 107.18 | 138.62 | 88.79 (miss) | 129.47 | 0 violations | 61 pairs, 0 fail | 65764 | 48116 | 84 | 98.9% min | 32.7% min |
+| B, seed 1 | 110.10 | 144.26 | 101.19 | 145.56 | 0 violations | 61 pairs, 0 fail | 65744 | 48523 | 89 | 98.3% min | 31.5% min |
+| B, seed 2 | 104.56 | 132.94 | 92.82 | 141.00 | 0 violations | 61 pairs, 0 fail | 65744 | 48523 | 99 | 97.8% min | 30.2% min |
+| B, seed 3 | 104.85 | 127.13 | 93.54 | 151.56 | 0 violations | 61 pairs, 0 fail | 65744 | 48523 | 106 | 99.6% min | 25.4% min |
+| B, seed 4 | 107.16 | 142.84 | 97.03 | 144.32 | 0 violations | 61 pairs, 0 fail | 65744 | 48523 | 110 | 99.6% min | 29.8% min |
+
+The results of round 8 are given in the following table.
+
+| Run | core (100) | tx (125) | state (90) | RX worst (125) | Hold | Crossings | Logic cells | Flip-flops | Run time (min) | Bound inside | Following inside |
+|---|---:|---:|---:|---:|---|---|---:|---:|---:|---:|---:|
+| A, seed 1 | stopped in routing, placed and routed again | | | | | | | | | - | - |
+| A, seed 2 | 106.79 | 137.57 | 103.79 | 132.89 | 0 violations | 61 pairs, 0 fail | 65764 | 48116 | 127 | 99.1% min | 6.4% min |
+| A, seed 3 | stopped in routing, placed and routed again | | | | | | | | | - | - |
+| A, seed 4 | 102.28 | 134.90 | 90.97 | 142.29 | 0 violations | 61 pairs, 0 fail | 65764 | 48116 | 102 | 99.6% min | 5.7% min |
+| B, seed 1 | not routed, last log line: Strict legalising 73184 cells... | | | | | | | | | - | - |
+| B, seed 2 | 107.58 | 148.70 | 95.65 | 137.34 | 0 violations | 61 pairs, 0 fail | 65744 | 48523 | 113 | 99.6% min | 5.1% min |
+| B, seed 3 | 111.15 | 137.49 | 99.64 | 126.90 | 0 violations | 61 pairs, 0 fail | 65744 | 48523 | 101 | 99.1% min | 7.0% min |
+| B, seed 4 | stopped in routing, placed and routed again | | | | | | | | | - | - |
 
 Every routed run has no hold violation, keeps its 61 routed crossings within
 their bounds (58 pairs into a clock and 3 pin outputs), has its 185 RGMII
@@ -60,7 +83,13 @@ enables in their tristate registers, and was packed by ecppack inside
 flow/pnr.sh. No path through the new logic appears in a critical path
 report of any run. Router1 of round 9 took 3,741 to 5,236 s.
 
-ROUND_SUMMARY
+In round 9 variant B meets every clock and hold on all four seeds and
+variant A on seeds 2 and 3. Seed 1 of variant A misses the RX clock of
+port 2 and seed 4 misses state_clk (section 4). Both variants therefore
+meet the release condition of the committed seed and one other seed, from
+one netlist each and one shell floorplan, and every seed of both variants
+placed and routed. In round 8 every routed run met every clock and hold,
+and seed 1 of variant B did not leave the legalisation.
 
 The placement of the committed seed of each variant in round 9 is drawn as
 used bels per tile, with the shell regions outlined, in
