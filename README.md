@@ -182,7 +182,7 @@ What is met and what is open is summarized in the following table.
 | SRAM pin timing                        | positive margin in every row   | met by derivation with assumed part, skew and board figures at the 2.5 ns sram_clk lag (7a5a728), least 0.221 ns on the read capture; output enable in the tristate register of all 72 data pins in every routed run of both variants since the release run of 1.0 | specification, section 11.3; runs/io-registers.md |
 | Planted faults                         | every fault caught             | 20 of 20 live rows caught by their checks' own failing verdicts in make check on a clean clone of ee1b753 (runs/test-suite.md, section 11); F08 shown equivalent; F16 reaches the device pins only at a LIMIT_BURST of 65,535 after about 65,535 opens, which no case runs (runs/planted-faults.md, section 7.8) | runs/planted-faults.md |
 | Netlist smoke run, both variants       | passes                         | top_gate_smoke passes on the synthesized netlist of both variants on the RTL of 86fde59 (clean clone of 86fde59, A 5,785 s and B 6,321 s beside the place-and-route runs), identical at the pins to the model, as on ac2046a and ee1b753 | runs/gate-smoke.md, sections 8 and 9 |
-| Four-state run after reset             | no unknown control output      | passes in both variants through the PHY reset release and one forwarded frame per port, with the TX data pins and the SRAM read path checked: on the RTL of ac2046a A 1,139 µs in 1,263 s, B 8,039 µs in 4,964 s; on the RTL of 2bf0557 A in 671 s and B 8,039 µs in 6,998 s | runs/fourstate.md, runs/pnr-rtl-fixes.md |
+| Four-state run after reset             | no unknown control output      | passes in both variants through the PHY reset release and one forwarded frame per port, with the TX data pins and the SRAM read path checked: on the RTL of 86fde59 A 1,139 µs in 609 s and B 8,039 µs in 11,588 s beside the place-and-route runs; on the RTL of ac2046a A in 1,263 s and B in 4,964 s | runs/fourstate.md, sections 8 and 9 |
 | Start values and synchronizer sources  | no flip-flop read before the first reset edge without a configuration value; every synchronizer fed from one flip-flop | met: scripts/start_values.py finds none and flow_crossings.py --sources passes 323 synchronizers in both variants on 86fde59 (unit.rtl_structure); top_start_state_1 to 6 pass in both variants from random start states | runs/test-suite.md, section 17 |
 | RTL line coverage, top-level cases     | 90%                            | 98.6% merged over all 97 case runs of both variants on the RTL of ac2046a (clean clone of 584bd1c, A 98.2%, B 97.5%), every file above 80%, lowest rx_mac.v 84.9%; 98.1% over 83 case runs in the release run of 1.0 | runs/coverage.md section 7, runs/release-1.0.md |
 | Test suite (make check)                | every test passes, near 20 min, at most 25 min | met within 25 min, above the aim of 20 min: 163 passed, 0 failed on a clean clone of 6214c4f through .ci/run in 24 min 25 s on all 15 cores with nothing else running, 20 min 24 s for b5e2074 the same way, 21 min 26 s for f46f502 beside the coverage run; the CI run of 38b0c83 passed in 1,249 s, that of 449cd0b took 32 min 29 s on the earlier machine (known issue 9) | runs/test-suite.md, sections 15, 17 and 18 |

@@ -440,7 +440,28 @@ elaborated netlist would have shown it, and the random start-state cases
 and scripts/start_values.py now check it (runs/test-suite.md, section
 17).
 
-## 9 Unchecked
+## 9 Rerun on 86fde59
+
+The run was made again by `make fourstate` in a clean clone of 86fde59,
+which counts the good frames that a reset discards at a buffer write side
+(runs/pnr-reset-drops.md, section 1), beside the place-and-route, netlist,
+rate and coverage runs and a make check. Every new flip-flop has a
+configuration value of 0, equal to its reset value where it has one, and
+the read side's crossing_reset now has its reset value 1 as configuration
+value, as scripts/start_values.py requires. Both variants passed with 0 pin errors, 0
+SRAM model errors after the state release and the same 283 (A) and 2,193
+(B) reports of concatenated unknown checks set aside as on ac2046a:
+
+    END 1139.130 us, 0 pin errors
+    compile 1 s, run 609 s of 1139.130 us simulated
+    PASS fourstate A
+    END 8038.650 us, 0 pin errors
+    compile 1 s, run 11588 s of 8038.650 us simulated
+    PASS fourstate B
+
+Variant B took 2.3 times its time on ac2046a because it shared the machine.
+
+## 10 Unchecked
 
 The following were not covered by this run:
 
