@@ -185,7 +185,7 @@ What is met and what is open is summarized in the following table.
 | Four-state run after reset             | no unknown control output      | passes in both variants through the PHY reset release and one forwarded frame per port, with the TX data pins and the SRAM read path checked: on the RTL of 86fde59 A 1,139 µs in 609 s and B 8,039 µs in 11,588 s beside the place-and-route runs; on the RTL of ac2046a A in 1,263 s and B in 4,964 s | runs/fourstate.md, sections 8 and 9 |
 | Start values and synchronizer sources  | no flip-flop read before the first reset edge without a configuration value; every synchronizer fed from one flip-flop | met: scripts/start_values.py finds none and flow_crossings.py --sources passes 323 synchronizers in both variants on 86fde59 (unit.rtl_structure); top_start_state_1 to 6 pass in both variants from random start states | runs/test-suite.md, section 17 |
 | RTL line coverage, top-level cases     | 90%                            | 98.6% merged over all 97 case runs of both variants on the RTL of ac2046a (clean clone of 584bd1c, A 98.2%, B 97.5%), every file above 80%, lowest rx_mac.v 84.9%; 98.1% over 83 case runs in the release run of 1.0 | runs/coverage.md section 7, runs/release-1.0.md |
-| Test suite (make check)                | every test passes, near 20 min, at most 25 min | met within 25 min, above the aim of 20 min: 163 passed, 0 failed on a clean clone of 6214c4f through .ci/run in 24 min 25 s on all 15 cores with nothing else running, 20 min 24 s for b5e2074 the same way, 21 min 26 s for f46f502 beside the coverage run; the CI run of 38b0c83 passed in 1,249 s, that of 449cd0b took 32 min 29 s on the earlier machine (known issue 9) | runs/test-suite.md, sections 15, 17 and 18 |
+| Test suite (make check)                | every test passes, near 20 min, at most 25 min | 165 passed, 0 failed on a clean clone of 735c02a through .ci/run in 33 min 27 s beside the coverage, four-state and place-and-route runs; 163 passed, 0 failed for 6214c4f in 24 min 25 s on all 15 cores with nothing else running, 20 min 24 s for b5e2074 the same way; the CI runs of 38b0c83 and 93667d1 passed in 1,249 s and 1,432 s, that of 449cd0b took 32 min 29 s on the earlier machine (known issue 9) | runs/test-suite.md, sections 15, 17, 18 and 19 |
 
 ## 5 Known issues
 
@@ -348,30 +348,33 @@ What is met and what is open is summarized in the following table.
    on reasoning and were not simulated. The cases top_state_reset_secret,
    top_state_reset_config and top_limiter_off check these outcomes in both
    variants.
-9. make check of 6214c4f took 24 min 25 s through .ci/run on a clean clone,
-   on all 15 cores of this machine with nothing else running, within the
-   25-minute limit but above the aim of about 20 minutes, and b5e2074 took
-   20 min 24 s the same way (runs/test-suite.md, sections 17 and 18). The
-   unit, model and fault tests, which the changes since barely touch, took
-   12% longer in the run of 6214c4f than in that of f46f502, and the reset
-   bound check of the testbench costs 1 to 2% of a top-level case, so most
-   of the difference lies with the machine, for a reason not found. The CI run of 38b0c83
-   passed in 1,249 s. The summed test time of 8107f0e was 294.8 min for 163
+9. make check of 6214c4f took 24 min 25 s through .ci/run on a clean clone, on
+   all 15 cores of this machine with nothing else running, within the
+   25-minute limit but above the aim of about 20 minutes, and b5e2074 took 20
+   min 24 s the same way (runs/test-suite.md, sections 17 and 18). The unit,
+   model and fault tests, which the changes since barely touch, took 12%
+   longer in the run of 6214c4f than in that of f46f502, and the reset bound
+   check of the testbench costs 1 to 2% of a top-level case, so most of the
+   difference lies with the machine, for a reason not found. The CI run of
+   38b0c83 passed in 1,249 s and that of 93667d1 in 1,432 s. make check of
+   735c02a, with the two runs of top_reset_tx_reception (57.2 s and 55.1 s),
+   took 33 min 27 s beside the coverage run, a four-state run and three
+   place-and-route runs (runs/test-suite.md, section 19), so its time on idle
+   cores is not known. The summed test time of 8107f0e was 294.8 min for 163
    tests, against 486.4 min for 148 tests at 449cd0b on the machine of the
-   earlier runs, where a clean clone passed in 32 min 46 s and the CI run
-   took 32 min 29 s (section 15), so the gain comes from the machine and
-   not from the suite, and a slower machine would miss the limit again.
-   Three changes were made against the time: the bring-up snapshots
-   (section 7), the shorter bring-ups and the schedule replay (section 10),
-   and the cheaper testbench models (section 13), and the merge of the
-   reference model took about 600 s of CPU off the generation of
-   case.top_new_secret.b. The wall time follows the summed test time
-   divided by the cores. At 449cd0b the 83 case runs took 299.7 min and
-   242.9 min of simulation CPU time, and the 23 cases with a bring-up of
-   their own 157.1 min. Their first script lines differ from every
-   snapshot, so each would need a snapshot of its own, and which of them
-   share their lines was not worked out. The twelve random start-state
-   cases start from power-up by their nature.
+   earlier runs, where a clean clone passed in 32 min 46 s and the CI run took
+   32 min 29 s (section 15), so the gain comes from the machine and not from
+   the suite, and a slower machine would miss the limit again. Three changes
+   were made against the time: the bring-up snapshots (section 7), the shorter
+   bring-ups and the schedule replay (section 10), and the cheaper testbench
+   models (section 13), and the merge of the reference model took about 600 s
+   of CPU off the generation of case.top_new_secret.b. The wall time follows
+   the summed test time divided by the cores. At 449cd0b the 83 case runs took
+   299.7 min and 242.9 min of simulation CPU time, and the 23 cases with a
+   bring-up of their own 157.1 min. Their first script lines differ from every
+   snapshot, so each would need a snapshot of its own, and which of them share
+   their lines was not worked out. The twelve random start-state cases start
+   from power-up by their nature.
 10. nextpnr checks hold only for register paths inside one clock, with no
     clock skew on the global clocks and no I/O paths (runs/hold-check.md),
     and every routed run of 2dec85a, f4a25b9 and 96cf25c passes it. Line
