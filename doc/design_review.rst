@@ -37,7 +37,7 @@ The status of each finding is one of the following:
 
 The covered-by column names the test, model or run record that exists. A test
 named as not written does not exist. Every test of the suite that the column
-names passed in make check of 6214c4f through .ci/run on a clean clone, 163
+names passed in make check of 735c02a through .ci/run on a clean clone, 165
 passed and 0 failed, and the runner lists no known failure
 (tests/known_failures.txt). The unit tests of the state engine, rule engines,
 ingress buffer, egress port, rx_port and host interface also run a planted
