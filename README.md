@@ -184,7 +184,7 @@ What is met and what is open is summarized in the following table.
 | Netlist smoke run, both variants       | passes                         | top_gate_smoke passes on the synthesized netlist of both variants on the RTL of 86fde59 (clean clone of 86fde59, A 5,785 s and B 6,321 s beside the place-and-route runs), identical at the pins to the model, as on ac2046a and ee1b753 | runs/gate-smoke.md, sections 8 and 9 |
 | Four-state run after reset             | no unknown control output      | passes in both variants through the PHY reset release and one forwarded frame per port, with the TX data pins and the SRAM read path checked: on the RTL of 86fde59 A 1,139 µs in 609 s and B 8,039 µs in 11,588 s beside the place-and-route runs; on the RTL of ac2046a A in 1,263 s and B in 4,964 s | runs/fourstate.md, sections 8 and 9 |
 | Start values and synchronizer sources  | no flip-flop read before the first reset edge without a configuration value; every synchronizer fed from one flip-flop | met: scripts/start_values.py finds none and flow_crossings.py --sources passes 323 synchronizers in both variants on 86fde59 (unit.rtl_structure); top_start_state_1 to 6 pass in both variants from random start states | runs/test-suite.md, section 17 |
-| RTL line coverage, top-level cases     | 90%                            | 98.6% merged over all 97 case runs of both variants on the RTL of ac2046a (clean clone of 584bd1c, A 98.2%, B 97.5%), every file above 80%, lowest rx_mac.v 84.9%; 98.1% over 83 case runs in the release run of 1.0 | runs/coverage.md section 7, runs/release-1.0.md |
+| RTL line coverage, top-level cases     | 90%                            | 98.6% merged over all 99 case runs of both variants on the RTL of 86fde59 (clean clone of 735c02a, A 98.2%, B 97.5%), every file above 80%, lowest rx_mac.v 84.9%, the changed ingress_write.v, ingress_buffer.v and sync_pulse.v at 100%; 98.6% over 97 case runs on ac2046a and 98.1% over 83 in the release run of 1.0 | runs/coverage.md sections 7 and 8, runs/release-1.0.md |
 | Test suite (make check)                | every test passes, near 20 min, at most 25 min | 165 passed, 0 failed on a clean clone of 735c02a through .ci/run in 33 min 27 s beside the coverage, four-state and place-and-route runs; 163 passed, 0 failed for 6214c4f in 24 min 25 s on all 15 cores with nothing else running, 20 min 24 s for b5e2074 the same way; the CI runs of 38b0c83 and 93667d1 passed in 1,249 s and 1,432 s, that of 449cd0b took 32 min 29 s on the earlier machine (known issue 9) | runs/test-suite.md, sections 15, 17, 18 and 19 |
 
 ## 5 Known issues

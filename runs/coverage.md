@@ -258,7 +258,33 @@ stops of the maintenance unit while it is disabled. The else branch of
 state_decide.v that section 6 lists is now covered, and state_maintenance.v
 rose from 94.7% to 95.7%.
 
-## 8 Not run and unchecked
+## 8 Full run on the RTL of 86fde59
+
+86fde59 counts the good frames that a reset discards at a buffer write side
+(runs/pnr-reset-drops.md, section 1), and top_reset_tx_reception adds two
+case runs. `make coverage COVERAGE_JOBS=5` was started on a clean clone of
+735c02a, whose RTL is that of 86fde59, with an empty build folder, beside
+the place-and-route, netlist, four-state and rate runs and a make check.
+It built both variants and had finished 30 case runs when it was stopped
+to raise the jobs, and it was started again on the same folder with the
+runner's resume option, which runs again every case run that has no
+passing log and data file:
+
+    make coverage COVERAGE_JOBS=10 COVERAGE_OPTIONS="--resume --no-build"
+
+The second part ran the other 69 case runs in 44.7 min of wall time and
+6.99 h of summed run time. All 99 case runs passed and wrote their data
+files (446,825 coverage points read), and the report passed its threshold
+of 90%.
+
+The merged share is 98.6% (3,577 of 3,628 counted lines), 98.2% for variant
+A alone and 97.5% for variant B alone, as on ac2046a. ingress_write.v,
+ingress_buffer.v and sync_pulse.v, which 86fde59 changes, are covered to
+100%, with 81, 22 and 11 counted lines. Every file is above 80%, and the
+files under 95% are those of section 7 with the same shares: rx_mac.v
+84.9%, hcfw_top.v 92.3% and state_counters.v 93.3%.
+
+## 9 Not run and unchecked
 
 The list below was written for the partial runs of section 2. The full run
 of section 6 replaces its first four items.
