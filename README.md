@@ -141,18 +141,24 @@ active bank failed its check (doc/interface.rst, section 8.3).
 Release 1.0 is commit 8bf3b75, with the RTL of 7196ffd and the floorplan
 of eaf3c98 (runs/release-1.0.md). Since then the stash retry marks, the
 configuration values of the flip-flops read before the first reset edge
-and the scrubbing crossing were mended, and each port takes its verdicts
-from a register of its own (runs/pnr-rtl-fixes.md, section 1). The RTL of
-ac2046a meets the release condition of the requirements in both variants
-with the floorplan of eaf3c98: every clock and hold on the committed seed
-2 and on at least one other seed, with all four seeds reported (round 7).
-The rate runs, the netlist run, the coverage run and the models were
-repeated on this RTL from clean clones and pass, with line coverage of
-98.6% over all 97 case runs (runs/rate-runs.md section 15,
-runs/gate-smoke.md section 8, runs/coverage.md section 7). make check
-passes in 24 min 25 s on the 15 cores of this machine, and the CI run of
-38b0c83 passed in 1,249 s, within the limit, which rests on the machine
-(known issue 9). The targets still open are the 2 µs limit where no
+and the scrubbing crossing were mended, each port takes its verdicts from a
+register of its own (runs/pnr-rtl-fixes.md, section 1), and the good frames
+that a reset discards at a buffer write side count in drop_reset (86fde59,
+runs/pnr-reset-drops.md, section 1). The RTL of 86fde59 meets the release
+condition of the requirements in both variants with the floorplan of
+04c3431, in which the SRAM command registers follow by wirelength: every
+clock and hold on the committed seed 2 and on at least one other seed, with
+all four seeds reported (round 9). Variant B meets them on all four seeds
+and variant A on seeds 2 and 3, and seeds 1 and 4 of variant A miss one
+clock each (known issue 1). The rate runs, the netlist run, the four-state
+run and the coverage run were repeated on this RTL and pass, with line
+coverage of 98.6% over all 99 case runs (runs/rate-runs.md section 16,
+runs/gate-smoke.md section 9, runs/fourstate.md section 9,
+runs/coverage.md section 8). The models were not run again, since none of
+their inputs changed. make check of 735c02a passed on a shared machine, and
+the CI run of 93667d1 passed in 1,432 s, within the limit, which rests on
+the machine (known issue 9). The targets still open are the two seeds of
+variant A that miss a clock (known issue 1), the 2 µs limit where no
 derivation bounds it (known issue 4) and the figures that rest on assumed
 part figures (known issue 7).
 
