@@ -1322,9 +1322,10 @@ outputs. The pair of smallest margin of each kind, and the longest pin
 path, are given in the following table for the committed seed of each
 variant. The gray
 pointer, FIFO data and snapshot clear kinds are the worst path of no pair
-on these seeds. Every routed run of rounds 6 and 7 (RTL of 2bf0557 and
-ac2046a, runs/pnr-rtl-fixes.md) passed the same check with 61 pairs and
-no failure, and their margins were not copied into the table.
+on these seeds. Every routed run of rounds 6 to 9 (RTL of 2bf0557, ac2046a
+and 86fde59, runs/pnr-rtl-fixes.md and runs/pnr-reset-drops.md) passed the
+same check with 61 pairs and no failure, and their margins were not copied
+into the table.
 
 ============  =============  =====  =============  ==========  ==========  ===========
 Kind          Run            Pairs  Pair           Delay (ns)  Bound (ns)  Margin (ns)
@@ -2783,11 +2784,11 @@ verdict order unit and the egress of variant A, which sends the stream of
 port p XOR 2, join ports of different bands (runs/pnr-release.md,
 section 2).
 
-The placement of variant A of ac2046a with the floorplan of eaf3c98 on the
+The placement of variant A of 86fde59 with the floorplan of 04c3431 on the
 committed seed is shown below as used bels per tile, with the regions
 outlined.
 
-.. image:: ../runs/img/pnr-a-ac2046a-seed2.png
+.. image:: ../runs/img/pnr-a-04c3431-seed2.png
    :width: 60%
 
 12.2 Place and route settings
@@ -2818,7 +2819,11 @@ every clock and hold in variant A with seed 4, and in variant B with seeds
 3 and 4, and every seed of both variants places (runs/pnr-release.md,
 round 5). With the netlists of ac2046a, seed 2 meets every clock and hold
 in both variants, and so does every other seed of both variants
-(runs/pnr-rtl-fixes.md, round 7). With the floorplan of 78e5e97 three of
+(runs/pnr-rtl-fixes.md, round 7). With the netlists of 86fde59 and the
+floorplan of 04c3431, seed 2 meets every clock and hold in both variants,
+with seed 3 in variant A and every other seed in variant B, and every seed
+of both variants places and routes (runs/pnr-reset-drops.md, round 9). With
+the floorplan of 78e5e97 three of
 eight seeds had stalled in the strict legalisation, whose cause is
 described in section 12.3.
 
