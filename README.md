@@ -203,10 +203,13 @@ What is met and what is open is summarized in the following table.
    parser's decode to the destination address register that crosses most of
    the left port region, and seed 4 misses state_clk at 88.79 MHz, on a state
    engine path from winner_valid through the bank's write decision to its
-   group flag with 9.43 ns of routing. The same state path passed by 0.12 ns
-   on seed 4 with the floorplan of eaf3c98 (round 8). Neither path passes the
-   logic that 86fde59 adds. With the RTL of ac2046a and the floorplan of
-   eaf3c98 every seed of both variants met every clock and hold
+   group flag with 9.43 ns of routing. With the floorplan of eaf3c98 (round 8)
+   seed 1 of variant A missed the same RX path at 113.38 MHz, so that miss
+   comes with the netlist and the seed, the state path of seed 4 passed by
+   0.12 ns, and every other routed seed met every clock and hold, while seed 1
+   of variant B stalled in the legalisation (known issue 2). Neither path
+   passes the logic that 86fde59 adds. With the RTL of ac2046a and the
+   floorplan of eaf3c98 every seed of both variants met every clock and hold
    (runs/pnr-rtl-fixes.md, round 7). The smallest margins of the passing runs
    of round 9 are tx_clk 127.13 MHz (0.134 ns) on seed 3 of variant B and
    core_clk 103.36 MHz (0.325 ns) on the committed seed of variant A. The

@@ -67,14 +67,14 @@ The results of round 8 are given in the following table.
 
 | Run | core (100) | tx (125) | state (90) | RX worst (125) | Hold | Crossings | Logic cells | Flip-flops | Run time (min) | Bound inside | Following inside |
 |---|---:|---:|---:|---:|---|---|---:|---:|---:|---:|---:|
-| A, seed 1 | stopped in routing, placed and routed again | | | | | | | | | - | - |
+| A, seed 1 | 104.21 | 137.97 | 100.65 | 113.38 (miss) | 0 violations | 61 pairs, 0 fail | 65764 | 48116 | 117 | 98.8% min | 7.0% min |
 | A, seed 2 | 106.79 | 137.57 | 103.79 | 132.89 | 0 violations | 61 pairs, 0 fail | 65764 | 48116 | 127 | 99.1% min | 6.4% min |
-| A, seed 3 | stopped in routing, placed and routed again | | | | | | | | | - | - |
+| A, seed 3 | 103.57 | 137.36 | 98.36 | 132.24 | 0 violations | 61 pairs, 0 fail | 65764 | 48116 | 127 | 98.5% min | 5.7% min |
 | A, seed 4 | 102.28 | 134.90 | 90.97 | 142.29 | 0 violations | 61 pairs, 0 fail | 65764 | 48116 | 102 | 99.6% min | 5.7% min |
 | B, seed 1 | not routed, last log line: Strict legalising 73184 cells... | | | | | | | | | - | - |
 | B, seed 2 | 107.58 | 148.70 | 95.65 | 137.34 | 0 violations | 61 pairs, 0 fail | 65744 | 48523 | 113 | 99.6% min | 5.1% min |
 | B, seed 3 | 111.15 | 137.49 | 99.64 | 126.90 | 0 violations | 61 pairs, 0 fail | 65744 | 48523 | 101 | 99.1% min | 7.0% min |
-| B, seed 4 | stopped in routing, placed and routed again | | | | | | | | | - | - |
+| B, seed 4 | 109.59 | 138.41 | 90.77 | 149.39 | 0 violations | 61 pairs, 0 fail | 65744 | 48523 | 113 | 99.4% min | 5.1% min |
 
 Every routed run has no hold violation, keeps its 61 routed crossings within
 their bounds (58 pairs into a clock and 3 pin outputs), has its 185 RGMII
@@ -88,8 +88,11 @@ variant A on seeds 2 and 3. Seed 1 of variant A misses the RX clock of
 port 2 and seed 4 misses state_clk (section 4). Both variants therefore
 meet the release condition of the committed seed and one other seed, from
 one netlist each and one shell floorplan, and every seed of both variants
-placed and routed. In round 8 every routed run met every clock and hold,
-and seed 1 of variant B did not leave the legalisation.
+placed and routed. In round 8 seeds 2 to 4 of both variants met every
+clock and hold, seed 1 of variant A missed the RX clock of port 2 at
+113.38 MHz on the path that misses on the same seed in round 9, and seed 1
+of variant B did not leave the legalisation. Router1 of the three runs of
+round 8 made again took 4,702 to 5,908 s.
 
 The placement of the committed seed of each variant in round 9 is drawn as
 used bels per tile, with the shell regions outlined, in
@@ -143,23 +146,27 @@ sram_ctrl kept 25.4 to 32.7% of its following cells inside sram_top
 against 5.1 to 7.0% in round 8, as the 91 registers now lie between the
 state engine and the pins.
 
-## 4 Misses of round 9
+## 4 Clock misses
 
-Two runs of variant A in round 9 miss one clock each. Neither path passes
-the new logic, and both are mostly routing between cells of one unit that
-the placer put far apart, as given in the following table from the
-critical path reports of their logs.
+Two runs of variant A in round 9 miss one clock each, and seed 1 of
+variant A misses in round 8 as well. No path passes the new logic, and each
+is mostly routing between cells of one unit that the placer put far apart,
+as given in the following table from the critical path reports of the
+logs.
 
-| Run       | Clock    | MHz    | Delay (ns) | Levels | Logic (ns) | Routing (ns) | From                     | To                         |
-|-----------|----------|-------:|-----------:|-------:|-----------:|-------------:|--------------------------|----------------------------|
-| A, seed 1 | rxc[2]   | 108.89 | 9.18       | 3      | 0.94       | 8.25         | port[2] mac.frame_valid  | port[2] parser.dst_addr    |
-| A, seed 4 | state    | 88.79  | 11.26      | 8      | 1.84       | 9.43         | state_engine.winner_valid | state_engine.bank.group_active |
+| Run                | Clock  |    MHz | Delay (ns) | Levels | Logic (ns) | Routing (ns) | From                            | To                              |
+|--------------------|--------|-------:|-----------:|-------:|-----------:|-------------:|---------------------------------|---------------------------------|
+| A, seed 1, round 9 | rxc[2] | 108.89 |       9.18 |      3 |       0.94 |         8.25 | port[2].rx_port.mac.frame_valid | port[2].rx_port.parser.dst_addr |
+| A, seed 4, round 9 | state  |  88.79 |      11.26 |      8 |       1.84 |         9.43 | state_engine.winner_valid       | state_engine.bank.group_active  |
+| A, seed 1, round 8 | rxc[2] | 113.38 |       8.82 |      3 |       0.94 |         7.89 | port[2].rx_port.mac.frame_valid | port[2].rx_port.parser.dst_addr |
 
 The RX path of seed 1 runs from the MAC of port 2 at tile (5,89) through
 the parser's EtherType and ARP decode at (6,32) and its destination byte
 enable at (29,57) to the destination address register at (47,33), across
 most of the 64 rows of the left port region, which four ports share with
-their egress units. The state path of seed 4 leaves winner_valid at
+their egress units. Seed 1 of round 8 placed the same path in the same way,
+from (5,87) through (9,35) and (31,57) to (14,62), so this miss comes with
+the netlist and the seed and not with the floorplan of 04c3431. The state path of seed 4 leaves winner_valid at
 (74,71), passes the bank's burst and write decision at (93,38), returns
 to the enable of the key capture at (69,72) and ends at the group flag at
 (90,37), three routes of 2.5 to 2.8 ns each. The same path set state_clk
@@ -174,9 +181,9 @@ variant B on all four.
 The hold check covers register paths inside one clock only
 (runs/hold-check.md), and no I/O path is timed by nextpnr. No bitstream was
 loaded into a device. The runs shared the machine with each other, with the
-netlist, four-state, rate and coverage runs and with a make check, so their
-run times are not those of a run alone. The rounds were made with two
-floorplans, and no seed of round 9 was repeated with the floorplan of
-round 8 or the other way round beyond the three runs named in section 2.
+netlist, four-state, rate and coverage runs and with make check, so their
+run times are not those of a run alone. Seed 1 of variant B has no routed
+result with the floorplan of eaf3c98, and the misses of seeds 1 and 4 of
+variant A were not mended.
 No ECO or metal-change script or patch exists for these layouts, since
 every result comes from the whole flow on the committed netlist.
