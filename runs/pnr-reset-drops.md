@@ -37,10 +37,11 @@ command of make pnr-seeds:
 Two rounds were made:
 
 - round 8, the floorplan of eaf3c98, in a clean clone of 86fde59. Seed 1 of
-  variant B stalled in the strict legalisation (section 3). Seeds 1 and 3
-  of variant A and seed 4 of variant B were stopped in routing to free
-  their cores for round 9 and placed and routed again from the start
-  after it.
+  variant B stalled in the strict legalisation and was stopped after 17
+  minutes there (section 3). Seeds 1 and 3 of variant A and seed 4 of
+  variant B were stopped in routing at the same time to free their cores
+  for round 9, and placed and routed again from the start when round 9
+  had ended.
 - round 9, the floorplan of 04c3431, in which the SRAM command registers
   follow by wirelength, in a clean clone of 04c3431 with the netlists of
   round 8, all eight runs side by side.
