@@ -138,10 +138,10 @@ active bank failed its check (doc/interface.rst, section 8.3).
 
 ## 4 Status
 
-Release 1.0 is commit 8bf3b75, with the RTL of 7196ffd and the floorplan
-of eaf3c98 (runs/release-1.0.md). Since then the stash retry marks, the
-configuration values of the flip-flops read before the first reset edge
-and the scrubbing crossing were mended, each port takes its verdicts from a
+Release 1.0 is commit 8bf3b75, with the RTL of 7196ffd and the floorplan of
+eaf3c98 (runs/release-1.0.md). Since then the stash retry marks, the
+configuration values of the flip-flops read before the first reset edge and
+the scrubbing crossing were mended, each port takes its verdicts from a
 register of its own (runs/pnr-rtl-fixes.md, section 1), and the good frames
 that a reset discards at a buffer write side count in drop_reset (86fde59,
 runs/pnr-reset-drops.md, section 1). The RTL of 86fde59 meets the release
@@ -153,9 +153,9 @@ and variant A on seeds 2 and 3, and seeds 1 and 4 of variant A miss one
 clock each (known issue 1). The rate runs, the netlist run, the four-state
 run and the coverage run were repeated on this RTL and pass, with line
 coverage of 98.6% over all 99 case runs (runs/rate-runs.md section 16,
-runs/gate-smoke.md section 9, runs/fourstate.md section 9,
-runs/coverage.md section 8). The models were not run again, since none of
-their inputs changed. make check of 735c02a passed on a shared machine, and
+runs/gate-smoke.md section 9, runs/fourstate.md section 9, runs/coverage.md
+section 8). The models were not run again, since none of their inputs
+changed. make check of 735c02a and 9071ccf passed on a shared machine, and
 the CI run of 93667d1 passed in 1,432 s, within the limit, which rests on
 the machine (known issue 9). The targets still open are the two seeds of
 variant A that miss a clock (known issue 1), the 2 µs limit where no
@@ -191,7 +191,7 @@ What is met and what is open is summarized in the following table.
 | Four-state run after reset             | no unknown control output      | passes in both variants through the PHY reset release and one forwarded frame per port, with the TX data pins and the SRAM read path checked: on the RTL of 86fde59 A 1,139 µs in 609 s and B 8,039 µs in 11,588 s beside the place-and-route runs; on the RTL of ac2046a A in 1,263 s and B in 4,964 s | runs/fourstate.md, sections 8 and 9 |
 | Start values and synchronizer sources  | no flip-flop read before the first reset edge without a configuration value; every synchronizer fed from one flip-flop | met: scripts/start_values.py finds none and flow_crossings.py --sources passes 323 synchronizers in both variants on 86fde59 (unit.rtl_structure); top_start_state_1 to 6 pass in both variants from random start states | runs/test-suite.md, section 17 |
 | RTL line coverage, top-level cases     | 90%                            | 98.6% merged over all 99 case runs of both variants on the RTL of 86fde59 (clean clone of 735c02a, A 98.2%, B 97.5%), every file above 80%, lowest rx_mac.v 84.9%, the changed ingress_write.v, ingress_buffer.v and sync_pulse.v at 100%; 98.6% over 97 case runs on ac2046a and 98.1% over 83 in the release run of 1.0 | runs/coverage.md sections 7 and 8, runs/release-1.0.md |
-| Test suite (make check)                | every test passes, near 20 min, at most 25 min | 165 passed, 0 failed on a clean clone of 735c02a through .ci/run in 33 min 27 s beside the coverage, four-state and place-and-route runs; 163 passed, 0 failed for 6214c4f in 24 min 25 s on all 15 cores with nothing else running, 20 min 24 s for b5e2074 the same way; the CI runs of 38b0c83 and 93667d1 passed in 1,249 s and 1,432 s, that of 449cd0b took 32 min 29 s on the earlier machine (known issue 9) | runs/test-suite.md, sections 15, 17, 18 and 19 |
+| Test suite (make check)                | every test passes, near 20 min, at most 25 min | 165 passed, 0 failed on clean clones of 735c02a and 9071ccf through .ci/run in 33 min 27 s and 28 min 51 s beside place-and-route runs; 163 passed, 0 failed for 6214c4f in 24 min 25 s on all 15 cores with nothing else running, 20 min 24 s for b5e2074 the same way; the CI runs of 38b0c83 and 93667d1 passed in 1,249 s and 1,432 s, that of 449cd0b took 32 min 29 s on the earlier machine (known issue 9) | runs/test-suite.md, sections 15, 17, 18 and 19 |
 
 ## 5 Known issues
 
@@ -368,22 +368,24 @@ What is met and what is open is summarized in the following table.
    38b0c83 passed in 1,249 s and that of 93667d1 in 1,432 s. make check of
    735c02a, with the two runs of top_reset_tx_reception (57.2 s and 55.1 s),
    took 33 min 27 s beside the coverage run, a four-state run and three
-   place-and-route runs (runs/test-suite.md, section 19), so its time on idle
-   cores is not known. The summed test time of 8107f0e was 294.8 min for 163
-   tests, against 486.4 min for 148 tests at 449cd0b on the machine of the
-   earlier runs, where a clean clone passed in 32 min 46 s and the CI run took
-   32 min 29 s (section 15), so the gain comes from the machine and not from
-   the suite, and a slower machine would miss the limit again. Three changes
-   were made against the time: the bring-up snapshots (section 7), the shorter
-   bring-ups and the schedule replay (section 10), and the cheaper testbench
-   models (section 13), and the merge of the reference model took about 600 s
-   of CPU off the generation of case.top_new_secret.b. The wall time follows
-   the summed test time divided by the cores. At 449cd0b the 83 case runs took
-   299.7 min and 242.9 min of simulation CPU time, and the 23 cases with a
-   bring-up of their own 157.1 min. Their first script lines differ from every
-   snapshot, so each would need a snapshot of its own, and which of them share
-   their lines was not worked out. The twelve random start-state cases start
-   from power-up by their nature.
+   place-and-route runs, and that of 9071ccf 28 min 51 s beside three
+   place-and-route runs that ended about 25 minutes into it
+   (runs/test-suite.md, section 19), so its time on idle cores is not known.
+   The summed test time of 8107f0e was 294.8 min for 163 tests, against 486.4
+   min for 148 tests at 449cd0b on the machine of the earlier runs, where a
+   clean clone passed in 32 min 46 s and the CI run took 32 min 29 s (section
+   15), so the gain comes from the machine and not from the suite, and a
+   slower machine would miss the limit again. Three changes were made against
+   the time: the bring-up snapshots (section 7), the shorter bring-ups and the
+   schedule replay (section 10), and the cheaper testbench models (section
+   13), and the merge of the reference model took about 600 s of CPU off the
+   generation of case.top_new_secret.b. The wall time follows the summed test
+   time divided by the cores. At 449cd0b the 83 case runs took 299.7 min and
+   242.9 min of simulation CPU time, and the 23 cases with a bring-up of their
+   own 157.1 min. Their first script lines differ from every snapshot, so each
+   would need a snapshot of its own, and which of them share their lines was
+   not worked out. The twelve random start-state cases start from power-up by
+   their nature.
 10. nextpnr checks hold only for register paths inside one clock, with no
     clock skew on the global clocks and no I/O paths (runs/hold-check.md),
     and every routed run of 2dec85a, f4a25b9 and 96cf25c passes it. Line

@@ -1591,6 +1591,13 @@ place-and-route runs, ended with the following lines:
     real	33m26.974s
     user	248m40.003s
 
-The two new case runs took 57.2 s (A) and 55.1 s (B) there. The run shared
-the machine, so its time does not show whether make check on idle cores
-still meets the 25-minute limit.
+The two new case runs took 57.2 s (A) and 55.1 s (B) there. make check of
+9071ccf, whose tests and RTL are those of 735c02a, was run the same way
+beside three place-and-route runs, which ended about 25 minutes into it:
+
+    165 passed, 0 failed
+    real	28m51.255s
+    user	242m30.124s
+
+Neither run had the machine to itself, so they do not show whether make
+check on idle cores still meets the 25-minute limit.
